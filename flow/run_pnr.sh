@@ -1,0 +1,23 @@
+#!/bin/bash
+set -u
+seed=$1
+json=$2
+out=$3
+shift 3
+mkdir -p "$out"
+
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+    --json "$json" --lpf constraints/ellesmere.lpf \
+    --placer static --seed "$seed" "$@" \
+    --report "$out/report.json" --detailed-timing-report \
+    --write "$out/routed.json" --textcfg "$out/ellesmere.config" \
+    --log "$out/nextpnr.log" >/dev/null 2>&1
+echo $? > "$out/nextpnr.rc"
+
+for file in report.json routed.json ellesmere.config nextpnr.log; do
+    [ -s "$out/$file" ] || { echo "run_pnr: $out/$file not written (nextpnr rc $(cat "$out/nextpnr.rc"))"; exit 1; }
+done
+
+ecppack --compress "$out/ellesmere.config" "$out/ellesmere.bit" > "$out/ecppack.log" 2>&1 \
+    || { echo "run_pnr: ecppack failed"; exit 1; }
+exit 0

@@ -1,0 +1,126 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import sys
+
+CLOCK_TARGETS_MHZ = {
+    "clk_dsp": 100.0, "clk_mem": 125.0, "clk_usb": 100.0,
+    "clk_slice": 100.0, "eclk_slice": 200.0,
+}
+FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
+PATH_HEAD = re.compile(r"Critical path report for (clock|cross-domain path) '([^']+)'")
+
+
+def last_fmax_block(lines):
+    results = {}
+    for line in lines:
+        match = FMAX.search(line)
+        if match:
+            results[match.group(1)] = (float(match.group(2)), match.group(3), float(match.group(4)))
+    return results
+
+
+STEP = re.compile(r"^\s*(clk-to-q|logic|routing|setup|source|hold)\s+([0-9.-]+)\s+([0-9.-]+)\s+(Source|Net|Setup|Sink)?\s*(\S*)")
+
+
+def shorten(name, width=70):
+    return name if len(name) <= width else name[:width // 2 - 2] + "..." + name[-(width // 2 - 1):]
+
+
+def critical_paths(lines):
+    paths, current = [], None
+    for line in lines:
+        text = line.replace("Info: ", "", 1).rstrip()
+        head = PATH_HEAD.search(text)
+        if head:
+            current = {"title": text.strip(), "logic": 0.0, "routing": 0.0, "total": 0.0,
+                       "levels": 0, "first": None, "last": None, "worst_net": (0.0, "")}
+            paths.append(current)
+            continue
+        if current is None:
+            continue
+        if not text.strip():
+            current = None
+            continue
+        step = STEP.match(text)
+        if not step:
+            continue
+        kind, delay, total, _, name = step.groups()
+        delay, total = float(delay), float(total)
+        current["total"] = total
+        if kind == "routing":
+            current["routing"] += delay
+            if delay > current["worst_net"][0]:
+                current["worst_net"] = (delay, name)
+        elif kind in ("logic", "clk-to-q", "setup"):
+            current["logic"] += delay
+            current["levels"] += kind == "logic"
+        if current["first"] is None and name:
+            current["first"] = name
+        if name and kind != "routing":
+            current["last"] = name
+    return paths
+
+
+def main():
+    parser = argparse.ArgumentParser(description="summary of one nextpnr-ecp5 run")
+    parser.add_argument("run_dir")
+    parser.add_argument("--paths", type=int, default=0, help="keep the last N path reports, 0 for all")
+    args = parser.parse_args()
+
+    try:
+        with open(f"{args.run_dir}/report.json") as handle:
+            report = json.load(handle)
+        with open(f"{args.run_dir}/nextpnr.log") as handle:
+            lines = handle.readlines()
+    except (OSError, ValueError) as error:
+        sys.exit(f"pnr_summary: {error}")
+    if "fmax" not in report or "utilization" not in report:
+        sys.exit("pnr_summary: report.json lacks fmax or utilization")
+
+    out = ["## Utilisation", "", "| resource | used | available |", "|---|---|---|"]
+    for name, figures in sorted(report["utilization"].items()):
+        if figures["used"]:
+            out.append(f"| {name} | {figures['used']} | {figures['available']} |")
+
+    out += ["", "## Clocks (routed)", "", "| clock | achieved MHz | target MHz | result |", "|---|---|---|---|"]
+    failed = 0
+    for clock, figures in sorted(report["fmax"].items()):
+        achieved, target = figures["achieved"], figures["constraint"]
+        verdict = "met" if achieved >= target else "MISSED"
+        failed += verdict != "met"
+        out.append(f"| {clock} | {achieved:.2f} | {target:.2f} | {verdict} |")
+    if not report["fmax"]:
+        sys.exit("pnr_summary: no clock in report.json")
+
+    routed_at = [index for index, line in enumerate(lines) if "Routing complete" in line]
+    if not routed_at:
+        sys.exit("pnr_summary: nextpnr.log shows no completed routing")
+    placed = last_fmax_block(lines[:routed_at[-1]])
+    lines = lines[routed_at[-1]:]
+    if not last_fmax_block(lines):
+        sys.exit("pnr_summary: no routed 'Max frequency' line in nextpnr.log")
+    if placed:
+        out += ["", "Placer estimates before routing: " + ", ".join(
+            f"{clock} {figures[0]:.2f} MHz" for clock, figures in sorted(placed.items()))]
+
+    out += ["", "## Worst paths (from the log)", "",
+            "| path | total ns | logic ns | routing ns | logic levels | from | to | longest net ns |",
+            "|---|---|---|---|---|---|---|---|"]
+    paths = critical_paths(lines)
+    if not paths:
+        sys.exit("pnr_summary: no critical path report in nextpnr.log")
+    for path in paths[-args.paths:] if args.paths else paths:
+        worst_delay, worst_name = path["worst_net"]
+        out.append(f"| {path['title']} | {path['total']:.2f} | {path['logic']:.2f} | {path['routing']:.2f} | "
+                   f"{path['levels']} | {shorten(path['first'] or '')} | {shorten(path['last'] or '')} | "
+                   f"{worst_delay:.2f} ({shorten(worst_name, 40)}) |")
+
+    print("\n".join(out))
+    print(f"\nclocks missed: {failed}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
