@@ -117,8 +117,15 @@ def main():
                    f"{path['levels']} | {shorten(path['first'] or '')} | {shorten(path['last'] or '')} | "
                    f"{worst_delay:.2f} ({shorten(worst_name, 40)}) |")
 
+    # nextpnr 0.11 prints hold analysis only when it finds violations
+    hold = [line for line in lines if re.search(r"Hold/min time violations? for", line)]
+    counted = [re.search(r"(\d+) Hold/min time violations", line) for line in lines]
+    counted = [int(match.group(1)) for match in counted if match]
+    hold_count = max(counted) if counted else len(hold)
+    out += ["", f"Hold violations reported by nextpnr: {hold_count}"]
+
     print("\n".join(out))
-    print(f"\nclocks missed: {failed}")
+    print(f"\nclocks missed: {failed}, hold violations: {hold_count}")
     return 0
 
 

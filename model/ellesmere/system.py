@@ -1,0 +1,350 @@
+from dataclasses import dataclass, field
+from typing import Optional, Sequence
+
+import numpy as np
+
+from . import capture, cascade, correct, lookup, record, trigger
+from .crc import WIDTHS, windows
+
+LANES = 8
+
+
+@dataclass
+class Segment:
+    """Valid DSP clocks [start, stop) of one segment, counted from the first clock of the input.
+
+    A segment ends at a flush: a host flush command, a ratio change or a slice fault
+    (fault_mask set, good_ts the last full-rate sample covered by a passed check).
+    """
+    start: int
+    stop: int
+    ratio: int = 8
+    fault_mask: int = 0
+    good_ts: Optional[int] = None
+
+
+@dataclass
+class Settings:
+    t0: int = 0
+    tables: Optional[Sequence] = None
+    offsets: Sequence = (0, 0, 0, 0)
+    coefficients: Optional[np.ndarray] = None
+    ratio: int = 8
+    trigger_a: trigger.TriggerSettings = field(default_factory=trigger.TriggerSettings)
+    trigger_b: trigger.TriggerSettings = field(default_factory=trigger.TriggerSettings)
+    source: int = trigger.SOFTWARE
+    holdoff: int = 0
+    software: Sequence = ()
+    external: Sequence = ()
+    pre: int = 16
+    post: int = 16
+    records: Optional[int] = 1
+    arm: Optional[int] = None
+    stop: Optional[int] = None
+    ring_words: int = 1 << 25
+    ring_base: int = 0
+
+
+@dataclass
+class SegmentResult:
+    segment: Segment
+    x_first: int
+    x: np.ndarray
+    y_first: int
+    y: np.ndarray
+    j0: int
+    out: np.ndarray
+    events_a: np.ndarray
+    events_b: np.ndarray
+
+
+@dataclass
+class Record:
+    entry: list
+    words: np.ndarray
+    known_words: int
+    complete: bool
+    ratio: int
+
+    def packets(self):
+        return record.packets(self.entry, self.words)
+
+
+@dataclass
+class Acquisition:
+    settings: Settings
+    segments: list
+    records: list
+    pending: Optional[dict]
+    ring_full: bool
+    stopped: bool
+    full_words: np.ndarray
+    corr: np.ndarray
+    memory: tuple
+
+    def stage(self, name):
+        """(timestamps, values) of the valid samples of a stage, in order."""
+        if name == "memory":
+            return self.memory
+        stamps, values = [], []
+        for result in self.segments:
+            if name in ("capture", "lookup"):
+                low = result.x_first - self.settings.t0
+                source = self.full_words if name == "capture" else self.corr
+                values.append(source[low:low + len(result.x)])
+                stamps.append(result.x_first + np.arange(len(result.x)))
+            elif name == "correction":
+                values.append(result.y)
+                stamps.append(result.y_first + np.arange(len(result.y)))
+            elif name == "cascade":
+                values.append(result.out)
+                stamps.append((result.j0 + np.arange(len(result.out))) * result.segment.ratio)
+            else:
+                raise ValueError(f"no model of the {name} stage stream")
+        if not values:
+            return np.zeros(0, dtype=np.int64), np.zeros(0, dtype=np.int64)
+        return np.concatenate(stamps).astype(np.int64), np.concatenate(values).astype(np.int64)
+
+    def crc(self, name, start, length, period=0):
+        stamps, values = self.stage(name)
+        return windows(stamps, values, WIDTHS[name], start, length, period)
+
+
+def _segment_results(settings, corr, clocks, segments):
+    coefficients = settings.coefficients if settings.coefficients is not None else correct.default_coefficients()
+    results = []
+    for segment in segments:
+        if not 0 <= segment.start <= segment.stop <= clocks:
+            raise ValueError(f"segment {segment} lies outside the {clocks} clocks of input")
+        x_first = settings.t0 + LANES * segment.start
+        x = correct.merge_stream(corr[LANES * segment.start:LANES * segment.stop], x_first, settings.offsets)
+        y_first = x_first + LANES
+        y_count = max(0, LANES * (segment.stop - segment.start - 2))
+        _, y = correct.fir(x, x_first, coefficients)
+        y = y[LANES - 3:LANES - 3 + y_count]
+        j0, out = cascade.decimate(y, y_first, segment.ratio)
+        results.append(SegmentResult(segment, x_first, x, y_first, y, j0, out,
+                                     trigger.detect(settings.trigger_a, y_first, y),
+                                     trigger.detect(settings.trigger_b, y_first, y)))
+    return results
+
+
+class _Engine:
+    """Record engine over the segments, in timestamp order.
+
+    Rules that the model adds to the record format:
+    an output j counts as written since arming when j * R is at or after the arming
+    timestamp and j lies in the current segment; a trigger is accepted when j_trig - PRE is
+    such an output; the next arming follows the record's last output (j_first + PRE + POST);
+    a flush re-arms at the flush and a STOP ends writing before the first output at or after
+    it. Each record holds (PRE + POST) / 2 + 1 words from the next free ring address, written
+    circularly from the pair of the first output after arming, so the entry's address is
+    base + (floor(j_first / 2) - floor(j_arm / 2)) mod allocation. The leading half word holds
+    output j_first - 1 when it was written since arming, and the trailing half word is zero.
+    """
+
+    def __init__(self, settings, overrange):
+        self.settings = settings
+        self.overrange = np.concatenate(([0], np.cumsum(overrange)))
+        self.allocation = (settings.pre + settings.post) // 2 + 1
+        self.sequence = 0
+        self.remaining = settings.records
+        self.t_arm = settings.t0 if settings.arm is None else settings.arm
+        self.used = 0
+        self.base = settings.ring_base
+        self.holdoff_until = None
+        self.records = []
+        self.meta = []
+        self.writes = []
+        self.pending = None
+        self.ring_full = False
+        self.stopped = False
+        self.armed = False
+        self._arm()
+
+    def _arm(self):
+        if self.remaining is not None and self.remaining <= 0:
+            self.armed = False
+            return
+        if self.used + self.allocation > self.settings.ring_words:
+            self.ring_full = True
+            self.stopped = True
+            self.armed = False
+            return
+        self.armed = True
+
+    def _candidates(self, result):
+        settings = self.settings
+        low, high = result.y_first, result.y_first + len(result.y)
+        listed = settings.software if settings.source == trigger.SOFTWARE else \
+            settings.external if settings.source == trigger.EXTERNAL else ()
+        inside = [int(t) for t in listed if low <= t < high]
+        return trigger.combine(settings.source, result.events_a, result.events_b,
+                               software=inside, external=inside)
+
+    def _has_overrange(self, first, last):
+        low = min(max(0, first - self.settings.t0), len(self.overrange) - 1)
+        high = min(max(low, last - self.settings.t0), len(self.overrange) - 1)
+        return bool(self.overrange[high] - self.overrange[low])
+
+    def run(self, results, clocks):
+        settings = self.settings
+        for index, result in enumerate(results):
+            if self.stopped or not self.armed:
+                break
+            segment, ratio = result.segment, result.segment.ratio
+            j_high = result.j0 + len(result.out) - 1
+            segment_end = settings.t0 + LANES * segment.stop
+            end_of_data = index == len(results) - 1 and segment.stop == clocks and not segment.fault_mask
+            j_limit = j_high
+            if settings.stop is not None:
+                j_limit = min(j_limit, -(-settings.stop // ratio) - 1)
+            j_arm = max(-(-self.t_arm // ratio), result.j0)
+            period_open = True
+            a_events = np.asarray(result.events_a, dtype=np.int64)
+            for t, source in self._candidates(result):
+                if settings.stop is not None and t >= settings.stop:
+                    break
+                if t < self.t_arm or (self.holdoff_until is not None and t < self.holdoff_until):
+                    continue
+                if source == trigger.B_AFTER_A:
+                    if np.searchsorted(a_events, self.t_arm) >= np.searchsorted(a_events, t):
+                        continue
+                j_trig = t // ratio
+                j_first = j_trig - settings.pre
+                if j_first < j_arm:
+                    continue
+                self.holdoff_until = t + settings.holdoff
+                closed, last_written = self._record(result, t, source, j_arm, j_trig, j_first,
+                                                    segment_end, end_of_data)
+                self.writes.append((result, j_arm, last_written))
+                if not closed:
+                    period_open = False
+                    break
+                j_arm = j_first + settings.pre + settings.post
+                self.t_arm = j_arm * ratio
+                if not self.armed:
+                    period_open = False
+                    break
+            if period_open and self.armed:
+                self.writes.append((result, j_arm, j_limit))
+            if segment.fault_mask:
+                self._mark_suspect(segment.good_ts)
+            if not end_of_data and self.t_arm < segment_end:
+                self.t_arm = segment_end
+            if settings.stop is not None and settings.stop <= segment_end:
+                self.stopped = True
+        return self
+
+    def _record(self, result, t, source, j_arm, j_trig, j_first, segment_end, end_of_data):
+        """Open and close one record. Returns (closed normally, last output written)."""
+        settings = self.settings
+        segment, ratio = result.segment, result.segment.ratio
+        j_high = result.j0 + len(result.out) - 1
+        allocated = settings.pre + settings.post
+        j_end = j_first + allocated
+        written_end = min(j_end, j_high + 1)
+        truncated = False
+        if settings.stop is not None and settings.stop <= segment_end:
+            j_stop = -(-settings.stop // ratio)
+            if j_stop < written_end:
+                truncated = True
+                written_end = j_stop
+        if written_end < j_end and end_of_data and not truncated:
+            self.pending = {"t": t, "j_trig": j_trig, "j_first": j_first, "ratio": ratio,
+                            "source": source, "sequence": self.sequence}
+            return False, written_end - 1
+
+        fault = written_end < j_end and bool(segment.fault_mask) and not truncated
+        valid_end = written_end
+        if fault and segment.good_ts is not None:
+            reach = cascade.support(ratio) + 3
+            valid_end = min(valid_end, (segment.good_ts - reach) // ratio + 1)
+        valid = max(0, valid_end - j_first)
+
+        available = max(j_arm, j_first - 1)
+        low, high = available - result.j0, written_end - result.j0
+        words = record.record_words(result.out[low:max(high, low)], available, j_first, allocated)
+        complete = valid == allocated
+        known = len(words) if complete else max(0, (j_first + valid) // 2 - j_first // 2)
+        crc = record.record_crc(words) if complete else 0
+
+        address = (self.base + (j_first // 2 - j_arm // 2) % self.allocation) % settings.ring_words
+        flag_word = record.flags(closed=True, fault=fault, truncated=truncated,
+                                 overrange=self._has_overrange(j_first * ratio, (j_first + valid) * ratio),
+                                 log2=cascade.ratio_log2(ratio), source=source,
+                                 fault_mask=segment.fault_mask if fault else 0)
+        entry = record.directory_entry(self.sequence, flag_word, t, j_first, j_trig, valid, allocated, address, crc)
+        self.records.append(Record(entry, words, known, complete, ratio))
+        self.meta.append((j_first, valid, ratio))
+
+        self.sequence += 1
+        self.used += self.allocation
+        self.base = (self.base + self.allocation) % settings.ring_words
+        if self.remaining is not None:
+            self.remaining -= 1
+        if written_end < j_end:
+            if truncated:
+                self.stopped = True
+                self.armed = False
+            else:
+                self._arm()
+            return False, written_end - 1
+        self._arm()
+        return True, written_end - 1
+
+    def _mark_suspect(self, good_ts):
+        if good_ts is None:
+            return
+        for item, (j_first, valid, ratio) in zip(self.records, self.meta):
+            flag_word = item.entry[1]
+            if valid and not flag_word & record.FAULT:
+                last_sample = (j_first + valid - 1) * ratio + cascade.support(ratio) + 3
+                if last_sample > good_ts:
+                    item.entry[1] = flag_word | record.SUSPECT
+
+
+def _write_stream(writes):
+    """Words the record engine writes, in order, each with the timestamp of its even output."""
+    stamps, words = [], []
+    for result, first, last in writes:
+        if last < first:
+            continue
+        low = first - result.j0
+        values = record.record_words(result.out[low:last - result.j0 + 1], first, first, last - first + 1)
+        pairs = np.arange(first // 2, first // 2 + len(values), dtype=np.int64)
+        stamps.append(2 * pairs * result.segment.ratio)
+        words.append(values)
+    if not words:
+        return np.zeros(0, dtype=np.int64), np.zeros(0, dtype=np.int64)
+    return np.concatenate(stamps), np.concatenate(words)
+
+
+def acquire(words, settings=None, segments=None):
+    """Model of the whole path from per-slice converter words to closed records.
+
+    words[s][k] is the word of slice s at full-rate timestamp settings.t0 + 4k + s, with
+    settings.t0 a multiple of 8 (lane 0 of a DSP clock) and an even number of words per slice.
+    """
+    settings = settings or Settings()
+    words = np.asarray(words, dtype=np.int64)
+    if settings.t0 % LANES:
+        raise ValueError("t0 must be lane 0 of a DSP clock (a multiple of 8)")
+    full_words = capture.interleave(words)
+    clocks = len(full_words) // LANES
+    codes, overrange, _ = capture.unpack_word(full_words)
+    tables = settings.tables if settings.tables is not None else [lookup.identity_table()] * 4
+    corr = np.empty_like(codes)
+    for slice_index in range(4):
+        corr[slice_index::4] = lookup.apply(tables[slice_index], codes[slice_index::4])
+    if settings.pre % 2 or settings.post % 2 or settings.pre + settings.post < 2:
+        raise ValueError("PRE and POST must be even with PRE + POST >= 2")
+    if segments is None:
+        segments = [Segment(0, clocks, settings.ratio)]
+    for earlier, later in zip(segments, segments[1:]):
+        if later.start < earlier.stop:
+            raise ValueError("segments must be in time order without overlap")
+    results = _segment_results(settings, corr, clocks, segments)
+    engine = _Engine(settings, overrange).run(results, clocks)
+    return Acquisition(settings, results, engine.records, engine.pending, engine.ring_full, engine.stopped,
+                       full_words, corr, _write_stream(engine.writes))
