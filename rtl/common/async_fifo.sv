@@ -1,0 +1,117 @@
+module async_fifo #(
+    parameter int WIDTH      = 32,
+    parameter int DEPTH_LOG2 = 9
+) (
+    input  logic                wr_clk,
+    input  logic                wr_rst,
+    input  logic                wr_en,
+    input  logic [WIDTH-1:0]    wr_data,
+    output logic                wr_full,
+    output logic [DEPTH_LOG2:0] wr_level,
+    output logic                wr_both_out_of_reset,
+
+    input  logic                rd_clk,
+    input  logic                rd_rst,
+    input  logic                rd_en,
+    output logic [WIDTH-1:0]    rd_data,
+    output logic                rd_empty,
+    output logic [DEPTH_LOG2:0] rd_level,
+    output logic                rd_both_out_of_reset
+);
+
+    localparam int DEPTH = 1 << DEPTH_LOG2;
+
+    function automatic logic [DEPTH_LOG2:0] to_gray(input logic [DEPTH_LOG2:0] binary);
+        return binary ^ (binary >> 1);
+    endfunction
+
+    function automatic logic [DEPTH_LOG2:0] from_gray(input logic [DEPTH_LOG2:0] gray);
+        logic [DEPTH_LOG2:0] binary;
+        binary[DEPTH_LOG2] = gray[DEPTH_LOG2];
+        for (int i = DEPTH_LOG2 - 1; i >= 0; i--)
+            binary[i] = binary[i+1] ^ gray[i];
+        return binary;
+    endfunction
+
+    // A reset on either side is asserted on both at once, so both pointers clear
+    // together and neither synchronizer sees a Gray jump. Each side then waits
+    // for the other to leave reset before it accepts a transfer.
+    logic wr_local_rst;
+    logic rd_local_rst;
+
+    reset_bridge wr_reset (.clk(wr_clk), .arst(wr_rst | rd_rst), .rst(wr_local_rst));
+    reset_bridge rd_reset (.clk(rd_clk), .arst(wr_rst | rd_rst), .rst(rd_local_rst));
+
+    logic wr_peer_up;
+    logic rd_peer_up;
+
+    cdc_sync wr_peer_sync (.clk(wr_clk), .d(~rd_local_rst), .q(wr_peer_up));
+    cdc_sync rd_peer_sync (.clk(rd_clk), .d(~wr_local_rst), .q(rd_peer_up));
+
+    assign wr_both_out_of_reset = wr_peer_up && !wr_local_rst;
+    assign rd_both_out_of_reset = rd_peer_up && !rd_local_rst;
+
+    // storage
+    logic [WIDTH-1:0] memory [DEPTH];
+
+    // pointers
+    logic [DEPTH_LOG2:0] wr_binary;
+    logic [DEPTH_LOG2:0] wr_gray;
+    logic [DEPTH_LOG2:0] rd_binary;
+    logic [DEPTH_LOG2:0] rd_gray;
+
+    // write side
+    logic [DEPTH_LOG2:0] wr_rd_gray;
+    logic [DEPTH_LOG2:0] wr_rd_binary;
+    logic                wr_accept;
+
+    cdc_sync #(.WIDTH(DEPTH_LOG2 + 1)) wr_pointer_sync (.clk(wr_clk), .d(rd_gray), .q(wr_rd_gray));
+
+    assign wr_rd_binary = from_gray(wr_rd_gray);
+    assign wr_level     = wr_binary - wr_rd_binary;
+    assign wr_full      = !wr_both_out_of_reset || wr_level[DEPTH_LOG2];
+    assign wr_accept    = wr_en && !wr_full;
+
+    always_ff @(posedge wr_clk or posedge wr_local_rst) begin
+        if (wr_local_rst) begin
+            wr_binary <= '0;
+            wr_gray   <= '0;
+        end else if (wr_accept) begin
+            wr_binary <= wr_binary + 1'b1;
+            wr_gray   <= to_gray(wr_binary + 1'b1);
+        end
+    end
+
+    always_ff @(posedge wr_clk) begin
+        if (wr_accept)
+            memory[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+    end
+
+    // read side
+    logic [DEPTH_LOG2:0] rd_wr_gray;
+    logic [DEPTH_LOG2:0] rd_wr_binary;
+    logic                rd_accept;
+
+    cdc_sync #(.WIDTH(DEPTH_LOG2 + 1)) rd_pointer_sync (.clk(rd_clk), .d(wr_gray), .q(rd_wr_gray));
+
+    assign rd_wr_binary = from_gray(rd_wr_gray);
+    assign rd_level     = rd_wr_binary - rd_binary;
+    assign rd_empty     = !rd_both_out_of_reset || rd_level == '0;
+    assign rd_accept    = rd_en && !rd_empty;
+
+    always_ff @(posedge rd_clk or posedge rd_local_rst) begin
+        if (rd_local_rst) begin
+            rd_binary <= '0;
+            rd_gray   <= '0;
+        end else if (rd_accept) begin
+            rd_binary <= rd_binary + 1'b1;
+            rd_gray   <= to_gray(rd_binary + 1'b1);
+        end
+    end
+
+    always_ff @(posedge rd_clk) begin
+        if (rd_accept)
+            rd_data <= memory[rd_binary[DEPTH_LOG2-1:0]];
+    end
+
+endmodule
