@@ -1,0 +1,669 @@
+import numpy as np
+import pytest
+
+from ellesmere import coeffs, record, system, trigger
+from reference import RATIOS, crc32_bits, paired_words, segment_outputs, slice_streams
+
+SIDES = (coeffs.HBA, coeffs.HBB, coeffs.HBC)
+MASK32 = 0xFFFFFFFF
+
+
+def ints(values):
+    return [int(v) for v in values]
+
+
+def noise_words(count, seed, centre=8192, spread=2000):
+    rng = np.random.default_rng(seed)
+    return rng.integers(centre - spread, centre + spread, count)
+
+
+def level_word(y):
+    # code for a corrected level
+    return (y + 32768) // 4
+
+
+def clocks_for(ratio, outputs):
+    reach = 18 * ratio - 13
+    return (2 * reach + 16 + outputs * ratio) // 8 + 1
+
+
+def run(full_rate_words, **settings):
+    segments = settings.pop("segments", None)
+    return system.acquire(slice_streams(full_rate_words), system.Settings(**settings), segments)
+
+
+def expected_outputs(full_rate_words, t0, ratio, start=0, stop=None, **options):
+    stop = len(full_rate_words) // 8 if stop is None else stop
+    _, _, j0, out = segment_outputs(full_rate_words, t0, start, stop, ratio, *SIDES, **options)
+    return {j0 + i: v for i, v in enumerate(out)}
+
+
+def flag(entry, bit):
+    return (int(entry[1]) >> bit) & 1
+
+
+def readout(item):
+    parsed = record.parse_packets(ints(item.packets()))
+    kinds = [int(kind) for kind, _, _ in parsed]
+    assert kinds[0] == 0x90 and kinds[-1] == 0x92
+    assert set(kinds[1:-1]) <= {0x91}
+    data = [int(w) for _, _, payload in parsed[1:-1] for w in payload]
+    return ints(parsed[0][2]), data, int(parsed[-1][2][0])
+
+
+def check_data(data, outputs, j_first, valid, allocated):
+    # valid outputs only
+    assert len(data) == (j_first + allocated - 1) // 2 - j_first // 2 + 1
+    for j in range(j_first, j_first + valid):
+        word = data[j // 2 - j_first // 2]
+        assert (word >> (16 * (j % 2))) & 0xFFFF == outputs[j] & 0xFFFF, f"output {j}"
+    if j_first % 2 and data:
+        assert data[0] & 0xFFFF in (0, outputs.get(j_first - 1, 0) & 0xFFFF)
+
+
+def test_stage_streams_match_formulas():
+    rng = np.random.default_rng(21)
+    t0 = 4096 * 3
+    words = noise_words(8 * 200, 1)
+    words[::37] |= 0x4000
+    tables = [rng.integers(0, 1 << 16, 16384) for _ in range(4)]
+    offsets = (40, -40, 20, -20)
+    coefficients = np.array([[int(v) for v in rng.integers(-3000, 3000, 7)] for _ in range(4)])
+    coefficients[:, 3] += 60000
+    acquisition = run(words, t0=t0, ratio=16, tables=tables, offsets=offsets, coefficients=coefficients,
+                      records=0)
+
+    timestamps, values = acquisition.stage("capture")
+    assert ints(timestamps) == list(range(t0, t0 + len(words)))
+    assert ints(values) == ints(words)
+
+    timestamps, values = acquisition.stage("lookup")
+    assert ints(values) == [int(tables[(t0 + n) % 4][int(w) & 0x3FFF]) for n, w in enumerate(words)]
+
+    y_first, y, j0, out = segment_outputs(words, t0, 0, 200, 16, *SIDES, offsets=offsets,
+                                          coefficients=coefficients, tables=tables)
+    timestamps, values = acquisition.stage("correction")
+    assert ints(timestamps) == list(range(y_first, y_first + len(y)))
+    assert ints(values) == y
+
+    timestamps, values = acquisition.stage("cascade")
+    assert ints(timestamps) == [16 * (j0 + i) for i in range(len(out))]
+    assert ints(values) == out
+
+
+@pytest.mark.parametrize("ratio", [8, 16, 256])
+@pytest.mark.parametrize("start", [0, 3])
+def test_first_and_last_valid_output(ratio, start):
+    clocks = clocks_for(ratio, 6) + start + 2
+    stop = clocks - 1
+    t0 = 4096 * 11
+    words = noise_words(8 * clocks, ratio)
+    acquisition = run(words, t0=t0, ratio=ratio, records=0,
+                      segments=[system.Segment(start, stop, ratio)])
+    result = acquisition.segments[0]
+
+    reach = 18 * ratio - 13
+    first_x = t0 + 8 * start
+    last_x = t0 + 8 * (stop - 1)
+    assert result.y_first == first_x + 8
+    assert result.y_first + len(result.y) - 1 == last_x - 1
+    assert result.j0 == -(-(first_x + 8 + reach) // ratio)
+    assert result.j0 + len(result.out) - 1 == (last_x - 1 - reach) // ratio
+    expected = expected_outputs(words, t0, ratio, start, stop)
+    assert ints(result.out) == [expected[result.j0 + i] for i in range(len(result.out))]
+
+
+def test_nothing_crosses_a_flush():
+    ratio = 8
+    first = clocks_for(ratio, 4)
+    second = clocks_for(ratio, 4)
+    words = noise_words(8 * (first + second), 2)
+    segments = [system.Segment(0, first, ratio), system.Segment(first, first + second, ratio)]
+    base = run(words, t0=0, ratio=ratio, records=0, segments=segments).segments[1]
+
+    changed = words.copy()
+    changed[:8 * first] = noise_words(8 * first, 99)
+    other = run(changed, t0=0, ratio=ratio, records=0, segments=segments).segments[1]
+    assert (base.j0, ints(base.out)) == (other.j0, ints(other.out))
+    assert base.j0 * ratio - (18 * ratio - 13) >= 8 * first + 8
+    expected = expected_outputs(words, 0, ratio, first, first + second)
+    assert ints(base.out) == [expected[base.j0 + i] for i in range(len(base.out))]
+
+
+def test_trigger_state_clears_at_segment_start():
+    # armed low at the end of one segment, high from the start of the next
+    ratio = 8
+    length = clocks_for(ratio, 8)
+    words = np.full(16 * length, level_word(-20000))
+    words[8 * length:] = level_word(20000)
+    edge = trigger.TriggerSettings(mode=trigger.EDGE, polarity=0, level=0, hyst=100)
+    segments = [system.Segment(0, length, ratio), system.Segment(length, 2 * length, ratio)]
+    acquisition = run(words, t0=0, ratio=ratio, trigger_a=edge, source=trigger.UNIT_A, pre=2, post=2,
+                      segments=segments)
+    assert acquisition.records == []
+    assert len(acquisition.segments[1].events_a) == 0
+    assert ints(acquisition.segments[0].events_a) == []
+
+
+@pytest.mark.parametrize("ratio", RATIOS)
+def test_trigger_sample_rule(ratio):
+    reach = 18 * ratio - 13
+    pre, post = 2, 4
+    first_output = -(-(8 + reach) // ratio)
+    clocks = clocks_for(ratio, pre + post + 6)
+    words = np.full(8 * clocks, level_word(-4000))
+    for offset in (0, 1, ratio // 2, ratio - 1):
+        t = (first_output + pre + 2) * ratio + offset
+        stepped = words.copy()
+        stepped[t:] = level_word(4000)
+        edge = trigger.TriggerSettings(mode=trigger.EDGE, polarity=0, level=0, hyst=0)
+        acquisition = run(stepped, t0=0, ratio=ratio, trigger_a=edge, source=trigger.UNIT_A, pre=pre, post=post)
+        assert len(acquisition.records) == 1
+        entry = ints(acquisition.records[0].entry)
+        j_trig = t // ratio
+        assert j_trig * ratio <= t < (j_trig + 1) * ratio
+        assert (entry[2], entry[3]) == (t, 0)
+        assert (entry[4], entry[5]) == (j_trig - pre, 0)
+        assert entry[6] == pre
+        assert (entry[1] >> 8) & 0xF == ratio.bit_length() - 1
+        assert (entry[1] >> 16) & 0x7 == trigger.UNIT_A
+
+
+def test_record_contents_and_packets():
+    ratio, pre, post = 16, 6, 10
+    t0 = 4096 * 7
+    clocks = clocks_for(ratio, 60)
+    words = noise_words(8 * clocks, 5)
+    outputs = expected_outputs(words, t0, ratio)
+    j0 = min(outputs)
+    t = (j0 + 30 + (j0 + 30 - pre) % 2) * ratio
+    acquisition = run(words, t0=t0, ratio=ratio, software=[t], pre=pre, post=post)
+    assert len(acquisition.records) == 1
+    entry, data, signature = readout(acquisition.records[0])
+
+    j_first = t // ratio - pre
+    assert j_first % 2 == 0
+    expected_words = paired_words(outputs, j_first, pre + post)
+    assert data == expected_words
+    assert entry[0] == 0
+    assert entry[1] == record.CLOSED | (4 << 8) | (trigger.SOFTWARE << 16)
+    assert entry[2:9] == [t & MASK32, t >> 32, j_first, 0, pre, pre + post, pre + post]
+    assert entry[10] == signature == crc32_bits(expected_words, 32)
+    assert entry[11:] == [0] * 5
+    assert entry == ints(acquisition.records[0].entry)
+
+    parsed = record.parse_packets(ints(acquisition.records[0].packets()))
+    assert [int(kind) for kind, _, _ in parsed] == [0x90, 0x91, 0x92]
+    assert [len(payload) for _, _, payload in parsed] == [16, len(expected_words), 1]
+    assert int(parsed[1][1]) == 0
+
+
+def test_odd_first_output_pairs_by_absolute_index():
+    ratio, pre, post = 8, 4, 6
+    words = noise_words(8 * clocks_for(ratio, 60), 6)
+    outputs = expected_outputs(words, 0, ratio)
+    j0 = min(outputs)
+    acquisition = run(words, t0=0, ratio=ratio, software=[(j0 + 31) * ratio], pre=pre, post=post)
+    entry = ints(acquisition.records[0].entry)
+    j_first = j0 + 31 - pre
+    assert j_first % 2 == 1
+    assert entry[4] == j_first
+    _, data, _ = readout(acquisition.records[0])
+    assert len(data) == (pre + post) // 2 + 1
+    assert [w & 0xFFFF for w in data[1:]] == [outputs[j] & 0xFFFF for j in range(j_first + 1, j_first + pre + post, 2)]
+    assert [w >> 16 for w in data[:-1]] == [outputs[j] & 0xFFFF for j in range(j_first, j_first + pre + post, 2)]
+
+    # leading half from pre-trigger
+    assert data[0] & 0xFFFF == outputs[j_first - 1] & 0xFFFF
+    check_data(data, outputs, j_first, pre + post, pre + post)
+
+
+def test_trigger_needs_pre_outputs_since_arming():
+    ratio, pre, post = 8, 8, 4
+    words = noise_words(8 * clocks_for(ratio, 80), 7)
+    j0 = min(expected_outputs(words, 0, ratio))
+    j_arm = j0 + 20
+    early = (j_arm + pre - 1) * ratio
+    ready = (j_arm + pre) * ratio
+    acquisition = run(words, t0=0, ratio=ratio, arm=j_arm * ratio, software=[early, ready], pre=pre, post=post)
+    assert [int(r.entry[2]) for r in acquisition.records] == [ready]
+
+    acquisition = run(words, t0=0, ratio=ratio, software=[(j0 + pre - 1) * ratio, (j0 + pre) * ratio],
+                      pre=pre, post=post)
+    assert [int(r.entry[2]) for r in acquisition.records] == [(j0 + pre) * ratio]
+
+
+def test_holdoff_and_sequence_numbers():
+    ratio, pre, post = 8, 2, 2
+    words = noise_words(8 * clocks_for(ratio, 400), 8)
+    j0 = min(expected_outputs(words, 0, ratio))
+    first = (j0 + 10) * ratio
+    holdoff = 800
+    triggers = [first, first + holdoff - 8, first + holdoff, first + 2 * holdoff - 8, first + 2 * holdoff]
+    acquisition = run(words, t0=0, ratio=ratio, software=triggers, holdoff=holdoff, pre=pre, post=post,
+                      records=None)
+    assert [int(r.entry[2]) for r in acquisition.records] == [first, first + holdoff, first + 2 * holdoff]
+    assert [int(r.entry[0]) for r in acquisition.records] == [0, 1, 2]
+
+
+def test_b_after_a():
+    ratio = 8
+    clocks = clocks_for(ratio, 120)
+    base = level_word(-20000)
+    words = np.full(8 * clocks, base)
+    start = 8 * 40
+    t_b_alone = start + 101
+    t_both = start + 205
+    t_b_later = start + 333
+    words[t_b_alone:t_b_alone + 4] = level_word(-8000)
+    words[t_both:t_both + 4] = level_word(2000)
+    words[t_b_later:t_b_later + 4] = level_word(2000)
+
+    # A rising at 0, B entering its window
+    unit_a = trigger.TriggerSettings(mode=trigger.EDGE, polarity=0, level=0, hyst=100)
+    unit_b = trigger.TriggerSettings(mode=trigger.WINDOW, polarity=0, low=-10000, high=5000)
+    acquisition = run(words, t0=0, ratio=ratio, trigger_a=unit_a, trigger_b=unit_b,
+                      source=trigger.B_AFTER_A, pre=2, post=2)
+    assert ints(acquisition.segments[0].events_a) == [t_both, t_b_later]
+    assert ints(acquisition.segments[0].events_b) == [t_b_alone, t_both, t_b_later]
+    assert [int(r.entry[2]) for r in acquisition.records] == [t_b_later]
+    assert (int(acquisition.records[0].entry[1]) >> 16) & 7 == trigger.B_AFTER_A
+
+
+def test_b_after_a_ignores_a_before_arming():
+    ratio = 8
+    words = np.full(8 * clocks_for(ratio, 120), level_word(-20000))
+    t_a = 8 * 40 + 205
+    t_b = 8 * 40 + 333
+    words[t_a:t_a + 4] = level_word(20000)
+    words[t_b:t_b + 4] = level_word(-8000)
+    unit_a = trigger.TriggerSettings(mode=trigger.EDGE, polarity=0, level=0, hyst=100)
+    unit_b = trigger.TriggerSettings(mode=trigger.WINDOW, polarity=0, low=-10000, high=5000)
+    common = dict(t0=0, ratio=ratio, trigger_a=unit_a, trigger_b=unit_b, source=trigger.B_AFTER_A, pre=2, post=2)
+    assert [int(r.entry[2]) for r in run(words, **common).records] == [t_b]
+    assert run(words, arm=t_a + 8, **common).records == []
+
+
+def test_external_trigger_source():
+    ratio = 8
+    words = noise_words(8 * clocks_for(ratio, 80), 9)
+    j0 = min(expected_outputs(words, 0, ratio))
+    t = (j0 + 20) * ratio + 5
+    acquisition = run(words, t0=0, ratio=ratio, source=trigger.EXTERNAL, external=[t], pre=2, post=2)
+    entry = ints(acquisition.records[0].entry)
+    assert entry[2] == t
+    assert entry[4] == j0 + 20 - 2
+    assert (entry[1] >> 16) & 7 == trigger.EXTERNAL
+
+
+def test_ring_full_stops_acquisition():
+    # 20 outputs take 10 or 11 words, so a 25-word ring holds two records either way
+    ratio, pre, post = 8, 10, 10
+    words = noise_words(8 * clocks_for(ratio, 400), 10)
+    j0 = min(expected_outputs(words, 0, ratio))
+    triggers = [(j0 + 40 * k + 20) * ratio for k in range(6)]
+    acquisition = run(words, t0=0, ratio=ratio, software=triggers, pre=pre, post=post, records=None,
+                      ring_words=25)
+    assert len(acquisition.records) == 2
+    assert acquisition.ring_full
+    assert acquisition.stopped
+    for item in acquisition.records:
+        assert 0 <= int(item.entry[9]) < 25
+
+
+def fault_case(good_output, slack=2):
+    # the faulted segment ends in the post-trigger region of the second record
+    ratio, pre, post = 8, 4, 40
+    reach = 18 * ratio - 13
+    clocks = clocks_for(ratio, 200)
+    words = noise_words(8 * clocks, 11)
+    outputs = expected_outputs(words, 0, ratio)
+    j0, j_last = min(outputs), max(outputs)
+    first = (j0 + 20) * ratio
+    second = (j_last - 20) * ratio
+    good_ts = good_output * ratio + reach + 3 + slack
+    segments = [system.Segment(0, clocks, ratio, fault_mask=0b0100, good_ts=good_ts)]
+    acquisition = run(words, t0=0, ratio=ratio, software=[first, second], pre=pre, post=post, records=None,
+                      segments=segments)
+    return acquisition, outputs, j0 + 20 - pre, j_last - 20 - pre
+
+
+def test_fault_cuts_valid_length():
+    _, _, _, j_second = fault_case(0)
+    good_output = j_second + 7
+    acquisition, _, _, _ = fault_case(good_output)
+    assert len(acquisition.records) == 2
+
+    entry = ints(acquisition.records[1].entry)
+    assert flag(entry, 0) and flag(entry, 1)
+    assert (entry[1] >> 24) & 0xF == 0b0100
+    assert entry[7] == good_output - j_second + 1
+    assert entry[8] == 44
+
+    assert not flag(ints(acquisition.records[0].entry), 2)
+    assert not flag(ints(acquisition.records[0].entry), 1)
+
+
+def test_fault_record_readout():
+    _, _, _, j_second = fault_case(0)
+    acquisition, outputs, _, _ = fault_case(j_second + 7)
+    entry, data, signature = readout(acquisition.records[1])
+    assert entry == ints(acquisition.records[1].entry)
+    check_data(data, outputs, j_second, 8, 44)
+    assert entry[10] == signature == crc32_bits(data, 32)
+
+
+def test_fault_valid_length_ends_at_last_written():
+    _, outputs, _, j_second = fault_case(0)
+    acquisition, _, _, _ = fault_case(max(outputs) + 5)
+    entry = ints(acquisition.records[1].entry)
+    assert flag(entry, 1)
+    assert entry[7] == max(outputs) - j_second + 1
+
+
+def test_fault_marks_earlier_record_suspect():
+    _, _, j_first, _ = fault_case(0)
+    acquisition, _, _, _ = fault_case(j_first + 10)
+    first, second = (ints(item.entry) for item in acquisition.records)
+    assert flag(first, 0) and flag(first, 2) and not flag(first, 1)
+    assert first[7] == 44
+    assert flag(second, 0) and flag(second, 1) and second[7] == 0
+
+
+def test_empty_faulted_record_reads_its_allocation():
+    _, _, j_first, _ = fault_case(0)
+    acquisition, _, _, _ = fault_case(j_first + 10)
+    entry, data, signature = readout(acquisition.records[1])
+    assert entry[7] == 0
+    assert len(data) == (entry[4] + 43) // 2 - entry[4] // 2 + 1
+    assert entry[10] == signature == crc32_bits(data, 32)
+
+
+@pytest.mark.parametrize("slack,suspect", [(0, False), (-1, True), (8, False)])
+def test_suspect_boundary(slack, suspect):
+    # last output j_first + 43
+    _, _, j_first, _ = fault_case(0)
+    acquisition, _, _, _ = fault_case(j_first + 43, slack)
+    assert flag(ints(acquisition.records[0].entry), 2) == suspect
+
+
+@pytest.mark.parametrize("slack,length", [(0, 8), (-1, 7), (7, 8), (8, 9)])
+def test_valid_length_boundary(slack, length):
+    _, _, _, j_second = fault_case(0)
+    acquisition, _, _, _ = fault_case(j_second + 7, slack)
+    assert int(acquisition.records[1].entry[7]) == length
+
+
+def test_fault_while_armed_discards_pre_trigger():
+    ratio, pre, post = 8, 6, 4
+    length = clocks_for(ratio, 40)
+    words = noise_words(16 * length, 12)
+    segments = [system.Segment(0, length, ratio, fault_mask=1, good_ts=8 * length - 1),
+                system.Segment(length + 2, 2 * length, ratio)]
+    second = expected_outputs(words, 0, ratio, length + 2, 2 * length)
+    j0 = min(second)
+    early = (j0 + pre - 1) * ratio
+    ready = (j0 + pre) * ratio
+    acquisition = run(words, t0=0, ratio=ratio, software=[early, ready], pre=pre, post=post, segments=segments)
+    assert [int(r.entry[2]) for r in acquisition.records] == [ready]
+    check_data(readout(acquisition.records[0])[1], second, j0, pre + post, pre + post)
+
+
+def stop_case():
+    ratio, pre, post = 8, 4, 40
+    words = noise_words(8 * clocks_for(ratio, 120), 13)
+    outputs = expected_outputs(words, 0, ratio)
+    j_trig = min(outputs) + 20
+    stop = (j_trig + 10) * ratio
+    acquisition = run(words, t0=0, ratio=ratio, software=[j_trig * ratio], pre=pre, post=post, stop=stop)
+    return acquisition, outputs, j_trig - pre
+
+
+def test_stop_in_post_trigger_truncates():
+    acquisition, _, _ = stop_case()
+    entry = ints(acquisition.records[0].entry)
+    assert flag(entry, 0) and flag(entry, 5) and not flag(entry, 1)
+    assert acquisition.stopped
+
+    # outputs centred before the stop count as written
+    assert entry[7] == 4 + 10
+    assert entry[8] == 44
+
+
+def test_truncated_record_readout():
+    acquisition, outputs, j_first = stop_case()
+    entry, data, signature = readout(acquisition.records[0])
+    check_data(data, outputs, j_first, 14, 44)
+    assert entry[10] == signature == crc32_bits(data, 32)
+
+
+def ratio_change_case():
+    pre, post = 4, 40
+    first = clocks_for(8, 60)
+    second = clocks_for(16, 60)
+    words = noise_words(8 * (first + second), 14)
+    segments = [system.Segment(0, first, 8), system.Segment(first, first + second, 16)]
+    old = expected_outputs(words, 0, 8, 0, first)
+    new = expected_outputs(words, 0, 16, first, first + second)
+    j_trig = max(old) - 10
+    later = (min(new) + pre + 3) * 16
+    acquisition = run(words, t0=0, ratio=8, software=[j_trig * 8, later], pre=pre, post=post, records=None,
+                      segments=segments)
+    return acquisition, old, new, j_trig - pre, later
+
+
+def test_ratio_change_truncates():
+    acquisition, _, _, _, _ = ratio_change_case()
+    entry = ints(acquisition.records[0].entry)
+    assert flag(entry, 0) and flag(entry, 5) and not flag(entry, 1)
+    assert entry[7] == 4 + 11
+    assert (entry[1] >> 8) & 0xF == 3
+
+
+def test_ratio_change_rearms_at_new_ratio():
+    acquisition, _, new, _, later = ratio_change_case()
+    assert len(acquisition.records) == 2
+    entry, data, signature = readout(acquisition.records[1])
+    assert entry[2] == later
+    assert (entry[1] >> 8) & 0xF == 4
+    assert not flag(entry, 5)
+    check_data(data, new, later // 16 - 4, 44, 44)
+    assert entry[10] == signature == crc32_bits(data, 32)
+
+
+def test_ratio_change_record_readout():
+    acquisition, old, _, j_first, _ = ratio_change_case()
+    entry, data, signature = readout(acquisition.records[0])
+    check_data(data, old, j_first, 15, 44)
+    assert entry[10] == signature == crc32_bits(data, 32)
+
+
+def test_overrange_flag():
+    ratio = 8
+    words = noise_words(8 * clocks_for(ratio, 120), 15)
+    j0 = min(expected_outputs(words, 0, ratio))
+    t = (j0 + 60) * ratio
+    marked = words.copy()
+    marked[t] |= 0x4000
+    acquisition = run(marked, t0=0, ratio=ratio, software=[t], pre=4, post=4)
+    assert flag(ints(acquisition.records[0].entry), 4)
+
+    far = words.copy()
+    far[8 * 2] |= 0x4000
+    far[-4] |= 0x4000
+    acquisition = run(far, t0=0, ratio=ratio, software=[t], pre=4, post=4)
+    assert not flag(ints(acquisition.records[0].entry), 4)
+
+
+@pytest.mark.parametrize("t0", [(1 << 32) - 4096 * 2, (1 << 35) - 4096 * 2])
+def test_timestamps_across_32_bits(t0):
+    ratio, pre, post = 8, 4, 8
+    words = noise_words(8 * clocks_for(ratio, 2200), 16)
+    reference = run(words, t0=4096, ratio=ratio, software=[4096 + 8 * 1100], pre=pre, post=post)
+    shifted = run(words, t0=t0, ratio=ratio, software=[t0 + 8 * 1100], pre=pre, post=post)
+    base, base_data, _ = readout(reference.records[0])
+    entry, data, _ = readout(shifted.records[0])
+    t = t0 + 8 * 1100
+    j_first = t // ratio - pre
+    assert (entry[2], entry[3]) == (t & MASK32, t >> 32)
+    assert (entry[4], entry[5]) == (j_first & MASK32, j_first >> 32)
+    assert entry[6:9] == base[6:9]
+    assert data == base_data
+    assert entry[10] == base[10]
+
+
+def test_stage_crc_windows():
+    ratio = 16
+    t0 = 4096
+    words = noise_words(8 * clocks_for(ratio, 40), 17)
+    acquisition = run(words, t0=t0, ratio=ratio, records=0)
+    y_first, y, j0, out = segment_outputs(words, t0, 0, len(words) // 8, ratio, *SIDES)
+
+    start = t0 + 100
+    assert acquisition.crc("capture", start, 50)[0][1] == crc32_bits(ints(words[100:150]), 16)
+    assert acquisition.crc("lookup", start, 50)[0][1] == \
+        crc32_bits([(int(w) & 0x3FFF) << 2 for w in words[100:150]], 16)
+    offset = start - y_first
+    assert acquisition.crc("correction", start, 64)[0][1] == \
+        crc32_bits([v & 0x1FFFF for v in y[offset:offset + 64]], 17)
+
+    start = (j0 + 3) * ratio - 5
+    window = acquisition.crc("cascade", start, 10)[0]
+    assert int(window[0]) == (j0 + 3) * ratio
+    assert window[1] == crc32_bits([v & 0xFFFF for v in out[3:13]], 16)
+
+    windows = acquisition.crc("capture", t0 + 64, 16, 256)
+    assert [int(first) for first, _ in windows][:3] == [t0 + 64, t0 + 320, t0 + 576]
+
+
+def test_a_or_b_takes_earlier_event():
+    ratio = 8
+    words = np.full(8 * clocks_for(ratio, 120), level_word(-20000))
+    t_a = 8 * 60 + 5
+    t_b = 8 * 60 + 2
+    words[t_b:t_b + 2] = level_word(-8000)
+    words[t_a:t_a + 4] = level_word(20000)
+    unit_a = trigger.TriggerSettings(mode=trigger.EDGE, polarity=0, level=0, hyst=100)
+    unit_b = trigger.TriggerSettings(mode=trigger.WINDOW, polarity=0, low=-10000, high=5000)
+    acquisition = run(words, t0=0, ratio=ratio, trigger_a=unit_a, trigger_b=unit_b, source=trigger.A_OR_B,
+                      pre=2, post=2)
+    entry = ints(acquisition.records[0].entry)
+    assert entry[2] == t_b
+    assert (entry[1] >> 16) & 7 == trigger.A_OR_B
+
+    acquisition = run(words, t0=0, ratio=ratio, trigger_a=unit_a, trigger_b=unit_b, source=trigger.UNIT_B,
+                      pre=2, post=2)
+    assert int(acquisition.records[0].entry[2]) == t_b
+    acquisition = run(words, t0=0, ratio=ratio, trigger_a=unit_a, trigger_b=unit_b, source=trigger.UNIT_A,
+                      pre=2, post=2)
+    assert int(acquisition.records[0].entry[2]) == t_a
+
+
+def test_memory_stream_pairs_and_crc():
+    ratio = 8
+    words = noise_words(8 * clocks_for(ratio, 120), 18)
+    outputs = expected_outputs(words, 0, ratio)
+    j0 = min(outputs)
+    acquisition = run(words, t0=0, ratio=ratio, software=[(j0 + 60) * ratio], pre=40, post=20)
+    timestamps, values = acquisition.stage("memory")
+    timestamps, values = ints(timestamps), ints(values)
+    assert len(values) >= 30
+    for t, value in zip(timestamps, values):
+        assert t % (2 * ratio) == 0
+        j = t // ratio
+        assert value == paired_words(outputs, j, 2)[0]
+
+    # window on an even output
+    start = timestamps[4]
+    window = acquisition.crc("memory", start - 3, 10)[0]
+    assert int(window[0]) == start
+    assert window[1] == crc32_bits(values[4:14], 32)
+
+
+def test_record_count_limit():
+    ratio = 8
+    words = noise_words(8 * clocks_for(ratio, 200), 19)
+    j0 = min(expected_outputs(words, 0, ratio))
+    triggers = [(j0 + 20 + 30 * k) * ratio for k in range(5)]
+    acquisition = run(words, t0=0, ratio=ratio, software=triggers, pre=4, post=4, records=2)
+    assert [int(r.entry[2]) for r in acquisition.records] == triggers[:2]
+    assert [int(r.entry[0]) for r in acquisition.records] == [0, 1]
+
+
+def b_after_a_run(marks, **options):
+    # marks are (timestamp, level) pulses of four samples on a -20000 base
+    ratio = 8
+    words = np.full(8 * clocks_for(ratio, 300), level_word(-20000))
+    for t, level in marks:
+        words[t:t + 4] = level_word(level)
+    unit_a = trigger.TriggerSettings(mode=trigger.EDGE, polarity=0, level=0, hyst=100)
+    unit_b = trigger.TriggerSettings(mode=trigger.WINDOW, polarity=0, low=-10000, high=5000)
+    return run(words, t0=0, ratio=ratio, trigger_a=unit_a, trigger_b=unit_b, source=trigger.B_AFTER_A,
+               pre=2, post=2, **options)
+
+
+def test_b_after_a_sees_earliest_event_of_each_clock():
+    # B at lanes 1 and 6 around A at lane 3: only the lane 1 B is seen, and it is too early
+    clock = 8 * 60
+    acquisition = b_after_a_run([(clock + 1, -8000), (clock + 3, 20000), (clock + 6, -8000)])
+    assert ints(acquisition.segments[0].events_a) == [clock + 3]
+    assert acquisition.records == []
+
+    acquisition = b_after_a_run([(clock + 1, -8000), (clock + 3, 20000), (clock + 6, -8000),
+                                 (clock + 16 + 2, -8000)])
+    assert [int(r.entry[2]) for r in acquisition.records] == [clock + 18]
+
+
+def test_b_after_a_needs_a_new_a_after_rearming():
+    start = 8 * 60
+    marks = [(start, 20000), (start + 40, -8000), (start + 400, -8000), (start + 800, 20000), (start + 840, -8000)]
+    acquisition = b_after_a_run(marks, records=None)
+    assert [int(r.entry[2]) for r in acquisition.records] == [start + 40, start + 840]
+
+
+def crc_case():
+    ratio = 8
+    first = clocks_for(ratio, 10)
+    second = clocks_for(ratio, 10)
+    words = noise_words(8 * (first + second + 3), 20)
+    segments = [system.Segment(0, first, ratio), system.Segment(first + 3, first + second + 3, ratio)]
+    acquisition = run(words, t0=0, ratio=ratio, records=0, segments=segments)
+    return acquisition, words, first
+
+
+def test_crc_window_skips_invalid_clocks():
+    acquisition, words, first = crc_case()
+    start = 8 * first - 20
+    valid = list(range(start, 8 * first)) + list(range(8 * (first + 3), 8 * (first + 3) + 30))
+    window = acquisition.crc("capture", start, 50)[0]
+    assert int(window[0]) == start
+    assert window[1] == crc32_bits([int(words[t]) for t in valid], 16)
+
+    timestamps, values = acquisition.stage("correction")
+    timestamps = ints(timestamps)
+    gap = [t for t in range(timestamps[0], timestamps[-1]) if t not in set(timestamps)]
+    assert gap
+    start = gap[0] - 10
+    index = timestamps.index(start)
+    window = acquisition.crc("correction", start, 40)[0]
+    assert window[1] == crc32_bits([int(v) & 0x1FFFF for v in values[index:index + 40]], 17)
+
+
+def test_crc_short_lengths():
+    # LENGTH below 2 takes 2 samples at full rate, below 1 takes 1 output
+    acquisition, words, _ = crc_case()
+    for length in (0, 1):
+        window = acquisition.crc("capture", 64, length)[0]
+        assert window[1] == crc32_bits([int(words[64]), int(words[65])], 16)
+    timestamps, values = acquisition.stage("cascade")
+    window = acquisition.crc("cascade", int(timestamps[2]), 0)[0]
+    assert window[1] == crc32_bits([int(values[2]) & 0xFFFF], 16)
+
+
+def test_crc_start_inside_previous_window_is_not_lost():
+    # the second start falls inside the first window and opens within a clock or two of its end
+    acquisition, _, _ = crc_case()
+    windows = acquisition.crc("capture", 100, 20, 15)
+    first_timestamps = [int(first) for first, _ in windows]
+    assert first_timestamps[0] == 100
+    assert 120 <= first_timestamps[1] <= 128
