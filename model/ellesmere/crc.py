@@ -3,7 +3,9 @@ import zlib
 import numpy as np
 
 POLYNOMIAL = 0xEDB88320
+LANES = 8
 WIDTHS = {"capture": 16, "lookup": 16, "correction": 17, "cascade": 16, "memory": 32}
+FULL_RATE = ("capture", "lookup", "correction")
 
 
 def crc32_register(bits, register=0xFFFFFFFF):
@@ -32,25 +34,33 @@ def crc32_samples(values, width, register=0xFFFFFFFF):
     return register ^ 0xFFFFFFFF
 
 
-def windows(timestamps, values, width, start, length, period=0):
+def windows(timestamps, values, width, start, length, period=0, full_rate=False):
     """Latched CRCs of a stage: [(first timestamp, crc)] per window.
 
     A window opens at the first sample with timestamp >= start + k * period and closes after
-    length samples. A restart that falls inside a running window is skipped, and a window
-    still open at the end of the data is not reported.
+    length samples, at least 2 at a full-rate stage and at least 1 at the others. Each window
+    takes the next start after its opening sample. A full-rate stage is busy up to the end of
+    the DSP clock after the one holding the window's last sample, and a start that falls
+    before that opens at the first sample after it. At the other stages such a start opens
+    at the first sample after the window. A window still open at the end of the data is not
+    reported.
     """
     timestamps = np.asarray(timestamps, dtype=np.int64)
     values = np.asarray(values)
+    length = max(int(length), 2 if full_rate else 1)
     result = []
     position = 0
     target = start
     while True:
         index = position + int(np.searchsorted(timestamps[position:], target, side="left"))
-        if index + length > len(values) or length <= 0:
+        if index + length > len(values):
             break
-        result.append((int(timestamps[index]), crc32_samples(values[index:index + length], width)))
+        opened, last = int(timestamps[index]), int(timestamps[index + length - 1])
+        result.append((opened, crc32_samples(values[index:index + length], width)))
         position = index + length
         if period <= 0 or position >= len(timestamps):
             break
-        target = start + period * max(1, -(-(int(timestamps[position]) - start) // period))
+        target = start + period * ((opened - start) // period + 1)
+        busy_end = (last // LANES + 2) * LANES if full_rate else last + 1
+        target = max(target, busy_end)
     return result

@@ -64,6 +64,26 @@ def packets(entry, words, lost=False):
     return stream
 
 
+def interrupted_packets(entry, words, sent, lost=False):
+    """Readout of a record that a memory reset cut short after sent words of its packets.
+
+    The packet under way is completed to its header count with zero words. The record then
+    follows again as its header, now with the lost flag, and its end packet.
+    """
+    stream = packets(entry, words, lost=lost)
+    if not 0 <= sent < len(stream):
+        raise ValueError(f"{sent} of {len(stream)} words sent: the record is not being read")
+    position = 0
+    while position + 1 + (stream[position] & 0xFFFF) <= sent:
+        position += 1 + (stream[position] & 0xFFFF)
+    result = stream[:sent]
+    if sent > position:
+        result += [0] * (position + 1 + (stream[position] & 0xFFFF) - sent)
+    lost_entry = list(entry)
+    lost_entry[1] |= LOST
+    return result + packets(lost_entry, words, lost=True)
+
+
 def parse_packets(stream):
     """Split an image-to-host word stream into (type, tag, payload) tuples."""
     result = []

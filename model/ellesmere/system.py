@@ -1,12 +1,13 @@
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from typing import Optional, Sequence
 
 import numpy as np
 
 from . import capture, cascade, correct, lookup, record, trigger
-from .crc import WIDTHS, windows
+from .crc import FULL_RATE, WIDTHS, windows
 
 LANES = 8
+TS_PRESET_MASK = ((1 << 64) - 1) & ~0xFFF
 
 
 @dataclass
@@ -25,7 +26,14 @@ class Segment:
 
 @dataclass
 class Settings:
+    """Register settings of one acquisition.
+
+    t0 is the timestamp of the first input clock (lane 0). With ts_preset set, numbering
+    starts instead at slice 0's first marker, which is given TS_PRESET with its low 12 bits
+    cleared, as after a DSP reset and a realign.
+    """
     t0: int = 0
+    ts_preset: Optional[int] = None
     tables: Optional[Sequence] = None
     offsets: Sequence = (0, 0, 0, 0)
     coefficients: Optional[np.ndarray] = None
@@ -66,8 +74,13 @@ class Record:
     complete: bool
     ratio: int
 
+    @property
+    def lost(self):
+        return bool(self.entry[1] & record.LOST)
+
     def packets(self):
-        return record.packets(self.entry, self.words)
+        """Readout words of the record. A lost record is its header and end packet only."""
+        return record.packets(self.entry, self.words, lost=self.lost)
 
 
 @dataclass
@@ -105,9 +118,28 @@ class Acquisition:
             return np.zeros(0, dtype=np.int64), np.zeros(0, dtype=np.int64)
         return np.concatenate(stamps).astype(np.int64), np.concatenate(values).astype(np.int64)
 
+    def memory_reset(self, fully_read, sent=0):
+        """Memory reset after the acquisition has ended, with records [0, fully_read) read out.
+
+        Every later record is marked lost (flag bit 3), and its other directory words keep
+        their values. sent is the number of words of record fully_read's packets that had
+        gone out when the reset came. Returns the readout from that record's first word on:
+        its packets cut short and completed, then every lost record as header and end packet.
+        """
+        lost = self.records[fully_read:]
+        if not lost:
+            return []
+        stream = record.interrupted_packets(lost[0].entry, lost[0].words, sent, lost=lost[0].lost)
+        for item in lost:
+            item.entry[1] |= record.LOST
+        for item in lost[1:]:
+            stream += item.packets()
+        return stream
+
     def crc(self, name, start, length, period=0):
+        """Stage CRC windows [(first timestamp, crc)] for CRC_START, CRC_LENGTH and CRC_PERIOD."""
         stamps, values = self.stage(name)
-        return windows(stamps, values, WIDTHS[name], start, length, period)
+        return windows(stamps, values, WIDTHS[name], start, length, period, full_rate=name in FULL_RATE)
 
 
 def _segment_results(settings, corr, clocks, segments):
@@ -137,10 +169,13 @@ class _Engine:
     timestamp and j lies in the current segment; a trigger is accepted when j_trig - PRE is
     such an output; the next arming follows the record's last output (j_first + PRE + POST);
     a flush re-arms at the flush and a STOP ends writing before the first output at or after
-    it. Each record holds (PRE + POST) / 2 + 1 words from the next free ring address, written
-    circularly from the pair of the first output after arming, so the entry's address is
-    base + (floor(j_first / 2) - floor(j_arm / 2)) mod allocation. The leading half word holds
-    output j_first - 1 when it was written since arming, and the trailing half word is zero.
+    it. A fault closes an open record with the fault flag, and a STOP, a host flush or a ratio
+    change closes it with the truncated flag. Each record holds (PRE + POST) / 2 + 1 words
+    from the next free ring address, written circularly from the pair of the first output
+    after arming, so the entry's address is base + (floor(j_first / 2) - floor(j_arm / 2))
+    mod allocation. The leading half word holds output j_first - 1 when it was written since
+    arming, and the trailing half word is zero. Words never written read as zero, and
+    directory word 10 is the CRC of the words as read out, for records closed early as well.
     """
 
     def __init__(self, settings, overrange):
@@ -244,18 +279,20 @@ class _Engine:
         allocated = settings.pre + settings.post
         j_end = j_first + allocated
         written_end = min(j_end, j_high + 1)
-        truncated = False
+        stopped = False
         if settings.stop is not None and settings.stop <= segment_end:
             j_stop = -(-settings.stop // ratio)
             if j_stop < written_end:
-                truncated = True
+                stopped = True
                 written_end = j_stop
-        if written_end < j_end and end_of_data and not truncated:
+        if written_end < j_end and end_of_data and not stopped:
             self.pending = {"t": t, "j_trig": j_trig, "j_first": j_first, "ratio": ratio,
                             "source": source, "sequence": self.sequence}
             return False, written_end - 1
 
-        fault = written_end < j_end and bool(segment.fault_mask) and not truncated
+        flushed = written_end < j_end and not stopped
+        fault = flushed and bool(segment.fault_mask)
+        truncated = stopped or (flushed and not fault)
         valid_end = written_end
         if fault and segment.good_ts is not None:
             reach = cascade.support(ratio) + 3
@@ -267,7 +304,7 @@ class _Engine:
         words = record.record_words(result.out[low:max(high, low)], available, j_first, allocated)
         complete = valid == allocated
         known = len(words) if complete else max(0, (j_first + valid) // 2 - j_first // 2)
-        crc = record.record_crc(words) if complete else 0
+        crc = record.record_crc(words)
 
         address = (self.base + (j_first // 2 - j_arm // 2) % self.allocation) % settings.ring_words
         flag_word = record.flags(closed=True, fault=fault, truncated=truncated,
@@ -284,7 +321,7 @@ class _Engine:
         if self.remaining is not None:
             self.remaining -= 1
         if written_end < j_end:
-            if truncated:
+            if stopped:
                 self.stopped = True
                 self.armed = False
             else:
@@ -320,14 +357,29 @@ def _write_stream(writes):
     return np.concatenate(stamps), np.concatenate(words)
 
 
+def _number_from_marker(words, settings):
+    markers = np.flatnonzero((words[0] >> 15) & 1)
+    if not len(markers):
+        raise ValueError("ts_preset needs a marker in the words of slice 0")
+    words = words[:, int(markers[0]):]
+    words = words[:, :words.shape[1] // 2 * 2]
+    return words, replace(settings, t0=int(settings.ts_preset) & TS_PRESET_MASK)
+
+
 def acquire(words, settings=None, segments=None):
     """Model of the whole path from per-slice converter words to closed records.
 
     words[s][k] is the word of slice s at full-rate timestamp settings.t0 + 4k + s, with
     settings.t0 a multiple of 8 (lane 0 of a DSP clock) and an even number of words per slice.
+    With settings.ts_preset set, the words ahead of slice 0's first marker are dropped (and a
+    last odd word of each slice), so the marker lies on lane 0 of the first clock with
+    timestamp TS_PRESET. Segment clocks then count from that clock, and the settings of the
+    result carry the t0 that follows.
     """
     settings = settings or Settings()
     words = np.asarray(words, dtype=np.int64)
+    if settings.ts_preset is not None:
+        words, settings = _number_from_marker(words, settings)
     if settings.t0 % LANES:
         raise ValueError("t0 must be lane 0 of a DSP clock (a multiple of 8)")
     full_words = capture.interleave(words)

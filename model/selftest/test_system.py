@@ -2,10 +2,11 @@ import pathlib
 import sys
 
 import numpy as np
+import pytest
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1]))
 
-from ellesmere import capture, cascade, record, system, trigger  # noqa: E402
+from ellesmere import capture, cascade, crc, record, system, trigger  # noqa: E402
 
 T0 = 8192
 EDGE_A = trigger.TriggerSettings(mode=trigger.EDGE, level=0, hyst=100)
@@ -61,3 +62,65 @@ def test_stop_truncates_and_ring_fills():
                                ring_words=40)
     result = system.acquire(stimulus(), settings)
     assert len(result.records) == 2 and result.ring_full
+
+
+def test_flush_truncates_and_rearms():
+    segments = [system.Segment(0, 2000, 8), system.Segment(2000, 6000, 8)]
+    settings = system.Settings(t0=T0, software=[T0 + 8 * 1990, T0 + 8 * 3000], records=None, pre=20, post=400)
+    result = system.acquire(stimulus(), settings, segments)
+    first, second = result.records
+    assert first.entry[1] == record.flags(truncated=True, log2=3)
+    assert first.entry[7] < first.entry[8]
+    assert second.entry[1] == record.flags(log2=3) and second.entry[7] == 420
+    for item in result.records:
+        assert item.entry[10] == item.packets()[-1] == record.record_crc(item.words)
+
+
+def test_ts_preset_numbers_from_the_marker():
+    words = stimulus()[:, :4000].copy()
+    words[:, 37] |= 0x8000
+    settings = system.Settings(ts_preset=(5 << 32) | 0x3ABC, software=[(5 << 32) + 0x3000 + 8 * 1000])
+    result = system.acquire(words, settings)
+    assert result.settings.t0 == (5 << 32) | 0x3000
+    stamps, values = result.stage("capture")
+    assert stamps[0] == result.settings.t0 and values[0] == words[0, 37]
+
+    direct = system.acquire(words[:, 37:-1], system.Settings(t0=(5 << 32) | 0x3000,
+                                                             software=settings.software))
+    assert [r.entry for r in result.records] == [r.entry for r in direct.records]
+
+    with pytest.raises(ValueError):
+        system.acquire(stimulus()[:, :100], settings)
+
+
+def test_memory_reset_marks_unread_records_lost():
+    settings = system.Settings(t0=T0, trigger_a=EDGE_A, source=trigger.UNIT_A, records=3, pre=10, post=20)
+    result = system.acquire(stimulus(), settings)
+    crcs = [r.entry[10] for r in result.records]
+    sent = 16 + 1 + 1 + 5
+    stream = result.memory_reset(1, sent)
+    assert [r.lost for r in result.records] == [False, True, True]
+    assert [r.entry[10] for r in result.records] == crcs
+
+    parsed = record.parse_packets(stream)
+    assert [kind for kind, _, _ in parsed] == [0x90, 0x91, 0x90, 0x92, 0x90, 0x92]
+    assert parsed[1][2] == list(result.records[1].words[:5]) + [0] * 11
+    assert not parsed[0][2][1] & record.LOST and parsed[2][2][1] & record.LOST
+    assert parsed[3][2] == parsed[5][2] == [0]
+    assert parsed[4][2] == result.records[2].entry
+    assert result.records[2].packets() == stream[-19:]
+
+
+def test_stage_crc_start_after_a_window():
+    segments = [system.Segment(0, 3000, 8)]
+    result = system.acquire(stimulus()[:, :6000], system.Settings(t0=T0, records=0), segments)
+    # busy through the clock after the last one of the window
+    assert [w[0] for w in result.crc("capture", T0 + 100, 20, 21)][:3] == [T0 + 100, T0 + 128, T0 + 160]
+    assert [w[0] for w in result.crc("capture", T0 + 100, 20, 30)][:3] == [T0 + 100, T0 + 130, T0 + 160]
+    assert [w[0] for w in result.crc("capture", T0 + 100, 1, 1)][:3] == [T0 + 100, T0 + 112, T0 + 128]
+
+    stamps, values = result.stage("cascade")
+    windows = result.crc("cascade", int(stamps[10]), 4, 8)
+    assert [w[0] for w in windows][:3] == [int(stamps[10]), int(stamps[14]), int(stamps[18])]
+    assert windows[0][1] == crc.crc32_samples(values[10:14], 16)
+    assert result.crc("cascade", int(stamps[10]), 0)[0][1] == crc.crc32_samples(values[10:11], 16)
