@@ -131,11 +131,18 @@ def read_top_ports(path, module, faults):
     if not match:
         faults.add(f"{path}: module {module} not found")
         return None
-    position = match.end()
-    header = text[position:].lstrip()
+    header = text[match.end():].lstrip()
     if header.startswith("#"):
-        faults.add(f"{path}: module {module} has parameters, the port list must be plain")
-        return None
+        header = header[1:].lstrip()
+        depth = 0
+        for position, character in enumerate(header):
+            depth += {"(": 1, ")": -1}.get(character, 0)
+            if depth == 0:
+                break
+        if not header.startswith("(") or depth != 0:
+            faults.add(f"{path}: parameter list of {module} is not closed")
+            return None
+        header = header[position + 1:].lstrip()
     if not header.startswith("("):
         faults.add(f"{path}: module {module} has no ANSI port list")
         return None

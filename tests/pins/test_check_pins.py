@@ -96,6 +96,18 @@ def test_top_disagreeing_with_plan_fails(tmp_path):
     assert "port led is output [5]" in output
 
 
+def test_parameterized_top_is_read(tmp_path):
+    top = tmp_path / "top.sv"
+    text = PROBE.read_text().replace("module pin_probe (", "module pin_probe #(\n    parameter int STEPS = (2)\n) (")
+    top.write_text(text)
+    code, output = run("--top", top, "--module", "pin_probe")
+    assert code == 0, output
+    top.write_text(text.replace("output logic [3:0]  led", "output logic [2:0]  led"))
+    code, output = run("--top", top, "--module", "pin_probe")
+    assert code != 0, output
+    assert "port led is output [3]" in output
+
+
 def test_missing_database_fails(tmp_path):
     code, output = run("--iodb", tmp_path / "absent")
     assert code != 0

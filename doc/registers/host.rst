@@ -1,0 +1,346 @@
+Host port
+=========
+
+The host port joins the USB bridge to the register bus and to the readout stream. The
+bridge interface and the protocol decoder run in ``clk_usb``. Every bridge pin has its
+register in the I/O cell. Decoded requests cross to ``clk_dsp`` through a 512-word
+dual-clock FIFO, the register-bus master performs them one access at a time, and the
+replies come back through a second 512-word FIFO. The decoder takes one request at a
+time and reads the next header only once the reply of the previous one has been sent.
+Replies and protocol errors are sent between readout packets, never inside one.
+
+.. list-table:: Ports of ``host_port``
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``usb_pin_clk``
+     - in
+     - 1
+     - ``usb_clk`` straight from its pin, for the clock monitor only
+   * - ``pin_reset``
+     - in
+     - 1
+     - reset of the monitor's toggle flop, asserted only while ``rst_usb`` is asserted
+       and never by ``usb_clock_lost`` (a power-up reset such as the ULC PLL out of lock)
+   * - ``clk_usb``, ``rst_usb``
+     - in
+     - 1 each
+     - URC PLL output and its reset
+   * - ``clk_dsp``, ``rst_dsp``
+     - in
+     - 1 each
+     - DSP clock and its reset
+   * - ``usb_data``, ``usb_be``
+     - inout
+     - 32, 4
+     - bridge data and byte enables
+   * - ``usb_txe_n``, ``usb_rxf_n``
+     - in
+     - 1 each
+     - bridge flags
+   * - ``usb_wr_n``, ``usb_rd_n``, ``usb_oe_n``
+     - out
+     - 1 each
+     - bridge strobes
+   * - ``usb_reset_n``
+     - out
+     - 1
+     - bridge reset, low while BRIDGE_RESET is set
+   * - ``usb_pll_lock``
+     - in
+     - 1
+     - URC PLL lock, for the status register
+   * - ``usb_clock_lost``
+     - out
+     - 1
+     - ``clk_dsp`` level that must reset both the URC PLL and the USB domain
+   * - ``ro_data``, ``ro_last``, ``ro_valid``, ``ro_open``, ``ro_ready``
+     - 
+     - 32, 1, 1, 1, 1
+     - readout stream in ``clk_usb``
+   * - ``ro_accepted``
+     - out
+     - 32
+     - readout words the bridge has accepted, as committed (below)
+   * - ``bus_request`` to ``bus_timeout``
+     - 
+     - 
+     - master side of ``regbus_fabric``
+   * - ``rb_sel`` to ``rb_err``
+     - 
+     - 
+     - the host port's own register window
+
+``ro_open`` is high while the next word of the readout stream is not the first word of a
+packet, and it must fall on the clock after the word with ``ro_last`` is taken. After a
+USB reset the stream can resume inside a packet, and ``ro_open`` then keeps replies out of
+it.
+
+Bridge cycles
+-------------
+
+The bridge is taken to be a 245-style synchronous FIFO. The figures of this section are
+assumed and have not been checked against a data sheet.
+
+.. list-table:: Assumed bridge behaviour
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Behaviour
+   * - sampling
+     - WR_N, RD_N, OE_N and data are sampled on the rising ``usb_clk`` edge, and data,
+       RXF_N and TXE_N are driven so that they are valid at the next rising edge
+   * - read
+     - the bridge drives the bus from the clock after it samples OE_N low, and a word
+       moves at an edge where RD_N and RXF_N are both low
+   * - write
+     - a word moves at an edge where WR_N and TXE_N are both low
+   * - TXE_N
+     - once high, it stays high for at least two clocks
+
+The host port asserts OE_N one clock before RD_N, and it leaves one idle clock on the bus
+at every change of direction. A burst in one direction ends after 64 words when the other
+direction has work. RD_N is asserted only while the receive buffer (64 words) has four
+free entries, because up to three words are on their way when the flag is decided. Byte
+enables are driven all ones on writes. A received word whose byte enables are not all ones
+is passed on as it is and counted in BRIDGE_FAULTS.
+
+The input registers see TXE_N one clock after the edge at which the bridge decided on a
+word, so two words are always on their way. Each word stays in an eight-word transmit
+buffer until its acceptance has been seen. A refused word is sent again, followed by the
+words after it. A TXE_N that is high for a single clock lets the bridge take the word after
+a refused one, which puts the stream out of order. The port counts such an acceptance in
+BRIDGE_FAULTS, does not count it as accepted, and sends the refused word again. The readout
+stream is then damaged at the host, so the two-clock rule for TXE_N is a requirement on the
+bridge.
+
+Bridge clock loss
+-----------------
+
+A toggle flop on ``usb_pin_clk`` changes every four bridge clocks. The DSP clock runs at the
+same nominal rate, so a toggle on every bridge clock would sit at the Nyquist rate of its
+synchronizer. The DSP-clock monitor asserts ``usb_clock_lost`` when the toggle has not
+changed for 100 clocks (1 µs). The bridge interface also watches the toggle in
+``clk_usb``, which can keep running from the PLL after the bridge clock stops. After 8
+quiet clocks it stops every strobe and signals a stall, which the monitor turns into
+``usb_clock_lost`` within three DSP clocks. ``usb_clock_lost`` is released once 16 toggle
+changes have been seen without a stall, and it stays low during a DSP reset.
+
+Between the stop of the bridge clock and the stall, the flags the port samples are frozen,
+so the port may see words move that the bridge never took. Received words and the
+accepted count are therefore committed in steps of 16 clocks, between 16 and 32 clocks
+after the edge that moved them, and a stall freezes both. Words received but not committed
+are dropped by the USB reset that follows. Readout words accepted but not committed are
+sent again after it. The readout stream can therefore repeat up to 32 words that the host
+already has. The host finds the resume point from the accepted count that the acquisition
+manager crossed before the reset.
+
+Requests
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - unknown opcode
+     - packet 0xEE with the offending word's tag and count 1, then the word itself. The
+       next word is read as a header.
+   * - read with count 65535
+     - refused as a protocol error, because its reply count would not fit in 16 bits
+   * - count 0
+     - no access, a reply with status 0
+   * - address bits 31:24 not zero
+     - the access completes with a bus error and does not reach the bus. An incrementing
+       request moves into that range at the word that crosses bit 24.
+   * - bus error
+     - status bit 0 set, bits 31:16 give the index of the first failed word. The rest of
+       the request is still performed. A read that times out or finds no unit returns 0
+       for that word.
+   * - request while the DSP domain is in reset
+     - answered by the USB side with a bus error at word 0. A read reply carries count
+       words of 0 before the status.
+   * - DSP reset during a request
+     - the reply is completed from the USB side with 0 words and a bus error at word 0,
+       whatever part of the request had completed
+   * - USB reset during a request
+     - the request is dropped without a reply. An access already on the bus completes.
+       The host must discard its outstanding request and flush the bridge, and the first
+       word after the reset is read as a header.
+
+A forwarded reply starts once its first words are buffered (the whole reply up to 256
+words), so a reply seldom holds the bridge while the register bus is still reading.
+
+Register-bus fabric
+-------------------
+
+``regbus_fabric`` decodes the window of the address on the clock of ``bus_request`` and
+strobes ``rb_sel`` of the unit on the next one. It ends the access at the unit's
+``rb_ack`` with its data and error. Without an acknowledge it ends the access with an error
+on the 256th clock after ``rb_sel``. A unit whose ``unit_down`` is high (its clock domain in
+reset) is not selected and the access ends with an error at once, also when the unit goes
+down during the access. An address outside every window ends with an error. The unit
+indexes are given in ``rtl/host/regbus_units.svh``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Index
+     - Window
+     - Unit
+   * - 0
+     - 0x000000
+     - housekeeping
+   * - 1
+     - 0x000100
+     - converter SPI
+   * - 2
+     - 0x000200
+     - stage CRCs
+   * - 3 to 6
+     - 0x001000 + 0x100·s
+     - slice capture s
+   * - 7 to 10
+     - 0x002000 + 0x100·s
+     - slice correction s
+   * - 11
+     - 0x003000
+     - cascade
+   * - 12, 13
+     - 0x004000, 0x004100
+     - trigger A, trigger B
+   * - 14
+     - 0x004200
+     - trigger combiner
+   * - 15
+     - 0x005000
+     - acquisition manager and SDRAM controller
+   * - 16
+     - 0x005800 (2,048 words)
+     - record directory
+   * - 17
+     - 0x006000
+     - host port
+   * - 18 to 21
+     - 0x010000 + 0x4000·s
+     - linearity lookup s
+   * - 22 to 25
+     - 0x020000 + 0x1000·s
+     - histogram s
+
+Host port registers
+-------------------
+
+The window is 0x006000. Counters are cleared by a DSP reset. The fields of
+PROTOCOL_ERRORS and BRIDGE_FAULTS are counted in ``clk_usb``, saturate at 65535, are
+cleared by a USB reset and reach the register within a few clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 8 10 52
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - STATUS
+     - R
+     - 0
+     - bit 0 LINK_UP (both crossings out of reset), bit 1 CLOCK_LOST, bit 2 PLL_LOCK,
+       bit 3 BRIDGE_RESET
+   * - 0x01
+     - CLOCK_LOSSES
+     - R
+     - 0
+     - times ``usb_clock_lost`` was asserted
+   * - 0x02
+     - REQUESTS
+     - R
+     - 0
+     - requests completed by the register-bus master
+   * - 0x03
+     - BUS_ERRORS
+     - R
+     - 0
+     - accesses that ended with an error
+   * - 0x04
+     - BUS_TIMEOUTS
+     - R
+     - 0
+     - accesses ended by the 256-clock time-out
+   * - 0x05
+     - ERROR_ADDRESS
+     - R
+     - 0
+     - word address of the last access that ended with an error
+   * - 0x06
+     - PROTOCOL_ERRORS
+     - R
+     - 0
+     - bits 15:0 protocol error packets, bits 31:16 requests cut by a DSP reset
+   * - 0x07
+     - BRIDGE_FAULTS
+     - R
+     - 0
+     - bits 15:0 out-of-order acceptances, bits 31:16 received words with byte enables
+       not all ones
+   * - 0x08
+     - CONTROL
+     - RW
+     - 0
+     - bit 0 BRIDGE_RESET, drives ``usb_reset_n`` low while set
+
+Writes to the read-only registers are acknowledged and ignored. Offsets above 0x08 are
+acknowledged with an error.
+
+Verification
+------------
+
+``make host-test`` runs a self-checking testbench of ``host_port`` and ``regbus_fabric``
+in Icarus with a bridge model of the behaviour above, 26 unit models with random latency
+and a readout source that rewinds to the accepted count after a USB reset. The bridge
+clock runs 0.3 % slow against the DSP clock, and ``clk_usb`` keeps running when the bridge
+clock stops, as the URC PLL can. ``make host-mutants`` plants five faults, and the
+testbench must fail on each. ``make host-ooc`` places the host port and the fabric with one
+register per unit on the committed pins, with ``clk_dsp`` constrained to 133 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Check
+     - Result
+   * - writes and reads, both opcodes each, count 0, every window
+     - pass
+   * - unknown opcode, unmapped offset and window, time-out, unit down, address beyond
+       24 bits
+     - pass, status and error index as specified
+   * - readout with random TXE_N stalls of 2 to 12 clocks, 3,025 words
+     - pass, every word in order at the host
+   * - bridge clock stopped for 3 µs during a write burst, PLL clock running
+     - pass, no word lost, up to 32 words repeated at the resume point
+   * - USB reset alone during a 300-word write, then a request on the first clock
+     - pass
+   * - DSP reset during a 120-word read, a request during the reset, one after it
+     - pass
+   * - single-clock TXE_N pulses
+     - out-of-order acceptances counted, as expected
+   * - planted faults: no replay after a refusal, no stall detection, no commit delay,
+       no time-out, no padding of a cut reply
+     - each caught
+   * - placement at 133 MHz, ``clk_dsp`` side
+     - 128.9 MHz, limited by the master's header decode
+   * - placement, ``clk_usb`` side (no PLL, 100 MHz)
+     - 103.6 MHz
+
+The testbench does not cover the bridge I/O timing, a real URC PLL, or the host port
+inside the whole image.

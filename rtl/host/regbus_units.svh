@@ -1,0 +1,15 @@
+localparam int RB_HOUSEKEEPING  = 0;
+localparam int RB_CONVERTER_SPI = 1;
+localparam int RB_STAGE_CRC     = 2;
+localparam int RB_CAPTURE       = 3;
+localparam int RB_CORRECTION    = 7;
+localparam int RB_CASCADE       = 11;
+localparam int RB_TRIGGER_A     = 12;
+localparam int RB_TRIGGER_B     = 13;
+localparam int RB_COMBINER      = 14;
+localparam int RB_ACQUISITION   = 15;
+localparam int RB_DIRECTORY     = 16;
+localparam int RB_HOST_PORT     = 17;
+localparam int RB_LOOKUP        = 18;
+localparam int RB_HISTOGRAM     = 22;
+localparam int RB_UNITS         = 26;

@@ -1,0 +1,339 @@
+module usb_bridge #(
+    parameter int BURST_LIMIT  = 64,
+    parameter int STALL_CLOCKS = 8
+) (
+    input  logic        clk,
+    input  logic        rst,
+    input  logic        pin_toggle,
+    output logic        stalled,
+
+    inout  wire  [31:0] usb_data,
+    inout  wire  [3:0]  usb_be,
+    input  logic        usb_txe_n,
+    input  logic        usb_rxf_n,
+    (* syn_useioff = 1 *) output logic usb_wr_n,
+    (* syn_useioff = 1 *) output logic usb_rd_n,
+    (* syn_useioff = 1 *) output logic usb_oe_n,
+
+    output logic        rx_valid,
+    output logic [31:0] rx_data,
+    input  logic        rx_ready,
+
+    input  logic        tx_push,
+    input  logic [31:0] tx_data,
+    input  logic        tx_readout,
+    output logic        tx_almost_full,
+
+    output logic [31:0] ro_accepted,
+    output logic        order_fault,
+    output logic        partial_word
+);
+
+    localparam logic [1:0] IDLE    = 2'd0;
+    localparam logic [1:0] READ    = 2'd1;
+    localparam logic [1:0] RELEASE = 2'd2;
+    localparam logic [1:0] WRITE   = 2'd3;
+
+    // pin registers, placed in the I/O cells
+    (* syn_useioff = 1 *) logic [35:0] pin_in;
+    (* syn_useioff = 1 *) logic        rxf_n_in;
+    (* syn_useioff = 1 *) logic        txe_n_in;
+    (* syn_useioff = 1 *) logic [35:0] pin_out;
+    logic [35:0] pin_release;
+
+    always_ff @(posedge clk)
+        pin_in <= {usb_be, usb_data};
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            rxf_n_in <= 1'b1;
+            txe_n_in <= 1'b1;
+        end else begin
+            rxf_n_in <= usb_rxf_n;
+            txe_n_in <= usb_txe_n;
+        end
+    end
+
+    for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : data_pin
+        assign usb_data[bit_index] = pin_release[bit_index] ? 1'bz : pin_out[bit_index];
+    end
+
+    for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : enable_pin
+        assign usb_be[bit_index] = pin_release[32 + bit_index] ? 1'bz : pin_out[32 + bit_index];
+    end
+
+    // strobes now and in the sampled cycle
+    // The strobes have fabric copies because a register packed in an I/O cell may drive
+    // its pin only.
+    logic       read_strobe;
+    logic       write_strobe;
+    logic       read_sent;
+    logic       write_sent;
+    logic [3:0] write_sent_index;
+    logic [3:0] present_index;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            read_sent        <= 1'b0;
+            write_sent       <= 1'b0;
+            write_sent_index <= '0;
+        end else begin
+            read_sent        <= read_strobe;
+            write_sent       <= write_strobe;
+            write_sent_index <= present_index;
+        end
+    end
+
+    // bridge clock activity
+    // clk may be a PLL output that runs on after the bridge clock stops, while the
+    // flags it samples stay frozen. A quiet toggle from the bridge clock stops every
+    // strobe and holds back the words of the last cycles, which then count as never
+    // moved.
+    logic       toggle_sync;
+    logic       toggle_last;
+    logic [3:0] quiet;
+
+    cdc_sync toggle_synchronizer (.clk(clk), .d(pin_toggle), .q(toggle_sync));
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            toggle_last <= 1'b0;
+            quiet       <= '0;
+            stalled     <= 1'b0;
+        end else begin
+            toggle_last <= toggle_sync;
+            if (toggle_sync != toggle_last)
+                quiet <= '0;
+            else if (quiet != 4'hF)
+                quiet <= quiet + 4'd1;
+            if (quiet >= 4'(STALL_CLOCKS))
+                stalled <= 1'b1;
+        end
+    end
+
+    // commit of moved words, 16 to 32 clocks behind the bridge
+    logic [3:0] commit_phase;
+    logic       commit;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            commit_phase <= '0;
+        else if (!stalled)
+            commit_phase <= commit_phase + 4'd1;
+    end
+
+    assign commit = commit_phase == 4'hF && !stalled;
+
+    // receive fifo
+    (* ram_style = "distributed" *) logic [31:0] rx_buffer [64];
+    logic [6:0]  rx_write_pointer;
+    logic [6:0]  rx_snapshot_pointer;
+    logic [6:0]  rx_commit_pointer;
+    logic [6:0]  rx_read_pointer;
+    logic [6:0]  rx_level;
+    logic        received;
+
+    logic        rx_load;
+
+    assign received = read_sent && !rxf_n_in && !stalled;
+    assign rx_level = rx_write_pointer - rx_read_pointer;
+    assign rx_load  = rx_commit_pointer != rx_read_pointer && (!rx_valid || rx_ready);
+
+    // output register
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            rx_valid <= 1'b0;
+            rx_data  <= '0;
+        end else if (rx_load) begin
+            rx_valid <= 1'b1;
+            rx_data  <= rx_buffer[rx_read_pointer[5:0]];
+        end else if (rx_ready) begin
+            rx_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (received)
+            rx_buffer[rx_write_pointer[5:0]] <= pin_in[31:0];
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            rx_write_pointer    <= '0;
+            rx_snapshot_pointer <= '0;
+            rx_commit_pointer   <= '0;
+            rx_read_pointer     <= '0;
+            partial_word        <= 1'b0;
+        end else begin
+            if (received)
+                rx_write_pointer <= rx_write_pointer + 7'd1;
+            if (commit) begin
+                rx_commit_pointer   <= rx_snapshot_pointer;
+                rx_snapshot_pointer <= rx_write_pointer;
+            end
+            if (rx_load)
+                rx_read_pointer <= rx_read_pointer + 7'd1;
+            partial_word <= received && pin_in[35:32] != 4'hF;
+        end
+    end
+
+    // Two reads can be in flight when RD_N is decided, plus the one being decided, and
+    // the level is a clock old, so RD_N is asserted only while four entries are free.
+    logic rx_room;
+    logic rx_wanted;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            rx_room <= 1'b0;
+        else
+            rx_room <= rx_level <= 7'd60;
+    end
+
+    assign rx_wanted = !rxf_n_in && rx_room && !stalled;
+
+    // transmit buffer, words stay until the bridge is seen to accept them
+    logic [32:0] tx_buffer [8];
+    logic [3:0]  tx_write_pointer;
+    logic [3:0]  send_pointer;
+    logic [3:0]  ack_pointer;
+    logic [3:0]  tx_level;
+    logic        tx_accept;
+
+    assign tx_level       = tx_write_pointer - ack_pointer;
+    assign tx_almost_full = rst || tx_level >= 4'd6;
+    assign tx_accept      = tx_push && !rst && !tx_level[3];
+
+    always_ff @(posedge clk) begin
+        if (tx_accept)
+            tx_buffer[tx_write_pointer[2:0]] <= {tx_readout, tx_data};
+    end
+
+    // acceptance of the word written one cycle back
+    logic [3:0] ack_next;
+    logic [3:0] send_next;
+    logic       readout_accepted;
+    logic       out_of_order;
+
+    always_comb begin
+        ack_next         = ack_pointer;
+        send_next        = send_pointer;
+        readout_accepted = 1'b0;
+        out_of_order     = 1'b0;
+        if (write_sent && !stalled) begin
+            if (!txe_n_in) begin
+                if (write_sent_index == ack_pointer) begin
+                    ack_next         = ack_pointer + 4'd1;
+                    readout_accepted = tx_buffer[ack_pointer[2:0]][32];
+                end else begin
+                    out_of_order = 1'b1;
+                end
+            end else if (write_sent_index == ack_pointer) begin
+                send_next = ack_pointer;
+            end
+        end
+    end
+
+    // bus direction
+    logic [1:0] mode;
+    logic [1:0] mode_next;
+    logic [6:0] burst;
+    logic       last_was_read;
+    logic       unsent;
+    logic       tx_wanted;
+    logic       burst_done;
+
+    assign unsent     = send_next != tx_write_pointer;
+    assign tx_wanted  = unsent && !txe_n_in && !stalled;
+    assign burst_done = burst >= 7'(BURST_LIMIT - 1);
+
+    always_comb begin
+        mode_next = mode;
+        case (mode)
+            IDLE: begin
+                if (rx_wanted && !(tx_wanted && last_was_read))
+                    mode_next = READ;
+                else if (tx_wanted)
+                    mode_next = WRITE;
+            end
+            READ: begin
+                if (!rx_wanted || (tx_wanted && burst_done))
+                    mode_next = RELEASE;
+            end
+            RELEASE:
+                mode_next = IDLE;
+            WRITE: begin
+                if (rx_wanted && (!tx_wanted || burst_done))
+                    mode_next = READ;
+                else if (!tx_wanted)
+                    mode_next = IDLE;
+            end
+            default:
+                mode_next = IDLE;
+        endcase
+    end
+
+    logic        present;
+    logic        read_next;
+    logic [31:0] accepted_raw;
+    logic [31:0] accepted_held;
+
+    assign present   = mode_next == WRITE && tx_wanted;
+    assign read_next = mode == READ && mode_next == READ && rx_room;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            mode             <= IDLE;
+            burst            <= '0;
+            last_was_read    <= 1'b0;
+            usb_wr_n         <= 1'b1;
+            usb_rd_n         <= 1'b1;
+            usb_oe_n         <= 1'b1;
+            read_strobe      <= 1'b0;
+            write_strobe     <= 1'b0;
+            pin_release      <= '1;
+            present_index    <= '0;
+            tx_write_pointer <= '0;
+            send_pointer     <= '0;
+            ack_pointer      <= '0;
+            accepted_raw     <= '0;
+            accepted_held    <= '0;
+            ro_accepted      <= '0;
+            order_fault      <= 1'b0;
+        end else begin
+            mode <= mode_next;
+            if (mode_next != mode)
+                burst <= '0;
+            else if ((mode == READ && read_strobe) || (mode == WRITE && write_strobe))
+                burst <= burst_done ? burst : burst + 7'd1;
+            if (mode == READ && mode_next != READ)
+                last_was_read <= 1'b1;
+            else if (mode == WRITE && mode_next != WRITE)
+                last_was_read <= 1'b0;
+
+            usb_oe_n    <= mode_next != READ;
+            usb_rd_n    <= !read_next;
+            read_strobe <= read_next;
+
+            pin_release   <= {36{mode_next != WRITE}};
+            usb_wr_n      <= !present;
+            write_strobe  <= present;
+            present_index <= send_next;
+            send_pointer  <= present ? send_next + 4'd1 : send_next;
+
+            if (tx_accept)
+                tx_write_pointer <= tx_write_pointer + 4'd1;
+            ack_pointer <= ack_next;
+            if (readout_accepted)
+                accepted_raw <= accepted_raw + 32'd1;
+            if (commit) begin
+                ro_accepted   <= accepted_held;
+                accepted_held <= accepted_raw;
+            end
+            order_fault <= out_of_order;
+        end
+    end
+
+    always_ff @(posedge clk)
+        pin_out <= {4'hF, tx_buffer[send_next[2:0]][31:0]};
+
+endmodule

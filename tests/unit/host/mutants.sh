@@ -1,0 +1,50 @@
+#!/bin/bash
+set -u
+out=$1
+mkdir -p "$out"
+common="rtl/common/async_fifo.sv rtl/common/cdc_handshake.sv rtl/common/cdc_sync.sv rtl/common/reset_bridge.sv"
+failures=0
+
+mutant() {
+    local name=$1 file=$2 expression=$3 expected=$4
+    mkdir -p "$out/$name"
+    sed -e "$expression" "rtl/host/$file" > "$out/$name/$file"
+    if cmp -s "rtl/host/$file" "$out/$name/$file"; then
+        echo "host-mutants: $name does not change $file"
+        failures=$((failures + 1))
+        return
+    fi
+    local sources
+    sources=$(ls rtl/host/*.sv | grep -v "/$file\$")
+    iverilog -g2012 -Irtl/host -o "$out/$name/tb.vvp" tests/unit/host/host_port_tb.sv \
+        "$out/$name/$file" $sources $common 2> "$out/$name/iverilog.log" || {
+        echo "host-mutants: $name does not build"
+        failures=$((failures + 1))
+        return
+    }
+    timeout 600 vvp -n "$out/$name/tb.vvp" > "$out/$name/sim.log" 2>&1
+    if grep -q '^PASS' "$out/$name/sim.log" || ! grep -q "$expected" "$out/$name/sim.log"; then
+        echo "host-mutants: $name was not caught"
+        failures=$((failures + 1))
+    else
+        echo "host-mutants: $name caught ($(grep -c ERROR "$out/$name/sim.log") errors)"
+    fi
+}
+
+mutant no_rewind usb_bridge.sv \
+    's/                send_next = ack_pointer;/                send_next = send_pointer;/' \
+    'readout word'
+mutant no_stall_detection usb_bridge.sv \
+    's/if (quiet >= 4.(STALL_CLOCKS))/if (1'"'"'b0)/' \
+    'beyond the'
+mutant no_commit_delay usb_bridge.sv \
+    's/ro_accepted   <= accepted_held;/ro_accepted   <= accepted_raw;/' \
+    'beyond the'
+mutant no_timeout regbus_fabric.sv \
+    's/|| timer == 9.(TIMEOUT_CLOCKS - 1)//' \
+    'no reply'
+mutant no_cut_padding host_protocol.sv \
+    's/assign from_fifo   = forward \&\& !request_cut;/assign from_fifo   = forward;/' \
+    'no reply'
+
+exit $((failures != 0))
