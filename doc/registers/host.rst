@@ -101,23 +101,25 @@ assumed and have not been checked against a data sheet.
    * - write
      - a word moves at an edge where WR_N and TXE_N are both low
    * - TXE_N
-     - once high, it stays high for at least two clocks
+     - can be high for any number of clocks, one included, also in the middle of a burst
 
 The host port asserts OE_N one clock before RD_N, and it leaves one idle clock on the bus
 at every change of direction. A burst in one direction ends after 64 words when the other
 direction has work. RD_N is asserted only while the receive buffer (64 words) has four
 free entries, because up to three words are on their way when the flag is decided. Byte
 enables are driven all ones on writes. A received word whose byte enables are not all ones
-is passed on as it is and counted in BRIDGE_FAULTS.
+is passed on as it is and counted in BRIDGE_COUNTS.
 
 The input registers see TXE_N one clock after the edge at which the bridge decided on a
-word, so two words are always on their way. Each word stays in an eight-word transmit
-buffer until its acceptance has been seen. A refused word is sent again, followed by the
-words after it. A TXE_N that is high for a single clock lets the bridge take the word after
-a refused one, which puts the stream out of order. The port counts such an acceptance in
-BRIDGE_FAULTS, does not count it as accepted, and sends the refused word again. The readout
-stream is then damaged at the host, so the two-clock rule for TXE_N is a requirement on the
-bridge.
+word, so the next word is already on the bus when a refusal is seen. Each word stays in an
+eight-word transmit buffer until its acceptance has been seen. WR_N is held high for one
+clock after every refused word, so the word behind it is never taken at the next edge,
+whatever TXE_N is there. The refused word is then written again, followed by the words after
+it. Because the hold is needed within the clock that follows the refusal, WR_N is gated by
+one LUT after its register and is the only bridge output not driven straight from a flop.
+A refusal costs the refused clock and the held one, and TXE_N is sampled again before the
+next word, so a burst without refusals runs at one word a clock. Words refused and written
+again are counted in BRIDGE_COUNTS.
 
 Bridge clock loss
 -----------------
@@ -181,9 +183,10 @@ Register-bus fabric
 -------------------
 
 ``regbus_fabric`` decodes the window of the address on the clock of ``bus_request`` and
-strobes ``rb_sel`` of the unit on the next one. It ends the access at the unit's
-``rb_ack`` with its data and error. Without an acknowledge it ends the access with an error
-on the 256th clock after ``rb_sel``. A unit whose ``unit_down`` is high (its clock domain in
+strobes ``rb_sel`` of the unit on the next one. It registers the unit's ``rb_ack``, data and
+error, and ends the access on the clock after the acknowledge. Without an acknowledge it
+ends the access with an error on the 256th clock after ``rb_sel``, so an acknowledge later
+than the 254th clock is lost to the time-out. A unit whose ``unit_down`` is high (its clock domain in
 reset) is not selected and the access ends with an error at once, also when the unit goes
 down during the access. An address outside every window ends with an error. The unit
 indexes are given in ``rtl/host/regbus_units.svh``.
@@ -239,7 +242,7 @@ Host port registers
 -------------------
 
 The window is 0x006000. Counters are cleared by a DSP reset. The fields of
-PROTOCOL_ERRORS and BRIDGE_FAULTS are counted in ``clk_usb``, saturate at 65535, are
+PROTOCOL_ERRORS and BRIDGE_COUNTS are counted in ``clk_usb``, saturate at 65535, are
 cleared by a USB reset and reach the register within a few clocks.
 
 .. list-table::
@@ -288,11 +291,11 @@ cleared by a USB reset and reach the register within a few clocks.
      - 0
      - bits 15:0 protocol error packets, bits 31:16 requests cut by a DSP reset
    * - 0x07
-     - BRIDGE_FAULTS
+     - BRIDGE_COUNTS
      - R
      - 0
-     - bits 15:0 out-of-order acceptances, bits 31:16 received words with byte enables
-       not all ones
+     - bits 15:0 words written with TXE_N high and written again, bits 31:16 received
+       words with byte enables not all ones
    * - 0x08
      - CONTROL
      - RW
@@ -309,7 +312,7 @@ Verification
 in Icarus with a bridge model of the behaviour above, 26 unit models with random latency
 and a readout source that rewinds to the accepted count after a USB reset. The bridge
 clock runs 0.3 % slow against the DSP clock, and ``clk_usb`` keeps running when the bridge
-clock stops, as the URC PLL can. ``make host-mutants`` plants five faults, and the
+clock stops, as the URC PLL can. ``make host-mutants`` plants six faults, and the
 testbench must fail on each. ``make host-ooc`` places the host port and the fabric with one
 register per unit on the committed pins, with ``clk_dsp`` constrained to 133 MHz.
 
@@ -332,15 +335,20 @@ register per unit on the committed pins, with ``clk_dsp`` constrained to 133 MHz
      - pass
    * - DSP reset during a 120-word read, a request during the reset, one after it
      - pass
-   * - single-clock TXE_N pulses
-     - out-of-order acceptances counted, as expected
+   * - readout and 12 write and read-back requests with random TXE_N pulses (20 % of
+       clocks start one, half of them one clock long, the rest 2 to 5), 2,998 words
+     - pass, every word in order at the host, accepted count and received words equal
+       to the words sent, 920 refusals counted in BRIDGE_COUNTS as seen at the bridge
    * - planted faults: no replay after a refusal, no stall detection, no commit delay,
-       no time-out, no padding of a cut reply
+       no hold of WR_N after a refusal, no time-out, no padding of a cut reply
      - each caught
    * - placement at 133 MHz, ``clk_dsp`` side
-     - 128.9 MHz, limited by the master's header decode
+     - 128.9 MHz (seed 1), not met. The header decode and the fabric's answer gather are
+       registered, and the limit is now the master's state decode into its clock enables
+       (7.76 ns, 5.64 ns of it routing).
    * - placement, ``clk_usb`` side (no PLL, 100 MHz)
-     - 103.6 MHz
+     - 102.6 MHz (seed 1), limited by TXE_N through the write pointers and the bus
+       direction into the OE_N register
 
 The testbench does not cover the bridge I/O timing, a real URC PLL, or the host port
 inside the whole image.

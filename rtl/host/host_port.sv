@@ -69,7 +69,7 @@ module host_port (
     logic [31:0] tx_data;
     logic        tx_readout;
     logic        tx_almost_full;
-    logic        order_fault;
+    logic        write_refused;
     logic        partial_word;
 
     usb_bridge bridge (
@@ -92,7 +92,7 @@ module host_port (
         .tx_readout     (tx_readout),
         .tx_almost_full (tx_almost_full),
         .ro_accepted    (ro_accepted),
-        .order_fault    (order_fault),
+        .write_refused  (write_refused),
         .partial_word   (partial_word)
     );
 
@@ -186,7 +186,7 @@ module host_port (
     // usb-side fault counts, sent across as a snapshot
     logic [15:0] protocol_errors;
     logic [15:0] requests_cut;
-    logic [15:0] order_faults;
+    logic [15:0] write_retries;
     logic [15:0] partial_words;
     logic        request_cut_last;
     logic        counts_ready;
@@ -197,7 +197,7 @@ module host_port (
         if (rst_usb) begin
             protocol_errors  <= '0;
             requests_cut     <= '0;
-            order_faults     <= '0;
+            write_retries    <= '0;
             partial_words    <= '0;
             request_cut_last <= 1'b0;
         end else begin
@@ -206,8 +206,8 @@ module host_port (
                 protocol_errors <= protocol_errors + 16'd1;
             if (request_cut && !request_cut_last && requests_cut != 16'hFFFF)
                 requests_cut <= requests_cut + 16'd1;
-            if (order_fault && order_faults != 16'hFFFF)
-                order_faults <= order_faults + 16'd1;
+            if (write_refused && write_retries != 16'hFFFF)
+                write_retries <= write_retries + 16'd1;
             if (partial_word && partial_words != 16'hFFFF)
                 partial_words <= partial_words + 16'd1;
         end
@@ -217,7 +217,7 @@ module host_port (
         .src_clk   (clk_usb),
         .src_rst   (rst_usb),
         .src_valid (counts_ready),
-        .src_data  ({partial_words, order_faults, requests_cut, protocol_errors}),
+        .src_data  ({partial_words, write_retries, requests_cut, protocol_errors}),
         .src_ready (counts_ready),
         .dst_clk   (clk_dsp),
         .dst_rst   (rst_dsp),

@@ -33,7 +33,7 @@ module host_registers (
     localparam logic [7:0] BUS_TIMEOUTS    = 8'h04;
     localparam logic [7:0] ERROR_ADDRESS   = 8'h05;
     localparam logic [7:0] PROTOCOL_ERRORS = 8'h06;
-    localparam logic [7:0] BRIDGE_FAULTS   = 8'h07;
+    localparam logic [7:0] BRIDGE_COUNTS   = 8'h07;
     localparam logic [7:0] CONTROL         = 8'h08;
 
     logic        pll_lock_sync;
@@ -87,7 +87,7 @@ module host_registers (
             BUS_TIMEOUTS:    read_value = bus_timeouts;
             ERROR_ADDRESS:   read_value = last_error_address;
             PROTOCOL_ERRORS: read_value = usb_counts_held[31:0];
-            BRIDGE_FAULTS:   read_value = usb_counts_held[63:32];
+            BRIDGE_COUNTS:   read_value = usb_counts_held[63:32];
             CONTROL:         read_value = {31'd0, bridge_reset};
             default:         read_value = '0;
         endcase

@@ -94,6 +94,24 @@ module regbus_fabric #(
     assign acknowledged   = |(rb_ack & current);
     assign gathered_error = |(rb_err & rb_ack & current);
 
+    // The gathered answer is registered before it ends the access, so an acknowledge on the
+    // clock of the time-out is too late and the access ends with the time-out.
+    logic        answer_ack;
+    logic        answer_error;
+    logic [31:0] answer_rdata;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            answer_ack   <= 1'b0;
+            answer_error <= 1'b0;
+            answer_rdata <= '0;
+        end else begin
+            answer_ack   <= acknowledged;
+            answer_error <= gathered_error;
+            answer_rdata <= gathered_rdata;
+        end
+    end
+
     // decode, then select
     logic        decoded;
     logic        decoded_found;
@@ -149,10 +167,10 @@ module regbus_fabric #(
                 end
             end else if (|current) begin
                 timer <= timer + 9'd1;
-                if (acknowledged) begin
+                if (answer_ack) begin
                     bus_done  <= 1'b1;
-                    bus_error <= gathered_error;
-                    bus_rdata <= gathered_rdata;
+                    bus_error <= answer_error;
+                    bus_rdata <= answer_rdata;
                     busy      <= 1'b0;
                     current   <= '0;
                 end else if (|(unit_down & current) || timer == 9'(TIMEOUT_CLOCKS - 1)) begin

@@ -50,44 +50,70 @@ module regbus_master #(
     logic [31:0] write_data;
     logic        error_seen;
     logic [15:0] error_index;
+    logic        last_access;
 
     assign link_up = request_link_up && reply_link_up;
 
-    // The word popped from the fifo leaves the block RAM unregistered on the next clock
-    // and is registered once more before it is decoded.
+    // The word popped from the fifo leaves the block RAM unregistered on the next clock.
+    // It is registered once, then again with its header fields decoded, before it is used.
     logic        word_read;
+    logic        word_loaded;
     logic        word_valid;
-    logic [32:0] word;
+    logic [32:0] word_raw;
+    logic [31:0] word;
+    logic        word_header;
+    logic        header_start;
+    logic        header_write;
+    logic        header_increment;
+    logic        header_single;
+
+    logic [7:0]  opcode;
+    logic        valid_opcode;
+
+    assign opcode       = word_raw[31:24];
+    assign valid_opcode = opcode == OPCODE_WRITE || opcode == OPCODE_READ ||
+                          opcode == OPCODE_WRITE_PORT || opcode == OPCODE_READ_PORT;
 
     logic request_waiting;
 
-    assign request_pop = request_waiting && link_up && !word_read && !word_valid &&
+    assign request_pop = request_waiting && link_up && !word_read && !word_loaded && !word_valid &&
                          (state == IDLE || state == FETCH_ADDRESS || state == FETCH_DATA);
 
     // a pop two clocks back is already out of the registered level
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            request_waiting <= 1'b0;
-            word_read       <= 1'b0;
-            word_valid      <= 1'b0;
-            word            <= '0;
+            request_waiting  <= 1'b0;
+            word_read        <= 1'b0;
+            word_loaded      <= 1'b0;
+            word_valid       <= 1'b0;
+            word_raw         <= '0;
+            word             <= '0;
+            word_header      <= 1'b0;
+            header_start     <= 1'b0;
+            header_write     <= 1'b0;
+            header_increment <= 1'b0;
+            header_single    <= 1'b0;
         end else begin
             request_waiting <= request_level != '0 && !request_pop;
-            word_read  <= request_pop;
-            word_valid <= word_read && link_up;
+            word_read   <= request_pop;
+            word_loaded <= word_read && link_up;
+            word_valid  <= word_loaded && link_up;
             if (word_read)
-                word <= request_word;
+                word_raw <= request_word;
+            if (word_loaded) begin
+                word             <= word_raw[31:0];
+                word_header      <= word_raw[32];
+                header_start     <= word_raw[32] && valid_opcode && word_raw[15:0] != 16'd0;
+                header_write     <= opcode == OPCODE_WRITE || opcode == OPCODE_WRITE_PORT;
+                header_increment <= opcode == OPCODE_WRITE || opcode == OPCODE_READ;
+                header_single    <= word_raw[15:0] == 16'd1;
+            end
         end
     end
 
-    logic        header_seen;
-    logic [7:0]  opcode;
-    logic        valid_opcode;
+    logic header_seen;
 
-    assign header_seen  = word_valid && word[32];
-    assign opcode       = word[31:24];
-    assign valid_opcode = opcode == OPCODE_WRITE || opcode == OPCODE_READ ||
-                          opcode == OPCODE_WRITE_PORT || opcode == OPCODE_READ_PORT;
+    assign header_seen = word_valid && word_header;
 
     // The reply level is registered, so it lags the pushes of the last two clocks. A
     // push is allowed only when no push is on its way and four entries are free.
@@ -105,7 +131,11 @@ module regbus_master #(
             reply_space <= reply_link_up && reply_level <= LEVEL_BITS'(REPLY_DEPTH - 4);
     end
 
-    assign address_step = address + 32'd1;
+    // last_access is kept a step ahead so that the state change needs no compare
+    logic index_step_last;
+
+    assign address_step    = address + 32'd1;
+    assign index_step_last = index + 16'd2 == count;
     assign reply_room   = reply_space && !reply_push;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -121,6 +151,7 @@ module regbus_master #(
             write_data    <= '0;
             error_seen    <= 1'b0;
             error_index   <= '0;
+            last_access   <= 1'b0;
             bus_request   <= 1'b0;
             bus_write     <= 1'b0;
             bus_address   <= '0;
@@ -145,11 +176,12 @@ module regbus_master #(
             end else begin
                 case (state)
                     IDLE: begin
-                        if (header_seen && valid_opcode && word[15:0] != 16'd0) begin
-                            is_write     <= opcode == OPCODE_WRITE || opcode == OPCODE_WRITE_PORT;
-                            is_increment <= opcode == OPCODE_WRITE || opcode == OPCODE_READ;
+                        if (word_valid && header_start) begin
+                            is_write     <= header_write;
+                            is_increment <= header_increment;
                             count        <= word[15:0];
                             index        <= '0;
+                            last_access  <= header_single;
                             error_seen   <= 1'b0;
                             error_index  <= '0;
                             state        <= FETCH_ADDRESS;
@@ -188,12 +220,13 @@ module regbus_master #(
                                     reply_push <= 1'b1;
                                     reply_word <= '0;
                                 end
-                                index <= index + 16'd1;
+                                index       <= index + 16'd1;
+                                last_access <= index_step_last;
                                 if (is_increment) begin
                                     address      <= address_step;
                                     out_of_range <= address_step[31:24] != 8'd0;
                                 end
-                                state <= index + 16'd1 == count ? STATUS : (is_write ? FETCH_DATA : ISSUE);
+                                state <= last_access ? STATUS : (is_write ? FETCH_DATA : ISSUE);
                             end else begin
                                 bus_request <= 1'b1;
                                 bus_write   <= is_write;
@@ -218,7 +251,8 @@ module regbus_master #(
                                 reply_push <= 1'b1;
                                 reply_word <= bus_rdata;
                             end
-                            index <= index + 16'd1;
+                            index       <= index + 16'd1;
+                            last_access <= index_step_last;
                             if (is_increment) begin
                                 address      <= address_step;
                                 out_of_range <= address_step[31:24] != 8'd0;
@@ -227,7 +261,7 @@ module regbus_master #(
                                 state     <= IDLE;
                                 link_lost <= !link_up;
                             end else begin
-                                state <= index + 16'd1 == count ? STATUS : (is_write ? FETCH_DATA : ISSUE);
+                                state <= last_access ? STATUS : (is_write ? FETCH_DATA : ISSUE);
                             end
                         end
                     end

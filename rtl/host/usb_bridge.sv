@@ -11,7 +11,7 @@ module usb_bridge #(
     inout  wire  [3:0]  usb_be,
     input  logic        usb_txe_n,
     input  logic        usb_rxf_n,
-    (* syn_useioff = 1 *) output logic usb_wr_n,
+    output logic        usb_wr_n,
     (* syn_useioff = 1 *) output logic usb_rd_n,
     (* syn_useioff = 1 *) output logic usb_oe_n,
 
@@ -25,7 +25,7 @@ module usb_bridge #(
     output logic        tx_almost_full,
 
     output logic [31:0] ro_accepted,
-    output logic        order_fault,
+    output logic        write_refused,
     output logic        partial_word
 );
 
@@ -65,22 +65,27 @@ module usb_bridge #(
     // strobes now and in the sampled cycle
     // The strobes have fabric copies because a register packed in an I/O cell may drive
     // its pin only.
-    logic       read_strobe;
-    logic       write_strobe;
-    logic       read_sent;
-    logic       write_sent;
-    logic [3:0] write_sent_index;
-    logic [3:0] present_index;
+    logic read_strobe;
+    logic write_strobe;
+    logic read_sent;
+    logic write_sent;
+    logic write_held;
+    logic write_live;
+
+    // WR_N is gated in the fabric after its register. The word on the bus always follows
+    // the one written at the last edge, so it is held back whenever that one was refused,
+    // whatever TXE_N does now, and the refused word is written again first.
+    assign write_held = write_sent && txe_n_in;
+    assign write_live = write_strobe && !write_held;
+    assign usb_wr_n   = !write_live;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            read_sent        <= 1'b0;
-            write_sent       <= 1'b0;
-            write_sent_index <= '0;
+            read_sent  <= 1'b0;
+            write_sent <= 1'b0;
         end else begin
-            read_sent        <= read_strobe;
-            write_sent       <= write_strobe;
-            write_sent_index <= present_index;
+            read_sent  <= read_strobe;
+            write_sent <= write_live;
         end
     end
 
@@ -208,26 +213,20 @@ module usb_bridge #(
             tx_buffer[tx_write_pointer[2:0]] <= {tx_readout, tx_data};
     end
 
-    // acceptance of the word written one cycle back
+    // acceptance of the word written one cycle back, always the oldest one unaccepted
     logic [3:0] ack_next;
     logic [3:0] send_next;
     logic       readout_accepted;
-    logic       out_of_order;
 
     always_comb begin
         ack_next         = ack_pointer;
         send_next        = send_pointer;
         readout_accepted = 1'b0;
-        out_of_order     = 1'b0;
         if (write_sent && !stalled) begin
             if (!txe_n_in) begin
-                if (write_sent_index == ack_pointer) begin
-                    ack_next         = ack_pointer + 4'd1;
-                    readout_accepted = tx_buffer[ack_pointer[2:0]][32];
-                end else begin
-                    out_of_order = 1'b1;
-                end
-            end else if (write_sent_index == ack_pointer) begin
+                ack_next         = ack_pointer + 4'd1;
+                readout_accepted = tx_buffer[ack_pointer[2:0]][32];
+            end else begin
                 send_next = ack_pointer;
             end
         end
@@ -285,20 +284,18 @@ module usb_bridge #(
             mode             <= IDLE;
             burst            <= '0;
             last_was_read    <= 1'b0;
-            usb_wr_n         <= 1'b1;
             usb_rd_n         <= 1'b1;
             usb_oe_n         <= 1'b1;
             read_strobe      <= 1'b0;
             write_strobe     <= 1'b0;
             pin_release      <= '1;
-            present_index    <= '0;
             tx_write_pointer <= '0;
             send_pointer     <= '0;
             ack_pointer      <= '0;
             accepted_raw     <= '0;
             accepted_held    <= '0;
             ro_accepted      <= '0;
-            order_fault      <= 1'b0;
+            write_refused    <= 1'b0;
         end else begin
             mode <= mode_next;
             if (mode_next != mode)
@@ -314,11 +311,9 @@ module usb_bridge #(
             usb_rd_n    <= !read_next;
             read_strobe <= read_next;
 
-            pin_release   <= {36{mode_next != WRITE}};
-            usb_wr_n      <= !present;
-            write_strobe  <= present;
-            present_index <= send_next;
-            send_pointer  <= present ? send_next + 4'd1 : send_next;
+            pin_release  <= {36{mode_next != WRITE}};
+            write_strobe <= present;
+            send_pointer <= present ? send_next + 4'd1 : send_next;
 
             if (tx_accept)
                 tx_write_pointer <= tx_write_pointer + 4'd1;
@@ -329,7 +324,7 @@ module usb_bridge #(
                 ro_accepted   <= accepted_held;
                 accepted_held <= accepted_raw;
             end
-            order_fault <= out_of_order;
+            write_refused <= write_sent && txe_n_in && !stalled;
         end
     end
 

@@ -208,7 +208,9 @@ module host_port_tb;
     integer      stall_left = 0;
     logic        bridge_full = 1'b0;
     integer      stall_percent = 0;
-    logic        glitch_mode = 1'b0;
+    logic        pulse_mode = 1'b0;
+    integer      pulse_left = 0;
+    integer      refused_total = 0;
     integer      host_drain_percent = 100;
 
     assign usb_data = bridge_drive ? bridge_out : 32'bz;
@@ -229,13 +231,22 @@ module host_port_tb;
         end
         if (bridge_drive && !usb_wr_n)
             fail("image writes while the bridge drives the bus");
+        if (rst_usb)
+            refused_total = 0;
+        else if (!usb_wr_n && usb_txe_n)
+            refused_total++;
         oe_seen = !usb_oe_n;
         #1;
         bridge_drive = oe_seen;
         usb_rxf_n    = to_image.size() == 0;
         bridge_out   = to_image.size() != 0 ? to_image[0] : 32'hDEAD_BEEF;
-        if (glitch_mode) begin
-            usb_txe_n = $urandom_range(0, 99) < 30;
+        if (pulse_mode) begin
+            // TXE_N pulses of one clock and longer, at any point of a burst
+            if (pulse_left == 0 && $urandom_range(0, 99) < 20)
+                pulse_left = $urandom_range(0, 1) ? 1 : $urandom_range(2, 5);
+            usb_txe_n = pulse_left != 0;
+            if (pulse_left != 0)
+                pulse_left--;
         end else begin
             if (stall_left == 0 && $urandom_range(0, 99) < stall_percent)
                 stall_left = $urandom_range(2, 12);
@@ -257,10 +268,11 @@ module host_port_tb;
     integer      readout_left = 0;
     integer      reply_left = 0;
     integer      stream_check = 0;
-    logic [31:0] stream_word [0:4095];
-    logic        stream_last [0:4095];
-    logic        stream_first [0:4095];
+    logic [31:0] stream_word [0:8191];
+    logic        stream_last [0:8191];
+    logic        stream_first [0:8191];
     integer      stream_length;
+    integer      stream_limit;
 
     logic parser_on = 1'b1;
     integer popped_total = 0;
@@ -335,7 +347,10 @@ module host_port_tb;
         integer length;
         position = 0;
         packet = 0;
-        while (position < 3000) begin
+        stream_limit = 0;
+        while (position < 6000) begin
+            if (stream_limit == 0 && position >= 3000)
+                stream_limit = position;
             length = $urandom_range(1, 40);
             stream_word[position]  = {8'h91, packet[7:0], 16'(length)};
             stream_last[position]  = 1'b0;
@@ -373,7 +388,7 @@ module host_port_tb;
         offer <= $urandom_range(0, 99) < readout_percent;
     end
 
-    assign ro_valid = offer && !rst_usb && stream_position < stream_length;
+    assign ro_valid = offer && !rst_usb && stream_position < stream_limit;
     assign ro_data  = stream_word[stream_position];
     assign ro_last  = stream_last[stream_position];
     assign ro_open  = !stream_first[stream_position] && stream_position < stream_length;
@@ -465,6 +480,8 @@ module host_port_tb;
     logic [31:0] status;
     logic [31:0] word;
     time         started;
+    integer      pulse_words;
+    integer      pulse_start;
 
     initial begin
         #1000000;
@@ -632,29 +649,48 @@ module host_port_tb;
 
         // drain readout and compare counts
         readout_percent = 100;
-        wait (stream_position >= stream_length);
+        wait (stream_position >= stream_limit);
         repeat (300) @(posedge usb_clk);
-        if (stream_check != stream_length || stream_base + accepted_seen != stream_length)
+        if (stream_check != stream_limit || stream_base + accepted_seen != stream_limit)
             fail($sformatf("host reached word %0d, accepted %0d, stream %0d",
-                           stream_check, stream_base + accepted_seen, stream_length));
+                           stream_check, stream_base + accepted_seen, stream_limit));
         $display("readout: %0d stream words, %0d received, %0d repeated after %0d usb resets",
-                 stream_length, readout_words, repeated_words, resumes);
-        if (dut.order_faults != 0)
-            fail("out-of-order acceptance without single-cycle TXE_N pulses");
+                 stream_limit, readout_words, repeated_words, resumes);
 
-        // single-cycle TXE_N pulses break the write order, which must be counted
-        parser_on = 1'b0;
-        glitch_mode = 1'b1;
-        repeat (8) begin
-            send_word(32'h0200_0028);
-            send_word(32'h0000_1000);
+        // TXE_N pulses of one and more clocks during readout and register traffic
+        pulse_words = readout_words;
+        pulse_start = stream_limit;
+        stall_percent = 0;
+        pulse_mode = 1'b1;
+        stream_limit = stream_length;
+        for (int i = 0; i < 12; i++) begin
+            data = {};
+            for (int j = 0; j <= i; j++)
+                data.push_back(32'h6666_0000 + 256 * i + j);
+            write_request(8'h01, 8'hB0 + 8'(i), 32'h0000_1010, 32'd0);
+            read_request(8'h02, 8'hC0 + 8'(i), 32'h0000_1010, i + 1, status);
+            if (!read_back_matches() || status !== 0)
+                fail($sformatf("read back %0d under TXE_N pulses", i));
         end
-        repeat (8000) @(posedge usb_clk);
-        glitch_mode = 1'b0;
-        repeat (200) @(posedge usb_clk);
-        if (dut.order_faults == 0)
-            fail("single-cycle TXE_N pulses were not counted");
-        $display("out-of-order acceptances counted: %0d", dut.order_faults);
+        wait (stream_position >= stream_limit);
+        repeat (300) @(posedge usb_clk);
+        pulse_mode = 1'b0;
+        host_drain_percent = 100;
+        if (stream_check != stream_limit || stream_base + accepted_seen != stream_limit)
+            fail($sformatf("under TXE_N pulses the host reached word %0d, accepted %0d, stream %0d",
+                           stream_check, stream_base + accepted_seen, stream_limit));
+        if (readout_words - pulse_words != stream_limit - pulse_start)
+            fail($sformatf("%0d words received under TXE_N pulses, %0d sent",
+                           readout_words - pulse_words, stream_limit - pulse_start));
+        repeat (100) @(posedge usb_clk);
+        read_request(8'h02, 8'hD0, 32'h0000_6007, 1, status);
+        word = read_back[0];
+        if (status !== 0 || word[15:0] !== 16'(refused_total))
+            fail($sformatf("%0d refused words counted, %0d seen at the bridge", word[15:0], refused_total));
+        if (refused_total < 100)
+            fail($sformatf("only %0d refused words", refused_total));
+        $display("TXE_N pulses: %0d stream words, %0d refused words presented again",
+                 readout_words - pulse_words, refused_total);
 
         if (errors == 0)
             $display("PASS host_port_tb");

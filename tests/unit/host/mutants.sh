@@ -40,6 +40,9 @@ mutant no_stall_detection usb_bridge.sv \
 mutant no_commit_delay usb_bridge.sv \
     's/ro_accepted   <= accepted_held;/ro_accepted   <= accepted_raw;/' \
     'beyond the'
+mutant no_write_hold usb_bridge.sv \
+    's/assign write_live = write_strobe \&\& !write_held;/assign write_live = write_strobe;/' \
+    'readout word'
 mutant no_timeout regbus_fabric.sv \
     's/|| timer == 9.(TIMEOUT_CLOCKS - 1)//' \
     'no reply'
