@@ -1,0 +1,62 @@
+module external_trigger (
+    input  logic        clk,
+    input  logic        rst,
+
+    input  logic        rise_sample,
+    input  logic        fall_sample,
+
+    input  logic [63:0] clock_count,
+    input  logic        marker_valid,
+    input  logic [63:0] marker_ts,
+    input  logic [63:0] marker_count,
+    input  logic [31:0] offset,
+
+    output logic        edge_seen,
+    output logic        ext_valid,
+    output logic [63:0] ext_ts
+);
+
+    // the pair comes from the input cell and is still asynchronous to this clock
+    logic rise_level;
+    logic fall_level;
+
+    cdc_sync #(.WIDTH(2)) sample_sync (
+        .clk (clk),
+        .d   ({fall_sample, rise_sample}),
+        .q   ({fall_level, rise_level})
+    );
+
+    // rising edge of trig_in, half a clock late when only the falling-edge sample saw it
+    logic fall_last;
+    logic found;
+    logic half;
+
+    always_ff @(posedge clk) begin
+        fall_last <= rst ? 1'b1 : fall_level;
+        found     <= !rst && !fall_last && (rise_level || fall_level);
+        half      <= !rise_level && fall_level;
+    end
+
+    assign edge_seen = found;
+
+    // t = marker timestamp + 8 (edge clock - launch clock) + 4 half + offset
+    logic [63:0] edge_clock;
+    logic        distance_valid;
+    logic [60:0] distance;
+    logic [63:0] base;
+
+    always_ff @(posedge clk)
+        edge_clock <= clock_count;
+
+    always_ff @(posedge clk) begin
+        distance       <= 61'(edge_clock - marker_count);
+        base           <= marker_ts + 64'(signed'(offset)) + (half ? 64'd4 : 64'd0);
+        distance_valid <= !rst && found && marker_valid;
+    end
+
+    always_ff @(posedge clk) begin
+        ext_ts    <= base + {distance, 3'b000};
+        ext_valid <= !rst && distance_valid;
+    end
+
+endmodule
