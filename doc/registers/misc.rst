@@ -149,19 +149,30 @@ A write of 1 to CONTROL bit 0 arms all five stages with CRC_START. A full-rate s
 window opens at its first valid sample with timestamp CRC_START or later. The cascade
 stage's window opens at the first output j with j·R at or after CRC_START, and the memory
 stage's at the first word whose first output index j has j·R at or after CRC_START. These
-two stages take R when they are armed and again when each window opens. Each
-window then takes its stage's LENGTH valid samples (or words) and closes. Clocks without
-valid samples are skipped. With CRC_PERIOD zero the stage then stops. Otherwise it
-re-arms at CRC_START + k·CRC_PERIOD for the next k, and a start that falls inside a
-window is skipped. A full-rate stage also skips a start that falls in the last clock of
-a window or in the clock after it, so CRC_PERIOD must exceed the window's span by at
-least 16 full-rate samples for every window to be taken.
+two stages take R when they are armed and again when each window opens. Each window then
+takes its stage's LENGTH valid samples (or words) and closes. Clocks without valid
+samples are skipped. LENGTH values below 2 run over 2 samples at the full-rate stages,
+and values below 1 over 1 sample at the other two. With CRC_PERIOD zero the stage then
+stops.
 
-The result of a full-rate stage is ready at most 11 clocks after the last sample of its
-window, and the window count increments when it is. A full-rate window that closes
-before the previous result is ready sets the overrun flag, and the earlier result is
-lost. LENGTH values below 2 run over 2 samples at the full-rate stages, and values below
-1 over 1 sample at the other two.
+With a nonzero CRC_PERIOD the starts are CRC_START + k·CRC_PERIOD. A window takes in
+every start up to and including its first sample, and the next window opens at the first
+valid sample at or after the next start. A start that falls inside a window is not lost.
+At the cascade and memory stages it opens the next window at the first sample after the
+window. A full-rate stage is busy until the end of the clock after the one that holds the
+window's last sample, and a start that falls before that opens the next window at the
+first valid sample after it. For example, a full-rate window over samples 100 to 119
+followed by a start at 110 gives a next window that opens at sample 128.
+
+The starts are followed at one period a clock, which keeps up with the stream for periods
+of 8 full-rate samples or more. Shorter periods always leave a start waiting when a stage
+comes free, so they give back-to-back windows. The stage must be armed before CRC_START
+is reached, because the samples that went before the arm are never seen.
+
+The result of a full-rate stage is ready 4 clocks after the clock that holds the last
+sample of its window, and that of the other two stages 3 clocks after it. The window
+count increments when the result is ready. A result is computed for each window, even
+when windows close on every other clock, and RESULT holds the last one.
 
 Word address 0x000200 + offset. Stage n is 0 capture, 1 lookup, 2 correction, 3 cascade,
 4 memory stream.
@@ -204,5 +215,4 @@ Word address 0x000200 + offset. Stage n is 0 capture, 1 lookup, 2 correction, 3 
      - STATUS
      - r
      - 0
-     - Bits 15:0 windows closed since arming, bit 16 armed, bit 17 window open, bit 18
-       overrun.
+     - Bits 15:0 windows closed since arming, bit 16 armed, bit 17 window open.

@@ -20,73 +20,108 @@ module stage_crc_lanes #(
     output logic [31:0]            result,
     output logic [15:0]            windows,
     output logic                   armed,
-    output logic                   running,
-    output logic                   overrun
+    output logic                   running
 );
 
     localparam int BITS = LANES * WIDTH;
     localparam int LANE_BITS = $clog2(LANES);
     localparam int SECOND_BITS = 32 - WIDTH;
-    localparam logic [31:0] POLYNOMIAL = 32'hEDB88320;
+
+    logic flush;
+
+    assign flush = rst || arm || disarm;
 
     // input register
-    logic [BITS-1:0] data_in;
-    logic            valid_in;
-    logic [63:LANE_BITS] ts_in;
+    logic [BITS-1:0]     data_in;
+    logic                valid_in;
+    logic [63:LANE_BITS] clock_in;
 
     always_ff @(posedge clk) begin
         data_in  <= data;
-        ts_in    <= ts[63:LANE_BITS];
+        clock_in <= ts[63:LANE_BITS];
         valid_in <= !rst && valid;
     end
 
-    // window control. A window shorter than two samples is run over two, so
-    // that it holds the 32 bits that the start rule below needs.
+    // start schedule. The next start moves on by one period a clock, which
+    // keeps up with the timestamp for periods of a clock or more. Shorter
+    // periods always have a start waiting once the busy clock is over, so the
+    // stage then just opens at the first valid sample after it.
     logic [63:0]          next_start;
+    logic [63:0]          opened;
+    logic                 opened_any;
+    logic                 pending;
+    logic                 dense;
+    logic                 start_due;
+    logic                 start_new;
+    logic                 start_inside;
+    logic                 closing_reg;
+    logic                 free;
+    logic                 starts_here;
+    logic [LANE_BITS-1:0] start_lane;
+    logic [LANE_BITS-1:0] first_lane;
+
+    assign dense        = period != 32'd0 && period < 32'(LANES);
+    assign free         = armed && !running && !closing_reg;
+    assign start_due    = next_start[63:LANE_BITS] <= clock_in;
+    assign start_new    = !opened_any || next_start > opened;
+    assign starts_here  = free && valid_in && (pending || (start_due && start_new));
+    assign start_lane   = pending || next_start[63:LANE_BITS] != clock_in ? '0 : next_start[LANE_BITS-1:0];
+    assign first_lane   = starts_here ? start_lane : '0;
+    assign start_inside = next_start[63:LANE_BITS] == clock_in && next_start[LANE_BITS-1:0] > start_lane;
+
+    // window extent, at least the 32 bits that the preset below needs
     logic [31:0]          remaining;
     logic [31:0]          window_length;
-    logic                 starts_here;
-    logic [LANE_BITS-1:0] first_lane;
     logic [LANE_BITS:0]   available;
     logic [31:0]          wanted;
+    logic                 take;
     logic                 ends_here;
     logic [LANE_BITS:0]   end_count;
     logic                 spill;
-    logic                 closing_reg;
+    logic [LANE_BITS-1:0] shift;
+    logic [LANE_BITS-1:0] start_shift;
+    logic [LANE_BITS-1:0] window_shift;
 
     assign window_length = length < 32'd2 ? 32'd2 : length;
-    // the engine needs one clock between windows to return to zero, so a start
-    // that falls inside a window, in its last clock or in the clock after it
-    // moves on to the next period
-    assign starts_here   = armed && !running && !closing_reg && valid_in
-                        && ts_in >= next_start[63:LANE_BITS];
-    assign first_lane    = starts_here && ts_in == next_start[63:LANE_BITS] ? next_start[LANE_BITS-1:0] : '0;
     assign available     = (LANE_BITS + 1)'(LANES) - {1'b0, first_lane};
     assign wanted        = starts_here ? window_length : remaining;
-    assign ends_here     = (starts_here || (running && valid_in)) && wanted <= 32'(available);
+    assign take          = starts_here || (running && valid_in);
+    assign ends_here     = take && wanted <= 32'(available);
     assign end_count     = ends_here ? (LANE_BITS + 1)'(wanted) : available;
+    assign start_shift   = LANE_BITS'(0) - first_lane - window_length[LANE_BITS-1:0];
+    assign window_shift  = starts_here ? start_shift : shift;
 
     always_ff @(posedge clk) begin
         if (rst || disarm) begin
             armed   <= 1'b0;
             running <= 1'b0;
+            pending <= 1'b0;
             spill   <= 1'b0;
         end else if (arm) begin
             armed      <= 1'b1;
             running    <= 1'b0;
+            pending    <= 1'b0;
             spill      <= 1'b0;
+            opened_any <= 1'b0;
             next_start <= start;
-        end else begin
-            if (starts_here || (running && valid_in)) begin
+        end else if (armed || running) begin
+            if (take) begin
                 running   <= !ends_here;
                 remaining <= wanted - 32'(available);
                 spill     <= starts_here && first_lane == LANE_BITS'(LANES - 1);
             end
+
+            if (armed && start_due)
+                next_start <= next_start + 64'(period);
+
             if (starts_here) begin
-                next_start <= next_start + 64'(period);
                 armed      <= period != 32'd0;
-            end else if (armed && (running || closing_reg) && ts_in >= next_start[63:LANE_BITS]) begin
-                next_start <= next_start + 64'(period);
+                opened     <= {clock_in, first_lane};
+                opened_any <= 1'b1;
+                shift      <= start_shift;
+                pending    <= dense || (start_due && start_inside);
+            end else if (armed && start_due && start_new) begin
+                pending <= 1'b1;
             end
         end
     end
@@ -94,10 +129,7 @@ module stage_crc_lanes #(
     // lane mask and inversion of the window's first 32 bits. With the register
     // at zero, leading zero lanes leave it at zero, and inverting the first 32
     // message bits stands in for the all-ones preset.
-    logic [BITS-1:0] message;
-    logic            take;
-    logic            closing;
-    logic [LANE_BITS:0] tail_lanes;
+    logic [BITS-1:0] masked;
 
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
@@ -109,37 +141,54 @@ module stage_crc_lanes #(
                 invert = '1;
             if ((starts_here && lane == int'(first_lane) + 1) || (spill && !starts_here && lane == 0))
                 invert = WIDTH'({SECOND_BITS{1'b1}});
-            message[WIDTH * lane +: WIDTH] = kept ? data_in[WIDTH * lane +: WIDTH] ^ invert : '0;
+            masked[WIDTH * lane +: WIDTH] = kept ? data_in[WIDTH * lane +: WIDTH] ^ invert : '0;
         end
     end
 
-    logic [BITS-1:0]    message_reg;
-    logic               take_reg;
-    logic [LANE_BITS:0] tail_reg;
-
-    assign take       = starts_here || (running && valid_in);
-    assign closing    = ends_here;
-    assign tail_lanes = (LANE_BITS + 1)'(LANES) - (LANE_BITS + 1)'(first_lane) - end_count;
+    logic [BITS-1:0]      masked_reg;
+    logic                 take_reg;
+    logic                 hold_reg;
+    logic                 first_reg;
+    logic                 closing_late;
+    logic [LANE_BITS-1:0] shift_reg;
 
     always_ff @(posedge clk) begin
-        message_reg <= take ? message : BITS'(32'hFFFF_FFFF);
-        take_reg    <= !rst && take;
-        closing_reg <= !rst && closing;
-        tail_reg    <= tail_lanes;
+        masked_reg  <= masked;
+        shift_reg   <= window_shift;
+        take_reg    <= !flush && take;
+        hold_reg    <= !flush && !take && running;
+        first_reg   <= starts_here;
+        closing_reg <= !flush && ends_here;
+    end
+
+    // the window is moved up so that its last sample sits in the top lane,
+    // so the engine ends on it and no lanes have to be taken back out
+    logic [BITS-1:0]   carry;
+    logic [2*BITS-1:0] joined;
+    logic [BITS-1:0]   message_reg;
+    logic              take_late;
+    logic              hold_late;
+
+    assign joined = {masked_reg, first_reg ? BITS'(0) : carry};
+
+    always_ff @(posedge clk) begin
+        if (take_reg)
+            carry <= masked_reg;
+        message_reg  <= take_reg ? joined[WIDTH * (LANES - int'(shift_reg)) +: BITS] : BITS'(32'hFFFF_FFFF);
+        take_late    <= !flush && take_reg;
+        hold_late    <= !flush && hold_reg;
+        closing_late <= !flush && closing_reg;
     end
 
     // outside a window every clock loads the preset and shifts in 32 ones,
     // which leaves the register at zero
-    logic            engine_init;
-    logic            engine_enable;
-    logic [31:0]     engine_crc;
-    logic            open_reg;
+    logic        engine_init;
+    logic        engine_enable;
+    logic [31:0] engine_crc;
+    logic        finishing;
 
-    always_ff @(posedge clk)
-        open_reg <= !rst && !arm && !disarm && (take ? !closing : open_reg && !closing_reg);
-
-    assign engine_init   = !take_reg && !open_reg;
-    assign engine_enable = take_reg || !open_reg;
+    assign engine_init   = !take_late && !hold_late;
+    assign engine_enable = take_late || !hold_late;
 
     crc32_parallel #(.WIDTH(BITS)) engine (
         .clk    (clk),
@@ -150,52 +199,16 @@ module stage_crc_lanes #(
         .crc    (engine_crc)
     );
 
-    // the zero lanes after the window's last sample are taken back out, one
-    // lane a clock, by running the register backwards over zero bits
-    function automatic logic [31:0] unwind_lane(input logic [31:0] state);
-        for (int step = 0; step < WIDTH; step++)
-            state = state[31] ? ((state ^ POLYNOMIAL) << 1) | 32'd1 : state << 1;
-        return state;
-    endfunction
-
-    logic               finishing;
-    logic [LANE_BITS:0] tail_reg_late;
-    logic               unwinding;
-    logic [LANE_BITS:0] unwind_lanes;
-    logic [31:0]        unwind_crc;
-
     always_ff @(posedge clk) begin
-        finishing     <= !rst && closing_reg;
-        tail_reg_late <= tail_reg;
-    end
-
-    always_ff @(posedge clk) begin
+        finishing <= !flush && closing_late;
         if (rst) begin
-            unwinding <= 1'b0;
-            overrun   <= 1'b0;
-            windows   <= '0;
-            result    <= '0;
-        end else begin
-            if (finishing) begin
-                if (unwinding)
-                    overrun <= 1'b1;
-                unwinding    <= 1'b1;
-                unwind_crc   <= engine_crc;
-                unwind_lanes <= tail_reg_late;
-            end else if (unwinding) begin
-                if (unwind_lanes == '0) begin
-                    unwinding <= 1'b0;
-                    result    <= ~unwind_crc;
-                    windows   <= windows + 16'd1;
-                end else begin
-                    unwind_crc   <= unwind_lane(unwind_crc);
-                    unwind_lanes <= unwind_lanes - 1'b1;
-                end
-            end
-            if (arm) begin
-                overrun <= 1'b0;
-                windows <= '0;
-            end
+            windows <= '0;
+            result  <= '0;
+        end else if (arm) begin
+            windows <= '0;
+        end else if (finishing) begin
+            result  <= ~engine_crc;
+            windows <= windows + 16'd1;
         end
     end
 

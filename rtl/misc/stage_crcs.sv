@@ -93,30 +93,26 @@ module stage_crcs (
     logic [15:0] windows [STAGES];
     logic        armed [STAGES];
     logic        running [STAGES];
-    logic        overrun [STAGES];
 
     stage_crc_lanes #(.LANES(8), .WIDTH(16)) capture_stage (
         .clk (clk), .rst (rst),
         .data (capture_lanes), .valid (cap_valid), .ts (cap_ts),
         .arm (arm), .disarm (disarm), .start (start), .length (length[0]), .period (period),
-        .result (result[0]), .windows (windows[0]), .armed (armed[0]), .running (running[0]),
-        .overrun (overrun[0])
+        .result (result[0]), .windows (windows[0]), .armed (armed[0]), .running (running[0])
     );
 
     stage_crc_lanes #(.LANES(8), .WIDTH(16)) lookup_stage (
         .clk (clk), .rst (rst),
         .data (lookup_lanes), .valid (lut_valid), .ts (lut_ts),
         .arm (arm), .disarm (disarm), .start (start), .length (length[1]), .period (period),
-        .result (result[1]), .windows (windows[1]), .armed (armed[1]), .running (running[1]),
-        .overrun (overrun[1])
+        .result (result[1]), .windows (windows[1]), .armed (armed[1]), .running (running[1])
     );
 
     stage_crc_lanes #(.LANES(8), .WIDTH(17)) correction_stage (
         .clk (clk), .rst (rst),
         .data (y_data), .valid (y_valid), .ts (y_ts),
         .arm (arm), .disarm (disarm), .start (start), .length (length[2]), .period (period),
-        .result (result[2]), .windows (windows[2]), .armed (armed[2]), .running (running[2]),
-        .overrun (overrun[2])
+        .result (result[2]), .windows (windows[2]), .armed (armed[2]), .running (running[2])
     );
 
     stage_crc_serial #(.WIDTH(16)) cascade_stage (
@@ -133,9 +129,6 @@ module stage_crcs (
         .arm (arm), .disarm (disarm), .start (start), .length (length[4]), .period (period),
         .result (result[4]), .windows (windows[4]), .armed (armed[4]), .running (running[4])
     );
-
-    assign overrun[3] = 1'b0;
-    assign overrun[4] = 1'b0;
 
     // bus response
     logic [31:0] read_value;
@@ -160,7 +153,7 @@ module stage_crcs (
         else if (rb_addr[15:3] == RESULT[15:3] && stage_valid)
             read_value = result[stage_select];
         else if (rb_addr[15:3] == STATUS[15:3] && stage_valid)
-            read_value = {13'd0, overrun[stage_select], running[stage_select], armed[stage_select],
+            read_value = {14'd0, running[stage_select], armed[stage_select],
                           windows[stage_select]};
         else
             mapped = 1'b0;
