@@ -1,0 +1,499 @@
+Acquisition memory
+==================
+
+The acquisition manager keeps records in a ring in the SDRAM and reads closed records
+out while acquisition goes on. It spans three clocks. The record engine and the ring
+bookkeeping run in ``clk_dsp``, the SDRAM controller and the reader in ``clk_mem``, and
+the hand-off to the host port in ``clk_usb``. Everything between them passes through
+``async_fifo`` and ``cdc_handshake`` instances that reset as a unit, and through one
+Gray-coded count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Module
+     - Clock
+     - Function
+   * - ``acq_record``
+     - ``clk_dsp``
+     - arming, pre-trigger region, trigger acceptance, post-trigger, closing, directory
+       entries, fault and suspect handling, write tokens
+   * - ``acq_ring``
+     - ``clk_dsp``
+     - allocation and release pointers, acceptance count, ring restart and rewind
+       answers
+   * - ``acq_directory``
+     - ``clk_dsp``, ``clk_mem``
+     - 128 entries of 16 words in block RAM, written by the engine, read by the reader
+       and the register window
+   * - ``acq_sdram``
+     - ``clk_mem``
+     - initialization, refresh, write bursts from the tokens, read bursts for the reader
+   * - ``acq_reader``
+     - ``clk_mem``
+     - packet framing of closed records, rewind and restart
+   * - ``acq_usb``
+     - ``clk_usb``
+     - ``ro_*`` stream, acceptance count, quiescence
+   * - ``acq_manager``
+     - all
+     - the above, the write FIFO, the readout FIFO and the registers
+
+Record engine
+-------------
+
+ARM starts the engine, and it takes NUM_RECORDS records, or records until STOP when
+NUM_RECORDS is 0. For each record it allocates a region of
+
+::
+
+   S = PRE/2 + POST/2 + 1 + 32 words
+
+at the ring's allocation pointer. The extra word holds the half of a first word when
+j_first is odd. The 32 words are the trigger latency margin described below. The region
+is allocated only if S words are free and a directory entry is free. Otherwise
+acquisition stops and the ring-full flag is set.
+
+The engine pairs outputs j and j+1 (j even) into one word as they arrive and writes the
+words circularly into the region, so the region always holds the newest S words since
+arming. An odd output whose even partner was not seen since arming gets a zero lower
+half. The first output after arming, or after a flush, opens a segment.
+
+A trigger at timestamp t selects j_trig = floor(t/R), and j_first = j_trig - PRE. It is
+accepted four clocks after ``trig_valid`` if the engine waits for a trigger, j_first
+lies in the current segment, and the word of j_first has not been overwritten. A trigger
+whose word is already gone is dropped and counted in LATE_TRIGGERS. With the 32-word
+margin a trigger may arrive up to POST + 64 outputs after output j_trig has been
+written, which is at least 640 ns at R = 8. A trigger that arrives after output j_first
++ PRE + POST - 1 closes the record at once.
+Holdoff is applied by the trigger combiner, which sees ``trig_accept`` and
+``trig_accept_ts``. ``trig_arm`` pulses once per allocated region.
+
+After acceptance the engine writes up to output j_first + PRE + POST - 1 and closes the
+record. An even last output is written with a zero upper half. Closing writes the
+16-word directory entry in 16 clocks and then sends the close token, so the reader never
+finds a stale entry. The engine then allocates the next region if more records are due.
+
+The directory entry follows the interface chapter, with two additions. Word 11 holds the
+word address of the region's base and word 12 the region size S, because the record's
+words wrap inside its region and the reader needs both. Word 10 is 0, see the open
+points below.
+
+Stops, flushes and faults
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stop before the trigger drops the record and returns its allocation. Its words may
+still be on their way to the SDRAM and are then written into space that is free again,
+which is harmless because the next region is written after them. A stop or a flush after
+the trigger closes the record with the truncated flag, and its valid length counts the
+outputs written up to three clocks before the stop.
+
+A flush or a slice fault before the trigger discards the pre-trigger content, and a
+trigger is accepted only once PRE outputs of the new segment have been written. A slice
+fault after the trigger closes the record with the fault flag and the faulted-slice mask.
+Its valid length follows the fault rule of the faults chapter and is computed from
+``good_ts`` and the reach D_R + 3 of the record's own ratio in 7 clocks. At every fault
+the engine also walks back over the closed records, newest first, and sets the suspect
+flag of each whose last valid output j satisfies j·R + D_R + 3 > ``good_ts``. The walk
+stops at the first record that does not reach beyond ``good_ts`` or at the oldest record
+still in the ring. A header already sent keeps the flag it had.
+
+An output with the overrange flag sets the record's overrange flag from arming to the
+close, so it also covers pre-trigger outputs before j_first.
+
+Write tokens
+~~~~~~~~~~~~
+
+The engine talks to the SDRAM controller only through the write FIFO (512 words of 34
+bits in one block RAM). Each entry is a token.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits 33:32
+     - Token
+     - Meaning
+   * - 0
+     - DATA
+     - bits 31:0 are the next word of the region
+   * - 1
+     - ADDRESS
+     - bits 24:0 set the word address of the next DATA token
+   * - 2
+     - CLOSE
+     - the record is closed, bits 31:0 hold its sequence number
+   * - 3
+     - (none)
+     - sets the unknown-token status bit
+
+An ADDRESS token precedes the first word of each pass through a region. Up to two tokens
+a clock enter a four-entry staging queue in front of the FIFO. The same words leave on
+``crc_mem_valid``, ``crc_mem_word`` and ``crc_mem_first_index`` (the index of the word's
+lower output) for the SDRAM stream CRC.
+
+SDRAM controller
+----------------
+
+The two x16 parts form one 32-bit bus at 125 MHz. The word address is {row[12:0],
+bank[1:0], column[9:0]}, so a region runs along a row, then through the four banks, then
+to the next row. All command, address, mask and data outputs come from registers, and
+the read data is taken into a register, so each of them can be placed in its I/O cell.
+The part figures below are assumed for a 512 Mb x16 SDR part of speed grade -7 and must
+be checked against the chosen part's data sheet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Clocks of 8 ns
+     - Source
+   * - tRP, tRCD
+     - 3
+     - assumed (20 ns)
+   * - tRAS
+     - 6
+     - assumed (42 ns)
+   * - tRFC
+     - 9
+     - assumed (66 ns)
+   * - tWR
+     - 2
+     - assumed
+   * - tMRD
+     - 2
+     - assumed
+   * - refresh interval
+     - 937
+     - 7.5 µs, below the 7.8 µs of 8,192 rows in 64 ms
+   * - power-up wait
+     - 25,000
+     - 200 µs, assumed
+   * - read latency, command decision to data in the fabric
+     - 5
+     - output register, CAS 3, input register
+
+After a reset the controller holds CKE low, waits 200 µs with NOPs, precharges all banks,
+runs 8 auto refreshes and loads the mode register with burst length 8, sequential
+bursts, CAS latency 3 and burst writes. Only then does it take tokens and read requests.
+No other command is issued during initialization.
+
+Every access is a burst of 8 words at an 8-word aligned column. Writes are assembled
+from DATA tokens into 8-word blocks, with the data mask off for the words a block does
+not hold, and a block goes out when it is full, when the next word belongs to another
+block, or when a CLOSE token is at the head of the FIFO. A CLOSE token retires only once
+the write command of the last block ahead of it has been issued, because the reader may
+read the record in the next clock. Each bank keeps its row open until a request needs
+another row or a refresh is due. The request for the next command is chosen one clock
+ahead from the registered requests and the open-row table, and a command that changes
+the table leaves the following clock without a command.
+
+A turn keeps its direction for up to 8 bursts (64 words) while the other side waits.
+Reads give way earlier only once the write FIFO holds 128 words. A write follows a read
+by at least 12 clocks, so the read data has left the bus, and a read may follow a write
+burst at once. A refresh waits for the burst in progress, precharges all banks and runs
+with no bank open. The bandwidth and the write FIFO depth are derived in the budgets
+chapter, which assumes turns of at least 32 words.
+
+Reader and readout stream
+-------------------------
+
+The reader counts close tokens as they retire, so a record is read only after all its
+writes have been issued. For each record it sends the header packet (0x90 and the 16
+entry words), the data packets (0x91, up to 4,096 words each) and the end packet (0x92
+and the CRC-32 of all data words in readout order). The data words start at entry word
+9, wrap from the region's end to its base, and number
+floor((j_first + valid length - 1)/2) - floor(j_first/2) + 1, or none when the valid
+length is 0 or the record is lost. A lost record is sent as its header, with the lost
+flag, and its end packet, whose CRC is then 0.
+
+Each readout FIFO word carries two flags besides the data, first word of a packet and
+last word of a packet. Framing words are pushed only while no read burst is in flight,
+so they keep their place among the SDRAM words. A read burst is requested only while the
+readout FIFO has room for the words of the bursts in flight and a margin of 32 words, and
+at most three bursts are in flight.
+
+On the USB side a two-word buffer pops the FIFO at up to one word a clock and offers it
+on ``ro_valid``. ``ro_open`` is high while the stream stands inside a packet, including
+after a rewind into the middle of one.
+
+Ring bookkeeping
+----------------
+
+``clk_usb`` counts the words the bridge accepted from ``ro_accepted``. The count is
+cleared only by the DSP reset, so it survives every USB reset, and it reaches
+``clk_dsp`` as a Gray code that steps by one a clock. ``clk_dsp`` knows the length of each
+record's packet stream,
+
+::
+
+   L = 19 + n + ceil(n / 4096)      (n data words, L = 19 for a lost record)
+
+and releases a record's region when the count passes the end of its stream. Space is
+therefore freed a whole record at a time, and only for words the bridge accepted. A lost
+record frees nothing, because its region went with the old ring. The release pointer is
+the end of the released region, and free space is 2^25 minus the distance from the
+release pointer to the allocation pointer.
+
+Only ``clk_dsp`` counts acceptances. The reader asks it by handshake where to resume,
+and ``clk_dsp`` answers once the count has stood still for 15 clocks with nothing in
+flight on the USB side. The answer is a record and an offset into its packet stream. The
+reader regenerates that record from its header, drops the words before the offset and
+feeds the CRC with every data word, so the end packet is right after a resume in the
+middle of the data.
+
+USB reset
+~~~~~~~~~
+
+A USB reset clears the readout FIFO on both sides. The reader stops, drops every read
+burst that returns while the rewind is due, waits until no burst is in flight, and asks
+for the rewind point, which is the first word the bridge did not accept. Words the host
+port took and the bridge never accepted are sent again. Acquisition goes on.
+
+Memory reset
+~~~~~~~~~~~~
+
+A memory reset clears the write FIFO and the readout FIFO and starts the SDRAM
+initialization again. ``clk_dsp`` sees the write FIFO go down and stops the engine. An
+open record before its trigger is dropped, and one after its trigger is closed and
+counted lost. Once the SDRAM is initialized the reader asks for a ring restart.
+``clk_dsp`` answers when the engine is idle and every word handed to the host port has
+been accepted or dropped by a USB reset. Every record not fully accepted becomes lost,
+both pointers restart at 0, and the answer carries the first record to send, the offset
+in its stream and the number of words that complete the packet the reset cut. The reader
+sends those words as zeros, so the framing holds. A record that was already lost keeps
+its stream and is resumed after the filled packet. Any other record is sent again from a
+new lost header. New records then start at ring address 0.
+
+DSP reset
+~~~~~~~~~
+
+A DSP reset clears the directory and the ring state, and records still in the SDRAM can
+no longer be reached. The write FIFO goes down, so the reader stops and asks for a ring
+restart. Words already in the readout FIFO still go out. ``clk_usb`` knows how many words
+the packet at its output still owes, and the restart fills them with zeros. The
+acceptance count restarts at 0, and the next record is sequence number 0.
+
+Resets seen by the other domains
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Reset
+     - Effect on the acquisition manager
+   * - ``rst_dsp``
+     - registers, directory and ring state cleared, write FIFO cleared, the reader
+       restarts the ring, the readout FIFO drains, the open packet is filled with zeros
+   * - ``rst_mem``
+     - SDRAM initialized again, write FIFO and readout FIFO cleared, the engine stops,
+       records not fully accepted become lost, the ring restarts by handshake, the open
+       packet is filled with zeros
+   * - ``rst_usb``
+     - readout FIFO cleared, words taken and not accepted are sent again from the first
+       unaccepted word, acquisition goes on
+
+Latencies
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Path
+     - Clocks
+   * - ``trig_valid`` to acceptance (``trig_accept``)
+     - 5 ``clk_dsp``
+   * - odd output to its DATA token in the write FIFO
+     - 3 ``clk_dsp``
+   * - end of the post-trigger region to the close token in the write FIFO
+     - 19 to 20 ``clk_dsp``
+   * - READ decision to data in the fabric
+     - 5 ``clk_mem``
+   * - fault to the valid length of the open record
+     - 7 ``clk_dsp``
+   * - acceptance count in ``clk_dsp`` to the release of a region
+     - 3 ``clk_dsp``, after a 2-clock synchronizer, and at least 7 between two
+       releases
+   * - resume answer after the count stands still
+     - 15 ``clk_dsp``
+
+Protocol model
+--------------
+
+Before the RTL was written, the record-ring protocol and the controller pipeline were
+model-checked in Murphi (rumur, C output compiled with ``gcc -O2 -mcx16``). ``make model``
+runs both models and the planted bugs. Idle fields are undefined, so that they do not
+multiply the states. A message that a state does not expect is an error in both models.
+
+The ring model (``model/ring/ring.m``) has one rule per event of each side, so every
+interleaving of the three clocks is covered, and a crossing is a view that lags its
+source by any amount. It holds a ring of 4 words, 2 directory entries, regions of 2
+words, a write FIFO and a readout FIFO of 2 entries each, one word in the host port,
+sequence numbers modulo 3, and the acceptance count as the number of acceptances not yet
+seen by ``clk_dsp``. It models the writer with a pre-trigger region that wraps, the
+trigger, the close, a stop before and after the trigger, the SDRAM write queue, the
+reader, bridge acceptance, USB resets with rewind, and memory resets with the lost
+marking and the ring restart. It checks that no region is allocated over a word that a
+record still holds, that no SDRAM write lands on a word that another record holds, that
+the reader only reads words of closed records that were written, that the host receives
+every record in order with the data last written, and that from every state all closed
+records can still be delivered.
+
+The controller model (``model/ring/controller.m``) fires one rule per ``clk_mem`` clock.
+Its tables are the return delay line of 5 stages, the readout FIFO credit with a level
+that sees pops late, the write block assembler, the close retirement, the open-row table
+of one bank and the refresh timer. Bursts are 2 words in the model. It checks that the
+readout FIFO never overflows, that words reach it in stream order, that a read never
+returns a word whose write was not yet issued, and that a refresh is never postponed by
+more than 6 clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - ring
+     - 6,958,077
+     - 114 s
+     - no error, every closed record deliverable
+   * - controller
+     - 548,384
+     - 10 s
+     - no error
+
+What the models found
+~~~~~~~~~~~~~~~~~~~~~
+
+Each counterexample changed the protocol as below and is covered by a test in
+``tests/unit/acq``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Counterexample
+     - Decision
+     - Test
+   * - After a ring restart, the end of a lost record released its old region size, and
+       the ring was allocated beyond its size.
+     - A lost record frees nothing.
+     - ``memory_reset`` (release pointer after the lost records)
+   * - ``clk_mem`` counted acceptances from the directory and read an entry that
+       ``clk_dsp`` had already freed.
+     - Only ``clk_dsp`` counts acceptances, and the reader asks it for the rewind point.
+     - ``usb_reset``, ``usb_reset_boundary``
+   * - A second memory reset while a lost header was read sent that header twice.
+     - A record lost before keeps its stream and resumes after the filled packet.
+     - ``memory_reset_twice``
+   * - A stop before the trigger freed its region while its data was still queued.
+     - Accepted as harmless, the ownership check forbids only writes over held words.
+     - ``stop_before_trigger``
+   * - Two USB resets within the read latency let an old read word through a one-bit
+       epoch.
+     - No epoch. Returns are dropped while a rewind is due, and the rewind waits until no
+       read is in flight.
+     - ``usb_reset`` (second reset with reads in flight)
+
+A counterexample also showed that two acceptance counters modulo 8 can alias in the
+model, so the model now counts only the acceptances not yet seen by ``clk_dsp``. The
+hardware count is 32 bits.
+
+Planted bugs are run on copies in the build folder. Each must be caught with its own
+message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Planted bug
+     - Counterexample found
+   * - ring: release counted at the hand-off to the host port, not at acceptance
+     - after a memory reset and a USB reset, the rewind point lies past the lost header,
+       and the host receives an end packet with no header
+   * - controller: close retires with a block still unwritten
+     - a read returns a word whose write was not yet issued
+   * - controller: returns kept while a rewind is due
+     - a word reaches the readout FIFO out of order
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The full ring model ran past five minutes and was cut down. Regions are all 2 words, so
+no region straddles the end of the ring, sequence numbers are modulo 3, and the host
+port holds one word. A run with regions of 1 or 2 words, FIFOs of one entry and a single
+pass through the pre-trigger region explored 25.7 million states in 155 s and did not
+finish its check that every record can be delivered within five minutes. Neither model
+covers the DSP reset, the zero fill of a packet cut by a reset (the ring model sends no
+packet headers inside a record), the register window, fault and suspect handling, the
+trigger pipeline, SDRAM timing beyond the open-row table, or more than one bank. Refresh
+is in the controller model only. The controller model resumes after a rewind at the
+first word not taken, because the ring model covers the choice of that point. The time a
+crossing takes is not modelled, so the fixed waits of the RTL (the 15-clock settle
+before an answer) rest on the handshake and synchronizer latencies, not on the models.
+
+Verification
+------------
+
+``make acq-test`` runs the unit testbench in Icarus against a SDRAM model that checks the
+command sequence, the open-row state, tRP, tRCD, tRAS, tRFC, tWR, the refresh interval,
+bus contention and the mode register. A bridge model accepts taken words after a random
+delay. Every test compares the accepted stream, packet by packet, with the records the
+testbench triggered, including the data of every word and the end packet's CRC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Test
+     - Case
+   * - ``smoke``
+     - three records at R = 8, taken and read while acquisition goes on
+   * - ``usb_reset``
+     - a USB reset with words taken and not accepted, then a second one while SDRAM reads
+       of the rewound stream are in flight
+   * - ``usb_reset_boundary``
+     - USB resets just after a record's end packet and early in the next record
+   * - ``memory_reset``
+     - two closed records unread at a memory reset, then a new record, the release
+       pointer and the directory window's lost flag
+   * - ``memory_reset_twice``
+     - a second memory reset while the first lost header is read
+   * - ``memory_reset_data``
+     - a memory reset inside a 2,048-word data packet, which is filled up with zeros and
+       followed by the record's lost header and end packet
+   * - ``dsp_reset``
+     - a DSP reset inside a 2,048-word data packet, a register read in the first clock
+       after it, and the next record
+   * - ``fault``
+     - a slice fault after the second record's trigger with ``good_ts`` inside the first
+       record: the first becomes suspect, the second gets the fault flag, the slice mask
+       and a valid length of 0, and goes out as header and end packet
+   * - ``stop_before_trigger``
+     - a stop before the trigger, then a record in the same region
+
+``make acq-mutant`` plants two bugs in copies of the RTL, the acceptance counted at the
+hand-off and returns kept while a rewind is due, and ``usb_reset`` must fail on each. The
+close retirement of the controller model has no RTL mutant. The reader spends about 50
+clocks on a header before it reads data, which in every tested case outlasts the delay
+of the last write burst, so the testbench cannot tell that mutant apart.
+
+Open points
+-----------
+
+Word 10 of the entry, the CRC of the words as written, is 0. The words of a record are
+written before its trigger is known, so the start of the CRC window lies in the past,
+and the CRC could only be formed by reading the record back.
+
+A bridge acceptance in the very clock in which an asynchronous USB reset is asserted
+clears ``ro_accepted`` before ``clk_usb`` counts it, and that word is sent again after
+the rewind.
+
+The turn lengths that the bandwidth budget assumes have not been measured under a full
+load of writes at R = 8 and live readout. The unit tests run at a fraction of that load.

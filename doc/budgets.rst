@@ -1,0 +1,181 @@
+Budgets
+=======
+
+Resources
+---------
+
+The LFE5U-85F holds 83,640 LUTs, 208 block RAMs (DP16KD) and 156 multipliers
+(MULT18X18D). The table gives each unit's totals over all its instances. The plan is the
+architecture's figure after the design review's fixes. Synthesis figures are filled in
+from the synthesis report of the whole design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 9 9 9 7 7 7 7 15
+
+   * - Unit (count)
+     - LUTs, req.
+     - LUTs, plan
+     - LUTs, synth.
+     - RAMs, req.
+     - RAMs, plan
+     - Mult., req.
+     - Mult., plan
+     - RAMs and mult., synth.
+   * - Slice capture (4)
+     - 3,600
+     - 3,600
+     - from synthesis
+     - 4
+     - 4
+     - 0
+     - 0
+     - from synthesis
+   * - Lookup and histogram (4)
+     - 2,400
+     - 2,400
+     - from synthesis
+     - 68
+     - 72
+     - 0
+     - 0
+     - from synthesis
+   * - Slice correction FIR (4)
+     - 11,200
+     - 11,200
+     - from synthesis
+     - 4
+     - 4
+     - 56
+     - 56
+     - from synthesis
+   * - Combiner and cascade (1)
+     - 14,000
+     - 14,000
+     - from synthesis
+     - 24
+     - 24
+     - 40
+     - 48
+     - from synthesis
+   * - Full-rate trigger (2)
+     - 5,000
+     - 5,000
+     - from synthesis
+     - 4
+     - 4
+     - 0
+     - 0
+     - from synthesis
+   * - Acquisition manager and SDRAM controller (1)
+     - 4,500
+     - 4,500
+     - from synthesis
+     - 12
+     - 12
+     - 0
+     - 0
+     - from synthesis
+   * - USB host port, register bus, readout (1)
+     - 3,500
+     - 3,500
+     - from synthesis
+     - 8
+     - 8
+     - 0
+     - 0
+     - from synthesis
+   * - Stage CRCs, SPI, housekeeping (1)
+     - 1,500
+     - 3,300
+     - from synthesis
+     - 0
+     - 0
+     - 0
+     - 0
+     - from synthesis
+   * - Total
+     - 45,700
+     - 47,500
+     - from synthesis
+     - 124
+     - 128
+     - 96
+     - 104
+     - from synthesis
+   * - Share of the device
+     - 55 %
+     - 57 %
+     -
+     - 60 %
+     - 62 %
+     - 62 %
+     - 67 %
+     -
+
+Three rows differ from the requirements' estimate:
+
+* Each lookup and histogram unit needs 18 block RAMs. The 16K by 16 table takes sixteen
+  1K by 16 true dual-port RAMs, and each of the two sample lanes has its own 512 by 36
+  histogram RAM.
+* The cascade needs about 45 multipliers at 99 dB rejection and 43 at 93 dB with the
+  pre-adds in the fabric (design review, R7). It is budgeted at 48, with stage 3's
+  multipliers shared with the engine where that is possible.
+* A parallel CRC-32 at 128 to 144 bits a clock takes about 850 to 930 LUTs, so the five
+  stage CRCs take about 3,000 LUTs (design review, R8). With SPI and housekeeping the unit
+  is budgeted at 3,300 LUTs, which brings the plan to 47,500.
+
+SDRAM bandwidth
+---------------
+
+The SDRAM bus is 32 bits wide at 125 MHz, a peak of 500 MB/s. The usable rate is taken
+as 70 % of that, 350 MB/s. At R = 8 the cascade delivers 100 MS/s of 16-bit samples, so
+acquisition writes 200 MB/s (50 M words/s). Live readout takes up to 120 MB/s, so the
+load is 320 MB/s of the 350 MB/s available, with 30 MB/s to spare.
+
+The 70 % holds when each turn between writing and reading moves at least 32 words. A
+turn costs at most 12 clocks (write recovery 2, precharge 3, activate 3, CAS latency 3
+and one clock of bus turnaround, with the assumed part figures). Refresh takes 8,192 rows
+in 64 ms, one every 7.8 µs or 976 clocks. Each refresh costs a precharge of all banks,
+the refresh itself and a new activate, 3 + 9 + 3 = 15 clocks, which is 1.5 % of the
+time. With 32-word turns the efficiency is therefore 32 / (32 + 12) × 0.985 = 72 %.
+
+Write FIFO depth
+----------------
+
+Outputs arrive at 50 M words/s, 0.4 words per memory clock. The controller keeps one
+direction for at most 8 bursts of 8 words, and a write follows a read by at least 12
+clocks. The longest time without a write is therefore a refresh, a read turn of 64 words
+and the gap before the next write, 15 + 64 + 12 = 91 clocks, in which 37 words arrive.
+With one 8-word block being assembled, the FIFO must hold 45 words. It holds 512 words in
+one block RAM, more than ten times that. Reads also give way early once the FIFO holds
+128 words.
+
+In steady state at R = 8 with 120 MB/s of live readout, a read turn of 64 words lets
+about 30 words collect, so write turns move about 32 words. The turns then average 48
+words against 12 clocks of overhead each, which keeps the efficiency above the 70 %
+assumed.
+
+Readout
+-------
+
+Once acquisition stops, readout must sustain at least 200 MB/s. Reading alone, the
+controller issues bursts back to back along open rows. A row change costs a precharge
+and an activate (6 clocks) every 1,024 words, and refresh takes 1.5 %, so the SDRAM
+gives 500 × 1,024 / 1,030 × 0.985 = 490 MB/s. The bridge peaks at 400 MB/s. A data
+packet carries 4,096 words behind one header word, so framing costs 0.02 %, and the
+header and end packets of a record add 19 words. The readout rate is therefore set by
+the bridge and the host, which must accept a word on at least half of the clocks on
+average (assumed, see the I/O timing chapter).
+
+During acquisition at R = 8, live readout takes what the writes leave, up to the
+120 MB/s of the budget. The readout FIFO to the USB clock holds one block RAM of 512
+words. That covers a refresh, a write burst and two turns (about 100 clocks) at the full
+bridge rate, so the bridge sees no gap from the SDRAM arbitration.
+
+Memory depth
+------------
+
+The SDRAM holds 2^25 words, or 64 M samples. At R = 8 that is 0.67 s of signal, and the
+depth doubles with each doubling of R. The directory holds 128 records, so the ring holds
+at most 128 records whatever their length.

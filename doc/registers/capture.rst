@@ -1,0 +1,253 @@
+Slice capture
+=============
+
+Each converter slice enters on a data clock pair and eight data pairs at 400 Mb/s. The
+data clock drives an ECLKSYNCB at 200 MHz, and a CLKDIVF divides it to the 100 MHz slice
+clock. Every data pair passes through a DELAYF and an IDDRX2F, which delivers four bits a
+slice clock, oldest first. The fabric assembles two 16-bit words a slice clock from these
+bits and writes them, word0 (earlier) in bits 15:0 and word1 in bits 31:16, into a
+512-word dual-clock FIFO in one block RAM. On the DSP side a reader per slice takes one
+FIFO word a clock, and the four readers are aligned by the converters' markers.
+
+Training
+--------
+
+Training runs on the converter's test pattern (words alternating 0xB38F and 0x4C70), which
+the host enables over SPI before it writes TRAIN. The sweep loads every lane delay to tap 0
+and steps all eight lanes together through taps 0 to 127. At each tap the four bits of a
+lane are held for 32 slice clocks and classified as one of the four rotations of the
+lane's pattern, or as bad if they match none or change. A run is a sequence of taps with
+one rotation. Each lane is parked at the centre of its longest run. A run cut by the end
+of the range is assumed to be one bit wide, and the lane is parked half a bit (50 taps)
+from its edge. After parking, the rotation is measured again and stored.
+
+The rotation selects the four bits of each lane from a window over two slice clocks, so
+bit order and the pairing of words are fixed in the fabric, and the ALIGNWD inputs are
+unused. Training fails when a lane has no run of 8 taps or more, or when its parked
+rotation is not steady. The lane results survive a slice reset, so a slice whose clock
+stops needs no new training. They are cleared by a DSP reset. The lane registers are
+written once at the end of training and read without a synchronizer.
+
+The tap delay is assumed to be 25 ps, so a 2.5 ns bit is taken as 100 taps.
+
+Alignment and numbering
+-----------------------
+
+SYNC is launched on both sides at the DSP clock after a rising tick, when SYNC_ENABLE is
+set, and is held high for 16 clocks. The clock count of the launch is recorded. Each
+reader measures the clock on which a marker leaves its FIFO relative to that launch.
+
+On the first launch after a DSP reset at which all four slices are streaming, the latest
+marker arrival plus ALIGN_MARGIN clocks becomes the alignment delay D. From the next
+launch on, every slice places its marker sample at slice sample position OFFSET after
+lane s of clock c_launch + D. A reader that holds the marker early stops reading until
+that clock. One that sees it later than that clock reports LATE and tries again at the
+next launch. The first marker clock after D is measured gets timestamp TS_PRESET (low 12
+bits zero) on lane 0, and from then on every DSP clock adds 8. D is kept until a DSP reset
+or REALIGN, so a slice that rejoins keeps the numbering.
+
+cap_valid is high on a clock when all four readers are aligned and no slice has HOLD set.
+The launch clock count and the timestamp of the marker clock it produced are output as a
+pair at that marker clock (launch_marker_count, launch_marker_ts). For any launch the
+difference 8·c_launch − t_marker is the same while the numbering holds, which is what the
+external trigger relies on.
+
+Checks and faults
+-----------------
+
+An aligned slice is faulted by any of these checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Rule
+   * - Clock monitor
+     - Slice clocks counted over each 256-clock DSP window must be 256 ± CLOCK_TOLERANCE.
+       The first window after a restart is not checked.
+   * - FIFO level
+     - The read level must stay within LEVEL_TOLERANCE of the level seen 7 clocks after
+       joining. An empty FIFO while aligned is an underflow.
+   * - Marker
+     - A marker may appear only at its expected position, and must appear there at each
+       launch. A displacement by one sample or more is a fault.
+
+A fault asserts the slice reset at once and drops the slice from the aligned stream, so
+the fault output rises on the next clock. The clock monitor flags a stop within two
+windows (5.12 µs) and the level check within a few clocks of a stop longer than the level
+tolerance. The slice is held in reset until its clock has run for two windows at the
+right count. The gearing is then restarted (ECLKSYNCB stopped, CLKDIVF reset and
+released, ECLKSYNCB started, 16 DSP clocks each) and the reset is released. The reader
+refills its FIFO and streams, and the slice rejoins at the next launch.
+
+After a marker displacement, the slice rejoins only after a SYNC probe. The side's launch
+delay is stepped by CAL_STEP taps to each side of its parked value for one launch each.
+If the marker holds the position it had at the parked value, the slip was real and the
+slice rejoins (FAULT bit 8). If the marker follows the step, SYNC sits in a converter's
+window, which is recorded as a calibration fault (FAULT bit 6), and the slice rejoins as
+well. The host should then calibrate that side again.
+
+good_ts is the oldest of three timestamps: the last sample of the clock on which all
+slices last passed a clock-monitor window, the last sample of the last aligned clock with
+no fault, and the last sample of the clock on which the first slice passed the marker of
+the latest launch at which all four passed. A slice that joins or rejoins does not pass
+its first marker, because it was placed there, so good_ts moves again only at the
+following launch. In normal operation good_ts trails the stream by up to one tick, and it
+does not move while the stream is broken.
+
+SYNC calibration
+----------------
+
+Each side's SYNC leaves through an ODDRX1F and an output DELAYF, moved one tap at a time
+and only while SYNC is low. CALIBRATE takes both slices of the written slice's side out of
+the aligned stream (a SYNC probe in progress on that side is abandoned and runs again
+afterwards), sets the delay to 0 and steps it by CAL_STEP taps up to 127. At each
+setting the marker positions of both slices are recorded over CAL_TICKS launches. A setting
+is stable when both slices reported a marker at every launch and the positions did not
+change. The delay is parked at the centre of the longest run of stable settings with the
+same positions. If no setting is stable the previous delay is restored and
+CALIBRATION_FAILED is set. The slices rejoin at the next launch. Markers may move during
+the sweep without a fault.
+
+The stable window of a side depends on where the two converters' sampling instants fall,
+so after calibration the two sides can mark samples one slice sample apart. OFFSET corrects
+that and is set by the host from the board's known SYNC timing.
+
+Registers
+---------
+
+Slice s has its window at word address 0x001000 + 0x100·s. Registers from 0x20 on are
+shared, and read the same from every window. SYNC_DELAY and CALIBRATE act on the side of
+the slice whose window is written (slices 0 and 1 on side 0, 2 and 3 on side 1).
+Unmapped offsets complete with an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 8 10 52
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - CONTROL
+     - rw
+     - 0
+     - Bit 0 HOLD (path held, cap_valid low, lookup table writable), bits 15:8 OFFSET,
+       signed, in slice samples.
+   * - 0x01
+     - COMMAND
+     - w
+     - 0
+     - Write 1: bit 0 TRAIN, bit 1 CALIBRATE (side), bit 2 REALIGN (all slices, restarts
+       numbering), bit 3 CLEAR (this slice's FAULT and FAULT_COUNT), bit 4 RESET (this
+       slice, handled as a fault). Reads 0.
+   * - 0x02
+     - STATUS
+     - r
+     - 0
+     - Bit 0 trained, 1 training, 2 training failed, 3 clock in range, 4 slice out of
+       reset, 5 FIFO up on both sides, 6 streaming, 7 aligned, 8 SYNC probe pending,
+       9 side calibrating, 10 side calibration failed, 11 D valid, 12 numbering,
+       bits 18:16 reader state (0 off, 1 fill, 2 stream, 3 hold, 4 aligned).
+   * - 0x03
+     - FAULT
+     - r, w1c
+     - 0
+     - Sticky causes: bit 0 clock, 1 level, 2 underflow, 3 marker displaced, 4 marker
+       missing, 5 late rejoin, 6 SYNC window (probe), 7 training failed, 8 slip confirmed
+       (probe). Writing any of bits 8:0 clears the register and FAULT_COUNT.
+   * - 0x04
+     - FAULT_COUNT
+     - r
+     - 0
+     - Faults of this slice, saturating at 65535.
+   * - 0x05
+     - LEVEL
+     - r
+     - 0
+     - Bits 9:0 FIFO read level, bits 25:16 level when the slice joined.
+   * - 0x06
+     - CLOCK_COUNT
+     - r
+     - 0
+     - Slice clocks counted in the last 256-clock window.
+   * - 0x07
+     - TICK_INTERVAL
+     - r
+     - 0
+     - Slice samples between the last two markers seen at the FIFO output.
+   * - 0x08
+     - TICK_OFFSET
+     - r
+     - 0
+     - Slice samples from the last tick seen in the DSP clock to the last marker.
+   * - 0x09
+     - MARKER_POSITION
+     - r
+     - 0
+     - Last marker position after its launch in slice samples, signed. Only positions
+       taken while streaming unaligned are comparable between launches.
+   * - 0x10 to 0x17
+     - LANE0 to LANE7
+     - r
+     - 0
+     - Bits 6:0 parked tap, bits 14:8 eye width in taps, bits 17:16 rotation.
+   * - 0x20
+     - SYNC_CONTROL
+     - rw
+     - 0x00020400
+     - Bit 0 SYNC_ENABLE, bits 12:8 CAL_STEP (taps, 0 reads as 1), bits 19:16 CAL_TICKS
+       (0 reads as 1).
+   * - 0x21
+     - SYNC_DELAY
+     - rw
+     - 0
+     - Bits 6:0 launch delay of the side in taps. A write moves the delay, a read returns
+       the present tap.
+   * - 0x22
+     - ALIGN_MARGIN
+     - rw
+     - 16
+     - Clocks added to the latest marker arrival when D is measured.
+   * - 0x23
+     - ALIGN_DELAY
+     - r
+     - 0
+     - Bits 15:0 D in clocks, bit 31 D valid.
+   * - 0x24
+     - TOLERANCE
+     - rw
+     - 0x00010002
+     - Bits 9:0 LEVEL_TOLERANCE, bits 25:16 CLOCK_TOLERANCE.
+   * - 0x28, 0x29
+     - LAUNCH_COUNT
+     - r
+     - 0
+     - DSP clock count of the launch paired with LAUNCH_MARKER_TS, low and high word.
+   * - 0x2A, 0x2B
+     - LAUNCH_MARKER_TS
+     - r
+     - 0
+     - Timestamp of the marker clock of that launch, low and high word.
+   * - 0x2C, 0x2D
+     - GOOD_TS
+     - r
+     - 0
+     - good_ts, low and high word.
+   * - 0x2E, 0x2F
+     - TICK_COUNT
+     - r
+     - 0
+     - DSP clock count at the last tick, low and high word.
+
+Bring-up
+--------
+
+After configuration the host enables the test pattern in every converter, writes TRAIN to
+each slice and waits for trained or training failed in STATUS. It then returns the
+converters to normal data, sets OFFSET where the board needs it and sets SYNC_ENABLE. D is
+measured at the first launch at which all slices stream, and the stream is valid from the
+marker clock of the following launch.

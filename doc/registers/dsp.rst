@@ -1,0 +1,292 @@
+Correction and cascade
+======================
+
+The DSP block takes the four looked-up slice streams, merges them into eight samples a
+clock, corrects each slice with its own 7-tap FIR and decimates the corrected stream by
+R = 2^L (L = 3 to 12). It runs entirely on the DSP clock. The arithmetic is the one given
+in the data path chapter, and the RTL matches the model sample for sample.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 12 46
+
+   * - Unit
+     - Multipliers
+     - Block RAMs
+     - Function
+   * - Merge
+     - 0
+     - 0
+     - Two register stages on every lane from the capture side, then
+       x = corr - 32768 - OFFSET_s.
+   * - Slice correction FIR, four
+     - 14 each
+     - 0
+     - Lanes s and s+4 of each clock, seven taps over x[n-3] to x[n+3].
+   * - Stage 1 (HBA)
+     - 12
+     - 0
+     - Eight inputs to four outputs a clock.
+   * - Stage 2 (HBB)
+     - 10
+     - 0
+     - Four inputs to two outputs a clock.
+   * - Stage 3 (HBB)
+     - 5
+     - 0
+     - Two inputs to one output a clock, used when R is 16 or more.
+   * - Half-band engine
+     - 14
+     - 20
+     - Stage 3 (HBC) when R is 8, otherwise stages 4 to L.
+
+Every multiplier is a MULT18X18D with its input, pipeline and output registers in use, so
+a product appears three clocks after its operands. The symmetric pre-adds are 18-bit fabric
+adders ahead of the multipliers, every adder tree level is registered, and the rounding
+constant enters the tree as one more term. The block uses 97 multipliers and 20 block
+RAMs in all.
+
+The engine holds one window per stage, the 2N newest odd and the N newest even input
+samples of that stage with N = 14, packed into one 714-bit word. Stage 4 (or stage 3 at
+R = 8) keeps its window in the fabric. Stages 5 to 12 keep theirs in a 714-bit wide block
+RAM of eight words, which is read, shifted by one input pair and written back on each of
+the stage's turns. Stage s has a turn every 2^(s-3) clocks, so a stage's write-back
+always lands before its next read. A stage's input pairs wait in a queue of four samples.
+An inner stage (HBB) uses five of the fourteen multipliers, and the last stage (HBC) all of
+them.
+
+Ports
+-----
+
+The block (``dsp_block``) runs on clk_dsp and is reset by rst_dsp.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 12 50
+
+   * - Port
+     - Dir
+     - Bits
+     - Meaning
+   * - lut_code
+     - in
+     - 128
+     - Corrected codes of slice s at bits 32s+31:32s, word1 above word0.
+   * - lut_valid
+     - in
+     - 4
+     - One bit a slice. A merged clock is valid when all four are set.
+   * - lut_ts
+     - in
+     - 64
+     - Timestamp of lane 0 of the lut_code clock.
+   * - fault
+     - in
+     - 4
+     - Slice faults from capture, one bit a slice. Any bit holds the cascade in flush.
+   * - y_data, y_valid, y_ts
+     - out
+     - 136, 1, 64
+     - Corrected stream, lane i at bits 17i+16:17i, for the triggers and the stage CRC.
+   * - flush
+     - out
+     - 1
+     - Asserted on every clock of a flush.
+   * - segment_open, segment_ts
+     - out
+     - 1, 64
+     - The current segment and its first timestamp.
+   * - out_valid, out_data, out_index
+     - out
+     - 1, 16, 64
+     - Valid cascade outputs, with j of timestamp j·R.
+   * - correction_rb_*, cascade_rb_*
+     - both
+     - 
+     - The two register ports.
+
+Segments and flush
+------------------
+
+A segment is the stretch of stream between two flushes. It opens at the first valid
+merged clock after a flush, and its first timestamp is kept in SEGMENT_TS. Every DSP clock
+after that is a stream position, valid or not, and its timestamp is 8 above the one
+before. A flush discards every sample in the block, including those in flight, so no
+sample from before the flush is used after it.
+
+A flush is caused by a reset of the DSP domain, a write of a new ratio, a write of 1 to
+CONTROL bit 0, and any slice fault. A flush written over the register bus takes effect
+two clocks after the write is acknowledged. The cascade stays in flush for as long as a
+fault input is asserted. The ratio in effect changes only at a flush, so the engine's RAM
+addressing never changes under a live stream.
+
+Each stage input queue starts on the first valid sample of the segment at that stage. A
+sample of odd index is paired with an invalid even sample, so every stage keeps the
+decimation phase given by the timestamp, and output j always has timestamp j·R. An
+output is marked valid when every sample under its impulse response is valid. Outputs
+that are not valid are never presented, so out_index can advance by more than one between
+two valid outputs.
+
+Each sample carries the low 20 bits of its timestamp through the block. The output index
+is rebuilt from them and from the 64-bit timestamp of the y clock entering the cascade,
+which is never more than 2^20 samples ahead of any output at any ratio.
+
+Coefficient and offset swap
+---------------------------
+
+OFFSET and COEFFICIENT are the next set. Writes never change the active set, which the
+merge and the FIR use. A write of 1 to SWAP bit 0 copies the next set of that slice
+into the active set. With no segment open the copy happens at once. With a segment open
+it is held, read back as SWAP bit 0, and made at the next flush, so no segment ever sees
+two sets. The offset is swapped together with the coefficients for the same reason.
+
+Latency
+-------
+
+The merge takes 3 clocks from lut_code to x and the correction FIR 9 clocks from x to
+y. Output j needs y up to timestamp j·R + D_R, where D_R is the half-width of its
+support given in the data path chapter. The table gives the clocks from the y clock
+holding that sample to out_valid, as measured by the unit testbench. From stage 4 on a
+stage waits for its turn, so the figure for R of 256 and above can differ by up to
+2^(L-3) clocks between segments.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - R
+     - Clocks
+     - R
+     - Clocks
+   * - 8
+     - 31
+     - 256
+     - 117
+   * - 16
+     - 44
+     - 512
+     - 165
+   * - 32
+     - 59
+     - 1,024
+     - 197
+   * - 64
+     - 73
+     - 2,048
+     - 389
+   * - 128
+     - 93
+     - 4,096
+     - 773
+
+Placement
+---------
+
+The 85F has three rows of 52 multipliers (y = 10, 34 and 58). The block uses 97 of the
+156, and without guidance the placer crowds them into one row and routing congests. The
+floorplan in ``flow/ooc_dsp_floorplan.py`` puts slices 0 and 1 on the left halves of rows
+10 and 58, slices 2 and 3 on the right halves, stages 1 to 3 on the left of row 34 and the
+engine on the right of row 34 between the block RAM rows at y = 22 and 46. The slice
+outputs cross to row 34 from one register to the next.
+
+Register bus ports
+------------------
+
+The block has two register ports. The correction port serves word addresses 0x002000 to
+0x0023FF, and its rb_addr is the offset from 0x002000, so bits 9:8 select the slice. The
+cascade port serves 0x003000 to 0x0030FF. Both answer one clock after rb_sel. Unmapped
+offsets complete with rb_err, and writes to read-only registers are ignored.
+
+Correction registers
+--------------------
+
+Word address 0x002000 + 0x100·s + offset, for slice s = 0 to 3. Fields are right-aligned
+and unused bits read as zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 8 14 44
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - OFFSET
+     - RW
+     - 0
+     - Next OFFSET_s, signed, bits 15:0.
+   * - 0x01 to 0x07
+     - COEFFICIENT[k]
+     - RW
+     - 0x10000 at 0x04, otherwise 0
+     - Next C_s[k] for k = -3 to 3 at offsets 0x01 to 0x07, signed, bits 17:0.
+   * - 0x08
+     - SWAP
+     - RW
+     - 0
+     - Write 1 to bit 0 to copy the next set into the active set. Bit 0 reads 1 while a
+       swap waits for a flush.
+   * - 0x10
+     - ACTIVE_OFFSET
+     - R
+     - 0
+     - OFFSET_s in use, bits 15:0.
+   * - 0x11 to 0x17
+     - ACTIVE_COEFFICIENT[k]
+     - R
+     - 0x10000 at 0x14, otherwise 0
+     - C_s[k] in use, bits 17:0.
+
+Cascade registers
+-----------------
+
+Word address 0x003000 + offset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 8 10 48
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - RATIO_LOG2
+     - RW
+     - 3
+     - L = log2(R), 3 to 12. A write of a value other than the ratio in effect flushes
+       the cascade. A value outside 3 to 12 completes with rb_err and is ignored.
+   * - 0x01
+     - CONTROL
+     - W
+     - 0
+     - Write 1 to bit 0 to flush. Reads as zero.
+   * - 0x02
+     - STATUS
+     - R
+     - 0x300
+     - Bit 0 segment open, bit 1 a fault input asserted, bit 2 engine queue overrun
+       since the last flush, bits 11:8 the L in effect.
+   * - 0x03
+     - SEGMENT_TS_LOW
+     - R
+     - 0
+     - First timestamp of the current segment, bits 31:0.
+   * - 0x04
+     - SEGMENT_TS_HIGH
+     - R
+     - 0
+     - First timestamp of the current segment, bits 63:32.
+   * - 0x05
+     - FLUSH_COUNT
+     - R
+     - 0
+     - Flushes since the DSP reset. A fault held over many clocks counts once.
+
+The engine queue overrun bit must never be set. It is there for production test.
