@@ -6,10 +6,8 @@ PRIM_SOURCES := $(sort $(wildcard rtl/prim/*.sv))
 COMMON_SOURCES := $(sort $(wildcard rtl/common/*.sv))
 ECP5_CELLS := /usr/local/share/yosys/ecp5
 
-# simulation needs the primitive models, and Yosys's cells_sim for block RAM;
-# cells_io.vh is left out because its buffer does not build in Verilator
-SIM_CELLS := -DNO_INCLUDES -I$(ECP5_CELLS) $(ECP5_CELLS)/cells_sim.v $(ECP5_CELLS)/cells_ff.vh
 SIM_SOURCES := $(RTL_SOURCES) $(PRIM_SOURCES)
+LINT_CONFIGS := $(sort $(wildcard rtl/*/lint.vlt))
 
 SYNTH_DIR := $(BUILD)/synth
 
@@ -24,8 +22,9 @@ TEST_TARGETS += rtl-lint
 rtl-lint:
 	mkdir -p $(BUILD)/lint
 	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY --timing --timescale 1ns/1ps \
-	    rtl/prim/lint.vlt rtl/top/lint.vlt $(RTL_INCLUDES) --top-module ellesmere_top \
-	    $(SIM_SOURCES) $(SIM_CELLS) 2>&1 | tee $(BUILD)/lint/verilator.log
+	    $(LINT_CONFIGS) $(RTL_INCLUDES) --top-module ellesmere_top \
+	    $(SIM_SOURCES) > $(BUILD)/lint/verilator.log 2>&1; \
+	    status=$$?; cat $(BUILD)/lint/verilator.log; exit $$status
 	! grep -q '^%' $(BUILD)/lint/verilator.log
 
 rtl-synth: $(SYNTH_DIR)/ellesmere.json
@@ -47,15 +46,16 @@ rtl-pack: rtl-synth
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(SYNTH_DIR)/ellesmere.json \
 	    --lpf constraints/ellesmere.lpf --pack-only --log $(SYNTH_DIR)/pack.log > /dev/null 2>&1 \
 	    || { tail -n 20 $(SYNTH_DIR)/pack.log; exit 1; }
-	grep -E 'Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|IOLOGIC|SIOLOGIC|TRELLIS_IO):' \
-	    $(SYNTH_DIR)/pack.log | tail -n 12
+	grep -q 'Program finished normally' $(SYNTH_DIR)/pack.log
+	grep -E '^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|IOLOGIC|TRELLIS_IO):' \
+	    $(SYNTH_DIR)/pack.log
 
 .PHONY: capture-test capture-fifo-test capture-fifo-mutant capture-crc-test capture-handshake-test
-.PHONY: capture-prim-test capture-unit-test
+.PHONY: capture-prim-test capture-unit-test capture-unit-mutant capture-top-smoke
 TEST_TARGETS += capture-test
 
 capture-test: capture-fifo-test capture-fifo-mutant capture-crc-test capture-handshake-test \
-	capture-prim-test capture-unit-test
+	capture-prim-test capture-unit-test capture-unit-mutant capture-top-smoke
 
 capture-fifo-test:
 	mkdir -p $(CAPTURE_BUILD)
@@ -87,11 +87,16 @@ capture-handshake-test:
 	vvp -n $(CAPTURE_BUILD)/cdc_handshake_tb.vvp | tee $(CAPTURE_BUILD)/cdc_handshake_tb.log
 	grep -q '^PASS' $(CAPTURE_BUILD)/cdc_handshake_tb.log
 
+# in both simulators, since their delay semantics differ
 capture-prim-test:
 	mkdir -p $(CAPTURE_BUILD)
 	iverilog -g2012 -o $(CAPTURE_BUILD)/prim_tb.vvp tests/unit/capture/prim_tb.sv $(PRIM_SOURCES)
 	vvp -n $(CAPTURE_BUILD)/prim_tb.vvp | tee $(CAPTURE_BUILD)/prim_tb.log
 	grep -q '^PASS' $(CAPTURE_BUILD)/prim_tb.log
+	$(VERILATOR_SIM) --top-module prim_tb -Mdir $(CAPTURE_BUILD)/prim_tb.obj -o prim_tb \
+	    tests/unit/capture/prim_tb.sv $(PRIM_SOURCES) > $(CAPTURE_BUILD)/prim_tb.build.log 2>&1
+	$(CAPTURE_BUILD)/prim_tb.obj/prim_tb | tee $(CAPTURE_BUILD)/prim_tb_verilator.log
+	grep -q '^PASS' $(CAPTURE_BUILD)/prim_tb_verilator.log
 
 capture-unit-test:
 	mkdir -p $(CAPTURE_BUILD)
@@ -99,5 +104,75 @@ capture-unit-test:
 	    tests/unit/capture/capture_tb.sv $(CAPTURE_SOURCES) $(COMMON_SOURCES) $(PRIM_SOURCES) \
 	    > $(CAPTURE_BUILD)/capture_tb.build.log 2>&1
 	$(CAPTURE_BUILD)/capture_tb.obj/capture_tb > $(CAPTURE_BUILD)/capture_tb.log 2>&1; \
-	    status=$$?; tail -n 3 $(CAPTURE_BUILD)/capture_tb.log; exit $$status
+	    status=$$?; grep -E '^(capture_tb|error)' $(CAPTURE_BUILD)/capture_tb.log; exit $$status
 	grep -q '^PASS' $(CAPTURE_BUILD)/capture_tb.log
+	$(CAPTURE_BUILD)/capture_tb.obj/capture_tb +calibrate > $(CAPTURE_BUILD)/capture_tb_calibrate.log 2>&1; \
+	    status=$$?; grep -E '^(capture_tb|error|side)' $(CAPTURE_BUILD)/capture_tb_calibrate.log; exit $$status
+	grep -q '^PASS' $(CAPTURE_BUILD)/capture_tb_calibrate.log
+
+# one slice's capture logic alone, both clocks at 133 MHz, a third above their 100 MHz
+CAPTURE_OOC := $(CAPTURE_BUILD)/ooc
+CAPTURE_OOC_SOURCES := rtl/common/reset_bridge.sv rtl/common/cdc_sync.sv rtl/common/cdc_pulse.sv \
+	rtl/common/async_fifo.sv rtl/capture/capture_train.sv rtl/capture/capture_reader.sv \
+	rtl/capture/capture_slice.sv
+
+.PHONY: capture-ooc
+capture-ooc:
+	mkdir -p $(CAPTURE_OOC)
+	yosys -q -l $(CAPTURE_OOC)/yosys.log -p "read_slang --top capture_slice $(CAPTURE_OOC_SOURCES); \
+	    synth_ecp5 -nowidelut -top capture_slice -json $(CAPTURE_OOC)/capture_slice.json; \
+	    tee -o $(CAPTURE_OOC)/utilisation.txt stat" > /dev/null
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(CAPTURE_OOC)/capture_slice.json \
+	    --out-of-context --freq 133 --seed 1 --report $(CAPTURE_OOC)/report.json \
+	    --detailed-timing-report --log $(CAPTURE_OOC)/nextpnr.log > /dev/null 2>&1; \
+	    echo "nextpnr exit $$?" > $(CAPTURE_OOC)/nextpnr.rc
+	grep -q 'Program finished normally' $(CAPTURE_OOC)/nextpnr.log
+	grep -E '(LUT4|TRELLIS_FF|CCU2C|DP16KD)$$' $(CAPTURE_OOC)/utilisation.txt
+	grep -E 'Max frequency for clock' $(CAPTURE_OOC)/nextpnr.log | tail -n 2
+
+# a reader that never checks marker positions must fail the same testbench on the slip
+capture-unit-mutant:
+	mkdir -p $(CAPTURE_BUILD)/mutant
+	sed -e 's/|| (marker_expected \&\& !output_in_place)/|| 1'"'"'b0/' \
+	    -e 's/|| (!marker_expected \&\& output_marker)/|| 1'"'"'b0/' \
+	    rtl/capture/capture_reader.sv > $(CAPTURE_BUILD)/mutant/capture_reader.sv
+	! cmp -s rtl/capture/capture_reader.sv $(CAPTURE_BUILD)/mutant/capture_reader.sv
+	$(VERILATOR_SIM) --top-module capture_tb -Mdir $(CAPTURE_BUILD)/mutant/obj -o capture_tb \
+	    tests/unit/capture/capture_tb.sv $(filter-out rtl/capture/capture_reader.sv,$(CAPTURE_SOURCES)) \
+	    $(CAPTURE_BUILD)/mutant/capture_reader.sv $(COMMON_SOURCES) $(PRIM_SOURCES) \
+	    > $(CAPTURE_BUILD)/mutant/build.log 2>&1
+	! $(CAPTURE_BUILD)/mutant/obj/capture_tb > $(CAPTURE_BUILD)/mutant/capture_tb.log 2>&1
+	grep -q 'one-cycle slip not flagged' $(CAPTURE_BUILD)/mutant/capture_tb.log
+	@echo "capture-unit-mutant: reader without marker checks rejected"
+
+# the whole top in four-state Icarus: resets release and no control output is unknown
+capture-top-smoke:
+	mkdir -p $(CAPTURE_BUILD)
+	iverilog -g2012 $(RTL_INCLUDES) -o $(CAPTURE_BUILD)/top_smoke.vvp tests/unit/capture/top_smoke_tb.sv \
+	    $(SIM_SOURCES) 2> $(CAPTURE_BUILD)/top_smoke.build.log
+	vvp -n $(CAPTURE_BUILD)/top_smoke.vvp | tee $(CAPTURE_BUILD)/top_smoke.log
+	grep -q '^PASS' $(CAPTURE_BUILD)/top_smoke.log
+
+# per-unit utilisation from a second synthesis that keeps the hierarchy; the mapped
+# units are summed by their instance under the top, so the totals run a few percent
+# above the flat netlist that rtl-synth writes
+.PHONY: rtl-utilisation
+rtl-utilisation: $(SYNTH_DIR)/ellesmere.json
+	yosys -l $(SYNTH_DIR)/hierarchy.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v; \
+	    read_slang --best-effort-hierarchy -v $(ECP5_CELLS)/cells_bb.v -v $(SYNTH_DIR)/dp16kd_blackbox.v \
+	    $(RTL_INCLUDES) --top ellesmere_top $(RTL_SOURCES); \
+	    synth_ecp5 -nowidelut -noflatten -top ellesmere_top; \
+	    tee -o $(SYNTH_DIR)/hierarchy_stat.txt stat -top ellesmere_top" > /dev/null
+	{ printf "%-16s %8s %8s %8s %7s %6s\n" unit LUT4 CCU2C FF DP16KD MULT; \
+	  awk '/^=== / { unit = ""; name = $$2; \
+	        if (name == "ellesmere_top") unit = "top"; \
+	        else if (index(name, "$$ellesmere_top.") > 0) { \
+	            path = substr(name, index(name, "$$ellesmere_top.") + 15); \
+	            split(path, parts, "."); unit = parts[1]; sub(/\[[0-9]+\]$$/, "", unit) } \
+	        next } \
+	    unit != "" && $$2 ~ /^(LUT4|CCU2C|TRELLIS_FF|DP16KD|MULT18X18D)$$/ { count[unit, $$2] += $$1; units[unit] = 1 } \
+	    END { for (u in units) printf "%-16s %8d %8d %8d %7d %6d\n", u, count[u, "LUT4"], count[u, "CCU2C"], \
+	            count[u, "TRELLIS_FF"], count[u, "DP16KD"], count[u, "MULT18X18D"] }' \
+	    $(SYNTH_DIR)/hierarchy_stat.txt | sort; } > $(SYNTH_DIR)/utilisation_units.txt
+	grep -q "^capture " $(SYNTH_DIR)/utilisation_units.txt
+	cat $(SYNTH_DIR)/utilisation_units.txt

@@ -60,25 +60,34 @@ module async_fifo #(
     logic [DEPTH_LOG2:0] rd_binary;
     logic [DEPTH_LOG2:0] rd_gray;
 
-    // write side
+    // write side, level registered from the next pointer so full never lags a
+    // write. Both outcomes are computed ahead, so wr_en only drives multiplexers.
     logic [DEPTH_LOG2:0] wr_rd_gray;
     logic [DEPTH_LOG2:0] wr_rd_binary;
+    logic [DEPTH_LOG2:0] wr_binary_step;
     logic                wr_accept;
 
     cdc_sync #(.WIDTH(DEPTH_LOG2 + 1)) wr_pointer_sync (.clk(wr_clk), .d(rd_gray), .q(wr_rd_gray));
 
-    assign wr_rd_binary = from_gray(wr_rd_gray);
-    assign wr_level     = wr_binary - wr_rd_binary;
-    assign wr_full      = !wr_both_out_of_reset || wr_level[DEPTH_LOG2];
-    assign wr_accept    = wr_en && !wr_full;
+    assign wr_full        = !wr_both_out_of_reset || wr_level[DEPTH_LOG2];
+    assign wr_accept      = wr_en && !wr_full;
+    assign wr_binary_step = wr_binary + 1'b1;
 
     always_ff @(posedge wr_clk or posedge wr_local_rst) begin
         if (wr_local_rst) begin
-            wr_binary <= '0;
-            wr_gray   <= '0;
-        end else if (wr_accept) begin
-            wr_binary <= wr_binary + 1'b1;
-            wr_gray   <= to_gray(wr_binary + 1'b1);
+            wr_binary    <= '0;
+            wr_gray      <= '0;
+            wr_rd_binary <= '0;
+            wr_level     <= '0;
+        end else begin
+            wr_rd_binary <= from_gray(wr_rd_gray);
+            if (wr_accept) begin
+                wr_binary <= wr_binary_step;
+                wr_gray   <= to_gray(wr_binary_step);
+                wr_level  <= wr_binary_step - wr_rd_binary;
+            end else begin
+                wr_level  <= wr_binary - wr_rd_binary;
+            end
         end
     end
 
@@ -87,25 +96,33 @@ module async_fifo #(
             memory[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
     end
 
-    // read side
+    // read side, level registered the same way
     logic [DEPTH_LOG2:0] rd_wr_gray;
     logic [DEPTH_LOG2:0] rd_wr_binary;
+    logic [DEPTH_LOG2:0] rd_binary_step;
     logic                rd_accept;
 
     cdc_sync #(.WIDTH(DEPTH_LOG2 + 1)) rd_pointer_sync (.clk(rd_clk), .d(wr_gray), .q(rd_wr_gray));
 
-    assign rd_wr_binary = from_gray(rd_wr_gray);
-    assign rd_level     = rd_wr_binary - rd_binary;
-    assign rd_empty     = !rd_both_out_of_reset || rd_level == '0;
-    assign rd_accept    = rd_en && !rd_empty;
+    assign rd_empty       = !rd_both_out_of_reset || rd_level == '0;
+    assign rd_accept      = rd_en && !rd_empty;
+    assign rd_binary_step = rd_binary + 1'b1;
 
     always_ff @(posedge rd_clk or posedge rd_local_rst) begin
         if (rd_local_rst) begin
-            rd_binary <= '0;
-            rd_gray   <= '0;
-        end else if (rd_accept) begin
-            rd_binary <= rd_binary + 1'b1;
-            rd_gray   <= to_gray(rd_binary + 1'b1);
+            rd_binary    <= '0;
+            rd_gray      <= '0;
+            rd_wr_binary <= '0;
+            rd_level     <= '0;
+        end else begin
+            rd_wr_binary <= from_gray(rd_wr_gray);
+            if (rd_accept) begin
+                rd_binary <= rd_binary_step;
+                rd_gray   <= to_gray(rd_binary_step);
+                rd_level  <= rd_wr_binary - rd_binary_step;
+            end else begin
+                rd_level  <= rd_wr_binary - rd_binary;
+            end
         end
     end
 

@@ -1,0 +1,585 @@
+module capture #(
+    parameter int TRAIN_DWELL = 32
+) (
+    input  logic               clk_dsp,
+    input  logic               rst_dsp,
+
+    input  logic [3:0]         adc_dclk,
+    input  logic [4*8-1:0]     adc_data,
+    input  logic               tick_in,
+    output logic [1:0]         adc_sync,
+
+    input  logic [63:12]       ts_preset,
+    input  logic [3:0]         slice_reset_request,
+
+    input  logic [3:0]         rb_sel,
+    input  logic               rb_we,
+    input  logic [15:0]        rb_addr,
+    // verilator lint_off UNUSEDSIGNAL
+    input  logic [31:0]        rb_wdata,
+    // verilator lint_on UNUSEDSIGNAL
+    output logic [3:0]         rb_ack,
+    output logic [4*32-1:0]    rb_rdata,
+    output logic [3:0]         rb_err,
+
+    output logic [4*32-1:0]    cap_word,
+    output logic               cap_valid,
+    output logic [63:0]        cap_ts,
+    output logic               fault,
+    output logic [3:0]         fault_slices,
+    output logic [63:0]        good_ts,
+    output logic [3:0]         slice_hold,
+    output logic [3:0]         slice_aligned,
+
+    output logic [63:0]        clock_count,
+    output logic               tick_pulse,
+    output logic [63:0]        launch_count,
+    output logic [63:0]        launch_marker_ts,
+    output logic [63:0]        launch_marker_count,
+    output logic               launch_marker_valid,
+
+    output logic [3:0]         clk_slice,
+    output logic [3:0]         rst_slice
+);
+
+    // register fields
+    logic [3:0]        hold;
+    logic [3:0][7:0]   offset;
+    logic              sync_enable;
+    logic [4:0]        calibration_step;
+    logic [3:0]        calibration_ticks;
+    logic [7:0]        align_margin;
+    logic [9:0]        level_tolerance;
+    logic [9:0]        clock_tolerance;
+    logic [3:0]        train_command;
+    logic [1:0]        calibrate_command;
+    logic              realign_command;
+    logic [3:0]        reset_command;
+    logic [1:0]        delay_write;
+    logic [6:0]        delay_value;
+
+    // clock count and monitor window
+    logic [7:0] window_timer;
+    logic       window_end;
+
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) begin
+            clock_count  <= '0;
+            window_timer <= '0;
+            window_end   <= 1'b0;
+        end else begin
+            clock_count  <= clock_count + 1'b1;
+            window_timer <= window_timer + 1'b1;
+            window_end   <= window_timer == 8'hFF;
+        end
+    end
+
+    // SYNC launch and delay sequencers
+    logic [63:0]     tick_count;
+    logic            launch_pulse;
+    logic [3:0]      marker_seen;
+    logic [4*16-1:0] marker_position;
+    logic [3:0]      probe_request;
+    logic [2*7-1:0]  sync_tap;
+    logic [1:0]      calibrating;
+    logic [1:0]      calibration_failed;
+    logic [3:0]      calibration_leave;
+    logic [3:0]      probe_done;
+    logic [3:0]      probe_slip;
+
+    capture_sync sync (
+        .clk                (clk_dsp),
+        .rst                (rst_dsp),
+        .tick_in            (tick_in),
+        .sync_pad           (adc_sync),
+        .sync_enable        (sync_enable),
+        .clock_count        (clock_count),
+        .tick_pulse         (tick_pulse),
+        .tick_count         (tick_count),
+        .launch_pulse       (launch_pulse),
+        .launch_count       (launch_count),
+        .report             (marker_seen),
+        .report_position    (marker_position),
+        .delay_write        (delay_write),
+        .delay_value        (delay_value),
+        .calibrate          (calibrate_command),
+        .step               (calibration_step),
+        .ticks              (calibration_ticks),
+        .probe_request      (probe_request),
+        .tap                (sync_tap),
+        .calibrating        (calibrating),
+        .calibration_failed (calibration_failed),
+        .leave              (calibration_leave),
+        .probe_done         (probe_done),
+        .probe_slip         (probe_slip)
+    );
+
+    // alignment delay from launch to marker clock, measured once
+    logic        delay_valid;
+    logic [15:0] align_delay;
+    logic        measuring;
+    logic [8:0]  measure_timer;
+    logic        measure_any;
+    logic [15:0] measure_need;
+    logic        numbering;
+    logic        number_pending;
+    logic [63:0] number_clock;
+    logic [63:0] timestamp;
+    logic [63:0] current_ts;
+    logic        number_start;
+
+    logic [3:0]        slice_streaming;
+    logic [3:0]        slice_running;
+    logic [3:0]        slice_out_valid;
+    logic [3:0][31:0]  slice_pair;
+    logic [3:0]        slice_pass;
+    logic [3:0][15:0]  slice_need;
+    logic [3:0]        slice_fault;
+    logic [3:0][4:0]   slice_fault_cause;
+    logic [3:0]        slice_late;
+    logic [3:0]        needs_probe;
+    logic [3:0]        join_enable;
+    logic [3:0]        leave;
+
+    assign number_start = number_pending && clock_count == number_clock;
+    assign current_ts   = number_start ? {ts_preset, 12'h000} : timestamp;
+
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) begin
+            delay_valid    <= 1'b0;
+            align_delay    <= '0;
+            measuring      <= 1'b0;
+            measure_timer  <= '0;
+            measure_any    <= 1'b0;
+            measure_need   <= '0;
+            numbering      <= 1'b0;
+            number_pending <= 1'b0;
+            number_clock   <= '0;
+            timestamp      <= '0;
+        end else if (realign_command) begin
+            delay_valid    <= 1'b0;
+            measuring      <= 1'b0;
+            numbering      <= 1'b0;
+            number_pending <= 1'b0;
+            timestamp      <= '0;
+        end else begin
+            // measure on a launch once every slice streams
+            if (!delay_valid && !measuring && launch_pulse && slice_streaming == 4'hF) begin
+                measuring     <= 1'b1;
+                measure_timer <= '0;
+                measure_any   <= 1'b0;
+            end else if (measuring) begin
+                measure_timer <= measure_timer + 1'b1;
+                for (int s = 0; s < 4; s++) begin
+                    if (marker_seen[s] && slice_streaming[s] && !slice_running[s]) begin
+                        if (!measure_any || $signed(slice_need[s]) > $signed(measure_need))
+                            measure_need <= slice_need[s];
+                        measure_any <= 1'b1;
+                    end
+                end
+                if (measure_timer == 9'h1FF) begin
+                    measuring <= 1'b0;
+                    if (measure_any && !measure_need[15]) begin
+                        delay_valid <= 1'b1;
+                        align_delay <= measure_need + 16'(align_margin);
+                    end
+                end
+            end
+
+            // numbering starts at the marker clock of the first launch after measuring
+            if (delay_valid && !numbering && !number_pending && launch_pulse) begin
+                number_pending <= 1'b1;
+                number_clock   <= launch_count + 64'(align_delay);
+            end
+            if (number_start) begin
+                number_pending <= 1'b0;
+                numbering      <= 1'b1;
+            end
+            if (numbering || number_start)
+                timestamp <= current_ts + 64'd8;
+        end
+    end
+
+    // external trigger reference: launch clock and the timestamp of its marker
+    logic        marker_pending;
+    logic [63:0] marker_clock;
+    logic [63:0] pending_launch;
+
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) begin
+            marker_pending      <= 1'b0;
+            marker_clock        <= '0;
+            pending_launch      <= '0;
+            launch_marker_ts    <= '0;
+            launch_marker_valid <= 1'b0;
+        end else begin
+            if (launch_pulse && delay_valid) begin
+                marker_pending <= 1'b1;
+                marker_clock   <= launch_count + 64'(align_delay);
+                pending_launch <= launch_count;
+            end else if (marker_pending && clock_count == marker_clock) begin
+                marker_pending <= 1'b0;
+                if (numbering || number_start) begin
+                    launch_marker_ts    <= current_ts;
+                    launch_marker_valid <= 1'b1;
+                end
+            end
+            if (realign_command)
+                launch_marker_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp)
+            launch_marker_count <= '0;
+        else if (marker_pending && clock_count == marker_clock && (numbering || number_start))
+            launch_marker_count <= pending_launch;
+    end
+
+    // slices
+    logic [3:0]       slice_trained;
+    logic [3:0]       slice_training;
+    logic [3:0]       slice_train_failed;
+    logic [3:0]       slice_up;
+    logic [3:0]       slice_clock_ok;
+    logic [3:0]       slice_fifo_up;
+    logic [3:0][2:0]  slice_state;
+    logic [3:0][9:0]  slice_clock_count;
+    logic [3:0][9:0]  slice_level;
+    logic [3:0][9:0]  slice_nominal;
+    logic [3:0][31:0] slice_tick_interval;
+    logic [3:0][31:0] slice_tick_offset;
+    logic [3:0][55:0] slice_lane_tap;
+    logic [3:0][55:0] slice_lane_width;
+    logic [3:0][15:0] slice_lane_rotation;
+
+    for (genvar s = 0; s < 4; s++) begin : slices
+        assign leave[s]       = calibration_leave[s] || realign_command;
+        assign join_enable[s] = delay_valid && !needs_probe[s];
+
+        logic        gearing_stop;
+        logic        gearing_reset;
+        logic        delay_loadn;
+        logic [7:0]  delay_move;
+        logic        delay_direction;
+        logic [31:0] lane_bits;
+
+        capture_lanes lanes (
+            .data_clock      (adc_dclk[s]),
+            .data            (adc_data[8*s +: 8]),
+            .gearing_stop    (gearing_stop),
+            .gearing_reset   (gearing_reset),
+            .delay_loadn     (delay_loadn),
+            .delay_move      (delay_move),
+            .delay_direction (delay_direction),
+            .delay_limit     (),
+            .clk_slice       (clk_slice[s]),
+            .lane_bits       (lane_bits)
+        );
+
+        capture_slice #(
+            .TRAIN_DWELL (TRAIN_DWELL)
+        ) slice (
+            .clk_dsp         (clk_dsp),
+            .rst_dsp         (rst_dsp),
+            .clk_slice       (clk_slice[s]),
+            .lane_bits       (lane_bits),
+            .gearing_stop    (gearing_stop),
+            .gearing_reset   (gearing_reset),
+            .delay_loadn     (delay_loadn),
+            .delay_move      (delay_move),
+            .delay_direction (delay_direction),
+            .train_start     (train_command[s]),
+            .reset_request   (reset_command[s] || slice_reset_request[s]),
+            .leave           (leave[s]),
+            .join_enable     (join_enable[s]),
+            .offset          (offset[s]),
+            .level_tolerance (level_tolerance),
+            .clock_tolerance (clock_tolerance),
+            .window_end      (window_end),
+            .clock_low       (clock_count[31:0]),
+            .launch_clock    (launch_count[31:0]),
+            .launch_pulse    (launch_pulse),
+            .align_delay     (align_delay),
+            .tick_clock      (tick_count[30:0]),
+            .rst_slice       (rst_slice[s]),
+            .out_pair        (slice_pair[s]),
+            .out_valid       (slice_out_valid[s]),
+            .running         (slice_running[s]),
+            .streaming       (slice_streaming[s]),
+            .reader_state    (slice_state[s]),
+            .marker_seen     (marker_seen[s]),
+            .marker_position (marker_position[16*s +: 16]),
+            .marker_need     (slice_need[s]),
+            .marker_pass     (slice_pass[s]),
+            .late            (slice_late[s]),
+            .fault           (slice_fault[s]),
+            .fault_cause     (slice_fault_cause[s]),
+            .slice_up        (slice_up[s]),
+            .clock_ok        (slice_clock_ok[s]),
+            .clock_count     (slice_clock_count[s]),
+            .fifo_up         (slice_fifo_up[s]),
+            .level           (slice_level[s]),
+            .nominal_level   (slice_nominal[s]),
+            .tick_interval   (slice_tick_interval[s]),
+            .tick_offset     (slice_tick_offset[s]),
+            .trained         (slice_trained[s]),
+            .training        (slice_training[s]),
+            .train_failed    (slice_train_failed[s]),
+            .lane_tap        (slice_lane_tap[s]),
+            .lane_width      (slice_lane_width[s]),
+            .lane_rotation   (slice_lane_rotation[s])
+        );
+
+        // a displaced marker is checked against a SYNC step before the slice may rejoin
+        always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+            if (rst_dsp)
+                needs_probe[s] <= 1'b0;
+            else if (slice_fault[s] && slice_fault_cause[s][3])
+                needs_probe[s] <= 1'b1;
+            else if (probe_done[s] || realign_command)
+                needs_probe[s] <= 1'b0;
+        end
+
+        assign probe_request[s] = needs_probe[s] && slice_streaming[s] && !slice_running[s];
+    end
+
+    // aligned stream
+    logic all_valid;
+
+    assign all_valid = slice_out_valid == 4'hF;
+
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) begin
+            cap_word     <= '0;
+            cap_valid    <= 1'b0;
+            cap_ts       <= '0;
+            fault        <= 1'b0;
+            fault_slices <= '0;
+        end else begin
+            cap_word     <= slice_pair;
+            cap_valid    <= (numbering || number_start) && all_valid && hold == 4'h0;
+            cap_ts       <= (numbering || number_start) ? current_ts : 64'd0;
+            fault        <= numbering && !all_valid;
+            fault_slices <= numbering ? ~slice_out_valid : 4'h0;
+        end
+    end
+
+    assign slice_hold    = hold;
+    assign slice_aligned = slice_running;
+
+    // good_ts: the oldest of the latest passes of each check. The markers of a
+    // launch count once all four have passed, from the clock of the first pass.
+    logic [63:0] clock_good;
+    logic [63:0] level_good;
+    logic [63:0] marker_good;
+    logic [63:0] first_pass;
+    logic [3:0]  passed;
+    logic [63:0] check_oldest;
+    logic        numbered;
+
+    assign numbered = numbering || number_start;
+
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) begin
+            clock_good   <= '0;
+            level_good   <= '0;
+            marker_good  <= '0;
+            first_pass   <= '0;
+            passed       <= '0;
+            check_oldest <= '0;
+            good_ts      <= '0;
+        end else if (realign_command) begin
+            clock_good  <= '0;
+            level_good  <= '0;
+            marker_good <= '0;
+            passed      <= '0;
+            good_ts     <= '0;
+        end else begin
+            if (numbered && all_valid && slice_fault == 4'h0) begin
+                level_good <= current_ts + 64'd7;
+                if (window_end)
+                    clock_good <= current_ts + 64'd7;
+            end
+
+            if (launch_pulse) begin
+                passed <= '0;
+            end else if (numbered && slice_pass != 4'h0) begin
+                passed <= passed | slice_pass;
+                if (passed == 4'h0)
+                    first_pass <= current_ts + 64'd7;
+                if ((passed | slice_pass) == 4'hF)
+                    marker_good <= passed == 4'h0 ? current_ts + 64'd7 : first_pass;
+            end
+
+            check_oldest <= clock_good < level_good ? clock_good : level_good;
+            good_ts      <= marker_good < check_oldest ? marker_good : check_oldest;
+        end
+    end
+
+    // sticky fault causes and counts
+    logic [3:0][8:0]  fault_sticky;
+    logic [3:0][15:0] fault_count;
+    logic [3:0]       clear_command;
+
+    for (genvar s = 0; s < 4; s++) begin : faults
+        always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+            if (rst_dsp) begin
+                fault_sticky[s] <= '0;
+                fault_count[s]  <= '0;
+            end else if (clear_command[s]) begin
+                fault_sticky[s] <= '0;
+                fault_count[s]  <= '0;
+            end else begin
+                fault_sticky[s][4:0] <= fault_sticky[s][4:0] | (slice_fault[s] ? slice_fault_cause[s] : 5'd0);
+                if (slice_late[s])
+                    fault_sticky[s][5] <= 1'b1;
+                if (probe_done[s] && !probe_slip[s])
+                    fault_sticky[s][6] <= 1'b1;
+                if (slice_train_failed[s])
+                    fault_sticky[s][7] <= 1'b1;
+                if (probe_done[s] && probe_slip[s])
+                    fault_sticky[s][8] <= 1'b1;
+                if (slice_fault[s] && fault_count[s] != 16'hFFFF)
+                    fault_count[s] <= fault_count[s] + 1'b1;
+            end
+        end
+    end
+
+    // register windows, one per slice
+    logic [1:0]  reg_slice;
+    logic [7:0]  reg_offset;
+    logic        reg_side;
+    logic        reg_valid;
+    logic [31:0] reg_data;
+    logic        selected;
+    logic        write_strobe;
+
+    logic [15:0] selected_rotation;
+    logic [55:0] selected_tap;
+    logic [55:0] selected_width;
+
+    always_comb begin
+        reg_slice = 2'd0;
+        for (int s = 1; s < 4; s++) begin
+            if (rb_sel[s])
+                reg_slice = 2'(s);
+        end
+    end
+
+    assign selected     = rb_sel != 4'h0;
+    assign reg_offset   = rb_addr[7:0];
+    assign reg_side     = reg_slice[1];
+    assign write_strobe = selected && rb_we && rb_addr[15:8] == 8'd0;
+
+    assign selected_rotation = slice_lane_rotation[reg_slice];
+    assign selected_tap      = slice_lane_tap[reg_slice];
+    assign selected_width    = slice_lane_width[reg_slice];
+
+    always_comb begin
+        reg_valid = rb_addr[15:8] == 8'd0;
+        reg_data  = '0;
+        case (reg_offset)
+            8'h00: reg_data = {16'd0, offset[reg_slice], 7'd0, hold[reg_slice]};
+            8'h01: reg_data = '0;
+            8'h02: reg_data = {13'd0, slice_state[reg_slice], 3'd0, numbering, delay_valid,
+                               calibration_failed[reg_side], calibrating[reg_side], needs_probe[reg_slice],
+                               slice_running[reg_slice], slice_streaming[reg_slice], slice_fifo_up[reg_slice],
+                               slice_up[reg_slice], slice_clock_ok[reg_slice], slice_train_failed[reg_slice],
+                               slice_training[reg_slice], slice_trained[reg_slice]};
+            8'h03: reg_data = {23'd0, fault_sticky[reg_slice]};
+            8'h04: reg_data = {16'd0, fault_count[reg_slice]};
+            8'h05: reg_data = {6'd0, slice_nominal[reg_slice], 6'd0, slice_level[reg_slice]};
+            8'h06: reg_data = {22'd0, slice_clock_count[reg_slice]};
+            8'h07: reg_data = slice_tick_interval[reg_slice];
+            8'h08: reg_data = slice_tick_offset[reg_slice];
+            8'h09: reg_data = {{16{marker_position[16*reg_slice + 15]}}, marker_position[16*reg_slice +: 16]};
+            8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17:
+                   reg_data = {14'd0, selected_rotation[2*reg_offset[2:0] +: 2],
+                               1'b0, selected_width[7*reg_offset[2:0] +: 7],
+                               1'b0, selected_tap[7*reg_offset[2:0] +: 7]};
+            8'h20: reg_data = {12'd0, calibration_ticks, 3'd0, calibration_step, 7'd0, sync_enable};
+            8'h21: reg_data = {25'd0, sync_tap[7*reg_side +: 7]};
+            8'h22: reg_data = {24'd0, align_margin};
+            8'h23: reg_data = {delay_valid, 15'd0, align_delay};
+            8'h24: reg_data = {6'd0, clock_tolerance, 6'd0, level_tolerance};
+            8'h28: reg_data = launch_marker_count[31:0];
+            8'h29: reg_data = launch_marker_count[63:32];
+            8'h2A: reg_data = launch_marker_ts[31:0];
+            8'h2B: reg_data = launch_marker_ts[63:32];
+            8'h2C: reg_data = good_ts[31:0];
+            8'h2D: reg_data = good_ts[63:32];
+            8'h2E: reg_data = tick_count[31:0];
+            8'h2F: reg_data = tick_count[63:32];
+            default: reg_valid = 1'b0;
+        endcase
+    end
+
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) begin
+            rb_ack            <= '0;
+            rb_err            <= '0;
+            rb_rdata          <= '0;
+            hold              <= '0;
+            offset            <= '0;
+            sync_enable       <= 1'b0;
+            calibration_step  <= 5'd4;
+            calibration_ticks <= 4'd2;
+            align_margin      <= 8'd16;
+            level_tolerance   <= 10'd2;
+            clock_tolerance   <= 10'd1;
+            train_command     <= '0;
+            calibrate_command <= '0;
+            realign_command   <= 1'b0;
+            reset_command     <= '0;
+            clear_command     <= '0;
+            delay_write       <= '0;
+            delay_value       <= '0;
+        end else begin
+            rb_ack            <= rb_sel;
+            rb_err            <= reg_valid ? 4'h0 : rb_sel;
+            rb_rdata          <= '0;
+            if (selected && !rb_we)
+                rb_rdata[32*reg_slice +: 32] <= reg_data;
+            train_command     <= '0;
+            calibrate_command <= '0;
+            realign_command   <= 1'b0;
+            reset_command     <= '0;
+            clear_command     <= '0;
+            delay_write       <= '0;
+
+            if (write_strobe && reg_valid) begin
+                case (reg_offset)
+                    8'h00: begin
+                        hold[reg_slice]   <= rb_wdata[0];
+                        offset[reg_slice] <= rb_wdata[15:8];
+                    end
+                    8'h01: begin
+                        train_command[reg_slice]    <= rb_wdata[0];
+                        calibrate_command[reg_side] <= rb_wdata[1];
+                        realign_command             <= rb_wdata[2];
+                        clear_command[reg_slice]    <= rb_wdata[3];
+                        reset_command[reg_slice]    <= rb_wdata[4];
+                    end
+                    8'h03: clear_command[reg_slice] <= |rb_wdata[8:0];
+                    8'h20: begin
+                        sync_enable       <= rb_wdata[0];
+                        calibration_step  <= rb_wdata[12:8] == 5'd0 ? 5'd1 : rb_wdata[12:8];
+                        calibration_ticks <= rb_wdata[19:16] == 4'd0 ? 4'd1 : rb_wdata[19:16];
+                    end
+                    8'h21: begin
+                        delay_write[reg_side] <= 1'b1;
+                        delay_value           <= rb_wdata[6:0];
+                    end
+                    8'h22: align_margin <= rb_wdata[7:0];
+                    8'h24: begin
+                        level_tolerance <= rb_wdata[9:0];
+                        clock_tolerance <= rb_wdata[25:16];
+                    end
+                    default: ;
+                endcase
+            end
+        end
+    end
+
+endmodule

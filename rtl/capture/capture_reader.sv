@@ -1,0 +1,336 @@
+module capture_reader #(
+    parameter int LEVEL_WIDTH = 10,
+    parameter int FILL_LEVEL  = 4,
+    parameter int MAX_HOLD    = 400
+) (
+    input  logic                   clk,
+    input  logic                   rst,
+
+    output logic                   fifo_read,
+    input  logic [31:0]            fifo_data,
+    input  logic                   fifo_empty,
+    input  logic [LEVEL_WIDTH-1:0] fifo_level,
+
+    input  logic                   slice_ready,
+    input  logic                   leave,
+    input  logic                   join_enable,
+
+    input  logic [31:0]            clock_low,
+    input  logic [31:0]            launch_clock,
+    input  logic                   launch_pulse,
+    input  logic [15:0]            align_delay,
+    input  logic signed [7:0]      offset,
+    input  logic [30:0]            tick_clock,
+    input  logic [LEVEL_WIDTH-1:0] level_tolerance,
+
+    output logic [31:0]            out_pair,
+    output logic                   out_valid,
+    output logic                   running,
+    output logic                   streaming,
+    output logic [2:0]             state_code,
+
+    output logic                   marker_seen,
+    output logic signed [15:0]     marker_position,
+    output logic signed [15:0]     marker_need,
+    output logic                   marker_pass,
+    output logic                   late,
+
+    output logic                   fault_level,
+    output logic                   fault_underflow,
+    output logic                   fault_displaced,
+    output logic                   fault_missing,
+
+    output logic [31:0]            tick_interval,
+    output logic [31:0]            tick_offset,
+    output logic [LEVEL_WIDTH-1:0] nominal_level
+);
+
+    typedef enum logic [2:0] {OFF, FILL, STREAM, HOLD, RUN} state_t;
+
+    state_t state;
+
+    assign state_code = state;
+    assign running    = state == RUN;
+    assign streaming  = state == STREAM || state == HOLD || state == RUN;
+
+    // read pipeline: fifo output, head and previous entry, all advance on a read
+    logic [31:0] head;
+    logic [15:0] previous_word1;
+    logic        previous_marker0;
+    logic        fifo_data_valid;
+    logic        head_valid;
+    logic        previous_valid;
+    logic        head_new;
+    logic        advance;
+
+    assign advance = fifo_read && !fifo_empty;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            head             <= '0;
+            previous_word1   <= '0;
+            previous_marker0 <= 1'b0;
+            fifo_data_valid <= 1'b0;
+            head_valid      <= 1'b0;
+            previous_valid  <= 1'b0;
+            head_new        <= 1'b0;
+        end else if (state == OFF) begin
+            fifo_data_valid <= 1'b0;
+            head_valid      <= 1'b0;
+            previous_valid  <= 1'b0;
+            head_new        <= 1'b0;
+        end else begin
+            head_new <= advance && fifo_data_valid;
+            if (advance) begin
+                previous_word1   <= head[31:16];
+                previous_marker0 <= head[15];
+                previous_valid   <= head_valid;
+                head            <= fifo_data;
+                head_valid      <= fifo_data_valid;
+                fifo_data_valid <= 1'b1;
+            end
+        end
+    end
+
+    // target clock of the marker for the latest launch
+    logic [31:0]        target_clock;
+    logic signed [31:0] distance_next;
+    logic               at_target;
+    logic               in_window;
+    logic               past_target;
+    logic               armed;
+
+    assign distance_next = $signed(target_clock - clock_low - 32'd1);
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            target_clock <= '0;
+            at_target    <= 1'b0;
+            in_window    <= 1'b0;
+            past_target  <= 1'b1;
+            armed        <= 1'b0;
+        end else begin
+            target_clock <= launch_clock + 32'(align_delay) + 32'(offset >>> 1);
+            at_target    <= distance_next == 0;
+            in_window    <= distance_next >= 0 && distance_next <= MAX_HOLD;
+            past_target  <= distance_next < 0;
+            // the target still refers to the previous launch for two clocks, so
+            // the flag is dropped only once its own marker clock has passed
+            if (launch_pulse)
+                armed <= 1'b1;
+            else if (at_target)
+                armed <= 1'b0;
+        end
+    end
+
+    // marker at the head, placed as the offset asks
+    logic head_marker;
+    logic head_word;
+    logic marker_ready;
+    logic shift_now;
+    logic extra_clock;
+
+    assign head_marker = head_valid && (head[15] || head[31]);
+    assign head_word   = !head[15];
+    assign extra_clock = head_word && !offset[0];
+
+    always_comb begin
+        marker_ready = 1'b0;
+        shift_now    = 1'b0;
+        if (head_marker && !extra_clock) begin
+            marker_ready = 1'b1;
+            shift_now    = head_word ^ offset[0];
+        end else if (previous_valid && head_valid && previous_word1[15] && !previous_marker0 && !offset[0]
+                     && !head_marker) begin
+            marker_ready = 1'b1;
+            shift_now    = 1'b1;
+        end
+    end
+
+    logic hold_ok;
+    logic join_now;
+    logic word_shift;
+    logic use_shift;
+
+    assign hold_ok   = marker_ready && join_enable && !leave && in_window;
+    assign join_now  = (state == STREAM && hold_ok && at_target)
+                       || (state == HOLD && at_target && !leave);
+    assign use_shift = state == STREAM ? shift_now : word_shift;
+
+    // fifo reads
+    always_comb begin
+        case (state)
+            FILL:    fifo_read = fifo_level >= LEVEL_WIDTH'(FILL_LEVEL);
+            STREAM:  fifo_read = !hold_ok || at_target;
+            HOLD:    fifo_read = at_target;
+            RUN:     fifo_read = 1'b1;
+            default: fifo_read = 1'b0;
+        endcase
+    end
+
+    // aligned output
+    assign out_pair  = use_shift ? {head[15:0], previous_word1} : head;
+    assign out_valid = state == RUN || join_now;
+
+    // checks while aligned
+    logic [2:0] run_age;
+    logic       marker_expected;
+    logic       expected_word;
+    logic       output_marker;
+    logic       output_in_place;
+    logic [LEVEL_WIDTH-1:0] level_low;
+    logic [LEVEL_WIDTH-1:0] level_high;
+
+    assign expected_word   = offset[0];
+    assign marker_expected = armed && at_target;
+    assign output_marker   = out_pair[15] || out_pair[31];
+    assign output_in_place = expected_word ? (out_pair[31] && !out_pair[15])
+                                           : (out_pair[15] && !out_pair[31]);
+    assign level_low       = nominal_level - level_tolerance;
+    assign level_high      = nominal_level + level_tolerance;
+
+    logic run_fault;
+
+    assign run_fault = state == RUN && (fifo_empty
+                       || (run_age == 3'd7 && (fifo_level < level_low || fifo_level > level_high))
+                       || (marker_expected && !output_in_place)
+                       || (!marker_expected && output_marker));
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            state           <= OFF;
+            word_shift      <= 1'b0;
+            run_age         <= '0;
+            nominal_level   <= '0;
+            late            <= 1'b0;
+            marker_pass     <= 1'b0;
+            fault_level     <= 1'b0;
+            fault_underflow <= 1'b0;
+            fault_displaced <= 1'b0;
+            fault_missing   <= 1'b0;
+        end else begin
+            late            <= 1'b0;
+            marker_pass     <= 1'b0;
+            fault_level     <= 1'b0;
+            fault_underflow <= 1'b0;
+            fault_displaced <= 1'b0;
+            fault_missing   <= 1'b0;
+
+            case (state)
+                OFF: begin
+                    if (slice_ready)
+                        state <= FILL;
+                end
+
+                FILL: begin
+                    if (fifo_read)
+                        state <= STREAM;
+                end
+
+                STREAM: begin
+                    run_age <= '0;
+                    if (fifo_empty && !hold_ok) begin
+                        state <= FILL;
+                    end else if (hold_ok) begin
+                        word_shift <= shift_now;
+                        if (at_target) begin
+                            state <= RUN;
+                        end else begin
+                            state <= HOLD;
+                        end
+                    end else if (marker_ready && join_enable && head_new && past_target) begin
+                        late <= 1'b1;
+                    end
+                end
+
+                HOLD: begin
+                    if (leave || past_target) begin
+                        state <= STREAM;
+                    end else if (at_target) begin
+                        state <= RUN;
+                    end
+                end
+
+                RUN: begin
+                    if (run_age != 3'd7)
+                        run_age <= run_age + 1'b1;
+                    if (run_age == 3'd6)
+                        nominal_level <= fifo_level;
+                    if (leave) begin
+                        state <= STREAM;
+                    end else if (run_fault) begin
+                        state           <= OFF;
+                        fault_underflow <= fifo_empty;
+                        fault_level     <= !fifo_empty && run_age == 3'd7
+                                           && (fifo_level < level_low || fifo_level > level_high);
+                        fault_missing   <= marker_expected && !output_marker;
+                        fault_displaced <= output_marker && !(marker_expected && output_in_place);
+                    end else if (marker_expected) begin
+                        marker_pass <= 1'b1;
+                    end
+                end
+
+                default: state <= OFF;
+            endcase
+
+            if (!slice_ready)
+                state <= OFF;
+        end
+    end
+
+    // marker reports and tick interval
+    logic        report;
+    logic        report_word;
+    logic [31:0] marker_sample;
+    logic [31:0] last_marker_sample;
+
+    always_comb begin
+        report      = 1'b0;
+        report_word = 1'b0;
+        if ((state == STREAM || state == HOLD) && head_new && head_marker) begin
+            report      = 1'b1;
+            report_word = head_word;
+        end else if (out_valid && output_marker) begin
+            report      = 1'b1;
+            report_word = !out_pair[15];
+        end
+    end
+
+    // the report is registered first and measured a clock later, against the
+    // clock count of the clock it was seen on
+    logic        report_held;
+    logic        report_extra;
+    logic [31:0] report_clock;
+    logic        report_word_held;
+
+    assign marker_sample = {report_clock[30:0], report_word_held};
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            report_held        <= 1'b0;
+            report_word_held   <= 1'b0;
+            report_extra       <= 1'b0;
+            report_clock       <= '0;
+            marker_seen        <= 1'b0;
+            marker_position    <= '0;
+            marker_need        <= '0;
+            tick_interval      <= '0;
+            tick_offset        <= '0;
+            last_marker_sample <= '0;
+        end else begin
+            report_held      <= report;
+            report_word_held <= report_word;
+            report_extra     <= extra_clock;
+            report_clock     <= clock_low;
+            marker_seen      <= report_held;
+            if (report_held) begin
+                marker_position    <= 16'(marker_sample - {launch_clock[30:0], 1'b0});
+                marker_need        <= 16'(report_clock + 32'(report_extra) - launch_clock - 32'(offset >>> 1));
+                tick_interval      <= marker_sample - last_marker_sample;
+                tick_offset        <= marker_sample - {tick_clock, 1'b0};
+                last_marker_sample <= marker_sample;
+            end
+        end
+    end
+
+endmodule
