@@ -33,6 +33,9 @@ Gray-coded count.
    * - ``acq_reader``
      - ``clk_mem``
      - packet framing of closed records, rewind and restart
+   * - ``acq_memory``
+     - ``clk_mem``
+     - the controller and the reader together
    * - ``acq_usb``
      - ``clk_usb``
      - ``ro_*`` stream, acceptance count, quiescence
@@ -483,6 +486,73 @@ hand-off and returns kept while a rewind is due, and ``usb_reset`` must fail on 
 close retirement of the controller model has no RTL mutant. The reader spends about 50
 clocks on a header before it reads data, which in every tested case outlasts the delay
 of the last write burst, so the testbench cannot tell that mutant apart.
+
+Timing and resources
+--------------------
+
+``make acq-ooc`` synthesizes with ``synth_ecp5 -nowidelut`` and places and routes out of
+context for the LFE5U-85F, speed grade 7, CABGA554, seed 1, a third above each rate. The
+whole unit runs with ``clk_dsp`` and ``clk_usb`` at 133 MHz and ``clk_mem`` at 166 MHz,
+then ``acq_memory`` (the ``clk_mem`` part) alone at 166 MHz and ``acq_record`` (the
+largest ``clk_dsp`` part) alone at 133 MHz. The last run gave the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Run and clock
+     - Constraint
+     - Achieved
+     - Result
+   * - whole unit, ``clk_dsp``
+     - 133 MHz
+     - 99.7 MHz
+     - fails the margin and, by 0.3 MHz, the 100 MHz rate
+   * - whole unit, ``clk_mem``
+     - 166 MHz
+     - 90.1 MHz
+     - fails the margin and the 125 MHz rate
+   * - whole unit, ``clk_usb``
+     - 133 MHz
+     - 151.1 MHz
+     - passes
+   * - ``acq_memory`` alone
+     - 166 MHz
+     - 117.9 MHz
+     - fails the margin and the 125 MHz rate
+   * - ``acq_record`` alone
+     - 133 MHz
+     - 99.5 MHz
+     - fails the margin and, by 0.5 MHz, the 100 MHz rate
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Resource, whole unit
+     - Used
+     - Note
+   * - LUT4
+     - 5,722
+     - the budget is 4,500 LUTs for the unit
+   * - CCU2C (two LUTs each)
+     - 1,426
+     -
+   * - flip-flops
+     - 6,535
+     -
+   * - DP16KD
+     - 8
+     - write FIFO 1, readout FIFO 1, directory 4, ring table 2, of 12 budgeted
+
+The failing paths are mostly routing, about 7 ns of routing against 2 ns of logic, into
+wide clock enables (the write block assembly in ``clk_mem``, the token staging queue in
+``clk_dsp``). In the whole unit the ``clk_mem`` logic is also pulled towards the
+``clk_dsp`` logic, which the top-level run with the SDRAM pins in place will not do. One
+earlier run had the 32-bit-a-clock update of the shared ``crc32_parallel`` at 8.9 ns on
+its own, which is a recurrence and cannot be pipelined from outside. The record engine
+alone takes about 2,700 LUT4 and 800 CCU2C, most of them in its 64-bit index arithmetic
+and three 64-bit shifters.
 
 Open points
 -----------

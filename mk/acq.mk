@@ -1,0 +1,79 @@
+ACQ_BUILD := $(BUILD)/acq
+ACQ_SOURCES := $(sort $(wildcard rtl/acq/acq_*.sv))
+ACQ_COMMON := rtl/common/async_fifo.sv rtl/common/cdc_handshake.sv rtl/common/cdc_sync.sv \
+    rtl/common/crc32_parallel.sv rtl/common/reset_bridge.sv
+ACQ_TB := tests/unit/acq/acq_tb.sv tests/unit/acq/sdram_model.sv
+ACQ_TESTS := smoke usb_reset usb_reset_boundary memory_reset memory_reset_twice memory_reset_data dsp_reset fault stop_before_trigger
+RUMUR ?= rumur
+RING_MODELS := ring controller
+
+.PHONY: model model-ring-bugs acq-lint acq-test acq-mutant acq-ooc
+TEST_TARGETS += acq-lint acq-test acq-mutant
+
+# unconnected fifo levels are left open on purpose, so that style warning is off
+acq-lint:
+	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Irtl/generated --top-module acq_manager \
+	    rtl/acq/lint.vlt $(ACQ_SOURCES) $(ACQ_COMMON)
+
+$(ACQ_BUILD)/acq_tb.vvp: $(ACQ_TB) $(ACQ_SOURCES) $(ACQ_COMMON)
+	mkdir -p $(ACQ_BUILD)
+	iverilog -g2012 -Irtl/generated -o $@ -s acq_tb $(ACQ_TB) $(ACQ_SOURCES) $(ACQ_COMMON) \
+	    2> $(ACQ_BUILD)/iverilog.log
+
+acq-test: $(ACQ_BUILD)/acq_tb.vvp
+	for test in $(ACQ_TESTS); do \
+	    vvp -n $< +test=$$test > $(ACQ_BUILD)/$$test.log 2>&1; \
+	    grep -q "^PASS $$test" $(ACQ_BUILD)/$$test.log || { cat $(ACQ_BUILD)/$$test.log; exit 1; }; \
+	    grep "^PASS" $(ACQ_BUILD)/$$test.log; \
+	done
+
+# Planted bugs, each against the test that must catch it: acceptance counted at the
+# hand-off to the host port (the planted bug of the ring model), and read data that
+# returns during a rewind pushed into the new stream.
+ACQ_MUTANTS := handoff stale
+
+acq-mutant: $(ACQ_BUILD)/acq_tb.vvp
+	rm -rf $(ACQ_BUILD)/mutant
+	mkdir -p $(ACQ_BUILD)/mutant/handoff $(ACQ_BUILD)/mutant/stale
+	cp $(ACQ_SOURCES) $(ACQ_BUILD)/mutant/handoff/
+	cp $(ACQ_SOURCES) $(ACQ_BUILD)/mutant/stale/
+	sed -i 's/accepted_step <= ro_accepted - accepted_last;/accepted_step <= 32'"'"'(take);/' \
+	    $(ACQ_BUILD)/mutant/handoff/acq_usb.sv
+	! cmp -s rtl/acq/acq_usb.sv $(ACQ_BUILD)/mutant/handoff/acq_usb.sv
+	sed -i -e 's/returned      <= data_keep \&\& !rewind_due;/returned      <= data_keep;/' \
+	    -e 's/assign data_push     = returned \&\& !rewind_due \&\& /assign data_push     = returned \&\& /' \
+	    $(ACQ_BUILD)/mutant/stale/acq_reader.sv
+	! cmp -s rtl/acq/acq_reader.sv $(ACQ_BUILD)/mutant/stale/acq_reader.sv
+	for mutant in $(ACQ_MUTANTS); do \
+	    iverilog -g2012 -Irtl/generated -o $(ACQ_BUILD)/mutant/$$mutant.vvp -s acq_tb $(ACQ_TB) \
+	        $(ACQ_BUILD)/mutant/$$mutant/*.sv $(ACQ_COMMON) 2> $(ACQ_BUILD)/mutant/$$mutant.build.log || exit 1; \
+	    vvp -n $(ACQ_BUILD)/mutant/$$mutant.vvp +test=usb_reset > $(ACQ_BUILD)/mutant/$$mutant.log 2>&1; \
+	    grep -q '^FAIL usb_reset' $(ACQ_BUILD)/mutant/$$mutant.log || exit 1; \
+	    echo "acq-mutant: $$mutant caught by usb_reset"; \
+	done
+
+# Out of context, a third above each rate: the whole unit with clk_dsp and clk_usb at
+# 133 MHz and clk_mem at 166 MHz, then the clk_mem part and the record engine alone.
+ACQ_OOC := $(ACQ_BUILD)/ooc
+
+$(ACQ_OOC)/%.json: $(ACQ_SOURCES) $(ACQ_COMMON)
+	mkdir -p $(ACQ_OOC)
+	yosys -q -l $(ACQ_OOC)/$*_synth.log \
+	    -p "read_slang -I rtl/generated $(ACQ_SOURCES) $(ACQ_COMMON) --top $*" \
+	    -p "synth_ecp5 -nowidelut -top $*" -p "tee -o $(ACQ_OOC)/$*_stat.txt stat" \
+	    -p "write_json $@"
+
+acq-ooc: $(ACQ_OOC)/acq_manager.json $(ACQ_OOC)/acq_memory.json $(ACQ_OOC)/acq_record.json
+	printf 'ctx.addClock("clk_dsp", 133)\nctx.addClock("clk_usb", 133)\nctx.addClock("clk_mem", 166)\n' \
+	    > $(ACQ_OOC)/clocks.py
+	-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed 1 --threads 1 \
+	    --pre-pack $(ACQ_OOC)/clocks.py --json $(ACQ_OOC)/acq_manager.json \
+	    --log $(ACQ_OOC)/acq_manager_pnr.log > /dev/null 2>&1
+	-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed 1 --threads 1 \
+	    --freq 166 --json $(ACQ_OOC)/acq_memory.json --log $(ACQ_OOC)/acq_memory_pnr.log > /dev/null 2>&1
+	-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed 1 --threads 1 \
+	    --freq 133 --json $(ACQ_OOC)/acq_record.json --log $(ACQ_OOC)/acq_record_pnr.log > /dev/null 2>&1
+	for part in acq_manager acq_memory acq_record; do \
+	    grep -q 'Max frequency for clock' $(ACQ_OOC)/$${part}_pnr.log || { echo "$$part: no timing report"; exit 1; }; \
+	    echo "$$part:"; grep 'Max frequency for clock' $(ACQ_OOC)/$${part}_pnr.log | tail -3; \
+	done

@@ -1,0 +1,806 @@
+module acq_record #(
+    parameter int RING_LOG2    = 25,
+    parameter int DIR_LOG2     = 7,
+    parameter int MARGIN_WORDS = 32
+) (
+    input  logic                  clk,
+    input  logic                  rst,
+
+    // cascade output
+    input  logic                  out_valid,
+    input  logic [15:0]           out_data,
+    input  logic [63:0]           out_index,
+    input  logic                  flush,
+    input  logic [3:0]            ratio_log2,
+    input  logic                  overrange,
+
+    // trigger combiner
+    input  logic                  trig_valid,
+    input  logic [63:0]           trig_ts,
+    input  logic [2:0]            trig_source,
+    output logic                  trig_arm,
+    output logic                  trig_accept,
+    output logic [63:0]           trig_accept_ts,
+
+    // slice faults
+    input  logic [3:0]            fault_slices,
+    input  logic [63:0]           good_ts,
+
+    // control
+    input  logic                  arm,
+    input  logic                  stop,
+    input  logic [31:0]           pre_length,
+    input  logic [31:0]           post_length,
+    input  logic [31:0]           record_limit,
+
+    // ring
+    input  logic                  ring_up,
+    input  logic [RING_LOG2:0]    alloc_pointer,
+    input  logic [RING_LOG2:0]    free_words,
+    input  logic                  slot_free,
+    input  logic [31:0]           oldest_seq,
+    output logic                  alloc_take,
+    output logic [RING_LOG2:0]    alloc_size,
+    output logic                  alloc_rollback,
+    output logic [RING_LOG2:0]    rollback_pointer,
+    output logic                  close_valid,
+    output logic [RING_LOG2:0]    close_end,
+    output logic [31:0]           close_words,
+    output logic [31:0]           next_seq,
+    output logic                  engine_quiet,
+
+    // write fifo, token is {kind, data}
+    output logic                  token_push,
+    output logic [33:0]           token_data,
+    input  logic                  token_full,
+
+    // directory port
+    output logic                  dir_request,
+    output logic                  dir_write,
+    output logic [DIR_LOG2+3:0]   dir_address,
+    output logic [31:0]           dir_wdata,
+    input  logic [31:0]           dir_rdata,
+
+    // SDRAM write stream for its stage CRC
+    output logic                  crc_mem_valid,
+    output logic [31:0]           crc_mem_word,
+    output logic [63:0]           crc_mem_first_index,
+
+    // status
+    output logic                  armed,
+    output logic                  waiting,
+    output logic                  in_post,
+    output logic                  ring_full,
+    output logic                  overflow,
+    output logic [31:0]           records_taken,
+    output logic [31:0]           late_triggers
+);
+
+    `include "halfband_coeffs.svh"
+
+    localparam logic [1:0] TOKEN_DATA    = 2'd0;
+    localparam logic [1:0] TOKEN_ADDRESS = 2'd1;
+    localparam logic [1:0] TOKEN_CLOSE   = 2'd2;
+
+    // Reach of output j in captured samples beyond j*R, for the valid length rule.
+    // D_R + 3 = (2*HBA_N - 1) + (2*HBB_N - 1)*(R/2 - 2) + (2*HBC_N - 1)*R/2 + 3, folded
+    // into a constant and a constant shifted by log2(R) - 1.
+    localparam int REACH_BASE  = (2*HBA_N - 1) - 2*(2*HBB_N - 1) + 3;
+    localparam int REACH_SLOPE = (2*HBB_N - 1) + (2*HBC_N - 1);
+
+    function automatic logic [31:0] reach(input logic [3:0] log2r);
+        return 32'(REACH_BASE) + (32'(REACH_SLOPE) << (log2r - 4'd1));
+    endfunction
+
+    typedef enum logic [3:0] {
+        IDLE,
+        ALLOCATE,
+        PRE,
+        POST,
+        FAULT,
+        FINISH,
+        DIRECTORY,
+        DOWN
+    } engine_t;
+
+    engine_t state;
+
+    // token staging, two entries can enter in one clock
+    logic [3:0][33:0] stage_token;
+    logic [2:0]  stage_count;
+    logic        stage_push_a;
+    logic [33:0] stage_token_a;
+    logic        stage_push_b;
+    logic [33:0] stage_token_b;
+    logic        stage_clear;
+
+    assign token_push = stage_count != 0 && !token_full;
+    assign token_data = stage_token[0];
+
+    logic [3:0][33:0] next_token;
+    logic [2:0]       next_count;
+    logic             stage_overflow;
+
+    always_comb begin
+        next_token     = stage_token;
+        next_count     = stage_count;
+        stage_overflow = 1'b0;
+        if (token_push) begin
+            next_token[0] = next_token[1];
+            next_token[1] = next_token[2];
+            next_token[2] = next_token[3];
+            next_count    = next_count - 3'd1;
+        end
+        if (stage_push_a) begin
+            if (next_count < 3'd4) begin
+                next_token[next_count[1:0]] = stage_token_a;
+                next_count = next_count + 3'd1;
+            end else begin
+                stage_overflow = 1'b1;
+            end
+        end
+        if (stage_push_b) begin
+            if (next_count < 3'd4) begin
+                next_token[next_count[1:0]] = stage_token_b;
+                next_count = next_count + 3'd1;
+            end else begin
+                stage_overflow = 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            stage_count <= '0;
+            stage_token <= '0;
+            overflow    <= 1'b0;
+        end else if (stage_clear) begin
+            stage_count <= '0;
+        end else begin
+            stage_token <= next_token;
+            stage_count <= next_count;
+            if (stage_overflow)
+                overflow <= 1'b1;
+        end
+    end
+
+    // record being built
+    logic [RING_LOG2:0]   region_pointer;
+    logic [RING_LOG2:0]   region_size;
+    logic [RING_LOG2:0]   write_offset;
+    logic [RING_LOG2:0]   last_offset;
+    logic [62:0]          last_word;
+    logic                 any_written;
+    logic                 segment_started;
+    logic [63:0]          segment_first;
+    logic [63:0]          last_output;
+    logic                 pending_valid;
+    logic [62:0]          pending_word;
+    logic [15:0]          pending_low;
+
+    logic [63:0]          trigger_time;
+    logic [63:0]          first_output;
+    logic [63:0]          last_wanted;
+    logic [2:0]           source;
+    logic [31:0]          valid_length;
+    logic                 flag_fault;
+    logic                 flag_lost;
+    logic                 flag_overrange;
+    logic                 flag_truncated;
+    logic [3:0]           flag_slices;
+    logic [3:0]           record_ratio;
+    logic [RING_LOG2-1:0] start_address;
+    logic [3:0]           dir_word;
+    logic [31:0]          seq;
+    logic                 address_due;
+    logic                 arm_request;
+
+    // region of both halves in words, one word for an odd j_first and the trigger margin
+    logic [RING_LOG2:0] wanted_size;
+    logic [31:0]        record_length;
+    logic               limit_reached;
+
+    always_ff @(posedge clk) begin
+        wanted_size   <= (RING_LOG2+1)'(pre_length[RING_LOG2+1:1]) + (RING_LOG2+1)'(post_length[RING_LOG2+1:1])
+                         + (RING_LOG2+1)'(1 + MARGIN_WORDS);
+        record_length <= pre_length + post_length;
+        limit_reached <= record_limit != 0 && records_taken + 32'd1 >= record_limit;
+    end
+
+    logic [3:0]  fault_last;
+    logic        fault_event;
+    logic        stop_event;
+    logic        flush_event;
+    logic        down_event;
+
+    assign fault_event = |(fault_slices & ~fault_last);
+    assign flush_event = flush && !fault_event;
+    assign stop_event  = stop;
+    assign down_event  = !ring_up;
+
+    // output pairing into words
+    logic        take_output;
+    logic        emit;
+    logic [31:0] emit_word;
+    logic [62:0] emit_index;
+
+    assign take_output = out_valid && (state == PRE || state == POST);
+
+    always_comb begin
+        emit       = 1'b0;
+        emit_word  = '0;
+        emit_index = out_index[63:1];
+        if (take_output && out_index[0]) begin
+            emit      = 1'b1;
+            emit_word = {out_data, pending_valid && pending_word == out_index[63:1] ? pending_low : 16'd0};
+        end else if (take_output && pending_valid && pending_word != out_index[63:1]) begin
+            emit       = 1'b1;
+            emit_word  = {16'd0, pending_low};
+            emit_index = pending_word;
+        end else if (state == FINISH && pending_valid && !flag_lost && !down_event) begin
+            emit       = 1'b1;
+            emit_word  = {16'd0, pending_low};
+            emit_index = pending_word;
+        end
+    end
+
+    // trigger pipeline
+    logic        trigger_valid [4];
+    logic [63:0] trigger_ts    [4];
+    logic [2:0]  trigger_from  [4];
+    logic [63:0] trigger_behind;
+    logic        trigger_ahead;
+    logic [63:0] trigger_first_held;
+    logic [63:0] trigger_last_held;
+    logic [63:0] trigger_output;
+    logic [63:0] trigger_first;
+    logic [63:0] trigger_last;
+    logic        trigger_in_segment;
+    logic        trigger_late;
+    logic        trigger_drop;
+    logic [31:0] post_span;
+
+    assign trigger_drop = fault_event || flush || state != PRE;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            for (int i = 0; i < 4; i++) begin
+                trigger_valid[i] <= 1'b0;
+                trigger_ts[i]    <= '0;
+                trigger_from[i]  <= '0;
+            end
+            trigger_output     <= '0;
+            trigger_first      <= '0;
+            trigger_last       <= '0;
+            trigger_in_segment <= 1'b0;
+            trigger_late       <= 1'b0;
+            trigger_behind     <= '0;
+            trigger_ahead      <= 1'b0;
+            trigger_first_held <= '0;
+            trigger_last_held  <= '0;
+            post_span          <= '0;
+        end else begin
+            post_span        <= post_length - 32'd1;
+            trigger_valid[0] <= trig_valid && !trigger_drop;
+            trigger_valid[1] <= trigger_valid[0] && !trigger_drop;
+            trigger_valid[2] <= trigger_valid[1] && !trigger_drop;
+            trigger_valid[3] <= trigger_valid[2] && !trigger_drop;
+            trigger_ts[0]    <= trig_ts;
+            trigger_ts[1]    <= trigger_ts[0];
+            trigger_ts[2]    <= trigger_ts[1];
+            trigger_ts[3]    <= trigger_ts[2];
+            trigger_from[0]  <= trig_source;
+            trigger_from[1]  <= trigger_from[0];
+            trigger_from[2]  <= trigger_from[1];
+            trigger_from[3]  <= trigger_from[2];
+
+            trigger_output <= trig_ts >> ratio_log2;
+            trigger_first  <= trigger_output - 64'(pre_length);
+            trigger_last   <= trigger_output + 64'(post_span);
+
+            trigger_in_segment <= segment_started && $signed(trigger_first - segment_first) >= 0;
+            trigger_behind     <= 64'(last_word - trigger_first[63:1]);
+            trigger_ahead      <= last_word < trigger_first[63:1];
+            trigger_first_held <= trigger_first;
+            trigger_last_held  <= trigger_last;
+            trigger_late       <= any_written && !trigger_ahead && trigger_behind >= 64'(region_size);
+        end
+    end
+
+    logic [63:0] accepted_first;
+    logic [63:0] accepted_last;
+
+    logic        accepted_in_segment;
+
+    always_ff @(posedge clk) begin
+        accepted_first      <= trigger_first_held;
+        accepted_last       <= trigger_last_held;
+        accepted_in_segment <= trigger_in_segment;
+    end
+
+    // valid length after a fault, one step a clock while the record closes
+    logic [63:0] written_outputs;
+    logic [63:0] written_difference;
+    logic [63:0] next_output;
+    logic        past_end;
+    logic [63:0] good_held;
+    logic [31:0] record_reach;
+    logic [63:0] good_minus;
+    logic        good_none;
+    logic [63:0] good_output;
+    logic [63:0] good_difference;
+    logic [63:0] good_outputs;
+    logic [2:0]  fault_step;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            written_outputs    <= '0;
+            written_difference <= '0;
+            past_end           <= 1'b0;
+            record_reach    <= '0;
+            good_minus      <= '0;
+            good_none       <= 1'b0;
+            good_output     <= '0;
+            good_difference <= '0;
+            good_outputs    <= '0;
+        end else begin
+            written_difference <= next_output - first_output;
+            written_outputs    <= $signed(written_difference) > 0 ? written_difference : 64'd0;
+            past_end        <= state == POST && segment_started && $signed(last_output - last_wanted) >= 0;
+            record_reach    <= reach(record_ratio);
+            good_minus      <= good_held - 64'(record_reach);
+            good_none       <= good_held < 64'(record_reach);
+            good_output     <= (good_minus >> record_ratio) + 64'd1;
+            good_difference <= good_output - first_output;
+            good_outputs    <= good_none || $signed(good_difference) <= 0 ? 64'd0 : good_difference;
+        end
+    end
+
+
+    // suspect walk over closed records, newest first, in the clocks the entry writes leave free
+    typedef enum logic [2:0] { WALK_IDLE, WALK_READ, WALK_CHECK, WALK_SUM, WALK_LAST, WALK_SHIFT, WALK_MARK } walk_t;
+
+    walk_t       walk_state;
+    logic [31:0] walk_seq;
+    logic [1:0]  walk_step;
+    logic [31:0] walk_flags;
+    logic [63:0] walk_first;
+    logic [63:0] walk_good;
+    logic [63:0] walk_last;
+    logic [31:0] walk_length;
+    logic        walk_written;
+    logic [63:0] walk_end;
+    logic [31:0] walk_reach;
+    logic        walk_hold;
+    logic        walk_suspect;
+
+    assign walk_hold    = state == FINISH || state == DIRECTORY;
+    assign walk_suspect = walk_written && walk_end > walk_good;
+
+    // Start of the record inside its region, one step a clock while the first entry
+    // words are written. Word 9 is written well after the last step.
+    logic [RING_LOG2:0]   back;
+    logic [RING_LOG2-1:0] offset_direct;
+    logic [RING_LOG2:0]   offset_wrapped;
+    logic                 offset_wraps;
+    logic [RING_LOG2-1:0] start_offset;
+
+    always_ff @(posedge clk) begin
+        back           <= (RING_LOG2+1)'(last_word - first_output[63:1]);
+        offset_direct  <= RING_LOG2'(last_offset - back);
+        offset_wrapped <= last_offset + region_size;
+        offset_wraps   <= last_offset < back;
+        start_offset   <= offset_wraps ? RING_LOG2'(offset_wrapped - back) : offset_direct;
+    end
+
+    // directory entry words
+    logic [31:0] entry_word;
+    logic [31:0] words_stored;
+
+    assign words_stored = valid_length == 0 ? 32'd0
+                          : 32'((33'(first_output[0]) + 33'(valid_length) + 33'd1) >> 1);
+
+    always_comb begin
+        case (dir_word)
+            4'd0:  entry_word = seq;
+            4'd1:  entry_word = {4'd0, flag_slices, 5'd0, source, 4'd0, record_ratio,
+                                2'd0, flag_truncated, flag_overrange, flag_lost, 1'b0, flag_fault, 1'b1};
+            4'd2:  entry_word = trigger_time[31:0];
+            4'd3:  entry_word = trigger_time[63:32];
+            4'd4:  entry_word = first_output[31:0];
+            4'd5:  entry_word = first_output[63:32];
+            4'd6:  entry_word = pre_length;
+            4'd7:  entry_word = valid_length;
+            4'd8:  entry_word = record_length;
+            4'd9:  entry_word = 32'(start_address);
+            4'd11: entry_word = 32'(region_pointer[RING_LOG2-1:0]);
+            4'd12: entry_word = 32'(region_size);
+            default: entry_word = '0;
+        endcase
+    end
+
+    always_comb begin
+        dir_request = 1'b0;
+        dir_write   = 1'b0;
+        dir_address = {seq[DIR_LOG2-1:0], dir_word};
+        dir_wdata   = entry_word;
+        case (state)
+            DIRECTORY: begin
+                dir_request = 1'b1;
+                dir_write   = 1'b1;
+            end
+            default:
+                if (walk_state == WALK_READ) begin
+                    dir_request = 1'b1;
+                    dir_address = {walk_seq[DIR_LOG2-1:0], walk_step == 2'd0 ? 4'd1 : walk_step == 2'd1 ? 4'd4
+                                   : walk_step == 2'd2 ? 4'd5 : 4'd7};
+                end else if (walk_state == WALK_MARK) begin
+                    dir_request = 1'b1;
+                    dir_address = {walk_seq[DIR_LOG2-1:0], 4'd1};
+                    dir_write   = walk_suspect;
+                    dir_wdata   = walk_flags | 32'h4;
+                end
+        endcase
+    end
+
+    // close bookkeeping for the ring
+    assign close_end    = region_pointer + region_size;
+    assign close_words  = words_stored;
+    assign next_seq     = seq;
+    assign engine_quiet = (state == IDLE || state == DOWN) && stage_count == 0;
+
+    assign alloc_size       = wanted_size;
+    assign rollback_pointer = region_pointer;
+
+    // emitted words are registered before they are staged
+    logic                 emitted;
+    logic [31:0]          emitted_word;
+    logic [62:0]          emitted_index;
+    logic                 emitted_address;
+    logic [RING_LOG2-1:0] emitted_base;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            emitted         <= 1'b0;
+            emitted_word    <= '0;
+            emitted_index   <= '0;
+            emitted_address <= 1'b0;
+            emitted_base    <= '0;
+        end else begin
+            emitted         <= emit && !down_event;
+            emitted_word    <= emit_word;
+            emitted_index   <= emit_index;
+            emitted_address <= address_due;
+            emitted_base    <= region_pointer[RING_LOG2-1:0];
+        end
+    end
+
+    // an address token goes ahead of the first word of a region pass
+    always_comb begin
+        stage_push_a  = 1'b0;
+        stage_token_a = '0;
+        stage_push_b  = 1'b0;
+        stage_token_b = '0;
+        if (emitted && emitted_address) begin
+            stage_push_a  = 1'b1;
+            stage_token_a = {TOKEN_ADDRESS, 32'(emitted_base)};
+            stage_push_b  = 1'b1;
+            stage_token_b = {TOKEN_DATA, emitted_word};
+        end else if (emitted) begin
+            stage_push_a  = 1'b1;
+            stage_token_a = {TOKEN_DATA, emitted_word};
+        end else if (state == DIRECTORY && dir_word == 4'd15 && !flag_lost) begin
+            // the close token follows the last entry word, so the reader never sees a stale entry
+            stage_push_a  = 1'b1;
+            stage_token_a = {TOKEN_CLOSE, seq};
+        end
+    end
+
+    assign stage_clear = down_event;
+
+    assign crc_mem_valid       = emitted;
+    assign crc_mem_word        = emitted_word;
+    assign crc_mem_first_index = {emitted_index, 1'b0};
+
+    assign waiting = state == PRE;
+    assign in_post = state == POST;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            state           <= IDLE;
+            armed           <= 1'b0;
+            ring_full       <= 1'b0;
+            records_taken   <= '0;
+            late_triggers   <= '0;
+            seq             <= '0;
+            fault_last      <= '0;
+            region_pointer  <= '0;
+            region_size     <= '0;
+            write_offset    <= '0;
+            last_offset     <= '0;
+            last_word       <= '0;
+            any_written     <= 1'b0;
+            segment_started <= 1'b0;
+            segment_first   <= '0;
+            last_output     <= '0;
+            next_output     <= '0;
+            pending_valid   <= 1'b0;
+            pending_word    <= '0;
+            pending_low     <= '0;
+            trigger_time    <= '0;
+            first_output    <= '0;
+            last_wanted     <= '0;
+            source          <= '0;
+            valid_length    <= '0;
+            flag_fault      <= 1'b0;
+            flag_lost       <= 1'b0;
+            flag_overrange  <= 1'b0;
+            flag_truncated  <= 1'b0;
+            flag_slices     <= '0;
+            record_ratio    <= '0;
+            start_address   <= '0;
+            dir_word        <= '0;
+            address_due     <= 1'b0;
+            arm_request     <= 1'b0;
+            walk_state      <= WALK_IDLE;
+            walk_seq        <= '0;
+            walk_step       <= '0;
+            walk_flags      <= '0;
+            walk_first      <= '0;
+            walk_good       <= '0;
+            walk_last       <= '0;
+            walk_length     <= '0;
+            walk_written    <= 1'b0;
+            walk_end        <= '0;
+            walk_reach      <= '0;
+            good_held       <= '0;
+            fault_step      <= '0;
+            alloc_take      <= 1'b0;
+            alloc_rollback  <= 1'b0;
+            close_valid     <= 1'b0;
+            trig_arm        <= 1'b0;
+            trig_accept     <= 1'b0;
+            trig_accept_ts  <= '0;
+        end else begin
+            alloc_take     <= 1'b0;
+            alloc_rollback <= 1'b0;
+            close_valid    <= 1'b0;
+            trig_arm       <= 1'b0;
+            trig_accept    <= 1'b0;
+            fault_last     <= fault_slices;
+
+            if (arm)
+                arm_request <= 1'b1;
+
+            // suspect walk
+            if (fault_event) begin
+                walk_good  <= good_ts;
+                walk_seq   <= seq - 32'd1;
+                walk_step  <= '0;
+                walk_state <= WALK_READ;
+            end else if (!walk_hold) begin
+                case (walk_state)
+                    WALK_READ:
+                        if (walk_step == 2'd0 && $signed(walk_seq - oldest_seq) < 0)
+                            walk_state <= WALK_IDLE;
+                        else
+                            walk_state <= WALK_CHECK;
+                    WALK_CHECK: begin
+                        case (walk_step)
+                            2'd0: walk_flags <= dir_rdata;
+                            2'd1: walk_first[31:0] <= dir_rdata;
+                            2'd2: walk_first[63:32] <= dir_rdata;
+                            default: walk_length <= dir_rdata;
+                        endcase
+                        walk_step <= walk_step + 2'd1;
+                        if (walk_step != 2'd3)
+                            walk_state <= WALK_READ;
+                        else
+                            walk_state <= WALK_SUM;
+                    end
+                    WALK_SUM: begin
+                        walk_written <= walk_length != 0;
+                        walk_last    <= walk_first + 64'(walk_length);
+                        walk_state   <= WALK_LAST;
+                    end
+                    WALK_LAST: begin
+                        walk_end   <= (walk_last - 64'd1) << walk_flags[11:8];
+                        walk_reach <= reach(walk_flags[11:8]);
+                        walk_state <= WALK_SHIFT;
+                    end
+                    WALK_SHIFT: begin
+                        walk_end   <= walk_end + 64'(walk_reach);
+                        walk_state <= WALK_MARK;
+                    end
+                    WALK_MARK: begin
+                        if (walk_suspect) begin
+                            walk_seq   <= walk_seq - 32'd1;
+                            walk_state <= WALK_READ;
+                        end else begin
+                            walk_state <= WALK_IDLE;
+                        end
+                    end
+                    default: ;
+                endcase
+            end
+
+            if (overrange && (state == PRE || state == POST))
+                flag_overrange <= 1'b1;
+
+            if (stop_event)
+                armed <= 1'b0;
+
+            // outputs into the region
+            if (take_output) begin
+                last_output <= out_index;
+                next_output <= out_index + 64'd1;
+                if (!segment_started) begin
+                    segment_started <= 1'b1;
+                    segment_first   <= out_index;
+                end
+                if (!out_index[0]) begin
+                    pending_valid <= 1'b1;
+                    pending_word  <= out_index[63:1];
+                    pending_low   <= out_data;
+                end else begin
+                    pending_valid <= 1'b0;
+                end
+            end
+            if (emit) begin
+                address_due  <= write_offset + 1'b1 == region_size;
+                any_written  <= 1'b1;
+                last_word    <= emit_index;
+                last_offset  <= write_offset;
+                write_offset <= write_offset + 1'b1 == region_size ? '0 : write_offset + 1'b1;
+            end
+
+            case (state)
+                IDLE: begin
+                    if (arm_request && !stop_event) begin
+                        arm_request   <= 1'b0;
+                        armed         <= 1'b1;
+                        records_taken <= '0;
+                        ring_full     <= 1'b0;
+                        state         <= ALLOCATE;
+                    end
+                end
+
+                ALLOCATE: begin
+                    if (!ring_up) begin
+                        state <= DOWN;
+                    end else if (!armed) begin
+                        state <= IDLE;
+                    end else if (slot_free && free_words >= wanted_size) begin
+                        alloc_take      <= 1'b1;
+                        trig_arm        <= 1'b1;
+                        region_pointer  <= alloc_pointer;
+                        region_size     <= wanted_size;
+                        write_offset    <= '0;
+                        address_due     <= 1'b1;
+                        any_written     <= 1'b0;
+                        segment_started <= 1'b0;
+                        pending_valid   <= 1'b0;
+                        flag_fault      <= 1'b0;
+                        flag_lost       <= 1'b0;
+                        flag_overrange  <= 1'b0;
+                        flag_truncated  <= 1'b0;
+                        flag_slices     <= '0;
+                        record_ratio    <= ratio_log2;
+                        state           <= PRE;
+                    end else begin
+                        ring_full <= 1'b1;
+                        armed     <= 1'b0;
+                        state     <= IDLE;
+                    end
+                end
+
+                PRE: begin
+                    if (down_event) begin
+                        state <= DOWN;
+                    end else if (stop_event) begin
+                        alloc_rollback <= 1'b1;
+                        state          <= IDLE;
+                    end else if (fault_event || flush) begin
+                        // the pre-trigger content of the old segment is dropped
+                        segment_started <= 1'b0;
+                        pending_valid   <= 1'b0;
+                        any_written     <= 1'b0;
+                        write_offset    <= '0;
+                        address_due     <= 1'b1;
+                        record_ratio    <= ratio_log2;
+                    end else if (trigger_valid[3] && !trigger_late && accepted_in_segment) begin
+                        trig_accept    <= 1'b1;
+                        trig_accept_ts <= trigger_ts[3];
+                        trigger_time   <= trigger_ts[3];
+                        first_output   <= accepted_first;
+                        last_wanted    <= accepted_last;
+                        source         <= trigger_from[3];
+                        state          <= POST;
+                    end else if (trigger_valid[3] && trigger_late) begin
+                        late_triggers <= late_triggers + 32'd1;
+                    end
+                end
+
+                POST: begin
+                    if (down_event) begin
+                        flag_lost    <= 1'b1;
+                        valid_length <= 32'(written_outputs);
+                        state        <= FINISH;
+                    end else if (fault_event) begin
+                        flag_fault  <= 1'b1;
+                        flag_slices <= fault_slices;
+                        good_held   <= good_ts;
+                        fault_step  <= '0;
+                        state       <= FAULT;
+                    end else if (stop_event || flush_event) begin
+                        flag_truncated <= 1'b1;
+                        valid_length   <= 32'(written_outputs);
+                        state          <= FINISH;
+                    end else if ((take_output && out_index == last_wanted) || past_end) begin
+                        valid_length <= record_length;
+                        state        <= FINISH;
+                    end
+                end
+
+                // the valid length waits for the good_ts arithmetic to run through
+                FAULT: begin
+                    fault_step <= fault_step + 3'd1;
+                    if (down_event) begin
+                        flag_lost    <= 1'b1;
+                        valid_length <= 32'(written_outputs);
+                        state        <= FINISH;
+                    end else if (fault_step == 3'd5) begin
+                        valid_length <= 32'(written_outputs < good_outputs ? written_outputs : good_outputs);
+                        state        <= FINISH;
+                    end
+                end
+
+                // the half word of an even last output goes out with a zero upper half
+                FINISH: begin
+                    if (pending_valid && !flag_lost && !down_event) begin
+                        pending_valid <= 1'b0;
+                    end else begin
+                        dir_word <= '0;
+                        state    <= DIRECTORY;
+                    end
+                end
+
+                DIRECTORY: begin
+                    if (dir_word == 4'd4) begin
+                        if (!any_written)
+                            start_address <= region_pointer[RING_LOG2-1:0];
+                        else
+                            start_address <= region_pointer[RING_LOG2-1:0] + start_offset;
+                    end
+                    dir_word <= dir_word + 4'd1;
+                    if (dir_word == 4'd15) begin
+                        close_valid   <= 1'b1;
+                        seq           <= seq + 32'd1;
+                        records_taken <= records_taken + 32'd1;
+                        if (flag_lost)
+                            state <= DOWN;
+                        else if (armed && !limit_reached)
+                            state <= ALLOCATE;
+                        else begin
+                            armed <= 1'b0;
+                            state <= IDLE;
+                        end
+                    end
+                end
+
+                DOWN: begin
+                    segment_started <= 1'b0;
+                    pending_valid   <= 1'b0;
+                    if (ring_up && armed)
+                        state <= ALLOCATE;
+                    else if (ring_up)
+                        state <= IDLE;
+                end
+
+                default:
+                    state <= IDLE;
+            endcase
+        end
+    end
+
+endmodule

@@ -1,0 +1,302 @@
+module acq_ring #(
+    parameter int RING_LOG2 = 25,
+    parameter int DIR_LOG2  = 7
+) (
+    input  logic               clk,
+    input  logic               rst,
+
+    // record engine
+    input  logic               alloc_take,
+    input  logic [RING_LOG2:0] alloc_size,
+    input  logic               alloc_rollback,
+    input  logic [RING_LOG2:0] rollback_pointer,
+    input  logic               close_valid,
+    input  logic [RING_LOG2:0] close_end,
+    input  logic [31:0]        close_words,
+    input  logic [31:0]        next_seq,
+    input  logic               engine_quiet,
+    output logic               ring_up,
+    output logic [RING_LOG2:0] alloc_pointer,
+    output logic [RING_LOG2:0] free_words,
+    output logic               slot_free,
+    output logic [31:0]        oldest_seq,
+    output logic [31:0]        lost_boundary,
+
+    // link state of the write fifo
+    input  logic               link_up,
+
+    // acceptance count and quiescence from clk_usb, not yet synchronized
+    input  logic [31:0]        accepted_gray,
+    input  logic [12:0]        packet_left_async,
+    input  logic               quiescent_async,
+
+    // requests from the reader and answers to it
+    input  logic               request_valid,
+    input  logic               request_restart,
+    input  logic               answer_ready,
+    output logic               answer_valid,
+    output logic [109:0]       answer_data,
+
+    // status
+    output logic [RING_LOG2:0] released,
+    output logic [31:0]        accepted,
+    output logic [31:0]        records_lost
+);
+
+    localparam int SLOTS = 1 << DIR_LOG2;
+
+    // crossings
+    logic [31:0] accepted_sync;
+    logic        quiescent;
+
+    cdc_sync #(.WIDTH(32)) accepted_crossing (.clk(clk), .d(accepted_gray), .q(accepted_sync));
+    cdc_sync quiescent_crossing (.clk(clk), .d(quiescent_async), .q(quiescent));
+
+    // the open packet's count only moves while words are taken, so it is still once settled
+    logic [12:0] packet_left;
+
+    cdc_sync #(.WIDTH(13)) packet_crossing (.clk(clk), .d(packet_left_async), .q(packet_left));
+
+    function automatic logic [31:0] from_gray(input logic [31:0] gray);
+        logic [31:0] binary;
+        binary[31] = gray[31];
+        for (int i = 30; i >= 0; i--)
+            binary[i] = binary[i+1] ^ gray[i];
+        return binary;
+    endfunction
+
+    always_ff @(posedge clk or posedge rst)
+        if (rst)
+            accepted <= '0;
+        else
+            accepted <= from_gray(accepted_sync);
+
+    // the count must sit still, with nothing in flight, before it is trusted
+    logic [31:0] accepted_last;
+    logic [3:0]  settle;
+    logic        settled;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            accepted_last <= '0;
+            settle        <= '0;
+        end else begin
+            accepted_last <= accepted;
+            if (accepted != accepted_last || !quiescent)
+                settle <= '0;
+            else if (settle != 4'd15)
+                settle <= settle + 4'd1;
+        end
+    end
+
+    assign settled = settle == 4'd15;
+
+    // region end and data words of each record
+    logic [RING_LOG2:0] table_end   [SLOTS];
+    logic [31:0]        table_words [SLOTS];
+    logic [DIR_LOG2-1:0] close_slot;
+    logic [31:0]         table_words_read;
+    logic [RING_LOG2:0]  table_end_read;
+
+    assign close_slot = DIR_LOG2'(next_seq - 32'd1);
+
+    // the block RAM output is slow, so its read register is followed by a second one
+    always_ff @(posedge clk) begin
+        if (close_valid) begin
+            table_end[close_slot]   <= close_end;
+            table_words[close_slot] <= close_words;
+        end
+        table_words_read <= table_words[DIR_LOG2'(oldest_seq)];
+        table_end_read   <= table_end[DIR_LOG2'(oldest_seq)];
+    end
+
+    // release records whose last packet word the bridge has accepted
+    logic [31:0]        start_position;
+    logic [RING_LOG2:0] alloc;
+    logic               memory_down;
+    logic               oldest_open;
+    logic               oldest_lost;
+    logic [31:0]        oldest_words;
+    logic [31:0]        oldest_packets;
+    logic [RING_LOG2:0] oldest_end;
+    logic [31:0]        oldest_length;
+    logic [31:0]        oldest_offset;
+    logic [2:0]         release_wait;
+
+    // The oldest record's figures are registered, so after each release the next
+    // comparison waits five clocks for them.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            oldest_open   <= 1'b0;
+            oldest_lost   <= 1'b0;
+            oldest_words  <= '0;
+            oldest_packets <= '0;
+            oldest_end    <= '0;
+            oldest_length <= '0;
+            oldest_offset <= '0;
+            free_words    <= '0;
+            slot_free     <= 1'b0;
+        end else begin
+            oldest_open   <= oldest_seq != next_seq;
+            oldest_lost   <= $signed(oldest_seq - lost_boundary) < 0;
+            oldest_words  <= table_words_read;
+            oldest_end    <= table_end_read;
+            oldest_packets <= (oldest_words + 32'd4095) >> 12;
+            oldest_length <= oldest_lost || oldest_words == 0 ? 32'd19 : oldest_words + oldest_packets + 32'd19;
+            oldest_offset <= accepted - start_position;
+            free_words    <= (released - alloc) ^ (RING_LOG2+1)'(1 << RING_LOG2);
+            slot_free     <= next_seq - oldest_seq < 32'(SLOTS);
+        end
+    end
+
+    assign ring_up       = !memory_down;
+    assign alloc_pointer = alloc;
+
+    // ring restart and the packet it must fill up
+    typedef enum logic [2:0] { RUN, MEASURE_HEADER, MEASURE_PACKETS, ANSWER_RESTART, ANSWER_REWIND } ring_t;
+
+    ring_t       state;
+    logic        restart_wanted;
+    logic        rewind_wanted;
+    logic [31:0] measure;
+    logic [31:0] words_left;
+    logic [12:0] pad;
+
+    logic [12:0] packet_size;
+    logic        packet_ready;
+    logic        releasing;
+
+    assign releasing = oldest_open && oldest_offset >= oldest_length && release_wait == 0;
+
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            state          <= RUN;
+            oldest_seq     <= '0;
+            lost_boundary  <= '0;
+            start_position <= '0;
+            alloc          <= '0;
+            released       <= '0;
+            memory_down    <= 1'b1;
+            restart_wanted <= 1'b0;
+            rewind_wanted  <= 1'b0;
+            measure        <= '0;
+            words_left     <= '0;
+            packet_size    <= '0;
+            packet_ready   <= 1'b0;
+            pad            <= '0;
+            answer_valid   <= 1'b0;
+            answer_data    <= '0;
+            records_lost   <= '0;
+            release_wait   <= '0;
+        end else begin
+            answer_valid <= 1'b0;
+
+            if (!link_up)
+                memory_down <= 1'b1;
+
+            if (request_valid) begin
+                if (request_restart)
+                    restart_wanted <= 1'b1;
+                else
+                    rewind_wanted <= 1'b1;
+            end
+
+            if (alloc_take)
+                alloc <= alloc + alloc_size;
+            else if (alloc_rollback)
+                alloc <= rollback_pointer;
+
+            if (release_wait != 0)
+                release_wait <= release_wait - 3'd1;
+
+            if (state == RUN && releasing) begin
+                if (!oldest_lost)
+                    released <= oldest_end;
+                start_position <= start_position + oldest_length;
+                oldest_seq     <= oldest_seq + 32'd1;
+                release_wait   <= 3'd6;
+            end
+
+            case (state)
+                RUN: begin
+                    if (releasing || release_wait != 0) begin
+                        state <= RUN;
+                    end else if (restart_wanted && link_up && engine_quiet && settled && answer_ready
+                                 && !oldest_open) begin
+                        // with nothing outstanding, as after a DSP reset, the usb side knows the open packet
+                        pad   <= packet_left;
+                        state <= ANSWER_RESTART;
+                    end else if (restart_wanted && link_up && engine_quiet && settled && answer_ready) begin
+                        measure    <= oldest_offset;
+                        words_left <= oldest_lost ? 32'd0 : oldest_words;
+                        pad        <= '0;
+                        state      <= MEASURE_HEADER;
+                    end else if (rewind_wanted && !memory_down && settled && answer_ready) begin
+                        state <= ANSWER_REWIND;
+                    end
+                end
+
+                MEASURE_HEADER: begin
+                    if (measure < 32'd17) begin
+                        pad   <= measure == 0 ? 13'd0 : 13'(32'd17 - measure);
+                        state <= ANSWER_RESTART;
+                    end else begin
+                        measure      <= measure - 32'd17;
+                        packet_ready <= 1'b0;
+                        state        <= MEASURE_PACKETS;
+                    end
+                end
+
+                // one data packet every two clocks, then the end packet
+                MEASURE_PACKETS: begin
+                    packet_size  <= words_left > 32'd4096 ? 13'd4097 : 13'(words_left + 32'd1);
+                    packet_ready <= !packet_ready;
+                    if (!packet_ready) begin
+                        state <= MEASURE_PACKETS;
+                    end else if (words_left == 0) begin
+                        pad   <= measure == 0 ? 13'd0 : 13'(32'd2 - measure);
+                        state <= ANSWER_RESTART;
+                    end else if (measure < 32'(packet_size)) begin
+                        pad   <= measure == 0 ? 13'd0 : packet_size - 13'(measure);
+                        state <= ANSWER_RESTART;
+                    end else begin
+                        measure    <= measure - 32'(packet_size);
+                        words_left <= words_left > 32'd4096 ? words_left - 32'd4096 : 32'd0;
+                    end
+                end
+
+                // A record lost before keeps its packet positions, so its readout resumes
+                // after the pad. Any other record is sent again from a fresh header.
+                ANSWER_RESTART: begin
+                    answer_valid <= 1'b1;
+                    if (oldest_open && oldest_lost) begin
+                        answer_data <= {1'b1, pad, oldest_seq, oldest_offset + 32'(pad), next_seq};
+                    end else begin
+                        answer_data    <= {1'b1, pad, oldest_seq, 32'd0, next_seq};
+                        start_position <= accepted + 32'(pad);
+                    end
+                    records_lost   <= records_lost + (next_seq - (oldest_lost ? lost_boundary : oldest_seq));
+                    lost_boundary  <= next_seq;
+                    alloc          <= '0;
+                    released       <= '0;
+                    memory_down    <= 1'b0;
+                    restart_wanted <= 1'b0;
+                    rewind_wanted  <= 1'b0;
+                    state          <= RUN;
+                end
+
+                ANSWER_REWIND: begin
+                    answer_valid  <= 1'b1;
+                    answer_data   <= {1'b0, 13'd0, oldest_seq, oldest_open ? oldest_offset : 32'd0, next_seq};
+                    rewind_wanted <= 1'b0;
+                    state         <= RUN;
+                end
+
+                default:
+                    state <= RUN;
+            endcase
+        end
+    end
+
+endmodule

@@ -1,0 +1,577 @@
+module acq_sdram #(
+    parameter int INIT_CYCLES      = 25000,
+    parameter int REFRESH_INTERVAL = 937,
+    parameter int READ_LATENCY     = 5
+) (
+    input  logic        clk,
+    input  logic        rst,
+    output logic        ready,
+
+    // write tokens from the record engine
+    input  logic        token_empty,
+    input  logic [9:0]  token_level,
+    output logic        token_pop,
+    input  logic [33:0] token_data,
+    input  logic        token_enable,
+    input  logic        token_link,
+    output logic        close_done,
+    output logic        token_error,
+
+    // read bursts for the reader
+    input  logic        read_request,
+    input  logic [21:0] read_block,
+    output logic        read_accept,
+    output logic        read_valid,
+    output logic [31:0] read_data,
+
+    // pins, every one through a register meant for the I/O cell
+    output logic        sdram_cke,
+    output logic        sdram_cs_n,
+    output logic        sdram_ras_n,
+    output logic        sdram_cas_n,
+    output logic        sdram_we_n,
+    output logic [1:0]  sdram_ba,
+    output logic [12:0] sdram_a,
+    output logic [3:0]  sdram_dqm,
+    output logic [31:0] sdram_dq_out,
+    output logic        sdram_dq_oe,
+    input  logic [31:0] sdram_dq_in
+);
+
+    // part timing in 8 ns clocks, assumed for a 512 Mb x16 part of speed grade -7
+    localparam int T_RP   = 3;
+    localparam int T_RCD  = 3;
+    localparam int T_RAS  = 6;
+    localparam int T_RFC  = 9;
+    localparam int T_MRD  = 2;
+    localparam int T_WR   = 2;
+    localparam int INIT_REFRESHES = 8;
+
+    // burst length 8, sequential, CAS latency 3, burst writes
+    localparam logic [12:0] MODE_REGISTER = 13'h033;
+
+    localparam logic [3:0] CMD_NOP       = 4'b0111;
+    localparam logic [3:0] CMD_ACTIVE    = 4'b0011;
+    localparam logic [3:0] CMD_READ      = 4'b0101;
+    localparam logic [3:0] CMD_WRITE     = 4'b0100;
+    localparam logic [3:0] CMD_PRECHARGE = 4'b0010;
+    localparam logic [3:0] CMD_REFRESH   = 4'b0001;
+    localparam logic [3:0] CMD_MODE      = 4'b0000;
+
+    localparam logic [1:0] TOKEN_DATA    = 2'd0;
+    localparam logic [1:0] TOKEN_ADDRESS = 2'd1;
+    localparam logic [1:0] TOKEN_CLOSE   = 2'd2;
+
+    // Two-entry token buffer behind the fifo. The block RAM output is slow, so it only
+    // ever feeds a register.
+    logic [33:0] token_buffer [2];
+    logic [1:0]  token_count;
+    logic        token_fetch;
+    logic        token_valid;
+    logic [33:0] token;
+    logic        token_take;
+    logic [1:0]  token_next;
+
+    assign token_valid = token_count != 0;
+    assign token       = token_buffer[0];
+    assign token_next  = token_count + 2'(token_fetch) - 2'(token_take);
+
+    // write block assembly
+    logic         block_valid;
+    logic [21:0]  block_address;
+    logic [255:0] block_words;
+    logic [7:0]   block_mask;
+    logic [24:0]  write_address;
+
+    // block waiting for its write command
+    logic         burst_valid;
+    logic [21:0]  burst_address;
+    logic [255:0] burst_words;
+    logic [7:0]   burst_mask;
+    logic         burst_issue;
+
+    // words 1 to 7 of the burst on the bus
+    logic [223:0] shift_words;
+    logic [6:0]   shift_mask;
+    logic [2:0]   shift_left;
+
+    logic block_full;
+    logic block_other;
+    logic block_handoff;
+    logic address_moved;
+
+    // Words arrive in address order, so only an address token can leave the open
+    // block early. Its comparison is made when the token is taken.
+    assign block_full  = block_valid && block_mask[7];
+    assign block_other = block_valid && address_moved;
+
+    // a close waits until the block ahead of it has its write command on the bus
+    always_comb begin
+        token_take    = 1'b0;
+        block_handoff = 1'b0;
+        if (token_valid) begin
+            case (token[33:32])
+                TOKEN_DATA: begin
+                    token_take    = !block_other && !block_full;
+                    block_handoff = block_other || block_full;
+                end
+                TOKEN_ADDRESS:
+                    token_take = 1'b1;
+                TOKEN_CLOSE: begin
+                    token_take    = !block_valid && !burst_valid;
+                    block_handoff = block_valid;
+                end
+                default:
+                    token_take = 1'b1;
+            endcase
+        end else if (block_full) begin
+            block_handoff = 1'b1;
+        end
+        block_handoff = block_handoff && (!burst_valid || burst_issue);
+    end
+
+    assign token_pop = ready && token_enable && !token_empty && token_next < 2'd2;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            token_count     <= '0;
+            token_fetch     <= 1'b0;
+            token_buffer[0] <= '0;
+            token_buffer[1] <= '0;
+        end else if (!token_link) begin
+            token_count <= '0;
+            token_fetch <= 1'b0;
+        end else begin
+            token_fetch <= token_pop;
+            case ({token_fetch, token_take})
+                2'b10: begin
+                    token_buffer[token_count[0]] <= token_data;
+                    token_count                  <= token_count + 2'd1;
+                end
+                2'b01: begin
+                    token_buffer[0] <= token_buffer[1];
+                    token_count     <= token_count - 2'd1;
+                end
+                2'b11: begin
+                    if (token_count == 2'd1) begin
+                        token_buffer[0] <= token_data;
+                    end else begin
+                        token_buffer[0] <= token_buffer[1];
+                        token_buffer[1] <= token_data;
+                    end
+                end
+                default: ;
+            endcase
+        end
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            block_valid   <= 1'b0;
+            address_moved <= 1'b0;
+            block_address <= '0;
+            block_words   <= '0;
+            block_mask    <= '0;
+            write_address <= '0;
+            burst_valid   <= 1'b0;
+            burst_address <= '0;
+            burst_words   <= '0;
+            burst_mask    <= '0;
+            close_done    <= 1'b0;
+            token_error   <= 1'b0;
+        end else if (!token_link) begin
+            // a write fifo reset ends the epoch, so its half-built blocks are dropped
+            close_done  <= 1'b0;
+            block_valid <= 1'b0;
+            block_mask  <= '0;
+            burst_valid <= 1'b0;
+        end else begin
+            close_done <= 1'b0;
+
+            if (burst_issue)
+                burst_valid <= 1'b0;
+
+            if (block_handoff) begin
+                burst_valid   <= 1'b1;
+                burst_address <= block_address;
+                burst_words   <= block_words;
+                burst_mask    <= block_mask;
+                block_valid   <= 1'b0;
+                block_mask    <= '0;
+            end
+
+            if (token_take) begin
+                case (token[33:32])
+                    TOKEN_DATA: begin
+                        block_valid   <= 1'b1;
+                        address_moved <= 1'b0;
+                        block_address <= write_address[24:3];
+                        block_words[32*write_address[2:0] +: 32] <= token[31:0];
+                        block_mask[write_address[2:0]] <= 1'b1;
+                        write_address <= write_address + 25'd1;
+                    end
+                    TOKEN_ADDRESS: begin
+                        write_address <= token[24:0];
+                        address_moved <= token[24:3] != block_address;
+                    end
+                    TOKEN_CLOSE:
+                        close_done <= 1'b1;
+                    default:
+                        token_error <= 1'b1;
+                endcase
+            end
+        end
+    end
+
+    // command sequencer
+    typedef enum logic [3:0] {
+        INIT_WAIT,
+        INIT_PRECHARGE,
+        INIT_REFRESH,
+        INIT_MODE,
+        IDLE,
+        OPEN_ROW,
+        ACTIVATE,
+        REFRESH_CLOSE,
+        REFRESH_RUN
+    } sequencer_t;
+
+    sequencer_t  state;
+    logic [14:0] wait_count;
+    logic [3:0]  init_refreshes;
+    logic [9:0]  refresh_count;
+    logic        refresh_due;
+    logic [3:0]  bank_open;
+    logic [12:0] bank_row [4];
+    logic [3:0]  column_wait;
+    logic [3:0]  write_after_read;
+    logic [3:0]  precharge_wait;
+    logic        last_write;
+    logic [3:0]  turn_bursts;
+
+    logic [3:0]  command;
+    logic        read_issue;
+    logic [1:0]  command_bank;
+    logic [12:0] command_address;
+
+    // request chosen for the next column command
+    logic        want_write;
+    logic        want_read;
+    logic        pick_write;
+    logic [21:0] pick_block;
+    logic        row_hit;
+
+    // A turn keeps its direction for up to eight bursts while the other side waits.
+    // Reads give way early only once the write fifo holds two turns of words.
+    always_comb begin
+        want_write = burst_valid;
+        want_read  = read_request;
+        if (want_write && want_read)
+            pick_write = last_write ? turn_bursts < 4'd8 : turn_bursts >= 4'd8 || token_level >= 10'd128;
+        else
+            pick_write = want_write;
+        pick_block  = pick_write ? burst_address : read_block;
+    end
+
+    // both candidates are looked up in the open-row table at once, then one is picked
+    logic write_hit;
+    logic read_hit;
+    logic write_open;
+    logic read_open;
+
+    assign write_open = bank_open[burst_address[8:7]];
+    assign read_open  = bank_open[read_block[8:7]];
+    assign write_hit  = write_open && bank_row[burst_address[8:7]] == burst_address[21:9];
+    assign read_hit   = read_open && bank_row[read_block[8:7]] == read_block[21:9];
+    assign row_hit    = pick_write ? write_hit : read_hit;
+
+    function automatic logic [3:0] at_least(input logic [3:0] running, input logic [3:0] cycles);
+        return running > cycles ? running - 4'd1 : cycles;
+    endfunction
+
+    // The choice is registered and used a clock later. A command that changes the
+    // bank table makes the next clock's choice stale, so that clock issues nothing.
+    // After a column command the next choice may name a new block, which the 8-clock
+    // column wait keeps from being issued before the choice catches up.
+    logic        plan_valid;
+    logic        plan_write;
+    logic [21:0] plan_block;
+    logic        plan_hit;
+    logic        plan_open;
+    logic        plan_fresh;
+    logic        plan_live;
+    logic [1:0]  plan_bank;
+    logic [12:0] plan_row;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            plan_valid <= 1'b0;
+            plan_write <= 1'b0;
+            plan_block <= '0;
+            plan_hit   <= 1'b0;
+            plan_open  <= 1'b0;
+            plan_fresh <= 1'b0;
+        end else begin
+            plan_valid <= want_write || want_read;
+            plan_write <= pick_write;
+            plan_block <= pick_block;
+            plan_hit   <= row_hit;
+            plan_open  <= pick_write ? write_open : read_open;
+            plan_fresh <= command == CMD_NOP || command == CMD_READ || command == CMD_WRITE;
+        end
+    end
+
+    assign plan_live = plan_valid && plan_fresh && (plan_write ? burst_valid : read_request);
+    assign plan_bank = plan_block[8:7];
+    assign plan_row  = plan_block[21:9];
+
+    logic column_ready;
+    logic any_open;
+
+    assign column_ready = column_wait == 0 && (!plan_write || write_after_read == 0);
+    assign any_open     = |bank_open;
+
+    always_comb begin
+        command         = CMD_NOP;
+        command_bank    = plan_bank;
+        command_address = '0;
+        burst_issue     = 1'b0;
+        read_issue      = 1'b0;
+        case (state)
+            INIT_PRECHARGE: if (wait_count == 0) begin
+                command         = CMD_PRECHARGE;
+                command_address = 13'h0400;
+            end
+            INIT_REFRESH: if (wait_count == 0)
+                command = CMD_REFRESH;
+            INIT_MODE: if (wait_count == 0) begin
+                command         = CMD_MODE;
+                command_bank    = 2'd0;
+                command_address = MODE_REGISTER;
+            end
+            IDLE: begin
+                if (refresh_due) begin
+                    if (any_open && precharge_wait == 0 && column_wait == 0) begin
+                        command         = CMD_PRECHARGE;
+                        command_address = 13'h0400;
+                    end
+                end else if (plan_live && plan_hit && column_ready) begin
+                    command         = plan_write ? CMD_WRITE : CMD_READ;
+                    command_address = {3'b000, plan_block[6:0], 3'b000};
+                    burst_issue     = plan_write;
+                    read_issue      = !plan_write;
+                end else if (plan_live && !plan_hit && plan_open && precharge_wait == 0 && column_wait == 0) begin
+                    command = CMD_PRECHARGE;
+                end
+            end
+            ACTIVATE: if (wait_count == 0 && plan_live && !plan_open) begin
+                command         = CMD_ACTIVE;
+                command_address = plan_row;
+            end
+            REFRESH_RUN: if (wait_count == 0)
+                command = CMD_REFRESH;
+            default: ;
+        endcase
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            state            <= INIT_WAIT;
+            wait_count       <= 15'(INIT_CYCLES);
+            init_refreshes   <= '0;
+            refresh_count    <= '0;
+            refresh_due      <= 1'b0;
+            bank_open        <= '0;
+            column_wait      <= '0;
+            write_after_read <= '0;
+            precharge_wait   <= '0;
+            last_write       <= 1'b0;
+            turn_bursts      <= '0;
+            ready            <= 1'b0;
+            for (int b = 0; b < 4; b++)
+                bank_row[b] <= '0;
+        end else begin
+            if (wait_count != 0)
+                wait_count <= wait_count - 15'd1;
+            if (column_wait != 0)
+                column_wait <= column_wait - 4'd1;
+            if (write_after_read != 0)
+                write_after_read <= write_after_read - 4'd1;
+            if (precharge_wait != 0)
+                precharge_wait <= precharge_wait - 4'd1;
+
+            // refresh timer
+            if (ready) begin
+                if (refresh_count == 10'(REFRESH_INTERVAL - 1)) begin
+                    refresh_count <= '0;
+                    refresh_due   <= 1'b1;
+                end else begin
+                    refresh_count <= refresh_count + 10'd1;
+                end
+            end
+
+            case (command)
+                CMD_ACTIVE: begin
+                    bank_open[command_bank] <= 1'b1;
+                    bank_row[command_bank]  <= command_address;
+                    column_wait             <= at_least(column_wait, 4'(T_RCD - 1));
+                    precharge_wait          <= at_least(precharge_wait, 4'(T_RAS - 1));
+                end
+                CMD_PRECHARGE: begin
+                    if (command_address[10])
+                        bank_open <= '0;
+                    else
+                        bank_open[command_bank] <= 1'b0;
+                end
+                CMD_WRITE: begin
+                    column_wait    <= 4'd7;
+                    precharge_wait <= at_least(precharge_wait, 4'(7 + T_WR));
+                end
+                CMD_READ: begin
+                    column_wait      <= 4'd7;
+                    write_after_read <= 4'(READ_LATENCY + 7);
+                    precharge_wait   <= at_least(precharge_wait, 4'd7);
+                end
+                default: ;
+            endcase
+
+            if (command == CMD_READ || command == CMD_WRITE) begin
+                if ((command == CMD_WRITE) != last_write)
+                    turn_bursts <= 4'd1;
+                else if (turn_bursts != 4'd15)
+                    turn_bursts <= turn_bursts + 4'd1;
+                last_write <= command == CMD_WRITE;
+            end
+
+            case (state)
+                INIT_WAIT:
+                    if (wait_count == 0)
+                        state <= INIT_PRECHARGE;
+                INIT_PRECHARGE:
+                    if (wait_count == 0) begin
+                        wait_count <= 15'(T_RP - 1);
+                        state      <= INIT_REFRESH;
+                    end
+                INIT_REFRESH:
+                    if (wait_count == 0) begin
+                        wait_count     <= 15'(T_RFC - 1);
+                        init_refreshes <= init_refreshes + 4'd1;
+                        if (init_refreshes == 4'(INIT_REFRESHES - 1))
+                            state <= INIT_MODE;
+                    end
+                INIT_MODE:
+                    if (wait_count == 0) begin
+                        wait_count <= 15'(T_MRD - 1);
+                        state      <= IDLE;
+                        ready      <= 1'b1;
+                    end
+                IDLE: begin
+                    if (refresh_due) begin
+                        if (!any_open && precharge_wait == 0 && column_wait == 0 && wait_count == 0) begin
+                            state <= REFRESH_RUN;
+                        end else if (command == CMD_PRECHARGE) begin
+                            wait_count <= 15'(T_RP - 1);
+                        end
+                    end else if (command == CMD_PRECHARGE) begin
+                        wait_count <= 15'(T_RP - 1);
+                        state      <= ACTIVATE;
+                    end else if (plan_live && !plan_open && wait_count == 0) begin
+                        state <= ACTIVATE;
+                    end
+                end
+                ACTIVATE:
+                    if (wait_count == 0)
+                        state <= IDLE;
+
+                REFRESH_RUN:
+                    if (wait_count == 0) begin
+                        wait_count  <= 15'(T_RFC - 1);
+                        refresh_due <= 1'b0;
+                        state       <= IDLE;
+                    end
+                default:
+                    state <= IDLE;
+            endcase
+        end
+    end
+
+    // write data follows its command clock by clock
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            shift_words <= '0;
+            shift_mask  <= '0;
+            shift_left  <= '0;
+        end else if (burst_issue) begin
+            shift_words <= burst_words[255:32];
+            shift_mask  <= burst_mask[7:1];
+            shift_left  <= 3'd7;
+        end else if (shift_left != 0) begin
+            shift_words <= {32'd0, shift_words[223:32]};
+            shift_mask  <= {1'b0, shift_mask[6:1]};
+            shift_left  <= shift_left - 3'd1;
+        end
+    end
+
+    // output registers
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            sdram_cke    <= 1'b0;
+            sdram_cs_n   <= 1'b1;
+            sdram_ras_n  <= 1'b1;
+            sdram_cas_n  <= 1'b1;
+            sdram_we_n   <= 1'b1;
+            sdram_ba     <= '0;
+            sdram_a      <= '0;
+            sdram_dqm    <= '1;
+            sdram_dq_out <= '0;
+            sdram_dq_oe  <= 1'b0;
+        end else begin
+            sdram_cke <= 1'b1;
+            {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= command;
+            sdram_ba  <= command_bank;
+            sdram_a   <= command_address;
+            if (burst_issue) begin
+                sdram_dq_out <= burst_words[31:0];
+                sdram_dqm    <= {4{!burst_mask[0]}};
+                sdram_dq_oe  <= 1'b1;
+            end else if (shift_left != 0) begin
+                sdram_dq_out <= shift_words[31:0];
+                sdram_dqm    <= {4{!shift_mask[0]}};
+                sdram_dq_oe  <= 1'b1;
+            end else begin
+                sdram_dq_out <= '0;
+                sdram_dqm    <= '0;
+                sdram_dq_oe  <= 1'b0;
+            end
+        end
+    end
+
+    // read return, a clock to the pins, CAS 3 and a clock in the input register
+    logic [READ_LATENCY+7:0] read_pending;
+    logic [31:0]             dq_in_register;
+
+    // The reader hears of an issued read a clock later. The next column command is 8
+    // clocks away, so its request has dropped by then.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            read_accept <= 1'b0;
+        else
+            read_accept <= read_issue;
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            read_pending <= '0;
+        else if (read_issue)
+            read_pending <= (read_pending >> 1) | ((READ_LATENCY+8)'(8'hFF) << (READ_LATENCY - 1));
+        else
+            read_pending <= read_pending >> 1;
+    end
+
+    always_ff @(posedge clk)
+        dq_in_register <= sdram_dq_in;
+
+    assign read_valid = read_pending[0];
+    assign read_data  = dq_in_register;
+
+endmodule

@@ -1,0 +1,152 @@
+module acq_usb (
+    input  logic        clk,
+    input  logic        rst,
+    input  logic        rst_count,
+
+    // readout fifo read side, word is {first, last, data}
+    input  logic        fifo_link_up,
+    input  logic        fifo_empty,
+    output logic        fifo_pop,
+    input  logic [33:0] fifo_word,
+
+    // host port
+    output logic [31:0] ro_data,
+    output logic        ro_last,
+    output logic        ro_valid,
+    output logic        ro_open,
+    input  logic        ro_ready,
+    input  logic [31:0] ro_accepted,
+
+    // to clk_dsp
+    output logic [31:0] accepted_gray,
+    output logic [12:0] packet_left,
+    output logic        quiescent
+);
+
+    // two-word skid, so a pop can be issued every clock with the fifo's read latency
+    logic [33:0] skid_word [2];
+    logic [1:0]  skid_count;
+    logic        fetch_pending;
+    logic        take;
+    logic [1:0]  occupancy_next;
+
+    assign take           = ro_valid && ro_ready;
+    assign occupancy_next = skid_count + 2'(fetch_pending) - 2'(take);
+    assign fifo_pop       = fifo_link_up && !fifo_empty && occupancy_next < 2'd2 && !rst;
+
+    assign ro_valid = skid_count != 0 && fifo_link_up && !rst;
+    assign ro_data  = skid_word[0][31:0];
+    assign ro_last  = skid_word[0][32];
+
+    logic mid_packet;
+
+    // a rewind can land inside a packet, which the host port must know
+    assign ro_open = ro_valid ? !skid_word[0][33] : mid_packet;
+
+    // Words still owed to the packet at the output. After a DSP reset the ring restart
+    // fills them with zeros. A usb reset forgets the count until the next packet starts.
+    function automatic logic [12:0] packet_words(input logic [7:0] kind, input logic [12:0] count);
+        case (kind)
+            8'h90:   return 13'd16;
+            8'h91:   return count;
+            8'h92:   return 13'd1;
+            default: return 13'd0;
+        endcase
+    endfunction
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            packet_left <= '0;
+        else if (take && skid_word[0][33])
+            packet_left <= packet_words(skid_word[0][31:24], skid_word[0][12:0]);
+        else if (take && packet_left != 0)
+            packet_left <= packet_left - 13'd1;
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            skid_count    <= '0;
+            fetch_pending <= 1'b0;
+            mid_packet    <= 1'b0;
+            skid_word[0]  <= '0;
+            skid_word[1]  <= '0;
+        end else if (!fifo_link_up) begin
+            skid_count    <= '0;
+            fetch_pending <= 1'b0;
+            mid_packet    <= 1'b0;
+        end else begin
+            fetch_pending <= fifo_pop;
+            if (take)
+                mid_packet <= !ro_last;
+
+            case ({fetch_pending, take})
+                2'b10: begin
+                    skid_word[skid_count[0]] <= fifo_word;
+                    skid_count               <= skid_count + 2'd1;
+                end
+                2'b01: begin
+                    skid_word[0] <= skid_word[1];
+                    skid_count   <= skid_count - 2'd1;
+                end
+                2'b11: begin
+                    if (skid_count == 2'd1) begin
+                        skid_word[0] <= fifo_word;
+                    end else begin
+                        skid_word[0] <= skid_word[1];
+                        skid_word[1] <= fifo_word;
+                    end
+                end
+                default: ;
+            endcase
+        end
+    end
+
+    // Acceptances are counted here and never cleared by the usb reset, because clk_dsp
+    // measures the stream by this count across every usb reset. The host port may
+    // report several at once, so the published count steps by one a clock to keep
+    // its Gray code to one changing bit.
+    logic [31:0] accepted_last;
+    logic [31:0] accepted_total;
+    logic [31:0] published;
+    logic [31:0] in_flight;
+    logic [31:0] accepted_step;
+
+    logic        taken;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            accepted_last <= '0;
+            accepted_step <= '0;
+            taken         <= 1'b0;
+            in_flight     <= '0;
+        end else begin
+            accepted_last <= ro_accepted;
+            accepted_step <= ro_accepted - accepted_last;
+            taken         <= take;
+            in_flight     <= in_flight + 32'(taken) - accepted_step;
+        end
+    end
+
+    always_ff @(posedge clk or posedge rst_count) begin
+        if (rst_count) begin
+            accepted_total <= '0;
+            published      <= '0;
+            accepted_gray  <= '0;
+        end else begin
+            accepted_total <= accepted_total + accepted_step;
+            if (published != accepted_total) begin
+                published     <= published + 32'd1;
+                accepted_gray <= (published + 32'd1) ^ ((published + 32'd1) >> 1);
+            end
+        end
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            quiescent <= 1'b1;
+        else
+            quiescent <= in_flight == 0 && skid_count == 0 && !fetch_pending && fifo_empty && !taken
+                         && published == accepted_total && accepted_step == 0;
+    end
+
+endmodule

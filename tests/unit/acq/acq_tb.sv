@@ -1,0 +1,756 @@
+`timescale 1ns/1ps
+
+module acq_tb;
+
+    localparam int RING_LOG2 = 14;
+    localparam int PRE       = 64;
+    localparam int POST      = 64;
+
+    // the test to run is chosen with +test=name
+    string test_name;
+
+    logic clk_dsp = 1'b0;
+    logic clk_mem = 1'b0;
+    logic clk_usb = 1'b0;
+    logic rst_dsp = 1'b1;
+    logic rst_mem = 1'b1;
+    logic rst_usb = 1'b1;
+
+    always #5.0  clk_dsp = !clk_dsp;
+    always #4.0  clk_mem = !clk_mem;
+    always #5.17 clk_usb = !clk_usb;
+
+    // cascade output: one output a clock, as at R = 8
+    logic        out_valid;
+    logic [15:0] out_data;
+    logic [63:0] out_index;
+    logic        out_enable;
+
+    function automatic logic [15:0] sample(input logic [63:0] j);
+        return 16'(j * 64'h9E37 + 64'h1234);
+    endfunction
+
+    always_ff @(posedge clk_dsp) begin
+        if (rst_dsp) begin
+            out_valid <= 1'b0;
+            out_index <= 64'd999;
+            out_data  <= '0;
+        end else begin
+            out_valid <= out_enable;
+            if (out_enable) begin
+                out_index <= out_index + 64'd1;
+                out_data  <= sample(out_index + 64'd1);
+            end
+        end
+    end
+
+    logic        trig_valid;
+    logic [63:0] trig_ts;
+    logic [3:0]  fault_slices;
+    logic [63:0] good_ts;
+    logic        trig_arm;
+    logic        trig_accept;
+    logic [63:0] trig_accept_ts;
+
+    // register bus
+    logic        rb_sel;
+    logic        rb_dir_sel;
+    logic        rb_we;
+    logic [15:0] rb_addr;
+    logic [31:0] rb_wdata;
+    logic        rb_ack;
+    logic [31:0] rb_rdata;
+    logic        rb_err;
+    logic        rb_dir_ack;
+    logic [31:0] rb_dir_rdata;
+    logic        rb_dir_err;
+
+    // readout
+    logic [31:0] ro_data;
+    logic        ro_last;
+    logic        ro_valid;
+    logic        ro_open;
+    logic        ro_ready;
+    logic [31:0] ro_accepted;
+
+    // SDRAM
+    logic        sdram_cke;
+    logic        sdram_cs_n;
+    logic        sdram_ras_n;
+    logic        sdram_cas_n;
+    logic        sdram_we_n;
+    logic [1:0]  sdram_ba;
+    logic [12:0] sdram_a;
+    logic [3:0]  sdram_dqm;
+    logic [31:0] sdram_dq_out;
+    logic        sdram_dq_oe;
+    logic [31:0] sdram_dq_in;
+    integer      sdram_errors;
+
+    logic        crc_mem_valid;
+    logic [31:0] crc_mem_word;
+    logic [63:0] crc_mem_first_index;
+    logic        memory_ready;
+
+    acq_manager #(
+        .RING_LOG2   (RING_LOG2),
+        .INIT_CYCLES (200)
+    ) dut (
+        .clk_dsp             (clk_dsp),
+        .rst_dsp             (rst_dsp),
+        .clk_mem             (clk_mem),
+        .rst_mem             (rst_mem),
+        .clk_usb             (clk_usb),
+        .rst_usb             (rst_usb),
+        .out_valid           (out_valid),
+        .out_data            (out_data),
+        .out_index           (out_index),
+        .flush               (1'b0),
+        .ratio_log2          (4'd3),
+        .overrange           (1'b0),
+        .trig_valid          (trig_valid),
+        .trig_ts             (trig_ts),
+        .trig_source         (3'd0),
+        .trig_arm            (trig_arm),
+        .trig_accept         (trig_accept),
+        .trig_accept_ts      (trig_accept_ts),
+        .fault_slices        (fault_slices),
+        .good_ts             (good_ts),
+        .rb_sel              (rb_sel),
+        .rb_dir_sel          (rb_dir_sel),
+        .rb_we               (rb_we),
+        .rb_addr             (rb_addr),
+        .rb_wdata            (rb_wdata),
+        .rb_ack              (rb_ack),
+        .rb_rdata            (rb_rdata),
+        .rb_err              (rb_err),
+        .rb_dir_ack          (rb_dir_ack),
+        .rb_dir_rdata        (rb_dir_rdata),
+        .rb_dir_err          (rb_dir_err),
+        .crc_mem_valid       (crc_mem_valid),
+        .crc_mem_word        (crc_mem_word),
+        .crc_mem_first_index (crc_mem_first_index),
+        .memory_ready        (memory_ready),
+        .ro_data             (ro_data),
+        .ro_last             (ro_last),
+        .ro_valid            (ro_valid),
+        .ro_open             (ro_open),
+        .ro_ready            (ro_ready),
+        .ro_accepted         (ro_accepted),
+        .sdram_cke           (sdram_cke),
+        .sdram_cs_n          (sdram_cs_n),
+        .sdram_ras_n         (sdram_ras_n),
+        .sdram_cas_n         (sdram_cas_n),
+        .sdram_we_n          (sdram_we_n),
+        .sdram_ba            (sdram_ba),
+        .sdram_a             (sdram_a),
+        .sdram_dqm           (sdram_dqm),
+        .sdram_dq_out        (sdram_dq_out),
+        .sdram_dq_oe         (sdram_dq_oe),
+        .sdram_dq_in         (sdram_dq_in)
+    );
+
+    sdram_model memory (
+        .clk    (clk_mem),
+        .cke    (sdram_cke),
+        .cs_n   (sdram_cs_n),
+        .ras_n  (sdram_ras_n),
+        .cas_n  (sdram_cas_n),
+        .we_n   (sdram_we_n),
+        .ba     (sdram_ba),
+        .a      (sdram_a),
+        .dqm    (sdram_dqm),
+        .dq_in  (sdram_dq_out),
+        .dq_oe  (sdram_dq_oe),
+        .dq_out (sdram_dq_in),
+        .errors (sdram_errors)
+    );
+
+    // Bridge model: a taken word is accepted some clocks later, in order. A USB reset
+    // drops the words taken and not yet accepted, and clears the count.
+    integer      errors;
+    logic        host_enable;
+    integer      ready_percent;
+    logic [32:0] in_flight [64];
+    integer      in_flight_count;
+    integer      accept_wait;
+    logic        accept_hold;
+    integer      arm_count;
+    integer      taken_count;
+
+    always @(posedge clk_dsp)
+        if (trig_arm)
+            arm_count = arm_count + 1;
+
+    // what the host has received
+    logic [31:0] stream [100000];
+    logic        stream_last [100000];
+    integer      stream_count;
+
+    always @(posedge clk_usb) begin
+        if (rst_usb) begin
+            ro_accepted     <= '0;
+            in_flight_count = 0;
+            accept_wait     = 0;
+            ro_ready        <= 1'b0;
+        end else begin
+            if (in_flight_count > 0 && !accept_hold) begin
+                if (accept_wait == 0) begin
+                    stream[stream_count]      = in_flight[0][31:0];
+                    stream_last[stream_count] = in_flight[0][32];
+                    stream_count = stream_count + 1;
+                    for (int k = 0; k < 63; k++)
+                        in_flight[k] = in_flight[k+1];
+                    in_flight_count = in_flight_count - 1;
+                    ro_accepted <= ro_accepted + 32'd1;
+                    accept_wait = $urandom_range(0, 3);
+                end else begin
+                    accept_wait = accept_wait - 1;
+                end
+            end
+            if (ro_valid && ro_ready) begin
+                in_flight[in_flight_count] = {ro_last, ro_data};
+                in_flight_count = in_flight_count + 1;
+            end
+            ro_ready <= host_enable && in_flight_count < 8 && $urandom_range(0, 99) < ready_percent;
+        end
+    end
+
+    // register access
+    task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+        @(posedge clk_dsp);
+        rb_sel   <= 1'b1;
+        rb_we    <= 1'b1;
+        rb_addr  <= address;
+        rb_wdata <= data;
+        @(posedge clk_dsp);
+        rb_sel <= 1'b0;
+        while (!rb_ack) @(posedge clk_dsp);
+    endtask
+
+    task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+        @(posedge clk_dsp);
+        rb_sel  <= 1'b1;
+        rb_we   <= 1'b0;
+        rb_addr <= address;
+        @(posedge clk_dsp);
+        rb_sel <= 1'b0;
+        while (!rb_ack) @(posedge clk_dsp);
+        data = rb_rdata;
+    endtask
+
+    task automatic dir_read(input integer entry, input integer word, output logic [31:0] data);
+        @(posedge clk_dsp);
+        rb_dir_sel <= 1'b1;
+        rb_we      <= 1'b0;
+        rb_addr    <= 16'(entry * 16 + word);
+        @(posedge clk_dsp);
+        rb_dir_sel <= 1'b0;
+        while (!rb_dir_ack) @(posedge clk_dsp);
+        data = rb_dir_rdata;
+    endtask
+
+    // an unknown condition fails too
+    task automatic check(input logic condition, input string message);
+        if (condition !== 1'b1) begin
+            errors = errors + 1;
+            $display("FAIL %0t: %s", $time, message);
+        end
+    endtask
+
+    // reference CRC-32 over 32-bit words, bit 0 first
+    function automatic logic [31:0] crc_word(input logic [31:0] state, input logic [31:0] data);
+        logic [31:0] c;
+        c = state;
+        for (int i = 0; i < 32; i++) begin
+            if (c[0] ^ data[i])
+                c = (c >> 1) ^ 32'hEDB88320;
+            else
+                c = c >> 1;
+        end
+        return c;
+    endfunction
+
+    // records the test expects, in readout order
+    logic [63:0] expect_trigger [16];
+    logic        expect_lost    [16];
+    integer      expect_padded  [16];
+    integer      expect_count;
+
+    task automatic trigger_at(input logic [63:0] j);
+        logic [63:0] t;
+        t = j * 64'd8 + 64'd3;
+        while (out_index + 64'd4 < j) @(posedge clk_dsp);
+        @(posedge clk_dsp);
+        trig_valid <= 1'b1;
+        trig_ts    <= t;
+        @(posedge clk_dsp);
+        trig_valid <= 1'b0;
+    endtask
+
+    // take one record: arm is already on, the trigger comes PRE + 40 outputs later
+    task automatic take_record(input logic lost);
+        logic [63:0] j;
+        while (arm_count <= taken_count) @(posedge clk_dsp);
+        taken_count = taken_count + 1;
+        j = out_index + 64'(PRE) + 64'd40;
+        trigger_at(j);
+        expect_trigger[expect_count] = j * 64'd8 + 64'd3;
+        expect_lost[expect_count]    = lost;
+        expect_padded[expect_count]  = 0;
+        expect_count = expect_count + 1;
+    endtask
+
+    // walk the received stream and compare every packet with the expected records
+    task automatic check_stream(input integer records);
+        check_stream_from(0, 0, records);
+    endtask
+
+    task automatic check_stream_from(input integer start, input integer first_record, input integer records);
+        integer      position;
+        integer      record;
+        logic [31:0] header;
+        logic [31:0] entry [16];
+        logic [63:0] first;
+        logic [63:0] j;
+        logic [31:0] want;
+        logic [31:0] crc;
+        integer      words;
+        integer      count;
+        position = start;
+        for (record = first_record; record < first_record + records; record++) begin
+            check(position < stream_count, "stream ends before every record");
+            if (position >= stream_count)
+                return;
+            header = stream[position];
+            check(header[31:16] == {8'h90, 8'(record - first_record)}, $sformatf("record %0d header word %h", record, header));
+            check(header[15:0] == 16'd16, "header packet count");
+            for (int k = 0; k < 16; k++)
+                entry[k] = stream[position + 1 + k];
+            check(stream_last[position + 16], "header packet last flag");
+            position = position + 17;
+
+            // a header cut by a memory reset is filled up with zero words
+            if (expect_padded[record] != 0) begin
+                for (int k = expect_padded[record]; k < 16; k++)
+                    check(entry[k] == 0, $sformatf("padded header word %0d is %h", k, entry[k]));
+                header = stream[position];
+                check(header == {8'h92, 8'(record - first_record), 16'd1}, $sformatf("end after a padded header %h", header));
+                position = position + 2;
+                continue;
+            end
+            check(entry[0] == 32'(record - first_record), "entry sequence number");
+            check(entry[1][0], "entry closed flag");
+            check(entry[1][3] == expect_lost[record], $sformatf("record %0d lost flag %b", record, entry[1][3]));
+            check({entry[3], entry[2]} == expect_trigger[record], "entry trigger time");
+            first = {entry[5], entry[4]};
+            check(first == (expect_trigger[record] >> 3) - 64'(PRE), "entry j_first");
+            check(entry[8] == 32'(PRE + POST), "entry allocated length");
+            words = expect_lost[record] ? 0 : (PRE + POST + 32'(first[0]) + 1) / 2;
+            crc = 32'hFFFFFFFF;
+            if (words > 0) begin
+                header = stream[position];
+                check(header[31:16] == {8'h91, 8'(record - first_record)}, $sformatf("data header %h", header));
+                count = header[15:0];
+                check(count == words, $sformatf("data count %0d, want %0d", count, words));
+                position = position + 1;
+                for (int w = 0; w < count; w++) begin
+                    j = {first[63:1], 1'b0} + 64'(2 * w);
+                    want = {sample(j + 64'd1), sample(j)};
+                    if (w == 0 && first[0])
+                        want[15:0] = stream[position][15:0];
+                    if (j + 64'd1 > first + 64'(PRE + POST - 1))
+                        want[31:16] = 16'd0;
+                    check(stream[position] == want, $sformatf("record %0d word %0d is %h, want %h",
+                                                              record, w, stream[position], want));
+                    crc = crc_word(crc, stream[position]);
+                    check(stream_last[position] == (w == count - 1), "data last flag");
+                    position = position + 1;
+                end
+            end
+            header = stream[position];
+            check(header == {8'h92, 8'(record - first_record), 16'd1}, $sformatf("end header %h", header));
+            check(stream[position + 1] == ~crc, $sformatf("record %0d crc %h, want %h",
+                                                          record, stream[position + 1], ~crc));
+            check(stream_last[position + 1], "end packet last flag");
+            position = position + 2;
+        end
+        check(position == stream_count, $sformatf("%0d words beyond the records", stream_count - position));
+    endtask
+
+    // wait for at least the given words, then until the stream has been quiet a while
+    task automatic wait_stream(input integer words, input integer limit);
+        integer waited;
+        integer quiet;
+        integer seen;
+        waited = 0;
+        quiet  = 0;
+        seen   = stream_count;
+        while ((stream_count < words || quiet < 3000) && waited < limit) begin
+            @(posedge clk_usb);
+            waited = waited + 1;
+            if (stream_count == seen) begin
+                quiet = quiet + 1;
+            end else begin
+                quiet = 0;
+                seen  = stream_count;
+            end
+        end
+    endtask
+
+    task automatic wait_until(input integer words);
+        while (stream_count < words) @(posedge clk_usb);
+    endtask
+
+    function automatic integer record_words(input logic lost);
+        return lost ? 19 : 19 + 1 + (PRE + POST) / 2;
+    endfunction
+
+    task automatic start_up();
+        logic [31:0] status;
+        repeat (5) @(posedge clk_dsp);
+        rst_dsp = 1'b0;
+        rst_mem = 1'b0;
+        rst_usb = 1'b0;
+        status = 0;
+        while (!status[6]) begin
+            repeat (20) @(posedge clk_dsp);
+            reg_read(16'h04, status);
+        end
+        reg_write(16'h01, PRE);
+        reg_write(16'h02, POST);
+    endtask
+
+    // The bridge stops accepting some clocks before the reset, as it does when its
+    // clock stops, so words taken by the host port are dropped by the reset. An
+    // acceptance in the very clock of an asynchronous reset is not counted.
+    task automatic usb_reset(input integer clocks, input logic need_in_flight);
+        @(posedge clk_usb);
+        accept_hold = 1'b1;
+        repeat (12) @(posedge clk_usb);
+        check(in_flight_count > 0 || !need_in_flight, "no word in flight at the usb reset");
+        @(negedge clk_usb);
+        rst_usb = 1'b1;
+        repeat (clocks) @(posedge clk_usb);
+        @(negedge clk_usb);
+        rst_usb     = 1'b0;
+        accept_hold = 1'b0;
+    endtask
+
+    // tests
+
+    task automatic test_smoke();
+        start_up();
+        host_enable = 1'b1;
+        reg_write(16'h03, 3);
+        reg_write(16'h00, 32'h1);
+        for (int r = 0; r < 3; r++)
+            take_record(1'b0);
+        wait_stream(3 * record_words(1'b0), 20000);
+        check_stream(3);
+    endtask
+
+    // a usb reset in the middle of a record's data, twice within a few clocks
+    task automatic test_usb_reset();
+        start_up();
+        host_enable = 1'b1;
+        ready_percent = 60;
+        reg_write(16'h03, 2);
+        reg_write(16'h00, 32'h1);
+        take_record(1'b0);
+        wait_until(30);
+        usb_reset(3, 1'b1);
+
+        // the second one lands while SDRAM reads of the rewound stream are in flight
+        @(posedge clk_mem);
+        while (!dut.memory.sdram.read_issue || dut.memory.reader.skip_left != 0) @(posedge clk_mem);
+        #1;
+        rst_usb = 1'b1;
+        repeat (2) @(posedge clk_usb);
+        @(negedge clk_usb);
+        rst_usb = 1'b0;
+        take_record(1'b0);
+        wait_stream(2 * record_words(1'b0), 40000);
+        check_stream(2);
+    endtask
+
+    // a usb reset just as a record's end packet has been accepted
+    task automatic test_usb_reset_boundary();
+        start_up();
+        host_enable = 1'b1;
+        reg_write(16'h03, 2);
+        reg_write(16'h00, 32'h1);
+        take_record(1'b0);
+        wait_stream(record_words(1'b0), 20000);
+        usb_reset(4, 1'b0);
+        take_record(1'b0);
+        wait_until(record_words(1'b0) + 3);
+        usb_reset(4, 1'b1);
+        wait_stream(2 * record_words(1'b0), 40000);
+        check_stream(2);
+    endtask
+
+    // A second memory reset while a lost header is being read. The header packet is
+    // filled up with zeros, its end packet follows, and it is never sent twice.
+    task automatic test_memory_reset_twice();
+        logic [31:0] value;
+        start_up();
+        host_enable = 1'b0;
+        reg_write(16'h03, 2);
+        reg_write(16'h00, 32'h1);
+        take_record(1'b1);
+        take_record(1'b1);
+        repeat (400) @(posedge clk_dsp);
+        memory_reset();
+        ready_percent = 20;
+        host_enable   = 1'b1;
+        wait_until(6);
+        host_enable = 1'b0;
+        repeat (50) @(posedge clk_usb);
+        expect_padded[0] = stream_count - 1;
+        memory_reset();
+        ready_percent = 90;
+        host_enable   = 1'b1;
+        wait_stream(2 * record_words(1'b1), 40000);
+        check_stream(2);
+        reg_read(16'h0B, value);
+        check(value == 32'd2, $sformatf("%0d records counted lost", value));
+    endtask
+
+    task automatic memory_reset();
+        logic [31:0] value;
+        rst_mem = 1'b1;
+        repeat (10) @(posedge clk_mem);
+        rst_mem = 1'b0;
+        value = 0;
+        while (!value[6]) begin
+            repeat (20) @(posedge clk_dsp);
+            reg_read(16'h04, value);
+        end
+    endtask
+
+    // two closed records unread at a memory reset come out lost, the next one whole
+    task automatic test_memory_reset();
+        logic [31:0] value;
+        start_up();
+        host_enable = 1'b0;
+        reg_write(16'h03, 2);
+        reg_write(16'h00, 32'h1);
+        take_record(1'b1);
+        take_record(1'b1);
+        repeat (400) @(posedge clk_dsp);
+        memory_reset();
+        host_enable = 1'b1;
+        reg_write(16'h03, 1);
+        reg_write(16'h00, 32'h1);
+        take_record(1'b0);
+        wait_stream(2 * record_words(1'b1) + record_words(1'b0), 40000);
+        check_stream(3);
+        dir_read(0, 1, value);
+        check(value[3], "directory window shows record 0 lost");
+        reg_read(16'h09, value);
+        check(value == 32'd97, $sformatf("release pointer %0d after the lost records", value));
+    endtask
+
+    // A DSP reset while a long data packet is read. The words already in the readout
+    // FIFO go out, the rest of the packet is filled up with zero words, and the records
+    // taken after the reset start again at sequence number 0.
+    task automatic test_dsp_reset();
+        logic [31:0] value;
+        integer      count;
+        integer      cut;
+        integer      zero;
+        start_up();
+        host_enable   = 1'b1;
+        ready_percent = 10;
+        reg_write(16'h01, 2048);
+        reg_write(16'h02, 2048);
+        reg_write(16'h03, 1);
+        reg_write(16'h00, 32'h1);
+        while (arm_count == 0) @(posedge clk_dsp);
+        trigger_at(out_index + 64'd2100);
+        wait_until(40);
+        @(posedge clk_dsp);
+        rst_dsp = 1'b1;
+        repeat (4) @(posedge clk_dsp);
+        rst_dsp = 1'b0;
+
+        // an access in the first clock after the reset ends
+        reg_read(16'h06, value);
+        check(value == 0, "sequence number after the dsp reset");
+        repeat (2000) @(posedge clk_dsp);
+        cut = stream_count;
+        ready_percent = 90;
+        arm_count     = 0;
+        taken_count   = 0;
+        expect_count  = 1;
+        reg_write(16'h01, PRE);
+        reg_write(16'h02, POST);
+        reg_write(16'h03, 1);
+        reg_write(16'h00, 32'h1);
+        take_record(1'b0);
+        wait_stream(cut + record_words(1'b0), 40000);
+
+        check(stream[0][31:16] == 16'h9000 && stream[17][31:16] == 16'h9100, "stream before the reset");
+        count = stream[17][15:0];
+        check(stream_last[17 + count], "data packet filled up to its count");
+        zero = 18 + count;
+        for (int k = 18 + count; k >= 18; k--)
+            if (stream[k] == 0)
+                zero = k;
+        for (int k = zero; k <= 17 + count; k++)
+            check(stream[k] == 0, $sformatf("word %0d of the filled packet is %h", k, stream[k]));
+        check(zero < 18 + count, "no zero words fill the cut packet");
+        check_stream_from(18 + count, 1, 1);
+    endtask
+
+    // A memory reset while a 2,048-word data packet is read. The packet is filled up
+    // with zero words, and the record follows again as a lost header and its end.
+    task automatic test_memory_reset_data();
+        integer count;
+        integer zero;
+        integer position;
+        start_up();
+        host_enable   = 1'b1;
+        ready_percent = 10;
+        reg_write(16'h01, 2048);
+        reg_write(16'h02, 2048);
+        reg_write(16'h03, 1);
+        reg_write(16'h00, 32'h1);
+        while (arm_count == 0) @(posedge clk_dsp);
+        trigger_at(out_index + 64'd2100);
+        wait_until(200);
+        memory_reset();
+        ready_percent = 90;
+        wait_stream(18, 80000);
+
+        check(stream[0] == 32'h90000010 && stream[17][31:16] == 16'h9100, "stream before the reset");
+        count = stream[17][15:0];
+        check(stream_last[17 + count], "data packet filled up to its count");
+        zero = 18 + count;
+        for (int k = 17 + count; k >= 18; k--)
+            if (stream[k] == 0)
+                zero = k;
+        check(zero > 200 && zero < 18 + count, $sformatf("fill starts at word %0d", zero));
+        for (int k = zero; k <= 17 + count; k++)
+            check(stream[k] == 0, $sformatf("word %0d of the filled packet is %h", k, stream[k]));
+        position = 18 + count;
+        check(stream[position] == 32'h90000010, $sformatf("lost header %h", stream[position]));
+        check(stream[position + 2][3], "lost flag in the header sent again");
+        check(stream[position + 17] == 32'h92000001 && stream[position + 18] == 0, "end of the lost record");
+        check(stream_count == position + 19, $sformatf("%0d words in the stream", stream_count));
+    endtask
+
+    // A slice fault after the trigger of the second record, with good_ts five outputs
+    // before the end of the first. The first record becomes suspect, the second gets
+    // the fault flag, the slice mask and a valid length of 0.
+    task automatic test_fault();
+        logic [31:0] value;
+        logic [63:0] last_first;
+        start_up();
+        host_enable = 1'b1;
+        reg_write(16'h03, 2);
+        reg_write(16'h00, 32'h1);
+        take_record(1'b0);
+        last_first = (expect_trigger[0] >> 3) - 64'(PRE) + 64'(PRE + POST - 1);
+        while (arm_count < 2) @(posedge clk_dsp);
+        trigger_at(out_index + 64'd70);
+        repeat (20) @(posedge clk_dsp);
+        good_ts      <= (last_first - 64'd5) * 64'd8 + 64'd134;
+        fault_slices <= 4'b0100;
+        repeat (200) @(posedge clk_dsp);
+        fault_slices <= 4'b0000;
+        wait_stream(record_words(1'b0), 20000);
+
+        dir_read(0, 1, value);
+        check(value[2], $sformatf("first record not suspect, flags %h", value));
+        dir_read(1, 1, value);
+        check(value[1] && !value[2] && value[27:24] == 4'b0100, $sformatf("second record flags %h", value));
+        dir_read(1, 7, value);
+        check(value == 0, $sformatf("second record valid length %0d", value));
+
+        // the second record goes out as its header and an end packet with no data
+        check(stream_count >= 19, "second record missing");
+        check(stream[stream_count - 19] == 32'h90010010, "second record header");
+        check(stream[stream_count - 17][1], "fault flag in the sent header");
+        check(stream[stream_count - 2] == 32'h92010001 && stream[stream_count - 1] == 32'h0, "second record end");
+        stream_count = stream_count - 19;
+        check_stream(1);
+    endtask
+
+    // a stop before the trigger leaves the region to the next record
+    task automatic test_stop_before_trigger();
+        start_up();
+        host_enable = 1'b1;
+        reg_write(16'h03, 1);
+        reg_write(16'h00, 32'h1);
+        while (arm_count == 0) @(posedge clk_dsp);
+        taken_count = 1;
+        repeat (30) @(posedge clk_dsp);
+        reg_write(16'h00, 32'h2);
+        repeat (20) @(posedge clk_dsp);
+        reg_write(16'h00, 32'h1);
+        take_record(1'b0);
+        wait_stream(record_words(1'b0), 20000);
+        check_stream(1);
+    endtask
+
+    initial begin
+        errors        = 0;
+        accept_hold   = 1'b0;
+        arm_count     = 0;
+        taken_count   = 0;
+        stream_count  = 0;
+        expect_count  = 0;
+        host_enable   = 1'b0;
+        ready_percent = 90;
+        out_enable    = 1'b1;
+        trig_valid    = 1'b0;
+        trig_ts       = '0;
+        fault_slices  = '0;
+        good_ts       = '0;
+        rb_sel        = 1'b0;
+        rb_dir_sel    = 1'b0;
+        rb_we         = 1'b0;
+        rb_addr       = '0;
+        rb_wdata      = '0;
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "smoke";
+
+        if (test_name == "smoke")
+            test_smoke();
+        else if (test_name == "usb_reset")
+            test_usb_reset();
+        else if (test_name == "memory_reset")
+            test_memory_reset();
+        else if (test_name == "usb_reset_boundary")
+            test_usb_reset_boundary();
+        else if (test_name == "memory_reset_twice")
+            test_memory_reset_twice();
+        else if (test_name == "dsp_reset")
+            test_dsp_reset();
+        else if (test_name == "memory_reset_data")
+            test_memory_reset_data();
+        else if (test_name == "fault")
+            test_fault();
+        else if (test_name == "stop_before_trigger")
+            test_stop_before_trigger();
+        else
+            check(1'b0, {"unknown test ", test_name});
+
+        repeat (100) @(posedge clk_dsp);
+        check(sdram_errors == 0, $sformatf("%0d SDRAM protocol errors", sdram_errors));
+        if (errors == 0)
+            $display("PASS %s: %0d stream words", test_name, stream_count);
+        else
+            $display("FAIL %s: %0d errors", test_name, errors);
+        $finish;
+    end
+
+    initial begin
+        #2ms;
+        $display("FAIL %s: time-out", test_name);
+        $finish;
+    end
+
+endmodule
