@@ -6,6 +6,7 @@ CLOSED, FAULT, SUSPECT, LOST, OVERRANGE, TRUNCATED = (1 << bit for bit in range(
 HEADER, DATA, END = 0x90, 0x91, 0x92
 ENTRY_WORDS = 16
 PACKET_WORDS = 4096
+MARGIN_WORDS = 32
 MASK32 = 0xFFFFFFFF
 
 
@@ -16,12 +17,19 @@ def flags(closed=True, fault=False, suspect=False, lost=False, overrange=False, 
     return value | (log2 & 0xF) << 8 | (source & 0x7) << 16 | (fault_mask & 0xF) << 24
 
 
-def directory_entry(sequence, flag_word, t_trig, j_first, j_trig, valid_length, allocated, address, crc):
+def region_size(pre, post):
+    """Ring region of one record in words: both halves, the half word of an odd j_first, the margin."""
+    return pre // 2 + post // 2 + 1 + MARGIN_WORDS
+
+
+def directory_entry(sequence, flag_word, t_trig, j_first, j_trig, valid_length, allocated, address,
+                    region_base=0, region_words=0):
+    # word 10 is reserved, the end packet carries the CRC
     entry = [sequence & MASK32, flag_word & MASK32,
              t_trig & MASK32, (t_trig >> 32) & MASK32,
              j_first & MASK32, (j_first >> 32) & MASK32,
              (j_trig - j_first) & MASK32, valid_length & MASK32, allocated & MASK32,
-             address & MASK32, crc & MASK32]
+             address & MASK32, 0, region_base & MASK32, region_words & MASK32]
     return entry + [0] * (ENTRY_WORDS - len(entry))
 
 
@@ -33,9 +41,12 @@ def word_span(j_first, length):
 def record_words(out, j0, j_first, length):
     """Data words of a record: word p holds outputs 2p (bits 15:0) and 2p + 1 (bits 31:16).
 
-    out[i] is output j0 + i. A half whose output is not in out is zero.
+    out[i] is output j0 + i. A half whose output is not in out is zero, and a length of 0
+    has no words.
     """
     out = np.asarray(out, dtype=np.int64)
+    if length <= 0:
+        return np.zeros(0, dtype=np.int64)
     first, last = word_span(j_first, length)
     indices = np.arange(2 * first, 2 * last + 2, dtype=np.int64)
     position = indices - j0
@@ -53,14 +64,18 @@ def packet_header(kind, tag, count):
 
 
 def packets(entry, words, lost=False):
-    """Readout packets of one record: header, data in pieces of up to 4096 words, end with the CRC."""
+    """Readout packets of one record: header, data in pieces of up to 4096 words, end with the CRC.
+
+    words are the words read out, those of the valid outputs. A lost record is its header and
+    an end packet that carries 0.
+    """
     tag = entry[0] & 0xFF
     stream = [packet_header(HEADER, tag, ENTRY_WORDS)] + list(entry)
     words = [] if lost else [int(w) for w in words]
     for start in range(0, len(words), PACKET_WORDS):
         piece = words[start:start + PACKET_WORDS]
         stream += [packet_header(DATA, tag, len(piece))] + piece
-    stream += [packet_header(END, tag, 1), record_crc(words)]
+    stream += [packet_header(END, tag, 1), 0 if lost else record_crc(words)]
     return stream
 
 

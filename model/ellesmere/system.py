@@ -51,6 +51,7 @@ class Settings:
     stop: Optional[int] = None
     ring_words: int = 1 << 25
     ring_base: int = 0
+    directory_entries: int = 128
 
 
 @dataclass
@@ -68,6 +69,11 @@ class SegmentResult:
 
 @dataclass
 class Record:
+    """A closed record: its 16 entry words and the data words read out.
+
+    The first known_words of words are fixed by the rules. In a record closed short of its
+    allocation, the upper half of a last word beyond them may hold a later output or zero.
+    """
     entry: list
     words: np.ndarray
     known_words: int
@@ -77,6 +83,11 @@ class Record:
     @property
     def lost(self):
         return bool(self.entry[1] & record.LOST)
+
+    @property
+    def crc(self):
+        """CRC-32 that the record's end packet carries."""
+        return 0 if self.lost else record.record_crc(self.words)
 
     def packets(self):
         """Readout words of the record. A lost record is its header and end packet only."""
@@ -170,18 +181,24 @@ class _Engine:
     such an output; the next arming follows the record's last output (j_first + PRE + POST);
     a flush re-arms at the flush and a STOP ends writing before the first output at or after
     it. A fault closes an open record with the fault flag, and a STOP, a host flush or a ratio
-    change closes it with the truncated flag. Each record holds (PRE + POST) / 2 + 1 words
-    from the next free ring address, written circularly from the pair of the first output
-    after arming, so the entry's address is base + (floor(j_first / 2) - floor(j_arm / 2))
-    mod allocation. The leading half word holds output j_first - 1 when it was written since
-    arming, and the trailing half word is zero. Words never written read as zero, and
-    directory word 10 is the CRC of the words as read out, for records closed early as well.
+    change closes it with the truncated flag.
+
+    Each record takes a region of S = PRE/2 + POST/2 + 1 + 32 words at the allocation
+    pointer, and the next region follows it, modulo the ring size. Nothing is read out while
+    the model acquires, so a record starts only while S words of the ring and a directory
+    entry are still unused, otherwise acquisition stops with the ring-full flag. Words are
+    written circularly into the region from the pair of the first output since arming (or
+    since the flush that opened the segment), so word 9 is
+    base + (floor(j_first / 2) - floor(j_arm / 2)) mod S. The leading half word holds output
+    j_first - 1 when it was written since arming, and the trailing half word is zero. Words
+    never written read as zero. The words read out cover the valid outputs only, none for a
+    valid length of 0, and the end packet carries their CRC.
     """
 
     def __init__(self, settings, overrange):
         self.settings = settings
         self.overrange = np.concatenate(([0], np.cumsum(overrange)))
-        self.allocation = (settings.pre + settings.post) // 2 + 1
+        self.allocation = record.region_size(settings.pre, settings.post)
         self.sequence = 0
         self.remaining = settings.records
         self.t_arm = settings.t0 if settings.arm is None else settings.arm
@@ -201,7 +218,8 @@ class _Engine:
         if self.remaining is not None and self.remaining <= 0:
             self.armed = False
             return
-        if self.used + self.allocation > self.settings.ring_words:
+        full = len(self.records) >= self.settings.directory_entries
+        if full or self.used + self.allocation > self.settings.ring_words:
             self.ring_full = True
             self.stopped = True
             self.armed = False
@@ -301,17 +319,17 @@ class _Engine:
 
         available = max(j_arm, j_first - 1)
         low, high = available - result.j0, written_end - result.j0
-        words = record.record_words(result.out[low:max(high, low)], available, j_first, allocated)
+        words = record.record_words(result.out[low:max(high, low)], available, j_first, valid)
         complete = valid == allocated
         known = len(words) if complete else max(0, (j_first + valid) // 2 - j_first // 2)
-        crc = record.record_crc(words)
 
         address = (self.base + (j_first // 2 - j_arm // 2) % self.allocation) % settings.ring_words
         flag_word = record.flags(closed=True, fault=fault, truncated=truncated,
                                  overrange=self._has_overrange(j_first * ratio, (j_first + valid) * ratio),
                                  log2=cascade.ratio_log2(ratio), source=source,
                                  fault_mask=segment.fault_mask if fault else 0)
-        entry = record.directory_entry(self.sequence, flag_word, t, j_first, j_trig, valid, allocated, address, crc)
+        entry = record.directory_entry(self.sequence, flag_word, t, j_first, j_trig, valid, allocated, address,
+                                       self.base, self.allocation)
         self.records.append(Record(entry, words, known, complete, ratio))
         self.meta.append((j_first, valid, ratio))
 

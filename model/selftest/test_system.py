@@ -1,5 +1,6 @@
 import pathlib
 import sys
+from dataclasses import replace
 
 import numpy as np
 import pytest
@@ -25,7 +26,10 @@ def test_records_follow_holdoff_and_pairing():
                                holdoff=3000)
     result = system.acquire(stimulus(), settings)
     assert [r.entry[2] for r in result.records] == [9006, 12258, 15510]
-    assert [r.entry[9] for r in result.records] == [4, 29, 44]
+    # regions of 5 + 10 + 33 words, each written from the pair of its first output since arming
+    assert [r.entry[11] for r in result.records] == [0, 48, 96]
+    assert [r.entry[12] for r in result.records] == [48] * 3
+    assert [r.entry[9] for r in result.records] == [36, 93, 140]
 
     j0, out = cascade.decimate(result.segments[0].y, result.segments[0].y_first, 8)
     first = result.records[0]
@@ -33,8 +37,9 @@ def test_records_follow_holdoff_and_pairing():
     words = np.asarray(first.words)
     assert j_first % 2 == 1
     assert (words[1:] & 0xFFFF).tolist() == (out[j_first + 1 - j0:j_first + 30 - j0:2] & 0xFFFF).tolist()
-    assert first.entry[10] == record.record_crc(first.words)
-    assert first.packets()[-1] == first.entry[10]
+    assert len(words) == 16
+    assert first.entry[10] == 0
+    assert first.packets()[-1] == first.crc == record.record_crc(first.words)
 
 
 def test_fault_closes_open_record_and_marks_suspects():
@@ -46,6 +51,9 @@ def test_fault_closes_open_record_and_marks_suspects():
     assert [bool(f & record.SUSPECT) for f in flag_words[11:16]] == [False, False, True, True, False]
     assert flag_words[15] == record.flags(fault=True, log2=3, source=1, fault_mask=0b0100)
     assert result.records[15].entry[7] == 0
+    empty = result.records[15]
+    assert len(empty.words) == 0 and empty.crc == 0
+    assert [kind for kind, _, _ in record.parse_packets(empty.packets())] == [0x90, 0x92]
     assert (flag_words[16] >> 8) & 0xF == 4
     assert [bool(f & record.OVERRANGE) for f in flag_words].count(True) == 1
 
@@ -59,9 +67,16 @@ def test_stop_truncates_and_ring_fills():
     assert result.records[0].entry[7] == 1100
 
     settings = system.Settings(t0=T0, trigger_a=EDGE_A, source=trigger.UNIT_A, records=None, pre=10, post=20,
-                               ring_words=40)
+                               ring_words=143)
     result = system.acquire(stimulus(), settings)
     assert len(result.records) == 2 and result.ring_full
+
+    settings = replace(settings, ring_words=144)
+    assert len(system.acquire(stimulus(), settings).records) == 3
+
+    settings = replace(settings, ring_words=1 << 25, directory_entries=2)
+    result = system.acquire(stimulus(), settings)
+    assert len(result.records) == 2 and result.ring_full and result.stopped
 
 
 def test_flush_truncates_and_rearms():
@@ -72,8 +87,17 @@ def test_flush_truncates_and_rearms():
     assert first.entry[1] == record.flags(truncated=True, log2=3)
     assert first.entry[7] < first.entry[8]
     assert second.entry[1] == record.flags(log2=3) and second.entry[7] == 420
+    j_first, valid = first.entry[4], first.entry[7]
+    assert len(first.words) == (j_first + valid - 1) // 2 - j_first // 2 + 1
+
+    # the second region is written from the first output after the flush
+    size = 10 + 200 + 33
+    j0 = result.segments[1].j0
+    assert second.entry[11:13] == [size, size]
+    assert second.entry[9] == size + (second.entry[4] // 2 - j0 // 2) % size
     for item in result.records:
-        assert item.entry[10] == item.packets()[-1] == record.record_crc(item.words)
+        assert item.entry[10] == 0
+        assert item.packets()[-1] == item.crc == record.record_crc(item.words)
 
 
 def test_ts_preset_numbers_from_the_marker():
@@ -96,11 +120,12 @@ def test_ts_preset_numbers_from_the_marker():
 def test_memory_reset_marks_unread_records_lost():
     settings = system.Settings(t0=T0, trigger_a=EDGE_A, source=trigger.UNIT_A, records=3, pre=10, post=20)
     result = system.acquire(stimulus(), settings)
-    crcs = [r.entry[10] for r in result.records]
+    tails = [r.entry[9:] for r in result.records]
     sent = 16 + 1 + 1 + 5
     stream = result.memory_reset(1, sent)
     assert [r.lost for r in result.records] == [False, True, True]
-    assert [r.entry[10] for r in result.records] == crcs
+    assert [r.entry[9:] for r in result.records] == tails
+    assert [r.crc for r in result.records][1:] == [0, 0]
 
     parsed = record.parse_packets(stream)
     assert [kind for kind, _, _ in parsed] == [0x90, 0x91, 0x90, 0x92, 0x90, 0x92]
@@ -124,3 +149,11 @@ def test_stage_crc_start_after_a_window():
     assert [w[0] for w in windows][:3] == [int(stamps[10]), int(stamps[14]), int(stamps[18])]
     assert windows[0][1] == crc.crc32_samples(values[10:14], 16)
     assert result.crc("cascade", int(stamps[10]), 0)[0][1] == crc.crc32_samples(values[10:11], 16)
+
+
+def test_regions_wrap_at_the_ring_end():
+    settings = system.Settings(t0=T0, trigger_a=EDGE_A, source=trigger.UNIT_A, records=3, pre=10, post=20,
+                               holdoff=3000, ring_base=(1 << 25) - 50)
+    result = system.acquire(stimulus(), settings)
+    assert [r.entry[11] for r in result.records] == [(1 << 25) - 50, (1 << 25) - 2, 46]
+    assert [r.entry[9] for r in result.records] == [(1 << 25) - 14, 43, 90]

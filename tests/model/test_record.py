@@ -19,11 +19,14 @@ def test_flag_bits():
 
 
 def test_directory_entry_layout():
+    # word 10 reserved, 11 region base, 12 region size
     t = (0x12345678 << 32) | 0x9ABCDEF0
     j_first = (0x1 << 32) | 0xFFFFFFF0
-    entry = ints(record.directory_entry(0x80000001, 0x301, t, j_first, j_first + 6, 10, 12, 0x1FFFFFF, 0xDEADBEEF))
+    assert record.region_size(4, 8) == 2 + 4 + 1 + 32
+    entry = ints(record.directory_entry(0x80000001, 0x301, t, j_first, j_first + 6, 10, 12, 0x1FFFFFF,
+                                        0x1FFFFF0, record.region_size(4, 8)))
     assert entry == [0x80000001, 0x301, 0x9ABCDEF0, 0x12345678, 0xFFFFFFF0, 0x1, 6, 10, 12, 0x1FFFFFF,
-                     0xDEADBEEF, 0, 0, 0, 0, 0]
+                     0, 0x1FFFFF0, 39, 0, 0, 0]
 
 
 def pair(low, high):

@@ -53,12 +53,15 @@ def readout(item):
 
 def check_data(data, outputs, j_first, valid, allocated):
     # valid outputs only
-    assert len(data) == (j_first + allocated - 1) // 2 - j_first // 2 + 1
+    assert 0 <= valid <= allocated
+    assert len(data) == (0 if valid == 0 else (j_first + valid - 1) // 2 - j_first // 2 + 1)
     for j in range(j_first, j_first + valid):
         word = data[j // 2 - j_first // 2]
         assert (word >> (16 * (j % 2))) & 0xFFFF == outputs[j] & 0xFFFF, f"output {j}"
     if j_first % 2 and data:
         assert data[0] & 0xFFFF in (0, outputs.get(j_first - 1, 0) & 0xFFFF)
+    if (j_first + valid) % 2 and data:
+        assert data[-1] >> 16 in (0, outputs.get(j_first + valid, 0) & 0xFFFF)
 
 
 def test_stage_streams_match_formulas():
@@ -188,8 +191,8 @@ def test_record_contents_and_packets():
     assert entry[0] == 0
     assert entry[1] == record.CLOSED | (4 << 8) | (trigger.SOFTWARE << 16)
     assert entry[2:9] == [t & MASK32, t >> 32, j_first, 0, pre, pre + post, pre + post]
-    assert entry[10] == signature == crc32_bits(expected_words, 32)
-    assert entry[11:] == [0] * 5
+    assert signature == crc32_bits(expected_words, 32)
+    assert entry[10:] == [0, 0, pre // 2 + post // 2 + 33, 0, 0, 0]
     assert entry == ints(acquisition.records[0].entry)
 
     parsed = record.parse_packets(ints(acquisition.records[0].packets()))
@@ -297,18 +300,20 @@ def test_external_trigger_source():
 
 
 def test_ring_full_stops_acquisition():
-    # 20 outputs take 10 or 11 words, so a 25-word ring holds two records either way
+    # regions of 5 + 5 + 1 + 32 = 43 words, so a 128-word ring holds two
     ratio, pre, post = 8, 10, 10
     words = noise_words(8 * clocks_for(ratio, 400), 10)
     j0 = min(expected_outputs(words, 0, ratio))
     triggers = [(j0 + 40 * k + 20) * ratio for k in range(6)]
     acquisition = run(words, t0=0, ratio=ratio, software=triggers, pre=pre, post=post, records=None,
-                      ring_words=25)
+                      ring_words=128)
     assert len(acquisition.records) == 2
     assert acquisition.ring_full
     assert acquisition.stopped
-    for item in acquisition.records:
-        assert 0 <= int(item.entry[9]) < 25
+    for index, item in enumerate(acquisition.records):
+        entry = ints(item.entry)
+        assert entry[11:13] == [43 * index, 43]
+        assert entry[11] <= entry[9] < entry[11] + 43
 
 
 def fault_case(good_output, slack=2):
@@ -350,7 +355,8 @@ def test_fault_record_readout():
     entry, data, signature = readout(acquisition.records[1])
     assert entry == ints(acquisition.records[1].entry)
     check_data(data, outputs, j_second, 8, 44)
-    assert entry[10] == signature == crc32_bits(data, 32)
+    assert signature == crc32_bits(data, 32)
+    assert entry[10] == 0
 
 
 def test_fault_valid_length_ends_at_last_written():
@@ -370,13 +376,16 @@ def test_fault_marks_earlier_record_suspect():
     assert flag(second, 0) and flag(second, 1) and second[7] == 0
 
 
-def test_empty_faulted_record_reads_its_allocation():
+def test_empty_faulted_record_sends_no_data():
     _, _, j_first, _ = fault_case(0)
     acquisition, _, _, _ = fault_case(j_first + 10)
     entry, data, signature = readout(acquisition.records[1])
     assert entry[7] == 0
-    assert len(data) == (entry[4] + 43) // 2 - entry[4] // 2 + 1
-    assert entry[10] == signature == crc32_bits(data, 32)
+    kinds = [int(kind) for kind, _, _ in record.parse_packets(ints(acquisition.records[1].packets()))]
+    assert kinds == [0x90, 0x92]
+    assert data == []
+    assert signature == crc32_bits([], 32) == 0
+    assert entry[10] == 0
 
 
 @pytest.mark.parametrize("slack,suspect", [(0, False), (-1, True), (8, False)])
@@ -434,7 +443,8 @@ def test_truncated_record_readout():
     acquisition, outputs, j_first = stop_case()
     entry, data, signature = readout(acquisition.records[0])
     check_data(data, outputs, j_first, 14, 44)
-    assert entry[10] == signature == crc32_bits(data, 32)
+    assert signature == crc32_bits(data, 32)
+    assert entry[10] == 0
 
 
 def ratio_change_case():
@@ -468,14 +478,16 @@ def test_ratio_change_rearms_at_new_ratio():
     assert (entry[1] >> 8) & 0xF == 4
     assert not flag(entry, 5)
     check_data(data, new, later // 16 - 4, 44, 44)
-    assert entry[10] == signature == crc32_bits(data, 32)
+    assert signature == crc32_bits(data, 32)
+    assert entry[10] == 0
 
 
 def test_ratio_change_record_readout():
     acquisition, old, _, j_first, _ = ratio_change_case()
     entry, data, signature = readout(acquisition.records[0])
     check_data(data, old, j_first, 15, 44)
-    assert entry[10] == signature == crc32_bits(data, 32)
+    assert signature == crc32_bits(data, 32)
+    assert entry[10] == 0
 
 
 def test_overrange_flag():
@@ -501,15 +513,16 @@ def test_timestamps_across_32_bits(t0):
     words = noise_words(8 * clocks_for(ratio, 2200), 16)
     reference = run(words, t0=4096, ratio=ratio, software=[4096 + 8 * 1100], pre=pre, post=post)
     shifted = run(words, t0=t0, ratio=ratio, software=[t0 + 8 * 1100], pre=pre, post=post)
-    base, base_data, _ = readout(reference.records[0])
-    entry, data, _ = readout(shifted.records[0])
+    base, base_data, base_signature = readout(reference.records[0])
+    entry, data, signature = readout(shifted.records[0])
     t = t0 + 8 * 1100
     j_first = t // ratio - pre
     assert (entry[2], entry[3]) == (t & MASK32, t >> 32)
     assert (entry[4], entry[5]) == (j_first & MASK32, j_first >> 32)
     assert entry[6:9] == base[6:9]
     assert data == base_data
-    assert entry[10] == base[10]
+    assert signature == base_signature
+    assert entry[10:] == base[10:]
 
 
 def test_stage_crc_windows():
