@@ -169,8 +169,10 @@ of 8 full-rate samples or more. Shorter periods always leave a start waiting whe
 comes free, so they give back-to-back windows. The stage must be armed before CRC_START
 is reached, because the samples that went before the arm are never seen.
 
-The result of a full-rate stage is ready 4 clocks after the clock that holds the last
-sample of its window, and that of the other two stages 3 clocks after it. The window
+The result of a full-rate stage is ready 5 clocks after the clock that holds the last
+sample of its window, and that of the other two stages 3 clocks after it. The full-rate
+stages register their inputs twice so that the start comparisons are made a clock ahead,
+which accounts for the extra clock. The window
 count increments when the result is ready. A result is computed for each window, even
 when windows close on every other clock, and RESULT holds the last one.
 

@@ -26,162 +26,251 @@ module stage_crc_lanes #(
     localparam int BITS = LANES * WIDTH;
     localparam int LANE_BITS = $clog2(LANES);
     localparam int SECOND_BITS = 32 - WIDTH;
+    localparam int COUNT_BITS = 32 - LANE_BITS;
 
-    logic flush;
-
-    assign flush = rst || arm || disarm;
-
-    // input register
+    // input registers, two deep so that the schedule flags are ready a clock ahead
+    logic [BITS-1:0]     data_early;
     logic [BITS-1:0]     data_in;
+    logic                valid_early;
     logic                valid_in;
+    logic [63:LANE_BITS] clock_early;
     logic [63:LANE_BITS] clock_in;
 
     always_ff @(posedge clk) begin
-        data_in  <= data;
-        clock_in <= ts[63:LANE_BITS];
-        valid_in <= !rst && valid;
+        data_early  <= data;
+        clock_early <= ts[63:LANE_BITS];
+        valid_early <= !rst && valid;
+        data_in     <= data_early;
+        clock_in    <= clock_early;
+        valid_in    <= !rst && valid_early;
     end
 
-    // start schedule. The next start moves on by one period a clock, which
-    // keeps up with the timestamp for periods of a clock or more. Shorter
-    // periods always have a start waiting once the busy clock is over, so the
-    // stage then just opens at the first valid sample after it.
-    logic [63:0]          next_start;
-    logic [63:0]          opened;
-    logic                 opened_any;
+    // The clock after an arm only loads the schedule flags, and a disarm waits one
+    // clock, so both act on the same samples as without the extra input register.
+    logic settle;
+    logic disarm_late;
+    logic flush;
+
+    always_ff @(posedge clk) begin
+        settle      <= !rst && arm;
+        disarm_late <= !rst && disarm;
+    end
+
+    assign flush = rst || arm || disarm_late;
+
+    // window length minus one, at least 1
+    logic [31:0]           length_last;
+    logic [COUNT_BITS-1:0] span;
+    logic [COUNT_BITS-1:0] span_next;
+    logic                  span_zero;
+    logic                  span_one;
+    logic [LANE_BITS-1:0]  last_lane;
+    logic                  dense;
+    logic                  single;
+
+    assign length_last = length < 32'd2 ? 32'd1 : length - 32'd1;
+
+    always_ff @(posedge clk) begin
+        span      <= length_last[31:LANE_BITS];
+        span_next <= length_last[31:LANE_BITS] + COUNT_BITS'(1);
+        span_zero <= length_last[31:LANE_BITS] == '0;
+        span_one  <= length_last[31:LANE_BITS] == COUNT_BITS'(1);
+        last_lane <= length_last[LANE_BITS-1:0];
+        dense     <= period != 32'd0 && period < 32'(LANES);
+        single    <= period == 32'd0;
+    end
+
+    // start schedule. The next start moves on by one period a clock, which keeps up
+    // with the timestamp for periods of a clock or more. Shorter periods always have a
+    // start waiting once the busy clock is over, so the stage then just opens at the
+    // first valid sample after it. The flags compare against the clock one stage ahead.
+    logic [63:0] next_start;
+    logic [63:0] following;
+    logic [63:0] next_start_next;
+    logic [63:0] opened;
+    logic        opened_any;
+    logic        advance;
+    logic        due;
+    logic        same;
+    logic        start_new;
+    logic        start_new_late;
+
+    assign advance         = armed && due;
+    assign next_start_next = arm ? start : advance ? following : next_start;
+
+    always_ff @(posedge clk) begin
+        next_start     <= next_start_next;
+        following      <= next_start_next + 64'(period);
+        due            <= !arm && next_start_next[63:LANE_BITS] <= clock_early;
+        same           <= !arm && next_start_next[63:LANE_BITS] == clock_early;
+        start_new      <= arm || !opened_any || next_start_next > opened;
+        start_new_late <= arm || !opened_any || next_start > opened;
+    end
+
+    // A start that passes while the stage is busy is held as pending. Whether it came
+    // after the last opening is known a clock later, so it is held as a candidate first.
     logic                 pending;
-    logic                 dense;
-    logic                 start_due;
-    logic                 start_new;
-    logic                 start_inside;
+    logic                 candidate;
+    logic                 pending_now;
     logic                 closing_reg;
     logic                 free;
     logic                 starts_here;
-    logic [LANE_BITS-1:0] start_lane;
     logic [LANE_BITS-1:0] first_lane;
+    logic                 wraps;
+    logic [LANE_BITS-1:0] end_lane_open;
 
-    assign dense        = period != 32'd0 && period < 32'(LANES);
-    assign free         = armed && !running && !closing_reg;
-    assign start_due    = next_start[63:LANE_BITS] <= clock_in;
-    assign start_new    = !opened_any || next_start > opened;
-    assign starts_here  = free && valid_in && (pending || (start_due && start_new));
-    assign start_lane   = pending || next_start[63:LANE_BITS] != clock_in ? '0 : next_start[LANE_BITS-1:0];
-    assign first_lane   = starts_here ? start_lane : '0;
-    assign start_inside = next_start[63:LANE_BITS] == clock_in && next_start[LANE_BITS-1:0] > start_lane;
+    assign pending_now = pending || (candidate && start_new_late);
+    assign free        = armed && !running && !closing_reg;
+    assign starts_here = free && valid_in && (pending_now || (due && start_new));
+    assign first_lane  = pending_now || !same ? '0 : next_start[LANE_BITS-1:0];
+    assign {wraps, end_lane_open} = (LANE_BITS + 1)'(first_lane) + (LANE_BITS + 1)'(last_lane);
 
-    // window extent, at least the 32 bits that the preset below needs
-    logic [31:0]          remaining;
-    logic [31:0]          window_length;
-    logic [LANE_BITS:0]   available;
-    logic [31:0]          wanted;
-    logic                 take;
-    logic                 ends_here;
-    logic [LANE_BITS:0]   end_count;
-    logic                 spill;
-    logic [LANE_BITS-1:0] shift;
-    logic [LANE_BITS-1:0] start_shift;
-    logic [LANE_BITS-1:0] window_shift;
+    // window extent in clocks
+    logic [COUNT_BITS-1:0] remaining;
+    logic                  last_clock;
+    logic                  take;
+    logic                  ends_here;
+    logic [LANE_BITS-1:0]  end_lane;
 
-    assign window_length = length < 32'd2 ? 32'd2 : length;
-    assign available     = (LANE_BITS + 1)'(LANES) - {1'b0, first_lane};
-    assign wanted        = starts_here ? window_length : remaining;
-    assign take          = starts_here || (running && valid_in);
-    assign ends_here     = take && wanted <= 32'(available);
-    assign end_count     = ends_here ? (LANE_BITS + 1)'(wanted) : available;
-    assign start_shift   = LANE_BITS'(0) - first_lane - window_length[LANE_BITS-1:0];
-    assign window_shift  = starts_here ? start_shift : shift;
+    assign take      = starts_here || (running && valid_in);
+    assign ends_here = starts_here ? span_zero && !wraps : running && valid_in && last_clock;
 
     always_ff @(posedge clk) begin
-        if (rst || disarm) begin
-            armed   <= 1'b0;
-            running <= 1'b0;
-            pending <= 1'b0;
-            spill   <= 1'b0;
+        if (rst || disarm_late) begin
+            armed     <= 1'b0;
+            running   <= 1'b0;
+            pending   <= 1'b0;
+            candidate <= 1'b0;
         end else if (arm) begin
-            armed      <= 1'b1;
+            armed      <= 1'b0;
             running    <= 1'b0;
             pending    <= 1'b0;
-            spill      <= 1'b0;
+            candidate  <= 1'b0;
             opened_any <= 1'b0;
-            next_start <= start;
-        end else if (armed || running) begin
-            if (take) begin
-                running   <= !ends_here;
-                remaining <= wanted - 32'(available);
-                spill     <= starts_here && first_lane == LANE_BITS'(LANES - 1);
-            end
+        end else begin
+            if (settle)
+                armed <= 1'b1;
 
-            if (armed && start_due)
-                next_start <= next_start + 64'(period);
+            if (take)
+                running <= !ends_here;
 
             if (starts_here) begin
-                armed      <= period != 32'd0;
+                armed      <= !single;
                 opened     <= {clock_in, first_lane};
                 opened_any <= 1'b1;
-                shift      <= start_shift;
-                pending    <= dense || (start_due && start_inside);
-            end else if (armed && start_due && start_new) begin
-                pending <= 1'b1;
+                remaining  <= wraps ? span_next : span;
+                last_clock <= wraps ? span_zero : span_one;
+                end_lane   <= end_lane_open;
+                pending    <= dense || (same && pending_now && next_start[LANE_BITS-1:0] != '0);
+                candidate  <= 1'b0;
+            end else begin
+                if (take) begin
+                    remaining  <= remaining - COUNT_BITS'(1);
+                    last_clock <= remaining == COUNT_BITS'(2);
+                end
+                pending   <= pending_now;
+                candidate <= advance;
             end
         end
     end
 
-    // lane mask and inversion of the window's first 32 bits. With the register
-    // at zero, leading zero lanes leave it at zero, and inverting the first 32
-    // message bits stands in for the all-ones preset.
-    logic [BITS-1:0] masked;
+    // Lanes ahead of the window's first sample are cleared. The window is then moved
+    // up so that its last sample sits in the top lane, so the engine ends on it and no
+    // lanes have to be taken back out. The carry is cleared between windows, which
+    // always have an idle clock between them.
+    logic [BITS-1:0]      window_data;
+    logic                 take_reg;
+    logic                 hold_reg;
+    logic                 open_reg;
+    logic                 wraps_reg;
+    logic                 closing_late;
+    logic [LANE_BITS-1:0] end_reg;
+    logic [LANE_BITS-1:0] head_reg;
+    logic [LANE_BITS-1:0] head_lane;
+
+    always_ff @(posedge clk) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (starts_here && lane < int'(first_lane))
+                window_data[WIDTH * lane +: WIDTH] <= '0;
+            else
+                window_data[WIDTH * lane +: WIDTH] <= data_in[WIDTH * lane +: WIDTH];
+        end
+        end_reg      <= starts_here ? end_lane_open : end_lane;
+        head_reg     <= starts_here ? ~last_lane : head_lane;
+        open_reg     <= starts_here;
+        wraps_reg    <= wraps;
+        take_reg     <= !flush && take;
+        hold_reg     <= !flush && !take && running;
+        closing_reg  <= !flush && ends_here;
+        closing_late <= !flush && closing_reg;
+        if (starts_here)
+            head_lane <= ~last_lane;
+    end
+
+    logic [BITS-WIDTH-1:0]   carry;
+    logic [2*BITS-WIDTH-1:0] joined;
+    logic [BITS+3*WIDTH-1:0] by_four;
+    logic [BITS+WIDTH-1:0]   by_two;
+    logic [BITS-1:0]         shifted;
+
+    assign joined  = {window_data, carry};
+    assign by_four = end_reg[2] ? joined[4 * WIDTH +: BITS + 3 * WIDTH] : joined[0 +: BITS + 3 * WIDTH];
+    assign by_two  = end_reg[1] ? by_four[2 * WIDTH +: BITS + WIDTH] : by_four[0 +: BITS + WIDTH];
+    assign shifted = end_reg[0] ? by_two[WIDTH +: BITS] : by_two[0 +: BITS];
+
+    // After the move the first sample sits in lane head_reg, which depends on the
+    // length only. Its clock, or the next one taken when the window wraps, inverts the
+    // window's first 32 bits. With the register at zero the leading zero lanes leave
+    // it at zero, and the inversion stands in for the all-ones preset.
+    logic             head_wait;
+    logic             head_now;
+    logic             spill;
+    logic [BITS-1:0]  inversion;
+
+    assign head_now = take_reg && ((open_reg && !wraps_reg) || head_wait);
+
+    always_ff @(posedge clk) begin
+        if (flush) begin
+            head_wait <= 1'b0;
+            spill     <= 1'b0;
+        end else begin
+            if (open_reg)
+                head_wait <= wraps_reg;
+            else if (take_reg)
+                head_wait <= 1'b0;
+            if (take_reg)
+                spill <= head_now && head_reg == LANE_BITS'(LANES - 1);
+        end
+    end
 
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
-            logic kept;
             logic [WIDTH-1:0] invert;
-            kept   = lane >= int'(first_lane) && lane < int'(first_lane) + int'(end_count);
             invert = '0;
-            if (starts_here && lane == int'(first_lane))
+            if (head_now && lane == int'(head_reg))
                 invert = '1;
-            if ((starts_here && lane == int'(first_lane) + 1) || (spill && !starts_here && lane == 0))
+            if ((head_now && lane == int'(head_reg) + 1) || (spill && take_reg && lane == 0))
                 invert = WIDTH'({SECOND_BITS{1'b1}});
-            masked[WIDTH * lane +: WIDTH] = kept ? data_in[WIDTH * lane +: WIDTH] ^ invert : '0;
+            inversion[WIDTH * lane +: WIDTH] = invert;
         end
     end
 
-    logic [BITS-1:0]      masked_reg;
-    logic                 take_reg;
-    logic                 hold_reg;
-    logic                 first_reg;
-    logic                 closing_late;
-    logic [LANE_BITS-1:0] shift_reg;
-
-    always_ff @(posedge clk) begin
-        masked_reg  <= masked;
-        shift_reg   <= window_shift;
-        take_reg    <= !flush && take;
-        hold_reg    <= !flush && !take && running;
-        first_reg   <= starts_here;
-        closing_reg <= !flush && ends_here;
-    end
-
-    // the window is moved up so that its last sample sits in the top lane,
-    // so the engine ends on it and no lanes have to be taken back out
-    logic [BITS-1:0]   carry;
-    logic [2*BITS-1:0] joined;
-    logic [BITS-1:0]   message_reg;
-    logic              take_late;
-    logic              hold_late;
-
-    assign joined = {masked_reg, first_reg ? BITS'(0) : carry};
+    logic [BITS-1:0] message_reg;
+    logic            take_late;
+    logic            hold_late;
 
     always_ff @(posedge clk) begin
         if (take_reg)
-            carry <= masked_reg;
-        message_reg  <= take_reg ? joined[WIDTH * (LANES - int'(shift_reg)) +: BITS] : BITS'(32'hFFFF_FFFF);
-        take_late    <= !flush && take_reg;
-        hold_late    <= !flush && hold_reg;
-        closing_late <= !flush && closing_reg;
+            carry <= window_data[BITS-1:WIDTH];
+        else if (!hold_reg)
+            carry <= '0;
+        message_reg <= take_reg ? shifted ^ inversion : BITS'(32'hFFFF_FFFF);
+        take_late   <= !flush && take_reg;
+        hold_late   <= !flush && hold_reg;
     end
 
-    // outside a window every clock loads the preset and shifts in 32 ones,
-    // which leaves the register at zero
+    // outside a window every clock loads the preset and shifts in 32 ones, which
+    // leaves the register at zero
     logic        engine_init;
     logic        engine_enable;
     logic [31:0] engine_crc;
