@@ -149,9 +149,10 @@ Latency
 The merge takes 3 clocks from lut_code to x and the correction FIR 9 clocks from x to
 y. Output j needs y up to timestamp j·R + D_R, where D_R is the half-width of its
 support given in the data path chapter. The table gives the clocks from the y clock
-holding that sample to out_valid, as measured by the unit testbench. From stage 4 on a
-stage waits for its turn, so the figure for R of 256 and above can differ by up to
-2^(L-3) clocks between segments.
+holding that sample to out_valid, as measured by the unit testbench. From stage 4 on
+each stage waits for its turn, so at R of 16 and above the figure can differ between
+segments by up to 2^(L-2) clocks. Where the testbench saw more than one value, the range
+is given.
 
 .. list-table::
    :header-rows: 1
@@ -164,23 +165,23 @@ stage waits for its turn, so the figure for R of 256 and above can differ by up 
    * - 8
      - 31
      - 256
-     - 117
+     - 122 to 133
    * - 16
-     - 44
+     - 44 to 45
      - 512
-     - 165
+     - 167
    * - 32
-     - 59
+     - 62
      - 1,024
-     - 197
+     - 209
    * - 64
-     - 73
+     - 73 to 79
      - 2,048
-     - 389
+     - 312
    * - 128
-     - 93
+     - 95
      - 4,096
-     - 773
+     - 627
 
 Placement
 ---------

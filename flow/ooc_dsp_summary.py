@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+"""Collect the out-of-context DSP runs into one summary; fail on a missing run or a missed target."""
+
+import argparse
+import pathlib
+import re
+import sys
+
+FMAX = re.compile(r"Max frequency for clock '([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
+UTIL = re.compile(r"Info:\s+(TRELLIS_COMB|TRELLIS_FF|MULT18X18D|DP16KD):\s+(\d+)/\s*(\d+)")
+STAT = re.compile(r"^\s+(\d+)\s+(LUT4|TRELLIS_FF|CCU2C|MULT18X18D|DP16KD)\s*$")
+STEP = re.compile(r"Info:\s+(clk-to-q|logic|routing|setup)\s+([\d.]+)\s+([\d.]+)(?:\s+(Source|Net)\s+(\S+))?")
+SINK = re.compile(r"Info:\s+Sink\s+(\S+)")
+
+
+def parse_log(path):
+    text = path.read_text(errors="replace")
+    fmax = FMAX.findall(text)
+    if not fmax:
+        raise ValueError(f"{path}: no maximum frequency reported")
+    clock, mhz, verdict, target = fmax[-1]
+    util = {}
+    for name, used, total in UTIL.findall(text):
+        util[name] = (int(used), int(total))
+    for name in ("TRELLIS_COMB", "TRELLIS_FF", "MULT18X18D", "DP16KD"):
+        if name not in util:
+            raise ValueError(f"{path}: no utilisation line for {name}")
+    sections = text.split("Critical path report for clock")
+    if len(sections) < 2:
+        raise ValueError(f"{path}: no critical path report")
+    path_lines = sections[-1].split("ns routing")[0].splitlines()
+    steps = [m for m in (STEP.search(line) for line in path_lines) if m]
+    sinks = [m.group(1) for m in (SINK.search(line) for line in path_lines) if m]
+    sources = [m.group(5) for m in steps if m.group(4) == "Source"]
+    if not steps or not sources:
+        raise ValueError(f"{path}: critical path not parsed")
+    logic = sum(float(m.group(2)) for m in steps if m.group(1) in ("clk-to-q", "logic", "setup"))
+    routing = sum(float(m.group(2)) for m in steps if m.group(1) == "routing")
+    levels = sum(1 for m in steps if m.group(1) == "logic")
+    return {
+        "mhz": float(mhz), "pass": verdict == "PASS", "target": float(target), "util": util,
+        "start": sources[0], "end": sinks[-1] if sinks else sources[-1],
+        "logic": logic, "routing": routing, "levels": levels,
+        "total": float(steps[-1].group(3)),
+    }
+
+
+def parse_stat(path):
+    counts = {}
+    for line in path.read_text().splitlines():
+        m = STAT.match(line)
+        if m:
+            counts[m.group(2)] = int(m.group(1))
+    if "LUT4" not in counts or "TRELLIS_FF" not in counts:
+        raise ValueError(f"{path}: no LUT4 or TRELLIS_FF count")
+    return counts
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--dir", required=True)
+    parser.add_argument("--freq", type=float, required=True)
+    parser.add_argument("--units", nargs="+", required=True)
+    parser.add_argument("--placers", nargs="+", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--floorplanned", nargs="*", default=[], help="units placed with a floorplan")
+    args = parser.parse_args()
+
+    folder = pathlib.Path(args.dir)
+    lines = [f"out-of-context runs at {args.freq:g} MHz, LFE5U-85F-7 CABGA554, seed 1"]
+    if args.floorplanned:
+        lines.append("placed with flow/ooc_dsp_floorplan.py: " + " ".join(args.floorplanned))
+    lines.append("")
+    lines.append(f"{'unit':8} {'placer':7} {'Fmax':>8} {'result':6} {'LUT4':>6} {'CCU2C':>6} {'FF':>6} "
+                 f"{'DSP':>4} {'EBR':>4} {'COMB':>6}")
+    paths = []
+    problems = []
+    missed = []
+    for unit in args.units:
+        try:
+            stat = parse_stat(folder / f"{unit}_stat.txt")
+        except (OSError, ValueError) as error:
+            problems.append(str(error))
+            continue
+        best = 0.0
+        for placer in args.placers:
+            try:
+                run = parse_log(folder / f"{unit}_{placer}.log")
+            except (OSError, ValueError) as error:
+                problems.append(str(error))
+                continue
+            if run["target"] != args.freq:
+                problems.append(f"{unit} {placer}: target {run['target']} MHz, expected {args.freq}")
+            best = max(best, run["mhz"])
+            util = run["util"]
+            lines.append(f"{unit:8} {placer:7} {run['mhz']:8.2f} {'PASS' if run['pass'] else 'FAIL':6} "
+                         f"{stat['LUT4']:6} {stat.get('CCU2C', 0):6} {util['TRELLIS_FF'][0]:6} "
+                         f"{util['MULT18X18D'][0]:4} {util['DP16KD'][0]:4} {util['TRELLIS_COMB'][0]:6}")
+            paths.append(f"{unit} {placer}: {run['total']:.2f} ns, {run['levels']} logic steps, "
+                         f"{run['logic']:.2f} ns logic, {run['routing']:.2f} ns routing")
+            paths.append(f"    from {run['start']}")
+            paths.append(f"    to   {run['end']}")
+        if best < args.freq:
+            missed.append(f"{unit}: best {best:.2f} MHz")
+    lines += ["", "worst paths"] + paths
+    if missed:
+        lines += ["", "missed target"] + missed
+    if problems:
+        lines += ["", "runs that could not be read"] + problems
+    pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 1 if problems or missed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

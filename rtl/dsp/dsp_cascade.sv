@@ -1,0 +1,207 @@
+module dsp_cascade (
+    input  logic             clk,
+    input  logic             rst,
+
+    input  logic             x_valid,
+    input  logic [63:0]      x_ts,
+    input  logic [3:0]       fault,
+
+    input  logic [8*17-1:0]  y_data,
+    input  logic             y_valid,
+    input  logic [63:0]      y_ts,
+
+    output logic             flush,
+    output logic             segment_open,
+    output logic [63:0]      segment_ts,
+
+    output logic             out_valid,
+    output logic [15:0]      out_data,
+    output logic [63:0]      out_index,
+
+    input  logic             rb_sel,
+    input  logic             rb_we,
+    input  logic [15:0]      rb_addr,
+    input  logic [31:0]      rb_wdata,
+    output logic             rb_ack,
+    output logic [31:0]      rb_rdata,
+    output logic             rb_err
+);
+
+    `include "halfband_coeffs.svh"
+
+    // registers
+    logic [3:0]  ratio_next;
+    logic [3:0]  ratio_log2;
+    logic        flush_request;
+    logic [31:0] flush_count;
+    logic        overrun;
+
+    logic        rb_write;
+    logic [3:0]  rb_ratio;
+    logic        ratio_ok;
+
+    assign rb_write = rb_sel && rb_we;
+    assign rb_ratio = rb_wdata[3:0];
+    assign ratio_ok = rb_wdata[31:4] == 0 && rb_ratio >= 4'd3 && rb_ratio <= 4'd12;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            ratio_next    <= 4'd3;
+            flush_request <= 1'b0;
+            rb_ack        <= 1'b0;
+            rb_err        <= 1'b0;
+            rb_rdata      <= '0;
+        end else begin
+            rb_ack        <= rb_sel;
+            rb_err        <= 1'b0;
+            rb_rdata      <= '0;
+            flush_request <= 1'b0;
+
+            if (rb_sel) begin
+                case (rb_addr)
+                    16'h0000: begin
+                        rb_rdata <= {28'd0, ratio_next};
+                        if (rb_write && ratio_ok) begin
+                            ratio_next    <= rb_ratio;
+                            flush_request <= rb_ratio != ratio_log2;
+                        end else if (rb_write)
+                            rb_err <= 1'b1;
+                    end
+                    16'h0001: flush_request <= rb_write && rb_wdata[0];
+                    16'h0002: rb_rdata <= {20'd0, ratio_log2, 5'd0, overrun, |fault, segment_open};
+                    16'h0003: rb_rdata <= segment_ts[31:0];
+                    16'h0004: rb_rdata <= segment_ts[63:32];
+                    16'h0005: rb_rdata <= flush_count;
+                    default:  rb_err <= 1'b1;
+                endcase
+            end
+        end
+    end
+
+    // flush and segment, a fault holds the cascade in flush
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            flush        <= 1'b1;
+            ratio_log2   <= 4'd3;
+            segment_open <= 1'b0;
+            segment_ts   <= '0;
+            flush_count  <= '0;
+        end else begin
+            flush <= flush_request || (|fault);
+            if (flush) begin
+                ratio_log2   <= ratio_next;
+                segment_open <= 1'b0;
+            end else if (x_valid && !segment_open) begin
+                segment_open <= 1'b1;
+                segment_ts   <= x_ts;
+            end
+            if ((flush_request || (|fault)) && !flush)
+                flush_count <= flush_count + 32'd1;
+        end
+    end
+
+    // stage 1, eight samples in and four out a clock
+    logic [4*17-1:0] stage1_data;
+    logic [3:0]      stage1_valid;
+    logic [19:0]     stage1_tag;
+
+    dsp_halfband_lanes #(.LANES(8), .N(HBA_N), .COEFFICIENTS(HBA_H)) stage1 (
+        .clk       (clk),
+        .flush     (flush),
+        .in_data   (y_data),
+        .in_valid  ({8{y_valid}}),
+        .in_tag    (y_ts[19:0]),
+        .out_data  (stage1_data),
+        .out_valid (stage1_valid),
+        .out_tag   (stage1_tag)
+    );
+
+    // stage 2
+    logic [2*17-1:0] stage2_data;
+    logic [1:0]      stage2_valid;
+    logic [19:0]     stage2_tag;
+
+    dsp_halfband_lanes #(.LANES(4), .N(HBB_N), .COEFFICIENTS(HBB_H)) stage2 (
+        .clk       (clk),
+        .flush     (flush),
+        .in_data   (stage1_data),
+        .in_valid  (stage1_valid),
+        .in_tag    (stage1_tag),
+        .out_data  (stage2_data),
+        .out_valid (stage2_valid),
+        .out_tag   (stage2_tag)
+    );
+
+    // stage 3 as an inner stage, used at ratio 16 and above
+    logic [16:0] stage3_data;
+    logic        stage3_valid;
+    logic [19:0] stage3_tag;
+
+    dsp_halfband_lanes #(.LANES(2), .N(HBB_N), .COEFFICIENTS(HBB_H)) stage3 (
+        .clk       (clk),
+        .flush     (flush),
+        .in_data   (stage2_data),
+        .in_valid  (stage2_valid),
+        .in_tag    (stage2_tag),
+        .out_data  (stage3_data),
+        .out_valid (stage3_valid),
+        .out_tag   (stage3_tag)
+    );
+
+    // stage 3 as the last stage at ratio 8, and stages 4..L
+    logic        result_strobe;
+    logic [16:0] result_data;
+    logic        result_valid;
+    logic [19:0] result_tag;
+
+    dsp_halfband_engine #(
+        .N_INNER            (HBB_N),
+        .N_LAST             (HBC_N),
+        .COEFFICIENTS_INNER (HBB_H),
+        .COEFFICIENTS_LAST  (HBC_H)
+    ) engine (
+        .clk           (clk),
+        .flush         (flush),
+        .ratio_log2    (ratio_log2),
+        .pair_even     (stage2_data[16:0]),
+        .pair_odd      (stage2_data[33:17]),
+        .pair_valid    (stage2_valid),
+        .pair_tag      (stage2_tag),
+        .stage3_data   (stage3_data),
+        .stage3_valid  (stage3_valid),
+        .stage3_tag    (stage3_tag),
+        .result_strobe (result_strobe),
+        .result_data   (result_data),
+        .result_valid  (result_valid),
+        .result_tag    (result_tag),
+        .overrun       (overrun)
+    );
+
+    // output index from the low timestamp bits that travel with each sample,
+    // extended by the input timestamp, which leads every output by less than 2^20
+    logic              index_valid [2];
+    logic signed [16:0] index_data [2];
+    logic [19:0]       index_offset;
+    logic [63:0]       index_reference;
+    logic [63:0]       index_ts;
+
+    always_ff @(posedge clk) begin
+        index_valid[0]  <= result_strobe && result_valid && !flush;
+        index_valid[1]  <= index_valid[0] && !flush;
+        index_data[0]   <= result_data;
+        index_data[1]   <= index_data[0];
+        index_offset    <= y_ts[19:0] - result_tag;
+        index_reference <= y_ts;
+        index_ts        <= index_reference - 64'(index_offset);
+
+        out_valid <= index_valid[1] && !flush;
+        out_index <= index_ts >> ratio_log2;
+        if (index_data[1] > 32767)
+            out_data <= 16'sd32767;
+        else if (index_data[1] < -32768)
+            out_data <= -16'sd32768;
+        else
+            out_data <= index_data[1][15:0];
+    end
+
+endmodule

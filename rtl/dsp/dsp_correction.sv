@@ -1,0 +1,170 @@
+module dsp_correction (
+    input  logic               clk,
+    input  logic               rst,
+
+    input  logic [4*32-1:0]    lut_code,
+    input  logic [3:0]         lut_valid,
+    input  logic [63:0]        lut_ts,
+
+    input  logic               flush,
+    input  logic               segment_open,
+
+    output logic               x_valid,
+    output logic [63:0]        x_ts,
+
+    output logic [8*17-1:0]    y_data,
+    output logic               y_valid,
+    output logic [63:0]        y_ts,
+
+    input  logic               rb_sel,
+    input  logic               rb_we,
+    input  logic [15:0]        rb_addr,
+    input  logic [31:0]        rb_wdata,
+    output logic               rb_ack,
+    output logic [31:0]        rb_rdata,
+    output logic               rb_err
+);
+
+    localparam logic [7*18-1:0] COEFFICIENTS_RESET = 126'd65536 << (3*18);
+    localparam int FIR_LATENCY = 1 + 1 + 3 + 3 + 1;
+
+    // offsets and coefficients, next and active sets per slice
+    logic [4*16-1:0]   offset_next;
+    logic [4*16-1:0]   offset_active;
+    logic [4*7*18-1:0] coefficients_next;
+    logic [4*7*18-1:0] coefficients_active;
+    logic [3:0]        swap_pending;
+
+    logic rb_write;
+
+    assign rb_write = rb_sel && rb_we;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            offset_next         <= '0;
+            offset_active       <= '0;
+            coefficients_next   <= {4{COEFFICIENTS_RESET}};
+            coefficients_active <= {4{COEFFICIENTS_RESET}};
+            swap_pending        <= '0;
+            rb_ack              <= 1'b0;
+            rb_err              <= 1'b0;
+            rb_rdata            <= '0;
+        end else begin
+            rb_ack   <= rb_sel;
+            rb_err   <= 1'b0;
+            rb_rdata <= '0;
+
+            // unmapped offsets answer with an error
+            if (rb_sel)
+                rb_err <= 1'b1;
+
+            for (int s = 0; s < 4; s++) begin
+                if (rb_sel && rb_addr == 16'(256*s)) begin
+                    rb_err   <= 1'b0;
+                    rb_rdata <= {16'd0, offset_next[16*s +: 16]};
+                    if (rb_write)
+                        offset_next[16*s +: 16] <= rb_wdata[15:0];
+                end
+                if (rb_sel && rb_addr == 16'(256*s + 8)) begin
+                    rb_err   <= 1'b0;
+                    rb_rdata <= {31'd0, swap_pending[s]};
+                end
+                if (rb_sel && rb_addr == 16'(256*s + 16)) begin
+                    rb_err   <= 1'b0;
+                    rb_rdata <= {16'd0, offset_active[16*s +: 16]};
+                end
+                for (int k = 0; k < 7; k++) begin
+                    if (rb_sel && rb_addr == 16'(256*s + 1 + k)) begin
+                        rb_err   <= 1'b0;
+                        rb_rdata <= {14'd0, coefficients_next[18*(7*s + k) +: 18]};
+                        if (rb_write)
+                            coefficients_next[18*(7*s + k) +: 18] <= rb_wdata[17:0];
+                    end
+                    if (rb_sel && rb_addr == 16'(256*s + 17 + k)) begin
+                        rb_err   <= 1'b0;
+                        rb_rdata <= {14'd0, coefficients_active[18*(7*s + k) +: 18]};
+                    end
+                end
+            end
+
+            // a swap waits for a flush unless no segment is open
+            for (int s = 0; s < 4; s++) begin
+                if (swap_pending[s] && (flush || !segment_open)) begin
+                    offset_active[16*s +: 16]         <= offset_next[16*s +: 16];
+                    coefficients_active[126*s +: 126] <= coefficients_next[126*s +: 126];
+                    swap_pending[s]                   <= 1'b0;
+                end
+            end
+            for (int s = 0; s < 4; s++)
+                if (rb_write && rb_addr == 16'(256*s + 8) && rb_wdata[0])
+                    swap_pending[s] <= 1'b1;
+        end
+    end
+
+    logic [8*18-1:0] x_data;
+
+    // two register stages from the capture side, so the placer can cross the die
+    logic [4*32-1:0] code_stage [2];
+    logic [3:0]      valid_stage [2];
+    logic [63:0]     ts_stage [2];
+
+    always_ff @(posedge clk) begin
+        code_stage[0]  <= lut_code;
+        code_stage[1]  <= code_stage[0];
+        valid_stage[0] <= flush ? 4'd0 : lut_valid;
+        valid_stage[1] <= flush ? 4'd0 : valid_stage[0];
+        ts_stage[0]    <= lut_ts;
+        ts_stage[1]    <= ts_stage[0];
+    end
+
+    // merge, slice s feeds lanes s and s + 4
+    always_ff @(posedge clk) begin
+        for (int s = 0; s < 4; s++) begin
+            x_data[18*s +: 18]     <= 18'(code_stage[1][32*s +: 16]) - 18'd32768
+                                      - 18'($signed(offset_active[16*s +: 16]));
+            x_data[18*(s+4) +: 18] <= 18'(code_stage[1][32*s + 16 +: 16]) - 18'd32768
+                                      - 18'($signed(offset_active[16*s +: 16]));
+        end
+        x_valid <= !rst && !flush && (&valid_stage[1]);
+        x_ts    <= ts_stage[1];
+    end
+
+    // correction filters
+    for (genvar s = 0; s < 4; s++) begin : slices
+        logic [16:0] y_early;
+        logic [16:0] y_late;
+
+        dsp_correction_fir #(.SLICE(s)) fir (
+            .clk          (clk),
+            .x_data       (x_data),
+            .coefficients (coefficients_active[126*s +: 126]),
+            .y_early      (y_early),
+            .y_late       (y_late)
+        );
+
+        assign y_data[17*s +: 17]     = y_early;
+        assign y_data[17*(s+4) +: 17] = y_late;
+    end
+
+    // y clock m is valid when x clocks m-1, m and m+1 are
+    logic [2:0]             x_valid_history;
+    logic [FIR_LATENCY-3:0] y_valid_delay;
+    logic [63:0]            y_ts_delay [FIR_LATENCY];
+
+    always_ff @(posedge clk) begin
+        if (rst || flush) begin
+            x_valid_history <= '0;
+            y_valid_delay   <= '0;
+        end else begin
+            x_valid_history <= {x_valid, x_valid_history[2:1]};
+            y_valid_delay   <= {y_valid_delay[FIR_LATENCY-4:0], &x_valid_history};
+        end
+        y_ts_delay[0] <= x_ts;
+        for (int i = 1; i < FIR_LATENCY; i++)
+            y_ts_delay[i] <= y_ts_delay[i-1];
+    end
+
+    assign y_valid = y_valid_delay[FIR_LATENCY-3];
+    assign y_ts    = y_ts_delay[FIR_LATENCY-1];
+
+endmodule

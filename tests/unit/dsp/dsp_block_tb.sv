@@ -1,0 +1,354 @@
+`timescale 1ns / 1ps
+
+module dsp_block_tb;
+
+    logic             clk = 1'b0;
+    logic             rst = 1'b1;
+    logic [4*32-1:0]  lut_code = '0;
+    logic [3:0]       lut_valid = '0;
+    logic [63:0]      lut_ts = 64'h0000_0000_FFFF_0000;
+    logic [3:0]       fault = '0;
+    logic [8*17-1:0]  y_data;
+    logic             y_valid;
+    logic [63:0]      y_ts;
+    logic             flush;
+    logic             segment_open;
+    logic [63:0]      segment_ts;
+    logic             out_valid;
+    logic [15:0]      out_data;
+    logic [63:0]      out_index;
+
+    logic             correction_rb_sel = 1'b0;
+    logic             correction_rb_we = 1'b0;
+    logic [15:0]      correction_rb_addr = '0;
+    logic [31:0]      correction_rb_wdata = '0;
+    logic             correction_rb_ack;
+    logic [31:0]      correction_rb_rdata;
+    logic             correction_rb_err;
+    logic             cascade_rb_sel = 1'b0;
+    logic             cascade_rb_we = 1'b0;
+    logic [15:0]      cascade_rb_addr = '0;
+    logic [31:0]      cascade_rb_wdata = '0;
+    logic             cascade_rb_ack;
+    logic [31:0]      cascade_rb_rdata;
+    logic             cascade_rb_err;
+
+    dsp_block dut (.*);
+
+    always #5 clk = ~clk;
+
+    always @(posedge clk)
+        lut_ts <= lut_ts + 64'd8;
+
+    int errors = 0;
+    int checks = 0;
+
+    // register access
+    task automatic rb_access(input bit cascade, input bit write, input logic [15:0] address,
+                             input logic [31:0] data, output logic [31:0] rdata, output logic err);
+        int wait_clocks;
+
+        // drive on the falling edge, so the design samples on the next rising edge
+        @(negedge clk);
+        if (cascade) begin
+            cascade_rb_sel   <= 1'b1;
+            cascade_rb_we    <= write;
+            cascade_rb_addr  <= address;
+            cascade_rb_wdata <= data;
+        end else begin
+            correction_rb_sel   <= 1'b1;
+            correction_rb_we    <= write;
+            correction_rb_addr  <= address;
+            correction_rb_wdata <= data;
+        end
+        wait_clocks = 0;
+        do begin
+            @(negedge clk);
+            cascade_rb_sel    <= 1'b0;
+            correction_rb_sel <= 1'b0;
+            wait_clocks++;
+        end while (!(cascade ? cascade_rb_ack : correction_rb_ack) && wait_clocks < 64);
+        rdata = cascade ? cascade_rb_rdata : correction_rb_rdata;
+        err   = cascade ? cascade_rb_err : correction_rb_err;
+        if (wait_clocks >= 64) begin
+            $display("error: no register acknowledge at %h", address);
+            errors++;
+        end
+    endtask
+
+    task automatic rb_write(input bit cascade, input logic [15:0] address, input logic [31:0] data);
+        logic [31:0] rdata;
+        logic        err;
+
+        rb_access(cascade, 1'b1, address, data, rdata, err);
+        if (err) begin
+            $display("error: write to %h answered with an error", address);
+            errors++;
+        end
+    endtask
+
+    task automatic rb_write_refused(input bit cascade, input logic [15:0] address, input logic [31:0] data);
+        logic [31:0] rdata;
+        logic        err;
+
+        rb_access(cascade, 1'b1, address, data, rdata, err);
+        checks++;
+        if (!err) begin
+            $display("error: write of %h to %h was accepted", data, address);
+            errors++;
+        end
+    endtask
+
+    task automatic rb_expect(input bit cascade, input logic [15:0] address, input logic [31:0] value,
+                             input logic expect_err);
+        logic [31:0] rdata;
+        logic        err;
+
+        rb_access(cascade, 1'b0, address, 32'd0, rdata, err);
+        checks++;
+        if (err !== expect_err || (!expect_err && rdata !== value)) begin
+            $display("error: read %s %h gave %h err %b, expected %h err %b",
+                     cascade ? "cascade" : "correction", address, rdata, err, value, expect_err);
+            errors++;
+        end
+    endtask
+
+    // expected outputs of the current segment
+    logic [63:0] expected_index [$];
+    logic [15:0] expected_value [$];
+    int          expected_next = 0;
+    bit          subset_mode = 1'b0;
+    int          matched = 0;
+    int          ratio_log2 = 3;
+    int          support = 0;
+    int          latency_low [13];
+    int          latency_high [13];
+
+    always @(negedge clk) begin
+        if (out_valid) begin
+            int  found;
+            longint unsigned newest;
+            int  latency;
+
+            found = -1;
+            for (int i = expected_next; i < expected_index.size(); i++) begin
+                if (expected_index[i] == out_index) begin
+                    found = i;
+                    break;
+                end
+                if (!subset_mode)
+                    break;
+            end
+            checks++;
+            if (found < 0) begin
+                $display("error: unexpected output j=%0d value %h at ratio %0d (next expected j=%0d)",
+                         out_index, out_data, 1 << ratio_log2,
+                         expected_next < expected_index.size() ? expected_index[expected_next] : 0);
+                errors++;
+            end else begin
+                if (out_data !== expected_value[found]) begin
+                    $display("error: output j=%0d is %h, expected %h at ratio %0d",
+                             out_index, out_data, expected_value[found], 1 << ratio_log2);
+                    errors++;
+                end
+                expected_next = found + 1;
+                matched++;
+            end
+
+            // clocks from the y clock holding the newest sample of the support
+            newest  = (out_index << ratio_log2) + longint'(support);
+            latency = int'((y_ts - (newest & ~64'd7)) >> 3);
+            if (latency < latency_low[ratio_log2])
+                latency_low[ratio_log2] = latency;
+            if (latency > latency_high[ratio_log2])
+                latency_high[ratio_log2] = latency;
+        end
+    end
+
+    // the engine's window store never reads a word in the clock it is written
+    always @(negedge clk) begin
+        if (dut.cascade.engine.store.write_enable && (|dut.cascade.engine.pop[8:1])
+                && dut.cascade.engine.store.write_address == dut.cascade.engine.store.read_address) begin
+            $display("error: window store read and write of word %0d in one clock",
+                     dut.cascade.engine.store.write_address);
+            errors++;
+        end
+    end
+
+    // lut_code to y latency, taken from the first input register so that both edges are
+    // design outputs; the first valid y clock is the second valid input clock
+    int lut_rise = -1;
+    int y_latency = -1;
+    int cycle = 0;
+    logic lut_valid_last = 1'b0;
+    logic y_valid_last = 1'b0;
+
+    always @(negedge clk) begin
+        cycle++;
+        lut_valid_last <= dut.correction.valid_stage[0][0];
+        y_valid_last   <= y_valid;
+        if (dut.correction.valid_stage[0][0] && !lut_valid_last)
+            lut_rise = cycle;
+        if (y_valid && !y_valid_last && lut_rise >= 0 && y_latency < 0)
+            y_latency = cycle - lut_rise;
+    end
+
+    int          stimulus_file;
+    int          expected_file;
+    string       kind;
+    logic [63:0] header [38];
+    logic [31:0] words [4];
+    int          valid_flag;
+    int          count;
+    int          segment = 0;
+    logic [63:0] index_read;
+    logic [31:0] value_read;
+    logic [31:0] support_read;
+
+    initial begin
+        string path;
+
+        for (int i = 0; i < 13; i++) begin
+            latency_low[i]  = 1 << 30;
+            latency_high[i] = -1;
+        end
+        if (!$value$plusargs("vectors=%s", path))
+            path = "build/dsp/vectors";
+        stimulus_file = $fopen({path, "/stimulus.txt"}, "r");
+        expected_file = $fopen({path, "/expected.txt"}, "r");
+        if (stimulus_file == 0 || expected_file == 0) begin
+            $display("FAIL: vector files not found under %s", path);
+            $finish;
+        end
+
+        repeat (10) @(negedge clk);
+        rst <= 1'b0;
+        repeat (4) @(negedge clk);
+
+        // reset values and an unmapped offset
+        rb_expect(1'b1, 16'h0000, 32'd3, 1'b0);
+        rb_expect(1'b1, 16'h0002, 32'h0000_0300, 1'b0);
+        rb_expect(1'b1, 16'h0040, 32'd0, 1'b1);
+        rb_expect(1'b0, 16'h0204, 32'd65536, 1'b0);
+        rb_expect(1'b0, 16'h0314, 32'd65536, 1'b0);
+        rb_expect(1'b0, 16'h0020, 32'd0, 1'b1);
+        rb_write_refused(1'b1, 16'h0000, 32'd13);
+        rb_write_refused(1'b1, 16'h0000, 32'd2);
+        rb_expect(1'b1, 16'h0000, 32'd3, 1'b0);
+
+        forever begin
+            void'($fscanf(stimulus_file, "%s", kind));
+            if (kind == "X")
+                break;
+            if (kind != "S") begin
+                $display("FAIL: stimulus line of kind %s", kind);
+                errors++;
+                break;
+            end
+            for (int i = 0; i < 38; i++)
+                void'($fscanf(stimulus_file, "%h", header[i]));
+            ratio_log2 = int'(header[0]);
+
+            // coefficients while no segment is open, then the ratio
+            rb_write(1'b1, 16'h0001, 32'd1);
+            repeat (2) @(negedge clk);
+            if (segment > 0) begin
+                // the swap held over from the last segment took effect at this flush
+                rb_expect(1'b0, 16'h0108, 32'd0, 1'b0);
+                rb_expect(1'b0, 16'h0110, 32'h0000_0123, 1'b0);
+            end
+            for (int s = 0; s < 4; s++) begin
+                rb_write(1'b0, 16'(256*s), 32'(header[6 + s]));
+                for (int k = 0; k < 7; k++)
+                    rb_write(1'b0, 16'(256*s + 1 + k), 32'(header[10 + 7*s + k]));
+                rb_write(1'b0, 16'(256*s + 8), 32'd1);
+                rb_expect(1'b0, 16'(256*s + 8), 32'd0, 1'b0);
+                rb_expect(1'b0, 16'(256*s + 16), 32'(header[6 + s]), 1'b0);
+                rb_expect(1'b0, 16'(256*s + 20), 32'(header[10 + 7*s + 3]), 1'b0);
+            end
+            rb_write(1'b1, 16'h0000, 32'(ratio_log2));
+
+            void'($fscanf(expected_file, "%s %h %h", kind, count, support_read));
+            expected_index.delete();
+            expected_value.delete();
+            for (int i = 0; i < count; i++) begin
+                void'($fscanf(expected_file, "%h %h", index_read, value_read));
+                expected_index.push_back(index_read);
+                expected_value.push_back(16'(value_read));
+            end
+            expected_next = 0;
+            matched       = 0;
+            support       = int'(support_read);
+            subset_mode   = header[5] != 0;
+
+            if (lut_ts > header[1]) begin
+                $display("FAIL: segment %0d starts in the past", segment);
+                errors++;
+                break;
+            end
+            do
+                @(negedge clk);
+            while (lut_ts != header[1]);
+
+            for (int clock = 0; clock < int'(header[2]); clock++) begin
+                void'($fscanf(stimulus_file, "%s %d %h %h %h %h", kind, valid_flag,
+                              words[0], words[1], words[2], words[3]));
+                if (clock > 0)
+                    @(negedge clk);
+                lut_code  <= {words[3], words[2], words[1], words[0]};
+                lut_valid <= valid_flag != 0 ? 4'hF : 4'h0;
+                if (header[5] != 0 && clock == int'(header[4]))
+                    fault <= 4'b0100;
+                if (header[5] != 0 && clock == int'(header[4]) + 20)
+                    fault <= 4'b0000;
+            end
+            @(negedge clk);
+            lut_valid <= 4'h0;
+            repeat (int'(header[3])) @(negedge clk);
+
+            checks++;
+            if (!subset_mode && matched != expected_index.size()) begin
+                $display("error: segment %0d at ratio %0d gave %0d of %0d outputs",
+                         segment, 1 << ratio_log2, matched, expected_index.size());
+                errors++;
+            end
+            if (subset_mode && (matched == 0 || matched == expected_index.size())) begin
+                $display("error: fault segment %0d gave %0d of %0d outputs, expected a part",
+                         segment, matched, expected_index.size());
+                errors++;
+            end
+            if (!subset_mode) begin
+                rb_expect(1'b1, 16'h0003, header[1][31:0], 1'b0);
+                rb_expect(1'b1, 16'h0004, header[1][63:32], 1'b0);
+            end
+            rb_expect(1'b1, 16'h0002, {20'd0, 4'(ratio_log2), 8'h01}, 1'b0);
+
+            // a swap while the segment is open waits for the next flush
+            rb_write(1'b0, 16'h0100, 32'h0000_0123);
+            rb_write(1'b0, 16'h0108, 32'd1);
+            rb_expect(1'b0, 16'h0108, 32'd1, 1'b0);
+            rb_expect(1'b0, 16'h0110, 32'(header[7]), 1'b0);
+            $display("segment %0d ratio %0d: %0d of %0d outputs matched%s", segment, 1 << ratio_log2,
+                     matched, expected_index.size(), subset_mode ? " (fault, partial)" : "");
+            segment++;
+        end
+
+        $display("latency lut_code to y: %0d clocks", y_latency);
+        for (int i = 3; i < 13; i++)
+            if (latency_high[i] >= 0)
+                $display("latency y to out at ratio %0d: %0d..%0d clocks after the newest sample",
+                         1 << i, latency_low[i], latency_high[i]);
+        if (segment == 0)
+            errors++;
+        $display("%0d checks, %0d errors", checks, errors);
+        if (errors == 0)
+            $display("PASS");
+        else
+            $display("FAIL");
+        $display("%0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
+        if (errors != 0)
+            $fatal(1, "dsp block testbench failed");
+        $finish;
+    end
+
+endmodule
