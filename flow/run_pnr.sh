@@ -6,9 +6,13 @@ out=$3
 shift 3
 mkdir -p "$out"
 
+# dsp block regions, see flow/ooc_dsp_floorplan.py
+export DSP_INSTANCE=dsp.
+
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$json" --lpf constraints/ellesmere.lpf \
-    --placer static --seed "$seed" "$@" \
+    --placer static --seed "$seed" --pre-place flow/ooc_dsp_floorplan.py \
+    --router router2 --threads 4 "$@" \
     --report "$out/report.json" --detailed-timing-report \
     --write "$out/routed.json" --textcfg "$out/ellesmere.config" \
     --log "$out/nextpnr.log" >/dev/null 2>&1

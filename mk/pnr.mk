@@ -12,7 +12,7 @@ pnr-seeds: $(foreach seed,$(PNR_SEEDS),$(PNR_DIR)/seed$(seed)/summary.md)
 
 $(PNR_DIR)/seed%/summary.md: rtl-synth FORCE
 	$(PYTHON) scripts/stage.py --name pnr-seed$* \
-	    --inputs $(SYNTH_JSON) constraints/ellesmere.lpf flow/run_pnr.sh \
+	    --inputs $(SYNTH_JSON) constraints/ellesmere.lpf flow/run_pnr.sh flow/ooc_dsp_floorplan.py \
 	    --outputs $(PNR_DIR)/seed$*/report.json $(PNR_DIR)/seed$*/ellesmere.bit \
 	    -- flow/run_pnr.sh $* $(SYNTH_JSON) $(PNR_DIR)/seed$*
 	$(PYTHON) scripts/pnr_summary.py $(PNR_DIR)/seed$* > $@

@@ -27,20 +27,11 @@ rtl-lint:
 	    status=$$?; cat $(BUILD)/lint/verilator.log; exit $$status
 	! grep -q '^%' $(BUILD)/lint/verilator.log
 
-rtl-synth: $(SYNTH_DIR)/ellesmere.json
-
-# read_slang needs the parameters of DP16KD, which only the cells_sim.v blackbox declares,
-# and that file's includes do not parse in slang, so the one module is cut out of it
-$(SYNTH_DIR)/ellesmere.json: $(RTL_SOURCES) $(wildcard rtl/generated/*) mk/rtl.mk
-	mkdir -p $(SYNTH_DIR)
-	sed -n '/^(\* blackbox \*)$$/,/^endmodule/p' $(ECP5_CELLS)/cells_sim.v > $(SYNTH_DIR)/dp16kd_blackbox.v
-	grep -q '^module DP16KD' $(SYNTH_DIR)/dp16kd_blackbox.v
-	yosys -l $(SYNTH_DIR)/yosys.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v; \
-	    read_slang -v $(ECP5_CELLS)/cells_bb.v -v $(SYNTH_DIR)/dp16kd_blackbox.v $(RTL_INCLUDES) \
-	    --top ellesmere_top $(RTL_SOURCES); \
-	    synth_ecp5 -nowidelut -top ellesmere_top -json $(SYNTH_DIR)/ellesmere.json.tmp; \
-	    tee -o $(SYNTH_DIR)/utilisation.txt stat -top ellesmere_top" > /dev/null
-	mv $(SYNTH_DIR)/ellesmere.json.tmp $@
+# redone only when the content of a source or of the flow changes
+rtl-synth:
+	$(PYTHON) scripts/stage.py --name synth --outputs $(SYNTH_DIR)/ellesmere.json \
+	    --inputs $(RTL_SOURCES) $(shell find rtl -name "*.svh") flow/synth.sh \
+	    -- flow/synth.sh $(SYNTH_DIR) $(RTL_SOURCES)
 
 rtl-pack: rtl-synth
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(SYNTH_DIR)/ellesmere.json \

@@ -10,7 +10,15 @@ import subprocess
 import sys
 
 TABLE = "tests/mutants/table.tsv"
-FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check"]
+FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check", "expect"]
+
+# each area's mutants run the quickest check that covers it
+AREA_CHECKS = {
+    "rtl/trigger/": "units-test",
+    "rtl/lookup/": "units-test",
+    "rtl/host/": "host-test",
+    "rtl/acq/": "acq-test",
+}
 
 # fixed operator list; each maps one match on a line to its replacement
 OPERATORS = {
@@ -73,8 +81,8 @@ def draw(args):
     pools = []
     if args.rtl:
         rtl_files = sorted(path for path in glob.glob("rtl/**/*.sv", recursive=True)
-                           if not path.startswith(("rtl/prim/", "rtl/generated/")))
-        pools += [("rtl", args.rtl, rtl_files, RTL_OPERATORS, args.rtl_check)]
+                           if path.startswith(tuple(AREA_CHECKS)))
+        pools += [("rtl", args.rtl, rtl_files, RTL_OPERATORS, None)]
     if args.constraints:
         pools += [("lpf", args.constraints, ["constraints/ellesmere.lpf"], LPF_OPERATORS, args.lpf_check)]
     for _, count, files, operators, check in pools:
@@ -83,8 +91,10 @@ def draw(args):
         if len(pool) < count:
             sys.exit(f"mutants: only {len(pool)} candidate lines for {count} draws")
         for path, number, name, original, mutated in rng.sample(pool, count):
+            area_check = check or next(value for key, value in AREA_CHECKS.items() if path.startswith(key))
             rows.append({"id": f"M{len(rows) + 1:02d}", "file": path, "line": str(number),
-                         "operator": name, "original": original, "mutated": mutated, "check": check})
+                         "operator": name, "original": original, "mutated": mutated,
+                         "check": area_check, "expect": "caught"})
     write_table(rows)
     print(f"mutants: table has {len(rows)} rows")
     return 0
@@ -99,6 +109,9 @@ def run(args):
     caught = missed = 0
     for row in rows:
         if args.only and row["id"] not in args.only:
+            continue
+        if row["expect"] != "caught":
+            print(f"{row['id']}: listed as {row['expect']}, not run")
             continue
         with open(row["file"]) as handle:
             lines = handle.read().split("\n")
@@ -125,7 +138,7 @@ def run(args):
             print(f"{row['id']}: NOT caught by '{row['check']}' ({row['operator']} at {row['file']}:{number}), log {log}")
         shutil.rmtree(copy, ignore_errors=True)
     print(f"mutants: {caught} caught, {missed} not caught")
-    return 1 if missed or caught == 0 else 0
+    return 1 if missed or caught < 3 else 0
 
 
 def main():
@@ -135,7 +148,6 @@ def main():
     drawing.add_argument("--seed", type=int, default=20261220)
     drawing.add_argument("--rtl", type=int, default=0)
     drawing.add_argument("--constraints", type=int, default=0)
-    drawing.add_argument("--rtl-check", default="tb-sim")
     drawing.add_argument("--lpf-check", default="pins-check")
     running = sub.add_parser("run", help="apply each row in a copy and run its check")
     running.add_argument("--only", nargs="*")

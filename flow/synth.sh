@@ -1,0 +1,18 @@
+#!/bin/bash
+set -euo pipefail
+out=$1
+shift
+cells=$(yosys-config --datdir)/ecp5
+mkdir -p "$out"
+
+# read_slang needs the parameters of DP16KD, which only the cells_sim.v blackbox declares,
+# and that file's includes do not parse in slang, so the one module is cut out of it
+sed -n '/^(\* blackbox \*)$/,/^endmodule/p' "$cells/cells_sim.v" > "$out/dp16kd_blackbox.v"
+grep -q '^module DP16KD' "$out/dp16kd_blackbox.v"
+
+yosys -l "$out/yosys.log" -p "read_verilog -lib -specify +/ecp5/cells_sim.v; \
+    read_slang -v $cells/cells_bb.v -v $out/dp16kd_blackbox.v -Irtl/common -Irtl/generated -Irtl/host \
+    --top ellesmere_top $*; \
+    synth_ecp5 -nowidelut -top ellesmere_top -json $out/ellesmere.json.tmp; \
+    tee -o $out/utilisation.txt stat -top ellesmere_top" > /dev/null
+mv "$out/ellesmere.json.tmp" "$out/ellesmere.json"
