@@ -39,9 +39,13 @@ module acq_usb (
     assign ro_last  = skid_word[0][32];
 
     logic mid_packet;
+    logic rewound;
+    logic accepted_open;
 
-    // a rewind can land inside a packet, which the host port must know
-    assign ro_open = ro_valid ? !skid_word[0][33] : mid_packet;
+    // A rewind can land inside a packet, which the host port must know before the first
+    // word of the rewound stream arrives. Until then the packet state of the accepted
+    // words stands for the stream.
+    assign ro_open = ro_valid ? !skid_word[0][33] : rewound ? accepted_open : mid_packet;
 
     // Words still owed to the packet at the output. After a DSP reset the ring restart
     // fills them with zeros. A usb reset forgets the count until the next packet starts.
@@ -63,21 +67,24 @@ module acq_usb (
             packet_left <= packet_left - 13'd1;
     end
 
+    // a fifo reset keeps the packet state, because the taken words still go out
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             skid_count    <= '0;
             fetch_pending <= 1'b0;
             mid_packet    <= 1'b0;
+            rewound       <= 1'b1;
             skid_word[0]  <= '0;
             skid_word[1]  <= '0;
         end else if (!fifo_link_up) begin
             skid_count    <= '0;
             fetch_pending <= 1'b0;
-            mid_packet    <= 1'b0;
         end else begin
             fetch_pending <= fifo_pop;
-            if (take)
+            if (take) begin
                 mid_packet <= !ro_last;
+                rewound    <= 1'b0;
+            end
 
             case ({fetch_pending, take})
                 2'b10: begin
@@ -112,6 +119,8 @@ module acq_usb (
     logic [31:0] accepted_step;
 
     logic        taken;
+    logic [4:0]  taken_count;
+    logic        taken_last [32];
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -119,12 +128,32 @@ module acq_usb (
             accepted_step <= '0;
             taken         <= 1'b0;
             in_flight     <= '0;
+            taken_count   <= '0;
         end else begin
             accepted_last <= ro_accepted;
             accepted_step <= ro_accepted - accepted_last;
             taken         <= take;
             in_flight     <= in_flight + 32'(taken) - accepted_step;
+            if (take)
+                taken_count <= taken_count + 5'd1;
         end
+    end
+
+    // last flags of the taken words, by their place in the stream since the usb reset,
+    // which fewer than 32 taken words can be ahead of the accepted count
+    always_ff @(posedge clk)
+        if (take)
+            taken_last[taken_count] <= ro_last;
+
+    logic [4:0] newest_accepted;
+
+    assign newest_accepted = 5'(accepted_last - 32'd1);
+
+    always_ff @(posedge clk or posedge rst_count) begin
+        if (rst_count)
+            accepted_open <= 1'b0;
+        else if (accepted_step != 0)
+            accepted_open <= !taken_last[newest_accepted];
     end
 
     always_ff @(posedge clk or posedge rst_count) begin

@@ -47,7 +47,7 @@ module host_port (
 
     // bridge clock monitor
     logic clock_loss;
-    logic pin_toggle;
+    logic pin_edge;
     logic bridge_stalled;
 
     usb_clock_monitor monitor (
@@ -56,7 +56,7 @@ module host_port (
         .clk            (clk_dsp),
         .rst            (rst_dsp),
         .bridge_stalled (bridge_stalled),
-        .pin_toggle     (pin_toggle),
+        .pin_edge       (pin_edge),
         .clock_lost     (usb_clock_lost),
         .clock_loss     (clock_loss)
     );
@@ -75,7 +75,7 @@ module host_port (
     usb_bridge bridge (
         .clk            (clk_usb),
         .rst            (rst_usb),
-        .pin_toggle     (pin_toggle),
+        .pin_edge       (pin_edge),
         .stalled        (bridge_stalled),
         .usb_data       (usb_data),
         .usb_be         (usb_be),

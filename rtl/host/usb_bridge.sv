@@ -1,10 +1,9 @@
 module usb_bridge #(
-    parameter int BURST_LIMIT  = 64,
-    parameter int STALL_CLOCKS = 8
+    parameter int BURST_LIMIT = 64
 ) (
     input  logic        clk,
     input  logic        rst,
-    input  logic        pin_toggle,
+    input  logic        pin_edge,
     output logic        stalled,
 
     inout  wire  [31:0] usb_data,
@@ -91,48 +90,45 @@ module usb_bridge #(
 
     // bridge clock activity
     // clk may be a PLL output that runs on after the bridge clock stops, while the
-    // flags it samples stay frozen. A quiet toggle from the bridge clock stops every
-    // strobe and holds back the words of the last cycles, which then count as never
-    // moved.
-    logic       toggle_sync;
-    logic       toggle_last;
-    logic [3:0] quiet;
+    // flags it samples stay frozen. The pin toggle changes on every bridge edge and is
+    // seen three clocks later, so the first unchanged sample shows that edge n + 1 never
+    // came, where n is the edge handled three clocks back. Words moved at edges up to n
+    // are committed and frozen, and the later ones count as never moved.
+    logic       edge_sync;
+    logic       edge_last;
+    logic       edge_armed;
+    logic       edge_missed;
+    logic       stall;
+    logic [3:0] stall_delay;
 
-    cdc_sync toggle_synchronizer (.clk(clk), .d(pin_toggle), .q(toggle_sync));
+    cdc_sync edge_synchronizer (.clk(clk), .d(pin_edge), .q(edge_sync));
 
+    assign edge_missed = edge_armed && edge_sync == edge_last;
+
+    // the clock monitor hears of the stall four clocks late, so the frozen count has
+    // reached the acquisition manager before the usb reset clears it
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            toggle_last <= 1'b0;
-            quiet       <= '0;
-            stalled     <= 1'b0;
+            edge_last   <= 1'b0;
+            edge_armed  <= 1'b0;
+            stall       <= 1'b0;
+            stall_delay <= '0;
         end else begin
-            toggle_last <= toggle_sync;
-            if (toggle_sync != toggle_last)
-                quiet <= '0;
-            else if (quiet != 4'hF)
-                quiet <= quiet + 4'd1;
-            if (quiet >= 4'(STALL_CLOCKS))
-                stalled <= 1'b1;
+            edge_last <= edge_sync;
+            if (edge_sync != edge_last)
+                edge_armed <= 1'b1;
+            if (edge_missed)
+                stall <= 1'b1;
+            stall_delay <= {stall_delay[2:0], stall};
         end
     end
 
-    // commit of moved words, 16 to 32 clocks behind the bridge
-    logic [3:0] commit_phase;
-    logic       commit;
-
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst)
-            commit_phase <= '0;
-        else if (!stalled)
-            commit_phase <= commit_phase + 4'd1;
-    end
-
-    assign commit = commit_phase == 4'hF && !stalled;
+    assign stalled = stall_delay[3];
 
     // receive fifo
     (* ram_style = "distributed" *) logic [31:0] rx_buffer [64];
     logic [6:0]  rx_write_pointer;
-    logic [6:0]  rx_snapshot_pointer;
+    logic [6:0]  rx_written [2];
     logic [6:0]  rx_commit_pointer;
     logic [6:0]  rx_read_pointer;
     logic [6:0]  rx_level;
@@ -140,7 +136,7 @@ module usb_bridge #(
 
     logic        rx_load;
 
-    assign received = read_sent && !rxf_n_in && !stalled;
+    assign received = read_sent && !rxf_n_in && !stall;
     assign rx_level = rx_write_pointer - rx_read_pointer;
     assign rx_load  = rx_commit_pointer != rx_read_pointer && (!rx_valid || rx_ready);
 
@@ -164,18 +160,19 @@ module usb_bridge #(
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            rx_write_pointer    <= '0;
-            rx_snapshot_pointer <= '0;
-            rx_commit_pointer   <= '0;
-            rx_read_pointer     <= '0;
-            partial_word        <= 1'b0;
+            rx_write_pointer  <= '0;
+            rx_written[0]     <= '0;
+            rx_written[1]     <= '0;
+            rx_commit_pointer <= '0;
+            rx_read_pointer   <= '0;
+            partial_word      <= 1'b0;
         end else begin
             if (received)
                 rx_write_pointer <= rx_write_pointer + 7'd1;
-            if (commit) begin
-                rx_commit_pointer   <= rx_snapshot_pointer;
-                rx_snapshot_pointer <= rx_write_pointer;
-            end
+            rx_written[0] <= rx_write_pointer;
+            rx_written[1] <= rx_written[0];
+            if (!stall)
+                rx_commit_pointer <= rx_written[1];
             if (rx_load)
                 rx_read_pointer <= rx_read_pointer + 7'd1;
             partial_word <= received && pin_in[35:32] != 4'hF;
@@ -194,7 +191,7 @@ module usb_bridge #(
             rx_room <= rx_level <= 7'd60;
     end
 
-    assign rx_wanted = !rxf_n_in && rx_room && !stalled;
+    assign rx_wanted = !rxf_n_in && rx_room && !stall;
 
     // transmit buffer, words stay until the bridge is seen to accept them
     logic [32:0] tx_buffer [8];
@@ -222,7 +219,7 @@ module usb_bridge #(
         ack_next         = ack_pointer;
         send_next        = send_pointer;
         readout_accepted = 1'b0;
-        if (write_sent && !stalled) begin
+        if (write_sent && !stall) begin
             if (!txe_n_in) begin
                 ack_next         = ack_pointer + 4'd1;
                 readout_accepted = tx_buffer[ack_pointer[2:0]][32];
@@ -242,7 +239,7 @@ module usb_bridge #(
     logic       burst_done;
 
     assign unsent     = send_next != tx_write_pointer;
-    assign tx_wanted  = unsent && !txe_n_in && !stalled;
+    assign tx_wanted  = unsent && !txe_n_in && !stall;
     assign burst_done = burst >= 7'(BURST_LIMIT - 1);
 
     always_comb begin
@@ -274,7 +271,7 @@ module usb_bridge #(
     logic        present;
     logic        read_next;
     logic [31:0] accepted_raw;
-    logic [31:0] accepted_held;
+    logic [31:0] accepted_delay [2];
 
     assign present   = mode_next == WRITE && tx_wanted;
     assign read_next = mode == READ && mode_next == READ && rx_room;
@@ -292,8 +289,9 @@ module usb_bridge #(
             tx_write_pointer <= '0;
             send_pointer     <= '0;
             ack_pointer      <= '0;
-            accepted_raw     <= '0;
-            accepted_held    <= '0;
+            accepted_raw      <= '0;
+            accepted_delay[0] <= '0;
+            accepted_delay[1] <= '0;
             ro_accepted      <= '0;
             write_refused    <= 1'b0;
         end else begin
@@ -320,11 +318,11 @@ module usb_bridge #(
             ack_pointer <= ack_next;
             if (readout_accepted)
                 accepted_raw <= accepted_raw + 32'd1;
-            if (commit) begin
-                ro_accepted   <= accepted_held;
-                accepted_held <= accepted_raw;
-            end
-            write_refused <= write_sent && txe_n_in && !stalled;
+            accepted_delay[0] <= accepted_raw;
+            accepted_delay[1] <= accepted_delay[0];
+            if (!stall)
+                ro_accepted <= accepted_delay[1];
+            write_refused <= write_sent && txe_n_in && !stall;
         end
     end
 

@@ -7,7 +7,7 @@ module usb_clock_monitor #(
     input  logic clk,
     input  logic rst,
     input  logic bridge_stalled,
-    output logic pin_toggle,
+    output logic pin_edge,
     output logic clock_lost,
     output logic clock_loss
 );
@@ -33,7 +33,19 @@ module usb_clock_monitor #(
         end
     end
 
-    assign pin_toggle = toggle;
+    // toggle on every bridge clock, watched in clk_usb only
+    // clk_usb is the PLL copy of this clock, so each change is captured by the next clk_usb
+    // edge. The path to the first synchronizer flop must stay within one clock.
+    logic edge_toggle;
+
+    always_ff @(posedge usb_pin_clk or posedge pin_rst) begin
+        if (pin_rst)
+            edge_toggle <= 1'b0;
+        else
+            edge_toggle <= ~edge_toggle;
+    end
+
+    assign pin_edge = edge_toggle;
 
     // activity seen in the dsp clock
     logic toggle_sync;

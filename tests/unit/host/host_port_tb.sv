@@ -14,9 +14,19 @@ module host_port_tb;
     always #5.0 clk_dsp = ~clk_dsp;
     always #5.015 clk_usb = ~clk_usb;
 
+    // +usb_skew_ps=n delays the bridge clock against clk_usb, as a PLL out of phase would
+    integer usb_skew_ps = 0;
+
+    initial
+        void'($value$plusargs("usb_skew_ps=%d", usb_skew_ps));
+
     always @(clk_usb)
-        if (usb_clock_running)
-            usb_clk = clk_usb;
+        if (usb_clock_running) begin
+            if (usb_skew_ps == 0)
+                usb_clk = clk_usb;
+            else
+                usb_clk <= #(usb_skew_ps * 1ps) clk_usb;
+        end
 
     // resets as the top level forms them
     logic por = 1'b1;
@@ -210,6 +220,8 @@ module host_port_tb;
     integer      stall_percent = 0;
     logic        pulse_mode = 1'b0;
     integer      pulse_left = 0;
+    integer      rxf_percent = 0;
+    integer      rxf_left = 0;
     integer      refused_total = 0;
     integer      host_drain_percent = 100;
 
@@ -238,7 +250,12 @@ module host_port_tb;
         oe_seen = !usb_oe_n;
         #1;
         bridge_drive = oe_seen;
-        usb_rxf_n    = to_image.size() == 0;
+        // RXF_N also goes high for a few clocks while words wait, as on a busy bus
+        if (rxf_left == 0 && $urandom_range(0, 99) < rxf_percent)
+            rxf_left = $urandom_range(1, 4);
+        usb_rxf_n    = to_image.size() == 0 || rxf_left != 0;
+        if (rxf_left != 0)
+            rxf_left--;
         bridge_out   = to_image.size() != 0 ? to_image[0] : 32'hDEAD_BEEF;
         if (pulse_mode) begin
             // TXE_N pulses of one clock and longer, at any point of a burst
@@ -280,6 +297,7 @@ module host_port_tb;
     integer resume_position [0:7];
     integer resumes = 0;
     integer resumes_applied = 0;
+    integer exact_resume = -1;
 
     // After a usb reset the stream resumes at the committed count, which can repeat the
     // last words the host has already seen. The host drops back to that position and the
@@ -299,6 +317,11 @@ module host_port_tb;
             if (resumes_applied < resumes && popped_total == resume_mark[resumes_applied]) begin
                 if (resume_position[resumes_applied] > stream_check)
                     fail($sformatf("stream resumes at %0d beyond the %0d words seen", resume_position[resumes_applied], stream_check));
+                if (resumes_applied == exact_resume && resume_position[resumes_applied] != stream_check)
+                    fail($sformatf("stream resumes at %0d after the clock stop, the host has %0d words",
+                                   resume_position[resumes_applied], stream_check));
+                $display("%0t usb reset %0d: stream resumes at word %0d, the host has %0d", $time,
+                         resumes_applied, resume_position[resumes_applied], stream_check);
                 repeated_words = repeated_words + stream_check - resume_position[resumes_applied];
                 stream_check = resume_position[resumes_applied];
                 readout_left = packet_rest(stream_check);
@@ -582,17 +605,21 @@ module host_port_tb;
 
         // bridge clock stops for 3 us while readout runs
         // It stops while the image writes and TXE_N stays low, so the writer running on the
-        // PLL clock would see every further word as accepted.
-        readout_percent = 90;
+        // PLL clock would see every further word as accepted. The stream must resume at
+        // exactly the first word the bridge did not take.
+        readout_percent = 100;
+        host_drain_percent = 100;
         stall_percent = 0;
-        repeat (500) @(posedge clk_dsp);
-        // A commit of the accepted count then falls inside the clocks before the stall is
-        // seen, which is where a count taken without delay would include phantom words.
+        stream_limit = stream_position + 1000;
+        repeat (300) @(posedge clk_dsp);
         do begin
             @(posedge usb_clk);
             #2;
-        end while (usb_wr_n || usb_txe_n || dut.bridge.commit_phase != 4'd10);
+        end while (usb_wr_n || usb_txe_n);
+        exact_resume = resumes;
         usb_clock_running = 1'b0;
+        readout_percent = 90;
+        host_drain_percent = 70;
         stall_percent = 5;
         #3000;
         if (!usb_clock_lost || !rst_usb)
@@ -662,6 +689,7 @@ module host_port_tb;
         pulse_start = stream_limit;
         stall_percent = 0;
         pulse_mode = 1'b1;
+        rxf_percent = 10;
         stream_limit = stream_length;
         for (int i = 0; i < 12; i++) begin
             data = {};
@@ -675,6 +703,7 @@ module host_port_tb;
         wait (stream_position >= stream_limit);
         repeat (300) @(posedge usb_clk);
         pulse_mode = 1'b0;
+        rxf_percent = 0;
         host_drain_percent = 100;
         if (stream_check != stream_limit || stream_base + accepted_seen != stream_limit)
             fail($sformatf("under TXE_N pulses the host reached word %0d, accepted %0d, stream %0d",

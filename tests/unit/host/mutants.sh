@@ -35,11 +35,14 @@ mutant no_rewind usb_bridge.sv \
     's/                send_next = ack_pointer;/                send_next = send_pointer;/' \
     'readout word'
 mutant no_stall_detection usb_bridge.sv \
-    's/if (quiet >= 4.(STALL_CLOCKS))/if (1'"'"'b0)/' \
+    's/            if (edge_missed)/            if (1'"'"'b0)/' \
     'beyond the'
 mutant no_commit_delay usb_bridge.sv \
-    's/ro_accepted   <= accepted_held;/ro_accepted   <= accepted_raw;/' \
+    's/ro_accepted <= accepted_delay\[1\];/ro_accepted <= accepted_raw;/' \
     'beyond the'
+mutant early_freeze usb_bridge.sv \
+    's/            if (!stall)$/            if (!stall \&\& !edge_missed)/' \
+    'after the clock stop'
 mutant no_write_hold usb_bridge.sv \
     's/assign write_live = write_strobe \&\& !write_held;/assign write_live = write_strobe;/' \
     'readout word'
