@@ -186,6 +186,8 @@ module acq_tb;
     logic [31:0] stream [100000];
     logic        stream_last [100000];
     integer      stream_count;
+    logic        host_open;
+    integer      open_errors;
 
     always @(posedge clk_usb) begin
         if (rst_usb) begin
@@ -199,6 +201,7 @@ module acq_tb;
                     stream[stream_count]      = in_flight[0][31:0];
                     stream_last[stream_count] = in_flight[0][32];
                     stream_count = stream_count + 1;
+                    host_open = !in_flight[0][32];
                     for (int k = 0; k < 63; k++)
                         in_flight[k] = in_flight[k+1];
                     in_flight_count = in_flight_count - 1;
@@ -215,6 +218,16 @@ module acq_tb;
             ro_ready <= host_enable && in_flight_count < 8 && $urandom_range(0, 99) < ready_percent;
         end
     end
+
+    // With nothing in flight and no word offered, ro_open must say whether the host stands
+    // inside a packet, also right after a usb reset, so no reply can enter a cut packet.
+    always @(negedge clk_usb)
+        if (!rst_usb && !ro_valid && in_flight_count == 0 && ro_open !== host_open) begin
+            open_errors = open_errors + 1;
+            if (open_errors <= 3)
+                check(1'b0, $sformatf("ro_open %b while the host %s a packet", ro_open,
+                                      host_open ? "stands inside" : "is between"));
+        end
 
     // register access
     task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
@@ -258,6 +271,20 @@ module acq_tb;
         end
     endtask
 
+    // The controller keeps its timer zero flags a clock ahead, and its write shift
+    // register copies the waiting burst only while idle. Both are checked every clock.
+    always @(posedge clk_mem)
+        if (!rst_mem) begin
+            check(dut.memory.sdram.wait_done == (dut.memory.sdram.wait_count == 0), "sdram wait flag");
+            check(dut.memory.sdram.column_done == (dut.memory.sdram.column_wait == 0), "sdram column flag");
+            check(dut.memory.sdram.precharge_done == (dut.memory.sdram.precharge_wait == 0),
+                  "sdram precharge flag");
+            check(dut.memory.sdram.after_read_done == (dut.memory.sdram.write_after_read == 0),
+                  "sdram read turn flag");
+            check(!dut.memory.sdram.burst_issue || dut.memory.sdram.shift_left == 0,
+                  "write command while the shift register is busy");
+        end
+
     // reference CRC-32 over 32-bit words, bit 0 first
     function automatic logic [31:0] crc_word(input logic [31:0] state, input logic [31:0] data);
         logic [31:0] c;
@@ -274,6 +301,7 @@ module acq_tb;
     // records the test expects, in readout order
     logic [63:0] expect_trigger [16];
     logic        expect_lost    [16];
+    logic        expect_short   [16];
     integer      expect_padded  [16];
     integer      expect_count;
 
@@ -297,6 +325,7 @@ module acq_tb;
         trigger_at(j);
         expect_trigger[expect_count] = j * 64'd8 + 64'd3;
         expect_lost[expect_count]    = lost;
+        expect_short[expect_count]   = 1'b0;
         expect_padded[expect_count]  = 0;
         expect_count = expect_count + 1;
     endtask
@@ -315,6 +344,7 @@ module acq_tb;
         logic [63:0] j;
         logic [31:0] want;
         logic [31:0] crc;
+        logic [31:0] valid;
         integer      words;
         integer      count;
         position = start;
@@ -346,7 +376,21 @@ module acq_tb;
             first = {entry[5], entry[4]};
             check(first == (expect_trigger[record] >> 3) - 64'(PRE), "entry j_first");
             check(entry[8] == 32'(PRE + POST), "entry allocated length");
-            words = expect_lost[record] ? 0 : (PRE + POST + 32'(first[0]) + 1) / 2;
+
+            // word 10 reserved, 11 and 12 the region, data only for the valid outputs
+            valid = entry[7];
+            check(entry[10] == 0, $sformatf("record %0d entry word 10 is %h", record, entry[10]));
+            check(entry[12] == 32'(PRE / 2 + POST / 2 + 33), $sformatf("record %0d region size %0d", record, entry[12]));
+            check(entry[9] >= entry[11] && entry[9] < entry[11] + entry[12],
+                  $sformatf("record %0d start %0d outside its region at %0d", record, entry[9], entry[11]));
+            check(entry[13] == 0 && entry[14] == 0 && entry[15] == 0, "entry words 13 to 15");
+            if (expect_short[record])
+                check(valid < 32'(PRE + POST) && entry[1][5], $sformatf("record %0d valid length %0d, flags %h",
+                                                                        record, valid, entry[1]));
+            else
+                check(valid == 32'(PRE + POST), $sformatf("record %0d valid length %0d", record, valid));
+            words = expect_lost[record] || valid == 0 ? 0
+                    : 32'((first + 64'(valid) - 64'd1) >> 1) - 32'(first >> 1) + 1;
             crc = 32'hFFFFFFFF;
             if (words > 0) begin
                 header = stream[position];
@@ -361,6 +405,8 @@ module acq_tb;
                         want[15:0] = stream[position][15:0];
                     if (j + 64'd1 > first + 64'(PRE + POST - 1))
                         want[31:16] = 16'd0;
+                    if (expect_short[record] && j + 64'd1 > first + 64'(valid) - 64'd1)
+                        want[31:16] = stream[position][31:16];
                     check(stream[position] == want, $sformatf("record %0d word %0d is %h, want %h",
                                                               record, w, stream[position], want));
                     crc = crc_word(crc, stream[position]);
@@ -678,6 +724,21 @@ module acq_tb;
         check_stream(1);
     endtask
 
+    // A stop during the post-trigger region. The record is closed with the truncated
+    // flag, and its data packet covers only the outputs written before the stop.
+    task automatic test_stop_after_trigger();
+        start_up();
+        host_enable = 1'b1;
+        reg_write(16'h03, 2);
+        reg_write(16'h00, 32'h1);
+        take_record(1'b0);
+        expect_short[0] = 1'b1;
+        repeat (25) @(posedge clk_dsp);
+        reg_write(16'h00, 32'h2);
+        wait_stream(19, 20000);
+        check_stream(1);
+    endtask
+
     // a stop before the trigger leaves the region to the next record
     task automatic test_stop_before_trigger();
         start_up();
@@ -697,6 +758,8 @@ module acq_tb;
 
     initial begin
         errors        = 0;
+        open_errors   = 0;
+        host_open     = 1'b0;
         accept_hold   = 1'b0;
         arm_count     = 0;
         taken_count   = 0;
@@ -735,6 +798,8 @@ module acq_tb;
             test_fault();
         else if (test_name == "stop_before_trigger")
             test_stop_before_trigger();
+        else if (test_name == "stop_after_trigger")
+            test_stop_after_trigger();
         else
             check(1'b0, {"unknown test ", test_name});
 
