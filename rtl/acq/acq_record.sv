@@ -105,9 +105,13 @@ module acq_record #(
 
     engine_t state;
 
-    // token staging, two entries can enter in one clock
+    // Token staging, two entries can enter in one clock. The entries form a ring
+    // with a read pointer, so an entry is written only where a token lands and the
+    // write enables depend on the pointers and the count alone.
     logic [3:0][33:0] stage_token;
     logic [2:0]  stage_count;
+    logic [1:0]  stage_read;
+    logic [1:0]  stage_write;
     logic        stage_push_a;
     logic [33:0] stage_token_a;
     logic        stage_push_b;
@@ -115,50 +119,41 @@ module acq_record #(
     logic        stage_clear;
 
     assign token_push = stage_count != 0 && !token_full;
-    assign token_data = stage_token[0];
+    assign token_data = stage_token[stage_read];
 
-    logic [3:0][33:0] next_token;
-    logic [2:0]       next_count;
-    logic             stage_overflow;
+    logic [1:0] place_a;
+    logic [1:0] place_b;
+    logic [2:0] kept_count;
+    logic       fit_a;
+    logic       fit_b;
+    logic       stage_overflow;
 
     always_comb begin
-        next_token     = stage_token;
-        next_count     = stage_count;
-        stage_overflow = 1'b0;
-        if (token_push) begin
-            next_token[0] = next_token[1];
-            next_token[1] = next_token[2];
-            next_token[2] = next_token[3];
-            next_count    = next_count - 3'd1;
-        end
-        if (stage_push_a) begin
-            if (next_count < 3'd4) begin
-                next_token[next_count[1:0]] = stage_token_a;
-                next_count = next_count + 3'd1;
-            end else begin
-                stage_overflow = 1'b1;
-            end
-        end
-        if (stage_push_b) begin
-            if (next_count < 3'd4) begin
-                next_token[next_count[1:0]] = stage_token_b;
-                next_count = next_count + 3'd1;
-            end else begin
-                stage_overflow = 1'b1;
-            end
-        end
+        place_a        = stage_write;
+        kept_count     = stage_count - 3'(token_push);
+        fit_a          = stage_push_a && kept_count != 3'd4;
+        place_b        = place_a + 2'(fit_a);
+        fit_b          = stage_push_b && kept_count + 3'(fit_a) < 3'd4;
+        stage_overflow = (stage_push_a && !fit_a) || (stage_push_b && !fit_b);
     end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             stage_count <= '0;
+            stage_read  <= '0;
+            stage_write <= '0;
             stage_token <= '0;
             overflow    <= 1'b0;
         end else if (stage_clear) begin
             stage_count <= '0;
+            stage_write <= stage_read;
         end else begin
-            stage_token <= next_token;
-            stage_count <= next_count;
+            for (int i = 0; i < 4; i++)
+                if ((fit_a && place_a == 2'(i)) || (fit_b && place_b == 2'(i)))
+                    stage_token[i] <= stage_push_a && place_a == 2'(i) ? stage_token_a : stage_token_b;
+            stage_read  <= stage_read + 2'(token_push);
+            stage_write <= stage_write + 2'(fit_a) + 2'(fit_b);
+            stage_count <= kept_count + 3'(fit_a) + 3'(fit_b);
             if (stage_overflow)
                 overflow <= 1'b1;
         end
@@ -327,6 +322,7 @@ module acq_record #(
     logic [31:0] record_reach;
     logic [63:0] good_minus;
     logic        good_none;
+    logic [63:0] good_shifted;
     logic [63:0] good_output;
     logic [63:0] good_difference;
     logic [63:0] good_outputs;
@@ -340,6 +336,7 @@ module acq_record #(
             record_reach    <= '0;
             good_minus      <= '0;
             good_none       <= 1'b0;
+            good_shifted    <= '0;
             good_output     <= '0;
             good_difference <= '0;
             good_outputs    <= '0;
@@ -350,7 +347,8 @@ module acq_record #(
             record_reach    <= reach(record_ratio);
             good_minus      <= good_held - 64'(record_reach);
             good_none       <= good_held < 64'(record_reach);
-            good_output     <= (good_minus >> record_ratio) + 64'd1;
+            good_shifted    <= good_minus >> record_ratio;
+            good_output     <= good_shifted + 64'd1;
             good_difference <= good_output - first_output;
             good_outputs    <= good_none || $signed(good_difference) <= 0 ? 64'd0 : good_difference;
         end
@@ -358,7 +356,9 @@ module acq_record #(
 
 
     // suspect walk over closed records, newest first, in the clocks the entry writes leave free
-    typedef enum logic [2:0] { WALK_IDLE, WALK_READ, WALK_CHECK, WALK_SUM, WALK_LAST, WALK_SHIFT, WALK_MARK } walk_t;
+    typedef enum logic [2:0] {
+        WALK_IDLE, WALK_READ, WALK_CHECK, WALK_SUM, WALK_LAST, WALK_SHIFT, WALK_COMPARE, WALK_MARK
+    } walk_t;
 
     walk_t       walk_state;
     logic [31:0] walk_seq;
@@ -375,7 +375,6 @@ module acq_record #(
     logic        walk_suspect;
 
     assign walk_hold    = state == FINISH || state == DIRECTORY;
-    assign walk_suspect = walk_written && walk_end > walk_good;
 
     // Start of the record inside its region, one step a clock while the first entry
     // words are written. Word 9 is written well after the last step.
@@ -400,24 +399,34 @@ module acq_record #(
     assign words_stored = valid_length == 0 ? 32'd0
                           : 32'((33'(first_output[0]) + 33'(valid_length) + 33'd1) >> 1);
 
+    // The entry word is made a clock ahead of its write, because the entry fields
+    // hold still from FINISH on and dir_word steps by one every DIRECTORY clock.
+    logic [3:0]  entry_index;
+    logic [31:0] entry_next;
+
+    assign entry_index = state == DIRECTORY ? dir_word + 4'd1 : 4'd0;
+
     always_comb begin
-        case (dir_word)
-            4'd0:  entry_word = seq;
-            4'd1:  entry_word = {4'd0, flag_slices, 5'd0, source, 4'd0, record_ratio,
+        case (entry_index)
+            4'd0:  entry_next = seq;
+            4'd1:  entry_next = {4'd0, flag_slices, 5'd0, source, 4'd0, record_ratio,
                                 2'd0, flag_truncated, flag_overrange, flag_lost, 1'b0, flag_fault, 1'b1};
-            4'd2:  entry_word = trigger_time[31:0];
-            4'd3:  entry_word = trigger_time[63:32];
-            4'd4:  entry_word = first_output[31:0];
-            4'd5:  entry_word = first_output[63:32];
-            4'd6:  entry_word = pre_length;
-            4'd7:  entry_word = valid_length;
-            4'd8:  entry_word = record_length;
-            4'd9:  entry_word = 32'(start_address);
-            4'd11: entry_word = 32'(region_pointer[RING_LOG2-1:0]);
-            4'd12: entry_word = 32'(region_size);
-            default: entry_word = '0;
+            4'd2:  entry_next = trigger_time[31:0];
+            4'd3:  entry_next = trigger_time[63:32];
+            4'd4:  entry_next = first_output[31:0];
+            4'd5:  entry_next = first_output[63:32];
+            4'd6:  entry_next = pre_length;
+            4'd7:  entry_next = valid_length;
+            4'd8:  entry_next = record_length;
+            4'd9:  entry_next = 32'(start_address);
+            4'd11: entry_next = 32'(region_pointer[RING_LOG2-1:0]);
+            4'd12: entry_next = 32'(region_size);
+            default: entry_next = '0;
         endcase
     end
+
+    always_ff @(posedge clk)
+        entry_word <= entry_next;
 
     always_comb begin
         dir_request = 1'b0;
@@ -458,6 +467,7 @@ module acq_record #(
     logic [62:0]          emitted_index;
     logic                 emitted_address;
     logic [RING_LOG2-1:0] emitted_base;
+    logic                 close_push;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -489,7 +499,7 @@ module acq_record #(
         end else if (emitted) begin
             stage_push_a  = 1'b1;
             stage_token_a = {TOKEN_DATA, emitted_word};
-        end else if (state == DIRECTORY && dir_word == 4'd15 && !flag_lost) begin
+        end else if (close_push) begin
             // the close token follows the last entry word, so the reader never sees a stale entry
             stage_push_a  = 1'b1;
             stage_token_a = {TOKEN_CLOSE, seq};
@@ -497,6 +507,14 @@ module acq_record #(
     end
 
     assign stage_clear = down_event;
+
+    // the close token is due on the clock after entry word 14
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            close_push <= 1'b0;
+        else
+            close_push <= state == DIRECTORY && dir_word == 4'd14 && !flag_lost;
+    end
 
     assign crc_mem_valid       = emitted;
     assign crc_mem_word        = emitted_word;
@@ -553,6 +571,7 @@ module acq_record #(
             walk_written    <= 1'b0;
             walk_end        <= '0;
             walk_reach      <= '0;
+            walk_suspect    <= 1'b0;
             good_held       <= '0;
             fault_step      <= '0;
             alloc_take      <= 1'b0;
@@ -590,7 +609,10 @@ module acq_record #(
                             2'd0: walk_flags <= dir_rdata;
                             2'd1: walk_first[31:0] <= dir_rdata;
                             2'd2: walk_first[63:32] <= dir_rdata;
-                            default: walk_length <= dir_rdata;
+                            default: begin
+                                walk_length <= dir_rdata;
+                                walk_first  <= walk_first - 64'd1;
+                            end
                         endcase
                         walk_step <= walk_step + 2'd1;
                         if (walk_step != 2'd3)
@@ -598,19 +620,24 @@ module acq_record #(
                         else
                             walk_state <= WALK_SUM;
                     end
+                    // walk_first already holds j_first - 1, so this sum is the last output
                     WALK_SUM: begin
                         walk_written <= walk_length != 0;
                         walk_last    <= walk_first + 64'(walk_length);
                         walk_state   <= WALK_LAST;
                     end
                     WALK_LAST: begin
-                        walk_end   <= (walk_last - 64'd1) << walk_flags[11:8];
+                        walk_end   <= walk_last << walk_flags[11:8];
                         walk_reach <= reach(walk_flags[11:8]);
                         walk_state <= WALK_SHIFT;
                     end
                     WALK_SHIFT: begin
                         walk_end   <= walk_end + 64'(walk_reach);
-                        walk_state <= WALK_MARK;
+                        walk_state <= WALK_COMPARE;
+                    end
+                    WALK_COMPARE: begin
+                        walk_suspect <= walk_written && walk_end > walk_good;
+                        walk_state   <= WALK_MARK;
                     end
                     WALK_MARK: begin
                         if (walk_suspect) begin
@@ -665,28 +692,31 @@ module acq_record #(
                     end
                 end
 
+                // The record state is loaded whether or not the region is granted, so
+                // only a few flops wait for the free space comparison. A refused
+                // allocation leaves for IDLE or DOWN, where none of it is read.
                 ALLOCATE: begin
+                    region_pointer  <= alloc_pointer;
+                    region_size     <= wanted_size;
+                    write_offset    <= '0;
+                    address_due     <= 1'b1;
+                    any_written     <= 1'b0;
+                    segment_started <= 1'b0;
+                    pending_valid   <= 1'b0;
+                    flag_fault      <= 1'b0;
+                    flag_lost       <= 1'b0;
+                    flag_overrange  <= 1'b0;
+                    flag_truncated  <= 1'b0;
+                    flag_slices     <= '0;
+                    record_ratio    <= ratio_log2;
                     if (!ring_up) begin
                         state <= DOWN;
                     end else if (!armed) begin
                         state <= IDLE;
                     end else if (slot_free && free_words >= wanted_size) begin
-                        alloc_take      <= 1'b1;
-                        trig_arm        <= 1'b1;
-                        region_pointer  <= alloc_pointer;
-                        region_size     <= wanted_size;
-                        write_offset    <= '0;
-                        address_due     <= 1'b1;
-                        any_written     <= 1'b0;
-                        segment_started <= 1'b0;
-                        pending_valid   <= 1'b0;
-                        flag_fault      <= 1'b0;
-                        flag_lost       <= 1'b0;
-                        flag_overrange  <= 1'b0;
-                        flag_truncated  <= 1'b0;
-                        flag_slices     <= '0;
-                        record_ratio    <= ratio_log2;
-                        state           <= PRE;
+                        alloc_take <= 1'b1;
+                        trig_arm   <= 1'b1;
+                        state      <= PRE;
                     end else begin
                         ring_full <= 1'b1;
                         armed     <= 1'b0;
@@ -721,37 +751,37 @@ module acq_record #(
                     end
                 end
 
+                // The valid length and good_ts are loaded on every clock and kept only
+                // by the clock that leaves, so their enables wait for no event decode.
                 POST: begin
+                    valid_length <= down_event || stop_event || flush ? 32'(written_outputs) : record_length;
+                    good_held    <= good_ts;
                     if (down_event) begin
-                        flag_lost    <= 1'b1;
-                        valid_length <= 32'(written_outputs);
-                        state        <= FINISH;
+                        flag_lost <= 1'b1;
+                        state     <= FINISH;
                     end else if (fault_event) begin
                         flag_fault  <= 1'b1;
                         flag_slices <= fault_slices;
-                        good_held   <= good_ts;
                         fault_step  <= '0;
                         state       <= FAULT;
                     end else if (stop_event || flush_event) begin
                         flag_truncated <= 1'b1;
-                        valid_length   <= 32'(written_outputs);
                         state          <= FINISH;
                     end else if ((take_output && out_index == last_wanted) || past_end) begin
-                        valid_length <= record_length;
-                        state        <= FINISH;
+                        state <= FINISH;
                     end
                 end
 
                 // the valid length waits for the good_ts arithmetic to run through
                 FAULT: begin
-                    fault_step <= fault_step + 3'd1;
+                    fault_step   <= fault_step + 3'd1;
+                    valid_length <= down_event || written_outputs < good_outputs ? 32'(written_outputs)
+                                    : 32'(good_outputs);
                     if (down_event) begin
-                        flag_lost    <= 1'b1;
-                        valid_length <= 32'(written_outputs);
-                        state        <= FINISH;
+                        flag_lost <= 1'b1;
+                        state     <= FINISH;
                     end else if (fault_step == 3'd5) begin
-                        valid_length <= 32'(written_outputs < good_outputs ? written_outputs : good_outputs);
-                        state        <= FINISH;
+                        state <= FINISH;
                     end
                 end
 

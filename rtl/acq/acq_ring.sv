@@ -57,11 +57,11 @@ module acq_ring #(
 
     cdc_sync #(.WIDTH(13)) packet_crossing (.clk(clk), .d(packet_left_async), .q(packet_left));
 
+    // each bit is its own parity tree, because a ripple through 32 bits is too slow
     function automatic logic [31:0] from_gray(input logic [31:0] gray);
         logic [31:0] binary;
-        binary[31] = gray[31];
-        for (int i = 30; i >= 0; i--)
-            binary[i] = binary[i+1] ^ gray[i];
+        for (int i = 0; i < 32; i++)
+            binary[i] = ^(gray >> i);
         return binary;
     endfunction
 
@@ -219,19 +219,20 @@ module acq_ring #(
             end
 
             case (state)
+                // The measurement starts from figures loaded on every clock here, so
+                // only the state waits for the restart decision.
                 RUN: begin
+                    measure    <= oldest_offset;
+                    words_left <= oldest_lost ? 32'd0 : oldest_words;
+                    pad        <= oldest_open ? 13'd0 : packet_left;
                     if (releasing || release_wait != 0) begin
                         state <= RUN;
                     end else if (restart_wanted && link_up && engine_quiet && settled && answer_ready
                                  && !oldest_open) begin
                         // with nothing outstanding, as after a DSP reset, the usb side knows the open packet
-                        pad   <= packet_left;
                         state <= ANSWER_RESTART;
                     end else if (restart_wanted && link_up && engine_quiet && settled && answer_ready) begin
-                        measure    <= oldest_offset;
-                        words_left <= oldest_lost ? 32'd0 : oldest_words;
-                        pad        <= '0;
-                        state      <= MEASURE_HEADER;
+                        state <= MEASURE_HEADER;
                     end else if (rewind_wanted && !memory_down && settled && answer_ready) begin
                         state <= ANSWER_REWIND;
                     end

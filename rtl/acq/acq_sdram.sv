@@ -105,7 +105,9 @@ module acq_sdram #(
     assign block_full  = block_valid && block_mask[7];
     assign block_other = block_valid && address_moved;
 
-    // a close waits until the block ahead of it has its write command on the bus
+    // A close waits until the block ahead of it has its write command on the bus. The
+    // hand-off waits for the clock after the write command, so the wide burst register
+    // is not enabled from the command decode. The 8-clock column wait hides the clock.
     always_comb begin
         token_take    = 1'b0;
         block_handoff = 1'b0;
@@ -127,7 +129,7 @@ module acq_sdram #(
         end else if (block_full) begin
             block_handoff = 1'b1;
         end
-        block_handoff = block_handoff && (!burst_valid || burst_issue);
+        block_handoff = block_handoff && !burst_valid;
     end
 
     assign token_pop = ready && token_enable && !token_empty && token_next < 2'd2;
@@ -246,6 +248,11 @@ module acq_sdram #(
     logic [3:0]  column_wait;
     logic [3:0]  write_after_read;
     logic [3:0]  precharge_wait;
+    logic        wait_done;
+    logic        column_done;
+    logic        after_read_done;
+    logic        precharge_done;
+    logic        wait_load;
     logic        last_write;
     logic [3:0]  turn_bursts;
 
@@ -284,6 +291,18 @@ module acq_sdram #(
     assign write_hit  = write_open && bank_row[burst_address[8:7]] == burst_address[21:9];
     assign read_hit   = read_open && bank_row[read_block[8:7]] == read_block[21:9];
     assign row_hit    = pick_write ? write_hit : read_hit;
+
+    // timers loaded this clock
+    always_comb begin
+        case (state)
+            INIT_PRECHARGE, INIT_REFRESH, INIT_MODE, REFRESH_RUN:
+                wait_load = wait_done;
+            IDLE:
+                wait_load = command == CMD_PRECHARGE;
+            default:
+                wait_load = 1'b0;
+        endcase
+    end
 
     function automatic logic [3:0] at_least(input logic [3:0] running, input logic [3:0] cycles);
         return running > cycles ? running - 4'd1 : cycles;
@@ -328,7 +347,7 @@ module acq_sdram #(
     logic column_ready;
     logic any_open;
 
-    assign column_ready = column_wait == 0 && (!plan_write || write_after_read == 0);
+    assign column_ready = column_done && (!plan_write || after_read_done);
     assign any_open     = |bank_open;
 
     always_comb begin
@@ -338,20 +357,20 @@ module acq_sdram #(
         burst_issue     = 1'b0;
         read_issue      = 1'b0;
         case (state)
-            INIT_PRECHARGE: if (wait_count == 0) begin
+            INIT_PRECHARGE: if (wait_done) begin
                 command         = CMD_PRECHARGE;
                 command_address = 13'h0400;
             end
-            INIT_REFRESH: if (wait_count == 0)
+            INIT_REFRESH: if (wait_done)
                 command = CMD_REFRESH;
-            INIT_MODE: if (wait_count == 0) begin
+            INIT_MODE: if (wait_done) begin
                 command         = CMD_MODE;
                 command_bank    = 2'd0;
                 command_address = MODE_REGISTER;
             end
             IDLE: begin
                 if (refresh_due) begin
-                    if (any_open && precharge_wait == 0 && column_wait == 0) begin
+                    if (any_open && precharge_done && column_done) begin
                         command         = CMD_PRECHARGE;
                         command_address = 13'h0400;
                     end
@@ -360,15 +379,15 @@ module acq_sdram #(
                     command_address = {3'b000, plan_block[6:0], 3'b000};
                     burst_issue     = plan_write;
                     read_issue      = !plan_write;
-                end else if (plan_live && !plan_hit && plan_open && precharge_wait == 0 && column_wait == 0) begin
+                end else if (plan_live && !plan_hit && plan_open && precharge_done && column_done) begin
                     command = CMD_PRECHARGE;
                 end
             end
-            ACTIVATE: if (wait_count == 0 && plan_live && !plan_open) begin
+            ACTIVATE: if (wait_done && plan_live && !plan_open) begin
                 command         = CMD_ACTIVE;
                 command_address = plan_row;
             end
-            REFRESH_RUN: if (wait_count == 0)
+            REFRESH_RUN: if (wait_done)
                 command = CMD_REFRESH;
             default: ;
         endcase
@@ -388,9 +407,28 @@ module acq_sdram #(
             last_write       <= 1'b0;
             turn_bursts      <= '0;
             ready            <= 1'b0;
+            wait_done        <= 15'(INIT_CYCLES) == 0;
+            column_done      <= 1'b1;
+            after_read_done  <= 1'b1;
+            precharge_done   <= 1'b1;
             for (int b = 0; b < 4; b++)
                 bank_row[b] <= '0;
         end else begin
+            // Every load of a timer is a nonzero constant, so each zero flag is known
+            // a clock ahead from the count and whether the timer is loaded.
+            wait_done       <= !wait_load && wait_count[14:1] == 0;
+            column_done     <= !(command == CMD_ACTIVE || command == CMD_WRITE || command == CMD_READ)
+                               && column_wait[3:1] == 0;
+            precharge_done  <= !(command == CMD_ACTIVE || command == CMD_WRITE || command == CMD_READ)
+                               && precharge_wait[3:1] == 0;
+            after_read_done <= command != CMD_READ && write_after_read[3:1] == 0;
+
+            // A closed bank's row is never compared, so it follows the plan until the
+            // activate, which keeps the command decode off these enables.
+            for (int b = 0; b < 4; b++)
+                if (!bank_open[b] && plan_bank == 2'(b))
+                    bank_row[b] <= plan_row;
+
             if (wait_count != 0)
                 wait_count <= wait_count - 15'd1;
             if (column_wait != 0)
@@ -413,7 +451,6 @@ module acq_sdram #(
             case (command)
                 CMD_ACTIVE: begin
                     bank_open[command_bank] <= 1'b1;
-                    bank_row[command_bank]  <= command_address;
                     column_wait             <= at_least(column_wait, 4'(T_RCD - 1));
                     precharge_wait          <= at_least(precharge_wait, 4'(T_RAS - 1));
                 end
@@ -445,29 +482,29 @@ module acq_sdram #(
 
             case (state)
                 INIT_WAIT:
-                    if (wait_count == 0)
+                    if (wait_done)
                         state <= INIT_PRECHARGE;
                 INIT_PRECHARGE:
-                    if (wait_count == 0) begin
+                    if (wait_done) begin
                         wait_count <= 15'(T_RP - 1);
                         state      <= INIT_REFRESH;
                     end
                 INIT_REFRESH:
-                    if (wait_count == 0) begin
+                    if (wait_done) begin
                         wait_count     <= 15'(T_RFC - 1);
                         init_refreshes <= init_refreshes + 4'd1;
                         if (init_refreshes == 4'(INIT_REFRESHES - 1))
                             state <= INIT_MODE;
                     end
                 INIT_MODE:
-                    if (wait_count == 0) begin
+                    if (wait_done) begin
                         wait_count <= 15'(T_MRD - 1);
                         state      <= IDLE;
                         ready      <= 1'b1;
                     end
                 IDLE: begin
                     if (refresh_due) begin
-                        if (!any_open && precharge_wait == 0 && column_wait == 0 && wait_count == 0) begin
+                        if (!any_open && precharge_done && column_done && wait_done) begin
                             state <= REFRESH_RUN;
                         end else if (command == CMD_PRECHARGE) begin
                             wait_count <= 15'(T_RP - 1);
@@ -475,16 +512,16 @@ module acq_sdram #(
                     end else if (command == CMD_PRECHARGE) begin
                         wait_count <= 15'(T_RP - 1);
                         state      <= ACTIVATE;
-                    end else if (plan_live && !plan_open && wait_count == 0) begin
+                    end else if (plan_live && !plan_open && wait_done) begin
                         state <= ACTIVATE;
                     end
                 end
                 ACTIVATE:
-                    if (wait_count == 0)
+                    if (wait_done)
                         state <= IDLE;
 
                 REFRESH_RUN:
-                    if (wait_count == 0) begin
+                    if (wait_done) begin
                         wait_count  <= 15'(T_RFC - 1);
                         refresh_due <= 1'b0;
                         state       <= IDLE;
@@ -495,20 +532,25 @@ module acq_sdram #(
         end
     end
 
-    // write data follows its command clock by clock
+    // Write data follows its command clock by clock. The shift register copies the
+    // waiting burst whenever it is idle, which it always is at a write command.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             shift_words <= '0;
             shift_mask  <= '0;
             shift_left  <= '0;
-        end else if (burst_issue) begin
-            shift_words <= burst_words[255:32];
-            shift_mask  <= burst_mask[7:1];
-            shift_left  <= 3'd7;
-        end else if (shift_left != 0) begin
-            shift_words <= {32'd0, shift_words[223:32]};
-            shift_mask  <= {1'b0, shift_mask[6:1]};
-            shift_left  <= shift_left - 3'd1;
+        end else begin
+            if (shift_left == 0) begin
+                shift_words <= burst_words[255:32];
+                shift_mask  <= burst_mask[7:1];
+            end else begin
+                shift_words <= {32'd0, shift_words[223:32]};
+                shift_mask  <= {1'b0, shift_mask[6:1]};
+            end
+            if (burst_issue)
+                shift_left <= 3'd7;
+            else if (shift_left != 0)
+                shift_left <= shift_left - 3'd1;
         end
     end
 
