@@ -14,6 +14,7 @@ module dsp_block (
     output logic             flush,
     output logic             segment_open,
     output logic [63:0]      segment_ts,
+    output logic [3:0]       ratio_log2,
 
     output logic             out_valid,
     output logic [15:0]      out_data,
@@ -73,6 +74,7 @@ module dsp_block (
         .flush        (flush),
         .segment_open (segment_open),
         .segment_ts   (segment_ts),
+        .ratio_log2   (ratio_log2),
         .out_valid    (out_valid),
         .out_data     (out_data),
         .out_index    (out_index),

@@ -13,6 +13,7 @@ module dsp_cascade (
     output logic             flush,
     output logic             segment_open,
     output logic [63:0]      segment_ts,
+    output logic [3:0]       ratio_log2,
 
     output logic             out_valid,
     output logic [15:0]      out_data,
@@ -31,7 +32,6 @@ module dsp_cascade (
 
     // registers
     logic [3:0]  ratio_next;
-    logic [3:0]  ratio_log2;
     logic        flush_request;
     logic [31:0] flush_count;
     logic        overrun;

@@ -65,6 +65,9 @@ module EHXPLLL #(
     // The outputs start after 32 reference cycles and LOCK follows 32 cycles
     // later. The oscillator runs on at its last frequency when CLKI stops, and
     // LOCK stays high, as a real loop may do. Only RST stops the outputs.
+    // While CLKI runs, every output edge is placed on a grid anchored to the last
+    // reference edge at which all dividers line up, so the outputs hold their phase
+    // to CLKI instead of drifting with the rounding of the measured period.
     localparam int START_CYCLES = 32;
     localparam int LOCK_CYCLES  = 64;
 
@@ -94,9 +97,34 @@ module EHXPLLL #(
     real  vco_period = 0.0;
     real  last_edge  = -1.0;
     int   edges      = 0;
+    int   align_count = 0;
+    real  anchor     = 0.0;
     logic running    = 1'b0;
     logic started    = 1'b0;
     logic locked     = 1'b0;
+
+    function automatic int gcd(input int a, input int b);
+        int x = a;
+        int y = b;
+        while (y != 0) begin
+            int r = x % y;
+            x = y;
+            y = r;
+        end
+        return x;
+    endfunction
+
+    // reference edges between two edges at which every divider starts a cycle
+    function automatic int align_edges();
+        int n = 1;
+        for (int k = 0; k < 4; k++) begin
+            int need = divider_of(k) * CLKI_DIV / gcd(divider_of(k) * CLKI_DIV, CLKFB_DIV * FEEDBACK_DIV);
+            n = n * need / gcd(n, need);
+        end
+        return n;
+    endfunction
+
+    localparam int ALIGN_EDGES = align_edges();
 
     // reference measurement and lock
     always @(posedge CLKI or posedge RST) begin
@@ -104,10 +132,14 @@ module EHXPLLL #(
             edges   <= 0;
             started <= 1'b0;
             locked  <= 1'b0;
+            align_count = 0;
         end else begin
             if (last_edge >= 0.0)
                 vco_period = ($realtime - last_edge) * CLKI_DIV / (CLKFB_DIV * FEEDBACK_DIV);
             last_edge = $realtime;
+            if (align_count == 0)
+                anchor = $realtime;
+            align_count = align_count == ALIGN_EDGES - 1 ? 0 : align_count + 1;
             if (edges < LOCK_CYCLES)
                 edges <= edges + 1;
             if (edges == START_CYCLES)
@@ -145,25 +177,25 @@ module EHXPLLL #(
     assign enable = {ENCLKOS3 || CLKOS3_ENABLE == "ENABLED", ENCLKOS2 || CLKOS2_ENABLE == "ENABLED",
                      ENCLKOS || CLKOS_ENABLE == "ENABLED", ENCLKOP || CLKOP_ENABLE == "ENABLED"};
 
+    // rising edges on the even grid points, falling edges on the odd ones
     for (genvar k = 0; k < 4; k++) begin : divider
-        real offset;
-        real low_time;
+        real shift = 0.0;
+        real half;
+        real base;
+        int  index;
 
         always begin
             wait (running);
-            offset = phase_of(k) * vco_period;
-            while (offset < 0.0)
-                offset = offset + divider_of(k) * vco_period;
-            if (offset > 0.0)
-                #(offset);
             while (running) begin
-                clock_out[k] = enable[k];
-                #(divider_of(k) * vco_period / 2.0);
-                clock_out[k] = 1'b0;
-                low_time = divider_of(k) * vco_period / 2.0 + step_pending[k] * vco_period;
+                half  = divider_of(k) * vco_period / 2.0;
+                shift = shift + step_pending[k];
                 step_pending[k] = 0.0;
-                #(low_time);
+                base  = anchor + (phase_of(k) + shift) * vco_period;
+                index = $rtoi($floor(($realtime - base) / half + 0.5)) + 1;
+                #(base + index * half - $realtime);
+                clock_out[k] = enable[k] && (index & 1) == 0;
             end
+            clock_out[k] = 1'b0;
         end
     end
 

@@ -1,6 +1,6 @@
 module ellesmere_top #(
     parameter int MEM_PIN_PHASE_STEPS = 2,
-    parameter int USB_PHASE_STEPS     = 0
+    parameter int USB_LEAD_EIGHTHS    = 4
 ) (
     input  logic        ref_clk,
 
@@ -107,12 +107,21 @@ module ellesmere_top #(
     );
 
     // URC PLL for the bridge clock, reset with the USB domain when the pin clock is lost
+    // CLKOP is the feedback and stays in phase with the pin, since a phase set on the
+    // feedback output would be cancelled by the loop. It passes a global buffer as clk_usb
+    // does, so the loop also takes out the clock-tree delay. clk_usb comes from CLKOS, which
+    // leads the pin by USB_LEAD_EIGHTHS eighths of a vco cycle (0.25 ns each), set as a lag
+    // of one period (five vco cycles) less the lead.
+    localparam int USB_LAG_EIGHTHS = 5 * 8 - USB_LEAD_EIGHTHS;
+
     logic clk_usb;
+    logic usb_feedback;
+    logic usb_feedback_global;
     logic usb_lock;
     logic usb_clock_lost;
 
-    (* FREQUENCY_PIN_CLKI = "100", FREQUENCY_PIN_CLKOP = "100", ICP_CURRENT = "12",
-       LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
+    (* FREQUENCY_PIN_CLKI = "100", FREQUENCY_PIN_CLKOP = "100", FREQUENCY_PIN_CLKOS = "100",
+       ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
     EHXPLLL #(
         .PLLRST_ENA      ("ENABLED"),
         .INTFB_WAKE      ("DISABLED"),
@@ -127,11 +136,15 @@ module ellesmere_top #(
         .FEEDBK_PATH     ("CLKOP"),
         .CLKOP_ENABLE    ("ENABLED"),
         .CLKOP_DIV       (5),
-        .CLKOP_CPHASE    (4 + USB_PHASE_STEPS),
-        .CLKOP_FPHASE    (0)
+        .CLKOP_CPHASE    (4),
+        .CLKOP_FPHASE    (0),
+        .CLKOS_ENABLE    ("ENABLED"),
+        .CLKOS_DIV       (5),
+        .CLKOS_CPHASE    (4 + USB_LAG_EIGHTHS / 8),
+        .CLKOS_FPHASE    (USB_LAG_EIGHTHS % 8)
     ) usb_pll (
         .CLKI         (usb_clk),
-        .CLKFB        (clk_usb),
+        .CLKFB        (usb_feedback_global),
         .PHASESEL1    (1'b0),
         .PHASESEL0    (1'b0),
         .PHASEDIR     (1'b0),
@@ -144,8 +157,8 @@ module ellesmere_top #(
         .ENCLKOS      (1'b0),
         .ENCLKOS2     (1'b0),
         .ENCLKOS3     (1'b0),
-        .CLKOP        (clk_usb),
-        .CLKOS        (),
+        .CLKOP        (usb_feedback),
+        .CLKOS        (clk_usb),
         .CLKOS2       (),
         .CLKOS3       (),
         .LOCK         (usb_lock),
@@ -154,6 +167,8 @@ module ellesmere_top #(
         .CLKINTFB     ()
     );
 
+    DCCA usb_feedback_buffer (.CLKI(usb_feedback), .CE(1'b1), .CLKO(usb_feedback_global));
+
     // resets, asserted while the main PLL is unlocked or on a software request
     logic [6:0] reset_request;
     logic [3:0] lock_age;
@@ -161,7 +176,6 @@ module ellesmere_top #(
     logic       rst_dsp;
     logic       rst_mem;
     logic       rst_usb;
-    logic       rst_usb_pin;
 
     // Software requests are ignored for four clocks after lock, because housekeeping
     // that raises them is itself cleared by rst_dsp in those clocks.
@@ -180,7 +194,6 @@ module ellesmere_top #(
                                 .rst(rst_mem));
     reset_bridge usb_reset     (.clk(clk_usb), .arst(!main_lock || !usb_lock || usb_clock_lost
                                                      || (requests_allowed && reset_request[5])), .rst(rst_usb));
-    reset_bridge usb_pin_reset (.clk(usb_clk), .arst(rst_dsp), .rst(rst_usb_pin));
 
     // USB domain status seen from the dsp clock
     logic usb_up;
@@ -247,9 +260,6 @@ module ellesmere_top #(
     logic        ro_ready;
     logic [31:0] ro_accepted;
     logic [3:0]  ratio_log2;
-
-    // the cascade does not bring its ratio out, so records and CRCs assume ratio 8
-    assign ratio_log2 = 4'd3;
 
     assign unit_down = '0;
 
@@ -391,6 +401,7 @@ module ellesmere_top #(
         .flush               (flush),
         .segment_open        (),
         .segment_ts          (),
+        .ratio_log2          (ratio_log2),
         .out_valid           (out_valid),
         .out_data            (out_data),
         .out_index           (out_index),
@@ -534,9 +545,13 @@ module ellesmere_top #(
     );
 
     // host port and bridge
+    logic bridge_reset_n;
+
+    // The clock monitor's toggle flop is released at power-up only. A dsp reset must not
+    // stop it, because the monitor would then take the bridge clock as lost.
     host_port host (
         .usb_pin_clk    (usb_clk),
-        .pin_reset      (rst_usb_pin),
+        .pin_reset      (!main_lock),
         .clk_usb        (clk_usb),
         .rst_usb        (rst_usb),
         .clk_dsp        (clk_dsp),
@@ -548,7 +563,7 @@ module ellesmere_top #(
         .usb_wr_n       (usb_wr_n),
         .usb_rd_n       (usb_rd_n),
         .usb_oe_n       (usb_oe_n),
-        .usb_reset_n    (usb_reset_n),
+        .usb_reset_n    (bridge_reset_n),
         .usb_pll_lock   (usb_lock),
         .usb_clock_lost (usb_clock_lost),
         .ro_data        (ro_data),
@@ -574,6 +589,10 @@ module ellesmere_top #(
         .rb_err         (rb_err[RB_HOST_PORT])
     );
 
+    // bridge reset pin register, in its I/O cell
+    OFS1P3BX bridge_reset_register (
+        .PD (rst_dsp), .D (bridge_reset_n), .SP (1'b1), .SCLK (clk_dsp), .Q (usb_reset_n));
+
     // overrange of any slice on a valid clock, flags are {ovr1, mark1, ovr0, mark0}
     logic [3:0] slice_overrange;
     logic       overrange;
@@ -590,11 +609,27 @@ module ellesmere_top #(
     end
 
     // acquisition manager and SDRAM controller
-    logic [31:0] sdram_dq_out;
-    logic        sdram_dq_oe;
-    logic [31:0] sdram_dq_in;
+    // The controller's pin registers stay in the fabric and the pin registers below follow
+    // them, so commands, write data and their enables reach the pins a clock later, all
+    // together. Read data return two clocks later than the controller's default, one out
+    // and one in.
+    localparam int SDRAM_READ_LATENCY = 7;
 
-    acq_manager acquisition (
+    logic        memory_cke;
+    logic        memory_cs_n;
+    logic        memory_ras_n;
+    logic        memory_cas_n;
+    logic        memory_we_n;
+    logic [1:0]  memory_ba;
+    logic [12:0] memory_a;
+    logic [3:0]  memory_dqm;
+    logic [31:0] memory_dq_out;
+    logic        memory_dq_oe;
+    logic [31:0] memory_dq_in;
+
+    acq_manager #(
+        .READ_LATENCY (SDRAM_READ_LATENCY)
+    ) acquisition (
         .clk_dsp             (clk_dsp),
         .rst_dsp             (rst_dsp),
         .clk_mem             (clk_mem),
@@ -636,24 +671,61 @@ module ellesmere_top #(
         .ro_open             (ro_open),
         .ro_ready            (ro_ready),
         .ro_accepted         (ro_accepted),
-        .sdram_cke           (sdram_cke),
-        .sdram_cs_n          (sdram_cs_n),
-        .sdram_ras_n         (sdram_ras_n),
-        .sdram_cas_n         (sdram_cas_n),
-        .sdram_we_n          (sdram_we_n),
-        .sdram_ba            (sdram_ba),
-        .sdram_a             (sdram_a),
-        .sdram_dqm           (sdram_dqm),
-        .sdram_dq_out        (sdram_dq_out),
-        .sdram_dq_oe         (sdram_dq_oe),
-        .sdram_dq_in         (sdram_dq_in)
+        .sdram_cke           (memory_cke),
+        .sdram_cs_n          (memory_cs_n),
+        .sdram_ras_n         (memory_ras_n),
+        .sdram_cas_n         (memory_cas_n),
+        .sdram_we_n          (memory_we_n),
+        .sdram_ba            (memory_ba),
+        .sdram_a             (memory_a),
+        .sdram_dqm           (memory_dqm),
+        .sdram_dq_out        (memory_dq_out),
+        .sdram_dq_oe         (memory_dq_oe),
+        .sdram_dq_in         (memory_dq_in)
     );
 
+    // SDRAM pin registers, in the I/O cells
+    // Each is a primitive instance rather than an inferred flop, so synthesis cannot merge
+    // the 32 identical enable registers into one that no I/O cell could hold.
+    logic [15:0] pin_clear_next;
+    logic [15:0] pin_clear;
+    logic [7:0]  pin_preset_next;
+    logic [7:0]  pin_preset;
+
+    assign pin_clear_next  = {memory_cke, memory_ba, memory_a};
+    assign pin_preset_next = {memory_cs_n, memory_ras_n, memory_cas_n, memory_we_n, memory_dqm};
+
+    assign {sdram_cke, sdram_ba, sdram_a}                             = pin_clear;
+    assign {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_dqm} = pin_preset;
+
+    for (genvar i = 0; i < 16; i++) begin : sdram_clear_pins
+        OFS1P3DX register (
+            .CD (rst_mem), .D (pin_clear_next[i]), .SP (1'b1), .SCLK (clk_mem), .Q (pin_clear[i]));
+    end
+
+    for (genvar i = 0; i < 8; i++) begin : sdram_preset_pins
+        OFS1P3BX register (
+            .PD (rst_mem), .D (pin_preset_next[i]), .SP (1'b1), .SCLK (clk_mem), .Q (pin_preset[i]));
+    end
+
+    logic [31:0] dq_pin_out;
+    logic [31:0] dq_pin_release;
+    logic [31:0] dq_pin_in;
+
     for (genvar i = 0; i < 32; i++) begin : sdram_data
+        OFS1P3DX out_register (
+            .CD (rst_mem), .D (memory_dq_out[i]), .SP (1'b1), .SCLK (clk_mem), .Q (dq_pin_out[i]));
+
+        OFS1P3BX release_register (
+            .PD (rst_mem), .D (!memory_dq_oe), .SP (1'b1), .SCLK (clk_mem), .Q (dq_pin_release[i]));
+
+        IFS1P3DX in_register (
+            .CD (rst_mem), .D (dq_pin_in[i]), .SP (1'b1), .SCLK (clk_mem), .Q (memory_dq_in[i]));
+
         BB buffer (
-            .I (sdram_dq_out[i]),
-            .T (!sdram_dq_oe),
-            .O (sdram_dq_in[i]),
+            .I (dq_pin_out[i]),
+            .T (dq_pin_release[i]),
+            .O (dq_pin_in[i]),
             .B (sdram_dq[i])
         );
     end

@@ -33,7 +33,9 @@ module dsp_block_tb;
     logic [31:0]      cascade_rb_rdata;
     logic             cascade_rb_err;
 
-    dsp_block dut (.*);
+    logic [3:0]       active_ratio_log2;
+
+    dsp_block dut (.*, .ratio_log2(active_ratio_log2));
 
     always #5 clk = ~clk;
 
@@ -322,6 +324,10 @@ module dsp_block_tb;
                 rb_expect(1'b1, 16'h0004, header[1][63:32], 1'b0);
             end
             rb_expect(1'b1, 16'h0002, {20'd0, 4'(ratio_log2), 8'h01}, 1'b0);
+            if (active_ratio_log2 != 4'(ratio_log2)) begin
+                $display("error: ratio output %0d, expected %0d", active_ratio_log2, ratio_log2);
+                errors++;
+            end
 
             // a swap while the segment is open waits for the next flush
             rb_write(1'b0, 16'h0100, 32'h0000_0123);
