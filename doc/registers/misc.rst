@@ -149,7 +149,9 @@ A write of 1 to CONTROL bit 0 arms all five stages with CRC_START. A full-rate s
 window opens at its first valid sample with timestamp CRC_START or later. The cascade
 stage's window opens at the first output j with j·R at or after CRC_START, and the memory
 stage's at the first word whose first output index j has j·R at or after CRC_START. These
-two stages take R when they are armed and again when each window opens. Each window then
+two stages take R when they are armed and again when each window opens. An R taken
+when a window opens applies to samples from the third clock after the window's first
+sample on. Each window then
 takes its stage's LENGTH valid samples (or words) and closes. Clocks without valid
 samples are skipped. LENGTH values below 2 run over 2 samples at the full-rate stages,
 and values below 1 over 1 sample at the other two. With CRC_PERIOD zero the stage then
@@ -170,9 +172,9 @@ comes free, so they give back-to-back windows. The stage must be armed before CR
 is reached, because the samples that went before the arm are never seen.
 
 The result of a full-rate stage is ready 5 clocks after the clock that holds the last
-sample of its window, and that of the other two stages 3 clocks after it. The full-rate
-stages register their inputs twice so that the start comparisons are made a clock ahead,
-which accounts for the extra clock. The window
+sample of its window, and that of the other two stages 4 clocks after it. Every stage
+registers its inputs twice so that the start comparisons are made a clock ahead, and the
+full-rate stages take one more clock to move the window's lanes. The window
 count increments when the result is ready. A result is computed for each window, even
 when windows close on every other clock, and RESULT holds the last one.
 
