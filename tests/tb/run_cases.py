@@ -1,0 +1,1056 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import math
+import os
+import shutil
+import subprocess
+import sys
+import threading
+import time
+from pathlib import Path
+
+try:
+    import numpy as np
+
+    import checks
+    import make_stimulus
+    import registers as reg
+    from checks import cascade, crc, lookup, trigger
+except ImportError as failure:
+    print(f"tb: the model or its packages cannot be imported: {failure}")
+    print("0 passed, 1 failed")
+    sys.exit(1)
+
+SLOT_NS = 5.0
+SAMPLE_NS = 1.25
+SAMPLE_OFFSET_NS = 0.3
+LATENCY_NS = 40.0
+TICK_NS = 20000.0
+SAMPLES_PER_US = 800
+BRING_UP_NS = 300000.0
+SLOWEST_US_PER_S = 3.0
+MISSES = Path(__file__).resolve().parent / "expected_misses.txt"
+
+
+class Commands:
+    def __init__(self):
+        self.lines = []
+
+    def add(self, *fields):
+        self.lines.append(" ".join(str(field) for field in fields))
+
+    def write(self, address, *data):
+        self.add("write", f"{address:x}", *(f"{value & 0xFFFFFFFF:x}" for value in data))
+
+    def write_error(self, address, value):
+        self.add("write_error", f"{address:x}", f"{value & 0xFFFFFFFF:x}")
+
+    def table(self, address, *data):
+        self.add("table", f"{address:x}", *(f"{value & 0xFFFFFFFF:x}" for value in data))
+
+    def read(self, address, count=1):
+        self.add("read", f"{address:x}", count)
+
+    def expect(self, address, value, mask=0xFFFFFFFF):
+        self.add("expect", f"{address:x}", f"{value & 0xFFFFFFFF:x}", f"{mask:x}")
+
+    def expect_error(self, address):
+        self.add("expect_error", f"{address:x}")
+
+    def poll(self, address, mask, value, timeout_ns):
+        self.add("poll", f"{address:x}", f"{mask:x}", f"{value:x}", f"{timeout_ns:.1f}")
+
+    def wait(self, ns):
+        self.add("wait", f"{ns:.3f}")
+
+    def mark(self, label):
+        self.add("mark", label)
+
+    def text(self):
+        return "\n".join(self.lines + ["end"]) + "\n"
+
+    def length_ns(self):
+        """Longest simulated time the commands can take once bring-up is done.
+
+        Bring-up up to the first ready mark is given BRING_UP_NS (it takes about 210 us).
+        After it every wait counts in full, and every poll and record wait at its time-out,
+        so a case whose records never come ends at its own errors and not at the limit.
+        """
+        total, ready = BRING_UP_NS, False
+        for line in self.lines:
+            fields = line.split()
+            if fields[:2] == ["mark", "ready"]:
+                ready = True
+            elif not ready:
+                continue
+            elif fields[0] in ("wait", "usb_stop"):
+                total += float(fields[1])
+            elif fields[0] in ("adc_stop", "adc_reset"):
+                total += float(fields[2])
+            elif fields[0] == "poll":
+                total += float(fields[4])
+            elif fields[0] == "records":
+                total += float(fields[2])
+            elif fields[0] == "trigger":
+                total += float(fields[1]) + float(fields[2]) + 10.0
+            elif fields[0] == "sync_offsets":
+                total += 2 * TICK_NS
+            elif fields[0] not in ("mark", "tick", "usb_stall"):
+                total += 2000.0
+        return total
+
+
+def calibrate(commands):
+    """SYNC calibration of both sides, which moves the launch delays."""
+    commands.write(reg.capture(0, reg.CAP_SYNC), reg.CAP_SYNC_ENABLE | 8 << 8 | 1 << 16)
+    commands.write(reg.capture(0, reg.CAP_COMMAND), reg.CAP_CALIBRATE)
+    commands.write(reg.capture(2, reg.CAP_COMMAND), reg.CAP_CALIBRATE)
+    commands.wait(2 * TICK_NS)
+    commands.poll(reg.capture(0, reg.CAP_STATUS), reg.CAP_CALIBRATING, 0, 200 * TICK_NS)
+    commands.poll(reg.capture(2, reg.CAP_STATUS), reg.CAP_CALIBRATING, 0, 200 * TICK_NS)
+    commands.mark("calibrated")
+
+
+class Case:
+    group = "short"
+    ratio = 8
+    pre = 16
+    post = 48
+    records = 2
+    ts_preset = 0x0000_0000_0010_0000
+    seed = 1
+    slots = 200000
+    time_limit_ns = 1.2e6
+    signal = "tone"
+    converter = {}
+    plusarg_list = ()
+    crc_stages = ("capture", "lookup", "correction", "cascade")
+    crc_start = 4096
+    crc_length = 1024
+    correction = None
+    ring_restarts = ()
+    weight_us = 260
+
+    def __init__(self, name):
+        self.name = name
+
+    def codes(self):
+        makers = {"tone": make_stimulus.tone_codes, "step": make_stimulus.step_codes,
+                  "dc": make_stimulus.dc_codes, "periodic": make_stimulus.periodic_codes}
+        return [makers[self.signal](self.slots, s, self.seed) for s in range(4)]
+
+    # training with the test pattern, then SYNC, offsets from the board and numbering
+    def bring_up(self, commands):
+        commands.wait(3000)
+        commands.poll(reg.HK_ID, 0xFFFFFFFF, reg.ID_VALUE, 400000)
+        for s in range(4):
+            commands.poll(reg.capture(s, reg.CAP_STATUS), reg.CAP_OUT_OF_RESET, reg.CAP_OUT_OF_RESET, 400000)
+        for s in range(4):
+            reg.spi_write(commands, s, reg.ADC_TEST_MODE, reg.ADC_TEST_TRAIN)
+        for s in range(4):
+            commands.write(reg.capture(s, reg.CAP_COMMAND), reg.CAP_TRAIN)
+        for s in range(4):
+            commands.poll(reg.capture(s, reg.CAP_STATUS), reg.CAP_TRAINED | reg.CAP_TRAIN_FAILED,
+                          reg.CAP_TRAINED, 400000)
+        for s in range(4):
+            reg.spi_write(commands, s, reg.ADC_TEST_MODE, 0)
+        reg.set_ts_preset(commands, self.ts_preset)
+        reg.set_ratio(commands, self.ratio)
+        if self.correction:
+            reg.set_correction(commands, *checks.read_correction(checks.ROOT / self.correction))
+        if self.records:
+            reg.set_record(commands, self.pre, self.post)
+        reg.set_crc_windows(commands, self.ts_preset + self.crc_start, self.crc_length, 0)
+        commands.add("tick", f"{TICK_NS:.1f}", "100")
+        commands.write(reg.capture(0, reg.CAP_SYNC), reg.CAP_SYNC_ENABLE | reg.SYNC_CONTROL_DEFAULT)
+        self.align(commands)
+
+    def align(self, commands):
+        reg.sync_offsets(commands)
+        commands.write(reg.capture(0, reg.CAP_COMMAND), reg.CAP_REALIGN)
+        commands.mark("realign")
+        for s in range(4):
+            commands.poll(reg.capture(s, reg.CAP_STATUS), reg.CAP_ALIGNED, reg.CAP_ALIGNED, 4 * TICK_NS)
+        commands.mark("aligned")
+        if self.records:
+            commands.poll(reg.ACQ_STATUS, reg.ACQ_SDRAM_READY, reg.ACQ_SDRAM_READY, 400000)
+        commands.mark("ready")
+
+    def script(self, commands):
+        self.bring_up(commands)
+        reg.software_records(commands, self.records, self.ratio, pre=self.pre, post=self.post)
+        self.finish(commands)
+
+    def finish(self, commands):
+        commands.wait(30000)
+        reg.read_crcs(commands)
+
+    def expected(self, index, header, run):
+        expected = {"ratio": self.ratio, "pre": self.pre, "post": self.post, "valid": self.pre + self.post,
+                    "source": reg.SOURCE_SOFTWARE}
+        try:
+            before = run.ts_at_time(run.mark_time(f"software{index}"))
+            after = run.ts_at_time(run.mark_time(f"software{index}_done"))
+            expected["t_range"] = (before - 10 * SAMPLES_PER_US, after)
+        except RuntimeError:
+            pass
+        return expected
+
+    def records_expected(self):
+        return self.records
+
+    def numbering(self, index):
+        """Which realignment numbered a record's samples, -1 for the last."""
+        return -1
+
+    def plusargs(self):
+        return list(self.plusarg_list) + [f"+{key}={value}" for key, value in self.converter.items()]
+
+    def extra_checks(self, run):
+        return []
+
+
+class StageCrcs(Case):
+    """Stage signatures of the whole data path against the model, without records."""
+    ratio = 16
+    records = 0
+
+    def script(self, commands):
+        self.bring_up(commands)
+        self.finish(commands)
+
+
+class Corrected(StageCrcs):
+    """Per-slice offsets and correction coefficients from the model's interleave case."""
+    ratio = 8
+    correction = "tests/cases/correction.txt"
+
+
+class ShortR8(Case):
+    ratio = 8
+
+
+class ShortR16(Case):
+    ratio = 16
+
+
+class ShortR4096(Case):
+    ratio = 4096
+    weight_us = 480
+    pre = 2
+    post = 4
+    records = 1
+    slots = 400000
+    time_limit_ns = 1.8e6
+    crc_stages = ("capture", "lookup", "correction")
+
+
+class RatioChange(Case):
+    records = 2
+
+    def script(self, commands):
+        self.bring_up(commands)
+        reg.software_records(commands, 1, 8, pre=self.pre, post=self.post)
+        reg.set_ratio(commands, 32)
+        reg.software_records(commands, 1, 32, first=1, pre=self.pre, post=self.post)
+        self.finish(commands)
+
+    def expected(self, index, header, run):
+        expected = super().expected(index, header, run)
+        expected["ratio"] = 8 if index == 0 else 32
+        return expected
+
+
+class PhaseA(Case):
+    """Edge-triggered records, whose samples do not depend on the slice clock phases."""
+    ratio = 16
+    weight_us = 350
+    signal = "step"
+    converter = {"adc0_delay_ps": 1500, "adc1_delay_ps": 2300, "adc2_delay_ps": 1700, "adc3_delay_ps": 2900}
+
+    def script(self, commands):
+        self.bring_up(commands)
+        reg.edge_records(commands, self.records, 0, 1000, self.ratio, self.pre, self.post,
+                         make_stimulus.STEP_PERIOD * SAMPLE_NS)
+        self.finish(commands)
+
+    def expected(self, index, header, run):
+        expected = super().expected(index, header, run)
+        expected["source"] = reg.SOURCE_A
+        earliest = run.ts_at_time(run.mark_time(f"arm{index}")) + self.pre * self.ratio
+        expected["t"] = run.edge_after(earliest, level=0, hysteresis=1000)
+        return expected
+
+
+class PhaseB(PhaseA):
+    converter = {"adc0_delay_ps": 4100, "adc1_delay_ps": 600, "adc2_delay_ps": 3300, "adc3_delay_ps": 1200,
+                 "adc0_drift_ps": 700, "adc1_drift_ps": 500, "adc2_drift_ps": 600, "adc3_drift_ps": 800,
+                 "adc_drift_period_ns": 150000}
+
+    def extra_checks(self, run):
+        other = run.out.parent / "phase_a"
+        if not (other / "rx_words.hex").exists():
+            return ["phase_a has no received stream to compare with"]
+        mine, _ = checks.split_records(checks.read_words(run.out / "rx_words.hex"))
+        theirs, _ = checks.split_records(checks.read_words(other / "rx_words.hex"))
+        problems = []
+        if len(mine) != len(theirs):
+            problems.append(f"{len(mine)} records against {len(theirs)} in phase_a")
+        for index, (a, b) in enumerate(zip(mine, theirs)):
+            if a.header != b.header:
+                problems.append(f"record {index}: header differs from phase_a")
+            if a.data != b.data:
+                first = next(i for i, (x, y) in enumerate(zip(a.data + [None], b.data + [None])) if x != y)
+                problems.append(f"record {index}: first word differing from phase_a is {first}")
+        crcs_mine, crcs_theirs = run.stage_crc_reads(), run.stage_crc_reads(other)
+        if crcs_mine != crcs_theirs:
+            problems.append(f"stage CRCs {crcs_mine} differ from phase_a {crcs_theirs}")
+        return problems
+
+
+class UsbShortStalls(Case):
+    """Records read out while TXE_N may stall for a single clock."""
+    group = "full"
+    plusarg_list = ("+usb_txe_stall_min=1", "+usb_txe_stall=20")
+
+
+class ClockStop(Case):
+    """A slice clock stops during the post-trigger region and returns."""
+    group = "full"
+    ratio = 8
+    pre = 16
+    post = 6000
+    records = 2
+    stop_slice = 2
+    stop_ns = 300.0
+    crc_stages = ()
+
+    def script(self, commands):
+        self.bring_up(commands)
+        reg.arm(commands)
+        commands.wait(2000)
+        reg.software_trigger(commands)
+        commands.wait(15000)
+        commands.mark("stop")
+        commands.add("adc_stop", self.stop_slice, f"{self.stop_ns:.1f}")
+        commands.add("records", 1, "200000")
+        for s in range(4):
+            commands.poll(reg.capture(s, reg.CAP_STATUS), reg.CAP_ALIGNED, reg.CAP_ALIGNED, 400000)
+        commands.mark("rejoined")
+        reg.software_records(commands, 1, self.ratio, first=1, pre=self.pre, post=self.post)
+        self.finish(commands)
+
+    def expected(self, index, header, run):
+        expected = super().expected(index, header, run)
+        if index == 0:
+            good = run.last_good_ts(self.stop_slice, run.mark_time("stop"))
+            reach = cascade.support(self.ratio) + 3
+            j_first = self.j_first(header)
+            highest = max(0, (good - reach) // self.ratio + 1 - j_first)
+            lowest = max(0, (good - 10 * SAMPLES_PER_US - reach) // self.ratio + 1 - j_first)
+            del expected["valid"]
+            expected["valid_range"] = (lowest, min(highest, self.pre + self.post))
+            expected["flags"] = checks.FAULT | (1 << self.stop_slice) << 24
+        return expected
+
+    @staticmethod
+    def j_first(header):
+        return header[4] | header[5] << 32
+
+
+class ClockStop2us(ClockStop):
+    stop_ns = 2000.0
+    stop_slice = 1
+
+
+class ClockStop1ms(ClockStop):
+    stop_ns = 1.0e6
+    stop_slice = 3
+    time_limit_ns = 4.0e6
+    slots = 800000
+
+
+class ShortStop(ClockStop):
+    """Second review case 2: a 20 ns stop that the FIFO level alone may miss."""
+    stop_ns = 20.0
+    stop_slice = 1
+
+
+class TimestampWrap(Case):
+    """Timestamps and output indices carry across 32-bit word boundaries."""
+    group = "full"
+    # the first trigger comes about 10,000 samples before 2^35 and the next after it
+    ts_preset = 0x0000_0007_FFFF_5000
+    records = 3
+
+    def script(self, commands):
+        self.bring_up(commands)
+        for index in range(self.records):
+            reg.software_records(commands, 1, self.ratio, first=index, pre=self.pre, post=self.post)
+            commands.wait(15000)
+        self.finish(commands)
+
+    def extra_checks(self, run):
+        headers = [item.header for item in checks.split_records(checks.read_words(run.out / "rx_words.hex"))[0]]
+        stamps = [h[2] | h[3] << 32 for h in headers]
+        if stamps and not (min(stamps) < 1 << 35 <= max(stamps)):
+            return [f"trigger timestamps {[hex(t) for t in stamps]} do not straddle 2^35"]
+        return []
+
+
+class UsbStop(Case):
+    """The bridge clock stops during readout and returns (review R5, second review case 4)."""
+    group = "full"
+    post = 30000
+    records = 1
+    crc_stages = ()
+    time_limit_ns = 2.0e6
+
+    def script(self, commands):
+        self.bring_up(commands)
+        reg.arm(commands)
+        commands.wait(2000)
+        reg.software_trigger(commands)
+        commands.wait(45000)
+        commands.mark("usb_stop")
+        commands.add("usb_stop", "3000")
+        commands.add("records", 1, "400000")
+        reg.host_status(commands)
+        self.finish(commands)
+
+
+class MemoryReset(Case):
+    """A memory reset with unread records in the ring (review R6).
+
+    A slow host keeps the first record in readout and the second unread when the
+    memory domain is reset. A record cut off in readout is sent again as lost.
+    """
+    group = "full"
+    post = 8000
+    records = 3
+    crc_stages = ()
+    time_limit_ns = 5.0e6
+    ring_restarts = (2,)
+
+    def script(self, commands):
+        self.bring_up(commands)
+        commands.add("usb_stall", 95)
+        reg.software_records(commands, 2, self.ratio, wait_for_readout=False, pre=self.pre, post=self.post)
+        reg.reset_domain(commands, "memory")
+        commands.add("usb_stall", 10)
+        commands.add("records", 2, "2000000")
+        reg.software_records(commands, 1, self.ratio, first=2, pre=self.pre, post=self.post)
+        self.finish(commands)
+
+    def expected(self, index, header, run):
+        expected = super().expected(index, header, run)
+        if index < 2:
+            expected["flags"] = checks.LOST
+            expected["free_flags"] = checks.LOST if index == 0 else 0
+            if header[1] & checks.LOST:
+                del expected["valid"]
+        return expected
+
+
+class ExternalTrigger(Case):
+    """External trigger edges at phases across a DSP clock (review R12)."""
+    group = "full"
+    records = 8
+    post = 32
+    crc_stages = ()
+
+    def script(self, commands):
+        self.bring_up(commands)
+        reg.set_source(commands, reg.SOURCE_EXTERNAL)
+        for index in range(self.records):
+            reg.arm(commands)
+            commands.wait(4000)
+            commands.add("mark", f"trigger{index}")
+            commands.add("trigger", f"{1000 + index * 1.25 + 0.4 * index:.3f}", "50")
+            commands.add("records", index + 1, "100000")
+        self.finish(commands)
+
+    def expected(self, index, header, run):
+        expected = super().expected(index, header, run)
+        expected["source"] = reg.SOURCE_EXTERNAL
+        return expected
+
+    def extra_checks(self, run):
+        headers = [item.header for item in checks.split_records(checks.read_words(run.out / "rx_words.hex"))[0]]
+        errors = []
+        for index, header in enumerate(headers):
+            t = header[2] | header[3] << 32
+            edge = run.trigger_time(index)
+            if edge is None:
+                return [f"no external trigger edge {index} in the timebase log"]
+            errors.append(t - run.ts_at_time(edge))
+        if not errors:
+            return ["no records"]
+        spread = max(errors) - min(errors)
+        if spread >= self.ratio:
+            return [f"external trigger error spreads over {spread} samples ({errors}), one output is {self.ratio}"]
+        return []
+
+
+class SyncWindow(Case):
+    """SYNC starts inside converter 1's window, calibration parks it clear (review R1)."""
+    group = "full"
+    plusarg_list = ("+adc1_sync_in_window",)
+
+    def bring_up(self, commands):
+        super().bring_up(commands)
+        calibrate(commands)
+        self.align(commands)
+
+    time_limit_ns = 6.0e6
+    slots = 1 << 20
+
+    def extra_checks(self, run):
+        calibrated = run.mark_time("calibrated")
+        late = [f for f in checks.read_log(run.out / "adc1.log")
+                if f[0] == "marker" and float(f[3]) > calibrated and f[4] != "clean"]
+        if late:
+            return [f"converter 1 still registers SYNC inside its window after calibration: {late[0]}"]
+        return []
+
+
+class Slip(Case):
+    """Second review case 1: a converter loses one data-clock cycle after calibration."""
+    group = "full"
+    post = 6000
+    records = 2
+    crc_stages = ()
+    slip_slice = 2
+
+    def script(self, commands):
+        self.bring_up(commands)
+        calibrate(commands)
+        self.align(commands)
+        reg.arm(commands)
+        commands.wait(2000)
+        reg.software_trigger(commands)
+        commands.wait(15000)
+        commands.mark("stop")
+        commands.add("adc_slip", self.slip_slice)
+        commands.add("records", 1, "200000")
+        for s in range(4):
+            commands.poll(reg.capture(s, reg.CAP_STATUS), reg.CAP_ALIGNED, reg.CAP_ALIGNED, 2000000)
+        reg.software_records(commands, 1, self.ratio, first=1, pre=self.pre, post=self.post)
+        self.finish(commands)
+
+    time_limit_ns = 6.0e6
+    slots = 1 << 20
+
+    def expected(self, index, header, run):
+        expected = super().expected(index, header, run)
+        if index == 0:
+            good = run.last_good_ts(self.slip_slice, run.mark_time("stop"))
+            reach = cascade.support(self.ratio) + 3
+            j_first = header[4] | header[5] << 32
+            highest = max(0, (good - reach) // self.ratio + 1 - j_first)
+            del expected["valid"]
+            expected["valid_range"] = (0, min(highest, self.pre + self.post))
+            expected["flags"] = checks.FAULT | (1 << self.slip_slice) << 24
+        return expected
+
+
+class Histogram(Case):
+    """Code histogram on a grounded input with one LSB of noise (review R9)."""
+    group = "full"
+    signal = "dc"
+    records = 0
+    crc_stages = ()
+    samples = 20000
+    base = 8192 - 256
+
+    def script(self, commands):
+        self.bring_up(commands)
+        reg.histogram_run(commands, 0, self.base, self.samples)
+        self.finish(commands)
+
+    def extra_checks(self, run):
+        reads = [f for f in checks.read_log(run.out / "tb.log") if f[0] == "read"]
+        bins = reg.histogram_bins(reads, 0)
+        if bins is None:
+            return ["histogram bins were not read back"]
+        problems = []
+        for lane in range(2):
+            total = int(sum(bins[lane]))
+            if total != self.samples:
+                problems.append(f"lane {lane}: {total} counts for {self.samples} samples")
+        stream = np.asarray(run.codes[0], dtype=np.int64) & 0x3FFF
+        start = run.mark_time("histogram_start")
+        first_slot = math.floor((start - SAMPLE_OFFSET_NS) / SLOT_NS)
+        match = None
+        for offset in range(0, 4000, 2):
+            slot = first_slot + offset
+            model = lookup.Histogram(self.base, 0).count(stream[slot:slot + 2 * self.samples])
+            if all(np.array_equal(model.bins[lane], bins[lane]) for lane in range(2)):
+                match = slot
+                break
+        if match is None:
+            problems.append("no window of the stimulus after the start command gives these bins")
+        return problems
+
+
+class CrcRepeat(Case):
+    """Second review case 5: stage CRCs over a periodic pattern repeat window after window."""
+    group = "full"
+    signal = "periodic"
+    ratio = 16
+    records = 0
+    crc_start = 16384
+    crc_length = 1024
+    crc_period = 32768
+
+    def script(self, commands):
+        self.bring_up(commands)
+        reg.set_crc_windows(commands, self.ts_preset + self.crc_start, self.crc_length, self.crc_period)
+        commands.wait(60000)
+        reg.read_crcs(commands)
+        commands.wait(45000)
+        reg.read_crcs(commands)
+
+    def finish(self, commands):
+        pass
+
+    def extra_checks(self, run):
+        reads = run.stage_crc_reads()
+        half = len(reads) // 2
+        if half == 0 or reads[:half] != reads[half:]:
+            return [f"stage CRCs changed between windows: {reads}"]
+        return []
+
+
+class DomainReset(Case):
+    """Each domain reset alone in mid-traffic, with accesses right after (review R3)."""
+    group = "full"
+    domain = "memory"
+    post = 4000
+    records = 2
+    crc_stages = ()
+
+    def script(self, commands):
+        self.bring_up(commands)
+        reg.arm(commands)
+        commands.wait(2000)
+        reg.software_trigger(commands)
+        commands.wait(4000)
+        reg.reset_domain(commands, self.domain)
+        for _ in range(8):
+            commands.expect(reg.HK_ID, reg.ID_VALUE)
+        commands.add("records", 1, "400000")
+        if self.domain == "dsp":
+            self.bring_up(commands)
+        reg.software_records(commands, 1, self.ratio, first=1, pre=self.pre, post=self.post)
+        self.finish(commands)
+
+    def expected(self, index, header, run):
+        expected = super().expected(index, header, run)
+        if index == 0:
+            expected["free_flags"] = checks.LOST | checks.FAULT | checks.TRUNCATED | 0xF << 24
+            expected.pop("valid")
+        if self.domain == "dsp" and index == 1:
+            expected["sequence"] = 0
+        return expected
+
+    def numbering(self, index):
+        return 0 if self.domain == "dsp" and index == 0 else -1
+
+
+class ResetMemory(DomainReset):
+    domain = "memory"
+    ring_restarts = (1,)
+
+
+class ResetUsb(DomainReset):
+    domain = "usb"
+
+
+class ResetSlice(DomainReset):
+    domain = "slice1"
+
+
+class ResetDsp(DomainReset):
+    domain = "dsp"
+    ring_restarts = (1,)
+
+
+class RangeChangeTrigger(ExternalTrigger):
+    """Second review case 3: external trigger numbering after all converters are reset."""
+    records = 4
+
+    def script(self, commands):
+        self.bring_up(commands)
+        reg.set_source(commands, reg.SOURCE_EXTERNAL)
+        for index in range(self.records):
+            if index == 2:
+                for s in range(4):
+                    commands.add("adc_reset", s, "1000")
+                commands.wait(3000)
+                for s in range(4):
+                    commands.poll(reg.capture(s, reg.CAP_STATUS), reg.CAP_ALIGNED, reg.CAP_ALIGNED, 2000000)
+            reg.arm(commands)
+            commands.wait(4000)
+            commands.add("trigger", f"{1000 + index * 2.5:.3f}", "50")
+            commands.add("records", index + 1, "100000")
+        self.finish(commands)
+
+    time_limit_ns = 4.0e6
+
+
+CASES = {
+    "stage_crcs": StageCrcs,
+    "corrected": Corrected,
+    "r8": ShortR8,
+    "r16": ShortR16,
+    "r4096": ShortR4096,
+    "ratio_change": RatioChange,
+    "phase_a": PhaseA,
+    "phase_b": PhaseB,
+    "clock_stop_300ns": ClockStop,
+    "clock_stop_2us": ClockStop2us,
+    "clock_stop_1ms": ClockStop1ms,
+    "short_stop_20ns": ShortStop,
+    "timestamp_wrap": TimestampWrap,
+    "usb_stop": UsbStop,
+    "usb_short_stalls": UsbShortStalls,
+    "memory_reset": MemoryReset,
+    "external_trigger": ExternalTrigger,
+    "sync_window": SyncWindow,
+    "slip": Slip,
+    "histogram": Histogram,
+    "crc_repeat": CrcRepeat,
+    "reset_memory": ResetMemory,
+    "reset_usb": ResetUsb,
+    "reset_slice": ResetSlice,
+    "reset_dsp": ResetDsp,
+    "range_change_trigger": RangeChangeTrigger,
+}
+SETS = {
+    "short": ["stage_crcs", "corrected", "r8", "r16", "r4096", "ratio_change", "phase_a", "phase_b"],
+    "full": ["clock_stop_300ns", "clock_stop_2us", "short_stop_20ns", "timestamp_wrap", "usb_stop",
+             "usb_short_stalls", "memory_reset", "external_trigger", "sync_window", "slip", "histogram", "crc_repeat",
+             "reset_memory", "reset_usb", "reset_slice", "reset_dsp", "range_change_trigger",
+             "clock_stop_1ms"],
+}
+AFTER = {"phase_b": "phase_a"}
+
+
+class Run:
+    def __init__(self, case, binary, out):
+        self.case = case
+        self.binary = binary
+        self.out = out
+        self.problems = []
+        self.seconds = 0.0
+
+    def prepare(self):
+        if self.out.exists():
+            shutil.rmtree(self.out)
+        self.out.mkdir(parents=True)
+        self.codes = self.case.codes()
+        for s in range(4):
+            make_stimulus.write_hex(self.out / f"codes_s{s}.hex", self.codes[s])
+        commands = Commands()
+        self.case.script(commands)
+        (self.out / "commands.txt").write_text(commands.text())
+        self.time_limit_ns = min(self.case.time_limit_ns, commands.length_ns())
+        self.wall_limit_s = 30.0 + self.time_limit_ns / 1000.0 / SLOWEST_US_PER_S
+
+    def simulate(self):
+        # the simulator takes the first of repeated plusargs, so the case's own come first
+        arguments = [str(self.binary)] + self.case.plusargs()
+        arguments += ["+commands=commands.txt", "+tb_log=tb.log", "+usb_rx_log=rx_words.hex",
+                     "+timebase_log=timebase.log", f"+time_limit_ns={self.time_limit_ns:.0f}",
+                     "+sdram_refresh_scale=64", "+usb_txe_stall=10", "+usb_rxf_stall=10"]
+        for s in range(4):
+            arguments += [f"+adc{s}_codes=codes_s{s}.hex", f"+adc{s}_count={self.case.slots}",
+                          f"+adc{s}_log=adc{s}.log"]
+        (self.out / "run.sh").write_text(" ".join(arguments) + "\n")
+        start = time.time()
+        with open(self.out / "sim.log", "w") as log:
+            try:
+                result = subprocess.run(arguments, cwd=self.out, stdout=log, stderr=subprocess.STDOUT,
+                                        timeout=self.wall_limit_s)
+                code = result.returncode
+            except subprocess.TimeoutExpired:
+                code = None
+        self.seconds = time.time() - start
+        if code is None:
+            self.problems.append(f"simulation ran past {self.wall_limit_s:.0f} s of wall time "
+                                 f"(limit {self.time_limit_ns / 1000:.0f} us simulated)")
+        elif code != 0:
+            self.problems.append(f"simulation exited with {code}: {self.sim_failure()}")
+
+    def earlier_simulation(self):
+        log = self.out / "sim.log"
+        if not log.exists():
+            self.problems.append("no simulation log from an earlier run")
+        elif not any(line.startswith("tb: PASS") for line in log.read_text(errors="replace").splitlines()):
+            self.problems.append(f"earlier simulation failed: {self.sim_failure()}")
+
+    def sim_failure(self):
+        lines = (self.out / "sim.log").read_text(errors="replace").splitlines()
+        failing = [line.strip() for line in lines if "ERROR" in line or "FAIL" in line or "Fatal" in line]
+        return "; ".join(failing[:3]) if failing else (lines[-1] if lines else "no output")
+
+    # log readers
+    def mark_time(self, label, last=False):
+        times = [float(f[1]) for f in checks.read_log(self.out / "tb.log") if f[0] == "mark" and f[2] == label]
+        if not times:
+            raise RuntimeError(f"the testbench log has no {label} mark")
+        return times[-1] if last else times[0]
+
+    def trigger_time(self, index):
+        edges = [float(f[1]) for f in checks.read_log(self.out / "timebase.log") if f[0] == "trigger"]
+        return edges[index] if index < len(edges) else None
+
+    def stage_crc_reads(self, folder=None):
+        folder = folder or self.out
+        return [fields[3:] for fields in checks.read_log(folder / "tb.log")
+                if fields[0] == "read" and reg.is_crc_address(int(fields[2], 16))]
+
+    def anchors(self, numbering=-1):
+        """Slot that takes timestamp TS_PRESET + s in each slice, for one realignment.
+
+        After REALIGN the first launch measures the alignment delay and the markers of
+        the next launch are the first aligned ones. A slice's marker sits OFFSET slice
+        samples after its lane, so its anchor is that marker's slot less OFFSET.
+        """
+        log = checks.read_log(self.out / "tb.log")
+        starts = [float(f[1]) for f in log if f[0] == "mark" and f[2] == "realign"]
+        if not starts:
+            raise RuntimeError("the testbench log has no realign mark")
+        start = starts[numbering]
+        offsets = {}
+        for fields in log:
+            if fields[0] == "offset" and float(fields[1]) < start:
+                offsets[int(fields[2])] = int(fields[3])
+        if len(offsets) != 4:
+            raise RuntimeError("the testbench log has no offsets before the realignment")
+        markers, anchors = [], []
+        for s in range(4):
+            entries = [(int(f[2]), float(f[3])) for f in checks.read_log(self.out / f"adc{s}.log") if f[0] == "marker"]
+            markers.append([slot for slot, _ in entries])
+            after = [(slot, at) for slot, at in entries if at > start]
+            if len(after) < 2:
+                raise RuntimeError(f"converter {s} logged fewer than two markers after the realignment")
+            anchors.append(after[1])
+        for s in range(1, 4):
+            if abs(anchors[s][1] - anchors[0][1]) > TICK_NS / 2:
+                raise RuntimeError(f"converter {s} has no marker on the tick of converter 0's anchor")
+        return [slot - offsets[s] for s, (slot, _) in enumerate(anchors)], markers
+
+    # timestamps of the aligned stream
+    def ts_of_slot(self, slice_index, slot):
+        return self.case.ts_preset + 4 * (slot - self.anchor_slots[slice_index]) + slice_index
+
+    def ts_at_time(self, at):
+        """Timestamp of the last full-rate sample taken at or before a time."""
+        n = math.floor((at - SAMPLE_OFFSET_NS) / SAMPLE_NS)
+        return self.case.ts_preset + n - 4 * self.anchor_slots[0]
+
+    def last_good_ts(self, slice_index, stop_at):
+        delay = float(self.case.converter.get(f"adc{slice_index}_delay_ps", 2000)) / 1000.0
+        launch_base = slice_index * SAMPLE_NS + SAMPLE_OFFSET_NS + LATENCY_NS + delay
+        slot = math.floor((stop_at - SLOT_NS - launch_base) / SLOT_NS)
+        return self.ts_of_slot(slice_index, slot)
+
+    def edge_after(self, earliest, level, hysteresis):
+        """First rising edge event of a trigger unit on the model's y stream at or after a timestamp."""
+        events = trigger.edge(self.model.y_first, self.model.y, level, hysteresis, 0)
+        later = events[events >= earliest]
+        return int(later[0]) if len(later) else None
+
+    def compare(self):
+        words_path = self.out / "rx_words.hex"
+        if not words_path.exists():
+            self.problems.append("no received stream")
+            return
+        received, problems = checks.split_records(checks.read_words(words_path))
+        self.problems += problems
+        done = [float(f[1]) for f in checks.read_log(self.out / "tb.log") if f[0] == "done"]
+        end_slot = int(done[-1] / SLOT_NS) if done else self.case.slots
+        models = {}
+        try:
+            for numbering in sorted({self.case.numbering(index) for index in range(len(received))} | {-1}):
+                anchors, markers = self.anchors(numbering)
+                offsets, coefficients = (checks.read_correction(checks.ROOT / self.case.correction)
+                                         if self.case.correction else ((0, 0, 0, 0), None))
+                models[numbering] = (anchors, checks.StreamModel(self.codes, anchors, self.case.ts_preset,
+                                                                 end_slot - max(anchors), markers,
+                                                                 offsets=offsets, coefficients=coefficients))
+        except RuntimeError as error:
+            self.problems.append(str(error))
+            return
+        self.anchor_slots, self.model = models[-1]
+        if len(received) != self.case.records_expected():
+            self.problems.append(f"{len(received)} records received, expected {self.case.records_expected()}")
+        for index, item in enumerate(received):
+            self.anchor_slots, self.model = models[self.case.numbering(index)]
+            expected = self.case.expected(index, item.header, self)
+            self.problems += checks.check_record(index, item, self.model, expected)
+        self.problems += checks.check_ring(received, self.case.ring_restarts)
+        self.anchor_slots, self.model = models[-1]
+        self.problems += self.check_stage_crcs()
+        self.problems += self.case.extra_checks(self)
+
+    def check_stage_crcs(self):
+        if not self.case.crc_stages:
+            return []
+        reads = {int(f[2], 16): f for f in checks.read_log(self.out / "tb.log") if f[0] == "read"}
+        problems = []
+        start = self.case.ts_preset + self.case.crc_start
+        for stage in self.case.crc_stages:
+            address = reg.crc_result_address(stage)
+            fields = reads.get(address)
+            status = reads.get(reg.crc_status_address(stage))
+            if fields is None or int(fields[3], 16) != 0 or status is None or int(status[3], 16) != 0:
+                problems.append(f"{stage} CRC was not read")
+                continue
+            if int(status[4], 16) & 0xFFFF == 0:
+                problems.append(f"{stage} CRC window never closed (status {status[4]})")
+                continue
+            value = int(fields[4], 16)
+            expected = self.model_crc(stage, start, self.case.crc_length)
+            if expected is None:
+                problems.append(f"{stage} CRC window lies outside the modelled stream")
+            elif value != expected:
+                problems.append(f"{stage} CRC {value:#010x}, model {expected:#010x}")
+        return problems
+
+    def model_crc(self, stage, start, length):
+        model = self.model
+        if stage == "capture":
+            stamps, values, width = model.ts_preset + np.arange(len(model.full)), model.full, 16
+        elif stage == "lookup":
+            stamps, values, width = model.ts_preset + np.arange(len(model.corr)), model.corr, 16
+        elif stage == "correction":
+            stamps, values, width = model.y_first + np.arange(len(model.y)), model.y, 17
+        else:
+            j0, out = model.out(self.case.ratio)
+            stamps, values, width = (j0 + np.arange(len(out))) * self.case.ratio, out, 16
+        windows = crc.windows(stamps, values, width, start, length, 0)
+        return windows[0][1] if windows else None
+
+
+def run_case(name, binary, out, simulate=True, simulated=None):
+    """Simulate and check one case. simulated holds an event per case of the run, set
+    when its simulation has ended, so a case that compares with another waits for it.
+    """
+    simulated = simulated or {}
+    case = CASES[name](name)
+    run = Run(case, binary, out / name)
+    try:
+        try:
+            if simulate:
+                run.prepare()
+                run.simulate()
+            else:
+                run.codes = case.codes()
+                run.earlier_simulation()
+        finally:
+            if name in simulated:
+                simulated[name].set()
+        if AFTER.get(name) in simulated:
+            simulated[AFTER[name]].wait()
+        run.compare()
+    except Exception as error:
+        run.problems.append(f"{type(error).__name__}: {error}")
+    return run
+
+
+def read_misses(path):
+    """Listed misses: a case name and the image fault that makes it fail, one a line."""
+    misses, problems = {}, []
+    if not path.exists():
+        return misses, problems
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split(None, 1)
+        if fields[0] not in CASES:
+            problems.append(f"{path.name} line {number}: unknown case {fields[0]}")
+        elif len(fields) < 2:
+            problems.append(f"{path.name} line {number}: {fields[0]} has no reason")
+        else:
+            misses[fields[0]] = fields[1].strip()
+    return misses, problems
+
+
+def run_all(names, binary, out, jobs, simulate=True):
+    """Run cases on jobs workers, the longest first."""
+    order = sorted(names, key=lambda name: (-CASES[name].weight_us, name not in AFTER.values()))
+    simulated = {name: threading.Event() for name in names}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        futures = {name: pool.submit(run_case, name, binary, out, simulate, simulated) for name in order}
+        return {name: future.result() for name, future in futures.items()}
+
+
+def summarize(names, results, misses, list_problems=()):
+    """Report lines and exit code. Only unexpected results fail the run.
+
+    A listed case that fails is an expected miss and counts as failed. A listed case that
+    passes fails the run, so the list is kept to the cases that really miss.
+    """
+    lines = []
+    passed = expected_misses = unexpected = 0
+    for name in names:
+        run = results[name]
+        if not run.problems:
+            passed += 1
+            lines.append(f"PASS {name} ({run.seconds:.0f} s)")
+            if name in misses:
+                unexpected += 1
+                lines.append(f"listed miss now passes: {name}")
+            continue
+        if name in misses:
+            expected_misses += 1
+            lines.append(f"MISS {name}: {misses[name]} ({run.seconds:.0f} s)")
+        else:
+            unexpected += 1
+            lines.append(f"FAIL {name} ({run.seconds:.0f} s)")
+        lines += [f"    {text}" for text in run.problems[:8]]
+    unexpected += len(list_problems)
+    lines.append(f"expected misses: {expected_misses}")
+    lines.append(f"unexpected results: {unexpected}")
+    lines.append(f"{passed} passed, {len(names) - passed} failed")
+    return lines, 1 if unexpected else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="run top-level testbench cases against the model")
+    parser.add_argument("--binary", required=True, type=Path)
+    parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--set", choices=sorted(SETS), default="short")
+    parser.add_argument("--case", action="append", choices=sorted(CASES), help="run only these cases")
+    parser.add_argument("-j", "--jobs", type=int, default=int(os.environ.get("TB_JOBS", "4")),
+                        help="simulations at once (default TB_JOBS or 4)")
+    parser.add_argument("--misses", type=Path, default=MISSES, help="listed misses")
+    parser.add_argument("--check-only", action="store_true", help="check the outputs of an earlier run again")
+    arguments = parser.parse_args()
+
+    names = arguments.case or SETS[arguments.set]
+    misses, list_problems = read_misses(arguments.misses)
+    for text in list_problems:
+        print(f"tb: {text}")
+    if not arguments.check_only and not arguments.binary.exists():
+        print(f"tb: simulator binary {arguments.binary} does not exist")
+        print(f"0 passed, {len(names)} failed")
+        return 1
+
+    start = time.time()
+    results = run_all(names, arguments.binary.resolve(), arguments.out.resolve(), max(1, arguments.jobs),
+                      simulate=not arguments.check_only)
+
+    lines, code = summarize(names, results, misses, list_problems)
+    print("\n".join(lines[:-3]))
+    print(f"wall time {time.time() - start:.0f} s, {max(1, arguments.jobs)} jobs")
+    print("\n".join(lines[-3:]))
+    return code
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,415 @@
+`timescale 1ns/1ps
+
+module tb_top;
+
+  // Board figures, assumed: an FPGA output reaches a device after the middle of
+  // the 1.5 to 4.0 ns output delay plus 0.5 ns of trace, and a device output
+  // reaches the FPGA after 0.5 ns of trace. Device delays live in the models.
+  localparam real OUT_DELAY = 3.25;
+  localparam real IN_DELAY = 0.5;
+
+  logic ref_clk;
+
+  wire adc0_dclk, adc1_dclk, adc2_dclk, adc3_dclk;
+  wire [7:0] adc0_data, adc1_data, adc2_data, adc3_data;
+  wire [1:0] adc_sync;
+  wire [1:0] adc_spi_sclk;
+  wire [1:0] adc_spi_mosi;
+  wire [1:0] adc_spi_miso;
+  wire [3:0] adc_spi_cs_n;
+
+  wire sdram_clk;
+  wire sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  wire [1:0] sdram_ba;
+  wire [12:0] sdram_a;
+  wire [3:0] sdram_dqm;
+  wire [31:0] sdram_dq;
+
+  wire usb_clk;
+  wire [31:0] usb_data;
+  wire [3:0] usb_be;
+  wire usb_txe_n, usb_rxf_n;
+  wire usb_wr_n, usb_rd_n, usb_oe_n, usb_reset_n;
+
+  wire tick_in;
+  wire trig_in;
+  wire trig_out;
+  wire [3:0] led;
+
+  ellesmere_top dut (
+    .ref_clk(ref_clk),
+    .adc0_dclk(adc0_dclk), .adc1_dclk(adc1_dclk), .adc2_dclk(adc2_dclk), .adc3_dclk(adc3_dclk),
+    .adc0_data(adc0_data), .adc1_data(adc1_data), .adc2_data(adc2_data), .adc3_data(adc3_data),
+    .adc_sync(adc_sync),
+    .adc_spi_sclk(adc_spi_sclk), .adc_spi_mosi(adc_spi_mosi), .adc_spi_miso(adc_spi_miso),
+    .adc_spi_cs_n(adc_spi_cs_n),
+    .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n),
+    .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n), .sdram_ba(sdram_ba), .sdram_a(sdram_a),
+    .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq),
+    .usb_clk(usb_clk), .usb_data(usb_data), .usb_be(usb_be), .usb_txe_n(usb_txe_n),
+    .usb_rxf_n(usb_rxf_n), .usb_wr_n(usb_wr_n), .usb_rd_n(usb_rd_n), .usb_oe_n(usb_oe_n),
+    .usb_reset_n(usb_reset_n),
+    .tick_in(tick_in), .trig_in(trig_in), .trig_out(trig_out), .led(led)
+  );
+
+  // reference
+  initial begin
+    ref_clk = 1'b0;
+    forever #5 ref_clk = ~ref_clk;
+  end
+
+  // board delays
+  wire [1:0] sync_board;
+  wire [1:0] sclk_board;
+  wire [1:0] mosi_board;
+  wire [3:0] cs_board;
+  wire [1:0] miso_model;
+  wire sdram_clk_board;
+  wire sdram_cke_board, sdram_cs_board, sdram_ras_board, sdram_cas_board, sdram_we_board;
+  wire [1:0] sdram_ba_board;
+  wire [12:0] sdram_a_board;
+  wire [3:0] sdram_dqm_board;
+  wire [31:0] sdram_dq_board;
+  wire [31:0] memory_dq_out;
+  wire memory_dq_oe;
+  wire [31:0] memory_dq_late;
+  wire memory_oe_late;
+  wire bridge_clk;
+  wire [31:0] usb_data_board;
+  wire [3:0] usb_be_board;
+  wire usb_wr_board, usb_rd_board, usb_oe_board, usb_reset_board;
+  wire [31:0] bridge_data_out;
+  wire bridge_data_oe;
+  wire [31:0] bridge_data_late;
+  wire bridge_oe_late;
+  wire bridge_txe_n, bridge_rxf_n;
+
+  assign #(OUT_DELAY) sync_board = adc_sync;
+  assign #(OUT_DELAY) sclk_board = adc_spi_sclk;
+  assign #(OUT_DELAY) mosi_board = adc_spi_mosi;
+  assign #(OUT_DELAY) cs_board = adc_spi_cs_n;
+  assign #(IN_DELAY) adc_spi_miso = miso_model;
+
+  assign #(OUT_DELAY) sdram_clk_board = sdram_clk;
+  assign #(OUT_DELAY) sdram_cke_board = sdram_cke;
+  assign #(OUT_DELAY) sdram_cs_board = sdram_cs_n;
+  assign #(OUT_DELAY) sdram_ras_board = sdram_ras_n;
+  assign #(OUT_DELAY) sdram_cas_board = sdram_cas_n;
+  assign #(OUT_DELAY) sdram_we_board = sdram_we_n;
+  assign #(OUT_DELAY) sdram_ba_board = sdram_ba;
+  assign #(OUT_DELAY) sdram_a_board = sdram_a;
+  assign #(OUT_DELAY) sdram_dqm_board = sdram_dqm;
+  assign #(OUT_DELAY) sdram_dq_board = sdram_dq;
+  assign #(IN_DELAY) memory_dq_late = memory_dq_out;
+  assign #(IN_DELAY) memory_oe_late = memory_dq_oe;
+  assign sdram_dq = memory_oe_late ? memory_dq_late : 32'bz;
+
+  assign #(IN_DELAY) usb_clk = bridge_clk;
+  assign #(OUT_DELAY) usb_data_board = usb_data;
+  assign #(OUT_DELAY) usb_be_board = usb_be;
+  assign #(OUT_DELAY) usb_wr_board = usb_wr_n;
+  assign #(OUT_DELAY) usb_rd_board = usb_rd_n;
+  assign #(OUT_DELAY) usb_oe_board = usb_oe_n;
+  assign #(OUT_DELAY) usb_reset_board = usb_reset_n;
+  assign #(IN_DELAY) bridge_data_late = bridge_data_out;
+  assign #(IN_DELAY) bridge_oe_late = bridge_data_oe;
+  assign #(IN_DELAY) usb_txe_n = bridge_txe_n;
+  assign #(IN_DELAY) usb_rxf_n = bridge_rxf_n;
+  assign usb_data = bridge_oe_late ? bridge_data_late : 32'bz;
+  assign usb_be = bridge_oe_late ? 4'hF : 4'bz;
+
+  // converters
+  wire [3:0] miso;
+  wire [3:0] miso_enable;
+
+  adc_model #(.SLICE(0)) adc0 (
+    .sync(sync_board[0]), .spi_sclk(sclk_board[0]), .spi_mosi(mosi_board[0]), .spi_cs_n(cs_board[0]),
+    .spi_miso(miso[0]), .spi_miso_enable(miso_enable[0]), .dclk(adc0_dclk), .data(adc0_data));
+  adc_model #(.SLICE(1)) adc1 (
+    .sync(sync_board[0]), .spi_sclk(sclk_board[0]), .spi_mosi(mosi_board[0]), .spi_cs_n(cs_board[1]),
+    .spi_miso(miso[1]), .spi_miso_enable(miso_enable[1]), .dclk(adc1_dclk), .data(adc1_data));
+  adc_model #(.SLICE(2)) adc2 (
+    .sync(sync_board[1]), .spi_sclk(sclk_board[1]), .spi_mosi(mosi_board[1]), .spi_cs_n(cs_board[2]),
+    .spi_miso(miso[2]), .spi_miso_enable(miso_enable[2]), .dclk(adc2_dclk), .data(adc2_data));
+  adc_model #(.SLICE(3)) adc3 (
+    .sync(sync_board[1]), .spi_sclk(sclk_board[1]), .spi_mosi(mosi_board[1]), .spi_cs_n(cs_board[3]),
+    .spi_miso(miso[3]), .spi_miso_enable(miso_enable[3]), .dclk(adc3_dclk), .data(adc3_data));
+
+  assign miso_model[0] = miso_enable[0] ? miso[0] : miso_enable[1] ? miso[1] : 1'b0;
+  assign miso_model[1] = miso_enable[2] ? miso[2] : miso_enable[3] ? miso[3] : 1'b0;
+
+  // memory
+  sdram_model memory (
+    .clk(sdram_clk_board), .cke(sdram_cke_board), .cs_n(sdram_cs_board), .ras_n(sdram_ras_board),
+    .cas_n(sdram_cas_board), .we_n(sdram_we_board), .ba(sdram_ba_board), .a(sdram_a_board),
+    .dqm(sdram_dqm_board), .dq_in(sdram_dq_board), .dq_out(memory_dq_out), .dq_oe(memory_dq_oe)
+  );
+
+  // bridge and host
+  usb_host_model host (
+    .usb_clk(bridge_clk), .usb_data(usb_data_board), .usb_be(usb_be_board),
+    .data_out(bridge_data_out), .data_oe(bridge_data_oe), .usb_txe_n(bridge_txe_n),
+    .usb_rxf_n(bridge_rxf_n), .usb_wr_n(usb_wr_board), .usb_rd_n(usb_rd_board),
+    .usb_oe_n(usb_oe_board), .usb_reset_n(usb_reset_board)
+  );
+
+  timebase_model timebase (
+    .tick(tick_in), .trigger(trig_in)
+  );
+
+  // command sequencer
+  int errors;
+  int log_file;
+  real time_limit;
+
+  task automatic error(input string message);
+    errors++;
+    $display("%t tb: ERROR %s", $realtime, message);
+    if (log_file != 0) $fwrite(log_file, "error %0.3f %s\n", $realtime, message);
+  endtask
+
+  task automatic stop_converter(input int slice, input real duration, input logic reset);
+    case (slice)
+      0: if (reset) adc0.range_reset(duration); else adc0.stop_clock(duration);
+      1: if (reset) adc1.range_reset(duration); else adc1.stop_clock(duration);
+      2: if (reset) adc2.range_reset(duration); else adc2.stop_clock(duration);
+      3: if (reset) adc3.range_reset(duration); else adc3.stop_clock(duration);
+      default: error($sformatf("no converter %0d", slice));
+    endcase
+  endtask
+
+  function automatic int model_errors();
+    return adc0.errors + adc1.errors + adc2.errors + adc3.errors + host.errors + memory.errors;
+  endfunction
+
+  task automatic split(input string line, output string fields [$]);
+    string field;
+    fields = {};
+    field = "";
+    for (int i = 0; i < line.len(); i++) begin
+      if (line[i] == " " || line[i] == "\t" || line[i] == "\n" || line[i] == "\r") begin
+        if (field.len() > 0) fields.push_back(field);
+        field = "";
+      end else begin
+        field = {field, string'(line[i])};
+      end
+    end
+    if (field.len() > 0) fields.push_back(field);
+  endtask
+
+  // The board's SYNC timing: each converter's marker slot on one tick against
+  // converter 0's, written to the per-slice offset registers.
+  task automatic sync_offsets(input int shift, input logic [31:0] a0, input logic [31:0] a1,
+                              input logic [31:0] a2, input logic [31:0] a3);
+    int seen;
+    longint slots [0:3];
+    real times [0:3];
+    logic [31:0] addresses [0:3];
+    logic [31:0] data [0:7];
+    logic [31:0] status;
+    int offset;
+    addresses = '{a0, a1, a2, a3};
+    seen = adc0.marker_count;
+    while (adc0.marker_count == seen) #100;
+    #200;
+    slots = '{adc0.last_marker_slot, adc1.last_marker_slot, adc2.last_marker_slot, adc3.last_marker_slot};
+    times = '{adc0.last_marker_time, adc1.last_marker_time, adc2.last_marker_time, adc3.last_marker_time};
+    for (int s = 0; s < 4; s++) begin
+      if (times[s] < times[0] - 10.0 || times[s] > times[0] + 10.0)
+        error($sformatf("converter %0d has no marker on converter 0's tick", s));
+      offset = int'(slots[s] - slots[0]);
+      for (int i = 0; i < 8; i++) data[i] = '0;
+      data[0] = 32'(offset & 8'hFF) << shift;
+      host.write_words(8'h01, addresses[s], 1, data, status);
+      if (status !== 32'h0) error($sformatf("offset write %h status %h", addresses[s], status));
+      if (log_file != 0) $fwrite(log_file, "offset %0.3f %0d %0d %0d\n", $realtime, s, offset, slots[s]);
+    end
+  endtask
+
+  task automatic need(input string fields [$], input int count, input int line_number);
+    if (fields.size() < count) $fatal(1, "tb: line %0d: %s needs %0d fields", line_number, fields[0], count);
+  endtask
+
+  task automatic run_commands(input string path);
+    int file;
+    string line;
+    string word;
+    string label;
+    int count;
+    int slice;
+    real value;
+    real width;
+    logic [31:0] address;
+    logic [31:0] mask;
+    logic [31:0] expected;
+    logic [31:0] status;
+    logic [31:0] data [0:7];
+    logic [31:0] values [0:7];
+    int line_number;
+    string fields [$];
+
+    file = $fopen(path, "r");
+    if (file == 0) $fatal(1, "tb: cannot open command file %s", path);
+    line_number = 0;
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      line_number++;
+      split(line, fields);
+      if (fields.size() == 0) continue;
+      word = fields[0];
+      if (word.substr(0, 0) == "#") continue;
+
+      if (word == "wait") begin
+        need(fields, 2, line_number);
+        value = fields[1].atoreal();
+        #(value);
+      end else if (word == "write" || word == "write_error" || word == "table") begin
+        for (int i = 0; i < 8; i++) data[i] = '0;
+        count = fields.size() - 2;
+        if (count < 1 || count > 8) $fatal(1, "tb: line %0d: %s", line_number, line);
+        address = fields[1].atohex();
+        for (int i = 0; i < count; i++) data[i] = fields[2 + i].atohex();
+        host.write_words(word == "table" ? 8'h03 : 8'h01, address, count, data, status);
+        if (word == "write_error" ? status[0] !== 1'b1 : status !== 32'h0)
+          error($sformatf("write %h status %h", address, status));
+        if (log_file != 0) $fwrite(log_file, "%s %0.3f %h %h\n", word, $realtime, address, status);
+      end else if (word == "post") begin
+        need(fields, 3, line_number);
+        address = fields[1].atohex();
+        data[0] = fields[2].atohex();
+        host.post_write(address, data[0]);
+        if (log_file != 0) $fwrite(log_file, "post %0.3f %h %h\n", $realtime, address, data[0]);
+      end else if (word == "sync_offsets") begin
+        need(fields, 6, line_number);
+        sync_offsets(fields[1].atoi(), fields[2].atohex(), fields[3].atohex(), fields[4].atohex(), fields[5].atohex());
+      end else if (word == "read") begin
+        need(fields, 3, line_number);
+        address = fields[1].atohex();
+        count = fields[2].atoi();
+        if (count < 1 || count > 8) $fatal(1, "tb: line %0d: read count %0d", line_number, count);
+        host.read_words(8'h02, address, count, values, status);
+        if (log_file != 0) begin
+          $fwrite(log_file, "read %0.3f %h %h", $realtime, address, status);
+          for (int i = 0; i < count; i++) $fwrite(log_file, " %h", values[i]);
+          $fwrite(log_file, "\n");
+        end
+      end else if (word == "expect" || word == "expect_error") begin
+        need(fields, 2, line_number);
+        address = fields[1].atohex();
+        expected = fields.size() > 2 ? fields[2].atohex() : 32'h0;
+        mask = fields.size() > 3 ? fields[3].atohex() : 32'hFFFFFFFF;
+        host.read_words(8'h02, address, 1, values, status);
+        if (word == "expect_error") begin
+          if (status[0] !== 1'b1) error($sformatf("read %h completed without error", address));
+        end else if (status !== 32'h0 || (values[0] & mask) !== (expected & mask)) begin
+          error($sformatf("read %h = %h status %h, expected %h mask %h", address, values[0], status, expected, mask));
+        end
+      end else if (word == "poll") begin
+        need(fields, 5, line_number);
+        address = fields[1].atohex();
+        mask = fields[2].atohex();
+        expected = fields[3].atohex();
+        value = fields[4].atoreal();
+        width = $realtime + value;
+        forever begin
+          host.read_words(8'h02, address, 1, values, status);
+          if (status === 32'h0 && (values[0] & mask) === expected) break;
+          if ($realtime > width) begin
+            error($sformatf("poll %h mask %h for %h timed out, last %h status %h", address, mask, expected, values[0], status));
+            break;
+          end
+          #500;
+        end
+        if (log_file != 0) $fwrite(log_file, "poll %0.3f %h %h\n", $realtime, address, values[0]);
+      end else if (word == "adc_stop" || word == "adc_reset") begin
+        need(fields, 3, line_number);
+        slice = fields[1].atoi();
+        value = fields[2].atoreal();
+        stop_converter(slice, value, word == "adc_reset");
+        if (log_file != 0) $fwrite(log_file, "%s %0.3f %0d %0.3f\n", word, $realtime, slice, value);
+      end else if (word == "adc_slip") begin
+        need(fields, 2, line_number);
+        slice = fields[1].atoi();
+        case (slice)
+          0: adc0.slip();
+          1: adc1.slip();
+          2: adc2.slip();
+          3: adc3.slip();
+          default: error($sformatf("no converter %0d", slice));
+        endcase
+        if (log_file != 0) $fwrite(log_file, "adc_slip %0.3f %0d\n", $realtime, slice);
+      end else if (word == "usb_stall") begin
+        need(fields, 2, line_number);
+        host.set_write_stall(fields[1].atoi());
+        if (log_file != 0) $fwrite(log_file, "usb_stall %0.3f %s\n", $realtime, fields[1]);
+      end else if (word == "usb_stop") begin
+        need(fields, 2, line_number);
+        value = fields[1].atoreal();
+        host.stop_clock(value);
+        if (log_file != 0) $fwrite(log_file, "usb_stop %0.3f %0.3f\n", $realtime, value);
+      end else if (word == "tick") begin
+        need(fields, 3, line_number);
+        value = fields[1].atoreal();
+        width = fields[2].atoreal();
+        if (value > 0.0) timebase.start_ticks(value, width);
+        else timebase.stop_ticks();
+      end else if (word == "trigger") begin
+        need(fields, 3, line_number);
+        value = $ceil($realtime / 10.0) * 10.0 + fields[1].atoreal();
+        width = fields[2].atoreal();
+        timebase.trigger_at(value, width);
+      end else if (word == "records") begin
+        need(fields, 3, line_number);
+        count = fields[1].atoi();
+        value = fields[2].atoreal();
+        width = $realtime + value;
+        while (host.record_ends < count && $realtime < width) #100;
+        if (host.record_ends < count)
+          error($sformatf("%0d of %0d records received", host.record_ends, count));
+        if (log_file != 0) $fwrite(log_file, "records %0.3f %0d\n", $realtime, host.record_ends);
+      end else if (word == "mark") begin
+        need(fields, 2, line_number);
+        label = fields[1];
+        if (log_file != 0) $fwrite(log_file, "mark %0.3f %s\n", $realtime, label);
+      end else if (word == "end") begin
+        break;
+      end else begin
+        $fatal(1, "tb: line %0d: unknown command %s", line_number, word);
+      end
+    end
+    $fclose(file);
+  endtask
+
+  initial begin
+    string path;
+    errors = 0;
+    log_file = 0;
+    if ($value$plusargs("tb_log=%s", path)) begin
+      log_file = $fopen(path, "w");
+      if (log_file == 0) $fatal(1, "tb: cannot open %s", path);
+    end
+    if (!$value$plusargs("commands=%s", path)) $fatal(1, "tb: no +commands file");
+    run_commands(path);
+    #1000;
+    errors += model_errors();
+    if (log_file != 0) begin
+      $fwrite(log_file, "done %0.3f %0d\n", $realtime, errors);
+      $fclose(log_file);
+    end
+    $display("tb: %s with %0d errors at %0.1f us", errors == 0 ? "PASS" : "FAIL", errors, $realtime / 1000.0);
+    if (errors != 0) $fatal(1, "tb: %0d errors", errors);
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    time_limit = 20.0e6;
+    void'($value$plusargs("time_limit_ns=%f", time_limit));
+    #(time_limit);
+    $display("tb: FAIL time limit of %0.0f ns reached", time_limit);
+    if (log_file != 0) $fwrite(log_file, "timeout %0.3f\n", $realtime);
+    $fatal(1, "tb: time limit");
+  end
+
+endmodule
