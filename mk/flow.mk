@@ -1,5 +1,5 @@
 .PHONY: flow-test mutants-run
-TEST_TARGETS += flow-test rtl-synth rtl-pack
+TEST_TARGETS += flow-test rtl-synth rtl-pack mutants-run
 
 flow-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/flow

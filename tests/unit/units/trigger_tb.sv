@@ -54,6 +54,22 @@ module trigger_tb;
             $display("FAIL %0t %s", $time, message);
     endtask
 
+    // trigger output pin, eight clocks from the clock after each accepted trigger
+    int   expected_out_timer = 0;
+    logic expected_out = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst && trig_out !== expected_out)
+            fail($sformatf("trig_out %b, expected %b", trig_out, expected_out));
+        expected_out <= !rst && expected_out_timer != 0;
+        if (rst)
+            expected_out_timer <= 0;
+        else if (trig_valid)
+            expected_out_timer <= 8;
+        else if (expected_out_timer != 0)
+            expected_out_timer <= expected_out_timer - 1;
+    end
+
     task automatic write_register(input int unit, input logic [15:0] address, input logic [31:0] data);
         @(negedge clk);
         rb_sel[unit] = 1'b1;
