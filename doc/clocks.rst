@@ -298,16 +298,23 @@ bound.
      - 10 ns
      - from the place-and-route run
    * - X24
-     - ``rst_dsp`` to the toggle flop of the USB clock monitor in the ``usb_clk`` pin clock
+     - ULC PLL lock (power-up reset) to the toggle flops of the USB clock monitor in the
+       ``usb_clk`` pin clock
      - 1
      - ``reset_bridge``
      - 10 ns
      - from the place-and-route run
+   * - X25
+     - edge toggle in the ``usb_clk`` pin clock to its first flop in ``clk_usb``
+     - 1
+     - two-flop synchronizer, watched for a missing change
+     - 8 ns, and after the hold time of the ``clk_usb`` edge at the pin
+     - not constrained in the flow, not yet checked in a routed run
 
 Three clock relations are not crossings of the fabric. The edge clock and the slice
 clock meet only inside the IDDRX2F gearing, which ECLKSYNCB and CLKDIVF keep aligned.
 ``clk_mem_pin`` drives only the ODDRX1F of ``sdram_clk``, whose data inputs are
 constant. ``adc_spi_miso`` is captured in ``clk_dsp`` at a fixed phase of the SPI clock
 that the image itself generates, and its margin is given by the SPI budget. The memory
-clock is related to the DSP clock, but all transfers between them still goes through a
+clock is related to the DSP clock, but all transfers between them still go through a
 FIFO or a handshake.

@@ -8,7 +8,8 @@ run that covers the finding. Rows R1 to R13 come from the first review and rows 
 from a second review of the fixed plan. A later change of the architecture adds rows.
 
 The testbench cases named in the last column are described in the verification chapter.
-None of them has run against the top level yet.
+Their state at the last run is given in the table below the findings, and failing cases
+are entered in the known-issues list.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +152,21 @@ None of them has run against the top level yet.
      - Each CRC window has a programmed start timestamp, a fixed length and an optional
        period.
      - ``crc_repeat``
+
+State of the covering tests
+---------------------------
+
+The short top-level cases (``make tb-sim``) pass: ``r8``, ``r16``, ``r4096``,
+``ratio_change``, ``phase_a`` and ``phase_b`` (R2), ``stage_crcs`` and ``corrected``.
+Of the full cases (``make tb-full``), run once on the tree before the cascade ratio was
+wired to the record engine, ``timestamp_wrap`` (R10), ``external_trigger`` (R12),
+``range_change_trigger`` (C3) and ``usb_short_stalls`` passed, and the others failed or
+could not run for the reasons in the known-issues list (F1, F2). The unit testbenches
+cover R3 (``async_fifo`` one-sided resets), R4 and C1 (capture unit: 300 ns and 2 µs
+stops flagged within 85 ns, a one-cycle slip confirmed by the SYNC probe), R5 and C4
+(host port: bridge clock stop during readout, resume at the first word not taken), R6
+(acquisition unit: memory reset with unread records), R9 (histogram A, A and A, B, A and
+saturation) and C5 (stage CRC windows against vectors from the model). R7 and R8 are
+covered by synthesis figures in the resource budget, and R13's full-length runs at every
+ratio have not been written.
+

@@ -5,8 +5,9 @@ The image is verified against the bit-exact model at three levels: the model's o
 a smoke testbench per unit and a self-checking top-level testbench. The top-level
 testbench drives the real ``ellesmere_top`` through models of the converters, the SDRAM
 and the bridge, configures it over the host protocol and compares the records and stage
-CRCs word for word with the model. Tests are written from this manual by engineers who did
-not write the code under test. A test that fails stays in and is listed as a miss.
+CRCs word for word with the model. The model tests and the top-level testbench are written
+from this manual, independently of the code they check. A test that fails stays in and is
+listed as a miss.
 
 Model tests
 -----------
@@ -32,8 +33,8 @@ The record-ring protocol models in ``model/ring`` are run by ``make model`` outs
 Unit testbenches
 ----------------
 
-Each RTL area has smoke tests in ``tests/unit/<area>``, written by the unit's own
-engineer, that check the unit against the model or the formulas on random input. They
+Each RTL area has smoke tests in ``tests/unit/<area>``, written with the unit, that check
+it against the model or the formulas on random input. They
 include a one-sided reset of ``async_fifo`` in mid-traffic with unrelated clocks, the
 lookup's host access rules and the histogram's A, A and A, B, A patterns, all ten ratios of
 the cascade, and the SDRAM controller against a simple memory model.

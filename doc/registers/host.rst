@@ -127,20 +127,26 @@ Bridge clock loss
 A toggle flop on ``usb_pin_clk`` changes every four bridge clocks. The DSP clock runs at the
 same nominal rate, so a toggle on every bridge clock would sit at the Nyquist rate of its
 synchronizer. The DSP-clock monitor asserts ``usb_clock_lost`` when the toggle has not
-changed for 100 clocks (1 µs). The bridge interface also watches the toggle in
-``clk_usb``, which can keep running from the PLL after the bridge clock stops. After 8
-quiet clocks it stops every strobe and signals a stall, which the monitor turns into
-``usb_clock_lost`` within three DSP clocks. ``usb_clock_lost`` is released once 16 toggle
-changes have been seen without a stall, and it stays low during a DSP reset.
+changed for 100 clocks (1 µs). It is released once 16 toggle changes have been seen
+without a stall, and it stays low during a DSP reset.
 
-Between the stop of the bridge clock and the stall, the flags the port samples are frozen,
-so the port may see words move that the bridge never took. Received words and the
-accepted count are therefore committed in steps of 16 clocks, between 16 and 32 clocks
-after the edge that moved them, and a stall freezes both. Words received but not committed
-are dropped by the USB reset that follows. Readout words accepted but not committed are
-sent again after it. The readout stream can therefore repeat up to 32 words that the host
-already has. The host finds the resume point from the accepted count that the acquisition
-manager crossed before the reset.
+A second toggle changes on every bridge clock and is watched in ``clk_usb``, the PLL copy
+of the bridge clock, which can keep running after the bridge clock stops while the flags
+it samples stay frozen. A change reaches the bridge interface three clocks after the edge
+that made it, so the first sample without a change shows that the edge after the one
+handled three clocks earlier never came. The interface then stops every strobe and
+freezes the received words and the accepted count at that edge. The stall reaches the
+monitor four clocks later, so the frozen count has reached the acquisition manager, and
+the monitor asserts ``usb_clock_lost`` within three DSP clocks more.
+
+Received words and the accepted count are committed two clocks after the edge that moved
+them, so the frozen count holds exactly the words the bridge took, and the words dropped
+by the USB reset that follows are words that never moved. The readout stream resumes at
+the first word the bridge did not take, and the host sees it continue without a gap or a
+repeat. The toggle must reach its first ``clk_usb`` flop within one clock of the edge that
+made it (at most 8 ns from the ``usb_pin_clk`` edge, and after the hold time of the
+``clk_usb`` edge at the pin), which the placement must meet. The PLL phase of the I/O
+timing chapter (θ = -1.0 ns) leaves that margin.
 
 Requests
 --------
@@ -330,7 +336,11 @@ register per unit on the committed pins, with ``clk_dsp`` constrained to 133 MHz
    * - readout with random TXE_N stalls of 2 to 12 clocks, 3,025 words
      - pass, every word in order at the host
    * - bridge clock stopped for 3 µs during a write burst, PLL clock running
-     - pass, no word lost, up to 32 words repeated at the resume point
+     - pass, no word lost
+   * - bridge clock stopped for 3 µs during readout, while WR_N and TXE_N are low, PLL
+       clock running
+     - pass, the stream resumes at exactly the first word the bridge did not take (no word
+       lost or repeated), one clock loss counted
    * - USB reset alone during a 300-word write, then a request on the first clock
      - pass
    * - DSP reset during a 120-word read, a request during the reset, one after it
@@ -340,7 +350,8 @@ register per unit on the committed pins, with ``clk_dsp`` constrained to 133 MHz
      - pass, every word in order at the host, accepted count and received words equal
        to the words sent, 920 refusals counted in BRIDGE_COUNTS as seen at the bridge
    * - planted faults: no replay after a refusal, no stall detection, no commit delay,
-       no hold of WR_N after a refusal, no time-out, no padding of a cut reply
+       freeze one edge early, no hold of WR_N after a refusal, no time-out, no padding of a
+       cut reply
      - each caught
    * - placement at 133 MHz, ``clk_dsp`` side
      - 128.9 MHz (seed 1), not met. The header decode and the fabric's answer gather are

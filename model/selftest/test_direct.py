@@ -11,7 +11,7 @@ from ellesmere import capture, cascade, coeffs, correct, crc, record  # noqa: E4
 
 
 def direct_stage(u, first, side):
-    """Contract formula, one output at a time with Python integers."""
+    """Specification formula, one output at a time with Python integers."""
     reach = 2 * len(side) - 1
     values = {first + i: int(v) for i, v in enumerate(u)}
     result = {}

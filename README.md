@@ -4,7 +4,17 @@ Production FPGA image of the four-slice, 800 MS/s, 16-bit digitizer on an LFE5U-
 speed grade 7, CABGA554. The image captures four converters over 36 LVDS pairs, corrects
 and merges the slices into one 800 MS/s stream, decimates it by a power of two from 8 to
 4,096, triggers at full rate, keeps records in SDRAM and streams them over a 32-bit USB
-FIFO bridge. The reference manual is in `doc/` (start at `doc/index.rst`).
+FIFO bridge. The reference manual is in `doc/` (start at `doc/index.rst`); the known-issues
+list is `doc/known_issues.rst`.
+
+| Path | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of every unit and the top level (`rtl/top/ellesmere_top.sv`); `rtl/prim` holds simulation models of the ECP5 primitives |
+| `constraints/ellesmere.lpf` | frozen pinout with I/O standards and clock frequencies |
+| `model/` | bit-exact Python model (`model/ellesmere`), half-band design, Murphi models of the record ring (`model/ring`) |
+| `tests/` | model tests, unit testbenches, the top-level testbench (`tests/tb`), flow-script tests, planted faults |
+| `flow/`, `mk/`, `scripts/` | synthesis and place-and-route scripts, make fragments, checks |
+| `runs/` | records of the place-and-route runs |
 
 ## Build and test
 
@@ -12,15 +22,54 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-Full-size runs, outside CI:
+It runs the model tests and generated-file checks, the pin check and pin probe, the manual
+check, Verilator lint of the whole design, every unit testbench with its planted faults,
+the top-level testbench's short cases against the model, the planted-fault table, and
+synthesis (Yosys `synth_ecp5`) and packing (`nextpnr-ecp5 --pack-only`) of the whole
+design. `.ci/run` installs the Debian packages it uses (python3-numpy, python3-scipy,
+python3-pytest, python3-docutils) and runs the Python parts with `/usr/bin/python3`.
 
-    make pnr            # place and route at the committed seed
-    make pnr-seeds      # the four seeds side by side
-    make model          # Murphi models of the record-ring protocol
+Outside CI:
 
-`build/` holds every output. It may be a link to a cache folder; nothing in it is
-committed.
+    make pnr            # place and route at the committed seed (1)
+    make pnr-seeds      # seeds 1 to 4 side by side
+    make tb-full        # the long top-level cases
+    make model          # Murphi models of the record-ring protocol (needs rumur)
+    make dsp-ooc acq-ooc host-ooc units-ooc capture-ooc   # out-of-context timing per unit
+
+`build/` holds every output and may be a link to a cache folder; nothing in it is
+committed. Flow stages rerun only when the content of their inputs changes.
 
 ## Status
 
-Work in progress. What is met and what is open is kept in `doc/known_issues.rst`.
+Figures below come from commit 935176b unless stated, and from the runs recorded in
+`runs/`.
+
+Met:
+
+- Every unit of the requirements is built at full size: four slice captures with DELAYF
+  training, four lookups and histograms, four correction FIRs, the combiner and cascade at
+  all ten ratios, two triggers with the combiner, the acquisition manager with the SDRAM
+  controller, the host port and register bus, stage CRCs, SPI and housekeeping.
+- The pinout is frozen and checked against the Trellis database (`make pins-check`).
+- The model meets the filter targets: alias rejection at least 91.0 dB at every ratio,
+  passband ripple within 0.0004 dB, interleave spurs at least 70 dB below the carrier
+  after correction up to 300 MHz for the stated case (`doc/results`).
+- The record-ring protocol is model-checked (6.96 million states, no error).
+- The top-level testbench's eight short cases match the model bit for bit, including
+  records at R = 8, 16 and 4,096, a ratio change and two slice clock phase and drift
+  settings (`make tb-sim`, commit of this README).
+- The whole design synthesizes and packs: 50,016 logic cells (60 %), 36,530 flip-flops,
+  106 block RAMs and 97 multipliers.
+
+Open (details and reasons in `doc/known_issues.rst`):
+
+- Timing is not closed. The floorplanned place-and-route run did not finish routing, and
+  its placer estimates were clk_dsp 39 to 43 MHz, clk_mem 89 to 103 MHz and clk_usb 63 MHz
+  against 100, 125 and 100 MHz. No routed bitstream exists yet.
+- Out of context, the stage CRCs (99.9 MHz), the acquisition manager (clk_mem 99 MHz) and
+  the host port (128.9 MHz) miss the 133 MHz margin target.
+- Most long top-level cases (slice clock stops, bridge clock stop, slip, SYNC window,
+  resets alone) fail or are untested at the top level.
+- Coverage, the gate-level smoke test, long Verilator runs and hold checks have not been
+  run.
