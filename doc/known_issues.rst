@@ -119,8 +119,8 @@ Budgets and interfaces
      - Logic is over the requirements' estimates: capture about 11,000 LUT-equivalents
        against 3,600 for four slices (training and 64-bit logic), lookup and histogram
        1,018 per slice against 600, stage CRCs about 9,000 to 11,000 against about 3,000,
-       acquisition about 8,600 against 4,500. The whole image packs to 50,016 logic cells
-       (60 %) against the estimate of about 46,000.
+       acquisition about 8,600 against 4,500. The whole image packs to 52,540 logic cells
+       (62 %, commit 2f7cfc3) against the estimate of about 46,000.
    * - B2
      - The bridge data enables and WR_N are not in I/O registers (the enable flops are
        merged by synthesis, and WR_N is gated after its register to hold a refused word).

@@ -42,8 +42,8 @@ committed. Flow stages rerun only when the content of their inputs changes.
 
 ## Status
 
-Figures below come from commit 935176b unless stated, and from the runs recorded in
-`runs/`.
+Figures below come from commit 935176b (the place-and-route run in
+`runs/2026-12-20-b-floorplanned`) unless another commit is named.
 
 Met:
 
@@ -59,8 +59,9 @@ Met:
 - The top-level testbench's eight short cases match the model bit for bit, including
   records at R = 8, 16 and 4,096, a ratio change and two slice clock phase and drift
   settings (`make tb-sim`, commit of this README).
-- The whole design synthesizes and packs: 50,016 logic cells (60 %), 36,530 flip-flops,
-  106 block RAMs and 97 multipliers.
+- The whole design synthesizes and packs: 52,540 logic cells (62 %), 37,063 flip-flops,
+  106 block RAMs and 97 multipliers, with 65 IOLOGIC cells in use (pack of commit 2f7cfc3
+  in a clean CI run).
 
 Open (details and reasons in `doc/known_issues.rst`):
 
