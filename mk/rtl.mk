@@ -148,7 +148,7 @@ capture-top-smoke:
 # units are summed by their instance under the top, so the totals run a few percent
 # above the flat netlist that rtl-synth writes
 .PHONY: rtl-utilisation
-rtl-utilisation: $(SYNTH_DIR)/ellesmere.json
+rtl-utilisation: rtl-synth
 	yosys -l $(SYNTH_DIR)/hierarchy.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v; \
 	    read_slang --best-effort-hierarchy -v $(ECP5_CELLS)/cells_bb.v -v $(SYNTH_DIR)/dp16kd_blackbox.v \
 	    $(RTL_INCLUDES) --top ellesmere_top $(RTL_SOURCES); \

@@ -70,7 +70,8 @@ Open (details and reasons in `doc/known_issues.rst`):
   against 100, 125 and 100 MHz. No routed bitstream exists yet.
 - Out of context, the stage CRCs (99.9 MHz), the acquisition manager (clk_mem 99 MHz) and
   the host port (128.9 MHz) miss the 133 MHz margin target.
-- Most long top-level cases (slice clock stops, bridge clock stop, slip, SYNC window,
-  resets alone) fail or are untested at the top level.
+- Of the 18 long top-level cases (`make tb-full`, commit 91bb585) 4 pass and 14 fail:
+  slice clock stops, bridge clock stop, slip, SYNC window, histogram, repeated CRC
+  windows, memory reset and each reset alone. They are not in CI.
 - Coverage, the gate-level smoke test, long Verilator runs and hold checks have not been
   run.
