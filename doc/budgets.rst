@@ -6,8 +6,9 @@ Resources
 
 The LFE5U-85F holds 83,640 LUTs, 208 block RAMs (DP16KD) and 156 multipliers
 (MULT18X18D). The table gives each unit's totals over all its instances. The plan is the
-architecture's figure after the design review's fixes. Synthesis figures are filled in
-from the synthesis report of the whole design.
+architecture's figure after the design review's fixes. Synthesis figures are LUT4 plus
+twice CCU2C per unit from a hierarchical synthesis of commit 36fa250's RTL (``make
+rtl-utilisation``), which runs about 7 % larger than the flat synthesis that is packed.
 
 .. list-table::
    :header-rows: 1
@@ -25,84 +26,84 @@ from the synthesis report of the whole design.
    * - Slice capture (4)
      - 3,600
      - 3,600
-     - from synthesis
+     - 10,979
      - 4
      - 4
      - 0
      - 0
-     - from synthesis
+     - 4 RAMs
    * - Lookup and histogram (4)
      - 2,400
      - 2,400
-     - from synthesis
+     - 3,912
      - 68
      - 72
      - 0
      - 0
-     - from synthesis
+     - 72 RAMs
    * - Slice correction FIR (4)
      - 11,200
      - 11,200
-     - from synthesis
+     - 10,301 (with the cascade)
      - 4
      - 4
      - 56
      - 56
-     - from synthesis
+     - 20 RAMs, 97 mult. (with the cascade)
    * - Combiner and cascade (1)
      - 14,000
      - 14,000
-     - from synthesis
+     - in the row above
      - 24
      - 24
      - 40
      - 48
-     - from synthesis
+     - in the row above
    * - Full-rate trigger (2)
      - 5,000
      - 5,000
-     - from synthesis
+     - 3,586
      - 4
      - 4
      - 0
      - 0
-     - from synthesis
+     - 0
    * - Acquisition manager and SDRAM controller (1)
      - 4,500
      - 4,500
-     - from synthesis
+     - 8,829
      - 12
      - 12
      - 0
      - 0
-     - from synthesis
+     - 8 RAMs
    * - USB host port, register bus, readout (1)
      - 3,500
      - 3,500
-     - from synthesis
+     - 2,589
      - 8
      - 8
      - 0
      - 0
-     - from synthesis
+     - 2 RAMs
    * - Stage CRCs, SPI, housekeeping (1)
      - 1,500
      - 3,300
-     - from synthesis
+     - 11,759
      - 0
      - 0
      - 0
      - 0
-     - from synthesis
+     - 0
    * - Total
      - 45,700
      - 47,500
-     - from synthesis
+     - 51,978
      - 124
      - 128
      - 96
      - 104
-     - from synthesis
+     - 106 RAMs, 97 mult.
    * - Share of the device
      - 55 %
      - 57 %
