@@ -3,8 +3,8 @@
 Commit 935176b synthesized with `flow/synth.sh` (Yosys `synth_ecp5 -nowidelut`) and
 placed and routed with `flow/run_pnr.sh`: nextpnr-ecp5 for the LFE5U-85F, CABGA554, speed
 grade 7, static placer, the DSP pre-place regions of `flow/ooc_dsp_floorplan.py`, router2
-on four threads, seeds 1 and 2 side by side. Both runs were stopped after about 70 minutes
-of routing, because the overused-wire count had stopped falling. No routed figures,
+on four threads, seeds 1 and 2 side by side. Both runs were stopped after about 90 minutes
+of routing, because the overused-wire count had stopped falling and was rising again. No routed figures,
 worst-path report or bitstream exist for this run. `placement.png` is the seed-1
 placement from a separate `--no-route` run with the same netlist, seed and script.
 
@@ -37,7 +37,7 @@ Router2 progress (overused wires):
 | 7 | 13,760 | 12,439 |
 | 12 | 11,689 | 9,130 |
 | 17 | 15,184 | 11,064 |
-| last (19, 21) | 17,706 | 16,130 |
+| last (20, 23) | 18,962 | 19,060 |
 
 Placed cells by unit (seed 1): dsp 20,828, crcs 14,089, capture 13,632, acquisition
 13,466, triggers 8,019, top 5,115, host 2,671, lookups 1,616 to 1,972 each.
