@@ -23,8 +23,10 @@ Timing closure
        report exists for an unrouted run. No bitstream has been packed from a routed
        design.
    * - T2
-     - Routing congestion. Router2 still had about 12,000 overused wires after 18
-       iterations on the floorplanned image, and 25,855 after 4 on the unfloorplanned one.
+     - Routing congestion. On the floorplanned image router2's overused-wire count fell to
+       about 9,800 to 12,300 by iteration 14 and rose to about 19,000 by iterations 20 to
+       23 (seeds 1 and 2), when the runs were stopped. The unfloorplanned image had 25,855
+       after 4 iterations.
    * - T3
      - Stage CRCs out of context: 99.9 MHz (seed 1) against 133, limited by the full-rate
        lane stages' window control (``make build/units/ooc/stage_crcs.txt``). The serial
