@@ -9,6 +9,8 @@ CLOCK_TARGETS_MHZ = {
     "clk_slice": 100.0, "eclk_slice": 200.0,
 }
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
+PROMOTED = re.compile(r"promoting clock net (\S+) to global network")
+ON_GLOBAL = re.compile(r"routing clock net \$glbnet\$(\S+) using global (\d+)")
 PATH_HEAD = re.compile(r"Critical path report for (clock|cross-domain path) '([^']+)'")
 
 
@@ -63,6 +65,15 @@ def critical_paths(lines):
     return paths
 
 
+def clocks_off_globals(lines):
+    """promoted clock nets that the global router left to general routing"""
+    promoted = [match.group(1) for match in map(PROMOTED.search, lines) if match]
+    routed = {match.group(1) for match in map(ON_GLOBAL.search, lines) if match}
+    if not promoted:
+        sys.exit("pnr_summary: nextpnr.log shows no promoted clock")
+    return [net for net in promoted if net not in routed]
+
+
 def main():
     parser = argparse.ArgumentParser(description="summary of one nextpnr-ecp5 run")
     parser.add_argument("run_dir")
@@ -93,6 +104,12 @@ def main():
         out.append(f"| {clock} | {achieved:.2f} | {target:.2f} | {verdict} |")
     if not report["fmax"]:
         sys.exit("pnr_summary: no clock in report.json")
+
+    # nextpnr-ecp5 gives fabric-driving clocks only globals 0 to 7 and silently leaves a
+    # ninth to the general router, where a clock with thousands of loads congests the die
+    stranded = clocks_off_globals(lines)
+    if stranded:
+        sys.exit("pnr_summary: clock nets promoted but not routed on a global: " + ", ".join(stranded))
 
     routed_at = [index for index, line in enumerate(lines) if "Routing complete" in line]
     if not routed_at:

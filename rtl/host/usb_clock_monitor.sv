@@ -12,38 +12,31 @@ module usb_clock_monitor #(
     output logic clock_loss
 );
 
-    // toggle at an eighth of the bridge clock
+    // toggles on the bridge clock
     // The DSP clock has the same nominal rate as the bridge clock, so a toggle on every
-    // bridge clock would be sampled at its Nyquist rate and could look frozen. The
-    // toggle is reset only at power-up, because a stopped toggle reads as a lost clock.
-    logic       pin_rst;
-    logic [1:0] divider;
+    // bridge clock would be sampled at its Nyquist rate and could look frozen. The one
+    // watched in clk_dsp runs at an eighth of it (count bit 2). The count is cleared only at
+    // power-up, because a stopped toggle reads as a lost clock.
+    // The clear is released without a synchronizer, which costs at most a wrong first
+    // count. This keeps the pin clock at three flops, so nextpnr leaves it off the global
+    // network and the eight fabric-driving globals serve the other clocks.
+    logic [2:0] pin_count;
     logic       toggle;
+    logic       edge_toggle;
 
-    reset_bridge pin_reset_bridge (.clk(usb_pin_clk), .arst(pin_reset), .rst(pin_rst));
-
-    always_ff @(posedge usb_pin_clk or posedge pin_rst) begin
-        if (pin_rst) begin
-            divider <= '0;
-            toggle  <= 1'b0;
-        end else begin
-            divider <= divider + 2'd1;
-            if (divider == 2'd3)
-                toggle <= ~toggle;
-        end
+    always_ff @(posedge usb_pin_clk or posedge pin_reset) begin
+        if (pin_reset)
+            pin_count <= '0;
+        else
+            pin_count <= pin_count + 3'd1;
     end
+
+    assign toggle = pin_count[2];
 
     // toggle on every bridge clock, watched in clk_usb only
     // clk_usb is the PLL copy of this clock, so each change is captured by the next clk_usb
     // edge. The path to the first synchronizer flop must stay within one clock.
-    logic edge_toggle;
-
-    always_ff @(posedge usb_pin_clk or posedge pin_rst) begin
-        if (pin_rst)
-            edge_toggle <= 1'b0;
-        else
-            edge_toggle <= ~edge_toggle;
-    end
+    assign edge_toggle = pin_count[0];
 
     assign pin_edge = edge_toggle;
 

@@ -48,6 +48,20 @@ def test_summary_fails_without_routing(tmp_path):
     assert "no completed routing" in result.stderr
 
 
+def test_summary_fails_on_clock_off_global(tmp_path):
+    text = open(os.path.join(CASES, "routed.log")).read()
+    text = text.replace("routing clock net $glbnet$clk_dsp using global 1\n", "")
+    result = run("pnr_summary.py", str(make_run(tmp_path, log_text=text)))
+    assert result.returncode != 0
+    assert "not routed on a global: clk_dsp" in result.stderr
+
+
+def test_summary_fails_without_promoted_clocks(tmp_path):
+    text = open(os.path.join(CASES, "routed.log")).read().replace("promoting clock net", "clock net")
+    result = run("pnr_summary.py", str(make_run(tmp_path, log_text=text)))
+    assert result.returncode != 0
+
+
 def test_summary_fails_on_missing_report(tmp_path):
     folder = make_run(tmp_path)
     os.remove(folder / "report.json")
