@@ -43,6 +43,13 @@ Gray-coded count.
      - all
      - the above, the write FIFO, the readout FIFO and the registers
 
+The units that feed the manager in ``clk_dsp`` lie across the die, so every input from
+the DSP path (``out_*``, ``flush``, ``ratio_log2``, ``overrange``, ``trig_*``,
+``fault_slices`` and ``good_ts``) is registered twice at the manager's boundary. All of
+them are delayed by the same two clocks, so trigger, fault and flush keep their timing
+relative to the output stream. The latencies at the end of this chapter are taken at the
+manager's ports and include these registers.
+
 Record engine
 -------------
 
@@ -64,14 +71,16 @@ arming. An odd output whose even partner was not seen since arming gets a zero l
 half. The first output after arming, or after a flush, opens a segment.
 
 A trigger at timestamp t selects j_trig = floor(t/R), and j_first = j_trig - PRE. It is
-accepted four clocks after ``trig_valid`` if the engine waits for a trigger, j_first
-lies in the current segment, and the word of j_first has not been overwritten. A trigger
-whose word is already gone is dropped and counted in LATE_TRIGGERS. With the 32-word
-margin a trigger may arrive up to POST + 64 outputs after output j_trig has been
-written, which is at least 640 ns at R = 8. A trigger that arrives after output j_first
+accepted if the engine waits for a trigger, j_first lies in the current segment, and the
+word of j_first has not been overwritten. A trigger whose word is already gone is
+dropped and counted in LATE_TRIGGERS. With the 32-word margin a trigger may arrive up to
+POST + 64 outputs after output j_trig has been written, which is at least 640 ns
+at R = 8. A trigger that arrives after output j_first
 + PRE + POST - 1 closes the record at once.
 Holdoff is applied by the trigger combiner, which sees ``trig_accept`` and
-``trig_accept_ts``. ``trig_arm`` pulses once per allocated region.
+``trig_accept_ts``. ``trig_arm`` pulses once per allocated region. The top level takes the
+arming timestamp ``trig_arm_ts`` for the combiner from ``y_ts`` delayed by two clocks, to
+match the manager's input registers.
 
 After acceptance the engine writes up to output j_first + PRE + POST - 1 and closes the
 record. An even last output is written with a zero upper half. Closing writes the
@@ -96,7 +105,7 @@ A flush or a slice fault before the trigger discards the pre-trigger content, an
 trigger is accepted only once PRE outputs of the new segment have been written. A slice
 fault after the trigger closes the record with the fault flag and the faulted-slice mask.
 Its valid length follows the fault rule of the faults chapter and is computed from
-``good_ts`` and the reach D_R + 3 of the record's own ratio in 7 clocks. At every fault
+``good_ts`` and the reach D_R + 3 of the record's own ratio. At every fault
 the engine also walks back over the closed records, newest first, and sets the suspect
 flag of each whose last valid output j satisfies j·R + D_R + 3 > ``good_ts``. The walk
 stops at the first record that does not reach beyond ``good_ts`` or at the oldest record
@@ -220,7 +229,8 @@ at most three bursts are in flight.
 
 On the USB side a two-word buffer pops the FIFO at up to one word a clock and offers it
 on ``ro_valid``. ``ro_open`` is high while the stream stands inside a packet, including
-after a rewind into the middle of one.
+after a rewind into the middle of one. ``ro_valid``, ``ro_open``, ``ro_data`` and
+``ro_last`` leave from registers.
 
 Ring bookkeeping
 ----------------
@@ -309,15 +319,17 @@ Latencies
    * - Path
      - Clocks
    * - ``trig_valid`` to acceptance (``trig_accept``)
-     - 5 ``clk_dsp``
-   * - odd output to its DATA token in the write FIFO
+     - 7 ``clk_dsp``
+   * - odd output to its word on ``crc_mem_valid``
      - 3 ``clk_dsp``
+   * - odd output to its DATA token in the write FIFO
+     - 5 ``clk_dsp``
    * - end of the post-trigger region to the close token in the write FIFO
-     - 19 to 20 ``clk_dsp``
+     - 21 to 22 ``clk_dsp``
    * - READ decision to data in the fabric
      - 5 ``clk_mem``
    * - fault to the valid length of the open record
-     - 7 ``clk_dsp``
+     - 9 ``clk_dsp``
    * - acceptance count in ``clk_dsp`` to the release of a region
      - 3 ``clk_dsp``, after a 2-clock synchronizer, and at least 7 between two
        releases
@@ -491,68 +503,67 @@ Timing and resources
 --------------------
 
 ``make acq-ooc`` synthesizes with ``synth_ecp5 -nowidelut`` and places and routes out of
-context for the LFE5U-85F, speed grade 7, CABGA554, seed 1, a third above each rate. The
-whole unit runs with ``clk_dsp`` and ``clk_usb`` at 133 MHz and ``clk_mem`` at 166 MHz,
-then ``acq_memory`` (the ``clk_mem`` part) alone at 166 MHz and ``acq_record`` (the
-largest ``clk_dsp`` part) alone at 133 MHz. The last run gave the figures below.
+context for the LFE5U-85F, speed grade 7, CABGA554, with seed 1, a third above each rate.
+The whole unit runs with ``clk_dsp`` and ``clk_usb`` at 133 MHz and ``clk_mem`` at
+166 MHz, then ``acq_memory`` (the ``clk_mem`` part) alone at 166 MHz and ``acq_record``
+(the largest ``clk_dsp`` part) alone at 133 MHz.
 
-.. list-table::
+The table holds the whole unit's routed figures for the present RTL, from ``make acq-ooc``
+(seed 1) and from the same run with seed 2. They are replaced whenever the unit changes.
+No figures of the two parts alone are given for this RTL.
+
+.. list-table:: Out of context, whole unit, ``make acq-ooc``, seeds 1 and 2
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 22 18 18 18 24
 
-   * - Run and clock
+   * - Clock
      - Constraint
-     - Achieved
+     - Seed 1
+     - Seed 2
      - Result
-   * - whole unit, ``clk_dsp``
-     - 133 MHz
-     - 99.7 MHz
-     - fails the margin and, by 0.3 MHz, the 100 MHz rate
-   * - whole unit, ``clk_mem``
+   * - ``clk_mem``
      - 166 MHz
-     - 90.1 MHz
-     - fails the margin and the 125 MHz rate
-   * - whole unit, ``clk_usb``
+     - 128.2 MHz
+     - 123.3 MHz
+     - fails the margin, and on seed 2 the 125 MHz rate
+   * - ``clk_dsp``
      - 133 MHz
-     - 151.1 MHz
+     - 115.3 MHz
+     - 123.6 MHz
+     - fails the margin
+   * - ``clk_usb``
+     - 133 MHz
+     - 151.0 MHz
+     - 144.8 MHz
      - passes
-   * - ``acq_memory`` alone
-     - 166 MHz
-     - 117.9 MHz
-     - fails the margin and the 125 MHz rate
-   * - ``acq_record`` alone
-     - 133 MHz
-     - 99.5 MHz
-     - fails the margin and, by 0.5 MHz, the 100 MHz rate
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 40
 
-   * - Resource, whole unit
+   * - Resource, whole unit, synthesis of ``make acq-ooc``
      - Used
      - Note
    * - LUT4
-     - 5,722
+     - 5,951
      - the budget is 4,500 LUTs for the unit
    * - CCU2C (two LUTs each)
-     - 1,426
+     - 1,449
      -
    * - flip-flops
-     - 6,535
+     - 7,182
      -
    * - DP16KD
      - 8
      - write FIFO 1, readout FIFO 1, directory 4, ring table 2, of 12 budgeted
 
-The failing paths are mostly routing, about 7 ns of routing against 2 ns of logic, into
-wide clock enables (the write block assembly in ``clk_mem``, the token staging queue in
-``clk_dsp``). In the whole unit the ``clk_mem`` logic is also pulled towards the
-``clk_dsp`` logic, which the top-level run with the SDRAM pins in place will not do. One
-earlier run had the 32-bit-a-clock update of the shared ``crc32_parallel`` at 8.9 ns on
-its own, which is a recurrence and cannot be pipelined from outside. The record engine
-alone takes about 2,700 LUT4 and 800 CCU2C, most of them in its 64-bit index arithmetic
-and three 64-bit shifters.
+The limiting paths are mostly routing, about 6 to 7 ns against about 2 ns of logic. In
+both runs the ``clk_dsp`` path ends at the record engine's write offset in its region and
+the ``clk_mem`` path at the reader's data-keep logic. In the whole unit the ``clk_mem``
+logic is also pulled towards the ``clk_dsp`` logic, which the top-level run with the SDRAM
+pins in place will not do. One earlier run had the 32-bit-a-clock update of the shared
+``crc32_parallel`` at 8.9 ns on its own, which is a recurrence and cannot be pipelined
+from outside.
 
 Open points
 -----------

@@ -7,8 +7,9 @@ Resources
 The LFE5U-85F holds 83,640 LUTs, 208 block RAMs (DP16KD) and 156 multipliers
 (MULT18X18D). The table gives each unit's totals over all its instances. The plan is the
 architecture's figure after the design review's fixes. Synthesis figures are LUT4 plus
-twice CCU2C per unit from a hierarchical synthesis of commit 36fa250's RTL (``make
-rtl-utilisation``), which runs about 7 % larger than the flat synthesis that is packed.
+twice CCU2C per unit from a synthesis of commit 36fa250's RTL with the hierarchy kept
+(``make rtl-utilisation``). They do not include the replicated registers described in
+the clocks chapter.
 
 .. list-table::
    :header-rows: 1

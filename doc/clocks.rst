@@ -42,7 +42,7 @@ their phase wanders. The USB clock comes from the bridge and is unrelated to the
      - bridge, site A24, ahead of the PLL
      - 100
      - none
-     - the toggle flop of the USB clock monitor only
+     - the 3-bit count of the USB clock monitor only
    * - ``eclk_slice[s]``
      - ``adc{s}_dclk`` through ECLKSYNCB
      - 200
@@ -56,6 +56,18 @@ their phase wanders. The USB clock comes from the bridge and is unrelated to the
 
 Each clock is constrained at its stated rate and must meet timing at that rate,
 hold included. No path inside one clock is excepted.
+
+Global clock network
+~~~~~~~~~~~~~~~~~~~~
+
+nextpnr-ecp5 gives a clock net that drives fabric inputs, block RAM and multiplier clocks
+included, only globals 0 to 7, and leaves any further such net on general routing.
+Seven clocks of the image drive the fabric (``clk_dsp``, ``clk_mem``, ``clk_usb`` and the
+four slice clocks), and ``clk_mem_pin`` takes a global as well, so all eight are in use.
+The ``usb_clk`` pin clock drives only the three flops of the USB clock monitor's count, so
+that nextpnr does not promote it. The URC PLL feedback net (``usb_feedback_global``) is
+left on general routing by nextpnr. ``scripts/pnr_summary.py`` fails a run in which any
+other promoted clock net is not routed on a global.
 
 Resets
 ------
@@ -84,6 +96,21 @@ through a two-flop reset bridge in its own clock.
    * - ``rst_slice[s]``
      - a fault of slice s, ``rst_dsp``, housekeeping software reset
      - training, word alignment and the capture FIFO write side of slice s
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+Every unit takes its own registered copy of its domain's reset from the top level, so
+that no single reset register has loads all over the die. ``rst_dsp`` has 14 copies: the
+register-bus fabric, the capture unit, each of the four lookup units, the DSP block, the
+triggers, the stage CRCs, the converter SPI, housekeeping, the host port, the acquisition
+manager and the register of the ``usb_reset_n`` pin. ``rst_mem`` has one copy for the
+acquisition manager and one for the SDRAM pin registers, and ``rst_usb`` one for the
+acquisition manager and one for the host port. Each copy is set asynchronously together
+with its reset bridge and released one clock after the bridge, so all units leave reset
+on the same clock. After the ULC PLL locks, the units leave reset after the third DSP
+clock, and housekeeping's software reset requests are accepted only after the fourth.
+Inside a unit, sub-blocks keep further local copies.
 
 Every dual-clock FIFO and handshake resets as a unit. A reset on either side is asserted
 on both sides at once, both pointers or toggle states clear together, and neither side
@@ -251,7 +278,8 @@ bound.
    * - X16
      - ``usb_clk`` pin toggle to the DSP clock monitor
      - 1
-     - toggle flop at a quarter of the bridge clock, ``cdc_sync``, time-out
+     - bit 2 of the pin clock's count, changing every four bridge clocks, ``cdc_sync``,
+       time-out
      - 10 ns
      - from the place-and-route run
    * - X17
@@ -298,14 +326,15 @@ bound.
      - 10 ns
      - from the place-and-route run
    * - X24
-     - ULC PLL lock (power-up reset) to the toggle flops of the USB clock monitor in the
+     - ULC PLL lock (power-up reset) to the USB clock monitor's 3-bit count in the
        ``usb_clk`` pin clock
      - 1
-     - ``reset_bridge``
-     - 10 ns
-     - from the place-and-route run
+     - none, an asynchronous clear whose release near a pin clock edge costs at most one
+       wrong count
+     - none
+     - not applicable
    * - X25
-     - edge toggle in the ``usb_clk`` pin clock to its first flop in ``clk_usb``
+     - bit 0 of the pin clock's count to its first flop in ``clk_usb``
      - 1
      - two-flop synchronizer, watched for a missing change
      - 8 ns, and after the hold time of the ``clk_usb`` edge at the pin
@@ -318,3 +347,15 @@ constant. ``adc_spi_miso`` is captured in ``clk_dsp`` at a fixed phase of the SP
 that the image itself generates, and its margin is given by the SPI budget. The memory
 clock is related to the DSP clock, but all transfers between them still go through a
 FIFO or a handshake.
+
+Replicated registers
+--------------------
+
+The image is synthesized with its hierarchy kept (``read_slang --keep-hierarchy`` and
+``synth_ecp5 -noflatten`` in ``flow/synth.sh``), so each unit is optimized on its own. On
+a flattened design Yosys merged equal registers of different units into one flop whose
+loads then spread over the die. Inside a unit, a register that is replicated on purpose is
+written as one ``(* keep *) always_ff`` process per copy. An attribute on the variable
+does not reach the flip-flops, and equal bits of one process are folded together. The
+reset copies above, the register stages of the bus and the units' local copies of the
+bus and of their reset and flush registers are written this way.

@@ -121,13 +121,13 @@ USB clock loss
 --------------
 
 The bridge clock stops when the cable is pulled or the bridge resets, and the URC PLL may
-then run on with LOCK still high. A monitor in the DSP clock therefore watches a toggle
-flop clocked by ``usb_clk`` straight from its pin, ahead of the PLL. The flop toggles
-once every four bridge clocks, because a toggle on each bridge clock would be sampled at
-its Nyquist rate by the DSP clock of the same frequency and could look frozen. When no
-toggle is seen for 1 µs (100 DSP clocks), ``rst_usb`` is asserted and the URC PLL is
-reset as well. The reset is released once 16 toggles (64 bridge clocks) have been seen
-again.
+then run on with LOCK still high. A monitor in the DSP clock therefore watches bit 2 of
+a 3-bit count clocked by ``usb_clk`` straight from its pin, ahead of the PLL. The bit
+toggles once every four bridge clocks, because a toggle on each bridge clock would be
+sampled at its Nyquist rate by the DSP clock of the same frequency and could look
+frozen. When no toggle is seen for 1 µs (100 DSP clocks), ``rst_usb`` is asserted and the
+URC PLL is reset as well. The reset is released once 16 toggles (64 bridge clocks) have
+been seen again.
 Readout words handed to the bridge count as read only once the bridge has accepted them,
 as the readout stream section of the interface chapter defines. Between the stop of the
 clock and its detection the port may see frozen flags, so it commits accepted words only

@@ -302,6 +302,14 @@ Writes to read-only registers are acknowledged and ignored. An offset that is no
 mapped is acknowledged with an error. An access to a unit whose clock domain is in reset
 completes with an error and never hangs.
 
+A register stage (``rtl/common/regbus_stage.sv``) sits between the fabric and every unit
+port, with one register in each direction, so every access takes two more DSP clocks end
+to end. The signals in the table are those at the unit port, behind the stage. A unit may
+register the bus again at its own boundary. That register counts in its acknowledge
+delay, which must stay within the 1 to 64 clocks above. The longest access therefore ends
+68 clocks after the fabric's select, well inside the 256-clock time-out. The acknowledge
+delay of each unit is listed with the register-bus fabric in the host port section.
+
 Register map
 ------------
 

@@ -145,7 +145,9 @@ The bridge is a 32-bit, 245-style synchronous FIFO at 100 MHz that drives its ow
 It is assumed to sample WR_N, RD_N, OE_N and data on the rising ``usb_clk`` edge and to
 drive data and flags so that they are valid at the next rising edge. The clock reaches
 the FPGA through the URC PLL, whose feedback compensates the clock tree, with the output
-phase θ relative to the pin.
+phase θ relative to the pin. The feedback net is left on general routing by nextpnr (clocks
+chapter), so it compensates the clock tree only as far as its routed delay equals that of
+the ``clk_usb`` global network. That difference has not been taken from a routed run.
 
 .. list-table:: Assumed figures
    :header-rows: 1

@@ -107,7 +107,7 @@ the upper-left and upper-right PLLs.
      - A24
      - URC_GPLL1T_IN
      - 100
-     - URC PLL and the USB clock monitor toggle flop
+     - URC PLL and the USB clock monitor's count
    * - ``adc0_dclk``
      - H2
      - PCLKT6_0

@@ -1,6 +1,6 @@
 module ooc_dsp_engine (
     input  logic        clk,
-    input  logic        flush,
+    input  logic        flush_next,
     input  logic [3:0]  ratio_log2,
     input  logic [16:0] pair_even,
     input  logic [16:0] pair_odd,

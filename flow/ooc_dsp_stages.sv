@@ -1,6 +1,6 @@
 module ooc_dsp_stages (
     input  logic            clk,
-    input  logic            flush,
+    input  logic            flush_next,
     input  logic [8*17-1:0] y_data,
     input  logic            y_valid,
     input  logic [19:0]     y_tag,
@@ -20,7 +20,7 @@ module ooc_dsp_stages (
 
     dsp_halfband_lanes #(.LANES(8), .N(HBA_N), .COEFFICIENTS(HBA_H)) stage1 (
         .clk       (clk),
-        .flush     (flush),
+        .flush_next (flush_next),
         .in_data   (y_data),
         .in_valid  ({8{y_valid}}),
         .in_tag    (y_tag),
@@ -31,7 +31,7 @@ module ooc_dsp_stages (
 
     dsp_halfband_lanes #(.LANES(4), .N(HBB_N), .COEFFICIENTS(HBB_H)) stage2 (
         .clk       (clk),
-        .flush     (flush),
+        .flush_next (flush_next),
         .in_data   (stage1_data),
         .in_valid  (stage1_valid),
         .in_tag    (stage1_tag),
@@ -42,7 +42,7 @@ module ooc_dsp_stages (
 
     dsp_halfband_lanes #(.LANES(2), .N(HBB_N), .COEFFICIENTS(HBB_H)) stage3 (
         .clk       (clk),
-        .flush     (flush),
+        .flush_next (flush_next),
         .in_data   (stage2_data),
         .in_valid  (stage2_valid),
         .in_tag    (stage2_tag),

@@ -2,6 +2,8 @@
 """Collect the out-of-context DSP runs into one summary; fail on a missing run or a missed target."""
 
 import argparse
+import collections
+import json
 import pathlib
 import re
 import sys
@@ -15,9 +17,13 @@ SINK = re.compile(r"Info:\s+Sink\s+(\S+)")
 
 def parse_log(path):
     text = path.read_text(errors="replace")
-    fmax = FMAX.findall(text)
+    # the figure after placement alone is an estimate, so an unrouted run is not read
+    if "Routing complete." not in text:
+        raise ValueError(f"{path}: routing did not complete")
+    routed = text.split("Routing complete.")[-1]
+    fmax = FMAX.findall(routed)
     if not fmax:
-        raise ValueError(f"{path}: no maximum frequency reported")
+        raise ValueError(f"{path}: no maximum frequency reported after routing")
     clock, mhz, verdict, target = fmax[-1]
     util = {}
     for name, used, total in UTIL.findall(text):
@@ -25,7 +31,7 @@ def parse_log(path):
     for name in ("TRELLIS_COMB", "TRELLIS_FF", "MULT18X18D", "DP16KD"):
         if name not in util:
             raise ValueError(f"{path}: no utilisation line for {name}")
-    sections = text.split("Critical path report for clock")
+    sections = routed.split("Critical path report for clock")
     if len(sections) < 2:
         raise ValueError(f"{path}: no critical path report")
     path_lines = sections[-1].split("ns routing")[0].splitlines()
@@ -56,6 +62,32 @@ def parse_stat(path):
     return counts
 
 
+def expected_copies():
+    copies = {f"correction.slices[{s}].fir.history": (19 - s) * 18 for s in range(4)}
+    for s in range(4):
+        copies[f"correction.slices[{s}].fir.coefficients"] = 126
+        copies[f"correction.slices[{s}].fir.reset"] = 1
+    for name in ("correction.reset", "correction.flush", "cascade.reset", "cascade.flush",
+                 "cascade.flush_segment", "cascade.stage1.flush", "cascade.stage2.flush",
+                 "cascade.stage3.flush", "cascade.engine.flush"):
+        copies[name] = 1
+    copies["correction.offset_merge"] = 64
+    copies["correction.offset_active"] = 64
+    copies["correction.coefficients_active"] = 504
+    return copies
+
+
+def check_copies(path, top):
+    """Count the flip-flops of each replicated register in the synthesized block."""
+    module = json.loads(path.read_text())["modules"][top]
+    counts = collections.Counter()
+    for name, cell in module["cells"].items():
+        if cell["type"] == "TRELLIS_FF" and "_TRELLIS_FF_Q" in name:
+            counts[name.split("_TRELLIS_FF_Q")[0]] += 1
+    return [f"{name}: {counts[name]} flip-flops, expected {count}"
+            for name, count in expected_copies().items() if counts[name] != count]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
@@ -64,6 +96,7 @@ def main():
     parser.add_argument("--placers", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--floorplanned", nargs="*", default=[], help="units placed with a floorplan")
+    parser.add_argument("--copies", help="unit whose synthesized netlist must hold every register copy")
     args = parser.parse_args()
 
     folder = pathlib.Path(args.dir)
@@ -103,6 +136,13 @@ def main():
         if best < args.freq:
             missed.append(f"{unit}: best {best:.2f} MHz")
     lines += ["", "worst paths"] + paths
+    if args.copies:
+        try:
+            wrong = check_copies(folder / f"{args.copies}.json", "dsp_block")
+        except (OSError, ValueError, KeyError) as error:
+            wrong = [f"{args.copies}.json: {error}"]
+        lines += ["", f"register copies in {args.copies}: {'all present' if not wrong else 'missing or merged'}"]
+        problems += wrong
     if missed:
         lines += ["", "missed target"] + missed
     if problems:

@@ -9,10 +9,15 @@ mkdir -p "$out"
 # dsp block regions, see flow/ooc_dsp_floorplan.py
 export DSP_INSTANCE=dsp.
 
+# A release run has no allow-fail option. A diagnostic run (PNR_ALLOW_FAIL=1) writes every
+# output even when a clock is missed, so that its paths can be read.
+allow_fail=()
+[ "${PNR_ALLOW_FAIL:-0}" = 1 ] && allow_fail=(--timing-allow-fail)
+
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$json" --lpf constraints/ellesmere.lpf \
-    --placer static --seed "$seed" --pre-place flow/ooc_dsp_floorplan.py \
-    --router router2 --threads 4 "$@" \
+    --placer "${PNR_PLACER:-static}" --seed "$seed" --pre-place flow/ooc_dsp_floorplan.py \
+    --router router2 --threads "${PNR_THREADS:-4}" "${allow_fail[@]}" "$@" \
     --report "$out/report.json" --detailed-timing-report \
     --write "$out/routed.json" --textcfg "$out/ellesmere.config" \
     --log "$out/nextpnr.log" >/dev/null 2>&1

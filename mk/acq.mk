@@ -37,7 +37,7 @@ acq-mutant: $(ACQ_BUILD)/acq_tb.vvp
 	mkdir -p $(ACQ_BUILD)/mutant/handoff $(ACQ_BUILD)/mutant/stale
 	cp $(ACQ_SOURCES) $(ACQ_BUILD)/mutant/handoff/
 	cp $(ACQ_SOURCES) $(ACQ_BUILD)/mutant/stale/
-	sed -i 's/accepted_step <= ro_accepted - accepted_last;/accepted_step <= 32'"'"'(take);/' \
+	sed -i 's/accepted_step *<= ro_accepted - accepted_last;/accepted_step <= 32'"'"'(take);/' \
 	    $(ACQ_BUILD)/mutant/handoff/acq_usb.sv
 	! cmp -s rtl/acq/acq_usb.sv $(ACQ_BUILD)/mutant/handoff/acq_usb.sv
 	sed -i -e 's/returned      <= data_keep \&\& !rewind_due;/returned      <= data_keep;/' \

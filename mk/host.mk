@@ -24,11 +24,13 @@ host-test:
 host-mutants:
 	tests/unit/host/mutants.sh $(HOST_BUILD)/mutants
 
-# the dsp-clock side placed alone at 133 MHz to show its margin, outside CI
+# both clocks placed alone at 133 MHz on the committed pins to show their margin, outside CI
 host-ooc:
 	mkdir -p $(HOST_BUILD)/ooc
-	sed 's/FREQUENCY PORT "ref_clk" 100 MHZ;/FREQUENCY PORT "ref_clk" 133 MHZ;/' \
+	sed -e 's/FREQUENCY PORT "ref_clk" 100 MHZ;/FREQUENCY PORT "ref_clk" 133 MHZ;/' \
+	    -e 's/FREQUENCY PORT "usb_clk" 100 MHZ;/FREQUENCY PORT "usb_clk" 133 MHZ;/' \
 	    constraints/ellesmere.lpf > $(HOST_BUILD)/ooc/host_ooc.lpf
+	test $$(grep -c '^FREQUENCY PORT "\(ref\|usb\)_clk" 133 MHZ;' $(HOST_BUILD)/ooc/host_ooc.lpf) -eq 2
 	yosys -q -l $(HOST_BUILD)/ooc/yosys.log \
 	    -p "read_slang -I rtl/host tests/unit/host/host_ooc.sv $(HOST_SOURCES) $(HOST_COMMON) --top host_ooc" \
 	    -p "synth_ecp5 -top host_ooc -json $(HOST_BUILD)/ooc/host_ooc.json"
@@ -36,4 +38,6 @@ host-ooc:
 	    --json $(HOST_BUILD)/ooc/host_ooc.json --lpf $(HOST_BUILD)/ooc/host_ooc.lpf \
 	    --report $(HOST_BUILD)/ooc/report.json --log $(HOST_BUILD)/ooc/nextpnr.log --quiet
 	test -s $(HOST_BUILD)/ooc/report.json
-	grep 'Max frequency' $(HOST_BUILD)/ooc/nextpnr.log | tail -n 2
+	grep 'Max frequency' $(HOST_BUILD)/ooc/nextpnr.log | tail -n 2 > $(HOST_BUILD)/ooc/summary.txt
+	cat $(HOST_BUILD)/ooc/summary.txt
+	test $$(grep -c 'PASS at 133' $(HOST_BUILD)/ooc/summary.txt) -eq 2

@@ -2,10 +2,16 @@ PNR_SEED ?= 1
 PNR_SEEDS ?= 1 2 3 4
 SYNTH_JSON = $(BUILD)/synth/ellesmere.json
 PNR_DIR = $(BUILD)/pnr
+PNR_DIAGNOSTIC_DIR = $(BUILD)/pnr-diagnostic
 
-.PHONY: pnr pnr-seeds pnr-summary
+# The bridge PLL feedback is the ninth fabric-driving clock net, and nextpnr-ecp5 routes it
+# on general routing (listed in doc/known_issues.rst).
+PNR_SUMMARY = $(PYTHON) scripts/pnr_summary.py --off-global usb_feedback_global
+
+.PHONY: pnr pnr-seeds pnr-diagnostic
 RELEASE_TARGETS += pnr-seeds
 
+# release runs, no allow-fail option
 pnr: $(PNR_DIR)/seed$(PNR_SEED)/summary.md
 
 pnr-seeds: $(foreach seed,$(PNR_SEEDS),$(PNR_DIR)/seed$(seed)/summary.md)
@@ -15,9 +21,24 @@ $(PNR_DIR)/seed%/summary.md: rtl-synth FORCE
 	    --inputs $(SYNTH_JSON) constraints/ellesmere.lpf flow/run_pnr.sh flow/ooc_dsp_floorplan.py \
 	    --outputs $(PNR_DIR)/seed$*/report.json $(PNR_DIR)/seed$*/ellesmere.bit \
 	    -- flow/run_pnr.sh $* $(SYNTH_JSON) $(PNR_DIR)/seed$*
-	$(PYTHON) scripts/pnr_summary.py $(PNR_DIR)/seed$* > $@
+	$(PNR_SUMMARY) $(PNR_DIR)/seed$* > $@
 	$(PYTHON) scripts/placement_png.py $(PNR_DIR)/seed$*/routed.json $(PNR_DIR)/seed$*/placement.png \
 	    --legend $(PNR_DIR)/seed$*/legend.md --depth 1 --scale 3
+	@tail -n 1 $@
+	@grep -q '^clocks missed: 0, hold violations: 0$$' $@ || { echo "pnr seed $*: timing not met"; exit 1; }
+
+# diagnostic runs write their outputs with clocks missed; the summary reports every miss
+pnr-diagnostic: $(PNR_DIAGNOSTIC_DIR)/seed$(PNR_SEED)/summary.md
+
+$(PNR_DIAGNOSTIC_DIR)/seed%/summary.md: rtl-synth FORCE
+	$(PYTHON) scripts/stage.py --name pnr-diagnostic-seed$* \
+	    --inputs $(SYNTH_JSON) constraints/ellesmere.lpf flow/run_pnr.sh flow/ooc_dsp_floorplan.py \
+	    --outputs $(PNR_DIAGNOSTIC_DIR)/seed$*/report.json $(PNR_DIAGNOSTIC_DIR)/seed$*/ellesmere.bit \
+	    -- env PNR_ALLOW_FAIL=1 flow/run_pnr.sh $* $(SYNTH_JSON) $(PNR_DIAGNOSTIC_DIR)/seed$*
+	$(PNR_SUMMARY) $(PNR_DIAGNOSTIC_DIR)/seed$* > $@
+	$(PYTHON) scripts/placement_png.py $(PNR_DIAGNOSTIC_DIR)/seed$*/routed.json \
+	    $(PNR_DIAGNOSTIC_DIR)/seed$*/placement.png --legend $(PNR_DIAGNOSTIC_DIR)/seed$*/legend.md \
+	    --depth 1 --scale 3
 	@tail -n 1 $@
 
 .PHONY: FORCE

@@ -101,25 +101,28 @@ capture-unit-test:
 	    status=$$?; grep -E '^(capture_tb|error|side)' $(CAPTURE_BUILD)/capture_tb_calibrate.log; exit $$status
 	grep -q '^PASS' $(CAPTURE_BUILD)/capture_tb_calibrate.log
 
-# one slice's capture logic alone, both clocks at 133 MHz, a third above their 100 MHz
+# the whole capture unit, every clock at 133 MHz, a third above its 100 MHz. The I/O
+# cells are replaced by fabric stand-ins, which nextpnr can place without pins.
 CAPTURE_OOC := $(CAPTURE_BUILD)/ooc
-CAPTURE_OOC_SOURCES := rtl/common/reset_bridge.sv rtl/common/cdc_sync.sv rtl/common/cdc_pulse.sv \
-	rtl/common/async_fifo.sv rtl/capture/capture_train.sv rtl/capture/capture_reader.sv \
-	rtl/capture/capture_slice.sv
+CAPTURE_OOC_SOURCES := tests/unit/capture/ooc_io_cells.sv rtl/common/reset_bridge.sv \
+	rtl/common/cdc_sync.sv rtl/common/cdc_pulse.sv rtl/common/async_fifo.sv $(CAPTURE_SOURCES)
 
 .PHONY: capture-ooc
 capture-ooc:
 	mkdir -p $(CAPTURE_OOC)
-	yosys -q -l $(CAPTURE_OOC)/yosys.log -p "read_slang --top capture_slice $(CAPTURE_OOC_SOURCES); \
-	    synth_ecp5 -nowidelut -top capture_slice -json $(CAPTURE_OOC)/capture_slice.json; \
+	yosys -q -l $(CAPTURE_OOC)/yosys.log -p "read_slang --top capture $(CAPTURE_OOC_SOURCES); \
+	    hierarchy -top capture; flatten; \
+	    synth_ecp5 -nowidelut -top capture -json $(CAPTURE_OOC)/capture.json; \
 	    tee -o $(CAPTURE_OOC)/utilisation.txt stat" > /dev/null
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(CAPTURE_OOC)/capture_slice.json \
-	    --out-of-context --freq 133 --seed 1 --report $(CAPTURE_OOC)/report.json \
+	! grep -qE '(DELAYF|IDDRX2F|ODDRX1F|CLKDIVF|ECLKSYNCB)$$' $(CAPTURE_OOC)/utilisation.txt
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(CAPTURE_OOC)/capture.json \
+	    --out-of-context --freq 133 --threads 1 --seed 1 --report $(CAPTURE_OOC)/report.json \
 	    --detailed-timing-report --log $(CAPTURE_OOC)/nextpnr.log > /dev/null 2>&1; \
 	    echo "nextpnr exit $$?" > $(CAPTURE_OOC)/nextpnr.rc
-	grep -q 'Program finished normally' $(CAPTURE_OOC)/nextpnr.log
 	grep -E '(LUT4|TRELLIS_FF|CCU2C|DP16KD)$$' $(CAPTURE_OOC)/utilisation.txt
-	grep -E 'Max frequency for clock' $(CAPTURE_OOC)/nextpnr.log | tail -n 2
+	grep -E 'Max frequency for clock' $(CAPTURE_OOC)/nextpnr.log | tail -n 5
+	grep -q 'Program finished normally' $(CAPTURE_OOC)/nextpnr.log
+	test "$$(grep -E 'Max frequency for clock' $(CAPTURE_OOC)/nextpnr.log | tail -n 5 | grep -c 'PASS at 133')" = 5
 
 # a reader that never checks marker positions must fail the same testbench on the slip
 capture-unit-mutant:

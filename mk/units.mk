@@ -71,7 +71,7 @@ $(UNITS_BUILD)/synth/%.json: $(UNITS_SOURCES)
 	    -p "synth_ecp5 -nowidelut -top $* -json $@" \
 	    -p "tee -o $(UNITS_BUILD)/synth/$*.stat stat"
 
-units-ooc: $(UNITS_BUILD)/ooc/lookup_slice.txt $(UNITS_BUILD)/ooc/trigger_block.txt
+units-ooc: $(UNITS_BUILD)/ooc/lookup_slice.txt $(UNITS_BUILD)/ooc/trigger_block.txt $(UNITS_BUILD)/ooc/stage_crcs.txt
 
 # the summary keeps the routed figure, the last one in the log; a timing failure fails
 # the target, and no allow-fail option hides it

@@ -65,19 +65,21 @@ def critical_paths(lines):
     return paths
 
 
-def clocks_off_globals(lines):
+def clocks_off_globals(lines, allowed):
     """promoted clock nets that the global router left to general routing"""
     promoted = [match.group(1) for match in map(PROMOTED.search, lines) if match]
     routed = {match.group(1) for match in map(ON_GLOBAL.search, lines) if match}
     if not promoted:
         sys.exit("pnr_summary: nextpnr.log shows no promoted clock")
-    return [net for net in promoted if net not in routed]
+    return [net for net in promoted if net not in routed and net not in allowed]
 
 
 def main():
     parser = argparse.ArgumentParser(description="summary of one nextpnr-ecp5 run")
     parser.add_argument("run_dir")
     parser.add_argument("--paths", type=int, default=0, help="keep the last N path reports, 0 for all")
+    parser.add_argument("--off-global", action="append", default=[],
+                        help="a promoted net allowed on general routing (repeatable)")
     args = parser.parse_args()
 
     try:
@@ -107,7 +109,7 @@ def main():
 
     # nextpnr-ecp5 gives fabric-driving clocks only globals 0 to 7 and silently leaves a
     # ninth to the general router, where a clock with thousands of loads congests the die
-    stranded = clocks_off_globals(lines)
+    stranded = clocks_off_globals(lines, set(args.off_global))
     if stranded:
         sys.exit("pnr_summary: clock nets promoted but not routed on a global: " + ", ".join(stranded))
 

@@ -34,7 +34,9 @@ Alignment and numbering
 -----------------------
 
 SYNC is launched on both sides at the DSP clock after a rising tick, when SYNC_ENABLE is
-set, and is held high for 16 clocks. The clock count of the launch is recorded. Each
+set, and is held high for 16 clocks. The clock count of the launch is recorded. The DSP
+clock count, which LAUNCH_COUNT and TICK_COUNT report and the external trigger uses,
+starts counting one clock after the unit's DSP reset is released. Each
 reader measures the clock on which a marker leaves its FIFO relative to that launch.
 
 On the first launch after a DSP reset at which all four slices are streaming, the latest
@@ -251,3 +253,11 @@ each slice and waits for trained or training failed in STATUS. It then returns t
 converters to normal data, sets OFFSET where the board needs it and sets SYNC_ENABLE. D is
 measured at the first launch at which all slices stream, and the stream is valid from the
 marker clock of the following launch.
+
+Timing
+------
+
+``make capture-ooc`` places the whole capture unit out of context, seed 1, with every
+clock at 133 MHz and fabric stand-ins for the I/O cells, which nextpnr can place without
+pins. ``clk_dsp`` reached 102.7 MHz, short of the 133 MHz target. The slice clock figures
+of that run are not given here.

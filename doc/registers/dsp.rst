@@ -193,13 +193,28 @@ floorplan in ``flow/ooc_dsp_floorplan.py`` puts slices 0 and 1 on the left halve
 engine on the right of row 34 between the block RAM rows at y = 22 and 46. The slice
 outputs cross to row 34 from one register to the next.
 
+Registers that would otherwise reach several of these regions are replicated, so that
+each region has its own copy. Every slice FIR keeps its own reset, its own active
+coefficient set and the history samples that its taps use (19 - s samples for slice s).
+The merge keeps its own active offsets, and a separate copy of the active set serves the
+register readback. The swap strobe is registered one clock ahead from the cascade's next
+flush and segment state, and every copy loads on it, so a swap takes effect on the same
+samples as described above. Each cascade stage and the engine keep their own flush
+register. ``make dsp-ooc`` fails when synthesis has merged or dropped one of the block's
+replicated registers.
+
+``make dsp-ooc`` places each part out of context at 133 MHz, seed 1, with both nextpnr
+placers, the whole block with the floorplan above. The whole block reached 162.9 MHz with
+the heap placer and 160.2 MHz with the static placer.
+
 Register bus ports
 ------------------
 
 The block has two register ports. The correction port serves word addresses 0x002000 to
 0x0023FF, and its rb_addr is the offset from 0x002000, so bits 9:8 select the slice. The
-cascade port serves 0x003000 to 0x0030FF. Both answer one clock after rb_sel. Unmapped
-offsets complete with rb_err, and writes to read-only registers are ignored.
+cascade port serves 0x003000 to 0x0030FF. Their acknowledge delays are listed with the
+register-bus fabric in the host port section. Unmapped offsets complete with rb_err, and
+writes to read-only registers are ignored.
 
 Correction registers
 --------------------

@@ -24,8 +24,9 @@ Replies and protocol errors are sent between readout packets, never inside one.
    * - ``pin_reset``
      - in
      - 1
-     - reset of the monitor's toggle flop, asserted only while ``rst_usb`` is asserted
-       and never by ``usb_clock_lost`` (a power-up reset such as the ULC PLL out of lock)
+     - asynchronous clear of the monitor's count in the ``usb_pin_clk`` clock, asserted
+       only while ``rst_usb`` is asserted and never by ``usb_clock_lost`` (a power-up
+       reset such as the ULC PLL out of lock)
    * - ``clk_usb``, ``rst_usb``
      - in
      - 1 each
@@ -78,7 +79,10 @@ Replies and protocol errors are sent between readout packets, never inside one.
 ``ro_open`` is high while the next word of the readout stream is not the first word of a
 packet, and it must fall on the clock after the word with ``ro_last`` is taken. After a
 USB reset the stream can resume inside a packet, and ``ro_open`` then keeps replies out of
-it.
+it. The port takes the stream into a two-word buffer at its boundary, and each word keeps
+the ``ro_open`` it was offered with. ``ro_ready`` comes from a register and is low only
+while the buffer is full or the USB domain is in reset. The buffer adds one clock to the
+readout path.
 
 Bridge cycles
 -------------
@@ -124,17 +128,21 @@ again are counted in BRIDGE_COUNTS.
 Bridge clock loss
 -----------------
 
-A toggle flop on ``usb_pin_clk`` changes every four bridge clocks. The DSP clock runs at the
-same nominal rate, so a toggle on every bridge clock would sit at the Nyquist rate of its
-synchronizer. The DSP-clock monitor asserts ``usb_clock_lost`` when the toggle has not
+A 3-bit count runs on ``usb_pin_clk``, and these three flops are all that the pin clock
+drives, which keeps the clock off the global network (clocks chapter). Bit 2 of the count
+changes every four bridge clocks and is the toggle that the DSP clock watches. The DSP
+clock runs at the same nominal rate, so a toggle on every bridge clock would sit at the
+Nyquist rate of its synchronizer. The count is cleared by ``pin_reset`` at power-up
+without a synchronizer, because a release close to a pin clock edge costs at most one
+wrong count. The DSP-clock monitor asserts ``usb_clock_lost`` when the toggle has not
 changed for 100 clocks (1 µs). It is released once 16 toggle changes have been seen
 without a stall, and it stays low during a DSP reset.
 
-A second toggle changes on every bridge clock and is watched in ``clk_usb``, the PLL copy
-of the bridge clock, which can keep running after the bridge clock stops while the flags
-it samples stay frozen. A change reaches the bridge interface three clocks after the edge
-that made it, so the first sample without a change shows that the edge after the one
-handled three clocks earlier never came. The interface then stops every strobe and
+Bit 0 of the count changes on every bridge clock and is watched in ``clk_usb``, the PLL
+copy of the bridge clock, which can keep running after the bridge clock stops while the
+flags it samples stay frozen. A change reaches the bridge interface three clocks after
+the edge that made it, so the first sample without a change shows that the edge after the
+one handled three clocks earlier never came. The interface then stops every strobe and
 freezes the received words and the accepted count at that edge. The stall reaches the
 monitor four clocks later, so the frozen count has reached the acquisition manager, and
 the monitor asserts ``usb_clock_lost`` within three DSP clocks more.
@@ -189,60 +197,83 @@ Register-bus fabric
 -------------------
 
 ``regbus_fabric`` decodes the window of the address on the clock of ``bus_request`` and
-strobes ``rb_sel`` of the unit on the next one. It registers the unit's ``rb_ack``, data and
-error, and ends the access on the clock after the acknowledge. Without an acknowledge it
-ends the access with an error on the 256th clock after ``rb_sel``, so an acknowledge later
-than the 254th clock is lost to the time-out. A unit whose ``unit_down`` is high (its clock domain in
-reset) is not selected and the access ends with an error at once, also when the unit goes
-down during the access. An address outside every window ends with an error. The unit
-indexes are given in ``rtl/host/regbus_units.svh``.
+strobes the unit's select on the next one. The register stage passes it on to the unit's
+``rb_sel`` a clock later and returns the unit's ``rb_ack``, data and error a clock after
+the unit gives them. The fabric registers them and ends the access on the following
+clock. Without an acknowledge it ends the access with an error on the 256th clock after
+its select, so an acknowledge later than the 252nd clock after the unit's ``rb_sel`` is
+lost to the time-out. A unit whose ``unit_down`` is high (its clock domain in reset) is
+not selected and the access ends with an error at once, also when the unit goes down
+during the access. An address outside every window ends with an error. The unit indexes
+are given in ``rtl/host/regbus_units.svh``. Neighbouring windows of one unit share a
+register stage (the four capture windows, the four correction windows, both triggers
+with the combiner, and the acquisition manager with the directory), so their indexes
+must follow one another.
+
+The acknowledge delay is counted in DSP clocks from ``rb_sel`` to ``rb_ack`` at the unit
+port.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 56
+   :widths: 10 24 32 34
 
    * - Index
      - Window
      - Unit
+     - Acknowledge delay
    * - 0
      - 0x000000
      - housekeeping
+     - 1
    * - 1
      - 0x000100
      - converter SPI
+     - 1
    * - 2
      - 0x000200
      - stage CRCs
+     - 2
    * - 3 to 6
      - 0x001000 + 0x100·s
      - slice capture s
+     - 3
    * - 7 to 10
      - 0x002000 + 0x100·s
      - slice correction s
+     - 1
    * - 11
      - 0x003000
      - cascade
+     - 1
    * - 12, 13
      - 0x004000, 0x004100
      - trigger A, trigger B
+     - 1
    * - 14
      - 0x004200
      - trigger combiner
+     - 1
    * - 15
      - 0x005000
      - acquisition manager and SDRAM controller
+     - 1
    * - 16
      - 0x005800 (2,048 words)
      - record directory
+     - 3, or 5 for word 1 of an entry, plus the clocks in which the record engine
+       uses the directory
    * - 17
      - 0x006000
      - host port
+     - 1
    * - 18 to 21
      - 0x010000 + 0x4000·s
      - linearity lookup s
+     - table read 5, table write 3, an access that fails 2
    * - 22 to 25
      - 0x020000 + 0x1000·s
      - histogram s
+     - bin read 4, any other access 2
 
 Host port registers
 -------------------
@@ -320,7 +351,10 @@ and a readout source that rewinds to the accepted count after a USB reset. The b
 clock runs 0.3 % slow against the DSP clock, and ``clk_usb`` keeps running when the bridge
 clock stops, as the URC PLL can. ``make host-mutants`` plants six faults, and the
 testbench must fail on each. ``make host-ooc`` places the host port and the fabric with one
-register per unit on the committed pins, with ``clk_dsp`` constrained to 133 MHz.
+register per unit on the committed pins, seed 1, with both clocks constrained to 133 MHz,
+and fails unless both pass. ``clk_usb`` is taken there straight from the ``usb_clk`` pin,
+without the PLL. The figures for seeds 2 and 3 come from the same placement with only the
+seed changed.
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +367,7 @@ register per unit on the committed pins, with ``clk_dsp`` constrained to 133 MHz
    * - unknown opcode, unmapped offset and window, time-out, unit down, address beyond
        24 bits
      - pass, status and error index as specified
-   * - readout with random TXE_N stalls of 2 to 12 clocks, 3,025 words
+   * - readout with random TXE_N stalls of 2 to 12 clocks, 2,774 words
      - pass, every word in order at the host
    * - bridge clock stopped for 3 µs during a write burst, PLL clock running
      - pass, no word lost
@@ -346,20 +380,17 @@ register per unit on the committed pins, with ``clk_dsp`` constrained to 133 MHz
    * - DSP reset during a 120-word read, a request during the reset, one after it
      - pass
    * - readout and 12 write and read-back requests with random TXE_N pulses (20 % of
-       clocks start one, half of them one clock long, the rest 2 to 5), 2,998 words
+       clocks start one, half of them one clock long, the rest 2 to 5), 3,249 words
      - pass, every word in order at the host, accepted count and received words equal
-       to the words sent, 920 refusals counted in BRIDGE_COUNTS as seen at the bridge
+       to the words sent, 1,002 refusals counted in BRIDGE_COUNTS as seen at the bridge
    * - planted faults: no replay after a refusal, no stall detection, no commit delay,
        freeze one edge early, no hold of WR_N after a refusal, no time-out, no padding of a
        cut reply
      - each caught
-   * - placement at 133 MHz, ``clk_dsp`` side
-     - 128.9 MHz (seed 1), not met. The header decode and the fabric's answer gather are
-       registered, and the limit is now the master's state decode into its clock enables
-       (7.76 ns, 5.64 ns of it routing).
-   * - placement, ``clk_usb`` side (no PLL, 100 MHz)
-     - 102.6 MHz (seed 1), limited by TXE_N through the write pointers and the bus
-       direction into the OE_N register
+   * - placement at 133 MHz, ``clk_usb``, seeds 1, 2 and 3
+     - 135.9, 143.2 and 140.8 MHz, each above 133 MHz
+   * - placement at 133 MHz, ``clk_dsp``, seeds 1, 2 and 3
+     - 140.2, 145.8 and 138.0 MHz, each above 133 MHz
 
 The testbench does not cover the bridge I/O timing, a real URC PLL, or the host port
 inside the whole image.

@@ -25,6 +25,11 @@ is held (capture register HOLD set). A read or write while the path runs complet
 an error and leaves the table unchanged. An offset of 0x4000 or more in the window also
 completes with an error. A table read returns the entry in bits 15:0 and zero above.
 
+The lookup and the histogram each register the bus at their boundary and decode that
+local copy. A table read is answered from the lookup output register (lut_code), a clock
+after the block RAM output, so the read data need no route from the RAM to the bus. The
+acknowledge delays are listed with the register-bus fabric in the host port section.
+
 Word address 0x010000 + 0x4000·s + c, for slice s = 0 to 3 and code c = 0 to 16,383.
 
 .. list-table::
@@ -128,3 +133,9 @@ Word address 0x020000 + 0x1000·s + offset, for slice s = 0 to 3.
      - r
      - 0
      - Samples taken (free mode), or samples or ticks still to count.
+
+Timing
+------
+
+``make units-ooc`` synthesizes one lookup and histogram unit (``lookup_slice``) and places
+and routes it out of context at 133 MHz, seed 1. It reached 141.2 MHz.

@@ -39,7 +39,8 @@ Word address 0x000000 + offset.
      - r
      - (inputs)
      - Bit 0 ULC PLL locked, bit 1 URC PLL locked, bits 7:4 slice aligned, bits 11:8
-       slice faulted, bit 12 memory domain ready, bit 13 USB domain ready.
+       slice faulted (both a clock behind the capture unit), bit 12 memory domain ready,
+       bit 13 USB domain ready.
    * - 0x03
      - RESET
      - rw
@@ -172,11 +173,20 @@ comes free, so they give back-to-back windows. The stage must be armed before CR
 is reached, because the samples that went before the arm are never seen.
 
 The result of a full-rate stage is ready 5 clocks after the clock that holds the last
-sample of its window, and that of the other two stages 4 clocks after it. Every stage
-registers its inputs twice so that the start comparisons are made a clock ahead, and the
-full-rate stages take one more clock to move the window's lanes. The window
+sample of its window, and that of the other two stages 4 clocks after it. The inputs are
+registered twice, once at the unit's boundary and once in the stage, so that the start
+comparisons are made a clock ahead, and the full-rate stages take one more clock to move
+the window's lanes. The window
 count increments when the result is ready. A result is computed for each window, even
 when windows close on every other clock, and RESULT holds the last one.
+
+Each stage keeps its own copy of the reset, of the arm and disarm strobes and of
+CRC_START, CRC_PERIOD and its LENGTH, all decoded from a registered copy of the bus.
+Register writes take effect, and an arm or a disarm reaches the stages, two clocks after
+rb_sel. A full-rate stage uses a new LENGTH from the clock after that. A read of
+CRC_START or CRC_PERIOD returns the capture stage's copy, which always equals the others.
+``make units-ooc`` places the unit (``stage_crcs``) out of context at 133 MHz, seed 1. It
+reached 126.6 MHz, short of that target.
 
 Word address 0x000200 + offset. Stage n is 0 capture, 1 lookup, 2 correction, 3 cascade,
 4 memory stream.

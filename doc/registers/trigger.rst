@@ -167,7 +167,9 @@ whose marker was last numbered, t_marker the timestamp of that marker, and half 
 only the falling-edge sample saw the edge. The numbering therefore follows the sample
 stream, not the capture FIFO latency, and stays the same after a rejoin. EXT_OFFSET takes
 up the fixed delays of the input cell, the synchronizer and the SYNC path. No external
-trigger is issued before the first marker has been numbered.
+trigger is issued before the first marker has been numbered. The external trigger is
+passed to the combiner 6 clocks after the clock on which the input cell's samples first
+show the edge. That delay does not enter t_ext.
 
 Word address 0x004200 + offset.
 
@@ -221,3 +223,10 @@ Word address 0x004200 + offset.
      - r
      - 0
      - Rising edges seen on trig_in since reset, wrapping.
+
+Timing
+------
+
+``make units-ooc`` synthesizes the trigger block (both units, the combiner and the external
+trigger) and places and routes it out of context at 133 MHz, seed 1. It reached
+144.0 MHz.

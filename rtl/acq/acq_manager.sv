@@ -117,6 +117,94 @@ module acq_manager #(
     logic [31:0]          accepted;
     logic [31:0]          records_lost;
 
+    // Inputs from the dsp path come from units across the die, so each is taken into a
+    // register here and passed through a second one. Every input is delayed by the same
+    // two clocks, which keeps the trigger, fault and flush timing relative to the output
+    // stream exactly as before. The record engine also sees the index a clock ahead.
+    logic        port_valid;
+    logic [15:0] port_data;
+    logic [63:0] port_index;
+    logic        port_flush;
+    logic [3:0]  port_ratio_log2;
+    logic        port_overrange;
+    logic        port_trig_valid;
+    logic [63:0] port_trig_ts;
+    logic [2:0]  port_trig_source;
+    logic [3:0]  port_fault_slices;
+    logic [63:0] port_good_ts;
+
+    (* keep *) always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) begin
+            port_valid      <= 1'b0;
+            port_flush      <= 1'b0;
+            port_trig_valid <= 1'b0;
+        end else begin
+            port_valid      <= out_valid;
+            port_flush      <= flush;
+            port_trig_valid <= trig_valid;
+        end
+    end
+
+    (* keep *) always_ff @(posedge clk_dsp) begin
+        port_data         <= out_data;
+        port_index        <= out_index;
+        port_ratio_log2   <= ratio_log2;
+        port_overrange    <= overrange;
+        port_trig_ts      <= trig_ts;
+        port_trig_source  <= trig_source;
+        port_fault_slices <= fault_slices;
+        port_good_ts      <= good_ts;
+    end
+
+    logic        stream_valid;
+    logic [15:0] stream_data;
+    logic [63:0] stream_index;
+    logic        stream_flush;
+    logic [3:0]  stream_ratio_log2;
+    logic        stream_overrange;
+    logic        trigger_valid;
+    logic [63:0] trigger_ts;
+    logic [2:0]  trigger_source;
+    logic [3:0]  fault_held;
+    logic [63:0] good_ts_held;
+
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) begin
+            stream_valid  <= 1'b0;
+            stream_flush  <= 1'b0;
+            trigger_valid <= 1'b0;
+        end else begin
+            stream_valid  <= port_valid;
+            stream_flush  <= port_flush;
+            trigger_valid <= port_trig_valid;
+        end
+    end
+
+    always_ff @(posedge clk_dsp) begin
+        stream_data       <= port_data;
+        stream_index      <= port_index;
+        stream_ratio_log2 <= port_ratio_log2;
+        stream_overrange  <= port_overrange;
+        trigger_ts        <= port_trig_ts;
+        trigger_source    <= port_trig_source;
+        fault_held        <= port_fault_slices;
+        good_ts_held      <= port_good_ts;
+    end
+
+    // reset copies for the large blocks, released a clock after rst_dsp
+    logic rst_record;
+    logic rst_ring;
+
+    (* keep *) always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) begin
+            rst_record <= 1'b1;
+            rst_ring   <= 1'b1;
+        end else begin
+            rst_record <= 1'b0;
+            rst_ring   <= 1'b0;
+        end
+    end
+
     // PRE + POST below 2 is taken as POST = 2
     logic [31:0] post_used;
 
@@ -129,21 +217,22 @@ module acq_manager #(
         .MARGIN_WORDS (MARGIN_WORDS)
     ) record (
         .clk                 (clk_dsp),
-        .rst                 (rst_dsp),
-        .out_valid           (out_valid),
-        .out_data            (out_data),
-        .out_index           (out_index),
-        .flush               (flush),
-        .ratio_log2          (ratio_log2),
-        .overrange           (overrange),
-        .trig_valid          (trig_valid),
-        .trig_ts             (trig_ts),
-        .trig_source         (trig_source),
+        .rst                 (rst_record),
+        .out_valid           (stream_valid),
+        .out_data            (stream_data),
+        .out_index           (stream_index),
+        .next_word_index     (port_index[63:1]),
+        .flush               (stream_flush),
+        .ratio_log2          (stream_ratio_log2),
+        .overrange           (stream_overrange),
+        .trig_valid          (trigger_valid),
+        .trig_ts             (trigger_ts),
+        .trig_source         (trigger_source),
         .trig_arm            (trig_arm),
         .trig_accept         (trig_accept),
         .trig_accept_ts      (trig_accept_ts),
-        .fault_slices        (fault_slices),
-        .good_ts             (good_ts),
+        .fault_slices        (fault_held),
+        .good_ts             (good_ts_held),
         .arm                 (arm),
         .stop                (stop),
         .pre_length          (pre_length),
@@ -253,7 +342,7 @@ module acq_manager #(
         .DIR_LOG2  (DIR_LOG2)
     ) ring (
         .clk               (clk_dsp),
-        .rst               (rst_dsp),
+        .rst               (rst_ring),
         .alloc_take        (alloc_take),
         .alloc_size        (alloc_size),
         .alloc_rollback    (alloc_rollback),

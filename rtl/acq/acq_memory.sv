@@ -47,6 +47,20 @@ module acq_memory #(
     input  logic [31:0]          sdram_dq_in
 );
 
+    // reset copies for the controller and the reader, released a clock after rst
+    logic rst_sdram;
+    logic rst_reader;
+
+    (* keep *) always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            rst_sdram  <= 1'b1;
+            rst_reader <= 1'b1;
+        end else begin
+            rst_sdram  <= 1'b0;
+            rst_reader <= 1'b0;
+        end
+    end
+
     logic        close_done;
     logic        token_enable;
     logic        read_request;
@@ -61,7 +75,7 @@ module acq_memory #(
         .READ_LATENCY     (READ_LATENCY)
     ) sdram (
         .clk          (clk),
-        .rst          (rst),
+        .rst          (rst_sdram),
         .ready        (ready),
         .token_empty  (token_empty),
         .token_level  (token_level),
@@ -95,7 +109,7 @@ module acq_memory #(
         .LEVEL_BITS (10)
     ) reader (
         .clk             (clk),
-        .rst             (rst),
+        .rst             (rst_reader),
         .memory_ready    (ready),
         .close_done      (close_done),
         .token_enable    (token_enable),

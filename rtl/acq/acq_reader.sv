@@ -65,6 +65,7 @@ module acq_reader #(
     logic [31:0] lost_boundary;
     logic [31:0] gen_seq;
     logic [31:0] skip_left;
+    logic        skip_done;
     logic        record_ready;
     logic        rewind_due;
     logic        record_lost;
@@ -84,18 +85,23 @@ module acq_reader #(
     logic [24:0] region_base;
     logic [24:0] region_size;
 
-    // data walk
+    // data walk, with the comparisons of the counts kept in flags beside them
     logic [24:0] address;
     logic [24:0] region_end;
     logic [25:0] words_left;
+    logic        words_more;
+    logic        words_big;
     logic [12:0] packet_left;
+    logic [25:0] record_words;
+
+    assign record_words = 26'((33'(first_odd) + 33'(valid_length) + 33'd1) >> 1);
 
     // bursts in flight
     logic [2:0]  outstanding;
     logic [LEVEL_BITS:0] reserved;
-    logic [2:0]  burst_first [4];
-    logic [3:0]  burst_count [4];
-    logic        burst_ends  [4];
+    logic [7:0]  burst_keep  [4];
+    logic [7:0]  burst_final [4];
+    logic        kept;
     logic [1:0]  issue_slot;
     logic [1:0]  return_slot;
     logic [2:0]  return_beat;
@@ -193,9 +199,9 @@ module acq_reader #(
                                 header_index == 4'd1 ? entry_word | {28'd0, record_lost, 3'd0} : entry_word};
             end
             DATA_HEADER: begin
-                literal_push = literal_room && !link_lost && words_left != 0;
+                literal_push = literal_room && !link_lost && words_more;
                 literal_word = {2'b10, PACKET_DATA, gen_seq[7:0],
-                                words_left > 26'(PACKET_WORDS) ? 16'(PACKET_WORDS) : 16'(words_left)};
+                                words_big ? 16'(PACKET_WORDS) : 16'(words_left)};
             end
             END_HEADER: begin
                 literal_push = literal_room && !link_lost;
@@ -209,13 +215,20 @@ module acq_reader #(
         endcase
     end
 
+    // Beats of a burst that belong to the stream, and its last beat when it ends the
+    // packet, as masks made at the issue, so the return side only selects a bit.
+    logic [7:0] beats_kept;
+    logic [7:0] beat_final;
+
+    always_comb begin
+        beats_kept = 8'(((9'd1 << burst_words) - 9'd1) << address[2:0]);
+        beat_final = 8'd1 << (address[2:0] + 3'(burst_words) - 3'd1);
+    end
+
     // return side
     always_comb begin
-        data_keep = read_valid
-                    && 4'(return_beat) >= 4'(burst_first[return_slot])
-                    && 4'(return_beat) < 4'(burst_first[return_slot]) + burst_count[return_slot];
-        data_last = burst_ends[return_slot]
-                    && 4'(return_beat) == 4'(burst_first[return_slot]) + burst_count[return_slot] - 4'd1;
+        data_keep = read_valid && burst_keep[return_slot][return_beat];
+        data_last = burst_final[return_slot][return_beat];
     end
 
     // Returned words wait a clock in a register before they are pushed. A literal word
@@ -238,19 +251,35 @@ module acq_reader #(
         end
     end
 
-    assign data_push     = returned && !rewind_due && out_link_up && skip_left == 0;
+    assign data_push     = returned && !rewind_due && out_link_up && skip_done;
     assign position_step = literal_push || (returned && !rewind_due);
 
+    logic        push_next;
+    logic [33:0] word_next;
+
     always_comb begin
-        out_push = 1'b0;
-        out_word = literal_word;
+        push_next = 1'b0;
+        word_next = literal_word;
         if (literal_push) begin
-            out_push = skip_left == 0 || state == PAD;
+            push_next = skip_done || state == PAD;
         end else if (data_push) begin
-            out_push = 1'b1;
-            out_word = {1'b0, returned_last, returned_data};
+            push_next = 1'b1;
+            word_next = {1'b0, returned_last, returned_data};
         end
     end
+
+    // The fifo write is registered, so the fifo sees a push a clock late. A push meant
+    // for a link that just went down is dropped here or by the fifo, as it was before.
+    // literal_room and data_room see the level two clocks late, within their margins.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            out_push <= 1'b0;
+        else
+            out_push <= push_next && out_link_up;
+    end
+
+    always_ff @(posedge clk)
+        out_word <= word_next;
 
     // the CRC runs a clock behind the stream, which the end packet never outruns
     logic        crc_init_delayed;
@@ -294,6 +323,7 @@ module acq_reader #(
             lost_boundary   <= '0;
             gen_seq         <= '0;
             skip_left       <= '0;
+            skip_done       <= 1'b1;
             record_ready    <= 1'b0;
             rewind_due      <= 1'b0;
             record_lost     <= 1'b0;
@@ -309,17 +339,19 @@ module acq_reader #(
             address         <= '0;
             region_end      <= '0;
             words_left      <= '0;
+            words_more      <= 1'b0;
+            words_big       <= 1'b0;
             packet_left     <= '0;
             outstanding     <= '0;
             reserved        <= '0;
+            kept            <= 1'b0;
             issue_slot      <= '0;
             return_slot     <= '0;
             return_beat     <= '0;
             dir_address     <= '0;
             for (int i = 0; i < 4; i++) begin
-                burst_first[i] <= '0;
-                burst_count[i] <= '0;
-                burst_ends[i]  <= 1'b0;
+                burst_keep[i]  <= '0;
+                burst_final[i] <= '0;
             end
         end else begin
             if (close_done)
@@ -331,8 +363,10 @@ module acq_reader #(
                 requested <= 1'b0;
 
             // words before the resume point are generated and dropped
-            if (position_step && skip_left != 0 && state != PAD)
+            if (position_step && !skip_done && state != PAD) begin
                 skip_left <= skip_left - 32'd1;
+                skip_done <= skip_left == 32'd1;
+            end
 
             record_ready <= written_seq != gen_seq;
 
@@ -341,9 +375,8 @@ module acq_reader #(
 
             // bursts in flight, counted down as their last beat returns
             if (read_accept) begin
-                burst_first[issue_slot] <= address[2:0];
-                burst_count[issue_slot] <= burst_words;
-                burst_ends[issue_slot]  <= 13'(burst_words) == packet_left;
+                burst_keep[issue_slot]  <= beats_kept;
+                burst_final[issue_slot] <= 13'(burst_words) == packet_left ? beat_final : '0;
                 issue_slot              <= issue_slot + 2'd1;
             end
             if (read_valid)
@@ -355,8 +388,10 @@ module acq_reader #(
                 2'b01: outstanding <= outstanding - 3'd1;
                 default: ;
             endcase
+            // a kept word leaves the reservation a clock late, which only holds back room
+            kept     <= data_keep;
             reserved <= reserved + (read_accept ? (LEVEL_BITS+1)'(burst_words) : '0)
-                                 - (data_keep ? (LEVEL_BITS+1)'(1) : '0);
+                                 - (kept ? (LEVEL_BITS+1)'(1) : '0);
 
             // any readout fifo reset means a rewind to the first unaccepted word
             if (!out_link_up && state != WAIT_RESTART && state != WAIT_REWIND) begin
@@ -373,6 +408,7 @@ module acq_reader #(
                         lost_boundary   <= answer_closed;
                         gen_seq         <= answer_seq;
                         skip_left       <= answer_offset;
+                        skip_done       <= answer_offset == 0;
                         rewind_due      <= 1'b0;
                         pad_left        <= answer_pad;
                         if (answer_pad != 0)
@@ -395,6 +431,7 @@ module acq_reader #(
                     if (answer_taken) begin
                         gen_seq         <= answer_seq;
                         skip_left       <= answer_offset;
+                        skip_done       <= answer_offset == 0;
                         rewind_due      <= 1'b0;
                         state           <= RECORD_WAIT;
                     end else if (!out_link_up) begin
@@ -436,10 +473,15 @@ module acq_reader #(
                         if (header_index == 4'd15) begin
                             address    <= start_address;
                             region_end <= region_base + region_size;
-                            if (record_lost || valid_length == 0)
+                            if (record_lost || valid_length == 0) begin
                                 words_left <= '0;
-                            else
-                                words_left <= 26'((33'(first_odd) + 33'(valid_length) + 33'd1) >> 1);
+                                words_more <= 1'b0;
+                                words_big  <= 1'b0;
+                            end else begin
+                                words_left <= record_words;
+                                words_more <= record_words != 0;
+                                words_big  <= record_words > 26'(PACKET_WORDS);
+                            end
                             state <= DATA_HEADER;
                         end else begin
                             state <= HEADER_ADDRESS;
@@ -448,12 +490,14 @@ module acq_reader #(
                 end
 
                 DATA_HEADER: begin
-                    if (words_left == 0) begin
+                    if (!words_more) begin
                         state <= END_HEADER;
                     end else if (literal_push) begin
                         issue_wait  <= 2'd3;
-                        packet_left <= words_left > 26'(PACKET_WORDS) ? 13'(PACKET_WORDS) : 13'(words_left);
-                        words_left  <= words_left > 26'(PACKET_WORDS) ? words_left - 26'(PACKET_WORDS) : '0;
+                        packet_left <= words_big ? 13'(PACKET_WORDS) : 13'(words_left);
+                        words_left  <= words_big ? words_left - 26'(PACKET_WORDS) : '0;
+                        words_more  <= words_big;
+                        words_big   <= words_left > 26'(2 * PACKET_WORDS);
                         state       <= DATA_BURSTS;
                     end
                 end
@@ -483,6 +527,7 @@ module acq_reader #(
                     if (literal_push) begin
                         gen_seq         <= gen_seq + 32'd1;
                         skip_left       <= '0;
+                        skip_done       <= 1'b1;
                         state           <= RECORD_WAIT;
                     end
 

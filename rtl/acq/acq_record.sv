@@ -10,6 +10,7 @@ module acq_record #(
     input  logic                  out_valid,
     input  logic [15:0]           out_data,
     input  logic [63:0]           out_index,
+    input  logic [62:0]           next_word_index,
     input  logic                  flush,
     input  logic [3:0]            ratio_log2,
     input  logic                  overrange,
@@ -171,6 +172,7 @@ module acq_record #(
     logic [63:0]          last_output;
     logic                 pending_valid;
     logic [62:0]          pending_word;
+    logic                 pending_same;
     logic [15:0]          pending_low;
 
     logic [63:0]          trigger_time;
@@ -227,8 +229,8 @@ module acq_record #(
         emit_index = out_index[63:1];
         if (take_output && out_index[0]) begin
             emit      = 1'b1;
-            emit_word = {out_data, pending_valid && pending_word == out_index[63:1] ? pending_low : 16'd0};
-        end else if (take_output && pending_valid && pending_word != out_index[63:1]) begin
+            emit_word = {out_data, pending_valid && pending_same ? pending_low : 16'd0};
+        end else if (take_output && pending_valid && !pending_same) begin
             emit       = 1'b1;
             emit_word  = {16'd0, pending_low};
             emit_index = pending_word;
@@ -238,6 +240,15 @@ module acq_record #(
             emit_index = pending_word;
         end
     end
+
+    // The pairing compare is made a clock ahead, from the word index of the next output, so
+    // the wide comparison is off the path into the region bookkeeping.
+    logic [62:0] pending_word_next;
+
+    assign pending_word_next = take_output && !out_index[0] ? out_index[63:1] : pending_word;
+
+    always_ff @(posedge clk)
+        pending_same <= pending_word_next == next_word_index;
 
     // trigger pipeline
     logic        trigger_valid [4];
@@ -404,7 +415,22 @@ module acq_record #(
     logic [3:0]  entry_index;
     logic [31:0] entry_next;
 
-    assign entry_index = state == DIRECTORY ? dir_word + 4'd1 : 4'd0;
+    // The index itself is registered a clock ahead. DIRECTORY is entered only from
+    // FINISH and always runs its 16 clocks, so the next clock's index is known.
+    logic [3:0] entry_pick;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            entry_pick <= '0;
+        else if (state == FINISH && !(pending_valid && !flag_lost && !down_event))
+            entry_pick <= 4'd1;
+        else if (state == DIRECTORY && dir_word != 4'd15)
+            entry_pick <= dir_word + 4'd2;
+        else
+            entry_pick <= 4'd0;
+    end
+
+    assign entry_index = entry_pick;
 
     always_comb begin
         case (entry_index)

@@ -258,6 +258,11 @@ module acq_sdram #(
 
     logic [3:0]  command;
     logic        read_issue;
+    logic        issue_column;
+    logic        issue_active;
+    logic        issue_precharge;
+    logic        issue_other;
+    logic        precharge_all;
     logic [1:0]  command_bank;
     logic [12:0] command_address;
 
@@ -298,7 +303,7 @@ module acq_sdram #(
             INIT_PRECHARGE, INIT_REFRESH, INIT_MODE, REFRESH_RUN:
                 wait_load = wait_done;
             IDLE:
-                wait_load = command == CMD_PRECHARGE;
+                wait_load = issue_precharge;
             default:
                 wait_load = 1'b0;
         endcase
@@ -336,7 +341,7 @@ module acq_sdram #(
             plan_block <= pick_block;
             plan_hit   <= row_hit;
             plan_open  <= pick_write ? write_open : read_open;
-            plan_fresh <= command == CMD_NOP || command == CMD_READ || command == CMD_WRITE;
+            plan_fresh <= !issue_active && !issue_precharge && !issue_other;
         end
     end
 
@@ -344,53 +349,49 @@ module acq_sdram #(
     assign plan_bank = plan_block[8:7];
     assign plan_row  = plan_block[21:9];
 
-    logic column_ready;
     logic any_open;
 
-    assign column_ready = column_done && (!plan_write || after_read_done);
-    assign any_open     = |bank_open;
+    assign any_open = |bank_open;
+
+    // Each command has its own condition, so the timers and the bank table take flags
+    // rather than decoding the command word again.
+    logic in_idle;
+
+    // a write command does not wait for read_request, nor a read for burst_valid
+    logic column_base;
+
+    assign in_idle         = state == IDLE;
+    assign column_base     = in_idle && !refresh_due && plan_valid && plan_fresh && plan_hit && column_done;
+    assign burst_issue     = column_base && plan_write && burst_valid && after_read_done;
+    assign read_issue      = column_base && !plan_write && read_request;
+    assign issue_column    = burst_issue || read_issue;
+    assign issue_active    = state == ACTIVATE && wait_done && plan_live && !plan_open;
+    assign precharge_all   = (state == INIT_PRECHARGE && wait_done)
+                             || (in_idle && refresh_due && any_open && precharge_done && column_done);
+    assign issue_precharge = precharge_all
+                             || (in_idle && !refresh_due && plan_live && !plan_hit && plan_open
+                                 && precharge_done && column_done);
+    assign issue_other     = (state == INIT_REFRESH || state == INIT_MODE || state == REFRESH_RUN) && wait_done;
+
+    // The conditions are exclusive, so the command word and address are formed from
+    // all of them at once rather than through a chain of priorities.
+    logic issue_mode;
+
+    assign issue_mode = issue_other && state == INIT_MODE;
 
     always_comb begin
-        command         = CMD_NOP;
-        command_bank    = plan_bank;
-        command_address = '0;
-        burst_issue     = 1'b0;
-        read_issue      = 1'b0;
-        case (state)
-            INIT_PRECHARGE: if (wait_done) begin
-                command         = CMD_PRECHARGE;
-                command_address = 13'h0400;
-            end
-            INIT_REFRESH: if (wait_done)
-                command = CMD_REFRESH;
-            INIT_MODE: if (wait_done) begin
-                command         = CMD_MODE;
-                command_bank    = 2'd0;
-                command_address = MODE_REGISTER;
-            end
-            IDLE: begin
-                if (refresh_due) begin
-                    if (any_open && precharge_done && column_done) begin
-                        command         = CMD_PRECHARGE;
-                        command_address = 13'h0400;
-                    end
-                end else if (plan_live && plan_hit && column_ready) begin
-                    command         = plan_write ? CMD_WRITE : CMD_READ;
-                    command_address = {3'b000, plan_block[6:0], 3'b000};
-                    burst_issue     = plan_write;
-                    read_issue      = !plan_write;
-                end else if (plan_live && !plan_hit && plan_open && precharge_done && column_done) begin
-                    command = CMD_PRECHARGE;
-                end
-            end
-            ACTIVATE: if (wait_done && plan_live && !plan_open) begin
-                command         = CMD_ACTIVE;
-                command_address = plan_row;
-            end
-            REFRESH_RUN: if (wait_done)
-                command = CMD_REFRESH;
-            default: ;
-        endcase
+        command         = CMD_NOP
+                          & (issue_active ? CMD_ACTIVE : 4'hF)
+                          & (read_issue ? CMD_READ : 4'hF)
+                          & (burst_issue ? CMD_WRITE : 4'hF)
+                          & (issue_precharge ? CMD_PRECHARGE : 4'hF)
+                          & (issue_other && !issue_mode ? CMD_REFRESH : 4'hF)
+                          & (issue_mode ? CMD_MODE : 4'hF);
+        command_bank    = issue_mode ? 2'd0 : plan_bank;
+        command_address = ({13{issue_column}} & {3'b000, plan_block[6:0], 3'b000})
+                          | ({13{issue_active}} & plan_row)
+                          | ({13{issue_mode}} & MODE_REGISTER)
+                          | {2'b00, precharge_all, 10'd0};
     end
 
     always_ff @(posedge clk or posedge rst) begin
@@ -417,11 +418,11 @@ module acq_sdram #(
             // Every load of a timer is a nonzero constant, so each zero flag is known
             // a clock ahead from the count and whether the timer is loaded.
             wait_done       <= !wait_load && wait_count[14:1] == 0;
-            column_done     <= !(command == CMD_ACTIVE || command == CMD_WRITE || command == CMD_READ)
+            column_done     <= !(issue_active || issue_column)
                                && column_wait[3:1] == 0;
-            precharge_done  <= !(command == CMD_ACTIVE || command == CMD_WRITE || command == CMD_READ)
+            precharge_done  <= !(issue_active || issue_column)
                                && precharge_wait[3:1] == 0;
-            after_read_done <= command != CMD_READ && write_after_read[3:1] == 0;
+            after_read_done <= !read_issue && write_after_read[3:1] == 0;
 
             // A closed bank's row is never compared, so it follows the plan until the
             // activate, which keeps the command decode off these enables.
@@ -448,36 +449,33 @@ module acq_sdram #(
                 end
             end
 
-            case (command)
-                CMD_ACTIVE: begin
-                    bank_open[command_bank] <= 1'b1;
-                    column_wait             <= at_least(column_wait, 4'(T_RCD - 1));
-                    precharge_wait          <= at_least(precharge_wait, 4'(T_RAS - 1));
-                end
-                CMD_PRECHARGE: begin
-                    if (command_address[10])
-                        bank_open <= '0;
-                    else
-                        bank_open[command_bank] <= 1'b0;
-                end
-                CMD_WRITE: begin
-                    column_wait    <= 4'd7;
-                    precharge_wait <= at_least(precharge_wait, 4'(7 + T_WR));
-                end
-                CMD_READ: begin
-                    column_wait      <= 4'd7;
-                    write_after_read <= 4'(READ_LATENCY + 7);
-                    precharge_wait   <= at_least(precharge_wait, 4'd7);
-                end
-                default: ;
-            endcase
+            if (issue_active) begin
+                bank_open[plan_bank] <= 1'b1;
+                column_wait          <= at_least(column_wait, 4'(T_RCD - 1));
+                precharge_wait       <= at_least(precharge_wait, 4'(T_RAS - 1));
+            end
+            if (issue_precharge) begin
+                if (precharge_all)
+                    bank_open <= '0;
+                else
+                    bank_open[plan_bank] <= 1'b0;
+            end
+            if (burst_issue) begin
+                column_wait    <= 4'd7;
+                precharge_wait <= at_least(precharge_wait, 4'(7 + T_WR));
+            end
+            if (read_issue) begin
+                column_wait      <= 4'd7;
+                write_after_read <= 4'(READ_LATENCY + 7);
+                precharge_wait   <= at_least(precharge_wait, 4'd7);
+            end
 
-            if (command == CMD_READ || command == CMD_WRITE) begin
-                if ((command == CMD_WRITE) != last_write)
+            if (issue_column) begin
+                if (plan_write != last_write)
                     turn_bursts <= 4'd1;
                 else if (turn_bursts != 4'd15)
                     turn_bursts <= turn_bursts + 4'd1;
-                last_write <= command == CMD_WRITE;
+                last_write <= plan_write;
             end
 
             case (state)
@@ -506,10 +504,10 @@ module acq_sdram #(
                     if (refresh_due) begin
                         if (!any_open && precharge_done && column_done && wait_done) begin
                             state <= REFRESH_RUN;
-                        end else if (command == CMD_PRECHARGE) begin
+                        end else if (issue_precharge) begin
                             wait_count <= 15'(T_RP - 1);
                         end
-                    end else if (command == CMD_PRECHARGE) begin
+                    end else if (issue_precharge) begin
                         wait_count <= 15'(T_RP - 1);
                         state      <= ACTIVATE;
                     end else if (plan_live && !plan_open && wait_done) begin

@@ -34,18 +34,96 @@ module acq_usb (
     assign occupancy_next = skid_count + 2'(fetch_pending) - 2'(take);
     assign fifo_pop       = fifo_link_up && !fifo_empty && occupancy_next < 2'd2 && !rst;
 
-    assign ro_valid = skid_count != 0 && fifo_link_up && !rst;
-    assign ro_data  = skid_word[0][31:0];
-    assign ro_last  = skid_word[0][32];
+    assign ro_data = skid_word[0][31:0];
+    assign ro_last = skid_word[0][32];
 
     logic mid_packet;
     logic rewound;
     logic accepted_open;
 
+    // next state of the skid count and the packet state
+    logic [1:0] count_next;
+    logic       fetch_next;
+    logic       mid_next;
+    logic       rewound_next;
+    logic       valid_next;
+
+    always_comb begin
+        count_next   = skid_count + 2'(fetch_pending) - 2'(take);
+        fetch_next   = fifo_pop;
+        mid_next     = take ? !ro_last : mid_packet;
+        rewound_next = rewound && !take;
+
+        // a fifo reset keeps the packet state, because the taken words still go out
+        if (!fifo_link_up) begin
+            count_next = '0;
+            fetch_next = 1'b0;
+        end
+        if (rst) begin
+            count_next   = '0;
+            fetch_next   = 1'b0;
+            mid_next     = 1'b0;
+            rewound_next = 1'b1;
+        end
+        valid_next = count_next != 0 && fifo_link_up && !rst;
+    end
+
+    // ro_valid leaves from a register, made from the next state. When the fifo link
+    // drops, the word at the head is still offered for that one clock, as if the link
+    // had dropped a clock later, and a take then is counted as usual.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            skid_count    <= '0;
+            fetch_pending <= 1'b0;
+            mid_packet    <= 1'b0;
+            rewound       <= 1'b1;
+            skid_word[0]  <= '0;
+            skid_word[1]  <= '0;
+            ro_valid      <= 1'b0;
+        end else begin
+            skid_count    <= count_next;
+            fetch_pending <= fetch_next;
+            mid_packet    <= mid_next;
+            rewound       <= rewound_next;
+            ro_valid      <= valid_next;
+            if (fifo_link_up) begin
+                case ({fetch_pending, take})
+                    2'b10:
+                        skid_word[skid_count[0]] <= fifo_word;
+                    2'b01:
+                        skid_word[0] <= skid_word[1];
+                    2'b11: begin
+                        if (skid_count == 2'd1) begin
+                            skid_word[0] <= fifo_word;
+                        end else begin
+                            skid_word[0] <= skid_word[1];
+                            skid_word[1] <= fifo_word;
+                        end
+                    end
+                    default: ;
+                endcase
+            end
+        end
+    end
+
     // A rewind can land inside a packet, which the host port must know before the first
     // word of the rewound stream arrives. Until then the packet state of the accepted
-    // words stands for the stream.
-    assign ro_open = ro_valid ? !skid_word[0][33] : rewound ? accepted_open : mid_packet;
+    // words stands for the stream. ro_open is registered from the next state as well.
+    // The fifo read data is late, so it enters only at the last step, and the register
+    // has no reset, so it follows the others a clock after a usb reset is asserted.
+    logic head_from_fifo;
+    logic head_first;
+    logic open_other;
+    logic open_accepted_next;
+
+    always_comb begin
+        head_from_fifo = fifo_link_up && fetch_pending && (skid_count == 2'd0 || (take && skid_count == 2'd1));
+        head_first     = take ? skid_word[1][33] : skid_word[0][33];
+        open_other     = valid_next ? !head_first : rewound_next ? open_accepted_next : mid_next;
+    end
+
+    always_ff @(posedge clk)
+        ro_open <= valid_next && head_from_fifo ? !fifo_word[33] : open_other;
 
     // Words still owed to the packet at the output. After a DSP reset the ring restart
     // fills them with zeros. A usb reset forgets the count until the next packet starts.
@@ -67,52 +145,12 @@ module acq_usb (
             packet_left <= packet_left - 13'd1;
     end
 
-    // a fifo reset keeps the packet state, because the taken words still go out
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            skid_count    <= '0;
-            fetch_pending <= 1'b0;
-            mid_packet    <= 1'b0;
-            rewound       <= 1'b1;
-            skid_word[0]  <= '0;
-            skid_word[1]  <= '0;
-        end else if (!fifo_link_up) begin
-            skid_count    <= '0;
-            fetch_pending <= 1'b0;
-        end else begin
-            fetch_pending <= fifo_pop;
-            if (take) begin
-                mid_packet <= !ro_last;
-                rewound    <= 1'b0;
-            end
-
-            case ({fetch_pending, take})
-                2'b10: begin
-                    skid_word[skid_count[0]] <= fifo_word;
-                    skid_count               <= skid_count + 2'd1;
-                end
-                2'b01: begin
-                    skid_word[0] <= skid_word[1];
-                    skid_count   <= skid_count - 2'd1;
-                end
-                2'b11: begin
-                    if (skid_count == 2'd1) begin
-                        skid_word[0] <= fifo_word;
-                    end else begin
-                        skid_word[0] <= skid_word[1];
-                        skid_word[1] <= fifo_word;
-                    end
-                end
-                default: ;
-            endcase
-        end
-    end
-
     // Acceptances are counted here and never cleared by the usb reset, because clk_dsp
     // measures the stream by this count across every usb reset. The host port may
     // report several at once, so the published count steps by one a clock to keep
     // its Gray code to one changing bit.
     logic [31:0] accepted_last;
+    logic [4:0]  newest_accepted;
     logic [31:0] accepted_total;
     logic [31:0] published;
     logic [31:0] in_flight;
@@ -124,16 +162,18 @@ module acq_usb (
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            accepted_last <= '0;
-            accepted_step <= '0;
-            taken         <= 1'b0;
-            in_flight     <= '0;
-            taken_count   <= '0;
+            accepted_last   <= '0;
+            newest_accepted <= 5'h1F;
+            accepted_step   <= '0;
+            taken           <= 1'b0;
+            in_flight       <= '0;
+            taken_count     <= '0;
         end else begin
-            accepted_last <= ro_accepted;
-            accepted_step <= ro_accepted - accepted_last;
-            taken         <= take;
-            in_flight     <= in_flight + 32'(taken) - accepted_step;
+            accepted_last   <= ro_accepted;
+            newest_accepted <= 5'(ro_accepted - 32'd1);
+            accepted_step   <= ro_accepted - accepted_last;
+            taken           <= take;
+            in_flight       <= in_flight + 32'(taken) - accepted_step;
             if (take)
                 taken_count <= taken_count + 5'd1;
         end
@@ -145,15 +185,15 @@ module acq_usb (
         if (take)
             taken_last[taken_count] <= ro_last;
 
-    logic [4:0] newest_accepted;
 
-    assign newest_accepted = 5'(accepted_last - 32'd1);
+    assign open_accepted_next = rst_count ? 1'b0
+                                : accepted_step != 0 ? !taken_last[newest_accepted] : accepted_open;
 
     always_ff @(posedge clk or posedge rst_count) begin
         if (rst_count)
             accepted_open <= 1'b0;
-        else if (accepted_step != 0)
-            accepted_open <= !taken_last[newest_accepted];
+        else
+            accepted_open <= open_accepted_next;
     end
 
     always_ff @(posedge clk or posedge rst_count) begin

@@ -6,3 +6,4 @@ lint_off -rule UNUSEDPARAM -file "*rtl/generated/halfband_coeffs.svh"
 // Resets are asserted asynchronously and released in step with their clock, so a
 // shared library block that samples one synchronously sees the same timing.
 lint_off -rule SYNCASYNCNET -file "*rtl/acq/acq_manager.sv"
+lint_off -rule SYNCASYNCNET -file "*rtl/acq/acq_memory.sv"

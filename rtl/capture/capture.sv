@@ -54,28 +54,54 @@ module capture #(
     logic [3:0]        train_command;
     logic [1:0]        calibrate_command;
     logic              realign_command;
+    logic              realign_next;
     logic [3:0]        reset_command;
     logic [1:0]        delay_write;
     logic [6:0]        delay_value;
 
-    // clock count and monitor window
-    logic [7:0] window_timer;
-    logic       window_end;
+    // reset copies for the unit and for each slice, all released a clock after rst_dsp
+    logic       rst;
+    logic [3:0] rst_slices;
 
-    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+    (* keep *) always_ff @(posedge clk_dsp or posedge rst_dsp) begin
         if (rst_dsp) begin
-            clock_count  <= '0;
+            rst        <= 1'b1;
+            rst_slices <= '1;
+        end else begin
+            rst        <= 1'b0;
+            rst_slices <= '0;
+        end
+    end
+
+    // clock count and monitor window
+    logic [63:0] unit_clock;
+    logic [7:0]  window_timer;
+    logic        window_end;
+
+    always_ff @(posedge clk_dsp or posedge rst) begin
+        if (rst) begin
+            unit_clock   <= '0;
             window_timer <= '0;
             window_end   <= 1'b0;
         end else begin
-            clock_count  <= clock_count + 1'b1;
+            unit_clock   <= unit_clock + 1'b1;
             window_timer <= window_timer + 1'b1;
             window_end   <= window_timer == 8'hFF;
         end
     end
 
+    // the output count is a copy of its own, so it can sit near its loads
+    (* keep *) always_ff @(posedge clk_dsp or posedge rst) begin
+        if (rst)
+            clock_count <= '0;
+        else
+            clock_count <= clock_count + 1'b1;
+    end
+
     // SYNC launch and delay sequencers
     logic [63:0]     tick_count;
+    logic            tick_edge;
+    logic            launch_edge;
     logic            launch_pulse;
     logic [3:0]      marker_seen;
     logic [4*16-1:0] marker_position;
@@ -83,18 +109,20 @@ module capture #(
     logic [2*7-1:0]  sync_tap;
     logic [1:0]      calibrating;
     logic [1:0]      calibration_failed;
-    logic [3:0]      calibration_leave;
+    logic [1:0]      calibration_leave_next;
     logic [3:0]      probe_done;
     logic [3:0]      probe_slip;
 
     capture_sync sync (
         .clk                (clk_dsp),
-        .rst                (rst_dsp),
+        .rst                (rst),
         .tick_in            (tick_in),
         .sync_pad           (adc_sync),
         .sync_enable        (sync_enable),
-        .clock_count        (clock_count),
+        .clock_count        (unit_clock),
         .tick_pulse         (tick_pulse),
+        .tick_edge          (tick_edge),
+        .launch_edge        (launch_edge),
         .tick_count         (tick_count),
         .launch_pulse       (launch_pulse),
         .launch_count       (launch_count),
@@ -109,7 +137,7 @@ module capture #(
         .tap                (sync_tap),
         .calibrating        (calibrating),
         .calibration_failed (calibration_failed),
-        .leave              (calibration_leave),
+        .leave_next         (calibration_leave_next),
         .probe_done         (probe_done),
         .probe_slip         (probe_slip)
     );
@@ -123,7 +151,8 @@ module capture #(
     logic [15:0] measure_need;
     logic        numbering;
     logic        number_pending;
-    logic [63:0] number_clock;
+    logic [16:0] number_wait;
+    logic        number_zero;
     logic [63:0] timestamp;
     logic [63:0] current_ts;
     logic        number_start;
@@ -141,11 +170,34 @@ module capture #(
     logic [3:0]        join_enable;
     logic [3:0]        leave;
 
-    assign number_start = number_pending && clock_count == number_clock;
+    // the marker clock is launch_count + align_delay and the first pending clock is
+    // launch_count + 2, so a count of align_delay - 2 clocks stands in for a 64-bit
+    // compare. A negative count never expires, as the compare never matched. The zero
+    // flags equal count == 0 and are formed a clock ahead.
+    assign number_start = number_pending && number_zero;
+
+    // slices whose marker counts toward the delay, compared side by side with the
+    // largest need so far, the highest slice taking precedence
+    logic [3:0]  measure_seen;
+    logic [3:0]  measure_take;
+    logic [3:0]  measure_pick;
+    logic [15:0] measure_candidate;
+
+    always_comb begin
+        measure_candidate = '0;
+        for (int s = 0; s < 4; s++) begin
+            measure_seen[s] = marker_seen[s] && slice_streaming[s] && !slice_running[s];
+            measure_take[s] = measure_seen[s] && (!measure_any || $signed(slice_need[s]) > $signed(measure_need));
+        end
+        for (int s = 0; s < 4; s++) begin
+            measure_pick[s] = measure_take[s] && (measure_take >> (s + 1)) == 4'h0;
+            measure_candidate = measure_candidate | (measure_pick[s] ? slice_need[s] : 16'd0);
+        end
+    end
     assign current_ts   = number_start ? {ts_preset, 12'h000} : timestamp;
 
-    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
-        if (rst_dsp) begin
+    always_ff @(posedge clk_dsp or posedge rst) begin
+        if (rst) begin
             delay_valid    <= 1'b0;
             align_delay    <= '0;
             measuring      <= 1'b0;
@@ -154,7 +206,8 @@ module capture #(
             measure_need   <= '0;
             numbering      <= 1'b0;
             number_pending <= 1'b0;
-            number_clock   <= '0;
+            number_wait    <= '0;
+            number_zero    <= 1'b1;
             timestamp      <= '0;
         end else if (realign_command) begin
             delay_valid    <= 1'b0;
@@ -170,13 +223,10 @@ module capture #(
                 measure_any   <= 1'b0;
             end else if (measuring) begin
                 measure_timer <= measure_timer + 1'b1;
-                for (int s = 0; s < 4; s++) begin
-                    if (marker_seen[s] && slice_streaming[s] && !slice_running[s]) begin
-                        if (!measure_any || $signed(slice_need[s]) > $signed(measure_need))
-                            measure_need <= slice_need[s];
-                        measure_any <= 1'b1;
-                    end
-                end
+                if (measure_seen != 4'h0)
+                    measure_any <= 1'b1;
+                if (measure_take != 4'h0)
+                    measure_need <= measure_candidate;
                 if (measure_timer == 9'h1FF) begin
                     measuring <= 1'b0;
                     if (measure_any && !measure_need[15]) begin
@@ -189,7 +239,11 @@ module capture #(
             // numbering starts at the marker clock of the first launch after measuring
             if (delay_valid && !numbering && !number_pending && launch_pulse) begin
                 number_pending <= 1'b1;
-                number_clock   <= launch_count + 64'(align_delay);
+                number_wait    <= 17'(align_delay) - 17'd2;
+                number_zero    <= align_delay == 16'd2;
+            end else if (number_pending && !number_wait[16]) begin
+                number_wait <= number_wait - 1'b1;
+                number_zero <= number_wait == 17'd1;
             end
             if (number_start) begin
                 number_pending <= 1'b0;
@@ -202,37 +256,46 @@ module capture #(
 
     // external trigger reference: launch clock and the timestamp of its marker
     logic        marker_pending;
-    logic [63:0] marker_clock;
+    logic [16:0] marker_wait;
+    logic        marker_zero;
+    logic        marker_due;
     logic [63:0] pending_launch;
 
-    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
-        if (rst_dsp) begin
+    assign marker_due = marker_pending && marker_zero;
+
+    always_ff @(posedge clk_dsp or posedge rst) begin
+        if (rst) begin
             marker_pending      <= 1'b0;
-            marker_clock        <= '0;
+            marker_wait         <= '0;
+            marker_zero         <= 1'b1;
             pending_launch      <= '0;
             launch_marker_ts    <= '0;
             launch_marker_valid <= 1'b0;
         end else begin
             if (launch_pulse && delay_valid) begin
                 marker_pending <= 1'b1;
-                marker_clock   <= launch_count + 64'(align_delay);
+                marker_wait    <= 17'(align_delay) - 17'd2;
+                marker_zero    <= align_delay == 16'd2;
                 pending_launch <= launch_count;
-            end else if (marker_pending && clock_count == marker_clock) begin
+            end else if (marker_due) begin
                 marker_pending <= 1'b0;
                 if (numbering || number_start) begin
                     launch_marker_ts    <= current_ts;
                     launch_marker_valid <= 1'b1;
                 end
+            end else if (marker_pending && !marker_wait[16]) begin
+                marker_wait <= marker_wait - 1'b1;
+                marker_zero <= marker_wait == 17'd1;
             end
             if (realign_command)
                 launch_marker_valid <= 1'b0;
         end
     end
 
-    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
-        if (rst_dsp)
+    always_ff @(posedge clk_dsp or posedge rst) begin
+        if (rst)
             launch_marker_count <= '0;
-        else if (marker_pending && clock_count == marker_clock && (numbering || number_start))
+        else if (marker_due && (numbering || number_start))
             launch_marker_count <= pending_launch;
     end
 
@@ -254,7 +317,15 @@ module capture #(
     logic [3:0][15:0] slice_lane_rotation;
 
     for (genvar s = 0; s < 4; s++) begin : slices
-        assign leave[s]       = calibration_leave[s] || realign_command;
+        // leave is held in a register of each slice, loaded with the next values of
+        // its two sources, so it equals calibrating || realign_command
+        (* keep *) always_ff @(posedge clk_dsp or posedge rst) begin
+            if (rst)
+                leave[s] <= 1'b0;
+            else
+                leave[s] <= calibration_leave_next[s / 2] || realign_next;
+        end
+
         assign join_enable[s] = delay_valid && !needs_probe[s];
 
         logic        gearing_stop;
@@ -263,6 +334,29 @@ module capture #(
         logic [7:0]  delay_move;
         logic        delay_direction;
         logic [31:0] lane_bits;
+
+        // the slice's own copies of the low clock, launch and tick counts and of the
+        // monitor window, equal to the unit's on every clock
+        logic [31:0] slice_clock;
+        logic [31:0] slice_launch;
+        logic [30:0] slice_tick;
+        logic        slice_window_end;
+
+        (* keep *) always_ff @(posedge clk_dsp or posedge rst_slices[s]) begin
+            if (rst_slices[s]) begin
+                slice_clock        <= '0;
+                slice_launch       <= '0;
+                slice_tick         <= '0;
+                slice_window_end   <= 1'b0;
+            end else begin
+                slice_clock        <= slice_clock + 1'b1;
+                slice_window_end   <= slice_clock[7:0] == 8'hFF;
+                if (launch_edge)
+                    slice_launch <= slice_clock;
+                if (tick_edge)
+                    slice_tick <= slice_clock[30:0];
+            end
+        end
 
         capture_lanes lanes (
             .data_clock      (adc_dclk[s]),
@@ -281,7 +375,7 @@ module capture #(
             .TRAIN_DWELL (TRAIN_DWELL)
         ) slice (
             .clk_dsp         (clk_dsp),
-            .rst_dsp         (rst_dsp),
+            .rst_dsp         (rst_slices[s]),
             .clk_slice       (clk_slice[s]),
             .lane_bits       (lane_bits),
             .gearing_stop    (gearing_stop),
@@ -296,12 +390,12 @@ module capture #(
             .offset          (offset[s]),
             .level_tolerance (level_tolerance),
             .clock_tolerance (clock_tolerance),
-            .window_end      (window_end),
-            .clock_low       (clock_count[31:0]),
-            .launch_clock    (launch_count[31:0]),
+            .window_end      (slice_window_end),
+            .clock_low       (slice_clock),
+            .launch_clock    (slice_launch),
             .launch_pulse    (launch_pulse),
             .align_delay     (align_delay),
-            .tick_clock      (tick_count[30:0]),
+            .tick_clock      (slice_tick),
             .rst_slice       (rst_slice[s]),
             .out_pair        (slice_pair[s]),
             .out_valid       (slice_out_valid[s]),
@@ -332,8 +426,8 @@ module capture #(
         );
 
         // a displaced marker is checked against a SYNC step before the slice may rejoin
-        always_ff @(posedge clk_dsp or posedge rst_dsp) begin
-            if (rst_dsp)
+        always_ff @(posedge clk_dsp or posedge rst) begin
+            if (rst)
                 needs_probe[s] <= 1'b0;
             else if (slice_fault[s] && slice_fault_cause[s][3])
                 needs_probe[s] <= 1'b1;
@@ -349,24 +443,25 @@ module capture #(
 
     assign all_valid = slice_out_valid == 4'hF;
 
-    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
-        if (rst_dsp) begin
-            cap_word     <= '0;
-            cap_valid    <= 1'b0;
-            cap_ts       <= '0;
-            fault        <= 1'b0;
-            fault_slices <= '0;
+    always_ff @(posedge clk_dsp or posedge rst) begin
+        if (rst) begin
+            cap_word      <= '0;
+            cap_valid     <= 1'b0;
+            cap_ts        <= '0;
+            fault         <= 1'b0;
+            fault_slices  <= '0;
+            slice_aligned <= '0;
         end else begin
-            cap_word     <= slice_pair;
-            cap_valid    <= (numbering || number_start) && all_valid && hold == 4'h0;
-            cap_ts       <= (numbering || number_start) ? current_ts : 64'd0;
-            fault        <= numbering && !all_valid;
-            fault_slices <= numbering ? ~slice_out_valid : 4'h0;
+            cap_word      <= slice_pair;
+            cap_valid     <= (numbering || number_start) && all_valid && hold == 4'h0;
+            cap_ts        <= (numbering || number_start) ? current_ts : 64'd0;
+            fault         <= numbering && !all_valid;
+            fault_slices  <= numbering ? ~slice_out_valid : 4'h0;
+            slice_aligned <= slice_running;
         end
     end
 
-    assign slice_hold    = hold;
-    assign slice_aligned = slice_running;
+    assign slice_hold = hold;
 
     // good_ts: the oldest of the latest passes of each check. The markers of a
     // launch count once all four have passed, from the clock of the first pass.
@@ -380,8 +475,8 @@ module capture #(
 
     assign numbered = numbering || number_start;
 
-    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
-        if (rst_dsp) begin
+    always_ff @(posedge clk_dsp or posedge rst) begin
+        if (rst) begin
             clock_good   <= '0;
             level_good   <= '0;
             marker_good  <= '0;
@@ -423,8 +518,8 @@ module capture #(
     logic [3:0]       clear_command;
 
     for (genvar s = 0; s < 4; s++) begin : faults
-        always_ff @(posedge clk_dsp or posedge rst_dsp) begin
-            if (rst_dsp) begin
+        always_ff @(posedge clk_dsp or posedge rst) begin
+            if (rst) begin
                 fault_sticky[s] <= '0;
                 fault_count[s]  <= '0;
             end else if (clear_command[s]) begin
@@ -450,14 +545,8 @@ module capture #(
     logic [1:0]  reg_slice;
     logic [7:0]  reg_offset;
     logic        reg_side;
-    logic        reg_valid;
-    logic [31:0] reg_data;
     logic        selected;
     logic        write_strobe;
-
-    logic [15:0] selected_rotation;
-    logic [55:0] selected_tap;
-    logic [55:0] selected_width;
 
     always_comb begin
         reg_slice = 2'd0;
@@ -471,52 +560,144 @@ module capture #(
     assign reg_offset   = rb_addr[7:0];
     assign reg_side     = reg_slice[1];
     assign write_strobe = selected && rb_we && rb_addr[15:8] == 8'd0;
+    assign realign_next = write_strobe && reg_offset == 8'h01 && rb_wdata[2];
 
-    assign selected_rotation = slice_lane_rotation[reg_slice];
-    assign selected_tap      = slice_lane_tap[reg_slice];
-    assign selected_width    = slice_lane_width[reg_slice];
+    // reads are answered two clocks later: the request is registered, then the
+    // fields of the addressed slice are, and the offset picks among them last
+    logic [3:0]  request_sel;
+    logic        request_read;
+    logic        request_high;
+    logic [1:0]  request_slice;
+    logic [7:0]  request_offset;
+    logic        request_side;
+
+    always_ff @(posedge clk_dsp or posedge rst) begin
+        if (rst) begin
+            request_sel    <= '0;
+            request_read   <= 1'b0;
+            request_high   <= 1'b0;
+            request_slice  <= '0;
+            request_offset <= '0;
+        end else begin
+            request_sel    <= rb_sel;
+            request_read   <= selected && !rb_we;
+            request_high   <= rb_addr[15:8] != 8'd0;
+            request_slice  <= reg_slice;
+            request_offset <= reg_offset;
+        end
+    end
+
+    logic [15:0] request_rotation;
+    logic [55:0] request_width;
+    logic [55:0] request_tap;
+
+    assign request_side     = request_slice[1];
+    assign request_rotation = slice_lane_rotation[request_slice];
+    assign request_width    = slice_lane_width[request_slice];
+    assign request_tap      = slice_lane_tap[request_slice];
+
+    // fields of the addressed slice and side
+    logic [3:0]  read_sel;
+    logic        read_request;
+    logic        read_high;
+    logic [1:0]  read_slice;
+    logic [7:0]  read_offset;
+    logic [31:0] read_control;
+    logic [31:0] read_status;
+    logic [8:0]  read_sticky;
+    logic [15:0] read_count;
+    logic [31:0] read_levels;
+    logic [9:0]  read_clock;
+    logic [31:0] read_interval;
+    logic [31:0] read_tick_offset;
+    logic [15:0] read_position;
+    logic [17:0] read_lane;
+    logic [6:0]  read_tap;
+
+    always_ff @(posedge clk_dsp or posedge rst) begin
+        if (rst) begin
+            read_sel         <= '0;
+            read_request     <= 1'b0;
+            read_high        <= 1'b0;
+            read_slice       <= '0;
+            read_offset      <= '0;
+            read_control     <= '0;
+            read_status      <= '0;
+            read_sticky      <= '0;
+            read_count       <= '0;
+            read_levels      <= '0;
+            read_clock       <= '0;
+            read_interval    <= '0;
+            read_tick_offset <= '0;
+            read_position    <= '0;
+            read_lane        <= '0;
+            read_tap         <= '0;
+        end else begin
+            read_sel         <= request_sel;
+            read_request     <= request_read;
+            read_high        <= request_high;
+            read_slice       <= request_slice;
+            read_offset      <= request_offset;
+            read_control     <= {16'd0, offset[request_slice], 7'd0, hold[request_slice]};
+            read_status      <= {13'd0, slice_state[request_slice], 3'd0, numbering, delay_valid,
+                                 calibration_failed[request_side], calibrating[request_side],
+                                 needs_probe[request_slice], slice_running[request_slice],
+                                 slice_streaming[request_slice], slice_fifo_up[request_slice],
+                                 slice_up[request_slice], slice_clock_ok[request_slice],
+                                 slice_train_failed[request_slice], slice_training[request_slice],
+                                 slice_trained[request_slice]};
+            read_sticky      <= fault_sticky[request_slice];
+            read_count       <= fault_count[request_slice];
+            read_levels      <= {6'd0, slice_nominal[request_slice], 6'd0, slice_level[request_slice]};
+            read_clock       <= slice_clock_count[request_slice];
+            read_interval    <= slice_tick_interval[request_slice];
+            read_tick_offset <= slice_tick_offset[request_slice];
+            read_position    <= marker_position[16*request_slice +: 16];
+            read_lane        <= {request_rotation[2*request_offset[2:0] +: 2],
+                                 1'b0, request_width[7*request_offset[2:0] +: 7],
+                                 1'b0, request_tap[7*request_offset[2:0] +: 7]};
+            read_tap         <= sync_tap[7*request_side +: 7];
+        end
+    end
+
+    logic        read_valid;
+    logic [31:0] read_data;
 
     always_comb begin
-        reg_valid = rb_addr[15:8] == 8'd0;
-        reg_data  = '0;
-        case (reg_offset)
-            8'h00: reg_data = {16'd0, offset[reg_slice], 7'd0, hold[reg_slice]};
-            8'h01: reg_data = '0;
-            8'h02: reg_data = {13'd0, slice_state[reg_slice], 3'd0, numbering, delay_valid,
-                               calibration_failed[reg_side], calibrating[reg_side], needs_probe[reg_slice],
-                               slice_running[reg_slice], slice_streaming[reg_slice], slice_fifo_up[reg_slice],
-                               slice_up[reg_slice], slice_clock_ok[reg_slice], slice_train_failed[reg_slice],
-                               slice_training[reg_slice], slice_trained[reg_slice]};
-            8'h03: reg_data = {23'd0, fault_sticky[reg_slice]};
-            8'h04: reg_data = {16'd0, fault_count[reg_slice]};
-            8'h05: reg_data = {6'd0, slice_nominal[reg_slice], 6'd0, slice_level[reg_slice]};
-            8'h06: reg_data = {22'd0, slice_clock_count[reg_slice]};
-            8'h07: reg_data = slice_tick_interval[reg_slice];
-            8'h08: reg_data = slice_tick_offset[reg_slice];
-            8'h09: reg_data = {{16{marker_position[16*reg_slice + 15]}}, marker_position[16*reg_slice +: 16]};
+        read_valid = !read_high;
+        read_data  = '0;
+        case (read_offset)
+            8'h00: read_data = read_control;
+            8'h01: read_data = '0;
+            8'h02: read_data = read_status;
+            8'h03: read_data = {23'd0, read_sticky};
+            8'h04: read_data = {16'd0, read_count};
+            8'h05: read_data = read_levels;
+            8'h06: read_data = {22'd0, read_clock};
+            8'h07: read_data = read_interval;
+            8'h08: read_data = read_tick_offset;
+            8'h09: read_data = {{16{read_position[15]}}, read_position};
             8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17:
-                   reg_data = {14'd0, selected_rotation[2*reg_offset[2:0] +: 2],
-                               1'b0, selected_width[7*reg_offset[2:0] +: 7],
-                               1'b0, selected_tap[7*reg_offset[2:0] +: 7]};
-            8'h20: reg_data = {12'd0, calibration_ticks, 3'd0, calibration_step, 7'd0, sync_enable};
-            8'h21: reg_data = {25'd0, sync_tap[7*reg_side +: 7]};
-            8'h22: reg_data = {24'd0, align_margin};
-            8'h23: reg_data = {delay_valid, 15'd0, align_delay};
-            8'h24: reg_data = {6'd0, clock_tolerance, 6'd0, level_tolerance};
-            8'h28: reg_data = launch_marker_count[31:0];
-            8'h29: reg_data = launch_marker_count[63:32];
-            8'h2A: reg_data = launch_marker_ts[31:0];
-            8'h2B: reg_data = launch_marker_ts[63:32];
-            8'h2C: reg_data = good_ts[31:0];
-            8'h2D: reg_data = good_ts[63:32];
-            8'h2E: reg_data = tick_count[31:0];
-            8'h2F: reg_data = tick_count[63:32];
-            default: reg_valid = 1'b0;
+                   read_data = {14'd0, read_lane};
+            8'h20: read_data = {12'd0, calibration_ticks, 3'd0, calibration_step, 7'd0, sync_enable};
+            8'h21: read_data = {25'd0, read_tap};
+            8'h22: read_data = {24'd0, align_margin};
+            8'h23: read_data = {delay_valid, 15'd0, align_delay};
+            8'h24: read_data = {6'd0, clock_tolerance, 6'd0, level_tolerance};
+            8'h28: read_data = launch_marker_count[31:0];
+            8'h29: read_data = launch_marker_count[63:32];
+            8'h2A: read_data = launch_marker_ts[31:0];
+            8'h2B: read_data = launch_marker_ts[63:32];
+            8'h2C: read_data = good_ts[31:0];
+            8'h2D: read_data = good_ts[63:32];
+            8'h2E: read_data = tick_count[31:0];
+            8'h2F: read_data = tick_count[63:32];
+            default: read_valid = 1'b0;
         endcase
     end
 
-    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
-        if (rst_dsp) begin
+    always_ff @(posedge clk_dsp or posedge rst) begin
+        if (rst) begin
             rb_ack            <= '0;
             rb_err            <= '0;
             rb_rdata          <= '0;
@@ -536,11 +717,11 @@ module capture #(
             delay_write       <= '0;
             delay_value       <= '0;
         end else begin
-            rb_ack            <= rb_sel;
-            rb_err            <= reg_valid ? 4'h0 : rb_sel;
+            rb_ack            <= read_sel;
+            rb_err            <= read_valid ? 4'h0 : read_sel;
             rb_rdata          <= '0;
-            if (selected && !rb_we)
-                rb_rdata[32*reg_slice +: 32] <= reg_data;
+            if (read_request)
+                rb_rdata[32*read_slice +: 32] <= read_data;
             train_command     <= '0;
             calibrate_command <= '0;
             realign_command   <= 1'b0;
@@ -548,7 +729,7 @@ module capture #(
             clear_command     <= '0;
             delay_write       <= '0;
 
-            if (write_strobe && reg_valid) begin
+            if (write_strobe) begin
                 case (reg_offset)
                     8'h00: begin
                         hold[reg_slice]   <= rb_wdata[0];

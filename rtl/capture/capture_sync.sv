@@ -11,6 +11,8 @@ module capture_sync #(
     input  logic [63:0]     clock_count,
 
     output logic            tick_pulse,
+    output logic            tick_edge,
+    output logic            launch_edge,
     output logic [63:0]     tick_count,
     output logic            launch_pulse,
     output logic [63:0]     launch_count,
@@ -28,7 +30,7 @@ module capture_sync #(
     output logic [2*7-1:0]  tap,
     output logic [1:0]      calibrating,
     output logic [1:0]      calibration_failed,
-    output logic [3:0]      leave,
+    output logic [1:0]      leave_next,
     output logic [3:0]      probe_done,
     output logic [3:0]      probe_slip
 );
@@ -38,6 +40,10 @@ module capture_sync #(
     logic tick_last;
 
     cdc_sync tick_sync (.clk(clk), .d(tick_in), .q(tick_level));
+
+    // the clocks on which tick_count and launch_count load, for the slices' own copies
+    assign tick_edge   = tick_level && !tick_last;
+    assign launch_edge = tick_edge && sync_enable;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -105,7 +111,7 @@ module capture_sync #(
             .tap                (tap[7*side +: 7]),
             .calibrating        (calibrating[side]),
             .calibration_failed (calibration_failed[side]),
-            .leave              (leave[2*side +: 2]),
+            .leave_next         (leave_next[side]),
             .probe_done         (probe_done[2*side +: 2]),
             .probe_slip         (probe_slip[2*side +: 2])
         );

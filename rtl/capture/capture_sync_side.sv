@@ -21,7 +21,7 @@ module capture_sync_side (
 
     output logic              calibrating,
     output logic              calibration_failed,
-    output logic [1:0]        leave,
+    output logic              leave_next,
     output logic [1:0]        probe_done,
     output logic [1:0]        probe_slip
 );
@@ -308,8 +308,24 @@ module capture_sync_side (
         end
     end
 
-    assign calibrating = phase == SWEEP_MOVE || phase == SWEEP_MEASURE || phase == SWEEP_PARK || parking
-                         || calibrate_pending;
-    assign leave       = {2{calibrating}};
+    // calibrating and the leave register of each slice are loaded from the next state,
+    // so the slices see no decoding of the phase
+    logic sweep_next;
+    logic parking_next;
+    logic pending_next;
+
+    assign sweep_next   = phase == SWEEP_MOVE || phase == SWEEP_MEASURE
+                          || (phase == PARKED && (calibrate || calibrate_pending));
+    assign parking_next = phase == SWEEP_PARK || (parking && !(phase == PARKED && settled));
+    assign pending_next = phase != PARKED && (calibrate || calibrate_pending);
+
+    assign leave_next = sweep_next || parking_next || pending_next;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            calibrating <= 1'b0;
+        else
+            calibrating <= leave_next;
+    end
 
 endmodule

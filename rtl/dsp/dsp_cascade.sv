@@ -11,6 +11,8 @@ module dsp_cascade (
     input  logic [63:0]      y_ts,
 
     output logic             flush,
+    output logic             flush_next,
+    output logic             swap_allowed_next,
     output logic             segment_open,
     output logic [63:0]      segment_ts,
     output logic [3:0]       ratio_log2,
@@ -30,6 +32,11 @@ module dsp_cascade (
 
     `include "halfband_coeffs.svh"
 
+    logic reset;
+
+    (* keep *) always_ff @(posedge clk)
+        reset <= rst;
+
     // registers
     logic [3:0]  ratio_next;
     logic        flush_request;
@@ -45,7 +52,7 @@ module dsp_cascade (
     assign ratio_ok = rb_wdata[31:4] == 0 && rb_ratio >= 4'd3 && rb_ratio <= 4'd12;
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (reset) begin
             ratio_next    <= 4'd3;
             flush_request <= 1'b0;
             rb_ack        <= 1'b0;
@@ -79,23 +86,42 @@ module dsp_cascade (
     end
 
     // flush and segment, a fault holds the cascade in flush
+    logic flush_segment;
+    logic segment_open_next;
+
+    assign flush_next = reset || flush_request || (|fault);
+
+    always_comb begin
+        segment_open_next = segment_open;
+        if (reset || flush_segment)
+            segment_open_next = 1'b0;
+        else if (x_valid)
+            segment_open_next = 1'b1;
+    end
+
+    assign swap_allowed_next = flush_next || !segment_open_next;
+
+    // The flush register is replicated for the block port, the segment and output
+    // logic here, the correction unit and each stage (inside the stage), because one
+    // register cannot reach every reset input of the block within a clock.
+    (* keep *) always_ff @(posedge clk)
+        flush <= flush_next;
+
+    (* keep *) always_ff @(posedge clk)
+        flush_segment <= flush_next;
+
     always_ff @(posedge clk) begin
-        if (rst) begin
-            flush        <= 1'b1;
+        segment_open <= segment_open_next;
+        if (reset) begin
             ratio_log2   <= 4'd3;
-            segment_open <= 1'b0;
             segment_ts   <= '0;
             flush_count  <= '0;
         end else begin
-            flush <= flush_request || (|fault);
-            if (flush) begin
-                ratio_log2   <= ratio_next;
-                segment_open <= 1'b0;
-            end else if (x_valid && !segment_open) begin
-                segment_open <= 1'b1;
-                segment_ts   <= x_ts;
-            end
-            if ((flush_request || (|fault)) && !flush)
+            if (flush_segment)
+                ratio_log2 <= ratio_next;
+            else if (x_valid && !segment_open)
+                segment_ts <= x_ts;
+            if ((flush_request || (|fault)) && !flush_segment)
                 flush_count <= flush_count + 32'd1;
         end
     end
@@ -107,7 +133,7 @@ module dsp_cascade (
 
     dsp_halfband_lanes #(.LANES(8), .N(HBA_N), .COEFFICIENTS(HBA_H)) stage1 (
         .clk       (clk),
-        .flush     (flush),
+        .flush_next (flush_next),
         .in_data   (y_data),
         .in_valid  ({8{y_valid}}),
         .in_tag    (y_ts[19:0]),
@@ -123,7 +149,7 @@ module dsp_cascade (
 
     dsp_halfband_lanes #(.LANES(4), .N(HBB_N), .COEFFICIENTS(HBB_H)) stage2 (
         .clk       (clk),
-        .flush     (flush),
+        .flush_next (flush_next),
         .in_data   (stage1_data),
         .in_valid  (stage1_valid),
         .in_tag    (stage1_tag),
@@ -139,7 +165,7 @@ module dsp_cascade (
 
     dsp_halfband_lanes #(.LANES(2), .N(HBB_N), .COEFFICIENTS(HBB_H)) stage3 (
         .clk       (clk),
-        .flush     (flush),
+        .flush_next (flush_next),
         .in_data   (stage2_data),
         .in_valid  (stage2_valid),
         .in_tag    (stage2_tag),
@@ -161,7 +187,7 @@ module dsp_cascade (
         .COEFFICIENTS_LAST  (HBC_H)
     ) engine (
         .clk           (clk),
-        .flush         (flush),
+        .flush_next    (flush_next),
         .ratio_log2    (ratio_log2),
         .pair_even     (stage2_data[16:0]),
         .pair_odd      (stage2_data[33:17]),
@@ -186,15 +212,15 @@ module dsp_cascade (
     logic [63:0]       index_ts;
 
     always_ff @(posedge clk) begin
-        index_valid[0]  <= result_strobe && result_valid && !flush;
-        index_valid[1]  <= index_valid[0] && !flush;
+        index_valid[0]  <= result_strobe && result_valid && !flush_segment;
+        index_valid[1]  <= index_valid[0] && !flush_segment;
         index_data[0]   <= result_data;
         index_data[1]   <= index_data[0];
         index_offset    <= y_ts[19:0] - result_tag;
         index_reference <= y_ts;
         index_ts        <= index_reference - 64'(index_offset);
 
-        out_valid <= index_valid[1] && !flush;
+        out_valid <= index_valid[1] && !flush_segment;
         out_index <= index_ts >> ratio_log2;
         if (index_data[1] > 32767)
             out_data <= 16'sd32767;

@@ -6,8 +6,8 @@ module dsp_correction (
     input  logic [3:0]         lut_valid,
     input  logic [63:0]        lut_ts,
 
-    input  logic               flush,
-    input  logic               segment_open,
+    input  logic               flush_next,
+    input  logic               swap_allowed_next,
 
     output logic               x_valid,
     output logic [63:0]        x_ts,
@@ -28,23 +28,49 @@ module dsp_correction (
     localparam logic [7*18-1:0] COEFFICIENTS_RESET = 126'd65536 << (3*18);
     localparam int FIR_LATENCY = 1 + 1 + 3 + 3 + 1;
 
-    // offsets and coefficients, next and active sets per slice
+    // local reset and flush, registered from the same inputs as the cascade's own
+    logic reset;
+    logic flush;
+
+    (* keep *) always_ff @(posedge clk)
+        reset <= rst;
+
+    (* keep *) always_ff @(posedge clk)
+        flush <= flush_next;
+
+    // offsets and coefficients, next and active sets per slice; the active set here
+    // is the readback copy, and the merge and the filters keep their own
     logic [4*16-1:0]   offset_next;
     logic [4*16-1:0]   offset_active;
     logic [4*7*18-1:0] coefficients_next;
     logic [4*7*18-1:0] coefficients_active;
     logic [3:0]        swap_pending;
+    logic [3:0]        swap_write;
+    logic [3:0]        swap_load;
 
     logic rb_write;
 
     assign rb_write = rb_sel && rb_we;
 
+    for (genvar s = 0; s < 4; s++) begin : swap_requests
+        assign swap_write[s] = rb_write && rb_addr == 16'(256*s + 8) && rb_wdata[0];
+    end
+
+    // A swap is made on a clock with a flush or with no segment open. The load strobe is
+    // registered a clock ahead from the next state of the cascade, so every copy of the
+    // active set changes on exactly that clock without a long enable path.
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (reset)
+            swap_load <= '0;
+        else
+            for (int s = 0; s < 4; s++)
+                swap_load[s] <= (swap_write[s] || (swap_pending[s] && !swap_load[s])) && swap_allowed_next;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
             offset_next         <= '0;
-            offset_active       <= '0;
             coefficients_next   <= {4{COEFFICIENTS_RESET}};
-            coefficients_active <= {4{COEFFICIENTS_RESET}};
             swap_pending        <= '0;
             rb_ack              <= 1'b0;
             rb_err              <= 1'b0;
@@ -89,15 +115,36 @@ module dsp_correction (
 
             // a swap waits for a flush unless no segment is open
             for (int s = 0; s < 4; s++) begin
-                if (swap_pending[s] && (flush || !segment_open)) begin
-                    offset_active[16*s +: 16]         <= offset_next[16*s +: 16];
-                    coefficients_active[126*s +: 126] <= coefficients_next[126*s +: 126];
-                    swap_pending[s]                   <= 1'b0;
-                end
-            end
-            for (int s = 0; s < 4; s++)
-                if (rb_write && rb_addr == 16'(256*s + 8) && rb_wdata[0])
+                if (swap_load[s])
+                    swap_pending[s] <= 1'b0;
+                if (swap_write[s])
                     swap_pending[s] <= 1'b1;
+            end
+        end
+    end
+
+    // readback copy of the active set
+    (* keep *) always_ff @(posedge clk) begin
+        for (int s = 0; s < 4; s++) begin
+            if (reset) begin
+                offset_active[16*s +: 16]         <= '0;
+                coefficients_active[126*s +: 126] <= COEFFICIENTS_RESET;
+            end else if (swap_load[s]) begin
+                offset_active[16*s +: 16]         <= offset_next[16*s +: 16];
+                coefficients_active[126*s +: 126] <= coefficients_next[126*s +: 126];
+            end
+        end
+    end
+
+    // active offsets of the merge
+    logic [4*16-1:0] offset_merge;
+
+    (* keep *) always_ff @(posedge clk) begin
+        for (int s = 0; s < 4; s++) begin
+            if (reset)
+                offset_merge[16*s +: 16] <= '0;
+            else if (swap_load[s])
+                offset_merge[16*s +: 16] <= offset_next[16*s +: 16];
         end
     end
 
@@ -121,11 +168,11 @@ module dsp_correction (
     always_ff @(posedge clk) begin
         for (int s = 0; s < 4; s++) begin
             x_data[18*s +: 18]     <= 18'(code_stage[1][32*s +: 16]) - 18'd32768
-                                      - 18'($signed(offset_active[16*s +: 16]));
+                                      - 18'($signed(offset_merge[16*s +: 16]));
             x_data[18*(s+4) +: 18] <= 18'(code_stage[1][32*s + 16 +: 16]) - 18'd32768
-                                      - 18'($signed(offset_active[16*s +: 16]));
+                                      - 18'($signed(offset_merge[16*s +: 16]));
         end
-        x_valid <= !rst && !flush && (&valid_stage[1]);
+        x_valid <= !reset && !flush && (&valid_stage[1]);
         x_ts    <= ts_stage[1];
     end
 
@@ -135,11 +182,13 @@ module dsp_correction (
         logic [16:0] y_late;
 
         dsp_correction_fir #(.SLICE(s)) fir (
-            .clk          (clk),
-            .x_data       (x_data),
-            .coefficients (coefficients_active[126*s +: 126]),
-            .y_early      (y_early),
-            .y_late       (y_late)
+            .clk               (clk),
+            .rst               (rst),
+            .x_data            (x_data),
+            .coefficients_next (coefficients_next[126*s +: 126]),
+            .coefficients_load (swap_load[s]),
+            .y_early           (y_early),
+            .y_late            (y_late)
         );
 
         assign y_data[17*s +: 17]     = y_early;
@@ -152,7 +201,7 @@ module dsp_correction (
     logic [63:0]            y_ts_delay [FIR_LATENCY];
 
     always_ff @(posedge clk) begin
-        if (rst || flush) begin
+        if (reset || flush) begin
             x_valid_history <= '0;
             y_valid_delay   <= '0;
         end else begin

@@ -2,17 +2,42 @@ module dsp_correction_fir #(
     parameter int SLICE = 0
 ) (
     input  logic               clk,
+    input  logic               rst,
     input  logic [8*18-1:0]    x_data,
-    input  logic [7*18-1:0]    coefficients,
+    input  logic [7*18-1:0]    coefficients_next,
+    input  logic               coefficients_load,
     output logic signed [16:0] y_early,
     output logic signed [16:0] y_late
 );
 
-    // clocks m+1, m and m-1 of the merged stream, oldest sample at index 0
-    logic [24*18-1:0] history;
+    localparam logic [7*18-1:0] COEFFICIENTS_RESET = 126'd65536 << (3*18);
 
-    always_ff @(posedge clk)
-        history <= {x_data, history[24*18-1 : 8*18]};
+    // Reset, active set and history are this filter's own copies. They are kept apart
+    // from the identical registers of the other slices, so each stays in its own region.
+    logic reset;
+
+    (* keep *) always_ff @(posedge clk)
+        reset <= rst;
+
+    // active set, loaded on the same clock as the readback copy in the correction unit
+    logic [7*18-1:0] coefficients;
+
+    (* keep *) always_ff @(posedge clk) begin
+        if (reset)
+            coefficients <= COEFFICIENTS_RESET;
+        else if (coefficients_load)
+            coefficients <= coefficients_next;
+    end
+
+    // clocks m+1, m and m-1 of the merged stream, oldest sample at index FIRST; the
+    // taps reach back to lane SLICE + 5 of clock m-1, so older lanes are not kept
+    localparam int FIRST   = SLICE + 5;
+    localparam int SAMPLES = 24 - FIRST;
+
+    logic [SAMPLES*18-1:0] history;
+
+    (* keep *) always_ff @(posedge clk)
+        history <= {x_data, history[SAMPLES*18-1 : 8*18]};
 
     // lanes SLICE and SLICE + 4 of clock m
     logic signed [16:0] outputs [2];
@@ -25,7 +50,7 @@ module dsp_correction_fir #(
         for (genvar k = 0; k < 7; k++) begin : taps
             dsp_multiplier multiplier (
                 .clk     (clk),
-                .a       (history[18*(G + k - 3) +: 18]),
+                .a       (history[18*(G + k - 3 - FIRST) +: 18]),
                 .b       (coefficients[18*k +: 18]),
                 .product (terms[36*k +: 36])
             );

@@ -5,7 +5,7 @@ module dsp_halfband_engine #(
     parameter logic [N_LAST*18-1:0]  COEFFICIENTS_LAST  = '0
 ) (
     input  logic        clk,
-    input  logic        flush,
+    input  logic        flush_next,
     input  logic [3:0]  ratio_log2,
 
     input  logic [16:0] pair_even,
@@ -23,6 +23,12 @@ module dsp_halfband_engine #(
     output logic [19:0] result_tag,
     output logic        overrun
 );
+
+    // own copy of the cascade's flush register
+    logic flush;
+
+    (* keep *) always_ff @(posedge clk)
+        flush <= flush_next;
 
     // a window holds the 2*N_LAST newest odd and N_LAST newest even input
     // samples of one stage, newest first, odd samples in the low half

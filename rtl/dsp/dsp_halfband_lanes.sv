@@ -4,7 +4,7 @@ module dsp_halfband_lanes #(
     parameter logic [N*18-1:0] COEFFICIENTS = '0
 ) (
     input  logic                     clk,
-    input  logic                     flush,
+    input  logic                     flush_next,
     input  logic [LANES*17-1:0]      in_data,
     input  logic [LANES-1:0]         in_valid,
     input  logic [19:0]              in_tag,
@@ -12,6 +12,12 @@ module dsp_halfband_lanes #(
     output logic [LANES/2-1:0]       out_valid,
     output logic [19:0]              out_tag
 );
+
+    // own copy of the cascade's flush register
+    logic flush;
+
+    (* keep *) always_ff @(posedge clk)
+        flush <= flush_next;
 
     // history of whole clocks, oldest sample at index 0; output lane q is
     // centred on lane 2q of the clock CENTRE clocks above the oldest

@@ -1,7 +1,6 @@
 `verilator_config
 
 // generic history vectors keep whole clocks, and the rounding shifts drop low sum bits
-lint_off -rule UNUSEDSIGNAL -file "*rtl/dsp/dsp_correction_fir.sv" -match "*history*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/dsp/dsp_correction_fir.sv" -match "*sum*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/dsp/dsp_halfband_lanes.sv" -match "*history*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/dsp/dsp_halfband_mac.sv" -match "*sum*"

@@ -149,6 +149,56 @@ module host_port (
         .rd_both_out_of_reset (reply_link_usb)
     );
 
+    // readout stream input
+    // The stream is registered at the boundary in a two-word buffer, so ro_ready is a
+    // register as well. Each word keeps the ro_open it was offered with. With the buffer
+    // empty the registered ro_open stands for the next word, and it is never stale then,
+    // because the word taken on the clock before is still in the buffer.
+    logic [33:0] readout_head;
+    logic [33:0] readout_second;
+    logic [1:0]  readout_count;
+    logic        readout_open_in;
+    logic        readout_take;
+    logic        readout_pop;
+    logic [1:0]  readout_count_next;
+    logic        readout_valid;
+    logic [31:0] readout_data;
+    logic        readout_last;
+    logic        readout_open;
+    logic        readout_ready;
+
+    assign readout_take       = ro_valid && ro_ready;
+    assign readout_pop        = readout_ready && readout_valid;
+    assign readout_count_next = readout_count + {1'b0, readout_take} - {1'b0, readout_pop};
+
+    (* keep *) always_ff @(posedge clk_usb or posedge rst_usb) begin
+        if (rst_usb) begin
+            readout_count   <= '0;
+            readout_open_in <= 1'b0;
+            ro_ready        <= 1'b0;
+        end else begin
+            readout_count   <= readout_count_next;
+            readout_open_in <= ro_open;
+            ro_ready        <= readout_count_next != 2'd2;
+        end
+    end
+
+    (* keep *) always_ff @(posedge clk_usb) begin
+        if (readout_pop && readout_count == 2'd2)
+            readout_head <= readout_second;
+        if (readout_take) begin
+            if (readout_count - {1'b0, readout_pop} == 2'd0)
+                readout_head <= {ro_open, ro_last, ro_data};
+            else
+                readout_second <= {ro_open, ro_last, ro_data};
+        end
+    end
+
+    assign readout_valid = readout_count != 2'd0;
+    assign readout_data  = readout_head[31:0];
+    assign readout_last  = readout_head[32];
+    assign readout_open  = readout_valid ? readout_head[33] : readout_open_in;
+
     // protocol in the usb clock
     logic protocol_error;
     logic request_cut;
@@ -174,11 +224,11 @@ module host_port (
         .reply_word      (reply_word_usb),
         .reply_level     (reply_level),
         .reply_link_up   (reply_link_usb),
-        .ro_data         (ro_data),
-        .ro_last         (ro_last),
-        .ro_valid        (ro_valid),
-        .ro_open         (ro_open),
-        .ro_ready        (ro_ready),
+        .ro_data         (readout_data),
+        .ro_last         (readout_last),
+        .ro_valid        (readout_valid),
+        .ro_open         (readout_open),
+        .ro_ready        (readout_ready),
         .protocol_error  (protocol_error),
         .request_cut     (request_cut)
     );

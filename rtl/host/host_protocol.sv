@@ -63,6 +63,8 @@ module host_protocol #(
     logic [15:0] count;
     logic [15:0] data_left;
     logic        is_read;
+    logic [16:0] reply_count;
+    logic [16:0] start_level;
     logic        forward;
     logic        local_error;
     logic [31:0] error_word;
@@ -133,6 +135,8 @@ module host_protocol #(
             count          <= '0;
             data_left      <= '0;
             is_read        <= 1'b0;
+            reply_count    <= '0;
+            start_level    <= '0;
             forward        <= 1'b0;
             local_error    <= 1'b0;
             request_cut    <= 1'b0;
@@ -158,6 +162,9 @@ module host_protocol #(
                             count        <= rx_count;
                             data_left    <= rx_count;
                             is_read      <= rx_read;
+                            reply_count  <= rx_read ? {1'b0, rx_count} + 17'd1 : 17'd1;
+                            start_level  <= !rx_read ? 17'd1 :
+                                            rx_count[15:8] != 8'd0 ? 17'd256 : {1'b0, rx_count} + 17'd1;
                             forward      <= rx_count != 16'd0 && link_up;
                             local_error  <= rx_count != 16'd0 && !link_up;
                             request_cut  <= 1'b0;
@@ -197,20 +204,12 @@ module host_protocol #(
     end
 
     // reply and readout packets
-    logic [16:0] reply_count;
     logic [16:0] body_left;
     logic        pop_pending;
+    logic        push_pending;
+    logic [31:0] reply_held;
     logic        from_fifo;
     logic        reply_start;
-    logic [16:0] start_level;
-
-    assign reply_count = is_read ? {1'b0, count} + 17'd1 : 17'd1;
-
-    always_comb begin
-        start_level = reply_count;
-        if (start_level > 17'd256)
-            start_level = 17'd256;
-    end
 
     // the reply level is registered, so a pop of the last clock is not yet in it
     logic [REPLY_LEVEL_BITS-1:0] reply_level_held;
@@ -231,7 +230,7 @@ module host_protocol #(
 
     assign reply_pop = send_state == SEND_REPLY_BODY && from_fifo && !pop_pending &&
                        reply_available && !tx_almost_full && body_left != 17'd0;
-    assign ro_ready  = send_state == SEND_READOUT && !tx_almost_full && !rst;
+    assign ro_ready  = send_state == SEND_READOUT && !tx_almost_full;
 
     always_comb begin
         tx_push    = 1'b0;
@@ -251,10 +250,10 @@ module host_protocol #(
                 tx_data = {is_read ? TYPE_READ_REPLY : TYPE_WRITE_REPLY, tag, reply_count[15:0]};
             end
             SEND_REPLY_BODY: begin
-                if (pop_pending) begin
+                if (push_pending) begin
                     tx_push = 1'b1;
-                    tx_data = reply_word;
-                end else if (!from_fifo && body_left != 17'd0 && !tx_almost_full) begin
+                    tx_data = reply_held;
+                end else if (!pop_pending && !from_fifo && body_left != 17'd0 && !tx_almost_full) begin
                     tx_push = 1'b1;
                     tx_data = body_left == 17'd1 && (local_error || request_cut) ? 32'd1 : 32'd0;
                 end
@@ -268,15 +267,22 @@ module host_protocol #(
         endcase
     end
 
+    // the reply fifo's block ram output is registered before it reaches the transmit
+    // buffer, because its clock-to-out takes most of the clock
+    always_ff @(posedge clk)
+        reply_held <= reply_word;
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             send_state  <= SEND_IDLE;
             body_left   <= '0;
-            pop_pending <= 1'b0;
-            reply_sent  <= 1'b0;
+            pop_pending  <= 1'b0;
+            push_pending <= 1'b0;
+            reply_sent   <= 1'b0;
         end else begin
-            reply_sent  <= 1'b0;
-            pop_pending <= reply_pop;
+            reply_sent   <= 1'b0;
+            pop_pending  <= reply_pop;
+            push_pending <= pop_pending;
 
             case (send_state)
                 // after a usb reset the readout stream can resume inside a packet, so
@@ -308,9 +314,9 @@ module host_protocol #(
                 end
 
                 SEND_REPLY_BODY: begin
-                    if (reply_pop || (tx_push && !pop_pending))
+                    if (reply_pop || (tx_push && !push_pending))
                         body_left <= body_left - 17'd1;
-                    if (body_left == 17'd0 && !pop_pending) begin
+                    if (body_left == 17'd0 && !pop_pending && !push_pending) begin
                         reply_sent <= 1'b1;
                         send_state <= SEND_IDLE;
                     end

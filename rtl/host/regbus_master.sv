@@ -52,7 +52,15 @@ module regbus_master #(
     logic [15:0] error_index;
     logic        last_access;
 
-    assign link_up = request_link_up && reply_link_up;
+    // The link flags come from the fifo reset logic, placed apart from the master. They
+    // are registered here, so the master reacts to a lost link a clock later. A pop in
+    // that clock is refused by the fifo, and the word read after it is dropped.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            link_up <= 1'b0;
+        else
+            link_up <= request_link_up && reply_link_up;
+    end
 
     // The word popped from the fifo leaves the block RAM unregistered on the next clock.
     // It is registered once, then again with its header fields decoded, before it is used.

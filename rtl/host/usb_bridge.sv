@@ -182,7 +182,6 @@ module usb_bridge #(
     // Two reads can be in flight when RD_N is decided, plus the one being decided, and
     // the level is a clock old, so RD_N is asserted only while four entries are free.
     logic rx_room;
-    logic rx_wanted;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
@@ -191,90 +190,159 @@ module usb_bridge #(
             rx_room <= rx_level <= 7'd60;
     end
 
-    assign rx_wanted = !rxf_n_in && rx_room && !stall;
-
     // transmit buffer, words stay until the bridge is seen to accept them
     logic [32:0] tx_buffer [8];
     logic [3:0]  tx_write_pointer;
+    logic [3:0]  tx_write_late;
     logic [3:0]  send_pointer;
     logic [3:0]  ack_pointer;
     logic [3:0]  tx_level;
+    logic        tx_filling;
     logic        tx_accept;
 
     assign tx_level       = tx_write_pointer - ack_pointer;
-    assign tx_almost_full = rst || tx_level >= 4'd6;
-    assign tx_accept      = tx_push && !rst && !tx_level[3];
+    assign tx_almost_full = tx_filling;
+    assign tx_accept      = tx_push && !tx_level[3];
+
+    // The flag is registered a level early, so a push seen as allowed still finds at
+    // most five words in the buffer, as with an unregistered flag at six. A reply word
+    // popped from its fifo is pushed two clocks later, so up to seven are then held. The
+    // flag is set through the reset, so it needs no term of the reset net itself.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            tx_filling <= 1'b1;
+        else
+            tx_filling <= tx_level >= 4'd5;
+    end
 
     always_ff @(posedge clk) begin
         if (tx_accept)
             tx_buffer[tx_write_pointer[2:0]] <= {tx_readout, tx_data};
     end
 
+    // The bus direction logic beside the pins sees the write pointer a clock late, so a
+    // word pushed into an empty buffer is presented a clock later. The word is in the
+    // buffer by then, and the pointer stays with the buffer and the protocol.
+    (* keep *) always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            tx_write_late <= '0;
+        else
+            tx_write_late <= tx_write_pointer;
+    end
+
     // acceptance of the word written one cycle back, always the oldest one unaccepted
+    // TXE_N and RXF_N come from the I/O cells, so everything that does not depend on them
+    // is formed first from registers and kept as nets, and the flags only pick results.
+    (* keep *) logic        write_checked;
+    (* keep *) logic [3:0]  ack_step;
+    (* keep *) logic [3:0]  resend_pointer;
+    (* keep *) logic        oldest_readout;
+    (* keep *) logic [31:0] resend_word;
+    (* keep *) logic [31:0] send_word;
     logic [3:0] ack_next;
-    logic [3:0] send_next;
     logic       readout_accepted;
 
+    assign write_checked  = write_sent && !stall;
+    assign ack_step       = write_checked ? ack_pointer + 4'd1 : ack_pointer;
+    assign oldest_readout = write_checked && tx_buffer[ack_pointer[2:0]][32];
+    assign send_word      = tx_buffer[send_pointer[2:0]][31:0];
+
     always_comb begin
-        ack_next         = ack_pointer;
-        send_next        = send_pointer;
-        readout_accepted = 1'b0;
-        if (write_sent && !stall) begin
-            if (!txe_n_in) begin
-                ack_next         = ack_pointer + 4'd1;
-                readout_accepted = tx_buffer[ack_pointer[2:0]][32];
-            end else begin
-                send_next = ack_pointer;
-            end
+        resend_pointer = send_pointer;
+        resend_word    = send_word;
+        if (write_checked) begin
+            resend_pointer = ack_pointer;
+            resend_word    = tx_buffer[ack_pointer[2:0]][31:0];
         end
     end
 
+    assign ack_next         = txe_n_in ? ack_pointer : ack_step;
+    assign readout_accepted = !txe_n_in && oldest_readout;
+
     // bus direction
     logic [1:0] mode;
-    logic [1:0] mode_next;
     logic [6:0] burst;
     logic       last_was_read;
-    logic       unsent;
-    logic       tx_wanted;
     logic       burst_done;
+    logic       tx_waiting;
+    logic       rx_possible;
 
-    assign unsent     = send_next != tx_write_pointer;
-    assign tx_wanted  = unsent && !txe_n_in && !stall;
-    assign burst_done = burst >= 7'(BURST_LIMIT - 1);
+    assign tx_waiting  = send_pointer != tx_write_late && !stall;
+    assign rx_possible = rx_room && !stall;
+    assign burst_done  = burst >= 7'(BURST_LIMIT - 1);
 
-    always_comb begin
-        mode_next = mode;
-        case (mode)
+    function automatic logic [1:0] direction(input logic [1:0] now, input logic rx_wanted,
+                                             input logic tx_wanted, input logic burst_end,
+                                             input logic read_before);
+        logic [1:0] next;
+        next = now;
+        case (now)
             IDLE: begin
-                if (rx_wanted && !(tx_wanted && last_was_read))
-                    mode_next = READ;
+                if (rx_wanted && !(tx_wanted && read_before))
+                    next = READ;
                 else if (tx_wanted)
-                    mode_next = WRITE;
+                    next = WRITE;
             end
             READ: begin
-                if (!rx_wanted || (tx_wanted && burst_done))
-                    mode_next = RELEASE;
+                if (!rx_wanted || (tx_wanted && burst_end))
+                    next = RELEASE;
             end
             RELEASE:
-                mode_next = IDLE;
+                next = IDLE;
             WRITE: begin
-                if (rx_wanted && (!tx_wanted || burst_done))
-                    mode_next = READ;
+                if (rx_wanted && (!tx_wanted || burst_end))
+                    next = READ;
                 else if (!tx_wanted)
-                    mode_next = IDLE;
+                    next = IDLE;
             end
             default:
-                mode_next = IDLE;
+                next = IDLE;
         endcase
+        return next;
+    endfunction
+
+    // next state for each value of {TXE_N, RXF_N}, picked by the flags at the end.
+    // Each choice is {mode, OE_N, release, present, read, burst clear, last was read,
+    // send pointer}.
+    (* keep *) logic [3:0][11:0] choice;
+    logic [11:0] chosen;
+
+    always_comb begin
+        for (int flags = 0; flags < 4; flags++) begin
+            logic       tx_wanted;
+            logic       rx_wanted;
+            logic [1:0] next;
+            logic       present_word;
+            logic       read_word;
+            logic       read_after;
+            logic [3:0] send_after;
+
+            tx_wanted    = flags[1] ? 1'b0 : tx_waiting;
+            rx_wanted    = flags[0] ? 1'b0 : rx_possible;
+            next         = direction(mode, rx_wanted, tx_wanted, burst_done, last_was_read);
+            present_word = next == WRITE && tx_wanted;
+            read_word    = mode == READ && next == READ && rx_room;
+
+            read_after = last_was_read;
+            if (mode == READ && next != READ)
+                read_after = 1'b1;
+            else if (mode == WRITE && next != WRITE)
+                read_after = 1'b0;
+
+            if (flags[1])
+                send_after = resend_pointer;
+            else
+                send_after = present_word ? send_pointer + 4'd1 : send_pointer;
+
+            choice[flags] = {next, next != READ, next != WRITE, present_word, read_word,
+                             next != mode, read_after, send_after};
+        end
     end
 
-    logic        present;
-    logic        read_next;
+    assign chosen = choice[{txe_n_in, rxf_n_in}];
+
     logic [31:0] accepted_raw;
     logic [31:0] accepted_delay [2];
-
-    assign present   = mode_next == WRITE && tx_wanted;
-    assign read_next = mode == READ && mode_next == READ && rx_room;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -295,23 +363,20 @@ module usb_bridge #(
             ro_accepted      <= '0;
             write_refused    <= 1'b0;
         end else begin
-            mode <= mode_next;
-            if (mode_next != mode)
+            mode <= chosen[11:10];
+            if (chosen[5])
                 burst <= '0;
             else if ((mode == READ && read_strobe) || (mode == WRITE && write_strobe))
                 burst <= burst_done ? burst : burst + 7'd1;
-            if (mode == READ && mode_next != READ)
-                last_was_read <= 1'b1;
-            else if (mode == WRITE && mode_next != WRITE)
-                last_was_read <= 1'b0;
+            last_was_read <= chosen[4];
 
-            usb_oe_n    <= mode_next != READ;
-            usb_rd_n    <= !read_next;
-            read_strobe <= read_next;
+            usb_oe_n    <= chosen[9];
+            usb_rd_n    <= !chosen[6];
+            read_strobe <= chosen[6];
 
-            pin_release  <= {36{mode_next != WRITE}};
-            write_strobe <= present;
-            send_pointer <= present ? send_next + 4'd1 : send_next;
+            pin_release  <= {36{chosen[8]}};
+            write_strobe <= chosen[7];
+            send_pointer <= chosen[3:0];
 
             if (tx_accept)
                 tx_write_pointer <= tx_write_pointer + 4'd1;
@@ -327,6 +392,6 @@ module usb_bridge #(
     end
 
     always_ff @(posedge clk)
-        pin_out <= {4'hF, tx_buffer[send_next[2:0]][31:0]};
+        pin_out <= {4'hF, txe_n_in ? resend_word : send_word};
 
 endmodule

@@ -30,6 +30,21 @@ module code_histogram (
     localparam logic [1:0] MODE_SAMPLES = 2'd1;
     localparam logic [1:0] MODE_TICKS   = 2'd2;
 
+    // local copy of the bus
+    // The request fields are shared by every unit, so this copy is kept apart from the
+    // others and the decode below sees only nearby registers.
+    logic        bus_sel;
+    logic        bus_we;
+    logic [15:0] bus_addr;
+    logic [31:0] bus_wdata;
+
+    (* keep *) always_ff @(posedge clk) begin
+        bus_sel   <= rst ? 1'b0 : rb_sel;
+        bus_we    <= rb_we;
+        bus_addr  <= rb_addr;
+        bus_wdata <= rb_wdata;
+    end
+
     // configuration
     logic        source_corrected;
     logic [1:0]  mode;
@@ -56,13 +71,13 @@ module code_histogram (
     logic        command_stop;
     logic        command_clear;
 
-    assign bus_write       = rb_sel && rb_we;
-    assign bus_read        = rb_sel && !rb_we;
-    assign bin_access      = rb_addr[15:11] == 5'd0;
-    assign register_access = rb_addr[15:12] == 4'd0 && rb_addr[11:0] >= CONTROL && rb_addr[11:0] <= COUNTER;
-    assign command_start   = bus_write && rb_addr[11:0] == CONTROL && register_access && rb_wdata[0];
-    assign command_stop    = bus_write && rb_addr[11:0] == CONTROL && register_access && rb_wdata[1];
-    assign command_clear   = bus_write && rb_addr[11:0] == CONTROL && register_access && rb_wdata[2];
+    assign bus_write       = bus_sel && bus_we;
+    assign bus_read        = bus_sel && !bus_we;
+    assign bin_access      = bus_addr[15:11] == 5'd0;
+    assign register_access = bus_addr[15:12] == 4'd0 && bus_addr[11:0] >= CONTROL && bus_addr[11:0] <= COUNTER;
+    assign command_start   = bus_write && bus_addr[11:0] == CONTROL && register_access && bus_wdata[0];
+    assign command_stop    = bus_write && bus_addr[11:0] == CONTROL && register_access && bus_wdata[1];
+    assign command_clear   = bus_write && bus_addr[11:0] == CONTROL && register_access && bus_wdata[2];
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -72,14 +87,14 @@ module code_histogram (
             base             <= 16'd0;
             limit            <= 32'd0;
         end else if (bus_write && register_access) begin
-            case (rb_addr[11:0])
+            case (bus_addr[11:0])
                 CONFIG: begin
-                    source_corrected <= rb_wdata[0];
-                    mode             <= rb_wdata[5:4];
-                    shift            <= rb_wdata[11:8];
+                    source_corrected <= bus_wdata[0];
+                    mode             <= bus_wdata[5:4];
+                    shift            <= bus_wdata[11:8];
                 end
-                BASE:  base  <= rb_wdata[15:0];
-                LIMIT: limit <= rb_wdata;
+                BASE:  base  <= bus_wdata[15:0];
+                LIMIT: limit <= bus_wdata;
                 default: ;
             endcase
         end
@@ -204,7 +219,7 @@ module code_histogram (
             .clear_enable  (clearing),
             .clear_address (clear_address),
             .host_enable   (host_enable),
-            .host_address  (rb_addr[9:1]),
+            .host_address  (bus_addr[9:1]),
             .host_data     (host_data[lane]),
             .busy          (lane_busy[lane])
         );
@@ -225,7 +240,7 @@ module code_histogram (
     assign bad_access  = (!bin_access && !register_access) || (bus_read && bin_access && !bin_read_ok);
 
     always_comb begin
-        case (rb_addr[11:0])
+        case (bus_addr[11:0])
             CONFIG:  register_data = {20'd0, shift, 2'd0, mode, 3'd0, source_corrected};
             BASE:    register_data = {16'd0, base};
             LIMIT:   register_data = limit;
@@ -239,8 +254,8 @@ module code_histogram (
     logic bin_issued_high;
 
     always_ff @(posedge clk) begin
-        bin_issued_lane <= rb_addr[10];
-        bin_issued_high <= rb_addr[0];
+        bin_issued_lane <= bus_addr[10];
+        bin_issued_high <= bus_addr[0];
         bin_read_lane   <= bin_issued_lane;
         bin_read_high   <= bin_issued_high;
         if (rst) begin
@@ -252,8 +267,8 @@ module code_histogram (
         end else begin
             bin_read_issued  <= bin_read_ok;
             bin_read_pending <= bin_read_issued;
-            rb_ack   <= bin_read_pending || (rb_sel && !bin_read_ok);
-            rb_err   <= rb_sel && bad_access;
+            rb_ack   <= bin_read_pending || (bus_sel && !bin_read_ok);
+            rb_err   <= bus_sel && bad_access;
             if (bin_read_pending)
                 rb_rdata <= bin_read_high ? {28'd0, host_data[bin_read_lane][35:32]}
                                           : host_data[bin_read_lane][31:0];

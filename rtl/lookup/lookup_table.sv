@@ -50,22 +50,40 @@ module lookup_table (
         valid_in <= rst ? 1'b0 : cap_valid;
     end
 
+    // local copy of the bus
+    // The request fields are shared by every unit, so this copy is kept apart from the
+    // others and the decode below sees only nearby registers.
+    logic        bus_sel;
+    logic        bus_we;
+    logic [15:0] bus_addr;
+    logic [15:0] bus_wdata;
+
+    (* keep *) always_ff @(posedge clk) begin
+        bus_sel   <= rst ? 1'b0 : rb_sel;
+        bus_we    <= rb_we;
+        bus_addr  <= rb_addr;
+        bus_wdata <= rb_wdata[15:0];
+    end
+
     // host access, one at a time and only while the path is held
+    logic        bus_bad;
     logic        host_read;
     logic        host_write;
     logic [13:0] host_address;
     logic [15:0] host_data;
     logic        host_read_done;
 
+    assign bus_bad = !hold || bus_addr[15:14] != 2'b00;
+
     always_ff @(posedge clk) begin
-        host_address <= rb_addr[13:0];
-        host_data    <= rb_wdata[15:0];
+        host_address <= bus_addr[13:0];
+        host_data    <= bus_wdata;
         if (rst) begin
             host_read  <= 1'b0;
             host_write <= 1'b0;
         end else begin
-            host_read  <= rb_sel && !rb_we && hold && rb_addr[15:14] == 2'b00;
-            host_write <= rb_sel && rb_we && hold && rb_addr[15:14] == 2'b00;
+            host_read  <= bus_sel && !bus_we && !bus_bad;
+            host_write <= bus_sel && bus_we && !bus_bad;
         end
     end
 
@@ -107,17 +125,21 @@ module lookup_table (
     end
 
     // bus response
+    // A table read is answered from lut_code, a clock after the block ram output,
+    // because the ram's clock-to-out leaves no time for a route to the bus registers.
+    logic host_read_late;
+
     always_ff @(posedge clk) begin
         host_read_done <= rst ? 1'b0 : host_read && hold_in;
+        host_read_late <= rst ? 1'b0 : host_read_done;
         if (rst) begin
             rb_ack   <= 1'b0;
             rb_err   <= 1'b0;
             rb_rdata <= '0;
         end else begin
-            rb_ack   <= host_read_done || host_write
-                     || (rb_sel && (!hold || rb_addr[15:14] != 2'b00));
-            rb_err   <= rb_sel && (!hold || rb_addr[15:14] != 2'b00);
-            rb_rdata <= host_read_done ? {16'h0000, read_a} : 32'h0000_0000;
+            rb_ack   <= host_read_late || host_write || (bus_sel && bus_bad);
+            rb_err   <= bus_sel && bus_bad;
+            rb_rdata <= host_read_late ? {16'h0000, lut_code[15:0]} : 32'h0000_0000;
         end
     end
 

@@ -28,7 +28,8 @@ module stage_crc_lanes #(
     localparam int SECOND_BITS = 32 - WIDTH;
     localparam int COUNT_BITS = 32 - LANE_BITS;
 
-    // input registers, two deep so that the schedule flags are ready a clock ahead
+    // The unit registers the inputs once, and the second register here lets the
+    // schedule flags be formed a clock ahead.
     logic [BITS-1:0]     data_early;
     logic [BITS-1:0]     data_in;
     logic                valid_early;
@@ -36,13 +37,14 @@ module stage_crc_lanes #(
     logic [63:LANE_BITS] clock_early;
     logic [63:LANE_BITS] clock_in;
 
+    assign data_early  = data;
+    assign clock_early = ts[63:LANE_BITS];
+    assign valid_early = valid;
+
     always_ff @(posedge clk) begin
-        data_early  <= data;
-        clock_early <= ts[63:LANE_BITS];
-        valid_early <= !rst && valid;
-        data_in     <= data_early;
-        clock_in    <= clock_early;
-        valid_in    <= !rst && valid_early;
+        data_in  <= data_early;
+        clock_in <= clock_early;
+        valid_in <= !rst && valid_early;
     end
 
     // The clock after an arm only loads the schedule flags, and a disarm waits one
@@ -58,7 +60,8 @@ module stage_crc_lanes #(
 
     assign flush = rst || arm || disarm_late;
 
-    // window length minus one, at least 1
+    // Window length minus one, at least 1. It is registered once more before use, so
+    // that the lane sums below can be formed a clock ahead from the same value.
     logic [31:0]           length_last;
     logic [COUNT_BITS-1:0] span;
     logic [COUNT_BITS-1:0] span_next;
@@ -68,16 +71,15 @@ module stage_crc_lanes #(
     logic                  dense;
     logic                  single;
 
-    assign length_last = length < 32'd2 ? 32'd1 : length - 32'd1;
-
     always_ff @(posedge clk) begin
-        span      <= length_last[31:LANE_BITS];
-        span_next <= length_last[31:LANE_BITS] + COUNT_BITS'(1);
-        span_zero <= length_last[31:LANE_BITS] == '0;
-        span_one  <= length_last[31:LANE_BITS] == COUNT_BITS'(1);
-        last_lane <= length_last[LANE_BITS-1:0];
-        dense     <= period != 32'd0 && period < 32'(LANES);
-        single    <= period == 32'd0;
+        length_last <= length < 32'd2 ? 32'd1 : length - 32'd1;
+        span        <= length_last[31:LANE_BITS];
+        span_next   <= length_last[31:LANE_BITS] + COUNT_BITS'(1);
+        span_zero   <= length_last[31:LANE_BITS] == '0;
+        span_one    <= length_last[31:LANE_BITS] == COUNT_BITS'(1);
+        last_lane   <= length_last[LANE_BITS-1:0];
+        dense       <= period != 32'd0 && period < 32'(LANES);
+        single      <= period == 32'd0;
     end
 
     // start schedule. The next start moves on by one period a clock, which keeps up
@@ -86,25 +88,81 @@ module stage_crc_lanes #(
     // first valid sample after it. The flags compare against the clock one stage ahead.
     logic [63:0] next_start;
     logic [63:0] following;
-    logic [63:0] next_start_next;
     logic [63:0] opened;
     logic        opened_any;
     logic        advance;
     logic        due;
     logic        same;
-    logic        start_new;
     logic        start_new_late;
+    logic        due_new;
 
-    assign advance         = armed && due;
-    assign next_start_next = arm ? start : advance ? following : next_start;
+    assign advance = armed && due;
+
+    // Compares are written as the borrow of a subtraction, so that each maps to its own
+    // carry chain. Yosys otherwise shares one subtractor between a pair of compares and
+    // adds a zero detect behind it.
+    function automatic logic at_most(input logic [63:0] low, input logic [63:0] high);
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [64:0] difference;
+        /* verilator lint_on UNUSEDSIGNAL */
+        difference = {1'b0, high} - {1'b0, low};
+        return !difference[64];
+    endfunction
+
+    // Each start the schedule can move to is compared on its own, and the flag is
+    // picked after the compare. This keeps the select out of the carry chains.
+    logic [63:0] start_following;
+    logic [63:0] following_following;
+    logic [63:0] held_following;
+    logic        following_due;
+    logic        held_due;
+    logic        following_same;
+    logic        held_same;
+    logic        following_new;
+    logic        held_new;
+
+    assign start_following     = start + 64'(period);
+    assign following_following = following + 64'(period);
+    assign held_following      = next_start + 64'(period);
+    assign following_due       = at_most(64'(following[63:LANE_BITS]), 64'(clock_early));
+    assign held_due            = at_most(64'(next_start[63:LANE_BITS]), 64'(clock_early));
+    assign following_same      = following_due && at_most(64'(clock_early), 64'(following[63:LANE_BITS]));
+    assign held_same           = held_due && at_most(64'(clock_early), 64'(next_start[63:LANE_BITS]));
+    assign following_new       = !at_most(following, opened);
+    assign held_new            = !at_most(next_start, opened);
 
     always_ff @(posedge clk) begin
-        next_start     <= next_start_next;
-        following      <= next_start_next + 64'(period);
-        due            <= !arm && next_start_next[63:LANE_BITS] <= clock_early;
-        same           <= !arm && next_start_next[63:LANE_BITS] == clock_early;
-        start_new      <= arm || !opened_any || next_start_next > opened;
-        start_new_late <= arm || !opened_any || next_start > opened;
+        if (arm) begin
+            next_start <= start;
+            following  <= start_following;
+        end else if (advance) begin
+            next_start <= following;
+            following  <= following_following;
+        end else begin
+            following  <= held_following;
+        end
+        due            <= !arm && (advance ? following_due : held_due);
+        same           <= !arm && (advance ? following_same : held_same);
+        start_new_late <= arm || !opened_any || held_new;
+        due_new        <= !arm && (advance ? following_due && (!opened_any || following_new) :
+                                             held_due && (!opened_any || held_new));
+    end
+
+    // last lane of a window that opens in the start's own lane
+    logic [LANE_BITS-1:0] start_lane_next;
+    logic                 wraps_same;
+    logic [LANE_BITS-1:0] end_lane_same;
+
+    assign start_lane_next = arm ? start[LANE_BITS-1:0] :
+                             advance ? following[LANE_BITS-1:0] : next_start[LANE_BITS-1:0];
+
+    logic [LANES-1:0]     ahead_of_start;
+
+    always_ff @(posedge clk) begin
+        {wraps_same, end_lane_same} <= (LANE_BITS + 1)'(start_lane_next) +
+                                       (LANE_BITS + 1)'(length_last[LANE_BITS-1:0]);
+        for (int lane = 0; lane < LANES; lane++)
+            ahead_of_start[lane] <= lane < int'(start_lane_next);
     end
 
     // A start that passes while the stage is busy is held as pending. Whether it came
@@ -113,17 +171,18 @@ module stage_crc_lanes #(
     logic                 candidate;
     logic                 pending_now;
     logic                 closing_reg;
-    logic                 free;
+    logic                 open_now;
     logic                 starts_here;
     logic [LANE_BITS-1:0] first_lane;
     logic                 wraps;
     logic [LANE_BITS-1:0] end_lane_open;
 
     assign pending_now = pending || (candidate && start_new_late);
-    assign free        = armed && !running && !closing_reg;
-    assign starts_here = free && valid_in && (pending_now || (due && start_new));
+    assign open_now    = armed && !closing_reg && (pending_now || due_new);
+    assign starts_here = valid_in && !running && open_now;
     assign first_lane  = pending_now || !same ? '0 : next_start[LANE_BITS-1:0];
-    assign {wraps, end_lane_open} = (LANE_BITS + 1)'(first_lane) + (LANE_BITS + 1)'(last_lane);
+    assign wraps         = !pending_now && same && wraps_same;
+    assign end_lane_open = pending_now || !same ? last_lane : end_lane_same;
 
     // window extent in clocks
     logic [COUNT_BITS-1:0] remaining;
@@ -132,7 +191,7 @@ module stage_crc_lanes #(
     logic                  ends_here;
     logic [LANE_BITS-1:0]  end_lane;
 
-    assign take      = starts_here || (running && valid_in);
+    assign take      = valid_in && (running || open_now);
     assign ends_here = starts_here ? span_zero && !wraps : running && valid_in && last_clock;
 
     always_ff @(posedge clk) begin
@@ -156,21 +215,27 @@ module stage_crc_lanes #(
 
             if (starts_here) begin
                 armed      <= !single;
-                opened     <= {clock_in, first_lane};
                 opened_any <= 1'b1;
-                remaining  <= wraps ? span_next : span;
-                last_clock <= wraps ? span_zero : span_one;
-                end_lane   <= end_lane_open;
                 pending    <= dense || (same && pending_now && next_start[LANE_BITS-1:0] != '0);
                 candidate  <= 1'b0;
             end else begin
-                if (take) begin
-                    remaining  <= remaining - COUNT_BITS'(1);
-                    last_clock <= remaining == COUNT_BITS'(2);
-                end
                 pending   <= pending_now;
                 candidate <= advance;
             end
+        end
+    end
+
+    // These only matter while a window is open and are loaded when one opens, so they
+    // skip the clear to keep it off their enables.
+    always_ff @(posedge clk) begin
+        if (starts_here) begin
+            opened     <= {clock_in, first_lane};
+            remaining  <= wraps ? span_next : span;
+            last_clock <= wraps ? span_zero : span_one;
+            end_lane   <= end_lane_open;
+        end else if (take) begin
+            remaining  <= remaining - COUNT_BITS'(1);
+            last_clock <= remaining == COUNT_BITS'(2);
         end
     end
 
@@ -188,13 +253,23 @@ module stage_crc_lanes #(
     logic [LANE_BITS-1:0] head_reg;
     logic [LANE_BITS-1:0] head_lane;
 
+    // The lanes are cleared behind their register, so the window's opening drives
+    // eight flip-flops rather than every data bit.
+    logic [BITS-1:0]  window_raw;
+    logic [LANES-1:0] lane_clear;
+
     always_ff @(posedge clk) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-            if (starts_here && lane < int'(first_lane))
-                window_data[WIDTH * lane +: WIDTH] <= '0;
-            else
-                window_data[WIDTH * lane +: WIDTH] <= data_in[WIDTH * lane +: WIDTH];
-        end
+        window_raw <= data_in;
+        for (int lane = 0; lane < LANES; lane++)
+            lane_clear[lane] <= starts_here && !pending_now && same && ahead_of_start[lane];
+    end
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++)
+            window_data[WIDTH * lane +: WIDTH] = lane_clear[lane] ? '0 : window_raw[WIDTH * lane +: WIDTH];
+    end
+
+    always_ff @(posedge clk) begin
         end_reg      <= starts_here ? end_lane_open : end_lane;
         head_reg     <= starts_here ? ~last_lane : head_lane;
         open_reg     <= starts_here;

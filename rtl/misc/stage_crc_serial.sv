@@ -21,16 +21,14 @@ module stage_crc_serial #(
     output logic             running
 );
 
-    // input register
+    // registered in the unit
     logic [WIDTH-1:0] data_in;
     logic             valid_in;
     logic [63:0]      index_in;
 
-    always_ff @(posedge clk) begin
-        data_in  <= data;
-        index_in <= index;
-        valid_in <= !rst && valid;
-    end
+    assign data_in  = data;
+    assign index_in = index;
+    assign valid_in = valid;
 
     // Sample timestamp j*R, a clock ahead of the window decision. Through clocks
     // without a sample it holds the last one, which is what the schedule compares
@@ -39,14 +37,22 @@ module stage_crc_serial #(
     logic [WIDTH-1:0] data_early;
     logic             valid_early;
     logic [63:0]      reach_early;
+    logic [63:0]      reach_due;
 
     always_ff @(posedge clk) begin
         data_early  <= data_in;
         valid_early <= !rst && valid_in;
-        if (valid_in)
+    end
+
+    // a second copy for the due compares, to share out the load
+    (* keep *) always_ff @(posedge clk) begin
+        if (valid_in) begin
             reach_early <= index_in << ratio;
-        else if (arm)
+            reach_due   <= index_in << ratio;
+        end else if (arm) begin
             reach_early <= '0;
+            reach_due   <= '0;
+        end
     end
 
     logic [WIDTH-1:0] sample;
@@ -106,10 +112,7 @@ module stage_crc_serial #(
     logic        due;
     logic        new_held;
     logic        new_opening;
-    logic        passed_held;
-    logic        passed_opening;
     logic        start_new;
-    logic        start_passed;
     logic        pending;
     logic        starts_here;
 
@@ -117,37 +120,83 @@ module stage_crc_serial #(
     assign start_end     = start + 64'(period);
     assign following_end = following + 64'(period);
 
+    // Compares are written as the borrow of a subtraction, so that each maps to its own
+    // carry chain. Yosys otherwise shares one subtractor between a pair of compares and
+    // adds a zero detect behind it.
+    function automatic logic at_most(input logic [63:0] low, input logic [63:0] high);
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [64:0] difference;
+        /* verilator lint_on UNUSEDSIGNAL */
+        difference = {1'b0, high} - {1'b0, low};
+        return !difference[64];
+    endfunction
+
+    // each start the schedule can move to, against the sample timestamps
+    logic start_due;
+    logic following_due;
+    logic held_due;
+    logic following_new;
+    logic held_new;
+    logic following_opening;
+    logic held_opening;
+    logic periodic;
+    logic passed_held_next;
+    logic passed_opening_next;
+    logic due_next;
+    logic new_held_next;
+    logic new_opening_next;
+
+    assign start_due           = at_most(start, reach_due);
+    assign following_due       = at_most(following, reach_due);
+    assign held_due            = at_most(next_start, reach_due);
+    assign following_new       = !opened_any || !at_most(following, opened);
+    assign held_new            = !opened_any || !at_most(next_start, opened);
+    assign following_opening   = !at_most(following, reach);
+    assign held_opening        = !at_most(next_start, reach);
+    assign periodic            = period != 32'd0;
+    assign passed_held_next    = !arm_late && opened_any && at_most(opened_end, reach_early);
+    assign passed_opening_next = at_most(reach_end, reach_early);
+
+    assign due_next         = arm_late ? start_due : advance ? following_due : held_due;
+    assign new_held_next    = arm_late || (advance ? following_new : held_new);
+    assign new_opening_next = advance ? following_opening : held_opening;
+
+    // The opening condition is also kept whole for either choice of reference, each
+    // formed straight from the compares. The choice after an arm is always the held
+    // one, so open_opening leaves the arm out.
+    logic open_held;
+    logic open_opening;
+    logic open_held_next;
+    logic open_opening_next;
+
+    assign open_held_next = arm_late ? start_due :
+                            (advance ? following_due && following_new : held_due && held_new) ||
+                            (periodic && passed_held_next);
+    assign open_opening_next = (advance ? following_due && following_opening : held_due && held_opening) ||
+                               (periodic && passed_opening_next);
+
     always_ff @(posedge clk) begin
         if (arm_late) begin
             next_start <= start;
             following  <= start_end;
-            due        <= start <= reach_early;
         end else if (advance) begin
             next_start <= following;
             following  <= following_end;
-            due        <= following <= reach_early;
-        end else begin
-            due        <= next_start <= reach_early;
         end
 
-        if (advance) begin
-            new_held    <= !opened_any || following > opened;
-            new_opening <= following > reach;
-        end else begin
-            new_held    <= !opened_any || next_start > opened;
-            new_opening <= next_start > reach;
-        end
-        if (arm_late)
-            new_held <= 1'b1;
-
-        passed_held    <= !arm_late && opened_any && reach_early >= opened_end;
-        passed_opening <= reach_early >= reach_end;
-        opened_last    <= !clear && starts_here;
+        due          <= due_next;
+        new_held     <= new_held_next;
+        new_opening  <= new_opening_next;
+        open_held    <= open_held_next;
+        open_opening <= open_opening_next;
+        opened_last  <= !clear && starts_here;
     end
 
-    assign start_new    = opened_last ? new_opening : new_held;
-    assign start_passed = !single && (opened_last ? passed_opening : passed_held);
-    assign starts_here  = armed && !running && sample_valid && (pending || (due && start_new) || start_passed);
+    logic open_now;
+
+    assign start_new   = opened_last ? new_opening : new_held;
+    assign open_now    = armed && (pending || (opened_last ? open_opening : open_held));
+    assign starts_here = sample_valid && !running && open_now;
 
     // window
     logic        take;
@@ -155,7 +204,7 @@ module stage_crc_serial #(
     logic        last;
     logic [31:0] remaining;
 
-    assign take      = starts_here || (running && sample_valid);
+    assign take      = sample_valid && (running || open_now);
     assign ends_here = starts_here ? length_one : running && sample_valid && last;
 
     always_ff @(posedge clk) begin
@@ -169,16 +218,11 @@ module stage_crc_serial #(
             pending    <= 1'b0;
             opened_any <= 1'b0;
         end else begin
-            if (take) begin
-                running   <= !ends_here;
-                remaining <= starts_here ? length_less : remaining - 32'd1;
-                last      <= starts_here ? length_two : remaining == 32'd2;
-            end
+            if (take)
+                running <= !ends_here;
 
             if (starts_here) begin
                 armed      <= !single;
-                opened     <= reach;
-                opened_end <= reach_end;
                 opened_any <= 1'b1;
                 pending    <= 1'b0;
             end else if (advance && start_new) begin
@@ -188,6 +232,19 @@ module stage_crc_serial #(
 
         if (arm || starts_here)
             ratio <= ratio_log2;
+    end
+
+    // These only count while a window is open and are loaded when one opens, so they
+    // skip the clear to keep it off their enables.
+    always_ff @(posedge clk) begin
+        if (take) begin
+            remaining <= starts_here ? length_less : remaining - 32'd1;
+            last      <= starts_here ? length_two : remaining == 32'd2;
+        end
+        if (starts_here) begin
+            opened     <= reach;
+            opened_end <= reach_end;
+        end
     end
 
     // engine

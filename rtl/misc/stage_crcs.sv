@@ -42,40 +42,93 @@ module stage_crcs (
     localparam logic [15:0] RESULT     = 16'h0010;
     localparam logic [15:0] STATUS     = 16'h0018;
 
-    // registers
-    logic [63:0]        start;
-    logic [31:0]        period;
-    logic [31:0]        length [STAGES];
-    logic               arm;
-    logic               disarm;
-    logic               bus_write;
-    logic [2:0]         stage_select;
+    // unit input registers, kept apart from the same taps in other units
+    logic [127:0] cap_word_in;
+    logic         cap_valid_in;
+    logic [63:0]  cap_ts_in;
+    logic [127:0] lut_code_in;
+    logic         lut_valid_in;
+    logic [63:0]  lut_ts_in;
+    logic [135:0] y_data_in;
+    logic         y_valid_in;
+    logic [63:0]  y_ts_in;
+    logic         out_valid_in;
+    logic [15:0]  out_data_in;
+    logic [63:0]  out_index_in;
+    logic [3:0]   ratio_log2_in;
+    logic         crc_mem_valid_in;
+    logic [31:0]  crc_mem_word_in;
+    logic [63:0]  crc_mem_first_index_in;
 
-    assign bus_write    = rb_sel && rb_we;
-    assign stage_select = rb_addr[2:0];
+    (* keep *) always_ff @(posedge clk) begin
+        cap_word_in            <= cap_word;
+        cap_valid_in           <= !rst && cap_valid;
+        cap_ts_in              <= cap_ts;
+        lut_code_in            <= lut_code;
+        lut_valid_in           <= !rst && lut_valid;
+        lut_ts_in              <= lut_ts;
+        y_data_in              <= y_data;
+        y_valid_in             <= !rst && y_valid;
+        y_ts_in                <= y_ts;
+        out_valid_in           <= !rst && out_valid;
+        out_data_in            <= out_data;
+        out_index_in           <= out_index;
+        ratio_log2_in          <= ratio_log2;
+        crc_mem_valid_in       <= !rst && crc_mem_valid;
+        crc_mem_word_in        <= crc_mem_word;
+        crc_mem_first_index_in <= crc_mem_first_index;
+    end
 
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            start  <= '0;
-            period <= '0;
-            arm    <= 1'b0;
-            disarm <= 1'b0;
-            for (int stage = 0; stage < STAGES; stage++)
-                length[stage] <= 32'd1024;
-        end else begin
-            arm    <= bus_write && rb_addr == CONTROL && rb_wdata[0];
-            disarm <= bus_write && rb_addr == CONTROL && rb_wdata[1];
-            if (bus_write) begin
-                case (rb_addr)
-                    START_LOW:  start[31:0]  <= rb_wdata;
-                    START_HIGH: start[63:32] <= rb_wdata;
-                    PERIOD:     period       <= rb_wdata;
-                    default: ;
-                endcase
-                if (rb_addr[15:3] == LENGTH[15:3] && stage_select < 3'(STAGES))
-                    length[stage_select] <= rb_wdata;
+    logic        bus_sel;
+    logic        bus_we;
+    logic [15:0] bus_addr;
+    logic [31:0] bus_wdata;
+    logic        bus_write;
+
+    (* keep *) always_ff @(posedge clk) begin
+        bus_sel   <= !rst && rb_sel;
+        bus_we    <= rb_we;
+        bus_addr  <= rb_addr;
+        bus_wdata <= rb_wdata;
+    end
+
+    assign bus_write = bus_sel && bus_we;
+
+    logic [31:0] lengths [STAGES];
+
+    // Each stage decodes the bus into its own copy of the registers and of the arm and
+    // disarm strobes, so no register fans out across the five stages.
+    for (genvar stage = 0; stage < STAGES; stage++) begin : copy
+        logic        reset;
+        logic        arm;
+        logic        disarm;
+        logic [63:0] start;
+        logic [31:0] period;
+        logic [31:0] length;
+
+        (* keep *) always_ff @(posedge clk) begin
+            reset <= rst;
+            if (rst) begin
+                arm    <= 1'b0;
+                disarm <= 1'b0;
+                start  <= '0;
+                period <= '0;
+                length <= 32'd1024;
+            end else begin
+                arm    <= bus_write && bus_addr == CONTROL && bus_wdata[0];
+                disarm <= bus_write && bus_addr == CONTROL && bus_wdata[1];
+                if (bus_write && bus_addr == START_LOW)
+                    start[31:0] <= bus_wdata;
+                if (bus_write && bus_addr == START_HIGH)
+                    start[63:32] <= bus_wdata;
+                if (bus_write && bus_addr == PERIOD)
+                    period <= bus_wdata;
+                if (bus_write && bus_addr == LENGTH + 16'(stage))
+                    length <= bus_wdata;
             end
         end
+
+        assign lengths[stage] = length;
     end
 
     // lanes in order, slice s holding lanes s and s+4
@@ -84,8 +137,8 @@ module stage_crcs (
 
     always_comb begin
         for (int lane = 0; lane < 8; lane++) begin
-            capture_lanes[16 * lane +: 16] = cap_word[32 * (lane % 4) + 16 * (lane / 4) +: 16];
-            lookup_lanes[16 * lane +: 16]  = lut_code[32 * (lane % 4) + 16 * (lane / 4) +: 16];
+            capture_lanes[16 * lane +: 16] = cap_word_in[32 * (lane % 4) + 16 * (lane / 4) +: 16];
+            lookup_lanes[16 * lane +: 16]  = lut_code_in[32 * (lane % 4) + 16 * (lane / 4) +: 16];
         end
     end
 
@@ -95,38 +148,43 @@ module stage_crcs (
     logic        running [STAGES];
 
     stage_crc_lanes #(.LANES(8), .WIDTH(16)) capture_stage (
-        .clk (clk), .rst (rst),
-        .data (capture_lanes), .valid (cap_valid), .ts (cap_ts),
-        .arm (arm), .disarm (disarm), .start (start), .length (length[0]), .period (period),
+        .clk (clk), .rst (copy[0].reset),
+        .data (capture_lanes), .valid (cap_valid_in), .ts (cap_ts_in),
+        .arm (copy[0].arm), .disarm (copy[0].disarm), .start (copy[0].start),
+        .length (copy[0].length), .period (copy[0].period),
         .result (result[0]), .windows (windows[0]), .armed (armed[0]), .running (running[0])
     );
 
     stage_crc_lanes #(.LANES(8), .WIDTH(16)) lookup_stage (
-        .clk (clk), .rst (rst),
-        .data (lookup_lanes), .valid (lut_valid), .ts (lut_ts),
-        .arm (arm), .disarm (disarm), .start (start), .length (length[1]), .period (period),
+        .clk (clk), .rst (copy[1].reset),
+        .data (lookup_lanes), .valid (lut_valid_in), .ts (lut_ts_in),
+        .arm (copy[1].arm), .disarm (copy[1].disarm), .start (copy[1].start),
+        .length (copy[1].length), .period (copy[1].period),
         .result (result[1]), .windows (windows[1]), .armed (armed[1]), .running (running[1])
     );
 
     stage_crc_lanes #(.LANES(8), .WIDTH(17)) correction_stage (
-        .clk (clk), .rst (rst),
-        .data (y_data), .valid (y_valid), .ts (y_ts),
-        .arm (arm), .disarm (disarm), .start (start), .length (length[2]), .period (period),
+        .clk (clk), .rst (copy[2].reset),
+        .data (y_data_in), .valid (y_valid_in), .ts (y_ts_in),
+        .arm (copy[2].arm), .disarm (copy[2].disarm), .start (copy[2].start),
+        .length (copy[2].length), .period (copy[2].period),
         .result (result[2]), .windows (windows[2]), .armed (armed[2]), .running (running[2])
     );
 
     stage_crc_serial #(.WIDTH(16)) cascade_stage (
-        .clk (clk), .rst (rst),
-        .data (out_data), .valid (out_valid), .index (out_index), .ratio_log2 (ratio_log2),
-        .arm (arm), .disarm (disarm), .start (start), .length (length[3]), .period (period),
+        .clk (clk), .rst (copy[3].reset),
+        .data (out_data_in), .valid (out_valid_in), .index (out_index_in), .ratio_log2 (ratio_log2_in),
+        .arm (copy[3].arm), .disarm (copy[3].disarm), .start (copy[3].start),
+        .length (copy[3].length), .period (copy[3].period),
         .result (result[3]), .windows (windows[3]), .armed (armed[3]), .running (running[3])
     );
 
     stage_crc_serial #(.WIDTH(32)) memory_stage (
-        .clk (clk), .rst (rst),
-        .data (crc_mem_word), .valid (crc_mem_valid), .index (crc_mem_first_index),
-        .ratio_log2 (ratio_log2),
-        .arm (arm), .disarm (disarm), .start (start), .length (length[4]), .period (period),
+        .clk (clk), .rst (copy[4].reset),
+        .data (crc_mem_word_in), .valid (crc_mem_valid_in), .index (crc_mem_first_index_in),
+        .ratio_log2 (ratio_log2_in),
+        .arm (copy[4].arm), .disarm (copy[4].disarm), .start (copy[4].start),
+        .length (copy[4].length), .period (copy[4].period),
         .result (result[4]), .windows (windows[4]), .armed (armed[4]), .running (running[4])
     );
 
@@ -134,25 +192,27 @@ module stage_crcs (
     logic [31:0] read_value;
     logic        mapped;
     logic        stage_valid;
+    logic [2:0]  stage_select;
 
+    assign stage_select = bus_addr[2:0];
     assign stage_valid = stage_select < 3'(STAGES);
 
     always_comb begin
         mapped     = 1'b1;
         read_value = 32'd0;
-        if (rb_addr == CONTROL)
+        if (bus_addr == CONTROL)
             read_value = 32'd0;
-        else if (rb_addr == START_LOW)
-            read_value = start[31:0];
-        else if (rb_addr == START_HIGH)
-            read_value = start[63:32];
-        else if (rb_addr == PERIOD)
-            read_value = period;
-        else if (rb_addr[15:3] == LENGTH[15:3] && stage_valid)
-            read_value = length[stage_select];
-        else if (rb_addr[15:3] == RESULT[15:3] && stage_valid)
+        else if (bus_addr == START_LOW)
+            read_value = copy[0].start[31:0];
+        else if (bus_addr == START_HIGH)
+            read_value = copy[0].start[63:32];
+        else if (bus_addr == PERIOD)
+            read_value = copy[0].period;
+        else if (bus_addr[15:3] == LENGTH[15:3] && stage_valid)
+            read_value = lengths[stage_select];
+        else if (bus_addr[15:3] == RESULT[15:3] && stage_valid)
             read_value = result[stage_select];
-        else if (rb_addr[15:3] == STATUS[15:3] && stage_valid)
+        else if (bus_addr[15:3] == STATUS[15:3] && stage_valid)
             read_value = {14'd0, running[stage_select], armed[stage_select],
                           windows[stage_select]};
         else
@@ -165,9 +225,9 @@ module stage_crcs (
             rb_err   <= 1'b0;
             rb_rdata <= '0;
         end else begin
-            rb_ack   <= rb_sel;
-            rb_err   <= rb_sel && !mapped;
-            rb_rdata <= rb_sel && !rb_we ? read_value : 32'd0;
+            rb_ack   <= bus_sel;
+            rb_err   <= bus_sel && !mapped;
+            rb_rdata <= bus_sel && !bus_we ? read_value : 32'd0;
         end
     end
 

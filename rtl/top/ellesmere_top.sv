@@ -188,41 +188,103 @@ module ellesmere_top #(
 
     assign requests_allowed = lock_age[3];
 
-    reset_bridge dsp_reset     (.clk(clk_dsp), .arst(!main_lock || (requests_allowed && reset_request[6])),
-                                .rst(rst_dsp));
-    reset_bridge mem_reset     (.clk(clk_mem), .arst(!main_lock || (requests_allowed && reset_request[4])),
-                                .rst(rst_mem));
-    reset_bridge usb_reset     (.clk(clk_usb), .arst(!main_lock || !usb_lock || usb_clock_lost
-                                                     || (requests_allowed && reset_request[5])), .rst(rst_usb));
+    logic dsp_reset_arst;
+    logic mem_reset_arst;
+    logic usb_reset_arst;
+
+    assign dsp_reset_arst = !main_lock || (requests_allowed && reset_request[6]);
+    assign mem_reset_arst = !main_lock || (requests_allowed && reset_request[4]);
+    assign usb_reset_arst = !main_lock || !usb_lock || usb_clock_lost || (requests_allowed && reset_request[5]);
+
+    reset_bridge dsp_reset (.clk(clk_dsp), .arst(dsp_reset_arst), .rst(rst_dsp));
+    reset_bridge mem_reset (.clk(clk_mem), .arst(mem_reset_arst), .rst(rst_mem));
+    reset_bridge usb_reset (.clk(clk_usb), .arst(usb_reset_arst), .rst(rst_usb));
+
+    // reset copies, one per unit
+    // Each copy is set with its bridge and released one clock after it, so every unit
+    // leaves reset on the same clock. The copies are kept apart because one reset
+    // register would otherwise reach loads all over the die.
+    localparam int DSP_FABRIC       = 0;
+    localparam int DSP_CAPTURE      = 1;
+    localparam int DSP_LOOKUP       = 2;
+    localparam int DSP_BLOCK        = 6;
+    localparam int DSP_TRIGGER      = 7;
+    localparam int DSP_STAGE_CRC    = 8;
+    localparam int DSP_SPI          = 9;
+    localparam int DSP_HOUSEKEEPING = 10;
+    localparam int DSP_HOST         = 11;
+    localparam int DSP_ACQUISITION  = 12;
+    localparam int DSP_BRIDGE_PIN   = 13;
+    localparam int DSP_COPIES       = 14;
+
+    logic [DSP_COPIES-1:0] rst_dsp_unit;
+    logic                  rst_mem_acquisition;
+    logic                  rst_mem_pins;
+    logic                  rst_usb_acquisition;
+    logic                  rst_usb_host;
+
+    // one process per copy, because synthesis folds equal bits of one register into one
+    for (genvar copy = 0; copy < DSP_COPIES; copy++) begin : dsp_reset_copies
+        logic held;
+
+        (* keep *) always_ff @(posedge clk_dsp or posedge dsp_reset_arst) begin
+            if (dsp_reset_arst)
+                held <= 1'b1;
+            else
+                held <= rst_dsp;
+        end
+
+        assign rst_dsp_unit[copy] = held;
+    end
+
+    (* keep *) always_ff @(posedge clk_mem or posedge mem_reset_arst) begin
+        if (mem_reset_arst) begin
+            rst_mem_acquisition <= 1'b1;
+            rst_mem_pins        <= 1'b1;
+        end else begin
+            rst_mem_acquisition <= rst_mem;
+            rst_mem_pins        <= rst_mem;
+        end
+    end
+
+    (* keep *) always_ff @(posedge clk_usb or posedge usb_reset_arst) begin
+        if (usb_reset_arst) begin
+            rst_usb_acquisition <= 1'b1;
+            rst_usb_host        <= 1'b1;
+        end else begin
+            rst_usb_acquisition <= rst_usb;
+            rst_usb_host        <= rst_usb;
+        end
+    end
 
     // USB domain status seen from the dsp clock
     logic usb_up;
 
-    cdc_sync usb_status_sync (.clk(clk_dsp), .d(!rst_usb), .q(usb_up));
+    cdc_sync usb_status_sync (.clk(clk_dsp), .d(!rst_usb_host), .q(usb_up));
 
     // register bus
     logic                   bus_request;
     logic                   bus_write;
     logic [23:0]            bus_address;
-    logic [31:0]            bus_wdata;
+    logic [31:0] bus_wdata;
     logic                   bus_done;
-    logic [31:0]            bus_rdata;
+    logic [31:0] bus_rdata;
     logic                   bus_error;
     logic                   bus_timeout;
-    logic [RB_UNITS-1:0]    rb_sel;
-    logic                   rb_we;
-    logic [15:0]            rb_addr;
-    logic [31:0]            rb_wdata;
-    logic [RB_UNITS-1:0]    rb_ack;
-    logic [32*RB_UNITS-1:0] rb_rdata;
-    logic [RB_UNITS-1:0]    rb_err;
+    logic [RB_UNITS-1:0]    fabric_sel;
+    logic        fabric_we;
+    logic [15:0] fabric_addr;
+    logic [31:0] fabric_wdata;
+    logic [RB_UNITS-1:0]    fabric_ack;
+    logic [32*RB_UNITS-1:0] fabric_rdata;
+    logic [RB_UNITS-1:0]    fabric_err;
     logic [RB_UNITS-1:0]    unit_down;
 
     regbus_fabric #(
         .UNITS (RB_UNITS)
     ) fabric (
         .clk         (clk_dsp),
-        .rst         (rst_dsp),
+        .rst         (rst_dsp_unit[DSP_FABRIC]),
         .bus_request (bus_request),
         .bus_write   (bus_write),
         .bus_address (bus_address),
@@ -231,15 +293,24 @@ module ellesmere_top #(
         .bus_rdata   (bus_rdata),
         .bus_error   (bus_error),
         .bus_timeout (bus_timeout),
-        .rb_sel      (rb_sel),
-        .rb_we       (rb_we),
-        .rb_addr     (rb_addr),
-        .rb_wdata    (rb_wdata),
-        .rb_ack      (rb_ack),
-        .rb_rdata    (rb_rdata),
-        .rb_err      (rb_err),
+        .rb_sel      (fabric_sel),
+        .rb_we       (fabric_we),
+        .rb_addr     (fabric_addr),
+        .rb_wdata    (fabric_wdata),
+        .rb_ack      (fabric_ack),
+        .rb_rdata    (fabric_rdata),
+        .rb_err      (fabric_err),
         .unit_down   (unit_down)
     );
+
+    // A register stage sits between the fabric and every unit port, one clock each way.
+    // Units answer within 64 clocks of their select, so an access still ends 68 clocks
+    // after the fabric's select at most, well inside the 256-clock time-out. Windows that
+    // share one stage must have neighbouring unit numbers.
+    if (RB_TRIGGER_B != RB_TRIGGER_A + 1 || RB_COMBINER != RB_TRIGGER_A + 2
+            || RB_DIRECTORY != RB_ACQUISITION + 1) begin : shared_stage_check
+        $error("ellesmere_top: windows behind one register stage must be numbered in a row");
+    end
 
     // acquisition and readout signals
     logic        trig_arm;
@@ -278,22 +349,51 @@ module ellesmere_top #(
     logic [63:0]     launch_marker_count;
     logic [63:12]    ts_preset;
 
+    logic [3:0]  capture_sel;
+    logic        capture_we;
+    logic [15:0] capture_addr;
+    logic [31:0] capture_wdata;
+    logic [3:0]  capture_ack;
+    logic [127:0] capture_rdata;
+    logic [3:0]  capture_err;
+
+    regbus_stage #(
+        .PORTS (4)
+    ) capture_bus (
+        .clk          (clk_dsp),
+        .rst          (rst_dsp_unit[DSP_CAPTURE]),
+        .fabric_sel   (fabric_sel[RB_CAPTURE +: 4]),
+        .fabric_we    (fabric_we),
+        .fabric_addr  (fabric_addr),
+        .fabric_wdata (fabric_wdata),
+        .fabric_ack   (fabric_ack[RB_CAPTURE +: 4]),
+        .fabric_rdata (fabric_rdata[32*RB_CAPTURE +: 4*32]),
+        .fabric_err   (fabric_err[RB_CAPTURE +: 4]),
+        .rb_sel       (capture_sel),
+        .rb_we        (capture_we),
+        .rb_addr      (capture_addr),
+        .rb_wdata     (capture_wdata),
+        .rb_ack       (capture_ack),
+        .rb_rdata     (capture_rdata),
+        .rb_err       (capture_err)
+    );
+
     capture capture (
         .clk_dsp             (clk_dsp),
-        .rst_dsp             (rst_dsp),
+        .rst_dsp             (rst_dsp_unit[DSP_CAPTURE]),
         .adc_dclk            ({adc3_dclk, adc2_dclk, adc1_dclk, adc0_dclk}),
         .adc_data            ({adc3_data, adc2_data, adc1_data, adc0_data}),
         .tick_in             (tick_in),
         .adc_sync            (adc_sync),
         .ts_preset           (ts_preset),
         .slice_reset_request (reset_request[3:0]),
-        .rb_sel              (rb_sel[RB_CAPTURE +: 4]),
-        .rb_we               (rb_we),
-        .rb_addr             (rb_addr),
-        .rb_wdata            (rb_wdata),
-        .rb_ack              (rb_ack[RB_CAPTURE +: 4]),
-        .rb_rdata            (rb_rdata[32*RB_CAPTURE +: 4*32]),
-        .rb_err              (rb_err[RB_CAPTURE +: 4]),
+        .rb_sel              (capture_sel),
+        .rb_we               (capture_we),
+        .rb_addr             (capture_addr),
+        .rb_wdata            (capture_wdata),
+        .rb_ack              (capture_ack),
+        .rb_rdata            (capture_rdata),
+        .rb_err              (capture_err),
         .cap_word            (cap_word),
         .cap_valid           (cap_valid),
         .cap_ts              (cap_ts),
@@ -319,9 +419,62 @@ module ellesmere_top #(
     logic [4*64-1:0] lut_ts;
 
     for (genvar s = 0; s < 4; s++) begin : lookups
+        logic        table_sel;
+        logic        table_we;
+        logic [15:0] table_addr;
+        logic [31:0] table_wdata;
+        logic        table_ack;
+        logic [31:0] table_rdata;
+        logic        table_err;
+        logic        histogram_sel;
+        logic        histogram_we;
+        logic [15:0] histogram_addr;
+        logic [31:0] histogram_wdata;
+        logic        histogram_ack;
+        logic [31:0] histogram_rdata;
+        logic        histogram_err;
+
+        regbus_stage table_bus (
+            .clk          (clk_dsp),
+            .rst          (rst_dsp_unit[DSP_LOOKUP + s]),
+            .fabric_sel   (fabric_sel[RB_LOOKUP + s]),
+            .fabric_we    (fabric_we),
+            .fabric_addr  (fabric_addr),
+            .fabric_wdata (fabric_wdata),
+            .fabric_ack   (fabric_ack[RB_LOOKUP + s]),
+            .fabric_rdata (fabric_rdata[32*(RB_LOOKUP + s) +: 32]),
+            .fabric_err   (fabric_err[RB_LOOKUP + s]),
+            .rb_sel       (table_sel),
+            .rb_we        (table_we),
+            .rb_addr      (table_addr),
+            .rb_wdata     (table_wdata),
+            .rb_ack       (table_ack),
+            .rb_rdata     (table_rdata),
+            .rb_err       (table_err)
+        );
+
+        regbus_stage histogram_bus (
+            .clk          (clk_dsp),
+            .rst          (rst_dsp_unit[DSP_LOOKUP + s]),
+            .fabric_sel   (fabric_sel[RB_HISTOGRAM + s]),
+            .fabric_we    (fabric_we),
+            .fabric_addr  (fabric_addr),
+            .fabric_wdata (fabric_wdata),
+            .fabric_ack   (fabric_ack[RB_HISTOGRAM + s]),
+            .fabric_rdata (fabric_rdata[32*(RB_HISTOGRAM + s) +: 32]),
+            .fabric_err   (fabric_err[RB_HISTOGRAM + s]),
+            .rb_sel       (histogram_sel),
+            .rb_we        (histogram_we),
+            .rb_addr      (histogram_addr),
+            .rb_wdata     (histogram_wdata),
+            .rb_ack       (histogram_ack),
+            .rb_rdata     (histogram_rdata),
+            .rb_err       (histogram_err)
+        );
+
         lookup_slice lookup (
             .clk                (clk_dsp),
-            .rst                (rst_dsp),
+            .rst                (rst_dsp_unit[DSP_LOOKUP + s]),
             .hold               (slice_hold[s]),
             .tick               (tick_pulse),
             .cap_word           (cap_word[32*s +: 32]),
@@ -331,24 +484,55 @@ module ellesmere_top #(
             .lut_flags          (lut_flags[4*s +: 4]),
             .lut_valid          (lut_valid[s]),
             .lut_ts             (lut_ts[64*s +: 64]),
-            .table_rb_sel       (rb_sel[RB_LOOKUP + s]),
-            .table_rb_we        (rb_we),
-            .table_rb_addr      (rb_addr),
-            .table_rb_wdata     (rb_wdata),
-            .table_rb_ack       (rb_ack[RB_LOOKUP + s]),
-            .table_rb_rdata     (rb_rdata[32*(RB_LOOKUP + s) +: 32]),
-            .table_rb_err       (rb_err[RB_LOOKUP + s]),
-            .histogram_rb_sel   (rb_sel[RB_HISTOGRAM + s]),
-            .histogram_rb_we    (rb_we),
-            .histogram_rb_addr  (rb_addr),
-            .histogram_rb_wdata (rb_wdata),
-            .histogram_rb_ack   (rb_ack[RB_HISTOGRAM + s]),
-            .histogram_rb_rdata (rb_rdata[32*(RB_HISTOGRAM + s) +: 32]),
-            .histogram_rb_err   (rb_err[RB_HISTOGRAM + s])
+            .table_rb_sel       (table_sel),
+            .table_rb_we        (table_we),
+            .table_rb_addr      (table_addr),
+            .table_rb_wdata     (table_wdata),
+            .table_rb_ack       (table_ack),
+            .table_rb_rdata     (table_rdata),
+            .table_rb_err       (table_err),
+            .histogram_rb_sel   (histogram_sel),
+            .histogram_rb_we    (histogram_we),
+            .histogram_rb_addr  (histogram_addr),
+            .histogram_rb_wdata (histogram_wdata),
+            .histogram_rb_ack   (histogram_ack),
+            .histogram_rb_rdata (histogram_rdata),
+            .histogram_rb_err   (histogram_err)
         );
     end
 
     // the correction unit serves the four slice windows on one port, slice in address bits 9:8
+    // The fabric gives window offsets below 0x100, so the slice number is ORed into the
+    // offset after the stage.
+    logic [3:0]  window_sel;
+    logic        window_we;
+    logic [15:0] window_addr;
+    logic [31:0] window_wdata;
+    logic [3:0]  window_ack;
+    logic [127:0] window_rdata;
+    logic [3:0]  window_err;
+
+    regbus_stage #(
+        .PORTS (4)
+    ) correction_bus (
+        .clk          (clk_dsp),
+        .rst          (rst_dsp_unit[DSP_BLOCK]),
+        .fabric_sel   (fabric_sel[RB_CORRECTION +: 4]),
+        .fabric_we    (fabric_we),
+        .fabric_addr  (fabric_addr),
+        .fabric_wdata (fabric_wdata),
+        .fabric_ack   (fabric_ack[RB_CORRECTION +: 4]),
+        .fabric_rdata (fabric_rdata[32*RB_CORRECTION +: 4*32]),
+        .fabric_err   (fabric_err[RB_CORRECTION +: 4]),
+        .rb_sel       (window_sel),
+        .rb_we        (window_we),
+        .rb_addr      (window_addr),
+        .rb_wdata     (window_wdata),
+        .rb_ack       (window_ack),
+        .rb_rdata     (window_rdata),
+        .rb_err       (window_err)
+    );
+
     logic        correction_sel;
     logic [1:0]  correction_slice;
     logic [1:0]  correction_slice_held;
@@ -359,25 +543,52 @@ module ellesmere_top #(
     always_comb begin
         correction_slice = 2'd0;
         for (int s = 1; s < 4; s++) begin
-            if (rb_sel[RB_CORRECTION + s])
+            if (window_sel[s])
                 correction_slice = 2'(s);
         end
     end
 
-    assign correction_sel = rb_sel[RB_CORRECTION +: 4] != 4'h0;
+    assign correction_sel = window_sel != 4'h0;
 
-    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
-        if (rst_dsp)
+    always_ff @(posedge clk_dsp or posedge rst_dsp_unit[DSP_BLOCK]) begin
+        if (rst_dsp_unit[DSP_BLOCK])
             correction_slice_held <= '0;
         else if (correction_sel)
             correction_slice_held <= correction_slice;
     end
 
     for (genvar s = 0; s < 4; s++) begin : correction_windows
-        assign rb_ack[RB_CORRECTION + s]                  = correction_ack && correction_slice_held == 2'(s);
-        assign rb_err[RB_CORRECTION + s]                  = correction_err && correction_slice_held == 2'(s);
-        assign rb_rdata[32*(RB_CORRECTION + s) +: 32]     = correction_rdata;
+        assign window_ack[s]             = correction_ack && correction_slice_held == 2'(s);
+        assign window_err[s]             = correction_err && correction_slice_held == 2'(s);
+        assign window_rdata[32*s +: 32]  = correction_rdata;
     end
+
+    logic        cascade_sel;
+    logic        cascade_we;
+    logic [15:0] cascade_addr;
+    logic [31:0] cascade_wdata;
+    logic        cascade_ack;
+    logic [31:0] cascade_rdata;
+    logic        cascade_err;
+
+    regbus_stage cascade_bus (
+        .clk          (clk_dsp),
+        .rst          (rst_dsp_unit[DSP_BLOCK]),
+        .fabric_sel   (fabric_sel[RB_CASCADE]),
+        .fabric_we    (fabric_we),
+        .fabric_addr  (fabric_addr),
+        .fabric_wdata (fabric_wdata),
+        .fabric_ack   (fabric_ack[RB_CASCADE]),
+        .fabric_rdata (fabric_rdata[32*RB_CASCADE +: 32]),
+        .fabric_err   (fabric_err[RB_CASCADE]),
+        .rb_sel       (cascade_sel),
+        .rb_we        (cascade_we),
+        .rb_addr      (cascade_addr),
+        .rb_wdata     (cascade_wdata),
+        .rb_ack       (cascade_ack),
+        .rb_rdata     (cascade_rdata),
+        .rb_err       (cascade_err)
+    );
 
     // correction, combiner and cascade
     logic [8*17-1:0] y_data;
@@ -390,7 +601,7 @@ module ellesmere_top #(
 
     dsp_block dsp (
         .clk                 (clk_dsp),
-        .rst                 (rst_dsp),
+        .rst                 (rst_dsp_unit[DSP_BLOCK]),
         .lut_code            (lut_code),
         .lut_valid           (lut_valid),
         .lut_ts              (lut_ts[63:0]),
@@ -406,19 +617,19 @@ module ellesmere_top #(
         .out_data            (out_data),
         .out_index           (out_index),
         .correction_rb_sel   (correction_sel),
-        .correction_rb_we    (rb_we),
-        .correction_rb_addr  ({6'd0, correction_slice, rb_addr[7:0]}),
-        .correction_rb_wdata (rb_wdata),
+        .correction_rb_we    (window_we),
+        .correction_rb_addr  (window_addr | {6'd0, correction_slice, 8'd0}),
+        .correction_rb_wdata (window_wdata),
         .correction_rb_ack   (correction_ack),
         .correction_rb_rdata (correction_rdata),
         .correction_rb_err   (correction_err),
-        .cascade_rb_sel      (rb_sel[RB_CASCADE]),
-        .cascade_rb_we       (rb_we),
-        .cascade_rb_addr     (rb_addr),
-        .cascade_rb_wdata    (rb_wdata),
-        .cascade_rb_ack      (rb_ack[RB_CASCADE]),
-        .cascade_rb_rdata    (rb_rdata[32*RB_CASCADE +: 32]),
-        .cascade_rb_err      (rb_err[RB_CASCADE])
+        .cascade_rb_sel      (cascade_sel),
+        .cascade_rb_we       (cascade_we),
+        .cascade_rb_addr     (cascade_addr),
+        .cascade_rb_wdata    (cascade_wdata),
+        .cascade_rb_ack      (cascade_ack),
+        .cascade_rb_rdata    (cascade_rdata),
+        .cascade_rb_err      (cascade_err)
     );
 
     // external trigger, sampled on both dsp clock edges in its input cell
@@ -434,16 +645,54 @@ module ellesmere_top #(
     );
 
     // triggers, with B after A counted from the corrected-stream timestamp at arming
-    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
-        if (rst_dsp)
+    // The acquisition manager registers its inputs twice, so its arm pulse comes two clocks
+    // after the stream clock it belongs to, and the timestamp is taken two clocks late too.
+    logic [63:0] y_ts_late [2];
+
+    always_ff @(posedge clk_dsp) begin
+        y_ts_late[0] <= y_ts;
+        y_ts_late[1] <= y_ts_late[0];
+    end
+
+    always_ff @(posedge clk_dsp or posedge rst_dsp_unit[DSP_TRIGGER]) begin
+        if (rst_dsp_unit[DSP_TRIGGER])
             trig_arm_ts <= '0;
         else if (trig_arm)
-            trig_arm_ts <= y_ts;
+            trig_arm_ts <= y_ts_late[1];
     end
+
+    logic [2:0]  trigger_sel;
+    logic        trigger_we;
+    logic [15:0] trigger_addr;
+    logic [31:0] trigger_wdata;
+    logic [2:0]  trigger_ack;
+    logic [95:0] trigger_rdata;
+    logic [2:0]  trigger_err;
+
+    regbus_stage #(
+        .PORTS (3)
+    ) trigger_bus (
+        .clk          (clk_dsp),
+        .rst          (rst_dsp_unit[DSP_TRIGGER]),
+        .fabric_sel   (fabric_sel[RB_TRIGGER_A +: 3]),
+        .fabric_we    (fabric_we),
+        .fabric_addr  (fabric_addr),
+        .fabric_wdata (fabric_wdata),
+        .fabric_ack   (fabric_ack[RB_TRIGGER_A +: 3]),
+        .fabric_rdata (fabric_rdata[32*RB_TRIGGER_A +: 3*32]),
+        .fabric_err   (fabric_err[RB_TRIGGER_A +: 3]),
+        .rb_sel       (trigger_sel),
+        .rb_we        (trigger_we),
+        .rb_addr      (trigger_addr),
+        .rb_wdata     (trigger_wdata),
+        .rb_ack       (trigger_ack),
+        .rb_rdata     (trigger_rdata),
+        .rb_err       (trigger_err)
+    );
 
     trigger_block triggers (
         .clk                 (clk_dsp),
-        .rst                 (rst_dsp),
+        .rst                 (rst_dsp_unit[DSP_TRIGGER]),
         .y_data              (y_data),
         .y_valid             (y_valid),
         .y_ts                (y_ts),
@@ -461,27 +710,54 @@ module ellesmere_top #(
         .trig_ts             (trig_ts),
         .trig_source         (trig_source),
         .trig_out            (trig_out),
-        .rb_we               (rb_we),
-        .rb_addr             (rb_addr),
-        .rb_wdata            (rb_wdata),
-        .a_rb_sel            (rb_sel[RB_TRIGGER_A]),
-        .a_rb_ack            (rb_ack[RB_TRIGGER_A]),
-        .a_rb_rdata          (rb_rdata[32*RB_TRIGGER_A +: 32]),
-        .a_rb_err            (rb_err[RB_TRIGGER_A]),
-        .b_rb_sel            (rb_sel[RB_TRIGGER_B]),
-        .b_rb_ack            (rb_ack[RB_TRIGGER_B]),
-        .b_rb_rdata          (rb_rdata[32*RB_TRIGGER_B +: 32]),
-        .b_rb_err            (rb_err[RB_TRIGGER_B]),
-        .combiner_rb_sel     (rb_sel[RB_COMBINER]),
-        .combiner_rb_ack     (rb_ack[RB_COMBINER]),
-        .combiner_rb_rdata   (rb_rdata[32*RB_COMBINER +: 32]),
-        .combiner_rb_err     (rb_err[RB_COMBINER])
+        .rb_we               (trigger_we),
+        .rb_addr             (trigger_addr),
+        .rb_wdata            (trigger_wdata),
+        .a_rb_sel            (trigger_sel[0]),
+        .a_rb_ack            (trigger_ack[0]),
+        .a_rb_rdata          (trigger_rdata[31:0]),
+        .a_rb_err            (trigger_err[0]),
+        .b_rb_sel            (trigger_sel[1]),
+        .b_rb_ack            (trigger_ack[1]),
+        .b_rb_rdata          (trigger_rdata[63:32]),
+        .b_rb_err            (trigger_err[1]),
+        .combiner_rb_sel     (trigger_sel[2]),
+        .combiner_rb_ack     (trigger_ack[2]),
+        .combiner_rb_rdata   (trigger_rdata[95:64]),
+        .combiner_rb_err     (trigger_err[2])
     );
 
     // stage CRCs, converter SPI and housekeeping
+    logic        crc_sel;
+    logic        crc_we;
+    logic [15:0] crc_addr;
+    logic [31:0] crc_wdata;
+    logic        crc_ack;
+    logic [31:0] crc_rdata;
+    logic        crc_err;
+
+    regbus_stage crc_bus (
+        .clk          (clk_dsp),
+        .rst          (rst_dsp_unit[DSP_STAGE_CRC]),
+        .fabric_sel   (fabric_sel[RB_STAGE_CRC]),
+        .fabric_we    (fabric_we),
+        .fabric_addr  (fabric_addr),
+        .fabric_wdata (fabric_wdata),
+        .fabric_ack   (fabric_ack[RB_STAGE_CRC]),
+        .fabric_rdata (fabric_rdata[32*RB_STAGE_CRC +: 32]),
+        .fabric_err   (fabric_err[RB_STAGE_CRC]),
+        .rb_sel       (crc_sel),
+        .rb_we        (crc_we),
+        .rb_addr      (crc_addr),
+        .rb_wdata     (crc_wdata),
+        .rb_ack       (crc_ack),
+        .rb_rdata     (crc_rdata),
+        .rb_err       (crc_err)
+    );
+
     stage_crcs crcs (
         .clk                 (clk_dsp),
-        .rst                 (rst_dsp),
+        .rst                 (rst_dsp_unit[DSP_STAGE_CRC]),
         .cap_word            (cap_word),
         .cap_valid           (cap_valid),
         .cap_ts              (cap_ts),
@@ -498,54 +774,150 @@ module ellesmere_top #(
         .crc_mem_valid       (crc_mem_valid),
         .crc_mem_word        (crc_mem_word),
         .crc_mem_first_index (crc_mem_first_index),
-        .rb_sel              (rb_sel[RB_STAGE_CRC]),
-        .rb_we               (rb_we),
-        .rb_addr             (rb_addr),
-        .rb_wdata            (rb_wdata),
-        .rb_ack              (rb_ack[RB_STAGE_CRC]),
-        .rb_rdata            (rb_rdata[32*RB_STAGE_CRC +: 32]),
-        .rb_err              (rb_err[RB_STAGE_CRC])
+        .rb_sel              (crc_sel),
+        .rb_we               (crc_we),
+        .rb_addr             (crc_addr),
+        .rb_wdata            (crc_wdata),
+        .rb_ack              (crc_ack),
+        .rb_rdata            (crc_rdata),
+        .rb_err              (crc_err)
+    );
+
+    logic        spi_sel;
+    logic        spi_we;
+    logic [15:0] spi_addr;
+    logic [31:0] spi_wdata;
+    logic        spi_ack;
+    logic [31:0] spi_rdata;
+    logic        spi_err;
+
+    regbus_stage spi_bus (
+        .clk          (clk_dsp),
+        .rst          (rst_dsp_unit[DSP_SPI]),
+        .fabric_sel   (fabric_sel[RB_CONVERTER_SPI]),
+        .fabric_we    (fabric_we),
+        .fabric_addr  (fabric_addr),
+        .fabric_wdata (fabric_wdata),
+        .fabric_ack   (fabric_ack[RB_CONVERTER_SPI]),
+        .fabric_rdata (fabric_rdata[32*RB_CONVERTER_SPI +: 32]),
+        .fabric_err   (fabric_err[RB_CONVERTER_SPI]),
+        .rb_sel       (spi_sel),
+        .rb_we        (spi_we),
+        .rb_addr      (spi_addr),
+        .rb_wdata     (spi_wdata),
+        .rb_ack       (spi_ack),
+        .rb_rdata     (spi_rdata),
+        .rb_err       (spi_err)
     );
 
     converter_spi spi (
         .clk      (clk_dsp),
-        .rst      (rst_dsp),
+        .rst      (rst_dsp_unit[DSP_SPI]),
         .spi_sclk (adc_spi_sclk),
         .spi_mosi (adc_spi_mosi),
         .spi_miso (adc_spi_miso),
         .spi_cs_n (adc_spi_cs_n),
-        .rb_sel   (rb_sel[RB_CONVERTER_SPI]),
-        .rb_we    (rb_we),
-        .rb_addr  (rb_addr),
-        .rb_wdata (rb_wdata),
-        .rb_ack   (rb_ack[RB_CONVERTER_SPI]),
-        .rb_rdata (rb_rdata[32*RB_CONVERTER_SPI +: 32]),
-        .rb_err   (rb_err[RB_CONVERTER_SPI])
+        .rb_sel   (spi_sel),
+        .rb_we    (spi_we),
+        .rb_addr  (spi_addr),
+        .rb_wdata (spi_wdata),
+        .rb_ack   (spi_ack),
+        .rb_rdata (spi_rdata),
+        .rb_err   (spi_err)
     );
+
+    logic        housekeeping_sel;
+    logic        housekeeping_we;
+    logic [15:0] housekeeping_addr;
+    logic [31:0] housekeeping_wdata;
+    logic        housekeeping_ack;
+    logic [31:0] housekeeping_rdata;
+    logic        housekeeping_err;
+
+    regbus_stage housekeeping_bus (
+        .clk          (clk_dsp),
+        .rst          (rst_dsp_unit[DSP_HOUSEKEEPING]),
+        .fabric_sel   (fabric_sel[RB_HOUSEKEEPING]),
+        .fabric_we    (fabric_we),
+        .fabric_addr  (fabric_addr),
+        .fabric_wdata (fabric_wdata),
+        .fabric_ack   (fabric_ack[RB_HOUSEKEEPING]),
+        .fabric_rdata (fabric_rdata[32*RB_HOUSEKEEPING +: 32]),
+        .fabric_err   (fabric_err[RB_HOUSEKEEPING]),
+        .rb_sel       (housekeeping_sel),
+        .rb_we        (housekeeping_we),
+        .rb_addr      (housekeeping_addr),
+        .rb_wdata     (housekeeping_wdata),
+        .rb_ack       (housekeeping_ack),
+        .rb_rdata     (housekeeping_rdata),
+        .rb_err       (housekeeping_err)
+    );
+
+    // tick and fault status for housekeeping, a clock late, so the capture registers
+    // that drive the lookups and the DSP block do not also reach across to housekeeping
+    logic       housekeeping_tick;
+    logic [3:0] housekeeping_faulted;
+
+    (* keep *) always_ff @(posedge clk_dsp or posedge rst_dsp_unit[DSP_HOUSEKEEPING]) begin
+        if (rst_dsp_unit[DSP_HOUSEKEEPING]) begin
+            housekeeping_tick    <= 1'b0;
+            housekeeping_faulted <= '0;
+        end else begin
+            housekeeping_tick    <= tick_pulse;
+            housekeeping_faulted <= fault_slices;
+        end
+    end
 
     housekeeping housekeeping (
         .clk           (clk_dsp),
-        .rst           (rst_dsp),
+        .rst           (rst_dsp_unit[DSP_HOUSEKEEPING]),
         .pll_locked    ({usb_lock, main_lock}),
         .slice_aligned (slice_aligned),
-        .slice_faulted (fault_slices),
+        .slice_faulted (housekeeping_faulted),
         .memory_ready  (memory_ready),
         .usb_ready     (usb_up),
-        .tick          (tick_pulse),
+        .tick          (housekeeping_tick),
         .ts_preset     (ts_preset),
         .reset_request (reset_request),
         .led           (led),
-        .rb_sel        (rb_sel[RB_HOUSEKEEPING]),
-        .rb_we         (rb_we),
-        .rb_addr       (rb_addr),
-        .rb_wdata      (rb_wdata),
-        .rb_ack        (rb_ack[RB_HOUSEKEEPING]),
-        .rb_rdata      (rb_rdata[32*RB_HOUSEKEEPING +: 32]),
-        .rb_err        (rb_err[RB_HOUSEKEEPING])
+        .rb_sel        (housekeeping_sel),
+        .rb_we         (housekeeping_we),
+        .rb_addr       (housekeeping_addr),
+        .rb_wdata      (housekeeping_wdata),
+        .rb_ack        (housekeeping_ack),
+        .rb_rdata      (housekeeping_rdata),
+        .rb_err        (housekeeping_err)
     );
 
     // host port and bridge
     logic bridge_reset_n;
+
+    logic        host_sel;
+    logic        host_we;
+    logic [15:0] host_addr;
+    logic [31:0] host_wdata;
+    logic        host_ack;
+    logic [31:0] host_rdata;
+    logic        host_err;
+
+    regbus_stage host_bus (
+        .clk          (clk_dsp),
+        .rst          (rst_dsp_unit[DSP_HOST]),
+        .fabric_sel   (fabric_sel[RB_HOST_PORT]),
+        .fabric_we    (fabric_we),
+        .fabric_addr  (fabric_addr),
+        .fabric_wdata (fabric_wdata),
+        .fabric_ack   (fabric_ack[RB_HOST_PORT]),
+        .fabric_rdata (fabric_rdata[32*RB_HOST_PORT +: 32]),
+        .fabric_err   (fabric_err[RB_HOST_PORT]),
+        .rb_sel       (host_sel),
+        .rb_we        (host_we),
+        .rb_addr      (host_addr),
+        .rb_wdata     (host_wdata),
+        .rb_ack       (host_ack),
+        .rb_rdata     (host_rdata),
+        .rb_err       (host_err)
+    );
 
     // The clock monitor's toggle flop is released at power-up only. A dsp reset must not
     // stop it, because the monitor would then take the bridge clock as lost.
@@ -553,9 +925,9 @@ module ellesmere_top #(
         .usb_pin_clk    (usb_clk),
         .pin_reset      (!main_lock),
         .clk_usb        (clk_usb),
-        .rst_usb        (rst_usb),
+        .rst_usb        (rst_usb_host),
         .clk_dsp        (clk_dsp),
-        .rst_dsp        (rst_dsp),
+        .rst_dsp        (rst_dsp_unit[DSP_HOST]),
         .usb_data       (usb_data),
         .usb_be         (usb_be),
         .usb_txe_n      (usb_txe_n),
@@ -580,18 +952,18 @@ module ellesmere_top #(
         .bus_rdata      (bus_rdata),
         .bus_error      (bus_error),
         .bus_timeout    (bus_timeout),
-        .rb_sel         (rb_sel[RB_HOST_PORT]),
-        .rb_we          (rb_we),
-        .rb_addr        (rb_addr),
-        .rb_wdata       (rb_wdata),
-        .rb_ack         (rb_ack[RB_HOST_PORT]),
-        .rb_rdata       (rb_rdata[32*RB_HOST_PORT +: 32]),
-        .rb_err         (rb_err[RB_HOST_PORT])
+        .rb_sel         (host_sel),
+        .rb_we          (host_we),
+        .rb_addr        (host_addr),
+        .rb_wdata       (host_wdata),
+        .rb_ack         (host_ack),
+        .rb_rdata       (host_rdata),
+        .rb_err         (host_err)
     );
 
     // bridge reset pin register, in its I/O cell
     OFS1P3BX bridge_reset_register (
-        .PD (rst_dsp), .D (bridge_reset_n), .SP (1'b1), .SCLK (clk_dsp), .Q (usb_reset_n));
+        .PD (rst_dsp_unit[DSP_BRIDGE_PIN]), .D (bridge_reset_n), .SP (1'b1), .SCLK (clk_dsp), .Q (usb_reset_n));
 
     // overrange of any slice on a valid clock, flags are {ovr1, mark1, ovr0, mark0}
     logic [3:0] slice_overrange;
@@ -601,8 +973,8 @@ module ellesmere_top #(
         assign slice_overrange[s] = lut_valid[s] && (lut_flags[4*s + 3] || lut_flags[4*s + 1]);
     end
 
-    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
-        if (rst_dsp)
+    always_ff @(posedge clk_dsp or posedge rst_dsp_unit[DSP_ACQUISITION]) begin
+        if (rst_dsp_unit[DSP_ACQUISITION])
             overrange <= 1'b0;
         else
             overrange <= slice_overrange != 4'h0;
@@ -627,15 +999,44 @@ module ellesmere_top #(
     logic        memory_dq_oe;
     logic [31:0] memory_dq_in;
 
+    logic [1:0]  acquisition_sel;
+    logic        acquisition_we;
+    logic [15:0] acquisition_addr;
+    logic [31:0] acquisition_wdata;
+    logic [1:0]  acquisition_ack;
+    logic [63:0] acquisition_rdata;
+    logic [1:0]  acquisition_err;
+
+    regbus_stage #(
+        .PORTS (2)
+    ) acquisition_bus (
+        .clk          (clk_dsp),
+        .rst          (rst_dsp_unit[DSP_ACQUISITION]),
+        .fabric_sel   (fabric_sel[RB_ACQUISITION +: 2]),
+        .fabric_we    (fabric_we),
+        .fabric_addr  (fabric_addr),
+        .fabric_wdata (fabric_wdata),
+        .fabric_ack   (fabric_ack[RB_ACQUISITION +: 2]),
+        .fabric_rdata (fabric_rdata[32*RB_ACQUISITION +: 2*32]),
+        .fabric_err   (fabric_err[RB_ACQUISITION +: 2]),
+        .rb_sel       (acquisition_sel),
+        .rb_we        (acquisition_we),
+        .rb_addr      (acquisition_addr),
+        .rb_wdata     (acquisition_wdata),
+        .rb_ack       (acquisition_ack),
+        .rb_rdata     (acquisition_rdata),
+        .rb_err       (acquisition_err)
+    );
+
     acq_manager #(
         .READ_LATENCY (SDRAM_READ_LATENCY)
     ) acquisition (
         .clk_dsp             (clk_dsp),
-        .rst_dsp             (rst_dsp),
+        .rst_dsp             (rst_dsp_unit[DSP_ACQUISITION]),
         .clk_mem             (clk_mem),
-        .rst_mem             (rst_mem),
+        .rst_mem             (rst_mem_acquisition),
         .clk_usb             (clk_usb),
-        .rst_usb             (rst_usb),
+        .rst_usb             (rst_usb_acquisition),
         .out_valid           (out_valid),
         .out_data            (out_data),
         .out_index           (out_index),
@@ -650,17 +1051,17 @@ module ellesmere_top #(
         .trig_accept_ts      (trig_accept_ts),
         .fault_slices        (fault_slices),
         .good_ts             (good_ts),
-        .rb_sel              (rb_sel[RB_ACQUISITION]),
-        .rb_dir_sel          (rb_sel[RB_DIRECTORY]),
-        .rb_we               (rb_we),
-        .rb_addr             (rb_addr),
-        .rb_wdata            (rb_wdata),
-        .rb_ack              (rb_ack[RB_ACQUISITION]),
-        .rb_rdata            (rb_rdata[32*RB_ACQUISITION +: 32]),
-        .rb_err              (rb_err[RB_ACQUISITION]),
-        .rb_dir_ack          (rb_ack[RB_DIRECTORY]),
-        .rb_dir_rdata        (rb_rdata[32*RB_DIRECTORY +: 32]),
-        .rb_dir_err          (rb_err[RB_DIRECTORY]),
+        .rb_sel              (acquisition_sel[0]),
+        .rb_dir_sel          (acquisition_sel[1]),
+        .rb_we               (acquisition_we),
+        .rb_addr             (acquisition_addr),
+        .rb_wdata            (acquisition_wdata),
+        .rb_ack              (acquisition_ack[0]),
+        .rb_rdata            (acquisition_rdata[31:0]),
+        .rb_err              (acquisition_err[0]),
+        .rb_dir_ack          (acquisition_ack[1]),
+        .rb_dir_rdata        (acquisition_rdata[63:32]),
+        .rb_dir_err          (acquisition_err[1]),
         .crc_mem_valid       (crc_mem_valid),
         .crc_mem_word        (crc_mem_word),
         .crc_mem_first_index (crc_mem_first_index),
@@ -700,12 +1101,12 @@ module ellesmere_top #(
 
     for (genvar i = 0; i < 16; i++) begin : sdram_clear_pins
         OFS1P3DX register (
-            .CD (rst_mem), .D (pin_clear_next[i]), .SP (1'b1), .SCLK (clk_mem), .Q (pin_clear[i]));
+            .CD (rst_mem_pins), .D (pin_clear_next[i]), .SP (1'b1), .SCLK (clk_mem), .Q (pin_clear[i]));
     end
 
     for (genvar i = 0; i < 8; i++) begin : sdram_preset_pins
         OFS1P3BX register (
-            .PD (rst_mem), .D (pin_preset_next[i]), .SP (1'b1), .SCLK (clk_mem), .Q (pin_preset[i]));
+            .PD (rst_mem_pins), .D (pin_preset_next[i]), .SP (1'b1), .SCLK (clk_mem), .Q (pin_preset[i]));
     end
 
     logic [31:0] dq_pin_out;
@@ -714,13 +1115,13 @@ module ellesmere_top #(
 
     for (genvar i = 0; i < 32; i++) begin : sdram_data
         OFS1P3DX out_register (
-            .CD (rst_mem), .D (memory_dq_out[i]), .SP (1'b1), .SCLK (clk_mem), .Q (dq_pin_out[i]));
+            .CD (rst_mem_pins), .D (memory_dq_out[i]), .SP (1'b1), .SCLK (clk_mem), .Q (dq_pin_out[i]));
 
         OFS1P3BX release_register (
-            .PD (rst_mem), .D (!memory_dq_oe), .SP (1'b1), .SCLK (clk_mem), .Q (dq_pin_release[i]));
+            .PD (rst_mem_pins), .D (!memory_dq_oe), .SP (1'b1), .SCLK (clk_mem), .Q (dq_pin_release[i]));
 
         IFS1P3DX in_register (
-            .CD (rst_mem), .D (dq_pin_in[i]), .SP (1'b1), .SCLK (clk_mem), .Q (memory_dq_in[i]));
+            .CD (rst_mem_pins), .D (dq_pin_in[i]), .SP (1'b1), .SCLK (clk_mem), .Q (memory_dq_in[i]));
 
         BB buffer (
             .I (dq_pin_out[i]),

@@ -41,17 +41,36 @@ module external_trigger (
 
     // t = marker timestamp + 8 (edge clock - launch clock) + 4 half + offset
     logic [63:0] edge_clock;
-    logic        distance_valid;
-    logic [60:0] distance;
-    logic [63:0] base;
 
     always_ff @(posedge clk)
         edge_clock <= clock_count;
 
+    // the reference comes from the capture unit and is registered before any
+    // arithmetic, and the edge is held a clock to match it
+    logic        found_held;
+    logic [63:0] edge_held;
+    logic        reference_valid;
+    logic [63:0] reference_ts;
+    logic [63:0] reference_count;
+    logic [63:0] adjust;
+
     always_ff @(posedge clk) begin
-        distance       <= 61'(edge_clock - marker_count);
-        base           <= marker_ts + 64'(signed'(offset)) + (half ? 64'd4 : 64'd0);
-        distance_valid <= !rst && found && marker_valid;
+        found_held      <= !rst && found;
+        edge_held       <= edge_clock;
+        reference_valid <= marker_valid;
+        reference_ts    <= marker_ts;
+        reference_count <= marker_count;
+        adjust          <= 64'(signed'(offset)) + (half ? 64'd4 : 64'd0);
+    end
+
+    logic        distance_valid;
+    logic [60:0] distance;
+    logic [63:0] base;
+
+    always_ff @(posedge clk) begin
+        distance       <= 61'(edge_held - reference_count);
+        base           <= reference_ts + adjust;
+        distance_valid <= !rst && found_held && reference_valid;
     end
 
     always_ff @(posedge clk) begin

@@ -42,6 +42,19 @@ module trigger_block (
     output logic         combiner_rb_err
 );
 
+    // reset copies, one for each unit, a clock behind rst
+    logic rst_a;
+    logic rst_b;
+    logic rst_external;
+    logic rst_combiner;
+
+    (* keep *) always_ff @(posedge clk) begin
+        rst_a        <= rst;
+        rst_b        <= rst;
+        rst_external <= rst;
+        rst_combiner <= rst;
+    end
+
     logic        a_valid;
     logic [63:0] a_ts;
     logic        b_valid;
@@ -49,7 +62,7 @@ module trigger_block (
 
     trigger_unit unit_a (
         .clk         (clk),
-        .rst         (rst),
+        .rst         (rst_a),
         .y_data      (y_data),
         .y_valid     (y_valid),
         .y_ts        (y_ts),
@@ -67,7 +80,7 @@ module trigger_block (
 
     trigger_unit unit_b (
         .clk         (clk),
-        .rst         (rst),
+        .rst         (rst_b),
         .y_data      (y_data),
         .y_valid     (y_valid),
         .y_ts        (y_ts),
@@ -90,7 +103,7 @@ module trigger_block (
 
     external_trigger external (
         .clk          (clk),
-        .rst          (rst),
+        .rst          (rst_external),
         .rise_sample  (trig_rise_sample),
         .fall_sample  (trig_fall_sample),
         .clock_count  (clock_count),
@@ -105,7 +118,7 @@ module trigger_block (
 
     trigger_combiner combiner (
         .clk            (clk),
-        .rst            (rst),
+        .rst            (rst_combiner),
         .current_ts     (y_ts),
         .a_valid        (a_valid),
         .a_ts           (a_ts),

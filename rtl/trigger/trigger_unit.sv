@@ -215,16 +215,26 @@ module trigger_unit (
 
     // next state, where remaining is width minus the length of the run so far
     logic [LANES:0]     edge_result;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [4*LANES-1:0] lengths_compared;
-    /* verilator lint_on UNUSEDSIGNAL */
     logic [3:0]         trailing;
     logic               all_meeting;
 
-    assign edge_result      = edge_scan(edge_start, first_met, second_met);
-    assign lengths_compared = run_lengths(first_met);
-    assign trailing         = lengths_compared[4 * (LANES - 1) +: 4];
-    assign all_meeting      = &first_met;
+    assign edge_result = edge_scan(edge_start, first_met, second_met);
+    assign all_meeting = &first_met;
+
+    // run length at the last lane, found from the last lane that does not meet
+    always_comb begin
+        trailing = 4'(LANES);
+        for (int lane = 0; lane < LANES; lane++)
+            if (!first_met[lane])
+                trailing = 4'(LANES - 1 - lane);
+    end
+
+    // both candidates of the run carried on are formed from registers
+    logic signed [33:0] remaining_less;
+    logic signed [33:0] width_less;
+
+    assign remaining_less = remaining - 34'sd8;
+    assign width_less     = {2'b00, width} - 34'sd8;
 
     always_ff @(posedge clk) begin
         if (rst || !valid_compared) begin
@@ -243,7 +253,7 @@ module trigger_unit (
             if (!all_meeting)
                 remaining <= {2'b00, width} - 34'(trailing);
             else if (!remaining_start[33])
-                remaining <= remaining_start - 34'sd8;
+                remaining <= meeting_before ? remaining_less : width_less;
             else
                 remaining <= remaining_start;
         end

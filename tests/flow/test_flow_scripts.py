@@ -56,6 +56,13 @@ def test_summary_fails_on_clock_off_global(tmp_path):
     assert "not routed on a global: clk_dsp" in result.stderr
 
 
+def test_summary_accepts_a_listed_clock_off_global(tmp_path):
+    text = open(os.path.join(CASES, "routed.log")).read()
+    text = text.replace("routing clock net $glbnet$clk_dsp using global 1\n", "")
+    result = run("pnr_summary.py", str(make_run(tmp_path, log_text=text)), "--off-global", "clk_dsp")
+    assert result.returncode == 0, result.stderr
+
+
 def test_summary_fails_without_promoted_clocks(tmp_path):
     text = open(os.path.join(CASES, "routed.log")).read().replace("promoting clock net", "clock net")
     result = run("pnr_summary.py", str(make_run(tmp_path, log_text=text)))

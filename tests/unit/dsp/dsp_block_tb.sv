@@ -45,6 +45,34 @@ module dsp_block_tb;
     int errors = 0;
     int checks = 0;
 
+    // The block keeps several copies of its active set and of its flush register. Each
+    // copy must equal the one read back or sent out on every clock.
+    int copy_errors = 0;
+
+    for (genvar s = 0; s < 4; s++) begin : copies
+        always @(posedge clk) begin
+            if (dut.correction.slices[s].fir.coefficients !== dut.correction.coefficients_active[126*s +: 126]) begin
+                if (copy_errors < 4)
+                    $display("error: slice %0d filter coefficients differ from the active set at %0t", s, $time);
+                copy_errors++;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (dut.correction.offset_merge !== dut.correction.offset_active) begin
+            if (copy_errors < 4)
+                $display("error: merge offsets differ from the active set at %0t", $time);
+            copy_errors++;
+        end
+        if ({dut.correction.flush, dut.cascade.flush_segment, dut.cascade.stage1.flush, dut.cascade.stage2.flush,
+             dut.cascade.stage3.flush, dut.cascade.engine.flush} !== {6{dut.cascade.flush}}) begin
+            if (copy_errors < 4)
+                $display("error: flush copies differ at %0t", $time);
+            copy_errors++;
+        end
+    end
+
     // register access
     task automatic rb_access(input bit cascade, input bit write, input logic [15:0] address,
                              input logic [31:0] data, output logic [31:0] rdata, output logic err);
@@ -346,6 +374,7 @@ module dsp_block_tb;
                          1 << i, latency_low[i], latency_high[i]);
         if (segment == 0)
             errors++;
+        errors += copy_errors;
         $display("%0d checks, %0d errors", checks, errors);
         if (errors == 0)
             $display("PASS");

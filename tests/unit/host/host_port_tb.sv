@@ -612,10 +612,15 @@ module host_port_tb;
         stall_percent = 0;
         stream_limit = stream_position + 1000;
         repeat (300) @(posedge clk_dsp);
-        do begin
-            @(posedge usb_clk);
-            #2;
-        end while (usb_wr_n || usb_txe_n);
+        // a word must also have moved at the last edge, so that edge is the one to commit
+        begin
+            logic moved;
+            do begin
+                moved = !usb_wr_n && !usb_txe_n;
+                @(posedge usb_clk);
+                #2;
+            end while (!moved || usb_wr_n || usb_txe_n);
+        end
         exact_resume = resumes;
         usb_clock_running = 1'b0;
         readout_percent = 90;

@@ -32,7 +32,7 @@ mutant() {
 }
 
 mutant no_rewind usb_bridge.sv \
-    's/                send_next = ack_pointer;/                send_next = send_pointer;/' \
+    's/        if (write_checked) begin/        if (1'"'"'b0) begin/' \
     'readout word'
 mutant no_stall_detection usb_bridge.sv \
     's/            if (edge_missed)/            if (1'"'"'b0)/' \
