@@ -63,7 +63,10 @@ NUM_RECORDS is 0. For each record it allocates a region of
 at the ring's allocation pointer. The extra word holds the half of a first word when
 j_first is odd. The 32 words are the trigger latency margin described below. The region
 is allocated only if S words are free and a directory entry is free. Otherwise
-acquisition stops and the ring-full flag is set.
+acquisition stops and the ring-full flag is set. S is held in a register for a clock
+before it is compared with the free space, so a PRE or POST write reaches an allocation a
+clock after the register changes. The ring advances its allocation pointer by the region
+size that was granted, which is the size that was compared.
 
 The engine pairs outputs j and j+1 (j even) into one word as they arrive and writes the
 words circularly into the region, so the region always holds the newest S words since
@@ -200,7 +203,10 @@ the write command of the last block ahead of it has been issued, because the rea
 read the record in the next clock. Each bank keeps its row open until a request needs
 another row or a refresh is due. The request for the next command is chosen one clock
 ahead from the registered requests and the open-row table, and a command that changes
-the table leaves the following clock without a command.
+the table leaves the following clock without a command. The reader's read request and
+its block are registered once more at the command logic, so the request is seen a
+``clk_mem`` clock after the reader raises it. It then stays up for two clocks after its
+command is issued, and both fall inside the column wait.
 
 A turn keeps its direction for up to 8 bursts (64 words) while the other side waits.
 Reads give way earlier only once the write FIFO holds 128 words. A write follows a read
@@ -308,6 +314,16 @@ Resets seen by the other domains
    * - ``rst_usb``
      - readout FIFO cleared, words taken and not accepted are sent again from the first
        unaccepted word, acquisition goes on
+
+Each FIFO reports through its own synchronizers whether both of its sides are out of
+reset. The reader holds the write FIFO's state (the ring link) and the readout FIFO's state
+in a register, so it reacts to the loss of either link one ``clk_mem`` clock after the
+synchronizer shows it. Only the readout FIFO's write enable uses the readout link
+directly. The SDRAM controller holds the write FIFO's state in the same way and ends the
+write FIFO's epoch, dropping its half-built blocks, one ``clk_mem`` clock after the
+synchronizer. It fetches no token while the held state still shows the link down. The
+write FIFO's ``clk_dsp`` side is reset by its own copy of ``rst_dsp``, which is released a
+clock after ``rst_dsp``.
 
 Latencies
 ---------
@@ -509,7 +525,7 @@ The whole unit runs with ``clk_dsp`` and ``clk_usb`` at 133 MHz and ``clk_mem`` 
 (the largest ``clk_dsp`` part) alone at 133 MHz.
 
 The table holds the whole unit's routed figures for the present RTL, from ``make acq-ooc``
-(seed 1) and from the same run with seed 2. They are replaced whenever the unit changes.
+(seed 1) and ``make acq-ooc ACQ_SEED=2``. They are replaced whenever the unit changes.
 No figures of the two parts alone are given for this RTL.
 
 .. list-table:: Out of context, whole unit, ``make acq-ooc``, seeds 1 and 2
@@ -523,19 +539,19 @@ No figures of the two parts alone are given for this RTL.
      - Result
    * - ``clk_mem``
      - 166 MHz
-     - 128.2 MHz
-     - 123.3 MHz
-     - fails the margin, and on seed 2 the 125 MHz rate
+     - 142.3 MHz
+     - 142.7 MHz
+     - short of the margin on both seeds, above the 125 MHz rate
    * - ``clk_dsp``
      - 133 MHz
-     - 115.3 MHz
-     - 123.6 MHz
-     - fails the margin
+     - 128.9 MHz
+     - 134.4 MHz
+     - short of the margin on seed 1
    * - ``clk_usb``
      - 133 MHz
-     - 151.0 MHz
-     - 144.8 MHz
-     - passes
+     - 145.1 MHz
+     - 140.6 MHz
+     - above the constraint on both seeds
 
 .. list-table::
    :header-rows: 1
@@ -557,9 +573,10 @@ No figures of the two parts alone are given for this RTL.
      - 8
      - write FIFO 1, readout FIFO 1, directory 4, ring table 2, of 12 budgeted
 
-The limiting paths are mostly routing, about 6 to 7 ns against about 2 ns of logic. In
-both runs the ``clk_dsp`` path ends at the record engine's write offset in its region and
-the ``clk_mem`` path at the reader's data-keep logic. In the whole unit the ``clk_mem``
+The ``clk_dsp`` and ``clk_mem`` limiting paths are mostly routing, about 5.3 to 6.1 ns
+against 1.7 ns of logic. On seed 1 the ``clk_dsp`` path ends at a clock enable in the
+ring bookkeeping and the ``clk_mem`` path at one in the reader. On seed 2 the ``clk_mem``
+path ends at the SDRAM controller's write block. In the whole unit the ``clk_mem``
 logic is also pulled towards the ``clk_dsp`` logic, which the top-level run with the SDRAM
 pins in place will not do. One earlier run had the 32-bit-a-clock update of the shared
 ``crc32_parallel`` at 8.9 ns on its own, which is a recurrence and cannot be pipelined

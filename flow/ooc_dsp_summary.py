@@ -74,6 +74,20 @@ def expected_copies():
     copies["correction.offset_merge"] = 64
     copies["correction.offset_active"] = 64
     copies["correction.coefficients_active"] = 504
+    copies["correction.write_data"] = 4 * 18
+    for queue in range(9):
+        prefix = f"cascade.engine.queues[{queue}]."
+        copies[prefix + "push_data"] = 18
+        copies[prefix + "push_tag"] = 20
+        for name in ("flush", "pop", "pop_state", "pop_data", "read_pair_even", "read_pair_odd",
+                     "read_pair_valid"):
+            copies[prefix + "queue." + name] = 1
+    for group in range(20):
+        copies[f"cascade.engine.window_groups[{group}].from_fabric"] = 1
+        copies[f"cascade.engine.window_groups[{group}].first_update"] = 1
+    for tap in range(1, 15):
+        copies[f"cascade.engine.taps[{tap}].last"] = 1
+    copies["cascade.engine.centre_last"] = 1
     return copies
 
 

@@ -54,7 +54,9 @@ acq-mutant: $(ACQ_BUILD)/acq_tb.vvp
 
 # Out of context, a third above each rate: the whole unit with clk_dsp and clk_usb at
 # 133 MHz and clk_mem at 166 MHz, then the clk_mem part and the record engine alone.
+# Single seeds differ by about 10 MHz, so a second seed is run with ACQ_SEED=2.
 ACQ_OOC := $(ACQ_BUILD)/ooc
+ACQ_SEED ?= 1
 
 $(ACQ_OOC)/%.json: $(ACQ_SOURCES) $(ACQ_COMMON)
 	mkdir -p $(ACQ_OOC)
@@ -66,12 +68,12 @@ $(ACQ_OOC)/%.json: $(ACQ_SOURCES) $(ACQ_COMMON)
 acq-ooc: $(ACQ_OOC)/acq_manager.json $(ACQ_OOC)/acq_memory.json $(ACQ_OOC)/acq_record.json
 	printf 'ctx.addClock("clk_dsp", 133)\nctx.addClock("clk_usb", 133)\nctx.addClock("clk_mem", 166)\n' \
 	    > $(ACQ_OOC)/clocks.py
-	-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed 1 --threads 1 \
+	-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed $(ACQ_SEED) --threads 1 \
 	    --pre-pack $(ACQ_OOC)/clocks.py --json $(ACQ_OOC)/acq_manager.json \
 	    --log $(ACQ_OOC)/acq_manager_pnr.log > /dev/null 2>&1
-	-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed 1 --threads 1 \
+	-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed $(ACQ_SEED) --threads 1 \
 	    --freq 166 --json $(ACQ_OOC)/acq_memory.json --log $(ACQ_OOC)/acq_memory_pnr.log > /dev/null 2>&1
-	-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed 1 --threads 1 \
+	-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed $(ACQ_SEED) --threads 1 \
 	    --freq 133 --json $(ACQ_OOC)/acq_record.json --log $(ACQ_OOC)/acq_record_pnr.log > /dev/null 2>&1
 	for part in acq_manager acq_memory acq_record; do \
 	    grep -q 'Max frequency for clock' $(ACQ_OOC)/$${part}_pnr.log || { echo "$$part: no timing report"; exit 1; }; \

@@ -29,7 +29,7 @@ $(UNITS_BUILD)/%.log: tests/unit/units/%.sv $(UNITS_SOURCES) units-force
 	grep -q '^PASS' $@
 
 # each copy has one planted fault that its testbench must report
-UNITS_MUTANTS := histogram_forward trigger_shorter crc_first_bits spi_bit_order
+UNITS_MUTANTS := histogram_forward trigger_shorter crc_first_bits spi_bit_order crc_engine_stage
 
 units-mutants: $(foreach mutant,$(UNITS_MUTANTS),$(UNITS_BUILD)/mutants/$(mutant).log)
 	@echo "units-mutants: every planted fault was reported"
@@ -42,6 +42,8 @@ MUTANT_crc_first_bits := rtl/misc/stage_crc_lanes.sv stage_crc_tb \
     s/invert = WIDTH'({SECOND_BITS{1'b1}});/invert = '0;/
 MUTANT_spi_bit_order := rtl/misc/converter_spi.sv spi_tb \
     s/spi_mosi\[port\] <= shift_out\[FRAME-1\];/spi_mosi[port] <= shift_out[0];/
+MUTANT_crc_engine_stage := rtl/misc/stage_crc_lanes.sv stage_crc_tb \
+    s/flush \&\& closing_final;/flush \&\& closing_late;/
 
 $(UNITS_BUILD)/mutants/%.log: units-force
 	mkdir -p $(UNITS_BUILD)/mutants/$*
@@ -64,7 +66,7 @@ units-synth: $(foreach top,$(UNITS_TOPS),$(UNITS_BUILD)/synth/$(top).json)
 	done > $(UNITS_BUILD)/synth/summary.txt
 	cat $(UNITS_BUILD)/synth/summary.txt
 
-$(UNITS_BUILD)/synth/%.json: $(UNITS_SOURCES)
+$(UNITS_BUILD)/synth/%.json: $(UNITS_SOURCES) $(UNITS_COMMON)
 	mkdir -p $(UNITS_BUILD)/synth
 	yosys -q -l $(UNITS_BUILD)/synth/$*.log \
 	    -p "read_slang $(UNITS_SOURCES) $(UNITS_COMMON) --top $*" \

@@ -17,9 +17,11 @@ the host enables over SPI before it writes TRAIN. The sweep loads every lane del
 and steps all eight lanes together through taps 0 to 127. At each tap the four bits of a
 lane are held for 32 slice clocks and classified as one of the four rotations of the
 lane's pattern, or as bad if they match none or change. A run is a sequence of taps with
-one rotation. Each lane is parked at the centre of its longest run. A run cut by the end
-of the range is assumed to be one bit wide, and the lane is parked half a bit (50 taps)
-from its edge. After parking, the rotation is measured again and stored.
+one rotation. The run records are judged in a clock of their own before each update and
+before the sweep finishes, which adds 129 slice clocks to a sweep. Each lane is parked at
+the centre of its longest run. A run cut by the end of the range is assumed to be one bit
+wide, and the lane is parked half a bit (50 taps) from its edge. After parking, the
+rotation is measured again and stored.
 
 The rotation selects the four bits of each lane from a window over two slice clocks, so
 bit order and the pairing of words are fixed in the fabric, and the ALIGNWD inputs are
@@ -39,14 +41,24 @@ clock count, which LAUNCH_COUNT and TICK_COUNT report and the external trigger u
 starts counting one clock after the unit's DSP reset is released. Each
 reader measures the clock on which a marker leaves its FIFO relative to that launch.
 
-On the first launch after a DSP reset at which all four slices are streaming, the latest
-marker arrival plus ALIGN_MARGIN clocks becomes the alignment delay D. From the next
-launch on, every slice places its marker sample at slice sample position OFFSET after
-lane s of clock c_launch + D. A reader that holds the marker early stops reading until
-that clock. One that sees it later than that clock reports LATE and tries again at the
-next launch. The first marker clock after D is measured gets timestamp TS_PRESET (low 12
-bits zero) on lane 0, and from then on every DSP clock adds 8. D is kept until a DSP reset
-or REALIGN, so a slice that rejoins keeps the numbering.
+The alignment delay D is measured over a window that opens at the first launch after a
+DSP reset at which all four slices are streaming. D is the latest marker arrival of any
+slice over the window plus ALIGN_MARGIN clocks. Each slice keeps its own latest arrival,
+and the four are combined in two registered steps. D valid, D and the slices' permission
+to join are set 3 DSP clocks after the window closes. The launch after the measuring one
+is used only when the tick period is more than about 516 DSP clocks. From that launch on,
+every slice places its marker sample at slice sample position OFFSET after lane s of clock
+c_launch + D. A reader that holds the marker early stops reading until that clock. One
+that sees it later than that clock reports LATE and tries again at the next launch. The
+first marker clock after D is measured gets timestamp TS_PRESET (low 12 bits zero) on
+lane 0, and from then on every DSP clock adds 8. D is kept until a DSP reset or REALIGN,
+so a slice that rejoins keeps the numbering.
+
+The readers' outputs are registered once in the capture unit, and the aligned stream
+(cap_word, cap_valid, cap_ts), fault, fault_slices, good_ts and the launch marker pair are
+formed from these registers. The launch, REALIGN, the end of a monitor window and HOLD
+pass through a matching register, so this stage delays every one of these outputs by a DSP
+clock and changes no value or timestamp.
 
 cap_valid is high on a clock when all four readers are aligned and no slice has HOLD set.
 The launch clock count and the timestamp of the marker clock it produced are output as a
@@ -75,8 +87,8 @@ An aligned slice is faulted by any of these checks.
      - A marker may appear only at its expected position, and must appear there at each
        launch. A displacement by one sample or more is a fault.
 
-A fault asserts the slice reset at once and drops the slice from the aligned stream, so
-the fault output rises on the next clock. The clock monitor flags a stop within two
+A fault asserts the slice reset at once and drops the slice from the aligned stream, and
+the fault output rises two clocks later. The clock monitor flags a stop within two
 windows (5.12 µs) and the level check within a few clocks of a stop longer than the level
 tolerance. The slice is held in reset until its clock has run for two windows at the
 right count. The gearing is then restarted (ECLKSYNCB stopped, CLKDIVF reset and
@@ -122,7 +134,12 @@ Registers
 Slice s has its window at word address 0x001000 + 0x100·s. Registers from 0x20 on are
 shared, and read the same from every window. SYNC_DELAY and CALIBRATE act on the side of
 the slice whose window is written (slices 0 and 1 on side 0, 2 and 3 on side 1).
-Unmapped offsets complete with an error.
+Unmapped offsets complete with an error. Reads, including those of the shared
+registers, are answered two clocks after the request.
+
+OFFSET reaches the reader through a register, and HOLD, ALIGN_MARGIN, CAL_STEP,
+LEVEL_TOLERANCE and TS_PRESET (a housekeeping register) are sampled through one, so each
+takes effect a DSP clock after the register holds the written value.
 
 .. list-table::
    :header-rows: 1
@@ -259,5 +276,5 @@ Timing
 
 ``make capture-ooc`` places the whole capture unit out of context, seed 1, with every
 clock at 133 MHz and fabric stand-ins for the I/O cells, which nextpnr can place without
-pins. ``clk_dsp`` reached 102.7 MHz, short of the 133 MHz target. The slice clock figures
-of that run are not given here.
+pins. ``clk_dsp`` reached 114.4 MHz, short of the 133 MHz target, and the four slice
+clocks reached 152.4, 157.6, 166.2 and 145.5 MHz.

@@ -200,12 +200,18 @@ The merge keeps its own active offsets, and a separate copy of the active set se
 register readback. The swap strobe is registered one clock ahead from the cascade's next
 flush and segment state, and every copy loads on it, so a swap takes effect on the same
 samples as described above. Each cascade stage and the engine keep their own flush
-register. ``make dsp-ooc`` fails when synthesis has merged or dropped one of the block's
+register. The cascade engine keeps its push registers and its queue flush and pop
+registers once for each queue, and its window controls once for each block RAM. Each pair
+queue keeps one read-pair bit for each consumer. Correction OFFSET and COEFFICIENT writes
+go through a registered strobe, one for each register, with a copy of the write data for
+each slice, and land in the next set a clock after the acknowledge. Their reads, errors
+and acknowledge delay of 1 are those of the other correction registers.
+``make dsp-ooc`` fails when synthesis has merged or dropped one of the block's
 replicated registers.
 
 ``make dsp-ooc`` places each part out of context at 133 MHz, seed 1, with both nextpnr
-placers, the whole block with the floorplan above. The whole block reached 162.9 MHz with
-the heap placer and 160.2 MHz with the static placer.
+placers, the whole block with the floorplan above. The whole block reached 156.2 MHz with
+the heap placer and 151.8 MHz with the static placer.
 
 Register bus ports
 ------------------

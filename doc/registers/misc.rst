@@ -172,21 +172,33 @@ of 8 full-rate samples or more. Shorter periods always leave a start waiting whe
 comes free, so they give back-to-back windows. The stage must be armed before CRC_START
 is reached, because the samples that went before the arm are never seen.
 
-The result of a full-rate stage is ready 5 clocks after the clock that holds the last
-sample of its window, and that of the other two stages 4 clocks after it. The inputs are
+The result of a full-rate stage is ready 6 clocks after the clock that holds the last
+sample of its window, and that of the other two stages 5 clocks after it. The inputs are
 registered twice, once at the unit's boundary and once in the stage, so that the start
 comparisons are made a clock ahead, and the full-rate stages take one more clock to move
-the window's lanes. The window
+the window's lanes. The CRC engine (``crc32_parallel``) adds one more clock in every
+stage. With its DATA_PARTS parameter at n of 1 or more, the data part of the XOR tree is
+registered in n slices of the data word and added to the state part a clock later, which
+keeps the data tree out of the state feedback. The full-rate stages use 4 slices, the
+cascade and memory stages 1. With DATA_PARTS at 0, as in the acquisition reader, the
+engine has no such register. The window
 count increments when the result is ready. A result is computed for each window, even
 when windows close on every other clock, and RESULT holds the last one.
 
+An arm, a disarm or a reset that reaches a full-rate stage in the clock in which a window
+ends there, or in any of the three clocks after it, drops that window's result, which is
+then neither counted nor kept in RESULT.
+
 Each stage keeps its own copy of the reset, of the arm and disarm strobes and of
-CRC_START, CRC_PERIOD and its LENGTH, all decoded from a registered copy of the bus.
-Register writes take effect, and an arm or a disarm reaches the stages, two clocks after
-rb_sel. A full-rate stage uses a new LENGTH from the clock after that. A read of
+CRC_START, CRC_PERIOD and its LENGTH, all decoded from its own registered copy of the bus.
+The acknowledge comes two clocks after rb_sel, and an arm or a disarm reaches the stages
+with it. A write of CRC_START, CRC_PERIOD or LENGTH is decoded into a strobe first and
+takes effect a clock after the acknowledge, before the next access can reach the unit. A
+full-rate stage uses a new LENGTH from the clock after that. A read of
 CRC_START or CRC_PERIOD returns the capture stage's copy, which always equals the others.
-``make units-ooc`` places the unit (``stage_crcs``) out of context at 133 MHz, seed 1. It
-reached 126.6 MHz, short of that target.
+``make build/units/ooc/stage_crcs.txt`` places the unit (``stage_crcs``) out of context
+at 133 MHz, seed 1, and reached 133.33 MHz. The same nextpnr command reached 143.27 MHz
+with seed 2 and 140.96 MHz with seed 3.
 
 Word address 0x000200 + offset. Stage n is 0 capture, 1 lookup, 2 correction, 3 cascade,
 4 memory stream.

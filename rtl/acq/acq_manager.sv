@@ -85,12 +85,13 @@ module acq_manager #(
     // record engine and ring
     logic                 ring_up;
     logic [RING_LOG2:0]   alloc_pointer;
-    logic [RING_LOG2:0]   free_words;
+    logic                 space_fits;
     logic                 slot_free;
     logic [31:0]          oldest_seq;
     logic [31:0]          lost_boundary;
     logic                 alloc_take;
     logic [RING_LOG2:0]   alloc_size;
+    logic [RING_LOG2:0]   next_size;
     logic                 alloc_rollback;
     logic [RING_LOG2:0]   rollback_pointer;
     logic                 close_valid;
@@ -120,7 +121,8 @@ module acq_manager #(
     // Inputs from the dsp path come from units across the die, so each is taken into a
     // register here and passed through a second one. Every input is delayed by the same
     // two clocks, which keeps the trigger, fault and flush timing relative to the output
-    // stream exactly as before. The record engine also sees the index a clock ahead.
+    // stream exactly as before. The record engine also sees the index and the faulted
+    // slices a clock ahead.
     logic        port_valid;
     logic [15:0] port_data;
     logic [63:0] port_index;
@@ -191,17 +193,22 @@ module acq_manager #(
         good_ts_held      <= port_good_ts;
     end
 
-    // reset copies for the large blocks, released a clock after rst_dsp
+    // Reset copies for the large blocks, released a clock after rst_dsp. The write fifo
+    // takes its own copy, so that its reset bridge is not merged with those of the
+    // other crossings and is placed beside the record engine, which sees its full flag.
     logic rst_record;
     logic rst_ring;
+    logic rst_write;
 
     (* keep *) always_ff @(posedge clk_dsp or posedge rst_dsp) begin
         if (rst_dsp) begin
             rst_record <= 1'b1;
             rst_ring   <= 1'b1;
+            rst_write  <= 1'b1;
         end else begin
             rst_record <= 1'b0;
             rst_ring   <= 1'b0;
+            rst_write  <= 1'b0;
         end
     end
 
@@ -232,6 +239,7 @@ module acq_manager #(
         .trig_accept         (trig_accept),
         .trig_accept_ts      (trig_accept_ts),
         .fault_slices        (fault_held),
+        .next_fault_slices   (port_fault_slices),
         .good_ts             (good_ts_held),
         .arm                 (arm),
         .stop                (stop),
@@ -240,11 +248,12 @@ module acq_manager #(
         .record_limit        (record_limit),
         .ring_up             (ring_up),
         .alloc_pointer       (alloc_pointer),
-        .free_words          (free_words),
+        .space_fits          (space_fits),
         .slot_free           (slot_free),
         .oldest_seq          (oldest_seq),
         .alloc_take          (alloc_take),
         .alloc_size          (alloc_size),
+        .next_size           (next_size),
         .alloc_rollback      (alloc_rollback),
         .rollback_pointer    (rollback_pointer),
         .close_valid         (close_valid),
@@ -282,7 +291,7 @@ module acq_manager #(
 
     async_fifo #(.WIDTH(34), .DEPTH_LOG2(9)) write_fifo (
         .wr_clk               (clk_dsp),
-        .wr_rst               (rst_dsp),
+        .wr_rst               (rst_write),
         .wr_en                (token_push),
         .wr_data              (token_data),
         .wr_full              (token_full),
@@ -345,6 +354,7 @@ module acq_manager #(
         .rst               (rst_ring),
         .alloc_take        (alloc_take),
         .alloc_size        (alloc_size),
+        .next_size         (next_size),
         .alloc_rollback    (alloc_rollback),
         .rollback_pointer  (rollback_pointer),
         .close_valid       (close_valid),
@@ -354,7 +364,7 @@ module acq_manager #(
         .engine_quiet      (engine_quiet),
         .ring_up           (ring_up),
         .alloc_pointer     (alloc_pointer),
-        .free_words        (free_words),
+        .space_fits        (space_fits),
         .slot_free         (slot_free),
         .oldest_seq        (oldest_seq),
         .lost_boundary     (lost_boundary),

@@ -60,7 +60,7 @@ module acq_reader #(
         END_CRC
     } reader_t;
 
-    reader_t     state;
+    (* fsm_encoding = "one-hot" *) reader_t state;
     logic [31:0] written_seq;
     logic [31:0] lost_boundary;
     logic [31:0] gen_seq;
@@ -93,8 +93,16 @@ module acq_reader #(
     logic        words_big;
     logic [12:0] packet_left;
     logic [25:0] record_words;
+    logic        record_any;
+    logic        record_big;
 
-    assign record_words = 26'((33'(first_odd) + 33'(valid_length) + 33'd1) >> 1);
+    // The word count and its comparisons follow the entry fields a few clocks behind.
+    // Both fields arrive at least 8 entry words before the last one, which uses them.
+    always_ff @(posedge clk) begin
+        record_words <= 26'((33'(first_odd) + 33'(valid_length) + 33'd1) >> 1);
+        record_any   <= record_words != 0;
+        record_big   <= record_words > 26'(PACKET_WORDS);
+    end
 
     // bursts in flight
     logic [2:0]  outstanding;
@@ -110,20 +118,36 @@ module acq_reader #(
     logic        link_lost;
     logic        requested;
 
-    assign link_lost = !ring_link_up && state != WAIT_RESTART;
+    // Both link states come from synchronizers in the fifos, so they are held here
+    // once. A link loss then acts a clock later, as if the crossing were a clock slower.
+    // Only the fifo write itself still sees the readout link directly.
+    logic ring_link;
+    logic out_link;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            ring_link <= 1'b0;
+            out_link  <= 1'b0;
+        end else begin
+            ring_link <= ring_link_up;
+            out_link  <= out_link_up;
+        end
+    end
+
+    assign link_lost = !ring_link && state != WAIT_RESTART;
 
     // Literal words go out only with no read in flight, so they keep their order. The
-    // room is a register, so it lags a push by a clock, which its margin covers.
+    // room is a register, so it lags a push by a clock, which its margin covers. It
+    // also holds the ring link, which every literal state needs.
     logic literal_room;
     logic data_room;
 
-
-    // The next burst is worked out a clock ahead and the request is a register, so a
-    // request stays up one clock after it is lost. The margin in data_room covers it.
+    // The next burst is worked out three clocks after the address or the packet count
+    // moves, and the request is a register, so a request stays up one clock after it is
+    // lost. The margin in data_room covers it. Both counts move only on an accept or as
+    // a packet starts, and the issue wait keeps the next request four clocks away.
     logic [24:0] to_region_end;
     logic [3:0]  burst_words;
-    logic [3:0]  in_block;
-    logic [3:0]  next_words;
     logic        next_wraps;
     logic [1:0]  issue_wait;
     logic [LEVEL_BITS+1:0] committed;
@@ -131,20 +155,32 @@ module acq_reader #(
     always_ff @(posedge clk)
         to_region_end <= region_end - address;
 
-    // a burst holds at most 8 words, so only the low bits of the limits are compared
-    logic packet_short;
-    logic region_short;
+    // A burst holds at most 8 words, so only the low bits of the limits are kept, and
+    // 16 stands for no limit.
+    logic [4:0] limit_block;
+    logic [4:0] limit_packet;
+    logic [4:0] limit_region;
 
-    assign packet_short = packet_left[12:4] == 0;
-    assign region_short = to_region_end[24:4] == 0;
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            limit_block  <= '0;
+            limit_packet <= '0;
+            limit_region <= '0;
+        end else begin
+            limit_block  <= 5'd8 - 5'(address[2:0]);
+            limit_packet <= packet_left[12:4] == 0 ? 5'(packet_left[3:0]) : 5'd16;
+            limit_region <= to_region_end[24:4] == 0 ? 5'(to_region_end[3:0]) : 5'd16;
+        end
+    end
+
+    logic [4:0] next_words;
 
     always_comb begin
-        in_block   = 4'd8 - 4'(address[2:0]);
-        next_words = in_block;
-        if (packet_short && packet_left[3:0] < next_words)
-            next_words = packet_left[3:0];
-        if (region_short && to_region_end[3:0] < next_words)
-            next_words = to_region_end[3:0];
+        next_words = limit_block;
+        if (limit_packet < next_words)
+            next_words = limit_packet;
+        if (limit_region < next_words)
+            next_words = limit_region;
     end
 
     always_ff @(posedge clk or posedge rst) begin
@@ -156,11 +192,11 @@ module acq_reader #(
             data_room    <= 1'b0;
             read_request <= 1'b0;
         end else begin
-            burst_words  <= next_words;
-            next_wraps   <= region_short && next_words == to_region_end[3:0];
+            burst_words  <= 4'(next_words);
+            next_wraps   <= limit_region <= limit_block && limit_region <= limit_packet;
             committed    <= (LEVEL_BITS+2)'(out_level) + (LEVEL_BITS+2)'(reserved);
-            literal_room <= out_link_up && !rewind_due && outstanding == 0 && !read_accept
-                            && 32'(out_level) < 32'(OUT_DEPTH - 4);
+            literal_room <= out_link_up && ring_link_up && !rewind_due && outstanding == 0
+                            && !read_accept && 32'(out_level) < 32'(OUT_DEPTH - 4);
             data_room    <= out_link_up && !rewind_due && outstanding < 3'd3
                             && 32'(committed) + 32'd32 <= 32'(OUT_DEPTH);
             read_request <= state == DATA_BURSTS && packet_left != 0 && data_room && !link_lost
@@ -185,30 +221,30 @@ module acq_reader #(
         crc_init     = 1'b0;
         case (state)
             PAD: begin
-                literal_push = literal_room && !link_lost;
+                literal_push = literal_room;
                 literal_word = {1'b0, pad_left == 13'd1, 32'd0};
             end
             NEXT_RECORD: begin
-                literal_push = literal_room && record_ready && !link_lost;
+                literal_push = literal_room && record_ready;
                 literal_word = {2'b10, PACKET_HEADER, gen_seq[7:0], 16'd16};
                 crc_init     = literal_push;
             end
             HEADER_WORD: begin
-                literal_push = literal_room && !link_lost;
+                literal_push = literal_room;
                 literal_word = {1'b0, header_index == 4'd15,
                                 header_index == 4'd1 ? entry_word | {28'd0, record_lost, 3'd0} : entry_word};
             end
             DATA_HEADER: begin
-                literal_push = literal_room && !link_lost && words_more;
+                literal_push = literal_room && words_more;
                 literal_word = {2'b10, PACKET_DATA, gen_seq[7:0],
                                 words_big ? 16'(PACKET_WORDS) : 16'(words_left)};
             end
             END_HEADER: begin
-                literal_push = literal_room && !link_lost;
+                literal_push = literal_room;
                 literal_word = {2'b10, PACKET_END, gen_seq[7:0], 16'd1};
             end
             END_CRC: begin
-                literal_push = literal_room && !link_lost;
+                literal_push = literal_room;
                 literal_word = {2'b01, ~crc};
             end
             default: ;
@@ -216,13 +252,17 @@ module acq_reader #(
     end
 
     // Beats of a burst that belong to the stream, and its last beat when it ends the
-    // packet, as masks made at the issue, so the return side only selects a bit.
+    // packet, as masks made a clock after the burst size, so the return side only
+    // selects a bit. They are ready when the request rises, three clocks before its
+    // accept. Both are made by shifts alone, which keeps them off the carry chains.
     logic [7:0] beats_kept;
     logic [7:0] beat_final;
+    logic       burst_ends;
 
-    always_comb begin
-        beats_kept = 8'(((9'd1 << burst_words) - 9'd1) << address[2:0]);
-        beat_final = 8'd1 << (address[2:0] + 3'(burst_words) - 3'd1);
+    always_ff @(posedge clk) begin
+        beats_kept <= 8'(9'(~(9'h1FF << burst_words)) << address[2:0]);
+        beat_final <= 8'(9'(9'(9'd1 << burst_words) >> 1) << address[2:0]);
+        burst_ends <= 13'(burst_words) == packet_left;
     end
 
     // return side
@@ -251,7 +291,7 @@ module acq_reader #(
         end
     end
 
-    assign data_push     = returned && !rewind_due && out_link_up && skip_done;
+    assign data_push     = returned && !rewind_due && out_link && skip_done;
     assign position_step = literal_push || (returned && !rewind_due);
 
     logic        push_next;
@@ -307,14 +347,36 @@ module acq_reader #(
         .crc    (crc)
     );
 
+    // Words before the resume point are generated and dropped. The count is loaded only
+    // by an answer, so the push decision reaches it as an enable alone. The end of a
+    // record stops the skip and leaves the count, which is not read again before a load.
+    logic skip_load;
+
+    assign skip_load = answer_taken && (state == WAIT_REWIND || ring_link);
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            skip_left <= '0;
+            skip_done <= 1'b1;
+        end else if (skip_load) begin
+            skip_left <= answer_offset;
+            skip_done <= answer_offset == 0;
+        end else if (state == END_CRC && literal_push) begin
+            skip_done <= 1'b1;
+        end else if (position_step && !skip_done && state != PAD) begin
+            skip_left <= skip_left - 32'd1;
+            skip_done <= skip_left == 32'd1;
+        end
+    end
+
     // one request at a time, sent once nothing is left in flight
-    assign request_valid   = (state == WAIT_RESTART ? memory_ready && ring_link_up : out_link_up)
+    assign request_valid   = (state == WAIT_RESTART ? memory_ready && ring_link : out_link)
                              && (state == WAIT_RESTART || state == WAIT_REWIND)
                              && !requested && outstanding == 0 && request_ready && !link_lost;
     assign request_restart = state == WAIT_RESTART;
 
     assign answer_taken = answer_valid && requested && answer_restart == (state == WAIT_RESTART)
-                          && (state == WAIT_RESTART || (state == WAIT_REWIND && out_link_up));
+                          && (state == WAIT_RESTART || (state == WAIT_REWIND && out_link));
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -322,8 +384,6 @@ module acq_reader #(
             written_seq     <= '0;
             lost_boundary   <= '0;
             gen_seq         <= '0;
-            skip_left       <= '0;
-            skip_done       <= 1'b1;
             record_ready    <= 1'b0;
             rewind_due      <= 1'b0;
             record_lost     <= 1'b0;
@@ -362,12 +422,6 @@ module acq_reader #(
             if (answer_taken)
                 requested <= 1'b0;
 
-            // words before the resume point are generated and dropped
-            if (position_step && !skip_done && state != PAD) begin
-                skip_left <= skip_left - 32'd1;
-                skip_done <= skip_left == 32'd1;
-            end
-
             record_ready <= written_seq != gen_seq;
 
             if (issue_wait != 0)
@@ -376,7 +430,7 @@ module acq_reader #(
             // bursts in flight, counted down as their last beat returns
             if (read_accept) begin
                 burst_keep[issue_slot]  <= beats_kept;
-                burst_final[issue_slot] <= 13'(burst_words) == packet_left ? beat_final : '0;
+                burst_final[issue_slot] <= burst_ends ? beat_final : '0;
                 issue_slot              <= issue_slot + 2'd1;
             end
             if (read_valid)
@@ -394,21 +448,19 @@ module acq_reader #(
                                  - (kept ? (LEVEL_BITS+1)'(1) : '0);
 
             // any readout fifo reset means a rewind to the first unaccepted word
-            if (!out_link_up && state != WAIT_RESTART && state != WAIT_REWIND) begin
+            if (!out_link && state != WAIT_RESTART && state != WAIT_REWIND) begin
                 rewind_due <= 1'b1;
                 state      <= WAIT_REWIND;
             end
 
             case (state)
                 WAIT_RESTART: begin
-                    if (!ring_link_up) begin
+                    if (!ring_link) begin
                         requested <= 1'b0;
                     end else if (answer_taken) begin
                         written_seq     <= answer_closed;
                         lost_boundary   <= answer_closed;
                         gen_seq         <= answer_seq;
-                        skip_left       <= answer_offset;
-                        skip_done       <= answer_offset == 0;
                         rewind_due      <= 1'b0;
                         pad_left        <= answer_pad;
                         if (answer_pad != 0)
@@ -430,11 +482,9 @@ module acq_reader #(
                 WAIT_REWIND: begin
                     if (answer_taken) begin
                         gen_seq         <= answer_seq;
-                        skip_left       <= answer_offset;
-                        skip_done       <= answer_offset == 0;
                         rewind_due      <= 1'b0;
                         state           <= RECORD_WAIT;
-                    end else if (!out_link_up) begin
+                    end else if (!out_link) begin
                         requested <= 1'b0;
                     end
                 end
@@ -479,8 +529,8 @@ module acq_reader #(
                                 words_big  <= 1'b0;
                             end else begin
                                 words_left <= record_words;
-                                words_more <= record_words != 0;
-                                words_big  <= record_words > 26'(PACKET_WORDS);
+                                words_more <= record_any;
+                                words_big  <= record_big;
                             end
                             state <= DATA_HEADER;
                         end else begin
@@ -510,7 +560,7 @@ module acq_reader #(
                             address <= region_base;
                         else
                             address <= address + 25'(burst_words);
-                        if (13'(burst_words) == packet_left)
+                        if (burst_ends)
                             state <= DATA_DRAIN;
                     end
                 end
@@ -526,8 +576,6 @@ module acq_reader #(
                 END_CRC:
                     if (literal_push) begin
                         gen_seq         <= gen_seq + 32'd1;
-                        skip_left       <= '0;
-                        skip_done       <= 1'b1;
                         state           <= RECORD_WAIT;
                     end
 

@@ -25,6 +25,7 @@ module acq_record #(
 
     // slice faults
     input  logic [3:0]            fault_slices,
+    input  logic [3:0]            next_fault_slices,
     input  logic [63:0]           good_ts,
 
     // control
@@ -37,11 +38,12 @@ module acq_record #(
     // ring
     input  logic                  ring_up,
     input  logic [RING_LOG2:0]    alloc_pointer,
-    input  logic [RING_LOG2:0]    free_words,
+    input  logic                  space_fits,
     input  logic                  slot_free,
     input  logic [31:0]           oldest_seq,
     output logic                  alloc_take,
     output logic [RING_LOG2:0]    alloc_size,
+    output logic [RING_LOG2:0]    next_size,
     output logic                  alloc_rollback,
     output logic [RING_LOG2:0]    rollback_pointer,
     output logic                  close_valid,
@@ -164,6 +166,9 @@ module acq_record #(
     logic [RING_LOG2:0]   region_pointer;
     logic [RING_LOG2:0]   region_size;
     logic [RING_LOG2:0]   write_offset;
+    logic                 offset_last;
+    logic                 region_one;
+    logic [RING_LOG2:0]   region_ahead;
     logic [RING_LOG2:0]   last_offset;
     logic [62:0]          last_word;
     logic                 any_written;
@@ -193,24 +198,35 @@ module acq_record #(
     logic                 arm_request;
 
     // region of both halves in words, one word for an odd j_first and the trigger margin
+    // The ring compares the size with its free space in its own clock, so the size that
+    // an allocation takes is held a clock as well. Size and comparison then always come
+    // from the same register value, even in the clock after PRE or POST is written.
     logic [RING_LOG2:0] wanted_size;
+    logic [RING_LOG2:0] wanted_held;
     logic [31:0]        record_length;
     logic               limit_reached;
 
     always_ff @(posedge clk) begin
         wanted_size   <= (RING_LOG2+1)'(pre_length[RING_LOG2+1:1]) + (RING_LOG2+1)'(post_length[RING_LOG2+1:1])
                          + (RING_LOG2+1)'(1 + MARGIN_WORDS);
+        wanted_held   <= wanted_size;
         record_length <= pre_length + post_length;
         limit_reached <= record_limit != 0 && records_taken + 32'd1 >= record_limit;
     end
 
-    logic [3:0]  fault_last;
     logic        fault_event;
     logic        stop_event;
     logic        flush_event;
     logic        down_event;
 
-    assign fault_event = |(fault_slices & ~fault_last);
+    // A new fault is found a clock ahead from the slices of the next clock, against the
+    // slices of this clock, or against none on the first clock out of reset.
+    logic fault_rising;
+
+    always_ff @(posedge clk)
+        fault_rising <= |(next_fault_slices & ~(rst ? 4'd0 : fault_slices));
+
+    assign fault_event = fault_rising;
     assign flush_event = flush && !fault_event;
     assign stop_event  = stop;
     assign down_event  = !ring_up;
@@ -242,13 +258,16 @@ module acq_record #(
     end
 
     // The pairing compare is made a clock ahead, from the word index of the next output, so
-    // the wide comparison is off the path into the region bookkeeping.
-    logic [62:0] pending_word_next;
+    // the wide comparison is off the path into the region bookkeeping. Both candidates for
+    // the pending word are compared, and the take only picks one of the results.
+    logic same_if_taken;
+    logic same_if_kept;
 
-    assign pending_word_next = take_output && !out_index[0] ? out_index[63:1] : pending_word;
+    assign same_if_taken = out_index[63:1] == next_word_index;
+    assign same_if_kept  = pending_word == next_word_index;
 
     always_ff @(posedge clk)
-        pending_same <= pending_word_next == next_word_index;
+        pending_same <= take_output && !out_index[0] ? same_if_taken : same_if_kept;
 
     // trigger pipeline
     logic        trigger_valid [4];
@@ -336,7 +355,8 @@ module acq_record #(
     logic [63:0] good_shifted;
     logic [63:0] good_output;
     logic [63:0] good_difference;
-    logic [63:0] good_outputs;
+    logic [31:0] good_outputs;
+    logic        written_below;
     logic [2:0]  fault_step;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -351,6 +371,7 @@ module acq_record #(
             good_output     <= '0;
             good_difference <= '0;
             good_outputs    <= '0;
+            written_below   <= 1'b0;
         end else begin
             written_difference <= next_output - first_output;
             written_outputs    <= $signed(written_difference) > 0 ? written_difference : 64'd0;
@@ -361,7 +382,8 @@ module acq_record #(
             good_shifted    <= good_minus >> record_ratio;
             good_output     <= good_shifted + 64'd1;
             good_difference <= good_output - first_output;
-            good_outputs    <= good_none || $signed(good_difference) <= 0 ? 64'd0 : good_difference;
+            good_outputs    <= good_none || $signed(good_difference) <= 0 ? 32'd0 : 32'(good_difference);
+            written_below   <= !(good_none || $signed(good_difference) <= 0) && written_outputs < good_difference;
         end
     end
 
@@ -484,7 +506,8 @@ module acq_record #(
     assign next_seq     = seq;
     assign engine_quiet = (state == IDLE || state == DOWN) && stage_count == 0;
 
-    assign alloc_size       = wanted_size;
+    assign alloc_size       = region_size;
+    assign next_size        = wanted_size;
     assign rollback_pointer = region_pointer;
 
     // emitted words are registered before they are staged
@@ -557,10 +580,12 @@ module acq_record #(
             records_taken   <= '0;
             late_triggers   <= '0;
             seq             <= '0;
-            fault_last      <= '0;
             region_pointer  <= '0;
             region_size     <= '0;
             write_offset    <= '0;
+            offset_last     <= 1'b0;
+            region_one      <= 1'b0;
+            region_ahead    <= '0;
             last_offset     <= '0;
             last_word       <= '0;
             any_written     <= 1'b0;
@@ -612,7 +637,6 @@ module acq_record #(
             close_valid    <= 1'b0;
             trig_arm       <= 1'b0;
             trig_accept    <= 1'b0;
-            fault_last     <= fault_slices;
 
             if (arm)
                 arm_request <= 1'b1;
@@ -699,12 +723,14 @@ module acq_record #(
                     pending_valid <= 1'b0;
                 end
             end
+            // offset_last tells that the next word is the last of the region
             if (emit) begin
-                address_due  <= write_offset + 1'b1 == region_size;
+                address_due  <= offset_last;
                 any_written  <= 1'b1;
                 last_word    <= emit_index;
                 last_offset  <= write_offset;
-                write_offset <= write_offset + 1'b1 == region_size ? '0 : write_offset + 1'b1;
+                write_offset <= offset_last ? '0 : write_offset + 1'b1;
+                offset_last  <= offset_last ? region_one : write_offset == region_ahead;
             end
 
             case (state)
@@ -723,8 +749,11 @@ module acq_record #(
                 // allocation leaves for IDLE or DOWN, where none of it is read.
                 ALLOCATE: begin
                     region_pointer  <= alloc_pointer;
-                    region_size     <= wanted_size;
+                    region_size     <= wanted_held;
+                    region_one      <= wanted_held == (RING_LOG2+1)'(1);
+                    region_ahead    <= wanted_held - (RING_LOG2+1)'(2);
                     write_offset    <= '0;
+                    offset_last     <= wanted_held == (RING_LOG2+1)'(1);
                     address_due     <= 1'b1;
                     any_written     <= 1'b0;
                     segment_started <= 1'b0;
@@ -739,7 +768,7 @@ module acq_record #(
                         state <= DOWN;
                     end else if (!armed) begin
                         state <= IDLE;
-                    end else if (slot_free && free_words >= wanted_size) begin
+                    end else if (slot_free && space_fits) begin
                         alloc_take <= 1'b1;
                         trig_arm   <= 1'b1;
                         state      <= PRE;
@@ -762,6 +791,7 @@ module acq_record #(
                         pending_valid   <= 1'b0;
                         any_written     <= 1'b0;
                         write_offset    <= '0;
+                        offset_last     <= region_one;
                         address_due     <= 1'b1;
                         record_ratio    <= ratio_log2;
                     end else if (trigger_valid[3] && !trigger_late && accepted_in_segment) begin
@@ -798,11 +828,12 @@ module acq_record #(
                     end
                 end
 
-                // the valid length waits for the good_ts arithmetic to run through
+                // The valid length waits for the good_ts arithmetic to run through. No output
+                // is taken here, so the written count has stood still since the third clock
+                // and its comparison can be made beside good_outputs.
                 FAULT: begin
                     fault_step   <= fault_step + 3'd1;
-                    valid_length <= down_event || written_outputs < good_outputs ? 32'(written_outputs)
-                                    : 32'(good_outputs);
+                    valid_length <= down_event || written_below ? 32'(written_outputs) : good_outputs;
                     if (down_event) begin
                         flag_lost <= 1'b1;
                         state     <= FINISH;

@@ -8,6 +8,7 @@ module acq_ring #(
     // record engine
     input  logic               alloc_take,
     input  logic [RING_LOG2:0] alloc_size,
+    input  logic [RING_LOG2:0] next_size,
     input  logic               alloc_rollback,
     input  logic [RING_LOG2:0] rollback_pointer,
     input  logic               close_valid,
@@ -17,7 +18,7 @@ module acq_ring #(
     input  logic               engine_quiet,
     output logic               ring_up,
     output logic [RING_LOG2:0] alloc_pointer,
-    output logic [RING_LOG2:0] free_words,
+    output logic               space_fits,
     output logic               slot_free,
     output logic [31:0]        oldest_seq,
     output logic [31:0]        lost_boundary,
@@ -92,8 +93,11 @@ module acq_ring #(
     assign settled = settle == 4'd15;
 
     // region end and data words of each record
-    logic [RING_LOG2:0] table_end   [SLOTS];
-    logic [31:0]        table_words [SLOTS];
+    // A slot is read in the clock of its own write only when the closing record is the
+    // oldest, and then nothing of it has been accepted, so no release can follow from the
+    // value read. The memories therefore carry no read-during-write logic.
+    (* no_rw_check *) logic [RING_LOG2:0] table_end   [SLOTS];
+    (* no_rw_check *) logic [31:0]        table_words [SLOTS];
     logic [DIR_LOG2-1:0] close_slot;
     logic [31:0]         table_words_read;
     logic [RING_LOG2:0]  table_end_read;
@@ -121,10 +125,12 @@ module acq_ring #(
     logic [RING_LOG2:0] oldest_end;
     logic [31:0]        oldest_length;
     logic [31:0]        oldest_offset;
+    logic               oldest_done;
     logic [2:0]         release_wait;
 
     // The oldest record's figures are registered, so after each release the next
-    // comparison waits five clocks for them.
+    // comparison waits five clocks for them. The offset is compared with the length in
+    // the same clock as it is formed, which keeps the count to release at 3 clocks.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             oldest_open   <= 1'b0;
@@ -134,7 +140,8 @@ module acq_ring #(
             oldest_end    <= '0;
             oldest_length <= '0;
             oldest_offset <= '0;
-            free_words    <= '0;
+            oldest_done   <= 1'b0;
+            space_fits    <= 1'b0;
             slot_free     <= 1'b0;
         end else begin
             oldest_open   <= oldest_seq != next_seq;
@@ -144,7 +151,8 @@ module acq_ring #(
             oldest_packets <= (oldest_words + 32'd4095) >> 12;
             oldest_length <= oldest_lost || oldest_words == 0 ? 32'd19 : oldest_words + oldest_packets + 32'd19;
             oldest_offset <= accepted - start_position;
-            free_words    <= (released - alloc) ^ (RING_LOG2+1)'(1 << RING_LOG2);
+            oldest_done   <= accepted - start_position >= oldest_length;
+            space_fits    <= ((released - alloc) ^ (RING_LOG2+1)'(1 << RING_LOG2)) >= next_size;
             slot_free     <= next_seq - oldest_seq < 32'(SLOTS);
         end
     end
@@ -166,7 +174,7 @@ module acq_ring #(
     logic        packet_ready;
     logic        releasing;
 
-    assign releasing = oldest_open && oldest_offset >= oldest_length && release_wait == 0;
+    assign releasing = oldest_open && oldest_done && release_wait == 0;
 
 
     always_ff @(posedge clk or posedge rst) begin

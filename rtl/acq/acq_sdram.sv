@@ -71,6 +71,7 @@ module acq_sdram #(
     logic [33:0] token;
     logic        token_take;
     logic [1:0]  token_next;
+    logic        token_link_held;
 
     assign token_valid = token_count != 0;
     assign token       = token_buffer[0];
@@ -132,7 +133,16 @@ module acq_sdram #(
         block_handoff = block_handoff && !burst_valid;
     end
 
-    assign token_pop = ready && token_enable && !token_empty && token_next < 2'd2;
+    assign token_pop = ready && token_enable && token_link_held && !token_empty && token_next < 2'd2;
+
+    // The link state comes from a synchronizer in the fifo, so it is held here once. A
+    // write fifo reset then ends the epoch a clock later, as if it had come a clock later,
+    // and no token is fetched while the held state still shows the link down.
+    always_ff @(posedge clk or posedge rst)
+        if (rst)
+            token_link_held <= 1'b0;
+        else
+            token_link_held <= token_link;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -140,7 +150,7 @@ module acq_sdram #(
             token_fetch     <= 1'b0;
             token_buffer[0] <= '0;
             token_buffer[1] <= '0;
-        end else if (!token_link) begin
+        end else if (!token_link_held) begin
             token_count <= '0;
             token_fetch <= 1'b0;
         end else begin
@@ -181,7 +191,7 @@ module acq_sdram #(
             burst_mask    <= '0;
             close_done    <= 1'b0;
             token_error   <= 1'b0;
-        end else if (!token_link) begin
+        end else if (!token_link_held) begin
             // a write fifo reset ends the epoch, so its half-built blocks are dropped
             close_done  <= 1'b0;
             block_valid <= 1'b0;
@@ -250,7 +260,6 @@ module acq_sdram #(
     logic [3:0]  precharge_wait;
     logic        wait_done;
     logic        column_done;
-    logic        after_read_done;
     logic        precharge_done;
     logic        wait_load;
     logic        last_write;
@@ -273,16 +282,32 @@ module acq_sdram #(
     logic [21:0] pick_block;
     logic        row_hit;
 
+    // The reader is placed apart from the command logic, so its request and block are
+    // registered here first, both a clock late. The reader drops a request a clock after
+    // its accept, so a request seen here outlives its issue by two clocks, both inside
+    // the column wait, and its block is then the one just read, which is an open row.
+    logic        request_held;
+    logic [21:0] block_held;
+
+    always_ff @(posedge clk or posedge rst)
+        if (rst)
+            request_held <= 1'b0;
+        else
+            request_held <= read_request;
+
+    always_ff @(posedge clk)
+        block_held <= read_block;
+
     // A turn keeps its direction for up to eight bursts while the other side waits.
     // Reads give way early only once the write fifo holds two turns of words.
     always_comb begin
         want_write = burst_valid;
-        want_read  = read_request;
+        want_read  = request_held;
         if (want_write && want_read)
             pick_write = last_write ? turn_bursts < 4'd8 : turn_bursts >= 4'd8 || token_level >= 10'd128;
         else
             pick_write = want_write;
-        pick_block  = pick_write ? burst_address : read_block;
+        pick_block  = pick_write ? burst_address : block_held;
     end
 
     // both candidates are looked up in the open-row table at once, then one is picked
@@ -292,9 +317,9 @@ module acq_sdram #(
     logic read_open;
 
     assign write_open = bank_open[burst_address[8:7]];
-    assign read_open  = bank_open[read_block[8:7]];
+    assign read_open  = bank_open[block_held[8:7]];
     assign write_hit  = write_open && bank_row[burst_address[8:7]] == burst_address[21:9];
-    assign read_hit   = read_open && bank_row[read_block[8:7]] == read_block[21:9];
+    assign read_hit   = read_open && bank_row[block_held[8:7]] == block_held[21:9];
     assign row_hit    = pick_write ? write_hit : read_hit;
 
     // timers loaded this clock
@@ -327,25 +352,37 @@ module acq_sdram #(
     logic [1:0]  plan_bank;
     logic [12:0] plan_row;
 
+    // The column conditions that come from registers of this clock are also kept
+    // together in one register for each direction, so the issue decode is shallow.
+    logic        plan_column_write;
+    logic        plan_column_read;
+    logic        write_gap_done;
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            plan_valid <= 1'b0;
-            plan_write <= 1'b0;
-            plan_block <= '0;
-            plan_hit   <= 1'b0;
-            plan_open  <= 1'b0;
-            plan_fresh <= 1'b0;
+            plan_valid        <= 1'b0;
+            plan_write        <= 1'b0;
+            plan_block        <= '0;
+            plan_hit          <= 1'b0;
+            plan_open         <= 1'b0;
+            plan_fresh        <= 1'b0;
+            plan_column_write <= 1'b0;
+            plan_column_read  <= 1'b0;
         end else begin
-            plan_valid <= want_write || want_read;
-            plan_write <= pick_write;
-            plan_block <= pick_block;
-            plan_hit   <= row_hit;
-            plan_open  <= pick_write ? write_open : read_open;
-            plan_fresh <= !issue_active && !issue_precharge && !issue_other;
+            plan_valid        <= want_write || want_read;
+            plan_write        <= pick_write;
+            plan_block        <= pick_block;
+            plan_hit          <= row_hit;
+            plan_open         <= pick_write ? write_open : read_open;
+            plan_fresh        <= !issue_active && !issue_precharge && !issue_other;
+            plan_column_write <= (want_write || want_read) && row_hit && pick_write
+                                 && !issue_active && !issue_precharge && !issue_other;
+            plan_column_read  <= (want_write || want_read) && row_hit && !pick_write
+                                 && !issue_active && !issue_precharge && !issue_other;
         end
     end
 
-    assign plan_live = plan_valid && plan_fresh && (plan_write ? burst_valid : read_request);
+    assign plan_live = plan_valid && plan_fresh && (plan_write ? burst_valid : request_held);
     assign plan_bank = plan_block[8:7];
     assign plan_row  = plan_block[21:9];
 
@@ -357,13 +394,13 @@ module acq_sdram #(
     // rather than decoding the command word again.
     logic in_idle;
 
-    // a write command does not wait for read_request, nor a read for burst_valid
+    // a write command does not wait for a read request, nor a read for burst_valid
     logic column_base;
 
     assign in_idle         = state == IDLE;
-    assign column_base     = in_idle && !refresh_due && plan_valid && plan_fresh && plan_hit && column_done;
-    assign burst_issue     = column_base && plan_write && burst_valid && after_read_done;
-    assign read_issue      = column_base && !plan_write && read_request;
+    assign column_base     = in_idle && !refresh_due;
+    assign burst_issue     = column_base && plan_column_write && write_gap_done && burst_valid;
+    assign read_issue      = column_base && plan_column_read && column_done && request_held;
     assign issue_column    = burst_issue || read_issue;
     assign issue_active    = state == ACTIVATE && wait_done && plan_live && !plan_open;
     assign precharge_all   = (state == INIT_PRECHARGE && wait_done)
@@ -410,7 +447,7 @@ module acq_sdram #(
             ready            <= 1'b0;
             wait_done        <= 15'(INIT_CYCLES) == 0;
             column_done      <= 1'b1;
-            after_read_done  <= 1'b1;
+            write_gap_done   <= 1'b1;
             precharge_done   <= 1'b1;
             for (int b = 0; b < 4; b++)
                 bank_row[b] <= '0;
@@ -422,7 +459,8 @@ module acq_sdram #(
                                && column_wait[3:1] == 0;
             precharge_done  <= !(issue_active || issue_column)
                                && precharge_wait[3:1] == 0;
-            after_read_done <= !read_issue && write_after_read[3:1] == 0;
+            write_gap_done  <= !(issue_active || issue_column) && column_wait[3:1] == 0
+                               && !read_issue && write_after_read[3:1] == 0;
 
             // A closed bank's row is never compared, so it follows the plan until the
             // activate, which keeps the command decode off these enables.

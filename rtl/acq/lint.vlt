@@ -7,3 +7,4 @@ lint_off -rule UNUSEDPARAM -file "*rtl/generated/halfband_coeffs.svh"
 // shared library block that samples one synchronously sees the same timing.
 lint_off -rule SYNCASYNCNET -file "*rtl/acq/acq_manager.sv"
 lint_off -rule SYNCASYNCNET -file "*rtl/acq/acq_memory.sv"
+lint_off -rule SYNCASYNCNET -file "*rtl/acq/acq_record.sv"

@@ -146,7 +146,10 @@ module capture #(
     logic        delay_valid;
     logic [15:0] align_delay;
     logic        measuring;
-    logic [8:0]  measure_timer;
+    logic [9:0]  measure_timer;
+    logic        measure_start;
+    logic        measure_open;
+    logic        measure_end;
     logic        measure_any;
     logic [15:0] measure_need;
     logic        numbering;
@@ -170,31 +173,106 @@ module capture #(
     logic [3:0]        join_enable;
     logic [3:0]        leave;
 
-    // the marker clock is launch_count + align_delay and the first pending clock is
-    // launch_count + 2, so a count of align_delay - 2 clocks stands in for a 64-bit
-    // compare. A negative count never expires, as the compare never matched. The zero
-    // flags equal count == 0 and are formed a clock ahead.
-    assign number_start = number_pending && number_zero;
+    // slice outputs, registered so that the delay measurement, the aligned stream and
+    // good_ts start from flops of their own. The logic behind them takes launch_pulse,
+    // realign_command, window_end and HOLD a clock late as well, so numbering, the
+    // stream, good_ts and the launch marker run exactly as they would without the
+    // registers, a clock later.
+    logic [3:0][31:0]  stream_pair;
+    logic [3:0]        stream_valid;
+    logic [3:0]        stream_fault;
+    logic [3:0]        stream_pass;
+    logic [3:0]        measure_seen;
+    logic [3:0][15:0]  measure_value;
+    logic              measure_ready;
+    logic              stream_launch;
+    logic              stream_realign;
+    logic              stream_window_end;
+    logic              stream_hold;
 
-    // slices whose marker counts toward the delay, compared side by side with the
-    // largest need so far, the highest slice taking precedence
-    logic [3:0]  measure_seen;
-    logic [3:0]  measure_take;
-    logic [3:0]  measure_pick;
-    logic [15:0] measure_candidate;
-
-    always_comb begin
-        measure_candidate = '0;
-        for (int s = 0; s < 4; s++) begin
-            measure_seen[s] = marker_seen[s] && slice_streaming[s] && !slice_running[s];
-            measure_take[s] = measure_seen[s] && (!measure_any || $signed(slice_need[s]) > $signed(measure_need));
-        end
-        for (int s = 0; s < 4; s++) begin
-            measure_pick[s] = measure_take[s] && (measure_take >> (s + 1)) == 4'h0;
-            measure_candidate = measure_candidate | (measure_pick[s] ? slice_need[s] : 16'd0);
+    always_ff @(posedge clk_dsp or posedge rst) begin
+        if (rst) begin
+            stream_pair       <= '0;
+            stream_valid      <= '0;
+            stream_fault      <= '0;
+            stream_pass       <= '0;
+            measure_seen      <= '0;
+            measure_value     <= '0;
+            measure_ready     <= 1'b0;
+            stream_launch     <= 1'b0;
+            stream_realign    <= 1'b0;
+            stream_window_end <= 1'b0;
+            stream_hold       <= 1'b0;
+        end else begin
+            stream_pair       <= slice_pair;
+            stream_valid      <= slice_out_valid;
+            stream_fault      <= slice_fault;
+            stream_pass       <= slice_pass;
+            measure_seen      <= marker_seen & slice_streaming & ~slice_running;
+            measure_value     <= slice_need;
+            measure_ready     <= slice_streaming == 4'hF;
+            stream_launch     <= launch_pulse;
+            stream_realign    <= realign_command;
+            stream_window_end <= window_end;
+            stream_hold       <= hold != 4'h0;
         end
     end
-    assign current_ts   = number_start ? {ts_preset, 12'h000} : timestamp;
+
+    // the marker clock is launch_count + align_delay and the first pending clock is
+    // launch_count + 2, both seen here a clock late, so a count of align_delay - 2
+    // clocks stands in for a 64-bit compare. A negative count never expires, as the
+    // compare never matched. The zero flags equal count == 0 and are formed a clock
+    // ahead.
+    assign number_start = number_pending && number_zero;
+
+    // the latest marker of each slice over the window, then the latest of all in two
+    // registered steps, which the window end waits for
+    logic [3:0]       slice_found;
+    logic [3:0][15:0] slice_latest;
+    logic [1:0]       pair_found;
+    logic [1:0][15:0] pair_latest;
+
+    assign measure_start = !delay_valid && !measuring && stream_launch && measure_ready;
+    assign measure_open  = measuring && measure_timer < 10'd511;
+
+    always_ff @(posedge clk_dsp or posedge rst) begin
+        if (rst) begin
+            slice_found  <= '0;
+            slice_latest <= '0;
+            pair_found   <= '0;
+            pair_latest  <= '0;
+            measure_any  <= 1'b0;
+            measure_need <= '0;
+        end else begin
+            for (int s = 0; s < 4; s++) begin
+                if (measure_start) begin
+                    slice_found[s] <= 1'b0;
+                end else if (measure_open && measure_seen[s]
+                             && (!slice_found[s] || $signed(measure_value[s]) > $signed(slice_latest[s]))) begin
+                    slice_found[s]  <= 1'b1;
+                    slice_latest[s] <= measure_value[s];
+                end
+            end
+
+            for (int p = 0; p < 2; p++) begin
+                pair_found[p]  <= slice_found[2*p] || slice_found[2*p + 1];
+                pair_latest[p] <= slice_found[2*p] && (!slice_found[2*p + 1]
+                                  || $signed(slice_latest[2*p]) > $signed(slice_latest[2*p + 1]))
+                                  ? slice_latest[2*p] : slice_latest[2*p + 1];
+            end
+
+            measure_any  <= pair_found != 2'b00;
+            measure_need <= pair_found[0] && (!pair_found[1] || $signed(pair_latest[0]) > $signed(pair_latest[1]))
+                            ? pair_latest[0] : pair_latest[1];
+        end
+    end
+
+    assign current_ts = number_start ? {ts_preset, 12'h000} : timestamp;
+
+    // timestamps are multiples of 8, so the last sample of a clock needs no adder
+    logic [63:0] current_last;
+
+    assign current_last = {current_ts[63:3], 3'b111};
 
     always_ff @(posedge clk_dsp or posedge rst) begin
         if (rst) begin
@@ -202,32 +280,30 @@ module capture #(
             align_delay    <= '0;
             measuring      <= 1'b0;
             measure_timer  <= '0;
-            measure_any    <= 1'b0;
-            measure_need   <= '0;
+            measure_end    <= 1'b0;
             numbering      <= 1'b0;
             number_pending <= 1'b0;
             number_wait    <= '0;
             number_zero    <= 1'b1;
             timestamp      <= '0;
-        end else if (realign_command) begin
+        end else if (stream_realign) begin
             delay_valid    <= 1'b0;
             measuring      <= 1'b0;
+            measure_end    <= 1'b0;
             numbering      <= 1'b0;
             number_pending <= 1'b0;
             timestamp      <= '0;
         end else begin
-            // measure on a launch once every slice streams
-            if (!delay_valid && !measuring && launch_pulse && slice_streaming == 4'hF) begin
+            // measure on a launch once every slice streams, over markers seen in the
+            // first 511 clocks
+            if (measure_start) begin
                 measuring     <= 1'b1;
                 measure_timer <= '0;
-                measure_any   <= 1'b0;
+                measure_end   <= 1'b0;
             end else if (measuring) begin
                 measure_timer <= measure_timer + 1'b1;
-                if (measure_seen != 4'h0)
-                    measure_any <= 1'b1;
-                if (measure_take != 4'h0)
-                    measure_need <= measure_candidate;
-                if (measure_timer == 9'h1FF) begin
+                measure_end   <= measure_timer == 10'd512;
+                if (measure_end) begin
                     measuring <= 1'b0;
                     if (measure_any && !measure_need[15]) begin
                         delay_valid <= 1'b1;
@@ -237,7 +313,7 @@ module capture #(
             end
 
             // numbering starts at the marker clock of the first launch after measuring
-            if (delay_valid && !numbering && !number_pending && launch_pulse) begin
+            if (delay_valid && !numbering && !number_pending && stream_launch) begin
                 number_pending <= 1'b1;
                 number_wait    <= 17'(align_delay) - 17'd2;
                 number_zero    <= align_delay == 16'd2;
@@ -272,7 +348,7 @@ module capture #(
             launch_marker_ts    <= '0;
             launch_marker_valid <= 1'b0;
         end else begin
-            if (launch_pulse && delay_valid) begin
+            if (stream_launch && delay_valid) begin
                 marker_pending <= 1'b1;
                 marker_wait    <= 17'(align_delay) - 17'd2;
                 marker_zero    <= align_delay == 16'd2;
@@ -287,7 +363,7 @@ module capture #(
                 marker_wait <= marker_wait - 1'b1;
                 marker_zero <= marker_wait == 17'd1;
             end
-            if (realign_command)
+            if (stream_realign)
                 launch_marker_valid <= 1'b0;
         end
     end
@@ -326,7 +402,8 @@ module capture #(
                 leave[s] <= calibration_leave_next[s / 2] || realign_next;
         end
 
-        assign join_enable[s] = delay_valid && !needs_probe[s];
+        // delay_valid clears a clock late, so the realign command itself masks it
+        assign join_enable[s] = delay_valid && !stream_realign && !needs_probe[s];
 
         logic        gearing_stop;
         logic        gearing_reset;
@@ -441,7 +518,7 @@ module capture #(
     // aligned stream
     logic all_valid;
 
-    assign all_valid = slice_out_valid == 4'hF;
+    assign all_valid = stream_valid == 4'hF;
 
     always_ff @(posedge clk_dsp or posedge rst) begin
         if (rst) begin
@@ -452,11 +529,11 @@ module capture #(
             fault_slices  <= '0;
             slice_aligned <= '0;
         end else begin
-            cap_word      <= slice_pair;
-            cap_valid     <= (numbering || number_start) && all_valid && hold == 4'h0;
+            cap_word      <= stream_pair;
+            cap_valid     <= (numbering || number_start) && all_valid && !stream_hold;
             cap_ts        <= (numbering || number_start) ? current_ts : 64'd0;
             fault         <= numbering && !all_valid;
-            fault_slices  <= numbering ? ~slice_out_valid : 4'h0;
+            fault_slices  <= numbering ? ~stream_valid : 4'h0;
             slice_aligned <= slice_running;
         end
     end
@@ -484,27 +561,27 @@ module capture #(
             passed       <= '0;
             check_oldest <= '0;
             good_ts      <= '0;
-        end else if (realign_command) begin
+        end else if (stream_realign) begin
             clock_good  <= '0;
             level_good  <= '0;
             marker_good <= '0;
             passed      <= '0;
             good_ts     <= '0;
         end else begin
-            if (numbered && all_valid && slice_fault == 4'h0) begin
-                level_good <= current_ts + 64'd7;
-                if (window_end)
-                    clock_good <= current_ts + 64'd7;
+            if (numbered && all_valid && stream_fault == 4'h0) begin
+                level_good <= current_last;
+                if (stream_window_end)
+                    clock_good <= current_last;
             end
 
-            if (launch_pulse) begin
+            if (stream_launch) begin
                 passed <= '0;
-            end else if (numbered && slice_pass != 4'h0) begin
-                passed <= passed | slice_pass;
+            end else if (numbered && stream_pass != 4'h0) begin
+                passed <= passed | stream_pass;
                 if (passed == 4'h0)
-                    first_pass <= current_ts + 64'd7;
-                if ((passed | slice_pass) == 4'hF)
-                    marker_good <= passed == 4'h0 ? current_ts + 64'd7 : first_pass;
+                    first_pass <= current_last;
+                if ((passed | stream_pass) == 4'hF)
+                    marker_good <= passed == 4'h0 ? current_last : first_pass;
             end
 
             check_oldest <= clock_good < level_good ? clock_good : level_good;
@@ -563,7 +640,8 @@ module capture #(
     assign realign_next = write_strobe && reg_offset == 8'h01 && rb_wdata[2];
 
     // reads are answered two clocks later: the request is registered, then the
-    // fields of the addressed slice are, and the offset picks among them last
+    // fields of the addressed slice and the shared register at the offset are, and the
+    // offset picks among them last
     logic [3:0]  request_sel;
     logic        request_read;
     logic        request_high;
@@ -612,7 +690,7 @@ module capture #(
     logic [31:0] read_tick_offset;
     logic [15:0] read_position;
     logic [17:0] read_lane;
-    logic [6:0]  read_tap;
+    logic [31:0] read_shared;
 
     always_ff @(posedge clk_dsp or posedge rst) begin
         if (rst) begin
@@ -631,7 +709,7 @@ module capture #(
             read_tick_offset <= '0;
             read_position    <= '0;
             read_lane        <= '0;
-            read_tap         <= '0;
+            read_shared      <= '0;
         end else begin
             read_sel         <= request_sel;
             read_request     <= request_read;
@@ -656,7 +734,22 @@ module capture #(
             read_lane        <= {request_rotation[2*request_offset[2:0] +: 2],
                                  1'b0, request_width[7*request_offset[2:0] +: 7],
                                  1'b0, request_tap[7*request_offset[2:0] +: 7]};
-            read_tap         <= sync_tap[7*request_side +: 7];
+            case (request_offset)
+                8'h20:   read_shared <= {12'd0, calibration_ticks, 3'd0, calibration_step, 7'd0, sync_enable};
+                8'h21:   read_shared <= {25'd0, sync_tap[7*request_side +: 7]};
+                8'h22:   read_shared <= {24'd0, align_margin};
+                8'h23:   read_shared <= {delay_valid, 15'd0, align_delay};
+                8'h24:   read_shared <= {6'd0, clock_tolerance, 6'd0, level_tolerance};
+                8'h28:   read_shared <= launch_marker_count[31:0];
+                8'h29:   read_shared <= launch_marker_count[63:32];
+                8'h2A:   read_shared <= launch_marker_ts[31:0];
+                8'h2B:   read_shared <= launch_marker_ts[63:32];
+                8'h2C:   read_shared <= good_ts[31:0];
+                8'h2D:   read_shared <= good_ts[63:32];
+                8'h2E:   read_shared <= tick_count[31:0];
+                8'h2F:   read_shared <= tick_count[63:32];
+                default: read_shared <= '0;
+            endcase
         end
     end
 
@@ -679,19 +772,8 @@ module capture #(
             8'h09: read_data = {{16{read_position[15]}}, read_position};
             8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17:
                    read_data = {14'd0, read_lane};
-            8'h20: read_data = {12'd0, calibration_ticks, 3'd0, calibration_step, 7'd0, sync_enable};
-            8'h21: read_data = {25'd0, read_tap};
-            8'h22: read_data = {24'd0, align_margin};
-            8'h23: read_data = {delay_valid, 15'd0, align_delay};
-            8'h24: read_data = {6'd0, clock_tolerance, 6'd0, level_tolerance};
-            8'h28: read_data = launch_marker_count[31:0];
-            8'h29: read_data = launch_marker_count[63:32];
-            8'h2A: read_data = launch_marker_ts[31:0];
-            8'h2B: read_data = launch_marker_ts[63:32];
-            8'h2C: read_data = good_ts[31:0];
-            8'h2D: read_data = good_ts[63:32];
-            8'h2E: read_data = tick_count[31:0];
-            8'h2F: read_data = tick_count[63:32];
+            8'h20, 8'h21, 8'h22, 8'h23, 8'h24, 8'h28, 8'h29, 8'h2A, 8'h2B, 8'h2C, 8'h2D, 8'h2E, 8'h2F:
+                   read_data = read_shared;
             default: read_valid = 1'b0;
         endcase
     end

@@ -92,6 +92,17 @@ module capture_reader #(
         end
     end
 
+    // the offset is taken a clock late, so the marker flag below can be formed a clock
+    // ahead from the register's own value
+    logic signed [7:0] offset_held;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            offset_held <= '0;
+        else
+            offset_held <= offset;
+    end
+
     // target clock of the marker for the latest launch
     logic [31:0]        target_clock;
     logic signed [31:0] distance_next;
@@ -110,7 +121,7 @@ module capture_reader #(
             past_target  <= 1'b1;
             armed        <= 1'b0;
         end else begin
-            target_clock <= launch_clock + 32'(align_delay) + 32'(offset >>> 1);
+            target_clock <= launch_clock + 32'(align_delay) + 32'(offset_held >>> 1);
             at_target    <= distance_next == 0;
             in_window    <= distance_next >= 0 && distance_next <= MAX_HOLD;
             past_target  <= distance_next < 0;
@@ -132,16 +143,30 @@ module capture_reader #(
 
     assign head_marker = head_valid && (head[15] || head[31]);
     assign head_word   = !head[15];
-    assign extra_clock = head_word && !offset[0];
+    assign extra_clock = head_word && !offset_held[0];
+
+    // the entry before the head holds a word1 marker that the offset takes, formed a
+    // clock ahead from the next entry and offset
+    logic earlier_marker;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            earlier_marker <= 1'b0;
+        else if (state == OFF)
+            earlier_marker <= 1'b0;
+        else if (advance)
+            earlier_marker <= head_valid && head[31] && !head[15] && !offset[0];
+        else
+            earlier_marker <= previous_valid && previous_word1[15] && !previous_marker0 && !offset[0];
+    end
 
     always_comb begin
         marker_ready = 1'b0;
         shift_now    = 1'b0;
         if (head_marker && !extra_clock) begin
             marker_ready = 1'b1;
-            shift_now    = head_word ^ offset[0];
-        end else if (previous_valid && head_valid && previous_word1[15] && !previous_marker0 && !offset[0]
-                     && !head_marker) begin
+            shift_now    = head_word ^ offset_held[0];
+        end else if (earlier_marker && head_valid && !head_marker) begin
             marker_ready = 1'b1;
             shift_now    = 1'b1;
         end
@@ -181,13 +206,26 @@ module capture_reader #(
     logic [LEVEL_WIDTH-1:0] level_low;
     logic [LEVEL_WIDTH-1:0] level_high;
 
-    assign expected_word   = offset[0];
+    assign expected_word   = offset_held[0];
     assign marker_expected = armed && at_target;
     assign output_marker   = out_pair[15] || out_pair[31];
     assign output_in_place = expected_word ? (out_pair[31] && !out_pair[15])
                                            : (out_pair[15] && !out_pair[31]);
-    assign level_low       = nominal_level - level_tolerance;
-    assign level_high      = nominal_level + level_tolerance;
+
+    // level limits, formed a clock ahead from the next nominal level
+    logic [LEVEL_WIDTH-1:0] nominal_next;
+
+    assign nominal_next = state == RUN && run_age == 3'd6 ? fifo_level : nominal_level;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            level_low  <= '0;
+            level_high <= '0;
+        end else begin
+            level_low  <= nominal_next - level_tolerance;
+            level_high <= nominal_next + level_tolerance;
+        end
+    end
 
     logic run_fault;
 
@@ -325,7 +363,7 @@ module capture_reader #(
             marker_seen      <= report_held;
             if (report_held) begin
                 marker_position    <= 16'(marker_sample - {launch_clock[30:0], 1'b0});
-                marker_need        <= 16'(report_clock + 32'(report_extra) - launch_clock - 32'(offset >>> 1));
+                marker_need        <= 16'(report_clock + 32'(report_extra) - launch_clock - 32'(offset_held >>> 1));
                 tick_interval      <= marker_sample - last_marker_sample;
                 tick_offset        <= marker_sample - {tick_clock, 1'b0};
                 last_marker_sample <= marker_sample;

@@ -139,7 +139,21 @@ module capture_sync_side (
     logic             calibrate_pending;
 
     assign stable       = report_count[0] == measure_ticks && report_count[1] == measure_ticks && !mismatch;
-    assign next_setting = {1'b0, setting} + {3'b000, step};
+
+    // the next setting and the widths are formed a clock ahead. Setting, run and best
+    // change only at the end of a measurement, and the next end is at least two
+    // launches away.
+    logic run_wider;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            next_setting <= '0;
+            run_wider    <= 1'b0;
+        end else begin
+            next_setting <= {1'b0, setting} + {3'b000, step};
+            run_wider    <= !best_valid || setting - run_start > best_end - best_start;
+        end
+    end
 
     always_comb begin
         measuring     = phase == SWEEP_MEASURE || phase == PROBE_CENTRE
@@ -208,7 +222,7 @@ module capture_sync_side (
                 SWEEP_MEASURE: begin
                     if (measure_done) begin
                         if (stable && run_active && run_position == first_position) begin
-                            if (!best_valid || setting - run_start > best_end - best_start) begin
+                            if (run_wider) begin
                                 best_start <= run_start;
                                 best_end   <= setting;
                                 best_valid <= 1'b1;

@@ -48,7 +48,7 @@ module capture_train #(
     endfunction
 
     typedef enum logic [3:0] {
-        IDLE, LOAD, SETTLE_WAIT, MEASURE, UPDATE, STEP_HIGH, STEP_LOW, FINISH,
+        IDLE, LOAD, SETTLE_WAIT, MEASURE, UPDATE, STEP_HIGH, STEP_LOW, JUDGE, FINISH,
         PARK_LOAD, PARK_HIGH, PARK_LOW, VERIFY_SETTLE, VERIFY, CHECK, STORE
     } state_t;
 
@@ -102,6 +102,55 @@ module capture_train #(
         end
     end
 
+    // run comparisons, judged a clock ahead. JUDGE comes between the tap's measurement
+    // and UPDATE, and between UPDATE and FINISH, so none of their inputs moves in the
+    // clock before they are used.
+    logic [7:0] run_break;
+    logic       first_tap;
+    logic       sweep_done;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            run_break <= '0;
+            first_tap <= 1'b0;
+        end else begin
+            for (int l = 0; l < 8; l++)
+                run_break[l] <= tap_class[l] != run_class[l];
+            first_tap <= tap == 7'd0;
+        end
+    end
+
+    // best eye per lane, judged in JUDGE and loaded on the next clock: in UPDATE for a
+    // run ended by a change of class, in FINISH for the run that reaches the last tap
+    logic [7:0] best_load;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            best_load   <= '0;
+            best_start  <= '0;
+            best_end    <= '0;
+            best_low    <= '0;
+            best_high   <= '0;
+            best_valid  <= '0;
+            best_length <= '0;
+        end else begin
+            for (int l = 0; l < 8; l++) begin
+                best_load[l] <= state == JUDGE && (sweep_done || (tap != 7'd0 && tap_class[l] != run_class[l]))
+                                && run_class[l] != BAD && (!best_valid[l] || run_length[l] > best_length[l]);
+                if (state == IDLE && train_start) begin
+                    best_valid[l] <= 1'b0;
+                end else if (best_load[l]) begin
+                    best_start[l]  <= run_start[l];
+                    best_end[l]    <= sweep_done ? 7'(LAST_TAP) : tap - 1'b1;
+                    best_length[l] <= run_length[l];
+                    best_low[l]    <= run_bounded[l];
+                    best_high[l]   <= !sweep_done;
+                    best_valid[l]  <= 1'b1;
+                end
+            end
+        end
+    end
+
     // sequencer
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -111,24 +160,19 @@ module capture_train #(
             delay_loadn     <= 1'b1;
             delay_move      <= '0;
             delay_direction <= 1'b0;
+            sweep_done      <= 1'b0;
             first_class     <= '0;
             steady          <= '0;
             run_class       <= '0;
             run_start       <= '0;
             run_length      <= '0;
             run_bounded     <= '0;
-            best_start      <= '0;
-            best_end        <= '0;
-            best_low        <= '0;
-            best_high       <= '0;
-            best_valid      <= '0;
-            best_length     <= '0;
         end else begin
             case (state)
                 IDLE: begin
                     if (train_start) begin
                         state       <= LOAD;
-                        best_valid  <= '0;
+                        sweep_done  <= 1'b0;
                         count       <= '0;
                         delay_loadn <= 1'b0;
                     end
@@ -162,26 +206,25 @@ module capture_train #(
                     end
                     if (count == 8'(DWELL - 1)) begin
                         count <= '0;
-                        state <= UPDATE;
+                        state <= JUDGE;
                     end
+                end
+
+                JUDGE: begin
+                    if (sweep_done)
+                        state <= FINISH;
+                    else
+                        state <= UPDATE;
                 end
 
                 UPDATE: begin
                     for (int l = 0; l < 8; l++) begin
-                        if (tap == 7'd0) begin
+                        if (first_tap) begin
                             run_class[l]   <= tap_class[l];
                             run_start[l]   <= '0;
                             run_length[l]  <= 8'd1;
                             run_bounded[l] <= 1'b0;
-                        end else if (tap_class[l] != run_class[l]) begin
-                            if (run_class[l] != BAD && (!best_valid[l] || run_length[l] > best_length[l])) begin
-                                best_start[l]  <= run_start[l];
-                                best_end[l]    <= tap - 1'b1;
-                                best_length[l] <= run_length[l];
-                                best_low[l]    <= run_bounded[l];
-                                best_high[l]   <= 1'b1;
-                                best_valid[l]  <= 1'b1;
-                            end
+                        end else if (run_break[l]) begin
                             run_class[l]   <= tap_class[l];
                             run_start[l]   <= tap;
                             run_length[l]  <= 8'd1;
@@ -190,10 +233,12 @@ module capture_train #(
                             run_length[l] <= run_length[l] + 1'b1;
                         end
                     end
-                    if (tap == 7'(LAST_TAP))
-                        state <= FINISH;
-                    else
+                    if (tap == 7'(LAST_TAP)) begin
+                        sweep_done <= 1'b1;
+                        state      <= JUDGE;
+                    end else begin
                         state <= STEP_HIGH;
+                    end
                 end
 
                 STEP_HIGH: begin
@@ -208,16 +253,6 @@ module capture_train #(
                 end
 
                 FINISH: begin
-                    for (int l = 0; l < 8; l++) begin
-                        if (run_class[l] != BAD && (!best_valid[l] || run_length[l] > best_length[l])) begin
-                            best_start[l]  <= run_start[l];
-                            best_end[l]    <= 7'(LAST_TAP);
-                            best_length[l] <= run_length[l];
-                            best_low[l]   <= run_bounded[l];
-                            best_high[l]  <= 1'b0;
-                            best_valid[l] <= 1'b1;
-                        end
-                    end
                     delay_loadn <= 1'b0;
                     count       <= '0;
                     state       <= PARK_LOAD;

@@ -67,6 +67,26 @@ module dsp_correction (
                 swap_load[s] <= (swap_write[s] || (swap_pending[s] && !swap_load[s])) && swap_allowed_next;
     end
 
+    // Writes of the next set go through one strobe per register and one data copy per
+    // slice, registered a clock before the write, so that no clock enable is decoded from
+    // the shared bus next to registers placed at the filters. Reads are answered as before.
+    logic [3:0]      write_offset;
+    logic [27:0]     write_coefficient;
+    logic [4*18-1:0] write_data;
+
+    always_ff @(posedge clk) begin
+        for (int s = 0; s < 4; s++) begin
+            write_offset[s] <= !reset && rb_write && rb_addr == 16'(256*s);
+            for (int k = 0; k < 7; k++)
+                write_coefficient[7*s + k] <= !reset && rb_write && rb_addr == 16'(256*s + 1 + k);
+        end
+    end
+
+    for (genvar s = 0; s < 4; s++) begin : write_copies
+        (* keep *) always_ff @(posedge clk)
+            write_data[18*s +: 18] <= rb_wdata[17:0];
+    end
+
     always_ff @(posedge clk) begin
         if (reset) begin
             offset_next         <= '0;
@@ -88,9 +108,9 @@ module dsp_correction (
                 if (rb_sel && rb_addr == 16'(256*s)) begin
                     rb_err   <= 1'b0;
                     rb_rdata <= {16'd0, offset_next[16*s +: 16]};
-                    if (rb_write)
-                        offset_next[16*s +: 16] <= rb_wdata[15:0];
                 end
+                if (write_offset[s])
+                    offset_next[16*s +: 16] <= write_data[18*s +: 16];
                 if (rb_sel && rb_addr == 16'(256*s + 8)) begin
                     rb_err   <= 1'b0;
                     rb_rdata <= {31'd0, swap_pending[s]};
@@ -103,9 +123,9 @@ module dsp_correction (
                     if (rb_sel && rb_addr == 16'(256*s + 1 + k)) begin
                         rb_err   <= 1'b0;
                         rb_rdata <= {14'd0, coefficients_next[18*(7*s + k) +: 18]};
-                        if (rb_write)
-                            coefficients_next[18*(7*s + k) +: 18] <= rb_wdata[17:0];
                     end
+                    if (write_coefficient[7*s + k])
+                        coefficients_next[18*(7*s + k) +: 18] <= write_data[18*s +: 18];
                     if (rb_sel && rb_addr == 16'(256*s + 17 + k)) begin
                         rb_err   <= 1'b0;
                         rb_rdata <= {14'd0, coefficients_active[18*(7*s + k) +: 18]};

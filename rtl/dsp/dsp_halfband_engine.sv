@@ -79,22 +79,6 @@ module dsp_halfband_engine #(
     logic [19:0]        done_tag;
     logic signed [16:0] done_data;
 
-    // pushes are registered to keep the queue write enables short
-    logic [QUEUES-1:0]  push;
-    logic [17:0]        push_data [QUEUES];
-    logic [19:0]        push_tag [QUEUES];
-
-    always_ff @(posedge clk) begin
-        push[0]      <= !ratio_8 && !flush;
-        push_data[0] <= {stage3_valid, stage3_data};
-        push_tag[0]  <= stage3_tag;
-        for (int i = 1; i < QUEUES; i++) begin
-            push[i]      <= done && !done_last && done_stage == 4'(i + 3) && !flush;
-            push_data[i] <= {done_valid, done_data};
-            push_tag[i]  <= done_tag;
-        end
-    end
-
     // input queues of stages 4..12; only the queue whose turn it is drives its outputs
     logic [QUEUES-1:0] pop;
     logic [33:0]       pop_pair [QUEUES];
@@ -103,12 +87,33 @@ module dsp_halfband_engine #(
     logic [QUEUES-1:0] queue_overrun;
 
     for (genvar i = 0; i < QUEUES; i++) begin : queues
+        // Pushes are registered to keep the queue write enables short. Every queue has
+        // its own copy of the MAC result, because one register with all nine queues as
+        // loads crosses the whole engine.
+        logic        push;
+        logic [17:0] push_data;
+        logic [19:0] push_tag;
+
+        if (i == 0) begin : from_stage3
+            (* keep *) always_ff @(posedge clk) begin
+                push      <= !ratio_8 && !flush;
+                push_data <= {stage3_valid, stage3_data};
+                push_tag  <= stage3_tag;
+            end
+        end else begin : from_mac
+            (* keep *) always_ff @(posedge clk) begin
+                push      <= done && !done_last && done_stage == 4'(i + 3) && !flush;
+                push_data <= {done_valid, done_data};
+                push_tag  <= done_tag;
+            end
+        end
+
         dsp_pair_queue #(.STAGE(i + 4), .N_INNER(N_INNER), .N_LAST(N_LAST)) queue (
             .clk              (clk),
-            .flush            (flush),
-            .push             (push[i]),
-            .push_data        (push_data[i]),
-            .push_tag         (push_tag[i]),
+            .flush_next       (flush_next),
+            .push             (push),
+            .push_data        (push_data),
+            .push_tag         (push_tag),
             .turn_next        (turn_next[i]),
             .last             (last_queue[i]),
             .pop              (pop[i]),
@@ -155,8 +160,6 @@ module dsp_halfband_engine #(
     logic        op1_output_valid, op2_output_valid;
     logic [19:0] op1_head_tag, op2_tag;
     logic [33:0] op1_pair, op2_pair;
-    logic        op2_from_fabric;
-    logic        op2_first_update;
 
     always_ff @(posedge clk) begin
         op1_valid        <= (|pop) && !flush;
@@ -172,8 +175,6 @@ module dsp_halfband_engine #(
         op2_output_valid <= op1_output_valid;
         op2_tag          <= op1_head_tag - ((op1_last ? 20'(N_LAST - 1) : 20'(N_INNER - 1)) << op1_stage);
         op2_pair         <= op1_pair;
-        op2_from_fabric  <= ratio_8 || op1_stage == 4'd4;
-        op2_first_update <= ratio_8 || (op1_valid && op1_stage == 4'd4);
     end
 
     // window update
@@ -185,17 +186,42 @@ module dsp_halfband_engine #(
     logic [WORD-1:0]   window;
 
     logic [33:0]       next_pair;
+    logic [WORD-1:0]   shifted_first;
+    logic [WORD-1:0]   shifted_read;
     logic [WORD-1:0]   next_window;
 
     always_comb begin
-        next_pair   = ratio_8 ? {pair_even, pair_odd} : op2_pair;
-        next_window = shift_in(op2_from_fabric ? window_first : window_read, next_pair[33:17], next_pair[16:0]);
+        next_pair     = ratio_8 ? {pair_even, pair_odd} : op2_pair;
+        shifted_first = shift_in(window_first, next_pair[33:17], next_pair[16:0]);
+        shifted_read  = shift_in(window_read, next_pair[33:17], next_pair[16:0]);
+    end
+
+    // The window source select and the fabric window enable are kept once for each
+    // block RAM's 36 bits, because a single register cannot reach 714 muxes and
+    // enables within a clock without crowding the routing around it.
+    localparam int GROUPS = (WORD + 35) / 36;
+
+    for (genvar g = 0; g < GROUPS; g++) begin : window_groups
+        localparam int LOW   = 36 * g;
+        localparam int WIDTH = (WORD - LOW < 36) ? WORD - LOW : 36;
+
+        logic from_fabric;
+        logic first_update;
+
+        (* keep *) always_ff @(posedge clk) begin
+            from_fabric  <= ratio_8 || op1_stage == 4'd4;
+            first_update <= ratio_8 || (op1_valid && op1_stage == 4'd4);
+        end
+
+        assign next_window[LOW +: WIDTH] = from_fabric ? shifted_first[LOW +: WIDTH] : shifted_read[LOW +: WIDTH];
+
+        // the fabric window may take any value during a flush, because its run restarts
+        always_ff @(posedge clk)
+            if (first_update)
+                window_first[LOW +: WIDTH] <= next_window[LOW +: WIDTH];
     end
 
     always_ff @(posedge clk) begin
-        // the fabric window may take any value during a flush, because its run restarts
-        if (op2_first_update)
-            window_first <= next_window;
         window <= next_window;
         if (ratio_8) begin
             window_valid        <= !flush;
@@ -224,28 +250,39 @@ module dsp_halfband_engine #(
         .read_data     (window_read)
     );
 
-    // taps by filter, unused inner taps are zero
+    // taps by filter, unused inner taps are zero; each tap and the centre select with
+    // their own copy of window_last, which would otherwise load about 750 LUTs
     logic [N_LAST*17-1:0] first;
     logic [N_LAST*17-1:0] second;
     logic [N_LAST*18-1:0] coefficients;
     logic [16:0]          centre;
 
     for (genvar p = 1; p <= N_LAST; p++) begin : taps
+        logic last;
+
+        (* keep *) always_ff @(posedge clk)
+            last <= ratio_8 || op2_last;
+
         if (p <= N_INNER) begin : shared
-            assign first[17*(p-1) +: 17]  = window_last ? window[17*(N_LAST - p) +: 17]
-                                                        : window[17*(N_INNER - p) +: 17];
-            assign second[17*(p-1) +: 17] = window_last ? window[17*(N_LAST + p - 1) +: 17]
-                                                        : window[17*(N_INNER + p - 1) +: 17];
-            assign coefficients[18*(p-1) +: 18] = window_last ? COEFFICIENTS_LAST[18*(p-1) +: 18]
-                                                              : COEFFICIENTS_INNER[18*(p-1) +: 18];
+            assign first[17*(p-1) +: 17]  = last ? window[17*(N_LAST - p) +: 17]
+                                                 : window[17*(N_INNER - p) +: 17];
+            assign second[17*(p-1) +: 17] = last ? window[17*(N_LAST + p - 1) +: 17]
+                                                 : window[17*(N_INNER + p - 1) +: 17];
+            assign coefficients[18*(p-1) +: 18] = last ? COEFFICIENTS_LAST[18*(p-1) +: 18]
+                                                       : COEFFICIENTS_INNER[18*(p-1) +: 18];
         end else begin : last_only
-            assign first[17*(p-1) +: 17]  = window_last ? window[17*(N_LAST - p) +: 17] : 17'd0;
-            assign second[17*(p-1) +: 17] = window_last ? window[17*(N_LAST + p - 1) +: 17] : 17'd0;
-            assign coefficients[18*(p-1) +: 18] = window_last ? COEFFICIENTS_LAST[18*(p-1) +: 18] : 18'd0;
+            assign first[17*(p-1) +: 17]  = last ? window[17*(N_LAST - p) +: 17] : 17'd0;
+            assign second[17*(p-1) +: 17] = last ? window[17*(N_LAST + p - 1) +: 17] : 17'd0;
+            assign coefficients[18*(p-1) +: 18] = last ? COEFFICIENTS_LAST[18*(p-1) +: 18] : 18'd0;
         end
     end
 
-    assign centre = window_last ? window[17*(ODD + N_LAST - 1) +: 17] : window[17*(ODD + N_INNER - 1) +: 17];
+    logic centre_last;
+
+    (* keep *) always_ff @(posedge clk)
+        centre_last <= ratio_8 || op2_last;
+
+    assign centre = centre_last ? window[17*(ODD + N_LAST - 1) +: 17] : window[17*(ODD + N_INNER - 1) +: 17];
 
     dsp_halfband_mac #(.N(N_LAST)) mac (
         .clk          (clk),

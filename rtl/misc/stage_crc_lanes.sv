@@ -64,7 +64,6 @@ module stage_crc_lanes #(
     // that the lane sums below can be formed a clock ahead from the same value.
     logic [31:0]           length_last;
     logic [COUNT_BITS-1:0] span;
-    logic [COUNT_BITS-1:0] span_next;
     logic                  span_zero;
     logic                  span_one;
     logic [LANE_BITS-1:0]  last_lane;
@@ -74,7 +73,6 @@ module stage_crc_lanes #(
     always_ff @(posedge clk) begin
         length_last <= length < 32'd2 ? 32'd1 : length - 32'd1;
         span        <= length_last[31:LANE_BITS];
-        span_next   <= length_last[31:LANE_BITS] + COUNT_BITS'(1);
         span_zero   <= length_last[31:LANE_BITS] == '0;
         span_one    <= length_last[31:LANE_BITS] == COUNT_BITS'(1);
         last_lane   <= length_last[LANE_BITS-1:0];
@@ -225,17 +223,29 @@ module stage_crc_lanes #(
         end
     end
 
-    // These only matter while a window is open and are loaded when one opens, so they
-    // skip the clear to keep it off their enables.
+    // The window extent only matters while a window is open. It is loaded on every
+    // clock outside one, which includes the opening clock, so the opening decision
+    // stays off its enables. A window that wraps holds the count for its first clock
+    // instead of loading one more, which keeps the wrap off the count's load. The
+    // opening sample is kept for the schedule compares.
+    logic extra_clock;
+
     always_ff @(posedge clk) begin
-        if (starts_here) begin
-            opened     <= {clock_in, first_lane};
-            remaining  <= wraps ? span_next : span;
-            last_clock <= wraps ? span_zero : span_one;
-            end_lane   <= end_lane_open;
-        end else if (take) begin
-            remaining  <= remaining - COUNT_BITS'(1);
-            last_clock <= remaining == COUNT_BITS'(2);
+        if (starts_here)
+            opened <= {clock_in, first_lane};
+        if (!running) begin
+            remaining   <= span;
+            extra_clock <= wraps;
+            last_clock  <= wraps ? span_zero : span_one;
+            end_lane    <= end_lane_open;
+        end else if (valid_in) begin
+            if (extra_clock) begin
+                extra_clock <= 1'b0;
+                last_clock  <= remaining == COUNT_BITS'(1);
+            end else begin
+                remaining  <= remaining - COUNT_BITS'(1);
+                last_clock <= remaining == COUNT_BITS'(2);
+            end
         end
     end
 
@@ -270,15 +280,15 @@ module stage_crc_lanes #(
     end
 
     always_ff @(posedge clk) begin
-        end_reg      <= starts_here ? end_lane_open : end_lane;
-        head_reg     <= starts_here ? ~last_lane : head_lane;
+        end_reg      <= running ? end_lane : end_lane_open;
+        head_reg     <= running ? head_lane : ~last_lane;
         open_reg     <= starts_here;
         wraps_reg    <= wraps;
         take_reg     <= !flush && take;
         hold_reg     <= !flush && !take && running;
         closing_reg  <= !flush && ends_here;
         closing_late <= !flush && closing_reg;
-        if (starts_here)
+        if (!running)
             head_lane <= ~last_lane;
     end
 
@@ -344,17 +354,19 @@ module stage_crc_lanes #(
         hold_late   <= !flush && hold_reg;
     end
 
-    // outside a window every clock loads the preset and shifts in 32 ones, which
-    // leaves the register at zero
+    // Outside a window every clock loads the preset and shifts in 32 ones, which
+    // leaves the register at zero. The engine registers the data half of its tree, so
+    // its register follows the message a clock later.
     logic        engine_init;
     logic        engine_enable;
     logic [31:0] engine_crc;
+    logic        closing_final;
     logic        finishing;
 
     assign engine_init   = !take_late && !hold_late;
     assign engine_enable = take_late || !hold_late;
 
-    crc32_parallel #(.WIDTH(BITS)) engine (
+    crc32_parallel #(.WIDTH(BITS), .DATA_PARTS(LANES / 2)) engine (
         .clk    (clk),
         .rst    (rst),
         .init   (engine_init),
@@ -364,7 +376,8 @@ module stage_crc_lanes #(
     );
 
     always_ff @(posedge clk) begin
-        finishing <= !flush && closing_late;
+        closing_final <= !flush && closing_late;
+        finishing     <= !flush && closing_final;
         if (rst) begin
             windows <= '0;
             result  <= '0;

@@ -161,19 +161,20 @@ module stage_crc_serial #(
     assign new_held_next    = arm_late || (advance ? following_new : held_new);
     assign new_opening_next = advance ? following_opening : held_opening;
 
-    // The opening condition is also kept whole for either choice of reference, each
-    // formed straight from the compares. The choice after an arm is always the held
-    // one, so open_opening leaves the arm out.
+    // The opening condition is also kept for either choice of reference, each formed
+    // straight from the compares. The choice after an arm is always the held one, so
+    // open_opening leaves the arm out. The due and passed terms are registered apart
+    // and joined behind their flip-flops, to keep the OR off the compare chains.
     logic open_held;
     logic open_opening;
+    logic passed_held;
+    logic passed_opening;
     logic open_held_next;
     logic open_opening_next;
 
-    assign open_held_next = arm_late ? start_due :
-                            (advance ? following_due && following_new : held_due && held_new) ||
-                            (periodic && passed_held_next);
-    assign open_opening_next = (advance ? following_due && following_opening : held_due && held_opening) ||
-                               (periodic && passed_opening_next);
+    assign open_held_next    = arm_late ? start_due :
+                               advance ? following_due && following_new : held_due && held_new;
+    assign open_opening_next = advance ? following_due && following_opening : held_due && held_opening;
 
     always_ff @(posedge clk) begin
         if (arm_late) begin
@@ -187,15 +188,18 @@ module stage_crc_serial #(
         due          <= due_next;
         new_held     <= new_held_next;
         new_opening  <= new_opening_next;
-        open_held    <= open_held_next;
-        open_opening <= open_opening_next;
+        open_held      <= open_held_next;
+        open_opening   <= open_opening_next;
+        passed_held    <= periodic && passed_held_next;
+        passed_opening <= periodic && passed_opening_next;
         opened_last  <= !clear && starts_here;
     end
 
     logic open_now;
 
     assign start_new   = opened_last ? new_opening : new_held;
-    assign open_now    = armed && (pending || (opened_last ? open_opening : open_held));
+    assign open_now    = armed && (pending || (opened_last ? open_opening || passed_opening :
+                                                             open_held || passed_held));
     assign starts_here = sample_valid && !running && open_now;
 
     // window
@@ -234,12 +238,16 @@ module stage_crc_serial #(
             ratio <= ratio_log2;
     end
 
-    // These only count while a window is open and are loaded when one opens, so they
-    // skip the clear to keep it off their enables.
+    // The count only matters while a window is open. It is loaded on every clock
+    // outside one, which includes the opening clock, so the opening decision stays off
+    // its enables. The opening sample is kept for the schedule compares.
     always_ff @(posedge clk) begin
-        if (take) begin
-            remaining <= starts_here ? length_less : remaining - 32'd1;
-            last      <= starts_here ? length_two : remaining == 32'd2;
+        if (!running) begin
+            remaining <= length_less;
+            last      <= length_two;
+        end else if (sample_valid) begin
+            remaining <= remaining - 32'd1;
+            last      <= remaining == 32'd2;
         end
         if (starts_here) begin
             opened     <= reach;
@@ -247,11 +255,15 @@ module stage_crc_serial #(
         end
     end
 
-    // engine
+    // The engine registers its inputs, so the opening decision drives a few flip-flops
+    // here rather than the whole signature register, and the signature follows a clock
+    // later.
     logic [31:0] engine_crc;
     logic        closing;
+    logic        closing_final;
+    logic        closing_counted;
 
-    crc32_parallel #(.WIDTH(WIDTH)) engine (
+    crc32_parallel #(.WIDTH(WIDTH), .DATA_PARTS(1)) engine (
         .clk    (clk),
         .rst    (rst),
         .init   (starts_here),
@@ -261,18 +273,21 @@ module stage_crc_serial #(
     );
 
     // The count clears on the arm itself, as at the other stages, which is a clock
-    // ahead of the decision stage. A result due in the clock of the arm still lands.
+    // ahead of the decision stage. A result due in the clock of the arm still lands,
+    // and one closed in the clock before it lands without being counted.
     always_ff @(posedge clk) begin
-        closing <= !clear && !arm && ends_here;
+        closing         <= !clear && !arm && ends_here;
+        closing_final   <= !rst && closing;
+        closing_counted <= !rst && closing && !arm;
         if (rst) begin
             windows <= '0;
             result  <= '0;
         end else begin
-            if (closing)
+            if (closing_final)
                 result <= ~engine_crc;
             if (arm)
                 windows <= '0;
-            else if (closing)
+            else if (closing_counted)
                 windows <= windows + 16'd1;
         end
     end

@@ -82,49 +82,70 @@ module stage_crcs (
     logic        bus_sel;
     logic        bus_we;
     logic [15:0] bus_addr;
-    logic [31:0] bus_wdata;
-    logic        bus_write;
 
     (* keep *) always_ff @(posedge clk) begin
-        bus_sel   <= !rst && rb_sel;
-        bus_we    <= rb_we;
-        bus_addr  <= rb_addr;
-        bus_wdata <= rb_wdata;
+        bus_sel  <= !rst && rb_sel;
+        bus_we   <= rb_we;
+        bus_addr <= rb_addr;
     end
-
-    assign bus_write = bus_sel && bus_we;
 
     logic [31:0] lengths [STAGES];
 
-    // Each stage decodes the bus into its own copy of the registers and of the arm and
-    // disarm strobes, so no register fans out across the five stages.
+    // Each stage takes its own copy of the bus and decodes it into its own copy of the
+    // registers and of the arm and disarm strobes, so neither the bus register nor the
+    // decode fans out across the five stages. A register write is decoded into a
+    // strobe first and lands a clock after the acknowledge, before the next access
+    // can reach the unit.
     for (genvar stage = 0; stage < STAGES; stage++) begin : copy
+        logic        write;
+        logic [15:0] address;
+        logic [31:0] value;
         logic        reset;
         logic        arm;
         logic        disarm;
+        logic        write_start_low;
+        logic        write_start_high;
+        logic        write_period;
+        logic        write_length;
+        logic [31:0] value_late;
         logic [63:0] start;
         logic [31:0] period;
         logic [31:0] length;
 
         (* keep *) always_ff @(posedge clk) begin
+            write      <= !rst && rb_sel && rb_we;
+            address    <= rb_addr;
+            value      <= rb_wdata;
+            value_late <= value;
+        end
+
+        (* keep *) always_ff @(posedge clk) begin
             reset <= rst;
             if (rst) begin
-                arm    <= 1'b0;
-                disarm <= 1'b0;
-                start  <= '0;
-                period <= '0;
-                length <= 32'd1024;
+                arm              <= 1'b0;
+                disarm           <= 1'b0;
+                write_start_low  <= 1'b0;
+                write_start_high <= 1'b0;
+                write_period     <= 1'b0;
+                write_length     <= 1'b0;
+                start            <= '0;
+                period           <= '0;
+                length           <= 32'd1024;
             end else begin
-                arm    <= bus_write && bus_addr == CONTROL && bus_wdata[0];
-                disarm <= bus_write && bus_addr == CONTROL && bus_wdata[1];
-                if (bus_write && bus_addr == START_LOW)
-                    start[31:0] <= bus_wdata;
-                if (bus_write && bus_addr == START_HIGH)
-                    start[63:32] <= bus_wdata;
-                if (bus_write && bus_addr == PERIOD)
-                    period <= bus_wdata;
-                if (bus_write && bus_addr == LENGTH + 16'(stage))
-                    length <= bus_wdata;
+                arm              <= write && address == CONTROL && value[0];
+                disarm           <= write && address == CONTROL && value[1];
+                write_start_low  <= write && address == START_LOW;
+                write_start_high <= write && address == START_HIGH;
+                write_period     <= write && address == PERIOD;
+                write_length     <= write && address == LENGTH + 16'(stage);
+                if (write_start_low)
+                    start[31:0] <= value_late;
+                if (write_start_high)
+                    start[63:32] <= value_late;
+                if (write_period)
+                    period <= value_late;
+                if (write_length)
+                    length <= value_late;
             end
         end
 

@@ -271,19 +271,57 @@ module acq_tb;
         end
     endtask
 
-    // The controller keeps its timer zero flags a clock ahead, and its write shift
-    // register copies the waiting burst only while idle. Both are checked every clock.
+    // The controller keeps its timer zero flags a clock ahead and its plan flags in
+    // merged registers, and its write shift register copies the waiting burst only
+    // while idle. All are checked every clock.
     always @(posedge clk_mem)
         if (!rst_mem) begin
             check(dut.memory.sdram.wait_done == (dut.memory.sdram.wait_count == 0), "sdram wait flag");
             check(dut.memory.sdram.column_done == (dut.memory.sdram.column_wait == 0), "sdram column flag");
             check(dut.memory.sdram.precharge_done == (dut.memory.sdram.precharge_wait == 0),
                   "sdram precharge flag");
-            check(dut.memory.sdram.after_read_done == (dut.memory.sdram.write_after_read == 0),
-                  "sdram read turn flag");
+            check(dut.memory.sdram.write_gap_done == (dut.memory.sdram.column_wait == 0
+                                                      && dut.memory.sdram.write_after_read == 0),
+                  "sdram write gap flag");
+            check(dut.memory.sdram.plan_column_write == (dut.memory.sdram.plan_valid && dut.memory.sdram.plan_fresh
+                                                         && dut.memory.sdram.plan_hit && dut.memory.sdram.plan_write),
+                  "sdram write plan flag");
+            check(dut.memory.sdram.plan_column_read == (dut.memory.sdram.plan_valid && dut.memory.sdram.plan_fresh
+                                                        && dut.memory.sdram.plan_hit && !dut.memory.sdram.plan_write),
+                  "sdram read plan flag");
             check(!dut.memory.sdram.burst_issue || dut.memory.sdram.shift_left == 0,
                   "write command while the shift register is busy");
         end
+
+    // The record engine and the ring keep several flags and comparisons in registers
+    // made a clock ahead. Each is checked against its plain form.
+    logic [3:0]  fault_before;
+    logic [63:0] good_before;
+    logic        fits_before;
+    logic        done_before;
+
+    always @(posedge clk_dsp) begin
+        if (!dut.rst_record) begin
+            check(dut.record.offset_last == (dut.record.write_offset + 26'd1 == dut.record.region_size),
+                  "record region wrap flag");
+            check(dut.record.fault_event == |(dut.record.fault_slices & ~fault_before), "record fault event");
+            if (dut.record.state == dut.record.FAULT && dut.record.fault_step == 3'd5)
+                check(dut.record.written_below == (dut.record.written_outputs < good_before),
+                      "record fault length comparison");
+        end
+        fault_before = dut.rst_record ? 4'd0 : dut.record.fault_slices;
+        good_before  = dut.record.good_none || $signed(dut.record.good_difference) <= 0 ? 64'd0
+                       : dut.record.good_difference;
+        if (!dut.rst_ring)
+            check(dut.ring.space_fits == fits_before, "ring free space comparison");
+        // the length is unknown in simulation until the first entry of its slot is written
+        if (!dut.rst_ring && !$isunknown(done_before))
+            check(dut.ring.oldest_done == done_before, "ring release comparison");
+        fits_before  = dut.rst_ring ? 1'b0
+                       : ((dut.ring.released - dut.ring.alloc) ^ 26'h2000000) >= dut.record.wanted_size;
+        done_before  = dut.rst_ring ? 1'b0
+                       : dut.ring.accepted - dut.ring.start_position >= dut.ring.oldest_length;
+    end
 
     // reference CRC-32 over 32-bit words, bit 0 first
     function automatic logic [31:0] crc_word(input logic [31:0] state, input logic [31:0] data);
@@ -509,7 +547,7 @@ module acq_tb;
 
         // the second one lands while SDRAM reads of the rewound stream are in flight
         @(posedge clk_mem);
-        while (!dut.memory.sdram.read_issue || dut.memory.reader.skip_left != 0) @(posedge clk_mem);
+        while (!dut.memory.sdram.read_issue || !dut.memory.reader.skip_done) @(posedge clk_mem);
         #1;
         rst_usb = 1'b1;
         repeat (2) @(posedge clk_usb);

@@ -23,6 +23,15 @@ module crc32_parallel_tb;
     crc32_parallel #(.WIDTH(16)) engine16 (.clk, .rst, .init, .enable, .data(data16), .crc(crc16));
     crc32_parallel #(.WIDTH(32)) engine32 (.clk, .rst, .init, .enable, .data(data32), .crc(crc32));
 
+    // registered data part, the same signatures a clock later
+    logic [31:0] crc16_late;
+    logic [31:0] crc32_late;
+
+    crc32_parallel #(.WIDTH(16), .DATA_PARTS(1)) engine16_late (
+        .clk, .rst, .init, .enable, .data(data16), .crc(crc16_late));
+    crc32_parallel #(.WIDTH(32), .DATA_PARTS(3)) engine32_late (
+        .clk, .rst, .init, .enable, .data(data32), .crc(crc32_late));
+
     int errors = 0;
 
     task automatic check(input logic [31:0] value, input logic [31:0] expected, input string name);
@@ -59,8 +68,14 @@ module crc32_parallel_tb;
             if (i == 3) begin
                 check(crc32, 32'h9AE0DAAF, "32-bit");
             end
+            if (i == 4) begin
+                check(crc32_late, 32'h9AE0DAAF, "32-bit registered");
+            end
             if (i == 5) begin
                 check(crc16, 32'h9AE0DAAF, "16-bit");
+            end
+            if (i == 6) begin
+                check(crc16_late, 32'h9AE0DAAF, "16-bit registered");
             end
         end
         @(posedge clk);

@@ -71,6 +71,51 @@ module dsp_block_tb;
                 $display("error: flush copies differ at %0t", $time);
             copy_errors++;
         end
+        for (int s = 1; s < 4; s++) begin
+            if (dut.correction.write_data[18*s +: 18] !== dut.correction.write_data[17:0]) begin
+                if (copy_errors < 4)
+                    $display("error: register write data copies differ at %0t", $time);
+                copy_errors++;
+            end
+        end
+    end
+
+    // engine control copies
+    for (genvar i = 0; i < 9; i++) begin : queue_copies
+        always @(posedge clk) begin
+            if ({dut.cascade.engine.queues[i].queue.pop_state, dut.cascade.engine.queues[i].queue.pop_data,
+                 dut.cascade.engine.queues[i].queue.read_pair_odd, dut.cascade.engine.queues[i].queue.read_pair_valid,
+                 dut.cascade.engine.queues[i].queue.flush}
+                    !== {{2{dut.cascade.engine.queues[i].queue.pop}}, {2{dut.cascade.engine.queues[i].queue.read_pair_even}},
+                         dut.cascade.flush}) begin
+                if (copy_errors < 4)
+                    $display("error: queue %0d register copies differ at %0t", i, $time);
+                copy_errors++;
+            end
+        end
+    end
+
+    for (genvar g = 0; g < 20; g++) begin : window_copies
+        always @(posedge clk) begin
+            if ({dut.cascade.engine.window_groups[g].from_fabric, dut.cascade.engine.window_groups[g].first_update}
+                    !== {dut.cascade.engine.window_groups[0].from_fabric,
+                         dut.cascade.engine.window_groups[0].first_update}) begin
+                if (copy_errors < 4)
+                    $display("error: window group %0d register copies differ at %0t", g, $time);
+                copy_errors++;
+            end
+        end
+    end
+
+    for (genvar p = 1; p <= 14; p++) begin : tap_copies
+        always @(posedge clk) begin
+            if ({dut.cascade.engine.taps[p].last, dut.cascade.engine.centre_last}
+                    !== {2{dut.cascade.engine.window_last}}) begin
+                if (copy_errors < 4)
+                    $display("error: tap %0d register copies differ at %0t", p, $time);
+                copy_errors++;
+            end
+        end
     end
 
     // register access
