@@ -15,38 +15,41 @@ Timing closure
    * - Item
      - Issue
    * - T1
-     - The whole image does not close. The place-and-route run of commit 935176b
-       (``runs/2026-12-20-b-floorplanned``) did not finish routing, and its placer
-       estimates were clk_dsp 39.4 and 43.4 MHz, clk_mem 89.2 and 103.4 MHz and clk_usb
-       62.5 and 63.1 MHz (seeds 1 and 2) against 100, 125 and 100 MHz. The cause of the
-       clk_dsp and clk_usb figures at the top level has not been found, because no path
-       report exists for an unrouted run. No bitstream has been packed from a routed
-       design.
+     - The whole image does not close. The routed diagnostic run of commit 61535a4
+       (``runs/2026-12-20-c-routed``, static placer seed 3, router1) reaches clk_dsp 75.47
+       MHz, clk_mem 110.17 MHz and clk_usb 88.57 MHz against 100, 125 and 100 MHz; the
+       four slice clocks (138.8 to 163.1 MHz) and the bridge pin clock meet theirs. The
+       worst paths are the capture slice reader's level logic (clk_dsp, 13.25 ns, 12
+       levels) and readout FIFO resets driving block RAM enables (clk_usb 11.29 ns, clk_mem
+       9.08 ns). Routing is 75 to 85 % of each.
    * - T2
-     - Routing congestion. On the floorplanned image router2's overused-wire count fell to
-       about 9,800 to 12,300 by iteration 14 and rose to about 19,000 by iterations 20 to
-       23 (seeds 1 and 2), when the runs were stopped. The unfloorplanned image had 25,855
-       after 4 iterations.
+     - router2 does not converge on the whole image: seeds 1 and 2 of commit 61535a4
+       reached 5,104 and 2,695 overused wires and then rose again. The flow uses router1,
+       which took 2,646 s.
    * - T3
-     - Stage CRCs out of context: 99.9 MHz (seed 1) against 133, limited by the full-rate
-       lane stages' window control (``make build/units/ooc/stage_crcs.txt``). The serial
-       stages alone reach 135.0 and 129.8 MHz (seeds 1 and 2).
+     - Only one routed run exists, and it was made with ``--timing-allow-fail`` as a
+       diagnostic. The release runs (four seeds, no allow-fail option) have not been made,
+       and hold is checked only as far as nextpnr reported none in that run.
    * - T4
-     - Acquisition manager out of context: clk_mem 99.1 and 98.7 MHz (seeds 1 and 2)
-       against 166, limited by the reader's request into the SDRAM command decode and
-       the readout FIFO write; clk_dsp 121.6 and 117.4 MHz against 133, limited by the
-       63-bit ``out_index`` compare and the Gray decode of the acceptance count.
+     - Out of context, on the tree after commit 61535a4, these units still miss the
+       one-third margin: capture clk_dsp 114.4 MHz against 133 (``make capture-ooc``), the
+       acquisition manager clk_mem 142.3 and 142.7 MHz against 166 and clk_dsp 128.9 MHz
+       on seed 1 against 133, and the stage CRCs pass 133 MHz on seed 1 by 0.25 %
+       (143.3 and 141.0 MHz on seeds 2 and 3).
    * - T5
-     - Host port out of context: clk_dsp 128.9 MHz against 133 (register master state
-       decode), clk_usb 102.6 MHz against 133.
+     - Register copies that keep loads local rely on the kept hierarchy and on
+       ``(* keep *)`` with one process per copy; only the DSP block's out-of-context
+       summary checks that its copies survive synthesis.
    * - T6
-     - Trigger block out of context: 135.8 MHz against 133 (seed 1 only), about 2 % margin.
+     - Most units are spread over the die in the placement (the stage CRCs, the record
+       engine, the cascade). Only the DSP block has placement regions.
    * - T7
-     - Hold timing, the crossing bounds of ``scripts/cdc_bounds.py`` and the four-seed
-       release runs have not been run on a routed image, because none exists.
-   * - T8
      - The toggle path from the ``usb_clk`` pin to its first ``clk_usb`` flop (crossing
-       X25) must arrive within 8 ns; nothing in the flow constrains it.
+       X25) must arrive within 8 ns; nothing in the flow constrains it. The routed run
+       shows 1.05 ns.
+   * - T8
+     - The placer's estimates are pessimistic for long nets (a 46-tile net estimated at
+       about 4.8 ns routed in 2.7 ns), so an unrouted run cannot judge timing.
 
 Function and verification
 -------------------------
@@ -109,7 +112,35 @@ Function and verification
        netlist and long Verilator runs at the stated rates have not been run.
    * - F12
      - Stage CRC changes to R, CRC_PERIOD, LENGTH or CRC_START while windows run are not
-       covered by the vectors.
+       covered by the vectors, nor is a register write in the clock before a window opens.
+   * - F13
+     - Right after a ring restart that pads a cut packet, the ring releases the oldest
+       record at once: the offset from the start position is negative until the pad words
+       are accepted, and an unsigned compare reads it as large (seen in the acquisition
+       unit test ``memory_reset_data``). No region is overwritten, but a USB reset during
+       the pad would rewind to the wrong word. Not fixed; it needs a test with a USB reset
+       during the pad.
+   * - F14
+     - When several slices report in the same clock, the capture delay measurement keeps
+       the highest-numbered slice that beats the stored value rather than the largest
+       need. The alignment margin hides it.
+   * - F15
+     - Planted faults that pass: the capture unit test does not notice ``calibrating``
+       held one clock too long, and the trigger unit test does not notice a stale
+       remaining count for a run that fills a clock from lane 0. The host port test's
+       clock-stop checks depend on where the stream stands when the clock stops.
+   * - F16
+     - A coefficient or offset swap written while no segment is open, within two clocks
+       before the segment's first valid input clock, gives that segment mixed offsets. No
+       test covers it.
+   * - F17
+     - The trigger arming timestamp is taken from the corrected stream two clocks late,
+       to match the acquisition manager's two input registers. No top-level case runs
+       trigger B after A, so this alignment is argued and not tested.
+   * - F18
+     - The fault chapter says accepted words are committed in 16-clock steps with up to 32
+       words sent again after a bridge clock loss; the host port chapter describes a
+       two-clock commit with an exact resume point. The host chapter follows the RTL.
 
 Budgets and interfaces
 ----------------------
@@ -143,3 +174,11 @@ Budgets and interfaces
    * - B6
      - The decimation margin is thin: HBC alone has 0.37 dB over 90 dB. Passband and
        rejection figures leave out stage rounding noise.
+   * - B7
+     - The URC PLL feedback net is left on general routing by nextpnr-ecp5, because the
+       eight fabric-driving globals are taken, so the feedback may not match the delay of
+       the ``clk_usb`` global tree and the phase used in the bridge budget is unchecked.
+   * - B8
+     - Between ULC PLL lock and the first accepted software reset request the margin is one
+       DSP clock (units leave reset after the third clock, requests are accepted after the
+       fourth).

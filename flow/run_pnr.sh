@@ -14,10 +14,13 @@ export DSP_INSTANCE=dsp.
 allow_fail=()
 [ "${PNR_ALLOW_FAIL:-0}" = 1 ] && allow_fail=(--timing-allow-fail)
 
+# router1 is the default, because on this image router2's overused-wire count stops
+# falling at about 5,000 and rises again
+
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$json" --lpf constraints/ellesmere.lpf \
     --placer "${PNR_PLACER:-static}" --seed "$seed" --pre-place flow/ooc_dsp_floorplan.py \
-    --router router2 --threads "${PNR_THREADS:-4}" "${allow_fail[@]}" "$@" \
+    --router "${PNR_ROUTER:-router1}" --threads "${PNR_THREADS:-4}" "${allow_fail[@]}" "$@" \
     --report "$out/report.json" --detailed-timing-report \
     --write "$out/routed.json" --textcfg "$out/ellesmere.config" \
     --log "$out/nextpnr.log" >/dev/null 2>&1

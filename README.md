@@ -31,8 +31,9 @@ python3-pytest, python3-docutils) and runs the Python parts with `/usr/bin/pytho
 
 Outside CI:
 
-    make pnr            # place and route at the committed seed (1)
-    make pnr-seeds      # seeds 1 to 4 side by side
+    make pnr            # release place and route at the committed seed (1), no allow-fail
+    make pnr-seeds      # release runs, seeds 1 to 4 side by side
+    make pnr-diagnostic PNR_SEED=3   # writes a routed run and its summary with clocks missed
     make tb-full        # the long top-level cases
     make model          # Murphi models of the record-ring protocol (needs rumur)
     make dsp-ooc acq-ooc host-ooc units-ooc capture-ooc   # out-of-context timing per unit
@@ -42,8 +43,8 @@ committed. Flow stages rerun only when the content of their inputs changes.
 
 ## Status
 
-Figures below come from commit 935176b (the place-and-route run in
-`runs/2026-12-20-b-floorplanned`) unless another commit is named.
+Timing figures below come from the netlist of commit 61535a4, placed and routed in
+`runs/2026-12-20-c-routed`, unless another commit is named.
 
 Met:
 
@@ -59,19 +60,22 @@ Met:
 - The top-level testbench's eight short cases match the model bit for bit, including
   records at R = 8, 16 and 4,096, a ratio change and two slice clock phase and drift
   settings (`make tb-sim`, commit of this README).
-- The whole design synthesizes and packs: 52,540 logic cells (62 %), 37,063 flip-flops,
-  106 block RAMs and 97 multipliers, with 65 IOLOGIC cells in use (pack of commit 2f7cfc3
-  in a clean CI run).
+- The whole design synthesizes (hierarchy kept), places and routes, and its bitstream packs:
+  57,049 logic cells (68 %), 47,320 flip-flops, 106 block RAMs and 97 multipliers
+  (commit 61535a4). Every promoted clock except the bridge PLL feedback is on a global
+  clock, every clock crossing is within its bound, and nextpnr reported no hold violation.
+- The four slice clocks meet 100 MHz routed (138.8 to 163.1 MHz).
 
 Open (details and reasons in `doc/known_issues.rst`):
 
-- Timing is not closed. The floorplanned place-and-route run did not finish routing, and
-  its placer estimates were clk_dsp 39 to 43 MHz, clk_mem 89 to 103 MHz and clk_usb 63 MHz
-  against 100, 125 and 100 MHz. No routed bitstream exists yet.
-- Out of context, the stage CRCs (99.9 MHz), the acquisition manager (clk_mem 99 MHz) and
-  the host port (128.9 MHz) miss the 133 MHz margin target.
+- Timing is not closed. Routed, clk_dsp reaches 75.47 MHz, clk_mem 110.17 MHz and
+  clk_usb 88.57 MHz against 100, 125 and 100 MHz (commit 61535a4, one diagnostic run with
+  `--timing-allow-fail`, router1, seed 3). No release run has been made. router2 does not
+  converge on the image.
+- Out of context, capture clk_dsp (114.4 MHz) and the acquisition manager (clk_mem 142
+  MHz against 166) miss the one-third margin target.
 - Of the 18 long top-level cases (`make tb-full`, commit 91bb585) 4 pass and 14 fail:
   slice clock stops, bridge clock stop, slip, SYNC window, histogram, repeated CRC
   windows, memory reset and each reset alone. They are not in CI.
-- Coverage, the gate-level smoke test, long Verilator runs and hold checks have not been
-  run.
+- Coverage, the gate-level smoke test, long Verilator runs and I/O timing against the
+  interface budgets have not been run.

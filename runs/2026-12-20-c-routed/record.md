@@ -1,0 +1,70 @@
+# Whole image routed, commit 61535a4: clk_dsp 75.5, clk_mem 110.2, clk_usb 88.6 MHz
+
+The netlist of commit 61535a4 was synthesized with `flow/synth.sh` (hierarchy kept,
+`synth_ecp5 -nowidelut -noflatten`) and placed and routed with nextpnr-ecp5 0.11.1 for the
+LFE5U-85F, CABGA554, speed grade 7: static placer, seed 3, the DSP pre-place regions of
+`flow/ooc_dsp_floorplan.py`, router1, `--timing-allow-fail`. These are the options of
+`make pnr-diagnostic PNR_SEED=3` in the commit that adds this record, except that the run
+had no `--threads` option. Placement took about 25 minutes and routing 2,646 s. The
+bitstream packs with ecppack (1.52 MB compressed). It is a diagnostic run, not a release
+run, because the clocks are missed.
+
+## Figures
+
+| resource | used | available |
+|---|---|---|
+| logic cells (TRELLIS_COMB) | 57,049 | 83,640 (68 %) |
+| flip-flops | 47,320 | 83,640 (57 %) |
+| LUT4 (logic, carry, RAM) | 33,483, 19,470, 204 | |
+| block RAMs (DP16KD) | 106 | 208 |
+| multipliers (MULT18X18D) | 97 | 156 |
+| IOLOGIC and SIOLOGIC | 65 and 68 | 224 and 141 |
+| global clocks (DCCA) | 9 | 56 |
+
+| clock | target MHz | placer estimate | routed MHz | result |
+|---|---|---|---|---|
+| clk_dsp | 100 | 55.48 | 75.47 | missed |
+| clk_mem | 125 | 84.40 | 110.17 | missed |
+| clk_usb | 100 | 60.09 | 88.57 | missed |
+| clk_slice[0..3] | 100 | 115.3 to 142.0 | 138.81, 163.05, 143.68, 158.33 | met |
+| usb_clk pin clock | 100 | 914.1 | 588.93 | met |
+
+Worst path of each missed clock (from `scripts/pnr_summary.py`):
+
+| clock | ns | logic / routing ns | levels | from | to |
+|---|---|---|---|---|---|
+| clk_dsp | 13.25 | 2.41 / 10.84 | 12 | capture slice 0 FIFO `rd_level` | slice 0 reader enable |
+| clk_usb | 11.29 | 1.60 / 9.69 | 4 | readout FIFO read-side reset | readout FIFO block RAM `CEB` |
+| clk_mem | 9.08 | 1.93 / 7.16 | 7 | readout FIFO write-side reset | SDRAM reader request |
+
+Every clock crossing is within its bound (`scripts/cdc_bounds.py`, 16 crossings, largest
+7.99 ns from slice clock 3 to clk_dsp against 10 ns). nextpnr reported no hold violation.
+Every promoted clock except the bridge PLL feedback is on a global, clk_dsp on global 7.
+
+## Cause
+
+This is the first routed run. Three changes made it possible. clk_dsp now has a global
+(the bridge pin clock no longer takes the last fabric-driving global). The hierarchy is kept
+in synthesis, so registers of different units are no longer merged. Router1 replaced
+router2: on the same netlist router2 seeds 1 and 2 reached 5,104 and 2,695 overused wires
+(iterations 17 and 20) and then rose again to 6,231 and 6,042, with the same figures
+under relaxed clock targets as far as that trial ran.
+
+Routing is 75 to 85 % of every worst path, and most units are spread over the die (the
+stage CRCs in yellow, the acquisition record engine and the cascade in the picture). The
+placer estimates are pessimistic for long nets: a 46-tile net that the placer costs at
+about 4.8 ns routed in 2.7 ns.
+
+## What the next run must fix
+
+- The capture reader and FIFO level logic (12 levels): slice outputs registered and the
+  reader's level compares formed a clock ahead; out of context capture clk_dsp went from
+  102.7 to 114.4 MHz after this run's netlist.
+- Resets of the readout FIFO driving block RAM enables across the die, in clk_usb and
+  clk_mem: register or locally replicate the FIFO-side resets.
+- Unit regions for the whole image, the stage-CRC stages next to their streams, and a
+  second register-bus stage toward far units.
+- Then a release run of four seeds without `--timing-allow-fail`.
+
+Not checked in this run: I/O timing against the interface budgets, the bridge PLL phase
+(its feedback is on general routing), gate-level simulation of the netlist.
