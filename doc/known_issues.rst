@@ -15,21 +15,22 @@ Timing closure
    * - Item
      - Issue
    * - T1
-     - The whole image does not close. The routed diagnostic run of commit 61535a4
-       (``runs/2026-12-20-c-routed``, static placer seed 3, router1) reaches clk_dsp 75.47
-       MHz, clk_mem 110.17 MHz and clk_usb 88.57 MHz against 100, 125 and 100 MHz; the
-       four slice clocks (138.8 to 163.1 MHz) and the bridge pin clock meet theirs. The
-       worst paths are the capture slice reader's level logic (clk_dsp, 13.25 ns, 12
-       levels) and readout FIFO resets driving block RAM enables (clk_usb 11.29 ns, clk_mem
-       9.08 ns). Routing is 75 to 85 % of each.
+     - The whole image does not close. The routed diagnostic runs of commit 61535a4
+       (``runs/2026-12-20-c-routed``, static placer, router1, seeds 3 and 1) reach clk_dsp
+       75.47 and 79.69 MHz and clk_mem 110.17 and 117.72 MHz against 100 and 125 MHz, and
+       clk_usb 88.57 and 100.70 MHz against 100; the four slice clocks (138.8 to 163.1 MHz)
+       and the bridge pin clock meet theirs. On seed 3 the worst paths are the capture
+       slice reader's level logic (clk_dsp, 13.25 ns, 12 levels) and readout FIFO resets
+       driving block RAM enables (clk_usb 11.29 ns, clk_mem 9.08 ns); routing is 75 to 85 %
+       of each.
    * - T2
      - router2 does not converge on the whole image: seeds 1 and 2 of commit 61535a4
        reached 5,104 and 2,695 overused wires and then rose again. The flow uses router1,
-       which took 2,646 s.
+       which took 1,937 and 2,646 s.
    * - T3
-     - Only one routed run exists, and it was made with ``--timing-allow-fail`` as a
-       diagnostic. The release runs (four seeds, no allow-fail option) have not been made,
-       and hold is checked only as far as nextpnr reported none in that run.
+     - The routed runs were made with ``--timing-allow-fail`` as diagnostics. The release
+       runs (four seeds, no allow-fail option) have not been made, and hold is checked only
+       as far as nextpnr reported none in those runs.
    * - T4
      - Out of context, on the tree after commit 61535a4, these units still miss the
        one-third margin: capture clk_dsp 114.4 MHz against 133 (``make capture-ooc``), the

@@ -64,14 +64,14 @@ Met:
   57,049 logic cells (68 %), 47,320 flip-flops, 106 block RAMs and 97 multipliers
   (commit 61535a4). Every promoted clock except the bridge PLL feedback is on a global
   clock, every clock crossing is within its bound, and nextpnr reported no hold violation.
-- The four slice clocks meet 100 MHz routed (138.8 to 163.1 MHz).
+- The four slice clocks meet 100 MHz routed on both seeds (138.8 to 163.1 MHz).
 
 Open (details and reasons in `doc/known_issues.rst`):
 
-- Timing is not closed. Routed, clk_dsp reaches 75.47 MHz, clk_mem 110.17 MHz and
-  clk_usb 88.57 MHz against 100, 125 and 100 MHz (commit 61535a4, one diagnostic run with
-  `--timing-allow-fail`, router1, seed 3). No release run has been made. router2 does not
-  converge on the image.
+- Timing is not closed. Routed, clk_dsp reaches 75.47 and 79.69 MHz and clk_mem 110.17
+  and 117.72 MHz against 100 and 125 MHz, and clk_usb 88.57 and 100.70 MHz against 100
+  (commit 61535a4, diagnostic runs with `--timing-allow-fail`, router1, seeds 3 and 1). No
+  release run has been made. router2 does not converge on the image.
 - Out of context, capture clk_dsp (114.4 MHz) and the acquisition manager (clk_mem 142
   MHz against 166) miss the one-third margin target.
 - Of the 18 long top-level cases (`make tb-full`, commit 91bb585) 4 pass and 14 fail:

@@ -1,13 +1,13 @@
-# Whole image routed, commit 61535a4: clk_dsp 75.5, clk_mem 110.2, clk_usb 88.6 MHz
+# Whole image routed, commit 61535a4: clk_dsp 75.5 to 79.7, clk_mem 110.2 to 117.7 MHz
 
 The netlist of commit 61535a4 was synthesized with `flow/synth.sh` (hierarchy kept,
 `synth_ecp5 -nowidelut -noflatten`) and placed and routed with nextpnr-ecp5 0.11.1 for the
-LFE5U-85F, CABGA554, speed grade 7: static placer, seed 3, the DSP pre-place regions of
-`flow/ooc_dsp_floorplan.py`, router1, `--timing-allow-fail`. These are the options of
-`make pnr-diagnostic PNR_SEED=3` in the commit that adds this record, except that the run
-had no `--threads` option. Placement took about 25 minutes and routing 2,646 s. The
-bitstream packs with ecppack (1.52 MB compressed). It is a diagnostic run, not a release
-run, because the clocks are missed.
+LFE5U-85F, CABGA554, speed grade 7: static placer, the DSP pre-place regions of
+`flow/ooc_dsp_floorplan.py`, router1, `--timing-allow-fail`, seeds 3 and 1. Seed 1 ran
+`flow/run_pnr.sh` as `make pnr-diagnostic` does, with two threads where make gives four;
+seed 3 ran the same nextpnr options by hand without a thread option. Placement took about
+25 minutes and routing 2,646 s (seed 3) and 1,937 s (seed 1). Both bitstreams pack with
+ecppack. These are diagnostic runs, not release runs, because clocks are missed.
 
 ## Figures
 
@@ -21,15 +21,18 @@ run, because the clocks are missed.
 | IOLOGIC and SIOLOGIC | 65 and 68 | 224 and 141 |
 | global clocks (DCCA) | 9 | 56 |
 
-| clock | target MHz | placer estimate | routed MHz | result |
-|---|---|---|---|---|
-| clk_dsp | 100 | 55.48 | 75.47 | missed |
-| clk_mem | 125 | 84.40 | 110.17 | missed |
-| clk_usb | 100 | 60.09 | 88.57 | missed |
-| clk_slice[0..3] | 100 | 115.3 to 142.0 | 138.81, 163.05, 143.68, 158.33 | met |
-| usb_clk pin clock | 100 | 914.1 | 588.93 | met |
+Resources are those of seed 3; seed 1 uses the same cells.
 
-Worst path of each missed clock (from `scripts/pnr_summary.py`):
+| clock | target MHz | seed 3 estimate | seed 3 routed | seed 1 estimate | seed 1 routed |
+|---|---|---|---|---|---|
+| clk_dsp | 100 | 55.48 | 75.47 | 62.07 | 79.69 |
+| clk_mem | 125 | 84.40 | 110.17 | 84.90 | 117.72 |
+| clk_usb | 100 | 60.09 | 88.57 | 69.59 | 100.70 |
+| clk_slice[0..3] | 100 | 115.3 to 142.0 | 138.8 to 163.1 | 116.2 to 132.6 | 140.0 to 158.8 |
+| usb_clk pin clock | 100 | 914.1 | 588.9 | 725.7 | 663.6 |
+
+clk_dsp and clk_mem are missed on both seeds, clk_usb on seed 3 only. Worst path of each
+missed clock on seed 3 (from `scripts/pnr_summary.py`):
 
 | clock | ns | logic / routing ns | levels | from | to |
 |---|---|---|---|---|---|
@@ -37,8 +40,12 @@ Worst path of each missed clock (from `scripts/pnr_summary.py`):
 | clk_usb | 11.29 | 1.60 / 9.69 | 4 | readout FIFO read-side reset | readout FIFO block RAM `CEB` |
 | clk_mem | 9.08 | 1.93 / 7.16 | 7 | readout FIFO write-side reset | SDRAM reader request |
 
-Every clock crossing is within its bound (`scripts/cdc_bounds.py`, 16 crossings, largest
-7.99 ns from slice clock 3 to clk_dsp against 10 ns). nextpnr reported no hold violation.
+On seed 1 the clk_dsp worst path runs from the correction unit's register-bus stage into
+the unit's error flag (12.55 ns, 8 levels), the clk_usb one from the readout FIFO level
+to its block RAM enable (9.93 ns) and the clk_mem one again from the readout FIFO
+write-side reset (8.49 ns). On both seeds every clock crossing is within its bound
+(`scripts/cdc_bounds.py`, 16 crossings, largest 7.99 ns from slice clock 3 to clk_dsp
+against 10 ns), and nextpnr reported no hold violation.
 Every promoted clock except the bridge PLL feedback is on a global, clk_dsp on global 7.
 
 ## Cause
