@@ -48,8 +48,22 @@ module async_fifo #(
     cdc_sync wr_peer_sync (.clk(wr_clk), .d(~rd_local_rst), .q(wr_peer_up));
     cdc_sync rd_peer_sync (.clk(rd_clk), .d(~wr_local_rst), .q(rd_peer_up));
 
-    assign wr_both_out_of_reset = wr_peer_up && !wr_local_rst;
-    assign rd_both_out_of_reset = rd_peer_up && !rd_local_rst;
+    // The flags are registered next to their users, so the reset bridges, which may sit
+    // far away, reach only reset pins. A flag clears with its side's reset and sets a
+    // clock after the peer is seen up.
+    always_ff @(posedge wr_clk or posedge wr_local_rst) begin
+        if (wr_local_rst)
+            wr_both_out_of_reset <= 1'b0;
+        else
+            wr_both_out_of_reset <= wr_peer_up;
+    end
+
+    always_ff @(posedge rd_clk or posedge rd_local_rst) begin
+        if (rd_local_rst)
+            rd_both_out_of_reset <= 1'b0;
+        else
+            rd_both_out_of_reset <= rd_peer_up;
+    end
 
     // storage
     logic [WIDTH-1:0] memory [DEPTH];
