@@ -63,18 +63,21 @@ Function and verification
      - Issue
    * - F1
      - Top-level full cases (``make tb-full``) are not in CI and are not listed as
-       expected misses, so that target fails: 4 passed and 14 failed on commit 91bb585.
-       Passing: ``timestamp_wrap``, ``usb_short_stalls``, ``external_trigger``,
-       ``range_change_trigger``. Failing, with the first error: ``clock_stop_300ns``,
-       ``clock_stop_2us`` and ``short_stop_20ns`` close the record with a valid length of
-       0 (571 to 1,571 expected); ``clock_stop_1ms`` also times out waiting for the
-       rejoin; ``usb_stop`` receives no record; ``sync_window`` gives capture and lookup
-       CRCs that differ from the model; ``slip`` and ``reset_slice`` receive only the
-       first of two records; ``histogram`` finds no stimulus window that gives the bins
-       read; ``crc_repeat`` sees signatures change between windows (the earlier results
-       read as zero); ``reset_usb`` gets no reply to a read after the USB reset;
-       ``reset_dsp`` gets a bus error on its first read after the reset and one record of
-       two. The causes have not been diagnosed.
+       expected misses, so that target fails: 4 passed and 14 failed on commit 699c786, the
+       same split as on commit 91bb585. Passing: ``timestamp_wrap``, ``usb_short_stalls``,
+       ``external_trigger``, ``range_change_trigger``. Failing, with the first error:
+       ``clock_stop_300ns``, ``clock_stop_2us`` and ``short_stop_20ns`` close the record
+       with a valid length of 96 (564 to 1,564 expected); ``clock_stop_1ms`` also times
+       out waiting for the rejoin; ``usb_stop`` receives no complete record (the stream
+       ends inside a data packet); ``sync_window`` gives stage CRCs that differ from the
+       model; ``slip`` receives only the first of two records, with flags 0x01000303
+       where 0x04000303 is expected; ``reset_slice`` receives only the first of two
+       records; ``histogram`` finds no stimulus window that gives the bins read;
+       ``crc_repeat`` sees signatures change between windows (the earlier results read as
+       zero); ``reset_usb`` gets no reply to a read after the USB reset; ``reset_dsp`` gets
+       a bus error on its first read after the reset and one record of two;
+       ``memory_reset`` and ``reset_memory`` stop at F2. The causes have not been
+       diagnosed.
    * - F2
      - The SDRAM model of the testbench rejects CKE low after initialization, so
        ``memory_reset`` and ``reset_memory`` cannot pass (review finding R6 is covered only

@@ -74,7 +74,7 @@ Open (details and reasons in `doc/known_issues.rst`):
   release run has been made. router2 does not converge on the image.
 - Out of context, capture clk_dsp (114.4 MHz) and the acquisition manager (clk_mem 142
   MHz against 166) miss the one-third margin target.
-- Of the 18 long top-level cases (`make tb-full`, commit 91bb585) 4 pass and 14 fail:
+- Of the 18 long top-level cases (`make tb-full`, commit 699c786) 4 pass and 14 fail:
   slice clock stops, bridge clock stop, slip, SYNC window, histogram, repeated CRC
   windows, memory reset and each reset alone. They are not in CI.
 - Coverage, the gate-level smoke test, long Verilator runs and I/O timing against the
