@@ -15,14 +15,17 @@ Timing closure
    * - Item
      - Issue
    * - T1
-     - The whole image does not close. The routed diagnostic runs of commit 61535a4
-       (``runs/2026-12-20-c-routed``, static placer, router1, seeds 3 and 1) reach clk_dsp
-       75.47 and 79.69 MHz and clk_mem 110.17 and 117.72 MHz against 100 and 125 MHz, and
-       clk_usb 88.57 and 100.70 MHz against 100; the four slice clocks (138.8 to 163.1 MHz)
-       and the bridge pin clock meet theirs. On seed 3 the worst paths are the capture
-       slice reader's level logic (clk_dsp, 13.25 ns, 12 levels) and readout FIFO resets
-       driving block RAM enables (clk_usb 11.29 ns, clk_mem 9.08 ns); routing is 75 to 85 %
-       of each.
+     - The whole image does not close. The routed diagnostic runs of commit a90f60e
+       (``runs/2026-12-20-d-second-round``, static placer, router1, seeds 1 and 3) reach
+       clk_dsp 79.64 and 83.13 MHz against 100, clk_mem 123.87 and 126.49 MHz against 125,
+       and clk_usb 102.35 and 93.36 MHz against 100; the slice clocks and the bridge pin
+       clock meet theirs. clk_dsp is limited on both seeds by the capture slice reader
+       (FIFO level compare and hold decision into the FIFO read enable, 12 to 13 levels,
+       about 80 % routing), clk_usb on seed 3 by the readout FIFO's read-side reset
+       reaching its block RAM enable (changed in commit 10c9c73, not yet routed), clk_mem on
+       seed 1 by the acquisition answer crossing into the SDRAM reader. Commit 61535a4
+       (``runs/2026-12-20-c-routed``) gave 75.47 to 79.69, 110.17 to 117.72 and 88.57 to
+       100.70 MHz.
    * - T2
      - router2 does not converge on the whole image: seeds 1 and 2 of commit 61535a4
        reached 5,104 and 2,695 overused wires and then rose again. The flow uses router1,

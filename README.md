@@ -43,8 +43,8 @@ committed. Flow stages rerun only when the content of their inputs changes.
 
 ## Status
 
-Timing figures below come from the netlist of commit 61535a4, placed and routed in
-`runs/2026-12-20-c-routed`, unless another commit is named.
+Timing figures below come from the netlist of commit a90f60e, placed and routed in
+`runs/2026-12-20-d-second-round`, unless another commit is named.
 
 Met:
 
@@ -61,17 +61,18 @@ Met:
   records at R = 8, 16 and 4,096, a ratio change and two slice clock phase and drift
   settings (`make tb-sim`, commit of this README).
 - The whole design synthesizes (hierarchy kept), places and routes, and its bitstream packs:
-  57,049 logic cells (68 %), 47,320 flip-flops, 106 block RAMs and 97 multipliers
-  (commit 61535a4). Every promoted clock except the bridge PLL feedback is on a global
-  clock, every clock crossing is within its bound, and nextpnr reported no hold violation.
-- The four slice clocks meet 100 MHz routed on both seeds (138.8 to 163.1 MHz).
+  56,834 logic cells (68 %), 49,075 flip-flops, 106 block RAMs and 97 multipliers. Every
+  promoted clock except the bridge PLL feedback is on a global clock, every clock crossing
+  is within its bound, and nextpnr reported no hold violation (seeds 1 and 3).
+- The four slice clocks meet 100 MHz routed on both seeds (133.6 to 178.1 MHz); clk_mem
+  meets 125 MHz on seed 3 (126.49 MHz) and clk_usb meets 100 MHz on seed 1 (102.35 MHz).
 
 Open (details and reasons in `doc/known_issues.rst`):
 
-- Timing is not closed. Routed, clk_dsp reaches 75.47 and 79.69 MHz and clk_mem 110.17
-  and 117.72 MHz against 100 and 125 MHz, and clk_usb 88.57 and 100.70 MHz against 100
-  (commit 61535a4, diagnostic runs with `--timing-allow-fail`, router1, seeds 3 and 1). No
-  release run has been made. router2 does not converge on the image.
+- Timing is not closed. Routed, clk_dsp reaches 79.64 and 83.13 MHz against 100, clk_mem
+  123.87 and 126.49 MHz against 125, and clk_usb 102.35 and 93.36 MHz against 100 (seeds
+  1 and 3, diagnostic runs with `--timing-allow-fail`, router1). No release run has been
+  made. router2 does not converge on the image.
 - Out of context, capture clk_dsp (114.4 MHz) and the acquisition manager (clk_mem 142
   MHz against 166) miss the one-third margin target.
 - Of the 18 long top-level cases (`make tb-full`, commit 699c786) 4 pass and 14 fail:
