@@ -66,25 +66,32 @@ Function and verification
      - Issue
    * - F1
      - Top-level full cases (``make tb-full``) are not in CI and are not listed as
-       expected misses, so that target fails: 4 passed and 14 failed on commit 699c786, the
-       same split as on commit 91bb585. Passing: ``timestamp_wrap``, ``usb_short_stalls``,
-       ``external_trigger``, ``range_change_trigger``. Failing, with the first error:
-       ``clock_stop_300ns``, ``clock_stop_2us`` and ``short_stop_20ns`` close the record
-       with a valid length of 96 (564 to 1,564 expected); ``clock_stop_1ms`` also times
-       out waiting for the rejoin; ``usb_stop`` receives no complete record (the stream
-       ends inside a data packet); ``sync_window`` gives stage CRCs that differ from the
-       model; ``slip`` receives only the first of two records, with flags 0x01000303
-       where 0x04000303 is expected; ``reset_slice`` receives only the first of two
-       records; ``histogram`` finds no stimulus window that gives the bins read;
-       ``crc_repeat`` sees signatures change between windows (the earlier results read as
-       zero); ``reset_usb`` gets no reply to a read after the USB reset; ``reset_dsp`` gets
-       a bus error on its first read after the reset and one record of two;
-       ``memory_reset`` and ``reset_memory`` stop at F2. The causes have not been
-       diagnosed.
+       expected misses, so that target fails: 8 passed and 10 failed on commit 457ed3a with
+       the testbench changes of the commit that adds this entry. Passing:
+       ``clock_stop_300ns``, ``clock_stop_2us``, ``clock_stop_1ms``, ``short_stop_20ns``,
+       ``timestamp_wrap``, ``usb_short_stalls``, ``external_trigger``,
+       ``range_change_trigger``. The four clock-stop cases passed once their checker
+       stopped assuming good_ts within 10 µs of the stop (the capture chapter lets it trail
+       by up to one tick, and the valid length of 96 follows the fault rule exactly), and
+       the 1 ms case's rejoin poll waits out the stop. Failing, with the first error:
+       ``usb_stop`` receives no complete record (the stream ends inside a data packet);
+       ``sync_window`` gives stage CRCs that differ from the model; ``slip`` receives only
+       the first of two records, with flags 0x01000303 where 0x04000303 is expected;
+       ``reset_slice`` receives only the first of two records; ``histogram`` finds no
+       stimulus window that gives the bins read; ``crc_repeat`` sees signatures change
+       between windows (the earlier results read as zero); ``reset_usb`` gets no reply to a
+       read after the USB reset; ``reset_dsp`` gets a bus error on its first read after the
+       reset and one record of two; ``memory_reset`` and ``reset_memory`` stop at F2. The
+       causes of the others have not been diagnosed.
    * - F2
-     - The SDRAM model of the testbench rejects CKE low after initialization, so
-       ``memory_reset`` and ``reset_memory`` cannot pass (review finding R6 is covered only
-       by the acquisition unit test).
+     - A memory reset drops CKE with rows still open, waits 200 µs with NOPs and only then
+       precharges, so the testbench's SDRAM model fails ``reset_memory`` and
+       ``memory_reset`` on the maximum tRAS (120 µs). With that check relaxed by hand,
+       ``memory_reset`` also misses refresh windows at the cases' refresh scale, answers
+       the reset write more than 200 µs late, and never sends the record that was in its
+       post-trigger part when the reset came. The controller should precharge all banks
+       first and keep refreshing during the wait, or skip the wait when the reset is not a
+       power-up. Review finding R6 is covered only by the acquisition unit test.
    * - F3
      - The model re-arms at output j_first + PRE + POST, while the RTL allocates the next
        region after its directory write, about 20 clocks later. Back-to-back records can
@@ -148,6 +155,20 @@ Function and verification
      - The fault chapter says accepted words are committed in 16-clock steps with up to 32
        words sent again after a bridge clock loss; the host port chapter describes a
        two-clock commit with an exact resume point. The host chapter follows the RTL.
+   * - F19
+     - Every fault gives up to one tick of good data (20 µs in the testbench, about 2,000
+       outputs at R = 8), because good_ts advances only when the markers of a launch pass;
+       this is as specified. No top-level case checks the 10 µs flagging limit or the
+       suspect flag of records beyond good_ts, and the clock-stop checker's upper bound
+       comes from the stop time, so any good_ts between the last marker pass and the stop
+       passes.
+   * - F20
+     - The testbench's SDRAM model cannot tell that a memory reset gives up the contents,
+       so every retention lapse is an error. It rejects commands while CKE stays low
+       (stricter than data sheets), does not check power-down entry during tRP or CKE setup
+       and hold, and models self refresh as evenly spaced refreshes. Its refresh-window
+       check starts 1 ms after the first mode register set, so the short cases never reach
+       it.
 
 Budgets and interfaces
 ----------------------

@@ -22,7 +22,7 @@ tb-selftest: $(TB_BUILD)/selftest/adc/binary $(TB_BUILD)/selftest/sdram/binary $
 	    +adc_sync_setup_ps=1500 > fault_window.log 2>&1
 	grep -q 'marker at slot .* unexpected' $(TB_BUILD)/selftest/adc/fault_window.log
 	cd $(TB_BUILD)/selftest/sdram && ./binary +sdram_refresh_scale=8192 > run.log
-	cd $(TB_BUILD)/selftest/sdram && for fault in trcd twr trfc refresh; do \
+	cd $(TB_BUILD)/selftest/sdram && for fault in trcd twr trfc refresh cke_command txsr power_down_refresh; do \
 	    ! ./binary +sdram_refresh_scale=8192 +fault=$$fault > fault_$$fault.log 2>&1 || exit 1; \
 	    grep -q 'sdram: ERROR' fault_$$fault.log || exit 1; done
 	cd $(TB_BUILD)/selftest/usb && ./binary +usb_txe_stall=20 +usb_rxf_stall=20 > run.log

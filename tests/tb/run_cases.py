@@ -30,6 +30,8 @@ TICK_NS = 20000.0
 SAMPLES_PER_US = 800
 BRING_UP_NS = 300000.0
 SLOWEST_US_PER_S = 3.0
+CLOCK_WINDOW_SAMPLES = 256 * 8
+MARKER_PASS_NS = 1000.0
 MISSES = Path(__file__).resolve().parent / "expected_misses.txt"
 
 
@@ -336,7 +338,7 @@ class ClockStop(Case):
         commands.add("adc_stop", self.stop_slice, f"{self.stop_ns:.1f}")
         commands.add("records", 1, "200000")
         for s in range(4):
-            commands.poll(reg.capture(s, reg.CAP_STATUS), reg.CAP_ALIGNED, reg.CAP_ALIGNED, 400000)
+            commands.poll(reg.capture(s, reg.CAP_STATUS), reg.CAP_ALIGNED, reg.CAP_ALIGNED, 400000 + self.stop_ns)
         commands.mark("rejoined")
         reg.software_records(commands, 1, self.ratio, first=1, pre=self.pre, post=self.post)
         self.finish(commands)
@@ -344,11 +346,14 @@ class ClockStop(Case):
     def expected(self, index, header, run):
         expected = super().expected(index, header, run)
         if index == 0:
-            good = run.last_good_ts(self.stop_slice, run.mark_time("stop"))
+            stop = run.mark_time("stop")
+            good = run.last_good_ts(self.stop_slice, stop)
+            # good_ts trails the stream by up to a tick, because markers pass only at launches
+            floor = min(run.marker_floor(stop), good - 2 * CLOCK_WINDOW_SAMPLES)
             reach = cascade.support(self.ratio) + 3
             j_first = self.j_first(header)
             highest = max(0, (good - reach) // self.ratio + 1 - j_first)
-            lowest = max(0, (good - 10 * SAMPLES_PER_US - reach) // self.ratio + 1 - j_first)
+            lowest = max(0, (floor - reach) // self.ratio + 1 - j_first)
             del expected["valid"]
             expected["valid_range"] = (lowest, min(highest, self.pre + self.post))
             expected["flags"] = checks.FAULT | (1 << self.stop_slice) << 24
@@ -857,6 +862,25 @@ class Run:
         launch_base = slice_index * SAMPLE_NS + SAMPLE_OFFSET_NS + LATENCY_NS + delay
         slot = math.floor((stop_at - SLOT_NS - launch_base) / SLOT_NS)
         return self.ts_of_slot(slice_index, slot)
+
+    def marker_floor(self, before):
+        """Lowest good_ts that the marker launches before a time allow, or 0.
+
+        A launch counts once all four slices pass its markers, and good_ts then takes a
+        sample at or after the earliest of them. The marker that aligned a slice is not a
+        pass, and a launch less than MARKER_PASS_NS before the time may not pass in time.
+        """
+        start = self.mark_time("realign", last=True)
+        launches = []
+        for s in range(4):
+            entries = [(int(f[2]), float(f[3])) for f in checks.read_log(self.out / f"adc{s}.log") if f[0] == "marker"]
+            launches.append([(slot, at) for slot, at in entries if start < at < before - MARKER_PASS_NS][2:])
+        for slot, at in reversed(launches[0]):
+            slots = [slot] + [next((other for other, when in launches[s] if abs(when - at) < TICK_NS / 2), None)
+                              for s in range(1, 4)]
+            if None not in slots:
+                return min(self.ts_of_slot(s, other) for s, other in enumerate(slots))
+        return 0
 
     def edge_after(self, earliest, level, hysteresis):
         """First rising edge event of a trigger unit on the model's y stream at or after a timestamp."""

@@ -28,6 +28,7 @@ module sdram_model #(
   localparam real T_WR = 15.0;
   localparam real T_RFC = 66.0;
   localparam int T_MRD_CLOCKS = 2;
+  localparam real T_XSR = 75.0;
   localparam real T_OH = 2.7;
   localparam real T_AC = 5.4;
   localparam real REFRESH_WINDOW = 64.0e6;
@@ -41,6 +42,11 @@ module sdram_model #(
   localparam logic [3:0] CMD_PRECHARGE = 4'b0010;
   localparam logic [3:0] CMD_REFRESH = 4'b0001;
   localparam logic [3:0] CMD_MODE = 4'b0000;
+
+  localparam int CLOCK_RUNNING = 0;
+  localparam int POWER_DOWN = 1;
+  localparam int SELF_REFRESH = 2;
+  localparam int CLOCK_SUSPEND = 3;
 
   logic [31:0] memory [0:(1 << ADDRESS_BITS) - 1];
 
@@ -68,6 +74,10 @@ module sdram_model #(
   logic write_auto_precharge;
   real clock_period;
   real last_edge;
+  logic cke_previous;
+  int power_state;
+  real time_cke_low;
+  real time_self_refresh_exit;
 
   real refresh_times [0:8191];
   int refresh_total;
@@ -76,6 +86,9 @@ module sdram_model #(
   int activates;
   int reads;
   int writes;
+  int power_downs;
+  int self_refreshes;
+  int clock_suspends;
 
   initial begin
     errors = 0;
@@ -100,6 +113,13 @@ module sdram_model #(
     write_auto_precharge = 1'b0;
     clock_period = 8.0;
     last_edge = -1.0;
+    cke_previous = 1'b0;
+    power_state = CLOCK_RUNNING;
+    time_cke_low = -1.0e9;
+    time_self_refresh_exit = -1.0e9;
+    power_downs = 0;
+    self_refreshes = 0;
+    clock_suspends = 0;
     time_mode_set = -1.0;
     time_last_active = -1.0e9;
     time_refresh = -1.0e9;
@@ -176,12 +196,110 @@ module sdram_model #(
       fail($sformatf("fewer than %0d refreshes in the %s before now", refresh_count_needed, ns(refresh_window)));
   endtask
 
+  function automatic logic read_in_flight();
+    logic busy;
+    busy = dq_drive;
+    for (int i = 0; i < PIPE; i++) busy |= read_valid[i];
+    return busy;
+  endfunction
+
+  function automatic string command_name(input logic [3:0] command);
+    case (command)
+      CMD_ACTIVE: return "activate";
+      CMD_READ: return "read";
+      CMD_WRITE: return "write";
+      CMD_BURST_STOP: return "burst stop";
+      CMD_PRECHARGE: return "precharge";
+      CMD_REFRESH: return "refresh";
+      CMD_MODE: return "mode register set";
+      default: return "nop";
+    endcase
+  endfunction
+
+  task automatic record_refresh(input real when);
+    refresh_times[refresh_total % refresh_count_needed] = when;
+    refresh_total++;
+  endtask
+
+  // The part refreshes itself at the average rate while in self refresh, so the
+  // window gets those refreshes on exit and the controller must carry on from there.
+  task automatic leave_low_power(input real now);
+    real interval;
+    int count;
+    if (power_state == SELF_REFRESH) begin
+      if (now - time_cke_low < T_RAS) fail($sformatf("tRAS: self refresh left %s after entry", ns(now - time_cke_low)));
+      interval = refresh_window / refresh_count_needed;
+      count = int'($floor((now - time_cke_low) / interval));
+      if (count > refresh_count_needed) count = refresh_count_needed;
+      for (int i = count - 1; i >= 0; i--) record_refresh(now - i * interval);
+      time_self_refresh_exit = now;
+    end
+    power_state = CLOCK_RUNNING;
+  endtask
+
+  // CKE sampled low at an edge stops the internal clock from the next edge on, and
+  // CKE sampled high restarts it from the edge after, so a command counts only on an
+  // edge that follows a high CKE.
+  task automatic enter_low_power(input real now, input logic [3:0] command);
+    time_cke_low = now;
+    if (command == CMD_REFRESH) begin
+      power_state = SELF_REFRESH;
+      self_refreshes++;
+    end else if (write_active || read_in_flight()) begin
+      power_state = CLOCK_SUSPEND;
+      clock_suspends++;
+    end else if (command == CMD_NOP) begin
+      power_state = POWER_DOWN;
+      power_downs++;
+      if (now - time_refresh < T_RFC) fail($sformatf("tRFC: power-down entry %s after refresh", ns(now - time_refresh)));
+    end else begin
+      power_state = POWER_DOWN;
+      fail($sformatf("%s with CKE falling outside a burst", command_name(command)));
+    end
+  endtask
+
   always @(posedge clk) begin
     real now;
     logic [3:0] command;
-    int b;
+    logic clock_enabled;
+    string state_name;
     now = $realtime;
     cycle++;
+    if (last_edge > 0.0) clock_period = now - last_edge;
+    last_edge = now;
+
+    command = cs_n ? CMD_NOP : {1'b0, ras_n, cas_n, we_n};
+
+    // before the first mode register set CKE low is the power-up wait
+    if (!mode_set) begin
+      if (cke !== 1'b1) command = CMD_NOP;
+      clock_enabled = 1'b1;
+    end else begin
+      if ($isunknown(cke)) fail("unknown CKE");
+      clock_enabled = cke_previous;
+    end
+
+    if (!clock_enabled) begin
+      if (command != CMD_NOP) begin
+        state_name = cke === 1'b1 ? "exit edge" : power_state == SELF_REFRESH ? "self refresh" :
+                     power_state == CLOCK_SUSPEND ? "clock suspend" : "power-down";
+        fail($sformatf("%s while CKE is low (%s)", command_name(command), state_name));
+      end
+      if (cke === 1'b1) leave_low_power(now);
+    end else begin
+      clock_edge(now, command);
+      if (mode_set && cke !== 1'b1) enter_low_power(now, command);
+    end
+    cke_previous = cke === 1'b1;
+
+    // retention rules hold in power-down and clock suspend too
+    for (int i = 0; i < 4; i++)
+      if (bank_open[i] && now - time_active[i] > T_RAS_MAX) fail($sformatf("tRAS: bank %0d open longer than %s", i, ns(T_RAS_MAX)));
+    if (power_state != SELF_REFRESH) check_refresh(now);
+  end
+
+  task automatic clock_edge(input real now, input logic [3:0] command);
+    int b;
 
     // read data pipeline
     for (int i = 0; i < PIPE - 1; i++) begin
@@ -195,14 +313,7 @@ module sdram_model #(
     // write data for a burst already under way
     if (write_active) write_beat(now);
 
-    command = cs_n ? CMD_NOP : {1'b0, ras_n, cas_n, we_n};
-    if (!cke) begin
-      if (cycle > 1 && mode_set) fail("CKE low after initialization is not supported");
-      command = CMD_NOP;
-    end
     b = int'(ba);
-    if (last_edge > 0.0) clock_period = now - last_edge;
-    last_edge = now;
 
     // auto precharge completes on its own
     for (int i = 0; i < 4; i++)
@@ -215,6 +326,7 @@ module sdram_model #(
     if (command != CMD_NOP) begin
       if (now - time_refresh < T_RFC) fail($sformatf("tRFC: command %s after refresh", ns(now - time_refresh)));
       if (cycle - cycle_mode < longint'(T_MRD_CLOCKS)) fail("tMRD: command too soon after mode register set");
+      if (now - time_self_refresh_exit < T_XSR) fail($sformatf("tXSR: %s %s after self refresh exit", command_name(command), ns(now - time_self_refresh_exit)));
     end
 
     case (command)
@@ -284,8 +396,7 @@ module sdram_model #(
         for (int i = 0; i < 4; i++)
           if (now - time_precharge[i] < T_RP) fail($sformatf("tRP: refresh %s after precharge", ns(now - time_precharge[i])));
         if (first_refresh < 0.0) first_refresh = now;
-        refresh_times[refresh_total % refresh_count_needed] = now;
-        refresh_total++;
+        record_refresh(now);
         refreshes++;
         time_refresh = now;
       end
@@ -309,12 +420,8 @@ module sdram_model #(
       default: ;
     endcase
 
-    for (int i = 0; i < 4; i++)
-      if (bank_open[i] && now - time_active[i] > T_RAS_MAX) fail($sformatf("tRAS: bank %0d open longer than %s", i, ns(T_RAS_MAX)));
-    check_refresh(now);
-
     drive_output(now);
-  end
+  endtask
 
   function automatic logic [9:0] burst_column(input logic [9:0] start, input int beat);
     logic [9:0] column;
@@ -372,8 +479,8 @@ module sdram_model #(
   endtask
 
   final begin
-    $display("sdram: %0d activates, %0d reads, %0d writes, %0d refreshes, %0d errors",
-             activates, reads, writes, refreshes, errors);
+    $display("sdram: %0d activates, %0d reads, %0d writes, %0d refreshes, %0d power-downs, %0d self refreshes, %0d clock suspends, %0d errors",
+             activates, reads, writes, refreshes, power_downs, self_refreshes, clock_suspends, errors);
   end
 
 endmodule

@@ -45,3 +45,29 @@ def test_project_list_is_well_formed():
     misses, problems = run_cases.read_misses(run_cases.MISSES)
     assert problems == []
     assert run_cases.MISSES.exists()
+
+
+def stopped_run(tmp_path):
+    (tmp_path / "tb.log").write_text("mark 129700.000 realign\nmark 221020.000 stop\n")
+    for s in range(4):
+        lines = [f"marker {s} {29256 + 4000 * k} {146279.35 + 20000 * k:.3f} clean" for k in range(5)]
+        (tmp_path / f"adc{s}.log").write_text("\n".join(lines) + "\n")
+    run = run_cases.Run(run_cases.ClockStop("clock_stop_300ns"), None, tmp_path)
+    run.anchor_slots = [33256] * 4
+    return run
+
+
+def test_marker_floor_skips_the_aligning_marker_and_late_launches(tmp_path):
+    run = stopped_run(tmp_path)
+    assert run.marker_floor(221020.0) == run.ts_of_slot(0, 41256)
+    assert run.marker_floor(206800.0) == run.ts_of_slot(0, 37256)
+    assert run.marker_floor(186000.0) == 0
+
+
+def test_clock_stop_valid_length_may_end_at_the_last_marker_pass(tmp_path):
+    run = stopped_run(tmp_path)
+    header = [0, 0, 0, 0, 134961, 0] + [0] * 10
+    lowest, highest = run.case.expected(0, header, run)["valid_range"]
+    assert lowest <= 96 <= highest
+    assert not lowest <= 90
+    assert highest < 1600

@@ -3,6 +3,7 @@
 module sdram_selftest;
 
   logic clk;
+  logic cke;
   logic cs_n;
   logic ras_n;
   logic cas_n;
@@ -23,7 +24,7 @@ module sdram_selftest;
   assign dq = memory_oe ? memory_out : 32'bz;
 
   sdram_model #(.ADDRESS_BITS(25)) memory (
-    .clk(clk), .cke(1'b1), .cs_n(cs_n), .ras_n(ras_n), .cas_n(cas_n), .we_n(we_n),
+    .clk(clk), .cke(cke), .cs_n(cs_n), .ras_n(ras_n), .cas_n(cas_n), .we_n(we_n),
     .ba(ba), .a(a), .dqm(dqm), .dq_in(dq), .dq_out(memory_out), .dq_oe(memory_oe)
   );
 
@@ -51,8 +52,35 @@ module sdram_selftest;
     nops(fault == "trfc" ? 3 : 8);
   endtask
 
-  // burst of eight writes then reads of one row
-  task automatic write_row(input logic [1:0] bank, input logic [12:0] row, input logic [9:0] column);
+  // CKE low from the next edge, high again on the last negedge
+  task automatic power_down(input int clocks);
+    @(negedge clk);
+    cke = 1'b0;
+    if (fault == "cke_command") begin
+      nops(2);
+      {cs_n, ras_n, cas_n, we_n} = 4'b0011;
+      @(negedge clk);
+      {cs_n, ras_n, cas_n, we_n} = 4'b0111;
+    end
+    nops(clocks);
+    cke = 1'b1;
+  endtask
+
+  // tXSR is 75 ns, so ten clocks pass before the next command
+  task automatic self_refresh(input int clocks);
+    @(negedge clk);
+    {cs_n, ras_n, cas_n, we_n} = 4'b0001;
+    cke = 1'b0;
+    @(negedge clk);
+    {cs_n, ras_n, cas_n, we_n} = 4'b0111;
+    nops(clocks);
+    cke = 1'b1;
+    nops(fault == "txsr" ? 1 : 9);
+  endtask
+
+  // burst of eight writes then reads of one row, the writes optionally held by a clock suspend
+  task automatic write_row(input logic [1:0] bank, input logic [12:0] row, input logic [9:0] column,
+                           input logic suspend);
     command(4'b0011, bank, row);
     nops(fault == "trcd" ? 0 : 2);
     @(negedge clk);
@@ -62,6 +90,12 @@ module sdram_selftest;
     dq_drive = 1'b1;
     for (int i = 0; i < 8; i++) begin
       dq_out = {row[7:0], 6'd0, bank, column + 10'(i), 6'h15};
+      if (suspend && i == 4) begin
+        cke = 1'b0;
+        @(negedge clk);
+        cke = 1'b1;
+        dq_out = ~dq_out;
+      end
       @(negedge clk);
       {cs_n, ras_n, cas_n, we_n} = 4'b0111;
     end
@@ -106,6 +140,7 @@ module sdram_selftest;
   initial begin
     int rows;
     {cs_n, ras_n, cas_n, we_n} = 4'b1111;
+    cke = 1'b0;
     ba = 2'd0;
     a = 13'd0;
     dqm = 4'h0;
@@ -116,7 +151,9 @@ module sdram_selftest;
     void'($value$plusargs("fault=%s", fault));
 
     // init: precharge all, two refreshes, mode CAS 3 burst 8
-    nops(20);
+    nops(10);
+    cke = 1'b1;
+    nops(10);
     command(4'b0010, 2'd0, 13'h400);
     nops(2);
     refresh();
@@ -127,9 +164,19 @@ module sdram_selftest;
     // traffic with refresh every 7.8 us scaled by the refresh plusarg
     rows = 0;
     for (int i = 0; i < 60; i++) begin
-      write_row(2'(i), 13'(i), 10'(8 * i));
+      write_row(2'(i), 13'(i), 10'(8 * i), i == 40);
       read_row(2'(i), 13'(i), 10'(8 * i));
       if (fault != "refresh" && i % 4 == 3) refresh();
+
+      // precharge power-down, active power-down and self refresh across the refresh window
+      if (i == 10) power_down(fault == "power_down_refresh" ? 2000 : 50);
+      if (i == 20) begin
+        command(4'b0011, 2'd3, 13'd100);
+        power_down(20);
+        command(4'b0010, 2'd3, 13'd0);
+        nops(2);
+      end
+      if (i == 30) self_refresh(1200);
       rows++;
     end
     nops(100);

@@ -75,8 +75,8 @@ Open (details and reasons in `doc/known_issues.rst`):
   made. router2 does not converge on the image.
 - Out of context, capture clk_dsp (114.4 MHz) and the acquisition manager (clk_mem 142
   MHz against 166) miss the one-third margin target.
-- Of the 18 long top-level cases (`make tb-full`, commit 699c786) 4 pass and 14 fail:
-  slice clock stops, bridge clock stop, slip, SYNC window, histogram, repeated CRC
-  windows, memory reset and each reset alone. They are not in CI.
+- Of the 18 long top-level cases (`make tb-full`) 8 pass and 10 fail: bridge clock stop,
+  slip, SYNC window, histogram, repeated CRC windows, memory reset and each reset alone
+  (the memory resets on an SDRAM row left open through the wait). They are not in CI.
 - Coverage, the gate-level smoke test, long Verilator runs and I/O timing against the
   interface budgets have not been run.
