@@ -15,17 +15,17 @@ Timing closure
    * - Item
      - Issue
    * - T1
-     - The whole image does not close. The routed diagnostic runs of commit a90f60e
-       (``runs/2026-12-20-d-second-round``, static placer, router1, seeds 1 and 3) reach
-       clk_dsp 79.64 and 83.13 MHz against 100, clk_mem 123.87 and 126.49 MHz against 125,
-       and clk_usb 102.35 and 93.36 MHz against 100; the slice clocks and the bridge pin
-       clock meet theirs. clk_dsp is limited on both seeds by the capture slice reader
-       (FIFO level compare and hold decision into the FIFO read enable, 12 to 13 levels,
-       about 80 % routing), clk_usb on seed 3 by the readout FIFO's read-side reset
-       reaching its block RAM enable (changed in commit 10c9c73, not yet routed), clk_mem on
-       seed 1 by the acquisition answer crossing into the SDRAM reader. Commit 61535a4
-       (``runs/2026-12-20-c-routed``) gave 75.47 to 79.69, 110.17 to 117.72 and 88.57 to
-       100.70 MHz.
+     - The whole image does not close. The routed diagnostic runs of commit 10c9c73
+       (``runs/2026-12-21-e-fifo-flags``, static placer, router1, seeds 1 and 3) reach
+       clk_dsp 77.75 and 79.67 MHz against 100, clk_mem 123.81 and 125.63 MHz against 125,
+       and clk_usb 94.76 and 95.63 MHz against 100; the slice clocks and the bridge pin
+       clock meet theirs. clk_dsp is limited on both seeds by the capture slice reader's
+       FIFO read enable (about 10.5 ns of routing), clk_usb by the readout FIFO's read
+       decision into its block RAM enable, clk_mem by the write FIFO's. Earlier runs:
+       commit a90f60e (``runs/2026-12-20-d-second-round``) 79.64 and 83.13, 123.87 and
+       126.49, 102.35 and 93.36 MHz; commit 61535a4 (``runs/2026-12-20-c-routed``) 75.47
+       to 79.69, 110.17 to 117.72, 88.57 to 100.70 MHz. Between seeds of one netlist the
+       figures move by up to 9 MHz.
    * - T2
      - router2 does not converge on the whole image: seeds 1 and 2 of commit 61535a4
        reached 5,104 and 2,695 overused wires and then rose again. The flow uses router1,
@@ -66,8 +66,8 @@ Function and verification
      - Issue
    * - F1
      - Top-level full cases (``make tb-full``) are not in CI and are not listed as
-       expected misses, so that target fails: 8 passed and 10 failed on commit 457ed3a with
-       the testbench changes of the commit that adds this entry. Passing:
+       expected misses, so that target fails: 8 passed and 10 failed on commit 6963f7b.
+       Passing:
        ``clock_stop_300ns``, ``clock_stop_2us``, ``clock_stop_1ms``, ``short_stop_20ns``,
        ``timestamp_wrap``, ``usb_short_stalls``, ``external_trigger``,
        ``range_change_trigger``. The four clock-stop cases passed once their checker

@@ -43,8 +43,8 @@ committed. Flow stages rerun only when the content of their inputs changes.
 
 ## Status
 
-Timing figures below come from the netlist of commit a90f60e, placed and routed in
-`runs/2026-12-20-d-second-round`, unless another commit is named.
+Timing figures below come from the netlist of commit 10c9c73, placed and routed in
+`runs/2026-12-21-e-fifo-flags`, unless another commit is named.
 
 Met:
 
@@ -61,21 +61,22 @@ Met:
   records at R = 8, 16 and 4,096, a ratio change and two slice clock phase and drift
   settings (`make tb-sim`, commit of this README).
 - The whole design synthesizes (hierarchy kept), places and routes, and its bitstream packs:
-  56,834 logic cells (68 %), 49,075 flip-flops, 106 block RAMs and 97 multipliers. Every
+  56,818 logic cells (68 %), 49,091 flip-flops, 106 block RAMs and 97 multipliers. Every
   promoted clock except the bridge PLL feedback is on a global clock, every clock crossing
   is within its bound, and nextpnr reported no hold violation (seeds 1 and 3).
-- The four slice clocks meet 100 MHz routed on both seeds (133.6 to 178.1 MHz); clk_mem
-  meets 125 MHz on seed 3 (126.49 MHz) and clk_usb meets 100 MHz on seed 1 (102.35 MHz).
+- The four slice clocks meet 100 MHz routed on both seeds (129.6 to 173.9 MHz), and clk_mem
+  meets 125 MHz on seed 3 (125.63 MHz; 126.49 MHz on seed 3 of commit a90f60e).
 
 Open (details and reasons in `doc/known_issues.rst`):
 
-- Timing is not closed. Routed, clk_dsp reaches 79.64 and 83.13 MHz against 100, clk_mem
-  123.87 and 126.49 MHz against 125, and clk_usb 102.35 and 93.36 MHz against 100 (seeds
-  1 and 3, diagnostic runs with `--timing-allow-fail`, router1). No release run has been
-  made. router2 does not converge on the image.
+- Timing is not closed. Routed, clk_dsp reaches 77.75 and 79.67 MHz against 100, clk_mem
+  123.81 and 125.63 MHz against 125, and clk_usb 94.76 and 95.63 MHz against 100 (seeds 1
+  and 3, diagnostic runs with `--timing-allow-fail`, router1). Commit a90f60e reached
+  clk_usb 102.35 MHz on seed 1. No release run has been made. router2 does not converge
+  on the image.
 - Out of context, capture clk_dsp (114.4 MHz) and the acquisition manager (clk_mem 142
   MHz against 166) miss the one-third margin target.
-- Of the 18 long top-level cases (`make tb-full`) 8 pass and 10 fail: bridge clock stop,
+- Of the 18 long top-level cases (`make tb-full`, commit 6963f7b) 8 pass and 10 fail: bridge clock stop,
   slip, SYNC window, histogram, repeated CRC windows, memory reset and each reset alone
   (the memory resets on an SDRAM row left open through the wait). They are not in CI.
 - Coverage, the gate-level smoke test, long Verilator runs and I/O timing against the
