@@ -76,8 +76,9 @@ Open (details and reasons in `doc/known_issues.rst`):
   on the image.
 - Out of context, capture clk_dsp (114.4 MHz) and the acquisition manager (clk_mem 142
   MHz against 166) miss the one-third margin target.
-- Of the 18 long top-level cases (`make tb-full`, commit 6963f7b) 8 pass and 10 fail: bridge clock stop,
-  slip, SYNC window, histogram, repeated CRC windows, memory reset and each reset alone
-  (the memory resets on an SDRAM row left open through the wait). They are not in CI.
+- Of the 18 long top-level cases (`make tb-full`, commit 6963f7b) 8 pass and 10 fail:
+  bridge clock stop, slip, SYNC window, histogram, repeated CRC windows, memory reset and
+  each reset alone (the memory resets on an SDRAM row left open through the wait). They
+  are not in CI.
 - Coverage, the gate-level smoke test, long Verilator runs and I/O timing against the
   interface budgets have not been run.
