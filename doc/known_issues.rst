@@ -200,8 +200,10 @@ Budgets and interfaces
      - The LVCMOS25 outputs use the default drive, because Trellis sets drive strength
        only on 3.3 V pins. Signal integrity and simultaneous switching are not checked.
    * - B6
-     - The decimation margin is thin: HBC alone has 0.37 dB over 90 dB. Passband and
-       rejection figures leave out stage rounding noise.
+     - The decimation margin is thin. HBC alone has 0.37 dB over 90 dB, and measured
+       through the bit-exact cascade with its rounding (``make model-results``, section
+       Measured alias rejection of the decimation results) the lowest alias rejection is
+       90.15 dB, at R = 8. The rounding takes up to 0.90 dB of the coefficients' margin.
    * - B7
      - The URC PLL feedback net is left on general routing by nextpnr-ecp5, because the
        eight fabric-driving globals are taken, so the feedback may not match the delay of

@@ -1,7 +1,7 @@
 import numpy as np
 
 from .fixed import rnd, sat
-from .response import cascade_response, stage_sets
+from .response import PASSBAND, cascade_response, stage_sets
 
 RATIOS = tuple(1 << log2 for log2 in range(3, 13))
 
@@ -68,3 +68,40 @@ def output_range(first_valid, last_valid, ratio):
     """First and last output j whose support lies in full-rate samples [first_valid, last_valid]."""
     reach = support(ratio)
     return -(-(first_valid + reach) // ratio), (last_valid - reach) // ratio
+
+
+def worst_alias_bins(ratio, outputs, count=3):
+    """Full-rate bins j of a ratio * outputs grid where the coefficient response is highest over the
+    bands that fold onto the output passband, one per neighbourhood of outputs / 8 bins."""
+    size = ratio * outputs
+    j = np.arange(size // 2 + 1)
+    folded = np.minimum(j % outputs, outputs - j % outputs)
+    edge = int(PASSBAND * outputs)
+    alias = (j >= outputs - edge) & (folded <= edge)
+    magnitude = np.ones(size)
+    for index, side in enumerate(stage_filters(ratio)):
+        taps = np.zeros(4 * len(side) - 1)
+        taps[2 * len(side) - 1] = 0.5
+        for tap, coefficient in enumerate(side, start=1):
+            taps[2 * len(side) - 1 + 2 * tap - 1] = taps[2 * len(side) - 1 - 2 * tap + 1] = coefficient / (1 << 18)
+        stage = np.abs(np.fft.fft(taps, size >> index))
+        magnitude *= np.tile(stage, 1 << index)
+    level = np.where(alias, magnitude[:size // 2 + 1], 0.0)
+    picks = []
+    for _ in range(count):
+        pick = int(np.argmax(level))
+        picks.append(pick)
+        level[max(0, pick - outputs // 8):pick + outputs // 8] = 0.0
+    return picks
+
+
+def tone_rejection(ratio, bin_index, outputs, amplitude=32000, phase=0.0):
+    """Alias rejection in dB of a full-rate tone on bin bin_index of a ratio * outputs grid, measured
+    through the bit-exact cascade at the output bin it folds onto."""
+    size = ratio * outputs
+    n = np.arange(size + 2 * support(ratio) + 2 * ratio)
+    x = np.round(amplitude * np.cos(2 * np.pi * bin_index * n / size + phase)).astype(np.int64)
+    _, out = decimate(x, 0, ratio)
+    spectrum = np.abs(np.fft.rfft(out[:outputs].astype(float))) * 2 / outputs
+    folded = min(bin_index % outputs, outputs - bin_index % outputs)
+    return -20 * np.log10(max(spectrum[folded], 1e-12) / amplitude)
