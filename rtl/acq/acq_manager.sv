@@ -289,7 +289,7 @@ module acq_manager #(
     logic        write_link_dsp;
     logic        write_link_mem;
 
-    async_fifo #(.WIDTH(34), .DEPTH_LOG2(9)) write_fifo (
+    async_fifo #(.WIDTH(34), .DEPTH_LOG2(9), .POP_REGISTER(1'b1)) write_fifo (
         .wr_clk               (clk_dsp),
         .wr_rst               (rst_write),
         .wr_en                (token_push),
@@ -454,7 +454,7 @@ module acq_manager #(
     logic        out_pop;
     logic [33:0] out_read;
 
-    async_fifo #(.WIDTH(34), .DEPTH_LOG2(9)) readout_fifo (
+    async_fifo #(.WIDTH(34), .DEPTH_LOG2(9), .POP_REGISTER(1'b1)) readout_fifo (
         .wr_clk               (clk_mem),
         .wr_rst               (rst_mem),
         .wr_en                (out_push),

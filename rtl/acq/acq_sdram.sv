@@ -62,20 +62,26 @@ module acq_sdram #(
     localparam logic [1:0] TOKEN_ADDRESS = 2'd1;
     localparam logic [1:0] TOKEN_CLOSE   = 2'd2;
 
-    // Two-entry token buffer behind the fifo. The block RAM output is slow, so it only
-    // ever feeds a register.
-    logic [33:0] token_buffer [2];
-    logic [1:0]  token_count;
+    // Four-entry token buffer behind the fifo. The block RAM output is slow, so it only
+    // ever feeds a register. The pop leaves from a register and is registered again at
+    // the fifo beside its block RAM enable, so a token arrives three clocks after its pop
+    // was decided. token_accepted follows the fifo's own decision.
+    logic [33:0] token_buffer [4];
+    logic [2:0]  token_count;
+    logic        token_accepted;
     logic        token_fetch;
     logic        token_valid;
     logic [33:0] token;
     logic        token_take;
-    logic [1:0]  token_next;
+    logic [2:0]  token_reserved;
+    logic [1:0]  token_slot;
     logic        token_link_held;
 
-    assign token_valid = token_count != 0;
-    assign token       = token_buffer[0];
-    assign token_next  = token_count + 2'(token_fetch) - 2'(token_take);
+    assign token_valid    = token_count != 0;
+    assign token          = token_buffer[0];
+    assign token_reserved = token_count + 3'(token_pop) + 3'(token_accepted) + 3'(token_fetch)
+                            - 3'(token_take);
+    assign token_slot     = 2'(token_count - 3'(token_take));
 
     // write block assembly
     logic         block_valid;
@@ -133,8 +139,6 @@ module acq_sdram #(
         block_handoff = block_handoff && !burst_valid;
     end
 
-    assign token_pop = ready && token_enable && token_link_held && !token_empty && token_next < 2'd2;
-
     // The link state comes from a synchronizer in the fifo, so it is held here once. A
     // write fifo reset then ends the epoch a clock later, as if it had come a clock later,
     // and no token is fetched while the held state still shows the link down.
@@ -146,34 +150,27 @@ module acq_sdram #(
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            token_count     <= '0;
-            token_fetch     <= 1'b0;
-            token_buffer[0] <= '0;
-            token_buffer[1] <= '0;
+            token_count    <= '0;
+            token_pop      <= 1'b0;
+            token_accepted <= 1'b0;
+            token_fetch    <= 1'b0;
+            for (int i = 0; i < 4; i++)
+                token_buffer[i] <= '0;
         end else if (!token_link_held) begin
-            token_count <= '0;
-            token_fetch <= 1'b0;
+            token_count    <= '0;
+            token_pop      <= 1'b0;
+            token_accepted <= 1'b0;
+            token_fetch    <= 1'b0;
         end else begin
-            token_fetch <= token_pop;
-            case ({token_fetch, token_take})
-                2'b10: begin
-                    token_buffer[token_count[0]] <= token_data;
-                    token_count                  <= token_count + 2'd1;
-                end
-                2'b01: begin
-                    token_buffer[0] <= token_buffer[1];
-                    token_count     <= token_count - 2'd1;
-                end
-                2'b11: begin
-                    if (token_count == 2'd1) begin
-                        token_buffer[0] <= token_data;
-                    end else begin
-                        token_buffer[0] <= token_buffer[1];
-                        token_buffer[1] <= token_data;
-                    end
-                end
-                default: ;
-            endcase
+            token_pop      <= ready && token_enable && !token_empty && token_reserved < 3'd4;
+            token_accepted <= token_pop && !token_empty;
+            token_fetch    <= token_accepted;
+            token_count    <= token_count + 3'(token_fetch) - 3'(token_take);
+            if (token_take)
+                for (int i = 0; i < 3; i++)
+                    token_buffer[i] <= token_buffer[i+1];
+            if (token_fetch)
+                token_buffer[token_slot] <= token_data;
         end
     end
 

@@ -23,16 +23,19 @@ module acq_usb (
     output logic        quiescent
 );
 
-    // two-word skid, so a pop can be issued every clock with the fifo's read latency
-    logic [33:0] skid_word [2];
-    logic [1:0]  skid_count;
+    // Four-word skid. The pop leaves from a register here and is registered again at
+    // the fifo beside its block RAM enable, so a word arrives three clocks after its pop
+    // was decided, and four words keep one a clock flowing. A pop that finds the fifo
+    // empty is dropped there, and pop_accepted follows the fifo's own decision.
+    logic [33:0] skid_word [4];
+    logic [2:0]  skid_count;
+    logic        pop_accepted;
     logic        fetch_pending;
     logic        take;
-    logic [1:0]  occupancy_next;
+    logic [2:0]  reserved;
 
-    assign take           = ro_valid && ro_ready;
-    assign occupancy_next = skid_count + 2'(fetch_pending) - 2'(take);
-    assign fifo_pop       = fifo_link_up && !fifo_empty && occupancy_next < 2'd2 && !rst;
+    assign take     = ro_valid && ro_ready;
+    assign reserved = skid_count + 3'(fifo_pop) + 3'(pop_accepted) + 3'(fetch_pending) - 3'(take);
 
     assign ro_data = skid_word[0][31:0];
     assign ro_last = skid_word[0][32];
@@ -42,28 +45,36 @@ module acq_usb (
     logic accepted_open;
 
     // next state of the skid count and the packet state
-    logic [1:0] count_next;
+    logic [2:0] count_next;
+    logic       pop_next;
+    logic       accepted_next;
     logic       fetch_next;
     logic       mid_next;
     logic       rewound_next;
     logic       valid_next;
 
     always_comb begin
-        count_next   = skid_count + 2'(fetch_pending) - 2'(take);
-        fetch_next   = fifo_pop;
-        mid_next     = take ? !ro_last : mid_packet;
-        rewound_next = rewound && !take;
+        count_next    = skid_count + 3'(fetch_pending) - 3'(take);
+        pop_next      = !fifo_empty && reserved < 3'd4;
+        accepted_next = fifo_pop && !fifo_empty;
+        fetch_next    = pop_accepted;
+        mid_next      = take ? !ro_last : mid_packet;
+        rewound_next  = rewound && !take;
 
         // a fifo reset keeps the packet state, because the taken words still go out
         if (!fifo_link_up) begin
-            count_next = '0;
-            fetch_next = 1'b0;
+            count_next    = '0;
+            pop_next      = 1'b0;
+            accepted_next = 1'b0;
+            fetch_next    = 1'b0;
         end
         if (rst) begin
-            count_next   = '0;
-            fetch_next   = 1'b0;
-            mid_next     = 1'b0;
-            rewound_next = 1'b1;
+            count_next    = '0;
+            pop_next      = 1'b0;
+            accepted_next = 1'b0;
+            fetch_next    = 1'b0;
+            mid_next      = 1'b0;
+            rewound_next  = 1'b1;
         end
         valid_next = count_next != 0 && fifo_link_up && !rst;
     end
@@ -71,37 +82,35 @@ module acq_usb (
     // ro_valid leaves from a register, made from the next state. When the fifo link
     // drops, the word at the head is still offered for that one clock, as if the link
     // had dropped a clock later, and a take then is counted as usual.
+    logic [1:0] arrival_slot;
+
+    assign arrival_slot = 2'(skid_count - 3'(take));
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             skid_count    <= '0;
+            fifo_pop      <= 1'b0;
+            pop_accepted  <= 1'b0;
             fetch_pending <= 1'b0;
             mid_packet    <= 1'b0;
             rewound       <= 1'b1;
-            skid_word[0]  <= '0;
-            skid_word[1]  <= '0;
+            for (int i = 0; i < 4; i++)
+                skid_word[i] <= '0;
             ro_valid      <= 1'b0;
         end else begin
             skid_count    <= count_next;
+            fifo_pop      <= pop_next;
+            pop_accepted  <= accepted_next;
             fetch_pending <= fetch_next;
             mid_packet    <= mid_next;
             rewound       <= rewound_next;
             ro_valid      <= valid_next;
             if (fifo_link_up) begin
-                case ({fetch_pending, take})
-                    2'b10:
-                        skid_word[skid_count[0]] <= fifo_word;
-                    2'b01:
-                        skid_word[0] <= skid_word[1];
-                    2'b11: begin
-                        if (skid_count == 2'd1) begin
-                            skid_word[0] <= fifo_word;
-                        end else begin
-                            skid_word[0] <= skid_word[1];
-                            skid_word[1] <= fifo_word;
-                        end
-                    end
-                    default: ;
-                endcase
+                if (take)
+                    for (int i = 0; i < 3; i++)
+                        skid_word[i] <= skid_word[i+1];
+                if (fetch_pending)
+                    skid_word[arrival_slot] <= fifo_word;
             end
         end
     end
@@ -117,7 +126,7 @@ module acq_usb (
     logic open_accepted_next;
 
     always_comb begin
-        head_from_fifo = fifo_link_up && fetch_pending && (skid_count == 2'd0 || (take && skid_count == 2'd1));
+        head_from_fifo = fifo_link_up && fetch_pending && (skid_count == 3'd0 || (take && skid_count == 3'd1));
         head_first     = take ? skid_word[1][33] : skid_word[0][33];
         open_other     = valid_next ? !head_first : rewound_next ? open_accepted_next : mid_next;
     end
@@ -214,7 +223,8 @@ module acq_usb (
         if (rst)
             quiescent <= 1'b1;
         else
-            quiescent <= in_flight == 0 && skid_count == 0 && !fetch_pending && fifo_empty && !taken
+            quiescent <= in_flight == 0 && skid_count == 0 && !fifo_pop && !pop_accepted && !fetch_pending
+                         && fifo_empty && !taken
                          && published == accepted_total && accepted_step == 0;
     end
 

@@ -1,6 +1,7 @@
 module async_fifo #(
     parameter int WIDTH      = 32,
-    parameter int DEPTH_LOG2 = 9
+    parameter int DEPTH_LOG2 = 9,
+    parameter bit POP_REGISTER = 1'b0
 ) (
     input  logic                wr_clk,
     input  logic                wr_rst,
@@ -125,14 +126,12 @@ module async_fifo #(
     always_ff @(posedge rd_clk or posedge rd_local_rst) begin
         if (rd_local_rst) begin
             rd_binary    <= '0;
-            rd_gray      <= '0;
             rd_wr_binary <= '0;
             rd_level     <= '0;
         end else begin
             rd_wr_binary <= from_gray(rd_wr_gray);
             if (rd_accept) begin
                 rd_binary <= rd_binary_step;
-                rd_gray   <= to_gray(rd_binary_step);
                 rd_level  <= rd_wr_binary - rd_binary_step;
             end else begin
                 rd_level  <= rd_wr_binary - rd_binary;
@@ -140,9 +139,43 @@ module async_fifo #(
         end
     end
 
-    always_ff @(posedge rd_clk) begin
-        if (rd_accept)
-            rd_data <= memory[rd_binary[DEPTH_LOG2-1:0]];
+    if (POP_REGISTER) begin : registered_pop
+        // The accepted pop is registered here, beside the block RAM, and that register
+        // alone drives the RAM enable. Data then follows rd_en by two clocks instead of
+        // one. The pointer seen by the write side moves with the RAM read, a clock after
+        // the level, so a slot is never offered for writing before it has been read.
+        logic                  rd_fetch;
+        logic [DEPTH_LOG2-1:0] rd_address;
+
+        always_ff @(posedge rd_clk or posedge rd_local_rst) begin
+            if (rd_local_rst) begin
+                rd_fetch   <= 1'b0;
+                rd_address <= '0;
+                rd_gray    <= '0;
+            end else begin
+                rd_fetch <= rd_accept;
+                if (rd_accept)
+                    rd_address <= rd_binary[DEPTH_LOG2-1:0];
+                rd_gray <= to_gray(rd_binary);
+            end
+        end
+
+        always_ff @(posedge rd_clk) begin
+            if (rd_fetch)
+                rd_data <= memory[rd_address];
+        end
+    end else begin : direct_pop
+        always_ff @(posedge rd_clk or posedge rd_local_rst) begin
+            if (rd_local_rst)
+                rd_gray <= '0;
+            else if (rd_accept)
+                rd_gray <= to_gray(rd_binary_step);
+        end
+
+        always_ff @(posedge rd_clk) begin
+            if (rd_accept)
+                rd_data <= memory[rd_binary[DEPTH_LOG2-1:0]];
+        end
     end
 
 endmodule
