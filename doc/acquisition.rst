@@ -233,7 +233,7 @@ so they keep their place among the SDRAM words. A read burst is requested only w
 readout FIFO has room for the words of the bursts in flight and a margin of 32 words, and
 at most three bursts are in flight.
 
-On the USB side a four-word buffer pops the FIFO at up to one word a clock and offers it
+On the USB side a five-word buffer pops the FIFO at up to one word a clock and offers it
 on ``ro_valid``. ``ro_open`` is high while the stream stands inside a packet, including
 after a rewind into the middle of one. ``ro_valid``, ``ro_open``, ``ro_data`` and
 ``ro_last`` leave from registers.
@@ -243,14 +243,18 @@ FIFO read ports
 
 The write FIFO and the readout FIFO are built with ``POP_REGISTER`` set. The FIFO takes
 the pop into a register beside its block RAM, and only that register drives the RAM's
-clock enable and address. The consumer's pop also leaves from a register, so the pop
+clock enable and address. The RAM output arrives about 5 ns after the clock, so it feeds
+only a register of its own. The consumer's pop also leaves from a register, so the pop
 crosses between the two units from register to register. A word therefore reaches the
-consumer three clocks after the consumer decided to pop it. The SDRAM controller's token
-buffer and the USB side's output buffer each hold four words, which covers the three
+consumer four clocks after the consumer decided to pop it. The SDRAM controller's token
+buffer and the USB side's output buffer each hold five words, which covers the four
 clocks in flight and one word on offer, so both still take one word a clock. A pop that
 meets an empty FIFO is dropped, and the consumer follows the FIFO's decision from the
 same ``rd_empty`` flag. The write side sees a read pointer that moves with the RAM read,
 a clock after the read level, so a slot is never written before it has been read.
+
+The directory's ``clk_mem`` port is read through the block RAM's output register for the
+same reason, and the reader takes the entry word straight from it.
 
 Ring bookkeeping
 ----------------

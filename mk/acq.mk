@@ -2,6 +2,7 @@ ACQ_BUILD := $(BUILD)/acq
 ACQ_SOURCES := $(sort $(wildcard rtl/acq/acq_*.sv))
 ACQ_COMMON := rtl/common/async_fifo.sv rtl/common/cdc_handshake.sv rtl/common/cdc_sync.sv \
     rtl/common/crc32_parallel.sv rtl/common/reset_bridge.sv
+ACQ_PRIMITIVES := rtl/prim/DP16KD.sv
 ACQ_TB := tests/unit/acq/acq_tb.sv tests/unit/acq/sdram_model.sv
 ACQ_TESTS := smoke usb_reset usb_reset_boundary memory_reset memory_reset_twice memory_reset_data dsp_reset fault stop_before_trigger stop_after_trigger
 RUMUR ?= rumur
@@ -12,12 +13,12 @@ TEST_TARGETS += acq-lint acq-test acq-mutant
 
 # unconnected fifo levels are left open on purpose, so that style warning is off
 acq-lint:
-	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Irtl/generated --top-module acq_manager \
-	    rtl/acq/lint.vlt $(ACQ_SOURCES) $(ACQ_COMMON)
+	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY --timing --timescale 1ns/1ps -Irtl/generated \
+	    --top-module acq_manager rtl/prim/lint.vlt rtl/acq/lint.vlt $(ACQ_SOURCES) $(ACQ_COMMON) $(ACQ_PRIMITIVES)
 
-$(ACQ_BUILD)/acq_tb.vvp: $(ACQ_TB) $(ACQ_SOURCES) $(ACQ_COMMON)
+$(ACQ_BUILD)/acq_tb.vvp: $(ACQ_TB) $(ACQ_SOURCES) $(ACQ_COMMON) $(ACQ_PRIMITIVES)
 	mkdir -p $(ACQ_BUILD)
-	iverilog -g2012 -Irtl/generated -o $@ -s acq_tb $(ACQ_TB) $(ACQ_SOURCES) $(ACQ_COMMON) \
+	iverilog -g2012 -Irtl/generated -o $@ -s acq_tb $(ACQ_TB) $(ACQ_SOURCES) $(ACQ_COMMON) $(ACQ_PRIMITIVES) \
 	    2> $(ACQ_BUILD)/iverilog.log
 
 acq-test: $(ACQ_BUILD)/acq_tb.vvp
@@ -46,7 +47,7 @@ acq-mutant: $(ACQ_BUILD)/acq_tb.vvp
 	! cmp -s rtl/acq/acq_reader.sv $(ACQ_BUILD)/mutant/stale/acq_reader.sv
 	for mutant in $(ACQ_MUTANTS); do \
 	    iverilog -g2012 -Irtl/generated -o $(ACQ_BUILD)/mutant/$$mutant.vvp -s acq_tb $(ACQ_TB) \
-	        $(ACQ_BUILD)/mutant/$$mutant/*.sv $(ACQ_COMMON) 2> $(ACQ_BUILD)/mutant/$$mutant.build.log || exit 1; \
+	        $(ACQ_BUILD)/mutant/$$mutant/*.sv $(ACQ_COMMON) $(ACQ_PRIMITIVES) 2> $(ACQ_BUILD)/mutant/$$mutant.build.log || exit 1; \
 	    vvp -n $(ACQ_BUILD)/mutant/$$mutant.vvp +test=usb_reset > $(ACQ_BUILD)/mutant/$$mutant.log 2>&1; \
 	    grep -q '^FAIL usb_reset' $(ACQ_BUILD)/mutant/$$mutant.log || exit 1; \
 	    echo "acq-mutant: $$mutant caught by usb_reset"; \
@@ -58,10 +59,19 @@ acq-mutant: $(ACQ_BUILD)/acq_tb.vvp
 ACQ_OOC := $(ACQ_BUILD)/ooc
 ACQ_SEED ?= 1
 
-$(ACQ_OOC)/%.json: $(ACQ_SOURCES) $(ACQ_COMMON)
+ACQ_CELLS = $(shell yosys-config --datdir)/ecp5
+
+# the DP16KD declaration with its parameters is cut out of cells_sim.v, as in flow/synth.sh
+$(ACQ_OOC)/dp16kd_blackbox.v:
+	mkdir -p $(ACQ_OOC)
+	sed -n '/^(\* blackbox \*)$$/,/^endmodule/p' $(ACQ_CELLS)/cells_sim.v > $@
+	grep -q '^module DP16KD' $@
+
+$(ACQ_OOC)/%.json: $(ACQ_SOURCES) $(ACQ_COMMON) $(ACQ_OOC)/dp16kd_blackbox.v
 	mkdir -p $(ACQ_OOC)
 	yosys -q -l $(ACQ_OOC)/$*_synth.log \
-	    -p "read_slang -I rtl/generated $(ACQ_SOURCES) $(ACQ_COMMON) --top $*" \
+	    -p "read_slang -v $(ACQ_CELLS)/cells_bb.v -v $(ACQ_OOC)/dp16kd_blackbox.v -I rtl/generated \
+	        $(ACQ_SOURCES) $(ACQ_COMMON) --top $*" \
 	    -p "synth_ecp5 -nowidelut -top $*" -p "tee -o $(ACQ_OOC)/$*_stat.txt stat" \
 	    -p "write_json $@"
 

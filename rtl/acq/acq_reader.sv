@@ -71,11 +71,10 @@ module acq_reader #(
     logic        record_lost;
     logic [12:0] pad_left;
 
-    // directory word, held a clock after the block RAM
+    // directory word, from the block RAM's own output register
     logic [31:0] entry_word;
 
-    always_ff @(posedge clk)
-        entry_word <= dir_data;
+    assign entry_word = dir_data;
 
     // fields taken from the entry as its header goes out
     logic [3:0]  header_index;

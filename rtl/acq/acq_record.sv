@@ -284,6 +284,8 @@ module acq_record #(
     logic        trigger_late;
     logic        trigger_drop;
     logic [31:0] post_span;
+    logic        shift_good;
+    logic [63:0] shift_out;
 
     assign trigger_drop = fault_event || flush || state != PRE;
 
@@ -319,7 +321,7 @@ module acq_record #(
             trigger_from[2]  <= trigger_from[1];
             trigger_from[3]  <= trigger_from[2];
 
-            trigger_output <= trig_ts >> ratio_log2;
+            trigger_output <= shift_out;
             trigger_first  <= trigger_output - 64'(pre_length);
             trigger_last   <= trigger_output + 64'(post_span);
 
@@ -379,7 +381,7 @@ module acq_record #(
             record_reach    <= reach(record_ratio);
             good_minus      <= good_held - 64'(record_reach);
             good_none       <= good_held < 64'(record_reach);
-            good_shifted    <= good_minus >> record_ratio;
+            good_shifted    <= shift_out;
             good_output     <= good_shifted + 64'd1;
             good_difference <= good_output - first_output;
             good_outputs    <= good_none || $signed(good_difference) <= 0 ? 32'd0 : 32'(good_difference);
@@ -387,6 +389,14 @@ module acq_record #(
         end
     end
 
+
+    // One shifter divides by R for the trigger and for good_ts. Triggers are taken
+    // only in PRE, and good_ts is divided only in FAULT, where every trigger is dropped,
+    // so the shifter follows the state of the clock before.
+    always_ff @(posedge clk)
+        shift_good <= state == FAULT;
+
+    assign shift_out = shift_good ? good_minus >> record_ratio : trig_ts >> ratio_log2;
 
     // suspect walk over closed records, newest first, in the clocks the entry writes leave free
     typedef enum logic [2:0] {
@@ -404,6 +414,7 @@ module acq_record #(
     logic        walk_written;
     logic [63:0] walk_end;
     logic [31:0] walk_reach;
+    logic [3:0]  walk_shifts;
     logic        walk_hold;
     logic        walk_suspect;
 
@@ -622,6 +633,7 @@ module acq_record #(
             walk_written    <= 1'b0;
             walk_end        <= '0;
             walk_reach      <= '0;
+            walk_shifts     <= '0;
             walk_suspect    <= 1'b0;
             good_held       <= '0;
             fault_step      <= '0;
@@ -674,15 +686,22 @@ module acq_record #(
                     WALK_SUM: begin
                         walk_written <= walk_length != 0;
                         walk_last    <= walk_first + 64'(walk_length);
+                        walk_reach   <= reach(walk_flags[11:8]);
+                        walk_shifts  <= walk_flags[11:8];
                         walk_state   <= WALK_LAST;
                     end
+                    // The last output is multiplied by R one bit a clock, which spares a
+                    // barrel shifter. The walk has no latency of its own to meet.
                     WALK_LAST: begin
-                        walk_end   <= walk_last << walk_flags[11:8];
-                        walk_reach <= reach(walk_flags[11:8]);
-                        walk_state <= WALK_SHIFT;
+                        if (walk_shifts != 0) begin
+                            walk_last   <= walk_last << 1;
+                            walk_shifts <= walk_shifts - 4'd1;
+                        end else begin
+                            walk_state <= WALK_SHIFT;
+                        end
                     end
                     WALK_SHIFT: begin
-                        walk_end   <= walk_end + 64'(walk_reach);
+                        walk_end   <= walk_last + 64'(walk_reach);
                         walk_state <= WALK_COMPARE;
                     end
                     WALK_COMPARE: begin

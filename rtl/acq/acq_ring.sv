@@ -171,8 +171,20 @@ module acq_ring #(
     logic [12:0] pad;
 
     logic [12:0] packet_size;
-    logic        packet_ready;
+    logic [1:0]  measure_phase;
     logic        releasing;
+
+    // The measurement compares are registered on every clock and read only in a later
+    // phase of each step, so no wide compare drives the state or the counter enables.
+    logic measure_zero;
+    logic measure_short;
+    logic words_none;
+
+    always_ff @(posedge clk) begin
+        measure_zero  <= measure == 0;
+        measure_short <= measure < (state == MEASURE_HEADER ? 32'd17 : 32'(packet_size));
+        words_none    <= words_left == 0;
+    end
 
     assign releasing = oldest_open && oldest_done && release_wait == 0;
 
@@ -191,7 +203,7 @@ module acq_ring #(
             measure        <= '0;
             words_left     <= '0;
             packet_size    <= '0;
-            packet_ready   <= 1'b0;
+            measure_phase  <= '0;
             pad            <= '0;
             answer_valid   <= 1'b0;
             answer_data    <= '0;
@@ -230,9 +242,10 @@ module acq_ring #(
                 // The measurement starts from figures loaded on every clock here, so
                 // only the state waits for the restart decision.
                 RUN: begin
-                    measure    <= oldest_offset;
-                    words_left <= oldest_lost ? 32'd0 : oldest_words;
-                    pad        <= oldest_open ? 13'd0 : packet_left;
+                    measure       <= oldest_offset;
+                    words_left    <= oldest_lost ? 32'd0 : oldest_words;
+                    pad           <= oldest_open ? 13'd0 : packet_left;
+                    measure_phase <= '0;
                     if (releasing || release_wait != 0) begin
                         state <= RUN;
                     end else if (restart_wanted && link_up && engine_quiet && settled && answer_ready
@@ -247,27 +260,31 @@ module acq_ring #(
                 end
 
                 MEASURE_HEADER: begin
-                    if (measure < 32'd17) begin
-                        pad   <= measure == 0 ? 13'd0 : 13'(32'd17 - measure);
+                    measure_phase <= 2'd1;
+                    if (measure_phase == 2'd0) begin
+                        state <= MEASURE_HEADER;
+                    end else if (measure_short) begin
+                        pad   <= measure_zero ? 13'd0 : 13'(32'd17 - measure);
                         state <= ANSWER_RESTART;
                     end else begin
-                        measure      <= measure - 32'd17;
-                        packet_ready <= 1'b0;
-                        state        <= MEASURE_PACKETS;
+                        measure       <= measure - 32'd17;
+                        measure_phase <= 2'd0;
+                        state         <= MEASURE_PACKETS;
                     end
                 end
 
-                // one data packet every two clocks, then the end packet
+                // one data packet every three clocks, then the end packet
                 MEASURE_PACKETS: begin
-                    packet_size  <= words_left > 32'd4096 ? 13'd4097 : 13'(words_left + 32'd1);
-                    packet_ready <= !packet_ready;
-                    if (!packet_ready) begin
+                    if (measure_phase == 2'd0)
+                        packet_size <= words_left > 32'd4096 ? 13'd4097 : 13'(words_left + 32'd1);
+                    measure_phase <= measure_phase == 2'd2 ? 2'd0 : measure_phase + 2'd1;
+                    if (measure_phase != 2'd2) begin
                         state <= MEASURE_PACKETS;
-                    end else if (words_left == 0) begin
-                        pad   <= measure == 0 ? 13'd0 : 13'(32'd2 - measure);
+                    end else if (words_none) begin
+                        pad   <= measure_zero ? 13'd0 : 13'(32'd2 - measure);
                         state <= ANSWER_RESTART;
-                    end else if (measure < 32'(packet_size)) begin
-                        pad   <= measure == 0 ? 13'd0 : packet_size - 13'(measure);
+                    end else if (measure_short) begin
+                        pad   <= measure_zero ? 13'd0 : packet_size - 13'(measure);
                         state <= ANSWER_RESTART;
                     end else begin
                         measure    <= measure - 32'(packet_size);

@@ -62,26 +62,27 @@ module acq_sdram #(
     localparam logic [1:0] TOKEN_ADDRESS = 2'd1;
     localparam logic [1:0] TOKEN_CLOSE   = 2'd2;
 
-    // Four-entry token buffer behind the fifo. The block RAM output is slow, so it only
-    // ever feeds a register. The pop leaves from a register and is registered again at
-    // the fifo beside its block RAM enable, so a token arrives three clocks after its pop
-    // was decided. token_accepted follows the fifo's own decision.
-    logic [33:0] token_buffer [4];
+    // Five-entry token buffer behind the fifo. The pop leaves from a register and is
+    // registered again at the fifo beside its block RAM enable, so a token arrives four
+    // clocks after its pop was decided. token_accepted follows the fifo's own decision.
+    logic [33:0] token_buffer [5];
     logic [2:0]  token_count;
+    logic [2:0]  token_count_next;
     logic        token_accepted;
+    logic        token_fetched;
     logic        token_fetch;
     logic        token_valid;
     logic [33:0] token;
     logic        token_take;
     logic [2:0]  token_reserved;
-    logic [1:0]  token_slot;
+    logic [2:0]  token_slot;
     logic        token_link_held;
 
-    assign token_valid    = token_count != 0;
-    assign token          = token_buffer[0];
-    assign token_reserved = token_count + 3'(token_pop) + 3'(token_accepted) + 3'(token_fetch)
-                            - 3'(token_take);
-    assign token_slot     = 2'(token_count - 3'(token_take));
+    assign token            = token_buffer[0];
+    assign token_count_next = token_count + 3'(token_fetch) - 3'(token_take);
+    assign token_reserved = token_count + 3'(token_pop) + 3'(token_accepted) + 3'(token_fetched)
+                            + 3'(token_fetch) - 3'(token_take);
+    assign token_slot     = token_count - 3'(token_take);
 
     // write block assembly
     logic         block_valid;
@@ -89,6 +90,9 @@ module acq_sdram #(
     logic [255:0] block_words;
     logic [7:0]   block_mask;
     logic [24:0]  write_address;
+
+    // write_address[2:0] kept one-hot as well, so the word enables need no decode
+    logic [7:0]   write_slot;
 
     // block waiting for its write command
     logic         burst_valid;
@@ -151,23 +155,29 @@ module acq_sdram #(
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             token_count    <= '0;
+            token_valid    <= 1'b0;
             token_pop      <= 1'b0;
             token_accepted <= 1'b0;
+            token_fetched  <= 1'b0;
             token_fetch    <= 1'b0;
-            for (int i = 0; i < 4; i++)
+            for (int i = 0; i < 5; i++)
                 token_buffer[i] <= '0;
         end else if (!token_link_held) begin
             token_count    <= '0;
+            token_valid    <= 1'b0;
             token_pop      <= 1'b0;
             token_accepted <= 1'b0;
+            token_fetched  <= 1'b0;
             token_fetch    <= 1'b0;
         end else begin
-            token_pop      <= ready && token_enable && !token_empty && token_reserved < 3'd4;
+            token_pop      <= ready && token_enable && !token_empty && token_reserved < 3'd5;
             token_accepted <= token_pop && !token_empty;
-            token_fetch    <= token_accepted;
-            token_count    <= token_count + 3'(token_fetch) - 3'(token_take);
+            token_fetched  <= token_accepted;
+            token_fetch    <= token_fetched;
+            token_count    <= token_count_next;
+            token_valid    <= token_count_next != 0;
             if (token_take)
-                for (int i = 0; i < 3; i++)
+                for (int i = 0; i < 4; i++)
                     token_buffer[i] <= token_buffer[i+1];
             if (token_fetch)
                 token_buffer[token_slot] <= token_data;
@@ -182,6 +192,7 @@ module acq_sdram #(
             block_words   <= '0;
             block_mask    <= '0;
             write_address <= '0;
+            write_slot    <= 8'd1;
             burst_valid   <= 1'b0;
             burst_address <= '0;
             burst_words   <= '0;
@@ -215,12 +226,17 @@ module acq_sdram #(
                         block_valid   <= 1'b1;
                         address_moved <= 1'b0;
                         block_address <= write_address[24:3];
-                        block_words[32*write_address[2:0] +: 32] <= token[31:0];
-                        block_mask[write_address[2:0]] <= 1'b1;
+                        for (int w = 0; w < 8; w++)
+                            if (write_slot[w]) begin
+                                block_words[32*w +: 32] <= token[31:0];
+                                block_mask[w]           <= 1'b1;
+                            end
                         write_address <= write_address + 25'd1;
+                        write_slot    <= {write_slot[6:0], write_slot[7]};
                     end
                     TOKEN_ADDRESS: begin
                         write_address <= token[24:0];
+                        write_slot    <= 8'd1 << token[2:0];
                         address_moved <= token[24:3] != block_address;
                     end
                     TOKEN_CLOSE:

@@ -23,19 +23,21 @@ module acq_usb (
     output logic        quiescent
 );
 
-    // Four-word skid. The pop leaves from a register here and is registered again at
-    // the fifo beside its block RAM enable, so a word arrives three clocks after its pop
-    // was decided, and four words keep one a clock flowing. A pop that finds the fifo
+    // Five-word skid. The pop leaves from a register here and is registered again at
+    // the fifo beside its block RAM enable, so a word arrives four clocks after its pop
+    // was decided, and five words keep one a clock flowing. A pop that finds the fifo
     // empty is dropped there, and pop_accepted follows the fifo's own decision.
-    logic [33:0] skid_word [4];
+    logic [33:0] skid_word [5];
     logic [2:0]  skid_count;
     logic        pop_accepted;
+    logic        pop_fetched;
     logic        fetch_pending;
     logic        take;
     logic [2:0]  reserved;
 
     assign take     = ro_valid && ro_ready;
-    assign reserved = skid_count + 3'(fifo_pop) + 3'(pop_accepted) + 3'(fetch_pending) - 3'(take);
+    assign reserved = skid_count + 3'(fifo_pop) + 3'(pop_accepted) + 3'(pop_fetched)
+                      + 3'(fetch_pending) - 3'(take);
 
     assign ro_data = skid_word[0][31:0];
     assign ro_last = skid_word[0][32];
@@ -48,6 +50,7 @@ module acq_usb (
     logic [2:0] count_next;
     logic       pop_next;
     logic       accepted_next;
+    logic       fetched_next;
     logic       fetch_next;
     logic       mid_next;
     logic       rewound_next;
@@ -55,9 +58,10 @@ module acq_usb (
 
     always_comb begin
         count_next    = skid_count + 3'(fetch_pending) - 3'(take);
-        pop_next      = !fifo_empty && reserved < 3'd4;
+        pop_next      = !fifo_empty && reserved < 3'd5;
         accepted_next = fifo_pop && !fifo_empty;
-        fetch_next    = pop_accepted;
+        fetched_next  = pop_accepted;
+        fetch_next    = pop_fetched;
         mid_next      = take ? !ro_last : mid_packet;
         rewound_next  = rewound && !take;
 
@@ -66,12 +70,14 @@ module acq_usb (
             count_next    = '0;
             pop_next      = 1'b0;
             accepted_next = 1'b0;
+            fetched_next  = 1'b0;
             fetch_next    = 1'b0;
         end
         if (rst) begin
             count_next    = '0;
             pop_next      = 1'b0;
             accepted_next = 1'b0;
+            fetched_next  = 1'b0;
             fetch_next    = 1'b0;
             mid_next      = 1'b0;
             rewound_next  = 1'b1;
@@ -82,32 +88,34 @@ module acq_usb (
     // ro_valid leaves from a register, made from the next state. When the fifo link
     // drops, the word at the head is still offered for that one clock, as if the link
     // had dropped a clock later, and a take then is counted as usual.
-    logic [1:0] arrival_slot;
+    logic [2:0] arrival_slot;
 
-    assign arrival_slot = 2'(skid_count - 3'(take));
+    assign arrival_slot = skid_count - 3'(take);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             skid_count    <= '0;
             fifo_pop      <= 1'b0;
             pop_accepted  <= 1'b0;
+            pop_fetched   <= 1'b0;
             fetch_pending <= 1'b0;
             mid_packet    <= 1'b0;
             rewound       <= 1'b1;
-            for (int i = 0; i < 4; i++)
+            for (int i = 0; i < 5; i++)
                 skid_word[i] <= '0;
             ro_valid      <= 1'b0;
         end else begin
             skid_count    <= count_next;
             fifo_pop      <= pop_next;
             pop_accepted  <= accepted_next;
+            pop_fetched   <= fetched_next;
             fetch_pending <= fetch_next;
             mid_packet    <= mid_next;
             rewound       <= rewound_next;
             ro_valid      <= valid_next;
             if (fifo_link_up) begin
                 if (take)
-                    for (int i = 0; i < 3; i++)
+                    for (int i = 0; i < 4; i++)
                         skid_word[i] <= skid_word[i+1];
                 if (fetch_pending)
                     skid_word[arrival_slot] <= fifo_word;
@@ -223,7 +231,8 @@ module acq_usb (
         if (rst)
             quiescent <= 1'b1;
         else
-            quiescent <= in_flight == 0 && skid_count == 0 && !fifo_pop && !pop_accepted && !fetch_pending
+            quiescent <= in_flight == 0 && skid_count == 0 && !fifo_pop && !pop_accepted && !pop_fetched
+                         && !fetch_pending
                          && fifo_empty && !taken
                          && published == accepted_total && accepted_step == 0;
     end

@@ -141,11 +141,14 @@ module async_fifo #(
 
     if (POP_REGISTER) begin : registered_pop
         // The accepted pop is registered here, beside the block RAM, and that register
-        // alone drives the RAM enable. Data then follows rd_en by two clocks instead of
-        // one. The pointer seen by the write side moves with the RAM read, a clock after
-        // the level, so a slot is never offered for writing before it has been read.
+        // alone drives the RAM enable. The RAM output, which comes late in the clock,
+        // only feeds a register of its own, so data follows rd_en by three clocks
+        // instead of one. The pointer seen by the write side moves with the RAM read, a
+        // clock after the level, so a slot is never offered for writing before it has
+        // been read.
         logic                  rd_fetch;
         logic [DEPTH_LOG2-1:0] rd_address;
+        logic [WIDTH-1:0]      rd_word;
 
         always_ff @(posedge rd_clk or posedge rd_local_rst) begin
             if (rd_local_rst) begin
@@ -162,7 +165,8 @@ module async_fifo #(
 
         always_ff @(posedge rd_clk) begin
             if (rd_fetch)
-                rd_data <= memory[rd_address];
+                rd_word <= memory[rd_address];
+            rd_data <= rd_word;
         end
     end else begin : direct_pop
         always_ff @(posedge rd_clk or posedge rd_local_rst) begin
