@@ -8,7 +8,7 @@ ACQ_TESTS := smoke usb_reset usb_reset_boundary memory_reset memory_reset_twice 
 RUMUR ?= rumur
 RING_MODELS := ring controller
 
-.PHONY: model model-ring-bugs acq-lint acq-test acq-mutant acq-ooc
+.PHONY: model model-ring-bugs acq-lint acq-test acq-mutant acq-ooc acq-size
 TEST_TARGETS += acq-lint acq-test acq-mutant
 
 # unconnected fifo levels are left open on purpose, so that style warning is off
@@ -89,3 +89,17 @@ acq-ooc: $(ACQ_OOC)/acq_manager.json $(ACQ_OOC)/acq_memory.json $(ACQ_OOC)/acq_r
 	    grep -q 'Max frequency for clock' $(ACQ_OOC)/$${part}_pnr.log || { echo "$$part: no timing report"; exit 1; }; \
 	    echo "$$part:"; grep 'Max frequency for clock' $(ACQ_OOC)/$${part}_pnr.log | tail -3; \
 	done
+
+# Size by module, from a synthesis that keeps the hierarchy. LUT-equivalents are LUT4 plus
+# twice CCU2C, as in the budgets chapter.
+acq-size: $(ACQ_OOC)/dp16kd_blackbox.v
+	mkdir -p $(ACQ_BUILD)/size
+	yosys -q -l $(ACQ_BUILD)/size/synth.log \
+	    -p "read_slang --keep-hierarchy -v $(ACQ_CELLS)/cells_bb.v -v $(ACQ_OOC)/dp16kd_blackbox.v \
+	        -I rtl/generated $(ACQ_SOURCES) $(ACQ_COMMON) --top acq_manager" \
+	    -p "synth_ecp5 -nowidelut -noflatten -top acq_manager" -p "tee -q -o $(ACQ_BUILD)/size/stat.txt stat"
+	awk '/^=== / { name = $$2; sub(/\$$acq_manager.*/, "", name); unit = name } \
+	    $$2 == "LUT4" { lut[unit] += $$1 } $$2 == "CCU2C" { carry[unit] += $$1 } $$2 == "TRELLIS_FF" { ff[unit] += $$1 } \
+	    END { for (u in lut) if (u != "design") { printf "%-16s %6d %6d %7d %6d\n", u, lut[u], carry[u], lut[u] + 2 * carry[u], ff[u]; \
+	            total += lut[u] + 2 * carry[u] }; printf "%-16s %21d\n", "total", total }' \
+	    $(ACQ_BUILD)/size/stat.txt | sort

@@ -153,7 +153,7 @@ module acq_ring #(
             oldest_offset <= accepted - start_position;
             oldest_done   <= accepted - start_position >= oldest_length;
             space_fits    <= ((released - alloc) ^ (RING_LOG2+1)'(1 << RING_LOG2)) >= next_size;
-            slot_free     <= next_seq - oldest_seq < 32'(SLOTS);
+            slot_free     <= (next_seq - oldest_seq) >> DIR_LOG2 == 0;
         end
     end
 

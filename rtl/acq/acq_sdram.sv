@@ -74,15 +74,17 @@ module acq_sdram #(
     logic        token_valid;
     logic [33:0] token;
     logic        token_take;
-    logic [2:0]  token_reserved;
-    logic [2:0]  token_slot;
+    logic [2:0]  token_in_use;
+    logic        token_room;
     logic        token_link_held;
 
     assign token            = token_buffer[0];
     assign token_count_next = token_count + 3'(token_fetch) - 3'(token_take);
-    assign token_reserved = token_count + 3'(token_pop) + 3'(token_accepted) + 3'(token_fetched)
-                            + 3'(token_fetch) - 3'(token_take);
-    assign token_slot     = token_count - 3'(token_take);
+
+    // The take comes late in the clock, so it only picks between results made without it.
+    assign token_in_use = token_count + 3'(token_pop) + 3'(token_accepted) + 3'(token_fetched)
+                          + 3'(token_fetch);
+    assign token_room   = token_in_use < 3'd5 || (token_take && token_in_use == 3'd5);
 
     // write block assembly
     logic         block_valid;
@@ -107,14 +109,14 @@ module acq_sdram #(
     logic [2:0]   shift_left;
 
     logic block_full;
-    logic block_other;
+    logic block_closed;
     logic block_handoff;
-    logic address_moved;
 
     // Words arrive in address order, so only an address token can leave the open
-    // block early. Its comparison is made when the token is taken.
-    assign block_full  = block_valid && block_mask[7];
-    assign block_other = block_valid && address_moved;
+    // block early. Its comparison is made when the token is taken. block_closed is set
+    // once the block is full or an address token has moved away from it, so a data
+    // token is taken or hands the block off on one flag.
+    assign block_full = block_valid && block_mask[7];
 
     // A close waits until the block ahead of it has its write command on the bus. The
     // hand-off waits for the clock after the write command, so the wide burst register
@@ -125,8 +127,8 @@ module acq_sdram #(
         if (token_valid) begin
             case (token[33:32])
                 TOKEN_DATA: begin
-                    token_take    = !block_other && !block_full;
-                    block_handoff = block_other || block_full;
+                    token_take    = !block_closed;
+                    block_handoff = block_closed;
                 end
                 TOKEN_ADDRESS:
                     token_take = 1'b1;
@@ -170,41 +172,41 @@ module acq_sdram #(
             token_fetched  <= 1'b0;
             token_fetch    <= 1'b0;
         end else begin
-            token_pop      <= ready && token_enable && !token_empty && token_reserved < 3'd5;
+            token_pop      <= ready && token_enable && !token_empty && token_room;
             token_accepted <= token_pop && !token_empty;
             token_fetched  <= token_accepted;
             token_fetch    <= token_fetched;
             token_count    <= token_count_next;
             token_valid    <= token_count_next != 0;
-            if (token_take)
-                for (int i = 0; i < 4; i++)
-                    token_buffer[i] <= token_buffer[i+1];
-            if (token_fetch)
-                token_buffer[token_slot] <= token_data;
+            for (int i = 0; i < 5; i++) begin
+                if (token_take)
+                    token_buffer[i] <= token_fetch && token_count == 3'(i + 1) ? token_data
+                                       : token_buffer[i < 4 ? i + 1 : 4];
+                else if (token_fetch && token_count == 3'(i))
+                    token_buffer[i] <= token_data;
+            end
         end
     end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             block_valid   <= 1'b0;
-            address_moved <= 1'b0;
+            block_closed  <= 1'b0;
             block_address <= '0;
             block_words   <= '0;
             block_mask    <= '0;
             write_address <= '0;
             write_slot    <= 8'd1;
             burst_valid   <= 1'b0;
-            burst_address <= '0;
-            burst_words   <= '0;
-            burst_mask    <= '0;
             close_done    <= 1'b0;
             token_error   <= 1'b0;
         end else if (!token_link_held) begin
             // a write fifo reset ends the epoch, so its half-built blocks are dropped
-            close_done  <= 1'b0;
-            block_valid <= 1'b0;
-            block_mask  <= '0;
-            burst_valid <= 1'b0;
+            close_done   <= 1'b0;
+            block_valid  <= 1'b0;
+            block_closed <= 1'b0;
+            block_mask   <= '0;
+            burst_valid  <= 1'b0;
         end else begin
             close_done <= 1'b0;
 
@@ -212,19 +214,17 @@ module acq_sdram #(
                 burst_valid <= 1'b0;
 
             if (block_handoff) begin
-                burst_valid   <= 1'b1;
-                burst_address <= block_address;
-                burst_words   <= block_words;
-                burst_mask    <= block_mask;
-                block_valid   <= 1'b0;
-                block_mask    <= '0;
+                burst_valid  <= 1'b1;
+                block_valid  <= 1'b0;
+                block_closed <= 1'b0;
+                block_mask   <= '0;
             end
 
             if (token_take) begin
                 case (token[33:32])
                     TOKEN_DATA: begin
                         block_valid   <= 1'b1;
-                        address_moved <= 1'b0;
+                        block_closed  <= write_slot[7];
                         block_address <= write_address[24:3];
                         for (int w = 0; w < 8; w++)
                             if (write_slot[w]) begin
@@ -237,7 +237,7 @@ module acq_sdram #(
                     TOKEN_ADDRESS: begin
                         write_address <= token[24:0];
                         write_slot    <= 8'd1 << token[2:0];
-                        address_moved <= token[24:3] != block_address;
+                        block_closed  <= block_valid && (token[24:3] != block_address || block_mask[7]);
                     end
                     TOKEN_CLOSE:
                         close_done <= 1'b1;
@@ -247,6 +247,16 @@ module acq_sdram #(
             end
         end
     end
+
+    // The waiting burst follows the open block until it is handed off, so the wide
+    // register is enabled by burst_valid alone and not by the hand-off decode. Its
+    // content is read only while burst_valid is set.
+    always_ff @(posedge clk)
+        if (!burst_valid) begin
+            burst_address <= block_address;
+            burst_words   <= block_words;
+            burst_mask    <= block_mask;
+        end
 
     // command sequencer
     typedef enum logic [3:0] {
