@@ -178,13 +178,10 @@ module acq_sdram #(
             token_fetch    <= token_fetched;
             token_count    <= token_count_next;
             token_valid    <= token_count_next != 0;
-            for (int i = 0; i < 5; i++) begin
-                if (token_take)
-                    token_buffer[i] <= token_fetch && token_count == 3'(i + 1) ? token_data
+            for (int i = 0; i < 5; i++)
+                if (token_take || (token_fetch && token_count == 3'(i)))
+                    token_buffer[i] <= !token_take || (token_fetch && token_count == 3'(i + 1)) ? token_data
                                        : token_buffer[i < 4 ? i + 1 : 4];
-                else if (token_fetch && token_count == 3'(i))
-                    token_buffer[i] <= token_data;
-            end
         end
     end
 

@@ -88,9 +88,17 @@ module acq_usb (
     // ro_valid leaves from a register, made from the next state. When the fifo link
     // drops, the word at the head is still offered for that one clock, as if the link
     // had dropped a clock later, and a take then is counted as usual.
-    logic [2:0] arrival_slot;
+    // Each word of the skid loads on a take or on an arrival at its place, from the fifo
+    // or from the word above it, so its input is a single choice behind an enable.
+    logic [4:0] skid_load;
+    logic [4:0] skid_from_fifo;
 
-    assign arrival_slot = skid_count - 3'(take);
+    always_comb begin
+        for (int i = 0; i < 5; i++) begin
+            skid_load[i]      = fifo_link_up && (take || (fetch_pending && skid_count == 3'(i)));
+            skid_from_fifo[i] = !take || (fetch_pending && skid_count == 3'(i + 1));
+        end
+    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -113,13 +121,9 @@ module acq_usb (
             mid_packet    <= mid_next;
             rewound       <= rewound_next;
             ro_valid      <= valid_next;
-            if (fifo_link_up) begin
-                if (take)
-                    for (int i = 0; i < 4; i++)
-                        skid_word[i] <= skid_word[i+1];
-                if (fetch_pending)
-                    skid_word[arrival_slot] <= fifo_word;
-            end
+            for (int i = 0; i < 5; i++)
+                if (skid_load[i])
+                    skid_word[i] <= skid_from_fifo[i] ? fifo_word : skid_word[i < 4 ? i + 1 : 4];
         end
     end
 
