@@ -172,14 +172,16 @@ module acq_reader #(
         end
     end
 
-    logic [4:0] next_words;
+    logic [3:0] next_words;
 
+    // the smallest of the three, with the compares side by side rather than in series
     always_comb begin
-        next_words = limit_block;
-        if (limit_packet < next_words)
-            next_words = limit_packet;
-        if (limit_region < next_words)
-            next_words = limit_region;
+        if (limit_region < limit_block && limit_region < limit_packet)
+            next_words = 4'(limit_region);
+        else if (limit_packet < limit_block)
+            next_words = 4'(limit_packet);
+        else
+            next_words = 4'(limit_block);
     end
 
     always_ff @(posedge clk or posedge rst) begin
@@ -191,7 +193,7 @@ module acq_reader #(
             data_room    <= 1'b0;
             read_request <= 1'b0;
         end else begin
-            burst_words  <= 4'(next_words);
+            burst_words  <= next_words;
             next_wraps   <= limit_region <= limit_block && limit_region <= limit_packet;
             committed    <= (LEVEL_BITS+2)'(out_level) + (LEVEL_BITS+2)'(reserved);
             literal_room <= out_link_up && ring_link_up && !rewind_due && outstanding == 0
@@ -297,14 +299,14 @@ module acq_reader #(
     logic [33:0] word_next;
 
     always_comb begin
+        // a literal push and a data push never meet, so the word is picked on data_push,
+        // which comes straight from registers
         push_next = 1'b0;
-        word_next = literal_word;
-        if (literal_push) begin
+        word_next = data_push ? {1'b0, returned_last, returned_data} : literal_word;
+        if (literal_push)
             push_next = skip_done || state == PAD;
-        end else if (data_push) begin
+        else if (data_push)
             push_next = 1'b1;
-            word_next = {1'b0, returned_last, returned_data};
-        end
     end
 
     // The fifo write is registered, so the fifo sees a push a clock late. A push meant
