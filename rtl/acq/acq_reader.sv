@@ -521,22 +521,24 @@ module acq_reader #(
                         endcase
                         header_index <= header_index + 4'd1;
                         dir_address  <= {gen_seq[DIR_LOG2-1:0], header_index + 4'd1};
-                        if (header_index == 4'd15) begin
-                            address    <= start_address;
-                            region_end <= region_base + region_size;
-                            if (record_lost || valid_length == 0) begin
-                                words_left <= '0;
-                                words_more <= 1'b0;
-                                words_big  <= 1'b0;
-                            end else begin
-                                words_left <= record_words;
-                                words_more <= record_any;
-                                words_big  <= record_big;
-                            end
+                        if (header_index == 4'd15)
                             state <= DATA_HEADER;
-                        end else begin
+                        else
                             state <= HEADER_ADDRESS;
-                        end
+                    end
+
+                    // The data walk is loaded on every header clock, so its enables do
+                    // not wait for the push. Its fields are final from word 12 on.
+                    address    <= start_address;
+                    region_end <= region_base + region_size;
+                    if (record_lost || valid_length == 0) begin
+                        words_left <= '0;
+                        words_more <= 1'b0;
+                        words_big  <= 1'b0;
+                    end else begin
+                        words_left <= record_words;
+                        words_more <= record_any;
+                        words_big  <= record_big;
                     end
                 end
 

@@ -58,11 +58,27 @@ module acq_ring #(
 
     cdc_sync #(.WIDTH(13)) packet_crossing (.clk(clk), .d(packet_left_async), .q(packet_left));
 
-    // each bit is its own parity tree, because a ripple through 32 bits is too slow
-    function automatic logic [31:0] from_gray(input logic [31:0] gray);
+    // The Gray code is decoded over two clocks. The parities of its 4-bit groups are
+    // registered first, then each bit adds the groups above it and the rest of its own
+    // group. A ripple through 32 bits is too slow for one clock.
+    logic [31:0] gray_held;
+    logic [7:0]  group_parity;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            gray_held    <= '0;
+            group_parity <= '0;
+        end else begin
+            gray_held <= accepted_sync;
+            for (int k = 0; k < 8; k++)
+                group_parity[k] <= ^accepted_sync[4*k +: 4];
+        end
+    end
+
+    function automatic logic [31:0] from_groups(input logic [31:0] gray, input logic [7:0] groups);
         logic [31:0] binary;
         for (int i = 0; i < 32; i++)
-            binary[i] = ^(gray >> i);
+            binary[i] = ^(groups >> (i/4 + 1)) ^ ^(gray[4*(i/4) +: 4] >> (i % 4));
         return binary;
     endfunction
 
@@ -70,7 +86,7 @@ module acq_ring #(
         if (rst)
             accepted <= '0;
         else
-            accepted <= from_gray(accepted_sync);
+            accepted <= from_groups(gray_held, group_parity);
 
     // the count must sit still, with nothing in flight, before it is trusted
     logic [31:0] accepted_last;
