@@ -12,11 +12,10 @@ module acq_directory #(
     output logic [31:0]             rdata_b
 );
 
-    // Four 2,048 by 9 block RAMs, one byte each. Port B reads in clk_mem through the
-    // block RAM's output register, because the unregistered output leaves about 5 ns
-    // after the clock and cannot reach the reader within a clk_mem period. The reader
-    // only reads an entry after its close token has passed through the write fifo,
-    // long after the entry was written.
+    // Four 2,048 by 9 block RAMs, one byte each. Both ports read through the block
+    // RAM's output register, two clocks after the address, because the unregistered
+    // output leaves about 5 ns after the clock. The reader only reads an entry after
+    // its close token has passed through the write fifo, long after it was written.
     logic [13:0] port_a;
     logic [13:0] port_b;
 
@@ -35,7 +34,7 @@ module acq_directory #(
         DP16KD #(
             .DATA_WIDTH_A (9),
             .DATA_WIDTH_B (9),
-            .REGMODE_A    ("NOREG"),
+            .REGMODE_A    ("OUTREG"),
             .REGMODE_B    ("OUTREG"),
             .WRITEMODE_A  ("READBEFOREWRITE"),
             .RESETMODE    ("SYNC"),

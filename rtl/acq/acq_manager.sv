@@ -548,7 +548,9 @@ module acq_manager #(
 
     // Directory window. Word 1 is read after word 0, so the lost flag of a record
     // that a memory reset overtook can be added from its sequence number.
-    typedef enum logic [2:0] { WINDOW_IDLE, WINDOW_SEQ, WINDOW_SEQ_DATA, WINDOW_WORD, WINDOW_DATA } window_t;
+    typedef enum logic [2:0] {
+        WINDOW_IDLE, WINDOW_SEQ, WINDOW_SEQ_WAIT, WINDOW_SEQ_DATA, WINDOW_WORD, WINDOW_WAIT, WINDOW_DATA
+    } window_t;
 
     window_t     window_state;
     logic [31:0] window_seq;
@@ -582,9 +584,12 @@ module acq_manager #(
                         end
                     end
                 end
+                // the directory answers through its output register, a clock later
                 WINDOW_SEQ:
                     if (!engine_dir_request)
-                        window_state <= WINDOW_SEQ_DATA;
+                        window_state <= WINDOW_SEQ_WAIT;
+                WINDOW_SEQ_WAIT:
+                    window_state <= WINDOW_SEQ_DATA;
                 WINDOW_SEQ_DATA: begin
                     window_seq     <= dir_rdata_a;
                     window_address <= {window_address[DIR_LOG2+3:4], window_word};
@@ -592,7 +597,9 @@ module acq_manager #(
                 end
                 WINDOW_WORD:
                     if (!engine_dir_request)
-                        window_state <= WINDOW_DATA;
+                        window_state <= WINDOW_WAIT;
+                WINDOW_WAIT:
+                    window_state <= WINDOW_DATA;
                 WINDOW_DATA: begin
                     rb_dir_ack   <= 1'b1;
                     rb_dir_rdata <= window_word == 4'd1 && $signed(window_seq - lost_boundary) < 0

@@ -399,8 +399,9 @@ module acq_record #(
     assign shift_out = shift_good ? good_minus >> record_ratio : trig_ts >> ratio_log2;
 
     // suspect walk over closed records, newest first, in the clocks the entry writes leave free
-    typedef enum logic [2:0] {
-        WALK_IDLE, WALK_READ, WALK_CHECK, WALK_SUM, WALK_LAST, WALK_SHIFT, WALK_COMPARE, WALK_MARK
+    typedef enum logic [3:0] {
+        WALK_IDLE, WALK_READ, WALK_WAIT, WALK_CHECK, WALK_SUM, WALK_LAST, WALK_SHIFT, WALK_COMPARE,
+        WALK_MARK
     } walk_t;
 
     walk_t       walk_state;
@@ -659,13 +660,20 @@ module acq_record #(
                 walk_seq   <= seq - 32'd1;
                 walk_step  <= '0;
                 walk_state <= WALK_READ;
-            end else if (!walk_hold) begin
+            end else if (walk_hold) begin
+                // the entry writes take the port, so a read in flight is made again
+                if (walk_state == WALK_WAIT || walk_state == WALK_CHECK)
+                    walk_state <= WALK_READ;
+            end else begin
                 case (walk_state)
                     WALK_READ:
                         if (walk_step == 2'd0 && $signed(walk_seq - oldest_seq) < 0)
                             walk_state <= WALK_IDLE;
                         else
-                            walk_state <= WALK_CHECK;
+                            walk_state <= WALK_WAIT;
+                    // the directory answers through its output register
+                    WALK_WAIT:
+                        walk_state <= WALK_CHECK;
                     WALK_CHECK: begin
                         case (walk_step)
                             2'd0: walk_flags <= dir_rdata;
