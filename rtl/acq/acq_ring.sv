@@ -58,11 +58,27 @@ module acq_ring #(
 
     cdc_sync #(.WIDTH(13)) packet_crossing (.clk(clk), .d(packet_left_async), .q(packet_left));
 
-    // each bit is its own parity tree, because a ripple through 32 bits is too slow
-    function automatic logic [31:0] from_gray(input logic [31:0] gray);
+    // The Gray code is decoded over two clocks. The parities of its 4-bit groups are
+    // registered first, then each bit adds the groups above it and the rest of its own
+    // group. A ripple through 32 bits is too slow for one clock.
+    logic [31:0] gray_held;
+    logic [7:0]  group_parity;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            gray_held    <= '0;
+            group_parity <= '0;
+        end else begin
+            gray_held <= accepted_sync;
+            for (int k = 0; k < 8; k++)
+                group_parity[k] <= ^accepted_sync[4*k +: 4];
+        end
+    end
+
+    function automatic logic [31:0] from_groups(input logic [31:0] gray, input logic [7:0] groups);
         logic [31:0] binary;
         for (int i = 0; i < 32; i++)
-            binary[i] = ^(gray >> i);
+            binary[i] = ^(groups >> (i/4 + 1)) ^ ^(gray[4*(i/4) +: 4] >> (i % 4));
         return binary;
     endfunction
 
@@ -70,7 +86,7 @@ module acq_ring #(
         if (rst)
             accepted <= '0;
         else
-            accepted <= from_gray(accepted_sync);
+            accepted <= from_groups(gray_held, group_parity);
 
     // the count must sit still, with nothing in flight, before it is trusted
     logic [31:0] accepted_last;
@@ -153,7 +169,7 @@ module acq_ring #(
             oldest_offset <= accepted - start_position;
             oldest_done   <= accepted - start_position >= oldest_length;
             space_fits    <= ((released - alloc) ^ (RING_LOG2+1)'(1 << RING_LOG2)) >= next_size;
-            slot_free     <= next_seq - oldest_seq < 32'(SLOTS);
+            slot_free     <= (next_seq - oldest_seq) >> DIR_LOG2 == 0;
         end
     end
 
@@ -171,8 +187,20 @@ module acq_ring #(
     logic [12:0] pad;
 
     logic [12:0] packet_size;
-    logic        packet_ready;
+    logic [1:0]  measure_phase;
     logic        releasing;
+
+    // The measurement compares are registered on every clock and read only in a later
+    // phase of each step, so no wide compare drives the state or the counter enables.
+    logic measure_zero;
+    logic measure_short;
+    logic words_none;
+
+    always_ff @(posedge clk) begin
+        measure_zero  <= measure == 0;
+        measure_short <= measure < (state == MEASURE_HEADER ? 32'd17 : 32'(packet_size));
+        words_none    <= words_left == 0;
+    end
 
     assign releasing = oldest_open && oldest_done && release_wait == 0;
 
@@ -191,7 +219,7 @@ module acq_ring #(
             measure        <= '0;
             words_left     <= '0;
             packet_size    <= '0;
-            packet_ready   <= 1'b0;
+            measure_phase  <= '0;
             pad            <= '0;
             answer_valid   <= 1'b0;
             answer_data    <= '0;
@@ -230,9 +258,10 @@ module acq_ring #(
                 // The measurement starts from figures loaded on every clock here, so
                 // only the state waits for the restart decision.
                 RUN: begin
-                    measure    <= oldest_offset;
-                    words_left <= oldest_lost ? 32'd0 : oldest_words;
-                    pad        <= oldest_open ? 13'd0 : packet_left;
+                    measure       <= oldest_offset;
+                    words_left    <= oldest_lost ? 32'd0 : oldest_words;
+                    pad           <= oldest_open ? 13'd0 : packet_left;
+                    measure_phase <= '0;
                     if (releasing || release_wait != 0) begin
                         state <= RUN;
                     end else if (restart_wanted && link_up && engine_quiet && settled && answer_ready
@@ -247,27 +276,31 @@ module acq_ring #(
                 end
 
                 MEASURE_HEADER: begin
-                    if (measure < 32'd17) begin
-                        pad   <= measure == 0 ? 13'd0 : 13'(32'd17 - measure);
+                    measure_phase <= 2'd1;
+                    if (measure_phase == 2'd0) begin
+                        state <= MEASURE_HEADER;
+                    end else if (measure_short) begin
+                        pad   <= measure_zero ? 13'd0 : 13'(32'd17 - measure);
                         state <= ANSWER_RESTART;
                     end else begin
-                        measure      <= measure - 32'd17;
-                        packet_ready <= 1'b0;
-                        state        <= MEASURE_PACKETS;
+                        measure       <= measure - 32'd17;
+                        measure_phase <= 2'd0;
+                        state         <= MEASURE_PACKETS;
                     end
                 end
 
-                // one data packet every two clocks, then the end packet
+                // one data packet every three clocks, then the end packet
                 MEASURE_PACKETS: begin
-                    packet_size  <= words_left > 32'd4096 ? 13'd4097 : 13'(words_left + 32'd1);
-                    packet_ready <= !packet_ready;
-                    if (!packet_ready) begin
+                    if (measure_phase == 2'd0)
+                        packet_size <= words_left > 32'd4096 ? 13'd4097 : 13'(words_left + 32'd1);
+                    measure_phase <= measure_phase == 2'd2 ? 2'd0 : measure_phase + 2'd1;
+                    if (measure_phase != 2'd2) begin
                         state <= MEASURE_PACKETS;
-                    end else if (words_left == 0) begin
-                        pad   <= measure == 0 ? 13'd0 : 13'(32'd2 - measure);
+                    end else if (words_none) begin
+                        pad   <= measure_zero ? 13'd0 : 13'(32'd2 - measure);
                         state <= ANSWER_RESTART;
-                    end else if (measure < 32'(packet_size)) begin
-                        pad   <= measure == 0 ? 13'd0 : packet_size - 13'(measure);
+                    end else if (measure_short) begin
+                        pad   <= measure_zero ? 13'd0 : packet_size - 13'(measure);
                         state <= ANSWER_RESTART;
                     end else begin
                         measure    <= measure - 32'(packet_size);

@@ -62,20 +62,29 @@ module acq_sdram #(
     localparam logic [1:0] TOKEN_ADDRESS = 2'd1;
     localparam logic [1:0] TOKEN_CLOSE   = 2'd2;
 
-    // Two-entry token buffer behind the fifo. The block RAM output is slow, so it only
-    // ever feeds a register.
-    logic [33:0] token_buffer [2];
-    logic [1:0]  token_count;
+    // Five-entry token buffer behind the fifo. The pop leaves from a register and is
+    // registered again at the fifo beside its block RAM enable, so a token arrives four
+    // clocks after its pop was decided. token_accepted follows the fifo's own decision.
+    logic [33:0] token_buffer [5];
+    logic [2:0]  token_count;
+    logic [2:0]  token_count_next;
+    logic        token_accepted;
+    logic        token_fetched;
     logic        token_fetch;
     logic        token_valid;
     logic [33:0] token;
     logic        token_take;
-    logic [1:0]  token_next;
+    logic [2:0]  token_in_use;
+    logic        token_room;
     logic        token_link_held;
 
-    assign token_valid = token_count != 0;
-    assign token       = token_buffer[0];
-    assign token_next  = token_count + 2'(token_fetch) - 2'(token_take);
+    assign token            = token_buffer[0];
+    assign token_count_next = token_count + 3'(token_fetch) - 3'(token_take);
+
+    // The take comes late in the clock, so it only picks between results made without it.
+    assign token_in_use = token_count + 3'(token_pop) + 3'(token_accepted) + 3'(token_fetched)
+                          + 3'(token_fetch);
+    assign token_room   = token_in_use < 3'd5 || (token_take && token_in_use == 3'd5);
 
     // write block assembly
     logic         block_valid;
@@ -83,6 +92,9 @@ module acq_sdram #(
     logic [255:0] block_words;
     logic [7:0]   block_mask;
     logic [24:0]  write_address;
+
+    // write_address[2:0] kept one-hot as well, so the word enables need no decode
+    logic [7:0]   write_slot;
 
     // block waiting for its write command
     logic         burst_valid;
@@ -97,14 +109,14 @@ module acq_sdram #(
     logic [2:0]   shift_left;
 
     logic block_full;
-    logic block_other;
+    logic block_closed;
     logic block_handoff;
-    logic address_moved;
 
     // Words arrive in address order, so only an address token can leave the open
-    // block early. Its comparison is made when the token is taken.
-    assign block_full  = block_valid && block_mask[7];
-    assign block_other = block_valid && address_moved;
+    // block early. Its comparison is made when the token is taken. block_closed is set
+    // once the block is full or an address token has moved away from it, so a data
+    // token is taken or hands the block off on one flag.
+    assign block_full = block_valid && block_mask[7];
 
     // A close waits until the block ahead of it has its write command on the bus. The
     // hand-off waits for the clock after the write command, so the wide burst register
@@ -115,8 +127,8 @@ module acq_sdram #(
         if (token_valid) begin
             case (token[33:32])
                 TOKEN_DATA: begin
-                    token_take    = !block_other && !block_full;
-                    block_handoff = block_other || block_full;
+                    token_take    = !block_closed;
+                    block_handoff = block_closed;
                 end
                 TOKEN_ADDRESS:
                     token_take = 1'b1;
@@ -133,8 +145,6 @@ module acq_sdram #(
         block_handoff = block_handoff && !burst_valid;
     end
 
-    assign token_pop = ready && token_enable && token_link_held && !token_empty && token_next < 2'd2;
-
     // The link state comes from a synchronizer in the fifo, so it is held here once. A
     // write fifo reset then ends the epoch a clock later, as if it had come a clock later,
     // and no token is fetched while the held state still shows the link down.
@@ -146,57 +156,54 @@ module acq_sdram #(
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            token_count     <= '0;
-            token_fetch     <= 1'b0;
-            token_buffer[0] <= '0;
-            token_buffer[1] <= '0;
+            token_count    <= '0;
+            token_valid    <= 1'b0;
+            token_pop      <= 1'b0;
+            token_accepted <= 1'b0;
+            token_fetched  <= 1'b0;
+            token_fetch    <= 1'b0;
+            for (int i = 0; i < 5; i++)
+                token_buffer[i] <= '0;
         end else if (!token_link_held) begin
-            token_count <= '0;
-            token_fetch <= 1'b0;
+            token_count    <= '0;
+            token_valid    <= 1'b0;
+            token_pop      <= 1'b0;
+            token_accepted <= 1'b0;
+            token_fetched  <= 1'b0;
+            token_fetch    <= 1'b0;
         end else begin
-            token_fetch <= token_pop;
-            case ({token_fetch, token_take})
-                2'b10: begin
-                    token_buffer[token_count[0]] <= token_data;
-                    token_count                  <= token_count + 2'd1;
-                end
-                2'b01: begin
-                    token_buffer[0] <= token_buffer[1];
-                    token_count     <= token_count - 2'd1;
-                end
-                2'b11: begin
-                    if (token_count == 2'd1) begin
-                        token_buffer[0] <= token_data;
-                    end else begin
-                        token_buffer[0] <= token_buffer[1];
-                        token_buffer[1] <= token_data;
-                    end
-                end
-                default: ;
-            endcase
+            token_pop      <= ready && token_enable && !token_empty && token_room;
+            token_accepted <= token_pop && !token_empty;
+            token_fetched  <= token_accepted;
+            token_fetch    <= token_fetched;
+            token_count    <= token_count_next;
+            token_valid    <= token_count_next != 0;
+            for (int i = 0; i < 5; i++)
+                if (token_take || (token_fetch && token_count == 3'(i)))
+                    token_buffer[i] <= !token_take || (token_fetch && token_count == 3'(i + 1)) ? token_data
+                                       : token_buffer[i < 4 ? i + 1 : 4];
         end
     end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             block_valid   <= 1'b0;
-            address_moved <= 1'b0;
+            block_closed  <= 1'b0;
             block_address <= '0;
             block_words   <= '0;
             block_mask    <= '0;
             write_address <= '0;
+            write_slot    <= 8'd1;
             burst_valid   <= 1'b0;
-            burst_address <= '0;
-            burst_words   <= '0;
-            burst_mask    <= '0;
             close_done    <= 1'b0;
             token_error   <= 1'b0;
         end else if (!token_link_held) begin
             // a write fifo reset ends the epoch, so its half-built blocks are dropped
-            close_done  <= 1'b0;
-            block_valid <= 1'b0;
-            block_mask  <= '0;
-            burst_valid <= 1'b0;
+            close_done   <= 1'b0;
+            block_valid  <= 1'b0;
+            block_closed <= 1'b0;
+            block_mask   <= '0;
+            burst_valid  <= 1'b0;
         end else begin
             close_done <= 1'b0;
 
@@ -204,27 +211,30 @@ module acq_sdram #(
                 burst_valid <= 1'b0;
 
             if (block_handoff) begin
-                burst_valid   <= 1'b1;
-                burst_address <= block_address;
-                burst_words   <= block_words;
-                burst_mask    <= block_mask;
-                block_valid   <= 1'b0;
-                block_mask    <= '0;
+                burst_valid  <= 1'b1;
+                block_valid  <= 1'b0;
+                block_closed <= 1'b0;
+                block_mask   <= '0;
             end
 
             if (token_take) begin
                 case (token[33:32])
                     TOKEN_DATA: begin
                         block_valid   <= 1'b1;
-                        address_moved <= 1'b0;
+                        block_closed  <= write_slot[7];
                         block_address <= write_address[24:3];
-                        block_words[32*write_address[2:0] +: 32] <= token[31:0];
-                        block_mask[write_address[2:0]] <= 1'b1;
+                        for (int w = 0; w < 8; w++)
+                            if (write_slot[w]) begin
+                                block_words[32*w +: 32] <= token[31:0];
+                                block_mask[w]           <= 1'b1;
+                            end
                         write_address <= write_address + 25'd1;
+                        write_slot    <= {write_slot[6:0], write_slot[7]};
                     end
                     TOKEN_ADDRESS: begin
                         write_address <= token[24:0];
-                        address_moved <= token[24:3] != block_address;
+                        write_slot    <= 8'd1 << token[2:0];
+                        block_closed  <= block_valid && (token[24:3] != block_address || block_mask[7]);
                     end
                     TOKEN_CLOSE:
                         close_done <= 1'b1;
@@ -234,6 +244,16 @@ module acq_sdram #(
             end
         end
     end
+
+    // The waiting burst follows the open block until it is handed off, so the wide
+    // register is enabled by burst_valid alone and not by the hand-off decode. Its
+    // content is read only while burst_valid is set.
+    always_ff @(posedge clk)
+        if (!burst_valid) begin
+            burst_address <= block_address;
+            burst_words   <= block_words;
+            burst_mask    <= block_mask;
+        end
 
     // command sequencer
     typedef enum logic [3:0] {
