@@ -127,10 +127,10 @@ capture-ooc:
 # a reader that never checks marker positions must fail the same testbench on the slip
 capture-unit-mutant:
 	mkdir -p $(CAPTURE_BUILD)/mutant
-	sed -e 's/|| (marker_expected \&\& !output_in_place)/|| 1'"'"'b0/' \
-	    -e 's/|| (!marker_expected \&\& output_marker)/|| 1'"'"'b0/' \
+	sed -e 's/check_missing   <= state == RUN/check_missing   <= 1'"'"'b0 \&\& state == RUN/' \
+	    -e 's/check_displaced <= state == RUN/check_displaced <= 1'"'"'b0 \&\& state == RUN/' \
 	    rtl/capture/capture_reader.sv > $(CAPTURE_BUILD)/mutant/capture_reader.sv
-	! cmp -s rtl/capture/capture_reader.sv $(CAPTURE_BUILD)/mutant/capture_reader.sv
+	test "$$(grep -c "1'b0 && state == RUN" $(CAPTURE_BUILD)/mutant/capture_reader.sv)" = 2
 	$(VERILATOR_SIM) --top-module capture_tb -Mdir $(CAPTURE_BUILD)/mutant/obj -o capture_tb \
 	    tests/unit/capture/capture_tb.sv $(filter-out rtl/capture/capture_reader.sv,$(CAPTURE_SOURCES)) \
 	    $(CAPTURE_BUILD)/mutant/capture_reader.sv $(COMMON_SOURCES) $(PRIM_SOURCES) \

@@ -17,9 +17,11 @@ the host enables over SPI before it writes TRAIN. The sweep loads every lane del
 and steps all eight lanes together through taps 0 to 127. At each tap the four bits of a
 lane are held for 32 slice clocks and classified as one of the four rotations of the
 lane's pattern, or as bad if they match none or change. A run is a sequence of taps with
-one rotation. The run records are judged in a clock of their own before each update and
-before the sweep finishes, which adds 129 slice clocks to a sweep. Each lane is parked at
-the centre of its longest run. A run cut by the end of the range is assumed to be one bit
+one rotation. The eight lanes are measured together, and their run records are then
+judged one lane a clock as the records rotate past a single judge. Each tap takes a clock
+of compares and an eight-clock scan, and two more scans close the runs that reach tap 127
+and form the eye centres, which adds 128 × 9 + 16 = 1,168 slice clocks to a sweep. Each
+lane is parked at the centre of its longest run. A run cut by the end of the range is assumed to be one bit
 wide, and the lane is parked half a bit (50 taps) from its edge. After parking, the
 rotation is measured again and stored.
 
@@ -44,9 +46,10 @@ reader measures the clock on which a marker leaves its FIFO relative to that lau
 The alignment delay D is measured over a window that opens at the first launch after a
 DSP reset at which all four slices are streaming. D is the latest marker arrival of any
 slice over the window plus ALIGN_MARGIN clocks. Each slice keeps its own latest arrival,
-and the four are combined in two registered steps. D valid, D and the slices' permission
-to join are set 3 DSP clocks after the window closes. The launch after the measuring one
-is used only when the tick period is more than about 516 DSP clocks. From that launch on,
+so the largest need wins when several slices report on one clock, and the four are
+combined in two registered steps. D valid and D are set 4 DSP clocks after the window
+closes, and the slices hold the permission to join 3 clocks after that. The launch after
+the measuring one is used only when the tick period is more than about 520 DSP clocks. From that launch on,
 every slice places its marker sample at slice sample position OFFSET after lane s of clock
 c_launch + D. A reader that holds the marker early stops reading until that clock. One
 that sees it later than that clock reports LATE and tries again at the next launch. The
@@ -54,11 +57,26 @@ first marker clock after D is measured gets timestamp TS_PRESET (low 12 bits zer
 lane 0, and from then on every DSP clock adds 8. D is kept until a DSP reset or REALIGN,
 so a slice that rejoins keeps the numbering.
 
-The readers' outputs are registered once in the capture unit, and the aligned stream
-(cap_word, cap_valid, cap_ts), fault, fault_slices, good_ts and the launch marker pair are
-formed from these registers. The launch, REALIGN, the end of a monitor window and HOLD
-pass through a matching register, so this stage delays every one of these outputs by a DSP
-clock and changes no value or timestamp.
+Every signal between a slice and the middle of the unit is registered at both ends. The
+readers' outputs are registered in the slice and again in the middle, and the aligned
+stream (cap_word, cap_valid, cap_ts), fault, fault_slices, good_ts and the launch marker
+pair are formed from the second registers. The launch, REALIGN, the end of a monitor
+window and HOLD pass through two matching registers, so these stages delay every one of
+these outputs by two DSP clocks and change no value or timestamp. In the other direction,
+leave (calibration or REALIGN), the permission to join, OFFSET, D and the tolerances are
+sent from registers and registered again in the slice. The tick edge is registered a
+clock ahead in the middle and again in each slice, so the slices' copies of the launch and
+tick counts load on the same clock as LAUNCH_COUNT and TICK_COUNT. The permission to join
+is withdrawn from the clock before a REALIGN until D valid has cleared, because a slice
+sees it three clocks late.
+
+Each reader decides its FIFO read a clock ahead, from its own registers and the next
+values of its held inputs, and the read enable has one register for the block RAM port
+and another for the head registers. A read is issued only when the FIFO level of the clock
+before, less the read then in flight, guarantees an entry, so the FIFO takes every read
+issued. The FIFO output passes a fetch register before the head, and the hold decision
+looks no further ahead than that register, because the block RAM output is slow. While
+aligned, a clock on which no entry is guaranteed is an underflow.
 
 cap_valid is high on a clock when all four readers are aligned and no slice has HOLD set.
 The launch clock count and the timestamp of the marker clock it produced are output as a
@@ -87,8 +105,10 @@ An aligned slice is faulted by any of these checks.
      - A marker may appear only at its expected position, and must appear there at each
        launch. A displacement by one sample or more is a fault.
 
-A fault asserts the slice reset at once and drops the slice from the aligned stream, and
-the fault output rises two clocks later. The clock monitor flags a stop within two
+The checks of an aligned clock are registered, so the slice leaves the aligned stream two
+clocks after the clock that failed, and good_ts does not cover the clock in between. A
+fault asserts the slice reset at once, and the fault output rises three clocks after the
+slice has left the stream. The clock monitor flags a stop within two
 windows (5.12 µs) and the level check within a few clocks of a stop longer than the level
 tolerance. The slice is held in reset until its clock has run for two windows at the
 right count. The gearing is then restarted (ECLKSYNCB stopped, CLKDIVF reset and
@@ -137,9 +157,11 @@ the slice whose window is written (slices 0 and 1 on side 0, 2 and 3 on side 1).
 Unmapped offsets complete with an error. Reads, including those of the shared
 registers, are answered two clocks after the request.
 
-OFFSET reaches the reader through a register, and HOLD, ALIGN_MARGIN, CAL_STEP,
-LEVEL_TOLERANCE and TS_PRESET (a housekeeping register) are sampled through one, so each
-takes effect a DSP clock after the register holds the written value.
+OFFSET reaches the reader through two registers and takes effect two DSP clocks after the
+register holds the written value. HOLD, LEVEL_TOLERANCE and CLOCK_TOLERANCE are sampled
+through two registers, and ALIGN_MARGIN, CAL_STEP and TS_PRESET (a housekeeping register)
+through one, so each takes effect that many DSP clocks after the register holds the written
+value.
 
 .. list-table::
    :header-rows: 1

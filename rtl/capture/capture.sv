@@ -100,8 +100,8 @@ module capture #(
 
     // SYNC launch and delay sequencers
     logic [63:0]     tick_count;
-    logic            tick_edge;
-    logic            launch_edge;
+    logic            tick_ahead;
+    logic            launch_ahead;
     logic            launch_pulse;
     logic [3:0]      marker_seen;
     logic [4*16-1:0] marker_position;
@@ -121,8 +121,8 @@ module capture #(
         .sync_enable        (sync_enable),
         .clock_count        (unit_clock),
         .tick_pulse         (tick_pulse),
-        .tick_edge          (tick_edge),
-        .launch_edge        (launch_edge),
+        .tick_ahead         (tick_ahead),
+        .launch_ahead       (launch_ahead),
         .tick_count         (tick_count),
         .launch_pulse       (launch_pulse),
         .launch_count       (launch_count),
@@ -173,11 +173,11 @@ module capture #(
     logic [3:0]        join_enable;
     logic [3:0]        leave;
 
-    // slice outputs, registered so that the delay measurement, the aligned stream and
-    // good_ts start from flops of their own. The logic behind them takes launch_pulse,
-    // realign_command, window_end and HOLD a clock late as well, so numbering, the
-    // stream, good_ts and the launch marker run exactly as they would without the
-    // registers, a clock later.
+    // slice outputs, registered in the slice and again here, so that the delay
+    // measurement, the aligned stream and good_ts start from flops of their own. The
+    // logic behind them takes launch_pulse, realign_command, window_end and HOLD two
+    // clocks late as well, so numbering, the stream, good_ts and the launch marker run
+    // exactly as they would without the registers, two clocks later.
     logic [3:0][31:0]  stream_pair;
     logic [3:0]        stream_valid;
     logic [3:0]        stream_fault;
@@ -185,6 +185,10 @@ module capture #(
     logic [3:0]        measure_seen;
     logic [3:0][15:0]  measure_value;
     logic              measure_ready;
+    logic              launch_delayed;
+    logic              realign_delayed;
+    logic              window_delayed;
+    logic              hold_delayed;
     logic              stream_launch;
     logic              stream_realign;
     logic              stream_window_end;
@@ -199,6 +203,10 @@ module capture #(
             measure_seen      <= '0;
             measure_value     <= '0;
             measure_ready     <= 1'b0;
+            launch_delayed    <= 1'b0;
+            realign_delayed   <= 1'b0;
+            window_delayed    <= 1'b0;
+            hold_delayed      <= 1'b0;
             stream_launch     <= 1'b0;
             stream_realign    <= 1'b0;
             stream_window_end <= 1'b0;
@@ -211,10 +219,14 @@ module capture #(
             measure_seen      <= marker_seen & slice_streaming & ~slice_running;
             measure_value     <= slice_need;
             measure_ready     <= slice_streaming == 4'hF;
-            stream_launch     <= launch_pulse;
-            stream_realign    <= realign_command;
-            stream_window_end <= window_end;
-            stream_hold       <= hold != 4'h0;
+            launch_delayed    <= launch_pulse;
+            realign_delayed   <= realign_command;
+            window_delayed    <= window_end;
+            hold_delayed      <= hold != 4'h0;
+            stream_launch     <= launch_delayed;
+            stream_realign    <= realign_delayed;
+            stream_window_end <= window_delayed;
+            stream_hold       <= hold_delayed;
         end
     end
 
@@ -226,7 +238,8 @@ module capture #(
     assign number_start = number_pending && number_zero;
 
     // the latest marker of each slice over the window, then the latest of all in two
-    // registered steps, which the window end waits for
+    // registered steps, which the window end waits for. When several slices report on
+    // one clock, each is compared with its own latest, so the largest need is kept.
     logic [3:0]       slice_found;
     logic [3:0][15:0] slice_latest;
     logic [1:0]       pair_found;
@@ -235,8 +248,15 @@ module capture #(
     assign measure_start = !delay_valid && !measuring && stream_launch && measure_ready;
     assign measure_open  = measuring && measure_timer < 10'd511;
 
+    // a slice reports at most one marker a launch, so the compare of a report with the
+    // slice's latest is registered and acted on a clock later
+    logic [3:0]       measure_take;
+    logic [3:0][15:0] measure_held;
+
     always_ff @(posedge clk_dsp or posedge rst) begin
         if (rst) begin
+            measure_take <= '0;
+            measure_held <= '0;
             slice_found  <= '0;
             slice_latest <= '0;
             pair_found   <= '0;
@@ -245,12 +265,14 @@ module capture #(
             measure_need <= '0;
         end else begin
             for (int s = 0; s < 4; s++) begin
+                measure_take[s] <= measure_open && measure_seen[s]
+                                   && (!slice_found[s] || $signed(measure_value[s]) > $signed(slice_latest[s]));
+                measure_held[s] <= measure_value[s];
                 if (measure_start) begin
                     slice_found[s] <= 1'b0;
-                end else if (measure_open && measure_seen[s]
-                             && (!slice_found[s] || $signed(measure_value[s]) > $signed(slice_latest[s]))) begin
+                end else if (measure_take[s]) begin
                     slice_found[s]  <= 1'b1;
-                    slice_latest[s] <= measure_value[s];
+                    slice_latest[s] <= measure_held[s];
                 end
             end
 
@@ -302,7 +324,7 @@ module capture #(
                 measure_end   <= 1'b0;
             end else if (measuring) begin
                 measure_timer <= measure_timer + 1'b1;
-                measure_end   <= measure_timer == 10'd512;
+                measure_end   <= measure_timer == 10'd513;
                 if (measure_end) begin
                     measuring <= 1'b0;
                     if (measure_any && !measure_need[15]) begin
@@ -325,8 +347,11 @@ module capture #(
                 number_pending <= 1'b0;
                 numbering      <= 1'b1;
             end
-            if (numbering || number_start)
-                timestamp <= current_ts + 64'd8;
+            // the preset has its low 12 bits clear, so its successor needs no adder
+            if (number_start)
+                timestamp <= {ts_preset, 12'h008};
+            else if (numbering)
+                timestamp <= timestamp + 64'd8;
         end
     end
 
@@ -393,8 +418,9 @@ module capture #(
     logic [3:0][15:0] slice_lane_rotation;
 
     for (genvar s = 0; s < 4; s++) begin : slices
-        // leave is held in a register of each slice, loaded with the next values of
-        // its two sources, so it equals calibrating || realign_command
+        // leave and join are sent from registers of each slice, and registered again
+        // in the slice. Join is masked from the clock before a realign until delay_valid
+        // has cleared, because the slice sees it three clocks late.
         (* keep *) always_ff @(posedge clk_dsp or posedge rst) begin
             if (rst)
                 leave[s] <= 1'b0;
@@ -402,8 +428,13 @@ module capture #(
                 leave[s] <= calibration_leave_next[s / 2] || realign_next;
         end
 
-        // delay_valid clears a clock late, so the realign command itself masks it
-        assign join_enable[s] = delay_valid && !stream_realign && !needs_probe[s];
+        (* keep *) always_ff @(posedge clk_dsp or posedge rst) begin
+            if (rst)
+                join_enable[s] <= 1'b0;
+            else
+                join_enable[s] <= delay_valid && !needs_probe[s] && !realign_next && !realign_command
+                                  && !realign_delayed && !stream_realign;
+        end
 
         logic        gearing_stop;
         logic        gearing_reset;
@@ -413,11 +444,15 @@ module capture #(
         logic [31:0] lane_bits;
 
         // the slice's own copies of the low clock, launch and tick counts and of the
-        // monitor window, equal to the unit's on every clock
+        // monitor window, equal to the unit's on every clock. The edges come from
+        // registers a clock ahead.
         logic [31:0] slice_clock;
         logic [31:0] slice_launch;
         logic [30:0] slice_tick;
         logic        slice_window_end;
+        logic        slice_tick_edge;
+        logic        slice_launch_edge;
+        logic        slice_launch_pulse;
 
         (* keep *) always_ff @(posedge clk_dsp or posedge rst_slices[s]) begin
             if (rst_slices[s]) begin
@@ -425,12 +460,18 @@ module capture #(
                 slice_launch       <= '0;
                 slice_tick         <= '0;
                 slice_window_end   <= 1'b0;
+                slice_tick_edge    <= 1'b0;
+                slice_launch_edge  <= 1'b0;
+                slice_launch_pulse <= 1'b0;
             end else begin
                 slice_clock        <= slice_clock + 1'b1;
                 slice_window_end   <= slice_clock[7:0] == 8'hFF;
-                if (launch_edge)
+                slice_tick_edge    <= tick_ahead;
+                slice_launch_edge  <= launch_ahead;
+                slice_launch_pulse <= slice_launch_edge;
+                if (slice_launch_edge)
                     slice_launch <= slice_clock;
-                if (tick_edge)
+                if (slice_tick_edge)
                     slice_tick <= slice_clock[30:0];
             end
         end
@@ -470,7 +511,7 @@ module capture #(
             .window_end      (slice_window_end),
             .clock_low       (slice_clock),
             .launch_clock    (slice_launch),
-            .launch_pulse    (launch_pulse),
+            .launch_pulse    (slice_launch_pulse),
             .align_delay     (align_delay),
             .tick_clock      (slice_tick),
             .rst_slice       (rst_slice[s]),
@@ -639,47 +680,130 @@ module capture #(
     assign write_strobe = selected && rb_we && rb_addr[15:8] == 8'd0;
     assign realign_next = write_strobe && reg_offset == 8'h01 && rb_wdata[2];
 
-    // reads are answered two clocks later: the request is registered, then the
-    // fields of the addressed slice and the shared register at the offset are, and the
-    // offset picks among them last
+    // reads are answered two clocks later: the request and the decoded offset are
+    // registered, then each field of the addressed slice is registered, cleared unless
+    // its offset is addressed, and the fields are ORed last
     logic [3:0]  request_sel;
     logic        request_read;
-    logic        request_high;
+    logic        request_mapped;
     logic [1:0]  request_slice;
     logic [7:0]  request_offset;
+    logic        request_shared;
     logic        request_side;
+    logic        offset_mapped;
+    logic [10:0] offset_field;
+
+    always_comb begin
+        offset_field = '0;
+        case (reg_offset)
+            8'h00: offset_field[0] = 1'b1;
+            8'h02: offset_field[1] = 1'b1;
+            8'h03: offset_field[2] = 1'b1;
+            8'h04: offset_field[3] = 1'b1;
+            8'h05: offset_field[4] = 1'b1;
+            8'h06: offset_field[5] = 1'b1;
+            8'h07: offset_field[6] = 1'b1;
+            8'h08: offset_field[7] = 1'b1;
+            8'h09: offset_field[8] = 1'b1;
+            8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17:
+                   offset_field[9] = 1'b1;
+            8'h20, 8'h21, 8'h22, 8'h23, 8'h24, 8'h28, 8'h29, 8'h2A, 8'h2B, 8'h2C, 8'h2D, 8'h2E, 8'h2F:
+                   offset_field[10] = 1'b1;
+            default: ;
+        endcase
+    end
+
+    assign offset_mapped = rb_addr[15:8] == 8'd0 && (offset_field != '0 || reg_offset == 8'h01);
+
+    // the slice fields are picked by one flag per field and slice, so the next stage
+    // is an AND-OR of the four slices
+    logic [9:0][3:0] request_pick;
 
     always_ff @(posedge clk_dsp or posedge rst) begin
         if (rst) begin
             request_sel    <= '0;
             request_read   <= 1'b0;
-            request_high   <= 1'b0;
+            request_mapped <= 1'b0;
             request_slice  <= '0;
             request_offset <= '0;
+            request_shared <= 1'b0;
+            request_pick   <= '0;
         end else begin
             request_sel    <= rb_sel;
             request_read   <= selected && !rb_we;
-            request_high   <= rb_addr[15:8] != 8'd0;
+            request_mapped <= offset_mapped;
             request_slice  <= reg_slice;
             request_offset <= reg_offset;
+            request_shared <= rb_addr[15:8] == 8'd0 && offset_field[10];
+            for (int k = 0; k < 10; k++) begin
+                for (int s = 0; s < 4; s++)
+                    request_pick[k][s] <= rb_addr[15:8] == 8'd0 && offset_field[k] && reg_slice == 2'(s);
+            end
         end
     end
 
-    logic [15:0] request_rotation;
-    logic [55:0] request_width;
-    logic [55:0] request_tap;
+    // the lane of every slice is picked with the request, and the slice a clock later
+    logic [3:0][17:0] request_lane;
 
-    assign request_side     = request_slice[1];
-    assign request_rotation = slice_lane_rotation[request_slice];
-    assign request_width    = slice_lane_width[request_slice];
-    assign request_tap      = slice_lane_tap[request_slice];
+    for (genvar s = 0; s < 4; s++) begin : lane_fields
+        always_ff @(posedge clk_dsp or posedge rst) begin
+            if (rst)
+                request_lane[s] <= '0;
+            else
+                request_lane[s] <= {slice_lane_rotation[s][2*reg_offset[2:0] +: 2],
+                                    1'b0, slice_lane_width[s][7*reg_offset[2:0] +: 7],
+                                    1'b0, slice_lane_tap[s][7*reg_offset[2:0] +: 7]};
+        end
+    end
+
+    assign request_side = request_slice[1];
 
     // fields of the addressed slice and side
+    logic [31:0] pick_control;
+    logic [31:0] pick_status;
+    logic [8:0]  pick_sticky;
+    logic [15:0] pick_count;
+    logic [31:0] pick_levels;
+    logic [9:0]  pick_clock;
+    logic [31:0] pick_interval;
+    logic [31:0] pick_tick_offset;
+    logic [15:0] pick_position;
+    logic [17:0] pick_lane;
+
+    always_comb begin
+        pick_control     = '0;
+        pick_status      = '0;
+        pick_sticky      = '0;
+        pick_count       = '0;
+        pick_levels      = '0;
+        pick_clock       = '0;
+        pick_interval    = '0;
+        pick_tick_offset = '0;
+        pick_position    = '0;
+        pick_lane        = '0;
+        for (int s = 0; s < 4; s++) begin
+            pick_control     |= request_pick[0][s] ? {16'd0, offset[s], 7'd0, hold[s]} : 32'd0;
+            pick_status      |= request_pick[1][s] ?
+                                {13'd0, slice_state[s], 3'd0, numbering, delay_valid,
+                                 calibration_failed[s / 2], calibrating[s / 2], needs_probe[s],
+                                 slice_running[s], slice_streaming[s], slice_fifo_up[s], slice_up[s],
+                                 slice_clock_ok[s], slice_train_failed[s], slice_training[s],
+                                 slice_trained[s]} : 32'd0;
+            pick_sticky      |= request_pick[2][s] ? fault_sticky[s] : 9'd0;
+            pick_count       |= request_pick[3][s] ? fault_count[s] : 16'd0;
+            pick_levels      |= request_pick[4][s] ? {6'd0, slice_nominal[s], 6'd0, slice_level[s]} : 32'd0;
+            pick_clock       |= request_pick[5][s] ? slice_clock_count[s] : 10'd0;
+            pick_interval    |= request_pick[6][s] ? slice_tick_interval[s] : 32'd0;
+            pick_tick_offset |= request_pick[7][s] ? slice_tick_offset[s] : 32'd0;
+            pick_position    |= request_pick[8][s] ? marker_position[16*s +: 16] : 16'd0;
+            pick_lane        |= request_pick[9][s] ? request_lane[s] : 18'd0;
+        end
+    end
+
     logic [3:0]  read_sel;
     logic        read_request;
-    logic        read_high;
+    logic        read_valid;
     logic [1:0]  read_slice;
-    logic [7:0]  read_offset;
     logic [31:0] read_control;
     logic [31:0] read_status;
     logic [8:0]  read_sticky;
@@ -696,9 +820,8 @@ module capture #(
         if (rst) begin
             read_sel         <= '0;
             read_request     <= 1'b0;
-            read_high        <= 1'b0;
+            read_valid       <= 1'b0;
             read_slice       <= '0;
-            read_offset      <= '0;
             read_control     <= '0;
             read_status      <= '0;
             read_sticky      <= '0;
@@ -713,70 +836,45 @@ module capture #(
         end else begin
             read_sel         <= request_sel;
             read_request     <= request_read;
-            read_high        <= request_high;
+            read_valid       <= request_mapped;
             read_slice       <= request_slice;
-            read_offset      <= request_offset;
-            read_control     <= {16'd0, offset[request_slice], 7'd0, hold[request_slice]};
-            read_status      <= {13'd0, slice_state[request_slice], 3'd0, numbering, delay_valid,
-                                 calibration_failed[request_side], calibrating[request_side],
-                                 needs_probe[request_slice], slice_running[request_slice],
-                                 slice_streaming[request_slice], slice_fifo_up[request_slice],
-                                 slice_up[request_slice], slice_clock_ok[request_slice],
-                                 slice_train_failed[request_slice], slice_training[request_slice],
-                                 slice_trained[request_slice]};
-            read_sticky      <= fault_sticky[request_slice];
-            read_count       <= fault_count[request_slice];
-            read_levels      <= {6'd0, slice_nominal[request_slice], 6'd0, slice_level[request_slice]};
-            read_clock       <= slice_clock_count[request_slice];
-            read_interval    <= slice_tick_interval[request_slice];
-            read_tick_offset <= slice_tick_offset[request_slice];
-            read_position    <= marker_position[16*request_slice +: 16];
-            read_lane        <= {request_rotation[2*request_offset[2:0] +: 2],
-                                 1'b0, request_width[7*request_offset[2:0] +: 7],
-                                 1'b0, request_tap[7*request_offset[2:0] +: 7]};
-            case (request_offset)
-                8'h20:   read_shared <= {12'd0, calibration_ticks, 3'd0, calibration_step, 7'd0, sync_enable};
-                8'h21:   read_shared <= {25'd0, sync_tap[7*request_side +: 7]};
-                8'h22:   read_shared <= {24'd0, align_margin};
-                8'h23:   read_shared <= {delay_valid, 15'd0, align_delay};
-                8'h24:   read_shared <= {6'd0, clock_tolerance, 6'd0, level_tolerance};
-                8'h28:   read_shared <= launch_marker_count[31:0];
-                8'h29:   read_shared <= launch_marker_count[63:32];
-                8'h2A:   read_shared <= launch_marker_ts[31:0];
-                8'h2B:   read_shared <= launch_marker_ts[63:32];
-                8'h2C:   read_shared <= good_ts[31:0];
-                8'h2D:   read_shared <= good_ts[63:32];
-                8'h2E:   read_shared <= tick_count[31:0];
-                8'h2F:   read_shared <= tick_count[63:32];
-                default: read_shared <= '0;
-            endcase
+            read_control     <= pick_control;
+            read_status      <= pick_status;
+            read_sticky      <= pick_sticky;
+            read_count       <= pick_count;
+            read_levels      <= pick_levels;
+            read_clock       <= pick_clock;
+            read_interval    <= pick_interval;
+            read_tick_offset <= pick_tick_offset;
+            read_position    <= pick_position;
+            read_lane        <= pick_lane;
+            read_shared      <= '0;
+            if (request_shared) begin
+                case (request_offset)
+                    8'h20:   read_shared <= {12'd0, calibration_ticks, 3'd0, calibration_step, 7'd0, sync_enable};
+                    8'h21:   read_shared <= {25'd0, sync_tap[7*request_side +: 7]};
+                    8'h22:   read_shared <= {24'd0, align_margin};
+                    8'h23:   read_shared <= {delay_valid, 15'd0, align_delay};
+                    8'h24:   read_shared <= {6'd0, clock_tolerance, 6'd0, level_tolerance};
+                    8'h28:   read_shared <= launch_marker_count[31:0];
+                    8'h29:   read_shared <= launch_marker_count[63:32];
+                    8'h2A:   read_shared <= launch_marker_ts[31:0];
+                    8'h2B:   read_shared <= launch_marker_ts[63:32];
+                    8'h2C:   read_shared <= good_ts[31:0];
+                    8'h2D:   read_shared <= good_ts[63:32];
+                    8'h2E:   read_shared <= tick_count[31:0];
+                    8'h2F:   read_shared <= tick_count[63:32];
+                    default: read_shared <= '0;
+                endcase
+            end
         end
     end
 
-    logic        read_valid;
     logic [31:0] read_data;
 
-    always_comb begin
-        read_valid = !read_high;
-        read_data  = '0;
-        case (read_offset)
-            8'h00: read_data = read_control;
-            8'h01: read_data = '0;
-            8'h02: read_data = read_status;
-            8'h03: read_data = {23'd0, read_sticky};
-            8'h04: read_data = {16'd0, read_count};
-            8'h05: read_data = read_levels;
-            8'h06: read_data = {22'd0, read_clock};
-            8'h07: read_data = read_interval;
-            8'h08: read_data = read_tick_offset;
-            8'h09: read_data = {{16{read_position[15]}}, read_position};
-            8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17:
-                   read_data = {14'd0, read_lane};
-            8'h20, 8'h21, 8'h22, 8'h23, 8'h24, 8'h28, 8'h29, 8'h2A, 8'h2B, 8'h2C, 8'h2D, 8'h2E, 8'h2F:
-                   read_data = read_shared;
-            default: read_valid = 1'b0;
-        endcase
-    end
+    assign read_data = read_control | read_status | {23'd0, read_sticky} | {16'd0, read_count}
+                       | read_levels | {22'd0, read_clock} | read_interval | read_tick_offset
+                       | {{16{read_position[15]}}, read_position} | {14'd0, read_lane} | read_shared;
 
     always_ff @(posedge clk_dsp or posedge rst) begin
         if (rst) begin

@@ -59,6 +59,35 @@ module capture_slice #(
     output logic [8*2-1:0]     lane_rotation
 );
 
+    // controls from the middle of the unit, registered on arrival
+    logic              leave_in;
+    logic              join_in;
+    logic signed [7:0] offset_in;
+    logic [15:0]       delay_in;
+    logic [9:0]        level_tolerance_in;
+    logic [9:0]        clock_tolerance_in;
+    logic              reset_request_in;
+
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) begin
+            leave_in           <= 1'b0;
+            join_in            <= 1'b0;
+            offset_in          <= '0;
+            delay_in           <= '0;
+            level_tolerance_in <= '0;
+            clock_tolerance_in <= '0;
+            reset_request_in   <= 1'b0;
+        end else begin
+            leave_in           <= leave;
+            join_in            <= join_enable;
+            offset_in          <= offset;
+            delay_in           <= align_delay;
+            level_tolerance_in <= level_tolerance;
+            clock_tolerance_in <= clock_tolerance;
+            reset_request_in   <= reset_request;
+        end
+    end
+
     // slice clock resets: rst_slice follows faults, keep only a dsp reset
     logic fault_reset;
     logic slice_reset_source;
@@ -177,8 +206,8 @@ module capture_slice #(
             count_high   <= '0;
         end else begin
             count_binary <= count_decoded;
-            count_low    <= 10'd256 - clock_tolerance;
-            count_high   <= 10'd256 + clock_tolerance;
+            count_low    <= 10'd256 - clock_tolerance_in;
+            count_high   <= 10'd256 + clock_tolerance_in;
         end
     end
 
@@ -210,10 +239,20 @@ module capture_slice #(
     end
 
     // aligned reader
-    logic reader_fault_level;
-    logic reader_fault_underflow;
-    logic reader_fault_displaced;
-    logic reader_fault_missing;
+    logic [31:0]        reader_pair;
+    logic               reader_valid;
+    logic               reader_running;
+    logic               reader_streaming;
+    logic [2:0]         reader_code;
+    logic               reader_seen;
+    logic signed [15:0] reader_position;
+    logic signed [15:0] reader_need;
+    logic               reader_pass;
+    logic               reader_late;
+    logic               reader_fault_level;
+    logic               reader_fault_underflow;
+    logic               reader_fault_displaced;
+    logic               reader_fault_missing;
 
     capture_reader reader (
         .clk             (clk_dsp),
@@ -223,25 +262,25 @@ module capture_slice #(
         .fifo_empty      (fifo_empty),
         .fifo_level      (level),
         .slice_ready     (slice_up && fifo_up && trained && !training),
-        .leave           (leave),
-        .join_enable     (join_enable),
+        .leave           (leave_in),
+        .join_enable     (join_in),
         .clock_low       (clock_low),
         .launch_clock    (launch_clock),
         .launch_pulse    (launch_pulse),
-        .align_delay     (align_delay),
-        .offset          (offset),
+        .align_delay     (delay_in),
+        .offset          (offset_in),
         .tick_clock      (tick_clock),
-        .level_tolerance (level_tolerance),
-        .out_pair        (out_pair),
-        .out_valid       (out_valid),
-        .running         (running),
-        .streaming       (streaming),
-        .state_code      (reader_state),
-        .marker_seen     (marker_seen),
-        .marker_position (marker_position),
-        .marker_need     (marker_need),
-        .marker_pass     (marker_pass),
-        .late            (late),
+        .level_tolerance (level_tolerance_in),
+        .out_pair        (reader_pair),
+        .out_valid       (reader_valid),
+        .running         (reader_running),
+        .streaming       (reader_streaming),
+        .state_code      (reader_code),
+        .marker_seen     (reader_seen),
+        .marker_position (reader_position),
+        .marker_need     (reader_need),
+        .marker_pass     (reader_pass),
+        .late            (reader_late),
         .fault_level     (reader_fault_level),
         .fault_underflow (reader_fault_underflow),
         .fault_displaced (reader_fault_displaced),
@@ -251,6 +290,45 @@ module capture_slice #(
         .nominal_level   (nominal_level)
     );
 
+    logic       clock_fault;
+    logic       fault_now;
+    logic [4:0] cause_now;
+
+    assign cause_now = {reader_fault_missing, reader_fault_displaced, reader_fault_underflow,
+                        reader_fault_level, clock_fault};
+    assign fault_now = cause_now != 5'd0;
+
+    // outputs to the middle of the unit, registered before they leave the slice
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) begin
+            out_pair        <= '0;
+            out_valid       <= 1'b0;
+            running         <= 1'b0;
+            streaming       <= 1'b0;
+            reader_state    <= '0;
+            marker_seen     <= 1'b0;
+            marker_position <= '0;
+            marker_need     <= '0;
+            marker_pass     <= 1'b0;
+            late            <= 1'b0;
+            fault           <= 1'b0;
+            fault_cause     <= '0;
+        end else begin
+            out_pair        <= reader_pair;
+            out_valid       <= reader_valid;
+            running         <= reader_running;
+            streaming       <= reader_streaming;
+            reader_state    <= reader_code;
+            marker_seen     <= reader_seen;
+            marker_position <= reader_position;
+            marker_need     <= reader_need;
+            marker_pass     <= reader_pass;
+            late            <= reader_late;
+            fault           <= fault_now;
+            fault_cause     <= cause_now;
+        end
+    end
+
     // recovery: hold the slice in reset until its clock has run for two
     // windows, then restart the gearing and release
     typedef enum logic [2:0] {DOWN, GEAR_STOP, GEAR_RESET, GEAR_RELEASE, GEAR_START, UP} recovery_t;
@@ -259,15 +337,9 @@ module capture_slice #(
     logic [3:0] gear_count;
     logic [1:0] good_windows;
     logic       monitor_armed;
-    logic       clock_fault;
 
     assign clock_fault = recovery == UP && monitor_armed && window_judged && !clock_ok;
-
-    assign fault = clock_fault || reader_fault_level || reader_fault_underflow
-                   || reader_fault_displaced || reader_fault_missing;
-    assign fault_cause = {reader_fault_missing, reader_fault_displaced, reader_fault_underflow,
-                          reader_fault_level, clock_fault};
-    assign slice_up = recovery == UP;
+    assign slice_up    = recovery == UP;
 
     always_ff @(posedge clk_dsp or posedge rst_dsp) begin
         if (rst_dsp) begin
@@ -323,7 +395,7 @@ module capture_slice #(
                 UP: begin
                     if (window_judged)
                         monitor_armed <= 1'b1;
-                    if (fault || reset_request) begin
+                    if (fault_now || reset_request_in) begin
                         recovery     <= DOWN;
                         fault_reset  <= 1'b1;
                         good_windows <= '0;

@@ -11,8 +11,8 @@ module capture_sync #(
     input  logic [63:0]     clock_count,
 
     output logic            tick_pulse,
-    output logic            tick_edge,
-    output logic            launch_edge,
+    output logic            tick_ahead,
+    output logic            launch_ahead,
     output logic [63:0]     tick_count,
     output logic            launch_pulse,
     output logic [63:0]     launch_count,
@@ -35,32 +35,39 @@ module capture_sync #(
     output logic [3:0]      probe_slip
 );
 
-    // tick, used for reporting and SYNC only
+    // tick, used for reporting and SYNC only. The edge is registered a clock ahead as
+    // well, so the slices can take it through a register of their own and load their
+    // copies of the counts on the same clock as tick_count and launch_count.
     logic tick_level;
-    logic tick_last;
+    logic tick_early;
+    logic tick_edge;
+    logic launch_edge;
 
-    cdc_sync tick_sync (.clk(clk), .d(tick_in), .q(tick_level));
-
-    // the clocks on which tick_count and launch_count load, for the slices' own copies
-    assign tick_edge   = tick_level && !tick_last;
-    assign launch_edge = tick_edge && sync_enable;
+    cdc_sync tick_sync (.clk(clk), .d(tick_in), .q(tick_early));
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            tick_last    <= 1'b0;
+            tick_level   <= 1'b0;
+            tick_ahead   <= 1'b0;
+            launch_ahead <= 1'b0;
+            tick_edge    <= 1'b0;
+            launch_edge  <= 1'b0;
             tick_pulse   <= 1'b0;
             tick_count   <= '0;
             launch_pulse <= 1'b0;
             launch_count <= '0;
         end else begin
-            tick_last    <= tick_level;
-            tick_pulse   <= tick_level && !tick_last;
-            launch_pulse <= tick_level && !tick_last && sync_enable;
-            if (tick_level && !tick_last) begin
+            tick_level   <= tick_early;
+            tick_ahead   <= tick_early && !tick_level;
+            launch_ahead <= tick_early && !tick_level && sync_enable;
+            tick_edge    <= tick_ahead;
+            launch_edge  <= launch_ahead;
+            tick_pulse   <= tick_edge;
+            launch_pulse <= launch_edge;
+            if (tick_edge)
                 tick_count <= clock_count;
-                if (sync_enable)
-                    launch_count <= clock_count;
-            end
+            if (launch_edge)
+                launch_count <= clock_count;
         end
     end
 
@@ -73,7 +80,7 @@ module capture_sync #(
         if (rst) begin
             sync_timer <= '0;
             sync_level <= 1'b0;
-        end else if (tick_level && !tick_last && sync_enable) begin
+        end else if (launch_edge) begin
             sync_timer <= 5'(SYNC_WIDTH + 4);
             sync_level <= 1'b1;
         end else if (sync_timer != 5'd0) begin

@@ -110,9 +110,16 @@ module capture_sync_side (
         end
     end
 
+    // the end of a measurement is acted on a clock after its launch. No report can
+    // arrive in that clock, so the counts it sees are final.
     logic measure_done;
 
-    assign measure_done = measuring && launch_pulse && launches == 5'(measure_ticks);
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            measure_done <= 1'b0;
+        else
+            measure_done <= measuring && launch_pulse && launches == 5'(measure_ticks) && !measure_start;
+    end
 
     // calibration sweep and slip probe
     typedef enum logic [3:0] {

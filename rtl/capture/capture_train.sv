@@ -47,16 +47,52 @@ module capture_train #(
         return result;
     endfunction
 
-    typedef enum logic [3:0] {
-        IDLE, LOAD, SETTLE_WAIT, MEASURE, UPDATE, STEP_HIGH, STEP_LOW, JUDGE, FINISH,
-        PARK_LOAD, PARK_HIGH, PARK_LOW, VERIFY_SETTLE, VERIFY, CHECK, STORE
+    typedef enum logic [4:0] {
+        IDLE, LOAD, SETTLE_WAIT, MEASURE, JUDGE, SCAN, STEP_HIGH, STEP_LOW, CENTRE,
+        FINISH, PARK_LOAD, PARK_HIGH, PARK_LOW, VERIFY_SETTLE, VERIFY, CHECK, STORE
     } state_t;
 
     state_t     state;
     logic [6:0] tap;
     logic [7:0] count;
+    logic [2:0] position;
+    logic       sweep_done;
 
-    // per-lane sweep results
+    // tap compares, registered. The tap is held for at least a clock before each use.
+    logic tap_first;
+    logic tap_last;
+    logic tap_park_end;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            tap_first    <= 1'b1;
+            tap_last     <= 1'b0;
+            tap_park_end <= 1'b0;
+        end else begin
+            tap_first    <= tap == 7'd0;
+            tap_last     <= tap == 7'(LAST_TAP);
+            tap_park_end <= tap == 7'(LAST_TAP - 1);
+        end
+    end
+
+    // the scan and centre states, decoded a clock ahead, because they enable every
+    // record register
+    logic scanning;
+    logic centring;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            scanning <= 1'b0;
+            centring <= 1'b0;
+        end else begin
+            scanning <= state == JUDGE || (state == SCAN && !(position == 3'd7 && (sweep_done || !tap_last)));
+            centring <= (state == SCAN && position == 3'd7 && sweep_done) || (state == CENTRE && position != 3'd7);
+        end
+    end
+
+    // per-lane records. Lane l sits at index l at rest. A scan rotates all eight past
+    // one judge at index 0 in eight clocks, so the run and eye bookkeeping is built
+    // once rather than once a lane. The classes are not rotated.
     logic [7:0][2:0] first_class;
     logic [7:0]      steady;
     logic [7:0][2:0] run_class;
@@ -65,6 +101,7 @@ module capture_train #(
     logic [7:0]      run_bounded;
     logic [7:0][6:0] best_start;
     logic [7:0][6:0] best_end;
+    logic [7:0][7:0] best_length;
     logic [7:0]      best_low;
     logic [7:0]      best_high;
     logic [7:0]      best_valid;
@@ -76,7 +113,7 @@ module capture_train #(
         assign tap_class[l]     = steady[l] ? first_class[l] : BAD;
     end
 
-    // eye centre per lane, half a bit inside an eye cut by the end of the range
+    // eye centre, half a bit inside an eye cut by the end of the range
     function automatic logic [6:0] eye_centre(input logic [6:0] first, input logic [6:0] last,
                                               input logic low_edge, input logic high_edge);
         if (low_edge && high_edge)
@@ -89,65 +126,161 @@ module capture_train #(
             return 7'd64;
     endfunction
 
-    // registered, and settled well before parking starts
-    logic [7:0][6:0] centre;
-    logic [7:0][7:0] best_length;
+    // judge of the lane at index 0: the run that ends at a change of class or at the
+    // end of the sweep becomes the best eye if it is longer, and the run goes on. The
+    // compares are made a clock ahead, from index 0 in JUDGE and from index 1, the
+    // next lane to arrive, while scanning.
+    logic       change;
+    logic       ending;
+    logic       better;
+    logic [2:0] class_held;
+    logic [2:0] next_run_class;
+    logic [6:0] next_run_start;
+    logic [7:0] next_run_length;
+    logic       next_run_bounded;
+    logic [6:0] next_best_start;
+    logic [6:0] next_best_end;
+    logic [7:0] next_best_length;
+    logic       next_best_low;
+    logic       next_best_high;
+    logic       next_best_valid;
+    logic [2:0] judged;
+    logic [2:0] judged_class;
 
-    for (genvar l = 0; l < 8; l++) begin : centres
-        always_ff @(posedge clk or posedge rst) begin
-            if (rst)
-                centre[l] <= '0;
-            else
-                centre[l] <= eye_centre(best_start[l], best_end[l], best_low[l], best_high[l]);
-        end
+    // the classes of a tap are copied into a ring in JUDGE and turned with the records
+    logic [7:0][2:0] class_ring;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            class_ring <= '0;
+        else if (state == JUDGE)
+            class_ring <= tap_class;
+        else if (scanning)
+            class_ring <= {class_ring[0], class_ring[7:1]};
     end
 
-    // run comparisons, judged a clock ahead. JUDGE comes between the tap's measurement
-    // and UPDATE, and between UPDATE and FINISH, so none of their inputs moves in the
-    // clock before they are used.
-    logic [7:0] run_break;
-    logic       first_tap;
-    logic       sweep_done;
+    assign judged       = scanning ? 3'd1 : 3'd0;
+    assign judged_class = scanning ? class_ring[1] : tap_class[0];
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            run_break <= '0;
-            first_tap <= 1'b0;
+            change     <= 1'b0;
+            better     <= 1'b0;
+            class_held <= '0;
         end else begin
-            for (int l = 0; l < 8; l++)
-                run_break[l] <= tap_class[l] != run_class[l];
-            first_tap <= tap == 7'd0;
+            change     <= judged_class != run_class[judged];
+            better     <= run_class[judged] != BAD
+                          && (!best_valid[judged] || run_length[judged] > best_length[judged]);
+            class_held <= judged_class;
         end
     end
 
-    // best eye per lane, judged in JUDGE and loaded on the next clock: in UPDATE for a
-    // run ended by a change of class, in FINISH for the run that reaches the last tap
-    logic [7:0] best_load;
+    assign ending = sweep_done || (!tap_first && change);
+
+    always_comb begin
+        next_run_class   = run_class[0];
+        next_run_start   = run_start[0];
+        next_run_length  = run_length[0];
+        next_run_bounded = run_bounded[0];
+        if (!sweep_done) begin
+            if (tap_first || change) begin
+                next_run_class   = class_held;
+                next_run_start   = tap;
+                next_run_length  = 8'd1;
+                next_run_bounded = !tap_first;
+            end else begin
+                next_run_length  = run_length[0] + 1'b1;
+            end
+        end
+
+        next_best_start  = best_start[0];
+        next_best_end    = best_end[0];
+        next_best_length = best_length[0];
+        next_best_low    = best_low[0];
+        next_best_high   = best_high[0];
+        next_best_valid  = best_valid[0];
+        if (ending && better) begin
+            next_best_start  = run_start[0];
+            next_best_end    = sweep_done ? 7'(LAST_TAP) : tap - 1'b1;
+            next_best_length = run_length[0];
+            next_best_low    = run_bounded[0];
+            next_best_high   = !sweep_done;
+            next_best_valid  = 1'b1;
+        end
+    end
+
+    // centres, shifted in during the centre scan so that lane l lands at index l
+    logic [7:0][6:0] centre;
+    logic [7:0]      below_centre;
+    logic [6:0]      tap_step;
+
+    assign tap_step = tap + 1'b1;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            best_load   <= '0;
+            centre       <= '0;
+            below_centre <= '0;
+        end else begin
+            if (centring)
+                centre <= {eye_centre(best_start[0], best_end[0], best_low[0], best_high[0]), centre[7:1]};
+            // below_centre[l] is tap < centre[l] while parking, kept by an equality test
+            for (int l = 0; l < 8; l++) begin
+                if (state == FINISH)
+                    below_centre[l] <= centre[l] != 7'd0;
+                else if (state == PARK_LOW && tap_step == centre[l])
+                    below_centre[l] <= 1'b0;
+            end
+        end
+    end
+
+    // lane classes, measured in place
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            first_class <= '0;
+            steady      <= '0;
+        end else if ((state == SETTLE_WAIT || state == VERIFY_SETTLE) && count == 8'(SETTLE - 1)) begin
+            first_class <= current_class;
+            steady      <= '1;
+        end else if (state == MEASURE || state == VERIFY) begin
+            for (int l = 0; l < 8; l++) begin
+                if (current_class[l] != first_class[l])
+                    steady[l] <= 1'b0;
+            end
+        end
+    end
+
+    // lane records, rotated through the judge while scanning. The centre scan turns
+    // only the eye bounds, so the other fields stay in place.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            run_class   <= '0;
+            run_start   <= '0;
+            run_length  <= '0;
+            run_bounded <= '0;
             best_start  <= '0;
             best_end    <= '0;
+            best_length <= '0;
             best_low    <= '0;
             best_high   <= '0;
             best_valid  <= '0;
-            best_length <= '0;
-        end else begin
-            for (int l = 0; l < 8; l++) begin
-                best_load[l] <= state == JUDGE && (sweep_done || (tap != 7'd0 && tap_class[l] != run_class[l]))
-                                && run_class[l] != BAD && (!best_valid[l] || run_length[l] > best_length[l]);
-                if (state == IDLE && train_start) begin
-                    best_valid[l] <= 1'b0;
-                end else if (best_load[l]) begin
-                    best_start[l]  <= run_start[l];
-                    best_end[l]    <= sweep_done ? 7'(LAST_TAP) : tap - 1'b1;
-                    best_length[l] <= run_length[l];
-                    best_low[l]    <= run_bounded[l];
-                    best_high[l]   <= !sweep_done;
-                    best_valid[l]  <= 1'b1;
-                end
-            end
+        end else if (scanning) begin
+            run_class   <= {next_run_class, run_class[7:1]};
+            run_start   <= {next_run_start, run_start[7:1]};
+            run_length  <= {next_run_length, run_length[7:1]};
+            run_bounded <= {next_run_bounded, run_bounded[7:1]};
+            best_start  <= {next_best_start, best_start[7:1]};
+            best_end    <= {next_best_end, best_end[7:1]};
+            best_length <= {next_best_length, best_length[7:1]};
+            best_low    <= {next_best_low, best_low[7:1]};
+            best_high   <= {next_best_high, best_high[7:1]};
+            best_valid  <= {next_best_valid, best_valid[7:1]};
+        end else if (centring) begin
+            best_start  <= {best_start[0], best_start[7:1]};
+            best_end    <= {best_end[0], best_end[7:1]};
+            best_low    <= {best_low[0], best_low[7:1]};
+            best_high   <= {best_high[0], best_high[7:1]};
+        end else if (state == IDLE && train_start) begin
+            best_valid <= '0;
         end
     end
 
@@ -157,16 +290,11 @@ module capture_train #(
             state           <= IDLE;
             tap             <= '0;
             count           <= '0;
+            position        <= '0;
             delay_loadn     <= 1'b1;
             delay_move      <= '0;
             delay_direction <= 1'b0;
             sweep_done      <= 1'b0;
-            first_class     <= '0;
-            steady          <= '0;
-            run_class       <= '0;
-            run_start       <= '0;
-            run_length      <= '0;
-            run_bounded     <= '0;
         end else begin
             case (state)
                 IDLE: begin
@@ -191,19 +319,13 @@ module capture_train #(
                 SETTLE_WAIT: begin
                     count <= count + 1'b1;
                     if (count == 8'(SETTLE - 1)) begin
-                        count       <= '0;
-                        first_class <= current_class;
-                        steady      <= '1;
-                        state       <= MEASURE;
+                        count <= '0;
+                        state <= MEASURE;
                     end
                 end
 
                 MEASURE: begin
                     count <= count + 1'b1;
-                    for (int l = 0; l < 8; l++) begin
-                        if (current_class[l] != first_class[l])
-                            steady[l] <= 1'b0;
-                    end
                     if (count == 8'(DWELL - 1)) begin
                         count <= '0;
                         state <= JUDGE;
@@ -211,33 +333,20 @@ module capture_train #(
                 end
 
                 JUDGE: begin
-                    if (sweep_done)
-                        state <= FINISH;
-                    else
-                        state <= UPDATE;
+                    position <= '0;
+                    state    <= SCAN;
                 end
 
-                UPDATE: begin
-                    for (int l = 0; l < 8; l++) begin
-                        if (first_tap) begin
-                            run_class[l]   <= tap_class[l];
-                            run_start[l]   <= '0;
-                            run_length[l]  <= 8'd1;
-                            run_bounded[l] <= 1'b0;
-                        end else if (run_break[l]) begin
-                            run_class[l]   <= tap_class[l];
-                            run_start[l]   <= tap;
-                            run_length[l]  <= 8'd1;
-                            run_bounded[l] <= 1'b1;
+                SCAN: begin
+                    position <= position + 1'b1;
+                    if (position == 3'd7) begin
+                        if (sweep_done) begin
+                            state <= CENTRE;
+                        end else if (tap_last) begin
+                            sweep_done <= 1'b1;
                         end else begin
-                            run_length[l] <= run_length[l] + 1'b1;
+                            state <= STEP_HIGH;
                         end
-                    end
-                    if (tap == 7'(LAST_TAP)) begin
-                        sweep_done <= 1'b1;
-                        state      <= JUDGE;
-                    end else begin
-                        state <= STEP_HIGH;
                     end
                 end
 
@@ -250,6 +359,12 @@ module capture_train #(
                     delay_move <= '0;
                     tap        <= tap + 1'b1;
                     state      <= SETTLE_WAIT;
+                end
+
+                CENTRE: begin
+                    position <= position + 1'b1;
+                    if (position == 3'd7)
+                        state <= FINISH;
                 end
 
                 FINISH: begin
@@ -268,16 +383,15 @@ module capture_train #(
                 end
 
                 PARK_HIGH: begin
-                    for (int l = 0; l < 8; l++)
-                        delay_move[l] <= tap < centre[l];
-                    state <= PARK_LOW;
+                    delay_move <= below_centre;
+                    state      <= PARK_LOW;
                 end
 
                 PARK_LOW: begin
                     delay_move <= '0;
-                    tap        <= tap + 1'b1;
+                    tap        <= tap_step;
                     count      <= '0;
-                    if (tap == 7'(LAST_TAP - 1))
+                    if (tap_park_end)
                         state <= VERIFY_SETTLE;
                     else
                         state <= PARK_HIGH;
@@ -286,19 +400,13 @@ module capture_train #(
                 VERIFY_SETTLE: begin
                     count <= count + 1'b1;
                     if (count == 8'(SETTLE - 1)) begin
-                        count       <= '0;
-                        first_class <= current_class;
-                        steady      <= '1;
-                        state       <= VERIFY;
+                        count <= '0;
+                        state <= VERIFY;
                     end
                 end
 
                 VERIFY: begin
                     count <= count + 1'b1;
-                    for (int l = 0; l < 8; l++) begin
-                        if (current_class[l] != first_class[l])
-                            steady[l] <= 1'b0;
-                    end
                     if (count == 8'(DWELL - 1))
                         state <= CHECK;
                 end
@@ -311,6 +419,13 @@ module capture_train #(
             endcase
         end
     end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+        if (!rst && (scanning != (state == SCAN) || centring != (state == CENTRE)))
+            $error("capture_train: scan enables out of step with the state");
+    end
+`endif
 
     // registered, because it crosses to the dsp clock
     always_ff @(posedge clk or posedge rst) begin
