@@ -29,7 +29,8 @@ $(UNITS_BUILD)/%.log: tests/unit/units/%.sv $(UNITS_SOURCES) units-force
 	grep -q '^PASS' $@
 
 # each copy has one planted fault that its testbench must report
-UNITS_MUTANTS := histogram_forward trigger_shorter crc_first_bits spi_bit_order crc_engine_stage
+UNITS_MUTANTS := histogram_forward trigger_shorter crc_first_bits spi_bit_order crc_engine_stage \
+    crc_trailing_lanes crc_following_start
 
 units-mutants: $(foreach mutant,$(UNITS_MUTANTS),$(UNITS_BUILD)/mutants/$(mutant).log)
 	@echo "units-mutants: every planted fault was reported"
@@ -39,11 +40,15 @@ MUTANT_histogram_forward := rtl/lookup/histogram_lane.sv lookup_tb \
 MUTANT_trigger_shorter := rtl/trigger/trigger_unit.sv trigger_tb \
     s/remaining_scan\[2:0\] > 3'(lane)/remaining_scan[2:0] >= 3'(lane)/
 MUTANT_crc_first_bits := rtl/misc/stage_crc_lanes.sv stage_crc_tb \
-    s/invert = WIDTH'({SECOND_BITS{1'b1}});/invert = '0;/
+    s/OPENING\[32\*engine_lane +: 32\]/OPENING[0 +: 32]/
 MUTANT_spi_bit_order := rtl/misc/converter_spi.sv spi_tb \
     s/spi_mosi\[port\] <= shift_out\[FRAME-1\];/spi_mosi[port] <= shift_out[0];/
 MUTANT_crc_engine_stage := rtl/misc/stage_crc_lanes.sv stage_crc_tb \
-    s/flush \&\& closing_final;/flush \&\& closing_late;/
+    s/!arm \&\& engine_closing;/!arm \&\& closing;/
+MUTANT_crc_trailing_lanes := rtl/misc/stage_crc_lanes.sv stage_crc_tb \
+    s/trailing <= ~(running ? end_lane_held : end_lane_open);/trailing <= '0;/
+MUTANT_crc_following_start := rtl/misc/stage_crc_serial.sv stage_crc_tb \
+    s/(opened_last ? following_due : next_due)/next_due/
 
 $(UNITS_BUILD)/mutants/%.log: units-force
 	mkdir -p $(UNITS_BUILD)/mutants/$*

@@ -146,59 +146,38 @@ least significant bit first. The full-rate stages take the eight lanes of a cloc
 samples at the correction output. The cascade stage takes 16-bit outputs and the memory
 stage 32-bit words.
 
-A write of 1 to CONTROL bit 0 arms all five stages with CRC_START. A full-rate stage's
-window opens at its first valid sample with timestamp CRC_START or later. The cascade
-stage's window opens at the first output j with j·R at or after CRC_START, and the memory
-stage's at the first word whose first output index j has j·R at or after CRC_START. These
-two stages take R when they are armed and again when each window opens. An R taken
-when a window opens applies to samples from the third clock after the window's first
-sample on. Each window then
-takes its stage's LENGTH valid samples (or words) and closes. Clocks without valid
-samples are skipped. LENGTH values below 2 run over 2 samples at the full-rate stages,
-and values below 1 over 1 sample at the other two. With CRC_PERIOD zero the stage then
-stops.
+A write of 1 to CONTROL bit 0 arms all five stages. Each stage then takes CRC_START,
+CRC_PERIOD and its LENGTH into its own registers and clears its window count, so writes
+to those registers never change the windows of the current arm. The windows follow the
+rule of the data path chapter (Stage CRCs). A full-rate stage compares the timestamp of
+lane 0 of each clock with the next start and opens the window in the start's lane, or in
+lane 0 when the start lies in an earlier clock. The cascade stage compares j·R of each
+output, and the memory stage j·R of each word's first output, with the next start, where
+R is taken from ``ratio_log2`` as it arrives with the sample. A write of 2 disarms all
+stages. An arm or a disarm drops a window that is still open. The result of a window whose
+last sample arrived before a disarm still lands, while an arm drops it.
 
-With a nonzero CRC_PERIOD the starts are CRC_START + k·CRC_PERIOD. A window takes in
-every start up to and including its first sample, and the next window opens at the first
-valid sample at or after the next start. A start that falls inside a window is not lost.
-At the cascade and memory stages it opens the next window at the first sample after the
-window. A full-rate stage is busy until the end of the clock after the one that holds the
-window's last sample, and a start that falls before that opens the next window at the
-first valid sample after it. For example, a full-rate window over samples 100 to 119
-followed by a start at 110 gives a next window that opens at sample 128.
+The acknowledge comes two clocks after rb_sel. A register write lands, and an arm or a
+disarm reaches the stages, in the clock of the acknowledge. A stage decides on a window
+two clocks after the arm at the earliest, so a window that opens right after an arm uses
+the new settings.
 
-The starts are followed at one period a clock, which keeps up with the stream for periods
-of 8 full-rate samples or more. Shorter periods always leave a start waiting when a stage
-comes free, so they give back-to-back windows. The stage must be armed before CRC_START
-is reached, because the samples that went before the arm are never seen.
+A full-rate stage clears the lanes ahead of the window's first sample in its opening
+clock. Its first value is the all-ones preset moved back over the cleared lanes, one of
+eight constants. It also clears the lanes after the window's last sample in the closing
+clock, and feeds them in as zeros. Those zeros are then taken back out of the signature,
+one lane a clock, by the inverse of the CRC step over one lane of zero bits. This takes
+up to seven clocks and is the reason that a full-rate stage waits eight clocks after a
+window before it opens the next. RESULT and the window count change 8 to 15 clocks
+after the clock in which the window's last sample is at the unit's input, and 6 clocks
+after it at the cascade and memory stages.
 
-The result of a full-rate stage is ready 6 clocks after the clock that holds the last
-sample of its window, and that of the other two stages 5 clocks after it. The inputs are
-registered twice, once at the unit's boundary and once in the stage, so that the start
-comparisons are made a clock ahead, and the full-rate stages take one more clock to move
-the window's lanes. The CRC engine (``crc32_parallel``) adds one more clock in every
-stage. With its DATA_PARTS parameter at n of 1 or more, the data part of the XOR tree is
-registered in n slices of the data word and added to the state part a clock later, which
-keeps the data tree out of the state feedback. The full-rate stages use 4 slices, the
-cascade and memory stages 1. With DATA_PARTS at 0, as in the acquisition reader, the
-engine has no such register. The window
-count increments when the result is ready. A result is computed for each window, even
-when windows close on every other clock, and RESULT holds the last one.
-
-An arm, a disarm or a reset that reaches a full-rate stage in the clock in which a window
-ends there, or in any of the three clocks after it, drops that window's result, which is
-then neither counted nor kept in RESULT.
-
-Each stage keeps its own copy of the reset, of the arm and disarm strobes and of
-CRC_START, CRC_PERIOD and its LENGTH, all decoded from its own registered copy of the bus.
-The acknowledge comes two clocks after rb_sel, and an arm or a disarm reaches the stages
-with it. A write of CRC_START, CRC_PERIOD or LENGTH is decoded into a strobe first and
-takes effect a clock after the acknowledge, before the next access can reach the unit. A
-full-rate stage uses a new LENGTH from the clock after that. A read of
-CRC_START or CRC_PERIOD returns the capture stage's copy, which always equals the others.
-``make build/units/ooc/stage_crcs.txt`` places the unit (``stage_crcs``) out of context
-at 133 MHz, seed 1, and reached 133.33 MHz. The same nextpnr command reached 143.27 MHz
-with seed 2 and 140.96 MHz with seed 3.
+The inputs are registered at the unit's boundary. The stages compare the starts a clock
+ahead of the window decision. The CRC engine of every stage registers the data part of
+its XOR tree (in 4 slices of the data word at the full-rate stages, in 1 at the others)
+and adds it to the state part a clock later, which keeps the data tree out of the state
+feedback. The cascade and memory stages keep the start after the next one as well, so
+that a window can open on the sample right after the previous window's last.
 
 Word address 0x000200 + offset. Stage n is 0 capture, 1 lookup, 2 correction, 3 cascade,
 4 memory stream.

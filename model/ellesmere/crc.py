@@ -37,21 +37,23 @@ def crc32_samples(values, width, register=0xFFFFFFFF):
 def windows(timestamps, values, width, start, length, period=0, full_rate=False):
     """Latched CRCs of a stage: [(first timestamp, crc)] per window.
 
-    A window opens at the first sample with timestamp >= start + k * period and closes after
-    length samples, at least 2 at a full-rate stage and at least 1 at the others. Each window
-    takes the next start after its opening sample. A full-rate stage is busy up to the end of
-    the DSP clock after the one holding the window's last sample, and a start that falls
-    before that opens at the first sample after it. At the other stages such a start opens
-    at the first sample after the window. A window still open at the end of the data is not
-    reported.
+    Window k opens at the first sample with timestamp >= start + k * period that comes
+    after the stage is free again, and closes after length samples (at least 1). A
+    full-rate stage is free from the eighth DSP clock after the one holding the window's
+    last sample, the other stages from the sample after it. With period 0 only window 0
+    is taken. A window still open at the end of the data is not reported.
     """
     timestamps = np.asarray(timestamps, dtype=np.int64)
     values = np.asarray(values)
-    length = max(int(length), 2 if full_rate else 1)
+    length = max(int(length), 1)
     result = []
     position = 0
-    target = start
+    free = None
+    k = 0
     while True:
+        target = start + k * period
+        if free is not None:
+            target = max(target, free)
         index = position + int(np.searchsorted(timestamps[position:], target, side="left"))
         if index + length > len(values):
             break
@@ -60,7 +62,6 @@ def windows(timestamps, values, width, start, length, period=0, full_rate=False)
         position = index + length
         if period <= 0 or position >= len(timestamps):
             break
-        target = start + period * ((opened - start) // period + 1)
-        busy_end = (last // LANES + 2) * LANES if full_rate else last + 1
-        target = max(target, busy_end)
+        k += 1
+        free = (last // LANES + 8) * LANES if full_rate else last + 1
     return result

@@ -139,10 +139,10 @@ def test_memory_reset_marks_unread_records_lost():
 def test_stage_crc_start_after_a_window():
     segments = [system.Segment(0, 3000, 8)]
     result = system.acquire(stimulus()[:, :6000], system.Settings(t0=T0, records=0), segments)
-    # busy through the clock after the last one of the window
-    assert [w[0] for w in result.crc("capture", T0 + 100, 20, 21)][:3] == [T0 + 100, T0 + 128, T0 + 160]
-    assert [w[0] for w in result.crc("capture", T0 + 100, 20, 30)][:3] == [T0 + 100, T0 + 130, T0 + 160]
-    assert [w[0] for w in result.crc("capture", T0 + 100, 1, 1)][:3] == [T0 + 100, T0 + 112, T0 + 128]
+    # free from the eighth clock after the one holding the window's last sample
+    assert [w[0] for w in result.crc("capture", T0 + 100, 20, 21)][:3] == [T0 + 100, T0 + 176, T0 + 256]
+    assert [w[0] for w in result.crc("capture", T0 + 100, 20, 300)][:3] == [T0 + 100, T0 + 400, T0 + 700]
+    assert [w[0] for w in result.crc("capture", T0 + 100, 1, 1)][:3] == [T0 + 100, T0 + 160, T0 + 224]
 
     stamps, values = result.stage("cascade")
     windows = result.crc("cascade", int(stamps[10]), 4, 8)

@@ -25,219 +25,199 @@ module stage_crc_lanes #(
 
     localparam int BITS = LANES * WIDTH;
     localparam int LANE_BITS = $clog2(LANES);
-    localparam int SECOND_BITS = 32 - WIDTH;
     localparam int COUNT_BITS = 32 - LANE_BITS;
+    localparam int PARTS = LANES / 2;
+    localparam int PART_WIDTH = BITS / PARTS;
+    localparam logic [31:0] POLYNOMIAL = 32'hEDB88320;
 
-    // The unit registers the inputs once, and the second register here lets the
-    // schedule flags be formed a clock ahead.
-    logic [BITS-1:0]     data_early;
-    logic [BITS-1:0]     data_in;
-    logic                valid_early;
-    logic                valid_in;
-    logic [63:LANE_BITS] clock_early;
-    logic [63:LANE_BITS] clock_in;
-
-    assign data_early  = data;
-    assign clock_early = ts[63:LANE_BITS];
-    assign valid_early = valid;
-
-    always_ff @(posedge clk) begin
-        data_in  <= data_early;
-        clock_in <= clock_early;
-        valid_in <= !rst && valid_early;
-    end
-
-    // The clock after an arm only loads the schedule flags, and a disarm waits one
-    // clock, so both act on the same samples as without the extra input register.
-    logic settle;
-    logic disarm_late;
-    logic flush;
-
-    always_ff @(posedge clk) begin
-        settle      <= !rst && arm;
-        disarm_late <= !rst && disarm;
-    end
-
-    assign flush = rst || arm || disarm_late;
-
-    // Window length minus one, at least 1. It is registered once more before use, so
-    // that the lane sums below can be formed a clock ahead from the same value.
-    logic [31:0]           length_last;
-    logic [COUNT_BITS-1:0] span;
-    logic                  span_zero;
-    logic                  span_one;
-    logic [LANE_BITS-1:0]  last_lane;
-    logic                  dense;
-    logic                  single;
-
-    always_ff @(posedge clk) begin
-        length_last <= length < 32'd2 ? 32'd1 : length - 32'd1;
-        span        <= length_last[31:LANE_BITS];
-        span_zero   <= length_last[31:LANE_BITS] == '0;
-        span_one    <= length_last[31:LANE_BITS] == COUNT_BITS'(1);
-        last_lane   <= length_last[LANE_BITS-1:0];
-        dense       <= period != 32'd0 && period < 32'(LANES);
-        single      <= period == 32'd0;
-    end
-
-    // start schedule. The next start moves on by one period a clock, which keeps up
-    // with the timestamp for periods of a clock or more. Shorter periods always have a
-    // start waiting once the busy clock is over, so the stage then just opens at the
-    // first valid sample after it. The flags compare against the clock one stage ahead.
-    logic [63:0] next_start;
-    logic [63:0] following;
-    logic [63:0] opened;
-    logic        opened_any;
-    logic        advance;
-    logic        due;
-    logic        same;
-    logic        start_new_late;
-    logic        due_new;
-
-    assign advance = armed && due;
-
-    // Compares are written as the borrow of a subtraction, so that each maps to its own
-    // carry chain. Yosys otherwise shares one subtractor between a pair of compares and
-    // adds a zero detect behind it.
-    function automatic logic at_most(input logic [63:0] low, input logic [63:0] high);
-        /* verilator lint_off UNUSEDSIGNAL */
-        logic [64:0] difference;
-        /* verilator lint_on UNUSEDSIGNAL */
-        difference = {1'b0, high} - {1'b0, low};
-        return !difference[64];
+    // reflected crc-32 steps
+    function automatic logic [31:0] feed(input logic [31:0] state, input logic [BITS-1:0] bits, input int count);
+        logic [31:0] next;
+        logic        feedback;
+        next = state;
+        for (int i = 0; i < count; i++) begin
+            feedback = next[0] ^ bits[i];
+            next     = next >> 1;
+            if (feedback)
+                next = next ^ POLYNOMIAL;
+        end
+        return next;
     endfunction
 
-    // Each start the schedule can move to is compared on its own, and the flag is
-    // picked after the compare. This keeps the select out of the carry chains.
-    logic [63:0] start_following;
-    logic [63:0] following_following;
-    logic [63:0] held_following;
-    logic        following_due;
-    logic        held_due;
-    logic        following_same;
-    logic        held_same;
-    logic        following_new;
-    logic        held_new;
+    function automatic logic [31:0] unfeed_zeros(input logic [31:0] state, input int count);
+        logic [31:0] previous;
+        logic        feedback;
+        previous = state;
+        for (int i = 0; i < count; i++) begin
+            feedback = previous[31];
+            if (feedback)
+                previous = previous ^ POLYNOMIAL;
+            previous = {previous[30:0], feedback};
+        end
+        return previous;
+    endfunction
 
-    assign start_following     = start + 64'(period);
-    assign following_following = following + 64'(period);
-    assign held_following      = next_start + 64'(period);
-    assign following_due       = at_most(64'(following[63:LANE_BITS]), 64'(clock_early));
-    assign held_due            = at_most(64'(next_start[63:LANE_BITS]), 64'(clock_early));
-    assign following_same      = following_due && at_most(64'(clock_early), 64'(following[63:LANE_BITS]));
-    assign held_same           = held_due && at_most(64'(clock_early), 64'(next_start[63:LANE_BITS]));
-    assign following_new       = !at_most(following, opened);
-    assign held_new            = !at_most(next_start, opened);
+    function automatic logic [32*32-1:0] state_masks();
+        logic [32*32-1:0] masks;
+        logic [31:0]      column;
+        for (int j = 0; j < 32; j++) begin
+            column = feed(32'd1 << j, '0, BITS);
+            for (int k = 0; k < 32; k++)
+                masks[k*32 + j] = column[k];
+        end
+        return masks;
+    endfunction
+
+    function automatic logic [32*32-1:0] undo_masks();
+        logic [32*32-1:0] masks;
+        logic [31:0]      column;
+        for (int j = 0; j < 32; j++) begin
+            column = unfeed_zeros(32'd1 << j, WIDTH);
+            for (int k = 0; k < 32; k++)
+                masks[k*32 + j] = column[k];
+        end
+        return masks;
+    endfunction
+
+    function automatic logic [32*BITS-1:0] data_masks();
+        logic [32*BITS-1:0] masks;
+        logic [BITS-1:0]    unit;
+        logic [31:0]        column;
+        for (int j = 0; j < BITS; j++) begin
+            unit    = '0;
+            unit[j] = 1'b1;
+            column  = feed(32'd0, unit, BITS);
+            for (int k = 0; k < 32; k++)
+                masks[k*BITS + j] = column[k];
+        end
+        return masks;
+    endfunction
+
+    // Register value after the opening clock's state part, for a window whose first
+    // sample sits in lane s. The cleared lanes ahead of it then carry the preset of
+    // all ones up to lane s.
+    function automatic logic [32*LANES-1:0] opening_values();
+        logic [32*LANES-1:0] values;
+        for (int lane = 0; lane < LANES; lane++)
+            values[32*lane +: 32] = feed(32'hFFFF_FFFF, '0, (LANES - lane) * WIDTH);
+        return values;
+    endfunction
+
+    localparam logic [32*32-1:0]    STATE_MASK = state_masks();
+    localparam logic [32*32-1:0]    UNDO_MASK  = undo_masks();
+    localparam logic [32*BITS-1:0]  DATA_MASK  = data_masks();
+    localparam logic [32*LANES-1:0] OPENING    = opening_values();
+
+    // settings, taken at the arm
+    logic [63:0]           next_start;
+    logic [31:0]           step;
+    logic [31:0]           length_less;
+    logic                  opening;
 
     always_ff @(posedge clk) begin
         if (arm) begin
-            next_start <= start;
-            following  <= start_following;
-        end else if (advance) begin
-            next_start <= following;
-            following  <= following_following;
-        end else begin
-            following  <= held_following;
+            next_start  <= start;
+            step        <= period;
+            length_less <= length == 32'd0 ? 32'd0 : length - 32'd1;
+        end else if (opening) begin
+            next_start <= next_start + 64'(step);
         end
-        due            <= !arm && (advance ? following_due : held_due);
-        same           <= !arm && (advance ? following_same : held_same);
-        start_new_late <= arm || !opened_any || held_new;
-        due_new        <= !arm && (advance ? following_due && (!opened_any || following_new) :
-                                             held_due && (!opened_any || held_new));
     end
 
-    // last lane of a window that opens in the start's own lane
-    logic [LANE_BITS-1:0] start_lane_next;
-    logic                 wraps_same;
-    logic [LANE_BITS-1:0] end_lane_same;
-
-    assign start_lane_next = arm ? start[LANE_BITS-1:0] :
-                             advance ? following[LANE_BITS-1:0] : next_start[LANE_BITS-1:0];
-
-    logic [LANES-1:0]     ahead_of_start;
+    logic [COUNT_BITS-1:0] span;
+    logic [LANE_BITS-1:0]  last_offset;
+    logic                  span_zero;
+    logic                  span_one;
+    logic                  single;
 
     always_ff @(posedge clk) begin
-        {wraps_same, end_lane_same} <= (LANE_BITS + 1)'(start_lane_next) +
-                                       (LANE_BITS + 1)'(length_last[LANE_BITS-1:0]);
-        for (int lane = 0; lane < LANES; lane++)
-            ahead_of_start[lane] <= lane < int'(start_lane_next);
+        span        <= length_less[31:LANE_BITS];
+        last_offset <= length_less[LANE_BITS-1:0];
+        span_zero   <= length_less[31:LANE_BITS] == '0;
+        span_one    <= length_less[31:LANE_BITS] == COUNT_BITS'(1);
+        single      <= step == 32'd0;
     end
 
-    // A start that passes while the stage is busy is held as pending. Whether it came
-    // after the last opening is known a clock later, so it is held as a candidate first.
-    logic                 pending;
-    logic                 candidate;
-    logic                 pending_now;
-    logic                 closing_reg;
-    logic                 open_now;
-    logic                 starts_here;
-    logic [LANE_BITS-1:0] first_lane;
-    logic                 wraps;
-    logic [LANE_BITS-1:0] end_lane_open;
+    // Start compare, a clock ahead of the decision. The lanes to clear in the opening
+    // clock are decoded here too, for a start in this clock and for one in an earlier
+    // clock, so that the decision only picks between them.
+    logic [BITS-1:0]      data_in;
+    logic                 valid_in;
+    logic                 due;
+    logic                 same;
+    logic [LANE_BITS-1:0] start_lane;
+    logic [LANE_BITS-1:0] end_same;
+    logic                 wraps_same;
+    logic [LANES-1:0]     ahead_same;
+    logic [LANES-1:0]     after_same;
+    logic [LANES-1:0]     after_whole;
 
-    assign pending_now = pending || (candidate && start_new_late);
-    assign open_now    = armed && !closing_reg && (pending_now || due_new);
-    assign starts_here = valid_in && !running && open_now;
-    assign first_lane  = pending_now || !same ? '0 : next_start[LANE_BITS-1:0];
-    assign wraps         = !pending_now && same && wraps_same;
-    assign end_lane_open = pending_now || !same ? last_lane : end_lane_same;
+    always_ff @(posedge clk) begin
+        data_in    <= data;
+        valid_in   <= !rst && valid;
+        due        <= {1'b0, ts[63:LANE_BITS]} >= {1'b0, next_start[63:LANE_BITS]};
+        same       <= ts[63:LANE_BITS] == next_start[63:LANE_BITS];
+        start_lane <= next_start[LANE_BITS-1:0];
+        {wraps_same, end_same} <= (LANE_BITS + 1)'(next_start[LANE_BITS-1:0]) + (LANE_BITS + 1)'(last_offset);
+        for (int lane = 0; lane < LANES; lane++) begin
+            ahead_same[lane]  <= lane < int'(next_start[LANE_BITS-1:0]);
+            after_same[lane]  <= lane > int'(LANE_BITS'(next_start[LANE_BITS-1:0] + last_offset));
+            after_whole[lane] <= lane > int'(last_offset);
+        end
+    end
 
-    // window extent in clocks
-    logic [COUNT_BITS-1:0] remaining;
-    logic                  last_clock;
+    // window decision
+    logic                  settle;
+    logic [2:0]            rest;
     logic                  take;
     logic                  ends_here;
-    logic [LANE_BITS-1:0]  end_lane;
+    logic [LANE_BITS-1:0]  first_lane;
+    logic [LANE_BITS-1:0]  end_lane_open;
+    logic                  wraps;
+    logic [LANES-1:0]      after_open;
+    logic [COUNT_BITS-1:0] remaining;
+    logic                  extra_clock;
+    logic                  last_clock;
+    logic [LANE_BITS-1:0]  end_lane_held;
+    logic [LANES-1:0]      after_held;
 
-    assign take      = valid_in && (running || open_now);
-    assign ends_here = starts_here ? span_zero && !wraps : running && valid_in && last_clock;
+    assign opening       = armed && valid_in && !running && rest == 3'd0 && due;
+    assign first_lane    = same ? start_lane : '0;
+    assign end_lane_open = same ? end_same : last_offset;
+    assign wraps         = same && wraps_same;
+    assign after_open    = same ? after_same : after_whole;
+    assign take          = valid_in && (running || opening);
+    assign ends_here     = opening ? span_zero && !wraps : running && valid_in && last_clock;
 
     always_ff @(posedge clk) begin
-        if (rst || disarm_late) begin
-            armed     <= 1'b0;
-            running   <= 1'b0;
-            pending   <= 1'b0;
-            candidate <= 1'b0;
-        end else if (arm) begin
-            armed      <= 1'b0;
-            running    <= 1'b0;
-            pending    <= 1'b0;
-            candidate  <= 1'b0;
-            opened_any <= 1'b0;
+        settle <= !rst && arm;
+        if (rst || arm || disarm) begin
+            armed   <= 1'b0;
+            running <= 1'b0;
+            rest    <= 3'd0;
         end else begin
             if (settle)
                 armed <= 1'b1;
-
+            else if (opening && single)
+                armed <= 1'b0;
             if (take)
                 running <= !ends_here;
-
-            if (starts_here) begin
-                armed      <= !single;
-                opened_any <= 1'b1;
-                pending    <= dense || (same && pending_now && next_start[LANE_BITS-1:0] != '0);
-                candidate  <= 1'b0;
-            end else begin
-                pending   <= pending_now;
-                candidate <= advance;
-            end
+            if (take && ends_here)
+                rest <= 3'd7;
+            else if (rest != 3'd0)
+                rest <= rest - 3'd1;
         end
     end
 
-    // The window extent only matters while a window is open. It is loaded on every
-    // clock outside one, which includes the opening clock, so the opening decision
-    // stays off its enables. A window that wraps holds the count for its first clock
-    // instead of loading one more, which keeps the wrap off the count's load. The
-    // opening sample is kept for the schedule compares.
-    logic extra_clock;
-
+    // Clocks left in the window. A window whose lanes run past a clock boundary takes
+    // one clock more than its length alone gives, which is held apart from the count.
     always_ff @(posedge clk) begin
-        if (starts_here)
-            opened <= {clock_in, first_lane};
         if (!running) begin
-            remaining   <= span;
-            extra_clock <= wraps;
-            last_clock  <= wraps ? span_zero : span_one;
-            end_lane    <= end_lane_open;
+            remaining     <= span;
+            extra_clock   <= wraps;
+            last_clock    <= wraps ? span_zero : span_one;
+            end_lane_held <= end_lane_open;
+            after_held    <= after_open;
         end else if (valid_in) begin
             if (extra_clock) begin
                 extra_clock <= 1'b0;
@@ -249,142 +229,122 @@ module stage_crc_lanes #(
         end
     end
 
-    // Lanes ahead of the window's first sample are cleared. The window is then moved
-    // up so that its last sample sits in the top lane, so the engine ends on it and no
-    // lanes have to be taken back out. The carry is cleared between windows, which
-    // always have an idle clock between them.
-    logic [BITS-1:0]      window_data;
-    logic                 take_reg;
-    logic                 hold_reg;
-    logic                 open_reg;
-    logic                 wraps_reg;
-    logic                 closing_late;
-    logic [LANE_BITS-1:0] end_reg;
-    logic [LANE_BITS-1:0] head_reg;
-    logic [LANE_BITS-1:0] head_lane;
-
-    // The lanes are cleared behind their register, so the window's opening drives
-    // eight flip-flops rather than every data bit.
-    logic [BITS-1:0]  window_raw;
-    logic [LANES-1:0] lane_clear;
+    // The lanes outside the window are cleared a clock after the decision, from
+    // registered flags, because the message register is spread over much of the die.
+    logic [BITS-1:0]      data_late;
+    logic [LANES-1:0]     lane_clear;
+    logic                 late_open;
+    logic                 late_take;
+    logic                 late_closing;
+    logic [LANE_BITS-1:0] late_lane;
+    logic [LANE_BITS-1:0] trailing;
 
     always_ff @(posedge clk) begin
-        window_raw <= data_in;
+        data_late <= data_in;
         for (int lane = 0; lane < LANES; lane++)
-            lane_clear[lane] <= starts_here && !pending_now && same && ahead_of_start[lane];
+            lane_clear[lane] <= (opening && same && ahead_same[lane]) ||
+                                (ends_here && (running ? after_held[lane] : after_open[lane]));
+        late_open    <= opening;
+        late_lane    <= first_lane;
+        late_take    <= !rst && !arm && !disarm && take;
+        late_closing <= !rst && !arm && !disarm && take && ends_here;
+        if (take && ends_here)
+            trailing <= ~(running ? end_lane_held : end_lane_open);
     end
 
-    always_comb begin
-        for (int lane = 0; lane < LANES; lane++)
-            window_data[WIDTH * lane +: WIDTH] = lane_clear[lane] ? '0 : window_raw[WIDTH * lane +: WIDTH];
-    end
+    logic [BITS-1:0]      message;
+    logic                 message_open;
+    logic                 message_take;
+    logic [LANE_BITS-1:0] message_lane;
+    logic                 closing;
 
     always_ff @(posedge clk) begin
-        end_reg      <= running ? end_lane : end_lane_open;
-        head_reg     <= running ? head_lane : ~last_lane;
-        open_reg     <= starts_here;
-        wraps_reg    <= wraps;
-        take_reg     <= !flush && take;
-        hold_reg     <= !flush && !take && running;
-        closing_reg  <= !flush && ends_here;
-        closing_late <= !flush && closing_reg;
-        if (!running)
-            head_lane <= ~last_lane;
-    end
-
-    logic [BITS-WIDTH-1:0]   carry;
-    logic [2*BITS-WIDTH-1:0] joined;
-    logic [BITS+3*WIDTH-1:0] by_four;
-    logic [BITS+WIDTH-1:0]   by_two;
-    logic [BITS-1:0]         shifted;
-
-    assign joined  = {window_data, carry};
-    assign by_four = end_reg[2] ? joined[4 * WIDTH +: BITS + 3 * WIDTH] : joined[0 +: BITS + 3 * WIDTH];
-    assign by_two  = end_reg[1] ? by_four[2 * WIDTH +: BITS + WIDTH] : by_four[0 +: BITS + WIDTH];
-    assign shifted = end_reg[0] ? by_two[WIDTH +: BITS] : by_two[0 +: BITS];
-
-    // After the move the first sample sits in lane head_reg, which depends on the
-    // length only. Its clock, or the next one taken when the window wraps, inverts the
-    // window's first 32 bits. With the register at zero the leading zero lanes leave
-    // it at zero, and the inversion stands in for the all-ones preset.
-    logic             head_wait;
-    logic             head_now;
-    logic             spill;
-    logic [BITS-1:0]  inversion;
-
-    assign head_now = take_reg && ((open_reg && !wraps_reg) || head_wait);
-
-    always_ff @(posedge clk) begin
-        if (flush) begin
-            head_wait <= 1'b0;
-            spill     <= 1'b0;
-        end else begin
-            if (open_reg)
-                head_wait <= wraps_reg;
-            else if (take_reg)
-                head_wait <= 1'b0;
-            if (take_reg)
-                spill <= head_now && head_reg == LANE_BITS'(LANES - 1);
-        end
-    end
-
-    always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
-            logic [WIDTH-1:0] invert;
-            invert = '0;
-            if (head_now && lane == int'(head_reg))
-                invert = '1;
-            if ((head_now && lane == int'(head_reg) + 1) || (spill && take_reg && lane == 0))
-                invert = WIDTH'({SECOND_BITS{1'b1}});
-            inversion[WIDTH * lane +: WIDTH] = invert;
+            if (lane_clear[lane])
+                message[WIDTH*lane +: WIDTH] <= '0;
+            else
+                message[WIDTH*lane +: WIDTH] <= data_late[WIDTH*lane +: WIDTH];
         end
+        message_open <= late_open;
+        message_lane <= late_lane;
+        message_take <= !rst && !arm && late_take;
+        closing      <= !rst && !arm && late_closing;
     end
 
-    logic [BITS-1:0] message_reg;
-    logic            take_late;
-    logic            hold_late;
+    // The data part of the tree is registered in slices and joins the state part a
+    // clock later, which keeps it out of the state feedback.
+    logic [32*PARTS-1:0]  part_terms;
+    logic                 engine_open;
+    logic                 engine_take;
+    logic [LANE_BITS-1:0] engine_lane;
+    logic [31:0]          data_term;
+    logic [31:0]          state_term;
+    logic [31:0]          engine_crc;
 
     always_ff @(posedge clk) begin
-        if (take_reg)
-            carry <= window_data[BITS-1:WIDTH];
-        else if (!hold_reg)
-            carry <= '0;
-        message_reg <= take_reg ? shifted ^ inversion : BITS'(32'hFFFF_FFFF);
-        take_late   <= !flush && take_reg;
-        hold_late   <= !flush && hold_reg;
+        for (int k = 0; k < 32; k++)
+            for (int part = 0; part < PARTS; part++)
+                part_terms[32*part + k] <= ^(message[PART_WIDTH*part +: PART_WIDTH]
+                                             & DATA_MASK[k*BITS + PART_WIDTH*part +: PART_WIDTH]);
+        engine_open <= message_open;
+        engine_take <= !rst && !arm && message_take;
+        engine_lane <= message_lane;
     end
 
-    // Outside a window every clock loads the preset and shifts in 32 ones, which
-    // leaves the register at zero. The engine registers the data half of its tree, so
-    // its register follows the message a clock later.
-    logic        engine_init;
-    logic        engine_enable;
-    logic [31:0] engine_crc;
-    logic        closing_final;
-    logic        finishing;
-
-    assign engine_init   = !take_late && !hold_late;
-    assign engine_enable = take_late || !hold_late;
-
-    crc32_parallel #(.WIDTH(BITS), .DATA_PARTS(LANES / 2)) engine (
-        .clk    (clk),
-        .rst    (rst),
-        .init   (engine_init),
-        .enable (engine_enable),
-        .data   (message_reg),
-        .crc    (engine_crc)
-    );
+    always_comb begin
+        data_term = '0;
+        for (int part = 0; part < PARTS; part++)
+            data_term = data_term ^ part_terms[32*part +: 32];
+        for (int k = 0; k < 32; k++)
+            state_term[k] = ^(engine_crc & STATE_MASK[k*32 +: 32]);
+    end
 
     always_ff @(posedge clk) begin
-        closing_final <= !flush && closing_late;
-        finishing     <= !flush && closing_final;
+        if (engine_take)
+            engine_crc <= (engine_open ? OPENING[32*engine_lane +: 32] : state_term) ^ data_term;
+    end
+
+    // The lanes after the window's last sample were fed in as zeros. They are taken
+    // back out one lane a clock before the result is kept, which takes up to seven
+    // clocks and is why a stage waits eight clocks before it opens the next window.
+    logic                 engine_closing;
+    logic                 final_closing;
+    logic [31:0]          undo;
+    logic [LANE_BITS-1:0] undo_left;
+    logic                 undoing;
+    logic [31:0]          undo_step;
+
+    always_comb begin
+        for (int k = 0; k < 32; k++)
+            undo_step[k] = ^(undo & UNDO_MASK[k*32 +: 32]);
+    end
+
+    always_ff @(posedge clk) begin
+        engine_closing <= !rst && !arm && closing;
+        final_closing  <= !rst && !arm && engine_closing;
+        if (final_closing) begin
+            undo      <= engine_crc;
+            undo_left <= trailing;
+        end else if (undo_left != '0) begin
+            undo      <= undo_step;
+            undo_left <= undo_left - LANE_BITS'(1);
+        end
+
+        if (rst || arm) begin
+            undoing <= 1'b0;
+        end else if (final_closing) begin
+            undoing <= 1'b1;
+        end else if (undo_left == '0) begin
+            undoing <= 1'b0;
+        end
+
         if (rst) begin
             windows <= '0;
             result  <= '0;
         end else if (arm) begin
             windows <= '0;
-        end else if (finishing) begin
-            result  <= ~engine_crc;
+        end else if (undoing && undo_left == '0) begin
+            result  <= ~undo;
             windows <= windows + 16'd1;
         end
     end

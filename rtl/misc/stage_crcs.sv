@@ -82,74 +82,54 @@ module stage_crcs (
     logic        bus_sel;
     logic        bus_we;
     logic [15:0] bus_addr;
+    logic [31:0] bus_wdata;
 
-    (* keep *) always_ff @(posedge clk) begin
-        bus_sel  <= !rst && rb_sel;
-        bus_we   <= rb_we;
-        bus_addr <= rb_addr;
+    always_ff @(posedge clk) begin
+        bus_sel   <= !rst && rb_sel;
+        bus_we    <= rb_we;
+        bus_addr  <= rb_addr;
+        bus_wdata <= rb_wdata;
     end
 
+    // Registers land with the acknowledge. The stages take them only at an arm, so one
+    // copy serves all five.
+    logic [63:0] start;
+    logic [31:0] period;
     logic [31:0] lengths [STAGES];
+    logic        write;
 
-    // Each stage takes its own copy of the bus and decodes it into its own copy of the
-    // registers and of the arm and disarm strobes, so neither the bus register nor the
-    // decode fans out across the five stages. A register write is decoded into a
-    // strobe first and lands a clock after the acknowledge, before the next access
-    // can reach the unit.
+    assign write = bus_sel && bus_we;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            start  <= '0;
+            period <= '0;
+            for (int stage = 0; stage < STAGES; stage++)
+                lengths[stage] <= 32'd1024;
+        end else if (write) begin
+            if (bus_addr == START_LOW)
+                start[31:0] <= bus_wdata;
+            if (bus_addr == START_HIGH)
+                start[63:32] <= bus_wdata;
+            if (bus_addr == PERIOD)
+                period <= bus_wdata;
+            for (int stage = 0; stage < STAGES; stage++)
+                if (bus_addr == LENGTH + 16'(stage))
+                    lengths[stage] <= bus_wdata;
+        end
+    end
+
+    // own reset, arm and disarm for each stage
     for (genvar stage = 0; stage < STAGES; stage++) begin : copy
-        logic        write;
-        logic [15:0] address;
-        logic [31:0] value;
-        logic        reset;
-        logic        arm;
-        logic        disarm;
-        logic        write_start_low;
-        logic        write_start_high;
-        logic        write_period;
-        logic        write_length;
-        logic [31:0] value_late;
-        logic [63:0] start;
-        logic [31:0] period;
-        logic [31:0] length;
+        logic reset;
+        logic arm;
+        logic disarm;
 
         (* keep *) always_ff @(posedge clk) begin
-            write      <= !rst && rb_sel && rb_we;
-            address    <= rb_addr;
-            value      <= rb_wdata;
-            value_late <= value;
+            reset  <= rst;
+            arm    <= !rst && write && bus_addr == CONTROL && bus_wdata[0];
+            disarm <= !rst && write && bus_addr == CONTROL && bus_wdata[1];
         end
-
-        (* keep *) always_ff @(posedge clk) begin
-            reset <= rst;
-            if (rst) begin
-                arm              <= 1'b0;
-                disarm           <= 1'b0;
-                write_start_low  <= 1'b0;
-                write_start_high <= 1'b0;
-                write_period     <= 1'b0;
-                write_length     <= 1'b0;
-                start            <= '0;
-                period           <= '0;
-                length           <= 32'd1024;
-            end else begin
-                arm              <= write && address == CONTROL && value[0];
-                disarm           <= write && address == CONTROL && value[1];
-                write_start_low  <= write && address == START_LOW;
-                write_start_high <= write && address == START_HIGH;
-                write_period     <= write && address == PERIOD;
-                write_length     <= write && address == LENGTH + 16'(stage);
-                if (write_start_low)
-                    start[31:0] <= value_late;
-                if (write_start_high)
-                    start[63:32] <= value_late;
-                if (write_period)
-                    period <= value_late;
-                if (write_length)
-                    length <= value_late;
-            end
-        end
-
-        assign lengths[stage] = length;
     end
 
     // lanes in order, slice s holding lanes s and s+4
@@ -171,32 +151,32 @@ module stage_crcs (
     stage_crc_lanes #(.LANES(8), .WIDTH(16)) capture_stage (
         .clk (clk), .rst (copy[0].reset),
         .data (capture_lanes), .valid (cap_valid_in), .ts (cap_ts_in),
-        .arm (copy[0].arm), .disarm (copy[0].disarm), .start (copy[0].start),
-        .length (copy[0].length), .period (copy[0].period),
+        .arm (copy[0].arm), .disarm (copy[0].disarm), .start (start),
+        .length (lengths[0]), .period (period),
         .result (result[0]), .windows (windows[0]), .armed (armed[0]), .running (running[0])
     );
 
     stage_crc_lanes #(.LANES(8), .WIDTH(16)) lookup_stage (
         .clk (clk), .rst (copy[1].reset),
         .data (lookup_lanes), .valid (lut_valid_in), .ts (lut_ts_in),
-        .arm (copy[1].arm), .disarm (copy[1].disarm), .start (copy[1].start),
-        .length (copy[1].length), .period (copy[1].period),
+        .arm (copy[1].arm), .disarm (copy[1].disarm), .start (start),
+        .length (lengths[1]), .period (period),
         .result (result[1]), .windows (windows[1]), .armed (armed[1]), .running (running[1])
     );
 
     stage_crc_lanes #(.LANES(8), .WIDTH(17)) correction_stage (
         .clk (clk), .rst (copy[2].reset),
         .data (y_data_in), .valid (y_valid_in), .ts (y_ts_in),
-        .arm (copy[2].arm), .disarm (copy[2].disarm), .start (copy[2].start),
-        .length (copy[2].length), .period (copy[2].period),
+        .arm (copy[2].arm), .disarm (copy[2].disarm), .start (start),
+        .length (lengths[2]), .period (period),
         .result (result[2]), .windows (windows[2]), .armed (armed[2]), .running (running[2])
     );
 
     stage_crc_serial #(.WIDTH(16)) cascade_stage (
         .clk (clk), .rst (copy[3].reset),
         .data (out_data_in), .valid (out_valid_in), .index (out_index_in), .ratio_log2 (ratio_log2_in),
-        .arm (copy[3].arm), .disarm (copy[3].disarm), .start (copy[3].start),
-        .length (copy[3].length), .period (copy[3].period),
+        .arm (copy[3].arm), .disarm (copy[3].disarm), .start (start),
+        .length (lengths[3]), .period (period),
         .result (result[3]), .windows (windows[3]), .armed (armed[3]), .running (running[3])
     );
 
@@ -204,8 +184,8 @@ module stage_crcs (
         .clk (clk), .rst (copy[4].reset),
         .data (crc_mem_word_in), .valid (crc_mem_valid_in), .index (crc_mem_first_index_in),
         .ratio_log2 (ratio_log2_in),
-        .arm (copy[4].arm), .disarm (copy[4].disarm), .start (copy[4].start),
-        .length (copy[4].length), .period (copy[4].period),
+        .arm (copy[4].arm), .disarm (copy[4].disarm), .start (start),
+        .length (lengths[4]), .period (period),
         .result (result[4]), .windows (windows[4]), .armed (armed[4]), .running (running[4])
     );
 
@@ -224,11 +204,11 @@ module stage_crcs (
         if (bus_addr == CONTROL)
             read_value = 32'd0;
         else if (bus_addr == START_LOW)
-            read_value = copy[0].start[31:0];
+            read_value = start[31:0];
         else if (bus_addr == START_HIGH)
-            read_value = copy[0].start[63:32];
+            read_value = start[63:32];
         else if (bus_addr == PERIOD)
-            read_value = copy[0].period;
+            read_value = period;
         else if (bus_addr[15:3] == LENGTH[15:3] && stage_valid)
             read_value = lengths[stage_select];
         else if (bus_addr[15:3] == RESULT[15:3] && stage_valid)

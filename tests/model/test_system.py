@@ -663,20 +663,21 @@ def test_crc_window_skips_invalid_clocks():
 
 
 def test_crc_short_lengths():
-    # LENGTH below 2 takes 2 samples at full rate, below 1 takes 1 output
+    # LENGTH below 1 takes 1 sample at every stage
     acquisition, words, _ = crc_case()
     for length in (0, 1):
         window = acquisition.crc("capture", 64, length)[0]
-        assert window[1] == crc32_bits([int(words[64]), int(words[65])], 16)
+        assert window[1] == crc32_bits([int(words[64])], 16)
     timestamps, values = acquisition.stage("cascade")
     window = acquisition.crc("cascade", int(timestamps[2]), 0)[0]
     assert window[1] == crc32_bits([int(values[2]) & 0xFFFF], 16)
 
 
 def test_crc_start_inside_previous_window_is_not_lost():
-    # the second start falls inside the first window and opens within a clock or two of its end
+    # the second start falls inside the first window, which ends in the clock at 112, and
+    # opens the next window at the eighth clock after it
     acquisition, _, _ = crc_case()
     windows = acquisition.crc("capture", 100, 20, 15)
     first_timestamps = [int(first) for first, _ in windows]
     assert first_timestamps[0] == 100
-    assert 120 <= first_timestamps[1] <= 128
+    assert first_timestamps[1] == 176
