@@ -1,15 +1,15 @@
 HOST_BUILD = $(BUILD)/host
 HOST_SOURCES = $(sort $(wildcard rtl/host/*.sv))
 HOST_COMMON = rtl/common/async_fifo.sv rtl/common/cdc_handshake.sv rtl/common/cdc_sync.sv \
-    rtl/common/reset_bridge.sv
+    rtl/common/reset_bridge.sv rtl/prim/BB.sv
 
 .PHONY: host-lint host-test host-mutants host-ooc
 TEST_TARGETS += host-lint host-test host-mutants
 
 # PINCONNECTEMPTY is off because the unused FIFO flags are left open on purpose
 host-lint:
-	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Irtl/host --top-module host_port \
-	    $(HOST_SOURCES) $(HOST_COMMON)
+	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY --timescale 1ns/1ps -Irtl/host --top-module host_port \
+	    rtl/prim/lint.vlt $(HOST_SOURCES) $(HOST_COMMON)
 	verilator --lint-only -Wall -Irtl/host --top-module regbus_fabric rtl/host/regbus_fabric.sv
 
 host-test:
@@ -32,7 +32,9 @@ host-ooc:
 	    constraints/ellesmere.lpf > $(HOST_BUILD)/ooc/host_ooc.lpf
 	test $$(grep -c '^FREQUENCY PORT "\(ref\|usb\)_clk" 133 MHZ;' $(HOST_BUILD)/ooc/host_ooc.lpf) -eq 2
 	yosys -q -l $(HOST_BUILD)/ooc/yosys.log \
-	    -p "read_slang -I rtl/host tests/unit/host/host_ooc.sv $(HOST_SOURCES) $(HOST_COMMON) --top host_ooc" \
+	    -p "read_verilog -lib -specify +/ecp5/cells_sim.v" \
+	    -p "read_slang -I rtl/host tests/unit/host/host_ooc.sv $(HOST_SOURCES) $(filter-out rtl/prim/%,$(HOST_COMMON)) \
+	        --top host_ooc" \
 	    -p "synth_ecp5 -top host_ooc -json $(HOST_BUILD)/ooc/host_ooc.json"
 	-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --seed 1 --threads 1 \
 	    --json $(HOST_BUILD)/ooc/host_ooc.json --lpf $(HOST_BUILD)/ooc/host_ooc.lpf \

@@ -13,6 +13,11 @@ PROMOTED = re.compile(r"promoting clock net (\S+) to global network")
 ON_GLOBAL = re.compile(r"routing clock net \$glbnet\$(\S+) using global (\d+)")
 PATH_HEAD = re.compile(r"Critical path report for (clock|cross-domain path) '([^']+)'")
 
+# crossing X25: the pin clock's count into its first clk_usb flop
+PIN_TOGGLE_FROM = "posedge usb_clk$TRELLIS_IO_IN"
+PIN_TOGGLE_TO = "posedge $glbnet$clk_usb"
+PIN_TOGGLE_LIMIT_NS = 8.0
+
 
 def last_fmax_block(lines):
     results = {}
@@ -72,6 +77,17 @@ def clocks_off_globals(lines, allowed):
     if not promoted:
         sys.exit("pnr_summary: nextpnr.log shows no promoted clock")
     return [net for net in promoted if net not in routed and net not in allowed]
+
+
+def pin_toggle_path(report):
+    """routed delay of the usb_clk pin toggle into clk_usb, from the report's cross-domain paths"""
+    found = [path for path in report.get("critical_paths", [])
+             if path.get("from") == PIN_TOGGLE_FROM and path.get("to") == PIN_TOGGLE_TO]
+    if len(found) != 1 or not found[0].get("path"):
+        sys.exit(f"pnr_summary: report.json has no single path {PIN_TOGGLE_FROM} -> {PIN_TOGGLE_TO}")
+    steps = found[0]["path"]
+    total = sum(step["delay"] for step in steps)
+    return total, steps[0]["from"]["cell"], steps[-1]["to"]["cell"]
 
 
 def main():
@@ -143,8 +159,21 @@ def main():
     hold_count = max(counted) if counted else len(hold)
     out += ["", f"Hold violations reported by nextpnr: {hold_count}"]
 
+    # The pin clock and clk_usb are unrelated, so nextpnr only reports this path. Its limit
+    # comes from the clock-loss monitor (crossing X25 in the clocks chapter).
+    toggle, toggle_from, toggle_to = pin_toggle_path(report)
+    toggle_verdict = "within" if toggle <= PIN_TOGGLE_LIMIT_NS else "OVER"
+    out += ["", "## usb_clk pin toggle into clk_usb (X25)", "",
+            "| from | to | routed ns | limit ns | result |", "|---|---|---|---|---|",
+            f"| {shorten(toggle_from)} | {shorten(toggle_to)} | {toggle:.2f} | {PIN_TOGGLE_LIMIT_NS:.2f} | "
+            f"{toggle_verdict} |"]
+
     print("\n".join(out))
     print(f"\nclocks missed: {failed}, hold violations: {hold_count}")
+    if toggle_verdict != "within":
+        print(f"pnr_summary: usb_clk pin toggle path {toggle:.2f} ns exceeds {PIN_TOGGLE_LIMIT_NS:.2f} ns",
+              file=sys.stderr)
+        return 1
     return 0
 
 

@@ -34,14 +34,46 @@ module usb_bridge #(
     localparam logic [1:0] WRITE   = 2'd3;
 
     // pin registers, placed in the I/O cells
+    // An I/O cell has one reset input for its input, output and release registers, so
+    // the data registers take the same reset as the release register beside them.
     (* syn_useioff = 1 *) logic [35:0] pin_in;
     (* syn_useioff = 1 *) logic        rxf_n_in;
     (* syn_useioff = 1 *) logic        txe_n_in;
     (* syn_useioff = 1 *) logic [35:0] pin_out;
-    logic [35:0] pin_release;
+    logic [35:0] pin_level;
+    logic        release_next;
+    logic [35:0] out_next;
 
-    always_ff @(posedge clk)
-        pin_in <= {usb_be, usb_data};
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            pin_in  <= '0;
+            pin_out <= {4'hF, 32'd0};
+        end else begin
+            pin_in  <= pin_level;
+            pin_out <= out_next;
+        end
+    end
+
+    // One release register per pin, one process each, because synthesis folds equal bits
+    // of one process into a single flop that no I/O cell can hold. The buffer is
+    // instantiated, since an inferred tristate reaches the pad through an inverter and
+    // the register then stays in the fabric.
+    for (genvar bit_index = 0; bit_index < 36; bit_index++) begin : bus_pin
+        (* syn_useioff = 1 *) logic held;
+
+        (* keep *) always_ff @(posedge clk or posedge rst) begin
+            if (rst)
+                held <= 1'b1;
+            else
+                held <= release_next;
+        end
+
+        if (bit_index < 32) begin : data
+            BB buffer (.I(pin_out[bit_index]), .T(held), .O(pin_level[bit_index]), .B(usb_data[bit_index]));
+        end else begin : enable
+            BB buffer (.I(pin_out[bit_index]), .T(held), .O(pin_level[bit_index]), .B(usb_be[bit_index - 32]));
+        end
+    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -51,14 +83,6 @@ module usb_bridge #(
             rxf_n_in <= usb_rxf_n;
             txe_n_in <= usb_txe_n;
         end
-    end
-
-    for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : data_pin
-        assign usb_data[bit_index] = pin_release[bit_index] ? 1'bz : pin_out[bit_index];
-    end
-
-    for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : enable_pin
-        assign usb_be[bit_index] = pin_release[32 + bit_index] ? 1'bz : pin_out[32 + bit_index];
     end
 
     // strobes now and in the sampled cycle
@@ -339,7 +363,8 @@ module usb_bridge #(
         end
     end
 
-    assign chosen = choice[{txe_n_in, rxf_n_in}];
+    assign chosen       = choice[{txe_n_in, rxf_n_in}];
+    assign release_next = chosen[8];
 
     logic [31:0] accepted_raw;
     logic [31:0] accepted_delay [2];
@@ -353,7 +378,6 @@ module usb_bridge #(
             usb_oe_n         <= 1'b1;
             read_strobe      <= 1'b0;
             write_strobe     <= 1'b0;
-            pin_release      <= '1;
             tx_write_pointer <= '0;
             send_pointer     <= '0;
             ack_pointer      <= '0;
@@ -374,7 +398,6 @@ module usb_bridge #(
             usb_rd_n    <= !chosen[6];
             read_strobe <= chosen[6];
 
-            pin_release  <= {36{chosen[8]}};
             write_strobe <= chosen[7];
             send_pointer <= chosen[3:0];
 
@@ -391,7 +414,6 @@ module usb_bridge #(
         end
     end
 
-    always_ff @(posedge clk)
-        pin_out <= {4'hF, txe_n_in ? resend_word : send_word};
+    assign out_next = {4'hF, txe_n_in ? resend_word : send_word};
 
 endmodule

@@ -69,6 +69,29 @@ def test_summary_fails_without_promoted_clocks(tmp_path):
     assert result.returncode != 0
 
 
+def test_summary_reads_pin_toggle_path(tmp_path):
+    result = run("pnr_summary.py", str(make_run(tmp_path)))
+    assert result.returncode == 0, result.stderr
+    assert "| 1.06 | 8.00 | within |" in result.stdout
+
+
+def test_summary_fails_on_slow_pin_toggle_path(tmp_path):
+    report = json.load(open(os.path.join(CASES, "report.json")))
+    report["critical_paths"][0]["path"][1]["delay"] = 7.6
+    result = run("pnr_summary.py", str(make_run(tmp_path, report=report)))
+    assert result.returncode != 0
+    assert "| 8.06 | 8.00 | OVER |" in result.stdout
+    assert "exceeds 8.00 ns" in result.stderr
+
+
+def test_summary_fails_without_pin_toggle_path(tmp_path):
+    report = json.load(open(os.path.join(CASES, "report.json")))
+    report["critical_paths"][0]["to"] = "posedge $glbnet$clk_dsp"
+    result = run("pnr_summary.py", str(make_run(tmp_path, report=report)))
+    assert result.returncode != 0
+    assert "no single path posedge usb_clk$TRELLIS_IO_IN" in result.stderr
+
+
 def test_summary_fails_on_missing_report(tmp_path):
     folder = make_run(tmp_path)
     os.remove(folder / "report.json")

@@ -2,7 +2,7 @@
 set -u
 out=$1
 mkdir -p "$out"
-common="rtl/common/async_fifo.sv rtl/common/cdc_handshake.sv rtl/common/cdc_sync.sv rtl/common/reset_bridge.sv"
+common="rtl/common/async_fifo.sv rtl/common/cdc_handshake.sv rtl/common/cdc_sync.sv rtl/common/reset_bridge.sv rtl/prim/BB.sv"
 failures=0
 
 mutant() {
