@@ -6,8 +6,9 @@ out=$3
 shift 3
 mkdir -p "$out"
 
-# dsp block regions, see flow/ooc_dsp_floorplan.py
+# a region per unit, the dsp block under its instance name
 export DSP_INSTANCE=dsp.
+export BRIDGE_CLOCK_OUT=$out/bridge_clock.json
 
 # A release run has no allow-fail option. A diagnostic run (PNR_ALLOW_FAIL=1) writes every
 # output even when a clock is missed, so that its paths can be read.
@@ -19,14 +20,15 @@ allow_fail=()
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$json" --lpf constraints/ellesmere.lpf \
-    --placer "${PNR_PLACER:-static}" --seed "$seed" --pre-place flow/ooc_dsp_floorplan.py \
+    --placer "${PNR_PLACER:-static}" --seed "$seed" --pre-place flow/image_floorplan.py \
+    --post-route flow/bridge_clock.py \
     --router "${PNR_ROUTER:-router1}" --threads "${PNR_THREADS:-4}" "${allow_fail[@]}" "$@" \
     --report "$out/report.json" --detailed-timing-report \
     --write "$out/routed.json" --textcfg "$out/ellesmere.config" \
     --log "$out/nextpnr.log" >/dev/null 2>&1
 echo $? > "$out/nextpnr.rc"
 
-for file in report.json routed.json ellesmere.config nextpnr.log; do
+for file in report.json routed.json ellesmere.config nextpnr.log bridge_clock.json; do
     [ -s "$out/$file" ] || { echo "run_pnr: $out/$file not written (nextpnr rc $(cat "$out/nextpnr.rc"))"; exit 1; }
 done
 

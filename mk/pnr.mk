@@ -4,9 +4,8 @@ SYNTH_JSON = $(BUILD)/synth/ellesmere.json
 PNR_DIR = $(BUILD)/pnr
 PNR_DIAGNOSTIC_DIR = $(BUILD)/pnr-diagnostic
 
-# The bridge PLL feedback is the ninth fabric-driving clock net, and nextpnr-ecp5 routes it
-# on general routing (listed in doc/known_issues.rst).
-PNR_SUMMARY = $(PYTHON) scripts/pnr_summary.py --off-global usb_feedback_global
+PNR_SUMMARY = $(PYTHON) scripts/pnr_summary.py
+PNR_INPUTS = $(SYNTH_JSON) constraints/ellesmere.lpf flow/run_pnr.sh flow/image_floorplan.py flow/bridge_clock.py
 
 .PHONY: pnr pnr-seeds pnr-diagnostic
 RELEASE_TARGETS += pnr-seeds
@@ -18,7 +17,7 @@ pnr-seeds: $(foreach seed,$(PNR_SEEDS),$(PNR_DIR)/seed$(seed)/summary.md)
 
 $(PNR_DIR)/seed%/summary.md: rtl-synth FORCE
 	$(PYTHON) scripts/stage.py --name pnr-seed$* \
-	    --inputs $(SYNTH_JSON) constraints/ellesmere.lpf flow/run_pnr.sh flow/ooc_dsp_floorplan.py \
+	    --inputs $(PNR_INPUTS) \
 	    --outputs $(PNR_DIR)/seed$*/report.json $(PNR_DIR)/seed$*/ellesmere.bit \
 	    -- flow/run_pnr.sh $* $(SYNTH_JSON) $(PNR_DIR)/seed$*
 	$(PNR_SUMMARY) $(PNR_DIR)/seed$* > $@
@@ -32,7 +31,7 @@ pnr-diagnostic: $(PNR_DIAGNOSTIC_DIR)/seed$(PNR_SEED)/summary.md
 
 $(PNR_DIAGNOSTIC_DIR)/seed%/summary.md: rtl-synth FORCE
 	$(PYTHON) scripts/stage.py --name pnr-diagnostic-seed$* \
-	    --inputs $(SYNTH_JSON) constraints/ellesmere.lpf flow/run_pnr.sh flow/ooc_dsp_floorplan.py \
+	    --inputs $(PNR_INPUTS) \
 	    --outputs $(PNR_DIAGNOSTIC_DIR)/seed$*/report.json $(PNR_DIAGNOSTIC_DIR)/seed$*/ellesmere.bit \
 	    -- env PNR_ALLOW_FAIL=1 flow/run_pnr.sh $* $(SYNTH_JSON) $(PNR_DIAGNOSTIC_DIR)/seed$*
 	$(PNR_SUMMARY) $(PNR_DIAGNOSTIC_DIR)/seed$* > $@

@@ -18,6 +18,12 @@ PIN_TOGGLE_FROM = "posedge usb_clk$TRELLIS_IO_IN"
 PIN_TOGGLE_TO = "posedge $glbnet$clk_usb"
 PIN_TOGGLE_LIMIT_NS = 8.0
 
+# phase of clk_usb at the bridge I/O registers against the usb_clk pin, from
+# flow/bridge_clock.py, and the range over which every bridge slack holds (I/O timing
+# chapter); registers of the bridge pins that must sit in their I/O cells
+BRIDGE_PHASE_NS = (-1.7, -0.3)
+BRIDGE_IO_REGISTERS = {"input": 38, "output": 34, "release": 36}
+
 
 def last_fmax_block(lines):
     results = {}
@@ -88,6 +94,31 @@ def pin_toggle_path(report):
     steps = found[0]["path"]
     total = sum(step["delay"] for step in steps)
     return total, steps[0]["from"]["cell"], steps[-1]["to"]["cell"]
+
+
+def bridge_clock(run_dir):
+    try:
+        with open(f"{run_dir}/bridge_clock.json") as handle:
+            figures = json.load(handle)
+        low, high = figures["phase_ns"]
+        counts = figures["io_registers"]
+        feedback, pin = figures["feedback_ns"], figures["pin_to_pll_ns"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        sys.exit(f"pnr_summary: bridge_clock.json: {error}")
+    problems = []
+    if low < BRIDGE_PHASE_NS[0] or high > BRIDGE_PHASE_NS[1]:
+        problems.append(f"bridge clock phase {low:.2f} to {high:.2f} ns outside "
+                        f"{BRIDGE_PHASE_NS[0]:.2f} to {BRIDGE_PHASE_NS[1]:.2f} ns")
+    for kind, wanted in BRIDGE_IO_REGISTERS.items():
+        if counts.get(kind) != wanted:
+            problems.append(f"{counts.get(kind)} bridge {kind} registers in I/O cells, expected {wanted}")
+    lines = ["", "## Bridge clock at the I/O registers", "",
+             "| pin to PLL ns | feedback ns | phase ns | allowed ns | input, output, release registers |",
+             "|---|---|---|---|---|",
+             f"| {pin:.2f} | {feedback:.2f} | {low:.2f} to {high:.2f} | "
+             f"{BRIDGE_PHASE_NS[0]:.2f} to {BRIDGE_PHASE_NS[1]:.2f} | "
+             f"{counts.get('input')}, {counts.get('output')}, {counts.get('release')} |"]
+    return lines, problems
 
 
 def main():
@@ -168,13 +199,16 @@ def main():
             f"| {shorten(toggle_from)} | {shorten(toggle_to)} | {toggle:.2f} | {PIN_TOGGLE_LIMIT_NS:.2f} | "
             f"{toggle_verdict} |"]
 
+    bridge_lines, problems = bridge_clock(args.run_dir)
+    out += bridge_lines
+    if toggle_verdict != "within":
+        problems.append(f"usb_clk pin toggle path {toggle:.2f} ns exceeds {PIN_TOGGLE_LIMIT_NS:.2f} ns")
+
     print("\n".join(out))
     print(f"\nclocks missed: {failed}, hold violations: {hold_count}")
-    if toggle_verdict != "within":
-        print(f"pnr_summary: usb_clk pin toggle path {toggle:.2f} ns exceeds {PIN_TOGGLE_LIMIT_NS:.2f} ns",
-              file=sys.stderr)
-        return 1
-    return 0
+    for problem in problems:
+        print(f"pnr_summary: {problem}", file=sys.stderr)
+    return 1 if problems else 0
 
 
 if __name__ == "__main__":

@@ -293,7 +293,6 @@ module usb_bridge #(
 
     assign tx_waiting  = send_pointer != tx_write_late && !stall;
     assign rx_possible = rx_room && !stall;
-    assign burst_done  = burst >= 7'(BURST_LIMIT - 1);
 
     function automatic logic [1:0] direction(input logic [1:0] now, input logic rx_wanted,
                                              input logic tx_wanted, input logic burst_end,
@@ -329,7 +328,10 @@ module usb_bridge #(
     // Each choice is {mode, OE_N, release, present, read, burst clear, last was read,
     // send pointer}.
     (* keep *) logic [3:0][11:0] choice;
+    // the release bit of chosen is formed apart as release_next
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [11:0] chosen;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always_comb begin
         for (int flags = 0; flags < 4; flags++) begin
@@ -363,8 +365,10 @@ module usb_bridge #(
         end
     end
 
+    // With TXE_N high no choice writes, so the release takes one LUT of the flags and two
+    // choices instead of the full select, which sits on the path to 36 pins.
     assign chosen       = choice[{txe_n_in, rxf_n_in}];
-    assign release_next = chosen[8];
+    assign release_next = txe_n_in || (rxf_n_in ? choice[1][8] : choice[0][8]);
 
     logic [31:0] accepted_raw;
     logic [31:0] accepted_delay [2];
@@ -373,6 +377,7 @@ module usb_bridge #(
         if (rst) begin
             mode             <= IDLE;
             burst            <= '0;
+            burst_done       <= 1'b0;
             last_was_read    <= 1'b0;
             usb_rd_n         <= 1'b1;
             usb_oe_n         <= 1'b1;
@@ -388,10 +393,15 @@ module usb_bridge #(
             write_refused    <= 1'b0;
         end else begin
             mode <= chosen[11:10];
-            if (chosen[5])
-                burst <= '0;
-            else if ((mode == READ && read_strobe) || (mode == WRITE && write_strobe))
-                burst <= burst_done ? burst : burst + 7'd1;
+            // burst_done is registered with the count, since the compare would otherwise
+            // start the longest path to the bus release registers
+            if (chosen[5]) begin
+                burst      <= '0;
+                burst_done <= 1'b0;
+            end else if ((mode == READ && read_strobe) || (mode == WRITE && write_strobe)) begin
+                burst      <= burst_done ? burst : burst + 7'd1;
+                burst_done <= burst_done || burst == 7'(BURST_LIMIT - 2);
+            end
             last_was_read <= chosen[4];
 
             usb_oe_n    <= chosen[9];

@@ -107,20 +107,21 @@ module ellesmere_top #(
     );
 
     // URC PLL for the bridge clock, reset with the USB domain when the pin clock is lost
-    // CLKOP is the feedback and stays in phase with the pin, since a phase set on the
-    // feedback output would be cancelled by the loop. It passes a global buffer as clk_usb
-    // does, so the loop also takes out the clock-tree delay. clk_usb comes from CLKOS, which
-    // leads the pin by USB_LEAD_EIGHTHS eighths of a vco cycle (0.25 ns each), set as a lag
-    // of one period (five vco cycles) less the lead.
+    // The feedback is clk_usb itself, taken from its global network through two LUTs, so
+    // the loop takes out the global network's delay and needs no global of its own. The
+    // bridge registers then see the pin edge early by the LUTs and their routing, less the
+    // pin's route to the PLL, as read from the routed run. The loop cancels the phase of
+    // its feedback output, so USB_LEAD_EIGHTHS (0.25 ns each) acts only in the simulation
+    // model, which has no feedback, to give it the lead that the feedback gives the device.
     localparam int USB_LAG_EIGHTHS = 5 * 8 - USB_LEAD_EIGHTHS;
 
+    logic usb_pll_out;
     logic clk_usb;
     logic usb_feedback;
-    logic usb_feedback_global;
     logic usb_lock;
     logic usb_clock_lost;
 
-    (* FREQUENCY_PIN_CLKI = "100", FREQUENCY_PIN_CLKOP = "100", FREQUENCY_PIN_CLKOS = "100",
+    (* FREQUENCY_PIN_CLKI = "100", FREQUENCY_PIN_CLKOS = "100",
        ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
     EHXPLLL #(
         .PLLRST_ENA      ("ENABLED"),
@@ -133,8 +134,8 @@ module ellesmere_top #(
         .OUTDIVIDER_MUXD ("DIVD"),
         .CLKI_DIV        (1),
         .CLKFB_DIV       (1),
-        .FEEDBK_PATH     ("CLKOP"),
-        .CLKOP_ENABLE    ("ENABLED"),
+        .FEEDBK_PATH     ("CLKOS"),
+        .CLKOP_ENABLE    ("DISABLED"),
         .CLKOP_DIV       (5),
         .CLKOP_CPHASE    (4),
         .CLKOP_FPHASE    (0),
@@ -144,7 +145,7 @@ module ellesmere_top #(
         .CLKOS_FPHASE    (USB_LAG_EIGHTHS % 8)
     ) usb_pll (
         .CLKI         (usb_clk),
-        .CLKFB        (usb_feedback_global),
+        .CLKFB        (usb_feedback),
         .PHASESEL1    (1'b0),
         .PHASESEL0    (1'b0),
         .PHASEDIR     (1'b0),
@@ -157,8 +158,8 @@ module ellesmere_top #(
         .ENCLKOS      (1'b0),
         .ENCLKOS2     (1'b0),
         .ENCLKOS3     (1'b0),
-        .CLKOP        (usb_feedback),
-        .CLKOS        (clk_usb),
+        .CLKOP        (),
+        .CLKOS        (usb_pll_out),
         .CLKOS2       (),
         .CLKOS3       (),
         .LOCK         (usb_lock),
@@ -167,7 +168,14 @@ module ellesmere_top #(
         .CLKINTFB     ()
     );
 
-    DCCA usb_feedback_buffer (.CLKI(usb_feedback), .CE(1'b1), .CLKO(usb_feedback_global));
+    DCCA usb_clock_buffer (.CLKI(usb_pll_out), .CE(1'b1), .CLKO(clk_usb));
+
+    logic usb_feedback_half;
+
+    (* keep *) LUT4 #(.INIT(16'hAAAA)) usb_feedback_first (
+        .A(clk_usb), .B(1'b0), .C(1'b0), .D(1'b0), .Z(usb_feedback_half));
+    (* keep *) LUT4 #(.INIT(16'hAAAA)) usb_feedback_second (
+        .A(usb_feedback_half), .B(1'b0), .C(1'b0), .D(1'b0), .Z(usb_feedback));
 
     // resets, asserted while the main PLL is unlocked or on a software request
     logic [6:0] reset_request;

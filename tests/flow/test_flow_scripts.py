@@ -18,6 +18,7 @@ def make_run(tmp_path, log_text=None, report=None):
     folder.mkdir()
     shutil.copy(os.path.join(CASES, "report.json"), folder / "report.json")
     shutil.copy(os.path.join(CASES, "routed.log"), folder / "nextpnr.log")
+    shutil.copy(os.path.join(CASES, "bridge_clock.json"), folder / "bridge_clock.json")
     if log_text is not None:
         (folder / "nextpnr.log").write_text(log_text)
     if report is not None:
@@ -90,6 +91,40 @@ def test_summary_fails_without_pin_toggle_path(tmp_path):
     result = run("pnr_summary.py", str(make_run(tmp_path, report=report)))
     assert result.returncode != 0
     assert "no single path posedge usb_clk$TRELLIS_IO_IN" in result.stderr
+
+
+def bridge_case(tmp_path, **changes):
+    folder = make_run(tmp_path)
+    figures = json.load(open(os.path.join(CASES, "bridge_clock.json")))
+    figures.update(changes)
+    (folder / "bridge_clock.json").write_text(json.dumps(figures))
+    return run("pnr_summary.py", str(folder))
+
+
+def test_summary_reads_bridge_clock(tmp_path):
+    result = bridge_case(tmp_path)
+    assert result.returncode == 0, result.stderr
+    assert "| 0.25 | 1.32 | -1.07 to -1.07 | -1.70 to -0.30 | 38, 34, 36 |" in result.stdout
+
+
+def test_summary_fails_on_late_bridge_clock(tmp_path):
+    result = bridge_case(tmp_path, phase_ns=[-0.4, -0.2])
+    assert result.returncode != 0
+    assert "bridge clock phase -0.40 to -0.20 ns outside" in result.stderr
+
+
+def test_summary_fails_on_fabric_release_register(tmp_path):
+    result = bridge_case(tmp_path, io_registers={"input": 38, "output": 34, "release": 35})
+    assert result.returncode != 0
+    assert "35 bridge release registers in I/O cells, expected 36" in result.stderr
+
+
+def test_summary_fails_without_bridge_clock(tmp_path):
+    folder = make_run(tmp_path)
+    os.remove(folder / "bridge_clock.json")
+    result = run("pnr_summary.py", str(folder))
+    assert result.returncode != 0
+    assert "bridge_clock.json" in result.stderr
 
 
 def test_summary_fails_on_missing_report(tmp_path):
