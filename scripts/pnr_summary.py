@@ -19,9 +19,11 @@ PIN_TOGGLE_TO = "posedge $glbnet$clk_usb"
 PIN_TOGGLE_LIMIT_NS = 8.0
 
 # phase of clk_usb at the bridge I/O registers against the usb_clk pin, from
-# flow/bridge_clock.py, and the range over which every bridge slack holds (I/O timing
-# chapter); registers of the bridge pins that must sit in their I/O cells
+# flow/bridge_clock.py at the slow corner, the fraction of it left at the fast corner, and
+# the range over which every bridge slack holds (I/O timing chapter); registers of the
+# bridge pins that must sit in their I/O cells
 BRIDGE_PHASE_NS = (-1.7, -0.3)
+BRIDGE_FAST_FRACTION = 0.6
 BRIDGE_IO_REGISTERS = {"input": 38, "output": 34, "release": 36}
 
 
@@ -106,6 +108,8 @@ def bridge_clock(run_dir):
     except (OSError, ValueError, KeyError, TypeError) as error:
         sys.exit(f"pnr_summary: bridge_clock.json: {error}")
     problems = []
+    phases = (low, high, BRIDGE_FAST_FRACTION * low, BRIDGE_FAST_FRACTION * high)
+    low, high = min(phases), max(phases)
     if low < BRIDGE_PHASE_NS[0] or high > BRIDGE_PHASE_NS[1]:
         problems.append(f"bridge clock phase {low:.2f} to {high:.2f} ns outside "
                         f"{BRIDGE_PHASE_NS[0]:.2f} to {BRIDGE_PHASE_NS[1]:.2f} ns")
@@ -113,7 +117,7 @@ def bridge_clock(run_dir):
         if counts.get(kind) != wanted:
             problems.append(f"{counts.get(kind)} bridge {kind} registers in I/O cells, expected {wanted}")
     lines = ["", "## Bridge clock at the I/O registers", "",
-             "| pin to PLL ns | feedback ns | phase ns | allowed ns | input, output, release registers |",
+             "| pin to PLL ns | feedback ns | phase over corners ns | allowed ns | input, output, release registers |",
              "|---|---|---|---|---|",
              f"| {pin:.2f} | {feedback:.2f} | {low:.2f} to {high:.2f} | "
              f"{BRIDGE_PHASE_NS[0]:.2f} to {BRIDGE_PHASE_NS[1]:.2f} | "

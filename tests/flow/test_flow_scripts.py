@@ -104,13 +104,13 @@ def bridge_case(tmp_path, **changes):
 def test_summary_reads_bridge_clock(tmp_path):
     result = bridge_case(tmp_path)
     assert result.returncode == 0, result.stderr
-    assert "| 0.25 | 1.32 | -1.07 to -1.07 | -1.70 to -0.30 | 38, 34, 36 |" in result.stdout
+    assert "| 0.25 | 1.32 | -1.07 to -0.64 | -1.70 to -0.30 | 38, 34, 36 |" in result.stdout
 
 
 def test_summary_fails_on_late_bridge_clock(tmp_path):
-    result = bridge_case(tmp_path, phase_ns=[-0.4, -0.2])
+    result = bridge_case(tmp_path, phase_ns=[-0.6, -0.4])
     assert result.returncode != 0
-    assert "bridge clock phase -0.40 to -0.20 ns outside" in result.stderr
+    assert "bridge clock phase -0.60 to -0.24 ns outside" in result.stderr
 
 
 def test_summary_fails_on_fabric_release_register(tmp_path):
@@ -171,3 +171,103 @@ def test_stage_fails_on_missing_input(tmp_path):
     result = run("stage.py", "--name", "demo", "--stamps", str(tmp_path), "--inputs",
                  str(tmp_path / "absent"), "--", "true")
     assert result.returncode != 0
+
+
+class Location:
+    def __init__(self, x, y):
+        self.x, self.y = x, y
+
+
+class Net:
+    def __init__(self, name, driver):
+        self.name = name
+        self.driver = type("Driver", (), {"cell": driver})()
+
+
+class Port:
+    def __init__(self, net):
+        self.net = net
+
+
+class Cell:
+    def __init__(self, name, kind):
+        self.name, self.type, self.ports = name, kind, []
+
+
+class Device:
+    """enough of the nextpnr context for the floorplan script, one site of each kind per tile"""
+
+    def __init__(self, cells):
+        self.cells = [(cell.name, cell) for cell in cells]
+        self.bels = [(kind, x, y) for x in range(2, 125) for y in range(2, 94)
+                     if y not in (10, 22, 34, 46, 58, 70, 82) for kind in ("TRELLIS_COMB", "TRELLIS_FF")]
+        self.bels += [("DP16KD", x, y) for x in range(4, 121, 2) for y in (22, 46, 70, 82)]
+        self.bels += [("MULT18X18D", x, y) for x in range(4, 120, 2) for y in (10, 34, 58)]
+        self.regions, self.constrained = {}, {}
+
+    def getBels(self):
+        return self.bels
+
+    def getBelType(self, bel):
+        return bel[0]
+
+    def getBelLocation(self, bel):
+        return Location(bel[1], bel[2])
+
+    def createRectangularRegion(self, name, x0, y0, x1, y1):
+        self.regions[name] = set()
+
+    def addBelToRegion(self, name, bel):
+        self.regions[name].add(bel)
+
+    def constrainCellToRegion(self, cell, region):
+        self.constrained[cell] = region
+
+
+FLOORPLAN = os.path.join(ROOT, "flow", "image_floorplan.py")
+UNIT_PREFIXES = ["acquisition.memory.", "acquisition.write_fifo.", "acquisition.", "host.", "fabric.",
+                 "housekeeping.", "triggers.", "dsp.cascade.", "dsp.correction.", "capture.slices[0].",
+                 "capture.slices[1].", "capture.slices[2].", "capture.slices[3].", "capture.",
+                 "lookups[0].", "lookups[1].", "lookups[2].", "lookups[3].", "crcs.capture_stage.",
+                 "crcs.lookup_stage.", "crcs.correction_stage.", "crcs.cascade_stage.", "crcs.memory_stage."]
+
+
+def place(cells):
+    device = Device(cells)
+    exec(compile(open(FLOORPLAN).read(), FLOORPLAN, "exec"), {"ctx": device})
+    return device
+
+
+def unit_cells():
+    return [Cell(prefix + "logic", "TRELLIS_COMB") for prefix in UNIT_PREFIXES]
+
+
+def test_floorplan_holds_each_unit_and_its_packed_flop():
+    cells = unit_cells()
+    flop = Cell("crcs.top_flop", "TRELLIS_FF")
+    flop.ports = [("DI", Port(Net("lut_out", cells[UNIT_PREFIXES.index("host.")])))]
+    device = place(cells + [flop, Cell("spi.logic", "TRELLIS_COMB")])
+    assert device.constrained["capture.slices[2].logic"] == "capture_slice2"
+    assert device.constrained["acquisition.memory.logic"] == "memory"
+    assert device.constrained["crcs.top_flop"] == "host"
+    assert "spi.logic" not in device.constrained
+
+
+def test_floorplan_fails_on_a_unit_without_cells():
+    cells = [cell for cell in unit_cells() if not cell.name.startswith("triggers.")]
+    try:
+        place(cells)
+    except RuntimeError as error:
+        assert "no cells under triggers." in str(error)
+    else:
+        raise AssertionError("a missing unit was not reported")
+
+
+def test_floorplan_fails_on_an_overfull_region():
+    cells = unit_cells() + [Cell(f"host.extra{i}", "TRELLIS_COMB") for i in range(800)]
+    try:
+        place(cells)
+    except RuntimeError as error:
+        assert "regions too small: host TRELLIS_COMB 801/805" in str(error)
+    else:
+        raise AssertionError("an overfull region was not reported")
