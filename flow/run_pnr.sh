@@ -25,7 +25,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --router "${PNR_ROUTER:-router1}" --threads "${PNR_THREADS:-4}" "${allow_fail[@]}" "$@" \
     --report "$out/report.json" --detailed-timing-report \
     --write "$out/routed.json" --textcfg "$out/ellesmere.config" \
-    --log "$out/nextpnr.log" >/dev/null 2>&1
+    --log "$out/nextpnr.log" > "$out/scripts.log" 2>&1
 echo $? > "$out/nextpnr.rc"
 
 for file in report.json routed.json ellesmere.config nextpnr.log bridge_clock.json; do

@@ -10,12 +10,13 @@ CLOCK_TARGETS_MHZ = {
 }
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 PROMOTED = re.compile(r"promoting clock net (\S+) to global network")
-ON_GLOBAL = re.compile(r"routing clock net \$glbnet\$(\S+) using global (\d+)")
+# a clock buffered by an instantiated DCCA keeps its own name on the global
+ON_GLOBAL = re.compile(r"routing clock net (?:\$glbnet\$)?(\S+) using global (\d+)")
 PATH_HEAD = re.compile(r"Critical path report for (clock|cross-domain path) '([^']+)'")
 
 # crossing X25: the pin clock's count into its first clk_usb flop
 PIN_TOGGLE_FROM = "posedge usb_clk$TRELLIS_IO_IN"
-PIN_TOGGLE_TO = "posedge $glbnet$clk_usb"
+PIN_TOGGLE_TO = ("posedge $glbnet$clk_usb", "posedge clk_usb")
 PIN_TOGGLE_LIMIT_NS = 8.0
 
 # phase of clk_usb at the bridge I/O registers against the usb_clk pin, from
@@ -90,9 +91,9 @@ def clocks_off_globals(lines, allowed):
 def pin_toggle_path(report):
     """routed delay of the usb_clk pin toggle into clk_usb, from the report's cross-domain paths"""
     found = [path for path in report.get("critical_paths", [])
-             if path.get("from") == PIN_TOGGLE_FROM and path.get("to") == PIN_TOGGLE_TO]
+             if path.get("from") == PIN_TOGGLE_FROM and path.get("to") in PIN_TOGGLE_TO]
     if len(found) != 1 or not found[0].get("path"):
-        sys.exit(f"pnr_summary: report.json has no single path {PIN_TOGGLE_FROM} -> {PIN_TOGGLE_TO}")
+        sys.exit(f"pnr_summary: report.json has no single path {PIN_TOGGLE_FROM} -> {PIN_TOGGLE_TO[-1]}")
     steps = found[0]["path"]
     total = sum(step["delay"] for step in steps)
     return total, steps[0]["from"]["cell"], steps[-1]["to"]["cell"]

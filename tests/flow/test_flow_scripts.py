@@ -64,6 +64,17 @@ def test_summary_accepts_a_listed_clock_off_global(tmp_path):
     assert result.returncode == 0, result.stderr
 
 
+def test_summary_accepts_a_clock_on_its_own_buffer(tmp_path):
+    text = open(os.path.join(CASES, "routed.log")).read()
+    text = text.replace("promoting clock net clk_mem", "promoting clock net clk_usb")
+    text = text.replace("routing clock net $glbnet$clk_mem using", "routing clock net clk_usb using")
+    report = json.load(open(os.path.join(CASES, "report.json")))
+    report["critical_paths"][0]["to"] = "posedge clk_usb"
+    result = run("pnr_summary.py", str(make_run(tmp_path, log_text=text, report=report)))
+    assert result.returncode == 0, result.stderr
+    assert "| 1.06 | 8.00 | within |" in result.stdout
+
+
 def test_summary_fails_without_promoted_clocks(tmp_path):
     text = open(os.path.join(CASES, "routed.log")).read().replace("promoting clock net", "clock net")
     result = run("pnr_summary.py", str(make_run(tmp_path, log_text=text)))
