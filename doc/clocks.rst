@@ -34,7 +34,7 @@ their phase wanders. The USB clock comes from the bridge and is unrelated to the
      - none
      - the ODDRX1F that forms ``sdram_clk``
    * - ``clk_usb``
-     - ``usb_clk`` through the URC PLL, phase set by the bridge budget
+     - ``usb_clk`` through the URC PLL, fed back from its own global network
      - 100
      - ``rst_usb``
      - host port, readout FIFO read side, bridge I/O registers
@@ -65,9 +65,10 @@ included, only globals 0 to 7, and leaves any further such net on general routin
 Seven clocks of the image drive the fabric (``clk_dsp``, ``clk_mem``, ``clk_usb`` and the
 four slice clocks), and ``clk_mem_pin`` takes a global as well, so all eight are in use.
 The ``usb_clk`` pin clock drives only the three flops of the USB clock monitor's count, so
-that nextpnr does not promote it. The URC PLL feedback net (``usb_feedback_global``) is
-left on general routing by nextpnr. ``scripts/pnr_summary.py`` fails a run in which any
-other promoted clock net is not routed on a global.
+that nextpnr does not promote it. The URC PLL takes its feedback from the ``clk_usb``
+global network through two LUTs and needs no global of its own (bridge section of the I/O
+timing chapter). ``scripts/pnr_summary.py`` fails a run in which any promoted clock net is
+not routed on a global.
 
 Resets
 ------

@@ -14,6 +14,7 @@ on an LFE5U-85F, speed grade 7, in the CABGA554 package. It is written to verify
    acquisition
    clocks
    pins
+   floorplan
    io_timing
    budgets
    results/decimation

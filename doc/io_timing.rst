@@ -143,11 +143,27 @@ USB bridge
 
 The bridge is a 32-bit, 245-style synchronous FIFO at 100 MHz that drives its own clock.
 It is assumed to sample WR_N, RD_N, OE_N and data on the rising ``usb_clk`` edge and to
-drive data and flags so that they are valid at the next rising edge. The clock reaches
-the FPGA through the URC PLL, whose feedback compensates the clock tree, with the output
-phase θ relative to the pin. The feedback net is left on general routing by nextpnr (clocks
-chapter), so it compensates the clock tree only as far as its routed delay equals that of
-the ``clk_usb`` global network. That difference has not been taken from a routed run.
+drive data and flags so that they are valid at the next rising edge. Data, byte enables,
+their output enables, RD_N and OE_N leave from I/O registers, and data, byte enables,
+RXF_N and TXE_N are captured in I/O registers, all in ``clk_usb``.
+
+The clock reaches the FPGA through the URC PLL. Its feedback is ``clk_usb`` itself, taken
+from the ``clk_usb`` global network through two LUTs and general routing to CLKFB, and the
+loop puts that feedback edge at CLKFB on the pin edge at CLKI. The global network's delay
+is common to the feedback and to the bridge I/O registers, so it drops out, and the
+registers' clock has the phase
+
+::
+
+   θ = d_pin - d_feedback
+
+against the pin, where d_pin is the routed delay from the ``usb_clk`` pad to CLKI and
+d_feedback that of the two LUTs and their routing. θ is negative when the internal clock
+leads the pin. ``flow/bridge_clock.py`` reads both delays from every routed run, with the
+LUT delay from the Trellis timing database at its slowest corner, and writes them to
+``bridge_clock.json``. nextpnr models the global network as ideal, so its delays to the
+feedback LUT and to the I/O cells are taken as equal, and their skew counts in the PLL's
+phase error below.
 
 .. list-table:: Assumed figures
    :header-rows: 1
@@ -162,8 +178,11 @@ the ``clk_usb`` global network. That difference has not been taken from a routed
    * - Bridge input setup and hold
      - 3.0, 0.5
      - bridge, assumed
-   * - PLL phase error against the pin
+   * - PLL phase error against the pin, global network skew included
      - ±0.3
+     - ECP5, assumed
+   * - Feedback and pin delays at the fast corner, as a fraction of the routed figure
+     - 0.6
      - ECP5, assumed
    * - ECP5 output register to pin, input setup and hold
      - 1.5 to 4.0, 1.0, 1.0
@@ -172,28 +191,24 @@ the ``clk_usb`` global network. That difference has not been taken from a routed
      - 0.5
      - assumed
 
-Without the PLL the clock-tree delay would add to the output delay and leave the bridge's
-setup negative, so the PLL is used. With θ = -1.0 ns (the internal clock leads the pin)
-the budget is this, and with θ = 0 the input hold slack would be -0.3 ns:
+Data are valid at the FPGA pin 1.5 to 7.5 ns after the bridge edge and are captured at
+10.5 + θ ± 0.3 ns. The internal clock edge comes at 0.5 + θ ± 0.3 ns, and data reach the
+bridge 1.5 to 4.0 ns and one trace later. The slacks are therefore
 
-.. list-table::
-   :header-rows: 1
+::
 
-   * - Path
-     - Setup slack
-     - Hold slack
-   * - Data, RXF_N and TXE_N into the FPGA
-     - 0.7
-     - 0.7
-   * - Data, WR_N, RD_N and OE_N into the bridge
-     - 2.7
-     - 0.7
+   input setup  = 1.7 + θ        input hold  = -0.3 - θ
+   output setup = 1.7 - θ        output hold =  1.7 + θ
 
-The input figures follow from data valid at the FPGA pin 1.5 to 7.5 ns after the bridge
-edge and capture at 10.5 + θ ± 0.3 ns. The output figures follow from the internal clock
-edge at 0.5 + θ ± 0.3 ns and data reaching the bridge 1.2 to 4.3 ns after its edge. The
-data bus is turned around with one idle clock in each direction, and OE_N is asserted
-one clock before RD_N.
+and all four hold for θ from -1.7 to -0.3 ns. ``scripts/pnr_summary.py`` fails a routed run
+unless θ at the slow corner and 0.6 θ at the fast corner both lie in that range, and
+unless the 38 input, 34 output and 36 output enable registers of the bridge pins sit in
+their I/O cells.
+
+WR_N is gated in the fabric after its register, so that a word refused at one edge is
+never followed by the next word. Its output delay is longer than the register-to-pin
+figure and is not covered by this budget (known issues). The data bus is turned around
+with one idle clock in each direction, and OE_N is asserted one clock before RD_N.
 
 The peak rate of the bridge is 400 MB/s. Readout needs at least 200 MB/s once
 acquisition stops, so the bridge must accept a word on at least half of the clocks on

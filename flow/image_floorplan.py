@@ -16,26 +16,26 @@ regions = {
 
     # cascade on multiplier row 34 with its window store in block RAM rows 22 and 46
     "cascade": [(2, 22, 104, 46)],
-    "crc_cascade": [(40, 22, 104, 46)],
-    "fabric": [(96, 23, 124, 45)],
+    "crc_cascade": [(30, 22, 96, 46)],
+    "fabric": [(105, 23, 124, 45)],
 
     # triggers and the correction CRC between the correction and the cascade
-    "triggers": [(2, 35, 70, 57)],
-    "crc_correction": [(30, 35, 96, 57)],
+    "triggers": [(2, 35, 90, 57)],
+    "crc_correction": [(20, 35, 104, 57)],
 
     # correction filters on multiplier row 58 and the right end of row 34
     "correction": [(2, 47, 124, 69), (105, 34, 124, 34)],
 
     # capture slices at their converter pins, lookups on block RAM rows 70 and 82
-    "capture_slice0": [(2, 47, 24, 71)],
-    "capture_slice1": [(2, 72, 24, 93)],
-    "capture_slice2": [(102, 47, 124, 71)],
-    "capture_slice3": [(102, 72, 124, 93)],
-    "lookup0": [(2, 59, 52, 71)],
-    "lookup1": [(2, 71, 52, 93)],
-    "lookup2": [(74, 59, 124, 71)],
-    "lookup3": [(74, 71, 124, 93)],
-    "capture": [(36, 71, 90, 93)],
+    "capture_slice0": [(2, 47, 34, 71)],
+    "capture_slice1": [(2, 72, 34, 93)],
+    "capture_slice2": [(92, 47, 124, 71)],
+    "capture_slice3": [(92, 72, 124, 93)],
+    "lookup0": [(2, 59, 60, 71)],
+    "lookup1": [(2, 71, 60, 93)],
+    "lookup2": [(66, 59, 124, 71)],
+    "lookup3": [(66, 71, 124, 93)],
+    "capture": [(30, 71, 96, 93)],
     "crc_capture": [(30, 71, 96, 93)],
     "crc_lookup": [(30, 59, 96, 81)],
 }
