@@ -339,7 +339,8 @@ bound.
      - 1
      - two-flop synchronizer, watched for a missing change
      - 8 ns, and after the hold time of the ``clk_usb`` edge at the pin
-     - not constrained in the flow, not yet checked in a routed run
+     - 8 ns bound checked on every routed run by ``scripts/pnr_summary.py``, 1.06 ns in
+       the run of commit 10c9c73 (seed 1); hold side not checked
 
 Three clock relations are not crossings of the fabric. The edge clock and the slice
 clock meet only inside the IDDRX2F gearing, which ECLKSYNCB and CLKDIVF keep aligned.

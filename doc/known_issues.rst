@@ -45,12 +45,21 @@ Timing closure
        ``(* keep *)`` with one process per copy; only the DSP block's out-of-context
        summary checks that its copies survive synthesis.
    * - T6
-     - Most units are spread over the die in the placement (the stage CRCs, the record
-       engine, the cascade). Only the DSP block has placement regions.
+     - Every unit has a placement region since commit 01dc74b (floorplan chapter), but no
+       routed run with the regions has finished. The first plan (commit e9268da, on the
+       netlist of commit 2797bab) legalised with the static placer, and router1 was
+       stopped after 1,339 s at 69,000 iterations, where the unfloorplanned run of commit
+       10c9c73 (seed 1) finished all 425,000 in 1,840 s. Its placement filled the capture
+       slice corners and the middle of the right edge to 100 % of their LUTs, so the
+       regions were widened there (commit 01dc74b).
+       RESULT_OF_SECOND_PLAN
    * - T7
      - The toggle path from the ``usb_clk`` pin to its first ``clk_usb`` flop (crossing
-       X25) must arrive within 8 ns; nothing in the flow constrains it. The routed run
-       shows 1.05 ns.
+       X25) is read from every routed run by ``scripts/pnr_summary.py``, which fails the
+       run above 8 ns or when the path is missing. nextpnr reports it as a cross-domain
+       path, so the figure starts at the clock pin of the pin-clock flop and leaves out
+       the route of ``usb_clk`` to that flop. The hold side of the crossing's bound is not
+       checked. The routed run of commit 10c9c73 (seed 1) gives 1.06 ns.
    * - T8
      - The placer's estimates are pessimistic for long nets (a 46-tile net estimated at
        about 4.8 ns routed in 2.7 ns), so an unrouted run cannot judge timing.
@@ -186,10 +195,16 @@ Budgets and interfaces
        acquisition about 8,600 against 4,500. The whole image packs to 52,540 logic cells
        (62 %, commit 2f7cfc3) against the estimate of about 46,000.
    * - B2
-     - The bridge data enables and WR_N are not in I/O registers (the enable flops are
-       merged by synthesis, and WR_N is gated after its register to hold a refused word).
-       The SDRAM read-to-write wait is two clocks longer than needed after the I/O register
-       layer.
+     - WR_N is not in an I/O register. It is gated in the fabric after its register, in
+       the clock in which TXE_N shows the last word refused, so that the next word is not
+       written before it. A registered WR_N would have to take TXE_N from the pin through
+       the fabric within about 1.2 ns of the bridge's 7.5 ns output delay at the pin,
+       which the assumed figures do not allow, and without it a word refused for one
+       clock is overtaken by the next. The bridge data, byte enables and their 36 output
+       enables are in I/O registers since commit 993bcde (one release register per pin).
+       The release decision then reaches 36 pins along the top edge, and ``make host-ooc``
+       gives the bridge clock 133.87 MHz against 141.10 MHz before (target 133). The SDRAM
+       read-to-write wait is two clocks longer than needed after the I/O register layer.
    * - B3
      - Every I/O budget rests on assumed part and board figures; the bridge's data-sheet
        timing and throughput, and the SDRAM setup and hold, are not checked.
@@ -203,9 +218,12 @@ Budgets and interfaces
      - The decimation margin is thin: HBC alone has 0.37 dB over 90 dB. Passband and
        rejection figures leave out stage rounding noise.
    * - B7
-     - The URC PLL feedback net is left on general routing by nextpnr-ecp5, because the
-       eight fabric-driving globals are taken, so the feedback may not match the delay of
-       the ``clk_usb`` global tree and the phase used in the bridge budget is unchecked.
+     - The URC PLL takes its feedback from the ``clk_usb`` global through two LUTs, and
+       the phase of the bridge clock is read from each routed run (bridge section of the
+       I/O timing chapter). nextpnr models the global network as ideal, so the equal
+       delay of that network to the feedback LUT and to the bridge I/O cells is assumed,
+       as is the fast-corner fraction of 0.6. The simulation model of the PLL has no
+       feedback and takes the lead from ``USB_LEAD_EIGHTHS``. RESULT_OF_BRIDGE_PHASE
    * - B8
      - Between ULC PLL lock and the first accepted software reset request the margin is one
        DSP clock (units leave reset after the third clock, requests are accepted after the
