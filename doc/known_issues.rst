@@ -52,7 +52,7 @@ Timing closure
        10c9c73 (seed 1) finished all 425,000 in 1,840 s. Its placement filled the capture
        slice corners and the middle of the right edge to 100 % of their LUTs, so the
        regions were widened there (commit 01dc74b).
-       RESULT_OF_SECOND_PLAN
+       The routed run of the widened plan is recorded in ``runs/2026-12-21-f-floorplan``.
    * - T7
      - The toggle path from the ``usb_clk`` pin to its first ``clk_usb`` flop (crossing
        X25) is read from every routed run by ``scripts/pnr_summary.py``, which fails the
@@ -223,7 +223,7 @@ Budgets and interfaces
        I/O timing chapter). nextpnr models the global network as ideal, so the equal
        delay of that network to the feedback LUT and to the bridge I/O cells is assumed,
        as is the fast-corner fraction of 0.6. The simulation model of the PLL has no
-       feedback and takes the lead from ``USB_LEAD_EIGHTHS``. RESULT_OF_BRIDGE_PHASE
+       feedback and takes the lead from ``USB_LEAD_EIGHTHS``.
    * - B8
      - Between ULC PLL lock and the first accepted software reset request the margin is one
        DSP clock (units leave reset after the third clock, requests are accepted after the
