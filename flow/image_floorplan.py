@@ -23,8 +23,14 @@ regions = {
     "triggers": [(2, 35, 90, 57)],
     "crc_correction": [(20, 35, 104, 57)],
 
-    # correction filters on multiplier row 58 and the right end of row 34
-    "correction": [(2, 47, 124, 69), (105, 34, 124, 34)],
+    # Correction filters on multiplier row 58, each on its own stretch of the row with
+    # 14 sites, slice 2's with the right end of row 34 as well, since the row holds 52.
+    # One region for all four spread each filter's multipliers along the whole row.
+    "correction": [(2, 47, 124, 69)],
+    "filter0": [(2, 47, 33, 69)],
+    "filter1": [(34, 47, 63, 69)],
+    "filter2": [(98, 47, 124, 69), (105, 34, 124, 34)],
+    "filter3": [(64, 47, 97, 69)],
 
     # capture slices at their converter pins, lookups on block RAM rows 70 and 82
     "capture_slice0": [(2, 47, 34, 71)],
@@ -52,6 +58,10 @@ prefixes = {
     "triggers.": "triggers",
     instance + "cascade.": "cascade",
     instance + "correction.": "correction",
+    instance + "correction.slices[0].": "filter0",
+    instance + "correction.slices[1].": "filter1",
+    instance + "correction.slices[2].": "filter2",
+    instance + "correction.slices[3].": "filter3",
     "capture.slices[0].": "capture_slice0",
     "capture.slices[1].": "capture_slice1",
     "capture.slices[2].": "capture_slice2",

@@ -237,7 +237,9 @@ class Device:
 
 FLOORPLAN = os.path.join(ROOT, "flow", "image_floorplan.py")
 UNIT_PREFIXES = ["acquisition.memory.", "acquisition.write_fifo.", "acquisition.", "host.", "fabric.",
-                 "housekeeping.", "triggers.", "dsp.cascade.", "dsp.correction.", "capture.slices[0].",
+                 "housekeeping.", "triggers.", "dsp.cascade.", "dsp.correction.", "dsp.correction.slices[0].",
+                 "dsp.correction.slices[1].", "dsp.correction.slices[2].", "dsp.correction.slices[3].",
+                 "capture.slices[0].",
                  "capture.slices[1].", "capture.slices[2].", "capture.slices[3].", "capture.",
                  "lookups[0].", "lookups[1].", "lookups[2].", "lookups[3].", "crcs.capture_stage.",
                  "crcs.lookup_stage.", "crcs.correction_stage.", "crcs.cascade_stage.", "crcs.memory_stage."]
