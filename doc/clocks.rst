@@ -34,7 +34,7 @@ their phase wanders. The USB clock comes from the bridge and is unrelated to the
      - none
      - the ODDRX1F that forms ``sdram_clk``
    * - ``clk_usb``
-     - ``usb_clk`` through the URC PLL, phase set by the bridge budget
+     - ``usb_clk`` through the URC PLL, fed back from its own global network
      - 100
      - ``rst_usb``
      - host port, readout FIFO read side, bridge I/O registers
@@ -65,9 +65,10 @@ included, only globals 0 to 7, and leaves any further such net on general routin
 Seven clocks of the image drive the fabric (``clk_dsp``, ``clk_mem``, ``clk_usb`` and the
 four slice clocks), and ``clk_mem_pin`` takes a global as well, so all eight are in use.
 The ``usb_clk`` pin clock drives only the three flops of the USB clock monitor's count, so
-that nextpnr does not promote it. The URC PLL feedback net (``usb_feedback_global``) is
-left on general routing by nextpnr. ``scripts/pnr_summary.py`` fails a run in which any
-other promoted clock net is not routed on a global.
+that nextpnr does not promote it. The URC PLL takes its feedback from the ``clk_usb``
+global network through two LUTs and needs no global of its own (bridge section of the I/O
+timing chapter). ``scripts/pnr_summary.py`` fails a run in which any promoted clock net is
+not routed on a global.
 
 Resets
 ------
@@ -338,7 +339,8 @@ bound.
      - 1
      - two-flop synchronizer, watched for a missing change
      - 8 ns, and after the hold time of the ``clk_usb`` edge at the pin
-     - not constrained in the flow, not yet checked in a routed run
+     - 8 ns bound checked on every routed run by ``scripts/pnr_summary.py``, 1.06 ns in
+       the run of commit 10c9c73 (seed 1); hold side not checked
 
 Three clock relations are not crossings of the fabric. The edge clock and the slice
 clock meet only inside the IDDRX2F gearing, which ECLKSYNCB and CLKDIVF keep aligned.

@@ -10,8 +10,22 @@ CLOCK_TARGETS_MHZ = {
 }
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 PROMOTED = re.compile(r"promoting clock net (\S+) to global network")
-ON_GLOBAL = re.compile(r"routing clock net \$glbnet\$(\S+) using global (\d+)")
+# a clock buffered by an instantiated DCCA keeps its own name on the global
+ON_GLOBAL = re.compile(r"routing clock net (?:\$glbnet\$)?(\S+) using global (\d+)")
 PATH_HEAD = re.compile(r"Critical path report for (clock|cross-domain path) '([^']+)'")
+
+# crossing X25: the pin clock's count into its first clk_usb flop
+PIN_TOGGLE_FROM = "posedge usb_clk$TRELLIS_IO_IN"
+PIN_TOGGLE_TO = ("posedge $glbnet$clk_usb", "posedge clk_usb")
+PIN_TOGGLE_LIMIT_NS = 8.0
+
+# phase of clk_usb at the bridge I/O registers against the usb_clk pin, from
+# flow/bridge_clock.py at the slow corner, the fraction of it left at the fast corner, and
+# the range over which every bridge slack holds (I/O timing chapter); registers of the
+# bridge pins that must sit in their I/O cells
+BRIDGE_PHASE_NS = (-1.7, -0.3)
+BRIDGE_FAST_FRACTION = 0.6
+BRIDGE_IO_REGISTERS = {"input": 38, "output": 34, "release": 36}
 
 
 def last_fmax_block(lines):
@@ -72,6 +86,44 @@ def clocks_off_globals(lines, allowed):
     if not promoted:
         sys.exit("pnr_summary: nextpnr.log shows no promoted clock")
     return [net for net in promoted if net not in routed and net not in allowed]
+
+
+def pin_toggle_path(report):
+    """routed delay of the usb_clk pin toggle into clk_usb, from the report's cross-domain paths"""
+    found = [path for path in report.get("critical_paths", [])
+             if path.get("from") == PIN_TOGGLE_FROM and path.get("to") in PIN_TOGGLE_TO]
+    if len(found) != 1 or not found[0].get("path"):
+        sys.exit(f"pnr_summary: report.json has no single path {PIN_TOGGLE_FROM} -> {PIN_TOGGLE_TO[-1]}")
+    steps = found[0]["path"]
+    total = sum(step["delay"] for step in steps)
+    return total, steps[0]["from"]["cell"], steps[-1]["to"]["cell"]
+
+
+def bridge_clock(run_dir):
+    try:
+        with open(f"{run_dir}/bridge_clock.json") as handle:
+            figures = json.load(handle)
+        low, high = figures["phase_ns"]
+        counts = figures["io_registers"]
+        feedback, pin = figures["feedback_ns"], figures["pin_to_pll_ns"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        sys.exit(f"pnr_summary: bridge_clock.json: {error}")
+    problems = []
+    phases = (low, high, BRIDGE_FAST_FRACTION * low, BRIDGE_FAST_FRACTION * high)
+    low, high = min(phases), max(phases)
+    if low < BRIDGE_PHASE_NS[0] or high > BRIDGE_PHASE_NS[1]:
+        problems.append(f"bridge clock phase {low:.2f} to {high:.2f} ns outside "
+                        f"{BRIDGE_PHASE_NS[0]:.2f} to {BRIDGE_PHASE_NS[1]:.2f} ns")
+    for kind, wanted in BRIDGE_IO_REGISTERS.items():
+        if counts.get(kind) != wanted:
+            problems.append(f"{counts.get(kind)} bridge {kind} registers in I/O cells, expected {wanted}")
+    lines = ["", "## Bridge clock at the I/O registers", "",
+             "| pin to PLL ns | feedback ns | phase over corners ns | allowed ns | input, output, release registers |",
+             "|---|---|---|---|---|",
+             f"| {pin:.2f} | {feedback:.2f} | {low:.2f} to {high:.2f} | "
+             f"{BRIDGE_PHASE_NS[0]:.2f} to {BRIDGE_PHASE_NS[1]:.2f} | "
+             f"{counts.get('input')}, {counts.get('output')}, {counts.get('release')} |"]
+    return lines, problems
 
 
 def main():
@@ -143,9 +195,25 @@ def main():
     hold_count = max(counted) if counted else len(hold)
     out += ["", f"Hold violations reported by nextpnr: {hold_count}"]
 
+    # The pin clock and clk_usb are unrelated, so nextpnr only reports this path. Its limit
+    # comes from the clock-loss monitor (crossing X25 in the clocks chapter).
+    toggle, toggle_from, toggle_to = pin_toggle_path(report)
+    toggle_verdict = "within" if toggle <= PIN_TOGGLE_LIMIT_NS else "OVER"
+    out += ["", "## usb_clk pin toggle into clk_usb (X25)", "",
+            "| from | to | routed ns | limit ns | result |", "|---|---|---|---|---|",
+            f"| {shorten(toggle_from)} | {shorten(toggle_to)} | {toggle:.2f} | {PIN_TOGGLE_LIMIT_NS:.2f} | "
+            f"{toggle_verdict} |"]
+
+    bridge_lines, problems = bridge_clock(args.run_dir)
+    out += bridge_lines
+    if toggle_verdict != "within":
+        problems.append(f"usb_clk pin toggle path {toggle:.2f} ns exceeds {PIN_TOGGLE_LIMIT_NS:.2f} ns")
+
     print("\n".join(out))
     print(f"\nclocks missed: {failed}, hold violations: {hold_count}")
-    return 0
+    for problem in problems:
+        print(f"pnr_summary: {problem}", file=sys.stderr)
+    return 1 if problems else 0
 
 
 if __name__ == "__main__":

@@ -34,14 +34,46 @@ module usb_bridge #(
     localparam logic [1:0] WRITE   = 2'd3;
 
     // pin registers, placed in the I/O cells
+    // An I/O cell has one reset input for its input, output and release registers, so
+    // the data registers take the same reset as the release register beside them.
     (* syn_useioff = 1 *) logic [35:0] pin_in;
     (* syn_useioff = 1 *) logic        rxf_n_in;
     (* syn_useioff = 1 *) logic        txe_n_in;
     (* syn_useioff = 1 *) logic [35:0] pin_out;
-    logic [35:0] pin_release;
+    logic [35:0] pin_level;
+    logic        release_next;
+    logic [35:0] out_next;
 
-    always_ff @(posedge clk)
-        pin_in <= {usb_be, usb_data};
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            pin_in  <= '0;
+            pin_out <= {4'hF, 32'd0};
+        end else begin
+            pin_in  <= pin_level;
+            pin_out <= out_next;
+        end
+    end
+
+    // One release register per pin, one process each, because synthesis folds equal bits
+    // of one process into a single flop that no I/O cell can hold. The buffer is
+    // instantiated, since an inferred tristate reaches the pad through an inverter and
+    // the register then stays in the fabric.
+    for (genvar bit_index = 0; bit_index < 36; bit_index++) begin : bus_pin
+        (* syn_useioff = 1 *) logic held;
+
+        (* keep *) always_ff @(posedge clk or posedge rst) begin
+            if (rst)
+                held <= 1'b1;
+            else
+                held <= release_next;
+        end
+
+        if (bit_index < 32) begin : data
+            BB buffer (.I(pin_out[bit_index]), .T(held), .O(pin_level[bit_index]), .B(usb_data[bit_index]));
+        end else begin : enable
+            BB buffer (.I(pin_out[bit_index]), .T(held), .O(pin_level[bit_index]), .B(usb_be[bit_index - 32]));
+        end
+    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -51,14 +83,6 @@ module usb_bridge #(
             rxf_n_in <= usb_rxf_n;
             txe_n_in <= usb_txe_n;
         end
-    end
-
-    for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : data_pin
-        assign usb_data[bit_index] = pin_release[bit_index] ? 1'bz : pin_out[bit_index];
-    end
-
-    for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : enable_pin
-        assign usb_be[bit_index] = pin_release[32 + bit_index] ? 1'bz : pin_out[32 + bit_index];
     end
 
     // strobes now and in the sampled cycle
@@ -269,7 +293,6 @@ module usb_bridge #(
 
     assign tx_waiting  = send_pointer != tx_write_late && !stall;
     assign rx_possible = rx_room && !stall;
-    assign burst_done  = burst >= 7'(BURST_LIMIT - 1);
 
     function automatic logic [1:0] direction(input logic [1:0] now, input logic rx_wanted,
                                              input logic tx_wanted, input logic burst_end,
@@ -305,7 +328,10 @@ module usb_bridge #(
     // Each choice is {mode, OE_N, release, present, read, burst clear, last was read,
     // send pointer}.
     (* keep *) logic [3:0][11:0] choice;
+    // the release bit of chosen is formed apart as release_next
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [11:0] chosen;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always_comb begin
         for (int flags = 0; flags < 4; flags++) begin
@@ -339,7 +365,10 @@ module usb_bridge #(
         end
     end
 
-    assign chosen = choice[{txe_n_in, rxf_n_in}];
+    // With TXE_N high no choice writes, so the release takes one LUT of the flags and two
+    // choices instead of the full select, which sits on the path to 36 pins.
+    assign chosen       = choice[{txe_n_in, rxf_n_in}];
+    assign release_next = txe_n_in || (rxf_n_in ? choice[1][8] : choice[0][8]);
 
     logic [31:0] accepted_raw;
     logic [31:0] accepted_delay [2];
@@ -348,12 +377,12 @@ module usb_bridge #(
         if (rst) begin
             mode             <= IDLE;
             burst            <= '0;
+            burst_done       <= 1'b0;
             last_was_read    <= 1'b0;
             usb_rd_n         <= 1'b1;
             usb_oe_n         <= 1'b1;
             read_strobe      <= 1'b0;
             write_strobe     <= 1'b0;
-            pin_release      <= '1;
             tx_write_pointer <= '0;
             send_pointer     <= '0;
             ack_pointer      <= '0;
@@ -364,17 +393,21 @@ module usb_bridge #(
             write_refused    <= 1'b0;
         end else begin
             mode <= chosen[11:10];
-            if (chosen[5])
-                burst <= '0;
-            else if ((mode == READ && read_strobe) || (mode == WRITE && write_strobe))
-                burst <= burst_done ? burst : burst + 7'd1;
+            // burst_done is registered with the count, since the compare would otherwise
+            // start the longest path to the bus release registers
+            if (chosen[5]) begin
+                burst      <= '0;
+                burst_done <= 1'b0;
+            end else if ((mode == READ && read_strobe) || (mode == WRITE && write_strobe)) begin
+                burst      <= burst_done ? burst : burst + 7'd1;
+                burst_done <= burst_done || burst == 7'(BURST_LIMIT - 2);
+            end
             last_was_read <= chosen[4];
 
             usb_oe_n    <= chosen[9];
             usb_rd_n    <= !chosen[6];
             read_strobe <= chosen[6];
 
-            pin_release  <= {36{chosen[8]}};
             write_strobe <= chosen[7];
             send_pointer <= chosen[3:0];
 
@@ -391,7 +424,6 @@ module usb_bridge #(
         end
     end
 
-    always_ff @(posedge clk)
-        pin_out <= {4'hF, txe_n_in ? resend_word : send_word};
+    assign out_next = {4'hF, txe_n_in ? resend_word : send_word};
 
 endmodule

@@ -18,6 +18,7 @@ def make_run(tmp_path, log_text=None, report=None):
     folder.mkdir()
     shutil.copy(os.path.join(CASES, "report.json"), folder / "report.json")
     shutil.copy(os.path.join(CASES, "routed.log"), folder / "nextpnr.log")
+    shutil.copy(os.path.join(CASES, "bridge_clock.json"), folder / "bridge_clock.json")
     if log_text is not None:
         (folder / "nextpnr.log").write_text(log_text)
     if report is not None:
@@ -63,10 +64,78 @@ def test_summary_accepts_a_listed_clock_off_global(tmp_path):
     assert result.returncode == 0, result.stderr
 
 
+def test_summary_accepts_a_clock_on_its_own_buffer(tmp_path):
+    text = open(os.path.join(CASES, "routed.log")).read()
+    text = text.replace("promoting clock net clk_mem", "promoting clock net clk_usb")
+    text = text.replace("routing clock net $glbnet$clk_mem using", "routing clock net clk_usb using")
+    report = json.load(open(os.path.join(CASES, "report.json")))
+    report["critical_paths"][0]["to"] = "posedge clk_usb"
+    result = run("pnr_summary.py", str(make_run(tmp_path, log_text=text, report=report)))
+    assert result.returncode == 0, result.stderr
+    assert "| 1.06 | 8.00 | within |" in result.stdout
+
+
 def test_summary_fails_without_promoted_clocks(tmp_path):
     text = open(os.path.join(CASES, "routed.log")).read().replace("promoting clock net", "clock net")
     result = run("pnr_summary.py", str(make_run(tmp_path, log_text=text)))
     assert result.returncode != 0
+
+
+def test_summary_reads_pin_toggle_path(tmp_path):
+    result = run("pnr_summary.py", str(make_run(tmp_path)))
+    assert result.returncode == 0, result.stderr
+    assert "| 1.06 | 8.00 | within |" in result.stdout
+
+
+def test_summary_fails_on_slow_pin_toggle_path(tmp_path):
+    report = json.load(open(os.path.join(CASES, "report.json")))
+    report["critical_paths"][0]["path"][1]["delay"] = 7.6
+    result = run("pnr_summary.py", str(make_run(tmp_path, report=report)))
+    assert result.returncode != 0
+    assert "| 8.06 | 8.00 | OVER |" in result.stdout
+    assert "exceeds 8.00 ns" in result.stderr
+
+
+def test_summary_fails_without_pin_toggle_path(tmp_path):
+    report = json.load(open(os.path.join(CASES, "report.json")))
+    report["critical_paths"][0]["to"] = "posedge $glbnet$clk_dsp"
+    result = run("pnr_summary.py", str(make_run(tmp_path, report=report)))
+    assert result.returncode != 0
+    assert "no single path posedge usb_clk$TRELLIS_IO_IN" in result.stderr
+
+
+def bridge_case(tmp_path, **changes):
+    folder = make_run(tmp_path)
+    figures = json.load(open(os.path.join(CASES, "bridge_clock.json")))
+    figures.update(changes)
+    (folder / "bridge_clock.json").write_text(json.dumps(figures))
+    return run("pnr_summary.py", str(folder))
+
+
+def test_summary_reads_bridge_clock(tmp_path):
+    result = bridge_case(tmp_path)
+    assert result.returncode == 0, result.stderr
+    assert "| 0.25 | 1.32 | -1.07 to -0.64 | -1.70 to -0.30 | 38, 34, 36 |" in result.stdout
+
+
+def test_summary_fails_on_late_bridge_clock(tmp_path):
+    result = bridge_case(tmp_path, phase_ns=[-0.6, -0.4])
+    assert result.returncode != 0
+    assert "bridge clock phase -0.60 to -0.24 ns outside" in result.stderr
+
+
+def test_summary_fails_on_fabric_release_register(tmp_path):
+    result = bridge_case(tmp_path, io_registers={"input": 38, "output": 34, "release": 35})
+    assert result.returncode != 0
+    assert "35 bridge release registers in I/O cells, expected 36" in result.stderr
+
+
+def test_summary_fails_without_bridge_clock(tmp_path):
+    folder = make_run(tmp_path)
+    os.remove(folder / "bridge_clock.json")
+    result = run("pnr_summary.py", str(folder))
+    assert result.returncode != 0
+    assert "bridge_clock.json" in result.stderr
 
 
 def test_summary_fails_on_missing_report(tmp_path):
@@ -113,3 +182,105 @@ def test_stage_fails_on_missing_input(tmp_path):
     result = run("stage.py", "--name", "demo", "--stamps", str(tmp_path), "--inputs",
                  str(tmp_path / "absent"), "--", "true")
     assert result.returncode != 0
+
+
+class Location:
+    def __init__(self, x, y):
+        self.x, self.y = x, y
+
+
+class Net:
+    def __init__(self, name, driver):
+        self.name = name
+        self.driver = type("Driver", (), {"cell": driver})()
+
+
+class Port:
+    def __init__(self, net):
+        self.net = net
+
+
+class Cell:
+    def __init__(self, name, kind):
+        self.name, self.type, self.ports = name, kind, []
+
+
+class Device:
+    """enough of the nextpnr context for the floorplan script, one site of each kind per tile"""
+
+    def __init__(self, cells):
+        self.cells = [(cell.name, cell) for cell in cells]
+        self.bels = [(kind, x, y) for x in range(2, 125) for y in range(2, 94)
+                     if y not in (10, 22, 34, 46, 58, 70, 82) for kind in ("TRELLIS_COMB", "TRELLIS_FF")]
+        self.bels += [("DP16KD", x, y) for x in range(4, 121, 2) for y in (22, 46, 70, 82)]
+        self.bels += [("MULT18X18D", x, y) for x in range(4, 120, 2) for y in (10, 34, 58)]
+        self.regions, self.constrained = {}, {}
+
+    def getBels(self):
+        return self.bels
+
+    def getBelType(self, bel):
+        return bel[0]
+
+    def getBelLocation(self, bel):
+        return Location(bel[1], bel[2])
+
+    def createRectangularRegion(self, name, x0, y0, x1, y1):
+        self.regions[name] = set()
+
+    def addBelToRegion(self, name, bel):
+        self.regions[name].add(bel)
+
+    def constrainCellToRegion(self, cell, region):
+        self.constrained[cell] = region
+
+
+FLOORPLAN = os.path.join(ROOT, "flow", "image_floorplan.py")
+UNIT_PREFIXES = ["acquisition.memory.", "acquisition.write_fifo.", "acquisition.", "host.", "fabric.",
+                 "housekeeping.", "triggers.", "dsp.cascade.", "dsp.correction.", "dsp.correction.slices[0].",
+                 "dsp.correction.slices[1].", "dsp.correction.slices[2].", "dsp.correction.slices[3].",
+                 "capture.slices[0].",
+                 "capture.slices[1].", "capture.slices[2].", "capture.slices[3].", "capture.",
+                 "lookups[0].", "lookups[1].", "lookups[2].", "lookups[3].", "crcs.capture_stage.",
+                 "crcs.lookup_stage.", "crcs.correction_stage.", "crcs.cascade_stage.", "crcs.memory_stage."]
+
+
+def place(cells):
+    device = Device(cells)
+    exec(compile(open(FLOORPLAN).read(), FLOORPLAN, "exec"), {"ctx": device})
+    return device
+
+
+def unit_cells():
+    return [Cell(prefix + "logic", "TRELLIS_COMB") for prefix in UNIT_PREFIXES]
+
+
+def test_floorplan_holds_each_unit_and_its_packed_flop():
+    cells = unit_cells()
+    flop = Cell("crcs.top_flop", "TRELLIS_FF")
+    flop.ports = [("DI", Port(Net("lut_out", cells[UNIT_PREFIXES.index("host.")])))]
+    device = place(cells + [flop, Cell("spi.logic", "TRELLIS_COMB")])
+    assert device.constrained["capture.slices[2].logic"] == "capture_slice2"
+    assert device.constrained["acquisition.memory.logic"] == "memory"
+    assert device.constrained["crcs.top_flop"] == "host"
+    assert "spi.logic" not in device.constrained
+
+
+def test_floorplan_fails_on_a_unit_without_cells():
+    cells = [cell for cell in unit_cells() if not cell.name.startswith("triggers.")]
+    try:
+        place(cells)
+    except RuntimeError as error:
+        assert "no cells under triggers." in str(error)
+    else:
+        raise AssertionError("a missing unit was not reported")
+
+
+def test_floorplan_fails_on_an_overfull_region():
+    cells = unit_cells() + [Cell(f"host.extra{i}", "TRELLIS_COMB") for i in range(800)]
+    try:
+        place(cells)
+    except RuntimeError as error:
+        assert "regions too small: host TRELLIS_COMB 801/805" in str(error)
+    else:
+        raise AssertionError("an overfull region was not reported")
