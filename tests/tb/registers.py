@@ -225,17 +225,25 @@ def histogram(slice_index, offset):
     return HISTOGRAM + 0x1000 * slice_index + offset
 
 
-def histogram_run(commands, slice_index, base, samples):
-    commands.write(histogram(slice_index, HIST_CONFIG), 1 << 4)
+def histogram_run(commands, slice_index, base, samples, source=0, shift=0, presets=(), label="histogram_start",
+                  bins=HIST_BINS):
+    """Count LIMIT samples of each lane and read the bins back.
+
+    presets are (lane, bin, value) set in the bin RAM by the testbench after the clear.
+    """
+    commands.write(histogram(slice_index, HIST_CONFIG), source | 1 << 4 | shift << 8)
     commands.write(histogram(slice_index, HIST_BASE), base, samples)
     commands.write(histogram(slice_index, HIST_CONTROL), 1 << 2)
     commands.poll(histogram(slice_index, HIST_STATUS), 1 << 2, 0, 20000)
-    commands.mark("histogram_start")
+    for lane, bin_index, value in presets:
+        commands.add("histogram_preset", slice_index, lane, bin_index, f"{value >> 32:x}", f"{value & 0xFFFFFFFF:x}")
+    commands.mark(label)
     commands.write(histogram(slice_index, HIST_CONTROL), 1 << 0)
+    commands.expect_error(histogram(slice_index, 2 * bins.start))
     commands.poll(histogram(slice_index, HIST_STATUS), 1 << 1, 1 << 1, samples * 10.0 + 20000)
     for lane in range(2):
-        for first in range(HIST_BINS.start, HIST_BINS.stop, 4):
-            count = min(4, HIST_BINS.stop - first)
+        for first in range(bins.start, bins.stop, 4):
+            count = min(4, bins.stop - first)
             commands.read(histogram(slice_index, 0x400 * lane + 2 * first), 2 * count)
 
 

@@ -96,6 +96,8 @@ class Commands:
                 total += float(fields[2])
             elif fields[0] == "trigger":
                 total += float(fields[1]) + float(fields[2]) + 10.0
+            elif fields[0] == "tick_wait":
+                total += TICK_NS + float(fields[1])
             elif fields[0] == "sync_offsets":
                 total += 2 * TICK_NS
             elif fields[0] not in ("mark", "tick", "usb_stall"):
@@ -561,41 +563,100 @@ class Slip(Case):
 
 
 class Histogram(Case):
-    """Code histogram on a grounded input with one LSB of noise (review R9)."""
+    """Code histograms of a periodic pattern against the model (review R9).
+
+    A count of whole pattern periods gives the same bins from any starting clock, so
+    the bins are known exactly. Slice 0 counts raw codes with one bin preset near
+    saturation and one just below 2^32, and slice 3 counts corrected codes.
+    """
     group = "full"
-    signal = "dc"
     records = 0
     crc_stages = ()
-    samples = 20000
-    base = 8192 - 256
+    period_slots = 512
+    periods = 40
+    slots = 512 * 392
+    full = (1 << 36) - 1
+    # slice, source, SHIFT, BASE and presets (lane, bin, value)
+    runs = ((0, 0, 0, 8192 - 256, ((0, 256, (1 << 36) - 1 - 100), (1, 257, (1 << 32) - 50))),
+            (3, 1, 2, 4 * (8192 - 256), ()))
+
+    def codes(self):
+        path = checks.ROOT / "tests" / "cases" / "histogram_pattern.txt"
+        pattern = [int(line) for line in path.read_text().splitlines() if line and not line.startswith("#")]
+        if len(pattern) != self.period_slots:
+            raise RuntimeError(f"{path.name} holds {len(pattern)} codes, not {self.period_slots}")
+        return [np.asarray(pattern * (self.slots // self.period_slots), dtype=np.int64) for _ in range(4)]
+
+    def samples(self):
+        return self.periods * self.period_slots // 2
 
     def script(self, commands):
         self.bring_up(commands)
-        reg.histogram_run(commands, 0, self.base, self.samples)
+        for slice_index, source, shift, base, presets in self.runs:
+            reg.histogram_run(commands, slice_index, base, self.samples(), source=source, shift=shift,
+                              presets=presets, label=f"histogram{slice_index}")
         self.finish(commands)
+
+    def model_bins(self, run, slice_index, source, shift, base, presets):
+        """Bins after the count, from one period of the lane pairs that the anchor fixes."""
+        first = run.anchor_slots[slice_index]
+        period = np.asarray(run.codes[slice_index], dtype=np.int64)[first:first + self.period_slots] & 0x3FFF
+        if source:
+            period = lookup.apply(lookup.identity_table(), period)
+        model = lookup.Histogram(base, shift).count(period)
+        counts = model.bins * self.periods
+        for lane, bin_index, value in presets:
+            counts[lane][bin_index] += value
+        return np.minimum(counts, self.full)
+
+    def coverage(self, slice_index, run, base, shift, source):
+        """Hit patterns that one period contains, per lane and across the lanes."""
+        first = run.anchor_slots[slice_index]
+        values = np.asarray(run.codes[slice_index], dtype=np.int64)[first:first + self.period_slots] & 0x3FFF
+        if source:
+            values = lookup.apply(lookup.identity_table(), values)
+        bins = (values - base) >> shift
+        found = {"A, A": 0, "A, B, A": 0, "A, B, C, A": 0, "A, B, A across the lanes": 0}
+        for lane in range(2):
+            hits = bins[lane::2]
+            for i in range(len(hits)):
+                a, b, c, d = (hits[(i + k) % len(hits)] for k in range(4))
+                found["A, A"] += a == b
+                found["A, B, A"] += a == c != b
+                found["A, B, C, A"] += a == d and a not in (b, c)
+        for i in range(len(bins)):
+            a, b, c = (bins[(i + k) % len(bins)] for k in range(3))
+            found["A, B, A across the lanes"] += a == c != b
+        return [f"histogram {slice_index}: the pattern has no {name} hits" for name, count in found.items()
+                if count == 0]
 
     def extra_checks(self, run):
         reads = [f for f in checks.read_log(run.out / "tb.log") if f[0] == "read"]
-        bins = reg.histogram_bins(reads, 0)
-        if bins is None:
-            return ["histogram bins were not read back"]
         problems = []
-        for lane in range(2):
-            total = int(sum(bins[lane]))
-            if total != self.samples:
-                problems.append(f"lane {lane}: {total} counts for {self.samples} samples")
-        stream = np.asarray(run.codes[0], dtype=np.int64) & 0x3FFF
-        start = run.mark_time("histogram_start")
-        first_slot = math.floor((start - SAMPLE_OFFSET_NS) / SLOT_NS)
-        match = None
-        for offset in range(0, 4000, 2):
-            slot = first_slot + offset
-            model = lookup.Histogram(self.base, 0).count(stream[slot:slot + 2 * self.samples])
-            if all(np.array_equal(model.bins[lane], bins[lane]) for lane in range(2)):
-                match = slot
-                break
-        if match is None:
-            problems.append("no window of the stimulus after the start command gives these bins")
+        for slice_index, source, shift, base, presets in self.runs:
+            bins = reg.histogram_bins(reads, slice_index)
+            if bins is None:
+                problems.append(f"histogram {slice_index}: bins were not read back")
+                continue
+            expected = self.model_bins(run, slice_index, source, shift, base, presets)
+            read_range = slice(reg.HIST_BINS.start, reg.HIST_BINS.stop)
+            outside = expected.sum(axis=1) - expected[:, read_range].sum(axis=1)
+            if outside.any():
+                problems.append(f"histogram {slice_index}: the model counts outside the bins read")
+            for lane in range(2):
+                for b in range(reg.HIST_BINS.start, reg.HIST_BINS.stop):
+                    if bins[lane][b] != expected[lane][b]:
+                        problems.append(f"histogram {slice_index} lane {lane} bin {b}: {bins[lane][b]:#x}, "
+                                        f"model {expected[lane][b]:#x}")
+            for lane, bin_index, value in presets:
+                final = expected[lane][bin_index]
+                if value >= 1 << 35 and final != self.full:
+                    problems.append(f"histogram {slice_index}: preset bin {bin_index} does not reach saturation")
+                if value < 1 << 32 <= final:
+                    continue
+                if value < 1 << 32:
+                    problems.append(f"histogram {slice_index}: preset bin {bin_index} does not cross 2^32")
+            problems += self.coverage(slice_index, run, base, shift, source)
         return problems
 
 

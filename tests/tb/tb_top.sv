@@ -226,6 +226,22 @@ module tb_top;
     end
   endtask
 
+  // A bin near full is preset in the histogram RAM, because counting one up from zero
+  // would take 2^36 samples.
+  task automatic histogram_preset(input int slice, input int lane, input int bin, input logic [35:0] value);
+    case (slice * 2 + lane)
+      0: dut.lookups[0].lookup.histogram.lanes[0].counter.bin_memory[bin] = value;
+      1: dut.lookups[0].lookup.histogram.lanes[1].counter.bin_memory[bin] = value;
+      2: dut.lookups[1].lookup.histogram.lanes[0].counter.bin_memory[bin] = value;
+      3: dut.lookups[1].lookup.histogram.lanes[1].counter.bin_memory[bin] = value;
+      4: dut.lookups[2].lookup.histogram.lanes[0].counter.bin_memory[bin] = value;
+      5: dut.lookups[2].lookup.histogram.lanes[1].counter.bin_memory[bin] = value;
+      6: dut.lookups[3].lookup.histogram.lanes[0].counter.bin_memory[bin] = value;
+      7: dut.lookups[3].lookup.histogram.lanes[1].counter.bin_memory[bin] = value;
+      default: error($sformatf("no histogram lane %0d of slice %0d", lane, slice));
+    endcase
+  endtask
+
   task automatic need(input string fields [$], input int count, input int line_number);
     if (fields.size() < count) $fatal(1, "tb: line %0d: %s needs %0d fields", line_number, fields[0], count);
   endtask
@@ -339,6 +355,12 @@ module tb_top;
           default: error($sformatf("no converter %0d", slice));
         endcase
         if (log_file != 0) $fwrite(log_file, "adc_slip %0.3f %0d\n", $realtime, slice);
+      end else if (word == "histogram_preset") begin
+        need(fields, 6, line_number);
+        histogram_preset(fields[1].atoi(), fields[2].atoi(), fields[3].atoi(),
+                         {fields[4].atohex(), 32'(fields[5].atohex())} & 36'hF_FFFF_FFFF);
+        if (log_file != 0) $fwrite(log_file, "histogram_preset %0.3f %s %s %s %s %s\n", $realtime,
+                                   fields[1], fields[2], fields[3], fields[4], fields[5]);
       end else if (word == "usb_stall") begin
         need(fields, 2, line_number);
         host.set_write_stall(fields[1].atoi());
@@ -354,6 +376,12 @@ module tb_top;
         width = fields[2].atoreal();
         if (value > 0.0) timebase.start_ticks(value, width);
         else timebase.stop_ticks();
+      end else if (word == "tick_wait") begin
+        need(fields, 2, line_number);
+        @(posedge tick_in);
+        value = fields[1].atoreal();
+        #(value);
+        if (log_file != 0) $fwrite(log_file, "tick_wait %0.3f %0.3f\n", $realtime, value);
       end else if (word == "trigger") begin
         need(fields, 3, line_number);
         value = $ceil($realtime / 10.0) * 10.0 + fields[1].atoreal();
