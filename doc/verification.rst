@@ -119,8 +119,23 @@ run against the top level yet.
      - full
      - written
    * - ``histogram``
-     - Histogram hits A, A and A, B, A, and a bin preset near full.
+     - Histogram hits A, A, A, B, A and A, B, C, A on each lane and A, B, A across the
+       lanes, counted over whole periods of a fixed pattern so that every bin is known, a
+       bin preset to saturate and one preset to cross 2^32, raw and corrected codes.
      - R9
+     - full
+     - written
+   * - ``fault_timing_stop``, ``fault_timing_training``, ``fault_timing_slip``
+     - A clock stop, a failed training and a one-sample slip of each slice. Each fault
+       cause must be read from the capture FAULT register within 10 µs of its event.
+     - R4, C1
+     - full
+     - written
+   * - ``suspect_in_ring``, ``suspect_after_readout``
+     - A record closed after the last marker pass, then a clock stop, with the record
+       still unread or already read out. The directory entry must carry the suspect flag
+       where the record reaches beyond good_ts.
+     - C2
      - full
      - written
    * - ``timestamp_wrap``
@@ -145,16 +160,30 @@ run against the top level yet.
      - C5
      - full
      - written
-   * - none
-     - Rejoin with the worst lane skew, word phase and drift.
+   * - ``restart_phase``, ``restart_word_phase``
+     - Two converters restart together and return moved against their data clocks by one
+       bit and one word, or by one word. Capture resumes with no host action and the next
+       record equals the model's.
      - R11
      - full
-     - not written yet
-   * - none
-     - Records at every one of the ten ratios.
-     - R13
+     - written. The worst lane skew and drift are not combined with the move.
+   * - ``trigger_ratios``
+     - Records at every one of the ten ratios from each trigger source (software, edge,
+       window, pulse width, external). The trigger timestamps equal the model's.
+     - R13, R12
      - full
-     - not written yet
+     - written, with short records (PRE 2, POST 4)
+   * - ``trigger_b_after_a``
+     - B after A, armed before and after an A event, and the engine's own second arming.
+     - combiner
+     - full
+     - written
+   * - ``memory_crc``
+     - All five stage signatures, the SDRAM write stream included, over a window inside
+       one record's pre-trigger writes, equal to the model's.
+     - C5
+     - full
+     - written
    * - none
      - The conflict cases of the interface chapter: lookup write while the path runs, SPI
        start while busy, histogram read while counting, coefficient swap during a stream,

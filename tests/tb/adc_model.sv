@@ -141,8 +141,18 @@ module adc_model #(
     if (log_file != 0) $fwrite(log_file, "slip %0d %0.3f\n", SLICE, $realtime);
   endtask
 
+  // A restart may move the serializer against the data clock by whole bits, which
+  // changes both the bit order at the data clock edges and the word pairing.
+  real restart_shift;
+  real data_shift;
+  initial begin
+    restart_shift = plus_real($sformatf("adc%0d_restart_bits", SLICE), 0.0) * BIT_PERIOD;
+    data_shift = 0.0;
+  end
+
   task automatic range_reset(input real duration);
     stop_clock(duration);
+    data_shift = data_shift + restart_shift;
     test_mode = test_mode_default;
     scratch = 8'h00;
     if (log_file != 0) $fwrite(log_file, "reset %0d %0.3f %0.3f\n", SLICE, stop_from, stop_until);
@@ -285,7 +295,7 @@ module adc_model #(
   end
 
   for (genvar l = 0; l < 8; l++) begin : lanes
-    always @(lane_raw[l]) data[l] <= #(lane_skew[l]) lane_raw[l];
+    always @(lane_raw[l]) data[l] <= #(lane_skew[l] + data_shift) lane_raw[l];
   end
   always @(dclk_raw) dclk <= dclk_raw;
 

@@ -63,6 +63,10 @@ class Commands:
     def poll(self, address, mask, value, timeout_ns):
         self.add("poll", f"{address:x}", f"{mask:x}", f"{value:x}", f"{timeout_ns:.1f}")
 
+    def poll_any(self, address, mask, timeout_ns):
+        """Read until any bit of mask is set."""
+        self.add("poll_any", f"{address:x}", f"{mask:x}", "0", f"{timeout_ns:.1f}")
+
     def wait(self, ns):
         self.add("wait", f"{ns:.3f}")
 
@@ -90,7 +94,7 @@ class Commands:
                 total += float(fields[1])
             elif fields[0] in ("adc_stop", "adc_reset"):
                 total += float(fields[2])
-            elif fields[0] == "poll":
+            elif fields[0] in ("poll", "poll_any"):
                 total += float(fields[4])
             elif fields[0] == "records":
                 total += float(fields[2])
@@ -213,6 +217,9 @@ class Case:
 
     def extra_checks(self, run):
         return []
+
+    def crc_window_start(self, run):
+        return self.ts_preset + self.crc_start
 
 
 class StageCrcs(Case):
@@ -660,6 +667,482 @@ class Histogram(Case):
         return problems
 
 
+FAULT_LIMIT_NS = 10000.0
+CAP_FAULT_CLOCK = 0x7
+CAP_FAULT_MARKER = 0x18
+CAP_FAULT_TRAINING = 1 << 7
+CAP_GOOD_TS = 0x2C
+DIRECTORY = 0x005800
+
+
+class FaultTiming(Case):
+    """Time from a fault of each slice to its sticky cause in the capture FAULT register.
+
+    The register is polled from the host, so the times include the bus and the poll
+    interval. The faults chapter's limit is 10 us from the event.
+    """
+    group = "full"
+    records = 0
+    crc_stages = ()
+    time_limit_ns = 4.0e6
+    slots = 1 << 20
+    mask = CAP_FAULT_CLOCK
+
+    def script(self, commands):
+        self.bring_up(commands)
+        for s in range(4):
+            commands.write(reg.capture(s, reg.CAP_FAULTS), 0x1FF)
+            self.fault(commands, s)
+            commands.poll_any(reg.capture(s, reg.CAP_FAULTS), self.mask, 4 * TICK_NS)
+            commands.mark(f"flagged{s}")
+            self.after(commands, s)
+            self.recover(commands, s)
+        self.finish(commands)
+
+    def after(self, commands, s):
+        pass
+
+    def recover(self, commands, s):
+        for other in range(4):
+            commands.poll(reg.capture(other, reg.CAP_STATUS), reg.CAP_ALIGNED, reg.CAP_ALIGNED, 40 * TICK_NS)
+        commands.mark(f"rejoined{s}")
+
+    def event_time(self, run, s):
+        return run.mark_time(f"fault{s}")
+
+    def flagged_time(self, run, s):
+        """Time of the poll that saw the cause, which ends just after the mark that follows it."""
+        mark = run.mark_time(f"flagged{s}")
+        polls = [float(f[1]) for f in checks.read_log(run.out / "tb.log")
+                 if f[0] == "poll" and int(f[2], 16) == reg.capture(s, reg.CAP_FAULTS) and float(f[1]) <= mark]
+        return polls[-1] if polls else None
+
+    def extra_checks(self, run):
+        problems, delays = [], []
+        for s in range(4):
+            flagged = self.flagged_time(run, s)
+            if flagged is None:
+                problems.append(f"slice {s}: the fault cause was never polled")
+                continue
+            delay = flagged - self.event_time(run, s)
+            delays.append(f"{delay:.0f}")
+            if not 0 <= delay <= FAULT_LIMIT_NS:
+                problems.append(f"slice {s}: flagged {delay:.0f} ns after the {self.kind}, limit {FAULT_LIMIT_NS:.0f} ns")
+        (run.out / "fault_delays.txt").write_text(f"{self.kind} " + " ".join(delays) + "\n")
+        return problems
+
+
+class FaultTimingStop(FaultTiming):
+    """A 300 ns clock stop of each slice, 2 us after a tick, with no readout under way."""
+    kind = "clock stop"
+
+    def fault(self, commands, s):
+        commands.add("tick_wait", "2000")
+        commands.mark(f"fault{s}")
+        commands.add("adc_stop", s, "300.0")
+
+
+class SuspectInRing(FaultTiming):
+    """A record closes after the last marker pass and a 300 ns clock stop follows before
+    the record is read. The bridge refuses every word from the trigger until 3 us after
+    the stop, so the record is still in the ring when the fault comes, and it must be
+    flagged suspect where it reaches beyond good_ts. good_ts is read before the slice can
+    rejoin, which takes two monitor windows and a SYNC launch."""
+    kind = "clock stop"
+    records = 4
+
+    def fault(self, commands, s):
+        commands.add("tick_wait", "1000")
+        reg.arm(commands)
+        commands.wait(reg.fill_time_ns(self.ratio, self.pre))
+        commands.mark(f"software{s}")
+        reg.software_trigger(commands)
+        commands.mark(f"software{s}_done")
+        commands.add("usb_stall", 100)
+        commands.wait((self.post * self.ratio + cascade.support(self.ratio)) * SAMPLE_NS + 1500)
+        commands.mark(f"fault{s}")
+        commands.add("adc_stop", s, "300.0")
+        commands.wait(3000)
+        commands.add("usb_stall", 10)
+        commands.read(reg.capture(s, CAP_GOOD_TS), 2)
+
+    def after(self, commands, s):
+        commands.add("records", s + 1, f"{reg.record_time_ns(self.ratio, self.post):.0f}")
+        commands.read(DIRECTORY + 16 * s, 8)
+
+    def expected(self, index, header, run):
+        expected = super().expected(index, header, run)
+        expected["free_flags"] = checks.SUSPECT
+        return expected
+
+    def extra_checks(self, run):
+        problems = []
+        reads = [f for f in checks.read_log(run.out / "tb.log") if f[0] == "read"]
+        suspects = 0
+        for s in range(4):
+            stop = run.mark_time(f"fault{s}")
+            good = next((f for f in reads if int(f[2], 16) == reg.capture(s, CAP_GOOD_TS) and float(f[1]) > stop), None)
+            entry = next((f for f in reads if int(f[2], 16) == DIRECTORY + 16 * s and float(f[1]) > stop), None)
+            if good is None or entry is None or int(good[3], 16) or int(entry[3], 16):
+                problems.append(f"slice {s}: good_ts or the directory entry was not read after the fault")
+                continue
+            if float(good[1]) > stop + 5120.0:
+                problems.append(f"slice {s}: good_ts was read {float(good[1]) - stop:.0f} ns after the stop, "
+                                "when the slice may have rejoined")
+            good_ts = int(good[4], 16) | int(good[5], 16) << 32
+            words = [int(v, 16) for v in entry[4:]]
+            if not run.ts_at_time(stop - 2 * TICK_NS) <= good_ts <= run.ts_at_time(stop):
+                problems.append(f"slice {s}: good_ts {good_ts} is not within two ticks before the stop")
+            j_first = words[4] | words[5] << 32
+            last = j_first + words[7] - 1
+            j_good = (good_ts - cascade.support(self.ratio) - 3) // self.ratio
+            want = last > j_good
+            suspects += want
+            if words[0] != s or bool(words[1] & checks.SUSPECT) != want:
+                problems.append(f"slice {s}: directory entry {s} has sequence {words[0]} and flags {words[1]:#010x}, "
+                                f"suspect {'expected' if want else 'not expected'} (last output {last}, "
+                                f"j_good {j_good})")
+        if suspects == 0:
+            problems.append("no closed record extends beyond good_ts, so the suspect flag was not exercised")
+        return problems
+
+
+class SuspectAfterReadout(SuspectInRing):
+    """As suspect_in_ring, but each record is read out in full before the stop. The faults
+    chapter flags it suspect all the same."""
+
+    def fault(self, commands, s):
+        commands.add("tick_wait", "1000")
+        reg.software_records(commands, 1, self.ratio, first=s, pre=self.pre, post=self.post)
+        commands.mark(f"fault{s}")
+        commands.add("adc_stop", s, "300.0")
+        commands.read(reg.capture(s, CAP_GOOD_TS), 2)
+
+    def after(self, commands, s):
+        commands.read(DIRECTORY + 16 * s, 8)
+
+
+class FaultTimingTraining(FaultTiming):
+    """TRAIN on normal data fails. The event is the end of the sweep that failed."""
+    kind = "failed training"
+    mask = CAP_FAULT_TRAINING
+
+    def fault(self, commands, s):
+        commands.mark(f"train{s}")
+        commands.write(reg.capture(s, reg.CAP_COMMAND), reg.CAP_TRAIN)
+
+    def recover(self, commands, s):
+        commands.expect(reg.capture(s, reg.CAP_STATUS), reg.CAP_TRAIN_FAILED, reg.CAP_TRAIN_FAILED)
+        reg.spi_write(commands, s, reg.ADC_TEST_MODE, reg.ADC_TEST_TRAIN)
+        commands.write(reg.capture(s, reg.CAP_COMMAND), reg.CAP_TRAIN)
+        commands.wait(2000)
+        commands.poll(reg.capture(s, reg.CAP_STATUS), reg.CAP_TRAINED | reg.CAP_TRAIN_FAILED, reg.CAP_TRAINED, 400000)
+        reg.spi_write(commands, s, reg.ADC_TEST_MODE, 0)
+        super().recover(commands, s)
+
+    def event_time(self, run, s):
+        start = run.mark_time(f"train{s}")
+        for fields in checks.read_log(run.out / "tb.log"):
+            if fields[0] == "training" and float(fields[1]) > start and not int(fields[2], 16) >> s & 1:
+                return float(fields[1])
+        raise RuntimeError(f"no end of slice {s}'s training sweep in the testbench log")
+
+
+class FaultTimingSlip(FaultTiming):
+    """A one-sample slip of each slice at a different phase of the tick period. Only the
+    marker check sees a slip, at the next SYNC launch."""
+    kind = "slip"
+    mask = CAP_FAULT_MARKER
+    time_limit_ns = 8.0e6
+
+    def bring_up(self, commands):
+        super().bring_up(commands)
+        calibrate(commands)
+        self.align(commands)
+
+    def fault(self, commands, s):
+        commands.add("tick_wait", f"{1000 + 5000 * s:.0f}")
+        commands.mark(f"fault{s}")
+        commands.add("adc_slip", s)
+
+    def recover(self, commands, s):
+        for other in range(4):
+            commands.poll(reg.capture(other, reg.CAP_STATUS), reg.CAP_ALIGNED, reg.CAP_ALIGNED, 100 * TICK_NS)
+        commands.mark(f"rejoined{s}")
+
+
+class RestartPhase(Case):
+    """Two converters restart at once and return moved against their data clocks by
+    three bits, so by one bit and by one word. Capture must resume with no host action,
+    as the faults chapter states for a range change."""
+    group = "full"
+    records = 2
+    crc_stages = ()
+    time_limit_ns = 4.0e6
+    slots = 1 << 20
+    restart = (1, 2)
+    bits = 3
+
+    def plusargs(self):
+        return super().plusargs() + [f"+adc{s}_restart_bits={self.bits}" for s in self.restart]
+
+    def script(self, commands):
+        self.bring_up(commands)
+        reg.software_records(commands, 1, self.ratio, pre=self.pre, post=self.post)
+        commands.mark("restart")
+        for s in self.restart:
+            commands.add("adc_reset", s, "1000")
+        commands.wait(3000)
+        for s in range(4):
+            commands.poll(reg.capture(s, reg.CAP_STATUS), reg.CAP_ALIGNED, reg.CAP_ALIGNED, 1000000)
+        commands.mark("rejoined")
+        reg.software_records(commands, 1, self.ratio, first=1, pre=self.pre, post=self.post)
+        self.finish(commands)
+
+    def extra_checks(self, run):
+        shifted = [f for s in self.restart for f in checks.read_log(run.out / f"adc{s}.log") if f[0] == "reset"]
+        if len(shifted) != len(self.restart):
+            return [f"{len(shifted)} converter restarts logged, expected {len(self.restart)}"]
+        return []
+
+
+class RestartWordPhase(RestartPhase):
+    """The same restart moved by two bits, one word, which the alignment margin covers."""
+    bits = 2
+
+
+def model_events(run, kind, polarity=0, **settings):
+    """Timestamps at which a trigger unit fires on the model's y stream."""
+    if kind == "edge":
+        return trigger.edge(run.model.y_first, run.model.y, settings["level"], settings["hyst"], polarity)
+    if kind == "window":
+        return trigger.window(run.model.y_first, run.model.y, settings["low"], settings["high"], polarity)
+    return trigger.pulse(run.model.y_first, run.model.y, settings["level"], polarity, settings["width"], 0)
+
+
+def received_triggers(run):
+    """Trigger timestamps of the records received, in order."""
+    received, _ = checks.split_records(checks.read_words(run.out / "rx_words.hex"))
+    return [item.header[2] | item.header[3] << 32 for item in received if len(item.header) > 3]
+
+
+def first_accepted(events, arm_ts, pre, ratio):
+    """First event that the record engine takes after arming at arm_ts.
+
+    As in the model, an output j counts as written since arming when j·R is at or after
+    the arming timestamp, and a trigger needs j_trig - PRE to be such an output.
+    """
+    events = np.asarray(events, dtype=np.int64)
+    later = events[(events // ratio - pre) * ratio >= arm_ts]
+    return int(later[0]) if len(later) else None
+
+
+def received_first_outputs(run):
+    received, _ = checks.split_records(checks.read_words(run.out / "rx_words.hex"))
+    return [item.header[4] | item.header[5] << 32 for item in received if len(item.header) > 5]
+
+
+class BAfterA(Case):
+    """Trigger B after A on a square wave: A on rising edges, B on falling edges.
+
+    Arms are placed by time against the stimulus. An arm in the low half is followed by
+    the next A and then the next B. An arm in the high half comes after its A, so the
+    falling edge that follows does not qualify and the record waits for the next pair.
+    The last ARM takes two records, so the second arming is the engine's own.
+    """
+    group = "full"
+    ratio = 16
+    signal = "step"
+    records = 4
+    crc_stages = ()
+    slots = 1 << 20
+    time_limit_ns = 4.0e6
+    square_ns = make_stimulus.STEP_PERIOD * SAMPLE_NS
+    # arm issue phase against a falling edge of the input, and records per ARM
+    arms = ((3000.0, 1), (15500.0, 1), (3000.0, 2))
+
+    def script(self, commands):
+        self.bring_up(commands)
+        commands.write(reg.TRIGGER_A + reg.TRIGGER_LEVEL, 0, 1000)
+        commands.write(reg.TRIGGER_A + reg.TRIGGER_POLARITY, 0)
+        commands.write(reg.TRIGGER_A + reg.TRIGGER_MODE, reg.MODE_EDGE)
+        commands.write(reg.TRIGGER_B + reg.TRIGGER_LEVEL, 0, 1000)
+        commands.write(reg.TRIGGER_B + reg.TRIGGER_POLARITY, 1)
+        commands.write(reg.TRIGGER_B + reg.TRIGGER_MODE, reg.MODE_EDGE)
+        reg.set_source(commands, reg.SOURCE_B_AFTER_A)
+        index = 0
+        for phase, count in self.arms:
+            commands.add("align", f"{self.square_ns:.1f}", f"{phase + SAMPLE_OFFSET_NS:.1f}")
+            commands.write(reg.ACQ_NUM_RECORDS, count)
+            commands.mark(f"arm{index}")
+            commands.write(reg.ACQ_COMMAND, reg.ACQ_ARM)
+            commands.mark(f"armed{index}")
+            index += count
+            wait = 2 * self.square_ns + reg.record_time_ns(self.ratio, self.post)
+            commands.add("records", index, f"{count * wait:.0f}")
+        self.finish(commands)
+
+    def expected(self, index, header, run):
+        expected = super().expected(index, header, run)
+        expected["source"] = reg.SOURCE_B_AFTER_A
+        a = model_events(run, "edge", 0, level=0, hyst=1000)
+        b = model_events(run, "edge", 1, level=0, hyst=1000)
+        try:
+            low = run.ts_at_time(run.mark_time(f"arm{index}"))
+            high = run.ts_at_time(run.mark_time(f"armed{index}"))
+        except RuntimeError:
+            # the engine arms itself once the record before has closed, which the model
+            # puts at output j_first + PRE + POST of that record
+            low = (received_first_outputs(run)[index - 1] + self.pre + self.post) * self.ratio
+            high = low + 64 * self.ratio
+        choices = set()
+        for arm in (low, high):
+            first_a = a[a >= arm]
+            if len(first_a):
+                choices.add(first_accepted(b[b > first_a[0]], arm, self.pre, self.ratio))
+        if len(choices) == 1:
+            expected["t"] = choices.pop()
+        else:
+            expected["t_choices"] = sorted(c for c in choices if c is not None)
+        return expected
+
+    def extra_checks(self, run):
+        problems = []
+        for index, t in enumerate(received_triggers(run)):
+            expected = self.expected(index, None, run)
+            if "t_choices" in expected and t not in expected["t_choices"]:
+                problems.append(f"record {index}: trigger timestamp {t}, the model gives {expected['t_choices']}")
+        return problems
+
+
+class TriggerRatios(Case):
+    """All ten ratios, each with a record from every trigger source on a known edge.
+
+    Edge, window and pulse-width events are taken from the model. The external trigger
+    pulse is placed at one phase of the reference clock every time, so its timestamp
+    less the time of the pulse must be the same at every ratio.
+    """
+    group = "full"
+    signal = "step"
+    pre = 2
+    post = 4
+    crc_stages = ()
+    slots = 1 << 20
+    time_limit_ns = 6.0e6
+    ratios = tuple(1 << k for k in range(3, 13))
+    sources = ("software", "edge", "window", "pulse", "external")
+    records = len(ratios) * len(sources)
+    square_ns = make_stimulus.STEP_PERIOD * SAMPLE_NS
+    level, hyst, low, high, width = 0, 1000, 8000, 30000, 2000
+
+    def plan(self):
+        return [(ratio, source) for ratio in self.ratios for source in self.sources]
+
+    def script(self, commands):
+        self.bring_up(commands)
+        for index, (ratio, source) in enumerate(self.plan()):
+            if index % len(self.sources) == 0 and ratio != self.ratio:
+                reg.set_ratio(commands, ratio)
+                commands.wait(reg.fill_time_ns(ratio, 0))
+            if source in ("edge", "window", "pulse"):
+                commands.write(reg.TRIGGER_A + reg.TRIGGER_LEVEL, self.level, self.hyst, self.low & 0x1FFFF,
+                               self.high, self.width, 0)
+                commands.write(reg.TRIGGER_A + reg.TRIGGER_POLARITY, 1 if source == "pulse" else 0)
+                commands.write(reg.TRIGGER_A + reg.TRIGGER_MODE, {"edge": 1, "window": 2, "pulse": 3}[source])
+                reg.set_source(commands, reg.SOURCE_A)
+            else:
+                reg.set_source(commands, reg.SOURCE_SOFTWARE if source == "software" else reg.SOURCE_EXTERNAL)
+            commands.write(reg.ACQ_NUM_RECORDS, 1)
+            commands.mark(f"arm{index}")
+            commands.write(reg.ACQ_COMMAND, reg.ACQ_ARM)
+            commands.mark(f"armed{index}")
+            wait = reg.record_time_ns(ratio, self.post)
+            if source in ("software", "external"):
+                commands.wait(reg.fill_time_ns(ratio, self.pre))
+                if source == "software":
+                    commands.mark(f"software{index}")
+                    reg.software_trigger(commands)
+                    commands.mark(f"software{index}_done")
+                else:
+                    commands.add("trigger", "3.100", "50")
+            else:
+                wait += reg.fill_time_ns(ratio, self.pre) + self.square_ns
+            commands.add("records", index + 1, f"{wait:.0f}")
+        self.finish(commands)
+
+    def expected(self, index, header, run):
+        ratio, source = self.plan()[index]
+        expected = super().expected(index, header, run)
+        expected["ratio"] = ratio
+        expected["source"] = {"software": reg.SOURCE_SOFTWARE, "external": reg.SOURCE_EXTERNAL}.get(source, reg.SOURCE_A)
+        if source in ("edge", "window", "pulse"):
+            polarity = 1 if source == "pulse" else 0
+            events = model_events(run, source, polarity, level=self.level, hyst=self.hyst, low=self.low,
+                                  high=self.high, width=self.width)
+            choices = {first_accepted(events, run.ts_at_time(run.mark_time(f"{name}{index}")), self.pre, ratio)
+                       for name in ("arm", "armed")}
+            if len(choices) == 1:
+                expected["t"] = choices.pop()
+            else:
+                expected["t_choices"] = sorted(c for c in choices if c is not None)
+        return expected
+
+    def extra_checks(self, run):
+        problems, offsets = [], {}
+        edges = [float(f[1]) for f in checks.read_log(run.out / "timebase.log") if f[0] == "trigger"]
+        external = [index for index, (_, source) in enumerate(self.plan()) if source == "external"]
+        triggers = received_triggers(run)
+        for number, index in enumerate(external):
+            if index >= len(triggers) or number >= len(edges):
+                problems.append(f"record {index}: no external trigger record or pulse")
+                continue
+            offsets[self.plan()[index][0]] = triggers[index] - run.ts_at_time(edges[number])
+        if len(set(offsets.values())) > 1:
+            problems.append(f"external trigger timestamp less pulse time differs between ratios: {offsets}")
+        for index, t in enumerate(received_triggers(run)):
+            expected = self.expected(index, None, run)
+            if "t_choices" in expected and t not in expected["t_choices"]:
+                problems.append(f"record {index}: trigger timestamp {t}, the model gives {expected['t_choices']}")
+        return problems
+
+
+class MemoryCrc(Case):
+    """Stage signatures of every stage, the SDRAM write stream included, over a window
+    that lies inside one record's pre-trigger writes.
+
+    The window start is written after arming, from the timestamp of the last SYNC
+    launch's marker, so it falls between 30 and 50 us ahead.
+    """
+    group = "full"
+    ratio = 8
+    pre = 8000
+    post = 48
+    records = 1
+    crc_stages = ("capture", "lookup", "correction", "cascade", "memory")
+    crc_length = 1024
+    window_ahead = 40000
+
+    def script(self, commands):
+        self.bring_up(commands)
+        reg.arm(commands)
+        commands.add("write_sum", f"{reg.CRC_START_LOW:x}", f"{reg.capture(0, 0x2A):x}", self.window_ahead)
+        commands.write(reg.CRC_CONTROL, 1)
+        commands.wait(reg.fill_time_ns(self.ratio, self.pre))
+        commands.mark("software0")
+        reg.software_trigger(commands)
+        commands.mark("software0_done")
+        readout = (self.pre + self.post) / 2 * 10.0 * 2
+        commands.add("records", 1, f"{reg.record_time_ns(self.ratio, self.post) + readout:.0f}")
+        self.finish(commands)
+
+    def crc_window_start(self, run):
+        written = [f for f in checks.read_log(run.out / "tb.log")
+                   if f[0] == "write_sum" and int(f[2], 16) == reg.CRC_START_LOW]
+        if not written:
+            raise RuntimeError("the CRC window start was not written")
+        return int(written[-1][3], 16) | int(written[-1][4], 16) << 32
+
+
 class CrcRepeat(Case):
     """Second review case 5: stage CRCs over a periodic pattern repeat window after window."""
     group = "full"
@@ -793,13 +1276,24 @@ CASES = {
     "reset_slice": ResetSlice,
     "reset_dsp": ResetDsp,
     "range_change_trigger": RangeChangeTrigger,
+    "fault_timing_stop": FaultTimingStop,
+    "fault_timing_training": FaultTimingTraining,
+    "fault_timing_slip": FaultTimingSlip,
+    "suspect_in_ring": SuspectInRing,
+    "suspect_after_readout": SuspectAfterReadout,
+    "restart_phase": RestartPhase,
+    "restart_word_phase": RestartWordPhase,
+    "trigger_b_after_a": BAfterA,
+    "trigger_ratios": TriggerRatios,
+    "memory_crc": MemoryCrc,
 }
 SETS = {
     "short": ["stage_crcs", "corrected", "r8", "r16", "r4096", "ratio_change", "phase_a", "phase_b"],
     "full": ["clock_stop_300ns", "clock_stop_2us", "short_stop_20ns", "timestamp_wrap", "usb_stop",
              "usb_short_stalls", "memory_reset", "external_trigger", "sync_window", "slip", "histogram", "crc_repeat",
              "reset_memory", "reset_usb", "reset_slice", "reset_dsp", "range_change_trigger",
-             "clock_stop_1ms"],
+             "clock_stop_1ms", "fault_timing_stop", "fault_timing_training", "fault_timing_slip", "suspect_in_ring", "suspect_after_readout",
+             "restart_phase", "restart_word_phase", "trigger_b_after_a", "trigger_ratios", "memory_crc"],
 }
 AFTER = {"phase_b": "phase_a"}
 
@@ -987,7 +1481,7 @@ class Run:
             return []
         reads = {int(f[2], 16): f for f in checks.read_log(self.out / "tb.log") if f[0] == "read"}
         problems = []
-        start = self.case.ts_preset + self.case.crc_start
+        start = self.case.crc_window_start(self)
         for stage in self.case.crc_stages:
             address = reg.crc_result_address(stage)
             fields = reads.get(address)
@@ -1014,6 +1508,15 @@ class Run:
             stamps, values, width = model.ts_preset + np.arange(len(model.corr)), model.corr, 16
         elif stage == "correction":
             stamps, values, width = model.y_first + np.arange(len(model.y)), model.y, 17
+        elif stage == "memory":
+            # words pair outputs j and j + 1 with j even, in write order
+            j0, out = model.out(self.case.ratio)
+            out = np.asarray(out, dtype=np.int64) & 0xFFFF
+            first = (-j0) % 2
+            count = (len(out) - first) // 2
+            pairs = out[first:first + 2 * count].reshape(count, 2)
+            stamps = (j0 + first + 2 * np.arange(count)) * self.case.ratio
+            values, width = pairs[:, 0] | pairs[:, 1] << 16, 32
         else:
             j0, out = model.out(self.case.ratio)
             stamps, values, width = (j0 + np.arange(len(out))) * self.case.ratio, out, 16

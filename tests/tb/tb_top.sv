@@ -162,6 +162,16 @@ module tb_top;
   int log_file;
   real time_limit;
 
+  // end of each slice's training sweep, the instant a failed training is decided
+  logic [3:0] training_seen = '0;
+
+  always @(posedge ref_clk) begin
+    if (dut.capture.slice_training !== training_seen) begin
+      if (log_file != 0) $fwrite(log_file, "training %0.3f %h\n", $realtime, dut.capture.slice_training);
+      training_seen = dut.capture.slice_training;
+    end
+  end
+
   task automatic error(input string message);
     errors++;
     $display("%t tb: ERROR %s", $realtime, message);
@@ -321,7 +331,7 @@ module tb_top;
         end else if (status !== 32'h0 || (values[0] & mask) !== (expected & mask)) begin
           error($sformatf("read %h = %h status %h, expected %h mask %h", address, values[0], status, expected, mask));
         end
-      end else if (word == "poll") begin
+      end else if (word == "poll" || word == "poll_any") begin
         need(fields, 5, line_number);
         address = fields[1].atohex();
         mask = fields[2].atohex();
@@ -330,7 +340,7 @@ module tb_top;
         width = $realtime + value;
         forever begin
           host.read_words(8'h02, address, 1, values, status);
-          if (status === 32'h0 && (values[0] & mask) === expected) break;
+          if (status === 32'h0 && (word == "poll" ? (values[0] & mask) === expected : (values[0] & mask) != 0)) break;
           if ($realtime > width) begin
             error($sformatf("poll %h mask %h for %h timed out, last %h status %h", address, mask, expected, values[0], status));
             break;
@@ -376,6 +386,23 @@ module tb_top;
         width = fields[2].atoreal();
         if (value > 0.0) timebase.start_ticks(value, width);
         else timebase.stop_ticks();
+      end else if (word == "align") begin
+        need(fields, 3, line_number);
+        value = fields[1].atoreal();
+        width = fields[2].atoreal() - ($realtime - $floor($realtime / value) * value);
+        if (width < 0.0) width = width + value;
+        #(width);
+        if (log_file != 0) $fwrite(log_file, "align %0.3f\n", $realtime);
+      end else if (word == "write_sum") begin
+        need(fields, 4, line_number);
+        address = fields[2].atohex();
+        host.read_words(8'h02, address, 2, values, status);
+        if (status !== 32'h0) error($sformatf("read %h status %h", address, status));
+        {data[1], data[0]} = {values[1], values[0]} + 64'(fields[3].atoi());
+        address = fields[1].atohex();
+        host.write_words(8'h01, address, 2, data, status);
+        if (status !== 32'h0) error($sformatf("write %h status %h", address, status));
+        if (log_file != 0) $fwrite(log_file, "write_sum %0.3f %h %h %h\n", $realtime, address, data[0], data[1]);
       end else if (word == "tick_wait") begin
         need(fields, 2, line_number);
         @(posedge tick_in);

@@ -71,3 +71,48 @@ def test_clock_stop_valid_length_may_end_at_the_last_marker_pass(tmp_path):
     assert lowest <= 96 <= highest
     assert not lowest <= 90
     assert highest < 1600
+
+
+def histogram_run(tmp_path, change=None):
+    """A histogram run whose logged bins are the model's, with one bin changed by change."""
+    case = run_cases.Histogram("histogram")
+    run = run_cases.Run(case, None, tmp_path)
+    run.codes = case.codes()
+    run.anchor_slots = [2000] * 4
+    lines = []
+    for slice_index, source, shift, base, presets in case.runs:
+        bins = case.model_bins(run, slice_index, source, shift, base, presets)
+        if change and change[0] == slice_index:
+            bins[change[1]][change[2]] += 1
+        for lane in range(2):
+            for first in range(run_cases.reg.HIST_BINS.start, run_cases.reg.HIST_BINS.stop, 4):
+                count = min(4, run_cases.reg.HIST_BINS.stop - first)
+                words = []
+                for b in range(first, first + count):
+                    words += [f"{int(bins[lane][b]) & 0xFFFFFFFF:08x}", f"{int(bins[lane][b]) >> 32:08x}"]
+                address = run_cases.reg.histogram(slice_index, 0x400 * lane + 2 * first)
+                lines.append(f"read 1000.0 {address:08x} 00000000 " + " ".join(words))
+    (tmp_path / "tb.log").write_text("\n".join(lines) + "\n")
+    return run
+
+
+def test_histogram_check_passes_the_model_bins(tmp_path):
+    assert run_cases.Histogram("histogram").extra_checks(histogram_run(tmp_path)) == []
+
+
+def test_histogram_check_catches_one_count(tmp_path):
+    problems = run_cases.Histogram("histogram").extra_checks(histogram_run(tmp_path, (0, 1, 255)))
+    assert any("lane 1 bin 255" in text for text in problems)
+
+
+def test_fault_timing_check_catches_a_late_flag(tmp_path):
+    case = run_cases.FaultTimingSlip("fault_timing_slip")
+    address = [run_cases.reg.capture(s, run_cases.reg.CAP_FAULTS) for s in range(4)]
+    lines = []
+    for s, delay in enumerate((3000.0, 9000.0, 4000.0, 12000.0)):
+        start = 100000.0 * (s + 1)
+        lines += [f"mark {start:.3f} fault{s}", f"poll {start + delay:.3f} {address[s]:08x} 00000008",
+                  f"mark {start + delay:.3f} flagged{s}"]
+    (tmp_path / "tb.log").write_text("\n".join(lines) + "\n")
+    problems = case.extra_checks(run_cases.Run(case, None, tmp_path))
+    assert problems == ["slice 3: flagged 12000 ns after the slip, limit 10000 ns"]
