@@ -78,7 +78,8 @@ Function and verification
        ``sync_window`` gives stage CRCs that differ from the model; ``slip`` receives only
        the first of two records, with flags 0x01000303 where 0x04000303 is expected;
        ``reset_slice`` receives only the first of two records; ``histogram`` finds no
-       stimulus window that gives the bins read; ``crc_repeat`` sees signatures change
+       stimulus window that gives the bins read (its search took the wrong word parity,
+       and the rewritten case passes on commit 81278a2); ``crc_repeat`` sees signatures change
        between windows (the earlier results read as zero); ``reset_usb`` gets no reply to a
        read after the USB reset; ``reset_dsp`` gets a bus error on its first read after the
        reset and one record of two; ``memory_reset`` and ``reset_memory`` stop at F2. The
@@ -108,8 +109,10 @@ Function and verification
      - The overrange flag of a record is an OR over its PRE and POST states without the
        pipeline offset, so its coverage is approximate.
    * - F7
-     - The memory-stream stage CRC is read back by the testbench but not compared with the
-       model.
+     - The memory-stream stage CRC is compared with the model only in ``memory_crc``, over
+       a window inside one record's pre-trigger writes, where it passes on commit 81278a2.
+       The other cases read it back without a comparison, because their windows take in
+       the start of writing after an arm, which is not visible at the ports.
    * - F8
      - The DSP unit test checks a fault segment as a subset (every output emitted is
        correct, which outputs survive is not checked exactly). The engine's queue depth of
@@ -117,6 +120,13 @@ Function and verification
    * - F9
      - After a fault, retraining reuses the stored lane delays and bit rotations. A
        converter restart that moves the bit phase needs a host TRAIN command.
+       ``restart_phase`` (converters 1 and 2 restarted together, back three bits later
+       against their data clocks) fails on commit 81278a2: neither slice is aligned again
+       1 ms after the restart (STATUS 0x00021879, streaming and not aligned).
+       ``restart_word_phase``, a move of two bits (one word), fails in the same way,
+       although the alignment margin of the data path chapter covers a change of word
+       phase by one word. The same restart without a move rejoins and gives a correct
+       record.
    * - F10
      - An acceptance in the very clock of an asynchronous USB reset is lost and that word
        is sent twice. A USB reset requested while the bridge clock runs may also repeat a
@@ -135,9 +145,14 @@ Function and verification
        the pad would rewind to the wrong word. Not fixed; it needs a test with a USB reset
        during the pad.
    * - F14
-     - When several slices report in the same clock, the capture delay measurement keeps
-       the highest-numbered slice that beats the stored value rather than the largest
-       need. The alignment margin hides it.
+     - When several slices reported in the same clock, the capture delay measurement of
+       commit 61535a4 kept the highest-numbered slice that beat the stored value rather
+       than the largest need, and the alignment margin hid it. The per-slice maxima and
+       the two-step combine of commit a90f60e take the largest need. ``make
+       capture-delay-test`` sets ALIGN_MARGIN to 0 and makes 12 measurements, each with a
+       larger need behind a higher-numbered slice in one clock, and requires D to equal
+       the largest need. It fails all 12 on the capture unit of commit 61535a4 and passes
+       on the current tree.
    * - F15
      - Planted faults that pass: the capture unit test does not notice ``calibrating``
        held one clock too long, and the trigger unit test does not notice a stale
@@ -149,8 +164,11 @@ Function and verification
        test covers it.
    * - F17
      - The trigger arming timestamp is taken from the corrected stream two clocks late,
-       to match the acquisition manager's two input registers. No top-level case runs
-       trigger B after A, so this alignment is argued and not tested.
+       to match the acquisition manager's two input registers. ``trigger_b_after_a`` runs
+       B after A at the top level (armed before an A event, armed after one, and the
+       engine's own second arming) and passes on commit 81278a2. No case places an A
+       event within two clocks of the arming, because the arming time depends on the bus
+       latency, so the two-clock alignment itself is argued and not tested.
    * - F18
      - The fault chapter says accepted words are committed in 16-clock steps with up to 32
        words sent again after a bridge clock loss; the host port chapter describes a
@@ -158,10 +176,12 @@ Function and verification
    * - F19
      - Every fault gives up to one tick of good data (20 µs in the testbench, about 2,000
        outputs at R = 8), because good_ts advances only when the markers of a launch pass;
-       this is as specified. No top-level case checks the 10 µs flagging limit or the
-       suspect flag of records beyond good_ts, and the clock-stop checker's upper bound
-       comes from the stop time, so any good_ts between the last marker pass and the stop
-       passes.
+       this is as specified. On commit 81278a2 ``fault_timing_stop`` reads the cause of a
+       300 ns stop from the capture FAULT register 0.53 to 0.64 µs after the stop on the
+       four slices, and ``fault_timing_training`` 0.25 to 1.23 µs after the end of a
+       failed training sweep. ``suspect_in_ring`` finds the suspect flag on every unread
+       closed record beyond good_ts. The clock-stop checker's upper bound still comes from
+       the stop time, so any good_ts between the last marker pass and the stop passes.
    * - F20
      - The testbench's SDRAM model cannot tell that a memory reset gives up the contents,
        so every retention lapse is an error. It rejects commands while CKE stays low
@@ -169,6 +189,38 @@ Function and verification
        and hold, and models self refresh as evenly spaced refreshes. Its refresh-window
        check starts 1 ms after the first mode register set, so the short cases never reach
        it.
+   * - F21
+     - A one-sample slip is seen only by the marker check at the next SYNC launch, so it
+       is flagged up to one tick period after it. ``fault_timing_slip`` slips each slice
+       after calibration at 1, 6, 11 and 16 µs after a tick (20 µs period) and reads the
+       cause after 0.67, 15.0, 10.9 and 4.9 µs (commit 81278a2), against the 10 µs of the
+       faults chapter. The requirements name only clock stops and failed training. After
+       the slip at 6 µs slice 1 took 1.2 ms to align again.
+   * - F22
+     - The suspect walk stops at the oldest record still in the ring (acquisition
+       chapter), so a record read out before the fault is never flagged, while the faults
+       chapter flags every closed record beyond good_ts and warns that its data may
+       already have been read. ``suspect_after_readout`` fails on this (commit 81278a2).
+       The two chapters must be reconciled.
+   * - F23
+     - The record engine accepts a trigger once j_first lies in the outputs taken since
+       arming, and those start about D_R samples before the arming timestamp because of
+       the cascade latency. The model takes only a j_first with j_first·R at or after the
+       arming timestamp, as the data path chapter's latency-free rules imply. At R = 512,
+       2048 and 4096 ``trigger_ratios`` receives four records (edge and pulse width)
+       triggered one square-wave period earlier than the model allows (commit 81278a2).
+       The other 46 records of the case match.
+   * - F24
+     - The specification defines no interrupt, so the host sees a slice fault only by
+       reading the capture FAULT or STATUS registers, housekeeping STATUS or the
+       directory. The fault timing cases time the poll that first reads the cause, which
+       includes the bus and up to one poll interval.
+   * - F25
+     - The histogram case presets bins near saturation and near 2^32 by writing the bin
+       RAM from the testbench, and ``fault_timing_training`` takes the end of the sweep
+       from a probe of the capture unit, so both depend on RTL signal names.
+       ``restart_word_phase`` and ``restart_phase`` model a restart only as a whole-bit
+       delay of the data lanes against an unchanged data clock.
 
 Budgets and interfaces
 ----------------------
