@@ -687,6 +687,7 @@ class FaultTiming(Case):
     time_limit_ns = 4.0e6
     slots = 1 << 20
     mask = CAP_FAULT_CLOCK
+    weight_us = 600
 
     def script(self, commands):
         self.bring_up(commands)
@@ -854,6 +855,7 @@ class FaultTimingSlip(FaultTiming):
     kind = "slip"
     mask = CAP_FAULT_MARKER
     time_limit_ns = 8.0e6
+    weight_us = 1400
 
     def bring_up(self, commands):
         super().bring_up(commands)
@@ -881,6 +883,7 @@ class RestartPhase(Case):
     time_limit_ns = 4.0e6
     slots = 1 << 20
     restart = (1, 2)
+    weight_us = 1100
     bits = 3
 
     def plusargs(self):
@@ -1032,6 +1035,7 @@ class TriggerRatios(Case):
     ratios = tuple(1 << k for k in range(3, 13))
     sources = ("software", "edge", "window", "pulse", "external")
     records = len(ratios) * len(sources)
+    weight_us = 1500
     square_ns = make_stimulus.STEP_PERIOD * SAMPLE_NS
     level, hyst, low, high, width = 0, 1000, 8000, 30000, 2000
 
