@@ -127,7 +127,8 @@ run against the top level yet.
      - written
    * - ``fault_timing_stop``, ``fault_timing_training``, ``fault_timing_slip``
      - A clock stop, a failed training and a one-sample slip of each slice. Each fault
-       cause must be read from the capture FAULT register within 10 µs of its event.
+       cause must be read from the capture FAULT register, and the faulted bit of a stop or
+       a slip from housekeeping STATUS, within 10 µs of its event.
      - R4, C1
      - full
      - written

@@ -676,9 +676,10 @@ DIRECTORY = 0x005800
 
 
 class FaultTiming(Case):
-    """Time from a fault of each slice to its sticky cause in the capture FAULT register.
+    """Time from a fault of each slice to its sticky cause in the capture FAULT register,
+    and where the fault holds the slice, to its faulted bit in housekeeping STATUS first.
 
-    The register is polled from the host, so the times include the bus and the poll
+    The registers are polled from the host, so the times include the bus and the poll
     interval. The faults chapter's limit is 10 us from the event.
     """
     group = "full"
@@ -688,12 +689,15 @@ class FaultTiming(Case):
     slots = 1 << 20
     mask = CAP_FAULT_CLOCK
     weight_us = 600
+    status_bit = True
 
     def script(self, commands):
         self.bring_up(commands)
         for s in range(4):
             commands.write(reg.capture(s, reg.CAP_FAULTS), 0x1FF)
             self.fault(commands, s)
+            if self.status_bit:
+                commands.poll_any(reg.HK_STATUS, 1 << (8 + s), 4 * TICK_NS)
             commands.poll_any(reg.capture(s, reg.CAP_FAULTS), self.mask, 4 * TICK_NS)
             commands.mark(f"flagged{s}")
             self.after(commands, s)
@@ -711,25 +715,32 @@ class FaultTiming(Case):
     def event_time(self, run, s):
         return run.mark_time(f"fault{s}")
 
-    def flagged_time(self, run, s):
-        """Time of the poll that saw the cause, which ends just after the mark that follows it."""
+    def flagged_time(self, run, s, address):
+        """Time of the last poll of an address before the mark that follows the polls."""
         mark = run.mark_time(f"flagged{s}")
         polls = [float(f[1]) for f in checks.read_log(run.out / "tb.log")
-                 if f[0] == "poll" and int(f[2], 16) == reg.capture(s, reg.CAP_FAULTS) and float(f[1]) <= mark]
+                 if f[0] == "poll" and int(f[2], 16) == address and float(f[1]) <= mark]
         return polls[-1] if polls else None
 
     def extra_checks(self, run):
-        problems, delays = [], []
-        for s in range(4):
-            flagged = self.flagged_time(run, s)
-            if flagged is None:
-                problems.append(f"slice {s}: the fault cause was never polled")
-                continue
-            delay = flagged - self.event_time(run, s)
-            delays.append(f"{delay:.0f}")
-            if not 0 <= delay <= FAULT_LIMIT_NS:
-                problems.append(f"slice {s}: flagged {delay:.0f} ns after the {self.kind}, limit {FAULT_LIMIT_NS:.0f} ns")
-        (run.out / "fault_delays.txt").write_text(f"{self.kind} " + " ".join(delays) + "\n")
+        problems, lines = [], []
+        registers = [("capture FAULT", lambda s: reg.capture(s, reg.CAP_FAULTS))]
+        if self.status_bit:
+            registers.append(("housekeeping STATUS", lambda s: reg.HK_STATUS))
+        for name, address in registers:
+            delays = []
+            for s in range(4):
+                flagged = self.flagged_time(run, s, address(s))
+                if flagged is None:
+                    problems.append(f"slice {s}: {name} was never polled")
+                    continue
+                delay = flagged - self.event_time(run, s)
+                delays.append(f"{delay:.0f}")
+                if not 0 <= delay <= FAULT_LIMIT_NS:
+                    problems.append(f"slice {s}: {name} flagged {delay:.0f} ns after the {self.kind}, "
+                                    f"limit {FAULT_LIMIT_NS:.0f} ns")
+            lines.append(f"{self.kind}, {name}: " + " ".join(delays))
+        (run.out / "fault_delays.txt").write_text("\n".join(lines) + "\n")
         return problems
 
 
@@ -827,6 +838,7 @@ class FaultTimingTraining(FaultTiming):
     """TRAIN on normal data fails. The event is the end of the sweep that failed."""
     kind = "failed training"
     mask = CAP_FAULT_TRAINING
+    status_bit = False
 
     def fault(self, commands, s):
         commands.mark(f"train{s}")
@@ -899,6 +911,8 @@ class RestartPhase(Case):
         for s in range(4):
             commands.poll(reg.capture(s, reg.CAP_STATUS), reg.CAP_ALIGNED, reg.CAP_ALIGNED, 1000000)
         commands.mark("rejoined")
+        for s in self.restart:
+            commands.read(reg.capture(s, reg.CAP_FAULTS), 2)
         reg.software_records(commands, 1, self.ratio, first=1, pre=self.pre, post=self.post)
         self.finish(commands)
 

@@ -111,8 +111,8 @@ def test_fault_timing_check_catches_a_late_flag(tmp_path):
     lines = []
     for s, delay in enumerate((3000.0, 9000.0, 4000.0, 12000.0)):
         start = 100000.0 * (s + 1)
-        lines += [f"mark {start:.3f} fault{s}", f"poll {start + delay:.3f} {address[s]:08x} 00000008",
-                  f"mark {start + delay:.3f} flagged{s}"]
+        lines += [f"mark {start:.3f} fault{s}", f"poll {start + 500:.3f} {run_cases.reg.HK_STATUS:08x} 00000f00",
+                  f"poll {start + delay:.3f} {address[s]:08x} 00000008", f"mark {start + delay:.3f} flagged{s}"]
     (tmp_path / "tb.log").write_text("\n".join(lines) + "\n")
     problems = case.extra_checks(run_cases.Run(case, None, tmp_path))
-    assert problems == ["slice 3: flagged 12000 ns after the slip, limit 10000 ns"]
+    assert problems == ["slice 3: capture FAULT flagged 12000 ns after the slip, limit 10000 ns"]
