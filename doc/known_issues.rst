@@ -122,7 +122,8 @@ Function and verification
        converter restart that moves the bit phase needs a host TRAIN command.
        ``restart_phase`` (converters 1 and 2 restarted together, back three bits later
        against their data clocks) fails on commit 81278a2: neither slice is aligned again
-       1 ms after the restart (STATUS 0x00021879, streaming and not aligned).
+       1 ms after the restart (STATUS 0x00021879, streaming and not aligned, and FAULT
+       holding only the level fault of the restart).
        ``restart_word_phase``, a move of two bits (one word), fails in the same way,
        although the alignment margin of the data path chapter covers a change of word
        phase by one word. The same restart without a move rejoins and gives a correct
@@ -176,10 +177,12 @@ Function and verification
    * - F19
      - Every fault gives up to one tick of good data (20 µs in the testbench, about 2,000
        outputs at R = 8), because good_ts advances only when the markers of a launch pass;
-       this is as specified. On commit 81278a2 ``fault_timing_stop`` reads the cause of a
-       300 ns stop from the capture FAULT register 0.53 to 0.64 µs after the stop on the
-       four slices, and ``fault_timing_training`` 0.25 to 1.23 µs after the end of a
-       failed training sweep. ``suspect_in_ring`` finds the suspect flag on every unread
+       this is as specified. ``fault_timing_stop`` reads a 300 ns stop's faulted bit in
+       housekeeping STATUS 0.51 to 0.63 µs after the stop on the four slices, and its cause
+       in the capture FAULT register, polled next, 1.13 to 1.24 µs after it.
+       ``fault_timing_training`` reads the training fault 0.25 to 1.23 µs after the end
+       of the failed sweep (``run_cases.py --case fault_timing_stop --case
+       fault_timing_training``, commits 36ba64c and 81278a2). ``suspect_in_ring`` finds the suspect flag on every unread
        closed record beyond good_ts. The clock-stop checker's upper bound still comes from
        the stop time, so any good_ts between the last marker pass and the stop passes.
    * - F20
@@ -193,8 +196,8 @@ Function and verification
      - A one-sample slip is seen only by the marker check at the next SYNC launch, so it
        is flagged up to one tick period after it. ``fault_timing_slip`` slips each slice
        after calibration at 1, 6, 11 and 16 µs after a tick (20 µs period) and reads the
-       cause after 0.67, 15.0, 10.9 and 4.9 µs (commit 81278a2), against the 10 µs of the
-       faults chapter. The requirements name only clock stops and failed training. After
+       faulted bit in housekeeping STATUS after 0.66, 15.0, 10.3 and 4.9 µs (commit
+       36ba64c), against the 10 µs of the faults chapter. The requirements name only clock stops and failed training. After
        the slip at 6 µs slice 1 took 1.2 ms to align again.
    * - F22
      - The suspect walk stops at the oldest record still in the ring (acquisition
