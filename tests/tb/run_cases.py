@@ -705,6 +705,204 @@ class RangeChangeTrigger(ExternalTrigger):
     time_limit_ns = 4.0e6
 
 
+
+# short forms of the stall, error, reset and drift cases, run in CI beside the data path
+CAP_TRAINING = 1 << 1
+FAULT_TRAINING = 1 << 7
+# a register of each reset domain's unit, or of the bus path that the reset clears
+RESET_PROBES = {"slice1": reg.capture(1, reg.CAP_STATUS), "dsp": reg.HK_ID, "usb": reg.HOST_STATUS,
+                "memory": reg.ACQ_STATUS}
+
+class ShortStalls(UsbShortStalls):
+    """Two records, the second written while the first is read out under bridge stalls.
+
+    Refresh is checked over a 125 us window, so it covers the records.
+    """
+    group = "short"
+    post = 2000
+    weight_us = 300
+    plusarg_list = ("+usb_txe_stall=40", "+usb_rxf_stall=30", "+sdram_refresh_scale=512")
+
+    def script(self, commands):
+        self.bring_up(commands)
+        reg.arm(commands, records=2)
+        commands.wait(reg.fill_time_ns(self.ratio, self.pre))
+        for index in range(2):
+            commands.mark(f"software{index}")
+            reg.software_trigger(commands)
+            commands.mark(f"software{index}_done")
+            commands.wait(self.post * self.ratio * SAMPLE_NS + reg.fill_time_ns(self.ratio, self.pre))
+        commands.add("records", 2, f"{2 * reg.record_time_ns(self.ratio, self.post):.0f}")
+        self.finish(commands)
+
+
+class ShortStallBursts(ShortStalls):
+    """TXE_N stalls of one to 24 clocks on 40 % of the bridge clocks."""
+    plusarg_list = ("+usb_txe_stall_min=1", "+usb_txe_stall=40", "+usb_stall_max=24")
+
+
+class ShortClockStop(ClockStop):
+    group = "short"
+    post = 2000
+    weight_us = 330
+
+
+class ShortSlip(Slip):
+    """A lost data-clock cycle without the calibration sweep, which takes milliseconds.
+
+    The marker check finds the slip only at the next launch, up to a tick later, so the
+    record must run on past that tick.
+    """
+    group = "short"
+    weight_us = 400
+    time_limit_ns = 1.5e6
+    slots = 300000
+
+    def script(self, commands):
+        self.bring_up(commands)
+        reg.arm(commands)
+        commands.wait(2000)
+        reg.software_trigger(commands)
+        commands.wait(15000)
+        commands.mark("stop")
+        commands.add("adc_slip", self.slip_slice)
+        commands.add("records", 1, "200000")
+        for s in range(4):
+            commands.poll(reg.capture(s, reg.CAP_STATUS), reg.CAP_ALIGNED, reg.CAP_ALIGNED, 400000)
+        reg.software_records(commands, 1, self.ratio, first=1, pre=self.pre, post=self.post)
+        self.finish(commands)
+
+
+class ShortTrainFail(Case):
+    """Training of slice 1 on normal data fails and faults the slice; a second training
+    on the test pattern brings it back, and the next record equals the model's."""
+    group = "short"
+    train_slice = 1
+    weight_us = 360
+    time_limit_ns = 1.5e6
+    slots = 300000
+
+    def script(self, commands):
+        self.bring_up(commands)
+        reg.software_records(commands, 1, self.ratio, pre=self.pre, post=self.post)
+        capture = reg.capture(self.train_slice, reg.CAP_STATUS)
+        commands.mark("train_fail")
+        commands.write(reg.capture(self.train_slice, reg.CAP_COMMAND), reg.CAP_TRAIN)
+        commands.poll(capture, reg.CAP_TRAINED | reg.CAP_TRAIN_FAILED | CAP_TRAINING, reg.CAP_TRAIN_FAILED,
+                      400000)
+        commands.expect(reg.capture(self.train_slice, reg.CAP_FAULTS), FAULT_TRAINING, FAULT_TRAINING)
+        reg.spi_write(commands, self.train_slice, reg.ADC_TEST_MODE, reg.ADC_TEST_TRAIN)
+        commands.write(reg.capture(self.train_slice, reg.CAP_COMMAND), reg.CAP_TRAIN)
+        commands.poll(capture, reg.CAP_TRAINED | reg.CAP_TRAIN_FAILED | CAP_TRAINING, reg.CAP_TRAINED, 400000)
+        reg.spi_write(commands, self.train_slice, reg.ADC_TEST_MODE, 0)
+        for s in range(4):
+            commands.poll(reg.capture(s, reg.CAP_STATUS), reg.CAP_ALIGNED, reg.CAP_ALIGNED, 400000)
+        commands.mark("rejoined")
+        reg.software_records(commands, 1, self.ratio, first=1, pre=self.pre, post=self.post)
+        self.finish(commands)
+
+
+class ShortReset(DomainReset):
+    """One domain reset during a record, the reset domain's own register read at once and
+    again until it answers, then a correct next record."""
+    group = "short"
+    post = 1500
+    weight_us = 330
+    reads = 8
+    settle_ns = 0
+
+    def script(self, commands):
+        self.bring_up(commands)
+        reg.arm(commands)
+        commands.wait(2000)
+        reg.software_trigger(commands)
+        commands.wait(4000)
+        commands.mark("reset")
+        reg.reset_domain(commands, self.domain)
+        if self.settle_ns:
+            commands.wait(self.settle_ns)
+        for _ in range(self.reads):
+            commands.read(RESET_PROBES[self.domain])
+        commands.mark("probed")
+        commands.poll(RESET_PROBES[self.domain], 0, 0, 400000)
+        commands.add("records", 1, "400000")
+        if self.domain == "dsp":
+            self.bring_up(commands)
+        reg.software_records(commands, 1, self.ratio, first=1, pre=self.pre, post=self.post)
+        self.finish(commands)
+
+    def extra_checks(self, run):
+        """A read may fail only while the domain is held in reset, so errors come first."""
+        start, end = run.mark_time("reset"), run.mark_time("probed")
+        address = RESET_PROBES[self.domain]
+        statuses = [int(f[3], 16) for f in checks.read_log(run.out / "tb.log")
+                    if f[0] == "read" and start <= float(f[1]) <= end and int(f[2], 16) == address]
+        if len(statuses) != self.reads:
+            return [f"{len(statuses)} of {self.reads} reads of {address:#08x} after the reset were answered"]
+        answered = [status == 0 for status in statuses]
+        if answered[-1] is False or answered != sorted(answered):
+            return [f"reads of {address:#08x} after the reset gave status {[hex(s) for s in statuses]}"]
+        return []
+
+
+class ShortResetSlice(ShortReset):
+    domain = "slice1"
+
+
+class ShortResetDsp(ShortReset):
+    """The DSP reset restarts the directory, so the record open at the reset is never sent
+    (clocks chapter, Resets) and only the record after the new bring-up arrives."""
+    domain = "dsp"
+
+    def script(self, commands):
+        self.bring_up(commands)
+        reg.arm(commands)
+        commands.wait(2000)
+        reg.software_trigger(commands)
+        commands.wait(4000)
+        commands.mark("reset")
+        reg.reset_domain(commands, self.domain)
+        for _ in range(self.reads):
+            commands.read(RESET_PROBES[self.domain])
+        commands.mark("probed")
+        commands.poll(RESET_PROBES[self.domain], 0, 0, 400000)
+        self.bring_up(commands)
+        reg.software_records(commands, 1, self.ratio, pre=self.pre, post=self.post)
+        self.finish(commands)
+
+    def records_expected(self):
+        return 1
+
+    def expected(self, index, header, run):
+        return Case.expected(self, index, header, run)
+
+    def numbering(self, index):
+        return -1
+
+
+class ShortResetUsb(ShortReset):
+    """A request still in the bridge when the USB reset starts is dropped without a reply
+    (host port chapter, Requests), so the reads start once the reset is over."""
+    domain = "usb"
+    settle_ns = 1000
+
+
+class ShortResetMemory(ShortReset):
+    domain = "memory"
+    ring_restarts = (1,)
+
+
+class ShortDrift(Case):
+    """Records while every data clock wanders by up to 1.5 ns and the bridge runs 100 ppm slow."""
+    group = "short"
+    ratio = 16
+    weight_us = 300
+    converter = {"adc0_drift_ps": 1500, "adc1_drift_ps": 1200, "adc2_drift_ps": 1500, "adc3_drift_ps": 1000,
+                 "adc_drift_period_ns": 60000, "adc1_skew2_ps": 300, "adc2_skew5_ps": 250,
+                 "adc3_skew7_ps": 350}
+    plusarg_list = ("+usb_mhz=99.99",)
+
+
 CASES = {
     "stage_crcs": StageCrcs,
     "corrected": Corrected,
@@ -732,9 +930,21 @@ CASES = {
     "reset_slice": ResetSlice,
     "reset_dsp": ResetDsp,
     "range_change_trigger": RangeChangeTrigger,
+    "short_stalls": ShortStalls,
+    "short_stall_bursts": ShortStallBursts,
+    "short_clock_stop": ShortClockStop,
+    "short_slip": ShortSlip,
+    "short_train_fail": ShortTrainFail,
+    "short_reset_slice": ShortResetSlice,
+    "short_reset_dsp": ShortResetDsp,
+    "short_reset_usb": ShortResetUsb,
+    "short_reset_memory": ShortResetMemory,
+    "short_drift": ShortDrift,
 }
 SETS = {
-    "short": ["stage_crcs", "corrected", "r8", "r16", "r4096", "ratio_change", "phase_a", "phase_b"],
+    "short": ["stage_crcs", "corrected", "r8", "r16", "r4096", "ratio_change", "phase_a", "phase_b",
+              "short_stalls", "short_stall_bursts", "short_clock_stop", "short_slip", "short_train_fail", "short_reset_slice",
+              "short_reset_dsp", "short_reset_usb", "short_reset_memory", "short_drift"],
     "full": ["clock_stop_300ns", "clock_stop_2us", "short_stop_20ns", "timestamp_wrap", "usb_stop",
              "usb_short_stalls", "memory_reset", "external_trigger", "sync_window", "slip", "histogram", "crc_repeat",
              "reset_memory", "reset_usb", "reset_slice", "reset_dsp", "range_change_trigger",

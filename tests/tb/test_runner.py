@@ -71,3 +71,28 @@ def test_clock_stop_valid_length_may_end_at_the_last_marker_pass(tmp_path):
     assert lowest <= 96 <= highest
     assert not lowest <= 90
     assert highest < 1600
+
+
+def reset_run(tmp_path, statuses):
+    lines = ["mark 210020.000 reset", "post 210020.000 00000003 00000040"]
+    lines += [f"read {210500.0 + 500 * i:.3f} 00000000 {status:08x} e11e5dec" for i, status in enumerate(statuses)]
+    lines.append(f"mark {210500.0 + 500 * len(statuses):.3f} probed")
+    (tmp_path / "tb.log").write_text("\n".join(lines) + "\n")
+    return run_cases.Run(run_cases.ShortResetDsp("short_reset_dsp"), None, tmp_path)
+
+
+def test_reset_probe_errors_only_while_in_reset(tmp_path):
+    run = reset_run(tmp_path, [1, 1] + [0] * 6)
+    assert run.case.extra_checks(run) == []
+
+
+def test_reset_probe_error_after_an_answer_fails(tmp_path):
+    run = reset_run(tmp_path, [1, 0, 1] + [0] * 5)
+    assert run.case.extra_checks(run)
+
+
+def test_reset_probe_still_failing_or_unanswered_fails(tmp_path):
+    run = reset_run(tmp_path, [0] * 7 + [1])
+    assert run.case.extra_checks(run)
+    run = reset_run(tmp_path, [0] * 5)
+    assert run.case.extra_checks(run)
