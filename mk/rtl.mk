@@ -138,6 +138,17 @@ capture-unit-mutant:
 	! $(CAPTURE_BUILD)/mutant/obj/capture_tb > $(CAPTURE_BUILD)/mutant/capture_tb.log 2>&1
 	grep -q 'one-cycle slip not flagged' $(CAPTURE_BUILD)/mutant/capture_tb.log
 	@echo "capture-unit-mutant: reader without marker checks rejected"
+	mkdir -p $(CAPTURE_BUILD)/mutant_calibrating
+	sed -e 's/calibrating <= leave_next;/calibrating <= leave_next || parking;/' \
+	    rtl/capture/capture_sync_side.sv > $(CAPTURE_BUILD)/mutant_calibrating/capture_sync_side.sv
+	! cmp -s rtl/capture/capture_sync_side.sv $(CAPTURE_BUILD)/mutant_calibrating/capture_sync_side.sv
+	$(VERILATOR_SIM) --top-module capture_tb -Mdir $(CAPTURE_BUILD)/mutant_calibrating/obj -o capture_tb \
+	    tests/unit/capture/capture_tb.sv $(filter-out rtl/capture/capture_sync_side.sv,$(CAPTURE_SOURCES)) \
+	    $(CAPTURE_BUILD)/mutant_calibrating/capture_sync_side.sv $(COMMON_SOURCES) $(PRIM_SOURCES) \
+	    > $(CAPTURE_BUILD)/mutant_calibrating/build.log 2>&1
+	! $(CAPTURE_BUILD)/mutant_calibrating/obj/capture_tb +calibrate > $(CAPTURE_BUILD)/mutant_calibrating/capture_tb.log 2>&1
+	grep -q 'calibrating status out of step' $(CAPTURE_BUILD)/mutant_calibrating/capture_tb.log
+	@echo "capture-unit-mutant: calibrating held a clock past the end of parking rejected"
 
 # the whole top in four-state Icarus: resets release and no control output is unknown
 capture-top-smoke:

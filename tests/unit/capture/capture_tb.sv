@@ -275,6 +275,30 @@ module capture_tb;
         end
     end
 
+    // STATUS calibrating must be set in exactly the clocks in which calibration holds the
+    // side's slices out of the stream. A REALIGN write also sets leave, so its clock is skipped.
+    bit   realign_leave = 1'b0;
+    int   calibrating_clocks = 0;
+    int   calibrating_errors = 0;
+
+    always @(posedge clk_dsp)
+        realign_leave <= dut.realign_next;
+
+    always @(negedge clk_dsp) begin
+        if (!rst_dsp && !realign_leave) begin
+            for (int s = 0; s < 4; s++) begin
+                if (dut.calibrating[s / 2] !== dut.leave[s]) begin
+                    if (calibrating_errors < 4)
+                        $display("error: side %0d calibrating %b while slice %0d leave is %b at %0t",
+                                 s / 2, dut.calibrating[s / 2], s, dut.leave[s], $realtime);
+                    calibrating_errors++;
+                end
+            end
+        end
+        if (dut.calibrating != 2'b00)
+            calibrating_clocks++;
+    end
+
     // fault latency
     real stop_time = -1.0;
     real fault_time = -1.0;
@@ -478,6 +502,14 @@ module capture_tb;
             errors++;
         end
         errors += stream_errors;
+        if (calibrating_errors > 0) begin
+            $display("error: calibrating status out of step with the slices' leave in %0d clocks", calibrating_errors);
+            errors++;
+        end
+        if (calibrate_case && calibrating_clocks == 0) begin
+            $display("error: calibrating never set");
+            errors++;
+        end
         if (launch_pairs < 5) begin
             $display("error: only %0d launch and marker pairs seen", launch_pairs);
             errors++;

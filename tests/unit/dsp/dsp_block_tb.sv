@@ -199,6 +199,31 @@ module dsp_block_tb;
     int          latency_low [13];
     int          latency_high [13];
 
+    // latency table of the specification, y clock of the newest support sample to out_valid
+    int          spec_latency_low [13] = '{0, 0, 0, 31, 44, 62, 73, 95, 122, 167, 209, 312, 627};
+    int          spec_latency_high [13] = '{0, 0, 0, 31, 45, 62, 79, 95, 133, 167, 209, 312, 627};
+    bit          survived [$];
+    bit          fault_flush_seen = 1'b0;
+    logic [63:0] fault_flush_y_ts;
+
+    bit          fault_closed = 1'b0;
+    bit          fault_reopened = 1'b0;
+    logic [63:0] reopened_ts;
+
+    // the first flush clock of a fault, as y_ts counts it, and the segment after the fault
+    always @(negedge clk) begin
+        if (subset_mode && !fault_flush_seen && fault != 4'b0000 && flush) begin
+            fault_flush_seen = 1'b1;
+            fault_flush_y_ts = y_ts;
+        end
+        if (fault_flush_seen && !segment_open)
+            fault_closed = 1'b1;
+        if (fault_closed && !fault_reopened && segment_open) begin
+            fault_reopened = 1'b1;
+            reopened_ts    = segment_ts;
+        end
+    end
+
     always @(negedge clk) begin
         if (out_valid) begin
             int  found;
@@ -227,6 +252,7 @@ module dsp_block_tb;
                     errors++;
                 end
                 expected_next = found + 1;
+                survived[found] = 1'b1;
                 matched++;
             end
 
@@ -346,11 +372,16 @@ module dsp_block_tb;
             void'($fscanf(expected_file, "%s %h %h", kind, count, support_read));
             expected_index.delete();
             expected_value.delete();
+            survived.delete();
             for (int i = 0; i < count; i++) begin
                 void'($fscanf(expected_file, "%h %h", index_read, value_read));
                 expected_index.push_back(index_read);
                 expected_value.push_back(16'(value_read));
+                survived.push_back(1'b0);
             end
+            fault_flush_seen = 1'b0;
+            fault_closed     = 1'b0;
+            fault_reopened   = 1'b0;
             expected_next = 0;
             matched       = 0;
             support       = int'(support_read);
@@ -391,6 +422,45 @@ module dsp_block_tb;
                 $display("error: fault segment %0d gave %0d of %0d outputs, expected a part",
                          segment, matched, expected_index.size());
                 errors++;
+            end
+
+            // A fault flushes the block and discards every sample in flight, so exactly the
+            // outputs presented before the first flush clock survive. Output j is presented
+            // a table latency after the y clock of j·R + D_R, so it must survive when that
+            // clock lies more than the latency before the flush, and must not when it lies
+            // less. The segment that opens after the fault at T0 keeps every output with
+            // j·R >= T0 + 8 + D_R.
+            if (subset_mode && (!fault_flush_seen || !fault_reopened)) begin
+                $display("error: fault segment %0d flush %0d, segment after it %0d", segment,
+                         fault_flush_seen, fault_reopened);
+                errors++;
+            end else if (subset_mode) begin
+                int survivor_errors;
+                survivor_errors = 0;
+                for (int i = 0; i < expected_index.size(); i++) begin
+                    longint distance;
+                    bit     after_fault;
+                    bit     before_lost;
+                    distance = (longint'(fault_flush_y_ts)
+                                - longint'(((expected_index[i] << ratio_log2) + 64'(support)) & ~64'd7)) / 8;
+                    after_fault = (expected_index[i] << ratio_log2) >= reopened_ts + 64'd8 + 64'(support);
+                    before_lost = i > 0 && !survived[i - 1]
+                                  && !((expected_index[i - 1] << ratio_log2) >= reopened_ts + 64'd8 + 64'(support));
+                    if (after_fault ? !survived[i]
+                            : (distance > spec_latency_high[ratio_log2] && !survived[i])
+                              || (distance < spec_latency_low[ratio_log2] && survived[i])
+                              || (survived[i] && before_lost)) begin
+                        if (survivor_errors < 4)
+                            $display("error: fault segment %0d output j=%0d %s, its support ends %0d clocks before the flush",
+                                     segment, expected_index[i], survived[i] ? "survived" : "was lost", distance);
+                        survivor_errors++;
+                    end
+                end
+                if (survivor_errors > 0) begin
+                    $display("error: fault segment %0d survivors differ from the fault rule in %0d outputs",
+                             segment, survivor_errors);
+                    errors++;
+                end
             end
             if (!subset_mode) begin
                 rb_expect(1'b1, 16'h0003, header[1][31:0], 1'b0);

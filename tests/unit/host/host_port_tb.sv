@@ -210,6 +210,7 @@ module host_port_tb;
     // It samples the strobes and data on the rising edge and drives data and flags
     // 1 ns after it. A word moves when RD_N (WR_N) and RXF_N (TXE_N) are low at an edge.
     logic [31:0] to_image [$];
+    logic [31:0] bridge_given [$];
     logic [31:0] to_host [$];
     integer      pushed_total = 0;
     logic [31:0] bridge_out = '0;
@@ -239,7 +240,7 @@ module host_port_tb;
         if (!usb_rd_n && !usb_rxf_n) begin
             if (!bridge_drive)
                 fail("read strobe while the bridge does not drive the bus");
-            void'(to_image.pop_front());
+            bridge_given.push_back(to_image.pop_front());
         end
         if (bridge_drive && !usb_wr_n)
             fail("image writes while the bridge drives the bus");
@@ -278,6 +279,20 @@ module host_port_tb;
         end
     end
 
+    // the interface passes on only the words the bridge gave, in order; a usb reset drops
+    // those not yet passed on
+    always @(posedge clk_usb) begin
+        if (!rst_usb && dut.rx_valid && dut.rx_ready) begin
+            if (bridge_given.size() == 0)
+                fail($sformatf("request word %h passed on beyond the words the bridge gave", dut.rx_data));
+            else if (dut.rx_data !== bridge_given.pop_front())
+                fail($sformatf("request word %h passed on out of order", dut.rx_data));
+        end
+    end
+
+    always @(posedge rst_usb)
+        bridge_given.delete();
+
     // host side of the bridge: packet parser
     logic [31:0] reply_queue [$];
     integer      readout_words = 0;
@@ -297,7 +312,8 @@ module host_port_tb;
     integer resume_position [0:7];
     integer resumes = 0;
     integer resumes_applied = 0;
-    integer exact_resume = -1;
+    bit     exact_resume [0:7];
+    integer exact_checked = 0;
 
     // After a usb reset the stream resumes at the committed count, which can repeat the
     // last words the host has already seen. The host drops back to that position and the
@@ -317,9 +333,11 @@ module host_port_tb;
             if (resumes_applied < resumes && popped_total == resume_mark[resumes_applied]) begin
                 if (resume_position[resumes_applied] > stream_check)
                     fail($sformatf("stream resumes at %0d beyond the %0d words seen", resume_position[resumes_applied], stream_check));
-                if (resumes_applied == exact_resume && resume_position[resumes_applied] != stream_check)
+                if (exact_resume[resumes_applied] && resume_position[resumes_applied] != stream_check)
                     fail($sformatf("stream resumes at %0d after the clock stop, the host has %0d words",
                                    resume_position[resumes_applied], stream_check));
+                if (exact_resume[resumes_applied])
+                    exact_checked++;
                 $display("%0t usb reset %0d: stream resumes at word %0d, the host has %0d", $time,
                          resumes_applied, resume_position[resumes_applied], stream_check);
                 repeated_words = repeated_words + stream_check - resume_position[resumes_applied];
@@ -503,6 +521,54 @@ module host_port_tb;
     logic [31:0] status;
     logic [31:0] word;
     time         started;
+
+    task automatic stop_bridge_clock(input int position);
+        readout_percent = position >= 2 ? 0 : 100;
+        host_drain_percent = 100;
+        stall_percent = position == 1 ? 30 : 0;
+        stream_limit = stream_position + 600;
+        if (position == 3) begin
+            // a table write that the bridge hands over a few words at a time
+            rxf_percent = 60;
+            send_word({8'h03, 8'h85, 16'd400});
+            send_word(32'h0000_1100);
+            for (int i = 0; i < 400; i++)
+                send_word(32'h5555_0000 + i);
+        end
+        repeat (300) @(posedge clk_dsp);
+        begin
+            logic moved;
+            logic refused;
+            logic idle;
+            logic read;
+            do begin
+                moved   = !usb_wr_n && !usb_txe_n;
+                refused = !usb_wr_n && usb_txe_n;
+                idle    = usb_wr_n && !ro_valid;
+                read    = !usb_rd_n && !usb_rxf_n;
+                @(posedge usb_clk);
+                #2;
+            end while (position == 0 ? !moved || usb_wr_n || usb_txe_n
+                       : position == 1 ? !refused
+                       : position == 2 ? !idle || !usb_wr_n
+                       : !read || usb_rd_n || usb_rxf_n);
+        end
+        exact_resume[resumes] = 1'b1;
+        usb_clock_running = 1'b0;
+        readout_percent = 90;
+        host_drain_percent = 70;
+        stall_percent = 5;
+        #3000;
+        if (!usb_clock_lost || !rst_usb)
+            fail($sformatf("clock loss %0d not seen", position));
+        to_image.delete();
+        rxf_percent = 0;
+        usb_clock_running = 1'b1;
+        wait (!rst_usb);
+        read_request(8'h02, 8'h81, 32'h0000_6001, 1, status);
+        if (read_back[0] !== 32'(position + 1) || status !== 0)
+            fail($sformatf("clock losses %0d after stop %0d", read_back[0], position));
+    endtask
     integer      pulse_words;
     integer      pulse_start;
 
@@ -603,38 +669,14 @@ module host_port_tb;
         if (status !== {16'd0, 15'd0, 1'b1})
             fail("unmapped host register");
 
-        // bridge clock stops for 3 us while readout runs
-        // It stops while the image writes and TXE_N stays low, so the writer running on the
-        // PLL clock would see every further word as accepted. The stream must resume at
-        // exactly the first word the bridge did not take.
-        readout_percent = 100;
-        host_drain_percent = 100;
-        stall_percent = 0;
-        stream_limit = stream_position + 1000;
-        repeat (300) @(posedge clk_dsp);
-        // a word must also have moved at the last edge, so that edge is the one to commit
-        begin
-            logic moved;
-            do begin
-                moved = !usb_wr_n && !usb_txe_n;
-                @(posedge usb_clk);
-                #2;
-            end while (!moved || usb_wr_n || usb_txe_n);
-        end
-        exact_resume = resumes;
-        usb_clock_running = 1'b0;
-        readout_percent = 90;
-        host_drain_percent = 70;
-        stall_percent = 5;
-        #3000;
-        if (!usb_clock_lost || !rst_usb)
-            fail("clock loss not seen");
-        to_image.delete();
-        usb_clock_running = 1'b1;
-        wait (!rst_usb);
-        read_request(8'h02, 8'h81, 32'h0000_6001, 1, status);
-        if (read_back[0] !== 32'd1 || status !== 0)
-            fail($sformatf("clock losses %0d", read_back[0]));
+        // bridge clock stops for 3 us while readout runs, at three points of the stream:
+        // a word moved at the last edge with WR_N and TXE_N still low, so the writer on the
+        // PLL clock would see every further word as accepted; a word refused at the last
+        // edge; and no word offered. The stream must resume at exactly the first word the
+        // bridge did not take each time. A fourth stop comes while a request is read with
+        // RD_N and RXF_N low, and no word beyond those the bridge gave may be passed on.
+        for (int position = 0; position < 4; position++)
+            stop_bridge_clock(position);
 
         // usb reset alone during a long write; the first request after it must work
         data = {};
@@ -688,6 +730,8 @@ module host_port_tb;
                            stream_check, stream_base + accepted_seen, stream_limit));
         $display("readout: %0d stream words, %0d received, %0d repeated after %0d usb resets",
                  stream_limit, readout_words, repeated_words, resumes);
+        if (exact_checked != 4)
+            fail($sformatf("%0d of 4 resumes after a clock stop checked", exact_checked));
 
         // TXE_N pulses of one and more clocks during readout and register traffic
         pulse_words = readout_words;

@@ -46,6 +46,9 @@ mutant early_freeze usb_bridge.sv \
 mutant no_write_hold usb_bridge.sv \
     's/assign write_live = write_strobe \&\& !write_held;/assign write_live = write_strobe;/' \
     'readout word'
+mutant early_receive_commit usb_bridge.sv \
+    's/rx_commit_pointer <= rx_written\[1\];/rx_commit_pointer <= rx_written[0];/' \
+    'beyond the words the bridge gave'
 mutant no_timeout regbus_fabric.sv \
     's/|| timer == 9.(TIMEOUT_CLOCKS - 1)//' \
     'no reply'

@@ -287,6 +287,26 @@ module trigger_tb;
         end
     endtask
 
+    // whole clocks on one side of the level, so nearly every run starts on lane 0 and
+    // fills clocks (a sample can still land on the level or at a range end)
+    task automatic run_whole_clocks(input int level_at, input int clocks);
+        int meeting_clocks;
+        meeting_clocks = 0;
+        for (int i = 0; i < clocks; i++) begin
+            logic valid;
+            logic flush;
+            valid = $urandom_range(0, 40) != 0;
+            flush = $urandom_range(0, 60) == 0;
+            if (meeting_clocks == 0 && $urandom_range(0, 2) == 0)
+                meeting_clocks = $urandom_range(1, 5);
+            class_left  = 8;
+            level_class = meeting_clocks != 0 ? 2 : 0;
+            send_clock(level_at, 100, valid, flush);
+            if (meeting_clocks != 0)
+                meeting_clocks--;
+        end
+    endtask
+
     // combiner checks
     longint unsigned triggers [$];
     logic [2:0]      sources [$];
@@ -341,6 +361,15 @@ module trigger_tb;
             configure(1, 3, (w + 1) % 2, 500, 0, 0, 0, widths[w], 1);
             run_stream(500, 30, 1200);
             compare_events($sformatf("pulse width %0d", widths[w]));
+        end
+
+        // runs of whole clocks from lane 0, widths on either side of one and two clocks
+        for (int w = 0; w < 8; w++) begin
+            longint whole_widths [8] = '{7, 8, 9, 15, 16, 17, 23, 24};
+            configure(0, 3, 0, 500, 0, 0, 0, whole_widths[w], 0);
+            configure(1, 3, 0, 500, 0, 0, 0, whole_widths[w], 1);
+            run_whole_clocks(500, 800);
+            compare_events($sformatf("whole-clock runs, width %0d", whole_widths[w]));
         end
 
         // saturated extremes of the sample range
