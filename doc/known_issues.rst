@@ -111,9 +111,10 @@ Function and verification
      - The memory-stream stage CRC is read back by the testbench but not compared with the
        model.
    * - F8
-     - The DSP unit test checks a fault segment as a subset (every output emitted is
-       correct, which outputs survive is not checked exactly). The engine's queue depth of
-       4 is shown by the testbench only.
+     - The DSP unit test checks which outputs of its fault segment survive against the
+       fault rule, but the cut before the fault is exact only to the range of the latency
+       table (R = 16: 44 to 45 clocks), and the start of the segment after the fault is
+       taken from SEGMENT_TS. The engine's queue depth of 4 is shown by the testbench only.
    * - F9
      - After a fault, retraining reuses the stored lane delays and bit rotations. A
        converter restart that moves the bit phase needs a host TRAIN command.
@@ -139,10 +140,16 @@ Function and verification
        the highest-numbered slice that beats the stored value rather than the largest
        need. The alignment margin hides it.
    * - F15
-     - Planted faults that pass: the capture unit test does not notice ``calibrating``
-       held one clock too long, and the trigger unit test does not notice a stale
-       remaining count for a run that fills a clock from lane 0. The host port test's
-       clock-stop checks depend on where the stream stands when the clock stops.
+     - Of the planted faults that passed, those of the capture and host port tests are now
+       caught (see the verification chapter). The trigger fault with a stale remaining
+       count for a run that fills a clock from lane 0 could not be rebuilt as a fault that
+       passes. A run that starts where the last lane of the clock before failed the level
+       finds the count loaded with WIDTH exactly, and one that starts after a clear is not
+       valid, so a scan stage or update that takes the stored count there is equivalent.
+       The form that skips the update is caught, and the trigger test now also runs
+       whole-clock runs from lane 0. Every fault that the planted-fault operators draw on
+       the run logic (``trigger_unit.sv`` lines 195 to 345) is caught, except one
+       equivalent and one that does not build.
    * - F16
      - A coefficient or offset swap written while no segment is open, within two clocks
        before the segment's first valid input clock, gives that segment mixed offsets. No
@@ -167,8 +174,31 @@ Function and verification
        so every retention lapse is an error. It rejects commands while CKE stays low
        (stricter than data sheets), does not check power-down entry during tRP or CKE setup
        and hold, and models self refresh as evenly spaced refreshes. Its refresh-window
-       check starts 1 ms after the first mode register set, so the short cases never reach
+       check starts one window after the first mode register set, 1 ms at the cases'
+       scale, so of the short cases only ``short_stalls`` (scale 512, 125 µs) reaches it.
+   * - F21
+     - ``short_stall_bursts`` fails: with TXE_N stalls of one to 24 clocks on 40 % of the
+       bridge clocks, readout stops inside the second record's data packet and the case
+       ends at its time limit. Stalls of 2 to 8 clocks at the same rate
+       (``short_stalls``) and of one to 24 clocks at 20 % pass. The cause has not been
+       diagnosed. ``usb_stop`` ends the same way.
+   * - F22
+     - The short reset cases read a register of the reset domain straight after the reset
+       request, at the pace of the host protocol (about 0.5 µs a read), so the first read
+       after the reset ends lands within about half a microsecond of it, not in its first
+       clock. After a USB reset the reads wait 1 µs, because a request still in the bridge
+       when the reset starts is dropped without a reply and the host model cannot discard
        it.
+   * - F23
+     - The long cases ``reset_dsp`` and ``reset_usb`` expect what the clocks chapter does
+       not promise: ``reset_dsp`` waits for the record open at the DSP reset, which the
+       restarted directory never sends, and reads with ``expect`` while the DSP domain may
+       still be in reset, and ``reset_usb`` sends a request that the USB reset may drop.
+       Their short forms follow the chapter and pass. The long forms are unchanged.
+   * - F24
+     - ``short_slip`` runs without the calibration sweep and passes. ``slip``, with it,
+       fails as F1 says, so that failure comes with the calibration. It has not been
+       diagnosed further.
 
 Budgets and interfaces
 ----------------------

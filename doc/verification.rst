@@ -39,6 +39,28 @@ include a one-sided reset of ``async_fifo`` in mid-traffic with unrelated clocks
 lookup's host access rules and the histogram's A, A and A, B, A patterns, all ten ratios of
 the cascade, and the SDRAM controller against a simple memory model.
 
+Some of their checks are exact where a looser one would pass a planted fault:
+
+* The capture test compares the side's STATUS calibrating bit with the leave register of
+  each of its slices on every DSP clock, so a bit that falls a clock late is seen.
+* The trigger test runs pulse-width triggers on stretches of whole clocks above or below
+  the level, so most runs start on lane 0 and fill one or more clocks.
+* The host port test stops the bridge clock at four points: a readout word moved at the
+  last edge with WR_N and TXE_N still low, a readout word refused at the last edge, no
+  readout word offered, and a request word read at the last edge with RD_N and RXF_N
+  still low. The readout stream must resume at exactly the first word the bridge did not
+  take, and the interface may pass on only the request words that the bridge gave.
+* The DSP test checks the outputs of its fault segment exactly. Those whose support ends
+  more than the latency table's figure before the first flush clock of the fault must
+  survive, those that end less than it before must not, the survivors before the fault
+  have no gap, and the segment that opens after the fault at T0 keeps every output with
+  j·R ≥ T0 + 8 + D_R.
+
+Each of these checks has a planted fault that only it catches: ``calibrating`` held one
+clock past the end of parking (``capture-unit-mutant``), request words committed one
+clock early (``host-mutants``) and an output stage that lets outputs through a fault's
+flush (``dsp-mutants``).
+
 Top-level testbench
 -------------------
 
@@ -46,8 +68,10 @@ The testbench in ``tests/tb`` runs in Verilator. A committed script generates ea
 stimulus, runs the simulation, parses the packets received by the bridge model and
 compares the records, headers and CRCs with the model. A mismatch prints the first
 differing word and its index. ``make tb-sim`` runs the short set in CI and ends with the
-line ``N passed, N failed``. ``make tb-full`` runs the full set. None of the cases has
-run against the top level yet.
+line ``N passed, N failed``. ``make tb-full`` runs the full set. The short set holds the
+data path cases and short forms of the stall, error, reset and drift cases. A case that
+fails because of a known fault of the image is listed in ``tests/tb/expected_misses.txt``
+and does not fail CI. The results of each set are given in the known issues list.
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +96,36 @@ run against the top level yet.
    * - ``phase_a``, ``phase_b``
      - The same stimulus under two slice clock phase and drift settings. Records,
        timestamps and CRCs are identical and equal the model's.
+     - R2
+     - short
+     - written
+   * - ``short_stalls``, ``short_stall_bursts``
+     - Two records at R = 8, the second written while the first is read out. TXE_N stalls
+       on 40 % of the bridge clocks (2 to 8 clocks, or 1 to 24 in the bursts case) and
+       RXF_N on 30 %. Refresh is checked over a 125 µs window. Both records equal the
+       model's.
+     - stalls
+     - short
+     - written
+   * - ``short_clock_stop``, ``short_slip``, ``short_train_fail``
+     - A 300 ns slice clock stop and a lost data-clock cycle in a record, and a TRAIN on
+       normal data that fails. Each is flagged, the record closes with the fault flag and a
+       valid length within the good_ts rule, and the slice rejoins for a correct record.
+       The slip form runs without the calibration sweep.
+     - R4, C1
+     - short
+     - written
+   * - ``short_reset_slice``, ``short_reset_dsp``, ``short_reset_usb``,
+       ``short_reset_memory``
+     - Each domain reset alone during a record, with eight reads of a register of that
+       domain straight after the reset request. A read may fail only while the domain is
+       in reset, and a correct record follows.
+     - R3
+     - short
+     - written
+   * - ``short_drift``
+     - Records at R = 16 while every data clock wanders by 1.0 to 1.5 ns, with lane skew,
+       and the bridge runs 100 ppm slow.
      - R2
      - short
      - written
@@ -181,7 +235,12 @@ about 20 minutes. It contains:
 * ``doc-check`` and ``doc-check-selftest``, all files of this manual parsed with no
   warning, and planted faults in a copy rejected
 * ``tb-selftest`` and ``tb-sim``, the testbench models against each other and the short
-  top-level cases
+  top-level cases, with stalls, slice faults, domain resets and drifting clocks
+
+On commit 853f295 the short set gave 15 passes and 3 listed misses
+(``run_cases.py --set short -j 2``, 521 s of wall time). The eight data path cases alone
+took 209 s the same way on commit 2797bab, so the short forms add about 310 s at two
+simulations at once.
 
 Synthesis of the whole design and packing for the device (``rtl-synth``, ``rtl-pack``)
 are meant to run in CI as well but are not in ``make test`` yet. Neither are the
