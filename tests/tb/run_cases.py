@@ -705,13 +705,13 @@ class RangeChangeTrigger(ExternalTrigger):
     time_limit_ns = 4.0e6
 
 
-
 # short forms of the stall, error, reset and drift cases, run in CI beside the data path
 CAP_TRAINING = 1 << 1
 FAULT_TRAINING = 1 << 7
 # a register of each reset domain's unit, or of the bus path that the reset clears
 RESET_PROBES = {"slice1": reg.capture(1, reg.CAP_STATUS), "dsp": reg.HK_ID, "usb": reg.HOST_STATUS,
                 "memory": reg.ACQ_STATUS}
+
 
 class ShortStalls(UsbShortStalls):
     """Two records, the second written while the first is read out under bridge stalls.
@@ -785,15 +785,14 @@ class ShortTrainFail(Case):
     def script(self, commands):
         self.bring_up(commands)
         reg.software_records(commands, 1, self.ratio, pre=self.pre, post=self.post)
-        capture = reg.capture(self.train_slice, reg.CAP_STATUS)
+        status = reg.capture(self.train_slice, reg.CAP_STATUS)
         commands.mark("train_fail")
         commands.write(reg.capture(self.train_slice, reg.CAP_COMMAND), reg.CAP_TRAIN)
-        commands.poll(capture, reg.CAP_TRAINED | reg.CAP_TRAIN_FAILED | CAP_TRAINING, reg.CAP_TRAIN_FAILED,
-                      400000)
+        commands.poll(status, reg.CAP_TRAINED | reg.CAP_TRAIN_FAILED | CAP_TRAINING, reg.CAP_TRAIN_FAILED, 400000)
         commands.expect(reg.capture(self.train_slice, reg.CAP_FAULTS), FAULT_TRAINING, FAULT_TRAINING)
         reg.spi_write(commands, self.train_slice, reg.ADC_TEST_MODE, reg.ADC_TEST_TRAIN)
         commands.write(reg.capture(self.train_slice, reg.CAP_COMMAND), reg.CAP_TRAIN)
-        commands.poll(capture, reg.CAP_TRAINED | reg.CAP_TRAIN_FAILED | CAP_TRAINING, reg.CAP_TRAINED, 400000)
+        commands.poll(status, reg.CAP_TRAINED | reg.CAP_TRAIN_FAILED | CAP_TRAINING, reg.CAP_TRAINED, 400000)
         reg.spi_write(commands, self.train_slice, reg.ADC_TEST_MODE, 0)
         for s in range(4):
             commands.poll(reg.capture(s, reg.CAP_STATUS), reg.CAP_ALIGNED, reg.CAP_ALIGNED, 400000)
@@ -826,8 +825,6 @@ class ShortReset(DomainReset):
         commands.mark("probed")
         commands.poll(RESET_PROBES[self.domain], 0, 0, 400000)
         commands.add("records", 1, "400000")
-        if self.domain == "dsp":
-            self.bring_up(commands)
         reg.software_records(commands, 1, self.ratio, first=1, pre=self.pre, post=self.post)
         self.finish(commands)
 
@@ -943,8 +940,8 @@ CASES = {
 }
 SETS = {
     "short": ["stage_crcs", "corrected", "r8", "r16", "r4096", "ratio_change", "phase_a", "phase_b",
-              "short_stalls", "short_stall_bursts", "short_clock_stop", "short_slip", "short_train_fail", "short_reset_slice",
-              "short_reset_dsp", "short_reset_usb", "short_reset_memory", "short_drift"],
+              "short_stalls", "short_stall_bursts", "short_clock_stop", "short_slip", "short_train_fail",
+              "short_reset_slice", "short_reset_dsp", "short_reset_usb", "short_reset_memory", "short_drift"],
     "full": ["clock_stop_300ns", "clock_stop_2us", "short_stop_20ns", "timestamp_wrap", "usb_stop",
              "usb_short_stalls", "memory_reset", "external_trigger", "sync_window", "slip", "histogram", "crc_repeat",
              "reset_memory", "reset_usb", "reset_slice", "reset_dsp", "range_change_trigger",
