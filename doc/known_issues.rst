@@ -123,9 +123,10 @@ Function and verification
        The other cases read it back without a comparison, because their windows take in
        the start of writing after an arm, which is not visible at the ports.
    * - F8
-     - The DSP unit test checks a fault segment as a subset (every output emitted is
-       correct, which outputs survive is not checked exactly). The engine's queue depth of
-       4 is shown by the testbench only.
+     - The DSP unit test checks which outputs of its fault segment survive against the
+       fault rule, but the cut before the fault is exact only to the range of the latency
+       table (R = 16: 44 to 45 clocks), and the start of the segment after the fault is
+       taken from SEGMENT_TS. The engine's queue depth of 4 is shown by the testbench only.
    * - F9
      - After a fault, retraining reuses the stored lane delays and bit rotations. A
        converter restart that moves the bit phase needs a host TRAIN command.
@@ -164,10 +165,16 @@ Function and verification
        the largest need. It fails all 12 on the capture unit of commit 61535a4 and passes
        on the current tree.
    * - F15
-     - Planted faults that pass: the capture unit test does not notice ``calibrating``
-       held one clock too long, and the trigger unit test does not notice a stale
-       remaining count for a run that fills a clock from lane 0. The host port test's
-       clock-stop checks depend on where the stream stands when the clock stops.
+     - Of the planted faults that passed, those of the capture and host port tests are now
+       caught (see the verification chapter). The trigger fault with a stale remaining
+       count for a run that fills a clock from lane 0 could not be rebuilt as a fault that
+       passes. A run that starts where the last lane of the clock before failed the level
+       finds the count loaded with WIDTH exactly, and one that starts after a clear is not
+       valid, so a scan stage or update that takes the stored count there is equivalent.
+       The form that skips the update is caught, and the trigger test now also runs
+       whole-clock runs from lane 0. Every fault that the planted-fault operators draw on
+       the run logic (``trigger_unit.sv`` lines 195 to 345) is caught, except one
+       equivalent and one that does not build.
    * - F16
      - A coefficient or offset swap written while no segment is open, within two clocks
        before the segment's first valid input clock, gives that segment mixed offsets. No
@@ -199,22 +206,45 @@ Function and verification
        so every retention lapse is an error. It rejects commands while CKE stays low
        (stricter than data sheets), does not check power-down entry during tRP or CKE setup
        and hold, and models self refresh as evenly spaced refreshes. Its refresh-window
-       check starts 1 ms after the first mode register set, so the short cases never reach
-       it.
+       check starts one window after the first mode register set, 1 ms at the cases'
+       scale, so of the short cases only ``short_stalls`` (scale 512, 125 µs) reaches it.
    * - F21
+     - ``short_stall_bursts`` fails: with TXE_N stalls of one to 24 clocks on 40 % of the
+       bridge clocks, readout stops inside the second record's data packet and the case
+       ends at its time limit. Stalls of 2 to 8 clocks at the same rate
+       (``short_stalls``) and of one to 24 clocks at 20 % pass. The cause has not been
+       diagnosed. ``usb_stop`` ends the same way.
+   * - F22
+     - The short reset cases read a register of the reset domain straight after the reset
+       request, at the pace of the host protocol (about 0.5 µs a read), so the first read
+       after the reset ends lands within about half a microsecond of it, not in its first
+       clock. After a USB reset the reads wait 1 µs, because a request still in the bridge
+       when the reset starts is dropped without a reply and the host model cannot discard
+       it.
+   * - F23
+     - The long cases ``reset_dsp`` and ``reset_usb`` expect what the clocks chapter does
+       not promise: ``reset_dsp`` waits for the record open at the DSP reset, which the
+       restarted directory never sends, and reads with ``expect`` while the DSP domain may
+       still be in reset, and ``reset_usb`` sends a request that the USB reset may drop.
+       Their short forms follow the chapter and pass. The long forms are unchanged.
+   * - F24
+     - ``short_slip`` runs without the calibration sweep and passes. ``slip``, with it,
+       fails as F1 says, so that failure comes with the calibration. It has not been
+       diagnosed further.
+   * - F25
      - A one-sample slip is seen only by the marker check at the next SYNC launch, so it
        is flagged up to one tick period after it. ``fault_timing_slip`` slips each slice
        after calibration at 1, 6, 11 and 16 µs after a tick (20 µs period) and reads the
        faulted bit in housekeeping STATUS after 0.66, 15.0, 10.3 and 4.9 µs (commit
        36ba64c), against the 10 µs of the faults chapter. The requirements name only clock stops and failed training. After
        the slip at 6 µs slice 1 took 1.2 ms to align again.
-   * - F22
+   * - F26
      - The suspect walk stops at the oldest record still in the ring (acquisition
        chapter), so a record read out before the fault is never flagged, while the faults
        chapter flags every closed record beyond good_ts and warns that its data may
        already have been read. ``suspect_after_readout`` fails on this (commit 81278a2).
        The two chapters must be reconciled.
-   * - F23
+   * - F27
      - The record engine accepts a trigger once j_first lies in the outputs taken since
        arming, and those start about D_R samples before the arming timestamp because of
        the cascade latency. The model takes only a j_first with j_first·R at or after the
@@ -222,12 +252,12 @@ Function and verification
        2048 and 4096 ``trigger_ratios`` receives four records (edge and pulse width)
        triggered one square-wave period earlier than the model allows (commit 81278a2).
        The other 46 records of the case match.
-   * - F24
+   * - F28
      - The specification defines no interrupt, so the host sees a slice fault only by
        reading the capture FAULT or STATUS registers, housekeeping STATUS or the
        directory. The fault timing cases time the poll that first reads the cause, which
        includes the bus and up to one poll interval.
-   * - F25
+   * - F29
      - The histogram case presets bins near saturation and near 2^32 by writing the bin
        RAM from the testbench, and ``fault_timing_training`` takes the end of the sweep
        from a probe of the capture unit, so both depend on RTL signal names.
