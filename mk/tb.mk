@@ -1,5 +1,5 @@
 TB_BUILD := $(BUILD)/tb
-TB_MODELS := tests/tb/adc_model.sv tests/tb/sdram_model.sv tests/tb/usb_host_model.sv tests/tb/timebase_model.sv
+TB_MODELS := tests/tb/reset_port_check.sv tests/tb/adc_model.sv tests/tb/sdram_model.sv tests/tb/usb_host_model.sv tests/tb/timebase_model.sv
 TB_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD --x-assign unique --x-initial unique
 TB_JOBS ?= 4

@@ -149,8 +149,12 @@ module acq_usb (
     // measures the stream by this count across every usb reset. The host port may
     // report several at once, so the published count steps by one a clock to keep
     // its Gray code to one changing bit.
+    // The host port's count runs on through a usb reset and commits the acceptances
+    // that were on their way when it was asserted, so only its steps are used, and the
+    // steps are taken during the reset as well.
     logic [31:0] accepted_last;
     logic [4:0]  newest_accepted;
+    logic [4:0]  accepted_index;
     logic [31:0] accepted_total;
     logic [31:0] published;
     logic [31:0] in_flight;
@@ -159,28 +163,54 @@ module acq_usb (
     logic        taken;
     logic [4:0]  taken_count;
     logic        taken_last [32];
+    logic        resuming;
+
+    always_ff @(posedge clk)
+        accepted_last <= ro_accepted;
+
+    always_ff @(posedge clk or posedge rst_count) begin
+        if (rst_count)
+            accepted_step <= '0;
+        else
+            accepted_step <= ro_accepted - accepted_last;
+    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            accepted_last   <= '0;
-            newest_accepted <= 5'h1F;
-            accepted_step   <= '0;
-            taken           <= 1'b0;
-            in_flight       <= '0;
-            taken_count     <= '0;
+            taken     <= 1'b0;
+            in_flight <= '0;
         end else begin
-            accepted_last   <= ro_accepted;
-            newest_accepted <= 5'(ro_accepted - 32'd1);
-            accepted_step   <= ro_accepted - accepted_last;
-            taken           <= take;
-            in_flight       <= in_flight + 32'(taken) - accepted_step;
-            if (take)
+            taken     <= take;
+            in_flight <= in_flight + 32'(taken) - accepted_step;
+        end
+    end
+
+    // last flags of the taken words by their place in the stream, which fewer than 32
+    // taken words can be ahead of the accepted count. Words taken and never accepted
+    // are dropped by the usb reset, so until it ends the place of the next taken word
+    // follows the accepted count.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            resuming <= 1'b1;
+        else
+            resuming <= 1'b0;
+    end
+
+    assign newest_accepted = accepted_index + 5'(accepted_step) - 5'd1;
+
+    always_ff @(posedge clk or posedge rst_count) begin
+        if (rst_count) begin
+            accepted_index <= '0;
+            taken_count    <= '0;
+        end else begin
+            accepted_index <= accepted_index + 5'(accepted_step);
+            if (resuming)
+                taken_count <= accepted_index + 5'(accepted_step);
+            else if (take)
                 taken_count <= taken_count + 5'd1;
         end
     end
 
-    // last flags of the taken words, by their place in the stream since the usb reset,
-    // which fewer than 32 taken words can be ahead of the accepted count
     always_ff @(posedge clk)
         if (take)
             taken_last[taken_count] <= ro_last;
@@ -210,9 +240,11 @@ module acq_usb (
         end
     end
 
+    // quiescent is low through a usb reset, because acceptances of its first clocks are
+    // still being committed then
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
-            quiescent <= 1'b1;
+            quiescent <= 1'b0;
         else
             quiescent <= in_flight == 0 && skid_count == 0 && !fetch_pending && fifo_empty && !taken
                          && published == accepted_total && accepted_step == 0;

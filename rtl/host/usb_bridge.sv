@@ -23,7 +23,7 @@ module usb_bridge #(
     input  logic        tx_readout,
     output logic        tx_almost_full,
 
-    output logic [31:0] ro_accepted,
+    output logic [31:0] ro_accepted = '0,
     output logic        write_refused,
     output logic        partial_word
 );
@@ -36,22 +36,23 @@ module usb_bridge #(
     // pin registers, placed in the I/O cells
     (* syn_useioff = 1 *) logic [35:0] pin_in;
     (* syn_useioff = 1 *) logic        rxf_n_in;
-    (* syn_useioff = 1 *) logic        txe_n_in;
+    (* syn_useioff = 1 *) logic        txe_n_in = 1'b1;
     (* syn_useioff = 1 *) logic [35:0] pin_out;
-    logic [35:0] pin_release;
+    logic [35:0] pin_release = '1;
 
     always_ff @(posedge clk)
         pin_in <= {usb_be, usb_data};
 
     always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+        if (rst)
             rxf_n_in <= 1'b1;
-            txe_n_in <= 1'b1;
-        end else begin
+        else
             rxf_n_in <= usb_rxf_n;
-            txe_n_in <= usb_txe_n;
-        end
     end
+
+    // TXE_N of the clock in which a reset is asserted still decides that clock's word
+    always_ff @(posedge clk)
+        txe_n_in <= usb_txe_n;
 
     for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : data_pin
         assign usb_data[bit_index] = pin_release[bit_index] ? 1'bz : pin_out[bit_index];
@@ -65,9 +66,9 @@ module usb_bridge #(
     // The strobes have fabric copies because a register packed in an I/O cell may drive
     // its pin only.
     logic read_strobe;
-    logic write_strobe;
+    logic write_strobe = 1'b0;
     logic read_sent;
-    logic write_sent;
+    logic write_sent = 1'b0;
     logic write_held;
     logic write_live;
 
@@ -79,13 +80,10 @@ module usb_bridge #(
     assign usb_wr_n   = !write_live;
 
     always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            read_sent  <= 1'b0;
-            write_sent <= 1'b0;
-        end else begin
-            read_sent  <= read_strobe;
-            write_sent <= write_live;
-        end
+        if (rst)
+            read_sent <= 1'b0;
+        else
+            read_sent <= read_strobe;
     end
 
     // bridge clock activity
@@ -242,18 +240,33 @@ module usb_bridge #(
     logic [3:0] ack_next;
     logic       readout_accepted;
 
+    logic       send_readout;
+    logic       resend_readout;
+    logic       pin_readout;
+    logic       sent_readout = 1'b0;
+
     assign write_checked  = write_sent && !stall;
     assign ack_step       = write_checked ? ack_pointer + 4'd1 : ack_pointer;
-    assign oldest_readout = write_checked && tx_buffer[ack_pointer[2:0]][32];
+    assign oldest_readout = write_checked && sent_readout;
     assign send_word      = tx_buffer[send_pointer[2:0]][31:0];
+    assign send_readout   = tx_buffer[send_pointer[2:0]][32];
 
     always_comb begin
         resend_pointer = send_pointer;
         resend_word    = send_word;
+        resend_readout = send_readout;
         if (write_checked) begin
             resend_pointer = ack_pointer;
             resend_word    = tx_buffer[ack_pointer[2:0]][31:0];
+            resend_readout = tx_buffer[ack_pointer[2:0]][32];
         end
+    end
+
+    // readout flag of the word on the bus, and of the word of the last WR_N clock, which
+    // the reset leaves alone so that the acceptance of the reset's own clock is counted
+    always_ff @(posedge clk) begin
+        pin_readout  <= txe_n_in ? resend_readout : send_readout;
+        sent_readout <= pin_readout;
     end
 
     assign ack_next         = txe_n_in ? ack_pointer : ack_step;
@@ -341,8 +354,18 @@ module usb_bridge #(
 
     assign chosen = choice[{txe_n_in, rxf_n_in}];
 
-    logic [31:0] accepted_raw;
-    logic [31:0] accepted_delay [2];
+    // WR_N, the data drivers and the record of the word written have no reset, so they
+    // stop on the first clock edge of a reset, when the direction logic already sits in
+    // IDLE. The bridge samples WR_N only at its edges, and a strobe released between two
+    // would leave the word of the reset's own clock neither counted nor sent again.
+    always_ff @(posedge clk) begin
+        write_strobe <= chosen[7];
+        pin_release  <= {36{chosen[8]}};
+        write_sent   <= write_live;
+    end
+
+    logic [31:0] accepted_raw = '0;
+    logic [31:0] accepted_delay [2] = '{'0, '0};
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -352,15 +375,9 @@ module usb_bridge #(
             usb_rd_n         <= 1'b1;
             usb_oe_n         <= 1'b1;
             read_strobe      <= 1'b0;
-            write_strobe     <= 1'b0;
-            pin_release      <= '1;
             tx_write_pointer <= '0;
             send_pointer     <= '0;
             ack_pointer      <= '0;
-            accepted_raw      <= '0;
-            accepted_delay[0] <= '0;
-            accepted_delay[1] <= '0;
-            ro_accepted      <= '0;
             write_refused    <= 1'b0;
         end else begin
             mode <= chosen[11:10];
@@ -374,21 +391,32 @@ module usb_bridge #(
             usb_rd_n    <= !chosen[6];
             read_strobe <= chosen[6];
 
-            pin_release  <= {36{chosen[8]}};
-            write_strobe <= chosen[7];
             send_pointer <= chosen[3:0];
 
             if (tx_accept)
                 tx_write_pointer <= tx_write_pointer + 4'd1;
             ack_pointer <= ack_next;
+            write_refused <= write_sent && txe_n_in && !stall;
+        end
+    end
+
+    // accepted count, committed two clocks after the acceptance is seen
+    // A USB reset leaves the count alone, so acceptances still on their way when it is
+    // asserted are committed during it. A stall reloads the pipeline from the committed
+    // count, so acceptances read from frozen flags never reach it.
+    always_ff @(posedge clk) begin
+        if (stall) begin
+            accepted_raw      <= ro_accepted;
+            accepted_delay[0] <= ro_accepted;
+            accepted_delay[1] <= ro_accepted;
+        end else begin
             if (readout_accepted)
                 accepted_raw <= accepted_raw + 32'd1;
             accepted_delay[0] <= accepted_raw;
             accepted_delay[1] <= accepted_delay[0];
-            if (!stall)
-                ro_accepted <= accepted_delay[1];
-            write_refused <= write_sent && txe_n_in && !stall;
         end
+        if (!stall)
+            ro_accepted <= accepted_delay[1];
     end
 
     always_ff @(posedge clk)

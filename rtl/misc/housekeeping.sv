@@ -77,7 +77,14 @@ module housekeeping #(
                 reset_timer[domain] <= reset_timer[domain] - 5'd1;
         end
 
-        assign reset_request[domain] = reset_timer[domain] != 5'd0 && reset_timer[domain] <= 5'(RESET_CLOCKS);
+        // registered, because the request drives an asynchronous reset and a decode of the
+        // counting timer could glitch
+        always_ff @(posedge clk) begin
+            if (rst)
+                reset_request[domain] <= 1'b0;
+            else
+                reset_request[domain] <= reset_timer[domain] != 5'd0 && reset_timer[domain] <= 5'(RESET_CLOCKS);
+        end
     end
 
     // tick period in dsp clocks

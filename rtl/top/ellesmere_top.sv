@@ -171,22 +171,23 @@ module ellesmere_top #(
 
     // resets, asserted while the main PLL is unlocked or on a software request
     logic [6:0] reset_request;
-    logic [3:0] lock_age;
+    logic [7:0] lock_age;
     logic       requests_allowed;
     logic       rst_dsp;
     logic       rst_mem;
     logic       rst_usb;
 
-    // Software requests are ignored for four clocks after lock, because housekeeping
-    // that raises them is itself cleared by rst_dsp in those clocks.
+    // Software requests are ignored for eight clocks after lock. Housekeeping clears its
+    // request registers on the first clock, and a new request needs a register write that
+    // can start only once the units have left reset after the third.
     always_ff @(posedge clk_dsp or negedge main_lock) begin
         if (!main_lock)
             lock_age <= '0;
         else
-            lock_age <= {lock_age[2:0], 1'b1};
+            lock_age <= {lock_age[6:0], 1'b1};
     end
 
-    assign requests_allowed = lock_age[3];
+    assign requests_allowed = lock_age[7];
 
     logic dsp_reset_arst;
     logic mem_reset_arst;
@@ -198,7 +199,9 @@ module ellesmere_top #(
 
     reset_bridge dsp_reset (.clk(clk_dsp), .arst(dsp_reset_arst), .rst(rst_dsp));
     reset_bridge mem_reset (.clk(clk_mem), .arst(mem_reset_arst), .rst(rst_mem));
-    reset_bridge usb_reset (.clk(clk_usb), .arst(usb_reset_arst), .rst(rst_usb));
+    // The USB reset lasts at least eight clocks, so the bridge acceptances still on their
+    // way when it is asserted are committed before the host port and the readout restart.
+    reset_bridge #(.STAGES(8)) usb_reset (.clk(clk_usb), .arst(usb_reset_arst), .rst(rst_usb));
 
     // reset copies, one per unit
     // Each copy is set with its bridge and released one clock after it, so every unit

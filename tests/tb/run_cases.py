@@ -92,8 +92,10 @@ class Commands:
                 total += float(fields[2])
             elif fields[0] == "poll":
                 total += float(fields[4])
-            elif fields[0] == "records":
+            elif fields[0] in ("records", "headers"):
                 total += float(fields[2])
+            elif fields[0] == "domain_reset":
+                total += float(fields[4]) + 20000.0
             elif fields[0] == "trigger":
                 total += float(fields[1]) + float(fields[2]) + 10.0
             elif fields[0] == "sync_offsets":
@@ -405,7 +407,11 @@ class TimestampWrap(Case):
 
 
 class UsbStop(Case):
-    """The bridge clock stops during readout and returns (review R5, second review case 4)."""
+    """The bridge clock stops during readout and returns (review R5, second review case 4).
+
+    A record is read only once it is closed, so the stop waits for its header and lands
+    in its first data packet.
+    """
     group = "full"
     post = 30000
     records = 1
@@ -417,10 +423,11 @@ class UsbStop(Case):
         reg.arm(commands)
         commands.wait(2000)
         reg.software_trigger(commands)
-        commands.wait(45000)
+        commands.add("headers", 1, f"{reg.record_time_ns(self.ratio, self.post):.0f}")
+        commands.wait(20000)
         commands.mark("usb_stop")
         commands.add("usb_stop", "3000")
-        commands.add("records", 1, "400000")
+        commands.add("records", 1, f"{reg.record_time_ns(self.ratio, self.post):.0f}")
         reg.host_status(commands)
         self.finish(commands)
 
@@ -629,39 +636,53 @@ class CrcRepeat(Case):
 
 
 class DomainReset(Case):
-    """Each domain reset alone in mid-traffic, with accesses right after (review R3)."""
+    """Each domain reset alone in mid-traffic, with accesses right after (review R3).
+
+    The reset comes during a record, and for the USB domain during its readout. Reads
+    queued while the reset is seen wait at the bridge when it ends. What each domain
+    shows follows the clock and reset chapter (a reset of one domain alone).
+    """
     group = "full"
     domain = "memory"
     post = 4000
     records = 2
     crc_stages = ()
+    release_ns = 20000
 
     def script(self, commands):
         self.bring_up(commands)
         reg.arm(commands)
         commands.wait(2000)
         reg.software_trigger(commands)
-        commands.wait(4000)
-        reg.reset_domain(commands, self.domain)
-        for _ in range(8):
-            commands.expect(reg.HK_ID, reg.ID_VALUE)
-        commands.add("records", 1, "400000")
+        if self.domain == "usb":
+            commands.add("headers", 1, f"{reg.record_time_ns(self.ratio, self.post):.0f}")
+            commands.wait(5000)
+        else:
+            commands.wait(4000)
+        commands.mark("reset")
+        commands.add("domain_reset", self.domain, f"{reg.RESET_BITS[self.domain]:x}", 8, self.release_ns)
         if self.domain == "dsp":
+            # the open record went with the directory, and training with the slices
             self.bring_up(commands)
-        reg.software_records(commands, 1, self.ratio, first=1, pre=self.pre, post=self.post)
+        else:
+            commands.add("records", 1, "400000")
+        if self.domain.startswith("slice"):
+            for s in range(4):
+                commands.poll(reg.capture(s, reg.CAP_STATUS), reg.CAP_ALIGNED, reg.CAP_ALIGNED, 4 * TICK_NS)
+            commands.mark("rejoined")
+        first = 0 if self.domain == "dsp" else 1
+        reg.software_records(commands, 1, self.ratio, first=first, pre=self.pre, post=self.post)
         self.finish(commands)
+
+    def records_expected(self):
+        return 1 if self.domain == "dsp" else self.records
 
     def expected(self, index, header, run):
         expected = super().expected(index, header, run)
-        if index == 0:
+        if index == 0 and self.domain != "dsp":
             expected["free_flags"] = checks.LOST | checks.FAULT | checks.TRUNCATED | 0xF << 24
             expected.pop("valid")
-        if self.domain == "dsp" and index == 1:
-            expected["sequence"] = 0
         return expected
-
-    def numbering(self, index):
-        return 0 if self.domain == "dsp" and index == 0 else -1
 
 
 class ResetMemory(DomainReset):
@@ -675,11 +696,11 @@ class ResetUsb(DomainReset):
 
 class ResetSlice(DomainReset):
     domain = "slice1"
+    release_ns = 60000
 
 
 class ResetDsp(DomainReset):
     domain = "dsp"
-    ring_restarts = (1,)
 
 
 class RangeChangeTrigger(ExternalTrigger):

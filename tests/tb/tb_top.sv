@@ -7,6 +7,7 @@ module tb_top;
   // reaches the FPGA after 0.5 ns of trace. Device delays live in the models.
   localparam real OUT_DELAY = 3.25;
   localparam real IN_DELAY = 0.5;
+  localparam logic [31:0] ID_VALUE = 32'hE11E5DEC;
 
   logic ref_clk;
 
@@ -157,6 +158,7 @@ module tb_top;
     .tick(tick_in), .trigger(trig_in)
   );
 
+
   // command sequencer
   int errors;
   int log_file;
@@ -166,6 +168,115 @@ module tb_top;
     errors++;
     $display("%t tb: ERROR %s", $realtime, message);
     if (log_file != 0) $fwrite(log_file, "error %0.3f %s\n", $realtime, message);
+  endtask
+
+  // no port accepts a transfer while the logic behind it is in reset
+  // WR_N stops on the first clk_usb edge of a USB reset, so that the image knows whether
+  // the bridge took the word of that clock (host port chapter).
+  reset_port_check #(.NAME("bridge WR_N"), .GRACE(1)) bridge_write_check (
+    .clk(dut.clk_usb), .in_reset(dut.rst_usb_host), .accept(usb_wr_n === 1'b0));
+  reset_port_check #(.NAME("bridge RD_N")) bridge_read_check (
+    .clk(dut.clk_usb), .in_reset(dut.rst_usb_host), .accept(usb_rd_n === 1'b0 || usb_oe_n === 1'b0));
+  reset_port_check #(.NAME("readout stream")) readout_check (
+    .clk(dut.clk_usb), .in_reset(dut.rst_usb_host || dut.rst_usb_acquisition),
+    .accept(dut.ro_valid && dut.ro_ready));
+  reset_port_check #(.NAME("SDRAM command")) sdram_check (
+    .clk(dut.clk_mem), .in_reset(dut.rst_mem_pins), .accept(sdram_cs_n === 1'b0));
+
+  // reset of one domain, probed inside the image
+  function automatic logic in_reset(input string domain);
+    case (domain)
+      "usb":    return dut.rst_usb_host || dut.rst_usb_acquisition;
+      "dsp":    return dut.rst_dsp_unit != '0;
+      "memory": return dut.rst_mem_acquisition || dut.rst_mem_pins;
+      "slice0": return dut.capture.rst_slice[0];
+      "slice1": return dut.capture.rst_slice[1];
+      "slice2": return dut.capture.rst_slice[2];
+      "slice3": return dut.capture.rst_slice[3];
+      default:  $fatal(1, "tb: no domain %s", domain);
+    endcase
+  endfunction
+
+  task automatic domain_clock(input string domain);
+    case (domain)
+      "usb":    @(posedge dut.clk_usb);
+      "dsp":    @(posedge dut.clk_dsp);
+      "memory": @(posedge dut.clk_mem);
+      "slice0": @(posedge dut.capture.clk_slice[0]);
+      "slice1": @(posedge dut.capture.clk_slice[1]);
+      "slice2": @(posedge dut.capture.clk_slice[2]);
+      "slice3": @(posedge dut.capture.clk_slice[3]);
+      default:  $fatal(1, "tb: no domain %s", domain);
+    endcase
+  endtask
+
+  // A software reset of one domain in mid-traffic. Identity reads are queued at the
+  // bridge from the clock the reset is seen until it ends, so a request waits at the
+  // image in the first clock after the reset ends. A USB reset must leave them all to be answered, a DSP
+  // reset may answer those that arrive during it with a bus error at word 0.
+  task automatic domain_reset(input string domain, input logic [31:0] reset_bits, input int reads,
+                              input real timeout);
+    logic [31:0] none [0:7];
+    logic [7:0] tags [$];
+    logic [7:0] tag;
+    logic ok;
+    logic answered;
+    int rxf_stall;
+    real limit;
+    for (int i = 0; i < 8; i++) none[i] = '0;
+    host.post_write(32'h3, reset_bits);
+    limit = $realtime + 5000.0;
+    while (!in_reset(domain) && $realtime < limit) #1;
+    if (!in_reset(domain)) begin
+      error($sformatf("%s reset not seen within 5 us of its request", domain));
+      return;
+    end
+    if (log_file != 0) $fwrite(log_file, "reset_asserted %0.3f %s\n", $realtime, domain);
+    rxf_stall = host.stall_read_percent;
+    host.stall_read_percent = 0;
+    host.read_stall = 0;
+    for (int i = 0; i < reads; i++) begin
+      host.request(8'h02, 32'h0, 1, none, tag);
+      tags.push_back(tag);
+    end
+    limit = $realtime + timeout;
+    while (in_reset(domain) && $realtime < limit) begin
+      if (host.to_image.size() < 4) begin
+        host.request(8'h02, 32'h0, 1, none, tag);
+        tags.push_back(tag);
+      end
+      #1;
+    end
+    if (in_reset(domain)) begin
+      error($sformatf("%s reset still asserted after %0.0f ns", domain, timeout));
+      host.stall_read_percent = rxf_stall;
+      return;
+    end
+    domain_clock(domain);
+    if (usb_rxf_n !== 1'b0) error($sformatf("no request waits at the bridge in the first clock after the %s reset", domain));
+    host.stall_read_percent = rxf_stall;
+    if (log_file != 0) $fwrite(log_file, "reset_released %0.3f %s %0d\n", $realtime, domain, usb_rxf_n === 1'b0);
+    answered = 1'b0;
+    foreach (tags[i]) begin
+      host.wait_reply(tags[i], ok);
+      if (!ok) begin
+        error($sformatf("no reply to identity read %0d after the %s reset", i, domain));
+        continue;
+      end
+      if (host.reply_type[tags[i]] == 8'h82 && host.reply_length[tags[i]] == 2 &&
+          host.reply_words[tags[i]][1] === 32'h0 && host.reply_words[tags[i]][0] === ID_VALUE) begin
+        answered = 1'b1;
+      end else if (domain == "dsp" && !answered && host.reply_type[tags[i]] == 8'h82 &&
+                   host.reply_length[tags[i]] == 2 && host.reply_words[tags[i]][1] === 32'h1 &&
+                   host.reply_words[tags[i]][0] === 32'h0) begin
+        if (log_file != 0) $fwrite(log_file, "reset_error_reply %0.3f %s %0d\n", $realtime, domain, i);
+      end else begin
+        error($sformatf("identity read %0d after the %s reset: type %h length %0d words %h %h", i, domain,
+                        host.reply_type[tags[i]], host.reply_length[tags[i]], host.reply_words[tags[i]][0],
+                        host.reply_words[tags[i]][1]));
+      end
+    end
+    if (!answered) error($sformatf("no identity read answered after the %s reset", domain));
   endtask
 
   task automatic stop_converter(input int slice, input real duration, input logic reset);
@@ -280,6 +391,9 @@ module tb_top;
         data[0] = fields[2].atohex();
         host.post_write(address, data[0]);
         if (log_file != 0) $fwrite(log_file, "post %0.3f %h %h\n", $realtime, address, data[0]);
+      end else if (word == "domain_reset") begin
+        need(fields, 5, line_number);
+        domain_reset(fields[1], fields[2].atohex(), fields[3].atoi(), fields[4].atoreal());
       end else if (word == "sync_offsets") begin
         need(fields, 6, line_number);
         sync_offsets(fields[1].atoi(), fields[2].atohex(), fields[3].atohex(), fields[4].atohex(), fields[5].atohex());
@@ -368,6 +482,15 @@ module tb_top;
         if (host.record_ends < count)
           error($sformatf("%0d of %0d records received", host.record_ends, count));
         if (log_file != 0) $fwrite(log_file, "records %0.3f %0d\n", $realtime, host.record_ends);
+      end else if (word == "headers") begin
+        need(fields, 3, line_number);
+        count = fields[1].atoi();
+        value = fields[2].atoreal();
+        width = $realtime + value;
+        while (host.record_headers < count && $realtime < width) #100;
+        if (host.record_headers < count)
+          error($sformatf("%0d of %0d record headers received", host.record_headers, count));
+        if (log_file != 0) $fwrite(log_file, "headers %0.3f %0d\n", $realtime, host.record_headers);
       end else if (word == "mark") begin
         need(fields, 2, line_number);
         label = fields[1];
@@ -413,3 +536,8 @@ module tb_top;
   end
 
 endmodule
+
+bind async_fifo reset_port_check #(.NAME("fifo write side")) write_reset_check (
+  .clk(wr_clk), .in_reset(wr_rst || rd_rst), .accept(wr_accept));
+bind async_fifo reset_port_check #(.NAME("fifo read side")) read_reset_check (
+  .clk(rd_clk), .in_reset(wr_rst || rd_rst), .accept(rd_accept));

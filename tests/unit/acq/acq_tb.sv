@@ -71,7 +71,7 @@ module acq_tb;
     logic        ro_valid;
     logic        ro_open;
     logic        ro_ready;
-    logic [31:0] ro_accepted;
+    logic [31:0] ro_accepted = '0;
 
     // SDRAM
     logic        sdram_cke;
@@ -167,7 +167,8 @@ module acq_tb;
     );
 
     // Bridge model: a taken word is accepted some clocks later, in order. A USB reset
-    // drops the words taken and not yet accepted, and clears the count.
+    // drops the words taken and not yet accepted, and the count runs on, as the host
+    // port's does.
     integer      errors;
     logic        host_enable;
     integer      ready_percent;
@@ -191,7 +192,6 @@ module acq_tb;
 
     always @(posedge clk_usb) begin
         if (rst_usb) begin
-            ro_accepted     <= '0;
             in_flight_count = 0;
             accept_wait     = 0;
             ro_ready        <= 1'b0;

@@ -37,7 +37,7 @@ module host_port_tb;
     logic usb_clock_lost;
 
     reset_bridge dsp_reset (.clk(clk_dsp), .arst(por || dsp_reset_request), .rst(rst_dsp));
-    reset_bridge usb_reset (.clk(clk_usb), .arst(por || usb_clock_lost || usb_reset_request), .rst(rst_usb));
+    reset_bridge #(.STAGES(8)) usb_reset (.clk(clk_usb), .arst(por || usb_clock_lost || usb_reset_request), .rst(rst_usb));
 
     // bridge pins
     wire  [31:0] usb_data;
@@ -297,11 +297,10 @@ module host_port_tb;
     integer resume_position [0:7];
     integer resumes = 0;
     integer resumes_applied = 0;
-    integer exact_resume = -1;
 
-    // After a usb reset the stream resumes at the committed count, which can repeat the
-    // last words the host has already seen. The host drops back to that position and the
-    // repeated words must match.
+    // After a usb reset the stream resumes at the committed count, which must be exactly
+    // the words the host has seen. The host would drop back to that position and the
+    // repeated words would have to match.
     function automatic integer packet_rest(input integer position);
         integer rest = 0;
         if (stream_first[position])
@@ -317,9 +316,9 @@ module host_port_tb;
             if (resumes_applied < resumes && popped_total == resume_mark[resumes_applied]) begin
                 if (resume_position[resumes_applied] > stream_check)
                     fail($sformatf("stream resumes at %0d beyond the %0d words seen", resume_position[resumes_applied], stream_check));
-                if (resumes_applied == exact_resume && resume_position[resumes_applied] != stream_check)
-                    fail($sformatf("stream resumes at %0d after the clock stop, the host has %0d words",
-                                   resume_position[resumes_applied], stream_check));
+                if (resume_position[resumes_applied] != stream_check)
+                    fail($sformatf("stream resumes at %0d after usb reset %0d, the host has %0d words",
+                                   resume_position[resumes_applied], resumes_applied, stream_check));
                 $display("%0t usb reset %0d: stream resumes at word %0d, the host has %0d", $time,
                          resumes_applied, resume_position[resumes_applied], stream_check);
                 repeated_words = repeated_words + stream_check - resume_position[resumes_applied];
@@ -390,19 +389,28 @@ module host_port_tb;
         stream_length = position;
     end
 
-    always @(ro_accepted)
-        if (!rst_usb)
-            accepted_seen = ro_accepted;
+    // The accepted count runs on through a usb reset and commits the acceptances of its
+    // first clocks during it, so the source rewinds when the reset ends.
+    logic [31:0] accepted_base = '0;
+    logic        rewind_due = 1'b0;
 
-    always @(posedge rst_usb) begin
+    always @(ro_accepted)
+        accepted_seen = ro_accepted - accepted_base;
+
+    always @(posedge rst_usb)
+        rewind_due = !por;
+
+    always @(negedge rst_usb) begin
         stream_base     = stream_base + accepted_seen;
         stream_position = stream_base;
+        accepted_base   = ro_accepted;
         accepted_seen   = 0;
-        if (!por) begin
+        if (rewind_due) begin
             resume_mark[resumes]     = pushed_total;
             resume_position[resumes] = stream_base;
             resumes++;
         end
+        rewind_due = 1'b0;
     end
 
     always @(posedge clk_usb) begin
@@ -621,7 +629,6 @@ module host_port_tb;
                 #2;
             end while (!moved || usb_wr_n || usb_txe_n);
         end
-        exact_resume = resumes;
         usb_clock_running = 1'b0;
         readout_percent = 90;
         host_drain_percent = 70;
@@ -653,6 +660,23 @@ module host_port_tb;
         read_request(8'h02, 8'h92, 32'h0000_1000, 1, status);
         if (read_back[0] !== 32'h1111_0001 || status !== 0)
             fail("first request after usb reset");
+
+        // usb reset asserted in the clock after an edge at which the bridge took a readout
+        // word, while WR_N is still low for the next one
+        readout_percent = 100;
+        stall_percent = 0;
+        if (stream_limit < stream_position + 600)
+            stream_limit = stream_position + 600;
+        repeat (100) @(posedge clk_dsp);
+        do
+            @(posedge usb_clk);
+        while (usb_wr_n || usb_txe_n);
+        #1 usb_reset_request = 1'b1;
+        readout_percent = 90;
+        stall_percent = 5;
+        repeat (3) @(posedge clk_dsp);
+        usb_reset_request = 1'b0;
+        @(negedge rst_usb);
 
         // dsp reset during a long read, then a request during the reset
         send_word({8'h02, 8'hA1, 16'd120});

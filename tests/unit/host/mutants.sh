@@ -43,6 +43,12 @@ mutant no_commit_delay usb_bridge.sv \
 mutant early_freeze usb_bridge.sv \
     's/            if (!stall)$/            if (!stall \&\& !edge_missed)/' \
     'after the clock stop'
+mutant reset_drops_commits usb_bridge.sv \
+    's/            accepted_delay\[1\] <= accepted_delay\[0\];/            accepted_delay[1] <= rst ? ro_accepted : accepted_delay[0];/' \
+    'after usb reset'
+mutant async_write_stop usb_bridge.sv \
+    's/assign usb_wr_n   = !write_live;/assign usb_wr_n   = !write_live || rst;/' \
+    'after usb reset'
 mutant no_write_hold usb_bridge.sv \
     's/assign write_live = write_strobe \&\& !write_held;/assign write_live = write_strobe;/' \
     'readout word'
