@@ -241,8 +241,8 @@ after a rewind into the middle of one. ``ro_valid``, ``ro_open``, ``ro_data`` an
 Ring bookkeeping
 ----------------
 
-``clk_usb`` counts the words the bridge accepted from ``ro_accepted``. The count is
-cleared only by the DSP reset, so it survives every USB reset, and it reaches
+``clk_usb`` counts the words the bridge accepted from the steps of ``ro_accepted``. The
+count is cleared only by the DSP reset, so it survives every USB reset, and it reaches
 ``clk_dsp`` as a Gray code that steps by one a clock. ``clk_dsp`` knows the length of each
 record's packet stream,
 
@@ -270,6 +270,14 @@ A USB reset clears the readout FIFO on both sides. The reader stops, drops every
 burst that returns while the rewind is due, waits until no burst is in flight, and asks
 for the rewind point, which is the first word the bridge did not accept. Words the host
 port took and the bridge never accepted are sent again. Acquisition goes on.
+
+The host port commits acceptances during the first clocks of the reset (host port
+chapter), so ``clk_usb`` keeps taking the steps of ``ro_accepted`` while the reset lasts
+and reports the USB side as quiescent only once the reset has ended. Until then the
+count is not trusted, so a rewind point, and the answer to a ring restart after a memory
+reset, wait for the USB domain to leave reset. Words taken before the reset and never
+accepted are dropped from the record of packet ends, so the packet state of the rewind
+point follows the accepted words only.
 
 Memory reset
 ~~~~~~~~~~~~
@@ -588,10 +596,6 @@ Open points
 Word 10 of the entry, the CRC of the words as written, is 0. The words of a record are
 written before its trigger is known, so the start of the CRC window lies in the past,
 and the CRC could only be formed by reading the record back.
-
-A bridge acceptance in the very clock in which an asynchronous USB reset is asserted
-clears ``ro_accepted`` before ``clk_usb`` counts it, and that word is sent again after
-the rewind.
 
 The turn lengths that the bandwidth budget assumes have not been measured under a full
 load of writes at R = 8 and live readout. The unit tests run at a fraction of that load.

@@ -109,8 +109,18 @@ acquisition manager and one for the SDRAM pin registers, and ``rst_usb`` one for
 acquisition manager and one for the host port. Each copy is set asynchronously together
 with its reset bridge and released one clock after the bridge, so all units leave reset
 on the same clock. After the ULC PLL locks, the units leave reset after the third DSP
-clock, and housekeeping's software reset requests are accepted only after the fourth.
-Inside a unit, sub-blocks keep further local copies.
+clock, and housekeeping's software reset requests are accepted only after the eighth.
+Housekeeping registers each request and clears it on the first clock after lock, so a
+request left over from before the loss of lock is gone five clocks before the gate opens.
+A new request needs a register write, which can start only once the units have left
+reset and then takes at least four clocks on the bus and the eight clocks of the
+request delay, so no request made after lock is lost to the gate. Inside a unit,
+sub-blocks keep further local copies.
+
+``rst_usb`` is released through an eight-stage bridge, so it lasts at least eight
+``clk_usb`` clocks. The bridge acceptances still on their way when it is asserted reach
+the acquisition manager's count within seven clocks (host port chapter), while the
+host port and the readout are still held.
 
 Every dual-clock FIFO and handshake resets as a unit. A reset on either side is asserted
 on both sides at once, both pointers or toggle states clear together, and neither side
@@ -150,19 +160,24 @@ A reset of one domain alone
        the SDRAM controller answer with an error. The USB side sees the readout FIFO
        cleared, and a readout packet in progress is completed with zero words.
    * - ``rst_usb``
-     - The bridge outputs go idle (WR_N, RD_N and OE_N high, data released). The DSP
-       side sees its request and reply FIFOs cleared. An access already on the register
-       bus completes, and its reply is dropped. The readout FIFO is cleared, and the
-       acquisition manager rewinds the stream to the first word not counted as accepted
-       (see USB clock loss in the faults chapter). Acquisition goes on and stops only if
-       the ring fills.
+     - The bridge outputs go idle. RD_N and OE_N rise at once, and WR_N rises and the
+       data are released on the first ``clk_usb`` edge of the reset. The DSP side sees
+       its request and reply FIFOs cleared. An access already on the register bus
+       completes, and its reply is dropped. The readout FIFO is cleared, and the
+       acquisition manager rewinds the stream to the first word the bridge did not take,
+       so no word is lost or sent twice (see USB clock loss in the faults chapter).
+       Acquisition goes on and stops only if the ring fills.
 
 No port accepts a transfer while the logic behind it is in reset. A FIFO's write port
 shows full and its read port shows empty, the register bus answers with an error, the
 host port drives no bridge strobe, the readout stream offers no word and the SDRAM
-controller issues no command other than its initialization. A transfer may be offered in
-the first cycle after a reset ends. It is then either accepted or held off by the same
-full, empty or error indication, and it is never lost or duplicated.
+controller issues no command other than its initialization. WR_N is held to the clock
+edge: it stops on the first ``clk_usb`` edge after ``rst_usb`` is asserted, because the
+bridge samples it only at its own edges, and a strobe released between two could be
+taken or not without the image knowing. The word of that clock is counted if the bridge
+takes it. A transfer may be offered in the first cycle after a reset ends. It is then
+either accepted or held off by the same full, empty or error indication, and it is never
+lost or duplicated.
 
 Clock crossings
 ---------------

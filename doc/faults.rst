@@ -128,11 +128,14 @@ sampled at its Nyquist rate by the DSP clock of the same frequency and could loo
 frozen. When no toggle is seen for 1 µs (100 DSP clocks), ``rst_usb`` is asserted and the
 URC PLL is reset as well. The reset is released once 16 toggles (64 bridge clocks) have
 been seen again.
+
 Readout words handed to the bridge count as read only once the bridge has accepted them,
 as the readout stream section of the interface chapter defines. Between the stop of the
-clock and its detection the port may see frozen flags, so it commits accepted words only
-in steps of 16 clocks and stops committing when the bridge clock stalls. After the USB
-reset the readout stream resumes at the first word that was not committed. No unread
-word is freed or lost, but up to 32 words that the host already has may be sent again.
-Host software finds the resume point from the acquisition manager's count of accepted
-words and drops the repeated words.
+clock and its detection the port may see frozen flags, so it commits an accepted word
+two clocks after the bridge edge that moved it, and it stops committing at the first
+edge that is seen to be missing. The same count commits the acceptances of a USB reset
+with the bridge clock running, including a word that the bridge takes in the clock in
+which the reset is asserted, because WR_N stops only on the next ``clk_usb`` edge. After
+the USB reset the readout stream resumes at the first word that the bridge did not take.
+No unread word is freed or lost, and no word is sent twice, so host software needs no
+resume point of its own. The host port chapter gives the timing.

@@ -496,12 +496,14 @@ its end packet, in that order.
    * - ``ro_accepted``
      - from host port
      - 32
-     - count of stream words the bridge has accepted, cleared by ``rst_usb``
+     - count of stream words the bridge has accepted, modulo 2^32, not cleared by
+       ``rst_usb``
 
 A stream word counts as accepted when WR_N and TXE_N are both low at a ``usb_clk`` edge.
-The acquisition manager owns the crossing of ``ro_accepted``. After a USB reset it
-rewinds the stream to the first word that was not accepted and sends again every word
-that was taken but never accepted.
+The acquisition manager owns the crossing of ``ro_accepted`` and uses only its steps.
+After a USB reset it rewinds the stream to the first word that was not accepted and sends
+again every word that was taken but never accepted. No word is lost or sent twice, also
+when the bridge takes a word in the clock in which the reset is asserted.
 
 Conflicts on one address or resource
 ------------------------------------

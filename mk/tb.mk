@@ -14,7 +14,8 @@ $(TB_BUILD)/selftest/%/binary: tests/tb/selftest/%_selftest.sv $(TB_MODELS)
 	    $(TB_MODELS) $< -o ../binary > $(dir $@)build.log
 
 # each model must pass its own test and fail it on a planted fault
-tb-selftest: $(TB_BUILD)/selftest/adc/binary $(TB_BUILD)/selftest/sdram/binary $(TB_BUILD)/selftest/usb/binary
+tb-selftest: $(TB_BUILD)/selftest/adc/binary $(TB_BUILD)/selftest/sdram/binary $(TB_BUILD)/selftest/usb/binary \
+             $(TB_BUILD)/selftest/reset/binary
 	$(PYTHON) tests/tb/make_stimulus.py --random 4096 --seed 1 $(TB_BUILD)/selftest/adc/codes.hex
 	cd $(TB_BUILD)/selftest/adc && ./binary +adc2_codes=codes.hex +adc2_count=4096 +adc2_log=adc2.log \
 	    +adc2_skew3_ps=200 +adc2_skew5_ps=150 +adc2_drift_ps=400 +adc_drift_period_ns=20000 > run.log
@@ -28,6 +29,10 @@ tb-selftest: $(TB_BUILD)/selftest/adc/binary $(TB_BUILD)/selftest/sdram/binary $
 	cd $(TB_BUILD)/selftest/usb && ./binary +usb_txe_stall=20 +usb_rxf_stall=20 > run.log
 	cd $(TB_BUILD)/selftest/usb && ! ./binary +fault=header > fault_header.log 2>&1
 	grep -q 'unknown packet header' $(TB_BUILD)/selftest/usb/fault_header.log
+	cd $(TB_BUILD)/selftest/reset && ./binary > run.log
+	cd $(TB_BUILD)/selftest/reset && for fault in port strobe edge; do \
+	    ! ./binary +fault=$$fault > fault_$$fault.log 2>&1 || exit 1; \
+	    grep -q 'accepted a transfer' fault_$$fault.log || exit 1; done
 	cd tests/tb && $(PYTHON) -m pytest -q -p no:cacheprovider test_checks.py test_runner.py
 	$(PYTHON) tests/tb/make_cases.py --check
 	@echo "tb-selftest: models passed their own tests and failed every planted fault"

@@ -66,7 +66,8 @@ Replies and protocol errors are sent between readout packets, never inside one.
    * - ``ro_accepted``
      - out
      - 32
-     - readout words the bridge has accepted, as committed (below)
+     - readout words the bridge has accepted, as committed (below), modulo 2^32. A USB
+       reset does not clear the count.
    * - ``bus_request`` to ``bus_timeout``
      - 
      - 
@@ -151,7 +152,24 @@ Received words and the accepted count are committed two clocks after the edge th
 them, so the frozen count holds exactly the words the bridge took, and the words dropped
 by the USB reset that follows are words that never moved. The readout stream resumes at
 the first word the bridge did not take, and the host sees it continue without a gap or a
-repeat. The toggle must reach its first ``clk_usb`` flop within one clock of the edge that
+repeat.
+
+USB reset
+---------
+
+The same commit holds for a USB reset while the bridge clock runs, which a software
+request or a loss of lock starts. WR_N, the data drivers, the TXE_N input register, the
+record of the word last written and the accepted count have no reset. They take their
+power-up values from the configuration. When ``rst_usb`` is asserted, the direction logic
+falls back to IDLE at once, and WR_N rises and the data are released on the next
+``clk_usb`` edge. The bridge therefore sees WR_N change only at its own edges, and the word
+of the clock in which the reset was asserted is either taken and counted or not taken at
+all. The acceptance of that word is seen at that edge, enters the count one clock later
+and is committed two clocks after that, so every acceptance reaches ``ro_accepted``
+within five clocks of the assertion. ``rst_usb`` lasts at least eight clocks (clocks
+chapter), and the acquisition manager takes the steps of the count during the reset as
+well. A stall reloads the commit pipeline from the committed count, so acceptances read
+from frozen flags are dropped before a reset could let them through. The toggle must reach its first ``clk_usb`` flop within one clock of the edge that
 made it (at most 8 ns from the ``usb_pin_clk`` edge, and after the hold time of the
 ``clk_usb`` edge at the pin), which the placement must meet. The PLL phase of the I/O
 timing chapter (θ = -1.0 ns) leaves that margin.
@@ -349,7 +367,7 @@ Verification
 in Icarus with a bridge model of the behaviour above, 26 unit models with random latency
 and a readout source that rewinds to the accepted count after a USB reset. The bridge
 clock runs 0.3 % slow against the DSP clock, and ``clk_usb`` keeps running when the bridge
-clock stops, as the URC PLL can. ``make host-mutants`` plants six faults, and the
+clock stops, as the URC PLL can. ``make host-mutants`` plants nine faults, and the
 testbench must fail on each. ``make host-ooc`` places the host port and the fabric with one
 register per unit on the committed pins, seed 1, with both clocks constrained to 133 MHz,
 and fails unless both pass. ``clk_usb`` is taken there straight from the ``usb_clk`` pin,
@@ -376,7 +394,10 @@ seed changed.
      - pass, the stream resumes at exactly the first word the bridge did not take (no word
        lost or repeated), one clock loss counted
    * - USB reset alone during a 300-word write, then a request on the first clock
-     - pass
+     - pass, and the readout stream resumes at exactly the word the host has reached
+   * - USB reset asserted 1 ns after a bridge edge that moved a readout word, with WR_N
+       still low for the next edge
+     - pass, the stream resumes at exactly the first word the bridge did not take
    * - DSP reset during a 120-word read, a request during the reset, one after it
      - pass
    * - readout and 12 write and read-back requests with random TXE_N pulses (20 % of
@@ -384,8 +405,9 @@ seed changed.
      - pass, every word in order at the host, accepted count and received words equal
        to the words sent, 1,002 refusals counted in BRIDGE_COUNTS as seen at the bridge
    * - planted faults: no replay after a refusal, no stall detection, no commit delay,
-       freeze one edge early, no hold of WR_N after a refusal, no time-out, no padding of a
-       cut reply
+       freeze one edge early, acceptances on their way dropped by a USB reset, WR_N
+       released by the asynchronous reset, no hold of WR_N after a refusal, no time-out,
+       no padding of a cut reply
      - each caught
    * - placement at 133 MHz, ``clk_usb``, seeds 1, 2 and 3
      - 135.9, 143.2 and 140.8 MHz, each above 133 MHz

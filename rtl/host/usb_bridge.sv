@@ -1,3 +1,6 @@
+// The write side and the accepted count take their power-up values from the
+// configuration instead of a reset, so that a USB reset leaves them running.
+// verilator lint_off PROCASSINIT
 module usb_bridge #(
     parameter int BURST_LIMIT = 64
 ) (

@@ -94,6 +94,8 @@ class Commands:
                 total += float(fields[4])
             elif fields[0] in ("records", "headers"):
                 total += float(fields[2])
+            elif fields[0] == "pad_wait":
+                total += float(fields[1])
             elif fields[0] == "domain_reset":
                 total += float(fields[4]) + 20000.0
             elif fields[0] == "trigger":
@@ -465,6 +467,31 @@ class MemoryReset(Case):
         return expected
 
 
+class UsbResetPad(MemoryReset):
+    """A USB reset while a ring restart fills the packet that a memory reset cut.
+
+    The ring counts the pad words as part of the cut record's stream, so the rewind after
+    the USB reset must land on the first pad word the bridge did not take (known issue
+    F13). The SDRAM model would stop at the memory reset on F2, so its errors are
+    counted and the simulation goes on.
+    """
+    plusarg_list = ("+sdram_max_errors=1000000",)
+
+    def script(self, commands):
+        self.bring_up(commands)
+        commands.add("usb_stall", 95)
+        reg.software_records(commands, 2, self.ratio, wait_for_readout=False, pre=self.pre, post=self.post)
+        reg.reset_domain(commands, "memory")
+        commands.add("pad_wait", "1000000")
+        commands.wait(10000)
+        commands.mark("usb_reset")
+        commands.add("domain_reset", "usb", f"{reg.RESET_BITS['usb']:x}", 8, 20000)
+        commands.add("usb_stall", 10)
+        commands.add("records", 2, "2000000")
+        reg.software_records(commands, 1, self.ratio, first=2, pre=self.pre, post=self.post)
+        self.finish(commands)
+
+
 class ExternalTrigger(Case):
     """External trigger edges at phases across a DSP clock (review R12)."""
     group = "full"
@@ -688,6 +715,8 @@ class DomainReset(Case):
 class ResetMemory(DomainReset):
     domain = "memory"
     ring_restarts = (1,)
+    # the SDRAM model's first error is F2 at the reset, counted so that the rest still runs
+    plusarg_list = ("+sdram_max_errors=1000000",)
 
 
 class ResetUsb(DomainReset):
@@ -743,6 +772,7 @@ CASES = {
     "usb_stop": UsbStop,
     "usb_short_stalls": UsbShortStalls,
     "memory_reset": MemoryReset,
+    "usb_reset_pad": UsbResetPad,
     "external_trigger": ExternalTrigger,
     "sync_window": SyncWindow,
     "slip": Slip,
@@ -759,7 +789,7 @@ SETS = {
     "full": ["clock_stop_300ns", "clock_stop_2us", "short_stop_20ns", "timestamp_wrap", "usb_stop",
              "usb_short_stalls", "memory_reset", "external_trigger", "sync_window", "slip", "histogram", "crc_repeat",
              "reset_memory", "reset_usb", "reset_slice", "reset_dsp", "range_change_trigger",
-             "clock_stop_1ms"],
+             "clock_stop_1ms", "usb_reset_pad"],
 }
 AFTER = {"phase_b": "phase_a"}
 

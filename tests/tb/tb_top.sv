@@ -491,6 +491,14 @@ module tb_top;
         if (host.record_headers < count)
           error($sformatf("%0d of %0d record headers received", host.record_headers, count));
         if (log_file != 0) $fwrite(log_file, "headers %0.3f %0d\n", $realtime, host.record_headers);
+      end else if (word == "pad_wait") begin
+        need(fields, 2, line_number);
+        value = fields[1].atoreal();
+        width = $realtime + value;
+        while (dut.acquisition.memory.reader.pad_left == '0 && $realtime < width) #10;
+        if (dut.acquisition.memory.reader.pad_left == '0)
+          error("no ring restart pad seen");
+        if (log_file != 0) $fwrite(log_file, "pad %0.3f %0d\n", $realtime, dut.acquisition.memory.reader.pad_left);
       end else if (word == "mark") begin
         need(fields, 2, line_number);
         label = fields[1];

@@ -33,7 +33,7 @@ mutant() {
 
 mutant no_rewind usb_bridge.sv \
     's/        if (write_checked) begin/        if (1'"'"'b0) begin/' \
-    'readout word'
+    'readout word\|unexpected packet header'
 mutant no_stall_detection usb_bridge.sv \
     's/            if (edge_missed)/            if (1'"'"'b0)/' \
     'beyond the'
@@ -41,8 +41,8 @@ mutant no_commit_delay usb_bridge.sv \
     's/ro_accepted <= accepted_delay\[1\];/ro_accepted <= accepted_raw;/' \
     'beyond the'
 mutant early_freeze usb_bridge.sv \
-    's/            if (!stall)$/            if (!stall \&\& !edge_missed)/' \
-    'after the clock stop'
+    's/^\( *\)if (!stall)$/\1if (!stall \&\& !edge_missed)/' \
+    'after usb reset'
 mutant reset_drops_commits usb_bridge.sv \
     's/            accepted_delay\[1\] <= accepted_delay\[0\];/            accepted_delay[1] <= rst ? ro_accepted : accepted_delay[0];/' \
     'after usb reset'
