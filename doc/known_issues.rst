@@ -118,9 +118,11 @@ Function and verification
      - After a fault, retraining reuses the stored lane delays and bit rotations. A
        converter restart that moves the bit phase needs a host TRAIN command.
    * - F10
-     - An acceptance in the very clock of an asynchronous USB reset is lost and that word
-       is sent twice. A USB reset requested while the bridge clock runs may also repeat a
-       few words.
+     - Fixed. An acceptance in the clock of an asynchronous USB reset was lost to the count
+       and that word sent twice, and a USB reset with the bridge clock running repeated the
+       acceptances still on their way (six words sent twice in ``reset_usb`` on commit
+       2797bab). WR_N now stops on a clock edge and the accepted count runs through the
+       reset (host port chapter, USB reset).
    * - F11
      - Test coverage of the RTL lines, the gate-level smoke test on the synthesized
        netlist and long Verilator runs at the stated rates have not been run.
@@ -132,8 +134,9 @@ Function and verification
        record at once: the offset from the start position is negative until the pad words
        are accepted, and an unsigned compare reads it as large (seen in the acquisition
        unit test ``memory_reset_data``). No region is overwritten, but a USB reset during
-       the pad would rewind to the wrong word. Not fixed; it needs a test with a USB reset
-       during the pad.
+       the pad would rewind to the wrong word. The top-level case ``usb_reset_pad`` puts a
+       USB reset inside the pad, but it stops at F2 before the pad is sent, so the rewind
+       has not been seen.
    * - F14
      - When several slices report in the same clock, the capture delay measurement keeps
        the highest-numbered slice that beats the stored value rather than the largest
@@ -152,9 +155,10 @@ Function and verification
        to match the acquisition manager's two input registers. No top-level case runs
        trigger B after A, so this alignment is argued and not tested.
    * - F18
-     - The fault chapter says accepted words are committed in 16-clock steps with up to 32
-       words sent again after a bridge clock loss; the host port chapter describes a
-       two-clock commit with an exact resume point. The host chapter follows the RTL.
+     - Fixed. The fault chapter said accepted words were committed in 16-clock steps with
+       up to 32 words sent again, against the host port chapter's two-clock commit. Both
+       now state the two-clock commit with an exact resume point, for a bridge clock loss
+       and for a USB reset with the clock running.
    * - F19
      - Every fault gives up to one tick of good data (20 µs in the testbench, about 2,000
        outputs at R = 8), because good_ts advances only when the markers of a launch pass;
@@ -169,6 +173,25 @@ Function and verification
        and hold, and models self refresh as evenly spaced refreshes. Its refresh-window
        check starts 1 ms after the first mode register set, so the short cases never reach
        it.
+   * - F21
+     - The domain reset cases offer a request at the bridge in the first clock after each
+       reset. For the DSP, memory and slice domains the access reaches the domain only
+       after the request crossing, so the first clock of the domain's own ports is covered
+       by the FIFO checks (full or empty shown, nothing accepted) and not by an access.
+       Register accesses to a unit in reset are checked only through the identity reads;
+       ``unit_down`` of the register-bus fabric is tied low at the top level, and the units
+       answer with their own errors.
+   * - F22
+     - ``clk_usb`` reports the USB side quiescent only once a USB reset has ended, so a
+       rewind point and a ring restart after a memory reset wait for the USB domain. A
+       memory reset while the bridge clock is stopped restarts the ring only when the
+       clock is back. No test covers that combination.
+   * - F23
+     - The bridge's write strobe, data drivers, TXE_N register and accepted count take
+       their power-up values from the configuration, not from a reset. A loss of URC PLL
+       lock that stops ``clk_usb`` while the bridge clock runs, with a word being written,
+       is not covered by the commit rule; the clock-loss path stops the strobes before the
+       PLL is reset.
 
 Budgets and interfaces
 ----------------------
@@ -207,6 +230,7 @@ Budgets and interfaces
        eight fabric-driving globals are taken, so the feedback may not match the delay of
        the ``clk_usb`` global tree and the phase used in the bridge budget is unchecked.
    * - B8
-     - Between ULC PLL lock and the first accepted software reset request the margin is one
-       DSP clock (units leave reset after the third clock, requests are accepted after the
-       fourth).
+     - Fixed. The margin between the units leaving reset after ULC PLL lock and the first
+       accepted software reset request was one DSP clock. Requests are now accepted after
+       the eighth clock and are registered in housekeeping, and the clock and reset chapter
+       shows why no stale request passes and no new one is lost.

@@ -118,6 +118,12 @@ run against the top level yet.
      - R3
      - full
      - written
+   * - ``usb_reset_pad``
+     - A bridge clock stop, and so a USB reset, while a ring restart fills a packet that
+       a memory reset cut. The stream resumes at the first word the bridge did not take.
+     - F13
+     - full
+     - written
    * - ``histogram``
      - Histogram hits A, A and A, B, A, and a bin preset near full.
      - R9

@@ -154,7 +154,6 @@ module acq_usb (
     // steps are taken during the reset as well.
     logic [31:0] accepted_last;
     logic [4:0]  newest_accepted;
-    logic [4:0]  accepted_index;
     logic [31:0] accepted_total;
     logic [31:0] published;
     logic [31:0] in_flight;
@@ -165,14 +164,11 @@ module acq_usb (
     logic        taken_last [32];
     logic        resuming;
 
-    always_ff @(posedge clk)
-        accepted_last <= ro_accepted;
-
-    always_ff @(posedge clk or posedge rst_count) begin
-        if (rst_count)
-            accepted_step <= '0;
-        else
-            accepted_step <= ro_accepted - accepted_last;
+    // no reset, so that neither a usb nor a dsp reset breaks a step
+    always_ff @(posedge clk) begin
+        accepted_last   <= ro_accepted;
+        accepted_step   <= ro_accepted - accepted_last;
+        newest_accepted <= 5'(ro_accepted - 32'd1);
     end
 
     always_ff @(posedge clk or posedge rst) begin
@@ -196,19 +192,11 @@ module acq_usb (
             resuming <= 1'b0;
     end
 
-    assign newest_accepted = accepted_index + 5'(accepted_step) - 5'd1;
-
-    always_ff @(posedge clk or posedge rst_count) begin
-        if (rst_count) begin
-            accepted_index <= '0;
-            taken_count    <= '0;
-        end else begin
-            accepted_index <= accepted_index + 5'(accepted_step);
-            if (resuming)
-                taken_count <= accepted_index + 5'(accepted_step);
-            else if (take)
-                taken_count <= taken_count + 5'd1;
-        end
+    always_ff @(posedge clk) begin
+        if (resuming)
+            taken_count <= 5'(ro_accepted);
+        else if (take)
+            taken_count <= taken_count + 5'd1;
     end
 
     always_ff @(posedge clk)

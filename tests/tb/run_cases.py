@@ -472,8 +472,11 @@ class UsbResetPad(MemoryReset):
 
     The ring counts the pad words as part of the cut record's stream, so the rewind after
     the USB reset must land on the first pad word the bridge did not take (known issue
-    F13). The SDRAM model would stop at the memory reset on F2, so its errors are
-    counted and the simulation goes on.
+    F13). A register request cannot be decoded while the pad holds the stream inside a
+    packet, so the USB reset comes from a stop of the bridge clock. The memory reset is
+    posted early in the first data packet, which leaves most of it to the pad. The SDRAM
+    model would stop at the memory reset on F2, so its errors are counted and the
+    simulation goes on.
     """
     plusarg_list = ("+sdram_max_errors=1000000",)
 
@@ -481,13 +484,16 @@ class UsbResetPad(MemoryReset):
         self.bring_up(commands)
         commands.add("usb_stall", 95)
         reg.software_records(commands, 2, self.ratio, wait_for_readout=False, pre=self.pre, post=self.post)
-        reg.reset_domain(commands, "memory")
-        commands.add("pad_wait", "1000000")
-        commands.wait(10000)
-        commands.mark("usb_reset")
-        commands.add("domain_reset", "usb", f"{reg.RESET_BITS['usb']:x}", 8, 20000)
+        commands.add("headers", 1, "400000")
+        commands.wait(5000)
+        commands.mark("memory_reset")
+        commands.add("post", f"{reg.HK_RESET:x}", f"{reg.RESET_BITS['memory']:x}")
+        commands.add("pad_wait", "500000")
+        commands.wait(5000)
+        commands.mark("usb_stop")
+        commands.add("usb_stop", "3000")
         commands.add("usb_stall", 10)
-        commands.add("records", 2, "2000000")
+        commands.add("records", 2, "1000000")
         reg.software_records(commands, 1, self.ratio, first=2, pre=self.pre, post=self.post)
         self.finish(commands)
 

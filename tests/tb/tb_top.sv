@@ -225,10 +225,10 @@ module tb_top;
     real limit;
     for (int i = 0; i < 8; i++) none[i] = '0;
     host.post_write(32'h3, reset_bits);
-    limit = $realtime + 5000.0;
+    limit = $realtime + timeout;
     while (!in_reset(domain) && $realtime < limit) #1;
     if (!in_reset(domain)) begin
-      error($sformatf("%s reset not seen within 5 us of its request", domain));
+      error($sformatf("%s reset not seen within %0.0f ns of its request", domain, timeout));
       return;
     end
     if (log_file != 0) $fwrite(log_file, "reset_asserted %0.3f %s\n", $realtime, domain);
