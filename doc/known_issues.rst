@@ -65,24 +65,31 @@ Function and verification
    * - Item
      - Issue
    * - F1
-     - Top-level full cases (``make tb-full``) are not in CI and are not listed as
-       expected misses, so that target fails: 8 passed and 10 failed on commit 6963f7b.
+     - Top-level full cases (``make tb-full``) are not in CI. Only ``reset_memory`` (F2)
+       and ``usb_reset_pad`` (F13) are listed as expected misses, so the target still
+       fails on the unlisted failing cases below. On commit 061ba1a ``reset_usb``,
+       ``reset_dsp``, ``reset_slice``, ``usb_stop``, ``usb_short_stalls``,
+       ``clock_stop_300ns`` and ``timestamp_wrap`` pass, and ``reset_memory`` fails only
+       on the SDRAM model's tRAS errors of F2. ``usb_stop`` and ``reset_slice`` had
+       testbenches that contradicted the specification (the stop came before readout,
+       which starts at the record's close, and the next record was armed before the slice
+       could rejoin at the next launch); ``reset_usb`` and ``reset_dsp`` queued their reads
+       before the reset, where the host port chapter drops a request in progress, and
+       ``reset_dsp`` expected the record that the DSP reset takes with the directory.
+       ``reset_usb`` then showed six words sent twice (F10). The other cases were not run
+       again on that commit. On commit 6963f7b 8 passed and 10 failed.
        Passing:
        ``clock_stop_300ns``, ``clock_stop_2us``, ``clock_stop_1ms``, ``short_stop_20ns``,
        ``timestamp_wrap``, ``usb_short_stalls``, ``external_trigger``,
        ``range_change_trigger``. The four clock-stop cases passed once their checker
        stopped assuming good_ts within 10 µs of the stop (the capture chapter lets it trail
        by up to one tick, and the valid length of 96 follows the fault rule exactly), and
-       the 1 ms case's rejoin poll waits out the stop. Failing, with the first error:
-       ``usb_stop`` receives no complete record (the stream ends inside a data packet);
-       ``sync_window`` gives stage CRCs that differ from the model; ``slip`` receives only
-       the first of two records, with flags 0x01000303 where 0x04000303 is expected;
-       ``reset_slice`` receives only the first of two records; ``histogram`` finds no
-       stimulus window that gives the bins read; ``crc_repeat`` sees signatures change
-       between windows (the earlier results read as zero); ``reset_usb`` gets no reply to a
-       read after the USB reset; ``reset_dsp`` gets a bus error on its first read after the
-       reset and one record of two; ``memory_reset`` and ``reset_memory`` stop at F2. The
-       causes of the others have not been diagnosed.
+       the 1 ms case's rejoin poll waits out the stop. Failing on commit 6963f7b, with the
+       first error: ``sync_window`` gives stage CRCs that differ from the model; ``slip``
+       receives only the first of two records, with flags 0x01000303 where 0x04000303 is
+       expected; ``histogram`` finds no stimulus window that gives the bins read;
+       ``crc_repeat`` sees signatures change between windows (the earlier results read as
+       zero); ``memory_reset`` stops at F2. The causes of these have not been diagnosed.
    * - F2
      - A memory reset drops CKE with rows still open, waits 200 µs with NOPs and only then
        precharges, so the testbench's SDRAM model fails ``reset_memory`` and
@@ -134,9 +141,12 @@ Function and verification
        record at once: the offset from the start position is negative until the pad words
        are accepted, and an unsigned compare reads it as large (seen in the acquisition
        unit test ``memory_reset_data``). No region is overwritten, but a USB reset during
-       the pad would rewind to the wrong word. The top-level case ``usb_reset_pad`` puts a
-       USB reset inside the pad, but it stops at F2 before the pad is sent, so the rewind
-       has not been seen.
+       the pad would rewind to the wrong word. The top-level case ``usb_reset_pad`` shows
+       it: a memory reset cuts a header packet after 9 of its 17 words, the 8 pad words
+       are taken by the host port but not yet accepted when the bridge clock stops, and
+       after the USB reset the readout FIFO stays empty, so the stream stays inside the
+       cut packet and register replies are blocked for good. Commit 2797bab behaves the
+       same.
    * - F14
      - When several slices report in the same clock, the capture delay measurement keeps
        the highest-numbered slice that beats the stored value rather than the largest
