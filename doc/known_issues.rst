@@ -54,6 +54,10 @@ Timing closure
    * - T8
      - The placer's estimates are pessimistic for long nets (a 46-tile net estimated at
        about 4.8 ns routed in 2.7 ns), so an unrouted run cannot judge timing.
+   * - T9
+     - Out of context, the host port after commit 061ba1a misses the one-third margin on
+       seed 2: ``clk_usb`` 132.38 MHz and ``clk_dsp`` 132.73 MHz against 133, with seeds 1
+       and 3 above it (host port chapter). ``make host-ooc`` runs seed 1 and passes.
 
 Function and verification
 -------------------------
@@ -69,13 +73,15 @@ Function and verification
        and ``usb_reset_pad`` (F13) are listed as expected misses, so the target still
        fails on the unlisted failing cases below. On commit 061ba1a ``reset_usb``,
        ``reset_dsp``, ``reset_slice``, ``usb_stop``, ``usb_short_stalls``,
-       ``clock_stop_300ns`` and ``timestamp_wrap`` pass, and ``reset_memory`` fails only
-       on the SDRAM model's tRAS errors of F2. ``usb_stop`` and ``reset_slice`` had
+       ``clock_stop_300ns``, ``clock_stop_2us``, ``short_stop_20ns``, ``timestamp_wrap``,
+       ``external_trigger`` and ``range_change_trigger`` pass, and ``reset_memory`` fails
+       only on the SDRAM model's tRAS errors of F2. ``usb_stop`` and ``reset_slice`` had
        testbenches that contradicted the specification (the stop came before readout,
        which starts at the record's close, and the next record was armed before the slice
-       could rejoin at the next launch); ``reset_usb`` and ``reset_dsp`` queued their reads
-       before the reset, where the host port chapter drops a request in progress, and
-       ``reset_dsp`` expected the record that the DSP reset takes with the directory.
+       could rejoin at the next launch). ``reset_usb`` queued its read before the reset,
+       where the host port chapter drops a request in progress, and ``reset_dsp`` took the
+       bus error that the clock and reset chapter gives a request during a DSP reset for a
+       failure and waited for the record that the reset takes with the directory.
        ``reset_usb`` then showed six words sent twice (F10). The other cases were not run
        again on that commit. On commit 6963f7b 8 passed and 10 failed.
        Passing:

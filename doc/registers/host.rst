@@ -410,9 +410,17 @@ seed changed.
        no padding of a cut reply
      - each caught
    * - placement at 133 MHz, ``clk_usb``, seeds 1, 2 and 3
-     - 135.9, 143.2 and 140.8 MHz, each above 133 MHz
+     - 139.39, 132.38 and 133.30 MHz, seed 2 short of 133 MHz
    * - placement at 133 MHz, ``clk_dsp``, seeds 1, 2 and 3
-     - 140.2, 145.8 and 138.0 MHz, each above 133 MHz
+     - 138.24, 132.73 and 137.65 MHz, seed 2 short of 133 MHz
+
+The placement figures are from ``make host-ooc`` on commit 061ba1a and from nextpnr
+runs with seeds 2 and 3 on its netlist. On seed 2 the ``clk_usb`` path runs from the
+burst count through the direction choice to the OE_N register in its I/O cell, with
+5.07 ns of its 7.55 ns in routing, and the ``clk_dsp`` path from the register-bus
+master's address through the window decode. Neither path was changed with the commit
+rule. The earlier netlist gave 135.9, 143.2 and 140.8 MHz for ``clk_usb`` and 140.2,
+145.8 and 138.0 MHz for ``clk_dsp``.
 
 The testbench does not cover the bridge I/O timing, a real URC PLL, or the host port
 inside the whole image.
