@@ -183,6 +183,20 @@ module tb_top;
   reset_port_check #(.NAME("SDRAM command")) sdram_check (
     .clk(dut.clk_mem), .in_reset(dut.rst_mem_pins), .accept(sdram_cs_n === 1'b0));
 
+  // words the bridge takes from the assertion of a USB reset until WR_N has stopped,
+  // which is the acceptance of the reset's own clock
+  int reset_clock_words;
+  logic reset_clock_strobe;
+
+  always @(posedge dut.rst_usb_host) begin
+    int words_before;
+    reset_clock_strobe = usb_wr_n === 1'b0;
+    words_before = host.words_from_image;
+    @(posedge dut.clk_usb);
+    #(OUT_DELAY + IN_DELAY + 10.0);
+    reset_clock_words = host.words_from_image - words_before;
+  end
+
   // reset of one domain, probed inside the image
   function automatic logic in_reset(input string domain);
     case (domain)
@@ -256,6 +270,8 @@ module tb_top;
     if (usb_rxf_n !== 1'b0) error($sformatf("no request waits at the bridge in the first clock after the %s reset", domain));
     host.stall_read_percent = rxf_stall;
     if (log_file != 0) $fwrite(log_file, "reset_released %0.3f %s %0d\n", $realtime, domain, usb_rxf_n === 1'b0);
+    if (log_file != 0 && domain == "usb")
+      $fwrite(log_file, "reset_clock %0.3f %0d %0d\n", $realtime, reset_clock_strobe, reset_clock_words);
     answered = 1'b0;
     foreach (tags[i]) begin
       host.wait_reply(tags[i], ok);
