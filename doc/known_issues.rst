@@ -135,9 +135,9 @@ Function and verification
        and that word sent twice, and a USB reset with the bridge clock running repeated the
        acceptances still on their way (six words sent twice in ``reset_usb`` on commit
        2797bab). WR_N now stops on a clock edge and the accepted count runs through the
-       reset (host port chapter, USB reset). In ``reset_usb`` on commit 10f208d with the
-       logging of that clock added, WR_N was low when the reset was asserted, the bridge
-       took one word before it stopped, and the record arrived exact.
+       reset (host port chapter, USB reset). In ``reset_usb`` on commit af4543a, WR_N was
+       low when the reset was asserted, the bridge took one word before it stopped, and
+       the record arrived exact.
    * - F11
      - Test coverage of the RTL lines, the gate-level smoke test on the synthesized
        netlist and long Verilator runs at the stated rates have not been run.
