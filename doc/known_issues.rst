@@ -201,9 +201,12 @@ Function and verification
        answer with their own errors.
    * - F22
      - ``clk_usb`` reports the USB side quiescent only once a USB reset has ended, so a
-       rewind point and a ring restart after a memory reset wait for the USB domain. A
-       memory reset while the bridge clock is stopped restarts the ring only when the
-       clock is back. No test covers that combination.
+       rewind point and a ring restart after a memory or DSP reset wait for the USB domain.
+       A memory reset while the bridge clock is stopped restarts the ring only when the
+       clock is back, and after power-up without a bridge clock the first ring restart
+       waits for the bridge as well. No test covers these cases. Reporting quiescent
+       during the reset instead would let ``clk_dsp`` answer before the acceptances of
+       the reset's first clocks are counted.
    * - F23
      - The bridge's write strobe, data drivers, TXE_N register and accepted count take
        their power-up values from the configuration, not from a reset. A loss of URC PLL
