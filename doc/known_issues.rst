@@ -63,6 +63,10 @@ Timing closure
    * - T8
      - The placer's estimates are pessimistic for long nets (a 46-tile net estimated at
        about 4.8 ns routed in 2.7 ns), so an unrouted run cannot judge timing.
+   * - T9
+     - Out of context, the host port after commit 061ba1a misses the one-third margin on
+       seed 2: ``clk_usb`` 132.38 MHz and ``clk_dsp`` 132.73 MHz against 133, with seeds 1
+       and 3 above it (host port chapter). ``make host-ooc`` runs seed 1 and passes.
 
 Function and verification
 -------------------------
@@ -74,25 +78,34 @@ Function and verification
    * - Item
      - Issue
    * - F1
-     - Top-level full cases (``make tb-full``) are not in CI and are not listed as
-       expected misses, so that target fails: 8 passed and 10 failed on commit 6963f7b.
+     - Top-level full cases (``make tb-full``) are not in CI. Only ``reset_memory`` (F2)
+       and ``usb_reset_pad`` (F13) are listed as expected misses, so the target still
+       fails on the unlisted failing cases below. On commit 061ba1a ``reset_usb``,
+       ``reset_dsp``, ``reset_slice``, ``usb_stop``, ``usb_short_stalls``,
+       ``clock_stop_300ns``, ``clock_stop_2us``, ``short_stop_20ns``, ``timestamp_wrap``,
+       ``external_trigger`` and ``range_change_trigger`` pass, and ``reset_memory`` fails
+       only on the SDRAM model's tRAS errors of F2. ``usb_stop`` and ``reset_slice`` had
+       testbenches that contradicted the specification (the stop came before readout,
+       which starts at the record's close, and the next record was armed before the slice
+       could rejoin at the next launch). ``reset_usb`` queued its read before the reset,
+       where the host port chapter drops a request in progress, and ``reset_dsp`` took the
+       bus error that the clock and reset chapter gives a request during a DSP reset for a
+       failure and waited for the record that the reset takes with the directory.
+       ``reset_usb`` then showed six words sent twice (F10). The other cases were not run
+       again on that commit. On commit 6963f7b 8 passed and 10 failed.
        Passing:
        ``clock_stop_300ns``, ``clock_stop_2us``, ``clock_stop_1ms``, ``short_stop_20ns``,
        ``timestamp_wrap``, ``usb_short_stalls``, ``external_trigger``,
        ``range_change_trigger``. The four clock-stop cases passed once their checker
        stopped assuming good_ts within 10 µs of the stop (the capture chapter lets it trail
        by up to one tick, and the valid length of 96 follows the fault rule exactly), and
-       the 1 ms case's rejoin poll waits out the stop. Failing, with the first error:
-       ``usb_stop`` receives no complete record (the stream ends inside a data packet);
-       ``sync_window`` gives stage CRCs that differ from the model; ``slip`` receives only
-       the first of two records, with flags 0x01000303 where 0x04000303 is expected;
-       ``reset_slice`` receives only the first of two records; ``histogram`` finds no
-       stimulus window that gives the bins read (its search took the wrong word parity,
-       and the rewritten case passes on commit 81278a2); ``crc_repeat`` sees signatures change
-       between windows (the earlier results read as zero); ``reset_usb`` gets no reply to a
-       read after the USB reset; ``reset_dsp`` gets a bus error on its first read after the
-       reset and one record of two; ``memory_reset`` and ``reset_memory`` stop at F2. The
-       causes of the others have not been diagnosed.
+       the 1 ms case's rejoin poll waits out the stop. Failing on commit 6963f7b, with the
+       first error: ``sync_window`` gives stage CRCs that differ from the model; ``slip``
+       receives only the first of two records, with flags 0x01000303 where 0x04000303 is
+       expected; ``histogram`` found no
+       stimulus window that gives the bins read (the rewritten case passes on commit 81278a2);
+       ``crc_repeat`` sees signatures change between windows (the earlier results read as
+       zero); ``memory_reset`` stops at F2. The causes of these have not been diagnosed.
    * - F2
      - A memory reset drops CKE with rows still open, waits 200 µs with NOPs and only then
        precharges, so the testbench's SDRAM model fails ``reset_memory`` and
@@ -139,9 +152,13 @@ Function and verification
        phase by one word. The same restart without a move rejoins and gives a correct
        record.
    * - F10
-     - An acceptance in the very clock of an asynchronous USB reset is lost and that word
-       is sent twice. A USB reset requested while the bridge clock runs may also repeat a
-       few words.
+     - Fixed. An acceptance in the clock of an asynchronous USB reset was lost to the count
+       and that word sent twice, and a USB reset with the bridge clock running repeated the
+       acceptances still on their way (six words sent twice in ``reset_usb`` on commit
+       2797bab). WR_N now stops on a clock edge and the accepted count runs through the
+       reset (host port chapter, USB reset). In ``reset_usb`` on commit af4543a, WR_N was
+       low when the reset was asserted, the bridge took one word before it stopped, and
+       the record arrived exact.
    * - F11
      - Test coverage of the RTL lines, the gate-level smoke test on the synthesized
        netlist and long Verilator runs at the stated rates have not been run.
@@ -153,8 +170,12 @@ Function and verification
        record at once: the offset from the start position is negative until the pad words
        are accepted, and an unsigned compare reads it as large (seen in the acquisition
        unit test ``memory_reset_data``). No region is overwritten, but a USB reset during
-       the pad would rewind to the wrong word. Not fixed; it needs a test with a USB reset
-       during the pad.
+       the pad would rewind to the wrong word. The top-level case ``usb_reset_pad`` shows
+       it: a memory reset cuts a header packet after 9 of its 17 words, the 8 pad words
+       are taken by the host port but not yet accepted when the bridge clock stops, and
+       after the USB reset the readout FIFO stays empty, so the stream stays inside the
+       cut packet and register replies are blocked for good. Commit 2797bab behaves the
+       same.
    * - F14
      - When several slices reported in the same clock, the capture delay measurement of
        commit 61535a4 kept the highest-numbered slice that beat the stored value rather
@@ -187,9 +208,10 @@ Function and verification
        event within two clocks of the arming, because the arming time depends on the bus
        latency, so the two-clock alignment itself is argued and not tested.
    * - F18
-     - The fault chapter says accepted words are committed in 16-clock steps with up to 32
-       words sent again after a bridge clock loss; the host port chapter describes a
-       two-clock commit with an exact resume point. The host chapter follows the RTL.
+     - Fixed. The fault chapter said accepted words were committed in 16-clock steps with
+       up to 32 words sent again, against the host port chapter's two-clock commit. Both
+       now state the two-clock commit with an exact resume point, for a bridge clock loss
+       and for a USB reset with the clock running.
    * - F19
      - Every fault gives up to one tick of good data (20 µs in the testbench, about 2,000
        outputs at R = 8), because good_ts advances only when the markers of a launch pass;
@@ -222,11 +244,10 @@ Function and verification
        when the reset starts is dropped without a reply and the host model cannot discard
        it.
    * - F23
-     - The long cases ``reset_dsp`` and ``reset_usb`` expect what the clocks chapter does
-       not promise: ``reset_dsp`` waits for the record open at the DSP reset, which the
-       restarted directory never sends, and reads with ``expect`` while the DSP domain may
-       still be in reset, and ``reset_usb`` sends a request that the USB reset may drop.
-       Their short forms follow the chapter and pass. The long forms are unchanged.
+     - Fixed. The long cases ``reset_dsp`` and ``reset_usb`` expected what the clocks
+       chapter does not promise (a record that the restarted directory never sends, reads
+       while the DSP domain may still be in reset, a request that the USB reset may drop).
+       Both now follow the chapter, as their short forms do.
    * - F24
      - ``short_slip`` runs without the calibration sweep and passes. ``slip``, with it,
        fails as F1 says, so that failure comes with the calibration. It has not been
@@ -263,6 +284,28 @@ Function and verification
        from a probe of the capture unit, so both depend on RTL signal names.
        ``restart_word_phase`` and ``restart_phase`` model a restart only as a whole-bit
        delay of the data lanes against an unchanged data clock.
+   * - F30
+     - The domain reset cases offer a request at the bridge in the first clock after each
+       reset. For the DSP, memory and slice domains the access reaches the domain only
+       after the request crossing, so the first clock of the domain's own ports is covered
+       by the FIFO checks (full or empty shown, nothing accepted) and not by an access.
+       Register accesses to a unit in reset are checked only through the identity reads;
+       ``unit_down`` of the register-bus fabric is tied low at the top level, and the units
+       answer with their own errors.
+   * - F31
+     - ``clk_usb`` reports the USB side quiescent only once a USB reset has ended, so a
+       rewind point and a ring restart after a memory or DSP reset wait for the USB domain.
+       A memory reset while the bridge clock is stopped restarts the ring only when the
+       clock is back, and after power-up without a bridge clock the first ring restart
+       waits for the bridge as well. No test covers these cases. Reporting quiescent
+       during the reset instead would let ``clk_dsp`` answer before the acceptances of
+       the reset's first clocks are counted.
+   * - F32
+     - The bridge's write strobe, data drivers, TXE_N register and accepted count take
+       their power-up values from the configuration, not from a reset. A loss of URC PLL
+       lock that stops ``clk_usb`` while the bridge clock runs, with a word being written,
+       is not covered by the commit rule; the clock-loss path stops the strobes before the
+       PLL is reset.
 
 Budgets and interfaces
 ----------------------
@@ -312,6 +355,7 @@ Budgets and interfaces
        as is the fast-corner fraction of 0.6. The simulation model of the PLL has no
        feedback and takes the lead from ``USB_LEAD_EIGHTHS``.
    * - B8
-     - Between ULC PLL lock and the first accepted software reset request the margin is one
-       DSP clock (units leave reset after the third clock, requests are accepted after the
-       fourth).
+     - Fixed. The margin between the units leaving reset after ULC PLL lock and the first
+       accepted software reset request was one DSP clock. Requests are now accepted after
+       the eighth clock and are registered in housekeeping, and the clock and reset chapter
+       shows why no stale request passes and no new one is lost.

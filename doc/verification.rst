@@ -172,6 +172,12 @@ and does not fail CI. The results of each set are given in the known issues list
      - R3
      - full
      - written
+   * - ``usb_reset_pad``
+     - A bridge clock stop, and so a USB reset, while a ring restart fills a packet that
+       a memory reset cut. The stream resumes at the first word the bridge did not take.
+     - F13
+     - full
+     - written
    * - ``histogram``
      - Histogram hits A, A, A, B, A and A, B, C, A on each lane and A, B, A across the
        lanes, counted over whole periods of a fixed pattern so that every bin is known, a

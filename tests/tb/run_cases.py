@@ -96,8 +96,12 @@ class Commands:
                 total += float(fields[2])
             elif fields[0] in ("poll", "poll_any"):
                 total += float(fields[4])
-            elif fields[0] == "records":
+            elif fields[0] in ("records", "headers"):
                 total += float(fields[2])
+            elif fields[0] == "pad_wait":
+                total += float(fields[1])
+            elif fields[0] == "domain_reset":
+                total += float(fields[4]) + 20000.0
             elif fields[0] == "trigger":
                 total += float(fields[1]) + float(fields[2]) + 10.0
             elif fields[0] == "tick_wait":
@@ -414,7 +418,11 @@ class TimestampWrap(Case):
 
 
 class UsbStop(Case):
-    """The bridge clock stops during readout and returns (review R5, second review case 4)."""
+    """The bridge clock stops during readout and returns (review R5, second review case 4).
+
+    A record is read only once it is closed, so the stop waits for its header and lands
+    in its first data packet.
+    """
     group = "full"
     post = 30000
     records = 1
@@ -426,10 +434,11 @@ class UsbStop(Case):
         reg.arm(commands)
         commands.wait(2000)
         reg.software_trigger(commands)
-        commands.wait(45000)
+        commands.add("headers", 1, f"{reg.record_time_ns(self.ratio, self.post):.0f}")
+        commands.wait(20000)
         commands.mark("usb_stop")
         commands.add("usb_stop", "3000")
-        commands.add("records", 1, "400000")
+        commands.add("records", 1, f"{reg.record_time_ns(self.ratio, self.post):.0f}")
         reg.host_status(commands)
         self.finish(commands)
 
@@ -465,6 +474,37 @@ class MemoryReset(Case):
             if header[1] & checks.LOST:
                 del expected["valid"]
         return expected
+
+
+class UsbResetPad(MemoryReset):
+    """A USB reset while a ring restart fills the packet that a memory reset cut.
+
+    The ring counts the pad words as part of the cut record's stream, so the rewind after
+    the USB reset must land on the first pad word the bridge did not take (known issue
+    F13). A register request cannot be decoded while the pad holds the stream inside a
+    packet, so the USB reset comes from a stop of the bridge clock. The memory reset is
+    posted early in the first data packet, which leaves most of it to the pad. The SDRAM
+    model would stop at the memory reset on F2, so its errors are counted and the
+    simulation goes on.
+    """
+    plusarg_list = ("+sdram_max_errors=1000000",)
+
+    def script(self, commands):
+        self.bring_up(commands)
+        commands.add("usb_stall", 95)
+        reg.software_records(commands, 2, self.ratio, wait_for_readout=False, pre=self.pre, post=self.post)
+        commands.add("headers", 1, "400000")
+        commands.wait(5000)
+        commands.mark("memory_reset")
+        commands.add("post", f"{reg.HK_RESET:x}", f"{reg.RESET_BITS['memory']:x}")
+        commands.add("pad_wait", "500000")
+        commands.wait(5000)
+        commands.mark("usb_stop")
+        commands.add("usb_stop", "3000")
+        commands.add("usb_stall", 10)
+        commands.add("records", 2, "1000000")
+        reg.software_records(commands, 1, self.ratio, first=2, pre=self.pre, post=self.post)
+        self.finish(commands)
 
 
 class ExternalTrigger(Case):
@@ -1191,44 +1231,60 @@ class CrcRepeat(Case):
 
 
 class DomainReset(Case):
-    """Each domain reset alone in mid-traffic, with accesses right after (review R3)."""
+    """Each domain reset alone in mid-traffic, with accesses right after (review R3).
+
+    The reset comes during a record, and for the USB domain during its readout. Reads
+    queued while the reset is seen wait at the bridge when it ends. What each domain
+    shows follows the clock and reset chapter (a reset of one domain alone).
+    """
     group = "full"
     domain = "memory"
     post = 4000
     records = 2
     crc_stages = ()
+    release_ns = 20000
 
     def script(self, commands):
         self.bring_up(commands)
         reg.arm(commands)
         commands.wait(2000)
         reg.software_trigger(commands)
-        commands.wait(4000)
-        reg.reset_domain(commands, self.domain)
-        for _ in range(8):
-            commands.expect(reg.HK_ID, reg.ID_VALUE)
-        commands.add("records", 1, "400000")
+        if self.domain == "usb":
+            commands.add("headers", 1, f"{reg.record_time_ns(self.ratio, self.post):.0f}")
+            commands.wait(5000)
+        else:
+            commands.wait(4000)
+        commands.mark("reset")
+        commands.add("domain_reset", self.domain, f"{reg.RESET_BITS[self.domain]:x}", 8, self.release_ns)
         if self.domain == "dsp":
+            # the open record went with the directory, and training with the slices
             self.bring_up(commands)
-        reg.software_records(commands, 1, self.ratio, first=1, pre=self.pre, post=self.post)
+        else:
+            commands.add("records", 1, "400000")
+        if self.domain.startswith("slice"):
+            for s in range(4):
+                commands.poll(reg.capture(s, reg.CAP_STATUS), reg.CAP_ALIGNED, reg.CAP_ALIGNED, 4 * TICK_NS)
+            commands.mark("rejoined")
+        first = 0 if self.domain == "dsp" else 1
+        reg.software_records(commands, 1, self.ratio, first=first, pre=self.pre, post=self.post)
         self.finish(commands)
+
+    def records_expected(self):
+        return 1 if self.domain == "dsp" else self.records
 
     def expected(self, index, header, run):
         expected = super().expected(index, header, run)
-        if index == 0:
+        if index == 0 and self.domain != "dsp":
             expected["free_flags"] = checks.LOST | checks.FAULT | checks.TRUNCATED | 0xF << 24
             expected.pop("valid")
-        if self.domain == "dsp" and index == 1:
-            expected["sequence"] = 0
         return expected
-
-    def numbering(self, index):
-        return 0 if self.domain == "dsp" and index == 0 else -1
 
 
 class ResetMemory(DomainReset):
     domain = "memory"
     ring_restarts = (1,)
+    # the SDRAM model's first error is F2 at the reset, counted so that the rest still runs
+    plusarg_list = ("+sdram_max_errors=1000000",)
 
 
 class ResetUsb(DomainReset):
@@ -1237,11 +1293,11 @@ class ResetUsb(DomainReset):
 
 class ResetSlice(DomainReset):
     domain = "slice1"
+    release_ns = 60000
 
 
 class ResetDsp(DomainReset):
     domain = "dsp"
-    ring_restarts = (1,)
 
 
 class RangeChangeTrigger(ExternalTrigger):
@@ -1479,6 +1535,7 @@ CASES = {
     "usb_stop": UsbStop,
     "usb_short_stalls": UsbShortStalls,
     "memory_reset": MemoryReset,
+    "usb_reset_pad": UsbResetPad,
     "external_trigger": ExternalTrigger,
     "sync_window": SyncWindow,
     "slip": Slip,
@@ -1517,8 +1574,9 @@ SETS = {
     "full": ["clock_stop_300ns", "clock_stop_2us", "short_stop_20ns", "timestamp_wrap", "usb_stop",
              "usb_short_stalls", "memory_reset", "external_trigger", "sync_window", "slip", "histogram", "crc_repeat",
              "reset_memory", "reset_usb", "reset_slice", "reset_dsp", "range_change_trigger",
-             "clock_stop_1ms", "fault_timing_stop", "fault_timing_training", "fault_timing_slip", "suspect_in_ring", "suspect_after_readout",
-             "restart_phase", "restart_word_phase", "trigger_b_after_a", "trigger_ratios", "memory_crc"],
+             "clock_stop_1ms", "fault_timing_stop", "fault_timing_training", "fault_timing_slip", "suspect_in_ring",
+             "suspect_after_readout", "restart_phase", "restart_word_phase", "trigger_b_after_a", "trigger_ratios",
+             "memory_crc", "usb_reset_pad"],
 }
 AFTER = {"phase_b": "phase_a"}
 
