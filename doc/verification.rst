@@ -241,6 +241,10 @@ On commit 853f295 the short set gave 15 passes and 3 listed misses
 (``run_cases.py --set short -j 2``, 521 s of wall time). The eight data path cases alone
 took 209 s the same way on commit 2797bab, so the short forms add about 310 s at two
 simulations at once.
+``make -j3 test`` from an empty build folder took 32 min 7 s of wall time and 76 min 43 s
+of CPU time on commit 0254f5d, against 28 min 54 s and 64 min 32 s on commit 2797bab, both
+on a shared machine under a load of 16 to 21. Of the added CPU time, about 10.5 min is the
+short forms and the rest the new planted faults of the capture and DSP tests.
 
 Synthesis of the whole design and packing for the device (``rtl-synth``, ``rtl-pack``)
 are meant to run in CI as well but are not in ``make test`` yet. Neither are the
