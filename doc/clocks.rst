@@ -339,6 +339,13 @@ bound.
      - two-flop synchronizer, watched for a missing change
      - 8 ns, and after the hold time of the ``clk_usb`` edge at the pin
      - not constrained in the flow, not yet checked in a routed run
+   * - X26
+     - DSP to slice s, bit phase setting of the word assembly
+     - 4
+     - ``cdc_sync``, a level that changes at most once a launch period and only while the
+       slice is not aligned
+     - 10 ns
+     - not yet checked in a routed run
 
 Three clock relations are not crossings of the fabric. The edge clock and the slice
 clock meet only inside the IDDRX2F gearing, which ECLKSYNCB and CLKDIVF keep aligned.

@@ -39,12 +39,17 @@ When a slice faults, the following happens in order:
 5. The gearing is restarted (ECLKSYNCB stopped, CLKDIVF reset and released, ECLKSYNCB
    started) and the slice reset is released. The lane delays and bit rotations found by
    the last training survive a slice reset, so a clock stop or a converter reset needs no
-   new training.
+   new training. A converter that restarts a bit period early or late sends every lane
+   one bit off its stored rotation, and its markers then disappear from the words. A
+   slice that streams through a whole launch period without a marker therefore takes
+   every lane one bit older, or back again. A change of word phase needs no search,
+   because the slice is realigned by its marker in the next step.
 6. The capture FIFO refills, and the slice rejoins at the next SYNC launch, aligned by its
    marker and its offset register. It keeps the timestamp numbering. A new segment starts
    when all four slices are aligned again.
 
-No host action is needed for any of these steps. Training, with the converter's test
+No host action is needed for any of these steps. A restart that moves the bit phase
+costs the slice one or two more launches before it rejoins. Training, with the converter's test
 pattern enabled over SPI, is needed only after a DSP reset, which clears the lane
 results, or when the host asks for it. The host sees the fault in the capture
 status, in the cascade status and in the record directory.

@@ -25,7 +25,9 @@ Timing closure
        commit a90f60e (``runs/2026-12-20-d-second-round``) 79.64 and 83.13, 123.87 and
        126.49, 102.35 and 93.36 MHz; commit 61535a4 (``runs/2026-12-20-c-routed``) 75.47
        to 79.69, 110.17 to 117.72, 88.57 to 100.70 MHz. Between seeds of one netlist the
-       figures move by up to 9 MHz.
+       figures move by up to 9 MHz. The capture reader's read enable has since been
+       decided a clock ahead from local registers (commit HASH). No routed whole-image run
+       has been made with that change.
    * - T2
      - router2 does not converge on the whole image: seeds 1 and 2 of commit 61535a4
        reached 5,104 and 2,695 overused wires and then rose again. The flow uses router1,
@@ -36,10 +38,11 @@ Timing closure
        as far as nextpnr reported none in those runs.
    * - T4
      - Out of context, on the tree after commit 61535a4, these units still miss the
-       one-third margin: capture clk_dsp 114.4 MHz against 133 (``make capture-ooc``), the
-       acquisition manager clk_mem 142.3 and 142.7 MHz against 166 and clk_dsp 128.9 MHz
-       on seed 1 against 133, and the stage CRCs pass 133 MHz on seed 1 by 0.25 %
-       (143.3 and 141.0 MHz on seeds 2 and 3).
+       one-third margin: the acquisition manager clk_mem 142.3 and 142.7 MHz against 166
+       and clk_dsp 128.9 MHz on seed 1 against 133, and the stage CRCs pass 133 MHz on
+       seed 1 by 0.25 % (143.3 and 141.0 MHz on seeds 2 and 3). The capture unit, at
+       114.4 MHz on that tree, passes at commit HASH (``make capture-ooc``, seed 1 only):
+       clk_dsp 138.6 MHz, a margin of 4 %, and the slice clocks 145.6 to 171.7 MHz.
    * - T5
      - Register copies that keep loads local rely on the kept hierarchy and on
        ``(* keep *)`` with one process per copy; only the DSP block's out-of-context
@@ -115,8 +118,15 @@ Function and verification
        correct, which outputs survive is not checked exactly). The engine's queue depth of
        4 is shown by the testbench only.
    * - F9
-     - After a fault, retraining reuses the stored lane delays and bit rotations. A
-       converter restart that moves the bit phase needs a host TRAIN command.
+     - After a fault, retraining reuses the stored lane delays and bit rotations. Since
+       commit HASH a slice that streams through a launch period without a marker shifts
+       all its lanes by one bit, which recovers a converter restart that moves the bit
+       phase (a word phase change is taken up by the marker alignment). This was run only
+       in a variant of the capture unit testbench that was not committed, in which
+       converter 1 restarts after a 2 µs stop with its data clock inverted: the stream
+       was valid again 24 µs after the restart, and without the search it was not valid
+       within 144 µs. No committed test covers it. While the input is held in overrange
+       the search can stop on the overrange flag taken for a marker.
    * - F10
      - An acceptance in the very clock of an asynchronous USB reset is lost and that word
        is sent twice. A USB reset requested while the bridge clock runs may also repeat a
@@ -135,9 +145,10 @@ Function and verification
        the pad would rewind to the wrong word. Not fixed; it needs a test with a USB reset
        during the pad.
    * - F14
-     - When several slices report in the same clock, the capture delay measurement keeps
-       the highest-numbered slice that beats the stored value rather than the largest
-       need. The alignment margin hides it.
+     - Closed in the RTL: since commit a90f60e the capture delay measurement keeps each
+       slice's own latest marker and combines the four in registered steps, so when
+       several slices report in one clock the largest need wins. This was checked by
+       reading the RTL only. No test yet fails on the old rule.
    * - F15
      - Planted faults that pass: the capture unit test does not notice ``calibrating``
        held one clock too long, and the trigger unit test does not notice a stale
@@ -180,8 +191,10 @@ Budgets and interfaces
    * - Item
      - Issue
    * - B1
-     - Logic is over the requirements' estimates: capture about 11,000 LUT-equivalents
-       against 3,600 for four slices (training and 64-bit logic), lookup and histogram
+     - Logic is over the requirements' estimates: capture 9,586 LUT-equivalents against
+       3,600 for four slices at commit HASH (``make capture-ooc``, 11,108 before the
+       training was shared between lanes; the 64-bit counts and good_ts, the register
+       read-back and the readers' 32-bit arithmetic remain), lookup and histogram
        1,018 per slice against 600, stage CRCs about 9,000 to 11,000 against about 3,000,
        acquisition about 8,600 against 4,500. The whole image packs to 52,540 logic cells
        (62 %, commit 2f7cfc3) against the estimate of about 46,000.

@@ -37,8 +37,8 @@ The tap delay is assumed to be 25 ps, so a 2.5 ns bit is taken as 100 taps.
 Alignment and numbering
 -----------------------
 
-SYNC is launched on both sides at the DSP clock after a rising tick, when SYNC_ENABLE is
-set, and is held high for 16 clocks. The clock count of the launch is recorded. The DSP
+SYNC is launched on both sides a fixed number of DSP clocks after a rising tick, when
+SYNC_ENABLE is set, and is held high for 16 clocks. The clock count of the launch is recorded. The DSP
 clock count, which LAUNCH_COUNT and TICK_COUNT report and the external trigger uses,
 starts counting one clock after the unit's DSP reset is released. Each
 reader measures the clock on which a marker leaves its FIFO relative to that launch.
@@ -47,10 +47,10 @@ The alignment delay D is measured over a window that opens at the first launch a
 DSP reset at which all four slices are streaming. D is the latest marker arrival of any
 slice over the window plus ALIGN_MARGIN clocks. Each slice keeps its own latest arrival,
 so the largest need wins when several slices report on one clock, and the four are
-combined in two registered steps. D valid and D are set 4 DSP clocks after the window
-closes, and the slices hold the permission to join 3 clocks after that. The launch after
-the measuring one is used only when the tick period is more than about 520 DSP clocks. From that launch on,
-every slice places its marker sample at slice sample position OFFSET after lane s of clock
+combined in two steps of two registers each. D valid and D are set 6 DSP clocks after
+the window closes, and the slices hold the permission to join 3 clocks after that. The
+launch after the measuring one is used only when the tick period is more than about 522
+DSP clocks. From that launch on, every slice places its marker sample at slice sample position OFFSET after lane s of clock
 c_launch + D. A reader that holds the marker early stops reading until that clock. One
 that sees it later than that clock reports LATE and tries again at the next launch. The
 first marker clock after D is measured gets timestamp TS_PRESET (low 12 bits zero) on
@@ -114,6 +114,17 @@ tolerance. The slice is held in reset until its clock has run for two windows at
 right count. The gearing is then restarted (ECLKSYNCB stopped, CLKDIVF reset and
 released, ECLKSYNCB started, 16 DSP clocks each) and the reset is released. The reader
 refills its FIFO and streams, and the slice rejoins at the next launch.
+
+The lane rotations survive a slice reset, but a converter that restarts a bit period
+early or late shifts every lane by one bit, and no marker then appears in bit 15 of its
+words. The slice counts markers from launch to launch, and when it has streamed through
+a whole period without one, it takes every lane one bit older than its rotation (up to a
+whole slice clock, so no lane wraps), or back again. The setting crosses to the slice
+clock through a two-flop synchronizer and is cleared by TRAIN and by a DSP reset. A word
+phase change needs no search, because the reader aligns to the marker in either word.
+While the input is held in overrange, a slice that is a bit off sees the overrange flag
+in bit 15 and takes it for a marker, so the search stops until the input returns to the
+range.
 
 After a marker displacement, the slice rejoins only after a SYNC probe. The side's launch
 delay is stepped by CAL_STEP taps to each side of its parked value for one launch each.
@@ -192,7 +203,8 @@ value.
      - Bit 0 trained, 1 training, 2 training failed, 3 clock in range, 4 slice out of
        reset, 5 FIFO up on both sides, 6 streaming, 7 aligned, 8 SYNC probe pending,
        9 side calibrating, 10 side calibration failed, 11 D valid, 12 numbering,
-       bits 18:16 reader state (0 off, 1 fill, 2 stream, 3 hold, 4 aligned).
+       13 lanes taken one bit late (bit phase search), bits 18:16 reader state (0 off,
+       1 fill, 2 stream, 3 hold, 4 aligned).
    * - 0x03
      - FAULT
      - r, w1c
@@ -298,5 +310,35 @@ Timing
 
 ``make capture-ooc`` places the whole capture unit out of context, seed 1, with every
 clock at 133 MHz and fabric stand-ins for the I/O cells, which nextpnr can place without
-pins. ``clk_dsp`` reached 114.4 MHz, short of the 133 MHz target, and the four slice
-clocks reached 152.4, 157.6, 166.2 and 145.5 MHz.
+pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - ``clk_dsp``
+     - Slice clocks
+     - LUT4
+     - CCU2C
+     - Flip-flops
+   * - 2797bab
+     - 118.2 MHz
+     - 151.4 to 175.0 MHz
+     - 7,224
+     - 1,942
+     - 7,917
+   * - HASH
+     - 138.6 MHz
+     - 145.6 to 171.7 MHz
+     - 6,810
+     - 1,388
+     - 9,177
+
+In the routed whole-image runs before these changes, the worst ``clk_dsp`` path ran from
+a FIFO level or the D valid flag through a reader's hold decision into its FIFO read
+enable and head registers. Out of context at commit 2797bab the worst path was in the
+SYNC sequencer. The read-ahead, the registers at both ends of every path between a slice
+and the middle, and the pipelined measurement, read-back and sequencer judgements remove
+both. The worst ``clk_dsp`` path is now local to a slice (its recovery sequencer), with
+5.5 ns of its 7.2 ns in routing. The whole image has not been placed and routed with
+these changes.

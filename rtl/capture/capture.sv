@@ -238,12 +238,14 @@ module capture #(
     assign number_start = number_pending && number_zero;
 
     // the latest marker of each slice over the window, then the latest of all in two
-    // registered steps, which the window end waits for. When several slices report on
+    // steps of two registers each, which the window end waits for. When several slices report on
     // one clock, each is compared with its own latest, so the largest need is kept.
     logic [3:0]       slice_found;
     logic [3:0][15:0] slice_latest;
     logic [1:0]       pair_found;
+    logic [1:0]       pair_first;
     logic [1:0][15:0] pair_latest;
+    logic             need_first;
 
     assign measure_start = !delay_valid && !measuring && stream_launch && measure_ready;
     assign measure_open  = measuring && measure_timer < 10'd511;
@@ -260,7 +262,9 @@ module capture #(
             slice_found  <= '0;
             slice_latest <= '0;
             pair_found   <= '0;
+            pair_first   <= '0;
             pair_latest  <= '0;
+            need_first   <= 1'b0;
             measure_any  <= 1'b0;
             measure_need <= '0;
         end else begin
@@ -276,16 +280,17 @@ module capture #(
                 end
             end
 
+            // each step compares in one clock and selects in the next
             for (int p = 0; p < 2; p++) begin
                 pair_found[p]  <= slice_found[2*p] || slice_found[2*p + 1];
-                pair_latest[p] <= slice_found[2*p] && (!slice_found[2*p + 1]
-                                  || $signed(slice_latest[2*p]) > $signed(slice_latest[2*p + 1]))
-                                  ? slice_latest[2*p] : slice_latest[2*p + 1];
+                pair_first[p]  <= slice_found[2*p] && (!slice_found[2*p + 1]
+                                  || $signed(slice_latest[2*p]) > $signed(slice_latest[2*p + 1]));
+                pair_latest[p] <= pair_first[p] ? slice_latest[2*p] : slice_latest[2*p + 1];
             end
 
             measure_any  <= pair_found != 2'b00;
-            measure_need <= pair_found[0] && (!pair_found[1] || $signed(pair_latest[0]) > $signed(pair_latest[1]))
-                            ? pair_latest[0] : pair_latest[1];
+            need_first   <= pair_found[0] && (!pair_found[1] || $signed(pair_latest[0]) > $signed(pair_latest[1]));
+            measure_need <= need_first ? pair_latest[0] : pair_latest[1];
         end
     end
 
@@ -324,7 +329,7 @@ module capture #(
                 measure_end   <= 1'b0;
             end else if (measuring) begin
                 measure_timer <= measure_timer + 1'b1;
-                measure_end   <= measure_timer == 10'd513;
+                measure_end   <= measure_timer == 10'd515;
                 if (measure_end) begin
                     measuring <= 1'b0;
                     if (measure_any && !measure_need[15]) begin
@@ -401,6 +406,7 @@ module capture #(
     end
 
     // slices
+    logic [3:0]       slice_bit_late;
     logic [3:0]       slice_trained;
     logic [3:0]       slice_training;
     logic [3:0]       slice_train_failed;
@@ -535,6 +541,7 @@ module capture #(
             .nominal_level   (slice_nominal[s]),
             .tick_interval   (slice_tick_interval[s]),
             .tick_offset     (slice_tick_offset[s]),
+            .bit_late        (slice_bit_late[s]),
             .trained         (slice_trained[s]),
             .training        (slice_training[s]),
             .train_failed    (slice_train_failed[s]),
@@ -784,7 +791,7 @@ module capture #(
         for (int s = 0; s < 4; s++) begin
             pick_control     |= request_pick[0][s] ? {16'd0, offset[s], 7'd0, hold[s]} : 32'd0;
             pick_status      |= request_pick[1][s] ?
-                                {13'd0, slice_state[s], 3'd0, numbering, delay_valid,
+                                {13'd0, slice_state[s], 2'd0, slice_bit_late[s], numbering, delay_valid,
                                  calibration_failed[s / 2], calibrating[s / 2], needs_probe[s],
                                  slice_running[s], slice_streaming[s], slice_fifo_up[s], slice_up[s],
                                  slice_clock_ok[s], slice_train_failed[s], slice_training[s],

@@ -51,6 +51,7 @@ module capture_slice #(
     output logic [31:0]        tick_interval,
     output logic [31:0]        tick_offset,
 
+    output logic               bit_late,
     output logic               trained,
     output logic               training,
     output logic               train_failed,
@@ -100,6 +101,7 @@ module capture_slice #(
 
     // training and word assembly
     logic        slice_train_start;
+    logic        slice_bit_late;
     logic [31:0] word_pair;
     logic        word_valid;
     logic        slice_trained;
@@ -123,6 +125,7 @@ module capture_slice #(
         .rst             (rst_slice),
         .rst_keep        (rst_keep),
         .train_start     (slice_train_start),
+        .bit_late        (slice_bit_late),
         .lane_bits       (lane_bits),
         .delay_loadn     (delay_loadn),
         .delay_move      (delay_move),
@@ -289,6 +292,37 @@ module capture_slice #(
         .tick_offset     (tick_offset),
         .nominal_level   (nominal_level)
     );
+
+    // bit phase search. A converter that restarts a bit period early or late sends
+    // every lane one bit off the stored rotations, and then shows no marker. A slice
+    // that streams through a whole launch period without a marker therefore takes its
+    // bits one bit older, or back. A change of word phase is taken up by the reader.
+    logic period_marker;
+    logic period_streaming;
+
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) begin
+            bit_late         <= 1'b0;
+            period_marker    <= 1'b0;
+            period_streaming <= 1'b0;
+        end else if (train_start) begin
+            bit_late         <= 1'b0;
+            period_marker    <= 1'b0;
+            period_streaming <= 1'b0;
+        end else if (launch_pulse) begin
+            if (period_streaming && !period_marker)
+                bit_late <= !bit_late;
+            period_marker    <= 1'b0;
+            period_streaming <= reader_streaming;
+        end else begin
+            if (reader_seen)
+                period_marker <= 1'b1;
+            if (!reader_streaming)
+                period_streaming <= 1'b0;
+        end
+    end
+
+    cdc_sync bit_sync (.clk(clk_slice), .d(bit_late), .q(slice_bit_late));
 
     logic       clock_fault;
     logic       fault_now;

@@ -85,21 +85,43 @@ module capture_sync_side (
     logic              measure_start;
     logic [3:0]        measure_ticks;
 
+    // the bookkeeping takes the phase, the settled flag and its report window a clock
+    // late. A report never arrives within a clock of a launch or of the start of a
+    // measurement, so none is counted differently.
+    logic       measuring_held;
+    logic [3:0] ticks_held;
+    logic       settled_held;
+    logic       report_window;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            measuring_held <= 1'b0;
+            ticks_held     <= '0;
+            settled_held   <= 1'b0;
+            report_window  <= 1'b0;
+        end else begin
+            measuring_held <= measuring;
+            ticks_held     <= measure_ticks;
+            settled_held   <= settled;
+            report_window  <= launches != 5'd0 && launches <= 5'(ticks_held);
+        end
+    end
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             launches       <= '0;
             report_count   <= '0;
             first_position <= '0;
             mismatch       <= 1'b0;
-        end else if (measure_start || !settled) begin
+        end else if (measure_start || !settled_held) begin
             launches     <= '0;
             report_count <= '0;
             mismatch     <= 1'b0;
-        end else if (measuring) begin
+        end else if (measuring_held) begin
             if (launch_pulse && launches != 5'd31)
                 launches <= launches + 1'b1;
             for (int i = 0; i < 2; i++) begin
-                if (report[i] && launches != 5'd0 && launches <= 5'(measure_ticks)) begin
+                if (report[i] && report_window) begin
                     report_count[i] <= report_count[i] + 1'b1;
                     if (report_count[i] == 4'd0)
                         first_position[i] <= report_position[16*i +: 16];
@@ -118,7 +140,7 @@ module capture_sync_side (
         if (rst)
             measure_done <= 1'b0;
         else
-            measure_done <= measuring && launch_pulse && launches == 5'(measure_ticks) && !measure_start;
+            measure_done <= measuring_held && launch_pulse && launches == 5'(ticks_held) && !measure_start;
     end
 
     // calibration sweep and slip probe
@@ -146,6 +168,27 @@ module capture_sync_side (
     logic             calibrate_pending;
 
     assign stable       = report_count[0] == measure_ticks && report_count[1] == measure_ticks && !mismatch;
+
+    // the judgements of a measurement, registered. The end of a measurement is acted on
+    // a clock after its launch, and no report arrives in between.
+    logic stable_held;
+    logic same_held;
+    logic probe_one_held;
+    logic probe_same_held;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            stable_held     <= 1'b0;
+            same_held       <= 1'b0;
+            probe_one_held  <= 1'b0;
+            probe_same_held <= 1'b0;
+        end else begin
+            stable_held     <= stable;
+            same_held       <= run_position == first_position;
+            probe_one_held  <= report_count[probe_slice] == 4'd1;
+            probe_same_held <= first_position[probe_slice] == probe_position;
+        end
+    end
 
     // the next setting and the widths are formed a clock ahead. Setting, run and best
     // change only at the end of a measurement, and the next end is at least two
@@ -228,13 +271,13 @@ module capture_sync_side (
 
                 SWEEP_MEASURE: begin
                     if (measure_done) begin
-                        if (stable && run_active && run_position == first_position) begin
+                        if (stable_held && run_active && same_held) begin
                             if (run_wider) begin
                                 best_start <= run_start;
                                 best_end   <= setting;
                                 best_valid <= 1'b1;
                             end
-                        end else if (stable) begin
+                        end else if (stable_held) begin
                             run_active   <= 1'b1;
                             run_position <= first_position;
                             run_start    <= setting;
@@ -275,7 +318,7 @@ module capture_sync_side (
                         target <= parked;
                         phase  <= PROBE_ABORT;
                     end else if (measure_done) begin
-                        if (report_count[probe_slice] != 4'd1) begin
+                        if (!probe_one_held) begin
                             probe_attempts <= probe_attempts + 1'b1;
                             measure_start  <= 1'b1;
                             if (probe_attempts == 4'd7) begin
@@ -294,14 +337,14 @@ module capture_sync_side (
                                     phase          <= PROBE_LATE;
                                 end
                                 PROBE_LATE: begin
-                                    if (first_position[probe_slice] != probe_position)
+                                    if (!probe_same_held)
                                         probe_same <= 1'b0;
                                     target        <= parked >= 7'(step) ? parked - 7'(step) : 7'd0;
                                     measure_start <= 1'b1;
                                     phase         <= PROBE_EARLY;
                                 end
                                 default: begin
-                                    if (first_position[probe_slice] != probe_position)
+                                    if (!probe_same_held)
                                         probe_same <= 1'b0;
                                     target <= parked;
                                     phase  <= PROBE_RETURN;

@@ -10,6 +10,7 @@ module capture_train #(
     input  logic           rst_keep,
 
     input  logic           train_start,
+    input  logic           bit_late,
     input  logic [31:0]    lane_bits,
 
     output logic           delay_loadn,
@@ -481,12 +482,16 @@ module capture_train #(
     logic [15:0] word0;
     logic [15:0] word1;
 
+    // bit_late takes every lane one bit older than its rotation, up to a whole slice
+    // clock, so no lane wraps while the others do not
     for (genvar l = 0; l < 8; l++) begin : assembly
         logic [7:0] window;
+        logic [2:0] age;
         logic [3:0] selected;
 
         assign window   = {lane_bits[4*l +: 4], previous_bits[4*l +: 4]};
-        assign selected = window[4 - lane_rotation[2*l +: 2] +: 4];
+        assign age      = 3'(lane_rotation[2*l +: 2]) + 3'(bit_late);
+        assign selected = window[3'd4 - age +: 4];
 
         assign word0[2*l + 1] = selected[0];
         assign word0[2*l]     = selected[1];
