@@ -26,8 +26,8 @@ Timing closure
        126.49, 102.35 and 93.36 MHz; commit 61535a4 (``runs/2026-12-20-c-routed``) 75.47
        to 79.69, 110.17 to 117.72, 88.57 to 100.70 MHz. Between seeds of one netlist the
        figures move by up to 9 MHz. The capture reader's read enable has since been
-       decided a clock ahead from local registers (commit HASH). No routed whole-image run
-       has been made with that change.
+       decided a clock ahead from local registers (commit c2cf9ef). No routed
+       whole-image run has been made with that change.
    * - T2
      - router2 does not converge on the whole image: seeds 1 and 2 of commit 61535a4
        reached 5,104 and 2,695 overused wires and then rose again. The flow uses router1,
@@ -41,7 +41,7 @@ Timing closure
        one-third margin: the acquisition manager clk_mem 142.3 and 142.7 MHz against 166
        and clk_dsp 128.9 MHz on seed 1 against 133, and the stage CRCs pass 133 MHz on
        seed 1 by 0.25 % (143.3 and 141.0 MHz on seeds 2 and 3). The capture unit, at
-       114.4 MHz on that tree, passes at commit HASH (``make capture-ooc``, seed 1 only):
+       114.4 MHz on that tree, passes at commit b2a4cff (``make capture-ooc``, seed 1 only):
        clk_dsp 138.6 MHz, a margin of 4 %, and the slice clocks 145.6 to 171.7 MHz.
    * - T5
      - Register copies that keep loads local rely on the kept hierarchy and on
@@ -119,7 +119,7 @@ Function and verification
        4 is shown by the testbench only.
    * - F9
      - After a fault, retraining reuses the stored lane delays and bit rotations. Since
-       commit HASH a slice that streams through a launch period without a marker shifts
+       commit b2a4cff a slice that streams through a launch period without a marker shifts
        all its lanes by one bit, which recovers a converter restart that moves the bit
        phase (a word phase change is taken up by the marker alignment). This was run only
        in a variant of the capture unit testbench that was not committed, in which
@@ -192,7 +192,7 @@ Budgets and interfaces
      - Issue
    * - B1
      - Logic is over the requirements' estimates: capture 9,586 LUT-equivalents against
-       3,600 for four slices at commit HASH (``make capture-ooc``, 11,108 before the
+       3,600 for four slices at commit b2a4cff (``make capture-ooc``, 11,108 before the
        training was shared between lanes; the 64-bit counts and good_ts, the register
        read-back and the readers' 32-bit arithmetic remain), lookup and histogram
        1,018 per slice against 600, stage CRCs about 9,000 to 11,000 against about 3,000,

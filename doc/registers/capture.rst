@@ -327,7 +327,7 @@ pins.
      - 7,224
      - 1,942
      - 7,917
-   * - HASH
+   * - b2a4cff
      - 138.6 MHz
      - 145.6 to 171.7 MHz
      - 6,810
