@@ -48,11 +48,11 @@ When a slice faults, the following happens in order:
    marker and its offset register. It keeps the timestamp numbering. A new segment starts
    when all four slices are aligned again.
 
-No host action is needed for any of these steps. A restart that moves the bit phase
-costs the slice one or two more launches before it rejoins. Training, with the converter's test
-pattern enabled over SPI, is needed only after a DSP reset, which clears the lane
-results, or when the host asks for it. The host sees the fault in the capture
-status, in the cascade status and in the record directory.
+No host action is needed for any of these steps. A restart that moves the bit phase costs
+the slice one or two more launches before it rejoins. Training, with the converter's test
+pattern enabled over SPI, is needed only after a DSP reset, which clears the lane results,
+or when the host asks for it. The host sees the fault in the capture status, in the
+cascade status and in the record directory.
 
 Marker slips
 ------------

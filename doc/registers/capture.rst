@@ -13,17 +13,17 @@ Training
 --------
 
 Training runs on the converter's test pattern (words alternating 0xB38F and 0x4C70), which
-the host enables over SPI before it writes TRAIN. The sweep loads every lane delay to tap 0
-and steps all eight lanes together through taps 0 to 127. At each tap the four bits of a
+the host enables over SPI before it writes TRAIN. The sweep loads every lane delay to tap
+0 and steps all eight lanes together through taps 0 to 127. At each tap the four bits of a
 lane are held for 32 slice clocks and classified as one of the four rotations of the
 lane's pattern, or as bad if they match none or change. A run is a sequence of taps with
-one rotation. The eight lanes are measured together, and their run records are then
-judged one lane a clock as the records rotate past a single judge. Each tap takes a clock
-of compares and an eight-clock scan, and two more scans close the runs that reach tap 127
-and form the eye centres, which adds 128 × 9 + 16 = 1,168 slice clocks to a sweep. Each
-lane is parked at the centre of its longest run. A run cut by the end of the range is assumed to be one bit
-wide, and the lane is parked half a bit (50 taps) from its edge. After parking, the
-rotation is measured again and stored.
+one rotation. The eight lanes are measured together, and their run records are then judged
+one lane a clock as the records rotate past a single judge. Each tap takes a clock of
+compares and an eight-clock scan, and two more scans close the runs that reach tap 127 and
+form the eye centres, which adds 128 × 9 + 16 = 1,168 slice clocks to a sweep. Each lane
+is parked at the centre of its longest run. A run cut by the end of the range is assumed
+to be one bit wide, and the lane is parked half a bit (50 taps) from its edge. After
+parking, the rotation is measured again and stored.
 
 The rotation selects the four bits of each lane from a window over two slice clocks, so
 bit order and the pairing of words are fixed in the fabric, and the ALIGNWD inputs are
@@ -38,24 +38,24 @@ Alignment and numbering
 -----------------------
 
 SYNC is launched on both sides a fixed number of DSP clocks after a rising tick, when
-SYNC_ENABLE is set, and is held high for 16 clocks. The clock count of the launch is recorded. The DSP
-clock count, which LAUNCH_COUNT and TICK_COUNT report and the external trigger uses,
-starts counting one clock after the unit's DSP reset is released. Each
+SYNC_ENABLE is set, and is held high for 16 clocks. The clock count of the launch is
+recorded. The DSP clock count, which LAUNCH_COUNT and TICK_COUNT report and the external
+trigger uses, starts counting one clock after the unit's DSP reset is released. Each
 reader measures the clock on which a marker leaves its FIFO relative to that launch.
 
-The alignment delay D is measured over a window that opens at the first launch after a
-DSP reset at which all four slices are streaming. D is the latest marker arrival of any
-slice over the window plus ALIGN_MARGIN clocks. Each slice keeps its own latest arrival,
-so the largest need wins when several slices report on one clock, and the four are
-combined in two steps of two registers each. D valid and D are set 6 DSP clocks after
-the window closes, and the slices hold the permission to join 3 clocks after that. The
-launch after the measuring one is used only when the tick period is more than about 522
-DSP clocks. From that launch on, every slice places its marker sample at slice sample position OFFSET after lane s of clock
-c_launch + D. A reader that holds the marker early stops reading until that clock. One
-that sees it later than that clock reports LATE and tries again at the next launch. The
-first marker clock after D is measured gets timestamp TS_PRESET (low 12 bits zero) on
-lane 0, and from then on every DSP clock adds 8. D is kept until a DSP reset or REALIGN,
-so a slice that rejoins keeps the numbering.
+The alignment delay D is measured over a window that opens at the first launch after a DSP
+reset at which all four slices are streaming. D is the latest marker arrival of any slice
+over the window plus ALIGN_MARGIN clocks. Each slice keeps its own latest arrival, so the
+largest need wins when several slices report on one clock, and the four are combined in
+two steps of two registers each. D valid and D are set 6 DSP clocks after the window
+closes, and the slices hold the permission to join 3 clocks after that. The launch after
+the measuring one is used only when the tick period is more than about 522 DSP clocks.
+From that launch on, every slice places its marker sample at slice sample position OFFSET
+after lane s of clock c_launch + D. A reader that holds the marker early stops reading
+until that clock. One that sees it later than that clock reports LATE and tries again at
+the next launch. The first marker clock after D is measured gets timestamp TS_PRESET (low
+12 bits zero) on lane 0, and from then on every DSP clock adds 8. D is kept until a DSP
+reset or REALIGN, so a slice that rejoins keeps the numbering.
 
 Every signal between a slice and the middle of the unit is registered at both ends. The
 readers' outputs are registered in the slice and again in the middle, and the aligned
