@@ -722,9 +722,9 @@ module capture #(
 
     assign offset_mapped = rb_addr[15:8] == 8'd0 && (offset_field != '0 || reg_offset == 8'h01);
 
-    // the slice fields are picked by one flag per field and slice, so the next stage
-    // is an AND-OR of the four slices
-    logic [9:0][3:0] request_pick;
+    // the slice fields are picked by one flag per field and slice (bit 4k + s), so the
+    // next stage is an AND-OR of the four slices
+    logic [39:0] request_pick;
 
     always_ff @(posedge clk_dsp or posedge rst) begin
         if (rst) begin
@@ -744,7 +744,7 @@ module capture #(
             request_shared <= rb_addr[15:8] == 8'd0 && offset_field[10];
             for (int k = 0; k < 10; k++) begin
                 for (int s = 0; s < 4; s++)
-                    request_pick[k][s] <= rb_addr[15:8] == 8'd0 && offset_field[k] && reg_slice == 2'(s);
+                    request_pick[4*k + s] <= rb_addr[15:8] == 8'd0 && offset_field[k] && reg_slice == 2'(s);
             end
         end
     end
@@ -789,21 +789,21 @@ module capture #(
         pick_position    = '0;
         pick_lane        = '0;
         for (int s = 0; s < 4; s++) begin
-            pick_control     |= request_pick[0][s] ? {16'd0, offset[s], 7'd0, hold[s]} : 32'd0;
-            pick_status      |= request_pick[1][s] ?
+            pick_control     |= request_pick[0 + s] ? {16'd0, offset[s], 7'd0, hold[s]} : 32'd0;
+            pick_status      |= request_pick[4 + s] ?
                                 {13'd0, slice_state[s], 2'd0, slice_bit_late[s], numbering, delay_valid,
                                  calibration_failed[s / 2], calibrating[s / 2], needs_probe[s],
                                  slice_running[s], slice_streaming[s], slice_fifo_up[s], slice_up[s],
                                  slice_clock_ok[s], slice_train_failed[s], slice_training[s],
                                  slice_trained[s]} : 32'd0;
-            pick_sticky      |= request_pick[2][s] ? fault_sticky[s] : 9'd0;
-            pick_count       |= request_pick[3][s] ? fault_count[s] : 16'd0;
-            pick_levels      |= request_pick[4][s] ? {6'd0, slice_nominal[s], 6'd0, slice_level[s]} : 32'd0;
-            pick_clock       |= request_pick[5][s] ? slice_clock_count[s] : 10'd0;
-            pick_interval    |= request_pick[6][s] ? slice_tick_interval[s] : 32'd0;
-            pick_tick_offset |= request_pick[7][s] ? slice_tick_offset[s] : 32'd0;
-            pick_position    |= request_pick[8][s] ? marker_position[16*s +: 16] : 16'd0;
-            pick_lane        |= request_pick[9][s] ? request_lane[s] : 18'd0;
+            pick_sticky      |= request_pick[8 + s] ? fault_sticky[s] : 9'd0;
+            pick_count       |= request_pick[12 + s] ? fault_count[s] : 16'd0;
+            pick_levels      |= request_pick[16 + s] ? {6'd0, slice_nominal[s], 6'd0, slice_level[s]} : 32'd0;
+            pick_clock       |= request_pick[20 + s] ? slice_clock_count[s] : 10'd0;
+            pick_interval    |= request_pick[24 + s] ? slice_tick_interval[s] : 32'd0;
+            pick_tick_offset |= request_pick[28 + s] ? slice_tick_offset[s] : 32'd0;
+            pick_position    |= request_pick[32 + s] ? marker_position[16*s +: 16] : 16'd0;
+            pick_lane        |= request_pick[36 + s] ? request_lane[s] : 18'd0;
         end
     end
 
