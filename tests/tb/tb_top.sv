@@ -84,7 +84,10 @@ module tb_top;
   wire bridge_oe_late;
   wire bridge_txe_n, bridge_rxf_n;
 
-  assign #(OUT_DELAY) sync_board = adc_sync;
+  // one assignment per SYNC line: an inertial delay on the pair would hold back the
+  // earlier side's edge to the later side's whenever the two sides' delays differ
+  assign #(OUT_DELAY) sync_board[0] = adc_sync[0];
+  assign #(OUT_DELAY) sync_board[1] = adc_sync[1];
   assign #(OUT_DELAY) sclk_board = adc_spi_sclk;
   assign #(OUT_DELAY) mosi_board = adc_spi_mosi;
   assign #(OUT_DELAY) cs_board = adc_spi_cs_n;
