@@ -132,8 +132,8 @@ as ``make capture-ooc`` does (``synth_ecp5 -nowidelut`` on the flattened unit, w
 fabric stand-ins for the I/O cells), the unit took 7,224 LUT4 and 1,942 CCU2C, or 11,108
 LUT-equivalents, at commit 2797bab. Training was the largest part, about 1,070
 LUT-equivalents a slice, because each of the eight lanes had its own copy of the run and
-eye arithmetic. The lanes now pass one judge in turn, and the unit takes 6,810 LUT4
-and 1,388 CCU2C, or 9,586 LUT-equivalents (same command, commit b2a4cff). The register
+eye arithmetic. The lanes now pass one judge in turn, and the unit takes 6,806 LUT4
+and 1,387 CCU2C, or 9,580 LUT-equivalents (same command, commit 4ebbac1). The register
 stages that the DSP clock needs between the slices and the middle of the unit add about
 1,300 flip-flops but few LUTs. The unit stays far above the requirements' 3,600. The rest
 is specified function: the 64-bit timestamp, clock, launch and tick counts with good_ts

@@ -41,8 +41,9 @@ Timing closure
        one-third margin: the acquisition manager clk_mem 142.3 and 142.7 MHz against 166
        and clk_dsp 128.9 MHz on seed 1 against 133, and the stage CRCs pass 133 MHz on
        seed 1 by 0.25 % (143.3 and 141.0 MHz on seeds 2 and 3). The capture unit, at
-       114.4 MHz on that tree, passes at commit b2a4cff (``make capture-ooc``, seed 1 only):
-       clk_dsp 138.6 MHz, a margin of 4 %, and the slice clocks 145.6 to 171.7 MHz.
+       114.4 MHz on that tree, passes at commit 4ebbac1 (``make capture-ooc``, seed 1 only):
+       clk_dsp 139.1 MHz, a margin of 4.6 %, and the slice clocks 137.7 to 164.1 MHz, the
+       slowest by 3.5 %.
    * - T5
      - Register copies that keep loads local rely on the kept hierarchy and on
        ``(* keep *)`` with one process per copy; only the DSP block's out-of-context
@@ -85,7 +86,13 @@ Function and verification
        between windows (the earlier results read as zero); ``reset_usb`` gets no reply to a
        read after the USB reset; ``reset_dsp`` gets a bus error on its first read after the
        reset and one record of two; ``memory_reset`` and ``reset_memory`` stop at F2. The
-       causes of the others have not been diagnosed.
+       causes of the others have not been diagnosed. The ``slip`` failure came from the
+       testbench: one inertial delay on both SYNC lines held side 0's SYNC edge back to
+       side 1's, which put converter 0's SYNC in its window after calibration, so slice 0
+       faulted at every launch and no later record could start. With one delay per line
+       ``slip`` passed in one run (testbench of commit bd79634, RTL of commit b2a4cff).
+       The converter SPI lines of the testbench are delayed the same way, one delay per
+       bus, and were not checked for this.
    * - F2
      - A memory reset drops CKE with rows still open, waits 200 µs with NOPs and only then
        precharges, so the testbench's SDRAM model fails ``reset_memory`` and
@@ -191,8 +198,8 @@ Budgets and interfaces
    * - Item
      - Issue
    * - B1
-     - Logic is over the requirements' estimates: capture 9,586 LUT-equivalents against
-       3,600 for four slices at commit b2a4cff (``make capture-ooc``, 11,108 before the
+     - Logic is over the requirements' estimates: capture 9,580 LUT-equivalents against
+       3,600 for four slices at commit 4ebbac1 (``make capture-ooc``, 11,108 before the
        training was shared between lanes; the 64-bit counts and good_ts, the register
        read-back and the readers' 32-bit arithmetic remain), lookup and histogram
        1,018 per slice against 600, stage CRCs about 9,000 to 11,000 against about 3,000,

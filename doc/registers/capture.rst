@@ -333,12 +333,19 @@ pins.
      - 6,810
      - 1,388
      - 9,177
+   * - 4ebbac1
+     - 139.1 MHz
+     - 137.7 to 164.1 MHz
+     - 6,806
+     - 1,387
+     - 9,177
 
 In the routed whole-image runs before these changes, the worst ``clk_dsp`` path ran from
 a FIFO level or the D valid flag through a reader's hold decision into its FIFO read
 enable and head registers. Out of context at commit 2797bab the worst path was in the
 SYNC sequencer. The read-ahead, the registers at both ends of every path between a slice
 and the middle, and the pipelined measurement, read-back and sequencer judgements remove
-both. The worst ``clk_dsp`` path is now local to a slice (its recovery sequencer), with
-5.5 ns of its 7.2 ns in routing. The whole image has not been placed and routed with
+both. At commit b2a4cff the worst ``clk_dsp`` path was local to a slice (its recovery
+sequencer), with 5.5 ns of its 7.2 ns in routing. Between the last two rows only names
+changed, so the spread shows how much the placement alone moves the figures. The whole image has not been placed and routed with
 these changes.
