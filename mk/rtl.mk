@@ -42,11 +42,11 @@ rtl-pack: rtl-synth
 	    $(SYNTH_DIR)/pack.log
 
 .PHONY: capture-test capture-fifo-test capture-fifo-mutant capture-crc-test capture-handshake-test
-.PHONY: capture-prim-test capture-unit-test capture-unit-mutant capture-top-smoke
+.PHONY: capture-prim-test capture-unit-test capture-unit-mutant capture-assert-mutant capture-top-smoke
 TEST_TARGETS += capture-test
 
 capture-test: capture-fifo-test capture-fifo-mutant capture-crc-test capture-handshake-test \
-	capture-prim-test capture-unit-test capture-unit-mutant capture-top-smoke
+	capture-prim-test capture-unit-test capture-unit-mutant capture-assert-mutant capture-top-smoke
 
 capture-fifo-test:
 	mkdir -p $(CAPTURE_BUILD)
@@ -138,6 +138,21 @@ capture-unit-mutant:
 	! $(CAPTURE_BUILD)/mutant/obj/capture_tb > $(CAPTURE_BUILD)/mutant/capture_tb.log 2>&1
 	grep -q 'one-cycle slip not flagged' $(CAPTURE_BUILD)/mutant/capture_tb.log
 	@echo "capture-unit-mutant: reader without marker checks rejected"
+
+# a reader that reads in FILL whatever the fifo level must trip its read check
+capture-assert-mutant:
+	mkdir -p $(CAPTURE_BUILD)/assert_mutant
+	sed -e "s/&& (fifo_level > LEVEL_WIDTH'(1) || (fifo_level != '0 && !fifo_read));/;/" \
+	    -e "s/FILL:    read_wanted = fifo_read ? stream_read : fill_ready;/FILL:    read_wanted = 1'b1;/" \
+	    rtl/capture/capture_reader.sv > $(CAPTURE_BUILD)/assert_mutant/capture_reader.sv
+	test "$$(diff rtl/capture/capture_reader.sv $(CAPTURE_BUILD)/assert_mutant/capture_reader.sv | grep -c '^>')" = 2
+	$(VERILATOR_SIM) --top-module capture_tb -Mdir $(CAPTURE_BUILD)/assert_mutant/obj -o capture_tb \
+	    tests/unit/capture/capture_tb.sv $(filter-out rtl/capture/capture_reader.sv,$(CAPTURE_SOURCES)) \
+	    $(CAPTURE_BUILD)/assert_mutant/capture_reader.sv $(COMMON_SOURCES) $(PRIM_SOURCES) \
+	    > $(CAPTURE_BUILD)/assert_mutant/build.log 2>&1
+	! $(CAPTURE_BUILD)/assert_mutant/obj/capture_tb > $(CAPTURE_BUILD)/assert_mutant/capture_tb.log 2>&1
+	grep -q 'read issued to an empty fifo' $(CAPTURE_BUILD)/assert_mutant/capture_tb.log
+	@echo "capture-assert-mutant: read to an empty fifo caught"
 
 # the whole top in four-state Icarus: resets release and no control output is unknown
 capture-top-smoke:
