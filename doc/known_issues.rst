@@ -187,6 +187,13 @@ Function and verification
        and hold, and models self refresh as evenly spaced refreshes. Its refresh-window
        check starts 1 ms after the first mode register set, so the short cases never reach
        it.
+   * - F21
+     - The capture reader has two simulation checks and the training one. Only the
+       reader's check that every read finds an entry has been seen to fail on a planted
+       fault (``capture-assert-mutant``). The check that the hold decision was foreseen a
+       clock ahead and the training's check of its scan enables have not, and a planted
+       fault that only drops the reader's level guard passed the capture unit test
+       unnoticed, because its stimulus never lets a streaming FIFO run down to one entry.
 
 Budgets and interfaces
 ----------------------
