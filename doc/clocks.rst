@@ -356,6 +356,13 @@ bound.
      - 8 ns, and after the hold time of the ``clk_usb`` edge at the pin
      - 8 ns bound checked on every routed run by ``scripts/pnr_summary.py``, 1.06 ns in
        the run of commit 10c9c73 (seed 1); hold side not checked
+   * - X26
+     - DSP to slice s, bit phase setting of the word assembly
+     - 4
+     - ``cdc_sync``, a level that changes at most once a launch period and only while the
+       slice is not aligned
+     - 10 ns
+     - not yet checked in a routed run
 
 Three clock relations are not crossings of the fabric. The edge clock and the slice
 clock meet only inside the IDDRX2F gearing, which ECLKSYNCB and CLKDIVF keep aligned.

@@ -25,7 +25,9 @@ Timing closure
        commit a90f60e (``runs/2026-12-20-d-second-round``) 79.64 and 83.13, 123.87 and
        126.49, 102.35 and 93.36 MHz; commit 61535a4 (``runs/2026-12-20-c-routed``) 75.47
        to 79.69, 110.17 to 117.72, 88.57 to 100.70 MHz. Between seeds of one netlist the
-       figures move by up to 9 MHz.
+       figures move by up to 9 MHz. The capture reader's read enable has since been
+       decided a clock ahead from local registers (commit c2cf9ef). No routed
+       whole-image run has been made with that change.
    * - T2
      - router2 does not converge on the whole image: seeds 1 and 2 of commit 61535a4
        reached 5,104 and 2,695 overused wires and then rose again. The flow uses router1,
@@ -36,10 +38,12 @@ Timing closure
        as far as nextpnr reported none in those runs.
    * - T4
      - Out of context, on the tree after commit 61535a4, these units still miss the
-       one-third margin: capture clk_dsp 114.4 MHz against 133 (``make capture-ooc``), the
-       acquisition manager clk_mem 142.3 and 142.7 MHz against 166 and clk_dsp 128.9 MHz
-       on seed 1 against 133, and the stage CRCs pass 133 MHz on seed 1 by 0.25 %
-       (143.3 and 141.0 MHz on seeds 2 and 3).
+       one-third margin: the acquisition manager clk_mem 142.3 and 142.7 MHz against 166
+       and clk_dsp 128.9 MHz on seed 1 against 133, and the stage CRCs pass 133 MHz on
+       seed 1 by 0.25 % (143.3 and 141.0 MHz on seeds 2 and 3). The capture unit, at
+       114.4 MHz on that tree, passes at commit 4ebbac1 (``make capture-ooc``, seed 1 only):
+       clk_dsp 139.1 MHz, a margin of 4.6 %, and the slice clocks 137.7 to 164.1 MHz, the
+       slowest by 3.5 %.
    * - T5
      - Register copies that keep loads local rely on the kept hierarchy and on
        ``(* keep *)`` with one process per copy; only the DSP block's out-of-context
@@ -106,6 +110,14 @@ Function and verification
        stimulus window that gives the bins read (the rewritten case passes on commit 81278a2);
        ``crc_repeat`` sees signatures change between windows (the earlier results read as
        zero); ``memory_reset`` stops at F2. The causes of these have not been diagnosed.
+       The ``slip`` failure came from the
+       testbench: one inertial delay on both SYNC lines held side 0's SYNC edge back to
+       side 1's, which put converter 0's SYNC in its window after calibration, so slice 0
+       faulted at every launch and no later record could start. With one delay per line
+       ``slip`` passed in one run (testbench of commit bd79634, RTL of commit b2a4cff).
+       The converter SPI lines of the testbench are delayed the same way, one delay per
+       bus, and were not checked for this.
+
    * - F2
      - A memory reset drops CKE with rows still open, waits 200 µs with NOPs and only then
        precharges, so the testbench's SDRAM model fails ``reset_memory`` and
@@ -141,16 +153,18 @@ Function and verification
        table (R = 16: 44 to 45 clocks), and the start of the segment after the fault is
        taken from SEGMENT_TS. The engine's queue depth of 4 is shown by the testbench only.
    * - F9
-     - After a fault, retraining reuses the stored lane delays and bit rotations. A
-       converter restart that moves the bit phase needs a host TRAIN command.
-       ``restart_phase`` (converters 1 and 2 restarted together, back three bits later
-       against their data clocks) fails on commit 81278a2: neither slice is aligned again
-       1 ms after the restart (STATUS 0x00021879, streaming and not aligned, and FAULT
-       holding only the level fault of the restart).
-       ``restart_word_phase``, a move of two bits (one word), fails in the same way,
-       although the alignment margin of the data path chapter covers a change of word
-       phase by one word. The same restart without a move rejoins and gives a correct
-       record.
+     - After a fault, retraining reuses the stored lane delays and bit rotations. Since
+       commit b2a4cff a slice that streams through a launch period without a marker shifts
+       all its lanes by one bit, which recovers a converter restart that moves the bit
+       phase (a word phase change is taken up by the marker alignment). This was run only
+       in a variant of the capture unit testbench that was not committed, in which
+       converter 1 restarts after a 2 µs stop with its data clock inverted: the stream
+       was valid again 24 µs after the restart, and without the search it was not valid
+       within 144 µs. No committed test covers it. While the input is held in overrange
+       the search can stop on the overrange flag taken for a marker.
+       ``restart_phase`` and ``restart_word_phase`` failed on commit 81278a2, before the
+       search.
+
    * - F10
      - Fixed. An acceptance in the clock of an asynchronous USB reset was lost to the count
        and that word sent twice, and a USB reset with the bridge clock running repeated the
@@ -185,6 +199,7 @@ Function and verification
        larger need behind a higher-numbered slice in one clock, and requires D to equal
        the largest need. It fails all 12 on the capture unit of commit 61535a4 and passes
        on the current tree.
+
    * - F15
      - Of the planted faults that passed, those of the capture and host port tests are now
        caught (see the verification chapter). The trigger fault with a stale remaining
@@ -306,6 +321,14 @@ Function and verification
        lock that stops ``clk_usb`` while the bridge clock runs, with a word being written,
        is not covered by the commit rule; the clock-loss path stops the strobes before the
        PLL is reset.
+   * - F33
+     - The capture reader has two simulation checks and the training one. Only the
+       reader's check that every read finds an entry has been seen to fail on a planted
+       fault (``capture-assert-mutant``). The check that the hold decision was foreseen a
+       clock ahead and the training's check of its scan enables have not, and a planted
+       fault that only drops the reader's level guard passed the capture unit test
+       unnoticed, because its stimulus never lets a streaming FIFO run down to one entry.
+
 
 Budgets and interfaces
 ----------------------
@@ -317,8 +340,10 @@ Budgets and interfaces
    * - Item
      - Issue
    * - B1
-     - Logic is over the requirements' estimates: capture about 11,000 LUT-equivalents
-       against 3,600 for four slices (training and 64-bit logic), lookup and histogram
+     - Logic is over the requirements' estimates: capture 9,580 LUT-equivalents against
+       3,600 for four slices at commit 4ebbac1 (``make capture-ooc``, 11,108 before the
+       training was shared between lanes; the 64-bit counts and good_ts, the register
+       read-back and the readers' 32-bit arithmetic remain), lookup and histogram
        1,018 per slice against 600, stage CRCs about 9,000 to 11,000 against about 3,000,
        acquisition about 8,600 against 4,500. The whole image packs to 52,540 logic cells
        (62 %, commit 2f7cfc3) against the estimate of about 46,000.

@@ -238,12 +238,14 @@ module capture #(
     assign number_start = number_pending && number_zero;
 
     // the latest marker of each slice over the window, then the latest of all in two
-    // registered steps, which the window end waits for. When several slices report on
+    // steps of two registers each, which the window end waits for. When several slices report on
     // one clock, each is compared with its own latest, so the largest need is kept.
     logic [3:0]       slice_found;
     logic [3:0][15:0] slice_latest;
     logic [1:0]       pair_found;
+    logic [1:0]       pair_first;
     logic [1:0][15:0] pair_latest;
+    logic             need_first;
 
     assign measure_start = !delay_valid && !measuring && stream_launch && measure_ready;
     assign measure_open  = measuring && measure_timer < 10'd511;
@@ -260,7 +262,9 @@ module capture #(
             slice_found  <= '0;
             slice_latest <= '0;
             pair_found   <= '0;
+            pair_first   <= '0;
             pair_latest  <= '0;
+            need_first   <= 1'b0;
             measure_any  <= 1'b0;
             measure_need <= '0;
         end else begin
@@ -276,16 +280,17 @@ module capture #(
                 end
             end
 
+            // each step compares in one clock and selects in the next
             for (int p = 0; p < 2; p++) begin
                 pair_found[p]  <= slice_found[2*p] || slice_found[2*p + 1];
-                pair_latest[p] <= slice_found[2*p] && (!slice_found[2*p + 1]
-                                  || $signed(slice_latest[2*p]) > $signed(slice_latest[2*p + 1]))
-                                  ? slice_latest[2*p] : slice_latest[2*p + 1];
+                pair_first[p]  <= slice_found[2*p] && (!slice_found[2*p + 1]
+                                  || $signed(slice_latest[2*p]) > $signed(slice_latest[2*p + 1]));
+                pair_latest[p] <= pair_first[p] ? slice_latest[2*p] : slice_latest[2*p + 1];
             end
 
             measure_any  <= pair_found != 2'b00;
-            measure_need <= pair_found[0] && (!pair_found[1] || $signed(pair_latest[0]) > $signed(pair_latest[1]))
-                            ? pair_latest[0] : pair_latest[1];
+            need_first   <= pair_found[0] && (!pair_found[1] || $signed(pair_latest[0]) > $signed(pair_latest[1]));
+            measure_need <= need_first ? pair_latest[0] : pair_latest[1];
         end
     end
 
@@ -324,7 +329,7 @@ module capture #(
                 measure_end   <= 1'b0;
             end else if (measuring) begin
                 measure_timer <= measure_timer + 1'b1;
-                measure_end   <= measure_timer == 10'd513;
+                measure_end   <= measure_timer == 10'd515;
                 if (measure_end) begin
                     measuring <= 1'b0;
                     if (measure_any && !measure_need[15]) begin
@@ -401,6 +406,7 @@ module capture #(
     end
 
     // slices
+    logic [3:0]       slice_bit_late;
     logic [3:0]       slice_trained;
     logic [3:0]       slice_training;
     logic [3:0]       slice_train_failed;
@@ -535,6 +541,7 @@ module capture #(
             .nominal_level   (slice_nominal[s]),
             .tick_interval   (slice_tick_interval[s]),
             .tick_offset     (slice_tick_offset[s]),
+            .bit_late        (slice_bit_late[s]),
             .trained         (slice_trained[s]),
             .training        (slice_training[s]),
             .train_failed    (slice_train_failed[s]),
@@ -715,9 +722,9 @@ module capture #(
 
     assign offset_mapped = rb_addr[15:8] == 8'd0 && (offset_field != '0 || reg_offset == 8'h01);
 
-    // the slice fields are picked by one flag per field and slice, so the next stage
-    // is an AND-OR of the four slices
-    logic [9:0][3:0] request_pick;
+    // the slice fields are picked by one flag per field and slice (bit 4k + s), so the
+    // next stage is an AND-OR of the four slices
+    logic [39:0] request_pick;
 
     always_ff @(posedge clk_dsp or posedge rst) begin
         if (rst) begin
@@ -737,7 +744,7 @@ module capture #(
             request_shared <= rb_addr[15:8] == 8'd0 && offset_field[10];
             for (int k = 0; k < 10; k++) begin
                 for (int s = 0; s < 4; s++)
-                    request_pick[k][s] <= rb_addr[15:8] == 8'd0 && offset_field[k] && reg_slice == 2'(s);
+                    request_pick[4*k + s] <= rb_addr[15:8] == 8'd0 && offset_field[k] && reg_slice == 2'(s);
             end
         end
     end
@@ -782,21 +789,21 @@ module capture #(
         pick_position    = '0;
         pick_lane        = '0;
         for (int s = 0; s < 4; s++) begin
-            pick_control     |= request_pick[0][s] ? {16'd0, offset[s], 7'd0, hold[s]} : 32'd0;
-            pick_status      |= request_pick[1][s] ?
-                                {13'd0, slice_state[s], 3'd0, numbering, delay_valid,
+            pick_control     |= request_pick[0 + s] ? {16'd0, offset[s], 7'd0, hold[s]} : 32'd0;
+            pick_status      |= request_pick[4 + s] ?
+                                {13'd0, slice_state[s], 2'd0, slice_bit_late[s], numbering, delay_valid,
                                  calibration_failed[s / 2], calibrating[s / 2], needs_probe[s],
                                  slice_running[s], slice_streaming[s], slice_fifo_up[s], slice_up[s],
                                  slice_clock_ok[s], slice_train_failed[s], slice_training[s],
                                  slice_trained[s]} : 32'd0;
-            pick_sticky      |= request_pick[2][s] ? fault_sticky[s] : 9'd0;
-            pick_count       |= request_pick[3][s] ? fault_count[s] : 16'd0;
-            pick_levels      |= request_pick[4][s] ? {6'd0, slice_nominal[s], 6'd0, slice_level[s]} : 32'd0;
-            pick_clock       |= request_pick[5][s] ? slice_clock_count[s] : 10'd0;
-            pick_interval    |= request_pick[6][s] ? slice_tick_interval[s] : 32'd0;
-            pick_tick_offset |= request_pick[7][s] ? slice_tick_offset[s] : 32'd0;
-            pick_position    |= request_pick[8][s] ? marker_position[16*s +: 16] : 16'd0;
-            pick_lane        |= request_pick[9][s] ? request_lane[s] : 18'd0;
+            pick_sticky      |= request_pick[8 + s] ? fault_sticky[s] : 9'd0;
+            pick_count       |= request_pick[12 + s] ? fault_count[s] : 16'd0;
+            pick_levels      |= request_pick[16 + s] ? {6'd0, slice_nominal[s], 6'd0, slice_level[s]} : 32'd0;
+            pick_clock       |= request_pick[20 + s] ? slice_clock_count[s] : 10'd0;
+            pick_interval    |= request_pick[24 + s] ? slice_tick_interval[s] : 32'd0;
+            pick_tick_offset |= request_pick[28 + s] ? slice_tick_offset[s] : 32'd0;
+            pick_position    |= request_pick[32 + s] ? marker_position[16*s +: 16] : 16'd0;
+            pick_lane        |= request_pick[36 + s] ? request_lane[s] : 18'd0;
         end
     end
 
