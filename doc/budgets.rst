@@ -127,6 +127,46 @@ Three rows differ from the requirements' estimate:
   stage CRCs take about 3,000 LUTs (design review, R8). With SPI and housekeeping the unit
   is budgeted at 3,300 LUTs, which brings the plan to 47,500.
 
+Stage CRC size
+--------------
+
+The stage CRC unit was reduced after the figure in the table above. Most of its logic
+was not the CRC trees. The full-rate stages moved every window through a lane shifter so
+that it ended in the top lane, and every stage compared each start it could move to, and
+each candidate against the last opening, in its own 64-bit carry chain (about 360 carry
+cells in each full-rate stage and 450 in each of the other two). Each stage also held
+its own copy of the bus decode and the settings.
+
+Now a full-rate stage opens its window in the start's lane with one of eight presets and
+takes the lanes after the window's end back out with an inverse CRC step, so it needs no
+lane shifter. Every stage makes one start compare (the cascade and memory stages two) and
+takes its settings at the arm, so one copy of the registers serves all five. The window
+rule changed with it (data path chapter, Stage CRCs). The figures below are LUT4 plus
+twice CCU2C from ``make build/units/synth/stage_crcs.json`` (the unit synthesized alone,
+flattened), with the converter SPI and housekeeping from the same target for their tops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit synthesis
+     - Commit 2797bab
+     - Commit a8ef8f3
+     - Flip-flops, before and after
+   * - ``stage_crcs``
+     - 11,117
+     - 6,770
+     - 6,780 and 4,852
+   * - with converter SPI and housekeeping
+     - 11,775
+     - 7,428
+     -
+
+In a synthesis of commit 2797bab with the hierarchy kept, the five CRC engines (the XOR
+trees and signature registers) took 2,868. The trees are unchanged, so they alone exceed
+the requirements' 1,500 for the whole unit and take most of the plan's 3,300. The unit
+therefore stays over both (known issues, B1).
+
 SDRAM bandwidth
 ---------------
 
