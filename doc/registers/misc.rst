@@ -153,7 +153,8 @@ rule of the data path chapter (Stage CRCs). A full-rate stage compares the times
 lane 0 of each clock with the next start and opens the window in the start's lane, or in
 lane 0 when the start lies in an earlier clock. The cascade stage compares j·R of each
 output, and the memory stage j·R of each word's first output, with the next start, where
-R is taken from ``ratio_log2`` as it arrives with the sample. A write of 2 disarms all
+R is taken from ``ratio_log2`` as it arrives with the sample, and a change of R is handled
+as the data path chapter states. A write of 2 disarms all
 stages. An arm or a disarm drops a window that is still open. The result of a window whose
 last sample arrived before a disarm still lands, while an arm drops it.
 
@@ -178,6 +179,10 @@ its XOR tree (in 4 slices of the data word at the full-rate stages, in 1 at the 
 and adds it to the state part a clock later, which keeps the data tree out of the state
 feedback. The cascade and memory stages keep the start after the next one as well, so
 that a window can open on the sample right after the previous window's last.
+
+``make build/units/ooc/stage_crcs.txt`` places the unit (``stage_crcs``) out of context at
+133 MHz, seed 1. On commit a8ef8f3 it reached 172.65 MHz, and the same nextpnr command
+reached 150.24 MHz with seed 2 and 158.63 MHz with seed 3.
 
 Word address 0x000200 + offset. Stage n is 0 capture, 1 lookup, 2 correction, 3 cascade,
 4 memory stream.

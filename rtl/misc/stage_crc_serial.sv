@@ -21,6 +21,29 @@ module stage_crc_serial #(
     output logic             running
 );
 
+    // R changes only at a cascade flush. Samples in the 16 clocks from a change are not
+    // taken, because words of the old ratio still leave the acquisition unit in the
+    // first few clocks, and the new segment gives its first output after more than 30.
+    logic [3:0] ratio_last;
+    logic       ratio_changed;
+    logic [3:0] ratio_hold;
+    logic       change_early;
+    logic       change;
+
+    assign ratio_changed = ratio_log2 != ratio_last;
+
+    always_ff @(posedge clk) begin
+        ratio_last   <= ratio_log2;
+        change_early <= !rst && ratio_changed;
+        change       <= change_early;
+        if (rst)
+            ratio_hold <= '0;
+        else if (ratio_changed)
+            ratio_hold <= 4'd15;
+        else if (ratio_hold != '0)
+            ratio_hold <= ratio_hold - 4'd1;
+    end
+
     // sample timestamp j*R
     logic [WIDTH-1:0] data_in;
     logic             valid_in;
@@ -28,7 +51,7 @@ module stage_crc_serial #(
 
     always_ff @(posedge clk) begin
         data_in  <= data;
-        valid_in <= !rst && valid;
+        valid_in <= !rst && valid && !ratio_changed && ratio_hold == '0;
         reach    <= index << ratio_log2;
     end
 
@@ -89,6 +112,9 @@ module stage_crc_serial #(
             armed       <= 1'b0;
             running     <= 1'b0;
             opened_last <= 1'b0;
+        end else if (change) begin
+            running     <= 1'b0;
+            opened_last <= 1'b0;
         end else begin
             if (settle)
                 armed <= 1'b1;
@@ -125,7 +151,7 @@ module stage_crc_serial #(
     );
 
     always_ff @(posedge clk) begin
-        closing       <= !rst && !arm && !disarm && take && ends_here;
+        closing       <= !rst && !arm && !disarm && !change && take && ends_here;
         closing_final <= !rst && !arm && closing;
         if (rst) begin
             windows <= '0;
