@@ -620,12 +620,22 @@ class CrcRepeat(Case):
     def finish(self, commands):
         pass
 
+    # The two reads of each stage must see later windows in the second read and the same
+    # signature in both. The window counts differ between the reads, so the status words
+    # are not compared.
     def extra_checks(self, run):
-        reads = run.stage_crc_reads()
-        half = len(reads) // 2
-        if half == 0 or reads[:half] != reads[half:]:
-            return [f"stage CRCs changed between windows: {reads}"]
-        return []
+        reads = [f for f in checks.read_log(run.out / "tb.log") if f[0] == "read"]
+        problems = []
+        for stage in self.crc_stages:
+            results = [int(f[4], 16) for f in reads if int(f[2], 16) == reg.crc_result_address(stage)]
+            counts = [int(f[4], 16) & 0xFFFF for f in reads if int(f[2], 16) == reg.crc_status_address(stage)]
+            if len(results) != 2 or len(counts) != 2:
+                problems.append(f"{stage} CRC read {len(results)} times and its status {len(counts)} times, not twice")
+            elif not 0 < counts[0] < counts[1]:
+                problems.append(f"{stage} closed {counts[0]} and then {counts[1]} windows, so no two were compared")
+            elif results[0] != results[1]:
+                problems.append(f"{stage} CRC changed between windows: {results[0]:#010x}, {results[1]:#010x}")
+        return problems
 
 
 class DomainReset(Case):

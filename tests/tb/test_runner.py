@@ -1,5 +1,6 @@
 from types import SimpleNamespace
 
+import registers as reg
 import run_cases
 
 
@@ -71,3 +72,32 @@ def test_clock_stop_valid_length_may_end_at_the_last_marker_pass(tmp_path):
     assert lowest <= 96 <= highest
     assert not lowest <= 90
     assert highest < 1600
+
+
+def repeat_problems(tmp_path, first, second):
+    """crc_repeat's check on two reads of every stage, (count, signature) each."""
+    case = run_cases.CrcRepeat("crc_repeat")
+    lines = []
+    for reads in (first, second):
+        for stage, (count, signature) in zip(case.crc_stages, reads):
+            lines.append(f"read 1000.0 {reg.crc_status_address(stage):08x} 00000000 {0x10000 | count:08x}")
+            lines.append(f"read 1000.0 {reg.crc_result_address(stage):08x} 00000000 {signature:08x}")
+    (tmp_path / "tb.log").write_text("\n".join(lines) + "\n")
+    return case.extra_checks(SimpleNamespace(out=tmp_path))
+
+
+def test_crc_repeat_takes_equal_signatures_of_later_windows(tmp_path):
+    first = [(2, 0x3D107A2C), (2, 0x74E9B4D4), (2, 0x78B5C86C), (1, 0x4C0C133C)]
+    second = [(count + 1, signature) for count, signature in first]
+    assert repeat_problems(tmp_path, first, second) == []
+
+
+def test_crc_repeat_fails_on_a_changed_signature_or_no_new_window(tmp_path):
+    first = [(2, 0x3D107A2C), (2, 0x74E9B4D4), (2, 0x78B5C86C), (1, 0x4C0C133C)]
+    changed = [(3, 0x3D107A2C), (3, 0x74E9B4D4), (3, 0x78B5C86D), (2, 0x4C0C133C)]
+    assert repeat_problems(tmp_path, first, changed) == ["correction CRC changed between windows: 0x78b5c86c, 0x78b5c86d"]
+    stalled = [(2, 0x3D107A2C)] + [(count + 1, signature) for count, signature in first[1:]]
+    assert repeat_problems(tmp_path, first, stalled) == ["capture closed 2 and then 2 windows, so no two were compared"]
+    zero = [(0, 0)] + first[1:]
+    later = [(count + 1, signature) for count, signature in first]
+    assert repeat_problems(tmp_path, zero, later) == ["capture closed 0 and then 3 windows, so no two were compared"]
