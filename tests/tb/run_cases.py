@@ -503,21 +503,47 @@ class SyncWindow(Case):
     group = "full"
     plusarg_list = ("+adc1_sync_in_window",)
 
+    # The realign after calibration restarts the numbering at TS_PRESET, and the single
+    # window armed in bring_up has already closed in the numbering before it (data path
+    # chapter, Timestamps and alignment, and Stage CRCs). The stages are armed again once
+    # the new numbering runs, with a start that it reaches only after the arm.
+    crc_start = 32768
+
     def bring_up(self, commands):
         super().bring_up(commands)
         calibrate(commands)
         self.align(commands)
+        reg.set_crc_windows(commands, self.ts_preset + self.crc_start, self.crc_length, 0)
+
+    def finish(self, commands):
+        commands.wait(60000)
+        reg.read_crcs(commands)
+        for s in range(4):
+            commands.read(reg.capture(s, reg.CAP_STATUS))
+            commands.read(reg.capture(s, reg.CAP_FAULTS))
 
     time_limit_ns = 6.0e6
     slots = 1 << 20
 
+    # Calibration parks each side's SYNC clear of the windows of both its converters, and
+    # every slice must still be aligned when the stage CRCs have been read.
     def extra_checks(self, run):
         calibrated = run.mark_time("calibrated")
-        late = [f for f in checks.read_log(run.out / "adc1.log")
-                if f[0] == "marker" and float(f[3]) > calibrated and f[4] != "clean"]
-        if late:
-            return [f"converter 1 still registers SYNC inside its window after calibration: {late[0]}"]
-        return []
+        problems = []
+        for s in range(4):
+            late = [f for f in checks.read_log(run.out / f"adc{s}.log")
+                    if f[0] == "marker" and float(f[3]) > calibrated and f[4] != "clean"]
+            if late:
+                problems.append(f"converter {s} registers SYNC inside its window after calibration: {late[0]}")
+        reads = {int(f[2], 16): f for f in checks.read_log(run.out / "tb.log") if f[0] == "read"}
+        for s in range(4):
+            status = reads.get(reg.capture(s, reg.CAP_STATUS))
+            faults = reads.get(reg.capture(s, reg.CAP_FAULTS))
+            if status is None or faults is None:
+                problems.append(f"slice {s} status was not read at the end")
+            elif not int(status[4], 16) & reg.CAP_ALIGNED:
+                problems.append(f"slice {s} not aligned at the end (status {status[4]}, faults {faults[4]})")
+        return problems
 
 
 class Slip(Case):
