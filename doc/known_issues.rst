@@ -75,14 +75,16 @@ Function and verification
        by up to one tick, and the valid length of 96 follows the fault rule exactly), and
        the 1 ms case's rejoin poll waits out the stop. Failing, with the first error:
        ``usb_stop`` receives no complete record (the stream ends inside a data packet);
-       ``sync_window`` gives stage CRCs that differ from the model; ``slip`` receives only
+       ``sync_window`` (see F21); ``slip`` receives only
        the first of two records, with flags 0x01000303 where 0x04000303 is expected;
        ``reset_slice`` receives only the first of two records; ``histogram`` finds no
-       stimulus window that gives the bins read; ``crc_repeat`` sees signatures change
-       between windows (the earlier results read as zero); ``reset_usb`` gets no reply to a
+       stimulus window that gives the bins read; ``reset_usb`` gets no reply to a
        read after the USB reset; ``reset_dsp`` gets a bus error on its first read after the
        reset and one record of two; ``memory_reset`` and ``reset_memory`` stop at F2. The
-       causes of the others have not been diagnosed.
+       causes of the others have not been diagnosed. ``crc_repeat`` failed because its
+       check compared the window counts of two reads along with the signatures; with the
+       check corrected it passes on commit a8ef8f3 (and on the stage CRC RTL of commit
+       2797bab), and the other full cases were not rerun.
    * - F2
      - A memory reset drops CKE with rows still open, waits 200 µs with NOPs and only then
        precharges, so the testbench's SDRAM model fails ``reset_memory`` and
@@ -103,7 +105,11 @@ Function and verification
    * - F5
      - Outputs already in the cascade pipeline at a ratio change leave with the new ratio
        on ``ratio_log2``; the record engine closes the record at the flush, so no record
-       uses them, but the memory-stage CRC could.
+       uses them. The cascade and memory stage CRCs drop an open window at a change of R
+       and take no sample for 16 clocks (data path chapter, Stage CRCs). That this covers
+       every such output rests on the latencies (words of the old ratio reach the unit
+       within a few clocks, the new segment's first output after more than 30); no test
+       changes R while stage CRC windows run.
    * - F6
      - The overrange flag of a record is an OR over its PRE and POST states without the
        pipeline offset, so its coverage is approximate.
@@ -125,8 +131,10 @@ Function and verification
      - Test coverage of the RTL lines, the gate-level smoke test on the synthesized
        netlist and long Verilator runs at the stated rates have not been run.
    * - F12
-     - Stage CRC changes to R, CRC_PERIOD, LENGTH or CRC_START while windows run are not
-       covered by the vectors, nor is a register write in the clock before a window opens.
+     - The stage CRC rule for settings is stated (each stage takes CRC_START, CRC_PERIOD
+       and its LENGTH at the arm, and a change of R drops the open cascade and memory
+       windows), but the unit vectors cover neither a write while windows run, nor a write
+       or an arm in the clock before a window opens, nor a change of R.
    * - F13
      - Right after a ring restart that pads a cut packet, the ring releases the oldest
        record at once: the offset from the start position is negative until the pad words
@@ -169,6 +177,16 @@ Function and verification
        and hold, and models self refresh as evenly spaced refreshes. Its refresh-window
        check starts 1 ms after the first mode register set, so the short cases never reach
        it.
+
+   * - F21
+     - ``sync_window`` fails in the capture unit. Calibration leaves converter 0 inside its
+       own SYNC window (its marker alternates between two slots, logged as late and window
+       in ``adc0.log``), and slice 0 then faults with a displaced marker and a late rejoin
+       and stays unaligned (STATUS 0x00021979, FAULT 0x28 at the end of the run on commit
+       a8ef8f3), so no stage CRC window opens after the last realign. In the architecture a
+       one-sample disagreement is only reported and never moves the alignment. The stage
+       CRC mismatch that the case showed before came from the testbench, which armed a
+       single window before the realign that restarts the numbering.
 
 Budgets and interfaces
 ----------------------
