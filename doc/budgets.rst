@@ -139,27 +139,33 @@ its own copy of the bus decode and the settings.
 
 Now a full-rate stage opens its window in the start's lane with one of eight presets and
 takes the lanes after the window's end back out with an inverse CRC step, so it needs no
-lane shifter. Every stage makes one start compare (the cascade and memory stages two) and
-takes its settings at the arm, so one copy of the registers serves all five. The window
-rule changed with it (data path chapter, Stage CRCs). The figures below are LUT4 plus
+lane shifter. A full-rate stage makes one start compare and one equality test, the
+cascade and memory stages two compares, and every stage takes its settings at the arm,
+so one copy of the registers serves all five. The window
+rule changed with it (data path chapter, Stage CRCs). Commit 98d8279 adds the handling of
+a change of R at the cascade and memory stages. The figures below are LUT4 plus
 twice CCU2C from ``make build/units/synth/stage_crcs.json`` (the unit synthesized alone,
-flattened), with the converter SPI and housekeeping from the same target for their tops.
+flattened), with the converter SPI and housekeeping (267 and 391, unchanged in these
+commits) from the same target for their tops.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - Unit synthesis
      - Commit 2797bab
      - Commit a8ef8f3
-     - Flip-flops, before and after
+     - Commit 98d8279
+     - Flip-flops, first and last
    * - ``stage_crcs``
      - 11,117
      - 6,770
-     - 6,780 and 4,852
+     - 6,909
+     - 6,780 and 4,868
    * - with converter SPI and housekeeping
      - 11,775
      - 7,428
+     - 7,567
      -
 
 In a synthesis of commit 2797bab with the hierarchy kept, the five CRC engines (the XOR

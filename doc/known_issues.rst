@@ -38,8 +38,8 @@ Timing closure
      - Out of context, on the tree after commit 61535a4, these units still miss the
        one-third margin: capture clk_dsp 114.4 MHz against 133 (``make capture-ooc``), the
        acquisition manager clk_mem 142.3 and 142.7 MHz against 166 and clk_dsp 128.9 MHz
-       on seed 1 against 133. The stage CRCs now pass with margin (172.65, 150.24 and
-       158.63 MHz on seeds 1 to 3, commit a8ef8f3).
+       on seed 1 against 133. The stage CRCs now pass with margin (159.74, 156.01 and
+       166.92 MHz on seeds 1 to 3, commit 98d8279).
    * - T5
      - Register copies that keep loads local rely on the kept hierarchy and on
        ``(* keep *)`` with one process per copy; only the DSP block's out-of-context
@@ -200,8 +200,8 @@ Budgets and interfaces
    * - B1
      - Logic is over the requirements' estimates: capture about 11,000 LUT-equivalents
        against 3,600 for four slices (training and 64-bit logic), lookup and histogram
-       1,018 per slice against 600, stage CRCs 6,770 against about 3,000 (unit synthesis of
-       commit a8ef8f3, down from 11,117, see the budgets chapter), acquisition about 8,600 against 4,500. The whole image packs to 52,540 logic cells
+       1,018 per slice against 600, stage CRCs 6,909 against about 3,000 (unit synthesis of
+       commit 98d8279, down from 11,117, see the budgets chapter), acquisition about 8,600 against 4,500. The whole image packs to 52,540 logic cells
        (62 %, commit 2f7cfc3) against the estimate of about 46,000.
    * - B2
      - The bridge data enables and WR_N are not in I/O registers (the enable flops are

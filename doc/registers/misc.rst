@@ -181,8 +181,8 @@ feedback. The cascade and memory stages keep the start after the next one as wel
 that a window can open on the sample right after the previous window's last.
 
 ``make build/units/ooc/stage_crcs.txt`` places the unit (``stage_crcs``) out of context at
-133 MHz, seed 1. On commit a8ef8f3 it reached 172.65 MHz, and the same nextpnr command
-reached 150.24 MHz with seed 2 and 158.63 MHz with seed 3.
+133 MHz, seed 1. On commit 98d8279 it reached 159.74 MHz, and the same nextpnr command
+reached 156.01 MHz with seed 2 and 166.92 MHz with seed 3.
 
 Word address 0x000200 + offset. Stage n is 0 capture, 1 lookup, 2 correction, 3 cascade,
 4 memory stream.
