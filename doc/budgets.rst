@@ -139,6 +139,51 @@ stages that the DSP clock needs between the slices and the middle of the unit ad
 is specified function: the 64-bit timestamp, clock, launch and tick counts with good_ts
 and the launch marker pair, the register read-back of four slices, and the readers'
 32-bit alignment, marker and tick-interval arithmetic.
+Stage CRC size
+--------------
+
+The stage CRC unit was reduced after the figure in the table above. Most of its logic
+was not the CRC trees. The full-rate stages moved every window through a lane shifter so
+that it ended in the top lane, and every stage compared each start it could move to, and
+each candidate against the last opening, in its own 64-bit carry chain (about 360 carry
+cells in each full-rate stage and 450 in each of the other two). Each stage also held
+its own copy of the bus decode and the settings.
+
+Now a full-rate stage opens its window in the start's lane with one of eight presets and
+takes the lanes after the window's end back out with an inverse CRC step, so it needs no
+lane shifter. A full-rate stage makes one start compare and one equality test, the
+cascade and memory stages two compares, and every stage takes its settings at the arm,
+so one copy of the registers serves all five. The window
+rule changed with it (data path chapter, Stage CRCs). Commit 98d8279 adds the handling of
+a change of R at the cascade and memory stages. The figures below are LUT4 plus
+twice CCU2C from ``make build/units/synth/stage_crcs.json`` (the unit synthesized alone,
+flattened), with the converter SPI and housekeeping (267 and 391, unchanged in these
+commits) from the same target for their tops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Unit synthesis
+     - Commit 2797bab
+     - Commit a8ef8f3
+     - Commit 98d8279
+     - Flip-flops, first and last
+   * - ``stage_crcs``
+     - 11,117
+     - 6,770
+     - 6,909
+     - 6,780 and 4,868
+   * - with converter SPI and housekeeping
+     - 11,775
+     - 7,428
+     - 7,567
+     -
+
+In a synthesis of commit 2797bab with the hierarchy kept, the five CRC engines (the XOR
+trees and signature registers) took 2,868. The trees are unchanged, so they alone exceed
+the requirements' 1,500 for the whole unit and take most of the plan's 3,300. The unit
+therefore stays over both (known issues, B1).
 
 SDRAM bandwidth
 ---------------

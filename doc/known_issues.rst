@@ -39,8 +39,8 @@ Timing closure
    * - T4
      - Out of context, on the tree after commit 61535a4, these units still miss the
        one-third margin: the acquisition manager clk_mem 142.3 and 142.7 MHz against 166
-       and clk_dsp 128.9 MHz on seed 1 against 133, and the stage CRCs pass 133 MHz on
-       seed 1 by 0.25 % (143.3 and 141.0 MHz on seeds 2 and 3). The capture unit, at
+       and clk_dsp 128.9 MHz on seed 1 against 133. The stage CRCs now pass with margin
+       (159.74, 156.01 and 166.92 MHz on seeds 1 to 3, commit 98d8279). The capture unit, at
        114.4 MHz on that tree, passes at commit 4ebbac1 (``make capture-ooc``, seed 1 only):
        clk_dsp 139.1 MHz, a margin of 4.6 %, and the slice clocks 137.7 to 164.1 MHz, the
        slowest by 3.5 %.
@@ -104,7 +104,7 @@ Function and verification
        stopped assuming good_ts within 10 µs of the stop (the capture chapter lets it trail
        by up to one tick, and the valid length of 96 follows the fault rule exactly), and
        the 1 ms case's rejoin poll waits out the stop. Failing on commit 6963f7b, with the
-       first error: ``sync_window`` gives stage CRCs that differ from the model; ``slip``
+       first error: ``sync_window`` (see F34); ``slip``
        receives only the first of two records, with flags 0x01000303 where 0x04000303 is
        expected; ``histogram`` found no
        stimulus window that gives the bins read (the rewritten case passes on commit 81278a2);
@@ -117,6 +117,9 @@ Function and verification
        ``slip`` passed in one run (testbench of commit bd79634, RTL of commit b2a4cff).
        The converter SPI lines of the testbench are delayed the same way, one delay per
        bus, and were not checked for this.
+       ``crc_repeat`` failed because its check compared the window counts of two reads
+       along with the signatures; with the check corrected it passes on commit a8ef8f3
+       (and on the stage CRC RTL of commit 2797bab).
 
    * - F2
      - A memory reset drops CKE with rows still open, waits 200 µs with NOPs and only then
@@ -138,7 +141,11 @@ Function and verification
    * - F5
      - Outputs already in the cascade pipeline at a ratio change leave with the new ratio
        on ``ratio_log2``; the record engine closes the record at the flush, so no record
-       uses them, but the memory-stage CRC could.
+       uses them. The cascade and memory stage CRCs drop an open window at a change of R
+       and take no sample for 16 clocks (data path chapter, Stage CRCs). That this covers
+       every such output rests on the latencies (words of the old ratio reach the unit
+       within a few clocks, the new segment's first output after more than 30); no test
+       changes R while stage CRC windows run.
    * - F6
      - The overrange flag of a record is an OR over its PRE and POST states without the
        pipeline offset, so its coverage is approximate.
@@ -177,8 +184,10 @@ Function and verification
      - Test coverage of the RTL lines, the gate-level smoke test on the synthesized
        netlist and long Verilator runs at the stated rates have not been run.
    * - F12
-     - Stage CRC changes to R, CRC_PERIOD, LENGTH or CRC_START while windows run are not
-       covered by the vectors, nor is a register write in the clock before a window opens.
+     - The stage CRC rule for settings is stated (each stage takes CRC_START, CRC_PERIOD
+       and its LENGTH at the arm, and a change of R drops the open cascade and memory
+       windows), but the unit vectors cover neither a write while windows run, nor a write
+       or an arm in the clock before a window opens, nor a change of R.
    * - F13
      - Right after a ring restart that pads a cut packet, the ring releases the oldest
        record at once: the offset from the start position is negative until the pad words
@@ -330,6 +339,16 @@ Function and verification
        unnoticed, because its stimulus never lets a streaming FIFO run down to one entry.
 
 
+   * - F34
+     - ``sync_window`` fails in the capture unit. Calibration leaves converter 0 inside its
+       own SYNC window (its marker alternates between two slots, logged as late and window
+       in ``adc0.log``), and slice 0 then faults with a displaced marker and a late rejoin
+       and stays unaligned (STATUS 0x00021979, FAULT 0x28 at the end of the run on commit
+       a8ef8f3), so no stage CRC window opens after the last realign. In the architecture a
+       one-sample disagreement is only reported and never moves the alignment. The stage
+       CRC mismatch that the case showed before came from the testbench, which armed a
+       single window before the realign that restarts the numbering.
+
 Budgets and interfaces
 ----------------------
 
@@ -344,7 +363,8 @@ Budgets and interfaces
        3,600 for four slices at commit 4ebbac1 (``make capture-ooc``, 11,108 before the
        training was shared between lanes; the 64-bit counts and good_ts, the register
        read-back and the readers' 32-bit arithmetic remain), lookup and histogram
-       1,018 per slice against 600, stage CRCs about 9,000 to 11,000 against about 3,000,
+       1,018 per slice against 600, stage CRCs 6,909 against about 3,000 (unit synthesis of
+       commit 98d8279, down from 11,117, see the budgets chapter),
        acquisition about 8,600 against 4,500. The whole image packs to 52,540 logic cells
        (62 %, commit 2f7cfc3) against the estimate of about 46,000.
    * - B2
