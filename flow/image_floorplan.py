@@ -23,14 +23,16 @@ regions = {
     "triggers": [(2, 35, 90, 57)],
     "crc_correction": [(20, 35, 104, 57)],
 
-    # Correction filters on multiplier row 58, each on its own stretch of the row with
-    # 14 sites, slice 2's with the right end of row 34 as well, since the row holds 52.
-    # One region for all four spread each filter's multipliers along the whole row.
+    # Correction filter multipliers on row 58, each filter on its own stretch of the row
+    # with 14 sites, slice 2's with the right end of row 34 as well, since the row holds
+    # 52. One region for all four spread each filter's multipliers along the whole row.
+    # The filters' logic stays in the correction region, because the narrow stretches
+    # filled the capture slice corners and did not legalise.
     "correction": [(2, 47, 124, 69)],
-    "filter0": [(2, 47, 33, 69)],
-    "filter1": [(34, 47, 63, 69)],
-    "filter2": [(98, 47, 124, 69), (105, 34, 124, 34)],
-    "filter3": [(64, 47, 97, 69)],
+    "filter0": [(2, 58, 33, 58)],
+    "filter1": [(34, 58, 63, 58)],
+    "filter2": [(98, 58, 124, 58), (105, 34, 124, 34)],
+    "filter3": [(64, 58, 97, 58)],
 
     # capture slices at their converter pins, lookups on block RAM rows 70 and 82
     "capture_slice0": [(2, 47, 34, 71)],
@@ -85,6 +87,9 @@ ordered = sorted(prefixes.items(), key=lambda item: -len(item[0]))
 fabric_types = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
 
 # region of each cell by name
+# the filter regions hold multipliers only
+multiplier_regions = ("filter0", "filter1", "filter2", "filter3")
+
 wanted = {}
 matched = collections.Counter()
 for name, cell in ctx.cells:
@@ -92,6 +97,8 @@ for name, cell in ctx.cells:
         continue
     for prefix, region in ordered:
         if name.startswith(prefix):
+            if region in multiplier_regions and cell.type != "MULT18X18D":
+                region = "correction"
             wanted[name] = region
             matched[prefix] += 1
             break

@@ -259,7 +259,10 @@ def test_floorplan_holds_each_unit_and_its_packed_flop():
     cells = unit_cells()
     flop = Cell("crcs.top_flop", "TRELLIS_FF")
     flop.ports = [("DI", Port(Net("lut_out", cells[UNIT_PREFIXES.index("host.")])))]
-    device = place(cells + [flop, Cell("spi.logic", "TRELLIS_COMB")])
+    multiplier = Cell("dsp.correction.slices[1].fir.tap", "MULT18X18D")
+    device = place(cells + [flop, multiplier, Cell("spi.logic", "TRELLIS_COMB")])
+    assert device.constrained["dsp.correction.slices[1].fir.tap"] == "filter1"
+    assert device.constrained["dsp.correction.slices[1].logic"] == "correction"
     assert device.constrained["capture.slices[2].logic"] == "capture_slice2"
     assert device.constrained["acquisition.memory.logic"] == "memory"
     assert device.constrained["crcs.top_flop"] == "host"
