@@ -38,8 +38,9 @@ Regions
 Regions are keyed on the instance names of the first level under ``ellesmere_top``. A
 unit whose parts sit at different pins or taps is split further: the SDRAM side of the
 acquisition manager, the four capture slices, the five stage CRCs, and in the DSP block
-the four correction filters, the rest of the correction and the cascade, which are named
-under the block's instance (``DSP_INSTANCE``, ``dsp.``). The longest matching name wins.
+the multipliers of the four correction filters, the rest of the correction and the
+cascade, which are named under the block's instance (``DSP_INSTANCE``, ``dsp.``). The
+longest matching name wins.
 The register bus stages, the top level's own logic, the converter SPI and the registers
 of the stage CRC unit itself are held by no region.
 
@@ -101,30 +102,16 @@ The table gives each region's own cells against its sites, from the netlist of c
      - 2,542, 1,137 / 14,960
      -
    * - correction
-     - rest of ``dsp.correction``
+     - ``dsp.correction``, filter multipliers excepted
      - (2, 47, 124, 69)
-     - 1,749, 2,521 / 21,648
+     - 4,457, 6,545 / 21,648
      -
-   * - filter0
-     - ``dsp.correction.slices[0]``
-     - (2, 47, 33, 69)
-     - 677, 1,033 / 5,632
-     - 14 / 14 multipliers
-   * - filter1
-     - ``dsp.correction.slices[1]``
-     - (34, 47, 63, 69)
-     - 677, 1,015 / 5,280
-     - 14 / 14 multipliers
-   * - filter2
-     - ``dsp.correction.slices[2]``
-     - (98, 47, 124, 69), (105, 34, 124, 34)
-     - 677, 997 / 4,752
-     - 14 / 18 multipliers
-   * - filter3
-     - ``dsp.correction.slices[3]``
-     - (64, 47, 97, 69)
-     - 677, 979 / 5,984
-     - 14 / 14 multipliers
+   * - filter0 to 3
+     - multipliers of ``dsp.correction.slices[s]``
+     - (2, 58, 33, 58), (34, 58, 63, 58), (98, 58, 124, 58) and (105, 34, 124, 34),
+       (64, 58, 97, 58)
+     -
+     - 14 / 14, 14 / 14, 14 / 18, 14 / 14
    * - capture_slice0 to 3
      - ``capture.slices[s]``
      - (2, 47, 34, 71), (2, 72, 34, 93), (92, 47, 124, 71), (92, 72, 124, 93)
@@ -152,11 +139,13 @@ The table gives each region's own cells against its sites, from the netlist of c
      -
 
 The image needs 97 multipliers and rows 34 and 58 hold 104, so both middle rows are used
-almost fully. The cascade takes 41 of the 44 sites of row 34 left of x = 105. Each
-correction filter has its own stretch of row 58 with exactly its 14 sites, except the
-filter of slice 2, which also has the right end of row 34, because the row holds only 52.
-A single region for all four filters let the legaliser spread each filter's multipliers
-along the whole row, and it tripled the filters' wire length. Each
+almost fully. The cascade takes 41 of the 44 sites of row 34 left of x = 105. The
+multipliers of each correction filter have their own stretch of row 58 with exactly its
+14 sites, except those of slice 2's filter, which also have the right end of row 34,
+because the row holds only 52. A single region for all four filters let the legaliser
+spread each filter's multipliers along the whole row, which tripled the filters' wire
+length. The filters' logic stays in the correction region, because stretches that held
+it as well crowded the capture slice corners, and their legalisation did not end. Each
 lookup's 18 block RAMs lie on row 70 (upper slices) or row 82 (lower slices) beside its
 capture slice, whose FIFO RAM shares the row. The cascade's window store uses rows 22
 and 46 on either side of its multipliers.
