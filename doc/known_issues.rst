@@ -45,14 +45,17 @@ Timing closure
        ``(* keep *)`` with one process per copy; only the DSP block's out-of-context
        summary checks that its copies survive synthesis.
    * - T6
-     - Every unit has a placement region since commit 01dc74b (floorplan chapter), but no
+     - Every unit has a placement region since commit e9268da (floorplan chapter), but no
        routed run with the regions has finished. The first plan (commit e9268da, on the
        netlist of commit 2797bab) legalised with the static placer, and router1 was
        stopped after 1,339 s at 69,000 iterations, where the unfloorplanned run of commit
        10c9c73 (seed 1) finished all 425,000 in 1,840 s. Its placement filled the capture
        slice corners and the middle of the right edge to 100 % of their LUTs, so the
-       regions were widened there (commit 01dc74b).
-       The routed run of the widened plan is recorded in ``runs/2026-12-21-f-floorplan``.
+       regions were widened there (commit 01dc74b), which routed as slowly. The placed
+       wire length was 28 % above that run's, mostly from one correction region that let
+       each filter's multipliers spread along row 58. The filters' multipliers have their
+       own sites of the row since commit df67502 (``runs/2026-12-21-f-floorplan``). No
+       routed figures exist for any plan.
    * - T7
      - The toggle path from the ``usb_clk`` pin to its first ``clk_usb`` flop (crossing
        X25) is read from every routed run by ``scripts/pnr_summary.py``, which fails the
@@ -222,8 +225,10 @@ Budgets and interfaces
        the phase of the bridge clock is read from each routed run (bridge section of the
        I/O timing chapter). nextpnr models the global network as ideal, so the equal
        delay of that network to the feedback LUT and to the bridge I/O cells is assumed,
-       as is the fast-corner fraction of 0.6. The simulation model of the PLL has no
-       feedback and takes the lead from ``USB_LEAD_EIGHTHS``.
+       as is the fast-corner fraction of 0.6. No whole-image run with this feedback has
+       been routed yet, so ``flow/bridge_clock.py`` and the phase check have not run on
+       the image, and the bridge budget has no routed phase. The simulation model of the
+       PLL has no feedback and takes the lead from ``USB_LEAD_EIGHTHS``.
    * - B8
      - Between ULC PLL lock and the first accepted software reset request the margin is one
        DSP clock (units leave reset after the third clock, requests are accepted after the
