@@ -200,10 +200,11 @@ Budgets and interfaces
    * - B2
      - WR_N is not in an I/O register. It is gated in the fabric after its register, in
        the clock in which TXE_N shows the last word refused, so that the next word is not
-       written before it. A registered WR_N would have to take TXE_N from the pin through
-       the fabric within about 1.2 ns of the bridge's 7.5 ns output delay at the pin,
-       which the assumed figures do not allow, and without it a word refused for one
-       clock is overtaken by the next. The bridge data, byte enables and their 36 output
+       written before it. A registered WR_N would need TXE_N from its pin, through the
+       fabric, at the WR_N register before the next edge, which comes 1.7 ns after TXE_N
+       is valid at the pin for θ = -1.0 ns, less the register's 1.0 ns setup (assumed
+       figures of the bridge budget). Without that, a word refused for one clock is
+       overtaken by the next. The bridge data, byte enables and their 36 output
        enables are in I/O registers since commit 993bcde (one release register per pin).
        The release decision then reaches 36 pins along the top edge, and ``make host-ooc``
        gives the bridge clock 133.87 MHz against 141.10 MHz before (target 133). The SDRAM
