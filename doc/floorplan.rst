@@ -172,3 +172,16 @@ seen at once, and when a region's own cells exceed 85 % of its logic, flip-flop 
 distributed RAM sites, or any of its block RAM or multiplier sites. Regions overlap, so a
 region within these limits can still run short, but one beyond them never legalises.
 ``make flow-test`` runs the script on a model device and shows both errors.
+
+Placement
+---------
+
+.. figure:: ../runs/2026-12-21-f-floorplan/placement.png
+
+   Placement of commit df67502, seed 2, one colour per first-level instance.
+
+With the present plan, seed 2 of the static placer legalised and ended placement with a
+wire length of 598,484, against 539,905 for the run of commit 10c9c73 with only the DSP
+block's regions and 691,804 for the first plan. Seed 1 had not legalised its logic after
+15 minutes. No run with the regions has been routed to the end, so the plan's effect on
+the routed clocks is not known (``runs/2026-12-21-f-floorplan``).

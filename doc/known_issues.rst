@@ -54,8 +54,10 @@ Timing closure
        regions were widened there (commit 01dc74b), which routed as slowly. The placed
        wire length was 28 % above that run's, mostly from one correction region that let
        each filter's multipliers spread along row 58. The filters' multipliers have their
-       own sites of the row since commit df67502 (``runs/2026-12-21-f-floorplan``). No
-       routed figures exist for any plan.
+       own sites of the row since commit df67502, whose seed 2 placed at a wire length
+       of 598,484 (11 % above the unfloorplanned run) while seed 1 had not legalised its
+       logic after 15 minutes (``runs/2026-12-21-f-floorplan``). No routed figures exist
+       for any plan.
    * - T7
      - The toggle path from the ``usb_clk`` pin to its first ``clk_usb`` flop (crossing
        X25) is read from every routed run by ``scripts/pnr_summary.py``, which fails the
