@@ -101,9 +101,9 @@ and does not fail CI. The results of each set are given in the known issues list
      - written
    * - ``short_stalls``, ``short_stall_bursts``
      - Two records at R = 8, the second written while the first is read out. TXE_N stalls
-       on 40 % of the bridge clocks (2 to 8 clocks, or 1 to 24 in the bursts case) and
-       RXF_N on 30 %. Refresh is checked over a 125 µs window. Both records equal the
-       model's.
+       after 40 % of the accepted words (2 to 8 clocks, or 1 to 24 in the bursts case) and
+       RXF_N on 30 % of the bridge clocks. Refresh is checked over a 125 µs window. Both
+       records equal the model's.
      - stalls
      - short
      - written

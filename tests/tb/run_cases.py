@@ -1356,7 +1356,8 @@ class ShortStalls(UsbShortStalls):
 
 class ShortStallBursts(ShortStalls):
     """TXE_N stalls of one to 24 clocks on 40 % of the bridge clocks."""
-    plusarg_list = ("+usb_txe_stall_min=1", "+usb_txe_stall=40", "+usb_stall_max=24")
+    plusarg_list = ("+usb_txe_stall_min=1", "+usb_txe_stall=40", "+usb_stall_max=24", "+usb_rxf_stall=30",
+                    "+sdram_refresh_scale=512")
 
 
 class ShortClockStop(ClockStop):
@@ -1443,6 +1444,13 @@ class ShortReset(DomainReset):
         commands.mark("probed")
         commands.poll(RESET_PROBES[self.domain], 0, 0, 400000)
         commands.add("records", 1, "400000")
+        if self.domain.startswith("slice"):
+            # the slice rejoins at the next SYNC launch, and a trigger counts only once
+            # PRE outputs of the new segment are written (faults chapter, Hold, flush,
+            # restart and rejoin, step 6; acquisition chapter, Stops, flushes and faults)
+            for s in range(4):
+                commands.poll(reg.capture(s, reg.CAP_STATUS), reg.CAP_ALIGNED, reg.CAP_ALIGNED, 4 * TICK_NS)
+            commands.mark("rejoined")
         reg.software_records(commands, 1, self.ratio, first=1, pre=self.pre, post=self.post)
         self.finish(commands)
 

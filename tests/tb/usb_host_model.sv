@@ -115,11 +115,14 @@ module usb_host_model (
   endfunction
 
   always @(posedge usb_clk) begin
+    logic taken;
+    taken = 1'b0;
     if (usb_reset_n !== 1'b1) begin
       txe_next = 1'b1;
       rxf_next = 1'b1;
     end else begin
       if (usb_wr_n === 1'b0 && usb_txe_n === 1'b0) begin
+        taken = 1'b1;
         if (usb_oe_n === 1'b0) fail("WR_N and OE_N both low");
         if (usb_be !== 4'hF) fail($sformatf("byte enables %b on a write", usb_be));
         if ($isunknown(usb_data)) fail("unknown data written");
@@ -131,11 +134,14 @@ module usb_host_model (
         words_to_image++;
       end
 
-      // Flow control with random stalls. TXE_N stays high for at least two clocks
-      // once raised, as a FIFO that has filled up does (assumed).
+      // Flow control with random stalls. The FIFO fills only on a write, so TXE_N
+      // rises only after an edge that took a word. Once raised it stays high for at
+      // least two clocks, as a FIFO that has filled up does (assumed). At 100 % the
+      // host has stopped reading and TXE_N stays high.
       if (write_stall > 0) write_stall--;
-      else if (stall_write_percent > 0 && random_below(100) < stall_write_percent)
+      else if (taken && stall_write_percent > 0 && random_below(100) < stall_write_percent)
         write_stall = write_stall_min + random_below(stall_length_max);
+      if (stall_write_percent >= 100 && write_stall == 0) write_stall = 1;
       if (read_stall > 0) read_stall--;
       else if (stall_read_percent > 0 && random_below(100) < stall_read_percent)
         read_stall = 1 + random_below(stall_length_max);
