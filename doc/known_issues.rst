@@ -87,7 +87,10 @@ Function and verification
        only on the SDRAM model's tRAS errors of F2. ``usb_stop`` and ``reset_slice`` had
        testbenches that contradicted the specification (the stop came before readout,
        which starts at the record's close, and the next record was armed before the slice
-       could rejoin at the next launch). ``reset_usb`` queued its read before the reset,
+       could rejoin at the next launch). ``short_reset_slice`` armed the same way. It was
+       listed as failing since commit 853f295 and passed on commit 3023f92 only because
+       slice 1 happened to be aligned again at 215.9 µs, before the arm at 216.5 µs. Since
+       commit 37b63f2 it polls all four slices for alignment first. ``reset_usb`` queued its read before the reset,
        where the host port chapter drops a request in progress, and ``reset_dsp`` took the
        bus error that the clock and reset chapter gives a request during a DSP reset for a
        failure and waited for the record that the reset takes with the directory.
@@ -231,11 +234,23 @@ Function and verification
        check starts one window after the first mode register set, 1 ms at the cases'
        scale, so of the short cases only ``short_stalls`` (scale 512, 125 µs) reaches it.
    * - F21
-     - ``short_stall_bursts`` fails: with TXE_N stalls of one to 24 clocks on 40 % of the
-       bridge clocks, readout stops inside the second record's data packet and the case
-       ends at its time limit. Stalls of 2 to 8 clocks at the same rate
-       (``short_stalls``) and of one to 24 clocks at 20 % pass. The cause has not been
-       diagnosed. ``usb_stop`` ends the same way.
+     - Fixed. ``short_stall_bursts`` ran into its time limit inside the second record's
+       data packet because the bridge model raised TXE_N on 40 % of all bridge clocks,
+       also where no word had been written. TXE_N was then low for 2.5 clocks on
+       average, often for one, and the bridge writes its first word only two clocks
+       after TXE_N falls (F33). Readout had not stopped. On commit 3023f92, with a
+       monitor bound to the bridge for that run only, TXE_N was low on about 160 of
+       every 1,000 bridge clocks, about 55 words were accepted in them, and 1,573 stream
+       words had been accepted at the limit. A 245 synchronous FIFO of the FT600/FT601
+       class fills only on a write, so the model now raises TXE_N only after an edge
+       that took a word, and holds it high at 100 %. The case also gained the RXF_N
+       stalls and refresh scale that the verification chapter gives it. On commit
+       37b63f2 ``short_stall_bursts``, ``short_stalls``, ``usb_stop`` and
+       ``suspect_in_ring`` (which holds readout with ``usb_stall 100``) pass, and the two
+       full cases were not run on the old model. The model change turns ``usb_stall
+       95`` in ``memory_reset`` and ``usb_reset_pad`` from an almost complete hold into
+       one word after every stall. On commit 37b63f2 both still fail as before, on the
+       tRAS error of F2 and on the stream of F13.
    * - F22
      - The short reset cases read a register of the reset domain straight after the reset
        request, at the pace of the host protocol (about 0.5 µs a read), so the first read
@@ -306,6 +321,18 @@ Function and verification
        lock that stops ``clk_usb`` while the bridge clock runs, with a word being written,
        is not covered by the commit rule; the clock-loss path stops the strobes before the
        PLL is reset.
+   * - F33
+     - The bridge writes its first word two clocks after TXE_N falls, because TXE_N is
+       taken through its I/O register and WR_N follows a registered strobe. A TXE_N low
+       time of one or two clocks therefore carries no word, and every stall also costs
+       the refused word, which is written again. The bridge model's stalls follow a taken
+       word, so the cases see these two clocks a stall, but readout throughput under the
+       stalls of a real bridge has not been measured.
+   * - F34
+     - ``short_train_fail`` fails on commit 3023f92 and on commit 37b63f2. After the
+       second training, on the test pattern, slice 1 reports trained and streaming but
+       not aligned (capture STATUS 0x00021879) for the 400 µs of the poll, so only the
+       first of two records arrives. The cause has not been diagnosed.
 
 Budgets and interfaces
 ----------------------

@@ -1355,7 +1355,7 @@ class ShortStalls(UsbShortStalls):
 
 
 class ShortStallBursts(ShortStalls):
-    """TXE_N stalls of one to 24 clocks on 40 % of the bridge clocks."""
+    """TXE_N stalls of one to 24 clocks after 40 % of the accepted words."""
     plusarg_list = ("+usb_txe_stall_min=1", "+usb_txe_stall=40", "+usb_stall_max=24", "+usb_rxf_stall=30",
                     "+sdram_refresh_scale=512")
 
