@@ -267,7 +267,7 @@ Function and verification
        data packet because the bridge model raised TXE_N on 40 % of all bridge clocks,
        also where no word had been written. TXE_N was then low for 2.5 clocks on
        average, often for one, and the bridge writes its first word only two clocks
-       after TXE_N falls (F33). Readout had not stopped. On commit 3023f92, with a
+       after TXE_N falls (F35). Readout had not stopped. On commit 3023f92, with a
        monitor bound to the bridge for that run only, TXE_N was low on about 160 of
        every 1,000 bridge clocks, about 55 words were accepted in them, and 1,573 stream
        words had been accepted at the limit. A 245 synchronous FIFO of the FT600/FT601
