@@ -5,8 +5,9 @@ TB_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-
 TB_JOBS ?= 4
 TB_GROUPS ?= 6
 
-.PHONY: tb-selftest tb-build tb-sim tb-full
+.PHONY: tb-selftest tb-build tb-sim tb-full tb-rates
 TEST_TARGETS += tb-selftest tb-sim
+RELEASE_TARGETS += tb-rates
 
 $(TB_BUILD)/selftest/%/binary: tests/tb/selftest/%_selftest.sv $(TB_MODELS)
 	mkdir -p $(dir $@)
@@ -28,7 +29,7 @@ tb-selftest: $(TB_BUILD)/selftest/adc/binary $(TB_BUILD)/selftest/sdram/binary $
 	cd $(TB_BUILD)/selftest/usb && ./binary +usb_txe_stall=20 +usb_rxf_stall=20 > run.log
 	cd $(TB_BUILD)/selftest/usb && ! ./binary +fault=header > fault_header.log 2>&1
 	grep -q 'unknown packet header' $(TB_BUILD)/selftest/usb/fault_header.log
-	cd tests/tb && $(PYTHON) -m pytest -q -p no:cacheprovider test_checks.py test_runner.py
+	cd tests/tb && $(PYTHON) -m pytest -q -p no:cacheprovider test_checks.py test_runner.py test_rates.py
 	$(PYTHON) tests/tb/make_cases.py --check
 	@echo "tb-selftest: models passed their own tests and failed every planted fault"
 
@@ -53,3 +54,8 @@ tb-sim:
 tb-full:
 	-$(MAKE) --no-print-directory tb-build
 	$(PYTHON) tests/tb/run_cases.py --binary $(TB_BUILD)/top/tb_top --out $(TB_BUILD) --set full -j $(TB_JOBS)
+
+# full-length rate runs at the real refresh interval, tens of minutes each
+tb-rates:
+	-$(MAKE) --no-print-directory tb-build
+	$(PYTHON) tests/tb/run_cases.py --binary $(TB_BUILD)/top/tb_top --out $(TB_BUILD) --set rates -j $(TB_JOBS)

@@ -15,6 +15,7 @@ try:
 
     import checks
     import make_stimulus
+    import rates
     import registers as reg
     from checks import cascade, crc, lookup, trigger
 except ImportError as failure:
@@ -705,6 +706,87 @@ class RangeChangeTrigger(ExternalTrigger):
     time_limit_ns = 4.0e6
 
 
+class LiveReadout(Case):
+    """Back-to-back records at R = 8 read out while acquisition writes, at the real refresh
+    interval, with a host that takes 125 MB/s."""
+    group = "rates"
+    ratio = 8
+    pre = 16
+    post = 32768
+    records = 8
+    crc_stages = ()
+    slots = 1 << 20
+    time_limit_ns = 6.0e6
+    weight_us = 4000
+    # TXE_N open on 5 of every 16 bridge clocks, 125 MB/s, with no random stalls
+    plusarg_list = ("+sdram_refresh_scale=1", "+usb_txe_stall=0", "+usb_txe_open=5", "+usb_txe_window=16",
+                    "+usb_accept_log=accepts.log", "+sdram_command_log=sdram_commands.log")
+
+    def script(self, commands):
+        self.bring_up(commands)
+        reg.arm(commands, records=self.records)
+        for index in range(self.records):
+            commands.wait(reg.fill_time_ns(self.ratio, self.pre))
+            commands.mark(f"software{index}")
+            reg.software_trigger(commands)
+            commands.mark(f"software{index}_done")
+            # the next trigger must find the record closed and the next one armed
+            commands.wait(self.post * self.ratio * SAMPLE_NS + 10000)
+        commands.add("records", self.records, "3000000")
+        commands.expect(reg.ACQ_STATUS, 0, reg.ACQ_FAULT_BITS)
+        commands.expect(reg.ACQ_LATE_TRIGGERS, 0)
+        commands.expect(reg.ACQ_RECORDS_TAKEN, self.records)
+
+    def finish(self, commands):
+        pass
+
+    def extra_checks(self, run):
+        words = checks.read_words(run.out / "rx_words.hex")
+        accepts = rates.read_accepts(run.out / "accepts.log")
+        sdram = rates.read_commands(run.out / "sdram_commands.log")
+        figures = rates.live_readout(words, accepts, sdram)
+        (run.out / "rates.txt").write_text(rates.summary(figures) + "\n")
+        return rates.check_live(figures)
+
+
+class ReadoutAfterStop(Case):
+    """One record of 1 MB at R = 8, read out once acquisition has stopped, against the
+    bridge's random flow control."""
+    group = "rates"
+    ratio = 8
+    pre = 16
+    post = 524288
+    records = 1
+    crc_stages = ()
+    slots = 1 << 21
+    time_limit_ns = 12.0e6
+    weight_us = 10000
+    plusarg_list = ("+sdram_refresh_scale=1", "+usb_accept_log=accepts.log",
+                    "+sdram_command_log=sdram_commands.log")
+
+    def script(self, commands):
+        self.bring_up(commands)
+        reg.arm(commands, records=1)
+        commands.wait(reg.fill_time_ns(self.ratio, self.pre))
+        commands.mark("software0")
+        reg.software_trigger(commands)
+        commands.mark("software0_done")
+        commands.wait(self.post * self.ratio * SAMPLE_NS)
+        commands.add("records", 1, "6000000")
+        commands.expect(reg.ACQ_STATUS, 0, reg.ACQ_FAULT_BITS)
+
+    def finish(self, commands):
+        pass
+
+    def extra_checks(self, run):
+        words = checks.read_words(run.out / "rx_words.hex")
+        accepts = rates.read_accepts(run.out / "accepts.log")
+        sdram = rates.read_commands(run.out / "sdram_commands.log")
+        figures = rates.readout_after_stop(words, accepts, sdram)
+        (run.out / "rates.txt").write_text(rates.summary(figures) + "\n")
+        return rates.check_readout(figures)
+
+
 CASES = {
     "stage_crcs": StageCrcs,
     "corrected": Corrected,
@@ -732,6 +814,8 @@ CASES = {
     "reset_slice": ResetSlice,
     "reset_dsp": ResetDsp,
     "range_change_trigger": RangeChangeTrigger,
+    "live_readout_r8": LiveReadout,
+    "readout_after_stop": ReadoutAfterStop,
 }
 SETS = {
     "short": ["stage_crcs", "corrected", "r8", "r16", "r4096", "ratio_change", "phase_a", "phase_b"],
@@ -739,6 +823,7 @@ SETS = {
              "usb_short_stalls", "memory_reset", "external_trigger", "sync_window", "slip", "histogram", "crc_repeat",
              "reset_memory", "reset_usb", "reset_slice", "reset_dsp", "range_change_trigger",
              "clock_stop_1ms"],
+    "rates": ["live_readout_r8", "readout_after_stop"],
 }
 AFTER = {"phase_b": "phase_a"}
 

@@ -57,6 +57,7 @@ module sdram_model #(
   real refresh_window;
   longint cycle;
   logic strict_output;
+  int command_log;
 
   logic bank_open [0:3];
   logic [12:0] open_row [0:3];
@@ -91,6 +92,7 @@ module sdram_model #(
   int clock_suspends;
 
   initial begin
+    string path;
     errors = 0;
     max_errors = 1;
     void'($value$plusargs("sdram_max_errors=%d", max_errors));
@@ -101,6 +103,11 @@ module sdram_model #(
     refresh_count_needed = REFRESH_ROWS / refresh_scale;
     refresh_window = REFRESH_WINDOW / refresh_scale;
     strict_output = !$test$plusargs("sdram_lenient_output");
+    command_log = 0;
+    if ($value$plusargs("sdram_command_log=%s", path)) begin
+      command_log = $fopen(path, "w");
+      if (command_log == 0) $fatal(1, "sdram: cannot open %s", path);
+    end
     for (int b = 0; b < 4; b++) begin
       bank_open[b] = 1'b0;
       open_row[b] = '0;
@@ -216,6 +223,19 @@ module sdram_model #(
     endcase
   endfunction
 
+  function automatic string command_code(input logic [3:0] command);
+    case (command)
+      CMD_ACTIVE: return "ACT";
+      CMD_READ: return "RD";
+      CMD_WRITE: return "WR";
+      CMD_BURST_STOP: return "BST";
+      CMD_PRECHARGE: return "PRE";
+      CMD_REFRESH: return "REF";
+      CMD_MODE: return "MRS";
+      default: return "NOP";
+    endcase
+  endfunction
+
   task automatic record_refresh(input real when);
     refresh_times[refresh_total % refresh_count_needed] = when;
     refresh_total++;
@@ -328,6 +348,9 @@ module sdram_model #(
       if (cycle - cycle_mode < longint'(T_MRD_CLOCKS)) fail("tMRD: command too soon after mode register set");
       if (now - time_self_refresh_exit < T_XSR) fail($sformatf("tXSR: %s %s after self refresh exit", command_name(command), ns(now - time_self_refresh_exit)));
     end
+
+    if (command_log != 0 && command != CMD_NOP)
+      $fwrite(command_log, "%0.3f %s %0d\n", now, command_code(command), b);
 
     case (command)
       CMD_ACTIVE: begin
@@ -479,6 +502,7 @@ module sdram_model #(
   endtask
 
   final begin
+    if (command_log != 0) $fclose(command_log);
     $display("sdram: %0d activates, %0d reads, %0d writes, %0d refreshes, %0d power-downs, %0d self refreshes, %0d clock suspends, %0d errors",
              activates, reads, writes, refreshes, power_downs, self_refreshes, clock_suspends, errors);
   end

@@ -26,8 +26,13 @@ module usb_host_model (
   int stall_read_percent;
   int stall_length_max;
   int write_stall_min;
+  int open_clocks;
+  int window_clocks;
   int errors;
   int rx_log;
+  int accept_log;
+  longint clocks;
+  longint clocks_open;
 
   logic [31:0] to_image [$];
   int words_to_image;
@@ -49,6 +54,14 @@ module usb_host_model (
     void'($value$plusargs("usb_stall_max=%d", stall_length_max));
     write_stall_min = 2;
     void'($value$plusargs("usb_txe_stall_min=%d", write_stall_min));
+    open_clocks = 0;
+    window_clocks = 0;
+    void'($value$plusargs("usb_txe_open=%d", open_clocks));
+    void'($value$plusargs("usb_txe_window=%d", window_clocks));
+    if (window_clocks > 0 && (open_clocks < 1 || open_clocks > window_clocks || window_clocks - open_clocks == 1))
+      $fatal(1, "usb: TXE_N open for %0d of %0d clocks breaks the two-clock rule", open_clocks, window_clocks);
+    clocks = 0;
+    clocks_open = 0;
     stop_until = -1.0;
     errors = 0;
     words_to_image = 0;
@@ -57,6 +70,11 @@ module usb_host_model (
     if ($value$plusargs("usb_rx_log=%s", path)) begin
       rx_log = $fopen(path, "w");
       if (rx_log == 0) $fatal(1, "usb: cannot open %s", path);
+    end
+    accept_log = 0;
+    if ($value$plusargs("usb_accept_log=%s", path)) begin
+      accept_log = $fopen(path, "w");
+      if (accept_log == 0) $fatal(1, "usb: cannot open %s", path);
     end
   end
 
@@ -115,6 +133,8 @@ module usb_host_model (
   endfunction
 
   always @(posedge usb_clk) begin
+    clocks++;
+    if (usb_txe_n === 1'b0) clocks_open++;
     if (usb_reset_n !== 1'b1) begin
       txe_next = 1'b1;
       rxf_next = 1'b1;
@@ -139,7 +159,8 @@ module usb_host_model (
       if (read_stall > 0) read_stall--;
       else if (stall_read_percent > 0 && random_below(100) < stall_read_percent)
         read_stall = 1 + random_below(stall_length_max);
-      txe_next = write_stall > 0;
+      // A fixed cadence of open clocks stands for a host that takes a set rate.
+      txe_next = write_stall > 0 || (window_clocks > 0 && clocks % window_clocks >= open_clocks);
       rxf_next = read_stall > 0 || to_image.size() == 0;
     end
 
@@ -190,6 +211,7 @@ module usb_host_model (
   task automatic receive(input logic [31:0] word);
     words_from_image++;
     if (rx_log != 0) $fwrite(rx_log, "%h\n", word);
+    if (accept_log != 0) $fwrite(accept_log, "%0.3f %0d %0d\n", $realtime, clocks, clocks_open);
     if (!in_packet) begin
       packet_type = word[31:24];
       packet_tag = word[23:16];
@@ -308,6 +330,7 @@ module usb_host_model (
 
   final begin
     if (rx_log != 0) $fclose(rx_log);
+    if (accept_log != 0) $fclose(accept_log);
     $display("usb: %0d words to image, %0d from image, %0d record headers, %0d record ends, %0d errors",
              words_to_image, words_from_image, record_headers, record_ends, errors);
   end
