@@ -758,7 +758,7 @@ class ReadoutAfterStop(Case):
     post = 524288
     records = 1
     crc_stages = ()
-    slots = 1 << 21
+    slots = 1 << 20
     time_limit_ns = 12.0e6
     weight_us = 10000
     plusarg_list = ("+sdram_refresh_scale=1", "+usb_accept_log=accepts.log",
