@@ -708,7 +708,7 @@ class RangeChangeTrigger(ExternalTrigger):
 
 class LiveReadout(Case):
     """Back-to-back records at R = 8 read out while acquisition writes, at the real refresh
-    interval, with a host that takes 125 MB/s."""
+    interval, with a host that drains the bridge at 125 MB/s in blocks of 320 words."""
     group = "rates"
     ratio = 8
     pre = 16
@@ -718,8 +718,8 @@ class LiveReadout(Case):
     slots = 1 << 20
     time_limit_ns = 6.0e6
     weight_us = 4000
-    # TXE_N open on 5 of every 16 bridge clocks, 125 MB/s, with no random stalls
-    plusarg_list = ("+sdram_refresh_scale=1", "+usb_txe_stall=0", "+usb_txe_open=5", "+usb_txe_window=16",
+    # TXE_N open on 320 of every 1,024 bridge clocks, 125 MB/s, with no random stalls
+    plusarg_list = ("+sdram_refresh_scale=1", "+usb_txe_stall=0", "+usb_txe_open=320", "+usb_txe_window=1024",
                     "+usb_accept_log=accepts.log", "+sdram_command_log=sdram_commands.log")
 
     def script(self, commands):
@@ -747,6 +747,12 @@ class LiveReadout(Case):
         figures = rates.live_readout(words, accepts, sdram)
         (run.out / "rates.txt").write_text(rates.summary(figures) + "\n")
         return rates.check_live(figures)
+
+
+class LiveReadoutShortBursts(LiveReadout):
+    """The same with TXE_N open on 5 of every 16 clocks, also 125 MB/s."""
+    plusarg_list = ("+sdram_refresh_scale=1", "+usb_txe_stall=0", "+usb_txe_open=5", "+usb_txe_window=16",
+                    "+usb_accept_log=accepts.log", "+sdram_command_log=sdram_commands.log")
 
 
 class ReadoutAfterStop(Case):
@@ -815,6 +821,7 @@ CASES = {
     "reset_dsp": ResetDsp,
     "range_change_trigger": RangeChangeTrigger,
     "live_readout_r8": LiveReadout,
+    "live_readout_r8_short_bursts": LiveReadoutShortBursts,
     "readout_after_stop": ReadoutAfterStop,
 }
 SETS = {
@@ -823,7 +830,7 @@ SETS = {
              "usb_short_stalls", "memory_reset", "external_trigger", "sync_window", "slip", "histogram", "crc_repeat",
              "reset_memory", "reset_usb", "reset_slice", "reset_dsp", "range_change_trigger",
              "clock_stop_1ms"],
-    "rates": ["live_readout_r8", "readout_after_stop"],
+    "rates": ["live_readout_r8", "live_readout_r8_short_bursts", "readout_after_stop"],
 }
 AFTER = {"phase_b": "phase_a"}
 
