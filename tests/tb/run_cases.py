@@ -793,6 +793,13 @@ class ReadoutAfterStop(Case):
         return rates.check_readout(figures)
 
 
+class ReadoutHalfOpen(ReadoutAfterStop):
+    """The same with TXE_N open on 512 of every 1,024 clocks, the least that the bridge is
+    assumed to offer."""
+    plusarg_list = ("+sdram_refresh_scale=1", "+usb_txe_stall=0", "+usb_txe_open=512", "+usb_txe_window=1024",
+                    "+usb_accept_log=accepts.log", "+sdram_command_log=sdram_commands.log")
+
+
 CASES = {
     "stage_crcs": StageCrcs,
     "corrected": Corrected,
@@ -823,6 +830,7 @@ CASES = {
     "live_readout_r8": LiveReadout,
     "live_readout_r8_short_bursts": LiveReadoutShortBursts,
     "readout_after_stop": ReadoutAfterStop,
+    "readout_half_open": ReadoutHalfOpen,
 }
 SETS = {
     "short": ["stage_crcs", "corrected", "r8", "r16", "r4096", "ratio_change", "phase_a", "phase_b"],
@@ -830,7 +838,8 @@ SETS = {
              "usb_short_stalls", "memory_reset", "external_trigger", "sync_window", "slip", "histogram", "crc_repeat",
              "reset_memory", "reset_usb", "reset_slice", "reset_dsp", "range_change_trigger",
              "clock_stop_1ms"],
-    "rates": ["live_readout_r8", "live_readout_r8_short_bursts", "readout_after_stop"],
+    "rates": ["live_readout_r8", "live_readout_r8_short_bursts", "readout_after_stop",
+              "readout_half_open"],
 }
 AFTER = {"phase_b": "phase_a"}
 
