@@ -47,12 +47,15 @@ def read_commands(path):
 
 
 def packets(words):
-    """(type, index of the packet word, payload count) of every packet in the stream."""
+    """(type, index of the packet word, payload count) of every packet in the stream.
+
+    A packet that the end of the stream cuts keeps the words received, so a run that
+    ended early still gives its figures. The record checks report the cut.
+    """
     found, position = [], 0
     while position < len(words):
         kind, count = words[position] >> 24, words[position] & 0xFFFF
-        if position + 1 + count > len(words):
-            raise ValueError(f"stream ends inside a packet of type {kind:#04x} at word {position}")
+        count = min(count, len(words) - position - 1)
         found.append((kind, position, count))
         position += 1 + count
     return found

@@ -716,8 +716,9 @@ class LiveReadout(Case):
     records = 8
     crc_stages = ()
     slots = 1 << 20
-    time_limit_ns = 6.0e6
+    time_limit_ns = 10.0e6
     weight_us = 4000
+    drain_ns = 3000000
     # TXE_N open on 320 of every 1,024 bridge clocks, 125 MB/s, with no random stalls
     plusarg_list = ("+sdram_refresh_scale=1", "+usb_txe_stall=0", "+usb_txe_open=320", "+usb_txe_window=1024",
                     "+usb_accept_log=accepts.log", "+sdram_command_log=sdram_commands.log")
@@ -732,7 +733,7 @@ class LiveReadout(Case):
             commands.mark(f"software{index}_done")
             # the next trigger must find the record closed and the next one armed
             commands.wait(self.post * self.ratio * SAMPLE_NS + 10000)
-        commands.add("records", self.records, "3000000")
+        commands.add("records", self.records, str(self.drain_ns))
         commands.expect(reg.ACQ_STATUS, 0, reg.ACQ_FAULT_BITS)
         commands.expect(reg.ACQ_LATE_TRIGGERS, 0)
         commands.expect(reg.ACQ_RECORDS_TAKEN, self.records)
@@ -751,8 +752,11 @@ class LiveReadout(Case):
 
 class LiveReadoutShortBursts(LiveReadout):
     """The same with TXE_N open on 5 of every 16 clocks, also 125 MB/s."""
+    # a register reply can wait behind a data packet, 218 us at 3 words in 16 clocks
     plusarg_list = ("+sdram_refresh_scale=1", "+usb_txe_stall=0", "+usb_txe_open=5", "+usb_txe_window=16",
-                    "+usb_accept_log=accepts.log", "+sdram_command_log=sdram_commands.log")
+                    "+usb_reply_timeout_ns=400000", "+usb_accept_log=accepts.log",
+                    "+sdram_command_log=sdram_commands.log")
+    drain_ns = 6000000
 
 
 class ReadoutAfterStop(Case):

@@ -256,6 +256,7 @@ module usb_host_model (
   initial begin
     next_tag = 8'h01;
     reply_timeout = 200000.0;
+    void'($value$plusargs("usb_reply_timeout_ns=%f", reply_timeout));
   end
 
   task automatic send(input logic [31:0] word);
