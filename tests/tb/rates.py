@@ -87,6 +87,17 @@ def bursts(commands, code, start, end):
     return sum(1 for t, kind, _ in commands if kind == code and start <= t <= end)
 
 
+def unused_open_clocks(accepts):
+    """Breaks in the run of accepted words, and the clocks with TXE_N low that went unused
+    in them."""
+    breaks = unused = 0
+    for before, after in zip(accepts, accepts[1:]):
+        if after.clock - before.clock > 1:
+            breaks += 1
+            unused += after.open_clocks - before.open_clocks - 1
+    return breaks, unused
+
+
 def live_readout(words, accepts, commands):
     """Figures of readout while acquisition writes, from the first record header that the
     bridge accepted to the last write burst of the acquisition."""
@@ -100,10 +111,13 @@ def live_readout(words, accepts, commands):
     data = sum(1 for index in data_word_indices(words) if start <= accepts[index].time <= end)
     inside = [a for a in accepts if start <= a.time <= end]
     longest, refreshes = refresh_gaps(commands, end)
+    breaks, unused = unused_open_clocks(inside)
     length = end - start
     return {
         "start_ns": start,
         "window_ns": length,
+        "breaks": breaks,
+        "unused_open_clocks": unused,
         "data_words": data,
         "readout_mb_s": rate_mb_s(data * WORD_BYTES, length),
         "offered_mb_s": rate_mb_s((inside[-1].open_clocks - inside[0].open_clocks) * WORD_BYTES,
@@ -149,9 +163,12 @@ def readout_after_stop(words, accepts, commands):
     length = last.time - first.time
     clocks = last.clock - first.clock
     longest, refreshes = refresh_gaps(commands, last.time)
+    breaks, unused = unused_open_clocks(accepts[headers[0]:data[-1] + 1])
     return {
         "start_ns": first.time,
         "span_ns": length,
+        "breaks": breaks,
+        "unused_open_clocks": unused,
         "data_bytes": len(data) * WORD_BYTES,
         "readout_mb_s": rate_mb_s(len(data) * WORD_BYTES, length),
         "open_share": (last.open_clocks - first.open_clocks) / clocks if clocks else 0.0,

@@ -115,3 +115,8 @@ def test_log_that_misses_words_is_an_error():
     words = record_stream(100)
     with pytest.raises(ValueError):
         rates.readout_after_stop(words, accepted(len(words) - 1, 0.0, 240.0), sdram_log(1000.0))
+
+
+def test_unused_open_clocks_count_each_break():
+    accepts = [rates.Accept(10.0 * c, c, o) for c, o in ((1, 1), (2, 2), (9, 5), (10, 6), (20, 9))]
+    assert rates.unused_open_clocks(accepts) == (2, 4)
