@@ -122,8 +122,8 @@ Function and verification
        is sent twice. A USB reset requested while the bridge clock runs may also repeat a
        few words.
    * - F11
-     - Test coverage of the RTL lines, the gate-level smoke test on the synthesized
-       netlist and long Verilator runs at the stated rates have not been run.
+     - Test coverage of the RTL lines and the gate-level smoke test on the synthesized
+       netlist have not been run. The rate runs are covered by F21 and B9.
    * - F12
      - Stage CRC changes to R, CRC_PERIOD, LENGTH or CRC_START while windows run are not
        covered by the vectors, nor is a register write in the clock before a window opens.
@@ -169,6 +169,15 @@ Function and verification
        and hold, and models self refresh as evenly spaced refreshes. Its refresh-window
        check starts 1 ms after the first mode register set, so the short cases never reach
        it.
+   * - F21
+     - The rate cases (``make tb-rates``, ``runs/2026-12-21-f-rates``) run one stimulus,
+       one host seed and R = 8 only. The host patterns and the bridge model's random
+       stalls are assumed. Overflow is judged from the ring-full, staging overflow and
+       unknown-token flags and from the records, and the write FIFO's peak level is not
+       measured. At the real refresh interval the SDRAM model's 64 ms window never
+       closes in a run of 11 ms, so refresh is checked there only as the longest gap
+       between two refreshes (at most 7.8125 µs). The set takes about 50 minutes with two
+       jobs and is not in CI.
 
 Budgets and interfaces
 ----------------------
@@ -212,3 +221,15 @@ Budgets and interfaces
      - Between ULC PLL lock and the first accepted software reset request the margin is one
        DSP clock (units leave reset after the third clock, requests are accepted after the
        fourth).
+   * - B9
+     - Readout does not reach 200 MB/s after the stop against the assumed bridge. The
+       budget assumes a bridge that accepts a word on at least half of the clocks, but the
+       host port's writer leaves up to two open clocks unused after every TXE_N stall
+       (1.94 on average against the random stalls), so each stall costs up to two words
+       more. Against the bridge model's random stalls (TXE_N
+       low on 64.5 % of the clocks) ``readout_after_stop`` reached 197.75 MB/s, and with
+       TXE_N low on half of the clocks in blocks of 512 ``readout_half_open`` reached
+       198.79 MB/s. A host that takes 125 MB/s in blocks of 5 clocks in 16 gets
+       74.84 MB/s of live readout. The rate holds only for a bridge that stalls
+       rarely and is low on more than half of the clocks, which no data sheet has
+       confirmed.

@@ -145,6 +145,31 @@ run against the top level yet.
      - C5
      - full
      - written
+   * - ``live_readout_r8``
+     - Eight records of 32,768 outputs at R = 8, each read out while the next ones are
+       taken, with the host draining 320 words in every 1,024 bridge clocks (125 MB/s) and
+       the SDRAM refreshed at its real interval. At least 2 ms of live readout at 120 MB/s
+       or more, no overflow, and every word equal to the model's.
+     - memory budget
+     - rates
+     - passes, see Rate runs
+   * - ``live_readout_r8_short_bursts``
+     - The same with the host open on 5 of every 16 clocks.
+     - memory budget
+     - rates
+     - listed miss, see Rate runs
+   * - ``readout_after_stop``
+     - A record of 1 MB at R = 8 read out after it closes, against the random TXE_N
+       stalls of every case. At least 200 MB/s.
+     - readout
+     - rates
+     - see Rate runs
+   * - ``readout_half_open``
+     - The same with TXE_N open on 512 of every 1,024 clocks, the least the bridge is
+       assumed to offer.
+     - readout
+     - rates
+     - see Rate runs
    * - none
      - Rejoin with the worst lane skew, word phase and drift.
      - R11
@@ -163,6 +188,53 @@ run against the top level yet.
      - interface
      - short
      - not written yet
+
+Rate runs
+---------
+
+The rate cases (``make tb-rates``) measure the memory budget and the readout rate of the
+requirements in Verilator, with the SDRAM refreshed at its real interval. Each figure is
+taken from the simulation, from the time of every word that the bridge model accepted
+and of every SDRAM command, and the limits are those of the testbench README. A megabyte
+is 10^6 bytes. The bridge's flow control (TXE_N) is assumed in every case. The table
+gives the figures of the run recorded in ``runs/2026-12-21-f-rates``, on commit ab63704.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 14 14
+
+   * - Case
+     - Figure
+     - Limit
+     - Result
+   * - ``live_readout_r8``
+     - 123.74 MB/s of live readout over a 2.79 ms window, with SDRAM writes at
+       200.10 MB/s and reads at 124.43 MB/s, 423 refreshes and at most 7.568 µs between
+       two. No overflow flag, all eight records equal to the model's.
+     - 120 MB/s, 2 ms
+     - passes
+   * - ``live_readout_r8_short_bursts``
+     - 74.84 MB/s over a 3.08 ms window of 125.01 MB/s offered, with SDRAM writes at
+       200.07 MB/s. No overflow flag, all eight records equal to the model's.
+     - 120 MB/s
+     - misses
+   * - ``readout_after_stop``
+     - 197.75 MB/s over 1,048,612 bytes, with TXE_N low on 64.5 % of the clocks. The
+       record equals the model's.
+     - 200 MB/s, 1 MB
+     - misses
+   * - ``readout_half_open``
+     - 198.79 MB/s over 1,048,608 bytes, with TXE_N low on 50.0 % of the clocks. The
+       record equals the model's.
+     - 200 MB/s, 1 MB
+     - misses
+
+The live readout holds its rate, so the SDRAM serves 200 MB/s of writes and 124 MB/s of
+reads at once within the budget. The readout misses are set by the host port's bridge
+writer, not by the SDRAM. After every TXE_N stall the writer leaves up to two open
+clocks unused (1.94 on average over the 41,264 breaks of ``readout_after_stop``), so the
+rate depends on how often TXE_N stalls as well as on how many clocks it is low. Known
+issue B9 gives the consequences.
 
 CI
 --
@@ -198,7 +270,7 @@ of these:
   clock met at its stated rate with hold, on the committed seed and at least one other,
   all four reported, with no allow-fail or allow-unconstrained option
 * each clock crossing of the clocks chapter within its routed delay bound
-* full-length Verilator runs (``make tb-full``) showing the stated rates
+* the full cases (``make tb-full``) and the rate cases (``make tb-rates``) in Verilator
 * at least 90 % line coverage of the RTL by the testbench
 * the smoke case passing on the synthesized netlist
 * a short four-state run in Icarus with no unknown control output after reset
