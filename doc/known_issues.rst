@@ -189,8 +189,8 @@ Function and verification
        low when the reset was asserted, the bridge took one word before it stopped, and
        the record arrived exact.
    * - F11
-     - Test coverage of the RTL lines, the gate-level smoke test on the synthesized
-       netlist and long Verilator runs at the stated rates have not been run.
+     - Test coverage of the RTL lines and the gate-level smoke test on the synthesized
+       netlist have not been run. The rate runs are covered by F21 and B9.
    * - F12
      - The stage CRC rule for settings is stated (each stage takes CRC_START, CRC_PERIOD
        and its LENGTH at the arm, and a change of R drops the open cascade and memory
@@ -380,6 +380,15 @@ Function and verification
        second training, on the test pattern, slice 1 reports trained and streaming but
        not aligned (capture STATUS 0x00021879) for the 400 µs of the poll, so only the
        first of two records arrives. The cause has not been diagnosed.
+   * - F37
+     - The rate cases (``make tb-rates``, ``runs/2026-12-21-f-rates``) run one stimulus,
+       one host seed and R = 8 only. The host patterns and the bridge model's random
+       stalls are assumed. Overflow is judged from the ring-full, staging overflow and
+       unknown-token flags and from the records, and the write FIFO's peak level is not
+       measured. At the real refresh interval the SDRAM model's 64 ms window never
+       closes in a run of 11 ms, so refresh is checked there only as the longest gap
+       between two refreshes (at most 7.8125 µs). The set takes about 50 minutes with two
+       jobs and is not in CI.
 
 Budgets and interfaces
 ----------------------
@@ -439,3 +448,15 @@ Budgets and interfaces
        accepted software reset request was one DSP clock. Requests are now accepted after
        the eighth clock and are registered in housekeeping, and the clock and reset chapter
        shows why no stale request passes and no new one is lost.
+   * - B9
+     - Readout does not reach 200 MB/s after the stop against the assumed bridge. The
+       budget assumes a bridge that accepts a word on at least half of the clocks, but the
+       host port's writer leaves up to two open clocks unused after every TXE_N stall
+       (1.94 on average against the random stalls), so each stall costs up to two words
+       more. Against the bridge model's random stalls (TXE_N
+       low on 64.5 % of the clocks) ``readout_after_stop`` reached 197.75 MB/s, and with
+       TXE_N low on half of the clocks in blocks of 512 ``readout_half_open`` reached
+       198.79 MB/s. A host that takes 125 MB/s in blocks of 5 clocks in 16 gets
+       74.84 MB/s of live readout. The rate holds only for a bridge that stalls
+       rarely and is low on more than half of the clocks, which no data sheet has
+       confirmed.

@@ -15,6 +15,7 @@ try:
 
     import checks
     import make_stimulus
+    import rates
     import registers as reg
     from checks import cascade, crc, lookup, trigger
 except ImportError as failure:
@@ -1562,6 +1563,104 @@ class ShortDrift(Case):
     plusarg_list = ("+usb_mhz=99.99",)
 
 
+class LiveReadout(Case):
+    """Back-to-back records at R = 8 read out while acquisition writes, at the real refresh
+    interval, with a host that drains the bridge at 125 MB/s in blocks of 320 words."""
+    group = "rates"
+    ratio = 8
+    pre = 16
+    post = 32768
+    records = 8
+    crc_stages = ()
+    slots = 1 << 20
+    time_limit_ns = 10.0e6
+    weight_us = 4000
+    drain_ns = 3000000
+    # TXE_N open on 320 of every 1,024 bridge clocks, 125 MB/s, with no random stalls
+    plusarg_list = ("+sdram_refresh_scale=1", "+usb_txe_stall=0", "+usb_txe_open=320", "+usb_txe_window=1024",
+                    "+usb_accept_log=accepts.log", "+sdram_command_log=sdram_commands.log")
+
+    def script(self, commands):
+        self.bring_up(commands)
+        reg.arm(commands, records=self.records)
+        for index in range(self.records):
+            commands.wait(reg.fill_time_ns(self.ratio, self.pre))
+            commands.mark(f"software{index}")
+            reg.software_trigger(commands)
+            commands.mark(f"software{index}_done")
+            # the next trigger must find the record closed and the next one armed
+            commands.wait(self.post * self.ratio * SAMPLE_NS + 10000)
+        commands.add("records", self.records, str(self.drain_ns))
+        commands.expect(reg.ACQ_STATUS, 0, reg.ACQ_FAULT_BITS)
+        commands.expect(reg.ACQ_LATE_TRIGGERS, 0)
+        commands.expect(reg.ACQ_RECORDS_TAKEN, self.records)
+
+    def finish(self, commands):
+        pass
+
+    def extra_checks(self, run):
+        words = checks.read_words(run.out / "rx_words.hex")
+        accepts = rates.read_accepts(run.out / "accepts.log")
+        sdram = rates.read_commands(run.out / "sdram_commands.log")
+        figures = rates.live_readout(words, accepts, sdram)
+        (run.out / "rates.txt").write_text(rates.summary(figures) + "\n")
+        return rates.check_live(figures)
+
+
+class LiveReadoutShortBursts(LiveReadout):
+    """The same with TXE_N open on 5 of every 16 clocks, also 125 MB/s."""
+    # a register reply can wait behind a data packet, 218 us at 3 words in 16 clocks
+    plusarg_list = ("+sdram_refresh_scale=1", "+usb_txe_stall=0", "+usb_txe_open=5", "+usb_txe_window=16",
+                    "+usb_reply_timeout_ns=400000", "+usb_accept_log=accepts.log",
+                    "+sdram_command_log=sdram_commands.log")
+    drain_ns = 6000000
+
+
+class ReadoutAfterStop(Case):
+    """One record of 1 MB at R = 8, read out once acquisition has stopped, against the
+    bridge's random flow control."""
+    group = "rates"
+    ratio = 8
+    pre = 16
+    post = 524288
+    records = 1
+    crc_stages = ()
+    slots = 1 << 20
+    time_limit_ns = 12.0e6
+    weight_us = 10000
+    plusarg_list = ("+sdram_refresh_scale=1", "+usb_accept_log=accepts.log",
+                    "+sdram_command_log=sdram_commands.log")
+
+    def script(self, commands):
+        self.bring_up(commands)
+        reg.arm(commands, records=1)
+        commands.wait(reg.fill_time_ns(self.ratio, self.pre))
+        commands.mark("software0")
+        reg.software_trigger(commands)
+        commands.mark("software0_done")
+        commands.wait(self.post * self.ratio * SAMPLE_NS)
+        commands.add("records", 1, "6000000")
+        commands.expect(reg.ACQ_STATUS, 0, reg.ACQ_FAULT_BITS)
+
+    def finish(self, commands):
+        pass
+
+    def extra_checks(self, run):
+        words = checks.read_words(run.out / "rx_words.hex")
+        accepts = rates.read_accepts(run.out / "accepts.log")
+        sdram = rates.read_commands(run.out / "sdram_commands.log")
+        figures = rates.readout_after_stop(words, accepts, sdram)
+        (run.out / "rates.txt").write_text(rates.summary(figures) + "\n")
+        return rates.check_readout(figures)
+
+
+class ReadoutHalfOpen(ReadoutAfterStop):
+    """The same with TXE_N open on 512 of every 1,024 clocks, the least that the bridge is
+    assumed to offer."""
+    plusarg_list = ("+sdram_refresh_scale=1", "+usb_txe_stall=0", "+usb_txe_open=512", "+usb_txe_window=1024",
+                    "+usb_accept_log=accepts.log", "+sdram_command_log=sdram_commands.log")
+
+
 CASES = {
     "stage_crcs": StageCrcs,
     "corrected": Corrected,
@@ -1610,6 +1709,10 @@ CASES = {
     "short_reset_usb": ShortResetUsb,
     "short_reset_memory": ShortResetMemory,
     "short_drift": ShortDrift,
+    "live_readout_r8": LiveReadout,
+    "live_readout_r8_short_bursts": LiveReadoutShortBursts,
+    "readout_after_stop": ReadoutAfterStop,
+    "readout_half_open": ReadoutHalfOpen,
 }
 SETS = {
     "short": ["stage_crcs", "corrected", "r8", "r16", "r4096", "ratio_change", "phase_a", "phase_b",
@@ -1621,6 +1724,8 @@ SETS = {
              "clock_stop_1ms", "fault_timing_stop", "fault_timing_training", "fault_timing_slip", "suspect_in_ring",
              "suspect_after_readout", "restart_phase", "restart_word_phase", "trigger_b_after_a", "trigger_ratios",
              "memory_crc", "usb_reset_pad"],
+    "rates": ["live_readout_r8", "live_readout_r8_short_bursts", "readout_after_stop",
+              "readout_half_open"],
 }
 AFTER = {"phase_b": "phase_a"}
 
