@@ -89,48 +89,16 @@ module dsp_correction (
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            offset_next         <= '0;
-            coefficients_next   <= {4{COEFFICIENTS_RESET}};
-            swap_pending        <= '0;
-            rb_ack              <= 1'b0;
-            rb_err              <= 1'b0;
-            rb_rdata            <= '0;
+            offset_next       <= '0;
+            coefficients_next <= {4{COEFFICIENTS_RESET}};
+            swap_pending      <= '0;
         end else begin
-            rb_ack   <= rb_sel;
-            rb_err   <= 1'b0;
-            rb_rdata <= '0;
-
-            // unmapped offsets answer with an error
-            if (rb_sel)
-                rb_err <= 1'b1;
-
             for (int s = 0; s < 4; s++) begin
-                if (rb_sel && rb_addr == 16'(256*s)) begin
-                    rb_err   <= 1'b0;
-                    rb_rdata <= {16'd0, offset_next[16*s +: 16]};
-                end
                 if (write_offset[s])
                     offset_next[16*s +: 16] <= write_data[18*s +: 16];
-                if (rb_sel && rb_addr == 16'(256*s + 8)) begin
-                    rb_err   <= 1'b0;
-                    rb_rdata <= {31'd0, swap_pending[s]};
-                end
-                if (rb_sel && rb_addr == 16'(256*s + 16)) begin
-                    rb_err   <= 1'b0;
-                    rb_rdata <= {16'd0, offset_active[16*s +: 16]};
-                end
-                for (int k = 0; k < 7; k++) begin
-                    if (rb_sel && rb_addr == 16'(256*s + 1 + k)) begin
-                        rb_err   <= 1'b0;
-                        rb_rdata <= {14'd0, coefficients_next[18*(7*s + k) +: 18]};
-                    end
+                for (int k = 0; k < 7; k++)
                     if (write_coefficient[7*s + k])
                         coefficients_next[18*(7*s + k) +: 18] <= write_data[18*s +: 18];
-                    if (rb_sel && rb_addr == 16'(256*s + 17 + k)) begin
-                        rb_err   <= 1'b0;
-                        rb_rdata <= {14'd0, coefficients_active[18*(7*s + k) +: 18]};
-                    end
-                end
             end
 
             // a swap waits for a flush unless no segment is open
@@ -140,6 +108,59 @@ module dsp_correction (
                 if (swap_write[s])
                     swap_pending[s] <= 1'b1;
             end
+        end
+    end
+
+    // Reads are answered in three clocks: the offset is decoded, then each slice picks
+    // its word, then the slice is chosen. The registers read sit at the filters across
+    // the die, and a one-clock answer did not close at 100 MHz.
+    logic        read_sel;
+    logic        read_hit;
+    logic [1:0]  read_slice;
+    logic [4:0]  read_field;
+    logic        pick_sel;
+    logic        pick_hit;
+    logic [1:0]  pick_slice;
+    logic [17:0] pick_word [4];
+
+    always_ff @(posedge clk) begin
+        read_sel   <= !reset && rb_sel;
+        read_hit   <= rb_addr[15:10] == 6'd0 && rb_addr[7:5] == 3'd0
+                      && (rb_addr[4:0] <= 5'd8 || rb_addr[4:3] == 2'b10);
+        read_slice <= rb_addr[9:8];
+        read_field <= rb_addr[4:0];
+    end
+
+    always_ff @(posedge clk) begin
+        pick_sel   <= !reset && read_sel;
+        pick_hit   <= read_hit;
+        pick_slice <= read_slice;
+        for (int s = 0; s < 4; s++) begin
+            pick_word[s] <= '0;
+            if (read_field == 5'd0)
+                pick_word[s] <= 18'(offset_next[16*s +: 16]);
+            if (read_field == 5'd8)
+                pick_word[s] <= 18'(swap_pending[s]);
+            if (read_field == 5'd16)
+                pick_word[s] <= 18'(offset_active[16*s +: 16]);
+            for (int k = 0; k < 7; k++) begin
+                if (read_field == 5'(1 + k))
+                    pick_word[s] <= coefficients_next[18*(7*s + k) +: 18];
+                if (read_field == 5'(17 + k))
+                    pick_word[s] <= coefficients_active[18*(7*s + k) +: 18];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            rb_ack   <= 1'b0;
+            rb_err   <= 1'b0;
+            rb_rdata <= '0;
+        end else begin
+            rb_ack   <= pick_sel;
+            rb_err   <= pick_sel && !pick_hit;
+            rb_rdata <= pick_sel && pick_hit ? 32'(pick_word[pick_slice]) : '0;
         end
     end
 
