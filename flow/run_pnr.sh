@@ -6,8 +6,11 @@ out=$3
 shift 3
 mkdir -p "$out"
 
-# a region per unit, the dsp block under its instance name
+# Regions for the DSP block only. The region-per-unit plan (flow/image_floorplan.py,
+# chosen with PNR_FLOORPLAN) routed more slowly on the same netlist, see the floorplan
+# chapter.
 export DSP_INSTANCE=dsp.
+floorplan=${PNR_FLOORPLAN:-flow/ooc_dsp_floorplan.py}
 export BRIDGE_CLOCK_OUT=$out/bridge_clock.json
 
 # A release run has no allow-fail option. A diagnostic run (PNR_ALLOW_FAIL=1) writes every
@@ -20,7 +23,7 @@ allow_fail=()
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$json" --lpf constraints/ellesmere.lpf \
-    --placer "${PNR_PLACER:-static}" --seed "$seed" --pre-place flow/image_floorplan.py \
+    --placer "${PNR_PLACER:-static}" --seed "$seed" --pre-place "$floorplan" \
     --post-route flow/bridge_clock.py \
     --router "${PNR_ROUTER:-router1}" --threads "${PNR_THREADS:-4}" "${allow_fail[@]}" "$@" \
     --report "$out/report.json" --detailed-timing-report \

@@ -5,7 +5,8 @@ PNR_DIR = $(BUILD)/pnr
 PNR_DIAGNOSTIC_DIR = $(BUILD)/pnr-diagnostic
 
 PNR_SUMMARY = $(PYTHON) scripts/pnr_summary.py
-PNR_INPUTS = $(SYNTH_JSON) constraints/ellesmere.lpf flow/run_pnr.sh flow/image_floorplan.py flow/bridge_clock.py
+PNR_INPUTS = $(SYNTH_JSON) constraints/ellesmere.lpf flow/run_pnr.sh flow/ooc_dsp_floorplan.py flow/image_floorplan.py \
+    flow/bridge_clock.py
 
 .PHONY: pnr pnr-seeds pnr-diagnostic
 RELEASE_TARGETS += pnr-seeds
