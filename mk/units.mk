@@ -28,6 +28,19 @@ $(UNITS_BUILD)/%.log: tests/unit/units/%.sv $(UNITS_SOURCES) units-force
 	grep -E "^(PASS|FAIL)" $@ | tail -n 1
 	grep -q '^PASS' $@
 
+# The stage CRC testbench runs in Verilator, because Icarus took about a quarter of an
+# hour on its vectors against a quarter of a second here.
+UNITS_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2
+UNITS_VERILATED := stage_crc_tb
+
+$(UNITS_BUILD)/stage_crc_tb.log: tests/unit/units/stage_crc_tb.sv $(UNITS_SOURCES) units-force
+	mkdir -p $(UNITS_BUILD)
+	$(UNITS_VERILATOR) --Mdir $(UNITS_BUILD)/stage_crc_tb.obj --top-module stage_crc_tb -o stage_crc_tb \
+	    $< $(MISC_SOURCES) $(UNITS_COMMON) > $(UNITS_BUILD)/stage_crc_tb.build.log 2>&1
+	$(UNITS_BUILD)/stage_crc_tb.obj/stage_crc_tb > $@
+	grep -E "^(PASS|FAIL)" $@ | tail -n 1
+	grep -q '^PASS' $@
+
 # each copy has one planted fault that its testbench must report
 UNITS_MUTANTS := histogram_forward trigger_shorter crc_first_bits spi_bit_order crc_engine_stage \
     crc_trailing_lanes crc_following_start
@@ -54,10 +67,16 @@ $(UNITS_BUILD)/mutants/%.log: units-force
 	mkdir -p $(UNITS_BUILD)/mutants/$*
 	sed "$(wordlist 3,99,$(MUTANT_$*))" $(word 1,$(MUTANT_$*)) > $(UNITS_BUILD)/mutants/$*/$(notdir $(word 1,$(MUTANT_$*)))
 	! cmp -s $(word 1,$(MUTANT_$*)) $(UNITS_BUILD)/mutants/$*/$(notdir $(word 1,$(MUTANT_$*)))
-	iverilog -g2012 -o $(UNITS_BUILD)/mutants/$*/test.vvp tests/unit/units/$(word 2,$(MUTANT_$*)).sv \
-	    $(filter-out $(word 1,$(MUTANT_$*)),$(UNITS_SOURCES)) \
-	    $(UNITS_BUILD)/mutants/$*/$(notdir $(word 1,$(MUTANT_$*))) $(UNITS_COMMON)
-	vvp -n $(UNITS_BUILD)/mutants/$*/test.vvp > $@
+	$(if $(filter $(word 2,$(MUTANT_$*)),$(UNITS_VERILATED)), \
+	    $(UNITS_VERILATOR) --Mdir $(UNITS_BUILD)/mutants/$*/obj --top-module $(word 2,$(MUTANT_$*)) -o test \
+	        tests/unit/units/$(word 2,$(MUTANT_$*)).sv $(filter-out $(word 1,$(MUTANT_$*)),$(MISC_SOURCES)) \
+	        $(UNITS_BUILD)/mutants/$*/$(notdir $(word 1,$(MUTANT_$*))) $(UNITS_COMMON) \
+	        > $(UNITS_BUILD)/mutants/$*/build.log 2>&1 && \
+	    $(UNITS_BUILD)/mutants/$*/obj/test > $@, \
+	    iverilog -g2012 -o $(UNITS_BUILD)/mutants/$*/test.vvp tests/unit/units/$(word 2,$(MUTANT_$*)).sv \
+	        $(filter-out $(word 1,$(MUTANT_$*)),$(UNITS_SOURCES)) \
+	        $(UNITS_BUILD)/mutants/$*/$(notdir $(word 1,$(MUTANT_$*))) $(UNITS_COMMON) && \
+	    vvp -n $(UNITS_BUILD)/mutants/$*/test.vvp > $@)
 	grep -q '^FAIL $(word 2,$(MUTANT_$*))' $@
 	@echo "mutant $* reported: $$(grep -m1 '^FAIL' $@)"
 
