@@ -149,21 +149,60 @@ capture-unit-mutant:
 	! $(CAPTURE_BUILD)/mutant_calibrating/obj/capture_tb +calibrate > $(CAPTURE_BUILD)/mutant_calibrating/capture_tb.log 2>&1
 	grep -q 'calibrating status out of step' $(CAPTURE_BUILD)/mutant_calibrating/capture_tb.log
 	@echo "capture-unit-mutant: calibrating held a clock past the end of parking rejected"
+	mkdir -p $(CAPTURE_BUILD)/mutant_check
+	sed -e 's/checking   <= check_enable;/checking   <= 1'"'"'b0;/' \
+	    rtl/capture/capture_sync.sv > $(CAPTURE_BUILD)/mutant_check/capture_sync.sv
+	! cmp -s rtl/capture/capture_sync.sv $(CAPTURE_BUILD)/mutant_check/capture_sync.sv
+	$(VERILATOR_SIM) --top-module capture_tb -Mdir $(CAPTURE_BUILD)/mutant_check/obj -o capture_tb \
+	    tests/unit/capture/capture_tb.sv $(filter-out rtl/capture/capture_sync.sv,$(CAPTURE_SOURCES)) \
+	    $(CAPTURE_BUILD)/mutant_check/capture_sync.sv $(COMMON_SOURCES) $(PRIM_SOURCES) \
+	    > $(CAPTURE_BUILD)/mutant_check/build.log 2>&1
+	! $(CAPTURE_BUILD)/mutant_check/obj/capture_tb > $(CAPTURE_BUILD)/mutant_check/capture_tb.log 2>&1
+	grep -q 'one-cycle slip flagged after' $(CAPTURE_BUILD)/mutant_check/capture_tb.log
+	@echo "capture-unit-mutant: SYNC launched once a tick only rejected on the slip time"
 
-# a reader that reads in FILL whatever the fifo level must trip its read check
-capture-assert-mutant:
-	mkdir -p $(CAPTURE_BUILD)/assert_mutant
-	sed -e "s/&& (fifo_level > LEVEL_WIDTH'(1) || (fifo_level != '0 && !fifo_read));/;/" \
-	    -e "s/FILL:    read_wanted = fifo_read ? stream_read : fill_ready;/FILL:    read_wanted = 1'b1;/" \
-	    rtl/capture/capture_reader.sv > $(CAPTURE_BUILD)/assert_mutant/capture_reader.sv
-	test "$$(diff rtl/capture/capture_reader.sv $(CAPTURE_BUILD)/assert_mutant/capture_reader.sv | grep -c '^>')" = 2
-	$(VERILATOR_SIM) --top-module capture_tb -Mdir $(CAPTURE_BUILD)/assert_mutant/obj -o capture_tb \
-	    tests/unit/capture/capture_tb.sv $(filter-out rtl/capture/capture_reader.sv,$(CAPTURE_SOURCES)) \
-	    $(CAPTURE_BUILD)/assert_mutant/capture_reader.sv $(COMMON_SOURCES) $(PRIM_SOURCES) \
-	    > $(CAPTURE_BUILD)/assert_mutant/build.log 2>&1
-	! $(CAPTURE_BUILD)/assert_mutant/obj/capture_tb > $(CAPTURE_BUILD)/assert_mutant/capture_tb.log 2>&1
-	grep -q 'read issued to an empty fifo' $(CAPTURE_BUILD)/assert_mutant/capture_tb.log
-	@echo "capture-assert-mutant: read to an empty fifo caught"
+# each simulation check must fail once on a planted fault: a reader that reads in FILL
+# whatever the fifo level, a reader without the level guard (the stimulus stops a clock
+# while the reader streams unaligned), a hold decision that ignores leave (the
+# calibration leaves the stream with markers in the window) and a centre scan enable
+# that drops a clock early
+ASSERT_MUTANTS := fill guard hold train
+ASSERT_MUTANT_fill_FILE := capture_reader
+ASSERT_MUTANT_fill_SED := -e "s/&& (fifo_level > LEVEL_WIDTH'(1) || (fifo_level != '0 && !fifo_read));/;/" \
+	-e "s/FILL:    read_wanted = fifo_read ? stream_read : fill_ready;/FILL:    read_wanted = 1'b1;/"
+ASSERT_MUTANT_fill_LINES := 2
+ASSERT_MUTANT_fill_ARGS :=
+ASSERT_MUTANT_fill_MESSAGE := read issued to an empty fifo
+ASSERT_MUTANT_guard_FILE := capture_reader
+ASSERT_MUTANT_guard_SED := -e "s/&& (fifo_level > LEVEL_WIDTH'(1) || (fifo_level != '0 && !fifo_read));/;/"
+ASSERT_MUTANT_guard_LINES := 1
+ASSERT_MUTANT_guard_ARGS :=
+ASSERT_MUTANT_guard_MESSAGE := read issued to an empty fifo
+ASSERT_MUTANT_hold_FILE := capture_reader
+ASSERT_MUTANT_hold_SED := -e "s/assign hold_next       = ready_next && join_enable && !leave && in_window_ahead;/assign hold_next = ready_next \&\& join_enable \&\& in_window_ahead;/"
+ASSERT_MUTANT_hold_LINES := 1
+ASSERT_MUTANT_hold_ARGS := +calibrate
+ASSERT_MUTANT_hold_MESSAGE := hold decision not foreseen
+ASSERT_MUTANT_train_FILE := capture_train
+ASSERT_MUTANT_train_SED := -e "s/(state == CENTRE && position != 3'd7);/(state == CENTRE \&\& position != 3'd6);/"
+ASSERT_MUTANT_train_LINES := 1
+ASSERT_MUTANT_train_ARGS :=
+ASSERT_MUTANT_train_MESSAGE := scan enables out of step
+
+capture-assert-mutant: $(addprefix capture-assert-mutant-,$(ASSERT_MUTANTS))
+
+capture-assert-mutant-%:
+	mkdir -p $(CAPTURE_BUILD)/assert_$*
+	sed $(ASSERT_MUTANT_$*_SED) rtl/capture/$(ASSERT_MUTANT_$*_FILE).sv > $(CAPTURE_BUILD)/assert_$*/$(ASSERT_MUTANT_$*_FILE).sv
+	test "$$(diff rtl/capture/$(ASSERT_MUTANT_$*_FILE).sv $(CAPTURE_BUILD)/assert_$*/$(ASSERT_MUTANT_$*_FILE).sv \
+	    | grep -c '^>')" = $(ASSERT_MUTANT_$*_LINES)
+	$(VERILATOR_SIM) --top-module capture_tb -Mdir $(CAPTURE_BUILD)/assert_$*/obj -o capture_tb \
+	    tests/unit/capture/capture_tb.sv $(filter-out rtl/capture/$(ASSERT_MUTANT_$*_FILE).sv,$(CAPTURE_SOURCES)) \
+	    $(CAPTURE_BUILD)/assert_$*/$(ASSERT_MUTANT_$*_FILE).sv $(COMMON_SOURCES) $(PRIM_SOURCES) \
+	    > $(CAPTURE_BUILD)/assert_$*/build.log 2>&1
+	! $(CAPTURE_BUILD)/assert_$*/obj/capture_tb $(ASSERT_MUTANT_$*_ARGS) > $(CAPTURE_BUILD)/assert_$*/capture_tb.log 2>&1
+	grep -q '$(ASSERT_MUTANT_$*_MESSAGE)' $(CAPTURE_BUILD)/assert_$*/capture_tb.log
+	@echo "capture-assert-mutant: $* fault caught by '$(ASSERT_MUTANT_$*_MESSAGE)'"
 
 # the whole top in four-state Icarus: resets release and no control output is unknown
 capture-top-smoke:

@@ -38,8 +38,10 @@ Alignment and numbering
 -----------------------
 
 SYNC is launched on both sides a fixed number of DSP clocks after a rising tick, when
-SYNC_ENABLE is set, and is held high for 16 clocks. The clock count of the launch is
-recorded. The DSP clock count, which LAUNCH_COUNT and TICK_COUNT report and the external
+SYNC_ENABLE is set, and is held high for 16 clocks. Once D is valid, SYNC is also launched
+between ticks (check launches, described under Checks and faults), so that a marker slip
+is seen within the required time whatever the tick period. The clock count of every
+launch is recorded. The DSP clock count, which LAUNCH_COUNT and TICK_COUNT report and the external
 trigger uses, starts counting one clock after the unit's DSP reset is released. Each
 reader measures the clock on which a marker leaves its FIFO relative to that launch.
 
@@ -138,8 +140,47 @@ slices last passed a clock-monitor window, the last sample of the last aligned c
 no fault, and the last sample of the clock on which the first slice passed the marker of
 the latest launch at which all four passed. A slice that joins or rejoins does not pass
 its first marker, because it was placed there, so good_ts moves again only at the
-following launch. In normal operation good_ts trails the stream by up to one tick, and it
-does not move while the stream is broken.
+following launch. In normal operation good_ts trails the stream by up to one launch gap
+(G below), and it does not move while the stream is broken.
+
+Check launches
+--------------
+
+A marker is checked only at a launch, so the launch rate sets how late a one-sample slip
+is seen. While D is valid, a check launch follows 128 DSP clocks after the previous
+launch, tick or check, or D + 80 clocks after it when that is longer. Two launches are
+always at least D + 80 clocks apart, because each reader holds only the target of the
+latest launch and its marker must have been checked before the next launch moves that
+target. The 80 clocks cover an OFFSET of up to 127 slice samples and the registers
+between the launch and the check. Check launches pause while the next tick is due within
+D + 88 clocks, taking the last interval between tick edges as the tick period, so a
+steady tick is launched at its fixed delay. A tick that still comes less than D + 80
+clocks after a check launch is launched once that spacing has passed. A check launch
+counts as a launch for the marker check, D, numbering, the launch marker pair, the SYNC
+probe, the calibration sweep and the bit phase search, but TICK_INTERVAL and TICK_OFFSET
+are taken from the markers of tick launches only.
+
+The worst case follows from the longest gap G between two launches. A check launch that
+finds the tick due waits at most D + 88 clocks and two pipeline clocks for it, so
+
+::
+
+   G ≤ max(128, D + 80) + D + 90 clocks
+
+A slip that comes after the marker of launch k has left the converter is seen by the
+marker of launch k + 1. That marker is checked at its marker clock, D clocks after the
+launch plus OFFSET/2, and the fault output rises 8 clocks later. The marker of launch k
+leaves the converter after launch k, so the slip is flagged at most
+
+::
+
+   G + D + 8 + |OFFSET|/2 clocks
+
+after it. With OFFSET within one sample this is 128 + 2·D + 99 clocks for D up to 48,
+which is 3.2 µs at D = 48, and 3·D + 179 clocks above that. The required 10 µs
+(1,000 clocks) therefore holds for any D up to 273 clocks. D is the SYNC path, the
+converter latency, the FIFO fill and ALIGN_MARGIN together, and is 36 clocks in the unit
+testbench. A larger D keeps every check but can flag a slip later than 10 µs.
 
 SYNC calibration
 ----------------
@@ -150,8 +191,9 @@ the aligned stream (a SYNC probe in progress on that side is abandoned and runs 
 afterwards), sets the delay to 0 and steps it by CAL_STEP taps up to 127. At each
 setting the marker positions of both slices are recorded over CAL_TICKS launches. A setting
 is stable when both slices reported a marker at every launch and the positions did not
-change. The delay is parked at the centre of the longest run of stable settings with the
-same positions. If no setting is stable the previous delay is restored and
+change. Check launches count as launches here, so while D is valid a setting takes less
+than CAL_TICKS tick periods. The delay is parked at the centre of the longest run of
+stable settings with the same positions. If no setting is stable the previous delay is restored and
 CALIBRATION_FAILED is set. The slices rejoin at the next launch. Markers may move during
 the sweep without a fault.
 
@@ -231,12 +273,14 @@ value.
      - TICK_INTERVAL
      - r
      - 0
-     - Slice samples between the last two markers seen at the FIFO output.
+     - Slice samples between the markers of the last two tick launches seen at the FIFO
+       output.
    * - 0x08
      - TICK_OFFSET
      - r
      - 0
-     - Slice samples from the last tick seen in the DSP clock to the last marker.
+     - Slice samples from the last tick seen in the DSP clock to the marker of the last
+       tick launch.
    * - 0x09
      - MARKER_POSITION
      - r

@@ -102,7 +102,10 @@ module capture #(
     logic [63:0]     tick_count;
     logic            tick_ahead;
     logic            launch_ahead;
+    logic            launch_tick_ahead;
     logic            launch_pulse;
+    logic            delay_valid;
+    logic [15:0]     align_delay;
     logic [3:0]      marker_seen;
     logic [4*16-1:0] marker_position;
     logic [3:0]      probe_request;
@@ -119,10 +122,13 @@ module capture #(
         .tick_in            (tick_in),
         .sync_pad           (adc_sync),
         .sync_enable        (sync_enable),
+        .check_enable       (delay_valid),
+        .align_delay        (align_delay),
         .clock_count        (unit_clock),
         .tick_pulse         (tick_pulse),
         .tick_ahead         (tick_ahead),
         .launch_ahead       (launch_ahead),
+        .launch_tick_ahead  (launch_tick_ahead),
         .tick_count         (tick_count),
         .launch_pulse       (launch_pulse),
         .launch_count       (launch_count),
@@ -143,8 +149,6 @@ module capture #(
     );
 
     // alignment delay from launch to marker clock, measured once
-    logic        delay_valid;
-    logic [15:0] align_delay;
     logic        measuring;
     logic [9:0]  measure_timer;
     logic        measure_start;
@@ -459,6 +463,8 @@ module capture #(
         logic        slice_tick_edge;
         logic        slice_launch_edge;
         logic        slice_launch_pulse;
+        logic        slice_tick_launch_edge;
+        logic        slice_launch_tick;
 
         (* keep *) always_ff @(posedge clk_dsp or posedge rst_slices[s]) begin
             if (rst_slices[s]) begin
@@ -469,14 +475,19 @@ module capture #(
                 slice_tick_edge    <= 1'b0;
                 slice_launch_edge  <= 1'b0;
                 slice_launch_pulse <= 1'b0;
+                slice_tick_launch_edge <= 1'b0;
+                slice_launch_tick      <= 1'b0;
             end else begin
                 slice_clock        <= slice_clock + 1'b1;
                 slice_window_end   <= slice_clock[7:0] == 8'hFF;
                 slice_tick_edge    <= tick_ahead;
                 slice_launch_edge  <= launch_ahead;
                 slice_launch_pulse <= slice_launch_edge;
-                if (slice_launch_edge)
-                    slice_launch <= slice_clock;
+                slice_tick_launch_edge <= launch_tick_ahead;
+                if (slice_launch_edge) begin
+                    slice_launch      <= slice_clock;
+                    slice_launch_tick <= slice_tick_launch_edge;
+                end
                 if (slice_tick_edge)
                     slice_tick <= slice_clock[30:0];
             end
@@ -518,6 +529,7 @@ module capture #(
             .clock_low       (slice_clock),
             .launch_clock    (slice_launch),
             .launch_pulse    (slice_launch_pulse),
+            .launch_tick     (slice_launch_tick),
             .align_delay     (align_delay),
             .tick_clock      (slice_tick),
             .rst_slice       (rst_slice[s]),

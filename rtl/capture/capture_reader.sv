@@ -18,6 +18,7 @@ module capture_reader #(
     input  logic [31:0]            clock_low,
     input  logic [31:0]            launch_clock,
     input  logic                   launch_pulse,
+    input  logic                   launch_tick,
     input  logic [15:0]            align_delay,
     input  logic signed [7:0]      offset,
     input  logic [30:0]            tick_clock,
@@ -501,6 +502,9 @@ module capture_reader #(
             if (report_held) begin
                 marker_position    <= 16'(marker_sample - {launch_clock[30:0], 1'b0});
                 marker_need        <= 16'(report_clock + 32'(report_extra) - launch_clock - 32'(offset_held >>> 1));
+            end
+            // only the markers of tick launches measure the tick
+            if (report_held && launch_tick) begin
                 tick_interval      <= marker_sample - last_marker_sample;
                 tick_offset        <= marker_sample - {tick_clock, 1'b0};
                 last_marker_sample <= marker_sample;

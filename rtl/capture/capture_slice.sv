@@ -23,6 +23,7 @@ module capture_slice #(
     input  logic [31:0]        clock_low,
     input  logic [31:0]        launch_clock,
     input  logic               launch_pulse,
+    input  logic               launch_tick,
     input  logic [15:0]        align_delay,
     input  logic [30:0]        tick_clock,
 
@@ -270,6 +271,7 @@ module capture_slice #(
         .clock_low       (clock_low),
         .launch_clock    (launch_clock),
         .launch_pulse    (launch_pulse),
+        .launch_tick     (launch_tick),
         .align_delay     (delay_in),
         .offset          (offset_in),
         .tick_clock      (tick_clock),

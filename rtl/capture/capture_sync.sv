@@ -1,5 +1,8 @@
 module capture_sync #(
-    parameter int SYNC_WIDTH = 16
+    parameter int SYNC_WIDTH    = 16,
+    parameter int CHECK_PERIOD  = 128,
+    parameter int CHECK_GUARD   = 80,
+    parameter int TICK_SLACK    = 8
 ) (
     input  logic            clk,
     input  logic            rst,
@@ -8,11 +11,14 @@ module capture_sync #(
     output logic [1:0]      sync_pad,
 
     input  logic            sync_enable,
+    input  logic            check_enable,
+    input  logic [15:0]     align_delay,
     input  logic [63:0]     clock_count,
 
     output logic            tick_pulse,
     output logic            tick_ahead,
     output logic            launch_ahead,
+    output logic            launch_tick_ahead,
     output logic [63:0]     tick_count,
     output logic            launch_pulse,
     output logic [63:0]     launch_count,
@@ -40,30 +46,103 @@ module capture_sync #(
     // copies of the counts on the same clock as tick_count and launch_count.
     logic tick_level;
     logic tick_early;
+    logic tick_rise;
     logic tick_edge;
     logic launch_edge;
+    logic launch_next;
+    logic tick_launch_next;
 
     cdc_sync tick_sync (.clk(clk), .d(tick_in), .q(tick_early));
 
+    assign tick_rise = tick_early && !tick_level;
+
+    // check launches. While D is valid a launch also follows CHECK_PERIOD clocks after
+    // the last one, so a marker slip is seen within microseconds whatever the tick
+    // period. Launches stay D + CHECK_GUARD clocks apart, so each marker has passed its
+    // check before the next launch moves the readers' target. Check launches pause
+    // when the next tick is due within that spacing, and a tick that still comes too
+    // close to a check launch is launched once the spacing has passed.
+    logic [16:0] spacing;
+    logic [16:0] check_span;
+    logic [16:0] since_launch;
+    logic [31:0] since_tick;
+    logic [31:0] until_tick;
+    logic        spacing_passed;
+    logic        check_passed;
+    logic        tick_near;
+    logic        tick_waiting;
+    logic        checking;
+
+    assign tick_launch_next = (tick_rise || tick_waiting) && sync_enable
+                              && (!checking || (spacing_passed && !launch_ahead));
+    assign launch_next      = tick_launch_next
+                              || (checking && sync_enable && check_passed && !tick_near && !launch_ahead
+                                  && !tick_rise && !tick_waiting);
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            tick_level   <= 1'b0;
-            tick_ahead   <= 1'b0;
-            launch_ahead <= 1'b0;
-            tick_edge    <= 1'b0;
-            launch_edge  <= 1'b0;
-            tick_pulse   <= 1'b0;
-            tick_count   <= '0;
-            launch_pulse <= 1'b0;
-            launch_count <= '0;
+            spacing        <= '0;
+            check_span     <= '0;
+            since_launch   <= '0;
+            since_tick     <= '0;
+            until_tick     <= '0;
+            spacing_passed <= 1'b0;
+            check_passed   <= 1'b0;
+            tick_near      <= 1'b0;
+            tick_waiting   <= 1'b0;
+            checking       <= 1'b0;
         end else begin
-            tick_level   <= tick_early;
-            tick_ahead   <= tick_early && !tick_level;
-            launch_ahead <= tick_early && !tick_level && sync_enable;
-            tick_edge    <= tick_ahead;
-            launch_edge  <= launch_ahead;
-            tick_pulse   <= tick_edge;
-            launch_pulse <= launch_edge;
+            spacing    <= 17'(align_delay) + 17'(CHECK_GUARD);
+            check_span <= spacing > 17'(CHECK_PERIOD) ? spacing : 17'(CHECK_PERIOD);
+            checking   <= check_enable;
+
+            if (launch_next)
+                since_launch <= '0;
+            else if (since_launch != '1)
+                since_launch <= since_launch + 1'b1;
+            spacing_passed <= since_launch >= spacing;
+            check_passed   <= since_launch >= check_span;
+
+            // the tick period is taken as the last interval between tick edges
+            if (tick_rise) begin
+                since_tick <= 32'd1;
+                until_tick <= since_tick;
+            end else begin
+                if (since_tick != '1)
+                    since_tick <= since_tick + 1'b1;
+                if (until_tick != '0)
+                    until_tick <= until_tick - 1'b1;
+            end
+            tick_near <= until_tick != '0 && until_tick <= 32'(spacing) + 32'(TICK_SLACK);
+
+            if (tick_launch_next || !sync_enable)
+                tick_waiting <= 1'b0;
+            else if (tick_rise)
+                tick_waiting <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            tick_level        <= 1'b0;
+            tick_ahead        <= 1'b0;
+            launch_ahead      <= 1'b0;
+            launch_tick_ahead <= 1'b0;
+            tick_edge         <= 1'b0;
+            launch_edge       <= 1'b0;
+            tick_pulse        <= 1'b0;
+            tick_count        <= '0;
+            launch_pulse      <= 1'b0;
+            launch_count      <= '0;
+        end else begin
+            tick_level        <= tick_early;
+            tick_ahead        <= tick_rise;
+            launch_ahead      <= launch_next;
+            launch_tick_ahead <= tick_launch_next;
+            tick_edge         <= tick_ahead;
+            launch_edge       <= launch_ahead;
+            tick_pulse        <= tick_edge;
+            launch_pulse      <= launch_edge;
             if (tick_edge)
                 tick_count <= clock_count;
             if (launch_edge)

@@ -355,6 +355,15 @@ module capture_tb;
         end
 
         if (!calibrate_case) begin
+            // a 300 ns clock stop on slice 0 while its reader streams unaligned, so the
+            // fifo runs down to one entry and then to none under a reader that keeps
+            // reading
+            #3000;
+            clock_stopped[0] = 1'b1;
+            #300;
+            clock_stopped[0] = 1'b0;
+            #12000;
+
             // normal data, SYNC on, alignment at the second launch
             training_mode = '0;
             write_register(0, 8'h20, 32'h0002_0401);
@@ -403,7 +412,10 @@ module capture_tb;
             end
             #(2.0 * TICK_PERIOD);
 
-            // one data clock cycle lost on slice 2
+            // one data clock cycle lost on slice 2, 2 us after a tick, once the tick's
+            // markers have passed. The faults chapter allows 10 us.
+            @(posedge tick_in);
+            #2000;
             fault_time = -1.0;
             stop_time  = $realtime;
             skip_cycles[2] = 1;
@@ -411,6 +423,9 @@ module capture_tb;
                 @(negedge clk_dsp);
             if (fault_time < 0.0) begin
                 $display("error: one-cycle slip not flagged");
+                errors++;
+            end else if (fault_time - stop_time > 10000.0) begin
+                $display("error: one-cycle slip flagged after %0.0f ns", fault_time - stop_time);
                 errors++;
             end
             wait_valid(12.0 * TICK_PERIOD, "after the slip");
