@@ -57,10 +57,13 @@ cascade status and in the record directory.
 Marker slips
 ------------
 
-After SYNC calibration each marker must sit at its calibrated position on each tick. A
-displacement of even one sample faults the slice, because a lost data-clock cycle moves
-that slice by one sample and would otherwise leave it 5 ns out of place in all later
-records. Before the slice rejoins, the SYNC launch delay of its side is stepped by
+After SYNC calibration each marker must sit at its calibrated position at each SYNC
+launch. A displacement of even one sample faults the slice, because a lost data-clock
+cycle moves that slice by one sample and would otherwise leave it 5 ns out of place in
+all later records. A slip is seen only by the marker of the next launch, so SYNC is also
+launched between ticks, at least every few microseconds. The capture chapter gives the
+rule and derives the worst case, which stays within 10 µs as long as the launch to marker
+delay D is at most 273 DSP clocks. Before the slice rejoins, the SYNC launch delay of its side is stepped by
 a set number of taps (CAL_STEP) to either side of its parked value, for one launch
 each:
 

@@ -156,14 +156,13 @@ Function and verification
      - After a fault, retraining reuses the stored lane delays and bit rotations. Since
        commit b2a4cff a slice that streams through a launch period without a marker shifts
        all its lanes by one bit, which recovers a converter restart that moves the bit
-       phase (a word phase change is taken up by the marker alignment). This was run only
-       in a variant of the capture unit testbench that was not committed, in which
-       converter 1 restarts after a 2 µs stop with its data clock inverted: the stream
-       was valid again 24 µs after the restart, and without the search it was not valid
-       within 144 µs. No committed test covers it. While the input is held in overrange
-       the search can stop on the overrange flag taken for a marker.
-       ``restart_phase`` and ``restart_word_phase`` failed on commit 81278a2, before the
-       search.
+       phase (a word phase change is taken up by the marker alignment). While the input is
+       held in overrange the search can stop on the overrange flag taken for a marker.
+       ``restart_phase`` and ``restart_word_phase`` failed until the converter model's
+       restart shift was fixed (F29). With it, and with the check launches of the capture
+       chapter, all four slices were aligned again 14.3 µs and 11.9 µs after the converter
+       reset (1 µs stop included), with only the level fault recorded, and the next record
+       matched the model.
 
    * - F10
      - Fixed. An acceptance in the clock of an asynchronous USB reset was lost to the count
@@ -268,12 +267,14 @@ Function and verification
        fails as F1 says, so that failure comes with the calibration. It has not been
        diagnosed further.
    * - F25
-     - A one-sample slip is seen only by the marker check at the next SYNC launch, so it
-       is flagged up to one tick period after it. ``fault_timing_slip`` slips each slice
-       after calibration at 1, 6, 11 and 16 µs after a tick (20 µs period) and reads the
-       faulted bit in housekeeping STATUS after 0.66, 15.0, 10.3 and 4.9 µs (commit
-       36ba64c), against the 10 µs of the faults chapter. The requirements name only clock stops and failed training. After
-       the slip at 6 µs slice 1 took 1.2 ms to align again.
+     - Fixed. A one-sample slip was seen only by the marker check at the next SYNC launch,
+       so it was flagged up to one tick period after it. While D is valid, SYNC is now also
+       launched between ticks (capture chapter, check launches). ``fault_timing_slip``
+       slips each slice after calibration at 1, 6, 11 and 16 µs after a tick (20 µs
+       period). Housekeeping STATUS showed the fault after 20.84, 15.04, 10.70 and 5.38 µs
+       on commit 77bc10c and after 1.56, 1.88, 2.89 and 1.61 µs on commit bc6967e (poll
+       interval included). The 10 µs bound holds only for a launch to marker delay D of up
+       to 273 DSP clocks (see F34).
    * - F26
      - The suspect walk stops at the oldest record still in the ring (acquisition
        chapter), so a record read out before the fault is never flagged, while the faults
@@ -298,7 +299,11 @@ Function and verification
        RAM from the testbench, and ``fault_timing_training`` takes the end of the sweep
        from a probe of the capture unit, so both depend on RTL signal names.
        ``restart_word_phase`` and ``restart_phase`` model a restart only as a whole-bit
-       delay of the data lanes against an unchanged data clock.
+       delay of the data lanes against an unchanged data clock. That delay was an
+       intra-assignment delay of 5 and 7.5 ns, which Verilator runs by holding the lane
+       process for the whole delay, so the bit edges in between were dropped and the lanes
+       carried garbled bits with no marker. The converter model now takes the shift from a
+       bit history and rejects a lane skew of a bit or more.
    * - F30
      - The domain reset cases offer a request at the bridge in the first clock after each
        reset. For the DSP, memory and slice domains the access reaches the domain only
@@ -322,13 +327,20 @@ Function and verification
        is not covered by the commit rule; the clock-loss path stops the strobes before the
        PLL is reset.
    * - F33
-     - The capture reader has two simulation checks and the training one. Only the
-       reader's check that every read finds an entry has been seen to fail on a planted
-       fault (``capture-assert-mutant``). The check that the hold decision was foreseen a
-       clock ahead and the training's check of its scan enables have not, and a planted
-       fault that only drops the reader's level guard passed the capture unit test
-       unnoticed, because its stimulus never lets a streaming FIFO run down to one entry.
-
+     - Fixed. Each simulation check of the capture reader and the training is seen to fail
+       once on a planted fault in ``capture-assert-mutant``: a reader that reads in FILL
+       whatever the level and one without the level guard (read to an empty FIFO), a hold
+       decision that ignores leave (hold decision not foreseen, in the calibration run)
+       and a centre scan enable that ends a clock early (scan enables out of step). The
+       capture unit testbench now stops slice 0's clock for 300 ns while its reader streams
+       unaligned, which lets the FIFO run down to one entry and then to none.
+   * - F34
+     - Check launches keep two launches at least D + 80 clocks apart, so the worst slip
+       delay grows as 3·D + 179 clocks above D = 48 and passes 10 µs for D above 273
+       clocks. D is 36 clocks in the capture unit testbench. Nothing flags a D above the
+       bound. A tick that comes less than D + 80 clocks after a check launch (an irregular
+       tick, or the second tick after a DSP reset, before a tick period has been measured) is launched late by up to that spacing,
+       which TICK_OFFSET then shows. No test drives an irregular tick.
 
 Budgets and interfaces
 ----------------------

@@ -83,8 +83,11 @@ module adc_model #(
     if ($value$plusargs(key, value)) seed = value;
     for (int l = 0; l < 8; l++)
       lane_skew[l] = plus_real($sformatf("adc%0d_skew%0d_ps", SLICE, l), 0.0) / 1000.0;
-    for (int l = 0; l < 8; l++)
+    // a skew of a bit or more would drop bit edges, as for the restart shift below
+    for (int l = 0; l < 8; l++) begin
       if (lane_skew[l] < 0.0) $fatal(1, "adc%0d: lane skew must not be negative", SLICE);
+      if (lane_skew[l] >= BIT_PERIOD) $fatal(1, "adc%0d: lane skew must stay below one bit", SLICE);
+    end
 
     test_mode_default = 8'h00;
     key = $sformatf("adc%0d_test_default=%%h", SLICE);
@@ -142,17 +145,30 @@ module adc_model #(
   endtask
 
   // A restart may move the serializer against the data clock by whole bits, which
-  // changes both the bit order at the data clock edges and the word pairing.
-  real restart_shift;
-  real data_shift;
+  // changes both the bit order at the data clock edges and the word pairing. The lanes
+  // then send the bits of shift_bits bit periods earlier. The shift is taken from a bit
+  // history rather than a delay, because Verilator holds a process for the whole of an
+  // intra-assignment delay and would drop the bit edges that come in the meantime.
+  localparam int HISTORY = 32;
+  int restart_bits;
+  int shift_bits;
+  logic [7:0] lane_history [0:HISTORY-1];
   initial begin
-    restart_shift = plus_real($sformatf("adc%0d_restart_bits", SLICE), 0.0) * BIT_PERIOD;
-    data_shift = 0.0;
+    restart_bits = int'(plus_real($sformatf("adc%0d_restart_bits", SLICE), 0.0));
+    shift_bits = 0;
+    for (int i = 0; i < HISTORY; i++) lane_history[i] = 8'h00;
   end
+
+  task automatic send_bits(input logic [7:0] bits);
+    for (int i = HISTORY - 1; i > 0; i--) lane_history[i] = lane_history[i - 1];
+    lane_history[0] = bits;
+    lane_raw = lane_history[shift_bits];
+  endtask
 
   task automatic range_reset(input real duration);
     stop_clock(duration);
-    data_shift = data_shift + restart_shift;
+    shift_bits = shift_bits + restart_bits;
+    if (shift_bits < 0 || shift_bits >= HISTORY) $fatal(1, "adc%0d: restart shift of %0d bits", SLICE, shift_bits);
     test_mode = test_mode_default;
     scratch = 8'h00;
     if (log_file != 0) $fwrite(log_file, "reset %0d %0.3f %0.3f\n", SLICE, stop_from, stop_until);
@@ -295,7 +311,7 @@ module adc_model #(
   end
 
   for (genvar l = 0; l < 8; l++) begin : lanes
-    always @(lane_raw[l]) data[l] <= #(lane_skew[l] + data_shift) lane_raw[l];
+    always @(lane_raw[l]) data[l] <= #(lane_skew[l]) lane_raw[l];
   end
   always @(dclk_raw) dclk <= dclk_raw;
 
@@ -306,6 +322,7 @@ module adc_model #(
     longint slot;
     real launch;
     logic [15:0] word;
+    logic [7:0] bits;
     #0;
     slot = 0;
     forever begin
@@ -326,10 +343,12 @@ module adc_model #(
         continue;
       end
       word = word_for(slot);
-      for (int l = 0; l < 8; l++) lane_raw[l] = word[2 * l + 1];
+      for (int l = 0; l < 8; l++) bits[l] = word[2 * l + 1];
+      send_bits(bits);
       #(BIT_PERIOD / 2.0) dclk_raw = 1'b1;
       #(BIT_PERIOD / 2.0);
-      for (int l = 0; l < 8; l++) lane_raw[l] = word[2 * l];
+      for (int l = 0; l < 8; l++) bits[l] = word[2 * l];
+      send_bits(bits);
       #(BIT_PERIOD / 2.0) dclk_raw = 1'b0;
       slot++;
     end
