@@ -65,8 +65,9 @@ module capture_sync #(
     logic [16:0] spacing;
     logic [16:0] check_span;
     logic [16:0] since_launch;
-    logic [31:0] since_tick;
-    logic [31:0] until_tick;
+    logic [17:0] near_span;
+    logic [23:0] since_tick;
+    logic [23:0] until_tick;
     logic        spacing_passed;
     logic        check_passed;
     logic        tick_near;
@@ -84,6 +85,7 @@ module capture_sync #(
             spacing        <= '0;
             check_span     <= '0;
             since_launch   <= '0;
+            near_span      <= '0;
             since_tick     <= '0;
             until_tick     <= '0;
             spacing_passed <= 1'b0;
@@ -103,9 +105,11 @@ module capture_sync #(
             spacing_passed <= since_launch >= spacing;
             check_passed   <= since_launch >= check_span;
 
-            // the tick period is taken as the last interval between tick edges
+            // the tick period is taken as the last interval between tick edges. The
+            // count saturates at 168 ms, and a longer period only lets a check launch
+            // come close to a tick, which then waits for the spacing.
             if (tick_rise) begin
-                since_tick <= 32'd1;
+                since_tick <= 24'd1;
                 until_tick <= since_tick;
             end else begin
                 if (since_tick != '1)
@@ -113,7 +117,8 @@ module capture_sync #(
                 if (until_tick != '0)
                     until_tick <= until_tick - 1'b1;
             end
-            tick_near <= until_tick != '0 && until_tick <= 32'(spacing) + 32'(TICK_SLACK);
+            near_span <= 18'(spacing) + 18'(TICK_SLACK);
+            tick_near <= until_tick != '0 && until_tick <= 24'(near_span);
 
             if (tick_launch_next || !sync_enable)
                 tick_waiting <= 1'b0;
