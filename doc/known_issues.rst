@@ -71,6 +71,11 @@ Timing closure
      - Out of context, the host port after commit 061ba1a misses the one-third margin on
        seed 2: ``clk_usb`` 132.38 MHz and ``clk_dsp`` 132.73 MHz against 133, with seeds 1
        and 3 above it (host port chapter). ``make host-ooc`` runs seed 1 and passes.
+   * - T10
+     - Out of context, the capture unit of commit 76d0959 (check launches) passes
+       ``make capture-ooc`` on seed 1 with ``clk_dsp`` at 133.64 MHz, 0.5 % above the
+       target, down from 139.1 MHz at commit 4ebbac1. The worst path (a slice's clock
+       monitor to its FIFO read-side reset) is 77 % routing. Other seeds were not run.
 
 Function and verification
 -------------------------

@@ -383,6 +383,12 @@ pins.
      - 6,806
      - 1,387
      - 9,177
+   * - 76d0959
+     - 133.6 MHz
+     - 151.9 to 173.1 MHz
+     - 6,909
+     - 1,467
+     - 9,312
 
 In the routed whole-image runs before these changes, the worst ``clk_dsp`` path ran from
 a FIFO level or the D valid flag through a reader's hold decision into its FIFO read
@@ -391,5 +397,9 @@ SYNC sequencer. The read-ahead, the registers at both ends of every path between
 and the middle, and the pipelined measurement, read-back and sequencer judgements remove
 both. At commit b2a4cff the worst ``clk_dsp`` path was local to a slice (its recovery
 sequencer), with 5.5 ns of its 7.2 ns in routing. Between the last two rows only names
-changed, so the spread shows how much the placement alone moves the figures. The whole image has not been placed and routed with
-these changes.
+changed, so the spread shows how much the placement alone moves the figures. The check
+launches of the last row add the launch spacing and tick period counters. Its worst
+``clk_dsp`` path runs from a slice's clock monitor to its FIFO read-side reset, with
+5.8 ns of its 7.5 ns in routing, and the margin above 133 MHz is 0.5 %. The same logic
+with a 32-bit tick period compare reached only 131.6 MHz, on a register read-back path.
+The whole image has not been placed and routed with these changes.
