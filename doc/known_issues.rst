@@ -121,7 +121,9 @@ Function and verification
        faulted at every launch and no later record could start. With one delay per line
        ``slip`` passed in one run (testbench of commit bd79634, RTL of commit b2a4cff).
        The converter SPI lines of the testbench are delayed the same way, one delay per
-       bus, and were not checked for this.
+       bus, and were not checked for this. ``short_reset_slice`` passed on commit 76d0959,
+       with the check launches of the capture chapter, and left the expected misses. Its
+       earlier failure was not diagnosed, and ``reset_slice`` was not run again.
 
    * - F2
      - A memory reset drops CKE with rows still open, waits 200 µs with NOPs and only then
