@@ -43,6 +43,9 @@ Some of their checks are exact where a looser one would pass a planted fault:
 
 * The capture test compares the side's STATUS calibrating bit with the leave register of
   each of its slices on every DSP clock, so a bit that falls a clock late is seen.
+* The capture test slips slice 2 by one sample 2 µs after a tick, once the tick's markers
+  have passed, and requires the fault within 10 µs, so a unit that checks markers only
+  at tick launches fails it (10.4 µs with a tick period of 12 µs).
 * The trigger test runs pulse-width triggers on stretches of whole clocks above or below
   the level, so most runs start on lane 0 and fill one or more clocks.
 * The host port test stops the bridge clock at four points: a readout word moved at the
@@ -57,9 +60,12 @@ Some of their checks are exact where a looser one would pass a planted fault:
   j·R ≥ T0 + 8 + D_R.
 
 Each of these checks has a planted fault that only it catches: ``calibrating`` held one
-clock past the end of parking (``capture-unit-mutant``), request words committed one
-clock early (``host-mutants``) and an output stage that lets outputs through a fault's
-flush (``dsp-mutants``).
+clock past the end of parking and SYNC launched only at ticks (``capture-unit-mutant``),
+request words committed one clock early (``host-mutants``) and an output stage that lets
+outputs through a fault's flush (``dsp-mutants``). The simulation checks inside the
+capture reader and the training each fail on a planted fault of their own in
+``capture-assert-mutant``. To reach the reader's level guard, the capture test stops slice
+0's clock for 300 ns while its reader streams unaligned.
 
 Top-level testbench
 -------------------
