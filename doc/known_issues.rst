@@ -168,8 +168,9 @@ Function and verification
        ``restart_phase`` and ``restart_word_phase`` failed until the converter model's
        restart shift was fixed (F29). With it, and with the check launches of the capture
        chapter, all four slices were aligned again 14.3 µs and 11.9 µs after the converter
-       reset (1 µs stop included), with only the level fault recorded, and the next record
-       matched the model.
+       reset (1 µs stop included, commit 76d0959), with only the level fault recorded, and
+       the next record matched the model. The restart cases were not run with the fixed
+       model on the capture unit without check launches.
 
    * - F10
      - Fixed. An acceptance in the clock of an asynchronous USB reset was lost to the count
@@ -279,8 +280,8 @@ Function and verification
        launched between ticks (capture chapter, check launches). ``fault_timing_slip``
        slips each slice after calibration at 1, 6, 11 and 16 µs after a tick (20 µs
        period). Housekeeping STATUS showed the fault after 20.84, 15.04, 10.70 and 5.38 µs
-       on commit 77bc10c and after 1.56, 1.88, 2.89 and 1.61 µs on commit bc6967e (poll
-       interval included). The 10 µs bound holds only for a launch to marker delay D of up
+       on commit 77bc10c and after 1.56, 1.88, 2.89 and 1.61 µs on commits bc6967e and
+       76d0959 (poll interval included). The 10 µs bound holds only for a launch to marker delay D of up
        to 273 DSP clocks (see F34).
    * - F26
      - The suspect walk stops at the oldest record still in the ring (acquisition
