@@ -8,6 +8,7 @@ module acq_manager #(
     input  logic        clk_dsp,
     input  logic        rst_dsp,
     input  logic        clk_mem,
+    input  logic        rst_mem_power,
     input  logic        rst_mem,
     input  logic        clk_usb,
     input  logic        rst_usb,
@@ -416,6 +417,7 @@ module acq_manager #(
         .READ_LATENCY     (READ_LATENCY)
     ) memory (
         .clk             (clk_mem),
+        .rst_power       (rst_mem_power),
         .rst             (rst_mem),
         .ready           (sdram_ready),
         .token_error     (token_error),

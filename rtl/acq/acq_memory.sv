@@ -5,6 +5,7 @@ module acq_memory #(
     parameter int READ_LATENCY     = 5
 ) (
     input  logic                 clk,
+    input  logic                 rst_power,
     input  logic                 rst,
     output logic                 ready,
     output logic                 token_error,
@@ -75,6 +76,7 @@ module acq_memory #(
         .READ_LATENCY     (READ_LATENCY)
     ) sdram (
         .clk          (clk),
+        .rst_power    (rst_power),
         .rst          (rst_sdram),
         .ready        (ready),
         .token_empty  (token_empty),

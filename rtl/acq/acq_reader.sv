@@ -483,7 +483,11 @@ module acq_reader #(
                     if (answer_taken) begin
                         gen_seq         <= answer_seq;
                         rewind_due      <= 1'b0;
-                        state           <= RECORD_WAIT;
+                        pad_left        <= answer_pad;
+                        if (answer_pad != 0)
+                            state <= PAD;
+                        else
+                            state <= RECORD_WAIT;
                     end else if (!out_link) begin
                         requested <= 1'b0;
                     end

@@ -126,6 +126,7 @@ module acq_ring #(
     logic [31:0]        oldest_length;
     logic [31:0]        oldest_offset;
     logic               oldest_done;
+    logic               oldest_padding;
     logic [2:0]         release_wait;
 
     // The oldest record's figures are registered, so after each release the next
@@ -141,6 +142,7 @@ module acq_ring #(
             oldest_length <= '0;
             oldest_offset <= '0;
             oldest_done   <= 1'b0;
+            oldest_padding <= 1'b0;
             space_fits    <= 1'b0;
             slot_free     <= 1'b0;
         end else begin
@@ -150,8 +152,11 @@ module acq_ring #(
             oldest_end    <= table_end_read;
             oldest_packets <= (oldest_words + 32'd4095) >> 12;
             oldest_length <= oldest_lost || oldest_words == 0 ? 32'd19 : oldest_words + oldest_packets + 32'd19;
+            // After a restart the stream position stays behind its start until the
+            // pad words are accepted, so the offset is compared as a signed number.
             oldest_offset <= accepted - start_position;
-            oldest_done   <= accepted - start_position >= oldest_length;
+            oldest_done   <= $signed(accepted - start_position) >= $signed(oldest_length);
+            oldest_padding <= $signed(accepted - start_position) < 0;
             space_fits    <= ((released - alloc) ^ (RING_LOG2+1)'(1 << RING_LOG2)) >= next_size;
             slot_free     <= next_seq - oldest_seq < 32'(SLOTS);
         end
@@ -161,7 +166,7 @@ module acq_ring #(
     assign alloc_pointer = alloc;
 
     // ring restart and the packet it must fill up
-    typedef enum logic [2:0] { RUN, MEASURE_HEADER, MEASURE_PACKETS, ANSWER_RESTART, ANSWER_REWIND } ring_t;
+    typedef enum logic [2:0] { RUN, MEASURE_HEADER, MEASURE_PACKETS, ANSWER_RESTART, ANSWER_REWIND, ANSWER_PAD } ring_t;
 
     ring_t       state;
     logic        restart_wanted;
@@ -232,9 +237,17 @@ module acq_ring #(
                 RUN: begin
                     measure    <= oldest_offset;
                     words_left <= oldest_lost ? 32'd0 : oldest_words;
-                    pad        <= oldest_open ? 13'd0 : packet_left;
+                    pad        <= !oldest_open ? packet_left : oldest_padding ? 13'(-oldest_offset) : 13'd0;
                     if (releasing || release_wait != 0) begin
                         state <= RUN;
+                    end else if (restart_wanted && link_up && engine_quiet && settled && answer_ready
+                                 && (!oldest_open || oldest_padding)) begin
+                        // With nothing outstanding, as after a DSP reset, the usb side knows the open
+                        // packet. Inside a restart pad, the pad words still owed are sent again.
+                        state <= ANSWER_RESTART;
+                    end else if (rewind_wanted && !memory_down && settled && answer_ready && oldest_open
+                                 && oldest_padding) begin
+                        state <= ANSWER_PAD;
                     end else if (restart_wanted && link_up && engine_quiet && settled && answer_ready
                                  && !oldest_open) begin
                         // with nothing outstanding, as after a DSP reset, the usb side knows the open packet
@@ -298,6 +311,14 @@ module acq_ring #(
                 ANSWER_REWIND: begin
                     answer_valid  <= 1'b1;
                     answer_data   <= {1'b0, 13'd0, oldest_seq, oldest_open ? oldest_offset : 32'd0, next_seq};
+                    rewind_wanted <= 1'b0;
+                    state         <= RUN;
+                end
+
+                // a rewind inside a restart pad sends the rest of the pad, then the record from its start
+                ANSWER_PAD: begin
+                    answer_valid  <= 1'b1;
+                    answer_data   <= {1'b0, pad, oldest_seq, 32'd0, next_seq};
                     rewind_wanted <= 1'b0;
                     state         <= RUN;
                 end

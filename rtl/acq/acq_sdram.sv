@@ -4,6 +4,7 @@ module acq_sdram #(
     parameter int READ_LATENCY     = 5
 ) (
     input  logic        clk,
+    input  logic        rst_power,
     input  logic        rst,
     output logic        ready,
 
@@ -135,17 +136,31 @@ module acq_sdram #(
 
     assign token_pop = ready && token_enable && token_link_held && !token_empty && token_next < 2'd2;
 
+    // The domain reset is taken through a synchronizer, and the command sequencer keeps
+    // running through it, so open rows are closed and refreshes go on. Everything that
+    // feeds the sequencer is cleared by it in step, never asynchronously.
+    logic [1:0] restart_sync;
+    logic       restart;
+
+    always_ff @(posedge clk or posedge rst_power)
+        if (rst_power)
+            restart_sync <= 2'b11;
+        else
+            restart_sync <= {restart_sync[0], rst};
+
+    assign restart = restart_sync[1];
+
     // The link state comes from a synchronizer in the fifo, so it is held here once. A
     // write fifo reset then ends the epoch a clock later, as if it had come a clock later,
     // and no token is fetched while the held state still shows the link down.
-    always_ff @(posedge clk or posedge rst)
-        if (rst)
+    always_ff @(posedge clk or posedge rst_power)
+        if (rst_power)
             token_link_held <= 1'b0;
         else
-            token_link_held <= token_link;
+            token_link_held <= token_link && !restart;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_power) begin
+        if (rst_power) begin
             token_count     <= '0;
             token_fetch     <= 1'b0;
             token_buffer[0] <= '0;
@@ -177,8 +192,8 @@ module acq_sdram #(
         end
     end
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_power) begin
+        if (rst_power) begin
             block_valid   <= 1'b0;
             address_moved <= 1'b0;
             block_address <= '0;
@@ -194,6 +209,8 @@ module acq_sdram #(
         end else if (!token_link_held) begin
             // a write fifo reset ends the epoch, so its half-built blocks are dropped
             close_done  <= 1'b0;
+            if (restart)
+                token_error <= 1'b0;
             block_valid <= 1'b0;
             block_mask  <= '0;
             burst_valid <= 1'b0;
@@ -253,6 +270,8 @@ module acq_sdram #(
     logic [3:0]  init_refreshes;
     logic [9:0]  refresh_count;
     logic        refresh_due;
+    logic        refresh_on;
+    logic        reinit;
     logic [3:0]  bank_open;
     logic [12:0] bank_row [4];
     logic [3:0]  column_wait;
@@ -289,11 +308,11 @@ module acq_sdram #(
     logic        request_held;
     logic [21:0] block_held;
 
-    always_ff @(posedge clk or posedge rst)
-        if (rst)
+    always_ff @(posedge clk or posedge rst_power)
+        if (rst_power)
             request_held <= 1'b0;
         else
-            request_held <= read_request;
+            request_held <= read_request && !restart;
 
     always_ff @(posedge clk)
         block_held <= read_block;
@@ -358,8 +377,8 @@ module acq_sdram #(
     logic        plan_column_read;
     logic        write_gap_done;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_power) begin
+        if (rst_power) begin
             plan_valid        <= 1'b0;
             plan_write        <= 1'b0;
             plan_block        <= '0;
@@ -398,15 +417,16 @@ module acq_sdram #(
     logic column_base;
 
     assign in_idle         = state == IDLE;
-    assign column_base     = in_idle && !refresh_due;
+    assign column_base     = in_idle && !refresh_due && !reinit;
     assign burst_issue     = column_base && plan_column_write && write_gap_done && burst_valid;
     assign read_issue      = column_base && plan_column_read && column_done && request_held;
     assign issue_column    = burst_issue || read_issue;
     assign issue_active    = state == ACTIVATE && wait_done && plan_live && !plan_open;
     assign precharge_all   = (state == INIT_PRECHARGE && wait_done)
-                             || (in_idle && refresh_due && any_open && precharge_done && column_done);
+                             || (in_idle && (refresh_due || reinit) && any_open && precharge_done
+                                 && column_done);
     assign issue_precharge = precharge_all
-                             || (in_idle && !refresh_due && plan_live && !plan_hit && plan_open
+                             || (in_idle && !refresh_due && !reinit && plan_live && !plan_hit && plan_open
                                  && precharge_done && column_done);
     assign issue_other     = (state == INIT_REFRESH || state == INIT_MODE || state == REFRESH_RUN) && wait_done;
 
@@ -431,13 +451,15 @@ module acq_sdram #(
                           | {2'b00, precharge_all, 10'd0};
     end
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_power) begin
+        if (rst_power) begin
             state            <= INIT_WAIT;
             wait_count       <= 15'(INIT_CYCLES);
             init_refreshes   <= '0;
             refresh_count    <= '0;
             refresh_due      <= 1'b0;
+            refresh_on       <= 1'b0;
+            reinit           <= 1'b0;
             bank_open        <= '0;
             column_wait      <= '0;
             write_after_read <= '0;
@@ -477,8 +499,8 @@ module acq_sdram #(
             if (precharge_wait != 0)
                 precharge_wait <= precharge_wait - 4'd1;
 
-            // refresh timer
-            if (ready) begin
+            // refresh timer, from the end of the power-up sequence on
+            if (refresh_on) begin
                 if (refresh_count == 10'(REFRESH_INTERVAL - 1)) begin
                     refresh_count <= '0;
                     refresh_due   <= 1'b1;
@@ -516,6 +538,11 @@ module acq_sdram #(
                 last_write <= plan_write;
             end
 
+            if (restart) begin
+                ready  <= 1'b0;
+                reinit <= refresh_on;
+            end
+
             case (state)
                 INIT_WAIT:
                     if (wait_done)
@@ -536,7 +563,8 @@ module acq_sdram #(
                     if (wait_done) begin
                         wait_count <= 15'(T_MRD - 1);
                         state      <= IDLE;
-                        ready      <= 1'b1;
+                        ready      <= !reinit && !restart;
+                        refresh_on <= 1'b1;
                     end
                 IDLE: begin
                     if (refresh_due) begin
@@ -544,6 +572,15 @@ module acq_sdram #(
                             state <= REFRESH_RUN;
                         end else if (issue_precharge) begin
                             wait_count <= 15'(T_RP - 1);
+                        end
+                    end else if (reinit) begin
+                        // banks closed, then the refreshes and mode set without the power-up wait
+                        if (issue_precharge) begin
+                            wait_count <= 15'(T_RP - 1);
+                        end else if (!restart && !any_open && precharge_done && column_done && wait_done) begin
+                            init_refreshes <= '0;
+                            reinit         <= 1'b0;
+                            state          <= INIT_REFRESH;
                         end
                     end else if (issue_precharge) begin
                         wait_count <= 15'(T_RP - 1);
@@ -570,8 +607,8 @@ module acq_sdram #(
 
     // Write data follows its command clock by clock. The shift register copies the
     // waiting burst whenever it is idle, which it always is at a write command.
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_power) begin
+        if (rst_power) begin
             shift_words <= '0;
             shift_mask  <= '0;
             shift_left  <= '0;
@@ -591,8 +628,8 @@ module acq_sdram #(
     end
 
     // output registers
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_power) begin
+        if (rst_power) begin
             sdram_cke    <= 1'b0;
             sdram_cs_n   <= 1'b1;
             sdram_ras_n  <= 1'b1;
@@ -630,15 +667,15 @@ module acq_sdram #(
 
     // The reader hears of an issued read a clock later. The next column command is 8
     // clocks away, so its request has dropped by then.
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst)
+    always_ff @(posedge clk or posedge rst_power) begin
+        if (rst_power)
             read_accept <= 1'b0;
         else
             read_accept <= read_issue;
     end
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst)
+    always_ff @(posedge clk or posedge rst_power) begin
+        if (rst_power)
             read_pending <= '0;
         else if (read_issue)
             read_pending <= (read_pending >> 1) | ((READ_LATENCY+8)'(8'hFF) << (READ_LATENCY - 1));

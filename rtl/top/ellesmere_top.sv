@@ -198,6 +198,13 @@ module ellesmere_top #(
 
     reset_bridge dsp_reset (.clk(clk_dsp), .arst(dsp_reset_arst), .rst(rst_dsp));
     reset_bridge mem_reset (.clk(clk_mem), .arst(mem_reset_arst), .rst(rst_mem));
+
+    // The SDRAM command sequencer and its pins are reset at power-up only. A software
+    // memory reset reaches them through the controller, which closes the rows and keeps
+    // refreshing while the rest of the memory domain is held.
+    logic rst_mem_power;
+
+    reset_bridge mem_power_reset (.clk(clk_mem), .arst(!main_lock), .rst(rst_mem_power));
     reset_bridge usb_reset (.clk(clk_usb), .arst(usb_reset_arst), .rst(rst_usb));
 
     // reset copies, one per unit
@@ -219,6 +226,7 @@ module ellesmere_top #(
 
     logic [DSP_COPIES-1:0] rst_dsp_unit;
     logic                  rst_mem_acquisition;
+    logic                  rst_mem_sequencer;
     logic                  rst_mem_pins;
     logic                  rst_usb_acquisition;
     logic                  rst_usb_host;
@@ -238,13 +246,24 @@ module ellesmere_top #(
     end
 
     (* keep *) always_ff @(posedge clk_mem or posedge mem_reset_arst) begin
-        if (mem_reset_arst) begin
+        if (mem_reset_arst)
             rst_mem_acquisition <= 1'b1;
-            rst_mem_pins        <= 1'b1;
-        end else begin
+        else
             rst_mem_acquisition <= rst_mem;
-            rst_mem_pins        <= rst_mem;
-        end
+    end
+
+    (* keep *) always_ff @(posedge clk_mem or negedge main_lock) begin
+        if (!main_lock)
+            rst_mem_sequencer <= 1'b1;
+        else
+            rst_mem_sequencer <= rst_mem_power;
+    end
+
+    (* keep *) always_ff @(posedge clk_mem or negedge main_lock) begin
+        if (!main_lock)
+            rst_mem_pins <= 1'b1;
+        else
+            rst_mem_pins <= rst_mem_power;
     end
 
     (* keep *) always_ff @(posedge clk_usb or posedge usb_reset_arst) begin
@@ -1034,6 +1053,7 @@ module ellesmere_top #(
         .clk_dsp             (clk_dsp),
         .rst_dsp             (rst_dsp_unit[DSP_ACQUISITION]),
         .clk_mem             (clk_mem),
+        .rst_mem_power       (rst_mem_sequencer),
         .rst_mem             (rst_mem_acquisition),
         .clk_usb             (clk_usb),
         .rst_usb             (rst_usb_acquisition),

@@ -14,6 +14,7 @@ module acq_tb;
     logic clk_usb = 1'b0;
     logic rst_dsp = 1'b1;
     logic rst_mem = 1'b1;
+    logic rst_mem_power = 1'b1;
     logic rst_usb = 1'b1;
 
     always #5.0  clk_dsp = !clk_dsp;
@@ -99,6 +100,7 @@ module acq_tb;
         .clk_dsp             (clk_dsp),
         .rst_dsp             (rst_dsp),
         .clk_mem             (clk_mem),
+        .rst_mem_power       (rst_mem_power),
         .rst_mem             (rst_mem),
         .clk_usb             (clk_usb),
         .rst_usb             (rst_usb),
@@ -319,8 +321,9 @@ module acq_tb;
             check(dut.ring.oldest_done == done_before, "ring release comparison");
         fits_before  = dut.rst_ring ? 1'b0
                        : ((dut.ring.released - dut.ring.alloc) ^ 26'h2000000) >= dut.record.wanted_size;
+        // inside a restart pad the position lies behind the record's start
         done_before  = dut.rst_ring ? 1'b0
-                       : dut.ring.accepted - dut.ring.start_position >= dut.ring.oldest_length;
+                       : $signed(dut.ring.accepted - dut.ring.start_position) >= $signed(dut.ring.oldest_length);
     end
 
     // reference CRC-32 over 32-bit words, bit 0 first
@@ -494,6 +497,7 @@ module acq_tb;
         logic [31:0] status;
         repeat (5) @(posedge clk_dsp);
         rst_dsp = 1'b0;
+        rst_mem_power = 1'b0;
         rst_mem = 1'b0;
         rst_usb = 1'b0;
         status = 0;
@@ -725,6 +729,54 @@ module acq_tb;
         check(stream_count == position + 19, $sformatf("%0d words in the stream", stream_count));
     endtask
 
+    // A usb reset while the zero words that fill the cut packet go out. The rewind
+    // resumes inside the fill, and the ring holds the record until its lost stream is
+    // accepted.
+    task automatic test_memory_reset_pad_usb();
+        integer count;
+        integer zero;
+        integer position;
+        integer cut;
+        logic [31:0] value;
+        start_up();
+        host_enable   = 1'b1;
+        ready_percent = 10;
+        reg_write(16'h01, 2048);
+        reg_write(16'h02, 2048);
+        reg_write(16'h03, 1);
+        reg_write(16'h00, 32'h1);
+        while (arm_count == 0) @(posedge clk_dsp);
+        trigger_at(out_index + 64'd2100);
+        wait_until(200);
+        memory_reset();
+        while (dut.ring.oldest_padding !== 1'b1) @(posedge clk_dsp);
+        cut = stream_count;
+        wait_until(cut + 40);
+        check(dut.ring.oldest_padding === 1'b1, "the fill is over before the usb reset");
+        check(dut.ring.oldest_seq == 0, "record released during the fill");
+        usb_reset(4, 1'b0);
+        ready_percent = 90;
+        wait_stream(18, 80000);
+
+        count = stream[17][15:0];
+        check(stream_last[17 + count], "data packet filled up to its count");
+        zero = 18 + count;
+        for (int k = 17 + count; k >= 18; k--)
+            if (stream[k] == 0)
+                zero = k;
+        check(zero < cut + 40, $sformatf("fill starts at word %0d", zero));
+        for (int k = zero; k <= 17 + count; k++)
+            check(stream[k] == 0, $sformatf("word %0d of the filled packet is %h", k, stream[k]));
+        position = 18 + count;
+        check(stream[position] == 32'h90000010, $sformatf("lost header %h", stream[position]));
+        check(stream[position + 2][3], "lost flag in the header sent again");
+        check(stream[position + 17] == 32'h92000001 && stream[position + 18] == 0, "end of the lost record");
+        check(stream_count == position + 19, $sformatf("%0d words in the stream", stream_count));
+        repeat (200) @(posedge clk_dsp);
+        reg_read(16'h09, value);
+        check(dut.ring.oldest_seq == 1, "lost record not released after its stream");
+    endtask
+
     // A slice fault after the trigger of the second record, with good_ts five outputs
     // before the end of the first. The first record becomes suspect, the second gets
     // the fault flag, the slice mask and a valid length of 0.
@@ -832,6 +884,8 @@ module acq_tb;
             test_dsp_reset();
         else if (test_name == "memory_reset_data")
             test_memory_reset_data();
+        else if (test_name == "memory_reset_pad_usb")
+            test_memory_reset_pad_usb();
         else if (test_name == "fault")
             test_fault();
         else if (test_name == "stop_before_trigger")
