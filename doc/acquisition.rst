@@ -90,6 +90,19 @@ record. An even last output is written with a zero upper half. Closing writes th
 16-word directory entry in 16 clocks and then sends the close token, so the reader never
 finds a stale entry. The engine then allocates the next region if more records are due.
 
+The next region is armed at output j_first + PRE + POST + 32, so the 32 outputs after a
+record belong to no region. This leaves room for the close, which takes up to 20 clocks,
+or 20 outputs at R = 8. Writing into the new region starts with that output, and word 9 of
+the next record is therefore its region's base plus
+(floor(j_first/2) - floor(j_arm/2)) modulo S, where j_arm is the arming output. A trigger
+whose j_first is at or after j_arm is accepted even if it arrives before output j_arm,
+while the record before is still open or closing. The first such trigger is held and
+accepted as soon as the engine waits again, and later ones are ignored, as they would be
+during a record. A trigger accepted after output j_first + PRE + POST - 1 had been written
+closes its record at once, and the next region then starts with the first output after
+that close, which can lie beyond j_arm. The first region after ARM and the first after a
+flush start with the first output that arrives, which is not visible at the ports.
+
 The directory entry follows the interface chapter, with two additions. Word 11 holds the
 word address of the region's base and word 12 the region size S, because the record's
 words wrap inside its region and the reader needs both. Word 10 is 0, see the open
@@ -114,8 +127,19 @@ flag of each whose last valid output j satisfies j·R + D_R + 3 > ``good_ts``. T
 stops at the first record that does not reach beyond ``good_ts`` or at the oldest record
 still in the ring. A header already sent keeps the flag it had.
 
-An output with the overrange flag sets the record's overrange flag from arming to the
-close, so it also covers pre-trigger outputs before j_first.
+The record's overrange flag is set when a converter flagged overrange on a sample with a
+timestamp from j_first·R to (j_first + V)·R - 1, where V is the valid length. The engine
+marks each output whose samples carry the flag. Every DSP clock of the lookup stage holds
+eight samples of one output, because R is at least 8, and the clock's timestamp selects a
+mark at output index modulo 256. The lookup stage leads the output of the same timestamp by
+fewer than 128 outputs at every ratio, so the mark is in place when its output arrives,
+and the mark 128 outputs ahead of every output is cleared. A flush clears all marks, which
+costs only samples before the first output of the new segment. Of the marked outputs taken
+before the trigger is accepted only the latest is kept. The flag is therefore exact except
+in a record whose valid length ends before an output that was written before the
+acceptance, which happens after a late trigger or after a fault whose good_ts lies before
+the acceptance. A marked output at or after j_first among those then sets the flag even if
+it lies beyond the valid length.
 
 Write tokens
 ~~~~~~~~~~~~
@@ -190,10 +214,22 @@ be checked against the chosen part's data sheet.
      - 5
      - output register, CAS 3, input register
 
-After a reset the controller holds CKE low, waits 200 µs with NOPs, precharges all banks,
+At power-up the controller raises CKE, waits 200 µs with NOPs, precharges all banks,
 runs 8 auto refreshes and loads the mode register with burst length 8, sequential
 bursts, CAS latency 3 and burst writes. Only then does it take tokens and read requests.
 No other command is issued during initialization.
+
+The command sequencer, its timers and the pin registers are reset only at power-up, that
+is while the main PLL is out of lock. A memory reset reaches the sequencer through a
+two-flop synchronizer and clears the token path, the write blocks and the held read
+request in step with it, never asynchronously, because they feed the command decode. The
+sequencer lets the burst in progress finish, precharges every open bank once tRAS and the
+write recovery allow, and keeps refreshing at the refresh interval while the reset is
+held. Once the reset is released it runs the 8 auto refreshes and the mode register set
+again, without the 200 µs wait, and then reports ready. CKE stays high throughout, so it
+never falls with a row open. A memory reset takes about 80 clocks of its own from the
+release to ready. A loss of PLL lock stops the memory clock as well, so no row can be
+closed then, and the full power-up sequence follows.
 
 Every access is a burst of 8 words at an 8-word aligned column. Writes are assembled
 from DATA tokens into 8-word blocks, with the data mask off for the words a block does
@@ -263,6 +299,12 @@ reader regenerates that record from its header, drops the words before the offse
 feeds the CRC with every data word, so the end packet is right after a resume in the
 middle of the data.
 
+After a ring restart that fills a cut packet, the stream position of the oldest record
+lies behind the start of its stream until the fill words are accepted. The offset is
+therefore a signed number. The record is not released while it is negative, and a rewind
+inside the fill is answered with the number of fill words still owed, which the reader
+sends as zeros before the record's stream from its start.
+
 USB reset
 ~~~~~~~~~
 
@@ -275,16 +317,18 @@ Memory reset
 ~~~~~~~~~~~~
 
 A memory reset clears the write FIFO and the readout FIFO and starts the SDRAM
-initialization again. ``clk_dsp`` sees the write FIFO go down and stops the engine. An
-open record before its trigger is dropped, and one after its trigger is closed and
-counted lost. Once the SDRAM is initialized the reader asks for a ring restart.
+initialization again. ``clk_dsp`` sees the write FIFO go down and ends the acquisition, as
+a STOP does. An open record before its trigger is dropped with its region, and one after
+its trigger is closed with the lost flag, its valid length counting the outputs written.
+The host must ARM again. An ARM that comes before the ring restart is held until it.
+Once the SDRAM is initialized the reader asks for a ring restart.
 ``clk_dsp`` answers when the engine is idle and every word handed to the host port has
 been accepted or dropped by a USB reset. Every record not fully accepted becomes lost,
 both pointers restart at 0, and the answer carries the first record to send, the offset
 in its stream and the number of words that complete the packet the reset cut. The reader
 sends those words as zeros, so the framing holds. A record that was already lost keeps
 its stream and is resumed after the filled packet. Any other record is sent again from a
-new lost header. New records then start at ring address 0.
+new lost header. The first region after the restart has its base at ring address 0.
 
 DSP reset
 ~~~~~~~~~
@@ -308,9 +352,10 @@ Resets seen by the other domains
      - registers, directory and ring state cleared, write FIFO cleared, the reader
        restarts the ring, the readout FIFO drains, the open packet is filled with zeros
    * - ``rst_mem``
-     - SDRAM initialized again, write FIFO and readout FIFO cleared, the engine stops,
-       records not fully accepted become lost, the ring restarts by handshake, the open
-       packet is filled with zeros
+     - SDRAM rows closed and refreshes kept up, SDRAM initialized again without the
+       power-up wait, write FIFO and readout FIFO cleared, the acquisition ends, records
+       not fully accepted become lost, the ring restarts by handshake at address 0, the
+       open packet is filled with zeros
    * - ``rst_usb``
      - readout FIFO cleared, words taken and not accepted are sent again from the first
        unaccepted word, acquisition goes on
@@ -499,13 +544,17 @@ testbench triggered, including the data of every word and the end packet's CRC.
    * - ``memory_reset_data``
      - a memory reset inside a 2,048-word data packet, which is filled up with zeros and
        followed by the record's lost header and end packet
+   * - ``memory_reset_pad_usb``
+     - the same with a USB reset 40 words into the fill: the rest of the fill, the lost
+       header and the end packet follow, and the record is released only after them
    * - ``dsp_reset``
      - a DSP reset inside a 2,048-word data packet, a register read in the first clock
        after it, and the next record
    * - ``fault``
-     - a slice fault after the second record's trigger with ``good_ts`` inside the first
-       record: the first becomes suspect, the second gets the fault flag, the slice mask
-       and a valid length of 0, and goes out as header and end packet
+     - a slice fault after the second record's trigger, which comes 6 outputs after the
+       second region is armed, with ``good_ts`` inside the first record: the first
+       becomes suspect, the second gets the fault flag, the slice mask and a valid length
+       of 0, and goes out as header and end packet
    * - ``stop_before_trigger``
      - a stop before the trigger, then a record in the same region
 

@@ -114,7 +114,10 @@ only, and the end packet then carries 0x00000000, the signature of no data words
 packet already started on the readout stream is completed to the count in its header
 with zero words, so the packet framing seen by the host port holds. The record that was
 being read is then sent again as its header, now with the lost flag, and its end packet,
-and host software discards the data it received for that sequence number. The
+and host software discards the data it received for that sequence number. The reset
+also ends the acquisition, so host software arms again once the SDRAM is initialized, and
+the next record's region starts at ring address 0. The SDRAM rows are closed and the
+refreshes go on through the reset, and only a power-up waits the 200 µs again. The
 acquisition chapter gives the protocol and its checked properties.
 
 USB clock loss

@@ -383,7 +383,8 @@ floor(j_first/2) to floor((j_first + V - 1)/2) in output order, and a record wit
 has no data packets. The unused half of a first or last word holds whatever that output
 was, or zero if it was never written. A trigger is accepted only once PRE outputs have
 been written since arming and the holdoff has passed. The pre-trigger region is
-circular.
+circular. After a record that ends normally, the engine arms again at output
+j_first + PRE + POST + 32, and the next record's region is written from that output on.
 
 .. list-table:: Directory entry
    :header-rows: 1
@@ -437,7 +438,8 @@ circular.
      - a memory reset lost the record's data
    * - 4
      - overrange
-     - a converter flagged overrange within the record
+     - a converter flagged overrange on a sample with timestamp j_first·R to
+       (j_first + V)·R - 1, V being the valid length
    * - 5
      - truncated
      - a stop or a ratio change ended the post-trigger region early

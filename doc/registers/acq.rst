@@ -22,7 +22,9 @@ Word address 0x005000 + offset.
      - 0
      - Bit 0 ARM starts taking records. Bit 1 STOP ends acquisition. A stop before the
        trigger drops the open record and returns its allocation. A stop after the
-       trigger closes the record with the truncated flag. Reads as 0.
+       trigger closes the record with the truncated flag. A memory reset ends
+       acquisition too, and an ARM written before the ring restart takes effect at it.
+       Reads as 0.
    * - 0x01
      - PRE
      - rw

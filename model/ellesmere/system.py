@@ -49,6 +49,7 @@ class Settings:
     records: Optional[int] = 1
     arm: Optional[int] = None
     stop: Optional[int] = None
+    memory_reset: Optional[int] = None
     ring_words: int = 1 << 25
     ring_base: int = 0
     directory_entries: int = 128
@@ -178,10 +179,14 @@ class _Engine:
     Rules that the model adds to the record format:
     an output j counts as written since arming when j * R is at or after the arming
     timestamp and j lies in the current segment; a trigger is accepted when j_trig - PRE is
-    such an output; the next arming follows the record's last output (j_first + PRE + POST);
-    a flush re-arms at the flush and a STOP ends writing before the first output at or after
-    it. A fault closes an open record with the fault flag, and a STOP, a host flush or a ratio
-    change closes it with the truncated flag.
+    such an output; after a record that ends normally the next arming is at output
+    j_first + PRE + POST + REARM_OUTPUTS; a flush re-arms at the flush and a STOP ends writing
+    before the first output at or after it. A fault closes an open record with the fault
+    flag, and a STOP, a host flush or a ratio change closes it with the truncated flag.
+    A memory reset (settings.memory_reset, the timestamp from which the engine sees the
+    memory down) ends the acquisition as a STOP does, but the open record after its trigger
+    is closed with the lost flag, and one before its trigger is dropped. The next
+    acquisition starts the ring again at address 0.
 
     Each record takes a region of S = PRE/2 + POST/2 + 1 + 32 words at the allocation
     pointer, and the next region follows it, modulo the ring size. Nothing is read out while
@@ -240,8 +245,16 @@ class _Engine:
         high = min(max(low, last - self.settings.t0), len(self.overrange) - 1)
         return bool(self.overrange[high] - self.overrange[low])
 
+    @property
+    def halt(self):
+        """Timestamp at which writing ends, from a STOP or a memory reset, and whether it is the reset."""
+        times = [(t, lost) for t, lost in ((self.settings.stop, False), (self.settings.memory_reset, True))
+                 if t is not None]
+        return min(times) if times else (None, False)
+
     def run(self, results, clocks):
         settings = self.settings
+        halt, _ = self.halt
         for index, result in enumerate(results):
             if self.stopped or not self.armed:
                 break
@@ -250,13 +263,13 @@ class _Engine:
             segment_end = settings.t0 + LANES * segment.stop
             end_of_data = index == len(results) - 1 and segment.stop == clocks and not segment.fault_mask
             j_limit = j_high
-            if settings.stop is not None:
-                j_limit = min(j_limit, -(-settings.stop // ratio) - 1)
+            if halt is not None:
+                j_limit = min(j_limit, -(-halt // ratio) - 1)
             j_arm = max(-(-self.t_arm // ratio), result.j0)
             period_open = True
             a_events = np.asarray(result.events_a, dtype=np.int64)
             for t, source in self._candidates(result):
-                if settings.stop is not None and t >= settings.stop:
+                if halt is not None and t >= halt:
                     break
                 if t < self.t_arm or (self.holdoff_until is not None and t < self.holdoff_until):
                     continue
@@ -274,7 +287,7 @@ class _Engine:
                 if not closed:
                     period_open = False
                     break
-                j_arm = j_first + settings.pre + settings.post
+                j_arm = j_first + settings.pre + settings.post + record.REARM_OUTPUTS
                 self.t_arm = j_arm * ratio
                 if not self.armed:
                     period_open = False
@@ -285,7 +298,7 @@ class _Engine:
                 self._mark_suspect(segment.good_ts)
             if not end_of_data and self.t_arm < segment_end:
                 self.t_arm = segment_end
-            if settings.stop is not None and settings.stop <= segment_end:
+            if halt is not None and halt <= segment_end:
                 self.stopped = True
         return self
 
@@ -298,8 +311,9 @@ class _Engine:
         j_end = j_first + allocated
         written_end = min(j_end, j_high + 1)
         stopped = False
-        if settings.stop is not None and settings.stop <= segment_end:
-            j_stop = -(-settings.stop // ratio)
+        halt, lost = self.halt
+        if halt is not None and halt <= segment_end:
+            j_stop = -(-halt // ratio)
             if j_stop < written_end:
                 stopped = True
                 written_end = j_stop
@@ -310,7 +324,8 @@ class _Engine:
 
         flushed = written_end < j_end and not stopped
         fault = flushed and bool(segment.fault_mask)
-        truncated = stopped or (flushed and not fault)
+        lost = stopped and lost
+        truncated = (stopped and not lost) or (flushed and not fault)
         valid_end = written_end
         if fault and segment.good_ts is not None:
             reach = cascade.support(ratio) + 3
@@ -324,7 +339,7 @@ class _Engine:
         known = len(words) if complete else max(0, (j_first + valid) // 2 - j_first // 2)
 
         address = (self.base + (j_first // 2 - j_arm // 2) % self.allocation) % settings.ring_words
-        flag_word = record.flags(closed=True, fault=fault, truncated=truncated,
+        flag_word = record.flags(closed=True, fault=fault, truncated=truncated, lost=lost,
                                  overrange=self._has_overrange(j_first * ratio, (j_first + valid) * ratio),
                                  log2=cascade.ratio_log2(ratio), source=source,
                                  fault_mask=segment.fault_mask if fault else 0)

@@ -29,7 +29,8 @@ def test_records_follow_holdoff_and_pairing():
     # regions of 5 + 10 + 33 words, each written from the pair of its first output since arming
     assert [r.entry[11] for r in result.records] == [0, 48, 96]
     assert [r.entry[12] for r in result.records] == [48] * 3
-    assert [r.entry[9] for r in result.records] == [36, 93, 140]
+    # the second and third regions are armed 32 outputs after the record before ends
+    assert [r.entry[9] for r in result.records] == [36, 77, 124]
 
     j0, out = cascade.decimate(result.segments[0].y, result.segments[0].y_first, 8)
     first = result.records[0]
@@ -43,18 +44,19 @@ def test_records_follow_holdoff_and_pairing():
 
 
 def test_fault_closes_open_record_and_marks_suspects():
-    segments = [system.Segment(0, 8000, 8, fault_mask=0b0100, good_ts=T0 + 8 * 7000),
-                system.Segment(8100, 20000, 16)]
+    # the fault comes while the fourteenth record is open
+    segments = [system.Segment(0, 8400, 8, fault_mask=0b0100, good_ts=T0 + 8 * 7000),
+                system.Segment(8500, 20000, 16)]
     settings = system.Settings(t0=T0, trigger_a=EDGE_A, source=trigger.UNIT_A, records=None, pre=100, post=400)
     result = system.acquire(stimulus(), settings, segments)
     flag_words = [r.entry[1] for r in result.records]
-    assert [bool(f & record.SUSPECT) for f in flag_words[11:16]] == [False, False, True, True, False]
-    assert flag_words[15] == record.flags(fault=True, log2=3, source=1, fault_mask=0b0100)
-    assert result.records[15].entry[7] == 0
-    empty = result.records[15]
+    assert [bool(f & record.SUSPECT) for f in flag_words[9:14]] == [False, False, True, True, False]
+    assert flag_words[13] == record.flags(fault=True, log2=3, source=1, fault_mask=0b0100)
+    assert result.records[13].entry[7] == 0
+    empty = result.records[13]
     assert len(empty.words) == 0 and empty.crc == 0
     assert [kind for kind, _, _ in record.parse_packets(empty.packets())] == [0x90, 0x92]
-    assert (flag_words[16] >> 8) & 0xF == 4
+    assert (flag_words[14] >> 8) & 0xF == 4
     assert [bool(f & record.OVERRANGE) for f in flag_words].count(True) == 1
 
 
@@ -156,4 +158,4 @@ def test_regions_wrap_at_the_ring_end():
                                holdoff=3000, ring_base=(1 << 25) - 50)
     result = system.acquire(stimulus(), settings)
     assert [r.entry[11] for r in result.records] == [(1 << 25) - 50, (1 << 25) - 2, 46]
-    assert [r.entry[9] for r in result.records] == [(1 << 25) - 14, 43, 90]
+    assert [r.entry[9] for r in result.records] == [(1 << 25) - 14, 27, 74]

@@ -20,6 +20,7 @@ module acq_manager #(
     input  logic        flush,
     input  logic [3:0]  ratio_log2,
     input  logic        overrange,
+    input  logic [19:0] overrange_ts,
 
     // trigger combiner
     input  logic        trig_valid,
@@ -130,6 +131,7 @@ module acq_manager #(
     logic        port_flush;
     logic [3:0]  port_ratio_log2;
     logic        port_overrange;
+    logic [19:0] port_overrange_ts;
     logic        port_trig_valid;
     logic [63:0] port_trig_ts;
     logic [2:0]  port_trig_source;
@@ -153,6 +155,7 @@ module acq_manager #(
         port_index        <= out_index;
         port_ratio_log2   <= ratio_log2;
         port_overrange    <= overrange;
+        port_overrange_ts <= overrange_ts;
         port_trig_ts      <= trig_ts;
         port_trig_source  <= trig_source;
         port_fault_slices <= fault_slices;
@@ -165,6 +168,7 @@ module acq_manager #(
     logic        stream_flush;
     logic [3:0]  stream_ratio_log2;
     logic        stream_overrange;
+    logic [19:0] stream_overrange_ts;
     logic        trigger_valid;
     logic [63:0] trigger_ts;
     logic [2:0]  trigger_source;
@@ -188,6 +192,7 @@ module acq_manager #(
         stream_index      <= port_index;
         stream_ratio_log2 <= port_ratio_log2;
         stream_overrange  <= port_overrange;
+        stream_overrange_ts <= port_overrange_ts;
         trigger_ts        <= port_trig_ts;
         trigger_source    <= port_trig_source;
         fault_held        <= port_fault_slices;
@@ -233,6 +238,7 @@ module acq_manager #(
         .flush               (stream_flush),
         .ratio_log2          (stream_ratio_log2),
         .overrange           (stream_overrange),
+        .overrange_ts        (stream_overrange_ts),
         .trig_valid          (trigger_valid),
         .trig_ts             (trigger_ts),
         .trig_source         (trigger_source),

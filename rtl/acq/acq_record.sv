@@ -1,7 +1,8 @@
 module acq_record #(
     parameter int RING_LOG2    = 25,
     parameter int DIR_LOG2     = 7,
-    parameter int MARGIN_WORDS = 32
+    parameter int MARGIN_WORDS = 32,
+    parameter int REARM_OUTPUTS = 32
 ) (
     input  logic                  clk,
     input  logic                  rst,
@@ -14,6 +15,7 @@ module acq_record #(
     input  logic                  flush,
     input  logic [3:0]            ratio_log2,
     input  logic                  overrange,
+    input  logic [19:0]           overrange_ts,
 
     // trigger combiner
     input  logic                  trig_valid,
@@ -237,7 +239,11 @@ module acq_record #(
     logic [31:0] emit_word;
     logic [62:0] emit_index;
 
-    assign take_output = out_valid && (state == PRE || state == POST);
+    logic        gap_hold;
+    logic [63:0] rearm_output;
+    logic        rearm_known;
+
+    assign take_output = out_valid && (state == PRE || state == POST) && !gap_hold;
 
     always_comb begin
         emit       = 1'b0;
@@ -285,7 +291,9 @@ module acq_record #(
     logic        trigger_drop;
     logic [31:0] post_span;
 
-    assign trigger_drop = fault_event || flush || state != PRE;
+    // Triggers also run through the pipeline while a record closes, so that one for the
+    // next record can be held until the engine waits again.
+    assign trigger_drop = fault_event || flush || state == IDLE || state == FAULT || state == DOWN;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -323,7 +331,8 @@ module acq_record #(
             trigger_first  <= trigger_output - 64'(pre_length);
             trigger_last   <= trigger_output + 64'(post_span);
 
-            trigger_in_segment <= segment_started && $signed(trigger_first - segment_first) >= 0;
+            trigger_in_segment <= segment_started ? $signed(trigger_first - segment_first) >= 0
+                                  : rearm_known && $signed(trigger_first - rearm_output) >= 0;
             trigger_behind     <= 64'(last_word - trigger_first[63:1]);
             trigger_ahead      <= last_word < trigger_first[63:1];
             trigger_first_held <= trigger_first;
@@ -334,6 +343,7 @@ module acq_record #(
 
     logic [63:0] accepted_first;
     logic [63:0] accepted_last;
+    logic        accepted_next;
 
     logic        accepted_in_segment;
 
@@ -342,6 +352,68 @@ module acq_record #(
         accepted_last       <= trigger_last_held;
         accepted_in_segment <= trigger_in_segment;
     end
+
+    // After a record that ends normally the next region starts at output
+    // j_first + PRE + POST + REARM_OUTPUTS, which the engine reaches only once its
+    // directory entry is written. A trigger for that region that arrives earlier is held.
+    logic        held_valid;
+    logic [63:0] held_ts;
+    logic [63:0] held_first;
+    logic [63:0] held_last;
+    logic [2:0]  held_from;
+
+    assign accepted_next = trigger_valid[3] && rearm_known && !held_valid
+                           && (state == POST || state == FINISH || state == DIRECTORY || state == ALLOCATE)
+                           && $signed(accepted_first - rearm_output) >= 0;
+
+    // overrange tags by output index
+    // The lookup stage leads the output with the same timestamp by fewer than 128 outputs
+    // at every ratio, so a mark is set at the output index modulo 256 ahead of its output,
+    // and the slot 128 ahead of each output is cleared before it can be reused. A flush
+    // clears all marks, which costs only samples that no output of the new segment uses.
+    logic         overrange_seen;
+    logic [7:0]   overrange_slot;
+    logic [255:0] overrange_marks;
+
+    always_ff @(posedge clk) begin
+        overrange_seen <= overrange;
+        overrange_slot <= 8'(overrange_ts >> ratio_log2);
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            overrange_marks <= '0;
+        end else if (flush) begin
+            overrange_marks <= '0;
+        end else begin
+            for (int i = 0; i < 256; i++) begin
+                if (out_valid && (out_index[7:0] == 8'(i) || out_index[7:0] + 8'd128 == 8'(i)))
+                    overrange_marks[i] <= 1'b0;
+                if (overrange_seen && overrange_slot == 8'(i))
+                    overrange_marks[i] <= 1'b1;
+            end
+        end
+    end
+
+    // A tagged output is compared with j_first a clock after it is taken. Tags taken before
+    // the trigger leave only the latest index, which is exact unless the valid length ends
+    // before an output written ahead of the acceptance (a late trigger, or a fault whose
+    // good_ts lies before it). The flag is then set if any of them lies at or after j_first.
+    logic        tag_taken;
+    logic [63:0] tag_index;
+    logic        tag_latest_valid;
+    logic [63:0] tag_latest;
+    logic        overrange_before;
+    logic        overrange_found;
+    logic [63:0] overrange_first;
+    logic        overrange_cut;
+
+    always_ff @(posedge clk) begin
+        tag_taken <= take_output && overrange_marks[out_index[7:0]];
+        tag_index <= out_index;
+    end
+
+    assign flag_overrange = valid_length != 0 && (overrange_before || (overrange_found && !overrange_cut));
 
     // valid length after a fault, one step a clock while the record closes
     logic [63:0] written_outputs;
@@ -603,10 +675,23 @@ module acq_record #(
             valid_length    <= '0;
             flag_fault      <= 1'b0;
             flag_lost       <= 1'b0;
-            flag_overrange  <= 1'b0;
             flag_truncated  <= 1'b0;
             flag_slices     <= '0;
             record_ratio    <= '0;
+            gap_hold         <= 1'b0;
+            rearm_output     <= '0;
+            rearm_known      <= 1'b0;
+            held_valid       <= 1'b0;
+            held_ts          <= '0;
+            held_first       <= '0;
+            held_last        <= '0;
+            held_from        <= '0;
+            tag_latest_valid <= 1'b0;
+            tag_latest       <= '0;
+            overrange_before <= 1'b0;
+            overrange_found  <= 1'b0;
+            overrange_first  <= '0;
+            overrange_cut    <= 1'b0;
             start_address   <= '0;
             dir_word        <= '0;
             address_due     <= 1'b0;
@@ -701,8 +786,32 @@ module acq_record #(
                 endcase
             end
 
-            if (overrange && (state == PRE || state == POST))
-                flag_overrange <= 1'b1;
+            // tags of the outputs taken
+            if (tag_taken) begin
+                tag_latest_valid <= 1'b1;
+                tag_latest       <= tag_index;
+                if ((state == POST || state == FAULT || state == FINISH) && !overrange_found
+                    && $signed(tag_index - first_output) >= 0) begin
+                    overrange_found <= 1'b1;
+                    overrange_first <= tag_index;
+                end
+            end
+
+            // the gap before the next region, left at the output before its first
+            if (out_valid && $signed(out_index - rearm_output) >= -64'sd1)
+                gap_hold <= 1'b0;
+            if (accepted_next) begin
+                held_valid <= 1'b1;
+                held_ts    <= trigger_ts[3];
+                held_first <= accepted_first;
+                held_last  <= accepted_last;
+                held_from  <= trigger_from[3];
+            end
+            if (fault_event || flush || stop_event || down_event) begin
+                gap_hold    <= 1'b0;
+                rearm_known <= 1'b0;
+                held_valid  <= 1'b0;
+            end
 
             if (stop_event)
                 armed <= 1'b0;
@@ -735,7 +844,10 @@ module acq_record #(
 
             case (state)
                 IDLE: begin
-                    if (arm_request && !stop_event) begin
+                    gap_hold    <= 1'b0;
+                    rearm_known <= 1'b0;
+                    held_valid  <= 1'b0;
+                    if (arm_request && !stop_event && ring_up) begin
                         arm_request   <= 1'b0;
                         armed         <= 1'b1;
                         records_taken <= '0;
@@ -760,11 +872,15 @@ module acq_record #(
                     pending_valid   <= 1'b0;
                     flag_fault      <= 1'b0;
                     flag_lost       <= 1'b0;
-                    flag_overrange  <= 1'b0;
                     flag_truncated  <= 1'b0;
                     flag_slices     <= '0;
                     record_ratio    <= ratio_log2;
+                    tag_latest_valid <= 1'b0;
+                    overrange_before <= 1'b0;
+                    overrange_found  <= 1'b0;
+                    overrange_cut    <= 1'b0;
                     if (!ring_up) begin
+                        armed <= 1'b0;
                         state <= DOWN;
                     end else if (!armed) begin
                         state <= IDLE;
@@ -781,6 +897,7 @@ module acq_record #(
 
                 PRE: begin
                     if (down_event) begin
+                        armed <= 1'b0;
                         state <= DOWN;
                     end else if (stop_event) begin
                         alloc_rollback <= 1'b1;
@@ -794,6 +911,19 @@ module acq_record #(
                         offset_last     <= region_one;
                         address_due     <= 1'b1;
                         record_ratio    <= ratio_log2;
+                        tag_latest_valid <= 1'b0;
+                    end else if (held_valid) begin
+                        trig_accept      <= 1'b1;
+                        trig_accept_ts   <= held_ts;
+                        trigger_time     <= held_ts;
+                        first_output     <= held_first;
+                        last_wanted      <= held_last;
+                        source           <= held_from;
+                        rearm_output     <= held_first + 64'(record_length) + 64'(REARM_OUTPUTS);
+                        rearm_known      <= 1'b1;
+                        held_valid       <= 1'b0;
+                        overrange_before <= 1'b0;
+                        state            <= POST;
                     end else if (trigger_valid[3] && !trigger_late && accepted_in_segment) begin
                         trig_accept    <= 1'b1;
                         trig_accept_ts <= trigger_ts[3];
@@ -801,6 +931,10 @@ module acq_record #(
                         first_output   <= accepted_first;
                         last_wanted    <= accepted_last;
                         source         <= trigger_from[3];
+                        rearm_output   <= accepted_first + 64'(record_length) + 64'(REARM_OUTPUTS);
+                        rearm_known    <= 1'b1;
+                        overrange_before <= (tag_latest_valid && $signed(tag_latest - accepted_first) >= 0)
+                                            || (tag_taken && $signed(tag_index - accepted_first) >= 0);
                         state          <= POST;
                     end else if (trigger_valid[3] && trigger_late) begin
                         late_triggers <= late_triggers + 32'd1;
@@ -812,8 +946,10 @@ module acq_record #(
                 POST: begin
                     valid_length <= down_event || stop_event || flush ? 32'(written_outputs) : record_length;
                     good_held    <= good_ts;
+                    overrange_cut <= 1'b0;
                     if (down_event) begin
                         flag_lost <= 1'b1;
+                        armed     <= 1'b0;
                         state     <= FINISH;
                     end else if (fault_event) begin
                         flag_fault  <= 1'b1;
@@ -824,7 +960,8 @@ module acq_record #(
                         flag_truncated <= 1'b1;
                         state          <= FINISH;
                     end else if ((take_output && out_index == last_wanted) || past_end) begin
-                        state <= FINISH;
+                        gap_hold <= 1'b1;
+                        state    <= FINISH;
                     end
                 end
 
@@ -832,10 +969,12 @@ module acq_record #(
                 // is taken here, so the written count has stood still since the third clock
                 // and its comparison can be made beside good_outputs.
                 FAULT: begin
-                    fault_step   <= fault_step + 3'd1;
+                    fault_step    <= fault_step + 3'd1;
+                    overrange_cut <= overrange_found && $signed(overrange_first - good_output) >= 0;
                     valid_length <= down_event || written_below ? 32'(written_outputs) : good_outputs;
                     if (down_event) begin
                         flag_lost <= 1'b1;
+                        armed     <= 1'b0;
                         state     <= FINISH;
                     end else if (fault_step == 3'd5) begin
                         state <= FINISH;

@@ -985,8 +985,9 @@ module ellesmere_top #(
         .PD (rst_dsp_unit[DSP_BRIDGE_PIN]), .D (bridge_reset_n), .SP (1'b1), .SCLK (clk_dsp), .Q (usb_reset_n));
 
     // overrange of any slice on a valid clock, flags are {ovr1, mark1, ovr0, mark0}
-    logic [3:0] slice_overrange;
-    logic       overrange;
+    logic [3:0]  slice_overrange;
+    logic        overrange;
+    logic [19:0] overrange_ts;
 
     for (genvar s = 0; s < 4; s++) begin : overrange_flags
         assign slice_overrange[s] = lut_valid[s] && (lut_flags[4*s + 3] || lut_flags[4*s + 1]);
@@ -998,6 +999,10 @@ module ellesmere_top #(
         else
             overrange <= slice_overrange != 4'h0;
     end
+
+    // low bits of the clock's timestamp, enough for the output index modulo 256 at every ratio
+    always_ff @(posedge clk_dsp)
+        overrange_ts <= lut_ts[19:0];
 
     // acquisition manager and SDRAM controller
     // The controller's pin registers stay in the fabric and the pin registers below follow
@@ -1063,6 +1068,7 @@ module ellesmere_top #(
         .flush               (flush),
         .ratio_log2          (ratio_log2),
         .overrange           (overrange),
+        .overrange_ts        (overrange_ts),
         .trig_valid          (trig_valid),
         .trig_ts             (trig_ts),
         .trig_source         (trig_source),

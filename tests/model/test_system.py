@@ -597,10 +597,59 @@ def test_record_count_limit():
     ratio = 8
     words = noise_words(8 * clocks_for(ratio, 200), 19)
     j0 = min(expected_outputs(words, 0, ratio))
-    triggers = [(j0 + 20 + 30 * k) * ratio for k in range(5)]
+    triggers = [(j0 + 20 + 50 * k) * ratio for k in range(5)]
     acquisition = run(words, t0=0, ratio=ratio, software=triggers, pre=4, post=4, records=2)
     assert [int(r.entry[2]) for r in acquisition.records] == triggers[:2]
     assert [int(r.entry[0]) for r in acquisition.records] == [0, 1]
+
+
+def test_rearm_after_gap():
+    ratio, pre, post = 8, 4, 4
+    words = noise_words(8 * clocks_for(ratio, 200), 23)
+    outputs = expected_outputs(words, 0, ratio)
+    j0 = min(outputs)
+    first = (j0 + 21) * ratio
+    j_arm = j0 + 21 - pre + pre + post + record.REARM_OUTPUTS
+    j_first = j_arm + 1 - j_arm % 2
+    too_early = (j_arm + pre - 1) * ratio
+    ready = (j_first + pre) * ratio
+    acquisition = run(words, t0=0, ratio=ratio, software=[first, too_early, ready], pre=pre, post=post,
+                      records=2)
+    assert [int(r.entry[2]) for r in acquisition.records] == [first, ready]
+
+    # the second region is written from the pair of j_arm on, so word 9 follows from it
+    size = record.region_size(pre, post)
+    entry = ints(acquisition.records[1].entry)
+    assert entry[11] == size
+    assert entry[9] == size + (j_first // 2 - j_arm // 2) % size
+    # an odd j_first shares its word with output j_first - 1, written only if j_arm is even
+    _, data, _ = readout(acquisition.records[1])
+    assert data[0] & 0xFFFF == (outputs[j_first - 1] & 0xFFFF if j_first - 1 >= j_arm else 0)
+
+
+def test_memory_reset_closes_record_lost():
+    ratio, pre, post = 8, 4, 40
+    words = noise_words(8 * clocks_for(ratio, 200), 24)
+    j0 = min(expected_outputs(words, 0, ratio))
+    t = (j0 + 20) * ratio
+    reset = (j0 + 30) * ratio
+    acquisition = run(words, t0=0, ratio=ratio, software=[t, (j0 + 150) * ratio], pre=pre, post=post,
+                      records=None, memory_reset=reset)
+    assert len(acquisition.records) == 1
+    entry = ints(acquisition.records[0].entry)
+    assert flag(entry, 3) and not flag(entry, 5)
+    assert entry[7] == 30 - (20 - pre)
+    assert acquisition.stopped and not acquisition.ring_full
+    assert record.parse_packets(ints(acquisition.records[0].packets()))[-1][2] == [0]
+
+
+def test_memory_reset_before_trigger_drops_record():
+    ratio = 8
+    words = noise_words(8 * clocks_for(ratio, 200), 25)
+    j0 = min(expected_outputs(words, 0, ratio))
+    acquisition = run(words, t0=0, ratio=ratio, software=[(j0 + 60) * ratio], pre=4, post=4,
+                      memory_reset=(j0 + 40) * ratio)
+    assert acquisition.records == [] and acquisition.stopped
 
 
 def b_after_a_run(marks, **options):

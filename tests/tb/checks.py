@@ -13,6 +13,7 @@ FAULT, SUSPECT, LOST, OVERRANGE, TRUNCATED = (record.FAULT, record.SUSPECT, reco
                                               record.OVERRANGE, record.TRUNCATED)
 RING_WORDS = 1 << 25
 REGION_MARGIN = 32
+REARM_OUTPUTS = record.REARM_OUTPUTS
 
 
 def region_size(pre, post):
@@ -152,6 +153,12 @@ class StreamModel:
             return int(out[j - j0]) & 0xFFFF
         return None
 
+    def overrange(self, first, end):
+        """Whether a converter flagged overrange on a sample with timestamp in [first, end)."""
+        low = min(max(0, first - self.ts_preset), len(self.full))
+        high = min(max(low, end - self.ts_preset), len(self.full))
+        return bool(np.any(self.full[low:high] & 0x4000))
+
 
 def check_record(index, item, model, expected):
     """Problems with one received record against the model; empty when it matches bit for bit."""
@@ -174,6 +181,9 @@ def check_record(index, item, model, expected):
         problem(f"ratio {ratio}, expected {expected['ratio']}")
     want_flags = 1 | (cascade.ratio_log2(expected["ratio"]) << 8) | (expected.get("source", 0) << 16)
     want_flags |= expected.get("flags", 0)
+    # overrange on any sample of the valid outputs, timestamps j_first*R to (j_first + valid)*R - 1
+    if model.overrange(j_first * ratio, (j_first + min(valid, allocated)) * ratio):
+        want_flags |= OVERRANGE
     if flags & ~expected.get("free_flags", 0) != want_flags & ~expected.get("free_flags", 0):
         problem(f"flags {flags:#010x}, expected {want_flags:#010x}")
     if "t" in expected and t != expected["t"]:
@@ -201,6 +211,12 @@ def check_record(index, item, model, expected):
         problem(f"region base {base:#x} or first word address {address:#x} outside the ring")
     elif (address - base) % RING_WORDS >= size:
         problem(f"first word address {address:#x} outside the region of {size} words at {base:#x}")
+    elif "rearm" in expected:
+        # the region is written from the pair of the re-arming output on
+        want_address = (base + (j_first // 2 - expected["rearm"] // 2) % size) % RING_WORDS
+        if address != want_address:
+            problem(f"first word address {address:#x}, expected {want_address:#x} for re-arming at output "
+                    f"{expected['rearm']}")
     if any(header[13:16]):
         problem(f"directory words 13 to 15 not zero: {header[13:16]}")
 
@@ -240,21 +256,40 @@ def check_record(index, item, model, expected):
             if not inside and value not in (0, model_value):
                 problem(f"word {position} half {half}: output {j} outside the valid length holds {value:#06x}")
                 return problems
+            if j < j_first and "rearm" in expected and value != (model_value if j >= expected["rearm"] else 0):
+                problem(f"word {position} half {half}: output {j} before j_first holds {value:#06x}, "
+                        f"re-arming at output {expected['rearm']}")
+                return problems
     return problems
+
+
+def rearm_output(header):
+    """Output at which the next region starts after a record that ended normally, else None.
+
+    A record lost only after its close still ended normally.
+    """
+    if len(header) < 13 or header[1] & (FAULT | TRUNCATED) or header[7] != header[8]:
+        return None
+    j_first = header[4] | header[5] << 32
+    if j_first & (1 << 63):
+        j_first -= 1 << 64
+    return j_first + header[8] + REARM_OUTPUTS
 
 
 def check_ring(received, restarts=()):
     """Regions of successive records follow one another in the ring.
 
-    restarts holds the indices of records that follow a ring restart, whose base is not
-    tied to the record before.
+    restarts holds the indices of records that follow a ring restart, whose region starts
+    again at ring address 0.
     """
     problems = []
     for index in range(1, len(received)):
-        if index in restarts:
-            continue
         before, after = received[index - 1].header, received[index].header
         if len(before) < 13 or len(after) < 13:
+            continue
+        if index in restarts:
+            if after[11] != 0:
+                problems.append(f"record {index}: region base {after[11]:#x} after a ring restart, expected 0")
             continue
         want = (before[11] + before[12]) % RING_WORDS
         if after[11] != want:

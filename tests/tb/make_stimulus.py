@@ -23,6 +23,13 @@ def tone_codes(count, slice_index, seed, amplitude=6000.0, frequencies=(0.012345
     return code | overrange.astype(np.int64) << 14
 
 
+def overrange_codes(count, slice_index, seed, spacing=700):
+    """The tone with the overrange flag on scattered samples, about one in spacing."""
+    rng = np.random.default_rng(seed * 4 + slice_index + 1000)
+    flagged = rng.integers(0, spacing, count) == 0
+    return tone_codes(count, slice_index, seed) | flagged.astype(np.int64) << 14
+
+
 STEP_PERIOD = 20000
 
 

@@ -162,6 +162,8 @@ def record_time_ns(ratio, post):
 
 
 def software_records(commands, count, ratio, first=0, wait_for_readout=True, pre=16, post=48):
+    """Records on software triggers. Without the wait for readout, each trigger still waits
+    for the record before it to end and for the 32 outputs before the next region."""
     arm(commands, records=count)
     for index in range(count):
         commands.wait(fill_time_ns(ratio, pre))
@@ -171,7 +173,7 @@ def software_records(commands, count, ratio, first=0, wait_for_readout=True, pre
         if wait_for_readout:
             commands.add("records", first + index + 1, f"{record_time_ns(ratio, post):.0f}")
         else:
-            commands.wait(fill_time_ns(ratio, pre))
+            commands.wait(fill_time_ns(ratio, pre) + (post + 32) * ratio * 1.25)
 
 
 def edge_records(commands, count, level, hysteresis, ratio, pre, post, period_ns):

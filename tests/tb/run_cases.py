@@ -132,6 +132,7 @@ class Case:
     crc_length = 1024
     correction = None
     ring_restarts = ()
+    rearmed = None
     weight_us = 260
 
     def __init__(self, name):
@@ -139,7 +140,8 @@ class Case:
 
     def codes(self):
         makers = {"tone": make_stimulus.tone_codes, "step": make_stimulus.step_codes,
-                  "dc": make_stimulus.dc_codes, "periodic": make_stimulus.periodic_codes}
+                  "dc": make_stimulus.dc_codes, "periodic": make_stimulus.periodic_codes,
+                  "overrange": make_stimulus.overrange_codes}
         return [makers[self.signal](self.slots, s, self.seed) for s in range(4)]
 
     # training with the test pattern, then SYNC, offsets from the board and numbering
@@ -202,6 +204,11 @@ class Case:
     def records_expected(self):
         return self.records
 
+    def is_rearmed(self, index):
+        """Whether a record's region follows the record before it in the same arming."""
+        chain = range(1, self.records) if self.rearmed is None else self.rearmed
+        return index in chain
+
     def numbering(self, index):
         """Which realignment numbered a record's samples, -1 for the last."""
         return -1
@@ -250,6 +257,7 @@ class ShortR4096(Case):
 
 class RatioChange(Case):
     records = 2
+    rearmed = ()
 
     def script(self, commands):
         self.bring_up(commands)
@@ -264,9 +272,17 @@ class RatioChange(Case):
         return expected
 
 
+class Overrange(Case):
+    """Records over a stimulus with scattered overrange flags, each record's flag exact."""
+    records = 6
+    signal = "overrange"
+    crc_stages = ("capture",)
+
+
 class PhaseA(Case):
     """Edge-triggered records, whose samples do not depend on the slice clock phases."""
     ratio = 16
+    rearmed = ()
     weight_us = 350
     signal = "step"
     converter = {"adc0_delay_ps": 1500, "adc1_delay_ps": 2300, "adc2_delay_ps": 1700, "adc3_delay_ps": 2900}
@@ -320,6 +336,7 @@ class UsbShortStalls(Case):
 class ClockStop(Case):
     """A slice clock stops during the post-trigger region and returns."""
     group = "full"
+    rearmed = ()
     ratio = 8
     pre = 16
     post = 6000
@@ -388,6 +405,7 @@ class TimestampWrap(Case):
     # the first trigger comes about 10,000 samples before 2^35 and the next after it
     ts_preset = 0x0000_0007_FFFF_5000
     records = 3
+    rearmed = ()
 
     def script(self, commands):
         self.bring_up(commands)
@@ -407,6 +425,7 @@ class TimestampWrap(Case):
 class UsbStop(Case):
     """The bridge clock stops during readout and returns (review R5, second review case 4)."""
     group = "full"
+    rearmed = ()
     post = 30000
     records = 1
     crc_stages = ()
@@ -429,7 +448,12 @@ class MemoryReset(Case):
     """A memory reset with unread records in the ring (review R6).
 
     A slow host keeps the first record in readout and the second unread when the
-    memory domain is reset. A record cut off in readout is sent again as lost.
+    memory domain is reset. A record cut off in readout is sent again as lost. While the
+    host is slow the records are taken on external trigger pulses, because a register
+    reply waits for the open packet to end (interface chapter, host protocol), and the
+    second pulse waits for the first record's end, because the engine takes no trigger
+    while a record is open (acquisition chapter, record engine). The host takes words at
+    its normal rate again before the reset write for the same reason.
     """
     group = "full"
     post = 8000
@@ -437,19 +461,29 @@ class MemoryReset(Case):
     crc_stages = ()
     time_limit_ns = 5.0e6
     ring_restarts = (2,)
+    rearmed = (1,)
 
     def script(self, commands):
         self.bring_up(commands)
+        reg.set_source(commands, reg.SOURCE_EXTERNAL)
+        reg.arm(commands, records=2)
         commands.add("usb_stall", 95)
-        reg.software_records(commands, 2, self.ratio, wait_for_readout=False, pre=self.pre, post=self.post)
-        reg.reset_domain(commands, "memory")
+        for _ in range(2):
+            commands.wait(reg.fill_time_ns(self.ratio, self.pre))
+            commands.add("trigger", "0", "50")
+            commands.wait(reg.fill_time_ns(self.ratio, self.pre) + (self.post + 32) * self.ratio * 1.25)
         commands.add("usb_stall", 10)
+        reg.reset_domain(commands, "memory")
         commands.add("records", 2, "2000000")
-        reg.software_records(commands, 1, self.ratio, first=2, pre=self.pre, post=self.post)
+        reg.arm(commands, records=1)
+        commands.wait(reg.fill_time_ns(self.ratio, self.pre))
+        commands.add("trigger", "0", "50")
+        commands.add("records", 3, f"{reg.record_time_ns(self.ratio, self.post):.0f}")
         self.finish(commands)
 
     def expected(self, index, header, run):
         expected = super().expected(index, header, run)
+        expected["source"] = reg.SOURCE_EXTERNAL
         if index < 2:
             expected["flags"] = checks.LOST
             expected["free_flags"] = checks.LOST if index == 0 else 0
@@ -461,6 +495,7 @@ class MemoryReset(Case):
 class ExternalTrigger(Case):
     """External trigger edges at phases across a DSP clock (review R12)."""
     group = "full"
+    rearmed = ()
     records = 8
     post = 32
     crc_stages = ()
@@ -523,6 +558,7 @@ class SyncWindow(Case):
 class Slip(Case):
     """Second review case 1: a converter loses one data-clock cycle after calibration."""
     group = "full"
+    rearmed = ()
     post = 6000
     records = 2
     crc_stages = ()
@@ -631,6 +667,7 @@ class CrcRepeat(Case):
 class DomainReset(Case):
     """Each domain reset alone in mid-traffic, with accesses right after (review R3)."""
     group = "full"
+    rearmed = ()
     domain = "memory"
     post = 4000
     records = 2
@@ -711,6 +748,7 @@ CASES = {
     "r8": ShortR8,
     "r16": ShortR16,
     "r4096": ShortR4096,
+    "overrange": Overrange,
     "ratio_change": RatioChange,
     "phase_a": PhaseA,
     "phase_b": PhaseB,
@@ -734,7 +772,7 @@ CASES = {
     "range_change_trigger": RangeChangeTrigger,
 }
 SETS = {
-    "short": ["stage_crcs", "corrected", "r8", "r16", "r4096", "ratio_change", "phase_a", "phase_b"],
+    "short": ["stage_crcs", "corrected", "r8", "r16", "r4096", "ratio_change", "phase_a", "phase_b", "overrange"],
     "full": ["clock_stop_300ns", "clock_stop_2us", "short_stop_20ns", "timestamp_wrap", "usb_stop",
              "usb_short_stalls", "memory_reset", "external_trigger", "sync_window", "slip", "histogram", "crc_repeat",
              "reset_memory", "reset_usb", "reset_slice", "reset_dsp", "range_change_trigger",
@@ -915,6 +953,9 @@ class Run:
         for index, item in enumerate(received):
             self.anchor_slots, self.model = models[self.case.numbering(index)]
             expected = self.case.expected(index, item.header, self)
+            rearm = checks.rearm_output(received[index - 1].header) if index else None
+            if rearm is not None and self.case.is_rearmed(index):
+                expected["rearm"] = rearm
             self.problems += checks.check_record(index, item, self.model, expected)
         self.problems += checks.check_ring(received, self.case.ring_restarts)
         self.anchor_slots, self.model = models[-1]

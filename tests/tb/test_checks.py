@@ -193,3 +193,57 @@ def test_numbering_follows_anchor():
     j1, out1 = shifted.out(16)
     assert j0 == j1
     assert np.array_equal(out[:100], out1[:100])
+
+
+def test_overrange_flag_follows_the_samples():
+    model = build_model()
+    t = model.ts_preset + 30000
+    stream, expected = model_stream(model, 8, 16, 48, [t])
+    _, problems = run_checks(model, stream, expected)
+    assert problems == []
+    j_first = t // 8 - 16
+    model.full[(j_first + 63) * 8 + 7 - model.ts_preset] |= 0x4000
+    _, problems = run_checks(model, stream, expected)
+    assert any("flags" in text for text in problems)
+    stream[1 + 1] |= checks.OVERRANGE
+    _, problems = run_checks(model, stream, expected)
+    assert problems == []
+    model.full[(j_first + 63) * 8 + 7 - model.ts_preset] &= ~0x4000
+    model.full[(j_first + 64) * 8 - model.ts_preset] |= 0x4000
+    _, problems = run_checks(model, stream, expected)
+    assert any("flags" in text for text in problems)
+
+
+def test_rearmed_record_word_9_and_leading_half():
+    model = build_model()
+    first = model.ts_preset + 20000
+    stream, expected = model_stream(model, 8, 16, 48, [first, first + 8 * 97])
+    received, _ = run_checks(model, stream, expected)
+    rearm = checks.rearm_output(received[0].header)
+    assert rearm == first // 8 - 16 + 64 + checks.REARM_OUTPUTS
+    header = received[1].header
+    j_first = header[4]
+    assert j_first % 2 == 1 and j_first - 1 >= rearm
+    expected[1]["rearm"] = rearm
+    second = 1 + 16 + 1 + len(received[0].data) + 2 + 2
+    stream[second + 1 + 9] = (header[11] + (j_first // 2 - rearm // 2) % header[12]) % checks.RING_WORDS
+    _, problems = run_checks(model, stream, expected)
+    assert problems == []
+    stream[second + 1 + 9] += 1
+    _, problems = run_checks(model, stream, expected)
+    assert any("re-arming" in text for text in problems)
+    stream[second + 1 + 9] -= 1
+    expected[1]["rearm"] = j_first
+    stream[second + 1 + 9] = header[11]
+    _, problems = run_checks(model, stream, expected)
+    assert any("before j_first" in text for text in problems)
+
+
+def test_ring_restart_starts_at_address_zero():
+    model = build_model()
+    triggers = [model.ts_preset + 20000, model.ts_preset + 60000 + 3]
+    stream, expected = model_stream(model, 8, 16, 48, triggers)
+    received, _ = checks.split_records(stream)
+    assert any("after a ring restart" in text for text in checks.check_ring(received, restarts=(1,)))
+    received[1].header[11] = 0
+    assert checks.check_ring(received, restarts=(1,)) == []

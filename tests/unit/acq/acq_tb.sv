@@ -110,6 +110,7 @@ module acq_tb;
         .flush               (1'b0),
         .ratio_log2          (4'd3),
         .overrange           (1'b0),
+        .overrange_ts        (20'd0),
         .trig_valid          (trig_valid),
         .trig_ts             (trig_ts),
         .trig_source         (3'd0),
@@ -790,7 +791,8 @@ module acq_tb;
         take_record(1'b0);
         last_first = (expect_trigger[0] >> 3) - 64'(PRE) + 64'(PRE + POST - 1);
         while (arm_count < 2) @(posedge clk_dsp);
-        trigger_at(out_index + 64'd70);
+        // the second region starts 32 outputs after the first record's last output
+        trigger_at(last_first + 64'd33 + 64'(PRE) + 64'd6);
         repeat (20) @(posedge clk_dsp);
         good_ts      <= (last_first - 64'd5) * 64'd8 + 64'd134;
         fault_slices <= 4'b0100;
