@@ -99,8 +99,9 @@ whose j_first is at or after j_arm is accepted even if it arrives before output 
 while the record before is still open or closing. The first such trigger is held and
 accepted as soon as the engine waits again, and later ones are ignored, as they would be
 during a record. A trigger accepted after output j_first + PRE + POST - 1 had been written
-closes its record at once, and the next region then starts with the first output after
-that close, which can lie beyond j_arm. The first region after ARM and the first after a
+closes its record at once and leaves no gap, so the next region starts with the first
+output that arrives once the engine waits again. The gap is counted in outputs from the
+close, because the outputs of a segment follow one another. The first region after ARM and the first after a
 flush start with the first output that arrives, which is not visible at the ports.
 
 The directory entry follows the interface chapter, with two additions. Word 11 holds the
@@ -510,7 +511,9 @@ covers the DSP reset, the zero fill of a packet cut by a reset (the ring model s
 packet headers inside a record), the register window, fault and suspect handling, the
 trigger pipeline, SDRAM timing beyond the open-row table, or more than one bank. Refresh
 is in the controller model only. The controller model resumes after a rewind at the
-first word not taken, because the ring model covers the choice of that point. The time a
+first word not taken, because the ring model covers the choice of that point. The ring
+model lets the writer arm again after a memory reset, which the RTL leaves to the host,
+and it has no re-arm gap, so both only remove behaviour from what was checked. The time a
 crossing takes is not modelled, so the fixed waits of the RTL (the 15-clock settle
 before an answer) rest on the handshake and synchronizer latencies, not on the models.
 

@@ -84,29 +84,37 @@ Function and verification
        reset and one record of two; ``memory_reset`` and ``reset_memory`` stop at F2. The
        causes of the others have not been diagnosed.
    * - F2
-     - A memory reset drops CKE with rows still open, waits 200 µs with NOPs and only then
-       precharges, so the testbench's SDRAM model fails ``reset_memory`` and
-       ``memory_reset`` on the maximum tRAS (120 µs). With that check relaxed by hand,
-       ``memory_reset`` also misses refresh windows at the cases' refresh scale, answers
-       the reset write more than 200 µs late, and never sends the record that was in its
-       post-trigger part when the reset came. The controller should precharge all banks
-       first and keep refreshing during the wait, or skip the wait when the reset is not a
-       power-up. Review finding R6 is covered only by the acquisition unit test.
+     - A memory reset now closes every open row, keeps refreshing and re-initializes the
+       SDRAM without the power-up wait, and ``memory_reset`` and ``reset_memory`` pass
+       (commit 3e94e63). A loss of main PLL lock still drops CKE with rows open, because
+       the memory clock stops with it, and no case covers it. At the assertion of a
+       memory reset the controller samples the write FIFO's link and the reader's read
+       request with one flop each, because both come from logic that the reset clears
+       asynchronously.
    * - F3
-     - The model re-arms at output j_first + PRE + POST, while the RTL allocates the next
-       region after its directory write, about 20 clocks later. Back-to-back records can
-       differ in directory word 9 and in which triggers are accepted. The testbench checks
-       word 9 only for lying inside its region.
+     - The model and the RTL re-arm at output j_first + PRE + POST + 32 after a record of
+       full length, and the testbench checks word 9 and the leading half word of such
+       records exactly. A record closed at once by a late trigger re-arms at the first
+       output after its close, which the model does not cover, as it covers no late
+       trigger. The combiner's arming timestamp for B after A still comes from ``y_ts`` at
+       the allocation, not from j_arm·R as in the model. No top-level case has a trigger
+       held while a record closes.
    * - F4
-     - A memory reset during an acquisition is not defined in the model, and the testbench
-       does not check the ring base after a restart.
+     - A memory reset ends the acquisition, as the acquisition chapter states, in the
+       model and the RTL, and the testbench requires ring address 0 for the first region
+       after every ring restart. An ARM written before the ring restart is held until it,
+       which no test covers.
    * - F5
      - Outputs already in the cascade pipeline at a ratio change leave with the new ratio
        on ``ratio_log2``; the record engine closes the record at the flush, so no record
        uses them, but the memory-stage CRC could.
    * - F6
-     - The overrange flag of a record is an OR over its PRE and POST states without the
-       pipeline offset, so its coverage is approximate.
+     - The overrange flag follows the samples of the valid outputs, and the short case
+       ``overrange`` checks it record by record. It is still set too readily in a record
+       whose valid length ends before an output written ahead of the trigger's
+       acceptance (a late trigger, or a fault whose good_ts lies before the acceptance),
+       where any marked output at or after j_first counts. The unit testbench ties the
+       overrange input low.
    * - F7
      - The memory-stream stage CRC is read back by the testbench but not compared with the
        model.
@@ -128,12 +136,10 @@ Function and verification
      - Stage CRC changes to R, CRC_PERIOD, LENGTH or CRC_START while windows run are not
        covered by the vectors, nor is a register write in the clock before a window opens.
    * - F13
-     - Right after a ring restart that pads a cut packet, the ring releases the oldest
-       record at once: the offset from the start position is negative until the pad words
-       are accepted, and an unsigned compare reads it as large (seen in the acquisition
-       unit test ``memory_reset_data``). No region is overwritten, but a USB reset during
-       the pad would rewind to the wrong word. Not fixed; it needs a test with a USB reset
-       during the pad.
+     - The ring no longer releases a record during a restart pad, and a rewind inside the
+       pad resends the rest of the pad (unit test ``memory_reset_pad_usb``, which stalls on
+       the ring and reader of commit 2797bab). No top-level case has a USB reset during the
+       pad, nor a second memory reset during one.
    * - F14
      - When several slices report in the same clock, the capture delay measurement keeps
        the highest-numbered slice that beats the stored value rather than the largest

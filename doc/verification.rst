@@ -75,6 +75,12 @@ run against the top level yet.
      - R2
      - short
      - written
+   * - ``overrange``
+     - Records over a stimulus with scattered converter overrange flags. Every record's
+       overrange flag follows the samples of its valid outputs.
+     - overrange flag
+     - short
+     - written
    * - ``sync_window``
      - A SYNC phase that starts inside one converter's window, calibration, and rejoin at
        the correct alignment.
@@ -107,8 +113,8 @@ run against the top level yet.
      - full
      - written
    * - ``memory_reset``
-     - A memory reset with unread records. They are reported lost, and the next record is
-       captured and read correctly.
+     - A memory reset with one record in readout and one unread. Both are reported lost,
+       and the next record is captured at ring address 0 and read correctly.
      - R6
      - full
      - written

@@ -3,7 +3,7 @@ ACQ_SOURCES := $(sort $(wildcard rtl/acq/acq_*.sv))
 ACQ_COMMON := rtl/common/async_fifo.sv rtl/common/cdc_handshake.sv rtl/common/cdc_sync.sv \
     rtl/common/crc32_parallel.sv rtl/common/reset_bridge.sv
 ACQ_TB := tests/unit/acq/acq_tb.sv tests/unit/acq/sdram_model.sv
-ACQ_TESTS := smoke usb_reset usb_reset_boundary memory_reset memory_reset_twice memory_reset_data memory_reset_pad_usb dsp_reset fault stop_before_trigger stop_after_trigger
+ACQ_TESTS := smoke usb_reset usb_reset_boundary memory_reset memory_reset_twice memory_reset_data memory_reset_pad_usb dsp_reset fault stop_before_trigger stop_after_trigger held_trigger
 RUMUR ?= rumur
 RING_MODELS := ring controller
 

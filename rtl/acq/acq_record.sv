@@ -239,8 +239,13 @@ module acq_record #(
     logic [31:0] emit_word;
     logic [62:0] emit_index;
 
+    // Outputs follow one another within a segment, so the gap after a record is counted
+    // in outputs rather than compared by index.
     logic        gap_hold;
+    logic [7:0]  gap_left;
+    logic        finish_seen;
     logic [63:0] rearm_output;
+    logic [1:0]  rearm_age;
     logic        rearm_known;
 
     assign take_output = out_valid && (state == PRE || state == POST) && !gap_hold;
@@ -287,6 +292,7 @@ module acq_record #(
     logic [63:0] trigger_first;
     logic [63:0] trigger_last;
     logic        trigger_in_segment;
+    logic        trigger_beyond;
     logic        trigger_late;
     logic        trigger_drop;
     logic [31:0] post_span;
@@ -306,6 +312,7 @@ module acq_record #(
             trigger_first      <= '0;
             trigger_last       <= '0;
             trigger_in_segment <= 1'b0;
+            trigger_beyond     <= 1'b0;
             trigger_late       <= 1'b0;
             trigger_behind     <= '0;
             trigger_ahead      <= 1'b0;
@@ -333,6 +340,7 @@ module acq_record #(
 
             trigger_in_segment <= segment_started ? $signed(trigger_first - segment_first) >= 0
                                   : rearm_known && $signed(trigger_first - rearm_output) >= 0;
+            trigger_beyond     <= $signed(trigger_first - rearm_output) >= 0;
             trigger_behind     <= 64'(last_word - trigger_first[63:1]);
             trigger_ahead      <= last_word < trigger_first[63:1];
             trigger_first_held <= trigger_first;
@@ -346,25 +354,30 @@ module acq_record #(
     logic        accepted_next;
 
     logic        accepted_in_segment;
+    logic        accepted_beyond;
 
     always_ff @(posedge clk) begin
         accepted_first      <= trigger_first_held;
         accepted_last       <= trigger_last_held;
         accepted_in_segment <= trigger_in_segment;
+        accepted_beyond     <= trigger_beyond;
     end
 
     // After a record that ends normally the next region starts at output
     // j_first + PRE + POST + REARM_OUTPUTS, which the engine reaches only once its
     // directory entry is written. A trigger for that region that arrives earlier is held.
+    // Its comparison is made two stages ahead, so it is trusted only once the re-arm
+    // point has stood for two clocks. A trigger in those clocks came with the one just
+    // accepted and cannot lie that far ahead.
     logic        held_valid;
     logic [63:0] held_ts;
     logic [63:0] held_first;
     logic [63:0] held_last;
     logic [2:0]  held_from;
 
-    assign accepted_next = trigger_valid[3] && rearm_known && !held_valid
+    assign accepted_next = trigger_valid[3] && rearm_known && rearm_age == 2'd2 && !held_valid
                            && (state == POST || state == FINISH || state == DIRECTORY || state == ALLOCATE)
-                           && $signed(accepted_first - rearm_output) >= 0;
+                           && accepted_beyond;
 
     // overrange tags by output index
     // The lookup stage leads the output with the same timestamp by fewer than 128 outputs
@@ -408,8 +421,14 @@ module acq_record #(
     logic [63:0] overrange_first;
     logic        overrange_cut;
 
+    // The marks of an output's word are read a clock ahead from the next index. No mark
+    // of that word changes in between, because a mark is set long before its output and
+    // cleared only by it or 128 outputs ahead of it.
+    logic [1:0] mark_pair;
+
     always_ff @(posedge clk) begin
-        tag_taken <= take_output && overrange_marks[out_index[7:0]];
+        mark_pair <= overrange_marks[{next_word_index[6:0], 1'b0} +: 2];
+        tag_taken <= take_output && mark_pair[out_index[0]];
         tag_index <= out_index;
     end
 
@@ -679,7 +698,10 @@ module acq_record #(
             flag_slices     <= '0;
             record_ratio    <= '0;
             gap_hold         <= 1'b0;
+            gap_left         <= '0;
+            finish_seen      <= 1'b0;
             rearm_output     <= '0;
+            rearm_age        <= '0;
             rearm_known      <= 1'b0;
             held_valid       <= 1'b0;
             held_ts          <= '0;
@@ -797,9 +819,24 @@ module acq_record #(
                 end
             end
 
-            // the gap before the next region, left at the output before its first
-            if (out_valid && $signed(out_index - rearm_output) >= -64'sd1)
-                gap_hold <= 1'b0;
+            // the gap before the next region ends with the output before its first
+            if (out_valid && gap_hold) begin
+                gap_left <= gap_left - 8'd1;
+                if (gap_left == 8'd1)
+                    gap_hold <= 1'b0;
+            end
+
+            // The gap starts in the first FINISH clock, counting an output of that clock,
+            // so its enable is decoded from registers and not from the close condition.
+            // past_end still tells a record closed at once by a late trigger, which leaves
+            // no gap.
+            finish_seen <= state == FINISH;
+            if (state == FINISH && !finish_seen && !flag_truncated && !flag_fault && !flag_lost && !past_end) begin
+                gap_hold <= 1'b1;
+                gap_left <= 8'(REARM_OUTPUTS) - 8'(out_valid);
+            end
+            if (rearm_age != 2'd2)
+                rearm_age <= rearm_age + 2'd1;
             if (accepted_next) begin
                 held_valid <= 1'b1;
                 held_ts    <= trigger_ts[3];
@@ -920,6 +957,7 @@ module acq_record #(
                         last_wanted      <= held_last;
                         source           <= held_from;
                         rearm_output     <= held_first + 64'(record_length) + 64'(REARM_OUTPUTS);
+                        rearm_age        <= '0;
                         rearm_known      <= 1'b1;
                         held_valid       <= 1'b0;
                         overrange_before <= 1'b0;
@@ -932,6 +970,7 @@ module acq_record #(
                         last_wanted    <= accepted_last;
                         source         <= trigger_from[3];
                         rearm_output   <= accepted_first + 64'(record_length) + 64'(REARM_OUTPUTS);
+                        rearm_age      <= '0;
                         rearm_known    <= 1'b1;
                         overrange_before <= (tag_latest_valid && $signed(tag_latest - accepted_first) >= 0)
                                             || (tag_taken && $signed(tag_index - accepted_first) >= 0);
@@ -960,8 +999,7 @@ module acq_record #(
                         flag_truncated <= 1'b1;
                         state          <= FINISH;
                     end else if ((take_output && out_index == last_wanted) || past_end) begin
-                        gap_hold <= 1'b1;
-                        state    <= FINISH;
+                        state <= FINISH;
                     end
                 end
 

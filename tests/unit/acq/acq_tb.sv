@@ -730,6 +730,40 @@ module acq_tb;
         check(stream_count == position + 19, $sformatf("%0d words in the stream", stream_count));
     endtask
 
+    // A trigger for the next region that comes while a record is still open is held and
+    // taken once the engine waits again. A later one before the close is ignored.
+    task automatic test_held_trigger();
+        logic [63:0] j_end;
+        logic [63:0] j;
+        start_up();
+        host_enable = 1'b1;
+        reg_write(16'h03, 2);
+        reg_write(16'h00, 32'h1);
+        take_record(1'b0);
+        while (dut.record.state != dut.record.POST) @(posedge clk_dsp);
+        j_end = (expect_trigger[0] >> 3) - 64'(PRE) + 64'(PRE + POST);
+        j = j_end + 64'd32 + 64'(PRE) + 64'd3;
+        check(out_index < j_end, "the first record closed before the early trigger");
+        @(posedge clk_dsp);
+        trig_valid <= 1'b1;
+        trig_ts    <= j * 64'd8 + 64'd3;
+        @(posedge clk_dsp);
+        trig_valid <= 1'b0;
+        repeat (10) @(posedge clk_dsp);
+        check(dut.record.held_valid, "early trigger not held");
+        trig_valid <= 1'b1;
+        trig_ts    <= (j + 64'd5) * 64'd8 + 64'd3;
+        @(posedge clk_dsp);
+        trig_valid <= 1'b0;
+        expect_trigger[1] = j * 64'd8 + 64'd3;
+        expect_lost[1]    = 1'b0;
+        expect_short[1]   = 1'b0;
+        expect_padded[1]  = 0;
+        expect_count      = 2;
+        wait_stream(2 * record_words(1'b0), 40000);
+        check_stream(2);
+    endtask
+
     // A usb reset while the zero words that fill the cut packet go out. The rewind
     // resumes inside the fill, and the ring holds the record until its lost stream is
     // accepted.
@@ -888,6 +922,8 @@ module acq_tb;
             test_memory_reset_data();
         else if (test_name == "memory_reset_pad_usb")
             test_memory_reset_pad_usb();
+        else if (test_name == "held_trigger")
+            test_held_trigger();
         else if (test_name == "fault")
             test_fault();
         else if (test_name == "stop_before_trigger")

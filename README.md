@@ -57,9 +57,9 @@ Met:
   passband ripple within 0.0004 dB, interleave spurs at least 70 dB below the carrier
   after correction up to 300 MHz for the stated case (`doc/results`).
 - The record-ring protocol is model-checked (6.96 million states, no error).
-- The top-level testbench's eight short cases match the model bit for bit, including
-  records at R = 8, 16 and 4,096, a ratio change and two slice clock phase and drift
-  settings (`make tb-sim`, commit of this README).
+- The top-level testbench's nine short cases match the model bit for bit, including
+  records at R = 8, 16 and 4,096, a ratio change, two slice clock phase and drift
+  settings and the records' overrange flags (`make tb-sim`, commit of this README).
 - The whole design synthesizes (hierarchy kept), places and routes, and its bitstream packs:
   56,818 logic cells (68 %), 49,091 flip-flops, 106 block RAMs and 97 multipliers. Every
   promoted clock except the bridge PLL feedback is on a global clock, every clock crossing
