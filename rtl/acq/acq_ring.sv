@@ -127,7 +127,10 @@ module acq_ring #(
     logic [31:0]        oldest_offset;
     logic               oldest_done;
     logic               oldest_padding;
+    logic [31:0]        position_offset;
     logic [2:0]         release_wait;
+
+    assign position_offset = accepted - start_position;
 
     // The oldest record's figures are registered, so after each release the next
     // comparison waits five clocks for them. The offset is compared with the length in
@@ -153,10 +156,10 @@ module acq_ring #(
             oldest_packets <= (oldest_words + 32'd4095) >> 12;
             oldest_length <= oldest_lost || oldest_words == 0 ? 32'd19 : oldest_words + oldest_packets + 32'd19;
             // After a restart the stream position stays behind its start until the
-            // pad words are accepted, so the offset is compared as a signed number.
-            oldest_offset <= accepted - start_position;
-            oldest_done   <= $signed(accepted - start_position) >= $signed(oldest_length);
-            oldest_padding <= $signed(accepted - start_position) < 0;
+            // pad words are accepted, so a negative offset releases nothing.
+            oldest_offset  <= position_offset;
+            oldest_done    <= !position_offset[31] && position_offset >= oldest_length;
+            oldest_padding <= position_offset[31];
             space_fits    <= ((released - alloc) ^ (RING_LOG2+1)'(1 << RING_LOG2)) >= next_size;
             slot_free     <= next_seq - oldest_seq < 32'(SLOTS);
         end
