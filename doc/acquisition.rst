@@ -101,8 +101,9 @@ accepted as soon as the engine waits again, and later ones are ignored, as they 
 during a record. A trigger accepted after output j_first + PRE + POST - 1 had been written
 closes its record at once and leaves no gap, so the next region starts with the first
 output that arrives once the engine waits again. The gap is counted in outputs from the
-close, because the outputs of a segment follow one another. The first region after ARM and the first after a
-flush start with the first output that arrives, which is not visible at the ports.
+close, because the outputs of a segment follow one another. The first region after ARM
+and the first after a flush start with the first output that arrives, which is not
+visible at the ports.
 
 The directory entry follows the interface chapter, with two additions. Word 11 holds the
 word address of the region's base and word 12 the region size S, because the record's
@@ -302,7 +303,7 @@ middle of the data.
 
 After a ring restart that fills a cut packet, the stream position of the oldest record
 lies behind the start of its stream until the fill words are accepted. The offset is
-therefore a signed number. The record is not released while it is negative, and a rewind
+therefore taken as a signed number. The record is not released while it is negative, and a rewind
 inside the fill is answered with the number of fill words still owed, which the reader
 sends as zeros before the record's stream from its start.
 
@@ -560,6 +561,9 @@ testbench triggered, including the data of every word and the end packet's CRC.
        of 0, and goes out as header and end packet
    * - ``stop_before_trigger``
      - a stop before the trigger, then a record in the same region
+   * - ``held_trigger``
+     - a trigger for the second region that arrives while the first record is open is held
+       and taken, and a later one before the close is ignored
 
 ``make acq-mutant`` plants two bugs in copies of the RTL, the acceptance counted at the
 hand-off and returns kept while a rewind is due, and ``usb_reset`` must fail on each. The
@@ -576,9 +580,9 @@ The whole unit runs with ``clk_dsp`` and ``clk_usb`` at 133 MHz and ``clk_mem`` 
 166 MHz, then ``acq_memory`` (the ``clk_mem`` part) alone at 166 MHz and ``acq_record``
 (the largest ``clk_dsp`` part) alone at 133 MHz.
 
-The table holds the whole unit's routed figures for the present RTL, from ``make acq-ooc``
-(seed 1) and ``make acq-ooc ACQ_SEED=2``. They are replaced whenever the unit changes.
-No figures of the two parts alone are given for this RTL.
+The tables hold the routed figures for the present RTL (commit 07cd9cf), from
+``make acq-ooc`` (seed 1) and ``make acq-ooc ACQ_SEED=2``. They are replaced whenever the
+unit changes.
 
 .. list-table:: Out of context, whole unit, ``make acq-ooc``, seeds 1 and 2
    :header-rows: 1
@@ -591,19 +595,36 @@ No figures of the two parts alone are given for this RTL.
      - Result
    * - ``clk_mem``
      - 166 MHz
-     - 142.3 MHz
-     - 142.7 MHz
+     - 140.9 MHz
+     - 128.7 MHz
      - short of the margin on both seeds, above the 125 MHz rate
    * - ``clk_dsp``
      - 133 MHz
-     - 128.9 MHz
-     - 134.4 MHz
+     - 126.6 MHz
+     - 142.5 MHz
      - short of the margin on seed 1
    * - ``clk_usb``
      - 133 MHz
-     - 145.1 MHz
-     - 140.6 MHz
-     - above the constraint on both seeds
+     - 137.3 MHz
+     - 130.9 MHz
+     - short of the margin on seed 2
+
+.. list-table:: Out of context, the two parts alone, ``make acq-ooc``, seeds 1 and 2
+   :header-rows: 1
+   :widths: 30 18 18 18
+
+   * - Part and clock
+     - Constraint
+     - Seed 1
+     - Seed 2
+   * - ``acq_memory``, ``clk_mem``
+     - 166 MHz
+     - 150.7 MHz
+     - 153.8 MHz
+   * - ``acq_record``, ``clk_dsp``
+     - 133 MHz
+     - 137.1 MHz
+     - 118.2 MHz
 
 .. list-table::
    :header-rows: 1
@@ -613,26 +634,30 @@ No figures of the two parts alone are given for this RTL.
      - Used
      - Note
    * - LUT4
-     - 5,951
+     - 7,332
      - the budget is 4,500 LUTs for the unit
    * - CCU2C (two LUTs each)
-     - 1,449
+     - 1,702
      -
    * - flip-flops
-     - 7,182
+     - 7,944
      -
    * - DP16KD
      - 8
      - write FIFO 1, readout FIFO 1, directory 4, ring table 2, of 12 budgeted
 
-The ``clk_dsp`` and ``clk_mem`` limiting paths are mostly routing, about 5.3 to 6.1 ns
-against 1.7 ns of logic. On seed 1 the ``clk_dsp`` path ends at a clock enable in the
-ring bookkeeping and the ``clk_mem`` path at one in the reader. On seed 2 the ``clk_mem``
-path ends at the SDRAM controller's write block. In the whole unit the ``clk_mem``
-logic is also pulled towards the ``clk_dsp`` logic, which the top-level run with the SDRAM
-pins in place will not do. One earlier run had the 32-bit-a-clock update of the shared
-``crc32_parallel`` at 8.9 ns on its own, which is a recurrence and cannot be pipelined
-from outside.
+The re-arm rule, the held trigger and the exact overrange flag added about 1,400 LUT4,
+250 CCU2C and 760 flip-flops to the figures of commit 2797bab (5,951, 1,449 and 7,182),
+most of them in the 256 overrange marks and the 64-bit indices of the held trigger and the
+tags. The limiting paths are mostly routing. On seed 1 the ``clk_dsp`` path runs from the
+engine state through ``take_output`` and the word pairing into the emitted word. On seed 2 the
+``clk_mem`` path runs through the SDRAM controller's column decision into its plan
+register, and the ``clk_usb`` path from the readout FIFO's block RAM output to
+``ro_open``. Between the seeds of one netlist the figures move by up to 14 MHz. In the
+whole unit the ``clk_mem`` logic is also pulled towards the ``clk_dsp`` logic, which the
+top-level run with the SDRAM pins in place will not do. One earlier run had the
+32-bit-a-clock update of the shared ``crc32_parallel`` at 8.9 ns on its own, which is a
+recurrence and cannot be pipelined from outside.
 
 Open points
 -----------

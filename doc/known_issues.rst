@@ -36,10 +36,13 @@ Timing closure
        as far as nextpnr reported none in those runs.
    * - T4
      - Out of context, on the tree after commit 61535a4, these units still miss the
-       one-third margin: capture clk_dsp 114.4 MHz against 133 (``make capture-ooc``), the
-       acquisition manager clk_mem 142.3 and 142.7 MHz against 166 and clk_dsp 128.9 MHz
-       on seed 1 against 133, and the stage CRCs pass 133 MHz on seed 1 by 0.25 %
-       (143.3 and 141.0 MHz on seeds 2 and 3).
+       one-third margin: capture clk_dsp 114.4 MHz against 133 (``make capture-ooc``), and
+       the stage CRCs pass 133 MHz on seed 1 by 0.25 % (143.3 and 141.0 MHz on seeds 2
+       and 3). The acquisition manager of commit 07cd9cf (``make acq-ooc``, seeds 1 and 2)
+       reaches clk_mem 140.9 and 128.7 MHz against 166, clk_dsp 126.6 MHz on seed 1
+       against 133 and clk_usb 130.9 MHz on seed 2 against 133; before the re-arm and
+       overrange rework (commit 2797bab) it reached clk_mem 142.3 and 142.7 MHz and
+       clk_dsp 128.9 MHz on seed 1.
    * - T5
      - Register copies that keep loads local rely on the kept hierarchy and on
        ``(* keep *)`` with one process per copy; only the DSP block's out-of-context
@@ -81,12 +84,16 @@ Function and verification
        stimulus window that gives the bins read; ``crc_repeat`` sees signatures change
        between windows (the earlier results read as zero); ``reset_usb`` gets no reply to a
        read after the USB reset; ``reset_dsp`` gets a bus error on its first read after the
-       reset and one record of two; ``memory_reset`` and ``reset_memory`` stop at F2. The
-       causes of the others have not been diagnosed.
+       reset and one record of two; ``memory_reset`` and ``reset_memory`` stopped at F2.
+       The causes of the others have not been diagnosed. After the memory reset rework
+       ``memory_reset``, ``reset_memory``, ``clock_stop_300ns``, ``timestamp_wrap``,
+       ``usb_short_stalls``, ``external_trigger`` and ``range_change_trigger`` were run
+       and passed (commits 8571639 and 07cd9cf); the other full cases were not run
+       again.
    * - F2
      - A memory reset now closes every open row, keeps refreshing and re-initializes the
        SDRAM without the power-up wait, and ``memory_reset`` and ``reset_memory`` pass
-       (commit 3e94e63). A loss of main PLL lock still drops CKE with rows open, because
+       (commit 07cd9cf). A loss of main PLL lock still drops CKE with rows open, because
        the memory clock stops with it, and no case covers it. At the assertion of a
        memory reset the controller samples the write FIFO's link and the reader's read
        request with one flop each, because both come from logic that the reset clears
@@ -189,8 +196,10 @@ Budgets and interfaces
      - Logic is over the requirements' estimates: capture about 11,000 LUT-equivalents
        against 3,600 for four slices (training and 64-bit logic), lookup and histogram
        1,018 per slice against 600, stage CRCs about 9,000 to 11,000 against about 3,000,
-       acquisition about 8,600 against 4,500. The whole image packs to 52,540 logic cells
-       (62 %, commit 2f7cfc3) against the estimate of about 46,000.
+       acquisition about 10,700 against 4,500 (7,332 LUT4 and 1,702 CCU2C in
+       ``make acq-ooc`` on commit 07cd9cf, about 8,600 before the re-arm and overrange
+       rework). The whole image packs to 52,540 logic cells (62 %, commit 2f7cfc3)
+       against the estimate of about 46,000.
    * - B2
      - The bridge data enables and WR_N are not in I/O registers (the enable flops are
        merged by synthesis, and WR_N is gated after its register to hold a refused word).
