@@ -88,8 +88,9 @@ Function and verification
        The causes of the others have not been diagnosed. After the memory reset rework
        ``memory_reset``, ``reset_memory``, ``clock_stop_300ns``, ``timestamp_wrap``,
        ``usb_short_stalls``, ``external_trigger`` and ``range_change_trigger`` were run
-       and passed (commits 8571639 and 07cd9cf); the other full cases were not run
-       again.
+       and passed (commits 8571639 and 07cd9cf). On commit 07cd9cf ``reset_dsp``,
+       ``reset_usb``, ``reset_slice`` and ``usb_stop`` still fail with the first errors
+       above, and the other full cases were not run again.
    * - F2
      - A memory reset now closes every open row, keeps refreshing and re-initializes the
        SDRAM without the power-up wait, and ``memory_reset`` and ``reset_memory`` pass
