@@ -565,8 +565,9 @@ testbench triggered, including the data of every word and the end packet's CRC.
      - a trigger for the second region that arrives while the first record is open is held
        and taken, and a later one before the close is ignored
 
-``make acq-mutant`` plants two bugs in copies of the RTL, the acceptance counted at the
-hand-off and returns kept while a rewind is due, and ``usb_reset`` must fail on each. The
+``make acq-mutant`` plants three bugs in copies of the RTL: the acceptance counted at the
+hand-off and returns kept while a rewind is due, on each of which ``usb_reset`` must fail,
+and a release during a restart pad, on which ``memory_reset_pad_usb`` must fail. The
 close retirement of the controller model has no RTL mutant. The reader spends about 50
 clocks on a header before it reads data, which in every tested case outlasts the delay
 of the last write burst, so the testbench cannot tell that mutant apart.

@@ -28,15 +28,17 @@ acq-test: $(ACQ_BUILD)/acq_tb.vvp
 	done
 
 # Planted bugs, each against the test that must catch it: acceptance counted at the
-# hand-off to the host port (the planted bug of the ring model), and read data that
-# returns during a rewind pushed into the new stream.
-ACQ_MUTANTS := handoff stale
+# hand-off to the host port (the planted bug of the ring model), read data that
+# returns during a rewind pushed into the new stream, and a ring that releases a record
+# while the pad words of a restart are outstanding.
+ACQ_MUTANTS := handoff stale pad
 
 acq-mutant: $(ACQ_BUILD)/acq_tb.vvp
 	rm -rf $(ACQ_BUILD)/mutant
-	mkdir -p $(ACQ_BUILD)/mutant/handoff $(ACQ_BUILD)/mutant/stale
+	mkdir -p $(ACQ_BUILD)/mutant/handoff $(ACQ_BUILD)/mutant/stale $(ACQ_BUILD)/mutant/pad
 	cp $(ACQ_SOURCES) $(ACQ_BUILD)/mutant/handoff/
 	cp $(ACQ_SOURCES) $(ACQ_BUILD)/mutant/stale/
+	cp $(ACQ_SOURCES) $(ACQ_BUILD)/mutant/pad/
 	sed -i 's/accepted_step *<= ro_accepted - accepted_last;/accepted_step <= 32'"'"'(take);/' \
 	    $(ACQ_BUILD)/mutant/handoff/acq_usb.sv
 	! cmp -s rtl/acq/acq_usb.sv $(ACQ_BUILD)/mutant/handoff/acq_usb.sv
@@ -44,12 +46,16 @@ acq-mutant: $(ACQ_BUILD)/acq_tb.vvp
 	    -e 's/assign data_push     = returned \&\& !rewind_due \&\& /assign data_push     = returned \&\& /' \
 	    $(ACQ_BUILD)/mutant/stale/acq_reader.sv
 	! cmp -s rtl/acq/acq_reader.sv $(ACQ_BUILD)/mutant/stale/acq_reader.sv
+	sed -i 's/oldest_done    <= !position_offset\[31\] \&\& position_offset >= oldest_length;/oldest_done    <= position_offset >= oldest_length;/' \
+	    $(ACQ_BUILD)/mutant/pad/acq_ring.sv
+	! cmp -s rtl/acq/acq_ring.sv $(ACQ_BUILD)/mutant/pad/acq_ring.sv
 	for mutant in $(ACQ_MUTANTS); do \
+	    case $$mutant in pad) test=memory_reset_pad_usb ;; *) test=usb_reset ;; esac; \
 	    iverilog -g2012 -Irtl/generated -o $(ACQ_BUILD)/mutant/$$mutant.vvp -s acq_tb $(ACQ_TB) \
 	        $(ACQ_BUILD)/mutant/$$mutant/*.sv $(ACQ_COMMON) 2> $(ACQ_BUILD)/mutant/$$mutant.build.log || exit 1; \
-	    vvp -n $(ACQ_BUILD)/mutant/$$mutant.vvp +test=usb_reset > $(ACQ_BUILD)/mutant/$$mutant.log 2>&1; \
-	    grep -q '^FAIL usb_reset' $(ACQ_BUILD)/mutant/$$mutant.log || exit 1; \
-	    echo "acq-mutant: $$mutant caught by usb_reset"; \
+	    vvp -n $(ACQ_BUILD)/mutant/$$mutant.vvp +test=$$test > $(ACQ_BUILD)/mutant/$$mutant.log 2>&1; \
+	    grep -q "^FAIL $$test" $(ACQ_BUILD)/mutant/$$mutant.log || exit 1; \
+	    echo "acq-mutant: $$mutant caught by $$test"; \
 	done
 
 # Out of context, a third above each rate: the whole unit with clk_dsp and clk_usb at
