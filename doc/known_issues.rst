@@ -85,12 +85,10 @@ Function and verification
        between windows (the earlier results read as zero); ``reset_usb`` gets no reply to a
        read after the USB reset; ``reset_dsp`` gets a bus error on its first read after the
        reset and one record of two; ``memory_reset`` and ``reset_memory`` stopped at F2.
-       The causes of the others have not been diagnosed. After the memory reset rework
-       ``memory_reset``, ``reset_memory``, ``clock_stop_300ns``, ``timestamp_wrap``,
-       ``usb_short_stalls``, ``external_trigger`` and ``range_change_trigger`` were run
-       and passed (commits 8571639 and 07cd9cf). On commit 07cd9cf ``reset_dsp``,
-       ``reset_usb``, ``reset_slice`` and ``usb_stop`` still fail with the first errors
-       above, and the other full cases were not run again.
+       The causes of the others have not been diagnosed. On commit 07cd9cf, after the
+       memory reset rework, every full case was run one by one: 10 passed (the eight above,
+       ``memory_reset`` and ``reset_memory``) and the other eight failed with the first
+       errors above.
    * - F2
      - A memory reset now closes every open row, keeps refreshing and re-initializes the
        SDRAM without the power-up wait, and ``memory_reset`` and ``reset_memory`` pass
