@@ -88,7 +88,13 @@ through a two-flop reset bridge in its own clock.
        triggers, the record engine and the directory
    * - ``rst_mem``
      - ULC PLL out of lock, housekeeping software reset
-     - the SDRAM controller, which then runs the SDRAM initialization again
+     - the memory side of the acquisition manager. The SDRAM command sequencer takes it
+       through a two-flop synchronizer, closes the open rows, keeps refreshing and runs
+       the SDRAM initialization again without the power-up wait
+   * - ``rst_mem_power``
+     - ULC PLL out of lock
+     - the SDRAM command sequencer and the SDRAM pin registers, which then run the full
+       power-up sequence
    * - ``rst_usb``
      - ULC or URC PLL out of lock, USB clock monitor time-out, housekeeping software
        reset
@@ -105,8 +111,9 @@ that no single reset register has loads all over the die. ``rst_dsp`` has 14 cop
 register-bus fabric, the capture unit, each of the four lookup units, the DSP block, the
 triggers, the stage CRCs, the converter SPI, housekeeping, the host port, the acquisition
 manager and the register of the ``usb_reset_n`` pin. ``rst_mem`` has one copy for the
-acquisition manager and one for the SDRAM pin registers, and ``rst_usb`` one for the
-acquisition manager and one for the host port. Each copy is set asynchronously together
+acquisition manager, ``rst_mem_power`` one for the SDRAM command sequencer and one for the
+SDRAM pin registers, and ``rst_usb`` one for the acquisition manager and one for the host
+port. Each copy is set asynchronously together
 with its reset bridge and released one clock after the bridge, so all units leave reset
 on the same clock. After the ULC PLL locks, the units leave reset after the third DSP
 clock, and housekeeping's software reset requests are accepted only after the fourth.
@@ -307,8 +314,8 @@ bound.
      - 8 ns to memory, 10 ns to the others
      - from the place-and-route run
    * - X21
-     - ULC and URC PLL lock to the DSP, memory and USB resets
-     - 3
+     - ULC and URC PLL lock to the DSP, memory, memory power-up and USB resets
+     - 4
      - ``reset_bridge``
      - none, the lock outputs are asynchronous
      - not applicable
