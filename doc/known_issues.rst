@@ -198,7 +198,8 @@ Budgets and interfaces
        acquisition about 10,700 against 4,500 (7,332 LUT4 and 1,702 CCU2C in
        ``make acq-ooc`` on commit 07cd9cf, about 8,600 before the re-arm and overrange
        rework). The whole image packs to 52,540 logic cells (62 %, commit 2f7cfc3)
-       against the estimate of about 46,000.
+       against the estimate of about 46,000, and to 58,718 (70 %) and 49,897 flip-flops
+       on commit fc1ff0b (``make rtl-pack``).
    * - B2
      - The bridge data enables and WR_N are not in I/O registers (the enable flops are
        merged by synthesis, and WR_N is gated after its register to hold a refused word).
