@@ -90,6 +90,21 @@ record. An even last output is written with a zero upper half. Closing writes th
 16-word directory entry in 16 clocks and then sends the close token, so the reader never
 finds a stale entry. The engine then allocates the next region if more records are due.
 
+The next region is armed at output j_first + PRE + POST + 32, so the 32 outputs after a
+record belong to no region. This leaves room for the close, which takes up to 20 clocks,
+or 20 outputs at R = 8. Writing into the new region starts with that output, and word 9 of
+the next record is therefore its region's base plus
+(floor(j_first/2) - floor(j_arm/2)) modulo S, where j_arm is the arming output. A trigger
+whose j_first is at or after j_arm is accepted even if it arrives before output j_arm,
+while the record before is still open or closing. The first such trigger is held and
+accepted as soon as the engine waits again, and later ones are ignored, as they would be
+during a record. A trigger accepted after output j_first + PRE + POST - 1 had been written
+closes its record at once and leaves no gap, so the next region starts with the first
+output that arrives once the engine waits again. The gap is counted in outputs from the
+close, because the outputs of a segment follow one another. The first region after ARM
+and the first after a flush start with the first output that arrives, which is not
+visible at the ports.
+
 The directory entry follows the interface chapter, with two additions. Word 11 holds the
 word address of the region's base and word 12 the region size S, because the record's
 words wrap inside its region and the reader needs both. Word 10 is 0, see the open
@@ -114,8 +129,19 @@ flag of each whose last valid output j satisfies j·R + D_R + 3 > ``good_ts``. T
 stops at the first record that does not reach beyond ``good_ts`` or at the oldest record
 still in the ring. A header already sent keeps the flag it had.
 
-An output with the overrange flag sets the record's overrange flag from arming to the
-close, so it also covers pre-trigger outputs before j_first.
+The record's overrange flag is set when a converter flagged overrange on a sample with a
+timestamp from j_first·R to (j_first + V)·R - 1, where V is the valid length. The engine
+marks each output whose samples carry the flag. Every DSP clock of the lookup stage holds
+eight samples of one output, because R is at least 8, and the clock's timestamp selects a
+mark at output index modulo 256. The lookup stage leads the output of the same timestamp by
+fewer than 128 outputs at every ratio, so the mark is in place when its output arrives,
+and the mark 128 outputs ahead of every output is cleared. A flush clears all marks, which
+costs only samples before the first output of the new segment. Of the marked outputs taken
+before the trigger is accepted only the latest is kept. The flag is therefore exact except
+in a record whose valid length ends before an output that was written before the
+acceptance, which happens after a late trigger or after a fault whose good_ts lies before
+the acceptance. A marked output at or after j_first among those then sets the flag even if
+it lies beyond the valid length.
 
 Write tokens
 ~~~~~~~~~~~~
@@ -190,10 +216,22 @@ be checked against the chosen part's data sheet.
      - 5
      - output register, CAS 3, input register
 
-After a reset the controller holds CKE low, waits 200 µs with NOPs, precharges all banks,
+At power-up the controller raises CKE, waits 200 µs with NOPs, precharges all banks,
 runs 8 auto refreshes and loads the mode register with burst length 8, sequential
 bursts, CAS latency 3 and burst writes. Only then does it take tokens and read requests.
 No other command is issued during initialization.
+
+The command sequencer, its timers and the pin registers are reset only at power-up, that
+is while the main PLL is out of lock. A memory reset reaches the sequencer through a
+two-flop synchronizer and clears the token path, the write blocks and the held read
+request in step with it, never asynchronously, because they feed the command decode. The
+sequencer lets the burst in progress finish, precharges every open bank once tRAS and the
+write recovery allow, and keeps refreshing at the refresh interval while the reset is
+held. Once the reset is released it runs the 8 auto refreshes and the mode register set
+again, without the 200 µs wait, and then reports ready. CKE stays high throughout, so it
+never falls with a row open. A memory reset takes about 80 clocks of its own from the
+release to ready. A loss of PLL lock stops the memory clock as well, so no row can be
+closed then, and the full power-up sequence follows.
 
 Every access is a burst of 8 words at an 8-word aligned column. Writes are assembled
 from DATA tokens into 8-word blocks, with the data mask off for the words a block does
@@ -281,6 +319,12 @@ reader regenerates that record from its header, drops the words before the offse
 feeds the CRC with every data word, so the end packet is right after a resume in the
 middle of the data.
 
+After a ring restart that fills a cut packet, the stream position of the oldest record
+lies behind the start of its stream until the fill words are accepted. The offset is
+therefore taken as a signed number. The record is not released while it is negative, and a rewind
+inside the fill is answered with the number of fill words still owed, which the reader
+sends as zeros before the record's stream from its start.
+
 USB reset
 ~~~~~~~~~
 
@@ -301,16 +345,18 @@ Memory reset
 ~~~~~~~~~~~~
 
 A memory reset clears the write FIFO and the readout FIFO and starts the SDRAM
-initialization again. ``clk_dsp`` sees the write FIFO go down and stops the engine. An
-open record before its trigger is dropped, and one after its trigger is closed and
-counted lost. Once the SDRAM is initialized the reader asks for a ring restart.
+initialization again. ``clk_dsp`` sees the write FIFO go down and ends the acquisition, as
+a STOP does. An open record before its trigger is dropped with its region, and one after
+its trigger is closed with the lost flag, its valid length counting the outputs written.
+The host must ARM again. An ARM that comes before the ring restart is held until it.
+Once the SDRAM is initialized the reader asks for a ring restart.
 ``clk_dsp`` answers when the engine is idle and every word handed to the host port has
 been accepted or dropped by a USB reset. Every record not fully accepted becomes lost,
 both pointers restart at 0, and the answer carries the first record to send, the offset
 in its stream and the number of words that complete the packet the reset cut. The reader
 sends those words as zeros, so the framing holds. A record that was already lost keeps
 its stream and is resumed after the filled packet. Any other record is sent again from a
-new lost header. New records then start at ring address 0.
+new lost header. The first region after the restart has its base at ring address 0.
 
 DSP reset
 ~~~~~~~~~
@@ -334,9 +380,10 @@ Resets seen by the other domains
      - registers, directory and ring state cleared, write FIFO cleared, the reader
        restarts the ring, the readout FIFO drains, the open packet is filled with zeros
    * - ``rst_mem``
-     - SDRAM initialized again, write FIFO and readout FIFO cleared, the engine stops,
-       records not fully accepted become lost, the ring restarts by handshake, the open
-       packet is filled with zeros
+     - SDRAM rows closed and refreshes kept up, SDRAM initialized again without the
+       power-up wait, write FIFO and readout FIFO cleared, the acquisition ends, records
+       not fully accepted become lost, the ring restarts by handshake at address 0, the
+       open packet is filled with zeros
    * - ``rst_usb``
      - readout FIFO cleared, words taken and not accepted are sent again from the first
        unaccepted word, acquisition goes on
@@ -491,7 +538,9 @@ covers the DSP reset, the zero fill of a packet cut by a reset (the ring model s
 packet headers inside a record), the register window, fault and suspect handling, the
 trigger pipeline, SDRAM timing beyond the open-row table, or more than one bank. Refresh
 is in the controller model only. The controller model resumes after a rewind at the
-first word not taken, because the ring model covers the choice of that point. The time a
+first word not taken, because the ring model covers the choice of that point. The ring
+model lets the writer arm again after a memory reset, which the RTL leaves to the host,
+and it has no re-arm gap, so both only remove behaviour from what was checked. The time a
 crossing takes is not modelled, so the fixed waits of the RTL (the 15-clock settle
 before an answer) rest on the handshake and synchronizer latencies, not on the models.
 
@@ -525,18 +574,26 @@ testbench triggered, including the data of every word and the end packet's CRC.
    * - ``memory_reset_data``
      - a memory reset inside a 2,048-word data packet, which is filled up with zeros and
        followed by the record's lost header and end packet
+   * - ``memory_reset_pad_usb``
+     - the same with a USB reset 40 words into the fill: the rest of the fill, the lost
+       header and the end packet follow, and the record is released only after them
    * - ``dsp_reset``
      - a DSP reset inside a 2,048-word data packet, a register read in the first clock
        after it, and the next record
    * - ``fault``
-     - a slice fault after the second record's trigger with ``good_ts`` inside the first
-       record: the first becomes suspect, the second gets the fault flag, the slice mask
-       and a valid length of 0, and goes out as header and end packet
+     - a slice fault after the second record's trigger, which comes 6 outputs after the
+       second region is armed, with ``good_ts`` inside the first record: the first
+       becomes suspect, the second gets the fault flag, the slice mask and a valid length
+       of 0, and goes out as header and end packet
    * - ``stop_before_trigger``
      - a stop before the trigger, then a record in the same region
+   * - ``held_trigger``
+     - a trigger for the second region that arrives while the first record is open is held
+       and taken, and a later one before the close is ignored
 
-``make acq-mutant`` plants two bugs in copies of the RTL, the acceptance counted at the
-hand-off and returns kept while a rewind is due, and ``usb_reset`` must fail on each. The
+``make acq-mutant`` plants three bugs in copies of the RTL: the acceptance counted at the
+hand-off and returns kept while a rewind is due, on each of which ``usb_reset`` must fail,
+and a release during a restart pad, on which ``memory_reset_pad_usb`` must fail. The
 close retirement of the controller model has no RTL mutant. The reader spends about 50
 clocks on a header before it reads data, which in every tested case outlasts the delay
 of the last write burst, so the testbench cannot tell that mutant apart.
@@ -550,9 +607,9 @@ The whole unit runs with ``clk_dsp`` and ``clk_usb`` at 133 MHz and ``clk_mem`` 
 166 MHz, then ``acq_memory`` (the ``clk_mem`` part) alone at 166 MHz and ``acq_record``
 (the largest ``clk_dsp`` part) alone at 133 MHz.
 
-The table holds the whole unit's routed figures for the present RTL, from ``make acq-ooc``
-(seed 1) and ``make acq-ooc ACQ_SEED=2``. They are replaced whenever the unit changes.
-No figures of the two parts alone are given for this RTL.
+The tables hold the routed figures for the present RTL (commit 07cd9cf), from
+``make acq-ooc`` (seed 1) and ``make acq-ooc ACQ_SEED=2``. They are replaced whenever the
+unit changes.
 
 .. list-table:: Out of context, whole unit, ``make acq-ooc``, seeds 1 and 2
    :header-rows: 1
@@ -565,19 +622,36 @@ No figures of the two parts alone are given for this RTL.
      - Result
    * - ``clk_mem``
      - 166 MHz
-     - 142.3 MHz
-     - 142.7 MHz
+     - 140.9 MHz
+     - 128.7 MHz
      - short of the margin on both seeds, above the 125 MHz rate
    * - ``clk_dsp``
      - 133 MHz
-     - 128.9 MHz
-     - 134.4 MHz
+     - 126.6 MHz
+     - 142.5 MHz
      - short of the margin on seed 1
    * - ``clk_usb``
      - 133 MHz
-     - 145.1 MHz
-     - 140.6 MHz
-     - above the constraint on both seeds
+     - 137.3 MHz
+     - 130.9 MHz
+     - short of the margin on seed 2
+
+.. list-table:: Out of context, the two parts alone, ``make acq-ooc``, seeds 1 and 2
+   :header-rows: 1
+   :widths: 30 18 18 18
+
+   * - Part and clock
+     - Constraint
+     - Seed 1
+     - Seed 2
+   * - ``acq_memory``, ``clk_mem``
+     - 166 MHz
+     - 150.7 MHz
+     - 153.8 MHz
+   * - ``acq_record``, ``clk_dsp``
+     - 133 MHz
+     - 137.1 MHz
+     - 118.2 MHz
 
 .. list-table::
    :header-rows: 1
@@ -587,26 +661,30 @@ No figures of the two parts alone are given for this RTL.
      - Used
      - Note
    * - LUT4
-     - 5,951
+     - 7,332
      - the budget is 4,500 LUTs for the unit
    * - CCU2C (two LUTs each)
-     - 1,449
+     - 1,702
      -
    * - flip-flops
-     - 7,182
+     - 7,944
      -
    * - DP16KD
      - 8
      - write FIFO 1, readout FIFO 1, directory 4, ring table 2, of 12 budgeted
 
-The ``clk_dsp`` and ``clk_mem`` limiting paths are mostly routing, about 5.3 to 6.1 ns
-against 1.7 ns of logic. On seed 1 the ``clk_dsp`` path ends at a clock enable in the
-ring bookkeeping and the ``clk_mem`` path at one in the reader. On seed 2 the ``clk_mem``
-path ends at the SDRAM controller's write block. In the whole unit the ``clk_mem``
-logic is also pulled towards the ``clk_dsp`` logic, which the top-level run with the SDRAM
-pins in place will not do. One earlier run had the 32-bit-a-clock update of the shared
-``crc32_parallel`` at 8.9 ns on its own, which is a recurrence and cannot be pipelined
-from outside.
+The re-arm rule, the held trigger and the exact overrange flag added about 1,400 LUT4,
+250 CCU2C and 760 flip-flops to the figures of commit 2797bab (5,951, 1,449 and 7,182),
+most of them in the 256 overrange marks and the 64-bit indices of the held trigger and the
+tags. The limiting paths are mostly routing. On seed 1 the ``clk_dsp`` path runs from the
+engine state through ``take_output`` and the word pairing into the emitted word. On seed 2 the
+``clk_mem`` path runs through the SDRAM controller's column decision into its plan
+register, and the ``clk_usb`` path from the readout FIFO's block RAM output to
+``ro_open``. Between the seeds of one netlist the figures move by up to 14 MHz. In the
+whole unit the ``clk_mem`` logic is also pulled towards the ``clk_dsp`` logic, which the
+top-level run with the SDRAM pins in place will not do. One earlier run had the
+32-bit-a-clock update of the shared ``crc32_parallel`` at 8.9 ns on its own, which is a
+recurrence and cannot be pipelined from outside.
 
 Open points
 -----------

@@ -36,10 +36,13 @@ Timing closure
        as far as nextpnr reported none in those runs.
    * - T4
      - Out of context, on the tree after commit 61535a4, these units still miss the
-       one-third margin: capture clk_dsp 114.4 MHz against 133 (``make capture-ooc``), the
-       acquisition manager clk_mem 142.3 and 142.7 MHz against 166 and clk_dsp 128.9 MHz
-       on seed 1 against 133, and the stage CRCs pass 133 MHz on seed 1 by 0.25 %
-       (143.3 and 141.0 MHz on seeds 2 and 3).
+       one-third margin: capture clk_dsp 114.4 MHz against 133 (``make capture-ooc``), and
+       the stage CRCs pass 133 MHz on seed 1 by 0.25 % (143.3 and 141.0 MHz on seeds 2
+       and 3). The acquisition manager of commit 07cd9cf (``make acq-ooc``, seeds 1 and 2)
+       reaches clk_mem 140.9 and 128.7 MHz against 166, clk_dsp 126.6 MHz on seed 1
+       against 133 and clk_usb 130.9 MHz on seed 2 against 133; before the re-arm and
+       overrange rework (commit 2797bab) it reached clk_mem 142.3 and 142.7 MHz and
+       clk_dsp 128.9 MHz on seed 1.
    * - T5
      - Register copies that keep loads local rely on the kept hierarchy and on
        ``(* keep *)`` with one process per copy; only the DSP block's out-of-context
@@ -105,31 +108,44 @@ Function and verification
        expected; ``histogram`` found no
        stimulus window that gives the bins read (the rewritten case passes on commit 81278a2);
        ``crc_repeat`` sees signatures change between windows (the earlier results read as
-       zero); ``memory_reset`` stops at F2. The causes of these have not been diagnosed.
+       zero); ``memory_reset`` stopped at F2. The causes of these have not been diagnosed.
+       On commit 07cd9cf, which has the memory reset rework but not the testbench changes
+       of commit 061ba1a, every full case of that tree was run one by one: 10 passed (the
+       eight above, ``memory_reset`` and ``reset_memory``), and ``usb_stop``,
+       ``sync_window``, ``slip``, ``reset_slice``, ``histogram``, ``crc_repeat``,
+       ``reset_usb`` and ``reset_dsp`` failed.
    * - F2
-     - A memory reset drops CKE with rows still open, waits 200 µs with NOPs and only then
-       precharges, so the testbench's SDRAM model fails ``reset_memory`` and
-       ``memory_reset`` on the maximum tRAS (120 µs). With that check relaxed by hand,
-       ``memory_reset`` also misses refresh windows at the cases' refresh scale, answers
-       the reset write more than 200 µs late, and never sends the record that was in its
-       post-trigger part when the reset came. The controller should precharge all banks
-       first and keep refreshing during the wait, or skip the wait when the reset is not a
-       power-up. Review finding R6 is covered only by the acquisition unit test.
+     - A memory reset now closes every open row, keeps refreshing and re-initializes the
+       SDRAM without the power-up wait, and ``memory_reset`` and ``reset_memory`` pass
+       (commit 07cd9cf). A loss of main PLL lock still drops CKE with rows open, because
+       the memory clock stops with it, and no case covers it. At the assertion of a
+       memory reset the controller samples the write FIFO's link and the reader's read
+       request with one flop each, because both come from logic that the reset clears
+       asynchronously.
    * - F3
-     - The model re-arms at output j_first + PRE + POST, while the RTL allocates the next
-       region after its directory write, about 20 clocks later. Back-to-back records can
-       differ in directory word 9 and in which triggers are accepted. The testbench checks
-       word 9 only for lying inside its region.
+     - The model and the RTL re-arm at output j_first + PRE + POST + 32 after a record of
+       full length, and the testbench checks word 9 and the leading half word of such
+       records exactly. A record closed at once by a late trigger re-arms at the first
+       output after its close, which the model does not cover, as it covers no late
+       trigger. The combiner's arming timestamp for B after A still comes from ``y_ts`` at
+       the allocation, not from j_arm·R as in the model. No top-level case has a trigger
+       held while a record closes.
    * - F4
-     - A memory reset during an acquisition is not defined in the model, and the testbench
-       does not check the ring base after a restart.
+     - A memory reset ends the acquisition, as the acquisition chapter states, in the
+       model and the RTL, and the testbench requires ring address 0 for the first region
+       after every ring restart. An ARM written before the ring restart is held until it,
+       which no test covers.
    * - F5
      - Outputs already in the cascade pipeline at a ratio change leave with the new ratio
        on ``ratio_log2``; the record engine closes the record at the flush, so no record
        uses them, but the memory-stage CRC could.
    * - F6
-     - The overrange flag of a record is an OR over its PRE and POST states without the
-       pipeline offset, so its coverage is approximate.
+     - The overrange flag follows the samples of the valid outputs, and the short case
+       ``overrange`` checks it record by record. It is still set too readily in a record
+       whose valid length ends before an output written ahead of the trigger's
+       acceptance (a late trigger, or a fault whose good_ts lies before the acceptance),
+       where any marked output at or after j_first counts. The unit testbench ties the
+       overrange input low.
    * - F7
      - The memory-stream stage CRC is compared with the model only in ``memory_crc``, over
        a window inside one record's pre-trigger writes, where it passes on commit 81278a2.
@@ -166,16 +182,14 @@ Function and verification
      - Stage CRC changes to R, CRC_PERIOD, LENGTH or CRC_START while windows run are not
        covered by the vectors, nor is a register write in the clock before a window opens.
    * - F13
-     - Right after a ring restart that pads a cut packet, the ring releases the oldest
-       record at once: the offset from the start position is negative until the pad words
-       are accepted, and an unsigned compare reads it as large (seen in the acquisition
-       unit test ``memory_reset_data``). No region is overwritten, but a USB reset during
-       the pad would rewind to the wrong word. The top-level case ``usb_reset_pad`` shows
-       it: a memory reset cuts a header packet after 9 of its 17 words, the 8 pad words
-       are taken by the host port but not yet accepted when the bridge clock stops, and
-       after the USB reset the readout FIFO stays empty, so the stream stays inside the
-       cut packet and register replies are blocked for good. Commit 2797bab behaves the
-       same.
+     - The ring no longer releases a record during a restart pad, and a rewind inside the
+       pad resends the rest of the pad (unit test ``memory_reset_pad_usb``, which stalls on
+       the ring and reader of commit 2797bab). Before that, the offset from the start
+       position was negative until the pad words were accepted and an unsigned compare
+       read it as large. The top-level case ``usb_reset_pad`` stops the bridge clock while
+       a memory reset's pad fills a cut header packet; on commit 2797bab the readout FIFO
+       then stayed empty and register replies were blocked for good. No case has a second
+       memory reset during a pad.
    * - F14
      - When several slices reported in the same clock, the capture delay measurement of
        commit 61535a4 kept the highest-numbered slice that beat the stored value rather
@@ -320,8 +334,11 @@ Budgets and interfaces
      - Logic is over the requirements' estimates: capture about 11,000 LUT-equivalents
        against 3,600 for four slices (training and 64-bit logic), lookup and histogram
        1,018 per slice against 600, stage CRCs about 9,000 to 11,000 against about 3,000,
-       acquisition about 8,600 against 4,500. The whole image packs to 52,540 logic cells
-       (62 %, commit 2f7cfc3) against the estimate of about 46,000.
+       acquisition about 10,700 against 4,500 (7,332 LUT4 and 1,702 CCU2C in
+       ``make acq-ooc`` on commit 07cd9cf, about 8,600 before the re-arm and overrange
+       rework). The whole image packs to 52,540 logic cells (62 %, commit 2f7cfc3)
+       against the estimate of about 46,000, and to 58,718 (70 %) and 49,897 flip-flops
+       on commit fc1ff0b (``make rtl-pack``).
    * - B2
      - WR_N is not in an I/O register. It is gated in the fabric after its register, in
        the clock in which TXE_N shows the last word refused, so that the next word is not

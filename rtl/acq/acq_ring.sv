@@ -142,7 +142,11 @@ module acq_ring #(
     logic [31:0]        oldest_length;
     logic [31:0]        oldest_offset;
     logic               oldest_done;
+    logic               oldest_padding;
+    logic [31:0]        position_offset;
     logic [2:0]         release_wait;
+
+    assign position_offset = accepted - start_position;
 
     // The oldest record's figures are registered, so after each release the next
     // comparison waits five clocks for them. The offset is compared with the length in
@@ -157,6 +161,7 @@ module acq_ring #(
             oldest_length <= '0;
             oldest_offset <= '0;
             oldest_done   <= 1'b0;
+            oldest_padding <= 1'b0;
             space_fits    <= 1'b0;
             slot_free     <= 1'b0;
         end else begin
@@ -166,8 +171,11 @@ module acq_ring #(
             oldest_end    <= table_end_read;
             oldest_packets <= (oldest_words + 32'd4095) >> 12;
             oldest_length <= oldest_lost || oldest_words == 0 ? 32'd19 : oldest_words + oldest_packets + 32'd19;
-            oldest_offset <= accepted - start_position;
-            oldest_done   <= accepted - start_position >= oldest_length;
+            // After a restart the stream position stays behind its start until the
+            // pad words are accepted, so a negative offset releases nothing.
+            oldest_offset  <= position_offset;
+            oldest_done    <= !position_offset[31] && position_offset >= oldest_length;
+            oldest_padding <= position_offset[31];
             space_fits    <= ((released - alloc) ^ (RING_LOG2+1)'(1 << RING_LOG2)) >= next_size;
             slot_free     <= (next_seq - oldest_seq) >> DIR_LOG2 == 0;
         end
@@ -177,7 +185,7 @@ module acq_ring #(
     assign alloc_pointer = alloc;
 
     // ring restart and the packet it must fill up
-    typedef enum logic [2:0] { RUN, MEASURE_HEADER, MEASURE_PACKETS, ANSWER_RESTART, ANSWER_REWIND } ring_t;
+    typedef enum logic [2:0] { RUN, MEASURE_HEADER, MEASURE_PACKETS, ANSWER_RESTART, ANSWER_REWIND, ANSWER_PAD } ring_t;
 
     ring_t       state;
     logic        restart_wanted;
@@ -260,10 +268,18 @@ module acq_ring #(
                 RUN: begin
                     measure       <= oldest_offset;
                     words_left    <= oldest_lost ? 32'd0 : oldest_words;
-                    pad           <= oldest_open ? 13'd0 : packet_left;
+                    pad           <= !oldest_open ? packet_left : oldest_padding ? 13'(-oldest_offset) : 13'd0;
                     measure_phase <= '0;
                     if (releasing || release_wait != 0) begin
                         state <= RUN;
+                    end else if (restart_wanted && link_up && engine_quiet && settled && answer_ready
+                                 && (!oldest_open || oldest_padding)) begin
+                        // With nothing outstanding, as after a DSP reset, the usb side knows the open
+                        // packet. Inside a restart pad, the pad words still owed are sent again.
+                        state <= ANSWER_RESTART;
+                    end else if (rewind_wanted && !memory_down && settled && answer_ready && oldest_open
+                                 && oldest_padding) begin
+                        state <= ANSWER_PAD;
                     end else if (restart_wanted && link_up && engine_quiet && settled && answer_ready
                                  && !oldest_open) begin
                         // with nothing outstanding, as after a DSP reset, the usb side knows the open packet
@@ -331,6 +347,14 @@ module acq_ring #(
                 ANSWER_REWIND: begin
                     answer_valid  <= 1'b1;
                     answer_data   <= {1'b0, 13'd0, oldest_seq, oldest_open ? oldest_offset : 32'd0, next_seq};
+                    rewind_wanted <= 1'b0;
+                    state         <= RUN;
+                end
+
+                // a rewind inside a restart pad sends the rest of the pad, then the record from its start
+                ANSWER_PAD: begin
+                    answer_valid  <= 1'b1;
+                    answer_data   <= {1'b0, pad, oldest_seq, 32'd0, next_seq};
                     rewind_wanted <= 1'b0;
                     state         <= RUN;
                 end

@@ -207,6 +207,14 @@ module ellesmere_top #(
 
     reset_bridge dsp_reset (.clk(clk_dsp), .arst(dsp_reset_arst), .rst(rst_dsp));
     reset_bridge mem_reset (.clk(clk_mem), .arst(mem_reset_arst), .rst(rst_mem));
+
+    // The SDRAM command sequencer and its pins are reset at power-up only. A software
+    // memory reset reaches them through the controller, which closes the rows and keeps
+    // refreshing while the rest of the memory domain is held.
+    logic rst_mem_power;
+
+    reset_bridge mem_power_reset (.clk(clk_mem), .arst(!main_lock), .rst(rst_mem_power));
+
     // The USB reset lasts at least eight clocks, so the bridge acceptances still on their
     // way when it is asserted are committed before the host port and the readout restart.
     reset_bridge #(.STAGES(8)) usb_reset (.clk(clk_usb), .arst(usb_reset_arst), .rst(rst_usb));
@@ -230,6 +238,7 @@ module ellesmere_top #(
 
     logic [DSP_COPIES-1:0] rst_dsp_unit;
     logic                  rst_mem_acquisition;
+    logic                  rst_mem_sequencer;
     logic                  rst_mem_pins;
     logic                  rst_usb_acquisition;
     logic                  rst_usb_host;
@@ -249,13 +258,24 @@ module ellesmere_top #(
     end
 
     (* keep *) always_ff @(posedge clk_mem or posedge mem_reset_arst) begin
-        if (mem_reset_arst) begin
+        if (mem_reset_arst)
             rst_mem_acquisition <= 1'b1;
-            rst_mem_pins        <= 1'b1;
-        end else begin
+        else
             rst_mem_acquisition <= rst_mem;
-            rst_mem_pins        <= rst_mem;
-        end
+    end
+
+    (* keep *) always_ff @(posedge clk_mem or negedge main_lock) begin
+        if (!main_lock)
+            rst_mem_sequencer <= 1'b1;
+        else
+            rst_mem_sequencer <= rst_mem_power;
+    end
+
+    (* keep *) always_ff @(posedge clk_mem or negedge main_lock) begin
+        if (!main_lock)
+            rst_mem_pins <= 1'b1;
+        else
+            rst_mem_pins <= rst_mem_power;
     end
 
     (* keep *) always_ff @(posedge clk_usb or posedge usb_reset_arst) begin
@@ -977,8 +997,9 @@ module ellesmere_top #(
         .PD (rst_dsp_unit[DSP_BRIDGE_PIN]), .D (bridge_reset_n), .SP (1'b1), .SCLK (clk_dsp), .Q (usb_reset_n));
 
     // overrange of any slice on a valid clock, flags are {ovr1, mark1, ovr0, mark0}
-    logic [3:0] slice_overrange;
-    logic       overrange;
+    logic [3:0]  slice_overrange;
+    logic        overrange;
+    logic [19:0] overrange_ts;
 
     for (genvar s = 0; s < 4; s++) begin : overrange_flags
         assign slice_overrange[s] = lut_valid[s] && (lut_flags[4*s + 3] || lut_flags[4*s + 1]);
@@ -990,6 +1011,10 @@ module ellesmere_top #(
         else
             overrange <= slice_overrange != 4'h0;
     end
+
+    // low bits of the clock's timestamp, enough for the output index modulo 256 at every ratio
+    always_ff @(posedge clk_dsp)
+        overrange_ts <= lut_ts[19:0];
 
     // acquisition manager and SDRAM controller
     // The controller's pin registers stay in the fabric and the pin registers below follow
@@ -1045,6 +1070,7 @@ module ellesmere_top #(
         .clk_dsp             (clk_dsp),
         .rst_dsp             (rst_dsp_unit[DSP_ACQUISITION]),
         .clk_mem             (clk_mem),
+        .rst_mem_power       (rst_mem_sequencer),
         .rst_mem             (rst_mem_acquisition),
         .clk_usb             (clk_usb),
         .rst_usb             (rst_usb_acquisition),
@@ -1054,6 +1080,7 @@ module ellesmere_top #(
         .flush               (flush),
         .ratio_log2          (ratio_log2),
         .overrange           (overrange),
+        .overrange_ts        (overrange_ts),
         .trig_valid          (trig_valid),
         .trig_ts             (trig_ts),
         .trig_source         (trig_source),
