@@ -81,47 +81,46 @@ Function and verification
    * - Item
      - Issue
    * - F1
-     - Top-level full cases (``make tb-full``) are not in CI. Only ``reset_memory`` (F2)
-       and ``usb_reset_pad`` (F13) are listed as expected misses, so the target still
-       fails on the unlisted failing cases below. On commit 061ba1a ``reset_usb``,
-       ``reset_dsp``, ``reset_slice``, ``usb_stop``, ``usb_short_stalls``,
-       ``clock_stop_300ns``, ``clock_stop_2us``, ``short_stop_20ns``, ``timestamp_wrap``,
-       ``external_trigger`` and ``range_change_trigger`` pass, and ``reset_memory`` fails
-       only on the SDRAM model's tRAS errors of F2. ``usb_stop`` and ``reset_slice`` had
-       testbenches that contradicted the specification (the stop came before readout,
-       which starts at the record's close, and the next record was armed before the slice
-       could rejoin at the next launch). ``reset_usb`` queued its read before the reset,
-       where the host port chapter drops a request in progress, and ``reset_dsp`` took the
-       bus error that the clock and reset chapter gives a request during a DSP reset for a
-       failure and waited for the record that the reset takes with the directory.
-       ``reset_usb`` then showed six words sent twice (F10). The other cases were not run
-       again on that commit. On commit 6963f7b 8 passed and 10 failed.
-       Passing:
+     - Top-level full cases (``make tb-full``) are not in CI. The failing cases below are not
+       all listed as expected misses, so the target still fails on them. ``memory_reset``,
+       ``reset_memory`` and ``usb_reset_pad`` pass on the RTL of commit 06114dd
+       (``run_cases.py --case``, with ``usb_reset_pad`` on external triggers, see F13). On
+       commit 061ba1a ``reset_usb``, ``reset_dsp``, ``reset_slice``, ``usb_stop``,
+       ``usb_short_stalls``, ``clock_stop_300ns``, ``clock_stop_2us``, ``short_stop_20ns``,
+       ``timestamp_wrap``, ``external_trigger`` and ``range_change_trigger`` pass, and
+       ``reset_memory`` fails only on the SDRAM model's tRAS errors of F2. ``usb_stop`` and
+       ``reset_slice`` had testbenches that contradicted the specification (the stop came
+       before readout, which starts at the record's close, and the next record was armed
+       before the slice could rejoin at the next launch). ``reset_usb`` queued its read
+       before the reset, where the host port chapter drops a request in progress, and
+       ``reset_dsp`` took the bus error that the clock and reset chapter gives a request
+       during a DSP reset for a failure and waited for the record that the reset takes with
+       the directory. ``reset_usb`` then showed six words sent twice (F10). The other cases
+       were not run again on that commit. On commit 6963f7b 8 passed and 10 failed. Passing:
        ``clock_stop_300ns``, ``clock_stop_2us``, ``clock_stop_1ms``, ``short_stop_20ns``,
        ``timestamp_wrap``, ``usb_short_stalls``, ``external_trigger``,
-       ``range_change_trigger``. The four clock-stop cases passed once their checker
-       stopped assuming good_ts within 10 µs of the stop (the capture chapter lets it trail
-       by up to one tick, and the valid length of 96 follows the fault rule exactly), and
-       the 1 ms case's rejoin poll waits out the stop. Failing on commit 6963f7b, with the
-       first error: ``sync_window`` gives stage CRCs that differ from the model; ``slip``
-       receives only the first of two records, with flags 0x01000303 where 0x04000303 is
-       expected; ``histogram`` found no
-       stimulus window that gives the bins read (the rewritten case passes on commit 81278a2);
-       ``crc_repeat`` sees signatures change between windows (the earlier results read as
-       zero); ``memory_reset`` stopped at F2. The causes of these have not been diagnosed.
-       On commit 07cd9cf, which has the memory reset rework but not the testbench changes
-       of commit 061ba1a, every full case of that tree was run one by one: 10 passed (the
-       eight above, ``memory_reset`` and ``reset_memory``), and ``usb_stop``,
-       ``sync_window``, ``slip``, ``reset_slice``, ``histogram``, ``crc_repeat``,
-       ``reset_usb`` and ``reset_dsp`` failed.
+       ``range_change_trigger``. The four clock-stop cases passed once their checker stopped
+       assuming good_ts within 10 µs of the stop (the capture chapter lets it trail by up to
+       one tick, and the valid length of 96 follows the fault rule exactly), and the 1 ms
+       case's rejoin poll waits out the stop. Failing on commit 6963f7b, with the first
+       error: ``sync_window`` gives stage CRCs that differ from the model; ``slip`` receives
+       only the first of two records, with flags 0x01000303 where 0x04000303 is expected;
+       ``histogram`` found no stimulus window that gives the bins read (the rewritten case
+       passes on commit 81278a2); ``crc_repeat`` sees signatures change between windows (the
+       earlier results read as zero); ``memory_reset`` stopped at F2. The causes of these
+       have not been diagnosed. On commit 07cd9cf, which has the memory reset rework but not
+       the testbench changes of commit 061ba1a, every full case of that tree was run one by
+       one: 10 passed (the eight above, ``memory_reset`` and ``reset_memory``), and
+       ``usb_stop``, ``sync_window``, ``slip``, ``reset_slice``, ``histogram``,
+       ``crc_repeat``, ``reset_usb`` and ``reset_dsp`` failed.
    * - F2
      - A memory reset now closes every open row, keeps refreshing and re-initializes the
-       SDRAM without the power-up wait, and ``memory_reset`` and ``reset_memory`` pass
-       (commit 07cd9cf). A loss of main PLL lock still drops CKE with rows open, because
-       the memory clock stops with it, and no case covers it. At the assertion of a
-       memory reset the controller samples the write FIFO's link and the reader's read
-       request with one flop each, because both come from logic that the reset clears
-       asynchronously.
+       SDRAM without the power-up wait, and ``memory_reset``, ``reset_memory`` and
+       ``short_reset_memory`` pass with no SDRAM model error (commit 06114dd). A loss of main
+       PLL lock still drops CKE with rows open, because the memory clock stops with it, and
+       no case covers it. At the assertion of a memory reset the controller samples the write
+       FIFO's link and the reader's read request with one flop each, because both come from
+       logic that the reset clears asynchronously.
    * - F3
      - The model and the RTL re-arm at output j_first + PRE + POST + 32 after a record of
        full length, and the testbench checks word 9 and the leading half word of such
@@ -182,14 +181,16 @@ Function and verification
      - Stage CRC changes to R, CRC_PERIOD, LENGTH or CRC_START while windows run are not
        covered by the vectors, nor is a register write in the clock before a window opens.
    * - F13
-     - The ring no longer releases a record during a restart pad, and a rewind inside the
-       pad resends the rest of the pad (unit test ``memory_reset_pad_usb``, which stalls on
-       the ring and reader of commit 2797bab). Before that, the offset from the start
-       position was negative until the pad words were accepted and an unsigned compare
-       read it as large. The top-level case ``usb_reset_pad`` stops the bridge clock while
-       a memory reset's pad fills a cut header packet; on commit 2797bab the readout FIFO
-       then stayed empty and register replies were blocked for good. No case has a second
-       memory reset during a pad.
+     - The ring no longer releases a record during a restart pad, and a rewind inside the pad
+       resends the rest of the pad (unit test ``memory_reset_pad_usb``, which stalls on the
+       ring and reader of commit 2797bab). Before that, the offset from the start position
+       was negative until the pad words were accepted and an unsigned compare read it as
+       large. The top-level case ``usb_reset_pad`` stops the bridge clock while a memory
+       reset's pad fills a cut header packet; on commit 2797bab the readout FIFO then stayed
+       empty and register replies were blocked for good. It passes on the RTL of commit
+       06114dd once its records are taken on external trigger pulses, because a software
+       trigger is a register write whose reply waits for the open packet to end (interface
+       chapter, host protocol). No case has a second memory reset during a pad.
    * - F14
      - When several slices reported in the same clock, the capture delay measurement of
        commit 61535a4 kept the highest-numbered slice that beat the stored value rather

@@ -517,16 +517,19 @@ class UsbResetPad(MemoryReset):
     the USB reset must land on the first pad word the bridge did not take (known issue
     F13). A register request cannot be decoded while the pad holds the stream inside a
     packet, so the USB reset comes from a stop of the bridge clock. The memory reset is
-    posted early in the first data packet, which leaves most of it to the pad. The SDRAM
-    model would stop at the memory reset on F2, so its errors are counted and the
-    simulation goes on.
+    posted early in the first data packet, which leaves most of it to the pad. As in
+    memory_reset, the records are taken on external trigger pulses while the host is slow.
     """
-    plusarg_list = ("+sdram_max_errors=1000000",)
 
     def script(self, commands):
         self.bring_up(commands)
+        reg.set_source(commands, reg.SOURCE_EXTERNAL)
+        reg.arm(commands, records=2)
         commands.add("usb_stall", 95)
-        reg.software_records(commands, 2, self.ratio, wait_for_readout=False, pre=self.pre, post=self.post)
+        for _ in range(2):
+            commands.wait(reg.fill_time_ns(self.ratio, self.pre))
+            commands.add("trigger", "0", "50")
+            commands.wait(reg.fill_time_ns(self.ratio, self.pre) + (self.post + 32) * self.ratio * 1.25)
         commands.add("headers", 1, "400000")
         commands.wait(5000)
         commands.mark("memory_reset")
@@ -537,13 +540,11 @@ class UsbResetPad(MemoryReset):
         commands.add("usb_stop", "3000")
         commands.add("usb_stall", 10)
         commands.add("records", 2, "1000000")
-        reg.software_records(commands, 1, self.ratio, first=2, pre=self.pre, post=self.post)
+        reg.arm(commands, records=1)
+        commands.wait(reg.fill_time_ns(self.ratio, self.pre))
+        commands.add("trigger", "0", "50")
+        commands.add("records", 3, f"{reg.record_time_ns(self.ratio, self.post):.0f}")
         self.finish(commands)
-
-    def expected(self, index, header, run):
-        expected = super().expected(index, header, run)
-        expected["source"] = reg.SOURCE_SOFTWARE
-        return expected
 
 
 class ExternalTrigger(Case):
@@ -1329,8 +1330,6 @@ class DomainReset(Case):
 class ResetMemory(DomainReset):
     domain = "memory"
     ring_restarts = (1,)
-    # the SDRAM model's first error is F2 at the reset, counted so that the rest still runs
-    plusarg_list = ("+sdram_max_errors=1000000",)
 
 
 class ResetUsb(DomainReset):
