@@ -133,10 +133,11 @@ The record's overrange flag is set when a converter flagged overrange on a sampl
 timestamp from j_first·R to (j_first + V)·R - 1, where V is the valid length. The engine
 marks each output whose samples carry the flag. Every DSP clock of the lookup stage holds
 eight samples of one output, because R is at least 8, and the clock's timestamp selects a
-mark at output index modulo 256. The lookup stage leads the output of the same timestamp by
+mark at output index modulo 128. The lookup stage leads the output of the same timestamp by
 fewer than 128 outputs at every ratio, so the mark is in place when its output arrives,
-and the mark 128 outputs ahead of every output is cleared. A flush clears all marks, which
-costs only samples before the first output of the new segment. Of the marked outputs taken
+and every output clears its own mark. The mark of output j + 128 is set no earlier than
+the clock in which output j clears the same mark, and then the setting wins. A flush
+clears all marks, which costs only samples before the first output of the new segment. Of the marked outputs taken
 before the trigger is accepted only the latest is kept. The flag is therefore exact except
 in a record whose valid length ends before an output that was written before the
 acceptance, which happens after a late trigger or after a fault whose good_ts lies before

@@ -383,16 +383,18 @@ module acq_record #(
 
     // overrange tags by output index
     // The lookup stage leads the output with the same timestamp by fewer than 128 outputs
-    // at every ratio, so a mark is set at the output index modulo 256 ahead of its output,
-    // and the slot 128 ahead of each output is cleared before it can be reused. A flush
-    // clears all marks, which costs only samples that no output of the new segment uses.
+    // at every ratio, so a mark is set at the output index modulo 128 ahead of its output,
+    // and every output clears its own mark. The mark of output j + 128 is then set no
+    // earlier than the clock in which output j clears the same slot, and the set wins. A
+    // flush clears all marks, which costs only samples that no output of the new segment
+    // uses.
     logic         overrange_seen;
-    logic [7:0]   overrange_slot;
-    logic [255:0] overrange_marks;
+    logic [6:0]   overrange_slot;
+    logic [127:0] overrange_marks;
 
     always_ff @(posedge clk) begin
         overrange_seen <= overrange;
-        overrange_slot <= 8'(overrange_ts >> ratio_log2);
+        overrange_slot <= 7'(overrange_ts >> ratio_log2);
     end
 
     always_ff @(posedge clk or posedge rst) begin
@@ -401,10 +403,10 @@ module acq_record #(
         end else if (flush) begin
             overrange_marks <= '0;
         end else begin
-            for (int i = 0; i < 256; i++) begin
-                if (out_valid && (out_index[7:0] == 8'(i) || out_index[7:0] + 8'd128 == 8'(i)))
+            for (int i = 0; i < 128; i++) begin
+                if (out_valid && out_index[6:0] == 7'(i))
                     overrange_marks[i] <= 1'b0;
-                if (overrange_seen && overrange_slot == 8'(i))
+                if (overrange_seen && overrange_slot == 7'(i))
                     overrange_marks[i] <= 1'b1;
             end
         end
@@ -425,11 +427,11 @@ module acq_record #(
 
     // The marks of an output's word are read a clock ahead from the next index. No mark
     // of that word changes in between, because a mark is set long before its output and
-    // cleared only by it or 128 outputs ahead of it.
+    // cleared only by it, and the next mark in its slot comes only after that.
     logic [1:0] mark_pair;
 
     always_ff @(posedge clk) begin
-        mark_pair <= overrange_marks[{next_word_index[6:0], 1'b0} +: 2];
+        mark_pair <= overrange_marks[{next_word_index[5:0], 1'b0} +: 2];
         tag_taken <= take_output && mark_pair[out_index[0]];
         tag_index <= out_index;
     end

@@ -1012,7 +1012,7 @@ module ellesmere_top #(
             overrange <= slice_overrange != 4'h0;
     end
 
-    // low bits of the clock's timestamp, enough for the output index modulo 256 at every ratio
+    // low bits of the clock's timestamp, enough for the output index modulo 128 at every ratio
     always_ff @(posedge clk_dsp)
         overrange_ts <= lut_ts[19:0];
 
