@@ -321,6 +321,14 @@ Function and verification
        lock that stops ``clk_usb`` while the bridge clock runs, with a word being written,
        is not covered by the commit rule; the clock-loss path stops the strobes before the
        PLL is reset.
+   * - F33
+     - ``short_train_fail`` fails: after the failed TRAIN on normal data and a second TRAIN on
+       the test pattern, slice 1 streams but is not aligned again within 400 µs (STATUS
+       0x00021879), so only the first of its two records arrives. It fails in the same way
+       on commit 3023f92, before the memory reset work was merged, and the STATUS is the one
+       of the converter restarts in F9. The cause has not been diagnosed.
+       ``short_reset_slice`` passes on commit 3023f92 and after the merge, so it is no longer
+       a listed miss.
 
 Budgets and interfaces
 ----------------------

@@ -57,9 +57,11 @@ Met:
   passband ripple within 0.0004 dB, interleave spurs at least 70 dB below the carrier
   after correction up to 300 MHz for the stated case (`doc/results`).
 - The record-ring protocol is model-checked (6.96 million states, no error).
-- The top-level testbench's nine short cases match the model bit for bit, including
+- Of the top-level testbench's 19 short cases, 17 match the model bit for bit, including
   records at R = 8, 16 and 4,096, a ratio change, two slice clock phase and drift
-  settings and the records' overrange flags (`make tb-sim`, commit of this README).
+  settings, the records' overrange flags, bridge stalls, slice faults and each domain
+  reset (`make tb-sim`, commit of this README). `short_stall_bursts` and
+  `short_train_fail` are listed misses.
 - The whole design synthesizes (hierarchy kept), places and routes, and its bitstream packs:
   56,818 logic cells (68 %), 49,091 flip-flops, 106 block RAMs and 97 multipliers. Every
   promoted clock except the bridge PLL feedback is on a global clock, every clock crossing
@@ -79,6 +81,7 @@ Open (details and reasons in `doc/known_issues.rst`):
 - Of the 18 long top-level cases (`make tb-full`, commit 6963f7b) 8 pass and 10 fail:
   bridge clock stop, slip, SYNC window, histogram, repeated CRC windows, memory reset and
   each reset alone (the memory resets on an SDRAM row left open through the wait). They
-  are not in CI.
+  are not in CI. Since the memory reset rework `memory_reset`, `reset_memory` and
+  `usb_reset_pad` pass.
 - Coverage, the gate-level smoke test, long Verilator runs and I/O timing against the
   interface budgets have not been run.
