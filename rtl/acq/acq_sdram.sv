@@ -303,6 +303,8 @@ module acq_sdram #(
     logic        wait_load;
     logic        last_write;
     logic [3:0]  turn_bursts;
+    logic        column_issued;
+    logic        column_write;
 
     logic [3:0]  command;
     logic        read_issue;
@@ -486,6 +488,8 @@ module acq_sdram #(
             precharge_wait   <= '0;
             last_write       <= 1'b0;
             turn_bursts      <= '0;
+            column_issued    <= 1'b0;
+            column_write     <= 1'b0;
             ready            <= 1'b0;
             wait_done        <= 15'(INIT_CYCLES) == 0;
             column_done      <= 1'b1;
@@ -550,12 +554,17 @@ module acq_sdram #(
                 precharge_wait   <= at_least(precharge_wait, 4'd7);
             end
 
-            if (issue_column) begin
-                if (plan_write != last_write)
+            // The turn count follows a column command a clock late, which keeps the issue
+            // decode off its enables. The next column command is 8 clocks away, and a
+            // choice made in between from the old count only orders the requests.
+            column_issued <= issue_column;
+            column_write  <= plan_write;
+            if (column_issued) begin
+                if (column_write != last_write)
                     turn_bursts <= 4'd1;
                 else if (turn_bursts != 4'd15)
                     turn_bursts <= turn_bursts + 4'd1;
-                last_write <= plan_write;
+                last_write <= column_write;
             end
 
             if (restart) begin
