@@ -376,7 +376,18 @@ module acq_reader #(
                              && !requested && outstanding == 0 && request_ready && !link_lost;
     assign request_restart = state == WAIT_RESTART;
 
-    assign answer_taken = answer_valid && requested && answer_restart == (state == WAIT_RESTART)
+    // The answer pulse is taken into a register here first, because the crossing's
+    // flops sit with the rest of the manager and the answer loads many registers. Its
+    // data holds until the next request, so it is read from the crossing directly.
+    logic answer_seen;
+
+    always_ff @(posedge clk or posedge rst)
+        if (rst)
+            answer_seen <= 1'b0;
+        else
+            answer_seen <= answer_valid;
+
+    assign answer_taken = answer_seen && requested && answer_restart == (state == WAIT_RESTART)
                           && (state == WAIT_RESTART || (state == WAIT_REWIND && out_link));
 
     always_ff @(posedge clk or posedge rst) begin
