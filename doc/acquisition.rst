@@ -253,8 +253,9 @@ meets an empty FIFO is dropped, and the consumer follows the FIFO's decision fro
 same ``rd_empty`` flag. The write side sees a read pointer that moves with the RAM read,
 a clock after the read level, so a slot is never written before it has been read.
 
-The directory's ``clk_mem`` port is read through the block RAM's output register for the
-same reason, and the reader takes the entry word straight from it.
+The directory is read through the block RAM's output registers on both ports for the
+same reason. The reader takes the entry word straight from its port, and the suspect
+walk and the register window wait a clock longer for a word.
 
 Ring bookkeeping
 ----------------
@@ -365,8 +366,8 @@ Latencies
    * - fault to the valid length of the open record
      - 9 ``clk_dsp``
    * - acceptance count in ``clk_dsp`` to the release of a region
-     - 3 ``clk_dsp``, after a 2-clock synchronizer, and at least 7 between two
-       releases
+     - 3 ``clk_dsp``, after a 2-clock synchronizer and a 2-clock Gray decode, and at
+       least 7 between two releases
    * - resume answer after the count stands still
      - 15 ``clk_dsp``
 
@@ -543,8 +544,9 @@ The whole unit runs with ``clk_dsp`` and ``clk_usb`` at 133 MHz and ``clk_mem`` 
 (the largest ``clk_dsp`` part) alone at 133 MHz.
 
 The table holds the whole unit's routed figures for the present RTL, from ``make acq-ooc``
-(seed 1) and ``make acq-ooc ACQ_SEED=2``. They are replaced whenever the unit changes.
-No figures of the two parts alone are given for this RTL.
+(seed 1) and ``make acq-ooc ACQ_SEED=2`` on commit 8fb5871. They are replaced whenever the
+unit changes. The same runs give ``acq_memory`` alone 165.81 and 154.66 MHz against
+166 and ``acq_record`` alone 137.02 and 149.48 MHz against 133.
 
 .. list-table:: Out of context, whole unit, ``make acq-ooc``, seeds 1 and 2
    :header-rows: 1
@@ -557,18 +559,18 @@ No figures of the two parts alone are given for this RTL.
      - Result
    * - ``clk_mem``
      - 166 MHz
-     - 142.3 MHz
-     - 142.7 MHz
+     - 141.90 MHz
+     - 152.95 MHz
      - short of the margin on both seeds, above the 125 MHz rate
    * - ``clk_dsp``
      - 133 MHz
-     - 128.9 MHz
-     - 134.4 MHz
-     - short of the margin on seed 1
+     - 142.82 MHz
+     - 136.11 MHz
+     - above the constraint on both seeds, by 2 % on seed 2
    * - ``clk_usb``
      - 133 MHz
-     - 145.1 MHz
-     - 140.6 MHz
+     - 157.26 MHz
+     - 153.00 MHz
      - above the constraint on both seeds
 
 .. list-table::
@@ -579,24 +581,30 @@ No figures of the two parts alone are given for this RTL.
      - Used
      - Note
    * - LUT4
-     - 5,951
-     - the budget is 4,500 LUTs for the unit
+     - 5,673
+     - the budget is 4,500 LUTs for the unit, see the budgets chapter
    * - CCU2C (two LUTs each)
-     - 1,449
+     - 1,463
      -
    * - flip-flops
-     - 7,182
+     - 7,428
      -
    * - DP16KD
      - 8
      - write FIFO 1, readout FIFO 1, directory 4, ring table 2, of 12 budgeted
 
-The ``clk_dsp`` and ``clk_mem`` limiting paths are mostly routing, about 5.3 to 6.1 ns
-against 1.7 ns of logic. On seed 1 the ``clk_dsp`` path ends at a clock enable in the
-ring bookkeeping and the ``clk_mem`` path at one in the reader. On seed 2 the ``clk_mem``
-path ends at the SDRAM controller's write block. In the whole unit the ``clk_mem``
-logic is also pulled towards the ``clk_dsp`` logic, which the top-level run with the SDRAM
-pins in place will not do. One earlier run had the 32-bit-a-clock update of the shared
+Every block RAM output that a ``clk_mem`` path starts from now goes straight into a
+register, either the block RAM's own output register (the directory) or a register beside
+it (the two FIFOs). Without it the output leaves about 5 ns after the clock, which leaves
+under 1 ns of routing at 166 MHz. The remaining ``clk_mem`` paths are four to seven LUTs
+with 4.5 to 6 ns of routing. In these runs they end in the SDRAM command sequencer (seed
+1) and in the reader's state logic (seed 2). Earlier runs of the same work also showed
+paths from the crossings into the reader and from the token buffer into the write block.
+Routing dominates, and the figure of one seed moved by up to 15 MHz between commits whose
+logic differs only slightly, so the placement of the unit out of context decides as much
+as the depth. The ``clk_dsp`` paths end in the record engine, in the valid length after a
+fault (seed 1) and in the output pairing, whose word enables fan out to about 120 flops
+(seed 2). One earlier run had the 32-bit-a-clock update of the shared
 ``crc32_parallel`` at 8.9 ns on its own, which is a recurrence and cannot be pipelined
 from outside.
 

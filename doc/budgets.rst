@@ -127,6 +127,78 @@ Three rows differ from the requirements' estimate:
   stage CRCs take about 3,000 LUTs (design review, R8). With SPI and housekeeping the unit
   is budgeted at 3,300 LUTs, which brings the plan to 47,500.
 
+Acquisition manager size
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The acquisition manager is about twice the 4,500 LUTs of the plan. Most of the excess is
+the record engine's arithmetic on 64-bit output indices and timestamps, which takes about
+800 carry cells (1,600 LUT-equivalents) on its own. The trigger acceptance compares the
+trigger's first output with the segment and with the oldest word still in the region, the
+valid length after a fault divides ``good_ts`` by R and compares it with the written
+outputs, and the suspect walk forms j·R + D_R + 3 for each record it visits. All of them
+follow from trigger positions that are exact at every ratio and from the 64-bit
+timestamp of the design review (R10), so they stay at full width. The other large parts
+are the SDRAM controller's write block, waiting burst and burst shift register of 256
+bits each, the ring bookkeeping's 32-bit stream positions and Gray decode, and the
+reader's CRC-32 over 32 bits a clock.
+
+Two barrel shifters of 64 bits were taken out without a change of function. One shifter
+now divides by R for both the trigger timestamp and ``good_ts``, because triggers are
+taken only in PRE and ``good_ts`` is divided only in FAULT. The suspect walk multiplies
+the last output of a visited record by R one bit a clock, which only lengthens the walk.
+Against that, the buffers behind the write FIFO and the readout FIFO grew from two words
+to five for the registered pops described in the acquisition chapter.
+
+The figures are LUT4 plus twice CCU2C from ``make acq-size``, which synthesizes the unit
+with ``synth_ecp5 -nowidelut -noflatten`` and the hierarchy kept. The column before was
+made with the same commands on the sources of commit 2797bab, the column after on commit
+8fb5871.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Module
+     - Before
+     - After
+     - Flip-flops after
+   * - ``acq_record``
+     - 4,177
+     - 3,726
+     - 3,012
+   * - ``acq_ring``
+     - 1,309
+     - 1,335
+     - 651
+   * - ``acq_reader`` and its CRC-32
+     - 1,383
+     - 1,383
+     - 699
+   * - ``acq_sdram``
+     - 875
+     - 886
+     - 1,288
+   * - ``acq_usb``
+     - 387
+     - 522
+     - 398
+   * - ``acq_manager`` (registers, window, input registers)
+     - 485
+     - 510
+     - 698
+   * - FIFOs and handshakes
+     - 278
+     - 276
+     - 480
+   * - Total
+     - 8,894
+     - 8,638
+     -
+
+The flattened synthesis of ``make acq-ooc`` gives 5,906 LUT4 and 1,467 CCU2C (8,840
+LUT-equivalents) for commit 2797bab and 5,673 LUT4 and 1,463 CCU2C (8,599) for commit
+8fb5871. The unit stays about 4,100 LUTs over its budget.
+
 SDRAM bandwidth
 ---------------
 

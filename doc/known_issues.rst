@@ -36,10 +36,13 @@ Timing closure
        as far as nextpnr reported none in those runs.
    * - T4
      - Out of context, on the tree after commit 61535a4, these units still miss the
-       one-third margin: capture clk_dsp 114.4 MHz against 133 (``make capture-ooc``), the
-       acquisition manager clk_mem 142.3 and 142.7 MHz against 166 and clk_dsp 128.9 MHz
-       on seed 1 against 133, and the stage CRCs pass 133 MHz on seed 1 by 0.25 %
-       (143.3 and 141.0 MHz on seeds 2 and 3).
+       one-third margin: capture clk_dsp 114.4 MHz against 133 (``make capture-ooc``), and
+       the stage CRCs pass 133 MHz on seed 1 by 0.25 % (143.3 and 141.0 MHz on seeds 2
+       and 3). The acquisition manager on commit 8fb5871 (``make acq-ooc``, seeds 1 and 2)
+       reaches clk_mem 141.90 and 152.95 MHz against 166 and clk_dsp 142.82 and 136.11 MHz
+       against 133; clk_usb passes. Its clk_mem paths are four to seven LUTs with mostly
+       routing, ending in the SDRAM command sequencer and the reader's state logic
+       (acquisition chapter, timing and resources).
    * - T5
      - Register copies that keep loads local rely on the kept hierarchy and on
        ``(* keep *)`` with one process per copy; only the DSP block's out-of-context
@@ -54,6 +57,11 @@ Timing closure
    * - T8
      - The placer's estimates are pessimistic for long nets (a 46-tile net estimated at
        about 4.8 ns routed in 2.7 ns), so an unrouted run cannot judge timing.
+   * - T9
+     - The write FIFO and the readout FIFO now register the pop beside the block RAM
+       enable and land the RAM output in a register (``POP_REGISTER``, from commit
+       19ed794 on). The routed whole-image figures in T1 are from before that change, and
+       no whole-image run has been made on it.
 
 Function and verification
 -------------------------
@@ -169,6 +177,17 @@ Function and verification
        and hold, and models self refresh as evenly spaced refreshes. Its refresh-window
        check starts 1 ms after the first mode register set, so the short cases never reach
        it.
+   * - F21
+     - The ``POP_REGISTER`` mode of ``async_fifo`` has no FIFO testbench of its own. It
+       runs only inside the acquisition unit test and the top-level cases, and its
+       sustained rate of one word a clock was shown once with a scratch testbench that is
+       not in the repository.
+   * - F22
+     - The acquisition unit test ``memory_reset_data`` expects the zero fill to start
+       after word 200, which holds only if a word is still in flight at the bridge when
+       the reset is applied. A version of the reader whose header took 16 clocks longer
+       made the fill start at word 200 exactly and failed the test, so the check depends
+       on timing that the specification does not fix.
 
 Budgets and interfaces
 ----------------------
@@ -183,8 +202,10 @@ Budgets and interfaces
      - Logic is over the requirements' estimates: capture about 11,000 LUT-equivalents
        against 3,600 for four slices (training and 64-bit logic), lookup and histogram
        1,018 per slice against 600, stage CRCs about 9,000 to 11,000 against about 3,000,
-       acquisition about 8,600 against 4,500. The whole image packs to 52,540 logic cells
-       (62 %, commit 2f7cfc3) against the estimate of about 46,000.
+       acquisition 8,638 against 4,500 (``make acq-size``, commit 8fb5871; the budgets
+       chapter gives the causes, mostly 64-bit index arithmetic in the record engine).
+       The whole image packs to 52,540 logic cells (62 %, commit 2f7cfc3) against the
+       estimate of about 46,000.
    * - B2
      - The bridge data enables and WR_N are not in I/O registers (the enable flops are
        merged by synthesis, and WR_N is gated after its register to hold a refused word).
