@@ -38,11 +38,11 @@ Timing closure
      - Out of context, on the tree after commit 61535a4, these units still miss the
        one-third margin: capture clk_dsp 114.4 MHz against 133 (``make capture-ooc``), and
        the stage CRCs pass 133 MHz on seed 1 by 0.25 % (143.3 and 141.0 MHz on seeds 2
-       and 3). The acquisition manager of commit 07cd9cf (``make acq-ooc``, seeds 1 and 2)
-       reaches clk_mem 140.9 and 128.7 MHz against 166, clk_dsp 126.6 MHz on seed 1
-       against 133 and clk_usb 130.9 MHz on seed 2 against 133; before the re-arm and
-       overrange rework (commit 2797bab) it reached clk_mem 142.3 and 142.7 MHz and
-       clk_dsp 128.9 MHz on seed 1.
+       and 3). The acquisition manager on commit 8fb5871 (``make acq-ooc``, seeds 1 and 2)
+       reaches clk_mem 141.90 and 152.95 MHz against 166 and clk_dsp 142.82 and 136.11 MHz
+       against 133; clk_usb passes. Its clk_mem paths are four to seven LUTs with mostly
+       routing, ending in the SDRAM command sequencer and the reader's state logic
+       (acquisition chapter, timing and resources).
    * - T5
      - Register copies that keep loads local rely on the kept hierarchy and on
        ``(* keep *)`` with one process per copy; only the DSP block's out-of-context
@@ -70,6 +70,11 @@ Timing closure
      - Out of context, the host port after commit 061ba1a misses the one-third margin on
        seed 2: ``clk_usb`` 132.38 MHz and ``clk_dsp`` 132.73 MHz against 133, with seeds 1
        and 3 above it (host port chapter). ``make host-ooc`` runs seed 1 and passes.
+   * - T10
+     - The write FIFO and the readout FIFO now register the pop beside the block RAM
+       enable and land the RAM output in a register (``POP_REGISTER``, from commit
+       19ed794 on). The routed whole-image figures in T1 are from before that change, and
+       no whole-image run has been made on it.
 
 Function and verification
 -------------------------
@@ -329,6 +334,17 @@ Function and verification
        of the converter restarts in F9. The cause has not been diagnosed.
        ``short_reset_slice`` passes on commit 3023f92 and after the merge, so it is no longer
        a listed miss.
+   * - F34
+     - The ``POP_REGISTER`` mode of ``async_fifo`` has no FIFO testbench of its own. It
+       runs only inside the acquisition unit test and the top-level cases, and its
+       sustained rate of one word a clock was shown once with a scratch testbench that is
+       not in the repository.
+   * - F35
+     - The acquisition unit test ``memory_reset_data`` expects the zero fill to start
+       after word 200, which holds only if a word is still in flight at the bridge when
+       the reset is applied. A version of the reader whose header took 16 clocks longer
+       made the fill start at word 200 exactly and failed the test, so the check depends
+       on timing that the specification does not fix.
 
 Budgets and interfaces
 ----------------------
@@ -343,11 +359,11 @@ Budgets and interfaces
      - Logic is over the requirements' estimates: capture about 11,000 LUT-equivalents
        against 3,600 for four slices (training and 64-bit logic), lookup and histogram
        1,018 per slice against 600, stage CRCs about 9,000 to 11,000 against about 3,000,
-       acquisition about 10,700 against 4,500 (7,332 LUT4 and 1,702 CCU2C in
-       ``make acq-ooc`` on commit 07cd9cf, about 8,600 before the re-arm and overrange
-       rework). The whole image packs to 52,540 logic cells (62 %, commit 2f7cfc3)
-       against the estimate of about 46,000, and to 58,718 (70 %) and 49,897 flip-flops
-       on commit fc1ff0b (``make rtl-pack``).
+       acquisition 10,193 against 4,500 (``make acq-size``, commit 64cb940; the budgets
+       chapter gives the causes, mostly 64-bit index arithmetic in the record engine).
+       The whole image packs to 52,540 logic cells (62 %, commit 2f7cfc3) against the
+       estimate of about 46,000, and to 58,718 (70 %) and 49,897 flip-flops on commit
+       fc1ff0b (``make rtl-pack``).
    * - B2
      - WR_N is not in an I/O register. It is gated in the fabric after its register, in
        the clock in which TXE_N shows the last word refused, so that the next word is not
