@@ -609,10 +609,9 @@ The whole unit runs with ``clk_dsp`` and ``clk_usb`` at 133 MHz and ``clk_mem`` 
 166 MHz, then ``acq_memory`` (the ``clk_mem`` part) alone at 166 MHz and ``acq_record``
 (the largest ``clk_dsp`` part) alone at 133 MHz.
 
-The table holds the whole unit's routed figures for the present RTL, from ``make acq-ooc``
-(seed 1) and ``make acq-ooc ACQ_SEED=2`` on commit 8fb5871. They are replaced whenever the
-unit changes. The same runs give ``acq_memory`` alone 165.81 and 154.66 MHz against
-166 and ``acq_record`` alone 137.02 and 149.48 MHz against 133.
+The tables hold the routed figures for the present RTL, from ``make acq-ooc`` (seed 1)
+and ``make acq-ooc ACQ_SEED=2`` on commit feecbaa. They are replaced whenever the unit
+changes.
 
 .. list-table:: Out of context, whole unit, ``make acq-ooc``, seeds 1 and 2
    :header-rows: 1
@@ -625,19 +624,36 @@ unit changes. The same runs give ``acq_memory`` alone 165.81 and 154.66 MHz agai
      - Result
    * - ``clk_mem``
      - 166 MHz
-     - 141.90 MHz
-     - 152.95 MHz
+     - 148.70 MHz
+     - 133.17 MHz
      - short of the margin on both seeds, above the 125 MHz rate
    * - ``clk_dsp``
      - 133 MHz
-     - 142.82 MHz
-     - 136.11 MHz
-     - above the constraint on both seeds, by 2 % on seed 2
+     - 133.05 MHz
+     - 137.61 MHz
+     - above the constraint on both seeds, by 0.03 % on seed 1
    * - ``clk_usb``
      - 133 MHz
-     - 157.26 MHz
-     - 153.00 MHz
+     - 141.72 MHz
+     - 146.65 MHz
      - above the constraint on both seeds
+
+.. list-table:: Out of context, the two parts alone, ``make acq-ooc``, seeds 1 and 2
+   :header-rows: 1
+   :widths: 30 18 18 18
+
+   * - Part and clock
+     - Constraint
+     - Seed 1
+     - Seed 2
+   * - ``acq_memory``, ``clk_mem``
+     - 166 MHz
+     - 152.74 MHz
+     - 152.37 MHz
+   * - ``acq_record``, ``clk_dsp``
+     - 133 MHz
+     - 138.72 MHz
+     - 136.28 MHz
 
 .. list-table::
    :header-rows: 1
@@ -647,13 +663,13 @@ unit changes. The same runs give ``acq_memory`` alone 165.81 and 154.66 MHz agai
      - Used
      - Note
    * - LUT4
-     - 5,673
+     - 6,679
      - the budget is 4,500 LUTs for the unit, see the budgets chapter
    * - CCU2C (two LUTs each)
-     - 1,463
+     - 1,698
      -
    * - flip-flops
-     - 7,428
+     - 8,085
      -
    * - DP16KD
      - 8
@@ -662,17 +678,24 @@ unit changes. The same runs give ``acq_memory`` alone 165.81 and 154.66 MHz agai
 Every block RAM output that a ``clk_mem`` path starts from now goes straight into a
 register, either the block RAM's own output register (the directory) or a register beside
 it (the two FIFOs). Without it the output leaves about 5 ns after the clock, which leaves
-under 1 ns of routing at 166 MHz. The remaining ``clk_mem`` paths are four to seven LUTs
-with 4.5 to 6 ns of routing. In these runs they end in the SDRAM command sequencer (seed
-1) and in the reader's state logic (seed 2). Earlier runs of the same work also showed
-paths from the crossings into the reader and from the token buffer into the write block.
-Routing dominates, and the figure of one seed moved by up to 15 MHz between commits whose
-logic differs only slightly, so the placement of the unit out of context decides as much
-as the depth. The ``clk_dsp`` paths end in the record engine, in the valid length after a
-fault (seed 1) and in the output pairing, whose word enables fan out to about 120 flops
-(seed 2). One earlier run had the 32-bit-a-clock update of the shared
-``crc32_parallel`` at 8.9 ns on its own, which is a recurrence and cannot be pipelined
-from outside.
+under 1 ns of routing at 166 MHz. The remaining ``clk_mem`` paths are four to eight LUTs
+with 4.5 to 6 ns of routing. On seed 1 the path runs from the write FIFO's read pointer
+synchronizer through the SDRAM controller's choice between writing and reading into its
+plan registers, and on seed 2 through the reader's state logic into a clock enable.
+Earlier runs also showed paths from the crossings into the reader, from the token buffer
+into the write block and from the column decision into the turn count, which now follows
+a column command a clock late. Routing dominates, and the figure of one seed moved by up
+to 20 MHz between commits whose logic differs only slightly, so the placement of the unit
+out of context decides as much as the depth. The ``clk_dsp`` path of seed 1 runs from the
+ratio through the shifter that divides the trigger timestamp and ``good_ts`` by R. The
+``clk_usb`` path starts at the readout FIFO's block RAM output, 5.05 ns after the clock.
+One earlier run had the 32-bit-a-clock update of the shared ``crc32_parallel`` at 8.9 ns
+on its own, which is a recurrence and cannot be pipelined from outside.
+
+The re-arm rule, the held trigger and the exact overrange flag added about 1,000 LUT4,
+235 CCU2C and 660 flip-flops to the figures of commit 8fb5871 (5,673, 1,463 and 7,428),
+most of them in the 128 overrange marks and the 64-bit indices of the held trigger and of
+the overrange tags.
 
 Open points
 -----------

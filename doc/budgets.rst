@@ -130,7 +130,7 @@ Three rows differ from the requirements' estimate:
 Acquisition manager size
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The acquisition manager is about twice the 4,500 LUTs of the plan. Most of the excess is
+The acquisition manager is more than twice the 4,500 LUTs of the plan. Most of the excess is
 the record engine's arithmetic on 64-bit output indices and timestamps, which takes about
 800 carry cells (1,600 LUT-equivalents) on its own. The trigger acceptance compares the
 trigger's first output with the segment and with the oldest word still in the region, the
@@ -149,55 +149,71 @@ the last output of a visited record by R one bit a clock, which only lengthens t
 Against that, the buffers behind the write FIFO and the readout FIFO grew from two words
 to five for the registered pops described in the acquisition chapter.
 
+The re-arm rule, the held trigger and the exact overrange flag then added about 1,500
+LUT-equivalents to the record engine: a counter for the 32-output gap, the held trigger's
+64-bit timestamp and outputs, the re-arm output and its compare, 128 overrange marks and
+the 64-bit indices and compares of the overrange tags.
+
 The figures are LUT4 plus twice CCU2C from ``make acq-size``, which synthesizes the unit
 with ``synth_ecp5 -nowidelut -noflatten`` and the hierarchy kept. The column before was
-made with the same commands on the sources of commit 2797bab, the column after on commit
-8fb5871.
+made with the same commands on the sources of commit 2797bab, the column after the timing
+work on commit 8fb5871, and the last two columns on commit feecbaa, which adds the memory
+reset work.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - Module
      - Before
-     - After
-     - Flip-flops after
+     - After timing work
+     - With memory reset work
+     - Flip-flops, feecbaa
    * - ``acq_record``
      - 4,177
      - 3,726
-     - 3,012
+     - 5,227
+     - 3,621
    * - ``acq_ring``
      - 1,309
      - 1,335
-     - 651
+     - 1,364
+     - 652
    * - ``acq_reader`` and its CRC-32
      - 1,383
      - 1,383
-     - 699
+     - 1,385
+     - 698
    * - ``acq_sdram``
      - 875
      - 886
-     - 1,288
+     - 894
+     - 1,294
    * - ``acq_usb``
      - 387
      - 522
-     - 398
+     - 523
+     - 399
    * - ``acq_manager`` (registers, window, input registers)
      - 485
      - 510
-     - 698
+     - 520
+     - 738
    * - FIFOs and handshakes
      - 278
+     - 276
      - 276
      - 480
    * - Total
      - 8,894
      - 8,638
+     - 10,189
      -
 
 The flattened synthesis of ``make acq-ooc`` gives 5,906 LUT4 and 1,467 CCU2C (8,840
-LUT-equivalents) for commit 2797bab and 5,673 LUT4 and 1,463 CCU2C (8,599) for commit
-8fb5871. The unit stays about 4,100 LUTs over its budget.
+LUT-equivalents) for commit 2797bab, 5,673 LUT4 and 1,463 CCU2C (8,599) for commit
+8fb5871, and 6,679 LUT4 and 1,698 CCU2C (10,075) for commit feecbaa. The unit stays about
+5,600 LUTs over its budget.
 
 SDRAM bandwidth
 ---------------

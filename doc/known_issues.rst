@@ -38,11 +38,13 @@ Timing closure
      - Out of context, on the tree after commit 61535a4, these units still miss the
        one-third margin: capture clk_dsp 114.4 MHz against 133 (``make capture-ooc``), and
        the stage CRCs pass 133 MHz on seed 1 by 0.25 % (143.3 and 141.0 MHz on seeds 2
-       and 3). The acquisition manager on commit 8fb5871 (``make acq-ooc``, seeds 1 and 2)
-       reaches clk_mem 141.90 and 152.95 MHz against 166 and clk_dsp 142.82 and 136.11 MHz
-       against 133; clk_usb passes. Its clk_mem paths are four to seven LUTs with mostly
-       routing, ending in the SDRAM command sequencer and the reader's state logic
-       (acquisition chapter, timing and resources).
+       and 3). The acquisition manager on commit feecbaa (``make acq-ooc``, seeds 1 and 2)
+       reaches clk_mem 148.70 and 133.17 MHz against 166, and ``acq_memory`` alone 152.74
+       and 152.37 MHz; clk_dsp (133.05 and 137.61 MHz) and clk_usb pass. Its clk_mem paths
+       are four to eight LUTs with mostly routing, ending in the SDRAM controller's plan
+       registers and the reader's state logic (acquisition chapter, timing and resources).
+       Commit 8fb5871, before the memory reset work was merged, reached clk_mem 141.90 and
+       152.95 MHz.
    * - T5
      - Register copies that keep loads local rely on the kept hierarchy and on
        ``(* keep *)`` with one process per copy; only the DSP block's out-of-context
@@ -359,7 +361,7 @@ Budgets and interfaces
      - Logic is over the requirements' estimates: capture about 11,000 LUT-equivalents
        against 3,600 for four slices (training and 64-bit logic), lookup and histogram
        1,018 per slice against 600, stage CRCs about 9,000 to 11,000 against about 3,000,
-       acquisition 10,193 against 4,500 (``make acq-size``, commit 64cb940; the budgets
+       acquisition 10,189 against 4,500 (``make acq-size``, commit feecbaa; the budgets
        chapter gives the causes, mostly 64-bit index arithmetic in the record engine).
        The whole image packs to 52,540 logic cells (62 %, commit 2f7cfc3) against the
        estimate of about 46,000, and to 58,718 (70 %) and 49,897 flip-flops on commit

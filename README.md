@@ -76,8 +76,8 @@ Open (details and reasons in `doc/known_issues.rst`):
   and 3, diagnostic runs with `--timing-allow-fail`, router1). Commit a90f60e reached
   clk_usb 102.35 MHz on seed 1. No release run has been made. router2 does not converge
   on the image.
-- Out of context, capture clk_dsp (114.4 MHz) and the acquisition manager (clk_mem 141.90
-  and 152.95 MHz against 166 on seeds 1 and 2) miss the one-third margin target.
+- Out of context, capture clk_dsp (114.4 MHz) and the acquisition manager (clk_mem 148.70
+  and 133.17 MHz against 166 on seeds 1 and 2) miss the one-third margin target.
 - Of the 18 long top-level cases (`make tb-full`, commit 6963f7b) 8 pass and 10 fail:
   bridge clock stop, slip, SYNC window, histogram, repeated CRC windows, memory reset and
   each reset alone (the memory resets on an SDRAM row left open through the wait). They
