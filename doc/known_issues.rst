@@ -38,12 +38,16 @@ Timing closure
        as far as nextpnr reported none in those runs.
    * - T4
      - Out of context, on the tree after commit 61535a4, these units still miss the
-       one-third margin: the acquisition manager clk_mem 142.3 and 142.7 MHz against 166
-       and clk_dsp 128.9 MHz on seed 1 against 133. The stage CRCs now pass with margin
-       (159.74, 156.01 and 166.92 MHz on seeds 1 to 3, commit 98d8279). The capture unit, at
-       114.4 MHz on that tree, passes at commit 4ebbac1 (``make capture-ooc``, seed 1 only):
-       clk_dsp 139.1 MHz, a margin of 4.6 %, and the slice clocks 137.7 to 164.1 MHz, the
-       slowest by 3.5 %.
+       one-third margin. The stage CRCs now pass with margin (159.74, 156.01 and 166.92 MHz
+       on seeds 1 to 3, commit 98d8279). The capture unit, at 114.4 MHz on that tree,
+       passes at commit 4ebbac1 (``make capture-ooc``, seed 1 only): clk_dsp 139.1 MHz, a
+       margin of 4.6 %, and the slice clocks 137.7 to 164.1 MHz, the slowest by 3.5 % (see
+       T10 for commit 76d0959). The acquisition manager on commit feecbaa (``make acq-ooc``,
+       seeds 1 and 2) reaches clk_mem 148.70 and 133.17 MHz against 166, and ``acq_memory``
+       alone 152.74 and 152.37 MHz; clk_dsp (133.05 and 137.61 MHz) and clk_usb pass. Its
+       clk_mem paths are four to eight LUTs with mostly routing, ending in the SDRAM
+       controller's plan registers and the reader's state logic (acquisition chapter,
+       timing and resources).
    * - T5
      - Register copies that keep loads local rely on the kept hierarchy and on
        ``(* keep *)`` with one process per copy; only the DSP block's out-of-context
@@ -81,6 +85,11 @@ Timing closure
        ``make capture-ooc`` on seed 1 with ``clk_dsp`` at 133.64 MHz, 0.5 % above the
        target, down from 139.1 MHz at commit 4ebbac1. The worst path (a slice's clock
        monitor to its FIFO read-side reset) is 77 % routing. Other seeds were not run.
+   * - T11
+     - The write FIFO and the readout FIFO now register the pop beside the block RAM
+       enable and land the RAM output in a register (``POP_REGISTER``, from commit
+       19ed794 on). The routed whole-image figures in T1 are from before that change, and
+       no whole-image run has been made on it.
 
 Function and verification
 -------------------------
@@ -133,24 +142,31 @@ Function and verification
        ``crc_repeat`` failed because its check compared the window counts of two reads
        along with the signatures; with the check corrected it passes on commit a8ef8f3
        (and on the stage CRC RTL of commit 2797bab).
+       ``memory_reset``, ``reset_memory`` and ``usb_reset_pad`` pass on the RTL of commit
+       06114dd (``run_cases.py --case``, with ``usb_reset_pad`` on external triggers, see
+       F13).
 
    * - F2
-     - A memory reset drops CKE with rows still open, waits 200 µs with NOPs and only then
-       precharges, so the testbench's SDRAM model fails ``reset_memory`` and
-       ``memory_reset`` on the maximum tRAS (120 µs). With that check relaxed by hand,
-       ``memory_reset`` also misses refresh windows at the cases' refresh scale, answers
-       the reset write more than 200 µs late, and never sends the record that was in its
-       post-trigger part when the reset came. The controller should precharge all banks
-       first and keep refreshing during the wait, or skip the wait when the reset is not a
-       power-up. Review finding R6 is covered only by the acquisition unit test.
+     - A memory reset now closes every open row, keeps refreshing and re-initializes the
+       SDRAM without the power-up wait, and ``memory_reset``, ``reset_memory`` and
+       ``short_reset_memory`` pass with no SDRAM model error (commit 06114dd). A loss of main
+       PLL lock still drops CKE with rows open, because the memory clock stops with it, and
+       no case covers it. At the assertion of a memory reset the controller samples the write
+       FIFO's link and the reader's read request with one flop each, because both come from
+       logic that the reset clears asynchronously.
    * - F3
-     - The model re-arms at output j_first + PRE + POST, while the RTL allocates the next
-       region after its directory write, about 20 clocks later. Back-to-back records can
-       differ in directory word 9 and in which triggers are accepted. The testbench checks
-       word 9 only for lying inside its region.
+     - The model and the RTL re-arm at output j_first + PRE + POST + 32 after a record of
+       full length, and the testbench checks word 9 and the leading half word of such
+       records exactly. A record closed at once by a late trigger re-arms at the first
+       output after its close, which the model does not cover, as it covers no late
+       trigger. The combiner's arming timestamp for B after A still comes from ``y_ts`` at
+       the allocation, not from j_arm·R as in the model. No top-level case has a trigger
+       held while a record closes.
    * - F4
-     - A memory reset during an acquisition is not defined in the model, and the testbench
-       does not check the ring base after a restart.
+     - A memory reset ends the acquisition, as the acquisition chapter states, in the
+       model and the RTL, and the testbench requires ring address 0 for the first region
+       after every ring restart. An ARM written before the ring restart is held until it,
+       which no test covers.
    * - F5
      - Outputs already in the cascade pipeline at a ratio change leave with the new ratio
        on ``ratio_log2``; the record engine closes the record at the flush, so no record
@@ -160,8 +176,12 @@ Function and verification
        within a few clocks, the new segment's first output after more than 30); no test
        changes R while stage CRC windows run.
    * - F6
-     - The overrange flag of a record is an OR over its PRE and POST states without the
-       pipeline offset, so its coverage is approximate.
+     - The overrange flag follows the samples of the valid outputs, and the short case
+       ``overrange`` checks it record by record. It is still set too readily in a record
+       whose valid length ends before an output written ahead of the trigger's
+       acceptance (a late trigger, or a fault whose good_ts lies before the acceptance),
+       where any marked output at or after j_first counts. The unit testbench ties the
+       overrange input low.
    * - F7
      - The memory-stream stage CRC is compared with the model only in ``memory_crc``, over
        a window inside one record's pre-trigger writes, where it passes on commit 81278a2.
@@ -202,16 +222,16 @@ Function and verification
        windows), but the unit vectors cover neither a write while windows run, nor a write
        or an arm in the clock before a window opens, nor a change of R.
    * - F13
-     - Right after a ring restart that pads a cut packet, the ring releases the oldest
-       record at once: the offset from the start position is negative until the pad words
-       are accepted, and an unsigned compare reads it as large (seen in the acquisition
-       unit test ``memory_reset_data``). No region is overwritten, but a USB reset during
-       the pad would rewind to the wrong word. The top-level case ``usb_reset_pad`` shows
-       it: a memory reset cuts a header packet after 9 of its 17 words, the 8 pad words
-       are taken by the host port but not yet accepted when the bridge clock stops, and
-       after the USB reset the readout FIFO stays empty, so the stream stays inside the
-       cut packet and register replies are blocked for good. Commit 2797bab behaves the
-       same.
+     - The ring no longer releases a record during a restart pad, and a rewind inside the pad
+       resends the rest of the pad (unit test ``memory_reset_pad_usb``, which stalls on the
+       ring and reader of commit 2797bab). Before that, the offset from the start position
+       was negative until the pad words were accepted and an unsigned compare read it as
+       large. The top-level case ``usb_reset_pad`` stops the bridge clock while a memory
+       reset's pad fills a cut header packet; on commit 2797bab the readout FIFO then stayed
+       empty and register replies were blocked for good. It passes on the RTL of commit
+       06114dd once its records are taken on external trigger pulses, because a software
+       trigger is a register write whose reply waits for the open packet to end (interface
+       chapter, host protocol). No case has a second memory reset during a pad.
    * - F14
      - When several slices reported in the same clock, the capture delay measurement of
        commit 61535a4 kept the highest-numbered slice that beat the stored value rather
@@ -406,6 +426,17 @@ Function and verification
        bound. A tick that comes less than D + 80 clocks after a check launch (an irregular
        tick, or the second tick after a DSP reset, before a tick period has been measured) is launched late by up to that spacing,
        which TICK_OFFSET then shows. No test drives an irregular tick.
+   * - F39
+     - The ``POP_REGISTER`` mode of ``async_fifo`` has no FIFO testbench of its own. It
+       runs only inside the acquisition unit test and the top-level cases, and its
+       sustained rate of one word a clock was shown once with a scratch testbench that is
+       not in the repository.
+   * - F40
+     - The acquisition unit test ``memory_reset_data`` expects the zero fill to start
+       after word 200, which holds only if a word is still in flight at the bridge when
+       the reset is applied. A version of the reader whose header took 16 clocks longer
+       made the fill start at word 200 exactly and failed the test, so the check depends
+       on timing that the specification does not fix.
 
 Budgets and interfaces
 ----------------------
@@ -423,8 +454,11 @@ Budgets and interfaces
        read-back and the readers' 32-bit arithmetic remain), lookup and histogram
        1,018 per slice against 600, stage CRCs 6,909 against about 3,000 (unit synthesis of
        commit 98d8279, down from 11,117, see the budgets chapter),
-       acquisition about 8,600 against 4,500. The whole image packs to 52,540 logic cells
-       (62 %, commit 2f7cfc3) against the estimate of about 46,000.
+       acquisition 10,189 against 4,500 (``make acq-size``, commit feecbaa; the budgets
+       chapter gives the causes, mostly 64-bit index arithmetic in the record engine).
+       The whole image packs to 52,540 logic cells (62 %, commit 2f7cfc3) against the
+       estimate of about 46,000, and to 58,718 (70 %) and 49,897 flip-flops on commit
+       fc1ff0b (``make rtl-pack``).
    * - B2
      - WR_N is not in an I/O register. It is gated in the fabric after its register, in
        the clock in which TXE_N shows the last word refused, so that the next word is not

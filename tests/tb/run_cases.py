@@ -143,6 +143,7 @@ class Case:
     crc_length = 1024
     correction = None
     ring_restarts = ()
+    rearmed = None
     weight_us = 260
 
     def __init__(self, name):
@@ -150,7 +151,8 @@ class Case:
 
     def codes(self):
         makers = {"tone": make_stimulus.tone_codes, "step": make_stimulus.step_codes,
-                  "dc": make_stimulus.dc_codes, "periodic": make_stimulus.periodic_codes}
+                  "dc": make_stimulus.dc_codes, "periodic": make_stimulus.periodic_codes,
+                  "overrange": make_stimulus.overrange_codes}
         return [makers[self.signal](self.slots, s, self.seed) for s in range(4)]
 
     # training with the test pattern, then SYNC, offsets from the board and numbering
@@ -213,6 +215,11 @@ class Case:
     def records_expected(self):
         return self.records
 
+    def is_rearmed(self, index):
+        """Whether a record's region follows the record before it in the same arming."""
+        chain = range(1, self.records) if self.rearmed is None else self.rearmed
+        return index in chain
+
     def numbering(self, index):
         """Which realignment numbered a record's samples, -1 for the last."""
         return -1
@@ -264,6 +271,7 @@ class ShortR4096(Case):
 
 class RatioChange(Case):
     records = 2
+    rearmed = ()
 
     def script(self, commands):
         self.bring_up(commands)
@@ -278,9 +286,17 @@ class RatioChange(Case):
         return expected
 
 
+class Overrange(Case):
+    """Records over a stimulus with scattered overrange flags, each record's flag exact."""
+    records = 6
+    signal = "overrange"
+    crc_stages = ("capture",)
+
+
 class PhaseA(Case):
     """Edge-triggered records, whose samples do not depend on the slice clock phases."""
     ratio = 16
+    rearmed = ()
     weight_us = 350
     signal = "step"
     converter = {"adc0_delay_ps": 1500, "adc1_delay_ps": 2300, "adc2_delay_ps": 1700, "adc3_delay_ps": 2900}
@@ -334,6 +350,7 @@ class UsbShortStalls(Case):
 class ClockStop(Case):
     """A slice clock stops during the post-trigger region and returns."""
     group = "full"
+    rearmed = ()
     ratio = 8
     pre = 16
     post = 6000
@@ -402,6 +419,7 @@ class TimestampWrap(Case):
     # the first trigger comes about 10,000 samples before 2^35 and the next after it
     ts_preset = 0x0000_0007_FFFF_5000
     records = 3
+    rearmed = ()
 
     def script(self, commands):
         self.bring_up(commands)
@@ -425,6 +443,7 @@ class UsbStop(Case):
     in its first data packet.
     """
     group = "full"
+    rearmed = ()
     post = 30000
     records = 1
     crc_stages = ()
@@ -448,7 +467,12 @@ class MemoryReset(Case):
     """A memory reset with unread records in the ring (review R6).
 
     A slow host keeps the first record in readout and the second unread when the
-    memory domain is reset. A record cut off in readout is sent again as lost.
+    memory domain is reset. A record cut off in readout is sent again as lost. While the
+    host is slow the records are taken on external trigger pulses, because a register
+    reply waits for the open packet to end (interface chapter, host protocol), and the
+    second pulse waits for the first record's end, because the engine takes no trigger
+    while a record is open (acquisition chapter, record engine). The host takes words at
+    its normal rate again before the reset write for the same reason.
     """
     group = "full"
     post = 8000
@@ -456,19 +480,29 @@ class MemoryReset(Case):
     crc_stages = ()
     time_limit_ns = 5.0e6
     ring_restarts = (2,)
+    rearmed = (1,)
 
     def script(self, commands):
         self.bring_up(commands)
+        reg.set_source(commands, reg.SOURCE_EXTERNAL)
+        reg.arm(commands, records=2)
         commands.add("usb_stall", 95)
-        reg.software_records(commands, 2, self.ratio, wait_for_readout=False, pre=self.pre, post=self.post)
-        reg.reset_domain(commands, "memory")
+        for _ in range(2):
+            commands.wait(reg.fill_time_ns(self.ratio, self.pre))
+            commands.add("trigger", "0", "50")
+            commands.wait(reg.fill_time_ns(self.ratio, self.pre) + (self.post + 32) * self.ratio * 1.25)
         commands.add("usb_stall", 10)
+        reg.reset_domain(commands, "memory")
         commands.add("records", 2, "2000000")
-        reg.software_records(commands, 1, self.ratio, first=2, pre=self.pre, post=self.post)
+        reg.arm(commands, records=1)
+        commands.wait(reg.fill_time_ns(self.ratio, self.pre))
+        commands.add("trigger", "0", "50")
+        commands.add("records", 3, f"{reg.record_time_ns(self.ratio, self.post):.0f}")
         self.finish(commands)
 
     def expected(self, index, header, run):
         expected = super().expected(index, header, run)
+        expected["source"] = reg.SOURCE_EXTERNAL
         if index < 2:
             expected["flags"] = checks.LOST
             expected["free_flags"] = checks.LOST if index == 0 else 0
@@ -484,16 +518,19 @@ class UsbResetPad(MemoryReset):
     the USB reset must land on the first pad word the bridge did not take (known issue
     F13). A register request cannot be decoded while the pad holds the stream inside a
     packet, so the USB reset comes from a stop of the bridge clock. The memory reset is
-    posted early in the first data packet, which leaves most of it to the pad. The SDRAM
-    model would stop at the memory reset on F2, so its errors are counted and the
-    simulation goes on.
+    posted early in the first data packet, which leaves most of it to the pad. As in
+    memory_reset, the records are taken on external trigger pulses while the host is slow.
     """
-    plusarg_list = ("+sdram_max_errors=1000000",)
 
     def script(self, commands):
         self.bring_up(commands)
+        reg.set_source(commands, reg.SOURCE_EXTERNAL)
+        reg.arm(commands, records=2)
         commands.add("usb_stall", 95)
-        reg.software_records(commands, 2, self.ratio, wait_for_readout=False, pre=self.pre, post=self.post)
+        for _ in range(2):
+            commands.wait(reg.fill_time_ns(self.ratio, self.pre))
+            commands.add("trigger", "0", "50")
+            commands.wait(reg.fill_time_ns(self.ratio, self.pre) + (self.post + 32) * self.ratio * 1.25)
         commands.add("headers", 1, "400000")
         commands.wait(5000)
         commands.mark("memory_reset")
@@ -504,13 +541,17 @@ class UsbResetPad(MemoryReset):
         commands.add("usb_stop", "3000")
         commands.add("usb_stall", 10)
         commands.add("records", 2, "1000000")
-        reg.software_records(commands, 1, self.ratio, first=2, pre=self.pre, post=self.post)
+        reg.arm(commands, records=1)
+        commands.wait(reg.fill_time_ns(self.ratio, self.pre))
+        commands.add("trigger", "0", "50")
+        commands.add("records", 3, f"{reg.record_time_ns(self.ratio, self.post):.0f}")
         self.finish(commands)
 
 
 class ExternalTrigger(Case):
     """External trigger edges at phases across a DSP clock (review R12)."""
     group = "full"
+    rearmed = ()
     records = 8
     post = 32
     crc_stages = ()
@@ -599,6 +640,7 @@ class SyncWindow(Case):
 class Slip(Case):
     """Second review case 1: a converter loses one data-clock cycle after calibration."""
     group = "full"
+    rearmed = ()
     post = 6000
     records = 2
     crc_stages = ()
@@ -829,6 +871,7 @@ class SuspectInRing(FaultTiming):
     rejoin, which takes two monitor windows and a SYNC launch."""
     kind = "clock stop"
     records = 4
+    rearmed = ()
 
     def fault(self, commands, s):
         commands.add("tick_wait", "1000")
@@ -958,6 +1001,7 @@ class RestartPhase(Case):
     as the faults chapter states for a range change."""
     group = "full"
     records = 2
+    rearmed = ()
     crc_stages = ()
     time_limit_ns = 4.0e6
     slots = 1 << 20
@@ -1038,6 +1082,7 @@ class BAfterA(Case):
     ratio = 16
     signal = "step"
     records = 4
+    rearmed = (3,)
     crc_stages = ()
     slots = 1 << 20
     time_limit_ns = 4.0e6
@@ -1075,9 +1120,9 @@ class BAfterA(Case):
             low = run.ts_at_time(run.mark_time(f"arm{index}"))
             high = run.ts_at_time(run.mark_time(f"armed{index}"))
         except RuntimeError:
-            # the engine arms itself once the record before has closed, which the model
-            # puts at output j_first + PRE + POST of that record
-            low = (received_first_outputs(run)[index - 1] + self.pre + self.post) * self.ratio
+            # the engine arms itself after the record before, which the model puts at
+            # output j_first + PRE + POST + 32 of that record
+            low = (received_first_outputs(run)[index - 1] + self.pre + self.post + checks.REARM_OUTPUTS) * self.ratio
             high = low + 64 * self.ratio
         choices = set()
         for arm in (low, high):
@@ -1116,6 +1161,7 @@ class TriggerRatios(Case):
     ratios = tuple(1 << k for k in range(3, 13))
     sources = ("software", "edge", "window", "pulse", "external")
     records = len(ratios) * len(sources)
+    rearmed = ()
     weight_us = 1500
     square_ns = make_stimulus.STEP_PERIOD * SAMPLE_NS
     level, hyst, low, high, width = 0, 1000, 8000, 30000, 2000
@@ -1275,6 +1321,7 @@ class DomainReset(Case):
     shows follows the clock and reset chapter (a reset of one domain alone).
     """
     group = "full"
+    rearmed = ()
     domain = "memory"
     post = 4000
     records = 2
@@ -1320,8 +1367,6 @@ class DomainReset(Case):
 class ResetMemory(DomainReset):
     domain = "memory"
     ring_restarts = (1,)
-    # the SDRAM model's first error is F2 at the reset, counted so that the rest still runs
-    plusarg_list = ("+sdram_max_errors=1000000",)
 
 
 class ResetUsb(DomainReset):
@@ -1434,6 +1479,7 @@ class ShortTrainFail(Case):
     on the test pattern brings it back, and the next record equals the model's."""
     group = "short"
     train_slice = 1
+    rearmed = ()
     weight_us = 360
     time_limit_ns = 1.5e6
     slots = 300000
@@ -1667,6 +1713,7 @@ CASES = {
     "r8": ShortR8,
     "r16": ShortR16,
     "r4096": ShortR4096,
+    "overrange": Overrange,
     "ratio_change": RatioChange,
     "phase_a": PhaseA,
     "phase_b": PhaseB,
@@ -1715,7 +1762,7 @@ CASES = {
     "readout_half_open": ReadoutHalfOpen,
 }
 SETS = {
-    "short": ["stage_crcs", "corrected", "r8", "r16", "r4096", "ratio_change", "phase_a", "phase_b",
+    "short": ["stage_crcs", "corrected", "r8", "r16", "r4096", "ratio_change", "phase_a", "phase_b", "overrange",
               "short_stalls", "short_stall_bursts", "short_clock_stop", "short_slip", "short_train_fail",
               "short_reset_slice", "short_reset_dsp", "short_reset_usb", "short_reset_memory", "short_drift"],
     "full": ["clock_stop_300ns", "clock_stop_2us", "short_stop_20ns", "timestamp_wrap", "usb_stop",
@@ -1902,6 +1949,9 @@ class Run:
         for index, item in enumerate(received):
             self.anchor_slots, self.model = models[self.case.numbering(index)]
             expected = self.case.expected(index, item.header, self)
+            rearm = checks.rearm_output(received[index - 1].header) if index else None
+            if rearm is not None and self.case.is_rearmed(index):
+                expected["rearm"] = rearm
             self.problems += checks.check_record(index, item, self.model, expected)
         self.problems += checks.check_ring(received, self.case.ring_restarts)
         self.anchor_slots, self.model = models[-1]
