@@ -376,10 +376,18 @@ Function and verification
        word, so the cases see these two clocks a stall, but readout throughput under the
        stalls of a real bridge has not been measured.
    * - F36
-     - ``short_train_fail`` fails on commit 3023f92 and on commit 37b63f2. After the
-       second training, on the test pattern, slice 1 reports trained and streaming but
-       not aligned (capture STATUS 0x00021879) for the 400 µs of the poll, so only the
-       first of two records arrives. The cause has not been diagnosed.
+     - Fixed. ``short_train_fail`` failed on commits 3023f92, 37b63f2 and cbe4fdc. TRAIN
+       stopped the reader and the writer but left the capture FIFO filled to its aligned
+       level (LEVEL 0x00150015 before the TRAIN, 21 entries, the hold that aligned the
+       slice). After the second training the reader streamed on from that level plus the
+       two entries written before it restarted, so every marker of slice 1 arrived two
+       clocks after c_launch + D (MARKER_POSITION 78 samples, D of 37 clocks). A late
+       marker is never held, so the slice reported LATE at every launch (FAULT 0xA0) and
+       stayed unaligned. These registers were read by a copy of the case's command file
+       with reads added, on commit cbe4fdc. The FIFO is now held in reset while the slice
+       trains, so the reader refills it from empty and holds the marker to its clock. The
+       case then passes, with slice 1 aligned at the first launch after the test pattern
+       was switched off.
 
 Budgets and interfaces
 ----------------------

@@ -32,6 +32,10 @@ rotation is not steady. The lane results survive a slice reset, so a slice whose
 stops needs no new training. They are cleared by a DSP reset. The lane registers are
 written once at the end of training and read without a synchronizer.
 
+The capture FIFO is held in reset while the slice trains. The reader then refills it as
+after a fault, and the slice rejoins at the next launch. Without the reset, the entries
+left from the aligned stream would put every later marker after its clock.
+
 The tap delay is assumed to be 25 ps, so a 2.5 ns bit is taken as 100 taps.
 
 Alignment and numbering

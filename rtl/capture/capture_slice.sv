@@ -160,7 +160,8 @@ module capture_slice #(
         end
     end
 
-    // capture fifo
+    // capture fifo. It is emptied while the slice trains, because entries left from
+    // the aligned stream would delay every later marker past its target clock.
     logic        fifo_read;
     logic [31:0] fifo_data;
     logic        fifo_empty;
@@ -171,7 +172,7 @@ module capture_slice #(
         .DEPTH_LOG2 (9)
     ) fifo (
         .wr_clk               (clk_slice),
-        .wr_rst               (slice_reset_source),
+        .wr_rst               (slice_reset_source || training),
         .wr_en                (word_valid && !fifo_full),
         .wr_data              (word_pair),
         .wr_full              (fifo_full),
