@@ -360,14 +360,20 @@ Function and verification
 
 
    * - F34
-     - ``sync_window`` fails in the capture unit. Calibration leaves converter 0 inside its
-       own SYNC window (its marker alternates between two slots, logged as late and window
-       in ``adc0.log``), and slice 0 then faults with a displaced marker and a late rejoin
-       and stays unaligned (STATUS 0x00021979, FAULT 0x28 at the end of the run on commit
-       a8ef8f3), so no stage CRC window opens after the last realign. In the architecture a
-       one-sample disagreement is only reported and never moves the alignment. The stage
-       CRC mismatch that the case showed before came from the testbench, which armed a
-       single window before the realign that restarts the numbering.
+     - Fixed. On commit a8ef8f3 ``sync_window`` failed in the capture unit. Calibration
+       left converter 0 inside its own SYNC window (its marker alternated between two
+       slots, logged as late and window in ``adc0.log``), and slice 0 then faulted with a
+       displaced marker and a late rejoin and stayed unaligned (STATUS 0x00021979, FAULT
+       0x28 at the end of the run), so no stage CRC window opened after the last realign.
+       This is the effect of the testbench's single inertial delay on both SYNC lines
+       that F1 describes for ``slip``, replaced by one delay per line in commit bd79634.
+       The older testbench was not run again to confirm it. On commit ae02aca
+       ``sync_window`` and ``crc_repeat`` pass (``run_cases.py --case sync_window --case
+       crc_repeat``), and every marker that a converter registers in its window comes
+       before the calibration. The stage CRC mismatch that the case showed earlier came
+       from the testbench, which armed a single window before the realign that restarts
+       the numbering. In the architecture a one-sample disagreement is only reported and
+       never moves the alignment, where the capture unit faults the slice.
    * - F35
      - The bridge writes its first word two clocks after TXE_N falls, because TXE_N is
        taken through its I/O register and WR_N follows a registered strobe. A TXE_N low
