@@ -390,14 +390,20 @@ Function and verification
        capture unit testbench now stops slice 0's clock for 300 ns while its reader streams
        unaligned, which lets the FIFO run down to one entry and then to none.
    * - F34
-     - ``sync_window`` fails in the capture unit. Calibration leaves converter 0 inside its
-       own SYNC window (its marker alternates between two slots, logged as late and window
-       in ``adc0.log``), and slice 0 then faults with a displaced marker and a late rejoin
-       and stays unaligned (STATUS 0x00021979, FAULT 0x28 at the end of the run on commit
-       a8ef8f3), so no stage CRC window opens after the last realign. In the architecture a
-       one-sample disagreement is only reported and never moves the alignment. The stage
-       CRC mismatch that the case showed before came from the testbench, which armed a
-       single window before the realign that restarts the numbering.
+     - Fixed. On commit a8ef8f3 ``sync_window`` failed in the capture unit. Calibration
+       left converter 0 inside its own SYNC window (its marker alternated between two
+       slots, logged as late and window in ``adc0.log``), and slice 0 then faulted with a
+       displaced marker and a late rejoin and stayed unaligned (STATUS 0x00021979, FAULT
+       0x28 at the end of the run), so no stage CRC window opened after the last realign.
+       This is the effect of the testbench's single inertial delay on both SYNC lines
+       that F1 describes for ``slip``, replaced by one delay per line in commit bd79634.
+       The older testbench was not run again to confirm it. On commit ae02aca
+       ``sync_window`` and ``crc_repeat`` pass (``run_cases.py --case sync_window --case
+       crc_repeat``), and every marker that a converter registers in its window comes
+       before the calibration. The stage CRC mismatch that the case showed earlier came
+       from the testbench, which armed a single window before the realign that restarts
+       the numbering. In the architecture a one-sample disagreement is only reported and
+       never moves the alignment, where the capture unit faults the slice.
    * - F35
      - The bridge writes its first word two clocks after TXE_N falls, because TXE_N is
        taken through its I/O register and WR_N follows a registered strobe. A TXE_N low
@@ -406,10 +412,18 @@ Function and verification
        word, so the cases see these two clocks a stall, but readout throughput under the
        stalls of a real bridge has not been measured.
    * - F36
-     - ``short_train_fail`` fails on commit 3023f92 and on commit 37b63f2. After the
-       second training, on the test pattern, slice 1 reports trained and streaming but
-       not aligned (capture STATUS 0x00021879) for the 400 µs of the poll, so only the
-       first of two records arrives. The cause has not been diagnosed.
+     - Fixed. ``short_train_fail`` failed on commits 3023f92, 37b63f2 and cbe4fdc. TRAIN
+       stopped the reader and the writer but left the capture FIFO filled to its aligned
+       level (LEVEL 0x00150015 before the TRAIN, 21 entries, the hold that aligned the
+       slice). After the second training the reader streamed on from that level plus the
+       two entries written before it restarted, so every marker of slice 1 arrived two
+       clocks after c_launch + D (MARKER_POSITION 78 samples, D of 37 clocks). A late
+       marker is never held, so the slice reported LATE at every launch (FAULT 0xA0) and
+       stayed unaligned. These registers were read by a copy of the case's command file
+       with reads added, on commit cbe4fdc. The FIFO is now held in reset while the slice
+       trains, so the reader refills it from empty and holds the marker to its clock. The
+       case then passes, with slice 1 aligned at the first launch after the test pattern
+       was switched off.
    * - F37
      - The rate cases (``make tb-rates``, ``runs/2026-12-21-f-rates``) run one stimulus,
        one host seed and R = 8 only. The host patterns and the bridge model's random
