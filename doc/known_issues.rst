@@ -453,3 +453,13 @@ Budgets and interfaces
        accepted software reset request was one DSP clock. Requests are now accepted after
        the eighth clock and are registered in housekeeping, and the clock and reset chapter
        shows why no stale request passes and no new one is lost.
+   * - B9
+     - ``make capture-ooc`` (seed 1) fails on commit ae02aca with ``clk_dsp`` at 130.53 MHz
+       against the 133 MHz target, where commit cbe4fdc gives 137.23 MHz. That commit only
+       adds the slice's training flag to the capture FIFO's reset (F36). The worst path is
+       a carry chain in the middle of the unit, on nets that synthesis names after
+       ``launch_delayed``, which the change does not touch, with 4.69 ns of its 7.66 ns in
+       routing. The same reset
+       taken in on the FIFO's read side instead gives ``clk_dsp`` 140.10 MHz but
+       ``adc_dclk[0]`` 127.58 MHz. The seed-1 placement of this unit therefore moves by
+       more than the margin between these netlists, and no other seed was run.
