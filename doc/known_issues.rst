@@ -525,3 +525,12 @@ Budgets and interfaces
        74.84 MB/s of live readout. The rate holds only for a bridge that stalls
        rarely and is low on more than half of the clocks, which no data sheet has
        confirmed.
+     - ``make capture-ooc`` (seed 1) fails on commit ae02aca with ``clk_dsp`` at 130.53 MHz
+       against the 133 MHz target, where commit cbe4fdc gives 137.23 MHz. That commit only
+       adds the slice's training flag to the capture FIFO's reset (F36). The worst path is
+       a carry chain in the middle of the unit, on nets that synthesis names after
+       ``launch_delayed``, which the change does not touch, with 4.69 ns of its 7.66 ns in
+       routing. The same reset
+       taken in on the FIFO's read side instead gives ``clk_dsp`` 140.10 MHz but
+       ``adc_dclk[0]`` 127.58 MHz. The seed-1 placement of this unit therefore moves by
+       more than the margin between these netlists, and no other seed was run.
