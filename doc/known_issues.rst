@@ -525,6 +525,7 @@ Budgets and interfaces
        74.84 MB/s of live readout. The rate holds only for a bridge that stalls
        rarely and is low on more than half of the clocks, which no data sheet has
        confirmed.
+   * - B10
      - ``make capture-ooc`` (seed 1) fails on commit ae02aca with ``clk_dsp`` at 130.53 MHz
        against the 133 MHz target, where commit cbe4fdc gives 137.23 MHz. That commit only
        adds the slice's training flag to the capture FIFO's reset (F36). The worst path is
