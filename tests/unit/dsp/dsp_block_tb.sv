@@ -294,10 +294,75 @@ module dsp_block_tb;
             y_latency = cycle - lut_rise;
     end
 
+    // A swap segment writes SWAP on an exact clock around its first valid input clock,
+    // with the write presented on the same clock edge as that stimulus clock.
+    bit          swap_armed = 1'b0;
+    bit          swap_sent = 1'b0;
+    logic [63:0] swap_ts;
+    logic [15:0] swap_address;
+
+    always @(negedge clk) begin
+        if (swap_sent) begin
+            correction_rb_sel <= 1'b0;
+            swap_sent = 1'b0;
+            checks++;
+            if (correction_rb_ack !== 1'b1 || correction_rb_err !== 1'b0) begin
+                $display("error: swap write at %h gave ack %b err %b", swap_address, correction_rb_ack,
+                         correction_rb_err);
+                errors++;
+            end
+        end
+        if (swap_armed && lut_ts == swap_ts) begin
+            correction_rb_sel   <= 1'b1;
+            correction_rb_we    <= 1'b1;
+            correction_rb_addr  <= swap_address;
+            correction_rb_wdata <= 32'd1;
+            swap_armed = 1'b0;
+            swap_sent  = 1'b1;
+        end
+    end
+
+    // Every valid y clock of a swap segment is matched against the model with the old and
+    // with the new set of the swapped slice. A clock that matches neither mixes the sets.
+    logic [63:0]     y_expected_ts [$];
+    logic [8*17-1:0] y_expected_old [$];
+    logic [8*17-1:0] y_expected_new [$];
+    int              y_next = 0;
+    int              y_old_count = 0;
+    int              y_new_count = 0;
+    int              y_other_count = 0;
+    bit              y_checking = 1'b0;
+
+    always @(negedge clk) begin
+        logic [63:0]     want_ts;
+        logic [8*17-1:0] want_old;
+        logic [8*17-1:0] want_new;
+
+        if (y_checking && y_valid) begin
+            want_ts  = y_next < y_expected_ts.size() ? y_expected_ts[y_next] : '1;
+            want_old = y_next < y_expected_ts.size() ? y_expected_old[y_next] : '0;
+            want_new = y_next < y_expected_ts.size() ? y_expected_new[y_next] : '0;
+            if (y_ts === want_ts && y_data === want_old)
+                y_old_count++;
+            else if (y_ts === want_ts && y_data === want_new)
+                y_new_count++;
+            else begin
+                if (y_other_count < 2)
+                    for (int i = 0; i < 8; i++)
+                        if (y_ts !== want_ts || y_data[17*i +: 17] !== want_old[17*i +: 17])
+                            $display("error: y clock %h lane %0d is %h, %h with the old set and %h with the new at clock %h",
+                                     y_ts, i, y_data[17*i +: 17], want_old[17*i +: 17], want_new[17*i +: 17],
+                                     want_ts);
+                y_other_count++;
+            end
+            y_next++;
+        end
+    end
+
     int          stimulus_file;
     int          expected_file;
     string       kind;
-    logic [63:0] header [38];
+    logic [63:0] header [49];
     logic [31:0] words [4];
     int          valid_flag;
     int          count;
@@ -305,6 +370,16 @@ module dsp_block_tb;
     logic [63:0] index_read;
     logic [31:0] value_read;
     logic [31:0] support_read;
+    logic [63:0] y_ts_read;
+    logic [16:0] y_lane_read;
+    logic [8*17-1:0] y_row;
+    bit          swap_case;
+    int          swap_clock;
+    int          swap_slice;
+    bit          swap_held;
+    bit          held_before = 1'b0;
+    int          held_slice;
+    logic [15:0] held_offset;
 
     initial begin
         string path;
@@ -346,7 +421,7 @@ module dsp_block_tb;
                 errors++;
                 break;
             end
-            for (int i = 0; i < 38; i++)
+            for (int i = 0; i < 49; i++)
                 void'($fscanf(stimulus_file, "%h", header[i]));
             ratio_log2 = int'(header[0]);
 
@@ -358,6 +433,10 @@ module dsp_block_tb;
                 rb_expect(1'b0, 16'h0108, 32'd0, 1'b0);
                 rb_expect(1'b0, 16'h0110, 32'h0000_0123, 1'b0);
             end
+            if (held_before) begin
+                rb_expect(1'b0, 16'(256*held_slice + 8), 32'd0, 1'b0);
+                rb_expect(1'b0, 16'(256*held_slice + 16), held_slice == 1 ? 32'h0000_0123 : 32'(held_offset), 1'b0);
+            end
             for (int s = 0; s < 4; s++) begin
                 rb_write(1'b0, 16'(256*s), 32'(header[6 + s]));
                 for (int k = 0; k < 7; k++)
@@ -366,6 +445,18 @@ module dsp_block_tb;
                 rb_expect(1'b0, 16'(256*s + 8), 32'd0, 1'b0);
                 rb_expect(1'b0, 16'(256*s + 16), 32'(header[6 + s]), 1'b0);
                 rb_expect(1'b0, 16'(256*s + 20), 32'(header[10 + 7*s + 3]), 1'b0);
+            end
+
+            // next set of one slice, swapped in by a write around the segment start
+            swap_case  = header[38] != 0;
+            swap_clock = int'(header[39][31:0]);
+            swap_slice = int'(header[40]);
+            swap_held  = swap_case && swap_clock > 0;
+            if (swap_case) begin
+                rb_write(1'b0, 16'(256*swap_slice), 32'(header[41]));
+                for (int k = 0; k < 7; k++)
+                    rb_write(1'b0, 16'(256*swap_slice + 1 + k), 32'(header[42 + k]));
+                rb_expect(1'b0, 16'(256*swap_slice + 16), 32'(header[6 + swap_slice]), 1'b0);
             end
             rb_write(1'b1, 16'h0000, 32'(ratio_log2));
 
@@ -379,6 +470,31 @@ module dsp_block_tb;
                 expected_value.push_back(16'(value_read));
                 survived.push_back(1'b0);
             end
+            void'($fscanf(expected_file, "%s %h", kind, count));
+            if (kind != "Y") begin
+                $display("FAIL: expected line of kind %s", kind);
+                errors++;
+                break;
+            end
+            y_expected_ts.delete();
+            y_expected_old.delete();
+            y_expected_new.delete();
+            for (int i = 0; i < count; i++) begin
+                void'($fscanf(expected_file, "%h", y_ts_read));
+                y_expected_ts.push_back(y_ts_read);
+                for (int lane = 0; lane < 16; lane++) begin
+                    void'($fscanf(expected_file, "%h", y_lane_read));
+                    y_row[17*(lane % 8) +: 17] = y_lane_read;
+                    if (lane == 7)
+                        y_expected_old.push_back(y_row);
+                end
+                y_expected_new.push_back(y_row);
+            end
+            y_next        = 0;
+            y_old_count   = 0;
+            y_new_count   = 0;
+            y_other_count = 0;
+            y_checking    = swap_case;
             fault_flush_seen = 1'b0;
             fault_closed     = 1'b0;
             fault_reopened   = 1'b0;
@@ -387,10 +503,15 @@ module dsp_block_tb;
             support       = int'(support_read);
             subset_mode   = header[5] != 0;
 
-            if (lut_ts > header[1]) begin
+            swap_ts = header[1] + 64'(8*longint'(swap_clock));
+            if (lut_ts > header[1] || (swap_case && lut_ts + 64'd8 >= swap_ts)) begin
                 $display("FAIL: segment %0d starts in the past", segment);
                 errors++;
                 break;
+            end
+            if (swap_case) begin
+                swap_address = 16'(256*swap_slice + 8);
+                swap_armed   = 1'b1;
             end
             do
                 @(negedge clk);
@@ -411,6 +532,24 @@ module dsp_block_tb;
             @(negedge clk);
             lut_valid <= 4'h0;
             repeat (int'(header[3])) @(negedge clk);
+            y_checking = 1'b0;
+
+            // the whole segment took one set, the old one when the write came after its
+            // first valid input clock
+            if (swap_case) begin
+                checks++;
+                if (swap_armed || swap_sent || y_next != y_expected_ts.size()
+                        || (swap_held ? y_old_count : y_new_count) != y_expected_ts.size()) begin
+                    $display("error: swap segment %0d, write at clock %0d of slice %0d: %0d y clocks of the old set, %0d of the new, %0d of neither, %0d expected of the %s set",
+                             segment, swap_clock, swap_slice, y_old_count, y_new_count, y_other_count,
+                             y_expected_ts.size(), swap_held ? "old" : "new");
+                    errors++;
+                end
+                rb_expect(1'b0, 16'(256*swap_slice + 8), 32'(swap_held), 1'b0);
+                rb_expect(1'b0, 16'(256*swap_slice + 16), 32'(header[swap_held ? 6 + swap_slice : 41]), 1'b0);
+                rb_expect(1'b0, 16'(256*swap_slice + 20),
+                          32'(header[swap_held ? 10 + 7*swap_slice + 3 : 45]), 1'b0);
+            end
 
             checks++;
             if (!subset_mode && matched != expected_index.size()) begin
@@ -476,9 +615,17 @@ module dsp_block_tb;
             rb_write(1'b0, 16'h0100, 32'h0000_0123);
             rb_write(1'b0, 16'h0108, 32'd1);
             rb_expect(1'b0, 16'h0108, 32'd1, 1'b0);
-            rb_expect(1'b0, 16'h0110, 32'(header[7]), 1'b0);
-            $display("segment %0d ratio %0d: %0d of %0d outputs matched%s", segment, 1 << ratio_log2,
-                     matched, expected_index.size(), subset_mode ? " (fault, partial)" : "");
+            rb_expect(1'b0, 16'h0110, 32'(header[swap_case && !swap_held && swap_slice == 1 ? 41 : 7]), 1'b0);
+            held_before = swap_held;
+            held_slice  = swap_slice;
+            held_offset = 16'(header[41]);
+            if (swap_case)
+                $display("segment %0d ratio %0d: %0d of %0d outputs matched, swap of slice %0d at clock %0d %s",
+                         segment, 1 << ratio_log2, matched, expected_index.size(), swap_slice, swap_clock,
+                         swap_held ? "held" : "made");
+            else
+                $display("segment %0d ratio %0d: %0d of %0d outputs matched%s", segment, 1 << ratio_log2,
+                         matched, expected_index.size(), subset_mode ? " (fault, partial)" : "");
             segment++;
         end
 

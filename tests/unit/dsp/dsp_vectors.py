@@ -14,6 +14,10 @@ from ellesmere import cascade, correct  # noqa: E402
 TS_FIRST = 0x0000_0000_FFFF_0000
 LUT_TO_X = 3
 
+# (write clock, slice) of the swap segments, the clock counted from the first valid
+# lut_code clock of the segment; a write up to that clock applies to the segment
+SWAPS = [(-8, 0), (-3, 1), (-2, 2), (-1, 3), (0, 1), (0, 0), (1, 2), (1, 0), (2, 3), (3, 1), (4, 2), (8, 3)]
+
 
 def random_coefficients(rng, spread):
     coefs = rng.integers(-spread, spread + 1, size=(4, 7))
@@ -62,6 +66,17 @@ def expected_outputs(corr, valid_clocks, start, offsets, coefs, ratio):
     return outputs
 
 
+def expected_y(corr, clocks, start, offsets, coefs):
+    """y clocks 1 to clocks - 2 of a segment valid from its first clock to its last."""
+    x = correct.merge_stream(corr, start, offsets)
+    t_y, y = correct.fir(x, start, coefs)
+    rows = []
+    for clock in range(1, clocks - 1):
+        first = start + 8 * clock - t_y
+        rows.append((start + 8 * clock, [int(v) for v in y[first:first + 8]]))
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
@@ -75,16 +90,19 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
 
     # (log2 ratio, outputs wanted, kind)
-    plan = [(3, 300, "random")]
-    plan += [(log2, max(6, int(400 >> (log2 - 3))), "random") for log2 in range(4, 13)]
-    plan += [(5, 60, "gap"), (3, 200, "large"), (6, 40, "large"), (4, 80, "fault"), (8, 12, "random")]
+    plan = [(3, 300, "random", None)]
+    plan += [(log2, max(6, int(400 >> (log2 - 3))), "random", None) for log2 in range(4, 13)]
+    plan += [(5, 60, "gap", None), (3, 200, "large", None), (6, 40, "large", None), (4, 80, "fault", None),
+             (8, 12, "random", None)]
     if args.short:
-        plan = [(3, 60, "random"), (4, 40, "gap"), (6, 12, "large"), (4, 160, "fault"), (3, 40, "random")]
+        plan = [(3, 60, "random", None), (4, 40, "gap", None), (6, 12, "large", None), (4, 160, "fault", None),
+                (3, 40, "random", None)]
+    plan += [(3, 20, "swap", swap) for swap in SWAPS]
 
     stimulus = []
     expected = []
     start = TS_FIRST + 8 * 2000
-    for log2, wanted, kind in plan:
+    for log2, wanted, kind, swap in plan:
         ratio = 1 << log2
         reach_clocks = cascade.support(ratio) // 8 + 2
         clocks = int(2 * reach_clocks + max(8, wanted * args.scale) * ratio // 8 + 4)
@@ -98,12 +116,36 @@ def main():
             middle = clocks // 2
             valid[middle:middle + 3] = False
         fault_clock = clocks // 2 if kind == "fault" else 0
-        outputs = expected_outputs(corr, valid, start, offsets, coefs, ratio)
+
+        # the next set of the swapped slice, and the set the whole segment must use
+        swap_clock, swap_slice = swap if swap else (0, 0)
+        next_offset = 0
+        next_coefs = np.zeros(7, dtype=np.int64)
+        if swap:
+            next_offset = int(offsets[swap_slice]) + int(rng.choice([-1, 1])) * int(rng.integers(50, 400))
+            next_coefs = random_coefficients(rng, 2500)[swap_slice]
+        new_offsets = offsets.copy()
+        new_coefs = coefs.copy()
+        new_offsets[swap_slice] = next_offset
+        new_coefs[swap_slice] = next_coefs
+
+        if swap and swap_clock <= 0:
+            outputs = expected_outputs(corr, valid, start, new_offsets, new_coefs, ratio)
+        else:
+            outputs = expected_outputs(corr, valid, start, offsets, coefs, ratio)
+        y_rows = []
+        if swap:
+            # y with the old set and with the new one, so a mixed segment can be told apart
+            y_old = expected_y(corr, clocks, start, offsets, coefs)
+            y_new = expected_y(corr, clocks, start, new_offsets, new_coefs)
+            y_rows = [(ts, old + new) for (ts, old), (_, new) in zip(y_old, y_new)]
         drain = reach_clocks + 4 * ratio // 8 + 300
 
         header = [log2, start, clocks, drain, fault_clock, 1 if kind == "fault" else 0]
         header += [int(v) & 0xFFFF for v in offsets]
         header += [int(v) & 0x3FFFF for v in coefs.reshape(-1)]
+        header += [1 if swap else 0, swap_clock & 0xFFFF_FFFF, swap_slice, next_offset & 0xFFFF]
+        header += [int(v) & 0x3FFFF for v in next_coefs]
         stimulus.append("S " + " ".join(f"{v:x}" for v in header))
         for clock in range(clocks):
             words = []
@@ -115,6 +157,9 @@ def main():
         expected.append(f"E {len(outputs):x} {support_clocks(ratio):x}")
         for j in sorted(outputs):
             expected.append(f"{j & (2**64 - 1):x} {outputs[j] & 0xFFFF:x}")
+        expected.append(f"Y {len(y_rows):x}")
+        for ts, lanes in y_rows:
+            expected.append(f"{ts:x} " + " ".join(f"{v & 0x1FFFF:x}" for v in lanes))
         start += 8 * (clocks + drain + 1000)
 
     stimulus.append("X")
