@@ -540,7 +540,10 @@ Where the order is free, the table says so and gives what holds in either order.
    * - Coefficient swap during a stream
      - Writes go to the inactive bank only. A swap command while a segment is open is
        held, shown as pending in the status, and takes effect at the next flush. With no
-       segment open it takes effect at once.
+       segment open it takes effect at once and applies to the next segment, unless that
+       segment's first valid input reached the block before the command, in which case it
+       is held as well. The clock-exact rule is given in the correction and cascade
+       registers section.
    * - Lookup write while the path runs
      - The write completes with an error and the table is unchanged.
    * - Register access to a domain in reset

@@ -55,11 +55,17 @@ Some of their checks are exact where a looser one would pass a planted fault:
   survive, those that end less than it before must not, the survivors before the fault
   have no gap, and the segment that opens after the fault at T0 keeps every output with
   j·R ≥ T0 + 8 + D_R.
+* The DSP test writes a coefficient and offset swap on each clock from 3 before to 4
+  after a segment's first valid input clock, and 8 before and after it. Every valid y
+  clock of the segment is compared with the model under the old and under the new set,
+  and all of them must match the set that the swap rule gives, as must the outputs and
+  the readback of SWAP and the active set.
 
 Each of these checks has a planted fault that only it catches: ``calibrating`` held one
 clock past the end of parking (``capture-unit-mutant``), request words committed one
-clock early (``host-mutants``) and an output stage that lets outputs through a fault's
-flush (``dsp-mutants``).
+clock early (``host-mutants``), an output stage that lets outputs through a fault's
+flush, and a swap made while a valid input clock is still in the merge's input registers
+(both ``dsp-mutants``).
 
 Top-level testbench
 -------------------

@@ -139,9 +139,18 @@ Coefficient and offset swap
 
 OFFSET and COEFFICIENT are the next set. Writes never change the active set, which the
 merge and the FIR use. A write of 1 to SWAP bit 0 copies the next set of that slice
-into the active set. With no segment open the copy happens at once. With a segment open
-it is held, read back as SWAP bit 0, and made at the next flush, so no segment ever sees
-two sets. The offset is swapped together with the coefficients for the same reason.
+into the active set, and every sample of a segment is corrected with one set. The offset
+and the coefficients of a slice are swapped together.
+
+The clock of a write is the clock on which rb_sel and rb_we are sampled, one clock before
+its acknowledge. A swap written no later than the clock on which the first valid input of
+a segment (all four lut_valid bits set) is sampled applies to the whole of that segment.
+The copy is made on the clock after the write, or one clock later when a flush has just
+discarded a valid input, and in both cases before the segment's first input is merged.
+A swap written later, or while a segment is open, is held, read back as SWAP bit 0, and
+made at the next flush, so the segment keeps the old set. Because the segment opens only
+when its first input reaches the merge output three clocks later, a swap written one or
+two clocks after that input is held although no segment is open yet.
 
 Latency
 -------
@@ -198,8 +207,9 @@ each region has its own copy. Every slice FIR keeps its own reset, its own activ
 coefficient set and the history samples that its taps use (19 - s samples for slice s).
 The merge keeps its own active offsets, and a separate copy of the active set serves the
 register readback. The swap strobe is registered one clock ahead from the cascade's next
-flush and segment state, and every copy loads on it, so a swap takes effect on the same
-samples as described above. Each cascade stage and the engine keep their own flush
+flush and segment state and from a register that marks a valid clock in either input
+register of the merge. Every copy loads on it, so a swap takes effect on the same samples
+as described above. Each cascade stage and the engine keep their own flush
 register. The cascade engine keeps its push registers and its queue flush and pop
 registers once for each queue, and its window controls once for each block RAM. Each pair
 queue keeps one read-pair bit for each consumer. Correction OFFSET and COEFFICIENT writes

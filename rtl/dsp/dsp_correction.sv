@@ -56,6 +56,14 @@ module dsp_correction (
         assign swap_write[s] = rb_write && rb_addr == 16'(256*s + 8) && rb_wdata[0];
     end
 
+    // A new offset reaches the merge output three clocks after the write, so a swap with
+    // no segment open is also held while a valid clock sits in the two input registers,
+    // where it could still open a segment ahead of the new set (valid_soon below).
+    logic valid_soon;
+    logic swap_allowed;
+
+    assign swap_allowed = flush_next || (swap_allowed_next && !valid_soon);
+
     // A swap is made on a clock with a flush or with no segment open. The load strobe is
     // registered a clock ahead from the next state of the cascade, so every copy of the
     // active set changes on exactly that clock without a long enable path.
@@ -64,7 +72,7 @@ module dsp_correction (
             swap_load <= '0;
         else
             for (int s = 0; s < 4; s++)
-                swap_load[s] <= (swap_write[s] || (swap_pending[s] && !swap_load[s])) && swap_allowed_next;
+                swap_load[s] <= (swap_write[s] || (swap_pending[s] && !swap_load[s])) && swap_allowed;
     end
 
     // Writes of the next set go through one strobe per register and one data copy per
@@ -183,6 +191,10 @@ module dsp_correction (
         ts_stage[0]    <= lut_ts;
         ts_stage[1]    <= ts_stage[0];
     end
+
+    // a valid clock in either input register, registered from the clock before
+    always_ff @(posedge clk)
+        valid_soon <= !flush && (&lut_valid || &valid_stage[0]);
 
     // merge, slice s feeds lanes s and s + 4
     always_ff @(posedge clk) begin
