@@ -229,9 +229,19 @@ Function and verification
        the run logic (``trigger_unit.sv`` lines 195 to 345) is caught, except one
        equivalent and one that does not build.
    * - F16
-     - A coefficient or offset swap written while no segment is open, within two clocks
-       before the segment's first valid input clock, gives that segment mixed offsets. No
-       test covers it.
+     - A coefficient or offset swap written with no segment open, one or two clocks after
+       the segment's first valid lut_code clock (that is, one or two clocks before its
+       first valid merged clock), was made at once on commit cbe4fdc. The new offset then
+       reached the merge after the segment's first samples, so its first one or two y
+       clocks matched neither set. The swap is now also held while a valid clock is in the
+       merge's input registers, and the correction and cascade registers section states
+       the rule to the clock. ``make dsp-test`` writes the swap on each clock from 3
+       before to 4 after the first valid input clock and 8 before and after it, at ratio
+       8, and checks every valid y clock, the outputs and the readback against that rule.
+       Commit cbe4fdc fails the writes 1 and 2 clocks after it, and its condition is a
+       planted fault of ``dsp-mutants``. Not exercised: a swap written just after a flush
+       that discarded a valid input (made a clock later by the rule), and swaps at other
+       ratios.
    * - F17
      - The trigger arming timestamp is taken from the corrected stream two clocks late,
        to match the acquisition manager's two input registers. ``trigger_b_after_a`` runs
