@@ -220,8 +220,29 @@ and acknowledge delay of 1 are those of the other correction registers.
 replicated registers.
 
 ``make dsp-ooc`` places each part out of context at 133 MHz, seed 1, with both nextpnr
-placers, the whole block with the floorplan above. The whole block reached 156.2 MHz with
-the heap placer and 151.8 MHz with the static placer.
+placers, the whole block with the floorplan above. The table gives the routed figures of
+commit cbe4fdc and of commit eb03369, which holds a swap on the merge valid flag. The seed 2
+runs use the same netlist and command with ``--seed 2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - cbe4fdc
+     - eb03369
+   * - heap, seed 1
+     - 156.2 MHz
+     - 146.4 MHz
+   * - static, seed 1
+     - 151.8 MHz
+     - 156.6 MHz
+   * - heap, seed 2
+     - 153.2 MHz
+     - 159.8 MHz
+
+The worst paths of all six runs end in the cascade engine, and none touches the correction
+unit. The two heap runs of seed 1 end on the same engine queue path with 1.51 ns of logic,
+and only its routing differs (4.90 and 5.33 ns).
 
 Register bus ports
 ------------------

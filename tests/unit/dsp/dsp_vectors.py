@@ -89,7 +89,7 @@ def main():
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
-    # (log2 ratio, outputs wanted, kind)
+    # (log2 ratio, outputs wanted, kind, swap write)
     plan = [(3, 300, "random", None)]
     plan += [(log2, max(6, int(400 >> (log2 - 3))), "random", None) for log2 in range(4, 13)]
     plan += [(5, 60, "gap", None), (3, 200, "large", None), (6, 40, "large", None), (4, 80, "fault", None),
