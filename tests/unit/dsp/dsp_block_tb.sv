@@ -301,15 +301,22 @@ module dsp_block_tb;
     logic [63:0] swap_ts;
     logic [15:0] swap_address;
 
+    // the select is a one-clock pulse, and the answer may take several clocks
+    int swap_wait = 0;
+
     always @(negedge clk) begin
         if (swap_sent) begin
             correction_rb_sel <= 1'b0;
-            swap_sent = 1'b0;
-            checks++;
-            if (correction_rb_ack !== 1'b1 || correction_rb_err !== 1'b0) begin
-                $display("error: swap write at %h gave ack %b err %b", swap_address, correction_rb_ack,
-                         correction_rb_err);
-                errors++;
+            swap_wait++;
+            if (correction_rb_ack === 1'b1 || swap_wait > 8) begin
+                swap_sent = 1'b0;
+                swap_wait = 0;
+                checks++;
+                if (correction_rb_ack !== 1'b1 || correction_rb_err !== 1'b0) begin
+                    $display("error: swap write at %h gave ack %b err %b", swap_address, correction_rb_ack,
+                             correction_rb_err);
+                    errors++;
+                end
             end
         end
         if (swap_armed && lut_ts == swap_ts) begin
