@@ -152,8 +152,16 @@ Function and verification
        uses them. The cascade and memory stage CRCs drop an open window at a change of R
        and take no sample for 16 clocks (data path chapter, Stage CRCs). That this covers
        every such output rests on the latencies (words of the old ratio reach the unit
-       within a few clocks, the new segment's first output after more than 30); no test
-       changes R while stage CRC windows run.
+       within a few clocks, the new segment's first output after more than 30). The
+       stage CRC unit test changes R in three cases, with both windows open, in the clock
+       after a cascade window's last output, and with a memory window open. Outputs of the
+       old ratio arrive there for four clocks after the change with the new R on
+       ``ratio_log2``, and the new segment starts 31 clocks after it. The expected windows
+       follow the data path chapter's rule, applied in the vector generator because the
+       model keeps R fixed. The unit passes them, and a stage that takes the old outputs
+       or keeps its window across the change fails them (``units-mutants``,
+       ``crc_ratio_no_hold`` and ``crc_ratio_no_drop``). The latencies of the cascade and
+       the acquisition unit are not taken from their RTL in this test.
    * - F6
      - The overrange flag of a record is an OR over its PRE and POST states without the
        pipeline offset, so its coverage is approximate.
@@ -192,10 +200,22 @@ Function and verification
      - Test coverage of the RTL lines, the gate-level smoke test on the synthesized
        netlist and long Verilator runs at the stated rates have not been run.
    * - F12
-     - The stage CRC rule for settings is stated (each stage takes CRC_START, CRC_PERIOD
-       and its LENGTH at the arm, and a change of R drops the open cascade and memory
-       windows), but the unit vectors cover neither a write while windows run, nor a write
-       or an arm in the clock before a window opens, nor a change of R.
+     - The full-rate stage CRCs end the first window after an arm with the last lane of the
+       previous arm's LENGTH when that window opens on the sample at the unit's input in
+       the clock of the arm's acknowledge, the earliest sample that the register chapter
+       (Stage CRCs) allows, where that chapter has it use the new settings. The stage CRC
+       unit test shows it in its cases 0x102 (CRC_START in lane 5 of that clock) and 0x103
+       (CRC_START in the clock before), which are listed in
+       ``tests/unit/units/stage_crc_misses.txt``. In case 0x102 the capture stage returned
+       the signature of 40 samples from the right first sample instead of 33, and the
+       correction stage 48 instead of 47. Both fit a last lane decoded with the previous
+       LENGTH of 120 and 200. Read from the RTL but not tried as a fix: the last-lane decode
+       in ``stage_crc_lanes`` is registered from ``last_offset`` in the clock after the
+       arm, before ``last_offset`` holds the new length. The cascade and memory stages,
+       and the same arms with the window one clock later (cases 0x101 and 0x104), give the
+       model's signatures. Writes of CRC_START, CRC_PERIOD and LENGTH while windows run,
+       in the clock before a window opens and in the clock of a window's last sample,
+       change no window (case 0x100).
    * - F13
      - Right after a ring restart that pads a cut packet, the ring releases the oldest
        record at once: the offset from the start position is negative until the pad words

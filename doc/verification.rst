@@ -55,11 +55,18 @@ Some of their checks are exact where a looser one would pass a planted fault:
   survive, those that end less than it before must not, the survivors before the fault
   have no gap, and the segment that opens after the fault at T0 keeps every output with
   j·R ≥ T0 + 8 + D_R.
+* The stage CRC test writes CRC_START, CRC_PERIOD and LENGTH with the acknowledge in a
+  chosen clock of the stream, such as the clock before a window opens, arms again while
+  windows run, and changes R with cascade and memory windows open. Its cases with these
+  events run first, from ``stage_crc_event_vectors.txt``, and a case listed in
+  ``stage_crc_misses.txt`` reports a miss instead of an error, and fails if it passes.
 
 Each of these checks has a planted fault that only it catches: ``calibrating`` held one
 clock past the end of parking (``capture-unit-mutant``), request words committed one
 clock early (``host-mutants``) and an output stage that lets outputs through a fault's
-flush (``dsp-mutants``).
+flush (``dsp-mutants``). The stage CRC cases with events are shown failing in
+``units-mutants`` on stages that read CRC_PERIOD or LENGTH live, keep a window across an
+arm, take outputs in the 16 clocks after a change of R, or keep a window across it.
 
 Top-level testbench
 -------------------

@@ -30,7 +30,8 @@ $(UNITS_BUILD)/%.log: tests/unit/units/%.sv $(UNITS_SOURCES) units-force
 
 # each copy has one planted fault that its testbench must report
 UNITS_MUTANTS := histogram_forward trigger_shorter crc_first_bits spi_bit_order crc_engine_stage \
-    crc_trailing_lanes crc_following_start
+    crc_trailing_lanes crc_following_start crc_live_period crc_live_length crc_arm_keeps_window \
+    crc_ratio_no_hold crc_ratio_no_drop
 
 units-mutants: $(foreach mutant,$(UNITS_MUTANTS),$(UNITS_BUILD)/mutants/$(mutant).log)
 	@echo "units-mutants: every planted fault was reported"
@@ -49,6 +50,16 @@ MUTANT_crc_trailing_lanes := rtl/misc/stage_crc_lanes.sv stage_crc_tb \
     s/trailing <= ~(running ? end_lane_held : end_lane_open);/trailing <= '0;/
 MUTANT_crc_following_start := rtl/misc/stage_crc_serial.sv stage_crc_tb \
     s/(opened_last ? following_due : next_due)/next_due/
+MUTANT_crc_live_period := rtl/misc/stage_crc_lanes.sv stage_crc_tb \
+    s/single      <= step == 32'd0;/single      <= period == 32'd0;/
+MUTANT_crc_live_length := rtl/misc/stage_crc_lanes.sv stage_crc_tb \
+    s/last_offset <= length_less\[LANE_BITS-1:0\];/last_offset <= LANE_BITS'(length - 32'd1);/
+MUTANT_crc_arm_keeps_window := rtl/misc/stage_crc_lanes.sv stage_crc_tb \
+    s/if (rst || arm || disarm) begin/if (rst || disarm) begin/
+MUTANT_crc_ratio_no_hold := rtl/misc/stage_crc_serial.sv stage_crc_tb \
+    s/ratio_hold <= 4'd15;/ratio_hold <= 4'd0;/
+MUTANT_crc_ratio_no_drop := rtl/misc/stage_crc_serial.sv stage_crc_tb \
+    s/end else if (change) begin/end else if (1'b0) begin/
 
 $(UNITS_BUILD)/mutants/%.log: units-force
 	mkdir -p $(UNITS_BUILD)/mutants/$*

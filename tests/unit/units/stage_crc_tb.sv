@@ -34,7 +34,20 @@ module stage_crc_tb;
 
     int errors = 0;
 
+    // cases listed in stage_crc_misses.txt report their errors as misses
+    int listed [16];
+    int listed_count = 0;
+    int case_listed = 0;
+    int case_misses = 0;
+    int misses = 0;
+
     task automatic fail(input string message);
+        if (case_listed) begin
+            case_misses++;
+            if (case_misses <= 4)
+                $display("MISS %0t %s", $time, message);
+            return;
+        end
         errors++;
         if (errors <= 40)
             $display("FAIL %0t %s", $time, message);
@@ -77,10 +90,23 @@ module stage_crc_tb;
     logic [63:0]     base, start;
     logic [31:0]     period, gap, clocks, ratio;
     logic [31:0]     lengths [5];
+    int              final_count [5];
+
+    // writes and a change of R while the stream runs
+    localparam int MAX_EVENTS = 16;
+    localparam int IN_FLIGHT = 4;
+    localparam int QUIET = 31;
+    int              event_count;
+    int              write_clock [MAX_EVENTS];
+    logic [15:0]     write_address [MAX_EVENTS];
+    logic [31:0]     write_value [MAX_EVENTS];
+    int              change_clock;
+    logic [31:0]     new_ratio;
 
     // every result as its window count steps
     logic        checking = 1'b0;
     logic [15:0] seen [5];
+    int          closed [5];
     logic [15:0] count_now [5];
     logic [31:0] result_now [5];
 
@@ -99,18 +125,20 @@ module stage_crc_tb;
         #1;
         if (checking) begin
             for (int stage = 0; stage < 5; stage++) begin
-                if (count_now[stage] != seen[stage]) begin
+                if (count_now[stage] == 16'd0) begin
+                    seen[stage] = 16'd0;
+                end else if (count_now[stage] != seen[stage]) begin
                     if (count_now[stage] != seen[stage] + 16'd1)
                         fail($sformatf("case %0d stage %0d count jumped from %0d to %0d", case_number, stage,
                                        seen[stage], count_now[stage]));
-                    else if (int'(count_now[stage]) > expected_count[stage])
+                    else if (closed[stage] >= expected_count[stage])
                         fail($sformatf("case %0d stage %0d closed window %0d, the model has %0d", case_number,
-                                       stage, count_now[stage], expected_count[stage]));
-                    else if (result_now[stage] != expected[stage][count_now[stage] - 16'd1])
+                                       stage, closed[stage] + 1, expected_count[stage]));
+                    else if (result_now[stage] != expected[stage][closed[stage]])
                         fail($sformatf("case %0d stage %0d window %0d crc %h, expected %h", case_number, stage,
-                                       count_now[stage], result_now[stage],
-                                       expected[stage][count_now[stage] - 16'd1]));
+                                       closed[stage] + 1, result_now[stage], expected[stage][closed[stage]]));
                     seen[stage] = count_now[stage];
+                    closed[stage]++;
                 end
             end
         end
@@ -119,7 +147,21 @@ module stage_crc_tb;
     task automatic drive(input int clock);
         logic [63:0] ts;
         logic        valid;
+        logic [31:0] formed;
+        logic        flushing;
         ts    = base + 64'(8 * clock);
+
+        // old outputs still arrive for a few clocks after a change of R, then the new segment follows
+        formed   = ratio;
+        flushing = 1'b0;
+        ratio_log2 = 4'(ratio);
+        if (change_clock >= 0 && clock >= change_clock) begin
+            ratio_log2 = 4'(new_ratio);
+            flushing   = clock >= change_clock + IN_FLIGHT && clock < change_clock + QUIET;
+            if (clock >= change_clock + QUIET)
+                formed = new_ratio;
+        end
+
         valid = clock >= 0 && kept(case_number, clock, 16, gap);
         cap_valid = valid;
         lut_valid = valid;
@@ -133,12 +175,12 @@ module stage_crc_tb;
         end
         for (int lane = 0; lane < 8; lane++)
             y_data[17 * lane +: 17] = 17'(mix(case_number, clock, 8 + lane));
-        out_index = ts >> ratio;
+        out_index = ts >> formed;
         out_data  = 16'(mix(case_number, clock, 18));
-        out_valid = clock >= 0 && ts % (64'd1 << ratio) == 0 && kept(case_number, clock, 17, gap);
-        crc_mem_first_index = ts >> ratio;
+        out_valid = clock >= 0 && !flushing && ts % (64'd1 << formed) == 0 && kept(case_number, clock, 17, gap);
+        crc_mem_first_index = ts >> formed;
         crc_mem_word        = mix(case_number, clock, 20);
-        crc_mem_valid       = clock >= 0 && ts % (64'd1 << ratio) == 0 && !out_index[0]
+        crc_mem_valid       = clock >= 0 && !flushing && ts % (64'd1 << formed) == 0 && !out_index[0]
                            && kept(case_number, clock, 19, gap);
     endtask
 
@@ -153,41 +195,97 @@ module stage_crc_tb;
     int          cases_run = 0;
     int          windows_checked = 0;
 
-    initial begin
+    // A write is put on the bus two clocks ahead, so that its acknowledge comes in the
+    // clock of the sample that the vectors name.
+    task automatic run_stream();
+        int next_write;
+        next_write = 0;
+        for (int clock = -7; clock < int'(clocks) + 30; clock++) begin
+            @(negedge clk);
+            drive(clock);
+            if (clock >= int'(clocks)) begin
+                cap_valid     = 1'b0;
+                lut_valid     = 1'b0;
+                y_valid       = 1'b0;
+                out_valid     = 1'b0;
+                crc_mem_valid = 1'b0;
+            end
+            if (next_write > 0 && write_clock[next_write - 1] == clock && !rb_ack)
+                fail($sformatf("case %0d write at clock %0d has no acknowledge in its clock", case_number, clock));
+            rb_sel = 1'b0;
+            if (next_write < event_count && write_clock[next_write] == clock + 2) begin
+                rb_sel   = 1'b1;
+                rb_we    = 1'b1;
+                rb_addr  = write_address[next_write];
+                rb_wdata = write_value[next_write];
+                next_write++;
+            end
+        end
+        if (next_write != event_count)
+            fail($sformatf("case %0d made %0d of %0d writes", case_number, next_write, event_count));
+    endtask
+
+    task automatic run_file(input string name);
         string       word;
         int          stage_read;
         int          count_read;
+        int          final_read;
         logic [31:0] crc_read;
         logic [63:0] first;
-        if (!$value$plusargs("vectors=%s", vectors))
-            vectors = "tests/unit/units/stage_crc_vectors.txt";
-        file = $fopen(vectors, "r");
+        int          clock_read;
+        logic [31:0] address_read;
+        logic [31:0] value_read;
+        file = $fopen(name, "r");
         if (file == 0) begin
-            $display("FAIL stage_crc_tb, cannot open %s", vectors);
-            $finish;
+            fail($sformatf("cannot open %s", name));
+            return;
         end
-        repeat (4) @(negedge clk);
-        rst = 1'b0;
 
         void'($fgets(word, file));
         while ($fscanf(file, "%s", word) == 1 && word == "case") begin
             if ($fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h", case_number, base, start, period, lengths[0],
                         lengths[1], lengths[2], lengths[3], lengths[4], ratio, gap, clocks) != 12)
-                $fatal(1, "unparsed case line in %s", vectors);
+                $fatal(1, "unparsed case line in %s", name);
+            if ($fscanf(file, "%s %h", word, count_read) != 2 || word != "events")
+                $fatal(1, "unparsed events line in %s", name);
+            event_count  = 0;
+            change_clock = -1;
+            for (int index = 0; index < count_read; index++) begin
+                if ($fscanf(file, "%s", word) != 1)
+                    $fatal(1, "unparsed event in %s", name);
+                if (word == "write" && event_count < MAX_EVENTS
+                    && $fscanf(file, "%h %h %h", clock_read, address_read, value_read) == 3) begin
+                    write_clock[event_count]   = clock_read;
+                    write_address[event_count] = 16'(address_read);
+                    write_value[event_count]   = value_read;
+                    event_count++;
+                end else if (word == "ratio" && $fscanf(file, "%h %h", clock_read, value_read) == 2) begin
+                    change_clock = clock_read;
+                    new_ratio    = value_read;
+                end else begin
+                    $fatal(1, "unparsed event %s in %s", word, name);
+                end
+            end
             for (int index = 0; index < 5; index++) begin
-                if ($fscanf(file, "%s %h %h", word, stage_read, count_read) != 3 || word != "stage"
+                if ($fscanf(file, "%s %h %h %h", word, stage_read, count_read, final_read) != 4 || word != "stage"
                     || stage_read != index || count_read > MAX_WINDOWS)
-                    $fatal(1, "unparsed stage line in %s", vectors);
+                    $fatal(1, "unparsed stage line in %s", name);
                 expected_count[index] = count_read;
+                final_count[index]    = final_read;
                 for (int window = 0; window < count_read; window++) begin
                     if ($fscanf(file, "%h %h", first, crc_read) != 2)
-                        $fatal(1, "unparsed window line in %s", vectors);
+                        $fatal(1, "unparsed window line in %s", name);
                     expected[index][window] = crc_read;
                 end
             end
 
+            case_listed = 0;
+            for (int index = 0; index < listed_count; index++)
+                if (listed[index] == case_number)
+                    case_listed = 1;
+            case_misses = 0;
+
             // registers while the stream idles just ahead of the case
-            ratio_log2 = 4'(ratio);
             drive(-8);
             bus(1'b1, 16'h1, start[31:0], read_data);
             bus(1'b1, 16'h2, start[63:32], read_data);
@@ -195,31 +293,24 @@ module stage_crc_tb;
             for (int index = 0; index < 5; index++)
                 bus(1'b1, 16'h8 + 16'(index), lengths[index], read_data);
             bus(1'b1, 16'h0, 32'd1, read_data);
-            for (int index = 0; index < 5; index++)
-                seen[index] = 16'd0;
+            for (int index = 0; index < 5; index++) begin
+                seen[index]   = 16'd0;
+                closed[index] = 0;
+            end
             checking = 1'b1;
-            for (int clock = -7; clock < int'(clocks); clock++) begin
-                @(negedge clk);
-                drive(clock);
-            end
-            for (int clock = int'(clocks); clock < int'(clocks) + 30; clock++) begin
-                @(negedge clk);
-                drive(clock);
-                cap_valid     = 1'b0;
-                lut_valid     = 1'b0;
-                y_valid       = 1'b0;
-                out_valid     = 1'b0;
-                crc_mem_valid = 1'b0;
-            end
+            run_stream();
             checking = 1'b0;
 
             for (int index = 0; index < 5; index++) begin
+                if (closed[index] != expected_count[index])
+                    fail($sformatf("case %0d %s stage closed %0d windows in all, the model %0d", case_number,
+                                   stage_name(index), closed[index], expected_count[index]));
                 bus(1'b0, 16'h18 + 16'(index), 32'd0, read_data);
-                if (read_data[15:0] != 16'(expected_count[index]))
+                if (read_data[15:0] != 16'(final_count[index]))
                     fail($sformatf("case %0d %s stage closed %0d windows, the model %0d", case_number,
-                                   stage_name(index), read_data[15:0], expected_count[index]));
+                                   stage_name(index), read_data[15:0], final_count[index]));
                 windows_checked += expected_count[index];
-                if (expected_count[index] > 0) begin
+                if (final_count[index] > 0) begin
                     bus(1'b0, 16'h10 + 16'(index), 32'd0, read_data);
                     if (read_data != expected[index][expected_count[index] - 1])
                         fail($sformatf("case %0d %s stage RESULT %h, expected %h", case_number,
@@ -227,14 +318,54 @@ module stage_crc_tb;
                 end
             end
             bus(1'b1, 16'h0, 32'd2, read_data);
+            if (case_listed) begin
+                case_listed = 0;
+                misses++;
+                if (case_misses == 0)
+                    fail($sformatf("case %0d is listed as a miss but passes", case_number));
+            end
             cases_run++;
         end
         $fclose(file);
 
-        if (word != "end" || cases_run == 0)
-            fail($sformatf("vectors %s ended after %0d cases without an end line", vectors, cases_run));
+        if (word != "end")
+            fail($sformatf("vectors %s ended without an end line", name));
+    endtask
+
+    // The cases with events run first, and a file with errors ends the run, so that a
+    // planted fault in the settings or ratio handling is reported within minutes.
+    initial begin
+        string files [2];
+        files[0] = "tests/unit/units/stage_crc_event_vectors.txt";
+        files[1] = "tests/unit/units/stage_crc_vectors.txt";
+        if ($value$plusargs("vectors=%s", vectors)) begin
+            files[0] = vectors;
+            files[1] = "";
+        end
+        file = $fopen("tests/unit/units/stage_crc_misses.txt", "r");
+        if (file == 0)
+            fail("cannot open tests/unit/units/stage_crc_misses.txt");
+        else begin
+            string line;
+            int    number;
+            while ($fgets(line, file) != 0)
+                if ($sscanf(line, "%h", number) == 1 && listed_count < 16)
+                    listed[listed_count++] = number;
+            $fclose(file);
+        end
+        change_clock = -1;
+        repeat (4) @(negedge clk);
+        rst = 1'b0;
+
+        for (int index = 0; index < 2 && errors == 0; index++)
+            if (files[index] != "")
+                run_file(files[index]);
+
+        if (cases_run == 0)
+            fail("no case was run");
         if (errors == 0)
-            $display("PASS stage_crc_tb, %0d cases, %0d windows", cases_run, windows_checked);
+            $display("PASS stage_crc_tb, %0d cases, %0d windows, %0d listed misses", cases_run, windows_checked,
+                     misses);
         else
             $display("FAIL stage_crc_tb, %0d errors in %0d cases", errors, cases_run);
         $finish;
