@@ -206,10 +206,11 @@ Function and verification
        (Stage CRCs) allows, where that chapter has it use the new settings. The stage CRC
        unit test shows it in its cases 0x102 (CRC_START in lane 5 of that clock) and 0x103
        (CRC_START in the clock before), which are listed in
-       ``tests/unit/units/stage_crc_misses.txt``. In case 0x102 the capture stage returned
-       the signature of 40 samples from the right first sample instead of 33, and the
-       correction stage 48 instead of 47. Both fit a last lane decoded with the previous
-       LENGTH of 120 and 200. Read from the RTL but not tried as a fix: the last-lane decode
+       ``tests/unit/units/stage_crc_misses.txt``. In case 0x102 (``make units-test`` on
+       commit 1d46e6b) the capture stage returned the signature of 40 samples from the
+       right first sample instead of 33, and the correction stage 48 instead of 47. Both
+       fit a last lane decoded with the previous LENGTH of 120 and 200. The lookup stage
+       fails as well. Read from the RTL but not tried as a fix: the last-lane decode
        in ``stage_crc_lanes`` is registered from ``last_offset`` in the clock after the
        arm, before ``last_offset`` holds the new length. The cascade and memory stages,
        and the same arms with the window one clock later (cases 0x101 and 0x104), give the
