@@ -64,6 +64,12 @@ Some of their checks are exact where a looser one would pass a planted fault:
   and all of them must match the set that the swap rule gives, as must the outputs and
   the readback of SWAP and the active set.
 
+* The stage CRC test writes CRC_START, CRC_PERIOD and LENGTH with the acknowledge in a
+  chosen clock of the stream, such as the clock before a window opens, arms again while
+  windows run, and changes R with cascade and memory windows open. Its cases with these
+  events run first, from ``stage_crc_event_vectors.txt``, and a case listed in
+  ``stage_crc_misses.txt`` reports a miss instead of an error, and fails if it passes.
+
 Each of these checks has a planted fault that only it catches: ``calibrating`` held one
 clock past the end of parking and SYNC launched only at ticks (``capture-unit-mutant``),
 request words committed one clock early (``host-mutants``), an output stage that lets
@@ -71,7 +77,9 @@ outputs through a fault's flush, and a swap made while a valid input clock is st
 merge's input registers (both ``dsp-mutants``). The simulation checks inside the capture
 reader and the training each fail on a planted fault of their own in
 ``capture-assert-mutant``. To reach the reader's level guard, the capture test stops slice
-0's clock for 300 ns while its reader streams unaligned.
+0's clock for 300 ns while its reader streams unaligned. The stage CRC cases with events are shown failing in
+``units-mutants`` on stages that read CRC_PERIOD or LENGTH live, keep a window across an
+arm, take outputs in the 16 clocks after a change of R, or keep a window across it.
 
 Top-level testbench
 -------------------
