@@ -121,11 +121,12 @@ module dsp_correction (
 
     // Reads are answered in three clocks: the offset is decoded, then each slice picks
     // its word, then the slice is chosen. The registers read sit at the filters across
-    // the die, and a one-clock answer did not close at 100 MHz.
+    // the die, so every slice has its own copy of the field, and a one-clock answer did
+    // not close at 100 MHz.
     logic        read_sel;
     logic        read_hit;
     logic [1:0]  read_slice;
-    logic [4:0]  read_field;
+    logic [4:0]  read_field [4];
     logic        pick_sel;
     logic        pick_hit;
     logic [1:0]  pick_slice;
@@ -136,27 +137,39 @@ module dsp_correction (
         read_hit   <= rb_addr[15:10] == 6'd0 && rb_addr[7:5] == 3'd0
                       && (rb_addr[4:0] <= 5'd8 || rb_addr[4:3] == 2'b10);
         read_slice <= rb_addr[9:8];
-        read_field <= rb_addr[4:0];
     end
 
     always_ff @(posedge clk) begin
         pick_sel   <= !reset && read_sel;
         pick_hit   <= read_hit;
         pick_slice <= read_slice;
-        for (int s = 0; s < 4; s++) begin
-            pick_word[s] <= '0;
-            if (read_field == 5'd0)
-                pick_word[s] <= 18'(offset_next[16*s +: 16]);
-            if (read_field == 5'd8)
-                pick_word[s] <= 18'(swap_pending[s]);
-            if (read_field == 5'd16)
-                pick_word[s] <= 18'(offset_active[16*s +: 16]);
-            for (int k = 0; k < 7; k++) begin
-                if (read_field == 5'(1 + k))
-                    pick_word[s] <= coefficients_next[18*(7*s + k) +: 18];
-                if (read_field == 5'(17 + k))
-                    pick_word[s] <= coefficients_active[18*(7*s + k) +: 18];
-            end
+    end
+
+    for (genvar s = 0; s < 4; s++) begin : read_picks
+        (* keep *) always_ff @(posedge clk)
+            read_field[s] <= rb_addr[4:0];
+
+        always_ff @(posedge clk) begin
+            case (read_field[s])
+                5'd0:    pick_word[s] <= 18'(offset_next[16*s +: 16]);
+                5'd1:    pick_word[s] <= coefficients_next[18*(7*s + 0) +: 18];
+                5'd2:    pick_word[s] <= coefficients_next[18*(7*s + 1) +: 18];
+                5'd3:    pick_word[s] <= coefficients_next[18*(7*s + 2) +: 18];
+                5'd4:    pick_word[s] <= coefficients_next[18*(7*s + 3) +: 18];
+                5'd5:    pick_word[s] <= coefficients_next[18*(7*s + 4) +: 18];
+                5'd6:    pick_word[s] <= coefficients_next[18*(7*s + 5) +: 18];
+                5'd7:    pick_word[s] <= coefficients_next[18*(7*s + 6) +: 18];
+                5'd8:    pick_word[s] <= 18'(swap_pending[s]);
+                5'd16:   pick_word[s] <= 18'(offset_active[16*s +: 16]);
+                5'd17:   pick_word[s] <= coefficients_active[18*(7*s + 0) +: 18];
+                5'd18:   pick_word[s] <= coefficients_active[18*(7*s + 1) +: 18];
+                5'd19:   pick_word[s] <= coefficients_active[18*(7*s + 2) +: 18];
+                5'd20:   pick_word[s] <= coefficients_active[18*(7*s + 3) +: 18];
+                5'd21:   pick_word[s] <= coefficients_active[18*(7*s + 4) +: 18];
+                5'd22:   pick_word[s] <= coefficients_active[18*(7*s + 5) +: 18];
+                5'd23:   pick_word[s] <= coefficients_active[18*(7*s + 6) +: 18];
+                default: pick_word[s] <= '0;
+            endcase
         end
     end
 
