@@ -73,7 +73,8 @@ are entered in the known-issues list.
      - minor
      - Rejection target of at least 90 dB, cascade budgeted at 48 multipliers. Pre-added
        sums of two 17-bit samples are 18 bits and enter the multiplier exactly.
-     - decimation results at every ratio, synthesis report
+     - decimation results at every ratio, with the alias rejection measured through the
+       bit-exact cascade, synthesis report
    * - R8
      - Parallel CRC-32 at 128 to 144 bits a clock takes 850 to 930 LUTs each, about
        3,000 in all, against 1,500 planned for the whole unit.
@@ -97,7 +98,7 @@ are entered in the known-issues list.
        word phase moved by one edge-clock cycle arrives late and never rejoins.
      - minor
      - Reading starts a fixed margin behind the latest marker.
-     - no case yet (not written)
+     - ``restart_word_phase``
    * - R12
      - An asynchronous trigger through two flops lands 0 to 20 ns late, up to two
        outputs at R = 8.
@@ -111,7 +112,7 @@ are entered in the known-issues list.
      - None. Both range ends are powers of two, and the identical passband shape at
        every ratio is what overlaying records relies on. The ratio is specified as a
        power of two.
-     - full-length run at every ratio (not written yet)
+     - ``trigger_ratios``, decimation results at every ratio
    * - C1
      - One lost data-clock cycle shifts a slice by one sample. The clock count and the
        FIFO level stay inside their tolerances and a one-sample marker difference was
@@ -128,7 +129,7 @@ are entered in the known-issues list.
      - serious
      - Capture reports good_ts. The valid length ends at the last output whose support
        lies at or before good_ts, and closed records beyond it are flagged suspect.
-     - ``short_stop_20ns``
+     - ``short_stop_20ns``, ``fault_timing_stop``, ``suspect_in_ring``
    * - C3
      - After all four converters restart, the read side can start one DSP clock later,
        so an external trigger converted with a fixed latency lands a whole output early
@@ -156,17 +157,72 @@ are entered in the known-issues list.
 State of the covering tests
 ---------------------------
 
-The short top-level cases (``make tb-sim``) pass: ``r8``, ``r16``, ``r4096``,
-``ratio_change``, ``phase_a`` and ``phase_b`` (R2), ``stage_crcs`` and ``corrected``.
-Of the full cases (``make tb-full``), run once on the tree before the cascade ratio was
-wired to the record engine, ``timestamp_wrap`` (R10), ``external_trigger`` (R12),
-``range_change_trigger`` (C3) and ``usb_short_stalls`` passed, and the others failed or
-could not run for the reasons in the known-issues list (F1, F2). The unit testbenches
-cover R3 (``async_fifo`` one-sided resets), R4 and C1 (capture unit: 300 ns and 2 µs
-stops flagged within 85 ns, a one-cycle slip confirmed by the SYNC probe), R5 and C4
-(host port: bridge clock stop during readout, resume at the first word not taken), R6
-(acquisition unit: memory reset with unread records), R9 (histogram A, A and A, B, A and
-saturation) and C5 (stage CRC windows against vectors from the model). R7 and R8 are
-covered by synthesis figures in the resource budget, and R13's full-length runs at every
-ratio have not been written.
+The long top-level cases were run with ``make tb-full`` on commit e057463 and the short
+ones with ``make tb-sim`` on the commit of the README's status. The unit testbenches named
+below run in ``make test``.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - ID
+     - Covering case or run
+     - Result
+   * - R1
+     - ``sync_window``
+     - fails on commit e057463 (trigger timestamp outside the model's window, known
+       issues F1)
+   * - R2
+     - ``phase_a``, ``phase_b``
+     - pass
+   * - R3
+     - ``reset_slice``, ``reset_dsp``, ``reset_memory``, ``reset_usb`` and their short
+       forms, ``async_fifo`` unit test
+     - pass
+   * - R4
+     - ``clock_stop_300ns``, ``clock_stop_2us``, ``clock_stop_1ms``,
+       ``fault_timing_stop``
+     - pass
+   * - R5, C4
+     - ``usb_stop``, host port unit test (bridge clock stops at four points)
+     - pass
+   * - R6
+     - ``memory_reset``, ``reset_memory``, ``usb_reset_pad``, record-ring protocol model
+     - pass
+   * - R7
+     - decimation results (``make model-results``)
+     - met, lowest measured alias rejection 90.15 dB at R = 8
+   * - R8
+     - unit synthesis of the stage CRCs (budgets chapter)
+     - 6,909 LUT-equivalents against the 3,000 of the fix (known issues B1)
+   * - R9
+     - ``histogram``, lookup unit test
+     - pass
+   * - R10
+     - ``timestamp_wrap``
+     - pass
+   * - R11
+     - ``restart_word_phase``
+     - pass
+   * - R12
+     - ``external_trigger``
+     - pass
+   * - R13
+     - ``trigger_ratios``, decimation results
+     - listed miss: four of 50 records at R = 512, 2,048 and 4,096 trigger one period
+       early (known issues F27)
+   * - C1
+     - ``slip``, ``fault_timing_slip``, capture unit test
+     - ``fault_timing_slip`` passes (slips flagged in 1.6 to 2.9 µs); ``slip`` fails on
+       commit e057463 (valid length and trigger timestamp, known issues F1)
+   * - C2
+     - ``short_stop_20ns``, ``fault_timing_stop``, ``suspect_in_ring``
+     - the first two pass; ``suspect_in_ring`` fails on commit e057463 because no closed
+       record extended beyond good_ts (known issues F1)
+   * - C3
+     - ``range_change_trigger``
+     - pass
+   * - C5
+     - ``crc_repeat``, stage CRC unit test
+     - the unit test passes with two listed misses (F12); ``crc_repeat`` fails on commit
+       e057463 on the capture stage signature (known issues F1)

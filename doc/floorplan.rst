@@ -1,10 +1,20 @@
 Floorplan
 =========
 
-The whole image is placed with one region for each unit, set by
-``flow/image_floorplan.py``, which nextpnr-ecp5 runs with ``--pre-place`` before its
-static placer (``flow/run_pnr.sh``). Each region lies beside the pins, block RAM rows and
-multiplier rows that its unit uses, and units that trade data have overlapping regions.
+The whole image is placed with regions for the DSP block only, set by
+``flow/ooc_dsp_floorplan.py``, which nextpnr-ecp5 runs with ``--pre-place`` before its
+static placer (``flow/run_pnr.sh``). The slice filters sit on the outer multiplier rows and
+the cascade on the middle row, and the placer is free elsewhere. Without regions it puts
+the acquisition manager along the top edge beside the SDRAM, the host port at the top
+right, the DSP block across the middle and the captures and lookups along the bottom
+(``runs/2026-12-21-h-four-seeds``, placement picture).
+
+A plan with one region for each unit, ``flow/image_floorplan.py``, is kept and chosen with
+``PNR_FLOORPLAN=flow/image_floorplan.py``. Each of its regions lies beside the pins, block
+RAM rows and multiplier rows that its unit uses, and units that trade data have
+overlapping regions. It legalises, but on the same netlist it placed with 10 % more wire
+than the DSP regions alone and routed far more slowly (``runs/2026-12-21-g-integration``),
+so the flow does not use it. The rest of this chapter describes that plan.
 
 Device
 ------

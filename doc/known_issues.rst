@@ -15,27 +15,22 @@ Timing closure
    * - Item
      - Issue
    * - T1
-     - The whole image does not close. The routed diagnostic runs of commit 10c9c73
-       (``runs/2026-12-21-e-fifo-flags``, static placer, router1, seeds 1 and 3) reach
-       clk_dsp 77.75 and 79.67 MHz against 100, clk_mem 123.81 and 125.63 MHz against 125,
-       and clk_usb 94.76 and 95.63 MHz against 100; the slice clocks and the bridge pin
-       clock meet theirs. clk_dsp is limited on both seeds by the capture slice reader's
-       FIFO read enable (about 10.5 ns of routing), clk_usb by the readout FIFO's read
-       decision into its block RAM enable, clk_mem by the write FIFO's. Earlier runs:
-       commit a90f60e (``runs/2026-12-20-d-second-round``) 79.64 and 83.13, 123.87 and
-       126.49, 102.35 and 93.36 MHz; commit 61535a4 (``runs/2026-12-20-c-routed``) 75.47
-       to 79.69, 110.17 to 117.72, 88.57 to 100.70 MHz. Between seeds of one netlist the
-       figures move by up to 9 MHz. The capture reader's read enable has since been
-       decided a clock ahead from local registers (commit c2cf9ef). No routed
-       whole-image run has been made with that change.
+     - The whole image does not close clk_dsp. Four seeds of commit 77d0e2b
+       (``runs/2026-12-21-h-four-seeds``, DSP regions only, router1) reach clk_dsp 92.67,
+       91.35, 94.30 and 96.81 MHz against 100, each limited by the correction unit's read
+       pick (8 levels, 8.2 to 8.8 ns of routing). On the same seeds clk_mem (140.41 to 145.58
+       MHz), clk_usb (110.31 to 122.74 MHz) and the slice clocks meet their targets. Earlier
+       rounds: commit 10c9c73 (``runs/2026-12-21-e-fifo-flags``) 77.75 and 79.67 MHz, the
+       integration netlist of ``runs/2026-12-21-g-integration`` 95.59 MHz.
    * - T2
      - router2 does not converge on the whole image: seeds 1 and 2 of commit 61535a4
        reached 5,104 and 2,695 overused wires and then rose again. The flow uses router1,
        which took 1,937 and 2,646 s.
    * - T3
-     - The routed runs were made with ``--timing-allow-fail`` as diagnostics. The release
-       runs (four seeds, no allow-fail option) have not been made, and hold is checked only
-       as far as nextpnr reported none in those runs.
+     - The release target ``make pnr-seeds`` stops on the missed clk_dsp, so the
+       four seeds are run as diagnostics (``make pnr-diagnostic``, ``--timing-allow-fail``),
+       which place and route with the same commands and write every figure. Hold is checked
+       as far as nextpnr reports it, and it reported no hold violation on any seed.
    * - T4
      - Out of context, on the tree after commit 61535a4, these units still miss the
        one-third margin. The stage CRCs now pass with margin (159.74, 156.01 and 166.92 MHz
@@ -53,19 +48,12 @@ Timing closure
        ``(* keep *)`` with one process per copy; only the DSP block's out-of-context
        summary checks that its copies survive synthesis.
    * - T6
-     - Every unit has a placement region since commit e9268da (floorplan chapter), but no
-       routed run with the regions has finished. The first plan (commit e9268da, on the
-       netlist of commit 2797bab) legalised with the static placer, and router1 was
-       stopped after 1,339 s at 69,000 iterations, where the unfloorplanned run of commit
-       10c9c73 (seed 1) finished all 425,000 in 1,840 s. Its placement filled the capture
-       slice corners and the middle of the right edge to 100 % of their LUTs, so the
-       regions were widened there (commit 01dc74b), which routed as slowly. The placed
-       wire length was 28 % above that run's, mostly from one correction region that let
-       each filter's multipliers spread along row 58. The filters' multipliers have their
-       own sites of the row since commit df67502, whose seed 2 placed at a wire length
-       of 598,484 (11 % above the unfloorplanned run) while seed 1 had not legalised its
-       logic after 15 minutes (``runs/2026-12-21-f-floorplan``). No routed figures exist
-       for any plan.
+     - Only the DSP block has placement regions in the flow. A region per unit
+       (``flow/image_floorplan.py``, chosen with ``PNR_FLOORPLAN``) legalises, but on the
+       integration netlist it placed with 10 % more wire, its placer estimate of clk_dsp was
+       56.8 MHz against 77.4 MHz, and router1 had not finished after 4,258 s where the DSP-only
+       plan finished in 2,286 s (``runs/2026-12-21-g-integration``). The floorplan chapter
+       gives both plans.
    * - T7
      - The toggle path from the ``usb_clk`` pin to its first ``clk_usb`` flop (crossing
        X25) is read from every routed run by ``scripts/pnr_summary.py``, which fails the
