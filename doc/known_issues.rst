@@ -89,51 +89,26 @@ Function and verification
    * - Item
      - Issue
    * - F1
-     - Top-level full cases (``make tb-full``) are not in CI. Only ``reset_memory`` (F2)
-       and ``usb_reset_pad`` (F13) are listed as expected misses, so the target still
-       fails on the unlisted failing cases below. On commit 061ba1a ``reset_usb``,
-       ``reset_dsp``, ``reset_slice``, ``usb_stop``, ``usb_short_stalls``,
-       ``clock_stop_300ns``, ``clock_stop_2us``, ``short_stop_20ns``, ``timestamp_wrap``,
-       ``external_trigger`` and ``range_change_trigger`` pass, and ``reset_memory`` fails
-       only on the SDRAM model's tRAS errors of F2. ``usb_stop`` and ``reset_slice`` had
-       testbenches that contradicted the specification (the stop came before readout,
-       which starts at the record's close, and the next record was armed before the slice
-       could rejoin at the next launch). ``short_reset_slice`` armed the same way. It was
-       listed as failing since commit 853f295 and passed on commit 3023f92 only because
-       slice 1 happened to be aligned again at 215.9 µs, before the arm at 216.5 µs. Since
-       commit 37b63f2 it polls all four slices for alignment first. ``reset_usb`` queued its read before the reset,
-       where the host port chapter drops a request in progress, and ``reset_dsp`` took the
-       bus error that the clock and reset chapter gives a request during a DSP reset for a
-       failure and waited for the record that the reset takes with the directory.
-       ``reset_usb`` then showed six words sent twice (F10). The other cases were not run
-       again on that commit. On commit 6963f7b 8 passed and 10 failed.
-       Passing:
-       ``clock_stop_300ns``, ``clock_stop_2us``, ``clock_stop_1ms``, ``short_stop_20ns``,
-       ``timestamp_wrap``, ``usb_short_stalls``, ``external_trigger``,
-       ``range_change_trigger``. The four clock-stop cases passed once their checker
-       stopped assuming good_ts within 10 µs of the stop (the capture chapter lets it trail
-       by up to one tick, and the valid length of 96 follows the fault rule exactly), and
-       the 1 ms case's rejoin poll waits out the stop. Failing on commit 6963f7b, with the
-       first error: ``sync_window`` (see F34); ``slip``
-       receives only the first of two records, with flags 0x01000303 where 0x04000303 is
-       expected; ``histogram`` found no
-       stimulus window that gives the bins read (the rewritten case passes on commit 81278a2);
-       ``crc_repeat`` sees signatures change between windows (the earlier results read as
-       zero); ``memory_reset`` stops at F2. The causes of these have not been diagnosed.
-       The ``slip`` failure came from the
-       testbench: one inertial delay on both SYNC lines held side 0's SYNC edge back to
-       side 1's, which put converter 0's SYNC in its window after calibration, so slice 0
-       faulted at every launch and no later record could start. With one delay per line
-       ``slip`` passed in one run (testbench of commit bd79634, RTL of commit b2a4cff).
-       The converter SPI lines of the testbench are delayed the same way, one delay per
-       bus, and were not checked for this.
-       ``crc_repeat`` failed because its check compared the window counts of two reads
-       along with the signatures; with the check corrected it passes on commit a8ef8f3
-       (and on the stage CRC RTL of commit 2797bab).
-       ``memory_reset``, ``reset_memory`` and ``usb_reset_pad`` pass on the RTL of commit
-       06114dd (``run_cases.py --case``, with ``usb_reset_pad`` on external triggers, see
-       F13).
-
+     - ``make tb-full`` on commit e057463 (29 cases, three at once, 900 s): 23 pass, 2 are
+       listed misses (``suspect_after_readout``, F26, and ``trigger_ratios``, F27) and 4
+       fail, so the target fails. The long cases are not in CI. Failing, with the first
+       error: ``sync_window`` (record 0 trigger timestamp 1057304 outside 1048434 to
+       1056922), ``slip`` (record 0 valid length 1537 outside 0 to 1447), ``crc_repeat``
+       (capture stage signature differs from the model and changes between windows) and
+       ``suspect_in_ring`` (no closed record extended beyond good_ts, so the flag was not
+       exercised). Each of them passed on its own branch before the capture check
+       launches (F38) and the record re-arm rule (F3) were merged, and the cause has not
+       been diagnosed. Passing: the clock stops (300 ns, 2 µs, 1 ms, 20 ns), the fault
+       timing of a stop, a failed training and a slip, ``timestamp_wrap``, ``usb_stop``,
+       ``usb_short_stalls``, ``usb_reset_pad``, ``memory_reset``, ``histogram``, each
+       domain reset alone, ``external_trigger``, ``range_change_trigger``,
+       ``restart_phase``, ``restart_word_phase``, ``trigger_b_after_a`` and
+       ``memory_crc``. Earlier testbench faults that were corrected, each against the
+       specification's section: the SYNC lines shared one inertial delay (``slip``,
+       ``sync_window``), ``usb_stop`` stopped the clock before readout began, the reset
+       cases armed before the slice could rejoin or read while the domain was in reset,
+       ``crc_repeat`` compared window counts with signatures, the histogram search took the
+       wrong word parity, and the converter model dropped bit edges on a restart.
    * - F2
      - A memory reset now closes every open row, keeps refreshing and re-initializes the
        SDRAM without the power-up wait, and ``memory_reset``, ``reset_memory`` and

@@ -35,6 +35,7 @@ Outside CI:
     make pnr-seeds      # release runs, seeds 1 to 4 side by side
     make pnr-diagnostic PNR_SEED=3   # writes a routed run and its summary with clocks missed
     make tb-full        # the long top-level cases
+    make tb-rates       # full-length rate runs in Verilator (about 50 minutes)
     make model          # Murphi models of the record-ring protocol (needs rumur)
     make dsp-ooc acq-ooc host-ooc units-ooc capture-ooc   # out-of-context timing per unit
 
@@ -43,8 +44,12 @@ committed. Flow stages rerun only when the content of their inputs changes.
 
 ## Status
 
-Timing figures below come from the netlist of commit 10c9c73, placed and routed in
-`runs/2026-12-21-e-fifo-flags`, unless another commit is named.
+Timing figures below come from the four seeds of commit 77d0e2b, placed and routed in
+`runs/2026-12-21-h-four-seeds` (DSP regions only, router1). Later commits change the
+correction unit's read pick, the capture unit (check launches, FIFO reset during
+training) and the acquisition unit (memory reset, re-arm rule, exact overrange flag);
+they were not in that netlist. Test results are from `make test` on the commit of this
+README unless another commit is named.
 
 Met:
 
@@ -53,35 +58,36 @@ Met:
   all ten ratios, two triggers with the combiner, the acquisition manager with the SDRAM
   controller, the host port and register bus, stage CRCs, SPI and housekeeping.
 - The pinout is frozen and checked against the Trellis database (`make pins-check`).
-- The model meets the filter targets: alias rejection at least 91.0 dB at every ratio,
-  passband ripple within 0.0004 dB, interleave spurs at least 70 dB below the carrier
-  after correction up to 300 MHz for the stated case (`doc/results`).
+- The model meets the filter targets: alias rejection at least 91.0 dB at every ratio from
+  the coefficients and at least 90.15 dB measured through the bit-exact cascade with its
+  rounding, passband ripple within 0.0004 dB, interleave spurs at least 70 dB below the
+  carrier after correction up to 300 MHz for the stated case (`doc/results`).
 - The record-ring protocol is model-checked (6.96 million states, no error).
-- Of the top-level testbench's 19 short cases, 17 match the model bit for bit, including
-  records at R = 8, 16 and 4,096, a ratio change, two slice clock phase and drift
-  settings, the records' overrange flags, bridge stalls, slice faults and each domain
-  reset (`make tb-sim`, commit of this README). `short_stall_bursts` and
-  `short_train_fail` are listed misses.
-- The whole design synthesizes (hierarchy kept), places and routes, and its bitstream packs:
-  56,818 logic cells (68 %), 49,091 flip-flops, 106 block RAMs and 97 multipliers. Every
-  promoted clock except the bridge PLL feedback is on a global clock, every clock crossing
-  is within its bound, and nextpnr reported no hold violation (seeds 1 and 3).
-- The four slice clocks meet 100 MHz routed on both seeds (129.6 to 173.9 MHz), and clk_mem
-  meets 125 MHz on seed 3 (125.63 MHz; 126.49 MHz on seed 3 of commit a90f60e).
+- Every short top-level case of CI matches the model bit for bit: records at R = 8, 16 and
+  4,096, a ratio change, two slice clock phases, drift, overrange flags, bridge stalls and
+  stall bursts, a slice clock stop, a slip, a failed training, and each domain reset alone
+  (`make tb-sim`, 19 cases).
+- Routed on all four seeds: clk_mem 140.41 to 145.58 MHz against 125, clk_usb 110.31 to
+  122.74 MHz against 100, the four slice clocks 153.82 to 175.87 MHz against 100, no hold
+  violation reported, every clock crossing within its bound, the usb_clk pin toggle
+  within 1.08 ns of its 8 ns, and the bridge clock phase inside its budget. The bitstream
+  packs: 49,085 logic cells (59 %), 48,813 flip-flops, 106 block RAMs, 97 multipliers.
+- R = 8 acquisition with 2.79 ms of live readout at 123.74 MB/s, at the real refresh
+  interval, with every word equal to the model's (`make tb-rates`,
+  `runs/2026-12-21-f-rates`).
 
 Open (details and reasons in `doc/known_issues.rst`):
 
-- Timing is not closed. Routed, clk_dsp reaches 77.75 and 79.67 MHz against 100, clk_mem
-  123.81 and 125.63 MHz against 125, and clk_usb 94.76 and 95.63 MHz against 100 (seeds 1
-  and 3, diagnostic runs with `--timing-allow-fail`, router1). Commit a90f60e reached
-  clk_usb 102.35 MHz on seed 1. No release run has been made. router2 does not converge
-  on the image.
-- Out of context, capture clk_dsp (114.4 MHz) and the acquisition manager (clk_mem 148.70
-  and 133.17 MHz against 166 on seeds 1 and 2) miss the one-third margin target.
-- Of the 18 long top-level cases (`make tb-full`, commit 6963f7b) 8 pass and 10 fail:
-  bridge clock stop, slip, SYNC window, histogram, repeated CRC windows, memory reset and
-  each reset alone (the memory resets on an SDRAM row left open through the wait). They
-  are not in CI. Since the memory reset rework `memory_reset`, `reset_memory` and
-  `usb_reset_pad` pass.
-- Coverage, the gate-level smoke test, long Verilator runs and I/O timing against the
-  interface budgets have not been run.
+- clk_dsp is not met: 92.67, 91.35, 94.30 and 96.81 MHz against 100 on seeds 1 to 4 of
+  commit 77d0e2b, each limited by the correction unit's read pick, which later commits
+  rework. The release target `make pnr-seeds` therefore fails; the seeds were run with
+  `make pnr-diagnostic`.
+- Readout after the stop reaches 197.75 MB/s against 200 with the assumed bridge (B9).
+- Of the long top-level cases (`make tb-full`, commit e057463) 23 pass, 2 are listed
+  misses (`suspect_after_readout`, `trigger_ratios`) and 4 fail: `sync_window`, `slip`,
+  `crc_repeat` and `suspect_in_ring`, which passed on their branches before the capture
+  check launches and the record re-arm rule met (F1).
+- Out of context the acquisition manager misses the one-third margin on clk_mem (148.70
+  and 133.17 MHz against 166), and capture passes at 133 MHz only narrowly (T4, T10, B10).
+- Units over the requirements' size estimates: capture, stage CRCs and acquisition (B1).
+- Coverage and the gate-level smoke test have not been run.
