@@ -868,20 +868,27 @@ class SuspectInRing(FaultTiming):
     the record is read. The bridge refuses every word from the trigger until 3 us after
     the stop, so the record is still in the ring when the fault comes, and it must be
     flagged suspect where it reaches beyond good_ts. good_ts is read before the slice can
-    rejoin, which takes two monitor windows and a SYNC launch."""
+    rejoin, which takes two monitor windows and a SYNC launch.
+
+    Check launches leave no gap between markers long enough for a record to close, except
+    the pause before a tick launch. The record's last sample therefore falls just after
+    the last check launch before a tick, and the stop comes 300 ns after that tick, ahead
+    of the check of the tick launch's marker."""
     kind = "clock stop"
     records = 4
     rearmed = ()
+    trigger_after_tick_ns = 18100
 
     def fault(self, commands, s):
         commands.add("tick_wait", "1000")
         reg.arm(commands)
         commands.wait(reg.fill_time_ns(self.ratio, self.pre))
+        commands.add("tick_wait", self.trigger_after_tick_ns)
         commands.mark(f"software{s}")
         reg.software_trigger(commands)
         commands.mark(f"software{s}_done")
         commands.add("usb_stall", 100)
-        commands.wait((self.post * self.ratio + cascade.support(self.ratio)) * SAMPLE_NS + 1500)
+        commands.add("tick_wait", "300")
         commands.mark(f"fault{s}")
         commands.add("adc_stop", s, "300.0")
         commands.wait(3000)
@@ -1863,6 +1870,15 @@ class Run:
         if not starts:
             raise RuntimeError("the testbench log has no realign mark")
         start = starts[numbering]
+        # the write can take effect just after a launch and before its reply, so the launch
+        # that measures D is found from the image's own REALIGN clock
+        commands = [float(f[1]) for f in log if f[0] == "realign_command" and float(f[1]) <= start]
+        if not commands:
+            raise RuntimeError("the testbench log has no REALIGN command before the realign mark")
+        launches = [float(f[1]) for f in log if f[0] == "launch" and float(f[1]) > commands[-1]]
+        if len(launches) < 2:
+            raise RuntimeError("the testbench log has fewer than two launches after the REALIGN command")
+        aligned_launch = launches[1]
         offsets = {}
         for fields in log:
             if fields[0] == "offset" and float(fields[1]) < start:
@@ -1873,10 +1889,10 @@ class Run:
         for s in range(4):
             entries = [(int(f[2]), float(f[3])) for f in checks.read_log(self.out / f"adc{s}.log") if f[0] == "marker"]
             markers.append([slot for slot, _ in entries])
-            after = [(slot, at) for slot, at in entries if at > start]
-            if len(after) < 2:
-                raise RuntimeError(f"converter {s} logged fewer than two markers after the realignment")
-            anchors.append(after[1])
+            after = [(slot, at) for slot, at in entries if at > aligned_launch]
+            if not after or after[0][1] - aligned_launch > MARKER_PASS_NS:
+                raise RuntimeError(f"converter {s} logged no marker of the first aligned launch")
+            anchors.append(after[0])
         for s in range(1, 4):
             if abs(anchors[s][1] - anchors[0][1]) > TICK_NS / 2:
                 raise RuntimeError(f"converter {s} has no marker on the tick of converter 0's anchor")

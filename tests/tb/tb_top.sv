@@ -177,6 +177,13 @@ module tb_top;
     end
   end
 
+  // launches and REALIGN commands of the capture unit, which fix the numbering
+  always @(posedge dut.capture.clk_dsp) begin
+    if (log_file != 0 && dut.capture.launch_pulse === 1'b1) $fwrite(log_file, "launch %0.3f\n", $realtime);
+    if (log_file != 0 && dut.capture.realign_command === 1'b1)
+      $fwrite(log_file, "realign_command %0.3f\n", $realtime);
+  end
+
   task automatic error(input string message);
     errors++;
     $display("%t tb: ERROR %s", $realtime, message);

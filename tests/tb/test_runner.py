@@ -58,6 +58,33 @@ def stopped_run(tmp_path):
     return run
 
 
+def realigned_run(tmp_path, command_line="realign_command 253970.000", marker_delay=1.35):
+    # a check launch at 253990 lies between the REALIGN command and the mark, as in the slip
+    # case, so it measures D and the launch at 259230 is the first aligned one
+    lines = [f"offset {251740 + 500 * s:.3f} {s} 0 50180" for s in range(4)]
+    lines += ["launch 252190.000", command_line, "launch 253990.000", "mark 254030.000 realign",
+              "launch 259230.000", "launch 260580.000"]
+    (tmp_path / "tb.log").write_text("\n".join(lines) + "\n")
+    for s in range(4):
+        entries = [(50440, 252200.6), (50800, 254000.6), (51848, 259230.0 + marker_delay), (52118, 260590.6)]
+        (tmp_path / f"adc{s}.log").write_text("".join(f"marker {s} {slot} {at:.3f} clean\n" for slot, at in entries))
+    return run_cases.Run(run_cases.Slip("slip"), None, tmp_path)
+
+
+def test_numbering_launch_follows_the_realign_command(tmp_path):
+    anchors, _ = realigned_run(tmp_path).anchors()
+    assert anchors == [51848] * 4
+
+
+def test_numbering_fails_without_the_command_or_the_marker(tmp_path):
+    for arguments in ({"command_line": "mark 1.000 other"}, {"marker_delay": 1200.0}):
+        try:
+            realigned_run(tmp_path, **arguments).anchors()
+        except RuntimeError:
+            continue
+        raise AssertionError(f"anchors taken with {arguments}")
+
+
 def test_marker_floor_skips_the_aligning_marker_and_late_launches(tmp_path):
     run = stopped_run(tmp_path)
     assert run.marker_floor(221020.0) == run.ts_of_slot(0, 41256)
