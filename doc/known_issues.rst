@@ -349,9 +349,19 @@ Function and verification
        while the DSP domain may still be in reset, a request that the USB reset may drop).
        Both now follow the chapter, as their short forms do.
    * - F24
-     - ``short_slip`` runs without the calibration sweep and passes. ``slip``, with it,
-       fails as F1 says, so that failure comes with the calibration. It has not been
-       diagnosed further.
+     - Fixed. ``slip`` took its numbering one launch late. The testbench placed the
+       measuring launch after the host's mark, which follows the reply to the REALIGN
+       write. After the calibration sweep D is valid and check launches run, and
+       ``sync_offsets`` waits for the marker of a check launch, so the REALIGN write can
+       take effect just before a launch whose marker comes before the reply. On commit
+       e5ba1fd the image took REALIGN at 253.835 µs and measured D at the launch of
+       253.995 µs, and the mark came at 254.030 µs. Both records were then 135 outputs
+       (one check launch gap of 1.35 µs) off the model from their first word, which also
+       put record 0's valid length and record 1's trigger timestamp outside their bounds.
+       The testbench now logs the image's REALIGN command and launches and takes the
+       first launch after the command, and ``slip`` passes. ``short_slip`` does not
+       calibrate, so D is not yet valid when it realigns and no check launch can come
+       between.
    * - F25
      - Fixed. A one-sample slip was seen only by the marker check at the next SYNC launch,
        so it was flagged up to one tick period after it. While D is valid, SYNC is now also
@@ -482,6 +492,22 @@ Function and verification
        the reset is applied. A version of the reader whose header took 16 clocks longer
        made the fill start at word 200 exactly and failed the test, so the check depends
        on timing that the specification does not fix.
+   * - F41
+     - With check launches good_ts trails the stream by up to one launch gap (1.3 µs
+       between check launches at D = 50) instead of a tick, so a record whose last sample
+       is followed by a clock stop 2.2 µs later is no longer beyond good_ts, and
+       ``suspect_in_ring`` found no suspect record on commit e5ba1fd. The case now
+       triggers so that the record's last sample follows the last check launch before a
+       tick and stops the converter 300 ns after the tick, ahead of the check of the tick
+       launch's marker. On commit 7cf9057 the last samples lay 223 to 743 samples
+       (0.28 to 0.93 µs) beyond good_ts and the stops 1.61 to 1.76 µs after them, and
+       every record was suspect. The same commands on the testbench build before the launch
+       log gave 615 to 743 samples, so the margin moves with the host's random stalls and
+       0.28 µs is not a bound. The trigger
+       time was set for the timing of this run (D = 50 clocks, from the launch spacing,
+       R = 8, POST = 48) and was not tried at another D. A D that puts the last check
+       launch before a tick closer to the record's end makes the case report that the
+       flag was not exercised.
 
 Budgets and interfaces
 ----------------------
