@@ -502,7 +502,7 @@ Function and verification
        launch's marker. On commit 7cf9057 the last samples lay 223 to 743 samples
        (0.28 to 0.93 µs) beyond good_ts and the stops 1.61 to 1.76 µs after them, and
        every record was suspect. The same commands on the testbench build before the launch
-       log gave 615 to 743 samples, so the margin moves with the host's random stalls and
+       log gave 615 to 743 samples, so the margin is not fixed by the commands alone and
        0.28 µs is not a bound. The trigger
        time was set for the timing of this run (D = 50 clocks, from the launch spacing,
        R = 8, POST = 48) and was not tried at another D. A D that puts the last check
