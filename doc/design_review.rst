@@ -157,8 +157,9 @@ are entered in the known-issues list.
 State of the covering tests
 ---------------------------
 
-The long top-level cases were run with ``make tb-full`` on commit e057463 and the short
-ones with ``make tb-sim`` on the commit of the README's status. The unit testbenches named
+The long top-level cases were run with ``make tb-full`` on commit e057463, three of them
+again on commit 3ac8361, and the short ones with ``make tb-sim`` on the commit of the
+README's status. The unit testbenches named
 below run in ``make test``.
 
 .. list-table::
@@ -170,8 +171,8 @@ below run in ``make test``.
      - Result
    * - R1
      - ``sync_window``
-     - fails on commit e057463 (trigger timestamp outside the model's window, known
-       issues F1)
+     - passes on commit 3ac8361 (failed on commit e057463 on a testbench numbering
+       fault, known issues F1)
    * - R2
      - ``phase_a``, ``phase_b``
      - pass
@@ -213,16 +214,17 @@ below run in ``make test``.
        early (known issues F27)
    * - C1
      - ``slip``, ``fault_timing_slip``, capture unit test
-     - ``fault_timing_slip`` passes (slips flagged in 1.6 to 2.9 µs); ``slip`` fails on
-       commit e057463 (valid length and trigger timestamp, known issues F1)
+     - ``fault_timing_slip`` passes (slips flagged in 1.6 to 2.9 µs); ``slip`` passes on
+       commit 3ac8361 (failed on commit e057463 on a testbench numbering fault)
    * - C2
      - ``short_stop_20ns``, ``fault_timing_stop``, ``suspect_in_ring``
-     - the first two pass; ``suspect_in_ring`` fails on commit e057463 because no closed
-       record extended beyond good_ts (known issues F1)
+     - pass (``suspect_in_ring`` on commit 3ac8361, with the fault timed for check
+       launches, known issues F41)
    * - C3
      - ``range_change_trigger``
      - pass
    * - C5
      - ``crc_repeat``, stage CRC unit test
-     - the unit test passes with two listed misses (F12); ``crc_repeat`` fails on commit
-       e057463 on the capture stage signature (known issues F1)
+     - the unit test passes with two listed misses (F12); ``crc_repeat`` is a listed miss:
+       the capture signature changes between windows because check launches move the
+       markers within a window period that is not a multiple of the tick (known issues F1)

@@ -89,26 +89,29 @@ Function and verification
    * - Item
      - Issue
    * - F1
-     - ``make tb-full`` on commit e057463 (29 cases, three at once, 900 s): 23 pass, 2 are
-       listed misses (``suspect_after_readout``, F26, and ``trigger_ratios``, F27) and 4
-       fail, so the target fails. The long cases are not in CI. Failing, with the first
-       error: ``sync_window`` (record 0 trigger timestamp 1057304 outside 1048434 to
-       1056922), ``slip`` (record 0 valid length 1537 outside 0 to 1447), ``crc_repeat``
-       (capture stage signature differs from the model and changes between windows) and
-       ``suspect_in_ring`` (no closed record extended beyond good_ts, so the flag was not
-       exercised). Each of them passed on its own branch before the capture check
-       launches (F38) and the record re-arm rule (F3) were merged, and the cause has not
-       been diagnosed. Passing: the clock stops (300 ns, 2 µs, 1 ms, 20 ns), the fault
-       timing of a stop, a failed training and a slip, ``timestamp_wrap``, ``usb_stop``,
-       ``usb_short_stalls``, ``usb_reset_pad``, ``memory_reset``, ``histogram``, each
-       domain reset alone, ``external_trigger``, ``range_change_trigger``,
-       ``restart_phase``, ``restart_word_phase``, ``trigger_b_after_a`` and
-       ``memory_crc``. Earlier testbench faults that were corrected, each against the
-       specification's section: the SYNC lines shared one inertial delay (``slip``,
-       ``sync_window``), ``usb_stop`` stopped the clock before readout began, the reset
-       cases armed before the slice could rejoin or read while the domain was in reset,
-       ``crc_repeat`` compared window counts with signatures, the histogram search took the
-       wrong word parity, and the converter model dropped bit edges on a restart.
+     - ``make tb-full`` on commit e057463 (29 cases, three at once, 900 s): 23 passed, 2
+       were listed misses (``suspect_after_readout``, F26, and ``trigger_ratios``, F27) and
+       4 failed: ``sync_window``, ``slip``, ``crc_repeat`` and ``suspect_in_ring``. Each had
+       passed on its own branch before the capture check launches (F38) were merged, and
+       each came from the testbench. ``slip`` and ``sync_window`` took the launch that
+       measured D from the reply to the REALIGN write, which a check launch can precede, so
+       their samples were numbered one launch gap off. The testbench now logs every SYNC
+       launch and REALIGN at the DSP clock and takes the first launch after the command
+       (capture register chapter, Alignment and numbering). ``suspect_in_ring`` stopped the
+       converter too late for any record to lie beyond good_ts (F41). On commit 3ac8361
+       ``slip``, ``sync_window`` and ``suspect_in_ring`` pass, run one by one; the whole
+       set was not run again. ``crc_repeat`` still fails and is now a listed miss: the
+       capture signature covers the marker bit, and check launches put markers at
+       different places in each window when the window period (32,768 samples) is not a
+       multiple of the tick period. A copy of the case with a period of two tick periods
+       and a stimulus that divides it passed, but it was not merged. The specification's
+       production-test rule should require CRC_PERIOD to be a multiple of the tick period.
+       The long cases are not in CI. Earlier testbench faults that were corrected, each
+       against the specification's section: the SYNC lines shared one inertial delay, the
+       bridge clock stop came before readout began, the reset cases armed before the slice
+       could rejoin or read while the domain was in reset, ``crc_repeat`` compared window
+       counts with signatures, the histogram search took the wrong word parity, and the
+       converter model dropped bit edges on a restart.
    * - F2
      - A memory reset now closes every open row, keeps refreshing and re-initializes the
        SDRAM without the power-up wait, and ``memory_reset``, ``reset_memory`` and
@@ -471,6 +474,13 @@ Function and verification
        R = 8, POST = 48) and was not tried at another D. A D that puts the last check
        launch before a tick closer to the record's end makes the case report that the
        flag was not exercised.
+   * - F42
+     - In a copy of ``crc_repeat`` whose bring-up REALIGN came a full tick period after
+       streaming began, the cascade stage CRC at R = 16 never opened a window, while the
+       three full-rate stages matched the model. The DSP registers read SEGMENT_TS 0x100000
+       and FLUSH_COUNT 1, so the cascade segment stayed open across the REALIGN that
+       restarts the numbering, and nothing flushes the cascade on a REALIGN. The committed
+       cases realign before the first numbering starts. Not diagnosed further.
 
 Budgets and interfaces
 ----------------------

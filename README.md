@@ -83,10 +83,11 @@ Open (details and reasons in `doc/known_issues.rst`):
   rework. The release target `make pnr-seeds` therefore fails; the seeds were run with
   `make pnr-diagnostic`.
 - Readout after the stop reaches 197.75 MB/s against 200 with the assumed bridge (B9).
-- Of the long top-level cases (`make tb-full`, commit e057463) 23 pass, 2 are listed
-  misses (`suspect_after_readout`, `trigger_ratios`) and 4 fail: `sync_window`, `slip`,
-  `crc_repeat` and `suspect_in_ring`, which passed on their branches before the capture
-  check launches and the record re-arm rule met (F1).
+- Of the long top-level cases (`make tb-full`, commit e057463) 23 passed, 2 were listed
+  misses (`suspect_after_readout`, `trigger_ratios`) and 4 failed on testbench faults
+  that came with the capture check launches. `slip`, `sync_window` and `suspect_in_ring`
+  pass on commit 3ac8361, run one by one; `crc_repeat` is now a listed miss whose window
+  period is not a multiple of the tick period (F1). The whole set was not run again.
 - Out of context the acquisition manager misses the one-third margin on clk_mem (148.70
   and 133.17 MHz against 166), and capture passes at 133 MHz only narrowly (T4, T10, B10).
 - Units over the requirements' size estimates: capture, stage CRCs and acquisition (B1).
