@@ -15,13 +15,18 @@ Timing closure
    * - Item
      - Issue
    * - T1
-     - The whole image does not close clk_dsp. Four seeds of commit 77d0e2b
-       (``runs/2026-12-21-h-four-seeds``, DSP regions only, router1) reach clk_dsp 92.67,
-       91.35, 94.30 and 96.81 MHz against 100, each limited by the correction unit's read
-       pick (8 levels, 8.2 to 8.8 ns of routing). On the same seeds clk_mem (140.41 to 145.58
-       MHz), clk_usb (110.31 to 122.74 MHz) and the slice clocks meet their targets. Earlier
-       rounds: commit 10c9c73 (``runs/2026-12-21-e-fifo-flags``) 77.75 and 79.67 MHz, the
-       integration netlist of ``runs/2026-12-21-g-integration`` 95.59 MHz.
+     - The whole image does not close clk_dsp. Commit e5ba1fd reaches 94.61 and 90.52 MHz
+       on seeds 2 and 4 (``runs/2026-12-21-i-read-copies``; seeds 1 and 3 had not finished
+       routing when the record was written), and commit 77d0e2b 92.67, 91.35, 94.30 and
+       96.81 MHz on seeds 1 to 4 (``runs/2026-12-21-h-four-seeds``), against 100. Every
+       seed is limited by the correction unit's register read pick: a field register
+       through 8 or 9 LUT levels to the pick of a slice's coefficient, with 8.2 to 8.8 ns
+       of routing to the registers at the filters. Copies of the field per slice (commit
+       e5ba1fd) did not help. The next fix is a readback copy of each slice's sets beside
+       the read logic. clk_mem (127.62 to 149.57 MHz), clk_usb (110.31 to 124.19 MHz) and
+       the slice clocks meet their targets on every seed. Earlier rounds: commit 10c9c73
+       (``runs/2026-12-21-e-fifo-flags``) 77.75 and 79.67 MHz, the integration netlist of
+       ``runs/2026-12-21-g-integration`` 95.59 MHz.
    * - T2
      - router2 does not converge on the whole image: seeds 1 and 2 of commit 61535a4
        reached 5,104 and 2,695 overused wires and then rose again. The flow uses router1,

@@ -44,12 +44,11 @@ committed. Flow stages rerun only when the content of their inputs changes.
 
 ## Status
 
-Timing figures below come from the four seeds of commit 77d0e2b, placed and routed in
-`runs/2026-12-21-h-four-seeds` (DSP regions only, router1). Later commits change the
-correction unit's read pick, the capture unit (check launches, FIFO reset during
-training) and the acquisition unit (memory reset, re-arm rule, exact overrange flag);
-they were not in that netlist. Test results are from `make test` on the commit of this
-README unless another commit is named.
+Timing figures below come from place-and-route runs of commit e5ba1fd, whose RTL is that
+of this README (`runs/2026-12-21-i-read-copies`, DSP regions only, router1), and of
+commit 77d0e2b on four seeds (`runs/2026-12-21-h-four-seeds`). Test results are from
+`make test` on commit e5ba1fd and from `make tb-selftest tb-sim doc-check` on commit
+20c513f, which changes only the testbench and documents, unless another commit is named.
 
 Met:
 
@@ -67,21 +66,23 @@ Met:
   4,096, a ratio change, two slice clock phases, drift, overrange flags, bridge stalls and
   stall bursts, a slice clock stop, a slip, a failed training, and each domain reset alone
   (`make tb-sim`, 19 cases).
-- Routed on all four seeds: clk_mem 140.41 to 145.58 MHz against 125, clk_usb 110.31 to
-  122.74 MHz against 100, the four slice clocks 153.82 to 175.87 MHz against 100, no hold
-  violation reported, every clock crossing within its bound, the usb_clk pin toggle
-  within 1.08 ns of its 8 ns, and the bridge clock phase inside its budget. The bitstream
-  packs: 49,085 logic cells (59 %), 48,813 flip-flops, 106 block RAMs, 97 multipliers.
+- Routed on every seed run: clk_mem 127.62 to 149.57 MHz against 125 and clk_usb 110.31
+  to 124.19 MHz against 100 (commit e5ba1fd, seeds 2 and 4; commit 77d0e2b, seeds 1 to
+  4), the four slice clocks 153.82 to 175.87 MHz, no hold violation reported, every clock
+  crossing within its bound, the usb_clk pin toggle within 1.08 ns of its 8 ns, and the
+  bridge clock phase inside its budget. The bitstream packs: 51,442 logic cells (62 %),
+  49,629 flip-flops, 106 block RAMs and 97 multipliers (commit e5ba1fd).
 - R = 8 acquisition with 2.79 ms of live readout at 123.74 MB/s, at the real refresh
   interval, with every word equal to the model's (`make tb-rates`,
   `runs/2026-12-21-f-rates`).
 
 Open (details and reasons in `doc/known_issues.rst`):
 
-- clk_dsp is not met: 92.67, 91.35, 94.30 and 96.81 MHz against 100 on seeds 1 to 4 of
-  commit 77d0e2b, each limited by the correction unit's read pick, which later commits
-  rework. The release target `make pnr-seeds` therefore fails; the seeds were run with
-  `make pnr-diagnostic`.
+- clk_dsp is not met: 94.61 and 90.52 MHz on seeds 2 and 4 of commit e5ba1fd (seeds 1
+  and 3 had not finished routing when this was written), and 92.67, 91.35, 94.30 and
+  96.81 MHz on seeds 1 to 4 of commit 77d0e2b, against 100. Every seed is limited by the
+  correction unit's register read pick (T1). The release target `make pnr-seeds`
+  therefore fails; the seeds were run with `make pnr-diagnostic`.
 - Readout after the stop reaches 197.75 MB/s against 200 with the assumed bridge (B9).
 - Of the long top-level cases (`make tb-full`, commit e057463) 23 passed, 2 were listed
   misses (`suspect_after_readout`, `trigger_ratios`) and 4 failed on testbench faults
