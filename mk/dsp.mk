@@ -50,7 +50,7 @@ dsp-mutants: $(DSP_BUILD)/vectors_short/expected.txt
 	sed -i -e 's/(window_valid \&\& window_stage >= 4.d5)/(meta_valid[0] \&\& meta_stage[0] >= 4'"'"'d5)/' \
 	    -e 's/(3.(window_stage - 4.d5))/(3'"'"'(meta_stage[0] - 4'"'"'d5))/' $(DSP_MUTANT)/collision/dsp_halfband_engine.sv
 	! cmp -s rtl/dsp/dsp_halfband_engine.sv $(DSP_MUTANT)/collision/dsp_halfband_engine.sv
-	sed -i 's/\(offset_active\[16\*s +: 16\] *<= \).0;/\11;/' $(DSP_MUTANT)/copies/dsp_correction.sv
+	sed -i 's/active_copy\[0\] <= .0;/active_copy[0] <= 18'"'"'d1;/' $(DSP_MUTANT)/copies/dsp_correction.sv
 	! cmp -s rtl/dsp/dsp_correction.sv $(DSP_MUTANT)/copies/dsp_correction.sv
 	sed -i 's/read_pair_odd <= !flush && (read_pair_odd ^ pop_state);/read_pair_odd <= !flush \&\& read_pair_odd;/' \
 	    $(DSP_MUTANT)/replica/dsp_pair_queue.sv

@@ -38,12 +38,10 @@ module dsp_correction (
     (* keep *) always_ff @(posedge clk)
         flush <= flush_next;
 
-    // offsets and coefficients, next and active sets per slice; the active set here
-    // is the readback copy, and the merge and the filters keep their own
+    // offsets and coefficients: the next set per slice; the merge and the filters keep
+    // their own active sets, and the read logic its own copies of both
     logic [4*16-1:0]   offset_next;
-    logic [4*16-1:0]   offset_active;
     logic [4*7*18-1:0] coefficients_next;
-    logic [4*7*18-1:0] coefficients_active;
     logic [3:0]        swap_pending;
     logic [3:0]        swap_write;
     logic [3:0]        swap_load;
@@ -77,7 +75,8 @@ module dsp_correction (
 
     // Writes of the next set go through one strobe per register and one data copy per
     // slice, registered a clock before the write, so that no clock enable is decoded from
-    // the shared bus next to registers placed at the filters. Reads are answered as before.
+    // the shared bus next to registers placed at the filters. The read logic keeps its own
+    // copy (below).
     logic [3:0]      write_offset;
     logic [27:0]     write_coefficient;
     logic [4*18-1:0] write_data;
@@ -119,14 +118,19 @@ module dsp_correction (
         end
     end
 
-    // Reads are answered in three clocks: the offset is decoded, then each slice picks
-    // its word, then the slice is chosen. The registers read sit at the filters across
-    // the die, so every slice has its own copy of the field, and a one-clock answer did
-    // not close at 100 MHz.
+    // Reads are answered in four clocks: the offset is registered, each slice picks one
+    // of eight words from its next set and one from its active set, then the field's
+    // upper bits choose among them and the swap flag, then the slice is chosen. The pick
+    // reads only a readback copy of each slice's sets, written on the same strobes as the
+    // next set and loaded on the same swap strobe as the active set, so that it has no
+    // path to the registers placed at the filters. A three-clock answer from the filters'
+    // registers, with one 17-way pick, did not close at 100 MHz.
     logic        read_sel;
     logic        read_hit;
     logic [1:0]  read_slice;
-    logic [4:0]  read_field [4];
+    logic        half_sel;
+    logic        half_hit;
+    logic [1:0]  half_slice;
     logic        pick_sel;
     logic        pick_hit;
     logic [1:0]  pick_slice;
@@ -137,37 +141,69 @@ module dsp_correction (
         read_hit   <= rb_addr[15:10] == 6'd0 && rb_addr[7:5] == 3'd0
                       && (rb_addr[4:0] <= 5'd8 || rb_addr[4:3] == 2'b10);
         read_slice <= rb_addr[9:8];
-    end
-
-    always_ff @(posedge clk) begin
-        pick_sel   <= !reset && read_sel;
-        pick_hit   <= read_hit;
-        pick_slice <= read_slice;
+        half_sel   <= !reset && read_sel;
+        half_hit   <= read_hit;
+        half_slice <= read_slice;
+        pick_sel   <= !reset && half_sel;
+        pick_hit   <= half_hit;
+        pick_slice <= half_slice;
     end
 
     for (genvar s = 0; s < 4; s++) begin : read_picks
+        logic [4:0]   field;
+        logic [1:0]   field_high;
+        logic         field_zero;
+        logic [17:0]  next_copy [8];
+        logic [17:0]  active_copy [8];
+        logic         pending_copy;
+        logic [17:0]  next_word;
+        logic [17:0]  active_word;
+
         (* keep *) always_ff @(posedge clk)
-            read_field[s] <= rb_addr[4:0];
+            field <= rb_addr[4:0];
+
+        // readback copy of the slice's next set, written like the next set; word 0 is
+        // the offset, words 1 to 7 the coefficients
+        (* keep *) always_ff @(posedge clk) begin
+            if (reset) begin
+                next_copy[0] <= '0;
+                for (int k = 0; k < 7; k++)
+                    next_copy[k + 1] <= COEFFICIENTS_RESET[18*k +: 18];
+                pending_copy <= 1'b0;
+            end else begin
+                if (write_offset[s])
+                    next_copy[0] <= 18'(write_data[18*s +: 16]);
+                for (int k = 0; k < 7; k++)
+                    if (write_coefficient[7*s + k])
+                        next_copy[k + 1] <= write_data[18*s +: 18];
+                pending_copy <= swap_pending[s];
+            end
+        end
+
+        // readback copy of the active set, loaded from the copy of the next set
+        (* keep *) always_ff @(posedge clk) begin
+            if (reset) begin
+                active_copy[0] <= '0;
+                for (int k = 0; k < 7; k++)
+                    active_copy[k + 1] <= COEFFICIENTS_RESET[18*k +: 18];
+            end else if (swap_load[s]) begin
+                for (int k = 0; k < 8; k++)
+                    active_copy[k] <= next_copy[k];
+            end
+        end
 
         always_ff @(posedge clk) begin
-            case (read_field[s])
-                5'd0:    pick_word[s] <= 18'(offset_next[16*s +: 16]);
-                5'd1:    pick_word[s] <= coefficients_next[18*(7*s + 0) +: 18];
-                5'd2:    pick_word[s] <= coefficients_next[18*(7*s + 1) +: 18];
-                5'd3:    pick_word[s] <= coefficients_next[18*(7*s + 2) +: 18];
-                5'd4:    pick_word[s] <= coefficients_next[18*(7*s + 3) +: 18];
-                5'd5:    pick_word[s] <= coefficients_next[18*(7*s + 4) +: 18];
-                5'd6:    pick_word[s] <= coefficients_next[18*(7*s + 5) +: 18];
-                5'd7:    pick_word[s] <= coefficients_next[18*(7*s + 6) +: 18];
-                5'd8:    pick_word[s] <= 18'(swap_pending[s]);
-                5'd16:   pick_word[s] <= 18'(offset_active[16*s +: 16]);
-                5'd17:   pick_word[s] <= coefficients_active[18*(7*s + 0) +: 18];
-                5'd18:   pick_word[s] <= coefficients_active[18*(7*s + 1) +: 18];
-                5'd19:   pick_word[s] <= coefficients_active[18*(7*s + 2) +: 18];
-                5'd20:   pick_word[s] <= coefficients_active[18*(7*s + 3) +: 18];
-                5'd21:   pick_word[s] <= coefficients_active[18*(7*s + 4) +: 18];
-                5'd22:   pick_word[s] <= coefficients_active[18*(7*s + 5) +: 18];
-                5'd23:   pick_word[s] <= coefficients_active[18*(7*s + 6) +: 18];
+            next_word   <= next_copy[field[2:0]];
+            active_word <= active_copy[field[2:0]];
+            field_high  <= field[4:3];
+            field_zero  <= field[2:0] == 3'd0;
+        end
+
+        always_ff @(posedge clk) begin
+            case (field_high)
+                2'b00:   pick_word[s] <= next_word;
+                2'b01:   pick_word[s] <= field_zero ? 18'(pending_copy) : '0;
+                2'b10:   pick_word[s] <= active_word;
                 default: pick_word[s] <= '0;
             endcase
         end
@@ -182,19 +218,6 @@ module dsp_correction (
             rb_ack   <= pick_sel;
             rb_err   <= pick_sel && !pick_hit;
             rb_rdata <= pick_sel && pick_hit ? 32'(pick_word[pick_slice]) : '0;
-        end
-    end
-
-    // readback copy of the active set
-    (* keep *) always_ff @(posedge clk) begin
-        for (int s = 0; s < 4; s++) begin
-            if (reset) begin
-                offset_active[16*s +: 16]         <= '0;
-                coefficients_active[126*s +: 126] <= COEFFICIENTS_RESET;
-            end else if (swap_load[s]) begin
-                offset_active[16*s +: 16]         <= offset_next[16*s +: 16];
-                coefficients_active[126*s +: 126] <= coefficients_next[126*s +: 126];
-            end
         end
     end
 

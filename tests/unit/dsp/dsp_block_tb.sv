@@ -49,22 +49,39 @@ module dsp_block_tb;
     // copy must equal the one read back or sent out on every clock.
     int copy_errors = 0;
 
+    // The read logic keeps its own copy of each slice's next and active sets; the filter
+    // coefficients, the merge offsets and the next set must equal it on every clock.
     for (genvar s = 0; s < 4; s++) begin : copies
+        logic [125:0] coefficients_read;
+        logic [125:0] next_read;
+
+        for (genvar k = 0; k < 7; k++) begin : words
+            assign coefficients_read[18*k +: 18] = dut.correction.read_picks[s].active_copy[k + 1];
+            assign next_read[18*k +: 18]         = dut.correction.read_picks[s].next_copy[k + 1];
+        end
+
         always @(posedge clk) begin
-            if (dut.correction.slices[s].fir.coefficients !== dut.correction.coefficients_active[126*s +: 126]) begin
+            if (dut.correction.slices[s].fir.coefficients !== coefficients_read) begin
                 if (copy_errors < 4)
                     $display("error: slice %0d filter coefficients differ from the active set at %0t", s, $time);
+                copy_errors++;
+            end
+            if (dut.correction.offset_merge[16*s +: 16] !== dut.correction.read_picks[s].active_copy[0][15:0]
+                || dut.correction.read_picks[s].active_copy[0][17:16] !== 2'd0) begin
+                if (copy_errors < 4)
+                    $display("error: merge offsets differ from the active set at %0t", $time);
+                copy_errors++;
+            end
+            if (dut.correction.coefficients_next[126*s +: 126] !== next_read
+                || dut.correction.offset_next[16*s +: 16] !== dut.correction.read_picks[s].next_copy[0][15:0]) begin
+                if (copy_errors < 4)
+                    $display("error: slice %0d next set differs from its readback copy at %0t", s, $time);
                 copy_errors++;
             end
         end
     end
 
     always @(posedge clk) begin
-        if (dut.correction.offset_merge !== dut.correction.offset_active) begin
-            if (copy_errors < 4)
-                $display("error: merge offsets differ from the active set at %0t", $time);
-            copy_errors++;
-        end
         if ({dut.correction.flush, dut.cascade.flush_segment, dut.cascade.stage1.flush, dut.cascade.stage2.flush,
              dut.cascade.stage3.flush, dut.cascade.engine.flush} !== {6{dut.cascade.flush}}) begin
             if (copy_errors < 4)
