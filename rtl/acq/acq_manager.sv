@@ -235,6 +235,8 @@ module acq_manager #(
         .out_data            (stream_data),
         .out_index           (stream_index),
         .next_word_index     (port_index[63:1]),
+        .early_word_low      (out_index[6:1]),
+        .next_index_low      (port_index[0]),
         .flush               (stream_flush),
         .ratio_log2          (stream_ratio_log2),
         .overrange           (stream_overrange),

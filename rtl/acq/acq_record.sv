@@ -12,6 +12,8 @@ module acq_record #(
     input  logic [15:0]           out_data,
     input  logic [63:0]           out_index,
     input  logic [62:0]           next_word_index,
+    input  logic [5:0]            early_word_low,
+    input  logic                  next_index_low,
     input  logic                  flush,
     input  logic [3:0]            ratio_log2,
     input  logic                  overrange,
@@ -250,11 +252,31 @@ module acq_record #(
 
     assign take_output = out_valid && (state == PRE || state == POST) && !gap_hold;
 
+    // The index parity drives wide enables here, and the index register sits in the
+    // manager. Each group of loads takes its own copy from the index a clock ahead, which
+    // equals out_index[0] on every clock.
+    logic parity_emit;
+    logic parity_pair;
+    logic parity_mark;
+    logic parity_pending;
+
+    (* keep *) always_ff @(posedge clk)
+        parity_emit <= next_index_low;
+
+    (* keep *) always_ff @(posedge clk)
+        parity_pair <= next_index_low;
+
+    (* keep *) always_ff @(posedge clk)
+        parity_mark <= next_index_low;
+
+    (* keep *) always_ff @(posedge clk)
+        parity_pending <= next_index_low;
+
     always_comb begin
         emit       = 1'b0;
         emit_word  = '0;
         emit_index = out_index[63:1];
-        if (take_output && out_index[0]) begin
+        if (take_output && parity_emit) begin
             emit      = 1'b1;
             emit_word = {out_data, pending_valid && pending_same ? pending_low : 16'd0};
         end else if (take_output && pending_valid && !pending_same) begin
@@ -278,7 +300,7 @@ module acq_record #(
     assign same_if_kept  = pending_word == next_word_index;
 
     always_ff @(posedge clk)
-        pending_same <= take_output && !out_index[0] ? same_if_taken : same_if_kept;
+        pending_same <= take_output && !parity_pair ? same_if_taken : same_if_kept;
 
     // trigger pipeline
     logic        trigger_valid [4];
@@ -428,11 +450,17 @@ module acq_record #(
     // The marks of an output's word are read a clock ahead from the next index. No mark
     // of that word changes in between, because a mark is set long before its output and
     // cleared only by it, and the next mark in its slot comes only after that.
+    // The word select is a local copy taken from the index two clocks ahead, which equals
+    // next_word_index[5:0] on every clock.
     logic [1:0] mark_pair;
+    logic [5:0] mark_word;
+
+    (* keep *) always_ff @(posedge clk)
+        mark_word <= early_word_low;
 
     always_ff @(posedge clk) begin
-        mark_pair <= overrange_marks[{next_word_index[5:0], 1'b0} +: 2];
-        tag_taken <= take_output && mark_pair[out_index[0]];
+        mark_pair <= overrange_marks[{mark_word, 1'b0} +: 2];
+        tag_taken <= take_output && mark_pair[parity_mark];
         tag_index <= out_index;
     end
 
@@ -892,7 +920,7 @@ module acq_record #(
                     segment_started <= 1'b1;
                     segment_first   <= out_index;
                 end
-                if (!out_index[0]) begin
+                if (!parity_pending) begin
                     pending_valid <= 1'b1;
                     pending_word  <= out_index[63:1];
                     pending_low   <= out_data;

@@ -308,6 +308,9 @@ module acq_tb;
             check(dut.record.offset_last == (dut.record.write_offset + 26'd1 == dut.record.region_size),
                   "record region wrap flag");
             check(dut.record.fault_event == |(dut.record.fault_slices & ~fault_before), "record fault event");
+            check({dut.record.parity_emit, dut.record.parity_pair, dut.record.parity_mark,
+                   dut.record.parity_pending} == {4{dut.record.out_index[0]}}, "record index parity copies");
+            check(dut.record.mark_word == dut.record.next_word_index[5:0], "record mark word copy");
             if (dut.record.state == dut.record.FAULT && dut.record.fault_step == 3'd5)
                 check(dut.record.written_below == (dut.record.written_outputs < good_before),
                       "record fault length comparison");
