@@ -140,7 +140,10 @@ module stage_crc_lanes #(
 
     // Start compare, a clock ahead of the decision. The lanes to clear in the opening
     // clock are decoded here too, for a start in this clock and for one in an earlier
-    // clock, so that the decision only picks between them.
+    // clock, so that the decision only picks between them. The last lane is taken from
+    // length_less, because a window can open in the second clock after an arm, before
+    // last_offset holds the new length.
+    logic [LANE_BITS-1:0] end_offset;
     logic [BITS-1:0]      data_in;
     logic                 valid_in;
     logic                 due;
@@ -152,17 +155,19 @@ module stage_crc_lanes #(
     logic [LANES-1:0]     after_same;
     logic [LANES-1:0]     after_whole;
 
+    assign end_offset = length_less[LANE_BITS-1:0];
+
     always_ff @(posedge clk) begin
         data_in    <= data;
         valid_in   <= !rst && valid;
         due        <= {1'b0, ts[63:LANE_BITS]} >= {1'b0, next_start[63:LANE_BITS]};
         same       <= ts[63:LANE_BITS] == next_start[63:LANE_BITS];
         start_lane <= next_start[LANE_BITS-1:0];
-        {wraps_same, end_same} <= (LANE_BITS + 1)'(next_start[LANE_BITS-1:0]) + (LANE_BITS + 1)'(last_offset);
+        {wraps_same, end_same} <= (LANE_BITS + 1)'(next_start[LANE_BITS-1:0]) + (LANE_BITS + 1)'(end_offset);
         for (int lane = 0; lane < LANES; lane++) begin
             ahead_same[lane]  <= lane < int'(next_start[LANE_BITS-1:0]);
-            after_same[lane]  <= lane > int'(LANE_BITS'(next_start[LANE_BITS-1:0] + last_offset));
-            after_whole[lane] <= lane > int'(last_offset);
+            after_same[lane]  <= lane > int'(LANE_BITS'(next_start[LANE_BITS-1:0] + end_offset));
+            after_whole[lane] <= lane > int'(end_offset);
         end
     end
 
