@@ -91,14 +91,31 @@ module stage_crcs (
         bus_wdata <= rb_wdata;
     end
 
+    // Write decode is registered with the bus, because the settings registers sit
+    // near the stages that read them, far from the bus registers.
+    logic               write_control;
+    logic               write_start_low;
+    logic               write_start_high;
+    logic               write_period;
+    logic [STAGES-1:0]  write_length;
+    logic               rb_write;
+
+    assign rb_write = !rst && rb_sel && rb_we;
+
+    always_ff @(posedge clk) begin
+        write_control    <= rb_write && rb_addr == CONTROL;
+        write_start_low  <= rb_write && rb_addr == START_LOW;
+        write_start_high <= rb_write && rb_addr == START_HIGH;
+        write_period     <= rb_write && rb_addr == PERIOD;
+        for (int stage = 0; stage < STAGES; stage++)
+            write_length[stage] <= rb_write && rb_addr == LENGTH + 16'(stage);
+    end
+
     // Registers land with the acknowledge. The stages take them only at an arm, so one
     // copy serves all five.
     logic [63:0] start;
     logic [31:0] period;
     logic [31:0] lengths [STAGES];
-    logic        write;
-
-    assign write = bus_sel && bus_we;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -106,15 +123,15 @@ module stage_crcs (
             period <= '0;
             for (int stage = 0; stage < STAGES; stage++)
                 lengths[stage] <= 32'd1024;
-        end else if (write) begin
-            if (bus_addr == START_LOW)
+        end else begin
+            if (write_start_low)
                 start[31:0] <= bus_wdata;
-            if (bus_addr == START_HIGH)
+            if (write_start_high)
                 start[63:32] <= bus_wdata;
-            if (bus_addr == PERIOD)
+            if (write_period)
                 period <= bus_wdata;
             for (int stage = 0; stage < STAGES; stage++)
-                if (bus_addr == LENGTH + 16'(stage))
+                if (write_length[stage])
                     lengths[stage] <= bus_wdata;
         end
     end
@@ -127,8 +144,8 @@ module stage_crcs (
 
         (* keep *) always_ff @(posedge clk) begin
             reset  <= rst;
-            arm    <= !rst && write && bus_addr == CONTROL && bus_wdata[0];
-            disarm <= !rst && write && bus_addr == CONTROL && bus_wdata[1];
+            arm    <= !rst && write_control && bus_wdata[0];
+            disarm <= !rst && write_control && bus_wdata[1];
         end
     end
 
