@@ -157,27 +157,31 @@ so one copy of the registers serves all five. The window
 rule changed with it (data path chapter, Stage CRCs). Commit 98d8279 adds the handling of
 a change of R at the cascade and memory stages. The figures below are LUT4 plus
 twice CCU2C from ``make build/units/synth/stage_crcs.json`` (the unit synthesized alone,
-flattened), with the converter SPI and housekeeping (267 and 391, unchanged in these
-commits) from the same target for their tops.
+flattened), with the converter SPI and housekeeping from the same target for their tops
+(267 and 391 up to commit 98d8279, 267 and 368 at commit e6630d0). At commit e6630d0 the
+settings write decode is registered, which adds nine flip-flops.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 17 17 17 17
+   :widths: 28 14 14 14 14 16
 
    * - Unit synthesis
      - Commit 2797bab
      - Commit a8ef8f3
      - Commit 98d8279
+     - Commit e6630d0
      - Flip-flops, first and last
    * - ``stage_crcs``
      - 11,117
      - 6,770
      - 6,909
-     - 6,780 and 4,868
+     - 6,822
+     - 6,780 and 4,877
    * - with converter SPI and housekeeping
      - 11,775
      - 7,428
      - 7,567
+     - 7,457
      -
 
 In a synthesis of commit 2797bab with the hierarchy kept, the five CRC engines (the XOR

@@ -196,23 +196,23 @@ Function and verification
      - Test coverage of the RTL lines and the gate-level smoke test on the synthesized
        netlist have not been run. The rate runs are covered by F21 and B9.
    * - F12
-     - The full-rate stage CRCs end the first window after an arm with the last lane of the
-       previous arm's LENGTH when that window opens on the sample at the unit's input in
-       the clock of the arm's acknowledge, the earliest sample that the register chapter
-       (Stage CRCs) allows, where that chapter has it use the new settings. The stage CRC
-       unit test shows it in its cases 0x102 (CRC_START in lane 5 of that clock) and 0x103
-       (CRC_START in the clock before), which are listed in
-       ``tests/unit/units/stage_crc_misses.txt``. In case 0x102 (``make units-test`` on
-       commit 1d46e6b) the capture stage returned the signature of 40 samples from the
-       right first sample instead of 33, and the correction stage 48 instead of 47. Both
-       fit a last lane decoded with the previous LENGTH of 120 and 200. The lookup stage
-       fails as well. Read from the RTL but not tried as a fix: the last-lane decode
-       in ``stage_crc_lanes`` is registered from ``last_offset`` in the clock after the
-       arm, before ``last_offset`` holds the new length. The cascade and memory stages,
-       and the same arms with the window one clock later (cases 0x101 and 0x104), give the
-       model's signatures. Writes of CRC_START, CRC_PERIOD and LENGTH while windows run,
-       in the clock before a window opens and in the clock of a window's last sample,
-       change no window (case 0x100).
+     - Fixed. The full-rate stage CRCs ended the first window after an arm with the last
+       lane of the previous arm's LENGTH when that window opened on the sample at the
+       unit's input in the clock of the arm's acknowledge, the earliest sample that the
+       register chapter (Stage CRCs) allows. The start compare decoded the last lane from
+       ``last_offset``, which takes the new length a clock after the arm and so a clock too
+       late for that window. Since commit 7402b26 it decodes it from ``length_less``,
+       which holds the new length from the clock after the arm. Cases 0x102 (CRC_START in
+       lane 5 of the acknowledge clock) and 0x103 (CRC_START in the clock before) of the
+       stage CRC unit test then gave the model's signatures and left its misses list. The
+       mutant ``crc_arm_old_length`` restores the old decode and is reported in case 0x102.
+       On commit e6630d0 ``make units-test units-mutants`` passed with every case and all
+       13 mutants, and the top-level cases ``stage_crcs``, ``memory_crc`` and
+       ``short_reset_dsp`` passed (``crc_repeat`` stays a listed miss, see F1). Out of
+       context (register chapter, Stage CRCs) the fix alone left the unit at 141.88,
+       158.20, 159.54 and 153.26 MHz on seeds 1 to 4, limited by the settings write
+       decode. With that decode registered beside the bus inputs (commit e6630d0) it
+       reaches 157.88, 160.13, 163.75 and 169.64 MHz.
    * - F13
      - The ring no longer releases a record during a restart pad, and a rewind inside the pad
        resends the rest of the pad (unit test ``memory_reset_pad_usb``, which stalls on the

@@ -173,7 +173,8 @@ window before it opens the next. RESULT and the window count change 8 to 15 cloc
 after the clock in which the window's last sample is at the unit's input, and 6 clocks
 after it at the cascade and memory stages.
 
-The inputs are registered at the unit's boundary. The stages compare the starts a clock
+The inputs are registered at the unit's boundary, and the settings write decode with
+them, because the settings registers are placed near the stages that read them. The stages compare the starts a clock
 ahead of the window decision. The CRC engine of every stage registers the data part of
 its XOR tree (in 4 slices of the data word at the full-rate stages, in 1 at the others)
 and adds it to the state part a clock later, which keeps the data tree out of the state
@@ -181,8 +182,34 @@ feedback. The cascade and memory stages keep the start after the next one as wel
 that a window can open on the sample right after the previous window's last.
 
 ``make build/units/ooc/stage_crcs.txt`` places the unit (``stage_crcs``) out of context at
-133 MHz, seed 1. On commit 98d8279 it reached 159.74 MHz, and the same nextpnr command
-reached 156.01 MHz with seed 2 and 166.92 MHz with seed 3.
+133 MHz, seed 1. The table gives it with the same nextpnr command on seeds 2 to 4. Seeds
+1 to 3 of commit 1f63b0e repeat the figures of commit 98d8279. With the last-lane fix of
+commit 7402b26 alone, every seed was limited by the settings write decode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Commit
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - 1f63b0e
+     - 159.74 MHz
+     - 156.01 MHz
+     - 166.92 MHz
+     - 160.59 MHz
+   * - 7402b26
+     - 141.88 MHz
+     - 158.20 MHz
+     - 159.54 MHz
+     - 153.26 MHz
+   * - e6630d0
+     - 157.88 MHz
+     - 160.13 MHz
+     - 163.75 MHz
+     - 169.64 MHz
 
 Word address 0x000200 + offset. Stage n is 0 capture, 1 lookup, 2 correction, 3 cascade,
 4 memory stream.
