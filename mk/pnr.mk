@@ -24,6 +24,7 @@ $(PNR_DIR)/seed%/summary.md: rtl-synth FORCE
 	$(PNR_SUMMARY) $(PNR_DIR)/seed$* > $@
 	$(PYTHON) scripts/placement_png.py $(PNR_DIR)/seed$*/routed.json $(PNR_DIR)/seed$*/placement.png \
 	    --legend $(PNR_DIR)/seed$*/legend.md --depth 1 --scale 3
+	$(PYTHON) scripts/cdc_bounds.py $(PNR_DIR)/seed$* > $(PNR_DIR)/seed$*/crossings.md
 	@tail -n 1 $@
 	@grep -q '^clocks missed: 0, hold violations: 0$$' $@ || { echo "pnr seed $*: timing not met"; exit 1; }
 
@@ -39,6 +40,7 @@ $(PNR_DIAGNOSTIC_DIR)/seed%/summary.md: rtl-synth FORCE
 	$(PYTHON) scripts/placement_png.py $(PNR_DIAGNOSTIC_DIR)/seed$*/routed.json \
 	    $(PNR_DIAGNOSTIC_DIR)/seed$*/placement.png --legend $(PNR_DIAGNOSTIC_DIR)/seed$*/legend.md \
 	    --depth 1 --scale 3
+	-$(PYTHON) scripts/cdc_bounds.py $(PNR_DIAGNOSTIC_DIR)/seed$* > $(PNR_DIAGNOSTIC_DIR)/seed$*/crossings.md
 	@tail -n 1 $@
 
 .PHONY: FORCE
