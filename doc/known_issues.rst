@@ -486,6 +486,13 @@ Function and verification
        and FLUSH_COUNT 1, so the cascade segment stayed open across the REALIGN that
        restarts the numbering, and nothing flushes the cascade on a REALIGN. The committed
        cases realign before the first numbering starts. Not diagnosed further.
+   * - F43
+     - The register-bus fabric table of the host port section and the correction
+       registers of the DSP block give the correction windows an acknowledge delay of 1
+       clock. The unit answers every access in 4 clocks on commit 1f63b0e, within the bus
+       limit of 64 clocks, and has not answered in 1 since commit d0027d1. The DSP test
+       prints the delay that it measured and requires the same delay on every correction
+       access, but does not compare it with the table until the two agree.
 
 Budgets and interfaces
 ----------------------

@@ -63,6 +63,17 @@ Some of their checks are exact where a looser one would pass a planted fault:
   clock of the segment is compared with the model under the old and under the new set,
   and all of them must match the set that the swap rule gives, as must the outputs and
   the readback of SWAP and the active set.
+* The DSP test ends with a DSP reset and then reads the correction registers against a
+  model of the register map. Every offset of the four windows is read after the reset,
+  and the unmapped ones must complete with rb_err. Every field of the next set is then
+  written with a value that is distinct across slices and sets and has its sign bit and
+  the bits above its field set. The test writes the active set, unmapped offsets and
+  SWAP without bit 0, none of which may change a register, and the unmapped writes must
+  complete with rb_err. SWAP is written for one slice after another while a segment is
+  open and must read 1 only for those slices until the flush. A second set is swapped in
+  one slice at a time with no segment open. After each step all 68 mapped words are read
+  back, so a swap must leave the next set unchanged and copy it only into its own
+  slice's active set. Every correction access must take the same acknowledge delay.
 
 * The stage CRC test writes CRC_START, CRC_PERIOD and LENGTH with the acknowledge in a
   chosen clock of the stream, such as the clock before a window opens, arms again while
@@ -74,7 +85,9 @@ Each of these checks has a planted fault that only it catches: ``calibrating`` h
 clock past the end of parking and SYNC launched only at ticks (``capture-unit-mutant``),
 request words committed one clock early (``host-mutants``), an output stage that lets
 outputs through a fault's flush, and a swap made while a valid input clock is still in the
-merge's input registers (both ``dsp-mutants``). The simulation checks inside the capture
+merge's input registers (both ``dsp-mutants``). The correction register readback
+catches a read pick of the neighbouring word of the next set (``dsp-mutants``), which the
+read of COEFFICIENT[0] at the start of the DSP test also catches. The simulation checks inside the capture
 reader and the training each fail on a planted fault of their own in
 ``capture-assert-mutant``. To reach the reader's level guard, the capture test stops slice
 0's clock for 300 ns while its reader streams unaligned. The stage CRC cases with events are shown failing in

@@ -136,6 +136,8 @@ module dsp_block_tb;
     end
 
     // register access
+    int rb_clocks;
+
     task automatic rb_access(input bit cascade, input bit write, input logic [15:0] address,
                              input logic [31:0] data, output logic [31:0] rdata, output logic err);
         int wait_clocks;
@@ -160,8 +162,9 @@ module dsp_block_tb;
             correction_rb_sel <= 1'b0;
             wait_clocks++;
         end while (!(cascade ? cascade_rb_ack : correction_rb_ack) && wait_clocks < 64);
-        rdata = cascade ? cascade_rb_rdata : correction_rb_rdata;
-        err   = cascade ? cascade_rb_err : correction_rb_err;
+        rdata     = cascade ? cascade_rb_rdata : correction_rb_rdata;
+        err       = cascade ? cascade_rb_err : correction_rb_err;
+        rb_clocks = wait_clocks;
         if (wait_clocks >= 64) begin
             $display("error: no register acknowledge at %h", address);
             errors++;
@@ -202,6 +205,88 @@ module dsp_block_tb;
             $display("error: read %s %h gave %h err %b, expected %h err %b",
                      cascade ? "cascade" : "correction", address, rdata, err, value, expect_err);
             errors++;
+        end
+    endtask
+
+    // The correction registers are checked against a model of the register map: the next
+    // set (offset 0 to 7), SWAP (8) and the active set (0x10 to 0x17) of every slice.
+    logic [31:0] map_next [4][8];
+    logic [31:0] map_active [4][8];
+    logic        map_pending [4];
+    int          correction_ack_clocks = -1;
+    int          readback_errors = 0;
+
+    function automatic bit correction_mapped(int offset);
+        return offset <= 8 || (offset >= 16 && offset <= 23);
+    endfunction
+
+    function automatic logic [31:0] correction_reset(int field);
+        return field == 4 ? 32'h0001_0000 : 32'd0;
+    endfunction
+
+    function automatic logic [31:0] correction_map(int slice, int offset);
+        if (offset < 8)
+            return map_next[slice][offset];
+        if (offset == 8)
+            return 32'(map_pending[slice]);
+        return map_active[slice][offset - 16];
+    endfunction
+
+    // Every word has its sign bit and the bits above its field set, and differs from every
+    // other word of both sets.
+    function automatic logic [31:0] correction_word(int set, int slice, int field);
+        return 32'hDEA2_8000 | 32'(set << 16) | 32'(set << 12) | 32'(slice << 8) | 32'(field << 4) | 32'(7 - field);
+    endfunction
+
+    function automatic logic [31:0] correction_field(logic [31:0] word, int field);
+        return field == 0 ? word & 32'h0000_FFFF : word & 32'h0003_FFFF;
+    endfunction
+
+    task automatic correction_check(input bit write, input int slice, input int offset, input logic [31:0] data,
+                                    input string step);
+        logic [31:0] rdata;
+        logic [31:0] value;
+        logic        err;
+        logic        expect_err;
+        string       access;
+
+        access     = write ? "write" : "read";
+        expect_err = !correction_mapped(offset);
+        value      = expect_err ? 32'd0 : correction_map(slice, offset);
+        rb_access(1'b0, write, 16'(256*slice + offset), data, rdata, err);
+        checks++;
+        if (err !== expect_err || (!write && !expect_err && rdata !== value)) begin
+            if (readback_errors < 8)
+                $display("error: correction register %s of slice %0d offset %h (%s) gave %h err %b, expected %h err %b",
+                         access, slice, 8'(offset), step, rdata, err, value, expect_err);
+            readback_errors++;
+        end
+
+        // every correction access takes the same number of clocks, within the bus limit
+        if (correction_ack_clocks < 0)
+            correction_ack_clocks = rb_clocks;
+        if (rb_clocks != correction_ack_clocks || rb_clocks < 1 || rb_clocks > 64) begin
+            if (readback_errors < 8)
+                $display("error: correction acknowledge delay %0d clocks at slice %0d offset %h (%s), %0d before",
+                         rb_clocks, slice, 8'(offset), step, correction_ack_clocks);
+            readback_errors++;
+        end
+    endtask
+
+    task automatic correction_compare(input string step);
+        for (int s = 0; s < 4; s++) begin
+            for (int offset = 0; offset < 24; offset++)
+                if (correction_mapped(offset))
+                    correction_check(1'b0, s, offset, 32'd0, step);
+        end
+    endtask
+
+    task automatic correction_write_set(input int set);
+        for (int s = 0; s < 4; s++) begin
+            for (int field = 0; field < 8; field++) begin
+                correction_check(1'b1, s, field, correction_word(set, s, field), "next set write");
+                map_next[s][field] = correction_field(correction_word(set, s, field), field);
+            end
         end
     endtask
 
@@ -652,6 +737,76 @@ module dsp_block_tb;
                          matched, expected_index.size(), subset_mode ? " (fault, partial)" : "");
             segment++;
         end
+
+        // correction registers after a DSP reset that follows traffic
+        rst <= 1'b1;
+        repeat (10) @(negedge clk);
+        rst <= 1'b0;
+        repeat (4) @(negedge clk);
+        for (int s = 0; s < 4; s++) begin
+            map_pending[s] = 1'b0;
+            for (int field = 0; field < 8; field++) begin
+                map_next[s][field]   = correction_reset(field);
+                map_active[s][field] = correction_reset(field);
+            end
+        end
+        for (int s = 0; s < 4; s++)
+            for (int offset = 0; offset < 256; offset++)
+                correction_check(1'b0, s, offset, 32'd0, "reset");
+
+        // every field of the next set, while the active set keeps its reset values
+        correction_write_set(0);
+        correction_compare("next set written");
+
+        // writes to the active set are ignored, unmapped writes refused, SWAP needs bit 0
+        for (int s = 0; s < 4; s++) begin
+            for (int field = 0; field < 8; field++)
+                correction_check(1'b1, s, 16 + field, 32'hFFFF_FFFF, "active set write");
+            correction_check(1'b1, s, 9, 32'hFFFF_FFFF, "unmapped write");
+            correction_check(1'b1, s, 15, 32'hFFFF_FFFF, "unmapped write");
+            correction_check(1'b1, s, 24, 32'hFFFF_FFFF, "unmapped write");
+            correction_check(1'b1, s, 255, 32'hFFFF_FFFF, "unmapped write");
+            correction_check(1'b1, s, 8, 32'hFFFF_FFFE, "swap write without bit 0");
+        end
+        correction_compare("ignored writes");
+
+        // a swap written with a segment open is pending until the flush
+        lut_valid <= 4'hF;
+        repeat (2) @(negedge clk);
+        lut_valid <= 4'h0;
+        for (int i = 0; i < 16 && !segment_open; i++)
+            @(negedge clk);
+        checks++;
+        if (!segment_open) begin
+            $display("error: no segment opened for the held swap");
+            errors++;
+        end
+        for (int s = 0; s < 4; s++) begin
+            correction_check(1'b1, s, 8, 32'd1, "swap write");
+            map_pending[s] = 1'b1;
+            correction_compare($sformatf("swap of slice %0d held", s));
+        end
+        rb_write(1'b1, 16'h0001, 32'd1);
+        repeat (4) @(negedge clk);
+        for (int s = 0; s < 4; s++) begin
+            map_pending[s] = 1'b0;
+            for (int field = 0; field < 8; field++)
+                map_active[s][field] = map_next[s][field];
+        end
+        correction_compare("swap made at the flush");
+
+        // a second set, swapped one slice at a time with no segment open
+        correction_write_set(1);
+        correction_compare("second set written");
+        for (int s = 0; s < 4; s++) begin
+            correction_check(1'b1, s, 8, 32'd1, "swap write");
+            for (int field = 0; field < 8; field++)
+                map_active[s][field] = map_next[s][field];
+            correction_compare($sformatf("swap of slice %0d made at once", s));
+        end
+        $display("correction registers: %0d errors, acknowledge delay %0d clocks", readback_errors,
+                 correction_ack_clocks);
+        errors += readback_errors;
 
         $display("latency lut_code to y: %0d clocks", y_latency);
         for (int i = 3; i < 13; i++)
