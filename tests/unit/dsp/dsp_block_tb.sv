@@ -66,8 +66,9 @@ module dsp_block_tb;
                     $display("error: slice %0d filter coefficients differ from the active set at %0t", s, $time);
                 copy_errors++;
             end
+            // the upper bits are unknown in a four-state simulator until the reset reaches them
             if (dut.correction.offset_merge[16*s +: 16] !== dut.correction.read_picks[s].active_copy[0][15:0]
-                || dut.correction.read_picks[s].active_copy[0][17:16] !== 2'd0) begin
+                || (rst === 1'b0 && dut.correction.read_picks[s].active_copy[0][17:16] !== 2'd0)) begin
                 if (copy_errors < 4)
                     $display("error: merge offsets differ from the active set at %0t", $time);
                 copy_errors++;
