@@ -487,12 +487,11 @@ Function and verification
        restarts the numbering, and nothing flushes the cascade on a REALIGN. The committed
        cases realign before the first numbering starts. Not diagnosed further.
    * - F43
-     - The register-bus fabric table of the host port section and the correction
-       registers of the DSP block give the correction windows an acknowledge delay of 1
-       clock. The unit answers every access in 4 clocks on commit 1f63b0e, within the bus
-       limit of 64 clocks, and has not answered in 1 since commit d0027d1. The DSP test
-       prints the delay that it measured and requires the same delay on every correction
-       access, but does not compare it with the table until the two agree.
+     - Fixed. The register-bus fabric table of the host port section and the correction
+       registers of the DSP block gave the correction windows an acknowledge delay of 1
+       clock, while the unit has answered in 4 clocks since commit 1f63b0e (and not in 1
+       since commit d0027d1). Both now give 4, and the DSP test fails on any correction
+       access that takes another number of clocks.
 
 Budgets and interfaces
 ----------------------

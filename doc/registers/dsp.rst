@@ -215,7 +215,7 @@ registers once for each queue, and its window controls once for each block RAM. 
 queue keeps one read-pair bit for each consumer. Correction OFFSET and COEFFICIENT writes
 go through a registered strobe, one for each register, with a copy of the write data for
 each slice, and land in the next set a clock after the acknowledge. Their reads, errors
-and acknowledge delay of 1 are those of the other correction registers.
+and acknowledge delay of 4 are those of the other correction registers.
 ``make dsp-ooc`` fails when synthesis has merged or dropped one of the block's
 replicated registers.
 

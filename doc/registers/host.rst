@@ -258,7 +258,7 @@ port.
    * - 7 to 10
      - 0x002000 + 0x100·s
      - slice correction s
-     - 1
+     - 4
    * - 11
      - 0x003000
      - cascade

@@ -243,6 +243,8 @@ module dsp_block_tb;
         return field == 0 ? word & 32'h0000_FFFF : word & 32'h0003_FFFF;
     endfunction
 
+    localparam int CORRECTION_ACK_CLOCKS = 4;
+
     task automatic correction_check(input bit write, input int slice, input int offset, input logic [31:0] data,
                                     input string step);
         logic [31:0] rdata;
@@ -263,10 +265,10 @@ module dsp_block_tb;
             readback_errors++;
         end
 
-        // every correction access takes the same number of clocks, within the bus limit
+        // every correction access takes the fabric table's acknowledge delay
         if (correction_ack_clocks < 0)
             correction_ack_clocks = rb_clocks;
-        if (rb_clocks != correction_ack_clocks || rb_clocks < 1 || rb_clocks > 64) begin
+        if (rb_clocks != correction_ack_clocks || rb_clocks != CORRECTION_ACK_CLOCKS) begin
             if (readback_errors < 8)
                 $display("error: correction acknowledge delay %0d clocks at slice %0d offset %h (%s), %0d before",
                          rb_clocks, slice, 8'(offset), step, correction_ack_clocks);
