@@ -242,8 +242,8 @@ and does not fail CI. The results of each set are given in the known issues list
      - full
      - written
    * - ``crc_repeat``
-     - Stage CRCs over several windows of a periodic pattern. Every window gives the
-       model's signature.
+     - Stage CRCs over several windows of a 1,000-slot periodic pattern, with CRC_PERIOD
+       two tick periods (32,000 samples). Every window gives the model's signature.
      - C5
      - full
      - written

@@ -163,6 +163,26 @@ disarm reaches the stages, in the clock of the acknowledge. A stage decides on a
 two clocks after the arm at the earliest, so a window that opens right after an arm uses
 the new settings.
 
+In production test the host compares the signature of every window with that of a good
+board, so each window must see the same samples. The settings for that are:
+
+* CRC_PERIOD is a multiple of the tick period in full-rate samples (16,000 for the
+  20 µs tick of the testbench). The capture signature covers the marker bit, and the
+  markers of tick and check launches fall at the same places in each tick period only
+  while the tick is steady.
+* CRC_PERIOD is a multiple of the test pattern's period.
+* CRC_PERIOD is a multiple of R, and of 2·R when the SDRAM stream is compared, because
+  each of its words holds two outputs.
+* Every window ends, and its stage is free again, before the next start. At the
+  cascade a window spans CRC_LENGTH·R full-rate samples.
+* The stages are armed before CRC_START. A start that has passed at the arm opens its
+  window on the next sample, at whatever phase the stream has.
+
+For a signature that also agrees between boards, CRC_START is a common multiple of R and
+the pattern's period, with the pattern's phase referred to the marker. Where the check
+launches fall can depend on D, so the capture signature agrees between boards only where
+D is the same.
+
 A full-rate stage clears the lanes ahead of the window's first sample in its opening
 clock. Its first value is the all-ones preset moved back over the cleared lanes, one of
 eight constants. It also clears the lanes after the window's last sample in the closing

@@ -49,7 +49,8 @@ def dc_codes(count, slice_index, seed, level=0, noise=1):
 
 def periodic_codes(count, slice_index, seed, period=1024):
     """Tone stimulus repeating every period slots, so every stage stream repeats."""
-    base = tone_codes(period, slice_index, seed, frequencies=(37 / 4096, 5 / 4096))
+    samples = 4 * period
+    base = tone_codes(period, slice_index, seed, frequencies=(37 / samples, 5 / samples))
     return base[np.arange(count) % period]
 
 

@@ -1282,14 +1282,23 @@ class MemoryCrc(Case):
 
 
 class CrcRepeat(Case):
-    """Second review case 5: stage CRCs over a periodic pattern repeat window after window."""
+    """Second review case 5: stage CRCs over a periodic pattern repeat window after window.
+
+    The capture signature covers the marker bit, so the window period is two tick
+    periods and the pattern of 1,000 slots (4,000 samples) divides it, as the stage CRC
+    registers of the interface chapter require.
+    """
     group = "full"
     signal = "periodic"
     ratio = 16
     records = 0
     crc_start = 16384
     crc_length = 1024
-    crc_period = 32768
+    crc_period = 2 * round(TICK_NS * SAMPLES_PER_US / 1000)
+    pattern_slots = 1000
+
+    def codes(self):
+        return [make_stimulus.periodic_codes(self.slots, s, self.seed, period=self.pattern_slots) for s in range(4)]
 
     def script(self, commands):
         self.bring_up(commands)
