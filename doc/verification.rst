@@ -63,6 +63,10 @@ Some of their checks are exact where a looser one would pass a planted fault:
   clock of the segment is compared with the model under the old and under the new set,
   and all of them must match the set that the swap rule gives, as must the outputs and
   the readback of SWAP and the active set.
+* The DSP test closes one segment with a realign pulse in place of the flush command, with
+  the timestamps restarted below those of the segment before at the same ratio. The
+  segment must close within 20 clocks, the held swap must be made, and the next
+  segment's outputs and SEGMENT_TS must equal the model's.
 
 * The stage CRC test writes CRC_START, CRC_PERIOD and LENGTH with the acknowledge in a
   chosen clock of the stream, such as the clock before a window opens, arms again while
@@ -73,8 +77,8 @@ Some of their checks are exact where a looser one would pass a planted fault:
 Each of these checks has a planted fault that only it catches: ``calibrating`` held one
 clock past the end of parking and SYNC launched only at ticks (``capture-unit-mutant``),
 request words committed one clock early (``host-mutants``), an output stage that lets
-outputs through a fault's flush, and a swap made while a valid input clock is still in the
-merge's input registers (both ``dsp-mutants``). The simulation checks inside the capture
+outputs through a fault's flush, a swap made while a valid input clock is still in the
+merge's input registers, and a realign that does not flush (all ``dsp-mutants``). The simulation checks inside the capture
 reader and the training each fail on a planted fault of their own in
 ``capture-assert-mutant``. To reach the reader's level guard, the capture test stops slice
 0's clock for 300 ns while its reader streams unaligned. The stage CRC cases with events are shown failing in
@@ -105,6 +109,12 @@ and does not fail CI. The results of each set are given in the known issues list
    * - ``r8``, ``r16``, ``r4096``
      - Short records at R = 8, 16 and 4,096, equal to the model's.
      - data path
+     - short
+     - written
+   * - ``late_realign``
+     - The bring-up REALIGN a tick after the numbering began. FLUSH_COUNT rises by one
+       across it, and the stage CRCs, armed after it, equal the model's at R = 16.
+     - flush
      - short
      - written
    * - ``ratio_change``

@@ -37,12 +37,13 @@ dsp-test-icarus: $(DSP_BUILD)/vectors_short/expected.txt
 # a window store read that meets its own write, a copy of the active set that differs
 # from the readback copy, a queue read pointer copy that differs from its siblings,
 # an output stage that lets outputs through a fault's flush, a swap made while a valid
-# clock is in the merge input registers, and a corrupted expected value
+# clock is in the merge input registers, a realign that does not flush, and a corrupted
+# expected value
 DSP_MUTANT = $(DSP_BUILD)/mutant
 dsp-mutants: $(DSP_BUILD)/vectors_short/expected.txt
 	rm -rf $(DSP_MUTANT)
-	for mutant in rounding phase collision copies replica leak swap vectors; do mkdir -p $(DSP_MUTANT)/$$mutant; done
-	for mutant in rounding phase collision copies replica leak swap; do cp $(DSP_SOURCES) $(DSP_MUTANT)/$$mutant/; done
+	for mutant in rounding phase collision copies replica leak swap realign vectors; do mkdir -p $(DSP_MUTANT)/$$mutant; done
+	for mutant in rounding phase collision copies replica leak swap realign; do cp $(DSP_SOURCES) $(DSP_MUTANT)/$$mutant/; done
 	sed -i 's/36.d1 << 17;/36'"'"'d1 << 16;/' $(DSP_MUTANT)/rounding/dsp_halfband_mac.sv
 	! cmp -s rtl/dsp/dsp_halfband_mac.sv $(DSP_MUTANT)/rounding/dsp_halfband_mac.sv
 	sed -i 's/push_tag\[STAGE - 1\];/!push_tag[STAGE - 1];/' $(DSP_MUTANT)/phase/dsp_pair_queue.sv
@@ -61,13 +62,15 @@ dsp-mutants: $(DSP_BUILD)/vectors_short/expected.txt
 	test $$(diff rtl/dsp/dsp_cascade.sv $(DSP_MUTANT)/leak/dsp_cascade.sv | grep -c '^>') -eq 3
 	sed -i 's/&& swap_allowed;/\&\& swap_allowed_next;/' $(DSP_MUTANT)/swap/dsp_correction.sv
 	! cmp -s rtl/dsp/dsp_correction.sv $(DSP_MUTANT)/swap/dsp_correction.sv
+	sed -i 's/ || realign_flush;$$/;/' $(DSP_MUTANT)/realign/dsp_cascade.sv
+	! cmp -s rtl/dsp/dsp_cascade.sv $(DSP_MUTANT)/realign/dsp_cascade.sv
 	cp $(DSP_BUILD)/vectors_short/stimulus.txt $(DSP_MUTANT)/vectors/
 	$(PYTHON) -c "import sys; lines = open(sys.argv[1]).read().split('\n'); \
 	    index, value = lines[19].split(); lines[19] = index + ' %x' % (int(value, 16) ^ 1); \
 	    open(sys.argv[2], 'w').write('\n'.join(lines))" \
 	    $(DSP_BUILD)/vectors_short/expected.txt $(DSP_MUTANT)/vectors/expected.txt
 	! cmp -s $(DSP_BUILD)/vectors_short/expected.txt $(DSP_MUTANT)/vectors/expected.txt
-	for mutant in rounding phase collision copies replica leak swap; do \
+	for mutant in rounding phase collision copies replica leak swap realign; do \
 	    $(DSP_VERILATOR) -Mdir $(DSP_MUTANT)/$$mutant/obj $(DSP_TB) $(DSP_PRIMITIVES) \
 	        $(DSP_MUTANT)/$$mutant/*.sv > $(DSP_MUTANT)/$$mutant.build.log 2>&1 || exit 1; \
 	    $(DSP_MUTANT)/$$mutant/obj/Vdsp_block_tb +vectors=$(DSP_BUILD)/vectors_short \
@@ -79,10 +82,11 @@ dsp-mutants: $(DSP_BUILD)/vectors_short/expected.txt
 	grep -q 'queue [0-9] register copies differ' $(DSP_MUTANT)/replica.log
 	grep -q 'survivors differ from the fault rule' $(DSP_MUTANT)/leak.log
 	grep -q '[1-9][0-9]* of neither' $(DSP_MUTANT)/swap.log
+	grep -q 'still open 20 clocks after a realign' $(DSP_MUTANT)/realign.log
 	$(DSP_VERILATOR) -Mdir $(DSP_MUTANT)/good $(DSP_TB) $(DSP_SIM_SOURCES) > $(DSP_MUTANT)/good.build.log 2>&1
 	-$(DSP_MUTANT)/good/Vdsp_block_tb +vectors=$(DSP_MUTANT)/vectors > $(DSP_MUTANT)/vectors.log 2>&1
 	grep -q '^FAIL' $(DSP_MUTANT)/vectors.log
-	@echo "dsp-mutants: all eight mutants failed the testbench"
+	@echo "dsp-mutants: all nine mutants failed the testbench"
 
 # out-of-context timing at 133 MHz, each unit with both placers; run with make -j2. The
 # summary also fails when synthesis has merged or dropped a replicated register of the block.

@@ -61,7 +61,9 @@ after lane s of clock c_launch + D. A reader that holds the marker early stops r
 until that clock. One that sees it later than that clock reports LATE and tries again at
 the next launch. The first marker clock after D is measured gets timestamp TS_PRESET (low
 12 bits zero) on lane 0, and from then on every DSP clock adds 8. D is kept until a DSP
-reset or REALIGN, so a slice that rejoins keeps the numbering.
+reset or REALIGN, so a slice that rejoins keeps the numbering. A REALIGN that ends a
+running numbering also asserts the realign output for one clock, together with the last
+valid clock of the old numbering, and the DSP block flushes the cascade on it.
 
 Every signal between a slice and the middle of the unit is registered at both ends. The
 readers' outputs are registered in the slice and again in the middle, and the aligned

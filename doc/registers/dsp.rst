@@ -87,6 +87,10 @@ The block (``dsp_block``) runs on clk_dsp and is reset by rst_dsp.
      - in
      - 4
      - Slice faults from capture, one bit a slice. Any bit holds the cascade in flush.
+   * - realign
+     - in
+     - 1
+     - One-clock pulse from capture when a REALIGN ends the numbering.
    * - y_data, y_valid, y_ts
      - out
      - 136, 1, 64
@@ -118,10 +122,14 @@ before. A flush discards every sample in the block, including those in flight, s
 sample from before the flush is used after it.
 
 A flush is caused by a reset of the DSP domain, a write of a new ratio, a write of 1 to
-CONTROL bit 0, and any slice fault. A flush written over the register bus takes effect
-two clocks after the write is acknowledged. The cascade stays in flush for as long as a
-fault input is asserted. The ratio in effect changes only at a flush, so the engine's RAM
-addressing never changes under a live stream.
+CONTROL bit 0, any slice fault, and a REALIGN that ends the numbering. A flush written
+over the register bus takes effect two clocks after the write is acknowledged. The
+cascade stays in flush for as long as a fault input is asserted, and for 16 clocks from
+the clock after a realign pulse. The last samples of the old numbering reach the block
+through the lookup up to 3 clocks after the pulse, and the new numbering starts more
+than 500 clocks after it, because D is measured again first. A segment therefore never
+holds samples of two numberings. The ratio in effect changes only at a flush, so the
+engine's RAM addressing never changes under a live stream.
 
 Each stage input queue starts on the first valid sample of the segment at that stage. A
 sample of odd index is paired with an invalid even sample, so every stage keeps the
@@ -340,6 +348,7 @@ Word address 0x003000 + offset.
      - FLUSH_COUNT
      - R
      - 0
-     - Flushes since the DSP reset. A fault held over many clocks counts once.
+     - Flushes since the DSP reset. A fault held over many clocks counts once, and so
+       does a realign.
 
 The engine queue overrun bit must never be set. It is there for production test.

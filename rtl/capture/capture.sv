@@ -27,6 +27,7 @@ module capture #(
     output logic [63:0]        cap_ts,
     output logic               fault,
     output logic [3:0]         fault_slices,
+    output logic               realign,
     output logic [63:0]        good_ts,
     output logic [3:0]         slice_hold,
     output logic [3:0]         slice_aligned,
@@ -587,6 +588,7 @@ module capture #(
             cap_ts        <= '0;
             fault         <= 1'b0;
             fault_slices  <= '0;
+            realign       <= 1'b0;
             slice_aligned <= '0;
         end else begin
             cap_word      <= stream_pair;
@@ -594,6 +596,7 @@ module capture #(
             cap_ts        <= (numbering || number_start) ? current_ts : 64'd0;
             fault         <= numbering && !all_valid;
             fault_slices  <= numbering ? ~stream_valid : 4'h0;
+            realign       <= stream_realign && (numbering || number_start);
             slice_aligned <= slice_running;
         end
     end

@@ -6,6 +6,7 @@ module dsp_block (
     input  logic [3:0]       lut_valid,
     input  logic [63:0]      lut_ts,
     input  logic [3:0]       fault,
+    input  logic             realign,
 
     output logic [8*17-1:0]  y_data,
     output logic             y_valid,
@@ -70,6 +71,7 @@ module dsp_block (
         .x_valid           (x_valid),
         .x_ts              (x_ts),
         .fault             (fault),
+        .realign           (realign),
         .y_data            (y_data),
         .y_valid           (y_valid),
         .y_ts              (y_ts),

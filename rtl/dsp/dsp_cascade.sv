@@ -5,6 +5,7 @@ module dsp_cascade (
     input  logic             x_valid,
     input  logic [63:0]      x_ts,
     input  logic [3:0]       fault,
+    input  logic             realign,
 
     input  logic [8*17-1:0]  y_data,
     input  logic             y_valid,
@@ -85,11 +86,30 @@ module dsp_cascade (
         end
     end
 
+    // A realign holds the flush for 16 clocks, because the old numbering's last samples
+    // reach the block through the lookup up to 3 clocks after the pulse. The new
+    // numbering starts more than 500 clocks later.
+    logic [3:0] realign_count;
+    logic       realign_flush;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            realign_count <= '0;
+            realign_flush <= 1'b0;
+        end else begin
+            if (realign)
+                realign_count <= 4'd15;
+            else if (realign_count != 4'd0)
+                realign_count <= realign_count - 4'd1;
+            realign_flush <= realign || realign_count != 4'd0;
+        end
+    end
+
     // flush and segment, a fault holds the cascade in flush
     logic flush_segment;
     logic segment_open_next;
 
-    assign flush_next = reset || flush_request || (|fault);
+    assign flush_next = reset || flush_request || (|fault) || realign_flush;
 
     always_comb begin
         segment_open_next = segment_open;
@@ -121,7 +141,7 @@ module dsp_cascade (
                 ratio_log2 <= ratio_next;
             else if (x_valid && !segment_open)
                 segment_ts <= x_ts;
-            if ((flush_request || (|fault)) && !flush_segment)
+            if ((flush_request || (|fault) || realign_flush) && !flush_segment)
                 flush_count <= flush_count + 32'd1;
         end
     end

@@ -370,6 +370,7 @@ module ellesmere_top #(
     logic            cap_valid;
     logic [63:0]     cap_ts;
     logic [3:0]      fault_slices;
+    logic            realign;
     logic [63:0]     good_ts;
     logic [3:0]      slice_hold;
     logic [3:0]      slice_aligned;
@@ -430,6 +431,7 @@ module ellesmere_top #(
         .cap_ts              (cap_ts),
         .fault               (),
         .fault_slices        (fault_slices),
+        .realign             (realign),
         .good_ts             (good_ts),
         .slice_hold          (slice_hold),
         .slice_aligned       (slice_aligned),
@@ -637,6 +639,7 @@ module ellesmere_top #(
         .lut_valid           (lut_valid),
         .lut_ts              (lut_ts[63:0]),
         .fault               (fault_slices),
+        .realign             (realign),
         .y_data              (y_data),
         .y_valid             (y_valid),
         .y_ts                (y_ts),

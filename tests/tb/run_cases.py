@@ -244,6 +244,45 @@ class StageCrcs(Case):
         self.finish(commands)
 
 
+class LateRealign(StageCrcs):
+    """The bring-up REALIGN a tick after the numbering began, which restarts it.
+
+    The numbering restarts, so the REALIGN flushes the cascade once and the stage
+    signatures of the new numbering equal the model's. The windows are armed after the
+    REALIGN, because a start that passed in the old numbering would open at once.
+    """
+    crc_start = 8192
+
+    def align(self, commands):
+        reg.sync_offsets(commands)
+        for s in range(4):
+            commands.poll(reg.capture(s, reg.CAP_STATUS), reg.CAP_ALIGNED, reg.CAP_ALIGNED, 4 * TICK_NS)
+        commands.mark("first_numbering")
+        commands.wait(TICK_NS)
+        commands.read(reg.CASCADE_FLUSH_COUNT)
+        commands.write(reg.capture(0, reg.CAP_COMMAND), reg.CAP_REALIGN)
+        commands.mark("realign")
+        reg.set_crc_windows(commands, self.ts_preset + self.crc_start, self.crc_length, 0)
+        for s in range(4):
+            commands.poll(reg.capture(s, reg.CAP_STATUS), reg.CAP_ALIGNED, reg.CAP_ALIGNED, 4 * TICK_NS)
+        commands.mark("aligned")
+        commands.read(reg.CASCADE_FLUSH_COUNT)
+        commands.mark("ready")
+
+    def finish(self, commands):
+        commands.wait(40000)
+        reg.read_crcs(commands)
+
+    def extra_checks(self, run):
+        counts = [int(f[4], 16) for f in checks.read_log(run.out / "tb.log")
+                  if f[0] == "read" and int(f[2], 16) == reg.CASCADE_FLUSH_COUNT and int(f[3], 16) == 0]
+        if len(counts) != 2:
+            return [f"FLUSH_COUNT read {len(counts)} times without error, not twice"]
+        if counts[1] - counts[0] != 1:
+            return [f"FLUSH_COUNT went from {counts[0]} to {counts[1]} across the REALIGN, not up by one"]
+        return []
+
+
 class Corrected(StageCrcs):
     """Per-slice offsets and correction coefficients from the model's interleave case."""
     ratio = 8
@@ -1726,6 +1765,7 @@ class ReadoutHalfOpen(ReadoutAfterStop):
 CASES = {
     "stage_crcs": StageCrcs,
     "corrected": Corrected,
+    "late_realign": LateRealign,
     "r8": ShortR8,
     "r16": ShortR16,
     "r4096": ShortR4096,
@@ -1780,7 +1820,8 @@ CASES = {
 SETS = {
     "short": ["stage_crcs", "corrected", "r8", "r16", "r4096", "ratio_change", "phase_a", "phase_b", "overrange",
               "short_stalls", "short_stall_bursts", "short_clock_stop", "short_slip", "short_train_fail",
-              "short_reset_slice", "short_reset_dsp", "short_reset_usb", "short_reset_memory", "short_drift"],
+              "short_reset_slice", "short_reset_dsp", "short_reset_usb", "short_reset_memory", "short_drift",
+              "late_realign"],
     "full": ["clock_stop_300ns", "clock_stop_2us", "short_stop_20ns", "timestamp_wrap", "usb_stop",
              "usb_short_stalls", "memory_reset", "external_trigger", "sync_window", "slip", "histogram", "crc_repeat",
              "reset_memory", "reset_usb", "reset_slice", "reset_dsp", "range_change_trigger",

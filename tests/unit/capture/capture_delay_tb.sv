@@ -103,6 +103,7 @@ module capture_delay_tb;
         .cap_ts              (),
         .fault               (),
         .fault_slices        (),
+        .realign             (),
         .good_ts             (),
         .slice_hold          (),
         .slice_aligned       (),

@@ -149,6 +149,7 @@ module capture_tb;
         .cap_ts              (cap_ts),
         .fault               (fault),
         .fault_slices        (fault_slices),
+        .realign             (),
         .good_ts             (good_ts),
         .slice_hold          (),
         .slice_aligned       (),

@@ -8,6 +8,7 @@ module dsp_block_tb;
     logic [3:0]       lut_valid = '0;
     logic [63:0]      lut_ts = 64'h0000_0000_FFFF_0000;
     logic [3:0]       fault = '0;
+    logic             realign = 1'b0;
     logic [8*17-1:0]  y_data;
     logic             y_valid;
     logic [63:0]      y_ts;
@@ -39,8 +40,9 @@ module dsp_block_tb;
 
     always #5 clk = ~clk;
 
+    // a realign restarts the numbering at the first timestamp
     always @(posedge clk)
-        lut_ts <= lut_ts + 64'd8;
+        lut_ts <= realign ? 64'h0000_0000_FFFF_0000 : lut_ts + 64'd8;
 
     int errors = 0;
     int checks = 0;
@@ -449,8 +451,21 @@ module dsp_block_tb;
                 void'($fscanf(stimulus_file, "%h", header[i]));
             ratio_log2 = int'(header[0]);
 
-            // coefficients while no segment is open, then the ratio
-            rb_write(1'b1, 16'h0001, 32'd1);
+            // coefficients while no segment is open, then the ratio. A realign segment
+            // closes the open segment by a realign pulse in place of the flush command.
+            if (header[5] == 2) begin
+                @(negedge clk);
+                realign <= 1'b1;
+                @(negedge clk);
+                realign <= 1'b0;
+                repeat (20) @(negedge clk);
+                checks++;
+                if (segment_open) begin
+                    $display("error: segment still open 20 clocks after a realign before segment %0d", segment);
+                    errors++;
+                end
+            end else
+                rb_write(1'b1, 16'h0001, 32'd1);
             repeat (2) @(negedge clk);
             if (segment > 0) begin
                 // the swap held over from the last segment took effect at this flush
@@ -525,7 +540,7 @@ module dsp_block_tb;
             expected_next = 0;
             matched       = 0;
             support       = int'(support_read);
-            subset_mode   = header[5] != 0;
+            subset_mode   = header[5] == 1;
 
             swap_ts = header[1] + 64'(8*longint'(swap_clock));
             if (lut_ts > header[1] || (swap_case && lut_ts + 64'd8 >= swap_ts)) begin
@@ -548,9 +563,9 @@ module dsp_block_tb;
                     @(negedge clk);
                 lut_code  <= {words[3], words[2], words[1], words[0]};
                 lut_valid <= valid_flag != 0 ? 4'hF : 4'h0;
-                if (header[5] != 0 && clock == int'(header[4]))
+                if (header[5] == 1 && clock == int'(header[4]))
                     fault <= 4'b0100;
-                if (header[5] != 0 && clock == int'(header[4]) + 20)
+                if (header[5] == 1 && clock == int'(header[4]) + 20)
                     fault <= 4'b0000;
             end
             @(negedge clk);
@@ -647,9 +662,12 @@ module dsp_block_tb;
                 $display("segment %0d ratio %0d: %0d of %0d outputs matched, swap of slice %0d at clock %0d %s",
                          segment, 1 << ratio_log2, matched, expected_index.size(), swap_slice, swap_clock,
                          swap_held ? "held" : "made");
+            else if (subset_mode)
+                $display("segment %0d ratio %0d: %0d of %0d outputs matched (fault, partial)", segment,
+                         1 << ratio_log2, matched, expected_index.size());
             else
                 $display("segment %0d ratio %0d: %0d of %0d outputs matched%s", segment, 1 << ratio_log2,
-                         matched, expected_index.size(), subset_mode ? " (fault, partial)" : "");
+                         matched, expected_index.size(), header[5] == 2 ? " after a realign" : "");
             segment++;
         end
 

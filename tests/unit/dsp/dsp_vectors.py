@@ -13,6 +13,7 @@ from ellesmere import cascade, correct  # noqa: E402
 
 TS_FIRST = 0x0000_0000_FFFF_0000
 LUT_TO_X = 3
+REWIND_CLOCKS = 1000
 
 # (write clock, slice) of the swap segments, the clock counted from the first valid
 # lut_code clock of the segment; a write up to that clock applies to the segment
@@ -93,10 +94,10 @@ def main():
     plan = [(3, 300, "random", None)]
     plan += [(log2, max(6, int(400 >> (log2 - 3))), "random", None) for log2 in range(4, 13)]
     plan += [(5, 60, "gap", None), (3, 200, "large", None), (6, 40, "large", None), (4, 80, "fault", None),
-             (8, 12, "random", None)]
+             (8, 12, "random", None), (8, 12, "realign", None)]
     if args.short:
         plan = [(3, 60, "random", None), (4, 40, "gap", None), (6, 12, "large", None), (4, 160, "fault", None),
-                (3, 40, "random", None)]
+                (3, 40, "random", None), (3, 40, "realign", None)]
     plan += [(3, 20, "swap", swap) for swap in SWAPS]
 
     stimulus = []
@@ -106,7 +107,11 @@ def main():
         ratio = 1 << log2
         reach_clocks = cascade.support(ratio) // 8 + 2
         clocks = int(2 * reach_clocks + max(8, wanted * args.scale) * ratio // 8 + 4)
-        # every segment starts at a different decimation phase
+        # every segment starts at a different decimation phase, and a realign restarts the
+        # numbering below the segment before it, with the same ratio so that only the
+        # realign can flush
+        if kind == "realign":
+            start = TS_FIRST + 8 * REWIND_CLOCKS
         start += 8 * int(rng.integers(0, 512))
         offsets = rng.integers(-600, 601, size=4)
         coefs = random_coefficients(rng, 2500)
@@ -141,7 +146,7 @@ def main():
             y_rows = [(ts, old + new) for (ts, old), (_, new) in zip(y_old, y_new)]
         drain = reach_clocks + 4 * ratio // 8 + 300
 
-        header = [log2, start, clocks, drain, fault_clock, 1 if kind == "fault" else 0]
+        header = [log2, start, clocks, drain, fault_clock, {"fault": 1, "realign": 2}.get(kind, 0)]
         header += [int(v) & 0xFFFF for v in offsets]
         header += [int(v) & 0x3FFFF for v in coefs.reshape(-1)]
         header += [1 if swap else 0, swap_clock & 0xFFFF_FFFF, swap_slice, next_offset & 0xFFFF]
