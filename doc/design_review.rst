@@ -225,6 +225,6 @@ below run in ``make test``.
      - pass
    * - C5
      - ``crc_repeat``, stage CRC unit test
-     - the unit test passes with two listed misses (F12); ``crc_repeat`` is a listed miss:
-       the capture signature changes between windows because check launches move the
-       markers within a window period that is not a multiple of the tick (known issues F1)
+     - the unit test passes with two listed misses (F12); ``crc_repeat`` passes on commit
+       6a2f3ae with CRC_PERIOD two tick periods, as the stage CRC registers now require
+       (known issues F1)

@@ -105,12 +105,14 @@ Function and verification
        (capture register chapter, Alignment and numbering). ``suspect_in_ring`` stopped the
        converter too late for any record to lie beyond good_ts (F41). On commit 3ac8361
        ``slip``, ``sync_window`` and ``suspect_in_ring`` pass, run one by one; the whole
-       set was not run again. ``crc_repeat`` still fails and is now a listed miss: the
-       capture signature covers the marker bit, and check launches put markers at
-       different places in each window when the window period (32,768 samples) is not a
-       multiple of the tick period. A copy of the case with a period of two tick periods
-       and a stimulus that divides it passed, but it was not merged. The specification's
-       production-test rule should require CRC_PERIOD to be a multiple of the tick period.
+       set was not run again. ``crc_repeat`` failed because the capture signature covers
+       the marker bit, and check launches put markers at different places in each window
+       when the window period (32,768 samples) is not a multiple of the tick period
+       (16,000 samples in the testbench). The stage CRC registers now require CRC_PERIOD
+       to be a multiple of the tick period and of the pattern period, and the case uses
+       32,000 samples and a pattern of 1,000 slots. On commit 6a2f3ae it passes
+       (``run_cases.py --case crc_repeat``, capture windows 2 and then 3, cascade 1 and
+       then 2, equal signatures), again on commit 7be9fe7, and its listed miss is removed.
        The long cases are not in CI. Earlier testbench faults that were corrected, each
        against the specification's section: the SYNC lines shared one inertial delay, the
        bridge clock stop came before readout began, the reset cases armed before the slice
@@ -480,12 +482,21 @@ Function and verification
        launch before a tick closer to the record's end makes the case report that the
        flag was not exercised.
    * - F42
-     - In a copy of ``crc_repeat`` whose bring-up REALIGN came a full tick period after
-       streaming began, the cascade stage CRC at R = 16 never opened a window, while the
-       three full-rate stages matched the model. The DSP registers read SEGMENT_TS 0x100000
-       and FLUSH_COUNT 1, so the cascade segment stayed open across the REALIGN that
-       restarts the numbering, and nothing flushes the cascade on a REALIGN. The committed
-       cases realign before the first numbering starts. Not diagnosed further.
+     - Fixed. In a copy of ``crc_repeat`` whose bring-up REALIGN came a full tick period
+       after streaming began, the cascade stage CRC at R = 16 never opened a window
+       (SEGMENT_TS 0x100000, FLUSH_COUNT 1), because nothing flushed the cascade on the
+       REALIGN that restarts the numbering. Since commit 7be9fe7 a REALIGN that ends the
+       numbering sends a one-clock realign pulse to the DSP block, which holds the flush
+       for 16 clocks (DSP block, Segments and flush). ``late_realign`` (short set)
+       realigns a tick into the numbering and requires FLUSH_COUNT to rise by one and the
+       stage CRCs to equal the model's. It fails on the RTL of commit 1f63b0e (cascade
+       window never closed, FLUSH_COUNT 1 to 1) and passes on commit 7be9fe7, as does the
+       rest of ``make tb-sim`` (20 cases). The DSP unit test closes a segment with a
+       realign, and the ``realign`` entry of ``dsp-mutants`` fails it. The stage CRC unit
+       takes no REALIGN (read from the RTL, not simulated), so a window open at a
+       REALIGN would go on with samples of the new numbering, and the host arms the
+       windows again after a REALIGN. Whole-image synthesis and place and route have not
+       been run on the change.
 
 Budgets and interfaces
 ----------------------
