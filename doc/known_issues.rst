@@ -495,8 +495,12 @@ Function and verification
        realign, and the ``realign`` entry of ``dsp-mutants`` fails it. The stage CRC unit
        takes no REALIGN (read from the RTL, not simulated), so a window open at a
        REALIGN would go on with samples of the new numbering, and the host arms the
-       windows again after a REALIGN. Whole-image synthesis and place and route have not
-       been run on the change.
+       windows again after a REALIGN. The image synthesizes and packs on commit 7be9fe7
+       (``make rtl-synth rtl-pack``, 51,191 TRELLIS_COMB and 50,382 TRELLIS_FF), and the
+       DSP block alone reaches 153.96 MHz out of context (heap, seed 1) on a path away
+       from the flush. Whole-image place and route has not been run on it, so the route
+       from the capture unit's realign register to the cascade is not timed
+       (``runs/2026-12-21-j-realign-flush``).
 
 Budgets and interfaces
 ----------------------
