@@ -117,9 +117,14 @@ def run(args):
             lines = handle.read().split("\n")
         number = int(row["line"])
         if number > len(lines) or lines[number - 1] != row["original"]:
-            print(f"{row['id']}: line {row['file']}:{number} has changed; the row cannot run")
-            missed += 1
-            continue
+            # a line moved by edits above it is found by its text, if that is unique
+            matches = [index + 1 for index, text in enumerate(lines) if text == row["original"]]
+            if len(matches) != 1:
+                print(f"{row['id']}: line {row['file']}:{number} has changed; the row cannot run")
+                missed += 1
+                continue
+            print(f"{row['id']}: line {row['file']}:{number} has moved to line {matches[0]}")
+            number = matches[0]
         copy = os.path.join(work, row["id"])
         shutil.rmtree(copy, ignore_errors=True)
         shutil.copytree(root, copy, ignore=shutil.ignore_patterns("build", ".git", "__pycache__"))
