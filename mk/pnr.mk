@@ -14,7 +14,13 @@ RELEASE_TARGETS += pnr-seeds
 # release runs, no allow-fail option
 pnr: $(PNR_DIR)/seed$(PNR_SEED)/summary.md
 
-pnr-seeds: $(foreach seed,$(PNR_SEEDS),$(PNR_DIR)/seed$(seed)/summary.md)
+# Every seed runs to its end, and each is reported. The release needs every clock, hold
+# and crossing met on the committed seed and on at least one other.
+pnr-seeds: rtl-synth
+	-$(MAKE) --no-print-directory -k $(foreach seed,$(PNR_SEEDS),$(PNR_DIR)/seed$(seed)/summary.md)
+	$(PYTHON) scripts/pnr_release.py --committed $(PNR_DIR)/seed$(PNR_SEED) \
+	    $(foreach seed,$(filter-out $(PNR_SEED),$(PNR_SEEDS)),$(PNR_DIR)/seed$(seed)) > $(PNR_DIR)/release.md; \
+	    status=$$?; cat $(PNR_DIR)/release.md; exit $$status
 
 $(PNR_DIR)/seed%/summary.md: rtl-synth FORCE
 	$(PYTHON) scripts/stage.py --name pnr-seed$* \

@@ -287,3 +287,42 @@ def test_floorplan_fails_on_an_overfull_region():
         assert "regions too small: host TRELLIS_COMB 801/805" in str(error)
     else:
         raise AssertionError("an overfull region was not reported")
+
+
+def release_seed(tmp_path, name, missed=0, hold=0, over=0, summary=True, routed=True):
+    folder = tmp_path / name
+    folder.mkdir()
+    text = open(os.path.join(CASES, "routed.log")).read()
+    if not routed:
+        text = text.replace("Routing complete", "Routing stopped")
+    (folder / "nextpnr.log").write_text(text)
+    if summary:
+        (folder / "summary.md").write_text(f"## Clocks\n\nclocks missed: {missed}, hold violations: {hold}\n")
+        (folder / "crossings.md").write_text(f"| from | to |\n\ncrossings over their bound: {over}\n")
+    return str(folder)
+
+
+def test_release_passes_with_committed_and_one_other(tmp_path):
+    seeds = [release_seed(tmp_path, "seed1"), release_seed(tmp_path, "seed2", summary=False),
+             release_seed(tmp_path, "seed3", missed=1), release_seed(tmp_path, "seed4")]
+    result = run("pnr_release.py", "--committed", *seeds)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "other seeds met: 1 of 3" in result.stdout
+    assert "| seed2 | no | no summary" in result.stdout
+
+
+def test_release_fails_when_committed_seed_misses(tmp_path):
+    seeds = [release_seed(tmp_path, "seed1", hold=2), release_seed(tmp_path, "seed2"),
+             release_seed(tmp_path, "seed3")]
+    result = run("pnr_release.py", "--committed", *seeds)
+    assert result.returncode == 1
+    assert "committed seed met: no" in result.stdout
+
+
+def test_release_fails_when_no_other_seed_meets(tmp_path):
+    seeds = [release_seed(tmp_path, "seed1"), release_seed(tmp_path, "seed2", over=1),
+             release_seed(tmp_path, "seed3", routed=False), release_seed(tmp_path, "seed4", summary=False)]
+    result = run("pnr_release.py", "--committed", *seeds)
+    assert result.returncode == 1
+    assert "routing did not complete" in result.stdout
+    assert "other seeds met: 0 of 3" in result.stdout
