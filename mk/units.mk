@@ -58,7 +58,7 @@ MUTANT_crc_first_bits := rtl/misc/stage_crc_lanes.sv stage_crc_tb \
 MUTANT_spi_bit_order := rtl/misc/converter_spi.sv spi_tb \
     s/spi_mosi\[port\] <= shift_out\[FRAME-1\];/spi_mosi[port] <= shift_out[0];/
 MUTANT_crc_engine_stage := rtl/misc/stage_crc_lanes.sv stage_crc_tb \
-    s/!arm \&\& engine_closing;/!arm \&\& closing;/
+    s/!arm \&\& closing;/!arm \&\& late_closing;/
 MUTANT_crc_trailing_lanes := rtl/misc/stage_crc_lanes.sv stage_crc_tb \
     s/trailing <= ~(running ? end_lane_held : end_lane_open);/trailing <= '0;/
 MUTANT_crc_following_start := rtl/misc/stage_crc_serial.sv stage_crc_tb \

@@ -234,27 +234,49 @@ module stage_crc_lanes #(
         end
     end
 
-    // The lanes outside the window are cleared a clock after the decision, from
-    // registered flags, because the message register is spread over much of the die.
+    // The lanes outside the window are cleared two clocks after the decision. The
+    // decision terms are registered next to the decision, and the clear flags are formed
+    // from them in one LUT level, because the message register is spread over much of the die.
+    logic                 clear_ahead;
+    logic                 clear_after;
+    logic [LANES-1:0]     ahead_lanes;
+    logic [LANES-1:0]     after_lanes;
+    logic [BITS-1:0]      data_early;
+    logic                 early_open;
+    logic                 early_take;
+    logic                 early_closing;
+    logic [LANE_BITS-1:0] early_lane;
+    logic [LANE_BITS-1:0] trailing;
+
+    always_ff @(posedge clk) begin
+        clear_ahead   <= opening && same;
+        clear_after   <= ends_here;
+        ahead_lanes   <= ahead_same;
+        after_lanes   <= running ? after_held : after_open;
+        data_early    <= data_in;
+        early_open    <= opening;
+        early_lane    <= first_lane;
+        early_take    <= !rst && !arm && !disarm && take;
+        early_closing <= !rst && !arm && !disarm && take && ends_here;
+        if (take && ends_here)
+            trailing <= ~(running ? end_lane_held : end_lane_open);
+    end
+
     logic [BITS-1:0]      data_late;
     logic [LANES-1:0]     lane_clear;
     logic                 late_open;
     logic                 late_take;
     logic                 late_closing;
     logic [LANE_BITS-1:0] late_lane;
-    logic [LANE_BITS-1:0] trailing;
 
     always_ff @(posedge clk) begin
-        data_late <= data_in;
+        data_late <= data_early;
         for (int lane = 0; lane < LANES; lane++)
-            lane_clear[lane] <= (opening && same && ahead_same[lane]) ||
-                                (ends_here && (running ? after_held[lane] : after_open[lane]));
-        late_open    <= opening;
-        late_lane    <= first_lane;
-        late_take    <= !rst && !arm && !disarm && take;
-        late_closing <= !rst && !arm && !disarm && take && ends_here;
-        if (take && ends_here)
-            trailing <= ~(running ? end_lane_held : end_lane_open);
+            lane_clear[lane] <= (clear_ahead && ahead_lanes[lane]) || (clear_after && after_lanes[lane]);
+        late_open    <= early_open;
+        late_lane    <= early_lane;
+        late_take    <= !rst && !arm && early_take;
+        late_closing <= !rst && !arm && early_closing;
     end
 
     logic [BITS-1:0]      message;
@@ -282,8 +304,10 @@ module stage_crc_lanes #(
     logic                 engine_open;
     logic                 engine_take;
     logic [LANE_BITS-1:0] engine_lane;
+    logic                 engine_closing;
     logic [31:0]          data_term;
     logic [31:0]          state_term;
+    logic [31:0]          engine_next;
     logic [31:0]          engine_crc;
 
     always_ff @(posedge clk) begin
@@ -291,9 +315,10 @@ module stage_crc_lanes #(
             for (int part = 0; part < PARTS; part++)
                 part_terms[32*part + k] <= ^(message[PART_WIDTH*part +: PART_WIDTH]
                                              & DATA_MASK[k*BITS + PART_WIDTH*part +: PART_WIDTH]);
-        engine_open <= message_open;
-        engine_take <= !rst && !arm && message_take;
-        engine_lane <= message_lane;
+        engine_open    <= message_open;
+        engine_take    <= !rst && !arm && message_take;
+        engine_lane    <= message_lane;
+        engine_closing <= !rst && !arm && closing;
     end
 
     always_comb begin
@@ -302,18 +327,19 @@ module stage_crc_lanes #(
             data_term = data_term ^ part_terms[32*part +: 32];
         for (int k = 0; k < 32; k++)
             state_term[k] = ^(engine_crc & STATE_MASK[k*32 +: 32]);
+        engine_next = (engine_open ? OPENING[32*engine_lane +: 32] : state_term) ^ data_term;
     end
 
     always_ff @(posedge clk) begin
         if (engine_take)
-            engine_crc <= (engine_open ? OPENING[32*engine_lane +: 32] : state_term) ^ data_term;
+            engine_crc <= engine_next;
     end
 
     // The lanes after the window's last sample were fed in as zeros. They are taken
     // back out one lane a clock before the result is kept, which takes up to seven
     // clocks and is why a stage waits eight clocks before it opens the next window.
-    logic                 engine_closing;
-    logic                 final_closing;
+    // The closing value is taken from the engine's next value, in the clock that writes
+    // it, which wins back the clock of the registered clear decision for RESULT.
     logic [31:0]          undo;
     logic [LANE_BITS-1:0] undo_left;
     logic                 undoing;
@@ -325,10 +351,8 @@ module stage_crc_lanes #(
     end
 
     always_ff @(posedge clk) begin
-        engine_closing <= !rst && !arm && closing;
-        final_closing  <= !rst && !arm && engine_closing;
-        if (final_closing) begin
-            undo      <= engine_crc;
+        if (engine_closing) begin
+            undo      <= engine_next;
             undo_left <= trailing;
         end else if (undo_left != '0) begin
             undo      <= undo_step;
@@ -337,7 +361,7 @@ module stage_crc_lanes #(
 
         if (rst || arm) begin
             undoing <= 1'b0;
-        end else if (final_closing) begin
+        end else if (engine_closing) begin
             undoing <= 1'b1;
         end else if (undo_left == '0) begin
             undoing <= 1'b0;
