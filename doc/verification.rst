@@ -69,6 +69,9 @@ Some of their checks are exact where a looser one would pass a planted fault:
   windows run, and changes R with cascade and memory windows open. Its cases with these
   events run first, from ``stage_crc_event_vectors.txt``, and a case listed in
   ``stage_crc_misses.txt`` reports a miss instead of an error, and fails if it passes.
+  For every window of a full-rate stage it also checks that the window count changes
+  8 to 15 clocks after the clock of the window's last sample (register chapter, Stage
+  CRCs), with the length taken at the last arm before the window.
 
 Each of these checks has a planted fault that only it catches: ``calibrating`` held one
 clock past the end of parking and SYNC launched only at ticks (``capture-unit-mutant``),
@@ -79,7 +82,9 @@ reader and the training each fail on a planted fault of their own in
 ``capture-assert-mutant``. To reach the reader's level guard, the capture test stops slice
 0's clock for 300 ns while its reader streams unaligned. The stage CRC cases with events are shown failing in
 ``units-mutants`` on stages that read CRC_PERIOD or LENGTH live, keep a window across an
-arm, take outputs in the 16 clocks after a change of R, or keep a window across it.
+arm, take outputs in the 16 clocks after a change of R, or keep a window across it. Its
+delay check fails on full-rate stages that give the right signatures a clock late
+(``crc_result_late``).
 
 Top-level testbench
 -------------------

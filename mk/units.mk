@@ -44,7 +44,7 @@ $(UNITS_BUILD)/stage_crc_tb.log: tests/unit/units/stage_crc_tb.sv $(UNITS_SOURCE
 # each copy has one planted fault that its testbench must report
 UNITS_MUTANTS := histogram_forward trigger_shorter crc_first_bits spi_bit_order crc_engine_stage \
     crc_trailing_lanes crc_following_start crc_live_period crc_live_length crc_arm_keeps_window \
-    crc_ratio_no_hold crc_ratio_no_drop crc_arm_old_length
+    crc_ratio_no_hold crc_ratio_no_drop crc_arm_old_length crc_result_late
 
 units-mutants: $(foreach mutant,$(UNITS_MUTANTS),$(UNITS_BUILD)/mutants/$(mutant).log)
 	@echo "units-mutants: every planted fault was reported"
@@ -75,6 +75,11 @@ MUTANT_crc_ratio_no_drop := rtl/misc/stage_crc_serial.sv stage_crc_tb \
     s/end else if (change) begin/end else if (1'b0) begin/
 MUTANT_crc_arm_old_length := rtl/misc/stage_crc_lanes.sv stage_crc_tb \
     s/assign end_offset = length_less\[LANE_BITS-1:0\];/assign end_offset = last_offset;/
+MUTANT_crc_result_late := rtl/misc/stage_crc_lanes.sv stage_crc_tb \
+    s/logic                 engine_closing;/logic                 engine_closing, final_closing;/; \
+    s/engine_closing <= !rst \&\& !arm \&\& closing;/engine_closing <= !rst \&\& !arm \&\& closing; \
+    final_closing <= !rst \&\& !arm \&\& engine_closing;/; \
+    s/if (engine_closing) begin/if (final_closing) begin/; s/undo      <= engine_next;/undo      <= engine_crc;/
 
 $(UNITS_BUILD)/mutants/%.log: units-force
 	mkdir -p $(UNITS_BUILD)/mutants/$*

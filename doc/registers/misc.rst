@@ -175,16 +175,25 @@ after it at the cascade and memory stages.
 
 The inputs are registered at the unit's boundary, and the settings write decode with
 them, because the settings registers are placed near the stages that read them. The stages compare the starts a clock
-ahead of the window decision. The CRC engine of every stage registers the data part of
-its XOR tree (in 4 slices of the data word at the full-rate stages, in 1 at the others)
-and adds it to the state part a clock later, which keeps the data tree out of the state
-feedback. The cascade and memory stages keep the start after the next one as well, so
+ahead of the window decision. A full-rate stage registers the terms of its lane clear
+(an opening in the start's clock, the window's end and the two lane masks) next to the
+decision, and forms the clear flags from them a clock later in one LUT level, because the
+flags sit with the message register across much of the die. The data and the window flags
+are delayed with them. To keep the RESULT timing above, the undo register loads the
+engine's next value in the clock that writes it. The CRC engine of every stage registers
+the data part of its XOR tree (in 4 slices of the data word at the full-rate stages, in 1
+at the others) and adds it to the state part a clock later, which keeps the data tree out
+of the state feedback. The cascade and memory stages keep the start after the next one as well, so
 that a window can open on the sample right after the previous window's last.
 
 ``make build/units/ooc/stage_crcs.txt`` places the unit (``stage_crcs``) out of context at
 133 MHz, seed 1. The table gives it with the same nextpnr command on seeds 2 to 4. Seeds
 1 to 3 of commit 1f63b0e repeat the figures of commit 98d8279. With the last-lane fix of
-commit 7402b26 alone, every seed was limited by the settings write decode.
+commit 7402b26 alone, every seed was limited by the settings write decode. At commit
+41cbb75, with the lane clear decision registered, seeds 1 and 2 end in the read-back
+multiplexer, seed 3 in the correction stage's start compare and seed 4 in the capture
+stage's length register, none of them in a lane clear and none changed by that commit.
+The whole image has not been placed with it.
 
 .. list-table::
    :header-rows: 1
@@ -195,6 +204,11 @@ commit 7402b26 alone, every seed was limited by the settings write decode.
      - Seed 2
      - Seed 3
      - Seed 4
+   * - 41cbb75
+     - 164.61 MHz
+     - 158.73 MHz
+     - 156.05 MHz
+     - 160.44 MHz
    * - 1f63b0e
      - 159.74 MHz
      - 156.01 MHz

@@ -85,6 +85,7 @@ module stage_crc_tb;
     // expected windows from the model
     localparam int MAX_WINDOWS = 1024;
     logic [31:0]     expected [5][MAX_WINDOWS];
+    logic [63:0]     expected_first [3][MAX_WINDOWS];
     int              expected_count [5];
     int              case_number;
     logic [63:0]     base, start;
@@ -102,6 +103,13 @@ module stage_crc_tb;
     logic [31:0]     write_value [MAX_EVENTS];
     int              change_clock;
     logic [31:0]     new_ratio;
+
+    // lengths of the full-rate stages at each arm
+    int              arm_count;
+    int              arm_clock [MAX_EVENTS + 1];
+    logic [31:0]     arm_length [MAX_EVENTS + 1][3];
+    logic [31:0]     written [3];
+    int              now_clock;
 
     // every result as its window count steps
     logic        checking = 1'b0;
@@ -121,6 +129,37 @@ module stage_crc_tb;
     assign result_now[3] = dut.cascade_stage.result;
     assign result_now[4] = dut.memory_stage.result;
 
+    // Clock of the last sample of a full-rate window, from its first timestamp and the
+    // length taken at the last arm before it
+    function automatic int last_clock(input int stage, input logic [63:0] first);
+        int clock;
+        int left;
+        int arm;
+        clock = int'((first - base) >> 3);
+        arm = 0;
+        for (int index = 1; index < arm_count; index++)
+            if (arm_clock[index] <= clock)
+                arm = index;
+        left = (arm_length[arm][stage] == 32'd0 ? 1 : int'(arm_length[arm][stage])) - (8 - int'(first[2:0]));
+        while (left > 0 && clock < int'(clocks)) begin
+            clock++;
+            if (clock < int'(clocks) && kept(case_number, clock, 16, gap))
+                left -= 8;
+        end
+        return clock;
+    endfunction
+
+    // A full-rate RESULT and window count change 8 to 15 clocks after the clock in which
+    // the window's last sample is at the unit's input (register chapter, Stage CRCs).
+    // The new value is seen here in the clock before the one that holds it.
+    task automatic check_delay(input int stage);
+        int delay;
+        delay = now_clock + 1 - last_clock(stage, expected_first[stage][closed[stage]]);
+        if (delay < 8 || delay > 15)
+            fail($sformatf("case %0d %s stage window %0d result %0d clocks after its last sample, not 8 to 15",
+                           case_number, stage_name(stage), closed[stage] + 1, delay));
+    endtask
+
     always @(posedge clk) begin
         #1;
         if (checking) begin
@@ -137,6 +176,8 @@ module stage_crc_tb;
                     else if (result_now[stage] != expected[stage][closed[stage]])
                         fail($sformatf("case %0d stage %0d window %0d crc %h, expected %h", case_number, stage,
                                        closed[stage] + 1, result_now[stage], expected[stage][closed[stage]]));
+                    else if (stage < 3)
+                        check_delay(stage);
                     seen[stage] = count_now[stage];
                     closed[stage]++;
                 end
@@ -203,6 +244,7 @@ module stage_crc_tb;
         for (int clock = -7; clock < int'(clocks) + 30; clock++) begin
             @(negedge clk);
             drive(clock);
+            now_clock = clock;
             if (clock >= int'(clocks)) begin
                 cap_valid     = 1'b0;
                 lut_valid     = 1'b0;
@@ -276,6 +318,23 @@ module stage_crc_tb;
                     if ($fscanf(file, "%h %h", first, crc_read) != 2)
                         $fatal(1, "unparsed window line in %s", name);
                     expected[index][window] = crc_read;
+                    if (index < 3)
+                        expected_first[index][window] = first;
+                end
+            end
+
+            arm_count = 1;
+            for (int stage = 0; stage < 3; stage++) begin
+                arm_length[0][stage] = lengths[stage];
+                written[stage]       = lengths[stage];
+            end
+            for (int index = 0; index < event_count; index++) begin
+                if (write_address[index] == 16'h0 && write_value[index][0]) begin
+                    arm_clock[arm_count]  = write_clock[index];
+                    arm_length[arm_count] = written;
+                    arm_count++;
+                end else if (write_address[index] >= 16'h8 && write_address[index] < 16'hB) begin
+                    written[write_address[index] - 16'h8] = write_value[index];
                 end
             end
 
