@@ -158,30 +158,35 @@ rule changed with it (data path chapter, Stage CRCs). Commit 98d8279 adds the ha
 a change of R at the cascade and memory stages. The figures below are LUT4 plus
 twice CCU2C from ``make build/units/synth/stage_crcs.json`` (the unit synthesized alone,
 flattened), with the converter SPI and housekeeping from the same target for their tops
-(267 and 391 up to commit 98d8279, 267 and 368 at commit e6630d0). At commit e6630d0 the
-settings write decode is registered, which adds nine flip-flops.
+(267 and 391 up to commit 98d8279, 267 and 368 at commits e6630d0 and 41cbb75). At commit
+e6630d0 the settings write decode is registered, which adds nine flip-flops. At commit
+41cbb75 each full-rate stage registers its lane clear decision a clock ahead of the clear
+and delays its data word by the same clock, which adds 434 flip-flops.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 14 14 14 14 16
+   :widths: 24 12 12 12 12 12 16
 
    * - Unit synthesis
      - Commit 2797bab
      - Commit a8ef8f3
      - Commit 98d8279
      - Commit e6630d0
+     - Commit 41cbb75
      - Flip-flops, first and last
    * - ``stage_crcs``
      - 11,117
      - 6,770
      - 6,909
      - 6,822
-     - 6,780 and 4,877
+     - 6,882
+     - 6,780 and 5,311
    * - with converter SPI and housekeeping
      - 11,775
      - 7,428
      - 7,567
      - 7,457
+     - 7,517
      -
 
 In a synthesis of commit 2797bab with the hierarchy kept, the five CRC engines (the XOR
