@@ -134,6 +134,7 @@ module acq_ring #(
     logic [31:0]        start_position;
     logic [RING_LOG2:0] alloc;
     logic               memory_down;
+    logic               memory_down_record;
     logic               oldest_open;
     logic               oldest_lost;
     logic [31:0]        oldest_words;
@@ -181,7 +182,7 @@ module acq_ring #(
         end
     end
 
-    assign ring_up       = !memory_down;
+    assign ring_up       = !memory_down_record;
     assign alloc_pointer = alloc;
 
     // ring restart and the packet it must fill up
@@ -212,6 +213,17 @@ module acq_ring #(
 
     assign releasing = oldest_open && oldest_done && release_wait == 0;
 
+
+    // The record engine reads the down flag in its emit decision from across the unit, so
+    // it takes a copy with the same set and clear.
+    (* keep *) always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            memory_down_record <= 1'b1;
+        else if (state == ANSWER_RESTART)
+            memory_down_record <= 1'b0;
+        else if (!link_up)
+            memory_down_record <= 1'b1;
+    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
