@@ -123,11 +123,21 @@ A flush or a slice fault before the trigger discards the pre-trigger content, an
 trigger is accepted only once PRE outputs of the new segment have been written. A slice
 fault after the trigger closes the record with the fault flag and the faulted-slice mask.
 Its valid length follows the fault rule of the faults chapter and is computed from
-``good_ts`` and the reach D_R + 3 of the record's own ratio. At every fault
-the engine also walks back over the closed records, newest first, and sets the suspect
-flag of each whose last valid output j satisfies j·R + D_R + 3 > ``good_ts``. The walk
-stops at the first record that does not reach beyond ``good_ts`` or at the oldest record
-still in the ring. A header already sent keeps the flag it had.
+``good_ts`` and the reach D_R + 3 of the record's own ratio.
+
+At every fault the engine also walks back over the closed records, newest first, and
+sets the suspect flag of each whose last valid output j satisfies
+j·R + D_R + 3 > ``good_ts``. The walk starts with the record that the fault finds in
+FINISH or DIRECTORY, which closes without the fault flag, and otherwise with the record
+before the one the fault closes or before the next one to be allocated. It stops at the
+first record that does not reach beyond ``good_ts``. Records that were read out and
+released are walked as well, because their entries stay in the directory until a
+record 128 sequence numbers later closes. The walk reads an entry only while the
+engine's next sequence number lies fewer than 128 ahead of it, and otherwise ends with
+the cut bit of STATUS set. At the fault SUSPECT_END and SUSPECT_FIRST are both set one
+above the walk's first record, and SUSPECT_FIRST then follows each record that the walk
+flags. Each record takes 17 + log2(R) clocks, and the walk waits while FINISH and
+DIRECTORY write an entry.
 
 The record's overrange flag is set when a converter flagged overrange on a sample with a
 timestamp from j_first·R to (j_first + V)·R - 1, where V is the valid length. The engine
@@ -587,15 +597,21 @@ testbench triggered, including the data of every word and the end packet's CRC.
        second region is armed, with ``good_ts`` inside the first record: the first
        becomes suspect, the second gets the fault flag, the slice mask and a valid length
        of 0, and goes out as header and end packet
+   * - ``suspect_after_readout``
+     - two records read out and released before a slice fault with ``good_ts`` inside
+       the first: both entries become suspect, their headers keep the flags they were
+       sent with, SUSPECT_FIRST and SUSPECT_END read 0 and 2, and the faulted third
+       record goes out as header and end packet
    * - ``stop_before_trigger``
      - a stop before the trigger, then a record in the same region
    * - ``held_trigger``
      - a trigger for the second region that arrives while the first record is open is held
        and taken, and a later one before the close is ignored
 
-``make acq-mutant`` plants three bugs in copies of the RTL: the acceptance counted at the
+``make acq-mutant`` plants four bugs in copies of the RTL: the acceptance counted at the
 hand-off and returns kept while a rewind is due, on each of which ``usb_reset`` must fail,
-and a release during a restart pad, on which ``memory_reset_pad_usb`` must fail. The
+a release during a restart pad, on which ``memory_reset_pad_usb`` must fail, and a suspect
+walk that ends two sequence numbers back, on which ``suspect_after_readout`` must fail. The
 close retirement of the controller model has no RTL mutant. The reader spends about 50
 clocks on a header before it reads data, which in every tested case outlasts the delay
 of the last write burst, so the testbench cannot tell that mutant apart.

@@ -92,10 +92,25 @@ j_good with
    j_good·R + D_R + 3 ≤ good_ts
 
 so the valid length is the smaller of the number of outputs written and
-max(0, j_good - j_first + 1). Each closed record whose last valid output comes after
-j_good gets the suspect flag (bit 2 of directory word 1). The data of a suspect
-record may already have been read out. Host software should read the directory again
-after a fault.
+max(0, j_good - j_first + 1).
+
+Every other closed record whose last valid output comes after j_good is suspect. Such a
+record may already have been read out, and a record that the host has received cannot
+be changed. The fault therefore marks suspect records by sequence number:
+
+* The acquisition registers SUSPECT_FIRST and SUSPECT_END hold the range of the latest
+  fault. Every record from SUSPECT_FIRST up to SUSPECT_END - 1 is suspect, whether it
+  was read out before the fault or not, and equal values mean that none is.
+* The directory entry of each suspect record gets the suspect flag (bit 2 of word 1).
+  A header sent after that carries the flag, and a header sent before keeps the flags
+  it had.
+
+Host software reads both registers after every fault, once the suspect walk has ended
+(acquisition STATUS bit 8 clear), and treats each record in the range as suspect, also
+one whose header arrived without the flag. A later fault replaces both values. The range
+reaches back at most 127 records. STATUS bit 9 shows that the walk ran out of
+directory entries while records were still suspect, and older records may then be
+suspect as well.
 
 A fault while the record engine is armed, before a trigger has been accepted, discards
 the pre-trigger content. A trigger is again accepted only once PRE outputs of the new

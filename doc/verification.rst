@@ -220,8 +220,9 @@ and does not fail CI. The results of each set are given in the known issues list
      - written
    * - ``suspect_in_ring``, ``suspect_after_readout``
      - A record closed after the last marker pass, then a clock stop, with the record
-       still unread or already read out. The directory entry must carry the suspect flag
-       where the record reaches beyond good_ts.
+       still unread or already read out. Where the record reaches beyond good_ts, the
+       directory entry must carry the suspect flag and the suspect range registers must
+       name it. A header sent before the fault keeps its flags.
      - C2
      - full
      - written

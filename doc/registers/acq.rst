@@ -48,7 +48,9 @@ Word address 0x005000 + offset.
      - Bit 0 armed, bit 1 waiting for a trigger, bit 2 post-trigger, bit 3 ring full
        (sticky until the next ARM), bit 4 token staging overflow (sticky until a DSP
        reset), bit 5 SDRAM initialized, bit 6 ring running (clear from a memory reset
-       until the ring restart), bit 7 unknown write token seen by the SDRAM controller.
+       until the ring restart), bit 7 unknown write token seen by the SDRAM controller,
+       bit 8 suspect walk running, bit 9 suspect walk cut short by a reused directory
+       entry (clear at the next fault).
    * - 0x05
      - RECORDS_TAKEN
      - r
@@ -90,6 +92,18 @@ Word address 0x005000 + offset.
      - 0
      - Triggers dropped because the start of their record had already been overwritten
        in the pre-trigger region.
+   * - 0x0D
+     - SUSPECT_FIRST
+     - r
+     - 0
+     - Sequence number of the oldest record that reaches beyond the good_ts of the
+       latest fault.
+   * - 0x0E
+     - SUSPECT_END
+     - r
+     - 0
+     - Sequence number above the newest record that the latest fault's suspect walk
+       examined. Records SUSPECT_FIRST to SUSPECT_END - 1 are suspect.
 
 The record directory is read at word address 0x005800 + 16·entry + word, entry 0 to 127.
 It is read-only, and a write is acknowledged and ignored. The lost flag of a record that

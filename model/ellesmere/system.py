@@ -106,6 +106,7 @@ class Acquisition:
     full_words: np.ndarray
     corr: np.ndarray
     memory: tuple
+    suspect: tuple = (0, 0)
 
     def stage(self, name):
         """(timestamps, values) of the valid samples of a stage, in order."""
@@ -217,6 +218,8 @@ class _Engine:
         self.ring_full = False
         self.stopped = False
         self.armed = False
+        self.suspect = (0, 0)
+        self.closed_by_fault = None
         self._arm()
 
     def _arm(self):
@@ -256,8 +259,11 @@ class _Engine:
         settings = self.settings
         halt, _ = self.halt
         for index, result in enumerate(results):
+            self.closed_by_fault = None
             if self.stopped or not self.armed:
-                break
+                if result.segment.fault_mask:
+                    self._mark_suspect(result.segment.good_ts)
+                continue
             segment, ratio = result.segment, result.segment.ratio
             j_high = result.j0 + len(result.out) - 1
             segment_end = settings.t0 + LANES * segment.stop
@@ -347,6 +353,8 @@ class _Engine:
                                        self.base, self.allocation)
         self.records.append(Record(entry, words, known, complete, ratio))
         self.meta.append((j_first, valid, ratio))
+        if fault:
+            self.closed_by_fault = self.sequence
 
         self.sequence += 1
         self.used += self.allocation
@@ -364,14 +372,30 @@ class _Engine:
         return True, written_end - 1
 
     def _mark_suspect(self, good_ts):
+        """Suspect walk of one fault, newest record first.
+
+        The walk starts below the record that the fault closed, or below the next record
+        when none was open, and ends at the first record that does not reach beyond good_ts.
+        The range of sequence numbers is kept as the SUSPECT_FIRST and SUSPECT_END registers
+        keep it. The model reads nothing out, so its directory holds every record and the
+        walk is never cut short by a reused entry.
+        """
         if good_ts is None:
             return
-        for item, (j_first, valid, ratio) in zip(self.records, self.meta):
-            flag_word = item.entry[1]
-            if valid and not flag_word & record.FAULT:
-                last_sample = (j_first + valid - 1) * ratio + cascade.support(ratio) + 3
-                if last_sample > good_ts:
-                    item.entry[1] = flag_word | record.SUSPECT
+        end = self.sequence if self.closed_by_fault is None else self.closed_by_fault
+        first = end
+        for item, (j_first, valid, ratio) in zip(reversed(self.records), reversed(self.meta)):
+            if int(item.entry[0]) >= end:
+                continue
+            last_sample = (j_first + valid - 1) * ratio + cascade.support(ratio) + 3
+            if not valid:
+                break
+            if last_sample > good_ts:
+                item.entry[1] = item.entry[1] | record.SUSPECT
+                first = int(item.entry[0])
+            else:
+                break
+        self.suspect = (first, end)
 
 
 def _write_stream(writes):
@@ -432,4 +456,4 @@ def acquire(words, settings=None, segments=None):
     results = _segment_results(settings, corr, clocks, segments)
     engine = _Engine(settings, overrange).run(results, clocks)
     return Acquisition(settings, results, engine.records, engine.pending, engine.ring_full, engine.stopped,
-                       full_words, corr, _write_stream(engine.writes))
+                       full_words, corr, _write_stream(engine.writes), engine.suspect)

@@ -116,6 +116,10 @@ module acq_manager #(
     logic                 overflow;
     logic [31:0]          records_taken;
     logic [31:0]          late_triggers;
+    logic [31:0]          suspect_first;
+    logic [31:0]          suspect_end;
+    logic                 suspect_busy;
+    logic                 suspect_cut;
     logic [RING_LOG2:0]   released;
     logic [31:0]          accepted;
     logic [31:0]          records_lost;
@@ -248,6 +252,10 @@ module acq_manager #(
         .fault_slices        (fault_held),
         .next_fault_slices   (port_fault_slices),
         .good_ts             (good_ts_held),
+        .suspect_first       (suspect_first),
+        .suspect_end         (suspect_end),
+        .suspect_busy        (suspect_busy),
+        .suspect_cut         (suspect_cut),
         .arm                 (arm),
         .stop                (stop),
         .pre_length          (pre_length),
@@ -257,7 +265,6 @@ module acq_manager #(
         .alloc_pointer       (alloc_pointer),
         .space_fits          (space_fits),
         .slot_free           (slot_free),
-        .oldest_seq          (oldest_seq),
         .alloc_take          (alloc_take),
         .alloc_size          (alloc_size),
         .next_size           (next_size),
@@ -538,7 +545,7 @@ module acq_manager #(
                     16'h01: if (rb_we) pre_length <= {rb_wdata[31:1], 1'b0}; else rb_rdata <= pre_length;
                     16'h02: if (rb_we) post_length <= {rb_wdata[31:1], 1'b0}; else rb_rdata <= post_length;
                     16'h03: if (rb_we) record_limit <= rb_wdata; else rb_rdata <= record_limit;
-                    16'h04: rb_rdata <= {24'd0, token_error_dsp, ring_up, ready_dsp, overflow, ring_full,
+                    16'h04: rb_rdata <= {22'd0, suspect_cut, suspect_busy, token_error_dsp, ring_up, ready_dsp, overflow, ring_full,
                                          in_post, waiting, armed};
                     16'h05: rb_rdata <= records_taken;
                     16'h06: rb_rdata <= next_seq;
@@ -548,6 +555,8 @@ module acq_manager #(
                     16'h0A: rb_rdata <= accepted;
                     16'h0B: rb_rdata <= records_lost;
                     16'h0C: rb_rdata <= late_triggers;
+                    16'h0D: rb_rdata <= suspect_first;
+                    16'h0E: rb_rdata <= suspect_end;
                     default: rb_err <= 1'b1;
                 endcase
             end

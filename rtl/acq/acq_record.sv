@@ -29,6 +29,10 @@ module acq_record #(
     input  logic [3:0]            fault_slices,
     input  logic [3:0]            next_fault_slices,
     input  logic [63:0]           good_ts,
+    output logic [31:0]           suspect_first,
+    output logic [31:0]           suspect_end,
+    output logic                  suspect_busy,
+    output logic                  suspect_cut,
 
     // control
     input  logic                  arm,
@@ -42,7 +46,6 @@ module acq_record #(
     input  logic [RING_LOG2:0]    alloc_pointer,
     input  logic                  space_fits,
     input  logic                  slot_free,
-    input  logic [31:0]           oldest_seq,
     output logic                  alloc_take,
     output logic [RING_LOG2:0]    alloc_size,
     output logic [RING_LOG2:0]    next_size,
@@ -513,8 +516,16 @@ module acq_record #(
     logic [3:0]  walk_shifts;
     logic        walk_hold;
     logic        walk_suspect;
+    logic        walk_far;
 
     assign walk_hold    = state == FINISH || state == DIRECTORY;
+    assign suspect_busy = walk_state != WALK_IDLE;
+
+    // The walk goes on past the ring while the directory still holds the entry. The
+    // flag is a clock late, which is safe because a changed seq or walk_seq moves the
+    // distance by one only and the entry 128 back is overwritten only in DIRECTORY.
+    always_ff @(posedge clk)
+        walk_far <= (seq - walk_seq) >> DIR_LOG2 != 0;
 
     // Start of the record inside its region, one step a clock while the first entry
     // words are written. Word 9 is written well after the last step.
@@ -601,7 +612,7 @@ module acq_record #(
                 end else if (walk_state == WALK_MARK) begin
                     dir_request = 1'b1;
                     dir_address = {walk_seq[DIR_LOG2-1:0], 4'd1};
-                    dir_write   = walk_suspect;
+                    dir_write   = walk_suspect && !walk_far;
                     dir_wdata   = walk_flags | 32'h4;
                 end
         endcase
@@ -747,6 +758,9 @@ module acq_record #(
             walk_reach      <= '0;
             walk_shifts     <= '0;
             walk_suspect    <= 1'b0;
+            suspect_first   <= '0;
+            suspect_end     <= '0;
+            suspect_cut     <= 1'b0;
             good_held       <= '0;
             fault_step      <= '0;
             alloc_take      <= 1'b0;
@@ -765,12 +779,15 @@ module acq_record #(
             if (arm)
                 arm_request <= 1'b1;
 
-            // suspect walk
+            // suspect walk, from a record that closes normally at the fault on
             if (fault_event) begin
-                walk_good  <= good_ts;
-                walk_seq   <= seq - 32'd1;
-                walk_step  <= '0;
-                walk_state <= WALK_READ;
+                walk_good     <= good_ts;
+                walk_seq      <= walk_hold && !flag_fault ? seq : seq - 32'd1;
+                walk_step     <= '0;
+                walk_state    <= WALK_READ;
+                suspect_first <= walk_hold && !flag_fault ? seq + 32'd1 : seq;
+                suspect_end   <= walk_hold && !flag_fault ? seq + 32'd1 : seq;
+                suspect_cut   <= 1'b0;
             end else if (walk_hold) begin
                 // the entry writes take the port, so a read in flight is made again
                 if (walk_state == WALK_WAIT || walk_state == WALK_CHECK)
@@ -778,10 +795,12 @@ module acq_record #(
             end else begin
                 case (walk_state)
                     WALK_READ:
-                        if (walk_step == 2'd0 && $signed(walk_seq - oldest_seq) < 0)
-                            walk_state <= WALK_IDLE;
-                        else
+                        if (walk_far) begin
+                            suspect_cut <= 1'b1;
+                            walk_state  <= WALK_IDLE;
+                        end else begin
                             walk_state <= WALK_WAIT;
+                        end
                     // the directory answers through its output register
                     WALK_WAIT:
                         walk_state <= WALK_CHECK;
@@ -828,11 +847,13 @@ module acq_record #(
                         walk_state   <= WALK_MARK;
                     end
                     WALK_MARK: begin
-                        if (walk_suspect) begin
-                            walk_seq   <= walk_seq - 32'd1;
-                            walk_state <= WALK_READ;
+                        if (walk_suspect && !walk_far) begin
+                            suspect_first <= walk_seq;
+                            walk_seq      <= walk_seq - 32'd1;
+                            walk_state    <= WALK_READ;
                         end else begin
-                            walk_state <= WALK_IDLE;
+                            suspect_cut <= walk_suspect;
+                            walk_state  <= WALK_IDLE;
                         end
                     end
                     default: ;

@@ -396,6 +396,41 @@ def test_suspect_boundary(slack, suspect):
     assert flag(ints(acquisition.records[0].entry), 2) == suspect
 
 
+def test_suspect_range_of_one_fault():
+    _, _, j_first, _ = fault_case(0)
+    acquisition, _, _, _ = fault_case(j_first + 10)
+    assert acquisition.suspect == (0, 1)
+    acquisition, _, _, _ = fault_case(j_first + 44)
+    assert acquisition.suspect == (1, 1)
+
+
+def three_record_fault(good_output):
+    # the second record ends normally, the third is open at the fault
+    ratio, pre, post = 8, 4, 40
+    reach = 18 * ratio - 13
+    clocks = clocks_for(ratio, 300)
+    words = noise_words(8 * clocks, 13)
+    outputs = expected_outputs(words, 0, ratio)
+    j0, j_last = min(outputs), max(outputs)
+    triggers = [(j0 + 20) * ratio, (j0 + 120) * ratio, (j_last - 20) * ratio]
+    segments = [system.Segment(0, clocks, ratio, fault_mask=0b0001, good_ts=good_output * ratio + reach + 5)]
+    acquisition = run(words, t0=0, ratio=ratio, software=triggers, pre=pre, post=post, records=None,
+                      segments=segments)
+    return acquisition, [t // ratio - pre for t in triggers]
+
+
+@pytest.mark.parametrize("inside,suspects", [(0, (0, 1)), (1, (1,)), (2, ())])
+def test_suspect_walk_stops_at_first_record_inside(inside, suspects):
+    # record r ends at output starts[r] + 43
+    _, starts = three_record_fault(0)
+    good_output = starts[inside] + 42 if inside < 2 else starts[1] + 60
+    acquisition, _ = three_record_fault(good_output)
+    entries = [ints(item.entry) for item in acquisition.records]
+    assert len(entries) == 3 and flag(entries[2], 1)
+    assert [r for r in range(2) if flag(entries[r], 2)] == list(suspects)
+    assert acquisition.suspect == ((suspects[0] if suspects else 2), 2)
+
+
 @pytest.mark.parametrize("slack,length", [(0, 8), (-1, 7), (7, 8), (8, 9)])
 def test_valid_length_boundary(slack, length):
     _, _, _, j_second = fault_case(0)

@@ -68,9 +68,13 @@ ACQ_NUM_RECORDS = ACQ + 0x3
 ACQ_STATUS = ACQ + 0x4
 ACQ_RECORDS_TAKEN = ACQ + 0x5
 ACQ_LATE_TRIGGERS = ACQ + 0xC
+ACQ_SUSPECT_FIRST = ACQ + 0xD
+ACQ_SUSPECT_END = ACQ + 0xE
 ACQ_ARM = 1 << 0
 ACQ_STOP = 1 << 1
 ACQ_SDRAM_READY = 1 << 5
+ACQ_SUSPECT_BUSY = 1 << 8
+ACQ_SUSPECT_CUT = 1 << 9
 # ring full, token staging overflow, unknown write token
 ACQ_FAULT_BITS = 1 << 3 | 1 << 4 | 1 << 7
 HOST_STATUS = 0x006000

@@ -28,6 +28,7 @@ SAMPLE_NS = 1.25
 SAMPLE_OFFSET_NS = 0.3
 LATENCY_NS = 40.0
 TICK_NS = 20000.0
+MONITOR_WINDOW_NS = 2560.0
 SAMPLES_PER_US = 800
 BRING_UP_NS = 300000.0
 SLOWEST_US_PER_S = 3.0
@@ -107,6 +108,8 @@ class Commands:
                 total += float(fields[1]) + float(fields[2]) + 10.0
             elif fields[0] == "tick_wait":
                 total += TICK_NS + float(fields[1])
+            elif fields[0] == "window_wait":
+                total += MONITOR_WINDOW_NS + float(fields[1])
             elif fields[0] == "sync_offsets":
                 total += 2 * TICK_NS
             elif fields[0] not in ("mark", "tick", "usb_stall"):
@@ -868,7 +871,8 @@ class SuspectInRing(FaultTiming):
     the record is read. The bridge refuses every word from the trigger until 3 us after
     the stop, so the record is still in the ring when the fault comes, and it must be
     flagged suspect where it reaches beyond good_ts. good_ts is read before the slice can
-    rejoin, which takes two monitor windows and a SYNC launch.
+    rejoin, which takes two monitor windows and a SYNC launch. The suspect range
+    registers must name the record exactly when it is suspect.
 
     Check launches leave no gap between markers long enough for a record to close, except
     the pause before a tick launch. The record's last sample therefore falls just after
@@ -897,23 +901,38 @@ class SuspectInRing(FaultTiming):
 
     def after(self, commands, s):
         commands.add("records", s + 1, f"{reg.record_time_ns(self.ratio, self.post):.0f}")
+        self.read_suspect(commands, s)
+
+    def read_suspect(self, commands, s):
         commands.read(DIRECTORY + 16 * s, 8)
+        commands.read(reg.ACQ_STATUS)
+        commands.read(reg.ACQ_SUSPECT_FIRST, 2)
 
     def expected(self, index, header, run):
         expected = super().expected(index, header, run)
         expected["free_flags"] = checks.SUSPECT
         return expected
 
+    def slice_checks(self, run, s, stop, want):
+        return []
+
     def extra_checks(self, run):
         problems = []
         reads = [f for f in checks.read_log(run.out / "tb.log") if f[0] == "read"]
+
+        def read_after(address, stop):
+            return next((f for f in reads if int(f[2], 16) == address and float(f[1]) > stop), None)
+
         suspects = 0
         for s in range(4):
             stop = run.mark_time(f"fault{s}")
-            good = next((f for f in reads if int(f[2], 16) == reg.capture(s, CAP_GOOD_TS) and float(f[1]) > stop), None)
-            entry = next((f for f in reads if int(f[2], 16) == DIRECTORY + 16 * s and float(f[1]) > stop), None)
-            if good is None or entry is None or int(good[3], 16) or int(entry[3], 16):
-                problems.append(f"slice {s}: good_ts or the directory entry was not read after the fault")
+            good = read_after(reg.capture(s, CAP_GOOD_TS), stop)
+            entry = read_after(DIRECTORY + 16 * s, stop)
+            status = read_after(reg.ACQ_STATUS, stop)
+            bounds = read_after(reg.ACQ_SUSPECT_FIRST, stop)
+            if any(f is None or int(f[3], 16) for f in (good, entry, status, bounds)):
+                problems.append(f"slice {s}: good_ts, the directory entry or the suspect registers were not "
+                                "read after the fault")
                 continue
             if float(good[1]) > stop + 5120.0:
                 problems.append(f"slice {s}: good_ts was read {float(good[1]) - stop:.0f} ns after the stop, "
@@ -931,24 +950,56 @@ class SuspectInRing(FaultTiming):
                 problems.append(f"slice {s}: directory entry {s} has sequence {words[0]} and flags {words[1]:#010x}, "
                                 f"suspect {'expected' if want else 'not expected'} (last output {last}, "
                                 f"j_good {j_good})")
+
+            # the record is the newest before the fault, so the range is it alone or empty
+            walk = int(status[4], 16) & (reg.ACQ_SUSPECT_BUSY | reg.ACQ_SUSPECT_CUT)
+            first, end = int(bounds[4], 16), int(bounds[5], 16)
+            want_range = (s if want else s + 1, s + 1)
+            if walk or (first, end) != want_range:
+                problems.append(f"slice {s}: SUSPECT_FIRST {first}, SUSPECT_END {end}, walk status {walk:#x}, "
+                                f"expected {want_range[0]}, {want_range[1]} and 0")
+            problems += self.slice_checks(run, s, stop, want)
         if suspects == 0:
             problems.append("no closed record extends beyond good_ts, so the suspect flag was not exercised")
         return problems
 
 
 class SuspectAfterReadout(SuspectInRing):
-    """As suspect_in_ring, but each record is read out in full before the stop. The faults
-    chapter flags it suspect all the same."""
+    """As suspect_in_ring, but the bridge takes every word, so each record has reached the
+    host in full before the stop. Its header keeps the flags it was sent with, and the
+    directory window and the suspect range registers must still name it.
+
+    Readout takes about 2 us from the record's last sample, longer than good_ts trails the
+    stream at the pause before a tick launch. The record therefore ends just after the end
+    of a clock monitor window, and the stop follows its arrival at the host inside the next
+    window, which then fails, so good_ts stays at the end of the window before."""
+    trigger_after_window_ns = 2000
 
     def fault(self, commands, s):
         commands.add("tick_wait", "1000")
-        reg.software_records(commands, 1, self.ratio, first=s, pre=self.pre, post=self.post)
+        reg.arm(commands)
+        commands.wait(reg.fill_time_ns(self.ratio, self.pre))
+        commands.add("usb_stall", 0)
+        commands.add("window_wait", self.trigger_after_window_ns)
+        commands.mark(f"software{s}")
+        reg.software_trigger(commands)
+        commands.mark(f"software{s}_done")
+        commands.add("records", s + 1, f"{reg.record_time_ns(self.ratio, self.post):.0f}")
         commands.mark(f"fault{s}")
         commands.add("adc_stop", s, "300.0")
+        commands.add("usb_stall", 10)
+        commands.wait(3000)
         commands.read(reg.capture(s, CAP_GOOD_TS), 2)
 
     def after(self, commands, s):
-        commands.read(DIRECTORY + 16 * s, 8)
+        self.read_suspect(commands, s)
+
+    def slice_checks(self, run, s, stop, want):
+        received = [float(f[1]) for f in checks.read_log(run.out / "tb.log")
+                    if f[0] == "records" and int(f[2]) == s + 1]
+        if not received or received[0] > stop:
+            return [f"slice {s}: record {s} had not reached the host before the stop"]
+        return []
 
 
 class FaultTimingTraining(FaultTiming):

@@ -177,9 +177,11 @@ module tb_top;
     end
   end
 
-  // launches and REALIGN commands of the capture unit, which fix the numbering
+  // launches and REALIGN commands of the capture unit, which fix the numbering, and
+  // clock monitor window ends, which move good_ts
   always @(posedge dut.capture.clk_dsp) begin
     if (log_file != 0 && dut.capture.launch_pulse === 1'b1) $fwrite(log_file, "launch %0.3f\n", $realtime);
+    if (log_file != 0 && dut.capture.window_end === 1'b1) $fwrite(log_file, "window %0.3f\n", $realtime);
     if (log_file != 0 && dut.capture.realign_command === 1'b1)
       $fwrite(log_file, "realign_command %0.3f\n", $realtime);
   end
@@ -549,6 +551,12 @@ module tb_top;
         value = fields[1].atoreal();
         #(value);
         if (log_file != 0) $fwrite(log_file, "tick_wait %0.3f %0.3f\n", $realtime, value);
+      end else if (word == "window_wait") begin
+        need(fields, 2, line_number);
+        do @(posedge dut.capture.clk_dsp); while (dut.capture.window_end !== 1'b1);
+        value = fields[1].atoreal();
+        #(value);
+        if (log_file != 0) $fwrite(log_file, "window_wait %0.3f %0.3f\n", $realtime, value);
       end else if (word == "trigger") begin
         need(fields, 3, line_number);
         value = $ceil($realtime / 10.0) * 10.0 + fields[1].atoreal();

@@ -840,6 +840,12 @@ module acq_tb;
         check(value[1] && !value[2] && value[27:24] == 4'b0100, $sformatf("second record flags %h", value));
         dir_read(1, 7, value);
         check(value == 0, $sformatf("second record valid length %0d", value));
+        reg_read(16'h04, value);
+        check(value[9:8] == 2'b00, $sformatf("suspect walk status %b", value[9:8]));
+        reg_read(16'h0D, value);
+        check(value == 0, $sformatf("first suspect record %0d", value));
+        reg_read(16'h0E, value);
+        check(value == 1, $sformatf("end of the suspect records %0d", value));
 
         // the second record goes out as its header and an end packet with no data
         check(stream_count >= 19, "second record missing");
@@ -848,6 +854,59 @@ module acq_tb;
         check(stream[stream_count - 2] == 32'h92010001 && stream[stream_count - 1] == 32'h0, "second record end");
         stream_count = stream_count - 19;
         check_stream(1);
+    endtask
+
+    // Two records are read out and released before a fault whose good_ts lies five
+    // outputs before the end of the first. The registers give both as suspect, and
+    // their entries in the directory window carry the flag, while the headers already
+    // sent keep the flags they had.
+    task automatic test_suspect_after_readout();
+        logic [31:0] value;
+        logic [63:0] last_first;
+        integer      second;
+        integer      third;
+        start_up();
+        host_enable = 1'b1;
+        reg_write(16'h03, 3);
+        reg_write(16'h00, 32'h1);
+        take_record(1'b0);
+        last_first = (expect_trigger[0] >> 3) - 64'(PRE) + 64'(PRE + POST - 1);
+        take_record(1'b0);
+        wait_stream(2 * record_words(1'b0), 40000);
+        check_stream(2);
+        while (dut.ring.oldest_seq != 2) @(posedge clk_dsp);
+        while (arm_count < 3) @(posedge clk_dsp);
+        trigger_at(out_index + 64'(PRE) + 64'd6);
+        repeat (20) @(posedge clk_dsp);
+        good_ts      <= (last_first - 64'd5) * 64'd8 + 64'd134;
+        fault_slices <= 4'b0001;
+        repeat (200) @(posedge clk_dsp);
+        fault_slices <= 4'b0000;
+        wait_stream(2 * record_words(1'b0) + 19, 20000);
+
+        second = 0;
+        third  = 0;
+        for (int k = 0; k < stream_count; k++) begin
+            if (stream[k] == 32'h90010010)
+                second = k;
+            if (stream[k] == 32'h90020010)
+                third = k;
+        end
+        check(second > 0 && third > second, "headers of the second and third records");
+        check(!stream[2][2] && !stream[second + 2][2], "suspect flag in a header sent before the fault");
+        for (int r = 0; r < 2; r++) begin
+            dir_read(r, 1, value);
+            check(value[2], $sformatf("record %0d not suspect in the directory, flags %h", r, value));
+        end
+        dir_read(2, 1, value);
+        check(value[1] && !value[2], $sformatf("third record flags %h", value));
+        reg_read(16'h04, value);
+        check(value[9:8] == 2'b00, $sformatf("suspect walk status %b", value[9:8]));
+        reg_read(16'h0D, value);
+        check(value == 0, $sformatf("first suspect record %0d", value));
+        reg_read(16'h0E, value);
+        check(value == 2, $sformatf("end of the suspect records %0d", value));
+        check(stream_count == third + 19, $sformatf("%0d words in the stream", stream_count));
     endtask
 
     // A stop during the post-trigger region. The record is closed with the truncated
@@ -926,6 +985,8 @@ module acq_tb;
             test_held_trigger();
         else if (test_name == "fault")
             test_fault();
+        else if (test_name == "suspect_after_readout")
+            test_suspect_after_readout();
         else if (test_name == "stop_before_trigger")
             test_stop_before_trigger();
         else if (test_name == "stop_after_trigger")
