@@ -129,7 +129,8 @@ are entered in the known-issues list.
      - serious
      - Capture reports good_ts. The valid length ends at the last output whose support
        lies at or before good_ts, and closed records beyond it are flagged suspect.
-     - ``short_stop_20ns``, ``fault_timing_stop``, ``suspect_in_ring``
+     - ``short_stop_20ns``, ``fault_timing_stop``, ``suspect_in_ring``,
+       ``suspect_after_readout``
    * - C3
      - After all four converters restart, the read side can start one DSP clock later,
        so an external trigger converted with a fixed latency lands a whole output early
@@ -217,9 +218,11 @@ below run in ``make test``.
      - ``fault_timing_slip`` passes (slips flagged in 1.6 to 2.9 µs); ``slip`` passes on
        commit 3ac8361 (failed on commit e057463 on a testbench numbering fault)
    * - C2
-     - ``short_stop_20ns``, ``fault_timing_stop``, ``suspect_in_ring``
+     - ``short_stop_20ns``, ``fault_timing_stop``, ``suspect_in_ring``,
+       ``suspect_after_readout``
      - pass (``suspect_in_ring`` on commit 3ac8361, with the fault timed for check
-       launches, known issues F41)
+       launches, known issues F41, and both suspect cases on commit 0c49966, known
+       issues F26)
    * - C3
      - ``range_change_trigger``
      - pass

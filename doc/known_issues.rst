@@ -343,11 +343,24 @@ Function and verification
        76d0959 (poll interval included). The 10 µs bound holds only for a launch to marker delay D of up
        to 273 DSP clocks (see F34).
    * - F26
-     - The suspect walk stops at the oldest record still in the ring (acquisition
-       chapter), so a record read out before the fault is never flagged, while the faults
-       chapter flags every closed record beyond good_ts and warns that its data may
-       already have been read. ``suspect_after_readout`` fails on this (commit 81278a2).
-       The two chapters must be reconciled.
+     - Fixed in commit 0c49966. The suspect walk stopped at the oldest record still in
+       the ring, so a record read out before a fault was never marked. A record that the
+       host has received cannot be changed, so the faults chapter now names suspect
+       records by sequence number in SUSPECT_FIRST and SUSPECT_END, read or not, and the
+       walk flags their directory entries as far back as the directory holds them (127
+       records). ``suspect_in_ring`` and ``suspect_after_readout`` pass on commit 0c49966
+       (``run_cases.py --case suspect_in_ring --case suspect_after_readout``). In the
+       second the four records ended 229 to 439 ns beyond good_ts (last output plus the
+       reach D_R + 3) and reached the host 290 to 400 ns before the end of the monitor
+       window in which the stop came, so the case depends on a readout latency of about
+       2 µs and would report that the flag was not exercised if readout were slower. Its
+       timing was set for R = 8, PRE = 16, POST = 48 and no bridge stalls during the
+       record, and was not tried otherwise. The registers hold the latest fault only. A
+       second fault before the host reads them replaces the range, and a fault during a
+       walk restarts the walk, so records of the first fault that the second walk does not
+       reach are neither flagged nor named. No test covers the cut bit (STATUS bit 9), a
+       fault while a record is in FINISH or DIRECTORY, or two faults in one walk, and the
+       model has no cut.
    * - F27
      - The record engine accepts a trigger once j_first lies in the outputs taken since
        arming, and those start about D_R samples before the arming timestamp because of
