@@ -360,7 +360,12 @@ Function and verification
        walk restarts the walk, so records of the first fault that the second walk does not
        reach are neither flagged nor named. No test covers the cut bit (STATUS bit 9), a
        fault while a record is in FINISH or DIRECTORY, or two faults in one walk, and the
-       model has no cut.
+       model has no cut. The change adds 282 LUT4 and 62 flip-flops to the acquisition
+       manager (synthesis of ``make acq-ooc``; ``make acq-size`` was not run again). Out of
+       context on commit 0c49966 its clk_dsp reaches 124.27 and 125.71 MHz on seeds 1 and 2,
+       short of the 133 MHz margin that commit feecbaa met (T4 still gives those figures),
+       and clk_mem 125.22 and 140.33 MHz. Neither critical path passes through the new
+       logic (acquisition chapter, timing and resources), and no other seed was run.
    * - F27
      - The record engine accepts a trigger once j_first lies in the outputs taken since
        arming, and those start about D_R samples before the arming timestamp because of
