@@ -599,9 +599,10 @@ testbench triggered, including the data of every word and the end packet's CRC.
        of 0, and goes out as header and end packet
    * - ``suspect_after_readout``
      - two records read out and released before a slice fault with ``good_ts`` inside
-       the first: both entries become suspect, their headers keep the flags they were
-       sent with, SUSPECT_FIRST and SUSPECT_END read 0 and 2, and the faulted third
-       record goes out as header and end packet
+       the first, and the walk's last position set 300 records back, as after that many
+       records without a fault: both entries become suspect, their headers keep the flags
+       they were sent with, SUSPECT_FIRST and SUSPECT_END read 0 and 2, and the faulted
+       third record goes out as header and end packet
    * - ``stop_before_trigger``
      - a stop before the trigger, then a record in the same region
    * - ``held_trigger``

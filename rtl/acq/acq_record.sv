@@ -523,9 +523,10 @@ module acq_record #(
 
     // The walk goes on past the ring while the directory still holds the entry. The
     // flag is a clock late, which is safe because a changed seq or walk_seq moves the
-    // distance by one only and the entry 128 back is overwritten only in DIRECTORY.
+    // distance by one only and the entry 128 back is overwritten only in DIRECTORY. A
+    // fault moves walk_seq from wherever the last walk ended, so the flag is cleared then.
     always_ff @(posedge clk)
-        walk_far <= (seq - walk_seq) >> DIR_LOG2 != 0;
+        walk_far <= !fault_event && (seq - walk_seq) >> DIR_LOG2 != 0;
 
     // Start of the record inside its region, one step a clock while the first entry
     // words are written. Word 9 is written well after the last step.

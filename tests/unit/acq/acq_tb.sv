@@ -878,6 +878,9 @@ module acq_tb;
         while (arm_count < 3) @(posedge clk_dsp);
         trigger_at(out_index + 64'(PRE) + 64'd6);
         repeat (20) @(posedge clk_dsp);
+        // the walk's last position as after 300 records without a fault
+        dut.record.walk_seq = dut.record.seq - 32'd300;
+        repeat (2) @(posedge clk_dsp);
         good_ts      <= (last_first - 64'd5) * 64'd8 + 64'd134;
         fault_slices <= 4'b0001;
         repeat (200) @(posedge clk_dsp);
