@@ -627,7 +627,7 @@ The whole unit runs with ``clk_dsp`` and ``clk_usb`` at 133 MHz and ``clk_mem`` 
 (the largest ``clk_dsp`` part) alone at 133 MHz.
 
 The tables hold the routed figures for the present RTL, from ``make acq-ooc`` (seed 1)
-and ``make acq-ooc ACQ_SEED=2`` on commit 0c49966. They are replaced whenever the unit
+and ``make acq-ooc ACQ_SEED=2`` on commit 3370168. They are replaced whenever the unit
 changes.
 
 .. list-table:: Out of context, whole unit, ``make acq-ooc``, seeds 1 and 2
@@ -641,18 +641,18 @@ changes.
      - Result
    * - ``clk_mem``
      - 166 MHz
-     - 125.22 MHz
-     - 140.33 MHz
-     - short of the margin on both seeds, above the 125 MHz rate by 0.2 % on seed 1
+     - 144.13 MHz
+     - 143.88 MHz
+     - short of the margin on both seeds, above the 125 MHz rate
    * - ``clk_dsp``
      - 133 MHz
-     - 124.27 MHz
-     - 125.71 MHz
-     - short of the margin on both seeds, above the 100 MHz rate
+     - 135.70 MHz
+     - 128.98 MHz
+     - short of the margin on seed 2, above the 100 MHz rate
    * - ``clk_usb``
      - 133 MHz
-     - 164.45 MHz
-     - 158.76 MHz
+     - 152.14 MHz
+     - 164.69 MHz
      - above the constraint on both seeds
 
 .. list-table:: Out of context, the two parts alone, ``make acq-ooc``, seeds 1 and 2
@@ -669,8 +669,8 @@ changes.
      - 152.37 MHz
    * - ``acq_record``, ``clk_dsp``
      - 133 MHz
-     - 121.71 MHz
-     - 129.50 MHz
+     - 130.24 MHz
+     - 139.53 MHz
 
 .. list-table::
    :header-rows: 1
@@ -680,10 +680,10 @@ changes.
      - Used
      - Note
    * - LUT4
-     - 6,961
+     - 6,975
      - the budget is 4,500 LUTs for the unit, see the budgets chapter
    * - CCU2C (two LUTs each)
-     - 1,698
+     - 1,699
      -
    * - flip-flops
      - 8,147
@@ -696,21 +696,20 @@ Every block RAM output that a ``clk_mem`` path starts from now goes straight int
 register, either the block RAM's own output register (the directory) or a register beside
 it (the two FIFOs). Without it the output leaves about 5 ns after the clock, which leaves
 under 1 ns of routing at 166 MHz. The remaining ``clk_mem`` paths are four to eight LUTs
-with 4.5 to 6 ns of routing. On commit 0c49966 the path of both seeds runs through the
-reader's state logic into a clock enable, with 6.07 and 5.21 ns of routing. Earlier runs
+with 4.5 to 6 ns of routing. On commit 3370168 the path of both seeds runs through the
+reader's state logic into a clock enable, with 5.23 and 5.24 ns of routing. Earlier runs
 had it from the write FIFO's read pointer synchronizer through the SDRAM controller's
 choice between writing and reading into its plan registers. Earlier runs also showed paths from the crossings into the reader, from the token buffer
 into the write block and from the column decision into the turn count, which now follows
 a column command a clock late. Routing dominates, and the figure of one seed moved by up
 to 20 MHz between commits whose logic differs only slightly, so the placement of the unit
-out of context decides as much as the depth. On commit 0c49966 the ``clk_dsp`` path runs
-from the output index through the re-arm comparison into the engine state on seed 1
-(6.34 ns of routing) and from the flush input through the trigger acceptance into the
-clock enable of the accepted timestamp on seed 2 (6.66 ns). Neither passes through the
-suspect walk or its registers, which that commit added and which moved the placement.
-The two seeds had given 133.05 and 137.61 MHz on commit feecbaa, and no other seed was
-run. An earlier path ran from the ratio through the shifter that divides the trigger
-timestamp and ``good_ts`` by R. The
+out of context decides as much as the depth. On commit 3370168 the ``clk_dsp`` path runs
+from the output valid input through the output take into the engine state on seed 1
+(5.66 ns of routing) and from the ratio into the shifter that divides the trigger
+timestamp and ``good_ts`` by R on seed 2 (6.25 ns). Neither passes through the suspect
+walk or its registers. Commit 0c49966, whose logic differs from it by one gate in the
+walk, gave 124.27 and 125.71 MHz, and commit feecbaa, before the suspect range registers,
+133.05 and 137.61 MHz. No other seed was run. The
 ``clk_usb`` path starts at the readout FIFO's block RAM output, 5.05 ns after the clock.
 One earlier run had the 32-bit-a-clock update of the shared ``crc32_parallel`` at 8.9 ns
 on its own, which is a recurrence and cannot be pipelined from outside.
@@ -718,8 +717,8 @@ on its own, which is a recurrence and cannot be pipelined from outside.
 The re-arm rule, the held trigger and the exact overrange flag added about 1,000 LUT4,
 235 CCU2C and 660 flip-flops to the figures of commit 8fb5871 (5,673, 1,463 and 7,428),
 most of them in the 128 overrange marks and the 64-bit indices of the held trigger and of
-the overrange tags. The suspect range registers and the walk past the ring added 282 LUT4
-and 62 flip-flops and no CCU2C.
+the overrange tags. The suspect range registers and the walk past the ring added 296 LUT4,
+one CCU2C and 62 flip-flops.
 
 Open points
 -----------

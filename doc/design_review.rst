@@ -221,7 +221,7 @@ below run in ``make test``.
      - ``short_stop_20ns``, ``fault_timing_stop``, ``suspect_in_ring``,
        ``suspect_after_readout``
      - pass (``suspect_in_ring`` on commit 3ac8361, with the fault timed for check
-       launches, known issues F41, and both suspect cases on commit 0c49966, known
+       launches, known issues F41, and both suspect cases on commit 3370168, known
        issues F26)
    * - C3
      - ``range_change_trigger``

@@ -94,7 +94,8 @@ j_good with
 so the valid length is the smaller of the number of outputs written and
 max(0, j_good - j_first + 1).
 
-Every other closed record whose last valid output comes after j_good is suspect. Such a
+Every other closed record whose last valid output comes after j_good, taken at the
+record's own ratio, is suspect. Such a
 record may already have been read out, and a record that the host has received cannot
 be changed. The fault therefore marks suspect records by sequence number:
 

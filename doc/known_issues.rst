@@ -343,14 +343,15 @@ Function and verification
        76d0959 (poll interval included). The 10 µs bound holds only for a launch to marker delay D of up
        to 273 DSP clocks (see F34).
    * - F26
-     - Fixed in commit 0c49966. The suspect walk stopped at the oldest record still in
-       the ring, so a record read out before a fault was never marked. A record that the
-       host has received cannot be changed, so the faults chapter now names suspect
-       records by sequence number in SUSPECT_FIRST and SUSPECT_END, read or not, and the
-       walk flags their directory entries as far back as the directory holds them (127
-       records). ``suspect_in_ring`` and ``suspect_after_readout`` pass on commit 0c49966
-       (``run_cases.py --case suspect_in_ring --case suspect_after_readout``). In the
-       second the four records ended 229 to 439 ns beyond good_ts (last output plus the
+     - Fixed in commits 0c49966 and 3370168. The suspect walk stopped at the oldest
+       record still in the ring, so a record read out before a fault was never marked. A
+       record that the host has received cannot be changed, so the faults chapter now
+       names suspect records by sequence number in SUSPECT_FIRST and SUSPECT_END, read or
+       not, and the walk flags their directory entries as far back as the directory holds
+       them (127 records). Commit 3370168 clears a stale distance flag that had cut a walk
+       after 128 records without a fault. ``suspect_in_ring`` and ``suspect_after_readout``
+       pass on both commits (``run_cases.py --case suspect_in_ring --case
+       suspect_after_readout``). In the second the four records ended 229 to 439 ns beyond good_ts (last output plus the
        reach D_R + 3) and reached the host 290 to 400 ns before the end of the monitor
        window in which the stop came, so the case depends on a readout latency of about
        2 µs and would report that the flag was not exercised if readout were slower. Its
@@ -360,12 +361,13 @@ Function and verification
        walk restarts the walk, so records of the first fault that the second walk does not
        reach are neither flagged nor named. No test covers the cut bit (STATUS bit 9), a
        fault while a record is in FINISH or DIRECTORY, or two faults in one walk, and the
-       model has no cut. The change adds 282 LUT4 and 62 flip-flops to the acquisition
-       manager (synthesis of ``make acq-ooc``; ``make acq-size`` was not run again). Out of
-       context on commit 0c49966 its clk_dsp reaches 124.27 and 125.71 MHz on seeds 1 and 2,
-       short of the 133 MHz margin that commit feecbaa met (T4 still gives those figures),
-       and clk_mem 125.22 and 140.33 MHz. Neither critical path passes through the new
-       logic (acquisition chapter, timing and resources), and no other seed was run.
+       model has no cut. The change adds 296 LUT4, one CCU2C and 62 flip-flops to the
+       acquisition manager (synthesis of ``make acq-ooc``; ``make acq-size`` was not run
+       again). Out of context on commit 3370168 its clk_dsp reaches 135.70 and 128.98 MHz
+       on seeds 1 and 2, so seed 2 falls short of the 133 MHz margin that commit feecbaa
+       met on both (T4 still gives those figures), and clk_mem 144.13 and 143.88 MHz.
+       Neither critical path passes through the new logic (acquisition chapter, timing and
+       resources), and no other seed was run.
    * - F27
      - The record engine accepts a trigger once j_first lies in the outputs taken since
        arming, and those start about D_R samples before the arming timestamp because of

@@ -87,7 +87,7 @@ Open (details and reasons in `doc/known_issues.rst`):
 - Of the long top-level cases (`make tb-full`, commit e057463) 23 passed, 2 were listed
   misses (`suspect_after_readout`, `trigger_ratios`) and 4 failed on testbench faults
   that came with the capture check launches. `slip`, `sync_window` and `suspect_in_ring`
-  pass on commit 3ac8361, run one by one, and `suspect_after_readout` on commit 0c49966
+  pass on commit 3ac8361, run one by one, and `suspect_after_readout` on commit 3370168
   (F26); `crc_repeat` is now a listed miss whose window
   period is not a multiple of the tick period (F1). The whole set was not run again.
 - Out of context the acquisition manager misses the one-third margin on clk_mem (148.70
