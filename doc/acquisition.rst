@@ -123,11 +123,21 @@ A flush or a slice fault before the trigger discards the pre-trigger content, an
 trigger is accepted only once PRE outputs of the new segment have been written. A slice
 fault after the trigger closes the record with the fault flag and the faulted-slice mask.
 Its valid length follows the fault rule of the faults chapter and is computed from
-``good_ts`` and the reach D_R + 3 of the record's own ratio. At every fault
-the engine also walks back over the closed records, newest first, and sets the suspect
-flag of each whose last valid output j satisfies j·R + D_R + 3 > ``good_ts``. The walk
-stops at the first record that does not reach beyond ``good_ts`` or at the oldest record
-still in the ring. A header already sent keeps the flag it had.
+``good_ts`` and the reach D_R + 3 of the record's own ratio.
+
+At every fault the engine also walks back over the closed records, newest first, and
+sets the suspect flag of each whose last valid output j satisfies
+j·R + D_R + 3 > ``good_ts``. The walk starts with the record that the fault finds in
+FINISH or DIRECTORY, which closes without the fault flag, and otherwise with the record
+before the one the fault closes or before the next one to be allocated. It stops at the
+first record that does not reach beyond ``good_ts``. Records that were read out and
+released are walked as well, because their entries stay in the directory until a
+record 128 sequence numbers later closes. The walk reads an entry only while the
+engine's next sequence number lies fewer than 128 ahead of it, and otherwise ends with
+the cut bit of STATUS set. At the fault SUSPECT_END and SUSPECT_FIRST are both set one
+above the walk's first record, and SUSPECT_FIRST then follows each record that the walk
+flags. Each record takes 17 + log2(R) clocks, and the walk waits while FINISH and
+DIRECTORY write an entry.
 
 The record's overrange flag is set when a converter flagged overrange on a sample with a
 timestamp from j_first·R to (j_first + V)·R - 1, where V is the valid length. The engine
@@ -587,15 +597,22 @@ testbench triggered, including the data of every word and the end packet's CRC.
        second region is armed, with ``good_ts`` inside the first record: the first
        becomes suspect, the second gets the fault flag, the slice mask and a valid length
        of 0, and goes out as header and end packet
+   * - ``suspect_after_readout``
+     - two records read out and released before a slice fault with ``good_ts`` inside
+       the first, and the walk's last position set 300 records back, as after that many
+       records without a fault: both entries become suspect, their headers keep the flags
+       they were sent with, SUSPECT_FIRST and SUSPECT_END read 0 and 2, and the faulted
+       third record goes out as header and end packet
    * - ``stop_before_trigger``
      - a stop before the trigger, then a record in the same region
    * - ``held_trigger``
      - a trigger for the second region that arrives while the first record is open is held
        and taken, and a later one before the close is ignored
 
-``make acq-mutant`` plants three bugs in copies of the RTL: the acceptance counted at the
+``make acq-mutant`` plants four bugs in copies of the RTL: the acceptance counted at the
 hand-off and returns kept while a rewind is due, on each of which ``usb_reset`` must fail,
-and a release during a restart pad, on which ``memory_reset_pad_usb`` must fail. The
+a release during a restart pad, on which ``memory_reset_pad_usb`` must fail, and a suspect
+walk that ends two sequence numbers back, on which ``suspect_after_readout`` must fail. The
 close retirement of the controller model has no RTL mutant. The reader spends about 50
 clocks on a header before it reads data, which in every tested case outlasts the delay
 of the last write burst, so the testbench cannot tell that mutant apart.
@@ -610,7 +627,7 @@ The whole unit runs with ``clk_dsp`` and ``clk_usb`` at 133 MHz and ``clk_mem`` 
 (the largest ``clk_dsp`` part) alone at 133 MHz.
 
 The tables hold the routed figures for the present RTL, from ``make acq-ooc`` (seed 1)
-and ``make acq-ooc ACQ_SEED=2`` on commit feecbaa. They are replaced whenever the unit
+and ``make acq-ooc ACQ_SEED=2`` on commit 3370168. They are replaced whenever the unit
 changes.
 
 .. list-table:: Out of context, whole unit, ``make acq-ooc``, seeds 1 and 2
@@ -624,18 +641,18 @@ changes.
      - Result
    * - ``clk_mem``
      - 166 MHz
-     - 148.70 MHz
-     - 133.17 MHz
+     - 144.13 MHz
+     - 143.88 MHz
      - short of the margin on both seeds, above the 125 MHz rate
    * - ``clk_dsp``
      - 133 MHz
-     - 133.05 MHz
-     - 137.61 MHz
-     - above the constraint on both seeds, by 0.03 % on seed 1
+     - 135.70 MHz
+     - 128.98 MHz
+     - short of the margin on seed 2, above the 100 MHz rate
    * - ``clk_usb``
      - 133 MHz
-     - 141.72 MHz
-     - 146.65 MHz
+     - 152.14 MHz
+     - 164.69 MHz
      - above the constraint on both seeds
 
 .. list-table:: Out of context, the two parts alone, ``make acq-ooc``, seeds 1 and 2
@@ -652,8 +669,8 @@ changes.
      - 152.37 MHz
    * - ``acq_record``, ``clk_dsp``
      - 133 MHz
-     - 138.72 MHz
-     - 136.28 MHz
+     - 130.24 MHz
+     - 139.53 MHz
 
 .. list-table::
    :header-rows: 1
@@ -663,13 +680,13 @@ changes.
      - Used
      - Note
    * - LUT4
-     - 6,679
+     - 6,975
      - the budget is 4,500 LUTs for the unit, see the budgets chapter
    * - CCU2C (two LUTs each)
-     - 1,698
+     - 1,699
      -
    * - flip-flops
-     - 8,085
+     - 8,147
      -
    * - DP16KD
      - 8
@@ -679,15 +696,20 @@ Every block RAM output that a ``clk_mem`` path starts from now goes straight int
 register, either the block RAM's own output register (the directory) or a register beside
 it (the two FIFOs). Without it the output leaves about 5 ns after the clock, which leaves
 under 1 ns of routing at 166 MHz. The remaining ``clk_mem`` paths are four to eight LUTs
-with 4.5 to 6 ns of routing. On seed 1 the path runs from the write FIFO's read pointer
-synchronizer through the SDRAM controller's choice between writing and reading into its
-plan registers, and on seed 2 through the reader's state logic into a clock enable.
-Earlier runs also showed paths from the crossings into the reader, from the token buffer
+with 4.5 to 6 ns of routing. On commit 3370168 the path of both seeds runs through the
+reader's state logic into a clock enable, with 5.23 and 5.24 ns of routing. Earlier runs
+had it from the write FIFO's read pointer synchronizer through the SDRAM controller's
+choice between writing and reading into its plan registers. Earlier runs also showed paths from the crossings into the reader, from the token buffer
 into the write block and from the column decision into the turn count, which now follows
 a column command a clock late. Routing dominates, and the figure of one seed moved by up
 to 20 MHz between commits whose logic differs only slightly, so the placement of the unit
-out of context decides as much as the depth. The ``clk_dsp`` path of seed 1 runs from the
-ratio through the shifter that divides the trigger timestamp and ``good_ts`` by R. The
+out of context decides as much as the depth. On commit 3370168 the ``clk_dsp`` path runs
+from the output valid input through the output take into the engine state on seed 1
+(5.66 ns of routing) and from the ratio into the shifter that divides the trigger
+timestamp and ``good_ts`` by R on seed 2 (6.25 ns). Neither passes through the suspect
+walk or its registers. Commit 0c49966, whose logic differs from it by one gate in the
+walk, gave 124.27 and 125.71 MHz, and commit feecbaa, before the suspect range registers,
+133.05 and 137.61 MHz. No other seed was run. The
 ``clk_usb`` path starts at the readout FIFO's block RAM output, 5.05 ns after the clock.
 One earlier run had the 32-bit-a-clock update of the shared ``crc32_parallel`` at 8.9 ns
 on its own, which is a recurrence and cannot be pipelined from outside.
@@ -695,7 +717,8 @@ on its own, which is a recurrence and cannot be pipelined from outside.
 The re-arm rule, the held trigger and the exact overrange flag added about 1,000 LUT4,
 235 CCU2C and 660 flip-flops to the figures of commit 8fb5871 (5,673, 1,463 and 7,428),
 most of them in the 128 overrange marks and the 64-bit indices of the held trigger and of
-the overrange tags.
+the overrange tags. The suspect range registers and the walk past the ring added 296 LUT4,
+one CCU2C and 62 flip-flops.
 
 Open points
 -----------
