@@ -290,6 +290,35 @@ module usb_bridge #(
     assign ack_next         = txe_n_in ? ack_pointer : ack_step;
     assign readout_accepted = !txe_n_in && oldest_readout;
 
+    // length of the last TXE_N stall
+    // After a refusal the writer alternates between the refused word and the one behind
+    // it until TXE_N falls, so the first open clock carries the refused word only for
+    // stalls of one parity. The start of that pattern is shifted by a clock when the last
+    // stall was odd and longer than one clock, so a host that drains in equal blocks loses
+    // no open clock.
+    logic run_odd;
+    logic run_long;
+    logic stall_odd;
+    logic refusal_skip;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            run_odd   <= 1'b0;
+            run_long  <= 1'b0;
+            stall_odd <= 1'b0;
+        end else if (txe_n_in) begin
+            run_odd  <= !run_odd;
+            run_long <= run_long || run_odd;
+        end else begin
+            if (run_odd || run_long)
+                stall_odd <= run_odd && run_long;
+            run_odd  <= 1'b0;
+            run_long <= 1'b0;
+        end
+    end
+
+    assign refusal_skip = write_checked && stall_odd && !run_odd && !run_long;
+
     // bus direction
     logic [1:0] mode;
     logic [6:0] burst;
@@ -350,10 +379,11 @@ module usb_bridge #(
             logic       read_after;
             logic [3:0] send_after;
 
-            tx_wanted    = flags[1] ? 1'b0 : tx_waiting;
+            // with TXE_N high the writer keeps the bus unless the bridge holds a request
+            tx_wanted    = flags == 2 ? 1'b0 : tx_waiting;
             rx_wanted    = flags[0] ? 1'b0 : rx_possible;
             next         = direction(mode, rx_wanted, tx_wanted, burst_done, last_was_read);
-            present_word = next == WRITE && tx_wanted;
+            present_word = next == WRITE && tx_wanted && !(flags[1] && refusal_skip);
             read_word    = mode == READ && next == READ && rx_room;
 
             read_after = last_was_read;
@@ -363,7 +393,7 @@ module usb_bridge #(
                 read_after = 1'b0;
 
             if (flags[1])
-                send_after = resend_pointer;
+                send_after = present_word ? resend_pointer + 4'd1 : resend_pointer;
             else
                 send_after = present_word ? send_pointer + 4'd1 : send_pointer;
 
@@ -372,10 +402,11 @@ module usb_bridge #(
         end
     end
 
-    // With TXE_N high no choice writes, so the release takes one LUT of the flags and two
-    // choices instead of the full select, which sits on the path to 36 pins.
+    // With TXE_N high the bus is kept only where RXF_N is high too, and that choice
+    // releases exactly when choice 1 does. The release then takes one LUT of the flags and
+    // two choices instead of the full select, which sits on the path to 36 pins.
     assign chosen       = choice[{txe_n_in, rxf_n_in}];
-    assign release_next = txe_n_in || (rxf_n_in ? choice[1][8] : choice[0][8]);
+    assign release_next = rxf_n_in ? choice[1][8] : txe_n_in || choice[0][8];
 
     // WR_N, the data drivers and the record of the word written have no reset, so they
     // stop on the first clock edge of a reset, when the direction logic already sits in
