@@ -231,9 +231,16 @@ module usb_bridge #(
             tx_filling <= tx_level >= 4'd5;
     end
 
+    // The oldest unaccepted word is read from a copy of the buffer, because synthesis
+    // otherwise shares one read port between the two pointers and puts the acceptance
+    // check in front of the RAM address, on the path to the data pins.
+    logic [32:0] tx_copy [8];
+
     always_ff @(posedge clk) begin
-        if (tx_accept)
+        if (tx_accept) begin
             tx_buffer[tx_write_pointer[2:0]] <= {tx_readout, tx_data};
+            tx_copy[tx_write_pointer[2:0]]   <= {tx_readout, tx_data};
+        end
     end
 
     // The bus direction logic beside the pins sees the write pointer a clock late, so a
@@ -275,8 +282,8 @@ module usb_bridge #(
         resend_readout = send_readout;
         if (write_checked) begin
             resend_pointer = ack_pointer;
-            resend_word    = tx_buffer[ack_pointer[2:0]][31:0];
-            resend_readout = tx_buffer[ack_pointer[2:0]][32];
+            resend_word    = tx_copy[ack_pointer[2:0]][31:0];
+            resend_readout = tx_copy[ack_pointer[2:0]][32];
         end
     end
 

@@ -31,6 +31,31 @@ mutant() {
     fi
 }
 
+# the same against the bridge testbench, which sweeps TXE_N patterns and reset clocks
+bridge_mutant() {
+    local name=$1 expression=$2 expected=$3
+    mkdir -p "$out/$name"
+    sed -e "$expression" rtl/host/usb_bridge.sv > "$out/$name/usb_bridge.sv"
+    if cmp -s rtl/host/usb_bridge.sv "$out/$name/usb_bridge.sv"; then
+        echo "host-mutants: $name does not change usb_bridge.sv"
+        failures=$((failures + 1))
+        return
+    fi
+    iverilog -g2012 -Irtl/host -o "$out/$name/tb.vvp" tests/unit/host/usb_bridge_tb.sv \
+        "$out/$name/usb_bridge.sv" rtl/common/cdc_sync.sv rtl/prim/BB.sv 2> "$out/$name/iverilog.log" || {
+        echo "host-mutants: $name does not build"
+        failures=$((failures + 1))
+        return
+    }
+    timeout 600 vvp -n "$out/$name/tb.vvp" > "$out/$name/sim.log" 2>&1
+    if grep -q '^PASS' "$out/$name/sim.log" || ! grep -q "$expected" "$out/$name/sim.log"; then
+        echo "host-mutants: $name was not caught"
+        failures=$((failures + 1))
+    else
+        echo "host-mutants: $name caught ($(grep -c ERROR "$out/$name/sim.log") errors)"
+    fi
+}
+
 mutant no_rewind usb_bridge.sv \
     's/        if (write_checked) begin/        if (1'"'"'b0) begin/' \
     'readout word\|unexpected packet header'
@@ -61,5 +86,14 @@ mutant no_timeout regbus_fabric.sv \
 mutant no_cut_padding host_protocol.sv \
     's/assign from_fifo   = forward \&\& !request_cut;/assign from_fifo   = forward;/' \
     'no reply'
+bridge_mutant stall_resend_no_advance \
+    's/send_after = present_word ? resend_pointer + 4'"'"'d1 : resend_pointer;/send_after = resend_pointer;/' \
+    'bridge took word'
+bridge_mutant skip_advances \
+    's/send_after = present_word ? resend_pointer/send_after = next == WRITE \&\& tx_wanted ? resend_pointer/' \
+    'bridge took word'
+bridge_mutant reset_drops_commits_sweep \
+    's/            accepted_delay\[1\] <= accepted_delay\[0\];/            accepted_delay[1] <= rst ? ro_accepted : accepted_delay[0];/' \
+    'committed at the end of a reset'
 
 exit $((failures != 0))
