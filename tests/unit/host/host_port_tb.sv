@@ -408,6 +408,14 @@ module host_port_tb;
         stream_length = position;
     end
 
+    // The stream may end only between packets, because replies wait for the packet in
+    // progress to end and a request would otherwise never be answered.
+    function automatic integer packet_boundary(input integer position);
+        while (position < stream_length && !stream_first[position])
+            position++;
+        return position;
+    endfunction
+
     // The accepted count runs on through a usb reset and commits the acceptances of its
     // first clocks during it, so the source rewinds when the reset ends.
     logic [31:0] accepted_base = '0;
@@ -535,7 +543,7 @@ module host_port_tb;
         readout_percent = position >= 2 ? 0 : 100;
         host_drain_percent = 100;
         stall_percent = position == 1 ? 30 : 0;
-        stream_limit = stream_position + 600;
+        stream_limit = packet_boundary(stream_position + 600);
         if (position == 3) begin
             // a table write that the bridge hands over a few words at a time
             rxf_percent = 60;
@@ -710,7 +718,7 @@ module host_port_tb;
         readout_percent = 100;
         stall_percent = 0;
         if (stream_limit < stream_position + 600)
-            stream_limit = stream_position + 600;
+            stream_limit = packet_boundary(stream_position + 600);
         repeat (100) @(posedge clk_dsp);
         do
             @(posedge usb_clk);
