@@ -119,12 +119,45 @@ The input registers see TXE_N one clock after the edge at which the bridge decid
 word, so the next word is already on the bus when a refusal is seen. Each word stays in an
 eight-word transmit buffer until its acceptance has been seen. WR_N is held high for one
 clock after every refused word, so the word behind it is never taken at the next edge,
-whatever TXE_N is there. The refused word is then written again, followed by the words after
-it. Because the hold is needed within the clock that follows the refusal, WR_N is gated by
-one LUT after its register and is the only bridge output not driven straight from a flop.
-A refusal costs the refused clock and the held one, and TXE_N is sampled again before the
-next word, so a burst without refusals runs at one word a clock. Words refused and written
-again are counted in BRIDGE_COUNTS.
+whatever TXE_N is there. Because the hold is needed within the clock that follows the
+refusal, WR_N is gated by one LUT after its register and is the only bridge output not
+driven straight from a flop. A burst without refusals runs at one word a clock.
+
+The refused word is presented again in the clock after the hold, with WR_N asserted
+whether TXE_N is high or low, followed by the words after it. While TXE_N stays high the
+writer therefore alternates between the refused word and the held word behind it. At
+every edge where WR_N is low the word on the bus is the oldest word not yet accepted,
+because the word written at the edge before was either accepted or refused, and a refused
+one holds the next word back. A stall that begins with a refused word leaves the first
+open clock after it unused or not, depending on the parity of its length. When the last
+stall was odd and longer than one clock, the writer waits one clock after the next refusal
+before it presents the word again, which swaps the two cases. A host that drains the bridge
+in blocks of equal length then loses no open clock after the first block.
+
+.. list-table:: Open clocks left unused after a stall of k clocks that begins with a refusal
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - k
+     - last stall even or one clock
+     - last stall odd, three or more
+   * - 1
+     - 1
+     - 2
+   * - even
+     - 0
+     - 1
+   * - odd, three or more
+     - 1
+     - 0
+
+While the bridge holds a request (RXF_N low) during a stall, the writer leaves the bus as
+it did before, so readout never holds back a host request. Every clock with WR_N low and
+TXE_N high is counted in BRIDGE_COUNTS, so a refused word counts again each time it is
+refused during a stall. Note that the transmit buffer's level flag is registered and set at
+five words, counting the words presented and not yet accepted, so the buffer can run empty
+for a clock after a stall while the readout stream refills it. The bridge testbench shows
+this after stalls of one and two clocks (below).
 
 Bridge clock loss
 -----------------
@@ -349,8 +382,8 @@ cleared by a USB reset and reach the register within a few clocks.
      - BRIDGE_COUNTS
      - R
      - 0
-     - bits 15:0 words written with TXE_N high and written again, bits 31:16 received
-       words with byte enables not all ones
+     - bits 15:0 clocks with WR_N low and TXE_N high, bits 31:16 received words with
+       byte enables not all ones
    * - 0x08
      - CONTROL
      - RW
@@ -367,8 +400,17 @@ Verification
 in Icarus with a bridge model of the behaviour above, 26 unit models with random latency
 and a readout source that rewinds to the accepted count after a USB reset. The bridge
 clock runs 0.3 % slow against the DSP clock, and ``clk_usb`` keeps running when the bridge
-clock stops, as the URC PLL can. ``make host-mutants`` plants nine faults, and the
-testbench must fail on each. ``make host-ooc`` places the host port and the fabric with one
+clock stops, as the URC PLL can. A second testbench drives ``usb_bridge`` alone with a
+bridge that takes a word wherever WR_N and TXE_N are low at its edge, and a stream source
+that rewinds to the committed count when a USB reset ends. Every word the bridge takes must
+be the next word of the stream, so a word lost, repeated or taken out of order fails it,
+and the committed count must equal the words taken at the end of every reset. It runs
+every TXE_N pattern of 10 clocks once after a stall of two clocks and once after one of
+three, 1,000 random stalls of 1 to 4 clocks with host requests, and a USB reset asserted
+1, 5 or 9 ns after each of the 8 edges from the start of every 6-clock pattern, then counts
+the open clocks left unused by the stall patterns of the rate cases. ``make host-mutants``
+plants ten faults in copies of the host port for the first testbench and four in copies of
+the bridge for the second, and each testbench must fail on each of its own. ``make host-ooc`` places the host port and the fabric with one
 register per unit on the committed pins, seed 1, with both clocks constrained to 133 MHz,
 and fails unless both pass. ``clk_usb`` is taken there straight from the ``usb_clk`` pin,
 without the PLL. The figures for seeds 2 and 3 come from the same placement with only the
@@ -406,8 +448,21 @@ seed changed.
        to the words sent, 1,002 refusals counted in BRIDGE_COUNTS as seen at the bridge
    * - planted faults: no replay after a refusal, no stall detection, no commit delay,
        freeze one edge early, acceptances on their way dropped by a USB reset, WR_N
-       released by the asynchronous reset, no hold of WR_N after a refusal, no time-out,
-       no padding of a cut reply
+       released by the asynchronous reset, no hold of WR_N after a refusal, received words
+       committed a clock early, no time-out, no padding of a cut reply
+     - each caught
+   * - bridge testbench, 2,048 TXE_N patterns, 1,000 random stalls with requests, 1,536
+       USB resets
+     - pass, 24,094 words taken on 30,752 open clocks in the patterns, every word in order
+       and the committed count equal to the words taken at the end of every reset
+   * - bridge testbench, open clocks unused per stall pattern
+     - TXE_N open 5 of 16: 1 of 501 (at the first stall). Open 512 of 1,024: 3 of 1,025.
+       Stalls of 3 clocks: 1 of 601. Stalls of 2 clocks: 50 of 601, and of 1 clock 200 of
+       601, where the transmit buffer runs empty for a clock after half of the stalls of
+       two clocks and after every stall of one
+   * - bridge testbench planted faults: no replay after a refusal, the send pointer not
+       advanced past a word presented during a stall, the pointer advanced over a skipped
+       clock, acceptances on their way dropped by a USB reset
      - each caught
    * - placement at 133 MHz, ``clk_usb``, seeds 1, 2 and 3
      - 139.39, 132.38 and 133.30 MHz, seed 2 short of 133 MHz

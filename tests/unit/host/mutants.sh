@@ -56,9 +56,11 @@ bridge_mutant() {
     fi
 }
 
+# without the replay the writer skips words during a stall, and the first one lost can be
+# a reply word, after which the host waits for a reply that never comes
 mutant no_rewind usb_bridge.sv \
     's/        if (write_checked) begin/        if (1'"'"'b0) begin/' \
-    'readout word\|unexpected packet header'
+    'readout word\|unexpected packet header\|no reply'
 mutant no_stall_detection usb_bridge.sv \
     's/            if (edge_missed)/            if (1'"'"'b0)/' \
     'beyond the'
@@ -86,6 +88,9 @@ mutant no_timeout regbus_fabric.sv \
 mutant no_cut_padding host_protocol.sv \
     's/assign from_fifo   = forward \&\& !request_cut;/assign from_fifo   = forward;/' \
     'no reply'
+bridge_mutant no_rewind_sweep \
+    's/        if (write_checked) begin/        if (1'"'"'b0) begin/' \
+    'bridge took word'
 bridge_mutant stall_resend_no_advance \
     's/send_after = present_word ? resend_pointer + 4'"'"'d1 : resend_pointer;/send_after = resend_pointer;/' \
     'bridge took word'
