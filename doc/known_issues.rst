@@ -417,12 +417,23 @@ Function and verification
        the numbering. In the architecture a one-sample disagreement is only reported and
        never moves the alignment, where the capture unit faults the slice.
    * - F35
-     - The bridge writes its first word two clocks after TXE_N falls, because TXE_N is
-       taken through its I/O register and WR_N follows a registered strobe. A TXE_N low
-       time of one or two clocks therefore carries no word, and every stall also costs
-       the refused word, which is written again. The bridge model's stalls follow a taken
-       word, so the cases see these two clocks a stall, but readout throughput under the
-       stalls of a real bridge has not been measured.
+     - Partly fixed. The writer left the first two open clocks after every TXE_N stall
+       unused, because it dropped WR_N while TXE_N was high and sampled TXE_N again
+       through its I/O register before the next word. From commit 58940d5 it keeps WR_N
+       asserted through a stall and alternates the refused word with the word held back
+       behind it (host port chapter, Bridge cycles). A stall of one clock still leaves its
+       open clock unused, because the word behind the refusal is already on the bus when
+       the refusal is seen, and a longer stall leaves one open clock unused unless its
+       parity is the one that the stall before it sets the writer to expect (the chapter's
+       table). The transmit buffer can also run empty for a
+       clock after a short stall, because its level flag is registered and set at five of
+       its eight words. The bridge testbench (``make host-test``, commit cb162db) leaves 50
+       of 601 open clocks unused with stalls of two clocks and 200 of 601 with stalls of
+       one, against 1 of 601 with stalls of three. A copy of the writer with 16 entries and
+       the flag at 13 left 0 and 101 of 601, but ``make host-ooc`` then gave ``clk_usb``
+       132.82 MHz on seed 1, on the path from the reply FIFO's block RAM output, so the
+       buffer was kept at eight entries. Readout under the stalls of a real bridge has not
+       been measured.
    * - F36
      - Fixed. ``short_train_fail`` failed on commits 3023f92, 37b63f2 and cbe4fdc. TRAIN
        stopped the reader and the writer but left the capture FIFO filled to its aligned
@@ -549,17 +560,20 @@ Budgets and interfaces
        the eighth clock and are registered in housekeeping, and the clock and reset chapter
        shows why no stale request passes and no new one is lost.
    * - B9
-     - Readout does not reach 200 MB/s after the stop against the assumed bridge. The
-       budget assumes a bridge that accepts a word on at least half of the clocks, but the
-       host port's writer leaves up to two open clocks unused after every TXE_N stall
-       (1.94 on average against the random stalls), so each stall costs up to two words
-       more. Against the bridge model's random stalls (TXE_N
-       low on 64.5 % of the clocks) ``readout_after_stop`` reached 197.75 MB/s, and with
-       TXE_N low on half of the clocks in blocks of 512 ``readout_half_open`` reached
-       198.79 MB/s. A host that takes 125 MB/s in blocks of 5 clocks in 16 gets
-       74.84 MB/s of live readout. The rate holds only for a bridge that stalls
-       rarely and is low on more than half of the clocks, which no data sheet has
-       confirmed.
+     - Readout after the stop does not reach 200 MB/s when the bridge takes a word on only
+       half of the clocks, the least that the I/O timing chapter (USB bridge) assumes. At
+       100.003 MHz half of the clocks carry 200.006 MB/s of words, and the headers of the
+       record's packets (82 of the 262,235 words from the first header to the last data
+       word) leave at most 199.94 MB/s of data for any writer. With TXE_N low on 512 of
+       every 1,024 clocks ``readout_half_open`` reaches 199.56 MB/s on commit aa896a9,
+       where the writer leaves 577 of 262,812 open clocks unused (198.79 MB/s and 1,610 on
+       commit ab63704). The requirement's 200 MB/s stands, so a bridge must take a word on
+       more than 50.01 % of the clocks with a writer that uses every open clock. Against
+       the bridge model's random stalls (TXE_N low on 67.0 % of the clocks)
+       ``readout_after_stop`` now passes at 242.72 MB/s (197.75 MB/s on commit ab63704),
+       and a host that takes 125 MB/s in blocks of 5 clocks in 16 gets 124.74 MB/s of live
+       readout (74.84 MB/s before), both from ``runs/2026-12-21-j-bridge-writer``. No data
+       sheet has confirmed any of these host patterns.
    * - B10
      - ``make capture-ooc`` (seed 1) fails on commit ae02aca with ``clk_dsp`` at 130.53 MHz
        against the 133 MHz target, where commit cbe4fdc gives 137.23 MHz. That commit only

@@ -313,7 +313,9 @@ requirements in Verilator, with the SDRAM refreshed at its real interval. Each f
 taken from the simulation, from the time of every word that the bridge model accepted
 and of every SDRAM command, and the limits are those of the testbench README. A megabyte
 is 10^6 bytes. The bridge's flow control (TXE_N) is assumed in every case. The table
-gives the figures of the run recorded in ``runs/2026-12-21-f-rates``, on commit ab63704.
+gives the figures of the run recorded in ``runs/2026-12-21-f-rates``, on commit ab63704,
+for ``live_readout_r8``, and those of ``runs/2026-12-21-j-bridge-writer``, on commit
+aa896a9, for the three cases that the bridge writer sets.
 
 .. list-table::
    :header-rows: 1
@@ -330,27 +332,28 @@ gives the figures of the run recorded in ``runs/2026-12-21-f-rates``, on commit 
      - 120 MB/s, 2 ms
      - passes
    * - ``live_readout_r8_short_bursts``
-     - 74.84 MB/s over a 3.08 ms window of 125.01 MB/s offered, with SDRAM writes at
-       200.07 MB/s. No overflow flag, all eight records equal to the model's.
+     - 124.74 MB/s over a 2.77 ms window of 125.01 MB/s offered, with SDRAM writes at
+       200.00 MB/s. No overflow flag, all eight records equal to the model's.
      - 120 MB/s
-     - misses
+     - passes
    * - ``readout_after_stop``
-     - 197.75 MB/s over 1,048,612 bytes, with TXE_N low on 64.5 % of the clocks. The
+     - 242.72 MB/s over 1,048,612 bytes, with TXE_N low on 67.0 % of the clocks. The
        record equals the model's.
      - 200 MB/s, 1 MB
-     - misses
+     - passes
    * - ``readout_half_open``
-     - 198.79 MB/s over 1,048,608 bytes, with TXE_N low on 50.0 % of the clocks. The
+     - 199.56 MB/s over 1,048,612 bytes, with TXE_N low on 50.0 % of the clocks. The
        record equals the model's.
      - 200 MB/s, 1 MB
      - misses
 
 The live readout holds its rate, so the SDRAM serves 200 MB/s of writes and 124 MB/s of
-reads at once within the budget. The readout misses are set by the host port's bridge
-writer, not by the SDRAM. After every TXE_N stall the writer leaves up to two open
-clocks unused (1.94 on average over the 41,264 breaks of ``readout_after_stop``), so the
-rate depends on how often TXE_N stalls as well as on how many clocks it is low. Known
-issue B9 gives the consequences.
+reads at once within the budget. The readout rates are set by the host port's bridge
+writer, not by the SDRAM. On commit ab63704 the writer left up to two open clocks unused
+after every TXE_N stall (1.94 on average over the 41,264 breaks of
+``readout_after_stop``). On commit aa896a9 it leaves 0.68 on average over 40,190 breaks,
+and ``readout_half_open`` misses because half of the clocks cannot carry 200 MB/s of data
+once the packet headers are counted. Known issue B9 gives the arithmetic.
 
 CI
 --

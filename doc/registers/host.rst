@@ -451,11 +451,11 @@ seed changed.
        released by the asynchronous reset, no hold of WR_N after a refusal, received words
        committed a clock early, no time-out, no padding of a cut reply
      - each caught
-   * - bridge testbench, 2,048 TXE_N patterns, 1,000 random stalls with requests, 1,536
-       USB resets
+   * - bridge testbench (commit cb162db), 2,048 TXE_N patterns, 1,000 random stalls with
+       requests, 1,536 USB resets
      - pass, 24,094 words taken on 30,752 open clocks in the patterns, every word in order
        and the committed count equal to the words taken at the end of every reset
-   * - bridge testbench, open clocks unused per stall pattern
+   * - bridge testbench (commit cb162db), open clocks unused per stall pattern
      - TXE_N open 5 of 16: 1 of 501 (at the first stall). Open 512 of 1,024: 3 of 1,025.
        Stalls of 3 clocks: 1 of 601. Stalls of 2 clocks: 50 of 601, and of 1 clock 200 of
        601, where the transmit buffer runs empty for a clock after half of the stalls of
@@ -468,6 +468,8 @@ seed changed.
      - 139.39, 132.38 and 133.30 MHz, seed 2 short of 133 MHz
    * - placement at 133 MHz, ``clk_dsp``, seeds 1, 2 and 3
      - 138.24, 132.73 and 137.65 MHz, seed 2 short of 133 MHz
+   * - placement at 133 MHz, commit aa896a9, ``clk_usb`` and ``clk_dsp``, seeds 1, 2 and 3
+     - 140.98, 137.12 and 143.43 MHz, and 139.37, 145.69 and 144.45 MHz
 
 The placement figures are from ``make host-ooc`` on commit 061ba1a and from nextpnr
 runs with seeds 2 and 3 on its netlist. On seed 2 the ``clk_usb`` path runs from the
@@ -475,7 +477,9 @@ burst count through the direction choice to the OE_N register in its I/O cell, w
 5.07 ns of its 7.55 ns in routing, and the ``clk_dsp`` path from the register-bus
 master's address through the window decode. Neither path was changed with the commit
 rule. The earlier netlist gave 135.9, 143.2 and 140.8 MHz for ``clk_usb`` and 140.2,
-145.8 and 138.0 MHz for ``clk_dsp``.
+145.8 and 138.0 MHz for ``clk_dsp``. The figures of commit aa896a9 are from
+``runs/2026-12-21-j-bridge-writer``, where its ``clk_usb`` path on seeds 1 and 2 runs from
+the reply FIFO's block RAM output to its holding register.
 
 The testbench does not cover the bridge I/O timing, a real URC PLL, or the host port
 inside the whole image.

@@ -83,7 +83,10 @@ Open (details and reasons in `doc/known_issues.rst`):
   96.81 MHz on seeds 1 to 4 of commit 77d0e2b, against 100. Every seed is limited by the
   correction unit's register read pick (T1). The release target `make pnr-seeds`
   therefore fails; the seeds were run with `make pnr-diagnostic`.
-- Readout after the stop reaches 197.75 MB/s against 200 with the assumed bridge (B9).
+- Readout after the stop reaches 242.72 MB/s against the bridge model's random stalls
+  (commit aa896a9, `runs/2026-12-21-j-bridge-writer`), but 199.56 MB/s against 200 with a
+  bridge that takes a word on exactly half of the clocks, which cannot carry 200 MB/s of
+  data once the packet headers are counted (B9).
 - Of the long top-level cases (`make tb-full`, commit e057463) 23 passed, 2 were listed
   misses (`suspect_after_readout`, `trigger_ratios`) and 4 failed on testbench faults
   that came with the capture check launches. `slip`, `sync_window` and `suspect_in_ring`
