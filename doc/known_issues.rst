@@ -425,11 +425,11 @@ Function and verification
        open clock unused, because the word behind the refusal is already on the bus when
        the refusal is seen, and a longer stall leaves one open clock unused unless its
        parity is the one that the stall before it sets the writer to expect (the chapter's
-       table). The transmit buffer can also run empty for a
-       clock after a short stall, because its level flag is registered and set at five of
-       its eight words. The bridge testbench (``make host-test``, commit cb162db) leaves 50
-       of 601 open clocks unused with stalls of two clocks and 200 of 601 with stalls of
-       one, against 1 of 601 with stalls of three. A copy of the writer with 16 entries and
+       table). The transmit buffer can also run empty for a clock after a short stall,
+       because its level flag is registered and set at five of its eight words. The bridge
+       testbench (``make host-test``, commit cb162db) leaves 50 of 601 open clocks unused
+       with stalls of two clocks and 200 of 601 with stalls of one, against 1 of 601 with
+       stalls of three. A copy of the writer with 16 entries and
        the flag at 13 left 0 and 101 of 601, but ``make host-ooc`` then gave ``clk_usb``
        132.82 MHz on seed 1, on the path from the reply FIFO's block RAM output, so the
        buffer was kept at eight entries. Readout under the stalls of a real bridge has not
@@ -566,8 +566,8 @@ Budgets and interfaces
        record's packets (82 of the 262,235 words from the first header to the last data
        word) leave at most 199.94 MB/s of data for any writer. With TXE_N low on 512 of
        every 1,024 clocks ``readout_half_open`` reaches 199.56 MB/s on commit aa896a9,
-       where the writer leaves 577 of 262,812 open clocks unused (198.79 MB/s and 1,610 on
-       commit ab63704). The requirement's 200 MB/s stands, so a bridge must take a word on
+       where the writer leaves 578 open clocks unused (198.79 MB/s and 1,610 on commit
+       ab63704). The requirement's 200 MB/s stands, so a bridge must take a word on
        more than 50.01 % of the clocks with a writer that uses every open clock. Against
        the bridge model's random stalls (TXE_N low on 67.0 % of the clocks)
        ``readout_after_stop`` now passes at 242.72 MB/s (197.75 MB/s on commit ab63704),
