@@ -313,9 +313,8 @@ requirements in Verilator, with the SDRAM refreshed at its real interval. Each f
 taken from the simulation, from the time of every word that the bridge model accepted
 and of every SDRAM command, and the limits are those of the testbench README. A megabyte
 is 10^6 bytes. The bridge's flow control (TXE_N) is assumed in every case. The table
-gives the figures of the run recorded in ``runs/2026-12-21-f-rates``, on commit ab63704,
-for ``live_readout_r8``, and those of ``runs/2026-12-21-j-bridge-writer``, on commit
-aa896a9, for the three cases that the bridge writer sets.
+gives the figures of the run recorded in ``runs/2026-12-21-j-bridge-writer``, on commit
+aa896a9.
 
 .. list-table::
    :header-rows: 1
@@ -326,8 +325,8 @@ aa896a9, for the three cases that the bridge writer sets.
      - Limit
      - Result
    * - ``live_readout_r8``
-     - 123.74 MB/s of live readout over a 2.79 ms window, with SDRAM writes at
-       200.10 MB/s and reads at 124.43 MB/s, 423 refreshes and at most 7.568 µs between
+     - 124.54 MB/s of live readout over a 2.78 ms window, with SDRAM writes at
+       200.00 MB/s and reads at 125.22 MB/s, 420 refreshes and at most 7.568 µs between
        two. No overflow flag, all eight records equal to the model's.
      - 120 MB/s, 2 ms
      - passes
@@ -347,7 +346,7 @@ aa896a9, for the three cases that the bridge writer sets.
      - 200 MB/s, 1 MB
      - misses
 
-The live readout holds its rate, so the SDRAM serves 200 MB/s of writes and 124 MB/s of
+The live readout holds its rate, so the SDRAM serves 200 MB/s of writes and 125 MB/s of
 reads at once within the budget. The readout rates are set by the host port's bridge
 writer, not by the SDRAM. On commit ab63704 the writer left up to two open clocks unused
 after every TXE_N stall (1.94 on average over the 41,264 breaks of

@@ -1,11 +1,10 @@
 # Commit aa896a9, rate runs: the bridge writer through a stall, readout after the stop passes
 
-The three rate cases that the bridge writer sets were run one at a time on commit
-aa896a9 (Verilator 5.046, one simulation at a time), with `run_cases.py --case` on a
-`tb_top` built from that commit. Later commits up to cb162db change only the host port's
+The four rate cases were run one at a time on commit aa896a9 (Verilator 5.046), with
+`run_cases.py --case` on a `tb_top` built from that commit. Later commits up to cb162db change only the host port's
 unit testbenches and the documents. Every figure is measured by `tests/tb/rates.py` from
 the bridge model's acceptance log and the SDRAM model's command log, and is copied from
-the case's `rates.txt`. `live_readout_r8` was not run again.
+the case's `rates.txt`.
 
 ```
 PASS readout_after_stop (1765 s)
@@ -14,12 +13,14 @@ MISS readout_half_open: ... (1591 s)
     readout 199.56 MB/s, at least 200 MB/s needed
 PASS live_readout_r8_short_bursts (794 s)
 listed miss now passes: live_readout_r8_short_bursts
+PASS live_readout_r8 (662 s)
 ```
 
 | case | host or bridge | commit ab63704 | commit aa896a9 | limit |
 |---|---|---|---|---|
 | readout_after_stop | random stalls, TXE_N low on 64.5 % (now 67.0 %) of clocks | 197.75 MB/s, miss | 242.72 MB/s, pass | 200 MB/s, 1 MB |
 | readout_half_open | TXE_N open 512 of 1,024 clocks | 198.79 MB/s, miss | 199.56 MB/s, miss | 200 MB/s, 1 MB |
+| live_readout_r8 | TXE_N open 320 of 1,024 clocks (125 MB/s) | 123.74 MB/s, pass | 124.54 MB/s over 2.78 ms, pass | 120 MB/s, 2 ms |
 | live_readout_r8_short_bursts | TXE_N open 5 of 16 clocks (125 MB/s) | 74.84 MB/s, miss | 124.74 MB/s over 2.77 ms, pass | 120 MB/s, 2 ms |
 
 ## Cause and fix
@@ -77,7 +78,6 @@ and the 19 short top-level cases pass on the `tb_top` of commit aa896a9 (`run_ca
 
 ## Not checked
 
-- Only R = 8, one stimulus and one host seed were run, and `live_readout_r8` was not run
-  again on this commit.
+- Only R = 8, one stimulus and one host seed were run.
 - The host patterns and the bridge model's stalls are assumed, not taken from a data sheet.
 - The whole image has not been placed and routed with this writer.
