@@ -4,7 +4,8 @@ ACQ_COMMON := rtl/common/async_fifo.sv rtl/common/cdc_handshake.sv rtl/common/cd
     rtl/common/crc32_parallel.sv rtl/common/reset_bridge.sv
 ACQ_PRIMITIVES := rtl/prim/DP16KD.sv
 ACQ_TB := tests/unit/acq/acq_tb.sv tests/unit/acq/sdram_model.sv
-ACQ_TESTS := smoke usb_reset usb_reset_boundary memory_reset memory_reset_twice memory_reset_data memory_reset_pad_usb dsp_reset fault stop_before_trigger stop_after_trigger held_trigger
+ACQ_TESTS := smoke usb_reset usb_reset_boundary memory_reset memory_reset_twice memory_reset_data memory_reset_pad_usb dsp_reset fault stop_before_trigger stop_after_trigger held_trigger \
+    arming_bound
 RUMUR ?= rumur
 RING_MODELS := ring controller
 
@@ -30,16 +31,15 @@ acq-test: $(ACQ_BUILD)/acq_tb.vvp
 
 # Planted bugs, each against the test that must catch it: acceptance counted at the
 # hand-off to the host port (the planted bug of the ring model), read data that
-# returns during a rewind pushed into the new stream, and a ring that releases a record
-# while the pad words of a restart are outstanding.
-ACQ_MUTANTS := handoff stale pad
+# returns during a rewind pushed into the new stream, a ring that releases a record
+# while the pad words of a restart are outstanding, a record engine that takes any
+# j_first in the segment after ARM, and one that rounds the arming index down.
+ACQ_MUTANTS := handoff stale pad arming rounding
 
 acq-mutant: $(ACQ_BUILD)/acq_tb.vvp
 	rm -rf $(ACQ_BUILD)/mutant
-	mkdir -p $(ACQ_BUILD)/mutant/handoff $(ACQ_BUILD)/mutant/stale $(ACQ_BUILD)/mutant/pad
-	cp $(ACQ_SOURCES) $(ACQ_BUILD)/mutant/handoff/
-	cp $(ACQ_SOURCES) $(ACQ_BUILD)/mutant/stale/
-	cp $(ACQ_SOURCES) $(ACQ_BUILD)/mutant/pad/
+	for mutant in $(ACQ_MUTANTS); do mkdir -p $(ACQ_BUILD)/mutant/$$mutant; \
+	    cp $(ACQ_SOURCES) $(ACQ_BUILD)/mutant/$$mutant/; done
 	sed -i 's/accepted_step *<= ro_accepted - accepted_last;/accepted_step <= 32'"'"'(take);/' \
 	    $(ACQ_BUILD)/mutant/handoff/acq_usb.sv
 	! cmp -s rtl/acq/acq_usb.sv $(ACQ_BUILD)/mutant/handoff/acq_usb.sv
@@ -50,8 +50,15 @@ acq-mutant: $(ACQ_BUILD)/acq_tb.vvp
 	sed -i 's/oldest_done    <= !position_offset\[31\] \&\& position_offset >= oldest_length;/oldest_done    <= position_offset >= oldest_length;/' \
 	    $(ACQ_BUILD)/mutant/pad/acq_ring.sv
 	! cmp -s rtl/acq/acq_ring.sv $(ACQ_BUILD)/mutant/pad/acq_ring.sv
+	sed -i 's/ *&& (!arm_bound || (arm_ready && $$signed(trigger_first - arm_output) >= 0))//' \
+	    $(ACQ_BUILD)/mutant/arming/acq_record.sv
+	! cmp -s rtl/acq/acq_record.sv $(ACQ_BUILD)/mutant/arming/acq_record.sv
+	sed -i 's/arm_output <= good_shifted + 64'"'"'(arm_round);/arm_output <= good_shifted;/' \
+	    $(ACQ_BUILD)/mutant/rounding/acq_record.sv
+	! cmp -s rtl/acq/acq_record.sv $(ACQ_BUILD)/mutant/rounding/acq_record.sv
 	for mutant in $(ACQ_MUTANTS); do \
-	    case $$mutant in pad) test=memory_reset_pad_usb ;; *) test=usb_reset ;; esac; \
+	    case $$mutant in pad) test=memory_reset_pad_usb ;; arming|rounding) test=arming_bound ;; \
+	        *) test=usb_reset ;; esac; \
 	    iverilog -g2012 -Irtl/generated -o $(ACQ_BUILD)/mutant/$$mutant.vvp -s acq_tb $(ACQ_TB) \
 	        $(ACQ_BUILD)/mutant/$$mutant/*.sv $(ACQ_COMMON) $(ACQ_PRIMITIVES) 2> $(ACQ_BUILD)/mutant/$$mutant.build.log || exit 1; \
 	    vvp -n $(ACQ_BUILD)/mutant/$$mutant.vvp +test=$$test > $(ACQ_BUILD)/mutant/$$mutant.log 2>&1; \

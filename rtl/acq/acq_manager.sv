@@ -22,6 +22,9 @@ module acq_manager #(
     input  logic        overrange,
     input  logic [19:0] overrange_ts,
 
+    // corrected stream, for the arming timestamp
+    input  logic [63:0] y_ts,
+
     // trigger combiner
     input  logic        trig_valid,
     input  logic [63:0] trig_ts,
@@ -124,7 +127,7 @@ module acq_manager #(
     // register here and passed through a second one. Every input is delayed by the same
     // two clocks, which keeps the trigger, fault and flush timing relative to the output
     // stream exactly as before. The record engine also sees the index and the faulted
-    // slices a clock ahead.
+    // slices a clock ahead, and reads y_ts only there.
     logic        port_valid;
     logic [15:0] port_data;
     logic [63:0] port_index;
@@ -132,6 +135,7 @@ module acq_manager #(
     logic [3:0]  port_ratio_log2;
     logic        port_overrange;
     logic [19:0] port_overrange_ts;
+    logic [63:0] port_y_ts;
     logic        port_trig_valid;
     logic [63:0] port_trig_ts;
     logic [2:0]  port_trig_source;
@@ -156,6 +160,7 @@ module acq_manager #(
         port_ratio_log2   <= ratio_log2;
         port_overrange    <= overrange;
         port_overrange_ts <= overrange_ts;
+        port_y_ts         <= y_ts;
         port_trig_ts      <= trig_ts;
         port_trig_source  <= trig_source;
         port_fault_slices <= fault_slices;
@@ -237,6 +242,7 @@ module acq_manager #(
         .next_word_index     (port_index[63:1]),
         .flush               (stream_flush),
         .ratio_log2          (stream_ratio_log2),
+        .next_stream_ts      (port_y_ts),
         .overrange           (stream_overrange),
         .overrange_ts        (stream_overrange_ts),
         .trig_valid          (trigger_valid),

@@ -14,6 +14,7 @@ module acq_record #(
     input  logic [62:0]           next_word_index,
     input  logic                  flush,
     input  logic [3:0]            ratio_log2,
+    input  logic [63:0]           next_stream_ts,
     input  logic                  overrange,
     input  logic [19:0]           overrange_ts,
 
@@ -298,6 +299,9 @@ module acq_record #(
     logic [31:0] post_span;
     logic        shift_good;
     logic [63:0] shift_out;
+    logic        arm_bound;
+    logic        arm_ready;
+    logic [63:0] arm_output;
 
     // Triggers also run through the pipeline while a record closes, so that one for the
     // next record can be held until the engine waits again.
@@ -323,7 +327,7 @@ module acq_record #(
             post_span          <= '0;
         end else begin
             post_span        <= post_length - 32'd1;
-            trigger_valid[0] <= trig_valid && !trigger_drop;
+            trigger_valid[0] <= trig_valid && !trigger_drop && !shift_good;
             trigger_valid[1] <= trigger_valid[0] && !trigger_drop;
             trigger_valid[2] <= trigger_valid[1] && !trigger_drop;
             trigger_valid[3] <= trigger_valid[2] && !trigger_drop;
@@ -341,6 +345,7 @@ module acq_record #(
             trigger_last   <= trigger_output + 64'(post_span);
 
             trigger_in_segment <= segment_started ? $signed(trigger_first - segment_first) >= 0
+                                                    && (!arm_bound || (arm_ready && $signed(trigger_first - arm_output) >= 0))
                                   : rearm_known && $signed(trigger_first - rearm_output) >= 0;
             trigger_beyond     <= $signed(trigger_first - rearm_output) >= 0;
             trigger_behind     <= 64'(last_word - trigger_first[63:1]);
@@ -471,7 +476,7 @@ module acq_record #(
             written_difference <= next_output - first_output;
             written_outputs    <= $signed(written_difference) > 0 ? written_difference : 64'd0;
             past_end        <= state == POST && segment_started && $signed(last_output - last_wanted) >= 0;
-            record_reach    <= reach(record_ratio);
+            record_reach    <= state == ALLOCATE ? 32'd0 : reach(record_ratio);
             good_minus      <= good_held - 64'(record_reach);
             good_none       <= good_held < 64'(record_reach);
             good_shifted    <= shift_out;
@@ -483,13 +488,48 @@ module acq_record #(
     end
 
 
-    // One shifter divides by R for the trigger and for good_ts, and it follows the state
-    // of the clock before. good_ts is divided only in FAULT, where every trigger is
-    // dropped. A trigger that enters in the clock after FAULT gets a wrong index, but a
-    // fault clears rearm_known, so it is not held, and it leaves the pipeline during
-    // the 16 DIRECTORY clocks, long before PRE could take it.
+    // A region armed by ARM takes a trigger only when j_first·R is at or after the arming
+    // timestamp. The outputs taken since arming start about D_R samples earlier, because of
+    // the cascade latency, so the segment alone does not bound j_first. ceil(t_arm/R) is
+    // made by the good_ts divider, which a fault needs only after acceptance. good_held
+    // takes t_arm in ALLOCATE from the port register of the next clock, which holds the
+    // combiner's trig_arm_ts, and the index is ready in the fourth PRE clock.
+    logic [2:0] arm_step;
+    logic       arm_round;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            arm_bound  <= 1'b0;
+            arm_ready  <= 1'b0;
+            arm_step   <= '0;
+            arm_round  <= 1'b0;
+            arm_output <= '0;
+        end else begin
+            arm_step <= {arm_step[1:0], state == ALLOCATE && arm_bound};
+            if (state == ALLOCATE)
+                arm_round <= |(next_stream_ts[14:0] & ~(15'h7FFF << ratio_log2));
+            if (arm_step[2])
+                arm_output <= good_shifted + 64'(arm_round);
+
+            // a flush or fault re-arms at the new segment, and an accepted trigger ends the bound
+            if (fault_event || flush || (state != IDLE && state != ALLOCATE && state != PRE)) begin
+                arm_bound <= 1'b0;
+                arm_ready <= 1'b0;
+            end else if (state == IDLE) begin
+                arm_bound <= arm_request && !stop_event && ring_up;
+                arm_ready <= 1'b0;
+            end else if (arm_step[2]) begin
+                arm_ready <= arm_bound;
+            end
+        end
+    end
+
+    // One shifter divides by R for the trigger, for good_ts and for the arming timestamp,
+    // and it follows the state of the clock before. good_ts is divided only in FAULT, where
+    // every trigger is dropped, and the arming timestamp in the second PRE clock. A trigger
+    // that enters while the shifter serves either is dropped.
     always_ff @(posedge clk)
-        shift_good <= state == FAULT;
+        shift_good <= state == FAULT || arm_step[0];
 
     assign shift_out = shift_good ? good_minus >> record_ratio : trig_ts >> ratio_log2;
 
@@ -928,6 +968,7 @@ module acq_record #(
                 // only a few flops wait for the free space comparison. A refused
                 // allocation leaves for IDLE or DOWN, where none of it is read.
                 ALLOCATE: begin
+                    good_held       <= next_stream_ts;
                     region_pointer  <= alloc_pointer;
                     region_size     <= wanted_held;
                     region_one      <= wanted_held == (RING_LOG2+1)'(1);

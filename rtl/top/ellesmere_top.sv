@@ -1081,6 +1081,7 @@ module ellesmere_top #(
         .ratio_log2          (ratio_log2),
         .overrange           (overrange),
         .overrange_ts        (overrange_ts),
+        .y_ts                (y_ts),
         .trig_valid          (trig_valid),
         .trig_ts             (trig_ts),
         .trig_source         (trig_source),

@@ -45,6 +45,12 @@ module acq_tb;
         end
     end
 
+    // The stream timestamp leads the outputs by 13 outputs and is not a multiple of R, so
+    // the arming index is rounded up.
+    logic [63:0] y_ts;
+
+    assign y_ts = (out_index + 64'd13) * 64'd8 + 64'd5;
+
     logic        trig_valid;
     logic [63:0] trig_ts;
     logic [3:0]  fault_slices;
@@ -111,6 +117,7 @@ module acq_tb;
         .ratio_log2          (4'd3),
         .overrange           (1'b0),
         .overrange_ts        (20'd0),
+        .y_ts                (y_ts),
         .trig_valid          (trig_valid),
         .trig_ts             (trig_ts),
         .trig_source         (3'd0),
@@ -185,6 +192,17 @@ module acq_tb;
     always @(posedge clk_dsp)
         if (trig_arm)
             arm_count = arm_count + 1;
+
+    // arming timestamp, taken as the top level takes trig_arm_ts
+    logic [63:0] y_ts_late [2];
+    logic [63:0] arm_ts;
+
+    always @(posedge clk_dsp) begin
+        y_ts_late[0] <= y_ts;
+        y_ts_late[1] <= y_ts_late[0];
+        if (trig_arm)
+            arm_ts <= y_ts_late[1];
+    end
 
     // what the host has received
     logic [31:0] stream [100000];
@@ -764,6 +782,35 @@ module acq_tb;
         check_stream(2);
     endtask
 
+    // After ARM the engine takes outputs from about 15 outputs before the arming
+    // timestamp. A trigger with j_first one output short of ceil(t_arm/R) is ignored, and
+    // the next one, at exactly that output, is accepted.
+    task automatic test_arming_bound();
+        logic [63:0] j_arm;
+        start_up();
+        host_enable = 1'b1;
+        reg_write(16'h03, 1);
+        reg_write(16'h00, 32'h1);
+        while (arm_count == 0) @(posedge clk_dsp);
+        taken_count = 1;
+        repeat (2) @(posedge clk_dsp);
+        j_arm = (arm_ts + 64'd7) >> 3;
+        check(arm_ts[2:0] != 3'd0, "arming timestamp is a multiple of R");
+        check(dut.record.segment_started && $signed(dut.record.segment_first - (j_arm - 64'd1)) < 0,
+              $sformatf("segment starts at %0d, arming output %0d", dut.record.segment_first, j_arm));
+        trigger_at(j_arm - 64'd1 + 64'(PRE));
+        repeat (20) @(posedge clk_dsp);
+        check(dut.record.state == dut.record.PRE, "trigger before the arming timestamp accepted");
+        trigger_at(j_arm + 64'(PRE));
+        expect_trigger[0] = (j_arm + 64'(PRE)) * 64'd8 + 64'd3;
+        expect_lost[0]    = 1'b0;
+        expect_short[0]   = 1'b0;
+        expect_padded[0]  = 0;
+        expect_count      = 1;
+        wait_stream(record_words(1'b0), 20000);
+        check_stream(1);
+    endtask
+
     // A usb reset while the zero words that fill the cut packet go out. The rewind
     // resumes inside the fill, and the ring holds the record until its lost stream is
     // accepted.
@@ -924,6 +971,8 @@ module acq_tb;
             test_memory_reset_pad_usb();
         else if (test_name == "held_trigger")
             test_held_trigger();
+        else if (test_name == "arming_bound")
+            test_arming_bound();
         else if (test_name == "fault")
             test_fault();
         else if (test_name == "stop_before_trigger")
