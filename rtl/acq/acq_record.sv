@@ -299,6 +299,7 @@ module acq_record #(
     logic [31:0] post_span;
     logic        shift_good;
     logic [63:0] shift_out;
+    logic        arm_start;
     logic        arm_bound;
     logic        arm_ready;
     logic [63:0] arm_output;
@@ -476,7 +477,7 @@ module acq_record #(
             written_difference <= next_output - first_output;
             written_outputs    <= $signed(written_difference) > 0 ? written_difference : 64'd0;
             past_end        <= state == POST && segment_started && $signed(last_output - last_wanted) >= 0;
-            record_reach    <= state == ALLOCATE ? 32'd0 : reach(record_ratio);
+            record_reach    <= arm_start ? 32'd0 : reach(record_ratio);
             good_minus      <= good_held - 64'(record_reach);
             good_none       <= good_held < 64'(record_reach);
             good_shifted    <= shift_out;
@@ -501,22 +502,25 @@ module acq_record #(
         if (rst) begin
             arm_bound  <= 1'b0;
             arm_ready  <= 1'b0;
+            arm_start  <= 1'b0;
             arm_step   <= '0;
             arm_round  <= 1'b0;
             arm_output <= '0;
         end else begin
-            arm_step <= {arm_step[1:0], state == ALLOCATE && arm_bound};
-            if (state == ALLOCATE)
+            // high in the ALLOCATE clock after ARM
+            arm_start <= state == IDLE && arm_request && !stop_event && ring_up;
+            arm_step  <= {arm_step[1:0], arm_start};
+            if (arm_start)
                 arm_round <= |(next_stream_ts[14:0] & ~(15'h7FFF << ratio_log2));
             if (arm_step[2])
                 arm_output <= good_shifted + 64'(arm_round);
 
             // a flush or fault re-arms at the new segment, and an accepted trigger ends the bound
-            if (fault_event || flush || (state != IDLE && state != ALLOCATE && state != PRE)) begin
+            if (fault_event || flush || trig_accept) begin
                 arm_bound <= 1'b0;
                 arm_ready <= 1'b0;
-            end else if (state == IDLE) begin
-                arm_bound <= arm_request && !stop_event && ring_up;
+            end else if (arm_start) begin
+                arm_bound <= 1'b1;
                 arm_ready <= 1'b0;
             end else if (arm_step[2]) begin
                 arm_ready <= arm_bound;
@@ -923,6 +927,8 @@ module acq_record #(
 
             if (stop_event)
                 armed <= 1'b0;
+            if (arm_start)
+                good_held <= next_stream_ts;
 
             // outputs into the region
             if (take_output) begin
@@ -968,7 +974,6 @@ module acq_record #(
                 // only a few flops wait for the free space comparison. A refused
                 // allocation leaves for IDLE or DOWN, where none of it is read.
                 ALLOCATE: begin
-                    good_held       <= next_stream_ts;
                     region_pointer  <= alloc_pointer;
                     region_size     <= wanted_held;
                     region_one      <= wanted_held == (RING_LOG2+1)'(1);
