@@ -47,7 +47,8 @@ The units that feed the manager in ``clk_dsp`` lie across the die, so every inpu
 the DSP path (``out_*``, ``flush``, ``ratio_log2``, ``overrange``, ``trig_*``,
 ``fault_slices`` and ``good_ts``) is registered twice at the manager's boundary. All of
 them are delayed by the same two clocks, so trigger, fault and flush keep their timing
-relative to the output stream. The latencies at the end of this chapter are taken at the
+relative to the output stream. ``y_ts`` passes only the first register, because the
+engine reads it a clock ahead for the arming index. The latencies at the end of this chapter are taken at the
 manager's ports and include these registers.
 
 Record engine
@@ -75,7 +76,16 @@ half. The first output after arming, or after a flush, opens a segment.
 
 A trigger at timestamp t selects j_trig = floor(t/R), and j_first = j_trig - PRE. It is
 accepted if the engine waits for a trigger, j_first lies in the current segment, and the
-word of j_first has not been overwritten. A trigger whose word is already gone is
+word of j_first has not been overwritten. In the first region after ARM, j_first·R must
+also be at or after the arming timestamp t_arm. The outputs taken after arming start
+about D_R samples before t_arm because of the cascade latency, so the segment alone would
+admit an earlier j_first. The engine takes t_arm from ``y_ts`` in the allocation clock
+and divides it in the shifter that serves ``good_ts`` after a fault, so ceil(t_arm/R) is
+ready in the fourth clock of waiting. A trigger that reaches the engine in the allocation
+clock or in the two clocks after it is not accepted. While the stream runs, a software
+trigger or a trigger unit event with a timestamp at or after t_arm arrives later than
+that. A flush or a fault before the trigger ends this bound, and the new segment's first
+output bounds j_first instead. A trigger whose word is already gone is
 dropped and counted in LATE_TRIGGERS. With the 32-word margin a trigger may arrive up to
 POST + 64 outputs after output j_trig has been written, which is at least 640 ns
 at R = 8. A trigger that arrives after output j_first
@@ -83,7 +93,7 @@ at R = 8. A trigger that arrives after output j_first
 Holdoff is applied by the trigger combiner, which sees ``trig_accept`` and
 ``trig_accept_ts``. ``trig_arm`` pulses once per allocated region. The top level takes the
 arming timestamp ``trig_arm_ts`` for the combiner from ``y_ts`` delayed by two clocks, to
-match the manager's input registers.
+match the manager's input registers, so it equals the engine's t_arm.
 
 After acceptance the engine writes up to output j_first + PRE + POST - 1 and closes the
 record. An even last output is written with a zero upper half. Closing writes the
@@ -592,10 +602,16 @@ testbench triggered, including the data of every word and the end packet's CRC.
    * - ``held_trigger``
      - a trigger for the second region that arrives while the first record is open is held
        and taken, and a later one before the close is ignored
+   * - ``arming_bound``
+     - after ARM, with t_arm not a multiple of R, a trigger whose j_first is one output
+       short of ceil(t_arm/R) is ignored although that output was taken after arming, and
+       one at exactly that output is accepted
 
-``make acq-mutant`` plants three bugs in copies of the RTL: the acceptance counted at the
+``make acq-mutant`` plants five bugs in copies of the RTL: the acceptance counted at the
 hand-off and returns kept while a rewind is due, on each of which ``usb_reset`` must fail,
-and a release during a restart pad, on which ``memory_reset_pad_usb`` must fail. The
+a release during a restart pad, on which ``memory_reset_pad_usb`` must fail, and the
+arming index left out of the acceptance or rounded down, on each of which
+``arming_bound`` must fail. The
 close retirement of the controller model has no RTL mutant. The reader spends about 50
 clocks on a header before it reads data, which in every tested case outlasts the delay
 of the last write burst, so the testbench cannot tell that mutant apart.
@@ -610,7 +626,7 @@ The whole unit runs with ``clk_dsp`` and ``clk_usb`` at 133 MHz and ``clk_mem`` 
 (the largest ``clk_dsp`` part) alone at 133 MHz.
 
 The tables hold the routed figures for the present RTL, from ``make acq-ooc`` (seed 1)
-and ``make acq-ooc ACQ_SEED=2`` on commit feecbaa. They are replaced whenever the unit
+and ``make acq-ooc ACQ_SEED=2`` on commit fc4eead. They are replaced whenever the unit
 changes.
 
 .. list-table:: Out of context, whole unit, ``make acq-ooc``, seeds 1 and 2
@@ -624,18 +640,18 @@ changes.
      - Result
    * - ``clk_mem``
      - 166 MHz
-     - 148.70 MHz
-     - 133.17 MHz
+     - 147.23 MHz
+     - 144.63 MHz
      - short of the margin on both seeds, above the 125 MHz rate
    * - ``clk_dsp``
      - 133 MHz
-     - 133.05 MHz
-     - 137.61 MHz
-     - above the constraint on both seeds, by 0.03 % on seed 1
+     - 114.96 MHz
+     - 110.16 MHz
+     - short of the margin on both seeds, above the 100 MHz rate
    * - ``clk_usb``
      - 133 MHz
-     - 141.72 MHz
-     - 146.65 MHz
+     - 148.10 MHz
+     - 151.31 MHz
      - above the constraint on both seeds
 
 .. list-table:: Out of context, the two parts alone, ``make acq-ooc``, seeds 1 and 2
@@ -652,8 +668,8 @@ changes.
      - 152.37 MHz
    * - ``acq_record``, ``clk_dsp``
      - 133 MHz
-     - 138.72 MHz
-     - 136.28 MHz
+     - 133.07 MHz
+     - 140.23 MHz
 
 .. list-table::
    :header-rows: 1
@@ -663,13 +679,13 @@ changes.
      - Used
      - Note
    * - LUT4
-     - 6,679
+     - 6,832
      - the budget is 4,500 LUTs for the unit, see the budgets chapter
    * - CCU2C (two LUTs each)
-     - 1,698
+     - 1,763
      -
    * - flip-flops
-     - 8,085
+     - 8,220
      -
    * - DP16KD
      - 8
@@ -679,23 +695,37 @@ Every block RAM output that a ``clk_mem`` path starts from now goes straight int
 register, either the block RAM's own output register (the directory) or a register beside
 it (the two FIFOs). Without it the output leaves about 5 ns after the clock, which leaves
 under 1 ns of routing at 166 MHz. The remaining ``clk_mem`` paths are four to eight LUTs
-with 4.5 to 6 ns of routing. On seed 1 the path runs from the write FIFO's read pointer
-synchronizer through the SDRAM controller's choice between writing and reading into its
-plan registers, and on seed 2 through the reader's state logic into a clock enable.
+with 4.5 to 6 ns of routing. On commit fc4eead both seeds end inside the SDRAM controller,
+at its row-hit flag and at a clock enable of its read issue, with 5.1 and 5.2 ns of
+routing. On commit feecbaa the path of seed 1 ran from the write FIFO's read pointer
+synchronizer through the controller's choice between writing and reading into its plan
+registers, and that of seed 2 through the reader's state logic into a clock enable.
 Earlier runs also showed paths from the crossings into the reader, from the token buffer
 into the write block and from the column decision into the turn count, which now follows
 a column command a clock late. Routing dominates, and the figure of one seed moved by up
 to 20 MHz between commits whose logic differs only slightly, so the placement of the unit
-out of context decides as much as the depth. The ``clk_dsp`` path of seed 1 runs from the
-ratio through the shifter that divides the trigger timestamp and ``good_ts`` by R. The
-``clk_usb`` path starts at the readout FIFO's block RAM output, 5.05 ns after the clock.
+out of context decides as much as the depth.
+
+On both seeds the ``clk_dsp`` path runs from the registered ``out_valid`` at the manager's
+boundary through the engine's take decision and the pairing select, whose net drives the
+64 registers of the emitted word index, into a register of the emitted word. It is five
+LUTs with 7.2 and 7.6 ns of routing, because these cells are spread across the die. The
+arming index did not add to this path. Commit feecbaa, without the index, reached
+133.05 and 137.61 MHz with the ratio through the trigger shifter worst. ``acq_record``
+alone on seeds 1 to 4 gives 133.07, 140.23, 135.50 and 128.09 MHz on commit fc4eead against
+138.72, 136.28, 128.44 and 133.28 MHz on commit 1f63b0e, whose unit equals that of
+feecbaa, so the loss lies in the placement of the whole unit. Known issue F27 keeps the
+shortfall. The ``clk_usb`` path starts at the readout FIFO's block RAM output, 5.05 ns
+after the clock.
 One earlier run had the 32-bit-a-clock update of the shared ``crc32_parallel`` at 8.9 ns
 on its own, which is a recurrence and cannot be pipelined from outside.
 
 The re-arm rule, the held trigger and the exact overrange flag added about 1,000 LUT4,
 235 CCU2C and 660 flip-flops to the figures of commit 8fb5871 (5,673, 1,463 and 7,428),
 most of them in the 128 overrange marks and the 64-bit indices of the held trigger and of
-the overrange tags.
+the overrange tags. The arming index then added 153 LUT4 (most of them to load
+``good_held``), 65 CCU2C (the index sum and its comparison) and 135 flip-flops (the port
+register of ``y_ts`` and the index).
 
 Open points
 -----------

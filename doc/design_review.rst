@@ -210,8 +210,7 @@ below run in ``make test``.
      - pass
    * - R13
      - ``trigger_ratios``, decimation results
-     - listed miss: four of 50 records at R = 512, 2,048 and 4,096 trigger one period
-       early (known issues F27)
+     - pass on commit fc4eead, after the arming bound of known issues F27
    * - C1
      - ``slip``, ``fault_timing_slip``, capture unit test
      - ``fault_timing_slip`` passes (slips flagged in 1.6 to 2.9 µs); ``slip`` passes on

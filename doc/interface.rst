@@ -382,7 +382,9 @@ allocated length is PRE + POST. With a valid length V, the record's data are the
 floor(j_first/2) to floor((j_first + V - 1)/2) in output order, and a record with V = 0
 has no data packets. The unused half of a first or last word holds whatever that output
 was, or zero if it was never written. A trigger is accepted only once PRE outputs have
-been written since arming and the holdoff has passed. The pre-trigger region is
+been written since arming and the holdoff has passed. Output j counts as written since
+arming when j·R is at or after the arming timestamp, the timestamp of the corrected
+stream on the clock on which the region is armed. The pre-trigger region is
 circular. After a record that ends normally, the engine arms again at output
 j_first + PRE + POST + 32, and the next record's region is written from that output on.
 

@@ -349,13 +349,27 @@ Function and verification
        already have been read. ``suspect_after_readout`` fails on this (commit 81278a2).
        The two chapters must be reconciled.
    * - F27
-     - The record engine accepts a trigger once j_first lies in the outputs taken since
-       arming, and those start about D_R samples before the arming timestamp because of
-       the cascade latency. The model takes only a j_first with j_first·R at or after the
-       arming timestamp, as the data path chapter's latency-free rules imply. At R = 512,
-       2048 and 4096 ``trigger_ratios`` receives four records (edge and pulse width)
-       triggered one square-wave period earlier than the model allows (commit 81278a2).
-       The other 46 records of the case match.
+     - Fixed in the engine's function, with a timing cost. The record engine accepted a
+       trigger once j_first lay in the outputs taken since arming, which start about D_R
+       samples before the arming timestamp because of the cascade latency, so
+       ``trigger_ratios`` received four records at R = 512, 2048 and 4096 triggered one
+       square-wave period early (commit 81278a2). In the first region after ARM the
+       engine now also requires j_first ≥ ceil(t_arm/R), with t_arm equal to the
+       combiner's ``trig_arm_ts``, as the model does. ``trigger_ratios`` passes with all
+       50 records (``run_cases.py --case trigger_ratios``, commit fc4eead), as do
+       ``trigger_b_after_a`` and the short set, and the unit test ``arming_bound``
+       catches the mutants ``arming`` and ``rounding``. A trigger
+       that reaches the engine in the allocation clock or the two clocks after it is not
+       accepted. Only an external trigger, whose timestamp follows EXT_OFFSET and the SYNC
+       path rather than its arrival, could then have j_first·R at or after t_arm, and no
+       case places one there. As before, a trigger that arrives before the first output
+       taken since arming is not accepted, which at PRE = 0 and a large R can drop one
+       that the model takes. Out of context the whole acquisition unit now reaches
+       ``clk_dsp`` 114.96 and 110.16 MHz on seeds 1 and 2 against 133, down from 133.05
+       and 137.61 MHz, while ``acq_record`` alone is unchanged within the spread of four
+       seeds (acquisition chapter, Timing and resources). The worst path is the output
+       pairing select, whose cells the placer spreads across the die. No whole-image run
+       has been made with the change.
    * - F28
      - The specification defines no interrupt, so the host sees a slice fault only by
        reading the capture FAULT or STATUS registers, housekeeping STATUS or the

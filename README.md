@@ -88,8 +88,11 @@ Open (details and reasons in `doc/known_issues.rst`):
   misses (`suspect_after_readout`, `trigger_ratios`) and 4 failed on testbench faults
   that came with the capture check launches. `slip`, `sync_window` and `suspect_in_ring`
   pass on commit 3ac8361, run one by one; `crc_repeat` is now a listed miss whose window
-  period is not a multiple of the tick period (F1). The whole set was not run again.
-- Out of context the acquisition manager misses the one-third margin on clk_mem (148.70
-  and 133.17 MHz against 166), and capture passes at 133 MHz only narrowly (T4, T10, B10).
+  period is not a multiple of the tick period (F1). `trigger_ratios` passes on commit
+  fc4eead (F27). The whole set was not run again.
+- Out of context the acquisition manager misses the one-third margin on clk_mem (147.23
+  and 144.63 MHz against 166) and, since the arming bound of commit fc4eead, on clk_dsp
+  (114.96 and 110.16 MHz against 133), and capture passes at 133 MHz only narrowly (T4,
+  T10, F27, B10).
 - Units over the requirements' size estimates: capture, stage CRCs and acquisition (B1).
 - Coverage and the gate-level smoke test have not been run.
