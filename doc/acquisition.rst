@@ -48,8 +48,8 @@ the DSP path (``out_*``, ``flush``, ``ratio_log2``, ``overrange``, ``trig_*``,
 ``fault_slices`` and ``good_ts``) is registered twice at the manager's boundary. All of
 them are delayed by the same two clocks, so trigger, fault and flush keep their timing
 relative to the output stream. ``y_ts`` passes only the first register, because the
-engine reads it a clock ahead for the arming index. The latencies at the end of this chapter are taken at the
-manager's ports and include these registers.
+engine reads it a clock ahead for the arming index. The latencies at the end of this
+chapter are taken at the manager's ports and include these registers.
 
 Record engine
 -------------
@@ -611,8 +611,7 @@ testbench triggered, including the data of every word and the end packet's CRC.
 hand-off and returns kept while a rewind is due, on each of which ``usb_reset`` must fail,
 a release during a restart pad, on which ``memory_reset_pad_usb`` must fail, and the
 arming index left out of the acceptance or rounded down, on each of which
-``arming_bound`` must fail. The
-close retirement of the controller model has no RTL mutant. The reader spends about 50
+``arming_bound`` must fail. The close retirement of the controller model has no RTL mutant. The reader spends about 50
 clocks on a header before it reads data, which in every tested case outlasts the delay
 of the last write burst, so the testbench cannot tell that mutant apart.
 
@@ -714,8 +713,10 @@ arming index did not add to this path. Commit feecbaa, without the index, reache
 133.05 and 137.61 MHz with the ratio through the trigger shifter worst. ``acq_record``
 alone on seeds 1 to 4 gives 133.07, 140.23, 135.50 and 128.09 MHz on commit fc4eead against
 138.72, 136.28, 128.44 and 133.28 MHz on commit 1f63b0e, whose unit equals that of
-feecbaa, so the loss lies in the placement of the whole unit. Known issue F27 keeps the
-shortfall. The ``clk_usb`` path starts at the readout FIFO's block RAM output, 5.05 ns
+feecbaa, so the loss lies in the placement of the whole unit. On seeds 3 and 4 the whole
+unit gives 109.21 and 120.54 MHz on commit fc4eead, and 131.54 and 115.25 MHz on commit
+1f63b0e, whose seed 4 fails on the same pairing path. The path was therefore near the
+limit before the index. Known issue F27 keeps the shortfall. The ``clk_usb`` path starts at the readout FIFO's block RAM output, 5.05 ns
 after the clock.
 One earlier run had the 32-bit-a-clock update of the shared ``crc32_parallel`` at 8.9 ns
 on its own, which is a recurrence and cannot be pipelined from outside.

@@ -365,11 +365,12 @@ Function and verification
        case places one there. As before, a trigger that arrives before the first output
        taken since arming is not accepted, which at PRE = 0 and a large R can drop one
        that the model takes. Out of context the whole acquisition unit now reaches
-       ``clk_dsp`` 114.96 and 110.16 MHz on seeds 1 and 2 against 133, down from 133.05
-       and 137.61 MHz, while ``acq_record`` alone is unchanged within the spread of four
-       seeds (acquisition chapter, Timing and resources). The worst path is the output
-       pairing select, whose cells the placer spreads across the die. No whole-image run
-       has been made with the change.
+       ``clk_dsp`` 114.96, 110.16, 109.21 and 120.54 MHz on seeds 1 to 4 against 133,
+       down from 133.05, 137.61, 131.54 and 115.25 MHz, while ``acq_record`` alone is
+       unchanged within the spread of four seeds (acquisition chapter, Timing and
+       resources). The worst path is the output pairing select, whose cells the placer
+       spreads across the die, and it already limited seed 4 without the index. No
+       whole-image run has been made with the change.
    * - F28
      - The specification defines no interrupt, so the host sees a slice fault only by
        reading the capture FAULT or STATUS registers, housekeeping STATUS or the

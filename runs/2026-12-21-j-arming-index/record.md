@@ -3,13 +3,15 @@
 The record engine now rejects a trigger whose j_first·R lies before the arming timestamp
 (known issue F27). Each form was run with `make acq-ooc` (seed 1) and `make acq-ooc
 ACQ_SEED=2`, one thread each, and `acq_record` alone was also placed and routed on seeds 3
-and 4 with the command of `mk/acq.mk`. The figures without the index are from commit
+and 4 with the command of `mk/acq.mk`. The whole unit of commits 1f63b0e and fc4eead was
+placed and routed on seeds 3 and 4 from the same netlists. The figures without the index are from commit
 1f63b0e, whose acquisition unit equals that of feecbaa; its seed 2 figures of the whole
 unit are those of the acquisition chapter for feecbaa.
 
 | clock, part | target MHz | 1f63b0e | 7e8ab90 | fc4eead |
 |---|---|---|---|---|
 | clk_dsp, whole unit, seeds 1 and 2 | 133 | 133.05, 137.61 | 107.98, 114.42 | 114.96, 110.16 |
+| clk_dsp, whole unit, seeds 3 and 4 | 133 | 131.54, 115.25 | not run | 109.21, 120.54 |
 | clk_mem, whole unit, seeds 1 and 2 | 166 | 148.70, 133.17 | 140.53, 142.41 | 147.23, 144.63 |
 | clk_usb, whole unit, seeds 1 and 2 | 133 | 141.72, 146.65 | 154.27, 151.72 | 148.10, 151.31 |
 | `acq_record`, seeds 1 to 4 | 133 | 138.72, 136.28, 128.44, 133.28 | 115.02, 124.10, 135.03, 126.68 | 133.07, 140.23, 135.50, 128.09 |
@@ -33,12 +35,13 @@ Commit fc4eead registers the arming clock once (arm_start) and clears the bound 
 trig_accept. `acq_record` alone is then back within the spread of the four seeds without
 the index.
 
-The whole unit stays 20 to 25 MHz down on both seeds. Its worst path is the registered
+The whole unit stays down, by 16 MHz on the mean of four seeds. Its worst path is the registered
 out_valid at the manager's boundary through the take decision and the pairing select, whose
 net drives the 64 emitted index registers, into a register of the emitted word: five LUTs
 with 7.2 and 7.6 ns of routing. The index adds no logic to that path, so the loss is in the
 placement of the unit, which the acquisition chapter already notes can move a seed by 20
-MHz. It is kept in known issue F27.
+MHz. Seed 4 of commit 1f63b0e fails on the same path (115.25 MHz, 7.18 ns of routing), so
+the path was near the limit before the index. It is kept in known issue F27.
 
 ## Tests
 
@@ -50,5 +53,5 @@ new mutants `arming` and `rounding` caught by `arming_bound`.
 ## Not run
 
 No whole-image place and route was made with the index, and seeds 3 and 4 of the whole
-unit were not run. `acq_memory` alone is unchanged (152.74 and 152.37 MHz), as it does not
+unit were not run for commit 7e8ab90. `acq_memory` alone is unchanged (152.74 and 152.37 MHz), as it does not
 contain the engine.
