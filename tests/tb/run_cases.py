@@ -2107,6 +2107,7 @@ def summarize(names, results, misses, list_problems=()):
 
 
 def main():
+    global SLOWEST_US_PER_S
     parser = argparse.ArgumentParser(description="run top-level testbench cases against the model")
     parser.add_argument("--binary", required=True, type=Path)
     parser.add_argument("--out", required=True, type=Path)
@@ -2116,7 +2117,10 @@ def main():
                         help="simulations at once (default TB_JOBS or 4)")
     parser.add_argument("--misses", type=Path, default=MISSES, help="listed misses")
     parser.add_argument("--check-only", action="store_true", help="check the outputs of an earlier run again")
+    parser.add_argument("--slowest", type=float, default=SLOWEST_US_PER_S,
+                        help="simulated microseconds a second below which a case is stopped")
     arguments = parser.parse_args()
+    SLOWEST_US_PER_S = arguments.slowest
 
     names = arguments.case or SETS[arguments.set]
     misses, list_problems = read_misses(arguments.misses)

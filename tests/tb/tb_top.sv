@@ -376,6 +376,10 @@ module tb_top;
   // A bin near full is preset in the histogram RAM, because counting one up from zero
   // would take 2^36 samples.
   task automatic histogram_preset(input int slice, input int lane, input int bin, input logic [35:0] value);
+`ifdef GATE_LEVEL
+    // the netlist holds the bins in DP16KD cells, so there is no array to preset
+    error("histogram preset needs the RTL");
+`else
     case (slice * 2 + lane)
       0: dut.lookups[0].lookup.histogram.lanes[0].counter.bin_memory[bin] = value;
       1: dut.lookups[0].lookup.histogram.lanes[1].counter.bin_memory[bin] = value;
@@ -387,6 +391,7 @@ module tb_top;
       7: dut.lookups[3].lookup.histogram.lanes[1].counter.bin_memory[bin] = value;
       default: error($sformatf("no histogram lane %0d of slice %0d", lane, slice));
     endcase
+`endif
   endtask
 
   task automatic need(input string fields [$], input int count, input int line_number);
@@ -576,10 +581,15 @@ module tb_top;
         need(fields, 2, line_number);
         value = fields[1].atoreal();
         width = $realtime + value;
+`ifdef GATE_LEVEL
+        // synthesis renames the pad counter, so the netlist has no net to watch
+        error("pad_wait needs the RTL");
+`else
         while (dut.acquisition.memory.reader.pad_left == '0 && $realtime < width) #10;
         if (dut.acquisition.memory.reader.pad_left == '0)
           error("no ring restart pad seen");
         if (log_file != 0) $fwrite(log_file, "pad %0.3f %0d\n", $realtime, dut.acquisition.memory.reader.pad_left);
+`endif
       end else if (word == "mark") begin
         need(fields, 2, line_number);
         label = fields[1];
