@@ -42,11 +42,11 @@ rtl-pack: rtl-synth
 	    $(SYNTH_DIR)/pack.log
 
 .PHONY: capture-test capture-fifo-test capture-fifo-mutant capture-crc-test capture-handshake-test
-.PHONY: capture-prim-test capture-unit-test capture-unit-mutant capture-assert-mutant capture-top-smoke
+.PHONY: capture-prim-test capture-prim-mutant capture-unit-test capture-unit-mutant capture-assert-mutant capture-top-smoke
 TEST_TARGETS += capture-test
 
 capture-test: capture-fifo-test capture-fifo-mutant capture-crc-test capture-handshake-test \
-	capture-prim-test capture-unit-test capture-unit-mutant capture-assert-mutant capture-top-smoke
+	capture-prim-test capture-prim-mutant capture-unit-test capture-unit-mutant capture-assert-mutant capture-top-smoke
 
 capture-fifo-test:
 	mkdir -p $(CAPTURE_BUILD)
@@ -88,6 +88,20 @@ capture-prim-test:
 	    tests/unit/capture/prim_tb.sv $(PRIM_SOURCES) > $(CAPTURE_BUILD)/prim_tb.build.log 2>&1
 	$(CAPTURE_BUILD)/prim_tb.obj/prim_tb | tee $(CAPTURE_BUILD)/prim_tb_verilator.log
 	grep -q '^PASS' $(CAPTURE_BUILD)/prim_tb_verilator.log
+	iverilog -g2012 -o $(CAPTURE_BUILD)/dp16kd_narrow_tb.vvp tests/unit/capture/dp16kd_narrow_tb.sv rtl/prim/DP16KD.sv
+	vvp -n $(CAPTURE_BUILD)/dp16kd_narrow_tb.vvp | tee $(CAPTURE_BUILD)/dp16kd_narrow_tb.log
+	grep -q '^PASS' $(CAPTURE_BUILD)/dp16kd_narrow_tb.log
+
+# a block RAM model that packs narrow words without skipping bits 8 and 17 must fail
+capture-prim-mutant:
+	mkdir -p $(CAPTURE_BUILD)/prim_mutant
+	sed 's/return width < 9 ? data_bit \/ 8 \* 9 + data_bit % 8 : data_bit;/return data_bit;/' \
+	    rtl/prim/DP16KD.sv > $(CAPTURE_BUILD)/prim_mutant/DP16KD.sv
+	! cmp -s rtl/prim/DP16KD.sv $(CAPTURE_BUILD)/prim_mutant/DP16KD.sv
+	iverilog -g2012 -o $(CAPTURE_BUILD)/prim_mutant/dp16kd_narrow_tb.vvp tests/unit/capture/dp16kd_narrow_tb.sv \
+	    $(CAPTURE_BUILD)/prim_mutant/DP16KD.sv
+	! vvp -n $(CAPTURE_BUILD)/prim_mutant/dp16kd_narrow_tb.vvp > $(CAPTURE_BUILD)/prim_mutant/dp16kd_narrow_tb.log
+	grep -q 'error: address 256 reads 0, expected 1' $(CAPTURE_BUILD)/prim_mutant/dp16kd_narrow_tb.log
 
 capture-unit-test:
 	mkdir -p $(CAPTURE_BUILD)

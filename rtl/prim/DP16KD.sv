@@ -208,9 +208,10 @@ module DP16KD #(
 );
 
     // Widths 9, 18 and 36 share one layout of 1024 words of 18 bits, so INITVAL
-    // applies to them. A 36-bit port writes {DIB, DIA} through port A and reads
-    // {DOB, DOA} through port B. Only the clock, enable and reset pins without
-    // inversion are modelled.
+    // applies to them. Widths 1, 2 and 4 reach only bits 0 to 7 and 9 to 16 of each
+    // word, as Yosys lays out INITVAL for them. A 36-bit port writes {DIB, DIA} through
+    // port A and reads {DOB, DOA} through port B. Only the clock, enable and reset pins
+    // without inversion are modelled.
     localparam int BITS = 18432;
 
     logic memory [BITS];
@@ -234,6 +235,10 @@ module DP16KD #(
             18:      return 4;
             default: return 5;
         endcase
+    endfunction
+
+    function automatic int bit_position(input int data_bit, input int width);
+        return width < 9 ? data_bit / 8 * 9 + data_bit % 8 : data_bit;
     endfunction
 
     function automatic logic [2:0] decode(input logic [8*5-1:0] text);
@@ -325,7 +330,7 @@ module DP16KD #(
         value = '0;
         base  = int'(address >> word_shift(width)) * width;
         for (int b = 0; b < width; b++)
-            value[b] = memory[base + b];
+            value[b] = memory[bit_position(base + b, width)];
         return value;
     endfunction
 
@@ -340,7 +345,7 @@ module DP16KD #(
             value_a = {data_b, data_a};
             for (int b = 0; b < DATA_WIDTH_A; b++) begin
                 if (DATA_WIDTH_A < 18 || address_a[b / 9])
-                    memory[base_a + b] <= value_a[b];
+                    memory[bit_position(base_a + b, DATA_WIDTH_A)] <= value_a[b];
             end
         end
     end
@@ -350,7 +355,7 @@ module DP16KD #(
             base_b = int'(address_b >> word_shift(DATA_WIDTH_B)) * DATA_WIDTH_B;
             for (int b = 0; b < DATA_WIDTH_B; b++) begin
                 if (DATA_WIDTH_B < 18 || address_b[b / 9])
-                    memory[base_b + b] <= data_b[b];
+                    memory[bit_position(base_b + b, DATA_WIDTH_B)] <= data_b[b];
             end
         end
     end
