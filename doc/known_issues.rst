@@ -193,8 +193,20 @@ Function and verification
        low when the reset was asserted, the bridge took one word before it stopped, and
        the record arrived exact.
    * - F11
-     - Test coverage of the RTL lines and the gate-level smoke test on the synthesized
-       netlist have not been run. The rate runs are covered by F21 and B9.
+     - Line coverage and the gate-level smoke test now run (``make coverage``,
+       ``make gate-smoke``, verification chapter). On commit 0f164e0 the short and full
+       sets covered 4,929 of the 5,285 RTL lines (93.3 %) against the 90 % target, and
+       the short set alone 4,668 (88.3 %). Lines of functions that only compute
+       parameters count as missed, and the unit testbenches were not built with
+       coverage. On the netlist, ``stage_crcs`` failed on commit 0f164e0 with the lookup,
+       correction and cascade CRCs off the model, because the DP16KD model packed 1-bit
+       words over all 18 bits of each word (``runs/2026-12-21-j-gate-smoke``). With the
+       model fixed, ``stage_crcs`` and ``r8`` pass on the netlist (commit c573377). These
+       two passes came from a binary compiled by hand at -O0 from the Verilator output.
+       Only those two cases have run at gate level, and the netlist has no delays. The
+       four-state Icarus run of the top (``capture-top-smoke``) passed on commit c573377
+       with no unknown control output 4 µs after reset. The rate runs are covered by F21
+       and B9.
    * - F12
      - The full-rate stage CRCs end the first window after an arm with the last lane of the
        previous arm's LENGTH when that window opens on the sample at the unit's input in

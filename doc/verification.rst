@@ -352,6 +352,166 @@ clocks unused (1.94 on average over the 41,264 breaks of ``readout_after_stop``)
 rate depends on how often TXE_N stalls as well as on how many clocks it is low. Known
 issue B9 gives the consequences.
 
+Line coverage
+-------------
+
+``make coverage`` builds the top-level testbench with Verilator line coverage
+(``--coverage-line``), runs the short and the full sets, and merges the coverage data of
+every case with ``verilator_coverage``. ``scripts/coverage_summary.py`` counts the lines
+of each file under ``rtl/`` in the merged trace and fails below 90 % in total. The cells
+in ``rtl/prim`` are simulation models of the device and are not counted. The target also
+fails on a case that fails and is not a listed miss, when a case leaves no coverage data,
+when a line of the trace cannot be parsed, or when a source file with procedural code has
+no data. The parser's own tests plant each of
+these faults (``make flow-test``).
+
+A line here is a source line that Verilator instruments, a statement in a procedural
+block or function. Continuous assignments and instances have no line points, so the six
+structural files (``acq_directory``, ``capture_lanes``, ``dsp_block``,
+``dsp_multiplier``, ``dsp_window_store`` and ``lookup_slice``) are listed with no lines.
+Functions that are called only to compute parameters run at elaboration and never in
+the simulation, so their lines count as missed. They are most of the misses of
+``crc32_parallel`` and ``stage_crc_lanes``.
+
+The table gives the run of ``make coverage TB_JOBS=3`` on commit 0f164e0. The short set
+passed all 19 cases in 368 s of wall time and the full set 26 cases with its 3 listed
+misses in 844 s. The short set alone reaches 88.3 %, below the target, so the target runs
+both sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16
+
+   * - Area
+     - Lines
+     - Hit, short set
+     - Hit, both sets
+     - Coverage
+   * - ``acq``
+     - 1,618
+     - 1,412
+     - 1,516
+     - 93.7 %
+   * - ``capture``
+     - 1,369
+     - 1,259
+     - 1,328
+     - 97.0 %
+   * - ``common``
+     - 192
+     - 155
+     - 155
+     - 80.7 %
+   * - ``dsp``
+     - 386
+     - 368
+     - 368
+     - 95.3 %
+   * - ``host``
+     - 701
+     - 604
+     - 633
+     - 90.3 %
+   * - ``lookup``
+     - 217
+     - 166
+     - 207
+     - 95.4 %
+   * - ``misc``
+     - 443
+     - 383
+     - 383
+     - 86.5 %
+   * - ``top``
+     - 58
+     - 58
+     - 58
+     - 100.0 %
+   * - ``trigger``
+     - 301
+     - 263
+     - 281
+     - 93.4 %
+   * - total
+     - 5,285
+     - 4,668
+     - 4,929
+     - 93.3 %
+
+The unit testbenches are not built with coverage and add nothing to these figures.
+
+Gate-level smoke test
+---------------------
+
+``make gate-smoke`` runs two short cases of the top-level testbench with the synthesized
+netlist in place of the RTL. The netlist of ``rtl-synth``, which keeps the hierarchy, is
+written as Verilog by Yosys (``write_verilog``) and built in Verilator with the cells
+below. The nets that the testbench watches inside the image, such as the reset of each
+domain and the capture unit's launches, keep their names in that netlist. The histogram
+preset and the wait for a ring restart pad read a RAM array and a counter that synthesis
+maps or renames, so a gate-level build reports an error for them. Only the full cases
+``histogram`` and ``usb_reset_pad`` use them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Cells
+     - Model
+     - Reason
+   * - LUT4, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4
+     - ``cells_sim.v`` of Yosys
+     - The library's own behavioural models.
+   * - TRELLIS_IO
+     - ``tests/tb/trellis_io.sv``
+     - The library's model compares T with z, which Verilator rejects as a tristate at the
+       top level. The replacement drives the pad the same way for a driven T.
+   * - DP16KD
+     - ``rtl/prim``
+     - ``cells_sim.v`` declares it only as a blackbox. The model has no pin inversion, so
+       the build fails if the netlist inverts a RAM pin. Its 1-, 2- and 4-bit ports use
+       bits 0 to 7 and 9 to 16 of each word, as Yosys writes INITVAL for the lookup
+       tables (``capture-prim-test``).
+   * - MULT18X18D, EHXPLLL, DCCA, DELAYF, IDDRX2F, IDDRX1F, ODDRX1F, ECLKSYNCB, CLKDIVF
+     - ``rtl/prim``
+     - Yosys has them only in ``cells_bb.v``, without behaviour.
+
+The target runs ``stage_crcs``, the shortest case, and ``r8``, which adds two records
+through the SDRAM and the readout. Both must pass the same checks as in ``tb-sim``. The
+netlist simulates at about 0.7 µs of simulated time a second with its C++ built at -O0,
+against 6 to 7 µs/s for the RTL with line coverage, so the case runner is given a lower
+rate (``--slowest``, 0.1 µs/s) before it stops a case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 46 12 12
+
+   * - Case
+     - Commit
+     - Result
+     - Simulated
+     - Wall time
+   * - ``stage_crcs``
+     - 0f164e0
+     - fails, the lookup, correction and cascade CRCs differ from the model
+     - 198 µs
+     - 98 s
+   * - ``stage_crcs``
+     - c573377
+     - passes
+     - 198 µs
+     - 286 s
+   * - ``r8``
+     - c573377
+     - passes, both records equal the model's
+     - 253 µs
+     - 354 s
+
+The run on commit 0f164e0 had its C++ built at -Os. Its failure was in the DP16KD model,
+which packed 1-bit words over all 18 bits of each RAM word
+(``runs/2026-12-21-j-gate-smoke``). The netlist carries no delays, so the run checks
+synthesis and the cell models, not timing. No other case has been run at gate level.
+
 CI
 --
 
@@ -396,9 +556,10 @@ of these:
   all four reported, with no allow-fail or allow-unconstrained option
 * each clock crossing of the clocks chapter within its routed delay bound
 * the full cases (``make tb-full``) and the rate cases (``make tb-rates``) in Verilator
-* at least 90 % line coverage of the RTL by the testbench
-* the smoke case passing on the synthesized netlist
+* at least 90 % line coverage of the RTL by the testbench (``make coverage``)
+* the smoke case passing on the synthesized netlist (``make gate-smoke``)
 * a short four-state run in Icarus with no unknown control output after reset
+  (``make capture-top-smoke``)
 * each port on its pin with its I/O standard
 * the bitstream packed
 * the record-ring protocol models (``make model``)

@@ -92,4 +92,5 @@ Open (details and reasons in `doc/known_issues.rst`):
 - Out of context the acquisition manager misses the one-third margin on clk_mem (148.70
   and 133.17 MHz against 166), and capture passes at 133 MHz only narrowly (T4, T10, B10).
 - Units over the requirements' size estimates: capture, stage CRCs and acquisition (B1).
-- Coverage and the gate-level smoke test have not been run.
+- The testbench covers 93.3 % of the RTL lines with the short and full sets, 88.3 % with
+  the short set alone, and two short cases pass on the synthesized netlist (F11).
