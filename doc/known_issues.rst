@@ -201,9 +201,9 @@ Function and verification
        coverage. On the netlist, ``stage_crcs`` failed on commit 0f164e0 with the lookup,
        correction and cascade CRCs off the model, because the DP16KD model packed 1-bit
        words over all 18 bits of each word (``runs/2026-12-21-j-gate-smoke``). With the
-       model fixed, ``stage_crcs`` and ``r8`` pass on the netlist (commit c573377). These
-       two passes came from a binary compiled by hand at -O0 from the Verilator output.
-       Only those two cases have run at gate level, and the netlist has no delays. The
+       model fixed, ``make gate-smoke`` passed ``stage_crcs`` and ``r8`` on the netlist
+       of commit c573377 (23 min 34 s, of which 17 min 13 s was the build). Only those
+       two cases have run at gate level, and the netlist has no delays. The
        four-state Icarus run of the top (``capture-top-smoke``) passed on commit c573377
        with no unknown control output 4 µs after reset. The rate runs are covered by F21
        and B9.

@@ -500,14 +500,17 @@ rate (``--slowest``, 0.1 µs/s) before it stops a case.
      - c573377
      - passes
      - 198 µs
-     - 286 s
+     - 283 s
    * - ``r8``
      - c573377
      - passes, both records equal the model's
      - 253 µs
-     - 354 s
+     - 367 s
 
-The run on commit 0f164e0 had its C++ built at -Os. Its failure was in the DP16KD model,
+The passes are from ``make gate-smoke TB_JOBS=4`` on commit c573377, which took 23 min
+34 s of wall time, 17 min 13 s of it for the Verilator build of the netlist, which
+needs about 16 GB of memory. The run on
+commit 0f164e0 had its C++ built at -Os. Its failure was in the DP16KD model,
 which packed 1-bit words over all 18 bits of each RAM word
 (``runs/2026-12-21-j-gate-smoke``). The netlist carries no delays, so the run checks
 synthesis and the cell models, not timing. No other case has been run at gate level.

@@ -40,12 +40,23 @@ across two words. It passes on the fixed model and reports 112 errors on the old
 | case | commit | result | simulated | wall time |
 |---|---|---|---|---|
 | stage_crcs | 0f164e0 | CRCs of lookup, correction and cascade off the model | 198 µs | 98 s (-Os) |
-| stage_crcs | c573377 | passes, all four CRCs equal the model's | 198 µs | 286 s (-O0) |
-| r8 | c573377 | passes, 2 records of 64 outputs, 78 SDRAM writes, 14 refreshes | 253 µs | 354 s (-O0) |
+| stage_crcs | c573377 | passes, all four CRCs equal the model's | 198 µs | 283 s (-O0) |
+| r8 | c573377 | passes, 2 records of 64 outputs, 78 SDRAM writes, 14 refreshes | 253 µs | 367 s (-O0) |
 
-The runs on commit c573377 used a binary compiled from the Verilator output by hand, file
-by file at -O0 with four jobs (6 min), after the -Os build of three large groups had run
-for half an hour. The C++ build options in `mk/gate.mk` were changed to match.
+The first passes came from a binary compiled from the Verilator output by hand, file by
+file at -O0 with four jobs (6 min, 286 s and 354 s for the two cases), after an -Os build
+in three large groups had run for half an hour. The C++ build options in `mk/gate.mk` were
+changed to -O0 in 64 groups, and `make gate-smoke TB_JOBS=4` on commit c573377 then built
+and ran both cases in 23 min 34 s of wall time, as in the table:
+
+```
+- Verilator: Walltime 1032.575 s (elab=22.114, cvt=657.002, bld=321.732); cpu 729.434 s on 4 threads; allocated 15719.305 MB
+PASS stage_crcs (283 s)
+PASS r8 (367 s)
+2 passed, 0 failed
+```
+
+The Verilator build needs about 16 GB of memory.
 
 ## Not checked
 
