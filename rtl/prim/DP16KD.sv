@@ -54,6 +54,24 @@ module DP16KD #(
     parameter DOA2MUX = "DOA2",
     parameter DOA1MUX = "DOA1",
     parameter DOA0MUX = "DOA0",
+    parameter DIA17MUX = "DIA17",
+    parameter DIA16MUX = "DIA16",
+    parameter DIA15MUX = "DIA15",
+    parameter DIA14MUX = "DIA14",
+    parameter DIA13MUX = "DIA13",
+    parameter DIA12MUX = "DIA12",
+    parameter DIA11MUX = "DIA11",
+    parameter DIA10MUX = "DIA10",
+    parameter DIA9MUX = "DIA9",
+    parameter DIA8MUX = "DIA8",
+    parameter DIA7MUX = "DIA7",
+    parameter DIA6MUX = "DIA6",
+    parameter DIA5MUX = "DIA5",
+    parameter DIA4MUX = "DIA4",
+    parameter DIA3MUX = "DIA3",
+    parameter DIA2MUX = "DIA2",
+    parameter DIA1MUX = "DIA1",
+    parameter DIA0MUX = "DIA0",
     parameter ADB13MUX = "ADB13",
     parameter ADB12MUX = "ADB12",
     parameter ADB11MUX = "ADB11",
@@ -94,6 +112,24 @@ module DP16KD #(
     parameter DOB2MUX = "DOB2",
     parameter DOB1MUX = "DOB1",
     parameter DOB0MUX = "DOB0",
+    parameter DIB17MUX = "DIB17",
+    parameter DIB16MUX = "DIB16",
+    parameter DIB15MUX = "DIB15",
+    parameter DIB14MUX = "DIB14",
+    parameter DIB13MUX = "DIB13",
+    parameter DIB12MUX = "DIB12",
+    parameter DIB11MUX = "DIB11",
+    parameter DIB10MUX = "DIB10",
+    parameter DIB9MUX = "DIB9",
+    parameter DIB8MUX = "DIB8",
+    parameter DIB7MUX = "DIB7",
+    parameter DIB6MUX = "DIB6",
+    parameter DIB5MUX = "DIB5",
+    parameter DIB4MUX = "DIB4",
+    parameter DIB3MUX = "DIB3",
+    parameter DIB2MUX = "DIB2",
+    parameter DIB1MUX = "DIB1",
+    parameter DIB0MUX = "DIB0",
     parameter [319:0] INITVAL_00 = 320'h0,
     parameter [319:0] INITVAL_01 = 320'h0,
     parameter [319:0] INITVAL_02 = 320'h0,
@@ -172,9 +208,10 @@ module DP16KD #(
 );
 
     // Widths 9, 18 and 36 share one layout of 1024 words of 18 bits, so INITVAL
-    // applies to them. A 36-bit port writes {DIB, DIA} through port A and reads
-    // {DOB, DOA} through port B. Only the clock, enable and reset pins without
-    // inversion are modelled.
+    // applies to them. Widths 1, 2 and 4 reach only bits 0 to 7 and 9 to 16 of each
+    // word, as Yosys lays out INITVAL for them. A 36-bit port writes {DIB, DIA} through
+    // port A and reads {DOB, DOA} through port B. Only the clock, enable and reset pins
+    // without inversion are modelled.
     localparam int BITS = 18432;
 
     logic memory [BITS];
@@ -198,6 +235,10 @@ module DP16KD #(
             18:      return 4;
             default: return 5;
         endcase
+    endfunction
+
+    function automatic int bit_position(input int data_bit, input int width);
+        return width < 9 ? data_bit / 8 * 9 + data_bit % 8 : data_bit;
     endfunction
 
     function automatic logic [2:0] decode(input logic [8*5-1:0] text);
@@ -289,7 +330,7 @@ module DP16KD #(
         value = '0;
         base  = int'(address >> word_shift(width)) * width;
         for (int b = 0; b < width; b++)
-            value[b] = memory[base + b];
+            value[b] = memory[bit_position(base + b, width)];
         return value;
     endfunction
 
@@ -304,7 +345,7 @@ module DP16KD #(
             value_a = {data_b, data_a};
             for (int b = 0; b < DATA_WIDTH_A; b++) begin
                 if (DATA_WIDTH_A < 18 || address_a[b / 9])
-                    memory[base_a + b] <= value_a[b];
+                    memory[bit_position(base_a + b, DATA_WIDTH_A)] <= value_a[b];
             end
         end
     end
@@ -314,7 +355,7 @@ module DP16KD #(
             base_b = int'(address_b >> word_shift(DATA_WIDTH_B)) * DATA_WIDTH_B;
             for (int b = 0; b < DATA_WIDTH_B; b++) begin
                 if (DATA_WIDTH_B < 18 || address_b[b / 9])
-                    memory[base_b + b] <= data_b[b];
+                    memory[bit_position(base_b + b, DATA_WIDTH_B)] <= data_b[b];
             end
         end
     end
