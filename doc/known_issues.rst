@@ -202,7 +202,7 @@ Function and verification
        parameters count as missed, and the unit testbenches were not built with
        coverage. On the netlist, ``stage_crcs`` failed on commit 0f164e0 with the lookup,
        correction and cascade CRCs off the model, because the DP16KD model packed 1-bit
-       words over all 18 bits of each word (``runs/2026-12-21-j-gate-smoke``). With the
+       words over all 18 bits of each word (``runs/2026-12-21-o-gate-smoke``). With the
        model fixed, ``make gate-smoke`` passed ``stage_crcs`` and ``r8`` on the netlist
        of commit c573377 (23 min 34 s, of which 17 min 13 s was the build). Only those
        two cases have run at gate level, and the netlist has no delays. The

@@ -544,7 +544,7 @@ The passes are from ``make gate-smoke TB_JOBS=4`` on commit c573377, which took 
 needs about 16 GB of memory. The run on
 commit 0f164e0 had its C++ built at -Os. Its failure was in the DP16KD model,
 which packed 1-bit words over all 18 bits of each RAM word
-(``runs/2026-12-21-j-gate-smoke``). The netlist carries no delays, so the run checks
+(``runs/2026-12-21-o-gate-smoke``). The netlist carries no delays, so the run checks
 synthesis and the cell models, not timing. No other case has been run at gate level.
 
 CI
