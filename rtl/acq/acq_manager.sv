@@ -89,6 +89,7 @@ module acq_manager #(
 
     // record engine and ring
     logic                 ring_up;
+    logic                 ring_up_next;
     logic [RING_LOG2:0]   alloc_pointer;
     logic                 space_fits;
     logic                 slot_free;
@@ -269,7 +270,7 @@ module acq_manager #(
         .pre_length          (pre_length),
         .post_length         (post_used),
         .record_limit        (record_limit),
-        .ring_up             (ring_up),
+        .ring_up_next        (ring_up_next),
         .alloc_pointer       (alloc_pointer),
         .space_fits          (space_fits),
         .slot_free           (slot_free),
@@ -385,6 +386,7 @@ module acq_manager #(
         .next_seq          (next_seq),
         .engine_quiet      (engine_quiet),
         .ring_up           (ring_up),
+        .ring_up_next      (ring_up_next),
         .alloc_pointer     (alloc_pointer),
         .space_fits        (space_fits),
         .slot_free         (slot_free),

@@ -45,7 +45,7 @@ module acq_record #(
     input  logic [31:0]           record_limit,
 
     // ring
-    input  logic                  ring_up,
+    input  logic                  ring_up_next,
     input  logic [RING_LOG2:0]    alloc_pointer,
     input  logic                  space_fits,
     input  logic                  slot_free,
@@ -225,6 +225,17 @@ module acq_record #(
     logic        fault_event;
     logic        stop_event;
     logic        flush_event;
+
+    // The ring sits by the SDRAM banks, so its down flag is registered here from its next
+    // state, and equals the ring's own flag on every clock.
+    logic ring_up;
+
+    (* keep *) always_ff @(posedge clk or posedge rst)
+        if (rst)
+            ring_up <= 1'b0;
+        else
+            ring_up <= ring_up_next;
+
     logic        down_event;
 
     // A new fault is found a clock ahead from the slices of the next clock, against the
@@ -276,22 +287,24 @@ module acq_record #(
     (* keep *) always_ff @(posedge clk)
         parity_pending <= next_index_low;
 
+    // The word and its index are read only with emit, so they are chosen by the first
+    // branch alone, which keeps the state, the flags and the ring's down flag off the
+    // word's 32 selects.
+    logic emit_output;
+
+    assign emit_output = take_output && parity_emit;
+    assign emit_word   = emit_output ? {out_data, pending_valid && pending_same ? pending_low : 16'd0}
+                                     : {16'd0, pending_low};
+    assign emit_index  = emit_output ? out_index[63:1] : pending_word;
+
     always_comb begin
-        emit       = 1'b0;
-        emit_word  = '0;
-        emit_index = out_index[63:1];
-        if (take_output && parity_emit) begin
-            emit      = 1'b1;
-            emit_word = {out_data, pending_valid && pending_same ? pending_low : 16'd0};
-        end else if (take_output && pending_valid && !pending_same) begin
-            emit       = 1'b1;
-            emit_word  = {16'd0, pending_low};
-            emit_index = pending_word;
-        end else if (state == FINISH && pending_valid && !flag_lost && !down_event) begin
-            emit       = 1'b1;
-            emit_word  = {16'd0, pending_low};
-            emit_index = pending_word;
-        end
+        emit = 1'b0;
+        if (emit_output)
+            emit = 1'b1;
+        else if (take_output && pending_valid && !pending_same)
+            emit = 1'b1;
+        else if (state == FINISH && pending_valid && !flag_lost && !down_event)
+            emit = 1'b1;
     end
 
     // The pairing compare is made a clock ahead, from the word index of the next output, so

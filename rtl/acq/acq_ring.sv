@@ -17,6 +17,7 @@ module acq_ring #(
     input  logic [31:0]        next_seq,
     input  logic               engine_quiet,
     output logic               ring_up,
+    output logic               ring_up_next,
     output logic [RING_LOG2:0] alloc_pointer,
     output logic               space_fits,
     output logic               slot_free,
@@ -134,7 +135,6 @@ module acq_ring #(
     logic [31:0]        start_position;
     logic [RING_LOG2:0] alloc;
     logic               memory_down;
-    logic               memory_down_record;
     logic               oldest_open;
     logic               oldest_lost;
     logic [31:0]        oldest_words;
@@ -182,7 +182,7 @@ module acq_ring #(
         end
     end
 
-    assign ring_up       = !memory_down_record;
+    assign ring_up       = !memory_down;
     assign alloc_pointer = alloc;
 
     // ring restart and the packet it must fill up
@@ -214,16 +214,8 @@ module acq_ring #(
     assign releasing = oldest_open && oldest_done && release_wait == 0;
 
 
-    // The record engine reads the down flag in its emit decision from across the unit, so
-    // it takes a copy with the same set and clear.
-    (* keep *) always_ff @(posedge clk or posedge rst) begin
-        if (rst)
-            memory_down_record <= 1'b1;
-        else if (state == ANSWER_RESTART)
-            memory_down_record <= 1'b0;
-        else if (!link_up)
-            memory_down_record <= 1'b1;
-    end
+    // next state of the down flag, which the record engine registers beside itself
+    assign ring_up_next = state == ANSWER_RESTART || (link_up && !memory_down);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin

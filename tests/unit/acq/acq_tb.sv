@@ -338,7 +338,7 @@ module acq_tb;
                        : dut.record.good_difference;
         if (!dut.rst_ring)
             check(dut.ring.space_fits == fits_before, "ring free space comparison");
-        check(dut.ring.memory_down_record === dut.ring.memory_down, "ring down flag copy");
+        check(dut.record.ring_up === dut.ring.ring_up, "ring down flag copy");
         // the length is unknown in simulation until the first entry of its slot is written
         if (!dut.rst_ring && !$isunknown(done_before))
             check(dut.ring.oldest_done == done_before, "ring release comparison");
