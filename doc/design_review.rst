@@ -158,10 +158,9 @@ are entered in the known-issues list.
 State of the covering tests
 ---------------------------
 
-The long top-level cases were run with ``make tb-full`` on commit e057463, three of them
-again on commit 3ac8361, and the short ones with ``make tb-sim`` on the commit of the
-README's status. The unit testbenches named
-below run in ``make test``.
+The long top-level cases were run with ``make tb-full`` on commit f9e0b0a, where all 29
+passed, and the short ones with ``make tb-sim`` on the commit of the README's status. The
+unit testbenches named below run in ``make test``.
 
 .. list-table::
    :header-rows: 1
@@ -172,8 +171,7 @@ below run in ``make test``.
      - Result
    * - R1
      - ``sync_window``
-     - passes on commit 3ac8361 (failed on commit e057463 on a testbench numbering
-       fault, known issues F1)
+     - pass
    * - R2
      - ``phase_a``, ``phase_b``
      - pass
@@ -196,7 +194,8 @@ below run in ``make test``.
      - met, lowest measured alias rejection 90.15 dB at R = 8
    * - R8
      - unit synthesis of the stage CRCs (budgets chapter)
-     - 6,909 LUT-equivalents against the 3,000 of the fix (known issues B1)
+     - 6,882 LUT-equivalents against the 3,000 of the fix (commit 41cbb75, known issues
+       B1)
    * - R9
      - ``histogram``, lookup unit test
      - pass
@@ -211,22 +210,21 @@ below run in ``make test``.
      - pass
    * - R13
      - ``trigger_ratios``, decimation results
-     - pass on commit fc4eead, after the arming bound of known issues F27
+     - pass, since the arming bound of known issues F27
    * - C1
      - ``slip``, ``fault_timing_slip``, capture unit test
-     - ``fault_timing_slip`` passes (slips flagged in 1.6 to 2.9 µs); ``slip`` passes on
-       commit 3ac8361 (failed on commit e057463 on a testbench numbering fault)
+     - pass (``fault_timing_slip`` flags slips in 1.6 to 2.9 µs)
    * - C2
      - ``short_stop_20ns``, ``fault_timing_stop``, ``suspect_in_ring``,
        ``suspect_after_readout``
-     - pass (``suspect_in_ring`` on commit 3ac8361, with the fault timed for check
-       launches, known issues F41, and both suspect cases on commit 3370168, known
-       issues F26)
+     - pass (``suspect_in_ring`` with the fault timed for check launches, known issues
+       F41, and ``suspect_after_readout`` with the suspect range registers, known issues
+       F26)
    * - C3
      - ``range_change_trigger``
      - pass
    * - C5
      - ``crc_repeat``, stage CRC unit test
-     - the unit test passes with two listed misses (F12); ``crc_repeat`` passes on commit
-       6a2f3ae with CRC_PERIOD two tick periods, as the stage CRC registers now require
-       (known issues F1)
+     - pass; the unit test has no listed miss since the first-window fix (known issues
+       F12), and ``crc_repeat`` uses CRC_PERIOD of two tick periods, as the stage CRC
+       registers now require (known issues F1)

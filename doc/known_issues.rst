@@ -94,31 +94,28 @@ Function and verification
    * - Item
      - Issue
    * - F1
-     - ``make tb-full`` on commit e057463 (29 cases, three at once, 900 s): 23 passed, 2
-       were listed misses (``suspect_after_readout``, F26, and ``trigger_ratios``, F27) and
-       4 failed: ``sync_window``, ``slip``, ``crc_repeat`` and ``suspect_in_ring``. Each had
-       passed on its own branch before the capture check launches (F38) were merged, and
-       each came from the testbench. ``slip`` and ``sync_window`` took the launch that
-       measured D from the reply to the REALIGN write, which a check launch can precede, so
-       their samples were numbered one launch gap off. The testbench now logs every SYNC
+     - Fixed. ``make tb-full`` on commit f9e0b0a (29 cases, four at once, 742 s): 29
+       passed, none failed, and no case is a listed miss. On commit 9546a46 the same set
+       gave 26 passes and the three listed misses ``crc_repeat``, ``suspect_after_readout``
+       (F26) and ``trigger_ratios`` (F27). ``crc_repeat`` failed because the capture
+       signature covers the marker bit, and check launches put markers at different places
+       in each window when the window period (32,768 samples) is not a multiple of the tick
+       period (16,000 samples in the testbench). The stage CRC registers now require
+       CRC_PERIOD to be a multiple of the tick period and of the pattern period, and the
+       case uses 32,000 samples and a pattern of 1,000 slots. On commit e057463 ``slip``
+       and ``sync_window`` had taken the launch that measured D from the reply to the
+       REALIGN write, which a check launch can precede; the testbench now logs every SYNC
        launch and REALIGN at the DSP clock and takes the first launch after the command
-       (capture register chapter, Alignment and numbering). ``suspect_in_ring`` stopped the
-       converter too late for any record to lie beyond good_ts (F41). On commit 3ac8361
-       ``slip``, ``sync_window`` and ``suspect_in_ring`` pass, run one by one; the whole
-       set was not run again. ``crc_repeat`` failed because the capture signature covers
-       the marker bit, and check launches put markers at different places in each window
-       when the window period (32,768 samples) is not a multiple of the tick period
-       (16,000 samples in the testbench). The stage CRC registers now require CRC_PERIOD
-       to be a multiple of the tick period and of the pattern period, and the case uses
-       32,000 samples and a pattern of 1,000 slots. On commit 6a2f3ae it passes
-       (``run_cases.py --case crc_repeat``, capture windows 2 and then 3, cascade 1 and
-       then 2, equal signatures), again on commit 7be9fe7, and its listed miss is removed.
-       The long cases are not in CI. Earlier testbench faults that were corrected, each
-       against the specification's section: the SYNC lines shared one inertial delay, the
-       bridge clock stop came before readout began, the reset cases armed before the slice
-       could rejoin or read while the domain was in reset, ``crc_repeat`` compared window
-       counts with signatures, the histogram search took the wrong word parity, and the
-       converter model dropped bit edges on a restart.
+       (capture register chapter, Alignment and numbering). ``suspect_in_ring`` had stopped
+       the converter too late for any record to lie beyond good_ts (F41). The long cases
+       are not in CI. Earlier testbench faults that were corrected, each against the
+       specification's section: the SYNC lines shared one inertial delay, the bridge clock
+       stop came before readout began, the reset cases armed before the slice could rejoin
+       or read while the domain was in reset, ``crc_repeat`` compared window counts with
+       signatures, the histogram search took the wrong word parity, and the converter model
+       dropped bit edges on a restart. Commit ec1717c, which changes the record engine's
+       emit word select and its copy of the ring's down flag, was not run through the long
+       set.
    * - F2
      - A memory reset now closes every open row, keeps refreshing and re-initializes the
        SDRAM without the power-up wait, and ``memory_reset``, ``reset_memory`` and
