@@ -158,8 +158,8 @@ are entered in the known-issues list.
 State of the covering tests
 ---------------------------
 
-The long top-level cases were run with ``make tb-full`` on commit f9e0b0a, where all 29
-passed, and the short ones with ``make tb-sim`` on the commit of the README's status. The
+The long top-level cases were run with ``make tb-full`` on commits f9e0b0a and ec1717c,
+where all 29 passed on each, and the short ones with ``make tb-sim`` on the commit of the README's status. The
 unit testbenches named below run in ``make test``.
 
 .. list-table::

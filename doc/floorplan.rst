@@ -7,7 +7,7 @@ static placer (``flow/run_pnr.sh``). The slice filters sit on the outer multipli
 the cascade on the middle row, and the placer is free elsewhere. Without regions it puts
 the acquisition manager along the top edge beside the SDRAM, the host port at the top
 right, the DSP block across the middle and the captures and lookups along the bottom
-(``runs/2026-12-21-h-four-seeds``, placement picture).
+(``runs/2026-12-21-p-release``, placement picture of the release run).
 
 A plan with one region for each unit, ``flow/image_floorplan.py``, is kept and chosen with
 ``PNR_FLOORPLAN=flow/image_floorplan.py``. Each of its regions lies beside the pins, block

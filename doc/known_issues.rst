@@ -15,39 +15,46 @@ Timing closure
    * - Item
      - Issue
    * - T1
-     - The whole image does not close clk_dsp. Commit e5ba1fd reaches 94.61 and 90.52 MHz
-       on seeds 2 and 4 (``runs/2026-12-21-i-read-copies``; seeds 1 and 3 had not finished
-       routing when the record was written), and commit 77d0e2b 92.67, 91.35, 94.30 and
-       96.81 MHz on seeds 1 to 4 (``runs/2026-12-21-h-four-seeds``), against 100. Every
-       seed is limited by the correction unit's register read pick: a field register
-       through 8 or 9 LUT levels to the pick of a slice's coefficient, with 8.2 to 8.8 ns
-       of routing to the registers at the filters. Copies of the field per slice (commit
-       e5ba1fd) did not help. The next fix is a readback copy of each slice's sets beside
-       the read logic. clk_mem (127.62 to 149.57 MHz), clk_usb (110.31 to 124.19 MHz) and
-       the slice clocks meet their targets on every seed. Earlier rounds: commit 10c9c73
-       (``runs/2026-12-21-e-fifo-flags``) 77.75 and 79.67 MHz, the integration netlist of
-       ``runs/2026-12-21-g-integration`` 95.59 MHz.
+     - Fixed, with thin margin. The release run of commit ec1717c (``make pnr-seeds``,
+       ``runs/2026-12-21-p-release``) meets clk_dsp on all four seeds at 104.29, 100.22,
+       100.68 and 110.44 MHz against 100, and every other clock, hold and crossing. Seed 2
+       has 0.02 ns of slack, so a change of the netlist can move a seed below 100 MHz. Three
+       seeds are limited by the full-rate stage CRCs' window decision into the enable of
+       their ``trailing`` register, and seed 4 by the stage CRCs' register read pick.
+       Earlier rounds: commit 7659f3d 91.26 to 108.04 MHz, limited by the ring's down flag
+       into the record engine (``runs/2026-12-21-l-index-copies``); commit 1f63b0e 97.30 to
+       108.26 MHz, limited by the record engine's index reads
+       (``runs/2026-12-21-j-readback-copies``); commits e5ba1fd and 77d0e2b 90.52 to 96.81
+       MHz, limited by the correction unit's register read pick
+       (``runs/2026-12-21-i-read-copies``, ``runs/2026-12-21-h-four-seeds``).
    * - T2
      - router2 does not converge on the whole image: seeds 1 and 2 of commit 61535a4
        reached 5,104 and 2,695 overused wires and then rose again. The flow uses router1,
        which took 1,937 and 2,646 s.
    * - T3
-     - The release target ``make pnr-seeds`` stops on the missed clk_dsp, so the
-       four seeds are run as diagnostics (``make pnr-diagnostic``, ``--timing-allow-fail``),
-       which place and route with the same commands and write every figure. Hold is checked
-       as far as nextpnr reports it, and it reported no hold violation on any seed.
+     - Fixed. ``make pnr-seeds`` runs every seed to its end without the allow-fail option,
+       reports all of them and passes when the committed seed and at least one other meet
+       every clock, hold and crossing. On commit ec1717c it passed with all four seeds met.
+       Hold is checked as far as nextpnr reports it, and it reported no hold violation.
+       The earlier runs in ``runs/`` were made with ``make pnr-diagnostic``, which uses the
+       same commands with ``--timing-allow-fail``.
    * - T4
-     - Out of context, on the tree after commit 61535a4, these units still miss the
-       one-third margin. The stage CRCs now pass with margin (159.74, 156.01 and 166.92 MHz
-       on seeds 1 to 3, commit 98d8279). The capture unit, at 114.4 MHz on that tree,
-       passes at commit 4ebbac1 (``make capture-ooc``, seed 1 only): clk_dsp 139.1 MHz, a
-       margin of 4.6 %, and the slice clocks 137.7 to 164.1 MHz, the slowest by 3.5 % (see
-       T10 for commit 76d0959). The acquisition manager on commit feecbaa (``make acq-ooc``,
-       seeds 1 and 2) reaches clk_mem 148.70 and 133.17 MHz against 166, and ``acq_memory``
-       alone 152.74 and 152.37 MHz; clk_dsp (133.05 and 137.61 MHz) and clk_usb pass. Its
-       clk_mem paths are four to eight LUTs with mostly routing, ending in the SDRAM
-       controller's plan registers and the reader's state logic (acquisition chapter,
-       timing and resources).
+     - Out of context the acquisition manager misses the one-third margin. On commit
+       fc4eead (``make acq-ooc``, seeds 1 and 2) it reaches clk_mem 147.23 and 144.63 MHz
+       against 166 and clk_dsp 114.96 and 110.16 MHz against 133, and ``acq_record`` alone
+       133.07 and 140.23 MHz (acquisition chapter, timing and resources). The clk_mem
+       paths are four to eight LUTs, mostly routing, inside the SDRAM controller, and the
+       clk_dsp path runs through the record engine's take decision and pairing select,
+       whose cells are spread over the die (F27). On commit ec1717c, with the suspect walk,
+       the arming index and the record engine's copies together, seeds 1 and 2 give clk_dsp
+       116.59 and 118.79 MHz, clk_mem 132.73 and 123.29 MHz and clk_usb 156.91 and 160.41
+       MHz for the whole unit, ``acq_memory`` alone 152.74 and 152.37 MHz and
+       ``acq_record`` alone 129.62 and 135.30 MHz. The whole unit's clk_mem on seed 2 lies
+       below the 125 MHz rate out of context, while every whole-image run has met it. The
+       other units pass: the stage CRCs at 164.61, 158.73, 156.05 and
+       160.44 MHz on seeds 1 to 4 (commit 41cbb75), the host port at 140.98, 137.12 and
+       143.43 MHz on clk_usb on seeds 1 to 3 (commit aa896a9), the DSP block at 153.96 MHz
+       (commit 7be9fe7, heap placer, seed 1), and capture narrowly (T10, B10).
    * - T5
      - Register copies that keep loads local rely on the kept hierarchy and on
        ``(* keep *)`` with one process per copy; only the DSP block's out-of-context
@@ -70,9 +77,10 @@ Timing closure
      - The placer's estimates are pessimistic for long nets (a 46-tile net estimated at
        about 4.8 ns routed in 2.7 ns), so an unrouted run cannot judge timing.
    * - T9
-     - Out of context, the host port after commit 061ba1a misses the one-third margin on
-       seed 2: ``clk_usb`` 132.38 MHz and ``clk_dsp`` 132.73 MHz against 133, with seeds 1
-       and 3 above it (host port chapter). ``make host-ooc`` runs seed 1 and passes.
+     - Fixed. Out of context the host port after commit 061ba1a missed the one-third
+       margin on seed 2 (``clk_usb`` 132.38 MHz and ``clk_dsp`` 132.73 MHz against 133). On
+       commit aa896a9, with the bridge writer of F35, seeds 1 to 3 give ``clk_usb`` 140.98,
+       137.12 and 143.43 MHz and ``clk_dsp`` 139.37, 145.69 and 144.45 MHz.
    * - T10
      - Out of context, the capture unit of commit 76d0959 (check launches) passes
        ``make capture-ooc`` on seed 1 with ``clk_dsp`` at 133.64 MHz, 0.5 % above the
@@ -114,8 +122,7 @@ Function and verification
        or read while the domain was in reset, ``crc_repeat`` compared window counts with
        signatures, the histogram search took the wrong word parity, and the converter model
        dropped bit edges on a restart. Commit ec1717c, which changes the record engine's
-       emit word select and its copy of the ring's down flag, was not run through the long
-       set.
+       emit word select and its copy of the ring's down flag, passed all 29 as well (792 s).
    * - F2
      - A memory reset now closes every open row, keeps refreshing and re-initializes the
        SDRAM without the power-up wait, and ``memory_reset``, ``reset_memory`` and

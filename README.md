@@ -32,23 +32,25 @@ python3-pytest, python3-docutils) and runs the Python parts with `/usr/bin/pytho
 Outside CI:
 
     make pnr            # release place and route at the committed seed (1), no allow-fail
-    make pnr-seeds      # release runs, seeds 1 to 4 side by side
+    make -j4 pnr-seeds  # release runs, seeds 1 to 4 side by side; the committed seed
+                        # and one other must meet every clock, hold and crossing
     make pnr-diagnostic PNR_SEED=3   # writes a routed run and its summary with clocks missed
     make tb-full        # the long top-level cases
     make tb-rates       # full-length rate runs in Verilator (about 50 minutes)
     make model          # Murphi models of the record-ring protocol (needs rumur)
     make dsp-ooc acq-ooc host-ooc units-ooc capture-ooc   # out-of-context timing per unit
+    make coverage       # line coverage of the RTL by the short and long cases
+    make gate-smoke     # two short cases on the synthesized netlist
 
 `build/` holds every output and may be a link to a cache folder; nothing in it is
 committed. Flow stages rerun only when the content of their inputs changes.
 
 ## Status
 
-Timing figures below come from place-and-route runs of commit e5ba1fd, whose RTL is that
-of this README (`runs/2026-12-21-i-read-copies`, DSP regions only, router1), and of
-commit 77d0e2b on four seeds (`runs/2026-12-21-h-four-seeds`). Test results are from
-`make test` on commit e5ba1fd and from `make tb-selftest tb-sim doc-check` on commit
-20c513f, which changes only the testbench and documents, unless another commit is named.
+Timing figures below come from the release run of commit ec1717c (`make -j4 pnr-seeds`,
+`runs/2026-12-21-p-release`), whose RTL, constraints and flow are those of this README.
+Test results are from `make test` on commit ca1191e, which has the same RTL, and from
+`make tb-full` on commit ec1717c, unless another commit is named.
 
 Met:
 
@@ -57,6 +59,13 @@ Met:
   all ten ratios, two triggers with the combiner, the acquisition manager with the SDRAM
   controller, the host port and register bus, stage CRCs, SPI and housekeeping.
 - The pinout is frozen and checked against the Trellis database (`make pins-check`).
+- Every clock, hold and crossing is met on all four seeds of the release run: clk_dsp
+  104.29, 100.22, 100.68 and 110.44 MHz against 100, clk_mem 142.55 to 149.12 MHz against
+  125, clk_usb 114.60 to 120.12 MHz against 100, the slice clocks 151.08 to 177.65 MHz,
+  no hold violation, every crossing within its bound (worst 7.15 ns), the usb_clk pin
+  toggle in 0.91 to 1.09 ns against 8 ns, and the bridge clock phase inside its budget.
+  The bitstream packs: 51,898 logic cells (62 %), 51,036 flip-flops, 106 block RAMs and
+  97 multipliers.
 - The model meets the filter targets: alias rejection at least 91.0 dB at every ratio from
   the coefficients and at least 90.15 dB measured through the bit-exact cascade with its
   rounding, passband ripple within 0.0004 dB, interleave spurs at least 70 dB below the
@@ -64,39 +73,26 @@ Met:
 - The record-ring protocol is model-checked (6.96 million states, no error).
 - Every short top-level case of CI matches the model bit for bit: records at R = 8, 16 and
   4,096, a ratio change, two slice clock phases, drift, overrange flags, bridge stalls and
-  stall bursts, a slice clock stop, a slip, a failed training, and each domain reset alone
-  (`make tb-sim`, 19 cases).
-- Routed on every seed run: clk_mem 127.62 to 149.57 MHz against 125 and clk_usb 110.31
-  to 124.19 MHz against 100 (commit e5ba1fd, seeds 2 and 4; commit 77d0e2b, seeds 1 to
-  4), the four slice clocks 153.82 to 175.87 MHz, no hold violation reported, every clock
-  crossing within its bound, the usb_clk pin toggle within 1.08 ns of its 8 ns, and the
-  bridge clock phase inside its budget. The bitstream packs: 51,442 logic cells (62 %),
-  49,629 flip-flops, 106 block RAMs and 97 multipliers (commit e5ba1fd).
-- R = 8 acquisition with 2.79 ms of live readout at 123.74 MB/s, at the real refresh
-  interval, with every word equal to the model's (`make tb-rates`,
-  `runs/2026-12-21-f-rates`).
+  stall bursts, a slice clock stop, a slip, a failed training, each domain reset alone,
+  and a REALIGN into running numbering (`make tb-sim`, 20 cases).
+- All 29 long top-level cases pass, with no listed miss (`make tb-full`).
+- Line coverage of the RTL by the short and long cases is 93.3 % against 90 % (commit
+  0f164e0), and the short cases `stage_crcs` and `r8` pass on the synthesized netlist
+  (commit c573377, `runs/2026-12-21-o-gate-smoke`).
+- R = 8 acquisition with live readout at 124.54 MB/s, with every word equal to the
+  model's, and readout after the stop at 242.72 MB/s against the bridge model's random
+  stalls (commit aa896a9, `runs/2026-12-21-m-bridge-writer`).
 
 Open (details and reasons in `doc/known_issues.rst`):
 
-- clk_dsp is not met: 94.61 and 90.52 MHz on seeds 2 and 4 of commit e5ba1fd (seeds 1
-  and 3 had not finished routing when this was written), and 92.67, 91.35, 94.30 and
-  96.81 MHz on seeds 1 to 4 of commit 77d0e2b, against 100. Every seed is limited by the
-  correction unit's register read pick (T1). The release target `make pnr-seeds`
-  therefore fails; the seeds were run with `make pnr-diagnostic`.
-- Readout after the stop reaches 242.72 MB/s against the bridge model's random stalls
-  (commit aa896a9, `runs/2026-12-21-m-bridge-writer`), but 199.56 MB/s against 200 with a
-  bridge that takes a word on exactly half of the clocks, which cannot carry 200 MB/s of
-  data once the packet headers are counted (B9).
-- Of the long top-level cases (`make tb-full`, commit e057463) 23 passed, 2 were listed
-  misses (`suspect_after_readout`, `trigger_ratios`) and 4 failed on testbench faults
-  that came with the capture check launches. `slip`, `sync_window` and `suspect_in_ring`
-  pass on commit 3ac8361, run one by one, `crc_repeat` on commit 6a2f3ae with a window
-  period of two tick periods (F1), `suspect_after_readout` on commit 3370168 (F26) and
-  `trigger_ratios` on commit fc4eead (F27). The whole set was not run again.
-- Out of context the acquisition manager misses the one-third margin on clk_mem (147.23
-  and 144.63 MHz against 166) and, since the arming bound of commit fc4eead, on clk_dsp
-  (114.96 and 110.16 MHz against 133), and capture passes at 133 MHz only narrowly (T4,
-  T10, F27, B10).
+- The clk_dsp margin is thin: seed 2 has 0.02 ns of slack, so a change of the netlist can
+  move a seed below 100 MHz (T1).
+- Readout after the stop reaches 199.56 MB/s against 200 with a bridge that takes a word
+  on exactly half of the clocks, which cannot carry 200 MB/s of data once the packet
+  headers are counted (`readout_half_open`, a listed miss, B9).
+- Out of context the acquisition manager misses the one-third margin on clk_mem and
+  clk_dsp (commit ec1717c: 132.73 and 123.29 MHz against 166, 116.59 and 118.79 MHz
+  against 133), and capture passes at 133 MHz only narrowly (T4, T10, B10).
 - Units over the requirements' size estimates: capture, stage CRCs and acquisition (B1).
-- The testbench covers 93.3 % of the RTL lines with the short and full sets, 88.3 % with
-  the short set alone, and two short cases pass on the synthesized netlist (F11).
+- Only two cases have run on the gate-level netlist, and the rate runs were not repeated
+  on commit ec1717c (F11, F37).
