@@ -50,7 +50,7 @@ committed. Flow stages rerun only when the content of their inputs changes.
 Timing figures below come from the release run of commit ec1717c (`make -j4 pnr-seeds`,
 `runs/2026-12-21-p-release`), whose RTL, constraints and flow are those of this README.
 Test results are from `make test` on commit ca1191e, which has the same RTL, and from
-`make tb-full` on commit ec1717c, unless another commit is named.
+`make tb-full` and `make tb-rates` on commit ec1717c, unless another commit is named.
 
 Met:
 
@@ -79,9 +79,10 @@ Met:
 - Line coverage of the RTL by the short and long cases is 93.3 % against 90 % (commit
   0f164e0), and the short cases `stage_crcs` and `r8` pass on the synthesized netlist
   (commit c573377, `runs/2026-12-21-o-gate-smoke`).
-- R = 8 acquisition with live readout at 124.54 MB/s, with every word equal to the
-  model's, and readout after the stop at 242.72 MB/s against the bridge model's random
-  stalls (commit aa896a9, `runs/2026-12-21-m-bridge-writer`).
+- R = 8 acquisition with live readout at 124.54 MB/s (124.74 MB/s with short bridge
+  bursts), with every word equal to the model's, and readout after the stop at
+  242.72 MB/s against the bridge model's random stalls (`make tb-rates` on commit ec1717c,
+  `runs/2026-12-21-q-rates`).
 
 Open (details and reasons in `doc/known_issues.rst`):
 
@@ -94,5 +95,5 @@ Open (details and reasons in `doc/known_issues.rst`):
   clk_dsp (commit ec1717c: 132.73 and 123.29 MHz against 166, 116.59 and 118.79 MHz
   against 133), and capture passes at 133 MHz only narrowly (T4, T10, B10).
 - Units over the requirements' size estimates: capture, stage CRCs and acquisition (B1).
-- Only two cases have run on the gate-level netlist, and the rate runs were not repeated
-  on commit ec1717c (F11, F37).
+- Only two cases have run on the gate-level netlist (F11), and the rate runs use one
+  stimulus, one host seed and R = 8 (F37).
