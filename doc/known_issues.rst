@@ -510,10 +510,10 @@ Function and verification
        between two refreshes (at most 7.8125 µs). The set takes about 50 minutes with two
        jobs and is not in CI.
    * - F38
-     - Check launches keep two launches at least D + 80 clocks apart, so the worst slip
+     - Check launches keep two launches at least D + 82 clocks apart, so the worst slip
        delay grows as 3·D + 179 clocks above D = 48 and passes 10 µs for D above 273
        clocks. D is 36 clocks in the capture unit testbench. Nothing flags a D above the
-       bound. A tick that comes less than D + 80 clocks after a check launch (an irregular
+       bound. A tick that comes less than D + 82 clocks after a check launch (an irregular
        tick, or the second tick after a DSP reset, before a tick period has been measured) is launched late by up to that spacing,
        which TICK_OFFSET then shows. No test drives an irregular tick.
    * - F39

@@ -153,25 +153,26 @@ Check launches
 --------------
 
 A marker is checked only at a launch, so the launch rate sets how late a one-sample slip
-is seen. While D is valid, a check launch follows 128 DSP clocks after the previous
-launch, tick or check, or D + 80 clocks after it when that is longer. Two launches are
-always at least D + 80 clocks apart, because each reader holds only the target of the
+is seen. While D is valid, a check launch follows 130 DSP clocks after the previous
+launch, tick or check, or D + 82 clocks after it when that is longer. Two launches are
+always at least D + 82 clocks apart, because each reader holds only the target of the
 latest launch and its marker must have been checked before the next launch moves that
-target. The 80 clocks cover an OFFSET of up to 127 slice samples and the registers
-between the launch and the check. Check launches pause while the next tick is due within
-D + 88 clocks, taking the last interval between tick edges as the tick period, so a
-steady tick is launched at its fixed delay. A tick that still comes less than D + 80
-clocks after a check launch is launched once that spacing has passed. A check launch
+target. The 82 clocks cover an OFFSET of up to 127 slice samples and the registers
+between the launch and the check. A check launch is withheld while the next tick is due
+within D + 86 clocks, taking the last interval between tick edges as the tick period, so
+a steady tick is launched at its fixed delay. A tick that still comes less than D + 82
+clocks after a check launch is launched D + 82 clocks after it. A check launch
 counts as a launch for the marker check, D, numbering, the launch marker pair, the SYNC
 probe, the calibration sweep and the bit phase search, but TICK_INTERVAL and TICK_OFFSET
 are taken from the markers of tick launches only.
 
 The worst case follows from the longest gap G between two launches. A check launch that
-finds the tick due waits at most D + 88 clocks and two pipeline clocks for it, so
+is withheld for a tick waits at most D + 86 clocks for it, and if the tick does not come,
+the check launch follows two clocks after the tick was due, so
 
 ::
 
-   G ≤ max(128, D + 80) + D + 90 clocks
+   G ≤ max(130, D + 82) + D + 88 clocks
 
 A slip that comes after the marker of launch k has left the converter is seen by the
 marker of launch k + 1. That marker is checked at its marker clock, D clocks after the
@@ -182,7 +183,7 @@ leaves the converter after launch k, so the slip is flagged at most
 
    G + D + 8 + |OFFSET|/2 clocks
 
-after it. With OFFSET within one sample this is 128 + 2·D + 99 clocks for D up to 48,
+after it. With OFFSET within one sample this is 130 + 2·D + 97 clocks for D up to 48,
 which is 3.2 µs at D = 48, and 3·D + 179 clocks above that. The required 10 µs
 (1,000 clocks) therefore holds for any D up to 273 clocks. D is the SYNC path, the
 converter latency, the FIFO fill and ALIGN_MARGIN together, and is 36 clocks in the unit
