@@ -553,8 +553,8 @@ Where the order is free, the table says so and gives what holds in either order.
    * - Register access to a domain in reset
      - The access completes with an error within the fabric's 256-clock time-out and
        never hangs. A write that requests a software reset is acknowledged before the
-       reset starts. A write that resets the DSP domain gets no reply, because the reset
-       clears the host port's reply path.
+       reset starts. A write that resets the DSP domain gets a write reply (0x81) with
+       status 1, an error at word 0, because the reset cuts its reply short.
    * - Host read of a histogram while counting
      - The read completes with an error. Bins are read only once counting has frozen, so
        the two words of a bin always belong together.

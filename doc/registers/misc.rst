@@ -8,7 +8,8 @@ Housekeeping holds the design identity, the status of the clocks and slices, the
 resets, the timestamp preset, the tick period and the LEDs. A software reset request
 starts 8 clocks after its write, so the write is acknowledged first, and is held for 16
 clocks. A request for the DSP domain also resets housekeeping, so it ends as soon as the
-DSP reset arrives. The host should expect no reply to that write.
+DSP reset arrives. That write gets a write reply (0x81) with status 1, an error at
+word 0, because the reset cuts its reply short.
 
 The tick period is measured in DSP clocks between the last two ticks seen through the
 tick synchronizer. The SYNC enable is in the capture registers.
