@@ -87,10 +87,10 @@ Timing closure
        target, down from 139.1 MHz at commit 4ebbac1. The worst path (a slice's clock
        monitor to its FIFO read-side reset) is 77 % routing. Other seeds were not run.
    * - T11
-     - The write FIFO and the readout FIFO now register the pop beside the block RAM
+     - Fixed. The write FIFO and the readout FIFO register the pop beside the block RAM
        enable and land the RAM output in a register (``POP_REGISTER``, from commit
-       19ed794 on). The routed whole-image figures in T1 are from before that change, and
-       no whole-image run has been made on it.
+       19ed794 on). The release run of commit ec1717c (``runs/2026-12-21-p-release``)
+       contains them and meets every clock, hold and crossing on all four seeds (T1).
 
 Function and verification
 -------------------------
@@ -618,14 +618,16 @@ Budgets and interfaces
        Measured alias rejection of the decimation results) the lowest alias rejection is
        90.15 dB, at R = 8. The rounding takes up to 0.90 dB of the coefficients' margin.
    * - B7
-     - The URC PLL takes its feedback from the ``clk_usb`` global through two LUTs, and
-       the phase of the bridge clock is read from each routed run (bridge section of the
-       I/O timing chapter). nextpnr models the global network as ideal, so the equal
-       delay of that network to the feedback LUT and to the bridge I/O cells is assumed,
-       as is the fast-corner fraction of 0.6. No whole-image run with this feedback has
-       been routed yet, so ``flow/bridge_clock.py`` and the phase check have not run on
-       the image, and the bridge budget has no routed phase. The simulation model of the
-       PLL has no feedback and takes the lead from ``USB_LEAD_EIGHTHS``.
+     - Fixed. The URC PLL takes its feedback from the ``clk_usb`` global through two LUTs,
+       and the phase of the bridge clock is read from each routed run (bridge section of
+       the I/O timing chapter). The release run of commit ec1717c
+       (``runs/2026-12-21-p-release``) ran ``flow/bridge_clock.py`` and the phase check on
+       all four seeds: θ lies in -1.25 to -0.61 ns over both corners against -1.70 to
+       -0.30 ns, with 38, 34 and 36 bridge registers in their I/O cells. nextpnr models the
+       global network as ideal, so the equal delay of that network to the feedback LUT
+       and to the bridge I/O cells is assumed, as is the fast-corner fraction of 0.6. The
+       simulation model of the PLL has no feedback and takes the lead from
+       ``USB_LEAD_EIGHTHS``.
    * - B8
      - Fixed. The margin between the units leaving reset after ULC PLL lock and the first
        accepted software reset request was one DSP clock. Requests are now accepted after
