@@ -152,9 +152,11 @@ then run on with LOCK still high. A monitor in the DSP clock therefore watches b
 a 3-bit count clocked by ``usb_clk`` straight from its pin, ahead of the PLL. The bit
 toggles once every four bridge clocks, because a toggle on each bridge clock would be
 sampled at its Nyquist rate by the DSP clock of the same frequency and could look
-frozen. When no toggle is seen for 1 µs (100 DSP clocks), ``rst_usb`` is asserted and the
-URC PLL is reset as well. The reset is released once 16 toggles (64 bridge clocks) have
-been seen again.
+frozen. A bridge clock stop of any length asserts ``rst_usb``, resets the URC PLL as well
+and counts in CLOCK_LOSSES, because the host port reports the first missing bridge edge
+to the monitor. The time-out of 1 µs (100 DSP clocks) without a toggle covers a stop that
+``clk_usb`` shares. The reset is released once 16 toggles (64 bridge clocks) have been
+seen again.
 
 Readout words handed to the bridge count as read only once the bridge has accepted them,
 as the readout stream section of the interface chapter defines. Between the stop of the
