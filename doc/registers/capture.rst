@@ -201,8 +201,10 @@ is stable when both slices reported a marker at every launch and the positions d
 change. Check launches count as launches here, so while D is valid a setting takes less
 than CAL_TICKS tick periods. The delay is parked at the centre of the longest run of
 stable settings with the same positions. If no setting is stable the previous delay is restored and
-CALIBRATION_FAILED is set. The slices rejoin at the next launch. Markers may move during
-the sweep without a fault.
+CALIBRATION_FAILED is set. The slices rejoin at the first launch at which their markers
+reach their targets, so after a calibration that moves a side's markers later, its slices
+report LATE at every launch until the host has written OFFSET to match. Markers may move
+during the sweep without a fault.
 
 The stable window of a side depends on where the two converters' sampling instants fall,
 so after calibration the two sides can mark samples one slice sample apart. OFFSET corrects
@@ -265,7 +267,9 @@ value.
      - FAULT_COUNT
      - r
      - 0
-     - Faults of this slice, saturating at 65535.
+     - Faults raised by the clock monitor, FIFO level, underflow and marker checks of
+       this slice, saturating at 65535. A failed training, a late rejoin, a probe outcome
+       and a RESET command are not counted.
    * - 0x05
      - LEVEL
      - r
