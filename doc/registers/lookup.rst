@@ -17,8 +17,10 @@ initialized with those values in the bitstream. A reset does not restore the ide
 once the host has written the table.
 
 The marker and overrange bits pass the table unchanged and leave as lut_flags, aligned
-with lut_code. The output lut_valid is low while the slice is held. The unit takes 3
-clocks from cap_word to lut_code.
+with lut_code. The lookup takes HOLD from its own register, so for a HOLD lut_valid
+falls four clocks before the first clock that capture marks invalid, and those four
+clocks of valid samples are dropped as well. It rises with the first valid clock after
+the hold. The unit takes 3 clocks from cap_word to lut_code.
 
 The host reaches the table through port A, so an access is served only while the slice
 is held (capture register HOLD set). A read or write while the path runs completes with
