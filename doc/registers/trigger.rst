@@ -166,8 +166,10 @@ where c_edge is the DSP clock count of that clock, c_launch the count at the SYN
 whose marker was last numbered, t_marker the timestamp of that marker, and half is 1 when
 only the falling-edge sample saw the edge. The numbering therefore follows the sample
 stream, not the capture FIFO latency, and stays the same after a rejoin. EXT_OFFSET takes
-up the fixed delays of the input cell, the synchronizer and the SYNC path. No external
-trigger is issued before the first marker has been numbered. The external trigger is
+up the fixed delays of the input cell, the synchronizer and the SYNC path. After a DSP
+reset or a REALIGN no external trigger is issued until the first marker of the new
+numbering has been numbered (STATUS bit 0 is clear meanwhile), and EXT_EDGES still
+counts such edges. The external trigger is
 passed to the combiner 6 clocks after the clock on which the input cell's samples first
 show the edge. That delay does not enter t_ext.
 
