@@ -140,13 +140,15 @@ and 3 on bank 3 (right).
      - 1
      - LVCMOS33
      - 2
-     - instrument timebase tick
+     - instrument timebase tick, synchronized on rising DSP clock edges, each level held
+       for at least 10 ns plus the input setup time
    * - ``trig_in``
      - in
      - 1
      - LVCMOS33
      - 2
-     - external trigger, sampled on both DSP clock edges (IDDRX1F)
+     - external trigger, sampled on both DSP clock edges (IDDRX1F), low for at least
+       10 ns and then high for at least 5 ns for each edge, each plus the input setup time
    * - ``trig_out``
      - out
      - 1
