@@ -658,3 +658,19 @@ Budgets and interfaces
        taken in on the FIFO's read side instead gives ``clk_dsp`` 140.10 MHz but
        ``adc_dclk[0]`` 127.58 MHz. The seed-1 placement of this unit therefore moves by
        more than the margin between these netlists, and no other seed was run.
+
+Parts not yet built
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Item
+     - Issue
+   * - P1
+     - The min/max envelope mode of the cascade at ratios of 16 and above is not built.
+       The requirements add it after the complete product, which is what the image and
+       its release run cover, as a growth of the cascade by under a tenth that is closed
+       again on the same pins and clocks. The RTL, the model and the registers have no
+       envelope mode, and no test or run covers one.

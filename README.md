@@ -97,3 +97,4 @@ Open (details and reasons in `doc/known_issues.rst`):
 - Units over the requirements' size estimates: capture, stage CRCs and acquisition (B1).
 - Only two cases have run on the gate-level netlist (F11), and the rate runs use one
   stimulus, one host seed and R = 8 (F37).
+- The min/max envelope mode of the cascade at ratios of 16 and above is not built (P1).
