@@ -216,6 +216,7 @@ class Case:
         return expected
 
     def records_expected(self):
+        """Records the host must receive, or None where the case counts them itself."""
         return self.records
 
     def is_rearmed(self, index):
@@ -226,6 +227,13 @@ class Case:
     def numbering(self, index):
         """Which realignment numbered a record's samples, -1 for the last."""
         return -1
+
+    def numbering_of(self, index, header):
+        return self.numbering(index)
+
+    def preset(self, numbering):
+        """TS_PRESET of the numbering that a realignment started."""
+        return self.ts_preset
 
     def plusargs(self):
         return list(self.plusarg_list) + [f"+{key}={value}" for key, value in self.converter.items()]
@@ -1999,14 +2007,18 @@ class Run:
                 raise RuntimeError(f"converter {s} has no marker on the tick of converter 0's anchor")
         return [slot - offsets[s] for s, (slot, _) in enumerate(anchors)], markers
 
-    # timestamps of the aligned stream
+    # timestamps of the aligned stream, in the numbering of the model in use
+    def ts_preset(self):
+        model = getattr(self, "model", None)
+        return self.case.ts_preset if model is None else model.ts_preset
+
     def ts_of_slot(self, slice_index, slot):
-        return self.case.ts_preset + 4 * (slot - self.anchor_slots[slice_index]) + slice_index
+        return self.ts_preset() + 4 * (slot - self.anchor_slots[slice_index]) + slice_index
 
     def ts_at_time(self, at):
         """Timestamp of the last full-rate sample taken at or before a time."""
         n = math.floor((at - SAMPLE_OFFSET_NS) / SAMPLE_NS)
-        return self.case.ts_preset + n - 4 * self.anchor_slots[0]
+        return self.ts_preset() + n - 4 * self.anchor_slots[0]
 
     def last_good_ts(self, slice_index, stop_at):
         delay = float(self.case.converter.get(f"adc{slice_index}_delay_ps", 2000)) / 1000.0
@@ -2050,24 +2062,27 @@ class Run:
         end_slot = int(done[-1] / SLOT_NS) if done else self.case.slots
         models = {}
         try:
-            for numbering in sorted({self.case.numbering(index) for index in range(len(received))} | {-1}):
+            numberings = [self.case.numbering_of(index, item.header) for index, item in enumerate(received)]
+            for numbering in sorted(set(numberings) | {-1}):
                 anchors, markers = self.anchors(numbering)
                 offsets, coefficients = (checks.read_correction(checks.ROOT / self.case.correction)
                                          if self.case.correction else ((0, 0, 0, 0), None))
-                models[numbering] = (anchors, checks.StreamModel(self.codes, anchors, self.case.ts_preset,
+                models[numbering] = (anchors, checks.StreamModel(self.codes, anchors, self.case.preset(numbering),
                                                                  end_slot - max(anchors), markers,
                                                                  offsets=offsets, coefficients=coefficients))
         except RuntimeError as error:
             self.problems.append(str(error))
             return
         self.anchor_slots, self.model = models[-1]
-        if len(received) != self.case.records_expected():
-            self.problems.append(f"{len(received)} records received, expected {self.case.records_expected()}")
+        count = self.case.records_expected()
+        if count is not None and len(received) != count:
+            self.problems.append(f"{len(received)} records received, expected {count}")
         for index, item in enumerate(received):
-            self.anchor_slots, self.model = models[self.case.numbering(index)]
+            self.anchor_slots, self.model = models[numberings[index]]
             expected = self.case.expected(index, item.header, self)
             rearm = checks.rearm_output(received[index - 1].header) if index else None
-            if rearm is not None and self.case.is_rearmed(index):
+            # a region allocated before a flush is written from the new segment's first output
+            if rearm is not None and self.case.is_rearmed(index) and not expected.pop("after_flush", False):
                 expected["rearm"] = rearm
             self.problems += checks.check_record(index, item, self.model, expected)
         self.problems += checks.check_ring(received, self.case.ring_restarts)

@@ -186,6 +186,22 @@ module tb_top;
       $fwrite(log_file, "realign_command %0.3f\n", $realtime);
   end
 
+  // lookup valid of each slice where it changes, with the timestamp of the clock. A clock
+  // in which no slice is valid takes the timestamp of the clock before plus 8.
+  logic [3:0] lookup_valid_seen = '0;
+  logic [63:0] lookup_ts_last = '0;
+
+  always @(posedge dut.clk_dsp) begin
+    logic [63:0] stamp;
+    stamp = lookup_ts_last + 64'd8;
+    for (int s = 3; s >= 0; s--)
+      if (dut.lut_valid[s] === 1'b1) stamp = dut.lut_ts[64*s +: 64];
+    if (log_file != 0 && dut.lut_valid !== lookup_valid_seen)
+      $fwrite(log_file, "lookup_valid %0.3f %h %0d\n", $realtime, dut.lut_valid, stamp);
+    lookup_valid_seen = dut.lut_valid;
+    lookup_ts_last = stamp;
+  end
+
   task automatic error(input string message);
     errors++;
     $display("%t tb: ERROR %s", $realtime, message);
