@@ -1821,6 +1821,486 @@ class ReadoutHalfOpen(ReadoutAfterStop):
                     "+usb_accept_log=accepts.log", "+sdram_command_log=sdram_commands.log")
 
 
+ACQ_SEQUENCE = reg.ACQ + 0x6
+ACQ_RING_FULL = 1 << 3
+CAP_LEVEL = 0x05
+CAP_ALIGN_DELAY = 0x23
+CAP_LAUNCH_MARKER_TS = 0x2A
+COMBINER_STATUS = reg.COMBINER + 0x4
+COMBINER_TRIGGERS = reg.COMBINER + 0x5
+DIRECTORY_CLOSED = 1
+
+
+def reads_of(run, address):
+    """Logged reads of one address that completed without error, as lists of words."""
+    return [[int(value, 16) for value in f[4:]] for f in checks.read_log(run.out / "tb.log")
+            if f[0] == "read" and int(f[2], 16) == address and int(f[3], 16) == 0]
+
+
+def received_headers(run):
+    received, _ = checks.split_records(checks.read_words(run.out / "rx_words.hex"))
+    return [item.header for item in received]
+
+
+def header_ts(header):
+    return header[2] | header[3] << 32 if len(header) > 3 else None
+
+
+class EdgeCase(Case):
+    """Records on rising edges of unit A over a square wave of square full-rate samples."""
+    signal = "step"
+    square = 272
+    level, hyst = 0, 1000
+
+    def codes(self):
+        return [make_stimulus.step_codes(self.slots, s, self.seed, period=self.square) for s in range(4)]
+
+    def edge_trigger(self, commands):
+        commands.write(reg.TRIGGER_A + reg.TRIGGER_LEVEL, self.level, self.hyst)
+        commands.write(reg.TRIGGER_A + reg.TRIGGER_POLARITY, 0)
+        commands.write(reg.TRIGGER_A + reg.TRIGGER_MODE, reg.MODE_EDGE)
+        commands.write(reg.COMBINER_HOLDOFF, 0)
+        reg.set_source(commands, reg.SOURCE_A)
+
+    def edges(self, run):
+        cache = self.__dict__.setdefault("edge_cache", {})
+        if id(run.model) not in cache:
+            cache[id(run.model)] = model_events(run, "edge", 0, level=self.level, hyst=self.hyst)
+        return cache[id(run.model)]
+
+    def edge_at_or_after(self, run, t):
+        events = self.edges(run)
+        later = events[events >= t]
+        return int(later[0]) if len(later) else -1
+
+
+class RingFullRewind(EdgeCase):
+    """Records on every edge that the engine can take, with NUM_RECORDS 0, while the
+    bridge takes no word from before the ARM. The directory fills before the ring, so
+    acquisition must stop with ring full after record 127, and the rewind after a USB
+    reset must send record 0 first and every record once.
+
+    TXE_N stays high, so the ARM is posted and its reply waits in the host port. The USB
+    reset comes from a stop of the bridge clock.
+    """
+    group = "full"
+    ratio = 8
+    pre = 2
+    post = 2
+    records = 128
+    crc_stages = ()
+    slots = 68 * 4000
+    time_limit_ns = 2.0e6
+    weight_us = 700
+
+    def script(self, commands):
+        self.bring_up(commands)
+        self.edge_trigger(commands)
+        commands.write(reg.ACQ_NUM_RECORDS, 0)
+        commands.add("usb_stall", 100)
+        commands.wait(1000)
+        commands.mark("arm")
+        commands.add("post", f"{reg.ACQ_COMMAND:x}", f"{reg.ACQ_ARM:x}")
+        # 129 edges that the engine can take come in 90 us
+        commands.wait(150000)
+        commands.mark("usb_stop")
+        commands.add("usb_stop", "3000")
+        commands.add("usb_stall", 10)
+        commands.add("records", self.records, "600000")
+        commands.wait(20000)
+        commands.read(reg.ACQ_STATUS, 3)
+
+    def expected(self, index, header, run):
+        expected = {"ratio": self.ratio, "pre": self.pre, "post": self.post, "valid": self.pre + self.post,
+                    "source": reg.SOURCE_A}
+        t = header_ts(header)
+        firsts = received_first_outputs(run)
+        if index and index - 1 < len(firsts):
+            # the first edge whose j_first is at or after the arming output
+            rearm = firsts[index - 1] + self.pre + self.post + checks.REARM_OUTPUTS
+            events = self.edges(run)
+            later = events[events // self.ratio - self.pre >= rearm]
+            expected["t"] = int(later[0]) if len(later) else -1
+        else:
+            expected["t"] = self.edge_at_or_after(run, t)
+        return expected
+
+    def extra_checks(self, run):
+        problems = []
+        headers = received_headers(run)
+        if headers and headers[0][0] != 0:
+            problems.append(f"the rewind after the USB reset sent the header of sequence {headers[0][0]} first, "
+                            "not that of record 0")
+        sequences = [header[0] for header in headers]
+        repeated = sorted({s for s in sequences if sequences.count(s) > 1})
+        if repeated:
+            problems.append(f"sequences sent more than once: {repeated}")
+        reads = reads_of(run, reg.ACQ_STATUS)
+        if not reads or len(reads[-1]) < 3:
+            return problems + ["STATUS, RECORDS_TAKEN and SEQUENCE were not read after the readout"]
+        status, taken, sequence = reads[-1][:3]
+        if not status & ACQ_RING_FULL:
+            problems.append(f"STATUS {status:#x} without ring full once the directory held 128 unread records")
+        if taken != self.records or sequence != self.records:
+            problems.append(f"RECORDS_TAKEN {taken} and SEQUENCE {sequence}, expected {self.records} each: "
+                            "acquisition must stop with ring full after record 127")
+        return problems
+
+
+class DspResetDirectory(Case):
+    """A DSP reset after one record has been read out. The directory window must show
+    no closed entry afterwards, and SEQUENCE must read 0."""
+    group = "full"
+    records = 1
+    crc_stages = ()
+
+    def script(self, commands):
+        self.bring_up(commands)
+        reg.software_records(commands, 1, self.ratio, pre=self.pre, post=self.post)
+        commands.read(DIRECTORY, 8)
+        commands.read(DIRECTORY + 8, 8)
+        commands.mark("reset")
+        reg.reset_domain(commands, "dsp")
+        commands.poll(reg.HK_ID, 0, 0, 400000)
+        commands.poll(reg.ACQ_STATUS, 0, 0, 400000)
+        commands.mark("after_reset")
+        commands.read(DIRECTORY, 8)
+        commands.read(DIRECTORY + 8, 8)
+        commands.read(ACQ_SEQUENCE)
+
+    def extra_checks(self, run):
+        reset = run.mark_time("reset")
+        entries = [(float(f[1]), [int(value, 16) for value in f[4:]])
+                   for f in checks.read_log(run.out / "tb.log")
+                   if f[0] == "read" and int(f[2], 16) == DIRECTORY and int(f[3], 16) == 0]
+        before = [words for at, words in entries if at < reset]
+        after = [words for at, words in entries if at > reset]
+        sequence = reads_of(run, ACQ_SEQUENCE)
+        if not before or not after or not sequence:
+            return ["directory entry 0 or SEQUENCE was not read without error before and after the DSP reset"]
+        problems = []
+        if not before[-1][1] & DIRECTORY_CLOSED:
+            problems.append(f"entry 0 before the DSP reset has word 1 {before[-1][1]:#010x}, not closed")
+        if after[-1][1] & DIRECTORY_CLOSED:
+            problems.append(f"entry 0 after the DSP reset is still closed (words 0 to 7: "
+                            f"{' '.join(f'{w:08x}' for w in after[-1])}), the reset must clear the directory")
+        if sequence[-1][0] != 0:
+            problems.append(f"SEQUENCE {sequence[-1][0]} after the DSP reset, expected 0")
+        return problems
+
+
+class RealignRepeat(Case):
+    """REALIGN several times with nothing else changed. D is measured afresh at the first
+    launch after each REALIGN, so it and the FIFO level at which each slice joins must stay
+    where the bring-up put them. The measurement can move by a clock with the SYNC edge
+    against the sampling instants, which the tolerances allow."""
+    group = "full"
+    records = 0
+    crc_stages = ()
+    realigns = 4
+    delay_tolerance = 2
+    level_tolerance = 4
+    time_limit_ns = 1.5e6
+
+    def script(self, commands):
+        self.bring_up(commands)
+        self.read_alignment(commands)
+        for index in range(self.realigns):
+            commands.write(reg.capture(0, reg.CAP_COMMAND), reg.CAP_REALIGN)
+            commands.mark(f"repeat{index}")
+            for s in range(4):
+                commands.poll(reg.capture(s, reg.CAP_STATUS), reg.CAP_ALIGNED, reg.CAP_ALIGNED, 4 * TICK_NS)
+            self.read_alignment(commands)
+
+    def read_alignment(self, commands):
+        commands.read(reg.capture(0, CAP_ALIGN_DELAY))
+        for s in range(4):
+            commands.read(reg.capture(s, CAP_LEVEL))
+
+    def extra_checks(self, run):
+        delays = [words[0] for words in reads_of(run, reg.capture(0, CAP_ALIGN_DELAY))]
+        levels = [[words[0] >> 16 & 0x3FF for words in reads_of(run, reg.capture(s, CAP_LEVEL))] for s in range(4)]
+        if len(delays) != self.realigns + 1 or any(len(joined) != self.realigns + 1 for joined in levels):
+            return [f"ALIGN_DELAY read {len(delays)} times and LEVEL {[len(j) for j in levels]} times without "
+                    f"error, expected {self.realigns + 1} each"]
+        problems = []
+        first = delays[0] & 0xFFFF
+        for index, value in enumerate(delays):
+            if not value >> 31:
+                problems.append(f"alignment {index}: D not valid (ALIGN_DELAY {value:#010x})")
+            elif abs((value & 0xFFFF) - first) > self.delay_tolerance:
+                problems.append(f"REALIGN {index}: D {value & 0xFFFF} clocks after bring-up gave {first}, "
+                                f"D must be measured afresh (D over the REALIGNs: "
+                                f"{[d & 0xFFFF for d in delays]})")
+        for s in range(4):
+            for index, joined in enumerate(levels[s][1:], 1):
+                if abs(joined - levels[s][0]) > self.level_tolerance:
+                    problems.append(f"slice {s}: FIFO level at join {levels[s]} over the REALIGNs, "
+                                    f"not that of the bring-up ({levels[s][0]})")
+                    break
+        return problems
+
+
+class RealignLowerNumbering(EdgeCase):
+    """Records on every edge of unit A with NUM_RECORDS 0 and HOLDOFF 0, then a REALIGN that
+    restarts the numbering at TS_PRESET 0, below every timestamp of the first numbering.
+    Triggers of the new numbering must be passed on and records must go on while the
+    engine stays armed. The record open at the REALIGN, and the one open at the final
+    STOP, may close truncated."""
+    group = "full"
+    ratio = 8
+    pre = 40
+    post = 600
+    records = 8
+    square = 1500
+    new_preset = 0
+    crc_stages = ()
+    slots = 375 * 800
+    time_limit_ns = 1.5e6
+    weight_us = 420
+
+    def script(self, commands):
+        self.bring_up(commands)
+        self.edge_trigger(commands)
+        commands.write(reg.ACQ_NUM_RECORDS, 0)
+        commands.write(reg.ACQ_COMMAND, reg.ACQ_ARM)
+        commands.add("records", 4, f"{6 * reg.record_time_ns(self.ratio, self.post):.0f}")
+        commands.read(COMBINER_TRIGGERS)
+        reg.set_ts_preset(commands, self.new_preset)
+        self.align(commands)
+        commands.read(COMBINER_TRIGGERS)
+        commands.wait(40000)
+        commands.read(COMBINER_STATUS, 2)
+        commands.write(reg.ACQ_COMMAND, reg.ACQ_STOP)
+        commands.wait(30000)
+        commands.read(reg.ACQ_STATUS, 2)
+
+    def records_expected(self):
+        return None
+
+    def is_rearmed(self, index):
+        return index > 0
+
+    def numbering_of(self, index, header):
+        t = header_ts(header)
+        if t is None:
+            return 0
+        later = t >= self.new_preset if self.new_preset > self.ts_preset else t < self.ts_preset
+        return -1 if later else 0
+
+    def preset(self, numbering):
+        return self.ts_preset if numbering == 0 else self.new_preset
+
+    def expected(self, index, header, run):
+        total = self.pre + self.post
+        expected = {"ratio": self.ratio, "pre": self.pre, "post": self.post, "valid": total,
+                    "source": reg.SOURCE_A, "t": self.edge_at_or_after(run, header_ts(header))}
+        if header[1] & checks.TRUNCATED:
+            expected["free_flags"] = checks.TRUNCATED
+            del expected["valid"]
+            expected["valid_range"] = (0, total)
+        headers = received_headers(run)
+        if index and self.numbering_of(index - 1, headers[index - 1]) != self.numbering_of(index, header):
+            expected["after_flush"] = True
+        return expected
+
+    def extra_checks(self, run):
+        headers = received_headers(run)
+        old = [i for i, header in enumerate(headers) if self.numbering_of(i, header) == 0]
+        new = [i for i, header in enumerate(headers) if self.numbering_of(i, header) == -1]
+        triggers = [words[0] for words in reads_of(run, COMBINER_TRIGGERS)]
+        status = reads_of(run, COMBINER_STATUS)
+        problems = []
+        if len(old) < 4:
+            problems.append(f"{len(old)} records before the REALIGN, expected at least 4")
+        if len(new) < 2:
+            problems.append(f"{len(new)} records in the numbering from TS_PRESET {self.new_preset} in 40 us of "
+                            f"unit A edges every {self.square} samples, expected records to go on after the REALIGN "
+                            f"(combiner TRIGGERS {triggers} before the REALIGN, after alignment and 40 us later, "
+                            f"STATUS {[hex(words[0]) for words in status]})")
+        allowed = {old[-1] if old else None, len(headers) - 1}
+        for index, header in enumerate(headers):
+            if header[1] & checks.TRUNCATED and index not in allowed:
+                problems.append(f"record {index} truncated, which only the REALIGN or the STOP may do")
+        return problems
+
+
+class LookupCrcHold(Case):
+    """Lookup-stage signatures over windows across a HOLD of each slice in turn.
+
+    A HOLD reaches the held slice's lookup stage a few clocks before the capture gap
+    that it causes in every slice. Only valid samples may be signed, so the signature
+    must equal the model's over the samples that the lookup stage marks valid, taken
+    either clock by clock (every slice valid) or slice by slice. The testbench logs each
+    slice's lookup valid with the timestamp of the clock.
+
+    HOLD is set and cleared by adding and taking 1 from CONTROL, which keeps the OFFSET
+    written at bring-up, so the hold lasts a read and a write of the bus plus the wait.
+    The window start is written 8 us of samples after the last launch's marker, so the
+    hold falls inside the window.
+    """
+    group = "full"
+    records = 0
+    crc_stages = ()
+    crc_length = 6000
+    window_ahead = 6400
+    hold_after_arm_ns = 6200.0
+    # held slice and wait between setting and clearing HOLD
+    holds = ((0, 0.0), (1, 0.0), (2, 200.0), (3, 400.0))
+    time_limit_ns = 1.5e6
+
+    def script(self, commands):
+        self.bring_up(commands)
+        for index, (slice_index, wait) in enumerate(self.holds):
+            commands.add("write_sum", f"{reg.CRC_START_LOW:x}", f"{reg.capture(0, CAP_LAUNCH_MARKER_TS):x}",
+                         self.window_ahead)
+            commands.write(reg.CRC_LENGTH, *([self.crc_length] * len(reg.CRC_STAGES)))
+            commands.mark(f"arm{index}")
+            commands.write(reg.CRC_CONTROL, 1)
+            commands.wait(self.hold_after_arm_ns)
+            control = reg.capture(slice_index, reg.CAP_CONTROL)
+            commands.mark(f"hold{index}")
+            commands.add("write_sum", f"{control:x}", f"{control:x}", 1)
+            if wait:
+                commands.wait(wait)
+            commands.add("write_sum", f"{control:x}", f"{control:x}", -1)
+            commands.mark(f"release{index}")
+            commands.wait(15000)
+            commands.read(reg.crc_status_address("lookup"))
+            commands.read(reg.crc_result_address("lookup"))
+            commands.mark(f"read{index}")
+
+    def model_signatures(self, run, start, changes):
+        """Signatures over the samples valid clock by clock and slice by slice, the
+        window's first and last timestamp, and the clocks with only some slices valid."""
+        model = run.model
+        span = changes[-1][0] - changes[0][0] if changes else 0
+        stamps = np.arange(start - start % 8, start + self.crc_length + span + 64, dtype=np.int64)
+        position = stamps - model.ts_preset
+        if position[0] < 0 or position[-1] >= len(model.corr):
+            return None
+        values = np.asarray(model.corr, dtype=np.int64)[position]
+        clocks = stamps - stamps % 8
+        change_ts = np.asarray([ts for ts, _ in changes], dtype=np.int64)
+        change_value = np.asarray([value for _, value in changes], dtype=np.int64)
+        which = np.searchsorted(change_ts, clocks, side="right") - 1
+        state = np.where(which >= 0, change_value[np.maximum(which, 0)], 0xF)
+        own = (state >> (stamps % 4)) & 1 == 1
+        whole = state == 0xF
+        signatures = {}
+        for name, mask in (("clock", whole), ("slice", own)):
+            windows = crc.windows(stamps[mask], values[mask], 16, start, self.crc_length)
+            signatures[name] = windows[0][1] if windows else None
+        kept = stamps[whole]
+        opened = int(np.searchsorted(kept, start))
+        if opened + self.crc_length > len(kept):
+            return None
+        window = (int(kept[opened]), int(kept[opened + self.crc_length - 1]))
+        partial = int(np.count_nonzero((state[::8] != 0xF) & (state[::8] != 0)))
+        return signatures, window, partial
+
+    def extra_checks(self, run):
+        log = checks.read_log(run.out / "tb.log")
+        starts = [int(f[3], 16) | int(f[4], 16) << 32 for f in log
+                  if f[0] == "write_sum" and int(f[2], 16) == reg.CRC_START_LOW]
+        valid = [(float(f[1]), int(f[2], 16), int(f[3])) for f in log if f[0] == "lookup_valid"]
+        if not valid:
+            return ["the testbench log has no lookup valid changes"]
+        problems = []
+        for index, (slice_index, _) in enumerate(self.holds):
+            name = f"slice {slice_index} held"
+            try:
+                arm, release, read = (run.mark_time(f"{label}{index}") for label in ("arm", "release", "read"))
+            except RuntimeError as error:
+                problems.append(f"{name}: {error}")
+                continue
+            status = [(float(f[1]), int(f[4], 16)) for f in log if f[0] == "read" and int(f[3], 16) == 0
+                      and int(f[2], 16) == reg.crc_status_address("lookup") and release < float(f[1]) <= read]
+            result = [int(f[4], 16) for f in log if f[0] == "read" and int(f[3], 16) == 0
+                      and int(f[2], 16) == reg.crc_result_address("lookup") and release < float(f[1]) <= read]
+            if index >= len(starts) or not status or not result:
+                problems.append(f"{name}: the window start or the lookup signature was not logged")
+                continue
+            start = starts[index]
+            if status[-1][1] & 0xFFFF == 0:
+                problems.append(f"{name}: the lookup window never closed (status {status[-1][1]:#x})")
+                continue
+            if run.ts_at_time(arm) + 8 * 64 >= start:
+                problems.append(f"{name}: CRC_START {start} had passed or was too near when the window was armed")
+                continue
+            changes = [(ts, value) for at, value, ts in valid if arm < at < read]
+            found = self.model_signatures(run, start, changes)
+            if found is None:
+                problems.append(f"{name}: the window lies outside the modelled stream")
+                continue
+            signatures, window, partial = found
+            gap = [ts for ts, value in changes if value != 0xF]
+            if not gap or not window[0] < min(gap) <= max(gap) < window[1]:
+                problems.append(f"{name}: the hold (lookup valid changes at {[ts for ts, _ in changes]}) does not "
+                                f"lie inside the window {window}")
+                continue
+            if result[-1] not in (signatures["clock"], signatures["slice"]):
+                problems.append(f"{name}: lookup CRC {result[-1]:#010x}, the model over valid samples gives "
+                                f"{signatures['clock']:#010x} by whole clocks or {signatures['slice']:#010x} by each "
+                                f"slice's own valid, with {partial} clocks before the gap in which only the held "
+                                "slice is not valid")
+        return problems
+
+
+class RatioWhileArmed(Case):
+    """RATIO_LOG2 written while the engine waits for its trigger. Arming starts again at
+    the new ratio, so the record must carry L = 5 in its flags and hold R = 32 outputs."""
+    group = "full"
+    ratio = 8
+    pre = 20
+    post = 40
+    records = 1
+    new_ratio = 32
+    crc_stages = ()
+
+    def script(self, commands):
+        self.bring_up(commands)
+        reg.arm(commands)
+        commands.wait(reg.fill_time_ns(self.ratio, self.pre))
+        commands.mark("ratio_change")
+        reg.set_ratio(commands, self.new_ratio)
+        commands.wait(reg.fill_time_ns(self.new_ratio, self.pre))
+        commands.mark("software0")
+        reg.software_trigger(commands)
+        commands.mark("software0_done")
+        commands.add("records", 1, f"{reg.record_time_ns(self.new_ratio, self.post):.0f}")
+
+    def expected(self, index, header, run):
+        expected = super().expected(index, header, run)
+        expected["ratio"] = self.new_ratio
+        return expected
+
+
+class PostWhileWaiting(Case):
+    """POST written while the engine waits for its trigger. The region was allocated for
+    PRE 16 and POST 48, and a write reaches only a later allocation, so the record must be
+    taken with that pair throughout: word 8, the valid length, the region and the data."""
+    group = "full"
+    ratio = 8
+    pre = 16
+    post = 48
+    records = 1
+    new_post = 400
+    crc_stages = ()
+
+    def script(self, commands):
+        self.bring_up(commands)
+        reg.arm(commands)
+        commands.wait(reg.fill_time_ns(self.ratio, self.pre))
+        commands.mark("post_change")
+        commands.write(reg.ACQ_POST, self.new_post)
+        commands.wait(2000)
+        commands.mark("software0")
+        reg.software_trigger(commands)
+        commands.mark("software0_done")
+        commands.add("records", 1, f"{reg.record_time_ns(self.ratio, self.new_post):.0f}")
+
+
 CASES = {
     "stage_crcs": StageCrcs,
     "corrected": Corrected,
@@ -1875,6 +2355,13 @@ CASES = {
     "live_readout_r8_short_bursts": LiveReadoutShortBursts,
     "readout_after_stop": ReadoutAfterStop,
     "readout_half_open": ReadoutHalfOpen,
+    "ring_full_rewind": RingFullRewind,
+    "dsp_reset_directory": DspResetDirectory,
+    "realign_repeat": RealignRepeat,
+    "realign_lower_numbering": RealignLowerNumbering,
+    "lookup_crc_hold": LookupCrcHold,
+    "ratio_while_armed": RatioWhileArmed,
+    "post_while_waiting": PostWhileWaiting,
 }
 SETS = {
     "short": ["stage_crcs", "corrected", "r8", "r16", "r4096", "ratio_change", "phase_a", "phase_b", "overrange",
@@ -1886,7 +2373,8 @@ SETS = {
              "reset_memory", "reset_usb", "reset_slice", "reset_dsp", "range_change_trigger",
              "clock_stop_1ms", "fault_timing_stop", "fault_timing_training", "fault_timing_slip", "suspect_in_ring",
              "suspect_after_readout", "restart_phase", "restart_word_phase", "trigger_b_after_a", "trigger_ratios",
-             "memory_crc", "usb_reset_pad"],
+             "memory_crc", "usb_reset_pad", "ring_full_rewind", "dsp_reset_directory", "realign_repeat",
+             "realign_lower_numbering", "lookup_crc_hold", "ratio_while_armed", "post_while_waiting"],
     "rates": ["live_readout_r8", "live_readout_r8_short_bursts", "readout_after_stop",
               "readout_half_open"],
 }

@@ -198,3 +198,49 @@ def test_crc_repeat_fails_on_a_changed_signature_or_no_new_window(tmp_path):
     zero = [(0, 0)] + first[1:]
     later = [(count + 1, signature) for count, signature in first]
     assert repeat_problems(tmp_path, zero, later) == ["capture closed 0 and then 3 windows, so no two were compared"]
+
+
+def realign_repeat_run(tmp_path, delays, joined):
+    case = run_cases.RealignRepeat("realign_repeat")
+    lines = []
+    for index, delay in enumerate(delays):
+        lines.append(f"read {1000.0 * index:.3f} {run_cases.reg.capture(0, run_cases.CAP_ALIGN_DELAY):08x} 00000000 "
+                     f"{1 << 31 | delay:08x}")
+        for s in range(4):
+            address = run_cases.reg.capture(s, run_cases.CAP_LEVEL)
+            lines.append(f"read {1000.0 * index + s:.3f} {address:08x} 00000000 {joined[index] << 16 | 3:08x}")
+    (tmp_path / "tb.log").write_text("\n".join(lines) + "\n")
+    return case, run_cases.Run(case, None, tmp_path)
+
+
+def test_realign_repeat_takes_d_measured_afresh(tmp_path):
+    case, run = realign_repeat_run(tmp_path, [37, 37, 38, 36, 37], [21, 21, 22, 21, 20])
+    assert case.extra_checks(run) == []
+
+
+def test_realign_repeat_fails_on_a_growing_d_or_a_missing_read(tmp_path):
+    case, run = realign_repeat_run(tmp_path, [37, 53, 69, 85, 101], [21, 37, 53, 69, 85])
+    assert any("D must be measured afresh" in text for text in case.extra_checks(run))
+    case, run = realign_repeat_run(tmp_path, [37, 37, 37, 37], [21, 21, 21, 21])
+    assert any("expected 5 each" in text for text in case.extra_checks(run))
+
+
+def directory_run(tmp_path, word_after):
+    case = run_cases.DspResetDirectory("dsp_reset_directory")
+    entry = f"{run_cases.DIRECTORY:08x}"
+    lines = [f"read 1000.000 {entry} 00000000 00000000 00000301 " + " ".join(["00000000"] * 6),
+             "mark 2000.000 reset",
+             f"read 3000.000 {entry} 00000000 00000000 {word_after:08x} " + " ".join(["00000000"] * 6),
+             f"read 3100.000 {run_cases.ACQ_SEQUENCE:08x} 00000000 00000000"]
+    (tmp_path / "tb.log").write_text("\n".join(lines) + "\n")
+    return case, run_cases.Run(case, None, tmp_path)
+
+
+def test_dsp_reset_directory_passes_a_cleared_entry(tmp_path):
+    case, run = directory_run(tmp_path, 0)
+    assert case.extra_checks(run) == []
+
+
+def test_dsp_reset_directory_fails_on_a_closed_entry(tmp_path):
+    case, run = directory_run(tmp_path, 0x301)
+    assert any("still closed" in text for text in case.extra_checks(run))
