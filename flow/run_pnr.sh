@@ -6,6 +6,10 @@ out=$3
 shift 3
 mkdir -p "$out"
 
+# a failed run must leave none of an earlier run's outputs for the checks to read
+rm -f "$out"/{report.json,routed.json,ellesmere.config,nextpnr.log,nextpnr.rc,scripts.log,bridge_clock.json} \
+    "$out"/{ellesmere.bit,ecppack.log,crossings.md,summary.md,summary.md.tmp,placement.png,legend.md}
+
 # Regions for the DSP block only. The region-per-unit plan (flow/image_floorplan.py,
 # chosen with PNR_FLOORPLAN) routed more slowly on the same netlist, see the floorplan
 # chapter.
@@ -29,10 +33,12 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --report "$out/report.json" --detailed-timing-report \
     --write "$out/routed.json" --textcfg "$out/ellesmere.config" \
     --log "$out/nextpnr.log" > "$out/scripts.log" 2>&1
-echo $? > "$out/nextpnr.rc"
+status=$?
+echo $status > "$out/nextpnr.rc"
+[ $status = 0 ] || { echo "run_pnr: nextpnr-ecp5 failed with exit code $status, see $out/nextpnr.log"; exit 1; }
 
 for file in report.json routed.json ellesmere.config nextpnr.log bridge_clock.json; do
-    [ -s "$out/$file" ] || { echo "run_pnr: $out/$file not written (nextpnr rc $(cat "$out/nextpnr.rc"))"; exit 1; }
+    [ -s "$out/$file" ] || { echo "run_pnr: $out/$file not written"; exit 1; }
 done
 
 ecppack --compress "$out/ellesmere.config" "$out/ellesmere.bit" > "$out/ecppack.log" 2>&1 \

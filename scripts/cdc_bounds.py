@@ -4,6 +4,8 @@ import json
 import re
 import sys
 
+from pnr_summary import routed_digest
+
 CROSSING = re.compile(r"Max delay (posedge|negedge) (\S+)\s+-> (posedge|negedge) (\S+)\s*: ([0-9.]+) ns")
 
 
@@ -14,6 +16,7 @@ def main():
     args = parser.parse_args()
 
     try:
+        digest = routed_digest(args.run_dir)
         with open(f"{args.run_dir}/report.json") as handle:
             clocks = json.load(handle)["fmax"]
         with open(f"{args.run_dir}/nextpnr.log") as handle:
@@ -52,7 +55,8 @@ def main():
         verdict = "within" if delay <= bound else "OVER"
         over += verdict != "within"
         print(f"| {source} | {destination} | {delay:.2f} | {bound:.2f} | {verdict} |")
-    print(f"\ncrossings over their bound: {over}")
+    print(f"\nrouted result: {digest}")
+    print(f"crossings over their bound: {over}")
     return 1 if over else 0
 
 

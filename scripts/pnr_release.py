@@ -4,13 +4,29 @@ import pathlib
 import re
 import sys
 
+from pnr_summary import CHECKS, CROSSINGS_COUNT, ROUTED_LINE, routed_digest
+
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
-VERDICT = re.compile(r"^clocks missed: (\d+), hold violations: (\d+)$")
-CROSSINGS = re.compile(r"^crossings over their bound: (\d+)$")
+VERDICT = re.compile(r"^checks failed: (\d+) of (\d+)$")
+CHECK_ROW = re.compile(r"^\| (.+) \| (met|not met, .*) \|$")
 
 
-def last_lines(path, pattern):
-    return [match for line in path.read_text().splitlines() if (match := pattern.search(line))]
+def matches(lines, pattern):
+    return [match for line in lines if (match := pattern.search(line))]
+
+
+def output_of_run(folder, name, digest):
+    """lines of one output of the seed's run, or the reason it can't be judged"""
+    path = folder / name
+    if not path.is_file():
+        return None, f"no {name}"
+    lines = path.read_text().splitlines()
+    routed = [match.group(1) for match in matches(lines, ROUTED_LINE)]
+    if not routed:
+        return None, f"{name} has no routed result line"
+    if routed != [digest]:
+        return None, f"{name} is of another routed result"
+    return lines, None
 
 
 def seed_result(folder):
@@ -27,24 +43,45 @@ def seed_result(folder):
     if not figures:
         return False, "no routed clock figures in nextpnr.log"
     line = ", ".join(figures[name] for name in sorted(figures))
-    summary = folder / "summary.md"
-    crossings = folder / "crossings.md"
-    if not summary.is_file():
-        return False, f"no summary (the run stopped on a miss): {line}"
-    verdicts = last_lines(summary, VERDICT)
-    if not verdicts:
-        return False, f"summary has no verdict line: {line}"
-    missed, hold = int(verdicts[-1].group(1)), int(verdicts[-1].group(2))
-    if not crossings.is_file() or not last_lines(crossings, CROSSINGS):
-        return False, f"no crossing table: {line}"
-    over = int(last_lines(crossings, CROSSINGS)[-1].group(1))
-    met = missed == 0 and hold == 0 and over == 0
-    return met, f"{missed} clocks missed, {hold} hold violations, {over} crossings over bound: {line}"
+    try:
+        digest = routed_digest(folder)
+    except OSError as error:
+        return False, f"routed result incomplete ({error.strerror}: {pathlib.Path(error.filename).name}): {line}"
+
+    # a seed stopped on a failed check keeps its summary as summary.md.tmp
+    summary, reason = output_of_run(folder, "summary.md", digest)
+    if summary is None:
+        failed, _ = output_of_run(folder, "summary.md.tmp", digest)
+        failed = [match.group(1) for match in matches(failed or [], CHECK_ROW)
+                  if match.group(1) in CHECKS and match.group(2) != "met"]
+        return False, f"{reason}{', summary.md.tmp fails ' + ', '.join(failed) if failed else ''}: {line}"
+    verdicts = matches(summary, VERDICT)
+    rows = {match.group(1): match.group(2) for match in matches(summary, CHECK_ROW)}
+    missing = [check for check in CHECKS if check not in rows]
+    if missing:
+        return False, f"summary.md lacks {', '.join(missing)}: {line}"
+    if len(verdicts) != 1 or int(verdicts[0].group(2)) != len(CHECKS):
+        return False, f"summary.md has no verdict of {len(CHECKS)} checks: {line}"
+    failed = [check for check in CHECKS if rows[check] != "met"]
+    if int(verdicts[0].group(1)) != len(failed):
+        return False, f"summary.md verdict line disagrees with its checks: {line}"
+
+    crossings, reason = output_of_run(folder, "crossings.md", digest)
+    if crossings is None:
+        return False, f"{reason}: {line}"
+    counts = matches(crossings, CROSSINGS_COUNT)
+    if len(counts) != 1:
+        return False, f"crossings.md has no count of crossings over their bound: {line}"
+    if int(counts[0].group(1)) and "crossings" not in failed:
+        failed.append("crossings")
+    if failed:
+        return False, f"not met: {', '.join(failed)}: {line}"
+    return True, f"every check met: {line}"
 
 
 def main():
     parser = argparse.ArgumentParser(
-        description="release verdict: the committed seed and at least one other meet every clock")
+        description="release verdict: the committed seed and at least one other meet every check")
     parser.add_argument("--committed", required=True, help="run folder of the committed seed")
     parser.add_argument("others", nargs="+", help="run folders of the other seeds")
     args = parser.parse_args()

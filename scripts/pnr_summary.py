@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import json
+import os
 import re
 import sys
 
@@ -8,6 +10,14 @@ CLOCK_TARGETS_MHZ = {
     "clk_dsp": 100.0, "clk_mem": 125.0, "clk_usb": 100.0,
     "clk_slice": 100.0, "eclk_slice": 200.0,
 }
+
+# files of one routed result, all written by the nextpnr run
+ROUTED_RESULT = ("report.json", "nextpnr.log", "routed.json", "bridge_clock.json")
+
+CHECKS = ("clock nets on globals", "routed clocks", "hold", "crossings",
+          "usb_clk pin toggle (X25)", "bridge clock phase", "bridge I/O registers")
+CROSSINGS_COUNT = re.compile(r"^crossings over their bound: (\d+)$")
+ROUTED_LINE = re.compile(r"^routed result: ([0-9a-f]{16})$")
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 PROMOTED = re.compile(r"promoting clock net (\S+) to global network")
 # a clock buffered by an instantiated DCCA keeps its own name on the global
@@ -42,6 +52,41 @@ STEP = re.compile(r"^\s*(clk-to-q|logic|routing|setup|source|hold)\s+([0-9.-]+)\
 
 def shorten(name, width=70):
     return name if len(name) <= width else name[:width // 2 - 2] + "..." + name[-(width // 2 - 1):]
+
+
+def stop(message):
+    """no summary can be formed: exit 2, apart from a failed check's exit 1"""
+    print(f"pnr_summary: {message}", file=sys.stderr)
+    sys.exit(2)
+
+
+def routed_digest(run_dir):
+    """identity of the routed result in run_dir, written into each output made from it"""
+    hasher = hashlib.sha256()
+    for name in ROUTED_RESULT:
+        hasher.update(name.encode() + b"\0")
+        with open(os.path.join(run_dir, name), "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                hasher.update(block)
+    return hasher.hexdigest()[:16]
+
+
+def crossing_table(run_dir, digest):
+    """over-bound count of scripts/cdc_bounds.py, from its table of this routed result"""
+    try:
+        with open(f"{run_dir}/crossings.md") as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        return None, [f"crossings.md: {error.strerror}"]
+    routed = [match.group(1) for match in map(ROUTED_LINE.match, lines) if match]
+    counts = [int(match.group(1)) for match in map(CROSSINGS_COUNT.match, lines) if match]
+    if not routed:
+        return None, ["crossings.md has no routed result line, scripts/cdc_bounds.py did not finish"]
+    if routed != [digest]:
+        return None, ["crossings.md is of another routed result"]
+    if len(counts) != 1:
+        return None, ["crossings.md has no count of crossings over their bound"]
+    return counts[0], [] if counts[0] == 0 else [f"{counts[0]} crossings over their bound"]
 
 
 def critical_paths(lines):
@@ -84,8 +129,9 @@ def clocks_off_globals(lines, allowed):
     promoted = [match.group(1) for match in map(PROMOTED.search, lines) if match]
     routed = {match.group(1) for match in map(ON_GLOBAL.search, lines) if match}
     if not promoted:
-        sys.exit("pnr_summary: nextpnr.log shows no promoted clock")
-    return [net for net in promoted if net not in routed and net not in allowed]
+        return ["nextpnr.log shows no promoted clock"]
+    stranded = [net for net in promoted if net not in routed and net not in allowed]
+    return ["clock nets promoted but not routed on a global: " + ", ".join(stranded)] if stranded else []
 
 
 def pin_toggle_path(report):
@@ -93,10 +139,17 @@ def pin_toggle_path(report):
     found = [path for path in report.get("critical_paths", [])
              if path.get("from") == PIN_TOGGLE_FROM and path.get("to") in PIN_TOGGLE_TO]
     if len(found) != 1 or not found[0].get("path"):
-        sys.exit(f"pnr_summary: report.json has no single path {PIN_TOGGLE_FROM} -> {PIN_TOGGLE_TO[-1]}")
+        return [], [f"report.json has no single path {PIN_TOGGLE_FROM} -> {PIN_TOGGLE_TO[-1]}"]
     steps = found[0]["path"]
     total = sum(step["delay"] for step in steps)
-    return total, steps[0]["from"]["cell"], steps[-1]["to"]["cell"]
+    verdict = "within" if total <= PIN_TOGGLE_LIMIT_NS else "OVER"
+    lines = ["", "## usb_clk pin toggle into clk_usb (X25)", "",
+             "| from | to | routed ns | limit ns | result |", "|---|---|---|---|---|",
+             f"| {shorten(steps[0]['from']['cell'])} | {shorten(steps[-1]['to']['cell'])} | {total:.2f} | "
+             f"{PIN_TOGGLE_LIMIT_NS:.2f} | {verdict} |"]
+    if verdict != "within":
+        return lines, [f"usb_clk pin toggle path {total:.2f} ns exceeds {PIN_TOGGLE_LIMIT_NS:.2f} ns"]
+    return lines, []
 
 
 def bridge_clock(run_dir):
@@ -107,27 +160,28 @@ def bridge_clock(run_dir):
         counts = figures["io_registers"]
         feedback, pin = figures["feedback_ns"], figures["pin_to_pll_ns"]
     except (OSError, ValueError, KeyError, TypeError) as error:
-        sys.exit(f"pnr_summary: bridge_clock.json: {error}")
-    problems = []
+        problem = [f"bridge_clock.json: {error}"]
+        return [], problem, problem
+    phase_problems, register_problems = [], []
     phases = (low, high, BRIDGE_FAST_FRACTION * low, BRIDGE_FAST_FRACTION * high)
     low, high = min(phases), max(phases)
     if low < BRIDGE_PHASE_NS[0] or high > BRIDGE_PHASE_NS[1]:
-        problems.append(f"bridge clock phase {low:.2f} to {high:.2f} ns outside "
-                        f"{BRIDGE_PHASE_NS[0]:.2f} to {BRIDGE_PHASE_NS[1]:.2f} ns")
+        phase_problems.append(f"bridge clock phase {low:.2f} to {high:.2f} ns outside "
+                              f"{BRIDGE_PHASE_NS[0]:.2f} to {BRIDGE_PHASE_NS[1]:.2f} ns")
     for kind, wanted in BRIDGE_IO_REGISTERS.items():
         if counts.get(kind) != wanted:
-            problems.append(f"{counts.get(kind)} bridge {kind} registers in I/O cells, expected {wanted}")
+            register_problems.append(f"{counts.get(kind)} bridge {kind} registers in I/O cells, expected {wanted}")
     lines = ["", "## Bridge clock at the I/O registers", "",
              "| pin to PLL ns | feedback ns | phase over corners ns | allowed ns | input, output, release registers |",
              "|---|---|---|---|---|",
              f"| {pin:.2f} | {feedback:.2f} | {low:.2f} to {high:.2f} | "
              f"{BRIDGE_PHASE_NS[0]:.2f} to {BRIDGE_PHASE_NS[1]:.2f} | "
              f"{counts.get('input')}, {counts.get('output')}, {counts.get('release')} |"]
-    return lines, problems
+    return lines, phase_problems, register_problems
 
 
 def main():
-    parser = argparse.ArgumentParser(description="summary of one nextpnr-ecp5 run")
+    parser = argparse.ArgumentParser(description="summary and verdict of one nextpnr-ecp5 run")
     parser.add_argument("run_dir")
     parser.add_argument("--paths", type=int, default=0, help="keep the last N path reports, 0 for all")
     parser.add_argument("--off-global", action="append", default=[],
@@ -135,14 +189,21 @@ def main():
     args = parser.parse_args()
 
     try:
+        digest = routed_digest(args.run_dir)
         with open(f"{args.run_dir}/report.json") as handle:
             report = json.load(handle)
         with open(f"{args.run_dir}/nextpnr.log") as handle:
             lines = handle.readlines()
     except (OSError, ValueError) as error:
-        sys.exit(f"pnr_summary: {error}")
+        stop(f"routed result incomplete: {error}")
     if "fmax" not in report or "utilization" not in report:
-        sys.exit("pnr_summary: report.json lacks fmax or utilization")
+        stop("report.json lacks fmax or utilization")
+    if not report["fmax"]:
+        stop("no clock in report.json")
+    routed_at = [index for index, line in enumerate(lines) if "Routing complete" in line]
+    if not routed_at:
+        stop("nextpnr.log shows no completed routing")
+    problems = {check: [] for check in CHECKS}
 
     out = ["## Utilisation", "", "| resource | used | available |", "|---|---|---|"]
     for name, figures in sorted(report["utilization"].items()):
@@ -156,22 +217,15 @@ def main():
         verdict = "met" if achieved >= target else "MISSED"
         failed += verdict != "met"
         out.append(f"| {clock} | {achieved:.2f} | {target:.2f} | {verdict} |")
-    if not report["fmax"]:
-        sys.exit("pnr_summary: no clock in report.json")
+    if failed:
+        problems["routed clocks"].append(f"{failed} clocks missed")
 
     # nextpnr-ecp5 gives fabric-driving clocks only globals 0 to 7 and silently leaves a
     # ninth to the general router, where a clock with thousands of loads congests the die
-    stranded = clocks_off_globals(lines, set(args.off_global))
-    if stranded:
-        sys.exit("pnr_summary: clock nets promoted but not routed on a global: " + ", ".join(stranded))
+    problems["clock nets on globals"] = clocks_off_globals(lines, set(args.off_global))
 
-    routed_at = [index for index, line in enumerate(lines) if "Routing complete" in line]
-    if not routed_at:
-        sys.exit("pnr_summary: nextpnr.log shows no completed routing")
     placed = last_fmax_block(lines[:routed_at[-1]])
     lines = lines[routed_at[-1]:]
-    if not last_fmax_block(lines):
-        sys.exit("pnr_summary: no routed 'Max frequency' line in nextpnr.log")
     if placed:
         out += ["", "Placer estimates before routing: " + ", ".join(
             f"{clock} {figures[0]:.2f} MHz" for clock, figures in sorted(placed.items()))]
@@ -181,7 +235,7 @@ def main():
             "|---|---|---|---|---|---|---|---|"]
     paths = critical_paths(lines)
     if not paths:
-        sys.exit("pnr_summary: no critical path report in nextpnr.log")
+        stop("no critical path report in nextpnr.log")
     for path in paths[-args.paths:] if args.paths else paths:
         worst_delay, worst_name = path["worst_net"]
         out.append(f"| {path['title']} | {path['total']:.2f} | {path['logic']:.2f} | {path['routing']:.2f} | "
@@ -194,26 +248,32 @@ def main():
     counted = [int(match.group(1)) for match in counted if match]
     hold_count = max(counted) if counted else len(hold)
     out += ["", f"Hold violations reported by nextpnr: {hold_count}"]
+    if hold_count:
+        problems["hold"].append(f"{hold_count} hold violations")
 
     # The pin clock and clk_usb are unrelated, so nextpnr only reports this path. Its limit
     # comes from the clock-loss monitor (crossing X25 in the clocks chapter).
-    toggle, toggle_from, toggle_to = pin_toggle_path(report)
-    toggle_verdict = "within" if toggle <= PIN_TOGGLE_LIMIT_NS else "OVER"
-    out += ["", "## usb_clk pin toggle into clk_usb (X25)", "",
-            "| from | to | routed ns | limit ns | result |", "|---|---|---|---|---|",
-            f"| {shorten(toggle_from)} | {shorten(toggle_to)} | {toggle:.2f} | {PIN_TOGGLE_LIMIT_NS:.2f} | "
-            f"{toggle_verdict} |"]
+    toggle_lines, problems["usb_clk pin toggle (X25)"] = pin_toggle_path(report)
+    out += toggle_lines
 
-    bridge_lines, problems = bridge_clock(args.run_dir)
+    bridge_lines, problems["bridge clock phase"], problems["bridge I/O registers"] = bridge_clock(args.run_dir)
     out += bridge_lines
-    if toggle_verdict != "within":
-        problems.append(f"usb_clk pin toggle path {toggle:.2f} ns exceeds {PIN_TOGGLE_LIMIT_NS:.2f} ns")
+
+    over, problems["crossings"] = crossing_table(args.run_dir, digest)
+    out += ["", "## Crossings", "",
+            f"Crossings over their bound in crossings.md: {'not read' if over is None else over}"]
+
+    out += ["", "## Verdict", "", "| check | result |", "|---|---|"]
+    for check in CHECKS:
+        out.append(f"| {check} | {'not met, ' + '; '.join(problems[check]) if problems[check] else 'met'} |")
+    failed_checks = [check for check in CHECKS if problems[check]]
+    out += ["", f"routed result: {digest}", f"checks failed: {len(failed_checks)} of {len(CHECKS)}"]
 
     print("\n".join(out))
-    print(f"\nclocks missed: {failed}, hold violations: {hold_count}")
-    for problem in problems:
-        print(f"pnr_summary: {problem}", file=sys.stderr)
-    return 1 if problems else 0
+    for check in failed_checks:
+        for problem in problems[check]:
+            print(f"pnr_summary: {problem}", file=sys.stderr)
+    return 1 if failed_checks else 0
 
 
 if __name__ == "__main__":

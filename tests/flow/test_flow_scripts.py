@@ -13,16 +13,18 @@ def run(script, *args, cwd=ROOT, env=None):
                           cwd=cwd, env=env, capture_output=True, text=True)
 
 
-def make_run(tmp_path, log_text=None, report=None):
-    folder = tmp_path / "run"
+def make_run(tmp_path, log_text=None, report=None, name="run"):
+    folder = tmp_path / name
     folder.mkdir()
     shutil.copy(os.path.join(CASES, "report.json"), folder / "report.json")
     shutil.copy(os.path.join(CASES, "routed.log"), folder / "nextpnr.log")
     shutil.copy(os.path.join(CASES, "bridge_clock.json"), folder / "bridge_clock.json")
+    shutil.copy(os.path.join(CASES, "routed.json"), folder / "routed.json")
     if log_text is not None:
         (folder / "nextpnr.log").write_text(log_text)
     if report is not None:
         (folder / "report.json").write_text(json.dumps(report))
+    (folder / "crossings.md").write_text(run("cdc_bounds.py", str(folder)).stdout)
     return folder
 
 
@@ -30,7 +32,7 @@ def test_summary_reads_routed_figures(tmp_path):
     result = run("pnr_summary.py", str(make_run(tmp_path)))
     assert result.returncode == 0, result.stderr
     assert "| $glbnet$clk_dsp | 102.04 | 100.00 | met |" in result.stdout
-    assert "clocks missed: 0, hold violations: 0" in result.stdout
+    assert result.stdout.endswith("checks failed: 0 of 7\n")
     assert "| 9.80 |" in result.stdout
 
 
@@ -38,8 +40,10 @@ def test_summary_counts_a_missed_clock(tmp_path):
     report = json.load(open(os.path.join(CASES, "report.json")))
     report["fmax"]["$glbnet$clk_mem"]["achieved"] = 120.0
     result = run("pnr_summary.py", str(make_run(tmp_path, report=report)))
+    assert result.returncode == 1
     assert "| $glbnet$clk_mem | 120.00 | 125.00 | MISSED |" in result.stdout
-    assert "clocks missed: 1" in result.stdout
+    assert "| routed clocks | not met, 1 clocks missed |" in result.stdout
+    assert result.stdout.endswith("checks failed: 1 of 7\n")
 
 
 def test_summary_fails_without_routing(tmp_path):
@@ -109,6 +113,7 @@ def bridge_case(tmp_path, **changes):
     figures = json.load(open(os.path.join(CASES, "bridge_clock.json")))
     figures.update(changes)
     (folder / "bridge_clock.json").write_text(json.dumps(figures))
+    (folder / "crossings.md").write_text(run("cdc_bounds.py", str(folder)).stdout)
     return run("pnr_summary.py", str(folder))
 
 
@@ -290,15 +295,20 @@ def test_floorplan_fails_on_an_overfull_region():
 
 
 def release_seed(tmp_path, name, missed=0, hold=0, over=0, summary=True, routed=True):
-    folder = tmp_path / name
-    folder.mkdir()
     text = open(os.path.join(CASES, "routed.log")).read()
+    if hold:
+        text = text.replace("Info: Max delay", f"Warning: {hold} Hold/min time violations (showing 10 worst paths):\n"
+                                               "Info: Max delay", 1)
+    if over:
+        text = text.replace("clk_mem: 3.10 ns", "clk_mem: 8.60 ns")
     if not routed:
         text = text.replace("Routing complete", "Routing stopped")
-    (folder / "nextpnr.log").write_text(text)
+    report = json.load(open(os.path.join(CASES, "report.json")))
+    if missed:
+        report["fmax"]["$glbnet$clk_dsp"]["achieved"] = 99.0
+    folder = make_run(tmp_path, log_text=text, report=report, name=name)
     if summary:
-        (folder / "summary.md").write_text(f"## Clocks\n\nclocks missed: {missed}, hold violations: {hold}\n")
-        (folder / "crossings.md").write_text(f"| from | to |\n\ncrossings over their bound: {over}\n")
+        (folder / "summary.md").write_text(run("pnr_summary.py", str(folder)).stdout)
     return str(folder)
 
 
@@ -308,7 +318,9 @@ def test_release_passes_with_committed_and_one_other(tmp_path):
     result = run("pnr_release.py", "--committed", *seeds)
     assert result.returncode == 0, result.stdout + result.stderr
     assert "other seeds met: 1 of 3" in result.stdout
-    assert "| seed2 | no | no summary" in result.stdout
+    assert "| seed1 | yes | every check met: $glbnet$capture.clk_slice[0] 162.47 (PASS)" in result.stdout
+    assert "| seed2 | no | no summary.md" in result.stdout
+    assert "| seed3 | no | not met: routed clocks:" in result.stdout
 
 
 def test_release_fails_when_committed_seed_misses(tmp_path):
@@ -316,6 +328,7 @@ def test_release_fails_when_committed_seed_misses(tmp_path):
              release_seed(tmp_path, "seed3")]
     result = run("pnr_release.py", "--committed", *seeds)
     assert result.returncode == 1
+    assert "| seed1 | no | not met: hold:" in result.stdout
     assert "committed seed met: no" in result.stdout
 
 
@@ -324,5 +337,6 @@ def test_release_fails_when_no_other_seed_meets(tmp_path):
              release_seed(tmp_path, "seed3", routed=False), release_seed(tmp_path, "seed4", summary=False)]
     result = run("pnr_release.py", "--committed", *seeds)
     assert result.returncode == 1
+    assert "| seed2 | no | not met: crossings:" in result.stdout
     assert "routing did not complete" in result.stdout
     assert "other seeds met: 0 of 3" in result.stdout
