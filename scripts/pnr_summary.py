@@ -6,15 +6,19 @@ import os
 import re
 import sys
 
+# stated rates of the clocks chapter, and the clocks that every routed run must time
 CLOCK_TARGETS_MHZ = {
-    "clk_dsp": 100.0, "clk_mem": 125.0, "clk_usb": 100.0,
+    "clk_dsp": 100.0, "clk_mem": 125.0, "clk_mem_pin": 125.0, "clk_usb": 100.0,
     "clk_slice": 100.0, "eclk_slice": 200.0,
+    "ref_clk": 100.0, "usb_clk": 100.0, "adc_dclk": 200.0,
 }
+TIMED_CLOCKS = {"clk_dsp": 1, "clk_mem": 1, "clk_usb": 1, "clk_slice": 4}
+RATE_TOLERANCE_MHZ = 0.01
 
 # files of one routed result, all written by the nextpnr run
 ROUTED_RESULT = ("report.json", "nextpnr.log", "routed.json", "bridge_clock.json")
 
-CHECKS = ("clock nets on globals", "routed clocks", "hold", "crossings",
+CHECKS = ("clock nets on globals", "clock rates", "PLL outputs", "routed clocks", "hold", "crossings",
           "usb_clk pin toggle (X25)", "bridge clock phase", "bridge I/O registers")
 CROSSINGS_COUNT = re.compile(r"^crossings over their bound: (\d+)$")
 ROUTED_LINE = re.compile(r"^routed result: ([0-9a-f]{16})$")
@@ -69,6 +73,111 @@ def routed_digest(run_dir):
             for block in iter(lambda: handle.read(1 << 20), b""):
                 hasher.update(block)
     return hasher.hexdigest()[:16]
+
+
+def clock_name(net):
+    """the clocks chapter's name of a clock net of the routed netlist, or the net's own name"""
+    name = re.sub(r"^\$glbnet\$|\$TRELLIS_IO_IN$|\$eclk\d+_\d+$", "", net).split(".")[-1]
+    name = re.sub(r"\[\d+\]$", "", name)
+    name = re.sub(r"^adc\d+_dclk$", "adc_dclk", name)
+    return {"edge_clock": "eclk_slice"}.get(name, name)
+
+
+def same_rate(first, second):
+    return abs(first - second) <= RATE_TOLERANCE_MHZ
+
+
+def clock_rates(fmax, routed_lines):
+    """the rate nextpnr timed for each clock, from the report and the routed log, against the stated rate"""
+    rows, problems, counts = [], [], {}
+    logged = last_fmax_block(routed_lines)
+    for net, figures in sorted(fmax.items()):
+        name = clock_name(net)
+        stated = CLOCK_TARGETS_MHZ.get(name)
+        counts[name] = counts.get(name, 0) + 1
+        timed = figures["constraint"]
+        logged_rate = logged[net][2] if net in logged else None
+        if stated is None:
+            problems.append(f"{net} has no stated rate")
+        elif not same_rate(timed, stated):
+            problems.append(f"{net} timed at {timed:.2f} MHz, stated {stated:.2f} MHz")
+        if logged_rate is None:
+            problems.append(f"{net} has no routed 'Max frequency' line in nextpnr.log")
+        elif not same_rate(logged_rate, timed):
+            problems.append(f"{net} timed at {logged_rate:.2f} MHz in nextpnr.log and {timed:.2f} MHz in report.json")
+        rows.append(f"| {net} | {name} | {timed:.2f} | "
+                    f"{'none' if logged_rate is None else f'{logged_rate:.2f}'} | "
+                    f"{'none' if stated is None else f'{stated:.2f}'} |")
+    for name, wanted in TIMED_CLOCKS.items():
+        if counts.get(name, 0) != wanted:
+            problems.append(f"{counts.get(name, 0)} of {wanted} {name} clocks timed")
+    lines = ["", "## Clock rates", "", "| clock | name | report MHz | log MHz | stated MHz |", "|---|---|---|---|---|"]
+    return lines + rows, problems
+
+
+def integer(value):
+    text = str(value).strip()
+    return int(text, 2) if len(text) == 32 and set(text) <= {"0", "1"} else int(text)
+
+
+def pll_outputs(netlist):
+    """rate of each PLL output from its dividers and the stated rate of its reference, against
+    the stated rate of the clock it drives"""
+    module = next(iter(netlist["modules"].values()))
+    names = {}
+    for name, net in module["netnames"].items():
+        for bit in net["bits"]:
+            names.setdefault(bit, []).append(name)
+    buffers = {cell["connections"]["CLKI"][0]: cell["connections"]["CLKO"][0]
+               for cell in module["cells"].values()
+               if cell["type"] == "DCCA" and cell["connections"].get("CLKI") and cell["connections"].get("CLKO")}
+
+    def clock_of(bit):
+        # a PLL output may reach its clock through a global buffer
+        while True:
+            stated = [name for name in names.get(bit, []) if clock_name(name) in CLOCK_TARGETS_MHZ]
+            if stated or bit not in buffers:
+                return clock_name(stated[0]) if stated else "/".join(names.get(bit, ["unnamed"]))
+            bit = buffers[bit]
+
+    rows, problems = [], []
+    plls = sorted((name, cell) for name, cell in module["cells"].items() if cell["type"] == "EHXPLLL")
+    if not plls:
+        problems.append("routed.json has no EHXPLLL")
+    for name, cell in plls:
+        parameters, connections = cell["parameters"], cell["connections"]
+        try:
+            reference = clock_of(connections["CLKI"][0])
+            feedback = parameters["FEEDBK_PATH"]
+            dividers = {port: integer(parameters[f"{port}_DIV"]) for port in ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3")}
+            input_divider, feedback_divider = integer(parameters["CLKI_DIV"]), integer(parameters["CLKFB_DIV"])
+        except (KeyError, IndexError, ValueError) as error:
+            problems.append(f"{name}: parameter or connection {error} not read")
+            continue
+        if reference not in CLOCK_TARGETS_MHZ:
+            problems.append(f"{name} reference {reference} has no stated rate")
+            continue
+        if feedback not in dividers:
+            problems.append(f"{name} feedback path {feedback} not checked")
+            continue
+        vco = CLOCK_TARGETS_MHZ[reference] / input_divider * feedback_divider * dividers[feedback]
+        for port, divider in dividers.items():
+            if not connections.get(port):
+                continue
+            clock = clock_of(connections[port][0])
+            rate = vco / divider
+            stated = CLOCK_TARGETS_MHZ.get(clock)
+            if stated is None:
+                problems.append(f"{name} {port} drives {clock}, which has no stated rate")
+            elif not same_rate(rate, stated):
+                problems.append(f"{name} {port} gives {clock} {rate:.2f} MHz, stated {stated:.2f} MHz")
+            rows.append(f"| {name} | {port} | {clock} | {reference} | {input_divider} | {feedback_divider} | "
+                        f"{feedback} | {divider} | {vco:.2f} | {rate:.2f} | "
+                        f"{'none' if stated is None else f'{stated:.2f}'} |")
+    lines = ["", "## PLL outputs", "",
+             "| PLL | output | clock | reference | CLKI_DIV | CLKFB_DIV | feedback | output divider | VCO MHz | MHz "
+             "| stated MHz |", "|---|---|---|---|---|---|---|---|---|---|---|"]
+    return lines + rows, problems
 
 
 def crossing_table(run_dir, digest):
@@ -194,6 +303,8 @@ def main():
             report = json.load(handle)
         with open(f"{args.run_dir}/nextpnr.log") as handle:
             lines = handle.readlines()
+        with open(f"{args.run_dir}/routed.json") as handle:
+            netlist = json.load(handle)
     except (OSError, ValueError) as error:
         stop(f"routed result incomplete: {error}")
     if "fmax" not in report or "utilization" not in report:
@@ -229,6 +340,11 @@ def main():
     if placed:
         out += ["", "Placer estimates before routing: " + ", ".join(
             f"{clock} {figures[0]:.2f} MHz" for clock, figures in sorted(placed.items()))]
+
+    # a wrong divider or FREQUENCY line would otherwise be timed, met and released at its own rate
+    rate_lines, problems["clock rates"] = clock_rates(report["fmax"], lines)
+    pll_lines, problems["PLL outputs"] = pll_outputs(netlist)
+    out += rate_lines + pll_lines
 
     out += ["", "## Worst paths (from the log)", "",
             "| path | total ns | logic ns | routing ns | logic levels | from | to | longest net ns |",

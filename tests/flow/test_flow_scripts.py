@@ -32,7 +32,7 @@ def test_summary_reads_routed_figures(tmp_path):
     result = run("pnr_summary.py", str(make_run(tmp_path)))
     assert result.returncode == 0, result.stderr
     assert "| $glbnet$clk_dsp | 102.04 | 100.00 | met |" in result.stdout
-    assert result.stdout.endswith("checks failed: 0 of 7\n")
+    assert result.stdout.endswith("checks failed: 0 of 9\n")
     assert "| 9.80 |" in result.stdout
 
 
@@ -43,7 +43,7 @@ def test_summary_counts_a_missed_clock(tmp_path):
     assert result.returncode == 1
     assert "| $glbnet$clk_mem | 120.00 | 125.00 | MISSED |" in result.stdout
     assert "| routed clocks | not met, 1 clocks missed |" in result.stdout
-    assert result.stdout.endswith("checks failed: 1 of 7\n")
+    assert result.stdout.endswith("checks failed: 1 of 9\n")
 
 
 def test_summary_fails_without_routing(tmp_path):

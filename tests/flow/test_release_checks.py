@@ -1,5 +1,6 @@
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -44,13 +45,27 @@ def edit_json(path, change):
     path.write_text(json.dumps(data, indent=1))
 
 
-def routed_case(folder, phase=None, log_edit=None):
-    """a routed result from the cases, with a bridge phase or a log line changed"""
+def routed_case(folder, phase=None, divider=None, timed=None, log_edit=None):
+    """a routed result from the cases, with a bridge phase, a PLL divider, a timed rate or a log line changed"""
     folder.mkdir(parents=True, exist_ok=True)
     for name, case in ROUTED_CASES.items():
         shutil.copy(os.path.join(CASES, case), folder / name)
     if phase is not None:
         edit_json(folder / "bridge_clock.json", lambda figures: figures.update(phase_ns=[phase, phase]))
+    if divider is not None:
+        cell, parameter, value = divider
+
+        def set_divider(design):
+            design["modules"]["top"]["cells"][cell]["parameters"][parameter] = format(value, "032b")
+        edit_json(folder / "routed.json", set_divider)
+    if timed is not None:
+        clock, rate = timed
+        edit_json(folder / "report.json", lambda report: report["fmax"][clock].update(constraint=rate))
+        log = folder / "nextpnr.log"
+        lines = log.read_text().splitlines(keepends=True)
+        lines = [re.sub(r"\(PASS at [0-9.]+ MHz\)", f"(PASS at {rate:.2f} MHz)", line)
+                 if f"'{clock}'" in line else line for line in lines]
+        log.write_text("".join(lines))
     if log_edit is not None:
         log = folder / "nextpnr.log"
         log.write_text(log.read_text().replace(*log_edit))
@@ -179,6 +194,59 @@ def test_summary_fails_on_stale_crossings(tmp_path):
     summary = script("pnr_summary.py", seed)
     assert summary.returncode == 1
     assert "crossings.md is of another routed result" in summary.stderr
+
+
+def test_summary_fails_on_wrong_divider(tmp_path):
+    # CLKOS_DIV 5 gives clk_mem 100 MHz, and nextpnr times it at that rate
+    folder = routed_case(tmp_path / "run", divider=("main_pll", "CLKOS_DIV", 5), timed=("$glbnet$clk_mem", 100.0))
+    summary = finish(folder)
+    assert summary.returncode == 1
+    assert "main_pll CLKOS gives clk_mem 100.00 MHz, stated 125.00 MHz" in summary.stderr
+    assert "$glbnet$clk_mem timed at 100.00 MHz, stated 125.00 MHz" in summary.stderr
+    other = routed_case(tmp_path / "seed2")
+    finish(other)
+    assert release(folder, other).returncode == 1
+
+
+def test_summary_fails_on_wrong_divider_alone(tmp_path):
+    folder = routed_case(tmp_path / "run", divider=("usb_pll", "CLKI_DIV", 2))
+    summary = finish(folder)
+    assert summary.returncode == 1
+    assert "usb_pll CLKOS gives clk_usb 50.00 MHz, stated 100.00 MHz" in summary.stderr
+    assert "timed at" not in summary.stderr
+
+
+def test_summary_fails_on_wrong_timed_rate_alone(tmp_path):
+    folder = routed_case(tmp_path / "run", timed=("$glbnet$capture.clk_slice[2]", 200.0))
+    summary = finish(folder)
+    assert summary.returncode == 1
+    assert "$glbnet$capture.clk_slice[2] timed at 200.00 MHz, stated 100.00 MHz" in summary.stderr
+    assert " gives " not in summary.stderr
+
+
+def test_summary_fails_on_clock_without_stated_rate(tmp_path):
+    folder = routed_case(tmp_path / "run")
+    edit_json(folder / "report.json",
+              lambda report: report["fmax"].update({"spare_clock": {"achieved": 200.0, "constraint": 100.0}}))
+    summary = finish(folder)
+    assert summary.returncode == 1
+    assert "spare_clock has no stated rate" in summary.stderr
+
+
+def test_summary_fails_on_missing_clock_line(tmp_path):
+    folder = routed_case(tmp_path / "run", log_edit=(
+        "Info: Max frequency for clock                      'clk_usb': 115.65 MHz (PASS at 100.00 MHz)\n", ""))
+    summary = finish(folder)
+    assert summary.returncode == 1
+    assert "clk_usb has no routed 'Max frequency' line" in summary.stderr
+
+
+def test_summary_fails_on_untimed_clock(tmp_path):
+    folder = routed_case(tmp_path / "run")
+    edit_json(folder / "report.json", lambda report: report["fmax"].pop("$glbnet$capture.clk_slice[3]"))
+    summary = finish(folder)
+    assert summary.returncode == 1
+    assert "3 of 4 clk_slice clocks timed" in summary.stderr
 
 
 def test_summary_fails_on_missing_crossing_report(tmp_path):
