@@ -55,7 +55,10 @@ their phase wanders. The USB clock comes from the bridge and is unrelated to the
      - capture, training, word alignment, capture FIFO write side
 
 Each clock is constrained at its stated rate and must meet timing at that rate,
-hold included. No path inside one clock is excepted.
+hold included. No path inside one clock is excepted. ``scripts/pnr_summary.py`` fails a
+routed run in which a clock was timed at another rate, or in which a PLL output, computed
+from the reference rate and the dividers of the routed netlist, differs from the rate of
+the clock it drives.
 
 Global clock network
 ~~~~~~~~~~~~~~~~~~~~

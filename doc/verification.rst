@@ -589,7 +589,9 @@ of these:
 * place and route on the committed seed and three others (``make pnr-seeds``), each
   clock met at its stated rate with hold, on the committed seed and at least one other,
   all four reported, with no allow-fail or allow-unconstrained option
-* each clock crossing of the clocks chapter within its routed delay bound
+* each clock crossing of the clocks chapter within its routed delay bound, the usb_clk
+  toggle path within 8 ns and the bridge clock phase inside its budget, all counted in
+  the verdict of the run whose routed result they were read from
 * the full cases (``make tb-full``) and the rate cases (``make tb-rates``) in Verilator
 * at least 90 % line coverage of the RTL by the testbench (``make coverage``)
 * the smoke case passing on the synthesized netlist (``make gate-smoke``)
