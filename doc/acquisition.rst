@@ -106,7 +106,10 @@ or 20 outputs at R = 8. Writing into the new region starts with that output, and
 the next record is therefore its region's base plus
 (floor(j_first/2) - floor(j_arm/2)) modulo S, where j_arm is the arming output. A trigger
 whose j_first is at or after j_arm is accepted even if it arrives before output j_arm,
-while the record before is still open or closing. The first such trigger is held and
+while the record before is still open or closing. The segment comparison is made two
+clocks before the acceptance, so a trigger compared up to the allocation clock of the new
+region is judged against j_arm alone, and one with j_first before j_arm is ignored even
+if the engine already waits when it would be accepted. The first such trigger is held and
 accepted as soon as the engine waits again, and later ones are ignored, as they would be
 during a record. A trigger accepted after output j_first + PRE + POST - 1 had been written
 closes its record at once and leaves no gap, so the next region starts with the first
@@ -622,6 +625,10 @@ testbench triggered, including the data of every word and the end packet's CRC.
      - after ARM, with t_arm not a multiple of R, a trigger whose j_first is one output
        short of ceil(t_arm/R) is ignored although that output was taken after arming, and
        one at exactly that output is accepted
+   * - ``trigger_before_rearm``
+     - a trigger with j_first 9 outputs before the next arming output, reaching the
+       engine in each of six clocks from the end of the close to the second clock of
+       waiting, is ignored, and the next trigger makes an exact record
 
 ``make acq-mutant`` plants six bugs in copies of the RTL: the acceptance counted at the
 hand-off and returns kept while a rewind is due, on each of which ``usb_reset`` must fail,

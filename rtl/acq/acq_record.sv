@@ -334,6 +334,7 @@ module acq_record #(
     logic        trigger_beyond;
     logic        trigger_late;
     logic        trigger_drop;
+    logic        compare_in_pre;
     logic [31:0] post_span;
     logic        shift_good;
     logic [63:0] shift_out;
@@ -364,6 +365,7 @@ module acq_record #(
             trigger_first_held <= '0;
             trigger_last_held  <= '0;
             post_span          <= '0;
+            compare_in_pre     <= 1'b0;
         end else begin
             post_span        <= post_length - 32'd1;
             trigger_valid[0] <= trig_valid && !trigger_drop && !shift_good;
@@ -391,7 +393,12 @@ module acq_record #(
             trigger_ahead      <= last_word < trigger_first[63:1];
             trigger_first_held <= trigger_first;
             trigger_last_held  <= trigger_last;
-            trigger_late       <= any_written && !trigger_ahead && trigger_behind >= 64'(region_size);
+
+            // Only a comparison made in PRE saw the segment and the words of the region
+            // that takes the trigger. One made before it saw the closed record's, so the
+            // next region's re-arm rule is applied instead and the trigger is never late.
+            compare_in_pre <= state == PRE;
+            trigger_late   <= compare_in_pre && any_written && !trigger_ahead && trigger_behind >= 64'(region_size);
         end
     end
 
@@ -405,7 +412,7 @@ module acq_record #(
     always_ff @(posedge clk) begin
         accepted_first      <= trigger_first_held;
         accepted_last       <= trigger_last_held;
-        accepted_in_segment <= trigger_in_segment;
+        accepted_in_segment <= compare_in_pre ? trigger_in_segment : rearm_known && trigger_beyond;
         accepted_beyond     <= trigger_beyond;
     end
 

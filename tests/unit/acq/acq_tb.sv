@@ -995,6 +995,36 @@ module acq_tb;
         check_stream(1);
     endtask
 
+    // A trigger whose j_first lies 9 outputs before the next arming output, sent so that it
+    // reaches the engine at each clock from the end of the close to the first waiting
+    // clocks. It is ignored every time, and the record after it takes the next trigger.
+    task automatic test_trigger_before_rearm();
+        logic [31:0] value;
+        logic [63:0] j;
+        start_up();
+        host_enable = 1'b1;
+        reg_write(16'h03, 0);
+        reg_write(16'h00, 32'h1);
+        for (int step = 0; step < 6; step++) begin
+            take_record(1'b0);
+            while (!(dut.record.state == dut.record.DIRECTORY && dut.record.dir_word == 4'(8 + step)))
+                @(posedge clk_dsp);
+            j = dut.record.rearm_output - 64'd9 + 64'(PRE);
+            trig_valid <= 1'b1;
+            trig_ts    <= j * 64'd8 + 64'd3;
+            @(posedge clk_dsp);
+            trig_valid <= 1'b0;
+            repeat (30) @(posedge clk_dsp);
+            check(dut.record.state == dut.record.PRE,
+                  $sformatf("step %0d: trigger with j_first %0d before the arming output taken", step, j - 64'(PRE)));
+        end
+        reg_write(16'h00, 32'h2);
+        wait_stream(6 * record_words(1'b0), 40000);
+        check_stream(6);
+        reg_read(16'h0C, value);
+        check(value == 0, $sformatf("%0d late triggers", value));
+    endtask
+
     initial begin
         errors        = 0;
         open_errors   = 0;
@@ -1047,6 +1077,8 @@ module acq_tb;
             test_stop_before_trigger();
         else if (test_name == "stop_after_trigger")
             test_stop_after_trigger();
+        else if (test_name == "trigger_before_rearm")
+            test_trigger_before_rearm();
         else
             check(1'b0, {"unknown test ", test_name});
 
