@@ -85,11 +85,13 @@ ready in the fourth clock of waiting. A trigger that reaches the engine in the a
 clock or in the two clocks after it is not accepted. While the stream runs, a software
 trigger or a trigger unit event with a timestamp at or after t_arm arrives later than
 that. A flush or a fault before the trigger ends this bound, and the new segment's first
-output bounds j_first instead. A trigger whose word is already gone is
-dropped and counted in LATE_TRIGGERS. With the 32-word margin a trigger may arrive up to
-POST + 64 outputs after output j_trig has been written, which is at least 640 ns
-at R = 8. A trigger that arrives after output j_first
-+ PRE + POST - 1 closes the record at once.
+output bounds j_first instead. A trigger whose word is already gone, or would be
+overwritten before its record closes, is dropped and counted in LATE_TRIGGERS. The check
+is made two clocks before the acceptance, and a record that closes at once can take up to
+three more words after it, so the check allows for three words. With the 32-word margin a
+trigger may arrive up to POST + 58 outputs after output j_trig has been written, which is
+at least 580 ns at R = 8. A trigger that arrives after output j_first + PRE + POST - 1
+closes the record at once.
 Holdoff is applied by the trigger combiner, which sees ``trig_accept`` and
 ``trig_accept_ts``. ``trig_arm`` pulses once per allocated region. The top level takes the
 arming timestamp ``trig_arm_ts`` for the combiner from ``y_ts`` delayed by two clocks, to
@@ -629,6 +631,10 @@ testbench triggered, including the data of every word and the end packet's CRC.
      - a trigger with j_first 9 outputs before the next arming output, reaching the
        engine in each of six clocks from the end of the close to the second clock of
        waiting, is ignored, and the next trigger makes an exact record
+   * - ``late_trigger_edge``
+     - with PRE = POST = 64, triggers that arrive 117 to 136 outputs after their own
+       output: each is either taken with exact data and closed at once, or dropped and
+       counted in LATE_TRIGGERS, and both happen
 
 ``make acq-mutant`` plants six bugs in copies of the RTL: the acceptance counted at the
 hand-off and returns kept while a rewind is due, on each of which ``usb_reset`` must fail,

@@ -91,7 +91,7 @@ Word address 0x005000 + offset.
      - r
      - 0
      - Triggers dropped because the start of their record had already been overwritten
-       in the pre-trigger region.
+       in the pre-trigger region, or would be before the record closes.
    * - 0x0D
      - SUSPECT_FIRST
      - r

@@ -93,6 +93,11 @@ module acq_record #(
     localparam logic [1:0] TOKEN_ADDRESS = 2'd1;
     localparam logic [1:0] TOKEN_CLOSE   = 2'd2;
 
+    // Words that can still enter the region after the late check of a trigger that closes
+    // its record at once. Up to five outputs arrive between the check and the close, and
+    // with the half word of an even last output they fill at most three words.
+    localparam int LATE_WORDS = 3;
+
     // Reach of output j in captured samples beyond j*R, for the valid length rule.
     // D_R + 3 = (2*HBA_N - 1) + (2*HBB_N - 1)*(R/2 - 2) + (2*HBC_N - 1)*R/2 + 3, folded
     // into a constant and a constant shifted by log2(R) - 1.
@@ -335,6 +340,7 @@ module acq_record #(
     logic        trigger_late;
     logic        trigger_drop;
     logic        compare_in_pre;
+    logic [RING_LOG2:0] late_limit;
     logic [31:0] post_span;
     logic        shift_good;
     logic [63:0] shift_out;
@@ -366,6 +372,7 @@ module acq_record #(
             trigger_last_held  <= '0;
             post_span          <= '0;
             compare_in_pre     <= 1'b0;
+            late_limit         <= '0;
         end else begin
             post_span        <= post_length - 32'd1;
             trigger_valid[0] <= trig_valid && !trigger_drop && !shift_good;
@@ -398,7 +405,8 @@ module acq_record #(
             // that takes the trigger. One made before it saw the closed record's, so the
             // next region's re-arm rule is applied instead and the trigger is never late.
             compare_in_pre <= state == PRE;
-            trigger_late   <= compare_in_pre && any_written && !trigger_ahead && trigger_behind >= 64'(region_size);
+            late_limit     <= region_size - (RING_LOG2+1)'(LATE_WORDS);
+            trigger_late   <= compare_in_pre && any_written && !trigger_ahead && trigger_behind >= 64'(late_limit);
         end
     end
 

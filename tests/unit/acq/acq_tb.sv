@@ -1025,6 +1025,51 @@ module acq_tb;
         check(value == 0, $sformatf("%0d late triggers", value));
     endtask
 
+    // Triggers that arrive k outputs after their own output, with k swept across the edge
+    // of the pre-trigger region. Each one either makes an exact record, closed at once, or
+    // is dropped and counted in LATE_TRIGGERS.
+    task automatic test_late_trigger_edge();
+        logic [31:0] value;
+        logic [63:0] j;
+        integer      arms;
+        integer      late;
+        late = 0;
+        start_up();
+        host_enable = 1'b1;
+        reg_write(16'h03, 1);
+        for (int k = 116; k < 136; k++) begin
+            arms = arm_count;
+            reg_write(16'h00, 32'h1);
+            while (arm_count == arms) @(posedge clk_dsp);
+            repeat (300) @(posedge clk_dsp);
+            // an even j_first, so the record's last word holds two outputs
+            if (out_index[0] != 1'(k))
+                @(posedge clk_dsp);
+            j = out_index - 64'(k);
+            trig_valid <= 1'b1;
+            trig_ts    <= j * 64'd8 + 64'd3;
+            @(posedge clk_dsp);
+            trig_valid <= 1'b0;
+            repeat (30) @(posedge clk_dsp);
+            if (dut.record.state == dut.record.PRE) begin
+                late = late + 1;
+                reg_read(16'h0C, value);
+                check(value == 32'(late), $sformatf("k = %0d: dropped trigger not counted late", k));
+                reg_write(16'h00, 32'h2);
+            end else begin
+                expect_trigger[expect_count] = j * 64'd8 + 64'd3;
+                expect_lost[expect_count]    = 1'b0;
+                expect_short[expect_count]   = 1'b0;
+                expect_padded[expect_count]  = 0;
+                expect_count = expect_count + 1;
+            end
+            while (dut.record.state != dut.record.IDLE) @(posedge clk_dsp);
+        end
+        check(late > 0 && expect_count > 0, $sformatf("%0d taken and %0d late", expect_count, late));
+        wait_stream(expect_count * record_words(1'b0), 40000);
+        check_stream(expect_count);
+    endtask
+
     initial begin
         errors        = 0;
         open_errors   = 0;
@@ -1079,6 +1124,8 @@ module acq_tb;
             test_stop_after_trigger();
         else if (test_name == "trigger_before_rearm")
             test_trigger_before_rearm();
+        else if (test_name == "late_trigger_edge")
+            test_late_trigger_edge();
         else
             check(1'b0, {"unknown test ", test_name});
 
