@@ -48,7 +48,10 @@ the DSP path (``out_*``, ``flush``, ``ratio_log2``, ``overrange``, ``trig_*``,
 ``fault_slices`` and ``good_ts``) is registered twice at the manager's boundary. All of
 them are delayed by the same two clocks, so trigger, fault and flush keep their timing
 relative to the output stream. ``y_ts`` passes only the first register, because the
-engine reads it a clock ahead for the arming index. The latencies at the end of this
+engine reads it a clock ahead for the arming index. The engine also takes the record's
+ratio from the first register of ``ratio_log2``, because the cascade sets a new ratio a
+clock after its flush, and a region that waits through a ratio change takes the ratio of
+its new segment in the flush clock. The latencies at the end of this
 chapter are taken at the manager's ports and include these registers.
 
 Record engine
@@ -627,6 +630,10 @@ testbench triggered, including the data of every word and the end packet's CRC.
      - after ARM, with t_arm not a multiple of R, a trigger whose j_first is one output
        short of ceil(t_arm/R) is ignored although that output was taken after arming, and
        one at exactly that output is accepted
+   * - ``ratio_while_armed``
+     - a ratio change from R = 8 to R = 32 while the engine waits, with the new ratio a
+       clock after the flush as the cascade gives it: the record carries L = 5 and
+       j_first = floor(t/32) - PRE
    * - ``trigger_before_rearm``
      - a trigger with j_first 9 outputs before the next arming output, reaching the
        engine in each of six clocks from the end of the close to the second clock of

@@ -249,6 +249,7 @@ module acq_manager #(
         .next_index_low      (port_index[0]),
         .flush               (stream_flush),
         .ratio_log2          (stream_ratio_log2),
+        .next_ratio_log2     (port_ratio_log2),
         .next_stream_ts      (port_y_ts),
         .overrange           (stream_overrange),
         .overrange_ts        (stream_overrange_ts),

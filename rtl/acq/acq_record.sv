@@ -16,6 +16,7 @@ module acq_record #(
     input  logic                  next_index_low,
     input  logic                  flush,
     input  logic [3:0]            ratio_log2,
+    input  logic [3:0]            next_ratio_log2,
     input  logic [63:0]           next_stream_ts,
     input  logic                  overrange,
     input  logic [19:0]           overrange_ts,
@@ -1066,7 +1067,7 @@ module acq_record #(
                     flag_lost       <= 1'b0;
                     flag_truncated  <= 1'b0;
                     flag_slices     <= '0;
-                    record_ratio    <= ratio_log2;
+                    record_ratio    <= next_ratio_log2;
                     tag_latest_valid <= 1'b0;
                     overrange_before <= 1'b0;
                     overrange_found  <= 1'b0;
@@ -1095,14 +1096,16 @@ module acq_record #(
                         alloc_rollback <= 1'b1;
                         state          <= IDLE;
                     end else if (fault_event || flush) begin
-                        // the pre-trigger content of the old segment is dropped
+                        // The pre-trigger content of the old segment is dropped. The cascade
+                        // takes the new ratio a clock after its flush, so the ratio comes from
+                        // the port register a clock ahead.
                         segment_started <= 1'b0;
                         pending_valid   <= 1'b0;
                         any_written     <= 1'b0;
                         write_offset    <= '0;
                         offset_last     <= region_one;
                         address_due     <= 1'b1;
-                        record_ratio    <= ratio_log2;
+                        record_ratio    <= next_ratio_log2;
                         tag_latest_valid <= 1'b0;
                     end else if (held_valid) begin
                         trig_accept      <= 1'b1;

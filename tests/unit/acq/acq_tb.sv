@@ -51,6 +51,10 @@ module acq_tb;
 
     assign y_ts = (out_index + 64'd13) * 64'd8 + 64'd5;
 
+    // the cascade takes a new ratio a clock after its flush
+    logic        flush;
+    logic [3:0]  ratio_log2;
+
     logic        trig_valid;
     logic [63:0] trig_ts;
     logic [3:0]  fault_slices;
@@ -113,8 +117,8 @@ module acq_tb;
         .out_valid           (out_valid),
         .out_data            (out_data),
         .out_index           (out_index),
-        .flush               (1'b0),
-        .ratio_log2          (4'd3),
+        .flush               (flush),
+        .ratio_log2          (ratio_log2),
         .overrange           (1'b0),
         .overrange_ts        (20'd0),
         .y_ts                (y_ts),
@@ -995,6 +999,38 @@ module acq_tb;
         check_stream(1);
     endtask
 
+    // A ratio change while the engine waits for its trigger. The cascade flushes and takes
+    // R = 32 a clock later, and the record taken after it carries L = 5.
+    task automatic test_ratio_while_armed();
+        logic [31:0] value;
+        logic [63:0] j;
+        start_up();
+        host_enable = 1'b1;
+        reg_write(16'h03, 1);
+        reg_write(16'h00, 32'h1);
+        while (arm_count == 0) @(posedge clk_dsp);
+        repeat (40) @(posedge clk_dsp);
+        flush <= 1'b1;
+        @(posedge clk_dsp);
+        flush      <= 1'b0;
+        ratio_log2 <= 4'd5;
+        repeat (PRE + 40) @(posedge clk_dsp);
+        j = out_index + 64'd20;
+        trig_valid <= 1'b1;
+        trig_ts    <= j * 64'd32 + 64'd7;
+        @(posedge clk_dsp);
+        trig_valid <= 1'b0;
+        value = 0;
+        while (value != 1) begin
+            repeat (20) @(posedge clk_dsp);
+            reg_read(16'h05, value);
+        end
+        dir_read(0, 1, value);
+        check(value[0] && value[11:8] == 4'd5, $sformatf("record flags %h after the ratio change", value));
+        dir_read(0, 4, value);
+        check(value == 32'(j - 64'(PRE)), $sformatf("record j_first %0d, want %0d", value, j - 64'(PRE)));
+    endtask
+
     // A trigger whose j_first lies 9 outputs before the next arming output, sent so that it
     // reaches the engine at each clock from the end of the close to the first waiting
     // clocks. It is ignored every time, and the record after it takes the next trigger.
@@ -1082,6 +1118,8 @@ module acq_tb;
         host_enable   = 1'b0;
         ready_percent = 90;
         out_enable    = 1'b1;
+        flush         = 1'b0;
+        ratio_log2    = 4'd3;
         trig_valid    = 1'b0;
         trig_ts       = '0;
         fault_slices  = '0;
@@ -1122,6 +1160,8 @@ module acq_tb;
             test_stop_before_trigger();
         else if (test_name == "stop_after_trigger")
             test_stop_after_trigger();
+        else if (test_name == "ratio_while_armed")
+            test_ratio_while_armed();
         else if (test_name == "trigger_before_rearm")
             test_trigger_before_rearm();
         else if (test_name == "late_trigger_edge")
