@@ -391,11 +391,15 @@ new lost header. The first region after the restart has its base at ring address
 DSP reset
 ~~~~~~~~~
 
-A DSP reset clears the directory and the ring state, and records still in the SDRAM can
-no longer be reached. The write FIFO goes down, so the reader stops and asks for a ring
-restart. Words already in the readout FIFO still go out. ``clk_usb`` knows how many words
-the packet at its output still owes, and the restart fills them with zeros. The
-acceptance count restarts at 0, and the next record is sequence number 0.
+A DSP reset empties the directory and clears the ring state, and records still in the
+SDRAM can no longer be reached. Each directory entry has a flag in registers that the
+reset clears and a write of the entry sets, because clearing the block RAM would take
+2,048 clocks. The directory window reads an entry without its flag as zeros, so no closed
+entry is seen until new records are written, and the suspect walk ends at such an entry.
+The write FIFO goes down, so the reader stops and asks for a ring restart. Words already
+in the readout FIFO still go out. ``clk_usb`` knows how many words the packet at its
+output still owes, and the restart fills them with zeros. The acceptance count restarts
+at 0, and the next record is sequence number 0.
 
 Resets seen by the other domains
 --------------------------------
@@ -642,6 +646,10 @@ testbench triggered, including the data of every word and the end packet's CRC.
      - with PRE = POST = 64, triggers that arrive 117 to 136 outputs after their own
        output: each is either taken with exact data and closed at once, or dropped and
        counted in LATE_TRIGGERS, and both happen
+   * - ``dsp_reset_directory``
+     - a record closed in entry 127 before a DSP reset: the entry reads as zeros in the
+       window after the reset, and a fault in the second record after it marks record 0
+       and ends the walk at entry 127
 
 ``make acq-mutant`` plants six bugs in copies of the RTL: the acceptance counted at the
 hand-off and returns kept while a rewind is due, on each of which ``usb_reset`` must fail,

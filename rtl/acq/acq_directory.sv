@@ -2,10 +2,12 @@ module acq_directory #(
     parameter int ADDRESS_BITS = 11
 ) (
     input  logic                    clk_a,
+    input  logic                    rst_a,
     input  logic                    write_a,
     input  logic [ADDRESS_BITS-1:0] address_a,
     input  logic [31:0]             wdata_a,
     output logic [31:0]             rdata_a,
+    output logic                    filled_a,
 
     input  logic                    clk_b,
     input  logic [ADDRESS_BITS-1:0] address_b,
@@ -21,6 +23,30 @@ module acq_directory #(
 
     assign port_a = 14'({address_a, 3'b000});
     assign port_b = 14'({address_b, 3'b000});
+
+    // Clearing the block RAM after a reset would take 2,048 clocks, so each entry has a
+    // flag in registers instead, set by a write to it. filled_a follows rdata_a and tells
+    // whether its entry was written since the reset. Port B has no flag.
+    localparam int ENTRY_BITS = ADDRESS_BITS - 4;
+
+    logic [2**ENTRY_BITS-1:0] filled;
+    logic [ENTRY_BITS-1:0]    entry_last;
+    logic                     write_last;
+
+    always_ff @(posedge clk_a or posedge rst_a) begin
+        if (rst_a) begin
+            filled     <= '0;
+            entry_last <= '0;
+            write_last <= 1'b0;
+            filled_a   <= 1'b0;
+        end else begin
+            entry_last <= address_a[ADDRESS_BITS-1:4];
+            write_last <= write_a;
+            if (write_last)
+                filled[entry_last] <= 1'b1;
+            filled_a <= filled[entry_last];
+        end
+    end
 
     for (genvar lane = 0; lane < 4; lane++) begin : lanes
         logic [7:0] din;

@@ -113,6 +113,7 @@ module acq_manager #(
     logic [DIR_LOG2+3:0]  engine_dir_address;
     logic [31:0]          engine_dir_wdata;
     logic [31:0]          dir_rdata_a;
+    logic                 dir_filled_a;
     logic                 armed;
     logic                 waiting;
     logic                 in_post;
@@ -293,6 +294,7 @@ module acq_manager #(
         .dir_address         (engine_dir_address),
         .dir_wdata           (engine_dir_wdata),
         .dir_rdata           (dir_rdata_a),
+        .dir_filled          (dir_filled_a),
         .crc_mem_valid       (crc_mem_valid),
         .crc_mem_word        (crc_mem_word),
         .crc_mem_first_index (crc_mem_first_index),
@@ -417,10 +419,12 @@ module acq_manager #(
 
     acq_directory #(.ADDRESS_BITS(DIR_LOG2 + 4)) directory (
         .clk_a     (clk_dsp),
+        .rst_a     (rst_record),
         .write_a   (engine_dir_write),
         .address_a (dir_address_a),
         .wdata_a   (engine_dir_wdata),
         .rdata_a   (dir_rdata_a),
+        .filled_a  (dir_filled_a),
         .clk_b     (clk_mem),
         .address_b (dir_address_b),
         .rdata_b   (dir_rdata_b)
@@ -575,14 +579,19 @@ module acq_manager #(
     end
 
     // Directory window. Word 1 is read after word 0, so the lost flag of a record
-    // that a memory reset overtook can be added from its sequence number.
+    // that a memory reset overtook can be added from its sequence number. The word is
+    // held a clock before the answer is formed, which keeps the block RAM output off
+    // the answer's logic. An entry not written since the DSP reset reads as zeros.
     typedef enum logic [2:0] {
-        WINDOW_IDLE, WINDOW_SEQ, WINDOW_SEQ_WAIT, WINDOW_SEQ_DATA, WINDOW_WORD, WINDOW_WAIT, WINDOW_DATA
+        WINDOW_IDLE, WINDOW_SEQ, WINDOW_SEQ_WAIT, WINDOW_SEQ_DATA, WINDOW_WORD, WINDOW_WAIT, WINDOW_DATA,
+        WINDOW_ANSWER
     } window_t;
 
     window_t     window_state;
     logic [31:0] window_seq;
     logic [3:0]  window_word;
+    logic [31:0] window_data;
+    logic        window_filled;
 
     always_ff @(posedge clk_dsp or posedge rst_dsp) begin
         if (rst_dsp) begin
@@ -590,6 +599,8 @@ module acq_manager #(
             window_address <= '0;
             window_word    <= '0;
             window_seq     <= '0;
+            window_data    <= '0;
+            window_filled  <= 1'b0;
             rb_dir_ack     <= 1'b0;
             rb_dir_err     <= 1'b0;
             rb_dir_rdata   <= '0;
@@ -629,9 +640,17 @@ module acq_manager #(
                 WINDOW_WAIT:
                     window_state <= WINDOW_DATA;
                 WINDOW_DATA: begin
+                    window_data   <= dir_rdata_a;
+                    window_filled <= dir_filled_a;
+                    window_state  <= WINDOW_ANSWER;
+                end
+                WINDOW_ANSWER: begin
                     rb_dir_ack   <= 1'b1;
-                    rb_dir_rdata <= window_word == 4'd1 && $signed(window_seq - lost_boundary) < 0
-                                    && dir_rdata_a[0] ? dir_rdata_a | 32'h8 : dir_rdata_a;
+                    if (!window_filled)
+                        rb_dir_rdata <= '0;
+                    else
+                        rb_dir_rdata <= window_word == 4'd1 && $signed(window_seq - lost_boundary) < 0
+                                        && window_data[0] ? window_data | 32'h8 : window_data;
                     window_state <= WINDOW_IDLE;
                 end
                 default:

@@ -72,6 +72,7 @@ module acq_record #(
     output logic [DIR_LOG2+3:0]   dir_address,
     output logic [31:0]           dir_wdata,
     input  logic [31:0]           dir_rdata,
+    input  logic                  dir_filled,
 
     // SDRAM write stream for its stage CRC
     output logic                  crc_mem_valid,
@@ -607,6 +608,7 @@ module acq_record #(
     logic [31:0] walk_seq;
     logic [1:0]  walk_step;
     logic [31:0] walk_flags;
+    logic        walk_filled;
     logic [63:0] walk_first;
     logic [63:0] walk_good;
     logic [63:0] walk_last;
@@ -851,6 +853,7 @@ module acq_record #(
             walk_seq        <= '0;
             walk_step       <= '0;
             walk_flags      <= '0;
+            walk_filled     <= 1'b0;
             walk_first      <= '0;
             walk_good       <= '0;
             walk_last       <= '0;
@@ -908,7 +911,10 @@ module acq_record #(
                         walk_state <= WALK_CHECK;
                     WALK_CHECK: begin
                         case (walk_step)
-                            2'd0: walk_flags <= dir_rdata;
+                            2'd0: begin
+                                walk_flags  <= dir_rdata;
+                                walk_filled <= dir_filled;
+                            end
                             2'd1: walk_first[31:0] <= dir_rdata;
                             2'd2: walk_first[63:32] <= dir_rdata;
                             default: begin
@@ -922,9 +928,10 @@ module acq_record #(
                         else
                             walk_state <= WALK_SUM;
                     end
-                    // walk_first already holds j_first - 1, so this sum is the last output
+                    // walk_first already holds j_first - 1, so this sum is the last output. An
+                    // entry not written since the DSP reset ends the walk.
                     WALK_SUM: begin
-                        walk_written <= walk_length != 0;
+                        walk_written <= walk_filled && walk_length != 0;
                         walk_last    <= walk_first + 64'(walk_length);
                         walk_reach   <= reach(walk_flags[11:8]);
                         walk_shifts  <= walk_flags[11:8];

@@ -1106,6 +1106,67 @@ module acq_tb;
         check_stream(expect_count);
     endtask
 
+    // A record that closed before a DSP reset leaves nothing in the directory window, and
+    // a suspect walk after the reset ends at the entry that it left.
+    task automatic test_dsp_reset_directory();
+        logic [31:0] value;
+        logic [63:0] last_first;
+        start_up();
+        host_enable = 1'b1;
+        repeat (2000) @(posedge clk_dsp);
+        // the record takes entry 127, as after 127 records
+        dut.record.seq = 32'd127;
+        reg_write(16'h03, 1);
+        reg_write(16'h00, 32'h1);
+        take_record(1'b0);
+        value = 0;
+        while (value != 1) begin
+            repeat (20) @(posedge clk_dsp);
+            reg_read(16'h05, value);
+        end
+        dir_read(127, 1, value);
+        check(value[0], $sformatf("entry 127 flags %h before the reset", value));
+        @(posedge clk_dsp);
+        rst_dsp = 1'b1;
+        repeat (4) @(posedge clk_dsp);
+        rst_dsp = 1'b0;
+        for (int w = 0; w < 16; w++) begin
+            dir_read(127, w, value);
+            check(value == 0, $sformatf("entry 127 word %0d is %h after the reset", w, value));
+        end
+
+        // record 0 and a fault in record 1 with good_ts inside record 0
+        arm_count    = 0;
+        taken_count  = 0;
+        expect_count = 0;
+        value = 0;
+        while (!value[6]) begin
+            repeat (20) @(posedge clk_dsp);
+            reg_read(16'h04, value);
+        end
+        reg_write(16'h01, PRE);
+        reg_write(16'h02, POST);
+        reg_write(16'h03, 2);
+        reg_write(16'h00, 32'h1);
+        take_record(1'b0);
+        last_first = (expect_trigger[0] >> 3) - 64'(PRE) + 64'(PRE + POST - 1);
+        while (arm_count < 2) @(posedge clk_dsp);
+        trigger_at(last_first + 64'd33 + 64'(PRE) + 64'd6);
+        repeat (20) @(posedge clk_dsp);
+        good_ts      <= (last_first - 64'd5) * 64'd8 + 64'd134;
+        fault_slices <= 4'b0100;
+        repeat (200) @(posedge clk_dsp);
+        fault_slices <= 4'b0000;
+        reg_read(16'h0D, value);
+        check(value == 0, $sformatf("first suspect record %0d", value));
+        reg_read(16'h0E, value);
+        check(value == 1, $sformatf("end of the suspect records %0d", value));
+        dir_read(0, 1, value);
+        check(value[2], $sformatf("record 0 not suspect, flags %h", value));
+        dir_read(127, 1, value);
+        check(value == 0, $sformatf("entry 127 flags %h after the walk", value));
+    endtask
+
     initial begin
         errors        = 0;
         open_errors   = 0;
@@ -1166,6 +1227,8 @@ module acq_tb;
             test_trigger_before_rearm();
         else if (test_name == "late_trigger_edge")
             test_late_trigger_edge();
+        else if (test_name == "dsp_reset_directory")
+            test_dsp_reset_directory();
         else
             check(1'b0, {"unknown test ", test_name});
 
