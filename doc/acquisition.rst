@@ -157,6 +157,14 @@ above the walk's first record, and SUSPECT_FIRST then follows each record that t
 flags. Each record takes 17 + log2(R) clocks, and the walk waits while FINISH and
 DIRECTORY write an entry.
 
+The walk writes word 1 of entries that the reader may be sending from ``clk_mem``, and a
+write and a read of one block RAM address from the two clocks give undefined read data.
+The reader therefore takes word 1 of a header only if the walk's busy flag, passed
+through a two-flop synchronizer, was low at its last two samples. The walk lowers the
+flag a clock after its last write and makes its first write at least 15 clocks after
+raising it, so the word that is taken was read at least 26 ns after a write of it and
+long before the next.
+
 The record's overrange flag is set when a converter flagged overrange on a sample with a
 timestamp from j_first·R to (j_first + V)·R - 1, where V is the valid length. The engine
 marks each output whose samples carry the flag. Every DSP clock of the lookup stage holds
@@ -585,7 +593,9 @@ Verification
 command sequence, the open-row state, tRP, tRCD, tRAS, tRFC, tWR, the refresh interval,
 bus contention and the mode register. A bridge model accepts taken words after a random
 delay. Every test compares the accepted stream, packet by packet, with the records the
-testbench triggered, including the data of every word and the end packet's CRC.
+testbench triggered, including the data of every word and the end packet's CRC. In every
+test a directory write and a read of the same address that the reader takes must lie at
+least 10 ns apart.
 
 .. list-table::
    :header-rows: 1
@@ -650,6 +660,9 @@ testbench triggered, including the data of every word and the end packet's CRC.
      - a record closed in entry 127 before a DSP reset: the entry reads as zeros in the
        window after the reset, and a fault in the second record after it marks record 0
        and ends the walk at entry 127
+   * - ``walk_collision``
+     - the reader held at word 1 of each of 40 headers and let go 150 to 247.5 ns after a
+       slice fault whose walk marks that record
 
 ``make acq-mutant`` plants six bugs in copies of the RTL: the acceptance counted at the
 hand-off and returns kept while a rewind is due, on each of which ``usb_reset`` must fail,

@@ -370,6 +370,18 @@ bound.
        slice is not aligned
      - 10 ns
      - not yet checked in a routed run
+   * - X28
+     - DSP to memory, record directory block RAM, written by the record engine and the
+       suspect walk, read by the reader
+     - 1
+     - none on the data. The close token (X9) reaches the reader only after the entry is
+       written. The walk's busy flag crosses through ``cdc_sync``, and the reader takes
+       word 1 of a header only if the flag was low at its last two samples, so a walk
+       write and that read lie at least 26 ns apart. The acquisition unit testbench
+       checks the spacing of every write and taken read of one address in every test
+       (``walk_collision`` sweeps it).
+     - 8 ns for the busy flag
+     - from the place-and-route run
 
 Three clock relations are not crossings of the fabric. The edge clock and the slice
 clock meet only inside the IDDRX2F gearing, which ECLKSYNCB and CLKDIVF keep aligned.

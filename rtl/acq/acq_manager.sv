@@ -430,6 +430,19 @@ module acq_manager #(
         .rdata_b   (dir_rdata_b)
     );
 
+    // The suspect walk writes word 1 of closed entries, which the reader may be reading
+    // from the other clock. Its busy flag leaves a register for the reader's synchronizer.
+    logic walk_busy_dsp;
+    logic walk_busy_mem;
+
+    always_ff @(posedge clk_dsp or posedge rst_dsp)
+        if (rst_dsp)
+            walk_busy_dsp <= 1'b0;
+        else
+            walk_busy_dsp <= suspect_busy;
+
+    cdc_sync walk_crossing (.clk(clk_mem), .d(walk_busy_dsp), .q(walk_busy_mem));
+
     // SDRAM controller and reader, clk_mem
     logic        sdram_ready;
     logic        token_error;
@@ -456,6 +469,7 @@ module acq_manager #(
         .token_link      (write_link_mem),
         .dir_address     (dir_address_b),
         .dir_data        (dir_rdata_b),
+        .walk_busy       (walk_busy_mem),
         .request_ready   (request_ready),
         .request_valid   (request_valid),
         .request_restart (request_restart),

@@ -17,9 +17,10 @@ module acq_memory #(
     input  logic [33:0]          token_data,
     input  logic                 token_link,
 
-    // directory port B
+    // directory port B, and the suspect walk's busy flag from its synchronizer
     output logic [DIR_LOG2+3:0]  dir_address,
     input  logic [31:0]          dir_data,
+    input  logic                 walk_busy,
 
     // requests to clk_dsp and its answers
     input  logic                 request_ready,
@@ -122,6 +123,7 @@ module acq_memory #(
         .read_data       (read_data),
         .dir_address     (dir_address),
         .dir_data        (dir_data),
+        .walk_busy       (walk_busy),
         .ring_link_up    (token_link),
         .request_ready   (request_ready),
         .request_valid   (request_valid),

@@ -19,6 +19,7 @@ module acq_reader #(
     // directory, one clock read latency
     output logic [DIR_LOG2+3:0]   dir_address,
     input  logic [31:0]           dir_data,
+    input  logic                  walk_busy,
 
     // ring link state and answers from clk_dsp
     input  logic                  ring_link_up,
@@ -141,6 +142,18 @@ module acq_reader #(
     logic literal_room;
     logic data_room;
 
+    // The suspect walk writes word 1 of closed entries from clk_dsp, and a write and a
+    // read of one address from two clocks give undefined read data. Word 1 is therefore
+    // taken only if the walk's flag was low at the last two samples of its synchronizer.
+    // The walk lowers the flag a clk_dsp clock after its last write and writes no earlier
+    // than 15 clk_dsp clocks after raising it, so the read that is taken lies at least
+    // 26 ns after a write and well before the next.
+    logic walk_recent;
+    logic header_flags;
+
+    assign header_flags = header_index == 4'd1
+                          && (state == HEADER_ADDRESS || state == HEADER_READ || state == HEADER_WORD);
+
     // The next burst is worked out three clocks after the address or the packet count
     // moves, and the request is a register, so a request stays up one clock after it is
     // lost. The margin in data_room covers it. Both counts move only on an accept or as
@@ -188,6 +201,7 @@ module acq_reader #(
         if (rst) begin
             burst_words  <= '0;
             literal_room <= 1'b0;
+            walk_recent  <= 1'b0;
             committed    <= '0;
             next_wraps   <= 1'b0;
             data_room    <= 1'b0;
@@ -196,8 +210,10 @@ module acq_reader #(
             burst_words  <= next_words;
             next_wraps   <= limit_region <= limit_block && limit_region <= limit_packet;
             committed    <= (LEVEL_BITS+2)'(out_level) + (LEVEL_BITS+2)'(reserved);
+            walk_recent  <= walk_busy;
             literal_room <= out_link_up && ring_link_up && !rewind_due && outstanding == 0
-                            && !read_accept && 32'(out_level) < 32'(OUT_DEPTH - 4);
+                            && !read_accept && 32'(out_level) < 32'(OUT_DEPTH - 4)
+                            && !(header_flags && (walk_busy || walk_recent));
             data_room    <= out_link_up && !rewind_due && outstanding < 3'd3
                             && 32'(committed) + 32'd32 <= 32'(OUT_DEPTH);
             read_request <= state == DATA_BURSTS && packet_left != 0 && data_room && !link_lost

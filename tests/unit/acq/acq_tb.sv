@@ -353,6 +353,46 @@ module acq_tb;
                        : $signed(dut.ring.accepted - dut.ring.start_position) >= $signed(dut.ring.oldest_length);
     end
 
+    // A port A write and a taken port B read of one directory address must lie at least a
+    // clk_dsp period apart, because the block RAM gives undefined read data otherwise. The
+    // reader takes a header word two clocks after the read that fetched it.
+    localparam realtime COLLISION_GUARD = 10.0;
+
+    realtime     dir_written [2048];
+    realtime     dir_taken   [2048];
+    realtime     read_time   [3];
+    logic [10:0] read_address [3];
+
+    initial
+        for (int k = 0; k < 2048; k++) begin
+            dir_written[k] = -1.0e9;
+            dir_taken[k]   = -1.0e9;
+        end
+
+    always @(posedge clk_dsp)
+        if (dut.engine_dir_write === 1'b1) begin
+            check($realtime - dir_taken[dut.dir_address_a] >= COLLISION_GUARD,
+                  $sformatf("directory word %h written %0.1f ns after the reader read it", dut.dir_address_a,
+                            $realtime - dir_taken[dut.dir_address_a]));
+            dir_written[dut.dir_address_a] = $realtime;
+        end
+
+    always @(posedge clk_mem) begin
+        for (int k = 2; k > 0; k--) begin
+            read_time[k]    = read_time[k-1];
+            read_address[k] = read_address[k-1];
+        end
+        read_time[0]    = $realtime;
+        read_address[0] = dut.dir_address_b;
+        if (dut.memory.reader.state == dut.memory.reader.HEADER_WORD && dut.memory.reader.literal_push === 1'b1) begin
+            check(read_time[2] - dir_written[read_address[2]] >= COLLISION_GUARD
+                  || dir_written[read_address[2]] - read_time[2] >= COLLISION_GUARD,
+                  $sformatf("directory word %h read %0.1f ns from a write", read_address[2],
+                            read_time[2] - dir_written[read_address[2]]));
+            dir_taken[read_address[2]] = read_time[2];
+        end
+    end
+
     // reference CRC-32 over 32-bit words, bit 0 first
     function automatic logic [31:0] crc_word(input logic [31:0] state, input logic [31:0] data);
         logic [31:0] c;
@@ -1167,6 +1207,44 @@ module acq_tb;
         check(value == 0, $sformatf("entry 127 flags %h after the walk", value));
     endtask
 
+    // The reader is held at word 1 of each header by holding its room flag low, and let go
+    // a growing time after a slice fault whose good_ts lies inside that record, so the
+    // read it takes moves across the suspect walk's write of the same word. The directory
+    // collision check above must never fire.
+    task automatic test_walk_collision();
+        logic [31:0] value;
+        logic [63:0] j;
+        integer      headers;
+        start_up();
+        host_enable = 1'b1;
+        reg_write(16'h03, 0);
+        reg_write(16'h00, 32'h1);
+        for (int step = 0; step < 40; step++) begin
+            while (arm_count <= step) @(posedge clk_dsp);
+            j = out_index + 64'(PRE) + 64'd40;
+            trigger_at(j);
+            while (!(dut.memory.reader.state == dut.memory.reader.HEADER_ADDRESS
+                     && dut.memory.reader.header_index == 4'd1)) @(posedge clk_mem);
+            force dut.memory.reader.literal_room = 1'b0;
+            @(posedge clk_dsp);
+            good_ts      <= (j + 64'(POST) - 64'd6) * 64'd8 + 64'd134;
+            fault_slices <= 4'b0001;
+            #(150.0 + 2.5 * step);
+            release dut.memory.reader.literal_room;
+            repeat (40) @(posedge clk_dsp);
+            fault_slices <= 4'b0000;
+        end
+        reg_write(16'h00, 32'h2);
+        wait_stream(40 * record_words(1'b0), 200000);
+        headers = 0;
+        for (int k = 0; k < stream_count; k++)
+            if (stream[k][31:24] == 8'h90 && stream[k][15:0] == 16'd16)
+                headers = headers + 1;
+        check(headers == 40, $sformatf("%0d headers", headers));
+        reg_read(16'h0D, value);
+        check(value == 39, $sformatf("first suspect record %0d", value));
+    endtask
+
     initial begin
         errors        = 0;
         open_errors   = 0;
@@ -1229,6 +1307,8 @@ module acq_tb;
             test_late_trigger_edge();
         else if (test_name == "dsp_reset_directory")
             test_dsp_reset_directory();
+        else if (test_name == "walk_collision")
+            test_walk_collision();
         else
             check(1'b0, {"unknown test ", test_name});
 
