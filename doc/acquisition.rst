@@ -48,7 +48,10 @@ the DSP path (``out_*``, ``flush``, ``ratio_log2``, ``overrange``, ``trig_*``,
 ``fault_slices`` and ``good_ts``) is registered twice at the manager's boundary. All of
 them are delayed by the same two clocks, so trigger, fault and flush keep their timing
 relative to the output stream. ``y_ts`` passes only the first register, because the
-engine reads it a clock ahead for the arming index. The latencies at the end of this
+engine reads it a clock ahead for the arming index. The engine also takes the record's
+ratio from the first register of ``ratio_log2``, because the cascade sets a new ratio a
+clock after its flush, and a region that waits through a ratio change takes the ratio of
+its new segment in the flush clock. The latencies at the end of this
 chapter are taken at the manager's ports and include these registers.
 
 Record engine
@@ -85,11 +88,13 @@ ready in the fourth clock of waiting. A trigger that reaches the engine in the a
 clock or in the two clocks after it is not accepted. While the stream runs, a software
 trigger or a trigger unit event with a timestamp at or after t_arm arrives later than
 that. A flush or a fault before the trigger ends this bound, and the new segment's first
-output bounds j_first instead. A trigger whose word is already gone is
-dropped and counted in LATE_TRIGGERS. With the 32-word margin a trigger may arrive up to
-POST + 64 outputs after output j_trig has been written, which is at least 640 ns
-at R = 8. A trigger that arrives after output j_first
-+ PRE + POST - 1 closes the record at once.
+output bounds j_first instead. A trigger whose word is already gone, or would be
+overwritten before its record closes, is dropped and counted in LATE_TRIGGERS. The check
+is made two clocks before the acceptance, and a record that closes at once can take up to
+three more words after it, so the check allows for three words. With the 32-word margin a
+trigger may arrive up to POST + 58 outputs after output j_trig has been written, which is
+at least 580 ns at R = 8. A trigger that arrives after output j_first + PRE + POST - 1
+closes the record at once.
 Holdoff is applied by the trigger combiner, which sees ``trig_accept`` and
 ``trig_accept_ts``. ``trig_arm`` pulses once per allocated region. The top level takes the
 arming timestamp ``trig_arm_ts`` for the combiner from ``y_ts`` delayed by two clocks, to
@@ -106,7 +111,10 @@ or 20 outputs at R = 8. Writing into the new region starts with that output, and
 the next record is therefore its region's base plus
 (floor(j_first/2) - floor(j_arm/2)) modulo S, where j_arm is the arming output. A trigger
 whose j_first is at or after j_arm is accepted even if it arrives before output j_arm,
-while the record before is still open or closing. The first such trigger is held and
+while the record before is still open or closing. The segment comparison is made two
+clocks before the acceptance, so a trigger compared up to the allocation clock of the new
+region is judged against j_arm alone, and one with j_first before j_arm is ignored even
+if the engine already waits when it would be accepted. The first such trigger is held and
 accepted as soon as the engine waits again, and later ones are ignored, as they would be
 during a record. A trigger accepted after output j_first + PRE + POST - 1 had been written
 closes its record at once and leaves no gap, so the next region starts with the first
@@ -148,6 +156,14 @@ the cut bit of STATUS set. At the fault SUSPECT_END and SUSPECT_FIRST are both s
 above the walk's first record, and SUSPECT_FIRST then follows each record that the walk
 flags. Each record takes 17 + log2(R) clocks, and the walk waits while FINISH and
 DIRECTORY write an entry.
+
+The walk writes word 1 of entries that the reader may be sending from ``clk_mem``, and a
+write and a read of one block RAM address from the two clocks give undefined read data.
+The reader therefore takes word 1 of a header only if the walk's busy flag, passed
+through a two-flop synchronizer, was low at its last two samples. The walk lowers the
+flag a clock after its last write and makes its first write at least 15 clocks after
+raising it, so the word that is taken was read at least 26 ns after a write of it and
+long before the next.
 
 The record's overrange flag is set when a converter flagged overrange on a sample with a
 timestamp from j_first·R to (j_first + V)·R - 1, where V is the valid length. The engine
@@ -383,11 +399,15 @@ new lost header. The first region after the restart has its base at ring address
 DSP reset
 ~~~~~~~~~
 
-A DSP reset clears the directory and the ring state, and records still in the SDRAM can
-no longer be reached. The write FIFO goes down, so the reader stops and asks for a ring
-restart. Words already in the readout FIFO still go out. ``clk_usb`` knows how many words
-the packet at its output still owes, and the restart fills them with zeros. The
-acceptance count restarts at 0, and the next record is sequence number 0.
+A DSP reset empties the directory and clears the ring state, and records still in the
+SDRAM can no longer be reached. Each directory entry has a flag in registers that the
+reset clears and a write of the entry sets, because clearing the block RAM would take
+2,048 clocks. The directory window reads an entry without its flag as zeros, so no closed
+entry is seen until new records are written, and the suspect walk ends at such an entry.
+The write FIFO goes down, so the reader stops and asks for a ring restart. Words already
+in the readout FIFO still go out. ``clk_usb`` knows how many words the packet at its
+output still owes, and the restart fills them with zeros. The acceptance count restarts
+at 0, and the next record is sequence number 0.
 
 Resets seen by the other domains
 --------------------------------
@@ -573,7 +593,9 @@ Verification
 command sequence, the open-row state, tRP, tRCD, tRAS, tRFC, tWR, the refresh interval,
 bus contention and the mode register. A bridge model accepts taken words after a random
 delay. Every test compares the accepted stream, packet by packet, with the records the
-testbench triggered, including the data of every word and the end packet's CRC.
+testbench triggered, including the data of every word and the end packet's CRC. In every
+test a directory write and a read of the same address that the reader takes must lie at
+least 10 ns apart.
 
 .. list-table::
    :header-rows: 1
@@ -622,6 +644,25 @@ testbench triggered, including the data of every word and the end packet's CRC.
      - after ARM, with t_arm not a multiple of R, a trigger whose j_first is one output
        short of ceil(t_arm/R) is ignored although that output was taken after arming, and
        one at exactly that output is accepted
+   * - ``ratio_while_armed``
+     - a ratio change from R = 8 to R = 32 while the engine waits, with the new ratio a
+       clock after the flush as the cascade gives it: the record carries L = 5 and
+       j_first = floor(t/32) - PRE
+   * - ``trigger_before_rearm``
+     - a trigger with j_first 9 outputs before the next arming output, reaching the
+       engine in each of six clocks from the end of the close to the second clock of
+       waiting, is ignored, and the next trigger makes an exact record
+   * - ``late_trigger_edge``
+     - with PRE = POST = 64, triggers that arrive 117 to 136 outputs after their own
+       output: each is either taken with exact data and closed at once, or dropped and
+       counted in LATE_TRIGGERS, and both happen
+   * - ``dsp_reset_directory``
+     - a record closed in entry 127 before a DSP reset: the entry reads as zeros in the
+       window after the reset, and a fault in the second record after it marks record 0
+       and ends the walk at entry 127
+   * - ``walk_collision``
+     - the reader held at word 1 of each of 40 headers and let go 150 to 247.5 ns after a
+       slice fault whose walk marks that record
 
 ``make acq-mutant`` plants six bugs in copies of the RTL: the acceptance counted at the
 hand-off and returns kept while a rewind is due, on each of which ``usb_reset`` must fail,

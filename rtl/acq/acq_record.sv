@@ -16,6 +16,7 @@ module acq_record #(
     input  logic                  next_index_low,
     input  logic                  flush,
     input  logic [3:0]            ratio_log2,
+    input  logic [3:0]            next_ratio_log2,
     input  logic [63:0]           next_stream_ts,
     input  logic                  overrange,
     input  logic [19:0]           overrange_ts,
@@ -71,6 +72,7 @@ module acq_record #(
     output logic [DIR_LOG2+3:0]   dir_address,
     output logic [31:0]           dir_wdata,
     input  logic [31:0]           dir_rdata,
+    input  logic                  dir_filled,
 
     // SDRAM write stream for its stage CRC
     output logic                  crc_mem_valid,
@@ -92,6 +94,11 @@ module acq_record #(
     localparam logic [1:0] TOKEN_DATA    = 2'd0;
     localparam logic [1:0] TOKEN_ADDRESS = 2'd1;
     localparam logic [1:0] TOKEN_CLOSE   = 2'd2;
+
+    // Words that can still enter the region after the late check of a trigger that closes
+    // its record at once. Up to five outputs arrive between the check and the close, and
+    // with the half word of an even last output they fill at most three words.
+    localparam int LATE_WORDS = 3;
 
     // Reach of output j in captured samples beyond j*R, for the valid length rule.
     // D_R + 3 = (2*HBA_N - 1) + (2*HBB_N - 1)*(R/2 - 2) + (2*HBC_N - 1)*R/2 + 3, folded
@@ -334,6 +341,8 @@ module acq_record #(
     logic        trigger_beyond;
     logic        trigger_late;
     logic        trigger_drop;
+    logic        compare_in_pre;
+    logic [RING_LOG2:0] late_limit;
     logic [31:0] post_span;
     logic        shift_good;
     logic [63:0] shift_out;
@@ -364,6 +373,8 @@ module acq_record #(
             trigger_first_held <= '0;
             trigger_last_held  <= '0;
             post_span          <= '0;
+            compare_in_pre     <= 1'b0;
+            late_limit         <= '0;
         end else begin
             post_span        <= post_length - 32'd1;
             trigger_valid[0] <= trig_valid && !trigger_drop && !shift_good;
@@ -391,7 +402,13 @@ module acq_record #(
             trigger_ahead      <= last_word < trigger_first[63:1];
             trigger_first_held <= trigger_first;
             trigger_last_held  <= trigger_last;
-            trigger_late       <= any_written && !trigger_ahead && trigger_behind >= 64'(region_size);
+
+            // Only a comparison made in PRE saw the segment and the words of the region
+            // that takes the trigger. One made before it saw the closed record's, so the
+            // next region's re-arm rule is applied instead and the trigger is never late.
+            compare_in_pre <= state == PRE;
+            late_limit     <= region_size - (RING_LOG2+1)'(LATE_WORDS);
+            trigger_late   <= compare_in_pre && any_written && !trigger_ahead && trigger_behind >= 64'(late_limit);
         end
     end
 
@@ -405,7 +422,7 @@ module acq_record #(
     always_ff @(posedge clk) begin
         accepted_first      <= trigger_first_held;
         accepted_last       <= trigger_last_held;
-        accepted_in_segment <= trigger_in_segment;
+        accepted_in_segment <= compare_in_pre ? trigger_in_segment : rearm_known && trigger_beyond;
         accepted_beyond     <= trigger_beyond;
     end
 
@@ -591,6 +608,7 @@ module acq_record #(
     logic [31:0] walk_seq;
     logic [1:0]  walk_step;
     logic [31:0] walk_flags;
+    logic        walk_filled;
     logic [63:0] walk_first;
     logic [63:0] walk_good;
     logic [63:0] walk_last;
@@ -835,6 +853,7 @@ module acq_record #(
             walk_seq        <= '0;
             walk_step       <= '0;
             walk_flags      <= '0;
+            walk_filled     <= 1'b0;
             walk_first      <= '0;
             walk_good       <= '0;
             walk_last       <= '0;
@@ -892,7 +911,10 @@ module acq_record #(
                         walk_state <= WALK_CHECK;
                     WALK_CHECK: begin
                         case (walk_step)
-                            2'd0: walk_flags <= dir_rdata;
+                            2'd0: begin
+                                walk_flags  <= dir_rdata;
+                                walk_filled <= dir_filled;
+                            end
                             2'd1: walk_first[31:0] <= dir_rdata;
                             2'd2: walk_first[63:32] <= dir_rdata;
                             default: begin
@@ -906,9 +928,10 @@ module acq_record #(
                         else
                             walk_state <= WALK_SUM;
                     end
-                    // walk_first already holds j_first - 1, so this sum is the last output
+                    // walk_first already holds j_first - 1, so this sum is the last output. An
+                    // entry not written since the DSP reset ends the walk.
                     WALK_SUM: begin
-                        walk_written <= walk_length != 0;
+                        walk_written <= walk_filled && walk_length != 0;
                         walk_last    <= walk_first + 64'(walk_length);
                         walk_reach   <= reach(walk_flags[11:8]);
                         walk_shifts  <= walk_flags[11:8];
@@ -1051,7 +1074,7 @@ module acq_record #(
                     flag_lost       <= 1'b0;
                     flag_truncated  <= 1'b0;
                     flag_slices     <= '0;
-                    record_ratio    <= ratio_log2;
+                    record_ratio    <= next_ratio_log2;
                     tag_latest_valid <= 1'b0;
                     overrange_before <= 1'b0;
                     overrange_found  <= 1'b0;
@@ -1080,14 +1103,16 @@ module acq_record #(
                         alloc_rollback <= 1'b1;
                         state          <= IDLE;
                     end else if (fault_event || flush) begin
-                        // the pre-trigger content of the old segment is dropped
+                        // The pre-trigger content of the old segment is dropped. The cascade
+                        // takes the new ratio a clock after its flush, so the ratio comes from
+                        // the port register a clock ahead.
                         segment_started <= 1'b0;
                         pending_valid   <= 1'b0;
                         any_written     <= 1'b0;
                         write_offset    <= '0;
                         offset_last     <= region_one;
                         address_due     <= 1'b1;
-                        record_ratio    <= ratio_log2;
+                        record_ratio    <= next_ratio_log2;
                         tag_latest_valid <= 1'b0;
                     end else if (held_valid) begin
                         trig_accept      <= 1'b1;

@@ -51,6 +51,10 @@ module acq_tb;
 
     assign y_ts = (out_index + 64'd13) * 64'd8 + 64'd5;
 
+    // the cascade takes a new ratio a clock after its flush
+    logic        flush;
+    logic [3:0]  ratio_log2;
+
     logic        trig_valid;
     logic [63:0] trig_ts;
     logic [3:0]  fault_slices;
@@ -113,8 +117,8 @@ module acq_tb;
         .out_valid           (out_valid),
         .out_data            (out_data),
         .out_index           (out_index),
-        .flush               (1'b0),
-        .ratio_log2          (4'd3),
+        .flush               (flush),
+        .ratio_log2          (ratio_log2),
         .overrange           (1'b0),
         .overrange_ts        (20'd0),
         .y_ts                (y_ts),
@@ -347,6 +351,46 @@ module acq_tb;
         // inside a restart pad the position lies behind the record's start
         done_before  = dut.rst_ring ? 1'b0
                        : $signed(dut.ring.accepted - dut.ring.start_position) >= $signed(dut.ring.oldest_length);
+    end
+
+    // A port A write and a taken port B read of one directory address must lie at least a
+    // clk_dsp period apart, because the block RAM gives undefined read data otherwise. The
+    // reader takes a header word two clocks after the read that fetched it.
+    localparam realtime COLLISION_GUARD = 10.0;
+
+    realtime     dir_written [2048];
+    realtime     dir_taken   [2048];
+    realtime     read_time   [3];
+    logic [10:0] read_address [3];
+
+    initial
+        for (int k = 0; k < 2048; k++) begin
+            dir_written[k] = -1.0e9;
+            dir_taken[k]   = -1.0e9;
+        end
+
+    always @(posedge clk_dsp)
+        if (dut.engine_dir_write === 1'b1) begin
+            check($realtime - dir_taken[dut.dir_address_a] >= COLLISION_GUARD,
+                  $sformatf("directory word %h written %0.1f ns after the reader read it", dut.dir_address_a,
+                            $realtime - dir_taken[dut.dir_address_a]));
+            dir_written[dut.dir_address_a] = $realtime;
+        end
+
+    always @(posedge clk_mem) begin
+        for (int k = 2; k > 0; k--) begin
+            read_time[k]    = read_time[k-1];
+            read_address[k] = read_address[k-1];
+        end
+        read_time[0]    = $realtime;
+        read_address[0] = dut.dir_address_b;
+        if (dut.memory.reader.state == dut.memory.reader.HEADER_WORD && dut.memory.reader.literal_push === 1'b1) begin
+            check(read_time[2] - dir_written[read_address[2]] >= COLLISION_GUARD
+                  || dir_written[read_address[2]] - read_time[2] >= COLLISION_GUARD,
+                  $sformatf("directory word %h read %0.1f ns from a write", read_address[2],
+                            read_time[2] - dir_written[read_address[2]]));
+            dir_taken[read_address[2]] = read_time[2];
+        end
     end
 
     // reference CRC-32 over 32-bit words, bit 0 first
@@ -995,6 +1039,212 @@ module acq_tb;
         check_stream(1);
     endtask
 
+    // A ratio change while the engine waits for its trigger. The cascade flushes and takes
+    // R = 32 a clock later, and the record taken after it carries L = 5.
+    task automatic test_ratio_while_armed();
+        logic [31:0] value;
+        logic [63:0] j;
+        start_up();
+        host_enable = 1'b1;
+        reg_write(16'h03, 1);
+        reg_write(16'h00, 32'h1);
+        while (arm_count == 0) @(posedge clk_dsp);
+        repeat (40) @(posedge clk_dsp);
+        flush <= 1'b1;
+        @(posedge clk_dsp);
+        flush      <= 1'b0;
+        ratio_log2 <= 4'd5;
+        repeat (PRE + 40) @(posedge clk_dsp);
+        j = out_index + 64'd20;
+        trig_valid <= 1'b1;
+        trig_ts    <= j * 64'd32 + 64'd7;
+        @(posedge clk_dsp);
+        trig_valid <= 1'b0;
+        value = 0;
+        while (value != 1) begin
+            repeat (20) @(posedge clk_dsp);
+            reg_read(16'h05, value);
+        end
+        dir_read(0, 1, value);
+        check(value[0] && value[11:8] == 4'd5, $sformatf("record flags %h after the ratio change", value));
+        dir_read(0, 4, value);
+        check(value == 32'(j - 64'(PRE)), $sformatf("record j_first %0d, want %0d", value, j - 64'(PRE)));
+    endtask
+
+    // A trigger whose j_first lies 9 outputs before the next arming output, sent so that it
+    // reaches the engine at each clock from the end of the close to the first waiting
+    // clocks. It is ignored every time, and the record after it takes the next trigger.
+    task automatic test_trigger_before_rearm();
+        logic [31:0] value;
+        logic [63:0] j;
+        start_up();
+        host_enable = 1'b1;
+        reg_write(16'h03, 0);
+        reg_write(16'h00, 32'h1);
+        for (int step = 0; step < 6; step++) begin
+            take_record(1'b0);
+            while (!(dut.record.state == dut.record.DIRECTORY && dut.record.dir_word == 4'(8 + step)))
+                @(posedge clk_dsp);
+            j = dut.record.rearm_output - 64'd9 + 64'(PRE);
+            trig_valid <= 1'b1;
+            trig_ts    <= j * 64'd8 + 64'd3;
+            @(posedge clk_dsp);
+            trig_valid <= 1'b0;
+            repeat (30) @(posedge clk_dsp);
+            check(dut.record.state == dut.record.PRE,
+                  $sformatf("step %0d: trigger with j_first %0d before the arming output taken", step, j - 64'(PRE)));
+        end
+        reg_write(16'h00, 32'h2);
+        wait_stream(6 * record_words(1'b0), 40000);
+        check_stream(6);
+        reg_read(16'h0C, value);
+        check(value == 0, $sformatf("%0d late triggers", value));
+    endtask
+
+    // Triggers that arrive k outputs after their own output, with k swept across the edge
+    // of the pre-trigger region. Each one either makes an exact record, closed at once, or
+    // is dropped and counted in LATE_TRIGGERS.
+    task automatic test_late_trigger_edge();
+        logic [31:0] value;
+        logic [63:0] j;
+        integer      arms;
+        integer      late;
+        late = 0;
+        start_up();
+        host_enable = 1'b1;
+        reg_write(16'h03, 1);
+        for (int k = 116; k < 136; k++) begin
+            arms = arm_count;
+            reg_write(16'h00, 32'h1);
+            while (arm_count == arms) @(posedge clk_dsp);
+            repeat (300) @(posedge clk_dsp);
+            // an even j_first, so the record's last word holds two outputs
+            if (out_index[0] != 1'(k))
+                @(posedge clk_dsp);
+            j = out_index - 64'(k);
+            trig_valid <= 1'b1;
+            trig_ts    <= j * 64'd8 + 64'd3;
+            @(posedge clk_dsp);
+            trig_valid <= 1'b0;
+            repeat (30) @(posedge clk_dsp);
+            if (dut.record.state == dut.record.PRE) begin
+                late = late + 1;
+                reg_read(16'h0C, value);
+                check(value == 32'(late), $sformatf("k = %0d: dropped trigger not counted late", k));
+                reg_write(16'h00, 32'h2);
+            end else begin
+                expect_trigger[expect_count] = j * 64'd8 + 64'd3;
+                expect_lost[expect_count]    = 1'b0;
+                expect_short[expect_count]   = 1'b0;
+                expect_padded[expect_count]  = 0;
+                expect_count = expect_count + 1;
+            end
+            while (dut.record.state != dut.record.IDLE) @(posedge clk_dsp);
+        end
+        check(late > 0 && expect_count > 0, $sformatf("%0d taken and %0d late", expect_count, late));
+        wait_stream(expect_count * record_words(1'b0), 40000);
+        check_stream(expect_count);
+    endtask
+
+    // A record that closed before a DSP reset leaves nothing in the directory window, and
+    // a suspect walk after the reset ends at the entry that it left.
+    task automatic test_dsp_reset_directory();
+        logic [31:0] value;
+        logic [63:0] last_first;
+        start_up();
+        host_enable = 1'b1;
+        repeat (2000) @(posedge clk_dsp);
+        // the record takes entry 127, as after 127 records
+        dut.record.seq = 32'd127;
+        reg_write(16'h03, 1);
+        reg_write(16'h00, 32'h1);
+        take_record(1'b0);
+        value = 0;
+        while (value != 1) begin
+            repeat (20) @(posedge clk_dsp);
+            reg_read(16'h05, value);
+        end
+        dir_read(127, 1, value);
+        check(value[0], $sformatf("entry 127 flags %h before the reset", value));
+        @(posedge clk_dsp);
+        rst_dsp = 1'b1;
+        repeat (4) @(posedge clk_dsp);
+        rst_dsp = 1'b0;
+        for (int w = 0; w < 16; w++) begin
+            dir_read(127, w, value);
+            check(value == 0, $sformatf("entry 127 word %0d is %h after the reset", w, value));
+        end
+
+        // record 0 and a fault in record 1 with good_ts inside record 0
+        arm_count    = 0;
+        taken_count  = 0;
+        expect_count = 0;
+        value = 0;
+        while (!value[6]) begin
+            repeat (20) @(posedge clk_dsp);
+            reg_read(16'h04, value);
+        end
+        reg_write(16'h01, PRE);
+        reg_write(16'h02, POST);
+        reg_write(16'h03, 2);
+        reg_write(16'h00, 32'h1);
+        take_record(1'b0);
+        last_first = (expect_trigger[0] >> 3) - 64'(PRE) + 64'(PRE + POST - 1);
+        while (arm_count < 2) @(posedge clk_dsp);
+        trigger_at(last_first + 64'd33 + 64'(PRE) + 64'd6);
+        repeat (20) @(posedge clk_dsp);
+        good_ts      <= (last_first - 64'd5) * 64'd8 + 64'd134;
+        fault_slices <= 4'b0100;
+        repeat (200) @(posedge clk_dsp);
+        fault_slices <= 4'b0000;
+        reg_read(16'h0D, value);
+        check(value == 0, $sformatf("first suspect record %0d", value));
+        reg_read(16'h0E, value);
+        check(value == 1, $sformatf("end of the suspect records %0d", value));
+        dir_read(0, 1, value);
+        check(value[2], $sformatf("record 0 not suspect, flags %h", value));
+        dir_read(127, 1, value);
+        check(value == 0, $sformatf("entry 127 flags %h after the walk", value));
+    endtask
+
+    // The reader is held at word 1 of each header by holding its room flag low, and let go
+    // a growing time after a slice fault whose good_ts lies inside that record, so the
+    // read it takes moves across the suspect walk's write of the same word. The directory
+    // collision check above must never fire.
+    task automatic test_walk_collision();
+        logic [31:0] value;
+        logic [63:0] j;
+        integer      headers;
+        start_up();
+        host_enable = 1'b1;
+        reg_write(16'h03, 0);
+        reg_write(16'h00, 32'h1);
+        for (int step = 0; step < 40; step++) begin
+            while (arm_count <= step) @(posedge clk_dsp);
+            j = out_index + 64'(PRE) + 64'd40;
+            trigger_at(j);
+            while (!(dut.memory.reader.state == dut.memory.reader.HEADER_ADDRESS
+                     && dut.memory.reader.header_index == 4'd1)) @(posedge clk_mem);
+            force dut.memory.reader.literal_room = 1'b0;
+            @(posedge clk_dsp);
+            good_ts      <= (j + 64'(POST) - 64'd6) * 64'd8 + 64'd134;
+            fault_slices <= 4'b0001;
+            #(150.0 + 2.5 * step);
+            release dut.memory.reader.literal_room;
+            repeat (40) @(posedge clk_dsp);
+            fault_slices <= 4'b0000;
+        end
+        reg_write(16'h00, 32'h2);
+        wait_stream(40 * record_words(1'b0), 200000);
+        headers = 0;
+        for (int k = 0; k < stream_count; k++)
+            if (stream[k][31:24] == 8'h90 && stream[k][15:0] == 16'd16)
+                headers = headers + 1;
+        check(headers == 40, $sformatf("%0d headers", headers));
+        reg_read(16'h0D, value);
+        check(value == 39, $sformatf("first suspect record %0d", value));
+    endtask
+
     initial begin
         errors        = 0;
         open_errors   = 0;
@@ -1007,6 +1257,8 @@ module acq_tb;
         host_enable   = 1'b0;
         ready_percent = 90;
         out_enable    = 1'b1;
+        flush         = 1'b0;
+        ratio_log2    = 4'd3;
         trig_valid    = 1'b0;
         trig_ts       = '0;
         fault_slices  = '0;
@@ -1047,6 +1299,16 @@ module acq_tb;
             test_stop_before_trigger();
         else if (test_name == "stop_after_trigger")
             test_stop_after_trigger();
+        else if (test_name == "ratio_while_armed")
+            test_ratio_while_armed();
+        else if (test_name == "trigger_before_rearm")
+            test_trigger_before_rearm();
+        else if (test_name == "late_trigger_edge")
+            test_late_trigger_edge();
+        else if (test_name == "dsp_reset_directory")
+            test_dsp_reset_directory();
+        else if (test_name == "walk_collision")
+            test_walk_collision();
         else
             check(1'b0, {"unknown test ", test_name});
 
