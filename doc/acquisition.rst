@@ -67,7 +67,10 @@ is allocated only if S words are free and a directory entry is free. Otherwise
 acquisition stops and the ring-full flag is set. S is held in a register for a clock
 before it is compared with the free space, so a PRE or POST write reaches an allocation a
 clock after the register changes. The ring advances its allocation pointer by the region
-size that was granted, which is the size that was compared.
+size that was granted, which is the size that was compared. The free-entry comparison
+counts the entry of a closing record from the clock before its sequence number steps, so
+the allocation that follows the close sees that entry taken. An ARM in the clock after a
+STOP waits a clock, so the free space includes the region that the STOP returned.
 
 The engine pairs outputs j and j+1 (j even) into one word as they arrive and writes the
 words circularly into the region, so the region always holds the newest S words since

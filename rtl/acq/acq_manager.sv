@@ -104,6 +104,7 @@ module acq_manager #(
     logic [RING_LOG2:0]   close_end;
     logic [31:0]          close_words;
     logic [31:0]          next_seq;
+    logic                 seq_step;
     logic                 engine_quiet;
     logic                 token_push;
     logic [33:0]          token_data;
@@ -283,6 +284,7 @@ module acq_manager #(
         .close_end           (close_end),
         .close_words         (close_words),
         .next_seq            (next_seq),
+        .seq_step            (seq_step),
         .engine_quiet        (engine_quiet),
         .token_push          (token_push),
         .token_data          (token_data),
@@ -384,6 +386,7 @@ module acq_manager #(
         .close_end         (close_end),
         .close_words       (close_words),
         .next_seq          (next_seq),
+        .seq_step          (seq_step),
         .engine_quiet      (engine_quiet),
         .ring_up           (ring_up),
         .ring_up_next      (ring_up_next),

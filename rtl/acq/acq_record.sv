@@ -58,6 +58,7 @@ module acq_record #(
     output logic [RING_LOG2:0]    close_end,
     output logic [31:0]           close_words,
     output logic [31:0]           next_seq,
+    output logic                  seq_step,
     output logic                  engine_quiet,
 
     // write fifo, token is {kind, data}
@@ -552,7 +553,7 @@ module acq_record #(
             arm_output <= '0;
         end else begin
             // high in the ALLOCATE clock after ARM
-            arm_start <= state == IDLE && arm_request && !stop_event && ring_up;
+            arm_start <= state == IDLE && arm_request && !stop_event && ring_up && !alloc_rollback;
             arm_step  <= {arm_step[1:0], arm_start};
             if (arm_start)
                 arm_round <= |(next_stream_ts[14:0] & ~(15'h7FFF << ratio_log2));
@@ -713,6 +714,13 @@ module acq_record #(
     assign alloc_size       = region_size;
     assign next_size        = wanted_size;
     assign rollback_pointer = region_pointer;
+
+    // the sequence number steps at the end of the next clock
+    always_ff @(posedge clk or posedge rst)
+        if (rst)
+            seq_step <= 1'b0;
+        else
+            seq_step <= state == DIRECTORY && dir_word == 4'd14;
 
     // emitted words are registered before they are staged
     logic                 emitted;
@@ -1020,11 +1028,13 @@ module acq_record #(
             end
 
             case (state)
+                // The ring takes back a dropped region in the clock after, so an ARM then
+                // waits a clock for the free space that includes it.
                 IDLE: begin
                     gap_hold    <= 1'b0;
                     rearm_known <= 1'b0;
                     held_valid  <= 1'b0;
-                    if (arm_request && !stop_event && ring_up) begin
+                    if (arm_request && !stop_event && ring_up && !alloc_rollback) begin
                         arm_request   <= 1'b0;
                         armed         <= 1'b1;
                         records_taken <= '0;

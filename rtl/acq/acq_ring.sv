@@ -15,6 +15,7 @@ module acq_ring #(
     input  logic [RING_LOG2:0] close_end,
     input  logic [31:0]        close_words,
     input  logic [31:0]        next_seq,
+    input  logic               seq_step,
     input  logic               engine_quiet,
     output logic               ring_up,
     output logic               ring_up_next,
@@ -152,6 +153,8 @@ module acq_ring #(
     // The oldest record's figures are registered, so after each release the next
     // comparison waits five clocks for them. The offset is compared with the length in
     // the same clock as it is formed, which keeps the count to release at 3 clocks.
+    // The engine reads the free slot in the clock after its sequence number steps, so
+    // the step is taken into the comparison a clock ahead.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             oldest_open   <= 1'b0;
@@ -178,7 +181,8 @@ module acq_ring #(
             oldest_done    <= !position_offset[31] && position_offset >= oldest_length;
             oldest_padding <= position_offset[31];
             space_fits    <= ((released - alloc) ^ (RING_LOG2+1)'(1 << RING_LOG2)) >= next_size;
-            slot_free     <= (next_seq - oldest_seq) >> DIR_LOG2 == 0;
+            slot_free     <= (next_seq - oldest_seq) >> DIR_LOG2 == 0
+                             && !(seq_step && (next_seq - oldest_seq) == 32'(SLOTS - 1));
         end
     end
 

@@ -319,6 +319,7 @@ module acq_tb;
     logic [3:0]  fault_before;
     logic [63:0] good_before;
     logic        fits_before;
+    logic [RING_LOG2:0] free_before;
     logic        done_before;
 
     always @(posedge clk_dsp) begin
@@ -342,8 +343,9 @@ module acq_tb;
         // the length is unknown in simulation until the first entry of its slot is written
         if (!dut.rst_ring && !$isunknown(done_before))
             check(dut.ring.oldest_done == done_before, "ring release comparison");
-        fits_before  = dut.rst_ring ? 1'b0
-                       : ((dut.ring.released - dut.ring.alloc) ^ 26'h2000000) >= dut.record.wanted_size;
+        free_before  = dut.ring.released - dut.ring.alloc;
+        free_before  = free_before ^ (RING_LOG2+1)'(1 << RING_LOG2);
+        fits_before  = dut.rst_ring ? 1'b0 : {1'b0, free_before} >= dut.record.next_size;
         // inside a restart pad the position lies behind the record's start
         done_before  = dut.rst_ring ? 1'b0
                        : $signed(dut.ring.accepted - dut.ring.start_position) >= $signed(dut.ring.oldest_length);
@@ -995,6 +997,64 @@ module acq_tb;
         check_stream(1);
     endtask
 
+    // Records until the directory is full, none read. The 129th record must not take
+    // entry 0 while record 0 is unread.
+    task automatic test_directory_full();
+        logic [31:0] value;
+        logic [63:0] first_trigger;
+        logic [63:0] j;
+        integer      taken;
+        start_up();
+        host_enable = 1'b0;
+        reg_write(16'h03, 0);
+        reg_write(16'h00, 32'h1);
+        taken = 0;
+        while (taken < 140) begin
+            while (arm_count <= taken && !dut.record.ring_full) @(posedge clk_dsp);
+            if (dut.record.ring_full)
+                break;
+            j = out_index + 64'(PRE) + 64'd40;
+            if (taken == 0)
+                first_trigger = j * 64'd8 + 64'd3;
+            trigger_at(j);
+            taken = taken + 1;
+        end
+        repeat (200) @(posedge clk_dsp);
+        reg_read(16'h04, value);
+        check(value[3] && !value[0], $sformatf("status %h after the directory filled", value));
+        reg_read(16'h05, value);
+        check(value == 128, $sformatf("%0d records taken", value));
+        dir_read(0, 0, value);
+        check(value == 0, $sformatf("entry 0 holds sequence %0d", value));
+        dir_read(0, 2, value);
+        check(value == first_trigger[31:0], $sformatf("entry 0 trigger time %h", value));
+        host_enable = 1'b1;
+        wait_until(17);
+        check(stream[1] == 0 && {stream[4], stream[3]} == first_trigger,
+              $sformatf("first record sent is sequence %0d", stream[1]));
+    endtask
+
+    // A second ARM while waiting, then STOP. The region that STOP returns is free again
+    // for the allocation that follows at once.
+    task automatic test_arm_after_stop();
+        logic [31:0] value;
+        start_up();
+        host_enable = 1'b1;
+        reg_write(16'h01, 8192);
+        reg_write(16'h02, 8192);
+        reg_write(16'h03, 1);
+        reg_write(16'h00, 32'h1);
+        while (arm_count == 0) @(posedge clk_dsp);
+        repeat (20) @(posedge clk_dsp);
+        reg_write(16'h00, 32'h1);
+        reg_write(16'h00, 32'h2);
+        repeat (20) @(posedge clk_dsp);
+        reg_read(16'h04, value);
+        check(value[0] && !value[3], $sformatf("status %h after the stop and the pending arm", value));
+        check(arm_count == 2, $sformatf("%0d regions armed", arm_count));
+        reg_write(16'h00, 32'h2);
+    endtask
+
     initial begin
         errors        = 0;
         open_errors   = 0;
@@ -1047,6 +1107,10 @@ module acq_tb;
             test_stop_before_trigger();
         else if (test_name == "stop_after_trigger")
             test_stop_after_trigger();
+        else if (test_name == "directory_full")
+            test_directory_full();
+        else if (test_name == "arm_after_stop")
+            test_arm_after_stop();
         else
             check(1'b0, {"unknown test ", test_name});
 
