@@ -64,13 +64,19 @@ NUM_RECORDS is 0. For each record it allocates a region of
 at the ring's allocation pointer. The extra word holds the half of a first word when
 j_first is odd. The 32 words are the trigger latency margin described below. The region
 is allocated only if S words are free and a directory entry is free. Otherwise
-acquisition stops and the ring-full flag is set. S is held in a register for a clock
+acquisition stops and the ring-full flag is set. S is formed from all 32 bits of PRE and
+POST, so a region larger than the ring never fits. S is held in a register for a clock
 before it is compared with the free space, so a PRE or POST write reaches an allocation a
 clock after the register changes. The ring advances its allocation pointer by the region
-size that was granted, which is the size that was compared. The free-entry comparison
-counts the entry of a closing record from the clock before its sequence number steps, so
-the allocation that follows the close sees that entry taken. An ARM in the clock after a
-STOP waits a clock, so the free space includes the region that the STOP returned.
+size that was granted, which is the size that was compared. PRE and POST are held beside
+S, and a record keeps the pair that its allocation took for j_first, its last output,
+entry words 6 and 8 and the next arming output, so a write while the engine waits reaches
+the next region only. A trigger already held for the next region was formed with the
+pair of the record before, and it is dropped when the next allocation takes another pair.
+The free-entry comparison counts the entry of a closing record from the clock before its
+sequence number steps, so the allocation that follows the close sees that entry taken.
+An ARM in the clock after a STOP waits a clock, so the free space includes the region
+that the STOP returned.
 
 The engine pairs outputs j and j+1 (j even) into one word as they arrive and writes the
 words circularly into the region, so the region always holds the newest S words since

@@ -97,7 +97,7 @@ module acq_manager #(
     logic [31:0]          lost_boundary;
     logic                 alloc_take;
     logic [RING_LOG2:0]   alloc_size;
-    logic [RING_LOG2:0]   next_size;
+    logic [RING_LOG2+1:0] next_size;
     logic                 alloc_rollback;
     logic [RING_LOG2:0]   rollback_pointer;
     logic                 close_valid;

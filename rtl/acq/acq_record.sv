@@ -51,7 +51,7 @@ module acq_record #(
     input  logic                  slot_free,
     output logic                  alloc_take,
     output logic [RING_LOG2:0]    alloc_size,
-    output logic [RING_LOG2:0]    next_size,
+    output logic [RING_LOG2+1:0]  next_size,
     output logic                  alloc_rollback,
     output logic [RING_LOG2:0]    rollback_pointer,
     output logic                  close_valid,
@@ -208,20 +208,41 @@ module acq_record #(
 
     // region of both halves in words, one word for an odd j_first and the trigger margin
     // The ring compares the size with its free space in its own clock, so the size that
-    // an allocation takes is held a clock as well. Size and comparison then always come
-    // from the same register value, even in the clock after PRE or POST is written.
-    logic [RING_LOG2:0] wanted_size;
-    logic [RING_LOG2:0] wanted_held;
-    logic [31:0]        record_length;
-    logic               limit_reached;
+    // an allocation takes is held a clock as well, and PRE and POST beside it. The record
+    // takes size, comparison and lengths from one register value, even in the clock after
+    // PRE or POST is written. A size beyond the ring keeps its top bit set, so it never fits.
+    logic [RING_LOG2+1:0] wanted_size;
+    logic                 wanted_over;
+    logic [RING_LOG2+1:0] wanted_held;
+    logic [31:0]          pre_sampled;
+    logic [31:0]          post_sampled;
+    logic [31:0]          pre_held;
+    logic [31:0]          post_held;
+    logic [31:0]          span_held;
+    logic [31:0]          length_held;
+    logic                 lengths_changed;
+    logic [31:0]          record_pre;
+    logic [31:0]          record_post;
+    logic [31:0]          record_span;
+    logic [31:0]          record_length;
+    logic                 limit_reached;
 
     always_ff @(posedge clk) begin
-        wanted_size   <= (RING_LOG2+1)'(pre_length[RING_LOG2+1:1]) + (RING_LOG2+1)'(post_length[RING_LOG2+1:1])
-                         + (RING_LOG2+1)'(1 + MARGIN_WORDS);
-        wanted_held   <= wanted_size;
-        record_length <= pre_length + post_length;
-        limit_reached <= record_limit != 0 && records_taken + 32'd1 >= record_limit;
+        wanted_size     <= (RING_LOG2+2)'(pre_length[RING_LOG2+1:1]) + (RING_LOG2+2)'(post_length[RING_LOG2+1:1])
+                           + (RING_LOG2+2)'(1 + MARGIN_WORDS);
+        wanted_over     <= pre_length[31:RING_LOG2+2] != 0 || post_length[31:RING_LOG2+2] != 0;
+        pre_sampled     <= pre_length;
+        post_sampled    <= post_length;
+        wanted_held     <= next_size;
+        pre_held        <= pre_sampled;
+        post_held       <= post_sampled;
+        span_held       <= post_sampled - 32'd1;
+        length_held     <= pre_sampled + post_sampled;
+        lengths_changed <= pre_sampled != record_pre || post_sampled != record_post;
+        limit_reached   <= record_limit != 0 && records_taken + 32'd1 >= record_limit;
     end
+
+    assign next_size = {wanted_size[RING_LOG2+1] | wanted_over, wanted_size[RING_LOG2:0]};
 
     logic        fault_event;
     logic        stop_event;
@@ -335,7 +356,6 @@ module acq_record #(
     logic        trigger_beyond;
     logic        trigger_late;
     logic        trigger_drop;
-    logic [31:0] post_span;
     logic        shift_good;
     logic [63:0] shift_out;
     logic        arm_start;
@@ -344,8 +364,10 @@ module acq_record #(
     logic [63:0] arm_output;
 
     // Triggers also run through the pipeline while a record closes, so that one for the
-    // next record can be held until the engine waits again.
-    assign trigger_drop = fault_event || flush || state == IDLE || state == FAULT || state == DOWN;
+    // next record can be held until the engine waits again. Those formed with the lengths
+    // of the record before are dropped when the next region takes other lengths.
+    assign trigger_drop = fault_event || flush || state == IDLE || state == FAULT || state == DOWN
+                          || (state == ALLOCATE && lengths_changed);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -364,9 +386,7 @@ module acq_record #(
             trigger_ahead      <= 1'b0;
             trigger_first_held <= '0;
             trigger_last_held  <= '0;
-            post_span          <= '0;
         end else begin
-            post_span        <= post_length - 32'd1;
             trigger_valid[0] <= trig_valid && !trigger_drop && !shift_good;
             trigger_valid[1] <= trigger_valid[0] && !trigger_drop;
             trigger_valid[2] <= trigger_valid[1] && !trigger_drop;
@@ -381,8 +401,8 @@ module acq_record #(
             trigger_from[3]  <= trigger_from[2];
 
             trigger_output <= shift_out;
-            trigger_first  <= trigger_output - 64'(pre_length);
-            trigger_last   <= trigger_output + 64'(post_span);
+            trigger_first  <= trigger_output - 64'(record_pre);
+            trigger_last   <= trigger_output + 64'(record_span);
 
             trigger_in_segment <= segment_started ? $signed(trigger_first - segment_first) >= 0
                                                     && (!arm_bound || (arm_ready && $signed(trigger_first - arm_output) >= 0))
@@ -668,7 +688,7 @@ module acq_record #(
             4'd3:  entry_next = trigger_time[63:32];
             4'd4:  entry_next = first_output[31:0];
             4'd5:  entry_next = first_output[63:32];
-            4'd6:  entry_next = pre_length;
+            4'd6:  entry_next = record_pre;
             4'd7:  entry_next = valid_length;
             4'd8:  entry_next = record_length;
             4'd9:  entry_next = 32'(start_address);
@@ -712,7 +732,6 @@ module acq_record #(
     assign engine_quiet = (state == IDLE || state == DOWN) && stage_count == 0;
 
     assign alloc_size       = region_size;
-    assign next_size        = wanted_size;
     assign rollback_pointer = region_pointer;
 
     // the sequence number steps at the end of the next clock
@@ -794,6 +813,10 @@ module acq_record #(
             seq             <= '0;
             region_pointer  <= '0;
             region_size     <= '0;
+            record_pre      <= '0;
+            record_post     <= '0;
+            record_span     <= '0;
+            record_length   <= '0;
             write_offset    <= '0;
             offset_last     <= 1'b0;
             region_one      <= 1'b0;
@@ -990,6 +1013,9 @@ module acq_record #(
                 held_last  <= accepted_last;
                 held_from  <= trigger_from[3];
             end
+            // a held trigger was formed with the lengths of the record before
+            if (state == ALLOCATE && lengths_changed)
+                held_valid <= 1'b0;
             if (fault_event || flush || stop_event || down_event) begin
                 gap_hold    <= 1'b0;
                 rearm_known <= 1'b0;
@@ -1048,11 +1074,15 @@ module acq_record #(
                 // allocation leaves for IDLE or DOWN, where none of it is read.
                 ALLOCATE: begin
                     region_pointer  <= alloc_pointer;
-                    region_size     <= wanted_held;
-                    region_one      <= wanted_held == (RING_LOG2+1)'(1);
-                    region_ahead    <= wanted_held - (RING_LOG2+1)'(2);
+                    region_size     <= wanted_held[RING_LOG2:0];
+                    region_one      <= wanted_held == (RING_LOG2+2)'(1);
+                    region_ahead    <= (RING_LOG2+1)'(wanted_held - (RING_LOG2+2)'(2));
+                    record_pre      <= pre_held;
+                    record_post     <= post_held;
+                    record_span     <= span_held;
+                    record_length   <= length_held;
                     write_offset    <= '0;
-                    offset_last     <= wanted_held == (RING_LOG2+1)'(1);
+                    offset_last     <= wanted_held == (RING_LOG2+2)'(1);
                     address_due     <= 1'b1;
                     any_written     <= 1'b0;
                     segment_started <= 1'b0;

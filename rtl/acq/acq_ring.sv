@@ -8,7 +8,7 @@ module acq_ring #(
     // record engine
     input  logic               alloc_take,
     input  logic [RING_LOG2:0] alloc_size,
-    input  logic [RING_LOG2:0] next_size,
+    input  logic [RING_LOG2+1:0] next_size,
     input  logic               alloc_rollback,
     input  logic [RING_LOG2:0] rollback_pointer,
     input  logic               close_valid,
@@ -150,6 +150,11 @@ module acq_ring #(
 
     assign position_offset = accepted - start_position;
 
+    // free words of the ring, 2^RING_LOG2 when released and alloc are equal
+    logic [RING_LOG2:0] free_space;
+
+    assign free_space = (released - alloc) ^ (RING_LOG2+1)'(1 << RING_LOG2);
+
     // The oldest record's figures are registered, so after each release the next
     // comparison waits five clocks for them. The offset is compared with the length in
     // the same clock as it is formed, which keeps the count to release at 3 clocks.
@@ -180,7 +185,7 @@ module acq_ring #(
             oldest_offset  <= position_offset;
             oldest_done    <= !position_offset[31] && position_offset >= oldest_length;
             oldest_padding <= position_offset[31];
-            space_fits    <= ((released - alloc) ^ (RING_LOG2+1)'(1 << RING_LOG2)) >= next_size;
+            space_fits    <= {1'b0, free_space} >= next_size;
             slot_free     <= (next_seq - oldest_seq) >> DIR_LOG2 == 0
                              && !(seq_step && (next_seq - oldest_seq) == 32'(SLOTS - 1));
         end

@@ -1034,6 +1034,46 @@ module acq_tb;
               $sformatf("first record sent is sequence %0d", stream[1]));
     endtask
 
+    // PRE and POST written while the engine waits reach the next region only.
+    task automatic test_length_while_waiting();
+        logic [31:0] value;
+        start_up();
+        host_enable = 1'b1;
+        reg_write(16'h03, 1);
+        reg_write(16'h00, 32'h1);
+        while (arm_count == 0) @(posedge clk_dsp);
+        repeat (20) @(posedge clk_dsp);
+        reg_write(16'h01, 100);
+        reg_write(16'h02, 400);
+        take_record(1'b0);
+        wait_stream(record_words(1'b0), 20000);
+        check_stream(1);
+        dir_read(0, 6, value);
+        check(value == 32'(PRE), $sformatf("entry word 6 is %0d", value));
+    endtask
+
+    // A region larger than the ring is refused at the ARM with ring full.
+    task automatic test_region_too_large();
+        logic [31:0] value;
+        logic [31:0] lengths [3][2];
+        lengths = '{'{0, 32'h10000}, '{32'h80000000, 32'h80000000}, '{32'hFFFFFFFE, 32'hFFFFFFFE}};
+        start_up();
+        host_enable = 1'b1;
+        reg_write(16'h03, 1);
+        for (int k = 0; k < 3; k++) begin
+            reg_write(16'h01, lengths[k][0]);
+            reg_write(16'h02, lengths[k][1]);
+            reg_write(16'h00, 32'h1);
+            repeat (20) @(posedge clk_dsp);
+            reg_read(16'h04, value);
+            check(value[3] && !value[0], $sformatf("status %h for PRE %h, POST %h", value, lengths[k][0], lengths[k][1]));
+            reg_read(16'h08, value);
+            check(value == 0, $sformatf("allocation pointer %0d", value));
+            reg_write(16'h00, 32'h2);
+        end
+        check(arm_count == 0, $sformatf("%0d regions armed", arm_count));
+    endtask
+
     // A second ARM while waiting, then STOP. The region that STOP returns is free again
     // for the allocation that follows at once.
     task automatic test_arm_after_stop();
@@ -1109,6 +1149,10 @@ module acq_tb;
             test_stop_after_trigger();
         else if (test_name == "directory_full")
             test_directory_full();
+        else if (test_name == "length_while_waiting")
+            test_length_while_waiting();
+        else if (test_name == "region_too_large")
+            test_region_too_large();
         else if (test_name == "arm_after_stop")
             test_arm_after_stop();
         else
