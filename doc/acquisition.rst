@@ -136,13 +136,18 @@ A stop before the trigger drops the record and returns its allocation. Its words
 still be on their way to the SDRAM and are then written into space that is free again,
 which is harmless because the next region is written after them. A stop or a flush after
 the trigger closes the record with the truncated flag, and its valid length counts the
-outputs written up to three clocks before the stop.
+outputs from j_first written up to three clocks before the stop, and never more than
+PRE + POST. That count follows j_first three clocks late, so a record closed in the first
+three clocks after its acceptance stays in FINISH until the count is its own. When none
+of the record's outputs was written, word 9 is the address at which the word of j_first
+would follow the last word written. It is the region base instead when that word lies S
+or more words ahead, or when nothing has been written to the region.
 
 A flush or a slice fault before the trigger discards the pre-trigger content, and a
 trigger is accepted only once PRE outputs of the new segment have been written. A slice
 fault after the trigger closes the record with the fault flag and the faulted-slice mask.
 Its valid length follows the fault rule of the faults chapter and is computed from
-``good_ts`` and the reach D_R + 3 of the record's own ratio.
+``good_ts`` and the reach D_R + 3 of the record's own ratio, and it is at most PRE + POST.
 
 At every fault the engine also walks back over the closed records, newest first, and
 sets the suspect flag of each whose last valid output j satisfies

@@ -510,7 +510,13 @@ module acq_record #(
     assign flag_overrange = valid_length != 0 && (overrange_before || (overrange_found && !overrange_cut));
 
     // valid length after a fault, one step a clock while the record closes
+    // The written count follows first_output three clocks late, so a record closed early
+    // leaves FINISH only once the count has seen its own first_output.
     logic [63:0] written_outputs;
+    logic [31:0] counted_outputs;
+    logic        count_length;
+    logic [2:0]  accept_age;
+    logic        count_ready;
     logic [63:0] written_difference;
     logic [63:0] next_output;
     logic        past_end;
@@ -528,6 +534,8 @@ module acq_record #(
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             written_outputs    <= '0;
+            counted_outputs    <= '0;
+            accept_age         <= '0;
             written_difference <= '0;
             past_end           <= 1'b0;
             record_reach    <= '0;
@@ -541,6 +549,8 @@ module acq_record #(
         end else begin
             written_difference <= next_output - first_output;
             written_outputs    <= $signed(written_difference) > 0 ? written_difference : 64'd0;
+            counted_outputs    <= written_outputs > 64'(record_length) ? record_length : 32'(written_outputs);
+            accept_age         <= state == PRE ? 3'd0 : {accept_age[1:0], 1'b1};
             past_end        <= state == POST && segment_started && $signed(last_output - last_wanted) >= 0;
             record_reach    <= arm_start ? 32'd0 : reach(record_ratio);
             good_minus      <= good_held - 64'(record_reach);
@@ -553,6 +563,7 @@ module acq_record #(
         end
     end
 
+    assign count_ready = accept_age[2];
 
     // A region armed by ARM takes a trigger only when j_first·R is at or after the arming
     // timestamp. The outputs taken since arming start about D_R samples earlier, because of
@@ -635,11 +646,19 @@ module acq_record #(
         walk_far <= !fault_event && (seq - walk_seq) >> DIR_LOG2 != 0;
 
     // Start of the record inside its region, one step a clock while the first entry
-    // words are written. Word 9 is written well after the last step.
+    // words are written. Word 9 is written well after the last step. A first word that
+    // was never written lies ahead of the last one, where the writes would have put it,
+    // or at the base when it lies a whole region or more ahead.
     logic [RING_LOG2:0]   back;
     logic [RING_LOG2-1:0] offset_direct;
     logic [RING_LOG2:0]   offset_wrapped;
     logic                 offset_wraps;
+    logic [RING_LOG2-1:0] offset_behind;
+    logic [62:0]          lead;
+    logic                 lead_ahead [3];
+    logic                 lead_far [2];
+    logic [RING_LOG2+1:0] lead_offset [2];
+    logic                 lead_wraps;
     logic [RING_LOG2-1:0] start_offset;
 
     always_ff @(posedge clk) begin
@@ -647,7 +666,24 @@ module acq_record #(
         offset_direct  <= RING_LOG2'(last_offset - back);
         offset_wrapped <= last_offset + region_size;
         offset_wraps   <= last_offset < back;
-        start_offset   <= offset_wraps ? RING_LOG2'(offset_wrapped - back) : offset_direct;
+        offset_behind  <= offset_wraps ? RING_LOG2'(offset_wrapped - back) : offset_direct;
+
+        lead           <= first_output[63:1] - last_word;
+        lead_ahead[0]  <= last_word < first_output[63:1];
+        lead_ahead[1]  <= lead_ahead[0];
+        lead_ahead[2]  <= lead_ahead[1];
+        lead_far[0]    <= lead[62:RING_LOG2+1] != 0 || lead[RING_LOG2:0] >= region_size;
+        lead_far[1]    <= lead_far[0];
+        lead_offset[0] <= (RING_LOG2+2)'(last_offset) + (RING_LOG2+2)'(lead[RING_LOG2:0]);
+        lead_offset[1] <= lead_offset[0];
+        lead_wraps     <= lead_offset[0] >= (RING_LOG2+2)'(region_size);
+
+        if (!lead_ahead[2])
+            start_offset <= offset_behind;
+        else if (lead_far[1])
+            start_offset <= '0;
+        else
+            start_offset <= RING_LOG2'(lead_wraps ? lead_offset[1] - (RING_LOG2+2)'(region_size) : lead_offset[1]);
     end
 
     // directory entry words
@@ -669,7 +705,7 @@ module acq_record #(
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
             entry_pick <= '0;
-        else if (state == FINISH && !(pending_valid && !flag_lost && !down_event))
+        else if (state == FINISH && !(pending_valid && !flag_lost && !down_event) && count_ready)
             entry_pick <= 4'd1;
         else if (state == DIRECTORY && dir_word != 4'd15)
             entry_pick <= dir_word + 4'd2;
@@ -817,6 +853,7 @@ module acq_record #(
             record_post     <= '0;
             record_span     <= '0;
             record_length   <= '0;
+            count_length    <= 1'b0;
             write_offset    <= '0;
             offset_last     <= 1'b0;
             region_one      <= 1'b0;
@@ -1160,10 +1197,12 @@ module acq_record #(
                     end
                 end
 
-                // The valid length and good_ts are loaded on every clock and kept only
-                // by the clock that leaves, so their enables wait for no event decode.
+                // The valid length, its source and good_ts are loaded on every clock and
+                // kept only by the clock that leaves, so their enables wait for no event
+                // decode. A record closed early takes the written count in FINISH.
                 POST: begin
-                    valid_length <= down_event || stop_event || flush ? 32'(written_outputs) : record_length;
+                    valid_length <= record_length;
+                    count_length <= down_event || stop_event || flush;
                     good_held    <= good_ts;
                     overrange_cut <= 1'b0;
                     if (down_event) begin
@@ -1189,7 +1228,8 @@ module acq_record #(
                 FAULT: begin
                     fault_step    <= fault_step + 3'd1;
                     overrange_cut <= overrange_found && $signed(overrange_first - good_output) >= 0;
-                    valid_length <= down_event || written_below ? 32'(written_outputs) : good_outputs;
+                    valid_length <= down_event || written_below ? counted_outputs : good_outputs;
+                    count_length <= down_event;
                     if (down_event) begin
                         flag_lost <= 1'b1;
                         armed     <= 1'b0;
@@ -1201,9 +1241,13 @@ module acq_record #(
 
                 // the half word of an even last output goes out with a zero upper half
                 FINISH: begin
+                    if (count_length)
+                        valid_length <= counted_outputs;
+                    else if (valid_length > record_length)
+                        valid_length <= record_length;
                     if (pending_valid && !flag_lost && !down_event) begin
                         pending_valid <= 1'b0;
-                    end else begin
+                    end else if (count_ready) begin
                         dir_word <= '0;
                         state    <= DIRECTORY;
                     end

@@ -997,6 +997,59 @@ module acq_tb;
         check_stream(1);
     endtask
 
+    // Packets of any record, whatever its PRE and POST: the valid length within the
+    // allocated one, word 9 inside the region, and every valid output as sent.
+    task automatic check_packets(input integer start, input integer records, output integer position);
+        logic [31:0] header;
+        logic [31:0] entry [16];
+        logic [63:0] first;
+        logic [63:0] j;
+        logic [31:0] valid;
+        logic [31:0] crc;
+        integer      words;
+        integer      count;
+        position = start;
+        for (int record = 0; record < records; record++) begin
+            check(position + 19 <= stream_count, $sformatf("record %0d missing from the stream", record));
+            if (position + 19 > stream_count)
+                return;
+            header = stream[position];
+            check(header[31:24] == 8'h90 && header[15:0] == 16'd16, $sformatf("record %0d header %h", record, header));
+            for (int k = 0; k < 16; k++)
+                entry[k] = stream[position + 1 + k];
+            position = position + 17;
+            first = {entry[5], entry[4]};
+            valid = entry[7];
+            check(valid <= entry[8], $sformatf("record %0d valid length %0d above %0d", entry[0], valid, entry[8]));
+            check(entry[9] >= entry[11] && entry[9] < entry[11] + entry[12],
+                  $sformatf("record %0d start %0d outside its region at %0d", entry[0], entry[9], entry[11]));
+            words = valid == 0 || valid > entry[8] ? 0 : 32'((first + 64'(valid) - 64'd1) >> 1) - 32'(first >> 1) + 1;
+            crc = 32'hFFFFFFFF;
+            if (words > 0) begin
+                header = stream[position];
+                count = header[15:0];
+                check(header[31:24] == 8'h91 && count == words,
+                      $sformatf("record %0d data header %h, want %0d words", entry[0], header, words));
+                position = position + 1;
+                for (int w = 0; w < count; w++) begin
+                    j = {first[63:1], 1'b0} + 64'(2 * w);
+                    if (j >= first && j < first + 64'(valid))
+                        check(stream[position][15:0] == sample(j),
+                              $sformatf("record %0d output %0d is %h", entry[0], j, stream[position][15:0]));
+                    if (j + 64'd1 < first + 64'(valid))
+                        check(stream[position][31:16] == sample(j + 64'd1),
+                              $sformatf("record %0d output %0d is %h", entry[0], j + 64'd1, stream[position][31:16]));
+                    crc = crc_word(crc, stream[position]);
+                    position = position + 1;
+                end
+            end
+            header = stream[position];
+            check(header[31:24] == 8'h92 && stream[position + 1] == ~crc,
+                  $sformatf("record %0d end %h crc %h", entry[0], header, stream[position + 1]));
+            position = position + 2;
+        end
+    endtask
+
     // Records until the directory is full, none read. The 129th record must not take
     // entry 0 while record 0 is unread.
     task automatic test_directory_full();
@@ -1032,6 +1085,83 @@ module acq_tb;
         wait_until(17);
         check(stream[1] == 0 && {stream[4], stream[3]} == first_trigger,
               $sformatf("first record sent is sequence %0d", stream[1]));
+    endtask
+
+    // A stop or a fault a few clocks around a trigger's acceptance, with j_first
+    // written well before or not yet written at all.
+    task automatic stop_near_trigger(input integer delay, input logic ahead, input logic fault);
+        logic [31:0] seq_before;
+        logic [31:0] seq_after;
+        logic [31:0] entry [16];
+        logic [63:0] j_first;
+        logic [63:0] segment;
+        logic [31:0] want;
+        logic [31:0] value;
+        reg_read(16'h06, seq_before);
+        reg_write(16'h00, 32'h1);
+        while (arm_count <= taken_count) @(posedge clk_dsp);
+        taken_count = taken_count + 1;
+        repeat (120) @(posedge clk_dsp);
+        j_first = ahead ? out_index + 64'd30 : out_index - 64'd20;
+        segment = dut.record.segment_first;
+        @(posedge clk_dsp);
+        trig_valid <= 1'b1;
+        trig_ts    <= (j_first + 64'(PRE)) * 64'd8 + 64'd3;
+        @(posedge clk_dsp);
+        trig_valid <= 1'b0;
+        repeat (delay) @(posedge clk_dsp);
+        if (fault) begin
+            good_ts      <= '0;
+            fault_slices <= 4'b0010;
+            repeat (30) @(posedge clk_dsp);
+            fault_slices <= 4'b0000;
+            // a fault seq_before the acceptance leaves the engine waiting
+            repeat (50) @(posedge clk_dsp);
+            reg_write(16'h00, 32'h2);
+        end else begin
+            reg_write(16'h00, 32'h2);
+        end
+        while (dut.record.state != dut.record.IDLE) @(posedge clk_dsp);
+        repeat (20) @(posedge clk_dsp);
+        reg_read(16'h06, seq_after);
+        if (seq_after == seq_before)
+            return;
+        for (int k = 0; k < 16; k++) begin
+            dir_read(seq_before, k, value);
+            entry[k] = value;
+        end
+        check({entry[5], entry[4]} == j_first, $sformatf("record %0d j_first", seq_before));
+        check(entry[7] <= 32'(PRE + POST) && (fault || entry[1][5]) && (!fault || entry[1][1]),
+              $sformatf("record %0d, delay %0d: valid length %0d, flags %h", seq_before, delay, entry[7], entry[1]));
+        if (ahead) begin
+            want = entry[11] + 32'(((j_first >> 1) - (segment >> 1)) % 64'(entry[12]));
+            check(entry[7] == 0 && entry[9] == want,
+                  $sformatf("record %0d, delay %0d: valid length %0d, start %0d, want %0d in the region at %0d",
+                            seq_before, delay, entry[7], entry[9], want, entry[11]));
+        end else if (!fault) begin
+            check(entry[7] >= 20, $sformatf("record %0d, delay %0d: valid length %0d", seq_before, delay, entry[7]));
+        end
+    endtask
+
+    task automatic test_stop_at_acceptance();
+        integer      records;
+        integer      position;
+        logic [31:0] value;
+        start_up();
+        host_enable = 1'b1;
+        reg_write(16'h03, 1);
+        for (int delay = 0; delay < 10; delay++) begin
+            stop_near_trigger(delay, 1'b0, 1'b0);
+            stop_near_trigger(delay, 1'b1, 1'b0);
+        end
+        for (int delay = 0; delay < 6; delay++)
+            stop_near_trigger(delay, 1'b1, 1'b1);
+        reg_read(16'h06, value);
+        records = value;
+        check(records >= 12, $sformatf("only %0d records taken", records));
+        wait_stream(19 * records, 100000);
+        check_packets(0, records, position);
+        check(position == stream_count, $sformatf("%0d words beyond the records", stream_count - position));
     endtask
 
     // PRE and POST written while the engine waits reach the next region only.
@@ -1149,6 +1279,8 @@ module acq_tb;
             test_stop_after_trigger();
         else if (test_name == "directory_full")
             test_directory_full();
+        else if (test_name == "stop_at_acceptance")
+            test_stop_at_acceptance();
         else if (test_name == "length_while_waiting")
             test_length_while_waiting();
         else if (test_name == "region_too_large")
