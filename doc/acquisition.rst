@@ -83,6 +83,15 @@ words circularly into the region, so the region always holds the newest S words 
 arming. An odd output whose even partner was not seen since arming gets a zero lower
 half. The first output after arming, or after a flush, opens a segment.
 
+A gap in the output index without a flush, which a HOLD of any slice leaves, ends the
+segment as a flush does. The engine finds the gap with the first output after it, which
+opens a new segment. Before the trigger the pre-trigger content is discarded, and the
+region is written again from its base with that output. A record open after its trigger
+is closed at the gap with the truncated flag, and its valid length counts the outputs
+written before the gap. A trigger that reaches the engine inside the gap, before the
+first output after it, is taken in the old segment, so its record is also closed at the
+gap, with a valid length of 0 if none of its outputs came before the gap.
+
 A trigger at timestamp t selects j_trig = floor(t/R), and j_first = j_trig - PRE. It is
 accepted if the engine waits for a trigger, j_first lies in the current segment, and the
 word of j_first has not been overwritten. In the first region after ARM, j_first·R must

@@ -6,7 +6,7 @@ ACQ_PRIMITIVES := rtl/prim/DP16KD.sv
 ACQ_TB := tests/unit/acq/acq_tb.sv tests/unit/acq/sdram_model.sv
 ACQ_TESTS := smoke usb_reset usb_reset_boundary memory_reset memory_reset_twice memory_reset_data memory_reset_pad_usb dsp_reset fault suspect_after_readout stop_before_trigger stop_after_trigger held_trigger \
     arming_bound directory_full arm_after_stop length_while_waiting region_too_large \
-    stop_at_acceptance
+    stop_at_acceptance hold
 RUMUR ?= rumur
 RING_MODELS := ring controller
 

@@ -136,7 +136,8 @@ sample of odd index is paired with an invalid even sample, so every stage keeps 
 decimation phase given by the timestamp, and output j always has timestamp j·R. An
 output is marked valid when every sample under its impulse response is valid. Outputs
 that are not valid are never presented, so out_index can advance by more than one between
-two valid outputs.
+two valid outputs. Downstream of the block such a gap ends the segment as a flush does
+(data path chapter, Validity and flush).
 
 Each sample carries the low 20 bits of its timestamp through the block. The output index
 is rebuilt from them and from the 64-bit timestamp of the y clock entering the cascade,

@@ -15,7 +15,9 @@ class Segment:
     """Valid DSP clocks [start, stop) of one segment, counted from the first clock of the input.
 
     A segment ends at a flush: a host flush command, a ratio change or a slice fault
-    (fault_mask set, good_ts the last full-rate sample covered by a passed check).
+    (fault_mask set, good_ts the last full-rate sample covered by a passed check). It also
+    ends at a gap in validity without a flush, as a HOLD leaves, and the record engine
+    treats the next segment as it does after a flush.
     """
     start: int
     stop: int
@@ -181,9 +183,10 @@ class _Engine:
     an output j counts as written since arming when j * R is at or after the arming
     timestamp and j lies in the current segment; a trigger is accepted when j_trig - PRE is
     such an output; after a record that ends normally the next arming is at output
-    j_first + PRE + POST + REARM_OUTPUTS; a flush re-arms at the flush and a STOP ends writing
-    before the first output at or after it. A fault closes an open record with the fault
-    flag, and a STOP, a host flush or a ratio change closes it with the truncated flag.
+    j_first + PRE + POST + REARM_OUTPUTS; a flush or a gap between segments re-arms at the
+    next segment and a STOP ends writing before the first output at or after it. A fault
+    closes an open record with the fault flag, and a STOP, a host flush, a ratio change or a
+    gap closes it with the truncated flag.
     A memory reset (settings.memory_reset, the timestamp from which the engine sees the
     memory down) ends the acquisition as a STOP does, but the open record after its trigger
     is closed with the lost flag, and one before its trigger is dropped. The next
@@ -194,7 +197,7 @@ class _Engine:
     the model acquires, so a record starts only while S words of the ring and a directory
     entry are still unused, otherwise acquisition stops with the ring-full flag. Words are
     written circularly into the region from the pair of the first output since arming (or
-    since the flush that opened the segment), so word 9 is
+    since the flush or gap that opened the segment), so word 9 is
     base + (floor(j_first / 2) - floor(j_arm / 2)) mod S. The leading half word holds output
     j_first - 1 when it was written since arming, and the trailing half word is zero. Words
     never written read as zero. The words read out cover the valid outputs only, none for a

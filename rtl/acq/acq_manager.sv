@@ -210,6 +210,30 @@ module acq_manager #(
         good_ts_held      <= port_good_ts;
     end
 
+    // A HOLD leaves a gap in the output index inside a segment. The gap is found at the
+    // port, against the index after the last valid output, and passed on beside the
+    // first output after it. The first output of a segment is no gap.
+    logic [63:0] index_expected;
+    logic        index_known;
+    logic        stream_jump;
+
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) begin
+            index_known <= 1'b0;
+            stream_jump <= 1'b0;
+        end else begin
+            stream_jump <= port_valid && index_known && port_index != index_expected;
+            if (port_flush)
+                index_known <= 1'b0;
+            else if (port_valid)
+                index_known <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk_dsp)
+        if (port_valid)
+            index_expected <= port_index + 64'd1;
+
     // Reset copies for the large blocks, released a clock after rst_dsp. The write fifo
     // takes its own copy, so that its reset bridge is not merged with those of the
     // other crossings and is placed beside the record engine, which sees its full flag.
@@ -245,6 +269,7 @@ module acq_manager #(
         .out_valid           (stream_valid),
         .out_data            (stream_data),
         .out_index           (stream_index),
+        .out_jump            (stream_jump),
         .next_word_index     (port_index[63:1]),
         .early_word_low      (out_index[6:1]),
         .next_index_low      (port_index[0]),

@@ -11,6 +11,7 @@ module acq_record #(
     input  logic                  out_valid,
     input  logic [15:0]           out_data,
     input  logic [63:0]           out_index,
+    input  logic                  out_jump,
     input  logic [62:0]           next_word_index,
     input  logic [5:0]            early_word_low,
     input  logic                  next_index_low,
@@ -287,7 +288,10 @@ module acq_record #(
     logic [1:0]  rearm_age;
     logic        rearm_known;
 
-    assign take_output = out_valid && (state == PRE || state == POST) && !gap_hold;
+    // The output after a gap in the index opens a new segment while waiting, and is left
+    // out of an open record, which the gap closes.
+    assign take_output = out_valid && ((state == PRE && (!gap_hold || out_jump))
+                                       || (state == POST && !gap_hold && !out_jump));
 
     // The index parity drives wide enables here, and the index register sits in the
     // manager. Each group of loads takes its own copy from the index a clock ahead, which
@@ -366,7 +370,7 @@ module acq_record #(
     // Triggers also run through the pipeline while a record closes, so that one for the
     // next record can be held until the engine waits again. Those formed with the lengths
     // of the record before are dropped when the next region takes other lengths.
-    assign trigger_drop = fault_event || flush || state == IDLE || state == FAULT || state == DOWN
+    assign trigger_drop = fault_event || flush || out_jump || state == IDLE || state == FAULT || state == DOWN
                           || (state == ALLOCATE && lengths_changed);
 
     always_ff @(posedge clk or posedge rst) begin
@@ -793,10 +797,11 @@ module acq_record #(
             emitted_address <= 1'b0;
             emitted_base    <= '0;
         end else begin
-            emitted         <= emit && !down_event;
+            // the half word left from before a gap is dropped, as at a flush
+            emitted         <= emit && !down_event && !(out_jump && take_output && !parity_emit);
             emitted_word    <= emit_word;
             emitted_index   <= emit_index;
-            emitted_address <= address_due;
+            emitted_address <= address_due || (out_jump && take_output);
             emitted_base    <= region_pointer[RING_LOG2-1:0];
         end
     end
@@ -1053,7 +1058,7 @@ module acq_record #(
             // a held trigger was formed with the lengths of the record before
             if (state == ALLOCATE && lengths_changed)
                 held_valid <= 1'b0;
-            if (fault_event || flush || stop_event || down_event) begin
+            if (fault_event || flush || out_jump || stop_event || down_event) begin
                 gap_hold    <= 1'b0;
                 rearm_known <= 1'b0;
                 held_valid  <= 1'b0;
@@ -1166,6 +1171,18 @@ module acq_record #(
                         address_due     <= 1'b1;
                         record_ratio    <= ratio_log2;
                         tag_latest_valid <= 1'b0;
+                    end else if (out_jump) begin
+                        // The output after a gap opens a new segment, as after a flush, and
+                        // no trigger is taken with it. The region is written again from its
+                        // base, and an odd output's word goes out in this clock, where the
+                        // emit sets its index.
+                        segment_started <= 1'b1;
+                        segment_first   <= out_index;
+                        any_written     <= parity_emit;
+                        last_offset     <= '0;
+                        write_offset    <= parity_emit && !region_one ? (RING_LOG2+1)'(1) : '0;
+                        offset_last     <= parity_emit && !region_one ? region_ahead == '0 : region_one;
+                        address_due     <= !parity_emit || region_one;
                     end else if (held_valid) begin
                         trig_accept      <= 1'b1;
                         trig_accept_ts   <= held_ts;
@@ -1202,7 +1219,7 @@ module acq_record #(
                 // decode. A record closed early takes the written count in FINISH.
                 POST: begin
                     valid_length <= record_length;
-                    count_length <= down_event || stop_event || flush;
+                    count_length <= down_event || stop_event || flush || out_jump;
                     good_held    <= good_ts;
                     overrange_cut <= 1'b0;
                     if (down_event) begin
@@ -1219,6 +1236,9 @@ module acq_record #(
                         state          <= FINISH;
                     end else if ((take_output && out_index == last_wanted) || past_end) begin
                         state <= FINISH;
+                    end else if (out_jump) begin
+                        flag_truncated <= 1'b1;
+                        state          <= FINISH;
                     end
                 end
 

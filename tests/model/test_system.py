@@ -453,6 +453,38 @@ def test_fault_while_armed_discards_pre_trigger():
     check_data(readout(acquisition.records[0])[1], second, j0, pre + post, pre + post)
 
 
+def hold_case():
+    # a HOLD leaves invalid clocks inside the segment with no flush
+    ratio, pre, post = 8, 4, 40
+    first = clocks_for(ratio, 60)
+    words = noise_words(24 * first, 16)
+    segments = [system.Segment(0, first, ratio), system.Segment(first + 30, 3 * first, ratio)]
+    old = expected_outputs(words, 0, ratio, 0, first)
+    new = expected_outputs(words, 0, ratio, first + 30, 3 * first)
+    j_trig = max(old) - 10
+    early = (min(new) + pre - 1) * ratio
+    later = (min(new) + pre + 3) * ratio
+    acquisition = run(words, t0=0, ratio=ratio, software=[j_trig * ratio, early, later], pre=pre, post=post,
+                      records=None, segments=segments)
+    return acquisition, old, new, j_trig - pre, later
+
+
+def test_hold_ends_segment_as_flush():
+    acquisition, old, new, j_first, later = hold_case()
+    assert len(acquisition.records) == 2
+    entry, data, signature = readout(acquisition.records[0])
+    assert flag(entry, 0) and flag(entry, 5) and not flag(entry, 1)
+    assert entry[7] == 4 + 11
+    check_data(data, old, j_first, 15, 44)
+    assert signature == crc32_bits(data, 32)
+
+    # the pre-trigger content before the gap is gone, so j_first one output short of it is refused
+    entry, data, signature = readout(acquisition.records[1])
+    assert entry[2] == later and not flag(entry, 5)
+    check_data(data, new, later // 8 - 4, 44, 44)
+    assert signature == crc32_bits(data, 32)
+
+
 def stop_case():
     ratio, pre, post = 8, 4, 40
     words = noise_words(8 * clocks_for(ratio, 120), 13)

@@ -26,18 +26,20 @@ module acq_tb;
     logic [15:0] out_data;
     logic [63:0] out_index;
     logic        out_enable;
+    logic        out_hold;
 
     function automatic logic [15:0] sample(input logic [63:0] j);
         return 16'(j * 64'h9E37 + 64'h1234);
     endfunction
 
+    // a hold leaves the outputs invalid while the index runs on, as the cascade's does
     always_ff @(posedge clk_dsp) begin
         if (rst_dsp) begin
             out_valid <= 1'b0;
             out_index <= 64'd999;
             out_data  <= '0;
         end else begin
-            out_valid <= out_enable;
+            out_valid <= out_enable && !out_hold;
             if (out_enable) begin
                 out_index <= out_index + 64'd1;
                 out_data  <= sample(out_index + 64'd1);
@@ -1164,6 +1166,84 @@ module acq_tb;
         check(position == stream_count, $sformatf("%0d words beyond the records", stream_count - position));
     endtask
 
+    logic [63:0] hold_first [4];
+
+    // A hold in the post-trigger region closes the record truncated with the outputs
+    // before the gap. A hold while waiting starts the segment again, so a trigger whose
+    // j_first lies before the gap is ignored, and the region is written again from its
+    // base with the first output after the gap, odd or even.
+    task automatic hold_while_waiting(input integer record, input integer settle, input logic odd);
+        logic [63:0] j;
+        while (arm_count <= record) @(posedge clk_dsp);
+        taken_count = record + 1;
+        repeat (settle) @(posedge clk_dsp);
+        #1;
+        out_hold = 1'b1;
+        j = out_index - 64'd10;
+        repeat (60) @(posedge clk_dsp);
+        #1;
+        if (out_index[0] == odd) begin
+            @(posedge clk_dsp);
+            #1;
+        end
+        out_hold = 1'b0;
+        hold_first[record] = out_index + 64'd1;
+        while (out_index < hold_first[record] + 64'd20) @(posedge clk_dsp);
+        trig_valid <= 1'b1;
+        trig_ts    <= (j + 64'(PRE)) * 64'd8 + 64'd3;
+        @(posedge clk_dsp);
+        trig_valid <= 1'b0;
+        repeat (20) @(posedge clk_dsp);
+        check(dut.record.state == dut.record.PRE, $sformatf("record %0d: trigger before the gap accepted", record));
+        j = hold_first[record] + 64'(PRE) + 64'd4;
+        trigger_at(j);
+        expect_trigger[record] = j * 64'd8 + 64'd3;
+        expect_lost[record]    = 1'b0;
+        expect_short[record]   = 1'b0;
+        expect_padded[record]  = 0;
+    endtask
+
+    task automatic test_hold();
+        logic [63:0] last_before;
+        logic [63:0] j_first;
+        logic [31:0] entry [16];
+        logic [31:0] value;
+        start_up();
+        host_enable = 1'b1;
+        reg_write(16'h03, 4);
+        reg_write(16'h00, 32'h1);
+        take_record(1'b0);
+        expect_short[0] = 1'b1;
+        while (dut.record.state != dut.record.POST) @(posedge clk_dsp);
+        repeat (30) @(posedge clk_dsp);
+        #1;
+        out_hold    = 1'b1;
+        last_before = out_index;
+        repeat (40) @(posedge clk_dsp);
+        #1;
+        out_hold = 1'b0;
+
+        hold_while_waiting(1, 150, 1'b1);
+        hold_while_waiting(2, 150, 1'b0);
+        // the last one inside the outputs left out after a record
+        hold_while_waiting(3, 0, 1'b1);
+        expect_count = 4;
+        wait_stream(4 * record_words(1'b0), 40000);
+        check_stream(4);
+        dir_read(0, 7, value);
+        check(value == 32'(last_before + 64'd1 - ((expect_trigger[0] >> 3) - 64'(PRE))),
+              $sformatf("valid length %0d of the record open across the gap", value));
+        for (int r = 1; r < 4; r++) begin
+            for (int k = 9; k < 13; k++) begin
+                dir_read(r, k, value);
+                entry[k] = value;
+            end
+            j_first = (expect_trigger[r] >> 3) - 64'(PRE);
+            check(entry[9] == entry[11] + 32'((j_first >> 1) - (hold_first[r] >> 1)),
+                  $sformatf("record %0d starts at %0d, region at %0d", r, entry[9], entry[11]));
+        end
+    endtask
+
     // PRE and POST written while the engine waits reach the next region only.
     task automatic test_length_while_waiting();
         logic [31:0] value;
@@ -1237,6 +1317,7 @@ module acq_tb;
         host_enable   = 1'b0;
         ready_percent = 90;
         out_enable    = 1'b1;
+        out_hold      = 1'b0;
         trig_valid    = 1'b0;
         trig_ts       = '0;
         fault_slices  = '0;
@@ -1281,6 +1362,8 @@ module acq_tb;
             test_directory_full();
         else if (test_name == "stop_at_acceptance")
             test_stop_at_acceptance();
+        else if (test_name == "hold")
+            test_hold();
         else if (test_name == "length_while_waiting")
             test_length_while_waiting();
         else if (test_name == "region_too_large")
