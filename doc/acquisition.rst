@@ -67,15 +67,33 @@ NUM_RECORDS is 0. For each record it allocates a region of
 at the ring's allocation pointer. The extra word holds the half of a first word when
 j_first is odd. The 32 words are the trigger latency margin described below. The region
 is allocated only if S words are free and a directory entry is free. Otherwise
-acquisition stops and the ring-full flag is set. S is held in a register for a clock
+acquisition stops and the ring-full flag is set. S is formed from all 32 bits of PRE and
+POST, so a region larger than the ring never fits. S is held in a register for a clock
 before it is compared with the free space, so a PRE or POST write reaches an allocation a
 clock after the register changes. The ring advances its allocation pointer by the region
-size that was granted, which is the size that was compared.
+size that was granted, which is the size that was compared. PRE and POST are held beside
+S, and a record keeps the pair that its allocation took for j_first, its last output,
+entry words 6 and 8 and the next arming output, so a write while the engine waits reaches
+the next region only. A trigger already held for the next region was formed with the
+pair of the record before, and it is dropped when the next allocation takes another pair.
+The free-entry comparison counts the entry of a closing record from the clock before its
+sequence number steps, so the allocation that follows the close sees that entry taken.
+An ARM in the clock after a STOP waits a clock, so the free space includes the region
+that the STOP returned.
 
 The engine pairs outputs j and j+1 (j even) into one word as they arrive and writes the
 words circularly into the region, so the region always holds the newest S words since
 arming. An odd output whose even partner was not seen since arming gets a zero lower
 half. The first output after arming, or after a flush, opens a segment.
+
+A gap in the output index without a flush, which a HOLD of any slice leaves, ends the
+segment as a flush does. The engine finds the gap with the first output after it, which
+opens a new segment. Before the trigger the pre-trigger content is discarded, and the
+region is written again from its base with that output. A record open after its trigger
+is closed at the gap with the truncated flag, and its valid length counts the outputs
+written before the gap. A trigger that reaches the engine inside the gap, before the
+first output after it, is taken in the old segment, so its record is also closed at the
+gap, with a valid length of 0 if none of its outputs came before the gap.
 
 A trigger at timestamp t selects j_trig = floor(t/R), and j_first = j_trig - PRE. It is
 accepted if the engine waits for a trigger, j_first lies in the current segment, and the
@@ -135,13 +153,18 @@ A stop before the trigger drops the record and returns its allocation. Its words
 still be on their way to the SDRAM and are then written into space that is free again,
 which is harmless because the next region is written after them. A stop or a flush after
 the trigger closes the record with the truncated flag, and its valid length counts the
-outputs written up to three clocks before the stop.
+outputs from j_first written up to three clocks before the stop, and never more than
+PRE + POST. That count follows j_first three clocks late, so a record closed in the first
+three clocks after its acceptance stays in FINISH until the count is its own. When none
+of the record's outputs was written, word 9 is the address at which the word of j_first
+would follow the last word written. It is the region base instead when that word lies S
+or more words ahead, or when nothing has been written to the region.
 
 A flush or a slice fault before the trigger discards the pre-trigger content, and a
 trigger is accepted only once PRE outputs of the new segment have been written. A slice
 fault after the trigger closes the record with the fault flag and the faulted-slice mask.
 Its valid length follows the fault rule of the faults chapter and is computed from
-``good_ts`` and the reach D_R + 3 of the record's own ratio.
+``good_ts`` and the reach D_R + 3 of the record's own ratio, and it is at most PRE + POST.
 
 At every fault the engine also walks back over the closed records, newest first, and
 sets the suspect flag of each whose last valid output j satisfies

@@ -97,13 +97,14 @@ module acq_manager #(
     logic [31:0]          lost_boundary;
     logic                 alloc_take;
     logic [RING_LOG2:0]   alloc_size;
-    logic [RING_LOG2:0]   next_size;
+    logic [RING_LOG2+1:0] next_size;
     logic                 alloc_rollback;
     logic [RING_LOG2:0]   rollback_pointer;
     logic                 close_valid;
     logic [RING_LOG2:0]   close_end;
     logic [31:0]          close_words;
     logic [31:0]          next_seq;
+    logic                 seq_step;
     logic                 engine_quiet;
     logic                 token_push;
     logic [33:0]          token_data;
@@ -210,6 +211,30 @@ module acq_manager #(
         good_ts_held      <= port_good_ts;
     end
 
+    // A HOLD leaves a gap in the output index inside a segment. The gap is found at the
+    // port, against the index after the last valid output, and passed on beside the
+    // first output after it. The first output of a segment is no gap.
+    logic [63:0] index_expected;
+    logic        index_known;
+    logic        stream_jump;
+
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) begin
+            index_known <= 1'b0;
+            stream_jump <= 1'b0;
+        end else begin
+            stream_jump <= port_valid && index_known && port_index != index_expected;
+            if (port_flush)
+                index_known <= 1'b0;
+            else if (port_valid)
+                index_known <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk_dsp)
+        if (port_valid)
+            index_expected <= port_index + 64'd1;
+
     // Reset copies for the large blocks, released a clock after rst_dsp. The write fifo
     // takes its own copy, so that its reset bridge is not merged with those of the
     // other crossings and is placed beside the record engine, which sees its full flag.
@@ -245,6 +270,7 @@ module acq_manager #(
         .out_valid           (stream_valid),
         .out_data            (stream_data),
         .out_index           (stream_index),
+        .out_jump            (stream_jump),
         .next_word_index     (port_index[63:1]),
         .early_word_low      (out_index[6:1]),
         .next_index_low      (port_index[0]),
@@ -285,6 +311,7 @@ module acq_manager #(
         .close_end           (close_end),
         .close_words         (close_words),
         .next_seq            (next_seq),
+        .seq_step            (seq_step),
         .engine_quiet        (engine_quiet),
         .token_push          (token_push),
         .token_data          (token_data),
@@ -387,6 +414,7 @@ module acq_manager #(
         .close_end         (close_end),
         .close_words       (close_words),
         .next_seq          (next_seq),
+        .seq_step          (seq_step),
         .engine_quiet      (engine_quiet),
         .ring_up           (ring_up),
         .ring_up_next      (ring_up_next),

@@ -11,6 +11,7 @@ module acq_record #(
     input  logic                  out_valid,
     input  logic [15:0]           out_data,
     input  logic [63:0]           out_index,
+    input  logic                  out_jump,
     input  logic [62:0]           next_word_index,
     input  logic [5:0]            early_word_low,
     input  logic                  next_index_low,
@@ -52,13 +53,14 @@ module acq_record #(
     input  logic                  slot_free,
     output logic                  alloc_take,
     output logic [RING_LOG2:0]    alloc_size,
-    output logic [RING_LOG2:0]    next_size,
+    output logic [RING_LOG2+1:0]  next_size,
     output logic                  alloc_rollback,
     output logic [RING_LOG2:0]    rollback_pointer,
     output logic                  close_valid,
     output logic [RING_LOG2:0]    close_end,
     output logic [31:0]           close_words,
     output logic [31:0]           next_seq,
+    output logic                  seq_step,
     output logic                  engine_quiet,
 
     // write fifo, token is {kind, data}
@@ -214,20 +216,41 @@ module acq_record #(
 
     // region of both halves in words, one word for an odd j_first and the trigger margin
     // The ring compares the size with its free space in its own clock, so the size that
-    // an allocation takes is held a clock as well. Size and comparison then always come
-    // from the same register value, even in the clock after PRE or POST is written.
-    logic [RING_LOG2:0] wanted_size;
-    logic [RING_LOG2:0] wanted_held;
-    logic [31:0]        record_length;
-    logic               limit_reached;
+    // an allocation takes is held a clock as well, and PRE and POST beside it. The record
+    // takes size, comparison and lengths from one register value, even in the clock after
+    // PRE or POST is written. A size beyond the ring keeps its top bit set, so it never fits.
+    logic [RING_LOG2+1:0] wanted_size;
+    logic                 wanted_over;
+    logic [RING_LOG2+1:0] wanted_held;
+    logic [31:0]          pre_sampled;
+    logic [31:0]          post_sampled;
+    logic [31:0]          pre_held;
+    logic [31:0]          post_held;
+    logic [31:0]          span_held;
+    logic [31:0]          length_held;
+    logic                 lengths_changed;
+    logic [31:0]          record_pre;
+    logic [31:0]          record_post;
+    logic [31:0]          record_span;
+    logic [31:0]          record_length;
+    logic                 limit_reached;
 
     always_ff @(posedge clk) begin
-        wanted_size   <= (RING_LOG2+1)'(pre_length[RING_LOG2+1:1]) + (RING_LOG2+1)'(post_length[RING_LOG2+1:1])
-                         + (RING_LOG2+1)'(1 + MARGIN_WORDS);
-        wanted_held   <= wanted_size;
-        record_length <= pre_length + post_length;
-        limit_reached <= record_limit != 0 && records_taken + 32'd1 >= record_limit;
+        wanted_size     <= (RING_LOG2+2)'(pre_length[RING_LOG2+1:1]) + (RING_LOG2+2)'(post_length[RING_LOG2+1:1])
+                           + (RING_LOG2+2)'(1 + MARGIN_WORDS);
+        wanted_over     <= pre_length[31:RING_LOG2+2] != 0 || post_length[31:RING_LOG2+2] != 0;
+        pre_sampled     <= pre_length;
+        post_sampled    <= post_length;
+        wanted_held     <= next_size;
+        pre_held        <= pre_sampled;
+        post_held       <= post_sampled;
+        span_held       <= post_sampled - 32'd1;
+        length_held     <= pre_sampled + post_sampled;
+        lengths_changed <= pre_sampled != record_pre || post_sampled != record_post;
+        limit_reached   <= record_limit != 0 && records_taken + 32'd1 >= record_limit;
     end
+
+    assign next_size = {wanted_size[RING_LOG2+1] | wanted_over, wanted_size[RING_LOG2:0]};
 
     logic        fault_event;
     logic        stop_event;
@@ -272,7 +295,10 @@ module acq_record #(
     logic [1:0]  rearm_age;
     logic        rearm_known;
 
-    assign take_output = out_valid && (state == PRE || state == POST) && !gap_hold;
+    // The output after a gap in the index opens a new segment while waiting, and is left
+    // out of an open record, which the gap closes.
+    assign take_output = out_valid && ((state == PRE && (!gap_hold || out_jump))
+                                       || (state == POST && !gap_hold && !out_jump));
 
     // The index parity drives wide enables here, and the index register sits in the
     // manager. Each group of loads takes its own copy from the index a clock ahead, which
@@ -343,7 +369,6 @@ module acq_record #(
     logic        trigger_drop;
     logic        compare_in_pre;
     logic [RING_LOG2:0] late_limit;
-    logic [31:0] post_span;
     logic        shift_good;
     logic [63:0] shift_out;
     logic        arm_start;
@@ -352,8 +377,10 @@ module acq_record #(
     logic [63:0] arm_output;
 
     // Triggers also run through the pipeline while a record closes, so that one for the
-    // next record can be held until the engine waits again.
-    assign trigger_drop = fault_event || flush || state == IDLE || state == FAULT || state == DOWN;
+    // next record can be held until the engine waits again. Those formed with the lengths
+    // of the record before are dropped when the next region takes other lengths.
+    assign trigger_drop = fault_event || flush || out_jump || state == IDLE || state == FAULT || state == DOWN
+                          || (state == ALLOCATE && lengths_changed);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -372,11 +399,9 @@ module acq_record #(
             trigger_ahead      <= 1'b0;
             trigger_first_held <= '0;
             trigger_last_held  <= '0;
-            post_span          <= '0;
             compare_in_pre     <= 1'b0;
             late_limit         <= '0;
         end else begin
-            post_span        <= post_length - 32'd1;
             trigger_valid[0] <= trig_valid && !trigger_drop && !shift_good;
             trigger_valid[1] <= trigger_valid[0] && !trigger_drop;
             trigger_valid[2] <= trigger_valid[1] && !trigger_drop;
@@ -391,8 +416,8 @@ module acq_record #(
             trigger_from[3]  <= trigger_from[2];
 
             trigger_output <= shift_out;
-            trigger_first  <= trigger_output - 64'(pre_length);
-            trigger_last   <= trigger_output + 64'(post_span);
+            trigger_first  <= trigger_output - 64'(record_pre);
+            trigger_last   <= trigger_output + 64'(record_span);
 
             trigger_in_segment <= segment_started ? $signed(trigger_first - segment_first) >= 0
                                                     && (!arm_bound || (arm_ready && $signed(trigger_first - arm_output) >= 0))
@@ -506,7 +531,13 @@ module acq_record #(
     assign flag_overrange = valid_length != 0 && (overrange_before || (overrange_found && !overrange_cut));
 
     // valid length after a fault, one step a clock while the record closes
+    // The written count follows first_output three clocks late, so a record closed early
+    // leaves FINISH only once the count has seen its own first_output.
     logic [63:0] written_outputs;
+    logic [31:0] counted_outputs;
+    logic        count_length;
+    logic [2:0]  accept_age;
+    logic        count_ready;
     logic [63:0] written_difference;
     logic [63:0] next_output;
     logic        past_end;
@@ -524,6 +555,8 @@ module acq_record #(
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             written_outputs    <= '0;
+            counted_outputs    <= '0;
+            accept_age         <= '0;
             written_difference <= '0;
             past_end           <= 1'b0;
             record_reach    <= '0;
@@ -537,6 +570,8 @@ module acq_record #(
         end else begin
             written_difference <= next_output - first_output;
             written_outputs    <= $signed(written_difference) > 0 ? written_difference : 64'd0;
+            counted_outputs    <= written_outputs > 64'(record_length) ? record_length : 32'(written_outputs);
+            accept_age         <= state == PRE ? 3'd0 : {accept_age[1:0], 1'b1};
             past_end        <= state == POST && segment_started && $signed(last_output - last_wanted) >= 0;
             record_reach    <= arm_start ? 32'd0 : reach(record_ratio);
             good_minus      <= good_held - 64'(record_reach);
@@ -549,6 +584,7 @@ module acq_record #(
         end
     end
 
+    assign count_ready = accept_age[2];
 
     // A region armed by ARM takes a trigger only when j_first·R is at or after the arming
     // timestamp. The outputs taken since arming start about D_R samples earlier, because of
@@ -569,7 +605,7 @@ module acq_record #(
             arm_output <= '0;
         end else begin
             // high in the ALLOCATE clock after ARM
-            arm_start <= state == IDLE && arm_request && !stop_event && ring_up;
+            arm_start <= state == IDLE && arm_request && !stop_event && ring_up && !alloc_rollback;
             arm_step  <= {arm_step[1:0], arm_start};
             if (arm_start)
                 arm_round <= |(next_stream_ts[14:0] & ~(15'h7FFF << ratio_log2));
@@ -632,11 +668,19 @@ module acq_record #(
         walk_far <= !fault_event && (seq - walk_seq) >> DIR_LOG2 != 0;
 
     // Start of the record inside its region, one step a clock while the first entry
-    // words are written. Word 9 is written well after the last step.
+    // words are written. Word 9 is written well after the last step. A first word that
+    // was never written lies ahead of the last one, where the writes would have put it,
+    // or at the base when it lies a whole region or more ahead.
     logic [RING_LOG2:0]   back;
     logic [RING_LOG2-1:0] offset_direct;
     logic [RING_LOG2:0]   offset_wrapped;
     logic                 offset_wraps;
+    logic [RING_LOG2-1:0] offset_behind;
+    logic [62:0]          lead;
+    logic                 lead_ahead [3];
+    logic                 lead_far [2];
+    logic [RING_LOG2+1:0] lead_offset [2];
+    logic                 lead_wraps;
     logic [RING_LOG2-1:0] start_offset;
 
     always_ff @(posedge clk) begin
@@ -644,7 +688,24 @@ module acq_record #(
         offset_direct  <= RING_LOG2'(last_offset - back);
         offset_wrapped <= last_offset + region_size;
         offset_wraps   <= last_offset < back;
-        start_offset   <= offset_wraps ? RING_LOG2'(offset_wrapped - back) : offset_direct;
+        offset_behind  <= offset_wraps ? RING_LOG2'(offset_wrapped - back) : offset_direct;
+
+        lead           <= first_output[63:1] - last_word;
+        lead_ahead[0]  <= last_word < first_output[63:1];
+        lead_ahead[1]  <= lead_ahead[0];
+        lead_ahead[2]  <= lead_ahead[1];
+        lead_far[0]    <= lead[62:RING_LOG2+1] != 0 || lead[RING_LOG2:0] >= region_size;
+        lead_far[1]    <= lead_far[0];
+        lead_offset[0] <= (RING_LOG2+2)'(last_offset) + (RING_LOG2+2)'(lead[RING_LOG2:0]);
+        lead_offset[1] <= lead_offset[0];
+        lead_wraps     <= lead_offset[0] >= (RING_LOG2+2)'(region_size);
+
+        if (!lead_ahead[2])
+            start_offset <= offset_behind;
+        else if (lead_far[1])
+            start_offset <= '0;
+        else
+            start_offset <= RING_LOG2'(lead_wraps ? lead_offset[1] - (RING_LOG2+2)'(region_size) : lead_offset[1]);
     end
 
     // directory entry words
@@ -666,7 +727,7 @@ module acq_record #(
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
             entry_pick <= '0;
-        else if (state == FINISH && !(pending_valid && !flag_lost && !down_event))
+        else if (state == FINISH && !(pending_valid && !flag_lost && !down_event) && count_ready)
             entry_pick <= 4'd1;
         else if (state == DIRECTORY && dir_word != 4'd15)
             entry_pick <= dir_word + 4'd2;
@@ -685,7 +746,7 @@ module acq_record #(
             4'd3:  entry_next = trigger_time[63:32];
             4'd4:  entry_next = first_output[31:0];
             4'd5:  entry_next = first_output[63:32];
-            4'd6:  entry_next = pre_length;
+            4'd6:  entry_next = record_pre;
             4'd7:  entry_next = valid_length;
             4'd8:  entry_next = record_length;
             4'd9:  entry_next = 32'(start_address);
@@ -729,8 +790,14 @@ module acq_record #(
     assign engine_quiet = (state == IDLE || state == DOWN) && stage_count == 0;
 
     assign alloc_size       = region_size;
-    assign next_size        = wanted_size;
     assign rollback_pointer = region_pointer;
+
+    // the sequence number steps at the end of the next clock
+    always_ff @(posedge clk or posedge rst)
+        if (rst)
+            seq_step <= 1'b0;
+        else
+            seq_step <= state == DIRECTORY && dir_word == 4'd14;
 
     // emitted words are registered before they are staged
     logic                 emitted;
@@ -748,10 +815,11 @@ module acq_record #(
             emitted_address <= 1'b0;
             emitted_base    <= '0;
         end else begin
-            emitted         <= emit && !down_event;
+            // the half word left from before a gap is dropped, as at a flush
+            emitted         <= emit && !down_event && !(out_jump && take_output && !parity_emit);
             emitted_word    <= emit_word;
             emitted_index   <= emit_index;
-            emitted_address <= address_due;
+            emitted_address <= address_due || (out_jump && take_output);
             emitted_base    <= region_pointer[RING_LOG2-1:0];
         end
     end
@@ -804,6 +872,11 @@ module acq_record #(
             seq             <= '0;
             region_pointer  <= '0;
             region_size     <= '0;
+            record_pre      <= '0;
+            record_post     <= '0;
+            record_span     <= '0;
+            record_length   <= '0;
+            count_length    <= 1'b0;
             write_offset    <= '0;
             offset_last     <= 1'b0;
             region_one      <= 1'b0;
@@ -1005,7 +1078,10 @@ module acq_record #(
                 held_last  <= accepted_last;
                 held_from  <= trigger_from[3];
             end
-            if (fault_event || flush || stop_event || down_event) begin
+            // a held trigger was formed with the lengths of the record before
+            if (state == ALLOCATE && lengths_changed)
+                held_valid <= 1'b0;
+            if (fault_event || flush || out_jump || stop_event || down_event) begin
                 gap_hold    <= 1'b0;
                 rearm_known <= 1'b0;
                 held_valid  <= 1'b0;
@@ -1043,11 +1119,13 @@ module acq_record #(
             end
 
             case (state)
+                // The ring takes back a dropped region in the clock after, so an ARM then
+                // waits a clock for the free space that includes it.
                 IDLE: begin
                     gap_hold    <= 1'b0;
                     rearm_known <= 1'b0;
                     held_valid  <= 1'b0;
-                    if (arm_request && !stop_event && ring_up) begin
+                    if (arm_request && !stop_event && ring_up && !alloc_rollback) begin
                         arm_request   <= 1'b0;
                         armed         <= 1'b1;
                         records_taken <= '0;
@@ -1061,11 +1139,15 @@ module acq_record #(
                 // allocation leaves for IDLE or DOWN, where none of it is read.
                 ALLOCATE: begin
                     region_pointer  <= alloc_pointer;
-                    region_size     <= wanted_held;
-                    region_one      <= wanted_held == (RING_LOG2+1)'(1);
-                    region_ahead    <= wanted_held - (RING_LOG2+1)'(2);
+                    region_size     <= wanted_held[RING_LOG2:0];
+                    region_one      <= wanted_held == (RING_LOG2+2)'(1);
+                    region_ahead    <= (RING_LOG2+1)'(wanted_held - (RING_LOG2+2)'(2));
+                    record_pre      <= pre_held;
+                    record_post     <= post_held;
+                    record_span     <= span_held;
+                    record_length   <= length_held;
                     write_offset    <= '0;
-                    offset_last     <= wanted_held == (RING_LOG2+1)'(1);
+                    offset_last     <= wanted_held == (RING_LOG2+2)'(1);
                     address_due     <= 1'b1;
                     any_written     <= 1'b0;
                     segment_started <= 1'b0;
@@ -1114,6 +1196,18 @@ module acq_record #(
                         address_due     <= 1'b1;
                         record_ratio    <= next_ratio_log2;
                         tag_latest_valid <= 1'b0;
+                    end else if (out_jump) begin
+                        // The output after a gap opens a new segment, as after a flush, and
+                        // no trigger is taken with it. The region is written again from its
+                        // base, and an odd output's word goes out in this clock, where the
+                        // emit sets its index.
+                        segment_started <= 1'b1;
+                        segment_first   <= out_index;
+                        any_written     <= parity_emit;
+                        last_offset     <= '0;
+                        write_offset    <= parity_emit && !region_one ? (RING_LOG2+1)'(1) : '0;
+                        offset_last     <= parity_emit && !region_one ? region_ahead == '0 : region_one;
+                        address_due     <= !parity_emit || region_one;
                     end else if (held_valid) begin
                         trig_accept      <= 1'b1;
                         trig_accept_ts   <= held_ts;
@@ -1145,10 +1239,12 @@ module acq_record #(
                     end
                 end
 
-                // The valid length and good_ts are loaded on every clock and kept only
-                // by the clock that leaves, so their enables wait for no event decode.
+                // The valid length, its source and good_ts are loaded on every clock and
+                // kept only by the clock that leaves, so their enables wait for no event
+                // decode. A record closed early takes the written count in FINISH.
                 POST: begin
-                    valid_length <= down_event || stop_event || flush ? 32'(written_outputs) : record_length;
+                    valid_length <= record_length;
+                    count_length <= down_event || stop_event || flush || out_jump;
                     good_held    <= good_ts;
                     overrange_cut <= 1'b0;
                     if (down_event) begin
@@ -1165,6 +1261,9 @@ module acq_record #(
                         state          <= FINISH;
                     end else if ((take_output && out_index == last_wanted) || past_end) begin
                         state <= FINISH;
+                    end else if (out_jump) begin
+                        flag_truncated <= 1'b1;
+                        state          <= FINISH;
                     end
                 end
 
@@ -1174,7 +1273,8 @@ module acq_record #(
                 FAULT: begin
                     fault_step    <= fault_step + 3'd1;
                     overrange_cut <= overrange_found && $signed(overrange_first - good_output) >= 0;
-                    valid_length <= down_event || written_below ? 32'(written_outputs) : good_outputs;
+                    valid_length <= down_event || written_below ? counted_outputs : good_outputs;
+                    count_length <= down_event;
                     if (down_event) begin
                         flag_lost <= 1'b1;
                         armed     <= 1'b0;
@@ -1186,9 +1286,13 @@ module acq_record #(
 
                 // the half word of an even last output goes out with a zero upper half
                 FINISH: begin
+                    if (count_length)
+                        valid_length <= counted_outputs;
+                    else if (valid_length > record_length)
+                        valid_length <= record_length;
                     if (pending_valid && !flag_lost && !down_event) begin
                         pending_valid <= 1'b0;
-                    end else begin
+                    end else if (count_ready) begin
                         dir_word <= '0;
                         state    <= DIRECTORY;
                     end

@@ -26,18 +26,20 @@ module acq_tb;
     logic [15:0] out_data;
     logic [63:0] out_index;
     logic        out_enable;
+    logic        out_hold;
 
     function automatic logic [15:0] sample(input logic [63:0] j);
         return 16'(j * 64'h9E37 + 64'h1234);
     endfunction
 
+    // a hold leaves the outputs invalid while the index runs on, as the cascade's does
     always_ff @(posedge clk_dsp) begin
         if (rst_dsp) begin
             out_valid <= 1'b0;
             out_index <= 64'd999;
             out_data  <= '0;
         end else begin
-            out_valid <= out_enable;
+            out_valid <= out_enable && !out_hold;
             if (out_enable) begin
                 out_index <= out_index + 64'd1;
                 out_data  <= sample(out_index + 64'd1);
@@ -323,6 +325,7 @@ module acq_tb;
     logic [3:0]  fault_before;
     logic [63:0] good_before;
     logic        fits_before;
+    logic [RING_LOG2:0] free_before;
     logic        done_before;
 
     always @(posedge clk_dsp) begin
@@ -346,8 +349,9 @@ module acq_tb;
         // the length is unknown in simulation until the first entry of its slot is written
         if (!dut.rst_ring && !$isunknown(done_before))
             check(dut.ring.oldest_done == done_before, "ring release comparison");
-        fits_before  = dut.rst_ring ? 1'b0
-                       : ((dut.ring.released - dut.ring.alloc) ^ 26'h2000000) >= dut.record.wanted_size;
+        free_before  = dut.ring.released - dut.ring.alloc;
+        free_before  = free_before ^ (RING_LOG2+1)'(1 << RING_LOG2);
+        fits_before  = dut.rst_ring ? 1'b0 : {1'b0, free_before} >= dut.record.next_size;
         // inside a restart pad the position lies behind the record's start
         done_before  = dut.rst_ring ? 1'b0
                        : $signed(dut.ring.accepted - dut.ring.start_position) >= $signed(dut.ring.oldest_length);
@@ -1245,6 +1249,312 @@ module acq_tb;
         check(value == 39, $sformatf("first suspect record %0d", value));
     endtask
 
+    // Packets of any record, whatever its PRE and POST: the valid length within the
+    // allocated one, word 9 inside the region, and every valid output as sent.
+    task automatic check_packets(input integer start, input integer records, output integer position);
+        logic [31:0] header;
+        logic [31:0] entry [16];
+        logic [63:0] first;
+        logic [63:0] j;
+        logic [31:0] valid;
+        logic [31:0] crc;
+        integer      words;
+        integer      count;
+        position = start;
+        for (int record = 0; record < records; record++) begin
+            check(position + 19 <= stream_count, $sformatf("record %0d missing from the stream", record));
+            if (position + 19 > stream_count)
+                return;
+            header = stream[position];
+            check(header[31:24] == 8'h90 && header[15:0] == 16'd16, $sformatf("record %0d header %h", record, header));
+            for (int k = 0; k < 16; k++)
+                entry[k] = stream[position + 1 + k];
+            position = position + 17;
+            first = {entry[5], entry[4]};
+            valid = entry[7];
+            check(valid <= entry[8], $sformatf("record %0d valid length %0d above %0d", entry[0], valid, entry[8]));
+            check(entry[9] >= entry[11] && entry[9] < entry[11] + entry[12],
+                  $sformatf("record %0d start %0d outside its region at %0d", entry[0], entry[9], entry[11]));
+            words = valid == 0 || valid > entry[8] ? 0 : 32'((first + 64'(valid) - 64'd1) >> 1) - 32'(first >> 1) + 1;
+            crc = 32'hFFFFFFFF;
+            if (words > 0) begin
+                header = stream[position];
+                count = header[15:0];
+                check(header[31:24] == 8'h91 && count == words,
+                      $sformatf("record %0d data header %h, want %0d words", entry[0], header, words));
+                position = position + 1;
+                for (int w = 0; w < count; w++) begin
+                    j = {first[63:1], 1'b0} + 64'(2 * w);
+                    if (j >= first && j < first + 64'(valid))
+                        check(stream[position][15:0] == sample(j),
+                              $sformatf("record %0d output %0d is %h", entry[0], j, stream[position][15:0]));
+                    if (j + 64'd1 < first + 64'(valid))
+                        check(stream[position][31:16] == sample(j + 64'd1),
+                              $sformatf("record %0d output %0d is %h", entry[0], j + 64'd1, stream[position][31:16]));
+                    crc = crc_word(crc, stream[position]);
+                    position = position + 1;
+                end
+            end
+            header = stream[position];
+            check(header[31:24] == 8'h92 && stream[position + 1] == ~crc,
+                  $sformatf("record %0d end %h crc %h", entry[0], header, stream[position + 1]));
+            position = position + 2;
+        end
+    endtask
+
+    // Records until the directory is full, none read. The 129th record must not take
+    // entry 0 while record 0 is unread.
+    task automatic test_directory_full();
+        logic [31:0] value;
+        logic [63:0] first_trigger;
+        logic [63:0] j;
+        integer      taken;
+        start_up();
+        host_enable = 1'b0;
+        reg_write(16'h03, 0);
+        reg_write(16'h00, 32'h1);
+        taken = 0;
+        while (taken < 140) begin
+            while (arm_count <= taken && !dut.record.ring_full) @(posedge clk_dsp);
+            if (dut.record.ring_full)
+                break;
+            j = out_index + 64'(PRE) + 64'd40;
+            if (taken == 0)
+                first_trigger = j * 64'd8 + 64'd3;
+            trigger_at(j);
+            taken = taken + 1;
+        end
+        repeat (200) @(posedge clk_dsp);
+        reg_read(16'h04, value);
+        check(value[3] && !value[0], $sformatf("status %h after the directory filled", value));
+        reg_read(16'h05, value);
+        check(value == 128, $sformatf("%0d records taken", value));
+        dir_read(0, 0, value);
+        check(value == 0, $sformatf("entry 0 holds sequence %0d", value));
+        dir_read(0, 2, value);
+        check(value == first_trigger[31:0], $sformatf("entry 0 trigger time %h", value));
+        host_enable = 1'b1;
+        wait_until(17);
+        check(stream[1] == 0 && {stream[4], stream[3]} == first_trigger,
+              $sformatf("first record sent is sequence %0d", stream[1]));
+    endtask
+
+    // A stop or a fault a few clocks around a trigger's acceptance, with j_first
+    // written well before or not yet written at all.
+    task automatic stop_near_trigger(input integer delay, input logic ahead, input logic fault);
+        logic [31:0] seq_before;
+        logic [31:0] seq_after;
+        logic [31:0] entry [16];
+        logic [63:0] j_first;
+        logic [63:0] segment;
+        logic [31:0] want;
+        logic [31:0] value;
+        reg_read(16'h06, seq_before);
+        reg_write(16'h00, 32'h1);
+        while (arm_count <= taken_count) @(posedge clk_dsp);
+        taken_count = taken_count + 1;
+        repeat (120) @(posedge clk_dsp);
+        j_first = ahead ? out_index + 64'd30 : out_index - 64'd20;
+        segment = dut.record.segment_first;
+        @(posedge clk_dsp);
+        trig_valid <= 1'b1;
+        trig_ts    <= (j_first + 64'(PRE)) * 64'd8 + 64'd3;
+        @(posedge clk_dsp);
+        trig_valid <= 1'b0;
+        repeat (delay) @(posedge clk_dsp);
+        if (fault) begin
+            good_ts      <= '0;
+            fault_slices <= 4'b0010;
+            repeat (30) @(posedge clk_dsp);
+            fault_slices <= 4'b0000;
+            // a fault seq_before the acceptance leaves the engine waiting
+            repeat (50) @(posedge clk_dsp);
+            reg_write(16'h00, 32'h2);
+        end else begin
+            reg_write(16'h00, 32'h2);
+        end
+        while (dut.record.state != dut.record.IDLE) @(posedge clk_dsp);
+        repeat (20) @(posedge clk_dsp);
+        reg_read(16'h06, seq_after);
+        if (seq_after == seq_before)
+            return;
+        for (int k = 0; k < 16; k++) begin
+            dir_read(seq_before, k, value);
+            entry[k] = value;
+        end
+        check({entry[5], entry[4]} == j_first, $sformatf("record %0d j_first", seq_before));
+        check(entry[7] <= 32'(PRE + POST) && (fault || entry[1][5]) && (!fault || entry[1][1]),
+              $sformatf("record %0d, delay %0d: valid length %0d, flags %h", seq_before, delay, entry[7], entry[1]));
+        if (ahead) begin
+            want = entry[11] + 32'(((j_first >> 1) - (segment >> 1)) % 64'(entry[12]));
+            check(entry[7] == 0 && entry[9] == want,
+                  $sformatf("record %0d, delay %0d: valid length %0d, start %0d, want %0d in the region at %0d",
+                            seq_before, delay, entry[7], entry[9], want, entry[11]));
+        end else if (!fault) begin
+            check(entry[7] >= 20, $sformatf("record %0d, delay %0d: valid length %0d", seq_before, delay, entry[7]));
+        end
+    endtask
+
+    task automatic test_stop_at_acceptance();
+        integer      records;
+        integer      position;
+        logic [31:0] value;
+        start_up();
+        host_enable = 1'b1;
+        reg_write(16'h03, 1);
+        for (int delay = 0; delay < 10; delay++) begin
+            stop_near_trigger(delay, 1'b0, 1'b0);
+            stop_near_trigger(delay, 1'b1, 1'b0);
+        end
+        for (int delay = 0; delay < 6; delay++)
+            stop_near_trigger(delay, 1'b1, 1'b1);
+        reg_read(16'h06, value);
+        records = value;
+        check(records >= 12, $sformatf("only %0d records taken", records));
+        wait_stream(19 * records, 100000);
+        check_packets(0, records, position);
+        check(position == stream_count, $sformatf("%0d words beyond the records", stream_count - position));
+    endtask
+
+    logic [63:0] hold_first [4];
+
+    // A hold in the post-trigger region closes the record truncated with the outputs
+    // before the gap. A hold while waiting starts the segment again, so a trigger whose
+    // j_first lies before the gap is ignored, and the region is written again from its
+    // base with the first output after the gap, odd or even.
+    task automatic hold_while_waiting(input integer record, input integer settle, input logic odd);
+        logic [63:0] j;
+        while (arm_count <= record) @(posedge clk_dsp);
+        taken_count = record + 1;
+        repeat (settle) @(posedge clk_dsp);
+        #1;
+        out_hold = 1'b1;
+        j = out_index - 64'd10;
+        repeat (60) @(posedge clk_dsp);
+        #1;
+        if (out_index[0] == odd) begin
+            @(posedge clk_dsp);
+            #1;
+        end
+        out_hold = 1'b0;
+        hold_first[record] = out_index + 64'd1;
+        while (out_index < hold_first[record] + 64'd20) @(posedge clk_dsp);
+        trig_valid <= 1'b1;
+        trig_ts    <= (j + 64'(PRE)) * 64'd8 + 64'd3;
+        @(posedge clk_dsp);
+        trig_valid <= 1'b0;
+        repeat (20) @(posedge clk_dsp);
+        check(dut.record.state == dut.record.PRE, $sformatf("record %0d: trigger before the gap accepted", record));
+        j = hold_first[record] + 64'(PRE) + 64'd4;
+        trigger_at(j);
+        expect_trigger[record] = j * 64'd8 + 64'd3;
+        expect_lost[record]    = 1'b0;
+        expect_short[record]   = 1'b0;
+        expect_padded[record]  = 0;
+    endtask
+
+    task automatic test_hold();
+        logic [63:0] last_before;
+        logic [63:0] j_first;
+        logic [31:0] entry [16];
+        logic [31:0] value;
+        start_up();
+        host_enable = 1'b1;
+        reg_write(16'h03, 4);
+        reg_write(16'h00, 32'h1);
+        take_record(1'b0);
+        expect_short[0] = 1'b1;
+        while (dut.record.state != dut.record.POST) @(posedge clk_dsp);
+        repeat (30) @(posedge clk_dsp);
+        #1;
+        out_hold    = 1'b1;
+        last_before = out_index;
+        repeat (40) @(posedge clk_dsp);
+        #1;
+        out_hold = 1'b0;
+
+        hold_while_waiting(1, 150, 1'b1);
+        hold_while_waiting(2, 150, 1'b0);
+        // the last one inside the outputs left out after a record
+        hold_while_waiting(3, 0, 1'b1);
+        expect_count = 4;
+        wait_stream(4 * record_words(1'b0), 40000);
+        check_stream(4);
+        dir_read(0, 7, value);
+        check(value == 32'(last_before + 64'd1 - ((expect_trigger[0] >> 3) - 64'(PRE))),
+              $sformatf("valid length %0d of the record open across the gap", value));
+        for (int r = 1; r < 4; r++) begin
+            for (int k = 9; k < 13; k++) begin
+                dir_read(r, k, value);
+                entry[k] = value;
+            end
+            j_first = (expect_trigger[r] >> 3) - 64'(PRE);
+            check(entry[9] == entry[11] + 32'((j_first >> 1) - (hold_first[r] >> 1)),
+                  $sformatf("record %0d starts at %0d, region at %0d", r, entry[9], entry[11]));
+        end
+    endtask
+
+    // PRE and POST written while the engine waits reach the next region only.
+    task automatic test_length_while_waiting();
+        logic [31:0] value;
+        start_up();
+        host_enable = 1'b1;
+        reg_write(16'h03, 1);
+        reg_write(16'h00, 32'h1);
+        while (arm_count == 0) @(posedge clk_dsp);
+        repeat (20) @(posedge clk_dsp);
+        reg_write(16'h01, 100);
+        reg_write(16'h02, 400);
+        take_record(1'b0);
+        wait_stream(record_words(1'b0), 20000);
+        check_stream(1);
+        dir_read(0, 6, value);
+        check(value == 32'(PRE), $sformatf("entry word 6 is %0d", value));
+    endtask
+
+    // A region larger than the ring is refused at the ARM with ring full.
+    task automatic test_region_too_large();
+        logic [31:0] value;
+        logic [31:0] lengths [3][2];
+        lengths = '{'{0, 32'h10000}, '{32'h80000000, 32'h80000000}, '{32'hFFFFFFFE, 32'hFFFFFFFE}};
+        start_up();
+        host_enable = 1'b1;
+        reg_write(16'h03, 1);
+        for (int k = 0; k < 3; k++) begin
+            reg_write(16'h01, lengths[k][0]);
+            reg_write(16'h02, lengths[k][1]);
+            reg_write(16'h00, 32'h1);
+            repeat (20) @(posedge clk_dsp);
+            reg_read(16'h04, value);
+            check(value[3] && !value[0], $sformatf("status %h for PRE %h, POST %h", value, lengths[k][0], lengths[k][1]));
+            reg_read(16'h08, value);
+            check(value == 0, $sformatf("allocation pointer %0d", value));
+            reg_write(16'h00, 32'h2);
+        end
+        check(arm_count == 0, $sformatf("%0d regions armed", arm_count));
+    endtask
+
+    // A second ARM while waiting, then STOP. The region that STOP returns is free again
+    // for the allocation that follows at once.
+    task automatic test_arm_after_stop();
+        logic [31:0] value;
+        start_up();
+        host_enable = 1'b1;
+        reg_write(16'h01, 8192);
+        reg_write(16'h02, 8192);
+        reg_write(16'h03, 1);
+        reg_write(16'h00, 32'h1);
+        while (arm_count == 0) @(posedge clk_dsp);
+        repeat (20) @(posedge clk_dsp);
+        reg_write(16'h00, 32'h1);
+        reg_write(16'h00, 32'h2);
+        repeat (20) @(posedge clk_dsp);
+        reg_read(16'h04, value);
+        check(value[0] && !value[3], $sformatf("status %h after the stop and the pending arm", value));
+        check(arm_count == 2, $sformatf("%0d regions armed", arm_count));
+        reg_write(16'h00, 32'h2);
+    endtask
+
     initial begin
         errors        = 0;
         open_errors   = 0;
@@ -1259,6 +1569,7 @@ module acq_tb;
         out_enable    = 1'b1;
         flush         = 1'b0;
         ratio_log2    = 4'd3;
+        out_hold      = 1'b0;
         trig_valid    = 1'b0;
         trig_ts       = '0;
         fault_slices  = '0;
@@ -1309,6 +1620,18 @@ module acq_tb;
             test_dsp_reset_directory();
         else if (test_name == "walk_collision")
             test_walk_collision();
+        else if (test_name == "directory_full")
+            test_directory_full();
+        else if (test_name == "stop_at_acceptance")
+            test_stop_at_acceptance();
+        else if (test_name == "hold")
+            test_hold();
+        else if (test_name == "length_while_waiting")
+            test_length_while_waiting();
+        else if (test_name == "region_too_large")
+            test_region_too_large();
+        else if (test_name == "arm_after_stop")
+            test_arm_after_stop();
         else
             check(1'b0, {"unknown test ", test_name});
 
