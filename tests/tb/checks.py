@@ -250,7 +250,9 @@ def check_record(index, item, model, expected):
             if inside and value != model_value:
                 problem(f"first differing word {position} (output {j}): {word:#010x}, model half {model_value:#06x}")
                 return problems
-            if j == j_first + allocated and valid == allocated and value != 0:
+            # a record closed at its acceptance keeps the word written before it
+            if (j == j_first + allocated and valid == allocated and value != 0
+                    and not (expected.get("closed_at_once") and value == model_value)):
                 problem(f"word {position}: upper half after the last output holds {value:#06x}, not zero")
                 return problems
             if not inside and value not in (0, model_value):

@@ -82,8 +82,9 @@ class Commands:
         """Longest simulated time the commands can take once bring-up is done.
 
         Bring-up up to the first ready mark is given BRING_UP_NS (it takes about 210 us).
-        After it every wait counts in full, and every poll and record wait at its time-out,
-        so a case whose records never come ends at its own errors and not at the limit.
+        After it every wait counts in full, an align as its period, and every poll and record
+        wait at its time-out, so a case whose records never come ends at its own errors and not
+        at the limit.
         """
         total, ready = BRING_UP_NS, False
         for line in self.lines:
@@ -92,7 +93,7 @@ class Commands:
                 ready = True
             elif not ready:
                 continue
-            elif fields[0] in ("wait", "usb_stop"):
+            elif fields[0] in ("wait", "usb_stop", "align"):
                 total += float(fields[1])
             elif fields[0] in ("adc_stop", "adc_reset"):
                 total += float(fields[2])
@@ -2568,6 +2569,9 @@ class Run:
         for index, item in enumerate(received):
             self.anchor_slots, self.model = models[numberings[index]]
             expected = self.case.expected(index, item.header, self)
+            # the case judges this record in its own checks
+            if expected is None:
+                continue
             rearm = checks.rearm_output(received[index - 1].header) if index else None
             # a region allocated before a flush is written from the new segment's first output
             if rearm is not None and self.case.is_rearmed(index) and not expected.pop("after_flush", False):

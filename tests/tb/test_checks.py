@@ -123,6 +123,23 @@ def test_upper_half_after_last_output_must_be_zero():
     assert any("upper half after the last output" in text for text in problems)
 
 
+def test_record_closed_at_once_may_keep_the_output_after_the_last():
+    model = build_model()
+    ratio, pre, post = 8, 16, 16
+    t = model.ts_preset + 30000 + ratio
+    stream, expected = model_stream(model, ratio, pre, post, [t])
+    received, _ = checks.split_records(stream)
+    last = 1 + 16 + 1 + len(received[0].data) - 1
+    after = model.output(ratio, t // ratio - pre + pre + post)
+    stream[last] |= after << 16
+    expected[0]["closed_at_once"] = True
+    _, problems = run_checks(model, stream, expected)
+    assert not any("upper half" in text for text in problems)
+    stream[last] ^= 1 << 16
+    _, problems = run_checks(model, stream, expected)
+    assert any("upper half after the last output" in text for text in problems)
+
+
 def test_directory_word_10_must_be_zero():
     model = build_model()
     stream, expected = model_stream(model, 8, 16, 48, [model.ts_preset + 30000])
