@@ -2302,6 +2302,425 @@ class PostWhileWaiting(Case):
         commands.add("records", 1, f"{reg.record_time_ns(self.ratio, self.new_post):.0f}")
 
 
+ACQ_ALLOC_POINTER = reg.ACQ + 0x8
+ACQ_ARMED = 1 << 0
+ACQ_WAITING = 1 << 1
+ACQ_POST_TRIGGER = 1 << 2
+HIST_COUNTER = 0x805
+
+
+def step_of(value, starts):
+    """Index of the last start at or before value, or 0."""
+    index = int(np.searchsorted(np.asarray(starts), value, side="right")) - 1
+    return max(index, 0)
+
+
+class StopAfterAcceptance(EdgeCase):
+    """STOP written at a sweep of times after the rising edge that triggers a record, one
+    ARM each. A stop before the acceptance drops the record, and a stop after it closes the
+    record truncated with the outputs written so far. Each record must have a valid length
+    from 0 to PRE + POST, word 9 inside its region and exact data over its valid length.
+
+    The square wave rises every 20 us at phase 10000.3 ns. Each step arms 2 us after an
+    edge and stops after the next one. A stale valid length can span every output since
+    the record before, and the replies of the next step then wait behind its readout. The
+    sweep therefore runs from the latest stop to the earliest, so that a record comes one
+    step before each, and the wait from the ARM to the edge covers the readout of a step's
+    worth of outputs. RXF_N and TXE_N stalls are off to keep the write time and the readout
+    steady.
+    """
+    group = "full"
+    ratio = 8
+    pre = 8
+    post = 40
+    records = 1
+    rearmed = ()
+    square = 16000
+    period_ns = 20000.0
+    edge_phase_ns = 10000.3
+    delays_ns = tuple(range(1200, 600, -40)) + tuple(range(600, 360, -20)) + tuple(range(360, 290, -10))
+    plusarg_list = ("+usb_rxf_stall=0", "+usb_txe_stall=0")
+    crc_stages = ()
+    time_limit_ns = 2.0e6
+    weight_us = 800
+
+    def phase(self, after_edge):
+        return f"{(self.edge_phase_ns + after_edge) % self.period_ns:.3f}"
+
+    def script(self, commands):
+        self.bring_up(commands)
+        self.edge_trigger(commands)
+        commands.write(reg.ACQ_NUM_RECORDS, 1)
+        for index, delay in enumerate(self.delays_ns):
+            commands.add("align", f"{self.period_ns:.0f}", self.phase(2000))
+            commands.mark(f"arm{index}")
+            commands.write(reg.ACQ_COMMAND, reg.ACQ_ARM)
+            commands.add("align", f"{self.period_ns:.0f}", self.phase(-1000))
+            commands.add("align", f"{self.period_ns:.0f}", self.phase(delay))
+            commands.mark(f"stop{index}")
+            commands.write(reg.ACQ_COMMAND, reg.ACQ_STOP)
+        commands.wait(100000)
+        commands.read(reg.ACQ_STATUS, 3)
+
+    def records_expected(self):
+        return None
+
+    def step_edges(self, run):
+        arms = [run.ts_at_time(run.mark_time(f"arm{index}")) for index in range(len(self.delays_ns))]
+        return arms, [self.edge_at_or_after(run, ts) for ts in arms]
+
+    def expected(self, index, header, run):
+        arms, edges = self.step_edges(run)
+        total = self.pre + self.post
+        expected = {"ratio": self.ratio, "pre": self.pre, "post": self.post, "source": reg.SOURCE_A,
+                    "t": edges[step_of(header_ts(header), arms)]}
+        if header[1] & checks.TRUNCATED:
+            expected["free_flags"] = checks.TRUNCATED
+            expected["valid_range"] = (0, total)
+        else:
+            expected["valid"] = total
+        return expected
+
+    def extra_checks(self, run):
+        arms, _ = self.step_edges(run)
+        outcome, problems = {}, []
+        for header in received_headers(run):
+            step = step_of(header_ts(header), arms)
+            if step in outcome:
+                problems.append(f"two records after the ARM of the stop {self.delays_ns[step]} ns after the edge")
+                continue
+            size = header[12] if len(header) > 12 else 0
+            offset = (header[9] - header[11]) % checks.RING_WORDS if len(header) > 11 else None
+            outcome[step] = (header[7], bool(header[1] & checks.TRUNCATED), offset, size)
+        lines = []
+        for delay, step in sorted((delay, step) for step, delay in enumerate(self.delays_ns)):
+            if step not in outcome:
+                lines.append(f"{delay} ns: dropped")
+                continue
+            valid, truncated, offset, size = outcome[step]
+            lines.append(f"{delay} ns: valid {valid}{' truncated' if truncated else ''}, word 9 at base + {offset} "
+                         f"of {size}")
+        (run.out / "sweep.txt").write_text("\n".join(lines) + "\n")
+        if not any(truncated for _, truncated, _, _ in outcome.values()):
+            problems.append("no step closed a record truncated, so the sweep missed the acceptance: "
+                            + "; ".join(lines))
+        # later stops see more outputs written, one every R samples, within the jitter of the write
+        ordered = sorted((delay, outcome[step][0]) for step, delay in enumerate(self.delays_ns)
+                         if step in outcome and outcome[step][1])
+        for (early, before), (late, after) in zip(ordered, ordered[1:]):
+            if after + 4 < before:
+                problems.append(f"valid length {before} for a stop {early} ns after the edge but {after} for one "
+                                f"at {late} ns, so it does not count the outputs written")
+        full = [delay for step, delay in enumerate(self.delays_ns) if step in outcome and not outcome[step][1]]
+        if full and ordered:
+            total = self.pre + self.post
+            later = [delay for delay, _ in ordered if delay > min(full)]
+            if later:
+                problems.append(f"stops at {later} ns closed records truncated after one at {min(full)} ns came "
+                                "after the close")
+            below = [(delay, valid) for delay, valid in ordered if delay < min(full)]
+            if below:
+                delay, valid = below[-1]
+                least = total - (min(full) - delay) / (self.ratio * SAMPLE_NS) - 4
+                if valid < least:
+                    problems.append(f"valid length {valid} for a stop {delay} ns after the edge, while one at "
+                                    f"{min(full)} ns came after the close, so at least {least:.0f} outputs were "
+                                    "written")
+        return problems
+
+
+class RegionOverRing(Case):
+    """ARM with PRE and POST whose region S = PRE/2 + POST/2 + 33 exceeds the ring, then a
+    software trigger and a STOP. The region cannot fit, so the ARM must end in ring full
+    with no record and ALLOC_POINTER unchanged. One record with PRE 16 and POST 48 follows
+    and must be taken as usual."""
+    group = "full"
+    records = 1
+    crc_stages = ()
+    pairs = ((0, 0x08000000), (0x80000000, 0x80000000), (0xFFFFFFFE, 0xFFFFFFFE))
+
+    def script(self, commands):
+        self.bring_up(commands)
+        commands.write(reg.ACQ_NUM_RECORDS, 1)
+        for pre, post in self.pairs:
+            commands.read(ACQ_ALLOC_POINTER)
+            reg.set_record(commands, pre, post)
+            commands.write(reg.ACQ_COMMAND, reg.ACQ_ARM)
+            commands.wait(2000)
+            commands.read(reg.ACQ_STATUS, 3)
+            reg.software_trigger(commands)
+            commands.wait(10000)
+            commands.write(reg.ACQ_COMMAND, reg.ACQ_STOP)
+            commands.wait(5000)
+            commands.read(ACQ_ALLOC_POINTER)
+        reg.set_record(commands, self.pre, self.post)
+        reg.arm(commands)
+        commands.wait(reg.fill_time_ns(self.ratio, self.pre))
+        commands.mark("software0")
+        reg.software_trigger(commands)
+        commands.mark("software0_done")
+        commands.wait(reg.record_time_ns(self.ratio, self.post))
+
+    def records_expected(self):
+        return None
+
+    def expected(self, index, header, run):
+        if header[8] != self.pre + self.post:
+            return None
+        expected = super().expected(0, header, run)
+        expected["sequence"] = 0
+        return expected
+
+    def extra_checks(self, run):
+        problems = []
+        headers = received_headers(run)
+        for header in headers:
+            if header[8] != self.pre + self.post:
+                problems.append(f"record {header[0]} taken with allocated length {header[8]}, valid length "
+                                f"{header[7]}, region of {header[12]} words and word 9 at base + "
+                                f"{(header[9] - header[11]) % checks.RING_WORDS}: a region larger than the ring "
+                                "must end the ARM in ring full")
+        if sum(header[8] == self.pre + self.post for header in headers) != 1:
+            problems.append(f"{len(headers)} records received, expected only the one with PRE {self.pre} and "
+                            f"POST {self.post}")
+        alloc = [words[0] for words in reads_of(run, ACQ_ALLOC_POINTER)]
+        status = reads_of(run, reg.ACQ_STATUS)
+        if len(alloc) != 2 * len(self.pairs) or len(status) != len(self.pairs):
+            return problems + ["ALLOC_POINTER or STATUS was not read without error at every pair"]
+        for index, (pre, post) in enumerate(self.pairs):
+            size = pre // 2 + post // 2 + 33
+            name = f"PRE {pre:#x} POST {post:#x} (S = {size:#x} words, ring 2^25)"
+            flags, taken, sequence = status[index][:3]
+            if not flags & ACQ_RING_FULL or flags & (ACQ_ARMED | ACQ_WAITING | ACQ_POST_TRIGGER):
+                problems.append(f"{name}: STATUS {flags:#x} after the ARM, expected ring full and not armed")
+            if taken or sequence:
+                problems.append(f"{name}: RECORDS_TAKEN {taken} and SEQUENCE {sequence} after the ARM, expected 0")
+            before, after = alloc[2 * index], alloc[2 * index + 1]
+            if after != before:
+                problems.append(f"{name}: ALLOC_POINTER {before:#x} before the ARM and {after:#x} after the STOP, "
+                                "expected no allocation")
+        return problems
+
+
+class LateExternalTrigger(Case):
+    """External triggers whose timestamp EXT_OFFSET moves k outputs before the edge, one ARM
+    each, k swept across the edge of the pre-trigger region. Each trigger must either be
+    taken with its data intact, closing the record at once when it comes after output
+    j_first + PRE + POST - 1, or be dropped and counted in LATE_TRIGGERS."""
+    group = "full"
+    ratio = 8
+    pre = 16
+    post = 16
+    records = 1
+    rearmed = ()
+    crc_stages = ()
+    lags = (112, 128, 144, 160) + tuple(range(164, 186, 2))
+    # the fixed delay of the trigger input, which EXT_OFFSET would take up, is 45 samples here
+    tolerance = 64
+    weight_us = 450
+
+    def script(self, commands):
+        self.bring_up(commands)
+        reg.set_source(commands, reg.SOURCE_EXTERNAL)
+        commands.write(reg.ACQ_NUM_RECORDS, 1)
+        commands.read(reg.ACQ_LATE_TRIGGERS)
+        for index, lag in enumerate(self.lags):
+            commands.write(reg.COMBINER_EXT_OFFSET, -self.ratio * lag)
+            commands.write(reg.ACQ_COMMAND, reg.ACQ_ARM)
+            commands.wait(4000)
+            commands.mark(f"trigger{index}")
+            commands.add("trigger", "1000", "50")
+            commands.wait(8000)
+            commands.write(reg.ACQ_COMMAND, reg.ACQ_STOP)
+            commands.read(reg.ACQ_LATE_TRIGGERS)
+        commands.wait(20000)
+
+    def records_expected(self):
+        return None
+
+    def predicted(self, run):
+        """Timestamp of each trigger from the sample at its edge and EXT_OFFSET."""
+        times = [run.trigger_time(index) for index in range(len(self.lags))]
+        if None in times:
+            raise RuntimeError("the timebase log lacks an external trigger edge")
+        return [run.ts_at_time(at) - self.ratio * lag for at, lag in zip(times, self.lags)]
+
+    def step_of_record(self, run, header):
+        predicted = self.predicted(run)
+        t = header_ts(header)
+        return min(range(len(predicted)), key=lambda index: abs(predicted[index] - t))
+
+    def expected(self, index, header, run):
+        expected = {"ratio": self.ratio, "pre": self.pre, "post": self.post, "valid": self.pre + self.post,
+                    "source": reg.SOURCE_EXTERNAL, "closed_at_once": True}
+        predicted = self.predicted(run)[self.step_of_record(run, header)]
+        expected["t_range"] = (predicted - self.tolerance, predicted + self.tolerance)
+        return expected
+
+    def extra_checks(self, run):
+        late = [words[0] for words in reads_of(run, reg.ACQ_LATE_TRIGGERS)]
+        if len(late) != len(self.lags) + 1:
+            return ["LATE_TRIGGERS was not read without error before the first step and after each"]
+        taken = {}
+        for header in received_headers(run):
+            taken.setdefault(self.step_of_record(run, header), []).append(header)
+        problems, lines = [], []
+        for step, lag in enumerate(self.lags):
+            counted = late[step + 1] - late[step]
+            records = taken.get(step, [])
+            lines.append(f"k {lag}: {len(records)} records, LATE_TRIGGERS +{counted}"
+                         + "".join(f", record {h[0]} valid {h[7]} flags {h[1]:#x}" for h in records))
+            if len(records) + counted != 1:
+                problems.append(f"k {lag}: {len(records)} records and LATE_TRIGGERS +{counted}, the trigger must be "
+                                "either taken or dropped and counted")
+        (run.out / "late.txt").write_text("\n".join(lines) + "\n")
+        return problems
+
+
+class EarlyTriggerAtClose(EdgeCase):
+    """Two records per ARM on pulses: the first record's trigger, then a pulse whose j_first
+    lies d outputs before the arming output j_arm of the second region, then one at j_arm + 5.
+    Only a trigger with j_first at or after j_arm may be taken early, so the second record
+    must take the third pulse, with word 9 from j_arm and exact data.
+
+    d runs from 58 down to 40 in single outputs, with the second pulse also a DSP clock
+    earlier in the same output, so its trigger reaches the engine at every clock from
+    before the first record's close to after the next allocation. The steps take their
+    places in the stimulus cycle from just after the bring-up on.
+    """
+    group = "full"
+    ratio = 16
+    pre = 60
+    post = 264
+    records = 2
+    crc_stages = ()
+    steps = tuple((distance, shift) for distance in range(58, 39, -1) for shift in (0, -8))
+    step_samples = 14400
+    first_pulse = 3200
+    first_place = 19
+    pulse_width = 48
+    slots = len(steps) * step_samples // 4
+    time_limit_ns = 1.5e6
+    weight_us = 1100
+
+    def place(self, step):
+        return (step + self.first_place) % len(self.steps)
+
+    def codes(self):
+        n = 4 * np.arange(self.slots, dtype=np.int64)
+        rearm = self.pre + self.post + checks.REARM_OUTPUTS
+        starts = []
+        for step, (distance, shift) in enumerate(self.steps):
+            first = self.place(step) * self.step_samples + self.first_pulse
+            starts += [first, first + self.ratio * (rearm - distance) + shift, first + self.ratio * (rearm + 5)]
+        codes = []
+        for s in range(4):
+            high = np.zeros(self.slots, dtype=bool)
+            for start in starts:
+                high |= (n + s >= start) & (n + s < start + self.pulse_width)
+            codes.append(np.where(high, 4000, -4000).astype(np.int64) + make_stimulus.CODE_MID)
+        return codes
+
+    def script(self, commands):
+        self.bring_up(commands)
+        self.edge_trigger(commands)
+        commands.write(reg.ACQ_NUM_RECORDS, self.records)
+        cycle = SAMPLE_NS * self.step_samples * len(self.steps)
+        for step in range(len(self.steps)):
+            commands.add("align", f"{cycle:.0f}", f"{SAMPLE_NS * self.place(step) * self.step_samples + 500:.3f}")
+            commands.mark(f"arm{step}")
+            commands.write(reg.ACQ_COMMAND, reg.ACQ_ARM)
+        commands.add("records", 2 * len(self.steps), "60000")
+
+    def records_expected(self):
+        return 2 * len(self.steps)
+
+    def is_rearmed(self, index):
+        return index % 2 == 1
+
+    def expected(self, index, header, run):
+        expected = {"ratio": self.ratio, "pre": self.pre, "post": self.post, "valid": self.pre + self.post,
+                    "source": reg.SOURCE_A}
+        firsts = received_first_outputs(run)
+        if index % 2 and index - 1 < len(firsts):
+            # the first edge whose j_first is at or after the arming output
+            rearm = firsts[index - 1] + self.pre + self.post + checks.REARM_OUTPUTS
+            events = self.edges(run)
+            later = events[events // self.ratio - self.pre >= rearm]
+            expected["t"] = int(later[0]) if len(later) else -1
+        else:
+            arm = run.ts_at_time(run.mark_time(f"arm{index // 2}"))
+            expected["t"] = self.edge_at_or_after(run, arm)
+        return expected
+
+    def extra_checks(self, run):
+        firsts = received_first_outputs(run)
+        problems = []
+        for step, (distance, shift) in enumerate(self.steps):
+            if 2 * step + 1 >= len(firsts):
+                break
+            rearm = firsts[2 * step] + self.pre + self.post + checks.REARM_OUTPUTS
+            early = firsts[2 * step + 1] - rearm
+            if early < 0:
+                problems.append(f"d {distance}{' a clock earlier' if shift else ''}: the second record has j_first "
+                                f"{firsts[2 * step + 1]}, {-early} outputs before j_arm {rearm}, expected the pulse "
+                                "at j_arm + 5")
+        return problems
+
+
+class HistogramFreeCount(Case):
+    """Free-mode histogram of a constant raw code 8004 in every slice, cleared and started
+    together and stopped 8 us later. COUNTER counts the samples taken in each lane, so it
+    must equal bin 4 of BASE 8000 in lane 0 and in lane 1, and no other bin may count."""
+    group = "full"
+    records = 0
+    crc_stages = ()
+    code = 8004
+    base = 8000
+
+    def codes(self):
+        return [np.full(self.slots, self.code, dtype=np.int64) for _ in range(4)]
+
+    def script(self, commands):
+        self.bring_up(commands)
+        for s in range(4):
+            commands.write(reg.histogram(s, reg.HIST_CONFIG), 0)
+            commands.write(reg.histogram(s, reg.HIST_BASE), self.base)
+            commands.write(reg.histogram(s, reg.HIST_CONTROL), 1 << 2 | 1 << 0)
+            commands.wait(8000)
+            commands.write(reg.histogram(s, reg.HIST_CONTROL), 1 << 1)
+            commands.poll(reg.histogram(s, reg.HIST_STATUS), 0x7, 1 << 1, 20000)
+            commands.read(reg.histogram(s, HIST_COUNTER))
+            for lane in range(2):
+                commands.read(reg.histogram(s, 0x400 * lane), 8)
+                commands.read(reg.histogram(s, 0x400 * lane + 8), 8)
+
+    def extra_checks(self, run):
+        problems = []
+        for s in range(4):
+            counter = reads_of(run, reg.histogram(s, HIST_COUNTER))
+            bins = [reads_of(run, reg.histogram(s, 0x400 * lane)) + reads_of(run, reg.histogram(s, 0x400 * lane + 8))
+                    for lane in range(2)]
+            if not counter or any(len(words) != 2 for words in bins):
+                problems.append(f"slice {s}: COUNTER or bins 0 to 7 were not read without error")
+                continue
+            lanes = []
+            for words in bins:
+                flat = words[0] + words[1]
+                lanes.append([flat[2 * b] | (flat[2 * b + 1] & 0xF) << 32 for b in range(8)])
+            hit = self.code - self.base
+            for lane, values in enumerate(lanes):
+                others = [b for b in range(8) if b != hit and values[b]]
+                if others:
+                    problems.append(f"slice {s} lane {lane}: bins {others} count a constant code of bin {hit}")
+                if values[hit] != counter[-1][0]:
+                    problems.append(f"slice {s} lane {lane}: COUNTER {counter[-1][0]}, bin {hit} holds {values[hit]}, "
+                                    "COUNTER must count the samples taken in each lane")
+            if not counter[-1][0]:
+                problems.append(f"slice {s}: no sample counted in 8 us of free mode")
+        return problems
+
+
 CASES = {
     "stage_crcs": StageCrcs,
     "corrected": Corrected,
@@ -2363,6 +2782,11 @@ CASES = {
     "lookup_crc_hold": LookupCrcHold,
     "ratio_while_armed": RatioWhileArmed,
     "post_while_waiting": PostWhileWaiting,
+    "stop_after_acceptance": StopAfterAcceptance,
+    "region_over_ring": RegionOverRing,
+    "late_external_trigger": LateExternalTrigger,
+    "early_trigger_at_close": EarlyTriggerAtClose,
+    "histogram_free_count": HistogramFreeCount,
 }
 SETS = {
     "short": ["stage_crcs", "corrected", "r8", "r16", "r4096", "ratio_change", "phase_a", "phase_b", "overrange",
@@ -2375,7 +2799,9 @@ SETS = {
              "clock_stop_1ms", "fault_timing_stop", "fault_timing_training", "fault_timing_slip", "suspect_in_ring",
              "suspect_after_readout", "restart_phase", "restart_word_phase", "trigger_b_after_a", "trigger_ratios",
              "memory_crc", "usb_reset_pad", "ring_full_rewind", "dsp_reset_directory", "realign_repeat",
-             "realign_lower_numbering", "lookup_crc_hold", "ratio_while_armed", "post_while_waiting"],
+             "realign_lower_numbering", "lookup_crc_hold", "ratio_while_armed", "post_while_waiting",
+             "stop_after_acceptance", "region_over_ring", "late_external_trigger", "early_trigger_at_close",
+             "histogram_free_count"],
     "rates": ["live_readout_r8", "live_readout_r8_short_bursts", "readout_after_stop",
               "readout_half_open"],
 }

@@ -244,3 +244,133 @@ def test_dsp_reset_directory_passes_a_cleared_entry(tmp_path):
 def test_dsp_reset_directory_fails_on_a_closed_entry(tmp_path):
     case, run = directory_run(tmp_path, 0x301)
     assert any("still closed" in text for text in case.extra_checks(run))
+
+
+def read_line(at, address, *values):
+    return f"read {at:.3f} {address:08x} 00000000 " + " ".join(f"{value:08x}" for value in values)
+
+
+def write_headers(path, headers):
+    words = []
+    for header in headers:
+        entry = list(header) + [0] * (16 - len(header))
+        tag = (entry[0] & 0xFF) << 16
+        words += [run_cases.checks.record.HEADER << 24 | tag | 16] + entry
+        words += [run_cases.checks.record.END << 24 | tag | 1, 0]
+    path.write_text("".join(f"{word:08x}\n" for word in words))
+
+
+def entry(sequence, t=0, j_first=0, valid=0, allocated=0, flags=0x301, address=0, base=0, size=0):
+    return [sequence, flags, t & 0xFFFFFFFF, t >> 32, j_first, 0, 0, valid, allocated, address, 0, base, size]
+
+
+def histogram_log(tmp_path, counter, lane_bin):
+    lines = []
+    for s in range(4):
+        lines.append(read_line(100.0 * s, reg.histogram(s, run_cases.HIST_COUNTER), counter))
+        for lane in range(2):
+            values = [0] * 16
+            values[8] = lane_bin
+            lines.append(read_line(100.0 * s + 1, reg.histogram(s, 0x400 * lane), *values[:8]))
+            lines.append(read_line(100.0 * s + 2, reg.histogram(s, 0x400 * lane + 8), *values[8:]))
+    (tmp_path / "tb.log").write_text("\n".join(lines) + "\n")
+    case = run_cases.HistogramFreeCount("histogram_free_count")
+    return case, run_cases.Run(case, None, tmp_path)
+
+
+def test_histogram_free_count_needs_counter_equal_to_the_bin(tmp_path):
+    case, run = histogram_log(tmp_path, 348, 348)
+    assert case.extra_checks(run) == []
+    case, run = histogram_log(tmp_path, 347, 348)
+    assert len([text for text in case.extra_checks(run) if "COUNTER 347, bin 4 holds 348" in text]) == 8
+
+
+def region_log(tmp_path, status, alloc_after, headers):
+    case = run_cases.RegionOverRing("region_over_ring")
+    lines = []
+    for index in range(len(case.pairs)):
+        lines.append(read_line(1000.0 * index, run_cases.ACQ_ALLOC_POINTER, 0x40))
+        lines.append(read_line(1000.0 * index + 1, reg.ACQ_STATUS, status, 0, 0))
+        lines.append(read_line(1000.0 * index + 2, run_cases.ACQ_ALLOC_POINTER, alloc_after))
+    (tmp_path / "tb.log").write_text("\n".join(lines) + "\n")
+    write_headers(tmp_path / "rx_words.hex", headers)
+    return case, run_cases.Run(case, None, tmp_path)
+
+
+def test_region_over_ring_needs_ring_full_and_no_allocation(tmp_path):
+    case, run = region_log(tmp_path, 0x68, 0x40, [entry(0, allocated=64, size=65)])
+    assert case.extra_checks(run) == []
+    case, run = region_log(tmp_path, 0x63, 0x61, [entry(0, allocated=0x8000000, size=33),
+                                                  entry(1, allocated=64, size=65)])
+    problems = case.extra_checks(run)
+    assert any("must end the ARM in ring full" in text for text in problems)
+    assert len([text for text in problems if "expected ring full and not armed" in text]) == 3
+    assert len([text for text in problems if "expected no allocation" in text]) == 3
+
+
+def late_log(tmp_path, counts, taken):
+    case = run_cases.LateExternalTrigger("late_external_trigger")
+    case.lags = (112, 176, 178)
+    case.predicted = lambda run: [10000, 20000, 30000]
+    lines = [read_line(1000.0 * index, reg.ACQ_LATE_TRIGGERS, count) for index, count in enumerate(counts)]
+    (tmp_path / "tb.log").write_text("\n".join(lines) + "\n")
+    write_headers(tmp_path / "rx_words.hex", [entry(index, t=t, valid=32, allocated=32)
+                                               for index, t in enumerate(taken)])
+    return case, run_cases.Run(case, None, tmp_path)
+
+
+def test_late_trigger_is_taken_or_counted_once(tmp_path):
+    case, run = late_log(tmp_path, [0, 0, 0, 1], [10045, 20045])
+    assert case.extra_checks(run) == []
+    case, run = late_log(tmp_path, [0, 0, 1, 1], [10045, 20045])
+    problems = case.extra_checks(run)
+    assert any(text.startswith("k 176: 1 records and LATE_TRIGGERS +1") for text in problems)
+    assert any(text.startswith("k 178: 0 records and LATE_TRIGGERS +0") for text in problems)
+
+
+def stop_sweep(tmp_path, outcomes):
+    case = run_cases.StopAfterAcceptance("stop_after_acceptance")
+    case.delays_ns = tuple(delay for delay, _ in outcomes)
+    starts = [100000 * index for index in range(len(outcomes))]
+    case.step_edges = lambda run: (starts, [start + 5000 for start in starts])
+    headers = []
+    for index, (_, valid) in enumerate(outcomes):
+        if valid is not None:
+            flags = 0x10301 | (run_cases.checks.TRUNCATED if valid != 48 else 0)
+            headers.append(entry(len(headers), t=starts[index] + 5000, valid=valid, allocated=48, flags=flags,
+                                 address=4, size=57))
+    write_headers(tmp_path / "rx_words.hex", headers)
+    return case, run_cases.Run(case, None, tmp_path)
+
+
+def test_stop_sweep_needs_a_truncated_record_and_a_growing_valid_length(tmp_path):
+    case, run = stop_sweep(tmp_path, [(580, 48), (400, 30), (350, 12), (340, 9), (300, None)])
+    assert case.extra_checks(run) == []
+    case, run = stop_sweep(tmp_path, [(580, 48), (300, None)])
+    assert any("missed the acceptance" in text for text in case.extra_checks(run))
+    case, run = stop_sweep(tmp_path, [(400, 30), (350, 0), (340, 7432)])
+    assert any("does not count the outputs written" in text for text in case.extra_checks(run))
+
+
+def test_stop_sweep_needs_the_outputs_written_before_the_close(tmp_path):
+    case, run = stop_sweep(tmp_path, [(800, 48), (760, 46), (400, 10), (330, 0), (320, None)])
+    assert case.extra_checks(run) == []
+    case, run = stop_sweep(tmp_path, [(800, 48), (760, 0), (400, 0), (330, 0), (320, None)])
+    assert any("valid length 0 for a stop 760 ns" in text for text in case.extra_checks(run))
+    case, run = stop_sweep(tmp_path, [(800, 30), (760, 48), (330, 0)])
+    assert any("stops at [800] ns closed records truncated" in text for text in case.extra_checks(run))
+
+
+def early_steps(tmp_path, second):
+    case = run_cases.EarlyTriggerAtClose("early_trigger_at_close")
+    case.steps = ((49, 0),)
+    write_headers(tmp_path / "rx_words.hex", [entry(0, j_first=10000), entry(1, j_first=second)])
+    return case, run_cases.Run(case, None, tmp_path)
+
+
+def test_early_trigger_before_the_arming_output_fails(tmp_path):
+    rearm = 10000 + 60 + 264 + run_cases.checks.REARM_OUTPUTS
+    case, run = early_steps(tmp_path, rearm + 5)
+    assert case.extra_checks(run) == []
+    case, run = early_steps(tmp_path, rearm - 49)
+    assert any("49 outputs before j_arm" in text for text in case.extra_checks(run))
