@@ -121,11 +121,13 @@ module code_histogram (
     logic counter_low;
     logic limit_reached;
     logic take;
+    logic counter_step;
 
     assign counter_low   = counter[31:1] == 31'd0;
     assign limit_reached = (mode == MODE_SAMPLES && counter_low && (!counter[0] || value_valid))
                         || (mode == MODE_TICKS && tick && counter_low);
     assign take = counting && value_valid && !(mode == MODE_SAMPLES && counter == 32'd0);
+    assign counter_step = mode == MODE_TICKS ? tick : take;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -153,6 +155,9 @@ module code_histogram (
             counting          <= 1'b0;
             done              <= 1'b0;
         end else if (command_stop) begin
+            // the sample of the stop clock still reaches the bins
+            if (counting && counter_step)
+                counter <= counter + (mode == MODE_FREE ? 32'd1 : 32'hFFFF_FFFF);
             waiting_for_tick <= 1'b0;
             counting         <= 1'b0;
             done             <= done || counting || waiting_for_tick;
@@ -167,7 +172,7 @@ module code_histogram (
                 counting         <= 1'b1;
             end
         end else if (counting) begin
-            if (mode == MODE_TICKS ? tick : take)
+            if (counter_step)
                 counter <= counter + (mode == MODE_FREE ? 32'd1 : 32'hFFFF_FFFF);
             if (limit_reached) begin
                 counting <= 1'b0;

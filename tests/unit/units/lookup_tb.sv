@@ -327,6 +327,42 @@ module lookup_tb;
                 fail($sformatf("tick mode lane %0d counted %0d samples, expected 200", lane, total));
         end
 
+        // a stop during a steady stream: the counter agrees with the bins, in free mode
+        // and in sample mode
+        for (int limited = 0; limited < 2; limited++) begin
+            logic [31:0] counter_value;
+            longint unsigned bin_total [2];
+            bus(1'b1, 1'b1, 16'h801, {26'd0, 2'(limited), 4'd0}, read_data, error);
+            bus(1'b1, 1'b1, 16'h802, 32'd8000, read_data, error);
+            bus(1'b1, 1'b1, 16'h803, 32'd100000, read_data, error);
+            bus(1'b1, 1'b1, 16'h800, 32'd5, read_data, error);
+            idle(600);
+            fork
+                for (int i = 0; i < 900; i++)
+                    send({2'b00, 14'd8004, 2'b00, 14'd8004});
+                begin
+                    repeat (100 + 37 * limited) @(negedge clk);
+                    bus(1'b1, 1'b1, 16'h800, 32'd2, read_data, error);
+                end
+            join
+            idle(10);
+            bus(1'b1, 1'b0, 16'h805, 32'd0, read_data, error);
+            counter_value = read_data;
+            for (int lane = 0; lane < 2; lane++) begin
+                bus(1'b1, 1'b0, 16'(lane * 'h400 + 2 * 4), 32'd0, read_data, error);
+                bin_total[lane] = read_data;
+            end
+            for (int lane = 0; lane < 2; lane++) begin
+                longint unsigned counted;
+                string mode_name;
+                counted   = limited ? 100000 - counter_value : counter_value;
+                mode_name = limited ? "sample" : "free";
+                if (bin_total[lane] != counted || counted < 50)
+                    fail($sformatf("stop in %s mode: bin 4 of lane %0d holds %0d, counter gives %0d",
+                                   mode_name, lane, bin_total[lane], counted));
+            end
+        end
+
         idle(10);
         if (checked < 4000)
             fail($sformatf("only %0d outputs checked", checked));
