@@ -141,7 +141,9 @@ goes into the record directory is the value of SOURCE.
      - B after A
      - Every B event with an A event at or after the arming timestamp and strictly
        before the B event. The acquisition manager gives the arming timestamp
-       (trig_arm_ts). Only the earliest event of each unit on a clock is seen.
+       (trig_arm_ts). Only the earliest event of each unit on a clock is seen. An arming
+       timestamp of an earlier numbering is not applied, so after a REALIGN every A
+       event of the new numbering counts until the acquisition manager arms again.
    * - 5
      - External
      - Every rising edge of trig_in, numbered as below.
@@ -149,7 +151,10 @@ goes into the record directory is the value of SOURCE.
 The holdoff is measured from the last trigger that the acquisition manager accepted,
 which it reports with trig_accept and the accepted timestamp. No trigger with a
 timestamp below that timestamp + HOLDOFF is passed on. Triggers passed on while the
-acquisition manager does not accept them do not start a holdoff. trig_out is high for 8
+acquisition manager does not accept them do not start a holdoff. The holdoff ends when
+the numbering restarts, because its timestamp belongs to the old numbering. From a
+REALIGN until the first marker of the new numbering (while STATUS bit 0 is low) no
+holdoff applies and the A event of B after A is forgotten. trig_out is high for 8
 clocks after every trigger passed on.
 
 External trigger
@@ -229,4 +234,4 @@ Timing
 
 ``make units-ooc`` synthesizes the trigger block (both units, the combiner and the external
 trigger) and places and routes it out of context at 133 MHz, seed 1. It reached
-144.0 MHz.
+136.4 MHz.

@@ -80,18 +80,40 @@ module trigger_combiner (
         end
     end
 
+    // numbering restart
+    // ext_reference is low from a REALIGN until the first marker of the new numbering,
+    // which comes long after the last sample of the old one has passed, so every state
+    // below that holds a timestamp is kept clear while it is low.
+    logic numbered;
+
+    assign numbered = ext_reference;
+
     // latest a event, for b after a. Both units have the same latency, so
     // every a event before a b event has arrived by the time the b event does.
     logic        a_seen;
     logic [63:0] a_last_ts;
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst || !numbered) begin
             a_seen <= 1'b0;
         end else if (a_valid) begin
             a_seen    <= 1'b1;
             a_last_ts <= a_ts;
         end
+    end
+
+    // arming timestamp of this numbering
+    // trig_arm_ts keeps the old numbering's value until the engine arms again, so it
+    // bounds b after a only once it has changed since the numbering began.
+    logic [63:0] arm_ts_last;
+    logic        arm_current;
+
+    always_ff @(posedge clk) begin
+        arm_ts_last <= trig_arm_ts;
+        if (rst || !numbered)
+            arm_current <= 1'b0;
+        else if (trig_arm_ts != arm_ts_last)
+            arm_current <= 1'b1;
     end
 
     // candidate of the selected source
@@ -105,8 +127,8 @@ module trigger_combiner (
     // the arming timestamp
     assign a_first      = !b_valid || (a_valid && a_ts <= b_ts);
     assign a_same_clock = a_valid && a_ts < b_ts;
-    assign b_after_a    = b_valid && (a_same_clock ? a_ts >= trig_arm_ts
-                                                   : a_seen && a_last_ts >= trig_arm_ts);
+    assign b_after_a    = b_valid && (a_same_clock ? a_ts >= trig_arm_ts || !arm_current
+                                                   : a_seen && (a_last_ts >= trig_arm_ts || !arm_current));
 
     always_ff @(posedge clk) begin
         case (source)
@@ -148,7 +170,7 @@ module trigger_combiner (
     logic [63:0] holdoff_end;
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst || !numbered) begin
             holdoff_active <= 1'b0;
         end else if (trig_accept) begin
             holdoff_active <= 1'b1;
@@ -202,7 +224,8 @@ module trigger_combiner (
             HOLDOFF:    read_value = holdoff;
             SOFTWARE:   read_value = 32'd0;
             EXT_OFFSET: read_value = ext_offset;
-            STATUS:     read_value = {29'd0, holdoff_active, a_seen && a_last_ts >= trig_arm_ts, ext_reference};
+            STATUS:     read_value = {29'd0, holdoff_active,
+                                      a_seen && (a_last_ts >= trig_arm_ts || !arm_current), ext_reference};
             TRIGGERS:   read_value = triggers;
             LAST_LOW:   read_value = last_ts[31:0];
             LAST_HIGH:  read_value = last_ts[63:32];

@@ -331,6 +331,24 @@ module trigger_tb;
         repeat (6) @(negedge clk);
     endtask
 
+    // a REALIGN: the reference is withdrawn until the first marker of the new numbering
+    task automatic restart_numbering(input logic [63:0] preset);
+        quiet(12);
+        @(negedge clk);
+        marker_valid = 1'b0;
+        y_flush      = 1'b1;
+        @(negedge clk);
+        y_flush = 1'b0;
+        repeat (40) @(negedge clk);
+        y_ts         = preset - 64'd8;
+        marker_ts    = preset;
+        marker_count = clock_count;
+        marker_valid = 1'b1;
+        quiet(20);
+        clear_model(0);
+        clear_model(1);
+    endtask
+
     initial begin
         clear_model(0);
         clear_model(1);
@@ -378,7 +396,9 @@ module trigger_tb;
         run_stream(65000, 800, 800);
         compare_events("range ends");
 
-        // combiner: a or b takes the earlier, a on a tie
+        // combiner: a or b takes the earlier, a on a tie. Triggers come only while a
+        // numbering runs, so the reference is numbered from here on.
+        marker_valid = 1'b1;
         configure(0, 1, 0, 100, 20, 0, 0, 0, 0);
         configure(1, 1, 0, 100, 20, 0, 0, 0, 0);
         write_register(2, 16'h0, 32'd3);
@@ -511,6 +531,72 @@ module trigger_tb;
                 end
             end
         end
+
+        // a restart of the numbering at a lower timestamp: the holdoff and the arming
+        // timestamp of the old numbering no longer apply
+        write_register(2, 16'h0, 32'd1);
+        write_register(2, 16'h1, 32'd0);
+        configure(0, 1, 0, 100, 20, 0, 0, 0, 0);
+        configure(1, 1, 1, 100, 20, 0, 0, 0, 0);
+        run_stream(100, 40, 200);
+        quiet(12);
+        @(negedge clk);
+        trig_accept    = 1'b1;
+        trig_accept_ts = y_ts;
+        @(negedge clk);
+        trig_accept = 1'b0;
+        restart_numbering(64'h0000_0000_0000_1000);
+        triggers.delete();
+        forget_events();
+        run_stream(100, 40, 300);
+        quiet(12);
+        if (observed_count[0] < 3 || triggers.size() != observed_count[0])
+            fail($sformatf("after a restart unit a gave %0d triggers for %0d events", triggers.size(),
+                           observed_count[0]));
+        write_register(2, 16'h0, 32'd0);
+        triggers.delete();
+        write_register(2, 16'h2, 32'd1);
+        quiet(4);
+        if (triggers.size() != 1)
+            fail("software trigger after a restart");
+
+        // b after a, armed in the old numbering, then armed again in the new one
+        write_register(2, 16'h0, 32'd4);
+        trig_arm_ts = y_ts + 64'd8 * 20;
+        run_stream(100, 40, 300);
+        restart_numbering(64'h0000_0000_0000_2000);
+        triggers.delete();
+        forget_events();
+        begin
+            longint unsigned numbering_start;
+            longint unsigned arm_start;
+            int              rearmed_b;
+            int              count;
+            numbering_start = y_ts;
+            run_stream(100, 40, 300);
+            quiet(12);
+            rearmed_b   = observed_count[1];
+            trig_arm_ts = y_ts + 64'd8 * 150 + 64'd3;
+            arm_start   = trig_arm_ts;
+            quiet(4);
+            run_stream(100, 40, 400);
+            quiet(12);
+            count = 0;
+            for (int i = 0; i < observed_count[1]; i++) begin
+                logic found;
+                found = 1'b0;
+                for (int j = 0; j < observed_count[0]; j++)
+                    if (observed[0][j] >= (i < rearmed_b ? numbering_start : arm_start)
+                            && observed[0][j] < observed[1][i])
+                        found = 1'b1;
+                if (found)
+                    count++;
+            end
+            if (count < 5 || triggers.size() != count)
+                fail($sformatf("b after a across a restart gave %0d triggers, expected %0d",
+                               triggers.size(), count));
+        end
+        forget_events();
 
         if (total_events < 500)
             fail($sformatf("only %0d events compared", total_events));
