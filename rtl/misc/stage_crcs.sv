@@ -7,7 +7,7 @@ module stage_crcs (
     input  logic [63:0]  cap_ts,
 
     input  logic [127:0] lut_code,
-    input  logic         lut_valid,
+    input  logic [3:0]   lut_valid,
     input  logic [63:0]  lut_ts,
 
     input  logic [135:0] y_data,
@@ -47,7 +47,7 @@ module stage_crcs (
     logic         cap_valid_in;
     logic [63:0]  cap_ts_in;
     logic [127:0] lut_code_in;
-    logic         lut_valid_in;
+    logic [3:0]   lut_valid_in;
     logic [63:0]  lut_ts_in;
     logic [135:0] y_data_in;
     logic         y_valid_in;
@@ -65,7 +65,7 @@ module stage_crcs (
         cap_valid_in           <= !rst && cap_valid;
         cap_ts_in              <= cap_ts;
         lut_code_in            <= lut_code;
-        lut_valid_in           <= !rst && lut_valid;
+        lut_valid_in           <= rst ? 4'd0 : lut_valid;
         lut_ts_in              <= lut_ts;
         y_data_in              <= y_data;
         y_valid_in             <= !rst && y_valid;
@@ -175,7 +175,7 @@ module stage_crcs (
 
     stage_crc_lanes #(.LANES(8), .WIDTH(16)) lookup_stage (
         .clk (clk), .rst (copy[1].reset),
-        .data (lookup_lanes), .valid (lut_valid_in), .ts (lut_ts_in),
+        .data (lookup_lanes), .valid (&lut_valid_in), .ts (lut_ts_in),
         .arm (copy[1].arm), .disarm (copy[1].disarm), .start (start),
         .length (lengths[1]), .period (period),
         .result (result[1]), .windows (windows[1]), .armed (armed[1]), .running (running[1])

@@ -796,7 +796,7 @@ module ellesmere_top #(
         .cap_valid           (cap_valid),
         .cap_ts              (cap_ts),
         .lut_code            (lut_code),
-        .lut_valid           (lut_valid[0]),
+        .lut_valid           (lut_valid),
         .lut_ts              (lut_ts[63:0]),
         .y_data              (y_data),
         .y_valid             (y_valid),

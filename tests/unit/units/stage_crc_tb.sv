@@ -8,7 +8,8 @@ module stage_crc_tb;
 
     logic [127:0] cap_word = '0, lut_code = '0;
     logic [135:0] y_data = '0;
-    logic         cap_valid = 1'b0, lut_valid = 1'b0, y_valid = 1'b0;
+    logic         cap_valid = 1'b0, y_valid = 1'b0;
+    logic [3:0]   lut_valid = '0;
     logic [63:0]  cap_ts = '0, lut_ts = '0, y_ts = '0;
     logic         out_valid = 1'b0, crc_mem_valid = 1'b0;
     logic [15:0]  out_data = '0;
@@ -205,7 +206,7 @@ module stage_crc_tb;
 
         valid = clock >= 0 && kept(case_number, clock, 16, gap);
         cap_valid = valid;
-        lut_valid = valid;
+        lut_valid = {4{valid}};
         y_valid   = valid;
         cap_ts    = ts;
         lut_ts    = ts;
@@ -247,7 +248,7 @@ module stage_crc_tb;
             now_clock = clock;
             if (clock >= int'(clocks)) begin
                 cap_valid     = 1'b0;
-                lut_valid     = 1'b0;
+                lut_valid     = '0;
                 y_valid       = 1'b0;
                 out_valid     = 1'b0;
                 crc_mem_valid = 1'b0;
@@ -391,6 +392,60 @@ module stage_crc_tb;
             fail($sformatf("vectors %s ended without an end line", name));
     endtask
 
+    // CRC-32 of one 16-bit sample, least significant bit first
+    function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic [15:0] sample);
+        for (int bit_index = 0; bit_index < 16; bit_index++) begin
+            logic feedback;
+            feedback = crc[0] ^ sample[bit_index];
+            crc      = crc >> 1;
+            if (feedback)
+                crc = crc ^ 32'hEDB88320;
+        end
+        return crc;
+    endfunction
+
+    // One slice held for a few clocks inside a lookup window. Its lut_valid is low while
+    // the others are high, and that clock is left out of the signature.
+    task automatic run_held_slice(input int held);
+        localparam int WINDOW_CLOCKS = 40;
+        logic [63:0] held_base;
+        logic [31:0] crc;
+        int          taken;
+        held_base = 64'h0000_0123_4567_8000;
+        bus(1'b1, 16'h1, held_base[31:0] + 32'd64, read_data);
+        bus(1'b1, 16'h2, held_base[63:32], read_data);
+        bus(1'b1, 16'h3, 32'd0, read_data);
+        bus(1'b1, 16'h9, 32'(8 * WINDOW_CLOCKS), read_data);
+        bus(1'b1, 16'h0, 32'd1, read_data);
+        crc   = 32'hFFFF_FFFF;
+        taken = 0;
+        for (int clock = 0; clock < WINDOW_CLOCKS + 40; clock++) begin
+            @(negedge clk);
+            lut_ts    = held_base + 64'(8 * clock);
+            lut_valid = 4'hF;
+            for (int slice = 0; slice < 4; slice++)
+                lut_code[32 * slice +: 32] = mix(99, clock, 4 + slice);
+            if (clock >= 20 && clock < 23) begin
+                lut_valid[held]          = 1'b0;
+                lut_code[32 * held +: 32] = '0;
+            end
+            if (clock >= 8 && lut_valid == 4'hF && taken < WINDOW_CLOCKS) begin
+                for (int lane = 0; lane < 8; lane++)
+                    crc = crc_step(crc, lut_code[32 * (lane % 4) + 16 * (lane / 4) +: 16]);
+                taken++;
+            end
+        end
+        lut_valid = '0;
+        repeat (20) @(negedge clk);
+        bus(1'b0, 16'h19, 32'd0, read_data);
+        if (read_data[15:0] != 16'd1)
+            fail($sformatf("slice %0d held: lookup stage closed %0d windows, expected 1", held, read_data[15:0]));
+        bus(1'b0, 16'h11, 32'd0, read_data);
+        if (read_data != ~crc)
+            fail($sformatf("slice %0d held: lookup stage RESULT %h, expected %h", held, read_data, ~crc));
+        bus(1'b1, 16'h0, 32'd2, read_data);
+    endtask
+
     // The cases with events run first, and a file with errors ends the run, so that a
     // planted fault in the settings or ratio handling is reported within minutes.
     initial begin
@@ -419,6 +474,9 @@ module stage_crc_tb;
         for (int index = 0; index < 2 && errors == 0; index++)
             if (files[index] != "")
                 run_file(files[index]);
+
+        for (int held = 0; held < 4; held++)
+            run_held_slice(held);
 
         if (cases_run == 0)
             fail("no case was run");
