@@ -370,6 +370,13 @@ bound.
        slice is not aligned
      - 10 ns
      - not yet checked in a routed run
+   * - X27
+     - ULC and URC PLL lock to the housekeeping STATUS register in ``clk_dsp``
+     - 2
+     - ``cdc_sync``
+     - none, the lock outputs are asynchronous
+     - not applicable. The housekeeping unit test checks that a lock change is not read
+       in the clock in which it occurs
 
 Three clock relations are not crossings of the fabric. The edge clock and the slice
 clock meet only inside the IDDRX2F gearing, which ECLKSYNCB and CLKDIVF keep aligned.

@@ -38,7 +38,8 @@ Word address 0x000000 + offset.
      - STATUS
      - r
      - (inputs)
-     - Bit 0 ULC PLL locked, bit 1 URC PLL locked, bits 7:4 slice aligned, bits 11:8
+     - Bit 0 ULC PLL locked, bit 1 URC PLL locked (both through a two-flop
+       synchronizer), bits 7:4 slice aligned, bits 11:8
        slice faulted (both a clock behind the capture unit), bit 12 memory domain ready,
        bit 13 USB domain ready.
    * - 0x03

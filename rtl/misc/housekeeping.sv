@@ -87,6 +87,11 @@ module housekeeping #(
         end
     end
 
+    // lock outputs are asynchronous to clk
+    logic [1:0] pll_locked_sync;
+
+    cdc_sync #(.WIDTH(2)) lock_synchronizer (.clk(clk), .d(pll_locked), .q(pll_locked_sync));
+
     // tick period in dsp clocks
     logic [31:0] tick_clocks;
     logic [31:0] tick_period;
@@ -116,7 +121,7 @@ module housekeeping #(
             ID:             read_value = IDENTIFIER;
             VERSION_NUMBER: read_value = VERSION;
             STATUS:         read_value = {18'd0, usb_ready, memory_ready, slice_faulted, slice_aligned,
-                                          2'd0, pll_locked};
+                                          2'd0, pll_locked_sync};
             RESET:          read_value = {25'd0, reset_request};
             TS_PRESET_LOW:  read_value = {ts_preset[31:12], 12'h000};
             TS_PRESET_HIGH: read_value = ts_preset[63:32];

@@ -83,6 +83,23 @@ module housekeeping_tb;
         expect_read(16'h1, 32'h0001_0000);
         expect_read(16'h2, {18'd0, 1'b0, 1'b1, 4'b0100, 4'b1011, 2'd0, 2'b10});
 
+        // lock bits pass a two-flop synchronizer, so a change half a clock before the
+        // read is not seen yet, and three clocks later it is
+        @(negedge clk);
+        rb_sel     = 1'b1;
+        rb_we      = 1'b0;
+        rb_addr    = 16'h2;
+        pll_locked = 2'b01;
+        @(negedge clk);
+        rb_sel = 1'b0;
+        while (!rb_ack) @(negedge clk);
+        if (rb_rdata[1:0] != 2'b10)
+            fail($sformatf("lock bits %b read in the clock of their change", rb_rdata[1:0]));
+        repeat (2) @(negedge clk);
+        expect_read(16'h2, {18'd0, 1'b0, 1'b1, 4'b0100, 4'b1011, 2'd0, 2'b01});
+        pll_locked = 2'b10;
+        repeat (3) @(negedge clk);
+
         // preset keeps only bits 63 to 12
         bus(1'b1, 16'h4, 32'hFFFF_FFFF, read_data, error);
         bus(1'b1, 16'h5, 32'h0000_0001, read_data, error);
