@@ -50,8 +50,8 @@ trigger uses, starts counting one clock after the unit's DSP reset is released. 
 reader measures the clock on which a marker leaves its FIFO relative to that launch.
 
 The alignment delay D is measured over a window that opens at the first launch after a DSP
-reset at which all four slices are streaming. D is the latest marker arrival of any slice
-over the window plus ALIGN_MARGIN clocks. Each slice keeps its own latest arrival, so the
+reset or REALIGN at which all four slices are streaming. D is the latest marker arrival of
+any slice over the window plus ALIGN_MARGIN clocks. Each slice keeps its own latest arrival, so the
 largest need wins when several slices report on one clock, and the four are combined in
 two steps of two registers each. D valid and D are set 6 DSP clocks after the window
 closes, and the slices hold the permission to join 3 clocks after that. The launch after
@@ -61,9 +61,12 @@ after lane s of clock c_launch + D. A reader that holds the marker early stops r
 until that clock. One that sees it later than that clock reports LATE and tries again at
 the next launch. The first marker clock after D is measured gets timestamp TS_PRESET (low
 12 bits zero) on lane 0, and from then on every DSP clock adds 8. D is kept until a DSP
-reset or REALIGN, so a slice that rejoins keeps the numbering. A REALIGN that ends a
-running numbering also asserts the realign output for one clock, together with the last
-valid clock of the old numbering, and the DSP block flushes the cascade on it.
+reset or REALIGN, so a slice that rejoins keeps the numbering. When a REALIGN withdraws
+the permission to join, each reader empties its FIFO and refills it as after training,
+so D is measured from the same fill as after a DSP reset and a repeated REALIGN gives
+the same D. A REALIGN that ends a running numbering also asserts the realign output for
+one clock, together with the last valid clock of the old numbering, and the DSP block
+flushes the cascade on it.
 
 Every signal between a slice and the middle of the unit is registered at both ends. The
 readers' outputs are registered in the slice and again in the middle, and the aligned

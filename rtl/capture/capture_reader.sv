@@ -7,6 +7,7 @@ module capture_reader #(
     input  logic                   rst,
 
     output logic                   fifo_read,
+    output logic                   fifo_flush,
     input  logic [31:0]            fifo_data,
     input  logic                   fifo_empty,
     input  logic [LEVEL_WIDTH-1:0] fifo_level,
@@ -70,6 +71,15 @@ module capture_reader #(
             join_held   <= join_enable;
             offset_held <= offset;
         end
+    end
+
+    // fifo reset when the permission to join is withdrawn (REALIGN). The entries held
+    // for the old alignment would otherwise count as arrival delay in the new D.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            fifo_flush <= 1'b0;
+        else
+            fifo_flush <= join_held && !join_enable;
     end
 
     // fifo read enable, decided a clock ahead. The block RAM port and the head

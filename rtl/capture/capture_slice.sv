@@ -161,9 +161,11 @@ module capture_slice #(
         end
     end
 
-    // capture fifo. It is emptied while the slice trains, because entries left from
-    // the aligned stream would delay every later marker past its target clock.
+    // capture fifo. It is emptied while the slice trains and at a REALIGN, because
+    // entries left from the aligned stream would delay every later marker past its
+    // target clock.
     logic        fifo_read;
+    logic        fifo_flush;
     logic [31:0] fifo_data;
     logic        fifo_empty;
     logic        fifo_full;
@@ -173,7 +175,7 @@ module capture_slice #(
         .DEPTH_LOG2 (9)
     ) fifo (
         .wr_clk               (clk_slice),
-        .wr_rst               (slice_reset_source || training),
+        .wr_rst               (slice_reset_source || training || fifo_flush),
         .wr_en                (word_valid && !fifo_full),
         .wr_data              (word_pair),
         .wr_full              (fifo_full),
@@ -263,6 +265,7 @@ module capture_slice #(
         .clk             (clk_dsp),
         .rst             (rst_dsp),
         .fifo_read       (fifo_read),
+        .fifo_flush      (fifo_flush),
         .fifo_data       (fifo_data),
         .fifo_empty      (fifo_empty),
         .fifo_level      (level),

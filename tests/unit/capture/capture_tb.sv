@@ -453,6 +453,46 @@ module capture_tb;
             end
             wait_valid(3.0 * TICK_PERIOD, "after the 2 us clock stop");
             #(2.0 * TICK_PERIOD);
+
+            // every REALIGN measures D afresh, so D and the joined FIFO levels come back
+            // as they were, and the third round takes a margin 7 clocks larger
+            begin
+                logic [31:0] delay_before;
+                logic [31:0] level_before [4];
+                int          added;
+                read_register(0, 8'h23, delay_before);
+                for (int slice = 0; slice < 4; slice++)
+                    read_register(slice, 8'h05, level_before[slice]);
+                for (int round = 0; round < 3; round++) begin
+                    added = round == 2 ? 7 : 0;
+                    if (round == 2)
+                        write_register(0, 8'h22, 32'd23);
+                    write_register(0, 8'h01, 32'h4);
+                    while (cap_valid)
+                        @(negedge clk_dsp);
+                    launch_pairs_before += launch_pairs;
+                    launch_pairs = 0;
+                    code_offset  = -1;
+                    wait_valid(4.0 * TICK_PERIOD, "after a REALIGN");
+                    #(2.0 * TICK_PERIOD);
+                    read_register(0, 8'h23, value);
+                    $display("alignment delay %0d clocks after REALIGN %0d", value[15:0], round + 1);
+                    if (value != delay_before + 32'(added)) begin
+                        $display("error: alignment delay %h after REALIGN %0d, %h expected", value, round + 1,
+                                 delay_before + 32'(added));
+                        errors++;
+                    end
+                    for (int slice = 0; slice < 4; slice++) begin
+                        read_register(slice, 8'h05, value);
+                        if (value[25:16] != level_before[slice][25:16] + 10'(added)) begin
+                            $display("error: slice %0d joined at FIFO level %0d after REALIGN %0d, %0d expected",
+                                     slice, value[25:16], round + 1, level_before[slice][25:16] + 10'(added));
+                            errors++;
+                        end
+                    end
+                end
+                write_register(0, 8'h22, 32'd16);
+            end
         end else begin
             // SYNC lands in slice 0's window, so its marker moves between ticks
             training_mode = '0;
