@@ -151,11 +151,11 @@ goes into the record directory is the value of SOURCE.
 The holdoff is measured from the last trigger that the acquisition manager accepted,
 which it reports with trig_accept and the accepted timestamp. No trigger with a
 timestamp below that timestamp + HOLDOFF is passed on. Triggers passed on while the
-acquisition manager does not accept them do not start a holdoff. The holdoff ends when
-the numbering restarts, because its timestamp belongs to the old numbering. From a
-REALIGN until the first marker of the new numbering (while STATUS bit 0 is low) no
-holdoff applies and the A event of B after A is forgotten. trig_out is high for 8
-clocks after every trigger passed on.
+acquisition manager does not accept them do not start a holdoff. The holdoff and the A
+event kept for B after A belong to the numbering in which they were taken. Both are
+cleared from a REALIGN until the first marker of the new numbering (while STATUS bit 0 is
+low), so neither carries over a restart of the numbering. trig_out is high for 8 clocks
+after every trigger passed on.
 
 External trigger
 ----------------
@@ -212,7 +212,7 @@ Word address 0x004200 + offset.
      - r
      - 0
      - Bit 0 external reference numbered, bit 1 latest A event at or after the arming
-       timestamp, bit 2 a trigger accepted since reset (the holdoff applies).
+       timestamp, bit 2 a trigger accepted in this numbering (the holdoff applies).
    * - 0x05
      - TRIGGERS
      - r

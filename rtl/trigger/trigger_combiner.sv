@@ -80,9 +80,8 @@ module trigger_combiner (
         end
     end
 
-    // numbering restart
     // ext_reference is low from a REALIGN until the first marker of the new numbering,
-    // which comes long after the last sample of the old one has passed, so every state
+    // which comes long after the last sample of the old one has passed. Every state
     // below that holds a timestamp is kept clear while it is low.
     logic numbered;
 
