@@ -398,6 +398,12 @@ pins.
      - 6,909
      - 1,467
      - 9,312
+   * - 54d34e9
+     - 134.1 MHz
+     - 132.0 to 173.7 MHz
+     - 6,939
+     - 1,467
+     - 9,333
 
 In the routed whole-image runs before these changes, the worst ``clk_dsp`` path ran from
 a FIFO level or the D valid flag through a reader's hold decision into its FIFO read
@@ -407,8 +413,15 @@ and the middle, and the pipelined measurement, read-back and sequencer judgement
 both. At commit b2a4cff the worst ``clk_dsp`` path was local to a slice (its recovery
 sequencer), with 5.5 ns of its 7.2 ns in routing. Between the last two rows only names
 changed, so the spread shows how much the placement alone moves the figures. The check
-launches of the last row add the launch spacing and tick period counters. Its worst
+launches of commit 76d0959 add the launch spacing and tick period counters. Its worst
 ``clk_dsp`` path runs from a slice's clock monitor to its FIFO read-side reset, with
 5.8 ns of its 7.5 ns in routing, and the margin above 133 MHz is 0.5 %. The same logic
 with a 32-bit tick period compare reached only 131.6 MHz, on a register read-back path.
 The whole image has not been placed and routed with these changes.
+
+Commit 54d34e9 adds the FIFO reset at a REALIGN, one flip-flop in each reader and one
+more input to the FIFO's reset. On seed 1 ``adc_dclk[3]`` then misses the target at
+132.0 MHz, on a path inside that slice's training logic, which the change does not touch,
+with 6.1 ns of its 7.6 ns in routing. Commit 873db0f gives 137.8 MHz for ``clk_dsp`` and
+149.6 to 172.2 MHz for the slice clocks on seed 1. On seed 2 commit 54d34e9 gives
+138.8 MHz and 134.4 to 188.4 MHz, and commit 873db0f 141.6 MHz and 143.8 to 165.9 MHz.

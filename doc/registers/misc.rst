@@ -214,7 +214,11 @@ commit 7402b26 alone, every seed was limited by the settings write decode. At co
 41cbb75, with the lane clear decision registered, seeds 1 and 2 end in the read-back
 multiplexer, seed 3 in the correction stage's start compare and seed 4 in the capture
 stage's length register, none of them in a lane clear and none changed by that commit.
-The whole image has not been placed with it.
+Commit afb39fc takes all four lookup valid bits into the lookup stage (an AND between the
+unit's input register and the stage's own valid register). Its seed 2 ends in the lookup
+stage's window decision into the enable of its trailing register, from the stage's valid
+register on, and seed 4 in the capture stage's start compare. The whole image has not
+been placed with these commits.
 
 .. list-table::
    :header-rows: 1
@@ -225,6 +229,11 @@ The whole image has not been placed with it.
      - Seed 2
      - Seed 3
      - Seed 4
+   * - afb39fc
+     - 164.26 MHz
+     - 153.42 MHz
+     - 163.13 MHz
+     - 151.29 MHz
    * - 41cbb75
      - 164.61 MHz
      - 158.73 MHz
