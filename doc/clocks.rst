@@ -373,6 +373,13 @@ bound.
        slice is not aligned
      - 10 ns
      - not yet checked in a routed run
+   * - X27
+     - ULC and URC PLL lock to the housekeeping STATUS register in ``clk_dsp``
+     - 2
+     - ``cdc_sync``
+     - none, the lock outputs are asynchronous
+     - not applicable. The housekeeping unit test checks that a lock change is not read
+       in the clock in which it occurs
    * - X28
      - DSP to memory, record directory block RAM, written by the record engine and the
        suspect walk, read by the reader

@@ -50,8 +50,8 @@ trigger uses, starts counting one clock after the unit's DSP reset is released. 
 reader measures the clock on which a marker leaves its FIFO relative to that launch.
 
 The alignment delay D is measured over a window that opens at the first launch after a DSP
-reset at which all four slices are streaming. D is the latest marker arrival of any slice
-over the window plus ALIGN_MARGIN clocks. Each slice keeps its own latest arrival, so the
+reset or REALIGN at which all four slices are streaming. D is the latest marker arrival of
+any slice over the window plus ALIGN_MARGIN clocks. Each slice keeps its own latest arrival, so the
 largest need wins when several slices report on one clock, and the four are combined in
 two steps of two registers each. D valid and D are set 6 DSP clocks after the window
 closes, and the slices hold the permission to join 3 clocks after that. The launch after
@@ -61,9 +61,12 @@ after lane s of clock c_launch + D. A reader that holds the marker early stops r
 until that clock. One that sees it later than that clock reports LATE and tries again at
 the next launch. The first marker clock after D is measured gets timestamp TS_PRESET (low
 12 bits zero) on lane 0, and from then on every DSP clock adds 8. D is kept until a DSP
-reset or REALIGN, so a slice that rejoins keeps the numbering. A REALIGN that ends a
-running numbering also asserts the realign output for one clock, together with the last
-valid clock of the old numbering, and the DSP block flushes the cascade on it.
+reset or REALIGN, so a slice that rejoins keeps the numbering. When a REALIGN withdraws
+the permission to join, each reader empties its FIFO and refills it as after training,
+so D is measured from the same fill as after a DSP reset and a repeated REALIGN gives
+the same D. A REALIGN that ends a running numbering also asserts the realign output for
+one clock, together with the last valid clock of the old numbering, and the DSP block
+flushes the cascade on it.
 
 Every signal between a slice and the middle of the unit is registered at both ends. The
 readers' outputs are registered in the slice and again in the middle, and the aligned
@@ -400,6 +403,12 @@ pins.
      - 6,909
      - 1,467
      - 9,312
+   * - 54d34e9
+     - 134.1 MHz
+     - 132.0 to 173.7 MHz
+     - 6,939
+     - 1,467
+     - 9,333
 
 In the routed whole-image runs before these changes, the worst ``clk_dsp`` path ran from
 a FIFO level or the D valid flag through a reader's hold decision into its FIFO read
@@ -409,8 +418,15 @@ and the middle, and the pipelined measurement, read-back and sequencer judgement
 both. At commit b2a4cff the worst ``clk_dsp`` path was local to a slice (its recovery
 sequencer), with 5.5 ns of its 7.2 ns in routing. Between the last two rows only names
 changed, so the spread shows how much the placement alone moves the figures. The check
-launches of the last row add the launch spacing and tick period counters. Its worst
+launches of commit 76d0959 add the launch spacing and tick period counters. Its worst
 ``clk_dsp`` path runs from a slice's clock monitor to its FIFO read-side reset, with
 5.8 ns of its 7.5 ns in routing, and the margin above 133 MHz is 0.5 %. The same logic
 with a 32-bit tick period compare reached only 131.6 MHz, on a register read-back path.
 The whole image has not been placed and routed with these changes.
+
+Commit 54d34e9 adds the FIFO reset at a REALIGN, one flip-flop in each reader and one
+more input to the FIFO's reset. On seed 1 ``adc_dclk[3]`` then misses the target at
+132.0 MHz, on a path inside that slice's training logic, which the change does not touch,
+with 6.1 ns of its 7.6 ns in routing. Commit 873db0f gives 137.8 MHz for ``clk_dsp`` and
+149.6 to 172.2 MHz for the slice clocks on seed 1. On seed 2 commit 54d34e9 gives
+138.8 MHz and 134.4 to 188.4 MHz, and commit 873db0f 141.6 MHz and 143.8 to 165.9 MHz.
