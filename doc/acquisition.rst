@@ -119,7 +119,9 @@ arming timestamp ``trig_arm_ts`` for the combiner from ``y_ts`` delayed by two c
 match the manager's input registers, so it equals the engine's t_arm.
 
 After acceptance the engine writes up to output j_first + PRE + POST - 1 and closes the
-record. An even last output is written with a zero upper half. Closing writes the
+record. An even last output is written with a zero upper half, except in a record that a
+late trigger closes at its acceptance, whose last word was written before the trigger came
+and may hold the next output in its upper half. Closing writes the
 16-word directory entry in 16 clocks and then sends the close token, so the reader never
 finds a stale entry. The engine then allocates the next region if more records are due.
 

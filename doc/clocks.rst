@@ -392,6 +392,12 @@ bound.
        (``walk_collision`` sweeps it).
      - 8 ns for the busy flag
      - from the place-and-route run
+   * - X29
+     - URC PLL lock to the host port STATUS register in ``clk_dsp``
+     - 1
+     - ``cdc_sync``
+     - none, the lock output is asynchronous
+     - not applicable, no test changes the lock next to a read
 
 Three clock relations are not crossings of the fabric. The edge clock and the slice
 clock meet only inside the IDDRX2F gearing, which ECLKSYNCB and CLKDIVF keep aligned.

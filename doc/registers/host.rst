@@ -204,8 +204,8 @@ chapter), and the acquisition manager takes the steps of the count during the re
 well. A stall reloads the commit pipeline from the committed count, so acceptances read
 from frozen flags are dropped before a reset could let them through. The toggle must reach its first ``clk_usb`` flop within one clock of the edge that
 made it (at most 8 ns from the ``usb_pin_clk`` edge, and after the hold time of the
-``clk_usb`` edge at the pin), which the placement must meet. The PLL phase of the I/O
-timing chapter (θ = -1.0 ns) leaves that margin.
+``clk_usb`` edge at the pin), which the placement must meet. The PLL phase θ of the I/O
+timing chapter, read from each routed run, leaves that margin.
 
 Requests
 --------
