@@ -74,7 +74,8 @@ Resets
 ------
 
 Each domain has its own reset, asserted asynchronously and released synchronously
-through a two-flop reset bridge in its own clock.
+through a two-flop reset bridge in its own clock. The software USB reset is asserted on a
+``clk_usb`` edge instead (below).
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +99,7 @@ through a two-flop reset bridge in its own clock.
        power-up sequence
    * - ``rst_usb``
      - ULC or URC PLL out of lock, USB clock monitor time-out, housekeeping software
-       reset
+       reset through a synchronizer in ``clk_usb``
      - the host port and the bridge I/O registers
    * - ``rst_slice[s]``
      - a fault of slice s, ``rst_dsp``, housekeeping software reset
@@ -128,7 +129,12 @@ sub-blocks keep further local copies.
 ``rst_usb`` is released through an eight-stage bridge, so it lasts at least eight
 ``clk_usb`` clocks. The bridge acceptances still on their way when it is asserted reach
 the acquisition manager's count within seven clocks (host port chapter), while the
-host port and the readout are still held.
+host port and the readout are still held. Only a loss of lock and the clock monitor's
+time-out set this bridge asynchronously. The software request is registered in
+``clk_dsp``, passes a two-flop synchronizer and sets every stage on a ``clk_usb`` edge,
+and the two copies follow on the next edge. The reset net of the host port is then a
+``clk_usb`` path that every routed run times, and the bridge strobes and the registers that
+record them never see a software reset between two edges.
 
 Every dual-clock FIFO and handshake resets as a unit. A reset on either side is asserted
 on both sides at once, both pointers or toggle states clear together, and neither side
@@ -308,7 +314,7 @@ bound.
    * - X17
      - DSP time-out to ``rst_usb`` and the URC PLL reset
      - 1
-     - ``reset_bridge``, PLL reset input
+     - asynchronous set of the USB reset bridge, PLL reset input
      - 10 ns
      - from the place-and-route run
    * - X18
@@ -326,7 +332,8 @@ bound.
    * - X20
      - housekeeping software resets to the memory, USB and slice domains
      - 6
-     - ``reset_bridge``
+     - ``reset_bridge``, and for USB a ``clk_dsp`` register, ``cdc_sync`` and a synchronous
+       set of the USB reset bridge, checked by ``make host-test``
      - 8 ns to memory, 10 ns to the others
      - from the place-and-route run
    * - X21

@@ -22,8 +22,10 @@ host-test:
 	iverilog -g2012 -Irtl/host -o $(HOST_BUILD)/usb_bridge_tb.vvp tests/unit/host/usb_bridge_tb.sv \
 	    rtl/host/usb_bridge.sv rtl/common/cdc_sync.sv rtl/prim/BB.sv 2> $(HOST_BUILD)/usb_bridge_iverilog.log
 	vvp -n $(HOST_BUILD)/usb_bridge_tb.vvp > $(HOST_BUILD)/usb_bridge_tb.log
-	tail -n 8 $(HOST_BUILD)/usb_bridge_tb.log
+	tail -n 9 $(HOST_BUILD)/usb_bridge_tb.log
 	grep -q '^PASS' $(HOST_BUILD)/usb_bridge_tb.log
+	$(PYTHON) tests/unit/host/usb_reset_check.py --out $(HOST_BUILD)/reset_check --top rtl/top/ellesmere_top.sv \
+	    $(RTL_SOURCES)
 
 # each planted fault must make the smoke test fail with its own message
 host-mutants:

@@ -191,18 +191,25 @@ USB reset
 ---------
 
 The same commit holds for a USB reset while the bridge clock runs, which a software
-request or a loss of lock starts. WR_N, the data drivers, the TXE_N input register, the
-record of the word last written and the accepted count have no reset. They take their
-power-up values from the configuration. When ``rst_usb`` is asserted, the direction logic
-falls back to IDLE at once, and WR_N rises and the data are released on the next
-``clk_usb`` edge. The bridge therefore sees WR_N change only at its own edges, and the word
-of the clock in which the reset was asserted is either taken and counted or not taken at
-all. The acceptance of that word is seen at that edge, enters the count one clock later
-and is committed two clocks after that, so every acceptance reaches ``ro_accepted``
-within five clocks of the assertion. ``rst_usb`` lasts at least eight clocks (clocks
-chapter), and the acquisition manager takes the steps of the count during the reset as
-well. A stall reloads the commit pipeline from the committed count, so acceptances read
-from frozen flags are dropped before a reset could let them through. The toggle must reach its first ``clk_usb`` flop within one clock of the edge that
+request or a loss of lock starts. The software request is brought into ``clk_usb`` through
+a synchronizer and asserts ``rst_usb`` on a ``clk_usb`` edge, and only a loss of lock or
+``usb_clock_lost`` asserts it between two edges (clocks chapter). WR_N, the data drivers,
+the TXE_N input register, the record of the word last written and the accepted count have
+no reset. They take their power-up values from the configuration. When ``rst_usb`` is
+asserted, the direction logic falls back to IDLE at once, and the write strobe's register,
+which takes ``rst_usb`` as a synchronous input, stops WR_N on the next ``clk_usb`` edge.
+The path from the reset to that register is timed with ``clk_usb``, so the strobe never
+samples the direction logic while the reset is still clearing it. The bridge therefore sees
+WR_N change only at its own edges, and the word of the clock in which the reset was
+asserted is either taken and counted or not taken at all. The acceptance of that word is
+seen at that edge, enters the count one clock later and is committed two clocks after
+that, so every acceptance reaches ``ro_accepted`` within five clocks of the assertion.
+``rst_usb`` lasts at least eight clocks (clocks chapter), and the acquisition manager takes
+the steps of the count during the reset as well. A stall reloads the commit pipeline from
+the committed count, so acceptances read from frozen flags are dropped before a reset could
+let them through. A clock loss asserts the reset four clocks after the stall has stopped
+every strobe, so WR_N is already high when the reset arrives between two edges.
+The toggle must reach its first ``clk_usb`` flop within one clock of the edge that
 made it (at most 8 ns from the ``usb_pin_clk`` edge, and after the hold time of the
 ``clk_usb`` edge at the pin), which the placement must meet. The PLL phase of the I/O
 timing chapter (θ = -1.0 ns) leaves that margin.
@@ -408,9 +415,15 @@ and the committed count must equal the words taken at the end of every reset. It
 every TXE_N pattern of 10 clocks once after a stall of two clocks and once after one of
 three, 1,000 random stalls of 1 to 4 clocks with host requests, and a USB reset asserted
 1, 5 or 9 ns after each of the 8 edges from the start of every 6-clock pattern, then counts
-the open clocks left unused by the stall patterns of the rate cases. ``make host-mutants``
-plants ten faults in copies of the host port for the first testbench and four in copies of
-the bridge for the second, and each testbench must fail on each of its own. ``make host-ooc`` places the host port and the fabric with one
+the open clocks left unused by the stall patterns of the rate cases. The first testbench
+forms the resets as the top level does, and it fails when the bridge's direction or
+pointers change between two ``clk_usb`` edges while WR_N is low, or when the accepted count
+changes off an edge. ``tests/unit/host/usb_reset_check.py``, run by ``make host-test``,
+elaborates the top level with Yosys and fails unless only the PLL lock outputs and
+``usb_clock_lost`` reach the asynchronous set of the registers in ``clk_usb``.
+``make host-mutants`` plants ten faults in copies of the host port for the first
+testbench, four in copies of the bridge for the second and one in a copy of the top level
+for the reset check, and each check must fail on each of its own. ``make host-ooc`` places the host port and the fabric with one
 register per unit on the committed pins, seed 1, with both clocks constrained to 133 MHz,
 and fails unless both pass. ``clk_usb`` is taken there straight from the ``usb_clk`` pin,
 without the PLL. The figures for seeds 2 and 3 come from the same placement with only the

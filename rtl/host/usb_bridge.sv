@@ -404,8 +404,9 @@ module usb_bridge #(
             else
                 send_after = present_word ? send_pointer + 4'd1 : send_pointer;
 
-            choice[flags] = {next, next != READ, next != WRITE, present_word, read_word,
-                             next != mode, read_after, send_after};
+            // the strobe takes the reset here, so that it stops through a timed path
+            choice[flags] = {next, next != READ, next != WRITE, present_word && !rst,
+                             read_word, next != mode, read_after, send_after};
         end
     end
 

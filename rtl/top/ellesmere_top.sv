@@ -203,7 +203,7 @@ module ellesmere_top #(
 
     assign dsp_reset_arst = !main_lock || (requests_allowed && reset_request[6]);
     assign mem_reset_arst = !main_lock || (requests_allowed && reset_request[4]);
-    assign usb_reset_arst = !main_lock || !usb_lock || usb_clock_lost || (requests_allowed && reset_request[5]);
+    assign usb_reset_arst = !main_lock || !usb_lock || usb_clock_lost;
 
     reset_bridge dsp_reset (.clk(clk_dsp), .arst(dsp_reset_arst), .rst(rst_dsp));
     reset_bridge mem_reset (.clk(clk_mem), .arst(mem_reset_arst), .rst(rst_mem));
@@ -215,9 +215,36 @@ module ellesmere_top #(
 
     reset_bridge mem_power_reset (.clk(clk_mem), .arst(!main_lock), .rst(rst_mem_power));
 
+    // software usb reset, brought into clk_usb
+    // Only lock loss and clock loss set the USB reset asynchronously. The software request
+    // sets it on a clk_usb edge, so the bridge strobes and their records never see it
+    // between two edges.
+    logic usb_reset_software;
+    logic usb_reset_request;
+
+    always_ff @(posedge clk_dsp or negedge main_lock) begin
+        if (!main_lock)
+            usb_reset_software <= 1'b0;
+        else
+            usb_reset_software <= requests_allowed && reset_request[5];
+    end
+
+    cdc_sync usb_request_sync (.clk(clk_usb), .d(usb_reset_software), .q(usb_reset_request));
+
     // The USB reset lasts at least eight clocks, so the bridge acceptances still on their
     // way when it is asserted are committed before the host port and the readout restart.
-    reset_bridge #(.STAGES(8)) usb_reset (.clk(clk_usb), .arst(usb_reset_arst), .rst(rst_usb));
+    (* async_reg = "true", keep = "true" *) logic [7:0] usb_reset_stage;
+
+    always_ff @(posedge clk_usb or posedge usb_reset_arst) begin
+        if (usb_reset_arst)
+            usb_reset_stage <= '1;
+        else if (usb_reset_request)
+            usb_reset_stage <= '1;
+        else
+            usb_reset_stage <= {usb_reset_stage[6:0], 1'b0};
+    end
+
+    assign rst_usb = usb_reset_stage[7];
 
     // reset copies, one per unit
     // Each copy is set with its bridge and released one clock after it, so every unit

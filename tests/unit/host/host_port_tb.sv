@@ -29,15 +29,38 @@ module host_port_tb;
         end
 
     // resets as the top level forms them
-    logic por = 1'b1;
-    logic dsp_reset_request = 1'b0;
-    logic usb_reset_request = 1'b0;
-    logic rst_dsp;
-    logic rst_usb;
-    logic usb_clock_lost;
+    // The software usb reset passes a synchronizer and sets the reset on a clk_usb edge,
+    // and only power-up and clock loss set it asynchronously.
+    logic       por = 1'b1;
+    logic       dsp_reset_request = 1'b0;
+    logic       usb_reset_request = 1'b0;
+    logic       rst_dsp;
+    logic       rst_usb;
+    logic       usb_clock_lost;
+    logic       usb_reset_arst;
+    logic       usb_request_sync;
+    logic [7:0] usb_reset_stage;
 
     reset_bridge dsp_reset (.clk(clk_dsp), .arst(por || dsp_reset_request), .rst(rst_dsp));
-    reset_bridge #(.STAGES(8)) usb_reset (.clk(clk_usb), .arst(por || usb_clock_lost || usb_reset_request), .rst(rst_usb));
+    cdc_sync usb_request_synchronizer (.clk(clk_usb), .d(usb_reset_request), .q(usb_request_sync));
+
+    assign usb_reset_arst = por || usb_clock_lost;
+
+    always_ff @(posedge clk_usb or posedge usb_reset_arst) begin
+        if (usb_reset_arst)
+            usb_reset_stage <= '1;
+        else if (usb_request_sync)
+            usb_reset_stage <= '1;
+        else
+            usb_reset_stage <= {usb_reset_stage[6:0], 1'b0};
+    end
+
+    always_ff @(posedge clk_usb or posedge usb_reset_arst) begin
+        if (usb_reset_arst)
+            rst_usb <= 1'b1;
+        else
+            rst_usb <= usb_reset_stage[7];
+    end
 
     // bridge pins
     wire  [31:0] usb_data;
@@ -292,6 +315,23 @@ module host_port_tb;
 
     always @(posedge rst_usb)
         bridge_given.delete();
+
+    // The bridge's direction and pointers may change between clk_usb edges only while
+    // WR_N is high, and the accepted count only at an edge. A reset that reached them
+    // between two edges with WR_N low could send a stale word at the next one and count it.
+    realtime usb_edge_time = 0.0;
+
+    always @(posedge clk_usb)
+        usb_edge_time = $realtime;
+
+    always @(dut.bridge.mode or dut.bridge.send_pointer or dut.bridge.ack_pointer or
+             dut.bridge.tx_write_late)
+        if ($realtime != usb_edge_time && usb_wr_n === 1'b0)
+            fail("bridge state changed between clk_usb edges with WR_N low");
+
+    always @(ro_accepted)
+        if ($realtime != usb_edge_time)
+            fail("accepted count changed between clk_usb edges");
 
     // host side of the bridge: packet parser
     logic [31:0] reply_queue [$];

@@ -101,4 +101,28 @@ bridge_mutant reset_drops_commits_sweep \
     's/            accepted_delay\[1\] <= accepted_delay\[0\];/            accepted_delay[1] <= rst ? ro_accepted : accepted_delay[0];/' \
     'committed at the end of a reset'
 
+# the software request put back on the asynchronous set of the USB reset
+top_mutant() {
+    local name=$1 expression=$2 expected=$3
+    mkdir -p "$out/$name"
+    sed -e "$expression" rtl/top/ellesmere_top.sv > "$out/$name/ellesmere_top.sv"
+    if cmp -s rtl/top/ellesmere_top.sv "$out/$name/ellesmere_top.sv"; then
+        echo "host-mutants: $name does not change ellesmere_top.sv"
+        failures=$((failures + 1))
+        return
+    fi
+    python3 tests/unit/host/usb_reset_check.py --out "$out/$name/check" --top "$out/$name/ellesmere_top.sv" \
+        $(find rtl -name '*.sv' -not -path 'rtl/prim/*' | sort) > "$out/$name/check.log" 2>&1
+    if [ $? -eq 0 ] || ! grep -q "$expected" "$out/$name/check.log"; then
+        echo "host-mutants: $name was not caught"
+        failures=$((failures + 1))
+    else
+        echo "host-mutants: $name caught ($(grep -c 'reaches' "$out/$name/check.log") paths)"
+    fi
+}
+
+top_mutant async_software_usb_reset \
+    's/assign usb_reset_arst = !main_lock || !usb_lock || usb_clock_lost;/assign usb_reset_arst = !main_lock || !usb_lock || usb_clock_lost || (requests_allowed \&\& reset_request[5]);/' \
+    'register lock_age in clk_dsp reaches'
+
 exit $((failures != 0))
