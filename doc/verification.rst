@@ -302,6 +302,13 @@ and does not fail CI. The results of each set are given in the known issues list
      - readout
      - rates
      - see Rate runs
+   * - ``readout_any_stall``
+     - The same record written while TXE_N is held high and read out after the stop with
+       TXE_N high on each clock independently with probability 0.33, so stalls of one
+       clock and longer come at any clock. At least 200 MB/s.
+     - readout
+     - rates
+     - see Rate runs
    * - ``restart_phase``, ``restart_word_phase``
      - Two converters restart together and return moved against their data clocks by one
        bit and one word, or by one word. Capture resumes with no host action and the next

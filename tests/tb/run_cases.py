@@ -1813,6 +1813,28 @@ class ReadoutHalfOpen(ReadoutAfterStop):
                     "+usb_accept_log=accepts.log", "+sdram_command_log=sdram_commands.log")
 
 
+class ReadoutAnyStall(ReadoutAfterStop):
+    """The record written with TXE_N held high, then read out once acquisition has stopped
+    with TXE_N high on each clock independently, a third of the clocks, so that stalls of
+    one clock and longer come at any clock as the host port chapter allows."""
+    plusarg_list = ("+sdram_refresh_scale=1", "+usb_txe_stall=0", "+usb_txe_refuse=33",
+                    "+usb_accept_log=accepts.log", "+sdram_command_log=sdram_commands.log")
+    time_limit_ns = 16.0e6
+
+    def script(self, commands):
+        self.bring_up(commands)
+        reg.arm(commands, records=1)
+        commands.wait(reg.fill_time_ns(self.ratio, self.pre))
+        commands.mark("software0")
+        reg.software_trigger(commands)
+        commands.mark("software0_done")
+        commands.add("usb_stall", 100)
+        commands.wait(self.post * self.ratio * SAMPLE_NS + 10000)
+        commands.add("usb_stall", 0)
+        commands.add("records", 1, "8000000")
+        commands.expect(reg.ACQ_STATUS, 0, reg.ACQ_FAULT_BITS)
+
+
 CASES = {
     "stage_crcs": StageCrcs,
     "corrected": Corrected,
@@ -1867,6 +1889,7 @@ CASES = {
     "live_readout_r8_short_bursts": LiveReadoutShortBursts,
     "readout_after_stop": ReadoutAfterStop,
     "readout_half_open": ReadoutHalfOpen,
+    "readout_any_stall": ReadoutAnyStall,
 }
 SETS = {
     "short": ["stage_crcs", "corrected", "r8", "r16", "r4096", "ratio_change", "phase_a", "phase_b", "overrange",
@@ -1880,7 +1903,7 @@ SETS = {
              "suspect_after_readout", "restart_phase", "restart_word_phase", "trigger_b_after_a", "trigger_ratios",
              "memory_crc", "usb_reset_pad"],
     "rates": ["live_readout_r8", "live_readout_r8_short_bursts", "readout_after_stop",
-              "readout_half_open"],
+              "readout_half_open", "readout_any_stall"],
 }
 AFTER = {"phase_b": "phase_a"}
 

@@ -28,6 +28,7 @@ module usb_host_model (
   int write_stall_min;
   int open_clocks;
   int window_clocks;
+  int refuse_percent;
   int errors;
   int rx_log;
   int accept_log;
@@ -60,6 +61,8 @@ module usb_host_model (
     void'($value$plusargs("usb_txe_window=%d", window_clocks));
     if (window_clocks > 0 && (open_clocks < 1 || open_clocks > window_clocks || window_clocks - open_clocks == 1))
       $fatal(1, "usb: TXE_N open for %0d of %0d clocks breaks the two-clock rule", open_clocks, window_clocks);
+    refuse_percent = 0;
+    void'($value$plusargs("usb_txe_refuse=%d", refuse_percent));
     clocks = 0;
     clocks_open = 0;
     stop_until = -1.0;
@@ -167,6 +170,9 @@ module usb_host_model (
         read_stall = 1 + random_below(stall_length_max);
       // A fixed cadence of open clocks stands for a host that takes a set rate.
       txe_next = write_stall > 0 || (window_clocks > 0 && clocks % window_clocks >= open_clocks);
+      // TXE_N high on each clock on its own, whether or not a word was taken, which
+      // gives stalls of one clock and longer anywhere in a burst
+      if (refuse_percent > 0 && random_below(100) < refuse_percent) txe_next = 1'b1;
       rxf_next = read_stall > 0 || to_image.size() == 0;
     end
 
