@@ -211,10 +211,22 @@ never followed by the next word. Its output delay is longer than the register-to
 figure and is not covered by this budget (known issues). The data bus is turned around
 with one idle clock in each direction, and OE_N is asserted one clock before RD_N.
 
+TXE_N for an edge is valid at the pin at most 7.5 ns after the bridge edge before it, and
+the internal edge at 10.5 + θ ns both captures it and launches the word for the next
+bridge edge from the output registers. To choose that word from TXE_N, the flag would have
+to pass from its pin through the fabric to 36 output registers in 3.0 + θ ns less their
+1.0 ns setup, which is 0.75 to 1.39 ns for θ from -1.25 to -0.61 ns (release run of
+commit ec1717c). The word on the bus at an edge is therefore chosen before the acceptance
+of the word at the edge before is known. Only WR_N, gated after its register, follows that
+acceptance.
+
 The peak rate of the bridge is 400 MB/s. Readout needs at least 200 MB/s once
 acquisition stops, so the bridge must accept a word on at least half of the clocks on
 average. That figure is assumed for the bridge and the host and has not been checked
-against a data sheet.
+against a data sheet. Because the word after a refusal is already on the bus, a bridge
+whose TXE_N is high on each clock independently with probability q carries at most
+(1 - q)/(1 + q) words a clock (host port chapter, Bridge cycles), and 200 MB/s of record
+data then needs q of 0.333 or less.
 
 Converter SPI
 -------------

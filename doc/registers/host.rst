@@ -116,8 +116,8 @@ enables are driven all ones on writes. A received word whose byte enables are no
 is passed on as it is and counted in BRIDGE_COUNTS.
 
 The input registers see TXE_N one clock after the edge at which the bridge decided on a
-word, so the next word is already on the bus when a refusal is seen. Each word stays in an
-eight-word transmit buffer until its acceptance has been seen. WR_N is held high for one
+word, so the next word is already on the bus when a refusal is seen. Each word stays in a
+16-word transmit buffer until its acceptance has been seen. WR_N is held high for one
 clock after every refused word, so the word behind it is never taken at the next edge,
 whatever TXE_N is there. Because the hold is needed within the clock that follows the
 refusal, WR_N is gated by one LUT after its register and is the only bridge output not
@@ -129,21 +129,24 @@ writer therefore alternates between the refused word and the held word behind it
 every edge where WR_N is low the word on the bus is the oldest word not yet accepted,
 because the word written at the edge before was either accepted or refused, and a refused
 one holds the next word back. A stall that begins with a refused word leaves the first
-open clock after it unused or not, depending on the parity of its length. When the last
-stall was odd and longer than one clock, the writer waits one clock after the next refusal
-before it presents the word again, which swaps the two cases. A host that drains the bridge
-in blocks of equal length then loses no open clock after the first block.
+open clock after it unused or not, depending on the parity of its length. When the last two
+stalls were odd and longer than one clock, the refused word is deferred at the next
+refusal. It is on the bus in the clock after the hold as usual, but WR_N stays high there
+when TXE_N was still high in the clock after the refusal, and the word is then presented
+again a clock later. This swaps the two cases for stalls of two clocks or more and leaves a
+stall of one clock as it is. A host that drains the bridge in blocks of equal length loses
+no open clock after its first two blocks.
 
 .. list-table:: Open clocks left unused after a stall of k clocks that begins with a refusal
    :header-rows: 1
    :widths: 40 30 30
 
    * - k
-     - last stall even or one clock
-     - last stall odd, three or more
+     - otherwise
+     - last two stalls odd, three or more
    * - 1
      - 1
-     - 2
+     - 1
    * - even
      - 0
      - 1
@@ -151,13 +154,23 @@ in blocks of equal length then loses no open clock after the first block.
      - 1
      - 0
 
+The word on the bus at an edge leaves its I/O register before the acceptance of the word
+at the edge before is known (I/O timing chapter, USB bridge). Any writer must therefore
+guess that acceptance and hold WR_N high where the guess was wrong. The writer guesses
+that the word was taken, which is right on most clocks, so it loses the clock after each
+refusal. With TXE_N high on each clock independently with probability q, a writer that
+loses only these clocks asserts WR_N on 1/(1 + q) of the clocks and moves (1 - q)/(1 + q)
+words a clock. For q = 0.33 that is 0.504 words a clock, or 201.5 MB/s at 100.003 MHz, and
+no writer does better against such stalls. The writer comes close to that bound, because
+stalls at random seldom give two odd stalls of three clocks or more in a row, and a
+deferral costs nothing when the stall is one clock long.
+
 While the bridge holds a request (RXF_N low) during a stall, the writer leaves the bus as
 it did before, so readout never holds back a host request. Every clock with WR_N low and
 TXE_N high is counted in BRIDGE_COUNTS, so a refused word counts again each time it is
-refused during a stall. Note that the transmit buffer's level flag is registered and set at
-five words, counting the words presented and not yet accepted, so the buffer can run empty
-for a clock after a stall while the readout stream refills it. The bridge testbench shows
-this after stalls of one and two clocks (below).
+refused during a stall. The transmit buffer's level flag is registered and set at 13 of
+its 16 words, counting the words presented and not yet accepted, which keeps the writer
+supplied after a stall while the readout stream refills the buffer.
 
 Bridge clock loss
 -----------------
@@ -415,15 +428,16 @@ and the committed count must equal the words taken at the end of every reset. It
 every TXE_N pattern of 10 clocks once after a stall of two clocks and once after one of
 three, 1,000 random stalls of 1 to 4 clocks with host requests, and a USB reset asserted
 1, 5 or 9 ns after each of the 8 edges from the start of every 6-clock pattern, then counts
-the open clocks left unused by the stall patterns of the rate cases. The first testbench
-forms the resets as the top level does, and it fails when the bridge's direction or
-pointers change between two ``clk_usb`` edges while WR_N is low, or when the accepted count
-changes off an edge. ``tests/unit/host/usb_reset_check.py``, run by ``make host-test``,
-elaborates the top level with Yosys and fails unless only the PLL lock outputs and
-``usb_clock_lost`` reach the asynchronous set of the registers in ``clk_usb``.
-``make host-mutants`` plants ten faults in copies of the host port for the first
-testbench, four in copies of the bridge for the second and one in a copy of the top level
-for the reset check, and each check must fail on each of its own. ``make host-ooc`` places the host port and the fabric with one
+the open clocks left unused by the stall patterns of the rate cases and by TXE_N high on
+a third of the clocks at random. The first testbench forms the resets as the top level
+does, and it fails when the bridge's direction or pointers change between two ``clk_usb``
+edges while WR_N is low, or when the accepted count changes off an edge.
+``tests/unit/host/usb_reset_check.py``, run by ``make host-test``, elaborates the top
+level with Yosys and fails unless only the PLL lock outputs and ``usb_clock_lost`` reach
+the asynchronous set of the registers in ``clk_usb``. ``make host-mutants`` plants ten
+faults in copies of the host port for the first testbench, five in copies of the bridge
+for the second and one in a copy of the top level for the reset check, and each check
+must fail on each of its own. ``make host-ooc`` places the host port and the fabric with one
 register per unit on the committed pins, seed 1, with both clocks constrained to 133 MHz,
 and fails unless both pass. ``clk_usb`` is taken there straight from the ``usb_clk`` pin,
 without the PLL. The figures for seeds 2 and 3 come from the same placement with only the

@@ -87,13 +87,15 @@ module usb_bridge #(
     logic write_strobe = 1'b0;
     logic read_sent;
     logic write_sent = 1'b0;
+    logic write_deferred = 1'b0;
     logic write_held;
     logic write_live;
 
     // WR_N is gated in the fabric after its register. The word on the bus always follows
     // the one written at the last edge, so it is held back whenever that one was refused,
-    // whatever TXE_N does now, and the refused word is written again first.
-    assign write_held = write_sent && txe_n_in;
+    // whatever TXE_N does now, and the refused word is written again first. A deferred
+    // word is held back in the same way while the stall goes on (below).
+    assign write_held = txe_n_in && (write_sent || write_deferred);
     assign write_live = write_strobe && !write_held;
     assign usb_wr_n   = !write_live;
 
@@ -207,39 +209,41 @@ module usb_bridge #(
     end
 
     // transmit buffer, words stay until the bridge is seen to accept them
-    logic [32:0] tx_buffer [8];
-    logic [3:0]  tx_write_pointer;
-    logic [3:0]  tx_write_late;
-    logic [3:0]  send_pointer;
-    logic [3:0]  ack_pointer;
-    logic [3:0]  tx_level;
+    logic [32:0] tx_buffer [16];
+    logic [4:0]  tx_write_pointer;
+    logic [4:0]  tx_write_late;
+    logic [4:0]  send_pointer;
+    logic [4:0]  ack_pointer;
+    logic [4:0]  tx_level;
     logic        tx_filling;
     logic        tx_accept;
 
     assign tx_level       = tx_write_pointer - ack_pointer;
     assign tx_almost_full = tx_filling;
-    assign tx_accept      = tx_push && !tx_level[3];
+    assign tx_accept      = tx_push && !tx_level[4];
 
     // The flag is registered a level early, so a push seen as allowed still finds at
-    // most five words in the buffer, as with an unregistered flag at six. A reply word
-    // popped from its fifo is pushed two clocks later, so up to seven are then held. The
+    // most 13 words in the buffer, as with an unregistered flag at 14. A reply word
+    // popped from its fifo is pushed two clocks later, so up to 15 are then held. The
     // flag is set through the reset, so it needs no term of the reset net itself.
+    // The flag sits well above the words in flight between a push and the acceptance
+    // seen for it, so the writer still has words when a stall ends.
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
             tx_filling <= 1'b1;
         else
-            tx_filling <= tx_level >= 4'd5;
+            tx_filling <= tx_level >= 5'd13;
     end
 
     // The oldest unaccepted word is read from a copy of the buffer, because synthesis
     // otherwise shares one read port between the two pointers and puts the acceptance
     // check in front of the RAM address, on the path to the data pins.
-    logic [32:0] tx_copy [8];
+    logic [32:0] tx_copy [16];
 
     always_ff @(posedge clk) begin
         if (tx_accept) begin
-            tx_buffer[tx_write_pointer[2:0]] <= {tx_readout, tx_data};
-            tx_copy[tx_write_pointer[2:0]]   <= {tx_readout, tx_data};
+            tx_buffer[tx_write_pointer[3:0]] <= {tx_readout, tx_data};
+            tx_copy[tx_write_pointer[3:0]]   <= {tx_readout, tx_data};
         end
     end
 
@@ -257,12 +261,13 @@ module usb_bridge #(
     // TXE_N and RXF_N come from the I/O cells, so everything that does not depend on them
     // is formed first from registers and kept as nets, and the flags only pick results.
     (* keep *) logic        write_checked;
-    (* keep *) logic [3:0]  ack_step;
-    (* keep *) logic [3:0]  resend_pointer;
+    (* keep *) logic        resend_due;
+    (* keep *) logic [4:0]  ack_step;
+    (* keep *) logic [4:0]  resend_pointer;
     (* keep *) logic        oldest_readout;
     (* keep *) logic [31:0] resend_word;
     (* keep *) logic [31:0] send_word;
-    logic [3:0] ack_next;
+    logic [4:0] ack_next;
     logic       readout_accepted;
 
     logic       send_readout;
@@ -271,19 +276,20 @@ module usb_bridge #(
     logic       sent_readout = 1'b0;
 
     assign write_checked  = write_sent && !stall;
-    assign ack_step       = write_checked ? ack_pointer + 4'd1 : ack_pointer;
+    assign resend_due     = (write_sent || write_deferred) && !stall;
+    assign ack_step       = write_checked ? ack_pointer + 5'd1 : ack_pointer;
     assign oldest_readout = write_checked && sent_readout;
-    assign send_word      = tx_buffer[send_pointer[2:0]][31:0];
-    assign send_readout   = tx_buffer[send_pointer[2:0]][32];
+    assign send_word      = tx_buffer[send_pointer[3:0]][31:0];
+    assign send_readout   = tx_buffer[send_pointer[3:0]][32];
 
     always_comb begin
         resend_pointer = send_pointer;
         resend_word    = send_word;
         resend_readout = send_readout;
-        if (write_checked) begin
+        if (resend_due) begin
             resend_pointer = ack_pointer;
-            resend_word    = tx_copy[ack_pointer[2:0]][31:0];
-            resend_readout = tx_copy[ack_pointer[2:0]][32];
+            resend_word    = tx_copy[ack_pointer[3:0]][31:0];
+            resend_readout = tx_copy[ack_pointer[3:0]][32];
         end
     end
 
@@ -297,34 +303,39 @@ module usb_bridge #(
     assign ack_next         = txe_n_in ? ack_pointer : ack_step;
     assign readout_accepted = !txe_n_in && oldest_readout;
 
-    // length of the last TXE_N stall
+    // length of the last two TXE_N stalls
     // After a refusal the writer alternates between the refused word and the one behind
     // it until TXE_N falls, so the first open clock carries the refused word only for
-    // stalls of one parity. The start of that pattern is shifted by a clock when the last
-    // stall was odd and longer than one clock, so a host that drains in equal blocks loses
-    // no open clock.
+    // stalls of one parity. When the last two stalls were odd and longer than one clock,
+    // the refused word is presented again a clock later than usual, unless TXE_N is low
+    // in the clock after the refusal. A host that drains in equal blocks then loses no
+    // open clock, and stalls of random length seldom arm the deferral.
     logic run_odd;
     logic run_long;
     logic stall_odd;
-    logic refusal_skip;
+    logic defer_armed;
+    logic refusal_defer;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            run_odd   <= 1'b0;
-            run_long  <= 1'b0;
-            stall_odd <= 1'b0;
+            run_odd     <= 1'b0;
+            run_long    <= 1'b0;
+            stall_odd   <= 1'b0;
+            defer_armed <= 1'b0;
         end else if (txe_n_in) begin
             run_odd  <= !run_odd;
             run_long <= run_long || run_odd;
         end else begin
-            if (run_odd || run_long)
-                stall_odd <= run_odd && run_long;
+            if (run_odd || run_long) begin
+                stall_odd   <= run_odd && run_long;
+                defer_armed <= stall_odd && run_odd && run_long;
+            end
             run_odd  <= 1'b0;
             run_long <= 1'b0;
         end
     end
 
-    assign refusal_skip = write_checked && stall_odd && !run_odd && !run_long;
+    assign refusal_defer = write_checked && defer_armed && !run_odd && !run_long;
 
     // bus direction
     logic [1:0] mode;
@@ -368,12 +379,12 @@ module usb_bridge #(
     endfunction
 
     // next state for each value of {TXE_N, RXF_N}, picked by the flags at the end.
-    // Each choice is {mode, OE_N, release, present, read, burst clear, last was read,
-    // send pointer}.
-    (* keep *) logic [3:0][11:0] choice;
+    // Each choice is {mode, OE_N, release, present, defer, read, burst clear, last was
+    // read, send pointer}.
+    (* keep *) logic [3:0][13:0] choice;
     // the release bit of chosen is formed apart as release_next
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [11:0] chosen;
+    logic [13:0] chosen;
     /* verilator lint_on UNUSEDSIGNAL */
 
     always_comb begin
@@ -384,13 +395,13 @@ module usb_bridge #(
             logic       present_word;
             logic       read_word;
             logic       read_after;
-            logic [3:0] send_after;
+            logic [4:0] send_after;
 
             // with TXE_N high the writer keeps the bus unless the bridge holds a request
             tx_wanted    = flags == 2 ? 1'b0 : tx_waiting;
             rx_wanted    = flags[0] ? 1'b0 : rx_possible;
             next         = direction(mode, rx_wanted, tx_wanted, burst_done, last_was_read);
-            present_word = next == WRITE && tx_wanted && !(flags[1] && refusal_skip);
+            present_word = next == WRITE && tx_wanted;
             read_word    = mode == READ && next == READ && rx_room;
 
             read_after = last_was_read;
@@ -400,13 +411,14 @@ module usb_bridge #(
                 read_after = 1'b0;
 
             if (flags[1])
-                send_after = present_word ? resend_pointer + 4'd1 : resend_pointer;
+                send_after = present_word ? resend_pointer + 5'd1 : resend_pointer;
             else
-                send_after = present_word ? send_pointer + 4'd1 : send_pointer;
+                send_after = present_word ? send_pointer + 5'd1 : send_pointer;
 
             // the strobe takes the reset here, so that it stops through a timed path
             choice[flags] = {next, next != READ, next != WRITE, present_word && !rst,
-                             read_word, next != mode, read_after, send_after};
+                             present_word && flags[1] && refusal_defer, read_word,
+                             next != mode, read_after, send_after};
         end
     end
 
@@ -414,15 +426,16 @@ module usb_bridge #(
     // releases exactly when choice 1 does. The release then takes one LUT of the flags and
     // two choices instead of the full select, which sits on the path to 36 pins.
     assign chosen       = choice[{txe_n_in, rxf_n_in}];
-    assign release_next = rxf_n_in ? choice[1][8] : txe_n_in || choice[0][8];
+    assign release_next = rxf_n_in ? choice[1][10] : txe_n_in || choice[0][10];
 
     // WR_N, the data drivers and the record of the word written have no reset, so they
     // stop on the first clock edge of a reset, when the direction logic already sits in
     // IDLE. The bridge samples WR_N only at its edges, and a strobe released between two
     // would leave the word of the reset's own clock neither counted nor sent again.
     always_ff @(posedge clk) begin
-        write_strobe <= chosen[7];
-        write_sent   <= write_live;
+        write_strobe   <= chosen[9];
+        write_sent     <= write_live;
+        write_deferred <= chosen[8];
     end
 
     logic [31:0] accepted_raw = '0;
@@ -442,26 +455,26 @@ module usb_bridge #(
             ack_pointer      <= '0;
             write_refused    <= 1'b0;
         end else begin
-            mode <= chosen[11:10];
+            mode <= chosen[13:12];
             // burst_done is registered with the count, since the compare would otherwise
             // start the longest path to the bus release registers
-            if (chosen[5]) begin
+            if (chosen[6]) begin
                 burst      <= '0;
                 burst_done <= 1'b0;
             end else if ((mode == READ && read_strobe) || (mode == WRITE && write_strobe)) begin
                 burst      <= burst_done ? burst : burst + 7'd1;
                 burst_done <= burst_done || burst == 7'(BURST_LIMIT - 2);
             end
-            last_was_read <= chosen[4];
+            last_was_read <= chosen[5];
 
-            usb_oe_n    <= chosen[9];
-            usb_rd_n    <= !chosen[6];
-            read_strobe <= chosen[6];
+            usb_oe_n    <= chosen[11];
+            usb_rd_n    <= !chosen[7];
+            read_strobe <= chosen[7];
 
-            send_pointer <= chosen[3:0];
+            send_pointer <= chosen[4:0];
 
             if (tx_accept)
-                tx_write_pointer <= tx_write_pointer + 4'd1;
+                tx_write_pointer <= tx_write_pointer + 5'd1;
             ack_pointer <= ack_next;
             write_refused <= write_sent && txe_n_in && !stall;
         end

@@ -59,7 +59,7 @@ bridge_mutant() {
 # without the replay the writer skips words during a stall, and the first one lost can be
 # a reply word, after which the host waits for a reply that never comes
 mutant no_rewind usb_bridge.sv \
-    's/        if (write_checked) begin/        if (1'"'"'b0) begin/' \
+    's/        if (resend_due) begin/        if (1'"'"'b0) begin/' \
     'readout word\|unexpected packet header\|no reply'
 mutant no_stall_detection usb_bridge.sv \
     's/            if (edge_missed)/            if (1'"'"'b0)/' \
@@ -89,13 +89,16 @@ mutant no_cut_padding host_protocol.sv \
     's/assign from_fifo   = forward \&\& !request_cut;/assign from_fifo   = forward;/' \
     'no reply'
 bridge_mutant no_rewind_sweep \
-    's/        if (write_checked) begin/        if (1'"'"'b0) begin/' \
+    's/        if (resend_due) begin/        if (1'"'"'b0) begin/' \
     'bridge took word'
 bridge_mutant stall_resend_no_advance \
-    's/send_after = present_word ? resend_pointer + 4'"'"'d1 : resend_pointer;/send_after = resend_pointer;/' \
+    's/send_after = present_word ? resend_pointer + 5'"'"'d1 : resend_pointer;/send_after = resend_pointer;/' \
     'bridge took word'
-bridge_mutant skip_advances \
-    's/send_after = present_word ? resend_pointer/send_after = next == WRITE \&\& tx_wanted ? resend_pointer/' \
+bridge_mutant deferred_word_not_held \
+    's/assign write_held = txe_n_in \&\& (write_sent || write_deferred);/assign write_held = txe_n_in \&\& write_sent;/' \
+    'bridge took word'
+bridge_mutant deferred_word_not_resent \
+    's/assign resend_due     = (write_sent || write_deferred) \&\& !stall;/assign resend_due     = write_sent \&\& !stall;/' \
     'bridge took word'
 bridge_mutant reset_drops_commits_sweep \
     's/            accepted_delay\[1\] <= accepted_delay\[0\];/            accepted_delay[1] <= rst ? ro_accepted : accepted_delay[0];/' \

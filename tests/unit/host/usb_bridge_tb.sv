@@ -159,6 +159,20 @@ module usb_bridge_tb;
                  open_unused - unused_before);
     endtask
 
+    // the same with TXE_N high on each clock independently
+    task automatic measure_random(input integer percent, input integer clocks, input string name);
+        integer unused_before;
+        integer taken_before;
+        integer open_before;
+        unused_before = open_unused;
+        taken_before  = words_taken;
+        open_before   = open_edges;
+        repeat (clocks) txe_plan.push_back($urandom_range(0, 99) < percent);
+        drain();
+        $display("%s: %0d words on %0d open clocks, %0d open clocks unused", name,
+                 words_taken - taken_before, open_edges - open_before, open_unused - unused_before);
+    endtask
+
     integer pattern_bits;
 
     initial begin
@@ -211,6 +225,7 @@ module usb_bridge_tb;
         measure(2, 6, 100, "stalls of 2 clocks");
         measure(3, 6, 100, "stalls of 3 clocks");
         measure(1, 6, 100, "stalls of 1 clock");
+        measure_random(33, 20000, "high on 33 % of the clocks at random");
 
         settle();
         if (errors == 0)
