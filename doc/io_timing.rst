@@ -203,8 +203,8 @@ bridge 1.5 to 4.0 ns and one trace later. The slacks are therefore
 and all four hold for θ from -1.7 to -0.3 ns. ``scripts/pnr_summary.py`` fails a routed run
 unless θ at the slow corner and 0.6 θ at the fast corner both lie in that range, and
 unless the 38 input, 34 output and 36 output enable registers of the bridge pins sit in
-their I/O cells. No routed run of the image has been made with this feedback yet, so no
-routed θ is given here (known issues).
+their I/O cells. The release run of commit ec1717c gives θ from -1.25 to -0.61 ns on
+its four seeds.
 
 WR_N is gated in the fabric after its register, so that a word refused at one edge is
 never followed by the next word. Its output delay is longer than the register-to-pin
@@ -215,10 +215,9 @@ TXE_N for an edge is valid at the pin at most 7.5 ns after the bridge edge befor
 the internal edge at 10.5 + θ ns both captures it and launches the word for the next
 bridge edge from the output registers. To choose that word from TXE_N, the flag would have
 to pass from its pin through the fabric to 36 output registers in 3.0 + θ ns less their
-1.0 ns setup, which is 0.75 to 1.39 ns for θ from -1.25 to -0.61 ns (release run of
-commit ec1717c). The word on the bus at an edge is therefore chosen before the acceptance
-of the word at the edge before is known. Only WR_N, gated after its register, follows that
-acceptance.
+1.0 ns setup, which is 0.75 to 1.39 ns over that range of θ. The word on the bus at an
+edge is therefore chosen before the acceptance of the word at the edge before is known.
+Only WR_N, gated after its register, follows that acceptance.
 
 The peak rate of the bridge is 400 MB/s. Readout needs at least 200 MB/s once
 acquisition stops, so the bridge must accept a word on at least half of the clocks on

@@ -464,33 +464,41 @@ seed changed.
        lost or repeated), one clock loss counted
    * - USB reset alone during a 300-word write, then a request on the first clock
      - pass, and the readout stream resumes at exactly the word the host has reached
-   * - USB reset asserted 1 ns after a bridge edge that moved a readout word, with WR_N
+   * - USB reset requested 1 ns after a bridge edge that moved a readout word, with WR_N
        still low for the next edge
-     - pass, the stream resumes at exactly the first word the bridge did not take
+     - pass, the reset reaches the bridge on a ``clk_usb`` edge, and the stream resumes at
+       exactly the first word the bridge did not take
+   * - bridge direction, pointers and accepted count watched through the whole run
+     - pass, none changes between two ``clk_usb`` edges while WR_N is low
    * - DSP reset during a 120-word read, a request during the reset, one after it
      - pass
    * - readout and 12 write and read-back requests with random TXE_N pulses (20 % of
-       clocks start one, half of them one clock long, the rest 2 to 5), 3,249 words
+       clocks start one, half of them one clock long, the rest 2 to 5), 2,386 words
+       (commit a9bba2e)
      - pass, every word in order at the host, accepted count and received words equal
-       to the words sent, 1,002 refusals counted in BRIDGE_COUNTS as seen at the bridge
+       to the words sent, 1,165 refusals counted in BRIDGE_COUNTS as seen at the bridge
    * - planted faults: no replay after a refusal, no stall detection, no commit delay,
        freeze one edge early, acceptances on their way dropped by a USB reset, WR_N
        released by the asynchronous reset, no hold of WR_N after a refusal, received words
        committed a clock early, no time-out, no padding of a cut reply
      - each caught
-   * - bridge testbench (commit cb162db), 2,048 TXE_N patterns, 1,000 random stalls with
+   * - bridge testbench (commit a9bba2e), 2,048 TXE_N patterns, 1,000 random stalls with
        requests, 1,536 USB resets
-     - pass, 24,094 words taken on 30,752 open clocks in the patterns, every word in order
+     - pass, 25,795 words taken on 30,752 open clocks in the patterns, every word in order
        and the committed count equal to the words taken at the end of every reset
-   * - bridge testbench (commit cb162db), open clocks unused per stall pattern
-     - TXE_N open 5 of 16: 1 of 501 (at the first stall). Open 512 of 1,024: 3 of 1,025.
-       Stalls of 3 clocks: 1 of 601. Stalls of 2 clocks: 50 of 601, and of 1 clock 200 of
-       601, where the transmit buffer runs empty for a clock after half of the stalls of
-       two clocks and after every stall of one
+   * - bridge testbench (commit a9bba2e), open clocks unused per stall pattern
+     - TXE_N open 5 of 16: 2 of 501 (at the first two stalls). Open 512 of 1,024: 1 of
+       1,025. Stalls of 3 clocks: 2 of 601. Stalls of 2 clocks: 0 of 601, and of 1 clock
+       100 of 601, one at each stall. High on 33 % of the clocks at random: 3,341 of
+       13,319, where the bound of Bridge cycles leaves about 3,300
    * - bridge testbench planted faults: no replay after a refusal, the send pointer not
-       advanced past a word presented during a stall, the pointer advanced over a skipped
-       clock, acceptances on their way dropped by a USB reset
+       advanced past a word presented during a stall, a deferred word not held back, a
+       deferred word not presented again, acceptances on their way dropped by a USB reset
      - each caught
+   * - USB reset check of the top level (commit a9bba2e), and of a copy with the software
+       request back on the asynchronous set
+     - pass, only ``host.usb_clock_lost``, ``main_pll.LOCK`` and ``usb_pll.LOCK`` reach it.
+       The copy fails on ``lock_age`` in ``clk_dsp`` and the housekeeping request
    * - placement at 133 MHz, ``clk_usb``, seeds 1, 2 and 3
      - 139.39, 132.38 and 133.30 MHz, seed 2 short of 133 MHz
    * - placement at 133 MHz, ``clk_dsp``, seeds 1, 2 and 3
