@@ -211,7 +211,6 @@ module usb_bridge #(
     // transmit buffer, words stay until the bridge is seen to accept them
     logic [32:0] tx_buffer [16];
     logic [4:0]  tx_write_pointer;
-    logic [4:0]  tx_write_late;
     logic [4:0]  send_pointer;
     logic [4:0]  ack_pointer;
     logic [4:0]  tx_level;
@@ -245,16 +244,6 @@ module usb_bridge #(
             tx_buffer[tx_write_pointer[3:0]] <= {tx_readout, tx_data};
             tx_copy[tx_write_pointer[3:0]]   <= {tx_readout, tx_data};
         end
-    end
-
-    // The bus direction logic beside the pins sees the write pointer a clock late, so a
-    // word pushed into an empty buffer is presented a clock later. The word is in the
-    // buffer by then, and the pointer stays with the buffer and the protocol.
-    (* keep *) always_ff @(posedge clk or posedge rst) begin
-        if (rst)
-            tx_write_late <= '0;
-        else
-            tx_write_late <= tx_write_pointer;
     end
 
     // acceptance of the word written one cycle back, always the oldest one unaccepted
@@ -345,7 +334,6 @@ module usb_bridge #(
     logic       tx_waiting;
     logic       rx_possible;
 
-    assign tx_waiting  = send_pointer != tx_write_late && !stall;
     assign rx_possible = rx_room && !stall;
 
     function automatic logic [1:0] direction(input logic [1:0] now, input logic rx_wanted,
@@ -382,6 +370,7 @@ module usb_bridge #(
     // Each choice is {mode, OE_N, release, present, defer, read, burst clear, last was
     // read, send pointer}.
     (* keep *) logic [3:0][13:0] choice;
+    (* keep *) logic [3:0]       waiting_choice;
     // the release bit of chosen is formed apart as release_next
     /* verilator lint_off UNUSEDSIGNAL */
     logic [13:0] chosen;
@@ -419,6 +408,7 @@ module usb_bridge #(
             choice[flags] = {next, next != READ, next != WRITE, present_word && !rst,
                              present_word && flags[1] && refusal_defer, read_word,
                              next != mode, read_after, send_after};
+            waiting_choice[flags] = send_after != tx_write_pointer;
         end
     end
 
@@ -427,6 +417,17 @@ module usb_bridge #(
     // two choices instead of the full select, which sits on the path to 36 pins.
     assign chosen       = choice[{txe_n_in, rxf_n_in}];
     assign release_next = rxf_n_in ? choice[1][10] : txe_n_in || choice[0][10];
+
+    // Whether a word waits is registered, formed a clock ahead from each choice's send
+    // pointer and the write pointer, so the compare stays off the path to the 36 release
+    // registers. It sees the write pointer a clock late, so a word pushed into an empty
+    // buffer is presented a clock later, once it is in the buffer.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            tx_waiting <= 1'b0;
+        else
+            tx_waiting <= waiting_choice[{txe_n_in, rxf_n_in}] && !stall && !edge_missed;
+    end
 
     // WR_N, the data drivers and the record of the word written have no reset, so they
     // stop on the first clock edge of a reset, when the direction logic already sits in

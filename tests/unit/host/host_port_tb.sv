@@ -325,7 +325,7 @@ module host_port_tb;
         usb_edge_time = $realtime;
 
     always @(dut.bridge.mode or dut.bridge.send_pointer or dut.bridge.ack_pointer or
-             dut.bridge.tx_write_late)
+             dut.bridge.tx_write_pointer or dut.bridge.tx_waiting)
         if ($realtime != usb_edge_time && usb_wr_n === 1'b0)
             fail("bridge state changed between clk_usb edges with WR_N low");
 
