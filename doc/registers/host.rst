@@ -505,6 +505,9 @@ seed changed.
      - 138.24, 132.73 and 137.65 MHz, seed 2 short of 133 MHz
    * - placement at 133 MHz, commit aa896a9, ``clk_usb`` and ``clk_dsp``, seeds 1, 2 and 3
      - 140.98, 137.12 and 143.43 MHz, and 139.37, 145.69 and 144.45 MHz
+   * - placement at 133 MHz, commit 91caad9, ``clk_usb`` and ``clk_dsp``, seeds 1, 2 and 3
+     - 132.54, 141.58 and 131.35 MHz, and 141.10, 144.65 and 148.48 MHz, ``clk_usb`` short
+       of 133 MHz on seeds 1 and 3
 
 The placement figures are from ``make host-ooc`` on commit 061ba1a and from nextpnr
 runs with seeds 2 and 3 on its netlist. On seed 2 the ``clk_usb`` path runs from the
@@ -514,7 +517,10 @@ master's address through the window decode. Neither path was changed with the co
 rule. The earlier netlist gave 135.9, 143.2 and 140.8 MHz for ``clk_usb`` and 140.2,
 145.8 and 138.0 MHz for ``clk_dsp``. The figures of commit aa896a9 are from
 ``runs/2026-12-21-m-bridge-writer``, where its ``clk_usb`` path on seeds 1 and 2 runs from
-the reply FIFO's block RAM output to its holding register.
+the reply FIFO's block RAM output to its holding register. On commit 91caad9 (``make
+host-ooc`` and seeds 2 and 3 on its netlist) the ``clk_usb`` path of seeds 1 and 3 is the
+same, the block RAM's 5.05 ns from clock to output and 2.50 or 2.57 ns of routing to
+``reply_held`` in the protocol decoder. The bridge writer's paths are shorter there.
 
 The testbench does not cover the bridge I/O timing, a real URC PLL, or the host port
 inside the whole image.
