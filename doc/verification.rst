@@ -391,6 +391,14 @@ after every TXE_N stall (1.94 on average over the 41,264 breaks of
 and ``readout_half_open`` misses because half of the clocks cannot carry 200 MB/s of data
 once the packet headers are counted. Known issue B9 gives the arithmetic.
 
+``readout_any_stall`` is not yet in a recorded run. On commit 91caad9 it read out
+1,048,608 bytes at 201.13 MB/s, with TXE_N low on 66.9 % of the clocks and 0.751 words per
+open clock, against 201.5 MB/s that the host port chapter (Bridge cycles) derives as the
+most that any writer gets at q = 0.33. On commit a9bba2e, whose writer moves the same
+words on the same clocks, ``readout_after_stop`` gave 250.42 MB/s, ``readout_half_open``
+199.98 MB/s with no open clock unused, and ``live_readout_r8`` and
+``live_readout_r8_short_bursts`` 125.00 and 124.74 MB/s.
+
 Line coverage
 -------------
 
