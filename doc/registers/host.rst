@@ -162,7 +162,7 @@ refusal. With TXE_N high on each clock independently with probability q, a write
 loses only these clocks asserts WR_N on 1/(1 + q) of the clocks and moves (1 - q)/(1 + q)
 words a clock. For q = 0.33 that is 0.504 words a clock, or 201.5 MB/s at 100.003 MHz, and
 no writer does better against such stalls. The writer comes close to that bound, because
-stalls at random seldom give two odd stalls of three clocks or more in a row, and a
+two odd stalls of three clocks or more in a row are rare when stalls come at random, and a
 deferral costs nothing when the stall is one clock long.
 
 While the bridge holds a request (RXF_N low) during a stall, the writer leaves the bus as
