@@ -302,6 +302,13 @@ and does not fail CI. The results of each set are given in the known issues list
      - readout
      - rates
      - see Rate runs
+   * - ``readout_any_stall``
+     - The same record written while TXE_N is held high and read out after the stop with
+       TXE_N high on each clock independently with probability 0.33, so stalls of one
+       clock and longer come at any clock. At least 200 MB/s.
+     - readout
+     - rates
+     - see Rate runs
    * - ``restart_phase``, ``restart_word_phase``
      - Two converters restart together and return moved against their data clocks by one
        bit and one word, or by one word. Capture resumes with no host action and the next
@@ -383,6 +390,14 @@ after every TXE_N stall (1.94 on average over the 41,264 breaks of
 ``readout_after_stop``). On commit aa896a9 it leaves 0.68 on average over 40,190 breaks,
 and ``readout_half_open`` misses because half of the clocks cannot carry 200 MB/s of data
 once the packet headers are counted. Known issue B9 gives the arithmetic.
+
+``readout_any_stall`` is not yet in a recorded run. On commit 91caad9 it read out
+1,048,608 bytes at 201.13 MB/s, with TXE_N low on 66.9 % of the clocks and 0.751 words per
+open clock, against 201.5 MB/s that the host port chapter (Bridge cycles) derives as the
+most that any writer gets at q = 0.33. On commit a9bba2e, whose writer moves the same
+words on the same clocks, ``readout_after_stop`` gave 250.42 MB/s, ``readout_half_open``
+199.98 MB/s with no open clock unused, and ``live_readout_r8`` and
+``live_readout_r8_short_bursts`` 125.00 and 124.74 MB/s.
 
 Line coverage
 -------------

@@ -116,8 +116,8 @@ enables are driven all ones on writes. A received word whose byte enables are no
 is passed on as it is and counted in BRIDGE_COUNTS.
 
 The input registers see TXE_N one clock after the edge at which the bridge decided on a
-word, so the next word is already on the bus when a refusal is seen. Each word stays in an
-eight-word transmit buffer until its acceptance has been seen. WR_N is held high for one
+word, so the next word is already on the bus when a refusal is seen. Each word stays in a
+16-word transmit buffer until its acceptance has been seen. WR_N is held high for one
 clock after every refused word, so the word behind it is never taken at the next edge,
 whatever TXE_N is there. Because the hold is needed within the clock that follows the
 refusal, WR_N is gated by one LUT after its register and is the only bridge output not
@@ -129,21 +129,24 @@ writer therefore alternates between the refused word and the held word behind it
 every edge where WR_N is low the word on the bus is the oldest word not yet accepted,
 because the word written at the edge before was either accepted or refused, and a refused
 one holds the next word back. A stall that begins with a refused word leaves the first
-open clock after it unused or not, depending on the parity of its length. When the last
-stall was odd and longer than one clock, the writer waits one clock after the next refusal
-before it presents the word again, which swaps the two cases. A host that drains the bridge
-in blocks of equal length then loses no open clock after the first block.
+open clock after it unused or not, depending on the parity of its length. When the last two
+stalls were odd and longer than one clock, the refused word is deferred at the next
+refusal. It is on the bus in the clock after the hold as usual, but WR_N stays high there
+when TXE_N was still high in the clock after the refusal, and the word is then presented
+again a clock later. This swaps the two cases for stalls of two clocks or more and leaves a
+stall of one clock as it is. A host that drains the bridge in blocks of equal length loses
+no open clock after its first two blocks.
 
 .. list-table:: Open clocks left unused after a stall of k clocks that begins with a refusal
    :header-rows: 1
    :widths: 40 30 30
 
    * - k
-     - last stall even or one clock
-     - last stall odd, three or more
+     - otherwise
+     - last two stalls odd, three or more
    * - 1
      - 1
-     - 2
+     - 1
    * - even
      - 0
      - 1
@@ -151,13 +154,23 @@ in blocks of equal length then loses no open clock after the first block.
      - 1
      - 0
 
+The word on the bus at an edge leaves its I/O register before the acceptance of the word
+at the edge before is known (I/O timing chapter, USB bridge). Any writer must therefore
+guess that acceptance and hold WR_N high where the guess was wrong. The writer guesses
+that the word was taken, which is right on most clocks, so it loses the clock after each
+refusal. With TXE_N high on each clock independently with probability q, a writer that
+loses only these clocks asserts WR_N on 1/(1 + q) of the clocks and moves (1 - q)/(1 + q)
+words a clock. For q = 0.33 that is 0.504 words a clock, or 201.5 MB/s at 100.003 MHz, and
+no writer does better against such stalls. The writer comes close to that bound, because
+two odd stalls of three clocks or more in a row are rare when stalls come at random, and a
+deferral costs nothing when the stall is one clock long.
+
 While the bridge holds a request (RXF_N low) during a stall, the writer leaves the bus as
 it did before, so readout never holds back a host request. Every clock with WR_N low and
 TXE_N high is counted in BRIDGE_COUNTS, so a refused word counts again each time it is
-refused during a stall. Note that the transmit buffer's level flag is registered and set at
-five words, counting the words presented and not yet accepted, so the buffer can run empty
-for a clock after a stall while the readout stream refills it. The bridge testbench shows
-this after stalls of one and two clocks (below).
+refused during a stall. The transmit buffer's level flag is registered and set at 13 of
+its 16 words, counting the words presented and not yet accepted, which keeps the writer
+supplied after a stall while the readout stream refills the buffer.
 
 Bridge clock loss
 -----------------
@@ -191,18 +204,25 @@ USB reset
 ---------
 
 The same commit holds for a USB reset while the bridge clock runs, which a software
-request or a loss of lock starts. WR_N, the data drivers, the TXE_N input register, the
-record of the word last written and the accepted count have no reset. They take their
-power-up values from the configuration. When ``rst_usb`` is asserted, the direction logic
-falls back to IDLE at once, and WR_N rises and the data are released on the next
-``clk_usb`` edge. The bridge therefore sees WR_N change only at its own edges, and the word
-of the clock in which the reset was asserted is either taken and counted or not taken at
-all. The acceptance of that word is seen at that edge, enters the count one clock later
-and is committed two clocks after that, so every acceptance reaches ``ro_accepted``
-within five clocks of the assertion. ``rst_usb`` lasts at least eight clocks (clocks
-chapter), and the acquisition manager takes the steps of the count during the reset as
-well. A stall reloads the commit pipeline from the committed count, so acceptances read
-from frozen flags are dropped before a reset could let them through. The toggle must reach its first ``clk_usb`` flop within one clock of the edge that
+request or a loss of lock starts. The software request is brought into ``clk_usb`` through
+a synchronizer and asserts ``rst_usb`` on a ``clk_usb`` edge, and only a loss of lock or
+``usb_clock_lost`` asserts it between two edges (clocks chapter). WR_N, the data drivers,
+the TXE_N input register, the record of the word last written and the accepted count have
+no reset. They take their power-up values from the configuration. When ``rst_usb`` is
+asserted, the direction logic falls back to IDLE at once, and the write strobe's register,
+which takes ``rst_usb`` as a synchronous input, stops WR_N on the next ``clk_usb`` edge.
+The path from the reset to that register is timed with ``clk_usb``, so the strobe never
+samples the direction logic while the reset is still clearing it. The bridge therefore sees
+WR_N change only at its own edges, and the word of the clock in which the reset was
+asserted is either taken and counted or not taken at all. The acceptance of that word is
+seen at that edge, enters the count one clock later and is committed two clocks after
+that, so every acceptance reaches ``ro_accepted`` within five clocks of the assertion.
+``rst_usb`` lasts at least eight clocks (clocks chapter), and the acquisition manager takes
+the steps of the count during the reset as well. A stall reloads the commit pipeline from
+the committed count, so acceptances read from frozen flags are dropped before a reset could
+let them through. A clock loss asserts the reset four clocks after the stall has stopped
+every strobe, so WR_N is already high when the reset arrives between two edges.
+The toggle must reach its first ``clk_usb`` flop within one clock of the edge that
 made it (at most 8 ns from the ``usb_pin_clk`` edge, and after the hold time of the
 ``clk_usb`` edge at the pin), which the placement must meet. The PLL phase θ of the I/O
 timing chapter, read from each routed run, leaves that margin.
@@ -408,9 +428,16 @@ and the committed count must equal the words taken at the end of every reset. It
 every TXE_N pattern of 10 clocks once after a stall of two clocks and once after one of
 three, 1,000 random stalls of 1 to 4 clocks with host requests, and a USB reset asserted
 1, 5 or 9 ns after each of the 8 edges from the start of every 6-clock pattern, then counts
-the open clocks left unused by the stall patterns of the rate cases. ``make host-mutants``
-plants ten faults in copies of the host port for the first testbench and four in copies of
-the bridge for the second, and each testbench must fail on each of its own. ``make host-ooc`` places the host port and the fabric with one
+the open clocks left unused by the stall patterns of the rate cases and by TXE_N high on
+a third of the clocks at random. The first testbench forms the resets as the top level
+does, and it fails when the bridge's direction or pointers change between two ``clk_usb``
+edges while WR_N is low, or when the accepted count changes off an edge.
+``tests/unit/host/usb_reset_check.py``, run by ``make host-test``, elaborates the top
+level with Yosys and fails unless only the PLL lock outputs and ``usb_clock_lost`` reach
+the asynchronous set of the registers in ``clk_usb``. ``make host-mutants`` plants ten
+faults in copies of the host port for the first testbench, five in copies of the bridge
+for the second and one in a copy of the top level for the reset check, and each check
+must fail on each of its own. ``make host-ooc`` places the host port and the fabric with one
 register per unit on the committed pins, seed 1, with both clocks constrained to 133 MHz,
 and fails unless both pass. ``clk_usb`` is taken there straight from the ``usb_clk`` pin,
 without the PLL. The figures for seeds 2 and 3 come from the same placement with only the
@@ -437,39 +464,50 @@ seed changed.
        lost or repeated), one clock loss counted
    * - USB reset alone during a 300-word write, then a request on the first clock
      - pass, and the readout stream resumes at exactly the word the host has reached
-   * - USB reset asserted 1 ns after a bridge edge that moved a readout word, with WR_N
+   * - USB reset requested 1 ns after a bridge edge that moved a readout word, with WR_N
        still low for the next edge
-     - pass, the stream resumes at exactly the first word the bridge did not take
+     - pass, the reset reaches the bridge on a ``clk_usb`` edge, and the stream resumes at
+       exactly the first word the bridge did not take
+   * - bridge direction, pointers and accepted count watched through the whole run
+     - pass, none changes between two ``clk_usb`` edges while WR_N is low
    * - DSP reset during a 120-word read, a request during the reset, one after it
      - pass
    * - readout and 12 write and read-back requests with random TXE_N pulses (20 % of
-       clocks start one, half of them one clock long, the rest 2 to 5), 3,249 words
+       clocks start one, half of them one clock long, the rest 2 to 5), 2,386 words
+       (commit a9bba2e)
      - pass, every word in order at the host, accepted count and received words equal
-       to the words sent, 1,002 refusals counted in BRIDGE_COUNTS as seen at the bridge
+       to the words sent, 1,165 refusals counted in BRIDGE_COUNTS as seen at the bridge
    * - planted faults: no replay after a refusal, no stall detection, no commit delay,
        freeze one edge early, acceptances on their way dropped by a USB reset, WR_N
        released by the asynchronous reset, no hold of WR_N after a refusal, received words
        committed a clock early, no time-out, no padding of a cut reply
      - each caught
-   * - bridge testbench (commit cb162db), 2,048 TXE_N patterns, 1,000 random stalls with
+   * - bridge testbench (commit a9bba2e), 2,048 TXE_N patterns, 1,000 random stalls with
        requests, 1,536 USB resets
-     - pass, 24,094 words taken on 30,752 open clocks in the patterns, every word in order
+     - pass, 25,795 words taken on 30,752 open clocks in the patterns, every word in order
        and the committed count equal to the words taken at the end of every reset
-   * - bridge testbench (commit cb162db), open clocks unused per stall pattern
-     - TXE_N open 5 of 16: 1 of 501 (at the first stall). Open 512 of 1,024: 3 of 1,025.
-       Stalls of 3 clocks: 1 of 601. Stalls of 2 clocks: 50 of 601, and of 1 clock 200 of
-       601, where the transmit buffer runs empty for a clock after half of the stalls of
-       two clocks and after every stall of one
+   * - bridge testbench (commit a9bba2e), open clocks unused per stall pattern
+     - TXE_N open 5 of 16: 2 of 501 (at the first two stalls). Open 512 of 1,024: 1 of
+       1,025. Stalls of 3 clocks: 2 of 601. Stalls of 2 clocks: 0 of 601, and of 1 clock
+       100 of 601, one at each stall. High on 33 % of the clocks at random: 3,341 of
+       13,319, where the bound of Bridge cycles leaves about 3,300
    * - bridge testbench planted faults: no replay after a refusal, the send pointer not
-       advanced past a word presented during a stall, the pointer advanced over a skipped
-       clock, acceptances on their way dropped by a USB reset
+       advanced past a word presented during a stall, a deferred word not held back, a
+       deferred word not presented again, acceptances on their way dropped by a USB reset
      - each caught
+   * - USB reset check of the top level (commit a9bba2e), and of a copy with the software
+       request back on the asynchronous set
+     - pass, only ``host.usb_clock_lost``, ``main_pll.LOCK`` and ``usb_pll.LOCK`` reach it.
+       The copy fails on ``lock_age`` in ``clk_dsp`` and the housekeeping request
    * - placement at 133 MHz, ``clk_usb``, seeds 1, 2 and 3
      - 139.39, 132.38 and 133.30 MHz, seed 2 short of 133 MHz
    * - placement at 133 MHz, ``clk_dsp``, seeds 1, 2 and 3
      - 138.24, 132.73 and 137.65 MHz, seed 2 short of 133 MHz
    * - placement at 133 MHz, commit aa896a9, ``clk_usb`` and ``clk_dsp``, seeds 1, 2 and 3
      - 140.98, 137.12 and 143.43 MHz, and 139.37, 145.69 and 144.45 MHz
+   * - placement at 133 MHz, commit 91caad9, ``clk_usb`` and ``clk_dsp``, seeds 1, 2 and 3
+     - 132.54, 141.58 and 131.35 MHz, and 141.10, 144.65 and 148.48 MHz, ``clk_usb`` short
+       of 133 MHz on seeds 1 and 3
 
 The placement figures are from ``make host-ooc`` on commit 061ba1a and from nextpnr
 runs with seeds 2 and 3 on its netlist. On seed 2 the ``clk_usb`` path runs from the
@@ -479,7 +517,10 @@ master's address through the window decode. Neither path was changed with the co
 rule. The earlier netlist gave 135.9, 143.2 and 140.8 MHz for ``clk_usb`` and 140.2,
 145.8 and 138.0 MHz for ``clk_dsp``. The figures of commit aa896a9 are from
 ``runs/2026-12-21-m-bridge-writer``, where its ``clk_usb`` path on seeds 1 and 2 runs from
-the reply FIFO's block RAM output to its holding register.
+the reply FIFO's block RAM output to its holding register. On commit 91caad9 (``make
+host-ooc`` and seeds 2 and 3 on its netlist) the ``clk_usb`` path of seeds 1 and 3 is the
+same, the block RAM's 5.05 ns from clock to output and 2.50 or 2.57 ns of routing to
+``reply_held`` in the protocol decoder. The bridge writer's paths are shorter there.
 
 The testbench does not cover the bridge I/O timing, a real URC PLL, or the host port
 inside the whole image.

@@ -59,7 +59,7 @@ bridge_mutant() {
 # without the replay the writer skips words during a stall, and the first one lost can be
 # a reply word, after which the host waits for a reply that never comes
 mutant no_rewind usb_bridge.sv \
-    's/        if (write_checked) begin/        if (1'"'"'b0) begin/' \
+    's/        if (resend_due) begin/        if (1'"'"'b0) begin/' \
     'readout word\|unexpected packet header\|no reply'
 mutant no_stall_detection usb_bridge.sv \
     's/            if (edge_missed)/            if (1'"'"'b0)/' \
@@ -89,16 +89,43 @@ mutant no_cut_padding host_protocol.sv \
     's/assign from_fifo   = forward \&\& !request_cut;/assign from_fifo   = forward;/' \
     'no reply'
 bridge_mutant no_rewind_sweep \
-    's/        if (write_checked) begin/        if (1'"'"'b0) begin/' \
+    's/        if (resend_due) begin/        if (1'"'"'b0) begin/' \
     'bridge took word'
 bridge_mutant stall_resend_no_advance \
-    's/send_after = present_word ? resend_pointer + 4'"'"'d1 : resend_pointer;/send_after = resend_pointer;/' \
+    's/send_after = present_word ? resend_pointer + 5'"'"'d1 : resend_pointer;/send_after = resend_pointer;/' \
     'bridge took word'
-bridge_mutant skip_advances \
-    's/send_after = present_word ? resend_pointer/send_after = next == WRITE \&\& tx_wanted ? resend_pointer/' \
+bridge_mutant deferred_word_not_held \
+    's/assign write_held = txe_n_in \&\& (write_sent || write_deferred);/assign write_held = txe_n_in \&\& write_sent;/' \
+    'bridge took word'
+bridge_mutant deferred_word_not_resent \
+    's/assign resend_due     = (write_sent || write_deferred) \&\& !stall;/assign resend_due     = write_sent \&\& !stall;/' \
     'bridge took word'
 bridge_mutant reset_drops_commits_sweep \
     's/            accepted_delay\[1\] <= accepted_delay\[0\];/            accepted_delay[1] <= rst ? ro_accepted : accepted_delay[0];/' \
     'committed at the end of a reset'
+
+# the software request put back on the asynchronous set of the USB reset
+top_mutant() {
+    local name=$1 expression=$2 expected=$3
+    mkdir -p "$out/$name"
+    sed -e "$expression" rtl/top/ellesmere_top.sv > "$out/$name/ellesmere_top.sv"
+    if cmp -s rtl/top/ellesmere_top.sv "$out/$name/ellesmere_top.sv"; then
+        echo "host-mutants: $name does not change ellesmere_top.sv"
+        failures=$((failures + 1))
+        return
+    fi
+    python3 tests/unit/host/usb_reset_check.py --out "$out/$name/check" --top "$out/$name/ellesmere_top.sv" \
+        $(find rtl -name '*.sv' -not -path 'rtl/prim/*' | sort) > "$out/$name/check.log" 2>&1
+    if [ $? -eq 0 ] || ! grep -q "$expected" "$out/$name/check.log"; then
+        echo "host-mutants: $name was not caught"
+        failures=$((failures + 1))
+    else
+        echo "host-mutants: $name caught ($(grep -c 'reaches' "$out/$name/check.log") paths)"
+    fi
+}
+
+top_mutant async_software_usb_reset \
+    's/assign usb_reset_arst = !main_lock || !usb_lock || usb_clock_lost;/assign usb_reset_arst = !main_lock || !usb_lock || usb_clock_lost || (requests_allowed \&\& reset_request[5]);/' \
+    'register lock_age in clk_dsp reaches'
 
 exit $((failures != 0))
