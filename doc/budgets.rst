@@ -221,53 +221,72 @@ LUT-equivalents to the record engine: a counter for the 32-output gap, the held 
 64-bit timestamp and outputs, the re-arm output and its compare, 128 overrange marks and
 the 64-bit indices and compares of the overrange tags.
 
+The record engine repairs added about 1,600 more: PRE, POST and the region size held for
+each allocation with a wider size compare, the valid length capped at PRE + POST, the
+placement of word 9 ahead of the last word written, the gap detection of a HOLD, the
+directory's entry flags and the answer of the directory window from a held copy.
+
 The figures are LUT4 plus twice CCU2C from ``make acq-size``, which synthesizes the unit
 with ``synth_ecp5 -nowidelut -noflatten`` and the hierarchy kept. The column before was
 made with the same commands on the sources of commit 2797bab, the column after the timing
-work on commit 8fb5871, and the last two columns on commit feecbaa, which adds the memory
-reset work.
+work on commit 8fb5871, the next on commit feecbaa, which adds the memory reset work, and
+the last two on commit 1fd23fa, which adds the record engine repairs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 17 17 17 17
+   :widths: 30 14 14 14 14 14
 
    * - Module
      - Before
      - After timing work
      - With memory reset work
-     - Flip-flops, feecbaa
+     - With record engine repairs
+     - Flip-flops, 1fd23fa
    * - ``acq_record``
      - 4,177
      - 3,726
      - 5,227
-     - 3,621
+     - 6,296
+     - 4,236
    * - ``acq_ring``
      - 1,309
      - 1,335
      - 1,364
+     - 1,378
      - 652
    * - ``acq_reader`` and its CRC-32
      - 1,383
      - 1,383
      - 1,385
-     - 698
+     - 1,389
+     - 700
    * - ``acq_sdram``
      - 875
      - 886
      - 894
+     - 888
      - 1,294
    * - ``acq_usb``
      - 387
      - 522
+     - 523
      - 523
      - 399
    * - ``acq_manager`` (registers, window, input registers)
      - 485
      - 510
      - 520
-     - 738
+     - 796
+     - 903
+   * - ``acq_directory`` (entry flags)
+     - 0
+     - 0
+     - 0
+     - 261
+     - 137
    * - FIFOs and handshakes
      - 278
+     - 276
      - 276
      - 276
      - 480
@@ -275,6 +294,7 @@ reset work.
      - 8,894
      - 8,638
      - 10,189
+     - 11,807
      -
 
 The flattened synthesis of ``make acq-ooc`` gives 5,906 LUT4 and 1,467 CCU2C (8,840

@@ -49,12 +49,14 @@ Timing closure
        the arming index and the record engine's copies together, seeds 1 and 2 give clk_dsp
        116.59 and 118.79 MHz, clk_mem 132.73 and 123.29 MHz and clk_usb 156.91 and 160.41
        MHz for the whole unit, ``acq_memory`` alone 152.74 and 152.37 MHz and
-       ``acq_record`` alone 129.62 and 135.30 MHz. The whole unit's clk_mem on seed 2 lies
-       below the 125 MHz rate out of context, while every whole-image run has met it. The
-       other units pass: the stage CRCs at 164.61, 158.73, 156.05 and
-       160.44 MHz on seeds 1 to 4 (commit 41cbb75), the host port at 140.98, 137.12 and
-       143.43 MHz on clk_usb on seeds 1 to 3 (commit aa896a9), the DSP block at 153.96 MHz
-       (commit 7be9fe7, heap placer, seed 1), and capture narrowly (T10, B10).
+       ``acq_record`` alone 129.62 and 135.30 MHz. With the record engine repairs of
+       commit 1fd23fa, seeds 1 and 2 give clk_dsp 118.92 and 128.73 MHz, clk_mem 139.84
+       and 138.60 MHz and clk_usb 149.16 and 155.79 MHz for the whole unit,
+       ``acq_memory`` alone 155.50 and 154.70 MHz and ``acq_record`` alone 131.04 and
+       134.63 MHz. The stage CRCs pass at 164.26, 153.42, 163.13 and 151.29 MHz on seeds
+       1 to 4 (commit afb39fc) and the DSP block at 153.96 MHz (commit 7be9fe7, heap
+       placer, seed 1). Capture passes on seed 2 only (T10, B10) and the host port misses
+       on two of three seeds (T12).
    * - T5
      - Register copies that keep loads local rely on the kept hierarchy and on
        ``(* keep *)`` with one process per copy; only the DSP block's out-of-context
@@ -86,11 +88,24 @@ Timing closure
        ``make capture-ooc`` on seed 1 with ``clk_dsp`` at 133.64 MHz, 0.5 % above the
        target, down from 139.1 MHz at commit 4ebbac1. The worst path (a slice's clock
        monitor to its FIFO read-side reset) is 77 % routing. Other seeds were not run.
+       On commit 54d34e9, where a REALIGN empties the capture FIFO, seed 1 gives
+       ``clk_dsp`` 134.05 MHz and ``adc_dclk[3]`` 131.98 MHz against 133, on a path inside
+       the slice's training logic that the change does not touch, with 6.08 ns of its
+       7.58 ns in routing. Seed 2 meets every clock (``clk_dsp`` 138.83 MHz, slice clocks
+       134.43 to 188.39 MHz).
    * - T11
      - Fixed. The write FIFO and the readout FIFO register the pop beside the block RAM
        enable and land the RAM output in a register (``POP_REGISTER``, from commit
        19ed794 on). The release run of commit ec1717c (``runs/2026-12-21-p-release``)
        contains them and meets every clock, hold and crossing on all four seeds (T1).
+   * - T12
+     - Out of context the host port misses the one-third margin on ``clk_usb`` since the
+       transmit buffer grew to 16 words (F35): ``make host-ooc`` on commit 91caad9 gives
+       132.54, 141.58 and 131.35 MHz on seeds 1 to 3 against 133, where commit 873db0f
+       gave 140.98 MHz on seed 1. The worst path runs from the reply FIFO's block RAM
+       output (5.05 ns clock to output) into ``host_protocol.reply_held``, outside the
+       writer. An output register on that FIFO, with the protocol taking one more clock
+       of latency, is the fix and has not been made.
 
 Function and verification
 -------------------------
@@ -470,23 +485,16 @@ Function and verification
        the numbering. In the architecture a one-sample disagreement is only reported and
        never moves the alignment, where the capture unit faults the slice.
    * - F35
-     - Partly fixed. The writer left the first two open clocks after every TXE_N stall
-       unused, because it dropped WR_N while TXE_N was high and sampled TXE_N again
-       through its I/O register before the next word. From commit 58940d5 it keeps WR_N
-       asserted through a stall and alternates the refused word with the word held back
-       behind it (host port chapter, Bridge cycles). A stall of one clock still leaves its
-       open clock unused, because the word behind the refusal is already on the bus when
-       the refusal is seen, and a longer stall leaves one open clock unused unless its
-       parity is the one that the stall before it sets the writer to expect (the chapter's
-       table). The transmit buffer can also run empty for a clock after a short stall,
-       because its level flag is registered and set at five of its eight words. The bridge
-       testbench (``make host-test``, commit cb162db) leaves 50 of 601 open clocks unused
-       with stalls of two clocks and 200 of 601 with stalls of one, against 1 of 601 with
-       stalls of three. A copy of the writer with 16 entries and
-       the flag at 13 left 0 and 101 of 601, but ``make host-ooc`` then gave ``clk_usb``
-       132.82 MHz on seed 1, on the path from the reply FIFO's block RAM output, so the
-       buffer was kept at eight entries. Readout under the stalls of a real bridge has not
-       been measured.
+     - Fixed for the stalls that the host port chapter allows, with thin margin. The word
+       after a refusal is already on the bus when the refusal is seen (I/O timing chapter,
+       USB bridge), so against a bridge whose TXE_N is high on each clock independently
+       with probability q no writer carries more than (1 - q)/(1 + q) words a clock. The
+       writer keeps a 16-word transmit buffer with its level flag at 13 and defers only
+       after two odd stalls (host port chapter, Bridge cycles). ``readout_any_stall``
+       (1 MB of record data, q = 0.33) reaches 201.13 MB/s on commit 91caad9 against the
+       bound of 201.5 MB/s, with one stimulus and one stall seed, where commit 873db0f
+       gave 189.59 MB/s. The larger buffer costs the host port its out-of-context margin
+       (T12).
    * - F36
      - Fixed. ``short_train_fail`` failed on commits 3023f92, 37b63f2 and cbe4fdc. TRAIN
        stopped the reader and the writer but left the capture FIFO filled to its aligned
@@ -569,6 +577,38 @@ Function and verification
        clock, while the unit has answered in 4 clocks since commit 1f63b0e (and not in 1
        since commit d0027d1). Both now give 4, and the DSP test fails on any correction
        access that takes another number of clocks.
+   * - F44
+     - The record engine sees a HOLD gap only when the first output after it arrives, so a
+       trigger that reaches it during the gap is taken in the old segment, and its record
+       closes at the gap, possibly with a valid length of 0. The model has no such record.
+       No case drives a trigger inside a gap.
+   * - F45
+     - The overrange marks of outputs that a HOLD gap skips are never cleared, so a mark
+       left from before the gap can set the overrange flag of output j + 128·k after it.
+       No case drives overrange across a gap.
+   * - F46
+     - Word 9 of a record with a valid length of 0 whose first word lies S or more words
+       ahead of the last word written, or of one with nothing written, is the region
+       base, where the model gives the address modulo S. The word is outside every valid
+       output, and the top-level record check accepts any address inside the region.
+   * - F47
+     - A suspect walk holds the reader at word 1 of a header until the walk ends, so a
+       fault pauses readout for up to 128·(17 + log2 R) DSP clocks, about 37 µs at
+       R = 4,096. The acquisition unit test ``walk_collision`` holds the reader there on
+       purpose, and no case measures the pause.
+   * - F48
+     - At the first arming after the numbering restarts, the trigger combiner applies the
+       B-after-A arming bound a clock after ``trig_arm_ts`` changes, so a B event in that
+       clock can be passed and counted in TRIGGERS and on ``trig_out``. Its timestamp lies
+       before the arming, so the record engine refuses it. An arming in the new numbering
+       at exactly the old arming timestamp does not apply the bound again until the next
+       arming. No test covers either.
+   * - F49
+     - A host flush or a ratio change in the first clocks after a trigger's acceptance
+       closes the record through the same valid length and word 9 logic as a STOP, which
+       the acquisition unit test ``stop_at_acceptance`` and the top-level case
+       ``stop_after_acceptance`` cover, and a slice fault there is covered by the unit
+       test. The flush and the ratio change at that moment are not driven by any test.
 
 Budgets and interfaces
 ----------------------
@@ -586,8 +626,10 @@ Budgets and interfaces
        read-back and the readers' 32-bit arithmetic remain), lookup and histogram
        1,018 per slice against 600, stage CRCs 6,909 against about 3,000 (unit synthesis of
        commit 98d8279, down from 11,117, see the budgets chapter),
-       acquisition 10,189 against 4,500 (``make acq-size``, commit feecbaa; the budgets
-       chapter gives the causes, mostly 64-bit index arithmetic in the record engine).
+       acquisition 11,807 against 4,500 (``make acq-size``, commit 1fd23fa, 10,189 on
+       commit feecbaa before the record engine repairs held PRE, POST and the size of each
+       allocation; the budgets chapter gives the causes, mostly 64-bit index arithmetic in
+       the record engine).
        The whole image packs to 52,540 logic cells (62 %, commit 2f7cfc3) against the
        estimate of about 46,000, and to 58,718 (70 %) and 49,897 flip-flops on commit
        fc1ff0b (``make rtl-pack``).
