@@ -44,7 +44,7 @@ $(UNITS_BUILD)/stage_crc_tb.log: tests/unit/units/stage_crc_tb.sv $(UNITS_SOURCE
 # each copy has one planted fault that its testbench must report
 UNITS_MUTANTS := histogram_forward trigger_shorter crc_first_bits spi_bit_order crc_engine_stage \
     crc_trailing_lanes crc_following_start crc_live_period crc_live_length crc_arm_keeps_window \
-    crc_ratio_no_hold crc_ratio_no_drop crc_arm_old_length crc_result_late
+    crc_ratio_no_hold crc_ratio_no_drop crc_arm_old_length crc_result_late crc_open_running
 
 units-mutants: $(foreach mutant,$(UNITS_MUTANTS),$(UNITS_BUILD)/mutants/$(mutant).log)
 	@echo "units-mutants: every planted fault was reported"
@@ -69,6 +69,8 @@ MUTANT_crc_live_length := rtl/misc/stage_crc_lanes.sv stage_crc_tb \
     s/last_offset <= length_less\[LANE_BITS-1:0\];/last_offset <= LANE_BITS'(length - 32'd1);/
 MUTANT_crc_arm_keeps_window := rtl/misc/stage_crc_lanes.sv stage_crc_tb \
     s/if (rst || arm || disarm) begin/if (rst || disarm) begin/
+MUTANT_crc_open_running := rtl/misc/stage_crc_lanes.sv stage_crc_tb \
+    s/valid_in \&\& !running \&\& rest/valid_in \&\& rest/
 MUTANT_crc_ratio_no_hold := rtl/misc/stage_crc_serial.sv stage_crc_tb \
     s/ratio_hold <= 4'd15;/ratio_hold <= 4'd0;/
 MUTANT_crc_ratio_no_drop := rtl/misc/stage_crc_serial.sv stage_crc_tb \
@@ -90,12 +92,12 @@ $(UNITS_BUILD)/mutants/%.log: units-force
 	        tests/unit/units/$(word 2,$(MUTANT_$*)).sv $(filter-out $(word 1,$(MUTANT_$*)),$(MISC_SOURCES)) \
 	        $(UNITS_BUILD)/mutants/$*/$(notdir $(word 1,$(MUTANT_$*))) $(UNITS_COMMON) \
 	        > $(UNITS_BUILD)/mutants/$*/build.log 2>&1 && \
-	    $(UNITS_BUILD)/mutants/$*/obj/test > $@, \
+	    { $(UNITS_BUILD)/mutants/$*/obj/test > $@ 2>&1 || true; }, \
 	    iverilog -g2012 -o $(UNITS_BUILD)/mutants/$*/test.vvp tests/unit/units/$(word 2,$(MUTANT_$*)).sv \
 	        $(filter-out $(word 1,$(MUTANT_$*)),$(UNITS_SOURCES)) \
 	        $(UNITS_BUILD)/mutants/$*/$(notdir $(word 1,$(MUTANT_$*))) $(UNITS_COMMON) && \
 	    vvp -n $(UNITS_BUILD)/mutants/$*/test.vvp > $@)
-	grep -q '^FAIL $(word 2,$(MUTANT_$*))' $@
+	grep -q -e '^FAIL $(word 2,$(MUTANT_$*))' -e 'Assertion failed in $(word 2,$(MUTANT_$*))' $@
 	@echo "mutant $* reported: $$(grep -m1 '^FAIL' $@)"
 
 # logic cells count a LUT4 as one and a CCU2C as two, as nextpnr does

@@ -108,18 +108,22 @@ module stage_crc_lanes #(
     localparam logic [32*BITS-1:0]  DATA_MASK  = data_masks();
     localparam logic [32*LANES-1:0] OPENING    = opening_values();
 
-    // settings, taken at the arm
+    // Settings, taken at the arm. The next start steps a clock after the opening, from a
+    // register beside it, because the opening decision reaches far across the die. The
+    // start compare is not read again before the window and its rest of 7 clocks are over.
     logic [63:0]           next_start;
     logic [31:0]           step;
     logic [31:0]           length_less;
     logic                  opening;
+    logic                  opened;
 
     always_ff @(posedge clk) begin
+        opened <= opening;
         if (arm) begin
             next_start  <= start;
             step        <= period;
             length_less <= length == 32'd0 ? 32'd0 : length - 32'd1;
-        end else if (opening) begin
+        end else if (opened) begin
             next_start <= next_start + 64'(step);
         end
     end
@@ -377,5 +381,13 @@ module stage_crc_lanes #(
             windows <= windows + 16'd1;
         end
     end
+
+`ifndef SYNTHESIS
+    // no window may open on the start compare of the clock before the next start steps
+    always_ff @(posedge clk) begin
+        if (!rst && opened && opening)
+            $error("stage_crc_lanes: window opened on a start that had not stepped yet");
+    end
+`endif
 
 endmodule

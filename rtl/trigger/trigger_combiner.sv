@@ -87,6 +87,20 @@ module trigger_combiner (
 
     assign numbered = ext_reference;
 
+    // Unit events, registered here because the trigger units sit apart from the
+    // combiner and the compares below take most of a clock.
+    logic        a_event;
+    logic [63:0] a_event_ts;
+    logic        b_event;
+    logic [63:0] b_event_ts;
+
+    always_ff @(posedge clk) begin
+        a_event    <= !rst && a_valid;
+        a_event_ts <= a_ts;
+        b_event    <= !rst && b_valid;
+        b_event_ts <= b_ts;
+    end
+
     // latest a event, for b after a. Both units have the same latency, so
     // every a event before a b event has arrived by the time the b event does.
     logic        a_seen;
@@ -95,9 +109,9 @@ module trigger_combiner (
     always_ff @(posedge clk) begin
         if (rst || !numbered) begin
             a_seen <= 1'b0;
-        end else if (a_valid) begin
+        end else if (a_event) begin
             a_seen    <= 1'b1;
-            a_last_ts <= a_ts;
+            a_last_ts <= a_event_ts;
         end
     end
 
@@ -124,9 +138,9 @@ module trigger_combiner (
 
     // a b event qualifies when the latest a event before it is at or after
     // the arming timestamp
-    assign a_first      = !b_valid || (a_valid && a_ts <= b_ts);
-    assign a_same_clock = a_valid && a_ts < b_ts;
-    assign b_after_a    = b_valid && (a_same_clock ? a_ts >= trig_arm_ts || !arm_current
+    assign a_first      = !b_event || (a_event && a_event_ts <= b_event_ts);
+    assign a_same_clock = a_event && a_event_ts < b_event_ts;
+    assign b_after_a    = b_event && (a_same_clock ? a_event_ts >= trig_arm_ts || !arm_current
                                                    : a_seen && (a_last_ts >= trig_arm_ts || !arm_current));
 
     always_ff @(posedge clk) begin
@@ -136,20 +150,20 @@ module trigger_combiner (
                 candidate_ts    <= current_ts;
             end
             FROM_A: begin
-                candidate_valid <= a_valid;
-                candidate_ts    <= a_ts;
+                candidate_valid <= a_event;
+                candidate_ts    <= a_event_ts;
             end
             FROM_B: begin
-                candidate_valid <= b_valid;
-                candidate_ts    <= b_ts;
+                candidate_valid <= b_event;
+                candidate_ts    <= b_event_ts;
             end
             FROM_EITHER: begin
-                candidate_valid <= a_valid || b_valid;
-                candidate_ts    <= a_first ? a_ts : b_ts;
+                candidate_valid <= a_event || b_event;
+                candidate_ts    <= a_first ? a_event_ts : b_event_ts;
             end
             FROM_B_AFTER: begin
                 candidate_valid <= b_after_a;
-                candidate_ts    <= b_ts;
+                candidate_ts    <= b_event_ts;
             end
             FROM_EXTERNAL: begin
                 candidate_valid <= ext_valid;
