@@ -60,7 +60,7 @@ MUTANT_spi_bit_order := rtl/misc/converter_spi.sv spi_tb \
 MUTANT_crc_engine_stage := rtl/misc/stage_crc_lanes.sv stage_crc_tb \
     s/!arm \&\& closing;/!arm \&\& late_closing;/
 MUTANT_crc_trailing_lanes := rtl/misc/stage_crc_lanes.sv stage_crc_tb \
-    s/trailing <= ~(running ? end_lane_held : end_lane_open);/trailing <= '0;/
+    s/trailing <= trailing_early;/trailing <= '0;/
 MUTANT_crc_following_start := rtl/misc/stage_crc_serial.sv stage_crc_tb \
     s/(opened_last ? following_due : next_due)/next_due/
 MUTANT_crc_live_period := rtl/misc/stage_crc_lanes.sv stage_crc_tb \

@@ -250,6 +250,7 @@ module stage_crc_lanes #(
     logic                 early_take;
     logic                 early_closing;
     logic [LANE_BITS-1:0] early_lane;
+    logic [LANE_BITS-1:0] trailing_early;
     logic [LANE_BITS-1:0] trailing;
 
     always_ff @(posedge clk) begin
@@ -262,8 +263,9 @@ module stage_crc_lanes #(
         early_lane    <= first_lane;
         early_take    <= !rst && !arm && !disarm && take;
         early_closing <= !rst && !arm && !disarm && take && ends_here;
-        if (take && ends_here)
-            trailing <= ~(running ? end_lane_held : end_lane_open);
+        trailing_early <= ~(running ? end_lane_held : end_lane_open);
+        if (early_closing)
+            trailing <= trailing_early;
     end
 
     logic [BITS-1:0]      data_late;
