@@ -27,6 +27,10 @@ SLOT_NS = 5.0
 SAMPLE_NS = 1.25
 SAMPLE_OFFSET_NS = 0.3
 LATENCY_NS = 40.0
+# The engine takes its arming timestamp from y_ts when the ARM reaches it, and y_ts trails
+# the converters' sampling by the converter, capture FIFO, lookup and correction latency
+# (about 700 ns with the testbench's alignment), so it can lie this far before the ARM.
+ARM_TS_LAG_NS = 1000.0
 TICK_NS = 20000.0
 MONITOR_WINDOW_NS = 2560.0
 SAMPLES_PER_US = 800
@@ -1223,7 +1227,7 @@ class BAfterA(Case):
         a = model_events(run, "edge", 0, level=0, hyst=1000)
         b = model_events(run, "edge", 1, level=0, hyst=1000)
         try:
-            low = run.ts_at_time(run.mark_time(f"arm{index}"))
+            low = run.ts_at_time(run.mark_time(f"arm{index}") - ARM_TS_LAG_NS)
             high = run.ts_at_time(run.mark_time(f"armed{index}"))
         except RuntimeError:
             # the engine arms itself after the record before, which the model puts at
@@ -1316,8 +1320,8 @@ class TriggerRatios(Case):
             polarity = 1 if source == "pulse" else 0
             events = model_events(run, source, polarity, level=self.level, hyst=self.hyst, low=self.low,
                                   high=self.high, width=self.width)
-            choices = {first_accepted(events, run.ts_at_time(run.mark_time(f"{name}{index}")), self.pre, ratio)
-                       for name in ("arm", "armed")}
+            choices = {first_accepted(events, run.ts_at_time(run.mark_time(f"{name}{index}") - lag), self.pre, ratio)
+                       for name, lag in (("arm", ARM_TS_LAG_NS), ("armed", 0.0))}
             if len(choices) == 1:
                 expected["t"] = choices.pop()
             else:
