@@ -267,9 +267,8 @@ words), so a reply seldom holds the bridge while the register bus is still readi
 Register-bus fabric
 -------------------
 
-``regbus_fabric`` decodes the window of the address on the clock of ``bus_request``,
-checks on the next clock that the unit is up, and strobes the unit's select on the clock
-after that. The register stage passes it on to the unit's
+``regbus_fabric`` decodes the window of the address on the clock of ``bus_request`` and
+strobes the unit's select on the next one. The register stage passes it on to the unit's
 ``rb_sel`` a clock later and returns the unit's ``rb_ack``, data and error a clock after
 the unit gives them. The fabric registers them and ends the access on the following
 clock. Without an acknowledge it ends the access with an error on the 256th clock after
@@ -304,7 +303,7 @@ port.
    * - 2
      - 0x000200
      - stage CRCs
-     - 2 for a write, 3 for a read
+     - 2
    * - 3 to 6
      - 0x001000 + 0x100·s
      - slice capture s
@@ -332,7 +331,7 @@ port.
    * - 16
      - 0x005800 (2,048 words)
      - record directory
-     - 4, or 6 for word 1 of an entry, plus the clocks in which the record engine
+     - 3, or 5 for word 1 of an entry, plus the clocks in which the record engine
        uses the directory
    * - 17
      - 0x006000
