@@ -112,11 +112,8 @@ module regbus_fabric #(
         end
     end
 
-    // Decode, check that the unit is up, then select. The check has a clock of its own,
-    // because the answer registers and the selects it feeds sit apart.
+    // decode, then select
     logic        decoded;
-    logic        checked;
-    logic        usable;
     logic        decoded_found;
     logic [4:0]  decoded_index;
     logic        busy;
@@ -125,8 +122,6 @@ module regbus_fabric #(
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             decoded       <= 1'b0;
-            checked       <= 1'b0;
-            usable        <= 1'b0;
             decoded_found <= 1'b0;
             decoded_index <= '0;
             busy          <= 1'b0;
@@ -142,13 +137,10 @@ module regbus_fabric #(
             bus_timeout   <= 1'b0;
         end else begin
             decoded     <= 1'b0;
-            checked     <= decoded;
-            usable      <= decoded_found && !unit_down[decoded_index];
             rb_sel      <= '0;
             bus_done    <= 1'b0;
             bus_error   <= 1'b0;
             bus_timeout <= 1'b0;
-            bus_rdata   <= |current && answer_ack ? answer_rdata : '0;
 
             if (!busy && bus_request) begin
                 decoded       <= 1'b1;
@@ -160,8 +152,8 @@ module regbus_fabric #(
                 rb_wdata      <= bus_wdata;
             end
 
-            if (checked) begin
-                if (usable) begin
+            if (decoded) begin
+                if (decoded_found && !unit_down[decoded_index]) begin
                     for (int unit = 0; unit < UNITS; unit++) begin
                         rb_sel[unit]  <= unit == int'(decoded_index);
                         current[unit] <= unit == int'(decoded_index);
@@ -170,6 +162,7 @@ module regbus_fabric #(
                 end else begin
                     bus_done  <= 1'b1;
                     bus_error <= 1'b1;
+                    bus_rdata <= '0;
                     busy      <= 1'b0;
                 end
             end else if (|current) begin
@@ -177,12 +170,14 @@ module regbus_fabric #(
                 if (answer_ack) begin
                     bus_done  <= 1'b1;
                     bus_error <= answer_error;
+                    bus_rdata <= answer_rdata;
                     busy      <= 1'b0;
                     current   <= '0;
                 end else if (|(unit_down & current) || timer == 9'(TIMEOUT_CLOCKS - 1)) begin
                     bus_done    <= 1'b1;
                     bus_error   <= 1'b1;
                     bus_timeout <= !(|(unit_down & current));
+                    bus_rdata   <= '0;
                     busy        <= 1'b0;
                     current     <= '0;
                 end

@@ -206,52 +206,35 @@ module stage_crcs (
         .result (result[4]), .windows (windows[4]), .armed (armed[4]), .running (running[4])
     );
 
-    // Register reads take two steps: each stage's values are picked into registers, and
-    // the answer is chosen from them a clock later, because the stages lie apart.
-    logic        pick_sel;
-    logic        pick_we;
-    logic [15:0] pick_addr;
-    logic [31:0] length_pick;
-    logic [31:0] result_pick;
-    logic [31:0] status_pick;
+    // bus response
+    logic [31:0] read_value;
+    logic        mapped;
+    logic        stage_valid;
     logic [2:0]  stage_select;
 
     assign stage_select = bus_addr[2:0];
-
-    always_ff @(posedge clk) begin
-        pick_sel    <= !rst && bus_sel;
-        pick_we     <= bus_we;
-        pick_addr   <= bus_addr;
-        length_pick <= lengths[stage_select];
-        result_pick <= result[stage_select];
-        status_pick <= {14'd0, running[stage_select], armed[stage_select], windows[stage_select]};
-    end
-
-    // bus response
-    // A write is answered in the clock after it, as the settings take it, and a read a
-    // clock later than that.
-    function automatic logic known(input logic [15:0] address);
-        return address == CONTROL || address == START_LOW || address == START_HIGH || address == PERIOD
-            || ((address[15:3] == LENGTH[15:3] || address[15:3] == RESULT[15:3]
-                 || address[15:3] == STATUS[15:3]) && address[2:0] < 3'(STAGES));
-    endfunction
-
-    logic [31:0] read_value;
+    assign stage_valid = stage_select < 3'(STAGES);
 
     always_comb begin
+        mapped     = 1'b1;
         read_value = 32'd0;
-        if (pick_addr == START_LOW)
+        if (bus_addr == CONTROL)
+            read_value = 32'd0;
+        else if (bus_addr == START_LOW)
             read_value = start[31:0];
-        else if (pick_addr == START_HIGH)
+        else if (bus_addr == START_HIGH)
             read_value = start[63:32];
-        else if (pick_addr == PERIOD)
+        else if (bus_addr == PERIOD)
             read_value = period;
-        else if (pick_addr[15:3] == LENGTH[15:3])
-            read_value = length_pick;
-        else if (pick_addr[15:3] == RESULT[15:3])
-            read_value = result_pick;
-        else if (pick_addr[15:3] == STATUS[15:3])
-            read_value = status_pick;
+        else if (bus_addr[15:3] == LENGTH[15:3] && stage_valid)
+            read_value = lengths[stage_select];
+        else if (bus_addr[15:3] == RESULT[15:3] && stage_valid)
+            read_value = result[stage_select];
+        else if (bus_addr[15:3] == STATUS[15:3] && stage_valid)
+            read_value = {14'd0, running[stage_select], armed[stage_select],
+                          windows[stage_select]};
+        else
+            mapped = 1'b0;
     end
 
     always_ff @(posedge clk) begin
@@ -260,9 +243,9 @@ module stage_crcs (
             rb_err   <= 1'b0;
             rb_rdata <= '0;
         end else begin
-            rb_ack   <= (bus_sel && bus_we) || (pick_sel && !pick_we);
-            rb_err   <= (bus_sel && bus_we && !known(bus_addr)) || (pick_sel && !pick_we && !known(pick_addr));
-            rb_rdata <= pick_sel && !pick_we && known(pick_addr) ? read_value : 32'd0;
+            rb_ack   <= bus_sel;
+            rb_err   <= bus_sel && !mapped;
+            rb_rdata <= bus_sel && !bus_we ? read_value : 32'd0;
         end
     end
 
