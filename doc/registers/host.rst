@@ -331,7 +331,7 @@ port.
    * - 16
      - 0x005800 (2,048 words)
      - record directory
-     - 3, or 5 for word 1 of an entry, plus the clocks in which the record engine
+     - 4, or 6 for word 1 of an entry, plus the clocks in which the record engine
        uses the directory
    * - 17
      - 0x006000
