@@ -15,18 +15,23 @@ Timing closure
    * - Item
      - Issue
    * - T1
-     - Fixed, with thin margin. The release run of commit ec1717c (``make pnr-seeds``,
-       ``runs/2026-12-21-p-release``) meets clk_dsp on all four seeds at 104.29, 100.22,
-       100.68 and 110.44 MHz against 100, and every other clock, hold and crossing. Seed 2
-       has 0.02 ns of slack, so a change of the netlist can move a seed below 100 MHz. Three
-       seeds are limited by the full-rate stage CRCs' window decision into the enable of
-       their ``trailing`` register, and seed 4 by the stage CRCs' register read pick.
-       Earlier rounds: commit 7659f3d 91.26 to 108.04 MHz, limited by the ring's down flag
-       into the record engine (``runs/2026-12-21-l-index-copies``); commit 1f63b0e 97.30 to
-       108.26 MHz, limited by the record engine's index reads
-       (``runs/2026-12-21-j-readback-copies``); commits e5ba1fd and 77d0e2b 90.52 to 96.81
-       MHz, limited by the correction unit's register read pick
-       (``runs/2026-12-21-i-read-copies``, ``runs/2026-12-21-h-four-seeds``).
+     - Fixed, with thin margin. The release run of commit 80acc04 (``make pnr-seeds``,
+       ``runs/2026-12-22-b-release``) meets every check on seeds 1, 2 and 4, with clk_dsp
+       at 103.87, 104.62 and 100.21 MHz against 100. Seed 3 misses clk_mem at 120.22 MHz
+       against 125 (T13). clk_dsp is set by the record engine's token and close-count
+       enables on seeds 1 and 2, and on seed 4 (0.02 ns of slack) by a slice fault through
+       the cascade's flush decision into the correction unit's coefficient swap, which also
+       set clk_dsp at 97.43 and 92.66 MHz on the run of commit 4602939
+       (``runs/2026-12-22-c-read-steps``), so a change of the netlist can move a seed
+       below 100 MHz. Registering the swap permission at the correction unit is the next
+       fix. The repairs of that release first missed clk_dsp at 88.93 to 100.51 MHz on the
+       combiner's event compares, a full-rate stage CRC's opening decision and the register
+       read picks (``runs/2026-12-22-a-repairs-layout``). Earlier rounds: commit ec1717c
+       met all four seeds at 100.22 to 110.44 MHz (``runs/2026-12-21-p-release``); commit
+       7659f3d 91.26 to 108.04 MHz (``runs/2026-12-21-l-index-copies``); commit 1f63b0e
+       97.30 to 108.26 MHz (``runs/2026-12-21-j-readback-copies``); commits e5ba1fd and
+       77d0e2b 90.52 to 96.81 MHz (``runs/2026-12-21-i-read-copies``,
+       ``runs/2026-12-21-h-four-seeds``).
    * - T2
      - router2 does not converge on the whole image: seeds 1 and 2 of commit 61535a4
        reached 5,104 and 2,695 overused wires and then rose again. The flow uses router1,
@@ -106,6 +111,14 @@ Timing closure
        output (5.05 ns clock to output) into ``host_protocol.reply_held``, outside the
        writer. An output register on that FIFO, with the protocol taking one more clock
        of latency, is the fix and has not been made.
+   * - T13
+     - clk_mem fell by about 10 MHz with the record engine repairs: the release run of
+       commit 80acc04 gives 133.83, 137.48 and 132.89 MHz on seeds 1, 2 and 4 and misses
+       on seed 3 at 120.22 MHz against 125 (142.55 to 149.12 MHz on commit ec1717c). The
+       limiter is the reader's word count, whose cone now takes the synchronized busy flag
+       of the suspect walk (F47, crossing X28). Out of context the whole acquisition unit
+       gives 139.84 and 138.60 MHz on seeds 1 and 2 (T4). Registering the reader's room
+       decision beside that synchronizer is the next fix.
 
 Function and verification
 -------------------------
