@@ -10,6 +10,7 @@ ACQ_TESTS := smoke usb_reset usb_reset_boundary memory_reset memory_reset_twice 
     stop_at_acceptance hold
 RUMUR ?= rumur
 RING_MODELS := ring controller
+RING_BUILD := $(BUILD)/ring
 
 .PHONY: model model-ring-bugs acq-lint acq-test acq-mutant acq-ooc acq-size
 TEST_TARGETS += acq-lint acq-test acq-mutant
@@ -122,3 +123,33 @@ acq-size: $(ACQ_OOC)/dp16kd_blackbox.v
 	    END { for (u in lut) if (u != "design") { printf "%-16s %6d %6d %7d %6d\n", u, lut[u], carry[u], lut[u] + 2 * carry[u], ff[u]; \
 	            total += lut[u] + 2 * carry[u] }; printf "%-16s %21d\n", "total", total }' \
 	    $(ACQ_BUILD)/size/stat.txt | sort
+
+# Murphi models of the record ring and the controller pipeline, each checked as designed
+# and with its planted bugs, which must be reported
+RING_BUGS := ring:RELEASE_ON_POP controller:CLOSE_AHEAD controller:KEEP_STALE
+
+$(RING_BUILD)/%/checker: model/ring/%.m
+	mkdir -p $(dir $@)
+	command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found"; exit 1; }
+	$(RUMUR) --output $(dir $@)checker.c $<
+	gcc -O2 -mcx16 -o $@ $(dir $@)checker.c -lpthread
+
+model: $(foreach model,$(RING_MODELS),$(RING_BUILD)/$(model)/checker)
+	for model in $(RING_MODELS); do \
+	    $(RING_BUILD)/$$model/checker > $(RING_BUILD)/$$model/run.log 2>&1 || { tail -40 $(RING_BUILD)/$$model/run.log; exit 1; }; \
+	    grep -q "No error found" $(RING_BUILD)/$$model/run.log || { echo "model $$model: no verdict"; exit 1; }; \
+	    echo "model $$model: $$(grep -m1 'states,' $(RING_BUILD)/$$model/run.log | sed 's/^[[:space:]]*//')"; \
+	done
+	$(MAKE) --no-print-directory model-ring-bugs
+
+model-ring-bugs:
+	for bug in $(RING_BUGS); do \
+	    model=$${bug%%:*}; switch=$${bug#*:}; folder=$(RING_BUILD)/bugs/$$switch; mkdir -p $$folder; \
+	    sed -E "s/^( *$$switch *: *)false;/\1true;/" model/ring/$$model.m > $$folder/$$model.m; \
+	    ! cmp -s model/ring/$$model.m $$folder/$$model.m || { echo "model bug $$switch: switch not found"; exit 1; }; \
+	    $(RUMUR) --output $$folder/checker.c $$folder/$$model.m && gcc -O2 -mcx16 -o $$folder/checker $$folder/checker.c -lpthread || exit 1; \
+	    ! $$folder/checker > $$folder/run.log 2>&1 || { echo "model bug $$switch: not reported"; exit 1; }; \
+	    grep -q "error(s) found" $$folder/run.log || { echo "model bug $$switch: no error verdict"; exit 1; }; \
+	    echo "model bug $$switch: $$(awk '/error trace for the error/ {found = 1; next} found && NF {sub(/^[ \t]+/, ""); print; exit}' $$folder/run.log)"; \
+	done
+
