@@ -504,9 +504,9 @@ Function and verification
        with probability q no writer carries more than (1 - q)/(1 + q) words a clock. The
        writer keeps a 16-word transmit buffer with its level flag at 13 and defers only
        after two odd stalls (host port chapter, Bridge cycles). ``readout_any_stall``
-       (1 MB of record data, q = 0.33) reaches 201.13 MB/s on commit 91caad9 against the
-       bound of 201.5 MB/s, with one stimulus and one stall seed, where commit 873db0f
-       gave 189.59 MB/s. The larger buffer costs the host port its out-of-context margin
+       (1 MB of record data, q = 0.33) reaches 201.13 MB/s on commit 80acc04
+       (``runs/2026-12-22-d-signoff``) against the bound of 201.5 MB/s, with one stimulus
+       and one stall seed, where commit 873db0f gave 189.59 MB/s. The larger buffer costs the host port its out-of-context margin
        (T12).
    * - F36
      - Fixed. ``short_train_fail`` failed on commits 3023f92, 37b63f2 and cbe4fdc. TRAIN
@@ -694,15 +694,13 @@ Budgets and interfaces
        100.003 MHz half of the clocks carry 200.006 MB/s of words, and the headers of the
        record's packets (82 of the 262,235 words from the first header to the last data
        word) leave at most 199.94 MB/s of data for any writer. With TXE_N low on 512 of
-       every 1,024 clocks ``readout_half_open`` reaches 199.56 MB/s on commit aa896a9,
-       where the writer leaves 578 open clocks unused (198.79 MB/s and 1,610 on commit
-       ab63704). The requirement's 200 MB/s stands, so a bridge must take a word on
-       more than 50.01 % of the clocks with a writer that uses every open clock. Against
-       the bridge model's random stalls (TXE_N low on 67.0 % of the clocks)
-       ``readout_after_stop`` now passes at 242.72 MB/s (197.75 MB/s on commit ab63704),
-       and a host that takes 125 MB/s in blocks of 5 clocks in 16 gets 124.74 MB/s of live
-       readout (74.84 MB/s before), both from ``runs/2026-12-21-m-bridge-writer``. No data
-       sheet has confirmed any of these host patterns.
+       every 1,024 clocks ``readout_half_open`` reaches 199.98 MB/s on commit 80acc04 with
+       no open clock unused (``runs/2026-12-22-d-signoff``). The requirement's 200 MB/s
+       stands, so a bridge must take a word on more than 50.01 % of the clocks with a
+       writer that uses every open clock. Against stalls of any length at any clock
+       (TXE_N high with probability 0.33) ``readout_any_stall`` passes at 201.13 MB/s
+       (F35), and against the bridge model's random stalls ``readout_after_stop`` at
+       250.42 MB/s. No data sheet has confirmed any of these host patterns.
    * - B10
      - ``make capture-ooc`` (seed 1) fails on commit ae02aca with ``clk_dsp`` at 130.53 MHz
        against the 133 MHz target, where commit cbe4fdc gives 137.23 MHz. That commit only

@@ -350,8 +350,7 @@ requirements in Verilator, with the SDRAM refreshed at its real interval. Each f
 taken from the simulation, from the time of every word that the bridge model accepted
 and of every SDRAM command, and the limits are those of the testbench README. A megabyte
 is 10^6 bytes. The bridge's flow control (TXE_N) is assumed in every case. The table
-gives the figures of the run recorded in ``runs/2026-12-21-m-bridge-writer``, on commit
-aa896a9.
+gives the figures of the run recorded in ``runs/2026-12-22-d-signoff``, on commit 80acc04.
 
 .. list-table::
    :header-rows: 1
@@ -362,42 +361,40 @@ aa896a9.
      - Limit
      - Result
    * - ``live_readout_r8``
-     - 124.54 MB/s of live readout over a 2.78 ms window, with SDRAM writes at
-       200.00 MB/s and reads at 125.22 MB/s, 420 refreshes and at most 7.568 µs between
+     - 125.00 MB/s of live readout over a 2.77 ms window, with SDRAM writes at
+       200.04 MB/s and reads at 125.72 MB/s, 419 refreshes and at most 7.568 µs between
        two. No overflow flag, all eight records equal to the model's.
      - 120 MB/s, 2 ms
      - passes
    * - ``live_readout_r8_short_bursts``
      - 124.74 MB/s over a 2.77 ms window of 125.01 MB/s offered, with SDRAM writes at
-       200.00 MB/s. No overflow flag, all eight records equal to the model's.
+       200.01 MB/s. No overflow flag, all eight records equal to the model's.
      - 120 MB/s
      - passes
    * - ``readout_after_stop``
-     - 242.72 MB/s over 1,048,612 bytes, with TXE_N low on 67.0 % of the clocks. The
+     - 250.42 MB/s over 1,048,612 bytes, with TXE_N low on 65.7 % of the clocks. The
        record equals the model's.
      - 200 MB/s, 1 MB
      - passes
+   * - ``readout_any_stall``
+     - 201.13 MB/s over 1,048,608 bytes, with TXE_N low on 66.9 % of the clocks and 0.751
+       words per open clock. The record equals the model's.
+     - 200 MB/s, 1 MB
+     - passes
    * - ``readout_half_open``
-     - 199.56 MB/s over 1,048,612 bytes, with TXE_N low on 50.0 % of the clocks. The
-       record equals the model's.
+     - 199.98 MB/s over 1,048,612 bytes, with TXE_N low on 50.0 % of the clocks and no
+       open clock unused. The record equals the model's.
      - 200 MB/s, 1 MB
      - misses
 
 The live readout holds its rate, so the SDRAM serves 200 MB/s of writes and 125 MB/s of
 reads at once within the budget. The readout rates are set by the host port's bridge
-writer, not by the SDRAM. On commit ab63704 the writer left up to two open clocks unused
-after every TXE_N stall (1.94 on average over the 41,264 breaks of
-``readout_after_stop``). On commit aa896a9 it leaves 0.68 on average over 40,190 breaks,
-and ``readout_half_open`` misses because half of the clocks cannot carry 200 MB/s of data
-once the packet headers are counted. Known issue B9 gives the arithmetic.
-
-``readout_any_stall`` is not yet in a recorded run. On commit 91caad9 it read out
-1,048,608 bytes at 201.13 MB/s, with TXE_N low on 66.9 % of the clocks and 0.751 words per
-open clock, against 201.5 MB/s that the host port chapter (Bridge cycles) derives as the
-most that any writer gets at q = 0.33. On commit a9bba2e, whose writer moves the same
-words on the same clocks, ``readout_after_stop`` gave 250.42 MB/s, ``readout_half_open``
-199.98 MB/s with no open clock unused, and ``live_readout_r8`` and
-``live_readout_r8_short_bursts`` 125.00 and 124.74 MB/s.
+writer, not by the SDRAM. The word after a refusal is on the bus before the refusal is
+seen, so against a bridge whose TXE_N is high on each clock with probability q no writer
+carries more than (1 - q)/(1 + q) words a clock (host port chapter, Bridge cycles), which
+is 201.5 MB/s at q = 0.33, and ``readout_any_stall`` comes within 0.2 % of it.
+``readout_half_open`` misses because half of the clocks cannot carry 200 MB/s of data once
+the packet headers are counted. Known issue B9 gives the arithmetic.
 
 Line coverage
 -------------

@@ -13,7 +13,7 @@ RING_MODELS := ring controller
 RING_BUILD := $(BUILD)/ring
 
 .PHONY: model model-ring-bugs acq-lint acq-test acq-mutant acq-ooc acq-size
-TEST_TARGETS += acq-lint acq-test acq-mutant
+TEST_TARGETS += acq-lint acq-test acq-mutant model
 
 # unconnected fifo levels are left open on purpose, so that style warning is off
 acq-lint:
