@@ -115,10 +115,13 @@ Timing closure
      - clk_mem fell by about 10 MHz with the record engine repairs: the release run of
        commit 80acc04 gives 133.83, 137.48 and 132.89 MHz on seeds 1, 2 and 4 and misses
        on seed 3 at 120.22 MHz against 125 (142.55 to 149.12 MHz on commit ec1717c). The
-       limiter is the reader's word count, whose cone now takes the synchronized busy flag
-       of the suspect walk (F47, crossing X28). Out of context the whole acquisition unit
-       gives 139.84 and 138.60 MHz on seeds 1 and 2 (T4). Registering the reader's room
-       decision beside that synchronizer is the next fix.
+       limiter is a path inside the reader, from its registered record and room flags
+       through the CRC start and output word selects into the carry chain of its burst
+       count (5 LUTs, 6.82 ns of routing over cells placed up to 17 columns apart). The
+       repairs added the suspect walk's flag (crossing X28) to the room flag's input and
+       grew the unit, and the reader's cells are spread further than on commit ec1717c.
+       Out of context the whole acquisition unit gives 139.84 and 138.60 MHz on seeds 1
+       and 2 (T4). Splitting that path with a register is the next fix.
 
 Function and verification
 -------------------------

@@ -90,8 +90,8 @@ Met:
 
 Open (details and reasons in `doc/known_issues.rst`):
 
-- Seed 3 of the release run misses clk_mem at 120.22 MHz against 125, on the reader's
-  word count path, which the suspect walk's flag joined (T13). The clk_dsp margin is thin:
+- Seed 3 of the release run misses clk_mem at 120.22 MHz against 125, on a path inside
+  the acquisition reader (T13). The clk_dsp margin is thin:
   seed 4 has 0.02 ns of slack, so a change of the netlist can move a seed below 100 MHz
   (T1).
 - Readout after the stop reaches 199.98 MB/s against 200 with a bridge that takes a word

@@ -57,11 +57,12 @@ ERROR: Max frequency for clock              '$glbnet$clk_mem': 120.22 MHz (FAIL 
 clk_dsp is no longer limited by the combiner or the stage CRCs. Its margin is 0.2 to 4.6
 %, set by the record engine's token and close-count enables and by a slice fault's path
 through the cascade's flush decision into the correction unit's coefficient swap. clk_mem
-lost about 10 MHz against the release run of commit ec1717c (142.55 to 149.12 MHz). The
-reader now gives word 1 of a header no room while the suspect walk's busy flag is set, and
-its word count path, which misses 125 MHz on seed 3, is the cone that starts at the
-synchronized walk flag on seed 1 of the next run (`2026-12-22-c-read-steps`). Registering
-the reader's room decision beside that synchronizer is the next fix. The logic grew by 1,409 cells to 53,307.
+lost about 10 MHz against the release run of commit ec1717c (142.55 to 149.12 MHz). On
+seed 3 it is set by a path inside the reader, from its registered record flag through the
+CRC start and output word selects into the carry chain of its burst count, over cells up
+to 17 columns apart. The repairs added the suspect walk's flag to the reader's room flag
+and grew the unit, and the reader is spread further than before. Splitting that path with
+a register is the next fix. The logic grew by 1,409 cells to 53,307.
 
 ## Not run
 

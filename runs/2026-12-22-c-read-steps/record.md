@@ -17,7 +17,7 @@ its routed netlist.
 | seed | clock | ns | logic / routing ns | from | to |
 |---|---|---|---|---|---|
 | 1 | clk_dsp | 10.26 | 1.50 / 8.76 | `capture.fault_slices` | `dsp.correction.swap_load` through `dsp.cascade` flush and `swap_allowed_next` |
-| 1 | clk_mem | 7.98 | 1.50 / 6.48 | `acquisition.memory.reader` synchronized walk flag | enable of `reader.next_words` |
+| 1 | clk_mem | 7.98 | 1.50 / 6.48 | `acquisition.memory.reader` room flag, whose input takes the walk flag | enable in the reader's burst count |
 
 ## Cause
 
