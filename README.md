@@ -50,7 +50,8 @@ committed. Flow stages rerun only when the content of their inputs changes.
 Timing figures below come from the release run of commit 80acc04 (`make -j4 pnr-seeds`,
 `runs/2026-12-22-b-release`), whose RTL, constraints and place-and-route flow are those
 of this README. The long, rate, coverage and gate-level results are from the same RTL
-(`runs/2026-12-22-d-signoff`), unless another commit is named.
+(`runs/2026-12-22-d-signoff`), unless another commit is named. `.ci/run` (`make test`)
+passed on a clean clone of commit ed950b1, which has the same RTL.
 
 Met:
 
