@@ -9,15 +9,22 @@ from .crc import FULL_RATE, WIDTHS, windows
 LANES = 8
 TS_PRESET_MASK = ((1 << 64) - 1) & ~0xFFF
 
+# Clocks from the first output after a gap to the first output that the engine can take
+# again once it has closed a record at the gap, one more when the half word of an even
+# last output goes out first.
+GAP_CLOSE_CLOCKS = 19
+
 
 @dataclass
 class Segment:
     """Valid DSP clocks [start, stop) of one segment, counted from the first clock of the input.
 
     A segment ends at a flush: a host flush command, a ratio change or a slice fault
-    (fault_mask set, good_ts the last full-rate sample covered by a passed check). It also
-    ends at a gap in validity without a flush, as a HOLD leaves, and the record engine
-    treats the next segment as it does after a flush.
+    (fault_mask set, good_ts the last full-rate sample covered by a passed check). Segments
+    that touch are parted by a flush. A later start without a fault or a ratio change is a
+    gap in validity without a flush, as a HOLD leaves, and the record engine treats the
+    next segment as it does after a flush, except for the triggers inside the gap (see the
+    record engine).
     """
     start: int
     stop: int
@@ -157,6 +164,11 @@ class Acquisition:
         return windows(stamps, values, WIDTHS[name], start, length, period, full_rate=name in FULL_RATE)
 
 
+def _held(earlier, later):
+    """Whether a gap without a flush parts two segments."""
+    return later.start > earlier.stop and not earlier.fault_mask and later.ratio == earlier.ratio
+
+
 def _segment_results(settings, corr, clocks, segments):
     coefficients = settings.coefficients if settings.coefficients is not None else correct.default_coefficients()
     results = []
@@ -187,6 +199,29 @@ class _Engine:
     next segment and a STOP ends writing before the first output at or after it. A fault
     closes an open record with the fault flag, and a STOP, a host flush, a ratio change or a
     gap closes it with the truncated flag.
+
+    The engine sees a gap only when the first output after it, j0 of the next segment,
+    arrives, and that output leaves the cascade only after its newest sample j0 * R + D_R.
+    Every trigger with a timestamp below j0 * R + D_R, from any source, therefore reaches
+    the engine before it and is taken in the old segment. Its record closes at the gap with
+    the truncated flag, with a valid length of 0 when j_first lies beyond the last output
+    before the gap. The model takes exactly these triggers in the old segment and judges
+    later ones in the new segment. After a record closed at the gap the engine takes no
+    output until it has written the entry, so the new region starts at output
+    j0 + ceil(8 * C / R), with C = GAP_CLOSE_CLOCKS, one more when the last output written
+    before the gap is even.
+
+    The model is not exact for a trigger with a timestamp from j0 * R + D_R to
+    j_start * R + D_R + 8 * L_R, where j_start is the first output of the new region (j0
+    when no record closed at the gap) and L_R is the cascade latency in clocks from the y
+    clock of an output's newest sample to out_valid (31 at R = 8). The RTL takes such a
+    trigger in the old segment, or drops it when it reaches the engine in the four clocks
+    before output j0 or with it, or before output j_start has been taken, where the model
+    judges it in the new segment. A trigger accepted in the two clocks before output j0
+    arrives, which lies in that band, also makes C up to two clocks longer. An external
+    trigger's timestamp runs ahead of y_ts by the latency from the converter sample to y,
+    less what EXT_OFFSET takes up, so its band is longer by as much.
+
     A memory reset (settings.memory_reset, the timestamp from which the engine sees the
     memory down) ends the acquisition as a STOP does, but the open record after its trigger
     is closed with the lost flag, and one before its trigger is dropped. The next
@@ -198,7 +233,9 @@ class _Engine:
     entry are still unused, otherwise acquisition stops with the ring-full flag. Words are
     written circularly into the region from the pair of the first output since arming (or
     since the flush or gap that opened the segment), so word 9 is
-    base + (floor(j_first / 2) - floor(j_arm / 2)) mod S. The leading half word holds output
+    base + (floor(j_first / 2) - floor(j_arm / 2)) mod S. It is the base instead when
+    nothing was written since arming, or when the word of j_first lies S or more words
+    ahead of the last word written. The leading half word holds output
     j_first - 1 when it was written since arming, and the trailing half word is zero. Words
     never written read as zero. The words read out cover the valid outputs only, none for a
     valid length of 0, and the end packet carries their CRC.
@@ -223,6 +260,7 @@ class _Engine:
         self.armed = False
         self.suspect = (0, 0)
         self.closed_by_fault = None
+        self.closed_at_gap = None
         self._arm()
 
     def _arm(self):
@@ -237,14 +275,47 @@ class _Engine:
             return
         self.armed = True
 
-    def _candidates(self, result):
+    @staticmethod
+    def _windows(results):
+        """Trigger timestamps [low, high) that each segment takes, and the first output after its gap.
+
+        A segment that ends at a gap takes the triggers up to the newest sample of the first
+        output after it, and segments with no output in between take none.
+        """
+        windows = [[result.y_first, result.y_first + len(result.y), None] for result in results]
+        for index, result in enumerate(results):
+            if not len(result.out):
+                continue
+            later = index + 1
+            while later < len(results) and _held(results[later - 1].segment, results[later].segment) \
+                    and not len(results[later].out):
+                later += 1
+            if later == len(results) or not _held(results[later - 1].segment, results[later].segment):
+                continue
+            ratio = results[later].segment.ratio
+            boundary = results[later].j0 * ratio + cascade.support(ratio)
+            windows[index][1:] = [boundary, results[later].j0]
+            for between in range(index + 1, later):
+                windows[between][:2] = [boundary, boundary]
+            windows[later][0] = boundary
+        return windows
+
+    def _candidates(self, results, low, high):
+        """Candidate triggers of one window, and the unit A events in it."""
         settings = self.settings
-        low, high = result.y_first, result.y_first + len(result.y)
         listed = settings.software if settings.source == trigger.SOFTWARE else \
             settings.external if settings.source == trigger.EXTERNAL else ()
         inside = [int(t) for t in listed if low <= t < high]
-        return trigger.combine(settings.source, result.events_a, result.events_b,
-                               software=inside, external=inside)
+
+        def window_events(name):
+            events = [np.asarray(getattr(result, name), dtype=np.int64) for result in results]
+            events = np.concatenate(events) if events else np.zeros(0, dtype=np.int64)
+            return events[(events >= low) & (events < high)]
+
+        a_events = window_events("events_a")
+        candidates = trigger.combine(settings.source, a_events, window_events("events_b"),
+                                     software=inside, external=inside)
+        return candidates, a_events
 
     def _has_overrange(self, first, last):
         low = min(max(0, first - self.settings.t0), len(self.overrange) - 1)
@@ -261,8 +332,11 @@ class _Engine:
     def run(self, results, clocks):
         settings = self.settings
         halt, _ = self.halt
+        windows = self._windows(results)
         for index, result in enumerate(results):
             self.closed_by_fault = None
+            self.closed_at_gap = None
+            low, high, gap_next = windows[index]
             if self.stopped or not self.armed:
                 if result.segment.fault_mask:
                     self._mark_suspect(result.segment.good_ts)
@@ -276,8 +350,8 @@ class _Engine:
                 j_limit = min(j_limit, -(-halt // ratio) - 1)
             j_arm = max(-(-self.t_arm // ratio), result.j0)
             period_open = True
-            a_events = np.asarray(result.events_a, dtype=np.int64)
-            for t, source in self._candidates(result):
+            candidates, a_events = self._candidates(results, low, high)
+            for t, source in candidates:
                 if halt is not None and t >= halt:
                     break
                 if t < self.t_arm or (self.holdoff_until is not None and t < self.holdoff_until):
@@ -291,7 +365,7 @@ class _Engine:
                     continue
                 self.holdoff_until = t + settings.holdoff
                 closed, last_written = self._record(result, t, source, j_arm, j_trig, j_first,
-                                                    segment_end, end_of_data)
+                                                    segment_end, end_of_data, gap_next)
                 self.writes.append((result, j_arm, last_written))
                 if not closed:
                     period_open = False
@@ -307,12 +381,17 @@ class _Engine:
                 self._mark_suspect(segment.good_ts)
             if not end_of_data and self.t_arm < segment_end:
                 self.t_arm = segment_end
+            if self.closed_at_gap is not None and self.armed:
+                self.t_arm = self.closed_at_gap * ratio
             if halt is not None and halt <= segment_end:
                 self.stopped = True
         return self
 
-    def _record(self, result, t, source, j_arm, j_trig, j_first, segment_end, end_of_data):
-        """Open and close one record. Returns (closed normally, last output written)."""
+    def _record(self, result, t, source, j_arm, j_trig, j_first, segment_end, end_of_data, gap_next=None):
+        """Open and close one record. Returns (closed normally, last output written).
+
+        gap_next is the first output after the gap that ends the segment, None at a flush.
+        """
         settings = self.settings
         segment, ratio = result.segment, result.segment.ratio
         j_high = result.j0 + len(result.out) - 1
@@ -347,7 +426,11 @@ class _Engine:
         complete = valid == allocated
         known = len(words) if complete else max(0, (j_first + valid) // 2 - j_first // 2)
 
-        address = (self.base + (j_first // 2 - j_arm // 2) % self.allocation) % settings.ring_words
+        last = written_end - 1
+        if last < j_arm or j_first // 2 - last // 2 >= self.allocation:
+            address = self.base
+        else:
+            address = (self.base + (j_first // 2 - j_arm // 2) % self.allocation) % settings.ring_words
         flag_word = record.flags(closed=True, fault=fault, truncated=truncated, lost=lost,
                                  overrange=self._has_overrange(j_first * ratio, (j_first + valid) * ratio),
                                  log2=cascade.ratio_log2(ratio), source=source,
@@ -358,6 +441,9 @@ class _Engine:
         self.meta.append((j_first, valid, ratio))
         if fault:
             self.closed_by_fault = self.sequence
+        if flushed and gap_next is not None:
+            clocks = GAP_CLOSE_CLOCKS + (last >= j_arm and last % 2 == 0)
+            self.closed_at_gap = gap_next - (-LANES * clocks // ratio)
 
         self.sequence += 1
         self.used += self.allocation

@@ -6,6 +6,9 @@ from reference import RATIOS, crc32_bits, paired_words, segment_outputs, slice_s
 
 SIDES = (coeffs.HBA, coeffs.HBB, coeffs.HBC)
 MASK32 = 0xFFFFFFFF
+# clocks after the first output past a gap before the engine that closed a record there
+# takes outputs again, one more after an even last output
+GAP_CLOSE_CLOCKS = 19
 
 
 def ints(values):
@@ -455,34 +458,223 @@ def test_fault_while_armed_discards_pre_trigger():
 
 def hold_case():
     # a HOLD leaves invalid clocks inside the segment with no flush
-    ratio, pre, post = 8, 4, 40
-    first = clocks_for(ratio, 60)
+    ratio, pre, post = 8, 64, 40
+    first = clocks_for(ratio, 120)
     words = noise_words(24 * first, 16)
     segments = [system.Segment(0, first, ratio), system.Segment(first + 30, 3 * first, ratio)]
     old = expected_outputs(words, 0, ratio, 0, first)
     new = expected_outputs(words, 0, ratio, first + 30, 3 * first)
     j_trig = max(old) - 10
-    early = (min(new) + pre - 1) * ratio
-    later = (min(new) + pre + 3) * ratio
+    start = min(new) + GAP_CLOSE_CLOCKS + (max(old) % 2 == 0)
+    early = (start + pre - 1) * ratio
+    later = (start + pre) * ratio
     acquisition = run(words, t0=0, ratio=ratio, software=[j_trig * ratio, early, later], pre=pre, post=post,
                       records=None, segments=segments)
-    return acquisition, old, new, j_trig - pre, later
+    return acquisition, old, new, j_trig - pre, later, start
 
 
 def test_hold_ends_segment_as_flush():
-    acquisition, old, new, j_first, later = hold_case()
+    acquisition, old, new, j_first, later, start = hold_case()
     assert len(acquisition.records) == 2
     entry, data, signature = readout(acquisition.records[0])
     assert flag(entry, 0) and flag(entry, 5) and not flag(entry, 1)
-    assert entry[7] == 4 + 11
-    check_data(data, old, j_first, 15, 44)
+    assert entry[7] == 64 + 11
+    check_data(data, old, j_first, 75, 104)
     assert signature == crc32_bits(data, 32)
 
     # the pre-trigger content before the gap is gone, so j_first one output short of it is refused
     entry, data, signature = readout(acquisition.records[1])
     assert entry[2] == later and not flag(entry, 5)
-    check_data(data, new, later // 8 - 4, 44, 44)
+    check_data(data, new, later // 8 - 64, 104, 104)
     assert signature == crc32_bits(data, 32)
+    size = record.region_size(64, 40)
+    assert entry[9] == size + ((later // 8 - 64) // 2 - start // 2) % size
+
+
+class Gap:
+    """A HOLD of some clocks between two segments at R = 8, and the outputs on both sides.
+
+    Triggers are kept out of the band from j0 * R + D_R to j_start * R + D_R + 8 * L_R, in
+    which the model is not exact (L_R = 31 clocks at R = 8).
+    """
+    pre, post = 64, 64
+    reach = 18 * 8 - 13
+    latency = 31
+
+    def __init__(self, hold=60, before=200, after=400, words=None):
+        self.first = clocks_for(8, before)
+        self.stop = self.first + hold + clocks_for(8, after)
+        self.words = noise_words(8 * self.stop, 31) if words is None else words
+        self.segments = [system.Segment(0, self.first, 8), system.Segment(self.first + hold, self.stop, 8)]
+        self.old = expected_outputs(self.words, 0, 8, 0, self.first)
+        self.new = expected_outputs(self.words, 0, 8, self.first + hold, self.stop)
+        self.last = max(self.old)
+        self.j0 = min(self.new)
+        self.boundary = 8 * self.j0 + self.reach
+        self.size = record.region_size(self.pre, self.post)
+
+    def band_end(self, start):
+        return 8 * start + self.reach + 8 * self.latency
+
+    def run(self, **settings):
+        settings = dict(dict(t0=0, ratio=8, pre=self.pre, post=self.post, records=None), **settings)
+        return run(self.words, segments=self.segments, **settings)
+
+
+@pytest.mark.parametrize("source", [trigger.SOFTWARE, trigger.EXTERNAL], ids=["software", "external"])
+def test_trigger_inside_gap_keeps_outputs_before_it(source):
+    gap = Gap()
+    t = 8 * (gap.first + 5) + 3
+    j_first = t // 8 - gap.pre
+    listed = "software" if source == trigger.SOFTWARE else "external"
+    acquisition = gap.run(source=source, **{listed: [t]})
+    assert len(acquisition.records) == 1
+    entry, data, signature = readout(acquisition.records[0])
+    valid = gap.last + 1 - j_first
+    assert 0 < valid < gap.pre
+    assert entry[1] == record.CLOSED | record.TRUNCATED | 3 << 8 | source << 16
+    assert entry[2:9] == [t, 0, j_first, 0, gap.pre, valid, gap.pre + gap.post]
+    assert entry[9] == (j_first // 2 - min(gap.old) // 2) % gap.size
+    assert entry[11:13] == [0, gap.size]
+    check_data(data, gap.old, j_first, valid, gap.pre + gap.post)
+    assert signature == crc32_bits(data, 32)
+
+
+@pytest.mark.parametrize("where", ["hold", "new samples"])
+def test_trigger_inside_gap_beyond_last_output(where):
+    # after the last output before the gap, in the held clocks or in samples of the next segment
+    gap = Gap()
+    t = 8 * (gap.first + 50) + 3 if where == "hold" else gap.boundary - 1
+    assert (t < 8 * gap.segments[1].start + 8) == (where == "hold")
+    j_first = t // 8 - gap.pre
+    assert j_first > gap.last
+    acquisition = gap.run(software=[t])
+    assert len(acquisition.records) == 1
+    entry, data, signature = readout(acquisition.records[0])
+    assert entry[1] == record.CLOSED | record.TRUNCATED | 3 << 8
+    assert entry[2:9] == [t, 0, j_first, 0, gap.pre, 0, gap.pre + gap.post]
+    assert j_first // 2 - gap.last // 2 < gap.size
+    assert entry[9] == (j_first // 2 - min(gap.old) // 2) % gap.size
+    assert data == [] and signature == 0
+    assert [int(kind) for kind, _, _ in record.parse_packets(ints(acquisition.records[0].packets()))] == [0x90, 0x92]
+
+
+@pytest.mark.parametrize("lead,base", [(96, False), (97, True)])
+def test_gap_record_far_ahead_starts_at_base(lead, base):
+    # word 9 follows the last word written unless it lies S or more words ahead
+    gap = Gap(hold=260)
+    j_first = 2 * (gap.last // 2 + lead)
+    t = 8 * (j_first + gap.pre)
+    assert t < gap.boundary
+    entry = ints(gap.run(software=[t]).records[0].entry)
+    assert entry[4] == j_first and entry[7] == 0 and flag(entry, 5)
+    assert entry[9] == (0 if base else (j_first // 2 - min(gap.old) // 2) % gap.size)
+
+
+def test_gap_record_after_rearm_with_nothing_written():
+    # the first record ends just before the gap, so the region re-armed after it gets no output
+    gap = Gap()
+    first = gap.last - 130
+    rearm = first + gap.pre + gap.post + record.REARM_OUTPUTS
+    assert rearm > gap.last
+    early = 8 * (rearm - 1 + gap.pre)
+    ready = 8 * (rearm + gap.pre)
+    assert ready < gap.boundary
+    acquisition = gap.run(software=[8 * (first + gap.pre), early, ready])
+    entries = [ints(item.entry) for item in acquisition.records]
+    assert [entry[2] for entry in entries] == [8 * (first + gap.pre), ready]
+    assert entries[0][7] == 128 and not flag(entries[0], 5)
+    assert entries[1][7] == 0 and flag(entries[1], 5)
+    assert entries[1][9] == entries[1][11] == gap.size
+
+
+@pytest.mark.parametrize("length", [0, 1])
+def test_new_region_after_gap_close(length):
+    # the record closed at the gap leaves no output to the new region until its entry is written
+    gap = Gap(before=200 + length)
+    t = 8 * (gap.first + 5) + 3
+    start = gap.j0 + GAP_CLOSE_CLOCKS + (gap.last % 2 == 0)
+    early = 8 * (start - 1 + gap.pre) + 3
+    ready = 8 * (start + gap.pre) + 3
+    assert early >= gap.band_end(start)
+    acquisition = gap.run(software=[t, early, ready])
+    assert [int(item.entry[2]) for item in acquisition.records] == [t, ready]
+
+    entry, data, signature = readout(acquisition.records[1])
+    j_first = ready // 8 - gap.pre
+    assert entry[1] == record.CLOSED | 3 << 8
+    assert entry[7] == gap.pre + gap.post
+    assert entry[11:13] == [gap.size, gap.size]
+    assert entry[9] == gap.size + (j_first // 2 - start // 2) % gap.size
+    check_data(data, gap.new, j_first, gap.pre + gap.post, gap.pre + gap.post)
+    if j_first % 2:
+        assert data[0] & 0xFFFF == 0
+    assert signature == crc32_bits(data, 32)
+
+
+def test_gap_record_counts_and_holdoff():
+    gap = Gap()
+    inside = 8 * (gap.first + 50)
+    start = gap.j0 + GAP_CLOSE_CLOCKS + (gap.last % 2 == 0)
+    held = 8 * (start + gap.pre + 4)
+    assert held >= gap.band_end(start)
+    holdoff = held + 80 - inside
+    triggers = [inside, held, inside + holdoff, inside + holdoff + 800]
+    acquisition = gap.run(software=triggers, holdoff=holdoff, records=2)
+    entries = [ints(item.entry) for item in acquisition.records]
+    assert [entry[2] for entry in entries] == [inside, inside + holdoff]
+    assert [entry[0] for entry in entries] == [0, 1]
+    assert [entry[11] for entry in entries] == [0, gap.size]
+    assert entries[0][7] == 0 and flag(entries[0], 5)
+    assert entries[1][7] == 128 and not flag(entries[1], 5)
+
+
+def test_unit_event_before_first_output_after_gap():
+    # an edge early in the next segment reaches the engine before the first output after the gap
+    base = Gap()
+    words = np.full(len(base.words), level_word(-20000))
+    words[8 * base.segments[1].start + 40:] = level_word(20000)
+    gap = Gap(words=words)
+    edge = trigger.TriggerSettings(mode=trigger.EDGE, polarity=0, level=0, hyst=100)
+    acquisition = gap.run(trigger_a=edge, source=trigger.UNIT_A)
+    events = ints(acquisition.segments[1].events_a)
+    assert len(events) == 1 and acquisition.segments[1].y_first <= events[0] < gap.boundary
+    assert len(acquisition.records) == 1
+    entry = ints(acquisition.records[0].entry)
+    assert entry[1] == record.CLOSED | record.TRUNCATED | 3 << 8 | trigger.UNIT_A << 16
+    assert entry[2] == events[0] and entry[7] == 0
+
+
+def test_overrange_flag_of_record_after_gap():
+    # flagged from about 100 outputs before a 2.5 us HOLD to inside it, trigger 1.4 us after it
+    hold = 250
+    gap = Gap(hold=hold, after=600)
+    words = gap.words.copy()
+    words[8 * (gap.last - 100):8 * (gap.first + hold // 2)] |= 0x4000
+    gap = Gap(hold=hold, after=600, words=words)
+    t = 8 * (gap.first + hold + 140)
+    assert t >= gap.band_end(gap.j0)
+    acquisition = gap.run(software=[t], pre=120, post=400, records=1)
+    entry = ints(acquisition.records[0].entry)
+    assert entry[4] * 8 > 8 * (gap.first + hold // 2)
+    assert entry[7] == 520
+    assert entry[1] == 0x301
+
+
+@pytest.mark.parametrize("inside", [False, True])
+def test_overrange_flag_of_record_closed_at_gap(inside):
+    # samples under the outputs that the gap skips are outside the valid length
+    gap = Gap()
+    j_first = gap.last - 74
+    end = 8 * (gap.last + 1)
+    words = gap.words.copy()
+    words[end:8 * (gap.first + 30)] |= 0x4000
+    if inside:
+        words[end - 1] |= 0x4000
+    gap = Gap(words=words)
+    entry = ints(gap.run(software=[8 * (j_first + gap.pre)]).records[0].entry)
+    assert entry[7] == 75 and (j_first + entry[7]) * 8 == end
+    assert flag(entry, 5) and flag(entry, 4) == inside
 
 
 def stop_case():
