@@ -87,13 +87,30 @@ arming. An odd output whose even partner was not seen since arming gets a zero l
 half. The first output after arming, or after a flush, opens a segment.
 
 A gap in the output index without a flush, which a HOLD of any slice leaves, ends the
-segment as a flush does. The engine finds the gap with the first output after it, which
-opens a new segment. Before the trigger the pre-trigger content is discarded, and the
-region is written again from its base with that output. A record open after its trigger
-is closed at the gap with the truncated flag, and its valid length counts the outputs
-written before the gap. A trigger that reaches the engine inside the gap, before the
-first output after it, is taken in the old segment, so its record is also closed at the
-gap, with a valid length of 0 if none of its outputs came before the gap.
+segment as a flush does. The engine finds the gap with the first output after it, j0,
+which opens a new segment. Before the trigger the pre-trigger content is discarded, and
+the region is written again from its base with that output. A record open after its
+trigger is closed at the gap with the truncated flag, and its valid length counts the
+outputs written before the gap. A trigger that reaches the manager's ports five or more
+clocks before output j0 belongs to the old segment, so a record that it opens is also
+closed at the gap, with a valid length of 0 if none of its outputs came before the gap.
+Output j0 clears the trigger pipeline, so a trigger that arrives in the four clocks before
+it or with it is dropped. Output j0 leaves the cascade only after its newest sample
+j0·R + D_R, so every trigger with a timestamp below j0·R + D_R belongs to the old
+segment.
+
+The engine takes no output while it closes a record at the gap, and the outputs of a
+segment arrive R/8 clocks apart, so the new segment then starts with output
+j0 + ceil(8·C/R). C is 19 clocks, one more when the last output before the gap is even and
+its half word is written first, and up to two more when the trigger was accepted in the
+two clocks before output j0 reached the engine. After output j0, a trigger that reaches
+the ports more than one clock before that first output is dropped. The bit-exact model
+takes exactly the triggers below j0·R + D_R in the old segment and judges later ones in
+the new segment. It is therefore not exact for triggers from j0·R + D_R to
+j_s·R + D_R + 8·L_R, where j_s is the first output of the new segment and L_R the cascade
+latency in clocks from the y clock of an output's newest sample to ``out_valid`` (31 at
+R = 8). For an external trigger, whose timestamp runs ahead of ``y_ts`` by the latency
+from the converter to y less what EXT_OFFSET takes up, the band is longer by as much.
 
 A trigger at timestamp t selects j_trig = floor(t/R), and j_first = j_trig - PRE. It is
 accepted if the engine waits for a trigger, j_first lies in the current segment, and the
