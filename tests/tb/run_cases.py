@@ -2747,6 +2747,131 @@ class HistogramFreeCount(Case):
         return problems
 
 
+CAP_FAULT_DISPLACED = 1 << 3
+CAP_FAULT_WINDOW = 1 << 6
+CAP_FAULT_SLIP = 1 << 8
+CAP_PROBE_PENDING = 1 << 8
+
+
+def timed_reads(run, address):
+    """Logged reads of one address that completed without error, as (time, words)."""
+    return [(float(f[1]), [int(value, 16) for value in f[4:]]) for f in checks.read_log(run.out / "tb.log")
+            if f[0] == "read" and int(f[2], 16) == address and int(f[3], 16) == 0]
+
+
+def lookup_states(run):
+    """Lookup valid changes as (time, mask, timestamp of the clock), in time order."""
+    return [(float(f[1]), int(f[2], 16), int(f[3])) for f in checks.read_log(run.out / "tb.log")
+            if f[0] == "lookup_valid"]
+
+
+class ProbeRejoin(Case):
+    """A slip of converter 0, whose sampling instant lies between the SYNC edges at tap 0
+    and at tap CAL_STEP (4), after the documented bring-up with SYNC_DELAY left at 0.
+
+    The converters register SYNC with setup and hold times of 30 ps, and converter 0's SYNC
+    is delayed so that its edge comes 50 ps before a sampling edge at tap 0 and 50 ps after
+    it at tap 4. Its marker is therefore stable at tap 0 and one sample later at tap 4. The
+    probe after the slip must find the window (FAULT 0x48, marker displaced and SYNC window),
+    and the slice must rejoin. From then on, with only reads from the host for 500 us,
+    FLUSH_COUNT and every FAULT_COUNT must stay as they were, every slice must stay aligned
+    with no probe pending, and the lookup stage must stay valid in every slice.
+    """
+    group = "full"
+    records = 0
+    crc_stages = ()
+    slots = 1 << 18
+    time_limit_ns = 3.0e6
+    weight_us = 900
+    plusarg_list = ("+adc_sync_setup_ps=30", "+adc_sync_hold_ps=30", "+adc0_sync_delay_ps=2000")
+    watch_ns = 500000.0
+    status_every_ns = 20000.0
+    probed_slice = 0
+    expected_faults = CAP_FAULT_DISPLACED | CAP_FAULT_WINDOW
+
+    def script(self, commands):
+        self.bring_up(commands)
+        commands.wait(20000)
+        commands.mark("fault")
+        self.fault(commands)
+        commands.poll_any(reg.capture(self.probed_slice, reg.CAP_FAULTS), CAP_FAULT_WINDOW | CAP_FAULT_SLIP,
+                          400000)
+        for s in range(4):
+            commands.poll(reg.capture(s, reg.CAP_STATUS), reg.CAP_ALIGNED, reg.CAP_ALIGNED, 400000)
+        commands.mark("rejoined")
+        self.read_counts(commands)
+        for _ in range(round(self.watch_ns / self.status_every_ns)):
+            commands.wait(self.status_every_ns)
+            for s in range(4):
+                commands.read(reg.capture(s, reg.CAP_STATUS))
+        self.read_counts(commands)
+        commands.mark("watched")
+
+    def fault(self, commands):
+        commands.add("adc_slip", self.probed_slice)
+
+    def read_counts(self, commands):
+        commands.read(reg.CASCADE_FLUSH_COUNT)
+        for s in range(4):
+            commands.read(reg.capture(s, reg.CAP_FAULTS), 2)
+
+    def extra_checks(self, run):
+        rejoined, watched = run.mark_time("rejoined"), run.mark_time("watched")
+        flushes = [(at, words[0]) for at, words in timed_reads(run, reg.CASCADE_FLUSH_COUNT)
+                   if rejoined <= at <= watched]
+        faults = [[(at, words) for at, words in timed_reads(run, reg.capture(s, reg.CAP_FAULTS))
+                   if rejoined <= at <= watched and len(words) == 2] for s in range(4)]
+        if len(flushes) != 2 or any(len(reads) != 2 for reads in faults):
+            return ["FLUSH_COUNT, FAULT and FAULT_COUNT were not read without error after the rejoin and at the end"]
+        problems = []
+        start, end = flushes[0][0], flushes[1][0]
+        if end - start < 60000.0:
+            problems.append(f"the counts were compared over {(end - start) / 1000:.0f} us, less than 60 us")
+        cause = faults[self.probed_slice][0][1][0] & 0x1FF
+        if cause != self.expected_faults:
+            problems.append(f"slice {self.probed_slice}: FAULT {cause:#x} after the rejoin, expected "
+                            f"{self.expected_faults:#x} (marker displaced, SYNC window found by the probe)")
+        if flushes[0][1] != flushes[1][1]:
+            problems.append(f"FLUSH_COUNT went from {flushes[0][1]} to {flushes[1][1]} in "
+                            f"{(end - start) / 1000:.0f} us after the rejoin with nothing written")
+        for s in range(4):
+            before, after = (words[1] & 0xFFFF for _, words in faults[s])
+            if before != after:
+                problems.append(f"slice {s}: FAULT_COUNT went from {before} to {after} in "
+                                f"{(end - start) / 1000:.0f} us after the rejoin (FAULT {faults[s][1][1][0]:#x})")
+        for s in range(4):
+            statuses = [(at, words[0]) for at, words in timed_reads(run, reg.capture(s, reg.CAP_STATUS))
+                        if start < at < end]
+            bad = [(at, value) for at, value in statuses
+                   if not value & reg.CAP_ALIGNED or value & CAP_PROBE_PENDING]
+            if len(statuses) < 3:
+                problems.append(f"slice {s}: STATUS read {len(statuses)} times while watched")
+            elif bad:
+                problems.append(f"slice {s}: {len(bad)} of {len(statuses)} STATUS reads while watched show it "
+                                f"unaligned or with a probe pending, the first {bad[0][1]:#x} at "
+                                f"{(bad[0][0] - start) / 1000:.1f} us")
+        states = lookup_states(run)
+        held = [entry for entry in states if entry[0] <= start]
+        left = [entry for entry in states if start < entry[0] < end and entry[1] != 0xF]
+        if not held or held[-1][1] != 0xF:
+            problems.append("the lookup stage was not valid in every slice when the counts were first read")
+        if left:
+            problems.append(f"the lookup stage lost a slice {len(left)} times while watched, the first "
+                            f"(valid {left[0][1]:x}) {(left[0][0] - start) / 1000:.1f} us after the first read")
+        return problems
+
+
+class ProbeRejoinStop(ProbeRejoin):
+    """As probe_rejoin, but slice 1's clock stops for 20 ns, which its marker check sees
+    as a displacement. Slice 1's probe steps the shared side 0 delay to tap 4, which
+    displaces converter 0's marker, and slice 0's own probe must then find the window and
+    rejoin. The same 500 us without a change of the counts follow once every slice is
+    aligned."""
+
+    def fault(self, commands):
+        commands.add("adc_stop", 1, "20.0")
+
+
 CASES = {
     "stage_crcs": StageCrcs,
     "corrected": Corrected,
@@ -2814,6 +2939,8 @@ CASES = {
     "early_trigger_at_close": EarlyTriggerAtClose,
     "histogram_free_count": HistogramFreeCount,
     "readout_any_stall": ReadoutAnyStall,
+    "probe_rejoin": ProbeRejoin,
+    "probe_rejoin_stop": ProbeRejoinStop,
 }
 SETS = {
     "short": ["stage_crcs", "corrected", "r8", "r16", "r4096", "ratio_change", "phase_a", "phase_b", "overrange",
@@ -2828,7 +2955,7 @@ SETS = {
              "memory_crc", "usb_reset_pad", "ring_full_rewind", "dsp_reset_directory", "realign_repeat",
              "realign_lower_numbering", "lookup_crc_hold", "ratio_while_armed", "post_while_waiting",
              "stop_after_acceptance", "region_over_ring", "late_external_trigger", "early_trigger_at_close",
-             "histogram_free_count"],
+             "histogram_free_count", "probe_rejoin", "probe_rejoin_stop"],
     "rates": ["live_readout_r8", "live_readout_r8_short_bursts", "readout_after_stop",
               "readout_half_open", "readout_any_stall"],
 }

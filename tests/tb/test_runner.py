@@ -374,3 +374,37 @@ def test_early_trigger_before_the_arming_output_fails(tmp_path):
     assert case.extra_checks(run) == []
     case, run = early_steps(tmp_path, rearm - 49)
     assert any("49 outputs before j_arm" in text for text in case.extra_checks(run))
+
+
+def probe_watch(tmp_path, flushes=(1, 1), counts=(1, 1), cause=0x48, gap=False):
+    """A probe_rejoin log: counts read after the rejoin and 564 us later, STATUS between."""
+    case = run_cases.ProbeRejoin("probe_rejoin")
+    timed = [(190000.0, "lookup_valid 190000.000 f 1070000"), (196000.0, "mark 196000.000 rejoined"),
+             (760100.0, "mark 760100.000 watched")]
+    for index, at in enumerate((196500.0, 760000.0)):
+        timed.append((at, read_line(at, reg.CASCADE_FLUSH_COUNT, flushes[index])))
+        for s in range(4):
+            words = (cause, counts[index]) if s == 0 else (0, 0)
+            timed.append((at + 10 + s, read_line(at + 10 + s, reg.capture(s, reg.CAP_FAULTS), *words)))
+    for k in range(25):
+        for s in range(4):
+            at = 220000.0 + 20000 * k + s
+            timed.append((at, read_line(at, reg.capture(s, reg.CAP_STATUS), reg.CAP_ALIGNED | reg.CAP_STREAMING)))
+    if gap:
+        timed += [(300000.0, "lookup_valid 300000.000 e 1200000"), (306000.0, "lookup_valid 306000.000 f 1204800")]
+    (tmp_path / "tb.log").write_text("\n".join(line for _, line in sorted(timed)) + "\n")
+    return case, run_cases.Run(case, None, tmp_path)
+
+
+def test_probe_rejoin_needs_steady_counts_and_the_window_cause(tmp_path):
+    case, run = probe_watch(tmp_path)
+    assert case.extra_checks(run) == []
+    case, run = probe_watch(tmp_path, flushes=(1, 50), counts=(1, 50))
+    problems = case.extra_checks(run)
+    assert any("FLUSH_COUNT went from 1 to 50" in text for text in problems)
+    assert any("slice 0: FAULT_COUNT went from 1 to 50" in text for text in problems)
+    case, run = probe_watch(tmp_path, cause=0x108)
+    assert any("FAULT 0x108 after the rejoin" in text for text in case.extra_checks(run))
+    case, run = probe_watch(tmp_path, gap=True)
+    assert any("lost a slice 1 times" in text for text in case.extra_checks(run))
+
