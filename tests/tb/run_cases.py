@@ -18,6 +18,7 @@ try:
     import rates
     import registers as reg
     from checks import cascade, crc, lookup, trigger
+    from ellesmere import system
 except ImportError as failure:
     print(f"tb: the model or its packages cannot be imported: {failure}")
     print("0 passed, 1 failed")
@@ -2765,6 +2766,60 @@ def lookup_states(run):
             if f[0] == "lookup_valid"]
 
 
+def valid_runs(run, after):
+    """Runs of clocks in which every slice's lookup output is valid, from a time on, as
+    (first timestamp, timestamp after the last clock, first time, time after)."""
+    states = lookup_states(run)
+    before = [entry for entry in states if entry[0] <= after]
+    if not before or before[-1][1] != 0xF:
+        raise RuntimeError("the slices are not all valid at the start of the modelled span")
+    runs, start = [], (run.ts_at_time(after), after)
+    for at, mask, stamp in states[len(before):]:
+        if mask == 0xF and start is None:
+            start = (stamp, at)
+        elif mask != 0xF and start is not None:
+            runs.append((start[0], stamp, start[1], at))
+            start = None
+    if start is not None:
+        runs.append((start[0], None, start[1], None))
+    return runs
+
+
+def gaps_between(runs):
+    """Gaps between valid runs as (first timestamp, first valid timestamp after, start time, end time)."""
+    return [(a[1], b[0], a[3], b[2]) for a, b in zip(runs, runs[1:])]
+
+
+def segment_records(run, after, ratio, pre, post, software, arm):
+    """Records of the system model over the clocks that the lookup stage showed valid.
+
+    The model takes the same slice words as the stream model, one segment for each run of
+    clocks in which every slice was valid, and one software trigger at the timestamp the
+    image gave it.
+    """
+    words = run.model.words
+    t0 = run.model.ts_preset
+    clocks = words.shape[1] // 2
+    segments = []
+    for first, end, _, _ in valid_runs(run, after):
+        start = max(0, (first - t0) // 8)
+        stop = clocks if end is None else min(clocks, (end - t0) // 8)
+        if start < stop:
+            segments.append(system.Segment(int(start), int(stop), ratio))
+    settings = system.Settings(t0=t0, ratio=ratio, pre=pre, post=post, records=1, source=reg.SOURCE_SOFTWARE,
+                               software=[software], arm=arm)
+    return system.acquire(words, settings, segments).records
+
+
+def compare_entry(index, header, model_record):
+    """Entry words 1 to 8 of a received record against the system model's record."""
+    names = ("flags", "t low", "t high", "j_first low", "j_first high", "offset", "valid length",
+             "allocated length")
+    entry = model_record.entry
+    return [f"record {index}: {name} {header[word]:#x}, the model gives {entry[word]:#x}"
+            for word, name in enumerate(names, 1) if word < len(header) and header[word] != entry[word]]
+
+
 class ProbeRejoin(Case):
     """A slip of converter 0, whose sampling instant lies between the SYNC edges at tap 0
     and at tap CAL_STEP (4), after the documented bring-up with SYNC_DELAY left at 0.
@@ -2872,6 +2927,191 @@ class ProbeRejoinStop(ProbeRejoin):
         commands.add("adc_stop", 1, "20.0")
 
 
+class HoldGapCase(Case):
+    """Software-triggered records around HOLD gaps of slice 2, each compared with the
+    system model's record over the segments that the lookup stage showed."""
+    group = "full"
+    ratio = 8
+    crc_stages = ()
+    held_slice = 2
+
+    def finish(self, commands):
+        pass
+
+    def set_hold(self, commands, value):
+        control = reg.capture(self.held_slice, reg.CAP_CONTROL)
+        commands.add("write_sum", f"{control:x}", f"{control:x}", value)
+
+    def model_record(self, run, index, header):
+        arm = run.mark_time(f"arm{index}")
+        pre, post = header[6], header[8] - header[6]
+        found = segment_records(run, arm, self.ratio, pre, post, header_ts(header), run.ts_at_time(arm))
+        return found[0] if found else None
+
+
+class OverrangeAcrossGap(HoldGapCase):
+    """Overrange flags in every slice from about 100 outputs before a HOLD gap to 1,000
+    samples into it, the HOLD cleared about 2.5 us after it was set, and a software trigger
+    1.4 us after that. The record (PRE 120, POST 400) lies wholly after the gap, so no
+    sample of its range carries the flag and its flags must be 0x301.
+
+    The HOLD is set at a fixed phase of the stimulus cycle and the flagged slots are
+    placed from it. The case checks that the flags and the gap fall as intended and that
+    the record starts after the gap.
+    """
+    pre = 120
+    post = 400
+    records = 1
+    slots = 200000
+    weight_us = 400
+    hold_phase_ns = 350000.0
+    # the write that clears HOLD follows a read, so HOLD lasts about 1.5 us more than the wait
+    hold_wait_ns = 1000.0
+    trigger_after_ns = 1400.0
+    # sampling time of the gap's first timestamp after the hold mark
+    gap_sample_lag_ns = 740.0
+    flagged_before_ns = 1000.0
+    flagged_into_ns = 1250.0
+
+    def codes(self):
+        codes = super().codes()
+        cycle = self.slots * SLOT_NS
+        first = self.hold_phase_ns + self.gap_sample_lag_ns - self.flagged_before_ns
+        last = self.hold_phase_ns + self.gap_sample_lag_ns + self.flagged_into_ns
+        slots = np.arange(self.slots)
+        for s in range(4):
+            taken = (slots * SLOT_NS + s * SAMPLE_NS + SAMPLE_OFFSET_NS) % cycle
+            codes[s] = codes[s] | ((taken >= first) & (taken < last)).astype(np.int64) << 14
+        return codes
+
+    def script(self, commands):
+        self.bring_up(commands)
+        reg.set_source(commands, reg.SOURCE_SOFTWARE)
+        reg.arm(commands)
+        commands.mark("arm0")
+        commands.add("align", f"{self.slots * SLOT_NS:.0f}", f"{self.hold_phase_ns:.1f}")
+        commands.mark("hold")
+        self.set_hold(commands, 1)
+        commands.wait(self.hold_wait_ns)
+        self.set_hold(commands, -1)
+        commands.mark("release")
+        commands.wait(self.trigger_after_ns)
+        commands.mark("software0")
+        reg.software_trigger(commands)
+        commands.mark("software0_done")
+        commands.add("records", 1, f"{reg.record_time_ns(self.ratio, self.post):.0f}")
+
+    def extra_checks(self, run):
+        headers = received_headers(run)
+        if len(headers) != 1 or len(headers[0]) < 9:
+            return [f"{len(headers)} records received, expected one"]
+        header = headers[0]
+        gaps = gaps_between(valid_runs(run, run.mark_time("arm0")))
+        if len(gaps) != 1:
+            return [f"{len(gaps)} gaps in the lookup valid after the ARM, expected the one HOLD"]
+        gap_first, gap_end, _, _ = gaps[0]
+        flagged = np.flatnonzero(run.model.full & 0x4000) + run.model.ts_preset
+        near = flagged[(flagged > gap_first - 4000) & (flagged < gap_end + 4000)]
+        if not len(near):
+            return ["no flagged sample near the gap"]
+        j_first = header[4] | header[5] << 32
+        (run.out / "gap.txt").write_text(f"gap {gap_first} to {gap_end}, flagged {near[0]} to {near[-1]}, "
+                                         f"j_first*R {j_first * self.ratio}, flags {header[1]:#x}\n")
+        problems = []
+        before = (gap_first - int(near[0])) / self.ratio
+        into = int(near[-1]) - gap_first
+        if not 50 <= before <= 150:
+            problems.append(f"the flags start {before:.0f} outputs before the gap at {gap_first}, not about 100")
+        if not 1600 <= gap_end - gap_first <= 2400:
+            problems.append(f"the gap lasts {gap_end - gap_first} samples, not about 2.5 us")
+        if not 400 <= into <= gap_end - gap_first - 400:
+            problems.append(f"the flags end {into} samples into the gap {gap_first} to {gap_end}, not well inside it")
+        if j_first * self.ratio < gap_end:
+            problems.append(f"the record starts at timestamp {j_first * self.ratio}, before the end of the gap "
+                            f"at {gap_end}")
+        if header[1] != 0x301:
+            problems.append(f"flags {header[1]:#x}, expected 0x301 for a record after the gap with no flagged "
+                            "sample in its range")
+        model = self.model_record(run, 0, header)
+        if model is None:
+            problems.append(f"the system model takes no record for the software trigger at {header_ts(header)}")
+        else:
+            problems += compare_entry(0, header, model)
+        return problems
+
+
+class TriggerInGap(HoldGapCase):
+    """Software triggers that reach the record engine in the middle of a HOLD gap, each
+    microseconds from either end. The acquisition chapter takes such a trigger in the old
+    segment and closes its record at the gap with the truncated flag, its valid length
+    counting the outputs written before the gap. With PRE 600 the record starts about 2 us
+    before the gap, and with PRE 16 it starts inside the gap and has a valid length of 0.
+    Each record must equal the system model's.
+    """
+    pre = 600
+    post = 400
+    records = 2
+    rearmed = ()
+    slots = 300000
+    time_limit_ns = 2.0e6
+    lengths = ((600, 400), (16, 48))
+    hold_wait_ns = 4000.0
+    margin_ns = 1000.0
+
+    def script(self, commands):
+        self.bring_up(commands)
+        reg.set_source(commands, reg.SOURCE_SOFTWARE)
+        for index, (pre, post) in enumerate(self.lengths):
+            reg.set_record(commands, pre, post)
+            reg.arm(commands)
+            commands.mark(f"arm{index}")
+            commands.wait(reg.fill_time_ns(self.ratio, pre))
+            self.set_hold(commands, 1)
+            commands.wait(self.hold_wait_ns / 2)
+            commands.mark(f"software{index}")
+            reg.software_trigger(commands)
+            commands.mark(f"software{index}_done")
+            commands.wait(self.hold_wait_ns / 2)
+            self.set_hold(commands, -1)
+            commands.add("records", index + 1, f"{reg.record_time_ns(self.ratio, post):.0f}")
+
+    def expected(self, index, header, run):
+        pre, post = self.lengths[index]
+        expected = {"ratio": self.ratio, "pre": pre, "post": post, "source": reg.SOURCE_SOFTWARE,
+                    "flags": checks.TRUNCATED}
+        model = self.model_record(run, index, header)
+        if model is None:
+            expected["valid_range"] = (0, pre + post)
+        else:
+            expected["valid"] = model.entry[7]
+        return expected
+
+    def extra_checks(self, run):
+        headers = received_headers(run)
+        gaps = gaps_between(valid_runs(run, run.mark_time("arm0")))
+        problems, lines = [], []
+        for index, header in enumerate(headers[:len(self.lengths)]):
+            software, done = run.mark_time(f"software{index}"), run.mark_time(f"software{index}_done")
+            inside = [gap for gap in gaps if gap[2] + self.margin_ns <= software and done + self.margin_ns <= gap[3]]
+            t = header_ts(header)
+            if not inside:
+                problems.append(f"record {index}: the software write from {software:.0f} to {done:.0f} ns does not "
+                                f"lie {self.margin_ns:.0f} ns inside a gap ({[(g[2], g[3]) for g in gaps]})")
+            else:
+                gap = inside[0]
+                lines.append(f"record {index}: gap {gap[0]} to {gap[1]} ({gap[2]:.0f} to {gap[3]:.0f} ns), "
+                             f"t {t}, j_first*R {(header[4] | header[5] << 32) * self.ratio}, valid {header[7]}, "
+                             f"flags {header[1]:#x}")
+            model = self.model_record(run, index, header)
+            if model is None:
+                problems.append(f"record {index}: the system model takes no record for the software trigger at "
+                                f"timestamp {t}, which reached the engine inside the HOLD gap")
+            else:
+                problems += compare_entry(index, header, model)
+        (run.out / "gap.txt").write_text("\n".join(lines) + "\n")
+        return problems
+
+
 CASES = {
     "stage_crcs": StageCrcs,
     "corrected": Corrected,
@@ -2941,6 +3181,8 @@ CASES = {
     "readout_any_stall": ReadoutAnyStall,
     "probe_rejoin": ProbeRejoin,
     "probe_rejoin_stop": ProbeRejoinStop,
+    "overrange_across_gap": OverrangeAcrossGap,
+    "trigger_in_gap": TriggerInGap,
 }
 SETS = {
     "short": ["stage_crcs", "corrected", "r8", "r16", "r4096", "ratio_change", "phase_a", "phase_b", "overrange",
@@ -2955,7 +3197,8 @@ SETS = {
              "memory_crc", "usb_reset_pad", "ring_full_rewind", "dsp_reset_directory", "realign_repeat",
              "realign_lower_numbering", "lookup_crc_hold", "ratio_while_armed", "post_while_waiting",
              "stop_after_acceptance", "region_over_ring", "late_external_trigger", "early_trigger_at_close",
-             "histogram_free_count", "probe_rejoin", "probe_rejoin_stop"],
+             "histogram_free_count", "probe_rejoin", "probe_rejoin_stop", "overrange_across_gap",
+             "trigger_in_gap"],
     "rates": ["live_readout_r8", "live_readout_r8_short_bursts", "readout_after_stop",
               "readout_half_open", "readout_any_stall"],
 }

@@ -408,3 +408,27 @@ def test_probe_rejoin_needs_steady_counts_and_the_window_cause(tmp_path):
     case, run = probe_watch(tmp_path, gap=True)
     assert any("lost a slice 1 times" in text for text in case.extra_checks(run))
 
+
+def test_valid_runs_follow_the_lookup_valid_log(tmp_path):
+    lines = ["lookup_valid 1000.000 f 1048576", "mark 2000.000 arm0", "lookup_valid 5000.000 b 1051776",
+             "lookup_valid 5040.000 0 1051808", "lookup_valid 8000.000 f 1054176"]
+    (tmp_path / "tb.log").write_text("\n".join(lines) + "\n")
+    run = run_cases.Run(run_cases.TriggerInGap("trigger_in_gap"), None, tmp_path)
+    run.anchor_slots = [0] * 4
+    runs = run_cases.valid_runs(run, 2000.0)
+    assert [(first, end) for first, end, _, _ in runs] == [(run.ts_at_time(2000.0), 1051776), (1054176, None)]
+    assert run_cases.gaps_between(runs) == [(1051776, 1054176, 5000.0, 8000.0)]
+    (tmp_path / "tb.log").write_text("\n".join(lines[:3] + ["mark 6000.000 arm1"] + lines[3:]) + "\n")
+    try:
+        run_cases.valid_runs(run, 6000.0)
+    except RuntimeError:
+        return
+    raise AssertionError("a span that starts inside a gap was taken")
+
+
+def test_entry_comparison_names_each_differing_word():
+    header = entry(0, t=0x10B570, j_first=0x21456, valid=328, allocated=1000, flags=0x321)
+    model = SimpleNamespace(entry=list(header))
+    assert run_cases.compare_entry(0, header, model) == []
+    model.entry[7] = 329
+    assert run_cases.compare_entry(0, header, model) == ["record 0: valid length 0x148, the model gives 0x149"]
