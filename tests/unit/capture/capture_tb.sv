@@ -19,7 +19,6 @@ module capture_tb;
     logic [31:0]  adc_data;
     logic [31:0]  lane_raw = '0;
     logic [1:0]   adc_sync;
-    logic [1:0]   sync_at_converter;
     logic         tick_in = 1'b0;
 
     bit   [3:0]   training_mode = '1;
@@ -34,12 +33,28 @@ module capture_tb;
         return 0.04 * ((slice * 3 + lane * 5) % 11);
     endfunction
 
-    for (genvar side = 0; side < 2; side++) begin : sync_path
-        assign #(board_sync_delay) sync_at_converter[side] = adc_sync[side];
+    // SYNC passes a 10 ps glitch filter on its way to the converters. After each change
+    // the ODDRX1F model returns to the old level for zero time at the next falling
+    // clock edge, and that is not an edge.
+    localparam real SYNC_GLITCH = 0.01;
 
-        always @(posedge sync_at_converter[side]) begin
-            sync_edge[2*side]     = $realtime;
-            sync_edge[2*side + 1] = $realtime;
+    for (genvar side = 0; side < 2; side++) begin : sync_path
+        logic sync_clean = 1'b0;
+        real  changed;
+
+        initial begin
+            forever begin
+                @(adc_sync[side]);
+                changed = $realtime;
+                #(SYNC_GLITCH);
+                if (sync_clean !== adc_sync[side]) begin
+                    sync_clean = adc_sync[side];
+                    if (sync_clean) begin
+                        sync_edge[2*side]     = changed + board_sync_delay;
+                        sync_edge[2*side + 1] = changed + board_sync_delay;
+                    end
+                end
+            end
         end
     end
 
