@@ -114,6 +114,9 @@ capture-unit-test:
 	$(CAPTURE_BUILD)/capture_tb.obj/capture_tb +calibrate > $(CAPTURE_BUILD)/capture_tb_calibrate.log 2>&1; \
 	    status=$$?; grep -E '^(capture_tb|error|side)' $(CAPTURE_BUILD)/capture_tb_calibrate.log; exit $$status
 	grep -q '^PASS' $(CAPTURE_BUILD)/capture_tb_calibrate.log
+	$(CAPTURE_BUILD)/capture_tb.obj/capture_tb +probe > $(CAPTURE_BUILD)/capture_tb_probe.log 2>&1; \
+	    status=$$?; grep -E '^(capture_tb|error|slices)' $(CAPTURE_BUILD)/capture_tb_probe.log; exit $$status
+	grep -q '^PASS' $(CAPTURE_BUILD)/capture_tb_probe.log
 
 # the whole capture unit, every clock at 133 MHz, a third above its 100 MHz. The I/O
 # cells are replaced by fabric stand-ins, which nextpnr can place without pins.
@@ -174,6 +177,17 @@ capture-unit-mutant:
 	! $(CAPTURE_BUILD)/mutant_check/obj/capture_tb > $(CAPTURE_BUILD)/mutant_check/capture_tb.log 2>&1
 	grep -q 'one-cycle slip flagged after' $(CAPTURE_BUILD)/mutant_check/capture_tb.log
 	@echo "capture-unit-mutant: SYNC launched once a tick only rejected on the slip time"
+	mkdir -p $(CAPTURE_BUILD)/mutant_probe
+	sed -e 's/needs_probe\[s\] && !probe_done\[s\] && slice_streaming/needs_probe[s] \&\& slice_streaming/' \
+	    rtl/capture/capture.sv > $(CAPTURE_BUILD)/mutant_probe/capture.sv
+	test "$$(diff rtl/capture/capture.sv $(CAPTURE_BUILD)/mutant_probe/capture.sv | grep -c '^>')" = 1
+	$(VERILATOR_SIM) --top-module capture_tb -Mdir $(CAPTURE_BUILD)/mutant_probe/obj -o capture_tb \
+	    tests/unit/capture/capture_tb.sv $(filter-out rtl/capture/capture.sv,$(CAPTURE_SOURCES)) \
+	    $(CAPTURE_BUILD)/mutant_probe/capture.sv $(COMMON_SOURCES) $(PRIM_SOURCES) \
+	    > $(CAPTURE_BUILD)/mutant_probe/build.log 2>&1
+	! $(CAPTURE_BUILD)/mutant_probe/obj/capture_tb +probe > $(CAPTURE_BUILD)/mutant_probe/capture_tb.log 2>&1
+	grep -q 'further probes of slice 0' $(CAPTURE_BUILD)/mutant_probe/capture_tb.log
+	@echo "capture-unit-mutant: probe request left up in the clock of its answer rejected"
 
 # each simulation check must fail once on a planted fault: a reader that reads in FILL
 # whatever the fifo level, a reader without the level guard (the stimulus stops a clock

@@ -573,7 +573,9 @@ module capture #(
                 needs_probe[s] <= 1'b0;
         end
 
-        assign probe_request[s] = needs_probe[s] && slice_streaming[s] && !slice_running[s];
+        // needs_probe falls a clock after probe_done, so the request is masked by its
+        // answer to keep the side from starting the same probe again
+        assign probe_request[s] = needs_probe[s] && !probe_done[s] && slice_streaming[s] && !slice_running[s];
     end
 
     // aligned stream

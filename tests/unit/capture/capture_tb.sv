@@ -7,7 +7,6 @@ module capture_tb;
     localparam real         TICK_PERIOD = 12000.0;
     localparam real         SAMPLE_PHASE = 0.3;
     localparam int          CONVERTER_LATENCY = 7;
-    localparam real         SYNC_WINDOW = 0.25;
 
     logic clk_dsp = 1'b0;
     logic rst_dsp = 1'b1;
@@ -27,6 +26,7 @@ module capture_tb;
     real          sync_edge [4] = '{-1.0, -1.0, -1.0, -1.0};
     int           marker_index [4] = '{-1, -1, -1, -1};
     real          board_sync_delay = 4.5;
+    real          sync_window = 0.25;
 
     // per-lane skew in ns
     function automatic real lane_skew(input int slice, input int lane);
@@ -78,16 +78,16 @@ module capture_tb;
                     word = k % 2 == 0 ? TRAIN_A : TRAIN_B;
                 end else begin
                     word = {1'b0, 1'b0, 14'((4 * k + s) % 16384)};
-                    // a SYNC edge within 0.25 ns of the 0.2 ns setup point marks this
+                    // a SYNC edge within sync_window of the 0.2 ns setup point marks this
                     // sample or the next one at random
-                    if (sync_edge[s] >= 0.0 && sample_time >= sync_edge[s] + 0.2 - SYNC_WINDOW
-                        && (sample_time >= sync_edge[s] + 0.2 + SYNC_WINDOW || $urandom % 2 == 0
+                    if (sync_edge[s] >= 0.0 && sample_time >= sync_edge[s] + 0.2 - sync_window
+                        && (sample_time >= sync_edge[s] + 0.2 + sync_window || $urandom % 2 == 0
                             || deferred)) begin
                         word[15]        = 1'b1;
                         marker_index[s] = int'(k);
                         sync_edge[s]    = -1.0;
                         deferred        = 1'b0;
-                    end else if (sync_edge[s] >= 0.0 && sample_time >= sync_edge[s] + 0.2 - SYNC_WINDOW) begin
+                    end else if (sync_edge[s] >= 0.0 && sample_time >= sync_edge[s] + 0.2 - sync_window) begin
                         deferred = 1'b1;
                     end
                 end
@@ -315,6 +315,35 @@ module capture_tb;
             calibrating_clocks++;
     end
 
+    // probes of each slice, probe starts and delay moves on side 0, and slice 0 leaving
+    // the stream
+    int         probe_count [4] = '{0, 0, 0, 0};
+    int         probe_starts = 0;
+    int         tap_moves = 0;
+    int         slice0_leaves = 0;
+    logic [6:0] tap_last = '0;
+    bit         probing_last = 1'b0;
+    bit         probing;
+
+    always @(negedge clk_dsp) begin
+        if (!rst_dsp) begin
+            for (int s = 0; s < 4; s++) begin
+                if (dut.probe_done[s])
+                    probe_count[s]++;
+            end
+            probing = dut.sync.sides[0].sequencer.phase == dut.sync.sides[0].sequencer.PROBE_CENTRE;
+            if (probing && !probing_last)
+                probe_starts++;
+            probing_last = probing;
+            if (dut.sync_tap[6:0] != tap_last)
+                tap_moves++;
+            tap_last = dut.sync_tap[6:0];
+        end
+    end
+
+    always @(negedge dut.slice_running[0])
+        slice0_leaves++;
+
     // fault latency
     real stop_time = -1.0;
     real fault_time = -1.0;
@@ -337,12 +366,113 @@ module capture_tb;
     logic [31:0] value;
     logic [31:0] side_tap [2];
     bit          calibrate_case;
+    bit          probe_case;
+
+    // after a slip the slipped slices are probed and rejoin, and then stay in the stream
+    // with side 0's SYNC delay parked for 60 us, with no further probe or fault
+    localparam real QUIET_TIME = 60000.0;
+
+    task automatic slip_and_rejoin(input bit [1:0] slipped, input logic [8:0] expected [2]);
+        int          probes_before [2];
+        int          probes_quiet [2];
+        int          moves_quiet;
+        int          starts_quiet;
+        int          leaves_quiet;
+        logic [31:0] sticky_quiet [2];
+        logic [31:0] count_quiet [2];
+        real         start;
+
+        for (int s = 0; s < 2; s++) begin
+            write_register(s, 8'h03, 32'h1FF);
+            probes_before[s] = probe_count[s];
+        end
+
+        // a slip 2 us after a tick, once the tick's markers have passed
+        @(posedge tick_in);
+        #2000;
+        for (int s = 0; s < 2; s++) begin
+            if (slipped[s])
+                skip_cycles[s] = 1;
+        end
+
+        // every slipped slice probed, then the stream back with no probe pending
+        start = $realtime;
+        while ((probe_count[0] == probes_before[0] && slipped[0]
+                || probe_count[1] == probes_before[1] && slipped[1]
+                || dut.needs_probe[1:0] != 2'b00 || !cap_valid)
+               && $realtime - start < 12.0 * TICK_PERIOD)
+            @(negedge clk_dsp);
+        if (dut.needs_probe[1:0] != 2'b00 || !cap_valid) begin
+            $display("error: slices %b not probed and rejoined within %0.0f ns", slipped,
+                     12.0 * TICK_PERIOD);
+            errors++;
+        end
+        $display("slices %b probed %0d and %0d times, rejoined %0.0f ns after the slip", slipped,
+                 probe_count[0] - probes_before[0], probe_count[1] - probes_before[1], $realtime - start);
+
+        for (int s = 0; s < 2; s++) begin
+            read_register(s, 8'h03, sticky_quiet[s]);
+            read_register(s, 8'h04, count_quiet[s]);
+            probes_quiet[s] = probe_count[s];
+            if (sticky_quiet[s][8:0] != expected[s]) begin
+                $display("error: slice %0d fault causes %h after the probe, %h expected", s,
+                         sticky_quiet[s], expected[s]);
+                errors++;
+            end
+        end
+        moves_quiet  = tap_moves;
+        starts_quiet = probe_starts;
+        leaves_quiet = slice0_leaves;
+        fault_time   = -1.0;
+        start        = $realtime;
+        #(QUIET_TIME);
+
+        if (probe_count[0] != probes_quiet[0] || probe_count[1] != probes_quiet[1]
+            || probe_starts != starts_quiet) begin
+            $display("error: %0d further probes of slice 0 and %0d of slice 1 after the rejoin, %0d started",
+                     probe_count[0] - probes_quiet[0], probe_count[1] - probes_quiet[1],
+                     probe_starts - starts_quiet);
+            errors++;
+        end
+        if (tap_moves != moves_quiet || dut.sync_tap[6:0] != 7'd0) begin
+            $display("error: side 0 SYNC delay moved %0d times after the rejoin, now at tap %0d",
+                     tap_moves - moves_quiet, dut.sync_tap[6:0]);
+            errors++;
+        end
+        if (slice0_leaves != leaves_quiet || fault_time >= 0.0) begin
+            $display("error: slice 0 left the stream %0d times after the rejoin, last fault %0.0f ns into it",
+                     slice0_leaves - leaves_quiet, fault_time < 0.0 ? 0.0 : fault_time - start);
+            errors++;
+        end
+        for (int s = 0; s < 2; s++) begin
+            read_register(s, 8'h03, value);
+            if (value != sticky_quiet[s]) begin
+                $display("error: slice %0d fault causes went from %h to %h after the rejoin", s,
+                         sticky_quiet[s], value);
+                errors++;
+            end
+            read_register(s, 8'h04, value);
+            if (value != count_quiet[s]) begin
+                $display("error: slice %0d fault count went from %0d to %0d after the rejoin", s,
+                         count_quiet[s], value);
+                errors++;
+            end
+        end
+    endtask
 
     initial begin
         calibrate_case = $test$plusargs("calibrate");
+        probe_case     = $test$plusargs("probe");
         if (calibrate_case) begin
             board_sync_delay = 5.1;
             uncalibrated     = 1'b1;
+        end
+        // slice 0 samples 0.25 ns after SYNC reaches it at tap 0 and 0.15 ns after it at
+        // tap 4, so with a 0.02 ns window its marker is stable at tap 0 and one sample
+        // later at tap 4
+        if (probe_case) begin
+            board_sync_delay = 5.05;
+            sync_window      = 0.02;
         end
         #100;
         rst_dsp = 1'b0;
@@ -370,7 +500,17 @@ module capture_tb;
             end
         end
 
-        if (!calibrate_case) begin
+        if (probe_case) begin
+            training_mode = '0;
+            write_register(0, 8'h20, 32'h0002_0401);
+            wait_valid(3.5 * TICK_PERIOD, "after SYNC enable");
+            #(2.0 * TICK_PERIOD);
+
+            // slice 0 alone, then slices 0 and 1 together. The late step of slice 1's
+            // probe displaces slice 0 once more, so slice 0 is probed before and after it.
+            slip_and_rejoin(2'b01, '{9'h048, 9'h000});
+            slip_and_rejoin(2'b11, '{9'h048, 9'h108});
+        end else if (!calibrate_case) begin
             // a 300 ns clock stop on slice 0 while its reader streams unaligned, so the
             // fifo runs down to one entry and then to none under a reader that keeps
             // reading
