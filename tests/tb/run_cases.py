@@ -3282,9 +3282,11 @@ class Run:
     def anchors(self, numbering=-1):
         """Slot that takes timestamp TS_PRESET + s in each slice, for one realignment.
 
-        After REALIGN the first launch measures the alignment delay and the markers of
-        the next launch are the first aligned ones. A slice's marker sits OFFSET slice
-        samples after its lane, so its anchor is that marker's slot less OFFSET.
+        After REALIGN the alignment delay is measured at the first launch at which all four
+        slices stream, and the markers of the next launch are the first aligned ones. That
+        launch is the last one before the lookup stage of every slice turns valid. A slice's
+        marker sits OFFSET slice samples after its lane, so its anchor is that marker's slot
+        less OFFSET.
         """
         log = checks.read_log(self.out / "tb.log")
         starts = [float(f[1]) for f in log if f[0] == "mark" and f[2] == "realign"]
@@ -3296,10 +3298,15 @@ class Run:
         commands = [float(f[1]) for f in log if f[0] == "realign_command" and float(f[1]) <= start]
         if not commands:
             raise RuntimeError("the testbench log has no REALIGN command before the realign mark")
-        launches = [float(f[1]) for f in log if f[0] == "launch" and float(f[1]) > commands[-1]]
-        if len(launches) < 2:
-            raise RuntimeError("the testbench log has fewer than two launches after the REALIGN command")
-        aligned_launch = launches[1]
+        # a slice that rejoins just before the REALIGN takes effect can turn the stream valid
+        # for a few clocks, so the first valid clock is the first one after two launches
+        after = [float(f[1]) for f in log if f[0] == "launch" and float(f[1]) > commands[-1]]
+        rises = [float(f[1]) for f in log if f[0] == "lookup_valid" and int(f[2], 16) == 0xF
+                 and len(after) >= 2 and float(f[1]) > after[1]]
+        if not rises:
+            raise RuntimeError("the lookup stage never turned valid in every slice after the REALIGN command")
+        launches = [at for at in after if at < rises[0]]
+        aligned_launch = launches[-1]
         offsets = {}
         for fields in log:
             if fields[0] == "offset" and float(fields[1]) < start:
