@@ -20,6 +20,7 @@ module dsp_block (
     output logic             out_valid,
     output logic [15:0]      out_data,
     output logic [63:0]      out_index,
+    output logic             out_tick,
 
     input  logic             correction_rb_sel,
     input  logic             correction_rb_we,
@@ -84,6 +85,7 @@ module dsp_block (
         .out_valid         (out_valid),
         .out_data          (out_data),
         .out_index         (out_index),
+        .out_tick          (out_tick),
         .rb_sel            (cascade_rb_sel),
         .rb_we             (cascade_rb_we),
         .rb_addr           (cascade_rb_addr),

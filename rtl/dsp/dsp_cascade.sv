@@ -21,6 +21,7 @@ module dsp_cascade (
     output logic             out_valid,
     output logic [15:0]      out_data,
     output logic [63:0]      out_index,
+    output logic             out_tick,
 
     input  logic             rb_sel,
     input  logic             rb_we,
@@ -225,7 +226,10 @@ module dsp_cascade (
 
     // output index from the low timestamp bits that travel with each sample,
     // extended by the input timestamp, which leads every output by less than 2^20
+    // out_tick marks every output instant, valid or not, so that the index of each output
+    // that a gap skips is seen downstream.
     logic              index_valid [2];
+    logic              index_tick [2];
     logic signed [16:0] index_data [2];
     logic [19:0]       index_offset;
     logic [63:0]       index_reference;
@@ -234,6 +238,8 @@ module dsp_cascade (
     always_ff @(posedge clk) begin
         index_valid[0]  <= result_strobe && result_valid && !flush_segment;
         index_valid[1]  <= index_valid[0] && !flush_segment;
+        index_tick[0]   <= result_strobe && !flush_segment;
+        index_tick[1]   <= index_tick[0] && !flush_segment;
         index_data[0]   <= result_data;
         index_data[1]   <= index_data[0];
         index_offset    <= y_ts[19:0] - result_tag;
@@ -241,6 +247,7 @@ module dsp_cascade (
         index_ts        <= index_reference - 64'(index_offset);
 
         out_valid <= index_valid[1] && !flush_segment;
+        out_tick  <= index_tick[1] && !flush_segment;
         out_index <= index_ts >> ratio_log2;
         if (index_data[1] > 32767)
             out_data <= 16'sd32767;

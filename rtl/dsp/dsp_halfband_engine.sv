@@ -138,6 +138,14 @@ module dsp_halfband_engine #(
         end
     end
 
+    // At ratio 8 the last stage works on every clock. Its results start with the first
+    // valid pair after a flush, as the queues start at the other ratios, so that the tag
+    // of every result, valid or not, comes from the numbering of the segment.
+    logic pairs_started;
+
+    always_ff @(posedge clk)
+        pairs_started <= !flush && (pairs_started || pair_valid != 2'b00);
+
     // run of valid pairs of stage 3 at ratio 8
     logic [5:0] run_first;
 
@@ -224,7 +232,7 @@ module dsp_halfband_engine #(
     always_ff @(posedge clk) begin
         window <= next_window;
         if (ratio_8) begin
-            window_valid        <= !flush;
+            window_valid        <= !flush && (pairs_started || pair_valid != 2'b00);
             window_stage        <= 4'd3;
             window_last         <= 1'b1;
             window_output_valid <= &pair_valid && run_first >= 6'(4*N_LAST - 3);

@@ -677,6 +677,7 @@ module ellesmere_top #(
         .out_valid           (out_valid),
         .out_data            (out_data),
         .out_index           (out_index),
+        .out_tick            (),
         .correction_rb_sel   (correction_sel),
         .correction_rb_we    (window_we),
         .correction_rb_addr  (window_addr | {6'd0, correction_slice, 8'd0}),

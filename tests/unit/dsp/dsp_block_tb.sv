@@ -18,6 +18,7 @@ module dsp_block_tb;
     logic             out_valid;
     logic [15:0]      out_data;
     logic [63:0]      out_index;
+    logic             out_tick;
 
     logic             correction_rb_sel = 1'b0;
     logic             correction_rb_we = 1'b0;
@@ -370,6 +371,56 @@ module dsp_block_tb;
                 latency_low[ratio_log2] = latency;
             if (latency > latency_high[ratio_log2])
                 latency_high[ratio_log2] = latency;
+        end
+    end
+
+    // Every output instant carries out_tick with its index, valid or not. Between two
+    // flushes the ticks count up by one, also across a gap and after the input ends, and
+    // the first of them lies at or before the output of the segment's first sample, so
+    // every output from that sample on has its tick. A tick in the first clock of a flush
+    // still belongs to the segment before it.
+    bit          tick_seen = 1'b0;
+    bit          tick_opened = 1'b0;
+    bit          tick_compared = 1'b0;
+    logic [63:0] tick_last;
+    logic [63:0] tick_first;
+    int          tick_count = 0;
+    int          tick_errors = 0;
+
+    always @(negedge clk) begin
+        if (out_valid && !out_tick) begin
+            if (tick_errors < 4)
+                $display("error: output j=%0d without a tick at %0t", out_index, $time);
+            tick_errors++;
+        end
+        if (out_tick) begin
+            if (tick_seen && out_index != tick_last + 64'd1) begin
+                if (tick_errors < 4)
+                    $display("error: tick j=%0d after j=%0d at ratio %0d, %0t", out_index, tick_last,
+                             1 << active_ratio_log2, $time);
+                tick_errors++;
+            end
+            if (!tick_seen)
+                tick_first = out_index;
+            tick_seen = 1'b1;
+            tick_last = out_index;
+            tick_count++;
+        end
+        if (flush) begin
+            tick_seen     = 1'b0;
+            tick_opened   = 1'b0;
+            tick_compared = 1'b0;
+        end else if (segment_open) begin
+            tick_opened = 1'b1;
+        end
+        if (tick_seen && tick_opened && !tick_compared) begin
+            tick_compared = 1'b1;
+            if (tick_first > segment_ts >> active_ratio_log2) begin
+                if (tick_errors < 4)
+                    $display("error: first tick j=%0d after the segment's first sample at %h, ratio %0d", tick_first,
+                             segment_ts, 1 << active_ratio_log2);
+                tick_errors++;
+            end
         end
     end
 
@@ -836,7 +887,10 @@ module dsp_block_tb;
                          1 << i, latency_low[i], latency_high[i]);
         if (segment == 0)
             errors++;
-        errors += copy_errors;
+        $display("output ticks: %0d, %0d errors", tick_count, tick_errors);
+        if (tick_count == 0)
+            errors++;
+        errors += copy_errors + tick_errors;
         $display("%0d checks, %0d errors", checks, errors);
         if (errors == 0)
             $display("PASS");

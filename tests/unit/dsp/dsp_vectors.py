@@ -94,10 +94,10 @@ def main():
     plan = [(3, 300, "random", None)]
     plan += [(log2, max(6, int(400 >> (log2 - 3))), "random", None) for log2 in range(4, 13)]
     plan += [(5, 60, "gap", None), (3, 200, "large", None), (6, 40, "large", None), (4, 80, "fault", None),
-             (8, 12, "random", None), (8, 12, "realign", None)]
+             (8, 12, "random", None), (8, 12, "realign", None), (3, 300, "gap", None)]
     if args.short:
         plan = [(3, 60, "random", None), (4, 40, "gap", None), (6, 12, "large", None), (4, 160, "fault", None),
-                (3, 40, "random", None), (3, 40, "realign", None)]
+                (3, 40, "random", None), (3, 40, "realign", None), (3, 60, "gap", None)]
     plan += [(3, 20, "swap", swap) for swap in SWAPS]
 
     stimulus = []
