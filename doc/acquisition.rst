@@ -47,9 +47,10 @@ The units that feed the manager in ``clk_dsp`` lie across the die, so every inpu
 the DSP path (``out_*``, ``flush``, ``ratio_log2``, ``overrange``, ``trig_*``,
 ``fault_slices`` and ``good_ts``) is registered twice at the manager's boundary. All of
 them are delayed by the same two clocks, so trigger, fault and flush keep their timing
-relative to the output stream. ``y_ts`` passes only the first register, because the
-engine reads it a clock ahead for the arming index. The engine also takes the record's
-ratio from the first register of ``ratio_log2``, because the cascade sets a new ratio a
+relative to the output stream. ``lookup_valid`` passes three registers, because
+``overrange`` reaches the manager through a register of the top level. ``y_ts`` passes
+only the first register, because the engine reads it a clock ahead for the arming index.
+The engine also takes the record's ratio from the first register of ``ratio_log2``, because the cascade sets a new ratio a
 clock after its flush, and a region that waits through a ratio change takes the ratio of
 its new segment in the flush clock. The latencies at the end of this
 chapter are taken at the manager's ports and include these registers.
@@ -194,16 +195,33 @@ The record's overrange flag is set when a converter flagged overrange on a sampl
 timestamp from j_first·R to (j_first + V)·R - 1, where V is the valid length. The engine
 marks each output whose samples carry the flag. Every DSP clock of the lookup stage holds
 eight samples of one output, because R is at least 8, and the clock's timestamp selects a
-mark at output index modulo 128. The lookup stage leads the output of the same timestamp by
-fewer than 128 outputs at every ratio, so the mark is in place when its output arrives,
-and every output clears its own mark. The mark of output j + 128 is set no earlier than
-the clock in which output j clears the same mark, and then the setting wins. A flush
-clears all marks, which costs only samples before the first output of the new segment. Of the marked outputs taken
-before the trigger is accepted only the latest is kept. The flag is therefore exact except
-in a record whose valid length ends before an output that was written before the
-acceptance, which happens after a late trigger or after a fault whose good_ts lies before
-the acceptance. A marked output at or after j_first among those then sets the flag even if
-it lies beyond the valid length.
+mark at output index modulo 128. A clock counts only when all four slices are valid on
+it (``lookup_valid``), because no other clock holds a sample of a valid output.
+
+The cascade marks every output instant on ``out_tick`` with its index, whether the output
+is valid or not, and the instants run on through a gap. Each instant clears the mark of
+its output, after a valid output has read it. The lookup stage leads the instant of the
+same timestamp by about 57 outputs at R = 8 and 19 at R = 4,096, and by fewer than 128 at
+every ratio, so the mark is in place when its output arrives. The mark of output j + 128
+is set no earlier than the clock in which output j clears the same mark, and then the
+setting wins. An output that a gap skips, in the gap or before it with a response that
+reaches into it, therefore leaves no mark behind. The marks of the first 18 or more
+outputs after a gap are already set when the first of them arrives, so the gap does not
+clear the marks as a flush does.
+
+A flush clears all marks, and so do the two clocks after it, which carry the tags of the
+last samples that the flush drops. The first tag of the new segment comes a clock later.
+After a flush the instants start when the first valid sample reaches the cascade's last
+stage, 8 or 9 outputs before the output of the segment's first sample. Every tag of the
+segment therefore has its instant, unless the segment begins with a run of valid clocks
+too short to give a valid sample there, followed by invalid ones.
+
+Of the marked outputs taken before the trigger is accepted only the latest is kept. The
+flag is therefore exact, apart from the short run above, except in a record whose valid
+length ends before an output that was written before the acceptance, which happens after
+a late trigger or after a fault whose good_ts lies before the acceptance. A marked output
+at or after j_first among those then sets the flag even if it lies beyond the valid
+length.
 
 Write tokens
 ~~~~~~~~~~~~
@@ -688,13 +706,30 @@ least 10 ns apart.
    * - ``walk_collision``
      - the reader held at word 1 of each of 40 headers and let go 150 to 247.5 ns after a
        slice fault whose walk marks that record
+   * - ``overrange_gap``
+     - at R = 8 with PRE 120 and POST 400, holds of 300, 60 and 200 outputs with
+       overrange from 100 outputs before each into it, and j_first 10 outputs after it:
+       the flag is clear, also with flagged outputs just before j_first and just after
+       the last output, and set by a flagged last output or by one whose mark is set
+       before the first output after the gap
+   * - ``overrange_flush``
+     - one overrange tag at the manager's inputs in the flush clock, in the clock after
+       it, or in the second clock after it: only the last sets the flag of the record
+       over its output
+   * - ``overrange_segment``
+     - after a flush, one slice held and the others flagged over 70 outputs without an
+       output instant: the flag of a record over the same marks is clear, and set by a
+       flagged j_first
 
-``make acq-mutant`` plants six bugs in copies of the RTL: the acceptance counted at the
+``make acq-mutant`` plants nine bugs in copies of the RTL: the acceptance counted at the
 hand-off and returns kept while a rewind is due, on each of which ``usb_reset`` must fail,
 a release during a restart pad, on which ``memory_reset_pad_usb`` must fail, a suspect
 walk that ends two sequence numbers back, on which ``suspect_after_readout`` must fail,
-and the arming index left out of the acceptance or rounded down, on each of which
-``arming_bound`` must fail. The close retirement of the controller model has no RTL
+the arming index left out of the acceptance or rounded down, on each of which
+``arming_bound`` must fail, overrange marks cleared by valid outputs only, on which
+``overrange_gap`` must fail, overrange tags taken with a slice not valid, on which
+``overrange_segment`` must fail, and marks cleared only in the clocks of a flush, on which
+``overrange_flush`` must fail. The close retirement of the controller model has no RTL
 mutant. The reader spends about 50
 clocks on a header before it reads data, which in every tested case outlasts the delay
 of the last write burst, so the testbench cannot tell that mutant apart.

@@ -7,7 +7,7 @@ ACQ_TB := tests/unit/acq/acq_tb.sv tests/unit/acq/sdram_model.sv
 ACQ_TESTS := smoke usb_reset usb_reset_boundary memory_reset memory_reset_twice memory_reset_data memory_reset_pad_usb dsp_reset fault suspect_after_readout stop_before_trigger stop_after_trigger held_trigger \
     arming_bound ratio_while_armed trigger_before_rearm late_trigger_edge dsp_reset_directory walk_collision \
     directory_full arm_after_stop length_while_waiting region_too_large \
-    stop_at_acceptance hold
+    stop_at_acceptance hold overrange_gap overrange_flush overrange_segment
 RUMUR ?= rumur
 RING_MODELS := ring controller
 RING_BUILD := $(BUILD)/ring
@@ -36,9 +36,10 @@ acq-test: $(ACQ_BUILD)/acq_tb.vvp
 # hand-off to the host port (the planted bug of the ring model), read data that
 # returns during a rewind pushed into the new stream, a ring that releases a record
 # while the pad words of a restart are outstanding, a suspect walk that stops two records
-# back, a record engine that takes any j_first in the segment after ARM, and one that
-# rounds the arming index down.
-ACQ_MUTANTS := handoff stale pad walk arming rounding
+# back, a record engine that takes any j_first in the segment after ARM, one that
+# rounds the arming index down, overrange marks cleared by valid outputs only, overrange
+# tags taken while a slice is not valid, and marks cleared only in the clock of a flush.
+ACQ_MUTANTS := handoff stale pad walk arming rounding tick gate flush
 
 acq-mutant: $(ACQ_BUILD)/acq_tb.vvp
 	rm -rf $(ACQ_BUILD)/mutant
@@ -63,9 +64,17 @@ acq-mutant: $(ACQ_BUILD)/acq_tb.vvp
 	sed -i 's/arm_output <= good_shifted + 64'"'"'(arm_round);/arm_output <= good_shifted;/' \
 	    $(ACQ_BUILD)/mutant/rounding/acq_record.sv
 	! cmp -s rtl/acq/acq_record.sv $(ACQ_BUILD)/mutant/rounding/acq_record.sv
+	sed -i 's/if (out_tick && out_index\[6:0\]/if (out_valid \&\& out_index[6:0]/' $(ACQ_BUILD)/mutant/tick/acq_record.sv
+	! cmp -s rtl/acq/acq_record.sv $(ACQ_BUILD)/mutant/tick/acq_record.sv
+	sed -i 's/<= port_overrange && port_lookup_whole;/<= port_overrange;/' $(ACQ_BUILD)/mutant/gate/acq_manager.sv
+	! cmp -s rtl/acq/acq_manager.sv $(ACQ_BUILD)/mutant/gate/acq_manager.sv
+	sed -i 's/marks_clear <= next_flush || flush || flush_late;/marks_clear <= next_flush;/' \
+	    $(ACQ_BUILD)/mutant/flush/acq_record.sv
+	! cmp -s rtl/acq/acq_record.sv $(ACQ_BUILD)/mutant/flush/acq_record.sv
 	for mutant in $(ACQ_MUTANTS); do \
 	    case $$mutant in pad) test=memory_reset_pad_usb ;; walk) test=suspect_after_readout ;; \
-	        arming|rounding) test=arming_bound ;; *) test=usb_reset ;; esac; \
+	        arming|rounding) test=arming_bound ;; tick) test=overrange_gap ;; gate) test=overrange_segment ;; \
+	        flush) test=overrange_flush ;; *) test=usb_reset ;; esac; \
 	    iverilog -g2012 -Irtl/generated -o $(ACQ_BUILD)/mutant/$$mutant.vvp -s acq_tb $(ACQ_TB) \
 	        $(ACQ_BUILD)/mutant/$$mutant/*.sv $(ACQ_COMMON) $(ACQ_PRIMITIVES) 2> $(ACQ_BUILD)/mutant/$$mutant.build.log || exit 1; \
 	    vvp -n $(ACQ_BUILD)/mutant/$$mutant.vvp +test=$$test > $(ACQ_BUILD)/mutant/$$mutant.log 2>&1; \

@@ -17,10 +17,12 @@ module acq_manager #(
     input  logic        out_valid,
     input  logic [15:0] out_data,
     input  logic [63:0] out_index,
+    input  logic        out_tick,
     input  logic        flush,
     input  logic [3:0]  ratio_log2,
     input  logic        overrange,
     input  logic [19:0] overrange_ts,
+    input  logic [3:0]  lookup_valid,
 
     // corrected stream, for the arming timestamp
     input  logic [63:0] y_ts,
@@ -135,13 +137,20 @@ module acq_manager #(
     // two clocks, which keeps the trigger, fault and flush timing relative to the output
     // stream exactly as before. The record engine also sees the index and the faulted
     // slices a clock ahead, and reads y_ts only there.
+    // lookup_valid takes one register more, because the overrange flag reaches the port a
+    // clock after the lookup. A flag counts only on a clock at which all four slices are
+    // valid, because no other clock holds a sample of a valid output, and an output
+    // instant may never come to clear its mark.
     logic        port_valid;
+    logic        port_tick;
     logic [15:0] port_data;
     logic [63:0] port_index;
     logic        port_flush;
     logic [3:0]  port_ratio_log2;
     logic        port_overrange;
     logic [19:0] port_overrange_ts;
+    logic        lookup_whole;
+    logic        port_lookup_whole;
     logic [63:0] port_y_ts;
     logic        port_trig_valid;
     logic [63:0] port_trig_ts;
@@ -152,10 +161,12 @@ module acq_manager #(
     (* keep *) always_ff @(posedge clk_dsp or posedge rst_dsp) begin
         if (rst_dsp) begin
             port_valid      <= 1'b0;
+            port_tick       <= 1'b0;
             port_flush      <= 1'b0;
             port_trig_valid <= 1'b0;
         end else begin
             port_valid      <= out_valid;
+            port_tick       <= out_tick;
             port_flush      <= flush;
             port_trig_valid <= trig_valid;
         end
@@ -167,6 +178,8 @@ module acq_manager #(
         port_ratio_log2   <= ratio_log2;
         port_overrange    <= overrange;
         port_overrange_ts <= overrange_ts;
+        lookup_whole      <= &lookup_valid;
+        port_lookup_whole <= lookup_whole;
         port_y_ts         <= y_ts;
         port_trig_ts      <= trig_ts;
         port_trig_source  <= trig_source;
@@ -175,6 +188,7 @@ module acq_manager #(
     end
 
     logic        stream_valid;
+    logic        stream_tick;
     logic [15:0] stream_data;
     logic [63:0] stream_index;
     logic        stream_flush;
@@ -190,10 +204,12 @@ module acq_manager #(
     always_ff @(posedge clk_dsp or posedge rst_dsp) begin
         if (rst_dsp) begin
             stream_valid  <= 1'b0;
+            stream_tick   <= 1'b0;
             stream_flush  <= 1'b0;
             trigger_valid <= 1'b0;
         end else begin
             stream_valid  <= port_valid;
+            stream_tick   <= port_tick;
             stream_flush  <= port_flush;
             trigger_valid <= port_trig_valid;
         end
@@ -203,7 +219,7 @@ module acq_manager #(
         stream_data       <= port_data;
         stream_index      <= port_index;
         stream_ratio_log2 <= port_ratio_log2;
-        stream_overrange  <= port_overrange;
+        stream_overrange  <= port_overrange && port_lookup_whole;
         stream_overrange_ts <= port_overrange_ts;
         trigger_ts        <= port_trig_ts;
         trigger_source    <= port_trig_source;
@@ -271,10 +287,12 @@ module acq_manager #(
         .out_data            (stream_data),
         .out_index           (stream_index),
         .out_jump            (stream_jump),
+        .out_tick            (stream_tick),
         .next_word_index     (port_index[63:1]),
         .early_word_low      (out_index[6:1]),
         .next_index_low      (port_index[0]),
         .flush               (stream_flush),
+        .next_flush          (port_flush),
         .ratio_log2          (stream_ratio_log2),
         .next_ratio_log2     (port_ratio_log2),
         .next_stream_ts      (port_y_ts),

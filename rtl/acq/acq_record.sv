@@ -12,10 +12,12 @@ module acq_record #(
     input  logic [15:0]           out_data,
     input  logic [63:0]           out_index,
     input  logic                  out_jump,
+    input  logic                  out_tick,
     input  logic [62:0]           next_word_index,
     input  logic [5:0]            early_word_low,
     input  logic                  next_index_low,
     input  logic                  flush,
+    input  logic                  next_flush,
     input  logic [3:0]            ratio_log2,
     input  logic [3:0]            next_ratio_log2,
     input  logic [63:0]           next_stream_ts,
@@ -469,14 +471,18 @@ module acq_record #(
 
     // overrange tags by output index
     // The lookup stage leads the output with the same timestamp by fewer than 128 outputs
-    // at every ratio, so a mark is set at the output index modulo 128 ahead of its output,
-    // and every output clears its own mark. The mark of output j + 128 is then set no
-    // earlier than the clock in which output j clears the same slot, and the set wins. A
-    // flush clears all marks, which costs only samples that no output of the new segment
-    // uses.
+    // at every ratio, so a mark is set at the output index modulo 128 ahead of its output.
+    // Every output instant clears its own mark, one that a gap skips as well, and the mark
+    // of output j + 128 is set no earlier than the clock in which output j clears the same
+    // slot, where the set wins.
+    // The tags of the samples that a flush drops arrive up to two clocks after the flush,
+    // so all marks are cleared from the flush to two clocks after it. The first tag of the
+    // new segment comes a clock later.
     logic         overrange_seen;
     logic [6:0]   overrange_slot;
     logic [127:0] overrange_marks;
+    logic         flush_late;
+    logic         marks_clear;
 
     always_ff @(posedge clk) begin
         overrange_seen <= overrange;
@@ -485,12 +491,22 @@ module acq_record #(
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
+            flush_late  <= 1'b0;
+            marks_clear <= 1'b0;
+        end else begin
+            flush_late  <= flush;
+            marks_clear <= next_flush || flush || flush_late;
+        end
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
             overrange_marks <= '0;
-        end else if (flush) begin
+        end else if (marks_clear) begin
             overrange_marks <= '0;
         end else begin
             for (int i = 0; i < 128; i++) begin
-                if (out_valid && out_index[6:0] == 7'(i))
+                if (out_tick && out_index[6:0] == 7'(i))
                     overrange_marks[i] <= 1'b0;
                 if (overrange_seen && overrange_slot == 7'(i))
                     overrange_marks[i] <= 1'b1;

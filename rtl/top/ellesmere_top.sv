@@ -658,6 +658,7 @@ module ellesmere_top #(
     logic            out_valid;
     logic [15:0]     out_data;
     logic [63:0]     out_index;
+    logic            out_tick;
 
     dsp_block dsp (
         .clk                 (clk_dsp),
@@ -677,7 +678,7 @@ module ellesmere_top #(
         .out_valid           (out_valid),
         .out_data            (out_data),
         .out_index           (out_index),
-        .out_tick            (),
+        .out_tick            (out_tick),
         .correction_rb_sel   (correction_sel),
         .correction_rb_we    (window_we),
         .correction_rb_addr  (window_addr | {6'd0, correction_slice, 8'd0}),
@@ -1108,10 +1109,12 @@ module ellesmere_top #(
         .out_valid           (out_valid),
         .out_data            (out_data),
         .out_index           (out_index),
+        .out_tick            (out_tick),
         .flush               (flush),
         .ratio_log2          (ratio_log2),
         .overrange           (overrange),
         .overrange_ts        (overrange_ts),
+        .lookup_valid        (lut_valid),
         .y_ts                (y_ts),
         .trig_valid          (trig_valid),
         .trig_ts             (trig_ts),

@@ -25,6 +25,7 @@ module acq_tb;
     logic        out_valid;
     logic [15:0] out_data;
     logic [63:0] out_index;
+    logic        out_tick;
     logic        out_enable;
     logic        out_hold;
 
@@ -32,14 +33,20 @@ module acq_tb;
         return 16'(j * 64'h9E37 + 64'h1234);
     endfunction
 
-    // a hold leaves the outputs invalid while the index runs on, as the cascade's does
+    // A hold leaves the outputs invalid while the index and the tick run on, as the
+    // cascade's do. Without output instants neither comes, as after a flush before the
+    // segment's first valid sample reaches the cascade's last stage.
+    logic        out_quiet;
+
     always_ff @(posedge clk_dsp) begin
         if (rst_dsp) begin
             out_valid <= 1'b0;
+            out_tick  <= 1'b0;
             out_index <= 64'd999;
             out_data  <= '0;
         end else begin
-            out_valid <= out_enable && !out_hold;
+            out_valid <= out_enable && !out_hold && !out_quiet;
+            out_tick  <= out_enable && !out_quiet;
             if (out_enable) begin
                 out_index <= out_index + 64'd1;
                 out_data  <= sample(out_index + 64'd1);
@@ -52,6 +59,32 @@ module acq_tb;
     logic [63:0] y_ts;
 
     assign y_ts = (out_index + 64'd13) * 64'd8 + 64'd5;
+
+    // The lookup stage leads the outputs by 48 outputs, one clock of eight samples for
+    // each. Its overrange flag covers the lookup clocks of up to three ranges of outputs,
+    // and one slice is held over a fourth range, where lookup_valid lacks slice 1. As in
+    // the top level, the flag comes a clock after lookup_valid.
+    localparam int LOOKUP_LEAD = 48;
+
+    logic        overrange;
+    logic [19:0] overrange_ts;
+    logic [3:0]  lookup_valid;
+    logic [63:0] flagged_first [3];
+    logic [63:0] flagged_last [3];
+    logic [63:0] held_first;
+    logic [63:0] held_last;
+    logic [63:0] lookup_output;
+
+    assign lookup_output = out_index + 64'(LOOKUP_LEAD);
+    assign lookup_valid  = lookup_output >= held_first && lookup_output <= held_last ? 4'b1101 : 4'b1111;
+
+    always_ff @(posedge clk_dsp) begin
+        overrange    <= 1'b0;
+        overrange_ts <= 20'(lookup_output * 64'd8);
+        for (int k = 0; k < 3; k++)
+            if (lookup_output >= flagged_first[k] && lookup_output <= flagged_last[k])
+                overrange <= 1'b1;
+    end
 
     // the cascade takes a new ratio a clock after its flush
     logic        flush;
@@ -119,10 +152,12 @@ module acq_tb;
         .out_valid           (out_valid),
         .out_data            (out_data),
         .out_index           (out_index),
+        .out_tick            (out_tick),
         .flush               (flush),
         .ratio_log2          (ratio_log2),
-        .overrange           (1'b0),
-        .overrange_ts        (20'd0),
+        .overrange           (overrange),
+        .overrange_ts        (overrange_ts),
+        .lookup_valid        (lookup_valid),
         .y_ts                (y_ts),
         .trig_valid          (trig_valid),
         .trig_ts             (trig_ts),
@@ -1494,6 +1529,174 @@ module acq_tb;
         end
     endtask
 
+    // Overrange flags around gaps and flushes, each checked on a record of PRE 120 and
+    // POST 400 whose overrange flag must be want. The outputs at extra_low and extra_high
+    // from j_first are flagged as well.
+    localparam int LONG_PRE  = 120;
+    localparam int LONG_POST = 400;
+
+    task automatic overrange_flags_clear();
+        for (int k = 0; k < 3; k++) begin
+            flagged_first[k] = '1;
+            flagged_last[k]  = '0;
+        end
+        held_first = '1;
+        held_last  = '0;
+    endtask
+
+    task automatic overrange_extra(input logic [63:0] j_first, input integer extra_low, input integer extra_high);
+        flagged_first[1] = j_first + 64'(extra_low);
+        flagged_last[1]  = j_first + 64'(extra_low);
+        flagged_first[2] = j_first + 64'(extra_high);
+        flagged_last[2]  = j_first + 64'(extra_high);
+    endtask
+
+    task automatic overrange_record(input integer record, input logic [63:0] j_first, input logic want,
+                                    input string step);
+        logic [31:0] value;
+        trigger_at(j_first + 64'(LONG_PRE));
+        while (dut.record.records_taken <= record) @(posedge clk_dsp);
+        overrange_flags_clear();
+        dir_read(record, 4, value);
+        check(value == 32'(j_first), $sformatf("record %0d j_first %0d, want %0d", record, value, j_first));
+        dir_read(record, 1, value);
+        check(value == (want ? 32'h311 : 32'h301),
+              $sformatf("record %0d %s: flags %h, want %h", record, step, value, want ? 32'h311 : 32'h301));
+    endtask
+
+    task automatic overrange_start(input integer records);
+        start_up();
+        host_enable = 1'b1;
+        reg_write(16'h01, LONG_PRE);
+        reg_write(16'h02, LONG_POST);
+        reg_write(16'h03, records);
+        reg_write(16'h00, 32'h1);
+    endtask
+
+    task automatic overrange_end(input integer records);
+        integer position;
+        wait_stream(records * (20 + (LONG_PRE + LONG_POST) / 2), 40000);
+        check_packets(0, records, position);
+        check(position == stream_count, $sformatf("%0d words beyond the records", stream_count - position));
+    endtask
+
+    // A hold of slice 1 skips the `gap` outputs from hold_start, and at R = 8 the lookup
+    // misses it on the outputs from 16 after hold_start to 17 before the gap's end. Outputs
+    // from 100 before the gap to `into` outputs into it are flagged, and the record's j_first
+    // lies 10 outputs after the gap, so its range holds none of them but takes their marks
+    // modulo 128.
+    task automatic overrange_across_gap(input integer record, input integer gap, input integer into,
+                                        input integer extra_low, input integer extra_high, input logic want);
+        logic [63:0] hold_start;
+        logic [63:0] j_first;
+        while (arm_count <= record) @(posedge clk_dsp);
+        taken_count = record + 1;
+        hold_start = out_index + 64'd150;
+        j_first    = hold_start + 64'(gap) + 64'd10;
+        flagged_first[0] = hold_start - 64'd100;
+        flagged_last[0]  = hold_start + 64'(into);
+        held_first = hold_start + 64'd16;
+        held_last  = hold_start + 64'(gap) - 64'd17;
+        overrange_extra(j_first, extra_low, extra_high);
+        while (out_index + 64'd1 < hold_start) @(posedge clk_dsp);
+        #1;
+        out_hold = 1'b1;
+        repeat (gap) @(posedge clk_dsp);
+        #1;
+        out_hold = 1'b0;
+        overrange_record(record, j_first, want, $sformatf("after a gap of %0d outputs", gap));
+    endtask
+
+    task automatic test_overrange_gap();
+        overrange_start(5);
+        // flags only before j_first, gaps longer and shorter than the 128 marks
+        overrange_across_gap(0, 300, 150, -1, -1, 1'b0);
+        overrange_across_gap(1, 60, 30, -1, -1, 1'b0);
+        // one flagged output just outside each end of the range
+        overrange_across_gap(2, 200, 100, -1, LONG_PRE + LONG_POST, 1'b0);
+        // a flagged output whose mark is set before the first output after the gap
+        overrange_across_gap(3, 300, 150, 10, 10, 1'b1);
+        // the last output of the record flagged
+        overrange_across_gap(4, 60, 30, LONG_PRE + LONG_POST - 1, LONG_PRE + LONG_POST - 1, 1'b1);
+        overrange_end(5);
+    endtask
+
+    // The overrange tags at the manager's inputs from the clock before a flush to the
+    // clock after it belong to samples that the cascade drops at the flush, and the tag
+    // of the second clock after it to the first sample of the new segment. The outputs of
+    // those tags lie in the record, which only the last may flag.
+    task automatic overrange_at_flush(input integer record, input integer after, input logic want);
+        logic [63:0] flush_output;
+        logic [63:0] j_first;
+        while (arm_count <= record) @(posedge clk_dsp);
+        taken_count = record + 1;
+        repeat (60) @(posedge clk_dsp);
+        #1;
+        flush_output     = out_index + 64'd2;
+        j_first          = flush_output + 64'd30;
+        flagged_first[0] = flush_output + 64'(LOOKUP_LEAD - 1 + after);
+        flagged_last[0]  = flagged_first[0];
+        repeat (2) @(posedge clk_dsp);
+        #1;
+        flush = 1'b1;
+        @(posedge clk_dsp);
+        #1;
+        flush = 1'b0;
+        overrange_record(record, j_first, want, $sformatf("with the tag %0d clocks after the flush", after));
+    endtask
+
+    task automatic test_overrange_flush();
+        overrange_start(3);
+        overrange_at_flush(0, 0, 1'b0);
+        overrange_at_flush(1, 1, 1'b0);
+        overrange_at_flush(2, 2, 1'b1);
+        overrange_end(3);
+    endtask
+
+    // After a flush slice 1 is held, and the other slices flag the lookup clocks of 70
+    // outputs. Output instants start 8 outputs before the segment's first sample, as at
+    // R of 16 and above, and valid outputs 17 after it. Most of the flagged outputs never
+    // have an output instant, and the record's range takes their marks modulo 128.
+    task automatic overrange_before_segment(input integer record, input integer extra, input logic want);
+        logic [63:0] flush_output;
+        logic [63:0] first_sample;
+        logic [63:0] j_first;
+        while (arm_count <= record) @(posedge clk_dsp);
+        taken_count = record + 1;
+        repeat (60) @(posedge clk_dsp);
+        #1;
+        flush_output     = out_index + 64'd2;
+        first_sample     = flush_output + 64'(LOOKUP_LEAD) + 64'd73;
+        j_first          = first_sample + 64'd30;
+        flagged_first[0] = flush_output + 64'(LOOKUP_LEAD) + 64'd3;
+        flagged_last[0]  = first_sample - 64'd1;
+        held_first       = flagged_first[0];
+        held_last        = flagged_last[0];
+        overrange_extra(j_first, extra, extra);
+        repeat (2) @(posedge clk_dsp);
+        #1;
+        flush     = 1'b1;
+        out_quiet = 1'b1;
+        @(posedge clk_dsp);
+        #1;
+        flush = 1'b0;
+        while (out_index + 64'd1 < first_sample - 64'd8) @(posedge clk_dsp);
+        #1;
+        out_quiet = 1'b0;
+        out_hold  = 1'b1;
+        while (out_index + 64'd1 < first_sample + 64'd17) @(posedge clk_dsp);
+        #1;
+        out_hold = 1'b0;
+        overrange_record(record, j_first, want, "after a segment start with a slice held");
+    endtask
+
+    task automatic test_overrange_segment();
+        overrange_start(2);
+        overrange_before_segment(0, -1, 1'b0);
+        overrange_before_segment(1, 0, 1'b1);
+        overrange_end(2);
+    endtask
+
     // PRE and POST written while the engine waits reach the next region only.
     task automatic test_length_while_waiting();
         logic [31:0] value;
@@ -1570,6 +1773,8 @@ module acq_tb;
         flush         = 1'b0;
         ratio_log2    = 4'd3;
         out_hold      = 1'b0;
+        out_quiet     = 1'b0;
+        overrange_flags_clear();
         trig_valid    = 1'b0;
         trig_ts       = '0;
         fault_slices  = '0;
@@ -1626,6 +1831,12 @@ module acq_tb;
             test_stop_at_acceptance();
         else if (test_name == "hold")
             test_hold();
+        else if (test_name == "overrange_gap")
+            test_overrange_gap();
+        else if (test_name == "overrange_flush")
+            test_overrange_flush();
+        else if (test_name == "overrange_segment")
+            test_overrange_segment();
         else if (test_name == "length_while_waiting")
             test_length_while_waiting();
         else if (test_name == "region_too_large")
