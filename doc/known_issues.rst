@@ -196,8 +196,9 @@ Function and verification
        ``overrange`` checks it record by record. It is still set too readily in a record
        whose valid length ends before an output written ahead of the trigger's
        acceptance (a late trigger, or a fault whose good_ts lies before the acceptance),
-       where any marked output at or after j_first counts. The unit testbench ties the
-       overrange input low.
+       where any marked output at or after j_first counts. The acquisition unit testbench
+       drives overrange only in ``overrange_gap``, ``overrange_flush`` and
+       ``overrange_segment``, at R = 8 with a fixed lookup lead of 48 outputs.
    * - F7
      - The memory-stream stage CRC is compared with the model only in ``memory_crc``, over
        a window inside one record's pre-trigger writes, where it passes on commit 81278a2.
@@ -594,19 +595,39 @@ Function and verification
        since commit d0027d1). Both now give 4, and the DSP test fails on any correction
        access that takes another number of clocks.
    * - F44
-     - The record engine sees a HOLD gap only when the first output after it arrives, so a
-       trigger that reaches it during the gap is taken in the old segment, and its record
-       closes at the gap, possibly with a valid length of 0. The model has no such record.
-       No case drives a trigger inside a gap.
+     - Fixed in the model. A trigger that reaches the record engine five or more clocks
+       before the first output after a HOLD gap (j0) is taken in the old segment, and its
+       record closes at the gap truncated, with a valid length of 0 when none of its
+       outputs came before the gap. The model takes exactly the triggers below
+       j0·R + D_R there, and is not exact from there to j_s·R + D_R + 8·L_R
+       (acquisition chapter, Record engine), longer for an external trigger. The model
+       tests and the long case ``trigger_in_gap`` (two software triggers inside gaps of
+       about 6 µs, valid lengths 328 and 0) cover it. A trigger that arrives in the four
+       clocks before output j0 or with it, and, after a record closed at the gap, one that
+       arrives before the first output of the new segment is taken (19 to 22 clocks), is
+       dropped without a count in LATE_TRIGGERS.
    * - F45
-     - The overrange marks of outputs that a HOLD gap skips are never cleared, so a mark
-       left from before the gap can set the overrange flag of output j + 128·k after it.
-       No case drives overrange across a gap.
+     - Fixed. Every output instant of the cascade comes with ``out_tick`` and its index,
+       valid or not, and clears its overrange mark, so the outputs that a HOLD gap skips
+       leave no mark. The marks are also cleared in the two clocks after a flush, which
+       carry the tags of the samples it drops, and a tag counts only on a lookup clock
+       with all four slices valid. The acquisition unit tests ``overrange_gap``,
+       ``overrange_flush`` and ``overrange_segment`` and the long case
+       ``overrange_across_gap`` fail on commit 6dfc957 (flags 0x311 where 0x301 is due).
+       One case is left: a segment whose first run of valid clocks is too short to give a
+       valid sample at the cascade's last stage, followed by invalid clocks, leaves the
+       marks of that run without an output instant, and they can set the flag of a
+       record among the next 128 outputs. No test drives it. The two-clock flush
+       extension and the lookup lead (about 57 outputs at R = 8, 19 at R = 4,096) are
+       derived from register counts and the DSP latency table, not measured end to end.
    * - F46
      - Word 9 of a record with a valid length of 0 whose first word lies S or more words
        ahead of the last word written, or of one with nothing written, is the region
-       base, where the model gives the address modulo S. The word is outside every valid
-       output, and the top-level record check accepts any address inside the region.
+       base in the RTL and, since the model follows it, in the model (model tests
+       ``test_gap_record_far_ahead_starts_at_base`` and
+       ``test_gap_record_after_rearm_with_nothing_written``). The top-level record check
+       accepts any address inside the region, and ``trigger_in_gap`` does not compare
+       words 9 and 11.
    * - F47
      - A suspect walk holds the reader at word 1 of a header until the walk ends, so a
        fault pauses readout for up to 128·(17 + log2 R) DSP clocks, about 37 µs at
@@ -625,6 +646,41 @@ Function and verification
        the acquisition unit test ``stop_at_acceptance`` and the top-level case
        ``stop_after_acceptance`` cover, and a slice fault there is covered by the unit
        test. The flush and the ratio change at that moment are not driven by any test.
+   * - F50
+     - Fixed. After every SYNC probe the side started a second probe of the same slice,
+       because ``needs_probe`` fell a clock after ``probe_done``. Its late step displaced a
+       rejoined slice whose converter samples within CAL_STEP taps of SYNC, which faulted
+       it again without end. The request is masked by its answer. The capture unit test's
+       probe run fails without the mask (5 further probes in 60 µs, FAULT_COUNT 1 to 7,
+       also planted by ``capture-unit-mutant``), and so do the long cases
+       ``probe_rejoin`` and ``probe_rejoin_stop`` (FLUSH_COUNT 1 to 50 in 561 µs). The
+       other request, pending and busy flags of the RTL were read for the same cause and
+       none can be taken again in the clock of its answer. The read-request hold of the
+       SDRAM reader rests on a timing argument (a read waits 8 clocks after a column
+       command) that no assertion checks.
+   * - F51
+     - A REALIGN clears a pending SYNC probe, but a probe already stepping the side's delay
+       runs on, so D can be measured with the delay at the probe's late step (seen in a
+       long run of the old RTL, tap 52 against a parked tap of 44). A slice whose stable
+       window is narrower than twice CAL_STEP could then align off its window. No test
+       drives it.
+   * - F52
+     - A probe of one slice steps the delay shared with the other slice of its side, so it
+       faults that slice once when its converter samples within CAL_STEP taps of SYNC, and
+       the host then calibrates the side. The capture unit test's probe run shows it. The
+       capture chapter does not say so.
+   * - F53
+     - ``probe_rejoin_stop`` stops slice 1's clock for 20 ns and does not restart the
+       converter a bit period off. With the restart one bit off, slice 1 reports only a
+       missing marker (FAULT 0x10) and rejoins without a probe in the converter model, so
+       that input does not reach the probe. ``probe_rejoin`` narrows the converter model's
+       SYNC setup and hold to 30 ps so the step to tap 4 moves the marker on every launch.
+   * - F54
+     - The latency table of the DSP block registers section gives 62, 95, 122 to 133, 167,
+       209, 312 and 627 clocks at R = 32 to 4,096, where ``make dsp-test`` on commit
+       6dfc957 prints 60, 97, 124 to 135, 137, 243, 474 and 789 (R = 8, 16 and 64 agree).
+       The DSP test takes the table's figures only for its fault-segment check, which runs
+       at R = 16.
 
 Budgets and interfaces
 ----------------------
