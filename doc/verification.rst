@@ -28,7 +28,7 @@ check the model against the formulas and rules of this manual, not against itsel
   windows
 * the decimation response and interleave spur figures against their targets
 
-The record-ring protocol models in ``model/ring`` are run by ``make model`` outside CI.
+The record-ring protocol models in ``model/ring`` and their planted bugs are run by ``make model``, which CI runs.
 
 Unit testbenches
 ----------------
@@ -46,6 +46,13 @@ Some of their checks are exact where a looser one would pass a planted fault:
 * The capture test slips slice 2 by one sample 2 µs after a tick, once the tick's markers
   have passed, and requires the fault within 10 µs, so a unit that checks markers only
   at tick launches fails it (10.4 µs with a tick period of 12 µs).
+* The capture test slips slice 0, whose converter samples between the SYNC edge at tap 0
+  and at tap 4, and then slices 0 and 1 together. After each rejoin no probe may start,
+  the side's delay may not move, and no slice may leave the stream or count a fault for
+  60 µs, so a probe that runs twice fails it.
+* The acquisition test flags overrange from before a HOLD gap to inside it, in the two
+  clocks after a flush and while a slice is held at a segment start, and requires the
+  overrange flag of each record to follow only the samples of its own range.
 * The trigger test runs pulse-width triggers on stretches of whole clocks above or below
   the level, so most runs start on lane 0 and fill one or more clocks.
 * The host port test stops the bridge clock at four points: a readout word moved at the
@@ -89,7 +96,10 @@ Some of their checks are exact where a looser one would pass a planted fault:
   CRCs), with the length taken at the last arm before the window.
 
 Each of these checks has a planted fault that only it catches: ``calibrating`` held one
-clock past the end of parking and SYNC launched only at ticks (``capture-unit-mutant``),
+clock past the end of parking, SYNC launched only at ticks and a probe request left
+unmasked by its answer (``capture-unit-mutant``), overrange marks cleared only by valid
+outputs, tags counted with a slice not valid and marks cleared only in the flush clock
+(``acq-mutant``),
 request words committed one clock early (``host-mutants``), an output stage that lets
 outputs through a fault's flush, a swap made while a valid input clock is still in the
 merge's input registers, and a realign that does not flush (all ``dsp-mutants``). The
@@ -194,6 +204,29 @@ and does not fail CI. The results of each set are given in the known issues list
      - A converter loses one data-clock cycle after calibration. The slice faults,
        passes the SYNC probe and rejoins aligned by its marker.
      - C1
+     - full
+     - written
+   * - ``probe_rejoin``, ``probe_rejoin_stop``
+     - Converter 0 samples between the SYNC edge at tap 0 and at tap 4 with SYNC_DELAY 0.
+       It slips one sample, or slice 1's clock stops for 20 ns and slice 1's probe steps
+       the shared delay. The probe finds the SYNC window (FAULT 0x48), the slice rejoins,
+       and over the next 561 µs FLUSH_COUNT and every FAULT_COUNT stay unchanged and no
+       slice leaves the stream.
+     - C1
+     - full
+     - written
+   * - ``overrange_across_gap``
+     - R = 8, PRE 120, POST 400. Overrange in every slice from 100 outputs before a HOLD
+       of slice 2 to inside it, and a software trigger 1.4 µs after the HOLD ends. The
+       record lies wholly after the gap, its flags are 0x301 and it equals the model's.
+     - overrange flag
+     - full
+     - written
+   * - ``trigger_in_gap``
+     - Software triggers in the middle of two HOLD gaps of about 6 µs, one whose record
+       starts before the gap and one whose record starts inside it. Both records close at
+       the gap truncated, and entry words 1 to 8 and the data equal the model's.
+     - record engine
      - full
      - written
    * - ``clock_stop_300ns``, ``clock_stop_2us``, ``clock_stop_1ms``
