@@ -58,12 +58,14 @@ def stopped_run(tmp_path):
     return run
 
 
-def realigned_run(tmp_path, command_line="realign_command 253970.000", marker_delay=1.35):
+def realigned_run(tmp_path, command_line="realign_command 253970.000", marker_delay=1.35, valid_at=259650.0):
     # a check launch at 253990 lies between the REALIGN command and the mark, as in the slip
-    # case, so it measures D and the launch at 259230 is the first aligned one
+    # case, so it measures D and the launch at 259230 is the first aligned one. The stream is
+    # valid for a few clocks as the REALIGN takes effect, as when a slice rejoins just then.
     lines = [f"offset {251740 + 500 * s:.3f} {s} 0 50180" for s in range(4)]
-    lines += ["launch 252190.000", command_line, "launch 253990.000", "mark 254030.000 realign",
-              "launch 259230.000", "launch 260580.000"]
+    lines += ["launch 252190.000", command_line, "lookup_valid 253980.000 f 1048576",
+              "launch 253990.000", "lookup_valid 254000.000 0 1048578", "mark 254030.000 realign",
+              "launch 259230.000", "launch 260580.000", f"lookup_valid {valid_at:.3f} f 1048576"]
     (tmp_path / "tb.log").write_text("\n".join(lines) + "\n")
     for s in range(4):
         entries = [(50440, 252200.6), (50800, 254000.6), (51848, 259230.0 + marker_delay), (52118, 260590.6)]
@@ -76,8 +78,14 @@ def test_numbering_launch_follows_the_realign_command(tmp_path):
     assert anchors == [51848] * 4
 
 
+def test_numbering_launch_waits_for_every_slice_to_stream(tmp_path):
+    # a slice that streams only from the launch at 259230 moves D and the anchor a launch on
+    anchors, _ = realigned_run(tmp_path, valid_at=261000.0).anchors()
+    assert anchors == [52118] * 4
+
+
 def test_numbering_fails_without_the_command_or_the_marker(tmp_path):
-    for arguments in ({"command_line": "mark 1.000 other"}, {"marker_delay": 1200.0}):
+    for arguments in ({"command_line": "mark 1.000 other"}, {"marker_delay": 1200.0}, {"valid_at": 254010.0}):
         try:
             realigned_run(tmp_path, **arguments).anchors()
         except RuntimeError:
