@@ -116,10 +116,10 @@ that no single reset register has loads all over the die. ``rst_dsp`` has 14 cop
 register-bus fabric, the capture unit, each of the four lookup units, the DSP block, the
 triggers, the stage CRCs, the converter SPI, housekeeping, the host port, the acquisition
 manager and the register of the ``usb_reset_n`` pin. ``rst_mem`` has one copy for the
-acquisition manager, ``rst_mem_power`` one for the SDRAM command sequencer and one for the
-SDRAM pin registers, and ``rst_usb`` one for the acquisition manager and one for the host
-port. Each copy is set asynchronously together
-with its reset bridge and released one clock after the bridge, so all units leave reset
+acquisition manager and one for the write side of its readout FIFO, ``rst_mem_power`` one
+for the SDRAM command sequencer and one for the SDRAM pin registers, and ``rst_usb`` one
+for the acquisition manager and one for the host port. Each copy is set asynchronously
+together with its reset bridge and released one clock after the bridge, so all units leave reset
 on the same clock. After the ULC PLL locks, the units leave reset after the third DSP
 clock, and housekeeping's software reset requests are accepted only after the eighth.
 Housekeeping registers each request and clears it on the first clock after lock, so a

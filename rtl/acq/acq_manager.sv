@@ -10,6 +10,7 @@ module acq_manager #(
     input  logic        clk_mem,
     input  logic        rst_mem_power,
     input  logic        rst_mem,
+    input  logic        rst_mem_readout,
     input  logic        clk_usb,
     input  logic        rst_usb,
 
@@ -546,7 +547,7 @@ module acq_manager #(
 
     async_fifo #(.WIDTH(34), .DEPTH_LOG2(9), .POP_REGISTER(1'b1)) readout_fifo (
         .wr_clk               (clk_mem),
-        .wr_rst               (rst_mem),
+        .wr_rst               (rst_mem_readout),
         .wr_en                (out_push),
         .wr_data              (out_word),
         .wr_full              (),

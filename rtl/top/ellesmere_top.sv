@@ -265,6 +265,7 @@ module ellesmere_top #(
 
     logic [DSP_COPIES-1:0] rst_dsp_unit;
     logic                  rst_mem_acquisition;
+    logic                  rst_mem_readout;
     logic                  rst_mem_sequencer;
     logic                  rst_mem_pins;
     logic                  rst_usb_acquisition;
@@ -289,6 +290,15 @@ module ellesmere_top #(
             rst_mem_acquisition <= 1'b1;
         else
             rst_mem_acquisition <= rst_mem;
+    end
+
+    // the readout fifo's own copy, placed at its reset bridges across the die from the
+    // record engine's copy
+    (* keep *) always_ff @(posedge clk_mem or posedge mem_reset_arst) begin
+        if (mem_reset_arst)
+            rst_mem_readout <= 1'b1;
+        else
+            rst_mem_readout <= rst_mem;
     end
 
     (* keep *) always_ff @(posedge clk_mem or negedge main_lock) begin
@@ -1104,6 +1114,7 @@ module ellesmere_top #(
         .clk_mem             (clk_mem),
         .rst_mem_power       (rst_mem_sequencer),
         .rst_mem             (rst_mem_acquisition),
+        .rst_mem_readout     (rst_mem_readout),
         .clk_usb             (clk_usb),
         .rst_usb             (rst_usb_acquisition),
         .out_valid           (out_valid),

@@ -147,6 +147,7 @@ module acq_tb;
         .clk_mem             (clk_mem),
         .rst_mem_power       (rst_mem_power),
         .rst_mem             (rst_mem),
+        .rst_mem_readout     (rst_mem),
         .clk_usb             (clk_usb),
         .rst_usb             (rst_usb),
         .out_valid           (out_valid),
