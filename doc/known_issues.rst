@@ -61,7 +61,11 @@ Timing closure
        134.63 MHz. The stage CRCs pass at 164.26, 153.42, 163.13 and 151.29 MHz on seeds
        1 to 4 (commit afb39fc) and the DSP block at 153.96 MHz (commit 7be9fe7, heap
        placer, seed 1). Capture passes on seed 2 only (T10, B10) and the host port misses
-       on two of three seeds (T12).
+       on two of three seeds (T12). With the output tick and the overrange mark repairs of
+       commit 95d9de8, seeds 1 to 4 give clk_dsp 132.31, 123.50, 114.85 and 126.68 MHz for
+       the whole unit and 112.38, 128.04, 122.67 and 120.19 MHz for ``acq_record`` alone
+       (131.04, 134.63, 126.63 and 125.47 MHz on commit 6dfc957), whose worst path lies in
+       the token staging queue on every seed of both.
    * - T5
      - Register copies that keep loads local rely on the kept hierarchy and on
        ``(* keep *)`` with one process per copy; only the DSP block's out-of-context
@@ -97,7 +101,10 @@ Timing closure
        ``clk_dsp`` 134.05 MHz and ``adc_dclk[3]`` 131.98 MHz against 133, on a path inside
        the slice's training logic that the change does not touch, with 6.08 ns of its
        7.58 ns in routing. Seed 2 meets every clock (``clk_dsp`` 138.83 MHz, slice clocks
-       134.43 to 188.39 MHz).
+       134.43 to 188.39 MHz). With the probe request masked (commit 6446a08), seed 1 gives
+       ``clk_dsp`` 132.35 MHz and ``adc_dclk[1]`` 131.23 MHz, on the side sequencer's
+       settled logic into the leave registers (5.85 of 7.56 ns routing), and seed 2 meets
+       every clock (``clk_dsp`` 137.21 MHz, slice clocks 138.89 to 170.50 MHz).
    * - T11
      - Fixed. The write FIFO and the readout FIFO register the pop beside the block RAM
        enable and land the RAM output in a register (``POP_REGISTER``, from commit
