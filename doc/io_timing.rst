@@ -203,10 +203,10 @@ bridge 1.5 to 4.0 ns and one trace later. The slacks are therefore
 and all four hold for θ from -1.7 to -0.3 ns. ``scripts/pnr_summary.py`` fails a routed run
 unless θ at the slow corner and 0.6 θ at the fast corner both lie in that range, and
 unless the 38 input, 34 output and 36 output enable registers of the bridge pins sit in
-their I/O cells. In the release run of commit 80acc04 (``runs/2026-12-22-b-release``) θ
-lies in -1.27 to -0.51 ns over both corners on the three seeds that met every clock, which
-leaves at least 0.43 ns of input setup, 0.21 ns of input hold, 2.21 ns of output setup and
-0.43 ns of output hold.
+their I/O cells. In the release run of commit 7491408 (``runs/2026-12-22-f-release``) θ
+lies in -1.26 to -0.75 ns over both corners on the three seeds that met every clock, which
+leaves at least 0.44 ns of input setup, 0.45 ns of input hold, 2.45 ns of output setup and
+0.44 ns of output hold.
 
 WR_N is gated in the fabric after its register, so that a word refused at one edge is
 never followed by the next word. Its output delay is longer than the register-to-pin

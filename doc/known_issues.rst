@@ -15,16 +15,23 @@ Timing closure
    * - Item
      - Issue
    * - T1
-     - Fixed, with thin margin. The release run of commit 80acc04 (``make pnr-seeds``,
-       ``runs/2026-12-22-b-release``) meets every check on seeds 1, 2 and 4, with clk_dsp
-       at 103.87, 104.62 and 100.21 MHz against 100. Seed 3 misses clk_mem at 120.22 MHz
-       against 125 (T13). clk_dsp is set by the record engine's token and close-count
-       enables on seeds 1 and 2, and on seed 4 (0.02 ns of slack) by a slice fault through
-       the cascade's flush decision into the correction unit's coefficient swap, which also
-       set clk_dsp at 97.43 and 92.66 MHz on the run of commit 4602939
-       (``runs/2026-12-22-c-read-steps``), so a change of the netlist can move a seed
-       below 100 MHz. Registering the swap permission at the correction unit is the next
-       fix. The repairs of that release first missed clk_dsp at 88.93 to 100.51 MHz on the
+     - Fixed, with thin margin. The release run of commit 7491408 (``make pnr-seeds``,
+       ``runs/2026-12-22-f-release``) meets every check on seeds 1, 2 and 3, with clk_dsp
+       at 101.82, 103.22 and 101.62 MHz against 100, and seed 4 misses clk_dsp at
+       95.32 MHz on the record engine's path from the gap flag of the first output after a
+       HOLD gap through the take and emit decisions into the trigger acceptance. On the
+       passing seeds clk_dsp is set by a slice fault through the cascade's flush decision
+       into the correction unit's coefficient swap and by the register-bus fabric's
+       acknowledge enable. The run of commit be31e2b, one reset copy earlier
+       (``runs/2026-12-22-e-probe-gap-release``), met every check on seeds 2 and 4 only,
+       missing clk_mem on seed 1 at 119.80 MHz on the memory reset and clk_dsp on seed 3 at
+       99.57 MHz on the fabric. The fault-to-swap path also set clk_dsp at 97.43 and
+       92.66 MHz on the run of commit 4602939 (``runs/2026-12-22-c-read-steps``), so a
+       change of the netlist can move a seed below 100 MHz. Registering the swap
+       permission at the correction unit and splitting the record engine's take decision
+       from the gap flag are the next fixes. The release of commit 80acc04
+       (``runs/2026-12-22-b-release``) met seeds 1, 2 and 4 at 103.87, 104.62 and
+       100.21 MHz. Its repairs first missed clk_dsp at 88.93 to 100.51 MHz on the
        combiner's event compares, a full-rate stage CRC's opening decision and the register
        read picks (``runs/2026-12-22-a-repairs-layout``). Earlier rounds: commit ec1717c
        met all four seeds at 100.22 to 110.44 MHz (``runs/2026-12-21-p-release``); commit
@@ -119,8 +126,11 @@ Timing closure
        writer. An output register on that FIFO, with the protocol taking one more clock
        of latency, is the fix and has not been made.
    * - T13
-     - clk_mem fell by about 10 MHz with the record engine repairs: the release run of
-       commit 80acc04 gives 133.83, 137.48 and 132.89 MHz on seeds 1, 2 and 4 and misses
+     - On commit 7491408 clk_mem lies at 134.37 to 145.67 MHz on all four seeds
+       (``runs/2026-12-22-f-release``), after the readout FIFO took its own copy of the
+       memory reset, which had limited seed 1 of commit be31e2b at 119.80 MHz. The reader
+       path below still sets clk_mem on seed 3 (134.37 MHz). clk_mem fell by about 10 MHz
+       with the record engine repairs: the release run of commit 80acc04 gives 133.83, 137.48 and 132.89 MHz on seeds 1, 2 and 4 and misses
        on seed 3 at 120.22 MHz against 125 (142.55 to 149.12 MHz on commit ec1717c). The
        limiter is a path inside the reader, from its registered record and room flags
        through the CRC start and output word selects into the carry chain of its burst
@@ -515,8 +525,8 @@ Function and verification
        with probability q no writer carries more than (1 - q)/(1 + q) words a clock. The
        writer keeps a 16-word transmit buffer with its level flag at 13 and defers only
        after two odd stalls (host port chapter, Bridge cycles). ``readout_any_stall``
-       (1 MB of record data, q = 0.33) reaches 201.13 MB/s on commit 80acc04
-       (``runs/2026-12-22-d-signoff``) against the bound of 201.5 MB/s, with one stimulus
+       (1 MB of record data, q = 0.33) reaches 201.13 MB/s on commit 7491408
+       (``runs/2026-12-22-g-signoff``) against the bound of 201.5 MB/s, with one stimulus
        and one stall seed, where commit 873db0f gave 189.59 MB/s. The larger buffer costs the host port its out-of-context margin
        (T12).
    * - F36
@@ -760,8 +770,8 @@ Budgets and interfaces
        100.003 MHz half of the clocks carry 200.006 MB/s of words, and the headers of the
        record's packets (82 of the 262,235 words from the first header to the last data
        word) leave at most 199.94 MB/s of data for any writer. With TXE_N low on 512 of
-       every 1,024 clocks ``readout_half_open`` reaches 199.98 MB/s on commit 80acc04 with
-       no open clock unused (``runs/2026-12-22-d-signoff``). The requirement's 200 MB/s
+       every 1,024 clocks ``readout_half_open`` reaches 199.98 MB/s on commit 7491408 with
+       no open clock unused (``runs/2026-12-22-g-signoff``). The requirement's 200 MB/s
        stands, so a bridge must take a word on more than 50.01 % of the clocks with a
        writer that uses every open clock. Against stalls of any length at any clock
        (TXE_N high with probability 0.33) ``readout_any_stall`` passes at 201.13 MB/s

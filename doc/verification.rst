@@ -383,7 +383,7 @@ requirements in Verilator, with the SDRAM refreshed at its real interval. Each f
 taken from the simulation, from the time of every word that the bridge model accepted
 and of every SDRAM command, and the limits are those of the testbench README. A megabyte
 is 10^6 bytes. The bridge's flow control (TXE_N) is assumed in every case. The table
-gives the figures of the run recorded in ``runs/2026-12-22-d-signoff``, on commit 80acc04.
+gives the figures of the run recorded in ``runs/2026-12-22-g-signoff``, on commit 7491408.
 
 .. list-table::
    :header-rows: 1

@@ -47,11 +47,11 @@ committed. Flow stages rerun only when the content of their inputs changes.
 
 ## Status
 
-Timing figures below come from the release run of commit 80acc04 (`make -j4 pnr-seeds`,
-`runs/2026-12-22-b-release`), whose RTL, constraints and place-and-route flow are those
-of this README. The long, rate, coverage and gate-level results are from the same RTL
-(`runs/2026-12-22-d-signoff`), unless another commit is named. `.ci/run` (`make test`)
-passed on a clean clone of commit ed950b1, which has the same RTL.
+Timing figures below come from the release run of commit 7491408 (`make -j4 pnr-seeds`,
+`runs/2026-12-22-f-release`), whose RTL, constraints and place-and-route flow are those
+of this README. The long, rate, coverage and gate-level results are from the same commit
+(`runs/2026-12-22-g-signoff`), unless another commit is named. The layout uses no ECO
+script or patch.
 
 Met:
 
@@ -61,13 +61,13 @@ Met:
   controller, the host port and register bus, stage CRCs, SPI and housekeeping.
 - The pinout is frozen and checked against the Trellis database (`make pins-check`).
 - The release run meets every check of the routed summary on the committed seed 1 and on
-  seeds 2 and 4: clk_dsp 103.87, 104.62 and 100.21 MHz against 100, clk_mem 133.83, 137.48
-  and 132.89 MHz against 125, clk_usb 131.86 to 137.12 MHz against 100, the slice clocks
-  143.66 to 178.35 MHz, each clock timed at its stated rate and each PLL output at its
-  clock's rate, no hold violation, every crossing within its bound (worst 7.45 ns), the
-  usb_clk pin toggle in 0.89 to 1.05 ns against 8 ns, and the bridge clock phase in -1.27
-  to -0.51 ns against -1.70 to -0.30 ns. The bitstream packs: 53,307 logic cells (64 %),
-  51,968 flip-flops, 106 block RAMs and 97 multipliers.
+  seeds 2 and 3: clk_dsp 101.82, 103.22 and 101.62 MHz against 100, clk_mem 145.67, 141.80
+  and 134.37 MHz against 125, clk_usb 134.83 to 142.19 MHz against 100, the slice clocks
+  139.37 to 176.83 MHz, each clock timed at its stated rate and each PLL output at its
+  clock's rate, no hold violation, every crossing within its bound (worst 7.10 ns), the
+  usb_clk pin toggle in 0.91 to 1.08 ns against 8 ns, and the bridge clock phase in -1.26
+  to -0.75 ns against -1.70 to -0.30 ns. The bitstream packs: 53,198 logic cells (64 %),
+  51,979 flip-flops, 106 block RAMs and 97 multipliers.
 - The model meets the filter targets: alias rejection at least 91.0 dB at every ratio from
   the coefficients and at least 90.15 dB measured through the bit-exact cascade with its
   rounding, passband ripple within 0.0004 dB, interleave spurs at least 70 dB below the
@@ -79,9 +79,10 @@ Met:
   4,096, a ratio change, two slice clock phases, drift, overrange flags, bridge stalls and
   stall bursts, a slice clock stop, a slip, a failed training, each domain reset alone,
   and a REALIGN into running numbering (`make tb-sim`, 20 cases).
-- All 41 long top-level cases pass, with no listed miss (`make tb-full`), among them one
-  for each record engine, directory, alignment, combiner, lookup signature and histogram
-  repair of this release.
+- All 45 long top-level cases pass, with no listed miss (`make tb-full`), among them a
+  slip whose SYNC probe must not repeat after the slice rejoins (`probe_rejoin`,
+  `probe_rejoin_stop`), overrange flags across a HOLD gap (`overrange_across_gap`) and
+  triggers inside a HOLD gap (`trigger_in_gap`), each of which fails on commit 6dfc957.
 - Line coverage of the RTL by the short and long cases is 94.0 % against 90 %, and the
   short cases `stage_crcs` and `r8` pass on the synthesized netlist (`make gate-smoke`).
 - R = 8 acquisition with live readout at 125.00 MB/s (124.74 MB/s with short bridge
@@ -91,18 +92,24 @@ Met:
 
 Open (details and reasons in `doc/known_issues.rst`):
 
-- Seed 3 of the release run misses clk_mem at 120.22 MHz against 125, on a path inside
-  the acquisition reader (T13). The clk_dsp margin is thin:
-  seed 4 has 0.02 ns of slack, so a change of the netlist can move a seed below 100 MHz
-  (T1).
+- Seed 4 of the release run misses clk_dsp at 95.32 MHz against 100, on the record
+  engine's path from the gap flag of the first output after a HOLD gap into the trigger
+  acceptance. The clk_dsp margin of the passing seeds is 1.6 to 3.2 %, so a change of the
+  netlist can move a seed below 100 MHz (T1). The run before the readout FIFO's reset copy
+  (commit be31e2b) met seeds 2 and 4 only (`runs/2026-12-22-e-probe-gap-release`).
 - Readout after the stop reaches 199.98 MB/s against 200 with a bridge that takes a word
   on exactly half of the clocks, which cannot carry 200 MB/s of data once the packet
   headers are counted (`readout_half_open`, a listed miss, B9). Against stalls of any
   length at a third of the clocks it passes by 0.6 % (F35).
 - Out of context the acquisition manager misses the one-third margin on clk_mem and
-  clk_dsp (commit 1fd23fa: 139.84 and 138.60 MHz against 166, 118.92 and 128.73 MHz
-  against 133), the host port misses it on clk_usb on two of three seeds (T12), and
-  capture passes on seed 2 only (T4, T10, B10).
+  clk_dsp (commit 1fd23fa: 139.84 and 138.60 MHz against 166; commit 95d9de8: clk_dsp
+  114.85 to 132.31 MHz against 133), the host port misses it on clk_usb on two of three
+  seeds (T12), and capture passes on seed 2 only (T4, T10, B10).
+- After a HOLD gap, triggers in the four clocks before the first output and in the 19 to 22
+  clocks of a record's close at the gap are dropped without a count, and the model is not
+  exact for triggers in a stated band after the gap (F44). The overrange marks of a segment
+  whose first valid run is too short to reach the cascade's last stage are not cleared
+  (F45). A REALIGN during a SYNC probe can measure D at the probe's step (F51).
 - Units over the requirements' size estimates: capture, stage CRCs and acquisition (B1).
 - Only two cases have run on the gate-level netlist (F11), and the rate runs use one
   stimulus, one host seed and R = 8 (F37).
