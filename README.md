@@ -51,7 +51,8 @@ Timing figures below come from the release run of commit 7491408 (`make -j4 pnr-
 `runs/2026-12-22-f-release`), whose RTL, constraints and place-and-route flow are those
 of this README. The long, rate, coverage and gate-level results are from the same commit
 (`runs/2026-12-22-g-signoff`), unless another commit is named. The layout uses no ECO
-script or patch.
+script or patch. `.ci/run` (`make test`) passed in 15 minutes on a clean clone of commit
+c3ff78f, which has the same RTL.
 
 Met:
 
