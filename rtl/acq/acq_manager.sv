@@ -20,6 +20,8 @@ module acq_manager #(
     input  logic [63:0] out_index,
     input  logic        out_tick,
     input  logic        flush,
+    input  logic        run_start,
+    input  logic [63:0] run_ts,
     input  logic [3:0]  ratio_log2,
     input  logic        overrange,
     input  logic [19:0] overrange_ts,
@@ -147,6 +149,8 @@ module acq_manager #(
     logic [15:0] port_data;
     logic [63:0] port_index;
     logic        port_flush;
+    logic        port_run_start;
+    logic [63:0] port_run_ts;
     logic [3:0]  port_ratio_log2;
     logic        port_overrange;
     logic [19:0] port_overrange_ts;
@@ -164,11 +168,13 @@ module acq_manager #(
             port_valid      <= 1'b0;
             port_tick       <= 1'b0;
             port_flush      <= 1'b0;
+            port_run_start  <= 1'b0;
             port_trig_valid <= 1'b0;
         end else begin
             port_valid      <= out_valid;
             port_tick       <= out_tick;
             port_flush      <= flush;
+            port_run_start  <= run_start;
             port_trig_valid <= trig_valid;
         end
     end
@@ -177,6 +183,7 @@ module acq_manager #(
         port_data         <= out_data;
         port_index        <= out_index;
         port_ratio_log2   <= ratio_log2;
+        port_run_ts       <= run_ts;
         port_overrange    <= overrange;
         port_overrange_ts <= overrange_ts;
         lookup_whole      <= &lookup_valid;
@@ -193,6 +200,8 @@ module acq_manager #(
     logic [15:0] stream_data;
     logic [63:0] stream_index;
     logic        stream_flush;
+    logic        stream_run_start;
+    logic [63:0] stream_run_ts;
     logic [3:0]  stream_ratio_log2;
     logic        stream_overrange;
     logic [19:0] stream_overrange_ts;
@@ -207,11 +216,13 @@ module acq_manager #(
             stream_valid  <= 1'b0;
             stream_tick   <= 1'b0;
             stream_flush  <= 1'b0;
+            stream_run_start <= 1'b0;
             trigger_valid <= 1'b0;
         end else begin
             stream_valid  <= port_valid;
             stream_tick   <= port_tick;
             stream_flush  <= port_flush;
+            stream_run_start <= port_run_start;
             trigger_valid <= port_trig_valid;
         end
     end
@@ -220,6 +231,7 @@ module acq_manager #(
         stream_data       <= port_data;
         stream_index      <= port_index;
         stream_ratio_log2 <= port_ratio_log2;
+        stream_run_ts     <= port_run_ts;
         stream_overrange  <= port_overrange && port_lookup_whole;
         stream_overrange_ts <= port_overrange_ts;
         trigger_ts        <= port_trig_ts;
@@ -294,6 +306,8 @@ module acq_manager #(
         .next_index_low      (port_index[0]),
         .flush               (stream_flush),
         .next_flush          (port_flush),
+        .run_start           (stream_run_start),
+        .run_ts              (stream_run_ts),
         .ratio_log2          (stream_ratio_log2),
         .next_ratio_log2     (port_ratio_log2),
         .next_stream_ts      (port_y_ts),

@@ -18,6 +18,8 @@ module acq_record #(
     input  logic                  next_index_low,
     input  logic                  flush,
     input  logic                  next_flush,
+    input  logic                  run_start,
+    input  logic [63:0]           run_ts,
     input  logic [3:0]            ratio_log2,
     input  logic [3:0]            next_ratio_log2,
     input  logic [63:0]           next_stream_ts,
@@ -296,11 +298,15 @@ module acq_record #(
     logic [63:0] rearm_output;
     logic [1:0]  rearm_age;
     logic        rearm_known;
+    logic        jump_rebases;
+    logic        record_ahead;
+    logic        gap_closed;
 
     // The output after a gap in the index opens a new segment while waiting, and is left
-    // out of an open record, which the gap closes.
-    assign take_output = out_valid && ((state == PRE && (!gap_hold || out_jump))
-                                       || (state == POST && !gap_hold && !out_jump));
+    // out of an open record, which the gap closes, unless the record's j_first lies in
+    // the new segment.
+    assign take_output = out_valid && (out_jump ? state == PRE || (state == POST && jump_rebases)
+                                                : (state == PRE || state == POST) && !gap_hold);
 
     // The index parity drives wide enables here, and the index register sits in the
     // manager. Each group of loads takes its own copy from the index a clock ahead, which
@@ -354,6 +360,71 @@ module acq_record #(
     always_ff @(posedge clk)
         pending_same <= take_output && !parity_pair ? same_if_taken : same_if_kept;
 
+    // An open record takes the first output after a gap when its j_first lies at or after
+    // it. The index comes a clock ahead, and a record accepted on that clock is one of the
+    // new segment when it was judged against it.
+    logic jump_after;
+
+    always_ff @(posedge clk)
+        jump_after <= $signed(first_output - {next_word_index, next_index_low}) >= 0;
+
+    assign jump_rebases = jump_after || (trig_accept && record_ahead);
+
+    // Segment starts ahead of the output stream. Every start after a flush or a gap comes
+    // with the x timestamp T0 of its first clock long before the segment's first output
+    // s = ceil((T0 + 8 + D_R)/R), so a trigger at or after its first y sample T0 + 8 is
+    // judged against s while the stream still carries the segment before.
+    logic [2:0]  run_step;
+    logic [31:0] run_offset;
+    logic [63:0] run_sum;
+    logic [63:0] run_ys_next;
+    logic [63:0] run_part;
+    logic [63:0] run_first_next;
+    logic [63:0] run_ys;
+    logic [63:0] run_first;
+    logic [63:0] run_rearm;
+    logic        run_ahead;
+    logic        run_fresh;
+    logic        run_commit;
+
+    assign run_commit = run_step[2];
+
+    always_ff @(posedge clk) begin
+        run_offset <= 32'(REACH_BASE - 3 + 8 - 1) + (32'(REACH_SLOPE) << (next_ratio_log2 - 4'd1))
+                      + (32'd1 << next_ratio_log2);
+        run_sum        <= run_ts + 64'(run_offset);
+        if (run_start)
+            run_ys_next <= run_ts + 64'd8;
+        run_part       <= run_sum >> ratio_log2[1:0];
+        run_first_next <= run_part >> {ratio_log2[3:2], 2'b00};
+        if (run_commit) begin
+            run_ys    <= run_ys_next;
+            run_first <= run_first_next;
+            run_rearm <= run_first_next + 64'(REARM_OUTPUTS);
+        end
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            run_step  <= '0;
+            run_ahead <= 1'b0;
+            run_fresh <= 1'b1;
+        end else begin
+            run_step <= {run_step[1:0], run_start} & {3{!(flush || fault_event)}};
+            if (flush || fault_event) begin
+                run_ahead <= 1'b0;
+                run_fresh <= 1'b1;
+            end else begin
+                if (out_valid)
+                    run_fresh <= 1'b0;
+                if (out_valid && (out_jump || run_fresh))
+                    run_ahead <= 1'b0;
+                if (run_commit)
+                    run_ahead <= 1'b1;
+            end
+        end
+    end
+
     // trigger pipeline
     logic        trigger_valid [4];
     logic [63:0] trigger_ts    [4];
@@ -367,6 +438,10 @@ module acq_record #(
     logic [63:0] trigger_last;
     logic        trigger_in_segment;
     logic        trigger_beyond;
+    logic        trigger_new;
+    logic        trigger_in_new;
+    logic        trigger_beyond_new;
+    logic        trigger_beyond_rearm;
     logic        trigger_late;
     logic        trigger_drop;
     logic        compare_in_pre;
@@ -381,7 +456,7 @@ module acq_record #(
     // Triggers also run through the pipeline while a record closes, so that one for the
     // next record can be held until the engine waits again. Those formed with the lengths
     // of the record before are dropped when the next region takes other lengths.
-    assign trigger_drop = fault_event || flush || out_jump || state == IDLE || state == FAULT || state == DOWN
+    assign trigger_drop = fault_event || flush || state == IDLE || state == FAULT || state == DOWN
                           || (state == ALLOCATE && lengths_changed);
 
     always_ff @(posedge clk or posedge rst) begin
@@ -396,6 +471,10 @@ module acq_record #(
             trigger_last       <= '0;
             trigger_in_segment <= 1'b0;
             trigger_beyond     <= 1'b0;
+            trigger_new        <= 1'b0;
+            trigger_in_new     <= 1'b0;
+            trigger_beyond_new <= 1'b0;
+            trigger_beyond_rearm <= 1'b0;
             trigger_late       <= 1'b0;
             trigger_behind     <= '0;
             trigger_ahead      <= 1'b0;
@@ -421,10 +500,20 @@ module acq_record #(
             trigger_first  <= trigger_output - 64'(record_pre);
             trigger_last   <= trigger_output + 64'(record_span);
 
+            // Before the first output of a region the re-arm point bounds j_first, or after
+            // ARM the arming output.
             trigger_in_segment <= segment_started ? $signed(trigger_first - segment_first) >= 0
                                                     && (!arm_bound || (arm_ready && $signed(trigger_first - arm_output) >= 0))
-                                  : rearm_known && $signed(trigger_first - rearm_output) >= 0;
+                                  : rearm_known ? $signed(trigger_first - rearm_output) >= 0
+                                  : arm_bound && arm_ready && $signed(trigger_first - arm_output) >= 0;
             trigger_beyond     <= $signed(trigger_first - rearm_output) >= 0;
+
+            // against a segment that the stream has not reached
+            trigger_new          <= run_ahead && $signed(trigger_ts[1] - run_ys) >= 0;
+            trigger_in_new       <= $signed(trigger_first - run_first) >= 0
+                                    && (!arm_bound || (arm_ready && $signed(trigger_first - arm_output) >= 0));
+            trigger_beyond_new   <= $signed(trigger_first - run_first) >= 0;
+            trigger_beyond_rearm <= $signed(trigger_first - run_rearm) >= 0;
             trigger_behind     <= 64'(last_word - trigger_first[63:1]);
             trigger_ahead      <= last_word < trigger_first[63:1];
             trigger_first_held <= trigger_first;
@@ -445,13 +534,30 @@ module acq_record #(
 
     logic        accepted_in_segment;
     logic        accepted_beyond;
+    logic        accepted_new;
+    logic        accepted_new_in_pre;
+    logic        accepted_in_new;
+    logic        accepted_beyond_new;
+    logic        accepted_beyond_rearm;
+    logic        accepted_fits;
+    logic        ahead_beyond;
 
     always_ff @(posedge clk) begin
-        accepted_first      <= trigger_first_held;
-        accepted_last       <= trigger_last_held;
-        accepted_in_segment <= compare_in_pre ? trigger_in_segment : rearm_known && trigger_beyond;
-        accepted_beyond     <= trigger_beyond;
+        accepted_first        <= trigger_first_held;
+        accepted_last         <= trigger_last_held;
+        accepted_in_segment   <= compare_in_pre ? trigger_in_segment : rearm_known && trigger_beyond;
+        accepted_beyond       <= trigger_beyond;
+        accepted_new          <= trigger_new;
+        accepted_new_in_pre   <= compare_in_pre;
+        accepted_in_new       <= trigger_in_new;
+        accepted_beyond_new   <= trigger_beyond_new;
+        accepted_beyond_rearm <= trigger_beyond_rearm;
     end
+
+    // A trigger of a segment that the stream has not reached takes the next region from
+    // the segment's first output, or 32 outputs later once a record has closed at its gap.
+    assign ahead_beyond  = gap_closed ? accepted_beyond_rearm : accepted_beyond_new;
+    assign accepted_fits = accepted_new ? (accepted_new_in_pre ? accepted_in_new : ahead_beyond) : accepted_in_segment;
 
     // After a record that ends normally the next region starts at output
     // j_first + PRE + POST + REARM_OUTPUTS, which the engine reaches only once its
@@ -465,9 +571,16 @@ module acq_record #(
     logic [63:0] held_last;
     logic [2:0]  held_from;
 
-    assign accepted_next = trigger_valid[3] && rearm_known && rearm_age == 2'd2 && !held_valid
+    logic        held_new;
+    logic        held_beyond_rearm;
+
+    // While a record of the segment before the gap is open, the next region starts with the
+    // new segment, and the hold is checked again when the record closes at the gap.
+    assign accepted_next = trigger_valid[3] && !held_valid
                            && (state == POST || state == FINISH || state == DIRECTORY || state == ALLOCATE)
-                           && accepted_beyond;
+                           && (accepted_new ? ahead_beyond && (!(state == POST && record_ahead)
+                                                               || (rearm_age == 2'd2 && accepted_beyond))
+                                            : rearm_known && rearm_age == 2'd2 && accepted_beyond);
 
     // overrange tags by output index
     // The lookup stage leads the output with the same timestamp by fewer than 128 outputs
@@ -928,6 +1041,10 @@ module acq_record #(
             held_first       <= '0;
             held_last        <= '0;
             held_from        <= '0;
+            held_new         <= 1'b0;
+            held_beyond_rearm <= 1'b0;
+            record_ahead     <= 1'b0;
+            gap_closed       <= 1'b0;
             tag_latest_valid <= 1'b0;
             tag_latest       <= '0;
             overrange_before <= 1'b0;
@@ -1093,6 +1210,8 @@ module acq_record #(
                 held_first <= accepted_first;
                 held_last  <= accepted_last;
                 held_from  <= trigger_from[3];
+                held_new   <= accepted_new;
+                held_beyond_rearm <= accepted_beyond_rearm;
             end
             // a held trigger was formed with the lengths of the record before
             if (state == ALLOCATE && lengths_changed)
@@ -1102,6 +1221,10 @@ module acq_record #(
                 rearm_known <= 1'b0;
                 held_valid  <= 1'b0;
             end
+            if (fault_event || flush)
+                gap_closed <= 1'b0;
+            if (run_commit)
+                record_ahead <= 1'b0;
 
             if (stop_event)
                 armed <= 1'b0;
@@ -1212,46 +1335,53 @@ module acq_record #(
                         address_due     <= 1'b1;
                         record_ratio    <= next_ratio_log2;
                         tag_latest_valid <= 1'b0;
-                    end else if (out_jump) begin
-                        // The output after a gap opens a new segment, as after a flush, and
-                        // no trigger is taken with it. The region is written again from its
-                        // base, and an odd output's word goes out in this clock, where the
-                        // emit sets its index.
-                        segment_started <= 1'b1;
-                        segment_first   <= out_index;
-                        any_written     <= parity_emit;
-                        last_offset     <= '0;
-                        write_offset    <= parity_emit && !region_one ? (RING_LOG2+1)'(1) : '0;
-                        offset_last     <= parity_emit && !region_one ? region_ahead == '0 : region_one;
-                        address_due     <= !parity_emit || region_one;
-                    end else if (held_valid) begin
-                        trig_accept      <= 1'b1;
-                        trig_accept_ts   <= held_ts;
-                        trigger_time     <= held_ts;
-                        first_output     <= held_first;
-                        last_wanted      <= held_last;
-                        source           <= held_from;
-                        rearm_output     <= held_first + 64'(record_length) + 64'(REARM_OUTPUTS);
-                        rearm_age        <= '0;
-                        rearm_known      <= 1'b1;
-                        held_valid       <= 1'b0;
-                        overrange_before <= 1'b0;
-                        state            <= POST;
-                    end else if (trigger_valid[3] && !trigger_late && accepted_in_segment) begin
-                        trig_accept    <= 1'b1;
-                        trig_accept_ts <= trigger_ts[3];
-                        trigger_time   <= trigger_ts[3];
-                        first_output   <= accepted_first;
-                        last_wanted    <= accepted_last;
-                        source         <= trigger_from[3];
-                        rearm_output   <= accepted_first + 64'(record_length) + 64'(REARM_OUTPUTS);
-                        rearm_age      <= '0;
-                        rearm_known    <= 1'b1;
-                        overrange_before <= (tag_latest_valid && $signed(tag_latest - accepted_first) >= 0)
-                                            || (tag_taken && $signed(tag_index - accepted_first) >= 0);
-                        state          <= POST;
-                    end else if (trigger_valid[3] && trigger_late) begin
-                        late_triggers <= late_triggers + 32'd1;
+                    end else begin
+                        // The output after a gap opens a new segment, as after a flush. The
+                        // region is written again from its base, and an odd output's word
+                        // goes out in this clock, where the emit sets its index. A trigger of
+                        // the new segment can be taken with it.
+                        gap_closed <= 1'b0;
+                        if (out_jump) begin
+                            segment_started <= 1'b1;
+                            segment_first   <= out_index;
+                            any_written     <= parity_emit;
+                            last_offset     <= '0;
+                            write_offset    <= parity_emit && !region_one ? (RING_LOG2+1)'(1) : '0;
+                            offset_last     <= parity_emit && !region_one ? region_ahead == '0 : region_one;
+                            address_due     <= !parity_emit || region_one;
+                        end
+
+                        if (held_valid) begin
+                            trig_accept      <= 1'b1;
+                            trig_accept_ts   <= held_ts;
+                            trigger_time     <= held_ts;
+                            first_output     <= held_first;
+                            last_wanted      <= held_last;
+                            source           <= held_from;
+                            rearm_output     <= held_first + 64'(record_length) + 64'(REARM_OUTPUTS);
+                            rearm_age        <= '0;
+                            rearm_known      <= 1'b1;
+                            held_valid       <= 1'b0;
+                            record_ahead     <= held_new;
+                            overrange_before <= 1'b0;
+                            state            <= POST;
+                        end else if (trigger_valid[3] && !trigger_late && accepted_fits) begin
+                            trig_accept    <= 1'b1;
+                            trig_accept_ts <= trigger_ts[3];
+                            trigger_time   <= trigger_ts[3];
+                            first_output   <= accepted_first;
+                            last_wanted    <= accepted_last;
+                            source         <= trigger_from[3];
+                            rearm_output   <= accepted_first + 64'(record_length) + 64'(REARM_OUTPUTS);
+                            rearm_age      <= '0;
+                            rearm_known    <= 1'b1;
+                            record_ahead   <= accepted_new;
+                            overrange_before <= (tag_latest_valid && $signed(tag_latest - accepted_first) >= 0)
+                                                || (tag_taken && $signed(tag_index - accepted_first) >= 0);
+                            state          <= POST;
+                        end else if (trigger_valid[3] && trigger_late) begin
+                            late_triggers <= late_triggers + 32'd1;
+                        end
                     end
                 end
 
@@ -1277,9 +1407,31 @@ module acq_record #(
                         state          <= FINISH;
                     end else if ((take_output && out_index == last_wanted) || past_end) begin
                         state <= FINISH;
-                    end else if (out_jump) begin
+                    end else if (out_jump && !jump_rebases) begin
+                        // closed at the gap, and the next region is armed 32 outputs after it
                         flag_truncated <= 1'b1;
                         state          <= FINISH;
+                        gap_closed     <= 1'b1;
+                        gap_hold       <= 1'b1;
+                        gap_left       <= 8'(REARM_OUTPUTS - 1);
+                        rearm_output   <= out_index + 64'(REARM_OUTPUTS);
+                        rearm_age      <= 2'd2;
+                        rearm_known    <= 1'b1;
+                        held_valid     <= accepted_next ? accepted_new && accepted_beyond_rearm
+                                                        : held_valid && held_new && held_beyond_rearm;
+                    end
+
+                    // a record of the new segment goes on there, written again from the base
+                    if (out_jump && jump_rebases && !down_event && !fault_event && !stop_event && !flush_event) begin
+                        segment_started <= 1'b1;
+                        segment_first   <= out_index;
+                        any_written     <= parity_emit;
+                        last_offset     <= '0;
+                        write_offset    <= parity_emit && !region_one ? (RING_LOG2+1)'(1) : '0;
+                        offset_last     <= parity_emit && !region_one ? region_ahead == '0 : region_one;
+                        address_due     <= !parity_emit || region_one;
+                        rearm_known     <= rearm_known;
+                        held_valid      <= held_valid || accepted_next;
                     end
                 end
 

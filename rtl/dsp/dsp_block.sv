@@ -15,6 +15,8 @@ module dsp_block (
     output logic             flush,
     output logic             segment_open,
     output logic [63:0]      segment_ts,
+    output logic             run_start,
+    output logic [63:0]      run_ts,
     output logic [3:0]       ratio_log2,
 
     output logic             out_valid,
@@ -81,6 +83,8 @@ module dsp_block (
         .swap_allowed_next (swap_allowed_next),
         .segment_open      (segment_open),
         .segment_ts        (segment_ts),
+        .run_start         (run_start),
+        .run_ts            (run_ts),
         .ratio_log2        (ratio_log2),
         .out_valid         (out_valid),
         .out_data          (out_data),

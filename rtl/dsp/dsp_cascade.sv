@@ -16,6 +16,8 @@ module dsp_cascade (
     output logic             swap_allowed_next,
     output logic             segment_open,
     output logic [63:0]      segment_ts,
+    output logic             run_start,
+    output logic [63:0]      run_ts,
     output logic [3:0]       ratio_log2,
 
     output logic             out_valid,
@@ -130,6 +132,15 @@ module dsp_cascade (
 
     (* keep *) always_ff @(posedge clk)
         flush_segment <= flush_next;
+
+    // first valid x clock after a flush or after an invalid clock
+    logic x_valid_last;
+
+    always_ff @(posedge clk) begin
+        x_valid_last <= x_valid;
+        run_start    <= !reset && x_valid && !flush_segment && (!segment_open || !x_valid_last);
+        run_ts       <= x_ts;
+    end
 
     always_ff @(posedge clk) begin
         segment_open <= segment_open_next;

@@ -669,6 +669,8 @@ module ellesmere_top #(
     logic [15:0]     out_data;
     logic [63:0]     out_index;
     logic            out_tick;
+    logic            run_start;
+    logic [63:0]     run_ts;
 
     dsp_block dsp (
         .clk                 (clk_dsp),
@@ -684,6 +686,8 @@ module ellesmere_top #(
         .flush               (flush),
         .segment_open        (),
         .segment_ts          (),
+        .run_start           (run_start),
+        .run_ts              (run_ts),
         .ratio_log2          (ratio_log2),
         .out_valid           (out_valid),
         .out_data            (out_data),
@@ -1122,6 +1126,8 @@ module ellesmere_top #(
         .out_index           (out_index),
         .out_tick            (out_tick),
         .flush               (flush),
+        .run_start           (run_start),
+        .run_ts              (run_ts),
         .ratio_log2          (ratio_log2),
         .overrange           (overrange),
         .overrange_ts        (overrange_ts),

@@ -138,6 +138,10 @@ module acq_tb;
     logic [63:0] crc_mem_first_index;
     logic        memory_ready;
 
+    // segment starts, driven by the tests that need them
+    logic        run_start = 1'b0;
+    logic [63:0] run_ts = '0;
+
     acq_manager #(
         .RING_LOG2   (RING_LOG2),
         .INIT_CYCLES (200)
@@ -155,6 +159,8 @@ module acq_tb;
         .out_index           (out_index),
         .out_tick            (out_tick),
         .flush               (flush),
+        .run_start           (run_start),
+        .run_ts              (run_ts),
         .ratio_log2          (ratio_log2),
         .overrange           (overrange),
         .overrange_ts        (overrange_ts),
