@@ -44,7 +44,7 @@ Gray-coded count.
      - the above, the write FIFO, the readout FIFO and the registers
 
 The units that feed the manager in ``clk_dsp`` lie across the die, so every input from
-the DSP path (``out_*``, ``flush``, ``ratio_log2``, ``overrange``, ``trig_*``,
+the DSP path (``out_*``, ``flush``, ``run_*``, ``ratio_log2``, ``overrange``, ``trig_*``,
 ``fault_slices`` and ``good_ts``) is registered twice at the manager's boundary. All of
 them are delayed by the same two clocks, so trigger, fault and flush keep their timing
 relative to the output stream. ``lookup_valid`` passes three registers, because
@@ -88,37 +88,35 @@ arming. An odd output whose even partner was not seen since arming gets a zero l
 half. The first output after arming, or after a flush, opens a segment.
 
 A gap in the output index without a flush, which a HOLD of any slice leaves, ends the
-segment as a flush does. The engine finds the gap with the first output after it, j0,
-which opens a new segment. Before the trigger the pre-trigger content is discarded, and
-the region is written again from its base with that output. A record open after its
-trigger is closed at the gap with the truncated flag, and its valid length counts the
-outputs written before the gap. A trigger that reaches the manager's ports five or more
-clocks before output j0 belongs to the old segment, so a record that it opens is also
-closed at the gap, with a valid length of 0 if none of its outputs came before the gap.
-Output j0 clears the trigger pipeline, so a trigger that arrives in the four clocks before
-it or with it is dropped. Output j0 leaves the cascade only after its newest sample
-j0·R + D_R, so every trigger with a timestamp below j0·R + D_R belongs to the old
-segment.
+segment as a flush does. Every trigger belongs to the segment of its timestamp. A segment
+runs from its first y sample to a flush, or to the first y sample after a gap, so the
+samples of a gap belong to the segment before it. The cascade reports the start of every
+segment on ``run_start`` with the x timestamp T0 of its first clock (``run_ts``). The
+segment's first y sample is T0 + 8 and its first output s = ceil((T0 + 8 + D_R)/R). The
+engine has s four clocks after the report reaches it, long before output s leaves the
+cascade and before any trigger at or after T0 + 8 comes. Such a trigger is judged against s
+wherever it reaches the engine, while the output stream still carries the segment before,
+its gap, or nothing after a flush. It is accepted when j_first ≥ s, and its record then
+takes its whole length from the new segment.
 
-The engine takes no output while it closes a record at the gap, and the outputs of a
-segment arrive R/8 clocks apart, so the new segment then starts with output
-j0 + ceil(8·C/R). C is 19 clocks, one more when the last output before the gap is even and
-its half word is written first, and up to two more when the trigger was accepted in the
-two clocks before output j0 reached the engine. After output j0, a trigger that reaches
-the ports more than one clock before that first output is dropped. The bit-exact model
-takes exactly the triggers below j0·R + D_R in the old segment and judges later ones in
-the new segment. It is therefore not exact for triggers from j0·R + D_R to
-j_s·R + D_R + 8·L_R, where j_s is the first output of the new segment and L_R the cascade
-latency in clocks from the y clock of an output's newest sample to ``out_valid`` (31 at
-R = 8). For an external trigger, whose timestamp runs ahead of ``y_ts`` by the latency
-from the converter to y less what EXT_OFFSET takes up, the band is longer by as much.
+The engine sees a gap in the stream with the first output after it, j0, which is s of
+the new segment. Before the trigger the pre-trigger content is discarded, and the region
+is written again from its base with that output. An open record of the new segment goes
+on in the same way, and a trigger of the new segment can be accepted with output j0. An
+open record of the segment before is closed at the gap with the truncated flag. Its valid
+length counts the outputs written before the gap, and it is 0 when j_first lies in the
+gap. The next region is then armed at output j0 + 32, as after a record that ends
+normally (see below), and a trigger that reaches the engine while the record closes is
+held for it. A segment too short to give any output takes the triggers of its timestamps
+in the same way, and a record of it is closed at the next gap with a valid length of 0.
 
 A trigger at timestamp t selects j_trig = floor(t/R), and j_first = j_trig - PRE. It is
-accepted if the engine waits for a trigger, j_first lies in the current segment, and the
-word of j_first has not been overwritten. In the first region after ARM, j_first·R must
-also be at or after the arming timestamp t_arm. The outputs taken after arming start
-about D_R samples before t_arm because of the cascade latency, so the segment alone would
-admit an earlier j_first. The engine takes t_arm from ``y_ts`` in the allocation clock
+accepted if the engine waits for a trigger, j_first lies at or after the first output of
+the trigger's segment, and the word of j_first has not been overwritten. In the first
+region after ARM, j_first·R must also be at or after the arming timestamp t_arm. The
+outputs taken after arming start about D_R samples before t_arm because of the cascade
+latency, so the segment alone would admit an earlier j_first, and before the first of
+them this bound alone admits a trigger. The engine takes t_arm from ``y_ts`` in the allocation clock
 and divides it in the shifter that serves ``good_ts`` after a fault, so ceil(t_arm/R) is
 ready in the fourth clock of waiting. A trigger that reaches the engine in the allocation
 clock or in the two clocks after it is not accepted. While the stream runs, a software
@@ -181,7 +179,8 @@ would follow the last word written. It is the region base instead when that word
 or more words ahead, or when nothing has been written to the region.
 
 A flush or a slice fault before the trigger discards the pre-trigger content, and a
-trigger is accepted only once PRE outputs of the new segment have been written. A slice
+trigger of the new segment is accepted only when its j_first lies at or after the
+segment's first output, so that none of its PRE outputs lies before the flush. A slice
 fault after the trigger closes the record with the fault flag and the faulted-slice mask.
 Its valid length follows the fault rule of the faults chapter and is computed from
 ``good_ts`` and the reach D_R + 3 of the record's own ratio, and it is at most PRE + POST.

@@ -449,9 +449,8 @@ Function and verification
        that reaches the engine in the allocation clock or the two clocks after it is not
        accepted. Only an external trigger, whose timestamp follows EXT_OFFSET and the SYNC
        path rather than its arrival, could then have j_first·R at or after t_arm, and no
-       case places one there. As before, a trigger that arrives before the first output
-       taken since arming is not accepted, which at PRE = 0 and a large R can drop one
-       that the model takes. Out of context the whole acquisition unit now reaches
+       case places one there. A trigger that arrives before the first output taken since
+       arming is judged by this bound alone. Out of context the whole acquisition unit now reaches
        ``clk_dsp`` 114.96, 110.16, 109.21 and 120.54 MHz on seeds 1 to 4 against 133,
        down from 133.05, 137.61, 131.54 and 115.25 MHz, while ``acq_record`` alone is
        unchanged within the spread of four seeds (acquisition chapter, Timing and
@@ -611,18 +610,6 @@ Function and verification
        clock, while the unit has answered in 4 clocks since commit 1f63b0e (and not in 1
        since commit d0027d1). Both now give 4, and the DSP test fails on any correction
        access that takes another number of clocks.
-   * - F44
-     - Fixed in the model. A trigger that reaches the record engine five or more clocks
-       before the first output after a HOLD gap (j0) is taken in the old segment, and its
-       record closes at the gap truncated, with a valid length of 0 when none of its
-       outputs came before the gap. The model takes exactly the triggers below
-       j0·R + D_R there, and is not exact from there to j_s·R + D_R + 8·L_R
-       (acquisition chapter, Record engine), longer for an external trigger. The model
-       tests and the long case ``trigger_in_gap`` (two software triggers inside gaps of
-       about 6 µs, valid lengths 328 and 0) cover it. A trigger that arrives in the four
-       clocks before output j0 or with it, and, after a record closed at the gap, one that
-       arrives before the first output of the new segment is taken (19 to 22 clocks), is
-       dropped without a count in LATE_TRIGGERS.
    * - F45
      - Fixed. Every output instant of the cascade comes with ``out_tick`` and its index,
        valid or not, and clears its overrange mark, so the outputs that a HOLD gap skips

@@ -103,6 +103,11 @@ The block (``dsp_block``) runs on clk_dsp and is reset by rst_dsp.
      - out
      - 1, 64
      - The current segment and its first timestamp.
+   * - run_start, run_ts
+     - out
+     - 1, 64
+     - Pulse on the first valid merged clock after a flush or after an invalid clock, with
+       that clock's timestamp, for the record engine.
    * - out_valid, out_data, out_index
      - out
      - 1, 16, 64
