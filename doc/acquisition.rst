@@ -97,7 +97,10 @@ engine has s four clocks after the report reaches it, long before output s leave
 cascade and before any trigger at or after T0 + 8 comes. Such a trigger is judged against s
 wherever it reaches the engine, while the output stream still carries the segment before,
 its gap, or nothing after a flush. It is accepted when j_first ≥ s, and its record then
-takes its whole length from the new segment.
+takes its whole length from the new segment. Every software trigger and trigger unit event
+reaches the engine at least 12 clocks after the start of its segment is known there, and
+so does an external trigger for EXT_OFFSET up to +184 samples (trigger registers,
+External trigger).
 
 The engine sees a gap in the stream with the first output after it, j0, which is s of
 the new segment. Before the trigger the pre-trigger content is discarded, and the region

@@ -174,9 +174,13 @@ stream, not the capture FIFO latency, and stays the same after a rejoin. EXT_OFF
 up the fixed delays of the input cell, the synchronizer and the SYNC path. After a DSP
 reset or a REALIGN no external trigger is issued until the first marker of the new
 numbering has been numbered (STATUS bit 0 is clear meanwhile), and EXT_EDGES still
-counts such edges. The external trigger is
-passed to the combiner 6 clocks after the clock on which the input cell's samples first
-show the edge. That delay does not enter t_ext.
+counts such edges. The external trigger is passed to the combiner 70 clocks after the
+clock on which the input cell's samples first show the edge. That delay does not enter
+t_ext. At EXT_OFFSET 0, t_ext runs about 396 samples ahead of ``y_ts`` when the edge
+would otherwise reach the acquisition manager, because the converter samples of that
+instant pass the capture, lookup and correction pipelines first. With 64 of the 70 clocks
+the trigger reaches the record engine after the start of the segment that holds t_ext
+is known there (acquisition chapter, Record engine), for EXT_OFFSET up to +184 samples.
 
 Word address 0x004200 + offset.
 

@@ -1,4 +1,6 @@
-module external_trigger (
+module external_trigger #(
+    parameter int DELAY = 64
+) (
     input  logic        clk,
     input  logic        rst,
 
@@ -39,11 +41,22 @@ module external_trigger (
 
     assign edge_seen = found;
 
+    // The samples of the edge's instant reach the record engine about 50 clocks after the
+    // edge, so the edge waits DELAY clocks here to be judged against the segment that
+    // holds its timestamp. The clock count is taken back by as much.
+    logic [DELAY-1:0] found_line;
+    logic [DELAY-1:0] half_line;
+
+    always_ff @(posedge clk) begin
+        found_line <= rst ? '0 : {found_line[DELAY-2:0], found};
+        half_line  <= {half_line[DELAY-2:0], half};
+    end
+
     // t = marker timestamp + 8 (edge clock - launch clock) + 4 half + offset
     logic [63:0] edge_clock;
 
     always_ff @(posedge clk)
-        edge_clock <= clock_count;
+        edge_clock <= clock_count - 64'(DELAY);
 
     // the reference comes from the capture unit and is registered before any
     // arithmetic, and the edge is held a clock to match it
@@ -55,12 +68,12 @@ module external_trigger (
     logic [63:0] adjust;
 
     always_ff @(posedge clk) begin
-        found_held      <= !rst && found;
+        found_held      <= !rst && found_line[DELAY-1];
         edge_held       <= edge_clock;
         reference_valid <= marker_valid;
         reference_ts    <= marker_ts;
         reference_count <= marker_count;
-        adjust          <= 64'(signed'(offset)) + (half ? 64'd4 : 64'd0);
+        adjust          <= 64'(signed'(offset)) + (half_line[DELAY-1] ? 64'd4 : 64'd0);
     end
 
     logic        distance_valid;
