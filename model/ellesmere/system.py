@@ -9,11 +9,6 @@ from .crc import FULL_RATE, WIDTHS, windows
 LANES = 8
 TS_PRESET_MASK = ((1 << 64) - 1) & ~0xFFF
 
-# Clocks from the first output after a gap to the first output that the engine can take
-# again once it has closed a record at the gap, one more when the half word of an even
-# last output goes out first.
-GAP_CLOSE_CLOCKS = 19
-
 
 @dataclass
 class Segment:
@@ -200,27 +195,19 @@ class _Engine:
     closes an open record with the fault flag, and a STOP, a host flush, a ratio change or a
     gap closes it with the truncated flag.
 
-    The engine sees a gap only when the first output after it, j0 of the next segment,
-    arrives, and that output leaves the cascade only after its newest sample j0 * R + D_R.
-    Every trigger with a timestamp below j0 * R + D_R, from any source, therefore reaches
-    the engine before it and is taken in the old segment. Its record closes at the gap with
-    the truncated flag, with a valid length of 0 when j_first lies beyond the last output
-    before the gap. The model takes exactly these triggers in the old segment and judges
-    later ones in the new segment. After a record closed at the gap the engine takes no
-    output until it has written the entry, so the new region starts at output
-    j0 + ceil(8 * C / R), with C = GAP_CLOSE_CLOCKS, one more when the last output written
-    before the gap is even.
-
-    The model is not exact for a trigger with a timestamp from j0 * R + D_R to
-    j_start * R + D_R + 8 * L_R, where j_start is the first output of the new region (j0
-    when no record closed at the gap) and L_R is the cascade latency in clocks from the y
-    clock of an output's newest sample to out_valid (31 at R = 8). The RTL takes such a
-    trigger in the old segment, or drops it when it reaches the engine in the four clocks
-    before output j0 or with it, or before output j_start has been taken, where the model
-    judges it in the new segment. A trigger accepted in the two clocks before output j0
-    arrives, which lies in that band, also makes C up to two clocks longer. An external
-    trigger's timestamp runs ahead of y_ts by the latency from the converter sample to y,
-    less what EXT_OFFSET takes up, so its band is longer by as much.
+    Every segment takes the triggers of its own window of timestamps. A segment that ends
+    at a flush has the window from its first y sample to its last. A segment that ends at a
+    gap has the window from its first y sample up to the first y sample after the gap, so
+    the gap belongs to the segment before it. A segment with no outputs has its window as
+    well. A trigger is judged against the segment of its window wherever it reaches the
+    engine. It is accepted when its j_first lies at or after both the segment's first
+    output and the arming output, even if it reaches the engine before that first output,
+    and never when j_first lies before the segment's first output. A record still open at
+    a gap is closed there with the truncated flag. Its valid length counts the outputs of
+    its segment from j_first, and it is 0 when j_first lies beyond the last of them, as in
+    a segment with no outputs. The engine sees the gap with the first output after it, j0,
+    and after a record closed at the gap the next region is armed at output
+    j0 + REARM_OUTPUTS.
 
     A memory reset (settings.memory_reset, the timestamp from which the engine sees the
     memory down) ends the acquisition as a STOP does, but the open record after its trigger
@@ -234,8 +221,9 @@ class _Engine:
     written circularly into the region from the pair of the first output since arming (or
     since the flush or gap that opened the segment), so word 9 is
     base + (floor(j_first / 2) - floor(j_arm / 2)) mod S. It is the base instead when
-    nothing was written since arming, or when the word of j_first lies S or more words
-    ahead of the last word written. The leading half word holds output
+    nothing was written since arming or since the segment began, as in a segment with no
+    outputs, or when the word of j_first lies S or more words ahead of the last word
+    written. The leading half word holds output
     j_first - 1 when it was written since arming, and the trailing half word is zero. Words
     never written read as zero. The words read out cover the valid outputs only, none for a
     valid length of 0, and the end packet carries their CRC.
@@ -279,25 +267,20 @@ class _Engine:
     def _windows(results):
         """Trigger timestamps [low, high) that each segment takes, and the first output after its gap.
 
-        A segment that ends at a gap takes the triggers up to the newest sample of the first
-        output after it, and segments with no output in between take none.
+        The first output after a gap is that of the first later segment with outputs, and
+        None when a flush or the end of the input comes before it.
         """
         windows = [[result.y_first, result.y_first + len(result.y), None] for result in results]
-        for index, result in enumerate(results):
-            if not len(result.out):
-                continue
+        for index, later in enumerate(results[1:]):
+            if _held(results[index].segment, later.segment):
+                windows[index][1] = later.y_first
+        for index in range(len(results)):
             later = index + 1
-            while later < len(results) and _held(results[later - 1].segment, results[later].segment) \
-                    and not len(results[later].out):
+            while later < len(results) and _held(results[later - 1].segment, results[later].segment):
+                if len(results[later].out):
+                    windows[index][2] = results[later].j0
+                    break
                 later += 1
-            if later == len(results) or not _held(results[later - 1].segment, results[later].segment):
-                continue
-            ratio = results[later].segment.ratio
-            boundary = results[later].j0 * ratio + cascade.support(ratio)
-            windows[index][1:] = [boundary, results[later].j0]
-            for between in range(index + 1, later):
-                windows[between][:2] = [boundary, boundary]
-            windows[later][0] = boundary
         return windows
 
     def _candidates(self, results, low, high):
@@ -442,8 +425,7 @@ class _Engine:
         if fault:
             self.closed_by_fault = self.sequence
         if flushed and gap_next is not None:
-            clocks = GAP_CLOSE_CLOCKS + (last >= j_arm and last % 2 == 0)
-            self.closed_at_gap = gap_next - (-LANES * clocks // ratio)
+            self.closed_at_gap = gap_next + record.REARM_OUTPUTS
 
         self.sequence += 1
         self.used += self.allocation

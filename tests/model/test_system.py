@@ -6,9 +6,6 @@ from reference import RATIOS, crc32_bits, paired_words, segment_outputs, slice_s
 
 SIDES = (coeffs.HBA, coeffs.HBB, coeffs.HBC)
 MASK32 = 0xFFFFFFFF
-# clocks after the first output past a gap before the engine that closed a record there
-# takes outputs again, one more after an even last output
-GAP_CLOSE_CLOCKS = 19
 
 
 def ints(values):
@@ -465,7 +462,7 @@ def hold_case():
     old = expected_outputs(words, 0, ratio, 0, first)
     new = expected_outputs(words, 0, ratio, first + 30, 3 * first)
     j_trig = max(old) - 10
-    start = min(new) + GAP_CLOSE_CLOCKS + (max(old) % 2 == 0)
+    start = min(new) + record.REARM_OUTPUTS
     early = (start + pre - 1) * ratio
     later = (start + pre) * ratio
     acquisition = run(words, t0=0, ratio=ratio, software=[j_trig * ratio, early, later], pre=pre, post=post,
@@ -494,12 +491,10 @@ def test_hold_ends_segment_as_flush():
 class Gap:
     """A HOLD of some clocks between two segments at R = 8, and the outputs on both sides.
 
-    Triggers are kept out of the band from j0 * R + D_R to j_start * R + D_R + 8 * L_R, in
-    which the model is not exact (L_R = 31 clocks at R = 8).
+    boundary is the first y sample after the gap, where the window of the next segment begins.
     """
     pre, post = 64, 64
     reach = 18 * 8 - 13
-    latency = 31
 
     def __init__(self, hold=60, before=200, after=400, words=None):
         self.first = clocks_for(8, before)
@@ -510,11 +505,8 @@ class Gap:
         self.new = expected_outputs(self.words, 0, 8, self.first + hold, self.stop)
         self.last = max(self.old)
         self.j0 = min(self.new)
-        self.boundary = 8 * self.j0 + self.reach
+        self.boundary = 8 * (self.first + hold) + 8
         self.size = record.region_size(self.pre, self.post)
-
-    def band_end(self, start):
-        return 8 * start + self.reach + 8 * self.latency
 
     def run(self, **settings):
         settings = dict(dict(t0=0, ratio=8, pre=self.pre, post=self.post, records=None), **settings)
@@ -540,12 +532,12 @@ def test_trigger_inside_gap_keeps_outputs_before_it(source):
     assert signature == crc32_bits(data, 32)
 
 
-@pytest.mark.parametrize("where", ["hold", "new samples"])
+@pytest.mark.parametrize("where", ["hold", "last held sample"])
 def test_trigger_inside_gap_beyond_last_output(where):
-    # after the last output before the gap, in the held clocks or in samples of the next segment
+    # after the last output before the gap, up to the first y sample after it
     gap = Gap()
     t = 8 * (gap.first + 50) + 3 if where == "hold" else gap.boundary - 1
-    assert (t < 8 * gap.segments[1].start + 8) == (where == "hold")
+    assert t < gap.boundary == 8 * gap.segments[1].start + 8
     j_first = t // 8 - gap.pre
     assert j_first > gap.last
     acquisition = gap.run(software=[t])
@@ -573,7 +565,7 @@ def test_gap_record_far_ahead_starts_at_base(lead, base):
 
 def test_gap_record_after_rearm_with_nothing_written():
     # the first record ends just before the gap, so the region re-armed after it gets no output
-    gap = Gap()
+    gap = Gap(hold=120)
     first = gap.last - 130
     rearm = first + gap.pre + gap.post + record.REARM_OUTPUTS
     assert rearm > gap.last
@@ -590,13 +582,13 @@ def test_gap_record_after_rearm_with_nothing_written():
 
 @pytest.mark.parametrize("length", [0, 1])
 def test_new_region_after_gap_close(length):
-    # the record closed at the gap leaves no output to the new region until its entry is written
+    # the new region starts 32 outputs after the first output past the gap, with either
+    # parity of the last output before it
     gap = Gap(before=200 + length)
     t = 8 * (gap.first + 5) + 3
-    start = gap.j0 + GAP_CLOSE_CLOCKS + (gap.last % 2 == 0)
+    start = gap.j0 + record.REARM_OUTPUTS
     early = 8 * (start - 1 + gap.pre) + 3
     ready = 8 * (start + gap.pre) + 3
-    assert early >= gap.band_end(start)
     acquisition = gap.run(software=[t, early, ready])
     assert [int(item.entry[2]) for item in acquisition.records] == [t, ready]
 
@@ -615,9 +607,8 @@ def test_new_region_after_gap_close(length):
 def test_gap_record_counts_and_holdoff():
     gap = Gap()
     inside = 8 * (gap.first + 50)
-    start = gap.j0 + GAP_CLOSE_CLOCKS + (gap.last % 2 == 0)
+    start = gap.j0 + record.REARM_OUTPUTS
     held = 8 * (start + gap.pre + 4)
-    assert held >= gap.band_end(start)
     holdoff = held + 80 - inside
     triggers = [inside, held, inside + holdoff, inside + holdoff + 800]
     acquisition = gap.run(software=triggers, holdoff=holdoff, records=2)
@@ -629,20 +620,24 @@ def test_gap_record_counts_and_holdoff():
     assert entries[1][7] == 128 and not flag(entries[1], 5)
 
 
-def test_unit_event_before_first_output_after_gap():
-    # an edge early in the next segment reaches the engine before the first output after the gap
+@pytest.mark.parametrize("pre,taken", [(64, False), (0, True)])
+def test_unit_event_before_first_output_after_gap(pre, taken):
+    # an edge early in the next segment reaches the engine before the first output after the
+    # gap and is judged against that segment
     base = Gap()
     words = np.full(len(base.words), level_word(-20000))
-    words[8 * base.segments[1].start + 40:] = level_word(20000)
+    words[8 * base.segments[1].start + 200:] = level_word(20000)
     gap = Gap(words=words)
     edge = trigger.TriggerSettings(mode=trigger.EDGE, polarity=0, level=0, hyst=100)
-    acquisition = gap.run(trigger_a=edge, source=trigger.UNIT_A)
+    acquisition = gap.run(trigger_a=edge, source=trigger.UNIT_A, pre=pre)
     events = ints(acquisition.segments[1].events_a)
-    assert len(events) == 1 and acquisition.segments[1].y_first <= events[0] < gap.boundary
-    assert len(acquisition.records) == 1
-    entry = ints(acquisition.records[0].entry)
-    assert entry[1] == record.CLOSED | record.TRUNCATED | 3 << 8 | trigger.UNIT_A << 16
-    assert entry[2] == events[0] and entry[7] == 0
+    assert len(events) == 1 and gap.boundary <= events[0] < 8 * gap.j0 + gap.reach
+    assert (events[0] // 8 - pre >= gap.j0) == taken
+    assert [int(item.entry[2]) for item in acquisition.records] == (events[:1] if taken else [])
+    if taken:
+        entry = ints(acquisition.records[0].entry)
+        assert entry[1] == record.CLOSED | 3 << 8 | trigger.UNIT_A << 16
+        assert entry[7] == pre + gap.post
 
 
 def test_overrange_flag_of_record_after_gap():
@@ -653,7 +648,7 @@ def test_overrange_flag_of_record_after_gap():
     words[8 * (gap.last - 100):8 * (gap.first + hold // 2)] |= 0x4000
     gap = Gap(hold=hold, after=600, words=words)
     t = 8 * (gap.first + hold + 140)
-    assert t >= gap.band_end(gap.j0)
+    assert t // 8 - 120 >= gap.j0
     acquisition = gap.run(software=[t], pre=120, post=400, records=1)
     entry = ints(acquisition.records[0].entry)
     assert entry[4] * 8 > 8 * (gap.first + hold // 2)
