@@ -672,6 +672,181 @@ def test_overrange_flag_of_record_closed_at_gap(inside):
     assert flag(entry, 5) and flag(entry, 4) == inside
 
 
+class Restart:
+    """Two segments at PRE 8 and POST 600, parted by a flush or by a HOLD gap.
+
+    The first trigger is followed 3 us later by a second, which takes the record when the
+    first is not accepted and otherwise lies inside it.
+    """
+    pre, post = 8, 600
+    reach = 18 * 8 - 13
+    later = 2400
+
+    def __init__(self, hold, before=300, after=1400):
+        self.first = before
+        start = before + hold
+        self.words = noise_words(8 * (start + after), 41)
+        self.segments = [system.Segment(0, before, 8), system.Segment(start, start + after, 8)]
+        self.old = expected_outputs(self.words, 0, 8, 0, before)
+        self.new = expected_outputs(self.words, 0, 8, start, start + after)
+        self.y_first = 8 * start + 8
+        self.j0 = min(self.new)
+        assert self.j0 == -(-(self.y_first + self.reach) // 8)
+
+    def run(self, t):
+        return run(self.words, t0=0, ratio=8, software=[t, t + self.later], pre=self.pre, post=self.post,
+                   records=2, segments=self.segments)
+
+    def check_whole(self, item, t):
+        entry, data, signature = readout(item)
+        j_first = t // 8 - self.pre
+        assert entry[1] == record.CLOSED | 3 << 8
+        assert entry[2:9] == [t, 0, j_first, 0, self.pre, self.pre + self.post, self.pre + self.post]
+        check_data(data, self.new, j_first, self.pre + self.post, self.pre + self.post)
+        assert signature == crc32_bits(data, 32)
+
+
+@pytest.mark.parametrize("offset", [0, 8, 100, 199, 200, 201, 207, 208, 400, 1200])
+def test_trigger_after_flush(offset):
+    # j_first reaches the first output after the flush 200 samples after its first y sample
+    flush = Restart(hold=0)
+    t = flush.y_first + offset
+    taken = t // 8 - flush.pre >= flush.j0
+    assert taken == (offset >= 200)
+    acquisition = flush.run(t)
+    assert len(acquisition.records) == 1
+    flush.check_whole(acquisition.records[0], t if taken else t + flush.later)
+
+
+@pytest.mark.parametrize("offset", [-67, -8, -1, 0, 8])
+def test_trigger_after_gap_before_first_output_takes_whole_record(offset):
+    # from j_first = j0 on, including t = j0*R + D_R - 8 (j_first = j0 + 7), below the newest
+    # sample of output j0
+    gap = Restart(hold=200)
+    t = 8 * gap.j0 + gap.reach + offset
+    assert gap.y_first <= t and t // 8 - gap.pre >= gap.j0
+    acquisition = gap.run(t)
+    assert len(acquisition.records) == 1
+    gap.check_whole(acquisition.records[0], t)
+
+
+@pytest.mark.parametrize("offset", [0, 1, 100, 199])
+def test_trigger_after_gap_before_new_segment_is_not_accepted(offset):
+    # t at or after the first y sample past the gap with j_first before j0
+    gap = Restart(hold=200)
+    t = gap.y_first + offset
+    assert t // 8 - gap.pre < gap.j0 and t < 8 * gap.j0 + gap.reach
+    acquisition = gap.run(t)
+    assert len(acquisition.records) == 1
+    gap.check_whole(acquisition.records[0], t + gap.later)
+
+
+@pytest.mark.parametrize("offset", [-1, -8, -800])
+def test_trigger_inside_gap_closes_empty_record(offset):
+    gap = Restart(hold=200)
+    t = gap.y_first + offset
+    j_first = t // 8 - gap.pre
+    assert max(gap.old) < j_first < gap.j0
+    acquisition = gap.run(t)
+    assert len(acquisition.records) == 2
+    entry, data, signature = readout(acquisition.records[0])
+    assert entry[1] == record.CLOSED | record.TRUNCATED | 3 << 8 == 0x321
+    assert entry[2:9] == [t, 0, j_first, 0, gap.pre, 0, gap.pre + gap.post]
+    assert data == [] and signature == 0
+    gap.check_whole(acquisition.records[1], t + gap.later)
+
+
+@pytest.mark.parametrize("ratio", [8, 4096])
+def test_rearm_after_record_closed_at_gap(ratio):
+    # the old segment has 12 outputs, the new one 60, and the HOLD lasts 40 clocks
+    pre, post = 8, 8
+    reach = 18 * ratio - 13
+    before = clocks_for(ratio, 12)
+    start = before + 40
+    words = noise_words(8 * (start + clocks_for(ratio, 60)), 42)
+    segments = [system.Segment(0, before, ratio), system.Segment(start, start + clocks_for(ratio, 60), ratio)]
+    last = (8 * (before - 1) - 1 - reach) // ratio
+    j0 = -(-(8 * start + 8 + reach) // ratio)
+    closed = (last - 2) * ratio
+    early = (j0 + record.REARM_OUTPUTS - 1 + pre) * ratio
+    ready = (j0 + record.REARM_OUTPUTS + pre) * ratio
+    acquisition = run(words, t0=0, ratio=ratio, software=[closed, early, ready], pre=pre, post=post,
+                      records=None, segments=segments)
+    assert (acquisition.segments[0].j0 + len(acquisition.segments[0].out) - 1, acquisition.segments[1].j0) \
+        == (last, j0)
+    entries = [ints(item.entry) for item in acquisition.records]
+    assert [entry[2] for entry in entries] == [closed, ready]
+    assert flag(entries[0], 5) and entries[0][7] == pre + 3
+    assert entries[1][1] == record.CLOSED | (ratio.bit_length() - 1) << 8
+    assert entries[1][4] == j0 + record.REARM_OUTPUTS and entries[1][7] == pre + post
+    size = record.region_size(pre, post)
+    assert entries[1][9] == entries[1][11] == size
+
+
+class Empty:
+    """A segment with no outputs between two HOLD gaps, at PRE 8 and POST 16.
+
+    Its window runs from its first y sample (4,328) to the first after the next gap (4,808),
+    and its first output would be 558, so triggers from 4,528 on take a record.
+    """
+    pre, post = 8, 16
+    reach = 18 * 8 - 13
+
+    def __init__(self):
+        self.words = noise_words(8 * 1000, 43)
+        self.segments = [system.Segment(0, 500, 8), system.Segment(540, 560, 8), system.Segment(600, 1000, 8)]
+        self.old = expected_outputs(self.words, 0, 8, 0, 500)
+        self.new = expected_outputs(self.words, 0, 8, 600, 1000)
+        self.y_first = 8 * 540 + 8
+        self.y_next = 8 * 600 + 8
+        self.j0 = -(-(self.y_first + self.reach) // 8)
+        self.size = record.region_size(self.pre, self.post)
+
+    def run(self, triggers):
+        return run(self.words, t0=0, ratio=8, software=triggers, pre=self.pre, post=self.post, records=None,
+                   segments=self.segments)
+
+
+def test_segment_without_outputs_has_its_own_window():
+    empty = Empty()
+    acquisition = empty.run([])
+    assert len(acquisition.segments[1].out) == 0 and len(acquisition.segments[1].y) == 144
+    assert acquisition.segments[1].j0 == empty.j0 == 558
+    assert (empty.y_first, empty.y_next) == (4328, 4808)
+
+    # before the segment's first output with j_first, in its samples and in the gap after it
+    for t in (empty.y_first, empty.y_first + 144, 8 * (empty.j0 + empty.pre) - 1):
+        assert empty.run([t]).records == []
+
+
+@pytest.mark.parametrize("t", [8 * (558 + 8), 4808 - 1])
+def test_segment_without_outputs_takes_empty_record(t):
+    # nothing of the region is written in the segment, so word 9 is its base
+    empty = Empty()
+    j_first = t // 8 - empty.pre
+    assert j_first >= empty.j0
+    acquisition = empty.run([empty.y_first, t])
+    assert len(acquisition.records) == 1
+    entry, data, signature = readout(acquisition.records[0])
+    assert entry[1] == record.CLOSED | record.TRUNCATED | 3 << 8
+    assert entry[2:9] == [t, 0, j_first, 0, empty.pre, 0, empty.pre + empty.post]
+    assert entry[9] == entry[11] == 0
+    assert data == [] and signature == 0
+
+
+def test_rearm_after_empty_record_of_segment_without_outputs():
+    empty = Empty()
+    j0 = min(empty.new)
+    t = 8 * (empty.j0 + empty.pre)
+    early = 8 * (j0 + record.REARM_OUTPUTS - 1 + empty.pre)
+    ready = 8 * (j0 + record.REARM_OUTPUTS + empty.pre)
+    acquisition = empty.run([t, early, ready])
+    entries = [ints(item.entry) for item in acquisition.records]
+    assert [entry[2] for entry in entries] == [t, ready]
+    assert entries[1][1] == record.CLOSED | 3 << 8 and entries[1][7] == empty.pre + empty.post
+    assert entries[1][9] == entries[1][11] == empty.size
+
+
 def stop_case():
     ratio, pre, post = 8, 4, 40
     words = noise_words(8 * clocks_for(ratio, 120), 13)
