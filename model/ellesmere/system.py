@@ -218,15 +218,17 @@ class _Engine:
     pointer, and the next region follows it, modulo the ring size. Nothing is read out while
     the model acquires, so a record starts only while S words of the ring and a directory
     entry are still unused, otherwise acquisition stops with the ring-full flag. Words are
-    written circularly into the region from the pair of the first output since arming (or
-    since the flush or gap that opened the segment), so word 9 is
-    base + (floor(j_first / 2) - floor(j_arm / 2)) mod S. It is the base instead when
-    nothing was written since arming or since the segment began, as in a segment with no
-    outputs, or when the word of j_first lies S or more words ahead of the last word
-    written. The leading half word holds output
-    j_first - 1 when it was written since arming, and the trailing half word is zero. Words
-    never written read as zero. The words read out cover the valid outputs only, none for a
-    valid length of 0, and the end packet carries their CRC.
+    written circularly into the region from its base, beginning with the pair of the first
+    output since arming, and the first output after a flush or a gap begins again at the
+    base. A segment with no outputs begins nothing, so the region stays as the segments
+    before its gap left it. Word 9 is the address at which the word of j_first would follow
+    the last word written, base + (floor(j_first / 2) - floor(j_w / 2)) mod S with j_w the
+    first output written since the region last began at its base. It is the base instead
+    when that word lies S or more words ahead of the last word written, or when nothing was
+    written to the region since it was taken or since the last flush. The leading half word
+    holds output j_first - 1 when it was written since arming, and the trailing half word
+    is zero. Words never written read as zero. The words read out cover the valid outputs
+    only, none for a valid length of 0, and the end packet carries their CRC.
     """
 
     def __init__(self, settings, overrange):
@@ -249,6 +251,7 @@ class _Engine:
         self.suspect = (0, 0)
         self.closed_by_fault = None
         self.closed_at_gap = None
+        self.region_writes = None
         self._arm()
 
     def _arm(self):
@@ -319,6 +322,8 @@ class _Engine:
         for index, result in enumerate(results):
             self.closed_by_fault = None
             self.closed_at_gap = None
+            if index and not _held(results[index - 1].segment, result.segment):
+                self.region_writes = None
             low, high, gap_next = windows[index]
             if self.stopped or not self.armed:
                 if result.segment.fault_mask:
@@ -360,6 +365,11 @@ class _Engine:
                     break
             if period_open and self.armed:
                 self.writes.append((result, j_arm, j_limit))
+
+            # first and last output written to the region since it began at its base
+            if len(result.out) or not period_open:
+                self.region_writes = (j_arm, j_limit) if period_open and j_limit >= j_arm else None
+
             if segment.fault_mask:
                 self._mark_suspect(segment.good_ts)
             if not end_of_data and self.t_arm < segment_end:
@@ -409,11 +419,14 @@ class _Engine:
         complete = valid == allocated
         known = len(words) if complete else max(0, (j_first + valid) // 2 - j_first // 2)
 
-        last = written_end - 1
-        if last < j_arm or j_first // 2 - last // 2 >= self.allocation:
+        # a segment with no outputs keeps the writes before its gap
+        first_written, last = j_arm, written_end - 1
+        if not len(result.out):
+            first_written, last = self.region_writes or (j_arm, j_arm - 1)
+        if last < first_written or j_first // 2 - last // 2 >= self.allocation:
             address = self.base
         else:
-            address = (self.base + (j_first // 2 - j_arm // 2) % self.allocation) % settings.ring_words
+            address = (self.base + (j_first // 2 - first_written // 2) % self.allocation) % settings.ring_words
         flag_word = record.flags(closed=True, fault=fault, truncated=truncated, lost=lost,
                                  overrange=self._has_overrange(j_first * ratio, (j_first + valid) * ratio),
                                  log2=cascade.ratio_log2(ratio), source=source,

@@ -72,6 +72,12 @@ FAULTS = [
     ("spurs", "spurs.py",
      "delay = taps + skews[source] * sample_rate",
      "delay = taps - skews[source] * sample_rate"),
+    ("empty segment", "system.py",
+     "first_written, last = self.region_writes or (j_arm, j_arm - 1)",
+     "first_written, last = j_arm, j_arm - 1"),
+    ("flush restart", "system.py",
+     "if index and not _held(results[index - 1].segment, result.segment):",
+     "if index and _held(results[index - 1].segment, result.segment):"),
 ]
 
 

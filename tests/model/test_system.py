@@ -819,19 +819,54 @@ def test_segment_without_outputs_has_its_own_window():
         assert empty.run([t]).records == []
 
 
-@pytest.mark.parametrize("t", [8 * (558 + 8), 4808 - 1])
-def test_segment_without_outputs_takes_empty_record(t):
-    # nothing of the region is written in the segment, so word 9 is its base
+@pytest.mark.parametrize("j_first,lead,address", [(566, 42, 4), (571, 44, 6), (572, 45, 0), (592, 55, 0)])
+def test_segment_without_outputs_takes_empty_record(j_first, lead, address):
+    # the region keeps the words written before the gap, so word 9 follows the last of them
+    # unless the word of j_first lies S or more words ahead
     empty = Empty()
-    j_first = t // 8 - empty.pre
-    assert j_first >= empty.j0
+    t = 8 * (j_first + empty.pre) + 7
+    assert empty.j0 <= j_first and t < empty.y_next
+    assert j_first // 2 - max(empty.old) // 2 == lead
+    assert address == (0 if lead >= empty.size else (j_first // 2 - min(empty.old) // 2) % empty.size)
     acquisition = empty.run([empty.y_first, t])
     assert len(acquisition.records) == 1
     entry, data, signature = readout(acquisition.records[0])
     assert entry[1] == record.CLOSED | record.TRUNCATED | 3 << 8
     assert entry[2:9] == [t, 0, j_first, 0, empty.pre, 0, empty.pre + empty.post]
-    assert entry[9] == entry[11] == 0
+    assert entry[9:13] == [address, 0, 0, empty.size]
     assert data == [] and signature == 0
+
+
+def test_segment_without_outputs_after_rearm_with_nothing_written():
+    # the record before the gap re-arms past the last output, so the new region is empty
+    empty = Empty()
+    first = 440
+    assert first + empty.pre + empty.post - 1 <= max(empty.old) < first + empty.pre + empty.post + record.REARM_OUTPUTS
+    t = 8 * (566 + empty.pre)
+    acquisition = empty.run([8 * (first + empty.pre), t])
+    entries = [ints(item.entry) for item in acquisition.records]
+    assert [entry[2] for entry in entries] == [8 * (first + empty.pre), t]
+    assert entries[0][7] == empty.pre + empty.post and entries[1][7] == 0 and flag(entries[1], 5)
+    assert entries[1][9] == entries[1][11] == empty.size
+
+
+def test_segment_without_outputs_after_flush():
+    # a flush begins the region again, so nothing is written to it before the gap
+    words = noise_words(8 * 1000, 43)
+    segments = [system.Segment(0, 500, 8), system.Segment(500, 520, 8), system.Segment(600, 1000, 8)]
+    old = expected_outputs(words, 0, 8, 0, 500)
+    pre, post = 8, 16
+    size = record.region_size(pre, post)
+    j_first = 518
+    t = 8 * (j_first + pre) + 7
+    assert j_first // 2 - max(old) // 2 < size and (j_first // 2 - min(old) // 2) % size == 25
+    acquisition = run(words, t0=0, ratio=8, software=[t], pre=pre, post=post, records=None, segments=segments)
+    assert len(acquisition.segments[1].out) == 0 and acquisition.segments[1].j0 == j_first
+    assert len(acquisition.records) == 1
+    entry = ints(acquisition.records[0].entry)
+    assert entry[1] == record.CLOSED | record.TRUNCATED | 3 << 8
+    assert entry[4] == j_first and entry[7] == 0
+    assert entry[9] == entry[11] == 0
 
 
 def test_rearm_after_empty_record_of_segment_without_outputs():
