@@ -57,11 +57,12 @@ FAULTS = [
      "if last_sample > good_ts:",
      "if last_sample >= good_ts:"),
     ("gap window", "system.py",
-     "boundary = results[later].j0 * ratio + cascade.support(ratio)",
-     "boundary = results[later].j0 * ratio"),
-    ("gap close", "system.py",
-     "clocks = GAP_CLOSE_CLOCKS + (last >= j_arm and last % 2 == 0)",
-     "clocks = GAP_CLOSE_CLOCKS"),
+     "windows[index][1] = later.y_first",
+     "windows[index][1] = windows[index + 1][0] = later.j0 * later.segment.ratio"
+     " + cascade.support(later.segment.ratio)"),
+    ("gap rearm", "system.py",
+     "self.closed_at_gap = gap_next + record.REARM_OUTPUTS",
+     "self.closed_at_gap = gap_next - (-LANES * 19 // ratio)"),
     ("word 9 base", "system.py",
      "j_first // 2 - last // 2 >= self.allocation",
      "j_first // 2 - last // 2 > self.allocation"),
@@ -71,6 +72,12 @@ FAULTS = [
     ("spurs", "spurs.py",
      "delay = taps + skews[source] * sample_rate",
      "delay = taps - skews[source] * sample_rate"),
+    ("empty segment", "system.py",
+     "first_written, last = self.region_writes or (j_arm, j_arm - 1)",
+     "first_written, last = j_arm, j_arm - 1"),
+    ("flush restart", "system.py",
+     "if index and not _held(results[index - 1].segment, result.segment):",
+     "if index and _held(results[index - 1].segment, result.segment):"),
 ]
 
 

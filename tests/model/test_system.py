@@ -6,9 +6,6 @@ from reference import RATIOS, crc32_bits, paired_words, segment_outputs, slice_s
 
 SIDES = (coeffs.HBA, coeffs.HBB, coeffs.HBC)
 MASK32 = 0xFFFFFFFF
-# clocks after the first output past a gap before the engine that closed a record there
-# takes outputs again, one more after an even last output
-GAP_CLOSE_CLOCKS = 19
 
 
 def ints(values):
@@ -465,7 +462,7 @@ def hold_case():
     old = expected_outputs(words, 0, ratio, 0, first)
     new = expected_outputs(words, 0, ratio, first + 30, 3 * first)
     j_trig = max(old) - 10
-    start = min(new) + GAP_CLOSE_CLOCKS + (max(old) % 2 == 0)
+    start = min(new) + record.REARM_OUTPUTS
     early = (start + pre - 1) * ratio
     later = (start + pre) * ratio
     acquisition = run(words, t0=0, ratio=ratio, software=[j_trig * ratio, early, later], pre=pre, post=post,
@@ -494,12 +491,10 @@ def test_hold_ends_segment_as_flush():
 class Gap:
     """A HOLD of some clocks between two segments at R = 8, and the outputs on both sides.
 
-    Triggers are kept out of the band from j0 * R + D_R to j_start * R + D_R + 8 * L_R, in
-    which the model is not exact (L_R = 31 clocks at R = 8).
+    boundary is the first y sample after the gap, where the window of the next segment begins.
     """
     pre, post = 64, 64
     reach = 18 * 8 - 13
-    latency = 31
 
     def __init__(self, hold=60, before=200, after=400, words=None):
         self.first = clocks_for(8, before)
@@ -510,11 +505,8 @@ class Gap:
         self.new = expected_outputs(self.words, 0, 8, self.first + hold, self.stop)
         self.last = max(self.old)
         self.j0 = min(self.new)
-        self.boundary = 8 * self.j0 + self.reach
+        self.boundary = 8 * (self.first + hold) + 8
         self.size = record.region_size(self.pre, self.post)
-
-    def band_end(self, start):
-        return 8 * start + self.reach + 8 * self.latency
 
     def run(self, **settings):
         settings = dict(dict(t0=0, ratio=8, pre=self.pre, post=self.post, records=None), **settings)
@@ -540,12 +532,12 @@ def test_trigger_inside_gap_keeps_outputs_before_it(source):
     assert signature == crc32_bits(data, 32)
 
 
-@pytest.mark.parametrize("where", ["hold", "new samples"])
+@pytest.mark.parametrize("where", ["hold", "last held sample"])
 def test_trigger_inside_gap_beyond_last_output(where):
-    # after the last output before the gap, in the held clocks or in samples of the next segment
+    # after the last output before the gap, up to the first y sample after it
     gap = Gap()
     t = 8 * (gap.first + 50) + 3 if where == "hold" else gap.boundary - 1
-    assert (t < 8 * gap.segments[1].start + 8) == (where == "hold")
+    assert t < gap.boundary == 8 * gap.segments[1].start + 8
     j_first = t // 8 - gap.pre
     assert j_first > gap.last
     acquisition = gap.run(software=[t])
@@ -573,7 +565,7 @@ def test_gap_record_far_ahead_starts_at_base(lead, base):
 
 def test_gap_record_after_rearm_with_nothing_written():
     # the first record ends just before the gap, so the region re-armed after it gets no output
-    gap = Gap()
+    gap = Gap(hold=120)
     first = gap.last - 130
     rearm = first + gap.pre + gap.post + record.REARM_OUTPUTS
     assert rearm > gap.last
@@ -590,13 +582,13 @@ def test_gap_record_after_rearm_with_nothing_written():
 
 @pytest.mark.parametrize("length", [0, 1])
 def test_new_region_after_gap_close(length):
-    # the record closed at the gap leaves no output to the new region until its entry is written
+    # the new region starts 32 outputs after the first output past the gap, with either
+    # parity of the last output before it
     gap = Gap(before=200 + length)
     t = 8 * (gap.first + 5) + 3
-    start = gap.j0 + GAP_CLOSE_CLOCKS + (gap.last % 2 == 0)
+    start = gap.j0 + record.REARM_OUTPUTS
     early = 8 * (start - 1 + gap.pre) + 3
     ready = 8 * (start + gap.pre) + 3
-    assert early >= gap.band_end(start)
     acquisition = gap.run(software=[t, early, ready])
     assert [int(item.entry[2]) for item in acquisition.records] == [t, ready]
 
@@ -615,9 +607,8 @@ def test_new_region_after_gap_close(length):
 def test_gap_record_counts_and_holdoff():
     gap = Gap()
     inside = 8 * (gap.first + 50)
-    start = gap.j0 + GAP_CLOSE_CLOCKS + (gap.last % 2 == 0)
+    start = gap.j0 + record.REARM_OUTPUTS
     held = 8 * (start + gap.pre + 4)
-    assert held >= gap.band_end(start)
     holdoff = held + 80 - inside
     triggers = [inside, held, inside + holdoff, inside + holdoff + 800]
     acquisition = gap.run(software=triggers, holdoff=holdoff, records=2)
@@ -629,20 +620,24 @@ def test_gap_record_counts_and_holdoff():
     assert entries[1][7] == 128 and not flag(entries[1], 5)
 
 
-def test_unit_event_before_first_output_after_gap():
-    # an edge early in the next segment reaches the engine before the first output after the gap
+@pytest.mark.parametrize("pre,taken", [(64, False), (0, True)])
+def test_unit_event_before_first_output_after_gap(pre, taken):
+    # an edge early in the next segment reaches the engine before the first output after the
+    # gap and is judged against that segment
     base = Gap()
     words = np.full(len(base.words), level_word(-20000))
-    words[8 * base.segments[1].start + 40:] = level_word(20000)
+    words[8 * base.segments[1].start + 200:] = level_word(20000)
     gap = Gap(words=words)
     edge = trigger.TriggerSettings(mode=trigger.EDGE, polarity=0, level=0, hyst=100)
-    acquisition = gap.run(trigger_a=edge, source=trigger.UNIT_A)
+    acquisition = gap.run(trigger_a=edge, source=trigger.UNIT_A, pre=pre)
     events = ints(acquisition.segments[1].events_a)
-    assert len(events) == 1 and acquisition.segments[1].y_first <= events[0] < gap.boundary
-    assert len(acquisition.records) == 1
-    entry = ints(acquisition.records[0].entry)
-    assert entry[1] == record.CLOSED | record.TRUNCATED | 3 << 8 | trigger.UNIT_A << 16
-    assert entry[2] == events[0] and entry[7] == 0
+    assert len(events) == 1 and gap.boundary <= events[0] < 8 * gap.j0 + gap.reach
+    assert (events[0] // 8 - pre >= gap.j0) == taken
+    assert [int(item.entry[2]) for item in acquisition.records] == (events[:1] if taken else [])
+    if taken:
+        entry = ints(acquisition.records[0].entry)
+        assert entry[1] == record.CLOSED | 3 << 8 | trigger.UNIT_A << 16
+        assert entry[7] == pre + gap.post
 
 
 def test_overrange_flag_of_record_after_gap():
@@ -653,7 +648,7 @@ def test_overrange_flag_of_record_after_gap():
     words[8 * (gap.last - 100):8 * (gap.first + hold // 2)] |= 0x4000
     gap = Gap(hold=hold, after=600, words=words)
     t = 8 * (gap.first + hold + 140)
-    assert t >= gap.band_end(gap.j0)
+    assert t // 8 - 120 >= gap.j0
     acquisition = gap.run(software=[t], pre=120, post=400, records=1)
     entry = ints(acquisition.records[0].entry)
     assert entry[4] * 8 > 8 * (gap.first + hold // 2)
@@ -675,6 +670,216 @@ def test_overrange_flag_of_record_closed_at_gap(inside):
     entry = ints(gap.run(software=[8 * (j_first + gap.pre)]).records[0].entry)
     assert entry[7] == 75 and (j_first + entry[7]) * 8 == end
     assert flag(entry, 5) and flag(entry, 4) == inside
+
+
+class Restart:
+    """Two segments at PRE 8 and POST 600, parted by a flush or by a HOLD gap.
+
+    The first trigger is followed 3 us later by a second, which takes the record when the
+    first is not accepted and otherwise lies inside it.
+    """
+    pre, post = 8, 600
+    reach = 18 * 8 - 13
+    later = 2400
+
+    def __init__(self, hold, before=300, after=1400):
+        self.first = before
+        start = before + hold
+        self.words = noise_words(8 * (start + after), 41)
+        self.segments = [system.Segment(0, before, 8), system.Segment(start, start + after, 8)]
+        self.old = expected_outputs(self.words, 0, 8, 0, before)
+        self.new = expected_outputs(self.words, 0, 8, start, start + after)
+        self.y_first = 8 * start + 8
+        self.j0 = min(self.new)
+        assert self.j0 == -(-(self.y_first + self.reach) // 8)
+
+    def run(self, t):
+        return run(self.words, t0=0, ratio=8, software=[t, t + self.later], pre=self.pre, post=self.post,
+                   records=2, segments=self.segments)
+
+    def check_whole(self, item, t):
+        entry, data, signature = readout(item)
+        j_first = t // 8 - self.pre
+        assert entry[1] == record.CLOSED | 3 << 8
+        assert entry[2:9] == [t, 0, j_first, 0, self.pre, self.pre + self.post, self.pre + self.post]
+        check_data(data, self.new, j_first, self.pre + self.post, self.pre + self.post)
+        assert signature == crc32_bits(data, 32)
+
+
+@pytest.mark.parametrize("offset", [0, 8, 100, 199, 200, 201, 207, 208, 400, 1200])
+def test_trigger_after_flush(offset):
+    # j_first reaches the first output after the flush 200 samples after its first y sample
+    flush = Restart(hold=0)
+    t = flush.y_first + offset
+    taken = t // 8 - flush.pre >= flush.j0
+    assert taken == (offset >= 200)
+    acquisition = flush.run(t)
+    assert len(acquisition.records) == 1
+    flush.check_whole(acquisition.records[0], t if taken else t + flush.later)
+
+
+@pytest.mark.parametrize("offset", [-67, -8, -1, 0, 8])
+def test_trigger_after_gap_before_first_output_takes_whole_record(offset):
+    # from j_first = j0 on, including t = j0*R + D_R - 8 (j_first = j0 + 7), below the newest
+    # sample of output j0
+    gap = Restart(hold=200)
+    t = 8 * gap.j0 + gap.reach + offset
+    assert gap.y_first <= t and t // 8 - gap.pre >= gap.j0
+    acquisition = gap.run(t)
+    assert len(acquisition.records) == 1
+    gap.check_whole(acquisition.records[0], t)
+
+
+@pytest.mark.parametrize("offset", [0, 1, 100, 199])
+def test_trigger_after_gap_before_new_segment_is_not_accepted(offset):
+    # t at or after the first y sample past the gap with j_first before j0
+    gap = Restart(hold=200)
+    t = gap.y_first + offset
+    assert t // 8 - gap.pre < gap.j0 and t < 8 * gap.j0 + gap.reach
+    acquisition = gap.run(t)
+    assert len(acquisition.records) == 1
+    gap.check_whole(acquisition.records[0], t + gap.later)
+
+
+@pytest.mark.parametrize("offset", [-1, -8, -800])
+def test_trigger_inside_gap_closes_empty_record(offset):
+    gap = Restart(hold=200)
+    t = gap.y_first + offset
+    j_first = t // 8 - gap.pre
+    assert max(gap.old) < j_first < gap.j0
+    acquisition = gap.run(t)
+    assert len(acquisition.records) == 2
+    entry, data, signature = readout(acquisition.records[0])
+    assert entry[1] == record.CLOSED | record.TRUNCATED | 3 << 8 == 0x321
+    assert entry[2:9] == [t, 0, j_first, 0, gap.pre, 0, gap.pre + gap.post]
+    assert data == [] and signature == 0
+    gap.check_whole(acquisition.records[1], t + gap.later)
+
+
+@pytest.mark.parametrize("ratio", [8, 4096])
+def test_rearm_after_record_closed_at_gap(ratio):
+    # the old segment has 12 outputs, the new one 60, and the HOLD lasts 40 clocks
+    pre, post = 8, 8
+    reach = 18 * ratio - 13
+    before = clocks_for(ratio, 12)
+    start = before + 40
+    words = noise_words(8 * (start + clocks_for(ratio, 60)), 42)
+    segments = [system.Segment(0, before, ratio), system.Segment(start, start + clocks_for(ratio, 60), ratio)]
+    last = (8 * (before - 1) - 1 - reach) // ratio
+    j0 = -(-(8 * start + 8 + reach) // ratio)
+    closed = (last - 2) * ratio
+    early = (j0 + record.REARM_OUTPUTS - 1 + pre) * ratio
+    ready = (j0 + record.REARM_OUTPUTS + pre) * ratio
+    acquisition = run(words, t0=0, ratio=ratio, software=[closed, early, ready], pre=pre, post=post,
+                      records=None, segments=segments)
+    assert (acquisition.segments[0].j0 + len(acquisition.segments[0].out) - 1, acquisition.segments[1].j0) \
+        == (last, j0)
+    entries = [ints(item.entry) for item in acquisition.records]
+    assert [entry[2] for entry in entries] == [closed, ready]
+    assert flag(entries[0], 5) and entries[0][7] == pre + 3
+    assert entries[1][1] == record.CLOSED | (ratio.bit_length() - 1) << 8
+    assert entries[1][4] == j0 + record.REARM_OUTPUTS and entries[1][7] == pre + post
+    size = record.region_size(pre, post)
+    assert entries[1][9] == entries[1][11] == size
+
+
+class Empty:
+    """A segment with no outputs between two HOLD gaps, at PRE 8 and POST 16.
+
+    Its window runs from its first y sample (4,328) to the first after the next gap (4,808),
+    and its first output would be 558, so triggers from 4,528 on take a record.
+    """
+    pre, post = 8, 16
+    reach = 18 * 8 - 13
+
+    def __init__(self):
+        self.words = noise_words(8 * 1000, 43)
+        self.segments = [system.Segment(0, 500, 8), system.Segment(540, 560, 8), system.Segment(600, 1000, 8)]
+        self.old = expected_outputs(self.words, 0, 8, 0, 500)
+        self.new = expected_outputs(self.words, 0, 8, 600, 1000)
+        self.y_first = 8 * 540 + 8
+        self.y_next = 8 * 600 + 8
+        self.j0 = -(-(self.y_first + self.reach) // 8)
+        self.size = record.region_size(self.pre, self.post)
+
+    def run(self, triggers):
+        return run(self.words, t0=0, ratio=8, software=triggers, pre=self.pre, post=self.post, records=None,
+                   segments=self.segments)
+
+
+def test_segment_without_outputs_has_its_own_window():
+    empty = Empty()
+    acquisition = empty.run([])
+    assert len(acquisition.segments[1].out) == 0 and len(acquisition.segments[1].y) == 144
+    assert acquisition.segments[1].j0 == empty.j0 == 558
+    assert (empty.y_first, empty.y_next) == (4328, 4808)
+
+    # before the segment's first output with j_first, in its samples and in the gap after it
+    for t in (empty.y_first, empty.y_first + 144, 8 * (empty.j0 + empty.pre) - 1):
+        assert empty.run([t]).records == []
+
+
+@pytest.mark.parametrize("j_first,lead,address", [(566, 42, 4), (571, 44, 6), (572, 45, 0), (592, 55, 0)])
+def test_segment_without_outputs_takes_empty_record(j_first, lead, address):
+    # the region keeps the words written before the gap, so word 9 follows the last of them
+    # unless the word of j_first lies S or more words ahead
+    empty = Empty()
+    t = 8 * (j_first + empty.pre) + 7
+    assert empty.j0 <= j_first and t < empty.y_next
+    assert j_first // 2 - max(empty.old) // 2 == lead
+    assert address == (0 if lead >= empty.size else (j_first // 2 - min(empty.old) // 2) % empty.size)
+    acquisition = empty.run([empty.y_first, t])
+    assert len(acquisition.records) == 1
+    entry, data, signature = readout(acquisition.records[0])
+    assert entry[1] == record.CLOSED | record.TRUNCATED | 3 << 8
+    assert entry[2:9] == [t, 0, j_first, 0, empty.pre, 0, empty.pre + empty.post]
+    assert entry[9:13] == [address, 0, 0, empty.size]
+    assert data == [] and signature == 0
+
+
+def test_segment_without_outputs_after_rearm_with_nothing_written():
+    # the record before the gap re-arms past the last output, so the new region is empty
+    empty = Empty()
+    first = 440
+    assert first + empty.pre + empty.post - 1 <= max(empty.old) < first + empty.pre + empty.post + record.REARM_OUTPUTS
+    t = 8 * (566 + empty.pre)
+    acquisition = empty.run([8 * (first + empty.pre), t])
+    entries = [ints(item.entry) for item in acquisition.records]
+    assert [entry[2] for entry in entries] == [8 * (first + empty.pre), t]
+    assert entries[0][7] == empty.pre + empty.post and entries[1][7] == 0 and flag(entries[1], 5)
+    assert entries[1][9] == entries[1][11] == empty.size
+
+
+def test_segment_without_outputs_after_flush():
+    # a flush begins the region again, so nothing is written to it before the gap
+    words = noise_words(8 * 1000, 43)
+    segments = [system.Segment(0, 500, 8), system.Segment(500, 520, 8), system.Segment(600, 1000, 8)]
+    old = expected_outputs(words, 0, 8, 0, 500)
+    pre, post = 8, 16
+    size = record.region_size(pre, post)
+    j_first = 518
+    t = 8 * (j_first + pre) + 7
+    assert j_first // 2 - max(old) // 2 < size and (j_first // 2 - min(old) // 2) % size == 25
+    acquisition = run(words, t0=0, ratio=8, software=[t], pre=pre, post=post, records=None, segments=segments)
+    assert len(acquisition.segments[1].out) == 0 and acquisition.segments[1].j0 == j_first
+    assert len(acquisition.records) == 1
+    entry = ints(acquisition.records[0].entry)
+    assert entry[1] == record.CLOSED | record.TRUNCATED | 3 << 8
+    assert entry[4] == j_first and entry[7] == 0
+    assert entry[9] == entry[11] == 0
+
+
+def test_rearm_after_empty_record_of_segment_without_outputs():
+    empty = Empty()
+    j0 = min(empty.new)
+    t = 8 * (empty.j0 + empty.pre)
+    early = 8 * (j0 + record.REARM_OUTPUTS - 1 + empty.pre)
+    ready = 8 * (j0 + record.REARM_OUTPUTS + empty.pre)
+    acquisition = empty.run([t, early, ready])
+    entries = [ints(item.entry) for item in acquisition.records]
+    assert [entry[2] for entry in entries] == [t, ready]
+    assert entries[1][1] == record.CLOSED | 3 << 8 and entries[1][7] == empty.pre + empty.post
+    assert entries[1][9] == entries[1][11] == empty.size
 
 
 def stop_case():
