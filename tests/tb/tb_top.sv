@@ -202,6 +202,28 @@ module tb_top;
     lookup_ts_last = stamp;
   end
 
+  // at the acquisition manager's ports: each trigger with y_ts of its clock, each
+  // acceptance, the first clock of each flush and the first output of each run of
+  // consecutive output indices with the last output before it
+  logic flush_seen = 1'b0;
+  logic output_seen = 1'b0;
+  logic [63:0] output_next = '0;
+
+  always @(posedge dut.clk_dsp) begin
+    if (log_file != 0 && dut.trig_valid === 1'b1)
+      $fwrite(log_file, "trigger_port %0.3f %0d %0d %0d\n", $realtime, dut.trig_ts, dut.trig_source, dut.y_ts);
+    if (log_file != 0 && dut.trig_accept === 1'b1)
+      $fwrite(log_file, "trigger_accept %0.3f %0d\n", $realtime, dut.trig_accept_ts);
+    if (log_file != 0 && dut.flush === 1'b1 && !flush_seen) $fwrite(log_file, "flush %0.3f\n", $realtime);
+    flush_seen = dut.flush === 1'b1;
+    if (dut.out_valid === 1'b1) begin
+      if (log_file != 0 && (!output_seen || dut.out_index !== output_next))
+        $fwrite(log_file, "output_run %0.3f %0d %0d\n", $realtime, dut.out_index, output_next - 64'd1);
+      output_seen = 1'b1;
+      output_next = dut.out_index + 64'd1;
+    end
+  end
+
   task automatic error(input string message);
     errors++;
     $display("%t tb: ERROR %s", $realtime, message);
