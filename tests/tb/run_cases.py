@@ -3112,6 +3112,349 @@ class TriggerInGap(HoldGapCase):
         return problems
 
 
+CASCADE_SEGMENT_TS = reg.CASCADE_BASE + 0x3
+
+
+def port_triggers(run, start, end):
+    """Software triggers at the acquisition manager's ports from one time to another, as (time, t)."""
+    return [(float(f[1]), int(f[2])) for f in checks.read_log(run.out / "tb.log")
+            if f[0] == "trigger_port" and int(f[3]) == reg.SOURCE_SOFTWARE and start <= float(f[1]) < end]
+
+
+def output_runs(run, start, end):
+    """Runs of consecutive output indices that begin at the manager's ports from one time to
+    another, as (time, first output, last output of the run before)."""
+    return [(float(f[1]), int(f[2]), int(f[3])) for f in checks.read_log(run.out / "tb.log")
+            if f[0] == "output_run" and start <= float(f[1]) < end]
+
+
+def first_output(x_ts, ratio):
+    """First output of a segment whose first valid x clock has timestamp x_ts."""
+    return -(-(x_ts + 8 + cascade.support(ratio)) // ratio)
+
+
+def last_output(end_ts, ratio):
+    """Last output of a run of valid clocks that ends before timestamp end_ts.
+
+    As in the system model, the run's y samples end 9 samples before its x samples.
+    """
+    return (end_ts - 9 - cascade.support(ratio)) // ratio
+
+
+def model_segments(run, start, end, ratio, flushed=()):
+    """System model segments from one time to another: the runs of clocks in which every
+    slice was valid, each parted where a flushed segment opened (flushed holds the first x
+    timestamps of those segments)."""
+    t0 = run.model.ts_preset
+    clocks = min(run.model.words.shape[1] // 2, (run.ts_at_time(end) - t0) // 8)
+    cuts = sorted((first - t0) // 8 for first in flushed)
+    segments = []
+    for first, stop, _, _ in valid_runs(run, start):
+        low = max(0, (first - t0) // 8)
+        high = clocks if stop is None else min(clocks, (stop - t0) // 8)
+        bounds = [low] + [cut for cut in cuts if low < cut < high] + [high]
+        segments += [system.Segment(int(a), int(b), ratio) for a, b in zip(bounds, bounds[1:]) if a < b]
+    return segments
+
+
+class SegmentStartCase(Case):
+    """Software triggers just after a segment opens, one ARM of two records a step.
+
+    The outcome of every trigger is worked out from the segment it lies in. A trigger whose
+    j_first lies at or after the first output that a record may start at must take a whole
+    record, and a later trigger then falls inside that record and is ignored. LATE_TRIGGERS
+    may not change, and each step's records must equal the system model's over the same
+    segments and triggers (entry words 1 to 8).
+    """
+    group = "full"
+    ratio = 8
+    crc_stages = ()
+    pre = 8
+    post = 600
+    records = 2
+    rearmed = ()
+    time_limit_ns = 2.0e6
+    second_after_ns = 3000.0
+    # the rest of the first record and its readout
+    settle_ns = 9000.0
+
+    def plan(self):
+        """(PRE, delay of the swept trigger) of each step."""
+        return [(self.pre, delay) for delay in self.delays_ns]
+
+    def step_name(self, index):
+        return f"d {self.plan()[index][1]} ns"
+
+    def script(self, commands):
+        self.bring_up(commands)
+        reg.set_source(commands, reg.SOURCE_SOFTWARE)
+        commands.write(reg.COMBINER_HOLDOFF, 0)
+        commands.write(reg.ACQ_NUM_RECORDS, self.records)
+        commands.read(reg.ACQ_LATE_TRIGGERS)
+        for index, (pre, delay) in enumerate(self.plan()):
+            reg.set_record(commands, pre, self.post)
+            commands.mark(f"arm{index}")
+            commands.write(reg.ACQ_COMMAND, reg.ACQ_ARM)
+            self.step_triggers(commands, index, delay)
+            commands.wait(self.settle_ns)
+            commands.read(CASCADE_SEGMENT_TS, 2)
+            commands.mark(f"stop{index}")
+            commands.write(reg.ACQ_COMMAND, reg.ACQ_STOP)
+            commands.read(reg.ACQ_LATE_TRIGGERS)
+        commands.wait(20000)
+
+    def step_triggers(self, commands, index, delay):
+        self.open_segment(commands, index)
+        if delay:
+            commands.wait(delay)
+        commands.mark(f"software{index}")
+        reg.software_trigger(commands)
+        commands.wait(self.second_after_ns)
+        reg.software_trigger(commands)
+
+    def records_expected(self):
+        return None
+
+    def steps(self, run):
+        cache = self.__dict__.setdefault("step_cache", {})
+        if id(run) not in cache:
+            cache[id(run)] = [self.step(run, index) for index in range(len(self.plan()))]
+        return cache[id(run)]
+
+    def judge(self, t, boundary, pre, floor):
+        """Record that a trigger at t must take, as (valid length, truncated) or None, and why.
+
+        floor is the first output at which a record may start, the segment's first output
+        or, after a record closed at a gap, the arming output 32 outputs later.
+        """
+        j_first = t // self.ratio - pre
+        if j_first >= floor:
+            return (pre + self.post, False), f"j_first {j_first} at or after output {floor}, whole record"
+        return None, f"j_first {j_first} before output {floor}, ignored"
+
+    def step(self, run, index):
+        start, stop = run.mark_time(f"arm{index}"), run.mark_time(f"stop{index}")
+        pre = self.plan()[index][0]
+        boundary = self.boundary(run, index, start, stop)
+        arrivals = [at for at, j, _ in output_runs(run, start, stop) if j == boundary["first"]]
+        boundary["first_at"] = arrivals[0] if arrivals else None
+        found = port_triggers(run, start, stop)
+        triggers = [t for _, t in found]
+        floor = boundary["first"]
+        expected, reasons, places = {}, [], []
+        for at, t in found:
+            # clocks from the first output to the trigger at the manager's ports
+            place = None if boundary["first_at"] is None else round((at - boundary["first_at"]) / 10.0)
+            places.append(place)
+            where = f"t {t} at the ports {place:+d} clocks from output {boundary['first']}" if place is not None \
+                else f"t {t}"
+            if len(expected) == self.records or any(not truncated for _, truncated in expected.values()):
+                reasons.append(f"{where}, ignored after the record before")
+                continue
+            outcome, reason = self.judge(t, boundary, pre, floor)
+            reasons.append(f"{where}: {reason}")
+            if outcome is not None:
+                expected[t] = outcome
+                if outcome[1]:
+                    floor = boundary["first"] + checks.REARM_OUTPUTS
+        return {"start": start, "stop": stop, "boundary": boundary, "triggers": triggers, "places": places,
+                "pre": pre, "expected": expected, "reasons": reasons}
+
+    def expected(self, index, header, run):
+        t = header_ts(header)
+        for step in self.steps(run):
+            if t in step["expected"]:
+                valid, truncated = step["expected"][t]
+                return {"ratio": self.ratio, "pre": step["pre"], "post": self.post, "source": reg.SOURCE_SOFTWARE,
+                        "t": t, "valid": valid, "flags": checks.TRUNCATED if truncated else 0}
+        return None
+
+    def model_step(self, run, step):
+        settings = system.Settings(t0=run.model.ts_preset, ratio=self.ratio, pre=step["pre"], post=self.post,
+                                   records=self.records, source=reg.SOURCE_SOFTWARE, software=step["triggers"],
+                                   arm=run.ts_at_time(step["start"]))
+        segments = model_segments(run, step["start"], step["stop"], self.ratio, step["boundary"].get("flushed", ()))
+        return system.acquire(run.model.words, settings, segments).records
+
+    def extra_checks(self, run):
+        late = [words[0] for words in reads_of(run, reg.ACQ_LATE_TRIGGERS)]
+        if len(late) != len(self.plan()) + 1:
+            return ["LATE_TRIGGERS was not read without error before the first step and after each"]
+        headers = received_headers(run)
+        problems, lines, claimed = [], [], set()
+        for index, step in enumerate(self.steps(run)):
+            name = self.step_name(index)
+            mine = [header for header in headers if header_ts(header) in step["triggers"]]
+            claimed.update(id(header) for header in mine)
+            got = [header_ts(header) for header in mine]
+            counted = late[index + 1] - late[index]
+            model = self.model_step(run, step)
+            model_ts = [int(item.entry[2] | item.entry[3] << 32) for item in model]
+            received = ", ".join(f"t {header_ts(h)} valid {h[7]} flags {h[1]:#x}" for h in mine) or "no record"
+            lines.append(f"{name}: {self.describe(step)}; {'; '.join(step['reasons'])}; received {received}; "
+                         f"LATE_TRIGGERS +{counted}; model records at {model_ts}")
+            problems += [f"{name}: {text}" for text in step["boundary"]["problems"]]
+            if len(step["triggers"]) != self.triggers_per_step:
+                problems.append(f"{name}: {len(step['triggers'])} software triggers at the manager's ports, "
+                                f"expected {self.triggers_per_step}")
+            if got != sorted(step["expected"]):
+                problems.append(f"{name}: records for the triggers at {got}, expected {sorted(step['expected'])} "
+                                f"({'; '.join(step['reasons'])})")
+            if counted:
+                problems.append(f"{name}: LATE_TRIGGERS went up by {counted}")
+            if model_ts != got:
+                problems.append(f"{name}: the system model takes records at {model_ts}, the image at {got}")
+            for header, item in zip(mine, model):
+                problems += [f"{name}: {text}" for text in compare_entry(header[0], header, item)]
+        stray = [header_ts(header) for header in headers if id(header) not in claimed]
+        if stray:
+            problems.append(f"records for triggers outside every step: {stray}")
+        (run.out / "steps.txt").write_text("\n".join(lines) + "\n")
+        return problems
+
+
+class FlushTriggerStart(SegmentStartCase):
+    """A host flush 5 us after each ARM, and a software trigger written 0 to 200 ns after
+    the flush write has completed. The new segment's first x timestamp T0 is read from
+    SEGMENT_TS, and its first output is ceil((T0 + 8 + D_R)/R). Every first trigger must
+    lie at or after that output and take a whole record."""
+    delays_ns = tuple(range(0, 201, 25))
+    triggers_per_step = 2
+    weight_us = 440
+
+    def open_segment(self, commands, index):
+        commands.wait(5000)
+        commands.mark(f"flush{index}")
+        commands.write(reg.CASCADE_FLUSH, 1)
+
+    def boundary(self, run, index, start, stop):
+        reads = [words for at, words in timed_reads(run, CASCADE_SEGMENT_TS) if start <= at <= stop]
+        if len(reads) != 1 or len(reads[0]) != 2:
+            raise RuntimeError(f"SEGMENT_TS was not read once without error in step {index}")
+        first_ts = reads[0][0] | reads[0][1] << 32
+        flush = run.ts_at_time(run.mark_time(f"flush{index}"))
+        problems = []
+        if abs(first_ts - flush) >= ARM_TS_LAG_NS * SAMPLES_PER_US / 1000:
+            problems.append(f"SEGMENT_TS {first_ts} lies {ARM_TS_LAG_NS:.0f} ns or more from the flush at {flush}")
+        return {"x_ts": first_ts, "first": first_output(first_ts, self.ratio), "flushed": [first_ts],
+                "problems": problems}
+
+    def describe(self, step):
+        return f"SEGMENT_TS {step['boundary']['x_ts']}, first output {step['boundary']['first']}"
+
+    def extra_checks(self, run):
+        problems = super().extra_checks(run)
+        for index, step in enumerate(self.steps(run)):
+            j_first = step["triggers"][0] // self.ratio - self.pre if step["triggers"] else None
+            if j_first is not None and j_first < step["boundary"]["first"]:
+                problems.append(f"{self.step_name(index)}: the first trigger's j_first {j_first} lies before the "
+                                f"segment's first output {step['boundary']['first']}")
+        return problems
+
+
+class GapTriggerStart(SegmentStartCase, HoldGapCase):
+    """A HOLD of slice 2 set 3 us after each ARM and cleared 2 us later, and a software
+    trigger written 0 to 250 ns after the write that clears it. The segment after the gap
+    opens at T0, the first timestamp of the run of valid clocks after it, so its first y
+    sample is T0 + 8 and its first output j0 = ceil((T0 + 8 + D_R)/R). A trigger below
+    T0 + 8 belongs to the segment before the gap, and its record closes at the gap
+    truncated with that segment's outputs from j_first. A later trigger takes a whole
+    record if its j_first is at or after j0 and is ignored otherwise."""
+    delays_ns = tuple(range(0, 251, 25))
+    triggers_per_step = 2
+    weight_us = 500
+
+    def open_segment(self, commands, index):
+        commands.wait(3000)
+        self.set_hold(commands, 1)
+        commands.wait(2000)
+        commands.mark(f"release{index}")
+        self.set_hold(commands, -1)
+
+    def boundary(self, run, index, start, stop):
+        gaps = [gap for gap in gaps_between(valid_runs(run, start)) if start <= gap[2] < stop]
+        if len(gaps) != 1:
+            raise RuntimeError(f"{len(gaps)} gaps in the lookup valid in step {index}, expected the one HOLD")
+        end_ts, first_ts, _, _ = gaps[0]
+        first = first_output(first_ts, self.ratio)
+        jumps = [(at, j, before) for at, j, before in output_runs(run, start, stop) if j > before + 1]
+        problems = []
+        if [j for _, j, _ in jumps] != [first]:
+            problems.append(f"outputs after a jump at the manager's ports {[j for _, j, _ in jumps]}, expected j0 "
+                            f"{first} alone")
+        return {"x_ts": first_ts, "y_ts": first_ts + 8, "end_ts": end_ts, "first": first,
+                "last": last_output(end_ts, self.ratio), "problems": problems}
+
+    def judge(self, t, boundary, pre, floor):
+        j_first = t // self.ratio - pre
+        if t < boundary["y_ts"]:
+            valid = max(0, min(pre + self.post, boundary["last"] + 1 - j_first))
+            return (valid, True), (f"j_first {j_first}, t below the first y sample after the gap, closed at the gap "
+                                   f"after output {boundary['last']}")
+        return super().judge(t, boundary, pre, floor)
+
+    def describe(self, step):
+        boundary = step["boundary"]
+        return (f"gap {boundary['end_ts']} to {boundary['x_ts']}, last output before it {boundary['last']}, "
+                f"j0 {boundary['first']}")
+
+
+class GapCloseHeld(GapTriggerStart):
+    """A record accepted before a HOLD gap of slice 2 and still open when it comes, so that
+    it closes at the gap truncated, and a software trigger placed to reach the engine while
+    that record closes, in the 20 clocks after the first output after the gap (j0). The
+    next region is armed at j0 + 32, so the trigger must take the second record when its
+    j_first is at or after j0 + 32 and must be ignored otherwise. PRE 8, 24 and 40 put its
+    j_first on both sides of that output, and a third trigger 3 us later takes the second
+    record where the second one is ignored."""
+    pres = (8, 24, 40)
+    delays_ns = (150, 200, 250)
+    triggers_per_step = 3
+    close_clocks = 20
+    weight_us = 460
+
+    def plan(self):
+        return [(pre, delay) for pre in self.pres for delay in self.delays_ns]
+
+    def step_name(self, index):
+        pre, delay = self.plan()[index]
+        return f"PRE {pre} d {delay} ns"
+
+    def step_triggers(self, commands, index, delay):
+        commands.wait(reg.fill_time_ns(self.ratio, self.plan()[index][0]))
+        reg.software_trigger(commands)
+        commands.wait(500)
+        self.set_hold(commands, 1)
+        commands.wait(1000)
+        commands.mark(f"release{index}")
+        self.set_hold(commands, -1)
+        commands.wait(delay)
+        commands.mark(f"software{index}")
+        reg.software_trigger(commands)
+        commands.wait(self.second_after_ns)
+        reg.software_trigger(commands)
+
+    def extra_checks(self, run):
+        problems = super().extra_checks(run)
+        closing = {True: [], False: []}
+        for index, step in enumerate(self.steps(run)):
+            boundary = step["boundary"]
+            if len(step["triggers"]) != self.triggers_per_step:
+                continue
+            if step["triggers"][0] >= boundary["y_ts"]:
+                problems.append(f"{self.step_name(index)}: the first trigger at {step['triggers'][0]} does not lie "
+                                "before the gap")
+            place = step["places"][1]
+            if place is not None and 0 <= place <= self.close_clocks:
+                j_first = step["triggers"][1] // self.ratio - step["pre"]
+                closing[j_first >= boundary["first"] + checks.REARM_OUTPUTS].append(self.step_name(index))
+        for later, text in ((True, "at or after"), (False, "before")):
+            if not closing[later]:
+                problems.append(f"no second trigger with j_first {text} j0 + 32 reached the ports within "
+                                f"{self.close_clocks} clocks after j0")
+        return problems
+
+
 CASES = {
     "stage_crcs": StageCrcs,
     "corrected": Corrected,
@@ -3183,6 +3526,9 @@ CASES = {
     "probe_rejoin_stop": ProbeRejoinStop,
     "overrange_across_gap": OverrangeAcrossGap,
     "trigger_in_gap": TriggerInGap,
+    "flush_trigger_start": FlushTriggerStart,
+    "gap_trigger_start": GapTriggerStart,
+    "gap_close_held": GapCloseHeld,
 }
 SETS = {
     "short": ["stage_crcs", "corrected", "r8", "r16", "r4096", "ratio_change", "phase_a", "phase_b", "overrange",
@@ -3198,7 +3544,8 @@ SETS = {
              "realign_lower_numbering", "lookup_crc_hold", "ratio_while_armed", "post_while_waiting",
              "stop_after_acceptance", "region_over_ring", "late_external_trigger", "early_trigger_at_close",
              "histogram_free_count", "probe_rejoin", "probe_rejoin_stop", "overrange_across_gap",
-             "trigger_in_gap"],
+             "trigger_in_gap", "flush_trigger_start", "gap_trigger_start",
+             "gap_close_held"],
     "rates": ["live_readout_r8", "live_readout_r8_short_bursts", "readout_after_stop",
               "readout_half_open", "readout_any_stall"],
 }
