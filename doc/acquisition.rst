@@ -218,7 +218,7 @@ it (``lookup_valid``), because no other clock holds a sample of a valid output.
 The cascade marks every output instant on ``out_tick`` with its index, whether the output
 is valid or not, and the instants run on through a gap. Each instant clears the mark of
 its output, after a valid output has read it. The lookup stage leads the instant of the
-same timestamp by about 57 outputs at R = 8 and 19 at R = 4,096, and by fewer than 128 at
+same timestamp by about 57 outputs at R = 8 and 20 at R = 4,096, and by fewer than 128 at
 every ratio, so the mark is in place when its output arrives. The mark of output j + 128
 is set no earlier than the clock in which output j clears the same mark, and then the
 setting wins. An output that a gap skips, in the gap or before it with a response that

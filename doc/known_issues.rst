@@ -635,7 +635,7 @@ Function and verification
        valid sample at the cascade's last stage, followed by invalid clocks, leaves the
        marks of that run without an output instant, and they can set the flag of a
        record among the next 128 outputs. No test drives it. The two-clock flush
-       extension and the lookup lead (about 57 outputs at R = 8, 19 at R = 4,096) are
+       extension and the lookup lead (about 57 outputs at R = 8, 20 at R = 4,096) are
        derived from register counts and the DSP latency table, not measured end to end.
    * - F46
      - Word 9 of a record with a valid length of 0 whose first word lies S or more words
@@ -692,12 +692,6 @@ Function and verification
        missing marker (FAULT 0x10) and rejoins without a probe in the converter model, so
        that input does not reach the probe. ``probe_rejoin`` narrows the converter model's
        SYNC setup and hold to 30 ps so the step to tap 4 moves the marker on every launch.
-   * - F54
-     - The latency table of the DSP block registers section gives 62, 95, 122 to 133, 167,
-       209, 312 and 627 clocks at R = 32 to 4,096, where ``make dsp-test`` on commit
-       6dfc957 prints 60, 97, 124 to 135, 137, 243, 474 and 789 (R = 8, 16 and 64 agree).
-       The DSP test takes the table's figures only for its fault-segment check, which runs
-       at R = 16.
 
 Budgets and interfaces
 ----------------------

@@ -183,23 +183,23 @@ is given.
    * - 8
      - 31
      - 256
-     - 122 to 133
+     - 124 to 135
    * - 16
-     - 44 to 45
+     - 45
      - 512
-     - 167
+     - 137
    * - 32
-     - 62
+     - 60
      - 1,024
-     - 209
+     - 243
    * - 64
-     - 73 to 79
+     - 73 to 75
      - 2,048
-     - 312
+     - 474
    * - 128
-     - 95
+     - 97
      - 4,096
-     - 627
+     - 789
 
 Placement
 ---------

@@ -308,8 +308,8 @@ module dsp_block_tb;
     int          latency_high [13];
 
     // latency table of the specification, y clock of the newest support sample to out_valid
-    int          spec_latency_low [13] = '{0, 0, 0, 31, 44, 62, 73, 95, 122, 167, 209, 312, 627};
-    int          spec_latency_high [13] = '{0, 0, 0, 31, 45, 62, 79, 95, 133, 167, 209, 312, 627};
+    int          spec_latency_low [13] = '{0, 0, 0, 31, 45, 60, 73, 97, 124, 137, 243, 474, 789};
+    int          spec_latency_high [13] = '{0, 0, 0, 31, 45, 60, 75, 97, 135, 137, 243, 474, 789};
     bit          survived [$];
     bit          fault_flush_seen = 1'b0;
     logic [63:0] fault_flush_y_ts;
