@@ -1262,6 +1262,7 @@ module acq_record #(
                 // waits a clock for the free space that includes it.
                 IDLE: begin
                     gap_hold    <= 1'b0;
+                    gap_closed  <= 1'b0;
                     rearm_known <= 1'b0;
                     held_valid  <= 1'b0;
                     if (arm_request && !stop_event && ring_up && !alloc_rollback) begin
