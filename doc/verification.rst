@@ -229,6 +229,29 @@ and does not fail CI. The results of each set are given in the known issues list
      - record engine
      - full
      - written
+   * - ``flush_trigger_start``
+     - R = 8, PRE 8, POST 600. A host flush 5 µs after ARM and a software trigger written
+       0 to 200 ns after it, one ARM each. The trigger takes a whole record (valid length
+       608, flags 0x301) with j_first at or after the segment's first output
+       ceil((SEGMENT_TS + 8 + D_R)/R), LATE_TRIGGERS stays unchanged, and the entry words
+       equal the model's.
+     - record engine
+     - full
+     - written
+   * - ``gap_trigger_start``
+     - The same across a HOLD of slice 2 set 3 µs after ARM and cleared 2 µs later, with
+       the trigger written 0 to 250 ns after the HOLD ends. A trigger whose j_first lies at
+       or after the first output after the gap takes a whole record.
+     - record engine
+     - full
+     - written
+   * - ``gap_close_held``
+     - A record open at a HOLD gap closes truncated. A trigger that reaches the engine up
+       to 20 clocks after the first output after the gap, j0, takes the second record when
+       its j_first is at or after j0 + 32 and is ignored otherwise (PRE 8, 24 and 40).
+     - record engine
+     - full
+     - written
    * - ``clock_stop_300ns``, ``clock_stop_2us``, ``clock_stop_1ms``
      - Slice clock stops mid-record. Each is flagged within 10 µs, the record closes with
        the fault flag and a valid length whose data equal the model's, and the slice
