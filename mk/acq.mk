@@ -7,7 +7,8 @@ ACQ_TB := tests/unit/acq/acq_tb.sv tests/unit/acq/sdram_model.sv
 ACQ_TESTS := smoke usb_reset usb_reset_boundary memory_reset memory_reset_twice memory_reset_data memory_reset_pad_usb dsp_reset fault suspect_after_readout stop_before_trigger stop_after_trigger held_trigger \
     arming_bound ratio_while_armed trigger_before_rearm late_trigger_edge dsp_reset_directory walk_collision \
     directory_full arm_after_stop length_while_waiting region_too_large \
-    stop_at_acceptance hold overrange_gap overrange_flush overrange_segment
+    stop_at_acceptance hold overrange_gap overrange_flush overrange_segment \
+    flush_trigger_start gap_trigger_start trigger_at_jump gap_close_held arm_before_output
 RUMUR ?= rumur
 RING_MODELS := ring controller
 RING_BUILD := $(BUILD)/ring
@@ -38,8 +39,11 @@ acq-test: $(ACQ_BUILD)/acq_tb.vvp
 # while the pad words of a restart are outstanding, a suspect walk that stops two records
 # back, a record engine that takes any j_first in the segment after ARM, one that
 # rounds the arming index down, overrange marks cleared by valid outputs only, overrange
-# tags taken while a slice is not valid, and marks cleared only in the clock of a flush.
-ACQ_MUTANTS := handoff stale pad walk arming rounding tick gate flush
+# tags taken while a slice is not valid, marks cleared only in the clock of a flush, a
+# trigger never judged against a segment that the stream has not reached, a record of the
+# new segment closed at the gap, no trigger held across a close at a gap, and a trigger
+# pipeline that the first output after a gap empties.
+ACQ_MUTANTS := handoff stale pad walk arming rounding tick gate flush segment rebase rearm jump
 
 acq-mutant: $(ACQ_BUILD)/acq_tb.vvp
 	rm -rf $(ACQ_BUILD)/mutant
@@ -71,10 +75,23 @@ acq-mutant: $(ACQ_BUILD)/acq_tb.vvp
 	sed -i 's/marks_clear <= next_flush || flush || flush_late;/marks_clear <= next_flush;/' \
 	    $(ACQ_BUILD)/mutant/flush/acq_record.sv
 	! cmp -s rtl/acq/acq_record.sv $(ACQ_BUILD)/mutant/flush/acq_record.sv
+	sed -i 's/trigger_new          <= run_ahead \&\& .*;/trigger_new          <= 1'"'"'b0;/' \
+	    $(ACQ_BUILD)/mutant/segment/acq_record.sv
+	! cmp -s rtl/acq/acq_record.sv $(ACQ_BUILD)/mutant/segment/acq_record.sv
+	sed -i 's/assign jump_rebases = jump_after || (trig_accept \&\& record_ahead);/assign jump_rebases = 1'"'"'b0;/' \
+	    $(ACQ_BUILD)/mutant/rebase/acq_record.sv
+	! cmp -s rtl/acq/acq_record.sv $(ACQ_BUILD)/mutant/rebase/acq_record.sv
+	sed -i -e 's/held_valid     <= accepted_next ? accepted_new \&\& accepted_beyond_rearm$$/held_valid     <= accepted_next ? 1'"'"'b0/' \
+	    -e 's/: held_valid \&\& held_new \&\& held_beyond_rearm;/: 1'"'"'b0;/' $(ACQ_BUILD)/mutant/rearm/acq_record.sv
+	test $$(diff rtl/acq/acq_record.sv $(ACQ_BUILD)/mutant/rearm/acq_record.sv | grep -c '^>') -eq 2
+	sed -i 's/assign trigger_drop = fault_event || flush || state == IDLE/assign trigger_drop = fault_event || flush || out_jump || state == IDLE/' \
+	    $(ACQ_BUILD)/mutant/jump/acq_record.sv
+	! cmp -s rtl/acq/acq_record.sv $(ACQ_BUILD)/mutant/jump/acq_record.sv
 	for mutant in $(ACQ_MUTANTS); do \
 	    case $$mutant in pad) test=memory_reset_pad_usb ;; walk) test=suspect_after_readout ;; \
 	        arming|rounding) test=arming_bound ;; tick) test=overrange_gap ;; gate) test=overrange_segment ;; \
-	        flush) test=overrange_flush ;; *) test=usb_reset ;; esac; \
+	        flush) test=overrange_flush ;; segment) test=flush_trigger_start ;; rebase) test=gap_trigger_start ;; \
+	        rearm) test=gap_close_held ;; jump) test=trigger_at_jump ;; *) test=usb_reset ;; esac; \
 	    iverilog -g2012 -Irtl/generated -o $(ACQ_BUILD)/mutant/$$mutant.vvp -s acq_tb $(ACQ_TB) \
 	        $(ACQ_BUILD)/mutant/$$mutant/*.sv $(ACQ_COMMON) $(ACQ_PRIMITIVES) 2> $(ACQ_BUILD)/mutant/$$mutant.build.log || exit 1; \
 	    vvp -n $(ACQ_BUILD)/mutant/$$mutant.vvp +test=$$test > $(ACQ_BUILD)/mutant/$$mutant.log 2>&1; \

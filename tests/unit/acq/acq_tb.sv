@@ -1765,6 +1765,388 @@ module acq_tb;
         reg_write(16'h00, 32'h2);
     endtask
 
+    // Segment starts come from the cascade with the x timestamp T0 of their first clock,
+    // and the first output s of the segment is ceil((T0 + 8 + D_R)/R). At R = 8, D_R is
+    // 131, and the start comes about D_R/8 + 40 clocks before output s.
+    localparam int SUPPORT    = 131;
+    localparam int START_LEAD = 56;
+
+    function automatic logic [63:0] segment_ts(input logic [63:0] first);
+        return first * 64'd8 - 64'(SUPPORT) - 64'd8;
+    endfunction
+
+    function automatic logic [63:0] trigger_time(input logic [63:0] j_first);
+        return (j_first + 64'(PRE)) * 64'd8 + 64'd3;
+    endfunction
+
+    // output beside which each trigger stands at the acceptance stage
+    integer      reach_count = 0;
+    logic [63:0] reach_index;
+    logic        reach_jump;
+    logic        reach_started;
+    logic [3:0]  reach_state;
+    integer      accept_count = 0;
+
+    always @(posedge clk_dsp) begin
+        if (dut.record.trigger_valid[3] === 1'b1) begin
+            reach_count   = reach_count + 1;
+            reach_index   = dut.record.out_index;
+            reach_jump    = dut.record.out_jump;
+            reach_started = dut.record.segment_started;
+            reach_state   = dut.record.state;
+        end
+        if (trig_accept === 1'b1)
+            accept_count = accept_count + 1;
+    end
+
+    task automatic next_clock();
+        @(posedge clk_dsp);
+        #1;
+    endtask
+
+    // One segment start. Outputs from `from` to j0 - 1 are held (a gap) or, after a flush,
+    // missing, so j0 is the first output of the new segment. The start comes beside output
+    // `start` and a trigger at t beside output `send`, which reaches the acceptance stage
+    // beside output send + 4.
+    task automatic segment_run(input logic flushed, input logic [63:0] from, input logic [63:0] j0,
+                               input logic [63:0] start, input logic [63:0] send, input logic [63:0] t);
+        logic [63:0] last;
+        integer      reached;
+        next_clock();
+        check(out_index + 64'd1 < from && out_index < start && out_index < send,
+              $sformatf("segment run from output %0d starts at output %0d", from, out_index));
+        last    = send > j0 ? send : j0;
+        reached = reach_count;
+        while (out_index <= last) begin
+            flush      = flushed && out_index + 64'd1 == from;
+            out_hold   = !flushed && out_index + 64'd1 >= from && out_index + 64'd1 < j0;
+            out_quiet  = flushed && out_index + 64'd1 >= from && out_index + 64'd1 < j0;
+            // run_ts stands only beside the pulse, as the cascade's does
+            run_start  = out_index == start;
+            run_ts     = out_index == start ? segment_ts(j0) : '1;
+            trig_valid = out_index == send;
+            trig_ts    = t;
+            next_clock();
+        end
+        flush      = 1'b0;
+        out_hold   = 1'b0;
+        out_quiet  = 1'b0;
+        run_start  = 1'b0;
+        trig_valid = 1'b0;
+        repeat (8) next_clock();
+        check(reach_count == reached + 1 && reach_index == send + 64'd4,
+              $sformatf("trigger sent beside output %0d reached the acceptance stage %0d times, last beside %0d",
+                        send, reach_count - reached, reach_index));
+    endtask
+
+    // exact entry fields of each record, and the output that its region was written from
+    logic [31:0] expect_flags   [16];
+    logic [31:0] expect_valid   [16];
+    logic [63:0] expect_segment [16];
+
+    task automatic expect_record(input integer record, input logic [63:0] t, input logic [31:0] valid,
+                                 input logic [63:0] segment);
+        expect_trigger[record] = t;
+        expect_lost[record]    = 1'b0;
+        expect_short[record]   = valid != 32'(PRE + POST);
+        expect_padded[record]  = 0;
+        expect_flags[record]   = valid == 32'(PRE + POST) ? 32'h301 : 32'h321;
+        expect_valid[record]   = valid;
+        expect_segment[record] = segment;
+        expect_count           = record + 1;
+    endtask
+
+    // acceptances and late triggers from here on, where an ignored trigger leaves the
+    // engine waiting, once a record that closes has allocated the next region
+    integer      accepted_before;
+    logic [31:0] late_before;
+
+    task automatic counts_before();
+        accepted_before = accept_count;
+        late_before     = dut.record.late_triggers;
+    endtask
+
+    task automatic check_taken(input string step);
+        for (int k = 0; k < 40 && accept_count == accepted_before; k++)
+            next_clock();
+        check(accept_count == accepted_before + 1, $sformatf("%s: trigger not accepted", step));
+    endtask
+
+    task automatic check_ignored(input string step);
+        for (int k = 0; k < 100 && dut.record.state != dut.record.PRE; k++)
+            next_clock();
+        repeat (10) next_clock();
+        check(accept_count == accepted_before && dut.record.state == dut.record.PRE,
+              $sformatf("%s: trigger accepted", step));
+        check(dut.record.late_triggers == late_before, $sformatf("%s: trigger counted late", step));
+    endtask
+
+    // Word 9 is the region base plus the word distance of j_first from the first output
+    // written into the region, modulo S. In a record with no valid output this holds while
+    // j_first lies less than S words ahead of the last word written.
+    task automatic check_entry(input integer record);
+        logic [31:0] entry [13];
+        logic [31:0] value;
+        logic [63:0] j_first;
+        logic [31:0] start;
+        for (int k = 0; k < 13; k++) begin
+            dir_read(record, k, value);
+            entry[k] = value;
+        end
+        j_first = (expect_trigger[record] >> 3) - 64'(PRE);
+        start   = entry[11] + 32'(((j_first >> 1) - (expect_segment[record] >> 1)) % 64'(entry[12]));
+        check(entry[1] == expect_flags[record],
+              $sformatf("record %0d flags %h, want %h", record, entry[1], expect_flags[record]));
+        check({entry[5], entry[4]} == j_first, $sformatf("record %0d j_first %0d, want %0d", record,
+                                                        {entry[5], entry[4]}, j_first));
+        check(entry[7] == expect_valid[record],
+              $sformatf("record %0d valid length %0d, want %0d", record, entry[7], expect_valid[record]));
+        check(entry[9] == start, $sformatf("record %0d starts at %0d, want %0d in the region at %0d",
+                                           record, entry[9], start, entry[11]));
+    endtask
+
+    task automatic check_records(input integer records);
+        integer      words;
+        integer      data;
+        logic [63:0] j_first;
+        logic [31:0] value;
+        words = 0;
+        for (int r = 0; r < records; r++) begin
+            j_first = (expect_trigger[r] >> 3) - 64'(PRE);
+            data    = expect_valid[r] == 0 ? 0
+                      : 32'((j_first + 64'(expect_valid[r]) - 64'd1) >> 1) - 32'(j_first >> 1) + 1;
+            words   = words + 19 + (data == 0 ? 0 : data + 1);
+        end
+        wait_stream(words, 80000);
+        check_stream(records);
+        for (int r = 0; r < records; r++)
+            check_entry(r);
+        reg_read(16'h0C, value);
+        check(value == 0, $sformatf("%0d late triggers", value));
+    endtask
+
+    // a region that never comes ends the test
+    task automatic settle(input integer record);
+        for (int k = 0; k < 20000 && arm_count <= record; k++)
+            next_clock();
+        if (arm_count <= record) begin
+            check(1'b0, $sformatf("no region armed for record %0d", record));
+            $display("FAIL %s: %0d errors", test_name, errors);
+            $finish;
+        end
+        repeat (150) next_clock();
+    endtask
+
+    task automatic acquire(input integer records);
+        start_up();
+        host_enable = 1'b1;
+        reg_write(16'h03, records);
+        reg_write(16'h00, 32'h1);
+    endtask
+
+    // A flush while waiting, a few clocks later the start of the new segment, and a trigger
+    // that reaches the engine before the segment's first output s, `delay` clocks after the
+    // earliest. With j_first at or after s it takes a whole record, and one at s - 1 is
+    // ignored.
+    task automatic flush_run(input integer record, input integer delay, input integer offset);
+        logic [63:0] from;
+        logic [63:0] start;
+        logic [63:0] j0;
+        logic [63:0] t;
+        settle(record);
+        from  = out_index + 64'd10;
+        start = from + 64'd1;
+        j0    = start + 64'(START_LEAD);
+        t     = trigger_time(j0 + 64'(offset));
+        counts_before();
+        segment_run(1'b1, from, j0, start, start + 64'd5 + 64'(delay), t);
+        check(reach_index < j0, $sformatf("trigger reached the engine beside output %0d, s = %0d", reach_index, j0));
+        if (offset < 0) begin
+            check_ignored($sformatf("j_first %0d after a flush, s = %0d", j0 + 64'(offset), j0));
+        end else begin
+            check_taken($sformatf("j_first %0d after a flush, s = %0d", j0 + 64'(offset), j0));
+            expect_record(record, t, PRE + POST, j0);
+        end
+    endtask
+
+    task automatic test_flush_trigger_start();
+        acquire(3);
+        flush_run(0, 0, -1);
+        flush_run(0, 0, 0);
+        flush_run(1, 20, 1);
+        // reaches the engine beside the last output before s
+        flush_run(2, 46, 40);
+        check_records(3);
+    endtask
+
+    // HOLD gaps while waiting, each with the start of the new segment 56 outputs before its
+    // first output j0. A trigger of the new segment is judged against j0 wherever it
+    // reaches the engine, and one before the segment's first y sample T0 + 8 against the
+    // segment before the gap.
+    task automatic test_gap_trigger_start();
+        logic [63:0] j0;
+        logic [63:0] t;
+        logic [63:0] segment;
+        acquire(3);
+
+        // sent while the old outputs still arrive
+        settle(0);
+        j0 = out_index + 64'd120;
+        counts_before();
+        segment_run(1'b0, j0 - 64'd30, j0, j0 - 64'(START_LEAD), j0 - 64'd50, trigger_time(j0 - 64'd1));
+        check(reach_index < j0 - 64'd30, "trigger reached the engine inside the gap");
+        check_ignored("j_first at j0 - 1");
+        j0 = out_index + 64'd120;
+        t  = trigger_time(j0 + 64'd5);
+        counts_before();
+        segment_run(1'b0, j0 - 64'd30, j0, j0 - 64'(START_LEAD), j0 - 64'd50, t);
+        check_taken("j_first at j0 + 5");
+        expect_record(0, t, PRE + POST, j0);
+
+        // j_first inside a gap of 120 outputs, the trigger at or just before T0 + 8
+        settle(1);
+        j0 = out_index + 64'd200;
+        counts_before();
+        segment_run(1'b0, j0 - 64'd120, j0, j0 - 64'(START_LEAD), j0 - 64'd40, segment_ts(j0) + 64'd8);
+        check_ignored("trigger at T0 + 8 with j_first in the gap");
+        j0      = out_index + 64'd200;
+        segment = dut.record.segment_first;
+        t       = segment_ts(j0) + 64'd7;
+        counts_before();
+        segment_run(1'b0, j0 - 64'd120, j0, j0 - 64'(START_LEAD), j0 - 64'd40, t);
+        check_taken("trigger at T0 + 7 with j_first in the gap");
+        expect_record(1, t, 0, segment);
+
+        // sent inside the gap
+        settle(2);
+        j0 = out_index + 64'd121;
+        t  = trigger_time(j0);
+        counts_before();
+        segment_run(1'b0, j0 - 64'd30, j0, j0 - 64'(START_LEAD), j0 - 64'd20, t);
+        check(reach_index >= j0 - 64'd30, "trigger reached the engine before the gap");
+        check_taken("j_first at j0");
+        expect_record(2, t, PRE + POST, j0);
+        check_records(3);
+    endtask
+
+    // A trigger of the new segment that reaches the acceptance stage from three clocks
+    // before output j0 to three after it, with j0 odd and even. Each takes a whole record
+    // written from j0.
+    task automatic test_trigger_at_jump();
+        logic [63:0] j0;
+        logic [63:0] t;
+        acquire(7);
+        for (int step = 0; step < 7; step++) begin
+            settle(step);
+            j0 = out_index + 64'd120;
+            if (j0[0] != 1'(step))
+                j0 = j0 + 64'd1;
+            t = trigger_time(j0 + 64'(step));
+            counts_before();
+            segment_run(1'b0, j0 - 64'd30, j0, j0 - 64'(START_LEAD), j0 + 64'(step) - 64'd7, t);
+            check(reach_jump == (step == 3), $sformatf("step %0d: trigger beside output %0d, jump %b",
+                                                       step, reach_index, reach_jump));
+            check_taken($sformatf("step %0d", step));
+            expect_record(step, t, PRE + POST, j0);
+        end
+        check_records(7);
+    endtask
+
+    // A record open when a gap comes is closed there, truncated, and the next region starts
+    // at j0 + 32. A trigger of the new segment that reaches the engine while the record
+    // closes, or before j0 while it is still open, takes that region when its j_first lies
+    // at or after j0 + 32, and is ignored at j0 + 31.
+    task automatic close_at_gap(input integer record, input integer reach, input integer offset, input logic [3:0] state,
+                                output integer next);
+        logic [63:0] segment;
+        logic [63:0] j_first;
+        logic [63:0] t;
+        logic [63:0] from;
+        logic [63:0] j0;
+        settle(record);
+        segment    = dut.record.segment_first;
+        j_first    = out_index - 64'd54;
+        trig_valid = 1'b1;
+        trig_ts    = trigger_time(j_first);
+        next_clock();
+        trig_valid = 1'b0;
+        repeat (8) next_clock();
+        check(dut.record.state == dut.record.POST, $sformatf("record %0d not open", record));
+
+        // the gap comes 100 outputs after j_first
+        from = j_first + 64'd100;
+        j0   = from + 64'd30;
+        t    = trigger_time(j0 + 64'(offset));
+        expect_record(record, trigger_time(j_first), 100, segment);
+        counts_before();
+        segment_run(1'b0, from, j0, j0 - 64'(START_LEAD), j0 + 64'(reach) - 64'd4, t);
+        check(reach_state == state, $sformatf("record %0d: trigger beside output %0d in state %0d, want %0d",
+                                              record, reach_index, reach_state, state));
+        if (offset >= 32) begin
+            check_taken($sformatf("j_first at j0 + %0d after record %0d", offset, record));
+            expect_record(record + 1, t, PRE + POST, j0 + 64'd32);
+            next = record + 2;
+        end else begin
+            check_ignored($sformatf("j_first at j0 + %0d after record %0d", offset, record));
+            next = record + 1;
+        end
+    endtask
+
+    task automatic test_gap_close_held();
+        integer record;
+        acquire(0);
+        record = 0;
+        close_at_gap(record, 1, 32, dut.record.FINISH, record);
+        close_at_gap(record, 10, 32, dut.record.DIRECTORY, record);
+        close_at_gap(record, 19, 32, dut.record.ALLOCATE, record);
+        close_at_gap(record, 10, 31, dut.record.DIRECTORY, record);
+        close_at_gap(record, 19, 31, dut.record.ALLOCATE, record);
+        close_at_gap(record, -16, 32, dut.record.POST, record);
+        close_at_gap(record, -16, 31, dut.record.POST, record);
+        reg_write(16'h00, 32'h2);
+        check_records(record);
+    endtask
+
+    // ARM while the outputs pause, as at a high ratio. A trigger with j_first at
+    // ceil(t_arm/R) that reaches the engine once the arming index is ready, before the
+    // region's first output, takes a whole record, and one at ceil(t_arm/R) - 1 is ignored.
+    task automatic test_arm_before_output();
+        logic [63:0] first;
+        logic [63:0] j_arm;
+        logic [63:0] t;
+        start_up();
+        host_enable = 1'b1;
+        reg_write(16'h03, 1);
+        next_clock();
+        out_enable = 1'b0;
+        first      = out_index + 64'd1;
+        reg_write(16'h00, 32'h1);
+        while (arm_count == 0) next_clock();
+        repeat (6) next_clock();
+        check(dut.record.arm_ready === 1'b1, "arming index not ready");
+        j_arm = (arm_ts + 64'd7) >> 3;
+
+        counts_before();
+        trig_valid = 1'b1;
+        trig_ts    = trigger_time(j_arm - 64'd1);
+        next_clock();
+        trig_valid = 1'b0;
+        check_ignored("j_first one before the arming output");
+
+        t          = trigger_time(j_arm);
+        trig_valid = 1'b1;
+        trig_ts    = t;
+        next_clock();
+        trig_valid = 1'b0;
+        repeat (12) next_clock();
+        check(accept_count == accepted_before + 1, "trigger at the arming output not accepted");
+        check(!reach_started && out_index + 64'd1 == first, "an output came before the trigger");
+        repeat (20) next_clock();
+        out_enable = 1'b1;
+        expect_record(0, t, PRE + POST, first);
+        check_records(1);
+    endtask
+
     initial begin
         errors        = 0;
         open_errors   = 0;
@@ -1850,6 +2232,16 @@ module acq_tb;
             test_region_too_large();
         else if (test_name == "arm_after_stop")
             test_arm_after_stop();
+        else if (test_name == "flush_trigger_start")
+            test_flush_trigger_start();
+        else if (test_name == "gap_trigger_start")
+            test_gap_trigger_start();
+        else if (test_name == "trigger_at_jump")
+            test_trigger_at_jump();
+        else if (test_name == "gap_close_held")
+            test_gap_close_held();
+        else if (test_name == "arm_before_output")
+            test_arm_before_output();
         else
             check(1'b0, {"unknown test ", test_name});
 
