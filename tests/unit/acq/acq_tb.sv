@@ -2147,6 +2147,46 @@ module acq_tb;
         check_records(1);
     endtask
 
+    // A short segment between two HOLD gaps: outputs x to x + 3, then x + 40 on, with the
+    // starts of both new segments beside outputs x - 56 and x - 16, so the second start
+    // comes before output x. A trigger whose timestamp lies in the window of the segment
+    // from x and whose j_first lies before x, and one in the window of the segment from
+    // x + 40 whose j_first lies before x + 40, are both ignored.
+    task automatic short_segment_run(input logic [63:0] t_from_x, input integer send_from_x);
+        logic [63:0] x;
+        logic [63:0] t;
+        logic [63:0] j_first;
+        settle(arm_count - 1);
+        x       = out_index + 64'd150;
+        t       = x * 64'd8 + t_from_x;
+        j_first = (t >> 3) - 64'(PRE);
+        counts_before();
+        while (out_index <= x + 64'd40) begin
+            out_hold   = (out_index + 64'd1 >= x - 64'd30 && out_index + 64'd1 < x)
+                         || (out_index + 64'd1 >= x + 64'd4 && out_index + 64'd1 < x + 64'd40);
+            run_start  = out_index == x - 64'd56 || out_index == x - 64'd16;
+            run_ts     = out_index == x - 64'd56 ? segment_ts(x) : segment_ts(x + 64'd40);
+            trig_valid = out_index == x + 64'(send_from_x);
+            trig_ts    = t;
+            next_clock();
+        end
+        out_hold   = 1'b0;
+        run_start  = 1'b0;
+        trig_valid = 1'b0;
+        check(reach_index == x + 64'(send_from_x) + 64'd4, $sformatf("trigger beside output %0d", reach_index));
+        check_ignored($sformatf("short segment from %0d, t = %0d, j_first %0d", x, t, j_first));
+    endtask
+
+    task automatic test_short_segment();
+        logic [31:0] value;
+        acquire(0);
+        short_segment_run(100, -8);
+        short_segment_run(531, 10);
+        reg_write(16'h00, 32'h2);
+        reg_read(16'h0C, value);
+        check(value == 0, $sformatf("%0d late triggers", value));
+    endtask
+
     initial begin
         errors        = 0;
         open_errors   = 0;
@@ -2242,6 +2282,8 @@ module acq_tb;
             test_gap_close_held();
         else if (test_name == "arm_before_output")
             test_arm_before_output();
+        else if (test_name == "short_segment")
+            test_short_segment();
         else
             check(1'b0, {"unknown test ", test_name});
 
