@@ -2533,7 +2533,8 @@ class LateExternalTrigger(Case):
     """External triggers whose timestamp EXT_OFFSET moves k outputs before the edge, one ARM
     each, k swept across the edge of the pre-trigger region. Each trigger must either be
     taken with its data intact, closing the record at once when it comes after output
-    j_first + PRE + POST - 1, or be dropped and counted in LATE_TRIGGERS."""
+    j_first + PRE + POST - 1, or be dropped and counted in LATE_TRIGGERS, and the sweep
+    must give both."""
     group = "full"
     ratio = 8
     pre = 16
@@ -2541,7 +2542,7 @@ class LateExternalTrigger(Case):
     records = 1
     rearmed = ()
     crc_stages = ()
-    lags = (112, 128, 144, 160) + tuple(range(164, 186, 2))
+    lags = (48, 64, 80, 96) + tuple(range(100, 122, 2))
     # the fixed delay of the trigger input, which EXT_OFFSET would take up, is 45 samples here
     tolerance = 64
     weight_us = 450
@@ -2591,7 +2592,7 @@ class LateExternalTrigger(Case):
         taken = {}
         for header in received_headers(run):
             taken.setdefault(self.step_of_record(run, header), []).append(header)
-        problems, lines = [], []
+        problems, lines, outcomes = [], [], set()
         for step, lag in enumerate(self.lags):
             counted = late[step + 1] - late[step]
             records = taken.get(step, [])
@@ -2600,6 +2601,11 @@ class LateExternalTrigger(Case):
             if len(records) + counted != 1:
                 problems.append(f"k {lag}: {len(records)} records and LATE_TRIGGERS +{counted}, the trigger must be "
                                 "either taken or dropped and counted")
+            outcomes.add("taken" if records else "dropped" if counted else None)
+        for outcome in ("taken", "dropped"):
+            if outcome not in outcomes:
+                problems.append(f"no trigger of the sweep was {outcome}, so k no longer crosses the edge of the "
+                                "pre-trigger region")
         (run.out / "late.txt").write_text("\n".join(lines) + "\n")
         return problems
 
