@@ -3121,10 +3121,10 @@ class TriggerInGap(HoldGapCase):
 CASCADE_SEGMENT_TS = reg.CASCADE_BASE + 0x3
 
 
-def port_triggers(run, start, end):
-    """Software triggers at the acquisition manager's ports from one time to another, as (time, t)."""
+def port_triggers(run, start, end, source=reg.SOURCE_SOFTWARE):
+    """Triggers of one source at the acquisition manager's ports from one time to another, as (time, t)."""
     return [(float(f[1]), int(f[2])) for f in checks.read_log(run.out / "tb.log")
-            if f[0] == "trigger_port" and int(f[3]) == reg.SOURCE_SOFTWARE and start <= float(f[1]) < end]
+            if f[0] == "trigger_port" and int(f[3]) == source and start <= float(f[1]) < end]
 
 
 def output_runs(run, start, end):
@@ -3164,7 +3164,7 @@ def model_segments(run, start, end, ratio, flushed=()):
 
 
 class SegmentStartCase(Case):
-    """Software triggers just after a segment opens, one ARM of two records a step.
+    """Triggers just after a segment opens, one ARM of two records a step.
 
     The outcome of every trigger is worked out from the segment it lies in. A trigger whose
     j_first lies at or after the first output that a record may start at must take a whole
@@ -3179,6 +3179,7 @@ class SegmentStartCase(Case):
     post = 600
     records = 2
     rearmed = ()
+    source = reg.SOURCE_SOFTWARE
     time_limit_ns = 2.0e6
     second_after_ns = 3000.0
     # the rest of the first record and its readout
@@ -3193,12 +3194,13 @@ class SegmentStartCase(Case):
 
     def script(self, commands):
         self.bring_up(commands)
-        reg.set_source(commands, reg.SOURCE_SOFTWARE)
+        reg.set_source(commands, self.source)
         commands.write(reg.COMBINER_HOLDOFF, 0)
         commands.write(reg.ACQ_NUM_RECORDS, self.records)
         commands.read(reg.ACQ_LATE_TRIGGERS)
         for index, (pre, delay) in enumerate(self.plan()):
             reg.set_record(commands, pre, self.post)
+            self.step_settings(commands, index)
             commands.mark(f"arm{index}")
             commands.write(reg.ACQ_COMMAND, reg.ACQ_ARM)
             self.step_triggers(commands, index, delay)
@@ -3208,6 +3210,9 @@ class SegmentStartCase(Case):
             commands.write(reg.ACQ_COMMAND, reg.ACQ_STOP)
             commands.read(reg.ACQ_LATE_TRIGGERS)
         commands.wait(20000)
+
+    def step_settings(self, commands, index):
+        pass
 
     def step_triggers(self, commands, index, delay):
         self.open_segment(commands, index)
@@ -3244,7 +3249,7 @@ class SegmentStartCase(Case):
         boundary = self.boundary(run, index, start, stop)
         arrivals = [at for at, j, _ in output_runs(run, start, stop) if j == boundary["first"]]
         boundary["first_at"] = arrivals[0] if arrivals else None
-        found = port_triggers(run, start, stop)
+        found = port_triggers(run, start, stop, self.source)
         triggers = [t for _, t in found]
         floor = boundary["first"]
         expected, reasons, places = {}, [], []
@@ -3271,13 +3276,14 @@ class SegmentStartCase(Case):
         for step in self.steps(run):
             if t in step["expected"]:
                 valid, truncated = step["expected"][t]
-                return {"ratio": self.ratio, "pre": step["pre"], "post": self.post, "source": reg.SOURCE_SOFTWARE,
+                return {"ratio": self.ratio, "pre": step["pre"], "post": self.post, "source": self.source,
                         "t": t, "valid": valid, "flags": checks.TRUNCATED if truncated else 0}
         return None
 
     def model_step(self, run, step):
         settings = system.Settings(t0=run.model.ts_preset, ratio=self.ratio, pre=step["pre"], post=self.post,
-                                   records=self.records, source=reg.SOURCE_SOFTWARE, software=step["triggers"],
+                                   records=self.records, source=self.source, software=step["triggers"],
+                                   external=step["triggers"],
                                    arm=run.ts_at_time(step["start"]))
         segments = model_segments(run, step["start"], step["stop"], self.ratio, step["boundary"].get("flushed", ()))
         return system.acquire(run.model.words, settings, segments).records
@@ -3301,7 +3307,7 @@ class SegmentStartCase(Case):
                          f"LATE_TRIGGERS +{counted}; model records at {model_ts}")
             problems += [f"{name}: {text}" for text in step["boundary"]["problems"]]
             if len(step["triggers"]) != self.triggers_per_step:
-                problems.append(f"{name}: {len(step['triggers'])} software triggers at the manager's ports, "
+                problems.append(f"{name}: {len(step['triggers'])} triggers at the manager's ports, "
                                 f"expected {self.triggers_per_step}")
             if got != sorted(step["expected"]):
                 problems.append(f"{name}: records for the triggers at {got}, expected {sorted(step['expected'])} "
@@ -3461,6 +3467,76 @@ class GapCloseHeld(GapTriggerStart):
         return problems
 
 
+class GapTriggerStartExternal(GapTriggerStart):
+    """gap_trigger_start with external triggers. Each step sets EXT_OFFSET and places an
+    edge a set time after the start of the write that clears the HOLD, and a second edge
+    3 us after it. RXF_N and TXE_N stalls are off, so that T0 follows the sample taken at
+    the start of that write by a steady number of samples, and the first trigger's t lies
+    about 0.8·lead - 492 + EXT_OFFSET samples from T0 + 8. At EXT_OFFSET 0 and +160 the
+    first triggers run from 20 samples before T0 + 8 to about 300 after it, in 8-sample
+    steps where j_first passes j0. At EXT_OFFSET -360 the first trigger lies just before
+    T0 + 8, in the gap, and reaches the engine shortly before output j0, so its record
+    must close at the gap with a valid length of 0."""
+    source = reg.SOURCE_EXTERNAL
+    plusarg_list = ("+usb_rxf_stall=0", "+usb_txe_stall=0")
+    placements = (tuple((0, lead) for lead in (590, 605, 620, 635, 700, 820, 840, 850, 860, 870, 1000))
+                  + tuple((160, lead) for lead in (390, 405, 420, 435, 500, 620, 640, 650, 660, 670, 800))
+                  + ((-360, 1045),))
+    # the first triggers must come this close to T0 + 8 on both sides
+    near_samples = 32
+    weight_us = 800
+
+    def plan(self):
+        return [(self.pre, lead) for _, lead in self.placements]
+
+    def step_name(self, index):
+        offset, lead = self.placements[index]
+        return f"EXT_OFFSET {offset:+d} edge {lead} ns"
+
+    def step_settings(self, commands, index):
+        commands.write(reg.COMBINER_EXT_OFFSET, self.placements[index][0])
+
+    def step_triggers(self, commands, index, lead):
+        commands.wait(3000)
+        self.set_hold(commands, 1)
+        commands.wait(2000)
+        commands.mark(f"release{index}")
+        commands.add("trigger", f"{lead:.3f}", "50")
+        commands.add("trigger", f"{lead + self.second_after_ns:.3f}", "50")
+        self.set_hold(commands, -1)
+        commands.wait(self.second_after_ns)
+
+    def describe(self, step):
+        if not step["triggers"]:
+            return super().describe(step)
+        return f"{super().describe(step)}, first t - (T0 + 8) {step['triggers'][0] - step['boundary']['y_ts']:+d}"
+
+    def extra_checks(self, run):
+        problems = super().extra_checks(run)
+        before = f"within {self.near_samples} samples before T0 + 8"
+        after = f"within {self.near_samples} samples at or after T0 + 8"
+        seen = {}
+        for index, step in enumerate(self.steps(run)):
+            if not step["triggers"]:
+                continue
+            t, boundary = step["triggers"][0], step["boundary"]
+            distance = t - boundary["y_ts"]
+            kinds = seen.setdefault(self.placements[index][0], set())
+            if -self.near_samples <= distance < 0:
+                kinds.add(before)
+            elif distance <= self.near_samples:
+                kinds.add(after)
+            if distance >= 0:
+                kinds.add("with j_first at or after j0" if t // self.ratio - step["pre"] >= boundary["first"]
+                          else "at or after T0 + 8 with j_first before j0")
+        for offset in sorted({offset for offset, _ in self.placements}):
+            wanted = {before} if offset < 0 else \
+                {before, after, "at or after T0 + 8 with j_first before j0", "with j_first at or after j0"}
+            for kind in sorted(wanted - seen.get(offset, set())):
+                problems.append(f"EXT_OFFSET {offset:+d}: no first trigger {kind}")
+        return problems
+
+
 CASES = {
     "stage_crcs": StageCrcs,
     "corrected": Corrected,
@@ -3535,6 +3611,7 @@ CASES = {
     "flush_trigger_start": FlushTriggerStart,
     "gap_trigger_start": GapTriggerStart,
     "gap_close_held": GapCloseHeld,
+    "gap_trigger_start_external": GapTriggerStartExternal,
 }
 SETS = {
     "short": ["stage_crcs", "corrected", "r8", "r16", "r4096", "ratio_change", "phase_a", "phase_b", "overrange",
@@ -3551,7 +3628,7 @@ SETS = {
              "stop_after_acceptance", "region_over_ring", "late_external_trigger", "early_trigger_at_close",
              "histogram_free_count", "probe_rejoin", "probe_rejoin_stop", "overrange_across_gap",
              "trigger_in_gap", "flush_trigger_start", "gap_trigger_start",
-             "gap_close_held"],
+             "gap_close_held", "gap_trigger_start_external"],
     "rates": ["live_readout_r8", "live_readout_r8_short_bursts", "readout_after_stop",
               "readout_half_open", "readout_any_stall"],
 }
