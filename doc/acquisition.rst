@@ -97,10 +97,14 @@ engine has s four clocks after the report reaches it, long before output s leave
 cascade and before any trigger at or after T0 + 8 comes. Such a trigger is judged against s
 wherever it reaches the engine, while the output stream still carries the segment before,
 its gap, or nothing after a flush. It is accepted when j_first ≥ s, and its record then
-takes its whole length from the new segment. Every software trigger and trigger unit event
-reaches the engine at least 12 clocks after the start of its segment is known there, and
-so does an external trigger for EXT_OFFSET up to +184 samples (trigger registers,
-External trigger).
+takes its whole length from the new segment. The engine keeps the two latest starts,
+because a short segment between two gaps can end before its first output comes, and
+judges a trigger against the newest start at or before its timestamp that the stream has
+not reached. Every software trigger and trigger unit event reaches the engine after the
+start of its segment is known there, and a trigger of the segment before a gap reaches it
+before output j0. An external trigger does both for EXT_OFFSET from about -376 to +172
+samples at R = 8, as derived from the pipeline registers (trigger registers, External
+trigger), and the case ``gap_trigger_start_external`` runs -360, 0 and +160.
 
 The engine sees a gap in the stream with the first output after it, j0, which is s of
 the new segment. Before the trigger the pre-trigger content is discarded, and the region

@@ -180,7 +180,8 @@ t_ext. At EXT_OFFSET 0, t_ext runs about 396 samples ahead of ``y_ts`` when the 
 would otherwise reach the acquisition manager, because the converter samples of that
 instant pass the capture, lookup and correction pipelines first. With 64 of the 70 clocks
 the trigger reaches the record engine after the start of the segment that holds t_ext
-is known there (acquisition chapter, Record engine), for EXT_OFFSET up to +184 samples.
+is known there (acquisition chapter, Record engine), for EXT_OFFSET up to about +172
+samples.
 
 Word address 0x004200 + offset.
 
