@@ -679,6 +679,15 @@ Function and verification
        missing marker (FAULT 0x10) and rejoins without a probe in the converter model, so
        that input does not reach the probe. ``probe_rejoin`` narrows the converter model's
        SYNC setup and hold to 30 ps so the step to tap 4 moves the marker on every launch.
+   * - F55
+     - Outside EXT_OFFSET -376 to +172 samples an external trigger can break the segment
+       rule (acquisition chapter, Record engine). At +200 and +240 a trigger 4 to 16
+       samples after the first y sample after a gap, with j_first before the first output
+       after it, took a record closed at the gap with a valid length of 0, where it is to
+       be ignored. At -400 and -440 a trigger of the segment before the gap reached the
+       engine after that output and was lost with no record and no count in
+       LATE_TRIGGERS. These came from runs of ``gap_trigger_start_external`` with the
+       offset changed, which are not kept as cases, and only R = 8 was run.
 
 Budgets and interfaces
 ----------------------

@@ -53,6 +53,12 @@ Some of their checks are exact where a looser one would pass a planted fault:
 * The acquisition test flags overrange from before a HOLD gap to inside it, in the two
   clocks after a flush and while a slice is held at a segment start, and requires the
   overrange flag of each record to follow only the samples of its own range.
+* The acquisition test sends triggers of a new segment to the record engine after a
+  flush, while outputs of the segment before still arrive, inside the gap, and on each of
+  the three clocks before and after the gap's first output, and checks a whole record
+  each time. It also closes a record at a gap with a trigger held for j0 + 32 and one
+  ignored at j0 + 31, and runs two gaps 40 outputs apart, whose middle segment's start
+  the engine must keep beside the last one.
 * The trigger test runs pulse-width triggers on stretches of whole clocks above or below
   the level, so most runs start on lane 0 and fill one or more clocks.
 * The host port test stops the bridge clock at four points: a readout word moved at the
@@ -242,6 +248,15 @@ and does not fail CI. The results of each set are given in the known issues list
      - The same across a HOLD of slice 2 set 3 µs after ARM and cleared 2 µs later, with
        the trigger written 0 to 250 ns after the HOLD ends. A trigger whose j_first lies at
        or after the first output after the gap takes a whole record.
+     - record engine
+     - full
+     - written
+   * - ``gap_trigger_start_external``
+     - The same with external triggers at EXT_OFFSET 0 and +160, their timestamps from
+       just before the first y sample after the gap to about 300 samples after it, and one
+       step at -360 with a trigger of the segment before the gap. Each trigger is judged
+       against the segment of its timestamp, and the case fails when a step does not show
+       the outcome it was placed for.
      - record engine
      - full
      - written
