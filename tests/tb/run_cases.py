@@ -3537,6 +3537,250 @@ class GapTriggerStartExternal(GapTriggerStart):
         return problems
 
 
+# clocks from the y clock that holds the last sample of output j to out_valid at R = 8
+# (DSP block registers, Latency)
+CASCADE_LATENCY_R8 = 31
+
+
+def y_valid_changes(run, start, end):
+    """Changes of the corrected stream's valid from one time to another, as (time, valid, y_ts)."""
+    return [(float(f[1]), int(f[2]), int(f[3])) for f in checks.read_log(run.out / "tb.log")
+            if f[0] == "y_valid" and start <= float(f[1]) < end]
+
+
+class FlushTriggerEnd(Case):
+    """Triggers whose timestamps lie up to about 40 clocks before a flush, one ARM of one
+    record a step at R = 8, PRE 8 or 64 and POST 64. The flush is a write of CONTROL bit 0
+    or of ratio 16. Unit A fires on a rising edge of the square wave, and the flush write
+    is placed against the edge with the bridge stalls off. A software trigger is posted
+    without waiting for its reply, and the flush written at once or later.
+
+    The flush point Z is the timestamp of the first y clock that the flush drops, where
+    the corrected stream's valid falls, and it must lie 96 samples below SEGMENT_TS. The
+    flush also drops the outputs in the cascade, so the last output before it is the last
+    one whose support ends in a y clock at least the cascade latency before Z. The system
+    model ends the segment before the flush at x timestamp Z - 240, where its outputs end
+    as the image's do, and opens the next at SEGMENT_TS. Each step's records must equal
+    the model's (entry words 1 to 8), and LATE_TRIGGERS may not change. steps.txt also
+    gives the model's records with that segment ending where the valid lengths of the
+    image's records end, where its y samples end, and at SEGMENT_TS.
+    """
+    group = "full"
+    ratio = 8
+    post = 64
+    records = 1
+    crc_stages = ()
+    signal = "step"
+    slots = 200000
+    plusarg_list = ("+usb_rxf_stall=0", "+usb_txe_stall=0")
+    time_limit_ns = 3.0e6
+    weight_us = 1800
+    level, hyst = 0, 1000
+    square_ns = make_stimulus.STEP_PERIOD * SAMPLE_NS
+    # rising edge of the square wave, as sampled, modulo its period
+    edge_phase_ns = make_stimulus.STEP_PERIOD // 2 * SAMPLE_NS + SAMPLE_OFFSET_NS
+    arm_lead_ns = 5000.0
+    settle_ns = 8000.0
+    # flush write after the edge, and wait from the posted software trigger to the flush write
+    unit_places_ns = {"control": tuple(sorted(set(range(150, 601, 25)) | {305, 310, 315})),
+                      "ratio": (175, 250, 300, 310, 325, 475, 500, 575)}
+    software_places_ns = (0, 600)
+    pres = (8, 64)
+    flush_ratio = 16
+    # first y sample that a flush drops, less SEGMENT_TS
+    flush_point_offset = -96
+    # end of the model's segment before the flush, less Z, where its outputs end as the image's
+    model_end_offset = -8 * (CASCADE_LATENCY_R8 - 1)
+    # unit triggers from below the model's window to within three clocks of Z, and a
+    # software trigger within 50 clocks of Z, which the bus allows
+    unit_reach = (-256, -24)
+    software_reach = -400
+
+    def plan(self):
+        """(source, flush, PRE, place) of each step."""
+        steps = []
+        for flush, places in self.unit_places_ns.items():
+            for pre in self.pres:
+                steps += [(reg.SOURCE_A, flush, pre, place) for place in places]
+                steps += [(reg.SOURCE_SOFTWARE, flush, pre, place) for place in self.software_places_ns]
+        return steps
+
+    def step_name(self, index):
+        source, flush, pre, place = self.plan()[index]
+        if source == reg.SOURCE_A:
+            return f"unit A, {flush} flush {place} ns after the edge, PRE {pre}"
+        return f"software, {flush} flush written {place} ns after it, PRE {pre}"
+
+    def script(self, commands):
+        self.bring_up(commands)
+        commands.write(reg.TRIGGER_A + reg.TRIGGER_LEVEL, self.level & 0x1FFFF, self.hyst)
+        commands.write(reg.TRIGGER_A + reg.TRIGGER_POLARITY, 0)
+        commands.write(reg.TRIGGER_A + reg.TRIGGER_MODE, reg.MODE_EDGE)
+        commands.write(reg.COMBINER_HOLDOFF, 0)
+        commands.write(reg.ACQ_NUM_RECORDS, self.records)
+        commands.read(reg.ACQ_LATE_TRIGGERS)
+        for index, (source, flush, pre, place) in enumerate(self.plan()):
+            reg.set_record(commands, pre, self.post)
+            reg.set_source(commands, source)
+            flush_phase = self.edge_phase_ns + (place if source == reg.SOURCE_A else 0)
+            commands.add("align", f"{self.square_ns:.1f}",
+                         f"{(flush_phase - self.arm_lead_ns) % self.square_ns:.1f}")
+            commands.mark(f"arm{index}")
+            commands.write(reg.ACQ_COMMAND, reg.ACQ_ARM)
+            if source == reg.SOURCE_A:
+                commands.add("align", f"{self.square_ns:.1f}", f"{flush_phase % self.square_ns:.1f}")
+            else:
+                commands.wait(self.arm_lead_ns)
+                commands.mark(f"software{index}")
+                commands.add("post", f"{reg.COMBINER_SOFTWARE:x}", "1")
+                if place:
+                    commands.wait(place)
+            commands.mark(f"flush{index}")
+            if flush == "ratio":
+                reg.set_ratio(commands, self.flush_ratio)
+            else:
+                commands.write(reg.CASCADE_FLUSH, 1)
+            commands.wait(self.settle_ns)
+            commands.read(CASCADE_SEGMENT_TS, 2)
+            commands.mark(f"stop{index}")
+            commands.write(reg.ACQ_COMMAND, reg.ACQ_STOP)
+            commands.read(reg.ACQ_LATE_TRIGGERS)
+            if flush == "ratio":
+                reg.set_ratio(commands, self.ratio)
+        commands.wait(20000)
+
+    def records_expected(self):
+        return None
+
+    def steps(self, run):
+        cache = self.__dict__.setdefault("step_cache", {})
+        if id(run) not in cache:
+            cache[id(run)] = [self.step(run, index) for index in range(len(self.plan()))]
+        return cache[id(run)]
+
+    def step(self, run, index):
+        source, flush, pre, _ = self.plan()[index]
+        start, flushed, stop = (run.mark_time(f"{label}{index}") for label in ("arm", "flush", "stop"))
+        reads = [words for at, words in timed_reads(run, CASCADE_SEGMENT_TS) if start <= at <= stop]
+        if len(reads) != 1 or len(reads[0]) != 2:
+            raise RuntimeError(f"SEGMENT_TS was not read once without error in step {index}")
+        segment_ts = reads[0][0] | reads[0][1] << 32
+        falls = [ts for _, valid, ts in y_valid_changes(run, flushed, stop) if not valid]
+        new_ratio = self.flush_ratio if flush == "ratio" else self.ratio
+        jumps = [before for _, j, before in output_runs(run, flushed, stop) if j == first_output(segment_ts, new_ratio)]
+        found = [t for _, t in port_triggers(run, start, stop, source)]
+        if source == reg.SOURCE_A:
+            edges = self.edges(run)
+            candidates = edges[(edges >= run.ts_at_time(start)) & (edges < run.ts_at_time(flushed))]
+            candidates = [int(t) for t in candidates]
+        else:
+            candidates = found
+        return {"start": start, "stop": stop, "source": source, "flush": flush, "pre": pre,
+                "segment_ts": segment_ts, "flush_point": falls[0] if falls else None, "new_ratio": new_ratio,
+                "last_output": jumps[0] if jumps else None, "found": found, "candidates": candidates}
+
+    def edges(self, run):
+        cache = self.__dict__.setdefault("edge_cache", {})
+        if id(run.model) not in cache:
+            cache[id(run.model)] = model_events(run, "edge", 0, level=self.level, hyst=self.hyst)
+        return cache[id(run.model)]
+
+    def boundaries(self, step):
+        """Ends of the model's segment before the flush, the case's own first.
+
+        The others end it where the image's valid lengths end (the count of written
+        outputs stops two or three outputs before the last, on an even one), where its
+        y samples end, and at SEGMENT_TS.
+        """
+        z = step["flush_point"]
+        return {f"Z - {-self.model_end_offset}": z + self.model_end_offset, "16 floor(Z/16) - 256": z // 16 * 16 - 256,
+                "Z + 8": z + 8, "SEGMENT_TS": step["segment_ts"]}
+
+    def model_step(self, run, step, old_end):
+        """The system model with the segment before the flush ending at x timestamp old_end."""
+        t0 = run.model.ts_preset
+        clocks = run.model.words.shape[1] // 2
+        first = (run.ts_at_time(step["start"]) - 2 * SAMPLES_PER_US - t0) // 8
+        end = min(clocks, (run.ts_at_time(step["stop"]) - t0) // 8)
+        segments = [system.Segment(int(first), int((old_end - t0) // 8), self.ratio),
+                    system.Segment(int((step["segment_ts"] - t0) // 8), int(end), step["new_ratio"])]
+        unit = trigger.TriggerSettings(mode=trigger.EDGE, level=self.level, hyst=self.hyst)
+        settings = system.Settings(t0=t0, ratio=self.ratio, pre=step["pre"], post=self.post, records=self.records,
+                                   source=step["source"], software=step["found"], trigger_a=unit,
+                                   arm=run.ts_at_time(step["start"]))
+        return system.acquire(run.model.words, settings, segments)
+
+    # the data words are checked against the stream model over the image's valid length,
+    # and the entry against the system model in extra_checks
+    def expected(self, index, header, run):
+        t = header_ts(header)
+        for step in self.steps(run):
+            if t in step["found"]:
+                return {"ratio": self.ratio, "pre": step["pre"], "post": self.post, "source": step["source"],
+                        "t": t, "flags": checks.TRUNCATED}
+        return None
+
+    def extra_checks(self, run):
+        late = [words[0] for words in reads_of(run, reg.ACQ_LATE_TRIGGERS)]
+        if len(late) != len(self.plan()) + 1:
+            return ["LATE_TRIGGERS was not read without error before the first step and after each"]
+        headers = received_headers(run)
+        problems, lines, claimed, reach = [], [], set(), {}
+        for index, step in enumerate(self.steps(run)):
+            name = self.step_name(index)
+            z = step["flush_point"]
+            if z is None:
+                problems.append(f"{name}: the corrected stream stayed valid through the flush")
+                continue
+            if z - step["segment_ts"] != self.flush_point_offset:
+                problems.append(f"{name}: the first y sample dropped at the flush, {z}, lies {z - step['segment_ts']} "
+                                f"from SEGMENT_TS, expected {self.flush_point_offset}")
+            if len(step["candidates"]) != 1:
+                problems.append(f"{name}: {len(step['candidates'])} triggers between the ARM and the flush, "
+                                "expected one")
+                continue
+            t = step["candidates"][0]
+            reach.setdefault((step["source"], step["flush"], step["pre"]), []).append(t - z)
+            mine = [header for header in headers if header_ts(header) == t]
+            claimed.update(id(header) for header in mine)
+            counted = late[index + 1] - late[index]
+            image = ", ".join(f"record valid {h[7]} flags {h[1]:#x}" for h in mine) or "no record"
+            outcomes = []
+            for label, end in self.boundaries(step).items():
+                model = self.model_step(run, step, end)
+                items = [item for item in model.records if header_ts(item.entry) == t]
+                text = ", ".join(f"record valid {item.entry[7]}" for item in items) or "no record"
+                outcomes.append((label, model.segments[0], items, text))
+            _, segment, items, _ = outcomes[0]
+            last = segment.j0 + len(segment.out) - 1
+            lines.append(f"{name}: t - Z {t - z:+d}, last output {step['last_output']} (model {last}), "
+                         f"{'at' if t in step['found'] else 'not at'} the ports, image {image}, "
+                         f"LATE_TRIGGERS +{counted}; model to " + "; to ".join(f"{label} {text}"
+                                                                             for label, _, _, text in outcomes))
+            if step["last_output"] != last:
+                problems.append(f"{name}: last output before the flush {step['last_output']}, the model's segment "
+                                f"to Z - {-self.model_end_offset} ends at {last}")
+            if step["source"] == reg.SOURCE_A and step["found"] and step["found"] != [t]:
+                problems.append(f"{name}: unit A fired at {step['found']} at the ports, the model's edge is at {t}")
+            if counted:
+                problems.append(f"{name}: LATE_TRIGGERS went up by {counted}")
+            if len(mine) != len(items):
+                problems.append(f"{name}: t - Z {t - z:+d}, the image gives {image}, the system model "
+                                f"{outcomes[0][3]} (its window ends at "
+                                f"{segment.y_first + len(segment.y) - z:+d} from Z)")
+            for header, item in zip(mine, items):
+                problems += [f"{name}: t - Z {t - z:+d}, {text}" for text in compare_entry(header[0], header, item)]
+        stray = [header_ts(header) for header in headers if id(header) not in claimed]
+        if stray:
+            problems.append(f"records for triggers outside every step: {stray}")
+        for (source, flush, pre), distances in sorted(reach.items()):
+            low, high = self.unit_reach if source == reg.SOURCE_A else (None, self.software_reach)
+            if (low is not None and min(distances) > low) or max(distances) < high:
+                problems.append(f"source {source}, {flush} flush, PRE {pre}: triggers from {min(distances):+d} to "
+                                f"{max(distances):+d} samples from Z, which must reach {low} and {high}")
+        (run.out / "steps.txt").write_text("\n".join(lines) + "\n")
+        return problems
+
 CASES = {
     "stage_crcs": StageCrcs,
     "corrected": Corrected,
@@ -3612,6 +3856,7 @@ CASES = {
     "gap_trigger_start": GapTriggerStart,
     "gap_close_held": GapCloseHeld,
     "gap_trigger_start_external": GapTriggerStartExternal,
+    "flush_trigger_end": FlushTriggerEnd,
 }
 SETS = {
     "short": ["stage_crcs", "corrected", "r8", "r16", "r4096", "ratio_change", "phase_a", "phase_b", "overrange",
@@ -3628,7 +3873,7 @@ SETS = {
              "stop_after_acceptance", "region_over_ring", "late_external_trigger", "early_trigger_at_close",
              "histogram_free_count", "probe_rejoin", "probe_rejoin_stop", "overrange_across_gap",
              "trigger_in_gap", "flush_trigger_start", "gap_trigger_start",
-             "gap_close_held", "gap_trigger_start_external"],
+             "gap_close_held", "gap_trigger_start_external", "flush_trigger_end"],
     "rates": ["live_readout_r8", "live_readout_r8_short_bursts", "readout_after_stop",
               "readout_half_open", "readout_any_stall"],
 }

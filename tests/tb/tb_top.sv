@@ -202,6 +202,15 @@ module tb_top;
     lookup_ts_last = stamp;
   end
 
+  // corrected stream valid where it changes, with y_ts of the clock
+  logic y_valid_seen = 1'b0;
+
+  always @(posedge dut.clk_dsp) begin
+    if (log_file != 0 && dut.y_valid !== y_valid_seen)
+      $fwrite(log_file, "y_valid %0.3f %0d %0d\n", $realtime, dut.y_valid, dut.y_ts);
+    y_valid_seen = dut.y_valid;
+  end
+
   // at the acquisition manager's ports: each trigger with y_ts of its clock, each
   // acceptance, the first clock of each flush and the first output of each run of
   // consecutive output indices with the last output before it
