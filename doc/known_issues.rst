@@ -688,6 +688,22 @@ Function and verification
        engine after that output and was lost with no record and no count in
        LATE_TRIGGERS. These came from runs of ``gap_trigger_start_external`` with the
        offset changed, which are not kept as cases, and only R = 8 was run.
+   * - F56
+     - At a flush the model has no exact form of the end of the segment before it, and
+       ``flush_trigger_end`` (a listed miss) shows 38 differences at R = 8 on commit
+       344cf13. Z is the first y sample that the flush drops. The flush discards the
+       outputs in flight, so the last output L to reach the record engine lies 48 outputs
+       before Z/8 at R = 8, and by the cascade latency at other ratios, which varies
+       between segments at R = 64 and 256. A trigger that reaches the engine's ports fewer
+       than 5 clocks before the flush is dropped without a count in LATE_TRIGGERS, which
+       for a trigger unit event is a sample from Z - 104 to Z - 1. Software triggers cannot
+       come that close, because of the register bus. The model's trigger window ends with
+       its y samples, so unit triggers from Z - 248 to Z - 105 take truncated records that
+       the model does not give when its segment ends with L. A record open at the flush
+       counts its valid length up to output L - 3 when L is odd and L - 2 when L is even,
+       where the record engine section gives three clocks before the flush. A mend needs a
+       flush point in the model and an engine that judges a trigger of the segment before
+       that reaches it after the flush.
 
 Budgets and interfaces
 ----------------------

@@ -260,6 +260,13 @@ and does not fail CI. The results of each set are given in the known issues list
      - record engine
      - full
      - written
+   * - ``flush_trigger_end``
+     - R = 8, PRE 8 and 64, POST 64. Trigger unit A events and software triggers from
+       about 40 clocks before a host flush or a ratio change to the flush, compared with
+       the model. It fails with 38 differences (known issue F56).
+     - record engine
+     - full
+     - listed miss
    * - ``gap_close_held``
      - A record open at a HOLD gap closes truncated. A trigger that reaches the engine up
        to 20 clocks after the first output after the gap, j0, takes the second record when
