@@ -506,7 +506,7 @@ module trigger_tb;
                 begin
                     wait (dut.external.found);
                     @(negedge clk);
-                    edge_clock[0] = dut.external.edge_clock;
+                    edge_clock[0] = dut.external.edge_clock + 64'(dut.external.DELAY);
                 end
             join
             @(negedge clk);
@@ -516,10 +516,10 @@ module trigger_tb;
                     @(posedge clk);
                     wait (dut.external.found);
                     @(negedge clk);
-                    edge_clock[1] = dut.external.edge_clock;
+                    edge_clock[1] = dut.external.edge_clock + 64'(dut.external.DELAY);
                 end
             join
-            quiet(6);
+            quiet(dut.external.DELAY + 6);
             if (triggers.size() != 2)
                 fail($sformatf("%0d external triggers, expected 2", triggers.size()));
             else begin
