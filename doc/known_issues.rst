@@ -15,22 +15,28 @@ Timing closure
    * - Item
      - Issue
    * - T1
-     - Fixed, with thin margin. The release run of commit 7491408 (``make pnr-seeds``,
-       ``runs/2026-12-22-f-release``) meets every check on seeds 1, 2 and 3, with clk_dsp
-       at 101.82, 103.22 and 101.62 MHz against 100, and seed 4 misses clk_dsp at
-       95.32 MHz on the record engine's path from the gap flag of the first output after a
-       HOLD gap through the take and emit decisions into the trigger acceptance. On the
-       passing seeds clk_dsp is set by a slice fault through the cascade's flush decision
-       into the correction unit's coefficient swap and by the register-bus fabric's
-       acknowledge enable. The run of commit be31e2b, one reset copy earlier
-       (``runs/2026-12-22-e-probe-gap-release``), met every check on seeds 2 and 4 only,
-       missing clk_mem on seed 1 at 119.80 MHz on the memory reset and clk_dsp on seed 3 at
-       99.57 MHz on the fabric. The fault-to-swap path also set clk_dsp at 97.43 and
+     - Fixed, with thin margin. The release run of commit 344cf13 (``make pnr-seeds``,
+       ``runs/2026-12-22-i-release``) meets every check on seeds 1, 2 and 3, with clk_dsp
+       at 102.47, 101.68 and 103.87 MHz against 100, and seed 4 misses clk_dsp at
+       94.02 MHz on the suspect walk's path into the directory's block RAM address. On the
+       passing seeds clk_dsp is set by the record engine, from the output index and the
+       gap flag into the take and emit decisions and the region bookkeeping. The first run
+       of the segment rule (commit b432e10, ``runs/2026-12-22-h-segment-rule``) met seeds 2
+       and 4 only, with seed 1 at 99.02 MHz on the gap re-arm sum and seed 3 at 99.70 MHz
+       on the register-bus fabric. The release run of commit 7491408
+       (``runs/2026-12-22-f-release``) met seeds 1, 2 and 3 at 101.82, 103.22 and
+       101.62 MHz and missed seed 4 at 95.32 MHz on the path from the gap flag into the
+       trigger acceptance, which the segment rule removed. There clk_dsp was set by a slice
+       fault through the cascade's flush decision into the correction unit's coefficient
+       swap and by the register-bus fabric's acknowledge enable. The run of commit be31e2b,
+       one reset copy earlier (``runs/2026-12-22-e-probe-gap-release``), met every check on
+       seeds 2 and 4 only, missing clk_mem on seed 1 at 119.80 MHz on the memory reset and
+       clk_dsp on seed 3 at 99.57 MHz on the fabric. The fault-to-swap path also set clk_dsp at 97.43 and
        92.66 MHz on the run of commit 4602939 (``runs/2026-12-22-c-read-steps``), so a
        change of the netlist can move a seed below 100 MHz. Registering the swap
-       permission at the correction unit and splitting the record engine's take decision
-       from the gap flag are the next fixes. The release of commit 80acc04
-       (``runs/2026-12-22-b-release``) met seeds 1, 2 and 4 at 103.87, 104.62 and
+       permission at the correction unit, splitting the record engine's take decision
+       from the gap flag and registering the walk's directory address are the next fixes.
+       The release of commit 80acc04 (``runs/2026-12-22-b-release``) met seeds 1, 2 and 4 at 103.87, 104.62 and
        100.21 MHz. Its repairs first missed clk_dsp at 88.93 to 100.51 MHz on the
        combiner's event compares, a full-rate stage CRC's opening decision and the register
        read picks (``runs/2026-12-22-a-repairs-layout``). Earlier rounds: commit ec1717c
@@ -126,10 +132,12 @@ Timing closure
        writer. An output register on that FIFO, with the protocol taking one more clock
        of latency, is the fix and has not been made.
    * - T13
-     - On commit 7491408 clk_mem lies at 134.37 to 145.67 MHz on all four seeds
+     - On commit 344cf13 clk_mem lies at 132.94 to 149.14 MHz on all four seeds
+       (``runs/2026-12-22-i-release``), and the reader's read request into its crossing
+       sets it on seed 1 (132.94 MHz). On commit 7491408 it lay at 134.37 to 145.67 MHz
        (``runs/2026-12-22-f-release``), after the readout FIFO took its own copy of the
        memory reset, which had limited seed 1 of commit be31e2b at 119.80 MHz. The reader
-       path below still sets clk_mem on seed 3 (134.37 MHz). clk_mem fell by about 10 MHz
+       path below set clk_mem on seed 3 of that run (134.37 MHz). clk_mem fell by about 10 MHz
        with the record engine repairs: the release run of commit 80acc04 gives 133.83, 137.48 and 132.89 MHz on seeds 1, 2 and 4 and misses
        on seed 3 at 120.22 MHz against 125 (142.55 to 149.12 MHz on commit ec1717c). The
        limiter is a path inside the reader, from its registered record and room flags

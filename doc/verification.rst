@@ -53,6 +53,9 @@ Some of their checks are exact where a looser one would pass a planted fault:
 * The acquisition test flags overrange from before a HOLD gap to inside it, in the two
   clocks after a flush and while a slice is held at a segment start, and requires the
   overrange flag of each record to follow only the samples of its own range.
+* The DSP test computes ceil((T0 + 8 + D_R)/R) from every segment start that the cascade
+  reports and requires the segment's first output to carry that index, at all ten ratios
+  and across its gaps and flushes, so a start reported a clock late fails it.
 * The acquisition test sends triggers of a new segment to the record engine after a
   flush, while outputs of the segment before still arrive, inside the gap, and on each of
   the three clocks before and after the gap's first output, and checks a whole record

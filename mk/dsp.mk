@@ -39,14 +39,14 @@ dsp-test-icarus: $(DSP_BUILD)/vectors_short/expected.txt
 # an output stage that lets outputs through a fault's flush, a swap made while a valid
 # clock is in the merge input registers, a register read pick of the neighbouring word of
 # the next set, a realign that does not flush, output ticks for valid outputs only, a
-# last stage at ratio 8 that runs before the segment's first valid pair, and a corrupted
-# expected value
+# last stage at ratio 8 that runs before the segment's first valid pair, a segment start
+# reported with the timestamp of the clock after, and a corrupted expected value
 DSP_MUTANT = $(DSP_BUILD)/mutant
 dsp-mutants: $(DSP_BUILD)/vectors_short/expected.txt
 	rm -rf $(DSP_MUTANT)
-	for mutant in rounding phase collision copies replica leak swap pick realign tick start vectors; do \
+	for mutant in rounding phase collision copies replica leak swap pick realign tick start segment vectors; do \
 	    mkdir -p $(DSP_MUTANT)/$$mutant; done
-	for mutant in rounding phase collision copies replica leak swap pick realign tick start; do \
+	for mutant in rounding phase collision copies replica leak swap pick realign tick start segment; do \
 	    cp $(DSP_SOURCES) $(DSP_MUTANT)/$$mutant/; done
 	sed -i 's/36.d1 << 17;/36'"'"'d1 << 16;/' $(DSP_MUTANT)/rounding/dsp_halfband_mac.sv
 	! cmp -s rtl/dsp/dsp_halfband_mac.sv $(DSP_MUTANT)/rounding/dsp_halfband_mac.sv
@@ -77,13 +77,15 @@ dsp-mutants: $(DSP_BUILD)/vectors_short/expected.txt
 	sed -i 's/window_valid        <= !flush && (pairs_started || pair_valid != 2.b00);/window_valid        <= !flush;/' \
 	    $(DSP_MUTANT)/start/dsp_halfband_engine.sv
 	! cmp -s rtl/dsp/dsp_halfband_engine.sv $(DSP_MUTANT)/start/dsp_halfband_engine.sv
+	sed -i 's/run_ts       <= x_ts;/run_ts       <= x_ts + 64'"'"'d8;/' $(DSP_MUTANT)/segment/dsp_cascade.sv
+	! cmp -s rtl/dsp/dsp_cascade.sv $(DSP_MUTANT)/segment/dsp_cascade.sv
 	cp $(DSP_BUILD)/vectors_short/stimulus.txt $(DSP_MUTANT)/vectors/
 	$(PYTHON) -c "import sys; lines = open(sys.argv[1]).read().split('\n'); \
 	    index, value = lines[19].split(); lines[19] = index + ' %x' % (int(value, 16) ^ 1); \
 	    open(sys.argv[2], 'w').write('\n'.join(lines))" \
 	    $(DSP_BUILD)/vectors_short/expected.txt $(DSP_MUTANT)/vectors/expected.txt
 	! cmp -s $(DSP_BUILD)/vectors_short/expected.txt $(DSP_MUTANT)/vectors/expected.txt
-	for mutant in rounding phase collision copies replica leak swap pick realign tick start; do \
+	for mutant in rounding phase collision copies replica leak swap pick realign tick start segment; do \
 	    $(DSP_VERILATOR) -Mdir $(DSP_MUTANT)/$$mutant/obj $(DSP_TB) $(DSP_PRIMITIVES) \
 	        $(DSP_MUTANT)/$$mutant/*.sv > $(DSP_MUTANT)/$$mutant.build.log 2>&1 || exit 1; \
 	    $(DSP_MUTANT)/$$mutant/obj/Vdsp_block_tb +vectors=$(DSP_BUILD)/vectors_short \
@@ -99,10 +101,11 @@ dsp-mutants: $(DSP_BUILD)/vectors_short/expected.txt
 	grep -q 'still open 20 clocks after a realign' $(DSP_MUTANT)/realign.log
 	grep -q 'error: .*tick j=[0-9]* ' $(DSP_MUTANT)/tick.log
 	grep -q 'error: tick j=[0-9]* after j=' $(DSP_MUTANT)/start.log
+	grep -q 'error: first output of a segment is j=' $(DSP_MUTANT)/segment.log
 	$(DSP_VERILATOR) -Mdir $(DSP_MUTANT)/good $(DSP_TB) $(DSP_SIM_SOURCES) > $(DSP_MUTANT)/good.build.log 2>&1
 	-$(DSP_MUTANT)/good/Vdsp_block_tb +vectors=$(DSP_MUTANT)/vectors > $(DSP_MUTANT)/vectors.log 2>&1
 	grep -q '^FAIL' $(DSP_MUTANT)/vectors.log
-	@echo "dsp-mutants: all twelve mutants failed the testbench"
+	@echo "dsp-mutants: all thirteen mutants failed the testbench"
 
 # out-of-context timing at 133 MHz, each unit with both placers; run with make -j2. The
 # summary also fails when synthesis has merged or dropped a replicated register of the block.

@@ -36,6 +36,8 @@ module dsp_block_tb;
     logic             cascade_rb_err;
 
     logic [3:0]       active_ratio_log2;
+    logic             run_start;
+    logic [63:0]      run_ts;
 
     dsp_block dut (.*, .ratio_log2(active_ratio_log2));
 
@@ -329,6 +331,39 @@ module dsp_block_tb;
         if (fault_closed && !fault_reopened && segment_open) begin
             fault_reopened = 1'b1;
             reopened_ts    = segment_ts;
+        end
+    end
+
+    // Every segment start gives the timestamp T0 of its first merged clock, and the
+    // segment's first output, the first after a flush or after a step in the index, must
+    // be ceil((T0 + 8 + D_R)/R). Outputs of the segment before still come after the start,
+    // and a segment too short for any output is followed by the next start, so the starts
+    // wait in a queue and those whose first output was passed are dropped.
+    int              start_count = 0;
+    int              start_errors = 0;
+    longint unsigned start_first [$];
+    logic            index_known = 1'b0;
+    longint unsigned index_last;
+
+    always @(negedge clk) begin
+        if (run_start)
+            start_first.push_back((run_ts + 64'd8 + 64'(support) + (64'd1 << active_ratio_log2) - 64'd1)
+                                  >> active_ratio_log2);
+        if (flush) begin
+            index_known = 1'b0;
+        end else if (out_valid) begin
+            if (start_first.size() != 0 && (!index_known || out_index != index_last + 1)) begin
+                start_count++;
+                while (start_first.size() > 1 && start_first[0] < out_index)
+                    void'(start_first.pop_front());
+                if (out_index != start_first[0]) begin
+                    $display("error: first output of a segment is j=%0d, expected j=%0d from T0", out_index, start_first[0]);
+                    start_errors++;
+                end
+                void'(start_first.pop_front());
+            end
+            index_known = 1'b1;
+            index_last  = out_index;
         end
     end
 
@@ -890,7 +925,10 @@ module dsp_block_tb;
         $display("output ticks: %0d, %0d errors", tick_count, tick_errors);
         if (tick_count == 0)
             errors++;
-        errors += copy_errors + tick_errors;
+        $display("segment starts checked: %0d, %0d errors", start_count, start_errors);
+        if (start_count == 0)
+            errors++;
+        errors += copy_errors + tick_errors + start_errors;
         $display("%0d checks, %0d errors", checks, errors);
         if (errors == 0)
             $display("PASS");
