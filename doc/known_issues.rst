@@ -78,7 +78,14 @@ Timing closure
        commit 95d9de8, seeds 1 to 4 give clk_dsp 132.31, 123.50, 114.85 and 126.68 MHz for
        the whole unit and 112.38, 128.04, 122.67 and 120.19 MHz for ``acq_record`` alone
        (131.04, 134.63, 126.63 and 125.47 MHz on commit 6dfc957), whose worst path lies in
-       the token staging queue on every seed of both.
+       the token staging queue on every seed of both. With the segment rule (commit
+       b59d19c, the RTL of the release run of commit 344cf13), seeds 1 and 2 give clk_dsp
+       82.39 and 104.60 MHz, clk_mem 136.20 and 136.80 MHz and clk_usb 152.70 and
+       146.74 MHz for the whole unit, ``acq_memory`` alone 155.50 and 154.70 MHz and
+       ``acq_record`` alone 124.64 and 124.78 MHz. The whole unit's clk_dsp path on seed 1
+       runs from the record engine's pairing parity into its segment comparison with
+       10.22 ns of routing, 3.79 ns of it on one net, and the whole image meets clk_dsp on
+       three of four seeds all the same (T1).
    * - T5
      - Register copies that keep loads local rely on the kept hierarchy and on
        ``(* keep *)`` with one process per copy; only the DSP block's out-of-context

@@ -47,12 +47,12 @@ committed. Flow stages rerun only when the content of their inputs changes.
 
 ## Status
 
-Timing figures below come from the release run of commit 7491408 (`make -j4 pnr-seeds`,
-`runs/2026-12-22-f-release`), whose RTL, constraints and place-and-route flow are those
-of this README. The long, rate, coverage and gate-level results are from the same commit
-(`runs/2026-12-22-g-signoff`), unless another commit is named. The layout uses no ECO
-script or patch. `.ci/run` (`make test`) passed in 15 minutes on a clean clone of commit
-c3ff78f, which has the same RTL.
+Timing figures below come from the release run of commit 344cf13 (`make -j4 pnr-seeds`,
+`runs/2026-12-22-i-release`), whose RTL, constraints and place-and-route flow are those
+of this README. The long, rate, coverage and gate-level results are from commit b59d19c,
+which has the same RTL (`runs/2026-12-22-j-signoff`), unless another commit is named. The
+layout uses no ECO script or patch. `.ci/run` (`make test`) passed in 18 minutes on a
+clean clone of commit da9813a, which has the same RTL.
 
 Met:
 
@@ -62,13 +62,13 @@ Met:
   controller, the host port and register bus, stage CRCs, SPI and housekeeping.
 - The pinout is frozen and checked against the Trellis database (`make pins-check`).
 - The release run meets every check of the routed summary on the committed seed 1 and on
-  seeds 2 and 3: clk_dsp 101.82, 103.22 and 101.62 MHz against 100, clk_mem 145.67, 141.80
-  and 134.37 MHz against 125, clk_usb 134.83 to 142.19 MHz against 100, the slice clocks
-  139.37 to 176.83 MHz, each clock timed at its stated rate and each PLL output at its
-  clock's rate, no hold violation, every crossing within its bound (worst 7.10 ns), the
-  usb_clk pin toggle in 0.91 to 1.08 ns against 8 ns, and the bridge clock phase in -1.26
-  to -0.75 ns against -1.70 to -0.30 ns. The bitstream packs: 53,198 logic cells (64 %),
-  51,979 flip-flops, 106 block RAMs and 97 multipliers.
+  seeds 2 and 3: clk_dsp 102.47, 101.68 and 103.87 MHz against 100, clk_mem 132.94, 149.14
+  and 143.04 MHz against 125, clk_usb 134.95 to 141.08 MHz against 100, the slice clocks
+  149.01 to 176.74 MHz, each clock timed at its stated rate and each PLL output at its
+  clock's rate, no hold violation, every crossing within its bound (worst 7.32 ns), the
+  usb_clk pin toggle in 1.05 to 1.06 ns against 8 ns, and the bridge clock phase in -1.30
+  to -0.54 ns against -1.70 to -0.30 ns. The bitstream packs: 54,185 logic cells (65 %),
+  52,797 flip-flops, 106 block RAMs and 97 multipliers.
 - The model meets the filter targets: alias rejection at least 91.0 dB at every ratio from
   the coefficients and at least 90.15 dB measured through the bit-exact cascade with its
   rounding, passband ripple within 0.0004 dB, interleave spurs at least 70 dB below the
@@ -80,11 +80,17 @@ Met:
   4,096, a ratio change, two slice clock phases, drift, overrange flags, bridge stalls and
   stall bursts, a slice clock stop, a slip, a failed training, each domain reset alone,
   and a REALIGN into running numbering (`make tb-sim`, 20 cases).
-- All 45 long top-level cases pass, with no listed miss (`make tb-full`), among them a
-  slip whose SYNC probe must not repeat after the slice rejoins (`probe_rejoin`,
-  `probe_rejoin_stop`), overrange flags across a HOLD gap (`overrange_across_gap`) and
-  triggers inside a HOLD gap (`trigger_in_gap`), each of which fails on commit 6dfc957.
-- Line coverage of the RTL by the short and long cases is 94.0 % against 90 %, and the
+- At the start of a segment, after a flush and across a HOLD gap, a trigger is judged
+  against the segment of its timestamp wherever it reaches the record engine, and one
+  whose j_first lies at or after the segment's first output takes its whole record
+  (acquisition chapter, Record engine).
+  The long cases `flush_trigger_start`, `gap_trigger_start`, `gap_close_held` and
+  `gap_trigger_start_external` and the acquisition unit tests `flush_trigger_start`,
+  `gap_trigger_start`, `trigger_at_jump`, `gap_close_held` and `arm_before_output` fail on
+  commit e69c650 and pass now; `short_segment` failed on the first form of the change.
+- 49 of the 50 long top-level cases pass (`make tb-full`); `flush_trigger_end` is a
+  listed miss (F56).
+- Line coverage of the RTL by the short and long cases is 94.5 % against 90 %, and the
   short cases `stage_crcs` and `r8` pass on the synthesized netlist (`make gate-smoke`).
 - R = 8 acquisition with live readout at 125.00 MB/s (124.74 MB/s with short bridge
   bursts), with every word equal to the model's. Readout after the stop reaches
@@ -93,22 +99,25 @@ Met:
 
 Open (details and reasons in `doc/known_issues.rst`):
 
-- Seed 4 of the release run misses clk_dsp at 95.32 MHz against 100, on the record
-  engine's path from the gap flag of the first output after a HOLD gap into the trigger
-  acceptance. The clk_dsp margin of the passing seeds is 1.6 to 3.2 %, so a change of the
-  netlist can move a seed below 100 MHz (T1). The run before the readout FIFO's reset copy
-  (commit be31e2b) met seeds 2 and 4 only (`runs/2026-12-22-e-probe-gap-release`).
+- Seed 4 of the release run misses clk_dsp at 94.02 MHz against 100, on the suspect
+  walk's path into the directory's block RAM address. The clk_dsp margin of the passing
+  seeds is 1.7 to 3.9 %, set by the record engine's take and emit decisions, so a change
+  of the netlist can move a seed below 100 MHz (T1). The first run of the change (commit
+  b432e10) met seeds 2 and 4 only (`runs/2026-12-22-h-segment-rule`).
 - Readout after the stop reaches 199.98 MB/s against 200 with a bridge that takes a word
   on exactly half of the clocks, which cannot carry 200 MB/s of data once the packet
   headers are counted (`readout_half_open`, a listed miss, B9). Against stalls of any
   length at a third of the clocks it passes by 0.6 % (F35).
 - Out of context the acquisition manager misses the one-third margin on clk_mem and
-  clk_dsp (commit 1fd23fa: 139.84 and 138.60 MHz against 166; commit 95d9de8: clk_dsp
-  114.85 to 132.31 MHz against 133), the host port misses it on clk_usb on two of three
-  seeds (T12), and capture passes on seed 2 only (T4, T10, B10).
-- After a HOLD gap, triggers in the four clocks before the first output and in the 19 to 22
-  clocks of a record's close at the gap are dropped without a count, and the model is not
-  exact for triggers in a stated band after the gap (F44). The overrange marks of a segment
+  clk_dsp (commit b59d19c, seeds 1 and 2: clk_mem 136.20 and 136.80 MHz against 166,
+  clk_dsp 82.39 and 104.60 MHz against 133), the host port misses it on clk_usb on two of
+  three seeds (T12), and capture passes on seed 2 only (T4, T10, B10).
+- At the end of a segment at a flush the model is not exact: a trigger unit event less than
+  105 samples before the flush point is dropped without a count, unit triggers up to 248
+  samples before it take records that the model does not give, and the valid length of a
+  record open at the flush is two or three outputs short of the last output presented
+  (`flush_trigger_end`, F56). An external trigger meets the segment rule only for
+  EXT_OFFSET from about -376 to +172 samples (F55). The overrange marks of a segment
   whose first valid run is too short to reach the cascade's last stage are not cleared
   (F45). A REALIGN during a SYNC probe can measure D at the probe's step (F51).
 - Units over the requirements' size estimates: capture, stage CRCs and acquisition (B1).
