@@ -51,8 +51,8 @@ Timing figures below come from the release run of commit 344cf13 (`make -j4 pnr-
 `runs/2026-12-22-i-release`), whose RTL, constraints and place-and-route flow are those
 of this README. The long, rate, coverage and gate-level results are from commit b59d19c,
 which has the same RTL (`runs/2026-12-22-j-signoff`), unless another commit is named. The
-layout uses no ECO script or patch. `.ci/run` (`make test`) passed in 18 minutes on a
-clean clone of commit da9813a, which has the same RTL.
+layout uses no ECO script or patch. `.ci/run` (`make test`) passed in 17 minutes on a
+clean clone of commit 906e299, which has the same RTL.
 
 Met:
 
