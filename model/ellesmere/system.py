@@ -20,12 +20,20 @@ class Segment:
     gap in validity without a flush, as a HOLD leaves, and the record engine treats the
     next segment as it does after a flush, except for the triggers inside the gap (see the
     record engine).
+
+    The y samples end before timestamp t0 + LANES * (stop - 1), which at a flush is the
+    first y sample that the flush drops. The clocks that the flush drops part the segment
+    from the next one, so flushed marks a segment that ends at a flush of its own although
+    the next starts later. The flush also discards the outputs in flight in the cascade, and
+    last_output, when given, is the last output that reaches the record engine.
     """
     start: int
     stop: int
     ratio: int = 8
     fault_mask: int = 0
     good_ts: Optional[int] = None
+    flushed: bool = False
+    last_output: Optional[int] = None
 
 
 @dataclass
@@ -161,7 +169,7 @@ class Acquisition:
 
 def _held(earlier, later):
     """Whether a gap without a flush parts two segments."""
-    return later.start > earlier.stop and not earlier.fault_mask and later.ratio == earlier.ratio
+    return later.start > earlier.stop and not (earlier.fault_mask or earlier.flushed) and later.ratio == earlier.ratio
 
 
 def _segment_results(settings, corr, clocks, segments):
@@ -177,6 +185,10 @@ def _segment_results(settings, corr, clocks, segments):
         _, y = correct.fir(x, x_first, coefficients)
         y = y[LANES - 3:LANES - 3 + y_count]
         j0, out = cascade.decimate(y, y_first, segment.ratio)
+        if segment.last_output is not None:
+            if segment.last_output >= j0 + len(out):
+                raise ValueError(f"segment {segment} has no output {segment.last_output}")
+            out = out[:max(0, segment.last_output + 1 - j0)]
         results.append(SegmentResult(segment, x_first, x, y_first, y, j0, out,
                                      trigger.detect(settings.trigger_a, y_first, y),
                                      trigger.detect(settings.trigger_b, y_first, y)))
@@ -196,7 +208,10 @@ class _Engine:
     gap closes it with the truncated flag.
 
     Every segment takes the triggers of its own window of timestamps. A segment that ends
-    at a flush has the window from its first y sample to its last. A segment that ends at a
+    at a flush has the window from its first y sample up to the first y sample that the
+    flush drops, and a record of it ends with the last output that reached the engine, so a
+    record open at the flush, or one whose trigger reaches the engine after it, counts the
+    outputs from j_first to that one (none when j_first lies after it). A segment that ends at a
     gap has the window from its first y sample up to the first y sample after the gap, so
     the gap belongs to the segment before it. A segment with no outputs has its window as
     well. A trigger is judged against the segment of its window wherever it reaches the

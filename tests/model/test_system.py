@@ -1194,3 +1194,64 @@ def test_crc_start_inside_previous_window_is_not_lost():
     first_timestamps = [int(first) for first, _ in windows]
     assert first_timestamps[0] == 100
     assert first_timestamps[1] == 176
+
+
+def flush_end_case(pre, offsets, dropped=48, records=1):
+    """A host flush at R = 8 with the next segment 12 clocks on, as the image leaves it.
+
+    The old segment's y samples end at the flush point Z, and the outputs whose support
+    ends within the last `dropped` outputs before Z/8 are discarded in the cascade.
+    """
+    ratio, post = 8, 64
+    first = clocks_for(ratio, 200)
+    words = noise_words(16 * first, 21)
+    z = 8 * (first - 1)
+    last = z // 8 - dropped
+    segments = [system.Segment(0, first, ratio, flushed=True, last_output=last),
+                system.Segment(first + 11, 2 * first, ratio)]
+    software = [z + offset for offset in offsets]
+    acquisition = run(words, t0=0, ratio=ratio, software=software, pre=pre, post=post, records=records,
+                      segments=segments)
+    return acquisition, expected_outputs(words, 0, ratio, 0, first), z, last
+
+
+@pytest.mark.parametrize("pre", [8, 64])
+@pytest.mark.parametrize("offset", [-600, -400, -250, -104, -8, -1])
+def test_flush_end_trigger_takes_outputs_to_last(pre, offset):
+    acquisition, outputs, z, last = flush_end_case(pre, [offset])
+    t = z + offset
+    j_first = t // 8 - pre
+    valid = min(pre + 64, max(0, last + 1 - j_first))
+    assert len(acquisition.records) == 1
+    entry, data, _ = readout(acquisition.records[0])
+    assert entry[2] == t and entry[7] == valid
+    assert flag(entry, 0) and flag(entry, 5) and not flag(entry, 1)
+    check_data(data, outputs, j_first, valid, pre + 64)
+    assert last in outputs and max(acquisition.segments[0].j0 + len(acquisition.segments[0].out) - 1, 0) == last
+
+
+@pytest.mark.parametrize("offset", [0, 8, 95])
+def test_flush_end_trigger_at_or_after_z_ignored(offset):
+    acquisition, _, _, _ = flush_end_case(64, [offset])
+    assert acquisition.records == []
+
+
+def test_flush_end_is_no_gap():
+    # a flushed segment keeps its window although the next starts later
+    acquisition, _, z, _ = flush_end_case(64, [-8, 40], records=2)
+    assert [int(item.entry[2]) for item in acquisition.records] == [z - 8]
+
+
+def test_flush_end_open_record_counts_every_output():
+    pre = 8
+    acquisition, outputs, z, last = flush_end_case(pre, [-8 * 100])
+    entry, data, _ = readout(acquisition.records[0])
+    j_first = (z - 800) // 8 - pre
+    assert entry[7] == last + 1 - j_first == 100 - 48 + 1 + pre
+    check_data(data, outputs, j_first, entry[7], pre + 64)
+
+
+def test_last_output_beyond_segment_refused():
+    words = noise_words(16 * 200, 3)
+    with pytest.raises(ValueError):
+        run(words, t0=0, segments=[system.Segment(0, 200, 8, flushed=True, last_output=10 ** 6)])
