@@ -42,7 +42,7 @@ $(UNITS_BUILD)/stage_crc_tb.log: tests/unit/units/stage_crc_tb.sv $(UNITS_SOURCE
 	grep -q '^PASS' $@
 
 # each copy has one planted fault that its testbench must report
-UNITS_MUTANTS := histogram_forward trigger_shorter crc_first_bits spi_bit_order crc_engine_stage \
+UNITS_MUTANTS := histogram_forward trigger_shorter trigger_flush_clock crc_first_bits spi_bit_order crc_engine_stage \
     crc_trailing_lanes crc_following_start crc_live_period crc_live_length crc_arm_keeps_window \
     crc_ratio_no_hold crc_ratio_no_drop crc_arm_old_length crc_result_late crc_open_running
 
@@ -53,6 +53,8 @@ MUTANT_histogram_forward := rtl/lookup/histogram_lane.sv lookup_tb \
     s/else if (forward_written_late)/else if (1'b0)/
 MUTANT_trigger_shorter := rtl/trigger/trigger_unit.sv trigger_tb \
     s/remaining_scan\[2:0\] > 3'(lane)/remaining_scan[2:0] >= 3'(lane)/
+MUTANT_trigger_flush_clock := rtl/trigger/trigger_unit.sv trigger_tb \
+    s/|| flush_after ||/|| y_flush ||/
 MUTANT_crc_first_bits := rtl/misc/stage_crc_lanes.sv stage_crc_tb \
     s/OPENING\[32\*engine_lane +: 32\]/OPENING[0 +: 32]/
 MUTANT_spi_bit_order := rtl/misc/converter_spi.sv spi_tb \

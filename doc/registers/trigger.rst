@@ -12,8 +12,9 @@ Trigger units
 
 A unit looks only at valid samples, in timestamp order across the eight lanes. Its state
 (armed edge, last sample inside or outside the window, current run) is cleared at every
-segment start (y_flush), on every clock without valid samples and after any write to the
-unit's registers. A run that was already under way when its segment started is not
+segment start, on every clock without valid samples and after any write to the unit's
+registers. The samples of the clock that carries y_flush are the last of the segment
+before it and can still fire, and the state is cleared after them. A run that was already under way when its segment started is not
 counted, because its start was not seen.
 
 .. list-table::

@@ -183,12 +183,15 @@ module trigger_unit (
     endfunction
 
     // state is cleared at a segment start, on an invalid clock and after any
-    // register write
+    // register write. The samples of the flush clock are the last of the segment
+    // before, so the flush clears the state after them.
+    logic flush_after;
     logic clear_in;
     logic clear_compared;
 
     always_ff @(posedge clk) begin
-        clear_in       <= rst || bus_write || y_flush || !y_valid;
+        flush_after    <= y_flush;
+        clear_in       <= rst || bus_write || flush_after || !y_valid;
         clear_compared <= rst || bus_write || clear_in;
     end
 

@@ -3537,11 +3537,6 @@ class GapTriggerStartExternal(GapTriggerStart):
         return problems
 
 
-# clocks from the y clock that holds the last sample of output j to out_valid at R = 8
-# (DSP block registers, Latency)
-CASCADE_LATENCY_R8 = 31
-
-
 def y_valid_changes(run, start, end):
     """Changes of the corrected stream's valid from one time to another, as (time, valid, y_ts)."""
     return [(float(f[1]), int(f[2]), int(f[3])) for f in checks.read_log(run.out / "tb.log")
@@ -3557,13 +3552,10 @@ class FlushTriggerEnd(Case):
 
     The flush point Z is the timestamp of the first y clock that the flush drops, where
     the corrected stream's valid falls, and it must lie 96 samples below SEGMENT_TS. The
-    flush also drops the outputs in the cascade, so the last output before it is the last
-    one whose support ends in a y clock at least the cascade latency before Z. The system
-    model ends the segment before the flush at x timestamp Z - 240, where its outputs end
-    as the image's do, and opens the next at SEGMENT_TS. Each step's records must equal
-    the model's (entry words 1 to 8), and LATE_TRIGGERS may not change. steps.txt also
-    gives the model's records with that segment ending where the valid lengths of the
-    image's records end, where its y samples end, and at SEGMENT_TS.
+    last output L that reaches the manager before the flush must lie 48 outputs below Z/8.
+    The system model ends the segment before the flush with its y samples at Z and its
+    outputs at L, and opens the next at SEGMENT_TS. Each step's records must equal the
+    model's (entry words 1 to 8), and LATE_TRIGGERS may not change.
     """
     group = "full"
     ratio = 8
@@ -3582,18 +3574,18 @@ class FlushTriggerEnd(Case):
     arm_lead_ns = 5000.0
     settle_ns = 8000.0
     # flush write after the edge, and wait from the posted software trigger to the flush write
-    unit_places_ns = {"control": tuple(sorted(set(range(150, 601, 25)) | {305, 310, 315})),
-                      "ratio": (175, 250, 300, 310, 325, 475, 500, 575)}
+    unit_places_ns = {"control": tuple(sorted(set(range(150, 601, 25)) | {180, 185, 190, 195, 305, 310, 315})),
+                      "ratio": (175, 185, 195, 250, 300, 310, 325, 475, 500, 575)}
     software_places_ns = (0, 600)
     pres = (8, 64)
     flush_ratio = 16
     # first y sample that a flush drops, less SEGMENT_TS
     flush_point_offset = -96
-    # end of the model's segment before the flush, less Z, where its outputs end as the image's
-    model_end_offset = -8 * (CASCADE_LATENCY_R8 - 1)
-    # unit triggers from below the model's window to within three clocks of Z, and a
-    # software trigger within 50 clocks of Z, which the bus allows
-    unit_reach = (-256, -24)
+    # last output before the flush, less Z/8
+    last_output_offset = -48
+    # unit triggers from before L + PRE to within two clocks of Z, and a software trigger
+    # within 50 clocks of Z, which the bus allows
+    unit_reach = (-256, -16)
     software_reach = -400
 
     def plan(self):
@@ -3685,24 +3677,14 @@ class FlushTriggerEnd(Case):
             cache[id(run.model)] = model_events(run, "edge", 0, level=self.level, hyst=self.hyst)
         return cache[id(run.model)]
 
-    def boundaries(self, step):
-        """Ends of the model's segment before the flush, the case's own first.
-
-        The others end it where the image's valid lengths end (the count of written
-        outputs stops two or three outputs before the last, on an even one), where its
-        y samples end, and at SEGMENT_TS.
-        """
-        z = step["flush_point"]
-        return {f"Z - {-self.model_end_offset}": z + self.model_end_offset, "16 floor(Z/16) - 256": z // 16 * 16 - 256,
-                "Z + 8": z + 8, "SEGMENT_TS": step["segment_ts"]}
-
-    def model_step(self, run, step, old_end):
-        """The system model with the segment before the flush ending at x timestamp old_end."""
+    def model_step(self, run, step):
+        """The system model with the segment before the flush ending at Z and L."""
         t0 = run.model.ts_preset
         clocks = run.model.words.shape[1] // 2
         first = (run.ts_at_time(step["start"]) - 2 * SAMPLES_PER_US - t0) // 8
         end = min(clocks, (run.ts_at_time(step["stop"]) - t0) // 8)
-        segments = [system.Segment(int(first), int((old_end - t0) // 8), self.ratio),
+        segments = [system.Segment(int(first), int((step["flush_point"] - t0) // 8 + 1), self.ratio, flushed=True,
+                                   last_output=step["last_output"]),
                     system.Segment(int((step["segment_ts"] - t0) // 8), int(end), step["new_ratio"])]
         unit = trigger.TriggerSettings(mode=trigger.EDGE, level=self.level, hyst=self.hyst)
         settings = system.Settings(t0=t0, ratio=self.ratio, pre=step["pre"], post=self.post, records=self.records,
@@ -3745,29 +3727,28 @@ class FlushTriggerEnd(Case):
             claimed.update(id(header) for header in mine)
             counted = late[index + 1] - late[index]
             image = ", ".join(f"record valid {h[7]} flags {h[1]:#x}" for h in mine) or "no record"
-            outcomes = []
-            for label, end in self.boundaries(step).items():
-                model = self.model_step(run, step, end)
-                items = [item for item in model.records if header_ts(item.entry) == t]
-                text = ", ".join(f"record valid {item.entry[7]}" for item in items) or "no record"
-                outcomes.append((label, model.segments[0], items, text))
-            _, segment, items, _ = outcomes[0]
-            last = segment.j0 + len(segment.out) - 1
-            lines.append(f"{name}: t - Z {t - z:+d}, last output {step['last_output']} (model {last}), "
+            if step["last_output"] is None:
+                problems.append(f"{name}: no output run began after the flush")
+                continue
+            if step["last_output"] - z // 8 != self.last_output_offset:
+                problems.append(f"{name}: last output before the flush {step['last_output']}, "
+                                f"{step['last_output'] - z // 8} from Z/8, expected {self.last_output_offset}")
+            try:
+                model = self.model_step(run, step)
+            except ValueError as error:
+                problems.append(f"{name}: the system model refused the segment: {error}")
+                continue
+            items = [item for item in model.records if header_ts(item.entry) == t]
+            text = ", ".join(f"record valid {item.entry[7]} flags {item.entry[1]:#x}" for item in items) or "no record"
+            lines.append(f"{name}: t - Z {t - z:+d}, L {step['last_output']} (Z/8 {z // 8:+d}), "
                          f"{'at' if t in step['found'] else 'not at'} the ports, image {image}, "
-                         f"LATE_TRIGGERS +{counted}; model to " + "; to ".join(f"{label} {text}"
-                                                                             for label, _, _, text in outcomes))
-            if step["last_output"] != last:
-                problems.append(f"{name}: last output before the flush {step['last_output']}, the model's segment "
-                                f"to Z - {-self.model_end_offset} ends at {last}")
+                         f"LATE_TRIGGERS +{counted}; model {text}")
             if step["source"] == reg.SOURCE_A and step["found"] and step["found"] != [t]:
                 problems.append(f"{name}: unit A fired at {step['found']} at the ports, the model's edge is at {t}")
             if counted:
                 problems.append(f"{name}: LATE_TRIGGERS went up by {counted}")
             if len(mine) != len(items):
-                problems.append(f"{name}: t - Z {t - z:+d}, the image gives {image}, the system model "
-                                f"{outcomes[0][3]} (its window ends at "
-                                f"{segment.y_first + len(segment.y) - z:+d} from Z)")
+                problems.append(f"{name}: t - Z {t - z:+d}, the image gives {image}, the system model {text}")
             for header, item in zip(mine, items):
                 problems += [f"{name}: t - Z {t - z:+d}, {text}" for text in compare_entry(header[0], header, item)]
         stray = [header_ts(header) for header in headers if id(header) not in claimed]

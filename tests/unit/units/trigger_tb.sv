@@ -213,7 +213,7 @@ module trigger_tb;
         for (int unit = 0; unit < 2; unit++) begin
             logic reported;
             reported = 1'b0;
-            if (flush || !valid)
+            if (!valid)
                 clear_model(unit);
             if (valid) begin
                 for (int lane = 0; lane < 8; lane++) begin
@@ -224,6 +224,9 @@ module trigger_tb;
                     end
                 end
             end
+            // the samples of the flush clock end the segment before
+            if (flush)
+                clear_model(unit);
         end
     endtask
 
