@@ -2,7 +2,8 @@ module acq_record #(
     parameter int RING_LOG2    = 25,
     parameter int DIR_LOG2     = 7,
     parameter int MARGIN_WORDS = 32,
-    parameter int REARM_OUTPUTS = 32
+    parameter int REARM_OUTPUTS = 32,
+    parameter int FLUSH_DELAY   = 17
 ) (
     input  logic                  clk,
     input  logic                  rst,
@@ -280,9 +281,56 @@ module acq_record #(
         fault_rising <= |(next_fault_slices & ~(rst ? 4'd0 : fault_slices));
 
     assign fault_event = fault_rising;
-    assign flush_event = flush && !fault_event;
     assign stop_event  = stop;
     assign down_event  = !ring_up;
+
+    // Flushes and faults are handled FLUSH_DELAY clocks late for triggers and records, so
+    // a trigger of the segment before that reaches the manager up to 12 clocks after the
+    // flush is still judged against that segment. The cascade flushes a clock after a
+    // fault, so a fault counts from the next clock, with its flush. No output of the next
+    // segment comes before it is handled.
+    logic                   fault_late;
+    logic [FLUSH_DELAY-1:0] flush_line;
+    logic [FLUSH_DELAY-1:0] fault_line;
+    logic                   flush_handled;
+    logic                   fault_handled;
+    logic                   flush_pending;
+    logic [63:0]            flush_point;
+    logic [3:0]             trigger_ratio;
+    logic [3:0]             fault_mask;
+    logic [63:0]            fault_good;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            fault_late    <= 1'b0;
+            flush_line    <= '0;
+            fault_line    <= '0;
+            flush_pending <= 1'b0;
+        end else begin
+            fault_late    <= fault_event;
+            flush_line    <= {flush_line[FLUSH_DELAY-2:0], flush};
+            fault_line    <= {fault_line[FLUSH_DELAY-2:0], fault_late};
+            flush_pending <= next_flush || fault_event || flush || fault_late
+                             || |(flush_line[FLUSH_DELAY-3:0] | fault_line[FLUSH_DELAY-3:0]);
+        end
+    end
+
+    assign flush_handled = flush_line[FLUSH_DELAY-1];
+    assign fault_handled = fault_line[FLUSH_DELAY-1];
+    assign flush_event   = flush_handled && !fault_handled;
+
+    // Z is the first y sample that the flush drops, and triggers are divided by the ratio
+    // of the segment before until the flush is handled
+    always_ff @(posedge clk) begin
+        if (!flush_pending) begin
+            flush_point   <= next_stream_ts + 64'd8;
+            trigger_ratio <= next_ratio_log2;
+        end
+        if (fault_event) begin
+            fault_mask <= fault_slices;
+            fault_good <= good_ts;
+        end
+    end
 
     // output pairing into words
     logic        take_output;
@@ -373,7 +421,8 @@ module acq_record #(
     // Segment starts ahead of the output stream. Every start after a flush or a gap comes
     // with the x timestamp T0 of its first clock long before the segment's first output
     // s = ceil((T0 + 8 + D_R)/R), so a trigger at or after its first y sample T0 + 8 is
-    // judged against s while the stream still carries the segment before.
+    // judged against s while the stream still carries the segment before. The tracker
+    // clears on the flush itself, because the next start comes before the flush is handled.
     logic [2:0]  run_step;
     logic [31:0] run_offset;
     logic [63:0] run_sum;
@@ -443,6 +492,7 @@ module acq_record #(
     logic        trigger_beyond_new;
     logic        trigger_beyond_rearm;
     logic        trigger_late;
+    logic        trigger_past;
     logic        trigger_drop;
     logic        compare_in_pre;
     logic [RING_LOG2:0] late_limit;
@@ -456,7 +506,7 @@ module acq_record #(
     // Triggers also run through the pipeline while a record closes, so that one for the
     // next record can be held until the engine waits again. Those formed with the lengths
     // of the record before are dropped when the next region takes other lengths.
-    assign trigger_drop = fault_event || flush || state == IDLE || state == FAULT || state == DOWN
+    assign trigger_drop = fault_handled || flush_handled || state == IDLE || state == FAULT || state == DOWN
                           || (state == ALLOCATE && lengths_changed);
 
     always_ff @(posedge clk or posedge rst) begin
@@ -476,6 +526,7 @@ module acq_record #(
             trigger_beyond_new <= 1'b0;
             trigger_beyond_rearm <= 1'b0;
             trigger_late       <= 1'b0;
+            trigger_past       <= 1'b0;
             trigger_behind     <= '0;
             trigger_ahead      <= 1'b0;
             trigger_first_held <= '0;
@@ -486,7 +537,7 @@ module acq_record #(
             trigger_valid[0] <= trig_valid && !trigger_drop && !shift_good;
             trigger_valid[1] <= trigger_valid[0] && !trigger_drop;
             trigger_valid[2] <= trigger_valid[1] && !trigger_drop;
-            trigger_valid[3] <= trigger_valid[2] && !trigger_drop;
+            trigger_valid[3] <= trigger_valid[2] && !trigger_drop && !trigger_past;
             trigger_ts[0]    <= trig_ts;
             trigger_ts[1]    <= trigger_ts[0];
             trigger_ts[2]    <= trigger_ts[1];
@@ -510,6 +561,10 @@ module acq_record #(
 
             // against a segment that the stream has not reached
             trigger_new          <= run_ahead && $signed(trigger_ts[1] - run_ys) >= 0;
+
+            // at or after Z while the flush waits, so in no segment
+            trigger_past         <= flush_pending && $signed(trigger_ts[1] - flush_point) >= 0;
+
             trigger_in_new       <= $signed(trigger_first - run_first) >= 0
                                     && (!arm_bound || (arm_ready && $signed(trigger_first - arm_output) >= 0));
             trigger_beyond_new   <= $signed(trigger_first - run_first) >= 0;
@@ -734,7 +789,7 @@ module acq_record #(
             arm_output <= '0;
         end else begin
             // high in the ALLOCATE clock after ARM
-            arm_start <= state == IDLE && arm_request && !stop_event && ring_up && !alloc_rollback;
+            arm_start <= state == IDLE && arm_request && !stop_event && ring_up && !alloc_rollback && !flush_pending;
             arm_step  <= {arm_step[1:0], arm_start};
             if (arm_start)
                 arm_round <= |(next_stream_ts[14:0] & ~(15'h7FFF << ratio_log2));
@@ -742,7 +797,7 @@ module acq_record #(
                 arm_output <= good_shifted + 64'(arm_round);
 
             // a flush or fault re-arms at the new segment, and an accepted trigger ends the bound
-            if (fault_event || flush || trig_accept) begin
+            if (fault_handled || flush_handled || trig_accept) begin
                 arm_bound <= 1'b0;
                 arm_ready <= 1'b0;
             end else if (arm_start) begin
@@ -761,7 +816,7 @@ module acq_record #(
     always_ff @(posedge clk)
         shift_good <= state == FAULT || arm_step[0];
 
-    assign shift_out = shift_good ? good_minus >> record_ratio : trig_ts >> ratio_log2;
+    assign shift_out = shift_good ? good_minus >> record_ratio : trig_ts >> trigger_ratio;
 
     // suspect walk over closed records, newest first, in the clocks the entry writes leave free
     typedef enum logic [3:0] {
@@ -794,7 +849,7 @@ module acq_record #(
     // distance by one only and the entry 128 back is overwritten only in DIRECTORY. A
     // fault moves walk_seq from wherever the last walk ended, so the flag is cleared then.
     always_ff @(posedge clk)
-        walk_far <= !fault_event && (seq - walk_seq) >> DIR_LOG2 != 0;
+        walk_far <= !fault_handled && (seq - walk_seq) >> DIR_LOG2 != 0;
 
     // Start of the record inside its region, one step a clock while the first entry
     // words are written. Word 9 is written well after the last step. A first word that
@@ -1091,8 +1146,8 @@ module acq_record #(
                 arm_request <= 1'b1;
 
             // suspect walk, from a record that closes normally at the fault on
-            if (fault_event) begin
-                walk_good     <= good_ts;
+            if (fault_handled) begin
+                walk_good     <= fault_good;
                 walk_seq      <= walk_hold && !flag_fault ? seq : seq - 32'd1;
                 walk_step     <= '0;
                 walk_state    <= WALK_READ;
@@ -1216,12 +1271,12 @@ module acq_record #(
             // a held trigger was formed with the lengths of the record before
             if (state == ALLOCATE && lengths_changed)
                 held_valid <= 1'b0;
-            if (fault_event || flush || out_jump || stop_event || down_event) begin
+            if (fault_handled || flush_handled || out_jump || stop_event || down_event) begin
                 gap_hold    <= 1'b0;
                 rearm_known <= 1'b0;
                 held_valid  <= 1'b0;
             end
-            if (fault_event || flush)
+            if (fault_handled || flush_handled)
                 gap_closed <= 1'b0;
             if (run_commit)
                 record_ahead <= 1'b0;
@@ -1265,7 +1320,8 @@ module acq_record #(
                     gap_closed  <= 1'b0;
                     rearm_known <= 1'b0;
                     held_valid  <= 1'b0;
-                    if (arm_request && !stop_event && ring_up && !alloc_rollback) begin
+                    // an ARM waits until a flush is handled
+                    if (arm_request && !stop_event && ring_up && !alloc_rollback && !flush_pending) begin
                         arm_request   <= 1'b0;
                         armed         <= 1'b1;
                         records_taken <= '0;
@@ -1296,7 +1352,7 @@ module acq_record #(
                     flag_lost       <= 1'b0;
                     flag_truncated  <= 1'b0;
                     flag_slices     <= '0;
-                    record_ratio    <= next_ratio_log2;
+                    record_ratio    <= flush_pending ? trigger_ratio : next_ratio_log2;
                     tag_latest_valid <= 1'b0;
                     overrange_before <= 1'b0;
                     overrange_found  <= 1'b0;
@@ -1324,10 +1380,8 @@ module acq_record #(
                     end else if (stop_event) begin
                         alloc_rollback <= 1'b1;
                         state          <= IDLE;
-                    end else if (fault_event || flush) begin
-                        // The pre-trigger content of the old segment is dropped. The cascade
-                        // takes the new ratio a clock after its flush, so the ratio comes from
-                        // the port register a clock ahead.
+                    end else if (fault_handled || flush_handled) begin
+                        // the pre-trigger content of the old segment is dropped
                         segment_started <= 1'b0;
                         pending_valid   <= 1'b0;
                         any_written     <= 1'b0;
@@ -1391,16 +1445,16 @@ module acq_record #(
                 // decode. A record closed early takes the written count in FINISH.
                 POST: begin
                     valid_length <= record_length;
-                    count_length <= down_event || stop_event || flush || out_jump;
-                    good_held    <= good_ts;
+                    count_length <= down_event || stop_event || flush_handled || out_jump;
+                    good_held    <= fault_good;
                     overrange_cut <= 1'b0;
                     if (down_event) begin
                         flag_lost <= 1'b1;
                         armed     <= 1'b0;
                         state     <= FINISH;
-                    end else if (fault_event) begin
+                    end else if (fault_handled) begin
                         flag_fault  <= 1'b1;
-                        flag_slices <= fault_slices;
+                        flag_slices <= fault_mask;
                         fault_step  <= '0;
                         state       <= FAULT;
                     end else if (stop_event || flush_event) begin
@@ -1423,7 +1477,7 @@ module acq_record #(
                     end
 
                     // a record of the new segment goes on there, written again from the base
-                    if (out_jump && jump_rebases && !down_event && !fault_event && !stop_event && !flush_event) begin
+                    if (out_jump && jump_rebases && !down_event && !fault_handled && !stop_event && !flush_event) begin
                         segment_started <= 1'b1;
                         segment_first   <= out_index;
                         any_written     <= parity_emit;
