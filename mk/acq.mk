@@ -43,9 +43,10 @@ acq-test: $(ACQ_BUILD)/acq_tb.vvp
 # rounds the arming index down, overrange marks cleared by valid outputs only, overrange
 # tags taken while a slice is not valid, marks cleared only in the clock of a flush, a
 # trigger never judged against a segment that the stream has not reached, a record of the
-# new segment closed at the gap, no trigger held across a close at a gap, and a trigger
-# pipeline that the first output after a gap empties.
-ACQ_MUTANTS := handoff stale pad walk arming rounding tick gate flush segment rebase rearm jump
+# new segment closed at the gap, no trigger held across a close at a gap, a trigger
+# pipeline that the first output after a gap empties, and a flush that the record engine
+# handles at once.
+ACQ_MUTANTS := handoff stale pad walk arming rounding tick gate flush segment rebase rearm jump delay
 
 acq-mutant: $(ACQ_BUILD)/acq_tb.vvp
 	rm -rf $(ACQ_BUILD)/mutant
@@ -86,17 +87,22 @@ acq-mutant: $(ACQ_BUILD)/acq_tb.vvp
 	sed -i -e 's/held_valid     <= accepted_next ? accepted_new \&\& accepted_beyond_rearm$$/held_valid     <= accepted_next ? 1'"'"'b0/' \
 	    -e 's/: held_valid \&\& held_new \&\& held_beyond_rearm;/: 1'"'"'b0;/' $(ACQ_BUILD)/mutant/rearm/acq_record.sv
 	test $$(diff rtl/acq/acq_record.sv $(ACQ_BUILD)/mutant/rearm/acq_record.sv | grep -c '^>') -eq 2
-	sed -i 's/assign trigger_drop = fault_event || flush || state == IDLE/assign trigger_drop = fault_event || flush || out_jump || state == IDLE/' \
+	sed -i 's/assign trigger_drop = fault_handled || flush_handled || state == IDLE/assign trigger_drop = fault_handled || flush_handled || out_jump || state == IDLE/' \
 	    $(ACQ_BUILD)/mutant/jump/acq_record.sv
 	! cmp -s rtl/acq/acq_record.sv $(ACQ_BUILD)/mutant/jump/acq_record.sv
+	sed -i 's/assign flush_handled = flush_line\[FLUSH_DELAY-1\];/assign flush_handled = flush;/' \
+	    $(ACQ_BUILD)/mutant/delay/acq_record.sv
+	! cmp -s rtl/acq/acq_record.sv $(ACQ_BUILD)/mutant/delay/acq_record.sv
 	for mutant in $(ACQ_MUTANTS); do \
 	    case $$mutant in pad) test=memory_reset_pad_usb ;; walk) test=suspect_after_readout ;; \
 	        arming|rounding) test=arming_bound ;; tick) test=overrange_gap ;; gate) test=overrange_segment ;; \
 	        flush) test=overrange_flush ;; segment) test=flush_trigger_start ;; rebase) test=gap_trigger_start ;; \
-	        rearm) test=gap_close_held ;; jump) test=trigger_at_jump ;; *) test=usb_reset ;; esac; \
+	        rearm) test=gap_close_held ;; jump) test=trigger_at_jump ;; delay) test=flush_trigger_end ;; \
+	        *) test=usb_reset ;; esac; \
 	    iverilog -g2012 -Irtl/generated -o $(ACQ_BUILD)/mutant/$$mutant.vvp -s acq_tb $(ACQ_TB) \
 	        $(ACQ_BUILD)/mutant/$$mutant/*.sv $(ACQ_COMMON) $(ACQ_PRIMITIVES) 2> $(ACQ_BUILD)/mutant/$$mutant.build.log || exit 1; \
 	    vvp -n $(ACQ_BUILD)/mutant/$$mutant.vvp +test=$$test > $(ACQ_BUILD)/mutant/$$mutant.log 2>&1; \
+	    ! grep -q "unknown test" $(ACQ_BUILD)/mutant/$$mutant.log || { echo "acq-mutant: no test $$test"; exit 1; }; \
 	    grep -q "^FAIL $$test" $(ACQ_BUILD)/mutant/$$mutant.log || exit 1; \
 	    echo "acq-mutant: $$mutant caught by $$test"; \
 	done
