@@ -62,7 +62,7 @@ acq-mutant: $(ACQ_BUILD)/acq_tb.vvp
 	sed -i 's/oldest_done    <= !position_offset\[31\] \&\& position_offset >= oldest_length;/oldest_done    <= position_offset >= oldest_length;/' \
 	    $(ACQ_BUILD)/mutant/pad/acq_ring.sv
 	! cmp -s rtl/acq/acq_ring.sv $(ACQ_BUILD)/mutant/pad/acq_ring.sv
-	sed -i 's/walk_far <= !fault_event \&\& (seq - walk_seq) >> DIR_LOG2 != 0;/walk_far <= !fault_event \&\& (seq - walk_seq) >> 1 != 0;/' \
+	sed -i 's/walk_far <= !fault_handled \&\& (seq - walk_seq) >> DIR_LOG2 != 0;/walk_far <= !fault_handled \&\& (seq - walk_seq) >> 1 != 0;/' \
 	    $(ACQ_BUILD)/mutant/walk/acq_record.sv
 	! cmp -s rtl/acq/acq_record.sv $(ACQ_BUILD)/mutant/walk/acq_record.sv
 	sed -i 's/ *&& (!arm_bound || (arm_ready && $$signed(trigger_first - arm_output) >= 0))//' \
