@@ -55,10 +55,13 @@ module acq_tb;
     end
 
     // The stream timestamp leads the outputs by 13 outputs and is not a multiple of R, so
-    // the arming index is rounded up.
+    // the arming index is rounded up. The tests of a segment's end move it with y_extra to
+    // 47 outputs ahead, so that the first y sample a flush drops lies 48 outputs after the
+    // last output, as in the image at R = 8.
     logic [63:0] y_ts;
+    logic [63:0] y_extra = '0;
 
-    assign y_ts = (out_index + 64'd13) * 64'd8 + 64'd5;
+    assign y_ts = (out_index + 64'd13) * 64'd8 + 64'd5 + y_extra;
 
     // The lookup stage leads the outputs by 48 outputs, one clock of eight samples for
     // each. Its overrange flag covers the lookup clocks of up to three ranges of outputs,
@@ -2187,6 +2190,417 @@ module acq_tb;
         check(value == 0, $sformatf("%0d late triggers", value));
     endtask
 
+    // End of a segment at a flush or a slice fault. Z is y_ts + 8 of the flush clock, or
+    // of the clock in which the fault rises. A trigger with t < Z that reaches the
+    // manager's trigger input no later than ARRIVAL clocks after that clock belongs to the
+    // segment before, and one from Z to the next segment's first y sample to none.
+    localparam int ARRIVAL        = 12;
+    localparam int END_LENGTH     = 300;
+    localparam int END_NEXT       = 78;
+    localparam int FAULT_CLOCKS   = 30;
+    localparam int END_RECORDS    = 40;
+    localparam int SEND_LIMIT     = 8;
+
+    integer      send_count = 0;
+    integer      send_delay [SEND_LIMIT];
+    logic [63:0] send_ts    [SEND_LIMIT];
+    integer      accepted_at_end;
+    logic        armed_in_time;
+    logic [63:0] end_from;
+    integer      arm_offset;
+    integer      phase_records;
+
+    // expected records, in any order, found by their trigger time
+    logic [63:0] end_ts      [END_RECORDS];
+    integer      end_pre     [END_RECORDS];
+    logic [31:0] end_valid   [END_RECORDS];
+    logic [31:0] end_flags   [END_RECORDS];
+    logic [63:0] end_segment [END_RECORDS];
+    string       end_name    [END_RECORDS];
+    integer      end_count = 0;
+
+    // Z of a segment that ends beside output L
+    function automatic logic [63:0] flush_point(input logic [63:0] last);
+        return (last + 64'd13) * 64'd8 + 64'd5 + y_extra + 64'd8;
+    endfunction
+
+    // The segment ends beside output `last`, at a flush or at a fault that rises in that
+    // clock. The cascade flushes a clock after the fault and as long as it lasts, and its
+    // first flush clock still brings the output after `last`, which comes after the fault
+    // and so lies beyond L. Triggers go out send_delay clocks after the flush or fault
+    // clock, and the next segment starts at `next`, reported 56 outputs ahead.
+    task automatic segment_end(input logic [63:0] last, input logic [63:0] next, input logic [3:0] slices,
+                               input logic [3:0] ratio_after);
+        logic [63:0] index;
+        next_clock();
+        check(out_index + 64'd8 < last, $sformatf("segment end beside output %0d starts at output %0d",
+                                                         last, out_index));
+        while (out_index < next) begin
+            index = out_index;
+            if (slices == 0) begin
+                flush = index == last;
+            end else begin
+                fault_slices = index >= last && index < last + 64'(FAULT_CLOCKS) ? slices : 4'd0;
+                flush        = index > last && index <= last + 64'(FAULT_CLOCKS);
+            end
+            if (index == last) begin
+                check(y_ts + 64'd8 == flush_point(last), "flush point");
+                accepted_at_end = accept_count;
+            end
+            if (slices == 0 && index == last + 64'd1)
+                ratio_log2 = ratio_after;
+            out_quiet  = index + 64'd1 > last + 64'(slices != 0) && index + 64'd1 < next;
+            run_start  = index + 64'(START_LEAD) == next;
+            run_ts     = index + 64'(START_LEAD) == next ? segment_ts(next) : '1;
+            trig_valid = 1'b0;
+            for (int k = 0; k < send_count; k++)
+                if ($signed(index - last) == longint'(send_delay[k])) begin
+                    trig_valid = 1'b1;
+                    trig_ts    = send_ts[k];
+                end
+            next_clock();
+        end
+        flush        = 1'b0;
+        fault_slices = 4'd0;
+        out_quiet    = 1'b0;
+        run_start    = 1'b0;
+        trig_valid   = 1'b0;
+        send_count   = 0;
+        armed_in_time = arm_count > accept_count + arm_offset;
+    endtask
+
+    // the region of the next record, armed before the first output of its segment
+    task automatic end_wait_armed();
+        for (int k = 0; k < 4000 && arm_count <= accept_count + arm_offset; k++)
+            next_clock();
+        check(arm_count > accept_count + arm_offset, $sformatf("no region armed after %0d acceptances", accept_count));
+        check(armed_in_time, $sformatf("region armed after output %0d, the first of its segment", end_from));
+    endtask
+
+    task automatic expect_end(input logic [63:0] t, input integer pre, input logic [31:0] valid,
+                              input logic [31:0] flags, input string name);
+        end_ts[end_count]      = t;
+        end_pre[end_count]     = pre;
+        end_valid[end_count]   = valid;
+        end_flags[end_count]   = flags;
+        end_segment[end_count] = end_from;
+        end_name[end_count]    = name;
+        end_count = end_count + 1;
+    endtask
+
+    // ARM with NUM_RECORDS records and PRE, then a flush while waiting, so the first region
+    // is written from the first output of a known segment and the arming bound has ended.
+    // A second ARM follows a STOP.
+    task automatic end_arm(input integer records, input integer pre);
+        logic [63:0] last;
+        integer      arms;
+        if (y_extra == 0) begin
+            y_extra = 64'd34 * 64'd8 - 64'd5;
+            start_up();
+            host_enable = 1'b1;
+        end else begin
+            reg_write(16'h00, 32'h2);
+        end
+        reg_write(16'h01, pre);
+        reg_write(16'h03, records);
+        arms = arm_count;
+        reg_write(16'h00, 32'h1);
+        while (arm_count == arms) next_clock();
+        arm_offset    = arm_count - accept_count - 1;
+        phase_records = records;
+        repeat (20) next_clock();
+        last = out_index + 64'd20;
+        segment_end(last, last + 64'(END_NEXT), 4'd0, ratio_log2);
+        end_from = last + 64'(END_NEXT);
+    endtask
+
+    // One segment of END_LENGTH outputs, with L of the given parity, ended by a flush or a
+    // fault, and one trigger at t = Z - back sent `delay` clocks after the flush or fault
+    // clock. good_behind places good_ts so that the last good output is L - good_behind.
+    task automatic end_step(input integer pre, input integer delay, input integer back,
+                            input integer parity, input logic [3:0] slices, input integer good_behind,
+                            input logic [3:0] ratio_after);
+        logic [63:0] last;
+        logic [63:0] next;
+        logic [63:0] point;
+        logic [63:0] t;
+        logic [63:0] j_first;
+        logic [63:0] j_good;
+        logic [31:0] valid;
+        logic [31:0] flags;
+        logic [31:0] late;
+        integer      accepted;
+        string       name;
+        end_wait_armed();
+        last = end_from + 64'(END_LENGTH - 1);
+        if (last[0] != 1'(parity))
+            last = last + 64'd1;
+        next  = last + 64'(END_NEXT) + (slices != 0 ? 64'(FAULT_CLOCKS) : 64'd0);
+        point = flush_point(last);
+        t     = point - 64'(back);
+        j_first = (t >> 3) - 64'(pre);
+
+        // outputs from j_first to L, and after a fault up to the last good output
+        valid = $signed(last + 64'd1 - j_first) <= 0 ? 32'd0 : 32'(last + 64'd1 - j_first);
+        if (valid > 32'(pre + POST))
+            valid = 32'(pre + POST);
+        flags = 32'h321;
+        if (slices != 0) begin
+            j_good  = last - 64'(good_behind);
+            good_ts = j_good * 64'd8 + 64'(SUPPORT) + 64'd3;
+            if ($signed(j_good + 64'd1 - j_first) <= 0)
+                valid = 0;
+            else if (j_good + 64'd1 - j_first < 64'(valid))
+                valid = 32'(j_good + 64'd1 - j_first);
+            flags = {4'd0, slices, 24'h000303};
+        end
+        name = $sformatf("PRE %0d, t = Z - %0d sent %0d clocks after the %s clock, L = %0d, j_first = L %s %0d",
+                         pre, back, delay, slices != 0 ? "fault" : "flush", last,
+                         $signed(j_first - last) < 0 ? "-" : "+",
+                         $signed(j_first - last) < 0 ? last - j_first : j_first - last);
+
+        send_count    = 1;
+        send_delay[0] = delay;
+        send_ts[0]    = t;
+        accepted = accept_count;
+        late     = dut.record.late_triggers;
+        segment_end(last, next, slices, ratio_after);
+        check(accept_count == accepted + 1, {name, ": trigger not accepted"});
+        check(dut.record.late_triggers == late, {name, ": trigger counted late"});
+        if (delay < -20)
+            check(accepted_at_end == accepted + 1, {name, ": record not open at the flush"});
+        expect_end(t, pre, valid, flags, name);
+        end_from = next;
+    endtask
+
+    task automatic flush_end(input integer pre, input integer delay, input integer back, input integer parity);
+        end_step(pre, delay, back, parity, 4'd0, 0, 4'd3);
+    endtask
+
+    // A record opened 40 clocks before the flush with j_first = L - behind
+    task automatic open_end(input integer pre, input integer behind, input integer parity);
+        end_step(pre, -40, 8 * (48 + behind - pre) - 3, parity, 4'd0, 0, 4'd3);
+    endtask
+
+    task automatic fault_end(input integer delay, input integer back, input logic [3:0] slices,
+                             input integer good_behind);
+        end_step(PRE, delay, back, end_count % 2, slices, good_behind, 4'd3);
+    endtask
+
+    // The flush of a ratio change to R = 32, then a flush back to R = 8 while the next
+    // region waits, from which it is written
+    task automatic ratio_end(input integer delay, input integer back);
+        logic [63:0] last;
+        end_step(PRE, delay, back, end_count % 2, 4'd0, 0, 4'd5);
+        end_wait_armed();
+        last = end_from + 64'd100;
+        segment_end(last, last + 64'(END_NEXT), 4'd0, 4'd3);
+        end_from = last + 64'(END_NEXT);
+    endtask
+
+    // Every record in the stream must be one of those expected, with exact entry words and
+    // the data of its valid outputs, and every expected record must be there.
+    task automatic end_check();
+        logic [31:0] entry [16];
+        logic        found [END_RECORDS];
+        logic [63:0] t;
+        logic [63:0] j_first;
+        logic [31:0] start;
+        logic [31:0] value;
+        integer      words;
+        integer      data;
+        integer      position;
+        integer      records;
+        integer      match;
+        words = 0;
+        for (int r = 0; r < end_count; r++) begin
+            found[r] = 1'b0;
+            j_first  = (end_ts[r] >> 3) - 64'(end_pre[r]);
+            data     = end_valid[r] == 0 ? 0
+                       : 32'((j_first + 64'(end_valid[r]) - 64'd1) >> 1) - 32'(j_first >> 1) + 1;
+            words    = words + 19 + (data == 0 ? 0 : data + 1);
+        end
+        value = 0;
+        for (int k = 0; k < 100 && value < 32'(phase_records); k++) begin
+            repeat (20) next_clock();
+            reg_read(16'h05, value);
+        end
+        reg_write(16'h00, 32'h2);
+        wait_stream(words, 80000);
+
+        position = 0;
+        records  = 0;
+        while (position + 19 <= stream_count && stream[position][31:24] == 8'h90) begin
+            for (int k = 0; k < 16; k++)
+                entry[k] = stream[position + 1 + k];
+            t       = {entry[3], entry[2]};
+            j_first = {entry[5], entry[4]};
+            match   = -1;
+            for (int r = end_count - 1; r >= 0; r--)
+                if (!found[r] && end_ts[r] == t)
+                    match = r;
+            if (match < 0) begin
+                check(1'b0, $sformatf("record %0d not expected: t %0d, j_first %0d, valid length %0d, flags %h",
+                                      entry[0], t, j_first, entry[7], entry[1]));
+            end else begin
+                found[match] = 1'b1;
+                start = entry[11] + 32'(((j_first >> 1) - (end_segment[match] >> 1)) % 64'(entry[12]));
+                check(entry[1] == end_flags[match],
+                      $sformatf("%s: flags %h, want %h", end_name[match], entry[1], end_flags[match]));
+                check(j_first == (t >> 3) - 64'(end_pre[match]),
+                      $sformatf("%s: j_first %0d, want %0d", end_name[match], j_first, (t >> 3) - 64'(end_pre[match])));
+                check(entry[6] == 32'(end_pre[match]) && entry[8] == 32'(end_pre[match] + POST)
+                      && entry[12] == 32'(end_pre[match] / 2 + POST / 2 + 33),
+                      $sformatf("%s: words 6, 8 and 12 are %0d, %0d and %0d", end_name[match], entry[6], entry[8],
+                                entry[12]));
+                check(entry[7] == end_valid[match],
+                      $sformatf("%s: valid length %0d, want %0d", end_name[match], entry[7], end_valid[match]));
+                check(entry[9] == start, $sformatf("%s: starts at %0d, want %0d in the region at %0d",
+                                                   end_name[match], entry[9], start, entry[11]));
+            end
+            data = entry[7] == 0 || entry[7] > entry[8] ? 0
+                   : 32'((j_first + 64'(entry[7]) - 64'd1) >> 1) - 32'(j_first >> 1) + 1;
+            position = position + 19 + (data == 0 ? 0 : data + 1);
+            records  = records + 1;
+        end
+        for (int r = 0; r < end_count; r++)
+            check(found[r], {end_name[r], ": no record"});
+        check_packets(0, records, position);
+        check(position == stream_count, $sformatf("%0d words beyond the records", stream_count - position));
+        reg_read(16'h0C, value);
+        check(value == 0, $sformatf("%0d late triggers", value));
+    endtask
+
+    // Triggers of the segment before a host flush, from 6 clocks before the flush clock to
+    // ARRIVAL clocks after it, with t from Z - 400 to Z - 1. At PRE 8 j_first passes L at
+    // t = Z - 312, where the valid length becomes 0.
+    task automatic test_flush_trigger_end();
+        end_arm(16, 8);
+        flush_end(8, -6, 1, 0);
+        flush_end(8, -5, 400, 1);
+        flush_end(8, -4, 313, 0);
+        flush_end(8, -3, 312, 1);
+        flush_end(8, -2, 100, 0);
+        flush_end(8, -1, 320, 1);
+        flush_end(8, 0, 1, 0);
+        flush_end(8, 1, 330, 1);
+        flush_end(8, 2, 200, 0);
+        flush_end(8, 3, 350, 1);
+        flush_end(8, 5, 8, 0);
+        flush_end(8, 7, 390, 1);
+        flush_end(8, 9, 104, 0);
+        flush_end(8, 11, 321, 1);
+        flush_end(8, ARRIVAL, 400, 0);
+        flush_end(8, ARRIVAL, 1, 1);
+        end_arm(16, 64);
+        flush_end(64, -6, 400, 0);
+        flush_end(64, -5, 1, 1);
+        flush_end(64, -4, 104, 0);
+        flush_end(64, -3, 105, 1);
+        flush_end(64, -2, 250, 0);
+        flush_end(64, -1, 9, 1);
+        flush_end(64, 0, 400, 0);
+        flush_end(64, 1, 50, 1);
+        flush_end(64, 2, 200, 0);
+        flush_end(64, 4, 300, 1);
+        flush_end(64, 6, 1, 0);
+        flush_end(64, 8, 150, 1);
+        flush_end(64, 10, 399, 0);
+        flush_end(64, 11, 60, 1);
+        flush_end(64, ARRIVAL, 1, 0);
+        flush_end(64, ARRIVAL, 400, 1);
+        end_check();
+    endtask
+
+    // Records open at a flush, with L odd and even, closed with every output up to L
+    task automatic test_flush_open_record();
+        end_arm(4, 64);
+        open_end(64, 60, 1);
+        open_end(64, 60, 0);
+        open_end(64, 126, 0);
+        open_end(64, 125, 1);
+        end_arm(5, 8);
+        open_end(8, 70, 1);
+        open_end(8, 1, 0);
+        open_end(8, 1, 1);
+        open_end(8, 0, 0);
+        open_end(8, 0, 1);
+        end_check();
+    endtask
+
+    // Triggers from Z to the next segment's first y sample T0 + 8 that reach the manager
+    // while the flush is handled are ignored, and so is one after ARRIVAL, judged against
+    // the new segment. A trigger of the segment before, sent after them, takes the first
+    // record, and one of the new segment with j_first = s the second, whole.
+    task automatic test_flush_trigger_after_z();
+        logic [63:0] last;
+        logic [63:0] next;
+        logic [63:0] point;
+        logic [63:0] t;
+        logic [63:0] j_first;
+        integer      accepted;
+        end_arm(2, PRE);
+        end_wait_armed();
+        last  = end_from + 64'(END_LENGTH - 1);
+        next  = last + 64'(END_NEXT);
+        point = flush_point(last);
+        t     = point - 64'd150;
+        j_first = (t >> 3) - 64'(PRE);
+        send_delay = '{0, 3, 6, 9, ARRIVAL, 20, 0, 0};
+        send_ts[0] = point;
+        send_ts[1] = point + 64'd50;
+        send_ts[2] = segment_ts(next) + 64'd7;
+        send_ts[3] = point + 64'd8;
+        send_ts[4] = t;
+        send_ts[5] = point + 64'd20;
+        send_count = 6;
+        accepted = accept_count;
+        segment_end(last, next, 4'd0, 4'd3);
+        check(accept_count == accepted + 1, $sformatf("%0d of the triggers at the flush accepted, want 1",
+                                                      accept_count - accepted));
+        check(dut.record.late_triggers == 0, "trigger counted late");
+        expect_end(t, PRE, 32'(last + 64'd1 - j_first), 32'h321,
+                   $sformatf("t = Z - 150 sent %0d clocks after the flush", ARRIVAL));
+        end_from = next;
+
+        end_wait_armed();
+        while (out_index < next + 64'd10) next_clock();
+        t = trigger_time(next);
+        accepted   = accept_count;
+        trig_valid = 1'b1;
+        trig_ts    = t;
+        next_clock();
+        trig_valid = 1'b0;
+        for (int k = 0; k < 40 && accept_count == accepted; k++)
+            next_clock();
+        check(accept_count == accepted + 1, "trigger of the new segment with j_first = s not accepted");
+        expect_end(t, PRE, PRE + POST, 32'h301, "j_first = s of the new segment");
+        end_check();
+    endtask
+
+    // Triggers of the segment before a slice fault, with good_ts after L or inside the record
+    task automatic test_fault_trigger_end();
+        end_arm(7, PRE);
+        fault_end(-6, 200, 4'b0001, -30);
+        fault_end(-1, 1, 4'b0010, -30);
+        fault_end(0, 400, 4'b0100, 40);
+        fault_end(5, 104, 4'b1000, -30);
+        fault_end(ARRIVAL, 250, 4'b0001, 20);
+        fault_end(ARRIVAL, 300, 4'b0011, 80);
+        fault_end(ARRIVAL, 1, 4'b0100, -30);
+        end_check();
+    endtask
+
+    // Triggers of the segment before the flush of a ratio change, taken at the old ratio
+    task automatic test_ratio_trigger_end();
+        end_arm(4, PRE);
+        ratio_end(-2, 50);
+        ratio_end(2, 100);
+        ratio_end(8, 300);
+        ratio_end(ARRIVAL, 1);
+        end_check();
+    endtask
+
     initial begin
         errors        = 0;
         open_errors   = 0;
@@ -2284,6 +2698,16 @@ module acq_tb;
             test_arm_before_output();
         else if (test_name == "short_segment")
             test_short_segment();
+        else if (test_name == "flush_trigger_end")
+            test_flush_trigger_end();
+        else if (test_name == "flush_open_record")
+            test_flush_open_record();
+        else if (test_name == "flush_trigger_after_z")
+            test_flush_trigger_after_z();
+        else if (test_name == "fault_trigger_end")
+            test_fault_trigger_end();
+        else if (test_name == "ratio_trigger_end")
+            test_ratio_trigger_end();
         else
             check(1'b0, {"unknown test ", test_name});
 
