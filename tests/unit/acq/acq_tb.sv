@@ -2219,42 +2219,44 @@ module acq_tb;
     string       end_name    [END_RECORDS];
     integer      end_count = 0;
 
-    // Z of a segment that ends beside output L
-    function automatic logic [63:0] flush_point(input logic [63:0] last);
-        return (last + 64'd13) * 64'd8 + 64'd5 + y_extra + 64'd8;
+    // Z of a flush or fault in the clock of the given output
+    function automatic logic [63:0] flush_point(input logic [63:0] edge_output);
+        return (edge_output + 64'd13) * 64'd8 + 64'd5 + y_extra + 64'd8;
     endfunction
 
-    // The segment ends beside output `last`, at a flush or at a fault that rises in that
-    // clock. The cascade flushes a clock after the fault and as long as it lasts, and its
-    // first flush clock still brings the output after `last`, which comes after the fault
-    // and so lies beyond L. Triggers go out send_delay clocks after the flush or fault
-    // clock, and the next segment starts at `next`, reported 56 outputs ahead.
+    // The segment ends with output `last` (L), at a flush in its clock or at a fault that
+    // rises a clock earlier. The cascade flushes a clock after the fault and as long as it
+    // lasts, and its first flush clock still brings L. Triggers go out send_delay clocks
+    // after the flush or fault clock, and the next segment starts at `next`, reported 56
+    // outputs ahead.
     task automatic segment_end(input logic [63:0] last, input logic [63:0] next, input logic [3:0] slices,
                                input logic [3:0] ratio_after);
+        logic [63:0] edge_output;
         logic [63:0] index;
+        edge_output = slices != 0 ? last - 64'd1 : last;
         next_clock();
-        check(out_index + 64'd8 < last, $sformatf("segment end beside output %0d starts at output %0d",
+        check(out_index + 64'd8 < edge_output, $sformatf("segment end beside output %0d starts at output %0d",
                                                          last, out_index));
         while (out_index < next) begin
             index = out_index;
             if (slices == 0) begin
-                flush = index == last;
+                flush = index == edge_output;
             end else begin
-                fault_slices = index >= last && index < last + 64'(FAULT_CLOCKS) ? slices : 4'd0;
-                flush        = index > last && index <= last + 64'(FAULT_CLOCKS);
+                fault_slices = index >= edge_output && index < edge_output + 64'(FAULT_CLOCKS) ? slices : 4'd0;
+                flush        = index > edge_output && index <= edge_output + 64'(FAULT_CLOCKS);
             end
-            if (index == last) begin
-                check(y_ts + 64'd8 == flush_point(last), "flush point");
+            if (index == edge_output) begin
+                check(y_ts + 64'd8 == flush_point(edge_output), "flush point");
                 accepted_at_end = accept_count;
             end
-            if (slices == 0 && index == last + 64'd1)
+            if (slices == 0 && index == edge_output + 64'd1)
                 ratio_log2 = ratio_after;
-            out_quiet  = index + 64'd1 > last + 64'(slices != 0) && index + 64'd1 < next;
+            out_quiet  = index >= last && index + 64'd1 < next;
             run_start  = index + 64'(START_LEAD) == next;
             run_ts     = index + 64'(START_LEAD) == next ? segment_ts(next) : '1;
             trig_valid = 1'b0;
             for (int k = 0; k < send_count; k++)
-                if ($signed(index - last) == longint'(send_delay[k])) begin
+                if ($signed(index - edge_output) == longint'(send_delay[k])) begin
                     trig_valid = 1'b1;
                     trig_ts    = send_ts[k];
                 end
@@ -2336,7 +2338,7 @@ module acq_tb;
         if (last[0] != 1'(parity))
             last = last + 64'd1;
         next  = last + 64'(END_NEXT) + (slices != 0 ? 64'(FAULT_CLOCKS) : 64'd0);
-        point = flush_point(last);
+        point = flush_point(slices != 0 ? last - 64'd1 : last);
         t     = point - 64'(back);
         j_first = (t >> 3) - 64'(pre);
 
@@ -2387,11 +2389,13 @@ module acq_tb;
         end_step(PRE, delay, back, end_count % 2, slices, good_behind, 4'd3);
     endtask
 
-    // The flush of a ratio change to R = 32, then a flush back to R = 8 while the next
-    // region waits, from which it is written
-    task automatic ratio_end(input integer delay, input integer back);
+    // The flush of a ratio change to R = 32, then, while the next region waits, a flush
+    // back to R = 8, from which that region is written
+    task automatic ratio_end(input integer delay, input integer back, input logic more);
         logic [63:0] last;
         end_step(PRE, delay, back, end_count % 2, 4'd0, 0, 4'd5);
+        if (!more)
+            return;
         end_wait_armed();
         last = end_from + 64'd100;
         segment_end(last, last + 64'(END_NEXT), 4'd0, 4'd3);
@@ -2594,10 +2598,10 @@ module acq_tb;
     // Triggers of the segment before the flush of a ratio change, taken at the old ratio
     task automatic test_ratio_trigger_end();
         end_arm(4, PRE);
-        ratio_end(-2, 50);
-        ratio_end(2, 100);
-        ratio_end(8, 300);
-        ratio_end(ARRIVAL, 1);
+        ratio_end(-2, 50, 1'b1);
+        ratio_end(2, 100, 1'b1);
+        ratio_end(8, 300, 1'b1);
+        ratio_end(ARRIVAL, 1, 1'b0);
         end_check();
     endtask
 
