@@ -1947,10 +1947,11 @@ module acq_tb;
         reg_write(16'h00, 32'h1);
     endtask
 
-    // A flush while waiting, a few clocks later the start of the new segment, and a trigger
-    // that reaches the engine before the segment's first output s, `delay` clocks after the
-    // earliest. With j_first at or after s it takes a whole record, and one at s - 1 is
-    // ignored.
+    // A flush while waiting, a clock later the start of the new segment, and a trigger that
+    // reaches the engine before the segment's first output s, `delay` clocks after the
+    // engine has handled the flush. With j_first at or after s it takes a whole record, and
+    // one at s - 1 is ignored. In the image no trigger with j_first at or after s comes
+    // while the flush waits, as tb_top asserts.
     task automatic flush_run(input integer record, input integer delay, input integer offset);
         logic [63:0] from;
         logic [63:0] start;
@@ -1962,7 +1963,7 @@ module acq_tb;
         j0    = start + 64'(START_LEAD);
         t     = trigger_time(j0 + 64'(offset));
         counts_before();
-        segment_run(1'b1, from, j0, start, start + 64'd5 + 64'(delay), t);
+        segment_run(1'b1, from, j0, start, start + 64'd17 + 64'(delay), t);
         check(reach_index < j0, $sformatf("trigger reached the engine beside output %0d, s = %0d", reach_index, j0));
         if (offset < 0) begin
             check_ignored($sformatf("j_first %0d after a flush, s = %0d", j0 + 64'(offset), j0));
@@ -1976,9 +1977,9 @@ module acq_tb;
         acquire(3);
         flush_run(0, 0, -1);
         flush_run(0, 0, 0);
-        flush_run(1, 20, 1);
+        flush_run(1, 8, 1);
         // reaches the engine beside the last output before s
-        flush_run(2, 46, 40);
+        flush_run(2, 34, 40);
         check_records(3);
     endtask
 
