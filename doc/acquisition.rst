@@ -52,7 +52,7 @@ relative to the output stream. ``lookup_valid`` passes three registers, because
 only the first register, because the engine reads it a clock ahead for the arming index.
 The engine also takes the record's ratio from the first register of ``ratio_log2``, because the cascade sets a new ratio a
 clock after its flush, and a region that waits through a ratio change takes the ratio of
-its new segment in the flush clock. The latencies at the end of this
+its new segment when the engine handles the flush (see Stops, flushes and faults). The latencies at the end of this
 chapter are taken at the manager's ports and include these registers.
 
 Record engine
@@ -89,8 +89,8 @@ half. The first output after arming, or after a flush, opens a segment.
 
 A gap in the output index without a flush, which a HOLD of any slice leaves, ends the
 segment as a flush does. Every trigger belongs to the segment of its timestamp. A segment
-runs from its first y sample to a flush, or to the first y sample after a gap, so the
-samples of a gap belong to the segment before it. The cascade reports the start of every
+runs from its first y sample to the first y sample Z that a flush drops, or to the first y
+sample after a gap, so the samples of a gap belong to the segment before it. The cascade reports the start of every
 segment on ``run_start`` with the x timestamp T0 of its first clock (``run_ts``). The
 segment's first y sample is T0 + 8 and its first output s = ceil((T0 + 8 + D_R)/R). The
 engine has s four clocks after the report reaches it, long before output s leaves the
@@ -104,7 +104,9 @@ not reached. Every software trigger and trigger unit event reaches the engine af
 start of its segment is known there, and a trigger of the segment before a gap reaches it
 before output j0. An external trigger does both for EXT_OFFSET from about -376 to +172
 samples at R = 8, as derived from the pipeline registers (trigger registers, External
-trigger), and the case ``gap_trigger_start_external`` runs -360, 0 and +160.
+trigger), and the case ``gap_trigger_start_external`` runs -360, 0 and +160. At the end
+of a segment at a flush an external trigger comes in time only for EXT_OFFSET above about
++32 (see Stops, flushes and faults, and known issue F56).
 
 The engine sees a gap in the stream with the first output after it, j0, which is s of
 the new segment. Before the trigger the pre-trigger content is discarded, and the region
@@ -176,8 +178,8 @@ Stops, flushes and faults
 
 A stop before the trigger drops the record and returns its allocation. Its words may
 still be on their way to the SDRAM and are then written into space that is free again,
-which is harmless because the next region is written after them. A stop or a flush after
-the trigger closes the record with the truncated flag, and its valid length counts the
+which is harmless because the next region is written after them. A stop after the
+trigger closes the record with the truncated flag, and its valid length counts the
 outputs from j_first written up to three clocks before the stop, and never more than
 PRE + POST. That count follows j_first three clocks late, so a record closed in the first
 three clocks after its acceptance stays in FINISH until the count is its own. When none
@@ -185,12 +187,36 @@ of the record's outputs was written, word 9 is the address at which the word of 
 would follow the last word written. It is the region base instead when that word lies S
 or more words ahead, or when nothing has been written to the region.
 
-A flush or a slice fault before the trigger discards the pre-trigger content, and a
-trigger of the new segment is accepted only when its j_first lies at or after the
-segment's first output, so that none of its PRE outputs lies before the flush. A slice
-fault after the trigger closes the record with the fault flag and the faulted-slice mask.
-Its valid length follows the fault rule of the faults chapter and is computed from
-``good_ts`` and the reach D_R + 3 of the record's own ratio, and it is at most PRE + POST.
+A flush ends the segment at Z, the first y sample that it drops, which is ``y_ts`` + 8 of
+the flush clock at the manager's inputs. It also discards the outputs still in the
+cascade, so the last output L that reaches the engine comes in the flush clock, 48 outputs
+below Z/8 at R = 8. A trigger unit event up to Z - 1 reaches the manager up to 8 clocks
+after the flush clock, and a software trigger up to 2 clocks after it. The engine
+therefore handles a flush 17 clocks after it reaches the engine, which lets a trigger that
+reaches the manager up to 12 clocks after the flush clock pass its pipeline first. No
+output reaches the engine in that time, because the first output of the next segment
+comes 78 clocks after the flush at R = 8 and later at the other ratios. Until the flush
+is handled, a trigger is judged against the segment before with that segment's ratio, and
+one at or after Z is ignored. A trigger of the next segment that comes in that time has
+its j_first before the segment's first output, so the new segment would ignore it as
+well. The testbench asserts both timings. The tracker of segment starts and the overrange
+marks are cleared on the flush itself, and an ARM that comes while the flush waits is
+taken when it has been handled.
+
+A record open at the flush, or accepted while it waits, is closed with the truncated flag
+when its last output lies beyond L. Its valid length counts the outputs from j_first to L,
+min(PRE + POST, L + 1 - j_first), and it is 0 when j_first lies after L. The next region
+is armed at the new segment, and the pre-trigger content of the old segment is discarded,
+so a trigger of the new segment is accepted only when its j_first lies at or after the
+segment's first output and none of its PRE outputs lies before the flush.
+
+A slice fault flushes the cascade a clock after the fault reaches the manager, and the
+engine handles the fault with that flush, 18 clocks after the fault. It takes the faulted
+slices and ``good_ts`` in the fault's clock. A fault after the trigger, or one that comes
+while a trigger accepted before Z waits, closes the record with the fault flag and the
+faulted-slice mask. Its valid length follows the fault rule of the faults chapter and is
+computed from ``good_ts`` and the reach D_R + 3 of the record's own ratio, and it is at
+most PRE + POST and at most the outputs written.
 
 At every fault the engine also walks back over the closed records, newest first, and
 sets the suspect flag of each whose last valid output j satisfies
@@ -743,8 +769,42 @@ least 10 ns apart.
      - after a flush, one slice held and the others flagged over 70 outputs without an
        output instant: the flag of a record over the same marks is clear, and set by a
        flagged j_first
+   * - ``flush_trigger_start``
+     - after a flush, triggers that reach the engine before the new segment's first
+       output s once the flush is handled: j_first at s or later takes a whole record,
+       and s - 1 is ignored
+   * - ``gap_trigger_start``
+     - the same across HOLD gaps, with triggers before, at and inside the gap, judged
+       against the segment of their timestamps
+   * - ``trigger_at_jump``
+     - a trigger of the new segment that reaches the acceptance from three clocks before
+       the first output after a gap to three after it, with that output odd and even
+   * - ``gap_close_held``
+     - a record closed at a gap, and a trigger during its close that takes the next
+       region when its j_first lies at or after j0 + 32
+   * - ``arm_before_output``
+     - ARM while the outputs pause: a trigger with j_first at ceil(t_arm/R) takes a whole
+       record before the region's first output, and one an output earlier is ignored
+   * - ``flush_trigger_end``
+     - with y_ts 48 outputs ahead of the outputs as in the image, triggers at PRE 8 and 64
+       with t from Z - 400 to Z - 1 that reach the manager from 6 clocks before the flush
+       clock to 12 after it: each is taken, truncated, with valid length
+       min(PRE + POST, max(0, L + 1 - j_first)), and LATE_TRIGGERS stays 0
+   * - ``flush_open_record``
+     - records open at a flush, with L odd and even and j_first from L - 126 to L: each
+       counts every output up to L
+   * - ``flush_trigger_after_z``
+     - triggers at or after Z that reach the engine while the flush waits are ignored, one
+       before Z that comes 12 clocks after the flush clock takes its record, and a trigger
+       with j_first at the new segment's first output takes a whole record
+   * - ``fault_trigger_end``
+     - the same at a slice fault: triggers up to 12 clocks after the fault's flush take
+       records with the fault flag, the slice mask and the fault rule's valid length
+   * - ``ratio_trigger_end``
+     - a ratio change from R = 8 to 32: triggers of the segment before that reach the
+       engine up to 12 clocks after the flush take j_first = floor(t/8) - PRE
 
-``make acq-mutant`` plants nine bugs in copies of the RTL: the acceptance counted at the
+``make acq-mutant`` plants fifteen bugs in copies of the RTL: the acceptance counted at the
 hand-off and returns kept while a rewind is due, on each of which ``usb_reset`` must fail,
 a release during a restart pad, on which ``memory_reset_pad_usb`` must fail, a suspect
 walk that ends two sequence numbers back, on which ``suspect_after_readout`` must fail,
@@ -752,7 +812,13 @@ the arming index left out of the acceptance or rounded down, on each of which
 ``arming_bound`` must fail, overrange marks cleared by valid outputs only, on which
 ``overrange_gap`` must fail, overrange tags taken with a slice not valid, on which
 ``overrange_segment`` must fail, and marks cleared only in the clocks of a flush, on which
-``overrange_flush`` must fail. The close retirement of the controller model has no RTL
+``overrange_flush`` must fail, the segment tracker left out of the acceptance, on which
+``flush_trigger_start`` must fail, no record of the new segment across a gap, on which
+``gap_trigger_start`` must fail, no trigger held for the region after a gap close, on which
+``gap_close_held`` must fail, the trigger pipeline emptied at the first output after a
+gap, on which ``trigger_at_jump`` must fail, a flush handled at once, on which
+``flush_trigger_end`` must fail, and triggers at or after Z taken while the flush waits,
+on which ``flush_trigger_after_z`` must fail. The close retirement of the controller model has no RTL
 mutant. The reader spends about 50
 clocks on a header before it reads data, which in every tested case outlasts the delay
 of the last write burst, so the testbench cannot tell that mutant apart.

@@ -85,7 +85,12 @@ Timing closure
        ``acq_record`` alone 124.64 and 124.78 MHz. The whole unit's clk_dsp path on seed 1
        runs from the record engine's pairing parity into its segment comparison with
        10.22 ns of routing, 3.79 ns of it on one net, and the whole image meets clk_dsp on
-       three of four seeds all the same (T1).
+       three of four seeds all the same (T1). With the flush handled 17 clocks late
+       (commit 298d39c), seeds 1, 2 and 3 give clk_dsp 105.61, 89.94 and 106.91 MHz for
+       the whole unit (82.39, 104.60 and 89.45 MHz before it) and 116.36, 114.86 and
+       116.59 MHz for ``acq_record`` alone (124.64, 124.78 and 125.13 MHz before), whose
+       worst path runs from ``token_full`` into the token staging enables with about
+       6.7 ns of its 8.6 ns in routing.
    * - T5
      - Register copies that keep loads local rely on the kept hierarchy and on
        ``(* keep *)`` with one process per copy; only the DSP block's out-of-context
@@ -704,21 +709,21 @@ Function and verification
        LATE_TRIGGERS. These came from runs of ``gap_trigger_start_external`` with the
        offset changed, which are not kept as cases, and only R = 8 was run.
    * - F56
-     - At a flush the model has no exact form of the end of the segment before it, and
-       ``flush_trigger_end`` (a listed miss) shows 38 differences at R = 8 on commit
-       344cf13. Z is the first y sample that the flush drops. The flush discards the
-       outputs in flight, so the last output L to reach the record engine lies 48 outputs
-       before Z/8 at R = 8, and by the cascade latency at other ratios, which varies
-       between segments at R = 64 and 256. A trigger that reaches the engine's ports fewer
-       than 5 clocks before the flush is dropped without a count in LATE_TRIGGERS, which
-       for a trigger unit event is a sample from Z - 104 to Z - 1. Software triggers cannot
-       come that close, because of the register bus. The model's trigger window ends with
-       its y samples, so unit triggers from Z - 248 to Z - 105 take truncated records that
-       the model does not give when its segment ends with L. A record open at the flush
-       counts its valid length up to output L - 3 when L is odd and L - 2 when L is even,
-       where the record engine section gives three clocks before the flush. A mend needs a
-       flush point in the model and an engine that judges a trigger of the segment before
-       that reaches it after the flush.
+     - An external trigger reaches the manager with ``y_ts`` about 116 - EXT_OFFSET
+       samples after its timestamp (116 to 120 at EXT_OFFSET 0 in ``external_trigger`` and
+       ``gap_trigger_start_external``). The record engine judges a trigger of the segment
+       before a flush only when it reaches the manager up to 12 clocks after the flush
+       clock, so for EXT_OFFSET below about +32 an external trigger within about
+       32 - EXT_OFFSET samples before the flush point Z is dropped without a record or a
+       count in LATE_TRIGGERS, where the model gives it a record. This is derived from the
+       measured lag and the engine's timing; no case runs it.
+   * - F57
+     - Two slice faults, or a fault and a flush, within the 17 clocks in which the engine
+       holds a flush take the flush point of the first and the faulted slices and
+       ``good_ts`` of the last. Only the acquisition unit test ``fault_trigger_end`` runs
+       triggers at the end of a segment at a fault. No top-level case places a trigger
+       unit event near a slice fault, and the unit testbench's model of the outputs is
+       exact only at R = 8.
 
 Budgets and interfaces
 ----------------------

@@ -264,12 +264,15 @@ and does not fail CI. The results of each set are given in the known issues list
      - full
      - written
    * - ``flush_trigger_end``
-     - R = 8, PRE 8 and 64, POST 64. Trigger unit A events and software triggers from
-       about 40 clocks before a host flush or a ratio change to the flush, compared with
-       the model. It fails with 38 differences (known issue F56).
+     - R = 8, PRE 8 and 64, POST 64. Trigger unit A events from 16 samples after the
+       flush point Z to 344 before it, and software triggers 344 and 496 samples before
+       it, one ARM each, at a host flush or a ratio change. Z must lie 96 samples below
+       SEGMENT_TS and the last output before the flush 48 outputs below Z/8. The model's
+       segment ends its y samples at Z and its outputs at that output, every step's
+       records equal the model's (entry words 1 to 8) and LATE_TRIGGERS stays unchanged.
      - record engine
      - full
-     - listed miss
+     - written
    * - ``gap_close_held``
      - A record open at a HOLD gap closes truncated. A trigger that reaches the engine up
        to 20 clocks after the first output after the gap, j0, takes the second record when

@@ -47,7 +47,7 @@ acq-test: $(ACQ_BUILD)/acq_tb.vvp
 # new segment closed at the gap, no trigger held across a close at a gap, a trigger
 # pipeline that the first output after a gap empties, and a flush that the record engine
 # handles at once.
-ACQ_MUTANTS := handoff stale pad walk arming rounding tick gate flush segment rebase rearm jump delay
+ACQ_MUTANTS := handoff stale pad walk arming rounding tick gate flush segment rebase rearm jump delay past
 
 acq-mutant: $(ACQ_BUILD)/acq_tb.vvp
 	rm -rf $(ACQ_BUILD)/mutant
@@ -94,11 +94,14 @@ acq-mutant: $(ACQ_BUILD)/acq_tb.vvp
 	sed -i 's/assign flush_handled = flush_line\[FLUSH_DELAY-1\];/assign flush_handled = flush;/' \
 	    $(ACQ_BUILD)/mutant/delay/acq_record.sv
 	! cmp -s rtl/acq/acq_record.sv $(ACQ_BUILD)/mutant/delay/acq_record.sv
+	sed -i 's/trigger_past         <= flush_pending \&\& .*;/trigger_past         <= 1'"'"'b0;/' \
+	    $(ACQ_BUILD)/mutant/past/acq_record.sv
+	! cmp -s rtl/acq/acq_record.sv $(ACQ_BUILD)/mutant/past/acq_record.sv
 	for mutant in $(ACQ_MUTANTS); do \
 	    case $$mutant in pad) test=memory_reset_pad_usb ;; walk) test=suspect_after_readout ;; \
 	        arming|rounding) test=arming_bound ;; tick) test=overrange_gap ;; gate) test=overrange_segment ;; \
 	        flush) test=overrange_flush ;; segment) test=flush_trigger_start ;; rebase) test=gap_trigger_start ;; \
-	        rearm) test=gap_close_held ;; jump) test=trigger_at_jump ;; delay) test=flush_trigger_end ;; \
+	        rearm) test=gap_close_held ;; jump) test=trigger_at_jump ;; delay) test=flush_trigger_end ;; past) test=flush_trigger_after_z ;; \
 	        *) test=usb_reset ;; esac; \
 	    iverilog -g2012 -Irtl/generated -o $(ACQ_BUILD)/mutant/$$mutant.vvp -s acq_tb $(ACQ_TB) \
 	        $(ACQ_BUILD)/mutant/$$mutant/*.sv $(ACQ_COMMON) $(ACQ_PRIMITIVES) 2> $(ACQ_BUILD)/mutant/$$mutant.build.log || exit 1; \

@@ -3740,7 +3740,7 @@ class FlushTriggerEnd(Case):
                 continue
             items = [item for item in model.records if header_ts(item.entry) == t]
             text = ", ".join(f"record valid {item.entry[7]} flags {item.entry[1]:#x}" for item in items) or "no record"
-            lines.append(f"{name}: t - Z {t - z:+d}, L {step['last_output']} (Z/8 {z // 8:+d}), "
+            lines.append(f"{name}: t - Z {t - z:+d}, L - Z/8 {step['last_output'] - z // 8:+d}, "
                          f"{'at' if t in step['found'] else 'not at'} the ports, image {image}, "
                          f"LATE_TRIGGERS +{counted}; model {text}")
             if step["source"] == reg.SOURCE_A and step["found"] and step["found"] != [t]:
