@@ -106,7 +106,7 @@ before output j0. An external trigger does both for EXT_OFFSET from about -376 t
 samples at R = 8, as derived from the pipeline registers (trigger registers, External
 trigger), and the case ``gap_trigger_start_external`` runs -360, 0 and +160. At the end
 of a segment at a flush an external trigger comes in time only for EXT_OFFSET above about
-+32 (see Stops, flushes and faults, and known issue F56).
+-32 (see Stops, flushes and faults, and known issue F56).
 
 The engine sees a gap in the stream with the first output after it, j0, which is s of
 the new segment. Before the trigger the pre-trigger content is discarded, and the region
@@ -191,17 +191,21 @@ A flush ends the segment at Z, the first y sample that it drops, which is ``y_ts
 the flush clock at the manager's inputs. It also discards the outputs still in the
 cascade, so the last output L that reaches the engine comes in the flush clock, 48 outputs
 below Z/8 at R = 8. A trigger unit event up to Z - 1 reaches the manager up to 8 clocks
-after the flush clock, and a software trigger up to 2 clocks after it. The engine
-therefore handles a flush 17 clocks after it reaches the engine, which lets a trigger that
-reaches the manager up to 12 clocks after the flush clock pass its pipeline first. No
-output reaches the engine in that time, because the first output of the next segment
-comes 78 clocks after the flush at R = 8 and later at the other ratios. Until the flush
-is handled, a trigger is judged against the segment before with that segment's ratio, and
-one at or after Z is ignored. A trigger of the next segment that comes in that time has
-its j_first before the segment's first output, so the new segment would ignore it as
-well. The testbench asserts both timings. The tracker of segment starts and the overrange
-marks are cleared on the flush itself, and an ARM that comes while the flush waits is
-taken when it has been handled.
+after the flush clock, a software trigger up to 2 clocks after it, and an external
+trigger about (120 - EXT_OFFSET)/8 clocks after its timestamp. The engine handles a flush
+25 clocks after it reaches the engine, so a trigger that reaches the manager up to 20
+clocks after the flush clock passes the engine's pipeline first. That covers every trigger
+unit event and software trigger, and external triggers for EXT_OFFSET above about -32
+(known issue F56). Until the flush is handled, a trigger is judged against the segment
+before with that segment's ratio, and one at or after Z is ignored. A trigger of the next
+segment that comes in that time has its j_first before the segment's first output, so the
+new segment would ignore it as well. The earliest that could be taken is an external
+trigger at EXT_OFFSET +172 with PRE 0, which by these timings reaches the manager about
+23 clocks after the flush clock at R = 8. No output reaches the engine in that time,
+because the first output of the next segment comes 78 clocks after the flush at R = 8 and
+later at the other ratios. The testbench asserts both timings. The tracker of segment starts and the overrange marks are
+cleared on the flush itself, and an ARM that comes while the flush waits is taken when it
+has been handled.
 
 A record open at the flush, or accepted while it waits, is closed with the truncated flag
 when its last output lies beyond L. Its valid length counts the outputs from j_first to L,
@@ -211,7 +215,7 @@ so a trigger of the new segment is accepted only when its j_first lies at or aft
 segment's first output and none of its PRE outputs lies before the flush.
 
 A slice fault flushes the cascade a clock after the fault reaches the manager, and the
-engine handles the fault with that flush, 18 clocks after the fault. It takes the faulted
+engine handles the fault with that flush, 26 clocks after the fault. It takes the faulted
 slices and ``good_ts`` in the fault's clock. A fault after the trigger, or one that comes
 while a trigger accepted before Z waits, closes the record with the fault flag and the
 faulted-slice mask. Its valid length follows the fault rule of the faults chapter and is
@@ -795,14 +799,14 @@ least 10 ns apart.
        counts every output up to L
    * - ``flush_trigger_after_z``
      - triggers at or after Z that reach the engine while the flush waits are ignored, one
-       before Z that comes 12 clocks after the flush clock takes its record, and a trigger
+       before Z that comes 20 clocks after the flush clock takes its record, and a trigger
        with j_first at the new segment's first output takes a whole record
    * - ``fault_trigger_end``
-     - the same at a slice fault: triggers up to 12 clocks after the fault's flush take
+     - the same at a slice fault: triggers up to 20 clocks after the fault's flush take
        records with the fault flag, the slice mask and the fault rule's valid length
    * - ``ratio_trigger_end``
      - a ratio change from R = 8 to 32: triggers of the segment before that reach the
-       engine up to 12 clocks after the flush take j_first = floor(t/8) - PRE
+       engine up to 20 clocks after the flush take j_first = floor(t/8) - PRE
 
 ``make acq-mutant`` plants fifteen bugs in copies of the RTL: the acceptance counted at the
 hand-off and returns kept while a rewind is due, on each of which ``usb_reset`` must fail,

@@ -712,13 +712,13 @@ Function and verification
      - An external trigger reaches the manager with ``y_ts`` about 116 - EXT_OFFSET
        samples after its timestamp (116 to 120 at EXT_OFFSET 0 in ``external_trigger`` and
        ``gap_trigger_start_external``). The record engine judges a trigger of the segment
-       before a flush only when it reaches the manager up to 12 clocks after the flush
-       clock, so for EXT_OFFSET below about +32 an external trigger within about
-       32 - EXT_OFFSET samples before the flush point Z is dropped without a record or a
+       before a flush only when it reaches the manager up to 20 clocks after the flush
+       clock, so for EXT_OFFSET below about -32 an external trigger within about
+       -32 - EXT_OFFSET samples before the flush point Z is dropped without a record or a
        count in LATE_TRIGGERS, where the model gives it a record. This is derived from the
        measured lag and the engine's timing; no case runs it.
    * - F57
-     - Two slice faults, or a fault and a flush, within the 17 clocks in which the engine
+     - Two slice faults, or a fault and a flush, within the 25 clocks in which the engine
        holds a flush take the flush point of the first and the faulted slices and
        ``good_ts`` of the last. Only the acquisition unit test ``fault_trigger_end`` runs
        triggers at the end of a segment at a fault. No top-level case places a trigger

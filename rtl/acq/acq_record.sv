@@ -3,7 +3,7 @@ module acq_record #(
     parameter int DIR_LOG2     = 7,
     parameter int MARGIN_WORDS = 32,
     parameter int REARM_OUTPUTS = 32,
-    parameter int FLUSH_DELAY   = 17
+    parameter int FLUSH_DELAY   = 25
 ) (
     input  logic                  clk,
     input  logic                  rst,
@@ -285,7 +285,7 @@ module acq_record #(
     assign down_event  = !ring_up;
 
     // Flushes and faults are handled FLUSH_DELAY clocks late for triggers and records, so
-    // a trigger of the segment before that reaches the manager up to 12 clocks after the
+    // a trigger of the segment before that reaches the manager up to 20 clocks after the
     // flush is still judged against that segment. The cascade flushes a clock after a
     // fault, so a fault counts from the next clock, with its flush. No output of the next
     // segment comes before it is handled.

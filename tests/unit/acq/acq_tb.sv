@@ -1963,7 +1963,7 @@ module acq_tb;
         j0    = start + 64'(START_LEAD);
         t     = trigger_time(j0 + 64'(offset));
         counts_before();
-        segment_run(1'b1, from, j0, start, start + 64'd17 + 64'(delay), t);
+        segment_run(1'b1, from, j0, start, start + 64'd25 + 64'(delay), t);
         check(reach_index < j0, $sformatf("trigger reached the engine beside output %0d, s = %0d", reach_index, j0));
         if (offset < 0) begin
             check_ignored($sformatf("j_first %0d after a flush, s = %0d", j0 + 64'(offset), j0));
@@ -1977,9 +1977,9 @@ module acq_tb;
         acquire(3);
         flush_run(0, 0, -1);
         flush_run(0, 0, 0);
-        flush_run(1, 8, 1);
+        flush_run(1, 0, 1);
         // reaches the engine beside the last output before s
-        flush_run(2, 34, 40);
+        flush_run(2, 26, 40);
         check_records(3);
     endtask
 
@@ -2195,7 +2195,7 @@ module acq_tb;
     // of the clock in which the fault rises. A trigger with t < Z that reaches the
     // manager's trigger input no later than ARRIVAL clocks after that clock belongs to the
     // segment before, and one from Z to the next segment's first y sample to none.
-    localparam int ARRIVAL        = 12;
+    localparam int ARRIVAL        = 20;
     localparam int END_LENGTH     = 300;
     localparam int END_NEXT       = 78;
     localparam int FAULT_CLOCKS   = 30;
@@ -2551,7 +2551,7 @@ module acq_tb;
         point = flush_point(last);
         t     = point - 64'd150;
         j_first = (t >> 3) - 64'(PRE);
-        send_delay = '{0, 3, 6, 9, ARRIVAL, 20, 0, 0};
+        send_delay = '{0, 3, 6, 9, ARRIVAL, ARRIVAL + 8, 0, 0};
         send_ts[0] = point;
         send_ts[1] = point + 64'd50;
         send_ts[2] = segment_ts(next) + 64'd7;
