@@ -1046,6 +1046,34 @@ module acq_record #(
     assign waiting = state == PRE;
     assign in_post = state == POST;
 
+    // The end of a record is found a clock ahead from the index of the next output, against
+    // each value that last_wanted can take in this clock, so the wide compare is off the
+    // path into the state. wanted_from tells which value it took.
+    localparam logic [1:0] WANTED_KEPT     = 2'd0;
+    localparam logic [1:0] WANTED_ACCEPTED = 2'd1;
+    localparam logic [1:0] WANTED_HELD     = 2'd2;
+
+    logic [1:0] wanted_from;
+    logic       end_if_kept;
+    logic       end_if_accepted;
+    logic       end_if_held;
+    logic       end_reached;
+
+    always_ff @(posedge clk) begin
+        end_if_kept     <= {next_word_index, next_index_low} == last_wanted;
+        end_if_accepted <= {next_word_index, next_index_low} == accepted_last;
+        end_if_held     <= {next_word_index, next_index_low} == held_last;
+    end
+
+    assign end_reached = wanted_from == WANTED_HELD ? end_if_held
+                       : wanted_from == WANTED_ACCEPTED ? end_if_accepted : end_if_kept;
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+        if (!rst && state == POST && take_output && end_reached != (out_index == last_wanted))
+            $fatal(1, "acq_record: end of record at output %0d found against %0d", out_index, last_wanted);
+`endif
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             state           <= IDLE;
@@ -1078,6 +1106,7 @@ module acq_record #(
             trigger_time    <= '0;
             first_output    <= '0;
             last_wanted     <= '0;
+            wanted_from     <= WANTED_KEPT;
             source          <= '0;
             valid_length    <= '0;
             flag_fault      <= 1'b0;
@@ -1141,6 +1170,7 @@ module acq_record #(
             close_valid    <= 1'b0;
             trig_arm       <= 1'b0;
             trig_accept    <= 1'b0;
+            wanted_from    <= WANTED_KEPT;
 
             if (arm)
                 arm_request <= 1'b1;
@@ -1412,6 +1442,7 @@ module acq_record #(
                             trigger_time     <= held_ts;
                             first_output     <= held_first;
                             last_wanted      <= held_last;
+                            wanted_from      <= WANTED_HELD;
                             source           <= held_from;
                             rearm_output     <= held_first + 64'(record_length) + 64'(REARM_OUTPUTS);
                             rearm_age        <= '0;
@@ -1426,6 +1457,7 @@ module acq_record #(
                             trigger_time   <= trigger_ts[3];
                             first_output   <= accepted_first;
                             last_wanted    <= accepted_last;
+                            wanted_from    <= WANTED_ACCEPTED;
                             source         <= trigger_from[3];
                             rearm_output   <= accepted_first + 64'(record_length) + 64'(REARM_OUTPUTS);
                             rearm_age      <= '0;
@@ -1460,7 +1492,7 @@ module acq_record #(
                     end else if (stop_event || flush_event) begin
                         flag_truncated <= 1'b1;
                         state          <= FINISH;
-                    end else if ((take_output && out_index == last_wanted) || past_end) begin
+                    end else if ((take_output && end_reached) || past_end) begin
                         state <= FINISH;
                     end else if (out_jump && !jump_rebases) begin
                         // closed at the gap, and the next region is armed 32 outputs after it
