@@ -3548,7 +3548,10 @@ class FlushTriggerEnd(Case):
     record a step at R = 8, PRE 8 or 64 and POST 64. The flush is a write of CONTROL bit 0
     or of ratio 16. Unit A fires on a rising edge of the square wave, and the flush write
     is placed against the edge with the bridge stalls off. A software trigger is posted
-    without waiting for its reply, and the flush written at once or later.
+    without waiting for its reply, and the flush written at once or later. External
+    triggers at EXT_OFFSET 0 and -32, PRE 64, come from edges placed against the start of
+    the flush write, with their timestamps from about 16 samples after the flush point to
+    200 before it.
 
     The flush point Z is the timestamp of the first y clock that the flush drops, where
     the corrected stream's valid falls, and it must lie 96 samples below SEGMENT_TS. The
@@ -3565,8 +3568,8 @@ class FlushTriggerEnd(Case):
     signal = "step"
     slots = 200000
     plusarg_list = ("+usb_rxf_stall=0", "+usb_txe_stall=0")
-    time_limit_ns = 3.0e6
-    weight_us = 1800
+    time_limit_ns = 4.5e6
+    weight_us = 2800
     level, hyst = 0, 1000
     square_ns = make_stimulus.STEP_PERIOD * SAMPLE_NS
     # rising edge of the square wave, as sampled, modulo its period
@@ -3577,6 +3580,8 @@ class FlushTriggerEnd(Case):
     unit_places_ns = {"control": tuple(sorted(set(range(150, 601, 25)) | {180, 185, 190, 195, 305, 310, 315})),
                       "ratio": (175, 185, 195, 250, 300, 310, 325, 475, 500, 575)}
     software_places_ns = (0, 600)
+    # EXT_OFFSET and the edge after the start of the flush write
+    external_places = tuple((offset, lead) for offset in (0, -32) for lead in range(150, 576, 25))
     pres = (8, 64)
     flush_ratio = 16
     # first y sample that a flush drops, less SEGMENT_TS
@@ -3587,6 +3592,7 @@ class FlushTriggerEnd(Case):
     # within 50 clocks of Z, which the bus allows
     unit_reach = (-256, -16)
     software_reach = -400
+    external_reach = (-200, -8)
 
     def plan(self):
         """(source, flush, PRE, place) of each step."""
@@ -3595,12 +3601,15 @@ class FlushTriggerEnd(Case):
             for pre in self.pres:
                 steps += [(reg.SOURCE_A, flush, pre, place) for place in places]
                 steps += [(reg.SOURCE_SOFTWARE, flush, pre, place) for place in self.software_places_ns]
+        steps += [(reg.SOURCE_EXTERNAL, "control", 64, place) for place in self.external_places]
         return steps
 
     def step_name(self, index):
         source, flush, pre, place = self.plan()[index]
         if source == reg.SOURCE_A:
             return f"unit A, {flush} flush {place} ns after the edge, PRE {pre}"
+        if source == reg.SOURCE_EXTERNAL:
+            return f"external, EXT_OFFSET {place[0]:+d}, edge {place[1]} ns after the flush write, PRE {pre}"
         return f"software, {flush} flush written {place} ns after it, PRE {pre}"
 
     def script(self, commands):
@@ -3614,6 +3623,8 @@ class FlushTriggerEnd(Case):
         for index, (source, flush, pre, place) in enumerate(self.plan()):
             reg.set_record(commands, pre, self.post)
             reg.set_source(commands, source)
+            if source == reg.SOURCE_EXTERNAL:
+                commands.write(reg.COMBINER_EXT_OFFSET, place[0])
             flush_phase = self.edge_phase_ns + (place if source == reg.SOURCE_A else 0)
             commands.add("align", f"{self.square_ns:.1f}",
                          f"{(flush_phase - self.arm_lead_ns) % self.square_ns:.1f}")
@@ -3621,6 +3632,9 @@ class FlushTriggerEnd(Case):
             commands.write(reg.ACQ_COMMAND, reg.ACQ_ARM)
             if source == reg.SOURCE_A:
                 commands.add("align", f"{self.square_ns:.1f}", f"{flush_phase % self.square_ns:.1f}")
+            elif source == reg.SOURCE_EXTERNAL:
+                commands.wait(self.arm_lead_ns)
+                commands.add("trigger", f"{place[1]:.3f}", "50")
             else:
                 commands.wait(self.arm_lead_ns)
                 commands.mark(f"software{index}")
@@ -3639,6 +3653,7 @@ class FlushTriggerEnd(Case):
             commands.read(reg.ACQ_LATE_TRIGGERS)
             if flush == "ratio":
                 reg.set_ratio(commands, self.ratio)
+        commands.write(reg.COMBINER_EXT_OFFSET, 0)
         commands.wait(20000)
 
     def records_expected(self):
@@ -3688,7 +3703,8 @@ class FlushTriggerEnd(Case):
                     system.Segment(int((step["segment_ts"] - t0) // 8), int(end), step["new_ratio"])]
         unit = trigger.TriggerSettings(mode=trigger.EDGE, level=self.level, hyst=self.hyst)
         settings = system.Settings(t0=t0, ratio=self.ratio, pre=step["pre"], post=self.post, records=self.records,
-                                   source=step["source"], software=step["found"], trigger_a=unit,
+                                   source=step["source"], software=step["found"], external=step["found"],
+                                   trigger_a=unit,
                                    arm=run.ts_at_time(step["start"]))
         return system.acquire(run.model.words, settings, segments)
 
@@ -3722,7 +3738,8 @@ class FlushTriggerEnd(Case):
                                 "expected one")
                 continue
             t = step["candidates"][0]
-            reach.setdefault((step["source"], step["flush"], step["pre"]), []).append(t - z)
+            offset = self.plan()[index][3][0] if step["source"] == reg.SOURCE_EXTERNAL else None
+            reach.setdefault((step["source"], step["flush"], step["pre"], offset), []).append(t - z)
             mine = [header for header in headers if header_ts(header) == t]
             claimed.update(id(header) for header in mine)
             counted = late[index + 1] - late[index]
@@ -3754,10 +3771,12 @@ class FlushTriggerEnd(Case):
         stray = [header_ts(header) for header in headers if id(header) not in claimed]
         if stray:
             problems.append(f"records for triggers outside every step: {stray}")
-        for (source, flush, pre), distances in sorted(reach.items()):
-            low, high = self.unit_reach if source == reg.SOURCE_A else (None, self.software_reach)
+        for (source, flush, pre, offset), distances in sorted(reach.items(), key=str):
+            low, high = self.unit_reach if source == reg.SOURCE_A else \
+                self.external_reach if source == reg.SOURCE_EXTERNAL else (None, self.software_reach)
             if (low is not None and min(distances) > low) or max(distances) < high:
-                problems.append(f"source {source}, {flush} flush, PRE {pre}: triggers from {min(distances):+d} to "
+                where = "" if offset is None else f", EXT_OFFSET {offset:+d}"
+                problems.append(f"source {source}{where}, {flush} flush, PRE {pre}: triggers from {min(distances):+d} to "
                                 f"{max(distances):+d} samples from Z, which must reach {low} and {high}")
         (run.out / "steps.txt").write_text("\n".join(lines) + "\n")
         return problems

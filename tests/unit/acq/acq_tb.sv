@@ -1195,6 +1195,40 @@ module acq_tb;
         check_stream(expect_count);
     endtask
 
+    // Triggers whose last output j_first + PRE + POST - 1 arrives from eight clocks before
+    // their acceptance to four after it, with the last output odd and even. Each record is
+    // exact and ends with that output.
+    task automatic test_end_at_acceptance();
+        logic [63:0] j;
+        integer      arms;
+        start_up();
+        host_enable = 1'b1;
+        reg_write(16'h03, 1);
+        for (int k = POST - 12; k < POST + 4; k++) begin
+            arms = arm_count;
+            reg_write(16'h00, 32'h1);
+            while (arm_count == arms) @(posedge clk_dsp);
+            repeat (300) @(posedge clk_dsp);
+            if (out_index[0] != 1'(k))
+                @(posedge clk_dsp);
+            j = out_index - 64'(k);
+            trig_valid <= 1'b1;
+            trig_ts    <= j * 64'd8 + 64'd3;
+            @(posedge clk_dsp);
+            trig_valid <= 1'b0;
+            repeat (30) @(posedge clk_dsp);
+            check(dut.record.state != dut.record.PRE, $sformatf("k = %0d: trigger not taken", k));
+            expect_trigger[expect_count] = j * 64'd8 + 64'd3;
+            expect_lost[expect_count]    = 1'b0;
+            expect_short[expect_count]   = 1'b0;
+            expect_padded[expect_count]  = 0;
+            expect_count = expect_count + 1;
+            while (dut.record.state != dut.record.IDLE) @(posedge clk_dsp);
+        end
+        wait_stream(expect_count * record_words(1'b0), 40000);
+        check_stream(expect_count);
+    endtask
+
     // A record that closed before a DSP reset leaves nothing in the directory window, and
     // a suspect walk after the reset ends at the entry that it left.
     task automatic test_dsp_reset_directory();
@@ -2669,6 +2703,8 @@ module acq_tb;
             test_trigger_before_rearm();
         else if (test_name == "late_trigger_edge")
             test_late_trigger_edge();
+        else if (test_name == "end_at_acceptance")
+            test_end_at_acceptance();
         else if (test_name == "dsp_reset_directory")
             test_dsp_reset_directory();
         else if (test_name == "walk_collision")
