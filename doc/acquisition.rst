@@ -807,6 +807,12 @@ least 10 ns apart.
    * - ``ratio_trigger_end``
      - a ratio change from R = 8 to 32: triggers of the segment before that reach the
        engine up to 20 clocks after the flush take j_first = floor(t/8) - PRE
+   * - ``end_at_acceptance``
+     - triggers whose last output arrives from eight clocks before their acceptance to
+       four after it, with that output odd and even: each record is exact. The engine's
+       end-of-record compare, made a clock ahead, is checked against the direct compare on
+       every output of a record by a simulation assertion, which stopped this test when
+       the acceptance was made to leave the compare on the old value
 
 ``make acq-mutant`` plants fifteen bugs in copies of the RTL: the acceptance counted at the
 hand-off and returns kept while a rewind is due, on each of which ``usb_reset`` must fail,

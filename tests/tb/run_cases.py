@@ -3550,8 +3550,8 @@ class FlushTriggerEnd(Case):
     is placed against the edge with the bridge stalls off. A software trigger is posted
     without waiting for its reply, and the flush written at once or later. External
     triggers at EXT_OFFSET 0 and -32, PRE 64, come from edges placed against the start of
-    the flush write, with their timestamps from about 16 samples after the flush point to
-    200 before it.
+    the flush write, with their timestamps from about 24 samples after the flush point to
+    210 before it.
 
     The flush point Z is the timestamp of the first y clock that the flush drops, where
     the corrected stream's valid falls, and it must lie 96 samples below SEGMENT_TS. The
@@ -3580,8 +3580,10 @@ class FlushTriggerEnd(Case):
     unit_places_ns = {"control": tuple(sorted(set(range(150, 601, 25)) | {180, 185, 190, 195, 305, 310, 315})),
                       "ratio": (175, 185, 195, 250, 300, 310, 325, 475, 500, 575)}
     software_places_ns = (0, 600)
-    # EXT_OFFSET and the edge after the start of the flush write
-    external_places = tuple((offset, lead) for offset in (0, -32) for lead in range(150, 576, 25))
+    # EXT_OFFSET and the edge after its command, which comes external_wait_ns before the
+    # flush write; at EXT_OFFSET 0 t - Z is about 0.8 (lead - wait) + 188 samples
+    external_places = tuple((offset, lead) for offset in (0, -32) for lead in range(100, 401, 20))
+    external_wait_ns = 600
     pres = (8, 64)
     flush_ratio = 16
     # first y sample that a flush drops, less SEGMENT_TS
@@ -3609,7 +3611,8 @@ class FlushTriggerEnd(Case):
         if source == reg.SOURCE_A:
             return f"unit A, {flush} flush {place} ns after the edge, PRE {pre}"
         if source == reg.SOURCE_EXTERNAL:
-            return f"external, EXT_OFFSET {place[0]:+d}, edge {place[1]} ns after the flush write, PRE {pre}"
+            return (f"external, EXT_OFFSET {place[0]:+d}, edge {place[1] - self.external_wait_ns} ns after the flush "
+                    f"write, PRE {pre}")
         return f"software, {flush} flush written {place} ns after it, PRE {pre}"
 
     def script(self, commands):
@@ -3635,6 +3638,7 @@ class FlushTriggerEnd(Case):
             elif source == reg.SOURCE_EXTERNAL:
                 commands.wait(self.arm_lead_ns)
                 commands.add("trigger", f"{place[1]:.3f}", "50")
+                commands.wait(self.external_wait_ns)
             else:
                 commands.wait(self.arm_lead_ns)
                 commands.mark(f"software{index}")

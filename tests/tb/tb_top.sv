@@ -249,6 +249,15 @@ module tb_top;
       if (dut.acquisition.record.out_valid === 1'b1 && flush_wait != 0)
         error($sformatf("output %0d reached the record engine %0d clocks before its flush was handled",
                         dut.acquisition.record.out_index, flush_wait - 1));
+
+      // a trigger in the flush clock itself is judged against the next segment's start
+      if (dut.acquisition.record.flush === 1'b1 || dut.acquisition.record.fault_late === 1'b1) begin
+        flush_wait  = dut.acquisition.record.FLUSH_DELAY;
+        start_known = 1'b0;
+        waiting_ts.delete();
+      end else if (flush_wait != 0) begin
+        flush_wait--;
+      end
       if (dut.acquisition.record.trig_valid === 1'b1
           && (flush_wait != 0 || dut.acquisition.record.flush_pending === 1'b1))
         waiting_ts.push_back(dut.acquisition.record.trig_ts);
@@ -263,12 +272,6 @@ module tb_top;
       end
       if (dut.acquisition.record.run_commit === 1'b1)
         start_known = 1'b1;
-      if (dut.acquisition.record.flush === 1'b1 || dut.acquisition.record.fault_late === 1'b1) begin
-        flush_wait  = dut.acquisition.record.FLUSH_DELAY;
-        start_known = 1'b0;
-      end else if (flush_wait != 0) begin
-        flush_wait--;
-      end
     end
   end
 
