@@ -716,7 +716,9 @@ Function and verification
        clock, so for EXT_OFFSET below about -32 an external trigger within about
        -32 - EXT_OFFSET samples before the flush point Z is dropped without a record or a
        count in LATE_TRIGGERS, where the model gives it a record. This is derived from the
-       measured lag and the engine's timing; no case runs it.
+       measured lag and the engine's timing. ``flush_trigger_end`` runs EXT_OFFSET 0 and
+       -32 only, where every external trigger up to 4 and 20 samples before Z matches the
+       model, and no case runs a lower offset at a flush.
    * - F57
      - Two slice faults, or a fault and a flush, within the 25 clocks in which the engine
        holds a flush take the flush point of the first and the faulted slices and

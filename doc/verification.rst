@@ -266,7 +266,9 @@ and does not fail CI. The results of each set are given in the known issues list
    * - ``flush_trigger_end``
      - R = 8, PRE 8 and 64, POST 64. Trigger unit A events from 16 samples after the
        flush point Z to 344 before it, and software triggers 344 and 496 samples before
-       it, one ARM each, at a host flush or a ratio change. Z must lie 96 samples below
+       it, one ARM each, at a host flush or a ratio change, and external triggers at
+       EXT_OFFSET 0 and -32 (PRE 64) from about 24 samples after Z to 244 before it at a
+       host flush. Z must lie 96 samples below
        SEGMENT_TS and the last output before the flush 48 outputs below Z/8. The model's
        segment ends its y samples at Z and its outputs at that output, every step's
        records equal the model's (entry words 1 to 8) and LATE_TRIGGERS stays unchanged.
