@@ -15,12 +15,22 @@ Timing closure
    * - Item
      - Issue
    * - T1
-     - Fixed, with thin margin. The release run of commit 344cf13 (``make pnr-seeds``,
-       ``runs/2026-12-22-i-release``) meets every check on seeds 1, 2 and 3, with clk_dsp
-       at 102.47, 101.68 and 103.87 MHz against 100, and seed 4 misses clk_dsp at
-       94.02 MHz on the suspect walk's path into the directory's block RAM address. On the
-       passing seeds clk_dsp is set by the record engine, from the output index and the
-       gap flag into the take and emit decisions and the region bookkeeping. The first run
+     - Fixed, with thin margin. The release run of commit 4dc46bd (``make pnr-seeds``,
+       ``runs/2026-12-23-b-release``) meets every check on seeds 1, 2 and 4, with clk_dsp
+       at 104.82, 105.66 and 101.70 MHz against 100, and seed 3 misses clk_dsp at
+       97.70 MHz on the record engine's take and emit decision into the write offset,
+       from the ring's down flag through the state, with 8.53 ns of routing. That path is
+       also the worst of seed 1, and seeds 2 and 4 are set by register-bus read paths
+       (the fabric's acknowledge enable, the stage CRC read data). The first run of the
+       end-of-segment rule (commit 7b4d06e, ``runs/2026-12-23-a-flush-end``) missed
+       clk_dsp on seeds 1, 3 and 4 at 97.36, 95.44 and 95.04 MHz, on the compare of the
+       output index with the record's last output in the POST decision, which commit
+       4dc46bd makes a clock ahead. The release run of commit 344cf13
+       (``runs/2026-12-22-i-release``) met every check on seeds 1, 2 and 3, with clk_dsp
+       at 102.47, 101.68 and 103.87 MHz, and seed 4 missed clk_dsp at 94.02 MHz on the
+       suspect walk's path into the directory's block RAM address. On its passing seeds
+       clk_dsp was set by the record engine, from the output index and the gap flag into
+       the take and emit decisions and the region bookkeeping. The first run
        of the segment rule (commit b432e10, ``runs/2026-12-22-h-segment-rule``) met seeds 2
        and 4 only, with seed 1 at 99.02 MHz on the gap re-arm sum and seed 3 at 99.70 MHz
        on the register-bus fabric. The release run of commit 7491408
