@@ -235,7 +235,9 @@ module tb_top;
 
   // No output reaches the record engine while it waits to handle a flush or a fault. A
   // trigger that reaches it then at or after the next segment's first y sample has j_first
-  // below that segment's first output, so ignoring it loses no record.
+  // below that segment's first output, so ignoring it loses no record. The netlist keeps
+  // neither the engine's parameter nor all of its registers, so the check runs on the RTL.
+`ifndef GATE_LEVEL
   int          flush_wait = 0;
   logic        start_known = 1'b0;
   logic [63:0] waiting_ts [$];
@@ -274,6 +276,7 @@ module tb_top;
         start_known = 1'b1;
     end
   end
+`endif
 
   task automatic error(input string message);
     errors++;
