@@ -105,8 +105,8 @@ start of its segment is known there, and a trigger of the segment before a gap r
 before output j0. An external trigger does both for EXT_OFFSET from about -376 to +172
 samples at R = 8, as derived from the pipeline registers (trigger registers, External
 trigger), and the case ``gap_trigger_start_external`` runs -360, 0 and +160. At the end
-of a segment at a flush an external trigger comes in time only for EXT_OFFSET above about
--32 (see Stops, flushes and faults, and known issue F56).
+of a segment at a flush an external trigger comes in time for EXT_OFFSET from about -32
+to +172 (see Stops, flushes and faults, and known issue F56).
 
 The engine sees a gap in the stream with the first output after it, j0, which is s of
 the new segment. Before the trigger the pre-trigger content is discarded, and the region
@@ -196,7 +196,9 @@ trigger about (120 - EXT_OFFSET)/8 clocks after its timestamp. The engine handle
 25 clocks after it reaches the engine, so a trigger that reaches the manager up to 20
 clocks after the flush clock passes the engine's pipeline first. That covers every trigger
 unit event and software trigger, and external triggers for EXT_OFFSET above about -32
-(known issue F56). Until the flush is handled, a trigger is judged against the segment
+(known issue F56). Above about +172 an external trigger of the next segment could come
+while the flush is held and be ignored although its j_first lies at or after the segment's
+first output. Until the flush is handled, a trigger is judged against the segment
 before with that segment's ratio, and one at or after Z is ignored. A trigger of the next
 segment that comes in that time has its j_first before the segment's first output, so the
 new segment would ignore it as well. The earliest that could be taken is an external

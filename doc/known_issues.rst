@@ -100,7 +100,12 @@ Timing closure
        the whole unit (82.39, 104.60 and 89.45 MHz before it) and 116.36, 114.86 and
        116.59 MHz for ``acq_record`` alone (124.64, 124.78 and 125.13 MHz before), whose
        worst path runs from ``token_full`` into the token staging enables with about
-       6.7 ns of its 8.6 ns in routing.
+       6.7 ns of its 8.6 ns in routing. With the end of a record found a clock ahead
+       (commit 47f1b7f, the RTL of the release run of commit 4dc46bd), seeds 1, 2 and 3
+       give clk_dsp 105.88, 104.24 and 87.04 MHz, clk_mem 139.61, 136.63 and 141.56 MHz
+       and clk_usb 149.75, 148.59 and 148.77 MHz for the whole unit, ``acq_memory`` alone
+       155.50, 154.70 and 159.08 MHz and ``acq_record`` alone 126.18, 121.74 and
+       130.06 MHz.
    * - T5
      - Register copies that keep loads local rely on the kept hierarchy and on
        ``(* keep *)`` with one process per copy; only the DSP block's out-of-context
@@ -728,7 +733,10 @@ Function and verification
        count in LATE_TRIGGERS, where the model gives it a record. This is derived from the
        measured lag and the engine's timing. ``flush_trigger_end`` runs EXT_OFFSET 0 and
        -32 only, where every external trigger up to 4 and 20 samples before Z matches the
-       model, and no case runs a lower offset at a flush.
+       model, and no case runs a lower offset at a flush. Above about +172 an external
+       trigger of the next segment with PRE 0 and j_first at its first output would reach
+       the manager within those 20 clocks and be ignored, by the same derivation; the
+       testbench check of a held flush reports such a trigger, and no case runs it.
    * - F57
      - Two slice faults, or a fault and a flush, within the 25 clocks in which the engine
        holds a flush take the flush point of the first and the faulted slices and

@@ -47,12 +47,11 @@ committed. Flow stages rerun only when the content of their inputs changes.
 
 ## Status
 
-Timing figures below come from the release run of commit 344cf13 (`make -j4 pnr-seeds`,
-`runs/2026-12-22-i-release`), whose RTL, constraints and place-and-route flow are those
-of this README. The long, rate, coverage and gate-level results are from commit b59d19c,
-which has the same RTL (`runs/2026-12-22-j-signoff`), unless another commit is named. The
-layout uses no ECO script or patch. `.ci/run` (`make test`) passed in 17 minutes on a
-clean clone of commit 906e299, which has the same RTL.
+Timing figures below come from the release run of commit 4dc46bd (`make -j4 pnr-seeds`,
+`runs/2026-12-23-b-release`), whose RTL, constraints and place-and-route flow are those
+of this README. The short, long, rate, coverage and gate-level results are from commit
+ec727e2, which has the same RTL (`runs/2026-12-23-c-signoff`), unless another commit is
+named. The layout uses no ECO script or patch.
 
 Met:
 
@@ -62,13 +61,13 @@ Met:
   controller, the host port and register bus, stage CRCs, SPI and housekeeping.
 - The pinout is frozen and checked against the Trellis database (`make pins-check`).
 - The release run meets every check of the routed summary on the committed seed 1 and on
-  seeds 2 and 3: clk_dsp 102.47, 101.68 and 103.87 MHz against 100, clk_mem 132.94, 149.14
-  and 143.04 MHz against 125, clk_usb 134.95 to 141.08 MHz against 100, the slice clocks
-  149.01 to 176.74 MHz, each clock timed at its stated rate and each PLL output at its
-  clock's rate, no hold violation, every crossing within its bound (worst 7.32 ns), the
-  usb_clk pin toggle in 1.05 to 1.06 ns against 8 ns, and the bridge clock phase in -1.30
-  to -0.54 ns against -1.70 to -0.30 ns. The bitstream packs: 54,185 logic cells (65 %),
-  52,797 flip-flops, 106 block RAMs and 97 multipliers.
+  seeds 2 and 4: clk_dsp 104.82, 105.66 and 101.70 MHz against 100, clk_mem 136.65, 133.40
+  and 145.69 MHz against 125, clk_usb 138.26 to 146.86 MHz against 100, the slice clocks
+  142.73 to 183.65 MHz, each clock timed at its stated rate and each PLL output at its
+  clock's rate, no hold violation, every crossing within its bound (closest 6.39 ns
+  against 8 ns), the usb_clk pin toggle in 1.06 to 1.08 ns against 8 ns, and the bridge
+  clock phase in -1.33 to -0.64 ns against -1.70 to -0.30 ns. The bitstream packs: 54,477
+  logic cells (65 %), 52,992 flip-flops, 106 block RAMs and 97 multipliers.
 - The model meets the filter targets: alias rejection at least 91.0 dB at every ratio from
   the coefficients and at least 90.15 dB measured through the bit-exact cascade with its
   rounding, passband ripple within 0.0004 dB, interleave spurs at least 70 dB below the
@@ -80,16 +79,23 @@ Met:
   4,096, a ratio change, two slice clock phases, drift, overrange flags, bridge stalls and
   stall bursts, a slice clock stop, a slip, a failed training, each domain reset alone,
   and a REALIGN into running numbering (`make tb-sim`, 20 cases).
-- At the start of a segment, after a flush and across a HOLD gap, a trigger is judged
-  against the segment of its timestamp wherever it reaches the record engine, and one
-  whose j_first lies at or after the segment's first output takes its whole record
-  (acquisition chapter, Record engine).
-  The long cases `flush_trigger_start`, `gap_trigger_start`, `gap_close_held` and
-  `gap_trigger_start_external` and the acquisition unit tests `flush_trigger_start`,
-  `gap_trigger_start`, `trigger_at_jump`, `gap_close_held` and `arm_before_output` fail on
-  commit e69c650 and pass now; `short_segment` failed on the first form of the change.
-- 49 of the 50 long top-level cases pass (`make tb-full`); `flush_trigger_end` is a
-  listed miss (F56).
+- Every trigger is judged against the segment of its timestamp wherever it reaches the
+  record engine. At the start of a segment, after a flush and across a HOLD gap, one whose
+  j_first lies at or after the segment's first output takes its whole record. At the end
+  of a segment at a flush or a slice fault the segment runs to the first y sample that the
+  flush drops, the engine handles the flush 25 clocks late so that the segment's last
+  triggers reach it first, and a record counts every output that reached the engine
+  (acquisition chapter, Record engine and Stops, flushes and faults). The system model has
+  the flush point and the last output, and the trigger units let the samples of the flush
+  clock fire. The long cases `flush_trigger_start`, `gap_trigger_start`, `gap_close_held`
+  and `gap_trigger_start_external` fail on commit e69c650 and pass now, and
+  `flush_trigger_end` (trigger unit, software and external triggers from 24 samples after
+  the flush point to 496 before it, at a host flush and a ratio change) failed on commit
+  344cf13 and passes now. The acquisition unit tests of the rule (`flush_trigger_end`,
+  `flush_open_record`, `flush_trigger_after_z`, `fault_trigger_end`,
+  `ratio_trigger_end` and the five of the segment start) fail on the RTL before each
+  change and pass now, and the trigger unit test fails on the old flush clock.
+- All 50 long top-level cases pass (`make tb-full`).
 - Line coverage of the RTL by the short and long cases is 94.5 % against 90 %, and the
   short cases `stage_crcs` and `r8` pass on the synthesized netlist (`make gate-smoke`).
 - R = 8 acquisition with live readout at 125.00 MB/s (124.74 MB/s with short bridge
@@ -99,25 +105,25 @@ Met:
 
 Open (details and reasons in `doc/known_issues.rst`):
 
-- Seed 4 of the release run misses clk_dsp at 94.02 MHz against 100, on the suspect
-  walk's path into the directory's block RAM address. The clk_dsp margin of the passing
-  seeds is 1.7 to 3.9 %, set by the record engine's take and emit decisions, so a change
-  of the netlist can move a seed below 100 MHz (T1). The first run of the change (commit
-  b432e10) met seeds 2 and 4 only (`runs/2026-12-22-h-segment-rule`).
+- Seed 3 of the release run misses clk_dsp at 97.70 MHz against 100, on the record
+  engine's take and emit decision into the write offset. The clk_dsp margin of the passing
+  seeds is 1.7 to 5.7 %, so a change of the netlist can move a seed below 100 MHz (T1). The
+  first run of the change (commit 7b4d06e) met none of the three seeds that finished routing
+  (`runs/2026-12-23-a-flush-end`).
 - Readout after the stop reaches 199.98 MB/s against 200 with a bridge that takes a word
   on exactly half of the clocks, which cannot carry 200 MB/s of data once the packet
   headers are counted (`readout_half_open`, a listed miss, B9). Against stalls of any
   length at a third of the clocks it passes by 0.6 % (F35).
 - Out of context the acquisition manager misses the one-third margin on clk_mem and
-  clk_dsp (commit b59d19c, seeds 1 and 2: clk_mem 136.20 and 136.80 MHz against 166,
-  clk_dsp 82.39 and 104.60 MHz against 133), the host port misses it on clk_usb on two of
+  clk_dsp (commit 47f1b7f, seeds 1 to 3: clk_mem 136.63 to 141.56 MHz against 166, clk_dsp
+  105.88, 104.24 and 87.04 MHz against 133, `acq_record` alone 121.74 to 130.06 MHz), the
+  host port misses it on clk_usb on two of
   three seeds (T12), and capture passes on seed 2 only (T4, T10, B10).
-- At the end of a segment at a flush the model is not exact: a trigger unit event less than
-  105 samples before the flush point is dropped without a count, unit triggers up to 248
-  samples before it take records that the model does not give, and the valid length of a
-  record open at the flush is two or three outputs short of the last output presented
-  (`flush_trigger_end`, F56). An external trigger meets the segment rule only for
-  EXT_OFFSET from about -376 to +172 samples (F55). The overrange marks of a segment
+- An external trigger meets the segment rule at a gap only for EXT_OFFSET from about -376
+  to +172 samples (F55), and at the end of a segment at a flush only from about -32 to
+  +172, as derived from its measured lag (F56). Two faults within the 25 clocks of a
+  held flush take the last fault's slices and good_ts, and only a unit test runs triggers
+  at the end of a segment at a fault (F57). The overrange marks of a segment
   whose first valid run is too short to reach the cascade's last stage are not cleared
   (F45). A REALIGN during a SYNC probe can measure D at the probe's step (F51).
 - Units over the requirements' size estimates: capture, stage CRCs and acquisition (B1).

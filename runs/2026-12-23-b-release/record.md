@@ -57,6 +57,5 @@ flip-flops to the release of commit 344cf13.
 
 ## Not run
 
-Seed 3 has no summary, placement picture or crossing table. The acquisition unit was not
-run out of context on this commit; the figures of the delayed flush in known issue T4 are
-from commit 298d39c, before the end compare moved.
+Seed 3 has no summary, placement picture or crossing table. The acquisition unit's
+out-of-context figures of the same RTL (commit 47f1b7f, seeds 1 to 3) are in known issue T4.
