@@ -49,9 +49,11 @@ committed. Flow stages rerun only when the content of their inputs changes.
 
 Timing figures below come from the release run of commit 4dc46bd (`make -j4 pnr-seeds`,
 `runs/2026-12-23-b-release`), whose RTL, constraints and place-and-route flow are those
-of this README. The short, long, rate, coverage and gate-level results are from commit
-ec727e2, which has the same RTL (`runs/2026-12-23-c-signoff`), unless another commit is
-named. The layout uses no ECO script or patch.
+of this README. The short, long, rate and coverage results are from commit ec727e2 and
+the gate-level smoke test from commit 47f1b7f, which have the same RTL
+(`runs/2026-12-23-c-signoff`), unless another commit is named. The layout uses no ECO
+script or patch. `.ci/run` (`make test`) passed in 21 minutes on a clean clone of commit
+4298653, which has the same RTL and tests.
 
 Met:
 

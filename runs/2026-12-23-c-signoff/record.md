@@ -15,7 +15,7 @@ record engine. Each ran from a clean build folder.
 | rate cases | `run_cases.py --set rates -j 5`, 1,041 s | 4 passed, `readout_half_open` a listed miss |
 | coverage | `make coverage TB_JOBS=4` | 94.5 % of 5,671 RTL lines (`acq_record` 97.2 % of 795), at least 90.0 % |
 | gate-level smoke test | `make gate-smoke TB_JOBS=4` on commit 47f1b7f | `stage_crcs` and `r8` passed on the synthesized netlist |
-| CI test command | `.ci/run` on a clean clone, empty HOME | CI_RESULT |
+| CI test command | `.ci/run` on a clean clone of commit 4298653, same RTL and tests, empty HOME, 20 min 31 s | passed |
 
 | rate case | readout MB/s | limit MB/s | other figures | result |
 |---|---|---|---|---|
