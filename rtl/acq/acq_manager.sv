@@ -37,6 +37,7 @@ module acq_manager #(
     output logic        trig_arm,
     output logic        trig_accept,
     output logic [63:0] trig_accept_ts,
+    output logic        trig_retract,
 
     // slice faults
     input  logic [3:0]  fault_slices,
@@ -319,6 +320,7 @@ module acq_manager #(
         .trig_arm            (trig_arm),
         .trig_accept         (trig_accept),
         .trig_accept_ts      (trig_accept_ts),
+        .trig_retract        (trig_retract),
         .fault_slices        (fault_held),
         .next_fault_slices   (port_fault_slices),
         .good_ts             (good_ts_held),

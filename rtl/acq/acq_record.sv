@@ -34,6 +34,7 @@ module acq_record #(
     output logic                  trig_arm,
     output logic                  trig_accept,
     output logic [63:0]           trig_accept_ts,
+    output logic                  trig_retract,
 
     // slice faults
     input  logic [3:0]            fault_slices,
@@ -218,6 +219,7 @@ module acq_record #(
     logic [31:0]          seq;
     logic                 address_due;
     logic                 arm_request;
+    logic                 record_old;
 
     // region of both halves in words, one word for an odd j_first and the trigger margin
     // The ring compares the size with its free space in its own clock, so the size that
@@ -353,8 +355,15 @@ module acq_record #(
     // The output after a gap in the index opens a new segment while waiting, and is left
     // out of an open record, which the gap closes, unless the record's j_first lies in
     // the new segment.
-    assign take_output = out_valid && (out_jump ? state == PRE || (state == POST && jump_rebases)
-                                                : (state == PRE || state == POST) && !gap_hold);
+    logic retract_gap;
+    logic retract_flush;
+    logic retract_now;
+    logic record_after_start;
+    logic record_beyond_z;
+    logic virtual_wait;
+
+    assign take_output = out_valid && (out_jump ? state == PRE || (state == POST && (jump_rebases || retract_gap))
+                                                : (state == PRE || state == POST) && !gap_hold && !virtual_wait);
 
     // The index parity drives wide enables here, and the index register sits in the
     // manager. Each group of loads takes its own copy from the index a clock ahead, which
@@ -386,13 +395,24 @@ module acq_record #(
                                      : {16'd0, pending_low};
     assign emit_index  = emit_output ? out_index[63:1] : pending_word;
 
+    // The half word of an even last output is written once the next instant passes
+    // without an output, or a few clocks after a flush, so a segment's words end in the
+    // region before the next segment's follow them.
+    logic jump_after;
+    logic half_out;
+    logic finish_half;
+
+    assign half_out    = (state == PRE || (state == POST && (jump_after || record_after_start))) && pending_valid
+                         && !take_output && ((out_tick && !out_valid) || flush_line[2]);
+    assign finish_half = state == FINISH && pending_valid && !flag_lost && !down_event && !record_old;
+
     always_comb begin
         emit = 1'b0;
         if (emit_output)
             emit = 1'b1;
         else if (take_output && pending_valid && !pending_same)
             emit = 1'b1;
-        else if (state == FINISH && pending_valid && !flag_lost && !down_event)
+        else if (finish_half || half_out)
             emit = 1'b1;
     end
 
@@ -411,8 +431,6 @@ module acq_record #(
     // An open record takes the first output after a gap when its j_first lies at or after
     // it. The index comes a clock ahead, and a record accepted on that clock is one of the
     // new segment when it was judged against it.
-    logic jump_after;
-
     always_ff @(posedge clk)
         jump_after <= $signed(first_output - {next_word_index, next_index_low}) >= 0;
 
@@ -503,11 +521,72 @@ module acq_record #(
     logic        arm_ready;
     logic [63:0] arm_output;
 
+    // the segment before the latest end, kept while the engine waits in its region
+    logic               ended_live;
+    logic [63:0]        ended_end;
+    logic [3:0]         ended_ratio;
+    logic [63:0]        ended_low;
+    logic               ended_low_ok;
+    logic [63:0]        ended_next;
+    logic [62:0]        ended_last_word;
+    logic [RING_LOG2:0] ended_last_offset;
+    logic               ended_any_written;
+    logic [62:0]        ended_written;
+    logic               ended_tag_valid;
+    logic [63:0]        ended_tag;
+    logic               ended_fault;
+    logic [3:0]         ended_slices;
+    logic [63:0]        ended_good;
+    logic               ended_gap;
+    logic               end_now;
+    logic               end_gap;
+    logic [1:0]         end_line;
+    logic               end_recent;
+    logic [63:0]        bound_now;
+    logic               bound_ok;
+
+    logic                 virtual_due;
+    logic                 arm_virtual;
+    logic                 virtual_ready;
+    logic                 index_before_arm;
+    logic [RING_LOG2+1:0] arm_word_size;
+    logic [RING_LOG2+1:0] arm_word_last;
+    logic [RING_LOG2+1:0] arm_word_last_twice;
+    logic [RING_LOG2:0]   virtual_direct;
+    logic [RING_LOG2+1:0] virtual_wrapped;
+    logic [RING_LOG2:0]   virtual_offset;
+    logic                 virtual_last;
+
+    // triggers of the ended segment, divided by its ratio
+    logic [63:0] ended_output;
+    logic [63:0] ended_first;
+    logic [63:0] ended_first_held;
+    logic        trigger_ended;
+    logic        ended_in;
+    logic [62:0] ended_behind;
+    logic        ended_ahead;
+    logic        accepted_ended;
+    logic        accepted_ended_in;
+    logic        ended_late;
+    logic [63:0] accepted_ended_first;
+    logic        trigger_unwritten;
+
+    // a trigger withdrawn at the end of a segment is judged again
+    logic        reinject_valid;
+    logic [63:0] reinject_ts;
+    logic [2:0]  reinject_from;
+    logic        inject;
+    logic [63:0] trigger_in_ts;
+    logic [2:0]  trigger_in_from;
+
+    assign inject          = reinject_valid && !trig_valid;
+    assign trigger_in_ts   = trig_valid ? trig_ts : reinject_ts;
+    assign trigger_in_from = trig_valid ? trig_source : reinject_from;
+
     // Triggers also run through the pipeline while a record closes, so that one for the
     // next record can be held until the engine waits again. Those formed with the lengths
     // of the record before are dropped when the next region takes other lengths.
-    assign trigger_drop = fault_handled || flush_handled || state == IDLE || state == FAULT || state == DOWN
-                          || (state == ALLOCATE && lengths_changed);
+    assign trigger_drop = state == IDLE || state == FAULT || state == DOWN || (state == ALLOCATE && lengths_changed);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -533,16 +612,28 @@ module acq_record #(
             trigger_last_held  <= '0;
             compare_in_pre     <= 1'b0;
             late_limit         <= '0;
+            ended_output       <= '0;
+            ended_first        <= '0;
+            ended_first_held   <= '0;
+            trigger_ended      <= 1'b0;
+            ended_in           <= 1'b0;
+            ended_behind       <= '0;
+            ended_ahead        <= 1'b0;
+            accepted_ended     <= 1'b0;
+            accepted_ended_in  <= 1'b0;
+            accepted_ended_first <= '0;
+            ended_late         <= 1'b0;
+            trigger_unwritten  <= 1'b0;
         end else begin
-            trigger_valid[0] <= trig_valid && !trigger_drop && !shift_good;
+            trigger_valid[0] <= (trig_valid || inject) && !trigger_drop && !shift_good;
             trigger_valid[1] <= trigger_valid[0] && !trigger_drop;
             trigger_valid[2] <= trigger_valid[1] && !trigger_drop;
-            trigger_valid[3] <= trigger_valid[2] && !trigger_drop && !trigger_past;
-            trigger_ts[0]    <= trig_ts;
+            trigger_valid[3] <= trigger_valid[2] && !trigger_drop && !(trigger_past && !trigger_new);
+            trigger_ts[0]    <= trigger_in_ts;
             trigger_ts[1]    <= trigger_ts[0];
             trigger_ts[2]    <= trigger_ts[1];
             trigger_ts[3]    <= trigger_ts[2];
-            trigger_from[0]  <= trig_source;
+            trigger_from[0]  <= trigger_in_from;
             trigger_from[1]  <= trigger_from[0];
             trigger_from[2]  <= trigger_from[1];
             trigger_from[3]  <= trigger_from[2];
@@ -574,12 +665,31 @@ module acq_record #(
             trigger_first_held <= trigger_first;
             trigger_last_held  <= trigger_last;
 
+            // against the ended segment, from its lower bound, its last word and the
+            // words written since
+            ended_output     <= trigger_in_ts >> (ended_live ? ended_ratio : record_ratio);
+            ended_first      <= ended_output - 64'(record_pre);
+            ended_first_held <= ended_first;
+            trigger_ended    <= ended_live && $signed(trigger_ts[1] - ended_end) < 0;
+            ended_in         <= ended_low_ok && $signed(ended_first - ended_low) >= 0;
+            ended_behind     <= ended_written - ended_first[63:1];
+            ended_ahead      <= ended_last_word < ended_first[63:1];
+            accepted_ended       <= trigger_ended;
+            accepted_ended_in    <= ended_in;
+            accepted_ended_first <= ended_first_held;
+            ended_late           <= ended_any_written && !ended_ahead && 64'(ended_behind) >= 64'(late_limit);
+
+            // j_first between the arming output and the first output written
+            trigger_unwritten <= arm_virtual && segment_started && $signed(trigger_first - segment_first) < 0
+                                 && $signed(trigger_first - rearm_output) >= 0;
+
             // Only a comparison made in PRE saw the segment and the words of the region
             // that takes the trigger. One made before it saw the closed record's, so the
             // next region's re-arm rule is applied instead and the trigger is never late.
             compare_in_pre <= state == PRE;
             late_limit     <= region_size - (RING_LOG2+1)'(LATE_WORDS);
-            trigger_late   <= compare_in_pre && any_written && !trigger_ahead && trigger_behind >= 64'(late_limit);
+            trigger_late   <= compare_in_pre && ((any_written && !trigger_ahead && trigger_behind >= 64'(late_limit))
+                                                 || trigger_unwritten);
         end
     end
 
@@ -752,7 +862,7 @@ module acq_record #(
             good_outputs    <= '0;
             written_below   <= 1'b0;
         end else begin
-            written_difference <= next_output - first_output;
+            written_difference <= (record_old ? ended_next : next_output) - first_output;
             written_outputs    <= $signed(written_difference) > 0 ? written_difference : 64'd0;
             counted_outputs    <= written_outputs > 64'(record_length) ? record_length : 32'(written_outputs);
             accept_age         <= state == PRE ? 3'd0 : {accept_age[1:0], 1'b1};
@@ -816,7 +926,113 @@ module acq_record #(
     always_ff @(posedge clk)
         shift_good <= state == FAULT || arm_step[0];
 
-    assign shift_out = shift_good ? good_minus >> record_ratio : trig_ts >> trigger_ratio;
+    assign shift_out = shift_good ? good_minus >> record_ratio : trigger_in_ts >> trigger_ratio;
+
+    // A trigger accepted before the end of a segment with a timestamp after it is withdrawn
+    // there and judged again, at a gap when it lies at or after the next segment's first y
+    // sample, and at a flush when it lies at or after Z.
+    always_ff @(posedge clk) begin
+        record_after_start <= run_ahead && $signed(trigger_time - run_ys) >= 0;
+        record_beyond_z    <= $signed(trigger_time - flush_point) >= 0;
+    end
+
+    assign retract_gap   = state == POST && out_valid && out_jump && !jump_rebases && record_after_start && ring_up
+                           && !fault_handled && !stop_event && !flush_event && !past_end;
+    assign retract_flush = state == POST && ring_up && record_beyond_z && (fault_handled || (flush_event && !stop_event));
+    assign retract_now   = retract_gap || retract_flush;
+
+    // The segment ends for a waiting engine with the output after a gap or a handled flush.
+    // Its bounds, words and fault are kept, so a trigger of it that comes later is judged
+    // against them and closes its record at once.
+    assign end_gap = state == PRE ? !(fault_handled || flush_handled) : retract_gap;
+    assign end_now = (state == PRE && ring_up && !stop_event && (fault_handled || flush_handled || (out_jump && out_valid)))
+                     || retract_now;
+    assign end_recent = end_now || |end_line;
+
+    // Acceptance against the ended segment. A trigger compared in the two clocks before
+    // the end saw the segment still running, and takes the same path.
+    logic        ended_route;
+    logic        ended_stale;
+    logic        ended_is_late;
+    logic        ended_fits;
+    logic [63:0] ended_pick;
+    logic        ended_fault_now;
+    logic        ended_tag_now;
+    logic        ended_gap_now;
+    logic [63:0] ended_j0;
+    logic        next_known;
+    logic [63:0] next_first;
+
+    assign ended_route     = !accepted_new && (accepted_ended || end_recent);
+    assign ended_stale     = accepted_ended && end_recent;
+    assign ended_is_late   = accepted_ended ? ended_late : trigger_late;
+    assign ended_fits      = accepted_ended ? accepted_ended_in : accepted_in_segment;
+    assign ended_pick      = accepted_ended ? accepted_ended_first : accepted_first;
+    assign ended_fault_now = end_now ? fault_handled : ended_fault;
+    assign ended_tag_now   = end_now ? tag_latest_valid : ended_tag_valid;
+    assign ended_gap_now   = end_now ? end_gap : ended_gap;
+    assign ended_j0        = end_now ? out_index : segment_first;
+    assign next_known      = (segment_started && !end_now) || run_ahead;
+    assign next_first      = segment_started && !end_now ? segment_first : run_first;
+
+    always_ff @(posedge clk) begin
+        bound_ok  <= segment_started ? !arm_bound || arm_ready : rearm_known || (arm_bound && arm_ready);
+        bound_now <= segment_started ? (arm_bound && $signed(arm_output - segment_first) > 0 ? arm_output : segment_first)
+                   : rearm_known ? rearm_output : arm_output;
+        if (end_now) begin
+            ended_end         <= end_gap ? run_ys : flush_point;
+            ended_ratio       <= record_ratio;
+            ended_low         <= bound_now;
+            ended_low_ok      <= bound_ok;
+            ended_next        <= next_output;
+            ended_last_word   <= last_word;
+            ended_last_offset <= last_offset;
+            ended_any_written <= any_written;
+            ended_written     <= last_word + 63'(emit);
+            ended_tag_valid   <= tag_latest_valid;
+            ended_tag         <= tag_latest;
+            ended_fault       <= fault_handled;
+            ended_slices      <= fault_mask;
+            ended_good        <= fault_good;
+            ended_gap         <= end_gap;
+        end else if (emit) begin
+            ended_written <= ended_written + 63'd1;
+        end
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            ended_live <= 1'b0;
+            end_line   <= '0;
+        end else begin
+            end_line <= {end_line[0], end_now};
+            // a start before the end comes from a new numbering, whose triggers are not the
+            // ended segment's
+            if (end_now)
+                ended_live <= 1'b1;
+            else if (trig_accept || state == ALLOCATE || state == IDLE || state == DOWN
+                     || (run_commit && $signed(run_ys_next - ended_end) < 0))
+                ended_live <= 1'b0;
+        end
+    end
+
+    // After a record of an ended segment the next region is placed as if armed at j0 + 32
+    // after a gap, or at the next segment's first output after a flush, though writing can
+    // begin only once the engine waits again. Until the first output is taken the write
+    // offset follows the index of the next output.
+    always_ff @(posedge clk) begin
+        index_before_arm    <= $signed({next_word_index, next_index_low} - rearm_output) < 0;
+        arm_word_size       <= rearm_output[RING_LOG2+2:1] + (RING_LOG2+2)'(region_size);
+        arm_word_last       <= rearm_output[RING_LOG2+2:1] + (RING_LOG2+2)'(region_size) - (RING_LOG2+2)'(1);
+        arm_word_last_twice <= rearm_output[RING_LOG2+2:1] + {(RING_LOG2+1)'(region_size), 1'b0} - (RING_LOG2+2)'(1);
+    end
+
+    assign virtual_direct  = next_word_index[RING_LOG2:0] - rearm_output[RING_LOG2+1:1];
+    assign virtual_wrapped = next_word_index[RING_LOG2+1:0] - arm_word_size;
+    assign virtual_offset  = virtual_wrapped[RING_LOG2+1] ? virtual_direct : virtual_wrapped[RING_LOG2:0];
+    assign virtual_last    = next_word_index[RING_LOG2+1:0] == arm_word_last
+                             || next_word_index[RING_LOG2+1:0] == arm_word_last_twice;
+    assign virtual_wait    = arm_virtual && !segment_started && (index_before_arm || !virtual_ready);
 
     // suspect walk over closed records, newest first, in the clocks the entry writes leave free
     typedef enum logic [3:0] {
@@ -867,20 +1083,28 @@ module acq_record #(
     logic                 lead_wraps;
     logic [RING_LOG2-1:0] start_offset;
 
+    logic [62:0]        start_word;
+    logic [RING_LOG2:0] start_last;
+    logic               start_any;
+
+    assign start_word = record_old ? ended_last_word : last_word;
+    assign start_last = record_old ? ended_last_offset : last_offset;
+    assign start_any  = record_old ? ended_any_written : any_written;
+
     always_ff @(posedge clk) begin
-        back           <= (RING_LOG2+1)'(last_word - first_output[63:1]);
-        offset_direct  <= RING_LOG2'(last_offset - back);
-        offset_wrapped <= last_offset + region_size;
-        offset_wraps   <= last_offset < back;
+        back           <= (RING_LOG2+1)'(start_word - first_output[63:1]);
+        offset_direct  <= RING_LOG2'(start_last - back);
+        offset_wrapped <= start_last + region_size;
+        offset_wraps   <= start_last < back;
         offset_behind  <= offset_wraps ? RING_LOG2'(offset_wrapped - back) : offset_direct;
 
-        lead           <= first_output[63:1] - last_word;
-        lead_ahead[0]  <= last_word < first_output[63:1];
+        lead           <= first_output[63:1] - start_word;
+        lead_ahead[0]  <= start_word < first_output[63:1];
         lead_ahead[1]  <= lead_ahead[0];
         lead_ahead[2]  <= lead_ahead[1];
         lead_far[0]    <= lead[62:RING_LOG2+1] != 0 || lead[RING_LOG2:0] >= region_size;
         lead_far[1]    <= lead_far[0];
-        lead_offset[0] <= (RING_LOG2+2)'(last_offset) + (RING_LOG2+2)'(lead[RING_LOG2:0]);
+        lead_offset[0] <= (RING_LOG2+2)'(start_last) + (RING_LOG2+2)'(lead[RING_LOG2:0]);
         lead_offset[1] <= lead_offset[0];
         lead_wraps     <= lead_offset[0] >= (RING_LOG2+2)'(region_size);
 
@@ -911,7 +1135,7 @@ module acq_record #(
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
             entry_pick <= '0;
-        else if (state == FINISH && !(pending_valid && !flag_lost && !down_event) && count_ready)
+        else if (state == FINISH && !finish_half && count_ready)
             entry_pick <= 4'd1;
         else if (state == DIRECTORY && dir_word != 4'd15)
             entry_pick <= dir_word + 4'd2;
@@ -999,12 +1223,11 @@ module acq_record #(
             emitted_address <= 1'b0;
             emitted_base    <= '0;
         end else begin
-            // the half word left from before a gap is dropped, as at a flush
-            emitted         <= emit && !down_event && !(out_jump && take_output && !parity_emit);
+            emitted         <= emit && !down_event;
             emitted_word    <= emit_word;
             emitted_index   <= emit_index;
-            emitted_address <= address_due || (out_jump && take_output);
-            emitted_base    <= region_pointer[RING_LOG2-1:0];
+            emitted_address <= address_due;
+            emitted_base    <= region_pointer[RING_LOG2-1:0] + write_offset[RING_LOG2-1:0];
         end
     end
 
@@ -1164,12 +1387,32 @@ module acq_record #(
             trig_arm        <= 1'b0;
             trig_accept     <= 1'b0;
             trig_accept_ts  <= '0;
+            trig_retract    <= 1'b0;
+            record_old      <= 1'b0;
+            reinject_valid  <= 1'b0;
+            reinject_ts     <= '0;
+            reinject_from   <= '0;
+            virtual_due     <= 1'b0;
+            arm_virtual     <= 1'b0;
+            virtual_ready   <= 1'b0;
         end else begin
             alloc_take     <= 1'b0;
             alloc_rollback <= 1'b0;
             close_valid    <= 1'b0;
             trig_arm       <= 1'b0;
             trig_accept    <= 1'b0;
+            trig_retract   <= 1'b0;
+
+            if (inject && !trigger_drop && !shift_good)
+                reinject_valid <= 1'b0;
+
+            // the write offset of a region placed ahead of its first output
+            virtual_ready <= arm_virtual && (state == PRE || state == POST);
+            if (arm_virtual && !segment_started && !take_output && (state == PRE || state == POST)) begin
+                write_offset <= virtual_offset;
+                offset_last  <= virtual_last;
+                address_due  <= 1'b1;
+            end
             wanted_from    <= WANTED_KEPT;
 
             if (arm)
@@ -1332,6 +1575,8 @@ module acq_record #(
                     pending_valid <= 1'b0;
                 end
             end
+            if (half_out)
+                pending_valid <= 1'b0;
             // offset_last tells that the next word is the last of the region
             if (emit) begin
                 address_due  <= offset_last;
@@ -1350,6 +1595,9 @@ module acq_record #(
                     gap_closed  <= 1'b0;
                     rearm_known <= 1'b0;
                     held_valid  <= 1'b0;
+                    virtual_due <= 1'b0;
+                    arm_virtual <= 1'b0;
+                    reinject_valid <= 1'b0;
                     // an ARM waits until a flush is handled
                     if (arm_request && !stop_event && ring_up && !alloc_rollback && !flush_pending) begin
                         arm_request   <= 1'b0;
@@ -1383,6 +1631,9 @@ module acq_record #(
                     flag_truncated  <= 1'b0;
                     flag_slices     <= '0;
                     record_ratio    <= flush_pending ? trigger_ratio : next_ratio_log2;
+                    record_old      <= 1'b0;
+                    arm_virtual     <= virtual_due && !lengths_changed;
+                    virtual_due     <= 1'b0;
                     tag_latest_valid <= 1'b0;
                     overrange_before <= 1'b0;
                     overrange_found  <= 1'b0;
@@ -1410,33 +1661,24 @@ module acq_record #(
                     end else if (stop_event) begin
                         alloc_rollback <= 1'b1;
                         state          <= IDLE;
-                    end else if (fault_handled || flush_handled) begin
-                        // the pre-trigger content of the old segment is dropped
-                        segment_started <= 1'b0;
-                        pending_valid   <= 1'b0;
-                        any_written     <= 1'b0;
-                        write_offset    <= '0;
-                        offset_last     <= region_one;
-                        address_due     <= 1'b1;
-                        record_ratio    <= next_ratio_log2;
-                        tag_latest_valid <= 1'b0;
                     end else begin
-                        // The output after a gap opens a new segment, as after a flush. The
-                        // region is written again from its base, and an odd output's word
-                        // goes out in this clock, where the emit sets its index. A trigger of
-                        // the new segment can be taken with it.
-                        gap_closed <= 1'b0;
-                        if (out_jump) begin
-                            segment_started <= 1'b1;
-                            segment_first   <= out_index;
-                            any_written     <= parity_emit;
-                            last_offset     <= '0;
-                            write_offset    <= parity_emit && !region_one ? (RING_LOG2+1)'(1) : '0;
-                            offset_last     <= parity_emit && !region_one ? region_ahead == '0 : region_one;
-                            address_due     <= !parity_emit || region_one;
+                        // The next segment's words follow those of the segment before, which
+                        // stay in the region for its triggers that come later.
+                        if (fault_handled || flush_handled) begin
+                            segment_started  <= 1'b0;
+                            record_ratio     <= next_ratio_log2;
+                            tag_latest_valid <= 1'b0;
+                            arm_virtual      <= 1'b0;
+                        end else begin
+                            gap_closed <= 1'b0;
+                            if (out_jump && out_valid) begin
+                                segment_started <= 1'b1;
+                                segment_first   <= out_index;
+                                arm_virtual     <= 1'b0;
+                            end
                         end
 
-                        if (held_valid) begin
+                        if (held_valid && !(fault_handled || flush_handled)) begin
                             trig_accept      <= 1'b1;
                             trig_accept_ts   <= held_ts;
                             trigger_time     <= held_ts;
@@ -1451,21 +1693,61 @@ module acq_record #(
                             record_ahead     <= held_new;
                             overrange_before <= 1'b0;
                             state            <= POST;
+                        end else if (trigger_valid[3] && ended_route) begin
+                            // a trigger of the ended segment, or of one before it, which is late
+                            if (ended_stale || ended_is_late) begin
+                                late_triggers <= late_triggers + 32'd1;
+                            end else if (ended_fits) begin
+                                trig_accept      <= 1'b1;
+                                trig_accept_ts   <= trigger_ts[3];
+                                trigger_time     <= trigger_ts[3];
+                                first_output     <= ended_pick;
+                                last_wanted      <= ended_pick;
+                                source           <= trigger_from[3];
+                                record_old       <= 1'b1;
+                                record_ratio     <= end_now ? record_ratio : ended_ratio;
+                                flag_fault       <= ended_fault_now;
+                                flag_truncated   <= !ended_fault_now;
+                                flag_slices      <= ended_fault_now ? (end_now ? fault_mask : ended_slices) : 4'd0;
+                                good_held        <= end_now ? fault_good : ended_good;
+                                fault_step       <= '0;
+                                count_length     <= 1'b1;
+                                overrange_before <= ended_tag_now && $signed((end_now ? tag_latest : ended_tag) - ended_pick) >= 0;
+                                overrange_found  <= 1'b0;
+                                overrange_cut    <= 1'b0;
+                                record_ahead     <= 1'b0;
+                                rearm_output     <= ended_gap_now ? ended_j0 + 64'(REARM_OUTPUTS) : next_first;
+                                rearm_known      <= ended_gap_now || next_known;
+                                rearm_age        <= 2'd2;
+                                gap_closed       <= ended_gap_now;
+                                virtual_due      <= ended_gap_now || next_known;
+                                if (ended_fault_now)
+                                    state <= FAULT;
+                                else
+                                    state <= FINISH;
+                            end
                         end else if (trigger_valid[3] && !trigger_late && accepted_fits) begin
-                            trig_accept    <= 1'b1;
-                            trig_accept_ts <= trigger_ts[3];
-                            trigger_time   <= trigger_ts[3];
-                            first_output   <= accepted_first;
-                            last_wanted    <= accepted_last;
-                            wanted_from    <= WANTED_ACCEPTED;
-                            source         <= trigger_from[3];
-                            rearm_output   <= accepted_first + 64'(record_length) + 64'(REARM_OUTPUTS);
-                            rearm_age      <= '0;
-                            rearm_known    <= 1'b1;
-                            record_ahead   <= accepted_new;
-                            overrange_before <= (tag_latest_valid && $signed(tag_latest - accepted_first) >= 0)
-                                                || (tag_taken && $signed(tag_index - accepted_first) >= 0);
-                            state          <= POST;
+                            if (fault_handled || flush_handled) begin
+                                // judged again against the next segment with its ratio
+                                reinject_valid <= 1'b1;
+                                reinject_ts    <= trigger_ts[3];
+                                reinject_from  <= trigger_from[3];
+                            end else begin
+                                trig_accept    <= 1'b1;
+                                trig_accept_ts <= trigger_ts[3];
+                                trigger_time   <= trigger_ts[3];
+                                first_output   <= accepted_first;
+                                last_wanted    <= accepted_last;
+                                wanted_from    <= WANTED_ACCEPTED;
+                                source         <= trigger_from[3];
+                                rearm_output   <= accepted_first + 64'(record_length) + 64'(REARM_OUTPUTS);
+                                rearm_age      <= '0;
+                                rearm_known    <= 1'b1;
+                                record_ahead   <= accepted_new;
+                                overrange_before <= (tag_latest_valid && $signed(tag_latest - accepted_first) >= 0)
+                                                    || (tag_taken && $signed(tag_index - accepted_first) >= 0);
+                                state          <= POST;
+                            end
                         end else if (trigger_valid[3] && trigger_late) begin
                             late_triggers <= late_triggers + 32'd1;
                         end
@@ -1484,6 +1766,25 @@ module acq_record #(
                         flag_lost <= 1'b1;
                         armed     <= 1'b0;
                         state     <= FINISH;
+                    end else if (retract_now) begin
+                        // the trigger lies beyond the end, so it is withdrawn and judged again
+                        trig_retract    <= 1'b1;
+                        reinject_valid  <= 1'b1;
+                        reinject_ts     <= trigger_time;
+                        reinject_from   <= source;
+                        rearm_known     <= 1'b0;
+                        record_ahead    <= 1'b0;
+                        held_valid      <= 1'b0;
+                        overrange_found <= 1'b0;
+                        if (retract_gap) begin
+                            segment_started <= 1'b1;
+                            segment_first   <= out_index;
+                        end else begin
+                            segment_started  <= 1'b0;
+                            record_ratio     <= next_ratio_log2;
+                            tag_latest_valid <= 1'b0;
+                        end
+                        state <= PRE;
                     end else if (fault_handled) begin
                         flag_fault  <= 1'b1;
                         flag_slices <= fault_mask;
@@ -1508,15 +1809,10 @@ module acq_record #(
                                                         : held_valid && held_new && held_beyond_rearm;
                     end
 
-                    // a record of the new segment goes on there, written again from the base
+                    // a record of the new segment goes on there, after the words before the gap
                     if (out_jump && jump_rebases && !down_event && !fault_handled && !stop_event && !flush_event) begin
                         segment_started <= 1'b1;
                         segment_first   <= out_index;
-                        any_written     <= parity_emit;
-                        last_offset     <= '0;
-                        write_offset    <= parity_emit && !region_one ? (RING_LOG2+1)'(1) : '0;
-                        offset_last     <= parity_emit && !region_one ? region_ahead == '0 : region_one;
-                        address_due     <= !parity_emit || region_one;
                         rearm_known     <= rearm_known;
                         held_valid      <= held_valid || accepted_next;
                     end
@@ -1545,7 +1841,7 @@ module acq_record #(
                         valid_length <= counted_outputs;
                     else if (valid_length > record_length)
                         valid_length <= record_length;
-                    if (pending_valid && !flag_lost && !down_event) begin
+                    if (finish_half) begin
                         pending_valid <= 1'b0;
                     end else if (count_ready) begin
                         dir_word <= '0;
@@ -1555,7 +1851,7 @@ module acq_record #(
 
                 DIRECTORY: begin
                     if (dir_word == 4'd4) begin
-                        if (!any_written)
+                        if (!start_any)
                             start_address <= region_pointer[RING_LOG2-1:0];
                         else
                             start_address <= region_pointer[RING_LOG2-1:0] + start_offset;
@@ -1579,6 +1875,9 @@ module acq_record #(
                 DOWN: begin
                     segment_started <= 1'b0;
                     pending_valid   <= 1'b0;
+                    virtual_due     <= 1'b0;
+                    arm_virtual     <= 1'b0;
+                    reinject_valid  <= 1'b0;
                     if (ring_up && armed)
                         state <= ALLOCATE;
                     else if (ring_up)

@@ -385,6 +385,7 @@ module ellesmere_top #(
     logic [63:0] trig_arm_ts;
     logic        trig_accept;
     logic [63:0] trig_accept_ts;
+    logic        trig_retract;
     logic        trig_valid;
     logic [63:0] trig_ts;
     logic [2:0]  trig_source;
@@ -783,6 +784,7 @@ module ellesmere_top #(
         .trig_arm_ts         (trig_arm_ts),
         .trig_accept         (trig_accept),
         .trig_accept_ts      (trig_accept_ts),
+        .trig_retract        (trig_retract),
         .trig_valid          (trig_valid),
         .trig_ts             (trig_ts),
         .trig_source         (trig_source),
@@ -1139,6 +1141,7 @@ module ellesmere_top #(
         .trig_arm            (trig_arm),
         .trig_accept         (trig_accept),
         .trig_accept_ts      (trig_accept_ts),
+        .trig_retract        (trig_retract),
         .fault_slices        (fault_slices),
         .good_ts             (good_ts),
         .rb_sel              (acquisition_sel[0]),

@@ -16,6 +16,7 @@ module trigger_combiner (
     input  logic [63:0] trig_arm_ts,
     input  logic        trig_accept,
     input  logic [63:0] trig_accept_ts,
+    input  logic        trig_retract,
 
     output logic        trig_valid,
     output logic [63:0] trig_ts,
@@ -179,15 +180,24 @@ module trigger_combiner (
     end
 
     // holdoff from the last trigger that the acquisition manager accepted
+    // A trigger that the manager withdraws gives back the holdoff before it.
     logic        holdoff_active;
     logic [63:0] holdoff_end;
+    logic        holdoff_kept_active;
+    logic [63:0] holdoff_kept_end;
 
     always_ff @(posedge clk) begin
         if (rst || !numbered) begin
-            holdoff_active <= 1'b0;
+            holdoff_active      <= 1'b0;
+            holdoff_kept_active <= 1'b0;
         end else if (trig_accept) begin
-            holdoff_active <= 1'b1;
-            holdoff_end    <= trig_accept_ts + 64'(holdoff);
+            holdoff_kept_active <= holdoff_active;
+            holdoff_kept_end    <= holdoff_end;
+            holdoff_active      <= 1'b1;
+            holdoff_end         <= trig_accept_ts + 64'(holdoff);
+        end else if (trig_retract) begin
+            holdoff_active <= holdoff_kept_active;
+            holdoff_end    <= holdoff_kept_end;
         end
     end
 

@@ -141,6 +141,32 @@ module acq_tb;
     logic [63:0] crc_mem_first_index;
     logic        memory_ready;
 
+    // Where the engine put each word, by ratio and word index. A segment's words follow
+    // those written before it in the region, so word 9 is found from the place of the
+    // segment's first word.
+    logic [31:0] word_place [65536];
+    logic [66:0] word_tag [65536];
+
+    always @(posedge clk_dsp)
+        if (!rst_dsp && dut.record.emit && dut.record.ring_up) begin
+            word_place[dut.record.emit_index[15:0]] =
+                32'((dut.record.region_pointer + dut.record.write_offset) & ((1 << RING_LOG2) - 1));
+            word_tag[dut.record.emit_index[15:0]] = {dut.record.record_ratio, dut.record.emit_index};
+        end
+
+    function automatic logic [31:0] expected_start(input logic [31:0] base, input logic [31:0] size,
+                                                    input logic [3:0] ratio, input logic [63:0] j_first,
+                                                    input logic [63:0] segment);
+        logic [63:0] from;
+        from = 0;
+        if (word_tag[segment[16:1]] === {ratio, segment[63:1]}) begin
+            from = 64'((word_place[segment[16:1]] - base) & ((1 << RING_LOG2) - 1));
+            if (from >= 64'(size))
+                from = 0;
+        end
+        return 32'((64'(base) + (from + (j_first >> 1) - (segment >> 1)) % 64'(size)) & ((1 << RING_LOG2) - 1));
+    endfunction
+
     // segment starts, driven by the tests that need them
     logic        run_start = 1'b0;
     logic [63:0] run_ts = '0;
@@ -1465,7 +1491,7 @@ module acq_tb;
         check(entry[7] <= 32'(PRE + POST) && (fault || entry[1][5]) && (!fault || entry[1][1]),
               $sformatf("record %0d, delay %0d: valid length %0d, flags %h", seq_before, delay, entry[7], entry[1]));
         if (ahead) begin
-            want = entry[11] + 32'(((j_first >> 1) - (segment >> 1)) % 64'(entry[12]));
+            want = expected_start(entry[11], entry[12], entry[1][11:8], j_first, segment);
             check(entry[7] == 0 && entry[9] == want,
                   $sformatf("record %0d, delay %0d: valid length %0d, start %0d, want %0d in the region at %0d",
                             seq_before, delay, entry[7], entry[9], want, entry[11]));
@@ -1496,6 +1522,9 @@ module acq_tb;
     endtask
 
     logic [63:0] hold_first [4];
+    logic [63:0] hold_region_first [4];
+    logic [63:0] hold_last [4];
+    logic        hold_written [4];
 
     // A hold in the post-trigger region closes the record truncated with the outputs
     // before the gap. A hold while waiting starts the segment again, so a trigger whose
@@ -1515,6 +1544,9 @@ module acq_tb;
             @(posedge clk_dsp);
             #1;
         end
+        hold_region_first[record] = dut.record.segment_first;
+        hold_last[record]         = dut.record.last_output;
+        hold_written[record]      = dut.record.any_written;
         out_hold = 1'b0;
         hold_first[record] = out_index + 64'd1;
         while (out_index < hold_first[record] + 64'd20) @(posedge clk_dsp);
@@ -1567,8 +1599,11 @@ module acq_tb;
                 dir_read(r, k, value);
                 entry[k] = value;
             end
+            // the words after the gap follow the last word before it
             j_first = (expect_trigger[r] >> 3) - 64'(PRE);
-            check(entry[9] == entry[11] + 32'((j_first >> 1) - (hold_first[r] >> 1)),
+            check(entry[9] == entry[11] + 32'(((hold_written[r] ? (hold_last[r] >> 1) - (hold_region_first[r] >> 1) + 64'd1
+                                                                : 64'd0)
+                                                + (j_first >> 1) - (hold_first[r] >> 1)) % 64'(entry[12])),
                   $sformatf("record %0d starts at %0d, region at %0d", r, entry[9], entry[11]));
         end
     endtask
@@ -1931,7 +1966,7 @@ module acq_tb;
             entry[k] = value;
         end
         j_first = (expect_trigger[record] >> 3) - 64'(PRE);
-        start   = entry[11] + 32'(((j_first >> 1) - (expect_segment[record] >> 1)) % 64'(entry[12]));
+        start   = expected_start(entry[11], entry[12], entry[1][11:8], j_first, expect_segment[record]);
         check(entry[1] == expect_flags[record],
               $sformatf("record %0d flags %h, want %h", record, entry[1], expect_flags[record]));
         check({entry[5], entry[4]} == j_first, $sformatf("record %0d j_first %0d, want %0d", record,
@@ -2483,7 +2518,7 @@ module acq_tb;
                                       entry[0], t, j_first, entry[7], entry[1]));
             end else begin
                 found[match] = 1'b1;
-                start = entry[11] + 32'(((j_first >> 1) - (end_segment[match] >> 1)) % 64'(entry[12]));
+                start = expected_start(entry[11], entry[12], entry[1][11:8], j_first, end_segment[match]);
                 check(entry[1] == end_flags[match],
                       $sformatf("%s: flags %h, want %h", end_name[match], entry[1], end_flags[match]));
                 check(j_first == (t >> 3) - 64'(end_pre[match]),
