@@ -234,13 +234,13 @@ class _Engine:
     the model acquires, so a record starts only while S words of the ring and a directory
     entry are still unused, otherwise acquisition stops with the ring-full flag. Words are
     written circularly into the region from its base, beginning with the pair of the first
-    output since arming, and the first output after a flush or a gap begins again at the
-    base. A segment with no outputs begins nothing, so the region stays as the segments
-    before its gap left it. Word 9 is the address at which the word of j_first would follow
-    the last word written, base + (floor(j_first / 2) - floor(j_w / 2)) mod S with j_w the
-    first output written since the region last began at its base. It is the base instead
-    when that word lies S or more words ahead of the last word written, or when nothing was
-    written to the region since it was taken or since the last flush. The leading half word
+    output since arming. After a flush or a gap the next segment's words follow the last
+    word written, so the region holds the newest S words since it was taken. Word 9 is the
+    address at which the word of j_first lies, or would follow the last word written by
+    its segment (by the segments before it when its segment wrote nothing to the region),
+    counting the word distance from that last word. It is the base instead when that word
+    lies S or more words ahead of the last word written, or when nothing was written to the
+    region since it was taken. The leading half word
     holds output j_first - 1 when it was written since arming, and the trailing half word
     is zero. Words never written read as zero. The words read out cover the valid outputs
     only, none for a valid length of 0, and the end packet carries their CRC.
@@ -266,7 +266,7 @@ class _Engine:
         self.suspect = (0, 0)
         self.closed_by_fault = None
         self.closed_at_gap = None
-        self.region_writes = None
+        self.fill = None
         self._arm()
 
     def _arm(self):
@@ -337,8 +337,6 @@ class _Engine:
         for index, result in enumerate(results):
             self.closed_by_fault = None
             self.closed_at_gap = None
-            if index and not _held(results[index - 1].segment, result.segment):
-                self.region_writes = None
             low, high, gap_next = windows[index]
             if self.stopped or not self.armed:
                 if result.segment.fault_mask:
@@ -352,6 +350,7 @@ class _Engine:
             if halt is not None:
                 j_limit = min(j_limit, -(-halt // ratio) - 1)
             j_arm = max(-(-self.t_arm // ratio), result.j0)
+            origin = 0 if self.fill is None else (self.fill[1] + 1) % self.allocation
             period_open = True
             candidates, a_events = self._candidates(results, low, high)
             for t, source in candidates:
@@ -368,22 +367,23 @@ class _Engine:
                     continue
                 self.holdoff_until = t + settings.holdoff
                 closed, last_written = self._record(result, t, source, j_arm, j_trig, j_first,
-                                                    segment_end, end_of_data, gap_next)
+                                                    segment_end, end_of_data, gap_next, origin)
                 self.writes.append((result, j_arm, last_written))
                 if not closed:
                     period_open = False
                     break
                 j_arm = j_first + settings.pre + settings.post + record.REARM_OUTPUTS
                 self.t_arm = j_arm * ratio
+                origin = 0
                 if not self.armed:
                     period_open = False
                     break
             if period_open and self.armed:
                 self.writes.append((result, j_arm, j_limit))
 
-            # first and last output written to the region since it began at its base
-            if len(result.out) or not period_open:
-                self.region_writes = (j_arm, j_limit) if period_open and j_limit >= j_arm else None
+            # last word written to the region and its offset
+            if period_open and self.armed and j_limit >= j_arm:
+                self.fill = (j_limit // 2, (origin + j_limit // 2 - j_arm // 2) % self.allocation)
 
             if segment.fault_mask:
                 self._mark_suspect(segment.good_ts)
@@ -395,10 +395,12 @@ class _Engine:
                 self.stopped = True
         return self
 
-    def _record(self, result, t, source, j_arm, j_trig, j_first, segment_end, end_of_data, gap_next=None):
+    def _record(self, result, t, source, j_arm, j_trig, j_first, segment_end, end_of_data, gap_next=None,
+                origin=0):
         """Open and close one record. Returns (closed normally, last output written).
 
         gap_next is the first output after the gap that ends the segment, None at a flush.
+        origin is the offset in the region of the word of j_arm.
         """
         settings = self.settings
         segment, ratio = result.segment, result.segment.ratio
@@ -434,14 +436,17 @@ class _Engine:
         complete = valid == allocated
         known = len(words) if complete else max(0, (j_first + valid) // 2 - j_first // 2)
 
-        # a segment with no outputs keeps the writes before its gap
-        first_written, last = j_arm, written_end - 1
-        if not len(result.out):
-            first_written, last = self.region_writes or (j_arm, j_arm - 1)
-        if last < first_written or j_first // 2 - last // 2 >= self.allocation:
+        # the last word that the segment wrote, or the segments before it
+        last = written_end - 1
+        if len(result.out) and last >= j_arm:
+            last_word = (last // 2, (origin + last // 2 - j_arm // 2) % self.allocation)
+        else:
+            last_word = self.fill
+        if last_word is None or j_first // 2 - last_word[0] >= self.allocation:
             address = self.base
         else:
-            address = (self.base + (j_first // 2 - first_written // 2) % self.allocation) % settings.ring_words
+            lead = j_first // 2 - last_word[0]
+            address = (self.base + (last_word[1] + lead) % self.allocation) % settings.ring_words
         flag_word = record.flags(closed=True, fault=fault, truncated=truncated, lost=lost,
                                  overrange=self._has_overrange(j_first * ratio, (j_first + valid) * ratio),
                                  log2=cascade.ratio_log2(ratio), source=source,
@@ -458,6 +463,7 @@ class _Engine:
         self.sequence += 1
         self.used += self.allocation
         self.base = (self.base + self.allocation) % settings.ring_words
+        self.fill = None
         if self.remaining is not None:
             self.remaining -= 1
         if written_end < j_end:

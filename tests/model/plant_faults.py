@@ -70,8 +70,11 @@ FAULTS = [
      "not (earlier.fault_mask or earlier.flushed)",
      "not earlier.fault_mask"),
     ("word 9 base", "system.py",
-     "j_first // 2 - last // 2 >= self.allocation",
-     "j_first // 2 - last // 2 > self.allocation"),
+     "j_first // 2 - last_word[0] >= self.allocation",
+     "j_first // 2 - last_word[0] > self.allocation"),
+    ("words after a flush", "system.py",
+     "origin = 0 if self.fill is None else (self.fill[1] + 1) % self.allocation",
+     "origin = 0 if self.fill is None else self.fill[1] % self.allocation"),
     ("suspect range", "system.py",
      "end = self.sequence if self.closed_by_fault is None else self.closed_by_fault",
      "end = self.sequence"),
@@ -79,11 +82,8 @@ FAULTS = [
      "delay = taps + skews[source] * sample_rate",
      "delay = taps - skews[source] * sample_rate"),
     ("empty segment", "system.py",
-     "first_written, last = self.region_writes or (j_arm, j_arm - 1)",
-     "first_written, last = j_arm, j_arm - 1"),
-    ("flush restart", "system.py",
-     "if index and not _held(results[index - 1].segment, result.segment):",
-     "if index and _held(results[index - 1].segment, result.segment):"),
+     "            last_word = self.fill\n",
+     "            last_word = None\n"),
 ]
 
 

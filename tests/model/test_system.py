@@ -730,6 +730,23 @@ def test_trigger_after_gap_before_first_output_takes_whole_record(offset):
     gap.check_whole(acquisition.records[0], t)
 
 
+@pytest.mark.parametrize("hold", [0, 200], ids=["flush", "gap"])
+def test_next_segment_words_follow_the_words_before(hold):
+    # while the engine waits, the words of the segment after a flush or a gap follow the
+    # last word before it, half word of an even last output included
+    restart = Restart(hold=hold)
+    t = restart.y_first + 400
+    j_first = t // 8 - restart.pre
+    acquisition = restart.run(t)
+    entry = ints(acquisition.records[0].entry)
+    assert entry[4] == j_first and entry[11] == 0
+    size = record.region_size(restart.pre, restart.post)
+    follow = max(restart.old) // 2 - min(restart.old) // 2 + 1
+    assert follow % size != 0
+    assert entry[9] == (follow + j_first // 2 - restart.j0 // 2) % size
+    restart.check_whole(acquisition.records[0], t)
+
+
 @pytest.mark.parametrize("offset", [0, 1, 100, 199])
 def test_trigger_after_gap_before_new_segment_is_not_accepted(offset):
     # t at or after the first y sample past the gap with j_first before j0
@@ -851,7 +868,8 @@ def test_segment_without_outputs_after_rearm_with_nothing_written():
 
 
 def test_segment_without_outputs_after_flush():
-    # a flush begins the region again, so nothing is written to it before the gap
+    # after a flush the next words follow those before it, so j_first lies where its word
+    # would follow the last word of the segment before the flush
     words = noise_words(8 * 1000, 43)
     segments = [system.Segment(0, 500, 8), system.Segment(500, 520, 8), system.Segment(600, 1000, 8)]
     old = expected_outputs(words, 0, 8, 0, 500)
@@ -866,7 +884,7 @@ def test_segment_without_outputs_after_flush():
     entry = ints(acquisition.records[0].entry)
     assert entry[1] == record.CLOSED | record.TRUNCATED | 3 << 8
     assert entry[4] == j_first and entry[7] == 0
-    assert entry[9] == entry[11] == 0
+    assert entry[11] == 0 and entry[9] == 25
 
 
 def test_rearm_after_empty_record_of_segment_without_outputs():
