@@ -42,7 +42,8 @@ $(UNITS_BUILD)/stage_crc_tb.log: tests/unit/units/stage_crc_tb.sv $(UNITS_SOURCE
 	grep -q '^PASS' $@
 
 # each copy has one planted fault that its testbench must report
-UNITS_MUTANTS := histogram_forward trigger_shorter trigger_flush_clock crc_first_bits spi_bit_order crc_engine_stage \
+UNITS_MUTANTS := histogram_forward trigger_shorter trigger_flush_clock external_one_origin external_unnumbered \
+    external_start_numbering crc_first_bits spi_bit_order crc_engine_stage \
     crc_trailing_lanes crc_following_start crc_live_period crc_live_length crc_arm_keeps_window \
     crc_ratio_no_hold crc_ratio_no_drop crc_arm_old_length crc_result_late crc_open_running
 
@@ -55,6 +56,12 @@ MUTANT_trigger_shorter := rtl/trigger/trigger_unit.sv trigger_tb \
     s/remaining_scan\[2:0\] > 3'(lane)/remaining_scan[2:0] >= 3'(lane)/
 MUTANT_trigger_flush_clock := rtl/trigger/trigger_unit.sv trigger_tb \
     s/|| flush_after ||/|| y_flush ||/
+MUTANT_external_one_origin := rtl/trigger/external_trigger.sv trigger_tb \
+    s/? origin : origin_before;/? origin : origin;/
+MUTANT_external_unnumbered := rtl/trigger/external_trigger.sv trigger_tb \
+    s/found \&\& reference_valid}/found}/
+MUTANT_external_start_numbering := rtl/trigger/external_trigger.sv trigger_tb \
+    s/numbering ^ numbering_start}/numbering}/
 MUTANT_crc_first_bits := rtl/misc/stage_crc_lanes.sv stage_crc_tb \
     s/OPENING\[32\*engine_lane +: 32\]/OPENING[0 +: 32]/
 MUTANT_spi_bit_order := rtl/misc/converter_spi.sv spi_tb \

@@ -334,6 +334,90 @@ module trigger_tb;
         repeat (6) @(negedge clk);
     endtask
 
+    // external edges across a REALIGN, each judged by the reference on its own clock
+    logic            edge_check = 1'b0;
+    longint          edge_offset = 0;
+    longint unsigned edge_expected [$];
+    int              edges_old = 0, edges_dropped = 0, edges_new = 0;
+    logic            reference_valid_last = 1'b0;
+    logic [63:0]     reference_ts_last = '0, reference_count_last = '0, clock_last = '0;
+    logic [63:0]     old_marker_ts = '0;
+
+    always @(posedge clk) begin
+        if (edge_check && dut.external.found) begin
+            if (!reference_valid_last)
+                edges_dropped++;
+            else begin
+                edge_expected.push_back(reference_ts_last + 64'd8 * (clock_last - reference_count_last)
+                                        + (dut.external.half ? 64'd4 : 64'd0) + 64'(edge_offset));
+                if (reference_ts_last == old_marker_ts)
+                    edges_old++;
+                else
+                    edges_new++;
+            end
+        end
+        reference_valid_last <= marker_valid;
+        reference_ts_last    <= marker_ts;
+        reference_count_last <= marker_count;
+        clock_last           <= clock_count;
+    end
+
+    // Edges are raised at the given clocks from the REALIGN (clock 0, the first without
+    // the reference), high two clocks each, so each edge's own clock is two later. The
+    // new numbering's first marker is numbered at clock start.
+    int raise [$];
+
+    task automatic realign_edges(input int half_at, input int start, input logic [63:0] preset,
+                                 input logic scramble);
+        int last;
+        last = raise[raise.size() - 1];
+        old_marker_ts = marker_ts;
+        edges_old     = 0;
+        edges_dropped = 0;
+        edges_new     = 0;
+        edge_expected.delete();
+        triggers.delete();
+        edge_check = 1'b1;
+        for (int clock = raise[0]; clock <= last + 4; clock++) begin
+            @(negedge clk);
+            if (clock == 0)
+                marker_valid = 1'b0;
+            if (scramble && clock > 0 && clock < start) begin
+                marker_ts    = {$urandom, $urandom};
+                marker_count = {$urandom, $urandom};
+            end
+            if (clock == start) begin
+                marker_ts    = preset;
+                marker_count = clock_count - 64'd25;
+                marker_valid = 1'b1;
+            end
+            rise_sample = 1'b0;
+            fall_sample = 1'b0;
+            foreach (raise[i]) begin
+                if (clock == raise[i] || clock == raise[i] + 1) begin
+                    rise_sample = clock != half_at;
+                    fall_sample = 1'b1;
+                end
+            end
+        end
+        quiet(dut.external.DELAY + 10);
+        edge_check = 1'b0;
+    endtask
+
+    task automatic compare_realign(input string label, input int old_count, input int dropped_count,
+                                   input int new_count);
+        if (edges_old != old_count || edges_dropped != dropped_count || edges_new != new_count)
+            fail($sformatf("%s: edges %0d old, %0d dropped, %0d new, planned %0d, %0d, %0d", label,
+                           edges_old, edges_dropped, edges_new, old_count, dropped_count, new_count));
+        if (triggers.size() != edge_expected.size())
+            fail($sformatf("%s: %0d external triggers, expected %0d", label, triggers.size(),
+                           edge_expected.size()));
+        for (int i = 0; i < triggers.size() && i < edge_expected.size(); i++)
+            if (triggers[i] != edge_expected[i])
+                fail($sformatf("%s: external trigger %0d at %0h, expected %0h", label, i, triggers[i],
+                               edge_expected[i]));
+    endtask
+
     // a REALIGN: the reference is withdrawn until the first marker of the new numbering
     task automatic restart_numbering(input logic [63:0] preset);
         quiet(12);
@@ -509,7 +593,7 @@ module trigger_tb;
                 begin
                     wait (dut.external.found);
                     @(negedge clk);
-                    edge_clock[0] = dut.external.edge_clock + 64'(dut.external.DELAY);
+                    edge_clock[0] = clock_count - 64'd1;
                 end
             join
             @(negedge clk);
@@ -519,7 +603,7 @@ module trigger_tb;
                     @(posedge clk);
                     wait (dut.external.found);
                     @(negedge clk);
-                    edge_clock[1] = dut.external.edge_clock + 64'(dut.external.DELAY);
+                    edge_clock[1] = clock_count - 64'd1;
                 end
             join
             quiet(dut.external.DELAY + 6);
@@ -600,6 +684,27 @@ module trigger_tb;
                                triggers.size(), count));
         end
         forget_events();
+
+        // External edges across a REALIGN. Edges seen while the old reference holds keep
+        // its numbering, also when they leave the delay line after the new numbering's
+        // first marker (start 40) or while the reference is withdrawn (start 100). Edges
+        // between the REALIGN and that marker are dropped.
+        write_register(2, 16'h0, 32'd5);
+        write_register(2, 16'h1, 32'd0);
+        write_register(2, 16'h3, 32'hFFFF_FF38);
+        edge_offset = -200;
+        @(negedge clk);
+        marker_ts    = 64'h0000_0002_0000_0000;
+        marker_count = clock_count - 64'd300;
+        marker_valid = 1'b1;
+        quiet(8);
+        raise = '{-72, -64, -41, -20, -11, -7, -3, 4, 15, 30, 37, 44, 52, 80, 130};
+        realign_edges(-11, 40, 64'h0000_0000_0000_3000, 1'b0);
+        compare_realign("edges with the new marker inside the line", 7, 4, 4);
+        quiet(8);
+        raise = '{-66, -50, -30, -9, -5, -2, 3, 50, 94, 98, 104, 160};
+        realign_edges(-30, 100, 64'h0000_0000_0001_7000, 1'b1);
+        compare_realign("edges with the new marker after the line", 5, 4, 3);
 
         if (total_events < 500)
             fail($sformatf("only %0d events compared", total_events));
