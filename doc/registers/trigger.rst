@@ -169,20 +169,26 @@ the clock before. Its timestamp is
 t_ext = t_marker + 8·(c_edge - c_launch) + 4·half + EXT_OFFSET
 
 where c_edge is the DSP clock count of that clock, c_launch the count at the SYNC launch
-whose marker was last numbered, t_marker the timestamp of that marker, and half is 1 when
-only the falling-edge sample saw the edge. The numbering therefore follows the sample
-stream, not the capture FIFO latency, and stays the same after a rejoin. EXT_OFFSET takes
-up the fixed delays of the input cell, the synchronizer and the SYNC path. After a DSP
-reset or a REALIGN no external trigger is issued until the first marker of the new
-numbering has been numbered (STATUS bit 0 is clear meanwhile), and EXT_EDGES still
-counts such edges. The external trigger is passed to the combiner 70 clocks after the
-clock on which the input cell's samples first show the edge. That delay does not enter
-t_ext. At EXT_OFFSET 0, t_ext runs about 396 samples ahead of ``y_ts`` when the edge
-would otherwise reach the acquisition manager, because the converter samples of that
-instant pass the capture, lookup and correction pipelines first. With 64 of the 70 clocks
-the trigger reaches the record engine after the start of the segment that holds t_ext
-is known there (acquisition chapter, Record engine), for EXT_OFFSET up to about +172
-samples.
+whose marker was last numbered before that clock, t_marker the timestamp of that marker,
+and half is 1 when only the falling-edge sample saw the edge. The numbering therefore
+follows the sample stream, not the capture FIFO latency, and stays the same after a
+rejoin. EXT_OFFSET takes up the fixed delays of the input cell, the synchronizer and the
+SYNC path.
+
+An edge keeps the numbering in which it was seen. An edge seen before a REALIGN is issued
+with its timestamp in the old numbering, even when the REALIGN ends that numbering, or the
+first marker of the new one is numbered, before the edge reaches the combiner.
+An edge seen after a DSP reset or a REALIGN, before the first marker of the new numbering
+has been numbered, is not issued (STATUS bit 0 is clear meanwhile), and EXT_EDGES still
+counts it.
+
+The external trigger is passed to the combiner 70 clocks after the clock on which the
+input cell's samples first show the edge. That delay does not enter t_ext. At
+EXT_OFFSET 0, t_ext runs about 396 samples ahead of ``y_ts`` when the edge would
+otherwise reach the acquisition manager, because the converter samples of that instant
+pass the capture, lookup and correction pipelines first. EXT_OFFSET may take any value.
+The record engine judges every trigger against the segment that holds its timestamp
+(acquisition chapter, Record engine).
 
 Word address 0x004200 + offset.
 
