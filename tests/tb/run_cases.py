@@ -39,6 +39,10 @@ BRING_UP_NS = 300000.0
 SLOWEST_US_PER_S = 3.0
 CLOCK_WINDOW_SAMPLES = 256 * 8
 MARKER_PASS_NS = 1000.0
+DSP_CLOCK_NS = 10.0
+LANES_PER_CLOCK = 8
+# the allocation clock lies up to a few clocks after the reply to the ARM write
+ARM_MARGIN_NS = 30.0
 MISSES = Path(__file__).resolve().parent / "expected_misses.txt"
 
 
@@ -153,6 +157,7 @@ class Case:
     correction = None
     ring_restarts = ()
     rearmed = None
+    whole_records = False
     weight_us = 260
 
     def __init__(self, name):
@@ -246,6 +251,15 @@ class Case:
 
     def extra_checks(self, run):
         return []
+
+    def compare_model(self, run, header, model_record):
+        """A received record against the system model's: entry words 1 to 8, and with
+        whole_records also word 9 and the data words."""
+        problems = compare_entry(header[0], header, model_record)
+        if self.whole_records:
+            item = received_by_sequence(run).get(header[0])
+            problems += compare_words(item, model_record) if item else [f"record {header[0]} not received"]
+        return problems
 
     def crc_window_start(self, run):
         return self.ts_preset + self.crc_start
@@ -1870,6 +1884,14 @@ def received_headers(run):
     return [item.header for item in received]
 
 
+def received_by_sequence(run):
+    """Received records by sequence number."""
+    if getattr(run, "by_sequence", None) is None:
+        received, _ = checks.split_records(checks.read_words(run.out / "rx_words.hex"))
+        run.by_sequence = {item.header[0]: item for item in received if item.header}
+    return run.by_sequence
+
+
 def header_ts(header):
     return header[2] | header[3] << 32 if len(header) > 3 else None
 
@@ -2826,6 +2848,79 @@ def compare_entry(index, header, model_record):
             for word, name in enumerate(names, 1) if word < len(header) and header[word] != entry[word]]
 
 
+def arming_window(run, start, ratio):
+    """Earliest and latest arming timestamp that the system model can be given for an ARM
+    written at a time.
+
+    The engine writes from the output that reaches it in its allocation clock, and the
+    model from the first output at or after its arming timestamp, so the window is R times
+    the outputs that reach the manager from the start of the write to a few clocks after
+    its reply. The run of consecutive outputs that holds the write gives their indices.
+    """
+    log = checks.read_log(run.out / "tb.log")
+    replies = [float(f[1]) for f in log if f[0] == "write" and int(f[2], 16) == reg.ACQ_COMMAND
+               and float(f[1]) >= start]
+    runs = [(float(f[1]), int(f[2])) for f in log if f[0] == "output_run" and float(f[1]) <= start]
+    if not replies or not runs:
+        raise RuntimeError(f"no ARM write or output run at {start:.0f} ns")
+    at, first = runs[-1]
+    per_clock = LANES_PER_CLOCK / ratio
+
+    def output(time):
+        return first + math.floor((time - at) / DSP_CLOCK_NS * per_clock)
+
+    return ratio * output(start), ratio * output(replies[0] + ARM_MARGIN_NS)
+
+
+def model_armed(run, start, ratio, model_at):
+    """System model records of one ARM at the earliest arming timestamp of its window, each
+    with the record at the latest as later_arming, because word 9 follows the output at
+    which writing began."""
+    early, late = arming_window(run, start, ratio)
+    records, others = model_at(early), model_at(late)
+    if len(records) == len(others):
+        for record, other in zip(records, others):
+            record.later_arming = other
+    return records
+
+
+def compare_words(item, model_record):
+    """Word 9 against the region base and the data words of a received record, against
+    the system model's record. Beyond the model's known words only the lower half is fixed.
+
+    Where the model's word 9 changes across the arming window, it must lie between the
+    values at the two ends of the window.
+    """
+    header, entry = item.header, model_record.entry
+    if len(header) < 13:
+        return [f"record {header[0] if header else '?'}: header of {len(header)} words"]
+    index = header[0]
+    problems = []
+    size = max(1, header[12])
+    address = (header[9] - header[11]) % checks.RING_WORDS
+    want = (entry[9] - entry[11]) % checks.RING_WORDS
+    other = getattr(model_record, "later_arming", None)
+    late = want if other is None else (other.entry[9] - other.entry[11]) % checks.RING_WORDS
+    if other is not None and (other.entry[1:9] != entry[1:9] or list(other.words) != list(model_record.words)):
+        problems.append(f"record {index}: the model's record changes across the arming window beyond word 9")
+    if late == want and address != want:
+        problems.append(f"record {index}: word 9 lies {address} words above the region base, the model gives {want}")
+    elif (want - address) % size > (want - late) % size:
+        problems.append(f"record {index}: word 9 lies {address} words above the region base, the model gives "
+                        f"{late} to {want} over the arming window")
+    words = [int(word) for word in model_record.words]
+    if len(item.data) != len(words):
+        problems.append(f"record {index}: {len(item.data)} data words, the model gives {len(words)}")
+        return problems
+    differing = [position for position, (word, model_word) in enumerate(zip(item.data, words))
+                 if (word ^ model_word) & (0xFFFFFFFF if position < model_record.known_words else 0xFFFF)]
+    if differing:
+        first = differing[0]
+        problems.append(f"record {index}: {len(differing)} of {len(words)} data words differ from the model's, "
+                        f"first word {first} {item.data[first]:#010x}, model {words[first]:#010x}")
+    return problems
+
+
 class ProbeRejoin(Case):
     """A slip of converter 0, whose sampling instant lies between the SYNC edges at tap 0
     and at tap CAL_STEP (4), after the documented bring-up with SYNC_DELAY left at 0.
@@ -3182,6 +3277,8 @@ class SegmentStartCase(Case):
     source = reg.SOURCE_SOFTWARE
     time_limit_ns = 2.0e6
     second_after_ns = 3000.0
+    # the modelled segments start this long before the ARM
+    model_lead_ns = 0.0
     # the rest of the first record and its readout
     settle_ns = 9000.0
 
@@ -3280,12 +3377,13 @@ class SegmentStartCase(Case):
                         "t": t, "valid": valid, "flags": checks.TRUNCATED if truncated else 0}
         return None
 
-    def model_step(self, run, step):
+    def model_step(self, run, step, arm=None):
         settings = system.Settings(t0=run.model.ts_preset, ratio=self.ratio, pre=step["pre"], post=self.post,
                                    records=self.records, source=self.source, software=step["triggers"],
                                    external=step["triggers"],
-                                   arm=run.ts_at_time(step["start"]))
-        segments = model_segments(run, step["start"], step["stop"], self.ratio, step["boundary"].get("flushed", ()))
+                                   arm=run.ts_at_time(step["start"]) if arm is None else arm)
+        segments = model_segments(run, step["start"] - self.model_lead_ns, step["stop"], self.ratio,
+                                  step["boundary"].get("flushed", ()))
         return system.acquire(run.model.words, settings, segments).records
 
     def extra_checks(self, run):
@@ -3317,7 +3415,7 @@ class SegmentStartCase(Case):
             if model_ts != got:
                 problems.append(f"{name}: the system model takes records at {model_ts}, the image at {got}")
             for header, item in zip(mine, model):
-                problems += [f"{name}: {text}" for text in compare_entry(header[0], header, item)]
+                problems += [f"{name}: {text}" for text in self.compare_model(run, header, item)]
         stray = [header_ts(header) for header in headers if id(header) not in claimed]
         if stray:
             problems.append(f"records for triggers outside every step: {stray}")
@@ -3537,6 +3635,71 @@ class GapTriggerStartExternal(GapTriggerStart):
         return problems
 
 
+class GapTriggerEndExternal(GapTriggerStartExternal):
+    """External triggers that lie up to about 260 samples before the end of a HOLD gap of
+    slice 2 and up to 40 after it, at R = 8, PRE 300, POST 40 and NUM_RECORDS 2. The HOLD
+    is cleared about 2 us after it is set, so that the records closed at the gap keep some
+    15 to 45 outputs. At EXT_OFFSET -400 and -376 the trigger reaches the manager about 65
+    outputs after its timestamp, so one close to the gap's end comes after the engine has
+    seen the gap, and its record must still close at the gap truncated with the outputs
+    from j_first written before it.
+    At +200 and +240 it reaches the manager before the gap's end is seen there, and a
+    trigger at or after T0 + 8 with j_first before j0 must be ignored. A second edge 5 us
+    after the clear, at EXT_OFFSET 0, takes a whole record of the segment after the gap.
+    Every record must equal the system model's, word 9 against its base and the data words
+    included, and LATE_TRIGGERS may not change."""
+    pre = 300
+    post = 40
+    hold_wait_ns = 1300.0
+    second_edge_ns = 5000.0
+    # after the clearing write, once the first edge has its timestamp
+    offset_wait_ns = 1000.0
+    settle_ns = 5000.0
+    model_lead_ns = 2000.0
+    # t - (T0 + 8) is about 0.8·lead - 492 + EXT_OFFSET samples, densest where the lag of
+    # the trigger takes it past output j0
+    placements = (tuple((-400, lead) for lead in (790, 865, 940, 1000) + tuple(range(1020, 1171, 15)))
+                  + tuple((-376, lead) for lead in (760, 885) + tuple(range(990, 1141, 15)))
+                  + tuple((200, lead) for lead in range(340, 431, 15))
+                  + tuple((240, lead) for lead in range(290, 381, 15)))
+    # the first triggers of each offset must reach these distances from T0 + 8
+    reach = {-400: (-250, 30), -376: (-250, 30), 200: (-8, 40), 240: (-8, 40)}
+    whole_records = True
+    weight_us = 980
+
+    def step_triggers(self, commands, index, lead):
+        commands.wait(3000)
+        self.set_hold(commands, 1)
+        commands.wait(self.hold_wait_ns)
+        commands.mark(f"release{index}")
+        commands.add("trigger", f"{lead:.3f}", "50")
+        commands.add("trigger", f"{self.second_edge_ns:.3f}", "50")
+        self.set_hold(commands, -1)
+        commands.wait(self.offset_wait_ns)
+        commands.write(reg.COMBINER_EXT_OFFSET, 0)
+
+    def model_step(self, run, step, arm=None):
+        if arm is not None:
+            return super().model_step(run, step, arm)
+        base = super()
+        return model_armed(run, step["start"], self.ratio, lambda at: base.model_step(run, step, at))
+
+    def extra_checks(self, run):
+        problems = SegmentStartCase.extra_checks(self, run)
+        distances = {}
+        for index, step in enumerate(self.steps(run)):
+            if step["triggers"]:
+                distances.setdefault(self.placements[index][0], []).append(
+                    step["triggers"][0] - step["boundary"]["y_ts"])
+        for offset, (low, high) in self.reach.items():
+            found = distances.get(offset, [])
+            if not found or min(found) > low or max(found) < high:
+                span = f"{min(found):+d} to {max(found):+d}" if found else "none"
+                problems.append(f"EXT_OFFSET {offset:+d}: first triggers from {span} samples from T0 + 8, which "
+                                f"must reach {low:+d} and {high:+d}")
+        return problems
+
+
 def y_valid_changes(run, start, end):
     """Changes of the corrected stream's valid from one time to another, as (time, valid, y_ts)."""
     return [(float(f[1]), int(f[2]), int(f[3])) for f in checks.read_log(run.out / "tb.log")
@@ -3696,8 +3859,9 @@ class FlushTriggerEnd(Case):
             cache[id(run.model)] = model_events(run, "edge", 0, level=self.level, hyst=self.hyst)
         return cache[id(run.model)]
 
-    def model_step(self, run, step):
+    def model_step(self, run, step, arm=None):
         """The system model with the segment before the flush ending at Z and L."""
+        arm = run.ts_at_time(step["start"]) if arm is None else arm
         t0 = run.model.ts_preset
         clocks = run.model.words.shape[1] // 2
         first = (run.ts_at_time(step["start"]) - 2 * SAMPLES_PER_US - t0) // 8
@@ -3709,7 +3873,7 @@ class FlushTriggerEnd(Case):
         settings = system.Settings(t0=t0, ratio=self.ratio, pre=step["pre"], post=self.post, records=self.records,
                                    source=step["source"], software=step["found"], external=step["found"],
                                    trigger_a=unit,
-                                   arm=run.ts_at_time(step["start"]))
+                                   arm=arm)
         return system.acquire(run.model.words, settings, segments)
 
     # the data words are checked against the stream model over the image's valid length,
@@ -3771,7 +3935,7 @@ class FlushTriggerEnd(Case):
             if len(mine) != len(items):
                 problems.append(f"{name}: t - Z {t - z:+d}, the image gives {image}, the system model {text}")
             for header, item in zip(mine, items):
-                problems += [f"{name}: t - Z {t - z:+d}, {text}" for text in compare_entry(header[0], header, item)]
+                problems += [f"{name}: t - Z {t - z:+d}, {text}" for text in self.compare_model(run, header, item)]
         stray = [header_ts(header) for header in headers if id(header) not in claimed]
         if stray:
             problems.append(f"records for triggers outside every step: {stray}")
@@ -3784,6 +3948,235 @@ class FlushTriggerEnd(Case):
                                 f"{max(distances):+d} samples from Z, which must reach {low} and {high}")
         (run.out / "steps.txt").write_text("\n".join(lines) + "\n")
         return problems
+
+class FlushTriggerEndExternal(FlushTriggerEnd):
+    """External triggers at EXT_OFFSET -200 before a host flush, one ARM of one record a
+    step at R = 8, PRE 64 and POST 40, with timestamps from about 260 samples before Z to
+    40 after it. Such a trigger reaches the manager about 40 outputs after its timestamp,
+    so those close to Z come after the engine has handled the flush. Each one before Z must
+    still take the model's record, truncated with min(PRE + POST, L + 1 - j_first) outputs,
+    word 9 against its base and the data words included, and LATE_TRIGGERS may not change."""
+    post = 40
+    weight_us = 770
+    # at EXT_OFFSET -200 t - Z is about 0.8 (lead - wait) - 12 samples
+    external_places = tuple((-200, lead) for lead in (290, 340) + tuple(range(380, 666, 15)))
+    external_reach = (-250, 30)
+    whole_records = True
+
+    def plan(self):
+        return [(reg.SOURCE_EXTERNAL, "control", 64, place) for place in self.external_places]
+
+    def model_step(self, run, step, arm=None):
+        if arm is not None:
+            return super().model_step(run, step, arm)
+        base, acquisitions = super(), []
+
+        def records_at(at):
+            acquisitions.append(base.model_step(run, step, at))
+            return acquisitions[-1].records
+
+        model_armed(run, step["start"], self.ratio, records_at)
+        return acquisitions[0]
+
+
+COMBINER_NUMBERED = 1 << 0
+
+
+class RealignTriggerEnd(Case):
+    """An external edge d before a REALIGN written while the numbering runs, one ARM of one
+    record a step at R = 8, EXT_OFFSET 0, PRE 64 and POST 400, d from 760 ns down to
+    -120 ns in 40 ns steps, and -480 and -640 ns, where the edge comes after the REALIGN
+    command. The REALIGN flushes the cascade and ends the segment at Z, the
+    first y sample that the flush drops, where the corrected stream's valid falls, and L is
+    the last output that reached the manager before it. Each step's REALIGN starts the next
+    numbering at a TS_PRESET 2^32 above the one before, so that no timestamp of the old
+    numbering lies in the new one.
+
+    An edge seen before the REALIGN command keeps the timestamp of its numbering and is
+    passed on (TRIGGERS +1), one seen after it is not, and EXT_EDGES counts both. The edge's
+    timestamp is predicted from a reference edge on the same 10 ns phase before the ARM,
+    whose timestamp is read from LAST. The system model of the old numbering, its segment
+    ending at Z with outputs up to L, gives the record of a trigger before Z and none for
+    one at or after it. Each step's records must equal the model's, word 9 against its base
+    and the data words included, and LATE_TRIGGERS may not change."""
+    group = "full"
+    ratio = 8
+    pre = 64
+    post = 400
+    records = 1
+    rearmed = ()
+    crc_stages = ()
+    plusarg_list = ("+usb_rxf_stall=0", "+usb_txe_stall=0")
+    time_limit_ns = 2.0e6
+    delays_ns = tuple(range(760, -121, -40)) + (-480, -640)
+    lead_ns = 1000.0
+    arm_wait_ns = 5000.0
+    # an edge this close to the REALIGN command may be seen on either side of it
+    seen_margin_ns = 30.0
+    whole_records = True
+    weight_us = 1200
+
+    def preset(self, numbering):
+        return self.ts_preset + ((len(self.delays_ns) if numbering < 0 else numbering) << 32)
+
+    def numbering_of(self, index, header):
+        t = header_ts(header)
+        return -1 if t is None else min(len(self.delays_ns), max(0, (t - self.ts_preset) >> 32))
+
+    def script(self, commands):
+        self.bring_up(commands)
+        reg.set_source(commands, reg.SOURCE_EXTERNAL)
+        commands.write(reg.COMBINER_HOLDOFF, 0)
+        commands.write(reg.COMBINER_EXT_OFFSET, 0)
+        commands.write(reg.ACQ_NUM_RECORDS, self.records)
+        commands.read(reg.ACQ_LATE_TRIGGERS)
+        for index, delay in enumerate(self.delays_ns):
+            commands.poll(COMBINER_STATUS, COMBINER_NUMBERED, COMBINER_NUMBERED, 4 * TICK_NS)
+            commands.add("trigger", f"{self.lead_ns:.3f}", "50")
+            commands.wait(self.lead_ns + 1500)
+            # TRIGGERS, LAST and EXT_EDGES
+            commands.read(COMBINER_TRIGGERS, 4)
+            reg.set_ts_preset(commands, self.preset(index + 1))
+            commands.mark(f"arm{index}")
+            commands.write(reg.ACQ_COMMAND, reg.ACQ_ARM)
+            commands.wait(self.arm_wait_ns)
+            commands.add("align", "10", "0")
+            commands.add("trigger", f"{self.lead_ns:.3f}", "50")
+            commands.wait(self.lead_ns + delay)
+            commands.mark(f"realign_write{index}")
+            commands.write(reg.capture(0, reg.CAP_COMMAND), reg.CAP_REALIGN)
+            commands.mark("realign")
+            for s in range(4):
+                commands.poll(reg.capture(s, reg.CAP_STATUS), reg.CAP_ALIGNED, reg.CAP_ALIGNED, 4 * TICK_NS)
+            commands.mark(f"stop{index}")
+            commands.write(reg.ACQ_COMMAND, reg.ACQ_STOP)
+            commands.read(reg.ACQ_LATE_TRIGGERS)
+            commands.read(COMBINER_TRIGGERS, 4)
+        commands.wait(20000)
+
+    def records_expected(self):
+        return None
+
+    # the data words are checked against the stream model over the image's valid length,
+    # and the entry against the system model in extra_checks
+    def expected(self, index, header, run):
+        return {"ratio": self.ratio, "pre": self.pre, "post": self.post, "source": reg.SOURCE_EXTERNAL,
+                "flags": checks.TRUNCATED}
+
+    def steps(self, run):
+        cache = self.__dict__.setdefault("step_cache", {})
+        if id(run) not in cache:
+            cache[id(run)] = self.read_steps(run)
+        return cache[id(run)]
+
+    def read_steps(self, run):
+        log = checks.read_log(run.out / "tb.log")
+        edges = [float(f[1]) for f in checks.read_log(run.out / "timebase.log") if f[0] == "trigger"]
+        counts = reads_of(run, COMBINER_TRIGGERS)
+        count = len(self.delays_ns)
+        if len(edges) != 2 * count or len(counts) != 2 * count:
+            raise RuntimeError(f"{len(edges)} trigger edges and {len(counts)} reads of TRIGGERS, expected {2 * count} "
+                               "of each")
+        commands = [float(f[1]) for f in log if f[0] == "realign_command"]
+        steps = []
+        for index in range(count):
+            start, write, stop = (run.mark_time(f"{label}{index}") for label in ("arm", "realign_write", "stop"))
+            reference, edge = edges[2 * index], edges[2 * index + 1]
+            before, after = counts[2 * index], counts[2 * index + 1]
+            command = next((at for at in commands if at >= write), None)
+            falls = [ts for _, valid, ts in y_valid_changes(run, write, stop) if not valid]
+            runs = output_runs(run, write, stop)
+            steps.append({
+                "start": start, "write": write, "stop": stop, "edge": edge, "command": command,
+                # both edges lie on the 10 ns grid, so they are whole DSP clocks apart
+                "predicted": (before[1] | before[2] << 32) + 8 * round((edge - reference) / 10.0),
+                "reference": before[1] | before[2] << 32,
+                "passed": (after[0] - before[0]) & 0xFFFFFFFF, "seen": (after[3] - before[3]) & 0xFFFFFFFF,
+                "found": [t for _, t in port_triggers(run, edge, stop, reg.SOURCE_EXTERNAL)],
+                "flush_point": falls[0] if falls else None, "last_output": runs[0][2] if runs else None})
+        return steps
+
+    def model_step(self, run, index, step, triggers):
+        """The system model of the old numbering, its segment ending at Z and L."""
+        kept = run.anchor_slots, run.model
+        run.anchor_slots, run.model = run.numbering_model(index)
+        try:
+            model = run.model
+            t0 = model.ts_preset
+            first = max(0, (run.ts_at_time(step["start"]) - 2 * SAMPLES_PER_US - t0) // 8)
+            segments = [system.Segment(int(first), int((step["flush_point"] - t0) // 8 + 1), self.ratio,
+                                       flushed=True, last_output=step["last_output"])]
+
+            def records_at(arm):
+                settings = system.Settings(t0=t0, ratio=self.ratio, pre=self.pre, post=self.post,
+                                           records=self.records, source=reg.SOURCE_EXTERNAL, external=triggers,
+                                           arm=arm)
+                return system.acquire(model.words, settings, segments).records
+
+            return model_armed(run, step["start"], self.ratio, records_at)
+        finally:
+            run.anchor_slots, run.model = kept
+
+    def extra_checks(self, run):
+        late = [words[0] for words in reads_of(run, reg.ACQ_LATE_TRIGGERS)]
+        if len(late) != len(self.delays_ns) + 1:
+            return ["LATE_TRIGGERS was not read without error before the first step and after each"]
+        headers = received_headers(run)
+        problems, lines, claimed = [], [], set()
+        for index, step in enumerate(self.steps(run)):
+            name = f"d {self.delays_ns[index]} ns"
+            z, t = step["flush_point"], step["predicted"]
+            if z is None or step["last_output"] is None or step["command"] is None:
+                problems.append(f"{name}: the REALIGN left no REALIGN command, fall of the corrected stream's valid "
+                                "or output run after it")
+                continue
+            if not self.preset(index) <= step["reference"] < self.preset(index + 1):
+                problems.append(f"{name}: LAST {step['reference']} after the reference edge lies outside the step's "
+                                "numbering, so the edge's timestamp is unknown")
+                continue
+            clocks = (step["edge"] - step["command"]) / 10.0
+            seen_before = step["edge"] < step["command"] - self.seen_margin_ns
+            seen_after = step["edge"] > step["command"] + self.seen_margin_ns
+            mine = [header for header in headers if header_ts(header) == t]
+            claimed.update(id(header) for header in mine)
+            counted = late[index + 1] - late[index]
+            image = ", ".join(f"record valid {h[7]} flags {h[1]:#x}" for h in mine) or "no record"
+            triggers = step["found"] or ([t] if t < z else [])
+            try:
+                model = self.model_step(run, index, step, triggers)
+            except (ValueError, RuntimeError) as error:
+                problems.append(f"{name}: the system model refused the segment: {error}")
+                continue
+            text = ", ".join(f"record valid {item.entry[7]} flags {item.entry[1]:#x}" for item in model) or "no record"
+            lines.append(f"{name}: edge {clocks:+.1f} clocks from the REALIGN command, t {t}, t - Z {t - z:+d}, "
+                         f"L - Z/8 {step['last_output'] - z // 8:+d}, TRIGGERS +{step['passed']}, "
+                         f"EXT_EDGES +{step['seen']}, at the ports {step['found']}, image {image}, "
+                         f"LATE_TRIGGERS +{counted}; model {text}")
+            if step["seen"] != 1:
+                problems.append(f"{name}: EXT_EDGES went up by {step['seen']}, not by one")
+            if t < z and not seen_before:
+                problems.append(f"{name}: t {t} lies {z - t} samples before Z, but the edge came {clocks:+.1f} clocks "
+                                "from the REALIGN command")
+            if seen_before and step["passed"] != 1:
+                problems.append(f"{name}: t - Z {t - z:+d}, the edge came {-clocks:.1f} clocks before the REALIGN "
+                                f"command and TRIGGERS went up by {step['passed']}, it must be passed on")
+            elif seen_after and step["passed"]:
+                problems.append(f"{name}: the edge came {clocks:.1f} clocks after the REALIGN command and TRIGGERS "
+                                f"went up by {step['passed']}, it must wait for the new numbering")
+            if step["found"] and step["found"] != [t]:
+                problems.append(f"{name}: triggers {step['found']} at the manager's ports, the edge predicts {t}")
+            if counted:
+                problems.append(f"{name}: LATE_TRIGGERS went up by {counted}")
+            if len(mine) != len(model):
+                problems.append(f"{name}: t - Z {t - z:+d}, the image gives {image}, the system model {text}")
+            for header, item in zip(mine, model):
+                problems += [f"{name}: t - Z {t - z:+d}, {text}" for text in self.compare_model(run, header, item)]
+        stray = [header_ts(header) for header in headers if id(header) not in claimed]
+        if stray:
+            problems.append(f"records for triggers outside every step: {stray}")
+        (run.out / "steps.txt").write_text("\n".join(lines) + "\n")
+        return problems
+
 
 CASES = {
     "stage_crcs": StageCrcs,
@@ -3861,6 +4254,9 @@ CASES = {
     "gap_close_held": GapCloseHeld,
     "gap_trigger_start_external": GapTriggerStartExternal,
     "flush_trigger_end": FlushTriggerEnd,
+    "gap_trigger_end_external": GapTriggerEndExternal,
+    "flush_trigger_end_external": FlushTriggerEndExternal,
+    "realign_trigger_end": RealignTriggerEnd,
 }
 SETS = {
     "short": ["stage_crcs", "corrected", "r8", "r16", "r4096", "ratio_change", "phase_a", "phase_b", "overrange",
@@ -3877,7 +4273,8 @@ SETS = {
              "stop_after_acceptance", "region_over_ring", "late_external_trigger", "early_trigger_at_close",
              "histogram_free_count", "probe_rejoin", "probe_rejoin_stop", "overrange_across_gap",
              "trigger_in_gap", "flush_trigger_start", "gap_trigger_start",
-             "gap_close_held", "gap_trigger_start_external", "flush_trigger_end"],
+             "gap_close_held", "gap_trigger_start_external", "flush_trigger_end", "gap_trigger_end_external",
+             "flush_trigger_end_external", "realign_trigger_end"],
     "rates": ["live_readout_r8", "live_readout_r8_short_bursts", "readout_after_stop",
               "readout_half_open", "readout_any_stall"],
 }
@@ -4056,18 +4453,11 @@ class Run:
             return
         received, problems = checks.split_records(checks.read_words(words_path))
         self.problems += problems
-        done = [float(f[1]) for f in checks.read_log(self.out / "tb.log") if f[0] == "done"]
-        end_slot = int(done[-1] / SLOT_NS) if done else self.case.slots
         models = {}
         try:
             numberings = [self.case.numbering_of(index, item.header) for index, item in enumerate(received)]
             for numbering in sorted(set(numberings) | {-1}):
-                anchors, markers = self.anchors(numbering)
-                offsets, coefficients = (checks.read_correction(checks.ROOT / self.case.correction)
-                                         if self.case.correction else ((0, 0, 0, 0), None))
-                models[numbering] = (anchors, checks.StreamModel(self.codes, anchors, self.case.preset(numbering),
-                                                                 end_slot - max(anchors), markers,
-                                                                 offsets=offsets, coefficients=coefficients))
+                models[numbering] = self.numbering_model(numbering)
         except RuntimeError as error:
             self.problems.append(str(error))
             return
@@ -4090,6 +4480,20 @@ class Run:
         self.anchor_slots, self.model = models[-1]
         self.problems += self.check_stage_crcs()
         self.problems += self.case.extra_checks(self)
+
+    def numbering_model(self, numbering):
+        """Anchor slots and stream model of one numbering, built once."""
+        models = self.__dict__.setdefault("numbering_models", {})
+        if numbering not in models:
+            done = [float(f[1]) for f in checks.read_log(self.out / "tb.log") if f[0] == "done"]
+            end_slot = int(done[-1] / SLOT_NS) if done else self.case.slots
+            anchors, markers = self.anchors(numbering)
+            offsets, coefficients = (checks.read_correction(checks.ROOT / self.case.correction)
+                                     if self.case.correction else ((0, 0, 0, 0), None))
+            models[numbering] = (anchors, checks.StreamModel(self.codes, anchors, self.case.preset(numbering),
+                                                             end_slot - max(anchors), markers,
+                                                             offsets=offsets, coefficients=coefficients))
+        return models[numbering]
 
     def check_stage_crcs(self):
         if not self.case.crc_stages:
