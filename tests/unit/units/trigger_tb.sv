@@ -34,7 +34,7 @@ module trigger_tb;
         .trig_rise_sample (rise_sample), .trig_fall_sample (fall_sample),
         .clock_count (clock_count), .launch_marker_valid (marker_valid),
         .launch_marker_ts (marker_ts), .launch_marker_count (marker_count),
-        .trig_arm_ts (trig_arm_ts), .trig_accept (trig_accept), .trig_accept_ts (trig_accept_ts),
+        .trig_arm_ts (trig_arm_ts), .trig_accept (trig_accept), .trig_accept_ts (trig_accept_ts), .trig_retract (1'b0),
         .trig_valid (trig_valid), .trig_ts (trig_ts), .trig_source (trig_source), .trig_out (trig_out),
         .rb_we (rb_we), .rb_addr (rb_addr), .rb_wdata (rb_wdata),
         .a_rb_sel (rb_sel[0]), .a_rb_ack (rb_ack[0]), .a_rb_rdata (rb_rdata[0]), .a_rb_err (rb_err[0]),
