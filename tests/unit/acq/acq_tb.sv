@@ -255,6 +255,35 @@ module acq_tb;
             arm_ts <= y_ts_late[1];
     end
 
+    // Word index of the first word written into the latest region, from the write stream.
+    // Where ARM armed the region, that is the only sign of its first output.
+    logic [62:0] region_word;
+    logic        region_new = 1'b0;
+
+    always @(posedge clk_dsp)
+        if (trig_arm === 1'b1) begin
+            region_new = 1'b1;
+        end else if (region_new && crc_mem_valid === 1'b1) begin
+            region_word = crc_mem_first_index[63:1];
+            region_new  = 1'b0;
+        end
+
+    function automatic logic [63:0] region_start();
+        return {region_word, 1'b0};
+    endfunction
+
+    // Placement of words in a region that waits. The word of output j lies at
+    // (floor(j/2) - floor(origin/2)) mod S from the base while j lies in the segment being
+    // written, whose first output is `first`. A gap or a flush after its last output `last`
+    // leaves the region as it is, and the segment from `next` follows the words written, the
+    // half word of an even last output included, so its origin lies that many words back.
+    function automatic logic [63:0] origin_after(input logic [63:0] origin, input logic [63:0] first,
+                                                 input logic [63:0] last, input logic [63:0] next);
+        logic [63:0] words;
+        words = $signed(last - first) >= 0 ? (last >> 1) - (origin >> 1) + 64'd1 : (first >> 1) - (origin >> 1);
+        return {(next >> 1) - words, 1'b0};
+    endfunction
+
     // what the host has received
     logic [31:0] stream [100000];
     logic        stream_last [100000];
@@ -1495,28 +1524,53 @@ module acq_tb;
         check(position == stream_count, $sformatf("%0d words beyond the records", stream_count - position));
     endtask
 
+    // Segment starts come from the cascade with the x timestamp T0 of their first clock,
+    // and the first output s of the segment is ceil((T0 + 8 + D_R)/R). At R = 8, D_R is
+    // 131, and the start comes about D_R/8 + 40 clocks before output s.
+    localparam int SUPPORT    = 131;
+    localparam int START_LEAD = 56;
+
+    function automatic logic [63:0] segment_ts(input logic [63:0] first);
+        return first * 64'd8 - 64'(SUPPORT) - 64'd8;
+    endfunction
+
+    function automatic logic [63:0] trigger_time(input logic [63:0] j_first);
+        return (j_first + 64'(PRE)) * 64'd8 + 64'd3;
+    endfunction
+
     logic [63:0] hold_first [4];
+    logic [63:0] hold_origin [4];
 
     // A hold in the post-trigger region closes the record truncated with the outputs
-    // before the gap. A hold while waiting starts the segment again, so a trigger whose
-    // j_first lies before the gap is ignored, and the region is written again from its
-    // base with the first output after the gap, odd or even.
-    task automatic hold_while_waiting(input integer record, input integer settle, input logic odd);
+    // before the gap. A hold while waiting starts a new segment, reported 56 outputs ahead
+    // of its first output as the cascade does, so a trigger with t in that segment and
+    // j_first before the gap is ignored. The region is written on after the words before
+    // the gap from the first output after it, odd or even. The region was armed at
+    // output `region`.
+    task automatic hold_while_waiting(input integer record, input integer settle, input logic odd,
+                                      input logic [63:0] region);
         logic [63:0] j;
+        logic [63:0] last;
+        logic [63:0] j0;
         while (arm_count <= record) @(posedge clk_dsp);
         taken_count = record + 1;
         repeat (settle) @(posedge clk_dsp);
         #1;
         out_hold = 1'b1;
-        j = out_index - 64'd10;
-        repeat (60) @(posedge clk_dsp);
-        #1;
-        if (out_index[0] == odd) begin
-            @(posedge clk_dsp);
-            #1;
+        last = out_index;
+        j    = out_index - 64'd10;
+        j0   = last + 64'd61 + 64'(last[0] == odd);
+        while (out_index + 64'd1 < j0) begin
+            run_start = out_index + 64'(START_LEAD) == j0;
+            run_ts    = run_start ? segment_ts(j0) : '1;
+            next_clock();
         end
-        out_hold = 1'b0;
-        hold_first[record] = out_index + 64'd1;
+        run_start = 1'b0;
+        out_hold  = 1'b0;
+        hold_first[record]  = out_index + 64'd1;
+        hold_origin[record] = origin_after(region, region, last, j0);
+        check(j0[0] == odd && trigger_time(j) >= segment_ts(j0) + 64'd8,
+              $sformatf("record %0d: gap to output %0d", record, j0));
         while (out_index < hold_first[record] + 64'd20) @(posedge clk_dsp);
         trig_valid <= 1'b1;
         trig_ts    <= (j + 64'(PRE)) * 64'd8 + 64'd3;
@@ -1552,10 +1606,10 @@ module acq_tb;
         #1;
         out_hold = 1'b0;
 
-        hold_while_waiting(1, 150, 1'b1);
-        hold_while_waiting(2, 150, 1'b0);
-        // the last one inside the outputs left out after a record
-        hold_while_waiting(3, 0, 1'b1);
+        hold_while_waiting(1, 150, 1'b1, last_before + 64'd41 + 64'd32);
+        hold_while_waiting(2, 150, 1'b0, region_origin(2));
+        // the last one inside the outputs left out after a record, so none is written before it
+        hold_while_waiting(3, 0, 1'b1, region_origin(3));
         expect_count = 4;
         wait_stream(4 * record_words(1'b0), 40000);
         check_stream(4);
@@ -1568,7 +1622,7 @@ module acq_tb;
                 entry[k] = value;
             end
             j_first = (expect_trigger[r] >> 3) - 64'(PRE);
-            check(entry[9] == entry[11] + 32'((j_first >> 1) - (hold_first[r] >> 1)),
+            check(entry[9] == entry[11] + 32'(((j_first >> 1) - (hold_origin[r] >> 1)) % 64'(entry[12])),
                   $sformatf("record %0d starts at %0d, region at %0d", r, entry[9], entry[11]));
         end
     endtask
@@ -1802,20 +1856,6 @@ module acq_tb;
         reg_write(16'h00, 32'h2);
     endtask
 
-    // Segment starts come from the cascade with the x timestamp T0 of their first clock,
-    // and the first output s of the segment is ceil((T0 + 8 + D_R)/R). At R = 8, D_R is
-    // 131, and the start comes about D_R/8 + 40 clocks before output s.
-    localparam int SUPPORT    = 131;
-    localparam int START_LEAD = 56;
-
-    function automatic logic [63:0] segment_ts(input logic [63:0] first);
-        return first * 64'd8 - 64'(SUPPORT) - 64'd8;
-    endfunction
-
-    function automatic logic [63:0] trigger_time(input logic [63:0] j_first);
-        return (j_first + 64'(PRE)) * 64'd8 + 64'd3;
-    endfunction
-
     // output beside which each trigger stands at the acceptance stage
     integer      reach_count = 0;
     logic [63:0] reach_index;
@@ -1876,7 +1916,7 @@ module acq_tb;
                         send, reach_count - reached, reach_index));
     endtask
 
-    // exact entry fields of each record, and the output that its region was written from
+    // exact entry fields of each record, and the origin of its words in the region
     logic [31:0] expect_flags   [16];
     logic [31:0] expect_valid   [16];
     logic [63:0] expect_segment [16];
@@ -1918,8 +1958,9 @@ module acq_tb;
         check(dut.record.late_triggers == late_before, $sformatf("%s: trigger counted late", step));
     endtask
 
-    // Word 9 is the region base plus the word distance of j_first from the first output
-    // written into the region, modulo S. In a record with no valid output this holds while
+    // Word 9 is the region base plus the word distance of j_first from the origin, modulo S.
+    // The origin is the first output written into the region, moved back by origin_after at
+    // each gap or flush while waiting. In a record with no valid output this holds while
     // j_first lies less than S words ahead of the last word written.
     task automatic check_entry(input integer record);
         logic [31:0] entry [13];
@@ -1981,29 +2022,46 @@ module acq_tb;
         reg_write(16'h00, 32'h1);
     endtask
 
+    // output at which the region of a record was armed: after ARM the first one written,
+    // and after a whole record the one 32 beyond its end
+    function automatic logic [63:0] region_origin(input integer record);
+        return record == 0 ? region_start() : (expect_trigger[record - 1] >> 3) + 64'(POST) + 64'd32;
+    endfunction
+
     // A flush while waiting, a clock later the start of the new segment, and a trigger that
     // reaches the engine before the segment's first output s, `delay` clocks after the
     // engine has handled the flush. With j_first at or after s it takes a whole record, and
     // one at s - 1 is ignored. In the image no trigger with j_first at or after s comes
     // while the flush waits, as tb_top asserts.
+    integer      run_region = -1;
+    logic [63:0] run_origin;
+    logic [63:0] run_first;
+
     task automatic flush_run(input integer record, input integer delay, input integer offset);
         logic [63:0] from;
         logic [63:0] start;
         logic [63:0] j0;
         logic [63:0] t;
         settle(record);
+        if (run_region != record) begin
+            run_region = record;
+            run_origin = region_origin(record);
+            run_first  = run_origin;
+        end
         from  = out_index + 64'd10;
         start = from + 64'd1;
         j0    = start + 64'(START_LEAD);
         t     = trigger_time(j0 + 64'(offset));
         counts_before();
         segment_run(1'b1, from, j0, start, start + 64'd25 + 64'(delay), t);
+        run_origin = origin_after(run_origin, run_first, from - 64'd1, j0);
+        run_first  = j0;
         check(reach_index < j0, $sformatf("trigger reached the engine beside output %0d, s = %0d", reach_index, j0));
         if (offset < 0) begin
             check_ignored($sformatf("j_first %0d after a flush, s = %0d", j0 + 64'(offset), j0));
         end else begin
             check_taken($sformatf("j_first %0d after a flush, s = %0d", j0 + 64'(offset), j0));
-            expect_record(record, t, PRE + POST, j0);
+            expect_record(record, t, PRE + POST, run_origin);
         end
     endtask
 
@@ -2024,58 +2082,71 @@ module acq_tb;
     task automatic test_gap_trigger_start();
         logic [63:0] j0;
         logic [63:0] t;
-        logic [63:0] segment;
+        logic [63:0] origin;
+        logic [63:0] first;
         acquire(3);
 
         // sent while the old outputs still arrive
         settle(0);
+        origin = region_origin(0);
+        first  = origin;
         j0 = out_index + 64'd120;
         counts_before();
         segment_run(1'b0, j0 - 64'd30, j0, j0 - 64'(START_LEAD), j0 - 64'd50, trigger_time(j0 - 64'd1));
+        origin = origin_after(origin, first, j0 - 64'd31, j0);
+        first  = j0;
         check(reach_index < j0 - 64'd30, "trigger reached the engine inside the gap");
         check_ignored("j_first at j0 - 1");
         j0 = out_index + 64'd120;
         t  = trigger_time(j0 + 64'd5);
         counts_before();
         segment_run(1'b0, j0 - 64'd30, j0, j0 - 64'(START_LEAD), j0 - 64'd50, t);
+        origin = origin_after(origin, first, j0 - 64'd31, j0);
         check_taken("j_first at j0 + 5");
-        expect_record(0, t, PRE + POST, j0);
+        expect_record(0, t, PRE + POST, origin);
 
         // j_first inside a gap of 120 outputs, the trigger at or just before T0 + 8
         settle(1);
+        origin = region_origin(1);
+        first  = origin;
         j0 = out_index + 64'd200;
         counts_before();
         segment_run(1'b0, j0 - 64'd120, j0, j0 - 64'(START_LEAD), j0 - 64'd40, segment_ts(j0) + 64'd8);
+        origin = origin_after(origin, first, j0 - 64'd121, j0);
         check_ignored("trigger at T0 + 8 with j_first in the gap");
-        j0      = out_index + 64'd200;
-        segment = dut.record.segment_first;
-        t       = segment_ts(j0) + 64'd7;
+        j0 = out_index + 64'd200;
+        t  = segment_ts(j0) + 64'd7;
         counts_before();
         segment_run(1'b0, j0 - 64'd120, j0, j0 - 64'(START_LEAD), j0 - 64'd40, t);
         check_taken("trigger at T0 + 7 with j_first in the gap");
-        expect_record(1, t, 0, segment);
+        expect_record(1, t, 0, origin);
 
-        // sent inside the gap
+        // sent inside the gap, in the region armed 32 outputs after the gap that closed record 1
         settle(2);
+        origin = j0 + 64'd32;
+        first  = origin;
         j0 = out_index + 64'd121;
         t  = trigger_time(j0);
         counts_before();
         segment_run(1'b0, j0 - 64'd30, j0, j0 - 64'(START_LEAD), j0 - 64'd20, t);
+        origin = origin_after(origin, first, j0 - 64'd31, j0);
         check(reach_index >= j0 - 64'd30, "trigger reached the engine before the gap");
         check_taken("j_first at j0");
-        expect_record(2, t, PRE + POST, j0);
+        expect_record(2, t, PRE + POST, origin);
         check_records(3);
     endtask
 
     // A trigger of the new segment that reaches the acceptance stage from three clocks
-    // before output j0 to three after it, with j0 odd and even. Each takes a whole record
-    // written from j0.
+    // before output j0 to three after it, with j0 odd and even. Each takes a whole record,
+    // whose words follow those written before the gap.
     task automatic test_trigger_at_jump();
         logic [63:0] j0;
         logic [63:0] t;
+        logic [63:0] origin;
         acquire(7);
         for (int step = 0; step < 7; step++) begin
             settle(step);
+            origin = region_origin(step);
             j0 = out_index + 64'd120;
             if (j0[0] != 1'(step))
                 j0 = j0 + 64'd1;
@@ -2085,7 +2156,7 @@ module acq_tb;
             check(reach_jump == (step == 3), $sformatf("step %0d: trigger beside output %0d, jump %b",
                                                        step, reach_index, reach_jump));
             check_taken($sformatf("step %0d", step));
-            expect_record(step, t, PRE + POST, j0);
+            expect_record(step, t, PRE + POST, origin_after(origin, origin, j0 - 64'd31, j0));
         end
         check_records(7);
     endtask
@@ -2242,6 +2313,7 @@ module acq_tb;
     integer      accepted_at_end;
     logic        armed_in_time;
     logic [63:0] end_from;
+    logic [63:0] end_origin;
     integer      arm_offset;
     integer      phase_records;
 
@@ -2320,14 +2392,14 @@ module acq_tb;
         end_pre[end_count]     = pre;
         end_valid[end_count]   = valid;
         end_flags[end_count]   = flags;
-        end_segment[end_count] = end_from;
+        end_segment[end_count] = end_origin;
         end_name[end_count]    = name;
         end_count = end_count + 1;
     endtask
 
-    // ARM with NUM_RECORDS records and PRE, then a flush while waiting, so the first region
-    // is written from the first output of a known segment and the arming bound has ended.
-    // A second ARM follows a STOP.
+    // ARM with NUM_RECORDS records and PRE, then a flush while waiting, so the arming bound
+    // has ended and the first region goes on with a known segment after the words written
+    // since ARM. A second ARM follows a STOP.
     task automatic end_arm(input integer records, input integer pre);
         logic [63:0] last;
         integer      arms;
@@ -2348,7 +2420,8 @@ module acq_tb;
         repeat (20) next_clock();
         last = out_index + 64'd20;
         segment_end(last, last + 64'(END_NEXT), 4'd0, ratio_log2);
-        end_from = last + 64'(END_NEXT);
+        end_from   = last + 64'(END_NEXT);
+        end_origin = origin_after(region_start(), region_start(), last, end_from);
     endtask
 
     // One segment of END_LENGTH outputs, with L of the given parity, ended by a flush or a
@@ -2407,7 +2480,8 @@ module acq_tb;
         if (delay < -20)
             check(accepted_at_end == accepted + 1, {name, ": record not open at the flush"});
         expect_end(t, pre, valid, flags, name);
-        end_from = next;
+        end_from   = next;
+        end_origin = next;
     endtask
 
     task automatic flush_end(input integer pre, input integer delay, input integer back, input integer parity);
@@ -2425,7 +2499,7 @@ module acq_tb;
     endtask
 
     // The flush of a ratio change to R = 32, then, while the next region waits, a flush
-    // back to R = 8, from which that region is written
+    // back to R = 8, after which that region is written on
     task automatic ratio_end(input integer delay, input integer back, input logic more);
         logic [63:0] last;
         end_step(PRE, delay, back, end_count % 2, 4'd0, 0, 4'd5);
@@ -2434,7 +2508,8 @@ module acq_tb;
         end_wait_armed();
         last = end_from + 64'd100;
         segment_end(last, last + 64'(END_NEXT), 4'd0, 4'd3);
-        end_from = last + 64'(END_NEXT);
+        end_origin = origin_after(end_origin, end_from, last, last + 64'(END_NEXT));
+        end_from   = last + 64'(END_NEXT);
     endtask
 
     // Every record in the stream must be one of those expected, with exact entry words and
@@ -2600,7 +2675,8 @@ module acq_tb;
         check(dut.record.late_triggers == 0, "trigger counted late");
         expect_end(t, PRE, 32'(last + 64'd1 - j_first), 32'h321,
                    $sformatf("t = Z - 150 sent %0d clocks after the flush", ARRIVAL));
-        end_from = next;
+        end_from   = next;
+        end_origin = next;
 
         end_wait_armed();
         while (out_index < next + 64'd10) next_clock();
