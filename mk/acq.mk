@@ -9,7 +9,9 @@ ACQ_TESTS := smoke usb_reset usb_reset_boundary memory_reset memory_reset_twice 
     directory_full arm_after_stop length_while_waiting region_too_large \
     stop_at_acceptance hold overrange_gap overrange_flush overrange_segment \
     flush_trigger_start gap_trigger_start trigger_at_jump gap_close_held arm_before_output \
-    flush_trigger_end flush_open_record flush_trigger_after_z fault_trigger_end ratio_trigger_end end_at_acceptance
+    flush_trigger_end flush_open_record flush_trigger_after_z fault_trigger_end ratio_trigger_end end_at_acceptance \
+    gap_trigger_late flush_trigger_late fault_trigger_late ratio_trigger_late late_bound_after_end \
+    layout_after_gap layout_after_flush next_region_after_late early_gap_ignored early_flush_ignored two_ends_late
 # short_segment fails on the present record engine, which keeps only one segment start
 # ahead of the output stream, so it is left out of ACQ_TESTS until the engine is mended.
 RUMUR ?= rumur

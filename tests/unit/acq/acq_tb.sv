@@ -2314,6 +2314,7 @@ module acq_tb;
     logic        armed_in_time;
     logic [63:0] end_from;
     logic [63:0] end_origin;
+    integer      end_late = 0;
     integer      arm_offset;
     integer      phase_records;
 
@@ -2324,6 +2325,9 @@ module acq_tb;
     logic [31:0] end_flags   [END_RECORDS];
     logic [63:0] end_segment [END_RECORDS];
     string       end_name    [END_RECORDS];
+    logic        end_low_known [END_RECORDS];
+    logic [15:0] end_low     [END_RECORDS];
+    logic        end_tail    [END_RECORDS];
     integer      end_count = 0;
 
     // Z of a flush or fault in the clock of the given output
@@ -2335,16 +2339,27 @@ module acq_tb;
     // rises a clock earlier. The cascade flushes a clock after the fault and as long as it
     // lasts, and its first flush clock still brings L. Triggers go out send_delay clocks
     // after the flush or fault clock, and the next segment starts at `next`, reported 56
-    // outputs ahead.
+    // outputs ahead. The run goes on to 30 clocks after the last trigger, and a region
+    // armed after a trigger that comes less than 40 clocks before `next` is in time.
     task automatic segment_end(input logic [63:0] last, input logic [63:0] next, input logic [3:0] slices,
                                input logic [3:0] ratio_after);
         logic [63:0] edge_output;
         logic [63:0] index;
+        logic [63:0] run_end;
+        logic        late_send;
         edge_output = slices != 0 ? last - 64'd1 : last;
+        run_end     = next;
+        late_send   = 1'b0;
+        for (int k = 0; k < send_count; k++) begin
+            if ($signed(edge_output + 64'(send_delay[k]) + 64'd30 - run_end) > 0)
+                run_end = edge_output + 64'(send_delay[k]) + 64'd30;
+            if ($signed(edge_output + 64'(send_delay[k]) + 64'd40 - next) > 0)
+                late_send = 1'b1;
+        end
         next_clock();
         check(out_index + 64'd8 < edge_output, $sformatf("segment end beside output %0d starts at output %0d",
                                                          last, out_index));
-        while (out_index < next) begin
+        while (out_index < run_end) begin
             index = out_index;
             if (slices == 0) begin
                 flush = index == edge_output;
@@ -2375,7 +2390,7 @@ module acq_tb;
         run_start    = 1'b0;
         trig_valid   = 1'b0;
         send_count   = 0;
-        armed_in_time = arm_count > accept_count + arm_offset;
+        armed_in_time = late_send || arm_count > accept_count + arm_offset;
     endtask
 
     // the region of the next record, armed before the first output of its segment
@@ -2388,13 +2403,24 @@ module acq_tb;
 
     task automatic expect_end(input logic [63:0] t, input integer pre, input logic [31:0] valid,
                               input logic [31:0] flags, input string name);
-        end_ts[end_count]      = t;
-        end_pre[end_count]     = pre;
-        end_valid[end_count]   = valid;
-        end_flags[end_count]   = flags;
-        end_segment[end_count] = end_origin;
-        end_name[end_count]    = name;
+        end_ts[end_count]        = t;
+        end_pre[end_count]       = pre;
+        end_valid[end_count]     = valid;
+        end_flags[end_count]     = flags;
+        end_segment[end_count]   = end_origin;
+        end_name[end_count]      = name;
+        end_low_known[end_count] = 1'b0;
+        end_low[end_count]       = '0;
+        end_tail[end_count]      = 1'b0;
         end_count = end_count + 1;
+    endtask
+
+    // The half words beside the valid outputs of the last record expected: the lower half
+    // of an odd j_first's word, and a zero upper half after an even last output.
+    task automatic expect_edges(input logic low_known, input logic [15:0] low, input logic tail);
+        end_low_known[end_count - 1] = low_known;
+        end_low[end_count - 1]       = low;
+        end_tail[end_count - 1]      = tail;
     endtask
 
     // ARM with NUM_RECORDS records and PRE, then a flush while waiting, so the arming bound
@@ -2424,12 +2450,33 @@ module acq_tb;
         end_origin = origin_after(region_start(), region_start(), last, end_from);
     endtask
 
+    // L of the next step's segment, END_LENGTH outputs on from its first, with the given parity
+    function automatic logic [63:0] end_last(input integer parity);
+        logic [63:0] last;
+        last = end_from + 64'(END_LENGTH - 1);
+        if (last[0] != 1'(parity))
+            last = last + 64'd1;
+        return last;
+    endfunction
+
+    // words written after the word of j_first once output next + after has come, with the
+    // words of the segment that ends with `last`
+    function automatic integer words_after(input logic [63:0] last, input logic [63:0] j_first,
+                                           input logic [63:0] next, input integer after);
+        integer words;
+        words = integer'((last >> 1) - (j_first >> 1));
+        if (after >= 0)
+            words = words + integer'(((next + 64'(after)) >> 1) - (next >> 1)) + 1;
+        return words;
+    endfunction
+
     // One segment of END_LENGTH outputs, with L of the given parity, ended by a flush or a
     // fault, and one trigger at t = Z - back sent `delay` clocks after the flush or fault
     // clock. good_behind places good_ts so that the last good output is L - good_behind.
+    // A trigger that is to be dropped as late leaves the region waiting.
     task automatic end_step(input integer pre, input integer delay, input integer back,
                             input integer parity, input logic [3:0] slices, input integer good_behind,
-                            input logic [3:0] ratio_after);
+                            input logic [3:0] ratio_after, input logic dropped);
         logic [63:0] last;
         logic [63:0] next;
         logic [63:0] point;
@@ -2442,9 +2489,7 @@ module acq_tb;
         integer      accepted;
         string       name;
         end_wait_armed();
-        last = end_from + 64'(END_LENGTH - 1);
-        if (last[0] != 1'(parity))
-            last = last + 64'd1;
+        last  = end_last(parity);
         next  = last + 64'(END_NEXT) + (slices != 0 ? 64'(FAULT_CLOCKS) : 64'd0);
         point = flush_point(slices != 0 ? last - 64'd1 : last);
         t     = point - 64'(back);
@@ -2475,34 +2520,41 @@ module acq_tb;
         accepted = accept_count;
         late     = dut.record.late_triggers;
         segment_end(last, next, slices, ratio_after);
-        check(accept_count == accepted + 1, {name, ": trigger not accepted"});
-        check(dut.record.late_triggers == late, {name, ": trigger counted late"});
-        if (delay < -20)
-            check(accepted_at_end == accepted + 1, {name, ": record not open at the flush"});
-        expect_end(t, pre, valid, flags, name);
-        end_from   = next;
-        end_origin = next;
+        if (dropped) begin
+            check(accept_count == accepted, {name, ": trigger accepted"});
+            check(dut.record.late_triggers == late + 32'd1, {name, ": trigger not counted late"});
+            end_late   = end_late + 1;
+            end_origin = origin_after(end_origin, end_from, last, next);
+        end else begin
+            check(accept_count == accepted + 1, {name, ": trigger not accepted"});
+            check(dut.record.late_triggers == late, {name, ": trigger counted late"});
+            if (delay < -20)
+                check(accepted_at_end == accepted + 1, {name, ": record not open at the flush"});
+            expect_end(t, pre, valid, flags, name);
+            end_origin = next;
+        end
+        end_from = next;
     endtask
 
     task automatic flush_end(input integer pre, input integer delay, input integer back, input integer parity);
-        end_step(pre, delay, back, parity, 4'd0, 0, 4'd3);
+        end_step(pre, delay, back, parity, 4'd0, 0, 4'd3, 1'b0);
     endtask
 
     // A record opened 40 clocks before the flush with j_first = L - behind
     task automatic open_end(input integer pre, input integer behind, input integer parity);
-        end_step(pre, -40, 8 * (48 + behind - pre) - 3, parity, 4'd0, 0, 4'd3);
+        end_step(pre, -40, 8 * (48 + behind - pre) - 3, parity, 4'd0, 0, 4'd3, 1'b0);
     endtask
 
     task automatic fault_end(input integer delay, input integer back, input logic [3:0] slices,
                              input integer good_behind);
-        end_step(PRE, delay, back, end_count % 2, slices, good_behind, 4'd3);
+        end_step(PRE, delay, back, end_count % 2, slices, good_behind, 4'd3, 1'b0);
     endtask
 
     // The flush of a ratio change to R = 32, then, while the next region waits, a flush
     // back to R = 8, after which that region is written on
     task automatic ratio_end(input integer delay, input integer back, input logic more);
         logic [63:0] last;
-        end_step(PRE, delay, back, end_count % 2, 4'd0, 0, 4'd5);
+        end_step(PRE, delay, back, end_count % 2, 4'd0, 0, 4'd5, 1'b0);
         if (!more)
             return;
         end_wait_armed();
@@ -2574,6 +2626,16 @@ module acq_tb;
             end
             data = entry[7] == 0 || entry[7] > entry[8] ? 0
                    : 32'((j_first + 64'(entry[7]) - 64'd1) >> 1) - 32'(j_first >> 1) + 1;
+            if (match >= 0 && data > 0 && position + 18 + data <= stream_count) begin
+                if (end_low_known[match] && j_first[0])
+                    check(stream[position + 18][15:0] == end_low[match],
+                          $sformatf("%s: lower half of the first word %h, want %h", end_name[match],
+                                    stream[position + 18][15:0], end_low[match]));
+                if (end_tail[match] && (j_first[0] ^ entry[7][0]))
+                    check(stream[position + 17 + data][31:16] == 16'd0,
+                          $sformatf("%s: upper half of the last word %h", end_name[match],
+                                    stream[position + 17 + data][31:16]));
+            end
             position = position + 19 + (data == 0 ? 0 : data + 1);
             records  = records + 1;
         end
@@ -2582,7 +2644,7 @@ module acq_tb;
         check_packets(0, records, position);
         check(position == stream_count, $sformatf("%0d words beyond the records", stream_count - position));
         reg_read(16'h0C, value);
-        check(value == 0, $sformatf("%0d late triggers", value));
+        check(value == 32'(end_late), $sformatf("%0d late triggers, want %0d", value, end_late));
     endtask
 
     // Triggers of the segment before a host flush, from 6 clocks before the flush clock to
@@ -2716,6 +2778,584 @@ module acq_tb;
         end_check();
     endtask
 
+    // Triggers that reach the engine after it has met the end of their segment. The runs
+    // below drive gaps and flushes while the engine waits, with the start of each new
+    // segment reported 56 outputs ahead of its first output j0. A flush comes in the clock
+    // of output from - 1, and the next segment starts 78 outputs after it, as at R = 8 in
+    // the image.
+    localparam int REGION_WORDS = PRE / 2 + POST / 2 + 33;
+
+    integer      late_sends = 0;
+    logic [63:0] late_send [4];
+    logic [63:0] late_ts   [4];
+    logic [63:0] case_j0;
+
+    task automatic send_at(input logic [63:0] index, input logic [63:0] t);
+        late_send[late_sends] = index;
+        late_ts[late_sends]   = t;
+        late_sends = late_sends + 1;
+    endtask
+
+    // Outputs from `from` to j0 - 1 are held, or missing after a flush, and the triggers set
+    // up by send_at go out beside their outputs. The run ends 30 clocks after the last of
+    // them or after j0.
+    task automatic break_run(input logic flushed, input logic [63:0] from, input logic [63:0] j0);
+        logic [63:0] run_end;
+        logic [63:0] earliest;
+        next_clock();
+        run_end  = j0;
+        earliest = j0 - 64'(START_LEAD);
+        for (int k = 0; k < late_sends; k++) begin
+            if ($signed(late_send[k] - run_end) > 0)
+                run_end = late_send[k];
+            if ($signed(late_send[k] - earliest) < 0)
+                earliest = late_send[k];
+        end
+        run_end = run_end + 64'd30;
+        check(out_index + 64'd1 < from && out_index < earliest,
+              $sformatf("break at output %0d starts at output %0d", from, out_index));
+        while (out_index <= run_end) begin
+            flush      = flushed && out_index + 64'd1 == from;
+            out_hold   = !flushed && out_index + 64'd1 >= from && out_index + 64'd1 < j0;
+            out_quiet  = flushed && out_index + 64'd1 >= from && out_index + 64'd1 < j0;
+            run_start  = out_index + 64'(START_LEAD) == j0;
+            run_ts     = run_start ? segment_ts(j0) : '1;
+            trig_valid = 1'b0;
+            for (int k = 0; k < late_sends; k++)
+                if (out_index == late_send[k]) begin
+                    trig_valid = 1'b1;
+                    trig_ts    = late_ts[k];
+                end
+            next_clock();
+        end
+        flush      = 1'b0;
+        out_hold   = 1'b0;
+        out_quiet  = 1'b0;
+        run_start  = 1'b0;
+        trig_valid = 1'b0;
+        late_sends = 0;
+        case_j0    = j0;
+    endtask
+
+    // the engine waits for a trigger
+    task automatic wait_waiting();
+        logic [31:0] status;
+        status = '0;
+        for (int k = 0; k < 200 && status[1] !== 1'b1; k++) begin
+            repeat (4) next_clock();
+            reg_read(16'h04, status);
+        end
+        check(status[1] === 1'b1, "the engine does not wait for a trigger");
+    endtask
+
+    task automatic late_wait();
+        wait_waiting();
+        repeat (150) next_clock();
+    endtask
+
+    function automatic logic [31:0] whole_or_cut(input logic [31:0] valid);
+        return valid == 32'(PRE + POST) ? 32'h301 : 32'h321;
+    endfunction
+
+    function automatic string break_name(input logic flushed);
+        string name;
+        if (flushed)
+            name = "flush";
+        else
+            name = "gap";
+        return name;
+    endfunction
+
+    // A gap of `gap` outputs while the engine waits, after L = from - 1 of the given parity,
+    // and a trigger of the segment before with j_first = L - behind, sent beside output
+    // j0 + after, or once `words` words have been written after the word of j_first when
+    // that is given. It takes the record that it would have taken before the gap, truncated
+    // with the outputs up to L, empty when j_first lies in the gap, or whole when the record
+    // ends before the gap, and the next region is armed at j0 + 32. From S - 3 words on it is
+    // counted late instead, and the region goes on waiting.
+    task automatic gap_case(input integer gap, input integer behind, input integer after, input integer words,
+                            input logic odd_last);
+        logic [63:0] from;
+        logic [63:0] last;
+        logic [63:0] j0;
+        logic [63:0] j_first;
+        logic [63:0] t;
+        logic [31:0] valid;
+        logic [31:0] late;
+        logic [31:0] late_now;
+        logic        dropped;
+        integer      accepted;
+        string       name;
+        late_wait();
+        from = out_index + 64'd100;
+        if (from[0] == odd_last)
+            from = from + 64'd1;
+        last    = from - 64'd1;
+        j0      = from + 64'(gap);
+        j_first = last - 64'(behind);
+        t       = trigger_time(j_first);
+        if (words > 0) begin
+            after = 0;
+            while (words_after(last, j_first, j0, after) < words)
+                after = after + 1;
+        end
+        dropped = words >= REGION_WORDS - 3;
+        valid   = behind < 0 ? 0 : behind + 1 > PRE + POST ? PRE + POST : behind + 1;
+        name = $sformatf("gap of %0d, L = %0d, j_first = L %s %0d, sent beside j0 %s %0d", gap, last,
+                         behind < 0 ? "+" : "-", behind < 0 ? -behind : behind,
+                         after < 0 ? "-" : "+", after < 0 ? -after : after);
+        check(t < segment_ts(j0) + 64'd8 && $signed(j_first - end_from) > 0,
+              {name, ": trigger outside the segment before the gap"});
+
+        accepted = accept_count;
+        reg_read(16'h0C, late);
+        send_at(j0 + 64'(after), t);
+        break_run(1'b0, from, j0);
+        for (int k = 0; k < 40 && accept_count == accepted; k++)
+            next_clock();
+        reg_read(16'h0C, late_now);
+        if (dropped) begin
+            check(accept_count == accepted, {name, ": trigger accepted"});
+            check(late_now == late + 32'd1, $sformatf("%s: LATE_TRIGGERS stepped by %0d", name, late_now - late));
+            end_late   = end_late + 1;
+            end_origin = origin_after(end_origin, end_from, last, j0);
+            end_from   = j0;
+        end else begin
+            check(accept_count == accepted + 1, {name, ": trigger not accepted"});
+            check(late_now == late, {name, ": trigger counted late"});
+            expect_end(t, PRE, valid, whole_or_cut(valid), name);
+            expect_edges(1'b1, sample(j_first - 64'd1), valid == 32'(behind + 1));
+            end_origin = j0 + 64'd32;
+            end_from   = end_origin;
+        end
+    endtask
+
+    // A gap or a flush while the engine waits, after L = from - 1 of the given parity, and no
+    // trigger. The segment from j0 follows in the region.
+    task automatic break_only(input logic flushed, input integer gap, input integer length, input logic odd_last);
+        logic [63:0] from;
+        logic [63:0] j0;
+        late_wait();
+        from = out_index + 64'(length);
+        if (from[0] == odd_last)
+            from = from + 64'd1;
+        j0 = from + (flushed ? 64'(END_NEXT - 1) : 64'(gap));
+        break_run(flushed, from, j0);
+        end_origin = origin_after(end_origin, end_from, from - 64'd1, j0);
+        end_from   = j0;
+    endtask
+
+    // The same with a trigger of the new segment, j_first = j0 + offset, sent beside output
+    // j0 + send. It takes a whole record placed after the words before the break.
+    task automatic new_case(input logic flushed, input integer gap, input integer length, input logic odd_last,
+                            input integer offset, input integer send);
+        logic [63:0] from;
+        logic [63:0] j0;
+        logic [63:0] j_first;
+        logic [63:0] t;
+        integer      accepted;
+        string       name;
+        late_wait();
+        from = out_index + 64'(length);
+        if (from[0] == odd_last)
+            from = from + 64'd1;
+        j0      = from + (flushed ? 64'(END_NEXT - 1) : 64'(gap));
+        j_first = j0 + 64'(offset);
+        t       = trigger_time(j_first);
+        name = $sformatf("%s after L = %0d, %0d outputs into the region, j_first = j0 + %0d sent beside j0 %s %0d",
+                         break_name(flushed), from - 64'd1, from - end_from, offset,
+                         send < 0 ? "-" : "+", send < 0 ? -send : send);
+        accepted = accept_count;
+        send_at(j0 + 64'(send), t);
+        break_run(flushed, from, j0);
+        end_origin = origin_after(end_origin, end_from, from - 64'd1, j0);
+        end_from   = j0;
+        for (int k = 0; k < 40 && accept_count == accepted; k++)
+            next_clock();
+        check(accept_count == accepted + 1, {name, ": trigger not accepted"});
+        expect_end(t, PRE, PRE + POST, 32'h301, name);
+        expect_edges(1'b1, offset > 0 ? sample(j_first - 64'd1) : 16'd0, 1'b1);
+        end_origin = j_first + 64'(PRE + POST + 32);
+        end_from   = end_origin;
+    endtask
+
+    // A trigger with the given j_first, sent once output j_first + PRE + 5 has come. It takes
+    // a whole record in the waiting region, or is counted late when its word was never
+    // written there.
+    task automatic plain_case(input logic [63:0] j_first, input logic dropped, input string name);
+        logic [63:0] t;
+        logic [31:0] late;
+        logic [31:0] late_now;
+        integer      accepted;
+        wait_waiting();
+        while ($signed(out_index - (j_first + 64'(PRE) + 64'd5)) < 0)
+            next_clock();
+        t = trigger_time(j_first);
+        accepted = accept_count;
+        reg_read(16'h0C, late);
+        trig_valid = 1'b1;
+        trig_ts    = t;
+        next_clock();
+        trig_valid = 1'b0;
+        repeat (40) next_clock();
+        reg_read(16'h0C, late_now);
+        if (dropped) begin
+            check(accept_count == accepted, {name, ": trigger accepted"});
+            check(late_now == late + 32'd1, $sformatf("%s: LATE_TRIGGERS stepped by %0d", name, late_now - late));
+            end_late = end_late + 1;
+        end else begin
+            check(accept_count == accepted + 1, {name, ": trigger not accepted"});
+            check(late_now == late, {name, ": trigger counted late"});
+            expect_end(t, PRE, PRE + POST, 32'h301, name);
+            expect_edges(1'b1, sample(j_first - 64'd1), 1'b1);
+            end_origin = j_first + 64'(PRE + POST + 32);
+            end_from   = end_origin;
+        end
+    endtask
+
+    // every record has closed and the engine waits, so the stream can be checked
+    task automatic late_end();
+        late_wait();
+        end_check();
+    endtask
+
+    // Triggers of the segment before a gap that reach the engine after the first output
+    // after it, from the clock in which the engine meets the gap to 60 outputs later, and
+    // one that comes just before. With j_first 50 to 101 outputs before L each takes a
+    // truncated record of the outputs up to L, with j_first in the gap an empty one, and
+    // with the record inside the segment a whole one.
+    task automatic test_gap_trigger_late();
+        end_arm(0, PRE);
+        // sent 5, 4 and 3 outputs before j0, so the acceptance stage meets them about as it meets j0
+        gap_case(30, 60, -5, 0, 1'b1);
+        gap_case(30, 60, -4, 0, 1'b0);
+        gap_case(30, 61, -3, 0, 1'b1);
+        gap_case(30, 50, 1, 0, 1'b0);
+        gap_case(30, 75, 5, 0, 1'b1);
+        gap_case(30, 90, 20, 0, 1'b0);
+        gap_case(30, 101, 60, 0, 1'b1);
+        gap_case(120, -20, 5, 0, 1'b0);
+        gap_case(120, -40, 20, 0, 1'b1);
+        gap_case(30, 140, 1, 0, 1'b0);
+        late_end();
+    endtask
+
+    // Triggers of the segment before a host flush sent 30 to 140 clocks after the flush
+    // clock, beyond the 20 clocks of flush_trigger_end, before and after the next segment's
+    // first output
+    task automatic test_flush_trigger_late();
+        end_arm(11, 64);
+        flush_end(64, 30, 1, 0);
+        flush_end(64, 30, 400, 1);
+        flush_end(64, 45, 200, 0);
+        flush_end(64, 60, 100, 1);
+        flush_end(64, 77, 300, 0);
+        flush_end(64, 79, 50, 1);
+        flush_end(64, 100, 250, 0);
+        end_arm(4, 8);
+        flush_end(8, 30, 100, 1);
+        flush_end(8, 60, 350, 0);
+        flush_end(8, 100, 312, 1);
+        flush_end(8, 140, 320, 0);
+        end_check();
+    endtask
+
+    // The same at a slice fault, with the next segment's first output 109 clocks after it
+    task automatic test_fault_trigger_late();
+        end_arm(5, PRE);
+        fault_end(30, 200, 4'b0001, -30);
+        fault_end(60, 1, 4'b0010, 20);
+        fault_end(100, 300, 4'b0100, -30);
+        fault_end(120, 104, 4'b1000, 40);
+        fault_end(200, 50, 4'b0011, -30);
+        end_check();
+    endtask
+
+    // The same at the flush of a ratio change from R = 8 to R = 32
+    task automatic test_ratio_trigger_late();
+        end_arm(4, PRE);
+        ratio_end(30, 50, 1'b1);
+        ratio_end(60, 200, 1'b1);
+        ratio_end(100, 300, 1'b1);
+        ratio_end(150, 1, 1'b0);
+        end_check();
+    endtask
+
+    // A trigger of the segment before a flush at t = Z - back, sent once `words` words have
+    // been written after the word of j_first, those of the next segment included
+    task automatic flush_bound(input integer back, input integer words, input integer parity);
+        logic [63:0] last;
+        logic [63:0] j_first;
+        integer      delay;
+        last    = end_last(parity);
+        j_first = ((flush_point(last) - 64'(back)) >> 3) - 64'(PRE);
+        delay   = 0;
+        while (words_after(last, j_first, last + 64'(END_NEXT), delay - END_NEXT) < words)
+            delay = delay + 1;
+        end_step(PRE, delay, back, parity, 4'd0, 0, 4'd3, words >= REGION_WORDS - 3);
+    endtask
+
+    // Triggers of an ended segment that arrive with S - 5 words written after the word of
+    // j_first take their records, and those that arrive with S - 1 are counted late, at a
+    // gap and at a flush. The words of the next segment count, those of the gap do not.
+    task automatic test_late_bound_after_end();
+        end_arm(0, PRE);
+        gap_case(30, 60, 0, REGION_WORDS - 1, 1'b0);
+        gap_case(30, 61, 0, REGION_WORDS - 5, 1'b1);
+        gap_case(30, 100, 0, REGION_WORDS - 1, 1'b1);
+        gap_case(30, 120, 0, REGION_WORDS - 5, 1'b0);
+        flush_bound(200, REGION_WORDS - 1, 0);
+        flush_bound(200, REGION_WORDS - 5, 1);
+        flush_bound(40, REGION_WORDS - 1, 1);
+        flush_bound(40, REGION_WORDS - 5, 0);
+        late_end();
+    endtask
+
+    // Triggers of the new segment after gaps while waiting. Their words follow those written
+    // before each gap, the half word of an even last output included, and wrap in the region.
+    task automatic test_layout_after_gap();
+        end_arm(0, PRE);
+        new_case(1'b0, 30, 100, 1'b1, 40, 50);
+        new_case(1'b0, 30, 170, 1'b0, 40, 45);
+        // taken in the gap, before the engine meets it, with j0 odd
+        new_case(1'b0, 31, 120, 1'b1, 0, -20);
+        new_case(1'b0, 31, 120, 1'b0, 1, -25);
+        break_only(1'b0, 30, 60, 1'b0);
+        new_case(1'b0, 40, 50, 1'b1, 3, 10);
+        new_case(1'b0, 30, 260, 1'b0, 10, 30);
+        break_only(1'b0, 30, 80, 1'b1);
+        break_only(1'b0, 45, 90, 1'b0);
+        new_case(1'b0, 30, 70, 1'b1, 7, 75);
+        late_end();
+    endtask
+
+    // The same after host flushes while waiting, with triggers that come after the engine
+    // has handled the flush, before and after the first output of the next segment
+    task automatic test_layout_after_flush();
+        end_arm(0, PRE);
+        new_case(1'b1, 0, 100, 1'b0, 0, -40);
+        new_case(1'b1, 0, 170, 1'b1, 41, 60);
+        new_case(1'b1, 0, 120, 1'b1, 0, -30);
+        new_case(1'b1, 0, 90, 1'b0, 1, 5);
+        break_only(1'b1, 0, 60, 1'b1);
+        new_case(1'b1, 0, 50, 1'b0, 3, 10);
+        new_case(1'b1, 0, 260, 1'b1, 10, 30);
+        break_only(1'b0, 30, 80, 1'b0);
+        new_case(1'b1, 0, 70, 1'b1, 7, 75);
+        late_end();
+    endtask
+
+    // After a late record of an ended segment the next region is placed as if it had been
+    // armed at j0 + 32 after a gap, or at the next segment's first output after a flush,
+    // although the engine begins writing it later. A trigger whose j_first lies there but was
+    // never written is counted late, and a later one takes a whole record.
+    task automatic test_next_region_after_late();
+        logic [63:0] next;
+        end_arm(0, PRE);
+        gap_case(30, 60, 60, 0, 1'b0);
+        plain_case(case_j0 + 64'd40, 1'b1, "j_first at j0 + 40 after the late record at a gap");
+        plain_case(case_j0 + 64'd200, 1'b0, "j_first at j0 + 200 after the late record at a gap");
+        // sent beside j0 + 1, so the engine can wait again before output j0 + 32
+        gap_case(30, 80, 1, 0, 1'b1);
+        plain_case(case_j0 + 64'd60, 1'b0, "j_first at j0 + 60 after the late record at a gap");
+        next = end_last(0) + 64'(END_NEXT);
+        flush_end(PRE, 100, 200, 0);
+        plain_case(next + 64'd10, 1'b1, "j_first at s + 10 after the late record at a flush");
+        flush_end(PRE, 10, 150, 1);
+        late_end();
+    endtask
+
+    // A trigger at or after the first y sample after a gap that comes before the gap, and
+    // before the start of its segment is reported, as an early external trigger would, with
+    // j_first = j0 - distance. The engine ignores it at the gap and waits, and a trigger of the
+    // new segment with j_first = j0 + offset takes the region.
+    task automatic early_gap(input integer gap, input integer distance, input integer ahead, input integer offset);
+        logic [63:0] from;
+        logic [63:0] j0;
+        logic [63:0] t;
+        logic [31:0] sequence_before;
+        logic [31:0] sequence_after;
+        logic [31:0] late;
+        logic [31:0] late_now;
+        string       name;
+        late_wait();
+        from = out_index + 64'd150;
+        j0   = from + 64'(gap);
+        t    = trigger_time(j0 - 64'(distance));
+        name = $sformatf("t = T0 + 8 + %0d sent %0d outputs before a gap of %0d, j_first = j0 - %0d",
+                         t - segment_ts(j0) - 64'd8, ahead, gap, distance);
+        check(t >= segment_ts(j0) + 64'd8, {name, ": trigger before the segment"});
+        reg_read(16'h06, sequence_before);
+        reg_read(16'h0C, late);
+        send_at(from - 64'(ahead), t);
+        break_run(1'b0, from, j0);
+        repeat (30) next_clock();
+        reg_read(16'h06, sequence_after);
+        reg_read(16'h0C, late_now);
+        check(sequence_after == sequence_before, $sformatf("%s: %0d records taken", name, sequence_after - sequence_before));
+        check(late_now == late, {name, ": trigger counted late"});
+        end_origin = origin_after(end_origin, end_from, from - 64'd1, j0);
+        end_from   = j0;
+        plain_case(j0 + 64'(offset), 1'b0, $sformatf("j_first = j0 + %0d after an ignored trigger", offset));
+    endtask
+
+    task automatic test_early_gap_ignored();
+        end_arm(0, PRE);
+        early_gap(30, 71, 80, 10);
+        early_gap(30, 80, 100, 11);
+        early_gap(100, 60, 60, 12);
+        early_gap(30, 1, 40, 13);
+        late_end();
+    endtask
+
+    // A trigger that comes `delay` clocks before the flush clock with the region waiting, at
+    // t = Z + value, or in the next segment with j_first = s + value. With t in the next
+    // segment and j_first at or after s the record goes on there. Otherwise the engine
+    // ignores it at the flush and there is no record. A trigger taken back leaves its
+    // acceptance pulse, so the arming count is set again afterwards.
+    task automatic early_flush(input integer delay, input logic in_next, input integer value, input integer parity);
+        logic [63:0] last;
+        logic [63:0] next;
+        logic [63:0] t;
+        logic [63:0] j_first;
+        logic [31:0] sequence_before;
+        logic [31:0] sequence_after;
+        logic        taken;
+        string       name;
+        late_wait();
+        last    = end_last(parity);
+        next    = last + 64'(END_NEXT);
+        t       = in_next ? trigger_time(next + 64'(value)) : flush_point(last) + 64'(value);
+        j_first = (t >> 3) - 64'(PRE);
+        taken   = t >= segment_ts(next) + 64'd8 && $signed(j_first - next) >= 0;
+        name = $sformatf("t = Z + %0d sent %0d clocks before the flush clock, L = %0d, j_first - L = %0d",
+                         t - flush_point(last), delay, last, $signed(j_first - last));
+        check(t >= flush_point(last) && $signed(j_first - last) >= -64'sd16, {name, ": trigger outside the case"});
+        reg_read(16'h06, sequence_before);
+        send_count    = 1;
+        send_delay[0] = -delay;
+        send_ts[0]    = t;
+        segment_end(last, next, 4'd0, 4'd3);
+        repeat (60) next_clock();
+        reg_read(16'h06, sequence_after);
+        end_origin = origin_after(end_origin, end_from, last, next);
+        end_from   = next;
+        if (taken) begin
+            expect_end(t, PRE, PRE + POST, 32'h301, name);
+            expect_edges(1'b1, j_first == next ? 16'd0 : sample(j_first - 64'd1), 1'b1);
+            end_origin = j_first + 64'(PRE + POST + 32);
+            end_from   = end_origin;
+        end else begin
+            check(sequence_after == sequence_before,
+                  $sformatf("%s: %0d records taken", name, sequence_after - sequence_before));
+        end
+        arm_offset = arm_count - accept_count - (taken ? 0 : 1);
+    endtask
+
+    task automatic test_early_flush_ignored();
+        end_arm(0, PRE);
+        early_flush(10, 1'b0, 8, 0);
+        early_flush(6, 1'b0, 120, 1);
+        early_flush(10, 1'b0, 200, 1);
+        early_flush(10, 1'b0, 1, 0);
+        early_flush(10, 1'b1, -1, 0);
+        early_flush(8, 1'b1, 0, 1);
+        early_flush(10, 1'b1, 3, 0);
+        late_end();
+    endtask
+
+    // Two ends while the engine waits, a gap or a flush and then a gap 70 outputs later. A
+    // trigger of the segment before the first end that comes after the second is counted
+    // late, and one of the segment between takes its truncated record.
+    task automatic two_ends(input logic flushed);
+        logic [63:0] from;
+        logic [63:0] j0;
+        logic [63:0] last;
+        logic [63:0] j0_next;
+        logic [63:0] j_old;
+        logic [63:0] j_middle;
+        logic [63:0] t_old;
+        logic [63:0] t_middle;
+        logic [31:0] late;
+        logic [31:0] late_now;
+        integer      accepted;
+        string       name;
+        late_wait();
+        from     = out_index + 64'd100;
+        j0       = from + (flushed ? 64'(END_NEXT - 1) : 64'd30);
+        last     = j0 + 64'd69;
+        j0_next  = last + 64'd31;
+        t_old    = flushed ? flush_point(from - 64'd1) - 64'd200 : trigger_time(from - 64'd61);
+        j_old    = (t_old >> 3) - 64'(PRE);
+        j_middle = last - 64'd55;
+        t_middle = trigger_time(j_middle);
+        name = $sformatf("%s at L = %0d and a gap at L = %0d", break_name(flushed), from - 64'd1, last);
+        check(t_old < (flushed ? flush_point(from - 64'd1) : segment_ts(j0) + 64'd8)
+              && t_middle >= segment_ts(j0) + 64'd8 && t_middle < segment_ts(j0_next) + 64'd8,
+              {name, ": triggers outside their segments"});
+        accepted = accept_count;
+        reg_read(16'h0C, late);
+        break_run(flushed, from, j0);
+        send_at(j0_next + 64'd5, t_old);
+        send_at(j0_next + 64'd12, t_middle);
+        break_run(1'b0, last + 64'd1, j0_next);
+        reg_read(16'h0C, late_now);
+        check(accept_count == accepted + 1, $sformatf("%s: %0d triggers accepted, want 1", name, accept_count - accepted));
+        check(late_now == late + 32'd1, $sformatf("%s: LATE_TRIGGERS stepped by %0d", name, late_now - late));
+        end_late   = end_late + 1;
+        end_origin = origin_after(end_origin, end_from, from - 64'd1, j0);
+        end_from   = j0;
+        expect_end(t_middle, PRE, 56, 32'h321, {name, ", the segment between"});
+        expect_edges(1'b1, sample(j_middle - 64'd1), 1'b1);
+        end_origin = j0_next + 64'd32;
+        end_from   = end_origin;
+    endtask
+
+    // A gap of 120 while waiting, a trigger of the new segment with j_first = j0 + 2 and then
+    // one of the segment before, with j_first = L - 10, sent beside j0 + later, while the new
+    // record is open or after it has closed. The second is counted late.
+    task automatic after_new(input integer later);
+        logic [63:0] from;
+        logic [63:0] j0;
+        logic [63:0] t_new;
+        logic [63:0] t_old;
+        logic [31:0] late;
+        logic [31:0] late_now;
+        integer      accepted;
+        string       name;
+        late_wait();
+        from  = out_index + 64'd100;
+        j0    = from + 64'd120;
+        t_new = trigger_time(j0 + 64'd2);
+        t_old = trigger_time(from - 64'd11);
+        name  = $sformatf("gap at L = %0d, the trigger of the segment before sent beside j0 + %0d", from - 64'd1, later);
+        check(t_old < segment_ts(j0) + 64'd8, {name, ": trigger after the gap"});
+        accepted = accept_count;
+        reg_read(16'h0C, late);
+        send_at(j0 + 64'd5, t_new);
+        send_at(j0 + 64'(later), t_old);
+        break_run(1'b0, from, j0);
+        reg_read(16'h0C, late_now);
+        check(accept_count == accepted + 1, $sformatf("%s: %0d triggers accepted, want 1", name, accept_count - accepted));
+        check(late_now == late + 32'd1, $sformatf("%s: LATE_TRIGGERS stepped by %0d", name, late_now - late));
+        end_late   = end_late + 1;
+        end_origin = origin_after(end_origin, end_from, from - 64'd1, j0);
+        end_from   = j0;
+        expect_end(t_new, PRE, PRE + POST, 32'h301, {name, ", the new segment"});
+        expect_edges(1'b1, sample(j0 + 64'd1), 1'b1);
+        end_origin = j0 + 64'(2 + PRE + POST + 32);
+        end_from   = end_origin;
+    endtask
+
+    task automatic test_two_ends_late();
+        end_arm(0, PRE);
+        two_ends(1'b0);
+        two_ends(1'b1);
+        after_new(15);
+        after_new(160);
+        late_end();
+    endtask
+
     initial begin
         errors        = 0;
         open_errors   = 0;
@@ -2825,6 +3465,28 @@ module acq_tb;
             test_fault_trigger_end();
         else if (test_name == "ratio_trigger_end")
             test_ratio_trigger_end();
+        else if (test_name == "gap_trigger_late")
+            test_gap_trigger_late();
+        else if (test_name == "flush_trigger_late")
+            test_flush_trigger_late();
+        else if (test_name == "fault_trigger_late")
+            test_fault_trigger_late();
+        else if (test_name == "ratio_trigger_late")
+            test_ratio_trigger_late();
+        else if (test_name == "late_bound_after_end")
+            test_late_bound_after_end();
+        else if (test_name == "layout_after_gap")
+            test_layout_after_gap();
+        else if (test_name == "layout_after_flush")
+            test_layout_after_flush();
+        else if (test_name == "next_region_after_late")
+            test_next_region_after_late();
+        else if (test_name == "early_gap_ignored")
+            test_early_gap_ignored();
+        else if (test_name == "early_flush_ignored")
+            test_early_flush_ignored();
+        else if (test_name == "two_ends_late")
+            test_two_ends_late();
         else
             check(1'b0, {"unknown test ", test_name});
 
