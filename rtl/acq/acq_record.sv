@@ -198,6 +198,7 @@ module acq_record #(
     logic                 segment_started;
     logic [63:0]          segment_first;
     logic [63:0]          last_output;
+    logic [63:0]          next_output;
     logic                 pending_valid;
     logic [62:0]          pending_word;
     logic                 pending_same;
@@ -220,6 +221,8 @@ module acq_record #(
     logic                 address_due;
     logic                 arm_request;
     logic                 record_old;
+    logic                 rearm_whole;
+    logic [63:0]          rearm_end;
 
     // region of both halves in words, one word for an odd j_first and the trigger margin
     // The ring compares the size with its free space in its own clock, so the size that
@@ -434,7 +437,9 @@ module acq_record #(
     always_ff @(posedge clk)
         jump_after <= $signed(first_output - {next_word_index, next_index_low}) >= 0;
 
-    assign jump_rebases = jump_after || (trig_accept && record_ahead);
+    // jump_after was compared with the j_first before, when the record was accepted in the
+    // clock before
+    assign jump_rebases = trig_accept ? record_ahead : jump_after;
 
     // Segment starts ahead of the output stream. Every start after a flush or a gap comes
     // with the x timestamp T0 of its first clock long before the segment's first output
@@ -567,6 +572,20 @@ module acq_record #(
     logic        ended_ahead;
     logic        accepted_ended;
     logic        accepted_ended_in;
+    logic        ended_whole;
+    logic        current_whole;
+    logic        accepted_ended_whole;
+    logic        accepted_current_whole;
+    logic        ended_known;
+    logic [63:0] ended_begin;
+    logic [63:0] stream_ys;
+    logic        stream_known;
+    logic        ended_begin_known;
+    logic [63:0] arm_ts;
+    logic        trigger_missed;
+    logic        trigger_older;
+    logic        accepted_missed;
+    logic        accepted_older;
     logic        ended_late;
     logic [63:0] accepted_ended_first;
     logic        trigger_unwritten;
@@ -621,6 +640,14 @@ module acq_record #(
             ended_ahead        <= 1'b0;
             accepted_ended     <= 1'b0;
             accepted_ended_in  <= 1'b0;
+            ended_whole        <= 1'b0;
+            current_whole      <= 1'b0;
+            accepted_ended_whole   <= 1'b0;
+            accepted_current_whole <= 1'b0;
+            trigger_missed     <= 1'b0;
+            trigger_older      <= 1'b0;
+            accepted_missed    <= 1'b0;
+            accepted_older     <= 1'b0;
             accepted_ended_first <= '0;
             ended_late         <= 1'b0;
             trigger_unwritten  <= 1'b0;
@@ -674,8 +701,18 @@ module acq_record #(
             ended_in         <= ended_low_ok && $signed(ended_first - ended_low) >= 0;
             ended_behind     <= ended_written - ended_first[63:1];
             ended_ahead      <= ended_last_word < ended_first[63:1];
+            ended_whole      <= $signed(ended_next - ended_first - 64'(record_length)) >= 0;
+            current_whole    <= $signed(next_output - trigger_first - 64'(record_length)) >= 0;
+            trigger_missed   <= ended_known && !ended_live && $signed(trigger_ts[1] - ended_end) < 0
+                                && $signed(trigger_ts[1] - arm_ts) >= 0;
+            trigger_older    <= ended_known && ended_begin_known && $signed(trigger_ts[1] - ended_begin) < 0
+                                && $signed(trigger_ts[1] - arm_ts) >= 0;
             accepted_ended       <= trigger_ended;
             accepted_ended_in    <= ended_in;
+            accepted_ended_whole   <= ended_whole;
+            accepted_current_whole <= current_whole;
+            accepted_missed      <= trigger_missed;
+            accepted_older       <= trigger_older;
             accepted_ended_first <= ended_first_held;
             ended_late           <= ended_any_written && !ended_ahead && 64'(ended_behind) >= 64'(late_limit);
 
@@ -833,7 +870,6 @@ module acq_record #(
     logic [2:0]  accept_age;
     logic        count_ready;
     logic [63:0] written_difference;
-    logic [63:0] next_output;
     logic        past_end;
     logic [63:0] good_held;
     logic [31:0] record_reach;
@@ -932,6 +968,7 @@ module acq_record #(
     // there and judged again, at a gap when it lies at or after the next segment's first y
     // sample, and at a flush when it lies at or after Z.
     always_ff @(posedge clk) begin
+        rearm_end          <= first_output + 64'(record_length) + 64'(REARM_OUTPUTS);
         record_after_start <= run_ahead && $signed(trigger_time - run_ys) >= 0;
         record_beyond_z    <= $signed(trigger_time - flush_point) >= 0;
     end
@@ -944,8 +981,17 @@ module acq_record #(
     // The segment ends for a waiting engine with the output after a gap or a handled flush.
     // Its bounds, words and fault are kept, so a trigger of it that comes later is judged
     // against them and closes its record at once.
-    assign end_gap = state == PRE ? !(fault_handled || flush_handled) : retract_gap;
-    assign end_now = (state == PRE && ring_up && !stop_event && (fault_handled || flush_handled || (out_jump && out_valid)))
+    // a flush can last several clocks, and the segment ends with its first
+    logic handled_last;
+    logic handled_first;
+
+    always_ff @(posedge clk)
+        handled_last <= fault_handled || flush_handled;
+
+    assign handled_first = (fault_handled || flush_handled) && !handled_last;
+
+    assign end_gap = state == PRE ? !handled_first : retract_gap;
+    assign end_now = (state == PRE && ring_up && !stop_event && (handled_first || (out_jump && out_valid)))
                      || retract_now;
     assign end_recent = end_now || |end_line;
 
@@ -963,8 +1009,16 @@ module acq_record #(
     logic        next_known;
     logic [63:0] next_first;
 
-    assign ended_route     = !accepted_new && (accepted_ended || end_recent);
+    logic ended_whole_now;
+    logic missed_late;
+
+    assign ended_route     = !accepted_new && !accepted_older && (accepted_ended || end_recent);
     assign ended_stale     = accepted_ended && end_recent;
+    assign ended_whole_now = accepted_ended ? accepted_ended_whole : accepted_current_whole;
+
+    // a trigger of an ended segment after a record of a later one, or of an older segment
+    assign missed_late     = trigger_valid[3] && !accepted_new && state != IDLE && state != DOWN
+                             && ((accepted_missed && accepted_ended_in) || accepted_older);
     assign ended_is_late   = accepted_ended ? ended_late : trigger_late;
     assign ended_fits      = accepted_ended ? accepted_ended_in : accepted_in_segment;
     assign ended_pick      = accepted_ended ? accepted_ended_first : accepted_first;
@@ -979,7 +1033,15 @@ module acq_record #(
         bound_ok  <= segment_started ? !arm_bound || arm_ready : rearm_known || (arm_bound && arm_ready);
         bound_now <= segment_started ? (arm_bound && $signed(arm_output - segment_first) > 0 ? arm_output : segment_first)
                    : rearm_known ? rearm_output : arm_output;
+        // the first y sample of the segment that the stream carries
+        if (run_ahead && out_valid && (out_jump || run_fresh))
+            stream_ys <= run_ys;
+        stream_known <= !rst && !arm_start && (stream_known || (run_ahead && out_valid && (out_jump || run_fresh)));
+        if (arm_start)
+            arm_ts <= next_stream_ts;
         if (end_now) begin
+            ended_begin       <= stream_ys;
+            ended_begin_known <= stream_known;
             ended_end         <= end_gap ? run_ys : flush_point;
             ended_ratio       <= record_ratio;
             ended_low         <= bound_now;
@@ -1002,8 +1064,9 @@ module acq_record #(
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            ended_live <= 1'b0;
-            end_line   <= '0;
+            ended_live  <= 1'b0;
+            ended_known <= 1'b0;
+            end_line    <= '0;
         end else begin
             end_line <= {end_line[0], end_now};
             // a start before the end comes from a new numbering, whose triggers are not the
@@ -1013,6 +1076,14 @@ module acq_record #(
             else if (trig_accept || state == ALLOCATE || state == IDLE || state == DOWN
                      || (run_commit && $signed(run_ys_next - ended_end) < 0))
                 ended_live <= 1'b0;
+
+            // The ended segment stays known after a record of the next segment, so that
+            // its triggers coming later are counted late. A truncated record of it ends it.
+            if (end_now)
+                ended_known <= 1'b1;
+            else if (state == IDLE || state == DOWN || (trig_accept && record_old && flag_truncated)
+                     || (run_commit && $signed(run_ys_next - ended_end) < 0))
+                ended_known <= 1'b0;
         end
     end
 
@@ -1033,6 +1104,11 @@ module acq_record #(
     assign virtual_last    = next_word_index[RING_LOG2+1:0] == arm_word_last
                              || next_word_index[RING_LOG2+1:0] == arm_word_last_twice;
     assign virtual_wait    = arm_virtual && !segment_started && (index_before_arm || !virtual_ready);
+
+    // the offset is used only from the arming output on and within two region sizes of it
+    logic virtual_fits;
+
+    assign virtual_fits = $signed({next_word_index, next_index_low} - rearm_output) >= 0 && virtual_offset < region_size;
 
     // suspect walk over closed records, newest first, in the clocks the entry writes leave free
     typedef enum logic [3:0] {
@@ -1389,6 +1465,7 @@ module acq_record #(
             trig_accept_ts  <= '0;
             trig_retract    <= 1'b0;
             record_old      <= 1'b0;
+            rearm_whole     <= 1'b0;
             reinject_valid  <= 1'b0;
             reinject_ts     <= '0;
             reinject_from   <= '0;
@@ -1409,8 +1486,8 @@ module acq_record #(
             // the write offset of a region placed ahead of its first output
             virtual_ready <= arm_virtual && (state == PRE || state == POST);
             if (arm_virtual && !segment_started && !take_output && (state == PRE || state == POST)) begin
-                write_offset <= virtual_offset;
-                offset_last  <= virtual_last;
+                write_offset <= virtual_fits ? virtual_offset : '0;
+                offset_last  <= virtual_fits ? virtual_last : region_one;
                 address_due  <= 1'b1;
             end
             wanted_from    <= WANTED_KEPT;
@@ -1558,6 +1635,8 @@ module acq_record #(
                 armed <= 1'b0;
             if (arm_start)
                 good_held <= next_stream_ts;
+            if (missed_late && state != PRE)
+                late_triggers <= late_triggers + 32'd1;
 
             // outputs into the region
             if (take_output) begin
@@ -1632,6 +1711,7 @@ module acq_record #(
                     flag_slices     <= '0;
                     record_ratio    <= flush_pending ? trigger_ratio : next_ratio_log2;
                     record_old      <= 1'b0;
+                    rearm_whole     <= 1'b0;
                     arm_virtual     <= virtual_due && !lengths_changed;
                     virtual_due     <= 1'b0;
                     tag_latest_valid <= 1'b0;
@@ -1678,6 +1758,13 @@ module acq_record #(
                             end
                         end
 
+                        // a region placed ahead that has no word yet begins at its base
+                        if (arm_virtual && !segment_started && (fault_handled || flush_handled || out_jump)) begin
+                            write_offset <= '0;
+                            offset_last  <= region_one;
+                            address_due  <= 1'b1;
+                        end
+
                         if (held_valid && !(fault_handled || flush_handled)) begin
                             trig_accept      <= 1'b1;
                             trig_accept_ts   <= held_ts;
@@ -1693,6 +1780,8 @@ module acq_record #(
                             record_ahead     <= held_new;
                             overrange_before <= 1'b0;
                             state            <= POST;
+                        end else if (missed_late) begin
+                            late_triggers <= late_triggers + 32'd1;
                         end else if (trigger_valid[3] && ended_route) begin
                             // a trigger of the ended segment, or of one before it, which is late
                             if (ended_stale || ended_is_late) begin
@@ -1706,9 +1795,11 @@ module acq_record #(
                                 source           <= trigger_from[3];
                                 record_old       <= 1'b1;
                                 record_ratio     <= end_now ? record_ratio : ended_ratio;
-                                flag_fault       <= ended_fault_now;
-                                flag_truncated   <= !ended_fault_now;
-                                flag_slices      <= ended_fault_now ? (end_now ? fault_mask : ended_slices) : 4'd0;
+                                flag_fault       <= ended_fault_now && !ended_whole_now;
+                                flag_truncated   <= !ended_fault_now && !ended_whole_now;
+                                flag_slices      <= ended_fault_now && !ended_whole_now
+                                                    ? (end_now ? fault_mask : ended_slices) : 4'd0;
+                                rearm_whole      <= ended_whole_now;
                                 good_held        <= end_now ? fault_good : ended_good;
                                 fault_step       <= '0;
                                 count_length     <= 1'b1;
@@ -1716,12 +1807,13 @@ module acq_record #(
                                 overrange_found  <= 1'b0;
                                 overrange_cut    <= 1'b0;
                                 record_ahead     <= 1'b0;
-                                rearm_output     <= ended_gap_now ? ended_j0 + 64'(REARM_OUTPUTS) : next_first;
+                                rearm_output     <= !ended_gap_now ? next_first
+                                                    : ended_whole_now ? ended_j0 : ended_j0 + 64'(REARM_OUTPUTS);
                                 rearm_known      <= ended_gap_now || next_known;
                                 rearm_age        <= 2'd2;
-                                gap_closed       <= ended_gap_now;
+                                gap_closed       <= ended_gap_now && !ended_whole_now;
                                 virtual_due      <= ended_gap_now || next_known;
-                                if (ended_fault_now)
+                                if (ended_fault_now && !ended_whole_now)
                                     state <= FAULT;
                                 else
                                     state <= FINISH;
@@ -1837,6 +1929,10 @@ module acq_record #(
 
                 // the half word of an even last output goes out with a zero upper half
                 FINISH: begin
+                    // a whole record of the ended segment arms the next region 32 outputs
+                    // after it when that comes later than the next segment's first output
+                    if (rearm_whole && $signed(rearm_end - rearm_output) > 0)
+                        rearm_output <= rearm_end;
                     if (count_length)
                         valid_length <= counted_outputs;
                     else if (valid_length > record_length)
