@@ -990,10 +990,13 @@ module acq_record #(
 
     assign handled_first = (fault_handled || flush_handled) && !handled_last;
 
+    logic end_in_pre;
+
+    assign end_in_pre = handled_first || (out_jump && out_valid);
     assign end_gap = state == PRE ? !handled_first : retract_gap;
     assign end_now = (state == PRE && ring_up && !stop_event && (handled_first || (out_jump && out_valid)))
                      || retract_now;
-    assign end_recent = end_now || |end_line;
+    assign end_recent = |end_line;
 
     // Acceptance against the ended segment. A trigger compared in the two clocks before
     // the end saw the segment still running, and takes the same path.
@@ -1022,12 +1025,12 @@ module acq_record #(
     assign ended_is_late   = accepted_ended ? ended_late : trigger_late;
     assign ended_fits      = accepted_ended ? accepted_ended_in : accepted_in_segment;
     assign ended_pick      = accepted_ended ? accepted_ended_first : accepted_first;
-    assign ended_fault_now = end_now ? fault_handled : ended_fault;
-    assign ended_tag_now   = end_now ? tag_latest_valid : ended_tag_valid;
-    assign ended_gap_now   = end_now ? end_gap : ended_gap;
-    assign ended_j0        = end_now ? out_index : segment_first;
-    assign next_known      = (segment_started && !end_now) || run_ahead;
-    assign next_first      = segment_started && !end_now ? segment_first : run_first;
+    assign ended_fault_now = ended_fault;
+    assign ended_tag_now   = ended_tag_valid;
+    assign ended_gap_now   = ended_gap;
+    assign ended_j0        = segment_first;
+    assign next_known      = segment_started || run_ahead;
+    assign next_first      = segment_started ? segment_first : run_first;
 
     always_ff @(posedge clk) begin
         bound_ok  <= segment_started ? !arm_bound || arm_ready : rearm_known || (arm_bound && arm_ready);
@@ -1765,7 +1768,14 @@ module acq_record #(
                             address_due  <= 1'b1;
                         end
 
-                        if (held_valid && !(fault_handled || flush_handled)) begin
+                        if (trigger_valid[3] && end_in_pre && !accepted_new) begin
+                            // a segment ends in this clock, so the trigger is judged again
+                            if (reinject_valid)
+                                late_triggers <= late_triggers + 32'd1;
+                            reinject_valid <= 1'b1;
+                            reinject_ts    <= trigger_ts[3];
+                            reinject_from  <= trigger_from[3];
+                        end else if (held_valid && !(fault_handled || flush_handled)) begin
                             trig_accept      <= 1'b1;
                             trig_accept_ts   <= held_ts;
                             trigger_time     <= held_ts;
@@ -1794,16 +1804,16 @@ module acq_record #(
                                 last_wanted      <= ended_pick;
                                 source           <= trigger_from[3];
                                 record_old       <= 1'b1;
-                                record_ratio     <= end_now ? record_ratio : ended_ratio;
+                                record_ratio     <= ended_ratio;
                                 flag_fault       <= ended_fault_now && !ended_whole_now;
                                 flag_truncated   <= !ended_fault_now && !ended_whole_now;
                                 flag_slices      <= ended_fault_now && !ended_whole_now
-                                                    ? (end_now ? fault_mask : ended_slices) : 4'd0;
+                                                    ? ended_slices : 4'd0;
                                 rearm_whole      <= ended_whole_now;
-                                good_held        <= end_now ? fault_good : ended_good;
+                                good_held        <= ended_good;
                                 fault_step       <= '0;
                                 count_length     <= 1'b1;
-                                overrange_before <= ended_tag_now && $signed((end_now ? tag_latest : ended_tag) - ended_pick) >= 0;
+                                overrange_before <= ended_tag_now && $signed(ended_tag - ended_pick) >= 0;
                                 overrange_found  <= 1'b0;
                                 overrange_cut    <= 1'b0;
                                 record_ahead     <= 1'b0;
