@@ -85,7 +85,10 @@ that the STOP returned.
 The engine pairs outputs j and j+1 (j even) into one word as they arrive and writes the
 words circularly into the region, so the region always holds the newest S words since
 arming. An odd output whose even partner was not seen since arming gets a zero lower
-half. The first output after arming, or after a flush, opens a segment.
+half. The first output after arming, or after a flush, opens a segment. A gap or a flush
+does not start the region again. The word of an even last output is written with a zero
+upper half at the next output instant that passes without an output, or three clocks
+after the flush, and the words of the next segment follow it.
 
 A gap in the output index without a flush, which a HOLD of any slice leaves, ends the
 segment as a flush does. Every trigger belongs to the segment of its timestamp. A segment
@@ -100,19 +103,18 @@ its gap, or nothing after a flush. It is accepted when j_first ≥ s, and its re
 takes its whole length from the new segment. The engine keeps the two latest starts,
 because a short segment between two gaps can end before its first output comes, and
 judges a trigger against the newest start at or before its timestamp that the stream has
-not reached. Every software trigger and trigger unit event reaches the engine after the
-start of its segment is known there, and a trigger of the segment before a gap reaches it
-before output j0. An external trigger does both for EXT_OFFSET from about -376 to +172
-samples at R = 8, as derived from the pipeline registers (trigger registers, External
-trigger), and the case ``gap_trigger_start_external`` runs -360, 0 and +160. At the end
-of a segment at a flush an external trigger comes in time for EXT_OFFSET from about -32
-to +172 (see Stops, flushes and faults, and known issue F56).
+not reached. A trigger of a segment that has ended is judged against that segment
+however late it comes (see Triggers after the end of their segment), and one that comes
+before the start of its segment is known is judged again at the end of the segment that
+took it.
 
 The engine sees a gap in the stream with the first output after it, j0, which is s of
-the new segment. Before the trigger the pre-trigger content is discarded, and the region
-is written again from its base with that output. An open record of the new segment goes
-on in the same way, and a trigger of the new segment can be accepted with output j0. An
-open record of the segment before is closed at the gap with the truncated flag. Its valid
+the new segment. Before the trigger the words of the new segment follow those of the
+segment before, which stay in the region for its triggers that come later. An open
+record of the new segment goes on in the same way. A record accepted in the clock before
+output j0 goes on across the gap only when its trigger was judged against the new
+segment. An open record of the segment before is closed at the gap with the truncated
+flag. Its valid
 length counts the outputs written before the gap, and it is 0 when j_first lies in the
 gap. The next region is then armed at output j0 + 32, as after a record that ends
 normally (see below), and a trigger that reaches the engine while the record closes is
@@ -139,7 +141,9 @@ trigger may arrive up to POST + 58 outputs after output j_trig has been written,
 at least 580 ns at R = 8. A trigger that arrives after output j_first + PRE + POST - 1
 closes the record at once.
 Holdoff is applied by the trigger combiner, which sees ``trig_accept`` and
-``trig_accept_ts``. ``trig_arm`` pulses once per allocated region. The top level takes the
+``trig_accept_ts``. A trigger that the engine withdraws (see below) is reported on
+``trig_retract``, and the combiner then takes back the holdoff that it had before the
+trigger. ``trig_arm`` pulses once per allocated region. The top level takes the
 arming timestamp ``trig_arm_ts`` for the combiner from ``y_ts`` delayed by two clocks, to
 match the manager's input registers, so it equals the engine's t_arm.
 
@@ -173,6 +177,53 @@ word address of the region's base and word 12 the region size S, because the rec
 words wrap inside its region and the reader needs both. Word 10 is 0, see the open
 points below.
 
+Triggers after the end of their segment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An external trigger reaches the engine about (116 - EXT_OFFSET)/8 clocks after y passes
+its timestamp at R = 8, and EXT_OFFSET may take any value, so a trigger can come long
+after the end of its segment. When a segment ends while the engine waits for a trigger,
+at the output after a gap or when a flush or a fault is handled, the engine keeps the
+segment's window end (the first y sample after the gap, or Z), its ratio, its first
+output or arming bound, its last output L, the place of its last word, its fault and the
+latest overrange mark. Its words stay in the region, and the next segment's words follow
+them. A trigger whose timestamp lies before the window end is judged against that segment
+whenever it comes, with the segment's ratio, and takes the record that it would have
+taken before the end. The record closes at once. It is complete when all of
+j_first to j_first + PRE + POST - 1 lie at or before L, and otherwise truncated with the
+valid length min(PRE + POST, L + 1 - j_first), or 0 when j_first lies after L. At a
+fault it takes the fault flag, the faulted slices and the valid length of the fault rule
+instead of the truncated flag. Word 9 is the place of the word of j_first as that segment
+wrote it.
+
+Such a trigger is late, and counted in LATE_TRIGGERS, only when the word of j_first has
+been overwritten, as in a running segment. The words of the next segment count towards
+the S - 3 words, and outputs that a gap or a flush drops do not, so every trigger that
+would have come in time in a running segment comes in time here. The next region is armed
+at j0 + 32 after a gap and at the next segment's first output after a flush, or at
+j_first + PRE + POST + 32 after a complete record when that lies later. Writing into it
+begins once the engine waits again, which can be after that output. The words are then
+placed as if writing had begun at the arming output, and a trigger whose j_first lies
+from the arming output to the first output written is counted late (known issue F60).
+
+The engine keeps only the segment before the latest end, and only until a trigger is
+accepted. A trigger of an earlier segment, or one of the ended segment that comes after
+a record of a later segment was accepted, is counted late, although the system model,
+which takes triggers in timestamp order, gives it a record (known issue F58). A segment
+start that lies before the kept window end comes from a new numbering after a REALIGN, and
+the engine then drops the kept segment, so that triggers of the new numbering are not
+judged against it. A trigger that reaches the acceptance in the clock in which a segment
+ends is passed through the trigger pipeline again and judged against the ended segment.
+
+A trigger can also reach the engine before y passes its timestamp, for a positive
+EXT_OFFSET, and be accepted while the start of its segment is not yet known. A record
+accepted in this way is withdrawn at the end of the segment that took it, when its
+timestamp lies at or after the first y sample after the gap or at or after Z at a flush or
+a fault. The engine then waits again in the same region, the holdoff is given back, and
+the trigger passes through the pipeline again, where it is judged against its own
+segment. Triggers that came while the withdrawn record was open were ignored as during
+any record (known issue F59).
+
 Stops, flushes and faults
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -190,24 +241,16 @@ or more words ahead, or when nothing has been written to the region.
 A flush ends the segment at Z, the first y sample that it drops, which is ``y_ts`` + 8 of
 the flush clock at the manager's inputs. It also discards the outputs still in the
 cascade, so the last output L that reaches the engine comes in the flush clock, 48 outputs
-below Z/8 at R = 8. A trigger unit event up to Z - 1 reaches the manager up to 8 clocks
-after the flush clock, a software trigger up to 2 clocks after it, and an external
-trigger about (120 - EXT_OFFSET)/8 clocks after its timestamp. The engine handles a flush
-25 clocks after it reaches the engine, so a trigger that reaches the manager up to 20
-clocks after the flush clock passes the engine's pipeline first. That covers every trigger
-unit event and software trigger, and external triggers for EXT_OFFSET above about -32
-(known issue F56). Above about +172 an external trigger of the next segment could come
-while the flush is held and be ignored although its j_first lies at or after the segment's
-first output. Until the flush is handled, a trigger is judged against the segment
-before with that segment's ratio, and one at or after Z is ignored. A trigger of the next
-segment that comes in that time has its j_first before the segment's first output, so the
-new segment would ignore it as well. The earliest that could be taken is an external
-trigger at EXT_OFFSET +172 with PRE 0, which by these timings reaches the manager about
-23 clocks after the flush clock at R = 8. No output reaches the engine in that time,
-because the first output of the next segment comes 78 clocks after the flush at R = 8 and
-later at the other ratios. The testbench asserts both timings. The tracker of segment starts and the overrange marks are
-cleared on the flush itself, and an ARM that comes while the flush waits is taken when it
-has been handled.
+below Z/8 at R = 8. The engine handles a flush 25 clocks after it reaches the engine.
+Until then, a trigger is judged against the segment before with that segment's ratio.
+One at or after Z is ignored, unless the start of the next segment is known and the
+trigger lies in it. It is then accepted against that segment and judged again once the
+flush is handled. No output reaches the engine while it waits, because the first output
+of the next segment comes 78 clocks after the flush at R = 8 and later at the other
+ratios, which the testbench asserts. A trigger that comes after the flush is handled is
+judged as described in Triggers after the end of their segment. The tracker of segment
+starts and the overrange marks are cleared on the flush itself, and an ARM that comes
+while the flush waits is taken when it has been handled.
 
 A record open at the flush, or accepted while it waits, is closed with the truncated flag
 when its last output lies beyond L. Its valid length counts the outputs from j_first to L,

@@ -714,36 +714,40 @@ Function and verification
        missing marker (FAULT 0x10) and rejoins without a probe in the converter model, so
        that input does not reach the probe. ``probe_rejoin`` narrows the converter model's
        SYNC setup and hold to 30 ps so the step to tap 4 moves the marker on every launch.
-   * - F55
-     - Outside EXT_OFFSET -376 to +172 samples an external trigger can break the segment
-       rule (acquisition chapter, Record engine). At +200 and +240 a trigger 4 to 16
-       samples after the first y sample after a gap, with j_first before the first output
-       after it, took a record closed at the gap with a valid length of 0, where it is to
-       be ignored. At -400 and -440 a trigger of the segment before the gap reached the
-       engine after that output and was lost with no record and no count in
-       LATE_TRIGGERS. These came from runs of ``gap_trigger_start_external`` with the
-       offset changed, which are not kept as cases, and only R = 8 was run.
-   * - F56
-     - An external trigger reaches the manager with ``y_ts`` about 116 - EXT_OFFSET
-       samples after its timestamp (116 to 120 at EXT_OFFSET 0 in ``external_trigger`` and
-       ``gap_trigger_start_external``). The record engine judges a trigger of the segment
-       before a flush only when it reaches the manager up to 20 clocks after the flush
-       clock, so for EXT_OFFSET below about -32 an external trigger within about
-       -32 - EXT_OFFSET samples before the flush point Z is dropped without a record or a
-       count in LATE_TRIGGERS, where the model gives it a record. This is derived from the
-       measured lag and the engine's timing. ``flush_trigger_end`` runs EXT_OFFSET 0 and
-       -32 only, where every external trigger up to 4 and 20 samples before Z matches the
-       model, and no case runs a lower offset at a flush. Above about +172 an external
-       trigger of the next segment with PRE 0 and j_first at its first output would reach
-       the manager within those 20 clocks and be ignored, by the same derivation; the
-       testbench check of a held flush reports such a trigger, and no case runs it.
    * - F57
      - Two slice faults, or a fault and a flush, within the 25 clocks in which the engine
        holds a flush take the flush point of the first and the faulted slices and
-       ``good_ts`` of the last. Only the acquisition unit test ``fault_trigger_end`` runs
-       triggers at the end of a segment at a fault. No top-level case places a trigger
-       unit event near a slice fault, and the unit testbench's model of the outputs is
-       exact only at R = 8.
+       ``good_ts`` of the last. Only the acquisition unit tests ``fault_trigger_end`` and
+       ``fault_trigger_late`` run triggers at the end of a segment at a fault. No top-level
+       case places a trigger unit event near a slice fault. The unit testbench's model of
+       the outputs is exact only at R = 8: it steps the output index by one a clock at
+       every ratio, and ``ratio_trigger_late`` reports the start of its R = 32 segment at
+       that index scale so that the engine places the next region by it.
+   * - F58
+     - The record engine keeps only the segment before the latest end, and only until it
+       accepts a trigger. A trigger of an earlier segment, for example after two gaps in
+       the time an external trigger takes to arrive, and one of the ended segment that
+       comes after a record of the next segment was accepted, are counted in
+       LATE_TRIGGERS, where the system model, which takes the triggers in timestamp order,
+       gives them records. With one trigger source these need an external trigger that
+       comes later than the segment after its own, or triggers out of timestamp order.
+       The acquisition unit test ``two_ends_late`` runs both.
+   * - F59
+     - A record withdrawn at the end of a segment (a trigger accepted before the end with
+       its timestamp beyond it) kept the engine from the acceptance to the end, and
+       triggers that came in that time were ignored as during any record. With HOLDOFF
+       above 0 the combiner also dropped the triggers inside the withdrawn trigger's
+       holdoff before the withdrawal gave it back. The engine has one slot for a trigger
+       that passes the pipeline again, and a second one that needs it while it is taken is
+       counted in LATE_TRIGGERS. No test runs two triggers beyond one end.
+   * - F60
+     - After a record of an ended segment the next region is placed as if armed at j0 + 32
+       or at the next segment's first output, but writing begins only once the engine waits
+       again. A trigger whose j_first lies from the arming output to the first output
+       written is counted late, where the system model gives it a record. This needs the
+       trigger of the ended segment to come more than about 12 outputs after j0 at R = 8,
+       and the next trigger's j_first to lie in that span. ``next_region_after_late`` runs
+       it.
 
 Budgets and interfaces
 ----------------------

@@ -49,7 +49,8 @@ acq-test: $(ACQ_BUILD)/acq_tb.vvp
 # new segment closed at the gap, no trigger held across a close at a gap, a trigger
 # pipeline that the first output after a gap empties, and a flush that the record engine
 # handles at once.
-ACQ_MUTANTS := handoff stale pad walk arming rounding tick gate flush segment rebase rearm jump delay past
+ACQ_MUTANTS := handoff stale pad walk arming rounding tick gate flush segment rebase rearm jump delay past \
+    ended overwrite placed withdraw
 
 acq-mutant: $(ACQ_BUILD)/acq_tb.vvp
 	rm -rf $(ACQ_BUILD)/mutant
@@ -84,13 +85,13 @@ acq-mutant: $(ACQ_BUILD)/acq_tb.vvp
 	sed -i 's/trigger_new          <= run_ahead \&\& .*;/trigger_new          <= 1'"'"'b0;/' \
 	    $(ACQ_BUILD)/mutant/segment/acq_record.sv
 	! cmp -s rtl/acq/acq_record.sv $(ACQ_BUILD)/mutant/segment/acq_record.sv
-	sed -i 's/assign jump_rebases = jump_after || (trig_accept \&\& record_ahead);/assign jump_rebases = 1'"'"'b0;/' \
+	sed -i 's/assign jump_rebases = trig_accept ? record_ahead : jump_after;/assign jump_rebases = 1'"'"'b0;/' \
 	    $(ACQ_BUILD)/mutant/rebase/acq_record.sv
 	! cmp -s rtl/acq/acq_record.sv $(ACQ_BUILD)/mutant/rebase/acq_record.sv
 	sed -i -e 's/held_valid     <= accepted_next ? accepted_new \&\& accepted_beyond_rearm$$/held_valid     <= accepted_next ? 1'"'"'b0/' \
 	    -e 's/: held_valid \&\& held_new \&\& held_beyond_rearm;/: 1'"'"'b0;/' $(ACQ_BUILD)/mutant/rearm/acq_record.sv
 	test $$(diff rtl/acq/acq_record.sv $(ACQ_BUILD)/mutant/rearm/acq_record.sv | grep -c '^>') -eq 2
-	sed -i 's/assign trigger_drop = fault_handled || flush_handled || state == IDLE/assign trigger_drop = fault_handled || flush_handled || out_jump || state == IDLE/' \
+	sed -i 's/assign trigger_drop = state == IDLE/assign trigger_drop = out_jump || state == IDLE/' \
 	    $(ACQ_BUILD)/mutant/jump/acq_record.sv
 	! cmp -s rtl/acq/acq_record.sv $(ACQ_BUILD)/mutant/jump/acq_record.sv
 	sed -i 's/assign flush_handled = flush_line\[FLUSH_DELAY-1\];/assign flush_handled = flush;/' \
@@ -99,11 +100,23 @@ acq-mutant: $(ACQ_BUILD)/acq_tb.vvp
 	sed -i 's/trigger_past         <= flush_pending \&\& .*;/trigger_past         <= 1'"'"'b0;/' \
 	    $(ACQ_BUILD)/mutant/past/acq_record.sv
 	! cmp -s rtl/acq/acq_record.sv $(ACQ_BUILD)/mutant/past/acq_record.sv
+	sed -i 's/trigger_ended    <= ended_live \&\& .*;/trigger_ended    <= 1'"'"'b0;/' $(ACQ_BUILD)/mutant/ended/acq_record.sv
+	! cmp -s rtl/acq/acq_record.sv $(ACQ_BUILD)/mutant/ended/acq_record.sv
+	sed -i 's/ended_late           <= ended_any_written \&\& .*;/ended_late           <= 1'"'"'b0;/' \
+	    $(ACQ_BUILD)/mutant/overwrite/acq_record.sv
+	! cmp -s rtl/acq/acq_record.sv $(ACQ_BUILD)/mutant/overwrite/acq_record.sv
+	sed -i 's/write_offset <= virtual_fits ? virtual_offset : .0;/write_offset <= '"'"'0;/' $(ACQ_BUILD)/mutant/placed/acq_record.sv
+	! cmp -s rtl/acq/acq_record.sv $(ACQ_BUILD)/mutant/placed/acq_record.sv
+	sed -i 's/assign retract_now   = retract_gap || retract_flush;/assign retract_now   = retract_flush;/' \
+	    $(ACQ_BUILD)/mutant/withdraw/acq_record.sv
+	! cmp -s rtl/acq/acq_record.sv $(ACQ_BUILD)/mutant/withdraw/acq_record.sv
 	for mutant in $(ACQ_MUTANTS); do \
 	    case $$mutant in pad) test=memory_reset_pad_usb ;; walk) test=suspect_after_readout ;; \
 	        arming|rounding) test=arming_bound ;; tick) test=overrange_gap ;; gate) test=overrange_segment ;; \
 	        flush) test=overrange_flush ;; segment) test=flush_trigger_start ;; rebase) test=gap_trigger_start ;; \
 	        rearm) test=gap_close_held ;; jump) test=trigger_at_jump ;; delay) test=flush_trigger_end ;; past) test=flush_trigger_after_z ;; \
+	        ended) test=gap_trigger_late ;; overwrite) test=late_bound_after_end ;; placed) test=next_region_after_late ;; \
+	        withdraw) test=early_gap_ignored ;; \
 	        *) test=usb_reset ;; esac; \
 	    iverilog -g2012 -Irtl/generated -o $(ACQ_BUILD)/mutant/$$mutant.vvp -s acq_tb $(ACQ_TB) \
 	        $(ACQ_BUILD)/mutant/$$mutant/*.sv $(ACQ_COMMON) $(ACQ_PRIMITIVES) 2> $(ACQ_BUILD)/mutant/$$mutant.build.log || exit 1; \

@@ -221,6 +221,7 @@ module acq_record #(
     logic                 address_due;
     logic                 arm_request;
     logic                 record_old;
+    logic                 emitted;
     logic                 rearm_whole;
     logic [63:0]          rearm_end;
 
@@ -365,7 +366,7 @@ module acq_record #(
     logic record_beyond_z;
     logic virtual_wait;
 
-    assign take_output = out_valid && (out_jump ? state == PRE || (state == POST && (jump_rebases || retract_gap))
+    assign take_output = out_valid && (out_jump ? state == PRE || (state == POST && (jump_rebases || record_after_start))
                                                 : (state == PRE || state == POST) && !gap_hold && !virtual_wait);
 
     // The index parity drives wide enables here, and the index register sits in the
@@ -555,6 +556,8 @@ module acq_record #(
     logic                 virtual_ready;
     logic                 index_before_arm;
     logic [RING_LOG2+1:0] arm_word_size;
+    logic [RING_LOG2+1:0] arm_word_twice;
+    logic [RING_LOG2+1:0] virtual_beyond;
     logic [RING_LOG2+1:0] arm_word_last;
     logic [RING_LOG2+1:0] arm_word_last_twice;
     logic [RING_LOG2:0]   virtual_direct;
@@ -1053,14 +1056,14 @@ module acq_record #(
             ended_last_word   <= last_word;
             ended_last_offset <= last_offset;
             ended_any_written <= any_written;
-            ended_written     <= last_word + 63'(emit);
+            ended_written     <= last_word;
             ended_tag_valid   <= tag_latest_valid;
             ended_tag         <= tag_latest;
             ended_fault       <= fault_handled;
             ended_slices      <= fault_mask;
             ended_good        <= fault_good;
             ended_gap         <= end_gap;
-        end else if (emit) begin
+        end else if (emitted) begin
             ended_written <= ended_written + 63'd1;
         end
     end
@@ -1097,6 +1100,7 @@ module acq_record #(
     always_ff @(posedge clk) begin
         index_before_arm    <= $signed({next_word_index, next_index_low} - rearm_output) < 0;
         arm_word_size       <= rearm_output[RING_LOG2+2:1] + (RING_LOG2+2)'(region_size);
+        arm_word_twice      <= rearm_output[RING_LOG2+2:1] + {(RING_LOG2+1)'(region_size), 1'b0};
         arm_word_last       <= rearm_output[RING_LOG2+2:1] + (RING_LOG2+2)'(region_size) - (RING_LOG2+2)'(1);
         arm_word_last_twice <= rearm_output[RING_LOG2+2:1] + {(RING_LOG2+1)'(region_size), 1'b0} - (RING_LOG2+2)'(1);
     end
@@ -1111,7 +1115,11 @@ module acq_record #(
     // the offset is used only from the arming output on and within two region sizes of it
     logic virtual_fits;
 
-    assign virtual_fits = $signed({next_word_index, next_index_low} - rearm_output) >= 0 && virtual_offset < region_size;
+    logic [RING_LOG2+1:0] virtual_ahead;
+
+    assign virtual_ahead  = next_word_index[RING_LOG2+1:0] - rearm_output[RING_LOG2+2:1];
+    assign virtual_beyond = next_word_index[RING_LOG2+1:0] - arm_word_twice;
+    assign virtual_fits   = !virtual_ahead[RING_LOG2+1] && virtual_beyond[RING_LOG2+1];
 
     // suspect walk over closed records, newest first, in the clocks the entry writes leave free
     typedef enum logic [3:0] {
@@ -1287,7 +1295,6 @@ module acq_record #(
             seq_step <= state == DIRECTORY && dir_word == 4'd14;
 
     // emitted words are registered before they are staged
-    logic                 emitted;
     logic [31:0]          emitted_word;
     logic [62:0]          emitted_index;
     logic                 emitted_address;
@@ -1644,7 +1651,8 @@ module acq_record #(
             // outputs into the region
             if (take_output) begin
                 last_output <= out_index;
-                next_output <= out_index + 64'd1;
+                if (!(state == POST && out_jump && !jump_rebases))
+                    next_output <= out_index + 64'd1;
                 if (!segment_started) begin
                     segment_started <= 1'b1;
                     segment_first   <= out_index;

@@ -233,47 +233,23 @@ module tb_top;
     end
   end
 
-  // No output reaches the record engine while it waits to handle a flush or a fault. A
-  // trigger that reaches it then at or after the next segment's first y sample has j_first
-  // below that segment's first output, so ignoring it loses no record. The netlist keeps
-  // neither the engine's parameter nor all of its registers, so the check runs on the RTL.
+  // No output reaches the record engine while it waits to handle a flush or a fault. The
+  // netlist keeps neither the engine's parameter nor its registers, so the check runs on
+  // the RTL.
 `ifndef GATE_LEVEL
-  int          flush_wait = 0;
-  logic        start_known = 1'b0;
-  logic [63:0] waiting_ts [$];
+  int flush_wait = 0;
 
   always @(posedge dut.clk_dsp) begin
     if (dut.acquisition.rst_record !== 1'b0) begin
-      flush_wait  = 0;
-      start_known = 1'b0;
-      waiting_ts.delete();
+      flush_wait = 0;
     end else begin
       if (dut.acquisition.record.out_valid === 1'b1 && flush_wait != 0)
         error($sformatf("output %0d reached the record engine %0d clocks before its flush was handled",
                         dut.acquisition.record.out_index, flush_wait - 1));
-
-      // a trigger in the flush clock itself is judged against the next segment's start
-      if (dut.acquisition.record.flush === 1'b1 || dut.acquisition.record.fault_late === 1'b1) begin
-        flush_wait  = dut.acquisition.record.FLUSH_DELAY;
-        start_known = 1'b0;
-        waiting_ts.delete();
-      end else if (flush_wait != 0) begin
+      if (dut.acquisition.record.flush === 1'b1 || dut.acquisition.record.fault_late === 1'b1)
+        flush_wait = dut.acquisition.record.FLUSH_DELAY;
+      else if (flush_wait != 0)
         flush_wait--;
-      end
-      if (dut.acquisition.record.trig_valid === 1'b1
-          && (flush_wait != 0 || dut.acquisition.record.flush_pending === 1'b1))
-        waiting_ts.push_back(dut.acquisition.record.trig_ts);
-      if (start_known) begin
-        foreach (waiting_ts[i])
-          if (waiting_ts[i] >= dut.acquisition.record.run_ys
-              && $signed((waiting_ts[i] >> dut.acquisition.record.ratio_log2)
-                         - 64'(dut.acquisition.record.record_pre) - dut.acquisition.record.run_first) >= 0)
-            error($sformatf("trigger at %0d reached the record engine before its flush was handled, with j_first at or after %0d, the first output of its segment",
-                            waiting_ts[i], dut.acquisition.record.run_first));
-        waiting_ts.delete();
-      end
-      if (dut.acquisition.record.run_commit === 1'b1)
-        start_known = 1'b1;
     end
   end
 `endif
