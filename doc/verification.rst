@@ -275,6 +275,35 @@ and does not fail CI. The results of each set are given in the known issues list
      - record engine
      - full
      - written
+   * - ``gap_trigger_end_external``
+     - R = 8, HOLD of slice 2 for about 2.7 µs, SOURCE external, HOLDOFF 0, PRE 300,
+       POST 40, NUM_RECORDS 2. One edge per step from about 260 samples before the first
+       y sample after the gap to 52 after it, at EXT_OFFSET -400 and -376, so that the
+       triggers of the segment before the gap reach the engine after the output that
+       follows it, and at +200 and +240, where triggers just after the gap come before
+       it. A second edge 5 µs after the clear at EXT_OFFSET 0. Every record (entry words 1
+       to 9, data and CRC), the record count and LATE_TRIGGERS equal the model's.
+     - record engine
+     - full
+     - written
+   * - ``flush_trigger_end_external``
+     - R = 8, host flush, SOURCE external, EXT_OFFSET -200, PRE 64, POST 40,
+       NUM_RECORDS 1. One edge per step from about 260 samples before Z to 48 after it,
+       so that the triggers of the segment before the flush reach the engine after it has
+       handled the flush. Checked as above.
+     - record engine
+     - full
+     - written
+   * - ``realign_trigger_end``
+     - R = 8, a REALIGN about 6 µs after ARM, SOURCE external, EXT_OFFSET 0, PRE 64,
+       POST 400, NUM_RECORDS 1, TS_PRESET raised by 2^32 at each REALIGN. One edge per
+       step from 760 ns before the REALIGN write to 120 ns after it in 40 ns steps, and at
+       480 and 640 ns after it. Every edge seen before the REALIGN is passed on with its
+       old-numbering timestamp (TRIGGERS and EXT_EDGES) and takes the model's record,
+       and edges after it are not passed on.
+     - external trigger, record engine
+     - full
+     - written
    * - ``gap_close_held``
      - A record open at a HOLD gap closes truncated. A trigger that reaches the engine up
        to 20 clocks after the first output after the gap, j0, takes the second record when

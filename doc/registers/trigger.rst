@@ -152,7 +152,9 @@ goes into the record directory is the value of SOURCE.
 The holdoff is measured from the last trigger that the acquisition manager accepted,
 which it reports with trig_accept and the accepted timestamp. No trigger with a
 timestamp below that timestamp + HOLDOFF is passed on. Triggers passed on while the
-acquisition manager does not accept them do not start a holdoff. The holdoff and the A
+acquisition manager does not accept them do not start a holdoff, and one that it
+withdraws at the end of a segment (trig_retract) gives back the holdoff before it. The
+holdoff and the A
 event kept for B after A belong to the numbering in which they were taken. Both are
 cleared from a REALIGN until the first marker of the new numbering (while STATUS bit 0 is
 low), so neither carries over a restart of the numbering. trig_out is high for 8 clocks

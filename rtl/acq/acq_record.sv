@@ -1745,7 +1745,15 @@ module acq_record #(
                     end
                 end
 
+                // The trigger's fields are loaded on every waiting clock and kept by the clock
+                // that accepts it, so the wide loads wait for no acceptance decode.
                 PRE: begin
+                    trig_accept_ts <= held_valid ? held_ts : trigger_ts[3];
+                    trigger_time   <= held_valid ? held_ts : trigger_ts[3];
+                    first_output   <= held_valid ? held_first : accepted_ended && !accepted_new ? accepted_ended_first
+                                                                                                 : accepted_first;
+                    last_wanted    <= held_valid ? held_last : accepted_last;
+                    source         <= held_valid ? held_from : trigger_from[3];
                     if (down_event) begin
                         armed <= 1'b0;
                         state <= DOWN;
@@ -1785,12 +1793,7 @@ module acq_record #(
                             reinject_from  <= trigger_from[3];
                         end else if (held_valid && !(fault_handled || flush_handled)) begin
                             trig_accept      <= 1'b1;
-                            trig_accept_ts   <= held_ts;
-                            trigger_time     <= held_ts;
-                            first_output     <= held_first;
-                            last_wanted      <= held_last;
                             wanted_from      <= WANTED_HELD;
-                            source           <= held_from;
                             rearm_output     <= held_first + 64'(record_length) + 64'(REARM_OUTPUTS);
                             rearm_age        <= '0;
                             rearm_known      <= 1'b1;
@@ -1806,11 +1809,6 @@ module acq_record #(
                                 late_triggers <= late_triggers + 32'd1;
                             end else if (ended_fits) begin
                                 trig_accept      <= 1'b1;
-                                trig_accept_ts   <= trigger_ts[3];
-                                trigger_time     <= trigger_ts[3];
-                                first_output     <= ended_pick;
-                                last_wanted      <= ended_pick;
-                                source           <= trigger_from[3];
                                 record_old       <= 1'b1;
                                 record_ratio     <= ended_ratio;
                                 flag_fault       <= ended_fault_now && !ended_whole_now;
@@ -1844,12 +1842,7 @@ module acq_record #(
                                 reinject_from  <= trigger_from[3];
                             end else begin
                                 trig_accept    <= 1'b1;
-                                trig_accept_ts <= trigger_ts[3];
-                                trigger_time   <= trigger_ts[3];
-                                first_output   <= accepted_first;
-                                last_wanted    <= accepted_last;
                                 wanted_from    <= WANTED_ACCEPTED;
-                                source         <= trigger_from[3];
                                 rearm_output   <= accepted_first + 64'(record_length) + 64'(REARM_OUTPUTS);
                                 rearm_age      <= '0;
                                 rearm_known    <= 1'b1;
