@@ -546,7 +546,7 @@ module acq_record #(
     logic               ended_gap;
     logic               end_now;
     logic               end_gap;
-    logic [1:0]         end_line;
+    logic [2:0]         end_line;
     logic               end_recent;
     logic [63:0]        bound_now;
     logic               bound_ok;
@@ -983,8 +983,9 @@ module acq_record #(
 
     // The segment ends for a waiting engine with the output after a gap or a handled flush.
     // Its bounds, words and fault are kept, so a trigger of it that comes later is judged
-    // against them and closes its record at once.
-    // a flush can last several clocks, and the segment ends with its first
+    // against them and closes its record at once. They are taken from copies a clock
+    // after the end, so the end decode drives only the copies' clock. A flush can last
+    // several clocks, and the segment ends with its first.
     logic handled_last;
     logic handled_first;
 
@@ -996,13 +997,43 @@ module acq_record #(
     logic end_in_pre;
 
     assign end_in_pre = handled_first || (out_jump && out_valid);
-    assign end_gap = state == PRE ? !handled_first : retract_gap;
-    assign end_now = (state == PRE && ring_up && !stop_event && (handled_first || (out_jump && out_valid)))
-                     || retract_now;
-    assign end_recent = |end_line;
+    assign end_gap    = !handled_first;
+    assign end_now    = state == PRE && ring_up && !stop_event && end_in_pre;
+    assign end_recent = end_line[1] || end_line[2];
 
-    // Acceptance against the ended segment. A trigger compared in the two clocks before
-    // the end saw the segment still running, and takes the same path.
+    logic               end_was_gap;
+    logic               end_was_fault;
+    logic [63:0]        kept_end;
+    logic [3:0]         kept_ratio;
+    logic [63:0]        kept_next;
+    logic [62:0]        kept_last_word;
+    logic [RING_LOG2:0] kept_last_offset;
+    logic               kept_any_written;
+    logic               kept_tag_valid;
+    logic [63:0]        kept_tag;
+    logic [63:0]        kept_begin;
+    logic               kept_begin_known;
+
+    always_ff @(posedge clk) begin
+        end_was_gap      <= end_gap;
+        end_was_fault    <= fault_handled;
+        kept_end         <= end_gap ? run_ys : flush_point;
+        kept_ratio       <= record_ratio;
+        kept_next        <= next_output;
+        kept_last_word   <= last_word;
+        kept_last_offset <= last_offset;
+        kept_any_written <= any_written;
+        kept_tag_valid   <= tag_latest_valid;
+        kept_tag         <= tag_latest;
+        kept_begin       <= stream_ys;
+        kept_begin_known <= stream_known;
+    end
+
+    // Acceptance against the ended segment. A trigger that reaches the acceptance in the
+    // clock of the end or the clock after it is judged again. One that reaches it two
+    // clocks after the end was compared before it and takes the ended segment's path, and
+    // one three clocks after was compared against the next segment before the ended one
+    // was kept, so it is judged again unless that segment takes it.
     logic        ended_route;
     logic        ended_stale;
     logic        ended_is_late;
@@ -1018,7 +1049,7 @@ module acq_record #(
     logic ended_whole_now;
     logic missed_late;
 
-    assign ended_route     = !accepted_new && !accepted_older && (accepted_ended || end_recent);
+    assign ended_route     = !accepted_new && !accepted_older && (accepted_ended || end_line[1]);
     assign ended_stale     = accepted_ended && end_recent;
     assign ended_whole_now = accepted_ended ? accepted_ended_whole : accepted_current_whole;
 
@@ -1045,24 +1076,24 @@ module acq_record #(
         stream_known <= !rst && !arm_start && (stream_known || (run_ahead && out_valid && (out_jump || run_fresh)));
         if (arm_start)
             arm_ts <= next_stream_ts;
-        if (end_now) begin
-            ended_begin       <= stream_ys;
-            ended_begin_known <= stream_known;
-            ended_end         <= end_gap ? run_ys : flush_point;
-            ended_ratio       <= record_ratio;
+        if (end_line[0]) begin
+            ended_begin       <= kept_begin;
+            ended_begin_known <= kept_begin_known;
+            ended_end         <= kept_end;
+            ended_ratio       <= kept_ratio;
             ended_low         <= bound_now;
             ended_low_ok      <= bound_ok;
-            ended_next        <= next_output;
-            ended_last_word   <= last_word;
-            ended_last_offset <= last_offset;
-            ended_any_written <= any_written;
-            ended_written     <= last_word;
-            ended_tag_valid   <= tag_latest_valid;
-            ended_tag         <= tag_latest;
-            ended_fault       <= fault_handled;
+            ended_next        <= kept_next;
+            ended_last_word   <= kept_last_word;
+            ended_last_offset <= kept_last_offset;
+            ended_any_written <= kept_any_written;
+            ended_written     <= kept_last_word + 63'(emitted);
+            ended_tag_valid   <= kept_tag_valid;
+            ended_tag         <= kept_tag;
+            ended_fault       <= end_was_fault;
             ended_slices      <= fault_mask;
             ended_good        <= fault_good;
-            ended_gap         <= end_gap;
+            ended_gap         <= end_was_gap;
         end else if (emitted) begin
             ended_written <= ended_written + 63'd1;
         end
@@ -1074,10 +1105,10 @@ module acq_record #(
             ended_known <= 1'b0;
             end_line    <= '0;
         end else begin
-            end_line <= {end_line[0], end_now};
+            end_line <= {end_line[1:0], end_now};
             // a start before the end comes from a new numbering, whose triggers are not the
             // ended segment's
-            if (end_now)
+            if (end_line[0])
                 ended_live <= 1'b1;
             else if (trig_accept || state == ALLOCATE || state == IDLE || state == DOWN
                      || (run_commit && $signed(run_ys_next - ended_end) < 0))
@@ -1085,7 +1116,7 @@ module acq_record #(
 
             // The ended segment stays known after a record of the next segment, so that
             // its triggers coming later are counted late. A truncated record of it ends it.
-            if (end_now)
+            if (end_line[0])
                 ended_known <= 1'b1;
             else if (state == IDLE || state == DOWN || (trig_accept && record_old && flag_truncated)
                      || (run_commit && $signed(run_ys_next - ended_end) < 0))
@@ -1495,7 +1526,7 @@ module acq_record #(
 
             // the write offset of a region placed ahead of its first output
             virtual_ready <= arm_virtual && (state == PRE || state == POST);
-            if (arm_virtual && !segment_started && !take_output && (state == PRE || state == POST)) begin
+            if (arm_virtual && !segment_started && (virtual_wait || !out_valid) && (state == PRE || state == POST)) begin
                 write_offset <= virtual_fits ? virtual_offset : '0;
                 offset_last  <= virtual_fits ? virtual_last : region_one;
                 address_due  <= 1'b1;
@@ -1784,7 +1815,7 @@ module acq_record #(
                             address_due  <= 1'b1;
                         end
 
-                        if (trigger_valid[3] && end_in_pre && !accepted_new) begin
+                        if (trigger_valid[3] && (end_in_pre || end_line[0]) && !accepted_new) begin
                             // a segment ends in this clock, so the trigger is judged again
                             if (reinject_valid)
                                 late_triggers <= late_triggers + 32'd1;
@@ -1851,6 +1882,13 @@ module acq_record #(
                                                     || (tag_taken && $signed(tag_index - accepted_first) >= 0);
                                 state          <= POST;
                             end
+                        end else if (trigger_valid[3] && end_line[2] && !accepted_new) begin
+                            // compared against the next segment before the ended one was kept
+                            if (reinject_valid)
+                                late_triggers <= late_triggers + 32'd1;
+                            reinject_valid <= 1'b1;
+                            reinject_ts    <= trigger_ts[3];
+                            reinject_from  <= trigger_from[3];
                         end else if (trigger_valid[3] && trigger_late) begin
                             late_triggers <= late_triggers + 32'd1;
                         end
