@@ -212,8 +212,10 @@ a record of a later segment was accepted, is counted late, although the system m
 which takes triggers in timestamp order, gives it a record (known issue F58). A segment
 start that lies before the kept window end comes from a new numbering after a REALIGN, and
 the engine then drops the kept segment, so that triggers of the new numbering are not
-judged against it. A trigger that reaches the acceptance in the clock in which a segment
-ends is passed through the trigger pipeline again and judged against the ended segment.
+judged against it. The kept segment is loaded a clock after the end. A trigger that
+reaches the acceptance in the clock of the end or the clock after it, or three clocks
+after it without being taken by the next segment, passes through the trigger pipeline
+again and is judged against the ended segment.
 
 A trigger can also reach the engine before y passes its timestamp, for a positive
 EXT_OFFSET, and be accepted while the start of its segment is not yet known. A record
@@ -222,7 +224,7 @@ timestamp lies at or after the first y sample after the gap or at or after Z at 
 a fault. The engine then waits again in the same region, the holdoff is given back, and
 the trigger passes through the pipeline again, where it is judged against its own
 segment. Triggers that came while the withdrawn record was open were ignored as during
-any record (known issue F59).
+any record, and the segment before the end is not kept (known issue F59).
 
 Stops, flushes and faults
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -737,9 +737,12 @@ Function and verification
        its timestamp beyond it) kept the engine from the acceptance to the end, and
        triggers that came in that time were ignored as during any record. With HOLDOFF
        above 0 the combiner also dropped the triggers inside the withdrawn trigger's
-       holdoff before the withdrawal gave it back. The engine has one slot for a trigger
-       that passes the pipeline again, and a second one that needs it while it is taken is
-       counted in LATE_TRIGGERS. No test runs two triggers beyond one end.
+       holdoff before the withdrawal gave it back. The segment before such an end is not
+       kept, so a trigger of it that comes after the withdrawal is ignored. The engine has
+       one slot for a trigger that passes the pipeline again (at a withdrawal, and for a
+       trigger that reaches the acceptance in the first clocks after an end), and a second
+       one that needs it while it is taken is counted in LATE_TRIGGERS. No test runs two
+       triggers beyond one end or two triggers within four clocks of an end.
    * - F60
      - After a record of an ended segment the next region is placed as if armed at j0 + 32
        or at the next segment's first output, but writing begins only once the engine waits

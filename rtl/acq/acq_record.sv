@@ -221,6 +221,7 @@ module acq_record #(
     logic                 address_due;
     logic                 arm_request;
     logic                 record_old;
+    logic                 late_count;
     logic                 emitted;
     logic                 rearm_whole;
     logic [63:0]          rearm_end;
@@ -366,7 +367,7 @@ module acq_record #(
     logic record_beyond_z;
     logic virtual_wait;
 
-    assign take_output = out_valid && (out_jump ? state == PRE || (state == POST && (jump_rebases || record_after_start))
+    assign take_output = out_valid && (out_jump ? state == PRE || (state == POST && (jump_rebases || (record_after_start && !trig_accept)))
                                                 : (state == PRE || state == POST) && !gap_hold && !virtual_wait);
 
     // The index parity drives wide enables here, and the index register sits in the
@@ -406,7 +407,7 @@ module acq_record #(
     logic half_out;
     logic finish_half;
 
-    assign half_out    = (state == PRE || (state == POST && (jump_after || record_after_start))) && pending_valid
+    assign half_out    = (state == PRE || (state == POST && !trig_accept && (jump_after || record_after_start))) && pending_valid
                          && !take_output && ((out_tick && !out_valid) || flush_line[2]);
     assign finish_half = state == FINISH && pending_valid && !flag_lost && !down_event && !record_old;
 
@@ -970,15 +971,24 @@ module acq_record #(
     // A trigger accepted before the end of a segment with a timestamp after it is withdrawn
     // there and judged again, at a gap when it lies at or after the next segment's first y
     // sample, and at a flush when it lies at or after Z.
+    // re-arm points of the candidates, a clock ahead of their use
+    logic [63:0] accepted_rearm;
+    logic [63:0] held_rearm;
+    logic [63:0] j0_rearm;
+
     always_ff @(posedge clk) begin
+        accepted_rearm     <= trigger_first_held + 64'(record_length) + 64'(REARM_OUTPUTS);
+        j0_rearm           <= segment_first + 64'(REARM_OUTPUTS);
         rearm_end          <= first_output + 64'(record_length) + 64'(REARM_OUTPUTS);
         record_after_start <= run_ahead && $signed(trigger_time - run_ys) >= 0;
         record_beyond_z    <= $signed(trigger_time - flush_point) >= 0;
     end
 
-    assign retract_gap   = state == POST && out_valid && out_jump && !jump_rebases && record_after_start && ring_up
+    // both compares follow the record's timestamp from the clock after its acceptance
+    assign retract_gap   = state == POST && !trig_accept && out_valid && out_jump && !jump_rebases && record_after_start && ring_up
                            && !fault_handled && !stop_event && !flush_event && !past_end;
-    assign retract_flush = state == POST && ring_up && record_beyond_z && (fault_handled || (flush_event && !stop_event));
+    assign retract_flush = state == POST && !trig_accept && ring_up && record_beyond_z
+                           && (fault_handled || (flush_event && !stop_event));
     assign retract_now   = retract_gap || retract_flush;
 
     // The segment ends for a waiting engine with the output after a gap or a handled flush.
@@ -1505,6 +1515,7 @@ module acq_record #(
             trig_accept     <= 1'b0;
             trig_accept_ts  <= '0;
             trig_retract    <= 1'b0;
+            late_count      <= 1'b0;
             record_old      <= 1'b0;
             rearm_whole     <= 1'b0;
             reinject_valid  <= 1'b0;
@@ -1520,9 +1531,20 @@ module acq_record #(
             trig_arm       <= 1'b0;
             trig_accept    <= 1'b0;
             trig_retract   <= 1'b0;
+            late_count     <= 1'b0;
+
+            // a late trigger is counted a clock after its decision
+            if (late_count)
+                late_triggers <= late_triggers + 32'd1;
 
             if (inject && !trigger_drop && !shift_good)
                 reinject_valid <= 1'b0;
+
+            // the slot takes the trigger at the acceptance, or the record's in POST, while empty
+            if (!reinject_valid) begin
+                reinject_ts   <= state == POST ? trigger_time : trigger_ts[3];
+                reinject_from <= state == POST ? source : trigger_from[3];
+            end
 
             // the write offset of a region placed ahead of its first output
             virtual_ready <= arm_virtual && (state == PRE || state == POST);
@@ -1654,6 +1676,7 @@ module acq_record #(
                 held_valid <= 1'b1;
                 held_ts    <= trigger_ts[3];
                 held_first <= accepted_first;
+                held_rearm <= accepted_rearm;
                 held_last  <= accepted_last;
                 held_from  <= trigger_from[3];
                 held_new   <= accepted_new;
@@ -1677,7 +1700,7 @@ module acq_record #(
             if (arm_start)
                 good_held <= next_stream_ts;
             if (missed_late && state != PRE)
-                late_triggers <= late_triggers + 32'd1;
+                late_count <= 1'b1;
 
             // outputs into the region
             if (take_output) begin
@@ -1818,14 +1841,12 @@ module acq_record #(
                         if (trigger_valid[3] && (end_in_pre || end_line[0]) && !accepted_new) begin
                             // a segment ends in this clock, so the trigger is judged again
                             if (reinject_valid)
-                                late_triggers <= late_triggers + 32'd1;
+                                late_count <= 1'b1;
                             reinject_valid <= 1'b1;
-                            reinject_ts    <= trigger_ts[3];
-                            reinject_from  <= trigger_from[3];
                         end else if (held_valid && !(fault_handled || flush_handled)) begin
                             trig_accept      <= 1'b1;
                             wanted_from      <= WANTED_HELD;
-                            rearm_output     <= held_first + 64'(record_length) + 64'(REARM_OUTPUTS);
+                            rearm_output     <= held_rearm;
                             rearm_age        <= '0;
                             rearm_known      <= 1'b1;
                             held_valid       <= 1'b0;
@@ -1833,11 +1854,11 @@ module acq_record #(
                             overrange_before <= 1'b0;
                             state            <= POST;
                         end else if (missed_late) begin
-                            late_triggers <= late_triggers + 32'd1;
+                            late_count <= 1'b1;
                         end else if (trigger_valid[3] && ended_route) begin
                             // a trigger of the ended segment, or of one before it, which is late
                             if (ended_stale || ended_is_late) begin
-                                late_triggers <= late_triggers + 32'd1;
+                                late_count <= 1'b1;
                             end else if (ended_fits) begin
                                 trig_accept      <= 1'b1;
                                 record_old       <= 1'b1;
@@ -1855,7 +1876,7 @@ module acq_record #(
                                 overrange_cut    <= 1'b0;
                                 record_ahead     <= 1'b0;
                                 rearm_output     <= !ended_gap_now ? next_first
-                                                    : ended_whole_now ? ended_j0 : ended_j0 + 64'(REARM_OUTPUTS);
+                                                    : ended_whole_now ? ended_j0 : j0_rearm;
                                 rearm_known      <= ended_gap_now || next_known;
                                 rearm_age        <= 2'd2;
                                 gap_closed       <= ended_gap_now && !ended_whole_now;
@@ -1869,12 +1890,10 @@ module acq_record #(
                             if (fault_handled || flush_handled) begin
                                 // judged again against the next segment with its ratio
                                 reinject_valid <= 1'b1;
-                                reinject_ts    <= trigger_ts[3];
-                                reinject_from  <= trigger_from[3];
                             end else begin
                                 trig_accept    <= 1'b1;
                                 wanted_from    <= WANTED_ACCEPTED;
-                                rearm_output   <= accepted_first + 64'(record_length) + 64'(REARM_OUTPUTS);
+                                rearm_output   <= accepted_rearm;
                                 rearm_age      <= '0;
                                 rearm_known    <= 1'b1;
                                 record_ahead   <= accepted_new;
@@ -1885,12 +1904,10 @@ module acq_record #(
                         end else if (trigger_valid[3] && end_line[2] && !accepted_new) begin
                             // compared against the next segment before the ended one was kept
                             if (reinject_valid)
-                                late_triggers <= late_triggers + 32'd1;
+                                late_count <= 1'b1;
                             reinject_valid <= 1'b1;
-                            reinject_ts    <= trigger_ts[3];
-                            reinject_from  <= trigger_from[3];
                         end else if (trigger_valid[3] && trigger_late) begin
-                            late_triggers <= late_triggers + 32'd1;
+                            late_count <= 1'b1;
                         end
                     end
                 end
@@ -1911,8 +1928,6 @@ module acq_record #(
                         // the trigger lies beyond the end, so it is withdrawn and judged again
                         trig_retract    <= 1'b1;
                         reinject_valid  <= 1'b1;
-                        reinject_ts     <= trigger_time;
-                        reinject_from   <= source;
                         rearm_known     <= 1'b0;
                         record_ahead    <= 1'b0;
                         held_valid      <= 1'b0;
