@@ -973,6 +973,7 @@ module acq_record #(
     // sample, and at a flush when it lies at or after Z.
     // re-arm points of the candidates, a clock ahead of their use
     logic [63:0] accepted_rearm;
+    logic [63:0] rearm_pick;
     logic [63:0] held_rearm;
     logic [63:0] j0_rearm;
 
@@ -1012,6 +1013,7 @@ module acq_record #(
     assign end_recent = end_line[1] || end_line[2];
 
     logic               end_was_gap;
+    logic               end_known;
     logic               end_was_fault;
     logic [63:0]        kept_end;
     logic [3:0]         kept_ratio;
@@ -1026,6 +1028,7 @@ module acq_record #(
 
     always_ff @(posedge clk) begin
         end_was_gap      <= end_gap;
+        end_known        <= !end_gap || run_ahead;
         end_was_fault    <= fault_handled;
         kept_end         <= end_gap ? run_ys : flush_point;
         kept_ratio       <= record_ratio;
@@ -1118,8 +1121,9 @@ module acq_record #(
             end_line <= {end_line[1:0], end_now};
             // a start before the end comes from a new numbering, whose triggers are not the
             // ended segment's
+            // a gap whose next segment has not reported its start has no known end
             if (end_line[0])
-                ended_live <= 1'b1;
+                ended_live <= end_known;
             else if (trig_accept || state == ALLOCATE || state == IDLE || state == DOWN
                      || (run_commit && $signed(run_ys_next - ended_end) < 0))
                 ended_live <= 1'b0;
@@ -1127,7 +1131,7 @@ module acq_record #(
             // The ended segment stays known after a record of the next segment, so that
             // its triggers coming later are counted late. A truncated record of it ends it.
             if (end_line[0])
-                ended_known <= 1'b1;
+                ended_known <= end_known;
             else if (state == IDLE || state == DOWN || (trig_accept && record_old && flag_truncated)
                      || (run_commit && $signed(run_ys_next - ended_end) < 0))
                 ended_known <= 1'b0;
@@ -1558,6 +1562,12 @@ module acq_record #(
             if (arm)
                 arm_request <= 1'b1;
 
+            // the re-arm point of an accepted trigger, picked while waiting
+            if (trig_accept) begin
+                rearm_output <= rearm_pick;
+                rearm_age    <= '0;
+            end
+
             // suspect walk, from a record that closes normally at the fault on
             if (fault_handled) begin
                 walk_good     <= fault_good;
@@ -1808,6 +1818,14 @@ module acq_record #(
                                                                                                  : accepted_first;
                     last_wanted    <= held_valid ? held_last : accepted_last;
                     source         <= held_valid ? held_from : trigger_from[3];
+                    good_held      <= ended_good;
+                    rearm_pick     <= held_valid ? held_rearm
+                                      : !(trigger_valid[3] && ended_route) ? accepted_rearm
+                                      : !ended_gap_now ? next_first : ended_whole_now ? ended_j0 : j0_rearm;
+                    overrange_before <= held_valid ? 1'b0
+                                      : trigger_valid[3] && ended_route ? ended_tag_now && $signed(ended_tag - ended_pick) >= 0
+                                      : (tag_latest_valid && $signed(tag_latest - accepted_first) >= 0)
+                                        || (tag_taken && $signed(tag_index - accepted_first) >= 0);
                     if (down_event) begin
                         armed <= 1'b0;
                         state <= DOWN;
@@ -1846,12 +1864,9 @@ module acq_record #(
                         end else if (held_valid && !(fault_handled || flush_handled)) begin
                             trig_accept      <= 1'b1;
                             wanted_from      <= WANTED_HELD;
-                            rearm_output     <= held_rearm;
-                            rearm_age        <= '0;
                             rearm_known      <= 1'b1;
                             held_valid       <= 1'b0;
                             record_ahead     <= held_new;
-                            overrange_before <= 1'b0;
                             state            <= POST;
                         end else if (missed_late) begin
                             late_count <= 1'b1;
@@ -1868,17 +1883,12 @@ module acq_record #(
                                 flag_slices      <= ended_fault_now && !ended_whole_now
                                                     ? ended_slices : 4'd0;
                                 rearm_whole      <= ended_whole_now;
-                                good_held        <= ended_good;
                                 fault_step       <= '0;
                                 count_length     <= 1'b1;
-                                overrange_before <= ended_tag_now && $signed(ended_tag - ended_pick) >= 0;
                                 overrange_found  <= 1'b0;
                                 overrange_cut    <= 1'b0;
                                 record_ahead     <= 1'b0;
-                                rearm_output     <= !ended_gap_now ? next_first
-                                                    : ended_whole_now ? ended_j0 : j0_rearm;
                                 rearm_known      <= ended_gap_now || next_known;
-                                rearm_age        <= 2'd2;
                                 gap_closed       <= ended_gap_now && !ended_whole_now;
                                 virtual_due      <= ended_gap_now || next_known;
                                 if (ended_fault_now && !ended_whole_now)
@@ -1893,12 +1903,8 @@ module acq_record #(
                             end else begin
                                 trig_accept    <= 1'b1;
                                 wanted_from    <= WANTED_ACCEPTED;
-                                rearm_output   <= accepted_rearm;
-                                rearm_age      <= '0;
                                 rearm_known    <= 1'b1;
                                 record_ahead   <= accepted_new;
-                                overrange_before <= (tag_latest_valid && $signed(tag_latest - accepted_first) >= 0)
-                                                    || (tag_taken && $signed(tag_index - accepted_first) >= 0);
                                 state          <= POST;
                             end
                         end else if (trigger_valid[3] && end_line[2] && !accepted_new) begin
