@@ -588,8 +588,6 @@ module acq_record #(
     logic [63:0] arm_ts;
     logic        trigger_missed;
     logic        trigger_older;
-    logic        accepted_missed;
-    logic        accepted_older;
     logic        ended_late;
     logic [63:0] accepted_ended_first;
     logic        trigger_unwritten;
@@ -650,8 +648,6 @@ module acq_record #(
             accepted_current_whole <= 1'b0;
             trigger_missed     <= 1'b0;
             trigger_older      <= 1'b0;
-            accepted_missed    <= 1'b0;
-            accepted_older     <= 1'b0;
             accepted_ended_first <= '0;
             ended_late         <= 1'b0;
             trigger_unwritten  <= 1'b0;
@@ -715,8 +711,6 @@ module acq_record #(
             accepted_ended_in    <= ended_in;
             accepted_ended_whole   <= ended_whole;
             accepted_current_whole <= current_whole;
-            accepted_missed      <= trigger_missed;
-            accepted_older       <= trigger_older;
             accepted_ended_first <= ended_first_held;
             ended_late           <= ended_any_written && !ended_ahead && 64'(ended_behind) >= 64'(late_limit);
 
@@ -997,17 +991,21 @@ module acq_record #(
     // against them and closes its record at once. They are taken from copies a clock
     // after the end, so the end decode drives only the copies' clock. A flush can last
     // several clocks, and the segment ends with its first.
-    logic handled_last;
     logic handled_first;
 
-    always_ff @(posedge clk)
-        handled_last <= fault_handled || flush_handled;
+    // decoded a clock ahead from the delay lines, for the acceptance decode
+    logic handled_now;
 
-    assign handled_first = (fault_handled || flush_handled) && !handled_last;
+    always_ff @(posedge clk) begin
+        handled_now   <= !rst && (fault_line[FLUSH_DELAY-2] || flush_line[FLUSH_DELAY-2]);
+        handled_first <= !rst && (fault_line[FLUSH_DELAY-2] || flush_line[FLUSH_DELAY-2])
+                         && !(fault_handled || flush_handled);
+    end
 
     logic end_in_pre;
 
-    assign end_in_pre = handled_first || (out_jump && out_valid);
+    // the jump flag comes only with a valid output
+    assign end_in_pre = handled_first || out_jump;
     assign end_gap    = !handled_first;
     assign end_now    = state == PRE && ring_up && !stop_event && end_in_pre;
     assign end_recent = end_line[1] || end_line[2];
@@ -1047,7 +1045,6 @@ module acq_record #(
     // clocks after the end was compared before it and takes the ended segment's path, and
     // one three clocks after was compared against the next segment before the ended one
     // was kept, so it is judged again unless that segment takes it.
-    logic        ended_route;
     logic        ended_stale;
     logic        ended_is_late;
     logic        ended_fits;
@@ -1062,13 +1059,25 @@ module acq_record #(
     logic ended_whole_now;
     logic missed_late;
 
-    assign ended_route     = !accepted_new && !accepted_older && (accepted_ended || end_line[1]);
+    // trigger classes registered from the stage before the acceptance
+    logic next_valid;
+    logic class_pass;
+    logic class_route;
+    logic class_missed;
+
+    assign next_valid = trigger_valid[2] && !trigger_drop && !(trigger_past && !trigger_new);
+
+    always_ff @(posedge clk) begin
+        class_pass   <= next_valid && !trigger_new;
+        class_route  <= next_valid && !trigger_new && !trigger_older && (trigger_ended || end_line[0]);
+        class_missed <= next_valid && !trigger_new && ((trigger_missed && ended_in) || trigger_older);
+    end
+
     assign ended_stale     = accepted_ended && end_recent;
     assign ended_whole_now = accepted_ended ? accepted_ended_whole : accepted_current_whole;
 
     // a trigger of an ended segment after a record of a later one, or of an older segment
-    assign missed_late     = trigger_valid[3] && !accepted_new && state != IDLE && state != DOWN
-                             && ((accepted_missed && accepted_ended_in) || accepted_older);
+    assign missed_late     = class_missed && state != IDLE && state != DOWN;
     assign ended_is_late   = accepted_ended ? ended_late : trigger_late;
     assign ended_fits      = accepted_ended ? accepted_ended_in : accepted_in_segment;
     assign ended_pick      = accepted_ended ? accepted_ended_first : accepted_first;
@@ -1820,10 +1829,10 @@ module acq_record #(
                     source         <= held_valid ? held_from : trigger_from[3];
                     good_held      <= ended_good;
                     rearm_pick     <= held_valid ? held_rearm
-                                      : !(trigger_valid[3] && ended_route) ? accepted_rearm
+                                      : !class_route ? accepted_rearm
                                       : !ended_gap_now ? next_first : ended_whole_now ? ended_j0 : j0_rearm;
                     overrange_before <= held_valid ? 1'b0
-                                      : trigger_valid[3] && ended_route ? ended_tag_now && $signed(ended_tag - ended_pick) >= 0
+                                      : class_route ? ended_tag_now && $signed(ended_tag - ended_pick) >= 0
                                       : (tag_latest_valid && $signed(tag_latest - accepted_first) >= 0)
                                         || (tag_taken && $signed(tag_index - accepted_first) >= 0);
                     if (down_event) begin
@@ -1856,12 +1865,12 @@ module acq_record #(
                             address_due  <= 1'b1;
                         end
 
-                        if (trigger_valid[3] && (end_in_pre || end_line[0]) && !accepted_new) begin
+                        if (class_pass && (end_in_pre || end_line[0])) begin
                             // a segment ends in this clock, so the trigger is judged again
                             if (reinject_valid)
                                 late_count <= 1'b1;
                             reinject_valid <= 1'b1;
-                        end else if (held_valid && !(fault_handled || flush_handled)) begin
+                        end else if (held_valid && !handled_now) begin
                             trig_accept      <= 1'b1;
                             wanted_from      <= WANTED_HELD;
                             rearm_known      <= 1'b1;
@@ -1870,7 +1879,7 @@ module acq_record #(
                             state            <= POST;
                         end else if (missed_late) begin
                             late_count <= 1'b1;
-                        end else if (trigger_valid[3] && ended_route) begin
+                        end else if (class_route) begin
                             // a trigger of the ended segment, or of one before it, which is late
                             if (ended_stale || ended_is_late) begin
                                 late_count <= 1'b1;
@@ -1897,7 +1906,7 @@ module acq_record #(
                                     state <= FINISH;
                             end
                         end else if (trigger_valid[3] && !trigger_late && accepted_fits) begin
-                            if (fault_handled || flush_handled) begin
+                            if (handled_now) begin
                                 // judged again against the next segment with its ratio
                                 reinject_valid <= 1'b1;
                             end else begin
@@ -1907,7 +1916,7 @@ module acq_record #(
                                 record_ahead   <= accepted_new;
                                 state          <= POST;
                             end
-                        end else if (trigger_valid[3] && end_line[2] && !accepted_new) begin
+                        end else if (class_pass && end_line[2]) begin
                             // compared against the next segment before the ended one was kept
                             if (reinject_valid)
                                 late_count <= 1'b1;
