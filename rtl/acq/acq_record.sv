@@ -968,6 +968,7 @@ module acq_record #(
     // re-arm points of the candidates, a clock ahead of their use
     logic [63:0] accepted_rearm;
     logic [63:0] rearm_pick;
+    logic        rearm_later;
     logic [63:0] held_rearm;
     logic [63:0] j0_rearm;
 
@@ -975,6 +976,7 @@ module acq_record #(
         accepted_rearm     <= trigger_first_held + 64'(record_length) + 64'(REARM_OUTPUTS);
         j0_rearm           <= segment_first + 64'(REARM_OUTPUTS);
         rearm_end          <= first_output + 64'(record_length) + 64'(REARM_OUTPUTS);
+        rearm_later        <= $signed(rearm_end - rearm_output) > 0;
         record_after_start <= run_ahead && $signed(trigger_time - run_ys) >= 0;
         record_beyond_z    <= $signed(trigger_time - flush_point) >= 0;
     end
@@ -2010,7 +2012,7 @@ module acq_record #(
                 FINISH: begin
                     // a whole record of the ended segment arms the next region 32 outputs
                     // after it when that comes later than the next segment's first output
-                    if (rearm_whole && $signed(rearm_end - rearm_output) > 0)
+                    if (rearm_whole && rearm_later)
                         rearm_output <= rearm_end;
                     if (count_length)
                         valid_length <= counted_outputs;
