@@ -189,6 +189,7 @@ module acq_record #(
     logic [RING_LOG2:0]   region_pointer;
     logic [RING_LOG2:0]   region_size;
     logic [RING_LOG2:0]   write_offset;
+    logic [RING_LOG2:0]   write_next;
     logic                 offset_last;
     logic                 region_one;
     logic [RING_LOG2:0]   region_ahead;
@@ -367,7 +368,7 @@ module acq_record #(
     logic record_beyond_z;
     logic virtual_wait;
 
-    assign take_output = out_valid && (out_jump ? state == PRE || (state == POST && (jump_rebases || (record_after_start && !trig_accept)))
+    assign take_output = out_valid && (out_jump ? state == PRE || (state == POST && (jump_rebases || record_after_start))
                                                 : (state == PRE || state == POST) && !gap_hold && !virtual_wait);
 
     // The index parity drives wide enables here, and the index register sits in the
@@ -408,7 +409,7 @@ module acq_record #(
     logic finish_half;
 
     assign half_out    = (state == PRE || (state == POST && !trig_accept && (jump_after || record_after_start))) && pending_valid
-                         && !take_output && ((out_tick && !out_valid) || flush_line[2]);
+                         && ((out_tick && !out_valid) || flush_line[2]);
     assign finish_half = state == FINISH && pending_valid && !flag_lost && !down_event && !record_old;
 
     always_comb begin
@@ -550,6 +551,7 @@ module acq_record #(
     logic [2:0]         end_line;
     logic               end_recent;
     logic [63:0]        bound_now;
+    logic               arm_above;
     logic               bound_ok;
 
     logic                 virtual_due;
@@ -1092,8 +1094,8 @@ module acq_record #(
 
     always_ff @(posedge clk) begin
         bound_ok  <= segment_started ? !arm_bound || arm_ready : rearm_known || (arm_bound && arm_ready);
-        bound_now <= segment_started ? (arm_bound && $signed(arm_output - segment_first) > 0 ? arm_output : segment_first)
-                   : rearm_known ? rearm_output : arm_output;
+        arm_above <= arm_bound && $signed(arm_output - segment_first) > 0;
+        bound_now <= segment_started ? (arm_above ? arm_output : segment_first) : rearm_known ? rearm_output : arm_output;
         // the first y sample of the segment that the stream carries
         if (run_ahead && out_valid && (out_jump || run_fresh))
             stream_ys <= run_ys;
@@ -1455,6 +1457,7 @@ module acq_record #(
             record_length   <= '0;
             count_length    <= 1'b0;
             write_offset    <= '0;
+            write_next      <= (RING_LOG2+1)'(1);
             offset_last     <= 1'b0;
             region_one      <= 1'b0;
             region_ahead    <= '0;
@@ -1565,6 +1568,7 @@ module acq_record #(
             virtual_ready <= arm_virtual && (state == PRE || state == POST);
             if (arm_virtual && !segment_started && (virtual_wait || !out_valid) && (state == PRE || state == POST)) begin
                 write_offset <= virtual_fits ? virtual_offset : '0;
+                write_next   <= virtual_fits ? virtual_offset + 1'b1 : (RING_LOG2+1)'(1);
                 offset_last  <= virtual_fits ? virtual_last : region_one;
                 address_due  <= 1'b1;
             end
@@ -1748,7 +1752,8 @@ module acq_record #(
                 any_written  <= 1'b1;
                 last_word    <= emit_index;
                 last_offset  <= write_offset;
-                write_offset <= offset_last ? '0 : write_offset + 1'b1;
+                write_offset <= offset_last ? '0 : write_next;
+                write_next   <= offset_last ? (RING_LOG2+1)'(1) : write_next + 1'b1;
                 offset_last  <= offset_last ? region_one : write_offset == region_ahead;
             end
 
@@ -1786,6 +1791,7 @@ module acq_record #(
                     record_span     <= span_held;
                     record_length   <= length_held;
                     write_offset    <= '0;
+                    write_next      <= (RING_LOG2+1)'(1);
                     offset_last     <= wanted_held == (RING_LOG2+2)'(1);
                     address_due     <= 1'b1;
                     any_written     <= 1'b0;
@@ -1863,6 +1869,7 @@ module acq_record #(
                         // a region placed ahead that has no word yet begins at its base
                         if (arm_virtual && !segment_started && (fault_handled || flush_handled || out_jump)) begin
                             write_offset <= '0;
+                            write_next   <= (RING_LOG2+1)'(1);
                             offset_last  <= region_one;
                             address_due  <= 1'b1;
                         end
