@@ -566,6 +566,9 @@ module acq_record #(
     logic [RING_LOG2:0]   virtual_direct;
     logic [RING_LOG2+1:0] virtual_wrapped;
     logic [RING_LOG2:0]   virtual_offset;
+    logic [RING_LOG2:0]   virtual_following;
+    logic [RING_LOG2:0]   arm_word_before;
+    logic [RING_LOG2:0]   arm_word_size_before;
     logic                 virtual_last;
 
     // triggers of the ended segment, divided by its ratio
@@ -970,6 +973,8 @@ module acq_record #(
     // re-arm points of the candidates, a clock ahead of their use
     logic [63:0] accepted_rearm;
     logic [63:0] rearm_pick;
+    logic [63:0] gap_rearm;
+    logic        rearm_from_gap;
     logic        rearm_later;
     logic [63:0] held_rearm;
     logic [63:0] j0_rearm;
@@ -979,6 +984,7 @@ module acq_record #(
         j0_rearm           <= segment_first + 64'(REARM_OUTPUTS);
         rearm_end          <= first_output + 64'(record_length) + 64'(REARM_OUTPUTS);
         rearm_later        <= $signed(rearm_end - rearm_output) > 0;
+        gap_rearm          <= out_index + 64'(REARM_OUTPUTS);
         record_after_start <= run_ahead && $signed(trigger_time - run_ys) >= 0;
         record_beyond_z    <= $signed(trigger_time - flush_point) >= 0;
     end
@@ -1158,6 +1164,8 @@ module acq_record #(
     always_ff @(posedge clk) begin
         index_before_arm    <= $signed({next_word_index, next_index_low} - rearm_output) < 0;
         arm_word_size       <= rearm_output[RING_LOG2+2:1] + (RING_LOG2+2)'(region_size);
+        arm_word_before     <= rearm_output[RING_LOG2+1:1] - (RING_LOG2+1)'(1);
+        arm_word_size_before <= rearm_output[RING_LOG2+1:1] + region_size - (RING_LOG2+1)'(1);
         arm_word_twice      <= rearm_output[RING_LOG2+2:1] + {(RING_LOG2+1)'(region_size), 1'b0};
         arm_word_last       <= rearm_output[RING_LOG2+2:1] + (RING_LOG2+2)'(region_size) - (RING_LOG2+2)'(1);
         arm_word_last_twice <= rearm_output[RING_LOG2+2:1] + {(RING_LOG2+1)'(region_size), 1'b0} - (RING_LOG2+2)'(1);
@@ -1166,6 +1174,14 @@ module acq_record #(
     assign virtual_direct  = next_word_index[RING_LOG2:0] - rearm_output[RING_LOG2+1:1];
     assign virtual_wrapped = next_word_index[RING_LOG2+1:0] - arm_word_size;
     assign virtual_offset  = virtual_wrapped[RING_LOG2+1] ? virtual_direct : virtual_wrapped[RING_LOG2:0];
+
+    // the offset after it, from differences of their own beside the offset's
+    logic [RING_LOG2:0] virtual_direct_next;
+    logic [RING_LOG2:0] virtual_wrapped_next;
+
+    assign virtual_direct_next  = next_word_index[RING_LOG2:0] - arm_word_before;
+    assign virtual_wrapped_next = next_word_index[RING_LOG2:0] - arm_word_size_before;
+    assign virtual_following    = virtual_wrapped[RING_LOG2+1] ? virtual_direct_next : virtual_wrapped_next;
     assign virtual_last    = next_word_index[RING_LOG2+1:0] == arm_word_last
                              || next_word_index[RING_LOG2+1:0] == arm_word_last_twice;
     assign virtual_wait    = arm_virtual && !segment_started && (index_before_arm || !virtual_ready);
@@ -1534,6 +1550,7 @@ module acq_record #(
             trig_accept_ts  <= '0;
             trig_retract    <= 1'b0;
             late_count      <= 1'b0;
+            rearm_from_gap  <= 1'b0;
             record_old      <= 1'b0;
             rearm_whole     <= 1'b0;
             reinject_valid  <= 1'b0;
@@ -1568,7 +1585,7 @@ module acq_record #(
             virtual_ready <= arm_virtual && (state == PRE || state == POST);
             if (arm_virtual && !segment_started && (virtual_wait || !out_valid) && (state == PRE || state == POST)) begin
                 write_offset <= virtual_fits ? virtual_offset : '0;
-                write_next   <= virtual_fits ? virtual_offset + 1'b1 : (RING_LOG2+1)'(1);
+                write_next   <= virtual_fits ? virtual_following : (RING_LOG2+1)'(1);
                 offset_last  <= virtual_fits ? virtual_last : region_one;
                 address_due  <= 1'b1;
             end
@@ -1577,11 +1594,15 @@ module acq_record #(
             if (arm)
                 arm_request <= 1'b1;
 
-            // the re-arm point of an accepted trigger, picked while waiting
+            // The re-arm point of an accepted trigger is picked while waiting, and that of a
+            // record closed at a gap is taken from the index a clock later.
+            rearm_from_gap <= 1'b0;
             if (trig_accept) begin
                 rearm_output <= rearm_pick;
                 rearm_age    <= '0;
             end
+            if (rearm_from_gap)
+                rearm_output <= gap_rearm;
 
             // suspect walk, from a record that closes normally at the fault on
             if (fault_handled) begin
@@ -1982,8 +2003,8 @@ module acq_record #(
                         gap_closed     <= 1'b1;
                         gap_hold       <= 1'b1;
                         gap_left       <= 8'(REARM_OUTPUTS - 1);
-                        rearm_output   <= out_index + 64'(REARM_OUTPUTS);
-                        rearm_age      <= 2'd2;
+                        rearm_from_gap <= 1'b1;
+                        rearm_age      <= 2'd1;
                         rearm_known    <= 1'b1;
                         held_valid     <= accepted_next ? accepted_new && accepted_beyond_rearm
                                                         : held_valid && held_new && held_beyond_rearm;
