@@ -197,6 +197,7 @@ module acq_record #(
     logic [62:0]          last_word;
     logic                 any_written;
     logic                 segment_started;
+    logic                 arm_virtual;
     logic [63:0]          segment_first;
     logic [63:0]          last_output;
     logic [63:0]          next_output;
@@ -404,6 +405,25 @@ module acq_record #(
     // The half word of an even last output is written once the next instant passes
     // without an output, or a few clocks after a flush, so a segment's words end in the
     // region before the next segment's follow them.
+    // The write offset takes the word emitted in the clock before a clock late, so the
+    // emit decision reaches no wide enable. The place of this clock's word is formed from
+    // it, and the output after a gap in a region placed ahead, with no word yet, goes to
+    // the base.
+    logic                 emit_last;
+    logic                 jump_place;
+    logic [RING_LOG2:0]   write_place;
+    logic [RING_LOG2:0]   write_place_next;
+    logic                 write_place_last;
+    logic                 write_place_due;
+
+    assign jump_place       = arm_virtual && !segment_started && out_jump;
+    assign write_place      = jump_place ? '0 : !emit_last ? write_offset : offset_last ? '0 : write_next;
+    assign write_place_next = jump_place ? (RING_LOG2+1)'(1) : !emit_last ? write_next
+                              : offset_last ? (RING_LOG2+1)'(1) : write_next + 1'b1;
+    assign write_place_last = jump_place ? region_one : !emit_last ? offset_last
+                              : offset_last ? region_one : write_offset == region_ahead;
+    assign write_place_due  = jump_place || (emit_last ? offset_last : address_due);
+
     logic jump_after;
     logic half_out;
     logic finish_half;
@@ -555,7 +575,6 @@ module acq_record #(
     logic               bound_ok;
 
     logic                 virtual_due;
-    logic                 arm_virtual;
     logic                 virtual_ready;
     logic                 index_before_arm;
     logic [RING_LOG2+1:0] arm_word_size;
@@ -1386,8 +1405,8 @@ module acq_record #(
             emitted         <= emit && !down_event;
             emitted_word    <= emit_word;
             emitted_index   <= emit_index;
-            emitted_address <= address_due;
-            emitted_base    <= region_pointer[RING_LOG2-1:0] + write_offset[RING_LOG2-1:0];
+            emitted_address <= write_place_due;
+            emitted_base    <= region_pointer[RING_LOG2-1:0] + write_place[RING_LOG2-1:0];
         end
     end
 
@@ -1550,6 +1569,7 @@ module acq_record #(
             trig_accept_ts  <= '0;
             trig_retract    <= 1'b0;
             late_count      <= 1'b0;
+            emit_last       <= 1'b0;
             rearm_from_gap  <= 1'b0;
             record_old      <= 1'b0;
             rearm_whole     <= 1'b0;
@@ -1567,6 +1587,13 @@ module acq_record #(
             trig_accept    <= 1'b0;
             trig_retract   <= 1'b0;
             late_count     <= 1'b0;
+
+            // write bookkeeping, with the word emitted in the clock before applied
+            emit_last    <= emit;
+            write_offset <= write_place;
+            write_next   <= write_place_next;
+            offset_last  <= write_place_last;
+            address_due  <= write_place_due;
 
             // a late trigger is counted a clock after its decision
             if (late_count)
@@ -1767,15 +1794,10 @@ module acq_record #(
             end
             if (half_out)
                 pending_valid <= 1'b0;
-            // offset_last tells that the next word is the last of the region
             if (emit) begin
-                address_due  <= offset_last;
-                any_written  <= 1'b1;
-                last_word    <= emit_index;
-                last_offset  <= write_offset;
-                write_offset <= offset_last ? '0 : write_next;
-                write_next   <= offset_last ? (RING_LOG2+1)'(1) : write_next + 1'b1;
-                offset_last  <= offset_last ? region_one : write_offset == region_ahead;
+                any_written <= 1'b1;
+                last_word   <= emit_index;
+                last_offset <= write_place;
             end
 
             case (state)
@@ -1888,7 +1910,7 @@ module acq_record #(
                         end
 
                         // a region placed ahead that has no word yet begins at its base
-                        if (arm_virtual && !segment_started && (fault_handled || flush_handled || out_jump)) begin
+                        if (arm_virtual && !segment_started && (fault_handled || flush_handled)) begin
                             write_offset <= '0;
                             write_next   <= (RING_LOG2+1)'(1);
                             offset_last  <= region_one;
