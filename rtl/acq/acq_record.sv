@@ -1077,9 +1077,7 @@ module acq_record #(
     logic        ended_stale;
     logic        ended_is_late;
     logic        ended_fits;
-    logic [63:0] ended_pick;
     logic        ended_fault_now;
-    logic        ended_tag_now;
     logic        ended_gap_now;
     logic [63:0] ended_j0;
     logic        next_known;
@@ -1096,6 +1094,20 @@ module acq_record #(
 
     assign next_valid = trigger_valid[2] && !trigger_drop && !(trigger_past && !trigger_new);
 
+    // Tags at or after the candidate's j_first, compared a clock ahead. The latest tag at
+    // the acceptance is the one taken in the clock before, or the latest before it, and
+    // the tag of the output of the clock before comes with the acceptance.
+    logic over_latest;
+    logic over_index;
+    logic over_ended;
+
+    always_ff @(posedge clk) begin
+        over_latest  <= tag_taken ? $signed(tag_index - trigger_first_held) >= 0
+                                  : tag_latest_valid && $signed(tag_latest - trigger_first_held) >= 0;
+        over_index   <= $signed(out_index - trigger_first_held) >= 0;
+        over_ended   <= ended_tag_valid && $signed(ended_tag - (trigger_ended ? ended_first_held : trigger_first_held)) >= 0;
+    end
+
     always_ff @(posedge clk) begin
         class_pass   <= next_valid && !trigger_new;
         class_route  <= next_valid && !trigger_new && !trigger_older && (trigger_ended || end_line[0]);
@@ -1109,9 +1121,7 @@ module acq_record #(
     assign missed_late     = class_missed && state != IDLE && state != DOWN;
     assign ended_is_late   = accepted_ended ? ended_late : trigger_late;
     assign ended_fits      = accepted_ended ? accepted_ended_in : accepted_in_segment;
-    assign ended_pick      = accepted_ended ? accepted_ended_first : accepted_first;
     assign ended_fault_now = ended_fault;
-    assign ended_tag_now   = ended_tag_valid;
     assign ended_gap_now   = ended_gap;
     assign ended_j0        = segment_first;
     assign next_known      = segment_started || run_ahead;
@@ -1610,7 +1620,7 @@ module acq_record #(
 
             // the write offset of a region placed ahead of its first output
             virtual_ready <= arm_virtual && (state == PRE || state == POST);
-            if (arm_virtual && !segment_started && (virtual_wait || !out_valid) && (state == PRE || state == POST)) begin
+            if (arm_virtual && !segment_started && (virtual_wait || !out_valid)) begin
                 write_offset <= virtual_fits ? virtual_offset : '0;
                 write_next   <= virtual_fits ? virtual_following : (RING_LOG2+1)'(1);
                 offset_last  <= virtual_fits ? virtual_last : region_one;
@@ -1882,10 +1892,8 @@ module acq_record #(
                     rearm_pick     <= held_valid ? held_rearm
                                       : !class_route ? accepted_rearm
                                       : !ended_gap_now ? next_first : ended_whole_now ? ended_j0 : j0_rearm;
-                    overrange_before <= held_valid ? 1'b0
-                                      : class_route ? ended_tag_now && $signed(ended_tag - ended_pick) >= 0
-                                      : (tag_latest_valid && $signed(tag_latest - accepted_first) >= 0)
-                                        || (tag_taken && $signed(tag_index - accepted_first) >= 0);
+                    overrange_before <= held_valid ? 1'b0 : class_route ? over_ended
+                                      : over_latest || (tag_taken && over_index);
                     if (down_event) begin
                         armed <= 1'b0;
                         state <= DOWN;
