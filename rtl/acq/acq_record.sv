@@ -1248,6 +1248,13 @@ module acq_record #(
     logic        walk_far;
 
     assign walk_hold    = state == FINISH || state == DIRECTORY;
+
+    // FINISH always comes before DIRECTORY and leaves the port free, so the hold of the
+    // walk's steps can follow the state a clock late
+    logic walk_hold_late;
+
+    always_ff @(posedge clk)
+        walk_hold_late <= walk_hold;
     assign suspect_busy = walk_state != WALK_IDLE;
 
     // The walk goes on past the ring while the directory still holds the entry. The
@@ -1650,7 +1657,7 @@ module acq_record #(
                 suspect_first <= walk_hold && !flag_fault ? seq + 32'd1 : seq;
                 suspect_end   <= walk_hold && !flag_fault ? seq + 32'd1 : seq;
                 suspect_cut   <= 1'b0;
-            end else if (walk_hold) begin
+            end else if (walk_hold_late) begin
                 // the entry writes take the port, so a read in flight is made again
                 if (walk_state == WALK_WAIT || walk_state == WALK_CHECK)
                     walk_state <= WALK_READ;
