@@ -410,13 +410,21 @@ module acq_record #(
     // it, and the output after a gap in a region placed ahead, with no word yet, goes to
     // the base.
     logic                 emit_last;
+    logic                 handled_now;
     logic                 jump_place;
     logic [RING_LOG2:0]   write_place;
     logic [RING_LOG2:0]   write_place_next;
     logic                 write_place_last;
     logic                 write_place_due;
 
-    assign jump_place       = arm_virtual && !segment_started && out_jump;
+    // A region begins at its base in the clock after ALLOCATE, and a region placed ahead
+    // that has no word yet after a flush, both from a registered decode.
+    logic place_reset;
+
+    always_ff @(posedge clk)
+        place_reset <= state == ALLOCATE || (state == PRE && arm_virtual && !segment_started && handled_now);
+
+    assign jump_place       = place_reset || (arm_virtual && !segment_started && out_jump);
     assign write_place      = jump_place ? '0 : !emit_last ? write_offset : offset_last ? '0 : write_next;
     assign write_place_next = jump_place ? (RING_LOG2+1)'(1) : !emit_last ? write_next
                               : offset_last ? (RING_LOG2+1)'(1) : write_next + 1'b1;
@@ -1023,7 +1031,6 @@ module acq_record #(
     logic handled_first;
 
     // decoded a clock ahead from the delay lines, for the acceptance decode
-    logic handled_now;
 
     always_ff @(posedge clk) begin
         handled_now   <= !rst && (fault_line[FLUSH_DELAY-2] || flush_line[FLUSH_DELAY-2]);
@@ -1647,6 +1654,8 @@ module acq_record #(
             end
             if (rearm_from_gap)
                 rearm_output <= gap_rearm;
+            if (trig_accept && record_old)
+                record_ratio <= ended_ratio;
 
             // suspect walk, from a record that closes normally at the fault on
             if (fault_handled) begin
@@ -1850,10 +1859,6 @@ module acq_record #(
                     record_post     <= post_held;
                     record_span     <= span_held;
                     record_length   <= length_held;
-                    write_offset    <= '0;
-                    write_next      <= (RING_LOG2+1)'(1);
-                    offset_last     <= wanted_held == (RING_LOG2+2)'(1);
-                    address_due     <= 1'b1;
                     any_written     <= 1'b0;
                     segment_started <= 1'b0;
                     pending_valid   <= 1'b0;
@@ -1924,13 +1929,6 @@ module acq_record #(
                             end
                         end
 
-                        // a region placed ahead that has no word yet begins at its base
-                        if (arm_virtual && !segment_started && (fault_handled || flush_handled)) begin
-                            write_offset <= '0;
-                            write_next   <= (RING_LOG2+1)'(1);
-                            offset_last  <= region_one;
-                            address_due  <= 1'b1;
-                        end
 
                         if (class_pass && (end_in_pre || end_line[0])) begin
                             // a segment ends in this clock, so the trigger is judged again
@@ -1953,7 +1951,6 @@ module acq_record #(
                             end else if (ended_fits) begin
                                 trig_accept      <= 1'b1;
                                 record_old       <= 1'b1;
-                                record_ratio     <= ended_ratio;
                                 flag_fault       <= ended_fault_now && !ended_whole_now;
                                 flag_truncated   <= !ended_fault_now && !ended_whole_now;
                                 flag_slices      <= ended_fault_now && !ended_whole_now
@@ -2068,7 +2065,7 @@ module acq_record #(
                         flag_lost <= 1'b1;
                         armed     <= 1'b0;
                         state     <= FINISH;
-                    end else if (fault_step == 3'd5) begin
+                    end else if (fault_step == (record_old ? 3'd6 : 3'd5)) begin
                         state <= FINISH;
                     end
                 end
