@@ -580,6 +580,7 @@ module acq_record #(
     logic               end_recent;
     logic [63:0]        bound_now;
     logic               arm_above;
+    logic [63:0]        arm_lead;
     logic               bound_ok;
 
     logic                 virtual_due;
@@ -1000,6 +1001,7 @@ module acq_record #(
     // re-arm points of the candidates, a clock ahead of their use
     logic [63:0] accepted_rearm;
     logic [63:0] rearm_pick;
+    logic        ratio_withdrawn;
     logic [63:0] gap_rearm;
     logic        rearm_from_gap;
     logic        rearm_later;
@@ -1136,7 +1138,8 @@ module acq_record #(
 
     always_ff @(posedge clk) begin
         bound_ok  <= segment_started ? !arm_bound || arm_ready : rearm_known || (arm_bound && arm_ready);
-        arm_above <= arm_bound && $signed(arm_output - segment_first) > 0;
+        arm_lead  <= arm_output - segment_first;
+        arm_above <= arm_bound && $signed(arm_lead) > 0;
         bound_now <= segment_started ? (arm_above ? arm_output : segment_first) : rearm_known ? rearm_output : arm_output;
         // the first y sample of the segment that the stream carries
         if (run_ahead && out_valid && (out_jump || run_fresh))
@@ -1415,6 +1418,7 @@ module acq_record #(
     logic [31:0]          emitted_word;
     logic [62:0]          emitted_index;
     logic                 emitted_address;
+    logic [RING_LOG2-1:0] emitted_place;
     logic [RING_LOG2-1:0] emitted_base;
     logic                 close_push;
 
@@ -1424,15 +1428,18 @@ module acq_record #(
             emitted_word    <= '0;
             emitted_index   <= '0;
             emitted_address <= 1'b0;
-            emitted_base    <= '0;
+            emitted_place   <= '0;
         end else begin
             emitted         <= emit && !down_event;
             emitted_word    <= emit_word;
             emitted_index   <= emit_index;
             emitted_address <= write_place_due;
-            emitted_base    <= region_pointer[RING_LOG2-1:0] + write_place[RING_LOG2-1:0];
+            emitted_place   <= write_place[RING_LOG2-1:0];
         end
     end
+
+    // the word's address is summed in the clock that stages it
+    assign emitted_base = region_pointer[RING_LOG2-1:0] + emitted_place;
 
     // an address token goes ahead of the first word of a region pass
     always_comb begin
@@ -1595,6 +1602,7 @@ module acq_record #(
             late_count      <= 1'b0;
             emit_last       <= 1'b0;
             rearm_from_gap  <= 1'b0;
+            ratio_withdrawn <= 1'b0;
             record_old      <= 1'b0;
             rearm_whole     <= 1'b0;
             reinject_valid  <= 1'b0;
@@ -1656,6 +1664,9 @@ module acq_record #(
                 rearm_output <= gap_rearm;
             if (trig_accept && record_old)
                 record_ratio <= ended_ratio;
+            ratio_withdrawn <= 1'b0;
+            if (ratio_withdrawn)
+                record_ratio <= next_ratio_log2;
 
             // suspect walk, from a record that closes normally at the fault on
             if (fault_handled) begin
@@ -2016,7 +2027,7 @@ module acq_record #(
                             segment_first   <= out_index;
                         end else begin
                             segment_started  <= 1'b0;
-                            record_ratio     <= next_ratio_log2;
+                            ratio_withdrawn  <= 1'b1;
                             tag_latest_valid <= 1'b0;
                         end
                         state <= PRE;
