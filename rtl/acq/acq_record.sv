@@ -129,7 +129,7 @@ module acq_record #(
         DOWN
     } engine_t;
 
-    engine_t state;
+    (* fsm_encoding = "one-hot" *) engine_t state;
 
     // Token staging, two entries can enter in one clock. The entries form a ring
     // with a read pointer, so an entry is written only where a token lands and the
