@@ -81,23 +81,27 @@ Met:
   4,096, a ratio change, two slice clock phases, drift, overrange flags, bridge stalls and
   stall bursts, a slice clock stop, a slip, a failed training, each domain reset alone,
   and a REALIGN into running numbering (`make tb-sim`, 20 cases).
-- Every trigger is judged against the segment of its timestamp wherever it reaches the
-  record engine. At the start of a segment, after a flush and across a HOLD gap, one whose
-  j_first lies at or after the segment's first output takes its whole record. At the end
-  of a segment at a flush or a slice fault the segment runs to the first y sample that the
-  flush drops, the engine handles the flush 25 clocks late so that the segment's last
-  triggers reach it first, and a record counts every output that reached the engine
-  (acquisition chapter, Record engine and Stops, flushes and faults). The system model has
-  the flush point and the last output, and the trigger units let the samples of the flush
-  clock fire. The long cases `flush_trigger_start`, `gap_trigger_start`, `gap_close_held`
-  and `gap_trigger_start_external` fail on commit e69c650 and pass now, and
-  `flush_trigger_end` (trigger unit, software and external triggers from 24 samples after
-  the flush point to 496 before it, at a host flush and a ratio change) failed on commit
-  344cf13 and passes now. The acquisition unit tests of the rule (`flush_trigger_end`,
-  `flush_open_record`, `flush_trigger_after_z`, `fault_trigger_end`,
-  `ratio_trigger_end` and the five of the segment start) fail on the RTL before each
-  change and pass now, and the trigger unit test fails on the old flush clock.
-- All 50 long top-level cases pass (`make tb-full`).
+- Every trigger is judged against the segment of its timestamp wherever and whenever it
+  reaches the record engine, for every EXT_OFFSET. While the engine waits, a gap or a
+  flush no longer starts the region again: the next segment's words follow the words
+  before it, and the engine keeps the ended segment (its end, ratio, bound, last output,
+  words and fault), so a trigger of it that comes after the end takes the record that it
+  would have taken before, truncated or with the fault flag, with the valid length
+  min(PRE + POST, L + 1 - j_first). It is dropped only when its first word has been
+  overwritten, as in a running segment, and counted in LATE_TRIGGERS. A trigger accepted
+  before an end whose timestamp lies beyond it is withdrawn there, the combiner gets its
+  holdoff back, and the trigger is judged again. External edges seen before a REALIGN keep
+  the old numbering's timestamp (acquisition chapter, Triggers after the end of their
+  segment; trigger registers, External trigger). The system model places the words in the
+  same way. The long cases `gap_trigger_end_external` (EXT_OFFSET -400, -376, +200 and
+  +240 at a HOLD gap), `flush_trigger_end_external` (-200 at a host flush) and
+  `realign_trigger_end` (edges up to the REALIGN) fail on commit 1cf92ca and pass now, as
+  do the acquisition unit tests `gap_trigger_late`, `flush_trigger_late`,
+  `fault_trigger_late`, `ratio_trigger_late`, `late_bound_after_end`, `layout_after_gap`,
+  `layout_after_flush`, `next_region_after_late`, `early_gap_ignored`,
+  `early_flush_ignored` and `two_ends_late`, the trigger unit test of edges around a
+  REALIGN and two model tests of the word placement.
+- All 53 long top-level cases pass (`make tb-full`).
 - Line coverage of the RTL by the short and long cases is 94.5 % against 90 %, and the
   short cases `stage_crcs` and `r8` pass on the synthesized netlist (`make gate-smoke`).
 - R = 8 acquisition with live readout at 125.00 MB/s (124.74 MB/s with short bridge
@@ -121,11 +125,14 @@ Open (details and reasons in `doc/known_issues.rst`):
   105.88, 104.24 and 87.04 MHz against 133, `acq_record` alone 121.74 to 130.06 MHz), the
   host port misses it on clk_usb on two of
   three seeds (T12), and capture passes on seed 2 only (T4, T10, B10).
-- An external trigger meets the segment rule at a gap only for EXT_OFFSET from about -376
-  to +172 samples (F55), and at the end of a segment at a flush only from about -32 to
-  +172, as derived from its measured lag (F56). Two faults within the 25 clocks of a
-  held flush take the last fault's slices and good_ts, and only a unit test runs triggers
-  at the end of a segment at a fault (F57). The overrange marks of a segment
+- The engine keeps only the segment before the latest end, so a trigger of an earlier
+  segment, or one of the ended segment after a record of a later segment, is counted
+  late where the model gives it a record (F58). A withdrawn record blocked the engine
+  until the end, and one slot holds a trigger that passes the pipeline again (F59).
+  After a record of an ended segment the outputs from the next region's arming output to
+  its first written output are not in the region (F60). Two faults within the 25 clocks
+  of a held flush take the last fault's slices and good_ts, and only unit tests run
+  triggers at the end of a segment at a fault (F57). The overrange marks of a segment
   whose first valid run is too short to reach the cascade's last stage are not cleared
   (F45). A REALIGN during a SYNC probe can measure D at the probe's step (F51).
 - Units over the requirements' size estimates: capture, stage CRCs and acquisition (B1).
