@@ -196,6 +196,10 @@ module acq_record #(
     logic [RING_LOG2:0]   last_offset;
     logic [62:0]          last_word;
     logic                 any_written;
+    logic [RING_LOG2:0]   last_offset_kept;
+    logic [62:0]          last_word_kept;
+    logic                 any_written_kept;
+    logic [RING_LOG2:0]   emitted_offset;
     logic                 segment_started;
     logic                 arm_virtual;
     logic [63:0]          segment_first;
@@ -1432,14 +1436,22 @@ module acq_record #(
             emitted_index   <= '0;
             emitted_address <= 1'b0;
             emitted_place   <= '0;
+            emitted_offset  <= '0;
         end else begin
             emitted         <= emit && !down_event;
             emitted_word    <= emit_word;
             emitted_index   <= emit_index;
             emitted_address <= write_place_due;
             emitted_place   <= write_place[RING_LOG2-1:0];
+            emitted_offset  <= write_place;
         end
     end
+
+    // The last word written, its place and the written flag, with the word emitted in the
+    // clock before counted from its registers, so the emit decision loads none of them.
+    assign last_word   = emitted ? emitted_index : last_word_kept;
+    assign last_offset = emitted ? emitted_offset : last_offset_kept;
+    assign any_written = emitted || any_written_kept;
 
     // the word's address is summed in the clock that stages it
     assign emitted_base = region_pointer[RING_LOG2-1:0] + emitted_place;
@@ -1530,9 +1542,9 @@ module acq_record #(
             offset_last     <= 1'b0;
             region_one      <= 1'b0;
             region_ahead    <= '0;
-            last_offset     <= '0;
-            last_word       <= '0;
-            any_written     <= 1'b0;
+            last_offset_kept <= '0;
+            last_word_kept   <= '0;
+            any_written_kept <= 1'b0;
             segment_started <= 1'b0;
             segment_first   <= '0;
             last_output     <= '0;
@@ -1834,10 +1846,11 @@ module acq_record #(
             end
             if (half_out)
                 pending_valid <= 1'b0;
-            if (emit) begin
-                any_written <= 1'b1;
-                last_word   <= emit_index;
-                last_offset <= write_place;
+            // the last word follows the registered emit
+            if (emitted) begin
+                any_written_kept <= 1'b1;
+                last_word_kept   <= emitted_index;
+                last_offset_kept <= emitted_offset;
             end
 
             case (state)
@@ -1873,7 +1886,7 @@ module acq_record #(
                     record_post     <= post_held;
                     record_span     <= span_held;
                     record_length   <= length_held;
-                    any_written     <= 1'b0;
+                    any_written_kept <= 1'b0;
                     segment_started <= 1'b0;
                     pending_valid   <= 1'b0;
                     flag_fault      <= 1'b0;
