@@ -196,10 +196,6 @@ module acq_record #(
     logic [RING_LOG2:0]   last_offset;
     logic [62:0]          last_word;
     logic                 any_written;
-    logic [RING_LOG2:0]   last_offset_kept;
-    logic [62:0]          last_word_kept;
-    logic                 any_written_kept;
-    logic [RING_LOG2:0]   emitted_offset;
     logic                 segment_started;
     logic                 arm_virtual;
     logic [63:0]          segment_first;
@@ -581,6 +577,7 @@ module acq_record #(
     logic               end_now;
     logic               end_gap;
     logic [2:0]         end_line;
+    logic               end_recent;
     logic [63:0]        bound_now;
     logic               arm_above;
     logic [63:0]        arm_lead;
@@ -611,6 +608,7 @@ module acq_record #(
     logic [62:0] ended_behind;
     logic        ended_ahead;
     logic        accepted_ended;
+    logic        accepted_ended_in;
     logic        ended_whole;
     logic        current_whole;
     logic        accepted_ended_whole;
@@ -676,6 +674,7 @@ module acq_record #(
             ended_behind       <= '0;
             ended_ahead        <= 1'b0;
             accepted_ended     <= 1'b0;
+            accepted_ended_in  <= 1'b0;
             ended_whole        <= 1'b0;
             current_whole      <= 1'b0;
             accepted_ended_whole   <= 1'b0;
@@ -742,6 +741,7 @@ module acq_record #(
             trigger_older    <= ended_known && ended_begin_known && $signed(trigger_ts[1] - ended_begin) < 0
                                 && $signed(trigger_ts[1] - arm_ts) >= 0;
             accepted_ended       <= trigger_ended;
+            accepted_ended_in    <= ended_in;
             accepted_ended_whole   <= ended_whole;
             accepted_current_whole <= current_whole;
             accepted_ended_first <= ended_first_held;
@@ -765,17 +765,24 @@ module acq_record #(
     logic [63:0] accepted_last;
     logic        accepted_next;
 
+    logic        accepted_in_segment;
     logic        accepted_beyond;
     logic        accepted_new;
+    logic        accepted_new_in_pre;
+    logic        accepted_in_new;
     logic        accepted_beyond_new;
     logic        accepted_beyond_rearm;
+    logic        accepted_fits;
     logic        ahead_beyond;
 
     always_ff @(posedge clk) begin
         accepted_first        <= trigger_first_held;
         accepted_last         <= trigger_last_held;
+        accepted_in_segment   <= compare_in_pre ? trigger_in_segment : rearm_known && trigger_beyond;
         accepted_beyond       <= trigger_beyond;
         accepted_new          <= trigger_new;
+        accepted_new_in_pre   <= compare_in_pre;
+        accepted_in_new       <= trigger_in_new;
         accepted_beyond_new   <= trigger_beyond_new;
         accepted_beyond_rearm <= trigger_beyond_rearm;
     end
@@ -783,6 +790,7 @@ module acq_record #(
     // A trigger of a segment that the stream has not reached takes the next region from
     // the segment's first output, or 32 outputs later once a record has closed at its gap.
     assign ahead_beyond  = gap_closed ? accepted_beyond_rearm : accepted_beyond_new;
+    assign accepted_fits = accepted_new ? (accepted_new_in_pre ? accepted_in_new : ahead_beyond) : accepted_in_segment;
 
     // After a record that ends normally the next region starts at output
     // j_first + PRE + POST + REARM_OUTPUTS, which the engine reaches only once its
@@ -1038,6 +1046,7 @@ module acq_record #(
     assign end_in_pre = handled_first || out_jump;
     assign end_gap    = !handled_first;
     assign end_now    = state == PRE && ring_up && !stop_event && end_in_pre;
+    assign end_recent = end_line[1] || end_line[2];
 
     logic               end_was_gap;
     logic               end_known;
@@ -1074,7 +1083,9 @@ module acq_record #(
     // clocks after the end was compared before it and takes the ended segment's path, and
     // one three clocks after was compared against the next segment before the ended one
     // was kept, so it is judged again unless that segment takes it.
+    logic        ended_stale;
     logic        ended_is_late;
+    logic        ended_fits;
     logic        ended_fault_now;
     logic        ended_gap_now;
     logic [63:0] ended_j0;
@@ -1106,37 +1117,19 @@ module acq_record #(
         over_ended   <= ended_tag_valid && $signed(ended_tag - (trigger_ended ? ended_first_held : trigger_first_held)) >= 0;
     end
 
-    // The fit of each path is registered from the compares of the stage before. The gap
-    // flag is cleared on every waiting clock without a handled flush, as the state
-    // machine does.
-    logic class_stale;
-    logic class_old_fits;
-    logic class_norm_fits;
-    logic gap_closed_next;
-    logic in_segment_next;
-
-    assign gap_closed_next = state == PRE && !handled_now ? 1'b0 : gap_closed;
-    assign in_segment_next = compare_in_pre ? trigger_in_segment : rearm_known && trigger_beyond;
-
-    always_ff @(posedge clk) begin
-        class_stale     <= trigger_ended && (end_line[0] || end_line[1]);
-        class_old_fits  <= trigger_ended ? ended_in : in_segment_next;
-        class_norm_fits <= next_valid && (trigger_new ? (compare_in_pre ? trigger_in_new
-                                                         : gap_closed_next ? trigger_beyond_rearm : trigger_beyond_new)
-                                                      : in_segment_next);
-    end
-
     always_ff @(posedge clk) begin
         class_pass   <= next_valid && !trigger_new;
         class_route  <= next_valid && !trigger_new && !trigger_older && (trigger_ended || end_line[0]);
         class_missed <= next_valid && !trigger_new && ((trigger_missed && ended_in) || trigger_older);
     end
 
+    assign ended_stale     = accepted_ended && end_recent;
     assign ended_whole_now = accepted_ended ? accepted_ended_whole : accepted_current_whole;
 
     // a trigger of an ended segment after a record of a later one, or of an older segment
     assign missed_late     = class_missed && state != IDLE && state != DOWN;
     assign ended_is_late   = accepted_ended ? ended_late : trigger_late;
+    assign ended_fits      = accepted_ended ? accepted_ended_in : accepted_in_segment;
     assign ended_fault_now = ended_fault;
     assign ended_gap_now   = ended_gap;
     assign ended_j0        = segment_first;
@@ -1436,22 +1429,14 @@ module acq_record #(
             emitted_index   <= '0;
             emitted_address <= 1'b0;
             emitted_place   <= '0;
-            emitted_offset  <= '0;
         end else begin
             emitted         <= emit && !down_event;
             emitted_word    <= emit_word;
             emitted_index   <= emit_index;
             emitted_address <= write_place_due;
             emitted_place   <= write_place[RING_LOG2-1:0];
-            emitted_offset  <= write_place;
         end
     end
-
-    // The last word written, its place and the written flag, with the word emitted in the
-    // clock before counted from its registers, so the emit decision loads none of them.
-    assign last_word   = emitted ? emitted_index : last_word_kept;
-    assign last_offset = emitted ? emitted_offset : last_offset_kept;
-    assign any_written = emitted || any_written_kept;
 
     // the word's address is summed in the clock that stages it
     assign emitted_base = region_pointer[RING_LOG2-1:0] + emitted_place;
@@ -1542,9 +1527,9 @@ module acq_record #(
             offset_last     <= 1'b0;
             region_one      <= 1'b0;
             region_ahead    <= '0;
-            last_offset_kept <= '0;
-            last_word_kept   <= '0;
-            any_written_kept <= 1'b0;
+            last_offset     <= '0;
+            last_word       <= '0;
+            any_written     <= 1'b0;
             segment_started <= 1'b0;
             segment_first   <= '0;
             last_output     <= '0;
@@ -1846,11 +1831,10 @@ module acq_record #(
             end
             if (half_out)
                 pending_valid <= 1'b0;
-            // the last word follows the registered emit
-            if (emitted) begin
-                any_written_kept <= 1'b1;
-                last_word_kept   <= emitted_index;
-                last_offset_kept <= emitted_offset;
+            if (emit) begin
+                any_written <= 1'b1;
+                last_word   <= emit_index;
+                last_offset <= write_place;
             end
 
             case (state)
@@ -1886,7 +1870,7 @@ module acq_record #(
                     record_post     <= post_held;
                     record_span     <= span_held;
                     record_length   <= length_held;
-                    any_written_kept <= 1'b0;
+                    any_written     <= 1'b0;
                     segment_started <= 1'b0;
                     pending_valid   <= 1'b0;
                     flag_fault      <= 1'b0;
@@ -1973,9 +1957,9 @@ module acq_record #(
                             late_count <= 1'b1;
                         end else if (class_route) begin
                             // a trigger of the ended segment, or of one before it, which is late
-                            if (class_stale || ended_is_late) begin
+                            if (ended_stale || ended_is_late) begin
                                 late_count <= 1'b1;
-                            end else if (class_old_fits) begin
+                            end else if (ended_fits) begin
                                 trig_accept      <= 1'b1;
                                 record_old       <= 1'b1;
                                 flag_fault       <= ended_fault_now && !ended_whole_now;
@@ -1996,7 +1980,7 @@ module acq_record #(
                                 else
                                     state <= FINISH;
                             end
-                        end else if (class_norm_fits && !trigger_late) begin
+                        end else if (trigger_valid[3] && !trigger_late && accepted_fits) begin
                             if (handled_now) begin
                                 // judged again against the next segment with its ratio
                                 reinject_valid <= 1'b1;
