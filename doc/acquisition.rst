@@ -890,9 +890,8 @@ The whole unit runs with ``clk_dsp`` and ``clk_usb`` at 133 MHz and ``clk_mem`` 
 (the largest ``clk_dsp`` part) alone at 133 MHz.
 
 The tables hold the routed figures for the present RTL, from ``make acq-ooc`` (seed 1)
-and ``make acq-ooc ACQ_SEED=2`` on commit fc4eead, which has the arming index but not
-the suspect walk of commit 3370168 (whose own figures are given below). They are replaced whenever the unit
-changes.
+and ``make acq-ooc ACQ_SEED=2`` on commit a8d9e38. They are replaced whenever the unit
+changes. Known issue T4 has the figures of earlier commits and of seed 3.
 
 .. list-table:: Out of context, whole unit, ``make acq-ooc``, seeds 1 and 2
    :header-rows: 1
@@ -905,18 +904,18 @@ changes.
      - Result
    * - ``clk_mem``
      - 166 MHz
-     - 147.23 MHz
-     - 144.63 MHz
+     - 131.54 MHz
+     - 128.98 MHz
      - short of the margin on both seeds, above the 125 MHz rate
    * - ``clk_dsp``
      - 133 MHz
-     - 114.96 MHz
-     - 110.16 MHz
+     - 103.67 MHz
+     - 107.07 MHz
      - short of the margin on both seeds, above the 100 MHz rate
    * - ``clk_usb``
      - 133 MHz
-     - 148.10 MHz
-     - 151.31 MHz
+     - 156.32 MHz
+     - 153.52 MHz
      - above the constraint on both seeds
 
 .. list-table:: Out of context, the two parts alone, ``make acq-ooc``, seeds 1 and 2
@@ -929,12 +928,12 @@ changes.
      - Seed 2
    * - ``acq_memory``, ``clk_mem``
      - 166 MHz
-     - 152.74 MHz
-     - 152.37 MHz
+     - 155.50 MHz
+     - 154.70 MHz
    * - ``acq_record``, ``clk_dsp``
      - 133 MHz
-     - 133.07 MHz
-     - 140.23 MHz
+     - 121.83 MHz
+     - 110.45 MHz
 
 .. list-table::
    :header-rows: 1
@@ -944,13 +943,13 @@ changes.
      - Used
      - Note
    * - LUT4
-     - 6,832
+     - 10,267
      - the budget is 4,500 LUTs for the unit, see the budgets chapter
    * - CCU2C (two LUTs each)
-     - 1,763
+     - 3,079
      -
    * - flip-flops
-     - 8,220
+     - 11,977
      -
    * - DP16KD
      - 8

@@ -105,7 +105,15 @@ Timing closure
        give clk_dsp 105.88, 104.24 and 87.04 MHz, clk_mem 139.61, 136.63 and 141.56 MHz
        and clk_usb 149.75, 148.59 and 148.77 MHz for the whole unit, ``acq_memory`` alone
        155.50, 154.70 and 159.08 MHz and ``acq_record`` alone 126.18, 121.74 and
-       130.06 MHz.
+       130.06 MHz. With the rule for triggers after the end of their segment (commit
+       a8d9e38), seeds 1, 2 and 3 give clk_dsp 103.67, 107.07 and 109.33 MHz, clk_mem
+       131.54, 128.98 and 136.80 MHz and clk_usb 156.32, 153.52 and 160.26 MHz for the
+       whole unit, ``acq_memory`` alone 155.50, 154.70 and 159.08 MHz and ``acq_record``
+       alone 121.83, 110.45 and 119.09 MHz. The whole unit's clk_dsp is below the 116.59
+       and 118.79 MHz that seeds 1 and 2 gave on commit ec1717c. The first version of the
+       rule (commit f48b64f) gave 75.68, 71.13 and 80.57 MHz for the whole unit and 76.14,
+       90.01 and 89.85 MHz for ``acq_record`` alone, and the steps that followed are in
+       ``runs/2026-12-25-a-ended-segment``.
    * - T5
      - Register copies that keep loads local rely on the kept hierarchy and on
        ``(* keep *)`` with one process per copy; only the DSP block's out-of-context

@@ -25,7 +25,22 @@ synthesized as `make acq-ooc` does and placed and routed out of context at 133 M
 | a03ff32 | write increment beside the offset, bound a clock ahead | 104.66 | 100.50 | 101.19 | a placed region's offset difference into the write offset |
 | a32bd2e | the offset after it from its own differences | 90.74 | 96.80 | 98.09 | the take and emit decision into the write offset |
 | 7dfa2c9 | write offset applies the word of the clock before | 108.81 | 117.00 | 108.05 | the state decode of the placement overrides into the write offset, and the overrange compares |
-| a9ea950 | those compares a clock ahead, overrides without the state | | | | |
+| a9ea950 | those compares a clock ahead, overrides without the state | 113.96 | 109.77 | 107.76 | the suspect walk's hold, from the state, into the walk's enables |
+| 8637e9d | the walk's hold a clock late | 100.12 | 103.75 | 108.19 | the state decode of the placement overrides, and the acceptance into `record_ratio` |
+| 214e489 | region start and placement reset registered, ratio of an ended record a clock late | 113.53 | 110.74 | 108.14 | the withdrawal into `record_ratio`, the bound compare, the address sum |
+| fce9047 | address sum in the staging clock, bound compare in two steps | 112.55 | 117.33 | 107.48 | |
+| a8d9e38 | one-hot state encoding | 121.83 | 110.45 | 119.09 | the take and emit decision, `fault_handled` into the acceptance compares |
+| 6308f08 | fit of each acceptance path registered | 111.38 | 121.52 | | the emit decision into the last word's enables |
+| 0b2420b | last word taken from the registered emit | 115.04 | 114.81 | 115.04 | |
+
+The last two did not lift the figures and commit f2e89fd takes the RTL back to that of
+commit a8d9e38, which is the RTL of the release run (`runs/2026-12-25-b-release`). On
+commit a8d9e38 `make acq-ooc` gives the whole unit clk_dsp 103.67, 107.07 and
+109.33 MHz on seeds 1 to 3 (known issue T4).
+
+A release run of commit 8637e9d was started and stopped during routing, when the placer
+estimated clk_dsp at 60.68 to 63.98 MHz on the four seeds, to free its cores for the
+steps above. It has no routed figures.
 
 ```
 Info: Max frequency for clock 'clk': 108.81 MHz (FAIL at 133.00 MHz)   (7dfa2c9, seed 1)
@@ -50,6 +65,6 @@ registered emit. Every step passed the 50 acquisition unit tests before it was p
 
 ## Not run
 
-The whole unit (`acq_manager`) was placed only for commits f48b64f and a4c3c8a (clk_dsp
-86.15 and 90.86 MHz on seeds 1 and 2 for the latter). The figures of the final commit are
-in the release record.
+The whole unit (`acq_manager`) was placed for commits f48b64f, a4c3c8a (clk_dsp 86.15
+and 90.86 MHz on seeds 1 and 2) and a8d9e38 only. No step was placed on more than three
+seeds.
