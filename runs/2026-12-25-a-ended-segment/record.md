@@ -1,4 +1,4 @@
-# Triggers after the end of their segment: the record engine out of context, commits f48b64f to a9ea950
+# Triggers after the end of their segment: the record engine out of context, commits f48b64f to 0b2420b
 
 The record engine now keeps the segment before the latest end and judges a trigger of it
 against that segment whenever it comes (acquisition chapter, Triggers after the end of
