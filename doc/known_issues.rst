@@ -15,7 +15,16 @@ Timing closure
    * - Item
      - Issue
    * - T1
-     - Fixed, with thin margin. The release run of commit 4dc46bd (``make pnr-seeds``,
+     - Open. The release run of commit a8d9e38 (``make pnr-seeds``,
+       ``runs/2026-12-25-b-release``), the RTL with the rule for triggers after the end of
+       their segment, misses clk_dsp on every seed (83.16, 81.67, 78.33 and 84.70 MHz on seeds 1 to 4), on the record engine's
+       decisions that run from the ring's down flag through the end and withdrawal tests
+       into the re-arm point, with 4.49 ns of routing on the down flag alone (seed 3). Out
+       of context ``acq_record`` reaches 110.45 to 121.83 MHz on seeds 1 to 3, against
+       121.74 to 130.06 MHz before the change, after the steps of
+       ``runs/2026-12-25-a-ended-segment`` had brought it up from 76.14 to 90.01 MHz. The
+       image of this RTL is therefore not closed, and the release run of commit 4dc46bd
+       below is the last that met every check. Before the change: the release run of commit 4dc46bd (``make pnr-seeds``,
        ``runs/2026-12-23-b-release``) meets every check on seeds 1, 2 and 4, with clk_dsp
        at 104.82, 105.66 and 101.70 MHz against 100, and seed 3 misses clk_dsp at
        97.70 MHz on the record engine's take and emit decision into the write offset,

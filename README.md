@@ -47,13 +47,15 @@ committed. Flow stages rerun only when the content of their inputs changes.
 
 ## Status
 
-Timing figures below come from the release run of commit 4dc46bd (`make -j4 pnr-seeds`,
-`runs/2026-12-23-b-release`), whose RTL, constraints and place-and-route flow are those
-of this README. The short, long, rate and coverage results are from commit ec727e2 and
-the gate-level smoke test from commit 47f1b7f, which have the same RTL
-(`runs/2026-12-23-c-signoff`), unless another commit is named. The layout uses no ECO
-script or patch. `.ci/run` (`make test`) passed in 21 minutes on a clean clone of commit
-4298653, which has the same RTL and tests.
+The RTL of this README is that of commit a8d9e38, which mends the segment rule for
+triggers that reach the record engine after the end of their segment. Its release run
+(`make -j4 pnr-seeds`, `runs/2026-12-25-b-release`) misses clk_dsp on every seed, so the
+image of this RTL is not closed (T1). The last release run that met every check is that of
+commit 4dc46bd (`runs/2026-12-23-b-release`), whose RTL lacks the mend, and the timing
+figures marked as its own below come from it. The short, long, rate and coverage results
+and the gate-level smoke test are from commit a8d9e38 (`runs/2026-12-25-c-signoff`). No
+ECO script or patch exists. `.ci/run` (`make test`) passed in 21 minutes on a clean clone
+of commit f775869, which has the same RTL and tests.
 
 Met:
 
@@ -62,14 +64,6 @@ Met:
   all ten ratios, two triggers with the combiner, the acquisition manager with the SDRAM
   controller, the host port and register bus, stage CRCs, SPI and housekeeping.
 - The pinout is frozen and checked against the Trellis database (`make pins-check`).
-- The release run meets every check of the routed summary on the committed seed 1 and on
-  seeds 2 and 4: clk_dsp 104.82, 105.66 and 101.70 MHz against 100, clk_mem 136.65, 133.40
-  and 145.69 MHz against 125, clk_usb 138.26 to 146.86 MHz against 100, the slice clocks
-  142.73 to 183.65 MHz, each clock timed at its stated rate and each PLL output at its
-  clock's rate, no hold violation, every crossing within its bound (closest 6.39 ns
-  against 8 ns), the usb_clk pin toggle in 1.06 to 1.08 ns against 8 ns, and the bridge
-  clock phase in -1.33 to -0.64 ns against -1.70 to -0.30 ns. The bitstream packs: 54,477
-  logic cells (65 %), 52,992 flip-flops, 106 block RAMs and 97 multipliers.
 - The model meets the filter targets: alias rejection at least 91.0 dB at every ratio from
   the coefficients and at least 90.15 dB measured through the bit-exact cascade with its
   rounding, passband ripple within 0.0004 dB, interleave spurs at least 70 dB below the
@@ -102,8 +96,9 @@ Met:
   `early_flush_ignored` and `two_ends_late`, the trigger unit test of edges around a
   REALIGN and two model tests of the word placement.
 - All 53 long top-level cases pass (`make tb-full`).
-- Line coverage of the RTL by the short and long cases is 94.5 % against 90 %, and the
-  short cases `stage_crcs` and `r8` pass on the synthesized netlist (`make gate-smoke`).
+- Line coverage of the RTL by the short and long cases is 94.5 % of 5,922 lines against
+  90 %, and the short cases `stage_crcs` and `r8` pass on the synthesized netlist
+  (`make gate-smoke`).
 - R = 8 acquisition with live readout at 125.00 MB/s (124.74 MB/s with short bridge
   bursts), with every word equal to the model's. Readout after the stop reaches
   201.13 MB/s with TXE_N high on any clock with probability 0.33, as the host port chapter
@@ -111,20 +106,29 @@ Met:
 
 Open (details and reasons in `doc/known_issues.rst`):
 
-- Seed 3 of the release run misses clk_dsp at 97.70 MHz against 100, on the record
-  engine's take and emit decision into the write offset. The clk_dsp margin of the passing
-  seeds is 1.7 to 5.7 %, so a change of the netlist can move a seed below 100 MHz (T1). The
-  first run of the change (commit 7b4d06e) met none of the three seeds that finished routing
-  (`runs/2026-12-23-a-flush-end`).
+- The release run of commit a8d9e38 misses clk_dsp on every seed, at 83.16, 81.67, 78.33
+  and 84.70 MHz on seeds 1 to 4 against 100, on the record engine's decisions from the
+  ring's down flag through the end and withdrawal tests (T1). Out of context `acq_record`
+  reaches 110.45 to 121.83 MHz against 121.74 to 130.06 MHz before the mend, and the whole
+  image takes back more of it. Its other clocks are met (clk_mem 136.05 to 146.31 MHz
+  against 125, clk_usb 135.35 to 150.51 MHz against 100, slice clocks 125.11 to
+  182.12 MHz), with 58,309 logic cells (69 %) and 55,290 flip-flops. With clk_dsp missed
+  no seed has a summary, crossing table or bitstream. The release run of commit 4dc46bd,
+  without the mend, met every check of the routed summary on the committed seed 1 and on
+  seeds 2 and 4: clk_dsp 104.82, 105.66 and 101.70 MHz against 100, clk_mem 136.65, 133.40
+  and 145.69 MHz against 125, clk_usb 138.26 to 146.86 MHz against 100, no hold violation,
+  every crossing within its bound, and the bitstream packed with 54,477 logic cells
+  (65 %), 52,992 flip-flops, 106 block RAMs and 97 multipliers.
 - Readout after the stop reaches 199.98 MB/s against 200 with a bridge that takes a word
   on exactly half of the clocks, which cannot carry 200 MB/s of data once the packet
   headers are counted (`readout_half_open`, a listed miss, B9). Against stalls of any
   length at a third of the clocks it passes by 0.6 % (F35).
 - Out of context the acquisition manager misses the one-third margin on clk_mem and
-  clk_dsp (commit 47f1b7f, seeds 1 to 3: clk_mem 136.63 to 141.56 MHz against 166, clk_dsp
-  105.88, 104.24 and 87.04 MHz against 133, `acq_record` alone 121.74 to 130.06 MHz), the
-  host port misses it on clk_usb on two of
-  three seeds (T12), and capture passes on seed 2 only (T4, T10, B10).
+  clk_dsp (commit a8d9e38, `make acq-ooc`, seeds 1 to 3: clk_mem 128.98 to 136.80 MHz
+  against 166, clk_dsp 103.67, 107.07 and 109.33 MHz against 133, below the 116.59 and
+  118.79 MHz of seeds 1 and 2 on commit ec1717c, `acq_record` alone 110.45 to
+  121.83 MHz), the host port misses it on clk_usb on two of three seeds (T12), and capture
+  passes on seed 2 only (T4, T10, B10).
 - The engine keeps only the segment before the latest end, so a trigger of an earlier
   segment, or one of the ended segment after a record of a later segment, is counted
   late where the model gives it a record (F58). A withdrawn record blocked the engine
